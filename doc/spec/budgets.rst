@@ -1,0 +1,84 @@
+Budgets
+=======
+
+Rates
+-----
+
+An engine link carries 4 x 400 Mb/s = 1.6 Gb/s, so one 144-bit frame takes 90 ns and a link carries 11.1 M completions/s. Five links give 55.6 M/s, with every frame slot used at the target rate. The receiver therefore has no slack and must never drop a good frame.
+
+An event link frame of 72 bits takes 45 ns, so a link carries 22.2 M events/s and the bonded three carry 66.7 M/s. At 55.6 M/s the links are 83% busy. We bond the links because one flow maps to one queue, and the hot-flow case sends all 55.6 M/s to one queue, which one link alone could not carry.
+
+Table updates
+-------------
+
+Every arrival and every release of a parked completion costs one operation in its slice. With one hot flow, all 55.6 M/s arrive at one slice. A third arrive early and are parked, so 18.5 M/s are later released. That is 74.1 M operations/s at 90 MHz, 82% of the slice's slots. Runs of parked completions are released on consecutive cycles, so the chain keeps up with the arrivals and the store does not fill. Gap-timeout skips, sweeps and scans take at most one slot in four while arrivals wait, and the 18% of spare slots absorbs them in normal operation.
+
+Retry bandwidth
+---------------
+
+Retries must hold a third of the aggregate rate indefinitely. Each retried event is written once and read once, as two words each way, so 18.5 M/s x 4 = 74.1 M words/s. The SRAM at 133.33 MHz gives 93.3 M words/s at 70% efficiency, so the budget is 79% used. A queue whose own rate exceeds 93.3 / 4 = 23.3 M/s cannot drain through the SRAM, so its backlog goes to the on-chip spill pool first (review R3).
+
+Credit return
+-------------
+
+Each credit channel carries one 32-bit message per 80 ns, 12.5 M messages/s. A message carries a running count, so any number of credits returns in one message, and a lost message costs only the time until the DPU's cyclic refresh repeats that queue, at most 342 x 80 ns = 27.4 us. A queue sustains rate r without running out of credit only if its credit limit is at least r times the credit round trip (interface document).
+
+Clock dividers
+--------------
+
+The requirements ask for five engine domains at 100 MHz after 1:4 gearing. A 1:4 receiver needs its own CLKDIVF to make 100 MHz from its own 200 MHz edge clock, and the transmitter needs one more, six in all. The LFE5U-85F has four CLKDIVF (two per side), so we keep the external figures (400 Mb/s per pair, a forwarded clock per link) and capture with IDDRX1F at 200 MHz instead. Only capture, packing and the crossing FIFO's write side run at 200 MHz. The transmitter keeps 1:4 gearing with one CLKDIVF.
+
+IDDRX1F pulse width
+-------------------
+
+The speed-8 timing data give IDDRX1F a minimum clock pulse width of 2.0 ns high and low, a limit of 250 MHz (review R9). At 200 MHz a half period is 2.5 ns. With a 45/55 forwarded-clock duty cycle the narrower half is 2.25 ns, which leaves 0.25 ns. nextpnr does not check pulse width, so this check is by hand, and the engine interface requires a duty cycle within 45/55.
+
+Latency
+-------
+
+An in-order completion to an open queue must leave within 1.5 us, pin to pin. The path is: frame in (90 ns), capture and packing (4 engine cycles, 20 ns), crossing FIFO (3 core cycles), framer and CRC (about 4 cycles), completion FIFO and merge (about 3 cycles), the slice pipeline S0 to S6 (7 cycles), event FIFO and steering (2 cycles), scheduler decision and outbound FIFO (about 3 cycles), slot builder and slot crossing (about 3 core and 3 transmit cycles), wait for the next slot (up to 45 ns) and frame out (45 ns). That is about 26 core cycles (290 ns) plus 200 ns of link and crossing time, about 0.5 us unloaded, which leaves about 1 us of outbound queueing, about 60 events at 66.7 M/s. Replays yield link slots when an outbound FIFO holds more than outbound_limit events, so in-order traffic keeps this margin. The measured figure is in the README.
+
+Engine down to error event
+--------------------------
+
+The external 50 us bounds the internal figures. Detection takes at most about 1.5 us (the link monitor's 1 us loss-of-clock watchdog, or four bad frames, 360 ns). The waiting-map walk of one slice visits 8,192 flows in well under 2 us. With one engine down the four healthy engines keep 44.4 M/s of the 66.7 M/s bonded link, so error events get 22.2 M/s. In the 46 us left, that is about 1,020 events. Every waiting flow holds at least one parked completion, and the two stores could hold 4,096 waiting flows, so the pause lines rise when the waiting flows of both slices reach waiting_bound. An engine may still send 64 completions after its pause line rises, and five engines can add 320 waiting flows, so waiting_bound defaults to 640 (640 + 320 = 960, below 1,020) (review R6).
+
+Parked occupancy also raises the pause lines. parked_bound defaults to 1,600 of 2,048 per slice, which leaves room for the 320 completions that may still arrive and for index sets that fill before the store does.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Requirements' estimate (LUTs, RAMs)
+     - Synthesized (LUTs, RAMs)
+   * - Engine link receiver, five
+     - 9,000, 10
+     - see README
+   * - Merge crossbar and classifier
+     - 4,500, 0
+     - see README
+   * - Reorder slice, two
+     - 14,000, 68
+     - see README
+   * - Retry queue and SRAM controller
+     - 5,000, 8
+     - see README
+   * - Destination credit scheduler, three
+     - 7,500, 6
+     - see README
+   * - Event link transmitter, three
+     - 3,600, 6
+     - see README
+   * - Register bus, counters, trace
+     - 5,000, 12
+     - see README
+
+The device has 83,640 LUTs and 208 block RAMs. The estimates are the requirements'; we neither pad nor cut the design to match them.
+
+Later release
+-------------
+
+A later release adds per-flow error counters and a fourth scheduler priority, grows no unit by more than a tenth, and closes again on the same pins. A per-flow error counter of 9 bits is one more 2048x9 column per 2K flows, four block RAMs per slice, about 6% of a slice's RAM, plus a saturating increment in S4. A fourth priority is one more level of replay bitmaps in each scheduler (342 bits and one more find-first stage), about 8% of a scheduler. The scheduler takes the number of priorities as a parameter. No pin changes.

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Runs every CI check, adds up the results and ends with 'N passed, N failed'.
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+LOGS=$BUILD/ci
+mkdir -p "$LOGS"
+export BUILD
+
+passed=0
+failed=0
+missed=0
+failures=()
+known=$(grep -v '^#' tests/known_misses.txt 2>/dev/null | awk 'NF {print $1}')
+
+# A step either prints its own 'N passed, N failed' line with 'FAIL <name>' lines,
+# or counts as one check judged by its exit code.
+step() {
+  local name=$1; shift
+  local log=$LOGS/$name.log
+  local start=$SECONDS
+  "$@" >"$log" 2>&1
+  local code=$?
+  local line
+  line=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
+  local step_pass step_fail
+  if [[ -n $line ]]; then
+    step_pass=$(sed -E 's/^([A-Za-z]+: )?([0-9]+) passed.*/\2/' <<<"$line")
+    step_fail=$(sed -E 's/^([A-Za-z]+: )?[0-9]+ passed, ([0-9]+) failed.*/\2/' <<<"$line")
+    if (( code != 0 && step_fail == 0 )); then
+      step_fail=1
+      echo "FAIL $name (exit $code)" >>"$log"
+    fi
+  elif (( code == 0 )); then
+    step_pass=1; step_fail=0
+  else
+    step_pass=0; step_fail=1
+    echo "FAIL $name" >>"$log"
+  fi
+
+  # known misses stay in the run and are reported apart from new failures
+  local names
+  names=$(grep -E '^FAIL ' "$log" | awk '{print $2}')
+  local known_here=0
+  for test in $names; do
+    if grep -qxF "$test" <<<"$known"; then
+      known_here=$((known_here + 1))
+      echo "known miss: $test"
+    else
+      failures+=("$name:$test")
+    fi
+  done
+  if (( step_fail > 0 && known_here > step_fail )); then known_here=$step_fail; fi
+  passed=$((passed + step_pass))
+  failed=$((failed + step_fail - known_here))
+  missed=$((missed + known_here))
+  printf '%-12s %3d passed %3d failed %3d known  (%ds)\n' "$name" "$step_pass" \
+    "$((step_fail - known_here))" "$known_here" "$((SECONDS - start))"
+}
+
+step lint    make -s lint
+step ref     make -s ref-test
+step units   bash flow/run_units.sh
+step tb      make -s tb
+step synth   make -s synth
+step pins    bash flow/check_pins_ci.sh
+step pack    make -s pack
+step mutants python3 flow/mutants.py run
+
+echo
+for item in "${failures[@]}"; do echo "failed: $item"; done
+echo "known misses (listed in README): $missed"
+echo "$passed passed, $failed failed"
+(( failed == 0 ))

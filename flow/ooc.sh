@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Out-of-context place and route of each unit, against a third above its clocks, two seeds each.
+set -eu
+cd "$(dirname "$0")/.."
+
+out=${1:-build/ooc}
+mkdir -p "$out"
+rtl="rtl/router_pkg.sv $(ls rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv rtl/retry/*.sv rtl/host/*.sv)"
+
+# UNITS
+# name, top module, clock constraints in MHz
+units=(
+  "slice reorder_slice clk=120"
+  "sched credit_scheduler clk=120"
+  "retry retry_store clk=120,sram_clk=178,sram_rd_clk=178"
+  "rx engine_rx clk=120,lane_clk=267"
+  "tx event_tx tx_clk=133,tx_eclk=267"
+  "slots slot_fifo clk=120,tx_clk=133"
+  "host host_regs clk=120,qspi_sck=67"
+)
+
+for unit in "${units[@]}"; do
+  read -r name top clocks <<<"$unit"
+  dir=$out/$name
+  mkdir -p "$dir"
+  inputs=$(cat $rtl flow/ooc.sh | sha256sum | cut -c1-16)
+  if [[ -f $dir/inputs && $(cat "$dir/inputs") == "$inputs" ]]; then
+    echo "$name: inputs unchanged"
+    continue
+  fi
+
+  yosys -q -l "$dir/yosys.log" -p "read_slang $rtl --top $top; synth_ecp5 -nowidelut -top $top -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
+
+  : > "$dir/clocks.py"
+  for clock in ${clocks//,/ }; do
+    echo "ctx.addClock(\"${clock%=*}\", ${clock#*=})" >> "$dir/clocks.py"
+  done
+
+  for seed in 1 2; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$dir/$top.json" \
+      --out-of-context --placer static --seed $seed --pre-pack "$dir/clocks.py" \
+      --timing-allow-fail --report "$dir/report$seed.json" --log "$dir/nextpnr$seed.log" &
+  done
+  wait
+  echo "$inputs" > "$dir/inputs"
+done
+
+for unit in "${units[@]}"; do
+  read -r name top clocks <<<"$unit"
+  for seed in 1 2; do
+    echo "== $name seed $seed"
+    python3 flow/timing_summary.py "$out/$name/report$seed.json" "$out/$name/nextpnr$seed.log"
+  done
+done

@@ -1,0 +1,293 @@
+// Completion router top level: five engine links in, three bonded event links out.
+module router_top
+  import router_pkg::*;
+(
+  input  logic        osc_clk,
+  input  logic        reset_n,
+
+  // ENGINE LINKS
+  input  logic [4:0]  eng_clk,
+  input  logic [19:0] eng_data,
+  output logic [4:0]  pause,
+
+  // EVENT LINKS
+  output logic [2:0]  evl_clk,
+  output logic [11:0] evl_data,
+  input  logic [2:0]  credit_clk,
+  input  logic [11:0] credit_data,
+
+  // RETRY SRAM
+  output logic        sram_clk,
+  output logic [18:0] sram_addr,
+  inout  wire  [35:0] sram_dq,
+  output logic        sram_we_n,
+  output logic        sram_ce_n,
+  output logic        sram_oe_n,
+  output logic        sram_adv,
+
+  // BOARD CONTROLLER
+  input  logic        qspi_sck,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        alert
+);
+
+  // CLOCKS AND RESETS
+  logic        clk;
+  logic        tx_eclk, tx_clk, sram_core_clk, sram_rd_clk;
+  logic [11:0] domain_reset_req;
+  logic [4:0]  rejoin_req;
+  logic [4:0]  eng_arst, eng_core_rst;
+  logic        tx_arst, sram_arst, sram_core_rst, host_arst, rst;
+  logic [2:0]  credit_arst, credit_core_rst;
+
+  clock_reset clocks (
+    .osc_clk, .reset_n,
+    .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk,
+    .domain_reset_req, .rejoin_req,
+    .eng_arst, .eng_core_rst, .tx_arst, .sram_arst, .sram_core_rst,
+    .credit_arst, .credit_core_rst, .host_arst, .core_rst(rst)
+  );
+
+  router_cfg_t cfg;
+  logic [5:0]  now_tick;
+
+  // ENGINE LINK RECEIVERS
+  completion_t [4:0] cpl;
+  logic [4:0]  cpl_valid, cpl_ready;
+  logic [4:0]  link_up, fifo_high;
+  logic [4:0]  cnt_frame, cnt_crc_error, cnt_sync_loss, cnt_link_down;
+
+  for (genvar k = 0; k < ENGINES; k++) begin : g_rx
+    engine_rx #(.ENGINE(k)) rx (
+      .lane_clk(eng_clk[k]), .lane_data(eng_data[4*k +: 4]), .eng_arst(eng_arst[k]),
+      .clk, .rst(eng_core_rst[k]), .enable(cfg.engine_enable[k]),
+      .cpl(cpl[k]), .cpl_valid(cpl_valid[k]), .cpl_ready(cpl_ready[k]),
+      .link_up(link_up[k]), .rejoin_req(rejoin_req[k]), .fifo_high(fifo_high[k]),
+      .cnt_frame(cnt_frame[k]), .cnt_crc_error(cnt_crc_error[k]),
+      .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k])
+    );
+  end
+
+  // MERGE
+  arrival_t [1:0] arr;
+  logic [1:0]  arr_valid, arr_ready;
+  logic [4:0]  engine_down;
+
+  merge merger (
+    .clk, .rst,
+    .cpl, .cpl_valid, .cpl_ready,
+    .link_up, .engine_enable(cfg.engine_enable), .engine_down,
+    .arr, .arr_valid, .arr_ready
+  );
+
+  // REORDER SLICES
+  host_op_t  [1:0] host_op;
+  logic      [1:0] host_valid, host_ready, host_rsp_valid;
+  host_rsp_t [1:0] host_rsp;
+  event_t    [1:0] slice_ev;
+  logic      [1:0] slice_ev_valid, slice_ev_ready;
+  logic [1:0][12:0] waiting_count;
+  logic [1:0][11:0] parked_count;
+  logic [1:0]  cnt_in_order, cnt_parked, cnt_released, cnt_late, cnt_duplicate;
+  logic [1:0]  cnt_park_full, cnt_closed_drop, cnt_gap_timeout, cnt_engine_down;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    reorder_slice #(.SLICE(s)) slice (
+      .clk, .rst,
+      .arr(arr[s]), .arr_valid(arr_valid[s]), .arr_ready(arr_ready[s]),
+      .engine_down, .now_tick, .gap_timeout(cfg.gap_timeout),
+      .host_op(host_op[s]), .host_valid(host_valid[s]), .host_ready(host_ready[s]),
+      .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
+      .ev(slice_ev[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
+      .waiting_count(waiting_count[s]), .parked_count(parked_count[s]),
+      .cnt_in_order(cnt_in_order[s]), .cnt_parked(cnt_parked[s]),
+      .cnt_released(cnt_released[s]), .cnt_late(cnt_late[s]),
+      .cnt_duplicate(cnt_duplicate[s]), .cnt_park_full(cnt_park_full[s]),
+      .cnt_closed_drop(cnt_closed_drop[s]), .cnt_gap_timeout(cnt_gap_timeout[s]),
+      .cnt_engine_down(cnt_engine_down[s])
+    );
+  end
+
+  // EVENT STEERING
+  // Each slice event goes to the scheduler of group queue % 3.
+  logic [1:0][1:0] slice_group;
+  logic [2:0][1:0] sched_ev_valid, sched_ev_ready;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_steer
+    assign slice_group[s] = 2'(slice_ev[s].queue % 10'd3);
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign sched_ev_valid[g][s] = slice_ev_valid[s] && slice_group[s] == 2'(g);
+    end
+    assign slice_ev_ready[s] = sched_ev_ready[slice_group[s]][s];
+  end
+
+  // CLOSE MARKERS
+  logic [15:0] markers_emitted, markers_departed;
+
+  always_ff @(posedge clk) begin
+    if (rst) markers_emitted <= '0;
+    else markers_emitted <= markers_emitted
+                            + 16'(slice_ev_valid[0] && slice_ev_ready[0] && slice_ev[0].code == CODE_CLOSE_MARKER)
+                            + 16'(slice_ev_valid[1] && slice_ev_ready[1] && slice_ev[1].code == CODE_CLOSE_MARKER);
+  end
+
+  // CREDIT CHANNELS AND SCHEDULERS
+  credit_t [2:0] credit;
+  logic [2:0]  credit_valid, credit_locked;
+  logic [2:0]  cnt_credit_message, cnt_credit_check;
+
+  event_t [2:0] push_event, pop_event, out_event;
+  logic   [2:0] push_drop, push_valid, push_ready;
+  logic   [2:0][9:0] pop_queue;
+  logic   [2:0] pop_valid, pop_ready, pop_event_valid;
+  logic   [2:0][15:0] pop_weight;
+  logic   [2:0] out_marker, out_valid, out_ready;
+
+  logic [2:0]  qcfg_valid, qcfg_ready;
+  logic        qcfg_write;
+  logic [9:0]  qcfg_queue;
+  logic [15:0] qcfg_credit_limit, qcfg_backlog_limit;
+  logic [1:0]  qcfg_priority;
+  logic [2:0][63:0] qcfg_rdata;
+  logic [2:0]  cnt_direct, cnt_retry, cnt_replay, cnt_credit;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    credit_rx #(.GROUP(g)) credit_in (
+      .credit_clk(credit_clk[g]), .credit_data(credit_data[4*g +: 4]), .credit_arst(credit_arst[g]),
+      .clk, .rst(credit_core_rst[g]),
+      .credit(credit[g]), .credit_valid(credit_valid[g]), .locked(credit_locked[g]),
+      .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])
+    );
+
+    credit_scheduler #(.GROUP(g)) scheduler (
+      .clk, .rst,
+      .ev(slice_ev), .ev_valid(sched_ev_valid[g]), .ev_ready(sched_ev_ready[g]),
+      .credit(credit[g]), .credit_valid(credit_valid[g]),
+      .push_event(push_event[g]), .push_drop(push_drop[g]),
+      .push_valid(push_valid[g]), .push_ready(push_ready[g]),
+      .pop_queue(pop_queue[g]), .pop_valid(pop_valid[g]), .pop_ready(pop_ready[g]),
+      .pop_event(pop_event[g]), .pop_weight(pop_weight[g]), .pop_event_valid(pop_event_valid[g]),
+      .out_event(out_event[g]), .out_marker(out_marker[g]),
+      .out_valid(out_valid[g]), .out_ready(out_ready[g]),
+      .outbound_limit(cfg.outbound_limit),
+      .qcfg_valid(qcfg_valid[g]), .qcfg_write, .qcfg_queue,
+      .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
+      .qcfg_ready(qcfg_ready[g]), .qcfg_rdata(qcfg_rdata[g]),
+      .cnt_direct(cnt_direct[g]), .cnt_retry(cnt_retry[g]),
+      .cnt_replay(cnt_replay[g]), .cnt_credit(cnt_credit[g])
+    );
+  end
+
+  // RETRY STORE
+  logic retry_saturated;
+  logic cnt_retry_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_retry_lost;
+
+  retry_store retry (
+    .clk, .rst,
+    .push_event, .push_drop, .push_valid, .push_ready,
+    .pop_queue, .pop_valid, .pop_ready,
+    .pop_event, .pop_weight, .pop_event_valid,
+    .saturated(retry_saturated),
+    .sram_clk(sram_core_clk), .sram_rd_clk, .sram_arst,
+    .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
+    .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
+    .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
+    .cnt_lost(cnt_retry_lost)
+  );
+
+  // EVENT LINK TRANSMIT
+  slot_t slot;
+  logic  slot_valid, slot_taken;
+  logic  cnt_slot, cnt_resend;
+
+  slot_fifo slots (
+    .clk, .rst,
+    .out_event, .out_marker, .out_valid, .out_ready,
+    .markers_departed, .cnt_slot, .cnt_resend,
+    .tx_clk, .tx_arst,
+    .slot, .slot_valid, .slot_taken
+  );
+
+  event_tx transmit (
+    .tx_eclk, .tx_clk, .tx_arst,
+    .slot, .slot_valid, .slot_taken,
+    .link_clk(evl_clk), .link_data(evl_data)
+  );
+
+  // PAUSE
+  // Registered so that the pins see one clean level per core cycle.
+  logic pause_all;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pause_all <= 1'b0;
+      pause     <= '0;
+    end else begin
+      pause_all <= (14'(waiting_count[0]) + 14'(waiting_count[1]) >= 14'(cfg.waiting_bound))
+                 || parked_count[0] >= cfg.parked_bound
+                 || parked_count[1] >= cfg.parked_bound
+                 || retry_saturated;
+      pause     <= {5{pause_all}} | fifo_high;
+    end
+  end
+
+  // COUNTERS
+  localparam int COUNTERS = 64;
+  logic [COUNTERS-1:0] count_inc;
+
+  always_comb begin
+    count_inc = '0;
+    count_inc[4:0]   = cnt_frame;
+    count_inc[9:5]   = cnt_crc_error;
+    count_inc[14:10] = cnt_sync_loss;
+    count_inc[19:15] = cnt_link_down;
+    count_inc[21:20] = cnt_in_order;
+    count_inc[23:22] = cnt_parked;
+    count_inc[25:24] = cnt_released;
+    count_inc[27:26] = cnt_late;
+    count_inc[29:28] = cnt_duplicate;
+    count_inc[31:30] = cnt_park_full;
+    count_inc[33:32] = cnt_closed_drop;
+    count_inc[35:34] = cnt_gap_timeout;
+    count_inc[37:36] = cnt_engine_down;
+    count_inc[40:38] = cnt_direct;
+    count_inc[43:41] = cnt_retry;
+    count_inc[46:44] = cnt_replay;
+    count_inc[49:47] = cnt_credit;
+    count_inc[52:50] = cnt_credit_message;
+    count_inc[55:53] = cnt_credit_check;
+    count_inc[56]    = cnt_retry_drop;
+    count_inc[57]    = cnt_ecc_corrected;
+    count_inc[58]    = cnt_ecc_uncorrected;
+    count_inc[59]    = cnt_retry_lost;
+    count_inc[60]    = cnt_slot;
+    count_inc[61]    = cnt_resend;
+  end
+
+  // TRACE
+  event_t [1:0] trace_event;
+  logic   [1:0] trace_valid;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_trace
+    assign trace_event[s] = slice_ev[s];
+    assign trace_valid[s] = slice_ev_valid[s] && slice_ev_ready[s] && slice_ev[s].code >= CODE_ROUTER_BASE;
+  end
+
+  // HOST PORT
+  host_regs #(.COUNTERS(COUNTERS)) host (
+    .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst,
+    .clk, .rst,
+    .cfg, .domain_reset_req, .now_tick,
+    .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
+    .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority,
+    .qcfg_backlog_limit, .qcfg_ready, .qcfg_rdata,
+    .link_up, .credit_locked,
+    .waiting_count(13'(waiting_count[0]) + 13'(waiting_count[1])),
+    .parked_count, .pause(pause_all), .retry_saturated,
+    .markers_emitted, .markers_departed,
+    .count_inc, .trace_event, .trace_valid,
+    .alert
+  );
+
+endmodule
