@@ -19,7 +19,7 @@ ci:
 	bash flow/ci.sh
 
 lint:
-	verilator --lint-only $(VLT_WARN) $(RTL) --top-module $(TOP)
+	verilator --lint-only $(VLT_WARN) $(wildcard sim/ecp5/*.sv) $(RTL) --top-module $(TOP)
 
 unit:
 	bash flow/run_units.sh

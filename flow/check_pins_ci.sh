@@ -14,7 +14,7 @@ else
   echo "FAIL pins_router"; failed=$((failed + 1))
 fi
 
-for bad in tests/cases/pins_bad_*.lpf; do
+for bad in tests/cases/pins_bad*.lpf; do
   [[ -f $bad ]] || { echo "FAIL pins_bad_case (none committed)"; failed=$((failed + 1)); continue; }
   if python3 flow/check_pins.py --lpf "$bad" --netlist "$netlist" >/dev/null 2>&1; then
     echo "FAIL $(basename "$bad" .lpf) (accepted)"; failed=$((failed + 1))

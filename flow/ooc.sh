@@ -29,7 +29,7 @@ for unit in "${units[@]}"; do
     continue
   fi
 
-  yosys -q -l "$dir/yosys.log" -p "read_slang $rtl --top $top; synth_ecp5 -nowidelut -top $top -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
+  yosys -q -l "$dir/yosys.log" -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v $rtl --top $top; synth_ecp5 -nowidelut -top $top -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
 
   : > "$dir/clocks.py"
   for clock in ${clocks//,/ }; do

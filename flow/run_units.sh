@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-for unit in slice sched retry link host clock; do
+for unit in slice sched retry link host clock pins; do
   script=tests/$unit/run.sh
   if [[ ! -x $script && ! -f $script ]]; then
     echo "FAIL unit_$unit (no testbench)"

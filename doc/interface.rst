@@ -1,0 +1,137 @@
+Completion router interface
+===========================
+
+This document gives what is seen at the router's pins and registers, fully enough to verify the router from them. Formats of frames, events and messages are in the specification (Formats).
+
+Engine links
+------------
+
+Each engine link has four LVDS data lanes and a forwarded clock, at 400 Mb/s a lane. The clock runs at 200 MHz and data change midway between its edges (centre-aligned). The clock's duty cycle must stay within 45/55, because the capture cells' minimum pulse width leaves only 0.25 ns at that limit.
+
+The engine sends completion frames back to back, with idle frames wherever it has no completion. The router hunts the frame boundary over the 36 symbol offsets and locks after four good frames in a row (sync and CRC correct). Four bad frames in a row, or no clock for about 1 us, take the link down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the router does
+   * - CRC error on a completion frame
+     - the frame is dropped and counted, and its flow later gets CODE_GAP_TIMEOUT for that number
+   * - loss of lock or clock
+     - link down, every flow waiting with this engine in its mask gets CODE_ENGINE_DOWN within 50 us, both sides of the link are reset, and the link hunts again
+   * - four good frames after a rejoin
+     - link up, the engine-down state of the slices clears, no device reset is needed
+
+Pause lines
+-----------
+
+Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound parked completions, when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
+
+Event links
+-----------
+
+The three event links carry 72-bit frames, each on four LVDS lanes with a forwarded 200 MHz clock, the same lane order and timing as the engine links. They are bonded. Every link starts a frame on the same transmit cycle, and each frame period is one slot with one slot number on all three links. A link sends EVL_EVENT when it has an event in the slot, EVL_FILLER when the slot has fewer events than links, and EVL_IDLE when there is no slot at all.
+
+The DPU must deskew the three links by slot number and take the events in slot order, link 0 then 1 then 2 within a slot. Event order at the pins is defined by that order.
+
+Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and takes slot s only when (s - last) mod 32 is 1 to 15. Any other number is a slot it has already accepted and must be discarded. After a transmit domain reset the router resends every slot it had not seen reported sent, unchanged, under its original number, so this rule makes the resend harmless. The router keeps at most 8 unreported slots.
+
+Credit channels
+---------------
+
+Channel k carries the credits of queues q with q mod 3 = k, on four 3.3 V lines and a 50 MHz credit clock, DDR, one 32-bit message per 80 ns. A message holds the running count of events that the DPU has consumed from the queue, modulo 2^16. The DPU sends a message whenever a count changes and, when it has no new count, repeats the counts of all its queues of that channel in turn. A lost or corrupted message therefore costs at most one refresh cycle, 342 x 80 ns = 27.4 us.
+
+The router takes a count c for queue q only when (c - consumed) mod 2^16 is at most (sent - consumed) mod 2^16. Anything else is stale or corrupt and is ignored. Queue q has credit while (sent - consumed) mod 2^16 is below its credit limit.
+
+A queue sustains rate r without running out of credit only if its credit limit is at least r times the credit round trip. The round trip is the time from an event's slot leaving the pins to its credit count being used by the scheduler: the DPU's own consumption delay, at most 80 ns of message wait, 80 ns of message, and about 100 ns of capture, crossing and decision in the router. For a queue at 55.6 M/s and a DPU that consumes within 1 us, the limit must be at least 55.6 x 1.26 = 71 events.
+
+Retry SRAM
+----------
+
+The router drives a 512K x 36 pipelined no-turnaround synchronous SRAM at 133.33 MHz. Timing figures of the SRAM are assumed and marked as such in the specification (Retry store).
+
+Board controller port
+---------------------
+
+The board controller reaches every register over QSPI. The commands, dummy cycles and register map are in the specification (Host port). The alert pin is high while any enabled status bit is set.
+
+Router events
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Sequence field
+     - Data field
+   * - F1
+     - late completion dropped
+     - its number
+     - its data
+   * - F2
+     - duplicate completion dropped
+     - its number
+     - its data
+   * - F3
+     - gap timeout, number skipped
+     - the skipped number
+     - the flow's engine mask
+   * - F4
+     - engine down while the flow waits
+     - the expected number
+     - the engines down
+   * - F5
+     - park full, completion dropped
+     - its number
+     - its data
+   * - F6
+     - retry overflow, events dropped
+     - number of the first dropped event
+     - events dropped (saturating at 65535)
+   * - F7
+     - uncorrectable retry record
+     - zero
+     - block number
+   * - F8
+     - retry backlog lost in an SRAM reset
+     - zero
+     - events lost
+   * - F9
+     - flow closed
+     - the expected number
+     - marker count
+
+Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8.
+
+Flow close and reopen
+---------------------
+
+A flow's queue changes only while the flow is closed.
+
+1. The board controller issues CLOSE. It is refused while the flow has completions parked. Otherwise the flow emits F9 through its current queue and is closed. Completions that arrive for a closed flow are dropped and counted, without an event.
+2. The board controller waits until the marker counters show every marker departed (markers_emitted equal to markers_departed).
+3. The board controller issues OPEN with the new queue, engine mask and first expected number. The register bus refuses OPEN while any marker is still inside the chip, and the slice refuses it on a flow that is not closed.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - host operation and arrival on one flow
+     - both pass S0, one per cycle, and the second sees the result of the first. A host operation waiting in the same cycle as an arrival goes first.
+   * - release and arrival on one flow
+     - releases go before arrivals in S0. An arrival of a number that is already parked is a duplicate.
+   * - two arrivals of one flow from two engines
+     - order free. The one that S0 takes first is classified first.
+   * - credit message and event on one queue
+     - order free within the cycle. A credit message can only add credit, so an event either goes direct with the new credit or goes to the retry store and is replayed.
+   * - replay and direct event on one queue
+     - a direct event is taken only when the queue has no backlog and no replay in flight, so it never overtakes a replay.
+   * - events of both slices for one queue
+     - order free. They belong to different flows.
+   * - host queue configuration and event on one queue
+     - ordered at the scheduler. The event decided after the write sees the new limit.

@@ -1,0 +1,421 @@
+// Clock generation and per-domain reset control.
+module clock_reset #(
+  parameter int RESET_CYCLES = 100,  // oscillator cycles a domain reset is held, 1 us
+  parameter int RELEASE_GAP  = 32    // oscillator cycles from far-side release to core-side release
+) (
+  input  logic        osc_clk,       // 100 MHz
+  input  logic        reset_n,       // board reset
+
+  output logic        core_clk,      // 90 MHz, PLL B
+  output logic        tx_eclk,       // 200 MHz, PLL A CLKOP through ECLKSYNC
+  output logic        tx_clk,        // 100 MHz, CLKDIVF
+  output logic        sram_clk,      // 133.33 MHz, PLL A CLKOS
+  output logic        sram_rd_clk,   // 133.33 MHz, PLL A CLKOS2, shifted for read capture
+
+  input  logic [11:0] domain_reset_req,  // core domain, from host_regs
+  input  logic [4:0]  rejoin_req,        // core domain pulses, from engine_rx
+
+  // asynchronous assert, each domain releases in its own clock
+  output logic [4:0]  eng_arst,
+  output logic [4:0]  eng_core_rst,      // core side of each engine link, synchronous to core_clk
+  output logic        tx_arst,
+  output logic        sram_arst,
+  output logic        sram_core_rst,
+  output logic [2:0]  credit_arst,
+  output logic [2:0]  credit_core_rst,
+  output logic        host_arst,
+  output logic        core_rst
+);
+
+  // CHANNELS
+  localparam int CHANNELS  = 12;   // domain_reset_req bit order
+  localparam int CH_ENG    = 0;
+  localparam int CH_TX     = 5;
+  localparam int CH_SRAM   = 6;
+  localparam int CH_CREDIT = 7;
+  localparam int CH_HOST   = 10;
+  localparam int CH_CORE   = 11;
+
+  localparam logic [CHANNELS-1:0] HAS_CORE_SIDE = 12'b1011_1101_1111;  // tx and host have none
+  localparam logic [CHANNELS-1:0] CORE_ONLY     = CHANNELS'(1) << CH_CORE;
+
+  localparam int COUNT_BITS = $clog2(RESET_CYCLES + RELEASE_GAP + 1);
+
+  // The transmit clock restart below needs 24 cycles inside every transmit reset.
+  if (RESET_CYCLES < 40) begin : g_reset_too_short
+    $error("RESET_CYCLES must be at least 40");
+  end
+
+  // PLL A
+  // VCO 800 MHz: CLKOP 200 MHz, CLKOS 133.33 MHz, CLKOS2 133.33 MHz at 210 degrees
+  logic pll_a_clkop;
+  logic pll_a_lock;
+  logic pll_a_spare_os3;
+  logic pll_a_spare_intlock;
+  logic pll_a_spare_refclk;
+  logic pll_a_spare_intfb;
+
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (2),
+    .FEEDBK_PATH   ("CLKOP"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (4),
+    .CLKOP_CPHASE  (3),
+    .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (6),
+    .CLKOS_CPHASE  (5),
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (6),
+    .CLKOS2_CPHASE (8),
+    .CLKOS2_FPHASE (4)
+  ) pll_a (
+    .CLKI         (osc_clk),
+    .CLKFB        (pll_a_clkop),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (pll_a_clkop),
+    .CLKOS        (sram_clk),
+    .CLKOS2       (sram_rd_clk),
+    .CLKOS3       (pll_a_spare_os3),
+    .LOCK         (pll_a_lock),
+    .INTLOCK      (pll_a_spare_intlock),
+    .REFCLK       (pll_a_spare_refclk),
+    .CLKINTFB     (pll_a_spare_intfb)
+  );
+
+  // PLL B
+  // PFD 10 MHz, VCO 720 MHz, CLKOP 90 MHz
+  logic pll_b_lock;
+  logic pll_b_spare_os;
+  logic pll_b_spare_os2;
+  logic pll_b_spare_os3;
+  logic pll_b_spare_intlock;
+  logic pll_b_spare_refclk;
+  logic pll_b_spare_intfb;
+
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .CLKI_DIV      (10),
+    .CLKFB_DIV     (9),
+    .FEEDBK_PATH   ("CLKOP"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (8),
+    .CLKOP_CPHASE  (7),
+    .CLKOP_FPHASE  (0)
+  ) pll_b (
+    .CLKI         (osc_clk),
+    .CLKFB        (core_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (core_clk),
+    .CLKOS        (pll_b_spare_os),
+    .CLKOS2       (pll_b_spare_os2),
+    .CLKOS3       (pll_b_spare_os3),
+    .LOCK         (pll_b_lock),
+    .INTLOCK      (pll_b_spare_intlock),
+    .REFCLK       (pll_b_spare_refclk),
+    .CLKINTFB     (pll_b_spare_intfb)
+  );
+
+  logic unused;
+  assign unused = &{1'b0, pll_a_spare_os3, pll_a_spare_intlock, pll_a_spare_refclk, pll_a_spare_intfb,
+                    pll_b_spare_os, pll_b_spare_os2, pll_b_spare_os3, pll_b_spare_intlock,
+                    pll_b_spare_refclk, pll_b_spare_intfb};
+
+  // TRANSMIT EDGE CLOCK AND DIVIDER
+  logic tx_eclk_stop;
+  logic tx_div_rst;
+
+  ECLKSYNCB tx_sync (
+    .ECLKI (pll_a_clkop),
+    .STOP  (tx_eclk_stop),
+    .ECLKO (tx_eclk)
+  );
+
+  CLKDIVF #(
+    .DIV ("2.0")
+  ) tx_divider (
+    .CLKI    (tx_eclk),
+    .RST     (tx_div_rst),
+    .ALIGNWD (1'b0),
+    .CDIVX   (tx_clk)
+  );
+
+  // BOARD RESET AND LOCK
+  logic [1:0] board_sync;
+  logic [1:0] lock_sync;
+  logic       hold;                  // every domain held in reset
+  logic       hold_arst;             // copy of hold that only resets core domain flops
+
+  always_ff @(posedge osc_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      board_sync <= '0;
+      lock_sync  <= '0;
+      hold       <= 1'b1;
+      hold_arst  <= 1'b1;
+    end else begin
+      board_sync <= {board_sync[0], 1'b1};
+      lock_sync  <= {lock_sync[0], pll_a_lock & pll_b_lock};
+      hold       <= !(board_sync[1] && lock_sync[1]);
+      hold_arst  <= !(board_sync[1] && lock_sync[1]);
+    end
+  end
+
+  // CORE SIDE HOLD
+  logic [1:0] core_hold_sync;
+  logic       core_hold;
+
+  always_ff @(posedge core_clk or posedge hold_arst) begin
+    if (hold_arst)
+      core_hold_sync <= '1;
+    else
+      core_hold_sync <= {core_hold_sync[0], 1'b0};
+  end
+
+  assign core_hold = core_hold_sync[1];
+
+  // REQUESTS, CORE SIDE
+  // A pulse waits in pending until the four-phase handshake is free, so pulses are never lost.
+  logic [CHANNELS-1:0] request;
+  logic [CHANNELS-1:0] pending;
+  logic [CHANNELS-1:0] launch;
+  logic [CHANNELS-1:0] req_core;
+  logic [CHANNELS-1:0] ack_meta;
+  logic [CHANNELS-1:0] ack_core;
+  logic [CHANNELS-1:0] req_meta;
+  logic [CHANNELS-1:0] req_osc;
+  logic [CHANNELS-1:0] req_seen;
+  logic [CHANNELS-1:0] start;
+
+  assign request = domain_reset_req | {{(CHANNELS - 5){1'b0}}, rejoin_req};
+  assign launch  = pending & ~req_core & ~ack_core;
+
+  always_ff @(posedge core_clk or posedge core_hold) begin
+    if (core_hold) begin
+      pending  <= '0;
+      req_core <= '0;
+      ack_meta <= '0;
+      ack_core <= '0;
+    end else begin
+      pending  <= (pending | request) & ~launch;
+      req_core <= (req_core | launch) & ~ack_core;
+      ack_meta <= req_osc;
+      ack_core <= ack_meta;
+    end
+  end
+
+  // REQUESTS, OSCILLATOR SIDE
+  always_ff @(posedge osc_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      req_meta <= '0;
+      req_osc  <= '0;
+      req_seen <= '0;
+    end else begin
+      req_meta <= req_core;
+      req_osc  <= req_meta;
+      req_seen <= req_osc;
+    end
+  end
+
+  assign start = req_osc & ~req_seen;
+
+  // CHANNEL SEQUENCERS
+  // Each reset asserts the core side, waits until it is seen asserted, asserts the far side for
+  // RESET_CYCLES, releases the far side, waits RELEASE_GAP and releases the core side. The core
+  // side of a crossing is therefore in reset whenever its far side is.
+  typedef enum logic [2:0] {
+    IDLE,
+    CORE_ON,
+    FAR_ON,
+    FAR_OFF,
+    CORE_OFF
+  } step_t;
+
+  logic [CHANNELS-1:0] core_level;
+  logic [CHANNELS-1:0] far_level;
+  logic [CHANNELS-1:0] echo_meta;
+  logic [CHANNELS-1:0] echo_osc;
+  logic [CHANNELS-1:0] core_ack;
+
+  assign core_ack = (echo_osc & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
+
+    step_t                 step;
+    logic [COUNT_BITS-1:0] count;
+    logic                  queued;
+    logic                  core_on;
+    logic                  far_on;
+
+    always_ff @(posedge osc_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        step    <= FIRST ? FAR_ON : IDLE;
+        count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        queued  <= 1'b0;
+        core_on <= FIRST;
+        far_on  <= FIRST;
+      end else if (hold) begin
+        step    <= FIRST ? FAR_ON : IDLE;
+        count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        queued  <= 1'b0;
+        core_on <= FIRST;
+        far_on  <= FIRST;
+      end else begin
+        if (start[c] && step != IDLE)
+          queued <= 1'b1;
+
+        case (step)
+          IDLE: begin
+            if (start[c] || queued) begin
+              step    <= CORE_ON;
+              queued  <= 1'b0;
+              core_on <= 1'b1;
+            end
+          end
+
+          CORE_ON: begin
+            if (core_ack[c]) begin
+              step   <= FAR_ON;
+              count  <= COUNT_BITS'(RESET_CYCLES - 1);
+              far_on <= 1'b1;
+            end
+          end
+
+          FAR_ON: begin
+            if (count == '0) begin
+              step   <= FAR_OFF;
+              count  <= COUNT_BITS'(RELEASE_GAP - 1);
+              far_on <= 1'b0;
+            end else begin
+              count <= count - 1'b1;
+            end
+          end
+
+          FAR_OFF: begin
+            if (count == '0) begin
+              step    <= CORE_OFF;
+              core_on <= 1'b0;
+            end else begin
+              count <= count - 1'b1;
+            end
+          end
+
+          CORE_OFF: begin
+            if (!core_ack[c])
+              step <= IDLE;
+          end
+
+          default: step <= IDLE;
+        endcase
+      end
+    end
+
+    assign core_level[c] = core_on;
+    assign far_level[c]  = far_on;
+  end
+
+  // FAR SIDE RESETS
+  logic tx_held;                     // copy of tx_arst for the clock restart below
+
+  always_ff @(posedge osc_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      eng_arst    <= '1;
+      tx_arst     <= 1'b1;
+      tx_held     <= 1'b1;
+      sram_arst   <= 1'b1;
+      credit_arst <= '1;
+      host_arst   <= 1'b1;
+    end else begin
+      eng_arst    <= {5{hold | far_level[CH_CORE]}} | far_level[CH_ENG +: 5];
+      tx_arst     <= hold | far_level[CH_CORE] | far_level[CH_TX];
+      tx_held     <= hold | far_level[CH_CORE] | far_level[CH_TX];
+      sram_arst   <= hold | far_level[CH_CORE] | far_level[CH_SRAM];
+      credit_arst <= {3{hold | far_level[CH_CORE]}} | far_level[CH_CREDIT +: 3];
+      host_arst   <= hold | far_level[CH_CORE] | far_level[CH_HOST];
+    end
+  end
+
+  // CORE SIDE RESETS
+  logic [CHANNELS-1:0] level_meta;
+  logic [CHANNELS-1:0] level_core;
+  logic [CHANNELS-1:0] level_echo;
+
+  always_ff @(posedge core_clk or posedge hold_arst) begin
+    if (hold_arst) begin
+      level_meta      <= CORE_ONLY;
+      level_core      <= CORE_ONLY;
+      eng_core_rst    <= '1;
+      sram_core_rst   <= 1'b1;
+      credit_core_rst <= '1;
+      core_rst        <= 1'b1;
+      level_echo      <= CORE_ONLY;
+    end else begin
+      level_meta      <= core_level & HAS_CORE_SIDE;
+      level_core      <= level_meta;
+      eng_core_rst    <= {5{level_core[CH_CORE]}} | level_core[CH_ENG +: 5];
+      sram_core_rst   <= level_core[CH_CORE] | level_core[CH_SRAM];
+      credit_core_rst <= {3{level_core[CH_CORE]}} | level_core[CH_CREDIT +: 3];
+      core_rst        <= level_core[CH_CORE];
+      level_echo      <= level_core;
+    end
+  end
+
+  // The echo leaves the core domain on the same edge as the outputs above.
+  always_ff @(posedge osc_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      echo_meta <= CORE_ONLY;
+      echo_osc  <= CORE_ONLY;
+    end else begin
+      echo_meta <= level_echo;
+      echo_osc  <= echo_meta;
+    end
+  end
+
+  // TRANSMIT CLOCK RESTART
+  // Inside every transmit reset the divider is held, the edge clock is stopped, the divider is
+  // released and the edge clock restarts, so tx_clk starts in a known phase of tx_eclk. The
+  // restart ends 24 cycles in, well before tx_arst falls.
+  logic [4:0] tx_restart;
+
+  always_ff @(posedge osc_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tx_restart   <= '0;
+      tx_div_rst   <= 1'b1;
+      tx_eclk_stop <= 1'b0;
+    end else begin
+      if (hold || !tx_held)
+        tx_restart <= '0;
+      else if (tx_restart != 5'd31)
+        tx_restart <= tx_restart + 1'b1;
+
+      tx_div_rst   <= hold || (tx_held && tx_restart < 5'd16);
+      tx_eclk_stop <= !hold && tx_held && tx_restart >= 5'd8 && tx_restart < 5'd24;
+    end
+  end
+
+endmodule
