@@ -1,0 +1,512 @@
+Host port
+=========
+
+The board controller reaches the router through a QSPI slave. The slave runs on SCK, which only toggles during a transaction, and passes each register access to the core with a toggle handshake. The core side holds the register bus, the global configuration, the flow and queue operation engines, 64 event counters of 48 bits, a trace ring of 256 entries and the alert pin. Every register is 32 bits wide and has a word address.
+
+We keep the SCK side small: a frame decoder, one request register set and a two-flop synchronizer for the acknowledge. Everything that needs the core clock runs on the core side, so a stopped SCK never leaves an access half done.
+
+QSPI transactions
+-----------------
+
+The port uses SPI mode 0 with all phases on four lines. CS low frames a transaction. Data is sampled on the rising edge of SCK and changed on the falling edge, by the master while it drives and by the router during the read data phase. Nibbles go most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Command
+     - Phases (SCK cycles)
+     - Total
+   * - write
+     - 0x02
+     - command 2, address 6, data 8 (master)
+     - 16
+   * - read
+     - 0x0B
+     - command 2, address 6, dummy 28, data 8 (router)
+     - 44
+   * - status read
+     - 0x05
+     - command 2, dummy 2, data 8 (router)
+     - 12
+
+The address is a 24-bit word address. Other command codes are ignored up to the end of the frame, and the router never drives io for them. Clocking beyond the last data nibble has no effect, and the router keeps driving zeros on a read until CS rises.
+
+Rising edges are counted from the fall of CS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edge
+     - Write
+     - Read
+     - Status read
+   * - 1, 2
+     - command
+     - command
+     - command
+   * - 3 to 8
+     - address
+     - address, request sent at edge 8
+     - 3 and 4 dummy, status sampled at edge 4
+   * - 9 to 16
+     - data, request sent at edge 16
+     - dummy
+     - 5 to 12 data out
+   * - 17 to 36
+     -
+     - dummy, result sampled at edge 36
+     -
+   * - 37 to 44
+     -
+     - data out
+     -
+
+The router drives io from the falling edge after the last dummy edge until CS rises, so the master has the whole dummy phase for turnaround. The first data nibble is valid at the next rising edge. Note that the path from the SCK pin through the falling-edge output register to the io pins must fit in half an SCK period less the master's setup time (10 ns at 50 MHz), which the top-level interface budget checks.
+
+Dummy cycles
+~~~~~~~~~~~~
+
+The slowest read is a flow result read that has to wait for a slice operation. The request toggles at edge 8 and the router samples the synchronized acknowledge at edge 36, two edges after it was taken in, so the core has 26 SCK periods. We count the core side as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - request synchronizer and its phase
+     - 3
+   * - idle, decode, execute
+     - 3
+   * - slice operation (S0 priority and the pipeline)
+     - 20
+   * - busy release, retire and acknowledge
+     - 2
+   * - total
+     - 28
+
+At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 18 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 7 core cycles after its request.
+
+Status word
+~~~~~~~~~~~
+
+A status read involves no core access and works while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - 0 done, 1 refused, 2 timeout, 3 busy
+   * - 2
+     - the last access was a write
+   * - 31:8
+     - address of the last access
+
+Done and refused are the core's verdict on the last access. Refused covers an unmapped address, a write to a read-only register, an invalid value, a HOST_OPEN that the register bus blocks, and an access that met a core or host reset. Timeout means that a read result was not back by edge 36, in which case the data read was zero, or that a write found the previous access still in the core at edge 16 and was dropped. Busy means that the last write has not been acknowledged yet, so the master should read the status again. After a host reset the status reads refused with address zero until the first access.
+
+Clock crossing
+--------------
+
+The SCK side loads the request registers (write flag, address, data) and toggles req_toggle on the edge that completes the access, but only when the acknowledge of the previous request has come back. The core synchronizes req_toggle with two flops, copies the request registers, which are stable by then, performs the access and toggles ack_toggle together with the read data and the verdict. The SCK side synchronizes ack_toggle with two flops on its own edges, so an acknowledge that arrives while SCK is stopped is seen at the second edge of the next transaction.
+
+A read that finds the previous access still busy at edge 8 waits and sends its request at the first dummy edge where the acknowledge is back. Its result must still arrive by edge 36.
+
+Resets
+~~~~~~
+
+host_arst clears the SCK side asynchronously. While it is asserted the port samples nothing and never drives io. The frame enable flop is set by the falling edge of CS, so a frame that was already running when host_arst was released is ignored up to its end, and a frame that starts after the release is decoded from its first edge. The master must keep CS high, or low with SCK still, at the release.
+
+The core side sees host_arst through a two-flop synchronizer with asynchronous assertion. While either host_arst or the core reset is asserted, the core side copies the request toggle into the acknowledge and answers refused, so no stale request runs when the reset ends. Because the SCK side sends its first request at edge 8, which is at least 120 ns after the release at 67 MHz, the three core cycles of the synchronizer always pass first.
+
+The core reset returns every register to its reset value, including the configuration, clears the counters and the trace count, and drops any flow or queue operation in flight.
+
+Register map
+------------
+
+An access to an unlisted address is refused. The counter registers start at 0x100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - R
+     - 0x43525452
+     - identification, "CRTR"
+   * - 0x001
+     - VERSION
+     - R
+     - 0x00400100
+     - [7:0] minor 0, [15:8] major 1, [31:16] number of counters
+   * - 0x002
+     - STATUS
+     - R
+     -
+     - see below
+   * - 0x003
+     - PARKED
+     - R
+     -
+     - [11:0] parked completions of slice 0, [27:16] of slice 1
+   * - 0x004
+     - MARKERS
+     - R
+     -
+     - [15:0] markers_emitted, [31:16] markers_departed
+   * - 0x005
+     - TIME
+     - R
+     - 0
+     - core cycles since the core reset, the trace timestamp
+   * - 0x006
+     - TICK
+     - R
+     - 0
+     - [5:0] now_tick
+   * - 0x008
+     - ALERT_ENABLE
+     - RW
+     - 0
+     - [16:0] enable per alert status bit
+   * - 0x009
+     - ALERT_STATUS
+     - R, W1C
+     - 0
+     - [16:0] sticky alert events
+   * - 0x00A
+     - DOMAIN_RESET
+     - RW
+     - 0
+     - [11:0] write 1 to pulse, read gives the bits still held
+   * - 0x00B
+     - SCRATCH
+     - RW
+     - 0
+     - no effect
+   * - 0x00C
+     - COUNTER_CLEAR
+     - W
+     -
+     - bit 0 set clears every counter, reads 0
+   * - 0x010
+     - TICK_CYCLES
+     - RW
+     - 4096
+     - [15:0] core cycles per gap timer tick, 0 refused
+   * - 0x011
+     - GAP_TIMEOUT
+     - RW
+     - 4
+     - [5:0] ticks, values outside 1 to 31 refused
+   * - 0x012
+     - WAITING_BOUND
+     - RW
+     - 640
+     - [12:0] waiting flows of both slices that raise the pause lines
+   * - 0x013
+     - PARKED_BOUND
+     - RW
+     - 1600
+     - [11:0] parked completions in one slice that raise the pause lines
+   * - 0x014
+     - OUTBOUND_LIMIT
+     - RW
+     - 48
+     - [7:0] outbound FIFO depth above which replays yield
+   * - 0x015
+     - ENGINE_ENABLE
+     - RW
+     - 0x1F
+     - [4:0] one bit per engine
+   * - 0x020
+     - FLOW_DATA
+     - RW
+     - 0
+     - [9:0] queue, [14:10] engines, [31:16] sequence
+   * - 0x021
+     - FLOW_CMD
+     - RW
+     - 0
+     - [13:0] flow tag, [17:16] kind, a write issues the operation
+   * - 0x022
+     - FLOW_STATUS
+     - R, held
+     - 0
+     - see below
+   * - 0x023
+     - FLOW_EXPECTED
+     - R, held
+     - 0
+     - [15:0] expected, [27:16] parked
+   * - 0x024
+     - FLOW_BITMAP
+     - R, held
+     - 0
+     - [31:0] bitmap
+   * - 0x025
+     - FLOW_ENTRY
+     - R, held
+     - 0
+     - [9:0] queue, [14:10] engines, [21:16] gap_start
+   * - 0x030
+     - QCFG_QUEUE
+     - RW
+     - 0
+     - [9:0] queue
+   * - 0x031
+     - QCFG_LIMITS
+     - RW
+     - 0
+     - [15:0] credit limit, [31:16] backlog limit
+   * - 0x032
+     - QCFG_PRIORITY
+     - RW
+     - 0
+     - [1:0] priority
+   * - 0x033
+     - QCFG_CMD
+     - RW
+     - 0
+     - write 1 to write the queue, 2 to read it, other values refused. Read gives [1:0] the last command and [4] abandoned
+   * - 0x034
+     - QCFG_RDATA_LO
+     - R, held
+     - 0
+     - qcfg_rdata [31:0] of the last read command
+   * - 0x035
+     - QCFG_RDATA_HI
+     - R, held
+     - 0
+     - qcfg_rdata [63:32]
+   * - 0x040
+     - TRACE_COUNT
+     - R
+     - 0
+     - entries written since the core reset, modulo 2^32
+   * - 0x041
+     - TRACE_INDEX
+     - RW
+     - 0
+     - [7:0] ring slot, a write captures that entry
+   * - 0x042
+     - TRACE_KIND
+     - R
+     - 0
+     - [1:0] kind of the captured entry
+   * - 0x043
+     - TRACE_TIME
+     - R
+     - 0
+     - timestamp of the captured entry
+   * - 0x044
+     - TRACE_HI
+     - R
+     - 0
+     - data [63:32] of the captured entry
+   * - 0x045
+     - TRACE_LO
+     - R
+     - 0
+     - data [31:0] of the captured entry
+   * - 0x100 + 2i
+     - COUNT_LO(i)
+     - R
+     - 0
+     - counter i [31:0], loads the high word snapshot
+   * - 0x101 + 2i
+     - COUNT_HI(i)
+     - R
+     - 0
+     - [15:0] high word snapshot of the last COUNT_LO read
+
+A held register is read only when its operation engine is idle. The read waits in the core, which the dummy cycles allow for, so a result can be read right after the command that produces it.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - link_up, one bit per engine link
+   * - 7:5
+     - credit_locked, one bit per credit channel
+   * - 8
+     - pause
+   * - 9
+     - retry_saturated
+   * - 28:16
+     - waiting_count
+   * - 30
+     - a flow operation is in flight
+   * - 31
+     - a queue operation is in flight
+
+Flow operations
+---------------
+
+A write to FLOW_CMD issues one host operation. The operation takes its kind and flow tag from the written value and its queue, engines and sequence from FLOW_DATA. Tag bit 0 picks the slice, and the slice gets tag bits [13:1] as its flow index. host_op is driven to both slices and host_valid only to the chosen one, and it stays valid until host_ready. The response is taken in the cycle of host_rsp_valid from the same slice.
+
+.. list-table:: FLOW_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - the slice answered the last command
+   * - 1
+     - the register bus refused the last command (HOST_OPEN with close markers in flight)
+   * - 2
+     - the last command was abandoned after 2,048 core cycles
+   * - 5:4
+     - host_rsp.status
+   * - 7:6
+     - host_rsp.state
+
+The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level must count a close marker in markers_emitted no later than the cycle in which the slice answers its HOST_CLOSE. The check is made at least a whole QSPI transaction after that answer, so a lag of a few cycles in markers_departed only delays a reopen.
+
+An operation that the slice has not taken or answered within 2,048 core cycles is abandoned. host_valid falls, FLOW_STATUS bit 2 and alert bit 16 are set, and a response that arrives later is ignored. This only happens when the slice is held in reset or stalled for that long, because S0 takes a host operation ahead of everything else.
+
+Queue configuration
+-------------------
+
+A write of 1 or 2 to QCFG_CMD copies QCFG_QUEUE, QCFG_LIMITS and QCFG_PRIORITY into the qcfg outputs and raises qcfg_valid[q mod 3], with qcfg_write set for 1. The outputs stay stable until qcfg_ready from that scheduler. For a read, qcfg_rdata of that scheduler is taken in the cycle of qcfg_ready and appears in QCFG_RDATA_LO and QCFG_RDATA_HI. The same 2,048-cycle watchdog applies, and sets QCFG_CMD bit 4 and alert bit 16.
+
+Ordering with traffic
+---------------------
+
+Host operations never race traffic on the same flow or queue, because they enter the same pipelines as the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - host operation and arrivals of the same flow
+     - The operation enters the slice through S0, where it has priority over releases and arrivals. It sees every arrival that entered S0 before it, and every later arrival sees its effect. An arrival waiting in S0 in the same cycle goes after it.
+   * - HOST_CLOSE and parked completions of the flow
+     - The slice refuses the close while parked is nonzero (host_rsp.status refused), and FLOW_STATUS reports it.
+   * - HOST_OPEN and close markers in flight
+     - Refused by the register bus until every marker has left the pins, so a flow reopens on a new queue only behind its old events.
+   * - HOST_READ or HOST_TOUCH and traffic
+     - The entry returned is the state after every operation ahead of it in S0.
+   * - queue configuration write and events of that queue
+     - The scheduler orders the write with its events. Events it decided before the write use the old settings and events after it use the new ones.
+   * - queue configuration read and events
+     - The readback is the scheduler's state at the point where it takes the read.
+   * - two host accesses
+     - The register bus handles one access at a time in arrival order. FLOW_CMD writes, held reads and QCFG_CMD writes wait for the engine they use.
+
+Counters
+--------
+
+Each counter has a prescaler of 8 bits in flops and a 48-bit total in block RAM. A count_inc strobe adds one to its prescaler in the cycle it is high. A sweep visits one counter a cycle, reads its total, adds the prescaler and writes the sum back, and the prescaler restarts from the strobe of that cycle. The RAM output is registered in the fabric, so a total is read two cycles before it is written back and the two writes in between are forwarded. A counter is visited at least once every 64 cycles plus one cycle per host read, well below the 256 increments that a prescaler holds, so no increment is lost.
+
+A COUNT_LO read takes the next sweep slot for its counter, so it returns the exact count at that cycle, all 48 bits, and keeps bits [47:32] as the snapshot. COUNT_HI returns the snapshot of the last COUNT_LO read of any counter, so the host reads the low word first. COUNTER_CLEAR marks every total as stale and clears every prescaler in one cycle. A stale total is read as zero at its next visit. Increments from the cycle after the clear are counted.
+
+The top level assigns the count_inc bits. The map below is proposed and is fixed by the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Source
+   * - 0 to 8
+     - slice 0: in order, parked, released, late, duplicate, park full, closed drop, gap timeout, engine down
+   * - 9 to 17
+     - slice 1, in the same order
+   * - 18 to 29
+     - schedulers 0 to 2: direct, retry, replay, credit message
+   * - 30 to 63
+     - assigned by the top level
+
+Trace ring
+----------
+
+The ring keeps the last 256 entries of two kinds: the error events of both slices (trace_event and trace_valid) and changes of link_up or credit_locked. An entry is 98 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+     - Data
+   * - 1
+     - error event of slice 0
+     - the event, 64 bits
+   * - 2
+     - error event of slice 1
+     - the event, 64 bits
+   * - 3
+     - link change
+     - [4:0] link_up and [7:5] credit_locked after the change, [12:8] and [15:13] before it
+
+The timestamp is TIME in the cycle the event or change was seen. Entry e (counted from zero after the core reset) is kept in slot e mod 256, so the newest entry is in slot (TRACE_COUNT - 1) mod 256 and the ring has wrapped once TRACE_COUNT exceeds 256. A write to TRACE_INDEX captures the whole entry of that slot, and TRACE_KIND, TRACE_TIME, TRACE_HI and TRACE_LO then read the captured copy, so the four words always belong to one entry. An entry that is written in the cycle of the capture can read as its previous content.
+
+The ring is two block RAM banks, and entry e goes to bank e mod 2, so both slices can log in the same cycle. Within a cycle slice 0 comes before slice 1. A link change waits for a cycle with at most one slice event. A further change while it waits updates the new state and keeps the first timestamp.
+
+Alert
+-----
+
+The alert pin is high while ALERT_STATUS and ALERT_ENABLE have a common bit. It is registered in the core clock. Status bits are set by events and cleared by writing 1. A set and a clear in the same cycle leave the bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Event
+   * - 4:0
+     - engine link k went down
+   * - 9:5
+     - engine link k came up
+   * - 12:10
+     - credit channel k lost lock
+   * - 13
+     - pause rose
+   * - 14
+     - retry_saturated rose
+   * - 15
+     - an error event was traced
+   * - 16
+     - a flow or queue operation was abandoned
+
+Domain resets
+-------------
+
+A write to DOMAIN_RESET sets the written bits of domain_reset_req for 16 core cycles from the cycle after the access. A second write while bits are held adds its bits and restarts the count. The reset controller stretches and synchronizes each request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Domain
+   * - 0 to 4
+     - engine links 0 to 4
+   * - 5
+     - transmit
+   * - 6
+     - SRAM
+   * - 7 to 9
+     - credit channels 0 to 2
+   * - 10
+     - host
+   * - 11
+     - core
+
+The access that sets the host or core bit is acknowledged before the reset reaches the port, and a later status read reports refused until the reset is over. The core bit also resets this unit's core side and cuts its own request short, so the reset controller must latch a request in its first cycle.
+
+Gap timer
+---------
+
+now_tick counts modulo 64 and steps once every TICK_CYCLES core cycles. A smaller TICK_CYCLES takes effect at once, and the current tick ends at the new length.
+
+Implementation figures
+----------------------
+
+Out of context with synth_ecp5 -nowidelut and nextpnr-ecp5 at 120 MHz core and 67 MHz SCK, the unit takes about 3,800 logic cells (2,721 LUT4 and 367 CCU2C), 2,558 flip-flops and 8 DP16KD. The counters use 2 DP16KD and the trace ring 6. A flip-flop design of the counters would need about 3,000 more flip-flops and 3,000 more LUTs for the adders.

@@ -1,0 +1,657 @@
+// Board controller port: QSPI slave, register bus, counters, event trace and alert.
+module host_regs
+  import router_pkg::*;
+#(
+  parameter int COUNTERS   = 64,
+  parameter int DUMMY      = 28,      // read dummy cycles
+  parameter int RESET_HOLD = 16,      // core cycles a domain reset request is held
+  parameter int WATCHDOG   = 2048     // core cycles before a flow or queue operation is abandoned
+) (
+  // QSPI PINS
+  input  logic              qspi_sck,
+  input  logic              qspi_cs_n,
+  inout  wire  [3:0]        qspi_io,
+  input  logic              host_arst,     // host domain reset
+
+  input  logic              clk,
+  input  logic              rst,
+
+  // GLOBAL CONFIGURATION AND CONTROL
+  output router_cfg_t       cfg,
+  output logic [11:0]       domain_reset_req, // eng 0-4, tx, sram, credit 0-2, host, core
+  output logic [5:0]        now_tick,
+
+  // SLICE HOST OPERATIONS
+  output host_op_t  [1:0]   host_op,
+  output logic      [1:0]   host_valid,
+  input  logic      [1:0]   host_ready,
+  input  host_rsp_t [1:0]   host_rsp,
+  input  logic      [1:0]   host_rsp_valid,
+
+  // QUEUE CONFIGURATION
+  output logic      [2:0]   qcfg_valid,
+  output logic              qcfg_write,
+  output logic [9:0]        qcfg_queue,
+  output logic [15:0]       qcfg_credit_limit,
+  output logic [1:0]        qcfg_priority,
+  output logic [15:0]       qcfg_backlog_limit,
+  input  logic      [2:0]   qcfg_ready,
+  input  logic [2:0][63:0]  qcfg_rdata,
+
+  // STATUS
+  input  logic [4:0]        link_up,
+  input  logic [2:0]        credit_locked,
+  input  logic [12:0]       waiting_count,
+  input  logic [1:0][11:0]  parked_count,
+  input  logic              pause,
+  input  logic              retry_saturated,
+  input  logic [15:0]       markers_emitted,
+  input  logic [15:0]       markers_departed,
+
+  // COUNTERS AND TRACE
+  input  logic [COUNTERS-1:0] count_inc,
+  input  event_t [1:0]      trace_event,   // error events of each slice
+  input  logic   [1:0]      trace_valid,
+
+  output logic              alert
+);
+
+  localparam int INDEX_BITS = $clog2(COUNTERS);
+  localparam int WATCH_BITS = $clog2(WATCHDOG);
+
+  // REGISTER MAP
+  localparam logic [23:0] REG_ID             = 24'h000;
+  localparam logic [23:0] REG_VERSION        = 24'h001;
+  localparam logic [23:0] REG_STATUS         = 24'h002;
+  localparam logic [23:0] REG_PARKED         = 24'h003;
+  localparam logic [23:0] REG_MARKERS        = 24'h004;
+  localparam logic [23:0] REG_TIME           = 24'h005;
+  localparam logic [23:0] REG_TICK           = 24'h006;
+  localparam logic [23:0] REG_ALERT_ENABLE   = 24'h008;
+  localparam logic [23:0] REG_ALERT_STATUS   = 24'h009;
+  localparam logic [23:0] REG_DOMAIN_RESET   = 24'h00A;
+  localparam logic [23:0] REG_SCRATCH        = 24'h00B;
+  localparam logic [23:0] REG_COUNTER_CLEAR  = 24'h00C;
+  localparam logic [23:0] REG_TICK_CYCLES    = 24'h010;
+  localparam logic [23:0] REG_GAP_TIMEOUT    = 24'h011;
+  localparam logic [23:0] REG_WAITING_BOUND  = 24'h012;
+  localparam logic [23:0] REG_PARKED_BOUND   = 24'h013;
+  localparam logic [23:0] REG_OUTBOUND_LIMIT = 24'h014;
+  localparam logic [23:0] REG_ENGINE_ENABLE  = 24'h015;
+  localparam logic [23:0] REG_FLOW_DATA      = 24'h020;
+  localparam logic [23:0] REG_FLOW_CMD       = 24'h021;
+  localparam logic [23:0] REG_FLOW_STATUS    = 24'h022;
+  localparam logic [23:0] REG_FLOW_EXPECTED  = 24'h023;
+  localparam logic [23:0] REG_FLOW_BITMAP    = 24'h024;
+  localparam logic [23:0] REG_FLOW_ENTRY     = 24'h025;
+  localparam logic [23:0] REG_QCFG_QUEUE     = 24'h030;
+  localparam logic [23:0] REG_QCFG_LIMITS    = 24'h031;
+  localparam logic [23:0] REG_QCFG_PRIORITY  = 24'h032;
+  localparam logic [23:0] REG_QCFG_CMD       = 24'h033;
+  localparam logic [23:0] REG_QCFG_RDATA_LO  = 24'h034;
+  localparam logic [23:0] REG_QCFG_RDATA_HI  = 24'h035;
+  localparam logic [23:0] REG_TRACE_COUNT    = 24'h040;
+  localparam logic [23:0] REG_TRACE_INDEX    = 24'h041;
+  localparam logic [23:0] REG_TRACE_KIND     = 24'h042;
+  localparam logic [23:0] REG_TRACE_TIME     = 24'h043;
+  localparam logic [23:0] REG_TRACE_HI       = 24'h044;
+  localparam logic [23:0] REG_TRACE_LO       = 24'h045;
+  localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
+
+  localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
+  localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd1, 8'd0};
+
+  localparam router_cfg_t CFG_DEFAULT = '{
+    tick_cycles:    16'd4096,
+    gap_timeout:    6'd4,
+    waiting_bound:  13'd640,
+    parked_bound:   12'd1600,
+    outbound_limit: 8'd48,
+    engine_enable:  5'h1F
+  };
+
+  localparam logic [1:0] QCFG_CMD_WRITE = 2'd1;
+  localparam logic [1:0] QCFG_CMD_READ  = 2'd2;
+
+  // queue q goes to scheduler q mod 3
+  function automatic logic [1:0] group_of(input logic [9:0] queue);
+    logic [1:0] residue;
+    residue = 2'd0;
+    for (int i = 9; i >= 0; i--)
+      unique case ({residue, queue[i]})
+        3'b000:  residue = 2'd0;
+        3'b001:  residue = 2'd1;
+        3'b010:  residue = 2'd2;
+        3'b011:  residue = 2'd0;
+        3'b100:  residue = 2'd1;
+        default: residue = 2'd2;
+      endcase
+    return residue;
+  endfunction
+
+  // QSPI SLAVE
+  logic [3:0]  io_out;
+  logic        io_oe;
+  logic        req_toggle, req_write;
+  logic [23:0] req_addr;
+  logic [31:0] req_wdata;
+  logic        ack_toggle, ack_refused;
+  logic [31:0] ack_rdata;
+
+  assign qspi_io = io_oe ? io_out : 4'bz;
+
+  host_qspi #(.DUMMY(DUMMY)) qspi (
+    .qspi_sck, .qspi_cs_n, .io_in(qspi_io), .io_out, .io_oe, .host_arst,
+    .req_toggle, .req_write, .req_addr, .req_wdata,
+    .ack_toggle, .ack_rdata, .ack_refused
+  );
+
+  // HANDSHAKE, CORE SIDE
+  // While either side is in reset the core follows the request toggle and
+  // answers refused, so no stale request runs when the reset ends.
+  logic [1:0] host_reset_sync;
+  logic       host_reset_core;
+
+  always_ff @(posedge clk or posedge host_arst)
+    if (host_arst) host_reset_sync <= 2'b11;
+    else           host_reset_sync <= {host_reset_sync[0], 1'b0};
+
+  assign host_reset_core = host_reset_sync[1];
+
+  logic req_meta, req_level;
+  always_ff @(posedge clk) begin
+    req_meta  <= req_toggle;
+    req_level <= req_meta;
+  end
+
+  // BUS STATE
+  typedef enum logic [1:0] {BUS_IDLE, BUS_DECODE, BUS_EXEC, BUS_RETIRE} bus_state_t;
+  bus_state_t  bus_state;
+  logic        bus_write;
+  logic [23:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [2:0]  exec_wait;
+  logic        page_hit;         // address below 0x80
+  logic        counter_hit;
+  logic [6:0]  reg_select;
+
+  logic        exec_finish, exec_refuse;
+  logic [31:0] exec_value;
+  logic        retire_refuse;
+  logic [31:0] retire_value;
+  logic        commit, commit_write;
+
+  // Side effects take place in the retire cycle, from registered decisions.
+  assign commit       = bus_state == BUS_RETIRE && !rst && !host_reset_core;
+  assign commit_write = commit && bus_write && !retire_refuse;
+
+  always_ff @(posedge clk)
+    if (rst || host_reset_core) begin
+      bus_state     <= BUS_IDLE;
+      ack_toggle    <= req_level;
+      ack_refused   <= 1'b1;
+      ack_rdata     <= '0;
+      bus_write     <= 1'b0;
+      bus_addr      <= '0;
+      bus_wdata     <= '0;
+      exec_wait     <= '0;
+      retire_refuse <= 1'b0;
+      retire_value  <= '0;
+    end else if (bus_state == BUS_IDLE) begin
+      exec_wait <= '0;
+      if (req_level != ack_toggle) begin
+        bus_state <= BUS_DECODE;
+        bus_write <= req_write;
+        bus_addr  <= req_addr;
+        bus_wdata <= req_wdata;
+      end
+    end else if (bus_state == BUS_DECODE) begin
+      bus_state <= BUS_EXEC;
+    end else if (bus_state == BUS_EXEC) begin
+      if (exec_wait != 3'h7) exec_wait <= exec_wait + 3'd1;
+      if (exec_finish) begin
+        bus_state     <= BUS_RETIRE;
+        retire_refuse <= exec_refuse;
+        retire_value  <= bus_write ? 32'h0 : exec_value;
+      end
+    end else begin
+      bus_state   <= BUS_IDLE;
+      ack_toggle  <= ~ack_toggle;
+      ack_refused <= retire_refuse;
+      ack_rdata   <= retire_value;
+    end
+
+  // HOST-VISIBLE STATE
+  logic [31:0]  scratch;
+  logic [16:0]  alert_enable, alert_status;
+  logic [11:0]  reset_bits;
+  logic [4:0]   reset_hold;
+  logic [31:0]  flow_data;
+  logic [31:0]  flow_cmd;
+  logic [9:0]   qcfg_queue_reg;
+  logic [31:0]  qcfg_limits_reg;
+  logic [1:0]   qcfg_priority_reg;
+  logic [1:0]   qcfg_cmd_last;
+  logic [7:0]   trace_index;
+  logic [97:0]  trace_snapshot;
+  logic [15:0]  counter_snapshot;
+  logic [31:0]  now_cycles;
+
+  logic         flow_busy, flow_responded, flow_bus_refused, flow_timeout;
+  host_rsp_t    flow_rsp;
+  logic         qcfg_busy, qcfg_timeout;
+  logic [63:0]  qcfg_result;
+
+  logic         counter_read_req, counter_read_done, counter_clear;
+  logic [47:0]  counter_value;
+  logic [97:0]  trace_entry;
+  logic [31:0]  trace_count;
+
+  // ADDRESS DECODE, one cycle ahead of the access
+  always_ff @(posedge clk) begin
+    page_hit    <= bus_addr[23:7] == 17'h0;
+    counter_hit <= bus_addr[23:8] == REG_COUNT_PAGE && {1'b0, bus_addr[7:1]} < 8'(COUNTERS);
+    reg_select  <= bus_addr[6:0];
+  end
+
+  function automatic logic selected(input logic [6:0] register);
+    return page_hit && reg_select == register;
+  endfunction
+
+  logic markers_differ, open_blocked;
+  always_ff @(posedge clk) markers_differ <= markers_emitted != markers_departed;
+  assign open_blocked = host_kind_t'(bus_wdata[17:16]) == HOST_OPEN && markers_differ;
+
+  // DECODE
+  always_comb begin
+    exec_finish      = 1'b1;
+    exec_refuse      = 1'b0;
+    exec_value       = '0;
+    counter_read_req = 1'b0;
+
+    if (counter_hit) begin
+      exec_refuse = bus_write;
+      if (!bus_write && !bus_addr[0]) begin
+        counter_read_req = bus_state == BUS_EXEC && exec_wait == 3'd0;
+        exec_finish      = counter_read_done && exec_wait != 3'd0;
+        exec_value       = counter_value[31:0];
+      end else begin
+        exec_value = {16'h0, counter_snapshot};
+      end
+    end else if (!page_hit) begin
+      exec_refuse = 1'b1;
+    end else begin
+      unique case (reg_select)
+        REG_ID[6:0]: begin
+          exec_value  = ID_VALUE;
+          exec_refuse = bus_write;
+        end
+        REG_VERSION[6:0]: begin
+          exec_value  = VERSION_VALUE;
+          exec_refuse = bus_write;
+        end
+        REG_STATUS[6:0]: begin
+          exec_value  = {qcfg_busy, flow_busy, 1'b0, waiting_count, 6'h0,
+                         retry_saturated, pause, credit_locked, link_up};
+          exec_refuse = bus_write;
+        end
+        REG_PARKED[6:0]: begin
+          exec_value  = {4'h0, parked_count[1], 4'h0, parked_count[0]};
+          exec_refuse = bus_write;
+        end
+        REG_MARKERS[6:0]: begin
+          exec_value  = {markers_departed, markers_emitted};
+          exec_refuse = bus_write;
+        end
+        REG_TIME[6:0]: begin
+          exec_value  = now_cycles;
+          exec_refuse = bus_write;
+        end
+        REG_TICK[6:0]: begin
+          exec_value  = {26'h0, now_tick};
+          exec_refuse = bus_write;
+        end
+        REG_ALERT_ENABLE[6:0]:   exec_value = {15'h0, alert_enable};
+        REG_ALERT_STATUS[6:0]:   exec_value = {15'h0, alert_status};
+        REG_DOMAIN_RESET[6:0]:   exec_value = {20'h0, reset_bits};
+        REG_SCRATCH[6:0]:        exec_value = scratch;
+        REG_COUNTER_CLEAR[6:0]:  exec_value = '0;
+        REG_TICK_CYCLES[6:0]: begin
+          exec_value  = {16'h0, cfg.tick_cycles};
+          exec_refuse = bus_write && bus_wdata[15:0] == 16'h0;
+        end
+        REG_GAP_TIMEOUT[6:0]: begin
+          exec_value  = {26'h0, cfg.gap_timeout};
+          exec_refuse = bus_write && (bus_wdata[5:0] == 6'h0 || bus_wdata[5]);
+        end
+        REG_WAITING_BOUND[6:0]:  exec_value = {19'h0, cfg.waiting_bound};
+        REG_PARKED_BOUND[6:0]:   exec_value = {20'h0, cfg.parked_bound};
+        REG_OUTBOUND_LIMIT[6:0]: exec_value = {24'h0, cfg.outbound_limit};
+        REG_ENGINE_ENABLE[6:0]:  exec_value = {27'h0, cfg.engine_enable};
+
+        // A flow command waits for the previous one, and so do reads of its result.
+        REG_FLOW_DATA[6:0]:      exec_value = flow_data;
+        REG_FLOW_CMD[6:0]: begin
+          exec_value  = flow_cmd;
+          exec_finish = !bus_write || !flow_busy;
+          exec_refuse = bus_write && open_blocked;
+        end
+        REG_FLOW_STATUS[6:0]: begin
+          exec_value  = {24'h0, flow_rsp.state, flow_rsp.status, 1'b0,
+                         flow_timeout, flow_bus_refused, flow_responded};
+          exec_finish = !flow_busy;
+          exec_refuse = bus_write;
+        end
+        REG_FLOW_EXPECTED[6:0]: begin
+          exec_value  = {4'h0, flow_rsp.parked, flow_rsp.expected};
+          exec_finish = !flow_busy;
+          exec_refuse = bus_write;
+        end
+        REG_FLOW_BITMAP[6:0]: begin
+          exec_value  = flow_rsp.bitmap;
+          exec_finish = !flow_busy;
+          exec_refuse = bus_write;
+        end
+        REG_FLOW_ENTRY[6:0]: begin
+          exec_value  = {10'h0, flow_rsp.gap_start, 1'b0, flow_rsp.engines, flow_rsp.queue};
+          exec_finish = !flow_busy;
+          exec_refuse = bus_write;
+        end
+
+        REG_QCFG_QUEUE[6:0]:     exec_value = {22'h0, qcfg_queue_reg};
+        REG_QCFG_LIMITS[6:0]:    exec_value = qcfg_limits_reg;
+        REG_QCFG_PRIORITY[6:0]:  exec_value = {30'h0, qcfg_priority_reg};
+        REG_QCFG_CMD[6:0]: begin
+          exec_value  = {27'h0, qcfg_timeout, 2'h0, qcfg_cmd_last};
+          exec_finish = !bus_write || !qcfg_busy;
+          exec_refuse = bus_write && bus_wdata[1:0] != QCFG_CMD_WRITE && bus_wdata[1:0] != QCFG_CMD_READ;
+        end
+        REG_QCFG_RDATA_LO[6:0]: begin
+          exec_value  = qcfg_result[31:0];
+          exec_finish = !qcfg_busy;
+          exec_refuse = bus_write;
+        end
+        REG_QCFG_RDATA_HI[6:0]: begin
+          exec_value  = qcfg_result[63:32];
+          exec_finish = !qcfg_busy;
+          exec_refuse = bus_write;
+        end
+
+        REG_TRACE_COUNT[6:0]: begin
+          exec_value  = trace_count;
+          exec_refuse = bus_write;
+        end
+        REG_TRACE_INDEX[6:0]: begin
+          exec_value  = {24'h0, trace_index};
+          exec_finish = !bus_write || exec_wait == 3'd1;
+        end
+        REG_TRACE_KIND[6:0]: begin
+          exec_value  = {30'h0, trace_snapshot[97:96]};
+          exec_refuse = bus_write;
+        end
+        REG_TRACE_TIME[6:0]: begin
+          exec_value  = trace_snapshot[95:64];
+          exec_refuse = bus_write;
+        end
+        REG_TRACE_HI[6:0]: begin
+          exec_value  = trace_snapshot[63:32];
+          exec_refuse = bus_write;
+        end
+        REG_TRACE_LO[6:0]: begin
+          exec_value  = trace_snapshot[31:0];
+          exec_refuse = bus_write;
+        end
+
+        default: exec_refuse = 1'b1;
+      endcase
+    end
+  end
+
+  // REGISTER WRITES
+  always_ff @(posedge clk)
+    if (rst) begin
+      cfg               <= CFG_DEFAULT;
+      scratch           <= '0;
+      alert_enable      <= '0;
+      flow_data         <= '0;
+      flow_cmd          <= '0;
+      qcfg_queue_reg    <= '0;
+      qcfg_limits_reg   <= '0;
+      qcfg_priority_reg <= '0;
+      qcfg_cmd_last     <= '0;
+      trace_index       <= '0;
+      trace_snapshot    <= '0;
+      counter_snapshot  <= '0;
+    end else begin
+      if (commit_write)
+        unique case ({page_hit, reg_select})
+          {1'b1, REG_ALERT_ENABLE[6:0]}: alert_enable           <= bus_wdata[16:0];
+          {1'b1, REG_SCRATCH[6:0]}: scratch                <= bus_wdata;
+          {1'b1, REG_TICK_CYCLES[6:0]}: cfg.tick_cycles        <= bus_wdata[15:0];
+          {1'b1, REG_GAP_TIMEOUT[6:0]}: cfg.gap_timeout        <= bus_wdata[5:0];
+          {1'b1, REG_WAITING_BOUND[6:0]}: cfg.waiting_bound      <= bus_wdata[12:0];
+          {1'b1, REG_PARKED_BOUND[6:0]}: cfg.parked_bound       <= bus_wdata[11:0];
+          {1'b1, REG_OUTBOUND_LIMIT[6:0]}: cfg.outbound_limit     <= bus_wdata[7:0];
+          {1'b1, REG_ENGINE_ENABLE[6:0]}: cfg.engine_enable      <= bus_wdata[4:0];
+          {1'b1, REG_FLOW_DATA[6:0]}: flow_data              <= bus_wdata;
+          {1'b1, REG_QCFG_QUEUE[6:0]}: qcfg_queue_reg         <= bus_wdata[9:0];
+          {1'b1, REG_QCFG_LIMITS[6:0]}: qcfg_limits_reg        <= bus_wdata;
+          {1'b1, REG_QCFG_PRIORITY[6:0]}: qcfg_priority_reg      <= bus_wdata[1:0];
+          {1'b1, REG_QCFG_CMD[6:0]}: qcfg_cmd_last          <= bus_wdata[1:0];
+          {1'b1, REG_TRACE_INDEX[6:0]}: begin
+            trace_index    <= bus_wdata[7:0];
+            trace_snapshot <= trace_entry;
+          end
+          default: ;
+        endcase
+
+      if (commit && bus_write && selected(REG_FLOW_CMD[6:0]))
+        flow_cmd <= {14'h0, bus_wdata[17:16], 2'h0, bus_wdata[13:0]};
+
+      if (commit && !bus_write && counter_hit && !bus_addr[0])
+        counter_snapshot <= counter_value[47:32];
+    end
+
+  // ALERT
+  logic [4:0]  link_up_prev;
+  logic [2:0]  credit_prev;
+  logic        pause_prev, saturated_prev;
+  logic        flow_abandon, qcfg_abandon;
+  logic [16:0] alert_events;
+
+  always_ff @(posedge clk) begin
+    link_up_prev   <= link_up;
+    credit_prev    <= credit_locked;
+    pause_prev     <= pause;
+    saturated_prev <= retry_saturated;
+  end
+
+  assign alert_events = {flow_abandon || qcfg_abandon,
+                         |trace_valid,
+                         retry_saturated & ~saturated_prev,
+                         pause & ~pause_prev,
+                         credit_prev & ~credit_locked,
+                         link_up & ~link_up_prev,
+                         link_up_prev & ~link_up};
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      alert_status <= '0;
+      alert        <= 1'b0;
+    end else begin
+      alert_status <= (alert_status & ~(commit_write && selected(REG_ALERT_STATUS[6:0]) ? bus_wdata[16:0] : 17'h0))
+                      | alert_events;
+      alert        <= |(alert_status & alert_enable);
+    end
+
+  // DOMAIN RESET REQUESTS
+  always_ff @(posedge clk)
+    if (rst) begin
+      reset_bits <= '0;
+      reset_hold <= '0;
+    end else if (commit_write && selected(REG_DOMAIN_RESET[6:0]) && bus_wdata[11:0] != 12'h0) begin
+      reset_bits <= reset_bits | bus_wdata[11:0];
+      reset_hold <= 5'(RESET_HOLD - 1);
+    end else if (reset_hold != 5'd0) begin
+      reset_hold <= reset_hold - 5'd1;
+    end else begin
+      reset_bits <= '0;
+    end
+
+  assign domain_reset_req = reset_bits;
+
+  // GAP TIMER AND TIMESTAMP
+  logic [15:0] tick_count;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      tick_count <= '0;
+      now_tick   <= '0;
+      now_cycles <= '0;
+    end else begin
+      now_cycles <= now_cycles + 32'd1;
+      if (tick_count >= cfg.tick_cycles - 16'd1) begin
+        tick_count <= '0;
+        now_tick   <= now_tick + 6'd1;
+      end else begin
+        tick_count <= tick_count + 16'd1;
+      end
+    end
+
+  // FLOW OPERATIONS
+  // Tag bit 0 picks the slice. An operation is abandoned after WATCHDOG cycles,
+  // and a response that comes later is ignored.
+  logic                  flow_start, flow_refuse;
+  host_op_t              flow_op;
+  logic [1:0]            flow_valid;
+  logic                  flow_slice;
+  logic [WATCH_BITS-1:0] flow_watch;
+
+  assign flow_start  = commit_write && selected(REG_FLOW_CMD[6:0]);
+  assign flow_refuse = commit && bus_write && selected(REG_FLOW_CMD[6:0]) && retire_refuse;
+  assign flow_abandon = flow_busy && flow_watch == WATCH_BITS'(WATCHDOG - 1)
+                        && !(flow_valid != 2'b00 && host_ready[flow_slice])
+                        && !(flow_valid == 2'b00 && host_rsp_valid[flow_slice]);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      flow_op          <= '0;
+      flow_valid       <= '0;
+      flow_slice       <= 1'b0;
+      flow_watch       <= '0;
+      flow_busy        <= 1'b0;
+      flow_responded   <= 1'b0;
+      flow_bus_refused <= 1'b0;
+      flow_timeout     <= 1'b0;
+      flow_rsp         <= '0;
+    end else if (flow_start) begin
+      flow_op          <= '{kind:    host_kind_t'(bus_wdata[17:16]),
+                            flow:    bus_wdata[13:1],
+                            queue:   flow_data[9:0],
+                            engines: flow_data[14:10],
+                            seq:     flow_data[31:16]};
+      flow_slice       <= bus_wdata[0];
+      flow_valid       <= bus_wdata[0] ? 2'b10 : 2'b01;
+      flow_watch       <= '0;
+      flow_busy        <= 1'b1;
+      flow_rsp         <= '0;
+      flow_responded   <= 1'b0;
+      flow_bus_refused <= 1'b0;
+      flow_timeout     <= 1'b0;
+    end else if (flow_refuse) begin
+      flow_rsp         <= '0;
+      flow_responded   <= 1'b0;
+      flow_bus_refused <= 1'b1;
+      flow_timeout     <= 1'b0;
+    end else if (flow_busy) begin
+      flow_watch <= flow_watch + 1'b1;
+      if (flow_valid != 2'b00) begin
+        if (host_ready[flow_slice]) flow_valid <= 2'b00;
+      end else if (host_rsp_valid[flow_slice]) begin
+        flow_rsp       <= host_rsp[flow_slice];
+        flow_responded <= 1'b1;
+        flow_busy      <= 1'b0;
+      end
+      if (flow_abandon) begin
+        flow_valid   <= 2'b00;
+        flow_busy    <= 1'b0;
+        flow_timeout <= 1'b1;
+      end
+    end
+
+  assign host_op    = {flow_op, flow_op};
+  assign host_valid = flow_valid;
+
+  // QUEUE CONFIGURATION
+  logic                  qcfg_start;
+  logic [WATCH_BITS-1:0] qcfg_watch;
+  logic                  qcfg_taken;
+  logic [63:0]           qcfg_selected;
+
+  assign qcfg_start   = commit_write && selected(REG_QCFG_CMD[6:0]);
+  assign qcfg_taken   = |(qcfg_valid & qcfg_ready);
+  assign qcfg_abandon = qcfg_busy && !qcfg_taken && qcfg_watch == WATCH_BITS'(WATCHDOG - 1);
+
+  always_comb
+    unique case (qcfg_valid)
+      3'b010:  qcfg_selected = qcfg_rdata[1];
+      3'b100:  qcfg_selected = qcfg_rdata[2];
+      default: qcfg_selected = qcfg_rdata[0];
+    endcase
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      qcfg_valid         <= '0;
+      qcfg_write         <= 1'b0;
+      qcfg_queue         <= '0;
+      qcfg_credit_limit  <= '0;
+      qcfg_priority      <= '0;
+      qcfg_backlog_limit <= '0;
+      qcfg_watch         <= '0;
+      qcfg_busy          <= 1'b0;
+      qcfg_timeout       <= 1'b0;
+      qcfg_result        <= '0;
+    end else if (qcfg_start) begin
+      qcfg_valid         <= 3'b001 << group_of(qcfg_queue_reg);
+      qcfg_write         <= bus_wdata[1:0] == QCFG_CMD_WRITE;
+      qcfg_queue         <= qcfg_queue_reg;
+      qcfg_credit_limit  <= qcfg_limits_reg[15:0];
+      qcfg_priority      <= qcfg_priority_reg;
+      qcfg_backlog_limit <= qcfg_limits_reg[31:16];
+      qcfg_watch         <= '0;
+      qcfg_busy          <= 1'b1;
+      qcfg_timeout       <= 1'b0;
+    end else if (qcfg_busy) begin
+      qcfg_watch <= qcfg_watch + 1'b1;
+      if (qcfg_taken) begin
+        qcfg_valid <= '0;
+        qcfg_busy  <= 1'b0;
+        if (!qcfg_write) qcfg_result <= qcfg_selected;
+      end else if (qcfg_abandon) begin
+        qcfg_valid   <= '0;
+        qcfg_busy    <= 1'b0;
+        qcfg_timeout <= 1'b1;
+      end
+    end
+
+  // COUNTERS
+  always_ff @(posedge clk) counter_clear <= commit_write && selected(REG_COUNTER_CLEAR[6:0]) && bus_wdata[0];
+
+  host_counters #(.COUNTERS(COUNTERS)) counters (
+    .clk, .rst, .count_inc, .clear(counter_clear),
+    .read_req(counter_read_req), .read_index(bus_addr[INDEX_BITS:1]),
+    .read_done(counter_read_done), .read_value(counter_value)
+  );
+
+  // TRACE
+  logic [7:0] trace_slot;
+  assign trace_slot = (bus_state == BUS_EXEC || bus_state == BUS_RETIRE) && bus_write && selected(REG_TRACE_INDEX[6:0])
+                      ? bus_wdata[7:0] : trace_index;
+
+  host_trace trace (
+    .clk, .rst, .now(now_cycles),
+    .trace_event, .trace_valid, .link_up, .credit_locked,
+    .read_slot(trace_slot), .read_entry(trace_entry), .count(trace_count)
+  );
+
+endmodule

@@ -1,0 +1,980 @@
+// Reorder slice: 8K-flow table, 2K parked completions, bypassed update pipeline.
+module reorder_slice
+  import router_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  arrival_t          arr,
+  input  logic              arr_valid,
+  output logic              arr_ready,
+
+  input  logic [4:0]        engine_down,
+  input  logic [5:0]        now_tick,
+  input  logic [5:0]        gap_timeout,
+
+  input  host_op_t          host_op,
+  input  logic              host_valid,
+  output logic              host_ready,
+  output host_rsp_t         host_rsp,
+  output logic              host_rsp_valid,
+
+  output event_t            ev,
+  output logic              ev_valid,
+  input  logic              ev_ready,
+
+  output logic [12:0]       waiting_count,
+  output logic [11:0]       parked_count,
+
+  output logic              cnt_in_order,
+  output logic              cnt_parked,
+  output logic              cnt_released,
+  output logic              cnt_late,
+  output logic              cnt_duplicate,
+  output logic              cnt_park_full,
+  output logic              cnt_closed_drop,
+  output logic              cnt_gap_timeout,
+  output logic              cnt_engine_down
+);
+
+  // TYPES
+  typedef struct packed {
+    logic [15:0] expected;
+    logic [31:0] bitmap;
+    logic [11:0] parked;
+    logic [9:0]  queue;
+    logic [4:0]  engines;
+    logic [1:0]  state;
+    logic [5:0]  gap_start;
+  } entry_t;                                  // 83 bits
+
+  typedef struct packed {
+    logic        valid;
+    logic [12:0] flow;
+    logic [15:0] seq;
+    logic [10:0] address;
+  } way_t;                                    // 41 bits
+
+  typedef way_t [3:0] set_t;                  // 164 bits
+
+  typedef struct packed {
+    logic [7:0]  status;
+    logic [15:0] data;
+  } stored_t;                                 // 24 bits
+
+  typedef enum logic [2:0] {
+    OP_HOST    = 3'd0,
+    OP_RELEASE = 3'd1,
+    OP_SKIP    = 3'd2,
+    OP_ARRIVAL = 3'd3,
+    OP_SWEEP   = 3'd4,
+    OP_SCAN    = 3'd5
+  } op_kind_t;
+
+  typedef struct packed {
+    logic        valid;
+    op_kind_t    kind;
+    logic [12:0] flow;
+    logic [15:0] seq;
+    logic [7:0]  status;
+    logic [15:0] data;
+    logic        last;                        // last release of a run
+    host_kind_t  host_kind;
+    logic [9:0]  host_queue;
+    logic [4:0]  host_engines;
+    logic [15:0] probe_seq;
+    logic [8:0]  own0, own1;                  // own key sets, table 0 and 1
+    logic [8:0]  probe0, probe1;              // probe key sets
+  } op_t;
+
+  typedef struct packed {
+    logic        valid;                       // flow entry written
+    logic [12:0] flow;
+    logic [15:0] seq;                         // key of the index write
+    entry_t      entry;
+    logic        index_write;
+    logic        table_sel;
+    logic [8:0]  set_address;
+    set_t        set;
+    logic        insert;                      // park, else release
+    logic [1:0]  way;
+    logic [10:0] store_address;
+    logic        map_write;
+    logic [6:0]  word_address;
+    logic [63:0] word;
+  } history_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [12:0] flow;
+    logic [15:0] seq;
+    entry_t      entry;
+    logic        index_write;
+    logic        insert;
+    logic        table_sel;
+    logic [8:0]  set_address;
+    set_t        base0, base1;                // own sets before this write
+    logic [1:0]  way;
+    logic [10:0] store_address;
+    stored_t     stored;
+    logic        advanced, opened;            // how expected changed
+    logic [3:0]  valid_after;                 // ways of the written set in use after the write
+    logic        map_write;
+    logic [6:0]  word_address;
+    logic [63:0] word;
+  } write_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        host;
+    logic        event_valid;
+    logic        from_store;
+    event_t      event_out;
+    logic        run_check;
+    logic        skip_check;
+    logic [32:0] successors;                  // bit j set when expected+j is parked, after the advance
+    logic        scan_skip;
+    logic [12:0] flow;
+    logic [15:0] seq;                         // next number for a run or skip
+    logic        in_order, parked, released, late, duplicate;
+    logic        park_full, closed_drop, gap_timeout, engine_down;
+  } result_t;
+
+  // INDEX HASHES
+  function automatic logic [8:0] hash0(logic [12:0] flow, logic [8:0] seq_low);
+    return seq_low + flow[8:0] + {flow[12:9], 5'b0};
+  endfunction
+
+  function automatic logic [8:0] hash1(logic [12:0] flow, logic [15:0] seq);
+    return seq[15:7] ^ {seq[6:0], seq[15:14]} ^ flow[12:4] ^ {flow[3:0], 5'b0};
+  endfunction
+
+  function automatic logic [3:0] valid_ways(set_t set);
+    return {set[3].valid, set[2].valid, set[1].valid, set[0].valid};
+  endfunction
+
+  function automatic logic [2:0] free_ways(logic [3:0] valid);
+    return 3'(!valid[0]) + 3'(!valid[1]) + 3'(!valid[2]) + 3'(!valid[3]);
+  endfunction
+
+  function automatic logic [1:0] lowest_free(logic [2:0] valid);
+    if (!valid[0]) return 2'd0;
+    if (!valid[1]) return 2'd1;
+    if (!valid[2]) return 2'd2;
+    return 2'd3;
+  endfunction
+
+  // CLEARING WALK
+  logic        clearing;
+  logic [12:0] clear_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing      <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == 13'h1FFF) clearing <= 1'b0;
+    end
+  end
+
+  // PIPELINE REGISTERS
+  op_t      s1, s2, s3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t      s4;                               // probe fields end at S3
+  /* verilator lint_on UNUSEDSIGNAL */
+  write_t   w4, w5;                           // write record formed in S4, written to the RAMs in S5
+  history_t h1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  history_t h2, h3;                           // their addresses were matched one stage earlier
+  /* verilator lint_on UNUSEDSIGNAL */
+  result_t  s5;
+  logic     s6_valid, s6_event_valid;
+  event_t   s6_event;
+
+  // ENGINE STATE
+  logic [4:0] down;
+  logic       start_sweep;
+
+  always_ff @(posedge clk)
+    down <= rst ? 5'd0 : engine_down;
+
+  assign start_sweep = !clearing && (engine_down & ~down) != 0;
+
+  // RUN FIFO AND SEQUENCER
+  logic        run_push, run_pop, run_head_valid;
+  logic [34:0] run_push_data, run_head;
+  logic [4:0]  run_count;
+  logic        run_valid;
+  logic [12:0] run_flow;
+  logic [15:0] run_seq;
+  logic [5:0]  run_left;
+  logic        run_room;
+  logic        pick_release;
+
+  slice_fifo #(.WIDTH(35), .DEPTH(16)) run_fifo (
+    .clk, .rst(rst || clearing),
+    .push(run_push), .push_data(run_push_data),
+    .pop(run_pop), .head(run_head), .head_valid(run_head_valid), .count(run_count)
+  );
+
+  assign run_pop  = run_head_valid && (!run_valid || (pick_release && run_left == 6'd1));
+  assign run_room = run_count <= 5'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      run_valid <= 1'b0;
+      run_flow  <= '0;
+      run_seq   <= '0;
+      run_left  <= '0;
+    end else if (run_pop) begin
+      run_valid <= 1'b1;
+      {run_flow, run_seq, run_left} <= run_head;
+    end else if (pick_release) begin
+      run_seq  <= run_seq + 1'b1;
+      run_left <= run_left - 1'b1;
+      if (run_left == 6'd1) run_valid <= 1'b0;
+    end
+  end
+
+  // SKIP FIFO
+  logic        skip_push, skip_pop, skip_head_valid;
+  logic [28:0] skip_push_data, skip_head;
+  logic [4:0]  skip_count;
+  logic        skip_room;
+
+  slice_fifo #(.WIDTH(29), .DEPTH(16)) skip_fifo (
+    .clk, .rst(rst || clearing),
+    .push(skip_push), .push_data(skip_push_data),
+    .pop(skip_pop), .head(skip_head), .head_valid(skip_head_valid), .count(skip_count)
+  );
+
+  assign skip_room = skip_count <= 5'd8;
+
+  // WAITING MAP WALKER
+  logic        walk_valid, walk_sweep, walk_grant, walk_read;
+  logic [12:0] walk_flow;
+  logic [6:0]  walk_address;
+  logic [63:0] walk_word;
+
+  slice_walker walker (
+    .clk, .rst(rst || clearing), .start_sweep, .grant(walk_grant),
+    .offer_valid(walk_valid), .offer_sweep(walk_sweep), .offer_flow(walk_flow),
+    .map_read(walk_read), .map_address(walk_address), .map_word(walk_word)
+  );
+
+  // S0 ARBITRATION
+  logic [5:0] event_count;
+  logic [2:0] in_flight;
+  logic [1:0] share;
+  logic       issue_ok, skip_offer, walk_offer, background, background_first;
+  logic       pick_host, pick_arrival, pick_background, pick_skip, issue;
+  logic       event_pop;
+  op_t        s0;
+
+  // every operation in flight may still add one event
+  assign in_flight = 3'(s1.valid) + 3'(s2.valid) + 3'(s3.valid) + 3'(s4.valid) + 3'(s5.valid) + 3'(s6_valid);
+  assign issue_ok  = !rst && !clearing && 7'(event_count) + 7'(in_flight) <= 7'd31;
+
+  assign skip_offer       = skip_head_valid && run_room;
+  assign walk_offer       = walk_valid && (walk_sweep || skip_room);
+  assign background       = skip_offer || walk_offer;
+  assign background_first = background && share == 2'd0;
+
+  assign host_ready      = issue_ok;
+  assign pick_host       = issue_ok && host_valid;
+  assign pick_release    = issue_ok && !host_valid && run_valid;
+  assign arr_ready       = issue_ok && !host_valid && !run_valid && !background_first && run_room;
+  assign pick_arrival    = arr_ready && arr_valid;
+  assign pick_background = issue_ok && !host_valid && !run_valid && background && !pick_arrival;
+  assign pick_skip       = pick_background && skip_offer;
+  assign skip_pop        = pick_skip;
+  assign walk_grant      = pick_background && !skip_offer;
+  assign issue           = pick_host || pick_release || pick_arrival || pick_background;
+
+  always_comb begin
+    s0 = '0;
+    s0.valid = issue;
+    if (pick_host) begin
+      s0.kind         = OP_HOST;
+      s0.flow         = host_op.flow;
+      s0.seq          = host_op.seq;
+      s0.host_kind    = host_op.kind;
+      s0.host_queue   = host_op.queue;
+      s0.host_engines = host_op.engines;
+    end else if (pick_release) begin
+      s0.kind = OP_RELEASE;
+      s0.flow = run_flow;
+      s0.seq  = run_seq;
+      s0.last = run_left == 6'd1;
+    end else if (pick_arrival) begin
+      s0.kind   = OP_ARRIVAL;
+      s0.flow   = arr.flow;
+      s0.seq    = arr.seq;
+      s0.status = arr.status;
+      s0.data   = arr.data;
+    end else if (pick_skip) begin
+      s0.kind = OP_SKIP;
+      {s0.flow, s0.seq} = skip_head;
+    end else begin
+      s0.kind = walk_sweep ? OP_SWEEP : OP_SCAN;
+      s0.flow = walk_flow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      share <= '0;
+    end else if (pick_background) begin
+      share <= 2'd3;
+    end else if (share != 0) begin
+      share <= share - 1'b1;
+    end
+  end
+
+  // S1 SET ADDRESSES
+  // The flow part of hash0 is added once and shared by both keys, to keep two adders in series.
+  op_t        s1_addressed;
+  logic [8:0] flow_part;
+
+  always_comb begin
+    flow_part              = hash0(s1.flow, 9'd0);
+    s1_addressed           = s1;
+    s1_addressed.probe_seq = s1.seq + 16'd33;
+    s1_addressed.own0      = s1.seq[8:0] + flow_part;
+    s1_addressed.own1      = hash1(s1.flow, s1.seq);
+    s1_addressed.probe0    = s1_addressed.probe_seq[8:0] + flow_part;
+    s1_addressed.probe1    = hash1(s1.flow, s1_addressed.probe_seq);
+  end
+
+  // S5 WRITE RECORD
+  // The RAMs are written from the registered record, one stage after the decision, and
+  // the set is assembled here so that only the way choice sits in the S4 loop.
+  set_t h1_base;
+
+  always_comb begin
+    h1_base          = w5.table_sel ? w5.base1 : w5.base0;
+    h1.valid         = w5.valid;
+    h1.flow          = w5.flow;
+    h1.seq           = w5.seq;
+    h1.entry         = w5.entry;
+    h1.index_write   = w5.index_write;
+    h1.table_sel     = w5.table_sel;
+    h1.set_address   = w5.set_address;
+    h1.set           = h1_base;
+    h1.set[w5.way]   = w5.insert ? '{valid: 1'b1, flow: w5.flow, seq: w5.seq, address: w5.store_address}
+                                 : '{valid: 1'b0, flow: h1_base[w5.way].flow, seq: h1_base[w5.way].seq,
+                                     address: h1_base[w5.way].address};
+    h1.insert        = w5.insert;
+    h1.way           = w5.way;
+    h1.store_address = w5.store_address;
+    h1.map_write     = w5.map_write;
+    h1.word_address  = w5.word_address;
+    h1.word          = w5.word;
+  end
+
+  // TABLE RAMS
+  logic       store_write, store_read;
+  logic [10:0] store_write_address, store_read_address;
+  stored_t    store_write_data, store_out;
+
+  logic        flow_write, index_write0, index_write1, map_write;
+  logic [12:0] flow_write_address;
+  logic [8:0]  index_write_address;
+  logic [6:0]  map_write_address;
+  entry_t      flow_write_data;
+  set_t        index_write_data;
+  logic [63:0] map_write_data;
+
+  always_comb begin
+    if (clearing) begin
+      flow_write          = 1'b1;
+      flow_write_address  = clear_address;
+      flow_write_data     = '0;
+      index_write0        = clear_address[12:9] == 4'd0;
+      index_write1        = clear_address[12:9] == 4'd0;
+      index_write_address = clear_address[8:0];
+      index_write_data    = '0;
+      map_write           = clear_address[12:7] == 6'd0;
+      map_write_address   = clear_address[6:0];
+      map_write_data      = '0;
+    end else begin
+      flow_write          = h1.valid;
+      flow_write_address  = h1.flow;
+      flow_write_data     = h1.entry;
+      index_write0        = h1.index_write && !h1.table_sel;
+      index_write1        = h1.index_write && h1.table_sel;
+      index_write_address = h1.set_address;
+      index_write_data    = h1.set;
+      map_write           = h1.map_write;
+      map_write_address   = h1.word_address;
+      map_write_data      = h1.word;
+    end
+  end
+
+  entry_t      entry_read;
+  set_t        own0_read, own1_read, probe0_read, probe1_read;
+  logic [63:0] word_read;
+
+  slice_ram #(.WIDTH(83), .DEPTH(8192)) flow_table (
+    .clk, .write_enable(flow_write), .write_address(flow_write_address), .write_data(flow_write_data),
+    .read_enable(1'b1), .read_address(s1.flow), .read_data(entry_read)
+  );
+
+  slice_ram #(.WIDTH(164), .DEPTH(512)) index0_own (
+    .clk, .write_enable(index_write0), .write_address(index_write_address), .write_data(index_write_data),
+    .read_enable(1'b1), .read_address(s1_addressed.own0), .read_data(own0_read)
+  );
+
+  slice_ram #(.WIDTH(164), .DEPTH(512)) index1_own (
+    .clk, .write_enable(index_write1), .write_address(index_write_address), .write_data(index_write_data),
+    .read_enable(1'b1), .read_address(s1_addressed.own1), .read_data(own1_read)
+  );
+
+  slice_ram #(.WIDTH(164), .DEPTH(512)) index0_probe (
+    .clk, .write_enable(index_write0), .write_address(index_write_address), .write_data(index_write_data),
+    .read_enable(1'b1), .read_address(s1_addressed.probe0), .read_data(probe0_read)
+  );
+
+  slice_ram #(.WIDTH(164), .DEPTH(512)) index1_probe (
+    .clk, .write_enable(index_write1), .write_address(index_write_address), .write_data(index_write_data),
+    .read_enable(1'b1), .read_address(s1_addressed.probe1), .read_data(probe1_read)
+  );
+
+  slice_ram #(.WIDTH(64), .DEPTH(128)) map_pipeline (
+    .clk, .write_enable(map_write), .write_address(map_write_address), .write_data(map_write_data),
+    .read_enable(1'b1), .read_address(s1.flow[12:6]), .read_data(word_read)
+  );
+
+  slice_ram #(.WIDTH(64), .DEPTH(128), .OUTPUT_REGISTER(0)) map_walk (
+    .clk, .write_enable(map_write), .write_address(map_write_address), .write_data(map_write_data),
+    .read_enable(walk_read), .read_address(walk_address), .read_data(walk_word)
+  );
+
+  slice_ram #(.WIDTH(24), .DEPTH(2048), .OUTPUT_REGISTER(0)) store (
+    .clk, .write_enable(store_write), .write_address(store_write_address), .write_data(store_write_data),
+    .read_enable(store_read), .read_address(store_read_address), .read_data(store_out)
+  );
+
+  // FREE LIST
+  logic        free_pop, free_push, free_valid;
+  logic [10:0] free_head, free_push_address;
+
+  slice_free_list free_list (
+    .clk, .rst, .clearing, .clear_address,
+    .pop(free_pop), .push(free_push), .push_address(free_push_address),
+    .head(free_head), .head_valid(free_valid)
+  );
+
+  // S1 TO S3 SHIFT
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      s1.valid <= 1'b0;
+      s2.valid <= 1'b0;
+      s3.valid <= 1'b0;
+    end else begin
+      s1 <= s0;
+      s2 <= s1_addressed;
+      s3 <= s2;
+    end
+  end
+
+  // S2 HISTORY MATCHES
+  // The operation now in S4 and the history entries h1 and h2 become h1, h2 and h3 when
+  // this operation reaches S3, so their addresses and keys are compared one stage early.
+  typedef struct packed {
+    logic entry_a, entry_b, entry_c;
+    logic own0_a, own1_a, own0_b, own1_b, own0_c, own1_c;
+    logic word_a, word_b, word_c;
+    logic key_own_a, key_probe_a, key_own_b, key_probe_b, key_own_c, key_probe_c;
+  } matches_t;
+
+  matches_t m2, m3;
+
+  always_comb begin
+    m2.entry_a     = s4.valid && s4.flow == s2.flow;
+    m2.entry_b     = h1.valid && h1.flow == s2.flow;
+    m2.own0_a      = s4.own0 == s2.own0;
+    m2.own1_a      = s4.own1 == s2.own1;
+    m2.own0_b      = h1.index_write && !h1.table_sel && h1.set_address == s2.own0;
+    m2.own1_b      = h1.index_write && h1.table_sel && h1.set_address == s2.own1;
+    m2.word_a      = s4.flow[12:6] == s2.flow[12:6];
+    m2.word_b      = h1.map_write && h1.word_address == s2.flow[12:6];
+    m2.key_own_a   = s4.flow == s2.flow && s4.seq == s2.seq;
+    m2.key_probe_a = s4.flow == s2.flow && s4.seq == s2.probe_seq;
+    m2.key_own_b   = h1.index_write && h1.flow == s2.flow && h1.seq == s2.seq;
+    m2.key_probe_b = h1.index_write && h1.flow == s2.flow && h1.seq == s2.probe_seq;
+    m2.entry_c     = h2.valid && h2.flow == s2.flow;
+    m2.own0_c      = h2.index_write && !h2.table_sel && h2.set_address == s2.own0;
+    m2.own1_c      = h2.index_write && h2.table_sel && h2.set_address == s2.own1;
+    m2.word_c      = h2.map_write && h2.word_address == s2.flow[12:6];
+    m2.key_own_c   = h2.index_write && h2.flow == s2.flow && h2.seq == s2.seq;
+    m2.key_probe_c = h2.index_write && h2.flow == s2.flow && h2.seq == s2.probe_seq;
+  end
+
+  always_ff @(posedge clk)
+    m3 <= m2;
+
+  // S3 OLDER WRITES
+  function automatic logic [3:0] key_hits(set_t set, logic [12:0] flow, logic [15:0] seq);
+    logic [3:0] result;
+    for (int w = 0; w < 4; w++)
+      result[w] = set[w].valid && set[w].flow == flow && set[w].seq == seq;
+    return result;
+  endfunction
+
+  function automatic logic [1:0] hit_way(logic [3:1] hits);
+    return {hits[3] || hits[2], hits[3] || hits[1]};
+  endfunction
+
+  function automatic logic [10:0] hit_address(set_t set, logic [3:0] hits);
+    logic [10:0] result;
+    result = '0;
+    for (int w = 0; w < 4; w++)
+      if (hits[w]) result |= set[w].address;
+    return result;
+  endfunction
+
+  entry_t      entry3;
+  set_t        own0_3, own1_3;
+  logic [63:0] word3;
+  logic [3:0]  hits_own0, hits_own1, hits_probe0, hits_probe1;
+  logic        take_h1_own, take_h1_probe;
+  logic        own_found3, own_table3, probe_found3;
+  logic [1:0]  own_way3;
+  logic [10:0] own_address3;
+
+  always_comb begin
+    entry3 = m3.entry_a ? h1.entry : m3.entry_b ? h2.entry : m3.entry_c ? h3.entry : entry_read;
+    word3  = (m3.word_a && h1.map_write) ? h1.word : m3.word_b ? h2.word : m3.word_c ? h3.word : word_read;
+    own0_3 = (m3.own0_a && h1.index_write && !h1.table_sel) ? h1.set :
+             m3.own0_b ? h2.set : m3.own0_c ? h3.set : own0_read;
+    own1_3 = (m3.own1_a && h1.index_write && h1.table_sel) ? h1.set :
+             m3.own1_b ? h2.set : m3.own1_c ? h3.set : own1_read;
+
+    // a key changes state only by a write of that same key, so the RAM result is
+    // overridden by the newest history entry that parked or released it
+    hits_own0   = key_hits(own0_read,   s3.flow, s3.seq);
+    hits_own1   = key_hits(own1_read,   s3.flow, s3.seq);
+    hits_probe0 = key_hits(probe0_read, s3.flow, s3.probe_seq);
+    hits_probe1 = key_hits(probe1_read, s3.flow, s3.probe_seq);
+
+    own_found3   = hits_own0 != 0 || hits_own1 != 0;
+    own_table3   = hits_own0 == 0;
+    own_way3     = hit_way(hits_own0[3:1] | hits_own1[3:1]);
+    own_address3 = hit_address(own0_read, hits_own0) | hit_address(own1_read, hits_own1);
+    probe_found3 = hits_probe0 != 0 || hits_probe1 != 0;
+
+    take_h1_own   = m3.key_own_a && h1.index_write;
+    take_h1_probe = m3.key_probe_a && h1.index_write;
+    if (take_h1_own) begin
+      own_found3   = h1.insert;
+      own_table3   = h1.table_sel;
+      own_way3     = h1.way;
+      own_address3 = h1.store_address;
+    end else if (m3.key_own_b) begin
+      own_found3   = h2.insert;
+      own_table3   = h2.table_sel;
+      own_way3     = h2.way;
+      own_address3 = h2.store_address;
+    end else if (m3.key_own_c) begin
+      own_found3   = h3.insert;
+      own_table3   = h3.table_sel;
+      own_way3     = h3.way;
+      own_address3 = h3.store_address;
+    end
+    if (take_h1_probe)       probe_found3 = h1.insert;
+    else if (m3.key_probe_b) probe_found3 = h2.insert;
+    else if (m3.key_probe_c) probe_found3 = h3.insert;
+  end
+
+  // S3 DISTANCE CANDIDATES
+  // When the operation ahead works on the same flow, its entry before the write equals
+  // entry3, so the compare results for each way expected can change are formed here and
+  // selected in S4 by how that operation changed it.
+  typedef struct packed {
+    logic        equal;
+    logic        late;
+    logic        window;                      // 1 to 32 ahead
+    logic [31:0] window_bit;
+  } distance_t;
+
+  function automatic distance_t classify(logic [15:0] distance);
+    distance_t   c;
+    logic [15:0] near;
+    near         = distance - 16'd1;
+    c.equal      = distance == 0;
+    c.late       = distance[15];
+    c.window     = near[15:5] == 0;
+    c.window_bit = 32'd1 << near[4:0];
+    return c;
+  endfunction
+
+  distance_t same3, plus3, host3, same4, plus4, host4;
+
+  assign same3 = classify(s3.seq - entry3.expected);
+  assign plus3 = classify(s3.seq + ~entry3.expected);
+  assign host3 = classify(s3.seq - s4.seq);
+
+  always_ff @(posedge clk) begin
+    same4 <= same3;
+    plus4 <= plus3;
+    host4 <= host3;
+  end
+
+  // S4 REGISTERS
+  entry_t      entry4;
+  set_t        set0_4, set1_4;
+  logic [63:0] word4;
+  logic        own_found4, own_table4, probe_found4;
+  logic [1:0]  own_way4;
+  logic [10:0] own_address4;
+  logic        young_flow, young_word, young_own0, young_own1, young_key_own, young_key_probe;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      s4.valid <= 1'b0;
+    end else begin
+      s4 <= s3;
+    end
+    entry4       <= entry3;
+    set0_4       <= own0_3;
+    set1_4       <= own1_3;
+    word4        <= word3;
+    own_found4   <= own_found3;
+    own_table4   <= own_table3;
+    own_way4     <= own_way3;
+    own_address4 <= own_address3;
+    probe_found4 <= probe_found3;
+
+    // the operation now in S4 writes before this one reads its result
+    young_flow      <= s4.valid && s4.flow == s3.flow;
+    young_word      <= s4.valid && s4.flow[12:6] == s3.flow[12:6];
+    young_own0      <= s4.valid && s4.own0 == s3.own0;
+    young_own1      <= s4.valid && s4.own1 == s3.own1;
+    young_key_own   <= s4.valid && s4.flow == s3.flow && s4.seq == s3.seq;
+    young_key_probe <= s4.valid && s4.flow == s3.flow && s4.seq == s3.probe_seq;
+  end
+
+  // S4 ENTRY VIEWS
+  // Everything the decision needs from the flow entry is formed for both the S3 entry
+  // and the youngest write, and only the results are selected, to keep the entry loop short.
+  typedef struct packed {
+    distance_t   distance;
+    logic        open, closed, waiting, last_parked, down_hit, aged;
+    logic [15:0] expected_next;
+    logic [11:0] parked_up, parked_down;
+  } view_t;
+
+  // the view leaves out the bitmap and queue
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic view_t entry_view(entry_t entry, distance_t distance, logic [4:0] engines_down,
+                                       logic [5:0] now, logic [5:0] timeout);
+    view_t v;
+    v.distance      = distance;
+    v.open          = entry.state == 2'(FLOW_OPEN);
+    v.closed        = entry.state == 2'(FLOW_CLOSED);
+    v.waiting       = entry.parked != 0;
+    v.last_parked   = entry.parked == 12'd1;
+    v.down_hit      = (entry.engines & engines_down) != 0;
+    v.aged          = 6'(now - entry.gap_start) >= timeout;
+    v.expected_next = entry.expected + 1'b1;
+    v.parked_up     = entry.parked + 1'b1;
+    v.parked_down   = entry.parked - 1'b1;
+    return v;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  view_t view_old, view_young, view;
+
+  distance_t distance_young;
+
+  assign distance_young = w5.opened ? host4 : w5.advanced ? plus4 : same4;
+  assign view_old       = entry_view(entry4,   same4,          down, now_tick, gap_timeout);
+  assign view_young     = entry_view(h1.entry, distance_young, down, now_tick, gap_timeout);
+  assign view           = young_flow ? view_young : view_old;
+
+  // S4 DECIDE
+  entry_t      e, next;
+  set_t        set0, set1;
+  logic [63:0] word;
+  logic        own_found, own_table, probe_found;
+  logic [1:0]  own_way;
+  logic [10:0] own_address;
+  logic        is_arrival, is_release, is_skip, is_sweep, is_scan, is_host;
+  logic        in_order, late, duplicate, park, park_full, closed_drop;
+  logic        advance, unpark, skip_emit, sweep_emit, scan_skip, opening, closing;
+  logic        now_waiting, restart_gap;
+  logic        index_room, insert_table;
+  logic [1:0]  insert_way;
+  logic [3:0]  valid0, valid1;
+  logic [2:0]  free0, free1;
+  logic [15:0] marker_count, marker_next;
+  result_t     r;
+  host_rsp_t   rsp;
+
+  always_comb begin
+    e    = young_flow ? h1.entry : entry4;
+    word = (young_word && h1.map_write) ? h1.word : word4;
+    set0 = (young_own0 && h1.index_write && !h1.table_sel) ? h1.set : set0_4;
+    set1 = (young_own1 && h1.index_write && h1.table_sel) ? h1.set : set1_4;
+
+    own_found   = own_found4;
+    own_table   = own_table4;
+    own_way     = own_way4;
+    own_address = own_address4;
+    if (young_key_own && h1.index_write) begin
+      own_found   = h1.insert;
+      own_table   = h1.table_sel;
+      own_way     = h1.way;
+      own_address = h1.store_address;
+    end
+    probe_found = (young_key_probe && h1.index_write) ? h1.insert : probe_found4;
+
+    // INDEX ROOM
+    // The youngest write supplies its valid bits from a register rather than from the
+    // assembled set, because consecutive parks to one set form a loop through them.
+    valid0       = (young_own0 && w5.index_write && !w5.table_sel) ? w5.valid_after : valid_ways(set0_4);
+    valid1       = (young_own1 && w5.index_write && w5.table_sel) ? w5.valid_after : valid_ways(set1_4);
+    free0        = free_ways(valid0);
+    free1        = free_ways(valid1);
+    index_room   = valid0 != 4'hF || valid1 != 4'hF;
+    insert_table = free1 > free0;
+    insert_way   = lowest_free(insert_table ? valid1[2:0] : valid0[2:0]);
+
+    // OUTCOME
+    // The bitmap is exact, so a number inside the window is parked exactly when the
+    // index holds it, and the index lookup alone decides a duplicate.
+    is_arrival  = s4.valid && s4.kind == OP_ARRIVAL;
+    is_release  = s4.valid && s4.kind == OP_RELEASE;
+    is_skip     = s4.valid && s4.kind == OP_SKIP;
+    is_sweep    = s4.valid && s4.kind == OP_SWEEP;
+    is_scan     = s4.valid && s4.kind == OP_SCAN;
+    is_host     = s4.valid && s4.kind == OP_HOST;
+
+    closed_drop = is_arrival && !view.open;
+    in_order    = is_arrival && view.open && view.distance.equal;
+    late        = is_arrival && view.open && !view.distance.equal && view.distance.late;
+    duplicate   = is_arrival && view.open && !view.distance.equal && !view.distance.late && own_found;
+    park        = is_arrival && view.open && !view.distance.equal && !view.distance.late && !own_found && free_valid && index_room;
+    park_full   = is_arrival && view.open && !view.distance.equal && !view.distance.late && !own_found && !(free_valid && index_room);
+    unpark      = is_release && view.distance.equal && own_found;
+    skip_emit   = is_skip && view.distance.equal && view.waiting;
+    sweep_emit  = is_sweep && view.waiting && view.down_hit;
+    scan_skip   = is_scan && view.waiting && view.aged;
+    opening     = is_host && s4.host_kind == HOST_OPEN && view.closed;
+    closing     = is_host && s4.host_kind == HOST_CLOSE && view.open && !view.waiting;
+    advance     = in_order || unpark || skip_emit;
+    now_waiting = park || (unpark ? !view.last_parked : view.waiting);
+    restart_gap = (park && !view.waiting) || (advance && now_waiting);
+
+    // NEXT ENTRY
+    next = e;
+    if (advance) begin
+      next.expected = view.expected_next;
+      next.bitmap   = {probe_found, e.bitmap[31:1]};
+    end
+    if (park) begin
+      next.parked = view.parked_up;
+      if (view.distance.window) next.bitmap = e.bitmap | view.distance.window_bit;
+    end
+    if (unpark)      next.parked    = view.parked_down;
+    if (restart_gap) next.gap_start = now_tick;
+    if (closing)     next.state     = 2'(FLOW_CLOSED);
+    if (opening) begin
+      next.expected  = s4.seq;
+      next.bitmap    = '0;
+      next.parked    = '0;
+      next.queue     = s4.host_queue;
+      next.engines   = s4.host_engines;
+      next.state     = 2'(FLOW_OPEN);
+      next.gap_start = '0;
+    end
+    marker_next = closing ? marker_count + 1'b1 : marker_count;
+
+    // HOST RESPONSE
+    rsp.status = HOST_OK;
+    if (s4.host_kind == HOST_OPEN && !view.closed) rsp.status = HOST_REFUSED;
+    if (s4.host_kind == HOST_CLOSE) begin
+      if (!view.open)        rsp.status = HOST_NOT_OPEN;
+      else if (view.waiting) rsp.status = HOST_REFUSED;
+    end
+    rsp.state     = flow_state_t'(next.state);
+    rsp.expected  = next.expected;
+    rsp.bitmap    = next.bitmap;
+    rsp.parked    = next.parked;
+    rsp.queue     = next.queue;
+    rsp.engines   = next.engines;
+    rsp.gap_start = next.gap_start;
+
+    // RESULT FOR S5
+    r             = '0;
+    r.valid       = s4.valid;
+    r.host        = is_host;
+    r.flow        = s4.flow;
+    r.seq         = scan_skip ? e.expected : s4.seq + 16'd1;
+    r.successors  = {probe_found, e.bitmap};
+    r.run_check   = in_order || (unpark && s4.last) || skip_emit;
+    r.skip_check  = skip_emit;
+    r.scan_skip   = scan_skip;
+    r.from_store  = unpark;
+    r.in_order    = in_order;
+    r.parked      = park;
+    r.released    = unpark;
+    r.late        = late;
+    r.duplicate   = duplicate;
+    r.park_full   = park_full;
+    r.closed_drop = closed_drop;
+    r.gap_timeout = skip_emit;
+    r.engine_down = sweep_emit || (park && !view.waiting && view.down_hit);
+    r.event_valid = in_order || late || duplicate || park_full || unpark || skip_emit || closing ||
+                    r.engine_down;
+
+    r.event_out.queue = e.queue;
+    r.event_out.flow  = {s4.flow, 1'(SLICE)};
+    r.event_out.seq   = s4.seq;
+    r.event_out.code  = s4.status;
+    r.event_out.data  = s4.data;
+    if (late)      r.event_out.code = CODE_LATE;
+    if (duplicate) r.event_out.code = CODE_DUPLICATE;
+    if (park_full) r.event_out.code = CODE_PARK_FULL;
+    if (skip_emit) begin
+      r.event_out.code = CODE_GAP_TIMEOUT;
+      r.event_out.data = {11'd0, e.engines};
+    end
+    if (r.engine_down) begin
+      r.event_out.seq  = e.expected;
+      r.event_out.code = CODE_ENGINE_DOWN;
+      r.event_out.data = {11'd0, down};
+    end
+    if (closing) begin
+      r.event_out.seq  = e.expected;
+      r.event_out.code = CODE_CLOSE_MARKER;
+      r.event_out.data = marker_next;
+    end
+
+    // WRITE RECORD
+    // The contents depend only on the operation kind, so the decision reaches the
+    // RAMs through the write enables alone.
+    w4               = '0;
+    w4.valid         = s4.valid;
+    w4.flow          = s4.flow;
+    w4.seq           = s4.seq;
+    w4.entry         = next;
+    w4.index_write   = park || unpark;
+    w4.insert        = s4.kind == OP_ARRIVAL;
+    w4.table_sel     = w4.insert ? insert_table : own_table;
+    w4.set_address   = w4.table_sel ? s4.own1 : s4.own0;
+    w4.base0         = set0;
+    w4.base1         = set1;
+    w4.way           = w4.insert ? insert_way : own_way;
+    w4.store_address = w4.insert ? free_head : own_address;
+    w4.stored        = '{status: s4.status, data: s4.data};
+    w4.advanced      = advance;
+    w4.opened        = opening;
+    w4.valid_after   = w4.insert ? (insert_table ? valid1 : valid0) | (4'd1 << insert_way)
+                                 : (own_table ? valid1 : valid0) & ~(4'd1 << own_way);
+    w4.map_write     = s4.valid && view.waiting != now_waiting;
+    w4.word_address  = s4.flow[12:6];
+    w4.word          = word ^ (64'd1 << s4.flow[5:0]);
+  end
+
+  assign store_write         = w5.index_write && w5.insert;
+  assign store_write_address = w5.store_address;
+  assign store_write_data    = w5.stored;
+  assign store_read          = 1'b1;
+  assign store_read_address  = own_address;
+  assign free_pop            = park;
+  assign free_push           = w5.index_write && !w5.insert;
+  assign free_push_address   = w5.store_address;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      w5            <= '0;
+      h2            <= '0;
+      h3            <= '0;
+      s5            <= '0;
+      marker_count  <= '0;
+      waiting_count <= '0;
+      parked_count  <= '0;
+    end else begin
+      w5 <= w4;
+      h2 <= h1;
+      h3 <= h2;
+      s5 <= r;
+      if (s4.valid) begin
+        marker_count <= marker_next;
+        if (!view.waiting && now_waiting) waiting_count <= waiting_count + 1'b1;
+        if (view.waiting && !now_waiting) waiting_count <= waiting_count - 1'b1;
+        if (park)   parked_count <= parked_count + 1'b1;
+        if (unpark) parked_count <= parked_count - 1'b1;
+      end
+    end
+    host_rsp <= rsp;
+  end
+
+  // S5 EVENT AND QUEUED WORK
+  // RUN LENGTH
+  // The trailing ones are found as the lowest clear bit, isolated on the carry chain.
+  logic [33:0] first_gap;
+  logic [5:0]  run_length;
+  event_t      event5;
+
+  assign first_gap = ~{1'b0, s5.successors} & ({1'b0, s5.successors} + 34'd1);
+
+  always_comb begin
+    run_length = '0;
+    for (int j = 0; j < 34; j++)
+      if (first_gap[j]) run_length = run_length | 6'(j);
+  end
+
+  assign run_push       = s5.valid && s5.run_check && run_length != 0;
+  assign run_push_data  = {s5.flow, s5.seq, run_length};
+  assign skip_push      = s5.valid && ((s5.skip_check && !s5.successors[0]) || s5.scan_skip);
+  assign skip_push_data = {s5.flow, s5.seq};
+
+  always_comb begin
+    event5 = s5.event_out;
+    if (s5.from_store) begin
+      event5.code = store_out.status;
+      event5.data = store_out.data;
+    end
+  end
+
+  assign host_rsp_valid  = s5.valid && s5.host && !rst;
+  assign cnt_in_order    = s5.valid && s5.in_order;
+  assign cnt_parked      = s5.valid && s5.parked;
+  assign cnt_released    = s5.valid && s5.released;
+  assign cnt_late        = s5.valid && s5.late;
+  assign cnt_duplicate   = s5.valid && s5.duplicate;
+  assign cnt_park_full   = s5.valid && s5.park_full;
+  assign cnt_closed_drop = s5.valid && s5.closed_drop;
+  assign cnt_gap_timeout = s5.valid && s5.gap_timeout;
+  assign cnt_engine_down = s5.valid && s5.engine_down;
+
+  // S6 EVENT FIFO
+  logic event_present;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      s6_valid       <= 1'b0;
+      s6_event_valid <= 1'b0;
+    end else begin
+      s6_valid       <= s5.valid;
+      s6_event_valid <= s5.valid && s5.event_valid;
+    end
+    s6_event <= event5;
+  end
+
+  slice_fifo #(.WIDTH(64), .DEPTH(32)) event_fifo (
+    .clk, .rst(rst || clearing),
+    .push(s6_event_valid), .push_data(s6_event),
+    .pop(event_pop), .head(ev), .head_valid(event_present), .count(event_count)
+  );
+
+  assign ev_valid  = event_present && !rst;
+  assign event_pop = ev_valid && ev_ready;
+
+endmodule

@@ -1,0 +1,956 @@
+// Self-checking testbench of host_regs with a QSPI master and slice and scheduler stubs.
+`timescale 1ns/1ps
+module tb_host;
+  import router_pkg::*;
+
+  localparam int COUNTERS   = 64;
+  localparam int DUMMY      = 28;
+  localparam int RESET_HOLD = 16;
+  localparam int WATCHDOG   = 2048;
+
+  localparam logic [7:0] CMD_WRITE  = 8'h02;
+  localparam logic [7:0] CMD_READ   = 8'h0B;
+  localparam logic [7:0] CMD_STATUS = 8'h05;
+
+  localparam logic [1:0] ST_DONE = 2'd0, ST_REFUSED = 2'd1, ST_TIMEOUT = 2'd2, ST_BUSY = 2'd3;
+
+  localparam logic [23:0] REG_ID = 'h000, REG_VERSION = 'h001, REG_STATUS = 'h002, REG_PARKED = 'h003,
+    REG_MARKERS = 'h004, REG_TIME = 'h005, REG_TICK = 'h006, REG_ALERT_ENABLE = 'h008,
+    REG_ALERT_STATUS = 'h009, REG_DOMAIN_RESET = 'h00A, REG_SCRATCH = 'h00B, REG_COUNTER_CLEAR = 'h00C,
+    REG_TICK_CYCLES = 'h010, REG_GAP_TIMEOUT = 'h011, REG_WAITING_BOUND = 'h012, REG_PARKED_BOUND = 'h013,
+    REG_OUTBOUND_LIMIT = 'h014, REG_ENGINE_ENABLE = 'h015, REG_FLOW_DATA = 'h020, REG_FLOW_CMD = 'h021,
+    REG_FLOW_STATUS = 'h022, REG_FLOW_EXPECTED = 'h023, REG_FLOW_BITMAP = 'h024, REG_FLOW_ENTRY = 'h025,
+    REG_QCFG_QUEUE = 'h030, REG_QCFG_LIMITS = 'h031, REG_QCFG_PRIORITY = 'h032, REG_QCFG_CMD = 'h033,
+    REG_QCFG_RDATA_LO = 'h034, REG_QCFG_RDATA_HI = 'h035, REG_TRACE_COUNT = 'h040, REG_TRACE_INDEX = 'h041,
+    REG_TRACE_KIND = 'h042, REG_TRACE_TIME = 'h043, REG_TRACE_HI = 'h044, REG_TRACE_LO = 'h045,
+    REG_COUNT_BASE = 'h100;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  real  core_half = 5.556;                 // 90 MHz
+  always #(core_half) clk = ~clk;
+
+  logic rst = 1'b1;
+  logic host_arst = 1'b1;
+
+  real  sck_half = 10.0;                   // 50 MHz
+  logic sck = 1'b0;
+  logic cs_n = 1'b1;
+  logic [3:0] master_out = 4'h0;
+  logic master_oe = 1'b0;
+  wire  [3:0] qspi_io;
+  assign qspi_io = master_oe ? master_out : 4'bz;
+
+  // DUT
+  router_cfg_t       cfg;
+  logic [11:0]       domain_reset_req;
+  logic [5:0]        now_tick;
+  host_op_t  [1:0]   host_op;
+  logic      [1:0]   host_valid;
+  logic      [1:0]   host_ready = '0;
+  host_rsp_t [1:0]   host_rsp = '0;
+  logic      [1:0]   host_rsp_valid = '0;
+  logic      [2:0]   qcfg_valid;
+  logic              qcfg_write;
+  logic [9:0]        qcfg_queue;
+  logic [15:0]       qcfg_credit_limit;
+  logic [1:0]        qcfg_priority;
+  logic [15:0]       qcfg_backlog_limit;
+  logic      [2:0]   qcfg_ready = '0;
+  logic [2:0][63:0]  qcfg_rdata;
+  logic [4:0]        link_up = 5'h1F;
+  logic [2:0]        credit_locked = 3'h7;
+  logic [12:0]       waiting_count = '0;
+  logic [1:0][11:0]  parked_count = '0;
+  logic              pause = 1'b0;
+  logic              retry_saturated = 1'b0;
+  logic [15:0]       markers_emitted = '0;
+  logic [15:0]       markers_departed = '0;
+  logic [COUNTERS-1:0] count_inc = '0;
+  event_t [1:0]      trace_event = '0;
+  logic   [1:0]      trace_valid = '0;
+  logic              alert;
+
+  host_regs #(.COUNTERS(COUNTERS), .DUMMY(DUMMY), .RESET_HOLD(RESET_HOLD), .WATCHDOG(WATCHDOG)) dut (
+    .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .clk, .rst,
+    .cfg, .domain_reset_req, .now_tick,
+    .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
+    .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
+    .qcfg_ready, .qcfg_rdata,
+    .link_up, .credit_locked, .waiting_count, .parked_count, .pause, .retry_saturated,
+    .markers_emitted, .markers_departed,
+    .count_inc, .trace_event, .trace_valid, .alert
+  );
+
+  // RESULTS
+  int passed = 0, failed = 0, errors = 0;
+
+  function automatic void check(string what, logic ok);
+    if (ok !== 1'b1) begin
+      $display("  check failed at %0t ns: %s", $time, what);
+      errors++;
+    end
+  endfunction
+
+  task automatic finish_test(string name);
+    if (errors == 0) begin
+      $display("PASS %s", name);
+      passed++;
+    end else begin
+      $display("FAIL %s (%0d checks)", name, errors);
+      failed++;
+    end
+    errors = 0;
+  endtask
+
+  // QSPI MASTER
+  task automatic send_nibble(logic [3:0] nibble);
+    master_out = nibble;
+    master_oe  = 1'b1;
+    #(sck_half) sck = 1'b1;
+    #(sck_half) sck = 1'b0;
+  endtask
+
+  task automatic idle_cycle();
+    master_oe = 1'b0;
+    #(sck_half) sck = 1'b1;
+    #(sck_half) sck = 1'b0;
+  endtask
+
+  task automatic receive_nibble(output logic [3:0] nibble);
+    master_oe = 1'b0;
+    #(sck_half) nibble = qspi_io;
+    sck = 1'b1;
+    #(sck_half) sck = 1'b0;
+  endtask
+
+  task automatic frame_start();
+    cs_n = 1'b0;
+    #(sck_half);
+  endtask
+
+  task automatic frame_end();
+    master_oe = 1'b0;
+    #(sck_half) cs_n = 1'b1;
+    #(2 * sck_half);
+  endtask
+
+  task automatic send_bits(logic [31:0] value, int nibbles);
+    for (int i = nibbles - 1; i >= 0; i--) send_nibble(value[4*i +: 4]);
+  endtask
+
+  task automatic receive_word(output logic [31:0] value);
+    logic [3:0] nibble;
+    for (int i = 7; i >= 0; i--) begin
+      receive_nibble(nibble);
+      value[4*i +: 4] = nibble;
+    end
+  endtask
+
+  task automatic qspi_write(logic [23:0] addr, logic [31:0] data);
+    frame_start();
+    send_bits({24'h0, CMD_WRITE}, 2);
+    send_bits({8'h0, addr}, 6);
+    send_bits(data, 8);
+    frame_end();
+  endtask
+
+  task automatic qspi_read(logic [23:0] addr, output logic [31:0] data);
+    frame_start();
+    send_bits({24'h0, CMD_READ}, 2);
+    send_bits({8'h0, addr}, 6);
+    for (int i = 0; i < DUMMY; i++) idle_cycle();
+    receive_word(data);
+    frame_end();
+  endtask
+
+  task automatic qspi_status(output logic [31:0] word);
+    frame_start();
+    send_bits({24'h0, CMD_STATUS}, 2);
+    idle_cycle();
+    idle_cycle();
+    receive_word(word);
+    frame_end();
+  endtask
+
+  // access followed by a status read
+  task automatic write_expect(logic [23:0] addr, logic [31:0] data, logic [1:0] status, string what);
+    logic [31:0] word;
+    qspi_write(addr, data);
+    qspi_status(word);
+    for (int poll = 0; poll < 4 && word[1:0] == ST_BUSY && status != ST_BUSY; poll++) qspi_status(word);
+    check($sformatf("%s: write %06h status %0d, expected %0d", what, addr, word[1:0], status), word[1:0] == status);
+    check($sformatf("%s: status word address %06h", what, word[31:8]), word[31:8] == addr && word[2] == 1'b1);
+  endtask
+
+  task automatic read_expect(logic [23:0] addr, logic [31:0] value, logic [1:0] status, string what);
+    logic [31:0] data, word;
+    qspi_read(addr, data);
+    qspi_status(word);
+    check($sformatf("%s: read %06h status %0d, expected %0d", what, addr, word[1:0], status), word[1:0] == status);
+    if (status == ST_DONE)
+      check($sformatf("%s: read %06h gave %08h, expected %08h", what, addr, data, value), data == value);
+  endtask
+
+  task automatic read_value(logic [23:0] addr, output logic [31:0] data);
+    logic [31:0] word;
+    qspi_read(addr, data);
+    qspi_status(word);
+    check($sformatf("read %06h status %0d", addr, word[1:0]), word[1:0] == ST_DONE);
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // SLICE STUBS
+  // mode 0 answers, 1 never takes the operation, 2 takes it and never answers
+  int       slice_mode = 0;
+  int       ready_delay_max = 4;
+  int       rsp_delay_min = 2, rsp_delay_max = 20;
+  host_op_t taken_op [2];
+  int       taken_count [2] = '{0, 0};
+  int       stub_state [2] = '{0, 0};
+  int       stub_wait [2] = '{0, 0};
+  int       valid_wrong_slice = 0;
+  int       expected_slice = -1;
+
+  function automatic host_rsp_t stub_answer(host_op_t op, int slice);
+    host_rsp_t r;
+    r.status    = op.seq[0] ? HOST_REFUSED : HOST_OK;
+    r.state     = op.kind == HOST_CLOSE ? FLOW_CLOSED : FLOW_OPEN;
+    r.expected  = op.seq + 16'd1;
+    r.bitmap    = {3'b101, op.flow, op.seq} ^ 32'h5A00_0000;
+    r.parked    = op.flow[11:0] ^ 12'hABC;
+    r.queue     = op.queue;
+    r.engines   = op.engines;
+    r.gap_start = op.seq[5:0] ^ 6'(slice);
+    return r;
+  endfunction
+
+  always @(posedge clk)
+    for (int s = 0; s < 2; s++) begin
+      host_rsp_valid[s] <= 1'b0;
+      unique case (stub_state[s])
+        0: if (host_valid[s] && slice_mode != 1) begin
+             stub_wait[s]  <= $urandom_range(ready_delay_max, 0);
+             stub_state[s] <= 1;
+           end
+        1: if (stub_wait[s] == 0) begin
+             host_ready[s] <= 1'b1;
+             stub_state[s] <= 2;
+           end else begin
+             stub_wait[s] <= stub_wait[s] - 1;
+           end
+        2: begin
+             host_ready[s] <= 1'b0;
+             if (host_valid[s]) begin
+               taken_op[s]    <= host_op[s];
+               taken_count[s] <= taken_count[s] + 1;
+               host_rsp[s]    <= stub_answer(host_op[s], s);
+               stub_wait[s]   <= $urandom_range(rsp_delay_max, rsp_delay_min);
+               stub_state[s]  <= slice_mode == 2 ? 4 : 3;
+             end else begin
+               stub_state[s] <= 0;
+             end
+           end
+        3: if (stub_wait[s] == 0) begin
+             host_rsp_valid[s] <= 1'b1;
+             stub_state[s]     <= 0;
+           end else begin
+             stub_wait[s] <= stub_wait[s] - 1;
+           end
+        default: if (slice_mode != 2) stub_state[s] <= 0;
+      endcase
+    end
+
+  // SCHEDULER STUBS
+  int       qcfg_delay_max = 6;
+  int       qcfg_state [3] = '{0, 0, 0};
+  int       qcfg_wait [3] = '{0, 0, 0};
+  int       qcfg_taken [3] = '{0, 0, 0};
+  logic     qcfg_mute = 1'b0;
+  logic [47:0] qcfg_seen [3];    // write, priority, credit limit, backlog limit, queue
+
+  for (genvar g = 0; g < 3; g++) begin : rdata
+    assign qcfg_rdata[g] = qcfg_ready[g] ? {8'(g + 1), 14'h0, qcfg_queue, 22'h155555, qcfg_queue} : 64'hx;
+  end
+
+  always @(posedge clk)
+    for (int g = 0; g < 3; g++) begin
+      qcfg_ready[g] <= 1'b0;
+      unique case (qcfg_state[g])
+        0: if (qcfg_valid[g] && !qcfg_mute) begin
+             qcfg_wait[g]  <= $urandom_range(qcfg_delay_max, 0);
+             qcfg_state[g] <= 1;
+           end
+        1: if (qcfg_wait[g] == 0) begin
+             qcfg_ready[g] <= 1'b1;
+             qcfg_state[g] <= 2;
+           end else begin
+             qcfg_wait[g] <= qcfg_wait[g] - 1;
+           end
+        default: begin
+             if (qcfg_valid[g]) begin
+               qcfg_taken[g] <= qcfg_taken[g] + 1;
+               qcfg_seen[g]  <= {3'h0, qcfg_write, qcfg_priority, qcfg_credit_limit, qcfg_backlog_limit, qcfg_queue};
+             end
+             qcfg_state[g] <= 0;
+           end
+      endcase
+    end
+
+  // COUNTER MODEL
+  longint unsigned count_model [COUNTERS];
+  logic            count_run = 1'b0;
+  int              count_density = 50;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++)
+      if (count_inc[i]) count_model[i] += 1;
+    for (int i = 0; i < COUNTERS; i++)
+      count_inc[i] <= count_run && $urandom_range(99, 0) < count_density;
+  end
+
+  // COUNTER UNIT ALONE
+  // Eight counters with host reads and clears at random cycles, so reads meet
+  // the sweep at every distance of the forwarding.
+  localparam int UNIT_COUNTERS = 8;
+  logic [UNIT_COUNTERS-1:0] unit_inc = '0;
+  logic                     unit_clear = 1'b0, unit_read = 1'b0;
+  logic [2:0]               unit_index = '0;
+  logic                     unit_done;
+  logic [47:0]              unit_value;
+  logic                     unit_run = 1'b0;
+  longint unsigned          unit_model [UNIT_COUNTERS];
+  longint unsigned          unit_expect [$];
+  int                       unit_reads = 0, unit_errors = 0;
+
+  host_counters #(.COUNTERS(UNIT_COUNTERS)) counter_unit (
+    .clk, .rst, .count_inc(unit_inc), .clear(unit_clear),
+    .read_req(unit_read), .read_index(unit_index), .read_done(unit_done), .read_value(unit_value)
+  );
+
+  always @(posedge clk)
+    if (rst) begin
+      for (int i = 0; i < UNIT_COUNTERS; i++) unit_model[i] = 0;
+      unit_expect.delete();
+    end else begin
+      for (int i = 0; i < UNIT_COUNTERS; i++)
+        unit_model[i] = unit_clear ? longint'(unit_inc[i]) : unit_model[i] + longint'(unit_inc[i]);
+      if (unit_read) unit_expect.push_back(unit_model[unit_index]);
+      if (unit_done) begin
+        if (unit_expect.size() == 0 || unit_value != 48'(unit_expect[0])) unit_errors++;
+        if (unit_expect.size() != 0) void'(unit_expect.pop_front());
+        unit_reads++;
+      end
+      unit_inc   <= unit_run ? UNIT_COUNTERS'($urandom) : '0;
+      unit_read  <= unit_run && $urandom_range(2, 0) == 0;
+      unit_index <= 3'($urandom);
+      unit_clear <= unit_run && $urandom_range(499, 0) == 0;
+    end
+
+  // TRACE MODEL
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [31:0] time_stamp;
+    logic [63:0] data;
+  } trace_entry_t;
+
+  trace_entry_t trace_model [$];
+  logic [31:0]  core_now = '0;
+  logic [7:0]   link_seen;
+  logic         link_waiting = 1'b0;
+  trace_entry_t link_held;
+
+  always @(posedge clk)
+    if (rst) begin
+      core_now     <= '0;
+      link_seen    <= {credit_locked, link_up};
+      link_waiting <= 1'b0;
+    end else begin
+      int room;
+      trace_entry_t entry;
+      core_now <= core_now + 1;
+      room = 2;
+      if (trace_valid[0]) begin
+        entry = '{kind: 2'd1, time_stamp: core_now, data: trace_event[0]};
+        trace_model.push_back(entry);
+        room--;
+      end
+      if (trace_valid[1]) begin
+        entry = '{kind: 2'd2, time_stamp: core_now, data: trace_event[1]};
+        trace_model.push_back(entry);
+        room--;
+      end
+      if (link_waiting && room > 0) begin
+        trace_model.push_back(link_held);
+        link_waiting <= 1'b0;
+      end
+      link_seen <= {credit_locked, link_up};
+      if ({credit_locked, link_up} != link_seen) begin
+        if (link_waiting && room == 0)
+          link_held.data <= {48'h0, link_held.data[15:8], credit_locked, link_up};
+        else
+          link_held <= '{kind: 2'd3, time_stamp: core_now, data: {48'h0, link_seen, credit_locked, link_up}};
+        link_waiting <= 1'b1;
+      end
+    end
+
+  // DOMAIN RESET MONITOR
+  int          reset_high_cycles = 0;
+  logic [11:0] reset_seen = '0;
+
+  always @(posedge clk)
+    if (domain_reset_req != 12'h0) begin
+      reset_high_cycles <= reset_high_cycles + 1;
+      reset_seen <= reset_seen | domain_reset_req;
+    end
+
+  // TESTS
+  initial begin
+    logic [31:0] data, word;
+    logic [47:0] wide;
+
+    for (int i = 0; i < COUNTERS; i++) count_model[i] = 0;
+
+    #100 host_arst = 1'b0;
+    cycles(5);
+    @(posedge clk) rst <= 1'b0;
+    cycles(5);
+
+    // identification and defaults
+    read_expect(REG_ID, 32'h4352_5452, ST_DONE, "id");
+    read_expect(REG_VERSION, {16'(COUNTERS), 16'h0100}, ST_DONE, "version");
+    read_expect(REG_TICK_CYCLES, 4096, ST_DONE, "tick default");
+    read_expect(REG_GAP_TIMEOUT, 4, ST_DONE, "gap default");
+    read_expect(REG_WAITING_BOUND, 640, ST_DONE, "waiting default");
+    read_expect(REG_PARKED_BOUND, 1600, ST_DONE, "parked default");
+    read_expect(REG_OUTBOUND_LIMIT, 48, ST_DONE, "outbound default");
+    read_expect(REG_ENGINE_ENABLE, 5'h1F, ST_DONE, "engine default");
+    check("cfg defaults", cfg.tick_cycles == 4096 && cfg.gap_timeout == 4 && cfg.waiting_bound == 640
+          && cfg.parked_bound == 1600 && cfg.outbound_limit == 48 && cfg.engine_enable == 5'h1F);
+    finish_test("id_and_defaults");
+
+    // scratch at 50 MHz and at a slow rate
+    for (int rate = 0; rate < 2; rate++) begin
+      sck_half = rate == 0 ? 10.0 : 250.0;
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] value;
+        value = $urandom;
+        write_expect(REG_SCRATCH, value, ST_DONE, "scratch");
+        read_expect(REG_SCRATCH, value, ST_DONE, "scratch");
+      end
+    end
+    sck_half = 10.0;
+    finish_test("scratch_two_rates");
+
+    // configuration
+    write_expect(REG_TICK_CYCLES, 1000, ST_DONE, "tick");
+    write_expect(REG_GAP_TIMEOUT, 17, ST_DONE, "gap");
+    write_expect(REG_WAITING_BOUND, 1000, ST_DONE, "waiting");
+    write_expect(REG_PARKED_BOUND, 1234, ST_DONE, "parked");
+    write_expect(REG_OUTBOUND_LIMIT, 60, ST_DONE, "outbound");
+    write_expect(REG_ENGINE_ENABLE, 5'h0B, ST_DONE, "engines");
+    write_expect(REG_GAP_TIMEOUT, 0, ST_REFUSED, "gap zero");
+    write_expect(REG_GAP_TIMEOUT, 32, ST_REFUSED, "gap 32");
+    write_expect(REG_TICK_CYCLES, 0, ST_REFUSED, "tick zero");
+    cycles(2);
+    check("cfg written", cfg.tick_cycles == 1000 && cfg.gap_timeout == 17 && cfg.waiting_bound == 1000
+          && cfg.parked_bound == 1234 && cfg.outbound_limit == 60 && cfg.engine_enable == 5'h0B);
+    read_expect(REG_GAP_TIMEOUT, 17, ST_DONE, "gap kept");
+    read_expect(REG_TICK_CYCLES, 1000, ST_DONE, "tick kept");
+    finish_test("config");
+
+    // refusals and unknown commands
+    write_expect(REG_ID, 32'h1, ST_REFUSED, "read-only");
+    write_expect(24'h000777, 32'h1, ST_REFUSED, "unmapped write");
+    read_expect(24'h000777, 0, ST_REFUSED, "unmapped read");
+    read_expect(24'h000180, 0, ST_REFUSED, "past the counters");
+    write_expect(REG_SCRATCH, 32'h1234_5678, ST_DONE, "scratch");
+    frame_start();
+    send_bits(32'hA5, 2);
+    send_bits({8'h0, REG_SCRATCH}, 6);
+    send_bits(32'hDEAD_BEEF, 8);
+    for (int i = 0; i < 12; i++) begin
+      idle_cycle();
+      check("unknown command drives io", dut.io_oe == 1'b0);
+    end
+    frame_end();
+    read_expect(REG_SCRATCH, 32'h1234_5678, ST_DONE, "unknown command ignored");
+    finish_test("refusals");
+
+    // status inputs
+    for (int i = 0; i < 4; i++) begin
+      link_up = 5'($urandom);
+      credit_locked = 3'($urandom);
+      pause = 1'($urandom);
+      retry_saturated = 1'($urandom);
+      waiting_count = 13'($urandom);
+      parked_count[0] = 12'($urandom);
+      parked_count[1] = 12'($urandom);
+      markers_emitted = 16'($urandom);
+      markers_departed = 16'($urandom);
+      read_expect(REG_STATUS, {3'b000, waiting_count, 6'h0, retry_saturated, pause, credit_locked, link_up},
+                  ST_DONE, "status");
+      read_expect(REG_PARKED, {4'h0, parked_count[1], 4'h0, parked_count[0]}, ST_DONE, "parked");
+      read_expect(REG_MARKERS, {markers_departed, markers_emitted}, ST_DONE, "markers");
+    end
+    link_up = 5'h1F;
+    credit_locked = 3'h7;
+    pause = 1'b0;
+    retry_saturated = 1'b0;
+    markers_emitted = 0;
+    markers_departed = 0;
+    read_value(REG_TIME, data);
+    check("time runs", data > 32'd1000);
+    finish_test("status_inputs");
+
+    // gap timer tick
+    write_expect(REG_TICK_CYCLES, 10, ST_DONE, "tick 10");
+    begin
+      logic [5:0] first;
+      int period;
+      @(posedge clk);
+      first = now_tick;
+      while (now_tick == first) @(posedge clk);
+      first = now_tick;
+      period = 0;
+      while (now_tick == first) begin
+        @(posedge clk);
+        period++;
+      end
+      check($sformatf("tick period %0d", period), period == 10);
+      check("tick step", now_tick == first + 6'd1);
+    end
+    write_expect(REG_TICK_CYCLES, 4096, ST_DONE, "tick back");
+    finish_test("gap_tick");
+
+    // alert
+    write_expect(REG_ALERT_STATUS, 32'h1FFFF, ST_DONE, "alert clear");
+    write_expect(REG_ALERT_ENABLE, 32'h00001, ST_DONE, "alert enable");
+    cycles(4);
+    check("alert low", alert == 1'b0);
+    link_up[2] = 1'b0;
+    cycles(4);
+    check("disabled bit keeps alert low", alert == 1'b0);
+    link_up[0] = 1'b0;
+    cycles(4);
+    check("alert high", alert == 1'b1);
+    read_expect(REG_ALERT_STATUS, 32'h00005, ST_DONE, "alert status");
+    link_up[0] = 1'b1;
+    link_up[2] = 1'b1;
+    cycles(4);
+    write_expect(REG_ALERT_STATUS, 32'h00001, ST_DONE, "alert w1c");
+    cycles(4);
+    check("alert cleared", alert == 1'b0);
+    read_expect(REG_ALERT_STATUS, 32'h000A4, ST_DONE, "alert status after clear");
+    write_expect(REG_ALERT_ENABLE, 32'h08000, ST_DONE, "alert on traced error");
+    trace_event[0] = 64'h1;
+    @(negedge clk) trace_valid <= 2'b01;
+    @(negedge clk) trace_valid <= 2'b00;
+    cycles(4);
+    check("alert on traced error", alert == 1'b1);
+    write_expect(REG_ALERT_STATUS, 32'h1FFFF, ST_DONE, "alert clear all");
+    cycles(4);
+    check("alert low again", alert == 1'b0);
+    write_expect(REG_ALERT_ENABLE, 32'h0, ST_DONE, "alert disable");
+    finish_test("alert");
+
+    // domain reset pulses
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      reset_high_cycles = 0;
+      reset_seen = '0;
+      write_expect(REG_DOMAIN_RESET, 32'h1 << bit_index, ST_DONE, "domain reset");
+      cycles(RESET_HOLD + 4);
+      check($sformatf("reset bit %0d held %0d cycles", bit_index, reset_high_cycles), reset_high_cycles == RESET_HOLD);
+      check($sformatf("reset bit %0d value %03h", bit_index, reset_seen), reset_seen == 12'(1 << bit_index));
+    end
+    write_expect(REG_DOMAIN_RESET, 32'h0, ST_DONE, "domain reset zero");
+    cycles(4);
+    check("zero write pulses nothing", domain_reset_req == 12'h0);
+    finish_test("domain_reset");
+
+    // flow commands with a slice that answers late
+    for (int i = 0; i < 24; i++) begin
+      logic [13:0] tag;
+      logic [1:0]  kind;
+      logic [31:0] flow_data;
+      host_rsp_t   answer;
+      host_op_t    op;
+      int          slice, taken_before;
+      tag = 14'($urandom);
+      kind = 2'($urandom);
+      flow_data = {16'($urandom), 1'b0, 5'($urandom), 10'($urandom)};
+      slice = tag[0];
+      expected_slice = slice;
+      taken_before = taken_count[slice];
+      rsp_delay_max = 4 + i;
+      if (i == 12) sck_half = 250.0;
+      write_expect(REG_FLOW_DATA, flow_data, ST_DONE, "flow data");
+      qspi_write(REG_FLOW_CMD, {14'h0, kind, 2'h0, tag});
+      op = '{kind: host_kind_t'(kind), flow: tag[13:1], queue: flow_data[9:0], engines: flow_data[14:10],
+             seq: flow_data[31:16]};
+      answer = stub_answer(op, slice);
+      read_expect(REG_FLOW_STATUS, {24'h0, answer.state, answer.status, 4'b0001}, ST_DONE, "flow status");
+      read_expect(REG_FLOW_EXPECTED, {4'h0, answer.parked, answer.expected}, ST_DONE, "flow expected");
+      read_expect(REG_FLOW_BITMAP, answer.bitmap, ST_DONE, "flow bitmap");
+      read_expect(REG_FLOW_ENTRY, {10'h0, answer.gap_start, 1'b0, answer.engines, answer.queue}, ST_DONE, "flow entry");
+      read_expect(REG_FLOW_CMD, {14'h0, kind, 2'h0, tag}, ST_DONE, "flow cmd echo");
+      check($sformatf("flow op %0d taken once by slice %0d", i, slice), taken_count[slice] == taken_before + 1);
+      check($sformatf("flow op %0d fields", i), taken_op[slice] == op);
+    end
+    sck_half = 10.0;
+    rsp_delay_max = 20;
+    expected_slice = -1;
+    check("no valid on the other slice", valid_wrong_slice == 0);
+    finish_test("flow_commands");
+
+    // open refused while close markers are in flight
+    begin
+      int before0, before1;
+      before0 = taken_count[0];
+      before1 = taken_count[1];
+      markers_emitted = 16'd7;
+      markers_departed = 16'd5;
+      write_expect(REG_FLOW_CMD, {14'h0, 2'd1, 2'h0, 14'd100}, ST_REFUSED, "open refused");
+      read_expect(REG_FLOW_STATUS, 32'h2, ST_DONE, "bus refusal flagged");
+      cycles(40);
+      check("refused open issued nothing", taken_count[0] == before0 && taken_count[1] == before1);
+      write_expect(REG_FLOW_CMD, {14'h0, 2'd2, 2'h0, 14'd100}, ST_DONE, "close still allowed");
+      read_value(REG_FLOW_STATUS, data);
+      check("close answered", data[0] == 1'b1);
+      markers_departed = 16'd7;
+      write_expect(REG_FLOW_CMD, {14'h0, 2'd1, 2'h0, 14'd101}, ST_DONE, "open accepted");
+      read_value(REG_FLOW_STATUS, data);
+      check("open answered", data[0] == 1'b1 && data[1] == 1'b0);
+      check("open reached slice 1", taken_count[1] == before1 + 1 && taken_op[1].kind == HOST_OPEN
+            && taken_op[1].flow == 13'd50);
+      markers_emitted = 0;
+      markers_departed = 0;
+    end
+    finish_test("refused_open");
+
+    // slow slice: a held read times out, a held write shows busy, a later write is dropped
+    begin
+      logic [31:0] scratch_before;
+      int          waits_before;
+      read_value(REG_SCRATCH, scratch_before);
+      rsp_delay_min = 150;
+      rsp_delay_max = 150;
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd8});
+      read_expect(REG_FLOW_STATUS, 0, ST_TIMEOUT, "slow read times out");
+      cycles(200);
+      read_value(REG_FLOW_STATUS, data);
+      check("late answer arrives", data[0] == 1'b1);
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd8});
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd9});
+      qspi_status(word);
+      check($sformatf("held flow write busy %0d", word[1:0]), word[1:0] == ST_BUSY);
+      qspi_write(REG_SCRATCH, ~scratch_before);
+      qspi_status(word);
+      check($sformatf("write behind a held write times out %0d", word[1:0]), word[1:0] == ST_TIMEOUT);
+      cycles(400);
+      read_expect(REG_SCRATCH, scratch_before, ST_DONE, "dropped write had no effect");
+      read_value(REG_FLOW_EXPECTED, data);
+      check("second flow command ran", taken_op[1].flow == 13'd4);
+
+      // a read behind a held write waits in its dummy cycles
+      rsp_delay_min = 60;
+      rsp_delay_max = 60;
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd10});
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd12});
+      waits_before = issue_wait_edges;
+      read_expect(REG_SCRATCH, scratch_before, ST_DONE, "read sent late in the dummy cycles");
+      check($sformatf("read waited %0d edges for the held write", issue_wait_edges - waits_before),
+            issue_wait_edges > waits_before);
+      cycles(200);
+      rsp_delay_min = 150;
+      rsp_delay_max = 150;
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd10});
+      qspi_write(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd12});
+      read_expect(REG_SCRATCH, 0, ST_TIMEOUT, "read behind a long held write");
+      cycles(400);
+      read_expect(REG_SCRATCH, scratch_before, ST_DONE, "read after the held write");
+      read_value(REG_FLOW_EXPECTED, data);
+      check("held flow command ran", taken_op[0].flow == 13'd6);
+      rsp_delay_min = 2;
+      rsp_delay_max = 20;
+    end
+    finish_test("slow_slice");
+
+    // watchdog on a slice that never takes the operation
+    slice_mode = 1;
+    write_expect(REG_ALERT_STATUS, 32'h1FFFF, ST_DONE, "alert clear");
+    write_expect(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd3}, ST_DONE, "flow to a stuck slice");
+    read_value(REG_STATUS, data);
+    check("flow busy", data[30] == 1'b1);
+    cycles(WATCHDOG + 10);
+    check("valid withdrawn", host_valid == 2'b00);
+    read_expect(REG_FLOW_STATUS, 32'h4, ST_DONE, "flow abandoned");
+    read_value(REG_ALERT_STATUS, data);
+    check("abandon alert", data[16] == 1'b1);
+    slice_mode = 0;
+    cycles(4);
+    write_expect(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd3}, ST_DONE, "flow after abandon");
+    read_value(REG_FLOW_STATUS, data);
+    check("flow after abandon answered", data[0] == 1'b1);
+    finish_test("flow_watchdog");
+
+    // queue configuration
+    for (int i = 0; i < 12; i++) begin
+      logic [9:0]  queue;
+      logic [31:0] limits;
+      logic [1:0]  priority_level;
+      int          group, taken_before;
+      queue = i == 0 ? 10'd1023 : i == 1 ? 10'd0 : 10'($urandom);
+      limits = $urandom;
+      priority_level = 2'($urandom);
+      group = queue % 3;
+      taken_before = qcfg_taken[group];
+      write_expect(REG_QCFG_QUEUE, {22'h0, queue}, ST_DONE, "qcfg queue");
+      write_expect(REG_QCFG_LIMITS, limits, ST_DONE, "qcfg limits");
+      write_expect(REG_QCFG_PRIORITY, {30'h0, priority_level}, ST_DONE, "qcfg priority");
+      write_expect(REG_QCFG_CMD, 32'd1, ST_DONE, "qcfg write");
+      cycles(20);
+      check($sformatf("qcfg write queue %0d reached group %0d", queue, group), qcfg_taken[group] == taken_before + 1);
+      check($sformatf("qcfg write fields queue %0d", queue),
+            qcfg_seen[group] == {3'h0, 1'b1, priority_level, limits[15:0], limits[31:16], queue});
+      write_expect(REG_QCFG_CMD, 32'd2, ST_DONE, "qcfg read");
+      read_expect(REG_QCFG_RDATA_LO, {22'h155555, queue}, ST_DONE, "qcfg rdata lo");
+      read_expect(REG_QCFG_RDATA_HI, {8'(group + 1), 14'h0, queue}, ST_DONE, "qcfg rdata hi");
+      check("qcfg read is a read", qcfg_seen[group][44] == 1'b0 && qcfg_taken[group] == taken_before + 2);
+    end
+    write_expect(REG_QCFG_CMD, 32'd3, ST_REFUSED, "qcfg bad command");
+    read_expect(REG_QCFG_CMD, 32'd2, ST_DONE, "qcfg command echo");
+    finish_test("queue_config");
+
+    // counters, stopped while read
+    count_run = 1'b1;
+    cycles(3000);
+    count_run = 1'b0;
+    cycles(4);
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_expect(REG_COUNT_BASE + 24'(2 * i), count_model[i][31:0], ST_DONE, $sformatf("counter %0d low", i));
+      read_expect(REG_COUNT_BASE + 24'(2 * i + 1), count_model[i][47:32], ST_DONE, $sformatf("counter %0d high", i));
+    end
+    write_expect(REG_COUNT_BASE, 0, ST_REFUSED, "counter write");
+    finish_test("counters");
+
+    // carry into the high word and the snapshot
+    // Preload two RAM words while the sweep is far from them and nothing is counting.
+    while (dut.counters.sweep_index != 6'd20) @(negedge clk);
+    dut.counters.total[5] = 48'h0000_FFFF_FFF0;
+    dut.counters.total[6] = 48'h0007_0000_0000;
+    count_model[5] = 48'h0000_FFFF_FFF0;
+    count_model[6] = 48'h0007_0000_0000;
+    count_density = 100;
+    count_run = 1'b1;
+    cycles(40);
+    count_run = 1'b0;
+    cycles(4);
+    read_expect(REG_COUNT_BASE + 10, count_model[5][31:0], ST_DONE, "counter 5 low after carry");
+    read_expect(REG_COUNT_BASE + 11, count_model[5][47:32], ST_DONE, "counter 5 high after carry");
+    check("carry happened", count_model[5][47:32] == 16'h1);
+    read_value(REG_COUNT_BASE + 10, data);
+    while (dut.counters.sweep_index != 6'd20) @(negedge clk);
+    dut.counters.total[5] = 48'h0002_0000_0000;
+    read_expect(REG_COUNT_BASE + 11, 32'h1, ST_DONE, "high word from snapshot");
+    read_value(REG_COUNT_BASE + 12, data);
+    read_expect(REG_COUNT_BASE + 11, 32'h7, ST_DONE, "snapshot follows the last low read");
+    count_density = 50;
+    finish_test("counter_snapshot");
+
+    // clear all, then counting goes on
+    write_expect(REG_COUNTER_CLEAR, 1, ST_DONE, "counter clear");
+    for (int i = 0; i < COUNTERS; i++) count_model[i] = 0;
+    for (int i = 0; i < COUNTERS; i += 9)
+      read_expect(REG_COUNT_BASE + 24'(2 * i), 0, ST_DONE, "cleared");
+    count_run = 1'b1;
+    cycles(500);
+    count_run = 1'b0;
+    cycles(4);
+    for (int i = 0; i < COUNTERS; i += 5) begin
+      read_expect(REG_COUNT_BASE + 24'(2 * i), count_model[i][31:0], ST_DONE, "after clear");
+      read_expect(REG_COUNT_BASE + 24'(2 * i + 1), 0, ST_DONE, "after clear high");
+    end
+    sck_half = 250.0;
+    read_expect(REG_COUNT_BASE + 2, count_model[1][31:0], ST_DONE, "counter at slow rate");
+    sck_half = 10.0;
+    finish_test("counter_clear");
+
+    // counters read while counting
+    count_run = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      longint unsigned low_bound, high_bound;
+      int index;
+      index = $urandom_range(COUNTERS - 1, 0);
+      low_bound = count_model[index];
+      read_value(REG_COUNT_BASE + 24'(2 * index), data);
+      high_bound = count_model[index];
+      check($sformatf("live counter %0d %0d in [%0d, %0d]", index, data, low_bound, high_bound),
+            data >= low_bound[31:0] && data <= high_bound[31:0]);
+    end
+    count_run = 1'b0;
+    finish_test("counters_live");
+
+    // counter unit with reads at every distance from the sweep
+    @(negedge clk) unit_run = 1'b1;
+    cycles(20000);
+    @(negedge clk) unit_run = 1'b0;
+    cycles(10);
+    check($sformatf("unit counter reads %0d, wrong %0d", unit_reads, unit_errors), unit_reads > 5000 && unit_errors == 0);
+    check("unit counter reads all answered", unit_expect.size() == 0);
+    finish_test("counter_forwarding");
+
+    // trace ring over a wrap, with both slices in one cycle and link changes
+    begin
+      int total, base, links;
+      // stimulus changes on the falling edge, away from the sampling edge
+      @(negedge clk);
+      for (int i = 0; i < 400; i++) begin
+        logic [1:0] valid;
+        valid = 2'($urandom);
+        if (i >= 100 && i < 110) valid = 2'b11;
+        trace_event[0] <= {$urandom, $urandom};
+        trace_event[1] <= {$urandom, $urandom};
+        trace_valid <= valid;
+        if (i % 37 == 5 || i == 104 || i == 105) link_up[i % 5] <= ~link_up[i % 5];
+        if (i == 200) credit_locked[1] <= 1'b0;
+        @(negedge clk);
+      end
+      trace_valid <= 2'b00;
+      cycles(6);
+      total = trace_model.size();
+      read_expect(REG_TRACE_COUNT, 32'(total), ST_DONE, "trace count");
+      check("trace wrapped", total > 300);
+      base = total - 256;
+      links = 0;
+      for (int e = base; e < total; e++) links += int'(trace_model[e].kind == 2'd3);
+      check($sformatf("link changes in the ring (%0d)", links), links >= 5);
+      for (int e = base; e < total; e++) begin
+        trace_entry_t expect_entry;
+        logic [31:0] kind, stamp, high, low;
+        expect_entry = trace_model[e];
+        write_expect(REG_TRACE_INDEX, 32'(e % 256), ST_DONE, "trace index");
+        read_value(REG_TRACE_KIND, kind);
+        read_value(REG_TRACE_TIME, stamp);
+        read_value(REG_TRACE_HI, high);
+        read_value(REG_TRACE_LO, low);
+        check($sformatf("trace entry %0d kind %0d expected %0d", e, kind, expect_entry.kind),
+              kind == {30'h0, expect_entry.kind});
+        check($sformatf("trace entry %0d time %0d expected %0d", e, stamp, expect_entry.time_stamp),
+              stamp == expect_entry.time_stamp);
+        check($sformatf("trace entry %0d data %08h%08h expected %016h", e, high, low, expect_entry.data),
+              {high, low} == expect_entry.data);
+      end
+      read_expect(REG_TRACE_INDEX, 32'((total - 1) % 256), ST_DONE, "trace index readback");
+    end
+    link_up = 5'h1F;
+    credit_locked = 3'h7;
+    finish_test("trace_ring");
+
+    // host reset in the middle of a write, the rest of that frame ignored
+    write_expect(REG_SCRATCH, 32'h0BAD_F00D, ST_DONE, "scratch taken_before reset");
+    frame_start();
+    send_bits({24'h0, CMD_WRITE}, 2);
+    send_bits({8'h0, REG_SCRATCH}, 6);
+    send_bits(32'h1111, 4);
+    host_arst = 1'b1;
+    send_bits(32'h2222, 2);
+    check("no drive in reset", dut.io_oe == 1'b0);
+    host_arst = 1'b0;
+    send_bits(32'h33, 2);
+    frame_end();
+    read_expect(REG_SCRATCH, 32'h0BAD_F00D, ST_DONE, "write cut by reset");
+
+    // a read started during reset is not answered
+    host_arst = 1'b1;
+    frame_start();
+    send_bits({24'h0, CMD_READ}, 2);
+    send_bits({8'h0, REG_ID}, 6);
+    for (int i = 0; i < DUMMY + 8; i++) begin
+      idle_cycle();
+      check("io released in reset", dut.io_oe == 1'b0);
+    end
+    frame_end();
+
+    // first frames after the reset ends, CS falling 1 to 9 ns later
+    for (int gap = 1; gap < 10; gap += 4) begin
+      host_arst = 1'b1;
+      #50;
+      host_arst = 1'b0;
+      #(gap);
+      if (gap == 1) begin
+        read_expect(REG_ID, 32'h4352_5452, ST_DONE, "read right after host reset");
+      end else begin
+        qspi_write(REG_SCRATCH, 32'(gap));
+        qspi_status(word);
+        check($sformatf("write right after host reset status %0d", word[1:0]), word[1:0] == ST_DONE);
+        read_expect(REG_SCRATCH, 32'(gap), ST_DONE, "written right after host reset");
+      end
+    end
+    finish_test("host_reset");
+
+    // core reset during a read, then a frame whose request lands as the reset ends
+    write_expect(REG_SCRATCH, 32'hCAFE_0001, ST_DONE, "scratch taken_before core reset");
+    write_expect(REG_GAP_TIMEOUT, 9, ST_DONE, "gap taken_before core reset");
+    fork
+      begin
+        #(20 * sck_half);
+        @(posedge clk) rst <= 1'b1;
+      end
+      qspi_read(REG_SCRATCH, data);
+    join
+    qspi_status(word);
+    check($sformatf("read across core reset status %0d", word[1:0]),
+          word[1:0] == ST_REFUSED || (word[1:0] == ST_DONE && data == 32'hCAFE_0001));
+    read_expect(REG_SCRATCH, 0, ST_REFUSED, "read in core reset refused");
+    begin
+      int executed = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        rst = 1'b1;
+        cycles(4);
+        fork
+          begin
+            #(14 * sck_half + 5.0 * offset);
+            @(posedge clk) rst <= 1'b0;
+          end
+          qspi_read(REG_GAP_TIMEOUT, data);
+        join
+        qspi_status(word);
+        if (word[1:0] == ST_DONE) begin
+          executed++;
+          check($sformatf("read at reset end offset %0d gave %0d", offset, data), data == 32'd4);
+        end else begin
+          check($sformatf("read at reset end offset %0d status %0d", offset, word[1:0]), word[1:0] == ST_REFUSED);
+        end
+      end
+      check($sformatf("some reads at the reset end executed (%0d)", executed), executed > 0 && executed < 12);
+    end
+    read_expect(REG_SCRATCH, 0, ST_DONE, "scratch cleared by core reset");
+    check("cfg back to default", cfg.gap_timeout == 4 && cfg.tick_cycles == 4096);
+    write_expect(REG_SCRATCH, 32'h600D, ST_DONE, "write after core reset");
+    read_expect(REG_SCRATCH, 32'h600D, ST_DONE, "read after core reset");
+    finish_test("core_reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "host testbench failed");
+    $finish;
+  end
+
+  int issue_wait_edges = 0;
+  always @(posedge sck) if (dut.qspi.issue_wait) issue_wait_edges <= issue_wait_edges + 1;
+
+  always @(posedge clk)
+    for (int s = 0; s < 2; s++)
+      if (host_valid[s] && expected_slice >= 0 && s != expected_slice) valid_wrong_slice <= valid_wrong_slice + 1;
+
+  initial begin
+    #50ms;
+    $display("FAIL host_timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "host testbench timed out");
+  end
+
+endmodule

@@ -1,0 +1,945 @@
+// Unit testbench for the reorder slice, checked against a behavioural model of the slice rules.
+#include "Vtb_top.h"
+#include "verilated.h"
+
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <functional>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace {
+
+// FORMATS AND CODES
+constexpr unsigned kSlice = 1;
+constexpr unsigned kFlows = 8192;
+constexpr unsigned kParked = 2048;
+constexpr unsigned kClearCycles = 8192;
+
+enum : unsigned { kLate = 0xF1, kDuplicate = 0xF2, kGapTimeout = 0xF3, kEngineDown = 0xF4,
+                  kParkFull = 0xF5, kCloseMarker = 0xF9 };
+enum : unsigned { kHost = 0, kRelease = 1, kSkip = 2, kArrival = 3, kSweep = 4, kScan = 5 };
+enum : unsigned { kRead = 0, kOpen = 1, kClose = 2, kTouch = 3 };
+enum : unsigned { kOk = 0, kRefused = 1, kNotOpen = 2 };
+enum : unsigned { cInOrder = 1, cParked = 2, cReleased = 4, cLate = 8, cDuplicate = 16,
+                  cParkFull = 32, cClosedDrop = 64, cGapTimeout = 128, cEngineDown = 256 };
+
+struct Event {
+  unsigned queue, flow, seq, code, data;
+  bool operator==(const Event& o) const {
+    return queue == o.queue && flow == o.flow && seq == o.seq && code == o.code && data == o.data;
+  }
+};
+
+Event unpack(uint64_t v) {
+  return {unsigned(v >> 54) & 0x3ff, unsigned(v >> 40) & 0x3fff, unsigned(v >> 24) & 0xffff,
+          unsigned(v >> 16) & 0xff, unsigned(v) & 0xffff};
+}
+
+std::string text(const Event& e) {
+  char b[96];
+  snprintf(b, sizeof b, "q%u f%u s%u c%02x d%04x", e.queue, e.flow >> 1, e.seq, e.code, e.data);
+  return b;
+}
+
+unsigned hash0(unsigned f, unsigned s) { return ((s & 511) + (f & 511) + ((f >> 9) << 5)) & 511; }
+unsigned hash1(unsigned f, unsigned s) {
+  return ((s >> 7) & 511) ^ (((s & 127) << 2) | ((s >> 14) & 3)) ^ ((f >> 4) & 511) ^ ((f & 15) << 5);
+}
+
+struct Arrival { unsigned flow, seq, status, data, engine; };
+struct HostOp { unsigned kind, flow, queue, engines, seq; };
+struct Response { unsigned status, state, expected, bitmap, parked, queue, engines, gap_start; };
+
+// BEHAVIOURAL MODEL
+// Ground truth is the set of parked keys. The bitmap, run lengths and duplicate checks are derived
+// from it, so a drift of the slice's bitmap or index shows up as a different outcome.
+struct Model {
+  struct Flow { unsigned expected = 0, parked = 0, queue = 0, engines = 0, state = 0, gap_start = 0; };
+  struct Way { bool valid = false; unsigned flow = 0, seq = 0; };
+  std::vector<Flow> flows;
+  std::vector<std::array<std::array<Way, 4>, 512>> index;
+  std::map<uint32_t, std::pair<unsigned, unsigned>> store;
+  unsigned parked_total = 0, waiting = 0, markers = 0;
+  std::deque<std::array<unsigned, 3>> runs;   // flow, seq, remaining
+  std::deque<std::pair<unsigned, unsigned>> skips;
+
+  void reset() {
+    flows.assign(kFlows, Flow{});
+    index.assign(2, {});
+    store.clear();
+    parked_total = waiting = markers = 0;
+    runs.clear();
+    skips.clear();
+  }
+
+  static uint32_t key(unsigned f, unsigned s) { return (f << 16) | (s & 0xffff); }
+  bool is_parked(unsigned f, unsigned s) const { return store.count(key(f, s)) != 0; }
+
+  unsigned bitmap(unsigned f) const {
+    unsigned b = 0;
+    for (unsigned i = 0; i < 32; i++)
+      if (is_parked(f, flows[f].expected + 1 + i)) b |= 1u << i;
+    return b;
+  }
+
+  std::array<Way, 4>& set_of(int t, unsigned f, unsigned s) {
+    return index[t][t ? hash1(f, s) : hash0(f, s)];
+  }
+  static unsigned free_ways(const std::array<Way, 4>& set) {
+    unsigned n = 0;
+    for (auto& w : set) n += !w.valid;
+    return n;
+  }
+
+  struct Result {
+    bool has_event = false;
+    Event event{};
+    unsigned counters = 0;
+    bool has_rsp = false;
+    Response rsp{};
+    bool released = false;
+  };
+
+  unsigned run_length(unsigned f) const {
+    unsigned k = 0;
+    while (k < 33 && is_parked(f, flows[f].expected + k)) k++;
+    return k;
+  }
+
+  Result apply(unsigned kind, unsigned f, unsigned s, unsigned status, unsigned data, bool last,
+               const HostOp& host, unsigned down, unsigned now, unsigned timeout, int store_lag) {
+    Result r;
+    Flow& e = flows[f];
+    const bool open = e.state == 1;
+    const bool was_waiting = e.parked != 0;
+    const unsigned tag = (f << 1) | kSlice;
+    bool advance = false, run_check = false, skip_check = false;
+    auto emit = [&](unsigned seq, unsigned code, unsigned d) {
+      r.has_event = true;
+      r.event = {e.queue, tag, seq & 0xffff, code, d & 0xffff};
+    };
+    const unsigned d = (s - e.expected) & 0xffff;
+
+    switch (kind) {
+      case kArrival:
+        if (!open) {
+          r.counters |= cClosedDrop;
+        } else if (d == 0) {
+          emit(s, status, data);
+          r.counters |= cInOrder;
+          advance = run_check = true;
+        } else if (d >= 32768) {
+          emit(s, kLate, data);
+          r.counters |= cLate;
+        } else if (is_parked(f, s)) {
+          emit(s, kDuplicate, data);
+          r.counters |= cDuplicate;
+        } else {
+          auto& s0 = set_of(0, f, s);
+          auto& s1 = set_of(1, f, s);
+          unsigned n0 = free_ways(s0), n1 = free_ways(s1);
+          // a freed address reaches the free-list head three cycles after its release
+          bool store_room = int(kParked) - int(parked_total) - store_lag > 0;
+          if (store_room && n0 + n1 > 0) {
+            auto& set = n1 > n0 ? s1 : s0;
+            for (auto& w : set)
+              if (!w.valid) { w = {true, f, s}; break; }
+            store[key(f, s)] = {status, data};
+            e.parked++;
+            parked_total++;
+            r.counters |= cParked;
+            if (!was_waiting) {
+              e.gap_start = now;
+              waiting++;
+              if (e.engines & down) {
+                emit(e.expected, kEngineDown, down);
+                r.counters |= cEngineDown;
+              }
+            }
+          } else {
+            emit(s, kParkFull, data);
+            r.counters |= cParkFull;
+          }
+        }
+        break;
+
+      case kRelease:
+        if (d == 0 && is_parked(f, s)) {
+          auto p = store[key(f, s)];
+          emit(s, p.first, p.second);
+          store.erase(key(f, s));
+          for (int t = 0; t < 2; t++)
+            for (auto& w : set_of(t, f, s))
+              if (w.valid && w.flow == f && w.seq == (s & 0xffff)) w.valid = false;
+          e.parked--;
+          parked_total--;
+          if (e.parked == 0) waiting--;
+          r.counters |= cReleased;
+          r.released = true;
+          advance = true;
+          run_check = last;
+        }
+        break;
+
+      case kSkip:
+        if (d == 0 && was_waiting) {
+          emit(s, kGapTimeout, e.engines);
+          r.counters |= cGapTimeout;
+          advance = run_check = skip_check = true;
+        }
+        break;
+
+      case kSweep:
+        if (was_waiting && (e.engines & down)) {
+          emit(e.expected, kEngineDown, down);
+          r.counters |= cEngineDown;
+        }
+        break;
+
+      case kScan:
+        if (was_waiting && ((now - e.gap_start) & 63) >= timeout) skips.push_back({f, e.expected});
+        break;
+
+      default: {
+        r.has_rsp = true;
+        r.rsp.status = kOk;
+        if (host.kind == kOpen) {
+          if (e.state != 0) {
+            r.rsp.status = kRefused;
+          } else {
+            e.expected = host.seq & 0xffff;
+            e.parked = 0;
+            e.queue = host.queue;
+            e.engines = host.engines;
+            e.state = 1;
+            e.gap_start = 0;
+          }
+        } else if (host.kind == kClose) {
+          if (!open) {
+            r.rsp.status = kNotOpen;
+          } else if (was_waiting) {
+            r.rsp.status = kRefused;
+          } else {
+            e.state = 0;
+            markers = (markers + 1) & 0xffff;
+            emit(e.expected, kCloseMarker, markers);
+          }
+        }
+      }
+    }
+
+    if (advance) {
+      e.expected = (e.expected + 1) & 0xffff;
+      if (e.parked != 0) e.gap_start = now;
+    }
+    if (run_check) {
+      unsigned k = run_length(f);
+      if (k) runs.push_back({f, e.expected, k});
+      else if (skip_check) skips.push_back({f, e.expected});
+    }
+    if (r.has_rsp)
+      r.rsp = {r.rsp.status, e.state, e.expected, bitmap(f), e.parked, e.queue, e.engines, e.gap_start};
+    return r;
+  }
+};
+
+// BENCH
+struct Bench {
+  Vtb_top* top = nullptr;
+  Model model;
+  uint64_t cycle = 0;
+  int errors = 0;
+
+  std::deque<Arrival> offer_arrivals;
+  std::deque<HostOp> offer_host;
+  std::deque<Arrival> accepted_arrivals;
+  std::deque<HostOp> accepted_host;
+  std::deque<Event> expected;
+  std::vector<Event> seen;
+  std::vector<std::pair<uint64_t, unsigned>> s4_log;   // cycle, kind
+  std::vector<uint64_t> arrival_accept_cycles;
+  std::vector<uint64_t> issue_cycles;
+  std::vector<Response> responses;
+
+  std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
+  bool hold_arrivals = false;
+  unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31;
+  bool reset_pin = false;
+  bool armed = false;                      // checks start after the first reset
+
+  unsigned pending_counters = 0;
+  bool pending_rsp = false;
+  Response pending_response{};
+  bool previous_release = false, earlier_release = false;
+
+  explicit Bench(Vtb_top* t) : top(t) { model.reset(); }
+
+  void fail(const std::string& what) {
+    if (errors < 12) printf("    cycle %llu: %s\n", (unsigned long long)cycle, what.c_str());
+    errors++;
+  }
+
+  void step() {
+    top->clk = 0;
+    top->rst = reset_pin;
+    if (!offer_arrivals.empty() && !hold_arrivals) {
+      auto& a = offer_arrivals.front();
+      top->arr_valid = 1;
+      top->arr_flow = a.flow;
+      top->arr_seq = a.seq & 0xffff;
+      top->arr_status = a.status;
+      top->arr_data = a.data;
+      top->arr_engine = a.engine;
+    } else {
+      top->arr_valid = 0;
+    }
+    if (!offer_host.empty()) {
+      auto& h = offer_host.front();
+      top->host_valid = 1;
+      top->host_kind = h.kind;
+      top->host_flow = h.flow;
+      top->host_queue = h.queue;
+      top->host_engines = h.engines;
+      top->host_seq = h.seq & 0xffff;
+    } else {
+      top->host_valid = 0;
+    }
+    top->ev_ready = ready(cycle);
+    top->engine_down = engine_down;
+    top->now_tick = now_tick & 63;
+    top->gap_timeout = gap_timeout;
+    top->eval();
+
+    if (!armed || reset_pin) {
+      top->clk = 1;
+      top->eval();
+      down_model = reset_pin ? 0 : engine_down;
+      if (reset_pin) forget();
+      cycle++;
+      return;
+    }
+
+    // OUTCOMES OF THE PREVIOUS S4
+    if (top->counters != pending_counters) {
+      char b[80];
+      snprintf(b, sizeof b, "counters %03x, model %03x", top->counters, pending_counters);
+      fail(b);
+    }
+    if (top->host_rsp_valid != pending_rsp) fail("host response valid differs");
+    if (top->host_rsp_valid && pending_rsp) {
+      Response got{top->rsp_status, top->rsp_state, top->rsp_expected, top->rsp_bitmap,
+                   top->rsp_parked, top->rsp_queue, top->rsp_engines, top->rsp_gap_start};
+      const Response& w = pending_response;
+      if (got.status != w.status || got.state != w.state || got.expected != w.expected ||
+          got.bitmap != w.bitmap || got.parked != w.parked || got.queue != w.queue ||
+          got.engines != w.engines || got.gap_start != w.gap_start) {
+        char b[200];
+        snprintf(b, sizeof b, "response st%u/%u e%u b%08x p%u, model st%u/%u e%u b%08x p%u",
+                 got.status, got.state, got.expected, got.bitmap, got.parked, w.status, w.state,
+                 w.expected, w.bitmap, w.parked);
+        fail(b);
+      }
+      responses.push_back(got);
+    }
+    if (top->waiting_count != model.waiting) fail("waiting_count " + std::to_string(top->waiting_count) + " model " + std::to_string(model.waiting));
+    if (top->parked_count != model.parked_total) fail("parked_count " + std::to_string(top->parked_count) + " model " + std::to_string(model.parked_total));
+
+    // OPERATION IN S4
+    pending_counters = 0;
+    pending_rsp = false;
+    bool release_now = false;
+    if (top->s4_valid) {
+      unsigned kind = top->s4_kind, f = top->s4_flow, s = top->s4_seq;
+      HostOp h{};
+      s4_log.push_back({cycle, kind});
+      if (kind == kArrival) {
+        if (accepted_arrivals.empty()) {
+          fail("arrival in S4 that was never accepted");
+        } else {
+          auto a = accepted_arrivals.front();
+          accepted_arrivals.pop_front();
+          if (a.flow != f || (a.seq & 0xffff) != s || a.status != top->s4_status || a.data != top->s4_data)
+            fail("arrival in S4 differs from the accepted one");
+        }
+      } else if (kind == kHost) {
+        if (accepted_host.empty()) {
+          fail("host operation in S4 that was never accepted");
+        } else {
+          h = accepted_host.front();
+          accepted_host.pop_front();
+          if (h.kind != top->s4_host_kind || h.flow != f) fail("host operation differs");
+        }
+      } else if (kind == kRelease) {
+        if (model.runs.empty()) {
+          fail("release with no run queued, f" + std::to_string(f) + " s" + std::to_string(s));
+        } else {
+          auto& run = model.runs.front();
+          bool last = run[2] == 1;
+          if (run[0] != f || (run[1] & 0xffff) != s || last != bool(top->s4_last))
+            fail("release f" + std::to_string(f) + " s" + std::to_string(s) + ", model f" +
+                 std::to_string(run[0]) + " s" + std::to_string(run[1] & 0xffff));
+          run[1]++;
+          if (--run[2] == 0) model.runs.pop_front();
+        }
+      } else if (kind == kSkip) {
+        if (model.skips.empty()) {
+          fail("skip with no skip queued");
+        } else {
+          auto sk = model.skips.front();
+          model.skips.pop_front();
+          if (sk.first != f || (sk.second & 0xffff) != s) fail("skip differs from the model");
+        }
+      } else if (kind != kSweep && kind != kScan) {
+        fail("unknown operation kind");
+      }
+      auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, top->s4_last, h, down_model,
+                           now_tick & 63, gap_timeout, int(previous_release) + int(earlier_release));
+      if (r.has_event) expected.push_back(r.event);
+      pending_counters = r.counters;
+      pending_rsp = r.has_rsp;
+      pending_response = r.rsp;
+      release_now = r.released;
+    }
+    earlier_release = previous_release;
+    previous_release = release_now;
+
+    // HANDSHAKES
+    if (top->arr_valid && top->arr_ready) {
+      accepted_arrivals.push_back(offer_arrivals.front());
+      offer_arrivals.pop_front();
+      arrival_accept_cycles.push_back(cycle);
+    }
+    if (top->host_valid && top->host_ready) {
+      accepted_host.push_back(offer_host.front());
+      offer_host.pop_front();
+    }
+    if (top->ev_valid && top->ev_ready) {
+      Event got = unpack(top->ev);
+      seen.push_back(got);
+      if (expected.empty()) {
+        fail("unexpected event " + text(got));
+      } else {
+        if (!(got == expected.front())) fail("event " + text(got) + ", model " + text(expected.front()));
+        expected.pop_front();
+      }
+    }
+    if (top->s1_valid) issue_cycles.push_back(cycle - 1);
+
+    top->clk = 1;
+    top->eval();
+    down_model = engine_down;
+    cycle++;
+  }
+
+  // a reset drops the model state and everything accepted but not yet decided
+  void forget() {
+    model.reset();
+    accepted_arrivals.clear();
+    accepted_host.clear();
+    expected.clear();
+    pending_counters = 0;
+    pending_rsp = false;
+    previous_release = earlier_release = false;
+  }
+
+  void run(unsigned n) { for (unsigned i = 0; i < n; i++) step(); }
+
+  bool idle() const {
+    return offer_arrivals.empty() && offer_host.empty() && accepted_arrivals.empty() &&
+           accepted_host.empty() && expected.empty() && model.runs.empty() && model.skips.empty();
+  }
+
+  void drain(unsigned limit = 20000) {
+    unsigned quiet = 0;
+    for (unsigned i = 0; i < limit && quiet < 16; i++) {
+      step();
+      quiet = idle() ? quiet + 1 : 0;
+    }
+    if (!idle()) fail("did not drain");
+  }
+
+  void reset() {
+    reset_pin = true;
+    run(3);
+    reset_pin = false;
+    armed = true;
+    run(kClearCycles + 8);
+  }
+
+  void host(unsigned kind, unsigned flow, unsigned queue = 0, unsigned engines = 0, unsigned seq = 0) {
+    offer_host.push_back({kind, flow, queue, engines, seq});
+  }
+  void open(unsigned flow, unsigned queue, unsigned engines, unsigned expected_seq) {
+    host(kOpen, flow, queue, engines, expected_seq);
+  }
+  void arrive(unsigned flow, unsigned seq, unsigned status = 0, unsigned data = 0, unsigned engine = 0) {
+    offer_arrivals.push_back({flow, seq & 0xffff, status, data, engine});
+  }
+
+  std::vector<Event> events_of(unsigned flow) const {
+    std::vector<Event> out;
+    for (auto& e : seen)
+      if (e.flow == ((flow << 1) | kSlice)) out.push_back(e);
+    return out;
+  }
+
+  void check(bool ok, const std::string& what) {
+    if (!ok) fail("check failed: " + what);
+  }
+
+  // events of one flow, in order, with the given codes (status for normal events)
+  void expect_sequence(unsigned flow, const std::vector<std::pair<unsigned, unsigned>>& want) {
+    auto got = events_of(flow);
+    bool ok = got.size() == want.size();
+    for (size_t i = 0; ok && i < want.size(); i++)
+      ok = got[i].seq == (want[i].first & 0xffff) && got[i].code == want[i].second;
+    if (!ok) {
+      std::string g;
+      for (auto& e : got) g += " " + std::to_string(e.seq) + "/" + std::to_string(e.code);
+      fail("flow " + std::to_string(flow) + " events:" + g);
+    }
+  }
+};
+
+// TESTS
+using Test = std::function<void(Bench&)>;
+
+void test_in_order(Bench& b) {
+  for (unsigned f = 0; f < 8; f++) b.open(f * 1000 + 3, f, 1, 500 * f);
+  b.drain();
+  for (unsigned n = 0; n < 200; n++)
+    for (unsigned f = 0; f < 8; f++) b.arrive(f * 1000 + 3, 500 * f + n, n & 0x7f, n * 7 + f);
+  b.drain();
+  for (unsigned f = 0; f < 8; f++) {
+    std::vector<std::pair<unsigned, unsigned>> want;
+    for (unsigned n = 0; n < 200; n++) want.push_back({500 * f + n, n & 0x7f});
+    b.expect_sequence(f * 1000 + 3, want);
+  }
+  auto& c = b.arrival_accept_cycles;
+  b.check(c.size() == 1600 && c.back() - c.front() == 1599, "in-order arrivals accepted every cycle");
+}
+
+void test_hot_flow(Bench& b) {
+  const unsigned f = 4321, n = 3000;
+  b.open(f, 77, 3, 0);
+  b.drain();
+  b.issue_cycles.clear();
+  b.arrival_accept_cycles.clear();
+  for (unsigned g = 0; g < n / 3; g++) {
+    b.arrive(f, 3 * g, 1, g);
+    b.arrive(f, 3 * g + 2, 2, g);
+    b.arrive(f, 3 * g + 1, 3, g);
+  }
+  b.drain();
+  auto got = b.events_of(f);
+  bool ok = got.size() == n;
+  for (unsigned i = 0; ok && i < n; i++) ok = got[i].seq == i;
+  b.check(ok, "hot flow emitted in order");
+  auto& c = b.arrival_accept_cycles;
+  double span = double(c.back() - c.front() + 1);
+  printf("    hot flow: %u arrivals in %.0f cycles, %.3f arrivals a cycle\n", n, span, n / span);
+  unsigned gaps = 0;
+  for (size_t i = 1; i < b.issue_cycles.size(); i++)
+    if (b.issue_cycles[i] <= c.back() && b.issue_cycles[i] != b.issue_cycles[i - 1] + 1) gaps++;
+  b.check(gaps == 0, "one operation every cycle while arrivals wait");
+  b.check(n / span >= 0.45, "sustained arrival rate");
+
+  // a chain of 40 released back to back after its head arrives
+  b.s4_log.clear();
+  for (unsigned i = 1; i <= 40; i++) b.arrive(f, n + i, 4, i);
+  b.arrive(f, n, 5, 0);
+  b.drain();
+  std::vector<uint64_t> rel;
+  for (auto& [cyc, kind] : b.s4_log)
+    if (kind == kRelease) rel.push_back(cyc);
+  b.check(rel.size() == 40, "40 releases");
+  unsigned run = 1, longest = 1;
+  for (size_t i = 1; i < rel.size(); i++) {
+    run = rel[i] == rel[i - 1] + 1 ? run + 1 : 1;
+    longest = std::max(longest, run);
+  }
+  printf("    chain of 40: longest back-to-back release run %u\n", longest);
+  b.check(longest >= 33, "first run of 33 releases back to back");
+}
+
+void test_probe(Bench& b) {
+  const unsigned f = 17;
+  b.open(f, 5, 1, 1000);
+  b.drain();
+  b.arrive(f, 1040, 9, 0xabc);
+  b.drain();
+  for (unsigned i = 0; i < 40; i++) b.arrive(f, 1000 + i, 1, i);
+  b.drain();
+  std::vector<std::pair<unsigned, unsigned>> want;
+  for (unsigned i = 0; i < 40; i++) want.push_back({1000 + i, 1});
+  want.push_back({1040, 9});
+  b.expect_sequence(f, want);
+  b.host(kRead, f);
+  b.drain();
+  b.check(!b.responses.empty() && b.responses.back().parked == 0 && b.responses.back().expected == 1041,
+          "probe flow drained");
+}
+
+void test_r1(Bench& b) {
+  const unsigned f = 100, g = 200;
+  b.open(f, 1, 1, 100);
+  b.open(g, 2, 1, 7);
+  b.drain();
+  b.arrival_accept_cycles.clear();
+  b.arrive(f, 100);
+  b.arrive(g, 7);
+  b.arrive(g, 8);
+  b.arrive(f, 101);
+  b.drain();
+  auto& c = b.arrival_accept_cycles;
+  b.check(c.size() == 4 && c[3] - c[0] == 3, "four arrivals on consecutive cycles");
+  b.expect_sequence(f, {{100, 0}, {101, 0}});
+  b.expect_sequence(g, {{7, 0}, {8, 0}});
+
+  // parks of different flows to one set on consecutive cycles
+  std::vector<std::pair<unsigned, unsigned>> keys;
+  unsigned target = hash0(300, 310);
+  for (unsigned fl = 300; fl < 340 && keys.size() < 6; fl++)
+    for (unsigned s = 301; s < 340; s++)
+      if (hash0(fl, s) == target) { keys.push_back({fl, s}); break; }
+  b.check(keys.size() == 6, "six keys on one set");
+  for (auto& [fl, s] : keys) b.open(fl, 3, 1, 300);
+  b.drain();
+  b.arrival_accept_cycles.clear();
+  for (auto& [fl, s] : keys) b.arrive(fl, s, 6, fl);
+  b.drain();
+  b.check(c.size() == 6 && c[5] - c[0] == 5, "six parks on consecutive cycles");
+  b.check(b.model.parked_total == 6, "all six parked");
+  for (auto& [fl, s] : keys)
+    for (unsigned q = 300; q < s; q++) b.arrive(fl, q, 1, q);
+  b.drain();
+  for (auto& [fl, s] : keys) {
+    std::vector<std::pair<unsigned, unsigned>> want;
+    for (unsigned q = 300; q <= s; q++) want.push_back({q, q == s ? 6u : 1u});
+    b.expect_sequence(fl, want);
+  }
+}
+
+void test_r2(Bench& b) {
+  const unsigned f = 55;
+  b.open(f, 9, 1, 100);
+  b.drain();
+  for (unsigned s = 101; s <= 103; s++) b.arrive(f, s, 2, s);
+  b.drain();
+  b.arrival_accept_cycles.clear();
+  b.arrive(f, 100, 1, 0);
+  b.arrive(56, 1, 0, 0);          // closed flow, fills the slot between
+  b.arrive(f, 104, 3, 0);
+  b.drain();
+  b.expect_sequence(f, {{100, 1}, {101, 2}, {102, 2}, {103, 2}, {104, 3}});
+}
+
+void test_late_duplicate(Bench& b) {
+  const unsigned f = 77;
+  b.open(f, 4, 1, 10);
+  b.drain();
+  b.arrive(f, 12, 1, 1);
+  b.arrive(f, 60, 1, 2);
+  b.arrive(f, 12, 1, 3);    // duplicate in the bitmap
+  b.arrive(f, 60, 1, 4);    // duplicate in the index only
+  b.arrive(f, 9, 1, 5);     // late
+  b.arrive(f, 10, 1, 6);
+  b.arrive(f, 10, 1, 7);    // late now
+  b.arrive(f, 11, 1, 8);
+  b.drain();
+  b.expect_sequence(f, {{12, kDuplicate}, {60, kDuplicate}, {9, kLate}, {10, 1}, {10, kLate},
+                        {11, 1}, {12, 1}});
+}
+
+void test_park_full(Bench& b) {
+  // one set full in both tables
+  std::vector<std::pair<unsigned, unsigned>> keys;
+  const unsigned t0 = hash0(1, 50), t1 = hash1(1, 50);
+  for (unsigned fl = 1; fl < kFlows && keys.size() < 9; fl++)
+    for (unsigned s = 1; s < 30000; s++)
+      if (hash0(fl, s) == t0 && hash1(fl, s) == t1) { keys.push_back({fl, s}); break; }
+  b.check(keys.size() == 9, "nine keys on one set pair");
+  for (auto& [fl, s] : keys) b.open(fl, 1, 1, 0);
+  b.drain();
+  for (auto& [fl, s] : keys) b.arrive(fl, s, 1, fl);
+  b.drain();
+  b.expect_sequence(keys[8].first, {{keys[8].second, kParkFull}});
+  b.check(b.model.parked_total == 8, "eight parked, ninth refused");
+
+  // store full
+  b.reset();
+  b.seen.clear();
+  std::mt19937 rng(99);
+  std::vector<unsigned> fl;
+  for (unsigned i = 0; i < 700; i++) fl.push_back((i * 2731 + 17) % kFlows);
+  for (unsigned x : fl) b.open(x, 2, 1, 0);
+  b.drain();
+  b.arrive(fl[0], 1, 1, 0);
+  for (unsigned k = 0; k < 3; k++)
+    for (unsigned x : fl) b.arrive(x, 2 + k * 9000 + rng() % 8000, 1, k);
+  b.drain(60000);
+  unsigned full = 0;
+  for (auto& e : b.seen) full += e.code == kParkFull;
+  printf("    store: %u parked, %u refused\n", b.model.parked_total, full);
+  b.check(b.model.parked_total == kParked && b.top->parked_count == kParked, "store filled");
+  b.check(full > 0, "park full once the store is full");
+  unsigned before = full;
+  b.arrive(fl[0], 30000, 1, 0);
+  b.drain();
+  full = 0;
+  for (auto& e : b.seen) full += e.code == kParkFull;
+  b.check(full == before + 1, "early arrival to a full store refused");
+  // a release frees one entry, then a park succeeds again
+  b.arrive(fl[0], 0, 1, 0);
+  b.drain();
+  b.check(b.model.parked_total == kParked - 1, "one entry released");
+  b.arrive(fl[1], 30001, 1, 0);
+  b.drain();
+  b.check(b.model.parked_total == kParked, "store accepts again");
+}
+
+void test_gap_timeout(Bench& b) {
+  const unsigned f = 900;
+  b.gap_timeout = 3;
+  b.open(f, 12, 0x5, 20);
+  b.drain();
+  b.arrive(f, 25, 1, 0);
+  b.arrive(f, 26, 2, 0);
+  b.arrive(f, 60, 3, 0);
+  b.drain();
+  b.check(b.model.waiting == 1, "flow waiting");
+  for (unsigned t = 0; t < 10 && b.events_of(f).size() < 5; t++) {
+    b.now_tick++;
+    b.run(400);
+  }
+  b.drain();
+  // the skip stops at 25, releases 25 and 26, then times out again up to 60
+  for (unsigned t = 0; t < 10 && b.model.waiting; t++) {
+    b.now_tick++;
+    b.run(400);
+  }
+  b.drain();
+  std::vector<std::pair<unsigned, unsigned>> want;
+  for (unsigned s = 20; s < 25; s++) want.push_back({s, kGapTimeout});
+  want.push_back({25, 1});
+  want.push_back({26, 2});
+  for (unsigned s = 27; s < 60; s++) want.push_back({s, kGapTimeout});
+  want.push_back({60, 3});
+  b.expect_sequence(f, want);
+  auto ev = b.events_of(f);
+  b.check(!ev.empty() && ev[0].data == 0x5, "gap timeout carries the engine mask");
+  b.arrive(f, 22, 1, 0);
+  b.drain();
+  b.check(b.events_of(f).back().code == kLate, "skipped number arriving later is late");
+  b.gap_timeout = 31;
+}
+
+void test_engine_down(Bench& b) {
+  std::vector<unsigned> with, without;
+  for (unsigned i = 0; i < 40; i++) {
+    unsigned fl = 37 * i + 11;
+    unsigned mask = (i % 3 == 0) ? 0x01 : 0x06;
+    b.open(fl, i, mask, 0);
+    (mask & 0x04 ? with : without).push_back(fl);
+  }
+  b.drain();
+  for (unsigned i = 0; i < 40; i++) b.arrive(37 * i + 11, 3, 1, 0);
+  b.drain();
+  b.engine_down = 0x04;
+  b.run(2000);
+  b.drain();
+  for (unsigned fl : with) {
+    auto ev = b.events_of(fl);
+    b.check(ev.size() == 1 && ev[0].code == kEngineDown && ev[0].seq == 0 && ev[0].data == 0x04,
+            "engine down event for flow " + std::to_string(fl));
+  }
+  for (unsigned fl : without) b.check(b.events_of(fl).empty(), "no event for flow " + std::to_string(fl));
+  // a flow that starts waiting after the walk
+  b.open(5000, 3, 0x04, 0);
+  b.drain();
+  b.arrive(5000, 2, 1, 0);
+  b.drain();
+  b.expect_sequence(5000, {{0, kEngineDown}});
+  // flows keep waiting and drain when their numbers come
+  for (unsigned i = 0; i < 40; i++)
+    for (unsigned s = 0; s < 3; s++) b.arrive(37 * i + 11, s, 1, 0);
+  b.drain();
+  b.check(b.model.waiting == 1, "only the late flow still waits");
+  b.engine_down = 0;
+  b.run(20);
+}
+
+void test_host_race(Bench& b) {
+  const unsigned f = 333;
+  b.open(f, 40, 1, 5);
+  b.drain();
+  // close and an arrival offered in one cycle, the close goes first
+  b.host(kClose, f);
+  b.arrive(f, 5, 1, 0);
+  b.drain();
+  // open and an arrival in one cycle, the arrival sees the new expected number
+  b.host(kOpen, f, 41, 1, 900);
+  b.arrive(f, 900, 2, 0);
+  b.drain();
+  // a read ahead of the arrival that fills the gap, a touch behind it
+  b.arrive(f, 902, 3, 0);
+  b.run(1);
+  b.host(kRead, f);
+  b.arrive(f, 901, 4, 0);
+  b.drain();
+  b.host(kTouch, f);
+  b.drain();
+  b.check(b.responses.size() >= 2, "two responses");
+  if (b.responses.size() >= 2) {
+    auto& read = b.responses[b.responses.size() - 2];
+    auto& touch = b.responses.back();
+    b.check(read.expected == 901 && read.bitmap == 1 && read.parked == 1, "read before the arrival");
+    b.check(touch.expected == 903 && touch.bitmap == 0 && touch.parked == 0, "touch after the release");
+  }
+  // a close racing the arrival that empties the flow is refused
+  b.arrive(f, 904, 5, 0);
+  b.run(1);
+  b.host(kClose, f);
+  b.arrive(f, 903, 6, 0);
+  b.drain();
+  b.check(b.responses.back().status == kRefused, "close with a completion parked refused");
+  b.host(kOpen, f, 1, 1, 0);
+  b.drain();
+  b.check(b.responses.back().status == kRefused, "open on an open flow refused");
+  b.host(kClose, f);
+  b.arrive(f, 905, 7, 0);
+  b.drain();
+  b.check(b.responses.back().status == kOk, "close accepted");
+  b.host(kClose, f);
+  b.drain();
+  b.check(b.responses.back().status == kNotOpen, "close on a closed flow");
+  b.expect_sequence(f, {{5, kCloseMarker}, {900, 2}, {901, 4}, {902, 3}, {903, 6}, {904, 5},
+                        {905, kCloseMarker}});
+  auto ev = b.events_of(f);
+  b.check(ev.size() == 7 && ev[0].queue == 40 && ev[1].queue == 41 && ev[0].data == 1 && ev[6].data == 2,
+          "queues and marker counts");
+}
+
+void test_reset(Bench& b) {
+  const unsigned f = 1234;
+  b.open(f, 8, 1, 0);
+  b.open(f + 1, 9, 1, 0);
+  b.drain();
+  for (unsigned s = 0; s < 400; s++) {
+    b.arrive(f, s ^ 1, 1, s);
+    b.arrive(f + 1, s, 1, s);
+  }
+  b.run(150);
+  b.reset_pin = true;
+  b.run(2);
+  b.reset_pin = false;
+  b.offer_arrivals.clear();
+  b.offer_host.clear();
+  b.arrive(f, 7, 1, 0);
+  b.host(kRead, f);
+  uint64_t start = b.cycle;
+  unsigned refused = 0;
+  while (!b.offer_arrivals.empty() && b.cycle - start < kClearCycles + 100) {
+    if (b.top->arr_ready || b.top->host_ready) break;
+    b.step();
+    refused++;
+  }
+  // the host read has priority, so the arrival goes one cycle later
+  b.run(4);
+  printf("    after reset: refused for %u cycles\n", refused);
+  b.check(refused >= kClearCycles, "arrival refused while clearing");
+  b.check(b.offer_arrivals.empty() && b.offer_host.empty(), "arrival and read accepted after clearing");
+  b.drain();
+  b.check(b.responses.size() >= 1 && b.responses.back().state == 0, "table cleared");
+  b.seen.clear();
+  b.open(f, 8, 1, 0);
+  b.drain();
+  for (unsigned s = 0; s < 50; s++) b.arrive(f, s ^ 1, 1, s);
+  b.drain();
+  auto ev = b.events_of(f);
+  bool ok = ev.size() == 50;
+  for (unsigned i = 0; ok && i < 50; i++) ok = ev[i].seq == i;
+  b.check(ok, "traffic after reset");
+}
+
+void test_random(Bench& b) {
+  std::mt19937 rng(12345);
+  const unsigned nflows = 24;
+  std::vector<unsigned> flows, next(nflows, 0);
+  for (unsigned i = 0; i < nflows; i++) {
+    flows.push_back((i * 331 + 7) % kFlows);
+    b.open(flows[i], i, 1u << (i % 5), 0);
+  }
+  b.drain();
+  b.ready = [&rng](uint64_t) { return (rng() % 8) != 0; };
+  b.gap_timeout = 20;
+  // each flow gets a shuffled window of 48 numbers at a time, with some duplicates
+  for (unsigned round = 0; round < 25; round++) {
+    for (unsigned i = 0; i < nflows; i++) {
+      std::vector<unsigned> w;
+      for (unsigned k = 0; k < 48; k++) w.push_back(next[i] + k);
+      std::shuffle(w.begin(), w.end(), rng);
+      for (unsigned k = 0; k < 48; k++) {
+        b.arrive(flows[i], w[k], rng() & 0x7f, rng() & 0xffff);
+        if (rng() % 40 == 0) b.arrive(flows[i], w[rng() % 48], 0x11, 0);
+      }
+      next[i] += 48;
+    }
+    if (round % 5 == 2) b.host(kRead, flows[round % nflows]);
+    if (round == 12) b.engine_down = 0x02;
+    if (round == 18) b.engine_down = 0;
+    b.now_tick++;
+    b.run(300);
+  }
+  b.drain(100000);
+  for (unsigned i = 0; i < nflows; i++) {
+    unsigned expect = 0;
+    bool ok = true;
+    for (auto& e : b.events_of(flows[i])) {
+      if (e.code >= 0xF0) continue;
+      ok = ok && e.seq == expect;
+      expect++;
+    }
+    b.check(ok && expect == next[i], "random flow " + std::to_string(i) + " complete and in order");
+  }
+  b.ready = [](uint64_t) { return true; };
+  b.gap_timeout = 31;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Verilated::randReset(2);
+  std::vector<std::pair<std::string, Test>> tests = {
+      {"in_order", test_in_order},       {"hot_flow", test_hot_flow},
+      {"probe", test_probe},             {"r1_bypass", test_r1},
+      {"r2_chain", test_r2},             {"late_duplicate", test_late_duplicate},
+      {"park_full", test_park_full},     {"gap_timeout", test_gap_timeout},
+      {"engine_down", test_engine_down}, {"host_race", test_host_race},
+      {"reset", test_reset},             {"random", test_random},
+  };
+  std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
+  int passed = 0, failed = 0;
+  for (auto& [name, fn] : tests) {
+    if (!only.empty() && only != name) continue;
+    auto* top = new Vtb_top;
+    Bench b(top);
+    b.reset();
+    fn(b);
+    b.drain();
+    bool ok = b.errors == 0;
+    printf("%s %s\n", ok ? "PASS" : "FAIL", name.c_str());
+    (ok ? passed : failed)++;
+    top->final();
+    delete top;
+  }
+  if (passed + failed == 0) failed = 1;   // no test selected
+  printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}

@@ -1,0 +1,101 @@
+// Testbench wrapper that flattens the slice ports and exposes the S4 operation.
+module tb_top
+  import router_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [2:0]  arr_engine,
+  input  logic [12:0] arr_flow,
+  input  logic [15:0] arr_seq,
+  input  logic [7:0]  arr_status,
+  input  logic [15:0] arr_data,
+  input  logic        arr_valid,
+  output logic        arr_ready,
+
+  input  logic [4:0]  engine_down,
+  input  logic [5:0]  now_tick,
+  input  logic [5:0]  gap_timeout,
+
+  input  logic [1:0]  host_kind,
+  input  logic [12:0] host_flow,
+  input  logic [9:0]  host_queue,
+  input  logic [4:0]  host_engines,
+  input  logic [15:0] host_seq,
+  input  logic        host_valid,
+  output logic        host_ready,
+  output logic [1:0]  rsp_status,
+  output logic [1:0]  rsp_state,
+  output logic [15:0] rsp_expected,
+  output logic [31:0] rsp_bitmap,
+  output logic [11:0] rsp_parked,
+  output logic [9:0]  rsp_queue,
+  output logic [4:0]  rsp_engines,
+  output logic [5:0]  rsp_gap_start,
+  output logic        host_rsp_valid,
+
+  output logic [63:0] ev,
+  output logic        ev_valid,
+  input  logic        ev_ready,
+
+  output logic [12:0] waiting_count,
+  output logic [11:0] parked_count,
+  output logic [8:0]  counters,
+
+  output logic        s1_valid,
+  output logic        s4_valid,
+  output logic [2:0]  s4_kind,
+  output logic [12:0] s4_flow,
+  output logic [15:0] s4_seq,
+  output logic [7:0]  s4_status,
+  output logic [15:0] s4_data,
+  output logic        s4_last,
+  output logic [1:0]  s4_host_kind,
+  output logic [9:0]  s4_host_queue,
+  output logic [4:0]  s4_host_engines
+);
+
+  arrival_t  arr;
+  host_op_t  host_op;
+  host_rsp_t host_rsp;
+  event_t    event_out;
+
+  assign arr     = '{engine: arr_engine, flow: arr_flow, seq: arr_seq, status: arr_status, data: arr_data};
+  assign host_op = '{kind: host_kind_t'(host_kind), flow: host_flow, queue: host_queue,
+                     engines: host_engines, seq: host_seq};
+
+  reorder_slice #(.SLICE(1)) dut (
+    .clk, .rst,
+    .arr, .arr_valid, .arr_ready,
+    .engine_down, .now_tick, .gap_timeout,
+    .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
+    .ev(event_out), .ev_valid, .ev_ready,
+    .waiting_count, .parked_count,
+    .cnt_in_order(counters[0]), .cnt_parked(counters[1]), .cnt_released(counters[2]),
+    .cnt_late(counters[3]), .cnt_duplicate(counters[4]), .cnt_park_full(counters[5]),
+    .cnt_closed_drop(counters[6]), .cnt_gap_timeout(counters[7]), .cnt_engine_down(counters[8])
+  );
+
+  assign ev            = event_out;
+  assign rsp_status    = host_rsp.status;
+  assign rsp_state     = host_rsp.state;
+  assign rsp_expected  = host_rsp.expected;
+  assign rsp_bitmap    = host_rsp.bitmap;
+  assign rsp_parked    = host_rsp.parked;
+  assign rsp_queue     = host_rsp.queue;
+  assign rsp_engines   = host_rsp.engines;
+  assign rsp_gap_start = host_rsp.gap_start;
+
+  assign s1_valid        = dut.s1.valid;
+  assign s4_valid        = dut.s4.valid;
+  assign s4_kind         = dut.s4.kind;
+  assign s4_flow         = dut.s4.flow;
+  assign s4_seq          = dut.s4.seq;
+  assign s4_status       = dut.s4.status;
+  assign s4_data         = dut.s4.data;
+  assign s4_last         = dut.s4.last;
+  assign s4_host_kind    = dut.s4.host_kind;
+  assign s4_host_queue   = dut.s4.host_queue;
+  assign s4_host_engines = dut.s4.host_engines;
+
+endmodule
