@@ -20,7 +20,7 @@ Flow entry
      - bit i set when expected+1+i is parked
    * - parked
      - 12
-     - completions of this flow in the store
+     - completions of this flow parked ahead of expected
    * - queue
      - 10
      - destination queue
@@ -36,7 +36,7 @@ Flow entry
 
 A flow is waiting while parked is nonzero. The waiting map holds one bit per flow with exactly that meaning and is written whenever parked changes between zero and nonzero.
 
-The bitmap is exact. Bit i is set if and only if expected+1+i is parked, in every flow and at every operation boundary. We keep this by advancing expected by exactly one per operation, and by probing the index for the number that enters the top of the window (expected+32 after the advance) in the same operation. A park of a number 33 or more ahead goes to the index alone, and the probe finds it when the window reaches it.
+Bit i of the bitmap is set when expected+1+i is parked. Number n enters the window when expected reaches n-32. Every number that enters is probed by the operation that handles the number 33 below it, which is the arrival, skip or release that gives that lower number its output position. A park of a number 33 or more ahead goes to the index alone, and its probe finds it when the window reaches it. Until the probe of a number has completed, its bit reads zero. A run therefore stops short of it, and the probe itself starts the run when it finds the number parked at expected (Runs below). The own-key lookup, not the bitmap, decides duplicates.
 
 Classification
 --------------
@@ -48,18 +48,16 @@ For an arrival with number s on an open flow, let d = (s - expected) mod 2^16.
 
    * - d
      - Outcome
+   * - 0 to 32767, found in the index
+     - duplicate: drop, emit CODE_DUPLICATE
    * - 0
-     - in order: emit, advance, probe expected+33
-   * - 1 to 32, bit d-1 set
-     - duplicate: drop, emit CODE_DUPLICATE
-   * - 1 to 32767, found in the index
-     - duplicate: drop, emit CODE_DUPLICATE
-   * - 1 to 32767, otherwise
+     - in order: emit, start a run of the parked successors
+   * - 1 to 32767
      - early: park if the store and one index set have room, else drop and emit CODE_PARK_FULL
    * - 32768 to 65535
      - late: drop, emit CODE_LATE
 
-An arrival on a closed flow is dropped and counted without an event. An operation emits at most one event.
+An arrival on a closed flow is dropped and counted without an event. An operation pushes at most one entry into the event FIFO.
 
 Parked index
 ------------
@@ -86,11 +84,11 @@ Operations
      - register bus
      - read, open or close a flow
    * - release (f, s)
-     - run FIFO
-     - if s = expected and (f, s) is in the index: emit it from the store, free the store entry and index way, advance, probe
+     - release FIFO
+     - read (f, s) from the store into the release data FIFO, free its store entry and index way
    * - skip (f, s)
      - skip FIFO
-     - if s = expected and the flow is waiting: emit CODE_GAP_TIMEOUT for s, advance, probe
+     - if s = expected and the flow is waiting: emit CODE_GAP_TIMEOUT for s and start a run after it, or start a run at s if s is found parked
    * - arrival (f, s)
      - merge
      - classify as above
@@ -101,14 +99,16 @@ Operations
      - timeout walk
      - if waiting and (now - gap_start) mod 64 >= gap_timeout: queue skip (f, expected)
 
-A release or skip whose number is no longer expected does nothing. This makes a stale queued release harmless after a host operation or a race with an arrival.
+Every operation on flow f with number s also probes (f, s+33), and sweeps, scans and host operations probe nothing. A probe that finds its number parked inside the window sets its bit. A probe that finds its number parked at expected starts a run there, which emits no event of its own. A probe of a number below expected changes nothing. A skip whose number is no longer expected does nothing.
 
-Release runs
-------------
+Runs
+----
 
-When an operation emits the expected number s, or is the last release of a run, it counts the trailing ones k of its bitmap after the advance. If k is nonzero it queues one run descriptor (f, s+1, k) in the run FIFO. The run sequencer issues the k releases on consecutive cycles, so a chain runs at one release a cycle. The last release of a run is marked. It looks at its own successors and queues the next run, which picks up every completion that was parked while the run was in flight. Releases that are not last queue nothing, because their successors are already in the run.
+An operation that gives expected its output position starts a run. Let k be the number of trailing ones of {probe found at expected+33, bitmap}, counted from bit 0. The operation moves expected past the whole run at once, to expected+1+k, takes k from parked, and queues the k numbers of the run in the release FIFO. It pushes one event FIFO entry with its own event (none for a run started by a probe) and the count k. When a probe starts a run at expected, the run holds expected itself and its k parked successors, so its count is k+1 and expected moves to expected+k+1.
 
-A skip that leaves bit 0 set queues a run in the same way. A skip that leaves the flow waiting with bit 0 clear queues the next skip (f, s+1), so a gap timeout skips one missing number per operation, each with its own CODE_GAP_TIMEOUT event, up to the first parked completion.
+Because expected has already moved, a later arrival of the flow is in order behind the run and costs one operation. The event FIFO keeps the flow's order. Its output stage sends an entry's own event and then takes exactly its count of completions from the release data FIFO. Releases leave the release FIFO in order, one a cycle, ahead of every other operation except host operations, so the release data arrive in the order in which their runs were queued.
+
+A gap timeout skips one missing number per operation, each with its own CODE_GAP_TIMEOUT event. A skip that finds the next number parked starts a run. A skip that leaves the flow waiting with the next number not parked queues the next skip (f, s+1).
 
 Arbitration
 -----------
@@ -116,12 +116,12 @@ Arbitration
 S0 picks one operation a cycle in this order:
 
 1. host operation
-2. release from the run FIFO
+2. release
 3. sweep, scan or skip, when the share counter allows it
 4. arrival
 5. sweep, scan or skip
 
-The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. The event FIFO of the slice has 32 entries. S0 issues nothing while fewer free entries remain than the operations in flight plus one, and takes no arrival while the run FIFO has fewer free entries than the pipeline depth.
+The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. S0 keeps room for every operation in flight in the event FIFO and the release data FIFO, and holds back arrivals, skips and scans while the release FIFO lacks room for the longest runs that the operations in flight can queue. Releases keep a reserve of event FIFO entries of their own, because a release whose probe starts a run pushes an entry while a run ahead of it may be waiting for release data.
 
 Update pipeline
 ---------------
@@ -138,15 +138,15 @@ Update pipeline
    * - S2
      - RAM access, output registers
    * - S3
-     - apply the write history, compare keys in all sets
+     - apply the older write history, compare keys in all sets
    * - S4
-     - decide, write the flow table, index copies, store and waiting map, queue a run or skip
+     - apply the youngest write, decide, form the write record
    * - S5
-     - read the store for a release, form the event
+     - write the flow table, index copies, store and waiting map from the write record, queue runs and skips, read the store for a release
    * - S6
-     - push the event into the event FIFO
+     - push the event FIFO entry or the release data
 
-RAMs are read at the end of S1 and written at the end of S4. An operation at S3 or S4 has therefore not seen the writes of the three operations ahead of it. The write history keeps the last three writes. It is matched by flow for the flow entry, by set address for each of the four index reads (own and probe, both tables) and by word address for the waiting map, and a matching entry supplies its whole contents. Two parks of different flows that hash to one set therefore never take the same way. The youngest of the three writes is applied in S4 and the older two in S3, so every decision in S4 sees the state left by all earlier operations.
+RAMs are read at the end of S1 and written at the end of S5. An operation in S3 or S4 has therefore not seen the writes of the four operations ahead of it. The write history keeps the last four writes. It is matched by flow for the flow entry, by set address for the own-key sets of both tables and by word address for the waiting map, and a matching entry supplies its whole contents. The probe results are matched by key, because a key changes state only when that key is parked or released. Two parks of different flows that hash to one set therefore never take the same way. The three older writes are applied in S3 and the youngest in S4, so every decision sees the state left by all earlier operations.
 
 Engine down
 -----------
