@@ -100,7 +100,7 @@ Router events
    * - F9
      - flow closed
      - the expected number
-     - marker count
+     - zero
 
 Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8.
 

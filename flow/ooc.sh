@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=${1:-build/ooc}
 mkdir -p "$out"
-rtl="rtl/router_pkg.sv $(ls rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv rtl/retry/*.sv rtl/host/*.sv)"
+rtl="rtl/router_pkg.sv $(echo rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv rtl/retry/*.sv rtl/host/*.sv)"
 
 # UNITS
 # name, top module, clock constraints in MHz
@@ -16,7 +16,7 @@ units=(
   "rx engine_rx clk=120,lane_clk=267"
   "tx event_tx tx_clk=133,tx_eclk=267"
   "slots slot_fifo clk=120,tx_clk=133"
-  "host host_regs clk=120,qspi_sck=67"
+  "host host_regs clk=120,qspi_sck=67,qspi_cs_n=67"
 )
 
 for unit in "${units[@]}"; do
@@ -29,7 +29,11 @@ for unit in "${units[@]}"; do
     continue
   fi
 
-  yosys -q -l "$dir/yosys.log" -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v $rtl --top $top; synth_ecp5 -nowidelut -top $top -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
+  # A bare tristate has no pad out of context, so inout ports get BB cells before mapping.
+  cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
+  yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top; \
+    synth_ecp5 -nowidelut -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
+    synth_ecp5 -nowidelut -top $top -run map_ffs: -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
 
   : > "$dir/clocks.py"
   for clock in ${clocks//,/ }; do

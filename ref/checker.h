@@ -1,0 +1,54 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <ostream>
+#include <set>
+#include <string>
+#include <utility>
+#include <vector>
+
+#include "model.h"
+
+namespace ref {
+
+// Compares the events seen at the pins with the model, flow by flow.
+class Checker {
+ public:
+  explicit Checker(const Router& model) : model_(model) {}
+
+  void observe(uint64_t word);  // every event at the pins, in slot order
+  bool check_counters(unsigned slice, const Counters& seen);
+  bool finish(std::ostream& log);  // after the run and Router::finish
+
+  uint64_t matched() const { return matched_; }
+  uint64_t observed() const { return observed_; }
+  const std::vector<std::string>& errors() const { return errors_; }
+
+ private:
+  struct FlowTrack {
+    std::deque<Event> expected, seen;
+    bool failed = false;
+  };
+  struct QueueTrack {
+    bool markers = false;
+    uint64_t missing = 0;
+    uint64_t accounted = 0;
+    std::set<std::pair<unsigned, unsigned>> missing_keys;
+    std::vector<Event> drop_markers;
+  };
+
+  void pull();
+  void match(unsigned flow);
+  bool may_drop(unsigned queue) const { return model_.queue_may_drop(queue) || queues_[queue].markers; }
+  void error(const std::string& text);
+
+  const Router& model_;
+  size_t pulled_ = 0;
+  std::vector<FlowTrack> flows_ = std::vector<FlowTrack>(FLOWS);
+  std::vector<QueueTrack> queues_ = std::vector<QueueTrack>(QUEUES);
+  uint64_t matched_ = 0, observed_ = 0;
+  std::vector<std::string> errors_;
+};
+
+}  // namespace ref
