@@ -1,0 +1,254 @@
+Link units
+==========
+
+The link units move completions from the five engine links into the core, credits from the three credit channels into the schedulers, and slots from the schedulers out to the three bonded event links. Each receiver keeps only capture, packing and the write side of one asynchronous FIFO in the clock of its link. Framing, checking and the link monitor run in the core, so every state machine that makes a decision is clocked by the core or by the transmit clock.
+
+Engine link receiver
+--------------------
+
+Capture
+~~~~~~~
+
+Each of the four lanes goes through an IDDRX1F clocked by the forwarded 200 MHz clock (``lane_clk``). The clock is centre aligned, so both edges sample the middle of a bit. At every rising edge the cell presents two symbols, Q0 (sampled on the previous rising edge, the earlier one) and Q1 (sampled on the falling edge after it). Lane L carries bit L of every symbol.
+
+Four captures make one 32-bit word of eight symbols, the oldest in bits [31:28]. The word phase is wherever the counter happens to be after reset. The framer finds the frame offset, so nothing in the engine domain needs to know where a frame starts. A word is written every fourth ``lane_clk`` cycle, 50 M words/s.
+
+We capture 1:2 rather than 1:4 because of the clock dividers. A 1:4 receiver (IDDRX2F) needs an edge clock and a CLKDIVF of its own to make its 100 MHz system clock, and the transmitter needs one more, six in all. The LFE5U-85F has four CLKDIVF, two on each side, and four of the engine links sit on the right side with the two dividers there. The transmitter keeps its 1:4 gearing and uses one CLKDIVF on the left.
+
+Pulse width of IDDRX1F
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed-8 timing data gives IDDRX1F a minimum clock pulse width of 2.0 ns high and low, a 250 MHz limit, and nextpnr does not check it. We check it by hand against the forwarded clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - forwarded clock period
+     - 5.00 ns (200 MHz)
+   * - duty cycle at the pin, worst case (assumed, engine side output)
+     - 45/55
+   * - shortest half period
+     - 0.45 x 5.00 = 2.25 ns
+   * - IDDRX1F minimum pulse width, speed 8
+     - 2.00 ns
+   * - margin
+     - 0.25 ns
+
+The margin holds only while the engine's clock output keeps its duty cycle within 45/55 at the FPGA ball, including the skew between the two sides of the LVDS pair. A 40/60 clock leaves no margin at all. The 267 MHz out-of-context target of the capture domain therefore applies to its fabric paths only. IDDRX1F itself cannot run at 267 MHz.
+
+Framing
+~~~~~~~
+
+A completion frame is 36 symbols and frames are back to back, so a frame starts at one of 36 symbol offsets relative to the word stream. Because 36 is a multiple of four, every frame of one link starts at the same symbol of a word modulo four, at symbol r or r+4. The framer rotates the stream by r symbols once, after which every frame is nine consecutive quads (four symbols) and ends at either the high or the low quad of a word. Extracting a frame is then a 2:1 choice on 144 bits.
+
+The framer keeps a symbol count modulo 36 of the stream and hunts as follows.
+
+* The search looks for the sync byte (``CPL_SYNC``) at each of the eight symbols of a word.
+* It takes the first sync at or after the alignment it is due to try next, in the circular order of the 36 alignments. It sets the rotation and the quad count so that a frame starts there.
+* Every frame at that alignment is checked: sync byte and CRC-16 over frame[143:16] (CCITT, initial value all ones).
+* Four good frames in a row lock the link. A bad frame before lock drops the candidate, and the search resumes one alignment after it.
+* Once locked, a bad frame is dropped and counted (``cnt_crc_error``). Four bad frames in a row lose the lock (``cnt_sync_loss``), and the search resumes at the same alignment.
+
+A false sync byte in the data of a frame therefore costs one frame and is not tried again before every other alignment has been. The search cannot loop on a false sync that recurs in every frame. The worst case visits every alignment once, about 36 frames plus the wait for each alignment to come round, under 8 us. The testbench measures 0.54 to 0.59 us from reset to link up with a random offset, including the four frames that lock.
+
+Frames that arrive before the lock, or while the link is down, are not delivered. A good frame of kind ``CPL_TYPE_DATA`` on a locked link that is up is written into the completion FIFO. Idle frames and other kinds are checked and dropped.
+
+The search runs one word ahead of the quad stream, so a candidate found in one word is applied with the next. This keeps the search logic off the path into the frame register. The CRC uses one balanced XOR tree per check bit, computed at elaboration from the serial definition.
+
+Completion FIFO
+~~~~~~~~~~~~~~~
+
+The completion FIFO is 512 entries of 54 bits in two DP16KD with a registered output stage, towards ``cpl``, ``cpl_valid`` and ``cpl_ready``. At the full 11.1 M frames/s of one link, 512 entries hold 46 us of traffic, the whole engine-down budget, so a slice that serves no arrival from this link for that long still drops nothing.
+
+``fifo_high`` is asserted while fewer than 96 entries are free. After the pause line rises an engine may still send 64 completions. The other 32 entries cover the frames already in the receiver (the crossing FIFO holds up to two frames and the framer and CRC stages one more) and the registers between ``fifo_high`` and the pause pin. A good frame is dropped only when the FIFO is full, which this mark prevents while the engine obeys its pause line.
+
+Link monitor and rejoin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``link_up``
+     - Leaves when
+   * - hunt
+     - low
+     - locked and ``enable`` high: up
+   * - up
+     - high
+     - ``enable`` low: hunt, quietly. Lock lost, or no word for 96 core cycles: drain, with a ``cnt_link_down`` pulse
+   * - drain
+     - low
+     - completion FIFO empty: held, with a ``rejoin_req`` pulse
+   * - held
+     - low
+     - only the reset. ``rejoin_req`` pulses again every 65,536 core cycles
+
+The silence limit of 96 core cycles is 1.07 us at 90 MHz. A word normally arrives every 20 ns, so a stopped clock is seen after at most 1.07 us plus the crossing latency of a few cycles. The testbench measures 1.11 to 1.13 us from the last edge of the clock to ``cnt_link_down``, well under the 2 us of the engine-down budget.
+
+The monitor waits for the completion FIFO to drain before it asks for the rejoin, because the rejoin resets the core side and with it the FIFO. Every good completion received before the failure therefore still reaches its slice. The reset controller then resets both sides of the link together. After the reset the link hunts again and comes up after four good frames.
+
+``enable`` low keeps the link down without counting, draining or asking for a rejoin. While ``rst`` is asserted ``cpl_valid`` is low, gated by ``rst`` itself because the synchronous reset clears the output stage one edge late.
+
+Credit receiver
+---------------
+
+Each credit line goes through an IDDRX1F on the 50 MHz credit clock. The two symbols of every credit clock cross to the core as one 8-bit entry. A 32-bit message is eight symbols, four entries, and may start at any of eight symbol offsets.
+
+In the core every entry closes two 32-bit windows, one ending on each of its symbols. While hunting, each of the eight offsets keeps its own run of good CRC-6 checks, so the lock takes four messages once the channel carries them. The lock is kept on one offset and is lost after four bad messages in a row, or after 64 core cycles without an entry (the credit clock has stopped). A bad message on a locked channel is dropped and counted (``cnt_check_error``).
+
+Messages arrive every 80 ns, 7.2 core cycles. Good messages enter a four-entry buffer, and ``credit_valid`` pulses at most once in any four core cycles. The buffer takes the bunching of the crossing. It never fills, because the output drains 22.5 M messages/s against 12.5 M/s in.
+
+The CRC-6 is weak against a rotation of a message that repeats unchanged. A channel that sent one constant message for a long time could lock on a wrong offset with a probability of a few percent. The DPU cycles through all its queues' running counts, so consecutive messages differ.
+
+Slot FIFO
+---------
+
+Slot builder
+~~~~~~~~~~~~
+
+The three scheduler streams are merged round robin, one event a core cycle, 90 M events/s against the 66.7 M/s that the bonded links carry. Each stream keeps its own order. Events fill the slot under construction in arrival order, link 0 first. A full slot (three events) is pushed at once. A partial slot is pushed while the transmitter has at most one slot waiting to be taken, so an event never waits for company while the links are idle. At light load the testbench measures 267 to 399 ns from acceptance in the core to the end of the event's frame at the DPU receiver, against a limit of 500 ns in the testbench.
+
+The slot number is the FIFO write pointer modulo 32. The FIFO has 8 entries, below half the 32 numbers, so the DPU rule that a slot is new when (s - last) mod 32 is in 1 to 15 tells every resent slot from a new one.
+
+Sent report and resend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit side holds two pointers. ``taken`` advances when ``event_tx`` loads a slot into its framers (``slot_taken``). ``sent`` follows ``taken`` 12 tx cycles later, through a delay line of the take pulses. From the take to the last symbol of its frames at the pins is at most 9.5 tx cycles (frame register, shift register, five chunks, serializer input register and the ODDRX2F), so the 12 cycles include 2.5 cycles of margin. Only ``sent`` crosses back to the core as the sent report, and only then is the entry freed. ``markers_departed`` counts the close markers of freed entries, so a flow reopens only after its marker has left the pins.
+
+A transmit reset (``tx_arst``) does the following:
+
+* The core keeps its entries and its write pointer.
+* ``slot_valid`` drops at once and no slot is taken until the reset ends.
+* The delay line is cleared and ``taken`` is reloaded from ``sent``. ``sent`` itself is not reset, so the report seen by the core never moves back.
+* After the reset, every slot between ``sent`` and the furthest slot ever taken is sent again, unchanged and under its old number, each with a ``cnt_resend`` pulse. The DPU discards those it had already accepted.
+
+A core reset clears both sides, through a level synchronizer of ``rst`` into the transmit domain. It must last at least four core cycles, so that the transmit pointers are back at zero before the core samples them again.
+
+We give ``slot_taken`` the meaning "the framers have loaded this slot". A transmitter that reported a slot only once its frames had left could not take the next slot in time, since the next frame starts in the same tx cycle as the last symbols of the previous one. The delay line keeps the sent report as late as the pins.
+
+Event link transmitter
+----------------------
+
+Nine tx cycles carry two frames of 18 symbols on every link, four symbols a cycle. Frame A starts at phase 0 and frame B halfway through phase 4, on all three links in the same cycle. A slot is taken two cycles before its frame starts, at phases 7 and 2. Each link sends ``EVL_EVENT`` with its event, or ``EVL_FILLER`` with the slot number when the slot has no event for it, and all three send ``EVL_IDLE`` when no slot is waiting. The parity bit makes the 72 bits even.
+
+Each lane has an ODDRX2F with ECLK = ``tx_eclk`` and SCLK = ``tx_clk``. Symbol c of a cycle leaves as D(c), D0 first.
+
+The forwarded clock of each link is an ODDRX2F with the fixed pattern 1010. This puts its edges on the data transitions. A DELAYG of 50 taps then moves it by a quarter of the edge clock period (1.25 ns), to the middle of the bits. The tap count assumes 25 ps a tap, which must be confirmed against the device data before the link is used, and the placement of DELAYG behind ODDRX2F is not yet checked by place and route.
+
+The cadence counter and the shift registers have no reset, so a transmit reset never cuts a frame short. A cut frame could pass the DPU's parity check with part of its event replaced by zeros. From the reset until four frame times after it the framers send all-zero frames, which no offset accepts, so the DPU drops its alignment. Idle frames follow until 64 frame times after the reset, enough for the DPU to lock again, and then slots. The same sequence follows power-up.
+
+Merge
+-----
+
+Each receiver's head completion belongs to one slice by flow tag bit 0. Each slice has its own round-robin arbiter over the five receivers and one output register, so the two slices never contend for one receiver. ``arr`` carries the engine number and the slice-local flow index, flow tag bits [13:1]. ``engine_down`` is ``engine_enable & ~link_up``. The testbench sees a head wait at most 15 cycles with every receiver and both slices loaded.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Mechanism
+     - Synchronizer depth
+   * - engine words
+     - ``lane_clk``, core
+     - 8 x 32 LUT RAM FIFO, Gray pointers of 4 bits
+     - write pointer 2 flip-flops into the core, read pointer 3 into ``lane_clk``
+   * - credit symbol pairs
+     - ``credit_clk``, core
+     - 8 x 8 LUT RAM FIFO, Gray pointers of 4 bits
+     - 2 each way
+   * - slots
+     - core, ``tx_clk``
+     - 8 x 198 LUT RAM, Gray write pointer of 5 bits
+     - 2 into ``tx_clk``
+   * - sent report
+     - ``tx_clk``, core
+     - Gray pointer of 5 bits
+     - 2
+   * - taken pointer (partial slot rule only)
+     - ``tx_clk``, core
+     - Gray pointer of 5 bits
+     - 2
+   * - resend count
+     - ``tx_clk``, core
+     - toggle, one change per take, takes at least 4 tx cycles apart
+     - 2
+   * - core reset into the transmit side
+     - core, ``tx_clk``
+     - level
+     - 2
+   * - engine, credit and transmit resets
+     - asynchronous, each domain
+     - asynchronous assert, synchronous release
+     - 3 for ``lane_clk``, 2 for the others
+
+Three flip-flops are used where the destination runs at 200 MHz. Each Gray bus must arrive with a routed skew between its bits below one period of the faster of its two clocks (5 ns for the engine FIFOs, 10 ns for the slot pointers), so that a sample never mixes two pointer values. The write pointers of the receiver FIFOs reset asynchronously, so a rejoin with the link clock stopped still leaves both pointers at zero.
+
+Verification
+------------
+
+``tests/link/run.sh`` lints every unit with ``verilator -Wall`` and runs four self-checking testbenches with three seeds each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Covers
+   * - ``tb_engine_rx``
+     - bit-level lane driver with a drifting clock (about 0.2%) and a random symbol offset, back-to-back traffic, single CRC errors, four bad frames, loss of clock with drain and rejoin, reset mid-traffic with a data frame at reset release and false sync bytes while hunting, ``enable``, the pause mark, no ``cpl_valid`` during reset
+   * - ``tb_credit_rx``
+     - bit-level line driver with a drifting clock, random offset, check errors, lock loss, reset mid-traffic with a message at reset release, credit clock stopped, spacing of at least four cycles
+   * - ``tb_slot_tx``
+     - slot FIFO and transmitter with the ODDRX2F and DELAYG models, a bit-level DPU receiver per link that hunts, deskews by slot number and discards duplicates, light-load latency, full bonded rate (653 events in 10 us, 98% of 66.7 M/s), three transmit resets mid-traffic, per-stream order, no slot taken in reset, ``markers_departed``
+   * - ``tb_merge``
+     - slice choice, flow index, per-engine order, fairness, reset mid-traffic with a transfer in the first cycle after it, ``engine_down``
+
+Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A second script plants seven faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock, target
+     - Achieved (post-route)
+     - LUT
+     - FF
+     - RAM
+   * - engine_rx
+     - core 120 MHz, ``lane_clk`` 267 MHz
+     - 171.3 MHz, 342.5 MHz
+     - 1015
+     - 739
+     - 2 DP16KD, 8 LUT RAM
+   * - credit_rx
+     - core 120 MHz, ``credit_clk`` 67 MHz
+     - 165.6 MHz, 368.5 MHz
+     - 252
+     - 237
+     - 9 LUT RAM
+   * - slot_fifo
+     - core 120 MHz, ``tx_clk`` 133 MHz
+     - 136.0 MHz, 188.0 MHz
+     - 1086
+     - 313
+     - 51 LUT RAM
+   * - event_tx
+     - ``tx_clk`` 133 MHz
+     - 208.2 MHz
+     - 514
+     - 530
+     - none
+   * - merge
+     - core 120 MHz
+     - 173.1 MHz
+     - 644
+     - 124
+     - none
+
+The ECP5 primitives are simulated by the behavioural models in ``sim/ecp5/ecp5_io.sv``. Out-of-context timing runs replace the I/O cells by fabric flip-flops (parameter ``IOLOGIC = 0``), because nextpnr places IDDRX1F and ODDRX2F only next to a pad.

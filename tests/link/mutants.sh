@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Planted faults in copies of the link units. Each must make its testbench fail.
+set -u
+cd "$(dirname "$0")/../.."
+out=build/link/mutants
+mkdir -p "$out"
+caught=0
+missed=0
+
+common="tests/link/lint.vlt rtl/router_pkg.sv"
+
+# name | file | testbench | extra units | text | replacement
+mutants=(
+  "no_crc|engine_rx.sv|tb_engine_rx||(crc_calc == checked_crc)|1'b1"
+  "slow_silence|engine_rx.sv|tb_engine_rx||SILENCE    = 96|SILENCE    = 250"
+  "no_drain|engine_rx.sv|tb_engine_rx||if (cpl_empty) begin|if (1'b1) begin"
+  "no_credit_check|credit_rx.sv|tb_credit_rx||assign here_good    = offset[0] ? odd_good : even_good;|assign here_good    = 1'b1;"
+  "no_resend|slot_fifo.sv|tb_slot_tx|event_tx.sv|taken      <= sent;|taken      <= taken;"
+  "odd_parity|event_tx.sv|tb_slot_tx|slot_fifo.sv|f.parity = ^{kind, number, ev};|f.parity = ~^{kind, number, ev};"
+  "wrong_slice|merge.sv|tb_merge||(cpl[e].flow[0] == s[0])|(cpl[e].flow[0] != s[0])"
+)
+
+for entry in "${mutants[@]}"; do
+  IFS='|' read -r name file bench extra text replacement <<< "$entry"
+  dir="$out/$name"
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp rtl/link/*.sv "$dir/rtl/"
+  python3 - "$dir/rtl/$file" "$text" "$replacement" <<'PY'
+import sys
+path, text, replacement = sys.argv[1:]
+source = open(path).read()
+if source.count(text) != 1:
+    sys.exit("planted text not found once in " + path)
+open(path, "w").write(source.replace(text, replacement))
+PY
+  if [ $? -ne 0 ]; then
+    missed=$((missed + 1)); echo "MISSED $name (not planted)"; continue
+  fi
+  units="$dir/rtl/${file}"
+  [ -n "$extra" ] && units="$units $dir/rtl/$extra"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $common \
+    $dir/rtl/link_pkg.sv $dir/rtl/link_reset_sync.sv $dir/rtl/link_sync.sv $dir/rtl/link_async_fifo.sv \
+    $dir/rtl/link_fifo.sv sim/ecp5/ecp5_io.sv $units tests/link/$bench.sv --top-module $bench \
+    -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1
+  timeout 120 "$dir/obj/sim" +seed=1 > "$dir/run.log" 2>&1
+  if grep -q "^PASS $bench" "$dir/run.log" && ! grep -q "^ERROR" "$dir/run.log"; then
+    missed=$((missed + 1)); echo "MISSED $name"
+  else
+    caught=$((caught + 1)); echo "CAUGHT $name"
+  fi
+done
+
+echo "$caught caught, $missed missed"
+[ "$missed" -eq 0 ]

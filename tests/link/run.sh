@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Lint and unit testbenches of the link units. Prints "N passed, N failed".
+set -u
+cd "$(dirname "$0")/../.."
+out=build/link/tests
+mkdir -p "$out"
+passed=0
+failed=0
+
+common="tests/link/lint.vlt rtl/router_pkg.sv rtl/link/link_pkg.sv rtl/link/link_reset_sync.sv
+        rtl/link/link_sync.sv rtl/link/link_async_fifo.sv rtl/link/link_fifo.sv sim/ecp5/ecp5_io.sv"
+
+record() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1)); echo "PASS $2"
+  else
+    failed=$((failed + 1)); echo "FAIL $2"
+  fi
+}
+
+# LINT
+for unit in engine_rx credit_rx slot_fifo event_tx merge; do
+  verilator --lint-only -Wall --timing $common rtl/link/$unit.sv --top-module $unit \
+    > "$out/lint_$unit.log" 2>&1
+  record $? "lint $unit"
+done
+
+# TESTBENCHES
+build() {
+  local name=$1; shift
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    $common "$@" tests/link/$name.sv --top-module $name \
+    -Mdir "$out/$name" -o sim > "$out/$name.build.log" 2>&1
+}
+
+run() {
+  local name=$1 seed=$2
+  local log="$out/$name.$seed.log"
+  if [ -x "$out/$name/sim" ]; then
+    timeout 120 "$out/$name/sim" +seed=$seed > "$log" 2>&1
+    grep -q "^PASS $name" "$log" && ! grep -q "^ERROR" "$log"
+    record $? "$name seed $seed"
+  else
+    record 1 "$name seed $seed (did not build)"
+  fi
+}
+
+build tb_engine_rx rtl/link/engine_rx.sv &
+build tb_credit_rx rtl/link/credit_rx.sv &
+wait
+build tb_slot_tx rtl/link/slot_fifo.sv rtl/link/event_tx.sv &
+build tb_merge rtl/link/merge.sv &
+wait
+
+for seed in 1 2 3; do
+  run tb_engine_rx $seed
+  run tb_credit_rx $seed
+  run tb_slot_tx $seed
+  run tb_merge $seed
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,237 @@
+// Testbench for credit_rx with a bit-level line driver and a drifting credit clock.
+module tb_credit_rx;
+  import router_pkg::*;
+
+  logic clk = 1'b0;
+  always #5.555 clk = ~clk;                  // 90 MHz core
+
+  logic       credit_clk  = 1'b0;
+  logic [3:0] credit_data = 4'h0;
+  logic       credit_arst = 1'b1;
+  logic       rst         = 1'b1;
+
+  credit_t credit;
+  logic credit_valid, locked, cnt_message, cnt_check_error;
+
+  credit_rx #(.GROUP(1)) dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string msg);
+    $display("ERROR %0t: %s", $time, msg);
+    errors++;
+  endtask
+
+  // MESSAGE BUILDER
+  function automatic logic [5:0] ref_crc6(input logic [25:0] bits);
+    logic [5:0] r = 6'd0;
+    for (int i = 25; i >= 0; i--) begin
+      logic fb = r[5] ^ bits[i];
+      r = {r[4:0], 1'b0};
+      if (fb) begin
+        r[0] = ~r[0];
+        r[1] = ~r[1];
+      end
+    end
+    return r;
+  endfunction
+
+  function automatic logic [31:0] make_message(input credit_t c);
+    return {c.queue, c.count, ref_crc6({c.queue, c.count})};
+  endfunction
+
+  // LINE DRIVER
+  logic [3:0] symbols [$];
+  bit   clock_on = 1'b1;
+  real  half     = 10.0;
+  real  drift    = 0.002;
+  int   sent_symbols = 0;
+  int   filler_count = 0;
+
+  task automatic push_message(input logic [31:0] m);
+    for (int j = 0; j < 8; j++) symbols.push_back(m[31-4*j -: 4]);
+  endtask
+
+  function automatic credit_t random_credit();
+    credit_t c;
+    c.queue = 10'($urandom_range(1023));
+    c.count = 16'($urandom);
+    return c;
+  endfunction
+
+  initial begin : driver
+    forever begin
+      if (!clock_on) begin
+        #1;
+      end else begin
+        if (symbols.size() == 0) begin
+          // repeated running counts while the test has nothing queued
+          credit_t c;
+          c.queue = 10'(filler_count % 342 * 3 + 1);
+          c.count = 16'(filler_count * 7);
+          filler_count++;
+          push_message(make_message(c));
+        end
+        credit_data = symbols.pop_front();
+        sent_symbols++;
+        #(half / 2.0);
+        credit_clk = ~credit_clk;
+        #(half / 2.0);
+        if (sent_symbols % 500 == 0) begin
+          half = half + drift;
+          if (half > 10.02 || half < 9.98) drift = -drift;
+        end
+      end
+    end
+  end
+
+  // SCOREBOARD
+  // Credits outside a checked phase are filler and only counted.
+  credit_t expected [$];
+  bit  checking = 1'b0;
+  bit  leading  = 1'b0;                     // filler sent before the phase may still arrive
+  int  skipped  = 0;
+  int  received = 0, messages = 0, check_errors = 0;
+  int  since_last = 100;
+
+  always @(posedge clk) begin
+    since_last++;
+    if (rst && credit_valid) fail("credit_valid during reset");
+    if (!rst && credit_valid) begin
+      if (since_last < 4) fail($sformatf("credits %0d cycles apart", since_last));
+      since_last = 0;
+      received++;
+      if (checking) begin
+        credit_t e;
+        if (expected.size() == 0) fail("unexpected credit");
+        else if (leading && expected[0] !== credit && skipped < 4) skipped++;
+        else begin
+          leading = 1'b0;
+          e = expected.pop_front();
+          if (e !== credit) fail($sformatf("credit mismatch got %h expected %h", credit, e));
+        end
+      end
+    end
+    if (cnt_message)     messages++;
+    if (cnt_check_error) check_errors++;
+  end
+
+  task automatic send_checked(input int count);
+    credit_t c;
+    wait (symbols.size() == 0);
+    @(posedge credit_clk);
+    wait (symbols.size() == 0);
+    checking = 1'b1;
+    leading  = 1'b1;
+    skipped  = 0;
+    for (int i = 0; i < count; i++) begin
+      c = random_credit();
+      push_message(make_message(c));
+      expected.push_back(c);
+    end
+  endtask
+
+  task automatic finish_checked();
+    time t0;
+    wait (symbols.size() == 0);
+    t0 = $time;
+    while (expected.size() != 0 && $time - t0 < 2us) #5;
+    if (expected.size() != 0) fail($sformatf("%0d credits never delivered", expected.size()));
+    checking = 1'b0;
+    expected.delete();
+  endtask
+
+  task automatic send_corrupt();
+    logic [31:0] m = make_message(random_credit());
+    int bit_index = $urandom_range(31);
+    m[bit_index] = ~m[bit_index];
+    push_message(m);
+  endtask
+
+  task automatic wait_locked(input string what);
+    time t0 = $time;
+    while (!locked && ($time - t0) < 5us) #10;
+    if (!locked) fail({"no lock after ", what});
+    else $display("  locked %0t after %s", $time - t0, what);
+  endtask
+
+  initial begin : sequence_run
+    int seed = 11;
+    int errors_before;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("tb_credit_rx seed %0d", seed);
+
+    repeat ($urandom_range(7) + 1) symbols.push_back(4'($urandom));
+    repeat (20) @(posedge clk);
+    credit_arst = 1'b0;
+    @(posedge clk) rst <= 1'b0;
+    wait_locked("power-on reset");
+
+    $display("T1 back-to-back messages");
+    send_checked(300);
+    finish_checked();
+
+    $display("T2 single check errors are dropped and counted");
+    errors_before = check_errors;
+    send_checked(10);
+    send_corrupt();
+    for (int i = 0; i < 10; i++) begin
+      credit_t c = random_credit();
+      push_message(make_message(c));
+      expected.push_back(c);
+    end
+    finish_checked();
+    if (check_errors - errors_before != 1) fail($sformatf("%0d check errors, expected 1", check_errors - errors_before));
+    if (!locked) fail("lock lost on one check error");
+
+    $display("T3 four bad messages drop the lock, then it returns");
+    repeat (4) send_corrupt();
+    wait (symbols.size() == 0);
+    #200ns;
+    if (locked) fail("still locked after four bad messages");
+    wait_locked("four bad messages");
+    send_checked(50);
+    finish_checked();
+
+    $display("T4 reset mid-traffic, message at the first cycle after reset");
+    send_checked(40);
+    #400ns;
+    credit_arst = 1'b1;
+    @(posedge clk) rst <= 1'b1;
+    wait (symbols.size() == 0);
+    checking = 1'b0;
+    expected.delete();
+    repeat (30) @(posedge clk);
+    @(negedge credit_clk);
+    push_message(make_message(random_credit()));
+    credit_arst = 1'b0;
+    @(posedge clk) rst <= 1'b0;
+    if (credit_valid) fail("credit_valid in the first cycle after reset");
+    wait_locked("reset mid-traffic");
+    send_checked(80);
+    finish_checked();
+
+    $display("T5 credit clock stops");
+    clock_on = 1'b0;
+    #2us;
+    if (locked) fail("still locked with the credit clock stopped");
+    clock_on = 1'b1;
+    wait_locked("clock restart");
+    send_checked(40);
+    finish_checked();
+
+    $display("tb_credit_rx: %0d credits, %0d messages, %0d check errors, %0d errors",
+             received, messages, check_errors, errors);
+    if (errors == 0) $display("PASS tb_credit_rx");
+    else             $display("FAIL tb_credit_rx");
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $display("FAIL tb_credit_rx: time-out");
+    $finish;
+  end
+
+endmodule
