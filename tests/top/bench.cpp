@@ -1,0 +1,783 @@
+#include "bench.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <iostream>
+#include <sstream>
+#include <cstdlib>
+
+namespace tb {
+
+Bench* bench = nullptr;
+
+static std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%03x", value);
+  return text;
+}
+
+// CLOCK
+double Clock::period_now() const {
+  double t = now_ns();
+  double drift = offset_ppm + ppm * std::sin(2 * M_PI * t / drift_ns + phase);
+  return period_ps * (1 + drift * 1e-6);
+}
+
+int Clock::half() {
+  double period = period_now();
+  double length = (high ? duty : 1 - duty) * period + residue;
+  int whole = int(std::lround(length));
+  residue = length - whole;
+  high = !high;
+  return whole;
+}
+
+// PLAN
+void Plan::push(Command command) {
+  command.order = order++;
+  command.segment = segment;
+  commands.push_back(std::move(command));
+}
+
+void Plan::preset_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq) {
+  Command command;
+  command.kind = Kind::preset;
+  command.value = {flow, queue, mask, seq, 0};
+  setup.push_back(command);
+}
+
+void Plan::rtl_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq) {
+  Command command;
+  command.kind = Kind::rtl_flow;
+  command.value = {flow, queue, mask, seq, 0};
+  setup.push_back(command);
+}
+
+void Plan::queue(unsigned queue, unsigned limit, unsigned priority, unsigned backlog) {
+  Command command;
+  command.kind = Kind::queue;
+  command.value = {queue, limit, priority, backlog, 0};
+  setup.push_back(command);
+}
+
+void Plan::arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data) {
+  Command command;
+  command.time = now;
+  command.kind = Kind::arrive;
+  command.value = {engine, flow, seq, status, data};
+  command.corrupt = corrupt_next[engine];
+  corrupt_next[engine] = false;
+  push(command);
+}
+
+void Plan::open(unsigned flow, unsigned queue, unsigned mask, unsigned seq) {
+  Command command;
+  command.time = now;
+  command.kind = Kind::open;
+  command.value = {flow, queue, mask, seq, 0};
+  push(command);
+}
+
+void Plan::close(unsigned flow) {
+  Command command;
+  command.time = now;
+  command.kind = Kind::close;
+  command.value = {flow, 0, 0, 0, 0};
+  push(command);
+}
+
+static void simple(Plan& plan, Kind kind, unsigned value) {
+  Command command;
+  command.time = plan.now;
+  command.kind = kind;
+  command.value = {value, 0, 0, 0, 0};
+  plan.push(command);
+}
+
+void Plan::down(unsigned engine) { simple(*this, Kind::down, engine); }
+void Plan::up(unsigned engine) { simple(*this, Kind::up, engine); }
+void Plan::hold(unsigned queue) { simple(*this, Kind::hold, queue); }
+void Plan::unhold(unsigned queue) { simple(*this, Kind::unhold, queue); }
+void Plan::reset(unsigned domain) { simple(*this, Kind::reset, domain); }
+
+void Plan::call(std::function<void()> action) {
+  Command command;
+  command.time = now;
+  command.kind = Kind::call;
+  command.action = std::move(action);
+  push(command);
+}
+
+// SCENARIO FILES
+static bool number(const std::string& text, bool hex, unsigned& value) {
+  std::string digits = text;
+  int base = hex ? 16 : 10;
+  if (digits.size() > 2 && digits[0] == '0' && (digits[1] == 'x' || digits[1] == 'X')) {
+    digits = digits.substr(2);
+    base = 16;
+  }
+  if (digits.empty()) return false;
+  char* end = nullptr;
+  unsigned long parsed = std::strtoul(digits.c_str(), &end, base);
+  if (*end != '\0' || parsed > 0xFFFFFFFFul) return false;
+  value = unsigned(parsed);
+  return true;
+}
+
+static bool domain_of(const std::string& name, unsigned& domain) {
+  static const std::map<std::string, unsigned> names = {
+      {"eng0", 0}, {"eng1", 1}, {"eng2", 2}, {"eng3", 3}, {"eng4", 4}, {"tx", D_TX},
+      {"sram", D_SRAM}, {"credit0", 7}, {"credit1", 8}, {"credit2", 9}, {"host", D_HOST}, {"core", D_CORE}};
+  auto found = names.find(name);
+  if (found == names.end()) return false;
+  domain = found->second;
+  return true;
+}
+
+bool Plan::parse(const std::string& path, std::string& error) {
+  std::ifstream input(path);
+  if (!input) {
+    error = path + ": cannot open";
+    return false;
+  }
+  bool traffic = false;
+  std::string text;
+  for (unsigned line = 1; std::getline(input, text); ++line) {
+    text = text.substr(0, text.find('#'));
+    std::istringstream fields(text);
+    std::vector<std::string> word;
+    for (std::string item; fields >> item;) word.push_back(item);
+    if (word.empty()) continue;
+
+    auto fail = [&](const std::string& why) {
+      error = path + ":" + std::to_string(line) + ": " + why;
+      return false;
+    };
+    std::array<unsigned, 5> v{};
+    auto values = [&](size_t first, const std::string& layout) {
+      if (word.size() != first + layout.size()) return false;
+      for (size_t i = 0; i < layout.size(); ++i)
+        if (!number(word[first + i], layout[i] == 'h', v[i])) return false;
+      return true;
+    };
+    size_t before = commands.size();
+    const std::string& command = word[0];
+
+    if (command == "config" && word.size() >= 2 && word[1] == "flow") {
+      if (!values(2, "ddhd") || v[0] >= 16384 || v[1] >= 1024 || v[2] > 0x1F || v[3] > 0xFFFF)
+        return fail("config flow <flow> <queue> <engine_mask_hex> <expected_seq>");
+      if (traffic) open(v[0], v[1], v[2], v[3]);
+      else preset_flow(v[0], v[1], v[2], v[3]);
+    } else if (command == "config" && word.size() >= 2 && word[1] == "queue") {
+      if (!values(2, "dddd") || v[0] >= 1024) return fail("config queue <queue> <credit_limit> <priority> <backlog_limit>");
+      if (traffic) {
+        Command item;
+        item.time = now;
+        item.kind = Kind::queue;
+        item.value = v;
+        push(item);
+      } else {
+        queue(v[0], v[1], v[2], v[3]);
+      }
+    } else if (command == "config" && word.size() >= 2 && word[1] == "timing") {
+      if (traffic) return fail("config timing must come before any traffic");
+      if (!values(2, "dd") || v[0] == 0 || v[1] < 1 || v[1] > 31) return fail("config timing <tick_cycles> <gap_timeout>");
+      tick_cycles = v[0];
+      gap_timeout = v[1];
+    } else if (command == "expect") {
+      if (!values(1, "dddh")) return fail("expect <queue> <flow> <seq> <code_hex>");
+      expects.push_back(Expect{line, v[0], v[1], v[2], v[3]});
+    } else {
+      traffic = true;
+      if (command == "arrive") {
+        if (!values(1, "dddhh") || v[0] >= 5 || v[1] >= 16384 || v[2] > 0xFFFF || v[3] > 0xFF || v[4] > 0xFFFF)
+          return fail("arrive <engine> <flow> <seq> <status_hex> <data_hex>");
+        if (v[3] >= 0xF0) return fail("status F0 to FF is reserved for router events");
+        arrive(v[0], v[1], v[2], v[3], v[4]);
+      } else if (command == "corrupt" || command == "engine_down" || command == "engine_up") {
+        if (!values(1, "d") || v[0] >= 5) return fail(command + " <engine 0 to 4>");
+        if (command == "corrupt") corrupt(v[0]);
+        else if (command == "engine_down") down(v[0]);
+        else up(v[0]);
+      } else if (command == "hold" || command == "unhold") {
+        if (!values(1, "d") || v[0] >= 1024) return fail(command + " <queue>");
+        if (command == "hold") hold(v[0]);
+        else unhold(v[0]);
+      } else if (command == "reset") {
+        unsigned domain;
+        if (word.size() != 2 || !domain_of(word[1], domain)) return fail("reset <domain>");
+        reset(domain);
+      } else if (command == "wait") {
+        if (!values(1, "d")) return fail("wait <ns>");
+        wait(v[0]);
+      } else if (command == "open") {
+        if (!values(1, "ddhd") || v[0] >= 16384 || v[1] >= 1024 || v[2] > 0x1F) return fail("open <flow> <queue> <mask> <seq>");
+        open(v[0], v[1], v[2], v[3]);
+      } else if (command == "close") {
+        if (!values(1, "d") || v[0] >= 16384) return fail("close <flow>");
+        close(v[0]);
+      } else {
+        return fail("unknown command '" + command + "'");
+      }
+    }
+    for (size_t i = before; i < commands.size(); ++i) commands[i].line = line;
+  }
+  for (int engine = 0; engine < 5; ++engine)
+    if (corrupt_next[engine]) {
+      error = path + ": corrupt " + std::to_string(engine) + " has no frame after it";
+      return false;
+    }
+  return true;
+}
+
+// BENCH
+Bench::Bench(Plan& plan_, unsigned seed) : plan(plan_), random(seed) {
+  trace_latency = std::getenv("TB_TRACE_LATENCY") != nullptr;
+  trace_events = std::getenv("TB_TRACE_EVENTS") != nullptr;
+  timing.tick_cycles = plan.tick_cycles;
+  timing.gap_timeout = plan.gap_timeout;
+  model = std::make_unique<ref::Router>(timing);
+  checker = std::make_unique<ref::Checker>(*model);
+
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  osc.period_ps = 10000;
+  osc.ppm = 20;
+  osc.offset_ppm = (unit(random) - 0.5) * 40;
+  osc.drift_ns = 150000;
+  osc.phase = unit(random) * 6.28;
+
+  // Each link gets its own offset, drift and duty cycle within 45/55.
+  for (int k = 0; k < ENGINES; ++k) {
+    EngineLink& link = engines[k];
+    link.id = k;
+    link.clock.period_ps = 5000;
+    link.clock.offset_ppm = (unit(random) - 0.5) * 10;
+    link.clock.ppm = 200;
+    link.clock.drift_ns = 20000 + 9000 * k;
+    link.clock.phase = unit(random) * 6.28;
+    link.clock.duty = 0.45 + 0.1 * unit(random);
+    // Frames start a fifth of a frame apart in engine order, so a row of completions reaches
+    // the pins in engine order while the periods drift.
+    link.clock.residue = 18000.0 * k + (unit(random) - 0.5) * 2000;
+    link.probe_flow = 12345;
+    if (plan.aligned_links) link.clock.residue = unit(random) * 200;
+  }
+  monitor = plan.monitor;
+  std::stable_sort(plan.commands.begin(), plan.commands.end(),
+                   [](const Command& a, const Command& b) { return a.time < b.time; });
+  last_command_time = std::max(plan.now, plan.commands.empty() ? 0.0 : plan.commands.back().time);
+  for (int k = 0; k < LINKS; ++k) {
+    CreditSender& sender = credits[k];
+    sender.id = k;
+    sender.clock.period_ps = 20000;
+    sender.clock.offset_ppm = (unit(random) - 0.5) * 200;
+    sender.clock.ppm = 100;
+    sender.clock.drift_ns = 30000 + 7000 * k;
+    sender.clock.phase = unit(random) * 6.28;
+    sender.clock.duty = 0.45 + 0.1 * unit(random);
+    sender.clock.residue = unit(random) * 20000;
+    receivers[k].id = k;
+    refresh[k] = 0;
+  }
+}
+
+void Bench::fail(const std::string& text) {
+  if (failures.size() < 50) failures.push_back(text);
+  if (failures.size() == 1) std::printf("%.1f ns: %s\n", now_ns(), text.c_str());
+}
+
+void Bench::model_to_now() {
+  double t = now_ns() - t0;
+  if (phase >= Phase::run && t > model->now()) model->advance_to(t);
+}
+
+// CLOCKS
+void Bench::clock_half(int id, int& delay) {
+  (void)id;
+  delay = osc.half();
+}
+
+// ENGINE LINKS
+void EngineLink::start_frame(Bench& b, double start) {
+  ref::CplFrame frame;
+  if (probe_next || probes_after > 0 || start < probe_until) {
+    probe_next = false;
+    if (probes_after > 0) --probes_after;
+    ref::Completion cpl{probe_flow, probe_seq++, 0x01, 0xDEAD};
+    frame = ref::cpl_pack(cpl);
+    ++probes;
+  } else if (!pending.empty() && pending.front().time <= start && (!paused || allowance > 0)) {
+    Job job = pending.front();
+    pending.pop_front();
+    if (paused) {
+      --allowance;
+      ++sent_paused;
+    }
+    ref::Completion cpl{job.flow, job.seq, job.status, job.data};
+    frame = ref::cpl_pack(cpl);
+    if (job.corrupt) frame[17] ^= 0x01;
+    ++sent;
+    if (first_sent < 0) first_sent = start;
+    last_sent = start;
+
+    if (b.trace_events) std::printf("%.1f arrive engine %d flow %u seq %u%s\n", start - b.t0, id, job.flow, job.seq, job.corrupt ? " lost" : "");
+    if (!job.probe && b.phase >= Bench::Phase::run) {
+      b.model_to_now();
+      unsigned slice = job.flow & 1;
+      uint64_t before = b.model->counters(slice).in_order;
+      if (job.corrupt) {
+        b.model->lost(unsigned(id));
+      } else {
+        b.model->arrive(unsigned(id), job.flow, job.seq, job.status, job.data);
+        if (b.model->counters(slice).in_order != before) b.in_order_start[{job.flow, job.seq}] = start;
+      }
+      double t = start - b.t0;
+      if (t >= b.plan.rate_from && t < b.plan.rate_to) {
+        ++b.accepted_in_window;
+        ++b.offered_in_window[b.model->read(job.flow).queue];
+      }
+    }
+  } else {
+    frame = ref::cpl_idle();
+    ++idle;
+  }
+  last_start = start;
+  symbols = ref::to_symbols(frame);
+  index = 0;
+}
+
+void EngineLink::half(Bench& b, bool pause, int& symbol, int& to_change, int& to_edge, bool& run) {
+  if (pause && !paused) allowance = 64;
+  paused = pause;
+  run = clock_on;
+  int length;
+  if (clock_on) {
+    length = clock.half();
+  } else {
+    // no edges while the clock is stopped, only time passes
+    length = 2500;
+  }
+  to_change = length / 2;
+  to_edge = length - to_change;
+  if (!clock_on) {
+    symbol = index < 36 ? symbols[index] : 0;
+    return;
+  }
+  if (restart) {
+    restart = false;
+    index = 36;
+  }
+  if (index >= 36) start_frame(b, now_ns() + to_change / 1000.0);
+  symbol = symbols[index++];
+}
+
+void Bench::engine_half(int link, bool paused, int& symbol, int& to_change, int& to_edge, bool& run) {
+  engines[link].half(*this, paused, symbol, to_change, to_edge, run);
+}
+
+// CREDIT SENDERS
+void CreditSender::half(Bench& b, int& symbol, int& to_change, int& to_edge) {
+  int length = clock.half();
+  to_change = length / 2;
+  to_edge = length - to_change;
+  if (restart) {
+    restart = false;
+    index = 8;
+  }
+  if (index >= 8) {
+    uint32_t message;
+    b.next_credit(id, message);
+    symbols = ref::credit_symbols(message);
+    index = 0;
+    ++messages;
+  }
+  symbol = symbols[index++];
+}
+
+void Bench::credit_half(int channel, int& symbol, int& to_change, int& to_edge) {
+  credits[channel].half(*this, symbol, to_change, to_edge);
+}
+
+// A queue with a new count goes first. Otherwise every queue of the channel is repeated in turn.
+void Bench::next_credit(int channel, uint32_t& message) {
+  while (!dirty[channel].empty()) {
+    unsigned q = dirty[channel].front();
+    dirty[channel].pop_front();
+    DpuQueue& queue = dpu[q];
+    queue.dirty = false;
+    if (queue.drop_next > 0) {
+      --queue.drop_next;
+      continue;
+    }
+    message = ref::credit_pack(uint16_t(q), queue.consumed);
+    if (queue.corrupt_next > 0) {
+      --queue.corrupt_next;
+      message ^= 0x80;
+    }
+    return;
+  }
+  unsigned count = (QUEUES - unsigned(channel) + 2) / 3;
+  unsigned q = unsigned(channel) + 3 * refresh[channel];
+  refresh[channel] = (refresh[channel] + 1) % count;
+  message = ref::credit_pack(uint16_t(q), dpu[q].consumed);
+}
+
+// EVENT LINK RECEIVERS
+// Each of the 18 symbol offsets keeps its own run of good frames; four in a row lock.
+static bool frame_good(unsigned __int128 bits, uint8_t& kind, uint8_t& slot, uint64_t& event) {
+  kind = uint8_t(bits >> 70 & 3);
+  slot = uint8_t(bits >> 65 & 31);
+  event = uint64_t(bits);
+  int ones = __builtin_popcountll(uint64_t(bits)) + __builtin_popcountll(uint64_t(bits >> 64) & 0xFF);
+  if (ones & 1) return false;
+  if (kind == ref::EVL_EVENT) return true;
+  if (kind == ref::EVL_FILLER) return event == 0;
+  if (kind == ref::EVL_IDLE) return event == 0 && slot == 0;
+  return false;
+}
+
+void EventReceiver::symbol(Bench& b, uint8_t value) {
+  using u128 = unsigned __int128;
+  const u128 mask = (u128(1) << 72) - 1;
+  shift = ((shift << 4) | (value & 0xF)) & mask;
+  position = (position + 1) % 18;
+  uint8_t kind, slot;
+  uint64_t event;
+  if (locked) {
+    if (position != lock_position) return;
+    ++frames;
+    if (!frame_good(shift, kind, slot, event)) {
+      ++bad;
+      if (++bad_run >= 4) {
+        locked = false;
+        runs.fill(0);
+        ++unlocks;
+        // partial slots are dropped with the alignment
+        for (auto& frames : b.slot_frames) frames.clear();
+      }
+      return;
+    }
+    bad_run = 0;
+    if (kind != ref::EVL_IDLE) {
+      b.slot_frames[id].push_back(Bench::SlotFrame{kind, slot, event, now_ns()});
+      b.process_slot_public();
+    }
+  } else {
+    bool good = frame_good(shift, kind, slot, event);
+    runs[position] = good ? runs[position] + 1 : 0;
+    if (runs[position] >= 4) {
+      locked = true;
+      lock_position = position;
+      bad_run = 0;
+      ++locks;
+    }
+  }
+}
+
+void Bench::evl_symbol(int link, int symbol) { receivers[link].symbol(*this, uint8_t(symbol)); }
+
+// BONDED MERGE
+// The links start frames on the same cycle, so slot s shows on all three together.
+void Bench::process_slot() {
+  for (int k = 0; k < LINKS; ++k)
+    if (slot_frames[k].size() > 16) {
+      fail("event link " + std::to_string(k) + " runs ahead of the others by " +
+           std::to_string(slot_frames[k].size()) + " slots");
+      for (auto& frames : slot_frames) frames.clear();
+      return;
+    }
+  while (!slot_frames[0].empty() && !slot_frames[1].empty() && !slot_frames[2].empty()) {
+    SlotFrame a = slot_frames[0].front(), c1 = slot_frames[1].front(), c2 = slot_frames[2].front();
+    if (a.slot != c1.slot || a.slot != c2.slot) {
+      // A link that lost alignment in a transmit reset misses a slot the others kept. The DPU
+      // drops the heads that are behind, and the resend or the compare settles the rest.
+      std::array<uint8_t, 3> slots = {a.slot, c1.slot, c2.slot};
+      uint8_t newest = slots[0];
+      for (uint8_t s : slots)
+        if (((s - newest) & 31) >= 1 && ((s - newest) & 31) <= 15) newest = s;
+      for (int k = 0; k < LINKS; ++k)
+        if (slots[k] != newest) slot_frames[k].pop_front();
+      char text[128];
+      std::snprintf(text, sizeof text, "event links out of step: slots %u %u %u", a.slot, c1.slot, c2.slot);
+      double since_reset = std::min(now_ns() - reset_end[D_TX], now_ns() - reset_end[D_CORE]);
+      if (since_reset < 10000 || in_reset[D_TX] || in_reset[D_CORE]) notes.push_back(text);
+      else fail(text);
+      continue;
+    }
+    for (auto& frames : slot_frames) frames.pop_front();
+    std::array<SlotFrame, 3> frame = {a, c1, c2};
+    uint8_t s = a.slot;
+    unsigned distance = unsigned(s - last_slot) & 31;
+    if (!have_last || (distance >= 1 && distance <= 15)) {
+      have_last = true;
+      last_slot = s;
+      ++slots_accepted;
+      double at = std::max({a.at, c1.at, c2.at});
+      for (int k = 0; k < LINKS; ++k) {
+        slot_content[s][k] = frame[k].event;
+        slot_kinds[s][k] = frame[k].kind;
+      }
+      for (int k = 0; k < LINKS; ++k)
+        if (frame[k].kind == ref::EVL_EVENT) deliver(ref::Event::from_word(frame[k].event), at);
+    } else {
+      ++slots_duplicate;
+      for (int k = 0; k < LINKS; ++k)
+        if (slot_content[s][k] != frame[k].event || slot_kinds[s][k] != frame[k].kind) {
+          fail("slot " + std::to_string(s) + " was resent with other content");
+          break;
+        }
+    }
+  }
+}
+
+// DPU
+void Bench::deliver(const ref::Event& original, double at) {
+  model_to_now();
+  // planted faults show that the compare catches each kind of error
+  ref::Event event = original;
+  if (!plant.empty() && events_seen == 10) {
+    if (plant == "event") event.data ^= 1;
+    if (plant == "drop") {
+      ++events_seen;
+      return;
+    }
+    if (plant == "duplicate") checker->observe(event.word());
+    if (plant == "order") {
+      planted = event;
+      ++events_seen;
+      return;
+    }
+  }
+  if (plant == "order" && events_seen > 10 && planted.flow == event.flow && planted.word()) {
+    checker->observe(event.word());
+    event = planted;
+    planted = ref::Event();
+  }
+  if (plant == "latency") at += 2000;
+  ++events_seen;
+  last_event_time = at;
+  observed_words.push_back(event.word());
+  if (trace_events) std::printf("%.1f event %s\n", at - t0, event.text().c_str());
+  checker->observe(event.word());
+  if (event.code == ref::CODE_RETRY_DROP || event.code == ref::CODE_RETRY_LOST || event.code == ref::CODE_ECC_ERROR)
+    ++router_drop_markers;
+
+  DpuQueue& queue = dpu[event.queue];
+  queue.buffer.push_back(at);
+  ++queue.delivered;
+  if (queue.credit_limit && queue.buffer.size() > queue.credit_limit)
+    fail("queue " + std::to_string(event.queue) + " holds " + std::to_string(queue.buffer.size()) +
+         " unconsumed events, above its credit limit of " + std::to_string(queue.credit_limit));
+  if (!queue.held && !queue.scheduled) {
+    queue.scheduled = true;
+    consume.push({std::max(at + queue.delay_ns, queue.next_free), event.queue});
+  }
+
+  if (event.code < ref::CODE_ROUTER_BASE) {
+    auto found = in_order_start.find({event.flow, event.seq});
+    if (found != in_order_start.end()) {
+      latencies.push_back(Latency{found->second - t0, at - found->second, event.queue});
+      if (trace_latency) std::printf("latency %.1f %.1f queue %u seq %u\n", found->second - t0, at - found->second, event.queue, event.seq);
+      in_order_start.erase(found);
+    }
+  }
+  if (event.code == ref::CODE_ENGINE_DOWN)
+    for (auto& [engine, time] : down_time)
+      if (event.data >> engine & 1) down_last_event[engine] = std::max(down_last_event[engine], at - time);
+
+  double t = at - t0;
+  if (phase >= Phase::run && t >= plan.rate_from && t < plan.rate_to) ++delivered_in_window[event.queue];
+  if (phase >= Phase::run) deliveries[event.queue].push_back(t);
+  if (on_event) on_event(event, at);
+}
+
+void Bench::dpu_consume() {
+  double now = now_ns();
+  while (!consume.empty() && consume.top().first <= now) {
+    unsigned q = consume.top().second;
+    consume.pop();
+    DpuQueue& queue = dpu[q];
+    queue.scheduled = false;
+    if (queue.held || queue.buffer.empty()) continue;
+    queue.buffer.pop_front();
+    ++queue.consumed;
+    queue.next_free = now + queue.service_ns;
+    if (!queue.dirty) {
+      queue.dirty = true;
+      dirty[q % 3].push_back(q);
+    }
+    if (!queue.buffer.empty()) {
+      queue.scheduled = true;
+      consume.push({std::max(queue.buffer.front() + queue.delay_ns, queue.next_free), q});
+    }
+  }
+}
+
+// HOST
+void Bench::write(uint32_t addr, uint32_t data, std::function<void(int)> done) {
+  Access access;
+  access.op = 1;
+  access.addr = addr;
+  access.wdata = data;
+  access.done = [this, addr, done](uint32_t, int status) {
+    if (done) done(status);
+    else if (status != QSPI_DONE) fail("register write " + hex(addr) + " answered " + std::to_string(status));
+  };
+  host.push_back(access);
+}
+
+void Bench::read(uint32_t addr, std::function<void(uint32_t)> done) {
+  Access access;
+  access.op = 2;
+  access.addr = addr;
+  access.done = [this, addr, done](uint32_t value, int status) {
+    if (status != QSPI_DONE) fail("register read " + hex(addr) + " answered " + std::to_string(status));
+    done(value);
+  };
+  host.push_back(access);
+}
+
+// A flow command is FLOW_DATA (when it changes), FLOW_CMD, then FLOW_STATUS, which waits for the slice.
+void Bench::flow_op(unsigned kind, unsigned tag, unsigned queue, unsigned mask, unsigned seq,
+                    std::function<void(int bus, int status, int state)> done) {
+  uint32_t data = seq << 16 | (mask & 0x1F) << 10 | (queue & 0x3FF);
+  if (kind == 1 && data != flow_data_cache) {
+    write(REG_FLOW_DATA, data);
+    flow_data_cache = data;
+  }
+  auto bus = std::make_shared<int>(QSPI_DONE);
+  write(REG_FLOW_CMD, kind << 16 | (tag & 0x3FFF), [bus](int status) { *bus = status; });
+  read(REG_FLOW_STATUS, [this, bus, done, tag](uint32_t value) {
+    int responded = value & 1, refused = value >> 1 & 1, timeout = value >> 2 & 1;
+    if (timeout) fail("flow command on flow " + std::to_string(tag) + " was abandoned by the register bus");
+    if (!done) return;
+    if (*bus == QSPI_DONE && !responded) fail("flow command on flow " + std::to_string(tag) + " got no response");
+    if ((*bus == QSPI_REFUSED) != bool(refused)) fail("flow status refused bit disagrees with the bus answer");
+    if (done) done(*bus, int(value >> 4 & 3), int(value >> 6 & 3));
+  });
+}
+
+void Bench::queue_config(unsigned queue, unsigned limit, unsigned priority, unsigned backlog) {
+  write(REG_QCFG_QUEUE, queue);
+  write(REG_QCFG_LIMITS, (backlog & 0xFFFF) << 16 | (limit & 0xFFFF));
+  write(REG_QCFG_PRIORITY, priority);
+  write(REG_QCFG_CMD, 1);
+  dpu[queue].credit_limit = limit;
+}
+
+void Bench::qspi_fetch(int& op, int& addr, int& wdata, int& gap) {
+  op = 0;
+  gap = 20000;
+  if (!host_active) {
+    if (host.empty()) return;
+    const Access& next = host.front();
+    bool waiting = in_reset[D_HOST] || in_reset[D_CORE];
+    if (next.after_reset >= 0 && (reset_count[next.after_reset] < next.after_count || in_reset[next.after_reset]))
+      waiting = true;
+    if (waiting) {
+      gap = 1000;
+      return;
+    }
+    current = host.front();
+    host.pop_front();
+    host_active = true;
+    status_polls = 0;
+    current.tries = 0;
+    current.poll_stage = 0;
+  }
+  if (current.poll_stage == 0) {
+    op = current.op;
+    addr = int(current.addr);
+    wdata = int(current.wdata);
+    current.poll_stage = 1;
+    ++host_accesses;
+  } else if (current.poll_stage == 2) {
+    op = 3;
+    current.poll_stage = 3;
+  } else {
+    gap = 1000;
+  }
+}
+
+void Bench::qspi_done(int op, uint32_t rdata) {
+  if (!host_active) return;
+  if (op != 3) {
+    current.value = rdata;
+    current.poll_stage = current.no_poll ? 4 : 2;
+    if (current.no_poll) {
+      host_active = false;
+      if (current.done) current.done(0, QSPI_DONE);
+    }
+    return;
+  }
+  int status = int(rdata & 3);
+  uint32_t last_addr = rdata >> 8;
+  if (std::getenv("TB_TRACE_HOST"))
+    std::printf("%.1f host op %d addr %03x data %08x status %d (raw %08x)\n", now_ns(), current.op, current.addr,
+                current.op == 1 ? current.wdata : current.value, status, rdata);
+  if (status == QSPI_BUSY) {
+    if (++status_polls > 400) {
+      fail("register access " + hex(current.addr) + " stays busy");
+      host_active = false;
+      return;
+    }
+    current.poll_stage = 2;
+    return;
+  }
+  if (last_addr != (current.addr & 0xFFFFFF)) {
+    fail("QSPI status names address " + std::to_string(last_addr) + " after an access to " +
+         std::to_string(current.addr));
+  }
+  if (status == QSPI_TIMEOUT) {
+    if (++current.tries > 60) {
+      fail("register access " + hex(current.addr) + " keeps timing out");
+      host_active = false;
+      return;
+    }
+    current.poll_stage = 0;
+    return;
+  }
+  host_active = false;
+  Access finished = current;
+  if (finished.done) finished.done(finished.value, status);
+}
+
+// RESETS AND PINS
+void Bench::reset_edge(int domain, bool level) {
+  if (std::getenv("TB_TRACE_HOST")) std::printf("%.1f reset domain %d level %d\n", now_ns(), domain, level);
+  if (domain < 0 || domain >= DOMAINS) return;
+  in_reset[domain] = level;
+  if (level) {
+    ++reset_count[domain];
+    if (domain == D_CORE && phase >= Phase::run) core_reset_started();
+    if (domain < 5 && phase >= Phase::run && probe_at_reset) engines[domain].probe_until = 1e18;
+    return;
+  }
+  reset_end[domain] = now_ns();
+  // first cycle after the reset: each port sees an access at once
+  if (domain < 5 && phase >= Phase::run) {
+    engines[domain].restart = true;
+    if (probe_at_reset) {
+      engines[domain].probe_until = -1;
+      engines[domain].probes_after = 3;
+    }
+  }
+  if (domain >= D_CREDIT0 && domain < D_CREDIT0 + 3) credits[domain - D_CREDIT0].restart = true;
+}
+
+void Bench::pause_change(int lines) {
+  int before = pause_lines;
+  pause_lines = lines;
+  if (phase < Phase::run) return;
+  pause_log.push_back({now_ns() - t0, lines});
+  if (trace_events) std::printf("%.1f pause %02x\n", now_ns() - t0, lines);
+  if (lines && !before) {
+    ++pause_rises;
+    pause_rose = now_ns();
+    if (plan.expect_no_pause) fail("pause rose in a test that must not need it");
+  }
+}
+
+}  // namespace tb

@@ -1,0 +1,400 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <queue>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "checker.h"
+#include "codec.h"
+#include "model.h"
+
+namespace tb {
+
+constexpr int ENGINES = 5;
+constexpr int LINKS = 3;
+constexpr int QUEUES = 1024;
+
+// REGISTER MAP
+enum : uint32_t {
+  REG_ID = 0x000,
+  REG_STATUS = 0x002,
+  REG_PARKED = 0x003,
+  REG_MARKERS = 0x004,
+  REG_ALERT_ENABLE = 0x008,
+  REG_ALERT_STATUS = 0x009,
+  REG_DOMAIN_RESET = 0x00A,
+  REG_SCRATCH = 0x00B,
+  REG_TICK_CYCLES = 0x010,
+  REG_GAP_TIMEOUT = 0x011,
+  REG_WAITING_BOUND = 0x012,
+  REG_PARKED_BOUND = 0x013,
+  REG_OUTBOUND_LIMIT = 0x014,
+  REG_ENGINE_ENABLE = 0x015,
+  REG_FLOW_DATA = 0x020,
+  REG_FLOW_CMD = 0x021,
+  REG_FLOW_STATUS = 0x022,
+  REG_QCFG_QUEUE = 0x030,
+  REG_QCFG_LIMITS = 0x031,
+  REG_QCFG_PRIORITY = 0x032,
+  REG_QCFG_CMD = 0x033,
+  REG_COUNTER_BASE = 0x100,
+};
+
+// counter indices of router_top
+enum : unsigned {
+  CNT_FRAME = 0,
+  CNT_CRC_ERROR = 5,
+  CNT_SYNC_LOSS = 10,
+  CNT_LINK_DOWN = 15,
+  CNT_SLICE = 20,  // in_order, parked, released, late, duplicate, park_full, closed_drop, gap_timeout, engine_down
+  CNT_RETRY_DROP = 56,
+  CNT_RETRY_LOST = 59,
+  CNT_RESEND = 61,
+};
+
+enum QspiStatus { QSPI_DONE = 0, QSPI_REFUSED = 1, QSPI_TIMEOUT = 2, QSPI_BUSY = 3 };
+
+// domains in domain_reset_req order
+enum Domain { D_ENG0 = 0, D_TX = 5, D_SRAM = 6, D_CREDIT0 = 7, D_HOST = 10, D_CORE = 11, DOMAINS = 12 };
+
+double now_ns();
+
+// DRIFTING CLOCK
+// Half periods in whole picoseconds with the rounding error carried, so drift accumulates exactly.
+struct Clock {
+  double period_ps = 10000;
+  double duty = 0.5;       // high fraction
+  double ppm = 0;          // drift amplitude
+  double drift_ns = 40000; // drift period
+  double phase = 0;
+  double offset_ppm = 0;
+  double residue = 0;
+  bool high = false;       // level after the next edge
+
+  int half();
+  double period_now() const;
+};
+
+// ENGINE LINK
+struct Job {
+  double time;            // earliest start, absolute ns
+  uint16_t flow, seq;
+  uint8_t status;
+  uint16_t data;
+  bool corrupt = false;
+  bool probe = false;     // not given to the model, must never reach the pins
+};
+
+class Bench;
+
+struct EngineLink {
+  int id = 0;
+  Clock clock;
+  bool clock_on = true;
+  std::deque<Job> pending;
+  std::array<uint8_t, 36> symbols{};
+  int index = 36;
+  bool paused = false;
+  int allowance = 0;       // completions still allowed after pause rose
+  bool restart = false;    // start a new frame at the next half period
+  bool probe_next = false;
+  uint16_t probe_seq = 0;
+  uint16_t probe_flow = 0;
+  double probe_until = -1; // probe frames instead of idle until then
+  int probes_after = 0;    // probe frames still to send after a reset ends
+  uint64_t sent = 0, sent_paused = 0, idle = 0, probes = 0;
+  double first_sent = -1, last_sent = -1;
+  double last_start = 0;   // pin time of the latest frame start
+  double lag = 0;          // added to every job time, keeps the rows in engine order
+
+  void half(Bench& bench, bool pause, int& symbol, int& to_change, int& to_edge, bool& run);
+  void start_frame(Bench& bench, double start);
+};
+
+// CREDIT SENDER
+struct CreditSender {
+  int id = 0;
+  Clock clock;
+  std::array<uint8_t, 8> symbols{};
+  int index = 8;
+  bool restart = false;
+  uint64_t messages = 0;
+
+  void half(Bench& bench, int& symbol, int& to_change, int& to_edge);
+};
+
+// EVENT LINK RECEIVER
+struct EventReceiver {
+  int id = 0;
+  unsigned __int128 shift = 0;
+  int position = 0;
+  bool locked = false;
+  int lock_position = 0;
+  std::array<int, 18> runs{};
+  int bad_run = 0;
+  uint64_t frames = 0, bad = 0, locks = 0, unlocks = 0;
+
+  void symbol(Bench& bench, uint8_t value);
+};
+
+// DPU
+struct DpuQueue {
+  unsigned credit_limit = 0;
+  bool held = false;
+  bool scheduled = false;
+  std::deque<double> buffer;
+  uint16_t consumed = 0;
+  bool dirty = false;
+  double service_ns = 0;   // time between consumptions
+  double delay_ns = 100;   // delivery to consumption
+  double next_free = 0;
+  uint64_t delivered = 0;
+  int drop_next = 0;       // credit messages with a new count to lose
+  int corrupt_next = 0;
+};
+
+// HOST (board controller over QSPI)
+struct Access {
+  int op;                  // 1 write, 2 read, 3 status
+  uint32_t addr = 0, wdata = 0;
+  std::function<void(uint32_t value, int status)> done;
+  int tries = 0;
+  int poll_stage = 0;      // 0 issue, 1 in flight, 2 poll, 3 poll in flight
+  bool no_poll = false;    // the access resets the port, so its status is not read
+  int after_reset = -1;    // wait until a reset of this domain has begun and ended
+  int after_count = 0;
+  uint32_t value = 0;
+};
+
+// MEASUREMENTS
+struct Window {
+  double start = -1, end = -1;
+};
+
+// PLAN
+// Timed commands, in the scenario file format plus a few testbench-only ones.
+enum class Kind { preset, queue, rtl_flow, open, close, arrive, down, up, hold, unhold, reset, call };
+
+struct Command {
+  double time = 0;
+  unsigned order = 0;
+  unsigned line = 0;
+  Kind kind = Kind::call;
+  std::array<unsigned, 5> value{};
+  bool corrupt = false;
+  std::function<void()> action;
+  int segment = 0;
+};
+
+struct Expect {
+  unsigned line, queue, flow, seq, code;
+};
+
+struct Plan {
+  std::string name;
+  unsigned tick_cycles = 90, gap_timeout = 8;
+  std::vector<std::pair<uint32_t, uint32_t>> registers;  // extra register writes at setup
+  std::vector<Command> setup, commands;
+  std::vector<Expect> expects;
+  double now = 0;
+  double tail_ns = 3000;
+  double limit_ns = 400000;   // hard stop after the last command
+  bool strict_counters = false;
+  bool check_latency = false;
+  bool measure_rate = false;
+  bool expect_no_pause = false;
+  double rate_from = 0, rate_to = 0;  // steady window for rates, plan time
+  unsigned order = 0;
+  std::vector<std::function<bool(Bench&, std::string&)>> checks;
+  std::array<bool, 5> corrupt_next{};
+  int segment = 0;              // traffic after a core reset belongs to the next segment
+  bool aligned_links = false;   // engine links start in phase, for cycle-level collisions
+  std::function<void(Bench&)> monitor;
+
+  void preset_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
+  void rtl_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
+  void queue(unsigned queue, unsigned limit, unsigned priority, unsigned backlog);
+  void arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data);
+  void corrupt(unsigned engine) { corrupt_next[engine] = true; }
+  void open(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
+  void close(unsigned flow);
+  void down(unsigned engine);
+  void up(unsigned engine);
+  void hold(unsigned queue);
+  void unhold(unsigned queue);
+  void reset(unsigned domain);
+  void call(std::function<void()> action);
+  void wait(double ns) { now += ns; }
+  void expect(unsigned queue, unsigned flow, unsigned seq, unsigned code) {
+    expects.push_back(Expect{0, queue, flow, seq, code});
+  }
+  bool parse(const std::string& path, std::string& error);
+  void push(Command command);
+};
+
+// BENCH
+class Bench {
+ public:
+  Bench(Plan& plan, unsigned seed);
+
+  // DPI entry points
+  void clock_half(int id, int& delay);
+  void engine_half(int link, bool paused, int& symbol, int& to_change, int& to_edge, bool& run);
+  void credit_half(int channel, int& symbol, int& to_change, int& to_edge);
+  void evl_symbol(int link, int symbol);
+  void qspi_fetch(int& op, int& addr, int& wdata, int& gap);
+  void qspi_done(int op, uint32_t rdata);
+  void reset_edge(int domain, bool level);
+  void pause_change(int lines);
+  void alert_change(bool level) { alert_level = level; }
+
+  // called from the main loop after every time step
+  void step();
+  bool finished() const { return done; }
+  bool passed() const { return done && failures.empty(); }
+  void fail(const std::string& text);
+  void report();
+
+  // host helpers
+  void write(uint32_t addr, uint32_t data, std::function<void(int)> done = nullptr);
+  void read(uint32_t addr, std::function<void(uint32_t)> done);
+  void flow_op(unsigned kind, unsigned tag, unsigned queue, unsigned mask, unsigned seq,
+               std::function<void(int bus, int status, int state)> done);
+  void queue_config(unsigned queue, unsigned limit, unsigned priority, unsigned backlog);
+  bool host_idle() const { return host.empty() && !host_active; }
+
+  // DPU side
+  void deliver(const ref::Event& event, double at);
+  void next_credit(int channel, uint32_t& message);
+
+  double plan_time() const { return now_ns() - t0; }
+  void model_to_now();
+
+  Plan& plan;
+  std::mt19937 random;
+  ref::Timing timing;
+  std::unique_ptr<ref::Router> model;
+  std::unique_ptr<ref::Checker> checker;
+  std::vector<std::unique_ptr<ref::Router>> old_models;
+  std::vector<std::unique_ptr<ref::Checker>> old_checkers;
+
+  Clock osc;
+  std::array<EngineLink, ENGINES> engines;
+  std::array<CreditSender, LINKS> credits;
+  std::array<EventReceiver, LINKS> receivers;
+  std::array<DpuQueue, QUEUES> dpu;
+  std::array<std::deque<unsigned>, LINKS> dirty;
+  std::array<unsigned, LINKS> refresh{};
+  std::priority_queue<std::pair<double, unsigned>, std::vector<std::pair<double, unsigned>>,
+                      std::greater<std::pair<double, unsigned>>> consume;
+
+  // bonded merge
+  struct SlotFrame {
+    uint8_t kind, slot;
+    uint64_t event;
+    double at;
+  };
+  std::array<std::deque<SlotFrame>, LINKS> slot_frames;
+  bool have_last = false;
+  uint8_t last_slot = 0;
+  std::array<std::array<uint64_t, 3>, 32> slot_content{};
+  std::array<std::array<uint8_t, 3>, 32> slot_kinds{};
+  uint64_t slots_accepted = 0, slots_duplicate = 0;
+
+  // host
+  std::deque<Access> host;
+  bool host_active = false;
+  Access current;
+  int status_polls = 0;
+  uint32_t flow_data_cache = 0xFFFFFFFF;
+  uint64_t host_accesses = 0;
+
+  // state
+  std::array<bool, DOMAINS> in_reset{};
+  std::array<double, DOMAINS> reset_end{};
+  std::array<int, DOMAINS> reset_count{};
+  int pause_lines = 0;
+  bool alert_level = false;
+  double pause_rose = -1;
+  std::vector<std::pair<double, int>> pause_log;
+  uint64_t pause_rises = 0;
+
+  enum class Phase { boot, configure, settle, run, drain, final_reads, done } phase = Phase::boot;
+  double t0 = 0;
+  double phase_start = 0;
+  size_t next_command = 0;
+  double last_command_time = 0;
+  double last_event_time = 0;
+  double last_model_event = 0;
+  size_t model_events_seen = 0;
+  bool done = false;
+  std::vector<std::string> failures;
+  std::vector<std::string> notes;
+  std::map<std::string, double> figures;
+
+  // measurement
+  std::map<std::pair<unsigned, unsigned>, double> in_order_start;  // (flow, seq) -> pin time
+  struct Latency {
+    double start, value;
+    unsigned queue;
+  };
+  std::vector<Latency> latencies;
+  std::set<unsigned> latency_excluded;  // queues ever held
+  std::array<uint64_t, QUEUES> delivered_in_window{};
+  std::array<std::vector<double>, QUEUES> deliveries;  // plan time of every event at the pins
+  std::array<uint64_t, QUEUES> offered_in_window{};
+  uint64_t accepted_in_window = 0;
+  std::map<unsigned, double> down_time;      // engine -> pin time of failure
+  std::map<unsigned, double> down_last_event;
+  uint64_t events_seen = 0;
+  uint64_t router_drop_markers = 0;
+  std::vector<uint64_t> observed_words;      // for the reset split
+  std::function<void(const ref::Event&, double)> on_event;
+  std::array<uint32_t, 64> counters{};
+  bool counters_read = false;
+
+ private:
+  void start_access();
+  void finish_access(uint32_t rdata);
+  void run_commands();
+  void execute(const Command& command);
+  void boot_step();
+  void final_checks();
+  void read_counters();
+  void process_slot();
+  void dpu_consume();
+  void core_reset_started();
+
+ public:
+  void process_slot_public() { process_slot(); }
+  bool probe_at_reset = false;
+  bool trace_latency = false, trace_events = false;
+  std::string plant;
+  ref::Event planted;
+  double switch_at = -1;
+  int segment = 0;
+  bool reset_pin = false;
+  bool link_status_ok = false;
+  double t_command = 0;
+  double barrier_time = 0;
+  std::function<bool()> barrier;
+  std::function<void(Bench&)> monitor;
+  double next_monitor = 0;
+  void configure_tables(bool model_too);
+  void wait_links(std::function<void()> then);
+  void wait_tables(std::function<void()> then);
+  void align_rows();
+  std::vector<std::string> segment_errors;
+};
+
+extern Bench* bench;
+
+}  // namespace tb

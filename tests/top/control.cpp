@@ -1,0 +1,496 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <iostream>
+#include <sstream>
+
+#include "bench.h"
+
+namespace tb {
+
+static const char* status_name(int status) {
+  static const char* names[] = {"ok", "refused", "not_open", "?"};
+  return names[status & 3];
+}
+
+static int model_status(ref::HostStatus status) {
+  return status == ref::HostStatus::ok ? 0 : status == ref::HostStatus::refused ? 1 : 2;
+}
+
+// CONFIGURATION
+// Every table is loaded through QSPI. Flow opens go back to back without a status poll, and the
+// last access of the batch is polled, so a lost command shows up as closed-flow drops in the compare.
+void Bench::configure_tables(bool model_too) {
+  flow_data_cache = 0xFFFFFFFF;
+  write(REG_TICK_CYCLES, plan.tick_cycles);
+  write(REG_GAP_TIMEOUT, plan.gap_timeout);
+  for (auto& [addr, value] : plan.registers) write(addr, value);
+
+  for (const Command& item : plan.setup)
+    if (item.kind == Kind::queue) {
+      const auto& v = item.value;
+      queue_config(v[0], v[1], v[2], v[3]);
+      if (model_too) model->config_queue(v[0], v[1], v[2], v[3]);
+    }
+
+  size_t flows = 0;
+  for (const Command& item : plan.setup)
+    if (item.kind == Kind::preset || item.kind == Kind::rtl_flow) ++flows;
+  size_t index = 0;
+  for (const Command& item : plan.setup) {
+    if (item.kind != Kind::preset && item.kind != Kind::rtl_flow) continue;
+    const auto& v = item.value;
+    uint32_t data = v[3] << 16 | (v[2] & 0x1F) << 10 | (v[1] & 0x3FF);
+    if (data != flow_data_cache) {
+      write(REG_FLOW_DATA, data);
+      flow_data_cache = data;
+    }
+    ++index;
+    Access access;
+    access.op = 1;
+    access.addr = REG_FLOW_CMD;
+    access.wdata = 1u << 16 | (v[0] & 0x3FFF);
+    access.no_poll = false;
+    unsigned flow = v[0];
+    access.done = [this, flow](uint32_t, int status) {
+      if (status != QSPI_DONE) fail("open of flow " + std::to_string(flow) + " answered " + std::to_string(status));
+    };
+    host.push_back(access);
+    if (model_too && item.kind == Kind::preset) model->preset(v[0], v[1], v[2], v[3]);
+  }
+  if (flows)
+    read(REG_FLOW_STATUS, [this](uint32_t value) {
+      if ((value >> 4 & 3) != 0) fail("last flow open of the setup answered " + std::string(status_name(value >> 4)));
+    });
+}
+
+// The slices clear their tables for 8,192 core cycles after a core reset and take no flow
+// command until then. A flow read is repeated until the slice answers it.
+void Bench::wait_tables(std::function<void()> then) {
+  write(REG_FLOW_CMD, 0);
+  read(REG_FLOW_STATUS, [this, then](uint32_t value) {
+    if (value & 1) {
+      then();
+    } else if (now_ns() - phase_start > 300000) {
+      fail("the slices answer no flow command 300 us after reset");
+      phase = Phase::done;
+      done = true;
+    } else {
+      wait_tables(then);
+    }
+  });
+}
+
+// Polls the status register until every engine link and credit channel is up and every
+// event link receiver is locked.
+void Bench::wait_links(std::function<void()> then) {
+  read(REG_STATUS, [this, then](uint32_t value) {
+    bool links = (value & 0x1F) == 0x1F && (value >> 5 & 7) == 7;
+    bool receivers_locked = receivers[0].locked && receivers[1].locked && receivers[2].locked;
+    if (links && receivers_locked) {
+      then();
+    } else if (now_ns() - phase_start > 150000) {
+      char text[160];
+      std::snprintf(text, sizeof text, "links not up after 150 us: link_up %02x credit_locked %x, receivers %d%d%d",
+                    value & 0x1F, value >> 5 & 7, receivers[0].locked, receivers[1].locked, receivers[2].locked);
+      fail(text);
+      phase = Phase::done;
+      done = true;
+    } else {
+      wait_links(then);
+    }
+  });
+}
+
+void Bench::boot_step() {
+  double now = now_ns();
+  if (phase == Phase::boot) {
+    reset_pin = now > 200;
+    if (reset_pin && reset_count[D_CORE] >= 1 && !in_reset[D_CORE] && !in_reset[D_HOST]) {
+      phase = Phase::configure;
+      phase_start = now;
+      read(REG_ID, [this](uint32_t value) {
+        if (value != 0x43525452) fail("identity register reads " + std::to_string(value));
+      });
+      wait_tables([this] { configure_tables(true); });
+    }
+  } else if (phase == Phase::configure) {
+    if (host_idle() && now - phase_start > 1000) {
+      phase = Phase::settle;
+      phase_start = now;
+      wait_links([this] {
+        phase = Phase::run;
+        t0 = now_ns();
+        align_rows();
+        t_command = t0;
+        phase_start = t0;
+        pause_log.clear();
+      });
+    }
+  }
+}
+
+// Each job waits for its engine's frame of the same row, so a row of completions queued
+// for one time leaves in engine order.
+void Bench::align_rows() {
+  double now = now_ns();
+  double base = engines[0].last_start;
+  while (base < now) base += 90;
+  for (EngineLink& link : engines) {
+    double boundary = link.last_start;
+    while (boundary < base - 9) boundary += 90;
+    link.lag = std::max(0.0, boundary - now - 1);
+    if (trace_events) std::printf("engine %d lag %.1f last start %.1f\n", link.id, link.lag, link.last_start - now);
+  }
+}
+
+// COMMANDS
+void Bench::execute(const Command& command) {
+  const auto& v = command.value;
+  switch (command.kind) {
+    case Kind::preset:
+    case Kind::rtl_flow:
+      break;
+    case Kind::queue:
+      model_to_now();
+      model->config_queue(v[0], v[1], v[2], v[3]);
+      queue_config(v[0], v[1], v[2], v[3]);
+      break;
+    case Kind::arrive: {
+      Job job{t_command + command.time + engines[v[0]].lag, uint16_t(v[1]), uint16_t(v[2]), uint8_t(v[3]), uint16_t(v[4])};
+      job.corrupt = command.corrupt;
+      engines[v[0]].pending.push_back(job);
+      break;
+    }
+    case Kind::open:
+    case Kind::close: {
+      model_to_now();
+      bool open = command.kind == Kind::open;
+      int want = model_status(open ? model->open(v[0], v[1], v[2], v[3]) : model->close(v[0]));
+      unsigned line = command.line, flow = v[0];
+      flow_op(open ? 1 : 2, v[0], v[1], v[2], v[3], [this, want, line, flow, open](int bus, int status, int) {
+        int seen = bus == QSPI_REFUSED ? 1 : status;
+        if (seen != want) {
+          char text[160];
+          std::snprintf(text, sizeof text, "line %u: %s of flow %u answered %s, model %s", line, open ? "open" : "close",
+                        flow, status_name(seen), status_name(want));
+          fail(text);
+        }
+      });
+      break;
+    }
+    case Kind::down:
+      model_to_now();
+      engines[v[0]].clock_on = false;
+      model->engine_down(v[0]);
+      down_time[v[0]] = now_ns();
+      down_last_event[v[0]] = 0;
+      break;
+    case Kind::up:
+      model_to_now();
+      engines[v[0]].clock_on = true;
+      model->engine_up(v[0]);
+      break;
+    case Kind::hold:
+      model_to_now();
+      dpu[v[0]].held = true;
+      model->hold(v[0]);
+      latency_excluded.insert(v[0]);
+      break;
+    case Kind::unhold: {
+      model_to_now();
+      DpuQueue& queue = dpu[v[0]];
+      queue.held = false;
+      if (!queue.buffer.empty() && !queue.scheduled) {
+        queue.scheduled = true;
+        consume.push({std::max(now_ns(), queue.next_free), v[0]});
+      }
+      model->unhold(v[0]);
+      break;
+    }
+    case Kind::reset: {
+      model_to_now();
+      unsigned domain = v[0];
+      if (domain < 5) model->reset(ref::Domain::engine, domain);
+      else if (domain == D_TX) model->reset(ref::Domain::tx);
+      else if (domain == D_SRAM) model->reset(ref::Domain::sram);
+      else if (domain < D_HOST) model->reset(ref::Domain::credit, domain - D_CREDIT0);
+      else if (domain == D_HOST) model->reset(ref::Domain::host);
+      else if (domain != D_CORE) fail("unknown reset domain");
+      Access access;
+      access.op = 1;
+      access.addr = REG_DOMAIN_RESET;
+      access.wdata = 1u << domain;
+      access.no_poll = domain == D_HOST || domain == D_CORE;
+      host.push_back(access);
+      break;
+    }
+    case Kind::call:
+      if (command.action) command.action();
+      break;
+  }
+}
+
+void Bench::run_commands() {
+  double now = now_ns();
+  if (barrier) {
+    if (!barrier()) return;
+    barrier = nullptr;
+    t_command += now - (t_command + barrier_time);
+  }
+  const auto& list = plan.commands;
+  while (next_command < list.size() && t_command + list[next_command].time <= now) {
+    const Command& command = list[next_command++];
+    // traffic of a segment that a core reset ended is never sent
+    if (command.kind == Kind::arrive && command.segment < segment) continue;
+    barrier_time = command.time;
+    execute(command);
+    if (barrier) return;
+  }
+  if (next_command >= list.size() && now >= t_command + last_command_time + plan.tail_ns) {
+    phase = Phase::drain;
+    phase_start = now;
+  }
+}
+
+// A core reset clears every table. The events of the old tables are checked as a prefix of the
+// old model's lists, and a new model takes the traffic after the reset.
+void Bench::core_reset_started() {
+  switch_at = now_ns() + 2000;
+  for (EngineLink& link : engines) link.pending.clear();
+  have_last = false;
+  for (DpuQueue& queue : dpu) {
+    queue.buffer.clear();
+    queue.consumed = 0;
+    queue.dirty = false;
+    queue.scheduled = false;
+  }
+  for (auto& list : dirty) list.clear();
+  in_order_start.clear();
+}
+
+static void switch_segment(Bench& b) {
+  b.model_to_now();
+  b.old_models.push_back(std::move(b.model));
+  b.old_checkers.push_back(std::move(b.checker));
+  b.model = std::make_unique<ref::Router>(b.timing);
+  b.model->advance_to(b.plan_time());
+  b.checker = std::make_unique<ref::Checker>(*b.model);
+  ++b.segment;
+}
+
+// STEP
+void Bench::step() {
+  dpu_consume();
+  double now = now_ns();
+  if (switch_at >= 0 && now >= switch_at) {
+    switch_at = -1;
+    switch_segment(*this);
+  }
+  if (monitor && (phase == Phase::run || phase == Phase::drain) && now >= next_monitor) {
+    next_monitor = now + 100;
+    monitor(*this);
+  }
+  switch (phase) {
+    case Phase::boot:
+    case Phase::configure:
+    case Phase::settle:
+      boot_step();
+      if (now > 400000 && phase != Phase::run) {
+        fail("setup did not finish in 400 us");
+        phase = Phase::done;
+        done = true;
+      }
+      break;
+    case Phase::run:
+      run_commands();
+      break;
+    case Phase::drain: {
+      model_to_now();
+      unsigned waiting = model->waiting(0) + model->waiting(1);
+      double quiet = now - std::max(last_event_time, phase_start);
+      bool all = checker->matched() >= model->events().size();
+      for (const EngineLink& link : engines)
+        if (!link.pending.empty()) all = false, quiet = 0;
+      double longest = std::max(20000.0, timing.timeout_max_ns() + 5000);
+      if ((waiting == 0 && quiet > 3000 && all) || quiet > longest) {
+        phase = Phase::final_reads;
+        phase_start = now;
+        read_counters();
+      } else if (now - phase_start > plan.limit_ns) {
+        fail("the run did not drain");
+        phase = Phase::final_reads;
+        read_counters();
+      }
+      break;
+    }
+    case Phase::final_reads:
+      if (host_idle()) {
+        final_checks();
+        phase = Phase::done;
+        done = true;
+      }
+      break;
+    case Phase::done:
+      done = true;
+      break;
+  }
+}
+
+void Bench::read_counters() {
+  std::vector<unsigned> wanted;
+  for (unsigned i = 0; i < 18; ++i) wanted.push_back(CNT_SLICE + i);
+  for (unsigned e = 0; e < 5; ++e) wanted.push_back(CNT_CRC_ERROR + e);
+  wanted.push_back(CNT_RETRY_DROP);
+  wanted.push_back(CNT_RETRY_LOST);
+  wanted.push_back(CNT_RESEND);
+  for (unsigned index : wanted)
+    read(REG_COUNTER_BASE + 2 * index, [this, index](uint32_t value) { counters[index] = value; });
+  counters_read = true;
+}
+
+// FINAL CHECKS
+void Bench::final_checks() {
+  model->finish();
+  std::ostringstream log;
+  if (!checker->finish(log)) {
+    std::istringstream lines(log.str());
+    for (std::string line; std::getline(lines, line);)
+      if (line.rfind("mismatch: ", 0) == 0) fail(line.substr(10));
+  }
+  std::printf("%s", log.str().c_str());
+
+  // segments ended by a core reset may only miss their tail
+  for (size_t i = 0; i < old_checkers.size(); ++i) {
+    old_models[i]->finish();
+    std::ostringstream old_log;
+    old_checkers[i]->finish(old_log);
+    unsigned missing = 0;
+    for (const std::string& text : old_checkers[i]->errors()) {
+      if (text.find(" missing ") != std::string::npos || text.rfind("model cannot decide: core reset", 0) == 0 ||
+          text.find(" lost ") != std::string::npos) {
+        ++missing;
+        continue;
+      }
+      fail("before the core reset: " + text);
+    }
+    std::printf("segment %zu: %llu matched, %u flows cut by the core reset\n", i,
+                (unsigned long long)old_checkers[i]->matched(), missing);
+  }
+
+  // expect lines, in each flow's order
+  std::map<unsigned, std::vector<ref::Event>> lists;
+  for (const ref::Event& event : model->events()) lists[event.flow].push_back(event);
+  std::map<unsigned, size_t> position;
+  for (const Expect& want : plan.expects) {
+    const auto& list = lists[want.flow];
+    size_t at = position[want.flow];
+    while (at < list.size() && !(list[at].queue == want.queue && list[at].seq == want.seq && list[at].code == want.code))
+      ++at;
+    if (at == list.size()) {
+      char text[128];
+      std::snprintf(text, sizeof text, "line %u: expect %u %u %u %02x not in the model's order", want.line, want.queue,
+                    want.flow, want.seq, want.code);
+      fail(text);
+    } else {
+      position[want.flow] = at + 1;
+    }
+  }
+
+  // slice counters
+  for (unsigned slice = 0; slice < 2; ++slice) {
+    const ref::Counters& want = model->counters(slice);
+    auto seen = [&](unsigned field) { return uint64_t(counters[CNT_SLICE + 2 * field + slice]); };
+    ref::Counters got;
+    got.in_order = seen(0);
+    got.parked = seen(1);
+    got.released = seen(2);
+    got.late = seen(3);
+    got.duplicate = seen(4);
+    got.park_full = seen(5);
+    got.closed_drop = seen(6);
+    got.gap_timeout = seen(7);
+    got.engine_down = seen(8);
+    figures["router_slice" + std::to_string(slice) + "_in_order"] = double(got.in_order);
+    figures["router_slice" + std::to_string(slice) + "_parked"] = double(got.parked);
+    bool same;
+    if (plan.strict_counters) {
+      same = want == got;
+    } else {
+      // Arrivals of one flow from two engines inside a few cycles may park in the other order.
+      same = want.in_order + want.parked == got.in_order + got.parked &&
+             want.parked - want.released == got.parked - got.released && want.late == got.late &&
+             want.duplicate == got.duplicate && want.park_full == got.park_full &&
+             want.closed_drop == got.closed_drop && want.gap_timeout == got.gap_timeout &&
+             want.engine_down == got.engine_down;
+    }
+    if (!same) fail("slice " + std::to_string(slice) + " counters: model " + want.text() + ", router " + got.text());
+  }
+  bool links_changed = false;
+  for (const Command& command : plan.commands)
+    if (command.kind == Kind::down || command.kind == Kind::reset) links_changed = true;
+  if (!links_changed)
+    for (unsigned e = 0; e < 5; ++e)
+      if (counters[CNT_CRC_ERROR + e] != model->crc_errors(e))
+        fail("engine " + std::to_string(e) + " CRC error counter " + std::to_string(counters[CNT_CRC_ERROR + e]) +
+             ", model " + std::to_string(model->crc_errors(e)));
+
+  // event links
+  bool tx_reset = reset_count[D_TX] > 1 || reset_count[D_CORE] > 1;
+  for (const EventReceiver& receiver : receivers)
+    if (receiver.unlocks && !tx_reset)
+      fail("event link " + std::to_string(receiver.id) + " lost its alignment without a transmit reset");
+  if (slots_duplicate && !tx_reset) fail("duplicate slots without a transmit reset");
+  for (const EngineLink& link : engines)
+    if (link.sent_paused > 64u * std::max<uint64_t>(1, pause_rises))
+      fail("engine model sent too many completions after pause");
+
+  // latency of in-order completions to open queues
+  double worst = 0;
+  std::vector<double> values;
+  for (const Latency& sample : latencies)
+    if (!latency_excluded.count(sample.queue)) values.push_back(sample.value);
+  std::sort(values.begin(), values.end());
+  if (!values.empty()) {
+    worst = values.back();
+    figures["latency_max_ns"] = worst;
+    figures["latency_p999_ns"] = values[size_t(0.999 * (values.size() - 1))];
+    figures["latency_median_ns"] = values[values.size() / 2];
+    figures["latency_samples"] = double(values.size());
+  }
+  if (plan.check_latency) {
+    if (values.empty()) fail("no in-order completion to an open queue was measured");
+    else if (worst > 1500) fail("in-order latency " + std::to_string(int(worst)) + " ns is above 1500 ns");
+  }
+
+  if (plan.rate_to > plan.rate_from) {
+    double seconds = (plan.rate_to - plan.rate_from) * 1e-9;
+    figures["accepted_rate_Mps"] = accepted_in_window / seconds * 1e-6;
+  }
+  for (unsigned e = 0; e < 5; ++e)
+    if (down_time.count(e)) figures["engine" + std::to_string(e) + "_down_to_last_error_ns"] = down_last_event[e];
+
+  const ref::Counters total = model->total();
+  if (total.in_order + total.parked)
+    figures["early_fraction"] = double(total.parked) / double(total.in_order + total.parked);
+  figures["events"] = double(events_seen);
+  figures["matched"] = double(checker->matched());
+  figures["resend_counter"] = counters[CNT_RESEND];
+  figures["slots_duplicate"] = double(slots_duplicate);
+  figures["pause_rises"] = double(pause_rises);
+
+  for (auto& check : plan.checks) {
+    std::string why;
+    if (!check(*this, why)) fail(why);
+  }
+}
+
+void Bench::report() {
+  for (auto& [name, value] : figures) std::printf("figure %s %.6g\n", name.c_str(), value);
+  for (const std::string& text : notes) std::printf("note %s\n", text.c_str());
+  for (const std::string& text : failures) std::printf("error %s\n", text.c_str());
+  if (failures.empty() && done) std::printf("PASS %s\n", plan.name.c_str());
+  else std::printf("FAIL %s (%s)\n", plan.name.c_str(), failures.empty() ? "did not finish" : failures[0].c_str());
+}
+
+}  // namespace tb

@@ -1,0 +1,184 @@
+// Top-level testbench wrapper: router, SRAM and the bit-level link models that take their content from C++.
+module tb_top (
+  input  logic reset_n
+);
+
+  import "DPI-C" function void tb_clock_half(input int id, output int delay_ps);
+  import "DPI-C" function void tb_engine_half(input int link, input bit paused, output int symbol,
+                                              output int to_change_ps, output int to_edge_ps, output bit clock_on);
+  import "DPI-C" function void tb_credit_half(input int channel, output int symbol,
+                                              output int to_change_ps, output int to_edge_ps);
+  import "DPI-C" function void tb_evl_symbol(input int link, input int symbol);
+  import "DPI-C" function void tb_qspi_fetch(output int op, output int addr, output int wdata, output int gap_ps);
+  import "DPI-C" function void tb_qspi_done(input int op, input int rdata);
+  import "DPI-C" function void tb_reset_edge(input int domain, input bit level);
+  import "DPI-C" function void tb_pause(input int lines);
+  import "DPI-C" function void tb_alert(input bit level);
+
+  logic        osc_clk;
+  logic [4:0]  eng_clk;
+  logic [19:0] eng_data;
+  logic [4:0]  pause;
+  logic [2:0]  evl_clk;
+  logic [11:0] evl_data;
+  logic [2:0]  credit_clk;
+  logic [11:0] credit_data;
+  logic        sram_clk;
+  logic [18:0] sram_addr;
+  wire  [35:0] sram_dq;
+  logic        sram_we_n, sram_ce_n, sram_oe_n, sram_adv;
+  logic        qspi_sck, qspi_cs_n;
+  wire  [3:0]  qspi_io;
+  logic        alert;
+
+  router_top dut (
+    .osc_clk, .reset_n,
+    .eng_clk, .eng_data, .pause,
+    .evl_clk, .evl_data, .credit_clk, .credit_data,
+    .sram_clk, .sram_addr, .sram_dq, .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
+    .qspi_sck, .qspi_cs_n, .qspi_io, .alert
+  );
+
+  zbt_sram sram (
+    .clk(sram_clk), .addr(sram_addr), .dq(sram_dq),
+    .we_n(sram_we_n), .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv)
+  );
+
+  // OSCILLATOR
+  initial begin
+    int delay;
+    osc_clk = 1'b0;
+    forever begin
+      tb_clock_half(0, delay);
+      #(real'(delay) / 1000.0);
+      osc_clk = ~osc_clk;
+    end
+  end
+
+  // ENGINE LINK DRIVERS
+  // Centre-aligned: each half period the data changes first and the clock edge follows.
+  for (genvar k = 0; k < 5; k++) begin : g_engine
+    initial begin
+      int symbol, to_change, to_edge;
+      bit run;
+      eng_clk[k] = 1'b0;
+      eng_data[4*k +: 4] = 4'h0;
+      forever begin
+        tb_engine_half(k, pause[k], symbol, to_change, to_edge, run);
+        #(real'(to_change) / 1000.0);
+        eng_data[4*k +: 4] = symbol[3:0];
+        #(real'(to_edge) / 1000.0);
+        if (run) eng_clk[k] = ~eng_clk[k];
+      end
+    end
+  end
+
+  // CREDIT SENDERS
+  for (genvar k = 0; k < 3; k++) begin : g_credit
+    initial begin
+      int symbol, to_change, to_edge;
+      credit_clk[k] = 1'b0;
+      credit_data[4*k +: 4] = 4'h0;
+      forever begin
+        tb_credit_half(k, symbol, to_change, to_edge);
+        #(real'(to_change) / 1000.0);
+        credit_data[4*k +: 4] = symbol[3:0];
+        #(real'(to_edge) / 1000.0);
+        credit_clk[k] = ~credit_clk[k];
+      end
+    end
+  end
+
+  // EVENT LINK RECEIVERS
+  // The data is centre-aligned, so it is sampled on both clock edges.
+  for (genvar k = 0; k < 3; k++) begin : g_event
+    always @(posedge evl_clk[k] or negedge evl_clk[k])
+      tb_evl_symbol(k, int'(evl_data[4*k +: 4]));
+  end
+
+  // BOARD CONTROLLER
+  // Nibbles change on the falling SCK edge and the router samples them on the rising edge.
+  logic [3:0] qspi_out;
+  logic       qspi_drive;
+  localparam real SCK_HALF = 10.0;        // 50 MHz
+
+  assign qspi_io = qspi_drive ? qspi_out : 4'bz;
+
+  task automatic qspi_nibble(input logic [3:0] value);
+    qspi_out = value;
+    #(SCK_HALF);
+    qspi_sck = 1'b1;
+    #(SCK_HALF);
+    qspi_sck = 1'b0;
+  endtask
+
+  initial begin
+    int op, addr, wdata, gap;
+    logic [31:0] rdata;
+    qspi_sck   = 1'b0;
+    qspi_cs_n  = 1'b1;
+    qspi_drive = 1'b0;
+    qspi_out   = 4'h0;
+    forever begin
+      tb_qspi_fetch(op, addr, wdata, gap);
+      if (op == 0) begin
+        #(real'(gap) / 1000.0);
+      end else begin
+        logic [7:0] command;
+        int turnaround;
+        command = (op == 1) ? 8'h02 : (op == 2) ? 8'h0B : 8'h05;
+        rdata = '0;
+        qspi_cs_n  = 1'b0;
+        qspi_drive = 1'b1;
+        qspi_nibble(command[7:4]);
+        qspi_nibble(command[3:0]);
+        if (op == 3) begin
+          turnaround = 2;
+        end else begin
+          for (int i = 5; i >= 0; i--) qspi_nibble(4'(addr >> (4 * i)));
+          turnaround = 28;
+        end
+        if (op == 1) begin
+          for (int i = 7; i >= 0; i--) qspi_nibble(4'(wdata >> (4 * i)));
+        end else begin
+          for (int i = 0; i < turnaround; i++) begin
+            if (i == turnaround - 1) qspi_drive = 1'b0;
+            qspi_nibble(4'h0);
+          end
+          for (int i = 0; i < 8; i++) begin
+            #(SCK_HALF);
+            qspi_sck = 1'b1;
+            rdata = {rdata[27:0], qspi_io};
+            #(SCK_HALF);
+            qspi_sck = 1'b0;
+          end
+        end
+        #(SCK_HALF);
+        qspi_cs_n  = 1'b1;
+        qspi_drive = 1'b0;
+        #(2.0 * SCK_HALF);
+        tb_qspi_done(op, int'(rdata));
+      end
+    end
+  end
+
+  // PIN MONITORS
+  always @(pause) tb_pause(int'(pause));
+  always @(alert) tb_alert(alert);
+
+`ifndef NETLIST
+  // RESET MONITORS
+  // Domains 0-4 engines, 5 tx, 6 sram, 7-9 credit, 10 host, 11 core, in domain_reset_req order.
+  for (genvar k = 0; k < 5; k++) begin : g_eng_reset
+    always @(dut.clocks.eng_arst[k]) tb_reset_edge(k, dut.clocks.eng_arst[k]);
+  end
+  for (genvar k = 0; k < 3; k++) begin : g_credit_reset
+    always @(dut.clocks.credit_arst[k]) tb_reset_edge(7 + k, dut.clocks.credit_arst[k]);
+  end
+  always @(dut.clocks.tx_arst)   tb_reset_edge(5, dut.clocks.tx_arst);
+  always @(dut.clocks.sram_arst) tb_reset_edge(6, dut.clocks.sram_arst);
+  always @(dut.clocks.host_arst) tb_reset_edge(10, dut.clocks.host_arst);
+  always @(dut.clocks.core_rst)  tb_reset_edge(11, dut.clocks.core_rst);
+`endif
+
+endmodule
