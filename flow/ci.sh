@@ -59,11 +59,22 @@ step() {
     "$((step_fail - known_here))" "$known_here" "$((SECONDS - start))"
 }
 
+# synthesis takes about six minutes, so it runs beside the simulations
+make -s synth >"$LOGS/synth.bg" 2>&1 &
+synth_job=$!
+
+wait_for_synth() {
+  wait "$synth_job"
+  local code=$?
+  cat "$LOGS/synth.bg"
+  return $code
+}
+
 step lint    make -s lint
 step ref     make -s ref-test
 step units   bash flow/run_units.sh
 step tb      make -s tb
-step synth   make -s synth
+step synth   wait_for_synth
 step pins    bash flow/check_pins_ci.sh
 step pack    make -s pack
 step mutants python3 flow/mutants.py run

@@ -2,6 +2,7 @@
 """Planted-bug checks: draw faults into tests/mutants.tsv, then run each against its check."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -158,40 +159,42 @@ def apply(tree, row):
     return None
 
 
+def run_one(row, build, timeout):
+    with tempfile.TemporaryDirectory(prefix="mutant-") as tree:
+        files = subprocess.run(["git", "-C", ROOT, "ls-files", "-co", "--exclude-standard", "-z"],
+                               check=True, capture_output=True).stdout.decode().split("\0")
+        for name in filter(None, files):
+            source = os.path.join(ROOT, name)
+            if os.path.isfile(source):
+                os.makedirs(os.path.dirname(os.path.join(tree, name)), exist_ok=True)
+                shutil.copy2(source, os.path.join(tree, name))
+        problem = apply(tree, row)
+        if problem:
+            return False, f"FAIL {row['id']} ({problem}: {row['file']})"
+        environment = dict(os.environ, BUILD=os.path.join(build, "mutants", row["id"]), MAIN_BUILD=build)
+        try:
+            result = subprocess.run(["bash", "-c", row["check"]], cwd=tree, env=environment,
+                                    capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"FAIL {row['id']} (check timed out: {row['check']})"
+        if result.returncode != 0:
+            return True, f"PASS {row['id']} caught by: {row['check']}"
+        return False, f"FAIL {row['id']} not caught by: {row['check']} ({row['operator']} in {row['file']})"
+
+
 def run(args):
-    rows = read_table()
-    if len(rows) < 3:
-        print(f"FAIL mutant_table (only {len(rows)} rows)")
+    rows = [row for row in read_table() if not args.only or row["id"] in args.only]
+    if len(read_table()) < 3:
+        print(f"FAIL mutant_table (only {len(read_table())} rows)")
         print("0 passed, 1 failed")
         return 1
     build = os.path.abspath(os.environ.get("BUILD", os.path.join(ROOT, "build")))
-    passed = failed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        with tempfile.TemporaryDirectory(prefix="mutant-") as tree:
-            files = subprocess.run(["git", "-C", ROOT, "ls-files", "-co", "--exclude-standard", "-z"],
-                                   check=True, capture_output=True).stdout.decode().split("\0")
-            for name in filter(None, files):
-                source = os.path.join(ROOT, name)
-                if os.path.isfile(source):
-                    os.makedirs(os.path.dirname(os.path.join(tree, name)), exist_ok=True)
-                    shutil.copy2(source, os.path.join(tree, name))
-            problem = apply(tree, row)
-            if problem:
-                print(f"FAIL {row['id']} ({problem}: {row['file']})")
-                failed += 1
-                continue
-            environment = dict(os.environ, BUILD=os.path.join(build, "mutants", row["id"]),
-                               MAIN_BUILD=build)
-            result = subprocess.run(["bash", "-c", row["check"]], cwd=tree, env=environment,
-                                    capture_output=True, text=True, timeout=args.timeout)
-            if result.returncode != 0:
-                print(f"PASS {row['id']} caught by: {row['check']}")
-                passed += 1
-            else:
-                print(f"FAIL {row['id']} not caught by: {row['check']} ({row['operator']} in {row['file']})")
-                failed += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_one(row, build, args.timeout), rows))
+    for _, line in results:
+        print(line)
+    passed = sum(1 for caught, _ in results if caught)
+    failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
@@ -207,6 +210,7 @@ def main():
     running = commands.add_parser("run")
     running.add_argument("--only", nargs="*")
     running.add_argument("--timeout", type=int, default=600)
+    running.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -200,7 +200,10 @@ module clock_reset #(
 
   // REQUESTS, CORE SIDE
   // A pulse waits in pending until the four-phase handshake is free, so pulses are never lost.
+  // The register holds its request bits for several cycles, so only the rising edge counts;
+  // otherwise each held cycle would queue another reset of the same domain.
   logic [CHANNELS-1:0] request;
+  logic [CHANNELS-1:0] request_prev;
   logic [CHANNELS-1:0] pending;
   logic [CHANNELS-1:0] launch;
   logic [CHANNELS-1:0] req_core;
@@ -211,16 +214,18 @@ module clock_reset #(
   logic [CHANNELS-1:0] req_seen;
   logic [CHANNELS-1:0] start;
 
-  assign request = domain_reset_req | {{(CHANNELS - 5){1'b0}}, rejoin_req};
+  assign request = (domain_reset_req & ~request_prev) | {{(CHANNELS - 5){1'b0}}, rejoin_req};
   assign launch  = pending & ~req_core & ~ack_core;
 
   always_ff @(posedge core_clk or posedge core_hold) begin
     if (core_hold) begin
-      pending  <= '0;
-      req_core <= '0;
-      ack_meta <= '0;
-      ack_core <= '0;
+      pending      <= '0;
+      req_core     <= '0;
+      ack_meta     <= '0;
+      ack_core     <= '0;
+      request_prev <= '0;
     end else begin
+      request_prev <= domain_reset_req;
       pending  <= (pending | request) & ~launch;
       req_core <= (req_core | launch) & ~ack_core;
       ack_meta <= req_osc;
