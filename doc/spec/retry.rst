@@ -1,0 +1,323 @@
+Retry store
+===========
+
+The retry store holds the backlog of every queue that is out of credit or already has a backlog, and replays it in queue order when the scheduler asks. Each queue has one ordered list of blocks. A block lies either in the on-chip spill pool or in the external SRAM, and one list can mix both tiers in any order. New blocks come from the pool while it has room and from the SRAM after that, so a short full period of a hot queue never touches the SRAM and drains at link rate.
+
+The core side runs at the core clock. The SRAM sequencer runs in the SRAM domain at 133.33 MHz and talks to the core through three asynchronous FIFOs with Gray-coded pointers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - push_event, push_drop, push_valid, push_ready
+     - one push a cycle over the three ports, round robin, taken when valid and ready are both high
+   * - pop_queue, pop_valid, pop_ready
+     - one pop request a cycle over the three ports, round robin
+   * - pop_event, pop_weight, pop_event_valid
+     - one answer for every request taken, on the port that asked, with no back pressure
+   * - saturated
+     - write command FIFO at or above its mark
+   * - sram_clk_out, sram_addr, sram_dq, sram_we_n, sram_ce_n, sram_oe_n, sram_adv
+     - ZBT bus, sram_adv is held low so every cycle loads its own address
+   * - cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost
+     - one-cycle pulses per dropped push, corrected record, uncorrectable record and lost marker
+
+push_ready and pop_ready depend on the valid inputs through the arbiter, never the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - SRAM_BLOCKS
+     - 4032
+     - SRAM blocks in use, smaller in the testbench
+   * - READ_LATENCY
+     - 3
+     - sram_clk edges from a read address to the captured word, set with the sram_rd_clk phase
+   * - CLOCK_DDR
+     - 1
+     - 0 forwards the SRAM clock through a fabric inverter, for out-of-context runs that have no pad
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - LUT4 (logic)
+     - 5,412
+   * - carry and RAM LUTs
+     - 480 and 528
+   * - flip-flops
+     - 3,880
+   * - DP16KD
+     - 22
+   * - DPR16X4
+     - 132
+
+The block RAMs are the pool data (4), the link table (3), two tail copies (3 each), the start and drop tables (1 and 2), the head record (5) and its push-side copy (1). This is above the first estimate of 8 RAMs for the unit, because each lane reads the other lane's record through a copy of its own.
+
+Blocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tier
+     - Block numbers
+     - Events per block
+     - Blocks
+     - Events
+   * - SRAM
+     - 0 to 4031
+     - 64 (128 words)
+     - 4,032
+     - 258,048
+   * - Pool
+     - 4032 to 4095
+     - 16
+     - 64
+     - 1,024
+
+Both tiers share one 12-bit block number, so the link table (4K x 12) holds the successor of every block of either tier and a list crosses tiers freely. The price is the top 64 SRAM blocks (8K words), which are never used. Block b of the SRAM starts at word 128b, and the event at offset k of it takes words 128b+2k and 128b+2k+1.
+
+Free SRAM blocks come first from a counter over never-used blocks, then from a linked free list through the link table. A block freed by a replay waits in a small queue of returned blocks and goes straight to the allocation stash when the stash has room, and onto the linked list otherwise. Pool blocks are recycled through a 64-entry FIFO. After a reset both free structures are complete at once, without a pass over the tables.
+
+Queue records
+-------------
+
+The push side owns the tail record and the pop side owns the head record. Each side reads the other side's record through its own copy, so every table has one writer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Written by
+   * - tail (two copies)
+     - tail block, next free offset, act, overflow toggle, drop count (20)
+     - push
+   * - start
+     - first block of the current activation
+     - push
+   * - drop
+     - flow and sequence of the first dropped push
+     - push
+   * - head
+     - head block and offset, drained, gen, overflow clear toggle, drop count returned, lost count, marker state and position
+     - pop
+   * - head bits
+     - gen, drained, overflow clear toggle (copy for the push side)
+     - pop
+
+A queue is empty when its head says drained and its gen equals the tail's act. A push to an empty queue takes a new block, records it as start and toggles act. The pop side then sees gen different from act and takes its head from start at offset 0. The pop that removes the last stored event frees its block and marks the head drained, so an empty queue holds no block.
+
+The overflow flag is the exclusive or of the push side's set toggle and the pop side's clear toggle, so each side flips only its own bit.
+
+Pipelines
+---------
+
+One push and one pop enter each cycle, chosen round robin among the three ports. The push lane reads its records in the first stage and decides in the third. The pop lane reads in the first stage, reads the link of the head block in the third and decides in the fifth. Both lanes write their records at the end of the deciding stage. Reads return the old word, so each lane forwards from a write history exactly as deep as its read-to-decide distance (two push decisions, four pop decisions, two link writes). In one cycle the push comes first, and the pop of the same queue in the same cycle sees its result. To keep the two decisions from adding up in one cycle, the pop is worked out in parallel for each outcome of that push (no push, append, activation, drop, start of an overflow) from pop-side values only, and the push outcome selects one. A hot queue needs this, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
+
+The link read is issued two stages before the decision from the head as known then. It is used only when the pop takes the last slot of a block. At most two pops of the queue are undecided in between and each moves the head by one slot, while a block has at least 16 slots, so the head block has not changed whenever the link is needed. The testbench asserts this on every block crossing.
+
+Replay answers
+--------------
+
+A pool replay is read from the pool RAM and answered seven core cycles after the pop is accepted. The testbench drains one queue from the pool at 87.9 M/s with eight replays in flight. One queue drains at the link rate (0.74 events a core cycle at 90 MHz) only if the scheduler keeps at least six replays of it in flight. An SRAM replay sends a read command and waits in an ordered response queue of 32 entries. A pool replay or marker whose queue still has an entry in that queue joins it behind the entry, so the answers of one queue keep list order while other queues pass. Each port gives one answer per cycle, and the response queue yields to a direct answer on the same port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Answer
+     - Event
+     - pop_weight
+   * - stored event
+     - as pushed, corrected if one bit was wrong
+     - 1
+   * - uncorrectable record
+     - CODE_ECC_ERROR, queue of the list, flow and seq 0, data = block number
+     - 1
+   * - drop marker
+     - CODE_RETRY_DROP, flow and seq of the first dropped push, data = weight
+     - pushes it stands for, at most 65,535
+   * - lost marker
+     - CODE_RETRY_LOST, flow and seq 0, data = weight
+     - events it stands for, at most 65,535
+   * - nothing stored or owed
+     - CODE_RETRY_LOST, data 0
+     - 0
+
+A marker that stands for more than 65,535 pushes is split into several markers in a row, so the weights always add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than it pushed, which happens when several pops are in flight as a drop marker retires a large weight.
+
+Records
+-------
+
+A record is the event and an (72,64) SECDED code over it. Word 0 holds event[63:32] and ecc[7:4], word 1 holds event[31:0] and ecc[3:0]. Check bit c_i (ecc[i], i = 0 to 6) sits at Hamming position 2^i, the 64 data bits fill the other positions from 3 to 71 in ascending order of bit number, and ecc[7] is even parity over all 72 bits. A single error is corrected and pulses cnt_ecc_corrected. A double error gives the error answer above and pulses cnt_ecc_uncorrected.
+
+Overflow
+--------
+
+A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts drops to 2^20 - 1 per episode and saturates there, which at 55.6 M/s is 19 ms of one hot queue.
+
+SRAM sequencer
+--------------
+
+The sequencer serves record writes and record reads in batches of up to eight records each way, two bus cycles per record, and turns only when the other direction has work. It needs no idle cycle at a turn, since the part has no turnaround. The permissions to start are registered, which costs an occasional idle cycle and about 2% of the bus. Every read carries the number of writes issued before it and waits until the sequencer has performed that many, so a read never overtakes the write of its own record. Writes may overtake reads, so a freed SRAM block is not reused until every read issued before its release has returned.
+
+The write command FIFO has 16 entries. saturated is asserted while it holds 12 or more, and the push port closes at 13 so that no push in flight can overrun it.
+
+The SRAM clock leaves through an ODDRX1F as the inverse of sram_clk, so the part samples address, control and write data half a cycle after they change. Address, control and write data come from registers clocked by sram_clk. Read data is captured on sram_rd_clk and moved to sram_clk one edge later. These registers are fabric flip-flops in the present RTL. Placing them in the I/O cells needs the IOLOGIC register primitives and the pin plan, and out-of-context runs cannot check it.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - write commands (90 bits, 16 entries)
+     - core, SRAM
+     - Gray-pointer FIFO, two-stage synchronizers
+   * - read commands (26 bits, 16 entries)
+     - core, SRAM
+     - Gray-pointer FIFO, two-stage synchronizers
+   * - read data (72 bits, 32 entries)
+     - SRAM, core
+     - Gray-pointer FIFO, two-stage synchronizers
+   * - sram_arst seen by the core
+     - SRAM reset, core
+     - two-stage synchronizer
+   * - SRAM domain up
+     - SRAM, core
+     - two-stage synchronizer
+   * - core hold of the SRAM domain
+     - core, SRAM
+     - asynchronous assert, two-stage release
+   * - read capture
+     - sram_rd_clk, sram_clk
+     - fixed phase, budgeted below
+
+The FIFO memories are LUT RAM written in the source domain and read in the other one, so the only timed paths between domains are the Gray pointers and the memory read after a pointer has been synchronized.
+
+Bandwidth
+---------
+
+The requirement is 18.5 M events/s x 2 words x 2 (write and read) = 74 M words/s, against 133.33 x 0.7 = 93.3 M words/s of budget. The sustained test parks 1,024 events in the pool so that every new block is an SRAM block, then pushes and pops 30 queues as fast as the ports allow for 20,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Needed
+   * - pushes through the SRAM
+     - 32.6 M/s
+     - 18.5 M/s
+   * - replays from the SRAM
+     - 32.6 M/s
+     - 18.5 M/s
+   * - SRAM words moved
+     - 130.4 M/s (97.8% of the bus)
+     - 74 M/s
+
+The model has no turnaround and no refresh, so the measured efficiency is an upper bound for a real part. The derivations below use the 70% planning figure S = 93.3 M words/s.
+
+Recovery of a full queue
+------------------------
+
+Let r be the arrival rate of a queue, T its full period, P the pool room it finds (at most 1,024), L the link rate it may replay at (66.7 M/s for the bonded links) and S the SRAM word rate. An event through the SRAM costs four words, two to write and two to read.
+
+* If r T <= P, the whole backlog stays on chip and drains at L - r. For the hot queue (r = 55.6 M/s) this holds for T <= 1,024 / 55.6 M/s = 18.4 us, and the queue is back on the direct path 1,024 / 11.1 M/s = 92 us after credit returns.
+* If r < S/4 (23.3 M/s), the queue recovers from any full period whose backlog fits the store, T <= 259,072 / r (14 ms at 18.5 M/s). While it drains with its arrivals also passing through the SRAM, replays can take S/2 - r and the backlog shrinks at S/2 - 2r or faster.
+* If r >= S/4 and r T > P, the part beyond the pool needs 2r words/s of writes, which is more than S/2 = 46.7 M events/s can carry at the hot rate. The write FIFO passes its mark, saturated raises the pause lines, and the engines stop taking jobs (at most 64 more completions each). The arrival rate falls below the replay rate and the backlog drains. Nothing is dropped unless the store fills.
+* A backlog above 259,072 events, or a queue over its backlog limit, overflows as described above.
+
+A queue sustains rate r without running out of credit only if its credit limit is at least r times the credit round trip.
+
+Read capture
+------------
+
+Times are in ns from the sram_clk edge that launches a read address, with a 7.5 ns period. Figures marked assumed are not from a data sheet of the fitted part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SRAM clock at the pin, ODDRX1F and pad (assumed)
+     - 2.5
+   * - board flight each way (assumed)
+     - 0.5
+   * - SRAM clock to output, tCO max (assumed)
+     - 4.0
+   * - SRAM output hold, tDOH min (assumed)
+     - 1.5
+   * - pad to capture register (assumed)
+     - 1.0
+   * - address taken by the SRAM
+     - 3.75 + 2.5 + 0.5 = 6.75
+   * - data valid at the capture register from
+     - 6.75 + 7.5 + 4.0 + 0.5 + 1.0 = 19.75
+   * - data valid at the capture register until
+     - 6.75 + 15 + 1.5 + 0.5 + 1.0 = 24.75
+
+The window is 5.0 ns wide. We place the sram_rd_clk edge at its centre, 22.25 ns, which is a shift of 7.25 ns (348 degrees) and leaves 2.5 ns either side for register setup and hold, PLL phase steps and jitter. The capture register then changes 7.75 ns before the next sram_clk edge that samples it, so READ_LATENCY is 4 with these figures. The behavioural model has no pad or board delays, so the testbench runs a 2.5 ns shift with READ_LATENCY 3 (window 15.25 to 20.25 ns). The shift and READ_LATENCY must be set together from the fitted part and the board.
+
+On the output side the part samples 3.75 ns after the launching edge plus the clock path, so setup is 3.75 + 2.5 - 3.0 (assumed output path) = 3.25 ns and hold about 4 ns, against 1.5 ns and 0.5 ns (assumed) for the part.
+
+Resets
+------
+
+No port accepts a transfer while the store initialises, while the SRAM domain is in reset, or while the sweep below runs. push_ready and pop_ready are low in every cycle with rst asserted.
+
+A core reset clears every table in 1,024 cycles (11.4 us at 90 MHz) and holds the SRAM domain in reset until the clear is done, so no stale read can return into the new state.
+
+An SRAM domain reset (sram_arst) resets the sequencer at once, and the core side of all three crossings two core cycles later through a synchronizer inside the store. The reset controller must hold sram_arst for at least four core cycles. The SRAM contents are then lost, and we define the rest as follows.
+
+* Pool blocks and their events are kept and replay in order.
+* Writes in flight (in the write FIFO or the sequencer) are lost. Their events belong to SRAM blocks of their lists and count as lost like the events already written.
+* Reads in flight are answered in their place by a lost marker of weight 1 each, and so are SRAM replays decided while the domain is down.
+* Every queue list is then walked once. SRAM blocks are unlinked and their events counted, and pool blocks are relinked in their order. A list with lost events gets one lost marker of weight equal to the count, at the position of the first lost event, after the pool block that preceded it or at the head. A tail in a removed SRAM block moves to the end of the last pool block, so the next push takes a new block.
+* All SRAM blocks become free.
+
+The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096 x 3 = 17,408 core cycles (193 us at 90 MHz) with a full store. The ports stay closed for that time and then for the synchronizer delay of the SRAM side coming up.
+
+Tests
+-----
+
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - in order across both tiers
+     - one queue, 1,000 or more events through pool and SRAM
+   * - hot queue pushed and popped together
+     - one queue pushed 62% and popped every cycle it may be, at least 1,000 same-cycle push and pop decisions, then a pool replay of 340 events at the link rate or faster
+   * - many queues interleaved
+     - 90 queues, random pushes and pops, a pop pause
+   * - pool exhaustion to SRAM and back
+     - pool full, SRAM used, then new traffic with pool room moves no SRAM word
+   * - overflow with drop marker weight
+     - push_drop episode, store full on three queues with exact marker count and weight, then drop episodes that start and end while the queue is popped
+   * - single and double bit errors
+     - one corrected record, one CODE_ECC_ERROR in place, weight 1
+   * - SRAM reset in mid traffic
+     - lost markers and weights, ports closed, a pop taken in the first ready cycle
+   * - core reset in mid traffic
+     - ports closed, clean restart
+   * - sustained SRAM bandwidth
+     - table above, at least 18.5 M events/s each way and 74 M words/s

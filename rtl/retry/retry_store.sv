@@ -1,0 +1,1269 @@
+// Two-tier retry store: on-chip spill pool and external SRAM with SECDED records.
+module retry_store
+  import router_pkg::*;
+  import retry_ecc_pkg::*;
+#(
+  parameter int SRAM_BLOCKS  = 4032,  // blocks of 64 events, at most 4032
+  parameter int READ_LATENCY = 3,     // sram_clk edges from read address to captured word
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit CLOCK_DDR    = 1'b1   // 0 leaves the ODDRX1F out for out-of-context runs
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  // SCHEDULERS
+  input  event_t [2:0]      push_event,
+  input  logic   [2:0]      push_drop,     // scheduler found the backlog limit reached
+  input  logic   [2:0]      push_valid,
+  output logic   [2:0]      push_ready,
+
+  input  logic   [2:0][9:0] pop_queue,
+  input  logic   [2:0]      pop_valid,
+  output logic   [2:0]      pop_ready,
+
+  output event_t [2:0]      pop_event,
+  output logic   [2:0][15:0] pop_weight,
+  output logic   [2:0]      pop_event_valid,
+
+  output logic              saturated,     // write path cannot keep up, raise pause
+
+  // SRAM DOMAIN
+  input  logic              sram_clk,      // 133.33 MHz
+  input  logic              sram_rd_clk,   // phase-shifted read capture clock
+  input  logic              sram_arst,
+
+  output logic              sram_clk_out,
+  output logic [18:0]       sram_addr,
+  inout  wire  [35:0]       sram_dq,
+  output logic              sram_we_n,
+  output logic              sram_ce_n,
+  output logic              sram_oe_n,
+  output logic              sram_adv,
+
+  output logic              cnt_drop,
+  output logic              cnt_ecc_corrected,
+  output logic              cnt_ecc_uncorrected,
+  output logic              cnt_lost
+);
+
+  // BLOCKS
+  // Block numbers 0 to 4031 are SRAM blocks of 64 events, 4032 to 4095 are
+  // pool blocks of 16 events, so one 12-bit link names either tier.
+  localparam logic [11:0] POOL_BASE  = 12'd4032;
+  localparam logic [11:0] NONE_BLOCK = 12'd4095;
+  localparam int          SAT_MARK   = 12;
+  localparam int          SLOW_DEPTH = 32;
+
+  function automatic logic is_pool(input logic [11:0] blk);
+    logic [5:0] unused_low;
+    unused_low = blk[5:0];
+    return blk[11:6] == 6'h3F;
+  endfunction
+
+  function automatic logic [6:0] block_size(input logic [11:0] blk);
+    return is_pool(blk) ? 7'd16 : 7'd64;
+  endfunction
+
+  function automatic logic [15:0] clip16(input logic [19:0] n);
+    return (n[19:16] != 4'd0) ? 16'hFFFF : n[15:0];
+  endfunction
+
+  // QUEUE RECORDS
+  typedef struct packed {
+    logic [11:0] blk;       // tail block
+    logic [6:0]  off;       // next free slot, block size when full
+    logic        act;       // toggles when an empty queue takes its first block
+    logic        ovf;       // overflow flag is ovf != oclr
+    logic [19:0] dcount;    // pushes dropped in this overflow
+  } tail_t;
+
+  typedef enum logic [1:0] {LOST_NONE = 2'd0, LOST_AFTER = 2'd1, LOST_ARMED = 2'd2} lost_t;
+
+  typedef struct packed {
+    logic [11:0] blk;       // head block
+    logic [5:0]  off;       // next slot to replay
+    logic        none;      // list drained
+    logic        gen;       // head belongs to the activation act == gen
+    logic        oclr;
+    logic [19:0] dtaken;    // dropped pushes already returned in markers
+    logic [17:0] lcount;    // events lost to an SRAM reset, not yet reported
+    lost_t       lstate;
+    logic [11:0] lafter;    // marker goes after this block
+  } head_t;
+
+  typedef struct packed {
+    logic gen;
+    logic none;
+    logic oclr;
+  } head_bits_t;
+
+  typedef struct packed {
+    logic [13:0] flow;
+    logic [15:0] seq;
+  } drop_info_t;
+
+  localparam head_t HEAD_INIT = '{blk: NONE_BLOCK, off: 6'd63, none: 1'b1, lstate: LOST_NONE, default: '0};
+
+  // RESETS
+  // The core side of every crossing is reset with the SRAM domain and the
+  // SRAM domain is held in reset through a core reset and table clear.
+  (* async_reg = "true" *) logic [1:0] down_sync;
+  (* async_reg = "true" *) logic [1:0] up_sync;
+  logic sram_down, sram_up_core, core_hold, xrst;
+  logic sram_rst, sram_up;
+  logic [1:0] sram_rst_pipe;
+  logic sram_reset_in;
+
+  always_ff @(posedge clk) begin
+    down_sync <= {down_sync[0], sram_arst};
+    up_sync   <= {up_sync[0], sram_up};
+  end
+  assign sram_down    = down_sync[1];
+  assign sram_up_core = up_sync[1];
+  assign xrst         = rst || sram_down;
+
+  assign sram_reset_in = sram_arst || core_hold;
+  always_ff @(posedge sram_clk or posedge sram_reset_in) begin
+    if (sram_reset_in) sram_rst_pipe <= 2'b11;
+    else               sram_rst_pipe <= {sram_rst_pipe[0], 1'b0};
+  end
+  assign sram_rst = sram_rst_pipe[1];
+  always_ff @(posedge sram_clk) sram_up <= !sram_rst;
+
+  // CONTROL STATE
+  typedef enum logic [2:0] {S_INIT, S_WAIT, S_RUN, S_DRAIN, S_SWEEP} state_t;
+  state_t state;
+  logic [9:0] init_queue;
+  logic       sweep_done, lanes_empty, run_ok;
+  logic [5:0] stale_reads;
+  logic [5:0] slow_sram_count;
+  logic       sram_reinit;
+
+  assign run_ok = (state == S_RUN) && !sram_down && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= S_INIT;
+      init_queue <= '0;
+      core_hold  <= 1'b1;
+    end else begin
+      case (state)
+        S_INIT: begin
+          init_queue <= init_queue + 1'b1;
+          if (init_queue == 10'd1023) begin
+            state     <= S_WAIT;
+            core_hold <= 1'b0;
+          end
+        end
+        S_WAIT:  if (sram_up_core && !sram_down) state <= S_RUN;
+        S_RUN:   if (sram_down) state <= S_DRAIN;
+        S_DRAIN: if (lanes_empty) state <= S_SWEEP;
+        S_SWEEP: if (sweep_done) state <= S_WAIT;
+        default: state <= S_INIT;
+      endcase
+    end
+  end
+  assign sram_reinit = (state == S_DRAIN) && lanes_empty;
+
+  // TABLE PORTS
+  logic        t_we;   logic [9:0] t_waddr;  tail_t t_wdata;
+  logic [9:0]  t1_raddr, t2_raddr;            tail_t t1_rdata, t2_rdata;
+  logic        ts_we;  logic [9:0] ts_waddr; logic [11:0] ts_wdata;
+  logic [9:0]  ts_raddr;                      logic [11:0] ts_rdata;
+  logic        td_we;  logic [9:0] td_waddr; drop_info_t td_wdata;
+  logic [9:0]  td_raddr;                      drop_info_t td_rdata;
+  logic        h_we;   logic [9:0] h_waddr;  head_t h_wdata;
+  logic [9:0]  h_raddr;                       head_t h_rdata;
+  logic [9:0]  hb_raddr;                      head_bits_t hb_rdata;
+  logic        l_we;   logic [11:0] l_waddr; logic [11:0] l_wdata;
+  logic [11:0] l_raddr;                       logic [11:0] l_rdata;
+  logic        pd_we;  logic [9:0] pd_waddr; logic [63:0] pd_wdata;
+  logic [9:0]  pd_raddr;                      logic [63:0] pd_rdata;
+
+  retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_push (
+    .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t1_raddr), .rdata(t1_rdata));
+  retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_pop (
+    .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t2_raddr), .rdata(t2_rdata));
+  retry_table #(.WIDTH(12), .DEPTH(1024)) tail_start (
+    .clk, .we(ts_we), .waddr(ts_waddr), .wdata(ts_wdata), .re(1'b1), .raddr(ts_raddr), .rdata(ts_rdata));
+  retry_table #(.WIDTH($bits(drop_info_t)), .DEPTH(1024)) tail_drop (
+    .clk, .we(td_we), .waddr(td_waddr), .wdata(td_wdata), .re(1'b1), .raddr(td_raddr), .rdata(td_rdata));
+  retry_table #(.WIDTH($bits(head_t)), .DEPTH(1024)) head_pop (
+    .clk, .we(h_we), .waddr(h_waddr), .wdata(h_wdata), .re(1'b1), .raddr(h_raddr), .rdata(h_rdata));
+  retry_table #(.WIDTH($bits(head_bits_t)), .DEPTH(1024)) head_push (
+    .clk, .we(h_we), .waddr(h_waddr), .wdata({h_wdata.gen, h_wdata.none, h_wdata.oclr}), .re(1'b1),
+    .raddr(hb_raddr), .rdata(hb_rdata));
+  retry_table #(.WIDTH(12), .DEPTH(4096)) links (
+    .clk, .we(l_we), .waddr(l_waddr), .wdata(l_wdata), .re(1'b1), .raddr(l_raddr), .rdata(l_rdata));
+  retry_table #(.WIDTH(64), .DEPTH(1024)) pool_data (
+    .clk, .we(pd_we), .waddr(pd_waddr), .wdata(pd_wdata), .re(1'b1), .raddr(pd_raddr), .rdata(pd_rdata));
+
+  // WRITE HISTORIES
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] queue;
+    tail_t      tail;
+    logic       start_we;
+    logic [11:0] start;
+    logic       drop_we;
+    drop_info_t drop;
+  } push_hist_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] queue;
+    head_t      head;
+  } pop_hist_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] blk;
+    logic [11:0] next;
+  } link_hist_t;
+
+  push_hist_t push_now;
+  push_hist_t push_hist [4];
+  pop_hist_t  pop_now;
+  pop_hist_t  pop_hist [4];
+  link_hist_t link_now;
+  link_hist_t link_hist [2];
+
+  always_ff @(posedge clk) begin
+    push_hist[0] <= push_now;
+    pop_hist[0]  <= pop_now;
+    link_hist[0] <= link_now;
+    link_hist[1] <= link_hist[0];
+    for (int i = 1; i < 4; i++) begin
+      push_hist[i] <= push_hist[i-1];
+      pop_hist[i]  <= pop_hist[i-1];
+    end
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        push_hist[i].valid <= 1'b0;
+        pop_hist[i].valid  <= 1'b0;
+      end
+      link_hist[0].valid <= 1'b0;
+      link_hist[1].valid <= 1'b0;
+    end
+  end
+
+  // FREE BLOCKS
+  logic [6:0]  pool_fresh;
+  logic [5:0]  pool_fifo [64];
+  logic [5:0]  pool_rd, pool_wr;
+  logic [6:0]  pool_count;
+  logic        pool_take, pool_give;
+  logic [5:0]  pool_give_id;
+  logic        pool_avail;
+  logic [11:0] pool_id;
+
+  assign pool_avail = (pool_fresh != 7'd64) || (pool_count != 0);
+  assign pool_id    = POOL_BASE + 12'((pool_fresh != 7'd64) ? pool_fresh[5:0] : pool_fifo[pool_rd]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_fresh <= '0;
+      pool_rd    <= '0;
+      pool_wr    <= '0;
+      pool_count <= '0;
+    end else begin
+      if (pool_take) begin
+        if (pool_fresh != 7'd64) pool_fresh <= pool_fresh + 1'b1;
+        else                     pool_rd    <= pool_rd + 1'b1;
+      end
+      if (pool_give) begin
+        pool_fifo[pool_wr] <= pool_give_id;
+        pool_wr            <= pool_wr + 1'b1;
+      end
+      pool_count <= pool_count + 7'(pool_give) - 7'(pool_take && pool_fresh == 7'd64);
+    end
+  end
+
+  // SRAM blocks come from a never-used counter first, then from returned
+  // blocks, then from the linked free list through the link table.
+  logic [11:0] sram_fresh;
+  logic [11:0] stash [8];
+  logic [2:0]  stash_rd, stash_wr;
+  logic [3:0]  stash_count;
+  logic        stash_take, stash_put;
+  logic [11:0] stash_put_id;
+  logic [19:0] pend [16];          // {block, read count it must wait for}
+  logic [3:0]  pend_rd, pend_wr;
+  logic [4:0]  pend_count;
+  logic        pend_give;
+  logic [11:0] pend_give_id;
+  logic [7:0]  pend_give_mark;
+  logic [7:0]  reads_issued, reads_returned, pend_wait;
+  logic        pend_ready;
+  logic [11:0] free_head;
+  logic [12:0] free_count;
+  logic [1:0]  refill_busy;
+  logic        fm_link_we;
+  logic        push_link_we, pop_link_re, sweep_link_we;
+  logic        sram_exhausted, stash_ok;
+  logic        pend_to_stash, pend_to_list, fresh_to_stash, list_to_stash;
+
+  assign sram_exhausted = (sram_fresh == 12'(SRAM_BLOCKS)) && (free_count == 0) && (pend_count == 0);
+  assign stash_ok       = (stash_count >= 4'd4) || sram_exhausted;
+
+  // A freed SRAM block is reused only after the reads of it that were already
+  // issued have returned, because the sequencer lets writes pass reads.
+  assign pend_wait  = reads_returned - pend[pend_rd][7:0];
+  assign pend_ready = (pend_count != 0) && (pend_wait < 8'd128);
+
+  always_comb begin
+    pend_to_stash  = 1'b0;
+    pend_to_list   = 1'b0;
+    fresh_to_stash = 1'b0;
+    list_to_stash  = 1'b0;
+    if (state == S_RUN || state == S_WAIT || state == S_DRAIN) begin
+      if (pend_ready) begin
+        if (stash_count < 4'd8) pend_to_stash = 1'b1;
+        else if (!push_link_we && refill_busy == 0) pend_to_list = 1'b1;
+      end else if (stash_count < 4'd8 && pend_count == 0) begin
+        if (sram_fresh != 12'(SRAM_BLOCKS)) fresh_to_stash = 1'b1;
+        else if (free_count != 0 && refill_busy == 0 && !pop_link_re) list_to_stash = 1'b1;
+      end
+    end
+  end
+  assign fm_link_we   = pend_to_list;
+  assign stash_put    = pend_to_stash || fresh_to_stash || list_to_stash;
+  assign stash_put_id = pend_to_stash ? pend[pend_rd][19:8] : fresh_to_stash ? sram_fresh : free_head;
+
+  always_ff @(posedge clk) begin
+    if (rst || sram_reinit) begin
+      sram_fresh  <= '0;
+      stash_rd    <= '0;
+      stash_wr    <= '0;
+      stash_count <= '0;
+      pend_rd     <= '0;
+      pend_wr     <= '0;
+      pend_count  <= '0;
+      free_head   <= '0;
+      free_count  <= '0;
+      refill_busy <= '0;
+    end else begin
+      if (stash_put) begin
+        stash[stash_wr] <= stash_put_id;
+        stash_wr        <= stash_wr + 1'b1;
+      end
+      if (stash_take) stash_rd <= stash_rd + 1'b1;
+      stash_count <= stash_count + 4'(stash_put) - 4'(stash_take);
+
+      if (pend_give) begin
+        pend[pend_wr] <= {pend_give_id, pend_give_mark};
+        pend_wr       <= pend_wr + 1'b1;
+      end
+      if (pend_to_stash || pend_to_list) pend_rd <= pend_rd + 1'b1;
+      pend_count <= pend_count + 5'(pend_give) - 5'(pend_to_stash || pend_to_list);
+
+      if (fresh_to_stash) sram_fresh <= sram_fresh + 1'b1;
+
+      if (pend_to_list) begin
+        free_head  <= pend[pend_rd][19:8];
+        free_count <= free_count + 1'b1;
+      end
+      if (list_to_stash) begin
+        refill_busy <= 2'd2;
+        free_count  <= free_count - 1'b1;
+      end else if (refill_busy != 0) begin
+        refill_busy <= refill_busy - 1'b1;
+      end
+      if (refill_busy == 2'd2) free_head <= l_rdata;
+    end
+  end
+
+  // CROSSINGS
+  logic        wf_write, rf_write;
+  logic        wf_full_unused, rf_full_unused;
+  logic [89:0] wf_data;
+  logic [25:0] rf_data;
+  logic [4:0]  wf_level, rf_level;
+  logic [89:0] seq_wr_cmd;
+  logic [25:0] seq_rd_cmd;
+  logic        seq_wr_empty, seq_wr_take, seq_rd_empty, seq_rd_take;
+  logic [71:0] seq_ret_data, ret_data;
+  logic        seq_ret_write, ret_empty, ret_take;
+  logic [5:0]  seq_ret_level, ret_level_unused;
+  logic        ret_full_unused;
+  logic [7:0]  writes_issued;
+
+  retry_async_fifo #(.WIDTH(90), .DEPTH_BITS(4)) write_fifo (
+    .wr_clk(clk), .wr_rst(xrst), .wr_en(wf_write), .wr_data(wf_data), .wr_full(wf_full_unused), .wr_level(wf_level),
+    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(seq_wr_take), .rd_data(seq_wr_cmd), .rd_empty(seq_wr_empty));
+
+  retry_async_fifo #(.WIDTH(26), .DEPTH_BITS(4)) read_fifo (
+    .wr_clk(clk), .wr_rst(xrst), .wr_en(rf_write), .wr_data(rf_data), .wr_full(rf_full_unused), .wr_level(rf_level),
+    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(seq_rd_take), .rd_data(seq_rd_cmd), .rd_empty(seq_rd_empty));
+
+  retry_async_fifo #(.WIDTH(72), .DEPTH_BITS(5)) return_fifo (
+    .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(seq_ret_write), .wr_data(seq_ret_data), .wr_full(ret_full_unused),
+    .wr_level(seq_ret_level),
+    .rd_clk(clk), .rd_rst(xrst), .rd_en(ret_take), .rd_data(ret_data), .rd_empty(ret_empty));
+  assign ret_level_unused = '0;
+
+  always_ff @(posedge clk) begin
+    if (xrst) begin
+      writes_issued  <= '0;
+      reads_issued   <= '0;
+      reads_returned <= '0;
+    end else begin
+      if (wf_write) writes_issued  <= writes_issued + 1'b1;
+      if (rf_write) reads_issued   <= reads_issued + 1'b1;
+      if (ret_take) reads_returned <= reads_returned + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) saturated <= (wf_level >= 5'(SAT_MARK));
+
+  // SRAM SEQUENCER
+  logic [35:0] dq_out;
+  logic        dq_oe;
+  logic        bus_busy_unused;
+
+  retry_sequencer #(.READ_LATENCY(READ_LATENCY)) sequencer (
+    .clk(sram_clk), .rd_clk(sram_rd_clk), .rst(sram_rst),
+    .wr_cmd(seq_wr_cmd), .wr_empty(seq_wr_empty), .wr_take(seq_wr_take),
+    .rd_cmd(seq_rd_cmd), .rd_empty(seq_rd_empty), .rd_take(seq_rd_take),
+    .ret_data(seq_ret_data), .ret_write(seq_ret_write), .ret_level(seq_ret_level),
+    .sram_addr, .sram_dq_in(sram_dq), .sram_dq_out(dq_out), .sram_dq_oe(dq_oe),
+    .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv, .bus_busy(bus_busy_unused));
+
+  assign sram_dq = dq_oe ? dq_out : 'z;
+
+  // The SRAM clock is sram_clk inverted, so the part samples address,
+  // control and write data in the middle of each output register cycle.
+`ifdef VERILATOR
+  assign sram_clk_out = ~sram_clk;
+`else
+  if (CLOCK_DDR) begin : clock_ddr
+    ODDRX1F clock_out (.D0(1'b0), .D1(1'b1), .SCLK(sram_clk), .RST(1'b0), .Q(sram_clk_out));
+  end else begin : clock_fabric
+    assign sram_clk_out = ~sram_clk;
+  end
+`endif
+
+  // POP OPERATIONS
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] port;
+    logic [9:0] queue;
+  } pop_op_t;
+
+  pop_op_t    pop_0, pop_1, pop_2, pop_3, pop_4;
+
+  // PUSH LANE
+  typedef struct packed {
+    logic       valid;
+    event_t     ev;
+    logic       drop;
+  } push_op_t;
+
+  push_op_t   push_0, push_1, push_2;
+  tail_t      push_t, push_t_raw;
+  head_bits_t push_hb, push_hb_raw;
+  logic [7:0] push_ecc;
+  logic [1:0] push_rr;
+  logic [1:0] push_grant;
+  logic       push_any, push_accept;
+  logic       wf_ok;
+
+  always_comb begin
+    push_any   = 1'b0;
+    push_grant = 2'd0;
+    for (int k = 2; k >= 0; k--) begin
+      logic [1:0] p;
+      p = 2'((int'(push_rr) + k) % 3);
+      if (push_valid[p]) begin
+        push_any   = 1'b1;
+        push_grant = p;
+      end
+    end
+  end
+  assign wf_ok       = wf_level <= 5'd12;
+  assign push_accept = run_ok && stash_ok && wf_ok && push_any;
+  always_comb begin
+    push_ready = '0;
+    if (push_accept) push_ready[push_grant] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_0.valid <= 1'b0;
+      push_1.valid <= 1'b0;
+      push_2.valid <= 1'b0;
+      push_rr      <= '0;
+    end else begin
+      push_0.valid <= push_accept;
+      push_0.ev    <= push_event[push_grant];
+      push_0.drop  <= push_drop[push_grant];
+      if (push_accept) push_rr <= (push_grant == 2'd2) ? 2'd0 : push_grant + 1'b1;
+      push_1   <= push_0;
+      push_2   <= push_1;
+    end
+    push_ecc   <= ecc_encode(push_1.ev);
+    push_t_raw <= t1_rdata;
+    push_hb_raw <= hb_rdata;
+  end
+  assign t1_raddr = push_0.ev.queue;
+  assign hb_raddr = push_0.ev.queue;
+
+  // History matches are found one stage early against the entries that will
+  // be in the history when the op decides, so the decision sees only muxes.
+  logic [1:0] push_own_match, push_pop_match;
+  always_ff @(posedge clk) begin
+    push_own_match[0] <= push_2.valid && push_2.ev.queue == push_1.ev.queue;
+    push_own_match[1] <= push_hist[0].valid && push_hist[0].queue == push_1.ev.queue;
+    push_pop_match[0] <= pop_4.valid && pop_4.queue == push_1.ev.queue;
+    push_pop_match[1] <= pop_hist[0].valid && pop_hist[0].queue == push_1.ev.queue;
+  end
+
+  always_comb begin
+    push_t  = push_t_raw;
+    push_hb = push_hb_raw;
+    for (int i = 1; i >= 0; i--) begin
+      if (push_own_match[i]) push_t = push_hist[i].tail;
+      if (push_pop_match[i])
+        push_hb = '{gen: pop_hist[i].head.gen, none: pop_hist[i].head.none, oclr: pop_hist[i].head.oclr};
+    end
+  end
+
+  logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
+  logic [11:0] push_new_blk, push_target_blk;
+  logic [5:0]  push_target_off;
+  tail_t       push_t_new, tail_if_store, tail_if_drop;
+  drop_info_t  drop_if_drop;
+
+  // Both outcomes are formed before the choice, so the pop lane can take the
+  // one that applies without waiting for the push decision itself.
+  always_comb begin
+    push_empty   = (push_hb.gen == push_t.act) && push_hb.none;
+    push_ovf     = push_t.ovf != push_hb.oclr;
+    push_full    = !push_empty && (push_t.off == block_size(push_t.blk));
+    push_need    = push_empty || push_full;
+    push_have    = pool_avail || (stash_count != 0);
+    push_new_blk = pool_avail ? pool_id : stash[stash_rd];
+
+    tail_if_store = push_t;
+    if (push_need) begin
+      tail_if_store.blk = push_new_blk;
+      tail_if_store.off = 7'd1;
+      if (push_empty) tail_if_store.act = !push_t.act;
+    end else begin
+      tail_if_store.off = push_t.off + 1'b1;
+    end
+
+    tail_if_drop = push_t;
+    drop_if_drop = '{flow: push_2.ev.flow, seq: push_2.ev.seq};
+    if (push_ovf) begin
+      tail_if_drop.dcount = (push_t.dcount == 20'hFFFFF) ? push_t.dcount : push_t.dcount + 1'b1;
+    end else begin
+      tail_if_drop.ovf    = !push_hb.oclr;
+      tail_if_drop.dcount = 20'd1;
+    end
+
+    push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
+    push_store      = push_2.valid && !push_dropped;
+    push_t_new      = push_dropped ? tail_if_drop : tail_if_store;
+    push_target_blk = push_need ? push_new_blk : push_t.blk;
+    push_target_off = push_need ? 6'd0 : push_t.off[5:0];
+    pool_take       = push_store && push_need && pool_avail;
+    stash_take      = push_store && push_need && !pool_avail;
+
+    push_now = '0;
+    link_now = '0;
+    if (push_2.valid) begin
+      push_now.valid    = 1'b1;
+      push_now.queue    = push_2.ev.queue;
+      push_now.tail     = push_t_new;
+      push_now.start_we = push_store && push_empty;
+      push_now.start    = push_new_blk;
+      push_now.drop_we  = push_dropped && !push_ovf;
+      push_now.drop     = drop_if_drop;
+    end
+    if (push_store && push_need && !push_empty)
+      link_now = '{valid: 1'b1, blk: push_t.blk, next: push_new_blk};
+  end
+  assign push_link_we = link_now.valid;
+
+  assign pd_we    = push_store && is_pool(push_target_blk);
+  assign pd_waddr = {push_target_blk[5:0], push_target_off[3:0]};
+  assign pd_wdata = push_2.ev;
+
+  assign wf_write = push_store && !is_pool(push_target_blk) && !xrst;
+  assign wf_data  = {push_target_blk, push_target_off, push_2.ev[63:32], push_ecc[7:4], push_2.ev[31:0], push_ecc[3:0]};
+
+  always_ff @(posedge clk) cnt_drop <= push_dropped;
+
+  // POP LANE
+  typedef enum logic [2:0] {K_POOL, K_SRAM, K_MARKER, K_LOST1} kind_t;
+
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  port;
+    logic [9:0]  queue;
+    kind_t       kind;
+    event_t      ev;
+    logic [15:0] weight;
+    logic [11:0] blk;
+    logic [17:0] addr;
+  } pop_res_t;
+
+  head_t      pop_h2, pop_h3, pop_h4;
+  tail_t      pop_t2, pop_t3, pop_t4;
+  logic [11:0] pop_s2, pop_s3, pop_s4;
+  drop_info_t pop_d2, pop_d3, pop_d4;
+  logic [11:0] pop_link_addr3, pop_link_addr3_q, pop_link_addr4, pop_link4;
+  logic        pop_link_read3, pop_link_read3_q, pop_link_read4;
+  pop_res_t   pop_5, pop_6;
+  logic [63:0] pop_fwd_data5;
+  logic        pop_fwd5;
+  logic [63:0] pop_data6;
+
+  logic [1:0] pop_rr, pop_grant;
+  logic       pop_any, pop_accept;
+  logic [3:0] pop_inflight;
+  logic [5:0] slow_count;
+
+  always_comb begin
+    pop_any   = 1'b0;
+    pop_grant = 2'd0;
+    for (int k = 2; k >= 0; k--) begin
+      logic [1:0] p;
+      p = 2'((int'(pop_rr) + k) % 3);
+      if (pop_valid[p]) begin
+        pop_any   = 1'b1;
+        pop_grant = p;
+      end
+    end
+  end
+
+  assign pop_inflight = 4'(pop_0.valid) + 4'(pop_1.valid) + 4'(pop_2.valid) + 4'(pop_3.valid)
+                      + 4'(pop_4.valid) + 4'(pop_5.valid) + 4'(pop_6.valid);
+  assign pop_accept   = run_ok && pop_any
+                      && (7'(slow_count) + 7'(pop_inflight) < 7'(SLOW_DEPTH - 1))
+                      && (6'(rf_level) + 6'(pop_inflight) < 6'd15);
+  always_comb begin
+    pop_ready = '0;
+    if (pop_accept) pop_ready[pop_grant] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_0.valid <= 1'b0;
+      pop_1.valid <= 1'b0;
+      pop_2.valid <= 1'b0;
+      pop_3.valid <= 1'b0;
+      pop_4.valid <= 1'b0;
+      pop_rr      <= '0;
+    end else begin
+      pop_0.valid <= pop_accept;
+      pop_0.port  <= pop_grant;
+      pop_0.queue <= pop_queue[pop_grant];
+      if (pop_accept) pop_rr <= (pop_grant == 2'd2) ? 2'd0 : pop_grant + 1'b1;
+      pop_1 <= pop_0;
+      pop_2 <= pop_1;
+      pop_3 <= pop_2;
+      pop_4 <= pop_3;
+    end
+    pop_h2 <= h_rdata;  pop_t2 <= t2_rdata;  pop_s2 <= ts_rdata;  pop_d2 <= td_rdata;
+    pop_h3 <= pop_h2;   pop_t3 <= pop_t2;    pop_s3 <= pop_s2;    pop_d3 <= pop_d2;
+    pop_h4 <= pop_h3;   pop_t4 <= pop_t3;    pop_s4 <= pop_s3;    pop_d4 <= pop_d3;
+    pop_link_addr3_q <= pop_link_addr3;
+    pop_link_read3_q <= pop_link_read3;
+    pop_link_addr4   <= pop_link_addr3_q;
+    pop_link_read4   <= pop_link_read3_q;
+    pop_link4      <= l_rdata;
+  end
+
+  // Early link read. The link of the head block is fetched two stages ahead
+  // of the decision from a partly bypassed head, which is exact whenever the
+  // decision needs it because ops in between move the head by at most two
+  // slots and a block holds at least 16.
+  /* verilator lint_off UNUSEDSIGNAL */
+  head_t       early_h;
+  tail_t       early_t;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] early_s;
+  always_comb begin
+    early_h = pop_h2;
+    early_t = pop_t2;
+    early_s = pop_s2;
+    for (int i = 3; i >= 0; i--) begin
+      if (pop_hist[i].valid && pop_hist[i].queue == pop_2.queue) early_h = pop_hist[i].head;
+      if (push_hist[i].valid && push_hist[i].queue == pop_2.queue) begin
+        early_t = push_hist[i].tail;
+        if (push_hist[i].start_we) early_s = push_hist[i].start;
+      end
+    end
+    pop_link_addr3 = (early_h.gen == early_t.act) ? early_h.blk : early_s;
+    pop_link_read3 = pop_2.valid && (early_h.gen == early_t.act) &&
+                     (is_pool(early_h.blk) ? (early_h.off[3:2] == 2'b11) : (early_h.off[5:2] == 4'hF));
+  end
+  assign pop_link_re = pop_link_read3;
+
+
+  // decision inputs after the bypass
+  head_t       pop_h;
+  tail_t       pop_t;
+  logic [11:0] pop_s;
+  drop_info_t  pop_d;
+  logic [3:0] pop_own_match, pop_push_match;
+  logic       pop_same_next;
+  always_ff @(posedge clk) begin
+    pop_own_match[0]  <= pop_4.valid && pop_4.queue == pop_3.queue;
+    pop_push_match[0] <= push_2.valid && push_2.ev.queue == pop_3.queue;
+    for (int i = 1; i < 4; i++) begin
+      pop_own_match[i]  <= pop_hist[i-1].valid && pop_hist[i-1].queue == pop_3.queue;
+      pop_push_match[i] <= push_hist[i-1].valid && push_hist[i-1].queue == pop_3.queue;
+    end
+    pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
+  end
+
+  always_comb begin
+    pop_h = pop_h4;
+    pop_t = pop_t4;
+    pop_s = pop_s4;
+    pop_d = pop_d4;
+    for (int i = 3; i >= 0; i--) begin
+      if (pop_own_match[i]) pop_h = pop_hist[i].head;
+      if (pop_push_match[i]) begin
+        pop_t = push_hist[i].tail;
+        if (push_hist[i].start_we) pop_s = push_hist[i].start;
+        if (push_hist[i].drop_we)  pop_d = push_hist[i].drop;
+      end
+    end
+  end
+
+  typedef struct packed {
+    head_t       head;
+    pop_res_t    res;
+    logic        frees;
+    logic        empty;
+    logic        last;
+    logic        drains;
+    logic [11:0] blk;
+    logic [5:0]  off;
+  } pop_out_t;
+
+  function automatic pop_out_t pop_decide(input head_t h, input tail_t t, input logic [11:0] start,
+                                          input drop_info_t d, input logic [19:0] rem,
+                                          input logic [11:0] link_base, input link_hist_t link_extra,
+                                          input logic no_drain, input pop_op_t op);
+    pop_out_t    o;
+    logic        fresh, ovf;
+    logic [15:0] w;
+    logic [19:0] unused_count;
+    logic [11:0] link;
+    unused_count = t.dcount;
+    fresh    = h.gen != t.act;
+    o.empty  = !fresh && h.none;
+    ovf      = t.ovf != h.oclr;
+    o.blk    = fresh ? start : h.blk;
+    o.off    = fresh ? 6'd0 : h.off;
+    o.last   = 7'(o.off) == block_size(o.blk) - 7'd1;
+    o.drains = !no_drain && (t.blk == o.blk) && (t.off == 7'(o.off) + 7'd1);
+    link     = (link_extra.valid && link_extra.blk == o.blk) ? link_extra.next : link_base;
+
+    o.head  = h;
+    o.frees = 1'b0;
+    o.res   = '0;
+    o.res.valid    = op.valid;
+    o.res.port     = op.port;
+    o.res.queue    = op.queue;
+    o.res.blk      = o.blk;
+    o.res.addr     = {o.blk, o.off};
+    o.res.kind     = K_MARKER;
+    o.res.ev.queue = op.queue;
+
+    // Counts above 65,535 leave in markers of 65,535, so the next count is a
+    // constant step that does not wait for the subtraction.
+    if (h.lstate == LOST_ARMED) begin
+      w = clip16(20'(h.lcount));
+      o.head.lcount = (h.lcount[17:16] == 2'd0) ? 18'd0 : h.lcount - 18'd65535;
+      if (h.lcount[17:16] == 2'd0) o.head.lstate = LOST_NONE;
+      o.res.ev.code = CODE_RETRY_LOST;
+      o.res.ev.data = w;
+      o.res.weight  = w;
+    end else if (!o.empty) begin
+      o.res.kind   = is_pool(o.blk) ? K_POOL : K_SRAM;
+      o.res.weight = 16'd1;
+      o.head.gen   = t.act;
+      if (o.drains || o.last) begin
+        o.frees = 1'b1;
+        if (h.lstate == LOST_AFTER && h.lafter == o.blk && o.last) o.head.lstate = LOST_ARMED;
+      end
+      if (o.drains) begin
+        o.head.none = 1'b1;
+        o.head.blk  = o.blk;
+        o.head.off  = o.off;
+      end else if (o.last) begin
+        o.head.none = 1'b0;
+        o.head.blk  = link;
+        o.head.off  = '0;
+      end else begin
+        o.head.none = 1'b0;
+        o.head.blk  = o.blk;
+        o.head.off  = o.off + 1'b1;
+      end
+    end else if (ovf) begin
+      w = clip16(rem);
+      o.res.ev.flow = d.flow;
+      o.res.ev.seq  = d.seq;
+      o.res.ev.code = CODE_RETRY_DROP;
+      o.res.ev.data = w;
+      o.res.weight  = w;
+      if (rem[19:16] == 4'd0) begin
+        o.head.oclr   = t.ovf;
+        o.head.dtaken = '0;
+      end else begin
+        o.head.dtaken = h.dtaken + 20'd65535;
+      end
+    end else begin
+      // pop on a queue with nothing stored or owed, answered with weight 0
+      o.res.ev.code = CODE_RETRY_LOST;
+    end
+    return o;
+  endfunction
+
+  // A push of the same queue decided in the same cycle comes first. The pop
+  // is decided for each outcome of that push from pop-side values only, and
+  // the outcome picks one, so the two decisions do not add up in one cycle.
+  logic [11:0] pop_link_base;
+  logic [19:0] pop_rem, pop_rem_more;
+  link_hist_t  link_if_append;
+  tail_t       tail_if_activate, tail_if_start;
+  pop_out_t    pop_alone, pop_after_append, pop_after_activate, pop_after_drop, pop_after_start, pop_out;
+  logic        pop_same;
+
+  always_comb begin
+    pop_link_base = pop_link4;
+    for (int i = 1; i >= 0; i--)
+      if (link_hist[i].valid && link_hist[i].blk == pop_h.blk) pop_link_base = link_hist[i].next;
+    link_if_append = '{valid: 1'b1, blk: pop_t.blk, next: push_new_blk};
+
+    pop_rem      = pop_t.dcount - pop_h.dtaken;
+    pop_rem_more = (pop_t.dcount == 20'hFFFFF) ? pop_rem : pop_rem + 1'b1;
+
+    tail_if_activate     = pop_t;
+    tail_if_activate.blk = push_new_blk;
+    tail_if_activate.off = 7'd1;
+    tail_if_activate.act = !pop_t.act;
+
+    tail_if_start        = pop_t;
+    tail_if_start.ovf    = !pop_h.oclr;
+    tail_if_start.dcount = 20'd1;
+
+    pop_alone          = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem, pop_link_base, '0, 1'b0, pop_4);
+    pop_after_append   = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem, pop_link_base,
+                                    push_need ? link_if_append : '0, 1'b1, pop_4);
+    pop_after_activate = pop_decide(pop_h, tail_if_activate, push_new_blk, pop_d, pop_rem, pop_link_base,
+                                    '0, 1'b0, pop_4);
+    pop_after_drop     = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem_more, pop_link_base, '0, 1'b0, pop_4);
+    pop_after_start    = pop_decide(pop_h, tail_if_start, pop_s, drop_if_drop, 20'd1, pop_link_base,
+                                    '0, 1'b0, pop_4);
+
+    pop_same = pop_same_next;
+    if (!pop_same)         pop_out = pop_alone;
+    else if (push_dropped) pop_out = push_ovf ? pop_after_drop : pop_after_start;
+    else                   pop_out = push_empty ? pop_after_activate : pop_after_append;
+
+    pop_now = '0;
+    if (pop_4.valid) begin
+      pop_now.valid = 1'b1;
+      pop_now.queue = pop_4.queue;
+      pop_now.head  = pop_out.head;
+    end
+  end
+
+  logic        pop_frees, pop_empty, pop_last, pop_drains;
+  logic [11:0] pop_blk;
+  pop_res_t    pop_res;
+  assign pop_frees  = pop_out.frees;
+  assign pop_empty  = pop_out.empty;
+  assign pop_last   = pop_out.last;
+  assign pop_drains = pop_out.drains;
+  assign pop_blk    = pop_out.blk;
+  assign pop_res    = pop_out.res;
+
+  assign pool_give    = pop_4.valid && pop_frees && is_pool(pop_blk);
+  assign pool_give_id = pop_blk[5:0];
+  assign pend_give    = pop_4.valid && pop_frees && !is_pool(pop_blk) && !sram_reinit;
+  assign pend_give_id = pop_blk;
+  assign pend_give_mark = reads_issued + 8'(pop_5.valid && pop_5.kind == K_SRAM)
+                        + 8'(pop_6.valid && pop_6.kind == K_SRAM) + 8'd1;
+
+  assign pd_raddr = {pop_blk[5:0], pop_out.off[3:0]};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (pop_4.valid && pop_h.lstate != LOST_ARMED && !pop_empty && pop_last && !pop_drains &&
+        !(link_now.valid && link_now.blk == pop_blk) &&
+        !(link_hist[0].valid && link_hist[0].blk == pop_blk) &&
+        !(link_hist[1].valid && link_hist[1].blk == pop_blk) &&
+        !(pop_link_read4 && pop_link_addr4 == pop_blk))
+      $error("retry_store: early link read missed block %0d", pop_blk);
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_5.valid <= 1'b0;
+      pop_6.valid <= 1'b0;
+    end else begin
+      pop_5 <= pop_res;
+      pop_6 <= pop_5;
+    end
+    pop_fwd5      <= pd_we && pd_waddr == pd_raddr;
+    pop_fwd_data5 <= pd_wdata;
+    pop_data6     <= pop_fwd5 ? pop_fwd_data5 : pd_rdata;
+  end
+
+  // RESPONSE ORDER
+  // Pool replays and markers leave at once unless an earlier SRAM replay of
+  // the same queue is still waiting, then they queue behind it.
+  typedef struct packed {
+    kind_t       kind;
+    logic [1:0]  port;
+    logic [15:0] weight;
+    event_t      ev;
+    logic [11:0] blk;
+  } slow_t;
+
+  slow_t      slow_mem [SLOW_DEPTH];
+  logic [9:0] slow_queue [SLOW_DEPTH];
+  logic [SLOW_DEPTH-1:0] slow_valid;
+  logic [4:0] slow_rd, slow_wr;
+  logic       slow_push, slow_pop, slow_match;
+  slow_t      slow_in, slow_head;
+  event_t     pop_6_ev;
+  logic       fast_fire;
+
+  always_comb begin
+    slow_match = 1'b0;
+    for (int i = 0; i < SLOW_DEPTH; i++)
+      if (slow_valid[i] && slow_queue[i] == pop_6.queue) slow_match = 1'b1;
+  end
+
+  assign pop_6_ev  = (pop_6.kind == K_POOL) ? pop_data6 : pop_6.ev;
+  assign slow_push = pop_6.valid && (pop_6.kind == K_SRAM || slow_match);
+  assign fast_fire = pop_6.valid && !slow_push;
+  always_comb begin
+    slow_in.kind   = (pop_6.kind == K_SRAM && (xrst || state != S_RUN)) ? K_LOST1 : pop_6.kind;
+    slow_in.port   = pop_6.port;
+    slow_in.weight = pop_6.weight;
+    slow_in.ev     = pop_6_ev;
+    slow_in.blk    = pop_6.blk;
+  end
+
+  assign rf_write = slow_push && slow_in.kind == K_SRAM;
+  assign rf_data  = {pop_6.addr, writes_issued};
+
+  assign slow_head = slow_mem[slow_rd];
+
+  // READ RETURN AND ECC
+  logic        raw_valid, dec_valid, dec_take;
+  logic [71:0] raw_word;
+  logic [63:0] dec_data;
+  logic [1:0]  dec_status;
+  logic [65:0] decoded;
+
+  assign decoded  = ecc_decode({raw_word[71:40], raw_word[35:4]}, {raw_word[39:36], raw_word[3:0]});
+  assign ret_take = !ret_empty && (!raw_valid || !dec_valid || dec_take);
+
+  always_ff @(posedge clk) begin
+    if (xrst) begin
+      raw_valid <= 1'b0;
+      dec_valid <= 1'b0;
+    end else begin
+      if (raw_valid && (!dec_valid || dec_take)) begin
+        dec_valid  <= 1'b1;
+        dec_data   <= decoded[63:0];
+        dec_status <= decoded[65:64];
+      end else if (dec_take) begin
+        dec_valid <= 1'b0;
+      end
+      if (ret_take) begin
+        raw_valid <= 1'b1;
+        raw_word  <= ret_data;
+      end else if (raw_valid && (!dec_valid || dec_take)) begin
+        raw_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic       head_ready;
+  event_t     head_ev;
+  logic [15:0] head_w;
+  logic       head_lost, head_corrected, head_bad;
+  always_comb begin
+    head_ready     = 1'b0;
+    head_ev        = slow_head.ev;
+    head_w         = slow_head.weight;
+    head_lost      = 1'b0;
+    head_corrected = 1'b0;
+    head_bad       = 1'b0;
+    if (slow_valid[slow_rd]) begin
+      case (slow_head.kind)
+        K_SRAM: begin
+          if (stale_reads != 0) begin
+            head_ready = 1'b1;
+            head_lost  = 1'b1;
+          end else if (dec_valid) begin
+            head_ready = 1'b1;
+            head_ev    = dec_data;
+            head_corrected = dec_status == 2'd1;
+            head_bad       = dec_status == 2'd2;
+            if (head_bad) head_ev = '{queue: slow_queue[slow_rd], flow: '0, seq: '0, code: CODE_ECC_ERROR,
+                                      data: {4'd0, slow_head.blk}};
+          end
+        end
+        K_LOST1: begin
+          head_ready = 1'b1;
+          head_lost  = 1'b1;
+        end
+        default: head_ready = 1'b1;
+      endcase
+    end
+    if (head_lost) begin
+      head_ev = '{queue: slow_queue[slow_rd], flow: '0, seq: '0, code: CODE_RETRY_LOST, data: 16'd1};
+      head_w  = 16'd1;
+    end
+  end
+
+  assign slow_pop = head_ready && !(fast_fire && pop_6.port == slow_head.port);
+  assign dec_take = slow_pop && slow_head.kind == K_SRAM && stale_reads == 0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slow_rd         <= '0;
+      slow_wr         <= '0;
+      slow_valid      <= '0;
+      slow_count      <= '0;
+      slow_sram_count <= '0;
+      stale_reads     <= '0;
+    end else begin
+      if (slow_push) begin
+        slow_mem[slow_wr]   <= slow_in;
+        slow_queue[slow_wr] <= pop_6.queue;
+        slow_valid[slow_wr] <= 1'b1;
+        slow_wr             <= slow_wr + 1'b1;
+      end
+      if (slow_pop) begin
+        slow_valid[slow_rd] <= 1'b0;
+        slow_rd             <= slow_rd + 1'b1;
+      end
+      slow_count      <= slow_count + 6'(slow_push) - 6'(slow_pop);
+      slow_sram_count <= slow_sram_count + 6'(slow_push && slow_in.kind == K_SRAM)
+                                         - 6'(slow_pop && slow_head.kind == K_SRAM);
+      if (sram_reinit)
+        stale_reads <= slow_sram_count - 6'(slow_pop && slow_head.kind == K_SRAM && stale_reads != 0);
+      else if (slow_pop && slow_head.kind == K_SRAM && stale_reads != 0)
+        stale_reads <= stale_reads - 1'b1;
+    end
+  end
+
+  // OUTPUT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_event_valid     <= '0;
+      cnt_ecc_corrected   <= 1'b0;
+      cnt_ecc_uncorrected <= 1'b0;
+      cnt_lost            <= 1'b0;
+    end else begin
+      pop_event_valid     <= '0;
+      cnt_ecc_corrected   <= 1'b0;
+      cnt_ecc_uncorrected <= 1'b0;
+      cnt_lost            <= 1'b0;
+      if (fast_fire) begin
+        pop_event_valid[pop_6.port] <= 1'b1;
+        pop_event[pop_6.port]       <= pop_6_ev;
+        pop_weight[pop_6.port]      <= pop_6.weight;
+        cnt_lost <= pop_6_ev.code == CODE_RETRY_LOST && pop_6.kind == K_MARKER && pop_6.weight != 0;
+      end
+      if (slow_pop) begin
+        pop_event_valid[slow_head.port] <= 1'b1;
+        pop_event[slow_head.port]       <= head_ev;
+        pop_weight[slow_head.port]      <= head_w;
+        cnt_ecc_corrected   <= head_corrected;
+        cnt_ecc_uncorrected <= head_bad;
+        if (head_lost || (slow_head.kind == K_MARKER && head_ev.code == CODE_RETRY_LOST && head_w != 0))
+          cnt_lost <= 1'b1;
+      end
+    end
+  end
+
+  assign lanes_empty = !(push_0.valid || push_1.valid || push_2.valid || pop_0.valid || pop_1.valid ||
+                         pop_2.valid || pop_3.valid || pop_4.valid || pop_5.valid || pop_6.valid);
+
+  // SWEEP AFTER AN SRAM RESET
+  // Every queue list is walked once. SRAM blocks are unlinked and counted,
+  // pool blocks are relinked in order, and one marker owes the count.
+  typedef enum logic [2:0] {W_READ, W_WAIT, W_LOAD, W_VISIT, W_LINK1, W_LINK2, W_WRITE, W_DONE} walk_t;
+  walk_t       walk;
+  logic [9:0]  sweep_queue;
+  head_t       sw_h;
+  tail_t       sw_t;
+  logic [11:0] sw_cur;
+  logic [6:0]  sw_off;
+  logic        sw_kept, sw_lost_seen, sw_after_valid;
+  logic [11:0] sw_first, sw_last, sw_after;
+  logic [5:0]  sw_first_off;
+  logic [17:0] sw_lost;
+  logic        sw_is_tail;
+  logic [6:0]  sw_end;
+
+  assign sw_is_tail = sw_cur == sw_t.blk;
+  assign sw_end     = sw_is_tail ? sw_t.off : block_size(sw_cur);
+  assign sweep_done = walk == W_DONE;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != S_SWEEP) begin
+      walk        <= W_READ;
+      sweep_queue <= '0;
+    end else begin
+      case (walk)
+        W_READ: walk <= W_WAIT;
+        W_WAIT: walk <= W_LOAD;
+        W_LOAD: begin
+          sw_h           <= h_rdata;
+          sw_t           <= t2_rdata;
+          sw_kept        <= 1'b0;
+          sw_lost_seen   <= 1'b0;
+          sw_after_valid <= 1'b0;
+          sw_lost        <= '0;
+          if (h_rdata.gen != t2_rdata.act) begin
+            sw_cur <= ts_rdata;
+            sw_off <= '0;
+            walk   <= W_VISIT;
+          end else if (!h_rdata.none) begin
+            sw_cur <= h_rdata.blk;
+            sw_off <= 7'(h_rdata.off);
+            walk   <= W_VISIT;
+          end else begin
+            walk <= W_WRITE;
+          end
+        end
+        W_VISIT: begin
+          if (is_pool(sw_cur)) begin
+            if (!sw_kept) begin
+              sw_first     <= sw_cur;
+              sw_first_off <= sw_off[5:0];
+            end
+            sw_kept <= 1'b1;
+            sw_last <= sw_cur;
+          end else begin
+            sw_lost <= sw_lost + 18'(sw_end - sw_off);
+            if (!sw_lost_seen) begin
+              sw_lost_seen   <= 1'b1;
+              sw_after_valid <= sw_kept;
+              sw_after       <= sw_last;
+            end
+          end
+          walk <= sw_is_tail ? W_WRITE : W_LINK1;
+        end
+        W_LINK1: walk <= W_LINK2;
+        W_LINK2: begin
+          sw_cur <= l_rdata;
+          sw_off <= '0;
+          walk   <= W_VISIT;
+        end
+        W_WRITE: begin
+          sweep_queue <= sweep_queue + 1'b1;
+          walk        <= (sweep_queue == 10'd1023) ? W_DONE : W_READ;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign sweep_link_we = (state == S_SWEEP) && walk == W_VISIT && is_pool(sw_cur) && sw_kept && sw_last != sw_cur;
+
+  head_t sw_h_new;
+  tail_t sw_t_new;
+  logic  sw_write;
+  always_comb begin
+    sw_h_new = sw_h;
+    sw_t_new = sw_t;
+    sw_write = (state == S_SWEEP) && walk == W_WRITE && sw_lost_seen;
+    if (sw_kept) begin
+      sw_h_new.blk  = sw_first;
+      sw_h_new.off  = sw_first_off;
+      sw_h_new.none = 1'b0;
+    end else begin
+      sw_h_new.none = 1'b1;
+    end
+    sw_h_new.gen    = sw_t.act;
+    sw_h_new.lcount = (sw_h.lcount + sw_lost < sw_h.lcount) ? 18'h3FFFF : sw_h.lcount + sw_lost;
+    if (sw_h.lstate == LOST_NONE) begin
+      sw_h_new.lstate = sw_after_valid ? LOST_AFTER : LOST_ARMED;
+      sw_h_new.lafter = sw_after;
+    end
+    if (!is_pool(sw_t.blk) && sw_kept) begin
+      sw_t_new.blk = sw_last;
+      sw_t_new.off = 7'd16;
+    end
+  end
+
+  // TABLE WRITE AND READ SELECTION
+  always_comb begin
+    t_we    = push_now.valid;
+    t_waddr = push_now.queue;
+    t_wdata = push_now.tail;
+    h_we    = pop_now.valid;
+    h_waddr = pop_now.queue;
+    h_wdata = pop_now.head;
+    if (state == S_INIT) begin
+      t_we    = 1'b1;
+      t_waddr = init_queue;
+      t_wdata = '0;
+      h_we    = 1'b1;
+      h_waddr = init_queue;
+      h_wdata = HEAD_INIT;
+    end else if (sw_write) begin
+      t_we    = 1'b1;
+      t_waddr = sweep_queue;
+      t_wdata = sw_t_new;
+      h_we    = 1'b1;
+      h_waddr = sweep_queue;
+      h_wdata = sw_h_new;
+    end
+  end
+
+  assign ts_we    = push_now.valid && push_now.start_we;
+  assign ts_waddr = push_now.queue;
+  assign ts_wdata = push_now.start;
+  assign td_we    = push_now.valid && push_now.drop_we;
+  assign td_waddr = push_now.queue;
+  assign td_wdata = push_now.drop;
+
+  assign h_raddr  = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
+  assign t2_raddr = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
+  assign ts_raddr = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
+  assign td_raddr = pop_0.queue;
+
+  always_comb begin
+    l_we    = 1'b0;
+    l_waddr = '0;
+    l_wdata = '0;
+    if (push_link_we) begin
+      l_we    = 1'b1;
+      l_waddr = link_now.blk;
+      l_wdata = link_now.next;
+    end else if (sweep_link_we) begin
+      l_we    = 1'b1;
+      l_waddr = sw_last;
+      l_wdata = sw_cur;
+    end else if (fm_link_we) begin
+      l_we    = 1'b1;
+      l_waddr = pend[pend_rd][19:8];
+      l_wdata = free_head;
+    end
+    if (state == S_SWEEP)  l_raddr = sw_cur;
+    else if (pop_link_re)  l_raddr = pop_link_addr3;
+    else                   l_raddr = free_head;
+  end
+
+endmodule

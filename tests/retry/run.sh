@@ -1,0 +1,27 @@
+#!/bin/sh
+# Builds and runs the retry store unit testbench.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/retry/tb"
+mkdir -p "$build"
+rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/retry_table.sv \
+  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_store.sv"
+verilator --lint-only -Wall "$root/tests/retry/lint.vlt" $rtl --top-module retry_store > "$build/lint.log" 2>&1 || {
+  cat "$build/lint.log"; echo "0 passed, 1 failed"; exit 1; }
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 \
+  --top-module tb_retry -Mdir "$build" \
+  $rtl "$root/sim/models/zbt_sram.sv" "$root/tests/retry/tb_retry.sv" > "$build/build.log" 2>&1 || {
+  tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+set +e
+timeout 110 "$build/Vtb_retry" > "$build/run.log" 2>&1
+status=$?
+set -e
+grep -v -E '^([0-9]+ passed, [0-9]+ failed|- .*)$' "$build/run.log"
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -1)
+if [ -z "$summary" ] || [ $status -ne 0 ]; then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "$summary"
+failed=$(echo "$summary" | sed 's/.* \([0-9]*\) failed/\1/')
+[ "$failed" -eq 0 ]

@@ -1,0 +1,536 @@
+// Unit testbench for the retry store against per-queue reference FIFOs.
+`timescale 1ns/1ps
+module tb_retry;
+  import router_pkg::*;
+
+  localparam int SRAM_BLOCKS = 32;
+
+  // CLOCKS
+  logic clk = 0, sram_clk = 0, sram_rd_clk = 0;
+  always #5.555 clk = ~clk;
+  always #3.75 sram_clk = ~sram_clk;
+  initial begin
+    #2.5;
+    forever #3.75 sram_rd_clk = ~sram_rd_clk;
+  end
+
+  // DUT
+  logic rst = 1, sram_arst = 1;
+  event_t [2:0]       push_event;
+  logic   [2:0]       push_drop, push_valid, push_ready;
+  logic   [2:0][9:0]  pop_queue;
+  logic   [2:0]       pop_valid, pop_ready;
+  event_t [2:0]       pop_event;
+  logic   [2:0][15:0] pop_weight;
+  logic   [2:0]       pop_event_valid;
+  logic saturated, sram_clk_out, sram_we_n, sram_ce_n, sram_oe_n, sram_adv;
+  logic [18:0] sram_addr;
+  wire  [35:0] sram_dq;
+  logic cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost;
+
+  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
+
+  zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
+                 .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
+
+  // REFERENCE
+  event_t ref_fifo [1024][$];
+  int backlog [1024];
+  int inflight [1024];
+  int budget [1024];
+  int errors, passed, failed;
+  int n_drop_markers, n_lost_markers, n_ecc_errors, n_corrected, n_empty;
+  int drop_weight, lost_weight;
+  int pushes, pops_out;
+  int seq_next [1024];
+  int trace_q = -1;
+  longint uid;
+
+  function automatic void clear_model();
+    for (int q = 0; q < 1024; q++) begin
+      ref_fifo[q].delete();
+      backlog[q] = 0; inflight[q] = 0; budget[q] = 0; seq_next[q] = 0;
+    end
+    n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
+    drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0;
+  endfunction
+
+  task automatic fail(input string msg);
+    if (errors < 20) $display("  ERROR %0t: %s", $time, msg);
+    errors++;
+  endtask
+
+  function automatic event_t make_event(input int q);
+    event_t e;
+    uid++;
+    e.queue = 10'(q);
+    e.flow  = 14'($urandom);
+    e.seq   = 16'(seq_next[q]);
+    e.code  = 8'($urandom_range(0, 8'h7F));
+    e.data  = 16'(uid);
+    seq_next[q]++;
+    return e;
+  endfunction
+
+  // output checker
+  task automatic check_output(input int port, input event_t e, input logic [15:0] w);
+    int q, idx;
+    q = int'(e.queue);
+    pops_out++;
+    if (q == trace_q) $display("%0t out port %0d %h w %0d", $time, port, e, w);
+    if (q % 3 != port) fail($sformatf("queue %0d answered on port %0d", q, port));
+    inflight[q]--;
+    if (int'(w) > backlog[q]) fail($sformatf("queue %0d weight %0d above backlog %0d", q, w, backlog[q]));
+    backlog[q] -= int'(w);
+    if (w == 0) begin
+      n_empty++;
+      return;
+    end
+    if (e.code == CODE_RETRY_DROP || e.code == CODE_RETRY_LOST) begin
+      if (e.data != w) fail($sformatf("marker data %0d weight %0d", e.data, w));
+      if (e.code == CODE_RETRY_DROP) begin
+        n_drop_markers++; drop_weight += int'(w);
+        if (budget[q] + int'(w) != ref_fifo[q].size() && ref_fifo[q].size() < int'(w))
+          fail("drop marker weight above what is left");
+      end else begin
+        n_lost_markers++; lost_weight += int'(w);
+      end
+      budget[q] += int'(w);
+      return;
+    end
+    if (e.code == CODE_ECC_ERROR) begin
+      n_ecc_errors++;
+      if (w != 1 || e.flow != 0 || e.seq != 0) fail("ECC error event fields");
+      if (ref_fifo[q].size() == 0) fail("ECC error on empty reference");
+      else void'(ref_fifo[q].pop_front());
+      return;
+    end
+    idx = -1;
+    foreach (ref_fifo[q][i]) if (idx < 0 && ref_fifo[q][i] == e) idx = i;
+    if (idx < 0) begin
+      fail($sformatf("queue %0d unexpected event %h (front %h)", q, e,
+                     ref_fifo[q].size() ? ref_fifo[q][0] : 64'h0));
+      return;
+    end
+    if (idx > budget[q]) fail($sformatf("queue %0d skipped %0d events with budget %0d", q, idx, budget[q]));
+    budget[q] -= idx;
+    for (int i = 0; i <= idx; i++) void'(ref_fifo[q].pop_front());
+  endtask
+
+  // TRAFFIC
+  int  push_queues [$];
+  int  pop_queues  [$];
+  int  push_percent;
+  bit  drop_mode;
+  int  drop_queue;
+  int  inflight_limit = 8;
+  bit  hold_valid;
+  int  first_pop_cycle;
+  int  cycle;
+  int  ready_violations;
+  bit  expect_closed;
+
+  // Inputs change on the falling edge, the handshake is judged just after.
+  always @(negedge clk) begin
+    cycle++;
+    for (int p = 0; p < 3; p++) begin
+      if (pop_event_valid[p]) check_output(p, pop_event[p], pop_weight[p]);
+    end
+
+    push_valid = '0;
+    pop_valid  = '0;
+    for (int p = 0; p < 3; p++) begin
+      int cand [$];
+      cand = push_queues.find(x) with (x % 3 == p);
+      if (cand.size() && $urandom_range(0, 99) < push_percent) begin
+        int q;
+        q = cand[$urandom_range(0, cand.size() - 1)];
+        push_event[p] = make_event(q);
+        push_drop[p]  = drop_mode && q == drop_queue;
+        push_valid[p] = 1'b1;
+      end
+      cand = pop_queues.find(x) with (x % 3 == p && backlog[x] > inflight[x] && inflight[x] < inflight_limit);
+      if (cand.size()) begin
+        pop_queue[p] = 10'(cand[$urandom_range(0, cand.size() - 1)]);
+        pop_valid[p] = 1'b1;
+      end else if (hold_valid) begin
+        pop_queue[p] = 10'(p);
+        pop_valid[p] = 1'b1;
+      end
+    end
+    #1;
+    if (expect_closed && (rst || sram_arst || dut.state != 3'd2) && (push_ready != 0 || pop_ready != 0))
+      ready_violations++;
+    for (int p = 0; p < 3; p++) begin
+      if (push_valid[p] && push_ready[p]) begin
+        int q;
+        q = int'(push_event[p].queue);
+        ref_fifo[q].push_back(push_event[p]);
+        if (q == trace_q) $display("%0t push q%0d %h drop %0d", $time, q, push_event[p], push_drop[p]);
+        backlog[q]++;
+        pushes++;
+      end else if (push_valid[p]) begin
+        seq_next[int'(push_event[p].queue)]--;
+      end
+      if (pop_valid[p] && pop_ready[p]) begin
+        inflight[int'(pop_queue[p])]++;
+        if (int'(pop_queue[p]) == trace_q) $display("%0t pop q%0d port %0d", $time, pop_queue[p], p);
+        if (first_pop_cycle < 0) first_pop_cycle = cycle;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cnt_ecc_corrected) n_corrected++;
+  end
+
+  int bus_words;
+  always @(posedge sram_clk) if (!sram_ce_n) bus_words++;
+
+  // HELPERS
+  task automatic idle_traffic();
+    push_queues.delete();
+    pop_queues.delete();
+    push_percent = 0;
+    hold_valid = 0;
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic core_reset();
+    idle_traffic();
+    rst = 1;
+    wait_cycles(4);
+    @(negedge clk);
+    clear_model();
+    rst = 0;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    while (!dut.run_ok && n < 20000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (n >= 20000) fail("store never became ready");
+    wait_cycles(2);
+  endtask
+
+  task automatic drain(input int limit);
+    int n, left;
+    push_queues.delete();
+    push_percent = 0;
+    pop_queues.delete();
+    for (int q = 0; q < 1024; q++) pop_queues.push_back(q);
+    n = 0;
+    do begin
+      wait_cycles(16);
+      n += 16;
+      left = 0;
+      for (int q = 0; q < 1024; q++) left += backlog[q] + inflight[q];
+    end while (left != 0 && n < limit);
+    wait_cycles(40);
+    pop_queues.delete();
+    for (int q = 0; q < 1024; q++) begin
+      if (backlog[q] != 0 || inflight[q] != 0)
+        fail($sformatf("queue %0d backlog %0d in flight %0d after drain", q, backlog[q], inflight[q]));
+      if (ref_fifo[q].size() != budget[q])
+        fail($sformatf("queue %0d reference holds %0d, markers owe %0d", q, ref_fifo[q].size(), budget[q]));
+    end
+  endtask
+
+  task automatic finish_test(input string name);
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  // TESTS
+  task automatic test_in_order();
+    core_reset();
+    push_queues = '{5};
+    push_percent = 100;
+    wait_cycles(1500);
+    if (pushes < 1000) fail($sformatf("only %0d pushes taken", pushes));
+    drain(40000);
+    if (bus_words == 0) fail("nothing went through the SRAM");
+    finish_test("in order across both tiers");
+  endtask
+
+  task automatic test_hot_queue();
+    int same;
+    core_reset();
+    push_queues = '{9};
+    push_percent = 100;
+    wait_cycles(300);
+    pop_queues = '{9};
+    push_percent = 62;
+    same = 0;
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge clk);
+      if (dut.push_2.valid && dut.pop_4.valid && dut.push_2.ev.queue == dut.pop_4.queue) same++;
+    end
+    drain(20000);
+    if (same < 1000) fail($sformatf("only %0d same-cycle push and pop decisions", same));
+    $display("  %0d same-cycle decisions on one queue", same);
+    push_queues = '{9};
+    push_percent = 100;
+    wait_cycles(340);
+    idle_traffic();
+    wait_cycles(20);
+    begin
+      int o0, c0;
+      real rate;
+      o0 = pops_out;
+      c0 = cycle;
+      pop_queues = '{9};
+      while (backlog[9] > 0 && cycle - c0 < 5000) @(posedge clk);
+      rate = (pops_out - o0) / ((cycle - c0) * 11.11e-3);
+      $display("  pool replay of one queue: %0d events at %0.1f M/s", pops_out - o0, rate);
+      if (rate < 66.7) fail("pool replay below link rate");
+    end
+    drain(20000);
+    finish_test("hot queue pushed and popped together");
+  endtask
+
+  task automatic test_interleaved();
+    core_reset();
+    for (int q = 0; q < 90; q++) push_queues.push_back(q * 11 % 1024);
+    pop_queues = push_queues;
+    push_percent = 70;
+    wait_cycles(6000);
+    pop_queues.delete();
+    wait_cycles(1000);
+    pop_queues = push_queues;
+    wait_cycles(3000);
+    drain(40000);
+    finish_test("many queues interleaved");
+  endtask
+
+  task automatic test_tiers();
+    int words_before;
+    core_reset();
+    for (int q = 100; q < 160; q++) push_queues.push_back(q);
+    push_percent = 100;
+    wait_cycles(900);
+    idle_traffic();
+    wait_cycles(100);
+    if (dut.pool_avail) fail("pool not exhausted");
+    if (bus_words == 0) fail("no spill to the SRAM");
+    drain(40000);
+    if (dut.sram_fresh == 0) fail("no SRAM block used");
+    words_before = bus_words;
+    push_queues = '{7, 8};
+    pop_queues  = '{7, 8};
+    push_percent = 30;
+    wait_cycles(2000);
+    drain(20000);
+    if (bus_words != words_before) fail($sformatf("pool had room but %0d SRAM words moved", bus_words - words_before));
+    finish_test("pool exhaustion to SRAM and back");
+  endtask
+
+  task automatic test_overflow();
+    core_reset();
+    // limit drop on one queue, then no free block at all
+    drop_mode = 1;
+    drop_queue = 20;
+    push_queues = '{20};
+    push_percent = 100;
+    wait_cycles(50);
+    idle_traffic();
+    drain(2000);
+    if (n_drop_markers != 1 || drop_weight != pushes) fail($sformatf("limit drop marker %0d weight %0d of %0d",
+                                                                      n_drop_markers, drop_weight, pushes));
+    drop_mode = 0;
+    clear_model();
+    push_queues = '{30, 31, 32};
+    push_percent = 100;
+    wait_cycles(6000);
+    idle_traffic();
+    wait_cycles(50);
+    if (!dut.sram_exhausted) fail("store not full");
+    drain(60000);
+    if (n_drop_markers != 3) fail($sformatf("%0d drop markers, expected 3", n_drop_markers));
+    if (drop_weight != pushes - (1024 + SRAM_BLOCKS * 64))
+      fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
+    push_queues = '{30};
+    pop_queues = '{30};
+    push_percent = 50;
+    wait_cycles(500);
+    drain(20000);
+    // limit drops while the same queue is popped, markers meet drops in flight
+    drop_mode = 1;
+    drop_queue = 21;
+    push_queues = '{21, 24};
+    pop_queues = '{21, 24};
+    push_percent = 60;
+    for (int i = 0; i < 30; i++) begin
+      drop_mode = !drop_mode;
+      wait_cycles(97);
+    end
+    drop_mode = 0;
+    drain(20000);
+    finish_test("overflow with drop marker weight");
+  endtask
+
+  task automatic test_ecc();
+    int flipped;
+    core_reset();
+    for (int q = 200; q < 264; q++) push_queues.push_back(q);
+    push_percent = 100;
+    wait_cycles(400);
+    idle_traffic();
+    push_queues = '{40};
+    push_percent = 100;
+    wait_cycles(100);
+    idle_traffic();
+    wait_cycles(100);
+    // queue 40 lies in the SRAM, one single error and one double error
+    flipped = 0;
+    for (int blk = 0; blk < SRAM_BLOCKS && flipped < 2; blk++) begin
+      logic [18:0] w0;
+      w0 = 19'(blk * 128 + 10);
+      if (sram.mem.exists(w0)) begin
+        sram.flip(w0, 5);
+        sram.flip(w0 + 19'd5, 30);
+        sram.flip(w0 + 19'd5, 2);
+        flipped = 2;
+      end
+    end
+    if (flipped != 2) fail("no SRAM record to corrupt");
+    drain(20000);
+    if (n_corrected != 1) fail($sformatf("%0d corrected", n_corrected));
+    if (n_ecc_errors != 1) fail($sformatf("%0d ECC error events", n_ecc_errors));
+    finish_test("single and double bit errors");
+  endtask
+
+  task automatic test_sram_reset();
+    int words;
+    core_reset();
+    for (int q = 300; q < 330; q++) push_queues.push_back(q);
+    pop_queues = push_queues;
+    push_percent = 80;
+    wait_cycles(2000);
+    pop_queues.delete();
+    wait_cycles(1500);
+    pop_queues = push_queues;
+    wait_cycles(100);
+    // Reset in mid traffic, with valid held so that the first ready cycle
+    // takes a pop. The core side follows sram_arst through a two-stage
+    // synchronizer, so ports are checked closed from the third cycle.
+    hold_valid = 1;
+    sram_arst = 1;
+    wait_cycles(3);
+    expect_closed = 1;
+    wait_cycles(20);
+    sram_arst = 0;
+    first_pop_cycle = -1;
+    while (!dut.run_ok) @(posedge clk);
+    expect_closed = 0;
+    @(negedge clk);
+    @(negedge clk);
+    if (first_pop_cycle < 0) fail("no pop in the first ready cycle");
+    hold_valid = 0;
+    wait_cycles(2000);
+    drain(60000);
+    if (ready_violations != 0) fail($sformatf("%0d transfers offered while in reset", ready_violations));
+    if (n_lost_markers == 0) fail("no lost marker");
+    words = lost_weight;
+    $display("  lost markers %0d, events lost %0d, empty answers %0d", n_lost_markers, words, n_empty);
+    finish_test("SRAM reset in mid traffic");
+  endtask
+
+  task automatic test_core_reset();
+    core_reset();
+    for (int q = 400; q < 440; q++) push_queues.push_back(q);
+    pop_queues = push_queues;
+    push_percent = 90;
+    wait_cycles(2500);
+    hold_valid = 1;
+    rst = 1;
+    expect_closed = 1;
+    wait_cycles(5);
+    @(negedge clk);
+    clear_model();
+    rst = 0;
+    while (!dut.run_ok) @(posedge clk);
+    expect_closed = 0;
+    hold_valid = 0;
+    wait_cycles(2000);
+    drain(40000);
+    if (ready_violations != 0) fail($sformatf("%0d transfers offered while in reset", ready_violations));
+    finish_test("core reset in mid traffic");
+  endtask
+
+  task automatic test_bandwidth();
+    int p0, o0, w0, cycles;
+    real us, ev_in, ev_out, words;
+    core_reset();
+    // park 1024 events in the pool, so all later blocks are SRAM blocks
+    for (int q = 960; q < 1024; q++) push_queues.push_back(q);
+    push_percent = 100;
+    wait_cycles(420);
+    idle_traffic();
+    wait_cycles(20);
+    for (int q = 0; q < 30; q++) push_queues.push_back(q);
+    pop_queues = push_queues;
+    inflight_limit = 16;
+    push_percent = 100;
+    wait_cycles(2000);
+    p0 = pushes; o0 = pops_out; w0 = bus_words;
+    cycles = 20000;
+    wait_cycles(cycles);
+    us = cycles * 11.11 / 1000.0;
+    ev_in  = (pushes - p0) / us;
+    ev_out = (pops_out - o0) / us;
+    words  = (bus_words - w0) / us;
+    $display("  sustained: %0.1f M pushes/s, %0.1f M replays/s, %0.1f M SRAM words/s of 133.3",
+             ev_in, ev_out, words);
+    if (ev_in < 18.5 || ev_out < 18.5) fail("below 18.5 M events/s");
+    if (words < 74.0) fail("below 74 M words/s");
+    inflight_limit = 8;
+    for (int q = 960; q < 1024; q++) pop_queues.push_back(q);
+    drain(60000);
+    finish_test("sustained SRAM bandwidth");
+  endtask
+
+  initial begin
+    #20ms;
+    $display("watchdog expired");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  initial begin
+    errors = 0; passed = 0; failed = 0; uid = 0; cycle = 0; ready_violations = 0; expect_closed = 0;
+    first_pop_cycle = 0;
+    push_valid = '0; pop_valid = '0; push_drop = '0; drop_mode = 0;
+    push_event = '0; pop_queue = '0;
+    idle_traffic();
+    clear_model();
+    wait_cycles(5);
+    sram_arst = 0;
+    wait_cycles(2);
+    test_in_order();
+    test_hot_queue();
+    test_interleaved();
+    test_tiers();
+    test_overflow();
+    test_ecc();
+    test_sram_reset();
+    test_core_reset();
+    test_bandwidth();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
