@@ -8,7 +8,7 @@ RTL_PKG := rtl/router_pkg.sv
 RTL     := $(RTL_PKG) $(sort $(wildcard rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv \
              rtl/retry/*.sv rtl/host/*.sv rtl/top/*.sv))
 LPF     := constraints/router.lpf
-VLT_WARN := -Wall -Wno-SYMRSVDWORD
+VLT_WARN := -Wall flow/lint.vlt
 
 .PHONY: all ci lint unit ref-test tb synth pack pins mutants model ooc pnr release clean
 

@@ -8,11 +8,12 @@ mkdir -p "$out"
 rtl="rtl/router_pkg.sv $(echo rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv rtl/retry/*.sv rtl/host/*.sv)"
 
 # UNITS
-# name, top module, clock constraints in MHz
+# name, top module, clock constraints in MHz, parameter overrides
+# The SRAM clock output is an ODDRX1F, which nextpnr places only beside a pad.
 units=(
   "slice reorder_slice clk=120"
   "sched credit_scheduler clk=120"
-  "retry retry_store clk=120,sram_clk=178,sram_rd_clk=178"
+  "retry retry_store clk=120,sram_clk=178,sram_rd_clk=178 -G CLOCK_DDR=0"
   "rx engine_rx clk=120,lane_clk=267"
   "tx event_tx tx_clk=133,tx_eclk=267"
   "slots slot_fifo clk=120,tx_clk=133"
@@ -20,7 +21,7 @@ units=(
 )
 
 for unit in "${units[@]}"; do
-  read -r name top clocks <<<"$unit"
+  read -r name top clocks overrides <<<"$unit"
   dir=$out/$name
   mkdir -p "$dir"
   inputs=$(cat $rtl flow/ooc.sh | sha256sum | cut -c1-16)
@@ -31,7 +32,7 @@ for unit in "${units[@]}"; do
 
   # A bare tristate has no pad out of context, so inout ports get BB cells before mapping.
   cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
-  yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top; \
+  yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top ${overrides:-}; \
     synth_ecp5 -nowidelut -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
     synth_ecp5 -nowidelut -top $top -run map_ffs: -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
 

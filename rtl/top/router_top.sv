@@ -38,14 +38,15 @@ module router_top
   logic [11:0] domain_reset_req;
   logic [4:0]  rejoin_req;
   logic [4:0]  eng_arst, eng_core_rst;
-  logic        tx_arst, sram_arst, sram_core_rst, host_arst, rst;
+  logic        tx_arst, sram_arst, host_arst, rst;
   logic [2:0]  credit_arst, credit_core_rst;
 
   clock_reset clocks (
     .osc_clk, .reset_n,
     .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk,
     .domain_reset_req, .rejoin_req,
-    .eng_arst, .eng_core_rst, .tx_arst, .sram_arst, .sram_core_rst,
+    .eng_arst, .eng_core_rst, .tx_arst, .sram_arst,
+    .sram_core_rst(),  // the retry store synchronizes sram_arst into the core itself
     .credit_arst, .credit_core_rst, .host_arst, .core_rst(rst)
   );
 
