@@ -1,7 +1,7 @@
 Reorder slice implementation
 ============================
 
-The slice is one update pipeline around seven block RAM tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. The RTL is ``reorder_slice`` with four submodules: ``slice_ram`` (inferred simple dual-port block RAM), ``slice_fifo`` (small distributed RAM FIFO), ``slice_free_list`` and ``slice_walker``.
+The slice is one update pipeline around seven block RAM tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. Runs leave the pipeline through a release FIFO, and the output stage merges the operations' own events with the release data in the order of the operations. The RTL is ``reorder_slice`` with five submodules: ``slice_ram`` (inferred simple dual-port block RAM), ``slice_fifo`` (small distributed RAM FIFO), ``slice_queue`` (block RAM FIFO with a prefetched head), ``slice_free_list`` and ``slice_walker``.
 
 RAM organisation
 ----------------
@@ -39,12 +39,16 @@ Every table has one read port and one write port. The read port serves the pipel
      - 2,048 x 11
      - 2 columns of 9 bits
      - 2
+   * - release FIFO
+     - 2,048 x 35
+     - 4 columns of 9 bits
+     - 4
    * - total
      -
      -
-     - 69
+     - 73
 
-A set holds four ways of 41 bits (valid, flow 13, sequence 16, store address 11). The flow entry is 83 bits: expected 16, bitmap 32, parked 12, queue 10, engines 5, state 2 and gap_start 6. The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. The event FIFO (32 x 64), the run FIFO (16 x 35) and the skip FIFO (16 x 29) are distributed RAM.
+A set holds four ways of 41 bits (valid, flow 13, sequence 16, store address 11). The flow entry is 83 bits: expected 16, bitmap 32, parked 12, queue 10, engines 5, state 2 and gap_start 6. The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The event FIFO (32 x 82), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
 
 The RAMs are inferred with ``no_rw_check``. Without it Yosys adds about 200 LUTs of collision logic per RAM group, which the write history makes unnecessary.
 
@@ -63,20 +67,18 @@ Pipeline
    * - S2
      - RAM access and output registers, flow table bank multiplexer, history address and key matches formed for S3
    * - S3
-     - the three older history writes applied to the flow entry, own sets and waiting word, key state of the own and probe keys, distance candidates
+     - the three older history writes applied to the flow entry, own sets and waiting word, key state of the own and probe keys, distance classes
    * - S4
-     - youngest write applied, decision, write record formed, free-list pop, store read address
+     - youngest write applied, run measured, decision, write record formed, free-list pop, store read address
    * - S5
-     - RAM writes from the registered write record, set assembled, run length, run or skip queued, event formed from the store output, host response and counter pulses
+     - expected and parked of the write record moved by their amounts, RAM writes from the write record, set assembled, run or skip queued, release data formed from the store output, host response and counter pulses
    * - S6
-     - event pushed into the event FIFO
+     - event FIFO entry, tail count or release data pushed
 
-The specification places the writes at the end of S4. We write at the end of S5 instead, from the registered write record, because the decision logic and the 2 ns route to the four index copies did not fit in one cycle at 120 MHz. The read-to-write distance is therefore four operations, and the history holds four writes: the three older ones are applied in S3 and the youngest in S4. Runs and skips are queued at the end of S5, one cycle later than the specification's S4, which changes only their latency. Every rule of the specification is otherwise kept.
+RAMs are read at the end of S1 and written at the end of S5, as the specification states. An operation reads at cycle t-2 when it is in S3 at cycle t. The writes it cannot see are those decided in S4 at cycles t-3 to t. The first three are the history entries h3, h2 and h1 when it reaches S3, and the fourth is the write record when it reaches S4. The write at t-3 lands on the edge that reads the RAM, so it is treated as unseen.
 
 Write history and bypass
 ------------------------
-
-An operation reads at the end of S1 (cycle t-2 when it is in S3 at cycle t). The writes it cannot see are those decided in S4 at cycles t-3, t-2, t-1 and t. The first three are the history entries h3, h2 and h1 when it reaches S3, and the fourth is the write record w5 when it reaches S4. The write at t-3 lands on the edge that reads the RAM, so it is treated as unseen.
 
 .. list-table::
    :header-rows: 1
@@ -100,39 +102,70 @@ An operation reads at the end of S1 (cycle t-2 when it is in S3 at cycle t). The
      - word address (flow bits 12 to 6)
      - whole word
 
-The probe reads are matched by key rather than by set address. A key changes state only by a park or release of that same key, so the newest history entry that parked or released it decides, and otherwise the RAM result holds. This gives the same result as forwarding the set and comparing again, and it takes the compare off the forwarded data. The own sets are still forwarded whole, because a park needs their free ways and a write needs their contents, so two parks of different flows to one set never take the same way.
+The probe reads are matched by key rather than by set address. A key changes state only by a park or release of that same key, so the newest history entry that parked or released it decides, and otherwise the RAM result holds. The own sets are still forwarded whole, because a park needs their free ways and a write needs their contents, so two parks of different flows to one set never take the same way.
 
-The address and key compares against h2 and h3 are made in S2 against the entries that will hold those positions one cycle later (the operation then in S4, h1 and h2). The compares against the youngest are made in S3 against the operation then in S4, and only its table choice is applied in S4.
+The address and key compares against h2 and h3 are made in S2 against the entries that will hold those positions one cycle later (the operation then in S4, h1 and h2). The compares against the youngest are made in S3 against the operation then in S4.
 
-The entry loop is cut by forming every distance result three times in S3 from entry3 and the sequence number: for the entry as read, for expected + 1 and for the host sequence of an open. When the operation ahead works on the same flow, its entry before the write equals entry3, so S4 picks one of the three by whether it advanced or opened the flow.
+When the operation ahead works on the same flow, its entry before the write equals the entry that S3 forms, because S3 has applied every other write. S3 therefore classifies the distance s - expected once and registers its low nine bits. S4 subtracts the amount by which the operation ahead moved expected (at most 34, kept in the write record) on ten bits, which decides every class that matters (-33 to 32), and takes the far classes from the sign. An open ahead selects a class formed in S3 against the host sequence.
 
-Decision details
-----------------
+Runs
+----
 
-* A duplicate is decided by the own-key lookup alone. The bitmap is exact, so inside the window a bit is set exactly when the index holds that number, and the bitmap test adds nothing.
-* The run length is the number of trailing ones of {probe found, bitmap} (33 bits), found as the lowest clear bit on the carry chain.
+* The run is measured on the bitmap alone. The lowest clear bit of {0, bitmap} is isolated on the carry chain. A full window is extended by one when the operation is on expected itself and its probe of expected+33 found the number. The shifted bitmap is formed from the one-hot gap by an AND-OR per bit, and the probe bit is placed at 31 - k.
+* The write record keeps expected and parked as they were with the amounts they move by, and S5 adds them for the RAM write and the history. The operation behind on the same flow takes its waiting flag from the write record, and its distance from the amount.
+* Whether a run leaves the flow waiting is decided before the decision for the three amounts a run can take beyond its length (0, 1 and 2), by testing the gap one-hot at position parked - j, so the encoded run length is not needed.
+* A probe hit is acted on only by a late arrival or a release, because an operation on a number at or above expected probes above the window. An operation on expected takes its probe as the top bit of the run.
+* A duplicate is decided by the own-key lookup alone, also at d = 0.
 * A freed store address is written to the free list in S5 and reaches its head two cycles later. A park can use an address released three or more cycles earlier, so a park within two cycles of a release from a full store is refused. The pause lines hold parked occupancy well below this point.
+* waiting_count and parked_count follow the counter pulses by one cycle (two cycles after S4), so the decision does not reach their adders. parked_count counts store entries in use, including those of queued runs.
 * CODE_ENGINE_DOWN carries the slice's down vector in data. The close marker carries the marker count after this marker (the first marker carries 1).
 * A flow that becomes waiting during an engine-down walk may get two CODE_ENGINE_DOWN events, one from the park and one from the walk.
+* A skip that starts a run (k > 0 after its gap event, or its number found parked) queues no further skip. The flow restarts its gap timer and the scan finds it again after the timeout.
 
-Arbitration and flow control
-----------------------------
+Output stage
+------------
+
+An operation's result is an own event, a run count, or both. An operation with an own event pushes an event FIFO entry (ahead 12, event 64, count 6). A run without an own event, started by a probe or by a skip that found its number, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it. The output stage sends, for each entry in order, ahead completions from the release data FIFO, then the event, then count completions. With the event FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions the output stage is waiting for.
+
+Sizes and guards
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Counter or guard
-     - Rule
-   * - share counter (2 bits)
-     - loaded with 3 when a sweep, scan or skip is issued, counts down every cycle, and a background operation goes ahead of arrivals only at 0
-   * - event throttle
-     - S0 issues only while events held plus operations in S1 to S6 is at most 31
-   * - run FIFO (16)
-     - arrivals and skips only while it holds at most 8
-   * - skip FIFO (16)
+   * - FIFO
+     - Depth
+     - Guard
+   * - event FIFO
+     - 32
+     - every operation except a release issues only while entries held plus non-release operations in S1 to S6 is at most 31
+   * - release data FIFO
+     - 16
+     - a release issues only while words held plus releases in S1 to S6 is at most 15
+   * - release FIFO
+     - 2,048 runs
+     - none
+   * - skip FIFO
+     - 16
      - scans only while it holds at most 8, and skips go ahead of walker offers
+   * - tail count
+     - 12 bits
+     - none
 
-The run FIFO bound follows from its worst case. Five operations in S1 to S5 and the run in the sequencer can each queue one run after the guard last passed, so 8 + 5 + 1 + 1 = 15 entries fit in 16. Releases are never held by this guard, because a run queues at most one run through its last release and holding them would deadlock. The skip FIFO bound follows the same way for scans.
+Both guards are kept as credit counters in registers, so that S0 tests a zero flag. A credit is taken when the operation issues and returned when its entry or word leaves the FIFO, or at S6 by an operation that pushed no entry, which gives exactly the sums in the table.
+
+The release FIFO needs no guard. Every queued run holds at least one store entry that its releases have not yet freed, and the store has 2,048 entries, so at most 2,048 runs are queued. A smaller FIFO with a guard would deadlock, because releases must not be held by it (they drain it) while each release can queue one run, and a run of 33 can queue 33 runs of one.
+
+The reserve of event FIFO entries that the specification gives releases is kept as the tail count, so a release never takes an entry. With one entry per probe-started run, a release that starts a run takes an entry while the head entry waits for that release's data, and the number of such runs behind a waiting head is not small. In the worst case a flow has a run of 33 queued whose every release finds the next number parked at expected and starts a run of one, and every such run's release does the same while numbers remain, so several flows with 66 parked numbers each keep about 33 entries each in flight. No fixed reserve below the store size covers that. The tail count merges them into the ahead field of one entry. The tail count is bounded by the completions queued or in flight, at most 2,048 + 16 + 6, so 12 bits suffice.
+
+The event FIFO guard then only holds non-release operations, and it cannot block the releases that drain the head entry. The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each, the output held until both FIFOs are full, then released, then the same with the output stalling at random).
+
+Arbitration
+-----------
+
+S0 takes a host operation while the event FIFO guard allows, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation. An arrival is held while a release can issue. The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0.
+
+A run is pushed at the end of S5. A run pushed into an empty release FIFO goes straight to its head register, so its first release enters S0 seven cycles after the operation that queued it. That latency costs no table update, because expected has already moved, and the output stage covers it from the event FIFO.
 
 Walker
 ------
@@ -142,12 +175,53 @@ The walker reads one 64-bit word of its map copy a cycle and passes empty words 
 Reset and clearing
 ------------------
 
-A reset starts the clearing walk, 8,192 cycles that write zero to every flow entry (state closed), every index set and every waiting word, and write 0 to 2,047 into the free list. arr_ready, host_ready, ev_valid and host_rsp_valid stay low during the reset and the walk, and the event FIFO is emptied.
+A reset starts the clearing walk, 8,192 cycles that write zero to every flow entry (state closed), every index set and every waiting word, and write 0 to 2,047 into the free list. arr_ready, host_ready, ev_valid and host_rsp_valid stay low during the reset and the walk, and the event, release data, release and skip FIFOs, the tail count and the output stage are emptied.
+
+Verification
+------------
+
+The unit testbench (``tests/slice/run.sh``) runs fifteen tests against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The slice output must match the model's stream exactly, event for event and in the global order, and the counters, host responses, waiting and parked counts are compared every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives and checks
+   * - in_order
+     - eight flows in order, one arrival accepted every cycle
+   * - hot_flow
+     - one flow, a third early (3g, 3g+2, 3g+1) offered every cycle, fails below 0.62 arrivals a cycle, one operation every cycle, only the early third parked, then a chain of 40
+   * - probe
+     - a park 40 ahead found by its probe as the window reaches it
+   * - probe_restart
+     - 1001 to 1040 parked, 1000 arrives, a run of 33, then 1034 to 1040 each started by the release probe that lands at expected
+   * - duplicate_expected
+     - 1034 arrives while parked at expected with its probe still queued, dropped as a duplicate, then released by the probe
+   * - release_reserve
+     - the deadlock case of the sizes above
+   * - r1_bypass
+     - an in-order pair of one flow around two operations of another, six parks of different flows to one set on consecutive cycles
+   * - r2_run
+     - 101 to 103 parked, 100 then 104, 104 in order behind the run
+   * - late_duplicate
+     - duplicates in the window and in the index only, late arrivals
+   * - park_full
+     - one set pair full, the whole store full, a release frees one entry
+   * - gap_timeout
+     - skips over several numbers, a run after a skip, the engine mask in data, a skipped number late
+   * - engine_down
+     - a walk of 40 flows, a flow that starts waiting after the walk
+   * - host_race
+     - close and open racing arrivals, reads and touches in order, refused close and open
+   * - reset
+     - reset in mid-traffic, an arrival and a read offered in the first cycle after the clearing walk
+   * - random
+     - 24 flows, shuffled windows of 48, duplicates, output stalls, an engine down and up
+
+``tests/slice/plant.sh`` plants six bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, and an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle).
 
 Results
 -------
-
-The unit testbench (``tests/slice/run.sh``) runs twelve tests against a model in the testbench, which keeps the parked keys as its ground truth and derives bitmap, run lengths and duplicates from them.
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +229,22 @@ The unit testbench (``tests/slice/run.sh``) runs twelve tests against a model in
    * - Figure
      - Value
    * - LUT4, CCU2C, DPR16X4 (synth_ecp5 stat)
-     - 5,302, 264, 49 (TRELLIS_COMB 6,290 after packing)
+     - 6,161, 275, 66 (TRELLIS_COMB 7,301 after packing)
    * - TRELLIS_FF
-     - 3,528
+     - 3,696
    * - DP16KD
-     - 69
+     - 73
    * - Fmax out of context, seed 1 and 2
-     - 106.5 MHz and 106.5 MHz, against 120 MHz
+     - 95.5 MHz and 88.3 MHz, against 120 MHz
    * - hot flow, a third early, offered every cycle
-     - 0.497 arrivals a cycle, one operation every cycle
+     - 0.750 arrivals a cycle (67.5 M/s at 90 MHz), one operation every cycle
    * - chain of 40 parked numbers
-     - first run of 33 releases on consecutive cycles
+     - 40 releases on consecutive cycles
    * - clearing walk
      - 8,192 cycles
 
 Known issues
 ------------
 
-* Timing is not met: 106.5 MHz against the 120 MHz target. The run record lists the remaining paths.
-* The hot flow does not reach the specification's rate. After an emit whose successor is parked, the release enters S0 seven cycles later. Every arrival of that flow in between finds its predecessor still parked and parks as well, so under full load every arrival is parked and released, two updates each, which gives 0.5 arrivals a cycle (45 M/s at 90 MHz against 55.6 M/s). The table-update budget assumes only the early third parks. This follows from the release rules and no shortening of the pipeline removes it, so the rules need a change.
+* Timing is not met: 95.5 MHz and 88.3 MHz against the 120 MHz target, and seed 2 is below the 90 MHz core clock. The remaining path is the S4 loop of an operation right behind another on the same flow, through the distance to the moved expected and the outcome into the write record. The run record lists it with the next steps.
+* The slice uses 73 block RAMs against about 60 in the plan, four of them for the release FIFO.

@@ -80,7 +80,6 @@ module reorder_slice
     logic [15:0] seq;
     logic [7:0]  status;
     logic [15:0] data;
-    logic        last;                        // last release of a run
     host_kind_t  host_kind;
     logic [9:0]  host_queue;
     logic [4:0]  host_engines;
@@ -119,7 +118,10 @@ module reorder_slice
     logic [1:0]  way;
     logic [10:0] store_address;
     stored_t     stored;
-    logic        advanced, opened;            // how expected changed
+    logic [5:0]  advance;                     // expected moved by advance, 0 when it stayed
+    logic [11:0] parked_change;               // added to parked in S5
+    logic        waiting_after;
+    logic        opened;
     logic [3:0]  valid_after;                 // ways of the written set in use after the write
     logic        map_write;
     logic [6:0]  word_address;
@@ -129,17 +131,20 @@ module reorder_slice
   typedef struct packed {
     logic        valid;
     logic        host;
-    logic        event_valid;
-    logic        from_store;
+    logic        event_valid;                 // own event, pushed with the run count
+    logic        from_store;                  // release, data to the release data FIFO
     event_t      event_out;
-    logic        run_check;
-    logic        skip_check;
-    logic [32:0] successors;                  // bit j set when expected+j is parked, after the advance
-    logic        scan_skip;
+    logic        run_valid;
+    logic [15:0] run_base;                    // expected, the run starts one later unless it holds it
+    logic        run_self;
+    logic [5:0]  run_length;
+    logic        skip_valid;
+    logic        scan;
     logic [12:0] flow;
-    logic [15:0] seq;                         // next number for a run or skip
+    logic [15:0] skip_base;                   // the skip is queued for one past it unless a scan
     logic        in_order, parked, released, late, duplicate;
     logic        park_full, closed_drop, gap_timeout, engine_down;
+    logic        became_waiting, stopped_waiting;
   } result_t;
 
   // INDEX HASHES
@@ -191,8 +196,6 @@ module reorder_slice
   history_t h2, h3;                           // their addresses were matched one stage earlier
   /* verilator lint_on UNUSEDSIGNAL */
   result_t  s5;
-  logic     s6_valid, s6_event_valid;
-  event_t   s6_event;
 
   // ENGINE STATE
   logic [4:0] down;
@@ -203,25 +206,27 @@ module reorder_slice
 
   assign start_sweep = !clearing && (engine_down & ~down) != 0;
 
-  // RUN FIFO AND SEQUENCER
+  // RELEASE FIFO AND SEQUENCER
+  // Every queued run holds at least one store entry that its releases have not yet freed,
+  // so a queue as deep as the store cannot overflow and needs no guard.
   logic        run_push, run_pop, run_head_valid;
   logic [34:0] run_push_data, run_head;
-  logic [4:0]  run_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] run_queued;                    // read by the unit testbench
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        run_valid;
   logic [12:0] run_flow;
   logic [15:0] run_seq;
   logic [5:0]  run_left;
-  logic        run_room;
   logic        pick_release;
 
-  slice_fifo #(.WIDTH(35), .DEPTH(16)) run_fifo (
+  slice_queue #(.WIDTH(35), .DEPTH(PARKED)) release_fifo (
     .clk, .rst(rst || clearing),
     .push(run_push), .push_data(run_push_data),
-    .pop(run_pop), .head(run_head), .head_valid(run_head_valid), .count(run_count)
+    .pop(run_pop), .head(run_head), .head_valid(run_head_valid), .count(run_queued)
   );
 
-  assign run_pop  = run_head_valid && (!run_valid || (pick_release && run_left == 6'd1));
-  assign run_room = run_count <= 5'd8;
+  assign run_pop = run_head_valid && (!run_valid || (pick_release && run_left == 6'd1));
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -266,29 +271,59 @@ module reorder_slice
   );
 
   // S0 ARBITRATION
-  logic [5:0] event_count;
-  logic [2:0] in_flight;
+  localparam int ORDER_DEPTH = 32;
+  localparam int DATA_DEPTH  = 16;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] order_count;                     // read by the unit testbench
+  logic [4:0] data_count;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] share;
-  logic       issue_ok, skip_offer, walk_offer, background, background_first;
+  logic       order_ok, release_ok, release_next;
+  logic       skip_offer, walk_offer, background, background_first;
   logic       pick_host, pick_arrival, pick_background, pick_skip, issue;
-  logic       event_pop;
+  logic       s6_order_push, s6_data_push;
+  logic       order_pop, data_pop;
   op_t        s0;
 
-  // every operation in flight may still add one event
-  assign in_flight = 3'(s1.valid) + 3'(s2.valid) + 3'(s3.valid) + 3'(s4.valid) + 3'(s5.valid) + 3'(s6_valid);
-  assign issue_ok  = !rst && !clearing && 7'(event_count) + 7'(in_flight) <= 7'd31;
+  // CREDITS
+  // Every operation other than a release may push one event FIFO entry, and every release
+  // one release data word. A credit is taken at issue and returned when the entry or word
+  // leaves its FIFO, or at S6 by an operation that pushed no entry. The counts are kept in
+  // registers so that S0 tests a zero flag instead of adding the stages up. Releases never
+  // push an entry of their own (see the tail count at S6), so the event FIFO credit cannot
+  // hold up the releases that drain it.
+  logic [5:0] order_credit;
+  logic [4:0] data_credit;
+  logic       order_return;
 
-  assign skip_offer       = skip_head_valid && run_room;
+  assign order_return = s5.valid && !s5.from_store && !s5.event_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      order_credit <= 6'(ORDER_DEPTH);
+      data_credit  <= 5'(DATA_DEPTH);
+    end else begin
+      order_credit <= order_credit - 6'(issue && !pick_release) + 6'(order_pop) + 6'(order_return);
+      data_credit  <= data_credit - 5'(pick_release) + 5'(data_pop);
+    end
+  end
+
+  assign order_ok   = !rst && !clearing && order_credit != 0;
+  assign release_ok = !rst && !clearing && data_credit != 0;
+
+  assign skip_offer       = skip_head_valid;
   assign walk_offer       = walk_valid && (walk_sweep || skip_room);
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
-  assign host_ready      = issue_ok;
-  assign pick_host       = issue_ok && host_valid;
-  assign pick_release    = issue_ok && !host_valid && run_valid;
-  assign arr_ready       = issue_ok && !host_valid && !run_valid && !background_first && run_room;
+  assign host_ready      = order_ok;
+  assign pick_host       = order_ok && host_valid;
+  assign release_next    = release_ok && run_valid;
+  assign pick_release    = release_next && !pick_host;
+  assign arr_ready       = order_ok && !host_valid && !release_next && !background_first;
   assign pick_arrival    = arr_ready && arr_valid;
-  assign pick_background = issue_ok && !host_valid && !run_valid && background && !pick_arrival;
+  assign pick_background = order_ok && !host_valid && !release_next && background && !pick_arrival;
   assign pick_skip       = pick_background && skip_offer;
   assign skip_pop        = pick_skip;
   assign walk_grant      = pick_background && !skip_offer;
@@ -308,7 +343,6 @@ module reorder_slice
       s0.kind = OP_RELEASE;
       s0.flow = run_flow;
       s0.seq  = run_seq;
-      s0.last = run_left == 6'd1;
     end else if (pick_arrival) begin
       s0.kind   = OP_ARRIVAL;
       s0.flow   = arr.flow;
@@ -359,7 +393,9 @@ module reorder_slice
     h1.valid         = w5.valid;
     h1.flow          = w5.flow;
     h1.seq           = w5.seq;
-    h1.entry         = w5.entry;
+    h1.entry          = w5.entry;
+    h1.entry.expected = w5.entry.expected + 16'(w5.advance);
+    h1.entry.parked   = w5.entry.parked + w5.parked_change;
     h1.index_write   = w5.index_write;
     h1.table_sel     = w5.table_sel;
     h1.set_address   = w5.set_address;
@@ -590,38 +626,69 @@ module reorder_slice
     else if (m3.key_probe_c) probe_found3 = h3.insert;
   end
 
-  // S3 DISTANCE CANDIDATES
-  // When the operation ahead works on the same flow, its entry before the write equals
-  // entry3, so the compare results for each way expected can change are formed here and
-  // selected in S4 by how that operation changed it.
+  // DISTANCE CLASSES
   typedef struct packed {
     logic        equal;
     logic        late;
     logic        window;                      // 1 to 32 ahead
     logic [31:0] window_bit;
+    logic        probe_at_expected;           // s+33 is expected
+    logic        probe_window;                // s+33 is 1 to 32 ahead
+    logic [31:0] probe_bit;
   } distance_t;
 
   function automatic distance_t classify(logic [15:0] distance);
     distance_t   c;
     logic [15:0] near;
-    near         = distance - 16'd1;
-    c.equal      = distance == 0;
-    c.late       = distance[15];
-    c.window     = near[15:5] == 0;
-    c.window_bit = 32'd1 << near[4:0];
+    near                = distance - 16'd1;
+    c.equal             = distance == 0;
+    c.late              = distance[15];
+    c.window            = near[15:5] == 0;
+    c.window_bit        = 32'd1 << near[4:0];
+    c.probe_at_expected = distance == 16'hFFDF;
+    c.probe_window      = distance[15:5] == 11'h7FF;
+    c.probe_bit         = 32'd1 << distance[4:0];
     return c;
   endfunction
 
-  distance_t same3, plus3, host3, same4, plus4, host4;
+  // The distance to the result of the operation ahead is the raw distance less the amount
+  // by which that operation moved expected (at most 34). Every class that matters lies in
+  // -33 to 32, so a 10-bit difference decides them, and far distances only need their sign.
+  function automatic distance_t classify_young(logic sign, logic [8:0] low, logic near_zero, logic near_half, logic [5:0] moved);
+    distance_t   c;
+    logic [9:0]  near_raw, close;
+    near_raw            = {low[8], low};
+    close               = near_raw - 10'(moved);
+    c.equal             = near_zero && close == 0;
+    c.late              = near_zero ? close[9] : near_half ? low[7:0] >= 8'(moved) : sign;
+    c.window            = near_zero && !close[9] && close != 0 && close <= 10'd32;
+    c.window_bit        = 32'd1 << 5'(close - 10'd1);
+    c.probe_at_expected = near_zero && close == 10'h3DF;
+    c.probe_window      = near_zero && close[9] && close >= 10'h3E0;
+    c.probe_bit         = 32'd1 << close[4:0];
+    return c;
+  endfunction
 
-  assign same3 = classify(s3.seq - entry3.expected);
-  assign plus3 = classify(s3.seq + ~entry3.expected);
-  assign host3 = classify(s3.seq - s4.seq);
+  // S3 DISTANCES
+  // When the operation ahead works on the same flow, its entry before the write equals
+  // entry3, so S4 forms the distance to its result from this distance and the amount by
+  // which it moved expected, or takes the class against the sequence it opened with.
+  logic [15:0] distance3;
+  logic        distance_sign4;
+  logic [8:0]  distance_low4;
+  logic        near_zero4, near_half4, waiting4;
+  distance_t   same4, host4;
+
+  assign distance3 = s3.seq - entry3.expected;
 
   always_ff @(posedge clk) begin
-    same4 <= same3;
-    plus4 <= plus3;
-    host4 <= host3;
+    distance_sign4 <= distance3[15];
+    distance_low4  <= distance3[8:0];
+    near_zero4     <= distance3[15:8] == 8'h00 || distance3[15:8] == 8'hFF;
+    near_half4     <= distance3[15:8] == 8'h80;
+    waiting4       <= entry3.parked != 0;
+    same4          <= classify(distance3);
+    host4          <= classify(s3.seq - s4.seq);
   end
 
   // S4 REGISTERS
@@ -658,43 +725,10 @@ module reorder_slice
     young_key_probe <= s4.valid && s4.flow == s3.flow && s4.seq == s3.probe_seq;
   end
 
-  // S4 ENTRY VIEWS
-  // Everything the decision needs from the flow entry is formed for both the S3 entry
-  // and the youngest write, and only the results are selected, to keep the entry loop short.
-  typedef struct packed {
-    distance_t   distance;
-    logic        open, closed, waiting, last_parked, down_hit, aged;
-    logic [15:0] expected_next;
-    logic [11:0] parked_up, parked_down;
-  } view_t;
+  distance_t place, young_place;
 
-  // the view leaves out the bitmap and queue
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic view_t entry_view(entry_t entry, distance_t distance, logic [4:0] engines_down,
-                                       logic [5:0] now, logic [5:0] timeout);
-    view_t v;
-    v.distance      = distance;
-    v.open          = entry.state == 2'(FLOW_OPEN);
-    v.closed        = entry.state == 2'(FLOW_CLOSED);
-    v.waiting       = entry.parked != 0;
-    v.last_parked   = entry.parked == 12'd1;
-    v.down_hit      = (entry.engines & engines_down) != 0;
-    v.aged          = 6'(now - entry.gap_start) >= timeout;
-    v.expected_next = entry.expected + 1'b1;
-    v.parked_up     = entry.parked + 1'b1;
-    v.parked_down   = entry.parked - 1'b1;
-    return v;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  view_t view_old, view_young, view;
-
-  distance_t distance_young;
-
-  assign distance_young = w5.opened ? host4 : w5.advanced ? plus4 : same4;
-  assign view_old       = entry_view(entry4,   same4,          down, now_tick, gap_timeout);
-  assign view_young     = entry_view(h1.entry, distance_young, down, now_tick, gap_timeout);
-  assign view           = young_flow ? view_young : view_old;
+  assign young_place = classify_young(distance_sign4, distance_low4, near_zero4, near_half4, w5.advance);
+  assign place       = !young_flow ? same4 : w5.opened ? host4 : young_place;
 
   // S4 DECIDE
   entry_t      e, next;
@@ -704,14 +738,25 @@ module reorder_slice
   logic [1:0]  own_way;
   logic [10:0] own_address;
   logic        is_arrival, is_release, is_skip, is_sweep, is_scan, is_host;
-  logic        in_order, late, duplicate, park, park_full, closed_drop;
-  logic        advance, unpark, skip_emit, sweep_emit, scan_skip, opening, closing;
+  logic        open, closed, waiting, down_hit, aged;
+  logic        arrival_open, in_order, late, duplicate, early, park, park_full, closed_drop;
+  logic        skip_act, skip_found, skip_gap, probing, probe_start, probe_set;
+  logic        advance, include_self, sweep_emit, scan_skip, opening, closing;
   logic        now_waiting, restart_gap;
   logic        index_room, insert_table;
   logic [1:0]  insert_way;
   logic [3:0]  valid0, valid1;
   logic [2:0]  free0, free1;
-  logic [15:0] marker_count, marker_next;
+  logic [32:0] first_gap;
+  logic [5:0]  window_run, run_length;
+  logic        full_window, top, past_window;
+  logic [31:0] bitmap_after;
+  logic [1:0]  taken_extra;
+  logic [2:0][11:0] parked_base;
+  logic [2:0]  still_waiting;
+  logic        waiting_after;
+  logic [15:0] marker_count;                  // markers emitted, plus one
+  logic [11:0] run_taken, run_taken_self;
   result_t     r;
   host_rsp_t   rsp;
 
@@ -745,42 +790,81 @@ module reorder_slice
     insert_way   = lowest_free(insert_table ? valid1[2:0] : valid0[2:0]);
 
     // OUTCOME
-    // The bitmap is exact, so a number inside the window is parked exactly when the
-    // index holds it, and the index lookup alone decides a duplicate.
-    is_arrival  = s4.valid && s4.kind == OP_ARRIVAL;
-    is_release  = s4.valid && s4.kind == OP_RELEASE;
-    is_skip     = s4.valid && s4.kind == OP_SKIP;
-    is_sweep    = s4.valid && s4.kind == OP_SWEEP;
-    is_scan     = s4.valid && s4.kind == OP_SCAN;
-    is_host     = s4.valid && s4.kind == OP_HOST;
+    is_arrival = s4.valid && s4.kind == OP_ARRIVAL;
+    is_release = s4.valid && s4.kind == OP_RELEASE;
+    is_skip    = s4.valid && s4.kind == OP_SKIP;
+    is_sweep   = s4.valid && s4.kind == OP_SWEEP;
+    is_scan    = s4.valid && s4.kind == OP_SCAN;
+    is_host    = s4.valid && s4.kind == OP_HOST;
 
-    closed_drop = is_arrival && !view.open;
-    in_order    = is_arrival && view.open && view.distance.equal;
-    late        = is_arrival && view.open && !view.distance.equal && view.distance.late;
-    duplicate   = is_arrival && view.open && !view.distance.equal && !view.distance.late && own_found;
-    park        = is_arrival && view.open && !view.distance.equal && !view.distance.late && !own_found && free_valid && index_room;
-    park_full   = is_arrival && view.open && !view.distance.equal && !view.distance.late && !own_found && !(free_valid && index_room);
-    unpark      = is_release && view.distance.equal && own_found;
-    skip_emit   = is_skip && view.distance.equal && view.waiting;
-    sweep_emit  = is_sweep && view.waiting && view.down_hit;
-    scan_skip   = is_scan && view.waiting && view.aged;
-    opening     = is_host && s4.host_kind == HOST_OPEN && view.closed;
-    closing     = is_host && s4.host_kind == HOST_CLOSE && view.open && !view.waiting;
-    advance     = in_order || unpark || skip_emit;
-    now_waiting = park || (unpark ? !view.last_parked : view.waiting);
-    restart_gap = (park && !view.waiting) || (advance && now_waiting);
+    open     = e.state == 2'(FLOW_OPEN);
+    closed   = e.state == 2'(FLOW_CLOSED);
+    waiting  = young_flow ? w5.waiting_after : waiting4;
+    down_hit = (e.engines & down) != 0;
+    aged     = 6'(now_tick - e.gap_start) >= gap_timeout;
+
+    arrival_open = is_arrival && open;
+    closed_drop  = is_arrival && !open;
+    duplicate    = arrival_open && !place.late && own_found;
+    in_order     = arrival_open && place.equal && !own_found;
+    late         = arrival_open && place.late;
+    early        = arrival_open && !place.equal && !place.late && !own_found;
+    park         = early && free_valid && index_room;
+    park_full    = early && !(free_valid && index_room);
+
+    skip_act     = is_skip && open && place.equal && waiting;
+    skip_found   = skip_act && own_found;
+    skip_gap     = skip_act && !own_found;
+
+    // only a late arrival or a release can probe a number at or below the window top
+    probing      = open && (late || is_release) && probe_found;
+    probe_start  = probing && place.probe_at_expected;
+    probe_set    = probing && place.probe_window;
+
+    sweep_emit   = is_sweep && waiting && down_hit;
+    scan_skip    = is_scan && waiting && aged;
+    opening      = is_host && s4.host_kind == HOST_OPEN && closed;
+    closing      = is_host && s4.host_kind == HOST_CLOSE && open && !waiting;
+
+    // RUN
+    // The run is measured on the bitmap alone, as the lowest clear bit on the carry chain,
+    // and the probe of expected+33 (made only by an operation on expected itself) extends
+    // it past a full window. Every result is formed before the decision, which only selects.
+    advance      = in_order || skip_act || probe_start;
+    include_self = skip_found || probe_start;
+    top          = probe_found && place.equal;
+    first_gap    = ~{1'b0, e.bitmap} & ({1'b0, e.bitmap} + 33'd1);
+    full_window  = first_gap[32];
+    past_window  = full_window && top;
+    window_run   = '0;
+    for (int j = 0; j < 33; j++)
+      if (first_gap[j]) window_run = window_run | 6'(j);
+    bitmap_after = '0;
+    for (int i = 0; i < 32; i++) begin
+      for (int j = 0; i + j + 1 < 32; j++)
+        bitmap_after[i] = bitmap_after[i] | (first_gap[j] && e.bitmap[i+j+1]);
+      bitmap_after[i] = bitmap_after[i] | (first_gap[31-i] && top);
+    end
+    run_length   = past_window ? 6'd33 : window_run;
+    // parked - j equals the run length when the gap sits at that position, which needs no
+    // encoded run length
+    for (int j = 0; j < 3; j++) begin
+      parked_base[j]   = e.parked - 12'(j);
+      still_waiting[j] = !(parked_base[j][11:6] == 0 && (first_gap & (33'd1 << parked_base[j][5:0])) != 0);
+    end
+    taken_extra   = 2'(past_window) + 2'(include_self);
+    waiting_after = still_waiting[taken_extra];
+
+    now_waiting = park || (advance ? waiting_after : waiting);
+    restart_gap = (park && !waiting) || (advance && now_waiting);
 
     // NEXT ENTRY
+    // Expected and parked are written as they were, and the amounts they move by are kept
+    // in the write record and added in S5, which keeps the adders out of this loop.
     next = e;
-    if (advance) begin
-      next.expected = view.expected_next;
-      next.bitmap   = {probe_found, e.bitmap[31:1]};
-    end
-    if (park) begin
-      next.parked = view.parked_up;
-      if (view.distance.window) next.bitmap = e.bitmap | view.distance.window_bit;
-    end
-    if (unpark)      next.parked    = view.parked_down;
+    if (advance)               next.bitmap = bitmap_after;
+    if (park && place.window)  next.bitmap = e.bitmap | place.window_bit;
+    if (probe_set)             next.bitmap = e.bitmap | place.probe_bit;
     if (restart_gap) next.gap_start = now_tick;
     if (closing)     next.state     = 2'(FLOW_CLOSED);
     if (opening) begin
@@ -792,14 +876,13 @@ module reorder_slice
       next.state     = 2'(FLOW_OPEN);
       next.gap_start = '0;
     end
-    marker_next = closing ? marker_count + 1'b1 : marker_count;
 
     // HOST RESPONSE
     rsp.status = HOST_OK;
-    if (s4.host_kind == HOST_OPEN && !view.closed) rsp.status = HOST_REFUSED;
+    if (s4.host_kind == HOST_OPEN && !closed) rsp.status = HOST_REFUSED;
     if (s4.host_kind == HOST_CLOSE) begin
-      if (!view.open)        rsp.status = HOST_NOT_OPEN;
-      else if (view.waiting) rsp.status = HOST_REFUSED;
+      if (!open)        rsp.status = HOST_NOT_OPEN;
+      else if (waiting) rsp.status = HOST_REFUSED;
     end
     rsp.state     = flow_state_t'(next.state);
     rsp.expected  = next.expected;
@@ -814,23 +897,26 @@ module reorder_slice
     r.valid       = s4.valid;
     r.host        = is_host;
     r.flow        = s4.flow;
-    r.seq         = scan_skip ? e.expected : s4.seq + 16'd1;
-    r.successors  = {probe_found, e.bitmap};
-    r.run_check   = in_order || (unpark && s4.last) || skip_emit;
-    r.skip_check  = skip_emit;
-    r.scan_skip   = scan_skip;
-    r.from_store  = unpark;
+    r.run_valid   = advance && (include_self || !first_gap[0]);
+    r.run_base    = e.expected;
+    r.run_self    = include_self;
+    r.run_length  = advance ? run_length : 6'd0;
+    r.skip_valid  = (skip_gap && run_length == 0) || scan_skip;
+    r.skip_base   = scan_skip ? e.expected : s4.seq;
+    r.from_store  = is_release;
+    r.scan        = scan_skip;
     r.in_order    = in_order;
     r.parked      = park;
-    r.released    = unpark;
+    r.released    = is_release && own_found;
     r.late        = late;
     r.duplicate   = duplicate;
     r.park_full   = park_full;
     r.closed_drop = closed_drop;
-    r.gap_timeout = skip_emit;
-    r.engine_down = sweep_emit || (park && !view.waiting && view.down_hit);
-    r.event_valid = in_order || late || duplicate || park_full || unpark || skip_emit || closing ||
-                    r.engine_down;
+    r.became_waiting  = !waiting && now_waiting;
+    r.stopped_waiting = waiting && !now_waiting;
+    r.gap_timeout = skip_gap;
+    r.engine_down = sweep_emit || (park && !waiting && down_hit);
+    r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
 
     r.event_out.queue = e.queue;
     r.event_out.flow  = {s4.flow, 1'(SLICE)};
@@ -840,7 +926,7 @@ module reorder_slice
     if (late)      r.event_out.code = CODE_LATE;
     if (duplicate) r.event_out.code = CODE_DUPLICATE;
     if (park_full) r.event_out.code = CODE_PARK_FULL;
-    if (skip_emit) begin
+    if (skip_gap) begin
       r.event_out.code = CODE_GAP_TIMEOUT;
       r.event_out.data = {11'd0, e.engines};
     end
@@ -852,7 +938,7 @@ module reorder_slice
     if (closing) begin
       r.event_out.seq  = e.expected;
       r.event_out.code = CODE_CLOSE_MARKER;
-      r.event_out.data = marker_next;
+      r.event_out.data = marker_count;
     end
 
     // WRITE RECORD
@@ -863,7 +949,7 @@ module reorder_slice
     w4.flow          = s4.flow;
     w4.seq           = s4.seq;
     w4.entry         = next;
-    w4.index_write   = park || unpark;
+    w4.index_write   = park || r.released;
     w4.insert        = s4.kind == OP_ARRIVAL;
     w4.table_sel     = w4.insert ? insert_table : own_table;
     w4.set_address   = w4.table_sel ? s4.own1 : s4.own0;
@@ -872,11 +958,15 @@ module reorder_slice
     w4.way           = w4.insert ? insert_way : own_way;
     w4.store_address = w4.insert ? free_head : own_address;
     w4.stored        = '{status: s4.status, data: s4.data};
-    w4.advanced      = advance;
+    w4.advance       = advance ? run_length + 6'd1 : 6'd0;
     w4.opened        = opening;
+    run_taken        = ~12'(run_length) + 12'd1;
+    run_taken_self   = ~12'(run_length);
+    w4.parked_change = park ? 12'd1 : !advance ? 12'd0 : include_self ? run_taken_self : run_taken;
+    w4.waiting_after = now_waiting;
     w4.valid_after   = w4.insert ? (insert_table ? valid1 : valid0) | (4'd1 << insert_way)
                                  : (own_table ? valid1 : valid0) & ~(4'd1 << own_way);
-    w4.map_write     = s4.valid && view.waiting != now_waiting;
+    w4.map_write     = s4.valid && waiting != now_waiting;
     w4.word_address  = s4.flow[12:6];
     w4.word          = word ^ (64'd1 << s4.flow[5:0]);
   end
@@ -896,44 +986,45 @@ module reorder_slice
       h2            <= '0;
       h3            <= '0;
       s5            <= '0;
-      marker_count  <= '0;
-      waiting_count <= '0;
-      parked_count  <= '0;
+      marker_count  <= 16'd1;
     end else begin
       w5 <= w4;
       h2 <= h1;
       h3 <= h2;
       s5 <= r;
       if (s4.valid) begin
-        marker_count <= marker_next;
-        if (!view.waiting && now_waiting) waiting_count <= waiting_count + 1'b1;
-        if (view.waiting && !now_waiting) waiting_count <= waiting_count - 1'b1;
-        if (park)   parked_count <= parked_count + 1'b1;
-        if (unpark) parked_count <= parked_count - 1'b1;
+        if (closing) marker_count <= marker_count + 1'b1;
       end
     end
     host_rsp <= rsp;
   end
 
-  // S5 EVENT AND QUEUED WORK
-  // RUN LENGTH
-  // The trailing ones are found as the lowest clear bit, isolated on the carry chain.
-  logic [33:0] first_gap;
-  logic [5:0]  run_length;
-  event_t      event5;
-
-  assign first_gap = ~{1'b0, s5.successors} & ({1'b0, s5.successors} + 34'd1);
-
-  always_comb begin
-    run_length = '0;
-    for (int j = 0; j < 34; j++)
-      if (first_gap[j]) run_length = run_length | 6'(j);
+  // S5 COUNTS
+  // The slice counts follow the counter pulses by one cycle, so the decision does not
+  // reach their adders.
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      waiting_count <= '0;
+      parked_count  <= '0;
+    end else if (s5.valid) begin
+      waiting_count <= waiting_count + 13'(s5.became_waiting) - 13'(s5.stopped_waiting);
+      parked_count  <= parked_count + 12'(s5.parked) - 12'(s5.released);
+    end
   end
 
-  assign run_push       = s5.valid && s5.run_check && run_length != 0;
-  assign run_push_data  = {s5.flow, s5.seq, run_length};
-  assign skip_push      = s5.valid && ((s5.skip_check && !s5.successors[0]) || s5.scan_skip);
-  assign skip_push_data = {s5.flow, s5.seq};
+  // S5 QUEUED WORK AND RELEASE DATA
+  event_t event5;
+
+  assign run_push       = s5.valid && s5.run_valid;
+  logic [15:0] run_start5, skip_seq5;
+  logic [5:0]  run_count5;
+
+  assign run_start5     = s5.run_base + 16'(!s5.run_self);
+  assign run_count5     = s5.run_length + 6'(s5.run_self);
+  assign skip_seq5      = s5.skip_base + 16'(s5.skip_valid && !s5.scan);
+  assign run_push_data  = {s5.flow, run_start5, run_count5};
+  assign skip_push      = s5.valid && s5.skip_valid;
+  assign skip_push_data = {s5.flow, skip_seq5};
 
   always_comb begin
     event5 = s5.event_out;
@@ -954,27 +1045,93 @@ module reorder_slice
   assign cnt_gap_timeout = s5.valid && s5.gap_timeout;
   assign cnt_engine_down = s5.valid && s5.engine_down;
 
-  // S6 EVENT FIFO
-  logic event_present;
+  // S6 EVENT FIFO ENTRY OR RELEASE DATA
+  // A run without an event of its own (started by a probe or by a skip that found its number)
+  // adds its count to the tail count instead of taking an entry. The next entry carries the
+  // tail count as the completions to send ahead of its own event, and with no entry behind
+  // it the output stage takes the tail count itself. Releases therefore never need an entry.
+  typedef struct packed {
+    logic [11:0] ahead;                       // completions sent before the event
+    event_t      event_out;
+    logic [5:0]  count;                       // completions sent after it
+  } entry_out_t;                              // 82 bits
+
+  logic        s6_tail_add;
+  logic [5:0]  s6_count;
+  event_t      s6_event;
+  logic [11:0] tail_count;
+  logic        tail_take;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      s6_valid       <= 1'b0;
-      s6_event_valid <= 1'b0;
+      s6_order_push <= 1'b0;
+      s6_data_push  <= 1'b0;
+      s6_tail_add   <= 1'b0;
     end else begin
-      s6_valid       <= s5.valid;
-      s6_event_valid <= s5.valid && s5.event_valid;
+      s6_order_push <= s5.valid && s5.event_valid;
+      s6_data_push  <= s5.valid && s5.from_store;
+      s6_tail_add   <= s5.valid && !s5.event_valid && s5.run_valid;
     end
     s6_event <= event5;
+    s6_count <= run_count5;
   end
 
-  slice_fifo #(.WIDTH(64), .DEPTH(32)) event_fifo (
+  always_ff @(posedge clk) begin
+    if (rst || clearing)    tail_count <= '0;
+    else if (s6_order_push) tail_count <= '0;
+    else if (tail_take)     tail_count <= s6_tail_add ? 12'(s6_count) : 12'd0;
+    else if (s6_tail_add)   tail_count <= tail_count + 12'(s6_count);
+  end
+
+  entry_out_t order_head;
+  logic       order_valid;
+  event_t     data_head;
+  logic       data_valid;
+
+  slice_fifo #(.WIDTH(82), .DEPTH(ORDER_DEPTH)) order_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_event_valid), .push_data(s6_event),
-    .pop(event_pop), .head(ev), .head_valid(event_present), .count(event_count)
+    .push(s6_order_push), .push_data({tail_count, s6_event, s6_count}),
+    .pop(order_pop), .head(order_head), .head_valid(order_valid), .count(order_count)
   );
 
-  assign ev_valid  = event_present && !rst;
-  assign event_pop = ev_valid && ev_ready;
+  slice_fifo #(.WIDTH(64), .DEPTH(DATA_DEPTH)) data_fifo (
+    .clk, .rst(rst || clearing),
+    .push(s6_data_push), .push_data(s6_event),
+    .pop(data_pop), .head(data_head), .head_valid(data_valid), .count(data_count)
+  );
+
+  // OUTPUT STAGE
+  // data_left completions go first, then the head event when its ahead count has been
+  // loaded (held), and the head's own count follows its event.
+  logic [11:0] data_left;
+  logic        held, sending_data, event_ready, load_ahead, present;
+
+  assign sending_data = data_left != 0;
+  assign event_ready  = order_valid && (held || order_head.ahead == 0);
+  assign load_ahead   = !sending_data && order_valid && !held && order_head.ahead != 0;
+  assign tail_take    = !sending_data && !order_valid && tail_count != 0 && !s6_order_push;
+  assign present      = sending_data ? data_valid : event_ready;
+
+  assign ev        = sending_data ? data_head : order_head.event_out;
+  assign ev_valid  = present && !rst;
+  assign data_pop  = sending_data && data_valid && ev_ready && !rst;
+  assign order_pop = !sending_data && event_ready && ev_ready && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      data_left <= '0;
+      held      <= 1'b0;
+    end else if (data_pop) begin
+      data_left <= data_left - 1'b1;
+    end else if (order_pop) begin
+      data_left <= 12'(order_head.count);
+      held      <= 1'b0;
+    end else if (load_ahead) begin
+      data_left <= order_head.ahead;
+      held      <= 1'b1;
+    end else if (tail_take) begin
+      data_left <= tail_count;
+    end
+  end
 
 endmodule

@@ -2,11 +2,14 @@
 # Out-of-context synthesis and place and route of one reorder slice at 120 MHz, two seeds side by side.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/slice/ooc
+out=${BUILD:-$root/build}/slice/ooc
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 cd "$root"
 
-yosys -q -l "$out/synth.log" -p "read_slang rtl/router_pkg.sv rtl/slice/slice_ram.sv rtl/slice/slice_fifo.sv rtl/slice/slice_free_list.sv rtl/slice/slice_walker.sv rtl/slice/reorder_slice.sv --top reorder_slice; synth_ecp5 -nowidelut -json $out/slice.json; tee -o $out/stat.txt stat"
+sources="rtl/router_pkg.sv rtl/slice/slice_ram.sv rtl/slice/slice_fifo.sv rtl/slice/slice_queue.sv
+  rtl/slice/slice_free_list.sv rtl/slice/slice_walker.sv rtl/slice/reorder_slice.sv"
+yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top reorder_slice; synth_ecp5 -nowidelut -json $out/slice.json; tee -o $out/stat.txt stat"
 
 for seed in ${SEEDS:-1 2}; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/slice.json" --out-of-context \

@@ -56,17 +56,25 @@ struct HostOp { unsigned kind, flow, queue, engines, seq; };
 struct Response { unsigned status, state, expected, bitmap, parked, queue, engines, gap_start; };
 
 // BEHAVIOURAL MODEL
-// Ground truth is the set of parked keys. The bitmap, run lengths and duplicate checks are derived
-// from it, so a drift of the slice's bitmap or index shows up as a different outcome.
+// Ground truth is the set of parked keys, which decides duplicates and every probe. The bitmap
+// follows the rules for setting and shifting its bits, and is checked against the parked keys
+// after every operation: a set bit must be parked, and the parked count must equal the parked
+// keys at or ahead of expected. Each operation appends its own event and one slot per run
+// number to the output stream, and each release fills the oldest open slot.
 struct Model {
-  struct Flow { unsigned expected = 0, parked = 0, queue = 0, engines = 0, state = 0, gap_start = 0; };
+  struct Flow { unsigned expected = 0, bitmap = 0, parked = 0, queue = 0, engines = 0, state = 0, gap_start = 0; };
   struct Way { bool valid = false; unsigned flow = 0, seq = 0; };
+  struct Item { bool slot; Event event; };
   std::vector<Flow> flows;
   std::vector<std::array<std::array<Way, 4>, 512>> index;
   std::map<uint32_t, std::pair<unsigned, unsigned>> store;
   unsigned parked_total = 0, waiting = 0, markers = 0;
-  std::deque<std::array<unsigned, 3>> runs;   // flow, seq, remaining
+  std::deque<std::array<unsigned, 3>> runs;   // flow, next seq, remaining
   std::deque<std::pair<unsigned, unsigned>> skips;
+  std::deque<Item> out;                       // expected output, slots filled in order
+  std::deque<Event> release_data;             // releases not yet matched to a slot
+  unsigned probe_runs = 0, self_errors = 0;
+  std::string last_error;
 
   void reset() {
     flows.assign(kFlows, Flow{});
@@ -75,17 +83,12 @@ struct Model {
     parked_total = waiting = markers = 0;
     runs.clear();
     skips.clear();
+    out.clear();
+    release_data.clear();
   }
 
   static uint32_t key(unsigned f, unsigned s) { return (f << 16) | (s & 0xffff); }
   bool is_parked(unsigned f, unsigned s) const { return store.count(key(f, s)) != 0; }
-
-  unsigned bitmap(unsigned f) const {
-    unsigned b = 0;
-    for (unsigned i = 0; i < 32; i++)
-      if (is_parked(f, flows[f].expected + 1 + i)) b |= 1u << i;
-    return b;
-  }
 
   std::array<Way, 4>& set_of(int t, unsigned f, unsigned s) {
     return index[t][t ? hash1(f, s) : hash0(f, s)];
@@ -97,48 +100,88 @@ struct Model {
   }
 
   struct Result {
-    bool has_event = false;
-    Event event{};
     unsigned counters = 0;
     bool has_rsp = false;
     Response rsp{};
     bool released = false;
   };
 
-  unsigned run_length(unsigned f) const {
-    unsigned k = 0;
-    while (k < 33 && is_parked(f, flows[f].expected + k)) k++;
-    return k;
+  void self_check(unsigned f, const char* what) {
+    const Flow& e = flows[f];
+    if (e.state != 1) return;
+    for (unsigned i = 0; i < 32; i++)
+      if ((e.bitmap >> i & 1) && !is_parked(f, e.expected + 1 + i)) {
+        self_errors++;
+        last_error = std::string(what) + ": bit set for a number not parked";
+      }
+    unsigned ahead = 0;
+    for (auto it = store.lower_bound(key(f, 0)); it != store.end() && (it->first >> 16) == f; ++it)
+      ahead += ((it->first - e.expected) & 0xffff) < 32768;
+    if (ahead != e.parked) {
+      self_errors++;
+      last_error = std::string(what) + ": parked count differs from the parked keys";
+    }
   }
 
-  Result apply(unsigned kind, unsigned f, unsigned s, unsigned status, unsigned data, bool last,
+  // expected moves past the run of k parked successors, and past expected itself
+  void advance(unsigned f, bool top, bool include_self, unsigned now) {
+    Flow& e = flows[f];
+    uint64_t successors = (uint64_t(top) << 32) | e.bitmap;
+    unsigned k = 0;
+    while (k < 33 && (successors >> k & 1)) k++;
+    unsigned count = k + include_self;
+    unsigned start = include_self ? e.expected : e.expected + 1;
+    if (count) runs.push_back({f, start & 0xffff, count});
+    for (unsigned i = 0; i < count; i++) out.push_back({true, {}});
+    e.expected = (e.expected + 1 + k) & 0xffff;
+    e.bitmap = unsigned(successors >> (k + 1));
+    bool was_waiting = e.parked != 0;
+    e.parked -= count;
+    if (e.parked != 0) e.gap_start = now;
+    else if (was_waiting) waiting--;
+  }
+
+  // probe of s+33 by an operation whose number s is below the window
+  void probe_below(unsigned f, unsigned s, unsigned now) {
+    Flow& e = flows[f];
+    unsigned n = (s + 33) & 0xffff, dp = (n - e.expected) & 0xffff;
+    if (e.state != 1 || !is_parked(f, n)) return;
+    if (dp == 0) {
+      probe_runs++;
+      advance(f, false, true, now);
+    } else if (dp <= 32) {
+      e.bitmap |= 1u << (dp - 1);
+    }
+  }
+
+  Result apply(unsigned kind, unsigned f, unsigned s, unsigned status, unsigned data,
                const HostOp& host, unsigned down, unsigned now, unsigned timeout, int store_lag) {
     Result r;
     Flow& e = flows[f];
     const bool open = e.state == 1;
     const bool was_waiting = e.parked != 0;
     const unsigned tag = (f << 1) | kSlice;
-    bool advance = false, run_check = false, skip_check = false;
     auto emit = [&](unsigned seq, unsigned code, unsigned d) {
-      r.has_event = true;
-      r.event = {e.queue, tag, seq & 0xffff, code, d & 0xffff};
+      out.push_back({false, {e.queue, tag, seq & 0xffff, code, d & 0xffff}});
     };
     const unsigned d = (s - e.expected) & 0xffff;
+    const bool top = is_parked(f, s + 33);
 
     switch (kind) {
       case kArrival:
         if (!open) {
           r.counters |= cClosedDrop;
-        } else if (d == 0) {
-          emit(s, status, data);
-          r.counters |= cInOrder;
-          advance = run_check = true;
         } else if (d >= 32768) {
           emit(s, kLate, data);
           r.counters |= cLate;
+          probe_below(f, s, now);
         } else if (is_parked(f, s)) {
           emit(s, kDuplicate, data);
           r.counters |= cDuplicate;
+        } else if (d == 0) {
+          emit(s, status, data);
+          r.counters |= cInOrder;
+          advance(f, top, false, now);
         } else {
           auto& s0 = set_of(0, f, s);
           auto& s1 = set_of(1, f, s);
@@ -152,6 +195,7 @@ struct Model {
             store[key(f, s)] = {status, data};
             e.parked++;
             parked_total++;
+            if (d <= 32) e.bitmap |= 1u << (d - 1);
             r.counters |= cParked;
             if (!was_waiting) {
               e.gap_start = now;
@@ -169,28 +213,36 @@ struct Model {
         break;
 
       case kRelease:
-        if (d == 0 && is_parked(f, s)) {
+        if (!is_parked(f, s)) {
+          self_errors++;
+          last_error = "release of a number not parked";
+          release_data.push_back({e.queue, tag, s & 0xffff, 0, 0});
+          break;
+        } else {
           auto p = store[key(f, s)];
-          emit(s, p.first, p.second);
+          release_data.push_back({e.queue, tag, s & 0xffff, p.first, p.second});
           store.erase(key(f, s));
           for (int t = 0; t < 2; t++)
             for (auto& w : set_of(t, f, s))
               if (w.valid && w.flow == f && w.seq == (s & 0xffff)) w.valid = false;
-          e.parked--;
           parked_total--;
-          if (e.parked == 0) waiting--;
           r.counters |= cReleased;
           r.released = true;
-          advance = true;
-          run_check = last;
+          probe_below(f, s, now);
         }
         break;
 
       case kSkip:
-        if (d == 0 && was_waiting) {
-          emit(s, kGapTimeout, e.engines);
-          r.counters |= cGapTimeout;
-          advance = run_check = skip_check = true;
+        if (open && d == 0 && was_waiting) {
+          if (is_parked(f, s)) {
+            advance(f, top, true, now);
+          } else {
+            emit(s, kGapTimeout, e.engines);
+            r.counters |= cGapTimeout;
+            bool next_set = (e.bitmap & 1) != 0;
+            advance(f, top, false, now);
+            if (!next_set) skips.push_back({f, (s + 1) & 0xffff});
+          }
         }
         break;
 
@@ -213,6 +265,7 @@ struct Model {
             r.rsp.status = kRefused;
           } else {
             e.expected = host.seq & 0xffff;
+            e.bitmap = 0;
             e.parked = 0;
             e.queue = host.queue;
             e.engines = host.engines;
@@ -233,18 +286,16 @@ struct Model {
       }
     }
 
-    if (advance) {
-      e.expected = (e.expected + 1) & 0xffff;
-      if (e.parked != 0) e.gap_start = now;
-    }
-    if (run_check) {
-      unsigned k = run_length(f);
-      if (k) runs.push_back({f, e.expected, k});
-      else if (skip_check) skips.push_back({f, e.expected});
-    }
+    self_check(f, kind == kRelease ? "release" : kind == kSkip ? "skip" : "operation");
     if (r.has_rsp)
-      r.rsp = {r.rsp.status, e.state, e.expected, bitmap(f), e.parked, e.queue, e.engines, e.gap_start};
+      r.rsp = {r.rsp.status, e.state, e.expected, e.bitmap, e.parked, e.queue, e.engines, e.gap_start};
     return r;
+  }
+
+  // a flow whose expected number is parked with nothing queued that could start its run
+  bool stuck(unsigned f) const {
+    const Flow& e = flows[f];
+    return e.state == 1 && is_parked(f, e.expected) && runs.empty() && skips.empty();
   }
 };
 
@@ -259,15 +310,15 @@ struct Bench {
   std::deque<HostOp> offer_host;
   std::deque<Arrival> accepted_arrivals;
   std::deque<HostOp> accepted_host;
-  std::deque<Event> expected;
   std::vector<Event> seen;
   std::vector<std::pair<uint64_t, unsigned>> s4_log;   // cycle, kind
   std::vector<uint64_t> arrival_accept_cycles;
   std::vector<uint64_t> issue_cycles;
   std::vector<Response> responses;
+  std::array<unsigned, 9> counted{};
+  unsigned max_order = 0, max_data = 0, max_tail = 0, max_queued = 0;
 
   std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
-  bool hold_arrivals = false;
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
@@ -276,6 +327,8 @@ struct Bench {
   bool pending_rsp = false;
   Response pending_response{};
   bool previous_release = false, earlier_release = false;
+  unsigned model_errors_seen = 0;
+  unsigned lag_waiting = 0, lag_parked = 0;
 
   explicit Bench(Vtb_top* t) : top(t) { model.reset(); }
 
@@ -284,10 +337,28 @@ struct Bench {
     errors++;
   }
 
+  void check_event(const Event& got) {
+    if (model.out.empty()) {
+      fail("unexpected event " + text(got));
+      return;
+    }
+    Model::Item item = model.out.front();
+    if (item.slot) {
+      if (model.release_data.empty()) {
+        fail("event " + text(got) + " ahead of the release that should supply it");
+        return;
+      }
+      item.event = model.release_data.front();
+      model.release_data.pop_front();
+    }
+    model.out.pop_front();
+    if (!(got == item.event)) fail("event " + text(got) + ", model " + text(item.event));
+  }
+
   void step() {
     top->clk = 0;
     top->rst = reset_pin;
-    if (!offer_arrivals.empty() && !hold_arrivals) {
+    if (!offer_arrivals.empty()) {
       auto& a = offer_arrivals.front();
       top->arr_valid = 1;
       top->arr_flow = a.flow;
@@ -330,6 +401,7 @@ struct Bench {
       snprintf(b, sizeof b, "counters %03x, model %03x", top->counters, pending_counters);
       fail(b);
     }
+    for (unsigned i = 0; i < 9; i++) counted[i] += top->counters >> i & 1;
     if (top->host_rsp_valid != pending_rsp) fail("host response valid differs");
     if (top->host_rsp_valid && pending_rsp) {
       Response got{top->rsp_status, top->rsp_state, top->rsp_expected, top->rsp_bitmap,
@@ -346,8 +418,20 @@ struct Bench {
       }
       responses.push_back(got);
     }
-    if (top->waiting_count != model.waiting) fail("waiting_count " + std::to_string(top->waiting_count) + " model " + std::to_string(model.waiting));
-    if (top->parked_count != model.parked_total) fail("parked_count " + std::to_string(top->parked_count) + " model " + std::to_string(model.parked_total));
+    // the slice counts follow the counter pulses by one cycle
+    if (top->waiting_count != lag_waiting) fail("waiting_count " + std::to_string(top->waiting_count) + " model " + std::to_string(lag_waiting));
+    if (top->parked_count != lag_parked) fail("parked_count " + std::to_string(top->parked_count) + " model " + std::to_string(lag_parked));
+    lag_waiting = model.waiting;
+    lag_parked = model.parked_total;
+
+    // QUEUE LEVELS
+    if (top->order_count > 32) fail("event FIFO over its depth");
+    if (top->data_count > 16) fail("release data FIFO over its depth");
+    if (top->release_queued > model.parked_total) fail("more runs queued than completions parked");
+    max_order = std::max(max_order, unsigned(top->order_count));
+    max_data = std::max(max_data, unsigned(top->data_count));
+    max_tail = std::max(max_tail, unsigned(top->tail_count));
+    max_queued = std::max(max_queued, unsigned(top->release_queued));
 
     // OPERATION IN S4
     pending_counters = 0;
@@ -379,8 +463,7 @@ struct Bench {
           fail("release with no run queued, f" + std::to_string(f) + " s" + std::to_string(s));
         } else {
           auto& run = model.runs.front();
-          bool last = run[2] == 1;
-          if (run[0] != f || (run[1] & 0xffff) != s || last != bool(top->s4_last))
+          if (run[0] != f || (run[1] & 0xffff) != s)
             fail("release f" + std::to_string(f) + " s" + std::to_string(s) + ", model f" +
                  std::to_string(run[0]) + " s" + std::to_string(run[1] & 0xffff));
           run[1]++;
@@ -397,13 +480,16 @@ struct Bench {
       } else if (kind != kSweep && kind != kScan) {
         fail("unknown operation kind");
       }
-      auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, top->s4_last, h, down_model,
-                           now_tick & 63, gap_timeout, int(previous_release) + int(earlier_release));
-      if (r.has_event) expected.push_back(r.event);
+      auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
+                           gap_timeout, int(previous_release) + int(earlier_release));
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
       release_now = r.released;
+      if (model.self_errors != model_errors_seen) {
+        model_errors_seen = model.self_errors;
+        fail("model: " + model.last_error);
+      }
     }
     earlier_release = previous_release;
     previous_release = release_now;
@@ -421,12 +507,7 @@ struct Bench {
     if (top->ev_valid && top->ev_ready) {
       Event got = unpack(top->ev);
       seen.push_back(got);
-      if (expected.empty()) {
-        fail("unexpected event " + text(got));
-      } else {
-        if (!(got == expected.front())) fail("event " + text(got) + ", model " + text(expected.front()));
-        expected.pop_front();
-      }
+      check_event(got);
     }
     if (top->s1_valid) issue_cycles.push_back(cycle - 1);
 
@@ -441,17 +522,17 @@ struct Bench {
     model.reset();
     accepted_arrivals.clear();
     accepted_host.clear();
-    expected.clear();
     pending_counters = 0;
     pending_rsp = false;
     previous_release = earlier_release = false;
+    lag_waiting = lag_parked = 0;
   }
 
   void run(unsigned n) { for (unsigned i = 0; i < n; i++) step(); }
 
   bool idle() const {
     return offer_arrivals.empty() && offer_host.empty() && accepted_arrivals.empty() &&
-           accepted_host.empty() && expected.empty() && model.runs.empty() && model.skips.empty();
+           accepted_host.empty() && model.out.empty() && model.runs.empty() && model.skips.empty();
   }
 
   void drain(unsigned limit = 20000) {
@@ -460,7 +541,13 @@ struct Bench {
       step();
       quiet = idle() ? quiet + 1 : 0;
     }
-    if (!idle()) fail("did not drain");
+    if (!idle()) {
+      fail("did not drain: " + std::to_string(model.out.size()) + " events and " +
+           std::to_string(model.runs.size()) + " runs outstanding");
+      return;
+    }
+    for (unsigned f = 0; f < kFlows; f++)
+      if (model.stuck(f)) fail("flow " + std::to_string(f) + " stuck with its expected number parked");
   }
 
   void reset() {
@@ -504,6 +591,17 @@ struct Bench {
       fail("flow " + std::to_string(flow) + " events:" + g);
     }
   }
+
+  // every number from first to last exactly once and in order, ignoring router events
+  bool complete(unsigned flow, unsigned first, unsigned count) const {
+    unsigned want = first;
+    for (auto& e : events_of(flow)) {
+      if (e.code >= 0xF0) continue;
+      if (e.seq != (want & 0xffff)) return false;
+      want++;
+    }
+    return want == first + count;
+  }
 };
 
 // TESTS
@@ -530,24 +628,24 @@ void test_hot_flow(Bench& b) {
   b.drain();
   b.issue_cycles.clear();
   b.arrival_accept_cycles.clear();
+  b.counted = {};
   for (unsigned g = 0; g < n / 3; g++) {
     b.arrive(f, 3 * g, 1, g);
     b.arrive(f, 3 * g + 2, 2, g);
     b.arrive(f, 3 * g + 1, 3, g);
   }
   b.drain();
-  auto got = b.events_of(f);
-  bool ok = got.size() == n;
-  for (unsigned i = 0; ok && i < n; i++) ok = got[i].seq == i;
-  b.check(ok, "hot flow emitted in order");
+  b.check(b.complete(f, 0, n) && b.events_of(f).size() == n, "hot flow emitted in order");
   auto& c = b.arrival_accept_cycles;
   double span = double(c.back() - c.front() + 1);
-  printf("    hot flow: %u arrivals in %.0f cycles, %.3f arrivals a cycle\n", n, span, n / span);
+  printf("    hot flow: %u arrivals in %.0f cycles, %.3f arrivals a cycle, %u parked\n", n, span,
+         n / span, b.counted[1]);
   unsigned gaps = 0;
   for (size_t i = 1; i < b.issue_cycles.size(); i++)
     if (b.issue_cycles[i] <= c.back() && b.issue_cycles[i] != b.issue_cycles[i - 1] + 1) gaps++;
   b.check(gaps == 0, "one operation every cycle while arrivals wait");
-  b.check(n / span >= 0.45, "sustained arrival rate");
+  b.check(b.counted[1] == n / 3, "only the early third parked");
+  b.check(n / span >= 0.62, "sustained arrival rate of 0.62 a cycle");
 
   // a chain of 40 released back to back after its head arrives
   b.s4_log.clear();
@@ -565,6 +663,102 @@ void test_hot_flow(Bench& b) {
   }
   printf("    chain of 40: longest back-to-back release run %u\n", longest);
   b.check(longest >= 33, "first run of 33 releases back to back");
+  b.check(b.complete(f, 0, n + 41), "chain emitted in order");
+}
+
+void test_probe_restart(Bench& b) {
+  const unsigned f = 600;
+  b.open(f, 6, 1, 1000);
+  b.drain();
+  for (unsigned s = 1001; s <= 1040; s++) b.arrive(f, s, 2, s);
+  b.drain();
+  unsigned before = b.model.probe_runs;
+  b.s4_log.clear();
+  b.arrive(f, 1000, 1, 0);
+  b.drain();
+  std::vector<std::pair<unsigned, unsigned>> want{{1000, 1}};
+  for (unsigned s = 1001; s <= 1040; s++) want.push_back({s, 2});
+  b.expect_sequence(f, want);
+  // 1034 to 1040 were parked far, so each waits for the release that probes it
+  b.check(b.model.probe_runs - before == 7, "seven runs started by release probes");
+  unsigned arrivals = 0, releases = 0;
+  for (auto& [cyc, kind] : b.s4_log) {
+    arrivals += kind == kArrival;
+    releases += kind == kRelease;
+  }
+  b.check(arrivals == 1 && releases == 40, "one arrival and 40 releases");
+  b.host(kRead, f);
+  b.drain();
+  b.check(!b.responses.empty() && b.responses.back().expected == 1041 && b.responses.back().parked == 0 &&
+          b.responses.back().bitmap == 0, "flow drained to 1041");
+}
+
+void test_duplicate_expected(Bench& b) {
+  const unsigned f = 700;
+  b.open(f, 7, 1, 1000);
+  b.drain();
+  for (unsigned s = 1001; s <= 1034; s++) b.arrive(f, s, 2, s);
+  b.drain();
+  // 1034 is parked at expected while its probe is still queued behind the run
+  b.arrive(f, 1000, 1, 0);
+  b.arrive(f, 1034, 9, 0x99);
+  b.drain();
+  std::vector<std::pair<unsigned, unsigned>> want{{1000, 1}};
+  for (unsigned s = 1001; s <= 1033; s++) want.push_back({s, 2});
+  want.push_back({1034, kDuplicate});
+  want.push_back({1034, 2});
+  b.expect_sequence(f, want);
+  auto ev = b.events_of(f);
+  b.check(ev.size() == want.size() && ev[34].data == 0x99 && ev[35].data == 1034,
+          "duplicate carries the dropped data, the parked one its own");
+}
+
+void test_release_reserve(Bench& b) {
+  // four flows with 66 parked each: 1 to 32 in the window, 33 to 66 in the index only
+  std::vector<unsigned> chains, fillers;
+  for (unsigned i = 0; i < 4; i++) chains.push_back(40 + 97 * i);
+  for (unsigned i = 0; i < 8; i++) fillers.push_back(3000 + 11 * i);
+  for (unsigned x : chains) b.open(x, 1, 1, 0);
+  for (unsigned x : fillers) b.open(x, 2, 1, 0);
+  b.drain();
+  for (unsigned x : chains)
+    for (unsigned s = 1; s <= 66; s++) b.arrive(x, s, 3, s);
+  b.drain();
+
+  // With the output held, each head starts a run of 33 whose releases each start a run of
+  // one at expected. The fillers fill the event FIFO while the release data FIFO is full.
+  unsigned before = b.model.probe_runs;
+  bool hold = true;
+  b.ready = [&hold](uint64_t) { return !hold; };
+  for (unsigned x : chains) b.arrive(x, 0, 1, 0);
+  for (unsigned s = 0; s < 12; s++)
+    for (unsigned x : fillers) b.arrive(x, s, 4, s);
+  b.run(600);
+  printf("    held: event FIFO %u, release data %u, tail %u, arrivals waiting %zu\n",
+         unsigned(b.top->order_count), unsigned(b.top->data_count), unsigned(b.top->tail_count),
+         b.offer_arrivals.size());
+  b.check(b.top->order_count >= 30 && b.top->data_count == 16, "both FIFOs full while held");
+  b.check(!b.offer_arrivals.empty(), "arrivals held back by the event FIFO");
+  hold = false;
+  b.drain();
+  for (unsigned x : chains) b.check(b.complete(x, 0, 67), "chain flow " + std::to_string(x) + " complete");
+  for (unsigned x : fillers) b.check(b.complete(x, 0, 12), "filler flow " + std::to_string(x) + " complete");
+  printf("    %u runs started by release probes, largest tail count %u\n", b.model.probe_runs - before,
+         b.max_tail);
+  b.check(b.model.probe_runs - before == 4 * 33, "every far number started by a release probe");
+
+  // the same with the output stalling at random
+  std::mt19937 rng(5);
+  b.ready = [&rng](uint64_t) { return (rng() % 3) == 0; };
+  for (unsigned x : chains)
+    for (unsigned s = 68; s <= 140; s++) b.arrive(x, s, 5, s);
+  b.drain(40000);
+  for (unsigned x : chains) b.arrive(x, 67, 6, 0);
+  for (unsigned s = 12; s < 40; s++)
+    for (unsigned x : fillers) b.arrive(x, s, 4, s);
+  b.drain(40000);
+  for (unsigned x : chains) b.check(b.complete(x, 0, 141), "chain flow " + std::to_string(x) + " after random stalls");
+  b.ready = [](uint64_t) { return true; };
 }
 
 void test_probe(Bench& b) {
@@ -631,12 +825,13 @@ void test_r2(Bench& b) {
   b.drain();
   for (unsigned s = 101; s <= 103; s++) b.arrive(f, s, 2, s);
   b.drain();
-  b.arrival_accept_cycles.clear();
+  b.counted = {};
   b.arrive(f, 100, 1, 0);
   b.arrive(56, 1, 0, 0);          // closed flow, fills the slot between
   b.arrive(f, 104, 3, 0);
   b.drain();
   b.expect_sequence(f, {{100, 1}, {101, 2}, {102, 2}, {103, 2}, {104, 3}});
+  b.check(b.counted[0] == 2 && b.counted[1] == 0 && b.counted[2] == 3, "104 in order behind the run");
 }
 
 void test_late_duplicate(Bench& b) {
@@ -917,12 +1112,21 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Verilated::randReset(2);
   std::vector<std::pair<std::string, Test>> tests = {
-      {"in_order", test_in_order},       {"hot_flow", test_hot_flow},
-      {"probe", test_probe},             {"r1_bypass", test_r1},
-      {"r2_chain", test_r2},             {"late_duplicate", test_late_duplicate},
-      {"park_full", test_park_full},     {"gap_timeout", test_gap_timeout},
-      {"engine_down", test_engine_down}, {"host_race", test_host_race},
-      {"reset", test_reset},             {"random", test_random},
+      {"in_order", test_in_order},
+      {"hot_flow", test_hot_flow},
+      {"probe", test_probe},
+      {"probe_restart", test_probe_restart},
+      {"duplicate_expected", test_duplicate_expected},
+      {"release_reserve", test_release_reserve},
+      {"r1_bypass", test_r1},
+      {"r2_run", test_r2},
+      {"late_duplicate", test_late_duplicate},
+      {"park_full", test_park_full},
+      {"gap_timeout", test_gap_timeout},
+      {"engine_down", test_engine_down},
+      {"host_race", test_host_race},
+      {"reset", test_reset},
+      {"random", test_random},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;

@@ -1,4 +1,4 @@
-// Testbench wrapper that flattens the slice ports and exposes the S4 operation.
+// Testbench wrapper that flattens the slice ports and exposes the S4 operation and queue levels.
 module tb_top
   import router_pkg::*;
 (
@@ -49,10 +49,14 @@ module tb_top
   output logic [15:0] s4_seq,
   output logic [7:0]  s4_status,
   output logic [15:0] s4_data,
-  output logic        s4_last,
   output logic [1:0]  s4_host_kind,
   output logic [9:0]  s4_host_queue,
-  output logic [4:0]  s4_host_engines
+  output logic [4:0]  s4_host_engines,
+
+  output logic [5:0]  order_count,
+  output logic [4:0]  data_count,
+  output logic [11:0] release_queued,
+  output logic [11:0] tail_count
 );
 
   arrival_t  arr;
@@ -93,9 +97,13 @@ module tb_top
   assign s4_seq          = dut.s4.seq;
   assign s4_status       = dut.s4.status;
   assign s4_data         = dut.s4.data;
-  assign s4_last         = dut.s4.last;
   assign s4_host_kind    = dut.s4.host_kind;
   assign s4_host_queue   = dut.s4.host_queue;
   assign s4_host_engines = dut.s4.host_engines;
+
+  assign order_count     = dut.order_count;
+  assign data_count      = dut.data_count;
+  assign release_queued  = dut.run_queued;
+  assign tail_count      = dut.tail_count;
 
 endmodule

@@ -1,0 +1,41 @@
+#!/bin/sh
+# Plants known bugs in copies of the slice RTL and checks that the unit testbench catches each.
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${BUILD:-$root/build}/slice/plant
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+cd "$root" || exit 1
+
+# PLANTED BUGS
+# name|file|sed expression
+bugs='history_h3|reorder_slice.sv|s/m3.entry_c ? h3.entry : entry_read/entry_read/
+run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/top          = 1'"'"'b0;/
+release_probe|reorder_slice.sv|s/(late || is_release) \&\& probe_found/late \&\& probe_found/
+tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_event, s6_count})/.push_data({12'"'"'d0, s6_event, s6_count})/
+data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
+arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/'
+
+echo "$bugs" | while IFS='|' read -r name file expression; do
+  copy=$out/$name
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl/slice" "$copy/tests/slice"
+  cp rtl/router_pkg.sv "$copy/rtl/"
+  cp rtl/slice/* "$copy/rtl/slice/"
+  cp tests/slice/run.sh tests/slice/tb_top.sv tests/slice/tb_slice.cpp "$copy/tests/slice/"
+  sed "$expression" "rtl/slice/$file" > "$copy/rtl/slice/$file"
+  if cmp -s "rtl/slice/$file" "$copy/rtl/slice/$file"; then
+    echo "FAIL $name (pattern not found)"
+    continue
+  fi
+  if BUILD=$copy/build sh "$copy/tests/slice/run.sh" > "$copy/run.log" 2>&1; then
+    echo "FAIL $name (not caught)"
+  else
+    echo "PASS $name ($(grep -c '^FAIL' "$copy/run.log") tests failed)"
+  fi
+done > "$out/summary.txt"
+
+cat "$out/summary.txt"
+passed=$(grep -c '^PASS' "$out/summary.txt")
+failed=$(grep -c '^FAIL' "$out/summary.txt")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -45,3 +45,55 @@ The target is not met. Both seeds end at 9.39 ns with eight LUT levels and about
 - Hold time, which nextpnr does not report here.
 - Seeds other than 1 and 2.
 - The slice inside the top level, where the second slice and the merge share the routing.
+
+# reorder_slice out of context, revised rules
+
+The same flow (`tests/slice/ooc.sh`, seeds 1 and 2 side by side) on the slice reworked to the revised rules: expected moves past a whole run at once, releases only read the store and probe, runs without an event of their own go to a tail count, and the release FIFO moves to block RAM (2,048 runs, four DP16KD).
+
+## Result
+
+| Run | Change | seed 1 | seed 2 |
+|---|---|---|---|
+| 7 | revised rules written directly: distance to the youngest write by a 16-bit subtract, run count and parked count after the decision | 63.1 MHz | 63.5 MHz |
+| 8 | young distance from a 10-bit difference of registered values, run results formed before the decision and selected, bitmap shifted by the one-hot gap | 73.6 MHz | 75.5 MHz |
+| 9 | run measured on the bitmap alone, the probe of expected+33 merged at the end | 74.3 MHz | 70.1 MHz |
+| 10 | expected stored with the amount it moves and added in S5, parked zero tests as compares against the run length | 83.4 MHz | 85.2 MHz |
+| 11 | parked count added in S5 and the youngest waiting flag taken from the write record, run and skip sums moved to S5 | 82.1 MHz | 84.2 MHz |
+| 12 | event FIFO and release data guards kept as credit counters in registers | 92.3 MHz | 87.6 MHz |
+| 13 | slice counts updated in S5 from the counter pulses, marker count kept one ahead | 87.4 MHz | 85.6 MHz |
+| 14 | names, comments and the form of the bitmap selects only | 81.9 MHz | 85.0 MHz |
+| 15 | waiting test of a run by the one-hot gap at parked - j instead of the encoded run length | 95.5 MHz | 88.3 MHz |
+
+Run 7 failed in the S4 loop of a back-to-back operation on the same flow (15.8 ns). The path went from the advance amount of the write record through the 16-bit distance, the late and in-order tests, the run count adder and the parked subtract into the next entry. The revised rules put three dependent computations into that loop (the distance to an expected that moved by a variable amount, the run length and the shift by it), where the old rules moved expected by one.
+
+Run 8 classifies the young distance from the low nine bits of the S3 distance less the amount moved, because every class that matters lies in -33 to 32. The run results are formed from the entry alone and the decision only selects them. It then failed from the distance class through the top bit of the run into the carry chain (13.6 ns). Run 9 measures the run on the bitmap alone and adds the probe bit after the chain, which moved the path to the bitmap multiplexer, the carry chain, the OR-tree encode and two subtracts for the parked count (14.3 ns on seed 2).
+
+Run 10 takes the two adders out of the loop. The write record keeps expected and the amount it moves by, S5 adds them for the RAM and the history, and the next operation uses the amount for its distance. The parked zero tests became compares of parked - j against the run length. Run 11 does the same for the parked count, takes the youngest waiting flag from the write record, and moves the run start, run count and skip number sums to S5.
+
+Run 11 then failed on seed 2 in S0, from the stage valid bits through the six-term sums of the guards, their compares and the arbitration into the S1 register (11.9 ns). Run 12 keeps both guards as credit counters: a credit is taken at issue and returned when the entry or word leaves its FIFO, or at S6 by an operation that pushed no entry, so S0 tests a zero flag. Run 12 left two decision-to-adder paths, the marker count (closing as the carry into the adder, into the close marker data) and the parked change. Run 13 keeps the marker count one ahead, selects the parked change between two precomputed values, and updates waiting_count and parked_count in S5 from the counter pulses, one cycle later than before. Runs 12 to 14 differ by 3 to 6 MHz on the same structure, which is the spread of placement between small changes. Run 14 failed on seed 1 from the bitmap multiplexer through the carry chain, the encoded run length, its compare with parked - j, the waiting flag and the gap restart into the write record (12.2 ns). Run 15 tests the one-hot gap at position parked - j instead, which needs no encoded run length. Run 15 is the committed state.
+
+```
+Info: 	              DP16KD:      73/    208    35%
+Info: 	          TRELLIS_FF:    3696/  83640     4%
+Info: 	        TRELLIS_COMB:    7301/  83640     8%
+ERROR: Max frequency for clock 'clk': 95.51 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 88.26 MHz (FAIL at 120.00 MHz)
+```
+
+Yosys reports 6,161 LUT4, 275 CCU2C, 66 TRELLIS_DPR16X4, 3,696 TRELLIS_FF and 73 DP16KD.
+
+## Remaining path
+
+The target is not met. Seed 2 ends at 11.3 ns, of which 8.2 ns is routing. The path is the same-flow loop of S4: the advance amount in the write record, the 10-bit young distance, the late and in-order tests, the park decision with the free-list head and the next-entry selects into the write record. The older view is formed in S3 and is off this path. Seed 1 reaches 95.5 MHz, above the 90 MHz core clock, and seed 2 does not.
+
+The loop is set by the revised rules. An operation right behind another on the same flow must see how far expected moved, and that amount is only known at the end of the S4 of the operation ahead. Possible next steps:
+
+- Keep the advance amount one-hot in the write record and the S3 distance one-hot for 0 to 34, so that the in-order test is an AND-OR instead of a subtract and a compare.
+- Form the outcome per operation kind in S3 for the older view and reduce S4 to one select level for the young view.
+- Hold back an operation on the flow of the one just issued when that one can move expected by more than one. This costs throughput: in the hot flow every third arrival starts a run of one, so the margin from 0.75 to 0.62 arrivals a cycle allows less than one held cycle per group of three.
+
+## Not checked
+
+- Hold time, which nextpnr does not report here.
+- Seeds other than 1 and 2.
+- The slice inside the top level, where the second slice and the merge share the routing.
