@@ -1,0 +1,302 @@
+Credit scheduler
+================
+
+Each of the three schedulers owns the 342 queues of its group. Queue q belongs to group q mod 3 and sits at local index q / 3. The division is exact, so the RTL forms it as (q - group) x 171 mod 512, 171 being the inverse of 3 modulo 512. A scheduler decides for every event from the slices whether it goes straight to the outbound FIFO or to the retry store, chooses which queue replays next, and counts the credit that the DPU returns.
+
+The work is split into four lanes. Each lane takes one operation per cycle and never stalls the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Operation
+     - Source
+   * - event
+     - one event, or one queue configuration access
+     - the two slice inputs, round robin
+   * - issue
+     - one replay request (pop) or one credit refund
+     - refund FIFO, the issuing queue, the picker
+   * - return
+     - one replayed or error event from the retry store
+     - pop_event
+   * - credit
+     - one credit message, or the limit part of a configuration write
+     - credit, no backpressure
+
+Every lane presents its queue's index in stage 1 and waits two cycles for the state arrays (the second register keeps the block RAM clock-to-output time out of the decision). The return lane then decides in stage 2. The event, issue and credit lanes need longer compares, so stage 2 only forms their tests and stage 3 decides. An event is therefore decided four cycles after it is accepted.
+
+Queue state
+-----------
+
+The state of a queue is split into four words by the lane that writes it, so every array has one write port. A lane that needs another lane's word reads its own copy, and the synthesis tool duplicates the block RAM for each read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Fields
+     - Written by
+     - Read by
+   * - send
+     - sent (16), sent + 1 (16), issued (2)
+     - event lane (direct take), issue lane (issue, refund)
+     - event, issue, credit
+   * - credit
+     - consumed (16), grant (17)
+     - credit lane (message, limit write)
+     - event, issue, credit
+   * - push
+     - pushed (16), backlog limit (16), priority (2)
+     - event lane (push, configuration write)
+     - event, issue
+   * - retire
+     - retired (16), returned (2)
+     - return lane
+     - event, issue, return
+
+The quantities of the plan are differences of these counters:
+
+* backlog = pushed - retired (mod 2^16). It counts every push, dropped ones too, less the sum of pop_weight returned.
+* in flight = issued - returned (mod 4 with the default in-flight limit of 2).
+* credit is available when (sent - consumed) mod 2^16 < limit. The credit word holds grant = consumed + limit unwrapped, and sent is unwrapped as {sent < consumed, sent}, so the test is one 17-bit compare whose two carry chains run side by side. The send word also keeps sent + 1, so the test after one more take is the same compare. The limit is recovered as grant - consumed where the credit lane needs it.
+
+Splitting backlog and in flight into two counters with one writer each is what lets a push and a return, or an issue and a return, meet on one queue in one cycle.
+
+The array is written one cycle after the lane decides, and a read takes two cycles. A read therefore misses up to three younger writes of its own word. The older two are merged in the second read stage and the youngest in the cycle of use, so stage 2 sees every write decided up to the previous cycle.
+
+In the event, issue and credit lanes the decision comes a cycle after stage 2, so it misses the decision just ahead of it. Stage 2 therefore forms every test twice, for the queue as the arrays show it and after one more take, push, issue or accepted message, and stage 3 picks the second form when the decision ahead was for the same queue. The words to be written are taken from that decision's own write in the same case, and a message just behind a limit write of its queue takes the new limit.
+
+A decision does not see what another lane decided in the cycle before it or in its own cycle. We checked each such meeting, and every one is conservative or is prevented:
+
+* An event may miss a recent credit message. It can only miss credit, so it goes to the retry store and is replayed.
+* An event may miss a recent return. It sees a larger backlog and goes to the retry store.
+* An issue may miss a recent push. It sees one entry less and picks the queue again later.
+* An issue may miss a recent return in the backlog. With weight 1 the unrequested count is unchanged. With a larger weight it overstates the backlog, and the pop finds an empty list (see below). The in-flight count does see the return, through a bypass from pop_event and the return lane stages, so a queue can refill its replay slots in the cycle its event comes back.
+* A direct take and an issue never meet on one queue, because the first needs a zero backlog and the second a nonzero one. An issue decided one cycle before an event saw the arrays one cycle earlier than the event does, and a return in between can empty the queue under it, so an event does not go direct when an issue for its queue was decided in the previous cycle.
+* A refund can meet a direct take of its own queue, because both need no backlog. A refund is therefore made only in a cycle without an event decision and with no event of its queue one cycle ahead or behind.
+
+The send word has two writers. A direct take has the port, and an issue that meets one is held in a one-word buffer and written in the next free cycle. The issue lane reads the held word ahead of the array, and no issue or refund is made while the buffer is full. The event lane does not read it and takes no direct credit for that queue while the word is held. The slice inputs pause while the buffer is full, so the port is free again within four cycles.
+
+Event decision
+--------------
+
+For an event of queue q, decided with the state above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - credit, backlog 0, nothing in flight
+     - direct: sent + 1, event into the hold FIFO and then the outbound FIFO
+   * - otherwise, backlog below 0xFFFF
+     - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
+   * - otherwise
+     - discarded without a push
+
+The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The retry store can therefore rely on a drop count that fits in 16 bits.
+
+The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
+
+Credit messages
+---------------
+
+A message (q, count) is accepted when (count - consumed) mod 2^16 <= (sent - consumed) mod 2^16. It then sets consumed to count and moves grant by the same amount. Any other message is ignored and counted in the stale counter, an 8-bit saturating count in the configuration read data. A lost message costs only the time until the next message of that queue, because counts are running totals. A message that repeats the current count is accepted and changes nothing.
+
+Replay choice
+-------------
+
+A queue can replay when its backlog is larger than its in-flight count, it has credit, and fewer than MAX_INFLIGHT (2) of its pops are outstanding. The picker works from a 342-bit eligible bitmap in flip-flops, masked by one level bitmap per priority. The bitmap is a hint, and the issue lane checks the exact condition from the arrays before it issues.
+
+* The event lane sets the bit when it pushes an event of a queue with credit.
+* The credit lane sets it when a message adds credit, and on every limit write.
+* The issue lane writes it with the exact value after every decision, including a refund.
+
+All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. A bit is therefore never left clear while its queue can replay. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
+
+The picker is a five-stage pipeline over 11 words of 32 bits:
+
+1. one summary bit per word and level
+2. the highest level with any summary bit (level 0 first)
+3. the next word with a summary bit after that level's word pointer
+4. the word's bits from the live bitmap, masked by the level
+5. the next set bit after that word's bit pointer
+
+Each level keeps a word pointer, and each level and word a bit pointer, so the choice is strict priority and round robin within a level. The pointers move one cycle after a pick is taken. A pick made with the old pointers may repeat a queue, which costs nothing. The number of levels is the parameter PRIORITIES (3). A fourth level adds one level bitmap and one summary vector.
+
+A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
+
+An issue takes the credit at once (sent + 1, issued + 1) and drives pop_valid and pop_queue until pop_ready. It also needs room:
+
+* the outbound FIFO must have room for every outstanding pop, because pop_event has no backpressure,
+* at most POP_LIMIT (16) pops of the group may be outstanding or waiting for a refund,
+* the outbound FIFO and the hold FIFO together must hold no more than outbound_limit events, so replays yield to in-order traffic.
+
+These checks are registered and keep one entry spare for the issue of the previous cycle.
+
+Returns and outbound order
+--------------------------
+
+The return lane adds pop_weight to retired and one to returned, and puts the event into the outbound FIFO in the same cycle. Error events (CODE_RETRY_DROP with the drop count, CODE_ECC_ERROR, CODE_RETRY_LOST) go out like any event and use the credit taken at issue. Replayed events enter the outbound FIFO ahead of the hold FIFO. A direct event of a queue is decided only after that queue's returned count has caught up, which happens in the cycle its last replay enters the outbound FIFO, so a direct event never overtakes a replay of its own queue.
+
+The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a drop marker or a lost-backlog event counts for many backlog entries but is one list entry, so the scheduler can ask for a second replay that does not exist. A weight-0 answer is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker is seen, the queue's backlog is overstated by the marker's weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
+
+The outbound FIFO holds OUT_DEPTH (64) events in block RAM with a two-entry output stage. out_marker is set when the event code is CODE_CLOSE_MARKER.
+
+Recovery of a hot queue
+-----------------------
+
+A queue fed faster than one event per replay loop never finds its backlog at zero, because each new event arrives while the previous ones are still between the push and the outbound FIFO. The hot-flow queue at 55.6 M/s sends an event every 1.6 core cycles against a loop of about ten cycles, so without help it would stay in retry for good (review R3), even with an on-chip tier that replays at link rate.
+
+We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below 16, the scheduler records that queue and the backlog it must wait for. Events of that queue are then refused at the slice inputs, while the other input and other queues go on. The count drops with every return of the queue, and when it reaches zero the inputs take the queue again and its next event goes direct. A drain gives up after 128 cycles (1.4 us), and one queue drains at a time. The cost is a stall of about ten cycles on the slice input that carries the hot flow, once per recovery.
+
+Rates
+-----
+
+* Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (two cycles), a held issue write, a full push or hold FIFO, the clear after reset, or a drain.
+* Credit messages: one per cycle, with no backpressure. The DPU sends at most one per 7.2 core cycles per channel.
+* Returns: one per cycle, with no backpressure.
+* Replays: one per cycle. A single queue replays at most MAX_INFLIGHT per loop. The loop is 1 + L cycles, where L is the number of cycles from the store taking pop_valid to its pop_event, because the next issue is decided in the cycle the return arrives. The hot queue needs 55.6 / 90 = 0.62 replays per cycle before it can drain, so with MAX_INFLIGHT = 2 the on-chip tier must answer within two cycles (1.0 per cycle at L = 1, 0.67 at L = 2, 0.5 at L = 3). A slower tier needs MAX_INFLIGHT >= 0.74 x (1 + L) to reach the link rate, and the parameter changes only the width of the issued and returned counters.
+
+Configuration port
+------------------
+
+An access is started in a cycle with no credit message (so a channel that sends a message every cycle holds it off), takes the event lane's slot and the credit lane's slot together, and completes with qcfg_ready high for one cycle, five cycles later. The slice inputs also pause in the cycle after the start, so the next event sees the new limits. qcfg_valid and the fields must be held until then. A write sets the credit limit (as grant = consumed + limit), the priority (values above PRIORITIES - 1 are taken as the lowest level) and the backlog limit, and sets the queue's eligible bit. Reads and writes both return the state as it was before the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - qcfg_rdata bits
+     - Content
+   * - 63:48
+     - sent
+   * - 47:32
+     - consumed
+   * - 31:16
+     - backlog
+   * - 15:14
+     - in flight
+   * - 13:12
+     - priority
+   * - 11
+     - credit available
+   * - 10
+     - backlog at or above its limit
+   * - 9
+     - queue is draining
+   * - 8
+     - zero
+   * - 7:0
+     - stale credit messages of the group, saturating at 255
+
+Reset
+-----
+
+rst clears every register, and the scheduler then writes zero into all four words of the 342 queues, one queue per cycle. No port takes a transfer while rst is high or during the clear: ev_ready, qcfg_ready, push_valid and pop_valid are low, and credit messages and pop events are ignored. After the clear every limit is zero, so an event goes to the retry store until its queue is configured, and every priority is 0.
+
+Resources
+---------
+
+One scheduler with the default parameters, after synth_ecp5 -nowidelut (three are placed in the router):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - One scheduler
+     - Three
+     - Requirements' estimate for three
+   * - LUT4
+     - 7,332
+     - 21,996
+     - 7,500
+   * - flip-flops
+     - 4,021
+     - 12,063
+     -
+   * - DP16KD
+     - 13
+     - 39
+     - 6
+   * - distributed RAM (DPR16X4)
+     - 52
+     - 156
+     -
+
+The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push and refund FIFOs. Synthesized alone, the picker takes about 2,500 LUTs, close to 950 for each priority level, because every level has its own summary and word select over the 342 bits.
+
+Both figures are well above the estimate. The copies follow from four lanes that each read a different queue in every cycle, which the rates require. Cutting them needs a different split of the state, for example keeping the issued and returned counts in flip-flops, and we have not tried that. The fourth priority level of the later release adds about 950 LUTs per scheduler with this picker, which is more than the tenth allowed, so the picker must be rebuilt before that release (for instance one shared summary over queues kept in priority order).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - GROUP
+     - 0
+     - queue group, 0 to 2
+   * - PRIORITIES
+     - 3
+     - priority levels, at most 4
+   * - MAX_INFLIGHT
+     - 2
+     - replays of one queue in flight
+   * - BURST
+     - 4
+     - issues before the issuing queue yields to another pick
+   * - POP_LIMIT
+     - 16
+     - pops of the group outstanding or waiting for a refund
+   * - OUT_DEPTH
+     - 64
+     - outbound FIFO entries
+
+Verification
+------------
+
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model that merges consecutive drops into one marker and answers an empty pop with weight 0. It checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, that no queue ever has more events at the DPU than its limit, that no queue has more than two pops in flight, and that every event leaves by the end of each test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Checks
+   * - direct_path
+     - 400 events to 8 queues with credit, one close marker
+     - no push, every event direct, out_marker
+   * - exhaust_and_replay
+     - 40 events to a held queue with limit 8
+     - 8 delivered, backlog 32, all replayed in order, back to direct
+   * - held_queue_rate
+     - one held queue at 0.3 per cycle, 8 others at 0.35 per cycle, link at 0.74
+     - the others deliver at least 95% of their offered events
+   * - lost_credit_refresh
+     - every message up to a count is lost
+     - nothing more leaves until the refresh, then everything does
+   * - stale_credit
+     - a count ahead of sent and one far behind consumed
+     - both ignored and counted, no event released
+   * - priority_round_robin
+     - backlogs at levels 0, 1, 1, 2, credit given at once
+     - level order, round-robin skew within level 1 at most 10
+   * - backlog_limit_marker
+     - 20 events without credit, backlog limit 5
+     - 15 drops, one marker of weight 15, backlog 0 after it, back to direct
+   * - hot_queue_recovery
+     - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
+     - events pushed to retry, then the queue is direct again
+   * - reset_mid_traffic
+     - reset during traffic, an event offered in the first cycle after it
+     - no port active during the clear, the event goes to retry (limit 0), state cleared
+   * - random_traffic
+     - three rounds, 24 queues, random holds, small limits, store latency 1 to 3, push_ready 60 to 90%, link at 0.5 to 0.9, a credit message every cycle in the first round
+     - empty pops exercised, every sent count matches the DPU after refunds
+
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+

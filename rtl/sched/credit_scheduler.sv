@@ -1,0 +1,1105 @@
+// Destination credit scheduler for the 342 queues of one group.
+module credit_scheduler
+  import router_pkg::*;
+#(
+  parameter int GROUP        = 0,
+  parameter int PRIORITIES   = 3,
+  parameter int MAX_INFLIGHT = 2,
+  parameter int BURST        = 4,     // replays of one queue in a row before the picker is asked
+  parameter int POP_LIMIT    = 16,    // pops of the whole group waiting for their event
+  parameter int OUT_DEPTH    = 64
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  // EVENTS FROM THE SLICES
+  input  event_t [1:0]      ev,
+  input  logic   [1:0]      ev_valid,
+  output logic   [1:0]      ev_ready,
+
+  // CREDIT MESSAGES
+  input  credit_t           credit,
+  input  logic              credit_valid,
+
+  // RETRY STORE
+  output event_t            push_event,
+  output logic              push_drop,     // backlog limit reached, store counts it as a drop
+  output logic              push_valid,
+  input  logic              push_ready,
+
+  output logic [9:0]        pop_queue,
+  output logic              pop_valid,
+  input  logic              pop_ready,
+
+  input  event_t            pop_event,     // replayed or error event, in queue order
+  input  logic [15:0]       pop_weight,    // backlog entries this pop retires, 1 or the drop count
+  input  logic              pop_event_valid,
+
+  // OUTBOUND
+  output event_t            out_event,
+  output logic              out_marker,
+  output logic              out_valid,
+  input  logic              out_ready,
+
+  input  logic [7:0]        outbound_limit,
+
+  // QUEUE CONFIGURATION
+  input  logic              qcfg_valid,
+  input  logic              qcfg_write,
+  input  logic [9:0]        qcfg_queue,
+  input  logic [15:0]       qcfg_credit_limit,
+  input  logic [1:0]        qcfg_priority,
+  input  logic [15:0]       qcfg_backlog_limit,
+  output logic              qcfg_ready,
+  output logic [63:0]       qcfg_rdata,    // sent, consumed, backlog, in flight and flags
+
+  output logic              cnt_direct,
+  output logic              cnt_retry,
+  output logic              cnt_replay,
+  output logic              cnt_credit
+);
+
+  localparam int QN  = GROUP_QUEUES;
+  localparam int IW  = $clog2(MAX_INFLIGHT + 1);
+  localparam int OCW = $clog2(OUT_DEPTH + 1);
+  localparam int PCW = $clog2(POP_LIMIT + 1);
+  localparam int BW  = $clog2(BURST + 1);
+  localparam int SMALL_DEPTH = 8;
+  localparam int SCW = $clog2(SMALL_DEPTH + 1);
+  localparam int DRAIN_CYCLES  = 128;
+  localparam int DRAIN_BACKLOG = 16;
+
+  // Queue q of this group sits at (q - GROUP) / 3. The division is exact,
+  // so it is a product with the inverse of 3 modulo 1024.
+  function automatic logic [8:0] local_index(input logic [9:0] queue);
+    logic [8:0] x;
+    x = 9'(queue - 10'(GROUP));
+    return x + (x << 1) + (x << 3) + (x << 5) + (x << 7);   // bit 9 of the product is not needed
+  endfunction
+
+  function automatic logic [9:0] global_queue(input logic [8:0] index);
+    return 10'(index) + 10'({index, 1'b0}) + 10'(GROUP);
+  endfunction
+
+  // CREDIT TESTS
+  // A queue has credit when (sent - consumed) mod 2^16 < limit. With the wrap
+  // folded into bit 16 of sent this is one compare against consumed + limit,
+  // and both carry chains run side by side.
+  function automatic logic [16:0] unwrapped(input logic [15:0] count, input logic [15:0] consumed);
+    return {count < consumed, count};
+  endfunction
+
+  // QUEUE STATE
+  typedef struct packed {
+    logic [IW-1:0] issued;        // replays issued, modulo
+    logic [15:0]   sent_next;     // sent + 1, kept so the credit tests need no increment
+    logic [15:0]   sent;
+  } send_word_t;
+
+  typedef struct packed {
+    logic [16:0] grant;           // consumed + limit, not wrapped
+    logic [15:0] consumed;
+  } credit_word_t;
+
+  typedef struct packed {
+    logic [1:0]  priority_level;
+    logic [15:0] backlog_limit;
+    logic [15:0] pushed;
+  } push_word_t;
+
+  typedef struct packed {
+    logic [IW-1:0] returned;      // replays returned, modulo
+    logic [15:0]   retired;
+  } retire_word_t;
+
+  // RESET AND CLEAR
+  logic       clearing;
+  logic [8:0] clear_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing   <= 1'b1;
+      clear_addr <= '0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 1'b1;
+      if (clear_addr == 9'(QN - 1)) clearing <= 1'b0;
+    end
+  end
+
+  logic running;
+  assign running = !rst && !clearing;
+
+  // LANE REGISTERS
+  // Each lane presents its queue in stage 1, waits for the state arrays in
+  // stage r and decides in stage 2.
+  logic       ev1_valid, ev1_config, evr_valid, evr_config, ev2_valid, ev2_config, ev3_valid, ev3_config;
+  event_t     ev1_event, evr_event, ev2_event, ev3_event;
+  logic [8:0] ev1_index, evr_index, ev2_index, ev3_index;
+
+  logic        cr1_valid, cr1_config, crr_valid, crr_config, cr2_valid, cr2_config;
+  logic [8:0]  cr1_index, crr_index, cr2_index;
+  logic [15:0] cr1_count, crr_count, cr2_count;
+
+  logic       is1_valid, is1_refund, is1_marked, isr_valid, isr_refund, is2_valid, is2_refund, is3_valid, is3_refund;
+  logic [8:0] is1_index, isr_index, is2_index, is3_index;
+  logic [9:0] is1_queue, isr_queue, is2_queue, is3_queue;
+
+  logic        rt1_valid, rtr_valid, rt2_valid;
+  event_t      rt1_event, rtr_event, rt2_event;
+  logic [15:0] rt1_weight, rtr_weight, rt2_weight;
+  logic [8:0]  rt1_index, rtr_index, rt2_index;
+
+  // Configuration request, held while it passes both lanes
+  logic        cfg_busy, cfg_inject, cfg_write_q, cfg_done;
+  logic [2:0]  cfg_stage;
+  logic [15:0] cfg_limit, cfg_backlog_limit;
+  logic [1:0]  cfg_priority;
+
+  // STATE ARRAYS
+  logic          credit_write, push_write, retire_write;
+  logic [2:0]      send_select, send_address;
+  logic [1:0]      credit_address, push_address, retire_address;
+  logic [2:0][8:0] send_source;
+  logic [1:0]      credit_select, push_select, retire_select;
+  logic [1:0][8:0] credit_source, push_source, retire_source;
+  send_word_t    send_data;
+  credit_word_t  credit_data;
+  push_word_t    push_data;
+  retire_word_t  retire_data;
+
+  send_word_t   [2:0] send_read;      // event, issue, credit lanes
+  credit_word_t [2:0] credit_read;    // event, issue, credit lanes
+  push_word_t   [1:0] push_read;      // event, issue lanes
+  retire_word_t [2:0] retire_read;    // event, issue, return lanes
+
+  logic       send_hold_valid, send_free;
+  logic       last_issue, last_refund;     // issue lane decisions of the previous cycle
+  logic       last_take;                   // direct take of the previous cycle
+  logic       ev_take, is_issue;           // direct take and issue of this cycle
+  logic [8:0] send_hold_addr;
+  send_word_t send_hold_data;
+
+  logic       send_hold_hit;               // the held word belongs to the queue in issue stage 2
+
+  assign send_free = !send_hold_valid;
+
+  sched_ram #(.WIDTH($bits(send_word_t)), .READS(3), .SOURCES(3)) u_send (
+    .clk, .rst,
+    .write_select(send_select), .address_select(send_address), .write_source(send_source), .write_data(send_data),
+    .read_addr({cr1_index, is1_index, ev1_index}), .read_data(send_read)
+  );
+
+  sched_ram #(.WIDTH($bits(credit_word_t)), .READS(3)) u_credit (
+    .clk, .rst,
+    .write_select(credit_select), .address_select(credit_address), .write_source(credit_source), .write_data(credit_data),
+    .read_addr({cr1_index, is1_index, ev1_index}), .read_data(credit_read)
+  );
+
+  sched_ram #(.WIDTH($bits(push_word_t)), .READS(2)) u_push (
+    .clk, .rst,
+    .write_select(push_select), .address_select(push_address), .write_source(push_source), .write_data(push_data),
+    .read_addr({is1_index, ev1_index}), .read_data(push_read)
+  );
+
+  sched_ram #(.WIDTH($bits(retire_word_t)), .READS(3)) u_retire (
+    .clk, .rst,
+    .write_select(retire_select), .address_select(retire_address), .write_source(retire_source), .write_data(retire_data),
+    .read_addr({rt1_index, is1_index, ev1_index}), .read_data(retire_read)
+  );
+
+  // ELIGIBILITY AND LEVELS
+  logic [QN-1:0]                 eligible;
+  logic [PRIORITIES-1:0][QN-1:0] level;
+
+  // SIDE FIFOS
+  logic             hold_push, hold_pop, hold_valid;
+  event_t           hold_head;
+  logic [SCW-1:0]   hold_count;
+
+  logic             retry_push, retry_pop, retry_valid;
+  logic [64:0]      retry_head;
+  logic [SCW-1:0]   retry_count;
+
+  logic             refund_push, refund_pop, refund_valid;
+  logic [8:0]       refund_head;
+  logic [PCW-1:0]   refund_count;
+
+  logic             out_push;
+  event_t           out_push_event;
+  logic [OCW-1:0]   out_count;
+
+  logic [PCW-1:0]   outstanding;       // pops issued whose event is not yet in the outbound FIFO
+
+  // ============================================================
+  // INPUT SELECT
+  logic [1:0] grant;
+  logic       last_slice, accept_room, accept;
+  logic [2:0] events_in_lane;
+
+  assign events_in_lane = 3'(ev1_valid) + 3'(evr_valid) + 3'(ev2_valid) + 3'(ev3_valid);
+  // Registered, with room for the event that the previous cycle may have taken
+  always_ff @(posedge clk)
+    accept_room <= (SCW+1)'(hold_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH)
+                && (SCW+1)'(retry_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH);
+
+  assign cfg_inject = running && qcfg_valid && !cfg_busy && !credit_valid;
+  assign accept     = running && accept_room && !cfg_inject && cfg_stage != 3'd1 && !send_hold_valid;
+
+  logic [1:0] offer;
+  logic       drain_active;
+  logic [9:0] drain_queue;
+
+  assign offer[0] = ev_valid[0] && !(drain_active && ev[0].queue == drain_queue);
+  assign offer[1] = ev_valid[1] && !(drain_active && ev[1].queue == drain_queue);
+  assign grant[0] = offer[0] && (!offer[1] || last_slice);
+  assign grant[1] = offer[1] && (!offer[0] || !last_slice);
+  assign ev_ready = accept ? grant : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_slice <= 1'b0;
+      ev1_valid  <= 1'b0;
+      ev1_config <= 1'b0;
+    end else begin
+      if (ev_ready[0]) last_slice <= 1'b0;
+      if (ev_ready[1]) last_slice <= 1'b1;
+      ev1_valid  <= |ev_ready;
+      ev1_config <= cfg_inject;
+    end
+    if (cfg_inject) begin
+      ev1_index <= local_index(qcfg_queue);
+    end else begin
+      ev1_event <= ev_ready[1] ? ev[1] : ev[0];
+      ev1_index <= ev_ready[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_busy  <= 1'b0;
+      cfg_stage <= '0;
+    end else if (cfg_inject) begin
+      cfg_busy  <= 1'b1;
+      cfg_stage <= 3'd1;
+    end else if (cfg_busy) begin
+      cfg_stage <= cfg_stage + 1'b1;
+      if (cfg_stage == 3'd5) cfg_busy <= 1'b0;
+    end
+    if (cfg_inject) begin
+      cfg_write_q       <= qcfg_write;
+      cfg_limit         <= qcfg_credit_limit;
+      cfg_backlog_limit <= qcfg_backlog_limit;
+      cfg_priority      <= 2'(qcfg_priority > 2'(PRIORITIES - 1) ? 2'(PRIORITIES - 1) : qcfg_priority);
+    end
+  end
+
+  assign cfg_done   = cfg_busy && cfg_stage == 3'd5;
+  assign qcfg_ready = cfg_done;
+
+  // ============================================================
+  // EVENT LANE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evr_valid  <= 1'b0;
+      evr_config <= 1'b0;
+      ev2_valid  <= 1'b0;
+      ev2_config <= 1'b0;
+    end else begin
+      evr_valid  <= ev1_valid;
+      evr_config <= ev1_config;
+      ev2_valid  <= evr_valid;
+      ev2_config <= evr_config;
+    end
+    evr_event <= ev1_event;
+    evr_index <= ev1_index;
+    ev2_event <= evr_event;
+    ev2_index <= evr_index;
+  end
+
+  // FACTS
+  // Stage 2 forms every test for the event twice, as the arrays show the
+  // queue and with one more take or push. Stage 3 picks the second form when
+  // the event just ahead of it in stage 3 was for the same queue, because
+  // that write is too young for the arrays.
+  send_word_t   ev_send;
+  credit_word_t ev_credit;
+  push_word_t   ev_push;
+  retire_word_t ev_retire;
+  logic [15:0]  ev_backlog;
+  logic [16:0]  ev_sent;
+
+  always_comb begin
+    ev_send    = send_read[0];
+    ev_credit  = credit_read[0];
+    ev_push    = push_read[0];
+    ev_retire  = retire_read[0];
+    ev_backlog = ev_push.pushed - ev_retire.retired;
+    ev_sent    = unwrapped(ev_send.sent, ev_credit.consumed);
+  end
+
+  typedef struct packed {
+    logic credit;            // credit available
+    logic credit_more;       // credit after one more take
+    logic idle;              // nothing in flight
+    logic empty;             // backlog 0
+    logic full;              // backlog 0xFFFF
+    logic full_more;         // the same after one more push
+  } facts_t;
+
+  facts_t      ev3_facts;
+  send_word_t  ev3_send;
+  push_word_t  ev3_push;
+  logic [15:0] ev3_backlog, ev3_consumed;
+  logic [IW-1:0] ev3_inflight;
+  logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
+  logic [15:0] ev3_returned_weight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev3_valid  <= 1'b0;
+      ev3_config <= 1'b0;
+    end else begin
+      ev3_valid  <= ev2_valid;
+      ev3_config <= ev2_config;
+    end
+    ev3_event <= ev2_event;
+    ev3_index <= ev2_index;
+    ev3_send  <= ev_send;
+    ev3_push  <= ev_push;
+    ev3_backlog <= ev_backlog;
+    ev3_consumed <= ev_credit.consumed;
+    ev3_inflight <= ev_send.issued - ev_retire.returned;
+    ev3_same  <= ev3_valid && ev2_index == ev3_index;
+    ev3_issue_same <= is3_index == ev2_index;
+    ev3_hold_hit   <= !clearing && (ev_take && is_issue ? is3_index == ev2_index
+                                                        : send_hold_valid && ev_take && send_hold_addr == ev2_index);
+    ev3_returned_now    <= rt2_valid && rt2_event.queue == ev2_event.queue;
+    ev3_returned_weight <= rt2_weight;
+
+    ev3_facts.credit      <= ev_sent < ev_credit.grant;
+    // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
+    ev3_facts.credit_more <= ev_sent < ev_credit.grant
+                          && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
+    ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
+    ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
+    ev3_facts.full        <= ev_backlog == 16'hFFFF;
+    ev3_facts.full_more   <= ev_backlog == 16'hFFFE;
+  end
+
+  // DECISION
+  logic        after_take, after_push;      // the event ahead, same queue
+  logic        last_push;
+  send_word_t  last_send;
+  push_word_t  last_push_word;
+  send_word_t  ev_send_base;
+  push_word_t  ev_push_base;
+  logic        ev_has_credit, ev_direct, ev_retry, ev_drop, ev_short;
+  logic [15:0] ev_backlog_now;
+
+  always_comb begin
+    after_take = ev3_same && last_take;
+    after_push = ev3_same && last_push;
+
+    ev_send_base = after_take ? last_send : ev3_send;
+    ev_push_base = after_push ? last_push_word : ev3_push;
+
+    ev_has_credit  = after_take ? ev3_facts.credit_more : ev3_facts.credit;
+    // the drop and drain tests only feed registers, so they are formed here
+    ev_backlog_now = ev3_backlog + 16'(after_push);
+    ev_drop        = ev_backlog_now >= ev_push_base.backlog_limit;
+    ev_short       = ev3_backlog < 16'(DRAIN_BACKLOG);   // a heuristic, so the push ahead is ignored
+
+    // An issue decided a cycle ago is too young for the facts. Its view was
+    // a cycle older still, so a return since then may have emptied the
+    // queue, and the event must not go direct.
+    ev_direct = ev3_valid && ev_has_credit && ev3_facts.empty && !after_push && ev3_facts.idle
+             && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
+    ev_retry  = ev3_valid && !ev_direct && !(after_push ? ev3_facts.full_more : ev3_facts.full);
+    ev_take   = ev_direct;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_take <= 1'b0;
+      last_push <= 1'b0;
+    end else begin
+      last_take <= ev_take;
+      last_push <= ev_retry;
+    end
+    last_send       <= send_data;
+    last_push_word  <= push_data;
+  end
+
+  assign hold_push  = ev_direct;
+  assign retry_push = ev_retry;
+
+  // DRAIN
+  // A queue fed faster than one event per replay loop never finds its
+  // backlog empty, so it would stay in retry. When such a queue has credit
+  // and only a short backlog left, its events are held at the input until
+  // the backlog has returned, and the next event goes direct. Only one queue
+  // drains at a time, and a drain gives up after DRAIN_CYCLES.
+  //
+  // The start takes effect a cycle after the decision. From then on the
+  // count follows every push and return of the queue, also a cycle late.
+  logic [15:0] drain_pending, start_pending, drain_change, drain_retire;
+  logic        drain_push;
+  logic [7:0]  drain_timer;
+  logic        start_request;
+  logic [9:0]  start_queue, count_queue;
+
+  always_ff @(posedge clk) begin
+    start_request <= !rst && !clearing && !drain_active && ev_retry && ev_has_credit && ev_short;
+    start_queue   <= ev3_event.queue;
+    start_pending <= ev_backlog_now + 1'b1
+                   - (ev3_returned_now ? ev3_returned_weight : 16'd0)
+                   - (rt2_valid && rt2_event.queue == ev3_event.queue ? rt2_weight : 16'd0);
+  end
+
+  assign count_queue = drain_active ? drain_queue : start_queue;
+
+  always_ff @(posedge clk) begin
+    drain_push   <= ev_retry && ev3_event.queue == count_queue;
+    drain_retire <= rt2_valid && rt2_event.queue == count_queue ? rt2_weight : 16'd0;
+  end
+
+  assign drain_change = 16'(drain_push) - drain_retire;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      drain_active <= 1'b0;
+    end else if (!drain_active && start_request) begin
+      drain_active  <= 1'b1;
+      drain_queue   <= start_queue;
+      drain_timer   <= '0;
+      drain_pending <= start_pending;
+    end else if (drain_active) begin
+      drain_pending <= drain_pending + drain_change;
+      drain_timer   <= drain_timer + 1'b1;
+      if (drain_pending == 0 || drain_timer == 8'(DRAIN_CYCLES - 1)) drain_active <= 1'b0;
+    end
+  end
+
+  // ============================================================
+  // CREDIT LANE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cr1_valid  <= 1'b0;
+      cr1_config <= 1'b0;
+      crr_valid  <= 1'b0;
+      crr_config <= 1'b0;
+      cr2_valid  <= 1'b0;
+      cr2_config <= 1'b0;
+    end else begin
+      cr1_valid  <= running && credit_valid;
+      cr1_config <= cfg_inject;
+      crr_valid  <= cr1_valid;
+      crr_config <= cr1_config;
+      cr2_valid  <= crr_valid;
+      cr2_config <= crr_config;
+    end
+    cr1_index <= cfg_inject ? local_index(qcfg_queue) : local_index(credit.queue);
+    cr1_count <= credit.count;
+    crr_index <= cr1_index;
+    crr_count <= cr1_count;
+    cr2_index <= crr_index;
+    cr2_count <= crr_count;
+  end
+
+  // FACTS
+  // As in the other lanes, a message just behind one for the same queue is
+  // tested against that message's count as well.
+  credit_word_t cr_credit;
+  logic [15:0]  cr_sent;
+
+  always_comb begin
+    cr_credit = credit_read[2];
+    cr_sent   = send_read[2].sent;
+  end
+
+  logic        cr3_valid, cr3_config, cr3_same, cr3_accept, cr3_accept_after, cr3_gain, cr3_gain_after;
+  logic [8:0]  cr3_index;
+  logic [15:0] cr3_count, cr3_consumed;
+  logic [16:0] cr3_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cr3_valid  <= 1'b0;
+      cr3_config <= 1'b0;
+    end else begin
+      cr3_valid  <= cr2_valid;
+      cr3_config <= cr2_config;
+    end
+    cr3_index    <= cr2_index;
+    cr3_count    <= cr2_count;
+    cr3_consumed <= cr_credit.consumed;
+    cr3_limit    <= cr_credit.grant - 17'(cr_credit.consumed);
+    cr3_same     <= (cr3_valid || cr3_config) && cr2_index == cr3_index;
+    cr3_accept       <= unwrapped(cr2_count, cr_credit.consumed) <= unwrapped(cr_sent, cr_credit.consumed);
+    cr3_accept_after <= unwrapped(cr2_count, cr3_count) <= unwrapped(cr_sent, cr3_count);
+    cr3_gain         <= cr2_count != cr_credit.consumed;
+    cr3_gain_after   <= cr2_count != cr3_count;
+  end
+
+  // DECISION
+  logic        cr_after_accept, cr_after_config, cr_accept, cr_gain, cr_stale, last_accept, last_config;
+  logic [15:0] last_count, cr_consumed;
+  logic [16:0] cr_limit;
+  logic [7:0]  stale_count;
+
+  always_comb begin
+    cr_after_accept = cr3_same && last_accept;
+    cr_after_config = cr3_same && last_config;
+    cr_accept   = cr3_valid && (cr_after_accept ? cr3_accept_after : cr3_accept);
+    cr_gain     = cr_after_accept ? cr3_gain_after : cr3_gain;
+    cr_stale    = cr3_valid && !cr_accept;
+    cr_consumed = cr_after_accept ? last_count : cr3_consumed;
+    cr_limit    = cr_after_config ? 17'(cfg_limit) : cr3_limit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_accept <= 1'b0;
+      last_config <= 1'b0;
+      stale_count <= '0;
+    end else begin
+      last_accept <= cr_accept;
+      last_config <= cr3_config && cfg_write_q;
+      if (cr_stale && stale_count != 8'hFF) stale_count <= stale_count + 1'b1;
+    end
+    last_count <= cr3_count;
+  end
+
+  // ============================================================
+  // ISSUE LANE
+  logic       pick_valid, pick_take;
+  logic [8:0] pick_index;
+  logic [BW-1:0] burst;
+  logic       refund_loaded;
+
+  sched_picker #(.QUEUES(QN), .PRIORITIES(PRIORITIES)) u_picker (
+    .clk, .rst,
+    .eligible, .level,
+    .pick_valid, .pick_index, .pick_take
+  );
+
+  // FACTS
+  // As in the event lane, stage 2 forms each test for the queue as the
+  // arrays show it and after one more issue, and stage 3 corrects for the
+  // decision just ahead of it on the same queue.
+  send_word_t   is_send;
+  credit_word_t is_credit;
+  retire_word_t is_retire;
+  logic [15:0]  is_backlog;
+  logic [16:0]  is_sent;
+  logic [IW-1:0] is_inflight;
+
+  always_comb begin
+    is_send     = send_hold_hit ? send_hold_data : send_read[1];
+    is_credit   = credit_read[1];
+    is_retire   = retire_read[1];
+    is_backlog  = push_read[1].pushed - is_retire.retired;
+    is_inflight = is_send.issued - is_retire.returned;
+    is_sent     = unwrapped(is_send.sent, is_credit.consumed);
+  end
+
+  typedef struct packed {
+    logic credit;            // credit available
+    logic credit_more;       // after one more issue
+    logic unrequested;       // backlog above the in-flight count
+    logic unrequested_more;  // the same after one more issue
+    logic unrequested_more2;
+  } issue_facts_t;
+
+  issue_facts_t  is3_facts;
+  send_word_t    is3_send;
+  logic [IW-1:0] is3_inflight;
+  logic          is3_same, is3_event_next, is3_event_last, is3_returned_before, is3_returned_rt2, is3_returned_rtr, is3_returned_rt1;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      is3_valid <= 1'b0;
+    end else begin
+      is3_valid <= is2_valid;
+    end
+    is3_refund   <= is2_refund;
+    is3_index    <= is2_index;
+    is3_queue    <= is2_queue;
+    is3_send     <= is_send;
+    is3_inflight <= is_inflight;
+    is3_same     <= is3_valid && is2_index == is3_index;
+    is3_event_next <= evr_index == is2_index;     // the event deciding next cycle
+    is3_event_last <= ev3_index == is2_index;     // the event deciding now
+    // returns in flight, each matched a stage ahead of its use
+    is3_returned_before <= rt2_valid && rt2_event.queue == is2_queue;
+    is3_returned_rt2    <= rtr_valid && rtr_event.queue == is2_queue;
+    is3_returned_rtr    <= rt1_valid && rt1_event.queue == is2_queue;
+    is3_returned_rt1    <= running && pop_event_valid && pop_event.queue == is2_queue;
+
+    is3_facts.credit            <= is_sent < is_credit.grant;
+    is3_facts.credit_more       <= is_sent < is_credit.grant
+                                && unwrapped(is_send.sent_next, is_credit.consumed) < is_credit.grant;
+    is3_facts.unrequested       <= 17'(is_backlog) > 17'(is_inflight);
+    is3_facts.unrequested_more  <= 17'(is_backlog) > 17'(is_inflight) + 17'd1;
+    is3_facts.unrequested_more2 <= 17'(is_backlog) > 17'(is_inflight) + 17'd2;
+  end
+
+  // DECISION
+  logic          after_issue, after_refund;
+  send_word_t    last_issue_data, is_base, send_issue_data;
+  logic [IW-1:0] is_pending, is_inflight_now;
+  logic          is_has_credit, is_unrequested, is_room, is_refund_done;
+  logic          is_eligible_after, is_stay, room_registered;
+
+  // Returns not yet in the retire array count against the in-flight limit at
+  // once, so a queue can refill its replay slots every cycle.
+  always_comb begin
+    is_pending = IW'(is3_returned_before) + IW'(is3_returned_rt2) + IW'(is3_returned_rtr)
+               + IW'(is3_returned_rt1) + IW'(pop_event_valid && pop_event.queue == is3_queue);
+  end
+
+  always_comb begin
+    after_issue  = is3_same && last_issue;
+    after_refund = is3_same && last_refund;
+    is_base      = after_issue || after_refund ? last_issue_data : is3_send;
+
+    is_inflight_now = is3_inflight + IW'(after_issue) - is_pending;
+    // after a refund the test is kept one credit short, which is safe
+    is_has_credit   = after_issue ? is3_facts.credit_more : is3_facts.credit;
+    is_unrequested  = after_issue ? is3_facts.unrequested_more : is3_facts.unrequested;
+
+    is_room        = (!pop_valid || pop_ready) && room_registered;
+    is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
+                  && is_inflight_now < IW'(MAX_INFLIGHT) && is_room;
+    // A refund can meet a direct take of its own queue, so it waits for a
+    // cycle with no event decision and none on that queue one cycle either
+    // side.
+    is_refund_done = is3_valid && is3_refund && send_free && !ev3_valid
+                  && !(ev2_valid && is3_event_next) && !(last_take && is3_event_last);
+
+    // A refund leaves the bit set, and the next decision on the queue
+    // corrects it.
+    if (is3_refund)
+      is_eligible_after = 1'b1;
+    else if (is_issue)
+      // after two issues the credit is taken from one, which can leave a
+      // bit set for one empty pick
+      is_eligible_after = (after_issue ? is3_facts.unrequested_more2 : is3_facts.unrequested_more)
+                       && is3_facts.credit_more;
+    else
+      is_eligible_after = is_unrequested && is_has_credit;
+
+    is_stay = burst < BW'(BURST);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      last_issue  <= 1'b0;
+      last_refund <= 1'b0;
+    end else begin
+      last_issue  <= is_issue;
+      last_refund <= is_refund_done;
+    end
+    last_issue_data  <= send_issue_data;
+  end
+
+  // The room checks are registered, so they leave space for the issue that
+  // the previous cycle may have made.
+  always_ff @(posedge clk)
+    room_registered <= !rst
+      && (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
+      && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT)
+      && 9'(out_count) + 9'(hold_count) <= 9'(outbound_limit);
+
+  // Candidate choice: a refund first, then the queue that is issuing, then
+  // the picker. The issuing queue keeps the lane while it issues, and yields
+  // after BURST issues once the picker offers another queue.
+  logic       stay_issue, stay_keep, other_pick, owner_issued, owner_moved;
+  logic [8:0] owner;
+
+  always_comb begin
+    other_pick = pick_valid && pick_index != owner;
+    stay_issue = is_issue && is3_index == owner && (is_stay || !other_pick);
+    stay_keep  = is1_valid && is1_marked && is1_index == owner && (is_stay || !other_pick)
+              && !(is3_valid && !is3_refund && is3_index == owner && !is_issue);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      is1_valid     <= 1'b0;
+      is1_refund    <= 1'b0;
+      is1_marked    <= 1'b0;
+      isr_valid     <= 1'b0;
+      is2_valid     <= 1'b0;
+      refund_loaded <= 1'b0;
+      burst         <= '0;
+      owner         <= '0;
+      owner_issued  <= 1'b0;
+      owner_moved   <= 1'b0;
+    end else begin
+      isr_valid  <= is1_valid;
+      is2_valid  <= isr_valid;
+      if (is3_valid && is3_refund) refund_loaded <= 1'b0;
+
+      if (refund_valid && !refund_loaded) begin
+        is1_valid     <= 1'b1;
+        is1_refund    <= 1'b1;
+        is1_marked    <= 1'b0;
+        is1_index     <= refund_head;
+        is1_queue     <= global_queue(refund_head);
+        refund_loaded <= 1'b1;
+      end else if (stay_issue) begin
+        is1_valid  <= 1'b1;
+        is1_refund <= 1'b0;
+        is1_marked <= 1'b1;
+        is1_index  <= is3_index;
+        is1_queue  <= is3_queue;
+      end else if (!stay_keep) begin
+        is1_valid  <= pick_valid;
+        is1_refund <= 1'b0;
+        is1_marked <= 1'b1;
+        is1_index  <= pick_index;
+        is1_queue  <= global_queue(pick_index);
+      end
+
+      if (pick_take && pick_valid) owner <= pick_index;
+      // burst follows the issues one cycle late
+      owner_issued <= is_issue && is3_index == owner;
+      owner_moved  <= pick_take && other_pick;
+      if (owner_moved) burst <= '0;
+      else if (owner_issued && burst != BW'(BURST)) burst <= burst + 1'b1;
+    end
+    isr_refund <= is1_refund;
+    isr_index  <= is1_index;
+    isr_queue  <= is1_queue;
+    is2_refund <= isr_refund;
+    is2_index  <= isr_index;
+    is2_queue  <= isr_queue;
+  end
+
+  assign pick_take = running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep;
+
+  assign refund_pop = is_refund_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_valid <= 1'b0;
+    end else begin
+      if (pop_ready) pop_valid <= 1'b0;
+      if (is_issue)  pop_valid <= 1'b1;
+    end
+    if (is_issue) pop_queue <= is3_queue;
+  end
+
+  // ============================================================
+  // RETURN LANE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rt1_valid <= 1'b0;
+      rtr_valid <= 1'b0;
+      rt2_valid <= 1'b0;
+    end else begin
+      rt1_valid <= running && pop_event_valid;
+      rtr_valid <= rt1_valid;
+      rt2_valid <= rtr_valid;
+    end
+    rt1_event  <= pop_event;
+    rt1_weight <= pop_weight;
+    rt1_index  <= local_index(pop_event.queue);
+    rtr_event  <= rt1_event;
+    rtr_weight <= rt1_weight;
+    rtr_index  <= rt1_index;
+    rt2_event  <= rtr_event;
+    rt2_weight <= rtr_weight;
+    rt2_index  <= rtr_index;
+  end
+
+  retire_word_t rt_retire;
+  logic         rt_void;
+
+  always_comb begin
+    rt_retire = retire_read[2];
+    rt_void   = rt2_weight == 0;
+  end
+
+  assign refund_push = rt2_valid && rt_void;
+
+  always_ff @(posedge clk)
+    if (rst || clearing) outstanding <= '0;
+    else outstanding <= outstanding + PCW'(is_issue) - PCW'(rt2_valid);
+
+  // ============================================================
+  // STATE WRITES
+  // An issue that meets a direct take is held until the port is free. Only
+  // the issue lane reads the held word ahead of the array, and the event
+  // lane takes no direct credit for that queue meanwhile. The inputs pause
+  // while a word is held, so the port frees within four cycles. A refund
+  // goes only in a cycle without an event decision.
+  always_comb begin
+    send_issue_data        = is_base;
+    send_issue_data.issued = is_base.issued + IW'(is_issue);
+    send_issue_data.sent      = is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;
+    send_issue_data.sent_next = is_refund_done ? is_base.sent : is_base.sent_next + 1'b1;
+  end
+
+  always_comb begin
+    send_data  = ev_send_base;
+    if (clearing) begin
+      send_data  = '0;
+      send_data.sent_next = 16'd1;
+    end else if (ev_take) begin
+      send_data.sent      = ev_send_base.sent_next;
+      send_data.sent_next = ev_send_base.sent_next + 1'b1;
+    end else if (is_issue || is_refund_done) begin
+      send_data  = send_issue_data;
+    end else if (send_hold_valid) begin
+      send_data  = send_hold_data;
+    end
+  end
+
+  always_comb begin
+    // the clear shares the held word's source, which is idle while clearing
+    send_source = {is3_index, ev3_index, clearing ? clear_addr : send_hold_addr};
+    send_select = '0;
+    if (clearing || (!ev_take && !(is_issue || is_refund_done) && send_hold_valid))
+      send_select[0] = 1'b1;
+    else if (ev_take)
+      send_select[1] = 1'b1;
+    else if (is_issue || is_refund_done)
+      send_select[2] = 1'b1;
+
+    send_address  = send_select;
+    credit_address = {!clearing, clearing};
+    push_address   = {!clearing, clearing};
+    retire_address = {!clearing, clearing};
+
+    credit_source = {cr3_index, clear_addr};
+    credit_select = {!clearing && credit_write, clearing};
+    push_source   = {ev3_index, clear_addr};
+    push_select   = {!clearing && push_write, clearing};
+    retire_source = {rt2_index, clear_addr};
+    retire_select = {!clearing && retire_write, clearing};
+  end
+
+  // The hit for the next cycle is formed from the compares of both possible
+  // held addresses, so the late take and issue only select between them.
+  always_ff @(posedge clk)
+    send_hold_hit <= !rst && !clearing
+      && (ev_take && is_issue ? is3_index == isr_index
+                              : send_hold_valid && ev_take && send_hold_addr == isr_index);
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      send_hold_valid <= 1'b0;
+    end else if (!send_hold_valid) begin
+      send_hold_valid <= ev_take && is_issue;
+    end else begin
+      send_hold_valid <= ev_take;
+    end
+    // The free buffer takes the issue lane's word every cycle, so only the
+    // valid bit depends on the late decisions. No issue is made while a word
+    // is held.
+    if (!send_hold_valid) begin
+      send_hold_addr <= is3_index;
+      send_hold_data <= send_issue_data;
+    end
+  end
+
+  always_comb begin
+    credit_write = 1'b0;
+    credit_data  = {cr_consumed + cr_limit, cr_consumed};
+    if (clearing) begin
+      credit_write = 1'b1;
+      credit_data  = '0;
+    end else if (cr3_config) begin
+      credit_write = cfg_write_q;
+      credit_data.grant = 17'(cr_consumed) + 17'(cfg_limit);
+    end else if (cr_accept) begin
+      credit_write = 1'b1;
+      credit_data.consumed = cr3_count;
+      credit_data.grant    = 17'(cr3_count) + cr_limit;
+    end
+  end
+
+  always_comb begin
+    push_write = 1'b0;
+    push_data  = ev_push_base;
+    if (clearing) begin
+      push_write = 1'b1;
+      push_data  = '0;
+    end else if (ev3_config) begin
+      push_write = cfg_write_q;
+      push_data.backlog_limit  = cfg_backlog_limit;
+      push_data.priority_level = cfg_priority;
+    end else if (ev_retry) begin
+      push_write = 1'b1;
+      push_data.pushed = ev_push_base.pushed + 1'b1;
+    end
+  end
+
+  always_comb begin
+    retire_write = 1'b0;
+    retire_data  = rt_retire;
+    if (clearing) begin
+      retire_write = 1'b1;
+      retire_data  = '0;
+    end else if (rt2_valid) begin
+      retire_write = 1'b1;
+      retire_data.retired  = rt_retire.retired + rt2_weight;
+      retire_data.returned = rt_retire.returned + 1'b1;
+    end
+  end
+
+  // ELIGIBILITY WRITES
+  // Lanes other than the issue lane only set a bit. A bit left set without
+  // cause costs one empty pick, and the issue lane then clears it.
+  localparam int WORDS = (QN + 31) / 32;
+
+  function automatic logic [WORDS*32-1:0] select(input logic enable, input logic [8:0] index);
+    logic [WORDS-1:0]    word;
+    logic [31:0]         bits;
+    logic [WORDS*32-1:0] result;
+    word = WORDS'(enable) << index[8:5];
+    bits = 32'd1 << index[4:0];
+    for (int w = 0; w < WORDS; w++) result[w*32 +: 32] = word[w] ? bits : 32'd0;
+    return result;
+  endfunction
+
+  // The writes are registered first and applied together a cycle later, so
+  // a set and a clear of one queue keep their order.
+  logic       issue_mark, issue_value, event_mark, credit_mark, config_mark;
+  logic [8:0] issue_queue, event_queue, credit_queue, config_queue;
+  logic [1:0] config_level;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      issue_mark  <= 1'b0;
+      event_mark  <= 1'b0;
+      credit_mark <= 1'b0;
+      config_mark <= 1'b0;
+    end else begin
+      issue_mark  <= is3_valid && (!is3_refund || is_refund_done);
+      event_mark  <= ev_retry && ev_has_credit;
+      credit_mark <= (cr_accept && cr_gain) || (cr3_config && cfg_write_q);
+      config_mark <= ev3_config && cfg_write_q;
+    end
+    issue_value  <= is_eligible_after;
+    issue_queue  <= is3_index;
+    event_queue  <= ev3_index;
+    credit_queue <= cr3_index;
+    config_queue <= ev3_index;
+    config_level <= cfg_priority;
+  end
+
+  logic [WORDS*32-1:0] issue_hits, event_hits, credit_hits, config_hits;
+
+  always_comb begin
+    issue_hits  = select(issue_mark, issue_queue);
+    event_hits  = select(event_mark, event_queue);
+    credit_hits = select(credit_mark, credit_queue);
+    config_hits = select(config_mark, config_queue);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      eligible <= '0;
+      level    <= '0;
+      level[0] <= '1;
+    end else begin
+      for (int q = 0; q < QN; q++) begin
+        eligible[q] <= (issue_hits[q] ? issue_value : eligible[q]) | event_hits[q] | credit_hits[q];
+        if (config_hits[q])
+          for (int l = 0; l < PRIORITIES; l++) level[l][q] <= config_level == 2'(l);
+      end
+    end
+  end
+
+  // ============================================================
+  // RETRY PUSH
+  sched_fifo #(.WIDTH(65), .DEPTH(SMALL_DEPTH)) u_retry_fifo (
+    .clk, .rst,
+    .push(retry_push), .push_data({ev_drop, ev3_event}),
+    .pop(retry_pop), .head(retry_head), .valid(retry_valid),
+    .count(retry_count)
+  );
+
+  assign push_valid = retry_valid && running;
+  assign push_drop  = retry_head[64];
+  assign push_event = retry_head[63:0];
+  assign retry_pop  = push_valid && push_ready;
+
+  // REFUNDS
+  sched_fifo #(.WIDTH(9), .DEPTH(POP_LIMIT)) u_refund_fifo (
+    .clk, .rst(rst || clearing),
+    .push(refund_push), .push_data(rt2_index),
+    .pop(refund_pop), .head(refund_head), .valid(refund_valid),
+    .count(refund_count)
+  );
+
+  // ============================================================
+  // OUTBOUND
+  sched_fifo #(.WIDTH(64), .DEPTH(SMALL_DEPTH)) u_hold_fifo (
+    .clk, .rst,
+    .push(hold_push), .push_data(ev3_event),
+    .pop(hold_pop), .head(hold_head), .valid(hold_valid),
+    .count(hold_count)
+  );
+
+  // Replays enter ahead of held direct events. A direct event of a queue is
+  // only decided once that queue has nothing in flight, so this never
+  // reorders one queue.
+  always_comb begin
+    out_push       = 1'b0;
+    out_push_event = hold_head;
+    hold_pop       = 1'b0;
+    if (rt2_valid && !rt_void) begin
+      out_push       = 1'b1;
+      out_push_event = rt2_event;
+    end else if (hold_valid && (OCW+1)'(out_count) + (OCW+1)'(outstanding) < (OCW+1)'(OUT_DEPTH)) begin
+      out_push = 1'b1;
+      hold_pop = 1'b1;
+    end
+  end
+
+  sched_out_fifo #(.DEPTH(OUT_DEPTH)) u_out_fifo (
+    .clk, .rst,
+    .push(out_push), .push_event(out_push_event),
+    .out_event, .out_valid, .out_ready,
+    .count(out_count)
+  );
+
+  assign out_marker = out_event.code == CODE_CLOSE_MARKER;
+
+  // ============================================================
+  // CONFIGURATION READ
+  always_ff @(posedge clk) begin
+    if (ev3_config) begin
+      qcfg_rdata[63:48] <= ev_send_base.sent;
+      qcfg_rdata[47:32] <= ev3_consumed;
+      qcfg_rdata[31:16] <= ev_backlog_now;
+      qcfg_rdata[15:14] <= 2'(ev3_inflight);
+      qcfg_rdata[13:12] <= ev_push_base.priority_level;
+      qcfg_rdata[11]    <= ev_has_credit;
+      qcfg_rdata[10]    <= ev_drop;
+      qcfg_rdata[9]     <= drain_active && drain_queue == global_queue(ev3_index);
+      qcfg_rdata[8]     <= 1'b0;
+      qcfg_rdata[7:0]   <= stale_count;
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_direct <= 1'b0;
+      cnt_retry  <= 1'b0;
+      cnt_replay <= 1'b0;
+      cnt_credit <= 1'b0;
+    end else begin
+      cnt_direct <= ev_direct;
+      cnt_retry  <= ev_retry;
+      cnt_replay <= rt2_valid && !rt_void;
+      cnt_credit <= cr_accept;
+    end
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+#!/bin/sh
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${BUILD:-$root/build/sched/mutate}
+caught=0
+missed=0
+
+plant() {
+  name=$1 file=$2 from=$3 to=$4
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name/rtl"
+  cp "$root"/rtl/sched/*.sv "$work/$name/rtl/"
+  if ! python3 - "$work/$name/rtl/$file" "$from" "$to" <<'PY'
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new))
+PY
+  then
+    echo "MISSED $name (fault site not found)"
+    missed=$((missed + 1))
+    return
+  fi
+  # lint findings of the planted copy are not the point, so they do not stop the build
+  SCHED_LINT="-Wall -Wno-fatal" SCHED_RTL="$work/$name/rtl" BUILD="$work/$name/build" \
+    "$root/tests/sched/run.sh" > "$work/$name/run.log" 2>&1
+  found=$(grep '^FAIL' "$work/$name/run.log" | head -1)
+  if [ -n "$found" ]; then
+    echo "CAUGHT $name: $found"
+    caught=$((caught + 1))
+  else
+    echo "MISSED $name: $(tail -1 "$work/$name/run.log")"
+    missed=$((missed + 1))
+  fi
+}
+
+plant direct_ignores_backlog credit_scheduler.sv \
+  "ev_has_credit && ev3_facts.empty && !after_push" "ev_has_credit && !after_push"
+plant credit_off_by_one credit_scheduler.sv \
+  "ev3_facts.credit      <= ev_sent < ev_credit.grant;" "ev3_facts.credit      <= ev_sent <= ev_credit.grant;"
+plant no_same_queue_correction credit_scheduler.sv \
+  "ev_has_credit  = after_take ? ev3_facts.credit_more : ev3_facts.credit;" "ev_has_credit  = ev3_facts.credit;"
+plant stale_accepted credit_scheduler.sv \
+  "unwrapped(cr2_count, cr_credit.consumed) <= unwrapped(cr_sent, cr_credit.consumed)" "1'b1"
+plant drop_late credit_scheduler.sv \
+  "ev_drop        = ev_backlog_now >= ev_push_base.backlog_limit;" "ev_drop        = ev_backlog_now > ev_push_base.backlog_limit;"
+plant no_inflight_limit credit_scheduler.sv \
+  "is_inflight_now < IW'(MAX_INFLIGHT)" "1'b1"
+plant no_refund credit_scheduler.sv \
+  "is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;" "is_refund_done ? is_base.sent : is_base.sent_next;"
+plant ready_in_clear credit_scheduler.sv \
+  "assign running = !rst && !clearing;" "assign running = !rst;"
+plant level_order sched_picker.sv \
+  "for (int l = PRIORITIES - 1; l >= 0; l--)" "for (int l = 0; l < PRIORITIES; l++)"
+plant no_forward sched_ram.sv \
+  "|(hit & select_q) ? hist_data[0] : data_b" "data_b"
+plant no_drain credit_scheduler.sv \
+  "start_request <= !rst && !clearing && !drain_active" "start_request <= 1'b0 && !drain_active"
+
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]

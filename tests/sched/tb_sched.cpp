@@ -1,0 +1,771 @@
+#include "Vcredit_scheduler.h"
+#include "verilated.h"
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+#ifndef GROUP
+#define GROUP 0
+#endif
+
+static const int GROUP_QUEUES = 342;
+static const uint8_t CODE_RETRY_DROP = 0xF6;
+static const uint8_t CODE_CLOSE_MARKER = 0xF9;
+
+struct Event {
+  uint16_t queue;
+  uint16_t flow;
+  uint16_t seq;
+  uint8_t code;
+  uint16_t data;
+  uint64_t pack() const {
+    return (uint64_t(queue & 0x3FF) << 54) | (uint64_t(flow & 0x3FFF) << 40) | (uint64_t(seq) << 24) |
+           (uint64_t(code) << 16) | data;
+  }
+  static Event unpack(uint64_t v) {
+    Event e;
+    e.queue = (v >> 54) & 0x3FF;
+    e.flow = (v >> 40) & 0x3FFF;
+    e.seq = (v >> 24) & 0xFFFF;
+    e.code = (v >> 16) & 0xFF;
+    e.data = v & 0xFFFF;
+    return e;
+  }
+};
+
+static int queue_of(int index) { return index * 3 + GROUP; }
+
+// ============================================================
+// HARNESS STATE
+struct Item {
+  Event ev;
+  bool dropped = false;
+  bool pushed = false;
+};
+
+struct StoreEntry {
+  Event ev;
+  bool marker;
+  uint16_t count;
+};
+
+struct Response {
+  uint64_t at;
+  Event ev;
+  uint16_t weight;
+};
+
+struct Bench {
+  Vcredit_scheduler *dut = nullptr;
+  uint64_t cycle = 0;
+  std::mt19937 rng{1};
+  std::vector<std::string> errors;
+
+  // sources, one per slice
+  std::deque<Event> source[2];
+  uint64_t offered[1024] = {};
+
+  // scoreboard
+  std::vector<Item> items[1024];
+  size_t next_item[1024] = {};
+  std::map<uint32_t, size_t> item_of[1024];   // seq -> item
+  uint64_t delivered[1024] = {};
+  uint64_t direct_seen = 0, retry_seen = 0;
+
+  // DPU
+  uint16_t received[1024] = {}, consumed[1024] = {}, reported[1024] = {};
+  int limit[1024] = {};
+  bool held[1024] = {};
+  uint16_t waiting[1024] = {};
+  bool lose_next[1024] = {};
+  int lose_target[1024] = {};
+  bool pop_ready_enable = true;
+  std::deque<std::pair<uint64_t, int>> consume_line;
+  int consume_delay = 6;
+  int credit_period = 4;
+  int refresh_pointer = 0;
+  bool credits_enabled = true;
+  double out_rate = 1.0;
+  double out_tokens = 0;
+
+  // retry store
+  std::deque<StoreEntry> store[1024];
+  bool marker_open[1024] = {};
+  std::deque<Response> responses;
+  int store_latency = 1;
+  double push_ready_rate = 1.0;
+  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0;
+
+  // pop order record
+  std::vector<int> pop_order;
+  int in_flight[1024] = {};
+
+  // forced credit message for the next cycle
+  bool force_credit = false;
+  uint16_t force_queue = 0, force_count = 0;
+
+  void fail(const char *fmt, ...) {
+    char buf[512];
+    va_list ap;
+    va_start(ap, fmt);
+    vsnprintf(buf, sizeof buf, fmt, ap);
+    va_end(ap);
+    if (errors.size() < 8) errors.push_back(std::string(buf) + " at cycle " + std::to_string(cycle));
+  }
+
+  void reset_models() {
+    for (auto &s : source) s.clear();
+    for (int q = 0; q < 1024; q++) {
+      items[q].clear();
+      item_of[q].clear();
+      next_item[q] = 0;
+      delivered[q] = offered[q] = 0;
+      received[q] = consumed[q] = reported[q] = 0;
+      limit[q] = 0;
+      held[q] = lose_next[q] = false;
+      waiting[q] = 0;
+      store[q].clear();
+      marker_open[q] = false;
+      in_flight[q] = 0;
+    }
+    consume_line.clear();
+    responses.clear();
+    pop_order.clear();
+    direct_seen = retry_seen = voids = pops = pushes = drops = 0;
+  }
+
+  // ----------------------------------------------------------
+  void set_inputs() {
+    // slices
+    for (int s = 0; s < 2; s++) {
+      bool v = !source[s].empty();
+      uint64_t word = v ? source[s].front().pack() : 0;
+      dut->ev[2 * s] = uint32_t(word);
+      dut->ev[2 * s + 1] = uint32_t(word >> 32);
+      dut->ev_valid = (dut->ev_valid & ~(1u << s)) | (v ? (1u << s) : 0);
+    }
+
+    // credit channel
+    dut->credit_valid = 0;
+    if (force_credit) {
+      dut->credit = (uint32_t(force_queue) << 16) | force_count;
+      dut->credit_valid = 1;
+      force_credit = false;
+    } else if (credits_enabled && cycle % credit_period == 0) {
+      int pick = -1;
+      for (int k = 0; k < GROUP_QUEUES; k++) {
+        int q = queue_of(k);
+        if (reported[q] != consumed[q]) { pick = q; break; }
+      }
+      if (pick < 0) {
+        pick = queue_of(refresh_pointer);
+        refresh_pointer = (refresh_pointer + 1) % GROUP_QUEUES;
+      }
+      reported[pick] = consumed[pick];
+      if (pick == trace) printf("    %lu credit %d%s\n", (unsigned long)cycle, consumed[pick], lose_next[pick] ? " lost" : "");
+      if (lose_next[pick]) {
+        if (consumed[pick] == lose_target[pick]) lose_next[pick] = false;
+      } else {
+        dut->credit = (uint32_t(pick) << 16) | consumed[pick];
+        dut->credit_valid = 1;
+      }
+    }
+
+    // retry store
+    dut->push_ready = std::uniform_real_distribution<double>(0, 1)(rng) < push_ready_rate;
+    dut->pop_ready = pop_ready_enable;
+    dut->pop_event_valid = 0;
+    if (!responses.empty() && responses.front().at <= cycle) {
+      dut->pop_event = responses.front().ev.pack();
+      dut->pop_weight = responses.front().weight;
+      dut->pop_event_valid = 1;
+    }
+
+    // outbound
+    out_tokens = std::min(out_tokens + out_rate, 2.0);
+    dut->out_ready = out_tokens >= 1.0;
+  }
+
+  // sample handshakes before the clock edge
+  void sample() {
+    bool in_reset = dut->rst;
+
+    // slices
+    for (int s = 0; s < 2; s++) {
+      if ((dut->ev_ready >> s) & 1) {
+        if (!((dut->ev_valid >> s) & 1)) { fail("ev_ready without valid"); continue; }
+        if (in_reset) fail("event accepted in reset");
+        Event e = source[s].front();
+        source[s].pop_front();
+        if (e.queue == trace) printf("    %lu accept seq %d\n", (unsigned long)cycle, e.seq);
+        Item it;
+        it.ev = e;
+        item_of[e.queue][e.seq] = items[e.queue].size();
+        items[e.queue].push_back(it);
+      }
+    }
+
+    // pushes
+    if (dut->push_valid && dut->push_ready) {
+      Event e = Event::unpack(dut->push_event);
+      bool drop = dut->push_drop;
+      pushes++;
+      if (e.queue == trace) printf("    %lu push seq %d drop %d\n", (unsigned long)cycle, e.seq, drop);
+      auto f = item_of[e.queue].find(e.seq);
+      if (f == item_of[e.queue].end()) fail("push of unknown event q%d seq%d", e.queue, e.seq);
+      else {
+        Item &it = items[e.queue][f->second];
+        if (it.pushed) fail("event pushed twice q%d seq%d", e.queue, e.seq);
+        it.pushed = true;
+        it.dropped = drop;
+      }
+      if (drop) {
+        drops++;
+        if (marker_open[e.queue] && !store[e.queue].empty() && store[e.queue].back().marker) {
+          store[e.queue].back().count++;
+        } else {
+          StoreEntry m{e, true, 1};
+          m.ev.code = CODE_RETRY_DROP;
+          m.ev.data = 1;
+          store[e.queue].push_back(m);
+          marker_open[e.queue] = true;
+        }
+      } else {
+        store[e.queue].push_back(StoreEntry{e, false, 1});
+        marker_open[e.queue] = false;
+      }
+    }
+
+    // pops
+    if (dut->pop_valid && dut->pop_ready) {
+      int q = dut->pop_queue;
+      pops++;
+      if (q == trace) printf("    %lu pop (store %zu)\n", (unsigned long)cycle, store[q].size());
+      if (++in_flight[q] > 2) fail("q%d has %d pops in flight", q, in_flight[q]);
+      pop_order.push_back(q);
+      Response r;
+      r.at = cycle + store_latency;
+      if (store[q].empty()) {
+        r.ev = Event{uint16_t(q), 0, 0, 0, 0};
+        r.weight = 0;
+        voids++;
+      } else {
+        StoreEntry en = store[q].front();
+        store[q].pop_front();
+        if (en.marker) {
+          if (store[q].empty()) marker_open[q] = false;
+          r.ev = en.ev;
+          r.ev.data = en.count;
+          r.weight = en.count;
+        } else {
+          r.ev = en.ev;
+          r.weight = 1;
+        }
+      }
+      responses.push_back(r);
+    }
+    if (dut->pop_event_valid) {
+      in_flight[responses.front().ev.queue]--;
+      responses.pop_front();
+    }
+
+    // outbound
+    if (dut->out_valid && dut->out_ready) {
+      out_tokens -= 1.0;
+      Event e = Event::unpack(dut->out_event);
+      bool marker = dut->out_marker;
+      if (marker != (e.code == CODE_CLOSE_MARKER)) fail("out_marker wrong");
+      deliver(e);
+    }
+
+    // DPU consumption
+    while (!consume_line.empty() && consume_line.front().first <= cycle) {
+      int q = consume_line.front().second;
+      consume_line.pop_front();
+      if (held[q]) waiting[q]++;
+      else consumed[q]++;
+    }
+    for (int q = GROUP; q < 1024; q += 3)
+      if (!held[q] && waiting[q]) { consumed[q] += waiting[q]; waiting[q] = 0; }
+  }
+
+  int trace = getenv("TB_TRACE") ? atoi(getenv("TB_TRACE")) : -1;
+  void deliver(const Event &e) {
+    int q = e.queue;
+    if (q == trace) printf("    %lu out seq %d code %02x recv %d cons %d\n", (unsigned long)cycle, e.seq, e.code, received[q] + 1, consumed[q]);
+    if (q % 3 != GROUP) { fail("event of another group q%d", q); return; }
+    received[q]++;
+    int outstanding = uint16_t(received[q] - consumed[q]);
+    if (outstanding > limit[q]) fail("credit exceeded on q%d: %d > %d", q, outstanding, limit[q]);
+    consume_line.push_back({cycle + consume_delay, q});
+    delivered[q]++;
+
+    auto &list = items[q];
+    size_t &n = next_item[q];
+    if (e.code == CODE_RETRY_DROP) {
+      int k = e.data;
+      if (n >= list.size() || list[n].ev.flow != e.flow || list[n].ev.seq != e.seq)
+        fail("drop marker q%d seq%d does not match its first drop", q, e.seq);
+      for (int i = 0; i < k; i++) {
+        if (n >= list.size() || !list[n].dropped) { fail("drop marker q%d covers %d, not all dropped", q, k); return; }
+        n++;
+      }
+      return;
+    }
+    if (n >= list.size()) { fail("unexpected event q%d seq%d", q, e.seq); return; }
+    const Item &it = list[n];
+    if (it.dropped) { fail("event q%d seq%d before the marker of a drop", q, e.seq); return; }
+    if (it.ev.flow != e.flow || it.ev.seq != e.seq || it.ev.data != e.data || it.ev.code != e.code) {
+      fail("order on q%d: got seq%d, expected seq%d", q, e.seq, it.ev.seq);
+      return;
+    }
+    if (!it.pushed) direct_seen++; else retry_seen++;
+    n++;
+  }
+
+  void tick() {
+    set_inputs();
+    dut->clk = 0;
+    dut->eval();
+    sample();
+    dut->clk = 1;
+    dut->eval();
+    cycle++;
+  }
+
+  // ----------------------------------------------------------
+  void reset(int cycles = 4) {
+    dut->rst = 1;
+    for (int i = 0; i < cycles; i++) tick();
+    dut->rst = 0;
+  }
+
+  void wait_ready(int bound = 2000) {
+    for (int i = 0; i < bound; i++) {
+      if (config_idle_probe()) return;
+      tick();
+    }
+    fail("scheduler never left its clear");
+  }
+
+  // The scheduler is ready when it takes a configuration read.
+  bool config_idle_probe() { return false; }
+
+  uint64_t config(int q, bool write, int credit_limit, int priority, int backlog_limit, int bound = 4000) {
+    dut->qcfg_valid = 1;
+    dut->qcfg_write = write;
+    dut->qcfg_queue = q;
+    dut->qcfg_credit_limit = credit_limit;
+    dut->qcfg_priority = priority;
+    dut->qcfg_backlog_limit = backlog_limit;
+    for (int i = 0; i < bound; i++) {
+      set_inputs();
+      dut->clk = 0;
+      dut->eval();
+      bool done = dut->qcfg_ready;
+      uint64_t data = dut->qcfg_rdata;
+      sample();
+      dut->clk = 1;
+      dut->eval();
+      cycle++;
+      if (done) {
+        dut->qcfg_valid = 0;
+        if (write) limit[q] = credit_limit;
+        return data;
+      }
+    }
+    dut->qcfg_valid = 0;
+    fail("configuration access to q%d never completed", q);
+    return 0;
+  }
+
+  void run(int cycles) { for (int i = 0; i < cycles; i++) tick(); }
+
+  bool drained() {
+    if (!source[0].empty() || !source[1].empty() || !responses.empty()) return false;
+    for (int q = GROUP; q < 1024; q += 3)
+      if (next_item[q] != items[q].size()) return false;
+    return true;
+  }
+
+  void drain(int bound) {
+    for (int i = 0; i < bound && !drained(); i++) tick();
+    if (!drained()) {
+      for (int q = GROUP; q < 1024; q += 3)
+        if (next_item[q] != items[q].size()) {
+          fail("q%d has %zu of %zu events delivered", q, next_item[q], items[q].size());
+          break;
+        }
+      if (!source[0].empty() || !source[1].empty()) fail("sources not drained");
+    }
+  }
+
+  uint16_t seq_next[1024] = {};
+  void offer(int slice, int q, uint8_t code = 0) {
+    Event e{uint16_t(q), uint16_t((q * 2 + slice) & 0x3FFF), seq_next[q]++, code, uint16_t(rng())};
+    source[slice].push_back(e);
+    offered[q]++;
+  }
+
+  uint16_t backlog_of(uint64_t rdata) { return (rdata >> 16) & 0xFFFF; }
+  int inflight_of(uint64_t rdata) { return (rdata >> 14) & 3; }
+};
+
+// ============================================================
+// TESTS
+typedef std::function<void(Bench &)> TestBody;
+
+static void start(Bench &b) {
+  b.reset_models();
+  b.reset();
+  // Refused until the clear is over, then the first access completes.
+  b.config(queue_of(0), false, 0, 0, 0);
+}
+
+static void test_direct(Bench &b) {
+  start(b);
+  for (int k = 0; k < 8; k++) b.config(queue_of(k), true, 64, 0, 1000);
+  for (int i = 0; i < 400; i++) {
+    b.offer(i & 1, queue_of((i * 7) % 8), i == 100 ? CODE_CLOSE_MARKER : 0);
+    b.tick();
+  }
+  b.drain(3000);
+  if (b.retry_seen || b.pushes) b.fail("direct path used the retry store (%lu pushes)", (unsigned long)b.pushes);
+  if (b.direct_seen != 400) b.fail("only %lu of 400 direct", (unsigned long)b.direct_seen);
+}
+
+static void test_exhaust_replay(Bench &b) {
+  start(b);
+  int q = queue_of(5);
+  b.config(q, true, 8, 0, 1000);
+  b.held[q] = true;
+  for (int i = 0; i < 40; i++) { b.offer(0, q); b.tick(); }
+  b.run(200);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 32) b.fail("backlog %d, expected 32", b.backlog_of(r));
+  if (b.delivered[q] != 8) b.fail("%lu delivered while held, expected 8", (unsigned long)b.delivered[q]);
+  b.held[q] = false;
+  b.drain(5000);
+  if (b.retry_seen != 32) b.fail("%lu replayed, expected 32", (unsigned long)b.retry_seen);
+  b.run(100);
+  r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 0 || b.inflight_of(r) != 0) b.fail("backlog %d in flight %d left", b.backlog_of(r), b.inflight_of(r));
+  uint64_t before = b.direct_seen;
+  for (int i = 0; i < 4; i++) { b.offer(1, q); b.tick(); }
+  b.drain(1000);
+  if (b.direct_seen != before + 4) b.fail("queue did not return to the direct path");
+}
+
+// One queue held without credit, the others keep their rate.
+static void test_held_queue(Bench &b) {
+  start(b);
+  int hot = queue_of(0);
+  b.config(hot, true, 16, 0, 200);
+  for (int k = 1; k <= 8; k++) b.config(queue_of(k), true, 64, k % 3, 1000);
+  b.held[hot] = true;
+  b.out_rate = 0.74;
+  std::uniform_real_distribution<double> u(0, 1);
+  uint64_t start_cycle = b.cycle;
+  int cycles = 20000;
+  for (int i = 0; i < cycles; i++) {
+    if (u(b.rng) < 0.30) b.offer(0, hot);
+    if (u(b.rng) < 0.35) b.offer(1, queue_of(1 + int(u(b.rng) * 8)));
+    b.tick();
+    if (getenv("TB_DEBUG") && i % 1000 == 0)
+      printf("    cycle %d pushes %lu pops %lu voids %lu direct %lu src %zu/%zu ready %d valid %d\n", i,
+             (unsigned long)b.pushes, (unsigned long)b.pops, (unsigned long)b.voids, (unsigned long)b.direct_seen,
+             b.source[0].size(), b.source[1].size(), b.dut->ev_ready, b.dut->ev_valid);
+  }
+  uint64_t offered = 0, delivered = 0;
+  for (int k = 1; k <= 8; k++) { offered += b.offered[queue_of(k)]; delivered += b.delivered[queue_of(k)]; }
+  double ratio = double(delivered) / double(offered);
+  printf("  held queue: others delivered %lu of %lu offered (%.3f) in %lu cycles, %lu drops on the held queue\n",
+         (unsigned long)delivered, (unsigned long)offered, ratio, (unsigned long)(b.cycle - start_cycle),
+         (unsigned long)b.drops);
+  if (ratio < 0.95) b.fail("other queues got %.3f of their offered rate", ratio);
+  b.held[hot] = false;
+  b.drain(40000);
+}
+
+static void test_lost_credit(Bench &b) {
+  start(b);
+  int q = queue_of(9);
+  b.config(q, true, 4, 0, 1000);
+  for (int i = 0; i < 4; i++) { b.offer(0, q); b.tick(); }
+  b.lose_next[q] = true;       // every message up to the count of 4 is lost
+  b.lose_target[q] = 4;
+  b.refresh_pointer = 10;      // and its refresh comes a whole cycle later
+  b.run(60);
+  for (int i = 0; i < 4; i++) { b.offer(0, q); b.tick(); }
+  b.run(200);
+  if (b.delivered[q] != 4) b.fail("%lu delivered before the refresh, expected 4", (unsigned long)b.delivered[q]);
+  uint64_t t0 = b.cycle;
+  b.drain(2 * GROUP_QUEUES * b.credit_period + 500);
+  printf("  lost credit: recovered after %lu cycles (refresh cycle %d)\n", (unsigned long)(b.cycle - t0),
+         GROUP_QUEUES * b.credit_period);
+}
+
+static void test_stale_credit(Bench &b) {
+  start(b);
+  int q = queue_of(11);
+  b.config(q, true, 2, 0, 1000);
+  b.credits_enabled = false;
+  for (int i = 0; i < 2; i++) { b.offer(0, q); b.tick(); }
+  b.run(50);
+  uint64_t r0 = b.config(q, false, 0, 0, 0);
+  // ahead of what was sent, then far behind
+  b.force_credit = true; b.force_queue = q; b.force_count = 9;
+  b.tick();
+  b.force_credit = true; b.force_queue = q; b.force_count = 0xFF00;
+  b.tick();
+  for (int i = 0; i < 3; i++) { b.offer(0, q); b.tick(); }
+  b.run(100);
+  uint64_t r1 = b.config(q, false, 0, 0, 0);
+  int stale = int(r1 & 0xFF) - int(r0 & 0xFF);
+  if (stale != 2) b.fail("stale count moved by %d, expected 2", stale);
+  if (((r1 >> 32) & 0xFFFF) != 0) b.fail("consumed moved to %d", int((r1 >> 32) & 0xFFFF));
+  if (b.delivered[q] != 2) b.fail("stale credit released events (%lu delivered)", (unsigned long)b.delivered[q]);
+  b.credits_enabled = true;
+  b.drain(4000);
+}
+
+static void test_priority(Bench &b) {
+  start(b);
+  // backlogs built while every limit is zero
+  int a = queue_of(20), p = queue_of(21), c = queue_of(40), d = queue_of(60);
+  b.config(a, true, 0, 0, 1000);
+  b.config(p, true, 0, 1, 1000);
+  b.config(c, true, 0, 1, 1000);
+  b.config(d, true, 0, 2, 1000);
+  for (int i = 0; i < 40; i++) {
+    b.offer(0, d); b.offer(1, c); b.tick(); b.tick();
+    b.offer(0, p); b.offer(1, a); b.tick(); b.tick();
+  }
+  b.run(100);
+  b.store_latency = 1;
+  b.pop_ready_enable = false;
+  b.config(d, true, 1000, 2, 1000);
+  b.config(c, true, 1000, 1, 1000);
+  b.config(p, true, 1000, 1, 1000);
+  b.config(a, true, 1000, 0, 1000);
+  b.run(40);
+  b.pop_order.clear();
+  b.pop_ready_enable = true;
+  b.drain(5000);
+  // the pop that waited for pop_ready was chosen before every queue had credit
+  if (!b.pop_order.empty()) b.pop_order.erase(b.pop_order.begin());
+  // a, the only level 0 queue, must finish before b and c, which interleave, and d goes last
+  std::vector<int> &o = b.pop_order;
+  int last_a = -1, first_pc = -1, last_pc = -1, first_d_after = -1;
+  for (int i = 0; i < int(o.size()); i++) {
+    if (o[i] == a) last_a = i;
+    if ((o[i] == p || o[i] == c) && first_pc < 0) first_pc = i;
+    if (o[i] == p || o[i] == c) last_pc = i;
+  }
+  for (int i = 0; i < int(o.size()); i++) if (o[i] == d && i > first_pc && first_d_after < 0) first_d_after = i;
+  // d may have started before a was configured, so only its pops after level 1 began count
+  int count_p = 0, count_c = 0, worst = 0;
+  for (int i = first_pc; i >= 0 && i <= last_pc; i++) {
+    if (o[i] == p) count_p++;
+    if (o[i] == c) count_c++;
+    if (count_p < 40 && count_c < 40) worst = std::max(worst, std::abs(count_p - count_c));
+  }
+  if (getenv("TB_DEBUG")) {
+    for (int i = 0; i < int(o.size()); i++) printf("%c", o[i] == a ? 'A' : o[i] == p ? 'P' : o[i] == c ? 'C' : 'D');
+    printf("\n");
+  }
+  printf("  priority: %zu pops, last level 0 at %d, level 1 from %d to %d, level 2 resumes at %d, worst level 1 skew %d\n",
+         o.size(), last_a, first_pc, last_pc, first_d_after, worst);
+  if (first_pc >= 0 && last_a > first_pc) b.fail("level 1 replayed before level 0 was done");
+  if (first_d_after >= 0 && first_d_after < last_pc) b.fail("level 2 replayed while level 1 had backlog");
+  if (worst > 10) b.fail("round robin skew %d within level 1", worst);
+}
+
+static void test_backlog_limit(Bench &b) {
+  start(b);
+  int q = queue_of(30);
+  b.config(q, true, 0, 0, 5);
+  for (int i = 0; i < 20; i++) { b.offer(i & 1, q); b.tick(); }
+  b.run(100);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 20) b.fail("backlog %d, expected 20", b.backlog_of(r));
+  if (b.drops != 15) b.fail("%lu drops, expected 15", (unsigned long)b.drops);
+  if (!((r >> 10) & 1)) b.fail("backlog limit flag not set");
+  b.config(q, true, 100, 0, 5);
+  b.drain(3000);
+  b.run(50);
+  r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 0) b.fail("backlog %d after the marker", b.backlog_of(r));
+  if (b.delivered[q] != 6) b.fail("%lu delivered, expected 5 events and one marker", (unsigned long)b.delivered[q]);
+  uint64_t before = b.direct_seen;
+  b.offer(0, q);
+  b.drain(500);
+  if (b.direct_seen != before + 1) b.fail("queue did not return to the direct path after the marker");
+}
+
+// R3: the hot queue goes into retry for 1 us and must come back to the direct path.
+static void test_hot_recovery(Bench &b) {
+  start(b);
+  int q = queue_of(100);
+  b.config(q, true, 32, 0, 4000);
+  b.out_rate = 0.74;
+  b.store_latency = getenv("TB_STORE_LATENCY") ? atoi(getenv("TB_STORE_LATENCY")) : 1;
+  double rate = 55.6 / 90.0, acc = 0;
+  int phase_cycles = 90;       // 1 us full report
+  uint64_t recovered_at = 0, full_start = 0;
+  uint64_t direct_before = 0;
+  for (int i = 0; i < 12000; i++) {
+    acc += rate;
+    if (acc >= 1.0) { acc -= 1.0; b.offer(0, q); }
+    if (i == 2000) { b.held[q] = true; full_start = b.cycle; direct_before = b.direct_seen; }
+    if (i == 2000 + phase_cycles) b.held[q] = false;
+    b.tick();
+    if (getenv("TB_DEBUG") && i % 500 == 0)
+      printf("    cycle %d pushes %lu pops %lu voids %lu delivered %lu\n", i, (unsigned long)b.pushes,
+             (unsigned long)b.pops, (unsigned long)b.voids, (unsigned long)b.delivered[q]);
+    if (i > 2000 + phase_cycles && !recovered_at && b.pushes > 0 && b.direct_seen > direct_before + 32) {
+      recovered_at = b.cycle;
+    }
+  }
+  printf("  hot queue: %lu pushed to retry, back on the direct path %ld cycles after the full report began\n",
+         (unsigned long)b.pushes, recovered_at ? long(recovered_at - full_start) : -1L);
+  if (b.pushes == 0) b.fail("the full report sent nothing to retry");
+  if (!recovered_at) b.fail("hot queue never returned to the direct path");
+  b.drain(20000);
+}
+
+// Reset in mid traffic, an event offered in the first cycle after reset.
+static void test_reset(Bench &b) {
+  start(b);
+  for (int k = 0; k < 6; k++) b.config(queue_of(k), true, 8, 0, 1000);
+  b.held[queue_of(2)] = true;
+  for (int i = 0; i < 300; i++) { b.offer(i & 1, queue_of(i % 6)); b.tick(); }
+  b.dut->rst = 1;
+  for (int i = 0; i < 5; i++) {
+    b.tick();
+    if (b.dut->ev_ready) b.fail("ev_ready in reset");
+  }
+  b.reset_models();
+  b.dut->rst = 0;
+  int q = queue_of(3);
+  b.offer(0, q);
+  int waited = 0;
+  while (!b.source[0].empty() && waited < 2000) {
+    b.set_inputs();
+    b.dut->clk = 0;
+    b.dut->eval();
+    if (b.dut->push_valid || b.dut->pop_valid || b.dut->out_valid || b.dut->qcfg_ready)
+      b.fail("port active during the clear");
+    b.sample();
+    b.dut->clk = 1;
+    b.dut->eval();
+    b.cycle++;
+    waited++;
+  }
+  printf("  reset: first event taken %d cycles after reset\n", waited);
+  if (waited < GROUP_QUEUES) b.fail("event taken after %d cycles, before the clear ended", waited);
+  // limits are zero after reset, so the event goes to retry until configured
+  b.run(30);
+  if (b.pushes != 1) b.fail("event after reset was not sent to retry (no credit)");
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if ((r >> 32) != 0 || ((r >> 16) & 0xFFFF) != 1) b.fail("state not cleared by reset: %016lx", (unsigned long)r);
+  b.config(q, true, 8, 0, 1000);
+  b.drain(3000);
+}
+
+// Random traffic with holds, drops, a slow store and a slow link.
+static void random_round(Bench &b, int round) {
+  start(b);
+  b.rng.seed(100 + round);
+  std::uniform_real_distribution<double> u(0, 1);
+  const int queues = 24;
+  for (int k = 0; k < queues; k++)
+    b.config(queue_of(k * 13 % GROUP_QUEUES), true, 4 + k % 20, k % 3, 6 + k % 30);
+  b.store_latency = 1 + round;
+  b.push_ready_rate = 0.6 + 0.15 * round;
+  b.out_rate = 0.5 + 0.2 * round;
+  b.credit_period = 1 + 2 * round;   // back-to-back messages of one queue in round 0
+  int traffic = getenv("TB_TRAFFIC") ? atoi(getenv("TB_TRAFFIC")) : 20000;
+  for (int i = 0; i < traffic; i++) {
+    for (int s = 0; s < 2; s++)
+      if (u(b.rng) < 0.3) b.offer(s, queue_of(int(u(b.rng) * queues) * 13 % GROUP_QUEUES));
+    if (i % 700 == 0) {
+      int k = int(u(b.rng) * queues);
+      int q = queue_of(k * 13 % GROUP_QUEUES);
+      b.held[q] = !b.held[q];
+    }
+    b.tick();
+  }
+  for (int q = 0; q < 1024; q++) b.held[q] = false;
+  b.credit_period = 4;         // a configuration access needs a cycle without a message
+  b.drain(200000);
+  printf("  random %d: %lu pushes, %lu drops, %lu pops, %lu empty pops, %lu direct, %lu replayed\n", round,
+         (unsigned long)b.pushes, (unsigned long)b.drops, (unsigned long)b.pops, (unsigned long)b.voids,
+         (unsigned long)b.direct_seen, (unsigned long)b.retry_seen);
+  if (b.voids == 0) b.fail("no empty pop was exercised");
+  // every credit taken for an empty pop must come back
+  b.run(3000);
+  for (int k = 0; k < queues; k++) {
+    int q = queue_of(k * 13 % GROUP_QUEUES);
+    uint64_t r = b.config(q, false, 0, 0, 0);
+    uint16_t sent = r >> 48;
+    if (sent != b.received[q]) b.fail("q%d sent count %d, DPU received %d", q, sent, b.received[q]);
+    if (b.backlog_of(r) != 0) b.fail("q%d backlog %d left", q, b.backlog_of(r));
+  }
+}
+
+static void test_random(Bench &b) {
+  for (int round = 0; round < 3 && b.errors.empty(); round++) random_round(b, round);
+}
+
+// ============================================================
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  const char *only = nullptr;
+  for (int i = 1; i < argc; i++)
+    if (!strncmp(argv[i], "+test=", 6)) only = argv[i] + 6;
+
+  std::vector<std::pair<std::string, TestBody>> tests = {
+      {"direct_path", test_direct},
+      {"exhaust_and_replay", test_exhaust_replay},
+      {"held_queue_rate", test_held_queue},
+      {"lost_credit_refresh", test_lost_credit},
+      {"stale_credit", test_stale_credit},
+      {"priority_round_robin", test_priority},
+      {"backlog_limit_marker", test_backlog_limit},
+      {"hot_queue_recovery", test_hot_recovery},
+      {"reset_mid_traffic", test_reset},
+      {"random_traffic", test_random},
+  };
+
+  int passed = 0, failed = 0;
+  for (auto &t : tests) {
+    if (only && t.first != only) continue;
+    Bench b;
+    b.dut = new Vcredit_scheduler;
+    b.dut->clk = 0;
+    b.dut->rst = 1;
+    b.dut->outbound_limit = 24;
+    b.dut->eval();
+    t.second(b);
+    if (b.errors.empty()) {
+      printf("PASS %s\n", t.first.c_str());
+      passed++;
+    } else {
+      printf("FAIL %s (%s)\n", t.first.c_str(), b.errors[0].c_str());
+      for (size_t i = 1; i < b.errors.size(); i++) printf("     %s\n", b.errors[i].c_str());
+      failed++;
+    }
+    b.dut->final();
+    delete b.dut;
+  }
+  printf("%d passed, %d failed\n", passed, failed);
+  return failed ? 1 : 0;
+}
