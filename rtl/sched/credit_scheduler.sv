@@ -42,6 +42,7 @@ module credit_scheduler
   input  logic              out_ready,
 
   input  logic [7:0]        outbound_limit,
+  output logic              outbound_busy, // outbound FIFO above outbound_limit
 
   // QUEUE CONFIGURATION
   input  logic              qcfg_valid,
@@ -702,6 +703,9 @@ module credit_scheduler
     end
     last_issue_data  <= send_issue_data;
   end
+
+  always_ff @(posedge clk)
+    outbound_busy <= !rst && 9'(out_count) > 9'(outbound_limit);
 
   // The room checks are registered, so they leave space for the issue that
   // the previous cycle may have made.

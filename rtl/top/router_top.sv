@@ -152,6 +152,7 @@ module router_top
   logic [1:0]  qcfg_priority;
   logic [2:0][63:0] qcfg_rdata;
   logic [2:0]  cnt_direct, cnt_retry, cnt_replay, cnt_credit;
+  logic [2:0]  outbound_busy;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     credit_rx #(.GROUP(g)) credit_in (
@@ -171,7 +172,7 @@ module router_top
       .pop_event(pop_event[g]), .pop_weight(pop_weight[g]), .pop_event_valid(pop_event_valid[g]),
       .out_event(out_event[g]), .out_marker(out_marker[g]),
       .out_valid(out_valid[g]), .out_ready(out_ready[g]),
-      .outbound_limit(cfg.outbound_limit),
+      .outbound_limit(cfg.outbound_limit), .outbound_busy(outbound_busy[g]),
       .qcfg_valid(qcfg_valid[g]), .qcfg_write, .qcfg_queue,
       .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
       .qcfg_ready(qcfg_ready[g]), .qcfg_rdata(qcfg_rdata[g]),
