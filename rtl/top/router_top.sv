@@ -83,6 +83,8 @@ module router_top
   );
 
   // REORDER SLICES
+  // Background error events wait while any outbound FIFO is above its limit (review R5).
+  logic [2:0]  outbound_busy;
   host_op_t  [1:0] host_op;
   logic      [1:0] host_valid, host_ready, host_rsp_valid;
   host_rsp_t [1:0] host_rsp;
@@ -97,7 +99,7 @@ module router_top
     reorder_slice #(.SLICE(s)) slice (
       .clk, .rst,
       .arr(arr[s]), .arr_valid(arr_valid[s]), .arr_ready(arr_ready[s]),
-      .engine_down, .now_tick, .gap_timeout(cfg.gap_timeout),
+      .engine_down, .now_tick, .gap_timeout(cfg.gap_timeout), .outbound_busy(|outbound_busy),
       .host_op(host_op[s]), .host_valid(host_valid[s]), .host_ready(host_ready[s]),
       .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
       .ev(slice_ev[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
@@ -152,7 +154,6 @@ module router_top
   logic [1:0]  qcfg_priority;
   logic [2:0][63:0] qcfg_rdata;
   logic [2:0]  cnt_direct, cnt_retry, cnt_replay, cnt_credit;
-  logic [2:0]  outbound_busy;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     credit_rx #(.GROUP(g)) credit_in (
