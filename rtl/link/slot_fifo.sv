@@ -112,7 +112,7 @@ module slot_fifo
       cnt_slot <= push;
       if (push) begin
         wptr        <= wptr + 1'b1;
-        wgray       <= SLOT_BITS'(to_gray(8'(wptr + 1'b1)));
+        wgray       <= SLOT_BITS'(to_gray(8'(SLOT_BITS'(wptr + 1'b1))));
         build       <= '0;
         build_count <= '0;
       end
@@ -190,11 +190,11 @@ module slot_fifo
       in_flight <= {in_flight[SENT_DELAY-2:0], take};
       if (in_flight[SENT_DELAY-1]) begin
         sent      <= sent + 1'b1;
-        sent_gray <= SLOT_BITS'(to_gray(8'(sent + 1'b1)));
+        sent_gray <= SLOT_BITS'(to_gray(8'(SLOT_BITS'(sent + 1'b1))));
       end
       if (take) begin
         taken      <= taken + 1'b1;
-        taken_gray <= SLOT_BITS'(to_gray(8'(taken + 1'b1)));
+        taken_gray <= SLOT_BITS'(to_gray(8'(SLOT_BITS'(taken + 1'b1))));
         if (taken == reached) reached <= reached + 1'b1;
         else                  resend_toggle <= ~resend_toggle;
       end

@@ -55,6 +55,7 @@ enum : unsigned {
   CNT_SYNC_LOSS = 10,
   CNT_LINK_DOWN = 15,
   CNT_SLICE = 20,  // in_order, parked, released, late, duplicate, park_full, closed_drop, gap_timeout, engine_down
+  CNT_SCHED_RETRY = 41,  // one per scheduler group
   CNT_RETRY_DROP = 56,
   CNT_RETRY_LOST = 59,
   CNT_RESEND = 61,

@@ -18,10 +18,13 @@ static int model_status(ref::HostStatus status) {
 }
 
 // CONFIGURATION
-// Every table is loaded through QSPI. Flow opens go back to back without a status poll, and the
-// last access of the batch is polled, so a lost command shows up as closed-flow drops in the compare.
+// Every table is loaded through QSPI. Flow opens go back to back without a FLOW_STATUS read,
+// because a FLOW_CMD write waits for the operation before it. A write is acknowledged when its
+// operation starts, so an open abandoned by the watchdog (a slice still clearing its tables)
+// shows only in ALERT_STATUS bit 16, which is cleared first and read at the end.
 void Bench::configure_tables(bool model_too) {
   flow_data_cache = 0xFFFFFFFF;
+  write(REG_ALERT_STATUS, 1u << 16);
   write(REG_TICK_CYCLES, plan.tick_cycles);
   write(REG_GAP_TIMEOUT, plan.gap_timeout);
   for (auto& [addr, value] : plan.registers) write(addr, value);
@@ -34,9 +37,6 @@ void Bench::configure_tables(bool model_too) {
     }
 
   size_t flows = 0;
-  for (const Command& item : plan.setup)
-    if (item.kind == Kind::preset || item.kind == Kind::rtl_flow) ++flows;
-  size_t index = 0;
   for (const Command& item : plan.setup) {
     if (item.kind != Kind::preset && item.kind != Kind::rtl_flow) continue;
     const auto& v = item.value;
@@ -45,23 +45,26 @@ void Bench::configure_tables(bool model_too) {
       write(REG_FLOW_DATA, data);
       flow_data_cache = data;
     }
-    ++index;
-    Access access;
-    access.op = 1;
-    access.addr = REG_FLOW_CMD;
-    access.wdata = 1u << 16 | (v[0] & 0x3FFF);
-    access.no_poll = false;
     unsigned flow = v[0];
-    access.done = [this, flow](uint32_t, int status) {
+    write(REG_FLOW_CMD, 1u << 16 | (flow & 0x3FFF), [this, flow](int status) {
       if (status != QSPI_DONE) fail("open of flow " + std::to_string(flow) + " answered " + std::to_string(status));
-    };
-    host.push_back(access);
+    });
+    ++flows;
     if (model_too && item.kind == Kind::preset) model->preset(v[0], v[1], v[2], v[3]);
   }
+
   if (flows)
     read(REG_FLOW_STATUS, [this](uint32_t value) {
-      if ((value >> 4 & 3) != 0) fail("last flow open of the setup answered " + std::string(status_name(value >> 4)));
+      if ((value & 0x37) != 0x01) {
+        char text[128];
+        std::snprintf(text, sizeof text, "last flow open of the setup: FLOW_STATUS %02x (answered %u, abandoned %u, %s)",
+                      value & 0xFF, value & 1, value >> 2 & 1, status_name(value >> 4));
+        fail(text);
+      }
     });
+  read(REG_ALERT_STATUS, [this](uint32_t value) {
+    if (value >> 16 & 1) fail("a flow or queue command of the setup was abandoned (ALERT_STATUS bit 16)");
+  });
 }
 
 // The slices clear their tables for 8,192 core cycles after a core reset and take no flow
@@ -341,6 +344,7 @@ void Bench::read_counters() {
   std::vector<unsigned> wanted;
   for (unsigned i = 0; i < 18; ++i) wanted.push_back(CNT_SLICE + i);
   for (unsigned e = 0; e < 5; ++e) wanted.push_back(CNT_CRC_ERROR + e);
+  for (unsigned g = 0; g < 3; ++g) wanted.push_back(CNT_SCHED_RETRY + g);
   wanted.push_back(CNT_RETRY_DROP);
   wanted.push_back(CNT_RETRY_LOST);
   wanted.push_back(CNT_RESEND);

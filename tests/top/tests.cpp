@@ -523,9 +523,11 @@ static void queue_held_full(Plan& plan, bool full) {
 }
 
 // A hot queue full for 1 us recovers through the spill pool and returns to the direct path.
+// The credit limit is just above the rate times the credit round trip, so the hold pushes
+// events to the retry store.
 static void hot_queue_recovery(Plan& plan, bool full) {
   auto random = random_for(plan.name);
-  plan.queue(603, 128, 0, 4096);
+  plan.queue(603, 80, 0, 4096);
   plan.preset_flow(7, 603, 0x1F, 0);
   Traffic traffic;
   traffic.flows = {7};
@@ -547,7 +549,9 @@ static void hot_queue_recovery(Plan& plan, bool full) {
         ++count;
       }
     b.figures["recovered_latency_max_ns"] = worst;
-    if (!count) why = "no in-order completion measured after the recovery";
+    b.figures["queue_603_retried"] = b.counters[CNT_SCHED_RETRY];
+    if (!b.counters[CNT_SCHED_RETRY]) why = "queue 603 never went to the retry store";
+    else if (!count) why = "no in-order completion measured after the recovery";
     else if (worst > 1500) why = "queue 603 still at " + std::to_string(int(worst)) + " ns 14 us after the full period";
     return why.empty();
   });
@@ -749,11 +753,17 @@ static void reset_core(Plan& plan, bool full) {
     auto ready = std::make_shared<bool>(false);
     b.barrier = [ready, &b] {
       if (b.switch_at >= 0 || b.in_reset[D_CORE]) return false;
+      // the slices refuse flow commands until their clearing walk ends
       if (!*ready && b.host_idle()) {
         *ready = true;
-        b.configure_tables(true);
         b.phase_start = now_ns();
-        b.wait_links([&b] { b.link_status_ok = true; });
+        b.wait_tables([&b] {
+          b.configure_tables(true);
+          b.read(REG_ID, [&b](uint32_t) {
+            b.phase_start = now_ns();
+            b.wait_links([&b] { b.link_status_ok = true; });
+          });
+        });
       }
       return b.link_status_ok;
     };
