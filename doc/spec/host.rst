@@ -218,7 +218,7 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x014
      - OUTBOUND_LIMIT
      - RW
-     - 16
+     - 8
      - [7:0] outbound FIFO depth above which replays and background error events yield
    * - 0x015
      - ENGINE_ENABLE

@@ -106,7 +106,7 @@ module host_regs
     gap_timeout:    6'd4,
     waiting_bound:  13'd640,
     parked_bound:   12'd1600,
-    outbound_limit: 8'd16,
+    outbound_limit: 8'd8,
     engine_enable:  5'h1F
   };
 

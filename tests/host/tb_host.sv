@@ -426,10 +426,10 @@ module tb_host;
     read_expect(REG_GAP_TIMEOUT, 4, ST_DONE, "gap default");
     read_expect(REG_WAITING_BOUND, 640, ST_DONE, "waiting default");
     read_expect(REG_PARKED_BOUND, 1600, ST_DONE, "parked default");
-    read_expect(REG_OUTBOUND_LIMIT, 16, ST_DONE, "outbound default");
+    read_expect(REG_OUTBOUND_LIMIT, 8, ST_DONE, "outbound default");
     read_expect(REG_ENGINE_ENABLE, 5'h1F, ST_DONE, "engine default");
     check("cfg defaults", cfg.tick_cycles == 4096 && cfg.gap_timeout == 4 && cfg.waiting_bound == 640
-          && cfg.parked_bound == 1600 && cfg.outbound_limit == 16 && cfg.engine_enable == 5'h1F);
+          && cfg.parked_bound == 1600 && cfg.outbound_limit == 8 && cfg.engine_enable == 5'h1F);
     finish_test("id_and_defaults");
 
     // scratch at 50 MHz and at a slow rate
