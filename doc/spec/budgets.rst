@@ -38,6 +38,35 @@ Latency
 
 An in-order completion to an open queue must leave within 1.5 us, pin to pin. The path is: frame in (90 ns), capture and packing (4 engine cycles, 20 ns), crossing FIFO (3 core cycles), framer and CRC (about 4 cycles), completion FIFO and merge (about 3 cycles), the slice pipeline S0 to S6 (7 cycles), event FIFO and steering (2 cycles), scheduler decision and outbound FIFO (about 3 cycles), slot builder and slot crossing (about 3 core and 3 transmit cycles), wait for the next slot (up to 45 ns) and frame out (45 ns). That is about 26 core cycles (290 ns) plus 200 ns of link and crossing time, about 0.5 us unloaded, which leaves about 1 us of outbound queueing, about 60 events at 66.7 M/s. Replays yield link slots when an outbound FIFO holds more than outbound_limit events, so in-order traffic keeps this margin. The measured figure is in the README.
 
+The testbench measures each stage of every in-order completion. Unloaded (smoke_in_order, medians) the path takes 590 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unloaded
+     - queue_held_full, slowest 0.1%
+   * - engine pins to completion FIFO output
+     - 239 ns
+     - 235 ns
+   * - merge
+     - 11 ns
+     - 11 ns
+   * - slice, with the wait for a scheduler
+     - 78 ns
+     - 144 ns
+   * - scheduler decision and outbound FIFO
+     - 89 ns
+     - 822 ns
+   * - slot build
+     - 22 ns
+     - 44 ns
+   * - slot FIFO, crossing, framer and frame out
+     - 151 ns
+     - 288 ns
+
+Under load all of the queueing is in the outbound FIFOs and the slot FIFO, and the limit leaves room for about (1,500 - 650) ns x 66.7 M/s = 56 events there, less than the 60 assumed above. Releases do not yield. A release run leaves right behind the in-order event that filled its gap, so releases can briefly push the event rate above the link rate. When the gaps of many early completions fill together, the queue grows by the excess. In queue_held_full the gaps fill for 1.73 us at a time and the events reach 1.7 x 55.6 = 94.4 M/s, which queues about 48 events and gives 1,545 ns. In r5_engine_down_share 200 gaps fill at 44.4 M/s and the events reach 88.9 M/s for 4.5 us, which queues 100 events and gives 2,151 ns. The limit therefore does not hold for such bursts until releases can yield to in-order events of other flows.
+
 Engine down to error event
 --------------------------
 

@@ -532,6 +532,25 @@ void Bench::process_slot() {
   }
 }
 
+// STAGE MONITORS
+// Only in-order completions are followed, from the pin time of their frame. A stage keeps its
+// first report, so a slot resent after a transmit reset does not move it.
+void Bench::stage(int stage, unsigned flow, unsigned seq, unsigned code) {
+  if (stage < 1 || stage >= STAGES - 1 || code >= ref::CODE_ROUTER_BASE || phase < Phase::run) return;
+  std::pair<unsigned, unsigned> key{flow, seq};
+  if (stage == 1) {
+    auto found = in_order_start.find(key);
+    if (found == in_order_start.end()) return;
+    auto& times = stage_times[key];
+    times.fill(0);
+    times[0] = found->second;
+    times[1] = now_ns();
+    return;
+  }
+  auto times = stage_times.find(key);
+  if (times != stage_times.end() && times->second[stage] <= 0) times->second[stage] = now_ns();
+}
+
 // DPU
 void Bench::deliver(const ref::Event& original, double at) {
   model_to_now();
@@ -579,6 +598,22 @@ void Bench::deliver(const ref::Event& original, double at) {
     auto found = in_order_start.find({event.flow, event.seq});
     if (found != in_order_start.end()) {
       latencies.push_back(Latency{found->second - t0, at - found->second, event.queue});
+      auto times = stage_times.find({event.flow, event.seq});
+      if (times != stage_times.end()) {
+        times->second[STAGES - 1] = at;
+        Breakdown sample{event.queue, {}};
+        bool whole = true;
+        for (int i = 0; i + 1 < STAGES; ++i) {
+          sample.spans[i] = times->second[i + 1] - times->second[i];
+          if (times->second[i + 1] <= 0) whole = false;
+        }
+        if (whole) breakdowns.push_back(sample);
+        if (trace_latency && whole)
+          std::printf("stages %.1f queue %u flow %u seq %u: %.0f %.0f %.0f %.0f %.0f %.0f\n", found->second - t0,
+                      event.queue, event.flow, event.seq, sample.spans[0], sample.spans[1], sample.spans[2],
+                      sample.spans[3], sample.spans[4], sample.spans[5]);
+        stage_times.erase(times);
+      }
       if (trace_latency) std::printf("latency %.1f %.1f queue %u seq %u\n", found->second - t0, at - found->second, event.queue, event.seq);
       in_order_start.erase(found);
     }

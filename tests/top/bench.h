@@ -55,9 +55,12 @@ enum : unsigned {
   CNT_SYNC_LOSS = 10,
   CNT_LINK_DOWN = 15,
   CNT_SLICE = 20,  // in_order, parked, released, late, duplicate, park_full, closed_drop, gap_timeout, engine_down
-  CNT_SCHED_RETRY = 41,  // one per scheduler group
+  CNT_SCHED_DIRECT = 38,  // one per scheduler group
+  CNT_SCHED_RETRY = 41,
+  CNT_SCHED_REPLAY = 44,
   CNT_RETRY_DROP = 56,
   CNT_RETRY_LOST = 59,
+  CNT_SLOT = 60,
   CNT_RESEND = 61,
 };
 
@@ -348,6 +351,17 @@ class Bench {
     unsigned queue;
   };
   std::vector<Latency> latencies;
+
+  // latency breakdown: pin time, completion FIFO, merge, slice, outbound FIFO, slot FIFO, pins
+  static constexpr int STAGES = 7;
+  std::map<std::pair<unsigned, unsigned>, std::array<double, STAGES>> stage_times;
+  struct Breakdown {
+    unsigned queue;
+    std::array<double, STAGES - 1> spans;
+  };
+  std::vector<Breakdown> breakdowns;
+  void stage(int stage, unsigned flow, unsigned seq, unsigned code);
+  void report_breakdown();
   std::set<unsigned> latency_excluded;  // queues ever held
   std::array<uint64_t, QUEUES> delivered_in_window{};
   std::array<std::vector<double>, QUEUES> deliveries;  // plan time of every event at the pins

@@ -344,7 +344,12 @@ void Bench::read_counters() {
   std::vector<unsigned> wanted;
   for (unsigned i = 0; i < 18; ++i) wanted.push_back(CNT_SLICE + i);
   for (unsigned e = 0; e < 5; ++e) wanted.push_back(CNT_CRC_ERROR + e);
-  for (unsigned g = 0; g < 3; ++g) wanted.push_back(CNT_SCHED_RETRY + g);
+  for (unsigned g = 0; g < 3; ++g) {
+    wanted.push_back(CNT_SCHED_DIRECT + g);
+    wanted.push_back(CNT_SCHED_RETRY + g);
+    wanted.push_back(CNT_SCHED_REPLAY + g);
+  }
+  wanted.push_back(CNT_SLOT);
   wanted.push_back(CNT_RETRY_DROP);
   wanted.push_back(CNT_RETRY_LOST);
   wanted.push_back(CNT_RESEND);
@@ -462,6 +467,10 @@ void Bench::final_checks() {
     figures["latency_median_ns"] = values[values.size() / 2];
     figures["latency_samples"] = double(values.size());
   }
+  report_breakdown();
+  if (!values.empty() && figures["stage_samples"] != double(values.size()))
+    notes.push_back("latency breakdown covers " + std::to_string(int(figures["stage_samples"])) + " of " +
+                    std::to_string(values.size()) + " completions");
   if (plan.check_latency) {
     if (values.empty()) fail("no in-order completion to an open queue was measured");
     else if (worst > 1500) fail("in-order latency " + std::to_string(int(worst)) + " ns is above 1500 ns");
@@ -480,12 +489,52 @@ void Bench::final_checks() {
   figures["events"] = double(events_seen);
   figures["matched"] = double(checker->matched());
   figures["resend_counter"] = counters[CNT_RESEND];
+  double direct = 0, retried = 0, replayed = 0;
+  for (unsigned g = 0; g < 3; ++g) {
+    direct += counters[CNT_SCHED_DIRECT + g];
+    retried += counters[CNT_SCHED_RETRY + g];
+    replayed += counters[CNT_SCHED_REPLAY + g];
+  }
+  figures["scheduler_direct"] = direct;
+  figures["scheduler_retry"] = retried;
+  figures["scheduler_replay"] = replayed;
+  if (counters[CNT_SLOT]) figures["events_per_slot"] = (direct + replayed) / counters[CNT_SLOT];
   figures["slots_duplicate"] = double(slots_duplicate);
   figures["pause_rises"] = double(pause_rises);
 
   for (auto& check : plan.checks) {
     std::string why;
     if (!check(*this, why)) fail(why);
+  }
+}
+
+// Median, 99.9th percentile and maximum of each stage, and the mean of each stage over the
+// slowest 0.1% of completions, which shows where the tail is spent.
+void Bench::report_breakdown() {
+  static const char* names[STAGES - 1] = {"1_receiver", "2_merge", "3_slice", "4_scheduler", "5_slot_build", "6_transmit"};
+  std::vector<const Breakdown*> kept;
+  for (const Breakdown& sample : breakdowns)
+    if (!latency_excluded.count(sample.queue)) kept.push_back(&sample);
+  if (kept.empty()) return;
+  figures["stage_samples"] = double(kept.size());
+  auto total = [](const Breakdown* sample) {
+    double sum = 0;
+    for (double span : sample->spans) sum += span;
+    return sum;
+  };
+  std::sort(kept.begin(), kept.end(), [&](const Breakdown* a, const Breakdown* b) { return total(a) < total(b); });
+  size_t tail = std::max<size_t>(1, kept.size() / 1000);
+  for (int i = 0; i + 1 < STAGES; ++i) {
+    std::vector<double> spans;
+    for (const Breakdown* sample : kept) spans.push_back(sample->spans[i]);
+    double tail_sum = 0;
+    for (size_t j = kept.size() - tail; j < kept.size(); ++j) tail_sum += kept[j]->spans[i];
+    std::sort(spans.begin(), spans.end());
+    std::string name = std::string("stage") + names[i];
+    figures[name + "_median_ns"] = spans[spans.size() / 2];
+    figures[name + "_p999_ns"] = spans[size_t(0.999 * (spans.size() - 1))];
+    figures[name + "_max_ns"] = spans.back();
+    figures[name + "_tail_ns"] = tail_sum / double(tail);
   }
 }
 

@@ -46,6 +46,10 @@ void tb_reset_edge(int domain, svBit level) { tb::bench->reset_edge(domain, leve
 void tb_pause(int lines) { tb::bench->pause_change(lines); }
 
 void tb_alert(svBit level) { tb::bench->alert_change(level); }
+
+void tb_stage(int stage, int flow, int seq, int code) {
+  tb::bench->stage(stage, unsigned(flow), unsigned(seq), unsigned(code));
+}
 }
 
 int main(int argc, char** argv) {

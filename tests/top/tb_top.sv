@@ -179,6 +179,42 @@ module tb_top (
   always @(dut.clocks.sram_arst) tb_reset_edge(6, dut.clocks.sram_arst);
   always @(dut.clocks.host_arst) tb_reset_edge(10, dut.clocks.host_arst);
   always @(dut.clocks.core_rst)  tb_reset_edge(11, dut.clocks.core_rst);
+
+  // STAGE MONITORS
+  // Each completion or event is reported by flow tag and number where it leaves a stage, for the
+  // latency breakdown: 1 completion FIFO, 2 merge, 3 slice, 4 scheduler outbound FIFO, 5 slot FIFO.
+  import "DPI-C" function void tb_stage(input int stage, input int flow, input int seq, input int code);
+
+  always @(posedge dut.clk) begin
+    for (int k = 0; k < 5; k++)
+      if (dut.cpl_valid[k] && dut.cpl_ready[k]) tb_stage(1, int'(dut.cpl[k].flow), int'(dut.cpl[k].seq), 0);
+    for (int s = 0; s < 2; s++) begin
+      if (dut.arr_valid[s] && dut.arr_ready[s])
+        tb_stage(2, int'({dut.arr[s].flow, s[0]}), int'(dut.arr[s].seq), 0);
+      if (dut.slice_ev_valid[s] && dut.slice_ev_ready[s])
+        tb_stage(3, int'(dut.slice_ev[s].flow), int'(dut.slice_ev[s].seq), int'(dut.slice_ev[s].code));
+    end
+    for (int g = 0; g < 3; g++)
+      if (dut.out_valid[g] && dut.out_ready[g])
+        tb_stage(4, int'(dut.out_event[g].flow), int'(dut.out_event[g].seq), int'(dut.out_event[g].code));
+    if (dut.slots.push)
+      for (int link = 0; link < 3; link++)
+        if (dut.slots.build.valid[link])
+          tb_stage(5, int'(dut.slots.build.ev[link].flow), int'(dut.slots.build.ev[link].seq),
+                   int'(dut.slots.build.ev[link].code));
+  end
+
+  // OCCUPANCY TRACE
+  bit trace_occupancy;
+  initial trace_occupancy = $test$plusargs("trace_occupancy");
+
+  always @(posedge dut.clk)
+    if (trace_occupancy)
+      $display("occupancy %0.1f out %0d %0d %0d hold %0d %0d %0d slots %0d waiting %0d build %0d busy %b",
+               $realtime, dut.g_group[0].scheduler.out_count, dut.g_group[1].scheduler.out_count,
+               dut.g_group[2].scheduler.out_count, dut.g_group[0].scheduler.hold_count,
+               dut.g_group[1].scheduler.hold_count, dut.g_group[2].scheduler.hold_count,
+               dut.slots.held, dut.slots.waiting, dut.slots.build_count, dut.outbound_busy);
 `endif
 
 endmodule

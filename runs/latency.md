@@ -1,0 +1,75 @@
+# In-order latency under load: queue_held_full and r5_engine_down_share
+
+Two top-level CI tests miss the specification's 1.5 us pin-to-pin limit for in-order completions to open queues. We added a per-stage breakdown to the testbench, found where the time goes, and traced it to the way release runs leave the reorder slice. The cause is not in the link, scheduler, top or host RTL, and no RTL was changed in this work. Both tests still fail.
+
+All runs are on one copy of rtl/ taken at the start, with the default seed, built with `RTL_ROOT` pointing at that copy.
+
+## Breakdown
+
+The bench now follows every in-order completion through six stages and reports each stage's median, 99.9th percentile, maximum, and its mean over the slowest 0.1% (`figure stage*` lines in every test log). The stage ends are the engine pins, the completion FIFO output, the merge output (slice input), the slice event output, the scheduler outbound FIFO output, the slot FIFO write and the last bit of the event frame at the event pins. The monitors sit in tests/top/tb_top.sv and read the handshakes inside router_top, so the netlist build leaves them out. `+trace_occupancy` prints the outbound FIFO, hold FIFO and slot FIFO levels every core cycle, and `TB_TRACE_LATENCY` prints each completion's breakdown.
+
+| Stage (ns) | smoke_in_order median | hot_flow_early max | spread_early max | queue_held_full max | r5_engine_down_share max |
+|---|---|---|---|---|---|
+| 1 pins to completion FIFO out | 239 | 257 | 251 | 251 | 251 |
+| 2 merge | 11 | 33 | 33 | 33 | 33 |
+| 3 slice, including the wait for a scheduler | 78 | 156 | 178 | 167 | 144 |
+| 4 scheduler decision and outbound FIFO | 89 | 89 | 567 | 822 | 1,433 |
+| 5 slot build | 22 | 89 | 144 | 189 | 189 |
+| 6 slot FIFO, crossing, framer and frame out | 151 | 193 | 295 | 295 | 295 |
+| total (latency figure) | 599 | 705 | 1,272 | 1,545 | 2,151 |
+
+The unloaded path is about 590 ns. Every added nanosecond under load is queueing in stages 4 and 6, that is, in the three outbound FIFOs and the slot FIFO in front of the bonded links. The slowest 0.1% of queue_held_full spend 822 ns in stage 4 and 288 ns in stage 6, against 89 and 151 unloaded.
+
+## Cause
+
+The links are saturated. Events leave at 66 M/s, the bonded rate, in every 0.5 us bin of the busy phases:
+
+```
+time (us)   2.5  3.0  3.5  4.0  4.5  5.0  5.5  6.0  6.5  7.0  7.5  8.0  8.5
+events M/s   66   72   66   66   66   36   26   66   66   66   72   66   18
+```
+
+The completions arrive at 55.6 M/s, but the events do not. An early completion is parked and sent later as a release, right behind the in-order completion that fills its gap. In queue_held_full a flow's consecutive numbers arrive 96 / 5 rows x 90 ns = 1.73 us apart and 70% of the pairs are swapped. For 1.73 us the swapped flows park and the links see 0.3 x 55.6 = 16.7 M/s. For the next 1.73 us every gap fills and each one releases its parked completion, 1.7 x 55.6 = 94.4 M/s. The links fall behind by 27.8 M/s x 1.73 us = 48 events on average, and by up to 61 in this draw (46 in the outbound FIFOs and 5 waiting slots), which is 0.9 us at 66.7 M/s on top of the 0.6 us path.
+
+```
+occupancy 379333.0 out 18 16 12 hold 1 0 0 slots 7 waiting 5 build 3 busy 111
+stages 24183.7 queue 56 flow 894 seq 12: 235 11 144 822 44 288
+```
+
+r5_engine_down_share fails in its last phase, not while engine 4 is down. The 200 waiting flows get their missing number 0 on engines 0 to 3, 44.4 M/s for 4.5 us, and each one releases its parked number 1. That is 400 events at 88.9 M/s. The links send 300 of them in the 4.5 us, so the last gap fills wait behind 100 events (1.5 us), and the latency reaches 2,151 ns. While engine 4 is down, the error events and the healthy traffic raise the outbound FIFOs to 42 events and the slot FIFO to 5 waiting slots, and the latency reaches 1,443 ns, 57 ns inside the limit.
+
+Neither test is limited by the scheduler inputs, the slot builder or credit. events_per_slot is 2.6 in queue_held_full (partial slots are sent only while the links are idle), no event went to the retry store (`scheduler_retry 0`), and the slice stage grows by at most 100 ns.
+
+The in-order completions wait behind releases of other flows. Flow order allows them to pass, but the slice's output does not. A release run is the tail of the event FIFO entry of the operation that queued it, so it leaves right behind that in-order event and ahead of every later arrival. Releases also ignore `outbound_busy` by design (the slice implementation section). The budget assumed that only replays and error events could fill the outbound path.
+
+We tried two changes to S0 in a scratch copy of the slice, which is not part of the tree:
+
+| Change in S0 while `outbound_busy` | queue_held_full max | r5 max | Why |
+|---|---|---|---|
+| none | 1,545 ns | 2,151 ns | |
+| arrivals ahead of releases | 1,545 ns | 2,151 ns | S0 has spare slots, the queue is downstream |
+| no release issued | 1,568 ns | 2,151 ns | the event FIFO entry waits for its tail, slice stage 1,078 ns in r5 |
+
+So the cure has to be in the slice's output. While the outbound path is busy, a release run must be able to leave after in-order events of other flows. Per-flow order holds if the releases themselves are deferred at S0, because a later arrival of the same flow is ahead of expected and parks. The run can then no longer be the tail of its trigger's entry. The slice keeps runs as tails to avoid a deadlock on the event FIFO credit, so this change belongs with the slice design and its model. With it, the in-order demand in the two failing phases is 55.6 M/s and 44.4 M/s, both below the link rate.
+
+## Figures
+
+No RTL changed, so the figures before and after this work are the same. The full-length runs use `tests/top/run.sh --full` (540 us of traffic).
+
+| Test | Samples | Median | p99.9 | Max | Result |
+|---|---|---|---|---|---|
+| queue_held_full, CI | 1,582 | 936 ns | 1,524 ns | 1,545 ns | fail |
+| queue_held_full, full length | | 916 ns | 1,516 ns | 1,634 ns | fail, 561 events retried, every other queue at 99.7% |
+| r5_engine_down_share, CI | 1,800 | 600 ns | 2,101 ns | 2,151 ns | fail |
+| spread_early, full length | 19,470 | 813 ns | 1,299 ns | 1,367 ns | pass, 55.56 M/s |
+| hot_flow_early, full length | 19,560 | 660 ns | 704 ns | 714 ns | pass, 55.56 M/s |
+
+The CI list on the same copy gives 43 passed and 2 failed, the two tests above.
+
+## Not done
+
+- No RTL fix. The change above is in rtl/slice, which was being edited at the same time.
+- Shortening the fixed path was not tried. After the slice the unloaded path is about 260 ns, so a bypass of the completion FIFO and of the outbound FIFO array would save about 45 ns, which is not enough for either test.
+- outbound_limit stays 8. It bounds error events and replays only, and the error-event window of r5 passes with it.
+- queue_held_full does not fill queue 10 in its CI length. The queue has a credit limit of 64 and gets 52 events, so nothing goes to the retry store. Only the full-length run exercises the held queue, and it was run once.
+- Only the default seed was run.
