@@ -1,52 +1,68 @@
 const
-  FLOWS    : 2;
-  MODULUS  : 8;      -- sequence numbers, early is 1 to 3 ahead
-  WINDOW   : 2;      -- bitmap bits, the probe is expected+3
-  AHEAD    : 3;      -- arrivals are offered up to this far ahead of expected
-  SETS     : 2;      -- sets of each index table, one way each
-  STORE    : 3;
-  RUNS     : 2;      -- run FIFO entries
-  ARRIVALS : 5;      -- arrivals offered in one run of the model
+  FLOWS       : 2;
+  MODULUS     : 16;     -- sequence numbers, early is 1 to 7 ahead
+  BASE        : 14;     -- first number of every flow, so numbers wrap
+  COUNT0      : 5;      -- completions of flow 0
+  COUNT1      : 2;      -- completions of flow 1
+  MAXCOUNT    : 5;
+  WINDOW      : 2;      -- bitmap bits, the probe is s+3
+  SETS        : 2;      -- sets of each index table
+  WAYS        : 1;
+  STORE       : 4;
+  EVENT_DEPTH : 8;
+  RESERVE     : 1;      -- event FIFO entries kept for releases
+  DATA_DEPTH  : 2;      -- release data FIFO words
+  SKIP_DEPTH  : 2;
+  DUPLICATES  : 0;      -- arrivals of a number that already arrived
+  IDLE        : 3;      -- cycles without an arrival while one could issue
+  STALLS      : 2;      -- cycles in which the consumer is not ready
+  SCANS       : 0;      -- timeout scans offered
 
-  HISTORY           : 3;      -- unseen writes the bypass covers
-  INDEX_BY_FLOW     : false;
-  RUN_FIXED_AT_EMIT : false;
+  HISTORY     : 4;      -- unseen writes covered by the history
+  INDEX_BY_FLOW : false;  -- own sets forwarded only from writes of the same flow
+  RUN_BY_ONE  : false;  -- expected moves by one per release
+  PROBE_START : true;   -- a probe hit at expected starts a run
+  PROBE_AFTER_MOVE : true;  -- the probe of expected+3 sets its bit when the run stops short
 
 type
   flow_t  : 0..FLOWS-1;
   seq_t   : 0..MODULUS-1;
-  count_t : 0..STORE;
   addr_t  : 0..STORE-1;
   set_t   : 0..SETS-1;
+  way_t   : 0..WAYS-1;
   table_t : 0..1;
-  run_length_t : 1..WINDOW;
-  kind_t  : enum { ARRIVAL, RELEASE };
-  code_t  : enum { DATA, DUPLICATE, PARK_FULL };
+  bit_t   : 0..WINDOW-1;
+  count_t : 0..WINDOW+2;  -- a run holds at most the window, the probe and expected
+  parked_t : 0..STORE;
+  number_t : 0..MAXCOUNT-1;
+  kind_t  : enum { ARRIVAL, RELEASE, SKIP, SCAN };
+  code_t  : enum { NONE, DATA, DUPLICATE, LATE, PARK_FULL, GAP_TIMEOUT };
 
   entry_t : record
     expected : seq_t;
-    bitmap   : array [0..WINDOW-1] of boolean;
-    parked   : count_t;
+    bitmap   : array [bit_t] of boolean;
+    parked   : parked_t;
   end;
 
-  way_t : record
+  slot_t : record
     valid : boolean;
     flow  : flow_t;
     seq   : seq_t;
     addr  : addr_t;
   end;
 
-  word_t : array [flow_t] of boolean;   -- both flows share one waiting map word
+  set_c : array [way_t] of slot_t;
 
   cell_t : record
-    valid : boolean;
-    seq   : seq_t;
-    data  : flow_t;
+    flow : flow_t;
+    seq  : seq_t;
   end;
+
+  word_t : array [flow_t] of boolean;   -- both flows share one waiting map word
 
   tables_t : record
     flow    : array [flow_t] of entry_t;
-    index   : array [table_t] of array [set_t] of way_t;
+    index   : array [table_t] of array [set_t] of set_c;
     store   : array [addr_t] of cell_t;
     waiting : word_t;
   end;
@@ -56,55 +72,128 @@ type
     kind  : kind_t;
     flow  : flow_t;
     seq   : seq_t;
-    last  : boolean;
   end;
 
-  -- own key sets then probe key sets, table 0 then table 1
+  key_state_t : record
+    found : boolean;
+    table : table_t;
+    way   : way_t;
+    addr  : addr_t;
+  end;
+
   view_t : record
     entry : entry_t;
-    ways  : array [0..3] of way_t;
+    set   : array [table_t] of set_c;   -- own key sets
+    own   : key_state_t;
+    probe : boolean;
     word  : word_t;
   end;
 
-  write_t : record
-    valid      : boolean;
-    flow       : flow_t;
-    entry      : entry_t;
-    index      : boolean;
-    table      : table_t;
-    set        : set_t;
-    way        : way_t;
-    word       : word_t;
-    store      : boolean;
-    addr       : addr_t;
-    cell       : cell_t;
+  record_t : record
+    valid  : boolean;
+    flow   : flow_t;
+    entry  : entry_t;
+    index  : boolean;
+    insert : boolean;
+    seq    : seq_t;
+    table  : table_t;
+    set    : set_t;
+    ways   : set_c;
+    way    : way_t;
+    addr   : addr_t;
+    map    : boolean;
+    word   : word_t;
   end;
 
-  event_t : record
-    valid : boolean;
+  result_t : record
+    valid    : boolean;
+    op       : op_t;
+    code     : code_t;
+    run      : boolean;
+    first    : seq_t;
+    count    : count_t;
+    skip     : boolean;
+    skip_seq : seq_t;
+    release  : boolean;
+    data     : cell_t;
+    room     : boolean;   -- the free list had an address
+    addr     : addr_t;
+  end;
+
+  event_entry_t : record
+    flow  : flow_t;
     code  : code_t;
     seq   : seq_t;
-    data  : flow_t;
+    count : count_t;
   end;
 
   run_t : record
-    valid  : boolean;
-    flow   : flow_t;
-    seq    : seq_t;
-    length : run_length_t;
+    flow  : flow_t;
+    first : seq_t;
+    count : count_t;
+  end;
+
+  pending_t : record
+    valid : boolean;
+    addr  : addr_t;
   end;
 
 var
   ram       : tables_t;
   reference : tables_t;
-  stage     : array [1..4] of op_t;
-  view      : array [2..4] of view_t;
-  history   : array [1..2] of write_t;
-  runs      : array [0..RUNS-1] of run_t;
-  out_next  : array [flow_t] of seq_t;
-  offered   : 0..ARRIVALS;
+  free      : array [addr_t] of boolean;
+  freeing   : pending_t;              -- freed in S5, on the free list one cycle later
 
--- HASHES
+  stage     : array [1..4] of op_t;   -- S1 to S4
+  view      : array [2..4] of view_t;
+  record5   : record_t;               -- write record, RAMs written at the end of S5
+  history   : array [2..3] of record_t;
+  result5   : result_t;
+  result6   : result_t;
+
+  runs      : array [0..STORE-1] of run_t;
+  run_used  : 0..STORE;
+  run_head  : run_t;                  -- release sequencer
+  run_valid : boolean;
+  skips     : array [0..SKIP_DEPTH-1] of cell_t;
+  skip_used : 0..SKIP_DEPTH;
+  share     : 0..3;
+
+  events    : array [0..EVENT_DEPTH-1] of event_entry_t;
+  event_used : 0..EVENT_DEPTH;
+  data      : array [0..DATA_DEPTH-1] of cell_t;
+  data_used : 0..DATA_DEPTH;
+  out_left  : count_t;
+  out_flow  : flow_t;
+  out_next  : array [flow_t] of seq_t;
+
+  arrived   : array [flow_t] of array [number_t] of boolean;
+  duplicates : 0..DUPLICATES;
+  idle      : 0..IDLE;
+  stalls    : 0..STALLS;
+  scans     : 0..SCANS;
+
+-- SIZES AND HASHES
+function count_of(f : flow_t) : 0..MAXCOUNT;
+begin
+  if f = 0 then return COUNT0; else return COUNT1; endif;
+end;
+
+function plus(s : seq_t; n : 0..MODULUS) : seq_t;
+begin
+  return (s + n) % MODULUS;
+end;
+
+function distance(s : seq_t; e : seq_t) : seq_t;
+begin
+  return (s + MODULUS - e) % MODULUS;
+end;
+
+function probe_of(s : seq_t) : seq_t;
+begin
+  return plus(s, WINDOW + 1);
+end;
+
 function set_of(t : table_t; f : flow_t; s : seq_t) : set_t;
 begin
   if t = 0 then
@@ -114,68 +203,68 @@ begin
   endif;
 end;
 
-function key_table(i : 0..3) : table_t;
-begin
-  return i % 2;
-end;
-
-function key_seq(i : 0..3; s : seq_t) : seq_t;
-begin
-  if i < 2 then return s; else return (s + WINDOW + 1) % MODULUS; endif;
-end;
-
 -- READ
-procedure read_view(var t : tables_t; op : op_t; var v : view_t);
+procedure clear_slot(var w : slot_t);
 begin
-  v.entry := t.flow[op.flow];
-  for i : 0..3 do
-    v.ways[i] := t.index[key_table(i)][set_of(key_table(i), op.flow, key_seq(i, op.seq))];
+  undefine w;
+  w.valid := false;
+end;
+
+function key_in(var ways : set_c; f : flow_t; s : seq_t) : 0..WAYS;
+begin
+  for w : way_t do
+    if ways[w].valid & ways[w].flow = f & ways[w].seq = s then return w; endif;
   endfor;
+  return WAYS;
+end;
+
+procedure read_view(var t : tables_t; op : op_t; var v : view_t);
+var w : 0..WAYS; p : seq_t;
+begin
+  undefine v;
+  v.entry := t.flow[op.flow];
   v.word := t.waiting;
+  v.own.found := false;
+  for tb : table_t do
+    v.set[tb] := t.index[tb][set_of(tb, op.flow, op.seq)];
+    w := key_in(v.set[tb], op.flow, op.seq);
+    if w != WAYS then
+      v.own.found := true; v.own.table := tb; v.own.way := w; v.own.addr := v.set[tb][w].addr;
+    endif;
+  endfor;
+  p := probe_of(op.seq);
+  v.probe := false;
+  for tb : table_t do
+    if key_in(t.index[tb][set_of(tb, op.flow, p)], op.flow, p) != WAYS then v.probe := true; endif;
+  endfor;
 end;
 
 -- BYPASS
-procedure apply(h : write_t; op : op_t; var v : view_t);
+-- flow entry by flow, own sets by table and set, key state by key, waiting word by word
+procedure apply(r : record_t; op : op_t; var v : view_t);
 begin
-  if !h.valid then return; endif;
-  if h.flow = op.flow then v.entry := h.entry; endif;
-  if h.index then
-    for i : 0..3 do
-      if h.table = key_table(i)
-         & h.set = set_of(key_table(i), op.flow, key_seq(i, op.seq))
-         & (!INDEX_BY_FLOW | h.flow = op.flow) then
-        v.ways[i] := h.way;
+  if !r.valid then return; endif;
+  if r.flow = op.flow then v.entry := r.entry; endif;
+  if r.index then
+    for tb : table_t do
+      if r.table = tb & r.set = set_of(tb, op.flow, op.seq) & (!INDEX_BY_FLOW | r.flow = op.flow) then
+        v.set[tb] := r.ways;
       endif;
     endfor;
+    if r.flow = op.flow & r.seq = op.seq then
+      undefine v.own;
+      v.own.found := r.insert;
+      if r.insert then
+        v.own.table := r.table; v.own.way := r.way; v.own.addr := r.addr;
+      endif;
+    endif;
+    if r.flow = op.flow & r.seq = probe_of(op.seq) then v.probe := r.insert; endif;
   endif;
-  v.word := h.word;
+  if r.map then v.word := r.word; endif;
 end;
 
 -- DECISION
-function found(v : view_t; f : flow_t; s : seq_t; first : 0..3) : 0..4;
-begin
-  for i := first to first + 1 do
-    if v.ways[i].valid & v.ways[i].flow = f & v.ways[i].seq = s then return i; endif;
-  endfor;
-  return 4;
-end;
-
-function lowest_free(var store : array [addr_t] of cell_t) : 0..STORE;
-begin
-  for a : addr_t do
-    if !store[a].valid then return a; endif;
-  endfor;
-  return STORE;
-end;
-
-procedure advance(var e : entry_t; probe : boolean);
-begin
-  e.expected := (e.expected + 1) % MODULUS;
-  for i := 0 to WINDOW - 2 do e.bitmap[i] := e.bitmap[i + 1]; endfor;
-  e.bitmap[WINDOW - 1] := probe;
-end;
-
-function trailing(e : entry_t) : 0..WINDOW;
+function trailing(var e : entry_t) : 0..WINDOW;
 var k : 0..WINDOW;
 begin
   k := 0;
@@ -183,318 +272,615 @@ begin
   return k;
 end;
 
-procedure decide(op : op_t; v : view_t; var store : array [addr_t] of cell_t;
-                 var w : write_t; var ev : event_t; var run : run_t);
-var
-  e : entry_t; d : seq_t; hit : 0..4; probe : boolean; k : 0..WINDOW;
-  addr : 0..STORE; table : 0..2;
+function free_ways(var ways : set_c) : 0..WAYS;
+var n : 0..WAYS;
 begin
-  undefine w; w.valid := false; w.index := false; w.store := false;
-  undefine ev; ev.valid := false;
-  undefine run; run.valid := false;
+  n := 0;
+  for w : way_t do if !ways[w].valid then n := n + 1; endif; endfor;
+  return n;
+end;
+
+function lowest_way(var ways : set_c) : way_t;
+begin
+  for w : way_t do if !ways[w].valid then return w; endif; endfor;
+  error "no free way";
+end;
+
+-- move expected by steps, the bit of number n going to bit n-expected-1
+procedure shift(var e : entry_t; steps : 0..WINDOW+2);
+begin
+  for i : bit_t do
+    if i + steps < WINDOW then e.bitmap[i] := e.bitmap[i + steps]; else e.bitmap[i] := false; endif;
+  endfor;
+  e.expected := plus(e.expected, steps);
+end;
+
+procedure decide(op : op_t; var v : view_t; room : boolean; addr : addr_t;
+                 var store : array [addr_t] of cell_t; var w : record_t; var r : result_t);
+var
+  e : entry_t; d : seq_t; q : seq_t;
+  advance : boolean; self : boolean; top : boolean; probing : boolean;
+  k : 0..WINDOW+1; n : 0..WINDOW+2; tb : table_t;
+begin
+  undefine w; undefine r;
+  w.valid := true; w.flow := op.flow; w.index := false; w.map := false;
+  r.valid := true; r.op := op; r.code := NONE; r.run := false; r.skip := false;
+  r.release := false; r.room := room;
+  if room then r.addr := addr; endif;
 
   e := v.entry;
-  d := (op.seq + MODULUS - e.expected) % MODULUS;
-  probe := found(v, op.flow, (op.seq + WINDOW + 1) % MODULUS, 2) != 4;
-  hit := found(v, op.flow, op.seq, 0);
+  d := distance(op.seq, e.expected);
+  advance := false; self := false; top := false; probing := false;
 
-  if op.kind = ARRIVAL & d = 0 then
-    k := trailing(e);
-    ev.valid := true; ev.code := DATA; ev.seq := op.seq; ev.data := op.flow;
-    advance(e, probe);
-    w.valid := true; w.flow := op.flow; w.entry := e; w.word := v.word;
-    if k > 0 then
-      run.valid := true; run.flow := op.flow; run.seq := e.expected; run.length := k;
-    endif;
-
-  elsif op.kind = ARRIVAL & d < MODULUS / 2 then
-    if (d <= WINDOW & e.bitmap[d - 1]) | hit != 4 then
-      ev.valid := true; ev.code := DUPLICATE; ev.seq := op.seq; ev.data := op.flow;
+  switch op.kind
+  case ARRIVAL:
+    if d >= MODULUS / 2 then
+      r.code := LATE;
+      probing := true;
+    elsif v.own.found then
+      r.code := DUPLICATE;
+    elsif d = 0 then
+      r.code := DATA;
+      advance := true;
+      top := v.probe;
+    elsif room & (free_ways(v.set[0]) > 0 | free_ways(v.set[1]) > 0) then
+      if free_ways(v.set[1]) > free_ways(v.set[0]) then tb := 1; else tb := 0; endif;
+      if d <= WINDOW then e.bitmap[d - 1] := true; endif;
+      e.parked := e.parked + 1;
+      w.index := true; w.insert := true; w.seq := op.seq;
+      w.table := tb; w.set := set_of(tb, op.flow, op.seq);
+      w.ways := v.set[tb]; w.way := lowest_way(v.set[tb]); w.addr := addr;
+      w.ways[w.way].valid := true; w.ways[w.way].flow := op.flow;
+      w.ways[w.way].seq := op.seq; w.ways[w.way].addr := addr;
     else
-      addr := lowest_free(store);
-      if !v.ways[0].valid then table := 0;
-      elsif !v.ways[1].valid then table := 1;
-      else table := 2;
-      endif;
-      if addr = STORE | table = 2 then
-        ev.valid := true; ev.code := PARK_FULL; ev.seq := op.seq; ev.data := op.flow;
-      else
-        if d <= WINDOW then e.bitmap[d - 1] := true; endif;
-        e.parked := e.parked + 1;
-        w.valid := true; w.flow := op.flow; w.entry := e;
-        w.index := true; w.table := table;
-        w.set := set_of(table, op.flow, op.seq);
-        w.way.valid := true; w.way.flow := op.flow; w.way.seq := op.seq; w.way.addr := addr;
-        w.word := v.word; w.word[op.flow] := true;
-        w.store := true; w.addr := addr;
-        w.cell.valid := true; w.cell.seq := op.seq; w.cell.data := op.flow;
-      endif;
+      r.code := PARK_FULL;
     endif;
 
-  elsif op.kind = RELEASE & d = 0 & hit != 4 then
-    -- the store is read on the edge that ends S4, before the next park can reuse the address
-    k := trailing(e);
-    addr := v.ways[hit].addr;
-    ev.valid := true; ev.code := DATA; ev.seq := store[addr].seq; ev.data := store[addr].data;
-    advance(e, probe);
-    e.parked := e.parked - 1;
-    w.valid := true; w.flow := op.flow; w.entry := e;
-    w.index := true; w.table := key_table(hit);
-    w.set := set_of(key_table(hit), op.flow, op.seq);
-    w.way.valid := false;
-    w.word := v.word; w.word[op.flow] := e.parked > 0;
-    w.store := true; w.addr := addr; w.cell.valid := false;
-    if op.last & k > 0 & !RUN_FIXED_AT_EMIT then
-      run.valid := true; run.flow := op.flow; run.seq := e.expected; run.length := k;
+  case RELEASE:
+    assert v.own.found "release of a number not parked";
+    r.release := true;
+    r.data := store[v.own.addr];
+    w.index := true; w.insert := false; w.seq := op.seq;
+    w.table := v.own.table; w.set := set_of(v.own.table, op.flow, op.seq);
+    w.ways := v.set[v.own.table]; w.way := v.own.way; w.addr := v.own.addr;
+    clear_slot(w.ways[w.way]);
+    if RUN_BY_ONE then
+      if d = 0 then
+        shift(e, 1);
+        e.parked := e.parked - 1;
+      endif;
     endif;
+    probing := true;
+
+  case SKIP:
+    if d = 0 & v.word[op.flow] then
+      advance := true;
+      top := v.probe;
+      if v.own.found then self := true; else r.code := GAP_TIMEOUT; endif;
+    endif;
+
+  case SCAN:
+    if v.word[op.flow] then
+      r.skip := true; r.skip_seq := e.expected;
+    endif;
+  endswitch;
+
+  -- probe of s+3, acted on only below the window
+  if probing & v.probe then
+    q := distance(probe_of(op.seq), e.expected);
+    if q = 0 then
+      if PROBE_START then advance := true; self := true; endif;
+    elsif q <= WINDOW then
+      e.bitmap[q - 1] := true;
+    endif;
+  endif;
+
+  -- run of the successors, the probe of expected+3 on top
+  if advance then
+    k := trailing(e);
+    if k = WINDOW & top then k := WINDOW + 1; endif;
+    if self then n := k + 1; else n := k; endif;
+    if RUN_BY_ONE then
+      if self then
+        r.first := e.expected;
+      else
+        r.first := plus(e.expected, 1);
+        shift(e, 1);
+        if top then e.bitmap[WINDOW - 1] := true; endif;
+      endif;
+    else
+      if self then r.first := e.expected; else r.first := plus(e.expected, 1); endif;
+      shift(e, k + 1);
+      if PROBE_AFTER_MOVE & top & k < WINDOW then e.bitmap[WINDOW - 1 - k] := true; endif;
+      e.parked := e.parked - n;
+    endif;
+    if n > 0 then
+      r.run := true; r.count := n;
+    else
+      undefine r.first;
+    endif;
+    if op.kind = SKIP & !self & k = 0 & e.parked > 0 then
+      r.skip := true; r.skip_seq := plus(op.seq, 1);
+    endif;
+  endif;
+
+  w.entry := e;
+  w.word := v.word;
+  if v.word[op.flow] != (e.parked > 0) then
+    w.map := true;
+    w.word[op.flow] := e.parked > 0;
   endif;
 end;
 
-procedure commit(var t : tables_t; w : write_t);
+procedure commit(var t : tables_t; w : record_t);
 begin
-  if !w.valid then return; endif;
   t.flow[w.flow] := w.entry;
   if w.index then
-    t.index[w.table][w.set] := w.way;
-    if !w.way.valid then undefine t.index[w.table][w.set]; t.index[w.table][w.set].valid := false; endif;
+    t.index[w.table][w.set] := w.ways;
+    if w.insert then
+      t.store[w.addr].flow := w.flow;
+      t.store[w.addr].seq := w.seq;
+    else
+      undefine t.store[w.addr];
+    endif;
   endif;
-  t.waiting := w.word;
-  if w.store then
-    t.store[w.addr] := w.cell;
-    if !w.cell.valid then undefine t.store[w.addr]; t.store[w.addr].valid := false; endif;
-  endif;
+  if w.map then t.waiting := w.word; endif;
 end;
 
--- CHECKER FUNCTIONS
-function same_way(a : way_t; b : way_t) : boolean;
+-- STATE QUERIES
+function parked_in(var t : tables_t; f : flow_t; s : seq_t) : boolean;
 begin
-  if a.valid != b.valid then return false; endif;
-  if !a.valid then return true; endif;
-  return a.flow = b.flow & a.seq = b.seq & a.addr = b.addr;
+  for tb : table_t do
+    if key_in(t.index[tb][set_of(tb, f, s)], f, s) != WAYS then return true; endif;
+  endfor;
+  return false;
 end;
 
-function same_tables(a : tables_t; b : tables_t) : boolean;
+function ahead_count(var t : tables_t; f : flow_t) : 0..2*SETS*WAYS;
+var n : 0..2*SETS*WAYS;
+begin
+  n := 0;
+  for tb : table_t do
+    for x : set_t do
+      for w : way_t do
+        if t.index[tb][x][w].valid & t.index[tb][x][w].flow = f
+           & distance(t.index[tb][x][w].seq, t.flow[f].expected) < MODULUS / 2 then
+          n := n + 1;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- an operation on (f, s) not yet written, or a release of it still queued
+function pending(f : flow_t; s : seq_t; release_only : boolean) : boolean;
+begin
+  for i : 1..4 do
+    if stage[i].valid & stage[i].flow = f & stage[i].seq = s
+       & (stage[i].kind = RELEASE | (!release_only & stage[i].kind = ARRIVAL)) then
+      return true;
+    endif;
+  endfor;
+  if result5.valid & result5.op.flow = f & result5.op.seq = s
+     & (result5.op.kind = RELEASE | (!release_only & result5.op.kind = ARRIVAL)) then
+    return true;
+  endif;
+  if run_valid then
+    if run_head.flow = f & distance(s, run_head.first) < run_head.count then return true; endif;
+  endif;
+  for i : 0..STORE-1 do
+    if i < run_used then
+      if runs[i].flow = f & distance(s, runs[i].first) < runs[i].count then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function skip_pending(f : flow_t; s : seq_t) : boolean;
+begin
+  for i : 1..4 do
+    if stage[i].valid & stage[i].kind = SKIP & stage[i].flow = f & stage[i].seq = s then return true; endif;
+  endfor;
+  if result5.valid & result5.op.kind = SKIP & result5.op.flow = f & result5.op.seq = s then return true; endif;
+  if result5.valid & result5.skip & result5.op.flow = f & result5.skip_seq = s then return true; endif;
+  for i : 0..SKIP_DEPTH-1 do
+    if i < skip_used then
+      if skips[i].flow = f & skips[i].seq = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function pipeline_empty() : boolean;
+begin
+  return !stage[1].valid & !stage[2].valid & !stage[3].valid & !stage[4].valid
+         & !result5.valid & !result6.valid;
+end;
+
+function quiet() : boolean;
+begin
+  return pipeline_empty() & !run_valid & run_used = 0 & skip_used = 0;
+end;
+
+function all_arrived() : boolean;
 begin
   for f : flow_t do
-    if a.flow[f].expected != b.flow[f].expected | a.flow[f].parked != b.flow[f].parked then return false; endif;
-    for i : 0..WINDOW-1 do
-      if a.flow[f].bitmap[i] != b.flow[f].bitmap[i] then return false; endif;
+    for i : number_t do
+      if i < count_of(f) & !arrived[f][i] then return false; endif;
     endfor;
-    if a.waiting[f] != b.waiting[f] then return false; endif;
-  endfor;
-  for t : table_t do
-    for s : set_t do
-      if !same_way(a.index[t][s], b.index[t][s]) then return false; endif;
-    endfor;
-  endfor;
-  for x : addr_t do
-    if a.store[x].valid != b.store[x].valid then return false; endif;
-    if a.store[x].valid then
-      if a.store[x].seq != b.store[x].seq | a.store[x].data != b.store[x].data then return false; endif;
-    endif;
   endfor;
   return true;
 end;
 
-function is_parked(var t : tables_t; f : flow_t; s : seq_t) : boolean;
-begin
-  for tb : table_t do
-    for x : set_t do
-      if t.index[tb][x].valid & t.index[tb][x].flow = f & t.index[tb][x].seq = s then return true; endif;
-    endfor;
-  endfor;
-  return false;
-end;
-
-function parked_count(var t : tables_t; f : flow_t) : 0..4;
-var n : 0..4;
+-- S0 GUARDS
+function in_flight(releases : boolean) : 0..6;
+var n : 0..6;
 begin
   n := 0;
-  for tb : table_t do
-    for x : set_t do
-      if t.index[tb][x].valid & t.index[tb][x].flow = f then n := n + 1; endif;
-    endfor;
-  endfor;
-  return n;
-end;
-
-function release_pending(f : flow_t; s : seq_t) : boolean;
-var n : seq_t;
-begin
   for i : 1..4 do
-    if stage[i].valid & stage[i].kind = RELEASE & stage[i].flow = f & stage[i].seq = s then return true; endif;
+    if stage[i].valid & (stage[i].kind = RELEASE) = releases then n := n + 1; endif;
   endfor;
-  for r : 0..RUNS-1 do
-    if runs[r].valid & runs[r].flow = f then
-      n := runs[r].seq;
-      for j := 1 to runs[r].length do
-        if n = s then return true; endif;
-        n := (n + 1) % MODULUS;
-      endfor;
-    endif;
-  endfor;
-  return false;
+  if result5.valid & (result5.op.kind = RELEASE) = releases then n := n + 1; endif;
+  if result6.valid & (result6.op.kind = RELEASE) = releases then n := n + 1; endif;
+  return n;
 end;
 
-function runs_used() : 0..RUNS;
-var n : 0..RUNS;
+function scans_in_flight() : 0..6;
+var n : 0..6;
 begin
   n := 0;
-  for r : 0..RUNS-1 do if runs[r].valid then n := n + 1; endif; endfor;
+  for i : 1..4 do
+    if stage[i].valid & stage[i].kind = SCAN then n := n + 1; endif;
+  endfor;
+  if result5.valid & result5.op.kind = SCAN then n := n + 1; endif;
   return n;
+end;
+
+-- every operation in flight may still push one event FIFO entry
+function order_room(extra : 0..EVENT_DEPTH) : boolean;
+begin
+  return event_used + in_flight(false) + in_flight(true) + extra <= EVENT_DEPTH - 1;
+end;
+
+function release_ok() : boolean;
+begin
+  return run_valid & order_room(0) & data_used + in_flight(true) <= DATA_DEPTH - 1;
+end;
+
+function other_ok() : boolean;
+begin
+  return order_room(RESERVE);
+end;
+
+-- 0 bubble, 1 release, 2 skip, 3 scan, 4 arrival
+function pick(arrival : boolean; scan : boolean) : 0..4;
+var skip_offer : boolean; scan_offer : boolean;
+begin
+  skip_offer := skip_used > 0;
+  scan_offer := scan & skip_used + scans_in_flight() <= SKIP_DEPTH - 1;
+  if release_ok() then return 1; endif;
+  if !other_ok() then return 0; endif;
+  if share = 0 & skip_offer then return 2; endif;
+  if share = 0 & scan_offer then return 3; endif;
+  if arrival then return 4; endif;
+  if skip_offer then return 2; endif;
+  if scan_offer then return 3; endif;
+  return 0;
+end;
+
+function presentable() : boolean;
+begin
+  if out_left > 0 then return data_used > 0; else return event_used > 0; endif;
+end;
+
+-- OUTPUT CHECK
+procedure emit(f : flow_t; code : code_t; s : seq_t);
+begin
+  if code = DATA | code = GAP_TIMEOUT then
+    assert s = out_next[f] "completion out of order or twice";
+    out_next[f] := plus(out_next[f], 1);
+  endif;
 end;
 
 -- START
 startstate
 begin
   for f : flow_t do
-    ram.flow[f].expected := 0;
-    for i : 0..WINDOW-1 do ram.flow[f].bitmap[i] := false; endfor;
+    ram.flow[f].expected := BASE;
+    for i : bit_t do ram.flow[f].bitmap[i] := false; endfor;
     ram.flow[f].parked := 0;
     ram.waiting[f] := false;
-    out_next[f] := 0;
+    out_next[f] := BASE;
+    for i : number_t do arrived[f][i] := false; endfor;
   endfor;
-  offered := 0;
   for t : table_t do
-    for s : set_t do
-      undefine ram.index[t][s];
-      ram.index[t][s].valid := false;
+    for x : set_t do
+      for w : way_t do clear_slot(ram.index[t][x][w]); endfor;
     endfor;
   endfor;
-  for a : addr_t do
-    undefine ram.store[a];
-    ram.store[a].valid := false;
-  endfor;
+  undefine ram.store;
   reference := ram;
+  for a : addr_t do free[a] := true; endfor;
+  undefine freeing; freeing.valid := false;
+
   for i : 1..4 do undefine stage[i]; stage[i].valid := false; endfor;
   undefine view;
-  for i : 1..2 do undefine history[i]; history[i].valid := false; endfor;
-  for r : 0..RUNS-1 do undefine runs[r]; runs[r].valid := false; endfor;
+  undefine record5; record5.valid := false;
+  for i : 2..3 do undefine history[i]; history[i].valid := false; endfor;
+  undefine result5; result5.valid := false;
+  undefine result6; result6.valid := false;
+
+  undefine runs; run_used := 0;
+  undefine run_head; run_valid := false;
+  undefine skips; skip_used := 0;
+  share := 0;
+  undefine events; event_used := 0;
+  undefine data; data_used := 0;
+  out_left := 0; undefine out_flow;
+
+  duplicates := DUPLICATES; idle := IDLE; stalls := STALLS; scans := SCANS;
 end;
 
 -- CYCLE
--- choice 0 issues a release when one is queued and a bubble otherwise
-ruleset choice : 0..FLOWS * (AHEAD + 1) do
+-- choice (f, i) offers completion i of flow f, i = MAXCOUNT offers none
+ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean do
   rule "cycle"
-    choice = 0 | (!runs[0].valid & offered < ARRIVALS)
+    (!stall | (stalls > 0 & presentable()))
+    & (scan = FLOWS | (scans > 0 & ram.waiting[scan] & pick(i < MAXCOUNT, true) = 3))
+    & (i = MAXCOUNT
+       ? f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4)
+       : i < count_of(f) & (!arrived[f][i] | duplicates > 0) & pick(true, scan < FLOWS) = 4)
   ==>
   var
-    w : write_t; ev : event_t; run : run_t;
-    rw : write_t; rev : event_t; rrun : run_t; rview : view_t;
-    issue : op_t; snapshot : view_t; merged : view_t; f : flow_t;
+    issue : op_t; chosen : 0..4; progress : boolean;
+    w : record_t; r : result_t; rw : record_t; rr : result_t;
+    merged : view_t; snapshot : view_t; rview : view_t;
+    addr : addr_t; room : boolean; pushed : pending_t; cell : cell_t;
+    load : boolean; push_run : boolean; new_run : run_t;
   begin
-    -- S0 select
-    undefine issue;
-    issue.valid := false;
-    if runs[0].valid then
-      issue.valid := true;
-      issue.kind := RELEASE;
-      issue.flow := runs[0].flow;
-      issue.seq := runs[0].seq;
-      issue.last := runs[0].length = 1;
-      if runs[0].length = 1 then
-        for r := 0 to RUNS - 2 do runs[r] := runs[r + 1]; endfor;
-        undefine runs[RUNS - 1];
-        runs[RUNS - 1].valid := false;
-      else
-        runs[0].seq := (runs[0].seq + 1) % MODULUS;
-        runs[0].length := runs[0].length - 1;
-      endif;
-    elsif choice > 0 then
-      f := (choice - 1) / (AHEAD + 1);
-      issue.valid := true;
-      issue.kind := ARRIVAL;
-      issue.flow := f;
-      issue.seq := (reference.flow[f].expected + (choice - 1) % (AHEAD + 1)) % MODULUS;
-      issue.last := false;
-      offered := offered + 1;
+    -- S0 SELECT
+    chosen := pick(i < MAXCOUNT, scan < FLOWS);
+    if i = MAXCOUNT & !all_arrived() & chosen = 0 & pick(true, scan < FLOWS) = 4 then
+      idle := idle - 1;
     endif;
+    undefine issue; issue.valid := chosen != 0;
+    switch chosen
+    case 1:
+      issue.kind := RELEASE; issue.flow := run_head.flow; issue.seq := run_head.first;
+      run_head.first := plus(run_head.first, 1);
+      run_head.count := run_head.count - 1;
+    case 2:
+      issue.kind := SKIP; issue.flow := skips[0].flow; issue.seq := skips[0].seq;
+      for j := 0 to SKIP_DEPTH - 2 do skips[j] := skips[j + 1]; endfor;
+      undefine skips[SKIP_DEPTH - 1];
+      skip_used := skip_used - 1;
+    case 3:
+      issue.kind := SCAN; issue.flow := scan; issue.seq := 0;
+      scans := scans - 1;
+    case 4:
+      issue.kind := ARRIVAL; issue.flow := f; issue.seq := plus(BASE, i);
+      if arrived[f][i] then duplicates := duplicates - 1; endif;
+      arrived[f][i] := true;
+    endswitch;
+    if chosen = 2 | chosen = 3 then share := 3; elsif share > 0 then share := share - 1; endif;
+    if !issue.valid then undefine issue; issue.valid := false; endif;
 
-    -- S4 youngest write, decide, check against the sequential reference
+    -- S4 YOUNGEST WRITE, DECIDE
+    -- the store is read at the end of S4, before the S5 write of the same edge lands
     undefine w; w.valid := false;
+    undefine r; r.valid := false;
     if stage[4].valid then
       merged := view[4];
-      apply(history[1], stage[4], merged);
-      decide(stage[4], merged, ram.store, w, ev, run);
+      apply(record5, stage[4], merged);
+      room := false;
+      undefine addr;
+      for a : addr_t do
+        if !room & free[a] then room := true; addr := a; endif;
+      endfor;
+      decide(stage[4], merged, room, addr, ram.store, w, r);
+      if w.index & w.insert then free[w.addr] := false; endif;
+    endif;
 
-      read_view(reference, stage[4], rview);
-      decide(stage[4], rview, reference.store, rw, rev, rrun);
-      assert ev.valid = rev.valid "event differs from the reference";
-      if ev.valid then
-        assert ev.code = rev.code & ev.seq = rev.seq & ev.data = rev.data "event differs from the reference";
+    -- S3 OLDER WRITES
+    if stage[3].valid then
+      merged := view[3];
+      if HISTORY >= 4 then apply(history[3], stage[3], merged); endif;
+      if HISTORY >= 3 then apply(history[2], stage[3], merged); endif;
+      apply(record5, stage[3], merged);
+      view[3] := merged;
+    endif;
+
+    -- S1 READ, on the edge that also carries the S5 write
+    if stage[1].valid then read_view(ram, stage[1], snapshot); endif;
+
+    -- S5 WRITE, CHECKED AGAINST THE SEQUENTIAL REFERENCE
+    undefine pushed; pushed.valid := false;
+    push_run := false;
+    if result5.valid then
+      read_view(reference, result5.op, rview);
+      if result5.room then
+        decide(result5.op, rview, true, result5.addr, reference.store, rw, rr);
+      else
+        decide(result5.op, rview, false, 0, reference.store, rw, rr);
       endif;
-      assert run.valid = rrun.valid "run differs from the reference";
-      if run.valid then
-        assert run.seq = rrun.seq & run.length = rrun.length "run differs from the reference";
+      assert rr.code = result5.code "decision differs from the reference";
+      assert rr.run = result5.run & rr.skip = result5.skip & rr.release = result5.release
+        "decision differs from the reference";
+      if rr.run then
+        assert rr.first = result5.first & rr.count = result5.count "decision differs from the reference";
+      endif;
+      if rr.skip then assert rr.skip_seq = result5.skip_seq "decision differs from the reference"; endif;
+      if rr.release then
+        assert rr.data.flow = result5.data.flow & rr.data.seq = result5.data.seq "decision differs from the reference";
       endif;
       commit(reference, rw);
 
-      if ev.valid & ev.code = DATA then
-        assert ev.seq = out_next[stage[4].flow] "event out of order";
-        assert ev.data = stage[4].flow "data";
-        out_next[stage[4].flow] := (out_next[stage[4].flow] + 1) % MODULUS;
+      commit(ram, record5);
+      if record5.index & !record5.insert then pushed.valid := true; pushed.addr := record5.addr; endif;
+      if result5.code = PARK_FULL then arrived[result5.op.flow][distance(result5.op.seq, BASE)] := false; endif;
+      if result5.run then
+        push_run := true;
+        new_run.flow := result5.op.flow; new_run.first := result5.first; new_run.count := result5.count;
       endif;
-      if run.valid then
-        assert runs_used() < RUNS "run FIFO overflow";
-        runs[runs_used()] := run;
+      if result5.skip then
+        assert skip_used < SKIP_DEPTH "skip FIFO overflow";
+        skips[skip_used].flow := result5.op.flow; skips[skip_used].seq := result5.skip_seq;
+        skip_used := skip_used + 1;
       endif;
     endif;
 
-    -- S3 older writes
-    if stage[3].valid then
-      merged := view[3];
-      for k := HISTORY - 1 to 1 by -1 do
-        if k <= 2 then apply(history[k], stage[3], merged); endif;
-      endfor;
+    -- S6 PUSH
+    if result6.valid then
+      if result6.code != NONE | result6.run then
+        assert event_used < EVENT_DEPTH "event FIFO overflow";
+        events[event_used].flow := result6.op.flow;
+        events[event_used].code := result6.code;
+        events[event_used].seq := result6.op.seq;
+        if result6.run then events[event_used].count := result6.count; else events[event_used].count := 0; endif;
+        event_used := event_used + 1;
+      endif;
+      if result6.release then
+        assert data_used < DATA_DEPTH "release data FIFO overflow";
+        data[data_used] := result6.data;
+        data_used := data_used + 1;
+      endif;
     endif;
 
-    -- S1 read on the edge that also carries the S4 write
-    if stage[1].valid then read_view(ram, stage[1], snapshot); endif;
+    -- OUTPUT STAGE
+    progress := false;
+    if !stall then
+      if out_left > 0 then
+        if data_used > 0 then
+          cell := data[0];
+          assert cell.flow = out_flow "release data of another flow";
+          emit(cell.flow, DATA, cell.seq);
+          for j := 0 to DATA_DEPTH - 2 do data[j] := data[j + 1]; endfor;
+          undefine data[DATA_DEPTH - 1];
+          data_used := data_used - 1;
+          out_left := out_left - 1;
+          if out_left = 0 then undefine out_flow; endif;
+          progress := true;
+        endif;
+      elsif event_used > 0 then
+        emit(events[0].flow, events[0].code, events[0].seq);
+        out_left := events[0].count;
+        if out_left > 0 then out_flow := events[0].flow; endif;
+        for j := 0 to EVENT_DEPTH - 2 do events[j] := events[j + 1]; endfor;
+        undefine events[EVENT_DEPTH - 1];
+        event_used := event_used - 1;
+        progress := true;
+      endif;
+    else
+      stalls := stalls - 1;
+    endif;
 
-    -- S4 write
-    commit(ram, w);
-    history[2] := history[1];
-    history[1] := w;
-    if !w.valid then undefine history[1]; history[1].valid := false; endif;
+    -- a cycle with nothing in the pipeline, nothing issued and a ready consumer that moves
+    -- nothing repeats forever
+    assert stall | issue.valid | !pipeline_empty() | progress
+           | (event_used = 0 & data_used = 0 & out_left = 0 & !run_valid & run_used = 0 & skip_used = 0)
+           "FIFO deadlock";
+
+    -- RELEASE SEQUENCER
+    -- a run pushed at the end of S5 reaches the sequencer one cycle later
+    if run_valid & run_head.count = 0 then undefine run_head; run_valid := false; endif;
+    if !run_valid & run_used > 0 then
+      run_head := runs[0]; run_valid := true;
+      for j := 0 to STORE - 2 do runs[j] := runs[j + 1]; endfor;
+      undefine runs[STORE - 1];
+      run_used := run_used - 1;
+    endif;
+    if push_run then
+      assert run_used < STORE "release FIFO overflow";
+      runs[run_used] := new_run;
+      run_used := run_used + 1;
+    endif;
+
+    -- FREE LIST
+    if freeing.valid then free[freeing.addr] := true; endif;
+    freeing := pushed;
 
     -- ADVANCE
+    history[3] := history[2];
+    history[2] := record5;
+    record5 := w;
+    result6 := result5;
+    result5 := r;
     stage[4] := stage[3];
-    if stage[3].valid then view[4] := merged; else undefine view[4]; endif;
+    if stage[3].valid then view[4] := view[3]; else undefine view[4]; endif;
     stage[3] := stage[2];
-    view[3] := view[2];
+    if stage[2].valid then view[3] := view[2]; else undefine view[3]; endif;
     stage[2] := stage[1];
     if stage[1].valid then view[2] := snapshot; else undefine view[2]; endif;
     stage[1] := issue;
-    if !issue.valid then undefine stage[1]; stage[1].valid := false; endif;
-    if !stage[2].valid then undefine stage[2]; stage[2].valid := false; endif;
-    if !stage[3].valid then undefine stage[3]; stage[3].valid := false; endif;
-    if !stage[4].valid then undefine stage[4]; stage[4].valid := false; endif;
-    if !history[2].valid then undefine history[2]; history[2].valid := false; endif;
   end;
 endruleset;
 
 -- PROPERTIES
 invariant "tables differ from the reference"
-  same_tables(ram, reference);
-
-invariant "bitmap not exact"
   forall f : flow_t do
-    (forall i : 0..WINDOW-1 do
-       ram.flow[f].bitmap[i] = is_parked(ram, f, (ram.flow[f].expected + 1 + i) % MODULUS)
-     endforall)
-    & ram.flow[f].parked = parked_count(ram, f)
-    & ram.waiting[f] = (ram.flow[f].parked > 0)
-  endforall;
+    ram.flow[f].expected = reference.flow[f].expected
+    & ram.flow[f].parked = reference.flow[f].parked
+    & ram.waiting[f] = reference.waiting[f]
+    & (forall b : bit_t do ram.flow[f].bitmap[b] = reference.flow[f].bitmap[b] endforall)
+  endforall
+  & forall t : table_t do forall x : set_t do forall w : way_t do
+      ram.index[t][x][w].valid = reference.index[t][x][w].valid
+      & (ram.index[t][x][w].valid ->
+           ram.index[t][x][w].flow = reference.index[t][x][w].flow
+           & ram.index[t][x][w].seq = reference.index[t][x][w].seq
+           & ram.index[t][x][w].addr = reference.index[t][x][w].addr)
+    endforall endforall endforall;
 
 invariant "store and index disagree"
+  forall t : table_t do forall x : set_t do forall w : way_t do
+    ram.index[t][x][w].valid ->
+      (ram.store[ram.index[t][x][w].addr].flow = ram.index[t][x][w].flow
+       & ram.store[ram.index[t][x][w].addr].seq = ram.index[t][x][w].seq
+       & !free[ram.index[t][x][w].addr]
+       & !(freeing.valid & freeing.addr = ram.index[t][x][w].addr))
+  endforall endforall endforall;
+
+invariant "free list lost an address"
   forall a : addr_t do
-    ram.store[a].valid =
-      (exists t : table_t do exists s : set_t do
-         ram.index[t][s].valid & ram.index[t][s].addr = a endexists endexists)
+    free[a] | (freeing.valid & freeing.addr = a)
+    | (record5.valid & record5.index & record5.insert & record5.addr = a)
+    | (exists t : table_t do exists x : set_t do exists w : way_t do
+         ram.index[t][x][w].valid & ram.index[t][x][w].addr = a endexists endexists endexists)
   endforall;
 
-invariant "parked completion at expected without a release"
+invariant "flow entry disagrees with the index"
   forall f : flow_t do
-    is_parked(reference, f, reference.flow[f].expected)
-      -> release_pending(f, reference.flow[f].expected)
+    ram.flow[f].parked = ahead_count(ram, f)
+    & ram.waiting[f] = (ram.flow[f].parked > 0)
+    & (forall b : bit_t do
+         ram.flow[f].bitmap[b] -> parked_in(ram, f, plus(ram.flow[f].expected, b + 1))
+       endforall)
   endforall;
+
+invariant "parked number in the window without its probe"
+  forall f : flow_t do forall b : bit_t do
+    (parked_in(ram, f, plus(ram.flow[f].expected, b + 1)) & !ram.flow[f].bitmap[b])
+      -> pending(f, distance(plus(ram.flow[f].expected, b + 1), WINDOW + 1), false)
+  endforall endforall;
+
+invariant "parked completion stranded at expected"
+  forall f : flow_t do
+    parked_in(ram, f, ram.flow[f].expected)
+      -> (pending(f, distance(ram.flow[f].expected, WINDOW + 1), false)
+          | pending(f, ram.flow[f].expected, true)
+          | skip_pending(f, ram.flow[f].expected))
+  endforall;
+
+invariant "parked completion behind expected without a release"
+  forall t : table_t do forall x : set_t do forall w : way_t do
+    (ram.index[t][x][w].valid
+     & distance(ram.index[t][x][w].seq, ram.flow[ram.index[t][x][w].flow].expected) >= MODULUS / 2)
+      -> pending(ram.index[t][x][w].flow, ram.index[t][x][w].seq, true)
+  endforall endforall endforall;
+
+invariant "completion lost"
+  (all_arrived() & quiet() & event_used = 0 & data_used = 0 & out_left = 0)
+    -> forall f : flow_t do
+         out_next[f] = plus(BASE, count_of(f)) & ram.flow[f].parked = 0
+       endforall;

@@ -46,7 +46,7 @@ A state with undelivered work and no progress shows up as a broken release, cred
 Slice model
 -----------
 
-``model/slice.m`` follows the stage split of the reorder slice specification exactly. RAMs are read at the end of S1 and written at the end of S4, S3 applies the older history writes and S4 the youngest, and S4 decides. Every cycle S0 issues a release from the run FIFO if one is queued, otherwise an arrival of either flow or a bubble. The window and the probe are scaled down together.
+``model/slice.m`` follows the revised slice rules (runs that move expected past the whole run, releases that only free and probe, probes that start runs) with the stage split of the implementation. RAMs are read at the end of S1 and written at the end of S5 from the registered write record. S3 applies the three older writes of a four-deep history and S4 the youngest, and S4 decides. The store is read for a release at the end of S4, a freed address returns to the free list one cycle after S5, runs and skips are queued at the end of S5, and S6 pushes the event FIFO entry or the release data word. The window and the probe distance are scaled down together, so the bitmap has two bits and every operation on (f, s) probes (f, s+3).
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +56,16 @@ Slice model
      - Model
    * - sequence numbers
      - modulo 2^16, early 1 to 32767
-     - modulo 8, early 1 to 3
+     - modulo 16, early 1 to 7, every flow starts at 14 so that numbers wrap
    * - bitmap, probe
-     - 32 bits, expected+33
-     - 2 bits, expected+3
+     - 32 bits, s+33
+     - 2 bits, s+3
    * - flows
      - 8,192
      - 2, in one waiting map word
+   * - completions
+     - unbounded
+     - 5 of flow 0 and 2 of flow 1, each arriving once in any order and cycle
    * - index
      - 2 tables of 512 sets, 4 ways
      - 2 tables of 2 sets, 1 way
@@ -70,28 +73,81 @@ Slice model
      - h0 linear in s, h1 mixed
      - h0 = (s + f) mod 2, h1 = (s/2 + f(s mod 2) + f) mod 2
    * - store
-     - 2,048 entries
-     - 3 entries, lowest free address first
-   * - run FIFO
-     - sized by the specification
-     - 2 descriptors, one per flow
-   * - arrivals
-     - unbounded
-     - 5 per run, each 0 to 3 ahead of the expected number
+     - 2,048 entries, free list FIFO
+     - 4 entries, lowest free address first
+   * - release FIFO
+     - 2,048 runs
+     - 4 runs, overflow is an error
+   * - event FIFO
+     - 32 entries
+     - 8 entries {event or none, count}, one kept for releases
+   * - release data FIFO, skip FIFO
+     - 16, 16
+     - 2, 2
+   * - consumer
+     - ev_ready
+     - not ready in at most 2 cycles, chosen freely
+   * - idle cycles
+     - any
+     - at most 3 cycles without an arrival while one could issue
 
-Any number from 0 to 3 ahead of the expected number may arrive in any cycle. Duplicates of a number that is parked or still in the pipeline are therefore covered, and a completion dropped for a full park can arrive again, which stands for the DPU resubmitting its job. After every cycle the model compares the RAM contents (flow entries, index, store and waiting map) with a sequential reference that executes the same operations in S0 order, and every decision in S4 (event, write, run queued) with the reference's decision. It also checks that the bitmap is exact, that the parked count and waiting bit agree with the index, that a store entry is valid exactly when an index way points at it, that data events leave in sequence order with the data that was parked, and that a parked completion at the expected number has a release queued or in the pipeline.
+S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while the event FIFO entries held plus the operations in S1 to S6 are at most the depth less one less the reserve. A release issues only while that sum is at most the depth less one and the release data words held plus the releases in S1 to S6 are at most the release data depth less one. A scan issues only while the skip FIFO has room for it. The output stage pops an entry when it sends the entry's event (an entry without an event is popped in one cycle) and then takes the entry's count of words from the release data FIFO. A completion refused with CODE_PARK_FULL may arrive again, which stands for the engine resubmitting it.
+
+The target runs the model in four sizes. Each must close within five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change from the table above
+     - Adds
+   * - slice
+     - none
+     - bypass races of both flows, far parks, runs started by probes, consumer stalls
+   * - slice_skip
+     - flow 1 one completion, two scans
+     - gap timeouts, skips that find their number parked, the share counter
+   * - slice_late
+     - flow 0 four completions, flow 1 one, one extra arrival of a number already sent
+     - late and duplicate arrivals, probes made by late arrivals
+   * - slice_small_fifo
+     - flow 1 one completion, event FIFO of 2 entries with 1 kept for releases
+     - the FIFO guards with the event FIFO full
+
+After every cycle the model compares the RAMs with a sequential reference that executes the same operations in S0 order, when each operation writes at the end of S5. The comparison covers the flow entries, the waiting map and every index way with its key and store address. Each decision of S4 (own event, run, skip and release data) must equal the reference's decision for the same operation. The reference is given the free list's answer for store room and the address it chose, because the free list delay has no sequential form (Findings below). The model also checks:
+
+* store, every valid way points at a store entry that holds its key, and every address is exactly one of free, being freed, taken by the park in S5 or pointed at by one way
+* bitmap, a set bit is parked, the parked count equals the parked keys at or ahead of expected, and the waiting bit equals parked nonzero
+* probes in flight, a parked number in the window whose bit is clear has the operation that probes it (release or late arrival of the number 3 below) queued or in the pipeline
+* stranding, a number parked at expected has its probe, its own release or a skip of it queued or in the pipeline, and a number parked behind expected has its release queued or in the pipeline
+* order, data events, release data and gap timeouts of each flow leave the output stage in sequence order and once each, and release data belong to the flow of the entry that takes them
+* completeness, once every completion has arrived and everything has drained, every number of every flow has left and nothing is parked
+* deadlock, a cycle with an empty pipeline and a ready consumer in which nothing issues and nothing leaves while work remains is an error, and so is an overflow of any FIFO
+
+Every cycle is one rule, so the deadlock check is the model's own and rumur's is turned off. The consumer stalls only a bounded number of cycles, so a stall never hides a deadlock.
 
 Findings and decisions
 ----------------------
 
+Slice model. The RTL must follow these points, and the slice rules should state the first five.
+
+* **Probe of expected+33 after the move.** The operation on expected counts the probe as the top bit of a full window. When its run stops short, the probe hit must set bit 31-k of the moved window. The slice rules say only that a probe inside the window sets its bit, and against the old expected this probe lies above the window. Without the bit (variant ``PROBE_AFTER_MOVE=false``) a far park enters the window with its bit clear and nothing left to probe it, and it is stranded later. The implementation already places the probe bit at 31-k.
+* **Reserve of event FIFO entries.** The slice rules do not size the reserve. With no reserve (variant ``RESERVE=0``, releases under the same guard as every other operation) a 2-entry FIFO deadlocks. A run of 3 waits at the output for its release data, an entry of another flow fills the FIFO behind it, and the first release of the run starts a run at expected whose entry takes the last place, so the second release never issues. One entry is enough at the model's size, where the 4-entry store allows one release-started run while a head waits. At full size the number of such runs behind a waiting head is bounded only by the store, so no small fixed reserve is safe. The rule should be that a release never waits for event FIFO room, which the implementation meets by merging the counts of runs without an own event into the next entry (the tail count). The model checks the per-entry form of the slice rules with one entry kept, not the tail count.
+* **Releases in the event FIFO guard.** A release can push an entry, so with per-entry runs the guard must count the releases in S1 to S6 as well as the other operations. The model does so.
+* **Store room.** A freed address reaches the head of the free list two cycles after S5, so a park within two cycles of a release from a full store is refused although the store has room. The slice rules state room in the store without that window. The model lets the free list decide room for both the pipeline and the reference and checks that no address is lost or given twice.
+* **Release FIFO guard.** The slice rules hold back arrivals, skips and scans while the release FIFO lacks room for the longest runs. No guard is needed when the FIFO holds as many runs as the store holds entries, because every queued run holds at least one entry that its releases have not freed. The model has no guard and a 4-run FIFO, and its overflow check never fires.
+* **Bits that read zero.** A bit whose probe is in flight reads zero in the sequential reference as well, because the release that probes it is itself an operation in S0 order. The pipeline therefore equals the reference exactly, with no exception for those bits.
+* **History depth.** With writes at the end of S5 an operation misses four writes, and the oldest of them lands on the edge that reads the RAM. A history of three (variant ``HISTORY=3``) misses it. Two parks of flow 0 (15 and 1) to set 1 of index table 0, four operations apart, then take the same way and 15 is lost.
+* **Set forwarding.** Own sets must be forwarded from every write to the same table and set, whatever its flow (variant ``INDEX_BY_FLOW``).
+* **Run past the whole run.** With the old rule, where expected moves by one at the run and by one at each release (variant ``RUN_BY_ONE``), a completion that parks one ahead while the release is queued becomes expected when the release lands, and nothing releases it.
+* **Probe that starts a run.** A release probe that finds its number parked at expected must start a run there (variant ``PROBE_START=false``). The model finds the case with three numbers parked. An in-order arrival moves expected onto a far park through a run of one before the release of the older run probes it.
+* **Skip on its own key.** A skip can find its own number parked only when its release was held back by the release data guard while the skip issued. The model did not reach that case at its size, so the own-key lookup of skips is required by the rules but not shown necessary by the model.
+
+Message model. These points come from the message model, which still follows the earlier slice rules.
+
 The RTL must follow these points.
 
-* **Run length.** The slice specification says that the emitting operation counts the trailing ones of its bitmap after the advance. After the advance, bit 0 stands for expected+2 of the old entry, so that count is one short. We count the trailing ones of the bitmap as read, before the shift. A run (f, s+1, k) then releases s+1 to s+k, all of them parked.
-* **History depth.** At S3 the operation X needs the writes of X-2 and X-3, which are the two youngest entries of the history register at that time. At S4 it needs the write of X-1, which is the youngest entry one cycle later. A third register entry is never read, so two entries hold every write that the specification's split needs. The model keeps two. What must be three is the number of unseen writes covered. Covering only two (the variant ``HISTORY=2``) misses the write on the same edge as the S1 read.
-* **Waiting map word.** Flows of one waiting map word see each other's writes only through the word-address match. The counterexample of the two-write history went through this path, not through the flow entry. A park of flow B three operations ahead of an in-order arrival of flow A made A write back the word with B's bit clear, and B dropped out of the engine-down walk and the timeout scan. Every write of a waiting map word must be forwarded whole, including writes that do not change it.
-* **Store read.** The model reads the store for a release on the edge that ends S4, where the address is freed. The next operation can then take the address from the free list and write it one edge later. If the RTL reads the store on the edge that ends S5 instead, it must keep the freed address off the free list for one more cycle, or a park in the next operation overwrites the entry before it is read.
-* **Skip.** A skip (f, s) emits a gap timeout when s is expected and the flow is waiting. It does not look at whether s itself is parked. That is safe only because S0 takes every release ahead of every skip, so the release that the advance onto s queued always runs first. The model asserts that a skip never finds its number parked. We recommend that the RTL also refuses a skip whose own key is found in the index, which costs nothing because the skip reads its own sets anyway.
-* **Run tail.** The tail release of a run must queue the next run from its own successors. A run length fixed when the run is queued (variant ``RUN_FIXED_AT_EMIT``, in both models) leaves a completion that parked behind the run at the expected number with no release.
+* **Run tail.** Under the earlier rules the tail release of a run must queue the next run from its own successors. A run length fixed when the run is queued (variant ``RUN_FIXED_AT_EMIT``) leaves a completion that parked behind the run at the expected number with no release. The revised slice rules remove the case, because the run moves expected past itself and the release probes restart the flow.
 * **Engine down after the walk.** A park that makes a flow waiting while an engine of its mask is down must emit the engine-down event, because the walk is over. Without it (variant ``PARK_MISSES_DOWN``) the flow waits with no report.
 * **Direct decision.** An event may go direct only when the queue has credit, no backlog and no replay in flight. With the replay check removed (variant ``DIRECT_IN_REPLAY``) the direct event overtakes the replay.
 * **Credit count.** The scheduler sets its consumed count to the count in the message. A count ahead of the events sent is an error. Taken as a delta (variant ``CREDIT_AS_DELTA``), the repeated counts push the queue past its limit.
@@ -111,11 +167,12 @@ The message model leaves out:
 
 The slice model leaves out:
 
-* S5 and S6, because no table is touched there once the store is read at the end of S4, so events are checked as S4 forms them
-* host operations, sweeps, scans and skips, and the share counter
-* the event FIFO and its stall rule, and the run FIFO admission rule, because two descriptors never fill in the model
+* host operations (read, open, close and markers), sweeps and the engine-down walk, and the gap timer, so a scan is offered at any cycle while its flow is waiting (at most two per run, in slice_skip only)
+* the tail count of the implementation, because the model checks the per-entry event FIFO of the slice rules
 * the split into copy A and copy B of each index table, which take the same writes and hold the same contents
-* more than one way per set, and the free list as a FIFO
-* runs longer than five arrivals, so the expected number never wraps (it reaches 5 of 8), although the distances are taken modulo 8
+* more than one way per set, and the order of the free list, which hands out the lowest free address
+* late and duplicate arrivals outside slice_late, and more than one extra arrival there
+* runs of more than four numbers (the window, the probe and expected), and more than seven completions in a flow, so one wrap of the numbers is covered
+* the status and data fields of events, and the 10-bit distance that the implementation forms in S4 for an operation behind one of its own flow
 
-The implementation moves every RAM write to the end of S5 with a four-write history (Reorder slice implementation). The model follows the slice specification and has not been run with that split.
+A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above.

@@ -99,7 +99,7 @@ Operations
      - timeout walk
      - if waiting and (now - gap_start) mod 64 >= gap_timeout: queue skip (f, expected)
 
-Every operation on flow f with number s also probes (f, s+33), and sweeps, scans and host operations probe nothing. A probe that finds its number parked inside the window sets its bit. A probe that finds its number parked at expected starts a run there, which emits no event of its own. A probe of a number below expected changes nothing. A skip whose number is no longer expected does nothing.
+Every operation on flow f with number s also probes (f, s+33), and sweeps, scans and host operations probe nothing. The probe result is judged against expected after the operation's own move. A probe that finds its number parked inside the window sets its bit. A probe that finds its number parked at expected starts a run there, which emits no event of its own. A probe of a number below expected changes nothing. A skip whose number is no longer expected does nothing.
 
 Runs
 ----
@@ -121,7 +121,7 @@ S0 picks one operation a cycle in this order:
 4. arrival
 5. sweep, scan or skip
 
-The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. S0 keeps room for every operation in flight in the event FIFO and the release data FIFO, and holds back arrivals, skips and scans while the release FIFO lacks room for the longest runs that the operations in flight can queue. Releases keep a reserve of event FIFO entries of their own, because a release whose probe starts a run pushes an entry while a run ahead of it may be waiting for release data.
+The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. S0 keeps room for every operation in flight in the event FIFO and the release data FIFO, counting releases in flight too. A release never waits for event FIFO room, because the runs that releases start behind a waiting entry are bounded only by the store. A run started by a probe therefore pushes no entry of its own but adds its count to a tail count, which the next entry carries as completions to send before its own event. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 
 Update pipeline
 ---------------

@@ -99,3 +99,102 @@ FAIL demo_no_const: no constant NO_SUCH
 - The slice model has not been run with the implementation's stage split (writes at the end of S5, four-write history).
 - Ownership and order through the event links, the slot FIFO and the DPU merge of slots are outside both models.
 - The properties listed as left out in the protocol models specification.
+
+## Slice model on the revised rules and the implementation's split
+
+The slice model was rewritten for the revised slice rules (a run moves expected past itself, releases only free and probe, a probe hit at expected starts a run, one event FIFO entry with a count per operation) and for the implementation's stage split (reads at the end of S1, writes at the end of S5 from the registered write record, a four-deep history with three writes applied in S3 and one in S4, probe results matched by key). It now holds the release FIFO, the release sequencer, the skip FIFO, the event FIFO with counts, the release data FIFO, the output stage, the free list with its two-cycle return and a consumer that can stall. The window is 2 bits, the probe is s+3, numbers are modulo 16 and start at 14. The old slice variants went with the rules they tested. ``HISTORY=2`` became ``HISTORY=3`` under the new split, and ``RUN_FIXED_AT_EMIT`` has no meaning once releases queue no runs.
+
+A first run with both flows at 5 and 2 completions, two stalls and one duplicate arrival stopped at the five-minute limit with 8.4 million states explored and 3.5 million queued. Duplicates and scans were moved into smaller cases.
+
+| Case | Model | Expected | Result | States | Time |
+|---|---|---|---|---|---|
+| slice | both flows, 5 and 2 completions, two stalls | pass | no error | 1,609,707 | 75 s |
+| slice_skip | flow 1 one completion, two scans | pass | no error | 985,753 | 58 s |
+| slice_late | 4 and 1 completions, one extra arrival | pass | no error | 493,422 | 20 s |
+| slice_small_fifo | flow 1 one completion, event FIFO 2 with 1 kept | pass | no error | 17,680 | 1 s |
+| slice_history_three | history of three writes | fail | tables differ from the reference | 46,793 | 1 s |
+| slice_index_by_flow | own sets forwarded from the same flow only | fail | tables differ from the reference | 63,373 | 2 s |
+| slice_run_by_one | expected moved by one per release | fail | parked completion stranded at expected | 537,303 | 18 s |
+| slice_probe_ignored | probe hit at expected ignored | fail | parked completion stranded at expected | 520,520 | 18 s |
+| slice_probe_before_move | probe of expected+3 judged before the move | fail | parked number in the window without its probe | 12,593 | 0 s |
+| slice_no_reserve | event FIFO 2, no entry kept for releases | fail | FIFO deadlock | 9,667 | 1 s |
+
+The whole target (message and slice cases) printed `16 passed, 0 failed` and took about 16 minutes on the shared machine, most of it in the two message runs (212 s and 129 s) and in compiling each verifier. The excerpts below come from single-thread runs of the same cases, and a two-thread run can stop on another trace of the same error.
+
+### Counterexamples
+
+Each counterexample became a scenario in tests/cases at full size (window 32, probe s+33), and each scenario passes against the reference model (`refsim -q`). The lines below are the model's own, one per cycle, with the operation that S0 issues and the decision that S4 makes. Flows start at 14.
+
+**slice_history_three** (model_slice_history_four.scn). 0#15 parks in set 1 of index table 0 at cycle 0, and 0#1 parks four operations later into the same set. 0#1 reads the set at the end of cycle 5, the edge on which the write of 0#15 lands, so only the fourth history entry holds that write.
+
+```
+cycle  0  S0 arrival 0#15                        park at one ahead, table 0 set 1
+cycle  2  S0 arrival 0#14                        in order, run of 15
+cycle  3  S0 arrival 0#2                         far park, table 0 set 0
+cycle  4  S0 arrival 0#1                         far park, finds table 0 set 1 empty
+cycle  5  write of 0#15 and read of 0#1 on the same edge
+cycle  9  S0 release 0#15 S4 arrival 0#0: DATA run 1+2
+ram.index[0][1][0].seq:1          reference.index[0][1][0].seq:15   reference.index[1][0][0].seq:1
+	invariant "tables differ from the reference" failed
+```
+
+At full size one flow reaches the same set only with numbers 512 apart, so the scenario parks two flows into one set (2#5 and 4#4, set 6 of table 0) with five engines in one frame slot.
+
+**slice_run_by_one** (model_slice_run_by_one.scn). 1 (far) and 15 park, and 14 emits with a run of 15. Under the old rule expected stops at 15, so 0 parks at one ahead (cycle 3, decided at cycle 7) while the release of 15 is queued. The release moves expected onto 0, and nothing will release it.
+
+```
+cycle  2  S0 arrival 0#14
+cycle  6  S0 -            S4 arrival 0#14: DATA run 15+1
+cycle  7  S0 -            S4 arrival 0#0: NONE          parked, bit 0
+cycle  9  S0 release 0#15
+cycle 13  S0 -            S4 release 0#15: NONE
+cycle 14  the release writes expected 0 with 0 parked and nothing queued for it
+	invariant "parked completion stranded at expected" failed
+```
+
+**slice_probe_ignored** (model_slice_probe_restart.scn). 1, 15 and 2 park, 14 emits with a run of 15 and sets the bit of 1 from its probe, and 0 emits with a run of 1, which moves expected to 2. The release of 15 probes 2 at expected and ignores it.
+
+```
+cycle  7  S0 -            S4 arrival 0#14: DATA run 15+1
+cycle  8  S0 arrival 1#14 S4 arrival 0#0: DATA run 1+1    expected 2, 2 parked
+cycle 10  S0 release 0#15
+cycle 11  S0 release 0#1
+cycle 14  S0 -            S4 release 0#15: NONE           probe of 2 ignored
+	invariant "parked completion stranded at expected" failed
+```
+
+The scenario is the implementation's probe_restart pattern (1 to 34 parked, then 0), the shortest full-size form.
+
+**slice_no_reserve** (model_slice_release_reserve.scn). Event FIFO of 2 entries, releases under the same guard as everything else. 15, 0, 1 and 2 park, 14 emits with a run of three (its probe of 1 on top), and 1#14 follows in order.
+
+```
+cycle 18  S0 arrival 1#14 S4 arrival 0#14: DATA run 15+3
+cycle 21  S0 release 0#15                        output sends 14, waits for 3 words
+cycle 22  S0 -            S4 arrival 1#14: DATA
+cycle 25  S0 -            S4 release 0#15: NONE run 2+1    probe of 2 at expected
+cycle 27  event FIFO 2 of 2, output waits for 0 and 1, release of 0 held for room
+	Assertion failed: FIFO deadlock
+```
+
+With one entry kept for releases (slice_small_fifo) the same size passes.
+
+**slice_probe_before_move**. No scenario of its own, because the implementation already sets the bit and probe_restart covers the path. 1 parks at three ahead (index only) and 14 emits with a run of 0. Its probe of 1 is above the old window and sets nothing, so after the move 1 sits in the window with its bit clear and no probe left.
+
+```
+cycle  1  S0 arrival 0#1
+cycle  2  S0 arrival 0#14
+cycle  6  S0 -            S4 arrival 0#14: DATA       expected 15, 1 at bit 1, clear
+	invariant "parked number in the window without its probe" failed
+```
+
+**slice_index_by_flow** is the old index case under the new split and keeps model_slice_index_set.scn.
+
+### Checks seen to fail
+
+Every property that a variant trips is shown above: the reference comparison, stranding, the probe-in-flight check and the deadlock check. A skip that ignores its own key was also tried and passed the skip case (985,753 states), which is recorded as not shown rather than kept as a variant. The scenarios were run through `refsim` only. They have not been run against the RTL in the top-level testbench.
+
+### Not checked
+
+- The tail count of the implementation's output stage. The model checks the per-entry form of the slice rules.
+- Host operations, sweeps, the engine-down walk and the gap timer, and index sets with more than one way.
+- The properties listed as left out in the protocol models specification.
