@@ -75,12 +75,24 @@ module router_top
   logic [1:0]  arr_valid, arr_ready;
   logic [4:0]  engine_down;
 
+  arrival_t [1:0] merged;
+  logic [1:0]  merged_valid, merged_ready;
+
   merge merger (
     .clk, .rst,
     .cpl, .cpl_valid, .cpl_ready,
     .link_up, .engine_enable(cfg.engine_enable), .engine_down,
-    .arr, .arr_valid, .arr_ready
+    .arr(merged), .arr_valid(merged_valid), .arr_ready(merged_ready)
   );
+
+  // Register slices between units keep the ready paths inside one unit each.
+  for (genvar s = 0; s < SLICES; s++) begin : g_arrival_cut
+    skid_buffer #(.WIDTH($bits(arrival_t))) cut (
+      .clk, .rst,
+      .in_data(merged[s]), .in_valid(merged_valid[s]), .in_ready(merged_ready[s]),
+      .out_data(arr[s]), .out_valid(arr_valid[s]), .out_ready(arr_ready[s])
+    );
+  end
 
   // REORDER SLICES
   // Background error events wait while any outbound FIFO is above its limit (review R5).
@@ -113,16 +125,34 @@ module router_top
   end
 
   // EVENT STEERING
-  // Each slice event goes to the scheduler of group queue % 3.
-  logic [1:0][1:0] slice_group;
-  logic [2:0][1:0] sched_ev_valid, sched_ev_ready;
+  // Each slice event goes to the scheduler of group queue % 3. The group is formed before the
+  // register slice, so the scheduler's ready reaches the slice through flops only.
+  function automatic logic [1:0] group_of(input logic [9:0] queue);
+    logic [3:0] digits;  // 4 = 1 mod 3, so the base-4 digit sum keeps the residue
+    digits = 4'(queue[1:0]) + 4'(queue[3:2]) + 4'(queue[5:4]) + 4'(queue[7:6]) + 4'(queue[9:8]);
+    case (digits)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: group_of = 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       group_of = 2'd1;
+      default:                              group_of = 2'd2;
+    endcase
+  endfunction
+
+  event_t [1:0]      steer_ev;
+  logic   [1:0][1:0] steer_group;
+  logic   [1:0]      steer_valid, steer_ready;
+  logic [2:0][1:0]   sched_ev_valid, sched_ev_ready;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_steer
-    assign slice_group[s] = 2'(slice_ev[s].queue % 10'd3);
+    skid_buffer #(.WIDTH(2 + $bits(event_t))) cut (
+      .clk, .rst,
+      .in_data({group_of(slice_ev[s].queue), slice_ev[s]}), .in_valid(slice_ev_valid[s]),
+      .in_ready(slice_ev_ready[s]),
+      .out_data({steer_group[s], steer_ev[s]}), .out_valid(steer_valid[s]), .out_ready(steer_ready[s])
+    );
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign sched_ev_valid[g][s] = slice_ev_valid[s] && slice_group[s] == 2'(g);
+      assign sched_ev_valid[g][s] = steer_valid[s] && steer_group[s] == 2'(g);
     end
-    assign slice_ev_ready[s] = sched_ev_ready[slice_group[s]][s];
+    assign steer_ready[s] = sched_ev_ready[steer_group[s]][s];
   end
 
   // CLOSE MARKERS
@@ -146,6 +176,11 @@ module router_top
   logic   [2:0] pop_valid, pop_ready, pop_event_valid;
   logic   [2:0][15:0] pop_weight;
   logic   [2:0] out_marker, out_valid, out_ready;
+  event_t [2:0] sched_push_event, sched_out_event;
+  logic   [2:0] sched_push_drop, sched_push_valid, sched_push_ready;
+  logic   [2:0][9:0] sched_pop_queue;
+  logic   [2:0] sched_pop_valid, sched_pop_ready;
+  logic   [2:0] sched_out_marker, sched_out_valid, sched_out_ready;
 
   logic [2:0]  qcfg_valid, qcfg_ready;
   logic        qcfg_write;
@@ -165,20 +200,40 @@ module router_top
 
     credit_scheduler #(.GROUP(g)) scheduler (
       .clk, .rst,
-      .ev(slice_ev), .ev_valid(sched_ev_valid[g]), .ev_ready(sched_ev_ready[g]),
+      .ev(steer_ev), .ev_valid(sched_ev_valid[g]), .ev_ready(sched_ev_ready[g]),
       .credit(credit[g]), .credit_valid(credit_valid[g]),
-      .push_event(push_event[g]), .push_drop(push_drop[g]),
-      .push_valid(push_valid[g]), .push_ready(push_ready[g]),
-      .pop_queue(pop_queue[g]), .pop_valid(pop_valid[g]), .pop_ready(pop_ready[g]),
+      .push_event(sched_push_event[g]), .push_drop(sched_push_drop[g]),
+      .push_valid(sched_push_valid[g]), .push_ready(sched_push_ready[g]),
+      .pop_queue(sched_pop_queue[g]), .pop_valid(sched_pop_valid[g]), .pop_ready(sched_pop_ready[g]),
       .pop_event(pop_event[g]), .pop_weight(pop_weight[g]), .pop_event_valid(pop_event_valid[g]),
-      .out_event(out_event[g]), .out_marker(out_marker[g]),
-      .out_valid(out_valid[g]), .out_ready(out_ready[g]),
+      .out_event(sched_out_event[g]), .out_marker(sched_out_marker[g]),
+      .out_valid(sched_out_valid[g]), .out_ready(sched_out_ready[g]),
       .outbound_limit(cfg.outbound_limit), .outbound_busy(outbound_busy[g]),
       .qcfg_valid(qcfg_valid[g]), .qcfg_write, .qcfg_queue,
       .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
       .qcfg_ready(qcfg_ready[g]), .qcfg_rdata(qcfg_rdata[g]),
       .cnt_direct(cnt_direct[g]), .cnt_retry(cnt_retry[g]),
       .cnt_replay(cnt_replay[g]), .cnt_credit(cnt_credit[g])
+    );
+
+    skid_buffer #(.WIDTH(1 + $bits(event_t))) push_cut (
+      .clk, .rst,
+      .in_data({sched_push_drop[g], sched_push_event[g]}), .in_valid(sched_push_valid[g]),
+      .in_ready(sched_push_ready[g]),
+      .out_data({push_drop[g], push_event[g]}), .out_valid(push_valid[g]), .out_ready(push_ready[g])
+    );
+
+    skid_buffer #(.WIDTH(10)) pop_cut (
+      .clk, .rst,
+      .in_data(sched_pop_queue[g]), .in_valid(sched_pop_valid[g]), .in_ready(sched_pop_ready[g]),
+      .out_data(pop_queue[g]), .out_valid(pop_valid[g]), .out_ready(pop_ready[g])
+    );
+
+    skid_buffer #(.WIDTH(1 + $bits(event_t))) out_cut (
+      .clk, .rst,
+      .in_data({sched_out_marker[g], sched_out_event[g]}), .in_valid(sched_out_valid[g]),
+      .in_ready(sched_out_ready[g]),
+      .out_data({out_marker[g], out_event[g]}), .out_valid(out_valid[g]), .out_ready(out_ready[g])
     );
   end
 
