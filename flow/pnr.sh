@@ -21,12 +21,14 @@ rm -f "$out/inputs"
 
 # PLACE AND ROUTE
 start=$SECONDS
+export PLACEMENT_CSV=$out/placement.csv
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --placer static --seed "$seed" "${extra[@]}" \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --report "$out/report.json" --post-route flow/placement_dump.py \
   --textcfg "$out/router.config" --log "$out/nextpnr.log"
 echo "$((SECONDS - start))" > "$out/seconds"
 echo "$inputs" > "$out/inputs"
 
+python3 flow/placement_png.py "$out/placement.csv" "$out/placement.png"
 python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log"
