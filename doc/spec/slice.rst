@@ -28,7 +28,7 @@ Flow entry
      - 5
      - engines that may complete this flow
    * - state
-     - 2
+     - 1
      - closed or open
    * - gap_start
      - 6

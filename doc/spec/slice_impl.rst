@@ -1,7 +1,7 @@
 Reorder slice implementation
 ============================
 
-The slice is one update pipeline around seven block RAM tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. Runs leave the pipeline through a release FIFO, and the output stage merges the operations' own events with the release data in the order of the operations. The RTL is ``reorder_slice`` with five submodules: ``slice_ram`` (inferred simple dual-port block RAM), ``slice_fifo`` (small distributed RAM FIFO), ``slice_queue`` (block RAM FIFO with a prefetched head), ``slice_free_list`` and ``slice_walker``.
+The slice is one update pipeline around its tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. Runs leave the pipeline through a release FIFO, and the output stage merges the operations' own events with the release data in the order of the operations. The RTL is ``reorder_slice`` with five submodules: ``slice_ram`` (inferred simple dual-port RAM, block or LUT), ``slice_fifo`` (small distributed RAM FIFO), ``slice_queue`` (block RAM FIFO with a prefetched head), ``slice_free_list`` and ``slice_walker``.
 
 RAM organisation
 ----------------
@@ -16,25 +16,25 @@ Every table has one read port and one write port. The read port serves the pipel
      - Organisation
      - DP16KD
    * - flow table
-     - 8,192 x 83
-     - 4 banks of 2,048, 10 columns of 9 bits, bank multiplexer in S2
-     - 40
+     - 8,192 x 81
+     - 4 banks of 2,048, 9 columns of 9 bits, bank multiplexer in S2
+     - 36
    * - index, table 0 and 1, copy A (own key)
-     - 2 x 512 x 164
-     - 5 columns of 36 bits (PDPW16KD) each
-     - 10
+     - 2 x 512 x 128
+     - 4 columns of 36 bits (PDPW16KD) each
+     - 8
    * - index, table 0 and 1, copy B (probe key)
-     - 2 x 512 x 164
-     - as copy A
-     - 10
+     - 2 x 512 x 84
+     - 3 columns of 36 bits each
+     - 6
    * - parked store
      - 2,048 x 24
      - 3 columns of 9 bits
      - 3
    * - waiting map, pipeline copy and walker copy
      - 2 x 128 x 64
-     - 2 columns of 36 bits each
-     - 4
+     - LUT RAM, 128 TRELLIS_DPR16X4 each
+     - 0
    * - free list
      - 2,048 x 11
      - 2 columns of 9 bits
@@ -46,9 +46,17 @@ Every table has one read port and one write port. The read port serves the pipel
    * - total
      -
      -
-     - 73
+     - 59
 
-A set holds four ways of 41 bits (valid, flow 13, sequence 16, store address 11). The flow entry is 83 bits: expected 16, bitmap 32, parked 12, queue 10, engines 5, state 2 and gap_start 6. The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The event FIFO (32 x 82), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
+The flow entry is stored in 81 bits: expected 16, bitmap 32, parked 12, queue 10, engines 5 and gap_start 6. The state has no bit of its own. A closed flow is stored with bitmap bit 31 set and parked zero, which an open flow never holds, because every set bit stands for a parked number. The read side decodes the state from these two fields in S3 and clears the bit, and the clearing walk writes the closed form. We kept gap_start at 6 bits rather than taking the state bit from a 5-bit timer. Modulo 32, a gap that has aged past the timeout looks aged only for 32 - gap_timeout ticks of every 32, which is a single tick at a gap_timeout of 31, so the timeout walk could miss it again and again.
+
+A way holds 32 bits: valid, flow 13, seq[15:9] and store address 11. In table 0 the set address and the flow give seq[8:0] directly. In table 1 the upper seven set bits give seq[6:0] ^ seq[15:9] and the lower two give seq[8:7] ^ seq[15:14], so seq[15:9] fixes the rest there too. Comparing flow and seq[15:9] within the set of a key is therefore exact in both tables, and the compare is 20 bits instead of 29. The probe copies need only a found bit, so their ways leave out the store address (21 bits, three columns).
+
+The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The event FIFO (32 x 82), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
+
+Both copies of the waiting map are LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, so they keep the block RAM timing. A write on the edge that reads returns the old word in both forms. The two copies cost about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4.
+
+The release FIFO stays at 2,048 runs in four block RAMs. Each of its 35 bits is needed, and a depth of 1,024 (two block RAMs) cannot be guarded, as set out under Sizes and guards.
 
 The RAMs are inferred with ``no_rw_check``. Without it Yosys adds about 200 LUTs of collision logic per RAM group, which the write history makes unnecessary.
 
@@ -67,11 +75,11 @@ Pipeline
    * - S2
      - RAM access and output registers, flow table bank multiplexer, history address and key matches formed for S3
    * - S3
-     - the three older history writes applied to the flow entry, own sets and waiting word, key state of the own and probe keys, distance classes
+     - flow state decoded, the three older history writes applied to the flow entry, own sets and waiting word, key state of the own and probe keys, distance classes and advance targets
    * - S4
      - youngest write applied, run measured, decision, write record formed, free-list pop, store read address
    * - S5
-     - expected and parked of the write record moved by their amounts, RAM writes from the write record, set assembled, run or skip queued, release data formed from the store output, host response and counter pulses
+     - expected and parked of the write record moved by their amounts, gap restart, map write, RAM writes from the write record, set assembled, run or skip queued, release data formed from the store output, host response and counter pulses
    * - S6
      - event FIFO entry, tail count or release data pushed
 
@@ -106,19 +114,28 @@ The probe reads are matched by key rather than by set address. A key changes sta
 
 The address and key compares against h2 and h3 are made in S2 against the entries that will hold those positions one cycle later (the operation then in S4, h1 and h2). The compares against the youngest are made in S3 against the operation then in S4.
 
-When the operation ahead works on the same flow, its entry before the write equals the entry that S3 forms, because S3 has applied every other write. S3 therefore classifies the distance s - expected once and registers its low nine bits. S4 subtracts the amount by which the operation ahead moved expected (at most 34, kept in the write record) on ten bits, which decides every class that matters (-33 to 32), and takes the far classes from the sign. An open ahead selects a class formed in S3 against the host sequence.
+When the operation ahead works on the same flow, its entry before the write equals the entry that S3 forms, because S3 has applied every other write. The distance to its result is D - a, where D = s - expected is formed in S3 and a (0 to 34) is the amount by which the operation ahead moved expected, kept in the write record. S3 turns each class into a test of a against a small registered value, and S4 compares only the six bits of a:
+
+* equal when D is below 64 and a = D[5:0]
+* late, for D below 64, when a > D[5:0], for D in 32,768 to 32,831 when a <= D[5:0], and otherwise when D[15] is set
+* in the window when not late or equal and either D is 1 to 32, or D is 33 to 66 and a >= D - 32
+* probe at expected when D + 33 is below 64 and a = (D + 33)[5:0]
+* probe window when D + 33 is 1 to 66, a < D + 33, and a >= D + 1 unless D + 33 is at most 32
+
+The window and probe bits are decoded from the five-bit differences (D - 1 - a) and (D - a). The ``advance_classes`` test checks these rules against the plain classification of D - a for every D and every a from 0 to 34. An open ahead selects a class formed in S3 against the host sequence.
 
 Runs
 ----
 
 * The run is measured on the bitmap alone. The lowest clear bit of {0, bitmap} is isolated on the carry chain. A full window is extended by one when the operation is on expected itself and its probe of expected+33 found the number. The shifted bitmap is formed from the one-hot gap by an AND-OR per bit, and the probe bit is placed at 31 - k.
-* The write record keeps expected and parked as they were with the amounts they move by, and S5 adds them for the RAM write and the history. The operation behind on the same flow takes its waiting flag from the write record, and its distance from the amount.
-* Whether a run leaves the flow waiting is decided before the decision for the three amounts a run can take beyond its length (0, 1 and 2), by testing the gap one-hot at position parked - j, so the encoded run length is not needed.
+* The write record keeps expected and parked as they were with the amounts they move by, and S5 adds them for the RAM write and the history. The operation behind on the same flow takes its waiting flag from the write record, and its distance from the amount. The advance (run length plus one) and the parked changes are taken from the gap one-hot like the run length, with no adder after the decision.
+* Whether a run leaves the flow waiting is decided before the decision for the three amounts a run can take beyond its length (0, 1 and 2), by testing the gap one-hot at position parked - j, so the encoded run length is not needed. The write record keeps the parked change less 0, 1 and 2, so that the operation behind forms parked - j with one addition.
+* The gap restart, the waiting-map write and the waiting count pulses are formed in S5 from the waiting flags before and after, which the write record keeps.
 * A probe hit is acted on only by a late arrival or a release, because an operation on a number at or above expected probes above the window. An operation on expected takes its probe as the top bit of the run.
 * A duplicate is decided by the own-key lookup alone, also at d = 0.
 * A freed store address is written to the free list in S5 and reaches its head two cycles later. A park can use an address released three or more cycles earlier, so a park within two cycles of a release from a full store is refused. The pause lines hold parked occupancy well below this point.
 * waiting_count and parked_count follow the counter pulses by one cycle (two cycles after S4), so the decision does not reach their adders. parked_count counts store entries in use, including those of queued runs.
-* CODE_ENGINE_DOWN carries the slice's down vector in data. The close marker carries the marker count after this marker (the first marker carries 1).
+* CODE_ENGINE_DOWN carries the slice's down vector in data. The close marker carries data 0.
 * A flow that becomes waiting during an engine-down walk may get two CODE_ENGINE_DOWN events, one from the park and one from the walk.
 * A skip that starts a run (k > 0 after its gap event, or its number found parked) queues no further skip. The flow restarts its gap timer and the scan finds it again after the timeout.
 
@@ -165,6 +182,8 @@ Arbitration
 
 S0 takes a host operation while the event FIFO guard allows, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation. An arrival is held while a release can issue. The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0.
 
+While ``outbound_busy`` is high S0 issues no sweep, scan or skip, so that their error events yield link slots to in-order traffic. Arrivals, releases and host operations are not affected. The input passes one register, so S0 follows it one cycle late. The walker holds its offer and the skip FIFO its head, and the timeout bound of the specification (every waiting flow visited within 32 ticks) holds only while the input leaves S0 background slots.
+
 A run is pushed at the end of S5. A run pushed into an empty release FIFO goes straight to its head register, so its first release enters S0 seven cycles after the operation that queued it. That latency costs no table update, because expected has already moved, and the output stage covers it from the event FIFO.
 
 Walker
@@ -180,7 +199,7 @@ A reset starts the clearing walk, 8,192 cycles that write zero to every flow ent
 Verification
 ------------
 
-The unit testbench (``tests/slice/run.sh``) runs fifteen tests against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The slice output must match the model's stream exactly, event for event and in the global order, and the counters, host responses, waiting and parked counts are compared every cycle.
+The unit testbench (``tests/slice/run.sh``) runs seventeen tests, sixteen of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The slice output must match the model's stream exactly, event for event and in the global order, and the counters, host responses, waiting and parked counts are compared every cycle. Every sweep, scan or skip in S4 is checked against ``outbound_busy`` as S0 saw it.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +223,7 @@ The unit testbench (``tests/slice/run.sh``) runs fifteen tests against a model i
    * - r2_run
      - 101 to 103 parked, 100 then 104, 104 in order behind the run
    * - late_duplicate
-     - duplicates in the window and in the index only, late arrivals
+     - duplicates in the window and in the index only, late arrivals, three keys of one flow on one table-0 set
    * - park_full
      - one set pair full, the whole store full, a release frees one entry
    * - gap_timeout
@@ -215,10 +234,14 @@ The unit testbench (``tests/slice/run.sh``) runs fifteen tests against a model i
      - close and open racing arrivals, reads and touches in order, refused close and open
    * - reset
      - reset in mid-traffic, an arrival and a read offered in the first cycle after the clearing walk
+   * - advance_classes
+     - the S4 classes formed from the advance against the plain classes of the moved distance, every distance and every advance from 0 to 34
+   * - outbound_busy
+     - an engine down and a timed-out gap while the input is high, 400 in-order arrivals accepted on consecutive cycles, no background operation, then the sweeps and skips once it falls, and the input toggling through a skip chain
    * - random
-     - 24 flows, shuffled windows of 48, duplicates, output stalls, an engine down and up
+     - 24 flows, shuffled windows of 48, duplicates, output stalls, an engine down and up, the input high 30 cycles in 97
 
-``tests/slice/plant.sh`` plants six bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, and an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle).
+``tests/slice/plant.sh`` plants ten bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore ``outbound_busy``, the closed state decoded from bitmap bit 31 alone, the table-1 own ways compared on seq[6:0], and the window class ending at a distance of 65 instead of 66.
 
 Results
 -------
@@ -228,14 +251,14 @@ Results
 
    * - Figure
      - Value
-   * - LUT4, CCU2C, DPR16X4 (synth_ecp5 stat)
-     - 6,161, 275, 66 (TRELLIS_COMB 7,301 after packing)
+   * - DP16KD (synth_ecp5 stat)
+     - 59
+   * - LUT4, CCU2C, TRELLIS_DPR16X4
+     - 6,420, 295, 322 (TRELLIS_COMB 9,144 after packing)
    * - TRELLIS_FF
-     - 3,696
-   * - DP16KD
-     - 73
+     - 3,500
    * - Fmax out of context, seed 1 and 2
-     - 95.5 MHz and 88.3 MHz, against 120 MHz
+     - 99.1 MHz and 97.5 MHz, against 120 MHz
    * - hot flow, a third early, offered every cycle
      - 0.750 arrivals a cycle (67.5 M/s at 90 MHz), one operation every cycle
    * - chain of 40 parked numbers
@@ -246,5 +269,6 @@ Results
 Known issues
 ------------
 
-* Timing is not met: 95.5 MHz and 88.3 MHz against the 120 MHz target, and seed 2 is below the 90 MHz core clock. The remaining path is the S4 loop of an operation right behind another on the same flow, through the distance to the moved expected and the outcome into the write record. The run record lists it with the next steps.
-* The slice uses 73 block RAMs against about 60 in the plan, four of them for the release FIFO.
+* Timing is not met: 99.1 MHz and 97.5 MHz against the 120 MHz target, 8% and 10% above the 90 MHz core clock. The remaining paths are spread over the S4 loop of an operation right behind another on the same flow, from the write record through the advance compares, the decision and its fanout into the next write record, and about two thirds of their delay is routing. Small changes to that logic move either seed by up to 10 MHz. The run record lists the attempts and the structural next steps.
+* The slice takes 59 block RAMs, and the per-flow error counters of the later release add a column of four (63). The release FIFO (four) and the free list (two) are the remaining candidates for a cut, and neither has a safe smaller form yet.
+* The waiting map in LUT RAM raised the slice to 9,144 TRELLIS_COMB, above the 7,000 LUTs a slice of the unit estimates in the requirements.

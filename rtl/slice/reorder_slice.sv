@@ -14,6 +14,7 @@ module reorder_slice
   input  logic [4:0]        engine_down,
   input  logic [5:0]        now_tick,
   input  logic [5:0]        gap_timeout,
+  input  logic              outbound_busy,
 
   input  host_op_t          host_op,
   input  logic              host_valid,
@@ -46,18 +47,39 @@ module reorder_slice
     logic [11:0] parked;
     logic [9:0]  queue;
     logic [4:0]  engines;
-    logic [1:0]  state;
+    logic        open;
     logic [5:0]  gap_start;
-  } entry_t;                                  // 83 bits
+  } entry_t;                                  // 82 bits
+
+  // A closed flow is stored as bitmap bit 31 set with nothing parked, which an open flow
+  // never holds, so the state needs no bit of its own and the entry fits nine columns.
+  typedef struct packed {
+    logic [15:0] expected;
+    logic [31:0] bitmap;
+    logic [11:0] parked;
+    logic [9:0]  queue;
+    logic [4:0]  engines;
+    logic [5:0]  gap_start;
+  } flow_word_t;                              // 81 bits
+
+  // In either table the set address, the flow and seq[15:9] give the whole sequence
+  // number, so a way keeps only seq[15:9] and comparing those seven bits is exact.
+  typedef struct packed {
+    logic        valid;
+    logic [12:0] flow;
+    logic [6:0]  tag;
+    logic [10:0] address;
+  } way_t;                                    // 32 bits
+
+  typedef way_t [3:0] set_t;                  // 128 bits, four 36-bit columns
 
   typedef struct packed {
     logic        valid;
     logic [12:0] flow;
-    logic [15:0] seq;
-    logic [10:0] address;
-  } way_t;                                    // 41 bits
+    logic [6:0]  tag;
+  } key_way_t;                                // 21 bits
 
-  typedef way_t [3:0] set_t;                  // 164 bits
+  typedef key_way_t [3:0] key_set_t;          // 84 bits, probe copies, three columns
 
   typedef struct packed {
     logic [7:0]  status;
@@ -119,11 +141,12 @@ module reorder_slice
     logic [10:0] store_address;
     stored_t     stored;
     logic [5:0]  advance;                     // expected moved by advance, 0 when it stayed
-    logic [11:0] parked_change;               // added to parked in S5
-    logic        waiting_after;
+    logic [2:0][11:0] parked_less;            // parked change less 0, 1 and 2, added in S5
+    logic        waiting_before, waiting_after;
+    logic        restart_park, restart_advance;
+    logic [5:0]  tick;
     logic        opened;
     logic [3:0]  valid_after;                 // ways of the written set in use after the write
-    logic        map_write;
     logic [6:0]  word_address;
     logic [63:0] word;
   } write_t;
@@ -144,7 +167,6 @@ module reorder_slice
     logic [15:0] skip_base;                   // the skip is queued for one past it unless a scan
     logic        in_order, parked, released, late, duplicate;
     logic        park_full, closed_drop, gap_timeout, engine_down;
-    logic        became_waiting, stopped_waiting;
   } result_t;
 
   // INDEX HASHES
@@ -154,6 +176,27 @@ module reorder_slice
 
   function automatic logic [8:0] hash1(logic [12:0] flow, logic [15:0] seq);
     return seq[15:7] ^ {seq[6:0], seq[15:14]} ^ flow[12:4] ^ {flow[3:0], 5'b0};
+  endfunction
+
+  function automatic key_set_t key_set(set_t set);
+    key_set_t result;
+    for (int w = 0; w < 4; w++)
+      result[w] = '{valid: set[w].valid, flow: set[w].flow, tag: set[w].tag};
+    return result;
+  endfunction
+
+  function automatic flow_word_t pack_entry(entry_t entry);
+    return '{expected: entry.expected, bitmap: {entry.bitmap[31] || !entry.open, entry.bitmap[30:0]},
+             parked: entry.parked, queue: entry.queue, engines: entry.engines,
+             gap_start: entry.gap_start};
+  endfunction
+
+  function automatic entry_t unpack_entry(flow_word_t word);
+    logic closed;
+    closed = word.bitmap[31] && word.parked == 0;
+    return '{expected: word.expected, bitmap: {word.bitmap[31] && !closed, word.bitmap[30:0]},
+             parked: word.parked, queue: word.queue, engines: word.engines, open: !closed,
+             gap_start: word.gap_start};
   endfunction
 
   function automatic logic [3:0] valid_ways(set_t set);
@@ -312,8 +355,16 @@ module reorder_slice
   assign order_ok   = !rst && !clearing && order_credit != 0;
   assign release_ok = !rst && !clearing && data_credit != 0;
 
-  assign skip_offer       = skip_head_valid;
-  assign walk_offer       = walk_valid && (walk_sweep || skip_room);
+  // Background work yields while the outbound FIFOs are busy, because its error events
+  // would take link slots from in-order traffic. The input is registered to keep the
+  // schedulers off the arrival handshake, so S0 follows it one cycle late.
+  logic busy;
+
+  always_ff @(posedge clk)
+    busy <= outbound_busy;
+
+  assign skip_offer       = skip_head_valid && !busy;
+  assign walk_offer       = walk_valid && (walk_sweep || skip_room) && !busy;
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
@@ -385,7 +436,8 @@ module reorder_slice
 
   // S5 WRITE RECORD
   // The RAMs are written from the registered record, one stage after the decision, and
-  // the set is assembled here so that only the way choice sits in the S4 loop.
+  // the set, the gap restart and the map write are formed here so that they stay out of
+  // the S4 loop.
   set_t h1_base;
 
   always_comb begin
@@ -395,18 +447,21 @@ module reorder_slice
     h1.seq           = w5.seq;
     h1.entry          = w5.entry;
     h1.entry.expected = w5.entry.expected + 16'(w5.advance);
-    h1.entry.parked   = w5.entry.parked + w5.parked_change;
+    h1.entry.parked   = w5.entry.parked + w5.parked_less[0];
+    h1.entry.gap_start = (w5.restart_park || (w5.restart_advance && w5.waiting_after)) ? w5.tick
+                                                                                      : w5.entry.gap_start;
     h1.index_write   = w5.index_write;
     h1.table_sel     = w5.table_sel;
     h1.set_address   = w5.set_address;
     h1.set           = h1_base;
-    h1.set[w5.way]   = w5.insert ? '{valid: 1'b1, flow: w5.flow, seq: w5.seq, address: w5.store_address}
-                                 : '{valid: 1'b0, flow: h1_base[w5.way].flow, seq: h1_base[w5.way].seq,
+    h1.set[w5.way]   = w5.insert ? '{valid: 1'b1, flow: w5.flow, tag: w5.seq[15:9],
+                                     address: w5.store_address}
+                                 : '{valid: 1'b0, flow: h1_base[w5.way].flow, tag: h1_base[w5.way].tag,
                                      address: h1_base[w5.way].address};
     h1.insert        = w5.insert;
     h1.way           = w5.way;
     h1.store_address = w5.store_address;
-    h1.map_write     = w5.map_write;
+    h1.map_write     = w5.valid && w5.waiting_before != w5.waiting_after;
     h1.word_address  = w5.word_address;
     h1.word          = w5.word;
   end
@@ -420,7 +475,7 @@ module reorder_slice
   logic [12:0] flow_write_address;
   logic [8:0]  index_write_address;
   logic [6:0]  map_write_address;
-  entry_t      flow_write_data;
+  entry_t      flow_write_entry;
   set_t        index_write_data;
   logic [63:0] map_write_data;
 
@@ -428,7 +483,7 @@ module reorder_slice
     if (clearing) begin
       flow_write          = 1'b1;
       flow_write_address  = clear_address;
-      flow_write_data     = '0;
+      flow_write_entry    = '0;
       index_write0        = clear_address[12:9] == 4'd0;
       index_write1        = clear_address[12:9] == 4'd0;
       index_write_address = clear_address[8:0];
@@ -439,7 +494,7 @@ module reorder_slice
     end else begin
       flow_write          = h1.valid;
       flow_write_address  = h1.flow;
-      flow_write_data     = h1.entry;
+      flow_write_entry    = h1.entry;
       index_write0        = h1.index_write && !h1.table_sel;
       index_write1        = h1.index_write && h1.table_sel;
       index_write_address = h1.set_address;
@@ -450,41 +505,48 @@ module reorder_slice
     end
   end
 
+  flow_word_t  flow_read;
   entry_t      entry_read;
-  set_t        own0_read, own1_read, probe0_read, probe1_read;
+  set_t        own0_read, own1_read;
+  key_set_t    probe0_read, probe1_read;
   logic [63:0] word_read;
 
-  slice_ram #(.WIDTH(83), .DEPTH(8192)) flow_table (
-    .clk, .write_enable(flow_write), .write_address(flow_write_address), .write_data(flow_write_data),
-    .read_enable(1'b1), .read_address(s1.flow), .read_data(entry_read)
+  slice_ram #(.WIDTH(81), .DEPTH(8192)) flow_table (
+    .clk, .write_enable(flow_write), .write_address(flow_write_address),
+    .write_data(pack_entry(flow_write_entry)),
+    .read_enable(1'b1), .read_address(s1.flow), .read_data(flow_read)
   );
 
-  slice_ram #(.WIDTH(164), .DEPTH(512)) index0_own (
+  assign entry_read = unpack_entry(flow_read);
+
+  slice_ram #(.WIDTH(128), .DEPTH(512)) index0_own (
     .clk, .write_enable(index_write0), .write_address(index_write_address), .write_data(index_write_data),
     .read_enable(1'b1), .read_address(s1_addressed.own0), .read_data(own0_read)
   );
 
-  slice_ram #(.WIDTH(164), .DEPTH(512)) index1_own (
+  slice_ram #(.WIDTH(128), .DEPTH(512)) index1_own (
     .clk, .write_enable(index_write1), .write_address(index_write_address), .write_data(index_write_data),
     .read_enable(1'b1), .read_address(s1_addressed.own1), .read_data(own1_read)
   );
 
-  slice_ram #(.WIDTH(164), .DEPTH(512)) index0_probe (
-    .clk, .write_enable(index_write0), .write_address(index_write_address), .write_data(index_write_data),
+  slice_ram #(.WIDTH(84), .DEPTH(512)) index0_probe (
+    .clk, .write_enable(index_write0), .write_address(index_write_address),
+    .write_data(key_set(index_write_data)),
     .read_enable(1'b1), .read_address(s1_addressed.probe0), .read_data(probe0_read)
   );
 
-  slice_ram #(.WIDTH(164), .DEPTH(512)) index1_probe (
-    .clk, .write_enable(index_write1), .write_address(index_write_address), .write_data(index_write_data),
+  slice_ram #(.WIDTH(84), .DEPTH(512)) index1_probe (
+    .clk, .write_enable(index_write1), .write_address(index_write_address),
+    .write_data(key_set(index_write_data)),
     .read_enable(1'b1), .read_address(s1_addressed.probe1), .read_data(probe1_read)
   );
 
-  slice_ram #(.WIDTH(64), .DEPTH(128)) map_pipeline (
+  slice_ram #(.WIDTH(64), .DEPTH(128), .DISTRIBUTED(1)) map_pipeline (
     .clk, .write_enable(map_write), .write_address(map_write_address), .write_data(map_write_data),
     .read_enable(1'b1), .read_address(s1.flow[12:6]), .read_data(word_read)
   );
 
-  slice_ram #(.WIDTH(64), .DEPTH(128), .OUTPUT_REGISTER(0)) map_walk (
+  slice_ram #(.WIDTH(64), .DEPTH(128), .OUTPUT_REGISTER(0), .DISTRIBUTED(1)) map_walk (
     .clk, .write_enable(map_write), .write_address(map_write_address), .write_data(map_write_data),
     .read_enable(walk_read), .read_address(walk_address), .read_data(walk_word)
   );
@@ -554,10 +616,10 @@ module reorder_slice
     m3 <= m2;
 
   // S3 OLDER WRITES
-  function automatic logic [3:0] key_hits(set_t set, logic [12:0] flow, logic [15:0] seq);
+  function automatic logic [3:0] key_hits(key_set_t set, logic [12:0] flow, logic [6:0] tag);
     logic [3:0] result;
     for (int w = 0; w < 4; w++)
-      result[w] = set[w].valid && set[w].flow == flow && set[w].seq == seq;
+      result[w] = set[w].valid && set[w].flow == flow && set[w].tag == tag;
     return result;
   endfunction
 
@@ -592,10 +654,10 @@ module reorder_slice
 
     // a key changes state only by a write of that same key, so the RAM result is
     // overridden by the newest history entry that parked or released it
-    hits_own0   = key_hits(own0_read,   s3.flow, s3.seq);
-    hits_own1   = key_hits(own1_read,   s3.flow, s3.seq);
-    hits_probe0 = key_hits(probe0_read, s3.flow, s3.probe_seq);
-    hits_probe1 = key_hits(probe1_read, s3.flow, s3.probe_seq);
+    hits_own0   = key_hits(key_set(own0_read), s3.flow, s3.seq[15:9]);
+    hits_own1   = key_hits(key_set(own1_read), s3.flow, s3.seq[15:9]);
+    hits_probe0 = key_hits(probe0_read, s3.flow, s3.probe_seq[15:9]);
+    hits_probe1 = key_hits(probe1_read, s3.flow, s3.probe_seq[15:9]);
 
     own_found3   = hits_own0 != 0 || hits_own1 != 0;
     own_table3   = hits_own0 == 0;
@@ -651,21 +713,59 @@ module reorder_slice
     return c;
   endfunction
 
-  // The distance to the result of the operation ahead is the raw distance less the amount
-  // by which that operation moved expected (at most 34). Every class that matters lies in
-  // -33 to 32, so a 10-bit difference decides them, and far distances only need their sign.
-  function automatic distance_t classify_young(logic sign, logic [8:0] low, logic near_zero, logic near_half, logic [5:0] moved);
-    distance_t   c;
-    logic [9:0]  near_raw, close;
-    near_raw            = {low[8], low};
-    close               = near_raw - 10'(moved);
-    c.equal             = near_zero && close == 0;
-    c.late              = near_zero ? close[9] : near_half ? low[7:0] >= 8'(moved) : sign;
-    c.window            = near_zero && !close[9] && close != 0 && close <= 10'd32;
-    c.window_bit        = 32'd1 << 5'(close - 10'd1);
-    c.probe_at_expected = near_zero && close == 10'h3DF;
-    c.probe_window      = near_zero && close[9] && close >= 10'h3E0;
-    c.probe_bit         = 32'd1 << close[4:0];
+  // The operation ahead on the same flow moves expected by its advance a (0 to 34), so the
+  // distance to its result is the raw distance less a. S3 turns each class into a test of a
+  // against a small registered value, so that S4 only compares the six bits of a.
+  typedef struct packed {
+    logic       equal_near;                   // distance below 64
+    logic [5:0] distance;                     // distance[5:0]
+    logic       late_above, late_within;      // late when a exceeds distance[5:0], and when not
+    logic       window_all;                   // 1 to 32
+    logic       window_some;                  // 33 to 66, in the window while a >= window_from
+    logic [5:0] window_from;
+    logic       probe_near;                   // distance + 33 below 64
+    logic [5:0] probe_distance;               // (distance + 33)[5:0]
+    logic       probe_some;                   // distance + 33 in 1 to 66
+    logic       probe_low;                    // distance + 33 at most 32
+    logic [6:0] probe_to;                     // probe window while a is below it
+    logic [5:0] probe_from;                   // and at or above it
+    logic [4:0] window_position;              // (distance - 1)[4:0]
+    logic [4:0] probe_position;               // distance[4:0]
+  } ahead_t;
+
+  function automatic ahead_t prepare_ahead(logic [15:0] distance);
+    ahead_t      t;
+    logic [15:0] probe;
+    probe             = distance + 16'd33;
+    t.equal_near      = distance[15:6] == 0;
+    t.distance        = distance[5:0];
+    t.late_above      = distance[15:6] == 0 || (distance[15] && distance[14:6] != 0);
+    t.late_within     = distance[15];
+    t.window_all      = distance != 0 && distance <= 16'd32;
+    t.window_some     = distance > 16'd32 && distance <= 16'd66;
+    t.window_from     = distance[5:0] - 6'd32;
+    t.probe_near      = probe[15:6] == 0;
+    t.probe_distance  = probe[5:0];
+    t.probe_some      = probe != 0 && probe <= 16'd66;
+    t.probe_low       = probe <= 16'd32;
+    t.probe_to        = probe[6:0];
+    t.probe_from      = distance[5:0] + 6'd1;
+    t.window_position = 5'(distance - 16'd1);
+    t.probe_position  = distance[4:0];
+    return t;
+  endfunction
+
+  function automatic distance_t classify_ahead(ahead_t t, logic [5:0] advance);
+    distance_t c;
+    logic      above;
+    above               = advance > t.distance;
+    c.equal             = t.equal_near && advance == t.distance;
+    c.late              = above ? t.late_above : t.late_within;
+    c.window            = !c.late && !c.equal && (t.window_all || (t.window_some && advance >= t.window_from));
+    c.window_bit        = 32'd1 << 5'(t.window_position - 5'(advance));
+    c.probe_at_expected = t.probe_near && advance == t.probe_distance;
+    c.probe_window      = t.probe_some && 7'(advance) < t.probe_to && (t.probe_low || advance >= t.probe_from);
+    c.probe_bit         = 32'd1 << 5'(t.probe_position - 5'(advance));
     return c;
   endfunction
 
@@ -674,19 +774,18 @@ module reorder_slice
   // entry3, so S4 forms the distance to its result from this distance and the amount by
   // which it moved expected, or takes the class against the sequence it opened with.
   logic [15:0] distance3;
-  logic        distance_sign4;
-  logic [8:0]  distance_low4;
-  logic        near_zero4, near_half4, waiting4;
+  ahead_t      ahead4;
+  logic        waiting4;
+  logic [2:0][11:0] parked_less4;
   distance_t   same4, host4;
 
   assign distance3 = s3.seq - entry3.expected;
 
   always_ff @(posedge clk) begin
-    distance_sign4 <= distance3[15];
-    distance_low4  <= distance3[8:0];
-    near_zero4     <= distance3[15:8] == 8'h00 || distance3[15:8] == 8'hFF;
-    near_half4     <= distance3[15:8] == 8'h80;
+    ahead4         <= prepare_ahead(distance3);
     waiting4       <= entry3.parked != 0;
+    for (int j = 0; j < 3; j++)
+      parked_less4[j] <= entry3.parked - 12'(j);
     same4          <= classify(distance3);
     host4          <= classify(s3.seq - s4.seq);
   end
@@ -727,7 +826,7 @@ module reorder_slice
 
   distance_t place, young_place;
 
-  assign young_place = classify_young(distance_sign4, distance_low4, near_zero4, near_half4, w5.advance);
+  assign young_place = classify_ahead(ahead4, w5.advance);
   assign place       = !young_flow ? same4 : w5.opened ? host4 : young_place;
 
   // S4 DECIDE
@@ -742,21 +841,20 @@ module reorder_slice
   logic        arrival_open, in_order, late, duplicate, early, park, park_full, closed_drop;
   logic        skip_act, skip_found, skip_gap, probing, probe_start, probe_set;
   logic        advance, include_self, sweep_emit, scan_skip, opening, closing;
-  logic        now_waiting, restart_gap;
+  logic        now_waiting;
   logic        index_room, insert_table;
   logic [1:0]  insert_way;
   logic [3:0]  valid0, valid1;
   logic [2:0]  free0, free1;
   logic [32:0] first_gap;
-  logic [5:0]  window_run, run_length;
+  logic [5:0]  window_run, window_step, run_length;
   logic        full_window, top, past_window;
   logic [31:0] bitmap_after;
   logic [1:0]  taken_extra;
   logic [2:0][11:0] parked_base;
   logic [2:0]  still_waiting;
   logic        waiting_after;
-  logic [15:0] marker_count;                  // markers emitted, plus one
-  logic [11:0] run_taken, run_taken_self;
+  logic [3:0][11:0] run_taken;
   result_t     r;
   host_rsp_t   rsp;
 
@@ -797,8 +895,8 @@ module reorder_slice
     is_scan    = s4.valid && s4.kind == OP_SCAN;
     is_host    = s4.valid && s4.kind == OP_HOST;
 
-    open     = e.state == 2'(FLOW_OPEN);
-    closed   = e.state == 2'(FLOW_CLOSED);
+    open     = e.open;
+    closed   = !e.open;
     waiting  = young_flow ? w5.waiting_after : waiting4;
     down_hit = (e.engines & down) != 0;
     aged     = 6'(now_tick - e.gap_start) >= gap_timeout;
@@ -816,8 +914,9 @@ module reorder_slice
     skip_found   = skip_act && own_found;
     skip_gap     = skip_act && !own_found;
 
-    // only a late arrival or a release can probe a number at or below the window top
-    probing      = open && (late || is_release) && probe_found;
+    // only a late arrival or a release can probe a number at or below the window top, and
+    // both probe classes imply a late arrival, so the late test stays off this path
+    probing      = open && (is_arrival || is_release) && probe_found;
     probe_start  = probing && place.probe_at_expected;
     probe_set    = probing && place.probe_window;
 
@@ -837,8 +936,12 @@ module reorder_slice
     full_window  = first_gap[32];
     past_window  = full_window && top;
     window_run   = '0;
+    window_step  = '0;
     for (int j = 0; j < 33; j++)
-      if (first_gap[j]) window_run = window_run | 6'(j);
+      if (first_gap[j]) begin
+        window_run  = window_run | 6'(j);
+        window_step = window_step | 6'(j + 1);
+      end
     bitmap_after = '0;
     for (int i = 0; i < 32; i++) begin
       for (int j = 0; i + j + 1 < 32; j++)
@@ -847,16 +950,16 @@ module reorder_slice
     end
     run_length   = past_window ? 6'd33 : window_run;
     // parked - j equals the run length when the gap sits at that position, which needs no
-    // encoded run length
+    // encoded run length. Behind a write to the same flow, parked - j is one addition of
+    // the record's precomputed change less j.
     for (int j = 0; j < 3; j++) begin
-      parked_base[j]   = e.parked - 12'(j);
+      parked_base[j]   = young_flow ? w5.entry.parked + w5.parked_less[j] : parked_less4[j];
       still_waiting[j] = !(parked_base[j][11:6] == 0 && (first_gap & (33'd1 << parked_base[j][5:0])) != 0);
     end
     taken_extra   = 2'(past_window) + 2'(include_self);
     waiting_after = still_waiting[taken_extra];
 
     now_waiting = park || (advance ? waiting_after : waiting);
-    restart_gap = (park && !waiting) || (advance && now_waiting);
 
     // NEXT ENTRY
     // Expected and parked are written as they were, and the amounts they move by are kept
@@ -865,15 +968,14 @@ module reorder_slice
     if (advance)               next.bitmap = bitmap_after;
     if (park && place.window)  next.bitmap = e.bitmap | place.window_bit;
     if (probe_set)             next.bitmap = e.bitmap | place.probe_bit;
-    if (restart_gap) next.gap_start = now_tick;
-    if (closing)     next.state     = 2'(FLOW_CLOSED);
+    if (closing)     next.open      = 1'b0;
     if (opening) begin
       next.expected  = s4.seq;
       next.bitmap    = '0;
       next.parked    = '0;
       next.queue     = s4.host_queue;
       next.engines   = s4.host_engines;
-      next.state     = 2'(FLOW_OPEN);
+      next.open      = 1'b1;
       next.gap_start = '0;
     end
 
@@ -884,7 +986,7 @@ module reorder_slice
       if (!open)        rsp.status = HOST_NOT_OPEN;
       else if (waiting) rsp.status = HOST_REFUSED;
     end
-    rsp.state     = flow_state_t'(next.state);
+    rsp.state     = next.open ? FLOW_OPEN : FLOW_CLOSED;
     rsp.expected  = next.expected;
     rsp.bitmap    = next.bitmap;
     rsp.parked    = next.parked;
@@ -901,7 +1003,7 @@ module reorder_slice
     r.run_base    = e.expected;
     r.run_self    = include_self;
     r.run_length  = advance ? run_length : 6'd0;
-    r.skip_valid  = (skip_gap && run_length == 0) || scan_skip;
+    r.skip_valid  = (skip_gap && first_gap[0]) || scan_skip;
     r.skip_base   = scan_skip ? e.expected : s4.seq;
     r.from_store  = is_release;
     r.scan        = scan_skip;
@@ -912,8 +1014,6 @@ module reorder_slice
     r.duplicate   = duplicate;
     r.park_full   = park_full;
     r.closed_drop = closed_drop;
-    r.became_waiting  = !waiting && now_waiting;
-    r.stopped_waiting = waiting && !now_waiting;
     r.gap_timeout = skip_gap;
     r.engine_down = sweep_emit || (park && !waiting && down_hit);
     r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
@@ -938,7 +1038,7 @@ module reorder_slice
     if (closing) begin
       r.event_out.seq  = e.expected;
       r.event_out.code = CODE_CLOSE_MARKER;
-      r.event_out.data = marker_count;
+      r.event_out.data = '0;
     end
 
     // WRITE RECORD
@@ -958,15 +1058,25 @@ module reorder_slice
     w4.way           = w4.insert ? insert_way : own_way;
     w4.store_address = w4.insert ? free_head : own_address;
     w4.stored        = '{status: s4.status, data: s4.data};
-    w4.advance       = advance ? run_length + 6'd1 : 6'd0;
+    w4.advance       = !advance ? 6'd0 : past_window ? 6'd34 : window_step;
     w4.opened        = opening;
-    run_taken        = ~12'(run_length) + 12'd1;
-    run_taken_self   = ~12'(run_length);
-    w4.parked_change = park ? 12'd1 : !advance ? 12'd0 : include_self ? run_taken_self : run_taken;
-    w4.waiting_after = now_waiting;
+    // run_taken[c] is -(run length + c), taken from the one-hot gap like the run length
+    for (int c = 0; c < 4; c++) begin
+      run_taken[c] = '0;
+      for (int j = 0; j < 33; j++)
+        if (first_gap[j]) run_taken[c] = run_taken[c] | (12'd0 - 12'(j + c));
+      if (past_window) run_taken[c] = 12'd0 - 12'(33 + c);
+    end
+    for (int j = 0; j < 3; j++)
+      w4.parked_less[j] = park ? 12'(1 - j) : !advance ? 12'd0 - 12'(j) :
+                          include_self ? run_taken[j + 1] : run_taken[j];
+    w4.waiting_before  = waiting;
+    w4.waiting_after   = now_waiting;
+    w4.restart_park    = park && !waiting;
+    w4.restart_advance = advance;
+    w4.tick            = now_tick;
     w4.valid_after   = w4.insert ? (insert_table ? valid1 : valid0) | (4'd1 << insert_way)
                                  : (own_table ? valid1 : valid0) & ~(4'd1 << own_way);
-    w4.map_write     = s4.valid && waiting != now_waiting;
     w4.word_address  = s4.flow[12:6];
     w4.word          = word ^ (64'd1 << s4.flow[5:0]);
   end
@@ -986,15 +1096,11 @@ module reorder_slice
       h2            <= '0;
       h3            <= '0;
       s5            <= '0;
-      marker_count  <= 16'd1;
     end else begin
       w5 <= w4;
       h2 <= h1;
       h3 <= h2;
       s5 <= r;
-      if (s4.valid) begin
-        if (closing) marker_count <= marker_count + 1'b1;
-      end
     end
     host_rsp <= rsp;
   end
@@ -1007,7 +1113,8 @@ module reorder_slice
       waiting_count <= '0;
       parked_count  <= '0;
     end else if (s5.valid) begin
-      waiting_count <= waiting_count + 13'(s5.became_waiting) - 13'(s5.stopped_waiting);
+      waiting_count <= waiting_count + 13'(!w5.waiting_before && w5.waiting_after)
+                                     - 13'(w5.waiting_before && !w5.waiting_after);
       parked_count  <= parked_count + 12'(s5.parked) - 12'(s5.released);
     end
   end

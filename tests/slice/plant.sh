@@ -10,10 +10,14 @@ cd "$root" || exit 1
 # name|file|sed expression
 bugs='history_h3|reorder_slice.sv|s/m3.entry_c ? h3.entry : entry_read/entry_read/
 run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/top          = 1'"'"'b0;/
-release_probe|reorder_slice.sv|s/(late || is_release) \&\& probe_found/late \&\& probe_found/
+release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_arrival \&\& probe_found/
 tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_event, s6_count})/.push_data({12'"'"'d0, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
-arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/'
+arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
+busy_ignored|reorder_slice.sv|s/(walk_sweep || skip_room) \&\& !busy;/(walk_sweep || skip_room);/
+closed_state|reorder_slice.sv|s/closed = word.bitmap\[31\] \&\& word.parked == 0;/closed = word.bitmap[31];/
+table1_tag|reorder_slice.sv|s/key_hits(key_set(own1_read), s3.flow, s3.seq\[15:9\])/key_hits(key_set(own1_read), s3.flow, s3.seq[6:0])/
+window_rule|reorder_slice.sv|s/distance <= 16'"'"'d66;/distance <= 16'"'"'d65;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name

@@ -68,7 +68,7 @@ struct Model {
   std::vector<Flow> flows;
   std::vector<std::array<std::array<Way, 4>, 512>> index;
   std::map<uint32_t, std::pair<unsigned, unsigned>> store;
-  unsigned parked_total = 0, waiting = 0, markers = 0;
+  unsigned parked_total = 0, waiting = 0;
   std::deque<std::array<unsigned, 3>> runs;   // flow, next seq, remaining
   std::deque<std::pair<unsigned, unsigned>> skips;
   std::deque<Item> out;                       // expected output, slots filled in order
@@ -80,7 +80,7 @@ struct Model {
     flows.assign(kFlows, Flow{});
     index.assign(2, {});
     store.clear();
-    parked_total = waiting = markers = 0;
+    parked_total = waiting = 0;
     runs.clear();
     skips.clear();
     out.clear();
@@ -279,8 +279,7 @@ struct Model {
             r.rsp.status = kRefused;
           } else {
             e.state = 0;
-            markers = (markers + 1) & 0xffff;
-            emit(e.expected, kCloseMarker, markers);
+            emit(e.expected, kCloseMarker, 0);
           }
         }
       }
@@ -319,6 +318,8 @@ struct Bench {
   unsigned max_order = 0, max_data = 0, max_tail = 0, max_queued = 0;
 
   std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
+  std::function<bool(uint64_t)> busy = [](uint64_t) { return false; };
+  std::vector<bool> busy_log;              // outbound_busy as driven in each cycle
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
@@ -384,6 +385,8 @@ struct Bench {
     top->engine_down = engine_down;
     top->now_tick = now_tick & 63;
     top->gap_timeout = gap_timeout;
+    top->outbound_busy = busy(cycle);
+    busy_log.push_back(top->outbound_busy);
     top->eval();
 
     if (!armed || reset_pin) {
@@ -480,6 +483,9 @@ struct Bench {
       } else if (kind != kSweep && kind != kScan) {
         fail("unknown operation kind");
       }
+      // S0 was four cycles back and saw outbound_busy through one register
+      if ((kind == kSkip || kind == kSweep || kind == kScan) && cycle >= 5 && busy_log[cycle - 5])
+        fail("background operation issued while outbound_busy was high");
       auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
                            gap_timeout, int(previous_release) + int(earlier_release));
       pending_counters = r.counters;
@@ -849,6 +855,24 @@ void test_late_duplicate(Bench& b) {
   b.drain();
   b.expect_sequence(f, {{12, kDuplicate}, {60, kDuplicate}, {9, kLate}, {10, 1}, {10, kLate},
                         {11, 1}, {12, 1}});
+
+  // keys of one flow on one table-0 set, told apart by the seven sequence bits a way keeps
+  const unsigned g = 78;
+  b.check(hash0(g, 88) == hash0(g, 600) && hash0(g, 600) == hash0(g, 1112), "three keys on one set");
+  b.open(g, 5, 1, 0);
+  b.drain();
+  b.arrive(g, 600, 1, 1);
+  b.arrive(g, 1112, 1, 2);
+  b.arrive(g, 1112, 1, 3);
+  b.arrive(g, 600, 1, 4);
+  b.arrive(g, 88, 1, 5);
+  b.drain();
+  for (unsigned s = 0; s < 1112; s++)
+    if (s != 88 && s != 600) b.arrive(g, s, 2, s);
+  b.drain();
+  std::vector<std::pair<unsigned, unsigned>> want{{1112, kDuplicate}, {600, kDuplicate}};
+  for (unsigned s = 0; s <= 1112; s++) want.push_back({s, s == 88 || s == 600 || s == 1112 ? 1u : 2u});
+  b.expect_sequence(g, want);
 }
 
 void test_park_full(Bench& b) {
@@ -1016,8 +1040,8 @@ void test_host_race(Bench& b) {
   b.expect_sequence(f, {{5, kCloseMarker}, {900, 2}, {901, 4}, {902, 3}, {903, 6}, {904, 5},
                         {905, kCloseMarker}});
   auto ev = b.events_of(f);
-  b.check(ev.size() == 7 && ev[0].queue == 40 && ev[1].queue == 41 && ev[0].data == 1 && ev[6].data == 2,
-          "queues and marker counts");
+  b.check(ev.size() == 7 && ev[0].queue == 40 && ev[1].queue == 41 && ev[0].data == 0 && ev[6].data == 0,
+          "queues and marker data");
 }
 
 void test_reset(Bench& b) {
@@ -1072,6 +1096,7 @@ void test_random(Bench& b) {
   }
   b.drain();
   b.ready = [&rng](uint64_t) { return (rng() % 8) != 0; };
+  b.busy = [](uint64_t c) { return c % 97 < 30; };
   b.gap_timeout = 20;
   // each flow gets a shuffled window of 48 numbers at a time, with some duplicates
   for (unsigned round = 0; round < 25; round++) {
@@ -1103,7 +1128,68 @@ void test_random(Bench& b) {
     b.check(ok && expect == next[i], "random flow " + std::to_string(i) + " complete and in order");
   }
   b.ready = [](uint64_t) { return true; };
+  b.busy = [](uint64_t) { return false; };
   b.gap_timeout = 31;
+}
+
+void test_advance_classes(Bench& b) {
+  printf("    %u class mismatches over every distance and advance\n", unsigned(b.top->class_mismatches));
+  b.check(b.top->class_mismatches == 0, "classes from the advance equal the classes of the moved distance");
+}
+
+void test_outbound_busy(Bench& b) {
+  std::vector<unsigned> waiting;
+  for (unsigned i = 0; i < 20; i++) waiting.push_back(53 * i + 400);
+  const unsigned hot = 7000, chained = 7100;
+  for (unsigned fl : waiting) b.open(fl, 3, 0x04, 0);
+  b.open(hot, 4, 0x01, 0);
+  b.open(chained, 5, 0x01, 0);
+  b.drain();
+  for (unsigned fl : waiting) b.arrive(fl, 3, 1, 0);
+  b.arrive(chained, 10, 1, 0);
+  b.drain();
+
+  // engine down and a timed-out gap while busy, in-order traffic still every cycle
+  bool hold = true;
+  b.busy = [&hold](uint64_t) { return hold; };
+  b.gap_timeout = 2;
+  b.engine_down = 0x04;
+  b.now_tick += 3;
+  b.arrival_accept_cycles.clear();
+  b.s4_log.clear();
+  for (unsigned s = 0; s < 400; s++) b.arrive(hot, s, 1, s);
+  b.run(900);
+  auto& c = b.arrival_accept_cycles;
+  b.check(c.size() == 400 && c.back() - c.front() == 399, "arrivals every cycle while busy");
+  unsigned background = 0;
+  for (auto& [cyc, kind] : b.s4_log) background += kind == kSweep || kind == kScan || kind == kSkip;
+  b.check(background == 0, "no sweep, scan or skip while busy");
+  for (unsigned fl : waiting) b.check(b.events_of(fl).empty(), "no engine down event while busy");
+
+  // released, the sweeps go first and then the timed-out gaps
+  hold = false;
+  b.run(2000);
+  b.drain();
+  for (unsigned fl : waiting)
+    b.expect_sequence(fl, {{0, kEngineDown}, {0, kGapTimeout}, {1, kGapTimeout}, {2, kGapTimeout}, {3, 1}});
+  std::vector<std::pair<unsigned, unsigned>> want;
+  for (unsigned s = 0; s < 10; s++) want.push_back({s, kGapTimeout});
+  want.push_back({10, 1});
+  b.expect_sequence(chained, want);
+
+  // busy toggling in the middle of a skip chain
+  b.arrive(chained, 60, 2, 0);
+  b.drain();
+  b.busy = [](uint64_t cyc) { return cyc % 11 < 6; };
+  b.now_tick += 3;
+  b.run(3000);
+  b.drain();
+  auto ev = b.events_of(chained);
+  b.check(ev.size() == 61 && ev.back().seq == 60 && ev.back().code == 2, "chain finished");
+  b.busy = [](uint64_t) { return false; };
+  b.engine_down = 0;
+  b.gap_timeout = 31;
+  b.run(20);
 }
 
 }  // namespace
@@ -1126,6 +1212,8 @@ int main(int argc, char** argv) {
       {"engine_down", test_engine_down},
       {"host_race", test_host_race},
       {"reset", test_reset},
+      {"advance_classes", test_advance_classes},
+      {"outbound_busy", test_outbound_busy},
       {"random", test_random},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";

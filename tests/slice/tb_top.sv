@@ -16,6 +16,7 @@ module tb_top
   input  logic [4:0]  engine_down,
   input  logic [5:0]  now_tick,
   input  logic [5:0]  gap_timeout,
+  input  logic        outbound_busy,
 
   input  logic [1:0]  host_kind,
   input  logic [12:0] host_flow,
@@ -56,7 +57,8 @@ module tb_top
   output logic [5:0]  order_count,
   output logic [4:0]  data_count,
   output logic [11:0] release_queued,
-  output logic [11:0] tail_count
+  output logic [11:0] tail_count,
+  output logic [31:0] class_mismatches
 );
 
   arrival_t  arr;
@@ -71,7 +73,7 @@ module tb_top
   reorder_slice #(.SLICE(1)) dut (
     .clk, .rst,
     .arr, .arr_valid, .arr_ready,
-    .engine_down, .now_tick, .gap_timeout,
+    .engine_down, .now_tick, .gap_timeout, .outbound_busy,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .ev(event_out), .ev_valid, .ev_ready,
     .waiting_count, .parked_count,
@@ -100,6 +102,17 @@ module tb_top
   assign s4_host_kind    = dut.s4.host_kind;
   assign s4_host_queue   = dut.s4.host_queue;
   assign s4_host_engines = dut.s4.host_engines;
+
+  // ADVANCE CLASSES
+  // The classes that S4 forms from the advance of the operation ahead must equal the plain
+  // classes of the moved distance, for every distance and every advance from 0 to 34.
+  initial begin
+    class_mismatches = 0;
+    for (int d = 0; d < 65536; d++)
+      for (int a = 0; a <= 34; a++)
+        if (dut.classify_ahead(dut.prepare_ahead(16'(d)), 6'(a)) != dut.classify(16'(d - a)))
+          class_mismatches = class_mismatches + 1;
+  end
 
   assign order_count     = dut.order_count;
   assign data_count      = dut.data_count;

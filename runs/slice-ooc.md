@@ -97,3 +97,74 @@ The loop is set by the revised rules. An operation right behind another on the s
 - Hold time, which nextpnr does not report here.
 - Seeds other than 1 and 2.
 - The slice inside the top level, where the second slice and the merge share the routing.
+
+# reorder_slice out of context, fewer block RAMs
+
+The same flow (`tests/slice/ooc.sh`, seeds 1 and 2 side by side) after three changes to the tables: the flow entry stored in 81 bits, index ways of 32 bits (21 in the probe copies), and the waiting map in LUT RAM. The slice also gained the `outbound_busy` input and sends the close marker with data 0.
+
+## Block RAMs
+
+| Table | Before | After |
+|---|---|---|
+| flow table | 40 | 36 |
+| index, own key copies | 10 | 8 |
+| index, probe key copies | 10 | 6 |
+| parked store | 3 | 3 |
+| waiting map, both copies | 4 | 0 |
+| free list | 2 | 2 |
+| release FIFO | 4 | 4 |
+| total | 73 | 59 |
+
+```
+     59   DP16KD
+    322   TRELLIS_DPR16X4
+Info: 	              DP16KD:      59/    208    28%
+Info: 	        TRELLIS_RAMW:     322/  10455     3%
+```
+
+The state takes no bit of the flow entry. A closed flow is stored with bitmap bit 31 set and parked zero, which no open flow holds. We did not take the bit from gap_start instead. With a 5-bit timer a gap past the timeout reads as aged only for 32 - gap_timeout ticks in every 32, a single tick at a timeout of 31, and the scan could miss it on every pass. A way keeps seq[15:9] in both tables, because the set address and the flow fix the other nine bits in table 1 as well as in table 0 (checked with a one-off script for every sequence number of 40 flows, not committed). The probe copies keep no store address. The waiting map costs 256 TRELLIS_DPR16X4 and about 780 LUT4 of read multiplexers, so TRELLIS_COMB grew from 7,301 to 9,144. The release FIFO keeps its four block RAMs because each of its 35 bits is needed and a 1,024-run FIFO cannot be guarded without holding the releases that drain it.
+
+## Timing
+
+| Run | Change | seed 1 | seed 2 |
+|---|---|---|---|
+| 15 | committed state before this work | 95.5 MHz | 88.3 MHz |
+| 16 | block RAM cuts, marker data, outbound_busy | 87.9 MHz | 91.5 MHz |
+| 17 | young distance classes as compares of the advance against values formed in S3 | 94.6 MHz | 90.0 MHz |
+| 18 | parked - j for the operation behind with one adder, gap restart, map write and waiting pulses in S5 | 96.1 MHz | 95.4 MHz |
+| 19 | advance taken from the gap one-hot without an adder, probe tests without the late class | 99.1 MHz | 97.5 MHz |
+| 20 | outcomes rewritten as one gate after the class, flat bitmap select | 96.3 MHz | 93.0 MHz |
+| 21 | one set of class compares with the advance forced to zero, no class multiplexer | 94.9 MHz | 92.4 MHz |
+| 22 | flat bitmap select alone | 98.0 MHz | 87.8 MHz |
+| 23 | magnitude tests as subtraction borrows on the carry chain | 90.1 MHz | 94.6 MHz |
+| 24 | the young select of the bitmap and of parked - j from their own inverted registers | 96.9 MHz | 90.1 MHz |
+
+Run 16 failed in the same S4 loop as run 15: from the advance amount of the write record through the 10-bit young distance, the late test and the outcome into the next entry (11.4 ns on seed 1, 8.4 ns of it routing). Its netlist compared table-1 ways on seq[6:0], the form that was first planned, and from run 17 on both tables use seq[15:9]. Run 17 forms the distance D in S3 and, for each class, a small value that the advance a is compared with in S4 (equal when a = D[5:0], late when a > D[5:0] for D below 64, and so on). The `advance_classes` unit test checks these rules against the plain classification of D - a for every D and every a from 0 to 34, and fails when the window rule ends at 65 instead of 66. The path then moved to the waiting test: the S5 parked adder, parked - j, the one-hot test against the gap and the gap restart (10.6 ns on seed 1).
+
+Run 18 keeps the parked change less 0, 1 and 2 in the write record, so the operation behind forms parked - j with one adder, and moves the gap restart, the map write and the waiting pulses to S5. Both seeds then ended in the `run length + 1` adder that forms the advance after the decision. Run 19 takes the advance from the gap one-hot like the run length, and drops the late class from the probe tests because both probe classes imply a late arrival. Run 19 failed from the advance through the late compare, the park decision and its fanout (free-list pop, 1.1 to 1.4 ns of routing) into the bitmap select (10.1 ns on seed 1).
+
+Runs 20 to 24 tried to shorten that last stretch and none of them helped. Each moved the worst path to another part of the same loop (the young select of the bitmap into the carry chain, a five-deep LUT mapping of the late test, or the S3 distance behind the S5 expected adder), and the two seeds moved by up to 10 MHz in opposite directions. They were reverted, and run 19 is the committed state.
+
+```
+Info: 	              DP16KD:      59/    208    28%
+Info: 	          TRELLIS_FF:    3500/  83640     4%
+Info: 	        TRELLIS_COMB:    9144/  83640    10%
+ERROR: Max frequency for clock 'clk': 99.11 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 97.54 MHz (FAIL at 120.00 MHz)
+```
+
+Yosys reports 6,420 LUT4, 295 CCU2C, 322 TRELLIS_DPR16X4, 3,500 TRELLIS_FF and 59 DP16KD.
+
+## What limits it
+
+The target is not met. Both seeds clear the 90 MHz core clock, by 8% and 10%. At 120 MHz about 300 endpoints fail, spread over the S4 loop of an operation right behind another on the same flow. The loop has nine to ten LUT levels and a carry chain from the write record back into the write record, and 60 to 70% of its delay is routing, much of it on the high-fanout decision nets (young select, advance, park). Rearranging the logic inside one cycle no longer gains anything that holds on both seeds. The next step is structural:
+
+- Split the decision over two cycles for an operation behind one on the same flow, with a hold in S0 only when the flow of the operation just issued moved expected by more than one. The hot flow now runs at 0.75 arrivals a cycle against a floor of 0.62.
+- Keep the far parked count (parked less the set bits of the bitmap) in the entry instead of parked, so that whether a run empties the flow becomes a zero test instead of a compare with the run length.
+- Replicate the young select and the advance register by hand, one copy per consumer group.
+
+## Not checked
+
+- Hold time, which nextpnr does not report here.
+- Seeds other than 1 and 2.
+- The slice inside the top level, where the second slice and the merge share the routing.
