@@ -35,6 +35,7 @@ for seed in $seeds; do
   record "timing$seed" python3 flow/timing_summary.py "$out/pnr/seed$seed/report.json" \
     "$out/pnr/seed$seed/nextpnr.log" --check
   cat "$out/timing$seed.log"
+  record "crossings$seed" python3 flow/crossings.py "$out/pnr/seed$seed/nextpnr.log"
 done
 first=${seeds%% *}
 record bitstream ecppack --compress "$out/pnr/seed$first/router.config" "$out/router.bit"
