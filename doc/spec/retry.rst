@@ -47,23 +47,34 @@ push_ready and pop_ready depend on the valid inputs through the arbiter, never t
 Resources
 ---------
 
+The figures are from synth_ecp5 -nowidelut with the default parameters and CLOCK_DDR 0.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Count
    * - LUT4 (logic)
-     - 5,412
-   * - carry and RAM LUTs
-     - 480 and 528
+     - 5,794
+   * - carry cells (CCU2C)
+     - 231
    * - flip-flops
-     - 3,880
+     - 3,715
    * - DP16KD
-     - 22
+     - 18
    * - DPR16X4
-     - 132
+     - 224
 
-The block RAMs are the pool data (4), the link table (3), two tail copies (3 each), the start and drop tables (1 and 2), the head record (5) and its push-side copy (1). This is above the first estimate of 8 RAMs for the unit, because each lane reads the other lane's record through a copy of its own.
+The block RAMs hold the following.
+
+* Pool data, 1,024 events of 64 bits (4).
+* Link table, 4,096 links of 12 bits (3).
+* Tail record, push-side copy, 53 bits a queue (3).
+* Tail record, pop-side copy (3).
+* Drop record, flow and sequence of the first dropped push, 30 bits (2).
+* Head record, 53 bits a queue (3).
+
+The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue and the small free-block queues. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
 
 Blocks
 ------
@@ -91,6 +102,8 @@ Both tiers share one 12-bit block number, so the link table (4K x 12) holds the 
 
 Free SRAM blocks come first from a counter over never-used blocks, then from a linked free list through the link table. A block freed by a replay waits in a small queue of returned blocks and goes straight to the allocation stash when the stash has room, and onto the linked list otherwise. Pool blocks are recycled through a 64-entry FIFO. After a reset both free structures are complete at once, without a pass over the tables.
 
+The block that the next push would take from either tier is worked out from the next state and registered, so the push decision starts from flip-flops. A block put on the linked list links to the old list head through a one-entry buffer, which writes the link table in a cycle that has no push link. The link of the list head is read ahead in any cycle that the pop lane leaves the link port idle. Taking a block from the list therefore never waits for either lane in the same cycle, and the list is not read while the buffer holds a link.
+
 Queue records
 -------------
 
@@ -103,36 +116,41 @@ The push side owns the tail record and the pop side owns the head record. Each s
      - Fields
      - Written by
    * - tail (two copies)
-     - tail block, next free offset, act, overflow toggle, drop count (20)
-     - push
-   * - start
-     - first block of the current activation
+     - tail block, slot of the newest event, block full, act, overflow toggle, drop count (20), start block of the activation
      - push
    * - drop
      - flow and sequence of the first dropped push
      - push
    * - head
-     - head block and offset, drained, gen, overflow clear toggle, drop count returned, lost count, marker state and position
+     - head block and offset, last slot, drained, gen, overflow clear toggle, markers of 65,535 returned, lost count, marker state and pool block it follows
      - pop
-   * - head bits
+   * - head bits (LUT RAM)
      - gen, drained, overflow clear toggle (copy for the push side)
      - pop
 
-A queue is empty when its head says drained and its gen equals the tail's act. A push to an empty queue takes a new block, records it as start and toggles act. The pop side then sees gen different from act and takes its head from start at offset 0. The pop that removes the last stored event frees its block and marks the head drained, so an empty queue holds no block.
+A queue is empty when its head says drained and its gen equals the tail's act. A push to an empty queue takes a new block, records it as start and toggles act. The pop side then sees gen different from act and takes its head from start at offset 0. The pop that removes the last stored event frees its block and marks the head drained, so an empty queue holds no block. The block-full and last-slot flags are kept one slot ahead in the records, so neither lane compares an offset with a block size in its loop.
 
 The overflow flag is the exclusive or of the push side's set toggle and the pop side's clear toggle, so each side flips only its own bit.
 
 Pipelines
 ---------
 
-One push and one pop enter each cycle, chosen round robin among the three ports. The push lane reads its records in the first stage and decides in the third. The pop lane reads in the first stage, reads the link of the head block in the third and decides in the fifth. Both lanes write their records at the end of the deciding stage. Reads return the old word, so each lane forwards from a write history exactly as deep as its read-to-decide distance (two push decisions, four pop decisions, two link writes). In one cycle the push comes first, and the pop of the same queue in the same cycle sees its result. To keep the two decisions from adding up in one cycle, the pop is worked out in parallel for each outcome of that push (no push, append, activation, drop, start of an overflow) from pop-side values only, and the push outcome selects one. A hot queue needs this, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
+One push and one pop enter each cycle, chosen round robin among the three ports, and one queue may take both every cycle. The push lane reads its records in stage 0 and decides in stage 2 (push_2). The pop lane reads in stage 0, reads the link of the head block in stage 2, works out its result in stage 4 (pop_4) and completes it in stage 5 (pop_5). The push writes its tail, drop and link records a cycle after push_2 from its history register, and the pop writes its head at the end of pop_5.
 
-The link read is issued two stages before the decision from the head as known then. It is used only when the pop takes the last slot of a block. At most two pops of the queue are undecided in between and each moves the head by one slot, while a block has at least 16 slots, so the head block has not changed whenever the link is needed. The testbench asserts this on every block crossing.
+In one cycle the push comes first, and a pop of the same queue sees its result. The pop in pop_4 is therefore worked out for each outcome of the push in push_2 (no push, append, activation, drop, start of an overflow) from pop-side values only. All five results and the push outcome are registered, and pop_5 picks one. No path runs from the push decision into the pop result. The pool read leaves from pop_5, and its word goes from the RAM output straight to the output register. A hot queue needs both decisions in one cycle, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
+
+Every view of a record is the RAM word with later writes laid over it from a write history. The histories are as deep as the distance from the read to the decision: three push decisions for the push lane, the pop in pop_5 and four completed pops for the pop lane, five push decisions for the pop lane's tail and drop views and three link writes. Matches are found one stage ahead and kept as one-hot picks. All sources except the op directly ahead are merged one stage early, so each lane's loop from one decision to the next of the same queue is a six-way pick followed by the decision.
+
+A read that meets a write of its own address in the same cycle is undefined on the block RAM ports, and synthesis is told so (no_rw_check). Every such read is covered by a history entry. The simulation model of the tables returns a scrambled word in that case, and the testbench counts how often it happens (165,804 times in the current test list), so a missing history entry fails the tests.
+
+The link read is issued from the head as seen in stage 2. It is used only when the pop takes the last slot of a block. At most three pops of the queue (in stages 3 to 5) are undecided in between, and each moves the head by one slot. The read is issued whenever the head is within the last four slots, and a block has at least 16 slots, so the block read early is the block whose link is needed. Links written since are matched against that early address a stage ahead, so the head never enters a compare. The testbench asserts on every block crossing that the early read was issued for the right block.
+
+Records are written to the pool and to the write FIFO one cycle after the push decision, from registers. A pool read of the same slot in that cycle takes the registered word. The room test of the write FIFO counts a staged record as written, so the push port closes at the fill given below.
 
 Replay answers
 --------------
 
-A pool replay is read from the pool RAM and answered seven core cycles after the pop is accepted. The testbench drains one queue from the pool at 87.9 M/s with eight replays in flight. One queue drains at the link rate (0.74 events a core cycle at 90 MHz) only if the scheduler keeps at least six replays of it in flight. An SRAM replay sends a read command and waits in an ordered response queue of 32 entries. A pool replay or marker whose queue still has an entry in that queue joins it behind the entry, so the answers of one queue keep list order while other queues pass. Each port gives one answer per cycle, and the response queue yields to a direct answer on the same port.
+A pool replay is read from the pool RAM and answered seven core cycles after the pop is accepted. The testbench drains one queue from the pool at 87.9 M/s with eight replays in flight. One queue drains at the link rate (0.74 events a core cycle at 90 MHz) only if the scheduler keeps at least six replays of it in flight. An SRAM replay sends a read command and waits in an ordered response queue of 32 entries. A pool replay or marker whose queue still has an entry in that queue joins it behind the entry, so the answers of one queue keep list order while other queues pass. The queue match is found a stage early against the entries as they will stand. Each port gives one answer per cycle, and the response queue yields to a direct answer on the same port. Decoded SRAM records wait in a two-entry buffer whose registered count alone admits the next word from the return FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +186,14 @@ Overflow
 
 A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts drops to 2^20 - 1 per episode and saturates there, which at 55.6 M/s is 19 ms of one hot queue.
 
+The head keeps the number c of markers of 65,535 already returned in this episode (at most 16). What is left for a count n is n - 65,535 c. Its low half is n[15:0] + c, and it fits one marker unless n[19:16] + carry exceeds c, so the pop loop needs a five-bit sum and no wide subtraction.
+
 SRAM sequencer
 --------------
 
-The sequencer serves record writes and record reads in batches of up to eight records each way, two bus cycles per record, and turns only when the other direction has work. It needs no idle cycle at a turn, since the part has no turnaround. The permissions to start are registered, which costs an occasional idle cycle and about 2% of the bus. Every read carries the number of writes issued before it and waits until the sequencer has performed that many, so a read never overtakes the write of its own record. Writes may overtake reads, so a freed SRAM block is not reused until every read issued before its release has returned.
+The sequencer serves record writes and record reads in batches of up to eight records each way, two bus cycles per record, and turns only when the other direction has work. It needs no idle cycle at a turn, since the part has no turnaround. The permissions to start are registered, which costs an occasional idle cycle, under 1% of the bus in the sustained test. Every read carries the number of writes issued before it and waits until the sequencer has performed that many, so a read never overtakes the write of its own record. Writes may overtake reads, so a freed SRAM block is not reused until every read issued before its release has returned.
 
-The write command FIFO has 16 entries. saturated is asserted while it holds 12 or more, and the push port closes at 13 so that no push in flight can overrun it.
+The write command FIFO has 16 entries. saturated is asserted while it holds 12 or more, and the push port closes at 13 so that no push in flight can overrun it. Both tests count a record in the write stage as held. Reads start only while the return FIFO level, registered once more, plus the reads in flight stays below 28 of 32, which covers the return not yet counted and the read started while the test is registered.
 
 The SRAM clock leaves through an ODDRX1F as the inverse of sram_clk, so the part samples address, control and write data half a cycle after they change. Address, control and write data come from registers clocked by sram_clk. Read data is captured on sram_rd_clk and moved to sram_clk one edge later. These registers are fabric flip-flops in the present RTL. Placing them in the I/O cells needs the IOLOGIC register primitives and the pin plan, and out-of-context runs cannot check it.
 
@@ -222,13 +242,13 @@ The requirement is 18.5 M events/s x 2 words x 2 (write and read) = 74 M words/s
      - Measured
      - Needed
    * - pushes through the SRAM
-     - 32.6 M/s
+     - 33.1 M/s
      - 18.5 M/s
    * - replays from the SRAM
-     - 32.6 M/s
+     - 33.1 M/s
      - 18.5 M/s
    * - SRAM words moved
-     - 130.4 M/s (97.8% of the bus)
+     - 132.5 M/s (99.4% of the bus)
      - 74 M/s
 
 The model has no turnaround and no refresh, so the measured efficiency is an upper bound for a real part. The derivations below use the 70% planning figure S = 93.3 M words/s.
@@ -296,7 +316,7 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. The store's own assertion (early link read of the right block) stops the run with an error. tests/retry/plant.sh plants three faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, a push history entry left out) and passes only if run.sh fails on each.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +332,9 @@ tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with
    * - pool exhaustion to SRAM and back
      - pool full, SRAM used, then new traffic with pool room moves no SRAM word
    * - overflow with drop marker weight
-     - push_drop episode, store full on three queues with exact marker count and weight, then drop episodes that start and end while the queue is popped
+     - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
+   * - overflow split into markers of 65,535
+     - 131,102 or 131,103 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

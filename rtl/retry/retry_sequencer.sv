@@ -60,8 +60,14 @@ module retry_sequencer #(
   // after a start never starts, and the next start sees the FIFO heads after
   // the take. A fence seen one cycle late only delays a read.
   logic can_write_now, can_read_now;
-  // Registered one cycle late, so the margin covers one more read started meanwhile.
-  always_ff @(posedge clk) return_room <= (7'(ret_level) + 7'(reads_out)) < 7'(RETURN_DEPTH - 3);
+  // The return level is registered before the sum, so it can miss the write
+  // of the last cycle, and the result is one cycle late, so the margin covers
+  // one return not yet counted and one more read started meanwhile.
+  logic [5:0] ret_level_q;
+  always_ff @(posedge clk) begin
+    ret_level_q <= ret_level;
+    return_room <= (7'(ret_level_q) + 7'(reads_out)) < 7'(RETURN_DEPTH - 4);
+  end
   assign can_write_now = !wr_empty;
   assign can_read_now  = !rd_empty && fence_ok && return_room;
   always_ff @(posedge clk) begin

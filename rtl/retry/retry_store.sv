@@ -65,6 +65,14 @@ module retry_store
     return is_pool(blk) ? 7'd16 : 7'd64;
   endfunction
 
+  // one-hot pick of the newest history hit, bit 4 when none
+  function automatic logic [4:0] first_of(input logic [3:0] hits);
+    logic [4:0] one;
+    one = 5'b10000;
+    for (int i = 3; i >= 0; i--) if (hits[i]) one = 5'(1 << i);
+    return one;
+  endfunction
+
   function automatic logic [15:0] clip16(input logic [19:0] n);
     return (n[19:16] != 4'd0) ? 16'hFFFF : n[15:0];
   endfunction
@@ -72,10 +80,12 @@ module retry_store
   // QUEUE RECORDS
   typedef struct packed {
     logic [11:0] blk;       // tail block
-    logic [6:0]  off;       // next free slot, block size when full
+    logic [5:0]  last;      // slot of the newest event
+    logic        full;      // last is the last slot of blk
     logic        act;       // toggles when an empty queue takes its first block
     logic        ovf;       // overflow flag is ovf != oclr
     logic [19:0] dcount;    // pushes dropped in this overflow
+    logic [11:0] start;     // first block of the current activation
   } tail_t;
 
   typedef enum logic [1:0] {LOST_NONE = 2'd0, LOST_AFTER = 2'd1, LOST_ARMED = 2'd2} lost_t;
@@ -83,13 +93,14 @@ module retry_store
   typedef struct packed {
     logic [11:0] blk;       // head block
     logic [5:0]  off;       // next slot to replay
+    logic        last;      // off is the last slot of blk
     logic        none;      // list drained
     logic        gen;       // head belongs to the activation act == gen
     logic        oclr;
-    logic [19:0] dtaken;    // dropped pushes already returned in markers
+    logic [4:0]  dchunks;   // markers of 65,535 already returned for this overflow
     logic [17:0] lcount;    // events lost to an SRAM reset, not yet reported
     lost_t       lstate;
-    logic [11:0] lafter;    // marker goes after this block
+    logic [5:0]  lafter;    // marker goes after this pool block
   } head_t;
 
   typedef struct packed {
@@ -169,8 +180,6 @@ module retry_store
   // TABLE PORTS
   logic        t_we;   logic [9:0] t_waddr;  tail_t t_wdata;
   logic [9:0]  t1_raddr, t2_raddr;            tail_t t1_rdata, t2_rdata;
-  logic        ts_we;  logic [9:0] ts_waddr; logic [11:0] ts_wdata;
-  logic [9:0]  ts_raddr;                      logic [11:0] ts_rdata;
   logic        td_we;  logic [9:0] td_waddr; drop_info_t td_wdata;
   logic [9:0]  td_raddr;                      drop_info_t td_rdata;
   logic        h_we;   logic [9:0] h_waddr;  head_t h_wdata;
@@ -185,13 +194,13 @@ module retry_store
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t1_raddr), .rdata(t1_rdata));
   retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_pop (
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t2_raddr), .rdata(t2_rdata));
-  retry_table #(.WIDTH(12), .DEPTH(1024)) tail_start (
-    .clk, .we(ts_we), .waddr(ts_waddr), .wdata(ts_wdata), .re(1'b1), .raddr(ts_raddr), .rdata(ts_rdata));
   retry_table #(.WIDTH($bits(drop_info_t)), .DEPTH(1024)) tail_drop (
     .clk, .we(td_we), .waddr(td_waddr), .wdata(td_wdata), .re(1'b1), .raddr(td_raddr), .rdata(td_rdata));
   retry_table #(.WIDTH($bits(head_t)), .DEPTH(1024)) head_pop (
     .clk, .we(h_we), .waddr(h_waddr), .wdata(h_wdata), .re(1'b1), .raddr(h_raddr), .rdata(h_rdata));
-  retry_table #(.WIDTH($bits(head_bits_t)), .DEPTH(1024)) head_push (
+  // The push lane's copy of three head bits sits in LUT RAM, since a block
+  // RAM would hold nothing else.
+  retry_table #(.WIDTH($bits(head_bits_t)), .DEPTH(1024), .LUT_RAM(1'b1)) head_push (
     .clk, .we(h_we), .waddr(h_waddr), .wdata({h_wdata.gen, h_wdata.none, h_wdata.oclr}), .re(1'b1),
     .raddr(hb_raddr), .rdata(hb_rdata));
   retry_table #(.WIDTH(12), .DEPTH(4096)) links (
@@ -204,8 +213,6 @@ module retry_store
     logic       valid;
     logic [9:0] queue;
     tail_t      tail;
-    logic       start_we;
-    logic [11:0] start;
     logic       drop_we;
     drop_info_t drop;
   } push_hist_t;
@@ -223,17 +230,19 @@ module retry_store
   } link_hist_t;
 
   push_hist_t push_now;
-  push_hist_t push_hist [4];
+  push_hist_t push_hist [5];
   pop_hist_t  pop_now;
   pop_hist_t  pop_hist [4];
   link_hist_t link_now;
-  link_hist_t link_hist [2];
+  link_hist_t link_hist [3];
 
   always_ff @(posedge clk) begin
     push_hist[0] <= push_now;
     pop_hist[0]  <= pop_now;
     link_hist[0] <= link_now;
     link_hist[1] <= link_hist[0];
+    link_hist[2] <= link_hist[1];
+    push_hist[4] <= push_hist[3];
     for (int i = 1; i < 4; i++) begin
       push_hist[i] <= push_hist[i-1];
       pop_hist[i]  <= pop_hist[i-1];
@@ -243,23 +252,47 @@ module retry_store
         push_hist[i].valid <= 1'b0;
         pop_hist[i].valid  <= 1'b0;
       end
-      link_hist[0].valid <= 1'b0;
-      link_hist[1].valid <= 1'b0;
+      push_hist[4].valid <= 1'b0;
+      for (int i = 0; i < 3; i++) link_hist[i].valid <= 1'b0;
     end
   end
 
   // FREE BLOCKS
   logic [6:0]  pool_fresh;
+  // Two identical copies, one per candidate, so that synthesis cannot fold
+  // the choice back into one read address.
   logic [5:0]  pool_fifo [64];
+  logic [5:0]  pool_fifo_next [64];
   logic [5:0]  pool_rd, pool_wr;
   logic [6:0]  pool_count;
   logic        pool_take, pool_give;
   logic [5:0]  pool_give_id;
-  logic        pool_avail;
-  logic [11:0] pool_id;
+  logic        pool_avail;       // a pool block is free, registered
+  logic [11:0] pool_id;          // the one the next push takes, registered
+  logic [5:0]  pool_first, pool_second;
+  logic        pool_avail_keep, pool_avail_take;
+  logic [11:0] pool_id_keep, pool_id_take;
+  logic [5:0]  pool_take_low;
 
-  assign pool_avail = (pool_fresh != 7'd64) || (pool_count != 0);
-  assign pool_id    = POOL_BASE + 12'((pool_fresh != 7'd64) ? pool_fresh[5:0] : pool_fifo[pool_rd]);
+  // The block that the next push would take is registered, so the push
+  // decision starts from flip-flops. The candidates for a cycle without and
+  // with a take are read by the registered pointers, and the decision only
+  // picks one.
+  always_comb begin
+    pool_first      = pool_fifo[pool_rd];
+    pool_second     = pool_fifo_next[pool_rd + 6'd1];
+
+    // Candidates for a cycle without and with a take. A block returned in
+    // this cycle is forwarded when it lands on the slot to be read next.
+    if (pool_give && pool_count == 7'd0) pool_first = pool_give_id;
+    if (pool_give && pool_count == 7'd1) pool_second = pool_give_id;
+    pool_avail_keep = pool_fresh != 7'd64 || pool_count != 0 || pool_give;
+    pool_id_keep    = POOL_BASE + 12'((pool_fresh != 7'd64) ? pool_fresh[5:0] : pool_first);
+    pool_avail_take = pool_fresh < 7'd63 || (pool_fresh == 7'd63 ? (pool_count != 0 || pool_give)
+                                                                  : (pool_count > 7'd1 || pool_give));
+    pool_take_low   = (pool_fresh < 7'd63) ? pool_fresh[5:0] + 6'd1 : (pool_fresh == 7'd63) ? pool_first : pool_second;
+    pool_id_take    = POOL_BASE + 12'(pool_take_low);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,13 +300,18 @@ module retry_store
       pool_rd    <= '0;
       pool_wr    <= '0;
       pool_count <= '0;
+      pool_avail <= 1'b1;
+      pool_id    <= POOL_BASE;
     end else begin
+      pool_avail <= pool_take ? pool_avail_take : pool_avail_keep;
+      pool_id    <= pool_take ? pool_id_take : pool_id_keep;
       if (pool_take) begin
         if (pool_fresh != 7'd64) pool_fresh <= pool_fresh + 1'b1;
         else                     pool_rd    <= pool_rd + 1'b1;
       end
       if (pool_give) begin
-        pool_fifo[pool_wr] <= pool_give_id;
+        pool_fifo[pool_wr]      <= pool_give_id;
+        pool_fifo_next[pool_wr] <= pool_give_id;
         pool_wr            <= pool_wr + 1'b1;
       end
       pool_count <= pool_count + 7'(pool_give) - 7'(pool_take && pool_fresh == 7'd64);
@@ -284,6 +322,7 @@ module retry_store
   // blocks, then from the linked free list through the link table.
   logic [11:0] sram_fresh;
   logic [11:0] stash [8];
+  logic [11:0] stash_next [8];   // copy for the second candidate
   logic [2:0]  stash_rd, stash_wr;
   logic [3:0]  stash_count;
   logic        stash_take, stash_put;
@@ -298,10 +337,18 @@ module retry_store
   logic        pend_ready;
   logic [11:0] free_head;
   logic [12:0] free_count;
-  logic [1:0]  refill_busy;
-  logic        fm_link_we;
+  logic [11:0] free_next;        // link of free_head, read ahead
+  logic        next_valid, fetch_issued;
+  logic [11:0] fetch_addr;
+  logic        put_valid;        // free-list link write waiting for the link port
+  logic [11:0] put_blk, put_next;
+  logic        put_write;
   logic        push_link_we, pop_link_re, sweep_link_we;
   logic        sram_exhausted, stash_ok;
+  logic        stash_any;        // stash holds a block, registered
+  logic [11:0] stash_first;      // its oldest block, registered
+  logic [2:0]  stash_rd_next;
+  logic [3:0]  stash_count_next;
   logic        pend_to_stash, pend_to_list, fresh_to_stash, list_to_stash;
 
   assign sram_exhausted = (sram_fresh == 12'(SRAM_BLOCKS)) && (free_count == 0) && (pend_count == 0);
@@ -320,19 +367,35 @@ module retry_store
     if (state == S_RUN || state == S_WAIT || state == S_DRAIN) begin
       if (pend_ready) begin
         if (stash_count < 4'd8) pend_to_stash = 1'b1;
-        else if (!push_link_we && refill_busy == 0) pend_to_list = 1'b1;
+        else if (!put_valid) pend_to_list = 1'b1;
       end else if (stash_count < 4'd8 && pend_count == 0) begin
         if (sram_fresh != 12'(SRAM_BLOCKS)) fresh_to_stash = 1'b1;
-        else if (free_count != 0 && refill_busy == 0 && !pop_link_re) list_to_stash = 1'b1;
+        else if (free_count != 0 && next_valid && !put_valid) list_to_stash = 1'b1;
       end
     end
   end
-  assign fm_link_we   = pend_to_list;
+
+  // A block put on the free list links to the old list head through a
+  // one-entry buffer that writes in a cycle without a push link, so the
+  // free-list moves do not wait for the push decision. The list is not read
+  // while the buffer is full.
+  assign put_write = put_valid && !push_link_we && !sweep_link_we;
+
+  // The link of the free-list head is read in any cycle the pop lane leaves
+  // the link port idle, so taking a block from the list never waits for the
+  // pop lane's read of the same cycle.
+  logic fetch_now;
+  assign fetch_now = (state == S_RUN || state == S_WAIT || state == S_DRAIN) && !next_valid
+                   && free_count != 0 && !pop_link_re;
   assign stash_put    = pend_to_stash || fresh_to_stash || list_to_stash;
   assign stash_put_id = pend_to_stash ? pend[pend_rd][19:8] : fresh_to_stash ? sram_fresh : free_head;
 
+  assign stash_rd_next    = stash_rd + 3'(stash_take);
+  assign stash_count_next = stash_count + 4'(stash_put) - 4'(stash_take);
+
   always_ff @(posedge clk) begin
     if (rst || sram_reinit) begin
+      stash_any   <= 1'b0;
       sram_fresh  <= '0;
       stash_rd    <= '0;
       stash_wr    <= '0;
@@ -342,14 +405,20 @@ module retry_store
       pend_count  <= '0;
       free_head   <= '0;
       free_count  <= '0;
-      refill_busy <= '0;
+      next_valid  <= 1'b0;
+      fetch_issued <= 1'b0;
+      put_valid   <= 1'b0;
     end else begin
       if (stash_put) begin
-        stash[stash_wr] <= stash_put_id;
+        stash[stash_wr]      <= stash_put_id;
+        stash_next[stash_wr] <= stash_put_id;
         stash_wr        <= stash_wr + 1'b1;
       end
-      if (stash_take) stash_rd <= stash_rd + 1'b1;
-      stash_count <= stash_count + 4'(stash_put) - 4'(stash_take);
+      stash_rd    <= stash_rd_next;
+      stash_count <= stash_count_next;
+      stash_any   <= stash_take ? (stash_count > 4'd1 || stash_put) : (stash_count != 0 || stash_put);
+      stash_first <= stash_take ? ((stash_put && stash_count == 4'd1) ? stash_put_id : stash_next[stash_rd + 3'd1])
+                                : ((stash_put && stash_count == 4'd0) ? stash_put_id : stash[stash_rd]);
 
       if (pend_give) begin
         pend[pend_wr] <= {pend_give_id, pend_give_mark};
@@ -361,21 +430,33 @@ module retry_store
       if (fresh_to_stash) sram_fresh <= sram_fresh + 1'b1;
 
       if (pend_to_list) begin
+        put_valid  <= 1'b1;
+        put_blk    <= pend[pend_rd][19:8];
+        put_next   <= free_head;
+      end else if (put_write) begin
+        put_valid  <= 1'b0;
+      end
+      fetch_issued <= fetch_now;
+      fetch_addr   <= free_head;
+      if (pend_to_list) begin
         free_head  <= pend[pend_rd][19:8];
+        free_next  <= free_head;
+        next_valid <= 1'b1;
         free_count <= free_count + 1'b1;
+      end else if (list_to_stash) begin
+        free_head  <= free_next;
+        next_valid <= 1'b0;
+        free_count <= free_count - 1'b1;
+      end else if (fetch_issued && fetch_addr == free_head && !next_valid) begin
+        free_next  <= l_rdata;
+        next_valid <= 1'b1;
       end
-      if (list_to_stash) begin
-        refill_busy <= 2'd2;
-        free_count  <= free_count - 1'b1;
-      end else if (refill_busy != 0) begin
-        refill_busy <= refill_busy - 1'b1;
-      end
-      if (refill_busy == 2'd2) free_head <= l_rdata;
     end
   end
 
   // CROSSINGS
   logic        wf_write, rf_write;
+  logic        wf_stage;         // a record waits in the write stage
   logic        wf_full_unused, rf_full_unused;
   logic [89:0] wf_data;
   logic [25:0] rf_data;
@@ -415,7 +496,7 @@ module retry_store
     end
   end
 
-  always_ff @(posedge clk) saturated <= (wf_level >= 5'(SAT_MARK));
+  always_ff @(posedge clk) saturated <= (6'(wf_level) + 6'(wf_stage) >= 6'(SAT_MARK));
 
   // SRAM SEQUENCER
   logic [35:0] dq_out;
@@ -452,6 +533,12 @@ module retry_store
   } pop_op_t;
 
   pop_op_t    pop_0, pop_1, pop_2, pop_3, pop_4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  pop_op_t    pop_5;            // port is carried by the result
+  /* verilator lint_on UNUSEDSIGNAL */
+  head_bits_t pop_variant_bits [5];
+  logic [5:0] push_hb_pick;     // variants of the pop beside push_2, older view
+  head_bits_t push_hb_older;    // pop_hist and RAM merged a cycle early
 
   // PUSH LANE
   typedef struct packed {
@@ -462,7 +549,7 @@ module retry_store
 
   push_op_t   push_0, push_1, push_2;
   tail_t      push_t, push_t_raw;
-  head_bits_t push_hb, push_hb_raw;
+  head_bits_t push_hb;
   logic [7:0] push_ecc;
   logic [1:0] push_rr;
   logic [1:0] push_grant;
@@ -481,7 +568,7 @@ module retry_store
       end
     end
   end
-  assign wf_ok       = wf_level <= 5'd12;
+  assign wf_ok       = wf_stage ? wf_level <= 5'd11 : wf_level <= 5'd12;
   assign push_accept = run_ok && stash_ok && wf_ok && push_any;
   always_comb begin
     push_ready = '0;
@@ -504,29 +591,29 @@ module retry_store
     end
     push_ecc   <= ecc_encode(push_1.ev);
     push_t_raw <= t1_rdata;
-    push_hb_raw <= hb_rdata;
   end
   assign t1_raddr = push_0.ev.queue;
   assign hb_raddr = push_0.ev.queue;
 
   // History matches are found one stage early against the entries that will
-  // be in the history when the op decides, so the decision sees only muxes.
-  logic [1:0] push_own_match, push_pop_match;
-  always_ff @(posedge clk) begin
-    push_own_match[0] <= push_2.valid && push_2.ev.queue == push_1.ev.queue;
-    push_own_match[1] <= push_hist[0].valid && push_hist[0].queue == push_1.ev.queue;
-    push_pop_match[0] <= pop_4.valid && pop_4.queue == push_1.ev.queue;
-    push_pop_match[1] <= pop_hist[0].valid && pop_hist[0].queue == push_1.ev.queue;
+  // be in the history when the op decides, and kept as one-hot picks, so each
+  // view is a single AND-OR.
+  logic [2:0] push_own;
+  logic [3:0] push_t_pick;      // push_hist[0..2], RAM
+  always_comb begin
+    push_own[0] = push_2.valid && push_2.ev.queue == push_1.ev.queue;
+    for (int i = 1; i < 3; i++) push_own[i] = push_hist[i-1].valid && push_hist[i-1].queue == push_1.ev.queue;
   end
+  always_ff @(posedge clk)
+    push_t_pick <= push_own[0] ? 4'b0001 : push_own[1] ? 4'b0010 : push_own[2] ? 4'b0100 : 4'b1000;
 
   always_comb begin
-    push_t  = push_t_raw;
-    push_hb = push_hb_raw;
-    for (int i = 1; i >= 0; i--) begin
-      if (push_own_match[i]) push_t = push_hist[i].tail;
-      if (push_pop_match[i])
-        push_hb = '{gen: pop_hist[i].head.gen, none: pop_hist[i].head.none, oclr: pop_hist[i].head.oclr};
-    end
+    push_t = tail_t'(({$bits(tail_t){push_t_pick[0]}} & push_hist[0].tail)
+                   | ({$bits(tail_t){push_t_pick[1]}} & push_hist[1].tail)
+                   | ({$bits(tail_t){push_t_pick[2]}} & push_hist[2].tail)
+                   | ({$bits(tail_t){push_t_pick[3]}} & push_t_raw));
+    push_hb = head_bits_t'({3{push_hb_pick[5]}} & push_hb_older);
+    for (int i = 0; i < 5; i++) push_hb = push_hb | ({3{push_hb_pick[i]}} & pop_variant_bits[i]);
   end
 
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
@@ -540,18 +627,23 @@ module retry_store
   always_comb begin
     push_empty   = (push_hb.gen == push_t.act) && push_hb.none;
     push_ovf     = push_t.ovf != push_hb.oclr;
-    push_full    = !push_empty && (push_t.off == block_size(push_t.blk));
+    push_full    = !push_empty && push_t.full;
     push_need    = push_empty || push_full;
-    push_have    = pool_avail || (stash_count != 0);
-    push_new_blk = pool_avail ? pool_id : stash[stash_rd];
+    push_have    = pool_avail || stash_any;
+    push_new_blk = pool_avail ? pool_id : stash_first;
 
     tail_if_store = push_t;
     if (push_need) begin
       tail_if_store.blk = push_new_blk;
-      tail_if_store.off = 7'd1;
-      if (push_empty) tail_if_store.act = !push_t.act;
+      tail_if_store.last = 6'd0;
+      tail_if_store.full = 1'b0;
+      if (push_empty) begin
+        tail_if_store.act   = !push_t.act;
+        tail_if_store.start = push_new_blk;
+      end
     end else begin
-      tail_if_store.off = push_t.off + 1'b1;
+      tail_if_store.last = push_t.last + 1'b1;
+      tail_if_store.full = push_t.last == (is_pool(push_t.blk) ? 6'd14 : 6'd62);
     end
 
     tail_if_drop = push_t;
@@ -567,7 +659,7 @@ module retry_store
     push_store      = push_2.valid && !push_dropped;
     push_t_new      = push_dropped ? tail_if_drop : tail_if_store;
     push_target_blk = push_need ? push_new_blk : push_t.blk;
-    push_target_off = push_need ? 6'd0 : push_t.off[5:0];
+    push_target_off = tail_if_store.last;
     pool_take       = push_store && push_need && pool_avail;
     stash_take      = push_store && push_need && !pool_avail;
 
@@ -577,22 +669,37 @@ module retry_store
       push_now.valid    = 1'b1;
       push_now.queue    = push_2.ev.queue;
       push_now.tail     = push_t_new;
-      push_now.start_we = push_store && push_empty;
-      push_now.start    = push_new_blk;
       push_now.drop_we  = push_dropped && !push_ovf;
       push_now.drop     = drop_if_drop;
     end
     if (push_store && push_need && !push_empty)
       link_now = '{valid: 1'b1, blk: push_t.blk, next: push_new_blk};
   end
-  assign push_link_we = link_now.valid;
+  assign push_link_we = link_hist[0].valid;
 
-  assign pd_we    = push_store && is_pool(push_target_blk);
-  assign pd_waddr = {push_target_blk[5:0], push_target_off[3:0]};
-  assign pd_wdata = push_2.ev;
+  // RECORD WRITES
+  // Records are written a cycle after the decision from registers. A pool
+  // read of the slot in that cycle takes the registered word instead, and
+  // the write FIFO room counts the staged record as already written.
+  logic        push_target_pool;
+  logic [89:0] wf_stage_data;
+  assign push_target_pool = push_need ? pool_avail : is_pool(push_t.blk);
 
-  assign wf_write = push_store && !is_pool(push_target_blk) && !xrst;
-  assign wf_data  = {push_target_blk, push_target_off, push_2.ev[63:32], push_ecc[7:4], push_2.ev[31:0], push_ecc[3:0]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pd_we    <= 1'b0;
+      wf_stage <= 1'b0;
+    end else begin
+      pd_we    <= push_store && push_target_pool;
+      wf_stage <= push_store && !push_target_pool;
+    end
+    pd_waddr      <= {push_target_blk[5:0], push_target_off[3:0]};
+    pd_wdata      <= push_2.ev;
+    wf_stage_data <= {push_target_blk, push_target_off, push_2.ev[63:32], push_ecc[7:4], push_2.ev[31:0], push_ecc[3:0]};
+  end
+
+  assign wf_write = wf_stage && !xrst;
+  assign wf_data  = wf_stage_data;
 
   always_ff @(posedge clk) cnt_drop <= push_dropped;
 
@@ -609,18 +716,15 @@ module retry_store
     logic [15:0] weight;
     logic [11:0] blk;
     logic [17:0] addr;
+    logic        counted;   // lost marker of nonzero weight, pulses cnt_lost
   } pop_res_t;
 
-  head_t      pop_h2, pop_h3, pop_h4;
-  tail_t      pop_t2, pop_t3, pop_t4;
-  logic [11:0] pop_s2, pop_s3, pop_s4;
-  drop_info_t pop_d2, pop_d3, pop_d4;
+  head_t      pop_h2, pop_h3;
+  tail_t      pop_t2, pop_t3;
+  drop_info_t pop_d2, pop_d3;
   logic [11:0] pop_link_addr3, pop_link_addr3_q, pop_link_addr4, pop_link4;
   logic        pop_link_read3, pop_link_read3_q, pop_link_read4;
-  pop_res_t   pop_5, pop_6;
-  logic [63:0] pop_fwd_data5;
-  logic        pop_fwd5;
-  logic [63:0] pop_data6;
+  pop_res_t   pop_6;
 
   logic [1:0] pop_rr, pop_grant;
   logic       pop_any, pop_accept;
@@ -657,6 +761,7 @@ module retry_store
       pop_2.valid <= 1'b0;
       pop_3.valid <= 1'b0;
       pop_4.valid <= 1'b0;
+      pop_5.valid <= 1'b0;
       pop_rr      <= '0;
     end else begin
       pop_0.valid <= pop_accept;
@@ -667,10 +772,10 @@ module retry_store
       pop_2 <= pop_1;
       pop_3 <= pop_2;
       pop_4 <= pop_3;
+      pop_5 <= pop_4;
     end
-    pop_h2 <= h_rdata;  pop_t2 <= t2_rdata;  pop_s2 <= ts_rdata;  pop_d2 <= td_rdata;
-    pop_h3 <= pop_h2;   pop_t3 <= pop_t2;    pop_s3 <= pop_s2;    pop_d3 <= pop_d2;
-    pop_h4 <= pop_h3;   pop_t4 <= pop_t3;    pop_s4 <= pop_s3;    pop_d4 <= pop_d3;
+    pop_h2 <= h_rdata;  pop_t2 <= t2_rdata;  pop_d2 <= td_rdata;
+    pop_h3 <= pop_h2;   pop_t3 <= pop_t2;    pop_d3 <= pop_d2;
     pop_link_addr3_q <= pop_link_addr3;
     pop_link_read3_q <= pop_link_read3;
     pop_link_addr4   <= pop_link_addr3_q;
@@ -679,63 +784,42 @@ module retry_store
   end
 
   // Early link read. The link of the head block is fetched two stages ahead
-  // of the decision from a partly bypassed head, which is exact whenever the
-  // decision needs it because ops in between move the head by at most two
-  // slots and a block holds at least 16.
+  // of the decision from a partly bypassed head. Ops in between move the head
+  // by at most three slots, the read is issued within the last four slots and
+  // a block holds at least 16, so it is the right block whenever the
+  // decision needs it.
   /* verilator lint_off UNUSEDSIGNAL */
   head_t       early_h;
   tail_t       early_t;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0] early_s;
+  logic [4:0]  early_h_pick, early_t_pick;   // pop_hist or push_hist[0..3], RAM
+  logic [3:0]  early_own, early_push;
   always_comb begin
-    early_h = pop_h2;
-    early_t = pop_t2;
-    early_s = pop_s2;
-    for (int i = 3; i >= 0; i--) begin
-      if (pop_hist[i].valid && pop_hist[i].queue == pop_2.queue) early_h = pop_hist[i].head;
-      if (push_hist[i].valid && push_hist[i].queue == pop_2.queue) begin
-        early_t = push_hist[i].tail;
-        if (push_hist[i].start_we) early_s = push_hist[i].start;
-      end
+    early_own[0]  = pop_5.valid && pop_5.queue == pop_1.queue;
+    early_push[0] = push_2.valid && push_2.ev.queue == pop_1.queue;
+    for (int i = 1; i < 4; i++) begin
+      early_own[i]  = pop_hist[i-1].valid && pop_hist[i-1].queue == pop_1.queue;
+      early_push[i] = push_hist[i-1].valid && push_hist[i-1].queue == pop_1.queue;
     end
-    pop_link_addr3 = (early_h.gen == early_t.act) ? early_h.blk : early_s;
+  end
+  always_ff @(posedge clk) begin
+    early_h_pick <= first_of(early_own);
+    early_t_pick <= first_of(early_push);
+  end
+
+  always_comb begin
+    early_h = head_t'({$bits(head_t){early_h_pick[4]}} & pop_h2);
+    early_t = tail_t'({$bits(tail_t){early_t_pick[4]}} & pop_t2);
+    for (int i = 0; i < 4; i++) begin
+      early_h = early_h | ({$bits(head_t){early_h_pick[i]}} & pop_hist[i].head);
+      early_t = early_t | ({$bits(tail_t){early_t_pick[i]}} & push_hist[i].tail);
+    end
+    pop_link_addr3 = (early_h.gen == early_t.act) ? early_h.blk : early_t.start;
     pop_link_read3 = pop_2.valid && (early_h.gen == early_t.act) &&
                      (is_pool(early_h.blk) ? (early_h.off[3:2] == 2'b11) : (early_h.off[5:2] == 4'hF));
   end
   assign pop_link_re = pop_link_read3;
 
-
-  // decision inputs after the bypass
-  head_t       pop_h;
-  tail_t       pop_t;
-  logic [11:0] pop_s;
-  drop_info_t  pop_d;
-  logic [3:0] pop_own_match, pop_push_match;
-  logic       pop_same_next;
-  always_ff @(posedge clk) begin
-    pop_own_match[0]  <= pop_4.valid && pop_4.queue == pop_3.queue;
-    pop_push_match[0] <= push_2.valid && push_2.ev.queue == pop_3.queue;
-    for (int i = 1; i < 4; i++) begin
-      pop_own_match[i]  <= pop_hist[i-1].valid && pop_hist[i-1].queue == pop_3.queue;
-      pop_push_match[i] <= push_hist[i-1].valid && push_hist[i-1].queue == pop_3.queue;
-    end
-    pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
-  end
-
-  always_comb begin
-    pop_h = pop_h4;
-    pop_t = pop_t4;
-    pop_s = pop_s4;
-    pop_d = pop_d4;
-    for (int i = 3; i >= 0; i--) begin
-      if (pop_own_match[i]) pop_h = pop_hist[i].head;
-      if (pop_push_match[i]) begin
-        pop_t = push_hist[i].tail;
-        if (push_hist[i].start_we) pop_s = push_hist[i].start;
-        if (push_hist[i].drop_we)  pop_d = push_hist[i].drop;
-      end
-    end
-  end
 
   typedef struct packed {
     head_t       head;
@@ -748,24 +832,107 @@ module retry_store
     logic [5:0]  off;
   } pop_out_t;
 
-  function automatic pop_out_t pop_decide(input head_t h, input tail_t t, input logic [11:0] start,
-                                          input drop_info_t d, input logic [19:0] rem,
-                                          input logic [11:0] link_base, input link_hist_t link_extra,
+  /* verilator lint_off UNUSEDSIGNAL */
+  pop_out_t pop_out;            // picked at pop_5
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  typedef enum logic [2:0] {V_ALONE, V_APPEND, V_ACTIVATE, V_DROP, V_START} variant_t;
+  pop_out_t    pop_variant [5];
+  pop_out_t    pop_variant5 [5];
+  variant_t    pop_pick, pop_pick5;
+
+  // decision inputs after the bypass
+  head_t       pop_h;
+  tail_t       pop_t;
+  drop_info_t  pop_d;
+  logic [5:0] pop_h_pick;        // variants of the op ahead, older view
+  head_t      pop_h_older;       // pop_hist and RAM merged a cycle early
+  head_t      older_h;
+  logic [4:0] older_pick;
+  logic       pop_t_new, pop_d_new;     // push_hist[0] holds the queue, else the older view
+  tail_t      pop_t_older, older_t;
+  drop_info_t pop_d_older, older_d;
+  logic [4:0] older_t_pick, older_d_pick;
+  logic       pop_same_next;
+
+  // The op in pop_4 is the op ahead once this one decides, and its variant
+  // is known by then, so its one-hot pick is taken from pop_pick.
+  logic       pick_ahead;
+  logic [3:0] pick_own;
+  logic [4:0] pick_push, pick_drop;
+  always_comb begin
+    pick_ahead    = pop_4.valid && pop_4.queue == pop_3.queue;
+    pick_own[0]   = pop_5.valid && pop_5.queue == pop_3.queue;
+    pick_push[0]  = push_2.valid && push_2.ev.queue == pop_3.queue;
+    pick_drop[0]  = pick_push[0] && push_now.drop_we;
+    for (int i = 1; i < 4; i++) pick_own[i] = pop_hist[i-1].valid && pop_hist[i-1].queue == pop_3.queue;
+    for (int i = 1; i < 5; i++) begin
+      pick_push[i]  = push_hist[i-1].valid && push_hist[i-1].queue == pop_3.queue;
+      pick_drop[i]  = pick_push[i] && push_hist[i-1].drop_we;
+    end
+  end
+
+  // Every source but the op ahead is merged a cycle early, so the pop loop
+  // sees a six-way pick.
+  always_comb begin
+    older_pick = first_of(pick_own);
+    older_h    = head_t'(({$bits(head_t){older_pick[0]}} & pop_out.head)
+                       | ({$bits(head_t){older_pick[4]}} & pop_h3));
+    for (int i = 1; i < 4; i++)
+      older_h = older_h | ({$bits(head_t){older_pick[i]}} & pop_hist[i-1].head);
+
+    older_t_pick = first_of(pick_push[4:1]);
+    older_d_pick = first_of(pick_drop[4:1]);
+    older_t = tail_t'({$bits(tail_t){older_t_pick[4]}} & pop_t3);
+    older_d = drop_info_t'({$bits(drop_info_t){older_d_pick[4]}} & pop_d3);
+    for (int i = 0; i < 4; i++) begin
+      older_t = older_t | ({$bits(tail_t){older_t_pick[i]}} & push_hist[i].tail);
+      older_d = older_d | ({$bits(drop_info_t){older_d_pick[i]}} & push_hist[i].drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_h_older   <= older_h;
+    pop_h_pick    <= pick_ahead ? {1'b0, 5'(1 << pop_pick)} : 6'b100000;
+    pop_t_new     <= pick_push[0];
+    pop_d_new     <= pick_drop[0];
+    pop_t_older   <= older_t;
+    pop_d_older   <= older_d;
+    pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
+  end
+
+  always_comb begin
+    pop_h = head_t'({$bits(head_t){pop_h_pick[5]}} & pop_h_older);
+    pop_t = pop_t_new ? push_hist[0].tail : pop_t_older;
+    pop_d = pop_d_new ? push_hist[0].drop : pop_d_older;
+    for (int i = 0; i < 5; i++)
+      pop_h = pop_h | ({$bits(head_t){pop_h_pick[i]}} & pop_variant5[i].head);
+  end
+
+  function automatic pop_out_t pop_decide(input head_t h, input tail_t t,
+                                          input drop_info_t d, input logic [19:0] count, input logic plus,
+                                          input logic [11:0] link,
                                           input logic no_drain, input pop_op_t op);
     pop_out_t    o;
     logic        fresh, ovf;
     logic [15:0] w;
-    logic [19:0] unused_count;
-    logic [11:0] link;
-    unused_count = t.dcount;
+    logic [20:0] unused_tail;
+    logic [5:0]  drop_sum;
+    logic [15:0] drop_low;
+    logic        drop_carry, drop_final;
+    logic        next_last;
+    unused_tail = {t.dcount, t.full};
     fresh    = h.gen != t.act;
     o.empty  = !fresh && h.none;
     ovf      = t.ovf != h.oclr;
-    o.blk    = fresh ? start : h.blk;
+    o.blk    = fresh ? t.start : h.blk;
     o.off    = fresh ? 6'd0 : h.off;
-    o.last   = 7'(o.off) == block_size(o.blk) - 7'd1;
-    o.drains = !no_drain && (t.blk == o.blk) && (t.off == 7'(o.off) + 7'd1);
-    link     = (link_extra.valid && link_extra.blk == o.blk) ? link_extra.next : link_base;
+    // The last-slot test is kept in the record, one slot ahead, so the pop
+    // loop carries no compare of the offset.
+    o.last   = !fresh && h.last;
+    next_last = !fresh && h.off == (is_pool(h.blk) ? 6'd14 : 6'd62);
+    o.drains = !no_drain && (fresh ? (t.blk == t.start && t.last == 6'd0)
+                                   : (t.blk == h.blk && t.last == h.off));
 
     o.head  = h;
     o.frees = 1'b0;
@@ -787,39 +954,52 @@ module retry_store
       o.res.ev.code = CODE_RETRY_LOST;
       o.res.ev.data = w;
       o.res.weight  = w;
+      o.res.counted = h.lcount != 0;
     end else if (!o.empty) begin
       o.res.kind   = is_pool(o.blk) ? K_POOL : K_SRAM;
       o.res.weight = 16'd1;
       o.head.gen   = t.act;
       if (o.drains || o.last) begin
         o.frees = 1'b1;
-        if (h.lstate == LOST_AFTER && h.lafter == o.blk && o.last) o.head.lstate = LOST_ARMED;
+        if (h.lstate == LOST_AFTER && is_pool(o.blk) && o.blk[5:0] == h.lafter && o.last)
+          o.head.lstate = LOST_ARMED;
       end
       if (o.drains) begin
         o.head.none = 1'b1;
         o.head.blk  = o.blk;
         o.head.off  = o.off;
+        o.head.last = o.last;
       end else if (o.last) begin
         o.head.none = 1'b0;
         o.head.blk  = link;
         o.head.off  = '0;
+        o.head.last = 1'b0;
       end else begin
         o.head.none = 1'b0;
         o.head.blk  = o.blk;
         o.head.off  = o.off + 1'b1;
+        o.head.last = next_last;
       end
     end else if (ovf) begin
-      w = clip16(rem);
+      // What is left to report is count + plus - 65,535 x dchunks. Its low
+      // half is count[15:0] + plus + dchunks and it fits one marker unless its
+      // top is above dchunks. dchunks is at most 16, so only the low five
+      // bits take a real sum and the rest is a chosen increment.
+      drop_sum   = 6'(count[4:0]) + 6'(h.dchunks) + 6'(plus);
+      drop_low   = {drop_sum[5] ? count[15:5] + 11'd1 : count[15:5], drop_sum[4:0]};
+      drop_carry = drop_sum[5] && (&count[15:5]);
+      drop_final = (5'(count[19:16]) < h.dchunks) || (5'(count[19:16]) == h.dchunks && !drop_carry);
+      w = drop_final ? drop_low : 16'hFFFF;
       o.res.ev.flow = d.flow;
       o.res.ev.seq  = d.seq;
       o.res.ev.code = CODE_RETRY_DROP;
       o.res.ev.data = w;
       o.res.weight  = w;
-      if (rem[19:16] == 4'd0) begin
-        o.head.oclr   = t.ovf;
-        o.head.dtaken = '0;
+      if (drop_final) begin
+        o.head.oclr    = t.ovf;
+        o.head.dchunks = '0;
       end else begin
-        o.head.dtaken = h.dtaken + 20'd65535;
+        o.head.dchunks = h.dchunks + 1'b1;
       end
     end else begin
       // pop on a queue with nothing stored or owed, answered with weight 0
@@ -829,96 +1009,123 @@ module retry_store
   endfunction
 
   // A push of the same queue decided in the same cycle comes first. The pop
-  // is decided for each outcome of that push from pop-side values only, and
-  // the outcome picks one, so the two decisions do not add up in one cycle.
-  logic [11:0] pop_link_base;
-  logic [19:0] pop_rem, pop_rem_more;
-  link_hist_t  link_if_append;
+  // is worked out at pop_4 for each outcome of that push from pop-side values
+  // only, and the registered outcome picks one at pop_5, so no path runs from
+  // the push decision into the pop result.
+  logic [11:0] pop_link_base, pop_link_append;
+  logic [2:0]  link_hit;         // link_hist[0..2] hold the early-read block
+  logic        pop_count_more;
   tail_t       tail_if_activate, tail_if_start;
-  pop_out_t    pop_alone, pop_after_append, pop_after_activate, pop_after_drop, pop_after_start, pop_out;
-  logic        pop_same;
+
+  // Whenever a pop needs a link, its block is the one read early, so links
+  // written since are matched against that address a cycle ahead, and the
+  // head never enters a compare. The append variant offers the block the
+  // push would take, because the pop can only reach the last slot of the
+  // tail block when that block is full, and then the push does take it.
+  always_ff @(posedge clk) begin
+    link_hit[0] <= link_now.valid && link_now.blk == pop_link_addr3_q;
+    link_hit[1] <= link_hist[0].valid && link_hist[0].blk == pop_link_addr3_q;
+    link_hit[2] <= link_hist[1].valid && link_hist[1].blk == pop_link_addr3_q;
+  end
 
   always_comb begin
-    pop_link_base = pop_link4;
-    for (int i = 1; i >= 0; i--)
-      if (link_hist[i].valid && link_hist[i].blk == pop_h.blk) pop_link_base = link_hist[i].next;
-    link_if_append = '{valid: 1'b1, blk: pop_t.blk, next: push_new_blk};
+    pop_link_base   = link_hit[0] ? link_hist[0].next : link_hit[1] ? link_hist[1].next
+                    : link_hit[2] ? link_hist[2].next : pop_link4;
+    pop_link_append = (pop_t.blk == pop_link_addr4) ? push_new_blk : pop_link_base;
 
-    pop_rem      = pop_t.dcount - pop_h.dtaken;
-    pop_rem_more = (pop_t.dcount == 20'hFFFFF) ? pop_rem : pop_rem + 1'b1;
+    pop_count_more = pop_t.dcount != 20'hFFFFF;
 
     tail_if_activate     = pop_t;
     tail_if_activate.blk = push_new_blk;
-    tail_if_activate.off = 7'd1;
+    tail_if_activate.last = 6'd0;
+    tail_if_activate.full = 1'b0;
     tail_if_activate.act = !pop_t.act;
+    tail_if_activate.start = push_new_blk;
 
     tail_if_start        = pop_t;
     tail_if_start.ovf    = !pop_h.oclr;
     tail_if_start.dcount = 20'd1;
 
-    pop_alone          = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem, pop_link_base, '0, 1'b0, pop_4);
-    pop_after_append   = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem, pop_link_base,
-                                    push_need ? link_if_append : '0, 1'b1, pop_4);
-    pop_after_activate = pop_decide(pop_h, tail_if_activate, push_new_blk, pop_d, pop_rem, pop_link_base,
-                                    '0, 1'b0, pop_4);
-    pop_after_drop     = pop_decide(pop_h, pop_t, pop_s, pop_d, pop_rem_more, pop_link_base, '0, 1'b0, pop_4);
-    pop_after_start    = pop_decide(pop_h, tail_if_start, pop_s, drop_if_drop, 20'd1, pop_link_base,
-                                    '0, 1'b0, pop_4);
+    pop_variant[V_ALONE]    = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_link_base, 1'b0, pop_4);
+    pop_variant[V_APPEND]   = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_link_append, 1'b1, pop_4);
+    pop_variant[V_ACTIVATE] = pop_decide(pop_h, tail_if_activate, pop_d, pop_t.dcount, 1'b0, pop_link_base,
+                                         1'b0, pop_4);
+    pop_variant[V_DROP]     = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, pop_count_more, pop_link_base, 1'b0, pop_4);
+    pop_variant[V_START]    = pop_decide(pop_h, tail_if_start, drop_if_drop, 20'd1, 1'b0, pop_link_base,
+                                         1'b0, pop_4);
 
-    pop_same = pop_same_next;
-    if (!pop_same)         pop_out = pop_alone;
-    else if (push_dropped) pop_out = push_ovf ? pop_after_drop : pop_after_start;
-    else                   pop_out = push_empty ? pop_after_activate : pop_after_append;
+    if (!pop_same_next)    pop_pick = V_ALONE;
+    else if (push_dropped) pop_pick = push_ovf ? V_DROP : V_START;
+    else                   pop_pick = push_empty ? V_ACTIVATE : V_APPEND;
+  end
 
-    pop_now = '0;
-    if (pop_4.valid) begin
+  always_ff @(posedge clk) begin
+    pop_variant5 <= pop_variant;
+    pop_pick5    <= pop_pick;
+  end
+
+  // Head bits for the push lane, with the pop beside push_2 picked the same way
+  logic push_pop_ahead, push_pop_new, push_pop_old;
+  always_comb begin
+    push_pop_ahead = pop_4.valid && pop_4.queue == push_1.ev.queue;
+    push_pop_new   = pop_5.valid && pop_5.queue == push_1.ev.queue;
+    push_pop_old   = pop_hist[0].valid && pop_hist[0].queue == push_1.ev.queue;
+    for (int i = 0; i < 5; i++)
+      pop_variant_bits[i] = '{gen: pop_variant5[i].head.gen, none: pop_variant5[i].head.none,
+                              oclr: pop_variant5[i].head.oclr};
+  end
+  always_ff @(posedge clk) begin
+    push_hb_pick  <= push_pop_ahead ? {1'b0, 5'(1 << pop_pick)} : 6'b100000;
+    push_hb_older <= push_pop_new ? '{gen: pop_out.head.gen, none: pop_out.head.none, oclr: pop_out.head.oclr}
+                   : push_pop_old ? '{gen: pop_hist[0].head.gen, none: pop_hist[0].head.none,
+                                      oclr: pop_hist[0].head.oclr}
+                   : hb_rdata;
+  end
+
+  always_comb begin
+    pop_out   = pop_variant5[pop_pick5];
+    pop_now   = '0;
+    if (pop_5.valid) begin
       pop_now.valid = 1'b1;
-      pop_now.queue = pop_4.queue;
+      pop_now.queue = pop_5.queue;
       pop_now.head  = pop_out.head;
     end
   end
 
-  logic        pop_frees, pop_empty, pop_last, pop_drains;
+  logic        pop_frees;
   logic [11:0] pop_blk;
   pop_res_t    pop_res;
   assign pop_frees  = pop_out.frees;
-  assign pop_empty  = pop_out.empty;
-  assign pop_last   = pop_out.last;
-  assign pop_drains = pop_out.drains;
   assign pop_blk    = pop_out.blk;
   assign pop_res    = pop_out.res;
 
-  assign pool_give    = pop_4.valid && pop_frees && is_pool(pop_blk);
+  assign pool_give    = pop_5.valid && pop_frees && is_pool(pop_blk);
   assign pool_give_id = pop_blk[5:0];
-  assign pend_give    = pop_4.valid && pop_frees && !is_pool(pop_blk) && !sram_reinit;
+  assign pend_give    = pop_5.valid && pop_frees && !is_pool(pop_blk) && !sram_reinit;
   assign pend_give_id = pop_blk;
-  assign pend_give_mark = reads_issued + 8'(pop_5.valid && pop_5.kind == K_SRAM)
-                        + 8'(pop_6.valid && pop_6.kind == K_SRAM) + 8'd1;
+  assign pend_give_mark = reads_issued + 8'(pop_6.valid && pop_6.kind == K_SRAM) + 8'd1;
 
   assign pd_raddr = {pop_blk[5:0], pop_out.off[3:0]};
 
 `ifndef SYNTHESIS
+  /* verilator lint_off UNUSEDSIGNAL */
+  pop_out_t pop_check;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign pop_check = pop_variant[pop_pick];
   always_ff @(posedge clk) begin
-    if (pop_4.valid && pop_h.lstate != LOST_ARMED && !pop_empty && pop_last && !pop_drains &&
-        !(link_now.valid && link_now.blk == pop_blk) &&
-        !(link_hist[0].valid && link_hist[0].blk == pop_blk) &&
-        !(link_hist[1].valid && link_hist[1].blk == pop_blk) &&
-        !(pop_link_read4 && pop_link_addr4 == pop_blk))
-      $error("retry_store: early link read missed block %0d", pop_blk);
+    if (pop_4.valid && pop_h.lstate != LOST_ARMED && !pop_check.empty && pop_check.last && !pop_check.drains &&
+        !(pop_link_read4 && pop_link_addr4 == pop_check.blk))
+      $error("retry_store: early link read missed block %0d", pop_check.blk);
   end
 `endif
 
+  logic        pool_forward;
+  logic [63:0] pool_forward_data;
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pop_5.valid <= 1'b0;
-      pop_6.valid <= 1'b0;
-    end else begin
-      pop_5 <= pop_res;
-      pop_6 <= pop_5;
-    end
-    pop_fwd5      <= pd_we && pd_waddr == pd_raddr;
-    pop_fwd_data5 <= pd_wdata;
-    pop_data6     <= pop_fwd5 ? pop_fwd_data5 : pd_rdata;
+    if (rst) pop_6.valid <= 1'b0;
+    else     pop_6 <= pop_res;
+    pool_forward      <= pd_we && pd_waddr == pd_raddr;
+    pool_forward_data <= pd_wdata;
   end
 
   // RESPONSE ORDER
@@ -930,6 +1137,7 @@ module retry_store
     logic [15:0] weight;
     event_t      ev;
     logic [11:0] blk;
+    logic        counted;
   } slow_t;
 
   slow_t      slow_mem [SLOW_DEPTH];
@@ -937,17 +1145,26 @@ module retry_store
   logic [SLOW_DEPTH-1:0] slow_valid;
   logic [4:0] slow_rd, slow_wr;
   logic       slow_push, slow_pop, slow_match;
+  logic [SLOW_DEPTH-1:0] slow_hit;
   slow_t      slow_in, slow_head;
   event_t     pop_6_ev;
   logic       fast_fire;
 
-  always_comb begin
-    slow_match = 1'b0;
-    for (int i = 0; i < SLOW_DEPTH; i++)
-      if (slow_valid[i] && slow_queue[i] == pop_6.queue) slow_match = 1'b1;
+  // Queue matches are taken a stage early against the entries as they will
+  // stand when the op reaches pop_6, so slow_match is a bare OR.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOW_DEPTH; i++) begin
+      if (rst)
+        slow_hit[i] <= 1'b0;
+      else if (slow_push && slow_wr == 5'(i))
+        slow_hit[i] <= pop_6.queue == pop_5.queue;
+      else
+        slow_hit[i] <= slow_valid[i] && !(slow_pop && slow_rd == 5'(i)) && slow_queue[i] == pop_5.queue;
+    end
   end
+  assign slow_match = |slow_hit;
 
-  assign pop_6_ev  = (pop_6.kind == K_POOL) ? pop_data6 : pop_6.ev;
+  assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data : pd_rdata) : pop_6.ev;
   assign slow_push = pop_6.valid && (pop_6.kind == K_SRAM || slow_match);
   assign fast_fire = pop_6.valid && !slow_push;
   always_comb begin
@@ -956,6 +1173,7 @@ module retry_store
     slow_in.weight = pop_6.weight;
     slow_in.ev     = pop_6_ev;
     slow_in.blk    = pop_6.blk;
+    slow_in.counted = pop_6.counted;
   end
 
   assign rf_write = slow_push && slow_in.kind == K_SRAM;
@@ -964,31 +1182,41 @@ module retry_store
   assign slow_head = slow_mem[slow_rd];
 
   // READ RETURN AND ECC
-  logic        raw_valid, dec_valid, dec_take;
+  // Decoded records wait in a two-entry buffer whose registered count alone
+  // lets the next word in, so the return FIFO take does not hang on the
+  // answer choice of the same cycle.
+  logic        raw_valid, raw_moves, dec_valid, dec_take;
   logic [71:0] raw_word;
+  logic [65:0] dec_buffer [2];
+  logic        dec_rd, dec_wr;
+  logic [1:0]  dec_count;
   logic [63:0] dec_data;
   logic [1:0]  dec_status;
   logic [65:0] decoded;
 
-  assign decoded  = ecc_decode({raw_word[71:40], raw_word[35:4]}, {raw_word[39:36], raw_word[3:0]});
-  assign ret_take = !ret_empty && (!raw_valid || !dec_valid || dec_take);
+  assign decoded   = ecc_decode({raw_word[71:40], raw_word[35:4]}, {raw_word[39:36], raw_word[3:0]});
+  assign raw_moves = raw_valid && dec_count != 2'd2;
+  assign ret_take  = !ret_empty && (!raw_valid || raw_moves);
+  assign dec_valid = dec_count != 2'd0;
+  assign {dec_status, dec_data} = dec_buffer[dec_rd];
 
   always_ff @(posedge clk) begin
     if (xrst) begin
       raw_valid <= 1'b0;
-      dec_valid <= 1'b0;
+      dec_rd    <= 1'b0;
+      dec_wr    <= 1'b0;
+      dec_count <= '0;
     end else begin
-      if (raw_valid && (!dec_valid || dec_take)) begin
-        dec_valid  <= 1'b1;
-        dec_data   <= decoded[63:0];
-        dec_status <= decoded[65:64];
-      end else if (dec_take) begin
-        dec_valid <= 1'b0;
+      if (raw_moves) begin
+        dec_buffer[dec_wr] <= decoded;
+        dec_wr             <= !dec_wr;
       end
+      if (dec_take) dec_rd <= !dec_rd;
+      dec_count <= dec_count + 2'(raw_moves) - 2'(dec_take);
       if (ret_take) begin
         raw_valid <= 1'b1;
         raw_word  <= ret_data;
-      end else if (raw_valid && (!dec_valid || dec_take)) begin
+      end else if (raw_moves) begin
         raw_valid <= 1'b0;
       end
     end
@@ -1081,7 +1309,7 @@ module retry_store
         pop_event_valid[pop_6.port] <= 1'b1;
         pop_event[pop_6.port]       <= pop_6_ev;
         pop_weight[pop_6.port]      <= pop_6.weight;
-        cnt_lost <= pop_6_ev.code == CODE_RETRY_LOST && pop_6.kind == K_MARKER && pop_6.weight != 0;
+        cnt_lost <= pop_6.counted;
       end
       if (slow_pop) begin
         pop_event_valid[slow_head.port] <= 1'b1;
@@ -1089,8 +1317,7 @@ module retry_store
         pop_weight[slow_head.port]      <= head_w;
         cnt_ecc_corrected   <= head_corrected;
         cnt_ecc_uncorrected <= head_bad;
-        if (head_lost || (slow_head.kind == K_MARKER && head_ev.code == CODE_RETRY_LOST && head_w != 0))
-          cnt_lost <= 1'b1;
+        if (head_lost || slow_head.counted) cnt_lost <= 1'b1;
       end
     end
   end
@@ -1109,14 +1336,15 @@ module retry_store
   logic [11:0] sw_cur;
   logic [6:0]  sw_off;
   logic        sw_kept, sw_lost_seen, sw_after_valid;
-  logic [11:0] sw_first, sw_last, sw_after;
+  logic [11:0] sw_first, sw_last;
+  logic [5:0]  sw_after;         // pool block the lost marker follows
   logic [5:0]  sw_first_off;
   logic [17:0] sw_lost;
   logic        sw_is_tail;
   logic [6:0]  sw_end;
 
   assign sw_is_tail = sw_cur == sw_t.blk;
-  assign sw_end     = sw_is_tail ? sw_t.off : block_size(sw_cur);
+  assign sw_end     = sw_is_tail ? 7'(sw_t.last) + 7'd1 : block_size(sw_cur);
   assign sweep_done = walk == W_DONE;
 
   always_ff @(posedge clk) begin
@@ -1135,7 +1363,7 @@ module retry_store
           sw_after_valid <= 1'b0;
           sw_lost        <= '0;
           if (h_rdata.gen != t2_rdata.act) begin
-            sw_cur <= ts_rdata;
+            sw_cur <= t2_rdata.start;
             sw_off <= '0;
             walk   <= W_VISIT;
           end else if (!h_rdata.none) begin
@@ -1159,7 +1387,7 @@ module retry_store
             if (!sw_lost_seen) begin
               sw_lost_seen   <= 1'b1;
               sw_after_valid <= sw_kept;
-              sw_after       <= sw_last;
+              sw_after       <= sw_last[5:0];
             end
           end
           walk <= sw_is_tail ? W_WRITE : W_LINK1;
@@ -1191,6 +1419,7 @@ module retry_store
     if (sw_kept) begin
       sw_h_new.blk  = sw_first;
       sw_h_new.off  = sw_first_off;
+      sw_h_new.last = sw_first_off == 6'd15;
       sw_h_new.none = 1'b0;
     end else begin
       sw_h_new.none = 1'b1;
@@ -1203,15 +1432,18 @@ module retry_store
     end
     if (!is_pool(sw_t.blk) && sw_kept) begin
       sw_t_new.blk = sw_last;
-      sw_t_new.off = 7'd16;
+      sw_t_new.last = 6'd15;
+      sw_t_new.full = 1'b1;
     end
   end
 
   // TABLE WRITE AND READ SELECTION
+  // Push records are written a cycle after the decision from push_hist[0],
+  // which the histories are deep enough to cover.
   always_comb begin
-    t_we    = push_now.valid;
-    t_waddr = push_now.queue;
-    t_wdata = push_now.tail;
+    t_we    = push_hist[0].valid;
+    t_waddr = push_hist[0].queue;
+    t_wdata = push_hist[0].tail;
     h_we    = pop_now.valid;
     h_waddr = pop_now.queue;
     h_wdata = pop_now.head;
@@ -1232,16 +1464,12 @@ module retry_store
     end
   end
 
-  assign ts_we    = push_now.valid && push_now.start_we;
-  assign ts_waddr = push_now.queue;
-  assign ts_wdata = push_now.start;
-  assign td_we    = push_now.valid && push_now.drop_we;
-  assign td_waddr = push_now.queue;
-  assign td_wdata = push_now.drop;
+  assign td_we    = push_hist[0].valid && push_hist[0].drop_we;
+  assign td_waddr = push_hist[0].queue;
+  assign td_wdata = push_hist[0].drop;
 
   assign h_raddr  = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
   assign t2_raddr = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
-  assign ts_raddr = (state == S_SWEEP) ? sweep_queue : pop_0.queue;
   assign td_raddr = pop_0.queue;
 
   always_comb begin
@@ -1250,16 +1478,16 @@ module retry_store
     l_wdata = '0;
     if (push_link_we) begin
       l_we    = 1'b1;
-      l_waddr = link_now.blk;
-      l_wdata = link_now.next;
+      l_waddr = link_hist[0].blk;
+      l_wdata = link_hist[0].next;
     end else if (sweep_link_we) begin
       l_we    = 1'b1;
       l_waddr = sw_last;
       l_wdata = sw_cur;
-    end else if (fm_link_we) begin
+    end else if (put_write) begin
       l_we    = 1'b1;
-      l_waddr = pend[pend_rd][19:8];
-      l_wdata = free_head;
+      l_waddr = put_blk;
+      l_wdata = put_next;
     end
     if (state == S_SWEEP)  l_raddr = sw_cur;
     else if (pop_link_re)  l_raddr = pop_link_addr3;

@@ -2,7 +2,7 @@
 # Synthesizes the retry store and places it out of context on two seeds.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/retry/ooc"
+build="${BUILD:-$root/build/retry}/ooc"
 mkdir -p "$build"
 cd "$build"
 

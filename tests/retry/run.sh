@@ -2,7 +2,7 @@
 # Builds and runs the retry store unit testbench.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/retry/tb"
+build="${BUILD:-$root/build/retry}/tb"
 mkdir -p "$build"
 rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/retry_table.sv \
   $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_store.sv"

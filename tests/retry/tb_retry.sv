@@ -40,7 +40,7 @@ module tb_retry;
   int budget [1024];
   int errors, passed, failed;
   int n_drop_markers, n_lost_markers, n_ecc_errors, n_corrected, n_empty;
-  int drop_weight, lost_weight;
+  int drop_weight, lost_weight, n_full_markers;
   int pushes, pops_out;
   int seq_next [1024];
   int trace_q = -1;
@@ -52,7 +52,7 @@ module tb_retry;
       backlog[q] = 0; inflight[q] = 0; budget[q] = 0; seq_next[q] = 0;
     end
     n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
-    drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0;
+    drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
 
   task automatic fail(input string msg);
@@ -90,6 +90,7 @@ module tb_retry;
       if (e.data != w) fail($sformatf("marker data %0d weight %0d", e.data, w));
       if (e.code == CODE_RETRY_DROP) begin
         n_drop_markers++; drop_weight += int'(w);
+        if (w == 16'hFFFF) n_full_markers++;
         if (budget[q] + int'(w) != ref_fifo[q].size() && ref_fifo[q].size() < int'(w))
           fail("drop marker weight above what is left");
       end else begin
@@ -186,6 +187,14 @@ module tb_retry;
 
   int bus_words;
   always @(posedge sram_clk) if (!sram_ce_n) bus_words++;
+
+  int list_puts, list_takes, collisions;
+  always @(posedge clk) begin
+    if (dut.pend_to_list) list_puts++;
+    if (dut.list_to_stash) list_takes++;
+    if (dut.t_we && (dut.t1_raddr == dut.t_waddr || dut.t2_raddr == dut.t_waddr)) collisions++;
+    if (dut.h_we && (dut.h_raddr == dut.h_waddr || dut.hb_raddr == dut.h_waddr)) collisions++;
+  end
 
   // HELPERS
   task automatic idle_traffic();
@@ -339,6 +348,7 @@ module tb_retry;
   endtask
 
   task automatic test_overflow();
+    int takes_before;
     core_reset();
     // limit drop on one queue, then no free block at all
     drop_mode = 1;
@@ -362,6 +372,14 @@ module tb_retry;
     if (n_drop_markers != 3) fail($sformatf("%0d drop markers, expected 3", n_drop_markers));
     if (drop_weight != pushes - (1024 + SRAM_BLOCKS * 64))
       fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
+    // fill again, so that SRAM blocks come back through the free list
+    takes_before = list_takes;
+    push_queues = '{33, 34, 35};
+    push_percent = 100;
+    wait_cycles(3000);
+    idle_traffic();
+    drain(60000);
+    if (list_takes == takes_before) fail("no block taken from the free list");
     push_queues = '{30};
     pop_queues = '{30};
     push_percent = 50;
@@ -380,6 +398,34 @@ module tb_retry;
     drop_mode = 0;
     drain(20000);
     finish_test("overflow with drop marker weight");
+  endtask
+
+  // One overflow of more than 2 x 65,535 drops leaves in markers of 65,535
+  // and a remainder. The first count sits where the low five bits of the
+  // remainder carry (131,102 or 131,103 drops, two markers returned), then
+  // drops go on while the queue is popped.
+  task automatic test_split_marker();
+    core_reset();
+    drop_mode = 1;
+    drop_queue = 50;
+    push_queues = '{50};
+    push_percent = 100;
+    while (pushes < 131102) @(posedge clk);
+    idle_traffic();
+    wait_cycles(10);
+    pop_queues = '{50};
+    wait_cycles(200);
+    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight, n_drop_markers, n_full_markers);
+    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes)
+      fail($sformatf("%0d drops left in %0d markers of weight %0d", pushes, n_drop_markers, drop_weight));
+    push_queues = '{50};
+    push_percent = 100;
+    wait_cycles(3000);
+    drop_mode = 0;
+    idle_traffic();
+    drain(4000);
+    if (drop_weight != pushes) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
+    finish_test("overflow split into markers of 65,535");
   endtask
 
   task automatic test_ecc();
@@ -525,10 +571,13 @@ module tb_retry;
     test_interleaved();
     test_tiers();
     test_overflow();
+    test_split_marker();
     test_ecc();
     test_sram_reset();
     test_core_reset();
     test_bandwidth();
+    $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
+    $display("  record reads that met a write of their queue: %0d", collisions);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
