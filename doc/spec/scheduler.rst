@@ -58,7 +58,7 @@ The state of a queue is split into four words by the lane that writes it, so eve
 The quantities of the plan are differences of these counters:
 
 * backlog = pushed - retired (mod 2^16). It counts every push, dropped ones too, less the sum of pop_weight returned.
-* in flight = issued - returned (mod 4 with the default in-flight limit of 2).
+* in flight = issued - returned, in counters one bit wider than MAX_INFLIGHT needs.
 * credit is available when (sent - consumed) mod 2^16 < limit. The credit word holds grant = consumed + limit unwrapped, and sent is unwrapped as {sent < consumed, sent}, so the test is one 17-bit compare whose two carry chains run side by side. The send word also keeps sent + 1, so the test after one more take is the same compare. The limit is recovered as grant - consumed where the credit lane needs it.
 
 Splitting backlog and in flight into two counters with one writer each is what lets a push and a return, or an issue and a return, meet on one queue in one cycle.
@@ -157,7 +157,7 @@ Rates
 * Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (two cycles), a held issue write, a full push or hold FIFO, the clear after reset, or a drain.
 * Credit messages: one per cycle, with no backpressure. The DPU sends at most one per 7.2 core cycles per channel.
 * Returns: one per cycle, with no backpressure.
-* Replays: one per cycle. A single queue replays at most MAX_INFLIGHT per loop. The loop is 1 + L cycles, where L is the number of cycles from the store taking pop_valid to its pop_event, because the next issue is decided in the cycle the return arrives. The hot queue needs 55.6 / 90 = 0.62 replays per cycle before it can drain, so with MAX_INFLIGHT = 2 the on-chip tier must answer within two cycles (1.0 per cycle at L = 1, 0.67 at L = 2, 0.5 at L = 3). A slower tier needs MAX_INFLIGHT >= 0.74 x (1 + L) to reach the link rate, and the parameter changes only the width of the issued and returned counters.
+* Replays: one per cycle. A single queue replays at most MAX_INFLIGHT per loop. The loop is 1 + L cycles, where L is the number of cycles from the store taking pop_valid to its pop_event, because the next issue is decided in the cycle the return arrives. The hot queue needs 55.6 / 90 = 0.62 replays per cycle before it can drain, so with MAX_INFLIGHT = 2 the on-chip tier must answer within two cycles (1.0 per cycle at L = 1, 0.67 at L = 2, 0.5 at L = 3). A slower tier needs MAX_INFLIGHT >= 0.74 x (1 + L) to reach the link rate, and the parameter changes only the width of the issued and returned counters. The router answers a pool replay eight cycles after the scheduler issues it (seven in the store and one in the register slice between them), so the top level sets MAX_INFLIGHT to 8, which gives 8 / 9 = 0.89 replays a cycle for one queue.
 
 Configuration port
 ------------------
@@ -175,20 +175,18 @@ An access is started in a cycle with no credit message (so a channel that sends 
      - consumed
    * - 31:16
      - backlog
-   * - 15:14
+   * - 15:12
      - in flight
-   * - 13:12
+   * - 11:10
      - priority
-   * - 11
-     - credit available
-   * - 10
-     - backlog at or above its limit
    * - 9
-     - queue is draining
+     - credit available
    * - 8
-     - zero
-   * - 7:0
-     - stale credit messages of the group, saturating at 255
+     - backlog at or above its limit
+   * - 7
+     - queue is draining
+   * - 6:0
+     - stale credit messages of the group, saturating at 127
 
 Reset
 -----

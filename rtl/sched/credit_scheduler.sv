@@ -1081,13 +1081,12 @@ module credit_scheduler
       qcfg_rdata[63:48] <= ev_send_base.sent;
       qcfg_rdata[47:32] <= ev3_consumed;
       qcfg_rdata[31:16] <= ev_backlog_now;
-      qcfg_rdata[15:14] <= 2'(ev3_inflight);
-      qcfg_rdata[13:12] <= ev_push_base.priority_level;
-      qcfg_rdata[11]    <= ev_has_credit;
-      qcfg_rdata[10]    <= ev_drop;
-      qcfg_rdata[9]     <= drain_active && drain_queue == global_queue(ev3_index);
-      qcfg_rdata[8]     <= 1'b0;
-      qcfg_rdata[7:0]   <= stale_count;
+      qcfg_rdata[15:12] <= 4'(ev3_inflight);
+      qcfg_rdata[11:10] <= ev_push_base.priority_level;
+      qcfg_rdata[9]     <= ev_has_credit;
+      qcfg_rdata[8]     <= ev_drop;
+      qcfg_rdata[7]     <= drain_active && drain_queue == global_queue(ev3_index);
+      qcfg_rdata[6:0]   <= stale_count > 8'd127 ? 7'd127 : 7'(stale_count);
     end
   end
 

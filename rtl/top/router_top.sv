@@ -198,7 +198,7 @@ module router_top
       .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])
     );
 
-    credit_scheduler #(.GROUP(g)) scheduler (
+    credit_scheduler #(.GROUP(g), .MAX_INFLIGHT(8)) scheduler (
       .clk, .rst,
       .ev(steer_ev), .ev_valid(sched_ev_valid[g]), .ev_ready(sched_ev_ready[g]),
       .credit(credit[g]), .credit_valid(credit_valid[g]),

@@ -415,7 +415,7 @@ struct Bench {
   }
 
   uint16_t backlog_of(uint64_t rdata) { return (rdata >> 16) & 0xFFFF; }
-  int inflight_of(uint64_t rdata) { return (rdata >> 14) & 3; }
+  int inflight_of(uint64_t rdata) { return (rdata >> 12) & 15; }
 };
 
 // ============================================================
@@ -528,7 +528,7 @@ static void test_stale_credit(Bench &b) {
   for (int i = 0; i < 3; i++) { b.offer(0, q); b.tick(); }
   b.run(100);
   uint64_t r1 = b.config(q, false, 0, 0, 0);
-  int stale = int(r1 & 0xFF) - int(r0 & 0xFF);
+  int stale = int(r1 & 0x7F) - int(r0 & 0x7F);
   if (stale != 2) b.fail("stale count moved by %d, expected 2", stale);
   if (((r1 >> 32) & 0xFFFF) != 0) b.fail("consumed moved to %d", int((r1 >> 32) & 0xFFFF));
   if (b.delivered[q] != 2) b.fail("stale credit released events (%lu delivered)", (unsigned long)b.delivered[q]);
@@ -597,7 +597,7 @@ static void test_backlog_limit(Bench &b) {
   uint64_t r = b.config(q, false, 0, 0, 0);
   if (b.backlog_of(r) != 20) b.fail("backlog %d, expected 20", b.backlog_of(r));
   if (b.drops != 15) b.fail("%lu drops, expected 15", (unsigned long)b.drops);
-  if (!((r >> 10) & 1)) b.fail("backlog limit flag not set");
+  if (!((r >> 8) & 1)) b.fail("backlog limit flag not set");
   b.config(q, true, 100, 0, 5);
   b.drain(3000);
   b.run(50);
