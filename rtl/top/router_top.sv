@@ -54,8 +54,8 @@ module router_top
   logic [5:0]  now_tick;
 
   // ENGINE LINK RECEIVERS
-  completion_t [4:0] cpl;
-  logic [4:0]  cpl_valid, cpl_ready;
+  completion_t [4:0] rx_cpl, cpl;
+  logic [4:0]  rx_cpl_valid, rx_cpl_ready, cpl_valid, cpl_ready;
   logic [4:0]  link_up, fifo_high;
   logic [4:0]  cnt_frame, cnt_crc_error, cnt_sync_loss, cnt_link_down;
 
@@ -63,10 +63,19 @@ module router_top
     engine_rx #(.ENGINE(k)) rx (
       .lane_clk(eng_clk[k]), .lane_data(eng_data[4*k +: 4]), .eng_arst(eng_arst[k]),
       .clk, .rst(eng_core_rst[k]), .enable(cfg.engine_enable[k]),
-      .cpl(cpl[k]), .cpl_valid(cpl_valid[k]), .cpl_ready(cpl_ready[k]),
+      .cpl(rx_cpl[k]), .cpl_valid(rx_cpl_valid[k]), .cpl_ready(rx_cpl_ready[k]),
       .link_up(link_up[k]), .rejoin_req(rejoin_req[k]), .fifo_high(fifo_high[k]),
       .cnt_frame(cnt_frame[k]), .cnt_crc_error(cnt_crc_error[k]),
       .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k])
+    );
+
+    // Engine link 4 sits on the left side and the others on the right, so the merge is
+    // placed far from some of its receivers. The slice takes the core reset, not the link
+    // reset, so completions that have left a receiver survive its rejoin.
+    skid_buffer #(.WIDTH($bits(completion_t))) cut (
+      .clk, .rst,
+      .in_data(rx_cpl[k]), .in_valid(rx_cpl_valid[k]), .in_ready(rx_cpl_ready[k]),
+      .out_data(cpl[k]), .out_valid(cpl_valid[k]), .out_ready(cpl_ready[k])
     );
   end
 

@@ -30,3 +30,15 @@ A short reproduction is one flow with 1 sent before 0 and then 2 to 59 in order,
 - Seeds other than the default, and runs longer than 540 us.
 - A slow DPU. The runs consume each event 100 ns after delivery at any rate.
 - The latency margin with one queue held at full rate. In CI, queue_held_full reaches 1,545 ns for the open queues, above the 1.5 us limit, and was not run at full length.
+
+## Tree of commit f8a6bf6
+
+After the slice reworks, the register slices between units, the slot FIFO wrap fix and eight replays in flight, we ran `bash tests/top/run.sh --full spread_early hot_flow_early queue_held_full` on a clean worktree of f8a6bf6.
+
+| Run | Accepted rate | Events matched | Latency median | p99.9 | max | Other | Result |
+|---|---|---|---|---|---|---|---|
+| spread_early | 55.56 M/s | 30,000 of 30,000 | 846 ns | 1,335 ns | 1,389 ns | | pass |
+| hot_flow_early | 55.56 M/s | 30,000 of 30,000 | 694 ns | 739 ns | 751 ns | | pass |
+| queue_held_full | 55.55 M/s | 30,000 of 30,000 | 949 ns | 1,544 ns | 1,656 ns | other queues keep at least 99.7% | latency missed |
+
+The register slices added about 45 ns to the unloaded path against the earlier tree. queue_held_full keeps every other queue well above 95% of its offered rate but misses the 1.5 us latency limit, for the cause in runs/latency.md.
