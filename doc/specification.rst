@@ -147,6 +147,8 @@ Router events use codes F1 to F9 and are listed in the interface document.
 
 .. include:: spec/pins.rst
 
+.. include:: spec/crossings.rst
+
 .. include:: spec/budgets.rst
 
 .. include:: spec/verification.rst
