@@ -53,7 +53,7 @@ The router drives a 512K x 36 pipelined no-turnaround synchronous SRAM at 133.33
 Board controller port
 ---------------------
 
-The board controller reaches every register over QSPI. The commands, dummy cycles and register map are in the specification (Host port). The alert pin is high while any enabled status bit is set.
+The board controller reaches every register over QSPI. The commands, dummy cycles and register map are in the host port section below. The alert pin is high while any enabled status bit is set.
 
 Router events
 -------------
@@ -135,3 +135,7 @@ Collisions
      - order free. They belong to different flows.
    * - host queue configuration and event on one queue
      - ordered at the scheduler. The event decided after the write sees the new limit.
+
+.. include:: spec/pins.rst
+
+.. include:: spec/host.rst

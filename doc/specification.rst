@@ -129,7 +129,7 @@ Credit message, 32 bits (8 symbols on four lines):
 
 Retry record: two 36-bit SRAM words, word 0 holds event bits 63:32 and check bits 7:4, word 1 holds event bits 31:0 and check bits 3:0, with a (72,64) SECDED code.
 
-Router events use codes F1 to F9 and are listed in the interface document.
+Router events use codes F1 to F9 and are listed in the interface document, which also holds the pin and bank plan, the clock and reset plan and the register map.
 
 .. include:: spec/slice.rst
 
@@ -143,12 +143,10 @@ Router events use codes F1 to F9 and are listed in the interface document.
 
 .. include:: spec/links.rst
 
-.. include:: spec/host.rst
-
-.. include:: spec/pins.rst
-
 .. include:: spec/crossings.rst
 
 .. include:: spec/budgets.rst
 
 .. include:: spec/verification.rst
+
+.. include:: spec/testplan.rst

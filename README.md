@@ -8,8 +8,8 @@ The target is a Lattice LFE5U-85F, speed grade 8, in the CABGA554 package. The d
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | units, formats, reorder rules, update pipeline, output path, links, host port, pins, clocks and resets, budgets, verification |
-| doc/interface.rst | link protocols, pause and credit rules, event codes, flow close and reopen, collision outcomes |
+| doc/specification.rst | units, formats, reorder rules, update pipeline, output path, links, crossings, budgets, verification and test plan |
+| doc/interface.rst | link protocols, pause and credit rules, event codes, flow close and reopen, collision outcomes, pin and bank plan, clocks and resets, QSPI commands and register map |
 | doc/design_review.rst | faults found in the plan, each with its fix and covering test |
 | doc/spec/ | the sections that the specification includes, one per unit or topic |
 | runs/ | records of the runs that decided something, with report excerpts |
