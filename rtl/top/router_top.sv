@@ -53,6 +53,24 @@ module router_top
   router_cfg_t cfg;
   logic [5:0]  now_tick;
 
+  // RESET DISTRIBUTION
+  // Each unit takes its own registered copy of the core reset, so that the reset is a short
+  // local net instead of one net across the die; keep stops synthesis from merging the copies.
+  // Every copy has the same one-cycle delay, so all units leave reset on the same edge.
+  (* keep *) logic       rst_merge, rst_steer, rst_retry, rst_slots, rst_host;
+  (* keep *) logic [1:0] rst_slice;
+  (* keep *) logic [2:0] rst_sched;
+
+  always_ff @(posedge clk) begin
+    rst_merge <= rst;
+    rst_steer <= rst;
+    rst_retry <= rst;
+    rst_slots <= rst;
+    rst_host  <= rst;
+    rst_slice <= {2{rst}};
+    rst_sched <= {3{rst}};
+  end
+
   // ENGINE LINK RECEIVERS
   completion_t [4:0] rx_cpl, cpl;
   logic [4:0]  rx_cpl_valid, rx_cpl_ready, cpl_valid, cpl_ready;
@@ -73,7 +91,7 @@ module router_top
     // placed far from some of its receivers. The slice takes the core reset, not the link
     // reset, so completions that have left a receiver survive its rejoin.
     skid_buffer #(.WIDTH($bits(completion_t))) cut (
-      .clk, .rst,
+      .clk, .rst(rst_merge),
       .in_data(rx_cpl[k]), .in_valid(rx_cpl_valid[k]), .in_ready(rx_cpl_ready[k]),
       .out_data(cpl[k]), .out_valid(cpl_valid[k]), .out_ready(cpl_ready[k])
     );
@@ -88,7 +106,7 @@ module router_top
   logic [1:0]  merged_valid, merged_ready;
 
   merge merger (
-    .clk, .rst,
+    .clk, .rst(rst_merge),
     .cpl, .cpl_valid, .cpl_ready,
     .link_up, .engine_enable(cfg.engine_enable), .engine_down,
     .arr(merged), .arr_valid(merged_valid), .arr_ready(merged_ready)
@@ -97,7 +115,7 @@ module router_top
   // Register slices between units keep the ready paths inside one unit each.
   for (genvar s = 0; s < SLICES; s++) begin : g_arrival_cut
     skid_buffer #(.WIDTH($bits(arrival_t))) cut (
-      .clk, .rst,
+      .clk, .rst(rst_slice[s]),
       .in_data(merged[s]), .in_valid(merged_valid[s]), .in_ready(merged_ready[s]),
       .out_data(arr[s]), .out_valid(arr_valid[s]), .out_ready(arr_ready[s])
     );
@@ -118,7 +136,7 @@ module router_top
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     reorder_slice #(.SLICE(s)) slice (
-      .clk, .rst,
+      .clk, .rst(rst_slice[s]),
       .arr(arr[s]), .arr_valid(arr_valid[s]), .arr_ready(arr_ready[s]),
       .engine_down, .now_tick, .gap_timeout(cfg.gap_timeout), .outbound_busy(|outbound_busy),
       .host_op(host_op[s]), .host_valid(host_valid[s]), .host_ready(host_ready[s]),
@@ -153,7 +171,7 @@ module router_top
 
   for (genvar s = 0; s < SLICES; s++) begin : g_steer
     skid_buffer #(.WIDTH(2 + $bits(event_t))) cut (
-      .clk, .rst,
+      .clk, .rst(rst_steer),
       .in_data({group_of(slice_ev[s].queue), slice_ev[s]}), .in_valid(slice_ev_valid[s]),
       .in_ready(slice_ev_ready[s]),
       .out_data({steer_group[s], steer_ev[s]}), .out_valid(steer_valid[s]), .out_ready(steer_ready[s])
@@ -208,7 +226,7 @@ module router_top
     );
 
     credit_scheduler #(.GROUP(g), .MAX_INFLIGHT(8)) scheduler (
-      .clk, .rst,
+      .clk, .rst(rst_sched[g]),
       .ev(steer_ev), .ev_valid(sched_ev_valid[g]), .ev_ready(sched_ev_ready[g]),
       .credit(credit[g]), .credit_valid(credit_valid[g]),
       .push_event(sched_push_event[g]), .push_drop(sched_push_drop[g]),
@@ -226,20 +244,20 @@ module router_top
     );
 
     skid_buffer #(.WIDTH(1 + $bits(event_t))) push_cut (
-      .clk, .rst,
+      .clk, .rst(rst_sched[g]),
       .in_data({sched_push_drop[g], sched_push_event[g]}), .in_valid(sched_push_valid[g]),
       .in_ready(sched_push_ready[g]),
       .out_data({push_drop[g], push_event[g]}), .out_valid(push_valid[g]), .out_ready(push_ready[g])
     );
 
     skid_buffer #(.WIDTH(10)) pop_cut (
-      .clk, .rst,
+      .clk, .rst(rst_sched[g]),
       .in_data(sched_pop_queue[g]), .in_valid(sched_pop_valid[g]), .in_ready(sched_pop_ready[g]),
       .out_data(pop_queue[g]), .out_valid(pop_valid[g]), .out_ready(pop_ready[g])
     );
 
     skid_buffer #(.WIDTH(1 + $bits(event_t))) out_cut (
-      .clk, .rst,
+      .clk, .rst(rst_slots),
       .in_data({sched_out_marker[g], sched_out_event[g]}), .in_valid(sched_out_valid[g]),
       .in_ready(sched_out_ready[g]),
       .out_data({out_marker[g], out_event[g]}), .out_valid(out_valid[g]), .out_ready(out_ready[g])
@@ -251,7 +269,7 @@ module router_top
   logic cnt_retry_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_retry_lost;
 
   retry_store retry (
-    .clk, .rst,
+    .clk, .rst(rst_retry),
     .push_event, .push_drop, .push_valid, .push_ready,
     .pop_queue, .pop_valid, .pop_ready,
     .pop_event, .pop_weight, .pop_event_valid,
@@ -269,7 +287,7 @@ module router_top
   logic  cnt_slot, cnt_resend;
 
   slot_fifo slots (
-    .clk, .rst,
+    .clk, .rst(rst_slots),
     .out_event, .out_marker, .out_valid, .out_ready,
     .markers_departed, .cnt_slot, .cnt_resend,
     .tx_clk, .tx_arst,
@@ -344,7 +362,7 @@ module router_top
   // HOST PORT
   host_regs #(.COUNTERS(COUNTERS)) host (
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst,
-    .clk, .rst,
+    .clk, .rst(rst_host),
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority,
