@@ -1,0 +1,81 @@
+# Netlist smoke test
+
+We run smoke_in_order of the top-level testbench on the synthesized netlist in place of the RTL. `tests/top/netlist_smoke.sh NETLIST.json BUILD_DIR` writes the Yosys JSON netlist of router_top back out as Verilog and compiles it in Verilator 5.046 with the testbench's own `tb_top.sv`, the ZBT SRAM model and the C++ bench, reference model and checker. The cell models are:
+
+| Cells | Model |
+|---|---|
+| LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys `lattice/common_sim.vh` and `ccu2c_sim.vh`, read from the installation |
+| DP16KD, ODDRX1F | `tests/netlist/cells.v` |
+| IDDRX1F, ODDRX2F, DELAYG, EHXPLLL, ECLKSYNCB, CLKDIVF | `sim/ecp5/`, as in the RTL runs |
+
+The netlist was made with the commands of `flow/synth.tcl` from a copy of the working tree's `rtl/`, taken while other units were still changing. It holds 83,412 cells (48,083 LUT4, 31,053 TRELLIS_FF, 2,916 CCU2C, 1,067 TRELLIS_DPR16X4, 196 DP16KD). Synthesis took 7.5 minutes on the loaded machine.
+
+## Result
+
+The smoke test passes on the netlist and matches the RTL run of the same tree.
+
+| Run | Events matched | Latency median | Latency max | Counters | Simulated | Wall |
+|---|---|---|---|---|---|---|
+| RTL | 600 of 600 | 599.0 ns | 623.5 ns | exact | 179 us | 3.1 s |
+| netlist | 600 of 600 | 598.7 ns | 622.1 ns | exact | 182 us | 123 s |
+| netlist, one LUT inverted | none, link 0 never aligns | | | | 271 us | 180 s |
+
+```
+compare: 600 matched, 600 observed, 0 errors
+figure latency_max_ns 622.112
+figure router_slice0_in_order 300
+figure router_slice1_in_order 300
+PASS smoke_in_order
+```
+
+The small differences in boot time and latency come from the flip-flops' start values (see below), which shift the phase at which the domains leave reset.
+
+## Planted fault
+
+`tests/netlist/plant_lut.py` copies a netlist with the table of one LUT4 inverted. We picked the LUT that feeds bit 0 of the event link 0 shift register:
+
+```
+make synth BUILD=build/netlist
+bash tests/top/netlist_smoke.sh build/netlist/synth/router_top.json build/netlist/good
+python3 tests/netlist/plant_lut.py build/netlist/synth/router_top.json build/netlist/planted.json \
+  --net '^transmit\.shift\[0\]_TRELLIS_FF_Q_7_DI\['
+transmit.shift[0]_TRELLIS_FF_Q_7_DI_LUT4_Z_17 drives transmit.shift[0]_TRELLIS_FF_Q_7_DI[0]: INIT c0ff -> 3f00
+bash tests/top/netlist_smoke.sh build/netlist/planted.json build/netlist/planted
+```
+
+The cell name and the chosen bit depend on the netlist, so a later synthesis can pick another LUT for the same pattern.
+
+The bench's receiver of event link 0 never finds frame alignment, and the test fails before any traffic:
+
+```
+FAIL smoke_in_order (links not up after 150 us: link_up 1f credit_locked 7, receivers 011)
+0 passed, 1 failed
+```
+
+## What the netlist needs that the RTL run does not
+
+- Yosys ships DP16KD only as an empty black box, so the block RAM model is our own. It covers the modes that the netlist uses: a 36-bit pseudo dual port with byte enables, and 18, 9 and 4 bits on both ports with READBEFOREWRITE, all with asynchronous output reset and no output register. A write lands after every read of the same edge, so a read on the other port returns the old word. Initial contents, mixed widths and output registers stop the build with an error rather than simulate a guess.
+- Because `cells_sim.v` declares that black box, its two included files are read directly (with `NO_INCLUDES`, which leaves out the I/O and flip-flop wrappers).
+- ODDRX1F (the SRAM clock output) has no installed model and none in `sim/ecp5/`. Under Verilator the RTL puts an inverter in its place, so the RTL run never simulates this cell.
+- `synth_ecp5` leaves the `sram_dq` and `qspi_io` tristates as `$_TBUF_` gates, which `write_verilog` writes as instances. They are mapped to conditional assigns first.
+- The testbench follows the domain resets through `dut.clocks.*`, which exists only in the RTL. With `NETLIST` defined it leaves those monitors out, and `tests/netlist/probes.sv` binds the same monitors to the flattened nets `clocks.eng_arst`, `clocks.core_rst` and the others. The bench waits for the first core reset before it configures the router, so without them the run never starts. If synthesis ever drops one of these names, the build stops.
+- TRELLIS_FF starts at its REGSET value, as the device does after configuration, while the RTL run starts every register at zero. Undriven netlist bits are built as 0.
+
+## Build time
+
+The netlist gives about 110 MB of C++ (1.5 million lines, after the internal names are shortened) against a few MB for the RTL. The first builds passed `-O2` in the bench's C flags, which overrode the Makefile's optimization levels. At `-O2` one of the two compile units ran for over 70 minutes without finishing, and at `-O1` it had not finished after 14 minutes. At `-O0` the whole model compiles in about 7 minutes on one core, so the script builds the netlist code at `-O0` and accepts a run of about 2 minutes. Figures from the final script with `JOBS=1`, while a second build shared the machine:
+
+| Step | Good netlist | Planted netlist |
+|---|---|---|
+| Yosys, JSON to Verilog | 12 s | 9 s |
+| Verilator, netlist to C++ | 6.2 min | 6.4 min |
+| C++ at `-O0`, one job | 7.6 min | 7.2 min |
+| smoke_in_order | 123 s | 180 s |
+| total | 16.1 min | 16.8 min |
+
+## Not checked
+
+- Only smoke_in_order runs. Its traffic never enters the retry store, so the SRAM data bus, its tristate and the SRAM side of the retry store are not exercised on the netlist.
+- The DP16KD and ODDRX1F models are our own and have no test of their own beyond this run. The bit order of the narrow RAM modes and the read-during-write result between the ports in the device are not modelled.
+- The run has no timing. It checks the synthesized logic, not the placed and routed design.
+- The RTL comparison run and the netlist come from the same copy of `rtl/`. Later changes to the tree have not been run through the netlist flow.
