@@ -10,13 +10,14 @@ rtl="rtl/router_pkg.sv $(echo rtl/link/*.sv rtl/slice/*.sv rtl/sched/*.sv rtl/re
 # UNITS
 # name, top module, clock constraints in MHz, parameter overrides
 # The SRAM clock output is an ODDRX1F, which nextpnr places only beside a pad.
+# The slice, scheduler, retry store and link units have scripts of their own beside their
+# testbenches, because their I/O cells and clock outputs need stand-ins out of context.
+for script in tests/slice/ooc.sh tests/sched/ooc.sh tests/retry/ooc.sh tests/link/ooc.sh; do
+  unit=$(basename "$(dirname "$script")")
+  BUILD=$out/$unit bash "$script" > "$out/$unit.log" 2>&1 &
+done
+
 units=(
-  "slice reorder_slice clk=120"
-  "sched credit_scheduler clk=120"
-  "retry retry_store clk=120,sram_clk=178,sram_rd_clk=178 -G CLOCK_DDR=0"
-  "rx engine_rx clk=120,lane_clk=267"
-  "tx event_tx tx_clk=133,tx_eclk=267"
-  "slots slot_fifo clk=120,tx_clk=133"
   "host host_regs clk=120,qspi_sck=67,qspi_cs_n=67"
 )
 
@@ -50,6 +51,11 @@ for unit in "${units[@]}"; do
   echo "$inputs" > "$dir/inputs"
 done
 
+wait
+for unit in slice sched retry link; do
+  echo "== $unit"
+  grep -hE "Max frequency|FAIL|PASS" "$out/$unit.log" | tail -8
+done
 for unit in "${units[@]}"; do
   read -r name top clocks <<<"$unit"
   for seed in 1 2; do
