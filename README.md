@@ -62,7 +62,8 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI in a clean clone | 586 passed, 0 failed, with the two latency misses reported apart as known misses; 11 min 31 s while two place-and-route runs shared the machine | 1bd1f13 |
+| CI in a clean clone | 586 passed, 0 failed, with the two latency misses reported apart as known misses; 11 min 47 s while two place-and-route runs shared the machine | e338829 |
+| gate-level smoke test | smoke_in_order passes on the synthesized netlist, 600 of 600 events matched; a copy with one LUT inverted fails | b07c81d, runs/netlist-smoke.md |
 | Murphi models (make model) | 16 passed, 0 failed: both models pass and all ten broken variants fail | 1a83481, runs/model.md |
 | planted bugs | 4 of 4 caught (scheduler, receiver, host port, constraints) | 15646c2 |
 | whole-design synthesis and packing | 50,205 LUT4, 2,943 CCU2C, 1,142 DPR16X4, 32,899 FF and 193 DP16KD of 208; 65,277 logic cells of 83,640 (78%) after packing | 60503f1, runs/pnr-third.md |
@@ -89,6 +90,6 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Block RAM headroom for the later release is 7.** The design uses 193 of 208 block RAMs, and the per-flow error counters add 8 (four per slice), which would leave 7.
 - **Resource estimates exceeded.** The three schedulers take about 22,000 LUTs and 39 block RAMs against the requirements' 7,500 and 6, and the retry store 18 block RAMs against 8. The replay picker costs about 950 LUTs per priority level, so a fourth level would grow a scheduler by more than the tenth the later release allows; the picker must be rebuilt before then (doc/spec/scheduler.rst).
 - **SRAM I/O registers are fabric flip-flops**, not I/O-cell registers, and the read-capture phase and SRAM timing figures are assumed (doc/spec/retry.rst, doc/spec/pins.rst). The forwarded event-link clock is centred by a 50-tap DELAYG whose 25 ps tap is assumed.
-- **Release items not yet run on the final tree:** four seeds of the full design, the bitstream from a timing-clean route, coverage (94.1% was measured on an earlier tree), the four-state run (it failed on an earlier tree: SRAM address and control were unknown after reset, and Icarus could not parse the RTL directly), and the gate-level smoke test.
+- **Release items not yet run on the final tree:** four seeds of the full design, the bitstream from a timing-clean route, coverage (94.1% was measured on an earlier tree) and the four-state run (it failed on an earlier tree: SRAM address and control were unknown after reset, and Icarus could not parse the RTL directly). The gate-level smoke test covers smoke_in_order only, which never uses the retry path.
 - **Credit channel lock** relies on the DPU cycling through different running counts; a channel that repeats one constant message could lock at a wrong offset (doc/spec/links.rst).
 - **A close marker dropped by a retry overflow** would keep the register bus refusing every reopen, because markers_departed would never reach markers_emitted.

@@ -79,3 +79,7 @@ The netlist gives about 110 MB of C++ (1.5 million lines, after the internal nam
 - The DP16KD and ODDRX1F models are our own and have no test of their own beyond this run. The bit order of the narrow RAM modes and the read-during-write result between the ports in the device are not modelled.
 - The run has no timing. It checks the synthesized logic, not the placed and routed design.
 - The RTL comparison run and the netlist come from the same copy of `rtl/`. Later changes to the tree have not been run through the netlist flow.
+
+## Netlist of commit b07c81d
+
+`bash tests/top/netlist_smoke.sh` on the netlist that `make synth` wrote for commit b07c81d: smoke_in_order passed, 600 of 600 events matched, in-order latency at most 660 ns, 182 us simulated in 107 s after the build.
