@@ -56,7 +56,7 @@ Each figure names the commit of the tree it was measured on and the record in ru
 | 95% of offered rate for every queue while one is held full | met in simulation | every other queue kept at least 99.7% (queue_held_full, 540 us) | f8a6bf6, runs/tb-full.md |
 | 1.5 us pin to pin, in-order completion to an open queue | not met | spread_early max 1,389 ns, hot flow max 751 ns, but queue_held_full max 1,656 ns and r5_engine_down_share max 2,151 ns | f8a6bf6, fc3d371, runs/latency.md |
 | error event within 50 us of an engine link failure | met in simulation | 9.7 us from engine 4's failure to its last error event with many flows waiting (r5_engine_down_share); 2.0 us in loss_of_clock_rejoin | fc3d371, 60503f1 |
-| timing met on every clock with real I/O | not met | core clock 71.2 MHz against 90 MHz on seed 1; every other clock met with margin, no hold violation, all 40 crossings bounded | 60503f1, runs/pnr-third.md |
+| timing met on every clock with real I/O | not met | core clock 71.8 MHz against 90 MHz on seed 1; every other clock met with margin, no hold violation, all 40 crossings bounded | b07c81d, runs/pnr-third.md |
 
 Other results:
 
@@ -84,7 +84,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **Core clock misses 90 MHz in the full design.** Three place-and-route runs reached 34.0, 73.3 and 71.2 MHz, each limited by a path across units (steering divider, receiver to merge, core reset net), each cut in turn (runs/pnr-first.md, runs/pnr-second.md, runs/pnr-third.md); the reset cut of b07c81d is not yet routed. Out of context the slice reaches only 97.5 to 99.1 MHz against its 120 MHz target (the one-cycle S4 loop between back-to-back operations on one flow, 9 to 10 LUT levels, mostly routing), the scheduler 106.7 MHz on one seed, and the retry store 109.5 MHz, so the core clock is not expected to close at 90 MHz with the usual third of margin. Next steps are in runs/slice-ooc.md. Only one seed of the full design has been routed; the release needs four.
+- **Core clock misses 90 MHz in the full design.** Four place-and-route runs reached 34.0, 73.3, 71.2 and 71.8 MHz, each limited by a path across units (steering divider, receiver to merge, core reset net, retry pop_event into the scheduler's return accounting); the first three are cut, the fourth is the next fix (runs/pnr-first.md, runs/pnr-second.md, runs/pnr-third.md). One seed of the tree of 60503f1 did not finish routing in 4,000 s. Out of context the slice reaches only 97.5 to 99.1 MHz against its 120 MHz target (the one-cycle S4 loop between back-to-back operations on one flow, 9 to 10 LUT levels, mostly routing), the scheduler 106.7 MHz on one seed, and the retry store 109.5 MHz, so the core clock is not expected to close at 90 MHz with the usual third of margin. Next steps are in runs/slice-ooc.md. Only one seed of the full design has been routed; the release needs four.
 - **In-order latency above 1.5 us under release bursts.** When filled gaps release their runs faster than the bonded links carry them, in-order events of other flows queue behind them in the outbound FIFOs and the slot FIFO: queue_held_full reaches 1,656 ns and r5_engine_down_share 2,151 ns (both listed in tests/known_misses.txt, so CI reports them apart). Three attempts have missed: lowering the outbound limit to 8, arrivals ahead of releases in S0 while busy, and no releases while busy (runs/latency.md). The fix needs the slice's output to let a deferred run leave after other flows' in-order events while keeping its own flow's order.
 - **Trailing gaps give no error event.** When a flow's last completions are lost, or an engine fails while the flow has nothing parked, the flow is not waiting and the router sends no gap-timeout or engine-down event. The DPU's own completion timeout must cover that case (doc/spec/models.rst).
 - **Block RAM headroom for the later release is 7.** The design uses 193 of 208 block RAMs, and the per-flow error counters add 8 (four per slice), which would leave 7.

@@ -23,3 +23,23 @@ The receiver-to-merge path is gone. The new worst path, 14.05 ns with 11.85 ns o
 ## Fix
 
 Every unit now takes its own registered copy of the core reset, kept apart in synthesis, all with the same one-cycle delay (commit b07c81d). The top-level reset tests pass on the changed tree. The slice, scheduler and retry store still miss their out-of-context targets (97.5 to 115 MHz against 120 MHz), so the core clock is not expected to reach 90 MHz with margin in the full design even with the reset cut.
+
+## Seed 2 of the same tree
+
+Seed 2 had not converged after 4,000 s of routing (about 14,000 overused wires and no longer falling), so it was stopped with the session and gives no figure. Seed 1 routed in a third of that time; the congestion is seed dependent and worth watching as the design fills.
+
+## Fourth run, commit b07c81d
+
+After the per-unit reset copies, seed 1, `--timing-allow-fail`, 2,183 s:
+
+| Clock | Target | Fourth run |
+|---|---|---|
+| core (clk) | 90 MHz | 71.8 MHz, missed |
+| transmit (tx_clk) | 100 MHz | 151.3 MHz |
+| SRAM (sram_core_clk) | 133.3 MHz | 217.0 MHz |
+| oscillator | 100 MHz | 109.0 MHz |
+| engine capture, five | 200 MHz | 305 to 372 MHz |
+| credit capture, three | 50 MHz | 271 to 398 MHz |
+| QSPI SCK | 50 MHz | 186.9 MHz |
+
+No hold violation, and all 40 crossings pass flow/crossings.py. The reset path is gone. The worst path, 13.9 ns with 11.35 ns of routing, now runs from the retry store's pop_event register, placed at the top of the die, into scheduler 0's same-cycle return accounting (the returned-before terms and the outstanding count). The next fix is a register slice on pop_event, which the eight replays in flight can absorb (0.74 x (1 + 9) = 7.4), and after it the slice's S4 loop, which reaches only 97.5 to 99.1 MHz out of context. runs/placement.png now shows this run.
