@@ -76,6 +76,7 @@ step units   bash flow/run_units.sh
 step tb      make -s tb
 step synth   wait_for_synth
 step pins    bash flow/check_pins_ci.sh
+step paths   python3 flow/path_rank.py --self-test tests/cases
 step pack    make -s pack
 step mutants python3 flow/mutants.py run
 

@@ -143,6 +143,29 @@ for name, cell in ctx.cells:
     wanted[name] = region_of(name, cell)
     groups.setdefault(root(name), set()).add(wanted[name])
 
+# A logic cell takes its name from a net it reads, which can be the flop of the far end of a
+# crossing (a relay's open flop, say), so a cell whose loads all sit in one other region is
+# moved there. Tied cells keep their cluster's region.
+cluster_size = {}
+for name in wanted:
+    cluster_size[root(name)] = cluster_size.get(root(name), 0) + 1
+moved = 0
+for name, cell in ctx.cells:
+    name = str(name)
+    if name not in wanted or cell.type != "TRELLIS_COMB" or cluster_size[root(name)] != 1:
+        continue
+    loads = set()
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or str(net.driver.cell.name) != name:
+            continue
+        for user in net.users:
+            loads.add(wanted.get(str(user.cell.name)) if user.cell is not None else None)
+    if len(loads) == 1 and None not in loads and loads != {wanted[name]}:
+        wanted[name] = loads.pop()
+        groups[root(name)] = {wanted[name]}
+        moved += 1
+
 members = {region: [] for region in REGIONS}
 free = 0
 for name, cell in ctx.cells:
@@ -202,7 +225,7 @@ for region, cells in members.items():
     rams = sum(1 for cell in cells if cell.type == "DP16KD")
     print(f"floorplan: {region:14s} {len(cells):6d} cells, {logic:6d} of {capacity[region]:6d} logic sites "
           f"({100.0 * logic / capacity[region]:.0f}%), {rams} block RAMs")
-print(f"floorplan: {free} cells left to the placer")
+print(f"floorplan: {free} cells left to the placer, {moved} logic cells moved to the region of their loads")
 
 # The placement picture draws these regions and checks every constrained cell against them.
 if os.environ.get("FLOORPLAN_CSV"):

@@ -101,12 +101,12 @@ The regions are fences around that arrangement, so that a seed cannot scatter a 
 
 The clock and reset controller, the credit receivers, the yield sum and the pause logic have no region. They are small and talk to several units, and the reset controller's outputs must sit near the units they reset.
 
-Cells are assigned by hierarchical name. The generate blocks of the top level are named after the unit whose end they hold (``g_rx``, ``g_slice``, ``g_group``, ``merge_end``, ``retry_end``, ``slots_end``, ``host_end``), so the registers at each end of a crossing go with their unit. Synthesis names a cell after one of the nets it drives, and that can be the port of the unit at the far end, so the hook also reads the cell's source line: a cell whose source is another unit goes to that unit's region when the unit has one instance, and is left free otherwise. Cells that the packer ties together (carry chains, wide multiplexers, LUT RAM) share one region.
+Cells are assigned by hierarchical name. The generate blocks of the top level are named after the unit whose end they hold (``g_rx``, ``g_slice``, ``g_group``, ``merge_end``, ``retry_end``, ``slots_end``, ``host_end``), so the registers at each end of a crossing go with their unit. Synthesis names a cell after one of the nets it drives, and that can be the port of the unit at the far end, so the hook also reads the cell's source line: a cell whose source is another unit goes to that unit's region when the unit has one instance, and is left free otherwise. Cells that the packer ties together (carry chains, wide multiplexers, LUT RAM) share one region. A logic cell that no packer tie holds and whose loads all lie in one other region is moved to that region. Such a cell is named after a net it reads, and at a relay that net is the sender's credit flip-flop, so without the move the receiving end's load logic was placed beside the sender (the sixth place and route, runs/pnr-sixth.md).
 
 Crossings between regions
 -------------------------
 
-A handshake with a ready travels through a relay (rtl/top/relay_send.sv and relay_recv.sv). The sending end keeps a count of the free entries at the receiving end, so the producer's ready is a flip-flop beside it. The receiving end is a FIFO of four entries with its head in flip-flops, written straight from the producer's registers, and it returns a credit through a flip-flop when its head is taken. Both ends see the producer's valid and the sender's credit flip-flop, so both count a transfer in the same cycle. A credit comes back three cycles after it is taken, so four entries pass one transfer a cycle. Where the producer's valid or data come out of logic (the slice's event FIFO, the scheduler's retry and outbound FIFOs), a two-entry register slice at the producer comes first.
+A handshake with a ready travels through a relay (rtl/top/relay_send.sv and relay_recv.sv). The sending end keeps a count of the free entries at the receiving end, so the producer's ready is a flip-flop beside it. The receiving end is a FIFO of four entries with its head in flip-flops, written straight from the producer's registers, and it returns a credit through a flip-flop when its head is taken. Both ends see the producer's valid and the sender's credit flip-flop, so both count a transfer in the same cycle. The head loads on every cycle that it is free and the FIFO or the producer has a word, so its clock enable comes from local flip-flops and the producer's valid only. A credit comes back three cycles after it is taken, so four entries pass one transfer a cycle. Where the producer's valid or data come out of logic (the slice's event FIFO, the scheduler's retry and outbound FIFOs), a two-entry register slice at the producer comes first.
 
 A signal without a ready (replay returns, credits, counter increments, status, trace, engine down, the time tick and the yield levels) goes through a register at the receiving end, and through one at the sending end too where the source is not a flip-flop. The place-and-route records list every crossing with the cycles it gained and why its protocol tolerates them (runs/pnr-fifth.md).
 

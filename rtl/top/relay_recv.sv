@@ -33,13 +33,18 @@ module relay_recv #(
   logic [WIDTH-1:0] store [DEPTH];
   logic [AW-1:0]    write_ptr, read_ptr;
   logic [CW-1:0]    stored;
-  logic             store_any, store_more, to_store;
+  logic             store_any, store_more, to_store, head_load;
 
   assign head_free  = !out_valid || out_ready;
   assign from_store = head_free && store_any;
   assign from_input = head_free && !store_any && take;
   assign to_store   = take && !from_input;
   assign store_more = stored > CW'(1);
+
+  // The head data loads on a free head whenever there is something to load, even a word that
+  // the sender is still holding back, so its enable never waits for the sender's open flop.
+  // out_valid alone says whether the head holds an entry.
+  assign head_load = head_free && (store_any || in_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,8 +64,7 @@ module relay_recv #(
       give      <= pop;
     end
     if (to_store) store[write_ptr] <= in_data;
-    if (from_store)      out_data <= store[read_ptr];
-    else if (from_input) out_data <= in_data;
+    if (head_load) out_data <= store_any ? store[read_ptr] : in_data;
   end
 
 endmodule
