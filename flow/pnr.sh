@@ -27,7 +27,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --placer static --seed "$seed" \
   --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
-  --report "$out/report.json" --detailed-timing-report --textcfg "$out/router.config" --log "$out/nextpnr.log" \
+  --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" --textcfg "$out/router.config" --log "$out/nextpnr.log" \
   > "$out/nextpnr.out" 2>&1 || status=$?
 echo "$((SECONDS - start))" > "$out/seconds"
 echo "$inputs" > "$out/inputs"
@@ -41,4 +41,15 @@ cat "$out/regions.txt"
 python3 flow/crossings.py "$out/nextpnr.log" > "$out/crossings.txt" || status=1
 cat "$out/crossings.txt"
 python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check || status=1
+
+# FAILING PATHS
+# Every core-clock endpoint ranked at the target and at 100 MHz. This is a report for the next
+# fix, not a condition of the run, so a failure to rank is only noted.
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" --lpf constraints/router.lpf \
+  --pack-only --write "$out/packed.json" --log "$out/pack.log" > /dev/null 2>&1 || true
+for mhz in 90 100; do
+  python3 flow/path_rank.py "$out/report.json" --packed "$out/packed.json" --placement "$out/placement.csv" \
+    --sdf "$out/routed.sdf" --clock '$glbnet$clk' --mhz "$mhz" > "$out/paths$mhz.txt" 2>&1 \
+    || echo "paths: ranking at $mhz MHz failed, see paths$mhz.txt"
+done
 exit "$status"

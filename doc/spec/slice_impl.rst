@@ -83,11 +83,11 @@ Pipeline
    * - S4
      - youngest write applied, class set selected, decision, first gap of the written and the read bitmap, shift and bitmap select, unmarked after the operation, write record formed, free-list pop, store read address, class, pending table way chosen
    * - S5
-     - expected moved by its advance and parked by the run taken from the recorded gap, gap restart, map write, RAM writes from the write record, set assembled, run or skip queued, release data formed from the store output, host response and counter pulses, pending table written with the flow's last position
+     - expected moved by its advance and parked by the run taken from the recorded gap, gap restart, map write, RAM writes from the write record, set assembled, run or skip queued, release data formed from the store output, host response and counter pulses, pending table write formed with the flow's last position and registered
    * - S6
-     - first-class event, second-class entry, tail count or release data pushed
+     - first-class event, second-class entry, tail count or release data pushed, pending table written
 
-RAMs are read at the end of S1 and written at the end of S5, as the specification states. An operation reads at cycle t-2 when it is in S3 at cycle t. The writes it cannot see are those decided in S4 at cycles t-3 to t. The first three are the history entries h3, h2 and h1 when it reaches S3, and the fourth is the write record when it reaches S4. The write at t-3 lands on the edge that reads the RAM, so it is treated as unseen.
+RAMs are read at the end of S1 and written at the end of S5, as the specification states, except the pending table, which is written at the end of S6 (below). An operation reads at cycle t-2 when it is in S3 at cycle t. The writes it cannot see are those decided in S4 at cycles t-3 to t. The first three are the history entries h3, h2 and h1 when it reaches S3, and the fourth is the write record when it reaches S4. The write at t-3 lands on the edge that reads the RAM, so it is treated as unseen.
 
 Write history and bypass
 ------------------------
@@ -182,10 +182,10 @@ The table has 512 sets of two ways, one block RAM (512 x 36) per way. The set of
 A way is live while its position is 1 to 4,095 ahead of ``left``, modulo 2^30. The second class never holds 4,096 items (the specification bounds it), so a live way always has items in the slice and a way that is not live has none. The test is (P[29:12] = left[29:12] and P[11:0] > left[11:0]) or (P[29:12] = left[29:12] + 1 and P[11:0] < left[11:0]), which needs a 12-bit compare and two equality tests, with left[29:12] + 1 kept in its own register.
 
 * S1 reads both ways of the op's set.
-* S2 compares the set with those of the three writes that the read will miss (the op in S4 and the writes in S5 and S6), and S3 applies them by way, with their write masks, which are known only in S5.
-* S3 looks the flow up: a live way with its tag or ANY makes it pending. A way written by one of those three ops is live without a test, because none of its items can have left within four cycles of its S5. The lookup leaves out the write now in S5, because the class adds the items of the two ops ahead on the same flow on its own (``pending4`` and the young OR in S4, as before) and a write of another flow can only add an ANY. pending3 leaves through a register and enters the S4 class as one OR.
+* S2 compares the set with those of the four writes that the read will miss (the op in S4 and the writes in S5, S6 and S7), and S3 applies them by way, with their write masks, which are known only in S5.
+* S3 looks the flow up: a live way with its tag or ANY makes it pending. A way written by one of those four ops is live without a test, because none of its items can have left within four cycles of its S5. The lookup leaves out the write now in S5, because the class adds the items of the two ops ahead on the same flow on its own (``pending4`` and the young OR in S4, as before) and a write of another flow can only add an ANY. pending3 leaves through a register and enters the S4 class as one OR.
 * S4 applies the youngest write and chooses the way that the op will write if it adds items: its own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY. Nothing of this reaches the S4 decision.
-* S5 writes that way with the tag, or ANY, and the position ``added`` + the op's items, and adds the items to ``added``.
+* S5 forms the write of that way with the tag, or ANY, and the position ``added`` + the op's items, and adds the items to ``added``. The write enables, set and way word are registered, and the block RAMs are written from that register in S6, so the position adder ends at a register and not at the RAM inputs. This costs the fourth history entry above. The reset clear of the table also passes the register, one cycle late, which the 512-cycle minimum reset covers.
 
 ANY takes the new position, which is past every position of the flow it replaces, so that flow stays pending and its order holds. Every other flow of the set is pending too until ``left`` passes that position. Consecutive flows fill all 512 sets before any set takes a third flow, so 1,024 consecutive flows can be pending without ANY. With flows spread at random, ANY needs three pending flows in one set. At 320 pending flows a slice (waiting_bound over both slices) about 13 of the 512 sets would hold three or more at once, if they were all pending together.
 
@@ -326,12 +326,12 @@ The model keeps each class as a stream in the order of the operations, and each 
    * - tidy
      - 600 stale ways cleared within 1,100 empty cycles, and one flow a third early offered for 72,000 cycles: S0 leaves exactly one cycle empty, the one with ``tidy_due``, within 65,536 busy cycles
 
-``tests/slice/plant.sh`` plants 25 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the oldest table history entry not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, and the window bit behind a probe move left unrotated.
+``tests/slice/plant.sh`` plants 26 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, and the window bit behind a probe move left unrotated.
 
 Results
 -------
 
-The out-of-context script (``tests/slice/ooc.sh``) places the S4 loop cells in a region of their own through a nextpnr pre-place hook, ``tests/slice/loop_region.py``. The hook picks the cells by the RTL names that synthesis keeps and fails when none match. After routing it reports the cells placed outside the region, one and two of 1,784 on seeds 1 and 2.
+The out-of-context script (``tests/slice/ooc.sh``) places the S4 loop cells in a region of their own through a nextpnr pre-place hook, ``tests/slice/loop_region.py``. The hook picks the cells by the RTL names that synthesis keeps and fails when none match. After routing it reports the cells placed outside the region, four and three of 1,670 on seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -341,11 +341,11 @@ The out-of-context script (``tests/slice/ooc.sh``) places the S4 loop cells in a
    * - DP16KD (synth_ecp5 stat)
      - 61
    * - LUT4, CCU2C, TRELLIS_DPR16X4
-     - not measured on the merged tree; 7,740, 593, 322 (TRELLIS_COMB 11,420) with the loop rework and the pending slots, 6,795, 396, 354 (TRELLIS_COMB 9,977) with the pending table and the loop before its rework
+     - 8,206, 688, 354
    * - TRELLIS_FF
-     - not measured on the merged tree; 4,370 and 3,810 in the same two states
+     - 4,747
    * - Fmax out of context
-     - not measured on the merged tree; 109.2 and 111.8 MHz (seeds 1 and 2) with the loop rework and the pending slots; 92.5, 87.0, 88.8 and 89.8 MHz (seeds 1 to 4) with the pending table and the loop before its rework; against 120 MHz
+     - 116.8, 103.9, 110.7 and 115.7 MHz (seeds 1 to 4, run 36 of the run record) against 120 MHz
    * - pending table alone out of context, seed 1 and 2
      - 182.2 MHz and 182.7 MHz
    * - hot flow, a third early, offered every cycle
@@ -393,9 +393,8 @@ The worst in-order latencies of the top-level CI list, by the in-order definitio
 Known issues
 ------------
 
-* Timing is not met: 109.2 MHz and 111.8 MHz against the 120 MHz target, 21% and 24% above the 90 MHz core clock. The remaining paths run from a gap chain through the shift and the bitmap select, or into unmarked, in six or seven LUT levels where four would do, and 70 to 80% of their delay is routing. The S0 path from the clearing walk into the release FIFO reaches the same delay. Small changes move either seed by up to 10 MHz. The run record lists the attempts, two flow settings that were measured and not adopted, and the next steps. These figures are from the loop rework with the pending slots. With the pending table and the loop before its rework the slice reached 92.5, 87.0, 88.8 and 89.8 MHz on seeds 1 to 4, with the loss all in routing on the loop paths, for a reason not found. The merged tree has not been timed out of context.
+* Timing is not met: 116.8, 103.9, 110.7 and 115.7 MHz on seeds 1 to 4 against the 120 MHz target, all above the 90 MHz core clock. Every seed ends in the same-flow loop, from a gap chain through the shift and the bitmap select, or into unmarked and the waiting flag, in six or seven LUT levels where four would do, and 65 to 80% of the delay is routing. The S0 path into the release FIFO reaches about the same delay. Small changes move a seed by up to 10 MHz, so we judge a change on four seeds. The run record lists the attempts, two flow settings that were measured and not adopted, and the next steps.
 * The class sets and copies that shortened the loop cost about 2,300 logic cells and 870 flip-flops.
-* * Timing is not met: 92.5, 87.0, 88.8 and 89.8 MHz on seeds 1 to 4 against the 120 MHz target, and three seeds are below the 90 MHz core clock. The pending slots gave 98.4, 97.6, 99.9 and 100.5 MHz with the same loop. The table appears in no reported path, and the loss is all routing on the loop's paths. With the table replaced by a stand-in of two registers the slice gives 95.9 and 90.1 MHz on seeds 1 and 2, so only part of the loss follows the table, and its cause is not yet found. The remaining paths are spread over the S4 loop of an operation right behind another on the same flow, from the write record through the advance compares, the decision and its fanout into the next write record, and about two thirds of their delay is routing. Small changes to that logic move either seed by up to 10 MHz. The run record lists the attempts and the structural next steps.
 * With the testbench's earlier in-order classification, full-length spread_early reaches 1,546 ns on commit 3c66193 with this slice. The slowest samples arrive at their expected number behind a run of their own flow, so they are second class and not in order by the definition above. A testbench that measures by that definition gives 993 ns for the same test (working tree of this change, not yet a commit).
 * r13_engine_fail_replay passes with 9 ns to spare. Its worst sample comes 7 us after engine 4 fails, while the sweeps send 1,000 engine-down events and queue 301 replays, and waits in the scheduler stage with queued swinging well above outbound_limit as the sweeps issue on background_hold one feedback delay late. On the working tree before the latest scheduler changes that sample measured 1,523 ns, with the pending slots and with this table alike. Counting the background operations that S0 has issued but that queued does not show yet would bound that overshoot.
 * Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 second-class events are ahead of a first-class event instead of 12 + 18. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.

@@ -31,8 +31,20 @@ module merge
   // A synchronous reset clears the registers one edge late, so the outputs are gated too.
   assign arr_valid = held & {2{~rst}};
 
+  // Written as a prefix OR rather than bits & -bits, so that synthesis does not put a carry
+  // chain between the receivers' valid flops and their head enables.
   function automatic logic [4:0] lowest(input logic [4:0] bits);
-    return bits & (~bits + 5'd1);
+    logic [4:0] below;
+    below[0] = 1'b0;
+    for (int e = 1; e < 5; e++) below[e] = below[e-1] | bits[e-1];
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] behind(input logic [4:0] one_hot);
+    logic [4:0] mask;
+    mask[0] = 1'b0;
+    for (int e = 1; e < 5; e++) mask[e] = mask[e-1] | one_hot[e-1];
+    return mask;
   endfunction
 
   always_comb begin
@@ -56,7 +68,7 @@ module merge
       for (int s = 0; s < 2; s++) begin
         if (load[s]) begin
           held[s]  <= 1'b1;
-          after[s] <= ~((grant[s] << 1) - 5'd1);
+          after[s] <= behind(grant[s]);
         end else if (arr_ready[s]) begin
           held[s] <= 1'b0;
         end

@@ -37,7 +37,7 @@ module slice_pending #(
   typedef struct packed {
     logic [1:0]  write;
     mark_t [1:0] mark;
-  } history_t;                                 // h1 writes set5
+  } history_t;                                 // h1 is the write formed in S5, h2 the one in S6
 
   function automatic logic [8:0] set_of(logic [12:0] flow);
     return flow[8:0] ^ {flow[12:9], 1'b0, flow[12:9]};
@@ -100,7 +100,7 @@ module slice_pending #(
   end
 
   // S1 READ
-  logic [8:0] set1, set2, set3, set4, set5, set6;
+  logic [8:0] set1, set2, set3, set4, set5, set6, set7;
   logic [3:0] tag2, tag3, tag4, tag5;
   logic       tidy2, tidy3, tidy4, tidy5;
   way_t       read0, read1;
@@ -110,7 +110,7 @@ module slice_pending #(
   // RAMS
   logic [8:0] clear_index, write_address;
   logic [1:0] write_enable;
-  way_t       write_data;
+  way_t       write_data;                      // all three registered, written in S6
 
   always_ff @(posedge clk)
     clear_index <= rst ? clear_index + 1'b1 : '0;
@@ -139,23 +139,25 @@ module slice_pending #(
     tag5  <= tag4;
     tidy5 <= !rst && tidy4;
     set6  <= set5;
+    set7  <= set6;
   end
 
   // S2 HISTORY MATCHES
-  // The op in S4 and the writes now in S5 and S6 are the three writes that the RAM read missed
-  // when this op reaches S3. Their set addresses are compared here and their write masks, known
-  // only in S5, are applied in S3.
-  history_t h1, h2, h3;
-  logic     match_a, match_b, match_c;
+  // The op in S4 and the writes now in S5, S6 and S7 are the four writes that the RAM read
+  // missed when this op reaches S3. Their set addresses are compared here and their write
+  // masks, known only in S5, are applied in S3.
+  history_t h1, h2, h3, h4;
+  logic     match_a, match_b, match_c, match_d;
 
   always_ff @(posedge clk) begin
     match_a <= set2 == set4;
     match_b <= set2 == set5;
     match_c <= set2 == set6;
+    match_d <= set2 == set7;
   end
 
   // S3 LOOKUP
-  // A way written by one of those three is live, because its items cannot have left yet, so
+  // A way written by one of those four is live, because its items cannot have left yet, so
   // only the RAM ways need the position test. The lookup leaves out the write now in S5, as
   // the class takes the additions of the two ops ahead on the same flow on its own, and a
   // write of another flow can only add an ANY. The way choice takes every write.
@@ -169,6 +171,7 @@ module slice_pending #(
     for (int w = 0; w < 2; w++) begin
       if (match_b && h2.write[w])      look3[w] = h2.mark[w];
       else if (match_c && h3.write[w]) look3[w] = h3.mark[w];
+      else if (match_d && h4.write[w]) look3[w] = h4.mark[w];
       else look3[w] = '{valid: read3[w].valid && live_position(read3[w].position, left, left_high_next),
                          any: read3[w].any, tag: read3[w].tag};
       mark3[w] = match_a && h1.write[w] ? h1.mark[w] : look3[w];
@@ -226,26 +229,20 @@ module slice_pending #(
   end
 
   // S5 WRITE
+  // The write is registered and reaches the RAMs in S6, which keeps the position adder off
+  // the RAM inputs. The reset clears run one cycle late as well, and rst is held long enough.
   always_comb begin
-    if (rst) begin
-      write_enable  = 2'b11;
-      write_address = clear_index;
-      write_data    = '0;
-    end else begin
-      write_enable  = add ? (way5 ? 2'b10 : 2'b01) : tidy5 ? clear5 : 2'b00;
-      write_address = set5;
-      write_data    = add ? '{valid: 1'b1, any: any5, tag: tag5, position: written_position} : '0;
-    end
-  end
-
-  always_comb begin
-    h1.write = rst ? 2'b00 : write_enable;
+    h1.write = rst ? 2'b00 : add ? (way5 ? 2'b10 : 2'b01) : tidy5 ? clear5 : 2'b00;
     for (int w = 0; w < 2; w++) h1.mark[w] = '{valid: add, any: any5, tag: tag5};
   end
 
   always_ff @(posedge clk) begin
+    write_enable  <= rst ? 2'b11 : h1.write;
+    write_address <= rst ? clear_index : set5;
+    write_data    <= (add && !rst) ? '{valid: 1'b1, any: any5, tag: tag5, position: written_position} : '0;
     h2 <= h1;
     h3 <= h2;
+    h4 <= h3;
   end
 
   // ANY COUNT

@@ -346,3 +346,69 @@ seed 2: loop region: 3 of 1642 cells placed outside
 ```
 
 Seed 1 ends in the pending table's write: from the S5 register through the adder that forms the flow's new last position (a carry chain) and the way's write-data select into the block RAM input (9.20 ns, 3.59 ns logic). That path is outside the same-flow loop and can move a stage later, to a registered write at S6, with the table's history one entry deeper. Seed 2 ends in the same-flow loop, from the S4 entry through the young bitmap into its register (9.39 ns, 7.21 ns of it routing). The target is not met. Both seeds clear the 90 MHz core clock by 18% and 20%.
+
+# reorder_slice out of context, pending table written in S6
+
+The pending table's block RAMs are now written from a register in S6 instead of from S5 logic. S5 still forms the write (way, tag or ANY, and the position `added` + the operation's items) and adds the items to `added`, and the write enables, set and way word pass one register before the RAMs. The read in S1 then misses one more write, so the table's history is four writes deep: S2 compares the set with the operations in S4 to S7, S3 applies the three older writes by way and S4 the youngest, as before. A way from the oldest entry is still live without the position test, because its items cannot be seen out within four cycles of its S5. `tests/slice/ooc.sh`, seeds 1 and 2 side by side, seeds 3 and 4 from the same netlists with `SEEDS="3 4"`.
+
+## Result
+
+| Run | Change | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| 35 | merged tree (RTL of 3392885) | 108.7 MHz | 106.6 MHz | 103.2 MHz | 109.5 MHz |
+| 36 | pending table written in S6, table history four deep | 116.8 MHz | 103.9 MHz | 110.7 MHz | 115.7 MHz |
+| 37 | 36 with copies of young_flow for each quarter of the shift, the probe-known test formed on both entry sources and selected after, the waiting flag formed for both values of include_self | 111.5 MHz | 109.1 MHz | | |
+| 38 | 37 with the copies made real (below) | 106.4 MHz | 111.4 MHz | 107.9 MHz | 109.2 MHz |
+| 39 | 38 with a copy of clearing for S0 | 107.1 MHz | 106.9 MHz | | |
+
+Run 35 ended in the pending table's write on seeds 1, 3 and 4, from the S5 register through the run count, the item adder and the position adder into the way's block RAM data input (9.20, 9.69 and 9.13 ns, 3.59 ns of logic each). In run 36 no seed ends there, and every seed ends in the same-flow loop:
+
+```
+seed 1: probe_history4 -> probe_found -> in_order -> include_self -> unmarked_is -> now_waiting -> w5 (8.56 ns, 6.55 ns routing)
+seed 2: entry4 -> e (young select) -> probe_known -> unmarked_after -> w5 (9.62 ns, 7.61 ns routing)
+seed 3: young_bits -> gap chain -> first gap -> moved_probe4 (9.04 ns, 6.06 ns routing)
+seed 4: young_bits -> gap chain -> first gap -> moved_probe4 (8.65 ns, 5.84 ns routing)
+```
+
+Runs 37 to 39 added hand copies of the decision nets on these paths, and were reverted. The four-seed mean is 107.0 MHz for run 35, 111.8 MHz for run 36 and 108.7 MHz for run 38, and a single seed moves by up to 10 MHz between runs that differ only in such copies, so run 38 shows no gain. Run 36 is the committed state.
+
+While making the copies we found that synthesis merges most of the register copies the RTL already had. Yosys folds a register into an identical one that carries `keep`, and keeps apart only registers that both carry `keep`. It also folds the elements of an unpacked array of copies even when each carries `keep`. In the run 36 netlist the four `kind_copy4` registers of run 31 are the one `kind4` register, and `young_bits`, the "register copy of its own" for the gap chain, is the bitmap register of the write record. The four key copies of run 30 are real. In run 38 the kind copies are a packed vector and each bitmap is held twice, so all of them are real (checked in the netlist's JSON by the driver of each bit), and that did not raise the figures.
+
+## Failing endpoints
+
+We ranked every endpoint of the run 36 seeds with `flow/path_rank.py`, from nextpnr's own arrival times (the seeds placed and routed again with `--detailed-timing-report --sdf` and the placement dump, which reproduces 116.81 and 103.93 MHz, and the netlist packed with `--pack-only`). The ranking reproduces the report's critical path on both seeds.
+
+| Endpoints failing at 120 MHz | seed 1 | seed 2 |
+|---|---|---|
+| write record (`w5`) | 4 | 12 |
+| bitmap register of the write record (`young_bits`) | 5 | 12 |
+| class sets behind a move (`moved_self4`, `moved_probe4`) and `same4` | 1 | 4 |
+| S5 result, S1 operation register | 1 | 1 |
+| release FIFO count, from S0 | 0 | 11 |
+| all | 11 of 18,296 | 40 of 18,296 |
+
+No path of the pending table fails on either seed. On seed 2 the S0 path into the release FIFO count fails by up to 0.38 ns (first_credit, host_ready, arr_ready, run_valid, the FIFO's fetch and its count adder), beside the loop's 1.29 ns.
+
+## Checks
+
+The change keeps the slice's behaviour cycle for cycle. A private copy of the unit testbench hashed every slice output (event and valid, class, arr_ready, host_ready, host response, counters, waiting and parked counts, tidy_due and the S1 valid) in every cycle after the first reset, and the hashes of all 22 tests are equal before and after. With the new oldest history entry left out, random, random_classes and tidy fail, and `tests/slice/plant.sh` now plants that bug too (history_d). The 22 slice unit tests and the one-flow loop test pass, and the top-level CI list gives 67 passed and 1 failed, sram_third at 2,549 ns, a listed miss (r5_engine_down_share 1,498 ns and r13_engine_fail_replay 1,491 ns as before).
+
+```
+       61   DP16KD
+      354   TRELLIS_DPR16X4
+      688   CCU2C
+     4747   TRELLIS_FF
+     8206   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 116.81 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 4 of 1670 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 103.93 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 3 of 1670 cells placed outside
+```
+
+The target is not met. All four seeds clear the 90 MHz core clock, seed 2 by 15%.
+
+## Not checked
+
+- Hold time, which nextpnr does not report here.
+- The slice inside the top level.
+- The loop region was not widened for the copies of runs 37 to 39, whose new registers it does not pick by name.
