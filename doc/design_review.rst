@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, and faults found while building the fixes are T1 to T6. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, and faults found while building the fixes and running the tests are T1 to T8. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,16 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The check bits set a syndrome over the eight symbols modulo (x+1)^6 to 1, which no rotation of any message can give.
      - link unit credit_framing (all 2^26 contents at every offset), credit receiver constant-message cases
+   * - T7
+     - Queues 902, 905, 908 and 911 (group 2, level 2) replay a backlog from the SRAM while eight open queues of group 2 at level 0 send direct well inside their credit limit of 64. Every credit message for an open queue, up to 12.5 M/s, marked it eligible, and each such empty level-0 pick took the issue lane from the level-2 queue. Queue 911 delivered 83% of its offered rate and the SRAM backlog grew by about 0.8 M records/s.
+     - major
+     - A credit message marks its queue only if the room it found was at most MARK_ROOM (4). Every queue that lost its bit for want of credit finds that little room, so none is left unmarked.
+     - sched unit lower_level_replay, top sram_third
+   * - T8
+     - A drain refused the drained queue's events at the slice input. With the queue's backlog in the SRAM the drain waited up to its 128-cycle limit, often twice in a row, for replays that also yield to second_hold, and every event behind on that input, of any queue and group, waited too. In-order completions of other queues took up to 2.5 us.
+     - major
+     - The drained queue's events go into a 16-entry park FIFO and claim the event lane after the drain, so the events behind them on the input go on.
+     - sched unit drain_input, top sram_third and hot_queue_recovery
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

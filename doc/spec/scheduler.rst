@@ -78,7 +78,7 @@ A decision does not see what another lane decided in the cycle before it or in i
 * A direct take and an issue never meet on one queue, because the first needs a zero backlog and the second a nonzero one. An issue decided one cycle before an event saw the arrays one cycle earlier than the event does, and a return in between can empty the queue under it, so an event does not go direct when an issue for its queue was decided in the previous cycle.
 * A refund can meet a direct take of its own queue, because both need no backlog. A refund is therefore made only in a cycle without an event decision and with no event of its queue one cycle ahead or behind.
 
-The send word has two writers. A direct take has the port, and an issue that meets one is held in a one-word buffer and written in the next free cycle. The issue lane reads the held word ahead of the array, and no issue or refund is made while the buffer is full. The event lane does not read it and takes no direct credit for that queue while the word is held. The slice inputs pause while the buffer is full, so the port is free again within five cycles (four events in the lane and a held close marker claimed just before).
+The send word has two writers. A direct take has the port, and an issue that meets one is held in a one-word buffer and written in the next free cycle. The issue lane reads the held word ahead of the array, and no issue or refund is made while the buffer is full. The event lane does not read it and takes no direct credit for that queue while the word is held. The slice inputs pause while the buffer is full, and a parked event (see Recovery of a hot queue) claims the lane only while it is empty, so the port is free again within six cycles (four events in the lane, a held close marker and a parked event claimed just before).
 
 Event decision
 --------------
@@ -114,8 +114,12 @@ Replay choice
 A queue can replay when its backlog is larger than its in-flight count, it has credit, and fewer than MAX_INFLIGHT (2) of its pops are outstanding. The picker keeps a 342-bit eligible bitmap in flip-flops, the level of every queue, and one flag for each level and 32-bit word. The bitmap is a hint, and the issue lane checks the exact condition from the arrays before it issues.
 
 * The event lane sets the bit when it pushes an event of a queue with credit.
-* The credit lane sets it when a message adds credit, and on every configuration write.
+* The credit lane sets it when a message adds credit to a queue that had a room of at most MARK_ROOM (4) before it, and on every configuration write.
 * The issue lane writes it with the exact value after every decision, including a refund.
+
+A queue is left without its bit for want of credit only when the event lane pushed it, or the issue lane decided it, from a view with no room. That view is at most one credit short (the issue lane after a refund) and may lack the credit messages decided in the two cycles before it. The credit lane's sent can miss three takes or issues: the send word's writes decided in the two cycles before its decision and the held issue word. A message that such a decision missed, or the next message that adds credit after it, therefore finds a room of at most four and marks the queue, and the picker keeps a mark that lands just before a clear (below). A message right behind another message or a configuration write of the same queue marks it whatever the room. The room is formed in stage 2 as grant less the unwrapped sent, and the decision tests only its bits.
+
+A queue that sends direct well inside its limit is therefore not marked. It has nothing to replay, and every mark of it costs an empty pick. Marking every gain put such queues in the bitmap with nearly every credit message (up to 12.5 M/s a channel). At a higher level each of those marks took the issue lane from a replaying queue of a lower level until the empty pick and its word flag had passed the picker, so the lower level replayed at a fraction of its rate (sram_third in runs/tb-full.md, and lower_level_replay below). A queue that sends direct within MARK_ROOM of its limit is still marked on every gain.
 
 Each write carries the queue's level as its lane read it from the credit word (a configuration write carries the new level). All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. The issue lane decides from a view that misses the writes decided in the cycle before its decision, so its clear can land one cycle after a set that it did not see (a push or a credit gain of the same queue). A clear of a queue that was set in either of the two cycles before it is therefore dropped. A bit is thus never left clear while its queue can replay. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
 
@@ -180,12 +184,18 @@ Recovery of a hot queue
 
 A queue fed faster than one event per replay loop never finds its backlog at zero, because each new event arrives while the previous ones are still between the push and the outbound FIFO. The hot-flow queue at 55.6 M/s sends an event every 1.6 core cycles against a loop of about ten cycles, so without help it would stay in retry for good (review R3), even with an on-chip tier that replays at link rate.
 
-We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below 16, the scheduler records that queue and the backlog it must wait for. Events of that queue are then refused at the slice inputs, while the other input and other queues go on. The count drops with every return of the queue, and when it reaches zero the inputs take the queue again and its next event goes direct. A drain gives up after 128 cycles (1.4 us), and one queue drains at a time. The cost is a stall of about ten cycles on the slice input that carries the hot flow, once per recovery.
+We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below 16, the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (16) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. When it reaches zero, or the drain gives up after 128 cycles (1.4 us), the parked events claim the event lane one a cycle, as a held close marker does, with the inputs paused. After a completed drain the first of them goes direct. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
+
+Refusing the drained queue's events at the input instead holds every event behind them on that slice input until the drain ends. When the queue's backlog is in the SRAM its replays take 0.1 to 0.7 us and yield to second_hold, so a drain can last its whole 128 cycles, and in-order completions of other queues then missed 1.5 us (sram_third, runs/tb-full.md).
+
+A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO holds the queue's next event at its input, and the events behind it there, for the rest of the drain. Only a queue at a large share of the link rate parks 16 events in one drain (the hot queue at 0.62 a cycle in 26 cycles), and giving up instead would push the parked events, so that queue would never leave retry. The cost for the hot queue is the claim of its parked events, one input cycle each, once per recovery.
+
+A parked event waits for its queue's drain, at most 128 cycles. With the backlog in the SRAM a drain takes one or two replay loops of 0.1 to 0.7 us, so an in-order completion that arrives while its own queue drains can miss 1.5 us. The slowest sample of sram_third at full length is such a completion, at 1,424 ns.
 
 Rates
 -----
 
-* Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (at least two cycles), the retry of a held close marker (one cycle), a held issue write, a full push or hold FIFO, the clear after reset, a drain (that queue's input only) or a full marker FIFO (the input offering a marker only).
+* Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (at least two cycles), the retry of a held close marker (one cycle), the claim of a parked event (one cycle each), a held issue write, a full push or hold FIFO, the clear after reset, a full park FIFO or a close marker of the draining queue (the input offering that queue's event only) or a full marker FIFO (the input offering a marker only).
 * Credit messages: one per cycle, with no backpressure. The DPU sends at most one per 7.2 core cycles per channel.
 * Returns: one per cycle, with no backpressure.
 * Replays: one per cycle. A single queue replays at most MAX_INFLIGHT per loop. The loop is 1 + L cycles, where L is the number of cycles from the store taking pop_valid to its pop_event, because the next issue is decided in the cycle the return arrives. The hot queue needs 55.6 / 90 = 0.62 replays per cycle before it can drain, so with MAX_INFLIGHT = 2 the on-chip tier must answer within two cycles (1.0 per cycle at L = 1, 0.67 at L = 2, 0.5 at L = 3). A slower tier needs MAX_INFLIGHT >= 0.74 x (1 + L) to reach the link rate, and the parameter changes only the width of the issued and returned counters. The router answers a pool replay nine cycles after the scheduler issues it (seven in the store, and the relay and the return register between them), so the top level sets MAX_INFLIGHT to 8, which gives 8 / 10 = 0.8 replays a cycle for one queue.
@@ -238,19 +248,19 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - One scheduler, PRIORITIES 4
      - Requirements' estimate for three
    * - LUT4
-     - 5,993
-     - 17,979
-     - 6,078
+     - 6,186
+     - 18,558
+     - 6,218
      - 7,500
    * - carry cells (CCU2C)
-     - 434
-     - 1,302
-     - 434
+     - 449
+     - 1,347
+     - 449
      -
    * - flip-flops
-     - 3,077
-     - 9,231
-     - 3,092
+     - 3,115
+     - 9,345
+     - 3,130
      -
    * - DP16KD
      - 13
@@ -258,12 +268,12 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - 13
      - 6
    * - distributed RAM (DPR16X4)
-     - 103
-     - 309
-     - 103
+     - 122
+     - 366
+     - 122
      -
 
-The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund and marker FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 85 LUTs (1.4%) and 15 flip-flops (0.5%) to a scheduler and no block RAM, well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
+The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund, marker and park FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 32 LUTs (0.5%) and 15 flip-flops (0.5%) to a scheduler and no block RAM, well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
 
 The LUT figure is well above the estimate. The copies follow from four lanes that each read a different queue in every cycle, which the rates require. Cutting them needs a different split of the state, for example keeping the issued and returned counts in flip-flops, and we have not tried that.
 
@@ -332,12 +342,18 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
    * - flag_race
      - a level-1 queue sharing its word with a replaying lower-level queue, one event without credit, credit given by a configuration write, a second event offered 0 to 39 cycles later, no credit messages
      - the first event is replayed within 30 cycles of its credit and the second within 2,000 cycles
+   * - lower_level_replay
+     - a backlog of 240 at the lowest level given credit, store latency 20, while eight level-0 queues with credit 64 take direct events at 0.3 per cycle
+     - the backlog replays within 1.25 times the time that one queue needs alone (MAX_INFLIGHT replays per 21 cycles)
    * - backlog_limit_marker
      - 20 events without credit, backlog limit 5
      - 15 drops, one marker of weight 15, backlog 0 after it, back to direct
    * - hot_queue_recovery
      - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
      - events pushed to retry, then the queue is direct again
+   * - drain_input
+     - a queue with a backlog of two given credit, store latency 40, its events alternating on one input with events of three other queues, one event every six cycles
+     - events of the other queues wait at most 16 cycles at the input, the drained queue's last event goes direct
    * - reset_mid_traffic
      - reset during traffic, an event offered in the first cycle after it
      - no port active during the clear, the event goes to retry (limit 0), state cleared
@@ -357,6 +373,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - one queue mixing direct and replayed events with store latency 3, then a level-0 queue sending one event direct and the next to retry while two level-1 queues keep the return lane busy (store latencies 12 and 1)
      - order of every queue
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. In the router a pool answer can pass SRAM answers of other queues, which the test does not reproduce, so the rule rests on the argument above.

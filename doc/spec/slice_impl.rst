@@ -255,7 +255,9 @@ Arbitration
 
 S0 takes a host operation while both entry guards allow, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation. An arrival is held while a release can issue. The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0. S0 issues nothing in a cycle with ``tidy_due``.
 
-While background_hold is high S0 issues no sweep, scan or skip, so that their error events yield link slots to in-order traffic. Arrivals, releases and host operations are not affected. The input passes one register, so S0 follows it one cycle late. The walker holds its offer and the skip FIFO its head, and the timeout bound of the specification (every waiting flow visited within 32 ticks) holds only while the input leaves S0 background slots.
+While background_hold is high S0 issues no sweep, scan or skip, so that their error events yield link slots to in-order traffic. Arrivals, releases and host operations are not affected. The input passes one register, so S0 follows it one cycle late.
+
+The level reaches background_hold late. An event leaves S5, passes S6, the first-class FIFO, the steering register and the relay to its scheduler, and enters the hold FIFO 8 cycles after S5 (9 when both slices send to one scheduler at once). The hold FIFO count, out_level, out_seen, queued and background_hold add five registers, 13 cycles in all. Without a bound S0 could issue a sweep in every one of those cycles. So each slice has six background credits (``BACKGROUND_AHEAD``), counted in a register. A sweep, scan or skip takes one at issue. It comes back at S5 when the operation made no event, and otherwise from a 13-stage shift register (``HOLD_DELAY``) fed at S5. S0 reads one register, set when background_hold is low and a credit is left after this cycle's take and return, so its path is as deep as before. A credit is held for 19 cycles by an operation with an event, so one slice still sends 6 / 19 x 90 MHz = 28.4 M/s of error events, above the 22.2 M/s that the links leave with one engine down. An event that waits in the first-class FIFO or the steering register returns its credit before it shows in the level. That happens only while a scheduler refuses its input, and then the level is high already. The walker holds its offer and the skip FIFO its head, and the timeout bound of the specification (every waiting flow visited within 32 ticks) holds only while the input leaves S0 background slots.
 
 A run is pushed at the end of S5. A run pushed into an empty release FIFO goes straight to its head register, so its first release enters S0 seven cycles after the operation that queued it. That latency costs no table update, because expected has already moved.
 
@@ -272,7 +274,7 @@ A reset starts the clearing walk, 8,192 cycles that write zero to every flow ent
 Verification
 ------------
 
-The unit testbench (``tests/slice/run.sh``) runs 22 tests, 21 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it.
+The unit testbench (``tests/slice/run.sh``) runs 24 tests, 23 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
 The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends and the head of its flow's stream, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class items until they leave, and an operation on a flow with items out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
@@ -325,8 +327,12 @@ The model keeps each class as a stream in the order of the operations, and each 
      - three flows of one set start runs while both holds are high, the third turns a way into ANY, a fourth flow of the set is held behind it, every flow in order, and the set's flows first class once the ANY position has been passed
    * - tidy
      - 600 stale ways cleared within 1,100 empty cycles, and one flow a third early offered for 72,000 cycles: S0 leaves exactly one cycle empty, the one with ``tidy_due``, within 65,536 busy cycles
+   * - half_full
+     - second_hold high and background_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 20 entries, the flow's events leaving on the half-full rule, and the flow complete and in order when the hold falls
+   * - background_ahead
+     - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
 
-``tests/slice/plant.sh`` plants 26 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, and the window bit behind a probe move left unrotated.
+``tests/slice/plant.sh`` plants 28 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, and a credit returned 9 cycles after S5 instead of 13.
 
 Results
 -------
@@ -398,7 +404,7 @@ Known issues
 * With the testbench's earlier in-order classification, full-length spread_early reaches 1,546 ns on commit 3c66193 with this slice. The slowest samples arrive at their expected number behind a run of their own flow, so they are second class and not in order by the definition above. A testbench that measures by that definition gives 993 ns for the same test (working tree of this change, not yet a commit).
 * r13_engine_fail_replay passes with 9 ns to spare. Its worst sample comes 7 us after engine 4 fails, while the sweeps send 1,000 engine-down events and queue 301 replays, and waits in the scheduler stage with queued swinging well above outbound_limit as the sweeps issue on background_hold one feedback delay late. On the working tree before the latest scheduler changes that sample measured 1,523 ns, with the pending slots and with this table alike. Counting the background operations that S0 has issued but that queued does not show yet would bound that overshoot.
 * Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 second-class events are ahead of a first-class event instead of 12 + 18. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.
-* sram_third misses at 2,490 ns with this slice and 3,155 ns with the pending slots. Every link runs at full rate there, and completions wait up to 1.3 us in the slice output and 1.6 us in the scheduler stage for the shared path.
+* sram_third missed at 2,490 ns with this slice and 3,155 ns with the pending slots. The waits were in the scheduler (a drain that refused a whole slice input, and empty picks ahead of the lowest level's replays), not in the slice, and the scheduler's fix brings the test to 1,071 ns at CI length (runs/tb-full.md).
 * A completion of a flow whose set holds a live ANY way is in order but goes second class. It takes more pending flows than ways, or three pending flows of one set, and the unit test ``many_pending`` shows it. With flows allocated at random, a burst of gap fills on 320 waiting flows a slice would make about 13 such sets.
 * The slice takes 61 block RAMs, and the per-flow error counters of the later release add a column of four (65). The release FIFO (four) and the free list (two) are the remaining candidates for a cut, and neither has a safe smaller form yet.
 * The waiting map in LUT RAM raised the slice to 9,144 TRELLIS_COMB, the pending slots and the first-class FIFO to 11,797, and the pending table brought it back to 9,977, still well above the 7,000 LUTs a slice of the unit estimates in the requirements.

@@ -192,7 +192,7 @@ CI tests
      - at least 128 SRAM words written and as many read, latency at most 1.5 us
      - R3
    * - sram_third
-     - queue 960 held for the whole run with about 1,150 events, so the spill pool stays full. Twelve queues (four of each group, credit 24) carry 46% of the completions and are held in turn, each released for 40 us of every 120 us. 56 flows on 24 open queues carry the rest. All links at full rate for 450 us, a third early
+     - queue 960 held for the whole run with about 1,150 events, so the spill pool stays full. Twelve queues (four of each group, credit 24, five flows each) carry 52% of the completions and are held in turn, each released for 40 us of every 120 us. 56 flows on 24 open queues carry the rest. All links at full rate for 450 us, a third early
      - over two whole periods after the first: accepted rate at least 55.5 M/s, early fraction at least 0.30, at least a third of the completions written to and read from the SRAM, at least 74 M SRAM words/s, the SRAM backlog grown by at most 2% of the records written, latency at most 1.5 us
      - R3, the retry bandwidth budget
    * - reset_eng2, reset_tx, reset_sram, reset_credit1, reset_host, reset_core

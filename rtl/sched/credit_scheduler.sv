@@ -69,6 +69,9 @@ module credit_scheduler
   localparam int SCW = $clog2(SMALL_DEPTH + 1);
   localparam int DRAIN_CYCLES  = 128;
   localparam int DRAIN_BACKLOG = 16;
+  localparam int PARK_DEPTH    = 16;
+  localparam int PKW = $clog2(PARK_DEPTH + 1);
+  localparam int MARK_ROOM     = 4;     // room at or below which a credit message marks its queue, at most 7
   localparam int MARKER_DEPTH  = 16;
   localparam int MARKER_RETRY  = 32;
   localparam int MCW = $clog2(MARKER_DEPTH + 1);
@@ -238,16 +241,20 @@ module credit_scheduler
   logic       last_slice, accept_room, accept;
   logic [2:0] events_in_lane;
 
+  logic       room_next;
+
   assign events_in_lane = 3'(ev1_valid) + 3'(evr_valid) + 3'(ev2_valid) + 3'(ev3_valid);
   // Registered, with room for the event that the previous cycle may have taken
-  always_ff @(posedge clk)
-    accept_room <= (SCW+1)'(hold_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH)
-                && (SCW+1)'(retry_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH);
+  assign room_next = (SCW+1)'(hold_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH)
+                  && (SCW+1)'(retry_count) + (SCW+1)'(events_in_lane) + (SCW+1)'(1) < (SCW+1)'(SMALL_DEPTH);
+
+  always_ff @(posedge clk) accept_room <= room_next;
 
   // An access claims the event lane a cycle ahead and is injected in the
   // first claimed cycle without a credit message, so the input grant
-  // depends on registers only. A held close marker claims it the same way.
-  logic cfg_claim, cfg_first, marker_claim;
+  // depends on registers only. A held close marker and a parked event claim
+  // it the same way.
+  logic cfg_claim, cfg_first, marker_claim, park_claim;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) cfg_claim <= 1'b0;
@@ -257,22 +264,28 @@ module credit_scheduler
   end
 
   assign cfg_inject = cfg_claim && !credit_valid && !rst;
-  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !send_hold_valid;
+  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !park_claim
+                   && !send_hold_valid;
 
-  logic [1:0] offer, offer_marker;
-  logic       drain_active, marker_room;
+  // A close marker of the parked queue is not parked, because the marker
+  // FIFO counts its room at the input. It waits there and ends the drain.
+  logic [1:0] offer, offer_marker, park_hit;
+  logic       drain_active, marker_room, parking, park_room, park_take;
   logic [9:0] drain_queue;
 
   assign offer_marker[0] = ev[0].code == CODE_CLOSE_MARKER;
   assign offer_marker[1] = ev[1].code == CODE_CLOSE_MARKER;
-  assign offer[0] = ev_valid[0] && !(drain_active && ev[0].queue == drain_queue) && (marker_room || !offer_marker[0]);
-  assign offer[1] = ev_valid[1] && !(drain_active && ev[1].queue == drain_queue) && (marker_room || !offer_marker[1]);
+  assign park_hit[0] = parking && ev[0].queue == drain_queue;
+  assign park_hit[1] = parking && ev[1].queue == drain_queue;
+  assign offer[0] = ev_valid[0] && !(park_hit[0] && (offer_marker[0] || !park_room)) && (marker_room || !offer_marker[0]);
+  assign offer[1] = ev_valid[1] && !(park_hit[1] && (offer_marker[1] || !park_room)) && (marker_room || !offer_marker[1]);
   assign grant[0] = offer[0] && (!offer[1] || last_slice);
   assign grant[1] = offer[1] && (!offer[0] || !last_slice);
   assign ev_ready = accept ? grant : 2'b00;
+  assign park_take = ev_ready[1] ? park_hit[1] : park_hit[0];
 
-  event_t     marker_head;
-  logic [8:0] marker_head_index;
+  event_t     marker_head, park_head;
+  logic [8:0] marker_head_index, park_head_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -282,7 +295,7 @@ module credit_scheduler
     end else begin
       if (ev_ready[0]) last_slice <= 1'b0;
       if (ev_ready[1]) last_slice <= 1'b1;
-      ev1_valid  <= |ev_ready || marker_claim;
+      ev1_valid  <= (|ev_ready && !park_take) || marker_claim || park_claim;
       ev1_config <= cfg_inject;
     end
     if (cfg_inject) begin
@@ -291,6 +304,10 @@ module credit_scheduler
       ev1_event  <= marker_head;
       ev1_index  <= marker_head_index;
       ev1_marker <= 1'b1;
+    end else if (park_claim) begin
+      ev1_event  <= park_head;
+      ev1_index  <= park_head_index;
+      ev1_marker <= 1'b0;
     end else begin
       ev1_event  <= ev_ready[1] ? ev[1] : ev[0];
       ev1_index  <= ev_ready[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
@@ -468,20 +485,22 @@ module credit_scheduler
   // DRAIN
   // A queue fed faster than one event per replay loop never finds its
   // backlog empty, so it would stay in retry. When such a queue has credit
-  // and only a short backlog left, its events are held at the input until
-  // the backlog has returned, and the next event goes direct. Only one queue
-  // drains at a time, and a drain gives up after DRAIN_CYCLES.
+  // and only a short backlog left, its events are parked until the backlog
+  // has returned, and then go direct. Only one queue drains at a time, and a
+  // drain gives up after DRAIN_CYCLES or when a close marker of the queue
+  // waits at an input.
   //
   // The start takes effect a cycle after the decision. From then on the
   // count follows every push and return of the queue, also a cycle late.
   logic [15:0] drain_pending, start_pending, drain_change, drain_retire;
-  logic        drain_push;
+  logic        drain_push, drain_stop;
   logic [7:0]  drain_timer;
   logic        start_request;
   logic [9:0]  start_queue, count_queue;
+  logic        park_valid;
 
   always_ff @(posedge clk) begin
-    start_request <= !rst && !clearing && !drain_active && ev_retry && ev_has_credit && ev_short;
+    start_request <= !rst && !clearing && !drain_active && !park_valid && ev_retry && ev_has_credit && ev_short;
     start_queue   <= ev3_event.queue;
     start_pending <= ev_backlog_now + 1'b1
                    - (ev3_returned_now ? ev3_returned_weight : 16'd0)
@@ -508,8 +527,42 @@ module credit_scheduler
     end else if (drain_active) begin
       drain_pending <= drain_pending + drain_change;
       drain_timer   <= drain_timer + 1'b1;
-      if (drain_pending == 0 || drain_timer == 8'(DRAIN_CYCLES - 1)) drain_active <= 1'b0;
+      if (drain_pending == 0 || drain_timer == 8'(DRAIN_CYCLES - 1) || drain_stop) drain_active <= 1'b0;
     end
+  end
+
+  // PARKING
+  // While a queue drains, its events from the slices go into the park FIFO
+  // instead of the lane, so the events behind them on the same input go on.
+  // After the drain the parked events claim the lane one a cycle, and later
+  // events of the queue are parked behind them until the FIFO is empty.
+  //
+  // A full park FIFO holds the queue's next event at its input for the rest
+  // of the drain. Giving up instead would push the parked events, and a hot
+  // queue would then never leave retry.
+  logic             park_push, park_next;
+  logic [PKW-1:0]   park_count;
+
+  assign parking   = drain_active || park_valid;
+  assign park_push = |ev_ready && park_take;
+
+  sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH)) u_park_fifo (
+    .clk, .rst(rst || clearing),
+    .push(park_push), .push_data(ev_ready[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
+    .pop(park_claim), .head({park_head_index, park_head}), .valid(park_valid),
+    .count(park_count)
+  );
+
+  // The claim leaves the same room in the lane as an accepted input, and no
+  // input is accepted in a claimed cycle, so nothing is pushed meanwhile.
+  assign park_next = !drain_active && park_count > PKW'(park_claim) && room_next && !send_hold_valid
+                  && !qcfg_valid && !cfg_claim && !cfg_busy;
+
+  always_ff @(posedge clk) begin
+    park_claim <= !rst && !clearing && park_next;
+    // registered, with room for a push in this cycle
+    park_room  <= (PKW+1)'(park_count) + (PKW+1)'(2) <= (PKW+1)'(PARK_DEPTH);
+    drain_stop <= |(ev_valid & offer_marker & park_hit);
   end
 
   // ============================================================
@@ -550,6 +603,7 @@ module credit_scheduler
   end
 
   logic        cr3_valid, cr3_config, cr3_same, cr3_accept, cr3_accept_after, cr3_gain, cr3_gain_after;
+  logic [17:0] cr3_room;          // limit less the events at the DPU, negative when over
   logic [8:0]  cr3_index;
   logic [15:0] cr3_count, cr3_consumed;
   logic [16:0] cr3_limit;
@@ -573,10 +627,11 @@ module credit_scheduler
     cr3_accept_after <= unwrapped(cr2_count, cr3_count) <= unwrapped(cr_sent, cr3_count);
     cr3_gain         <= cr2_count != cr_credit.consumed;
     cr3_gain_after   <= cr2_count != cr3_count;
+    cr3_room         <= 18'(cr_credit.grant) - 18'(unwrapped(cr_sent, cr_credit.consumed));
   end
 
   // DECISION
-  logic        cr_after_accept, cr_after_config, cr_accept, cr_gain, cr_stale, last_accept, last_config;
+  logic        cr_after_accept, cr_after_config, cr_accept, cr_gain, cr_stale, cr_short, last_accept, last_config;
   logic [15:0] last_count, cr_consumed;
   logic [16:0] cr_limit;
   logic [1:0]  cr_level;
@@ -591,6 +646,8 @@ module credit_scheduler
     cr_consumed = cr_after_accept ? last_count : cr3_consumed;
     cr_limit    = cr_after_config ? 17'(cfg_limit) : cr3_limit;
     cr_level    = cr_after_config ? cfg_priority : cr3_level;
+    // the room is at most MARK_ROOM, as bit tests so that no carry chain follows the subtraction
+    cr_short    = cr3_room[17] || (cr3_room[16:3] == '0 && cr3_room[2:0] <= 3'(MARK_ROOM));
   end
 
   always_ff @(posedge clk) begin
@@ -999,6 +1056,13 @@ module credit_scheduler
   // Lanes other than the issue lane only set a bit. A bit left set without
   // cause costs one empty pick, and the issue lane then clears it. Every
   // write carries the level of its queue as its lane read it.
+  //
+  // A credit message marks its queue only if the room it found was at most
+  // MARK_ROOM. A lane clears a bit for want of credit only at a room of one
+  // or less, and this lane's sent can be three takes or issues behind, so
+  // every queue that lost its bit that way is marked again. Marking queues
+  // that run direct inside their limit would fill the picker with empty
+  // picks at their level and hold off every lower level.
   logic       issue_mark, issue_value, event_mark, credit_mark, config_mark;
   logic [8:0] issue_queue, event_queue, credit_queue, config_queue;
   logic [1:0] issue_level, event_level, credit_level, config_level;
@@ -1012,7 +1076,8 @@ module credit_scheduler
     end else begin
       issue_mark  <= is3_valid && (!is3_refund || is_refund_done);
       event_mark  <= ev_retry && ev_has_credit;
-      credit_mark <= (cr_accept && cr_gain) || (cr3_config && cfg_write_q);
+      credit_mark <= (cr_accept && cr_gain && (cr_short || cr_after_accept || cr_after_config))
+                  || (cr3_config && cfg_write_q);
       config_mark <= ev3_config && cfg_write_q;
     end
     issue_value  <= is_eligible_after;
@@ -1084,7 +1149,7 @@ module credit_scheduler
       marker_wait  <= '0;
     end else begin
       marker_claim <= marker_valid && !marker_claim && marker_wait == MWW'(MARKER_RETRY - 1)
-                   && !qcfg_valid && !cfg_claim && !cfg_busy;
+                   && !qcfg_valid && !cfg_claim && !cfg_busy && !park_next;
       if (marker_claim || !marker_valid) marker_wait <= '0;
       else if (marker_wait != MWW'(MARKER_RETRY - 1)) marker_wait <= marker_wait + 1'b1;
     end

@@ -69,6 +69,10 @@ plant flag_clear_lost sched_picker.sv \
   "if (visit_empty && !visit_set)" "if (visit_empty)"
 plant stale_clear sched_picker.sv \
   "if (!issue_value && ((event_recent[k]" "if (1'b0 && !issue_value && ((event_recent[k]"
+plant credit_mark_every_gain credit_scheduler.sv \
+  "cr_gain && (cr_short || cr_after_accept || cr_after_config)" "cr_gain"
+plant drain_holds_input credit_scheduler.sv \
+  "!(park_hit[0] && (offer_marker[0] || !park_room))" "!park_hit[0]"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

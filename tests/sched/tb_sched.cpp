@@ -85,7 +85,9 @@ struct Bench {
 
   // sources, one per slice
   std::deque<Event> source[2];
+  std::deque<uint64_t> offered_at[2];
   uint64_t offered[1024] = {};
+  uint64_t worst_wait[1024] = {};             // longest time from offer to acceptance
 
   // scoreboard
   std::vector<Item> items[1024];
@@ -144,11 +146,12 @@ struct Bench {
 
   void reset_models() {
     for (auto &s : source) s.clear();
+    for (auto &s : offered_at) s.clear();
     for (int q = 0; q < 1024; q++) {
       items[q].clear();
       item_of[q].clear();
       next_item[q] = 0;
-      delivered[q] = offered[q] = 0;
+      delivered[q] = offered[q] = worst_wait[q] = 0;
       received[q] = consumed[q] = reported[q] = 0;
       limit[q] = 0;
       held[q] = lose_next[q] = false;
@@ -234,6 +237,8 @@ struct Bench {
         if (in_reset) fail("event accepted in reset");
         Event e = source[s].front();
         source[s].pop_front();
+        worst_wait[e.queue] = std::max(worst_wait[e.queue], cycle - offered_at[s].front());
+        offered_at[s].pop_front();
         if (e.queue == trace) printf("    %lu accept seq %d\n", (unsigned long)cycle, e.seq);
         if (e.code == CODE_CLOSE_MARKER) {
           long after = -1;
@@ -466,6 +471,7 @@ struct Bench {
   void offer(int slice, int q, uint8_t code = 0) {
     Event e{uint16_t(q), uint16_t((q * 2 + slice) & 0x3FFF), seq_next[q]++, code, uint16_t(rng())};
     source[slice].push_back(e);
+    offered_at[slice].push_back(cycle);
     offered[q]++;
   }
 
@@ -1039,6 +1045,71 @@ static void test_flag_race(Bench &b) {
   b.drain(200000);
 }
 
+// A backlog at the lowest level replays from a slow store while eight
+// queues of level 0 run direct well inside their limits, so nearly every
+// credit message is for a level-0 queue with nothing to replay. Those
+// messages must not take the issue lane from the backlog.
+static void test_lower_level_replay(Bench &b) {
+  start(b);
+  const int depth = 240, latency = 20;
+  int low = queue_of(96);
+  std::vector<int> direct;
+  for (int k = 97; k < 105; k++) {
+    direct.push_back(queue_of(k));
+    b.config(direct.back(), true, 64, 0, 1000);
+  }
+  b.config(low, true, 0, SCHED_PRIORITIES - 1, 1000);
+  for (int i = 0; i < depth; i++) { b.offer(0, low); b.tick(); }
+  while (!b.source[0].empty()) b.tick();
+  b.store_latency = latency;
+  std::uniform_real_distribution<double> u(0, 1);
+  b.config(low, true, 1000, SCHED_PRIORITIES - 1, 1000);
+  uint64_t begin = b.cycle, done = 0, direct_before = b.direct_seen;
+  for (int i = 0; i < 40000 && !done; i++) {
+    if (u(b.rng) < 0.3) b.offer(1, direct[i % direct.size()]);
+    b.tick();
+    if (b.delivered[low] >= uint64_t(depth)) done = b.cycle;
+  }
+  // one queue replays MAX_INFLIGHT events in a loop of 1 + latency cycles
+  double alone = double(depth) * (1 + latency) / SCHED_MAX_INFLIGHT;
+  printf("  lower level: %d replays in %ld cycles (%.0f for the queue alone), %lu direct events meanwhile\n",
+         depth, done ? long(done - begin) : -1L, alone, (unsigned long)(b.direct_seen - direct_before));
+  if (!done) b.fail("the level %d backlog did not replay", SCHED_PRIORITIES - 1);
+  else if (double(done - begin) > 1.25 * alone)
+    b.fail("the level %d backlog took %lu cycles, more than 1.25 x %.0f", SCHED_PRIORITIES - 1,
+           (unsigned long)(done - begin), alone);
+  b.drain(20000);
+}
+
+// A queue drains while its store answers slowly, and events of other queues
+// follow its events on the same input. They must not wait for the drain,
+// and the drained queue must be direct again afterwards.
+static void test_drain_input(Bench &b) {
+  start(b);
+  int hot = queue_of(60);
+  std::vector<int> other = {queue_of(61), queue_of(62), queue_of(63)};
+  for (int q : other) b.config(q, true, 64, 0, 1000);
+  b.config(hot, true, 0, 0, 1000);
+  for (int i = 0; i < 2; i++) { b.offer(0, hot); b.tick(); }
+  while (!b.source[0].empty()) b.tick();
+  b.run(20);
+  b.queue_latency[hot] = 40;
+  b.config(hot, true, 64, 0, 1000);
+  for (int i = 0; i < 1200; i++) {
+    if (i % 6 == 0) b.offer(0, i % 12 ? other[(i / 12) % 3] : hot);
+    b.tick();
+  }
+  b.drain(20000);
+  uint64_t worst = 0;
+  for (int q : other) worst = std::max(worst, b.worst_wait[q]);
+  size_t pushed = 0;
+  for (const Item &it : b.items[hot]) pushed += it.pushed;
+  printf("  drain: other queues waited at most %lu cycles at the input, %zu of %zu events of the drained queue pushed\n",
+         (unsigned long)worst, pushed, b.items[hot].size());
+  if (worst > 16) b.fail("events of other queues waited %lu cycles behind a drain", (unsigned long)worst);
+  if (b.items[hot].empty() || b.items[hot].back().pushed) b.fail("the drained queue did not return to the direct path");
+}
+
 // ============================================================
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -1055,8 +1126,10 @@ int main(int argc, char **argv) {
       {"priority_round_robin", test_priority},
       {"priority_levels", test_priority_levels},
       {"flag_race", test_flag_race},
+      {"lower_level_replay", test_lower_level_replay},
       {"backlog_limit_marker", test_backlog_limit},
       {"hot_queue_recovery", test_hot_recovery},
+      {"drain_input", test_drain_input},
       {"reset_mid_traffic", test_reset},
       {"random_traffic", test_random},
       {"marker_overflow", test_marker_overflow},

@@ -1101,8 +1101,9 @@ static void smoke_sram(Plan& plan, bool) {
 
 // A third of all events through the SRAM tier. Queue 960 is held for the whole run with about
 // 1,150 events, so the spill pool stays full and every other backlog takes SRAM blocks. Twelve
-// queues carry 46% of the completions and are held in turn, each released for a third of every
-// 120 us period to replay its backlog. Every link runs at full rate with a third early.
+// queues carry 52% of the completions and are held in turn, each released for a third of every
+// 120 us period to replay its backlog, so the holds alone send 35% through the SRAM. Every link
+// runs at full rate with a third early.
 static void sram_third(Plan& plan, bool full) {
   auto random = random_for(plan.name);
   plan.check_latency = true;
@@ -1123,10 +1124,10 @@ static void sram_third(Plan& plan, bool full) {
   generate(plan, fill, seq, random);
   plan.wait(frames_ns(fill.rows));
 
-  // rotating queues 900 to 911 with four flows each, 24 open queues with 56 flows
+  // rotating queues 900 to 911 with five flows each, 24 open queues with 56 flows
   Traffic traffic;
   for (unsigned q = 0; q < rotating; ++q) plan.queue(900 + q, 24, q % 3, 8192);
-  for (unsigned i = 0; i < 4 * rotating; ++i) {
+  for (unsigned i = 0; i < 5 * rotating; ++i) {
     plan.preset_flow(10000 + i, 900 + i % rotating, 0x1F, 0);
     traffic.flows.push_back(10000 + i);
   }

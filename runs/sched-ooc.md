@@ -32,7 +32,9 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 24 | marker retry interval as a named constant | 131.65 | 127.52 | 5865 | 2950 | 13 | 100 |
 | 25 | a stale issue-lane clear of a queue set in the two cycles before is dropped | 123.66 | 127.83 | 5909 | 2990 | 13 | 100 |
 | 26 | marker FIFO keeps the local index | 132.08 | 126.28 | 5822 | 2990 | 13 | 103 |
-| 27 | only a queue with a direct event in the hold FIFO waits to replay, the current state | 125.69 | 129.08 | 5993 | 3077 | 13 | 103 |
+| 27 | only a queue with a direct event in the hold FIFO waits to replay | 125.69 | 129.08 | 5993 | 3077 | 13 | 103 |
+| 28a | credit messages mark only at a room of four or less, drained queue's events parked | 110.69 | 111.76 | 6190 | 3098 | 13 | 122 |
+| 28 | the same, with the room subtracted in stage 2 and tested by bits at the decision, the current state | 123.79 | 124.38 | 6186 | 3115 | 13 | 122 |
 
 ## Causes and fixes
 
@@ -85,6 +87,22 @@ Info: 	        TRELLIS_RAMW:     103/  10455     0%
 | Max frequency (MHz) | 123.79 | 125.60 | 125.69 | 129.08 |
 | Worst path (ns) | 8.08 | 7.96 | 7.96 | 7.75 |
 
+## Credit marks and parked drains
+
+Runs 28a and 28 carry the two fixes for sram_third (runs/tb-full.md). A credit message now sets its queue's eligible bit only when the room it found was at most four, and a draining queue's events wait in a 16-entry park FIFO instead of holding the slice input. Run 28a formed the room test in stage 2 of the credit lane as a compare, an add of a constant and a compare in a row, behind the forwarded credit and send words, and it missed on both seeds:
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 110.69 MHz (FAIL at 120.00 MHz)
+Info:      setup  0.00  9.03 Source cr3_short_TRELLIS_FF_Q.DI
+```
+
+Run 28 registers the room itself (grant less the unwrapped sent, one subtraction whose top bit comes from the wrap compare) and tests its bits in the decision cycle, so no carry chain follows the subtraction. Its worst paths are the return lane's void test into the outbound FIFO count (seed 1, 8.08 ns) and the picker's word-bit select (seed 2, 8.04 ns), both outside the new logic. Against run 27 the scheduler grows by 193 LUTs, 38 flip-flops and the park FIFO's 19 DPR16X4.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 123.79 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 124.38 MHz (PASS at 120.00 MHz)
+```
+
 ## Size of a fourth priority level
 
 Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_slang, with PRIORITIES set by `read_slang -G`, the other parameters at their defaults.
@@ -95,8 +113,10 @@ Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_sla
 | run 21 | 4 | 7547 | 393 | 4440 | 13 | 52 |
 | run 27 | 3 | 5993 | 434 | 3077 | 13 | 103 |
 | run 27 | 4 | 6078 | 434 | 3092 | 13 | 103 |
+| run 28 | 3 | 6186 | 449 | 3115 | 13 | 122 |
+| run 28 | 4 | 6218 | 449 | 3130 | 13 | 122 |
 
-The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a scheduler, against 327 LUTs (4.5%) and 412 flip-flops (10.2%) before. The picker alone grows by 76 LUTs from three to four levels (2,565 to 2,641). The same step measured 157 LUTs at run 26, so the scheduler figure moves by about 70 LUTs with the synthesis tool's mapping of the rest. Block RAM stays at 13 per scheduler in all four builds, so the device count of 193 does not move. The 51 added DPR16X4 are the level store (32) and the marker FIFO (19). The picker alone takes 2,565 LUTs, 622 flip-flops and 32 DPR16X4 at three levels and 2,641, 637 and 32 at four, and it now holds the eligible bitmap that used to sit in the scheduler. The figure of about 950 LUTs a level in the earlier notes was the average from one to three levels of the old picker (1,058 and 2,570 LUTs alone), not the step to a fourth.
+The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a scheduler, against 327 LUTs (4.5%) and 412 flip-flops (10.2%) before. At run 28 it costs 32 LUTs (0.5%) and 15 flip-flops. That is within the mapping noise described next, since the fixes of run 28 touch no per-level logic. The picker alone grows by 76 LUTs from three to four levels (2,565 to 2,641). The same step measured 157 LUTs at run 26, so the scheduler figure moves by about 70 LUTs with the synthesis tool's mapping of the rest. Block RAM stays at 13 per scheduler in every build, so the device count of 193 does not move. The 51 added DPR16X4 are the level store (32) and the marker FIFO (19). The picker alone takes 2,565 LUTs, 622 flip-flops and 32 DPR16X4 at three levels and 2,641, 637 and 32 at four, and it now holds the eligible bitmap that used to sit in the scheduler. The figure of about 950 LUTs a level in the earlier notes was the average from one to three levels of the old picker (1,058 and 2,570 LUTs alone), not the step to a fourth.
 
 ## Not met, not checked
 

@@ -74,6 +74,46 @@ The latency median is 802 ns and the 99.9th percentile 2,129 ns. In a traced run
 
 Not checked: other seeds, other rotation patterns, and a store with less than the whole pool taken. The test runs in CI at 450 us of traffic (two periods measured, about 36 s), where it fails on the same two checks. We showed the fraction check failing by hiding the SRAM command cycles from the bench (`+plant=no_sram`), which gave "only 0.000000 of the completions were written to the SRAM".
 
+### Cause and fix
+
+We traced the run on the RTL of 27879be with the scheduler's lane signals printed for a few microseconds around the slowest samples, from a debug copy of the RTL that is not kept. Both failures came from the scheduler.
+
+- **Credit marks.** Every credit message that added credit set its queue's eligible bit, also for a queue that sends direct and has nothing to replay. In group 2 the rotating queues (902, 905, 908, 911) are at level 2 and the eight open queues at level 0, so nearly every message on credit channel 2 put an empty level-0 pick ahead of the level-2 backlog, and the replaying queue lost the issue lane each time. In one 4 us window group 2 issued 23 replays and group 1 issued 71. In groups 0 and 1 the open queues are at a lower level than the rotating ones, which is why only group 2 fell behind and why the backlog shrank with every rotating queue at level 0. The retry store answered every queue alike: pool replays in 111 ns and SRAM replays in 278 ns (median, 711 ns at most) from pop to answer.
+- **Drain at the input.** A released rotating queue with a short SRAM backlog starts a drain, which refused the queue's events at the slice input until the backlog had returned. The replays were slow (SRAM, starved as above, and yielding to second_hold), so the drain ran to its 128-cycle limit and often started again at once. Every event behind on that slice input waited with it, of any queue and group. The slowest samples were in-order completions of open queues in all three groups, held up to 1.7 us in the slice stage or in the steering register after it, behind an event of queue 902 whose drains followed one another for 2.9 us.
+
+The fix is in rtl/sched/credit_scheduler.sv and the scheduler specification (Replay choice, Recovery of a hot queue):
+
+- A credit message marks its queue only if the room it found was at most four. A queue that lost its bit for want of credit always shows that little room, because the lanes clear it only at a room of at most one and the credit lane's sent lags by at most three.
+- A draining queue's events go into a 16-entry park FIFO and the events behind them pass. After the drain the parked events claim the event lane one a cycle and go direct.
+
+With the fixed RTL the test stopped loading a third of the completions through the SRAM (31.7% at CI length). The rotating queues leave retry soon after their release now, and their holds alone send 46% x 2/3 = 30.7% there. We gave each rotating queue five flows instead of four, so they carry 52% of the completions and the holds alone send 35%. No check or limit changed, and this version fails on the old RTL at both lengths. The scheduler unit tests lower_level_replay and drain_input reproduce the two faults and fail on the old RTL (the level-2 backlog never finished, or took 20,069 cycles against 630 with the router's MAX_INFLIGHT, and other queues waited 80 and 42 cycles behind a drain).
+
+| Length | RTL | Rotating flows | Written, read through the SRAM | SRAM words | Stored at window start, end | Worst rotating queue | In-order latency max | Result |
+|---|---|---|---|---|---|---|---|---|
+| CI | 27879be | 48 | 34.8%, 34.4% | 76.9 M/s | 874, 940 | 911, 86.5% | 2,549 ns | fail, latency |
+| full | 27879be | 48 | 35.5%, 34.8% | 78.1 M/s | 876, 1,139 | 911, 84.0% | 2,828 ns | fail, latency and backlog |
+| CI | 27879be | 60 | 41.2%, 40.0% | 90.3 M/s | 975, 1,134 | 911, 83.3% | 1,953 ns | fail, latency and backlog |
+| full | 27879be | 60 | 40.3%, 39.7% | 88.9 M/s | 985, 1,178 | 911, 87.8% | 2,776 ns | fail, latency and backlog |
+| CI | fixed | 48 | 31.7%, 32.2% | 70.9 M/s | 811, 744 | 909, 99.2% | 1,129 ns | fail, under a third |
+| full | fixed | 48 | 31.6%, 31.8% | 70.4 M/s | 804, 736 | 909, 99.8% | 1,174 ns | fail, under a third |
+| CI | fixed | 60 | 37.0%, 37.4% | 82.7 M/s | 908, 846 | 905, 99.7% | 1,071 ns | pass |
+| full | fixed | 60 | 36.6%, 36.7% | 81.4 M/s | 909, 861 | 902, 99.7% | 1,424 ns | pass |
+
+The last two rows are `bash tests/top/run.sh` (the whole CI list, 68 passed, 0 failed) and `bash tests/top/run.sh --full` (spread_early, hot_flow_early and sram_third, all passed) on the working tree of 27879be with the fix, which also held other engineers' uncommitted slice and merge changes. Every other CI test gave the same latency figure as on the old RTL.
+
+```
+sram_third figure sram_words_Mps 81.3917
+sram_third figure sram_stored_window_start 908.5
+sram_third figure sram_stored_window_end 861
+sram_third figure rotating_worst_delivered_fraction 0.997218
+sram_third figure latency_max_ns 1424.15
+sram_third figure stage4_scheduler_max_ns 788.952
+sram_third figure pause_rises 102
+PASS sram_third
+```
+
+The full run's worst sample (1,424 ns, 76 ns inside the limit) is an in-order completion of rotating queue 904 that was parked for 0.8 us while its queue drained an SRAM backlog. A parked completion waits for its queue's drain, which is bounded only by the drain's 128 cycles, so the 1.5 us limit is not guaranteed for a completion that arrives while its own queue drains. Only two samples of 17,178 were above 1.2 us. At 37% through the SRAM the write path saturated in 678 core cycles of the full run and raised the pause lines 102 times, against 37 on the old RTL at 35%, and the accepted rate still held 55.56 M/s. Not checked: other seeds and rotation patterns, and the design at exactly a third, which the test now exceeds by 3 to 4 points.
+
 ## Final tree, two outbound classes
 
 We ran `bash tests/top/run.sh --full spread_early hot_flow_early queue_held_full` on a clean worktree of c82d5db (the code of bbffcdc). Latency is checked on the in-order class of the verification plan.
