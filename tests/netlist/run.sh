@@ -22,7 +22,7 @@ give_up() {
   exit 1
 }
 
-for tool in yosys yosys-config verilator; do
+for tool in yosys yosys-config verilator iverilog vvp; do
   command -v $tool > /dev/null || give_up "$tool is not on PATH"
 done
 [[ -s $netlist ]] || give_up "no netlist at $netlist"
@@ -33,12 +33,19 @@ mkdir -p "$build"
 # which write_verilog would leave as instances, so they are mapped to plain assigns first.
 # Net and cell names are shortened, except the reset nets that probes.sv reads, because the
 # long flattened names make the C++ that Verilator writes half as large again.
+# The SRAM data pads come out as TRELLIS_IO cells. The library model of that cell compares T
+# with z, which Verilator takes for a tristate input and rejects, so every bidirectional pad is
+# turned back into the BB of sim/ecp5 that the RTL run uses. A pad of any other direction stops
+# the build, because none is expected.
 start=$(date +%s)
 cat > "$build/write.ys" <<YS
 read_json $netlist
 delete t:\$scopeinfo
 select router_top
 techmap -map +/simcells.v t:\$_TBUF_
+select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d
+chtype -set BB t:TRELLIS_IO
+setparam -unset DIR t:BB
 rename -hide w:* w:clocks.* %d
 rename -hide c:*
 select router_top
@@ -59,9 +66,17 @@ models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$here/cells.v"
 sources=("$bench/tb_top.sv" "$here/probes.sv"
          "$bench/main.cpp" "$bench/bench.cpp" "$bench/control.cpp" "$bench/tests.cpp"
          "$root/ref/model.cpp" "$root/ref/checker.cpp")
-for file in "${models[@]}" "${sources[@]}"; do
+for file in "${models[@]}" "${sources[@]}" "$here/cells_check.sv"; do
   [[ -f $file ]] || give_up "missing $file"
 done
+
+# MODEL CHECK
+# The pads simulated as BB are compared with the library TRELLIS_IO, and ODDRX1F with the
+# edges of its description.
+iverilog -g2012 -DNO_INCLUDES -s cells_check -o "$build/cells_check" "$cells/common_sim.vh" \
+  "$root/sim/ecp5/ecp5_io.sv" "$here/cells.v" "$here/cells_check.sv" > "$build/cells_check.log" 2>&1 &&
+  vvp -n "$build/cells_check" >> "$build/cells_check.log" 2>&1
+grep -q '^PASS cells_check' "$build/cells_check.log" || give_up "cells_check (see $build/cells_check.log)"
 
 # VERILATOR BUILD
 # NETLIST leaves out the bench's own reset monitors, which probes.sv replaces. Undriven

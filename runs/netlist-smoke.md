@@ -109,3 +109,71 @@ smoke_sram, which sends events through the SRAM tier of the retry store, is stil
 ## Final netlist
 
 `tests/top/netlist_smoke.sh` on the synthesized netlist of bbffcdc with smoke_in_order and smoke_sram failed at the Verilator build, for both the good and the planted netlist (0 passed, 3 failed). With the SRAM registers in the I/O cells the data pads are explicit bidirectional pads, which Yosys writes as TRELLIS_IO cells with a tristate output, and Verilator does not support a tristate in the top-level I/O of the netlist (`Unsupported: tristate in top-level IO: 'T'`, once per data pin). The smoke bench needs a cell model that splits each bidirectional pad into its input and output. Neither smoke case has therefore been run on the final netlist.
+
+## Final netlist, bidirectional pads
+
+The build failure above is fixed in the write step of `tests/netlist/run.sh`, and both smoke cases now pass on the netlist of 27879be.
+
+The Yosys model of TRELLIS_IO compares T with z so that an open T reads as low. Verilator takes that comparison for a tristate on the T input and stops. The RTL run simulates the same 36 pads with the BB of `sim/ecp5`, which is the cell that synth_ecp5 maps to TRELLIS_IO with DIR set to BIDIR. The write step therefore turns every bidirectional TRELLIS_IO back into a BB and drops DIR, so the netlist run uses the same pad model, the same `sram_dq` bus in `tb_top.sv` and the same SRAM model as the RTL run. The pads need no split into input, output and enable pins, and the testbench is unchanged. A TRELLIS_IO of any other direction stops the write step. We showed this on a copy with DIR set to INPUT on data pad 0:
+
+```
+ERROR: Assertion failed: selection is not empty: t:TRELLIS_IO r:DIR=BIDIR %d
+FAIL netlist to Verilog
+```
+
+The SRAM pin registers need no I/O cell model. synth_ecp5 leaves all 130 of them (address, control, data and tristate registers with `ioff_dir` output, and the 36 data capture registers with `ioff_dir` input) as TRELLIS_FF cells, and nextpnr places them into the I/O logic only at packing. The netlist holds no IOLOGIC, IFS1P3?X or OFS1P3?X cell, so these registers run on the library TRELLIS_FF model. The one ODDRX1F (the SRAM clock pin) keeps the model in `tests/netlist/cells.v`. With D0 at 1 and D1 at 0 its output follows SCLK from the first rising edge, as the RTL run's direct assignment does.
+
+`tests/netlist/cells_check.sv` now runs in Icarus before every Verilator build. It compares BB with the library TRELLIS_IO for all twelve combinations of I, T and the external bus (released, low, high), and it checks ODDRX1F in reset and over 200 cycles of random D0 and D1 against the edges that its description gives. We made it fail once on each model with a broken copy:
+
+| Broken copy | Result |
+|---|---|
+| BB with O following I in place of the pad | FAIL, 6 errors |
+| ODDRX1F with D0 and D1 swapped | FAIL, 222 errors |
+
+### Results
+
+The netlists were made with `make synth` from a clean export of each commit (`git archive`), not from the working tree. The netlist of 27879be holds 91,872 cells (51,168 LUT4, 34,736 TRELLIS_FF, 3,985 CCU2C, 1,688 TRELLIS_DPR16X4, 197 DP16KD, 36 TRELLIS_IO, 32 IDDRX1F, 15 ODDRX2F, 1 ODDRX1F). Synthesis took 12.2 min.
+
+```
+make synth BUILD=build/netlist
+JOBS=4 bash tests/top/netlist_smoke.sh build/netlist/synth/router_top.json build/netlist/smoke
+```
+
+| Run | Result | Events matched | Latency max | SRAM words written, read | Simulated | Wall |
+|---|---|---|---|---|---|---|
+| RTL, smoke_in_order | PASS | 600 of 600 | 695.9 ns | 0, 0 | 181.9 us | 7.9 s |
+| netlist, smoke_in_order | PASS | 600 of 600 | 695.9 ns | 0, 0 | 181.9 us | 124 s |
+| RTL, smoke_sram | PASS | 1,370 of 1,370 | 713.4 ns | 234, 234 | 217.4 us | 9.4 s |
+| netlist, smoke_sram | PASS | 1,370 of 1,370 | 713.4 ns | 234, 234 | 217.4 us | 137 s |
+| netlist with `transmit.shift[0]_TRELLIS_FF_Q_64_DI_LUT4_Z_2` inverted (INIT ccf0 to 330f), smoke_in_order | FAIL, as it must | links not up after 150 us, receivers 011 | | | | 173 s |
+
+Every figure that the bench prints is the same for the RTL and the netlist, except the per-stage latency split, which reads RTL-only signals and covers none of the completions on the netlist. The netlist of 2a74705, one commit earlier, gave the same results in two runs of the script (3 passed, 0 failed in both).
+
+To show that smoke_sram depends on the data pads of the netlist, we swapped the O outputs of data pads 5 and 6 in a copy of the 2a74705 netlist and ran smoke_sram on it with `tests/netlist/run.sh`. The read words fail their ECC check and the router emits ECC error markers for a queue that must not drop:
+
+```
+compare: 1311 matched, 1370 observed, 59 errors
+FAIL smoke_sram (queue 700 dropped events that the test must not drop: ... code f7 ...)
+```
+
+### Build time
+
+The two builds of the script run side by side and share the jobs. Verilator writes 128 MB of C++ from the 1.16 million lines of netlist Verilog.
+
+| Run | Jobs per build | Verilator | C++ at `-O0` | Build | Tests | Script |
+|---|---|---|---|---|---|---|
+| 27879be, good | 2 | 5.8 min | 4.2 min | 11.1 min | 261 s | 15.7 min |
+| 27879be, planted | 2 | 5.8 min | 4.2 min | 11.1 min | 173 s | |
+| 2a74705, good | 2 | 5.7 min | 4.8 min | 11.6 min | 285 s | 16.7 min |
+| 2a74705, good, second run | 1 | 6.4 min | 9.0 min | 16.8 min | 274 s | 21.6 min |
+
+The second run of 2a74705 shared the machine with the build of the swapped-pad copy at a load of about 20.
+
+### Not checked
+
+- The I/O registers run as fabric flip-flops. Whether nextpnr packs all 130 into the I/O logic, and the timing from those cells to the pins, are matters of the place and route runs, not of this test.
+- The run has no timing. The SRAM model's board and clock-to-output delays are the same as in the RTL run, and the netlist adds none.
+- The ODDRX1F model has no output latency, which a constant D0 and D1 does not expose. The DP16KD model still has no test of its own.
+- smoke_sram checks that events come back in order and that the router reports no drops, but the bench does not read the ECC corrected-error count. A fault on the SRAM path that flips only one bit of a 72-bit word would be corrected and pass unseen.
+- The swapped-pad copy is not part of the script and ran once. The script runs only smoke_in_order on its planted LUT copy.
+- Commit 2236262, which followed these runs, changes `rtl/link/merge.sv` and `rtl/slice/slice_pending.sv` and has not been through the netlist flow.
