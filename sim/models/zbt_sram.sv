@@ -47,7 +47,12 @@ module zbt_sram #(
   logic [18:0] a1, a2;
   logic        drive;
   logic [35:0] out;
+  logic [35:0] stuck;
   int          reads, writes;
+
+  // A testbench fault for its own check: +plant=sram_bit stores the even word of every record
+  // with bit 0 flipped, one correctable error a record.
+  initial stuck = $test$plusargs("plant=sram_bit") ? 36'd1 : 36'd0;
 
   assign dq = (drive && !oe_n_d) ? out : 'z;
 
@@ -61,7 +66,7 @@ module zbt_sram #(
     logic [35:0] read_word;
 
     if (v2 && w2) begin
-      mem[a2] = dq_d;
+      mem[a2] = a2[0] ? dq_d : dq_d ^ stuck;
       writes++;
     end
 

@@ -363,6 +363,8 @@ void Bench::read_counters() {
   }
   wanted.push_back(CNT_SLOT);
   wanted.push_back(CNT_RETRY_DROP);
+  wanted.push_back(CNT_ECC_CORRECTED);
+  wanted.push_back(CNT_ECC_UNCORRECTED);
   wanted.push_back(CNT_RETRY_LOST);
   wanted.push_back(CNT_RESEND);
   for (unsigned index : wanted)
@@ -455,6 +457,11 @@ void Bench::final_checks() {
       if (counters[CNT_CRC_ERROR + e] != model->crc_errors(e))
         fail("engine " + std::to_string(e) + " CRC error counter " + std::to_string(counters[CNT_CRC_ERROR + e]) +
              ", model " + std::to_string(model->crc_errors(e)));
+
+  // The SRAM model never corrupts a word, so an ECC error is the router's own.
+  if (counters[CNT_ECC_CORRECTED] || counters[CNT_ECC_UNCORRECTED])
+    fail("SRAM ECC counters: " + std::to_string(counters[CNT_ECC_CORRECTED]) + " corrected, " +
+         std::to_string(counters[CNT_ECC_UNCORRECTED]) + " uncorrected");
 
   // event links
   bool tx_reset = reset_count[D_TX] > 1 || reset_count[D_CORE] > 1;

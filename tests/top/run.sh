@@ -94,6 +94,7 @@ plants=(
   "timeout_event|r10_window_probe|gap-timeout event for number"
   "no_marker|close_marker_overflow|close marker of flow"
   "no_sram|smoke_sram|words were written to the SRAM"
+  "sram_bit|smoke_sram|SRAM ECC counters"
 )
 
 run_plant() {
