@@ -73,50 +73,14 @@ if wanted pins; then
 fi
 
 # PLACE AND ROUTE
-# One nextpnr per seed, side by side. pnr.sh checks every clock, hold and the crossings,
-# and exits non-zero on any miss. The release needs the first seed of the list (the
-# committed one) and at least one other, so a seed that misses is reported as MISSED and
-# the timing item decides. A seed that leaves no report fails.
-clean_seeds=()
+# One nextpnr per seed, side by side and in the background while the simulations below run.
+# pnr.sh checks every clock, hold and the crossings, and exits non-zero on any miss.
+declare -A pnr_job
 if wanted pnr; then
-  declare -A pnr_job
   for seed in $seeds; do
     NETLIST=$netlist bash flow/pnr.sh "$out/pnr/seed$seed" "$seed" > "$out/pnr$seed.log" 2>&1 &
     pnr_job[$seed]=$!
   done
-  for seed in $seeds; do
-    wait "${pnr_job[$seed]}"
-    code=$?
-    echo "== seed $seed" >> "$details"
-    cat "$out/pnr$seed.log" >> "$details"
-    worst=$(awk '$NF == "MISSED" || $NF == "met" {printf "%s %s/%s, ", $1, $2, $3}' "$out/pnr$seed.log" | sed 's/, $//')
-    if [[ ! -f $out/pnr/seed$seed/report.json ]]; then
-      record "pnr_seed$seed" FAIL "no timing report, see pnr$seed.log"
-    elif (( code == 0 )); then
-      clean_seeds+=("$seed")
-      record "pnr_seed$seed" PASS "$worst"
-    else
-      record "pnr_seed$seed" MISSED "$worst; $(grep -m1 'timing not met' "$out/pnr$seed.log" || grep -m1 'crossing' "$out/pnr$seed.log")"
-    fi
-  done
-  first=${seeds%% *}
-  if [[ " ${clean_seeds[*]} " == *" $first "* ]] && (( ${#clean_seeds[@]} >= 2 )); then
-    record timing PASS "met on seeds ${clean_seeds[*]} of $seeds"
-  else
-    record timing FAIL "met on seeds ${clean_seeds[*]:-none} of $seeds, needs seed $first and one more"
-  fi
-fi
-
-# BITSTREAM
-# Packed from the first timing-clean seed in list order.
-if wanted bitstream; then
-  if (( ${#clean_seeds[@]} == 0 )); then
-    record bitstream FAIL "no timing-clean route"
-  elif run_step bitstream ecppack --compress "$out/pnr/seed${clean_seeds[0]}/router.config" "$out/router.bit"; then
-    record bitstream PASS "seed ${clean_seeds[0]}, $(stat -c %s "$out/router.bit") bytes"
-  else
-    record bitstream FAIL "ecppack failed on seed ${clean_seeds[0]}"
-  fi
 fi
 
 # FULL-LENGTH RUNS
@@ -174,6 +138,55 @@ if wanted model; then
     record model PASS "$(tail -1 "$out/model.log")"
   else
     record model FAIL "$(tail -1 "$out/model.log")"
+  fi
+fi
+
+# PLACE AND ROUTE RESULTS
+# The release needs the first seed of the list (the committed one) and at least one other, so
+# a seed that misses is reported as MISSED and the timing item decides. A seed that leaves no
+# report fails.
+clean_seeds=()
+if wanted pnr; then
+  for seed in $seeds; do
+    wait "${pnr_job[$seed]}"
+    code=$?
+    echo "== seed $seed" >> "$details"
+    cat "$out/pnr$seed.log" >> "$details"
+    worst=$(awk '$NF == "MISSED" || $NF == "met" {printf "%s %s/%s, ", $1, $2, $3}' "$out/pnr$seed.log" | sed 's/, $//')
+    if [[ ! -f $out/pnr/seed$seed/report.json ]]; then
+      record "pnr_seed$seed" FAIL "no timing report, see pnr$seed.log"
+    elif (( code == 0 )); then
+      clean_seeds+=("$seed")
+      record "pnr_seed$seed" PASS "$worst"
+    else
+      record "pnr_seed$seed" MISSED "$worst; $(grep -m1 'timing not met' "$out/pnr$seed.log" || grep -m1 'crossing' "$out/pnr$seed.log")"
+    fi
+  done
+  first=${seeds%% *}
+  if [[ " ${clean_seeds[*]} " == *" $first "* ]] && (( ${#clean_seeds[@]} >= 2 )); then
+    record timing PASS "met on seeds ${clean_seeds[*]} of $seeds"
+  else
+    record timing FAIL "met on seeds ${clean_seeds[*]:-none} of $seeds, needs seed $first and one more"
+  fi
+fi
+
+# BITSTREAM
+# Packed from the first timing-clean seed in list order.
+# Without a clean route the committed seed's route is still packed, to show that it packs, and
+# the item fails.
+if wanted bitstream; then
+  first=${seeds%% *}
+  if (( ${#clean_seeds[@]} == 0 )); then
+    if [[ -f $out/pnr/seed$first/router.config ]] && \
+       run_step bitstream ecppack --compress "$out/pnr/seed$first/router.config" "$out/router_untimed.bit"; then
+      record bitstream FAIL "no timing-clean route; seed $first packed, $(stat -c %s "$out/router_untimed.bit") bytes"
+    else
+      record bitstream FAIL "no timing-clean route, and seed $first did not pack"
+    fi
+  elif run_step bitstream ecppack --compress "$out/pnr/seed${clean_seeds[0]}/router.config" "$out/router.bit"; then
+    record bitstream PASS "seed ${clean_seeds[0]}, $(stat -c %s "$out/router.bit") bytes"
+  else
+    record bitstream FAIL "ecppack failed on seed ${clean_seeds[0]}"
   fi
 fi
 
