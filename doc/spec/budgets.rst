@@ -73,14 +73,14 @@ The slices therefore send events in two classes (slice specification, Outbound c
 * A scheduler starts a replay only while that count is at most second_limit.
 * The count reaches the units about nine cycles after an event leaves a slice, so each slice can send nine events beyond the limit.
 
-A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level, up to outbound_limit plus the overshoot of the sweeps, which issue on background_hold as seen nine cycles late; that overshoot is not bounded by design, and it sets the worst samples of r5_engine_down_share and r13_engine_fail_replay (1,498 and 1,491 ns).
+A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level. Sweeps, scans and skips issue on background_hold, which shows an event 13 cycles after its operation leaves S5, so each slice holds six background credits and has at most six error events on their way that the level does not show (slice specification, Arbitration). Error events then take the level to at most outbound_limit + 2 x 6 = 36 events, 0.54 us at 66.7 M/s. Without the credits the level reached 36 in r13_engine_fail_replay and its worst sample was 1,491 ns. With them the level stays at 25 or below and the worst samples of r5_engine_down_share and r13_engine_fail_replay are 1,254 and 1,456 ns (runs/latency.md).
 
 A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The second class holds at most the 2,048 parked completions of a slice and its 32-entry entry FIFO, so the longest wait of a second-class item is 2,080 / 11.1 M/s = 187 us at full in-order load.
 
 Engine down to error event
 --------------------------
 
-The external 50 us bounds the internal figures. Detection takes at most about 1.5 us (the link monitor's 1 us loss-of-clock watchdog, or four bad frames, 360 ns). The waiting-map walk of one slice visits 8,192 flows in well under 2 us. With one engine down the four healthy engines keep 44.4 M/s of the 66.7 M/s bonded link, so error events get 22.2 M/s. In the 46 us left, that is about 1,020 events. Every waiting flow holds at least one parked completion, and the two stores could hold 4,096 waiting flows, so the pause lines rise when the waiting flows of both slices reach waiting_bound. An engine may still send 64 completions after its pause line rises, and five engines can add 320 waiting flows, so waiting_bound defaults to 640 (review R6).
+The external 50 us bounds the internal figures. Detection takes at most about 1.5 us (the link monitor's 1 us loss-of-clock watchdog, or four bad frames, 360 ns). The waiting-map walk of one slice visits 8,192 flows in well under 2 us. With one engine down the four healthy engines keep 44.4 M/s of the 66.7 M/s bonded link, so error events get 22.2 M/s. In the 46 us left, that is about 1,020 events. The background credits do not slow this, because one slice alone sends six error events in every 19 cycles, 28.4 M/s. Every waiting flow holds at least one parked completion, and the two stores could hold 4,096 waiting flows, so the pause lines rise when the waiting flows of both slices reach waiting_bound. An engine may still send 64 completions after its pause line rises, and five engines can add 320 waiting flows, so waiting_bound defaults to 640 (review R6).
 
 Error events of flows with nothing in the second class are first class, so replays and runs do not delay them (review R13). What can sit ahead of them in the outbound FIFOs and the slot FIFO is the second class admitted before them, at most 42 events (Latency, above), which leaves 1,020 - 42 = 978 events for error events. 640 + 320 = 960 waiting flows fit. r13_engine_fail_replay measures 47.1 us from engine 4's failure to the last of 1,000 engine-down events while the pool replays 1,000 events, with waiting_bound raised to 4,000 so that pause does not limit the waiting flows.
 

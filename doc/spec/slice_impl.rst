@@ -402,7 +402,7 @@ Known issues
 * Timing is not met: 116.8, 103.9, 110.7 and 115.7 MHz on seeds 1 to 4 against the 120 MHz target, all above the 90 MHz core clock. Every seed ends in the same-flow loop, from a gap chain through the shift and the bitmap select, or into unmarked and the waiting flag, in six or seven LUT levels where four would do, and 65 to 80% of the delay is routing. The S0 path into the release FIFO reaches about the same delay. Small changes move a seed by up to 10 MHz, so we judge a change on four seeds. The run record lists the attempts, two flow settings that were measured and not adopted, and the next steps.
 * The class sets and copies that shortened the loop cost about 2,300 logic cells and 870 flip-flops.
 * With the testbench's earlier in-order classification, full-length spread_early reaches 1,546 ns on commit 3c66193 with this slice. The slowest samples arrive at their expected number behind a run of their own flow, so they are second class and not in order by the definition above. A testbench that measures by that definition gives 993 ns for the same test (working tree of this change, not yet a commit).
-* r13_engine_fail_replay passes with 9 ns to spare. Its worst sample comes 7 us after engine 4 fails, while the sweeps send 1,000 engine-down events and queue 301 replays, and waits in the scheduler stage with queued swinging well above outbound_limit as the sweeps issue on background_hold one feedback delay late. On the working tree before the latest scheduler changes that sample measured 1,523 ns, with the pending slots and with this table alike. Counting the background operations that S0 has issued but that queued does not show yet would bound that overshoot.
+* r13_engine_fail_replay passes at 1,456 ns and r5_engine_down_share at 1,254 ns. Before the background credits the sweeps took queued to 36 and 40 against outbound_limit 24, and the two tests gave 1,491 and 1,498 ns. With the credits queued stays at 25 or below in both. The worst r13_engine_fail_replay sample now waits 745 ns in the scheduler stage with queued at 24 or below, which was not traced further.
 * Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 second-class events are ahead of a first-class event instead of 12 + 18. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.
 * sram_third missed at 2,490 ns with this slice and 3,155 ns with the pending slots. The waits were in the scheduler (a drain that refused a whole slice input, and empty picks ahead of the lowest level's replays), not in the slice, and the scheduler's fix brings the test to 1,071 ns at CI length (runs/tb-full.md).
 * A completion of a flow whose set holds a live ANY way is in order but goes second class. It takes more pending flows than ways, or three pending flows of one set, and the unit test ``many_pending`` shows it. With flows allocated at random, a burst of gap fills on 320 waiting flows a slice would make about 13 such sets.

@@ -163,6 +163,7 @@ module reorder_slice
     logic        event_valid;                 // own event, pushed with the run count
     logic        second;                      // the flow is pending, the event goes second class
     logic        from_store;                  // release, data to the release data FIFO
+    logic        background;                  // sweep, scan or skip, holds a background credit
     event_t      event_out;
     logic        run_valid;
     logic [15:0] run_base;                    // expected, the run starts one later unless it holds it
@@ -460,8 +461,36 @@ module reorder_slice
   always_ff @(posedge clk)
     busy <= background_hold;
 
-  assign skip_offer       = skip_head_valid && !busy;
-  assign walk_offer       = walk_valid && (walk_sweep || skip_room) && !busy;
+  // BACKGROUND CREDITS
+  // background_hold shows an event 13 cycles after its operation leaves S5, and S0 could issue
+  // a sweep every cycle in that time. So a sweep, scan or skip takes one of BACKGROUND_AHEAD
+  // credits at issue and gives it back at S5 when it made no event, or else HOLD_DELAY cycles
+  // after S5, when the event has reached background_hold. S0 issues background work only while
+  // a credit is left and the hold is low, which bounds the events that the hold does not show
+  // yet to BACKGROUND_AHEAD a slice. Both terms are folded into one register for S0.
+  localparam int BACKGROUND_AHEAD = 6;
+  localparam int HOLD_DELAY       = 13;
+
+  logic [3:0]            background_credit, background_credit_next;
+  logic [HOLD_DELAY-1:0] background_flight;
+  logic                  background_back, background_go;
+
+  assign background_back        = (s5.valid && s5.background && !s5.event_valid) || background_flight[HOLD_DELAY-1];
+  assign background_credit_next = background_credit - 4'(pick_background) + 4'(background_back);
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      background_credit <= 4'(BACKGROUND_AHEAD);
+      background_flight <= '0;
+    end else begin
+      background_credit <= background_credit_next;
+      background_flight <= {background_flight[HOLD_DELAY-2:0], s5.valid && s5.background && s5.event_valid};
+    end
+    background_go <= !background_hold && background_credit_next != 0;
+  end
+
+  assign skip_offer       = skip_head_valid && background_go;
+  assign walk_offer       = walk_valid && (walk_sweep || skip_room) && background_go;
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
@@ -1249,6 +1278,7 @@ module reorder_slice
     r.skip_valid  = (skip_gap && first_gap[0]) || scan_skip;
     r.skip_base   = scan_skip ? e.expected : s4.seq;
     r.from_store  = is_release;
+    r.background  = is_skip || is_sweep || is_scan;
     r.second      = pending4 || (young_flow && s5_adds);
     r.scan        = scan_skip;
     r.in_order    = in_order;

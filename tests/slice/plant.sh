@@ -14,7 +14,7 @@ release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_
 tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_event, s6_count})/.push_data({12'"'"'d0, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
 arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
-busy_ignored|reorder_slice.sv|s/(walk_sweep || skip_room) \&\& !busy;/(walk_sweep || skip_room);/
+busy_ignored|reorder_slice.sv|s/(walk_sweep || skip_room) \&\& background_go;/(walk_sweep || skip_room);/
 closed_state|reorder_slice.sv|s/unmarked: closed ? 12'"'"'d0 : word.unmarked,/unmarked: word.unmarked,/
 table1_tag|reorder_slice.sv|s/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq\[15:9\]};/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq[6:0]};/
 window_rule|reorder_slice.sv|s/low <= 7'"'"'(j + 33);/low <= 7'"'"'(j + 32);/
@@ -33,6 +33,8 @@ history_d|slice_pending.sv|s/else if (match_d \&\& h4.write\[w\]) look3\[w\] = h
 tidy_live|slice_pending.sv|s/clear5    <= tidy4 ? ~live4 : 2'"'"'b00;/clear5    <= tidy4 ? 2'"'"'b11 : 2'"'"'b00;/
 tidy_skipped|reorder_slice.sv|s/assign entry_ok   = !rst \&\& !clearing \&\& !tidy_due \&\&/assign entry_ok   = !rst \&\& !clearing \&\&/;s/assign release_ok = !rst \&\& !clearing \&\& !tidy_due \&\&/assign release_ok = !rst \&\& !clearing \&\&/
 probe_known|reorder_slice.sv|s/(probe_set \&\& !probe_known)/probe_set/
+background_credits|reorder_slice.sv|s/localparam int BACKGROUND_AHEAD = 6;/localparam int BACKGROUND_AHEAD = 8;/
+background_early|reorder_slice.sv|s/localparam int HOLD_DELAY       = 13;/localparam int HOLD_DELAY       = 9;/
 moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\], moved_bit\[31:1\]};/moved_bit;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do

@@ -22,6 +22,8 @@ constexpr unsigned kClearCycles = 8192;
 constexpr unsigned kSets = 512;              // pending table sets, two ways each
 constexpr unsigned kLive = 4096;             // a live way is 1 to kLive - 1 items ahead of the last out
 constexpr unsigned kTidyLimit = 65536;       // busy cycles before S0 leaves one empty
+constexpr unsigned kBackgroundAhead = 6;     // background credits of a slice
+constexpr unsigned kHoldDelay = 13;          // cycles from S5 until background_hold shows the event
 
 enum : unsigned { kLate = 0xF1, kDuplicate = 0xF2, kGapTimeout = 0xF3, kEngineDown = 0xF4,
                   kParkFull = 0xF5, kCloseMarker = 0xF9 };
@@ -439,6 +441,10 @@ struct Bench {
   std::vector<uint64_t> tidy_cycles;       // cycles in which S0 left a slot for the table
   bool tidy_previous = false;
 
+  // background operations by the cycle of their S4 and the cycle their credit comes back
+  std::deque<std::pair<uint64_t, uint64_t>> background_held;
+  unsigned max_background_ahead = 0;
+
   unsigned pending_counters = 0;
   bool pending_rsp = false;
   Response pending_response{};
@@ -666,6 +672,21 @@ struct Bench {
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
       release_now = r.released;
+
+      // S0 issued a background operation four cycles back only while fewer than
+      // kBackgroundAhead earlier ones held their credit. A credit comes back at S5, or
+      // kHoldDelay cycles after S5 when the operation made an event.
+      if (kind == kSkip || kind == kSweep || kind == kScan) {
+        uint64_t issued = cycle - 4;
+        unsigned ahead = 1;
+        for (auto& held : background_held) ahead += held.second >= issued;
+        max_background_ahead = std::max(max_background_ahead, ahead);
+        if (ahead > kBackgroundAhead)
+          fail("background operation issued with " + std::to_string(ahead - 1) + " others holding a credit");
+        bool made_event = (r.counters & (cEngineDown | cGapTimeout)) != 0;
+        background_held.push_back({cycle, cycle + 1 + (made_event ? kHoldDelay : 0)});
+        while (background_held.front().second + 8 < cycle) background_held.pop_front();
+      }
       if (model.self_errors != model_errors_seen) {
         model_errors_seen = model.self_errors;
         fail("model: " + model.last_error);
@@ -713,6 +734,7 @@ struct Bench {
     pending_rsp = false;
     previous_release = earlier_release = false;
     lag_waiting = lag_parked = 0;
+    background_held.clear();
   }
 
   void run(unsigned n) { for (unsigned i = 0; i < n; i++) step(); }
@@ -1474,6 +1496,30 @@ void test_second_hold(Bench& b) {
   b.run(20);
 }
 
+// second_hold high and background_hold low: a pending flow's events fill the entry FIFO past
+// half and then leave on the half-full rule, so its arrivals never wait on a full FIFO.
+void test_half_full(Bench& b) {
+  const unsigned fl = 2600;
+  b.open(fl, 22, 1, 0);
+  b.drain();
+  b.arrive(fl, 1, 2, 1);
+  b.drain();
+  b.second = [](uint64_t) { return true; };
+  b.arrive(fl, 0, 1, 0);
+  for (unsigned s = 2; s < 202; s++) b.arrive(fl, s, 1, s);
+  b.max_order = 0;
+  b.run(1000);
+  // the flag passes a register, so the FIFO may pass 16 by a few entries
+  b.check(b.offer_arrivals.empty(), "every arrival accepted while second_hold is high");
+  b.check(b.max_order <= 20, "entry FIFO held near half full, at most " + std::to_string(b.max_order));
+  size_t sent = b.events_of(fl).size();
+  printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u\n", sent, b.max_order);
+  b.check(sent >= 202 - 20, "the flow's events sent on the half-full rule");
+  b.second = [](uint64_t) { return false; };
+  b.drain();
+  b.check(b.complete(fl, 0, 202), "the flow complete and in order");
+}
+
 // Every flow's own order across the two classes, with second_hold toggling in blocks of
 // random length and background_hold on a pattern of its own.
 void test_random_classes(Bench& b) {
@@ -1647,6 +1693,36 @@ void test_any_set(Bench& b) {
 
 // Empty cycles clear the ways that are no longer live, and after 65,536 busy cycles S0 leaves
 // one cycle empty for that.
+// Sweeps with background_hold low run on their credits alone: six at a time, each held from
+// issue until 13 cycles after its S5, 19 cycles in all.
+void test_background_ahead(Bench& b) {
+  std::vector<unsigned> flows;
+  for (unsigned i = 0; i < 150; i++) flows.push_back(53 * i + 17);
+  for (unsigned i = 0; i < 150; i++) b.open(flows[i], i % 16, 0x04, 0);
+  b.drain();
+  for (unsigned fl : flows) b.arrive(fl, 2, 1, 0);
+  b.drain();
+  b.s4_log.clear();
+  b.max_background_ahead = 0;
+  b.engine_down = 0x04;
+  b.run(2000);
+  b.drain();
+  std::vector<uint64_t> sweeps;
+  for (auto& [cyc, kind] : b.s4_log)
+    if (kind == kSweep) sweeps.push_back(cyc);
+  b.check(sweeps.size() == 150, "one sweep for each waiting flow");
+  b.check(b.max_background_ahead == kBackgroundAhead, "every credit in use");
+  if (!sweeps.empty()) {
+    uint64_t span = sweeps.back() - sweeps.front();
+    printf("    150 sweeps in %llu cycles, at most %u background operations ahead of the hold\n",
+           (unsigned long long)span, b.max_background_ahead);
+    b.check(span <= 150 / kBackgroundAhead * 19 + 19, "six sweeps in every 19 cycles");
+  }
+  for (unsigned fl : flows) b.expect_sequence(fl, {{0, kEngineDown}});
+  b.engine_down = 0;
+  b.run(20);
+}
+
 void test_tidy(Bench& b) {
   std::vector<unsigned> fl;
   for (unsigned i = 0; i < 600; i++) fl.push_back(6000 + i);
@@ -1715,10 +1791,12 @@ int main(int argc, char** argv) {
       {"outbound_busy", test_outbound_busy},
       {"random", test_random},
       {"second_hold", test_second_hold},
+      {"half_full", test_half_full},
       {"random_classes", test_random_classes},
       {"many_pending", test_many_pending},
       {"any_set", test_any_set},
       {"tidy", test_tidy},
+      {"background_ahead", test_background_ahead},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;

@@ -93,3 +93,36 @@ The slices now send release runs, and every event of a flow that still has items
 The after column is the CI run of the tree of the commit that records it (the README names it). r5_engine_down_share and r13_engine_fail_replay pass with 2 and 9 ns to spare. Their worst samples come while the sweeps send engine-down events: the sweeps issue on background_hold, which the slices see about nine cycles late, so the level swings above outbound_limit and the in-order event waits in the scheduler stage. Counting the background operations that S0 has issued but that the level does not show yet would bound that overshoot, and was not tried. sram_third misses for a cause that was not traced (runs/tb-full.md).
 
 Three settings of the second-class gate were run on the same tree: second_hold alone with a half-full escape (above), background_hold alone, which raised r10_long_loss to 1,499 ns, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns, and a 64-slot pending table, which stopped S0 in r13_engine_fail_replay (7,101 ns). Full-length runs of the final tree were not made in this pass.
+
+# Background credits
+
+Sweeps, scans and skips issue while background_hold, seen through one register, is low. An error event reaches background_hold 13 cycles after its operation leaves S5, and a slice with no arrivals to take can issue a background operation in every one of those cycles. So while the sweeps of an engine failure run, each slice could send about a dozen error events that the level did not yet show, and queued overshot outbound_limit (24) to 40 in r5_engine_down_share and 36 in r13_engine_fail_replay. The in-order completions that arrived then waited behind those events in the scheduler stage.
+
+Each slice now holds six background credits. A sweep, scan or skip takes one at issue and returns it at S5 when it made no event, and otherwise 13 cycles after S5, when its event has reached background_hold (slice implementation notes, Arbitration). S0 tests one register that holds "background_hold low and a credit left", so its path is no deeper. At most six events a slice are then on their way unseen, and error events take queued to at most 24 + 2 x 6 = 36. One slice alone still sends six error events in 19 cycles, 28.4 M/s at 90 MHz, above the 22.2 M/s that the links leave for them with one engine down.
+
+We measured the 13 cycles in a private copy of the tree with display statements in the slice and the scheduler, on r13_engine_fail_replay. All 1,000 engine-down events reached the scheduler's hold FIFO 8 cycles after their S5, or 9 when both slices sent at once. The hold FIFO count, out_level, out_seen, queued and background_hold add five registers.
+
+## Figures
+
+Both columns are the CI length of the tree of d6d531e, the after column with the slice change in the working tree. queued is the largest sum of the outbound, hold and slot FIFO levels in the `+trace_occupancy` trace.
+
+| Test | Figure | Before | After |
+|---|---|---|---|
+| r5_engine_down_share | worst in-order latency | 1,498 ns | 1,254 ns |
+| | p99.9 | 1,488 ns | 1,244 ns |
+| | largest queued | 40 | 23 |
+| | engine 4 down to the last error event | 10.0 us | 9.7 us |
+| r13_engine_fail_replay | worst in-order latency | 1,491 ns | 1,456 ns |
+| | p99.9 | 1,456 ns | 1,410 ns |
+| | largest queued | 36 | 25 |
+| | engine 4 down to the last of 1,000 error events | 47.1 us | 47.1 us |
+
+queue_held_full (1,027 ns), r10_long_loss (1,004 ns), r11_long_run (1,048 ns), queue_held_full_retry (1,065 ns), spread_early (948 ns) and sram_third (1,071 ns) are the same before and after. The whole CI list after the change gives 68 passed and 0 failed.
+
+The overshoot no longer sets r13_engine_fail_replay. Its worst sample now comes 99 us into the test, with queued at 24 or below for the whole wait, and spends 745 ns in the scheduler stage. That wait was not traced further.
+
+## Not checked
+
+- Full-length runs.
+- The 13 cycles hold only while the event is not held on its way. An event that waits in the first-class FIFO or the steering register returns its credit before the level shows it, which happens only while a scheduler refuses its input. No CI test makes the schedulers refuse input during an engine failure.
+- Only the default seed of the testbench.

@@ -412,3 +412,28 @@ The target is not met. All four seeds clear the 90 MHz core clock, seed 2 by 15%
 - Hold time, which nextpnr does not report here.
 - The slice inside the top level.
 - The loop region was not widened for the copies of runs 37 to 39, whose new registers it does not pick by name.
+
+# reorder_slice out of context, background credits
+
+The same flow on the slice with six background credits in S0 (the latency run record, Background credits). S0 now tests `background_go`, a register set when background_hold is low and a credit is left, where it tested the registered hold before. The credit count, its 13-stage return register and the `background` bit of the S5 result are new.
+
+| Run | Change | seed 1 | seed 2 |
+|---|---|---|---|
+| 36 | pending table written in S6 | 116.8 MHz | 103.9 MHz |
+| 40 | background credits | 110.9 MHz | 108.1 MHz |
+
+We ranked every endpoint of both seeds with `flow/path_rank.py` as for run 36. 76 and 49 of 18,333 endpoints fail at 120 MHz, and none of them is on the credit logic. Seed 2 fails only in the same-flow loop (write record, `young_bits`, the class sets behind a move and `s5`, worst 9.25 ns). On seed 1 the S0 paths fail as well: from the entry credits through host_ready and arr_ready into the release FIFO count (8.84 ns, against 8.71 ns on seed 2 of run 36), the entry credit counters, the walker's word register and two data inputs of an index RAM, beside the loop at 9.02 ns.
+
+```
+       61   DP16KD
+      354   TRELLIS_DPR16X4
+      657   CCU2C
+     4766   TRELLIS_FF
+     8187   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 110.88 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 13 of 1737 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 108.06 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 8 of 1737 cells placed outside
+```
+
+Seeds 3 and 4 and hold time were not run.
