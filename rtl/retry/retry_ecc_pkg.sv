@@ -22,16 +22,22 @@ package retry_ecc_pkg;
     return {parity, check};
   endfunction
 
+  // {parity, syndrome} of a received record
+  function automatic logic [7:0] ecc_check(input logic [63:0] data, input logic [7:0] ecc);
+    logic [6:0] syndrome;
+    syndrome = ecc[6:0];
+    for (int i = 0; i < 64; i++)
+      if (data[i]) syndrome = syndrome ^ DATA_POS[i];
+    return {^data ^ ^ecc, syndrome};
+  endfunction
+
   // status: 0 clean, 1 corrected, 2 uncorrectable
-  function automatic logic [65:0] ecc_decode(input logic [63:0] data, input logic [7:0] ecc);
+  function automatic logic [65:0] ecc_correct(input logic [63:0] data, input logic [7:0] check);
     logic [6:0]  syndrome;
     logic        parity;
     logic [63:0] fixed;
     logic [1:0]  status;
-    syndrome = ecc[6:0];
-    for (int i = 0; i < 64; i++)
-      if (data[i]) syndrome = syndrome ^ DATA_POS[i];
-    parity = ^data ^ ^ecc;
+    {parity, syndrome} = check;
     fixed  = data;
     status = 2'd0;
     if (parity) begin
@@ -42,6 +48,10 @@ package retry_ecc_pkg;
       status = 2'd2;
     end
     return {status, fixed};
+  endfunction
+
+  function automatic logic [65:0] ecc_decode(input logic [63:0] data, input logic [7:0] ecc);
+    return ecc_correct(data, ecc_check(data, ecc));
   endfunction
 
 endpackage

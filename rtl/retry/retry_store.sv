@@ -63,6 +63,21 @@ module retry_store
     return is_pool(blk) ? 7'd16 : 7'd64;
   endfunction
 
+  // a >= b, written without an adder so that it is mapped into LUTs
+  function automatic logic at_least(input logic [4:0] a, input logic [4:0] b);
+    logic ge;
+    ge = 1'b1;
+    for (int i = 0; i < 5; i++) ge = (a[i] && !b[i]) || (!(a[i] ^ b[i]) && ge);
+    return ge;
+  endfunction
+
+  // The low half of what an overflow still owes carries into the next marker
+  // when count[4:0] + dchunks + plus passes 31 and count[15:5] is all ones.
+  // Tested at dchunks equal to count[19:16], where it decides.
+  function automatic logic drop_carry_of(input logic [19:0] count, input logic plus);
+    return (6'(count[4:0]) + 6'(count[19:16]) + 6'(plus)) > 6'd31 && (&count[15:5]);
+  endfunction
+
   // one-hot pick of the newest history hit, bit 4 when none
   function automatic logic [4:0] first_of(input logic [3:0] hits);
     logic [4:0] one;
@@ -154,6 +169,7 @@ module retry_store
   logic [9:0] init_queue;
   logic       sweep_done, lanes_empty, run_ok;
   logic [5:0] stale_reads;
+  logic       stale_any;         // stale_reads != 0
   logic [5:0] slow_sram_count;
   logic       sram_reinit;
 
@@ -320,7 +336,13 @@ module retry_store
         pool_fifo_next[pool_wr] <= pool_give_id;
         pool_wr            <= pool_wr + 1'b1;
       end
-      pool_count <= pool_count + 7'(pool_give) - 7'(pool_take && pool_fresh == 7'd64);
+      // stepped by a case, so the late give and take choose a sum and
+      // do not enter the adder
+      case ({pool_give, pool_take && pool_fresh == 7'd64})
+        2'b10:   pool_count <= pool_count + 1'b1;
+        2'b01:   pool_count <= pool_count - 1'b1;
+        default: ;
+      endcase
     end
   end
 
@@ -431,7 +453,11 @@ module retry_store
         pend_wr       <= pend_wr + 1'b1;
       end
       if (pend_to_stash || pend_to_list) pend_rd <= pend_rd + 1'b1;
-      pend_count <= pend_count + 5'(pend_give) - 5'(pend_to_stash || pend_to_list);
+      case ({pend_give, pend_to_stash || pend_to_list})
+        2'b10:   pend_count <= pend_count + 1'b1;
+        2'b01:   pend_count <= pend_count - 1'b1;
+        default: ;
+      endcase
 
       if (fresh_to_stash) sram_fresh <= sram_fresh + 1'b1;
 
@@ -600,20 +626,29 @@ module retry_store
   // History matches are found one stage early against the entries that will
   // be in the history when the op decides, and kept as one-hot picks, so each
   // view is a single AND-OR.
+  // The flags that decide the push get a pick register of their own.
   logic [2:0] push_own;
-  logic [3:0] push_t_pick;      // push_hist[0..2], RAM
+  logic [3:0] push_t_pick_next, push_t_pick, push_flag_pick;   // push_hist[0..2], RAM
+  /* verilator lint_off UNUSEDSIGNAL */
+  tail_t      push_t_flags;
+  /* verilator lint_on UNUSEDSIGNAL */
   always_comb begin
     push_own[0] = push_2.valid && push_2.ev.queue == push_1.ev.queue;
     for (int i = 1; i < 3; i++) push_own[i] = push_hist[i-1].valid && push_hist[i-1].queue == push_1.ev.queue;
+    push_t_pick_next = push_own[0] ? 4'b0001 : push_own[1] ? 4'b0010 : push_own[2] ? 4'b0100 : 4'b1000;
   end
-  always_ff @(posedge clk)
-    push_t_pick <= push_own[0] ? 4'b0001 : push_own[1] ? 4'b0010 : push_own[2] ? 4'b0100 : 4'b1000;
+  (* keep *) always_ff @(posedge clk) push_t_pick    <= push_t_pick_next;
+  (* keep *) always_ff @(posedge clk) push_flag_pick <= push_t_pick_next;
 
   always_comb begin
     push_t = tail_t'(({$bits(tail_t){push_t_pick[0]}} & push_hist[0].tail)
                    | ({$bits(tail_t){push_t_pick[1]}} & push_hist[1].tail)
                    | ({$bits(tail_t){push_t_pick[2]}} & push_hist[2].tail)
                    | ({$bits(tail_t){push_t_pick[3]}} & push_t_raw));
+    push_t_flags = tail_t'(({$bits(tail_t){push_flag_pick[0]}} & push_hist[0].tail)
+                         | ({$bits(tail_t){push_flag_pick[1]}} & push_hist[1].tail)
+                         | ({$bits(tail_t){push_flag_pick[2]}} & push_hist[2].tail)
+                         | ({$bits(tail_t){push_flag_pick[3]}} & push_t_raw));
     push_hb = head_bits_t'({3{push_hb_pick[5]}} & push_hb_older);
     for (int i = 0; i < 5; i++) push_hb = push_hb | ({3{push_hb_pick[i]}} & pop_variant_bits[i]);
   end
@@ -627,9 +662,9 @@ module retry_store
   // Both outcomes are formed before the choice, so the pop lane can take the
   // one that applies without waiting for the push decision itself.
   always_comb begin
-    push_empty   = (push_hb.gen == push_t.act) && push_hb.none;
-    push_ovf     = push_t.ovf != push_hb.oclr;
-    push_full    = !push_empty && push_t.full;
+    push_empty   = (push_hb.gen == push_t_flags.act) && push_hb.none;
+    push_ovf     = push_t_flags.ovf != push_hb.oclr;
+    push_full    = !push_empty && push_t_flags.full;
     push_need    = push_empty || push_full;
     push_have    = pool_avail || stash_any;
     push_new_blk = pool_avail ? pool_id : stash_first;
@@ -749,8 +784,18 @@ module retry_store
     end
   end
 
-  assign pop_inflight = 4'(pop_0.valid) + 4'(pop_1.valid) + 4'(pop_2.valid) + 4'(pop_3.valid)
-                      + 4'(pop_4.valid) + 4'(pop_5.valid) + 4'(pop_6.valid);
+  // ops in pop_0 to pop_6, counted as they enter and leave
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_inflight <= '0;
+    end else begin
+      case ({pop_accept, pop_6.valid})
+        2'b10:   pop_inflight <= pop_inflight + 1'b1;
+        2'b01:   pop_inflight <= pop_inflight - 1'b1;
+        default: ;
+      endcase
+    end
+  end
   // The room test is registered, so it is one cycle old. Only an accepted
   // pop raises either sum, by one, so each bound is one lower than needed.
   logic pop_room;
@@ -852,7 +897,6 @@ module retry_store
   head_t       pop_head_out;      // head picked at pop_5
 
   typedef struct packed {
-    logic        frees;
     logic [11:0] blk;
     logic [5:0]  off;
   } pop_take_t;
@@ -860,16 +904,36 @@ module retry_store
   pop_take_t   pop_take5 [5];
   pop_take_t   pop_take_out;
   variant_t    pop_pick, pop_pick5;
+  logic [4:0]  pop_sel;          // pop_pick one-hot
+  logic [4:0]  pop_sel5_take, pop_sel5_head;
+  logic [4:0]  give_pool5, give_sram5;   // outcome frees a pool or an SRAM block
 
   // decision inputs after the bypass
   head_t       pop_h;
   tail_t       pop_t;
   drop_info_t  pop_d;
-  logic [5:0] pop_h_pick;        // variants of the op ahead, older view
+  logic [5:0] pop_h_pick_next;   // variants of the op ahead, older view
+  logic [5:0] pick_pos, pick_flags, pick_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  head_t      pop_h_pos, pop_h_flags, pop_h_count;
+  /* verilator lint_on UNUSEDSIGNAL */
   head_t      pop_h_older;       // pop_hist and RAM merged a cycle early
   head_t      older_h;
   logic [4:0] older_pick;
   logic       pop_t_new, pop_d_new;     // push_hist[0] holds the queue, else the older view
+
+  // Drop count tests of each tail view, formed from registers
+  typedef struct packed {
+    logic more;       // below saturation
+    logic carry0;     // drop_carry_of without and with the pending drop
+    logic carry1;
+  } count_flags_t;
+
+  function automatic count_flags_t count_flags(input logic [19:0] count);
+    return '{more: count != 20'hFFFFF, carry0: drop_carry_of(count, 1'b0), carry1: drop_carry_of(count, 1'b1)};
+  endfunction
+
+  count_flags_t pop_f, pop_f_older;
   tail_t      pop_t_older, older_t;
   drop_info_t pop_d_older, older_d;
   logic [4:0] older_t_pick, older_d_pick;
@@ -915,22 +979,40 @@ module retry_store
     end
   end
 
+  // The pick is kept three times, for the position, the flags and the lost
+  // count, so that no copy drives more than part of the head.
+  assign pop_h_pick_next = pick_ahead ? {1'b0, pop_sel} : 6'b100000;
+  (* keep *) always_ff @(posedge clk) pick_pos   <= pop_h_pick_next;
+  (* keep *) always_ff @(posedge clk) pick_flags <= pop_h_pick_next;
+  (* keep *) always_ff @(posedge clk) pick_count <= pop_h_pick_next;
+
   always_ff @(posedge clk) begin
     pop_h_older   <= older_h;
-    pop_h_pick    <= pick_ahead ? {1'b0, 5'(1 << pop_pick)} : 6'b100000;
     pop_t_new     <= pick_push[0];
     pop_d_new     <= pick_drop[0];
     pop_t_older   <= older_t;
+    pop_f_older   <= count_flags(older_t.dcount);
     pop_d_older   <= older_d;
     pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
   end
 
   always_comb begin
-    pop_h = head_t'({$bits(head_t){pop_h_pick[5]}} & pop_h_older);
+    pop_h_pos   = head_t'({$bits(head_t){pick_pos[5]}} & pop_h_older);
+    pop_h_flags = head_t'({$bits(head_t){pick_flags[5]}} & pop_h_older);
+    pop_h_count = head_t'({$bits(head_t){pick_count[5]}} & pop_h_older);
+    for (int i = 0; i < 5; i++) begin
+      pop_h_pos   = pop_h_pos | ({$bits(head_t){pick_pos[i]}} & pop_head5[i]);
+      pop_h_flags = pop_h_flags | ({$bits(head_t){pick_flags[i]}} & pop_head5[i]);
+      pop_h_count = pop_h_count | ({$bits(head_t){pick_count[i]}} & pop_head5[i]);
+    end
+    pop_h        = pop_h_flags;
+    pop_h.blk    = pop_h_pos.blk;
+    pop_h.off    = pop_h_pos.off;
+    pop_h.last   = pop_h_pos.last;
+    pop_h.lcount = pop_h_count.lcount;
     pop_t = pop_t_new ? push_hist[0].tail : pop_t_older;
+    pop_f = pop_t_new ? count_flags(push_hist[0].tail.dcount) : pop_f_older;
     pop_d = pop_d_new ? push_hist[0].drop : pop_d_older;
-    for (int i = 0; i < 5; i++)
-      pop_h = pop_h | ({$bits(head_t){pop_h_pick[i]}} & pop_head5[i]);
   end
 
   function automatic pop_out_t pop_decide(input head_t h, input tail_t t,
@@ -1034,11 +1116,11 @@ module retry_store
 
   // The head after a pop, as in pop_decide, but arranged so that the drain
   // test, the slowest input, only chooses between two heads formed without it.
-  function automatic head_t pop_head_next(input head_t h, input tail_t t, input logic [19:0] count,
-                                          input logic plus, input logic [11:0] link, input logic no_drain);
+  function automatic head_t pop_head_next(input head_t h, input tail_t t, input logic [3:0] chunks,
+                                          input logic carry, input logic [11:0] link, input logic no_drain);
     head_t      keep, stay, move;
     logic       fresh, empty, armed, stored, ovf, drains, hit_after, next_last;
-    logic       drop_carry, drop_final;
+    logic       drop_final;
     logic [20:0] unused_tail;
     unused_tail = {t.dcount, t.full};
     fresh     = h.gen != t.act;
@@ -1052,9 +1134,11 @@ module retry_store
     hit_after = !fresh && h.last && h.lstate == LOST_AFTER && is_pool(h.blk) && h.blk[5:0] == h.lafter;
 
     // markers and empty pops
+    // The marker is final when dchunks is above count[19:16] (chunks), or
+    // equal to it and the low half does not carry. At that one value the
+    // carry no longer depends on the head, so it comes from the tail alone.
     keep = h;
-    drop_carry = (6'(count[4:0]) + 6'(h.dchunks) + 6'(plus)) > 6'd31 && (&count[15:5]);
-    drop_final = (5'(count[19:16]) < h.dchunks) || (5'(count[19:16]) == h.dchunks && !drop_carry);
+    drop_final = carry ? !at_least({1'b0, chunks}, h.dchunks) : at_least(h.dchunks, {1'b0, chunks});
     if (armed) begin
       keep.lcount = (h.lcount[17:16] == 2'd0) ? 18'd0 : h.lcount - 18'd65535;
       if (h.lcount[17:16] == 2'd0) keep.lstate = LOST_NONE;
@@ -1118,7 +1202,7 @@ module retry_store
                     : link_hit[2] ? link_hist[2].next : pop_link4;
     pop_link_append = (pop_t.blk == pop_link_addr4) ? push_new_blk : pop_link_base;
 
-    pop_count_more = pop_t.dcount != 20'hFFFFF;
+    pop_count_more = pop_f.more;
 
     tail_if_activate     = pop_t;
     tail_if_activate.blk = push_new_blk;
@@ -1139,15 +1223,22 @@ module retry_store
     pop_variant[V_START]    = pop_decide(pop_h, tail_if_start, drop_if_drop, 20'd1, 1'b0, pop_link_base,
                                          1'b0, pop_4);
 
-    pop_next[V_ALONE]    = pop_head_next(pop_h, pop_t, pop_t.dcount, 1'b0, pop_link_base, 1'b0);
-    pop_next[V_APPEND]   = pop_head_next(pop_h, pop_t, pop_t.dcount, 1'b0, pop_link_append, 1'b1);
-    pop_next[V_ACTIVATE] = pop_head_next(pop_h, tail_if_activate, pop_t.dcount, 1'b0, pop_link_base, 1'b0);
-    pop_next[V_DROP]     = pop_head_next(pop_h, pop_t, pop_t.dcount, pop_count_more, pop_link_base, 1'b0);
-    pop_next[V_START]    = pop_head_next(pop_h, tail_if_start, 20'd1, 1'b0, pop_link_base, 1'b0);
+    pop_next[V_ALONE]    = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_link_base, 1'b0);
+    pop_next[V_APPEND]   = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_link_append, 1'b1);
+    pop_next[V_ACTIVATE] = pop_head_next(pop_h, tail_if_activate, pop_t.dcount[19:16], pop_f.carry0, pop_link_base,
+                                         1'b0);
+    pop_next[V_DROP]     = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.more ? pop_f.carry1 : pop_f.carry0,
+                                         pop_link_base, 1'b0);
+    pop_next[V_START]    = pop_head_next(pop_h, tail_if_start, 4'd0, 1'b0, pop_link_base, 1'b0);
 
     if (!pop_same_next)    pop_pick = V_ALONE;
     else if (push_dropped) pop_pick = push_ovf ? V_DROP : V_START;
     else                   pop_pick = push_empty ? V_ACTIVATE : V_APPEND;
+    pop_sel[V_ALONE]    = !pop_same_next;
+    pop_sel[V_APPEND]   = pop_same_next && !push_dropped && !push_empty;
+    pop_sel[V_ACTIVATE] = pop_same_next && !push_dropped && push_empty;
+    pop_sel[V_DROP]     = pop_same_next && push_dropped && push_ovf;
+    pop_sel[V_START]    = pop_same_next && push_dropped && !push_ovf;
   end
 
   // The heads of the five outcomes, the block each frees and the slot it
@@ -1163,7 +1254,7 @@ module retry_store
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       pop_head5[i] <= pop_next[i];
-      pop_take5[i] <= '{frees: pop_variant[i].frees, blk: pop_variant[i].blk, off: pop_variant[i].off};
+      pop_take5[i] <= '{blk: pop_variant[i].blk, off: pop_variant[i].off};
     end
     pop_pick5 <= pop_pick;
     pop_h5    <= pop_h;
@@ -1173,6 +1264,23 @@ module retry_store
     pop_more5 <= pop_count_more;
     new_blk5  <= push_new_blk;
   end
+
+  // The free lists take the outcome's block straight from these flags, and
+  // the head and the freed block get a pick register each, so the choice
+  // stays a single AND-OR in both.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      give_pool5 <= '0;
+      give_sram5 <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        give_pool5[i] <= pop_4.valid && pop_variant[i].frees && is_pool(pop_variant[i].blk);
+        give_sram5[i] <= pop_4.valid && pop_variant[i].frees && !is_pool(pop_variant[i].blk);
+      end
+    end
+  end
+  (* keep *) always_ff @(posedge clk) pop_sel5_take <= pop_sel;
+  (* keep *) always_ff @(posedge clk) pop_sel5_head <= pop_sel;
 
   // Head bits for the push lane, with the pop beside push_2 picked the same way
   logic push_pop_ahead, push_pop_new, push_pop_old;
@@ -1184,7 +1292,7 @@ module retry_store
       pop_variant_bits[i] = '{gen: pop_head5[i].gen, none: pop_head5[i].none, oclr: pop_head5[i].oclr};
   end
   always_ff @(posedge clk) begin
-    push_hb_pick  <= push_pop_ahead ? {1'b0, 5'(1 << pop_pick)} : 6'b100000;
+    push_hb_pick  <= push_pop_ahead ? {1'b0, pop_sel} : 6'b100000;
     push_hb_older <= push_pop_new ? '{gen: pop_head_out.gen, none: pop_head_out.none, oclr: pop_head_out.oclr}
                    : push_pop_old ? '{gen: pop_hist[0].head.gen, none: pop_hist[0].head.none,
                                       oclr: pop_hist[0].head.oclr}
@@ -1222,8 +1330,12 @@ module retry_store
     pop_out = pop_decide(pop_h5, pop_t_pick, pop_d_pick, pop_count_pick, pop_plus_pick, 12'd0,
                          pop_pick5 == V_APPEND, pop_5);
 
-    pop_head_out = pop_head5[pop_pick5];
-    pop_take_out = pop_take5[pop_pick5];
+    pop_head_out = '0;
+    pop_take_out = '0;
+    for (int i = 0; i < 5; i++) begin
+      pop_head_out = pop_head_out | ({$bits(head_t){pop_sel5_head[i]}} & pop_head5[i]);
+      pop_take_out = pop_take_out | ({$bits(pop_take_t){pop_sel5_take[i]}} & pop_take5[i]);
+    end
     pop_now      = '0;
     if (pop_5.valid) begin
       pop_now.valid = 1'b1;
@@ -1232,16 +1344,14 @@ module retry_store
     end
   end
 
-  logic        pop_frees;
   logic [11:0] pop_blk;
   pop_res_t    pop_res;
-  assign pop_frees  = pop_take_out.frees;
   assign pop_blk    = pop_take_out.blk;
   assign pop_res    = pop_out.res;
 
-  assign pool_give    = pop_5.valid && pop_frees && is_pool(pop_blk);
+  assign pool_give    = |(pop_sel5_take & give_pool5);
   assign pool_give_id = pop_blk[5:0];
-  assign pend_give    = pop_5.valid && pop_frees && !is_pool(pop_blk) && !sram_reinit;
+  assign pend_give    = |(pop_sel5_take & give_sram5) && !sram_reinit;
   assign pend_give_id = pop_blk;
   assign pend_give_mark = reads_issued + 8'(pop_6.valid && pop_6.kind == K_SRAM) + 8'd1;
 
@@ -1278,61 +1388,104 @@ module retry_store
   // Pool replays and markers leave at once unless an earlier SRAM replay of
   // the same queue is still waiting, then they queue behind it.
   typedef struct packed {
-    kind_t       kind;
-    logic [1:0]  port;
     logic [15:0] weight;
     event_t      ev;
     logic [11:0] blk;
     logic        counted;
   } slow_t;
 
+  typedef struct packed {
+    kind_t       kind;
+    logic [1:0]  port;
+  } slow_ctrl_t;
+
   slow_t      slow_mem [SLOW_DEPTH];
+  // Two identical copies, read at slow_rd and at the slot after it, so that
+  // synthesis cannot fold the two reads into one with a chosen address.
+  slow_ctrl_t slow_ctrl [SLOW_DEPTH];
+  slow_ctrl_t slow_ctrl_after [SLOW_DEPTH];
   logic [9:0] slow_queue [SLOW_DEPTH];
   logic [SLOW_DEPTH-1:0] slow_valid;
-  logic [4:0] slow_rd, slow_wr;
+  logic [4:0] slow_rd, slow_wr, slow_rd_after;
   logic       slow_push, slow_pop, slow_match;
-  logic [SLOW_DEPTH-1:0] slow_hit;
   slow_t      slow_in, slow_head;
+  slow_ctrl_t ctrl_in;
+  logic       head_valid;        // slow_valid[slow_rd], registered
+  slow_ctrl_t head_ctrl;         // slow_ctrl[slow_rd], registered
   event_t     pop_6_ev;
   logic       fast_fire;
 
-  // Queue matches are taken a stage early against the entries as they will
-  // stand when the op reaches pop_6, so slow_match is a bare OR.
+  // Queue matches are found two stages early. slow_hit holds, for the op in
+  // pop_5, which slots hold its queue, and slow_match adds the push and pop
+  // of this cycle for the cycle the op reaches pop_6. These only change the
+  // slots at slow_wr and slow_rd, so the other slots are ORed beforehand and
+  // those two join at the end.
+  logic [SLOW_DEPTH-1:0] slow_hit;
+  logic rest_match, rd_match, wr_match;
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOW_DEPTH; i++) begin
-      if (rst)
+      if (rst || (slow_pop && slow_rd == 5'(i)))
         slow_hit[i] <= 1'b0;
       else if (slow_push && slow_wr == 5'(i))
-        slow_hit[i] <= pop_6.queue == pop_5.queue;
+        slow_hit[i] <= pop_6.queue == pop_4.queue;
       else
-        slow_hit[i] <= slow_valid[i] && !(slow_pop && slow_rd == 5'(i)) && slow_queue[i] == pop_5.queue;
+        slow_hit[i] <= slow_valid[i] && slow_queue[i] == pop_4.queue;
     end
   end
-  assign slow_match = |slow_hit;
+  always_comb begin
+    rest_match = 1'b0;
+    for (int i = 0; i < SLOW_DEPTH; i++)
+      if (slow_rd != 5'(i) && slow_wr != 5'(i)) rest_match = rest_match || slow_hit[i];
+    rd_match = slow_hit[slow_rd];
+    wr_match = slow_hit[slow_wr] && slow_wr != slow_rd;
+  end
+  always_ff @(posedge clk) begin
+    if (rst) slow_match <= 1'b0;
+    else     slow_match <= rest_match || (slow_push && pop_6.queue == pop_5.queue)
+                        || (rd_match && !slow_pop && !(slow_push && slow_wr == slow_rd))
+                        || (wr_match && !slow_push);
+  end
 
   assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data : pd_rdata) : pop_6.ev;
   assign slow_push = pop_6.valid && (pop_6.kind == K_SRAM || slow_match);
   assign fast_fire = pop_6.valid && !slow_push;
   always_comb begin
-    slow_in.kind   = (pop_6.kind == K_SRAM && (xrst || state != S_RUN)) ? K_LOST1 : pop_6.kind;
-    slow_in.port   = pop_6.port;
+    ctrl_in.kind   = (pop_6.kind == K_SRAM && (xrst || state != S_RUN)) ? K_LOST1 : pop_6.kind;
+    ctrl_in.port   = pop_6.port;
     slow_in.weight = pop_6.weight;
     slow_in.ev     = pop_6_ev;
     slow_in.blk    = pop_6.blk;
     slow_in.counted = pop_6.counted;
   end
 
-  assign rf_write = slow_push && slow_in.kind == K_SRAM;
+  assign rf_write = slow_push && ctrl_in.kind == K_SRAM;
   assign rf_data  = {pop_6.addr, writes_issued};
 
   assign slow_head = slow_mem[slow_rd];
+
+  // The head's valid bit and control fields are registered for the slot that
+  // slow_rd will name, with the push of this cycle forwarded, so the pop test
+  // starts from flip-flops.
+  assign slow_rd_after = slow_rd + 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (slow_pop) begin
+      head_valid <= slow_valid[slow_rd_after] || (slow_push && slow_wr == slow_rd_after);
+      head_ctrl  <= (slow_push && slow_wr == slow_rd_after) ? ctrl_in : slow_ctrl_after[slow_rd_after];
+    end else begin
+      head_valid <= slow_valid[slow_rd] || (slow_push && slow_wr == slow_rd);
+      head_ctrl  <= (slow_push && slow_wr == slow_rd) ? ctrl_in : slow_ctrl[slow_rd];
+    end
+  end
 
   // READ RETURN AND ECC
   // Decoded records wait in a two-entry buffer whose registered count alone
   // lets the next word in, so the return FIFO take does not hang on the
   // answer choice of the same cycle.
   logic        raw_valid, raw_moves, dec_valid, dec_take;
-  logic [71:0] raw_word;
+  logic [63:0] raw_data;
+  logic [7:0]  raw_check;        // parity and syndrome of the record, checked on the way in
   logic [65:0] dec_buffer [2];
   logic        dec_rd, dec_wr;
   logic [1:0]  dec_count;
@@ -1340,7 +1493,7 @@ module retry_store
   logic [1:0]  dec_status;
   logic [65:0] decoded;
 
-  assign decoded   = ecc_decode({raw_word[71:40], raw_word[35:4]}, {raw_word[39:36], raw_word[3:0]});
+  assign decoded   = ecc_correct(raw_data, raw_check);
   assign raw_moves = raw_valid && dec_count != 2'd2;
   assign ret_take  = !ret_empty && (!raw_valid || raw_moves);
   assign dec_valid = dec_count != 2'd0;
@@ -1361,7 +1514,8 @@ module retry_store
       dec_count <= dec_count + 2'(raw_moves) - 2'(dec_take);
       if (ret_take) begin
         raw_valid <= 1'b1;
-        raw_word  <= ret_data;
+        raw_data  <= {ret_data[71:40], ret_data[35:4]};
+        raw_check <= ecc_check({ret_data[71:40], ret_data[35:4]}, {ret_data[39:36], ret_data[3:0]});
       end else if (raw_moves) begin
         raw_valid <= 1'b0;
       end
@@ -1379,10 +1533,10 @@ module retry_store
     head_lost      = 1'b0;
     head_corrected = 1'b0;
     head_bad       = 1'b0;
-    if (slow_valid[slow_rd]) begin
-      case (slow_head.kind)
+    if (head_valid) begin
+      case (head_ctrl.kind)
         K_SRAM: begin
-          if (stale_reads != 0) begin
+          if (stale_any) begin
             head_ready = 1'b1;
             head_lost  = 1'b1;
           end else if (dec_valid) begin
@@ -1407,12 +1561,12 @@ module retry_store
     end
   end
 
-  assign slow_pop = head_ready && !(fast_fire && pop_6.port == slow_head.port);
+  assign slow_pop = head_ready && !(fast_fire && pop_6.port == head_ctrl.port);
 
   logic sram_in, sram_out;         // an SRAM read enters or leaves the response queue
-  assign sram_in  = slow_push && slow_in.kind == K_SRAM;
-  assign sram_out = slow_pop && slow_head.kind == K_SRAM;
-  assign dec_take = slow_pop && slow_head.kind == K_SRAM && stale_reads == 0;
+  assign sram_in  = slow_push && ctrl_in.kind == K_SRAM;
+  assign sram_out = slow_pop && head_ctrl.kind == K_SRAM;
+  assign dec_take = slow_pop && head_ctrl.kind == K_SRAM && !stale_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1422,9 +1576,12 @@ module retry_store
       slow_count      <= '0;
       slow_sram_count <= '0;
       stale_reads     <= '0;
+      stale_any       <= 1'b0;
     end else begin
       if (slow_push) begin
         slow_mem[slow_wr]   <= slow_in;
+        slow_ctrl[slow_wr]  <= ctrl_in;
+        slow_ctrl_after[slow_wr] <= ctrl_in;
         slow_queue[slow_wr] <= pop_6.queue;
         slow_valid[slow_wr] <= 1'b1;
         slow_wr             <= slow_wr + 1'b1;
@@ -1439,10 +1596,13 @@ module retry_store
                                   : (slow_push ? slow_count + 1'b1 : slow_count);
       slow_sram_count <= sram_out ? (sram_in ? slow_sram_count : slow_sram_count - 1'b1)
                                   : (sram_in ? slow_sram_count + 1'b1 : slow_sram_count);
-      if (sram_reinit)
-        stale_reads <= (sram_out && stale_reads != 0) ? slow_sram_count - 1'b1 : slow_sram_count;
-      else if (sram_out && stale_reads != 0)
+      if (sram_reinit) begin
+        stale_reads <= (sram_out && stale_any) ? slow_sram_count - 1'b1 : slow_sram_count;
+        stale_any   <= (sram_out && stale_any) ? slow_sram_count != 6'd1 : slow_sram_count != 6'd0;
+      end else if (sram_out && stale_any) begin
         stale_reads <= stale_reads - 1'b1;
+        stale_any   <= stale_reads != 6'd1;
+      end
     end
   end
 
@@ -1454,7 +1614,7 @@ module retry_store
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       fast_here[p]    = fast_fire && pop_6.port == 2'(p);
-      slow_here[p]    = slow_pop && slow_head.port == 2'(p);
+      slow_here[p]    = slow_pop && head_ctrl.port == 2'(p);
       take_ram[p]     = fast_here[p] && pop_6.kind == K_POOL && !pool_forward;
       answer_other[p] = !fast_here[p] ? head_ev : (pop_6.kind == K_POOL) ? pool_forward_data : pop_6.ev;
     end
@@ -1634,14 +1794,16 @@ module retry_store
     l_we    = 1'b0;
     l_waddr = '0;
     l_wdata = '0;
-    if (push_link_we) begin
+    // The push lane and the free-list buffer are empty during the sweep, so
+    // the state alone picks the sweep's write address.
+    if (state == S_SWEEP) begin
+      l_we    = sweep_link_we;
+      l_waddr = sw_last;
+      l_wdata = sw_cur;
+    end else if (push_link_we) begin
       l_we    = 1'b1;
       l_waddr = link_hist[0].blk;
       l_wdata = link_hist[0].next;
-    end else if (sweep_link_we) begin
-      l_we    = 1'b1;
-      l_waddr = sw_last;
-      l_wdata = sw_cur;
     end else if (put_write) begin
       l_we    = 1'b1;
       l_waddr = put_blk;

@@ -38,8 +38,8 @@ plant() {
 }
 
 # the pop behind a pop of its queue takes that pop's result as if no push had come
-plant op_ahead retry_store.sv "pop_h_pick    <= pick_ahead ? {1'b0, 5'(1 << pop_pick)} : 6'b100000;" \
-  "pop_h_pick    <= pick_ahead ? {1'b0, 5'(1 << V_ALONE)} : 6'b100000;"
+plant op_ahead retry_store.sv "assign pop_h_pick_next = pick_ahead ? {1'b0, pop_sel} : 6'b100000;" \
+  "assign pop_h_pick_next = pick_ahead ? {1'b0, 5'(1 << V_ALONE)} : 6'b100000;"
 
 # the carry out of the low half is taken without the all-ones test
 plant drop_carry retry_store.sv "drop_carry = drop_sum[5] && (&count[15:5]);" "drop_carry = drop_sum[5];"

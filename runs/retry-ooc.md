@@ -229,3 +229,56 @@ The carry taken a step early passed the test list at first, because the carry ne
 - The I/O cell figures in the interface budget are those of the Trellis speed-8 timing database. The data sheet's table was not available to us and must be checked.
 - Out of context the pin registers are fabric flip-flops, so neither the I/O cells nor the pad paths are timed by these runs. The full router was packed, not placed and routed.
 - Only seeds 1 and 2 were run.
+
+## Fourth pass
+
+Same flow and seeds (tests/retry/ooc.sh, seeds 1 and 2 side by side, `--placer static`, IO_CELLS 0). Run AI was repeated on the tree of the third pass and gave its recorded figures again. Run AJ is this tree. It changes several paths at once, so the table cannot say which part gave how much.
+
+| Run | Change | clk seed 1 | clk seed 2 | sram_clk seed 1 | sram_clk seed 2 | LUT4 | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| AI | repeated | 112.94 | 125.14 | 186.53 | 200.76 | 5423 | 3757 | 18 | 224 |
+| AJ | freed block flags per outcome, pick registers kept in copies, drop carry tested from the tail, counts stepped by a case, response queue head registered, ECC syndrome formed on capture | 121.51 | 123.76 | 178.76 | 196.12 | 5596 | 3801 | 18 | 230 |
+| AK | AJ without the never-true write-pointer term of the queue match (not kept) | 111.93 | 124.98 | 185.98 | 190.22 | | | | |
+
+Seeds 3 and 4 on the netlist of AJ give 122.52 and 127.03 MHz for clk and 190.11 and 203.38 MHz for sram_clk.
+
+```
+AJ  Info: Max frequency for clock 'sram_clk': 178.76 MHz (PASS at 178.03 MHz)
+    Info: Max frequency for clock      'clk': 121.51 MHz (PASS at 120.00 MHz)
+    push_hb_pick -> push_hb_older -> push_now -> link_now -> push_dropped -> pop_sel -> pick_flags
+    Info: 1.84 ns logic, 6.39 ns routing
+    Info: Max frequency for clock 'sram_clk': 196.12 MHz (PASS at 178.03 MHz)
+    Info: Max frequency for clock      'clk': 123.76 MHz (PASS at 120.00 MHz)
+    push_hb_older -> stash_any -> push_dropped -> push_now -> pop_sel -> pick_count
+    Info: 1.84 ns logic, 6.24 ns routing
+AJ sram_clk seed 1
+    sequencer.can_write -> wr_take -> can_read -> sram_addr CE
+    Info: 1.48 ns logic, 4.12 ns routing
+```
+
+## Causes and fixes, fourth pass
+
+The worst path of AI on seed 1 ran from the registered outcome pick through the block that the outcome frees into the pool free count. Each outcome now registers at pop_4 whether it frees a pool block or an SRAM block, so pool_give and pend_give are a single AND-OR of those flags with a one-hot pick at pop_5. The pool and pending counts step by one in a case instead of adding and subtracting the give and the take.
+
+The pop loop through the marker carry (AE, AG) had two carry chains on it. The carry only decides the marker when the dropped chunks of the head equal the top four bits of the drop count, so at that value it depends on the tail alone. It is now tested from the tail a cycle early, with and without the pending drop, and the head compares against it without an adder. The head pick of the op ahead is kept in three registers (position, flags, lost count), and the push flags get their own copy of the push pick, so that no register drives the whole head.
+
+The response queue path of AH is shortened by a registered head valid bit and head kind and port, read for the slot that the read pointer will name, and by a flag for a nonzero stale read count. Its queue match is found two stages ahead. The ECC syndrome is formed as the word is captured, and only the correction follows. The sweep takes the link write port by the state alone, because the push lane and the free-list buffer are empty in the sweep. Ops in the pop pipeline are counted as they enter and leave rather than summed from seven valid bits.
+
+In AJ the worst clk path on seeds 1 and 2 is the push decision (head bits of the push view, block availability, drop test) driving the one-hot select of the pop outcome, with about 77% of it in routing. Seed 3 ends in the sweep offset reset from the head record RAM output (4.26 ns clock to output), and seed 4 in the head pick. Seed 1 meets the SRAM clock by 0.02 ns, on the sequencer's start test into the address register enable.
+
+## Tests, fourth pass
+
+- tests/retry/run.sh: 10 passed, 0 failed, with the same printed figures as the tree of AI (events lost in the SRAM reset test 482, sustained 122.4 M SRAM words/s).
+- tests/retry/plant.sh: 6 passed, 0 failed. op_ahead now plants in the registered pick that feeds the three copies. drop_carry_early and drop_carry_head now land in the carry test of the tail, where the carry of the outcome heads moved. The other rows plant on lines that did not change.
+- tests/retry/fourstate.sh: 5 passed, 0 failed. `make lint`: no warnings.
+- tests/top/run.sh, CI list: 69 passed, 0 failed, on this tree and on the tree of AI alike, with every log the same apart from the wall time.
+- The ports of the store (push and pop ready, answers, weights, counter pulses and saturated on clk, SRAM address and control on sram_clk) were sampled every cycle through the unit test list on this tree and on the tree of AI, and the two traces are the same (896,971 lines). A second, temporary check inside the store compared each new registered copy or flag with the value it replaces for 361,426 cycles without a mismatch, and it reported 28 mismatches on a copy whose queue match ignored a pop of the head. Neither check is kept in the tree.
+
+## Not met and not checked, fourth pass
+
+- The margins are small. AJ meets clk by 0.10 ns on seed 1 and sram_clk by 0.02 ns on seed 1.
+- Hold was not checked out of context, and sram_rd_clk has no timed path there.
+- The unit test list did not catch the queue match fault above (10 passed). A false match sends a pool answer or marker through the response queue instead of straight out, later but still in order, and no test checks which way an answer went.
+- The term of the queue match for the slot at the write pointer is never true. That slot is empty unless the queue is full, and then the term is masked. The temporary check saw no hit there, and the response queue never held more than 29 entries. Run AK removed the term, passed tests/retry/run.sh (10 passed, 0 failed) and reached 111.93 and 124.98 MHz. Its seed 1 ends on the same push decision into the pick registers with 6.17 ns of routing in 8.0 ns, so the loss is placement, and it shows how thin the margin of AJ is. The term is kept in the tree because AJ is the netlist that was timed on four seeds.
+- The drop-count saturation at 2^20 - 1 and the lost-marker split above 65,535 events are still not exercised.
+- The full router was not placed and routed with this store.
