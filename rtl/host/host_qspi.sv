@@ -6,7 +6,7 @@ module host_qspi #(
   input  logic        qspi_cs_n,
   input  logic [3:0]  io_in,
   output logic [3:0]  io_out,
-  output logic        io_oe,
+  output logic [3:0]  io_release,  // high releases the pad
   input  logic        host_arst,
 
   // REQUEST TO THE CORE
@@ -154,13 +154,19 @@ module host_qspi #(
     end
 
   // Data changes on the falling edge, the master samples on the rising edge.
-  always_ff @(negedge qspi_sck or posedge frame_clear)
-    if (frame_clear) begin
-      io_out <= 4'h0;
-      io_oe  <= 1'b0;
-    end else begin
-      io_out <= shift_out[31:28];
-      io_oe  <= drive;
-    end
+  // The output and release registers go into the I/O cells, one of each a
+  // pin, because from the fabric the first nibble after the turn misses the
+  // half period at 50 MHz.
+  for (genvar i = 0; i < 4; i++) begin : g_io
+    (* syn_useioff, ioff_dir = "output" *)
+    always_ff @(negedge qspi_sck or posedge frame_clear)
+      if (frame_clear) io_out[i] <= 1'b0;
+      else             io_out[i] <= shift_out[28 + i];
+
+    (* syn_useioff, ioff_dir = "output", keep *)
+    always_ff @(negedge qspi_sck or posedge frame_clear)
+      if (frame_clear) io_release[i] <= 1'b1;
+      else             io_release[i] <= !drive;
+  end
 
 endmodule

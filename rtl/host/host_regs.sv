@@ -132,18 +132,19 @@ module host_regs
   endfunction
 
   // QSPI SLAVE
-  logic [3:0]  io_out;
-  logic        io_oe;
+  logic [3:0]  io_out, io_release, io_in;
   logic        req_toggle, req_write;
   logic [23:0] req_addr;
   logic [31:0] req_wdata;
   logic        ack_toggle, ack_refused;
   logic [31:0] ack_rdata;
 
-  assign qspi_io = io_oe ? io_out : 4'bz;
+  for (genvar i = 0; i < 4; i++) begin : g_pad
+    BB pad (.I(io_out[i]), .T(io_release[i]), .O(io_in[i]), .B(qspi_io[i]));
+  end
 
   host_qspi #(.DUMMY(DUMMY)) qspi (
-    .qspi_sck, .qspi_cs_n, .io_in(qspi_io), .io_out, .io_oe, .host_arst,
+    .qspi_sck, .qspi_cs_n, .io_in, .io_out, .io_release, .host_arst,
     .req_toggle, .req_write, .req_addr, .req_wdata,
     .ack_toggle, .ack_rdata, .ack_refused
   );

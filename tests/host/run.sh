@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 out=${BUILD:-build}/host
 mkdir -p "$out"
-rtl="rtl/router_pkg.sv rtl/host/host_qspi.sv rtl/host/host_counters.sv rtl/host/host_trace.sv rtl/host/host_regs.sv"
+rtl="sim/ecp5/ecp5_io.sv rtl/router_pkg.sv rtl/host/host_qspi.sv rtl/host/host_counters.sv rtl/host/host_trace.sv rtl/host/host_regs.sv"
 
 # LINT
 if ! verilator --lint-only -Wall -Wno-SYMRSVDWORD tests/host/lint.vlt $rtl --top-module host_regs >"$out/lint.log" 2>&1; then

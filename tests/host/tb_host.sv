@@ -478,7 +478,7 @@ module tb_host;
     send_bits(32'hDEAD_BEEF, 8);
     for (int i = 0; i < 12; i++) begin
       idle_cycle();
-      check("unknown command drives io", dut.io_oe == 1'b0);
+      check("unknown command drives io", dut.io_release == 4'hF);
     end
     frame_end();
     read_expect(REG_SCRATCH, 32'h1234_5678, ST_DONE, "unknown command ignored");
@@ -862,7 +862,7 @@ module tb_host;
     send_bits(32'h1111, 4);
     host_arst = 1'b1;
     send_bits(32'h2222, 2);
-    check("no drive in reset", dut.io_oe == 1'b0);
+    check("no drive in reset", dut.io_release == 4'hF);
     host_arst = 1'b0;
     send_bits(32'h33, 2);
     frame_end();
@@ -875,7 +875,7 @@ module tb_host;
     send_bits({8'h0, REG_ID}, 6);
     for (int i = 0; i < DUMMY + 8; i++) begin
       idle_cycle();
-      check("io released in reset", dut.io_oe == 1'b0);
+      check("io released in reset", dut.io_release == 4'hF);
     end
     frame_end();
 

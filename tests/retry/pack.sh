@@ -1,5 +1,5 @@
 #!/bin/sh
-# Packs the synthesized router and checks that the SRAM pin registers sit in the I/O cells.
+# Packs the synthesized router and checks that the SRAM and QSPI pin registers sit in the I/O cells.
 # BUILD is the folder that make synth or make pack used.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 synth="${BUILD:-$root/build}/synth"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks in a packed nextpnr netlist that the SRAM pin registers sit in the I/O cells."""
+"""Checks in a packed nextpnr netlist that the SRAM and QSPI pin registers sit in the I/O cells."""
 
 import json
 import re
@@ -11,6 +11,7 @@ OUTPUTS = {"sram_addr": "RESET", "sram_we_n": "SET", "sram_ce_n": "SET", "sram_o
 DATA = "sram_dq"
 CLOCK = "sram_clk"
 TIED = "sram_adv"
+QSPI = "qspi_io"
 
 
 def param(cell, name):
@@ -108,6 +109,23 @@ def main():
     # TIED PIN
     found = pins(TIED)
     result(len(found) == 1 and found[0][3] is None, f"{TIED}: pad without a register (tied low)")
+
+    # QSPI DATA
+    # Output and release registers on the falling edge of SCK, the capture stays in the fabric.
+    found = pins(QSPI)
+    bad = []
+    for name, site, pad, logic in found:
+        if logic is None:
+            bad.append(f"{name} has no I/O logic")
+            continue
+        cell = logic[1]
+        if (param(cell, "OUTREG.OUTREGMODE") != "FF" or param(cell, "OUTREG.REGSET") != "RESET"
+                or param(cell, "TSREG.OUTREGMODE") != "FF" or param(cell, "TSREG.REGSET") != "SET"
+                or param(cell, "CLKOMUX") != "INV"
+                or param(pad, "DATAMUX_OREG") != "IOLDO" or param(pad, "TRIMUX_TSREG") != "IOLTO"):
+            bad.append(f"{name} at {site} lacks a falling-edge output or release register")
+    result(len(found) == 4 and not bad, f"{QSPI}: {len(found)} pins, output and release registers in the I/O cell "
+           f"on the falling edge" + ("" if not bad else " (" + "; ".join(bad[:3]) + ")"))
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
