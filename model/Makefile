@@ -1,44 +1,62 @@
 BUILD := ../build/model
 CHECK := ./check.sh $(BUILD)
 
-.PHONY: model clean
+# CASES
+# name := model, "pass" or the error text of the broken variant, constants
+message_own_queues          := message.m pass FAULTS=0
+message_shared_queue        := message.m pass FAULTS=0 SHARED_QUEUE=true RETRY=10
+message_engine_down         := message.m pass HOLD_STAGE=false LIMIT=6 COUNTS=7 CREDIT_RETURN=false
+message_flight_to_outbound  := message.m pass FAULTS=0 FLIGHT_END=1
+message_direct_in_replay    := message.m "sequence order\|flow order" FAULTS=0 DIRECT_IN_REPLAY=true
+message_flight_at_pick      := message.m "sequence order\|flow order" FAULTS=0 FLIGHT_END=0
+message_replay_passes_hold  := message.m "sequence order\|flow order" FAULTS=0 HOLD_CHECK=false
+message_credit_as_delta     := message.m "credit limit exceeded" FAULTS=0 CREDIT_AS_DELTA=true
+message_park_misses_down    := message.m "engine down not reported" HOLD_STAGE=false LIMIT=6 COUNTS=7 CREDIT_RETURN=false PARK_MISSES_DOWN=true
+message_run_fixed           := message.m "without a release" FAULTS=0 RUN_FIXED_AT_EMIT=true
 
-model:
-	@rm -f $(BUILD)/results
-	@$(CHECK) message_own_queues message.m pass FAULTS=0
-	@$(CHECK) message_shared_queue message.m pass FAULTS=0 SHARED_QUEUE=true RETRY=10
-	@$(CHECK) message_engine_down message.m pass HOLD_STAGE=false LIMIT=6 COUNTS=7 CREDIT_RETURN=false
-	@$(CHECK) message_flight_to_outbound message.m pass FAULTS=0 FLIGHT_END=1
-	@$(CHECK) message_direct_in_replay message.m "sequence order\|flow order" FAULTS=0 DIRECT_IN_REPLAY=true
-	@$(CHECK) message_flight_at_pick message.m "sequence order\|flow order" FAULTS=0 FLIGHT_END=0
-	@$(CHECK) message_replay_passes_hold message.m "sequence order\|flow order" FAULTS=0 HOLD_CHECK=false
-	@$(CHECK) message_credit_as_delta message.m "credit limit exceeded" FAULTS=0 CREDIT_AS_DELTA=true
-	@$(CHECK) message_park_misses_down message.m "engine down not reported" HOLD_STAGE=false LIMIT=6 COUNTS=7 CREDIT_RETURN=false PARK_MISSES_DOWN=true
-	@$(CHECK) message_run_fixed message.m "without a release" FAULTS=0 RUN_FIXED_AT_EMIT=true
-	@$(CHECK) slice slice.m pass
-	@$(CHECK) slice_skip slice.m pass COUNT0=5 COUNT1=1 SCANS=2 STALLS=1
-	@$(CHECK) slice_late slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1
-	@$(CHECK) slice_small_fifo slice.m pass COUNT1=1 ORDER_DEPTH=3
-	@$(CHECK) slice_stall slice.m pass COUNT0=3 COUNT1=2 STALLS=8
-	@$(CHECK) slice_two_slots slice.m pass COUNT0=4 SLOTS=2
-	@$(CHECK) slice_one_slot slice.m pass SLOTS=1
-	@$(CHECK) slice_history_three slice.m "from the reference" HISTORY=3
-	@$(CHECK) slice_index_by_flow slice.m "from the reference" INDEX_BY_FLOW=true
-	@$(CHECK) slice_run_by_one slice.m "stranded at expected" RUN_BY_ONE=true
-	@$(CHECK) slice_probe_ignored slice.m "stranded at expected" PROBE_START=false
-	@$(CHECK) slice_probe_before_move slice.m "without its probe" PROBE_AFTER_MOVE=false
-	@$(CHECK) slice_no_reserve slice.m "FIFO deadlock" COUNT1=1 ORDER_DEPTH=2 RESERVE=0
-	@$(CHECK) slice_count_at_release slice.m "pending flow sent first class" COUNT_AT_OUTPUT=false
-	@$(CHECK) slice_second_ahead slice.m "out of its flow's order" COUNT0=3 COUNT1=2 STALLS=8 FIRST_AHEAD=false
-	@$(CHECK) slice_slot_not_forwarded slice.m "pending flow sent first class" SLOT_FORWARD=false
-	@$(CHECK) slice_slot_forward_late slice.m "pending flow sent first class" SLOT_FORWARD_S0=false
-	@$(CHECK) slice_errors_first slice.m "pending flow sent first class" COUNT0=4 COUNT1=1 DUPLICATES=1 ERRORS_FIRST=true
-	@$(CHECK) slice_no_fifo_escape slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=3 ESCAPE_FIFO=false
-	@$(CHECK) slice_no_slot_escape slice.m "first class stopped" COUNT0=4 SLOTS=2 ESCAPE_SLOTS=false
-	@$(CHECK) slice_escape_above_stop slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=2
-	@$(CHECK) slice_slot_guard_issue slice.m "no free pending slot" SLOTS=1 SLOT_GUARD_FLIGHT=false
-	@$(CHECK) slice_slot_guard_release slice.m "FIFO deadlock" SLOTS=1 SLOT_GUARD_RELEASE=true
+slice                       := slice.m pass
+slice_skip                  := slice.m pass COUNT0=5 COUNT1=1 SCANS=2 STALLS=1
+slice_late                  := slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1
+slice_small_fifo            := slice.m pass COUNT1=1 ORDER_DEPTH=3
+slice_stall                 := slice.m pass COUNT0=3 COUNT1=2 STALLS=8
+slice_one_way               := slice.m pass PENDING_WAYS=1
+slice_tidy                  := slice.m pass TIDY_LIMIT=4
+slice_three_flows           := slice.m pass FLOWS=3 COUNT0=3 COUNT1=2
+slice_history_three         := slice.m "from the reference" HISTORY=3
+slice_index_by_flow         := slice.m "from the reference" INDEX_BY_FLOW=true
+slice_run_by_one            := slice.m "stranded at expected" RUN_BY_ONE=true
+slice_probe_ignored         := slice.m "stranded at expected" PROBE_START=false
+slice_probe_before_move     := slice.m "without its probe" PROBE_AFTER_MOVE=false
+slice_no_reserve            := slice.m "FIFO deadlock" COUNT1=1 ORDER_DEPTH=2 RESERVE=0
+slice_count_at_release      := slice.m "first class behind" COUNT0=4 COUNT1=1 DUPLICATES=1 COUNT_AT_OUTPUT=false
+slice_second_ahead          := slice.m "out of its flow's order" COUNT0=3 COUNT1=2 STALLS=8 FIRST_AHEAD=false
+slice_errors_first          := slice.m "first class behind" COUNT0=4 COUNT1=1 DUPLICATES=1 ERRORS_FIRST=true
+slice_no_fifo_escape        := slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=3 ESCAPE_FIFO=false
+slice_escape_above_stop     := slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=2
+slice_class_no_young        := slice.m "first class behind" CLASS_YOUNG=false
+slice_class_no_second       := slice.m "first class behind" CLASS_SECOND=false
+slice_class_second_any_flow := slice.m "with nothing pending" CLASS_SECOND_FLOW=false
+slice_table_history_short   := slice.m "first class behind" TABLE_HISTORY=2
+slice_choice_no_young       := slice.m "first class behind" CHOICE_YOUNG=false
+slice_tidy_no_young         := slice.m "first class behind" TIDY_YOUNG=false
+slice_any_missing           := slice.m "first class behind" PENDING_WAYS=1 ANY_ON_FULL=false
+slice_three_any_missing     := slice.m "first class behind" FLOWS=3 COUNT0=3 COUNT1=2 ANY_ON_FULL=false
+slice_tidy_clears_live      := slice.m "first class behind" TIDY_KEEPS_LIVE=false
+slice_live_at_left          := slice.m "live at rest" LIVE_AT_LEFT=true
+slice_position_short        := slice.m "first class behind" POSITION_SHORT=true
+
+CASES := $(shell sed -n 's/^\([a-z_]*\) *:= .*\.m .*/\1/p' Makefile)
+
+.PHONY: model clean $(CASES)
+
+# Each case is a target of its own, so make -j runs several verifiers at once. A case that
+# leaves no result file counts as failed, and the summary is printed whatever the cases did.
+model: $(CASES)
+	@for name in $(CASES); do cat $(BUILD)/$$name.result 2> /dev/null || echo "FAIL $$name: no result"; done > $(BUILD)/results
 	@awk '/^PASS/ { p++ } /^FAIL/ { f++ } END { printf "%d passed, %d failed\n", p, f; exit f > 0 }' $(BUILD)/results
+
+$(CASES):
+	@$(CHECK) $@ $($@) || true
 
 clean:
 	rm -rf $(BUILD)

@@ -5,18 +5,19 @@ build=$1; name=$2; model=$3; expect=$4
 shift 4
 mkdir -p "$build"
 out="$build/$name"
+rm -f "$out.result"
 
 cp "$model" "$out.m"
 for setting in "$@"; do
   const=${setting%%=*}
   value=${setting#*=}
-  grep -q "^  $const *:" "$out.m" || { echo "FAIL $name: no constant $const" >> "$build/results"; exit 0; }
+  grep -q "^  $const *:" "$out.m" || { echo "FAIL $name: no constant $const" | tee "$out.result"; exit 0; }
   sed -i "s/^\(  $const *: *\)[^;]*;/\1$value;/" "$out.m"
 done
 
 if ! rumur --quiet --deadlock-detection off --threads 4 --output "$out.c" "$out.m" > "$out.gen" 2>&1 ||
    ! cc -O2 -mcx16 -o "$out" "$out.c" -lpthread > "$out.cc" 2>&1; then
-  echo "FAIL $name: does not build" >> "$build/results"
+  echo "FAIL $name: does not build" | tee "$out.result"
   exit 0
 fi
 
@@ -42,4 +43,4 @@ else
     result="FAIL $name: expected \"$expect\", got ${found:-no error}"
   fi
 fi
-echo "$result" | tee -a "$build/results"
+echo "$result" | tee "$out.result"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the top-level scenarios of the two-class counterexamples into tests/cases."""
 import os
+import sys
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 
@@ -45,6 +46,17 @@ class Scenario:
 def park_run(s, flow, last, engines=5):
     for seq in range(1, last + 1):
         s.arrive((seq - 1) % engines, flow, seq)
+
+
+# Arrivals in the order given, one an engine in turn, so that each frame slot carries five
+# and they reach S0 close together.
+def stream(s, items):
+    for place, (flow, seq) in enumerate(items):
+        s.arrive(place % 5, flow, seq)
+
+
+# Slice-local flows 1, 544, 1091 and 1634 of slice 0 share pending table set 1.
+SET_ONE = [2, 1088, 2182, 3268]
 
 
 # SLICE
@@ -249,6 +261,250 @@ waiting flows then fill their gaps and engine 4 comes back.''')
     s.write()
 
 
+def pending_distance():
+    s = Scenario('model_slice_pending_distance', '''
+Slice model, class of an op that follows a gap fill of its flow.
+Forty flows park 1. Then, one flow a frame slot, each fills its gap and sends
+its next numbers 2 and 3 on two other engines of the same slot, which reach S0
+one to several cycles behind the gap fill as the engine clocks drift. The
+other engines of the slot carry in-order arrivals of three more flows. Each
+number behind the gap fill must go second class behind the run of one,
+whether the op just ahead, the op two ahead, the table history or the table
+shows the flow pending, and the other flows' arrivals stay first class.''')
+    s.timing()
+    fills = [12 + 2 * k for k in range(40)]
+    spacers = [200, 202, 204]
+    for flow in fills + spacers:
+        s.flow(flow, flow)
+    for i, flow in enumerate(fills):
+        s.arrive(i % 5, flow, 1)
+    s.wait(1500)
+    following = [0] * len(spacers)
+    for k, flow in enumerate(fills):
+        first = k % 5
+        second = (first + 1 + (k // 5) % 3) % 5
+        third = (second + 1) % 5
+        if third == first:
+            third = (third + 1) % 5
+        slot = {first: (flow, 0), second: (flow, 2), third: (flow, 3)}
+        for engine in range(5):
+            if engine in slot:
+                s.arrive(engine, *slot[engine])
+            else:
+                j = (k + engine) % len(spacers)
+                s.arrive(engine, spacers[j], following[j])
+                following[j] += 1
+    for flow in fills:
+        for seq in range(4):
+            s.expect(flow, flow, seq)
+    for j, flow in enumerate(spacers):
+        for seq in range(following[j]):
+            s.expect(flow, flow, seq)
+    s.write()
+
+
+def any_set():
+    s = Scenario('model_slice_any_set', '''
+Slice model, ANY when a pending table set is full.
+Flows 2, 1088 and 2182 are slice-local flows 1, 544 and 1091, which share set 1
+of the pending table. Each parks 1 while flow 4 parks 1 to 200. 4#0 starts a
+run of 200 and the three flows fill their gaps in the same frame slot, so all
+three are pending at once with their runs behind flow 4, and the third turns
+way 0 into ANY. Each then sends 2 to 5 in order, which must wait behind its
+own run, and flow 3268 of the same set sends 0 to 3 in order, which go second
+class needlessly behind ANY.''')
+    s.timing()
+    s.flow(4, 4)
+    for queue, flow in enumerate(SET_ONE, start=20):
+        s.flow(flow, queue)
+    park_run(s, 4, 200)
+    for engine, flow in enumerate(SET_ONE[:3]):
+        s.arrive(engine, flow, 1)
+    s.wait(4600)
+    stream(s, [(4, 0)] + [(flow, 0) for flow in SET_ONE[:3]] + [(SET_ONE[3], 0)])
+    for seq in range(2, 6):
+        stream(s, [(flow, seq) for flow in SET_ONE[:3]] + [(SET_ONE[3], seq - 1)])
+    for seq in range(201):
+        s.expect(4, 4, seq)
+    for queue, flow in enumerate(SET_ONE[:3], start=20):
+        for seq in range(6):
+            s.expect(queue, flow, seq)
+    for seq in range(5):
+        s.expect(23, SET_ONE[3], seq)
+    s.write()
+
+
+def tidy_pass():
+    s = Scenario('model_slice_tidy_pass', '''
+Slice model, tidy slots while flows are pending.
+Twenty flows of slice 0, one in each of the pending table sets 5, 30, ..., 480,
+park 1 to 30. Each then fills its gap, which queues a run of 30, and keeps
+sending its next numbers, one flow a frame slot on engine 0. Engines 1 to 4
+carry in-order traffic of slice 1 at the same time, which leaves the second
+class of slice 0 about a third of the link, so the twenty flows stay pending
+for about 25 us while S0 of slice 0 is idle in most cycles. The tidy slots
+pass every set several times meanwhile and must clear none of the live ways,
+so every number of the twenty flows leaves behind its own run.''')
+    s.timing()
+    pending = [2 * (5 + 25 * k) for k in range(20)]
+    load = [1001, 1003, 1005, 1007]
+    for k, flow in enumerate(pending):
+        s.flow(flow, 100 + k)
+    for k, flow in enumerate(load):
+        s.flow(flow, 200 + k)
+    for seq in range(1, 31):
+        for k, flow in enumerate(pending):
+            s.arrive((seq * 20 + k) % 5, flow, seq)
+    s.wait(2000)
+    following = {flow: 0 for flow in pending}
+    sent = [0] * len(load)
+    for frame in range(320):
+        flow = pending[frame % 20]
+        s.arrive(0, flow, following[flow])
+        following[flow] = 31 if following[flow] == 0 else following[flow] + 1
+        for e, other in enumerate(load):
+            s.arrive(e + 1, other, sent[e])
+            sent[e] += 1
+    for k, flow in enumerate(pending):
+        for seq in [0, 1, 30, 31, following[flow] - 1]:
+            s.expect(100 + k, flow, seq)
+    for e, flow in enumerate(load):
+        s.expect(200 + e, flow, 0)
+        s.expect(200 + e, flow, sent[e] - 1)
+    s.write()
+
+
+def position_held():
+    s = Scenario('model_slice_position_held', '''
+Slice model, a pending flow's last item held at the output.
+160 flows wait with 1 parked, and engine 4 goes down. Its sweep sends 160
+engine-down events while engines 0 to 3 carry in-order arrivals of eight other
+flows at full rate, which together hold the level above second_limit.
+Meanwhile flow 4 fills its gap, and its run of one is the only second-class
+item, so it waits at the head of the second class with left one below the
+flow's position. 4#2 to 4#5 follow one a frame and must go second class
+behind 4#1. A position one short reads as passed while 4#1 waits, and 4#2
+overtakes it in the first class. The waiting flows then fill their gaps and
+engine 4 comes back.''')
+    s.timing(180, 31)
+    waiting = [1000 + 2 * i for i in range(160)]
+    steady = [2000 + 2 * i for i in range(8)]
+    for queue in [30, 31, 32, 100, 101, 102]:
+        s.add('config queue %d 64 0 1024' % queue)
+    for i, flow in enumerate(waiting):
+        s.add('config flow %d %d 1f 0' % (flow, 30 + i % 3))
+    for i, flow in enumerate(steady):
+        s.add('config flow %d %d 0f 0' % (flow, 100 + i % 3))
+    s.flow(4, 4, '0f')
+    for i, flow in enumerate(waiting):
+        s.arrive(i % 4, flow, 1)
+    s.arrive(0, 4, 1)
+    s.wait(len(waiting) // 4 * 90 + 2000)
+    s.add('engine_down 4')
+    s.wait(2500)
+    sent = [0] * len(steady)
+    own = {20: (0, 0), 22: (1, 2), 23: (1, 3), 24: (1, 4), 25: (1, 5)}
+    for frame in range(80):
+        for engine in range(4):
+            if frame in own and own[frame][0] == engine:
+                s.arrive(engine, 4, own[frame][1])
+            else:
+                j = (frame * 4 + engine) % len(steady)
+                s.arrive(engine, steady[j], sent[j])
+                sent[j] += 1
+    s.wait(20000)
+    for i, flow in enumerate(waiting):
+        s.arrive(i % 4, flow, 0)
+    s.wait(10000)
+    s.add('engine_up 4')
+    s.wait(5000)
+    for seq in range(6):
+        s.expect(4, 4, seq)
+    for i, flow in enumerate(steady):
+        s.expect(100 + i % 3, flow, 0)
+        s.expect(100 + i % 3, flow, sent[i] - 1)
+    for i, flow in enumerate(waiting[:3]):
+        s.expect(30 + i % 3, flow, 0, 'f4')
+        s.expect(30 + i % 3, flow, 0)
+        s.expect(30 + i % 3, flow, 1)
+    s.write()
+
+# Local flow s and local flow 512 + (s ^ 33) of slice 0 share pending table set s.
+def set_partner(flow):
+    local = flow // 2
+    return 2 * (512 + ((local & 511) ^ 33))
+
+
+def way_race():
+    s = Scenario('model_slice_way_race', '''
+Slice model, way choice one cycle behind another write of the set.
+Twenty pairs of flows, each pair in one pending table set of its own, park 1.
+120 other flows wait with 1 parked, and engine 4 goes down. Its sweep and the
+in-order arrivals of eight flows on engines 0 to 3 hold the level above
+second_limit, so runs wait in the second class. One pair a frame slot for
+three slots, each pair fills its two gaps on two adjacent engines and then
+sends 2 and 3 the same way, so that the two flows of a pair often reach S0
+one cycle apart, and the empty cycles between the arrivals give tidy slots
+right behind them. The second gap fill must keep off the way that the first
+has just taken, and a tidy slot must not clear it, or 2 and 3 overtake the
+run.''')
+    s.timing(180, 31)
+    waiting = [3000 + 2 * i for i in range(120)]
+    steady = [2000 + 2 * i for i in range(8)]
+    pairs = [(2 * (40 + 11 * k), set_partner(2 * (40 + 11 * k))) for k in range(20)]
+    for queue in [30, 31, 32, 100, 101, 102]:
+        s.add('config queue %d 64 0 1024' % queue)
+    for i, flow in enumerate(waiting):
+        s.add('config flow %d %d 1f 0' % (flow, 30 + i % 3))
+    for i, flow in enumerate(steady):
+        s.add('config flow %d %d 0f 0' % (flow, 100 + i % 3))
+    for queue in [200, 201, 202]:
+        s.add('config queue %d 64 0 1024' % queue)
+    for k, pair in enumerate(pairs):
+        for j, flow in enumerate(pair):
+            s.add('config flow %d %d 0f 0' % (flow, 200 + (2 * k + j) % 3))
+    for i, flow in enumerate(waiting):
+        s.arrive(i % 4, flow, 1)
+    for k, pair in enumerate(pairs):
+        for j, flow in enumerate(pair):
+            s.arrive((2 * k + j) % 4, flow, 1)
+    s.wait((len(waiting) + 2 * len(pairs)) // 4 * 90 + 2000)
+    s.add('engine_down 4')
+    s.wait(2500)
+    sent = [0] * len(steady)
+    slots = {}
+    for k, (first, second) in enumerate(pairs):
+        engine = k % 3
+        for step, seq in enumerate([0, 2, 3]):
+            slots[(3 * k + step, engine)] = (first, seq)
+            slots[(3 * k + step, engine + 1)] = (second, seq)
+    for frame in range(3 * len(pairs)):
+        for engine in range(4):
+            if (frame, engine) in slots:
+                s.arrive(engine, *slots[(frame, engine)])
+            else:
+                j = (frame * 2 + engine) % len(steady)
+                s.arrive(engine, steady[j], sent[j])
+                sent[j] += 1
+    s.wait(20000)
+    for i, flow in enumerate(waiting):
+        s.arrive(i % 4, flow, 0)
+    s.wait(10000)
+    s.add('engine_up 4')
+    s.wait(5000)
+    for k, pair in enumerate(pairs):
+        for j, flow in enumerate(pair):
+            for seq in range(4):
+                s.expect(200 + (2 * k + j) % 3, flow, seq)
+    for i, flow in enumerate(steady):
+        s.expect(100 + i % 3, flow, 0)
+        s.expect(100 + i % 3, flow, sent[i] - 1)
+    for i, flow in enumerate(waiting[:3]):
+        s.expect(30 + i % 3, flow, 0, 'f4')
+        s.expect(30 + i % 3, flow, 0)
+        s.expect(30 + i % 3, flow, 1)
+    s.write()
+
 # MESSAGE
 def hold_pass():
     s = Scenario('model_message_hold_pass', '''
@@ -289,5 +545,11 @@ the hold FIFO.''')
     s.write()
 
 
-for make in [count_at_release, first_ahead, slot_forward, errors_first, slots_exhausted, escape, hold_pass]:
-    make()
+MAKERS = [count_at_release, first_ahead, slot_forward, errors_first, slots_exhausted, escape,
+          pending_distance, any_set, tidy_pass, position_held, way_race, hold_pass]
+
+# with names, only those scenarios are written
+wanted = sys.argv[1:]
+for make in MAKERS:
+    if not wanted or make.__name__ in wanted:
+        make()

@@ -14,7 +14,12 @@ const
   RESERVE     : 1;      -- order FIFO entries kept for releases
   DATA_DEPTH  : 2;      -- release data FIFO words
   SKIP_DEPTH  : 2;
-  SLOTS       : 7;      -- pending table
+  PENDING_SETS : 1;     -- pending table, every flow in one set
+  PENDING_WAYS : 2;
+  POSITION_LOW : 8;     -- positions modulo POSITION_HIGH * POSITION_LOW, live 1 to 7 ahead
+  POSITION_HIGH : 2;
+  POSITION_START : 13;  -- first position, so the low part and the whole position wrap
+  TIDY_LIMIT  : 0;      -- busy S1 cycles before S0 leaves one empty, 0 for never
   ITEMS       : 12;     -- second-class items of one flow, a model bound
   DUPLICATES  : 0;      -- arrivals of a number that already arrived
   IDLE        : 2;      -- cycles without an arrival while one could issue
@@ -26,15 +31,20 @@ const
   RUN_BY_ONE  : false;  -- expected moves by one per release
   PROBE_START : true;   -- a probe hit at expected starts a run
   PROBE_AFTER_MOVE : true;  -- the probe of expected+3 sets its bit when the run stops short
-  COUNT_AT_OUTPUT : true;   -- a run item leaves the count at the slice output, not at its release
+  COUNT_AT_OUTPUT : true;   -- a run item counts into left at the slice output, not at its release
   FIRST_AHEAD : true;   -- the first class goes ahead of the second
-  SLOT_FORWARD : true;  -- a slot taken in S4 is passed to the younger operations of its flow
-  SLOT_FORWARD_S0 : true;   -- and to the operation that S0 issues in the same cycle
   ERRORS_FIRST : false; -- error events go first class even for a pending flow
   ESCAPE_FIFO : true;   -- the second class passes second_hold when its FIFO is over half used
-  ESCAPE_SLOTS : true;  -- or when the slots are
-  SLOT_GUARD_FLIGHT : true;  -- the slot guard of S0 counts the operations in flight
-  SLOT_GUARD_RELEASE : false; -- releases wait for free slots as well
+  TABLE_HISTORY : 3;    -- older table writes that S3 applies, of the three that the RAM read missed
+  CLASS_SECOND : true;  -- the class adds the items of the op two ahead on the same flow
+  CLASS_SECOND_FLOW : true; -- and only when that op is on the same flow
+  CLASS_YOUNG : true;   -- and of the op just ahead
+  CHOICE_YOUNG : true;  -- the way choice of S4 applies the write now in S5
+  TIDY_YOUNG  : true;   -- and so does a tidy slot in S4
+  ANY_ON_FULL : true;   -- the victim of a full set becomes ANY
+  TIDY_KEEPS_LIVE : true;   -- a tidy slot clears only the ways that are not live
+  LIVE_AT_LEFT : false; -- a position equal to left counts as live
+  POSITION_SHORT : false;   -- a way takes the position of the flow's last item, not the one after it
 
 type
   flow_t  : 0..FLOWS-1;
@@ -47,7 +57,9 @@ type
   count_t : 0..WINDOW+2;  -- a run holds at most the window, the probe and expected
   parked_t : 0..STORE;
   number_t : 0..MAXCOUNT-1;
-  pend_n  : 0..SLOTS-1;
+  pset_t  : 0..PENDING_SETS-1;
+  pway_t  : 0..PENDING_WAYS-1;
+  position_t : 0..POSITION_HIGH*POSITION_LOW-1;
   items_t : 0..ITEMS;
   stamp_t : 0..ITEMS-1;   -- place in the flow's outstanding events, 0 leaves next
   kind_t  : enum { ARRIVAL, RELEASE, SKIP, SCAN };
@@ -87,9 +99,8 @@ type
     kind  : kind_t;
     flow  : flow_t;
     seq   : seq_t;
-    hit   : boolean;   -- pending slot found for the flow
-    slot  : pend_n;
     stamp : stamp_t;   -- releases only
+    set   : pset_t;    -- pending table set, also of a tidy slot
   end;
 
   key_state_t : record
@@ -137,7 +148,6 @@ type
     room     : boolean;   -- the free list had an address
     addr     : addr_t;
     second   : boolean;   -- own event in the second class
-    slot     : pend_n;    -- slot of the second-class items
     stamp    : stamp_t;   -- own event
     run_stamp : stamp_t;
   end;
@@ -154,14 +164,12 @@ type
     code  : code_t;      -- NONE for a run without an own event
     seq   : seq_t;
     count : count_t;
-    slot  : pend_n;
     stamp : stamp_t;
   end;
 
   data_t : record
     flow  : flow_t;
     seq   : seq_t;
-    slot  : pend_n;
     stamp : stamp_t;
   end;
 
@@ -169,13 +177,36 @@ type
     flow  : flow_t;
     first : seq_t;
     count : count_t;
-    slot  : pend_n;
     stamp : stamp_t;
   end;
 
-  pend_t : record
-    flow  : flow_t;
-    count : items_t;     -- free at 0
+  table_way_t : record
+    valid    : boolean;
+    any      : boolean;
+    tag      : flow_t;
+    position : position_t;   -- items added after the flow's last one
+  end;
+
+  mark_t : record
+    valid : boolean;
+    any   : boolean;
+    tag   : flow_t;
+  end;
+
+  table_write_t : record
+    write    : array [pway_t] of boolean;
+    set      : pset_t;
+    mark     : mark_t;
+    position : position_t;
+    old      : array [pway_t] of table_way_t;   -- kept only while the history leaves a write out
+  end;
+
+  lookup_t : record
+    live    : array [pway_t] of boolean;
+    own     : array [pway_t] of boolean;
+    any     : array [pway_t] of boolean;   -- live ANY
+    pending : boolean;
+    any_hit : boolean;   -- the lookup hit an ANY way
   end;
 
   freed_t : record
@@ -212,7 +243,18 @@ var
   data_used : 0..DATA_DEPTH;
   out_left  : count_t;
   out_flow  : flow_t;
-  pend      : array [pend_n] of pend_t;
+
+  table     : array [pset_t] of array [pway_t] of table_way_t;
+  added     : position_t;
+  left      : position_t;
+  removing  : 0..2;                   -- items out in the cycle before, counted into left
+  lookup4   : lookup_t;               -- S3 lookup of the op or tidy slot in S4
+  write5    : table_write_t;          -- table write of S5
+  written   : array [2..4] of table_write_t;   -- the writes formed in S5 one to three cycles ago
+  tidy_set  : pset_t;
+  busy_cycles : 0..TIDY_LIMIT;
+  tidy_due  : boolean;
+  recent    : array [flow_t] of 0..2; -- cycles in which the flow's last item out is not yet seen
 
   out_next  : array [flow_t] of seq_t;
   given     : array [flow_t] of items_t;   -- events and run items of the flow not yet out
@@ -598,12 +640,210 @@ begin
   return true;
 end;
 
-function slots_used() : 0..SLOTS;
-var n : 0..SLOTS;
+-- lowest place in the flow's order of its second-class items, ITEMS with none
+function second_first(f : flow_t) : items_t;
+var n : items_t;
+begin
+  n := ITEMS;
+  for i : 1..4 do
+    if stage[i].valid & stage[i].kind = RELEASE & stage[i].flow = f & stage[i].stamp < n then
+      n := stage[i].stamp;
+    endif;
+  endfor;
+  if result5.valid & result5.op.flow = f then
+    if result5.op.kind = RELEASE & result5.op.stamp < n then n := result5.op.stamp; endif;
+    if result5.code != NONE & result5.second & result5.stamp < n then n := result5.stamp; endif;
+    if result5.run & result5.run_stamp < n then n := result5.run_stamp; endif;
+  endif;
+  if result6.valid & result6.op.flow = f then
+    if result6.op.kind = RELEASE & result6.op.stamp < n then n := result6.op.stamp; endif;
+    if result6.code != NONE & result6.second & result6.stamp < n then n := result6.stamp; endif;
+  endif;
+  if run_valid & run_head.flow = f & run_head.count > 0 & run_head.stamp < n then n := run_head.stamp; endif;
+  for j : 0..STORE-1 do
+    if j < run_used then
+      if runs[j].flow = f & runs[j].stamp < n then n := runs[j].stamp; endif;
+    endif;
+  endfor;
+  for j : 0..ORDER_DEPTH-1 do
+    if j < order_used then
+      if orders[j].flow = f & orders[j].code != NONE & orders[j].stamp < n then n := orders[j].stamp; endif;
+    endif;
+  endfor;
+  for j : 0..DATA_DEPTH-1 do
+    if j < data_used then
+      if data[j].flow = f & data[j].stamp < n then n := data[j].stamp; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a first-class event of the flow placed after one of its second-class items
+function first_behind(f : flow_t) : boolean;
+var n : items_t;
+begin
+  n := second_first(f);
+  if result5.valid & result5.op.flow = f & result5.code != NONE & !result5.second & result5.stamp > n then
+    return true;
+  endif;
+  if result6.valid & result6.op.flow = f & result6.code != NONE & !result6.second & result6.stamp > n then
+    return true;
+  endif;
+  for j : 0..FIRST_DEPTH-1 do
+    if j < first_used then
+      if firsts[j].flow = f & firsts[j].stamp > n then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- PENDING TABLE
+function pending_set(f : flow_t) : pset_t;
+begin
+  return f % PENDING_SETS;
+end;
+
+function adds(var r : result_t) : boolean;
+begin
+  return r.valid & (r.run | (r.code != NONE & r.second));
+end;
+
+function amount(var r : result_t) : 0..WINDOW+3;
+var n : 0..WINDOW+3;
 begin
   n := 0;
-  for k : pend_n do if pend[k].count > 0 then n := n + 1; endif; endfor;
+  if r.run then n := r.count; endif;
+  if r.code != NONE & r.second then n := n + 1; endif;
   return n;
+end;
+
+-- 1 to POSITION_LOW-1 ahead of left, by a compare of the low parts and two of the high parts
+function live(position : position_t) : boolean;
+var high : 0..POSITION_HIGH-1; low : 0..POSITION_LOW-1;
+begin
+  high := left / POSITION_LOW;
+  low := left % POSITION_LOW;
+  return (position / POSITION_LOW = high
+          & (position % POSITION_LOW > low | (LIVE_AT_LEFT & position % POSITION_LOW = low)))
+       | (position / POSITION_LOW = (high + 1) % POSITION_HIGH & position % POSITION_LOW < low);
+end;
+
+-- S3 lookup of set x by an op of flow g or by a tidy slot. The RAM word was read in S1 and
+-- missed the writes formed in S5 since, and the write now in S5 counts for the way choice only.
+procedure look_up(x : pset_t; op : boolean; g : flow_t; var l : lookup_t);
+var valid : boolean; any : boolean; tag : flow_t; word : table_way_t; decided : boolean;
+begin
+  undefine l;
+  if op then l.pending := false; l.any_hit := false; endif;
+  for w : pway_t do
+    undefine any; undefine tag;
+    decided := false;
+    for k : 2..4 do
+      if !decided then
+        if written[k].write[w] & written[k].set = x then
+          decided := true;
+          if k - 1 <= TABLE_HISTORY then
+            valid := written[k].mark.valid;
+            if valid then any := written[k].mark.any; tag := written[k].mark.tag; endif;
+          else
+            -- a write left out of the history, so the RAM word from before it counts
+            word := written[k].old[w];
+            valid := word.valid;
+            if valid then any := word.any; tag := word.tag; valid := live(word.position); endif;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if !decided then
+      word := table[x][w];
+      valid := word.valid;
+      if valid then any := word.any; tag := word.tag; valid := live(word.position); endif;
+    endif;
+    if op & valid then
+      if any | tag = g then
+        l.pending := true;
+        if any then l.any_hit := true; endif;
+      endif;
+    endif;
+    if write5.write[w] & write5.set = x then
+      undefine any; undefine tag;
+      valid := write5.mark.valid;
+      if valid then any := write5.mark.any; tag := write5.mark.tag; endif;
+    endif;
+    l.live[w] := valid;
+    if op then
+      l.own[w] := valid & !any & tag = g;
+      l.any[w] := valid & any;
+    endif;
+  endfor;
+end;
+
+-- S4 applies the write now in S5 to the way choice
+procedure look_young(x : pset_t; op : boolean; g : flow_t; var l : lookup_t);
+begin
+  if (op & !CHOICE_YOUNG) | (!op & !TIDY_YOUNG) then return; endif;
+  for w : pway_t do
+    if write5.write[w] & write5.set = x then
+      l.live[w] := write5.mark.valid;
+      if op then
+        l.own[w] := write5.mark.valid & !write5.mark.any & write5.mark.tag = g;
+        l.any[w] := write5.mark.valid & write5.mark.any;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- own live way, else one not live, else a live ANY way, else way 0
+procedure choose_way(var l : lookup_t; var way : pway_t; var any : boolean);
+var found : boolean;
+begin
+  found := false;
+  for w : pway_t do if !found & l.own[w] then found := true; way := w; endif; endfor;
+  for w : pway_t do if !found & !l.live[w] then found := true; way := w; endif; endfor;
+  for w : pway_t do if !found & l.any[w] then found := true; way := w; endif; endfor;
+  if !found then way := 0; endif;
+  any := l.live[way] & !l.own[way] & (ANY_ON_FULL | l.any[way]);
+end;
+
+function writes(var t : table_write_t) : boolean;
+begin
+  for w : pway_t do if t.write[w] then return true; endif; endfor;
+  return false;
+end;
+
+-- S5 gives an adding write the position after the op's items
+procedure table_position();
+var n : 0..WINDOW+3;
+begin
+  if !writes(write5) then return; endif;
+  if !write5.mark.valid then return; endif;
+  n := amount(result5);
+  write5.position := (added + n) % (POSITION_HIGH * POSITION_LOW);
+  if POSITION_SHORT then
+    write5.position := (write5.position + POSITION_HIGH * POSITION_LOW - 1) % (POSITION_HIGH * POSITION_LOW);
+  endif;
+  added := (added + n) % (POSITION_HIGH * POSITION_LOW);
+end;
+
+procedure table_commit(var t : table_write_t);
+var x : pset_t;
+begin
+  if !writes(t) then return; endif;
+  x := t.set;
+  if TABLE_HISTORY < 3 then t.old := table[x]; endif;
+  for w : pway_t do
+    if t.write[w] then
+      if t.mark.valid then
+        table[x][w].valid := true;
+        table[x][w].any := t.mark.any;
+        table[x][w].tag := t.mark.tag;
+        table[x][w].position := t.position;
+      else
+        undefine table[x][w];
+        table[x][w].valid := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- S0 GUARDS
@@ -616,17 +856,6 @@ begin
   endfor;
   if result5.valid & (result5.op.kind = RELEASE) = releases then n := n + 1; endif;
   if result6.valid & (result6.op.kind = RELEASE) = releases then n := n + 1; endif;
-  return n;
-end;
-
--- operations in S1 to S4, each of which may still take a slot
-function undecided(releases : boolean) : 0..4;
-var n : 0..4;
-begin
-  n := 0;
-  for i : 1..4 do
-    if stage[i].valid & (releases | stage[i].kind != RELEASE) then n := n + 1; endif;
-  endfor;
   return n;
 end;
 
@@ -652,24 +881,14 @@ begin
   return first_used + in_flight(false) <= FIRST_DEPTH - 1;
 end;
 
-function slot_room(releases : boolean) : boolean;
-begin
-  if SLOT_GUARD_FLIGHT then
-    return SLOTS - slots_used() >= undecided(releases) + 1;
-  else
-    return SLOTS - slots_used() >= 1;
-  endif;
-end;
-
 function release_ok() : boolean;
 begin
-  return run_valid & order_room(0) & data_used + in_flight(true) <= DATA_DEPTH - 1
-         & (!SLOT_GUARD_RELEASE | slot_room(true));
+  return run_valid & order_room(0) & data_used + in_flight(true) <= DATA_DEPTH - 1;
 end;
 
 function other_ok() : boolean;
 begin
-  return order_room(RESERVE) & first_room() & slot_room(SLOT_GUARD_RELEASE);
+  return order_room(RESERVE) & first_room();
 end;
 
 -- 0 bubble, 1 release, 2 skip, 3 scan, 4 arrival
@@ -678,6 +897,7 @@ var skip_offer : boolean; scan_offer : boolean;
 begin
   skip_offer := skip_used > 0;
   scan_offer := scan & skip_used + scans_in_flight() <= SKIP_DEPTH - 1;
+  if tidy_due then return 0; endif;
   if release_ok() then return 1; endif;
   if !other_ok() then return 0; endif;
   if share = 0 & skip_offer then return 2; endif;
@@ -706,13 +926,6 @@ begin
     assert s = out_next[f] "completion out of order or twice";
     out_next[f] := plus(out_next[f], 1);
   endif;
-end;
-
-procedure leave_slot(f : flow_t; k : pend_n);
-begin
-  assert pend[k].count > 0 & pend[k].flow = f "pending count below its items";
-  pend[k].count := pend[k].count - 1;
-  if pend[k].count = 0 then undefine pend[k].flow; endif;
 end;
 
 -- every place in the flow's order moves up by one when an item has left
@@ -778,7 +991,7 @@ begin
   for a : addr_t do free[a] := true; endfor;
   undefine freeing; freeing.valid := false;
 
-  for i : 1..4 do undefine stage[i]; stage[i].valid := false; endfor;
+  for i : 1..4 do undefine stage[i]; stage[i].valid := false; stage[i].set := 0; endfor;
   undefine view;
   undefine record5; record5.valid := false;
   for i : 2..3 do undefine history[i]; history[i].valid := false; endfor;
@@ -793,7 +1006,25 @@ begin
   undefine orders; order_used := 0;
   undefine data; data_used := 0;
   out_left := 0; undefine out_flow;
-  for k : pend_n do undefine pend[k].flow; pend[k].count := 0; endfor;
+
+  for x : pset_t do
+    for w : pway_t do undefine table[x][w]; table[x][w].valid := false; endfor;
+  endfor;
+  added := POSITION_START;
+  left := POSITION_START;
+  removing := 0;
+  undefine lookup4;
+  for w : pway_t do lookup4.live[w] := false; endfor;
+  undefine write5;
+  for w : pway_t do write5.write[w] := false; endfor;
+  for i : 2..4 do
+    undefine written[i];
+    for w : pway_t do written[i].write[w] := false; endfor;
+  endfor;
+  tidy_set := 0;
+  busy_cycles := 0;
+  tidy_due := false;
+  for k : flow_t do recent[k] := 0; endfor;
 
   duplicates := DUPLICATES; idle := IDLE; stalls := STALLS; scans := SCANS;
 end;
@@ -805,7 +1036,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
   rule "cycle"
     (!stall | (stalls > 0 & presentable()))
     & (hold = 0 | (!stall & second_ready() & (first_used = 0 | !FIRST_AHEAD)))
-    & (hold < 2 | order_used > ORDER_DEPTH / 2 | slots_used() > SLOTS / 2)
+    & (hold < 2 | order_used > ORDER_DEPTH / 2)
     & (scan = FLOWS | (scans > 0 & ram.waiting[scan] & pick(i < MAXCOUNT, true) = 3))
     & (i = MAXCOUNT
        ? f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4)
@@ -818,14 +1049,14 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     addr : addr_t; room : boolean; pushed : freed_t;
     push_run : boolean; new_run : run_t;
     truth : boolean; refused : boolean; second_go : boolean;
-    busy : boolean; taken : boolean; slot : pend_n; added : items_t;
-    head : data_t; left : 0..FLOWS; g : flow_t;
+    second : boolean; look : lookup_t; next_lookup : lookup_t; next_write : table_write_t;
+    way : pway_t; any : boolean; removal : 0..2; second_out : boolean;
+    head : data_t; leaving : 0..FLOWS; g : flow_t;
   begin
     -- START OF CYCLE
     if stage[4].valid then truth := items(stage[4].flow) > 0; endif;
-    second_go := hold = 0
-                 | (hold = 1 & ((ESCAPE_FIFO & order_used > ORDER_DEPTH / 2)
-                                | (ESCAPE_SLOTS & slots_used() > SLOTS / 2)));
+    second_go := hold = 0 | (hold = 1 & ESCAPE_FIFO & order_used > ORDER_DEPTH / 2);
+    removal := 0;
 
     -- S0 SELECT
     chosen := pick(i < MAXCOUNT, scan < FLOWS);
@@ -836,7 +1067,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     switch chosen
     case 1:
       issue.kind := RELEASE; issue.flow := run_head.flow; issue.seq := run_head.first;
-      issue.hit := true; issue.slot := run_head.slot; issue.stamp := run_head.stamp;
+      issue.stamp := run_head.stamp;
       run_head.first := plus(run_head.first, 1);
       run_head.count := run_head.count - 1;
       if run_head.count > 0 then run_head.stamp := run_head.stamp + 1; else undefine run_head.stamp; endif;
@@ -853,20 +1084,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       if arrived[f][i] then duplicates := duplicates - 1; endif;
       arrived[f][i] := true;
     endswitch;
-    if chosen = 2 | chosen = 4 then
-      -- slot of the flow, looked up as the operation issues
-      issue.hit := false;
-      for k : pend_n do
-        if pend[k].count > 0 then
-          if pend[k].flow = issue.flow then
-            assert !issue.hit "flow in two pending slots";
-            issue.hit := true; issue.slot := k;
-          endif;
-        endif;
-      endfor;
-    elsif chosen = 3 then
-      issue.hit := false;
-    endif;
+    if issue.valid then issue.set := pending_set(issue.flow); endif;
     -- S0 refused an arrival, judged before anything else changes
     refused := !issue.valid & !all_arrived() & pick(true, false) = 0;
     if chosen = 2 | chosen = 3 then share := 3; elsif share > 0 then share := share - 1; endif;
@@ -888,55 +1106,44 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       if w.index & w.insert then free[w.addr] := false; endif;
 
       -- S4 CLASS
-      -- the pending table is in registers and written at the end of S4
+      -- the S3 lookup, with the items of the op just ahead on the same flow, which land in S5
       g := stage[4].flow;
-      busy := false;
-      if stage[4].hit then
-        busy := pend[stage[4].slot].count > 0;
-        if busy then busy := pend[stage[4].slot].flow = g; endif;
-      endif;
-      added := 0;
+      second := lookup4.pending | (CLASS_YOUNG & adds(result5) & result5.op.flow = g);
       r.second := false;
       if r.code != NONE then
         r.stamp := given[g];
         given[g] := given[g] + 1;
-        r.second := busy & !(ERRORS_FIRST & r.code != DATA);
-        if r.second then added := 1; endif;
-        assert r.second | !truth "event of a pending flow sent first class";
-        assert !r.second | truth "event sent second class with nothing pending";
+        r.second := second & !(ERRORS_FIRST & r.code != DATA);
+        assert !r.second | truth | recent[g] > 0 | lookup4.any_hit "event sent second class with nothing pending";
       endif;
       if r.run then
         r.run_stamp := given[g];
         given[g] := given[g] + r.count;
-        added := added + r.count;
       endif;
-      if stage[4].kind = RELEASE then
-        assert busy "release of a flow with nothing pending";
-        if !COUNT_AT_OUTPUT then leave_slot(g, stage[4].slot); endif;
+      if stage[4].kind = RELEASE & !COUNT_AT_OUTPUT then removal := removal + 1; endif;
+
+      -- S4 WAY CHOICE
+      look := lookup4;
+      look_young(stage[4].set, true, g, look);
+      undefine next_write;
+      for x : pway_t do next_write.write[x] := false; endfor;
+      if adds(r) then
+        choose_way(look, way, any);
+        next_write.write[way] := true;
+        next_write.set := stage[4].set;
+        next_write.mark.valid := true;
+        next_write.mark.any := any;
+        next_write.mark.tag := g;
       endif;
-      if added > 0 then
-        if busy then
-          slot := stage[4].slot;
-        else
-          taken := false;
-          for k : pend_n do
-            if !taken & pend[k].count = 0 then taken := true; slot := k; endif;
-          endfor;
-          assert taken "no free pending slot";
-          pend[slot].flow := g;
-          if SLOT_FORWARD then
-            if SLOT_FORWARD_S0 & issue.valid & (issue.kind = ARRIVAL | issue.kind = SKIP) & issue.flow = g then
-              issue.hit := true; issue.slot := slot;
-            endif;
-            for j : 1..3 do
-              if stage[j].valid & (stage[j].kind = ARRIVAL | stage[j].kind = SKIP) & stage[j].flow = g then
-                stage[j].hit := true; stage[j].slot := slot;
-              endif;
-            endfor;
-          endif;
-        endif;
-        pend[slot].count := pend[slot].count + added;
-        r.slot := slot;
+    else
+      -- S4 TIDY SLOT
+      look := lookup4;
+      look_young(stage[4].set, false, 0, look);
+      undefine next_write;
+      for x : pway_t do next_write.write[x] := !TIDY_KEEPS_LIVE | !look.live[x]; endfor;
+      if writes(next_write) then
+        next_write.set := stage[4].set;
+        next_write.mark.valid := false;
       endif;
     endif;
 
@@ -949,8 +1156,24 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       view[3] := merged;
     endif;
 
+    -- S3 PENDING LOOKUP
+    -- the class also takes the items of the op two ahead on the same flow, now in S5
+    if stage[3].valid then
+      look_up(stage[3].set, true, stage[3].flow, next_lookup);
+      if CLASS_SECOND & adds(result5) & (result5.op.flow = stage[3].flow | !CLASS_SECOND_FLOW) then
+        next_lookup.pending := true;
+      endif;
+    else
+      look_up(stage[3].set, false, 0, next_lookup);
+    endif;
+
     -- S1 READ, on the edge that also carries the S5 write
-    if stage[1].valid then read_view(ram, stage[1], snapshot); endif;
+    if stage[1].valid then
+      read_view(ram, stage[1], snapshot);
+    else
+      stage[1].set := tidy_set;
+      tidy_set := (tidy_set + 1) % PENDING_SETS;
+    endif;
 
     -- S5 WRITE, CHECKED AGAINST THE SEQUENTIAL REFERENCE
     undefine pushed; pushed.valid := false;
@@ -980,7 +1203,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       if result5.run then
         push_run := true;
         new_run.flow := result5.op.flow; new_run.first := result5.first; new_run.count := result5.count;
-        new_run.slot := result5.slot; new_run.stamp := result5.run_stamp;
+        new_run.stamp := result5.run_stamp;
       endif;
       if result5.skip then
         assert skip_used < SKIP_DEPTH "skip FIFO overflow";
@@ -989,48 +1212,19 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       endif;
     endif;
 
-    -- S6 PUSH
-    if result6.valid then
-      if result6.code != NONE & !result6.second then
-        assert first_used < FIRST_DEPTH "first-class FIFO overflow";
-        firsts[first_used].flow := result6.op.flow;
-        firsts[first_used].code := result6.code;
-        firsts[first_used].seq := result6.op.seq;
-        firsts[first_used].stamp := result6.stamp;
-        first_used := first_used + 1;
-      endif;
-      if (result6.code != NONE & result6.second) | result6.run then
-        assert order_used < ORDER_DEPTH "order FIFO overflow";
-        orders[order_used].flow := result6.op.flow;
-        orders[order_used].seq := result6.op.seq;
-        orders[order_used].slot := result6.slot;
-        if result6.code != NONE & result6.second then
-          orders[order_used].code := result6.code;
-          orders[order_used].stamp := result6.stamp;
-        else
-          orders[order_used].code := NONE;
-        endif;
-        if result6.run then orders[order_used].count := result6.count; else orders[order_used].count := 0; endif;
-        order_used := order_used + 1;
-      endif;
-      if result6.release then
-        assert data_used < DATA_DEPTH "release data FIFO overflow";
-        data[data_used].flow := result6.data.flow;
-        data[data_used].seq := result6.data.seq;
-        data[data_used].slot := result6.op.slot;
-        data[data_used].stamp := result6.op.stamp;
-        data_used := data_used + 1;
-      endif;
-    endif;
+    -- PENDING TABLE WRITE
+    table_position();
+    table_commit(written[2]);
 
     -- OUTPUT STAGE
     -- the first class goes whenever it has an event, the second only when second_go allows
     progress := false;
-    left := FLOWS;
+    leaving := FLOWS;
+    second_out := false;
     if !stall then
       if first_used > 0 & (FIRST_AHEAD | !(second_go & second_ready())) then
         emit(firsts[0].flow, firsts[0].code, firsts[0].seq, firsts[0].stamp);
-        left := firsts[0].flow;
+        leaving := firsts[0].flow;
         for j := 0 to FIRST_DEPTH - 2 do
           if j + 1 < first_used then firsts[j] := firsts[j + 1]; endif;
         endfor;
@@ -1042,8 +1236,9 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
           head := data[0];
           assert head.flow = out_flow "release data of another flow";
           emit(head.flow, DATA, head.seq, head.stamp);
-          left := head.flow;
-          if COUNT_AT_OUTPUT then leave_slot(head.flow, head.slot); endif;
+          leaving := head.flow;
+          second_out := true;
+          if COUNT_AT_OUTPUT then removal := removal + 1; endif;
           for j := 0 to DATA_DEPTH - 2 do data[j] := data[j + 1]; endfor;
           undefine data[DATA_DEPTH - 1];
           data_used := data_used - 1;
@@ -1054,8 +1249,9 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       elsif second_go & order_used > 0 then
         if orders[0].code != NONE then
           emit(orders[0].flow, orders[0].code, orders[0].seq, orders[0].stamp);
-          left := orders[0].flow;
-          leave_slot(orders[0].flow, orders[0].slot);
+          leaving := orders[0].flow;
+          second_out := true;
+          removal := removal + 1;
         endif;
         out_left := orders[0].count;
         if out_left > 0 then out_flow := orders[0].flow; endif;
@@ -1070,11 +1266,44 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       stalls := stalls - 1;
     endif;
 
+    -- S6 PUSH
+    -- the FIFOs are written at the end of S6, so the output takes the entry a cycle later
+    if result6.valid then
+      if result6.code != NONE & !result6.second then
+        assert first_used < FIRST_DEPTH "first-class FIFO overflow";
+        firsts[first_used].flow := result6.op.flow;
+        firsts[first_used].code := result6.code;
+        firsts[first_used].seq := result6.op.seq;
+        firsts[first_used].stamp := result6.stamp;
+        first_used := first_used + 1;
+      endif;
+      if (result6.code != NONE & result6.second) | result6.run then
+        assert order_used < ORDER_DEPTH "order FIFO overflow";
+        orders[order_used].flow := result6.op.flow;
+        orders[order_used].seq := result6.op.seq;
+        if result6.code != NONE & result6.second then
+          orders[order_used].code := result6.code;
+          orders[order_used].stamp := result6.stamp;
+        else
+          orders[order_used].code := NONE;
+        endif;
+        if result6.run then orders[order_used].count := result6.count; else orders[order_used].count := 0; endif;
+        order_used := order_used + 1;
+      endif;
+      if result6.release then
+        assert data_used < DATA_DEPTH "release data FIFO overflow";
+        data[data_used].flow := result6.data.flow;
+        data[data_used].seq := result6.data.seq;
+        data[data_used].stamp := result6.op.stamp;
+        data_used := data_used + 1;
+      endif;
+    endif;
+
     -- A cycle with nothing in the pipeline, nothing issued and a ready consumer that moves
     -- nothing repeats for as long as the holds stay. With second_hold low that is a deadlock.
     -- With only second_hold high the first class must still go and S0 must still take
     -- arrivals, because other traffic can keep the level above second_limit for good.
-    if !stall & !issue.valid & pipeline_empty() & !progress then
+    if !stall & !issue.valid & !tidy_due & pipeline_empty() & !progress then
       if hold = 0 then
         assert order_used = 0 & data_used = 0 & out_left = 0 & first_used = 0
                & !run_valid & run_used = 0 & skip_used = 0
@@ -1103,7 +1332,27 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     if freeing.valid then free[freeing.addr] := true; endif;
     freeing := pushed;
 
+    -- TIDY COUNT
+    if TIDY_LIMIT > 0 then
+      tidy_due := stage[1].valid & busy_cycles = TIDY_LIMIT - 2;
+      if !stage[1].valid then
+        busy_cycles := 0;
+      elsif busy_cycles < TIDY_LIMIT then
+        busy_cycles := busy_cycles + 1;
+      endif;
+    endif;
+
     -- ADVANCE
+    written[4] := written[3];
+    written[3] := written[2];
+    written[2] := write5;
+    write5 := next_write;
+    lookup4 := next_lookup;
+    left := (left + removing) % (POSITION_HIGH * POSITION_LOW);
+    removing := removal;
+    for k : flow_t do
+      if recent[k] > 0 then recent[k] := recent[k] - 1; endif;
+    endfor;
     history[3] := history[2];
     history[2] := record5;
     record5 := w;
@@ -1118,7 +1367,12 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     if stage[1].valid then view[2] := snapshot; else undefine view[2]; endif;
     stage[1] := issue;
 
-    if left < FLOWS then settle(left); endif;
+    if leaving < FLOWS then settle(leaving); endif;
+
+    -- the flow's last second-class item has left, and S3 sees it two cycles later
+    if second_out then
+      if items(leaving) = 0 then recent[leaving] := 2; endif;
+    endif;
   end;
 endruleset;
 
@@ -1191,6 +1445,13 @@ invariant "completion lost"
          out_next[f] = plus(BASE, count_of(f)) & ram.flow[f].parked = 0 & given[f] = 0
        endforall;
 
-invariant "pending slot held at rest"
-  (quiet() & first_used = 0 & order_used = 0 & data_used = 0 & out_left = 0)
-    -> forall k : pend_n do pend[k].count = 0 endforall;
+invariant "event sent first class behind a second-class item of its flow"
+  forall f : flow_t do !first_behind(f) endforall;
+
+invariant "second class past the position range"
+  (added + POSITION_HIGH * POSITION_LOW - left) % (POSITION_HIGH * POSITION_LOW) < POSITION_LOW;
+
+invariant "pending table live at rest"
+  (quiet() & first_used = 0 & order_used = 0 & data_used = 0 & out_left = 0 & removing = 0)
+    -> added = left
+       & forall x : pset_t do forall w : pway_t do !(table[x][w].valid & live(table[x][w].position)) endforall endforall;

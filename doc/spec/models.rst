@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 33 cases in all. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
+Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 40 cases in all. Each case is a target of its own, so ``make -j`` runs several at once. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
 
 Message model
 -------------
@@ -73,7 +73,7 @@ A state with undelivered work and no progress shows up as a broken release, cred
 Slice model
 -----------
 
-``model/slice.m`` follows the revised slice rules (runs that move expected past the whole run, releases that only free and probe, probes that start runs) with the stage split of the implementation, and the two outbound classes at its output. RAMs are read at the end of S1 and written at the end of S5 from the registered write record. S3 applies the three older writes of a four-deep history and S4 the youngest, and S4 decides. The store is read for a release at the end of S4, a freed address returns to the free list one cycle after S5, runs and skips are queued at the end of S5, and S6 pushes the first-class event, the second-class entry or the release data word. The window and the probe distance are scaled down together, so the bitmap has two bits and every operation on (f, s) probes (f, s+3).
+``model/slice.m`` follows the revised slice rules (runs that move expected past the whole run, releases that only free and probe, probes that start runs) with the stage split of the implementation, and the two outbound classes at its output. RAMs are read at the end of S1 and written at the end of S5 from the registered write record. S3 applies the three older writes of a four-deep history and S4 the youngest, and S4 decides. The store is read for a release at the end of S4, a freed address returns to the free list one cycle after S5, runs and skips are queued at the end of S5, and S6 pushes the first-class event, the second-class entry or the release data word, which the output stage can send from the next cycle. The window and the probe distance are scaled down together, so the bitmap has two bits and every operation on (f, s) probes (f, s+3).
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ Slice model
      - 2 bits, s+3
    * - flows
      - 8,192
-     - 2, in one waiting map word
+     - 2 (3 in slice_three_flows), in one waiting map word
    * - completions
      - unbounded
      - 5 of flow 0 and 2 of flow 1, each arriving once in any order and cycle
@@ -112,8 +112,11 @@ Slice model
      - 32 entries and the tail count
      - 8 entries {event or none, count}, one kept for releases
    * - pending table
-     - 32 to 64 slots {flow, count}
-     - 7 slots, which never run short with two flows, and 2 or 1 in the slot cases
+     - 512 sets of 2 ways {valid, ANY, tag, position}, positions of 30 bits, live 1 to 4,095 ahead of ``left``
+     - 1 set of 2 ways holding every flow (1 way in slice_one_way), positions of 4 bits compared as 1 + 3 bits, live 1 to 7 ahead, ``added`` and ``left`` start at 13 so that both parts wrap
+   * - tidy slots
+     - every cycle with S1 empty, and one empty cycle after 65,536 busy ones
+     - every cycle with S1 empty, and one empty cycle after 4 busy ones in slice_tidy only
    * - release data FIFO, skip FIFO
      - 16, 16
      - 2, 2
@@ -129,26 +132,25 @@ Slice model
 
 S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while
 
-* the second-class entries held plus the operations in S1 to S6 are at most the depth less one less the reserve,
-* the first-class events held plus the operations other than releases in S1 to S6 are at most the depth less one, and
-* the free pending slots are more than the operations other than releases in S1 to S4.
+* the second-class entries held plus the operations in S1 to S6 are at most the depth less one less the reserve, and
+* the first-class events held plus the operations other than releases in S1 to S6 are at most the depth less one.
 
-A release issues only while the second-class entries held plus the operations in S1 to S6 are at most the depth less one and the release data words held plus the releases in S1 to S6 are at most the release data depth less one. A scan issues only while the skip FIFO has room for it. A completion refused with CODE_PARK_FULL may arrive again, which stands for the engine resubmitting it.
+A release issues only while the second-class entries held plus the operations in S1 to S6 are at most the depth less one and the release data words held plus the releases in S1 to S6 are at most the release data depth less one. A scan issues only while the skip FIFO has room for it. S0 issues nothing in a cycle with tidy_due. A completion refused with CODE_PARK_FULL may arrive again, which stands for the engine resubmitting it.
 
 Two classes
 ~~~~~~~~~~~
 
-The model keeps the pending table in the slot form that the slice first had. The slice now keeps each pending flow's last second-class position in a two-way table instead (Pending flows in the slice specification). We argue, but have not checked, that both forms give the same class for every operation except where the position table has a set marked ANY, which can only make a flow pending needlessly, and that the position form removes a stall (the slot guard) without adding one. The position table's own lookup, bypass and ANY handling are not model-checked. The slice unit testbench mirrors that table exactly and checks it against the items actually out.
+The pending table has the position form of the implementation (Pending table in the implementation notes). ``added`` counts the second-class items that S5 adds and ``left`` the items that have left the slice, through one register. An operation that adds items writes its flow's way with the position that ``added`` takes after them. The model follows the implementation stage by stage:
 
-The pending table is a register array of slots {flow, count}, free at count 0. An operation looks up the slot of its flow as it issues. When an operation takes a slot in S4, every younger operation of the same flow in S1 to S3, and the one that S0 issues in the same cycle, gets that slot. In S4 the operation's flow is pending when its slot still has a nonzero count and still belongs to the flow, because a slot found at S0 can drain and pass to another flow before S4. S4 then decides the class and writes the table at the end of the cycle:
+* S1 reads the operation's set. A cycle with S1 empty is a tidy slot, which reads the set that the tidy counter gives.
+* S3 applies the three writes formed in S5 one to three cycles earlier, which the read missed, as marks that are live without a position test, and tests the other ways against ``left``. A live way with the operation's tag, or a live ANY way, makes the flow pending. The write now in S5 is left out of this lookup.
+* The class also takes the items of the operation two ahead, in S5 while the operation is in S3, and of the operation just ahead, in S5 while the operation is in S4, when they are on the same flow.
+* S4 applies the write now in S5 and chooses the own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY when it holds another live flow. A tidy slot in S4 marks every way that is not live for clearing.
+* S5 gives the write its position, ``added`` plus the operation's items, and the RAM is written at the end of S6.
 
-* an own event of a pending flow goes second class and adds 1, and any other own event goes first class,
-* a run adds its count, and a flow that is not pending takes the lowest free slot,
-* a release is one of its flow's items already, so its flow is always pending and it takes no slot.
+An own event goes second class when its flow is pending, and any other own event goes first class. A run adds its count, and a release is one of its flow's items already and adds nothing. Each second-class item that leaves the slice adds one to ``left``. The output sends a first-class event whenever it holds one. It sends a second-class item only while the first-class FIFO is empty and second_hold is low, or background_hold is low and more than half of the second-class entries are in use. An entry without an own event is popped in one cycle, and the entry's count of words then follows from the release data FIFO.
 
-Each second-class entry and release data word carries its slot, and the output takes 1 from the slot as each item leaves the slice. The output sends a first-class event whenever it holds one. It sends a second-class item only while the first-class FIFO is empty and second_hold is low, or background_hold is low and more than half of the second-class entries or of the slots are in use. An entry without an own event is popped in one cycle, and the entry's count of words then follows from the release data FIFO.
-
-The target runs the model in seven sizes. Each must close within five minutes.
+The target runs the model in eight sizes. Each must close within five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +173,15 @@ The target runs the model in seven sizes. Each must close within five minutes.
    * - slice_stall
      - flow 0 three completions, eight stalls
      - a first-class event that waits while its run's data arrive
-   * - slice_two_slots
-     - flow 0 four completions, two slots
-     - both flows pending with every slot in use, the half-used case on slots
-   * - slice_one_slot
-     - one slot
-     - a flow that waits in S0 for the slot of the other
+   * - slice_one_way
+     - one way in the pending table
+     - both flows pending in one way, which turns ANY, so that the other flow is pending needlessly
+   * - slice_tidy
+     - S0 leaves a cycle empty after 4 busy cycles
+     - tidy_due in S0 among releases, arrivals and the FIFO guards
+   * - slice_three_flows
+     - three flows, flow 0 three completions, flows 1 and 2 two each
+     - three pending flows in one set of two ways, the third flow's write turning a way into ANY, and the way choice among own, free and ANY ways
 
 After every cycle the model compares the RAMs with a sequential reference that executes the same operations in S0 order, when each operation writes at the end of S5. The comparison covers the flow entries, the waiting map and every index way with its key and store address. Each decision of S4 (own event, run, skip and release data) must equal the reference's decision for the same operation. The reference is given the free list's answer for store room and the address it chose, because the free list delay has no sequential form (Findings below). The model also checks:
 
@@ -184,9 +189,10 @@ After every cycle the model compares the RAMs with a sequential reference that e
 * bitmap, a set bit is parked, the parked count equals the parked keys at or ahead of expected, and the waiting bit equals parked nonzero
 * probes in flight, a parked number in the window whose bit is clear has the operation that probes it (release or late arrival of the number 3 below) queued or in the pipeline
 * stranding, a number parked at expected has its probe, its own release or a skip of it queued or in the pipeline, and a number parked behind expected has its release queued or in the pipeline
-* class, in S4 an own event goes second class exactly when its flow has an item in the second class, counted from the structures that hold the items and not from the table, and a slot is free when one is needed
+* class, after every cycle no first-class event of a flow waits in the pipeline or the first-class FIFO behind a second-class item of the same flow, the items counted from the structures that hold them and not from the table, and in S4 an own event goes second class with no item of its flow in the slice only where the S3 lookup hit an ANY way or the flow's last item left fewer than three cycles before
+* positions, the items added and not yet counted out stay below 8 (the model's form of the bound of 4,096 that the live test relies on), and at rest ``added`` equals ``left`` and no way of the pending table is live
 * order, every event and run completion of a flow gets its place in the flow's order in S4 and must leave the output stage in that order and once, data events, release data and gap timeouts also in sequence order, and release data belong to the flow of the entry that takes them
-* completeness, once every completion has arrived and everything has drained, every number of every flow has left, nothing is parked and every slot is free
+* completeness, once every completion has arrived and everything has drained, every number of every flow has left and nothing is parked
 * deadlock, a cycle with an empty pipeline and a ready consumer in which nothing issues and nothing leaves is an error while work remains and second_hold is low, and also while second_hold alone is high and the first class holds an event or S0 refuses an arrival, and an overflow of any FIFO is an error
 
 Every cycle is one rule, so the deadlock check is the model's own and rumur's is turned off. The consumer stalls only a bounded number of cycles, so a stall never hides a deadlock. second_hold may stay high for good, because error events of other sources can hold the level between second_limit and outbound_limit, so with second_hold high the second class may wait but the first class must still go. With background_hold high as well the model checks no progress, since then the links are behind and the slice holds back by design.
@@ -208,19 +214,21 @@ Slice model. The RTL must follow these points, and the slice rules should state 
 * **Probe that starts a run.** A release probe that finds its number parked at expected must start a run there (variant ``PROBE_START=false``). The model finds the case with three numbers parked. An in-order arrival moves expected onto a far park through a run of one before the release of the older run probes it.
 * **Skip on its own key.** A skip can find its own number parked only when its release was held back by the release data guard while the skip issued. The model did not reach that case at its size, so the own-key lookup of skips is required by the rules but not shown necessary by the model.
 
-Two classes. The slice model checks the pending table with a count per slot and the output rule with second_hold and the half-used case, and these points follow from it.
+Two classes. The slice model checks the pending table in its position form and the output rule with second_hold and the half-used case, and these points follow from it.
 
-* **Count taken at the output.** A run item must leave its slot's count when it leaves the slice, not when its release issues. With the count taken at the release (variant ``COUNT_AT_OUTPUT=false``) the flow stops being pending while the released word still waits in the release data FIFO, and the next in-order arrival of the flow goes first class ahead of it.
+* **Items counted out at the output.** A run item must count into ``left`` when it leaves the slice, not when its release issues. Counted at the release (variant ``COUNT_AT_OUTPUT=false``) the flow stops being pending while the released word still waits in the release data FIFO, and the flow's next event goes first class ahead of it. The event must be decided at least three cycles after the release's S4, because ``left`` passes a register and S3 looks up a cycle before S4. At the size of the slice case S0 has no operation left to fill those cycles, so the variant runs at the size of slice_late, where a second copy of a number arrives late behind the release.
 * **First class strictly first.** A second-class item may leave only while the first-class FIFO is empty. With the second class going first whenever it may (variant ``FIRST_AHEAD=false``) the entry of a gap-filling arrival's run is popped ahead of the arrival's own event, and after six cycles of ev_ready low the run's word leaves before that event. The event and the entry of its run are pushed in the same cycle, which the rule relies on.
-* **Slot passed to younger operations.** A slot taken in S4 must reach every younger operation of the same flow, those in S1 to S3 (variant ``SLOT_FORWARD=false``) and also the one that S0 issues in the same cycle, whose lookup read the table before the write (variant ``SLOT_FORWARD_S0=false``). Without it an arrival one to four cycles behind a gap-filling arrival of its flow finds no slot and goes first class ahead of the run.
-* **Slot checked again in S4.** A slot found at S0 counts only if, in S4, its count is nonzero and it still holds the operation's flow, because the flow's last item can leave and another flow can take the slot in between. The model needs no separate variant for this, because the class check would fail at once.
-* **Table written at the end of S4.** The model writes the slot counts at the end of the deciding cycle, so the next operation sees them without a bypass. An implementation that writes them later needs a bypass from the operations between S4 and the write.
+* **Items of the operations ahead.** The lookup cannot see the writes of the two operations ahead, so the class must add their items when they are on the same flow. Without the operation just ahead (variant ``CLASS_YOUNG=false``) an arrival one cycle behind a gap fill of its flow goes first class ahead of the run, and without the one two ahead (variant ``CLASS_SECOND=false``) an arrival two cycles behind does. The second term must compare the flow, or an operation two behind any adding operation goes second class needlessly (variant ``CLASS_SECOND_FLOW=false``).
+* **History of the table writes.** With the RAM written at the end of S6 the read misses four writes, and S3 must apply the three older ones. Without the oldest (variant ``TABLE_HISTORY=2``) an arrival five cycles behind a gap fill of its flow reads the RAM on the edge that writes it and goes first class.
+* **Youngest write in the way choice.** S4 must apply the write now in S5, for operations and for tidy slots. Without it for operations (variant ``CHOICE_YOUNG=false``) a gap fill one cycle behind the gap fill of another flow of the set takes that flow's new way, and that flow's next arrival goes first class ahead of its run. Without it for tidy slots (variant ``TIDY_YOUNG=false``) a tidy slot one cycle behind a gap fill sees the new way as not live and clears it, with the same result.
+* **ANY when the set is full.** An operation that finds every way of its set live with other flows must turn one into ANY. Given the new flow's tag instead, the flow it replaces reads as not pending and its next in-order arrival goes first class ahead of its run. The model shows it with two flows in one way (variant ``slice_any_missing``) and with three flows pending in one set of two ways, where the third flow's gap fill takes way 0 from flow 0 (variant ``slice_three_any_missing``).
+* **Tidy slots keep live ways.** A tidy slot must clear only the ways that are not live (variant ``TIDY_KEEPS_LIVE=false`` clears them all and fails like the missing ANY).
+* **Position after the items.** A way must take the position after its flow's last item, and the live test must be strict. One short (variant ``POSITION_SHORT``) the flow reads as done while its last item waits. With a position equal to ``left`` taken as live (variant ``LIVE_AT_LEFT``) a drained flow stays pending for good, and the table holds a live way at rest.
+* **Needless second class.** No case found a needless second class other than where the slice rules allow it, behind ANY and for fewer than three cycles after the flow's last item left, because ``left`` takes each removal through a register and S3 looks up one cycle before S4 decides. The history marks never make a flow pending needlessly, because an item added in S5 leaves the slice in S7 at the earliest and is counted into ``left`` two cycles later.
 * **Error events of a pending flow.** CODE_LATE, CODE_DUPLICATE, CODE_PARK_FULL and CODE_GAP_TIMEOUT of a pending flow go second class. Sent first class (variant ``ERRORS_FIRST``), a late copy of a gap-filling number overtakes the run that its first copy started.
-* **Slot guard over the operations in flight.** S0 must count every operation in S1 to S4 that may still take a slot. Operations in S5 and S6 already hold theirs. With only the issuing operation counted (variant ``SLOT_GUARD_FLIGHT=false``) two flows issue back to back against one free slot, and the second finds none in S4.
-* **Releases never wait for a slot.** A release belongs to a flow that already holds a slot. Held by the slot guard (variant ``SLOT_GUARD_RELEASE``) with one slot, the run of the only pending flow never releases and nothing frees the slot.
-* **Both halves of the escape.** Under a second_hold that stays high, the second class must go once more than half of its entries (variant ``ESCAPE_FIFO=false``) or more than half of the slots (variant ``ESCAPE_SLOTS=false``) are in use, or S0 stops taking arrivals for good.
+* **Escape on the entries.** Under a second_hold that stays high, the second class must go once more than half of its entries are in use (variant ``ESCAPE_FIFO=false``), or S0 stops taking arrivals for good.
 * **Escape below the stop.** The half-used case must set in no later than S0 stops with an empty pipeline. With a reserve of r entries kept for releases in d entries, that holds while r is below d/2. With 2 entries and 1 kept (case slice_escape_above_stop) S0 stops at one entry and the escape needs two. The implementation keeps no reserve (the tail count), so with 32 entries the escape starts at 17 and S0 stops only when the entries held and the operations in flight fill all 32.
-* **Slots at full size.** The slot guard holds S0 only when the free slots do not cover the four operations in S1 to S4, so with 32 slots it costs nothing below 28 pending flows. The model reaches the exhausted table only with one or two slots and two flows.
+* **No wait for the table.** S0 never waits for the pending table, and no case found a deadlock or a lost class without a guard on it. The points that the slot form of the table needed (a slot passed to younger operations, a slot guard over the operations in flight, releases that never wait for a slot, and the escape on slots) went with the slots, and the run record keeps their results.
 
 Message model. These points come from the message model, which still follows the earlier slice rules.
 
@@ -254,14 +262,16 @@ The slice model leaves out:
 
 * host operations (read, open, close and markers), sweeps and the engine-down walk, and the gap timer, so a scan is offered at any cycle while its flow is waiting (at most two per run, in slice_skip only)
 * the tail count of the implementation, because the model keeps one second-class entry per operation with a reserve for releases
-* a pending table that keeps each flow's last second-class position instead of a count per slot, and an output whose second class is held by background_hold alone
+* a stale way that reads as live again once ``left`` has come round to it. The model's positions of 4 bits wrap in every case, but a stale way reads as live again only after nine more items have left, and no case showed that. A model whose tidy slots clear nothing passes slice, slice_skip, slice_late, slice_one_way, slice_tidy and slice_three_flows (run record), so this part of the tidy slots' work is checked only by the slice unit testbench, and tidy_due only in slice_tidy
+* more than one pending table set, so every history write matches the operation's set and the tidy counter never moves
+* the register on the half-used compare of the output, which the model makes on the current count
 * the engine-down events of sweeps, which follow the same class rule as other error events, and background_hold acting on scans
-* more flows than two, so a slot table of 32 is covered only through the guard, which never binds with seven slots and two flows, and through the one and two slot cases
+* more flows than two, except in slice_three_flows, which has three flows with two or three completions each
 * consumer stalls beyond two cycles outside slice_stall
 * the split into copy A and copy B of each index table, which take the same writes and hold the same contents
-* more than one way per set, and the order of the free list, which hands out the lowest free address
+* more than one way per index set, and the order of the free list, which hands out the lowest free address
 * late and duplicate arrivals outside slice_late, and more than one extra arrival there
 * runs of more than four numbers (the window, the probe and expected), and more than seven completions in a flow, so one wrap of the numbers is covered
 * the status and data fields of events, and the 10-bit distance that the implementation forms in S4 for an operation behind one of its own flow
 
-A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two.
+A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table the main case takes 2.1 million states and 74 s on four threads on an otherwise loaded machine, and slice_three_flows 1.9 million states and 94 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.

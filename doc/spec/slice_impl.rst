@@ -204,7 +204,9 @@ Tidy slots. A way that is never written again would read as live again once ``le
      - 1
    * - ``many_pending`` (1,200 flows, 176 of them in full sets)
      - 176
-   * - every test of the top-level CI list and every scenario, both slices
+   * - scenario ``model_slice_any_set``, slice 0
+     - 1
+   * - every test of the top-level CI list and every other scenario, both slices
      - 0
 
 Output stage

@@ -368,3 +368,190 @@ Each new property is shown failing by a variant above: the class check (four var
 - Retries while an engine is down in the message model.
 - The latency bounds of either class. The models check order, exactly once and progress, not time.
 - That the new scenarios catch their faults in the RTL, as set out above.
+
+## Position form of the pending table
+
+The slice model now holds the pending table that the RTL builds, in place of the counted slots. A way keeps the position that `added` took after its flow's last second-class item, `left` counts the items out through one register, and a way is live while its position is ahead of `left`. The model has one set of two ways for every flow and positions of 4 bits (live 1 to 7 ahead, both counters starting at 13 so that both parts wrap). It follows the RTL stage by stage:
+
+- S1 reads the set, and a cycle with S1 empty is a tidy slot.
+- S3 applies the three older table writes as marks that are live without a position test, tests the other ways against `left`, and adds the items of the operation two ahead on the same flow.
+- S4 adds the items of the operation just ahead on the same flow, applies the write now in S5 to the way choice, and picks the own live way, a way that is not live, a live ANY way or way 0 (which becomes ANY).
+- S5 gives the write its position and the RAM is written at the end of S6. tidy_due empties S0 for a cycle in slice_tidy.
+
+The S6 push into the output FIFOs now lands at the end of S6, so the output stage sends an entry one cycle later than in the earlier model, as in the RTL. A new case, slice_three_flows, has three flows pending in one set of two ways, which the two-flow cases cannot reach.
+
+The seven slot cases went with the slots: slice_two_slots, slice_one_slot, slice_slot_not_forwarded, slice_slot_forward_late, slice_no_slot_escape, slice_slot_guard_issue and slice_slot_guard_release. Each sets a constant that the model no longer has, and their results on the slot form are in the section above. Their scenarios stay in tests/cases and still run in the top-level testbench. The model Makefile now makes each case a target of its own, so `make -j` runs several verifiers at once, and a case with no result counts as failed.
+
+### Result
+
+The command, from the root of this tree:
+
+```
+make model BUILD=<build directory> -j4
+```
+
+It printed `40 passed, 0 failed` after 8 min 35 s of wall time. Each verifier ran on four threads, four at once, on a 15-core machine that other jobs loaded to between 7 and 17, so the times below are longer than on an idle machine (the slice case took 74 s in a trial run of its own and 91 s here). Two earlier runs of the target printed `39 passed, 0 failed` (10 min 7 s and 8 min 29 s), before the way-choice variant was split in two and, in the first, before an unused constant for a table written at the end of S5 was taken out. Every case that passes had the same state count in all three. A broken variant stops at its first error, and with four threads racing to it its count changes from run to run.
+
+| Case | Model | Expected | Result | States | Time |
+|---|---|---|---|---|---|
+| message_own_queues | message, each flow on its own queue | pass | no error | 487,092 | 29 s |
+| message_shared_queue | message, both flows on queue 0 | pass | no error | 236,382 | 16 s |
+| message_engine_down | message, engine 1 fails, nothing retried | pass | no error | 461,198 | 27 s |
+| message_flight_to_outbound | message, replay leaves flight entering the outbound FIFO | pass | no error | 499,464 | 28 s |
+| message_direct_in_replay | direct event allowed with a replay in flight | fail | sequence or flow order | 34,181 | 1 s |
+| message_flight_at_pick | replay leaves flight when picked | fail | sequence or flow order | 10,599 | 0 s |
+| message_replay_passes_hold | replay starts past a held direct event | fail | sequence or flow order | 3,520 | 0 s |
+| message_credit_as_delta | credit message added as a delta | fail | credit limit exceeded | 3,559 | 0 s |
+| message_park_misses_down | park after the walk emits no engine-down event | fail | engine down not reported | 48 | 0 s |
+| message_run_fixed | tail release queues no further run | fail | without a release | 295 | 0 s |
+| slice | 5 and 2 completions, two stalls | pass | no error | 2,083,220 | 91 s |
+| slice_skip | 5 and 1 completions, two scans, one stall | pass | no error | 1,110,654 | 59 s |
+| slice_late | 4 and 1 completions, one extra arrival | pass | no error | 764,174 | 39 s |
+| slice_small_fifo | flow 1 one completion, 3 second-class entries | pass | no error | 406,605 | 21 s |
+| slice_stall | 3 and 2 completions, eight stalls | pass | no error | 67,512 | 2 s |
+| slice_one_way | one way in the pending table | pass | no error | 1,946,773 | 99 s |
+| slice_tidy | S0 empty after 4 busy cycles | pass | no error | 2,507,741 | 132 s |
+| slice_three_flows | three flows, 3, 2 and 2 completions | pass | no error | 1,854,416 | 130 s |
+| slice_history_three | history of three writes | fail | from the reference | 37,944 | 2 s |
+| slice_index_by_flow | own sets forwarded from the same flow only | fail | from the reference | 128,078 | 4 s |
+| slice_run_by_one | expected moved by one per release | fail | stranded at expected | 283,767 | 9 s |
+| slice_probe_ignored | probe hit at expected ignored | fail | stranded at expected | 913,369 | 23 s |
+| slice_probe_before_move | probe of expected+3 judged before the move | fail | without its probe | 20,892 | 1 s |
+| slice_no_reserve | 2 second-class entries, none kept for releases | fail | FIFO deadlock | 143,687 | 4 s |
+| slice_count_at_release | item counted out when its release is decided (slice_late size) | fail | first class behind | 67,628 | 1 s |
+| slice_second_ahead | second class first whenever it may go (slice_stall size) | fail | out of its flow's order | 14,170 | 0 s |
+| slice_errors_first | error events first class for a pending flow (slice_late size) | fail | first class behind | 41,941 | 1 s |
+| slice_no_fifo_escape | no escape on entries (slice_small_fifo size) | fail | first class stopped | 54,724 | 1 s |
+| slice_escape_above_stop | 2 entries with 1 kept, escape as specified | fail | first class stopped | 691 | 0 s |
+| slice_class_no_young | class without the items of the op just ahead | fail | first class behind | 75,571 | 1 s |
+| slice_class_no_second | class without the items of the op two ahead | fail | first class behind | 177,163 | 3 s |
+| slice_class_second_any_flow | items of the op two ahead added whatever its flow | fail | with nothing pending | 14,724 | 0 s |
+| slice_table_history_short | two older table writes applied in S3, not three | fail | first class behind | 598,875 | 13 s |
+| slice_choice_no_young | way choice of an operation without the write now in S5 | fail | first class behind | 634,384 | 15 s |
+| slice_tidy_no_young | way choice of a tidy slot without the write now in S5 | fail | first class behind | 432,448 | 10 s |
+| slice_any_missing | victim of a full set given the new tag, one way | fail | first class behind | 193,533 | 4 s |
+| slice_three_any_missing | the same with three flows and two ways | fail | first class behind | 930,489 | 32 s |
+| slice_tidy_clears_live | tidy slots clear every way | fail | first class behind | 457,849 | 10 s |
+| slice_live_at_left | a position equal to left counts as live | fail | live at rest | 340,708 | 9 s |
+| slice_position_short | a way takes the position of the last item, not the one after | fail | first class behind | 96,369 | 3 s |
+
+No case ran past five minutes, so none was cut down. Two variants needed a larger size than the slice case before they failed:
+
+| Run | Change | States | Time | Outcome |
+|---|---|---|---|---|
+| 1 | count at release, slice case size | 2,186,362 | 91 s | no error |
+| 2 | count at release, slice_late size | 184,537 | 4 s | fails as intended |
+| 3 | three flows, 2, 2 and 2 completions | 238,416 | 22 s | no error, ANY reached (a scratch invariant against ANY fails after 44,929 states) |
+| 4 | ANY missing at the size of run 3 | not recorded | | no error |
+| 5 | three flows, 3, 2 and 2 completions | 1,854,416 | 94 s | no error |
+| 6 | ANY missing at the size of run 5 | 930,669 | 33 s | fails as intended |
+
+In run 1 the event that goes wrong must be decided three or more cycles after the release's S4, and at that size S0 has nothing left to issue in those cycles. In run 4 the flow that loses its way has no completion left to send. Runs 1 to 6 used four threads on the loaded machine.
+
+### Counterexamples
+
+The lines are condensed from the verifier's traces, one per cycle: the operation that S0 issued and the decision of S4 (flows start at 14, so 0#0 is the third number of flow 0). The traces of slice_choice_no_young, slice_three_any_missing, slice_tidy_clears_live, slice_count_at_release and slice_live_at_left come from 4-thread runs and need not be the shortest. The others come from single-thread runs, slice_tidy_no_young from one made before the variant was split off slice_choice_no_young, which then covered both.
+
+**slice_class_no_young**. 15 parks, 14 fills the gap with a run of one, and 0#0 follows one cycle behind.
+
+```
+  5  S4 arr 0#14 DATA first run 15+1
+  6  S4 arr 0#0  DATA first              the run's item 15 is still queued
+	invariant "event sent first class behind a second-class item of its flow" failed
+```
+
+**slice_class_no_second** is the same with 0#0 two cycles behind the gap fill (decided at cycle 7), and **slice_table_history_short** with 0#0 five cycles behind (gap fill decided at cycle 5, 0#0 at cycle 10), where the write of the gap fill lands on the edge that 0#0 reads and only the oldest history entry holds it. **slice_class_second_any_flow**: 1#14, two cycles behind the gap fill of flow 0, goes second class with nothing of its own in the slice (`event sent second class with nothing pending`).
+
+**slice_choice_no_young** (model_slice_way_race.scn). 0#14 fills the gap of flow 0, and 1#14 fills the gap of flow 1 one cycle later. Without the write of flow 0, which is in S5, the way choice of flow 1 sees way 0 as not live and takes it.
+
+```
+  7  S4 arr 0#14 DATA first run 15+1
+  8  S4 arr 1#14 DATA first run 15+1
+  9  table w0: flow 0, position 14
+ 10  table w0: flow 1, position 15
+ 11  S4 arr 0#0  DATA first run 1+1       0#15 still queued
+	invariant "event sent first class behind a second-class item of its flow" failed
+```
+
+**slice_tidy_no_young** (no scenario catches it, below). S0 leaves cycle 2 empty, so a tidy slot is in S4 at cycle 6 while the gap fill's write is in S5. Without that write the tidy slot sees way 0 as not live and clears it.
+
+```
+  5  S4 arr 0#14 DATA first run 15+1
+  7  table w0: flow 0, position 14 (RAM written)
+  8  table w0 cleared by the tidy slot
+  9  S4 arr 0#0  DATA first run 1+2       15 still queued
+	invariant "event sent first class behind a second-class item of its flow" failed
+```
+
+**slice_three_any_missing** (model_slice_any_set.scn). Flows 0 and 1 fill their gaps and hold ways 0 and 1. Flow 2 fills its gap next, finds both ways live with other flows and, given its own tag instead of ANY, takes way 0 from flow 0.
+
+```
+  5  S4 arr 0#14 DATA first run 15+1
+  8  S4 arr 1#14 DATA first run 15+1
+ 10  S4 arr 2#14 DATA first run 15+1
+ 12  table w0: flow 2, w1: flow 1
+ 13  S4 arr 0#0  DATA first               0#15 still queued
+	invariant "event sent first class behind a second-class item of its flow" failed
+```
+
+**slice_any_missing** fails the same way with one way and two flows, when 1#14's run takes the way of flow 0.
+
+**slice_tidy_clears_live** (model_slice_tidy_pass.scn). 0#15 arrives at expected and starts a run of 0 at cycle 6, the tidy slot that S0 left empty at cycle 3 clears the new way at cycle 9, and 0#1 is decided first class at cycle 10 while 0#0 waits at the output.
+
+**slice_position_short** (model_slice_position_held.scn). The gap fill at cycle 5 writes position 13, equal to `left`, so flow 0 reads as done at once. 0#0 is decided first class at cycle 11 while the run's item 15 waits.
+
+**slice_count_at_release** (model_slice_count_at_release.scn). 0#0 fills the gap with a run of 1 at cycle 7. The release of 1 is decided at cycle 14 and counted out, and a second copy of 0#14, issued at cycle 13 and late, is decided first class at cycle 17 while the word of 1 is held by second_hold.
+
+**slice_live_at_left** (no scenario, below). The run's item 2 leaves at cycle 18, and from cycle 19 `left` equals the position of flow 0's way. The way counts as live and the tidy slots keep it (`pending table live at rest`).
+
+### Scenarios
+
+Each new counterexample maps to a scenario in tests/cases, written by `model/scenarios.py`. model_slice_position_held and model_slice_way_race are new here. The other three were written before this run and were checked against their generator (regenerated, no difference). Every scenario in tests/cases passes against the reference model (`refsim -q`, 30 of 30). All 22 model scenarios pass in the top-level testbench on this tree: `tests/top/run.sh` with the 22 files as arguments printed `35 passed, 0 failed` with its 13 planted checks.
+
+To see whether a scenario catches its fault, we put the fault into a copy of the RTL, built the top-level testbench on it and ran the scenario.
+
+| Scenario | Counterexamples | refsim | Testbench, this RTL | Fault planted in a copy of the RTL | Testbench on that copy |
+|---|---|---|---|---|---|
+| model_slice_pending_distance | class_no_young, class_no_second, table_history_short | pass, 240 events | pass | S4 class without the op just ahead | fails: flow 14, 2 seen before 1 |
+| | | | | S3 class without the op two ahead | fails: flow 12, 2 seen before 1 |
+| | | | | oldest table history entry not applied | fails: flow 32, 2 seen before 1 |
+| model_slice_any_set | any_missing, three_any_missing | pass, 224 events | pass | victim of a full set keeps its not-ANY mark and takes the new tag | fails: flow 2182, 3 seen before 1 |
+| model_slice_tidy_pass | tidy_clears_live | pass, 2,200 events | pass | tidy slots clear both ways | fails: flow 410, 31 seen before 1 |
+| model_slice_position_held | position_short | pass, 801 events | pass | way written with the position less one | fails: flow 4, 2 seen before 1 |
+| model_slice_way_race | choice_no_young | pass, 640 events | pass | way choice of an operation without the youngest write | fails: flow 190, 2 seen before 1 |
+| none | tidy_no_young | | | way choice of a tidy slot without the youngest write | tidy_pass, pending_distance, any_set, position_held and way_race all pass |
+| model_slice_count_at_release | count_at_release | pass, 66 events | pass | not planted | |
+
+Two faults needed a second scenario. The position fault passed model_slice_count_at_release and model_slice_pending_distance. At full size `left` lags by two cycles and S3 looks up a cycle before S4, so a position one short matters only while the flow's last item waits at the head of the second class. model_slice_position_held makes it wait there, under a level held above second_limit by engine-down events and in-order traffic, and catches the fault. The way-choice fault of an operation passed model_slice_any_set, model_slice_pending_distance and model_slice_tidy_pass. model_slice_way_race sends pairs of flows of one set so that their gap fills often reach S0 one cycle apart, and catches it.
+
+A copy of the RTL that prints the pending table's ANY count showed that model_slice_any_set makes one ANY way in slice 0 and that none of the other 29 scenarios makes one. The implementation notes record none for the earlier top-level runs.
+
+No scenario catches a tidy slot that leaves the youngest write out. At full size a tidy slot reads the next set in turn, so it meets the write of its own set one cycle ahead only when the tidy pointer happens to stand at that set, which a top-level test cannot arrange. The model has one set, where every tidy slot meets it. The slice unit testbench plants the youngest write left out of the way choice, for operations and tidy slots together.
+
+slice_live_at_left and slice_class_second_any_flow have no scenario. Both give a needless second class and no change of order, and the top-level testbench does not check latency in scenarios, so no scenario could catch them. The slice unit testbench compares the class of every operation with its own table model and checks that no way is live after a drain, which covers both.
+
+### Tidy slots that clear nothing
+
+A copy of the model whose tidy slots write nothing passed every case it ran: slice (1,813,032 states), slice_skip (916,090), slice_late (637,275), slice_one_way (1,801,686), slice_tidy (2,238,125) and slice_three_flows (1,634,452). A stale way reads as live again only after nine more items have left, and no case showed that, so the model does not check what tidy slots are for. The slice unit testbench does (tidy, and the planted `tidy_due` fault).
+
+### Checks seen to fail
+
+Every new variant above fails with its own error, and the table lists what it trips. The runner was also given the slice_stall case, a broken variant that is the good slice_stall model (so it cannot fail), a constant that does not exist and a case with no settings, whose check script stops before it writes a result:
+
+```
+make -C model model BUILD=<dir> -j3 CASES="slice_stall demo_bug_absent demo_no_const demo_empty" ...
+FAIL demo_no_const: no constant NO_SUCH
+./check.sh: 5: shift: can't shift that many
+PASS slice_stall: 67512 states, 2 s
+FAIL demo_bug_absent: expected "first class behind", got no error
+1 passed, 3 failed
+make: *** [Makefile:56: model] Error 1
+```
+
+The results file lists demo_empty as `FAIL demo_empty: no result`, and make exits with status 2.
+
+### Not checked
+
+- The model's leave-outs listed in the protocol models specification, among them the tail count, more than one pending table set, positions of 30 bits and a stale way read as live again after `left` comes round.
+- slice_count_at_release, slice_live_at_left and slice_class_second_any_flow in the RTL, for which no fault was planted, and a tidy slot without the youngest write, which no scenario catches.
+- The top-level testbench was run only on the scenarios, not on its full CI list. The RTL was not changed.
