@@ -52,4 +52,9 @@ for mhz in 90 100; do
     --sdf "$out/routed.sdf" --clock '$glbnet$clk' --mhz "$mhz" > "$out/paths$mhz.txt" 2>&1 \
     || echo "paths: ranking at $mhz MHz failed, see paths$mhz.txt"
 done
+
+# I/O FIGURES
+# The routed figures of the interface budgets, also a report and not a condition of the run.
+python3 flow/io_figures.py "$out" > "$out/io.txt" 2>&1 \
+  || echo "io: figures incomplete or a forwarded clock without its delay, see io.txt"
 exit "$status"

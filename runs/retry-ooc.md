@@ -239,6 +239,7 @@ Same flow and seeds (tests/retry/ooc.sh, seeds 1 and 2 side by side, `--placer s
 | AI | repeated | 112.94 | 125.14 | 186.53 | 200.76 | 5423 | 3757 | 18 | 224 |
 | AJ | freed block flags per outcome, pick registers kept in copies, drop carry tested from the tail, counts stepped by a case, response queue head registered, ECC syndrome formed on capture | 121.51 | 123.76 | 178.76 | 196.12 | 5596 | 3801 | 18 | 230 |
 | AK | AJ without the never-true write-pointer term of the queue match (not kept) | 111.93 | 124.98 | 185.98 | 190.22 | | | | |
+| AL | AJ with the round-robin grant of the push and pop ports written as a table and `push_any` as the OR of the valid bits (not kept) | 105.70 | 115.63 | 181.46 | 184.91 | | | | |
 
 Seeds 3 and 4 on the netlist of AJ give 122.52 and 127.03 MHz for clk and 190.11 and 203.38 MHz for sram_clk.
 
@@ -281,4 +282,5 @@ In AJ the worst clk path on seeds 1 and 2 is the push decision (head bits of the
 - The unit test list did not catch the queue match fault above (10 passed). A false match sends a pool answer or marker through the response queue instead of straight out, later but still in order, and no test checks which way an answer went.
 - The term of the queue match for the slot at the write pointer is never true. That slot is empty unless the queue is full, and then the term is masked. The temporary check saw no hit there, and the response queue never held more than 29 entries. Run AK removed the term, passed tests/retry/run.sh (10 passed, 0 failed) and reached 111.93 and 124.98 MHz. Its seed 1 ends on the same push decision into the pick registers with 6.17 ns of routing in 8.0 ns, so the loss is placement, and it shows how thin the margin of AJ is. The term is kept in the tree because AJ is the netlist that was timed on four seeds.
 - The drop-count saturation at 2^20 - 1 and the lost-marker split above 65,535 events are still not exercised.
-- The full router was not placed and routed with this store.
+- The full router with this store met the core clock on four seeds in the release run (runs/release-1.0.md).
+- Run AL was made after the first release run of the tree before AJ missed the core clock on seed 1 at the retry store's push ready into the push relay (runs/release-1.0.md). It is logically the same as AJ (checked over all 32 inputs of the grant) and passed tests/retry/run.sh (10 passed) and the top-level CI list (69 passed), but out of context it ended on the sweep offset's carry chain (seed 1) and the push decision (seed 2). It was not kept, because the release run of AJ met the core clock on all four seeds.
