@@ -23,7 +23,8 @@ cp flow/floorplan.py "$out/floorplan.py"
 start=$SECONDS
 export PLACEMENT_CSV=$out/placement.csv FLOORPLAN_CSV=$out/floorplan.csv
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A seed whose placer has not finished in 90 minutes is stopped and fails for want of a report.
+timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --placer static --seed "$seed" \
   --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \

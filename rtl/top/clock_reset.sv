@@ -175,15 +175,23 @@ module clock_reset #(
     if (!reset_n) begin
       board_sync <= '0;
       lock_sync  <= '0;
-      hold       <= 1'b1;
-      hold_arst  <= 1'b1;
     end else begin
       board_sync <= {board_sync[0], 1'b1};
       lock_sync  <= {lock_sync[0], pll_a_lock & pll_b_lock};
-      hold       <= !(board_sync[1] && lock_sync[1]);
-      hold_arst  <= !(board_sync[1] && lock_sync[1]);
     end
   end
+
+  // Both copies carry keep, or synthesis folds them into one register that the
+  // core-domain resets pull away from the channel logic of the osc_clk domain.
+  (* keep *)
+  always_ff @(posedge osc_clk or negedge reset_n)
+    if (!reset_n) hold <= 1'b1;
+    else          hold <= !(board_sync[1] && lock_sync[1]);
+
+  (* keep *)
+  always_ff @(posedge osc_clk or negedge reset_n)
+    if (!reset_n) hold_arst <= 1'b1;
+    else          hold_arst <= !(board_sync[1] && lock_sync[1]);
 
   // CORE SIDE HOLD
   logic [1:0] core_hold_sync;
