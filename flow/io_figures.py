@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -103,6 +104,7 @@ class Sdf:
         self.clock_out = {}
         self.checks = {}
         self.clock_pins = set()
+        self.clock_edge = {}
         try:
             handle = open(path)
         except OSError as error:
@@ -124,7 +126,7 @@ class Sdf:
                 if form == "open":
                     depth += 1
                     if match.group(1) == "CELL":
-                        cell = {"type": None, "instance": None, "paths": [], "checks": []}
+                        cell = {"type": None, "instance": None, "paths": [], "checks": [], "edges": set()}
                 elif form == "close":
                     depth -= 1
                     if depth == 1 and cell is not None:
@@ -145,6 +147,7 @@ class Sdf:
                     setup = float(match.group(6)) / 1000.0
                     hold = float(match.group(9)) / 1000.0
                     cell["checks"].append((match.group(1), match.group(3), setup, hold))
+                    cell["edges"].add((match.group(3), match.group(2)))
                 elif form == "celltype":
                     cell["type"] = match.group(1)
                 elif form == "instance":
@@ -170,6 +173,9 @@ class Sdf:
             previous = self.checks.get((name, data), (clock, 0.0, 0.0))
             self.checks[(name, data)] = (clock, max(setup, previous[1]), max(hold, previous[2]))
             self.clock_pins.add((name, clock))
+        for clock, edge in cell["edges"]:
+            previous = self.clock_edge.get((name, clock), edge)
+            self.clock_edge[(name, clock)] = edge if previous == edge else "both"
         for source, sink, delay in cell["paths"]:
             if source in clocks or source == "CLK":
                 self.clock_out[(name, sink)] = (source, delay)
@@ -356,9 +362,37 @@ def io_tile(tiles, column, row, pio, top_row, bottom_row):
     return found[0], tiles[found[0]]
 
 
+# TIMING DATABASE
+# nextpnr writes no clock-to-output arc for an I/O cell register, so it comes from the speed-8 cells.
+def read_timing(database, given):
+    path = given or os.path.join(os.path.dirname(os.path.dirname(database)), "timing", "speed_8", "cells.json")
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)
+    except OSError as error:
+        raise FigureError(f"{path}: cannot read the timing database ({error.strerror})")
+    except ValueError as error:
+        raise FigureError(f"{path}: cannot read the timing database ({error})")
+    return cells
+
+
+def io_register_timing(cells, mode, output, data):
+    entries = cells.get(f"IOLOGIC:MODE={mode}")
+    if entries is None:
+        raise FigureError(f"timing database: no IOLOGIC cell in mode {mode}")
+    arcs = [entry for entry in entries if entry.get("type") == "IOPath" and entry.get("from_pin") == "CLK"
+            and entry.get("to_pin") == output]
+    checks = [entry for entry in entries if entry.get("type") == "SetupHold" and entry.get("pin") == data]
+    if len(arcs) != 1 or len(checks) != 1:
+        raise FigureError(f"timing database: IOLOGIC {mode} has no single CLK to {output} arc and {data} check")
+    clock_to_out = max(arcs[0]["rising"] + arcs[0]["falling"]) / 1000.0
+    return clock_to_out, max(checks[0]["setup"]) / 1000.0
+
+
 # PORTS
 class Design:
-    def __init__(self, run, lpf_path, database):
+    def __init__(self, run, lpf_path, database, timing=None):
+        self.timing = read_timing(database, timing)
         lpf = parse_lpf(lpf_path)
         if lpf["unparsed"]:
             raise FigureError(f"{lpf_path}: cannot read '{lpf['unparsed'][0]}'")
@@ -385,13 +419,17 @@ class Design:
             self.ball[port] = ball | {"name": site}
             self.cell[port] = cell
 
-    def io_mode(self, port):
+    def io_settings(self, port, site="IOLOGIC"):
         ball = self.ball[port]
         name, tile = io_tile(self.tiles, ball["col"], ball["row"], ball["pio"], self.top_row, self.bottom_row)
-        letter = ball["pio"]
-        return {"tile": name, "mode": tile.get(f"IOLOGIC{letter}.MODE", "NONE"),
-                "delay": int(tile.get(f"IOLOGIC{letter}.DELAY.DEL_VALUE", "0"), 2),
-                "outdel": tile.get(f"IOLOGIC{letter}.DELAY.OUTDEL", "DISABLED")}
+        prefix = f"{site}{ball['pio']}."
+        return name, {key[len(prefix):]: value for key, value in tile.items() if key.startswith(prefix)}
+
+    def io_mode(self, port):
+        name, settings = self.io_settings(port)
+        return {"tile": name, "mode": settings.get("MODE", "NONE"),
+                "delay": int(settings.get("DELAY.DEL_VALUE", "0"), 2),
+                "outdel": settings.get("DELAY.OUTDEL", "DISABLED")}
 
     def pad_out(self, port):
         return (self.cell[port], "O")
@@ -584,6 +622,8 @@ def fabric_port(design, port, out):
         if sink not in sdf.driver:
             continue
         starts = sdf.fan_in(sink)
+        if not starts:
+            raise FigureError(f"{port}: {label}, no register or constant drives pad pin {pad_pin}")
         registers = {start: times for start, times in starts.items() if start in sdf.clock_pins}
         others = [start for start in starts if start not in sdf.clock_pins]
         if registers:
@@ -597,8 +637,68 @@ def fabric_port(design, port, out):
             out.append(f"  {port}: {label} also from {show(start)} ({sdf.kind.get(start[0])}), "
                        f"{starts[start][1]:.3f} ns")
             lines += 1
+    tile, pio = design.io_settings(port, "PIO")
+    for pad_pin, (_, _, _, label, selector) in IO_REGISTERS.items():
+        if (design.cell[port], pad_pin) in sdf.driver:
+            io_register(design, port, pad_pin, out)
+            lines += 1
+        elif pio.get(selector) == pad_pin:
+            raise FigureError(f"{port}: {tile} takes the pad from {pad_pin} ({selector}), but the SDF file has no "
+                              f"route from the {label}")
     if not lines:
         raise FigureError(f"{port}: no path between its pad and any register")
+
+
+# I/O CELL REGISTERS OF FABRIC PORTS
+# The pad pin, the register in the configuration, its mode in the timing database, its data input
+# and the pad setting that selects it.
+IO_REGISTERS = {
+    "IOLDO": ("OUTREG", "OREG", "TXDATA0", "output register", "DATAMUX_OREG"),
+    "IOLTO": ("TSREG", "TSREG", "TSDATA0", "release register", "TRIMUX_TSREG"),
+}
+
+
+def io_register(design, port, pad_pin, out):
+    sdf = design.sdf
+    register, mode, data, label, _ = IO_REGISTERS[pad_pin]
+    cell, route = design.io_cell_on(port, pad_pin)
+    if cell is None:
+        raise FigureError(f"{port}: pad pin {pad_pin} is driven from outside an I/O cell")
+    tile, settings = design.io_settings(port)
+    if settings.get(f"{register}.OUTREGMODE") != "FF":
+        raise FigureError(f"{port}: the I/O cell in {tile} drives {pad_pin} but has no {register} flip-flop "
+                          f"({register}.OUTREGMODE {settings.get(f'{register}.OUTREGMODE', 'not set')})")
+    clock_mux = settings.get("CLKOMUX")
+    if clock_mux not in ("CLK", "INV"):
+        raise FigureError(f"{port}: CLKOMUX of the I/O cell in {tile} is {clock_mux or 'not set'}")
+
+    # The SDF file gives every I/O cell check on the rising edge, so the edge comes from CLKOMUX.
+    edge = "falling" if clock_mux == "INV" else "rising"
+    chain = sdf.clock_chain((cell, "CLK"))
+    clock_to_out, setup = io_register_timing(design.timing, mode, pad_pin, data)
+    insertion = chain["delay"][1]
+    out.append(f"  {port}: {label} in the I/O cell ({tile}, {register} {settings.get(f'{register}.REGSET', '?')}), "
+               f"{cell}, clock from {describe_origin(design, chain)} on its {edge} edge")
+    out.append(f"  {port}: {label}, insertion {insertion:.3f} + clock to output {clock_to_out:.3f} (timing "
+               f"database) + I/O tile to pad {route[1]:.3f} = {insertion + clock_to_out + route[1]:.3f} ns, "
+               f"clock path {chain_text(chain)}")
+
+    # fabric path into the register
+    starts = sdf.fan_in((cell, data))
+    if not starts:
+        raise FigureError(f"{port}: nothing drives {data} of the {label}")
+    registers = {start: times for start, times in starts.items() if start in sdf.clock_pins}
+    if registers:
+        start, times = max(registers.items(), key=lambda item: item[1][1])
+        origin, source_insertion = register_clock(design, start)
+        source_edge = {"posedge": "rising", "negedge": "falling"}.get(sdf.clock_edge.get(start), "unknown")
+        out.append(f"  {port}: into {data}, {len(registers)} registers, latest {times[1]:.3f} ns + setup "
+                   f"{setup:.3f} (timing database) from {start[0]} (clock from {origin} on its {source_edge} "
+                   f"edge, insertion {source_insertion[1]:.3f} ns)")
+    for start in starts:
+        if start not in registers:
+            out.append(f"  {port}: into {data} also from {show(start)} ({sdf.kind.get(start[0])}), "
+                       f"{starts[start][1]:.3f} ns")
 
 
 def reference_group(design, group, out):
@@ -611,8 +711,8 @@ def reference_group(design, group, out):
 
 
 # REPORT
-def report(run, lpf_path, database):
-    design = Design(run, lpf_path, database)
+def report(run, lpf_path, database, timing=None):
+    design = Design(run, lpf_path, database, timing)
     groups = port_groups()
     grouped = [port for group in groups for port in ([group.clock] if group.clock else []) + group.ports]
     for port in grouped:
@@ -630,6 +730,7 @@ def report(run, lpf_path, database):
     out.append(f"global clock nets: {len(globals_zero)} DCCA to pin routes, {len(timed)} of them with a "
                f"nonzero delay")
     out.append("I/O buffers: no arc in the SDF file, every pad pin is taken at the buffer's fabric side")
+    out.append("I/O cell registers: no arc in the SDF file, clock to output from the speed-8 timing database")
     missed = []
     for group in groups:
         out.append("")
@@ -667,10 +768,12 @@ def main():
     options.add_argument("--lpf", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                        "constraints", "router.lpf"))
     options.add_argument("--db", help="Trellis iodb.json or database folder (default TRELLIS_DB, then installed)")
+    options.add_argument("--timing", help="speed-8 cells.json of the Trellis timing database (default beside the "
+                                          "database of --db)")
     arguments = options.parse_args()
     try:
         database = find_database(arguments.db)
-        lines, missed = report(arguments.run, arguments.lpf, database)
+        lines, missed = report(arguments.run, arguments.lpf, database, arguments.timing)
     except (FigureError, PinError) as error:
         print(f"io_figures: {error}", file=sys.stderr)
         return 2

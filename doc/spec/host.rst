@@ -62,7 +62,7 @@ Rising edges are counted from the fall of CS.
      - data out
      -
 
-The router drives io from the falling edge after the last dummy edge until CS rises, so the master has the whole dummy phase for turnaround. The first data nibble is valid at the next rising edge. Note that the path from the SCK pin through the falling-edge output register to the io pins must fit in half an SCK period less the master's setup time (10 ns at 50 MHz), which the top-level interface budget checks.
+The router drives io from the falling edge after the last dummy edge until CS rises, so the master has the whole dummy phase for turnaround. The first data nibble is valid at the next rising edge. Note that the path from the SCK pin through the falling-edge output register to the io pins must fit in half an SCK period less the master's setup time (10 ns at 50 MHz), which the top-level interface budget checks. Each io pin therefore has its own output and release register in its I/O cell, clocked on the inverted SCK. From the fabric the release register missed that budget by up to 1 ns.
 
 Dummy cycles
 ~~~~~~~~~~~~

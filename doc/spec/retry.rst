@@ -210,7 +210,7 @@ The head keeps the number c of markers of 65,535 already returned in this episod
 SRAM sequencer
 --------------
 
-The sequencer serves record writes and record reads in batches of up to eight records each way, two bus cycles per record, and turns only when the other direction has work. Every turn spends one idle bus cycle. The part needs none, but the budget below shows that the FPGA's data pins and the part's outputs would otherwise overlap by up to 3.2 ns at a write-to-read turn and 1.1 ns at a read-to-write turn. The permissions to start are registered, which costs an occasional further idle cycle. Every read carries the number of writes issued before it and waits until the sequencer has performed that many, so a read never overtakes the write of its own record. Writes may overtake reads, so a freed SRAM block is not reused until every read issued before its release has returned.
+The sequencer serves record writes and record reads in batches of up to eight records each way, two bus cycles per record, and turns only when the other direction has work. Every turn spends one idle bus cycle. The part needs none, but the budget below shows that the FPGA's data pins and the part's outputs would otherwise overlap by up to 3.1 ns at a write-to-read turn and 1.2 ns at a read-to-write turn. The permissions to start are registered, which costs an occasional further idle cycle. Every read carries the number of writes issued before it and waits until the sequencer has performed that many, so a read never overtakes the write of its own record. Writes may overtake reads, so a freed SRAM block is not reused until every read issued before its release has returned.
 
 The write command FIFO has 16 entries. saturated is asserted while it holds 12 or more, and the push port closes at 13 so that no push in flight can overrun it. Both tests count a record in the write stage as held. Reads start only while the return FIFO level, registered once more, plus the reads in flight stays below 28 of 32, which covers the return not yet counted and the read started while the test is registered.
 
@@ -350,6 +350,15 @@ The FPGA figures are the speed-8 figures of the Project Trellis timing database,
    * - capture register hold at its input
      - 0.258
      - speed-8 timing data (IOLOGIC IREG)
+   * - I/O cell to pad, output and SRAM clock pin
+     - 0.100
+     - routed, release route of commit 05e3937, seed 1
+   * - I/O cell to pad, tristate enable
+     - 0.050
+     - routed, release route of commit 05e3937, seed 1
+   * - pad to capture register
+     - 0.050
+     - routed, release route of commit 05e3937, seed 1
    * - sram_rd_clk after sram_clk at the I/O cells (210 degrees), with net skew and PLL phase error
      - 3.875 to 4.875
      - 4.375 set, +-0.5 assumed
@@ -375,9 +384,11 @@ The FPGA figures are the speed-8 figures of the Project Trellis timing database,
      - 3.4
      - assumed
 
-Address, control and write data change at the pads 2.84 to 3.21 ns after the launching edge. The SRAM clock rises at its pad 3.875 + 2.558 = 6.43 to 4.875 + 2.936 = 7.81 ns after it. With matched traces the part sees the same spread, so the signals are set up 6.43 - 3.21 - 0.1 = 3.12 ns before its clock and held 7.5 + 2.84 - 7.81 - 0.1 = 2.43 ns after it.
+In the release route of commit 05e3937, seed 1, every SRAM register is in its pin's I/O cell, and the 131 registers of both clocks get their clock 0.150 ns after the PLL output, with no spread. nextpnr gives the global clock network no delay, so that routed skew of 0.00 ns does not confirm the 0.5 ns each way taken for net skew and PLL phase error, which stays assumed. The pad routes of the table are nextpnr's fixed delays inside the I/O tile, the same on every SRAM pin, and seeds 2 to 4 of the same release route give the same SRAM figures.
 
-The part takes a read address at its clock edge K, 6.73 to 8.41 ns after the launching edge at its balls, and drives the word from K + 7.5 + tCO until K + 15 + tDOH. At the capture register input the word is therefore valid from 8.41 + 7.5 + 4.0 + 0.6 + 0.97 = 21.48 ns until 6.73 + 15 + 1.5 + 0.3 + 0.92 = 24.45 ns, and the third sram_clk edge (22.5 ns) captures it.
+Address, control and write data change at the pads 1.018 + 0.100 + 1.819 = 2.94 to 1.018 + 0.100 + 2.193 = 3.31 ns after the launching edge. The SRAM clock rises at its pad 3.875 + 0.739 + 0.100 + 1.819 = 6.53 to 4.875 + 0.743 + 0.100 + 2.193 = 7.91 ns after it. With matched traces the part sees the same spread, so the signals are set up 6.53 - 3.31 - 0.1 = 3.12 ns before its clock and held 7.5 + 2.94 - 7.91 - 0.1 = 2.43 ns after it.
+
+The part takes a read address at its clock edge K, 6.83 to 8.51 ns after the launching edge at its balls, and drives the word from K + 7.5 + tCO until K + 15 + tDOH. At the capture register input the word is therefore valid from 8.51 + 7.5 + 4.0 + 0.6 + 0.97 + 0.05 = 21.63 ns until 6.83 + 15 + 1.5 + 0.3 + 0.92 + 0.05 = 24.60 ns, and the third sram_clk edge (22.5 ns) captures it.
 
 .. list-table::
    :header-rows: 1
@@ -395,25 +406,25 @@ The part takes a read address at its clock edge K, 6.73 to 8.41 ns after the lau
      - 0.5
      - 1.93
    * - capture setup at 22.5 ns
-     - 22.5 - 21.48 = 1.02
+     - 22.5 - 21.63 = 0.87
      - 0.317
-     - 0.70
+     - 0.55
    * - capture hold at 22.5 ns
-     - 24.45 - 22.5 = 1.95
+     - 24.60 - 22.5 = 2.10
      - 0.258
-     - 1.70
+     - 1.84
    * - write to read turn, FPGA released before the part drives
-     - 8.23 - 3.91 = 4.33
+     - 8.33 - 3.96 = 4.37
      - 0
-     - 4.33
+     - 4.37
    * - read to write turn, part released before the FPGA drives
-     - 10.68 - 4.31 = 6.37
+     - 10.73 - 4.41 = 6.32
      - 0
-     - 6.37
+     - 6.32
 
-At a write-to-read turn the FPGA releases the data pins by 0.763 + 2.542 + 0.6 = 3.91 ns after the edge that follows its last write word, at the part's balls. The part starts to drive tCLZ after the clock edge that follows the read address, which is 8.23 ns after that same edge when one idle cycle lies between, and 0.73 ns without it. At a read-to-write turn the part lets go tCHZ after the clock edge that follows its last word, 4.31 ns after the FPGA edge that comes next, and the FPGA drives its first write word 10.68 ns after that edge with the idle cycle, and 3.18 ns without it. The sequencer therefore spends one cycle at every turn. OE# stays low outside reset.
+At a write-to-read turn the FPGA releases the data pins by 0.763 + 0.050 + 2.542 + 0.6 = 3.96 ns after the edge that follows its last write word, at the part's balls. The part starts to drive tCLZ after the clock edge that follows the read address, which is 8.33 ns after that same edge when one idle cycle lies between, and 0.83 ns without it. At a read-to-write turn the part lets go tCHZ after the clock edge that follows its last word, 4.41 ns after the FPGA edge that comes next, and the FPGA drives its first write word 0.763 + 0.050 + 2.113 + 0.3 + 7.5 = 10.73 ns after that edge with the idle cycle, and 3.23 ns without it. The sequencer therefore spends one cycle at every turn. OE# stays low outside reset.
 
-A phase of 180 degrees would balance the capture margins (1.33 ns setup, 1.07 ns hold) at the cost of SRAM setup margin (1.00 ns). The phase and READ_LATENCY must be set together, from the fitted part and the board. The unit testbench and the top-level testbench run the ZBT model with a 3.5 ns path from the FPGA registers to the part and a 1.4 ns path back, which puts the captured word inside the same window (20.8 to 25.8 ns in the model).
+A phase of 180 degrees would balance the capture margins (1.18 ns setup, 1.22 ns hold) at the cost of SRAM setup margin (1.00 ns). The phase and READ_LATENCY must be set together, from the fitted part and the board. The unit testbench and the top-level testbench run the ZBT model with a 3.5 ns path from the FPGA registers to the part and a 1.4 ns path back, which puts the captured word inside the same window (20.8 to 25.8 ns in the model).
 
 Resets
 ------

@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it; on this machine it takes about sixteen minutes.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it takes about eight minutes.
 
 Other targets, run outside CI:
 
@@ -47,60 +47,72 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Each figure names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue behind nothing but in-order completions of its own flow (doc/spec/testplan.rst).
+Release 1.0 is tagged `v1.0`. Its code is that of commit 05e3937, and `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The tag is on the commit that adds the release record and this README. Its RTL, constraints, tests and build flow are those of 05e3937, and it differs only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the release seeds.
+
+Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst).
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s accepted, 30,000 of 30,000 events matched, in-order latency max 993 ns over 17,242 completions (spread_early, full length) | c82d5db, runs/tb-full.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 30,000 of 30,000 matched (hot_flow_early, full length); the slice takes 0.745 arrivals a cycle on one flow | c82d5db, runs/tb-full.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.8% at full length, 55.55 M/s, 30,000 of 30,000 matched, latency max 1,099 ns (queue_held_full); 97.6% with queue 10 really retried (queue_held_full_retry, CI length) | c82d5db, bbffcdc, runs/tb-full.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in the CI tests except sram_third | queue_held_full 1,027 ns, r11_long_run 1,048 ns, r13_engine_fail_replay 1,491 ns, r5_engine_down_share 1,498 ns; sram_third 2,549 ns | bbffcdc, runs/latency.md |
-| error event within 50 us of an engine link failure | met in simulation | 47.1 us to the last of 1,000 engine-down events while the pool replays 1,000 events (r13_engine_fail_replay); 10.0 us in r5_engine_down_share | bbffcdc, doc/spec/budgets.rst |
-| timing met on every clock with real I/O | not met | core clock 86.5 and 87.1 MHz against 90 MHz on seeds 1 and 2 of the audited, floorplanned top level of d766de8 with the 741edbf units, every other clock met, no hold violation, every crossing bounded; the present units reach 84.8 and 75.2 MHz | runs/pnr-fifth.md, bbffcdc and runs/pnr-sixth.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s accepted, 30,000 of 30,000 events matched, in-order latency max 993 ns (spread_early, full length) | 05e3937, runs/release-1.0.md |
+| the same with one hot flow | met in simulation | 55.56 M/s, 30,000 of 30,000 matched, latency max 615 ns (hot_flow_early, full length) | 05e3937, runs/release-1.0.md |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.84% at full length, 30,000 of 30,000 matched, latency max 1,099 ns (queue_held_full); 97.6% with queue 10 really retried (queue_held_full_retry, CI length) | 05e3937, runs/release-1.0.md; bbffcdc, runs/tb-full.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation | every CI test and every full-length run; largest margins used: r13_engine_fail_replay 1,456 ns, sram_third 1,424 ns (full length), r5_engine_down_share 1,254 ns, sram_third 1,071 ns (CI length) | 1873add, runs/latency.md; 05e3937, runs/release-1.0.md |
+| error event within 50 us of an engine link failure | met in simulation | 47.1 us to the last of 1,000 engine-down events while the pool replays 1,000 events (r13_engine_fail_replay); 9.7 us in r5_engine_down_share | 1873add, runs/latency.md |
+| timing met on every clock with real I/O | met | every clock met with setup and hold on all four seeds of the release run, core 99.43, 97.95, 94.84 and 96.26 MHz against 90 MHz, every other clock at least 29% above its target, all 37 reported crossings bounded; external interface budgets in doc/spec/io_timing.rst, with the open points below | 05e3937, runs/release-1.0.md |
 
 Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 640 passed, 0 failed, 1 known miss (sram_third): lint, reference model, 514 unit checks, 68 top-level tests and scenarios, synthesis, pins, packing and 4 planted bugs; 16 min 44 s while full-length and place-and-route runs shared the machine | bbffcdc |
-| Murphi models (make model) | 33 passed, 0 failed: 11 good cases pass and 22 broken variants fail; the slice model covers the slot form of the pending table | 429b62e, runs/model.md |
-| planted bugs in CI | 4 of 4 caught (scheduler, receiver, host port, constraints) | bbffcdc |
-| top-level line coverage | 96.6% of RTL lines (3,593 of 3,719), every unit above 86%; uncovered lines listed by unit in runs/coverage-uncovered.txt | e40f894, runs/coverage.md |
-| four-state run after reset | 9 of 9 output groups never unknown from their reset release for 200 us (Icarus) | e40f894, runs/fourstate.md |
-| gate-level smoke test | smoke_in_order 600 of 600 matched on the synthesized netlist, a copy with one LUT inverted fails; smoke_sram 1,370 of 1,370 on the same netlist. On the final netlist the smoke build fails (below) | 741edbf, runs/netlist-smoke.md |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 661 passed, 0 failed: lint, reference model, 520 unit checks, 74 top-level tests, scenarios and plants, synthesis, pins, path ranking, packing and 4 planted bugs; 7 min 41 s while a release run shared the machine | 528372e |
+| Murphi models (make model) | 40 passed, 0 failed: 12 good cases pass and 28 broken variants fail; the slice model covers the position form of the pending table | 05e3937, runs/model.md |
+| planted bugs in CI | 4 of 4 caught (scheduler, receiver, host port, constraints) | 528372e |
+| top-level line coverage | 96.8% of RTL lines (3,705 of 3,828), every unit above 86%; uncovered lines listed by unit in runs/coverage-uncovered.txt | 05e3937, runs/coverage.md |
+| four-state run after reset | 9 of 9 output groups never unknown from their reset release for 200 us (Icarus) | 05e3937, runs/fourstate.md |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, a copy with one LUT inverted fails | 05e3937, runs/netlist-smoke.md |
 | SRAM registers in the I/O cells | address, control, write data, output enable and capture registers in IOLOGIC, one clock a cell, checked on the packed netlist | 476851e, runs/retry-ooc.md |
-| a third of events through the SRAM tier | 34.8% written and 34.4% read back through the SRAM, 76.9 M words/s against 74 needed, but the SRAM backlog grows and in-order latency misses (sram_third) | bbffcdc, runs/tb-full.md |
-| whole-design synthesis and packing | 51,189 LUT4, 3,967 CCU2C, 1,688 DPR16X4, 34,736 FF and 197 DP16KD of 208 (slices 61 each, schedulers 13 each, retry store 18); 72,665 logic cells of 83,640 (87%) after packing | bbffcdc |
+| a third of events through the SRAM tier | 16,327 of 46,150 events (35.4%) written to and read back from the SRAM for the whole full-length run, matched event for event, 81.4 M SRAM words/s against 74 needed, in-order latency max 1,424 ns | 05e3937, runs/release-1.0.md; 27879be, runs/tb-full.md |
+| whole-design synthesis | 51,466 LUT4, 4,046 CCU2C, 35,066 FF and 197 DP16KD of 208; 73,566 of 83,640 logic cells (88.0%) after placement | 05e3937, runs/release-1.0.md |
+| bitstream | ecppack packs the route of seed 1, 1,816,662 bytes | 05e3937, runs/release-1.0.md |
+| external interface budgets | a budget for every external interface from the speed-8 I/O figures and the release route; met on the routed figures with N, the clock network delay that nextpnr does not report, taken as zero, and assumed figures marked (known issues below) | doc/spec/io_timing.rst |
 
 Out of context, each unit against a third above its clock (two seeds):
 
 | Unit | Target | Seed 1 | Seed 2 | From |
 |---|---|---|---|---|
-| reorder slice | 120 MHz | 108.7 MHz | 106.6 MHz | bbffcdc, runs/slice-ooc.md |
-| credit scheduler | 120 MHz | 125.7 MHz | 129.1 MHz | 120ddab, runs/sched-ooc.md |
-| retry store, core / SRAM | 120 / 178 MHz | 112.9 / 186.5 MHz | 125.1 / 200.8 MHz | 476851e, runs/retry-ooc.md |
+| reorder slice | 120 MHz | 110.9 MHz | 108.1 MHz | 1873add, runs/slice-ooc.md |
+| credit scheduler | 120 MHz | 123.8 MHz | 124.4 MHz | 7b573ff, runs/sched-ooc.md |
+| retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
 | engine receiver, core / lane | 120 / 267 MHz | 171.3 / 342.5 MHz | 171.4 / 326.3 MHz | 69959ed, runs/link-ooc.md |
 | credit receiver, core | 120 MHz | 154.1 MHz | not run | 3c66193, doc/spec/links.rst |
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
 | slot FIFO, core / transmit | 120 / 133 MHz | 136.0 / 188.0 MHz | not run | 69959ed, runs/link-ooc.md |
 | host port, core / SCK | 120 / 67 MHz | 132.6 / 206.2 MHz | 136.0 / 205.5 MHz | e548e01, runs/host-ooc.md |
 
+The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more LUTs and 15 more flip-flops than with three, and no more block RAM (7b573ff, runs/sched-ooc.md).
+
 ## Known issues
 
-- **Core clock misses 90 MHz in the full design.** Five records of place and route: 34.0, 73.3, 71.2 and 71.8 MHz on earlier trees, then 86.5 and 87.1 MHz after one audit that registers every handshake spanning the die and a floorplan by the pins and RAM rows, now limited inside slice 1's same-flow loop, which the slice's 59 block RAMs stretch over about 60 columns (runs/pnr-first.md to runs/pnr-fifth.md). The fifth record used the 741edbf units; the present slice, scheduler and retry store have not been placed and routed in the full design. Out of context the slice reaches 108.7 and 106.6 MHz against 120 MHz (its same-flow loop after three structural attempts, and the pending table's position write), and the retry store's core side 112.9 MHz on seed 1. Only seeds 1 and 2 were run; the release needs four. A place and route of the present tree (netlist of bbffcdc) first stopped in the floorplan hook, because the slices' two added block RAMs each took sites that the RAM windows had left to the schedulers. With the schedulers' RAMs placed first, it routed to 84.8 and 75.2 MHz, limited by the clock enables of the head registers of engine 4's completion relay at the merge, with 10 to 11 ns of routing (runs/pnr-sixth.md).
-- **sram_third misses.** With a third of all events through the SRAM tier the SRAM word rate is met (76.9 M/s), but in-order latency reaches 2,549 ns and the SRAM backlog grows, and the queue at the lowest priority delivers 87% of its offered rate. The cause was not traced (runs/tb-full.md); it is listed in tests/known_misses.txt, so CI reports it apart.
-- **Thin latency margins.** r5_engine_down_share passes at 1,498 ns and r13_engine_fail_replay at 1,491 ns. Their worst samples come from the sweeps' error events, which issue on background_hold as seen about nine cycles late, so the outbound level overshoots its limit (doc/spec/budgets.rst).
+- **The reorder slice misses 120 MHz out of context.** It reaches 110.9 and 108.1 MHz (best 116.8 MHz on one seed of run 36), after more than three structural attempts on its same-flow loop (one-hot advance, per-candidate outcomes, register copies, a placement region for the loop, the pending table written in S6), each recorded in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation is what limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it (above).
+- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1, and the SRAM clock by 0.02 ns. The same netlist with one never-true term of the response queue match removed reached 111.9 MHz on seed 1, so the term is kept and the margin is placement (runs/retry-ooc.md). The store's unit tests do not catch a false queue match, which sends an answer through the response queue instead of straight out, later but still in order.
+- **Synthesis merges register copies that the slice RTL names as copies.** The four `kind_copy4` registers fold into `kind4`, and `young_bits` folds into the write record's bitmap register, so the RTL comments that call them copies overstate the netlist (runs/slice-ooc.md).
+- **Core clock margin.** The release seeds meet 90 MHz by 5 to 10%. At 100 MHz the retry store's push ready into the push relay of scheduler 1 fails by up to 0.54 ns on seeds 3 and 4, with about 8 ns of its 10.5 ns in routing (runs/release-1.0.md). The oscillator domain missed 100 MHz on two seeds of an earlier release run until its two hold registers were kept apart, and one seed of that run hung in the placer's legaliser, which flow/pnr.sh now stops after 90 minutes.
+- **Latency margins.** r13_engine_fail_replay reaches 1,456 ns and sram_third 1,424 ns at full length. A parked completion waits for its queue's drain, which is bounded only by the drain's give-up time of 128 cycles (1.4 us), so the 1.5 us limit is not guaranteed for a completion that arrives while its own queue drains. A full park FIFO holds its scheduler input for the rest of a drain. The worst sample of r13_engine_fail_replay spends 745 ns in the scheduler stage, and that wait was not traced.
+- **sram_third runs above a third.** The test puts 35.4% of events through the SRAM tier in the release run, and its write path saturated in 678 core cycles of the full run on 27879be and raised the pause lines 102 times (102 in the release run too, against 37 on the tree before the scheduler's drain change). The design at exactly a third and other rotation patterns were not run.
 - **An engine-down event behind its own flow's run.** A flow that is waiting on a failed engine and also has a run in the second class gets its error event behind that run and every second-class item ahead of it in the slice, which is bounded only by the second class itself (up to 2,080 items a slice), so the 50 us budget is not guaranteed in that case (doc/spec/budgets.rst).
-- **ANY in the pending table.** When three flows of one table set are pending at once, one way becomes ANY, and an in-order completion of a flow of that set goes second class until the position passes, so the 1.5 us limit is not guaranteed for it. No top-level test made an ANY way.
-- **The Murphi slice model covers the slot form of the pending table**, not the position form now built. The position form is checked by the slice unit testbench's model and the top-level tests only.
+- **ANY in the pending table.** When three flows of one table set are pending at once, one way becomes ANY, and an in-order completion of a flow of that set goes second class until the position passes, so the 1.5 us limit is not guaranteed for it. Of the top-level tests only the scenario model_slice_any_set makes an ANY way, and scenarios do not check latency.
+- **The Murphi slice model leaves parts of the pending table out.** It has one set, positions of 4 bits and at most three flows, so a stale way that reads as live again after the positions come round is not reached, and a copy whose tidy slots clear nothing passes the six cases tried. That part, and a tidy slot that leaves the youngest write out of its way choice, are checked by the slice unit testbench only (doc/spec/models.rst, runs/model.md).
 - **Trailing gaps give no error event.** When a flow's last completions are lost, or an engine fails while the flow has nothing parked, the flow is not waiting and the router sends no gap-timeout or engine-down event. The DPU's own completion timeout must cover that case (doc/spec/models.rst).
-- **The device is 87% full in logic cells** after packing (72,665 of 83,640), up from 78%, mostly the slice's loop copies and pending table and the relays between units, which leaves little room for the placer and for the later release.
+- **The device is 88% full in logic cells** after placement, mostly the slice's loop copies and pending table and the relays between units, which leaves little room for the placer and for the later release.
 - **Block RAM headroom for the later release is 3.** The design uses 197 of 208 block RAMs, and the per-flow error counters add 8. The fourth priority needs none.
-- **Resource estimates exceeded.** A slice takes about 8,200 LUT4 and 61 block RAMs against the requirements' 7,000 and 34, and the retry store 18 block RAMs against 8. The three schedulers take about 18,000 LUT4 and 39 block RAMs against 7,500 and 6.
-- **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps) and the board's skews are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read, so the x1 budgets are cell sums (doc/spec/io_timing.rst). No routed figure has been entered in the budgets.
-- **Release items not yet run on the final tree:** four seeds of the full design, the bitstream from a timing-clean route, and the full-length sram_third run (runs/release-1.0.md is a draft).
-- **The netlist smoke test does not build on the final netlist.** The SRAM data pads are now explicit bidirectional I/O cells, and the Verilator build of the synthesized netlist stops on them (tristate in top-level I/O). The smoke bench needs a model that splits each data pad into its input and output; until then both smoke cases are unchecked on the final tree (they passed on 741edbf).
+- **Resource estimates exceeded.** A slice takes about 8,200 LUT4 and 61 block RAMs against the requirements' 7,000 and 34, and the retry store 18 block RAMs against 8. The three schedulers take about 18,600 LUT4 and 39 block RAMs against 7,500 and 6.
+- **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing and its 50/50 SCK duty cycle, the engine and DPU pin timing and the board's skews are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read, so the x1 budgets are cell sums (doc/spec/io_timing.rst). The routed figures come from the release route of 05e3937, seed 1, with seeds 2 to 4 where they differ.
+- **The clock network delay is not in the route.** nextpnr gives all 42,437 routes from a global buffer to its loads 0 ps on the four seeds of the release route of 05e3937, so the insertion delay N of the primary clock network is in none of our reports. The engine-link capture fails if N modulo 2.5 ns lies between 0.553 and 1.655 ns, the credit capture if N lies between 2.19 and 6.61 ns (over the four seeds), and the QSPI outputs if N exceeds 2.425 ns. These budgets are met with N taken as zero and stay unconfirmed until N comes from the data sheet or the board (doc/spec/io_timing.rst).
+- **QSPI timing inside the device is read by hand.** With the output and release registers in the qspi_io I/O cells, the read data meet the 50 MHz half period with 2.469 ns and the first nibble after the turn with 2.425 ns before N on all four seeds. nextpnr takes every I/O cell register on the rising edge, so it times the path from shift_out and drive to the falling-edge I/O registers over a full SCK period. By hand it needs at most 4.017 ns of the 10 ns high time (seed 3). A 45/55 SCK takes 1.0 ns from each margin.
+- **osc_clk reaches both PLLs through general routing.** On the four seeds osc_clk takes 3.187 to 3.457 ns of general routing to its global buffer, and both PLLs take their reference from that net, not from the dedicated input of ULC_GPLL1T_IN. Any jitter this adds is outside the assumed 0.10 ns. credit_clk[0] also reaches its global buffer through general routing (0.779 or 1.167 ns by seed) although it is on a PCLK pin, so that channel's D changes between seeds.
+- **The netlist smoke models are partial.** The ODDRX1F model has no output latency, which a constant D0 and D1 does not expose, and the DP16KD model has no test of its own. The smoke test has no timing.
+- **A QSPI reset path is read by hand.** The QSPI output and release registers sit in the I/O cells, so their asynchronous reset from qspi_cs_n no longer appears among the crossings that nextpnr reports and flow/crossings.py bounds. The routed I/O figures give it (5.68 ns on seed 1 of the release run), which is read by hand against the 20 ns the script allowed before.
 - **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO, and a 17th waits at the slice input. No unit test reproduces the replay-behind-hold-FIFO case (review T3); its fix rests on the scheduler specification's argument.
 - **Close markers are counted at the slice output**, not when the slice decides them, so a stalled slice output could let a reopen through before its marker is counted. The register bus's QSPI turnaround (over 100 core cycles) covers it in practice; nothing in the design bounds it.
-- **The QSPI chip select** clears the SCK-domain frame registers directly; no budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
-- **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures 1 completion by the in-order definition; its latency over all completions at the expected number is reported, not checked.
+- **The QSPI chip select** clears the SCK-domain frame registers and the qspi_io I/O cell registers directly, in up to 5.990 ns through general routing, and clocks frame_ok through 2.296 to 3.037 ns of general routing (05e3937, four seeds). No budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
+- **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures few completions by the in-order definition; its latency over all completions at the expected number is reported, not checked.

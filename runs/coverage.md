@@ -80,3 +80,19 @@ PASS coverage (96.6%, at least 90%)
 ```
 
 One test of the run failed on its latency limit (sram_third at 2,549 ns, a listed miss); its coverage counts, since the RTL ran. The uncovered lines by unit, as tests/top/coverage.sh wrote them for this run, are in runs/coverage-uncovered.txt. The host unit's register decode (host_regs.sv, 79.1%) holds most of them.
+
+## Release 1.0
+
+The coverage item of the release run of 05e3937 (runs/release-1.0.md), with the 31 top-level tests and 30 scenarios of the CI list: 96.8% of RTL lines, 3,705 of 3,828. runs/coverage-uncovered.txt now holds the uncovered lines of this run, as tests/top/coverage.sh wrote them.
+
+| Unit | Files | Lines | Covered | Percent |
+|---|---|---|---|---|
+| host | 4 | 493 | 425 | 86.2% |
+| link | 9 | 454 | 436 | 96.0% |
+| retry | 5 | 1039 | 1009 | 97.1% |
+| sched | 5 | 708 | 708 | 100.0% |
+| slice | 7 | 830 | 825 | 99.4% |
+| top | 5 | 304 | 302 | 99.3% |
+| total | 35 | 3828 | 3705 | 96.8% |
+
+Every test of the run passed. The host unit's register decode still holds most of the uncovered lines (68 of 123).

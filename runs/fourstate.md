@@ -105,3 +105,7 @@ watched until 202.300 us
 ```
 
 The run drives idle links and no retry traffic, so the SRAM address and control outputs change only once; the unknown that an earlier tree carried from the schedulers' pop_valid into them no longer appears.
+
+## Release 1.0
+
+The fourstate item of the release run of 05e3937 (runs/release-1.0.md) gave the same nine lines, `9 passed, 0 failed`. With the QSPI output and release registers now in the I/O cells, qspi data enable is still never unknown after host_arst falls.

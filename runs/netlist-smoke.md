@@ -177,3 +177,7 @@ The second run of 2a74705 shared the machine with the build of the swapped-pad c
 - smoke_sram checks that events come back in order and that the router reports no drops, but the bench does not read the ECC corrected-error count. A fault on the SRAM path that flips only one bit of a 72-bit word would be corrected and pass unseen.
 - The swapped-pad copy is not part of the script and ran once. The script runs only smoke_in_order on its planted LUT copy.
 - Commit 2236262, which followed these runs, changes `rtl/link/merge.sv` and `rtl/slice/slice_pending.sv` and has not been through the netlist flow.
+
+## Release 1.0
+
+The netlist item of the release run of 05e3937 (runs/release-1.0.md) built the synthesized netlist in 394 s and passed smoke_in_order (75 s) and smoke_sram (92 s). The copy with one LUT inverted failed as it must (links not up after 150 us). The QSPI pads are now explicit BB cells like the SRAM data pads, and the bench builds with them unchanged.

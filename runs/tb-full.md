@@ -125,3 +125,14 @@ We ran `bash tests/top/run.sh --full spread_early hot_flow_early queue_held_full
 | queue_held_full | 55.55 M/s | 30,000 of 30,000 | 17,784 | 749 ns | 1,099 ns | worst other queue 99.8% | pass |
 
 The hot flow almost always has a released completion of its own in the router, so only one completion is in order by the definition; the bench reports the maximum over every completion that arrived at its expected number (781 ns), which is not checked. sram_third was not run at full length on this tree.
+
+## Release 1.0
+
+The full-length items of the release run of 05e3937 (runs/release-1.0.md), `tests/top/run.sh --full` with the four tests below. The figures equal those of the release runs of d3d8f87 and 528372e.
+
+| Run | Accepted rate | Events matched | In-order completions | Latency max | Other | Result |
+|---|---|---|---|---|---|---|
+| spread_early | 55.56 M/s | 30,000 of 30,000 | 17,242 | 993 ns | | pass |
+| hot_flow_early | 55.56 M/s | 30,000 of 30,000 | 1 | 615 ns | | pass |
+| queue_held_full | 55.55 M/s | 30,000 of 30,000 | 17,784 | 1,099 ns | 561 retried, worst other queue 99.84% | pass |
+| sram_third | 55.56 M/s | 46,150 of 46,150 | 17,178 | 1,424 ns | 16,327 events (35.4%) through the SRAM, 81.4 M words/s, worst rotating queue 99.7%, pause raised 102 times | pass |
