@@ -47,7 +47,7 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its code is that of commit 05e3937, and `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The tag is on the commit that adds the release record and this README. Its RTL, constraints, tests and build flow are those of 05e3937, and it differs only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the release seeds.
+Release 1.0 is tagged `v1.0`. Its code is that of commit 05e3937, and `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The tag is on the last documentation commit after it, which holds the release record and this README. Its RTL, constraints, tests and build flow are those of 05e3937, and it differs only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the release seeds.
 
 Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst).
 
@@ -64,9 +64,9 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 661 passed, 0 failed: lint, reference model, 520 unit checks, 74 top-level tests, scenarios and plants, synthesis, pins, path ranking, packing and 4 planted bugs; 7 min 41 s while a release run shared the machine | 528372e |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 661 passed, 0 failed: lint, reference model, 520 unit checks, 74 top-level tests, scenarios and plants, synthesis, pins, path ranking, packing and 4 planted bugs; 9 min 3 s | c03563a |
 | Murphi models (make model) | 40 passed, 0 failed: 12 good cases pass and 28 broken variants fail; the slice model covers the position form of the pending table | 05e3937, runs/model.md |
-| planted bugs in CI | 4 of 4 caught (scheduler, receiver, host port, constraints) | 528372e |
+| planted bugs in CI | 4 of 4 caught (scheduler, receiver, host port, constraints) | c03563a |
 | top-level line coverage | 96.8% of RTL lines (3,705 of 3,828), every unit above 86%; uncovered lines listed by unit in runs/coverage-uncovered.txt | 05e3937, runs/coverage.md |
 | four-state run after reset | 9 of 9 output groups never unknown from their reset release for 200 us (Icarus) | 05e3937, runs/fourstate.md |
 | gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, a copy with one LUT inverted fails | 05e3937, runs/netlist-smoke.md |
