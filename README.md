@@ -47,7 +47,7 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its code is that of commit 05e3937, and `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The tag is on the last documentation commit after it, which holds the release record and this README. Its RTL, constraints, tests and build flow are those of 05e3937, and it differs only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the release seeds.
+Release 1.0 is commit 05e3937. `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The repository holds no release tag, so a release is named by its commit. The release record and this README came in the documentation commits after it, c03563a and ba6b6e7, which change documents only and flow/io_figures.py, the report script of the interface figures, run again on the release seeds.
 
 Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst).
 

@@ -1,6 +1,6 @@
 # Release 1.0
 
-Release 1.0 is the tree of commit 05e3937. We ran `make release` once on a fresh clone of that commit, and every item passed (`17 passed, 0 failed`) in 49 minutes of wall time. The tag `v1.0` is on the last documentation commit after it, which holds this record. Its RTL, constraints, tests and build flow are those of 05e3937, and it differs only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the four release seeds after the run.
+Release 1.0 is the tree of commit 05e3937. We ran `make release` once on a fresh clone of that commit, and every item passed (`17 passed, 0 failed`) in 49 minutes of wall time. This record came in a later documentation commit (c03563a). The repository holds no release tag, so the release is named by the commit 05e3937. The later commits keep the RTL, constraints, tests and build flow of 05e3937 and differ only in documents and in flow/io_figures.py, the report script of the interface figures, which was run again on the four release seeds after the run.
 
 ## What make release runs
 
