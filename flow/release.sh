@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${1:-build/release}
 seeds=${2:-1 2 3 4}
 jobs=${JOBS:-4}
-steps=${STEPS:-checkout synth pins pnr bitstream full coverage fourstate netlist model}
+steps=${STEPS:-checkout synth pins pin_lines pnr bitstream full coverage fourstate netlist model}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 summary=$out/summary.md
@@ -69,6 +69,15 @@ if wanted pins; then
     record pins PASS "$(tail -1 "$out/pins.log")"
   else
     record pins FAIL "$(tail -1 "$out/pins.log")"
+  fi
+fi
+
+# The pin lines of the constraints are those of release 1.0.
+if wanted pin_lines; then
+  if run_step pin_lines bash flow/check_pin_lines.sh constraints/router.lpf 05e3937; then
+    record pin_lines PASS "$(tail -1 "$out/pin_lines.log" | sed 's/^PASS pin lines: //')"
+  else
+    record pin_lines FAIL "$(tail -1 "$out/pin_lines.log" | sed 's/^FAIL pin lines: //')"
   fi
 fi
 
