@@ -540,6 +540,7 @@ void Bench::process_slot() {
 // Only in-order completions are followed, from the pin time of their frame. A stage keeps its
 // first report, so a slot resent after a transmit reset does not move it.
 void Bench::stage(int stage, unsigned flow, unsigned seq, unsigned code) {
+  if (stage_watch && phase >= Phase::run) stage_watch(stage, flow, seq, code);
   if (stage < 1 || stage >= STAGES - 1 || code >= ref::CODE_ROUTER_BASE || phase < Phase::run) return;
   std::pair<unsigned, unsigned> key{flow, seq};
   if (stage == 1) {

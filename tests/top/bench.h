@@ -453,6 +453,11 @@ class Bench {
   void wait_tables(std::function<void()> then);
   void align_rows();
   std::vector<std::string> segment_errors;
+
+  // STAGE WATCH
+  // Sees every record at each stage monitor, before the in-order filter: stage 2 an arrival
+  // taken by its slice (full flow tag), stage 3 an event leaving its slice.
+  std::function<void(int stage, unsigned flow, unsigned seq, unsigned code)> stage_watch;
 };
 
 extern Bench* bench;

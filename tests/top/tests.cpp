@@ -950,12 +950,15 @@ static void r12_group_replay(Plan& plan, bool full) {
   });
 }
 
-// Engine 4 fails with 1,000 flows waiting on it while queue 301 starts to replay about 1,000
-// events from the spill pool. Engines 0 to 3 carry 44.4 M/s in order throughout.
-static void r13_engine_fail_replay(Plan& plan, bool) {
+// MANY WAITING FLOWS
+// Queues 200 to 229 of all groups and count flows of mask 1F from first_tag, with a timeout of at
+// least 119 us and the waiting bound raised so that pause does not limit the waiting flows.
+// Consecutive flows take different queues, so that neither the walk nor the gap fills send a
+// burst to one queue beyond its credit. The table load takes them queue by queue, which writes
+// FLOW_DATA once a queue.
+static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned first_tag) {
   plan.tick_cycles = 360;
   plan.gap_timeout = 31;
-  const unsigned waiting = 1000, replayed = 301;
   plan.registers.push_back({REG_WAITING_BOUND, 4000});
   plan.setup_ns = 2000000;
   std::vector<unsigned> queues;
@@ -963,12 +966,17 @@ static void r13_engine_fail_replay(Plan& plan, bool) {
     plan.queue(q, 64, q % 3, 1024);
     queues.push_back(q);
   }
-  plan.queue(replayed, 64, 0, 4096);
-  // Consecutive flows take different queues, so that neither the walk nor the gap fills send a
-  // burst to one queue beyond its credit. The table load takes them queue by queue, which
-  // writes FLOW_DATA once a queue.
   for (unsigned q = 0; q < queues.size(); ++q)
-    for (unsigned i = q; i < waiting; i += unsigned(queues.size())) plan.preset_flow(7000 + i, queues[q], 0x1F, 0);
+    for (unsigned i = q; i < count; i += unsigned(queues.size())) plan.preset_flow(first_tag + i, queues[q], 0x1F, 0);
+  return queues;
+}
+
+// Engine 4 fails with 1,000 flows waiting on it while queue 301 starts to replay about 1,000
+// events from the spill pool. Engines 0 to 3 carry 44.4 M/s in order throughout.
+static void r13_engine_fail_replay(Plan& plan, bool) {
+  const unsigned waiting = 1000, replayed = 301;
+  std::vector<unsigned> queues = many_waiting(plan, waiting, 7000);
+  plan.queue(replayed, 64, 0, 4096);
   Lanes healthy = pin_flows(plan, 100, 8200, queues, {0, 1, 2, 3});
   Lanes backlog = pin_flows(plan, 5, 8400, {replayed}, {0, 1, 2, 3, 4});
 
@@ -1411,6 +1419,699 @@ static void reset_core(Plan& plan, bool full) {
   });
 }
 
+// LATENCY AND ERROR-EVENT GUARANTEES
+
+// Queues a completion on one engine from a monitor or a call, delay ns from now, behind any job
+// already waiting there.
+static void send_now(Bench& b, unsigned engine, unsigned flow, unsigned seq, double delay) {
+  EngineLink& link = b.engines[engine];
+  double at = now_ns() + delay + link.lag;
+  if (!link.pending.empty()) at = std::max(at, link.pending.back().time);
+  link.pending.push_back(Job{at, uint16_t(flow), uint16_t(seq & 0xFFFF), 0x01, uint16_t((seq ^ flow) & 0xFFFF)});
+}
+
+// Engine failure that keeps the flows the model reports in its waiting-map walk, and the pin
+// time of each one's first CODE_ENGINE_DOWN event.
+struct Sweep {
+  double down = -1;                      // plan time of the failure
+  std::map<unsigned, double> reported;   // flow -> plan time at the pins, -1 until seen
+};
+
+static std::shared_ptr<Sweep> fail_engine(Plan& plan, unsigned engine) {
+  auto sweep = std::make_shared<Sweep>();
+  auto before = std::make_shared<size_t>(0);
+  plan.call([before] {
+    bench->model_to_now();
+    *before = bench->model->events().size();
+  });
+  plan.down(engine);
+  plan.call([sweep, before, engine] {
+    Bench& b = *bench;
+    sweep->down = b.plan_time();
+    const auto& events = b.model->events();
+    for (size_t i = *before; i < events.size(); ++i)
+      if (events[i].code == ref::CODE_ENGINE_DOWN && (events[i].data >> engine & 1)) sweep->reported[events[i].flow] = -1;
+  });
+  plan.watchers.push_back([sweep, engine](const ref::Event& event, double at) {
+    if (event.code != ref::CODE_ENGINE_DOWN || !(event.data >> engine & 1)) return;
+    auto found = sweep->reported.find(event.flow);
+    if (found != sweep->reported.end() && found->second < 0) found->second = at;
+  });
+  return sweep;
+}
+
+// Every flow of the walk has its event within limit ns of the failure.
+static std::function<bool(Bench&, std::string&)> sweep_within(std::shared_ptr<Sweep> sweep, double limit) {
+  return [sweep, limit](Bench& b, std::string& why) {
+    double worst = 0;
+    unsigned missing = 0, late = 0, worst_flow = 0;
+    for (auto& [flow, at] : sweep->reported) {
+      if (at < 0) {
+        ++missing;
+        continue;
+      }
+      if (at - sweep->down > limit) ++late;
+      if (at - sweep->down > worst) worst = at - sweep->down, worst_flow = flow;
+    }
+    b.figures["sweep_flows"] = double(sweep->reported.size());
+    b.figures["sweep_last_error_ns"] = worst;
+    b.figures["sweep_late_flows"] = late;
+    if (sweep->down < 0) why = "the engine never failed";
+    else if (sweep->reported.empty()) why = "no flow was waiting on the engine when it failed";
+    else if (missing) why = std::to_string(missing) + " flows of the walk never got their engine-down event";
+    else if (late)
+      why = std::to_string(late) + " of " + std::to_string(sweep->reported.size()) + " engine-down events later than " +
+            std::to_string(int(limit)) + " ns, the last (flow " + std::to_string(worst_flow) + ") at " +
+            std::to_string(int(worst)) + " ns";
+    return why.empty();
+  };
+}
+
+// Queue 450 is held while four flows put 100 events into it, so 68 wait in the retry store, and
+// is then consumed one event every 150 ns, so each replay waits for a credit. Three times, when
+// its backlog is down to 14, the four flows send it 40 M/s for 3 us. Flow 8402 sends to open
+// queue 453 of the same group, in order, every 200 ns throughout.
+static void r22_drain_hold(Plan& plan, bool) {
+  plan.tick_cycles = 90;
+  plan.gap_timeout = 31;
+  const unsigned drained = 450, open = 453, measured = 8402;
+  const std::array<unsigned, 4> hot = {8400, 8404, 8408, 8412};
+  const double length = 90000;
+  plan.queue(drained, 32, 0, 4096);
+  plan.queue(open, 64, 0, 1024);
+  for (unsigned flow : hot) plan.preset_flow(flow, drained, 0x1F, 0);
+  plan.preset_flow(measured, open, 0x1F, 0);
+
+  plan.hold(drained);
+  for (unsigned n = 0; n < 25; ++n)
+    for (unsigned e = 0; e < 4; ++e) {
+      plan.now = n * 200.0;
+      plan.arrive(e, hot[e], n, 0x01, n ^ hot[e]);
+    }
+  for (unsigned n = 0; n < unsigned(length / 200); ++n) {
+    plan.now = n * 200.0;
+    plan.arrive(4, measured, n, 0x01, n ^ measured);
+  }
+  plan.now = 6000;
+  plan.call([drained] { bench->dpu[drained].service_ns = 150; });
+  plan.unhold(drained);
+
+  // bursts start from the monitor, when the model counts 14 events of the queue inside
+  struct Bursts {
+    std::array<unsigned, 4> next{25, 25, 25, 25};
+    double last = -1;
+    std::vector<double> starts, backlog;
+  };
+  auto bursts = std::make_shared<Bursts>();
+  plan.monitor = [bursts, hot, drained, length](Bench& b) {
+    double t = b.plan_time();
+    if (bursts->starts.size() >= 3 || t < 6500 || t > length - 10000) return;
+    if (bursts->last >= 0 && t < bursts->last + 5000) return;
+    b.model_to_now();
+    b.scan_model();
+    double inside = double(b.queue_emitted[drained]) - double(b.queue_accounted[drained]);
+    if (inside > 14) return;
+    for (unsigned e = 0; e < 4; ++e)
+      for (unsigned i = 0; i < 30; ++i) send_now(b, e, hot[e], bursts->next[e]++, 100.0 * i);
+    bursts->starts.push_back(t);
+    bursts->backlog.push_back(inside);
+    bursts->last = t;
+  };
+  plan.now = length;
+  plan.call([drained] { bench->dpu[drained].service_ns = 0; });
+  plan.wait(3000);
+
+  plan.checks.push_back([bursts, open, drained](Bench& b, std::string& why) {
+    double worst = 0, hot_worst = 0;
+    unsigned count = 0;
+    for (const Bench::Latency& sample : b.latencies)
+      if (sample.queue == open) {
+        worst = std::max(worst, sample.value);
+        ++count;
+      }
+    for (const Bench::Latency& sample : b.expected_latencies)
+      if (sample.queue == drained) hot_worst = std::max(hot_worst, sample.value);
+    b.figures["open_queue_measured"] = count;
+    b.figures["open_queue_latency_max_ns"] = worst;
+    b.figures["drained_queue_expected_latency_max_ns"] = hot_worst;
+    b.figures["bursts"] = double(bursts->starts.size());
+    for (size_t i = 0; i < bursts->starts.size(); ++i) {
+      b.figures["burst" + std::to_string(i) + "_start_ns"] = bursts->starts[i];
+      b.figures["burst" + std::to_string(i) + "_inside"] = bursts->backlog[i];
+    }
+    b.figures["group0_retried"] = b.counters[CNT_SCHED_RETRY];
+    b.figures["group0_replayed"] = b.counters[CNT_SCHED_REPLAY];
+    if (bursts->starts.size() < 3) why = "only " + std::to_string(bursts->starts.size()) + " of 3 bursts met a backlog of 14";
+    else if (b.counters[CNT_SCHED_RETRY] < 68) why = "queue " + std::to_string(drained) + " never built its backlog";
+    else if (count < 300) why = "only " + std::to_string(count) + " in-order completions of queue " + std::to_string(open) + " measured";
+    else if (worst > 1500)
+      why = "in-order latency " + std::to_string(int(worst)) + " ns on queue " + std::to_string(open) + " is above 1500 ns";
+    return why.empty();
+  });
+}
+
+// 960 flows (mask 1F) each park numbers 1 and 3 at full rate, then number 0 of each arrives in
+// the 17 us before engine 4 fails, so each is still waiting (on 3) and has number 1 queued in
+// the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early.
+static void r18_engine_fail_runs(Plan& plan, bool) {
+  auto random = random_for(plan.name);
+  const unsigned waiting = 960, first = 12000;
+  many_waiting(plan, waiting, first);
+  Traffic background;
+  background.flows = spread_flows(plan, 64, 11000, 240, 16, 0x0F);
+  background.engines = {0, 1, 2, 3};
+
+  // parks, then the fills, five engines at full rate
+  unsigned job = 0;
+  for (unsigned number : {3u, 1u, 0u})
+    for (unsigned i = 0; i < waiting; ++i, ++job) {
+      plan.now = job / 5 * 90.0;
+      plan.arrive(job % 5, first + i, number, 0x01, number ^ (first + i));
+    }
+  double filled = (job + 4) / 5 * 90.0;
+
+  // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
+  plan.now = filled;
+  const double after = 55000;
+  background.rows = unsigned(after / 90);
+  std::map<unsigned, unsigned> seq;
+  generate(plan, background, seq, random);
+  plan.now = filled + 1500;
+  auto runs_inside = std::make_shared<unsigned>(0);
+  auto released = std::make_shared<std::map<unsigned, double>>();
+  plan.watchers.push_back([released, first, waiting](const ref::Event& event, double at) {
+    if (event.flow >= first && event.flow < first + waiting && event.seq == 1 && event.code < ref::CODE_ROUTER_BASE)
+      released->emplace(event.flow, at);
+  });
+  plan.call([runs_inside, released, waiting] { *runs_inside = waiting - unsigned(released->size()); });
+  auto sweep = fail_engine(plan, 4);
+  plan.rate_from = plan.now;
+  plan.rate_to = plan.now + 50000;
+
+  // number 2 of each waiting flow releases its 3
+  plan.now = filled + after + 2000;
+  job = 0;
+  for (unsigned i = 0; i < waiting; ++i, ++job) {
+    plan.now = filled + after + 2000 + job / 4 * 90.0;
+    plan.arrive(job % 4, first + i, 2, 0x01, 2 ^ (first + i));
+  }
+  plan.wait(3000);
+  plan.up(4);
+  plan.wait(12000);
+
+  plan.checks.push_back(sweep_within(sweep, 50000));
+  plan.checks.push_back([runs_inside](Bench& b, std::string& why) {
+    double seconds = (b.plan.rate_to - b.plan.rate_from) * 1e-9;
+    double offered = 4 * 1e3 / 90.0;
+    b.figures["runs_inside_at_failure"] = *runs_inside;
+    b.figures["offered_rate_Mps"] = offered;
+    b.figures["healthy_rate_fraction"] = b.accepted_in_window / seconds * 1e-6 / offered;
+    double paused = 0, rose = -1;
+    auto overlap = [&b](double from, double to) {
+      return std::max(0.0, std::min(to, b.plan.rate_to) - std::max(from, b.plan.rate_from));
+    };
+    for (auto& [at, lines] : b.pause_log) {
+      if (lines && rose < 0) rose = at;
+      if (!lines && rose >= 0) paused += overlap(rose, at), rose = -1;
+    }
+    if (rose >= 0) paused += overlap(rose, b.plan.rate_to);
+    b.figures["pause_ns_in_window"] = paused;
+    if (*runs_inside < 100) why = "only " + std::to_string(*runs_inside) + " waiting flows had their run inside at the failure";
+    return why.empty();
+  });
+}
+
+// What was parked at the fill of the long runs, the pause rises until then, and the flows that
+// the failure is meant to find waiting. When the parked bound stopped the parks short, the test
+// says so and asks for the pause rise that the specification gives instead.
+struct Fill {
+  std::array<std::string, 2> names;
+  std::array<unsigned, 2> parked{};
+  unsigned wanted = 0, waiting = 0;
+  uint64_t rises = 0;
+};
+
+static std::function<bool(Bench&, std::string&)> parks_or_pause(std::shared_ptr<Fill> fill) {
+  return [fill](Bench& b, std::string& why) {
+    for (unsigned i = 0; i < 2; ++i) b.figures[fill->names[i] + "_parked_at_fill"] = fill->parked[i];
+    b.figures["pause_rises_before_fill"] = double(fill->rises);
+    unsigned fewest = std::min(fill->parked[0], fill->parked[1]);
+    if (fewest < fill->wanted) {
+      b.notes.push_back("the parked bound stopped the parks at " + std::to_string(fill->parked[0]) + " and " +
+                        std::to_string(fill->parked[1]) + " of " + std::to_string(fill->wanted));
+      if (fill->rises == 0) why = "the parks stopped at " + std::to_string(fewest) + " with no pause rise";
+    }
+    if (why.empty() && b.figures["sweep_flows"] < fill->waiting)
+      why = "only " + std::to_string(int(b.figures["sweep_flows"])) + " flows were waiting on engine 4 at the failure";
+    return why.empty();
+  };
+}
+
+// Queues 470 to 481 of all groups, and 40 flows that send in order on engines 0 to 3 to them.
+static std::vector<unsigned> run_queues(Plan& plan, Lanes& others) {
+  std::vector<unsigned> queues;
+  for (unsigned q = 470; q < 482; ++q) {
+    plan.queue(q, 64, q % 3, 4096);
+    queues.push_back(q);
+  }
+  others = pin_flows(plan, 40, 8600, queues, {0, 1, 2, 3});
+  return queues;
+}
+
+// Engine 4 fails, and after hold_ns the missing number of each waiting flow follows, a quarter
+// frame apart on engines 0 to 3, then engine 4 comes back.
+static void fail_and_fill(Plan& plan, double hold_ns, unsigned first, unsigned count, unsigned number,
+                          std::shared_ptr<Fill> fill) {
+  auto sweep = fail_engine(plan, 4);
+  plan.wait(hold_ns);
+  for (unsigned i = 0; i < count; ++i) {
+    plan.now += 90.0 / 4;
+    plan.arrive(i % 4, first + i, number, 0x01, number ^ (first + i));
+  }
+  plan.wait(4000);
+  plan.up(4);
+  plan.wait(12000);
+  plan.checks.push_back(sweep_within(sweep, 50000));
+  plan.checks.push_back(parks_or_pause(fill));
+}
+
+// Flows 8500 (slice 0) and 8501 (slice 1), on queues 460 and 463 of group 0, park 1 to 1,550
+// from engines 0 to 3 while number 0 of each is late on engine 3, and 96 flows of mask 1F park
+// number 1, so each slice holds 1,598. Both gaps fill, and engine 4 fails 1.5 us later while the
+// runs are being released and the 40 flows go on in order at 33 M/s. The two flows have mask
+// 0F: the model cannot place an engine-down event of a flow whose run is still being released,
+// because the slice moves expected as the releases probe.
+static void r20_two_long_runs(Plan& plan, bool) {
+  plan.tick_cycles = 720;
+  plan.gap_timeout = 31;
+  const std::array<unsigned, 2> flows = {8500, 8501};
+  const unsigned run = 1550, waiting = 96, first_waiting = 8700;
+  plan.queue(460, 256, 0, 4096);
+  plan.queue(463, 256, 0, 4096);
+  plan.preset_flow(flows[0], 460, 0x0F, 0);
+  plan.preset_flow(flows[1], 463, 0x0F, 0);
+  Lanes others;
+  std::vector<unsigned> queues = run_queues(plan, others);
+  for (unsigned i = 0; i < waiting; ++i) plan.preset_flow(first_waiting + i, queues[i % queues.size()], 0x1F, 0);
+
+  unsigned job = 0;
+  for (unsigned i = 0; i < waiting; ++i, ++job) {
+    plan.now = job / 4 * 90.0;
+    plan.arrive(job % 4, first_waiting + i, 1, 0x01, 1 ^ (first_waiting + i));
+  }
+  for (unsigned n = 1; n <= run; ++n)
+    for (unsigned flow : flows) {
+      plan.now = job / 4 * 90.0;
+      plan.arrive(job % 4, flow, n, 0x01, n ^ flow);
+      ++job;
+    }
+
+  plan.now = (job + 3) / 4 * 90.0 + 1000;
+  auto fill = std::make_shared<Fill>(Fill{{"flow8500", "flow8501"}, {}, run, waiting});
+  plan.call([fill, flows] {
+    bench->model_to_now();
+    for (unsigned i = 0; i < 2; ++i) fill->parked[i] = bench->model->read(flows[i]).parked;
+    fill->rises = bench->pause_rises;
+  });
+  for (unsigned flow : flows) plan.arrive(3, flow, 0, 0x01, flow);
+  std::map<unsigned, unsigned> seq;
+  send_lanes(plan, others, seq, {0, 1, 2, 3}, 70000, 120);
+  plan.wait(1500);
+  fail_and_fill(plan, 65000, first_waiting, waiting, 0, fill);
+}
+
+// The same second-class backlog built from runs that the model can place: 96 flows of mask 1F
+// on queues 470 to 481 each park 1 to 32 and 34 from engines 0 to 3, 1,584 a slice. Number 0 of
+// each comes late on engine 4, so each fill queues a run of 32 in one operation and leaves its
+// flow waiting on 33 behind that run. Engine 4 fails 4 us after its last fill while the 40 flows
+// go on in order at 33 M/s for 70 us. Number 33 comes 150 us after the failure, so that a late
+// engine-down event still finds its flow waiting.
+static void r20_filled_runs(Plan& plan, bool) {
+  plan.tick_cycles = 720;
+  plan.gap_timeout = 31;
+  const unsigned flows = 96, first = 8800;
+  Lanes others;
+  std::vector<unsigned> queues = run_queues(plan, others);
+  for (unsigned i = 0; i < flows; ++i) plan.preset_flow(first + i, queues[i % queues.size()], 0x1F, 0);
+
+  unsigned job = 0;
+  for (unsigned n = 1; n <= 34; ++n)
+    for (unsigned i = 0; i < flows && n != 33; ++i, ++job) {
+      plan.now = job / 4 * 90.0;
+      plan.arrive(job % 4, first + i, n, 0x01, n ^ (first + i));
+    }
+
+  double start = (job + 3) / 4 * 90.0 + 1000;
+  plan.now = start;
+  auto fill = std::make_shared<Fill>(Fill{{"slice0", "slice1"}, {}, 1584, flows});
+  plan.call([fill] {
+    bench->model_to_now();
+    for (unsigned slice = 0; slice < 2; ++slice) fill->parked[slice] = bench->model->parked(slice);
+    fill->rises = bench->pause_rises;
+  });
+  std::map<unsigned, unsigned> seq;
+  send_lanes(plan, others, seq, {0, 1, 2, 3}, 70000, 120);
+  for (unsigned i = 0; i < flows; ++i) {
+    plan.now = start + i * 90.0;
+    plan.arrive(4, first + i, 0, 0x01, first + i);
+  }
+  plan.now = start + flows * 90.0 + 4000;
+  fail_and_fill(plan, 150000, first, flows, 33, fill);
+}
+
+// The close of flow 8200 (queue 420, group 0) reaches slice 0 while slice 0 cannot emit: a
+// transmit reset stops the links, and 30 in-order flows of slice 0 fill group 0's path and then
+// the first-class FIFO. Open attempts on queue 421 (group 1) follow back to back until one is
+// taken, and the flow then sends again on its new queue.
+static void close_marker_stall(Plan& plan, bool) {
+  const unsigned flow = 8200, old_queue = 420, new_queue = 421;
+  plan.queue(old_queue, 64, 0, 256);
+  plan.queue(new_queue, 64, 1, 256);
+  const std::vector<unsigned> load_queues = {423, 426, 429, 432, 435, 438};
+  for (unsigned q : load_queues) plan.queue(q, 128, 0, 1024);
+  plan.preset_flow(flow, old_queue, 0x1F, 0);
+  std::vector<unsigned> load;
+  for (unsigned i = 0; i < 30; ++i) {
+    plan.preset_flow(8300 + 2 * i, load_queues[i % load_queues.size()], 0x1F, 0);
+    load.push_back(8300 + 2 * i);
+  }
+  for (unsigned n = 0; n < 20; ++n) {
+    plan.now = n * 200.0;
+    plan.arrive(0, flow, n, 0x01, n ^ flow);
+  }
+
+  struct Attempt {
+    double at;
+    bool refused;
+  };
+  struct Stall {
+    int stage = 0;
+    double reset = -1, close = -1, answered = -1, accepted = -1, open_at = -1;
+    double slice_out = -1, pins = -1, last_out = 0;
+    uint64_t taken = 0, left = 0;
+    int close_status = -1, open_status = -1, resets = 0, reset_base = 0;
+    std::vector<Attempt> attempts;
+    std::map<unsigned, unsigned> next;
+  };
+  auto stall = std::make_shared<Stall>();
+  plan.now = 0;
+  plan.call([stall, flow] {
+    bench->stage_watch = [stall, flow](int stage, unsigned tag, unsigned, unsigned code) {
+      if (tag & 1) return;
+      if (stage == 2) ++stall->taken;
+      if (stage != 3) return;
+      ++stall->left;
+      stall->last_out = bench->plan_time();
+      if (tag == flow && code == ref::CODE_CLOSE_MARKER && stall->slice_out < 0) stall->slice_out = stall->last_out;
+    };
+  });
+  plan.watchers.push_back([stall, flow](const ref::Event& event, double at) {
+    if (event.flow == flow && event.code == ref::CODE_CLOSE_MARKER && stall->pins < 0) stall->pins = at;
+  });
+
+  // Each refused attempt starts the next one at once.
+  auto attempt = std::make_shared<std::function<void()>>();
+  *attempt = [stall, attempt, flow, new_queue] {
+    bench->flow_op(1, flow, new_queue, 0x1F, 20, [stall, attempt](int bus, int status, int) {
+      Bench& b = *bench;
+      bool refused = bus == QSPI_REFUSED;
+      stall->attempts.push_back(Attempt{b.plan_time(), refused});
+      if (refused && stall->attempts.size() < 200) {
+        (*attempt)();
+      } else if (!refused) {
+        stall->accepted = b.plan_time();
+        stall->open_status = status;
+        // the model takes no open while it still counts a marker inside, 6 us after the close
+        stall->open_at = std::max(stall->accepted, stall->close + 6200);
+      }
+    });
+  };
+
+  plan.now = 5000;
+  plan.monitor = [stall, attempt, flow, new_queue, load](Bench& b) {
+    double t = b.plan_time();
+    // Six transmit resets, each requested once the one before has ended, keep the links idle,
+    // because a link sends no slot until 64 frame times after its reset.
+    if (stall->stage >= 1 && stall->resets < 6 && !b.in_reset[D_TX] &&
+        b.reset_count[D_TX] == stall->reset_base + stall->resets) {
+      Access access;
+      access.op = 1;
+      access.addr = REG_DOMAIN_RESET;
+      access.wdata = 1u << D_TX;
+      b.host.push_back(access);
+      ++stall->resets;
+    }
+    if (stall->stage == 0 && t >= 5000) {
+      stall->reset_base = b.reset_count[D_TX];
+      stall->stage = 1;
+    } else if (stall->stage == 1 && b.in_reset[D_TX]) {
+      stall->reset = t;
+      // 2 us at full rate on all five engines, then one completion every 800 ns
+      for (unsigned row = 0; row < 22; ++row)
+        for (unsigned e = 0; e < 5; ++e) {
+          unsigned tag = load[(row * 5 + e) % load.size()];
+          send_now(b, tag / 2 % 5, tag, stall->next[tag]++, row * 90.0);
+        }
+      for (unsigned i = 0; i < 25; ++i) {
+        unsigned tag = load[i % load.size()];
+        send_now(b, tag / 2 % 5, tag, stall->next[tag]++, 2000 + 800.0 * i);
+      }
+      stall->stage = 2;
+    } else if (stall->stage == 2) {
+      if (t > stall->reset + 8000) {
+        b.fail("slice 0 did not stall within 8 us of the transmit reset");
+        stall->stage = 9;
+      } else if (t > stall->last_out + 400 && stall->taken - stall->left >= 4 && t > stall->reset + 1000) {
+        b.model_to_now();
+        stall->close = t;
+        ref::HostStatus want = b.model->close(flow);
+        if (want != ref::HostStatus::ok) b.fail("the model refused the close of flow " + std::to_string(flow));
+        b.flow_op(2, flow, 0, 0, 0, [stall, attempt](int bus, int status, int) {
+          stall->close_status = bus == QSPI_DONE ? status : 1;
+          stall->answered = bench->plan_time();
+          (*attempt)();
+        });
+        stall->stage = 3;
+      }
+    } else if (stall->stage == 3 && stall->open_at >= 0 && t >= stall->open_at) {
+      b.model_to_now();
+      if (b.model->open(flow, new_queue, 0x1F, 20) != ref::HostStatus::ok) b.fail("the model refused the reopen");
+      for (unsigned n = 20; n < 30; ++n) send_now(b, 1, flow, n, 100.0 * (n - 20));
+      stall->stage = 4;
+    }
+  };
+  plan.now = 60000;
+  for (unsigned n = 0; n < 20; ++n) plan.expect(old_queue, flow, n, 0x01);
+  plan.expect(old_queue, flow, 20, ref::CODE_CLOSE_MARKER);
+  for (unsigned n = 20; n < 30; ++n) plan.expect(new_queue, flow, n, 0x01);
+
+  plan.checks.push_back([stall](Bench& b, std::string& why) {
+    unsigned refused = 0, early = 0;
+    for (const Attempt& item : stall->attempts) {
+      if (item.refused) ++refused;
+      if (!item.refused && stall->pins >= 0 && item.at < stall->pins) ++early;
+    }
+    b.figures["close_ns"] = stall->close;
+    b.figures["marker_slice_out_ns"] = stall->slice_out;
+    b.figures["marker_pins_ns"] = stall->pins;
+    b.figures["open_attempts"] = double(stall->attempts.size());
+    b.figures["open_refused"] = refused;
+    b.figures["open_accepted_ns"] = stall->accepted;
+    if (stall->reset < 0) why = "the transmit reset was never seen";
+    else if (stall->close < 0) why = "slice 0 never stalled, so the close was not sent";
+    else if (stall->close_status != 0) why = "the close answered " + std::to_string(stall->close_status);
+    else if (stall->attempts.empty()) why = "no open attempt was made";
+    else if (stall->slice_out < 0 || stall->pins < 0) why = "the close marker never left";
+    else if (stall->slice_out < stall->attempts.front().at)
+      why = "the marker left the slice at " + std::to_string(int(stall->slice_out)) +
+            " ns, before the first open attempt was answered";
+    else if (early)
+      why = "open accepted at " + std::to_string(int(stall->accepted)) + " ns while the close marker was inside (left the slice at " +
+            std::to_string(int(stall->slice_out)) + " ns, the pins at " + std::to_string(int(stall->pins)) + " ns)";
+    else if (stall->accepted < 0) why = "no open was accepted after the marker left";
+    else if (stall->open_status != 0) why = "the slice answered the reopen with status " + std::to_string(stall->open_status);
+    return why.empty();
+  });
+}
+
+// SECOND CLASS SEEN FROM OUTSIDE THE SLICE
+// The bench cannot see an event's class, so it uses two signs of it. Within a class a slice
+// sends in the order in which the arrivals entered it, and a first-class event goes ahead of
+// every second-class one, so an in-order completion that a later arrival of its slice overtakes
+// at the slice output went second class. Not every such completion is overtaken, so the bench
+// also keeps the pending table of the specification as it sees it: the model's events of each
+// arrival, taken when the arrival enters its slice, and the events leaving the slice. There an
+// arrival's own event is second class when its flow has a live way or its set a live ANY way,
+// and every released completion is second class. Its positions follow the order in which the
+// arrivals enter the slice, which is the order of S5 up to a few cycles.
+struct ClassWatch {
+  using Key = std::pair<unsigned, unsigned>;
+  struct Way {
+    bool valid = false, any = false;
+    unsigned tag = 0;
+    uint64_t position = 0;
+  };
+  struct Side {
+    std::array<std::array<Way, 2>, 512> sets{};
+    uint64_t added = 0, left = 0, entered = 0;
+    std::map<std::tuple<unsigned, unsigned, unsigned>, uint64_t> items;
+    std::map<uint64_t, Key> in_order;           // entry number -> in-order completion not yet out
+  };
+  std::array<Side, 2> sides;
+  std::map<unsigned, std::deque<ref::Event>> model_events;  // per flow, not yet matched to an arrival
+  std::set<Key> parked;
+  std::map<Key, uint64_t> entry;
+  size_t seen = 0;
+  uint64_t any_made = 0;
+  std::map<Key, double> start;                  // in-order completions, frame pin time
+  std::set<Key> table_second, overtaken;
+  std::vector<double> second_latency, other_latency;
+
+  static unsigned set_of(unsigned local) {
+    unsigned high = local >> 9 & 0xF;
+    return (local & 0x1FF) ^ (high << 5 | high);
+  }
+  static bool live(const Side& side, const Way& way) {
+    return way.valid && way.position > side.left && way.position - side.left < 4096;
+  }
+
+  void arrival(Bench& b, unsigned tag, unsigned seq) {
+    b.model_to_now();
+    const auto& events = b.model->events();
+    for (; seen < events.size(); ++seen) model_events[events[seen].flow].push_back(events[seen]);
+
+    Side& side = sides[tag & 1];
+    Key key{tag, seq};
+    entry[key] = ++side.entered;
+    unsigned local = tag >> 1;
+    auto& list = model_events[tag];
+    auto& ways = side.sets[set_of(local)];
+    bool pending = false;
+    for (const Way& way : ways)
+      if (live(side, way) && (way.any || way.tag == local)) pending = true;
+
+    std::vector<ref::Event> second;
+    if (list.empty() || list.front().seq != seq) {
+      parked.insert(key);
+    } else {
+      if (pending) second.push_back(list.front());
+      list.pop_front();
+      auto found = b.in_order_start.find(key);
+      if (found != b.in_order_start.end()) {
+        start[key] = found->second.start;
+        side.in_order[side.entered] = key;
+        if (pending) table_second.insert(key);
+      }
+      while (!list.empty() && parked.erase({tag, list.front().seq})) {
+        second.push_back(list.front());
+        list.pop_front();
+      }
+    }
+    if (second.empty()) return;
+
+    for (const ref::Event& event : second)
+      side.items[std::make_tuple(unsigned(event.flow), unsigned(event.seq), unsigned(event.code))] = ++side.added;
+    Way* chosen = nullptr;
+    for (Way& way : ways)
+      if (live(side, way) && !way.any && way.tag == local) chosen = &way;
+    for (Way& way : ways)
+      if (!chosen && !live(side, way)) chosen = &way;
+    for (Way& way : ways)
+      if (!chosen && live(side, way) && way.any) chosen = &way;
+    if (!chosen) {
+      chosen = &ways[0];
+      chosen->any = true;
+      ++any_made;
+    } else if (!live(side, *chosen)) {
+      chosen->any = false;
+      chosen->tag = local;
+    }
+    chosen->valid = true;
+    chosen->position = side.added;
+  }
+
+  void departure(unsigned tag, unsigned seq, unsigned code) {
+    Side& side = sides[tag & 1];
+    auto item = side.items.find(std::make_tuple(tag, seq, code));
+    if (item != side.items.end()) {
+      side.left = std::max(side.left, item->second);
+      side.items.erase(item);
+    }
+    auto found = entry.find({tag, seq});
+    if (code >= ref::CODE_ROUTER_BASE || found == entry.end()) return;
+    for (auto& [number, key] : side.in_order)
+      if (number < found->second) overtaken.insert(key);
+    side.in_order.erase(found->second);
+    entry.erase(found);
+  }
+};
+
+// 128 flows, eight to each of eight pending-table sets of each slice, over 32 queues of all
+// groups, every link at full rate, a third early.
+static void any_ways(Plan& plan, bool full) {
+  auto random = random_for(plan.name);
+  plan.expect_no_pause = true;
+  std::vector<unsigned> queues;
+  for (unsigned q = 480; q < 512; ++q) {
+    plan.queue(q, 64, q % 3, 1024);
+    queues.push_back(q);
+  }
+  Traffic traffic;
+  for (unsigned k = 0; k < 8; ++k)
+    for (unsigned set = 0; set < 8; ++set)
+      for (unsigned slice = 0; slice < 2; ++slice) {
+        unsigned chosen = 37 * set + 11;
+        unsigned local = k << 9 | (chosen ^ (k << 5 | k));
+        unsigned tag = local << 1 | slice;
+        plan.preset_flow(tag, queues[traffic.flows.size() % queues.size()], 0x1F, 0);
+        traffic.flows.push_back(tag);
+      }
+  std::shuffle(traffic.flows.begin(), traffic.flows.end(), random);
+  traffic.rows = full ? 6000 : 400;
+  std::map<unsigned, unsigned> seq;
+  generate(plan, traffic, seq, random);
+  plan.rate_from = 2000;
+  plan.rate_to = frames_ns(traffic.rows) - 500;
+  plan.wait(frames_ns(traffic.rows) + 1000);
+
+  auto classes = std::make_shared<ClassWatch>();
+  plan.now = 0;
+  plan.call([classes] {
+    bench->stage_watch = [classes](int stage, unsigned tag, unsigned seq, unsigned code) {
+      if (stage == 2) classes->arrival(*bench, tag, seq);
+      if (stage == 3) classes->departure(tag, seq, code);
+    };
+  });
+  plan.watchers.push_back([classes](const ref::Event& event, double at) {
+    auto found = classes->start.find({event.flow, event.seq});
+    if (found == classes->start.end() || event.code >= ref::CODE_ROUTER_BASE) return;
+    double latency = at + bench->t0 - found->second;
+    bool second = classes->table_second.count(found->first) || classes->overtaken.count(found->first);
+    (second ? classes->second_latency : classes->other_latency).push_back(latency);
+    classes->start.erase(found);
+  });
+  plan.checks.push_back(figure_at_least("accepted_rate_Mps", 55.5));
+  plan.checks.push_back(figure_at_least("early_fraction", 0.30));
+  plan.checks.push_back([classes](Bench& b, std::string& why) {
+    auto worst = [](const std::vector<double>& values) {
+      return values.empty() ? 0.0 : *std::max_element(values.begin(), values.end());
+    };
+    b.figures["any_ways_made"] = double(classes->any_made);
+    b.figures["any_reclassified"] = double(classes->second_latency.size());
+    b.figures["any_reclassified_overtaken"] = double(classes->overtaken.size());
+    b.figures["any_reclassified_by_table"] = double(classes->table_second.size());
+    b.figures["any_reclassified_latency_max_ns"] = worst(classes->second_latency);
+    b.figures["other_in_order_measured"] = double(classes->other_latency.size());
+    b.figures["other_in_order_latency_max_ns"] = worst(classes->other_latency);
+    if (classes->any_made == 0) why = "no ANY way was made";
+    else if (classes->other_latency.empty()) why = "no other in-order completion was measured";
+    else if (worst(classes->other_latency) > 1500)
+      why = "in-order latency " + std::to_string(int(worst(classes->other_latency))) +
+            " ns outside the ANY reclassification is above 1500 ns";
+    return why.empty();
+  });
+}
+
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
 static const std::vector<std::pair<const char*, Builder>> tests = {
@@ -1445,6 +2146,12 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"reset_credit1", reset_credit1},
     {"reset_host", reset_host},
     {"reset_core", reset_core},
+    {"r22_drain_hold", r22_drain_hold},
+    {"r18_engine_fail_runs", r18_engine_fail_runs},
+    {"r20_two_long_runs", r20_two_long_runs},
+    {"r20_filled_runs", r20_filled_runs},
+    {"close_marker_stall", close_marker_stall},
+    {"any_ways", any_ways},
 };
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
