@@ -62,11 +62,12 @@ void Plan::queue(unsigned queue, unsigned limit, unsigned priority, unsigned bac
   setup.push_back(command);
 }
 
-void Plan::arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data) {
+void Plan::arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data, bool started) {
   Command command;
   command.time = now;
   command.kind = Kind::arrive;
   command.value = {engine, flow, seq, status, data};
+  command.started = started;
   command.corrupt = corrupt_next[engine];
   corrupt_next[engine] = false;
   push(command);
@@ -301,6 +302,13 @@ void Bench::clock_half(int id, int& delay) {
 }
 
 // ENGINE LINKS
+// While the pause line is high a job accepted before it still goes, ahead of new jobs.
+std::deque<Job>::iterator EngineLink::next_job(double start) {
+  if (!pending.empty() && pending.front().time <= start && (!paused || allowance > 0)) return pending.begin();
+  if (!paused) return pending.end();
+  return std::find_if(pending.begin(), pending.end(), [start](const Job& job) { return job.started && job.time <= start; });
+}
+
 void EngineLink::start_frame(Bench& b, double start) {
   ref::CplFrame frame;
   if (probe_next || probes_after > 0 || start < probe_until) {
@@ -309,10 +317,10 @@ void EngineLink::start_frame(Bench& b, double start) {
     ref::Completion cpl{probe_flow, probe_seq++, 0x01, 0xDEAD};
     frame = ref::cpl_pack(cpl);
     ++probes;
-  } else if (!pending.empty() && pending.front().time <= start && (!paused || allowance > 0)) {
-    Job job = pending.front();
-    pending.pop_front();
-    if (paused) {
+  } else if (auto pick = next_job(start); pick != pending.end()) {
+    Job job = *pick;
+    pending.erase(pick);
+    if (paused && !job.started) {
       --allowance;
       ++sent_paused;
     }

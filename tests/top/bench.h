@@ -98,6 +98,7 @@ struct Job {
   uint16_t data;
   bool corrupt = false;
   bool probe = false;     // not given to the model, must never reach the pins
+  bool started = false;   // job accepted before any pause, its completion is never held back
 };
 
 class Bench;
@@ -124,6 +125,7 @@ struct EngineLink {
 
   void half(Bench& bench, bool pause, int& symbol, int& to_change, int& to_edge, bool& run);
   void start_frame(Bench& bench, double start);
+  std::deque<Job>::iterator next_job(double start);
 };
 
 // CREDIT SENDER
@@ -197,6 +199,7 @@ struct Command {
   Kind kind = Kind::call;
   std::array<unsigned, 5> value{};
   bool corrupt = false;
+  bool started = false;
   std::function<void()> action;
   int segment = 0;
 };
@@ -231,7 +234,7 @@ struct Plan {
   void preset_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void rtl_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void queue(unsigned queue, unsigned limit, unsigned priority, unsigned backlog);
-  void arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data);
+  void arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data, bool started = false);
   void corrupt(unsigned engine) { corrupt_next[engine] = true; }
   void open(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void close(unsigned flow);

@@ -162,6 +162,7 @@ void Bench::execute(const Command& command) {
     case Kind::arrive: {
       Job job{t_command + command.time + engines[v[0]].lag, uint16_t(v[1]), uint16_t(v[2]), uint8_t(v[3]), uint16_t(v[4])};
       job.corrupt = command.corrupt;
+      job.started = command.started;
       engines[v[0]].pending.push_back(job);
       break;
     }

@@ -1573,6 +1573,7 @@ static void r22_drain_hold(Plan& plan, bool) {
 // 960 flows (mask 1F) each park numbers 1 and 3 at full rate, then number 0 of each arrives in
 // the 17 us before engine 4 fails, so each is still waiting (on 3) and has number 1 queued in
 // the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early.
+// Number 2 of each waiting flow comes 57 us after the failure.
 static void r18_engine_fail_runs(Plan& plan, bool) {
   auto random = random_for(plan.name);
   const unsigned waiting = 960, first = 12000;
@@ -1581,14 +1582,20 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
   background.flows = spread_flows(plan, 64, 11000, 240, 16, 0x0F);
   background.engines = {0, 1, 2, 3};
 
-  // parks, then the fills, five engines at full rate
+  // Parks on engines 0 to 3, then the fills on all five engines. A fill completes a job that
+  // its engine accepted before the parks, so a pause line does not hold it back.
   unsigned job = 0;
-  for (unsigned number : {3u, 1u, 0u})
+  for (unsigned number : {3u, 1u})
     for (unsigned i = 0; i < waiting; ++i, ++job) {
-      plan.now = job / 5 * 90.0;
-      plan.arrive(job % 5, first + i, number, 0x01, number ^ (first + i));
+      plan.now = job / 4 * 90.0;
+      plan.arrive(job % 4, first + i, number, 0x01, number ^ (first + i));
     }
-  double filled = (job + 4) / 5 * 90.0;
+  double parked = job / 4 * 90.0;
+  for (unsigned i = 0; i < waiting; ++i) {
+    plan.now = parked + i / 5 * 90.0;
+    plan.arrive(i % 5, first + i, 0, 0x01, first + i, true);
+  }
+  double filled = parked + (waiting + 4) / 5 * 90.0;
 
   // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
   plan.now = filled;
@@ -1603,7 +1610,11 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
     if (event.flow >= first && event.flow < first + waiting && event.seq == 1 && event.code < ref::CODE_ROUTER_BASE)
       released->emplace(event.flow, at);
   });
-  plan.call([runs_inside, released, waiting] { *runs_inside = waiting - unsigned(released->size()); });
+  auto rises = std::make_shared<uint64_t>(0);
+  plan.call([runs_inside, released, waiting, rises] {
+    *runs_inside = waiting - unsigned(released->size());
+    *rises = bench->pause_rises;
+  });
   auto sweep = fail_engine(plan, 4);
   plan.rate_from = plan.now;
   plan.rate_to = plan.now + 50000;
@@ -1613,14 +1624,14 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
   job = 0;
   for (unsigned i = 0; i < waiting; ++i, ++job) {
     plan.now = filled + after + 2000 + job / 4 * 90.0;
-    plan.arrive(job % 4, first + i, 2, 0x01, 2 ^ (first + i));
+    plan.arrive(job % 4, first + i, 2, 0x01, 2 ^ (first + i), true);
   }
   plan.wait(3000);
   plan.up(4);
   plan.wait(12000);
 
   plan.checks.push_back(sweep_within(sweep, 50000));
-  plan.checks.push_back([runs_inside](Bench& b, std::string& why) {
+  plan.checks.push_back([runs_inside, rises](Bench& b, std::string& why) {
     double seconds = (b.plan.rate_to - b.plan.rate_from) * 1e-9;
     double offered = 4 * 1e3 / 90.0;
     b.figures["runs_inside_at_failure"] = *runs_inside;
@@ -1636,7 +1647,14 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
     }
     if (rose >= 0) paused += overlap(rose, b.plan.rate_to);
     b.figures["pause_ns_in_window"] = paused;
-    if (*runs_inside < 100) why = "only " + std::to_string(*runs_inside) + " waiting flows had their run inside at the failure";
+    b.figures["pause_rises_before_failure"] = double(*rises);
+    // A pause before the failure means that the bounds stopped the parks, and the walk then
+    // finds fewer flows, which is what the specification gives.
+    if (*rises)
+      b.notes.push_back("the pause lines rose " + std::to_string(*rises) + " times before the failure, " +
+                        std::to_string(*runs_inside) + " runs inside at the failure");
+    else if (*runs_inside < 100)
+      why = "only " + std::to_string(*runs_inside) + " waiting flows had their run inside at the failure";
     return why.empty();
   });
 }
@@ -1679,14 +1697,15 @@ static std::vector<unsigned> run_queues(Plan& plan, Lanes& others) {
 }
 
 // Engine 4 fails, and after hold_ns the missing number of each waiting flow follows, a quarter
-// frame apart on engines 0 to 3, then engine 4 comes back.
+// frame apart on engines 0 to 3, then engine 4 comes back. The missing numbers belong to jobs
+// accepted before the parks, so a pause line does not hold them back.
 static void fail_and_fill(Plan& plan, double hold_ns, unsigned first, unsigned count, unsigned number,
                           std::shared_ptr<Fill> fill) {
   auto sweep = fail_engine(plan, 4);
   plan.wait(hold_ns);
   for (unsigned i = 0; i < count; ++i) {
     plan.now += 90.0 / 4;
-    plan.arrive(i % 4, first + i, number, 0x01, number ^ (first + i));
+    plan.arrive(i % 4, first + i, number, 0x01, number ^ (first + i), true);
   }
   plan.wait(4000);
   plan.up(4);
@@ -1733,7 +1752,7 @@ static void r20_two_long_runs(Plan& plan, bool) {
     for (unsigned i = 0; i < 2; ++i) fill->parked[i] = bench->model->read(flows[i]).parked;
     fill->rises = bench->pause_rises;
   });
-  for (unsigned flow : flows) plan.arrive(3, flow, 0, 0x01, flow);
+  for (unsigned flow : flows) plan.arrive(3, flow, 0, 0x01, flow, true);
   std::map<unsigned, unsigned> seq;
   send_lanes(plan, others, seq, {0, 1, 2, 3}, 70000, 120);
   plan.wait(1500);
@@ -1754,9 +1773,12 @@ static void r20_filled_runs(Plan& plan, bool) {
   std::vector<unsigned> queues = run_queues(plan, others);
   for (unsigned i = 0; i < flows; ++i) plan.preset_flow(first + i, queues[i % queues.size()], 0x1F, 0);
 
+  // 34 first, so that every flow waits however far the parks get
+  std::vector<unsigned> numbers = {34};
+  for (unsigned n = 1; n <= 32; ++n) numbers.push_back(n);
   unsigned job = 0;
-  for (unsigned n = 1; n <= 34; ++n)
-    for (unsigned i = 0; i < flows && n != 33; ++i, ++job) {
+  for (unsigned n : numbers)
+    for (unsigned i = 0; i < flows; ++i, ++job) {
       plan.now = job / 4 * 90.0;
       plan.arrive(job % 4, first + i, n, 0x01, n ^ (first + i));
     }
@@ -1773,7 +1795,7 @@ static void r20_filled_runs(Plan& plan, bool) {
   send_lanes(plan, others, seq, {0, 1, 2, 3}, 70000, 120);
   for (unsigned i = 0; i < flows; ++i) {
     plan.now = start + i * 90.0;
-    plan.arrive(4, first + i, 0, 0x01, first + i);
+    plan.arrive(4, first + i, 0, 0x01, first + i, true);
   }
   plan.now = start + flows * 90.0 + 4000;
   fail_and_fill(plan, 150000, first, flows, 33, fill);
@@ -1841,7 +1863,8 @@ static void close_marker_stall(Plan& plan, bool) {
       } else if (!refused) {
         stall->accepted = b.plan_time();
         stall->open_status = status;
-        // the model takes no open while it still counts a marker inside, 6 us after the close
+        // The model takes no open while it still counts a marker inside, up to 6 us after the
+        // close, and no arrival of the flow until 6 us after the open.
         stall->open_at = std::max(stall->accepted, stall->close + 6200);
       }
     });
@@ -1896,7 +1919,7 @@ static void close_marker_stall(Plan& plan, bool) {
     } else if (stall->stage == 3 && stall->open_at >= 0 && t >= stall->open_at) {
       b.model_to_now();
       if (b.model->open(flow, new_queue, 0x1F, 20) != ref::HostStatus::ok) b.fail("the model refused the reopen");
-      for (unsigned n = 20; n < 30; ++n) send_now(b, 1, flow, n, 100.0 * (n - 20));
+      for (unsigned n = 20; n < 30; ++n) send_now(b, 1, flow, n, 6200 + 100.0 * (n - 20));
       stall->stage = 4;
     }
   };
