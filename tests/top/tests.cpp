@@ -1423,11 +1423,41 @@ static void reset_core(Plan& plan, bool full) {
 
 // Queues a completion on one engine from a monitor or a call, delay ns from now, behind any job
 // already waiting there.
-static void send_now(Bench& b, unsigned engine, unsigned flow, unsigned seq, double delay) {
+static void send_now(Bench& b, unsigned engine, unsigned flow, unsigned seq, double delay, bool started = false) {
   EngineLink& link = b.engines[engine];
   double at = now_ns() + delay + link.lag;
   if (!link.pending.empty()) at = std::max(at, link.pending.back().time);
-  link.pending.push_back(Job{at, uint16_t(flow), uint16_t(seq & 0xFFFF), 0x01, uint16_t((seq ^ flow) & 0xFFFF)});
+  Job job{at, uint16_t(flow), uint16_t(seq & 0xFFFF), 0x01, uint16_t((seq ^ flow) & 0xFFFF)};
+  job.started = started;
+  link.pending.push_back(job);
+}
+
+// Parks of the given flows that a pause line kept back are taken out of their engines, and sent
+// again as accepted jobs when the test sends the missing numbers, so that none of them arrives
+// close to the engine failure.
+using Held = std::vector<std::pair<unsigned, Job>>;
+
+static std::shared_ptr<Held> hold_back(Plan& plan, unsigned first, unsigned count) {
+  auto held = std::make_shared<Held>();
+  plan.call([held, first, count] {
+    for (EngineLink& link : bench->engines)
+      for (auto job = link.pending.begin(); job != link.pending.end();) {
+        if (job->started || job->flow < first || job->flow >= first + count) {
+          ++job;
+          continue;
+        }
+        held->push_back({unsigned(link.id), *job});
+        job = link.pending.erase(job);
+      }
+  });
+  return held;
+}
+
+static void send_held(Plan& plan, std::shared_ptr<Held> held) {
+  plan.call([held] {
+    for (auto& [engine, job] : *held) send_now(*bench, engine, job.flow, job.seq, 0, true);
+    bench->figures["parks_held_back"] = double(held->size());
+  });
 }
 
 // Engine failure that keeps the flows the model reports in its waiting-map walk, and the pin
@@ -1578,6 +1608,7 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
   auto random = random_for(plan.name);
   const unsigned waiting = 960, first = 12000;
   many_waiting(plan, waiting, first);
+  plan.tick_cycles = 720;
   Traffic background;
   background.flows = spread_flows(plan, 64, 11000, 240, 16, 0x0F);
   background.engines = {0, 1, 2, 3};
@@ -1595,6 +1626,8 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
     plan.now = parked + i / 5 * 90.0;
     plan.arrive(i % 5, first + i, 0, 0x01, first + i, true);
   }
+  plan.now = parked + 2000;
+  auto held = hold_back(plan, first, waiting);
   double filled = parked + (waiting + 4) / 5 * 90.0;
 
   // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
@@ -1621,6 +1654,7 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
 
   // number 2 of each waiting flow releases its 3
   plan.now = filled + after + 2000;
+  send_held(plan, held);
   job = 0;
   for (unsigned i = 0; i < waiting; ++i, ++job) {
     plan.now = filled + after + 2000 + job / 4 * 90.0;
@@ -1700,9 +1734,10 @@ static std::vector<unsigned> run_queues(Plan& plan, Lanes& others) {
 // frame apart on engines 0 to 3, then engine 4 comes back. The missing numbers belong to jobs
 // accepted before the parks, so a pause line does not hold them back.
 static void fail_and_fill(Plan& plan, double hold_ns, unsigned first, unsigned count, unsigned number,
-                          std::shared_ptr<Fill> fill) {
+                          std::shared_ptr<Fill> fill, std::shared_ptr<Held> held = nullptr) {
   auto sweep = fail_engine(plan, 4);
   plan.wait(hold_ns);
+  if (held) send_held(plan, held);
   for (unsigned i = 0; i < count; ++i) {
     plan.now += 90.0 / 4;
     plan.arrive(i % 4, first + i, number, 0x01, number ^ (first + i), true);
@@ -1797,8 +1832,10 @@ static void r20_filled_runs(Plan& plan, bool) {
     plan.now = start + i * 90.0;
     plan.arrive(4, first + i, 0, 0x01, first + i, true);
   }
+  plan.now = start + 2000;
+  auto held = hold_back(plan, first, flows);
   plan.now = start + flows * 90.0 + 4000;
-  fail_and_fill(plan, 150000, first, flows, 33, fill);
+  fail_and_fill(plan, 150000, first, flows, 33, fill, held);
 }
 
 // The close of flow 8200 (queue 420, group 0) reaches slice 0 while slice 0 cannot emit: a
