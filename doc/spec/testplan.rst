@@ -16,7 +16,7 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - engine link driver
      - centre-aligned data, frames back to back with idle frames in between, a frame with a bad CRC on request, the clock stopped for loss of clock. The links start their frames a fifth of a frame apart in engine order, so a row of completions queued for one time reaches the pins in engine order.
    * - engine
-     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows.
+     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. A completion that a test marks as accepted before the pause (a late number that fills a gap) is sent while the line is high, ahead of new jobs.
    * - event link receiver
      - samples both clock edges, hunts the 18 symbol offsets of each link and locks after four good frames in a row (even parity, a valid kind, zero fields in filler and idle frames), and loses lock after four bad frames. Partial slots are dropped when a link loses lock.
    * - bonded merge
@@ -195,6 +195,30 @@ CI tests
      - queue 960 held for the whole run with about 1,150 events, so the spill pool stays full. Twelve queues (four of each group, credit 24, five flows each) carry 52% of the completions and are held in turn, each released for 40 us of every 120 us. 56 flows on 24 open queues carry the rest. All links at full rate for 450 us, a third early
      - over two whole periods after the first: accepted rate at least 55.5 M/s, early fraction at least 0.30, at least a third of the completions written to and read from the SRAM, at least 74 M SRAM words/s, the SRAM backlog grown by at most 2% of the records written, latency at most 1.5 us
      - R3, the retry bandwidth budget
+   * - r22_drain_hold
+     - queue 450 (group 0, credit 32) is held while four flows of slice 0 put 100 events into it, then consumed one event every 150 ns, so its replays wait for credit. Three times, when the model counts 14 of its events inside, the four flows send it 40 M/s for 3 us. Flow 8402 sends in order to open queue 453 of group 0 every 200 ns throughout
+     - every in-order completion to queue 453 within 1.5 us, three bursts, at least 68 events retried
+     - R22
+   * - r18_engine_fail_runs
+     - 960 flows (mask 1F, waiting_bound 4,000, parked_bound left at its default) park 1 and 3 on engines 0 to 3, then number 0 of each arrives in the 17 us before engine 4 fails, so each waits on 3 with number 1 in the second class. 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, for 55 us. Number 2 follows 57 us after the failure
+     - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure unless the pause lines rose before it. The accepted rate of engines 0 to 3 over the 50 us is reported against the offered 44.4 M/s, with the pause time in that window
+     - R18, R6
+   * - r20_two_long_runs
+     - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3
+     - every engine-down event within 50 us. When the parked bound stops the parks short the log says so, and the pause lines must have risen
+     - R20
+   * - r20_filled_runs
+     - 96 flows of mask 1F park 34 and then 1 to 32 from engines 0 to 3 (1,584 a slice), number 0 of each comes late on engine 4, so each fill queues a run of 32 in one operation and leaves its flow waiting behind it. Engine 4 fails 4 us after the last fill while 40 flows send 33 M/s in order. Number 33 follows 150 us after the failure
+     - as r20_two_long_runs
+     - R20
+   * - close_marker_stall
+     - six transmit resets in a row stop the event links for about 13 us while 30 in-order flows of slice 0 fill group 0's path. Once slice 0 has stopped emitting, flow 8200 (queue 420, group 0) is closed, and opens on queue 421 (group 1) are tried back to back until one is taken. The flow then sends ten numbers on its new queue
+     - the marker is still in the slice when the first open is answered, every open answered before the marker left the pins is refused, an open is taken afterwards, exact compare of the flow across the two queues
+     - R8
+   * - any_ways
+     - 128 flows, eight in each of eight pending-table sets of each slice, over 32 queues of all groups, all links at full rate for 36 us, a third early
+     - every in-order completion that the bench does not find in the second class within 1.5 us, accepted rate at least 55.5 M/s, early fraction at least 0.30, at least one ANY way made. The count and the worst latency of the completions found in the second class are reported
+     - R21
    * - reset_eng2, reset_tx, reset_sram, reset_credit1, reset_host, reset_core
      - mid-traffic reset of one domain through domain_reset_req, with an access to that domain's port in the first cycle after its reset ends (a data frame on the engine link, a fresh credit message, a QSPI frame, the first register access after the core reset)
      - nothing lost or duplicated beyond what the reset table of the verification section allows, the reset seen at the domain
@@ -203,6 +227,47 @@ CI tests
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
      - as the scenario
+
+Guarantee tests
+~~~~~~~~~~~~~~~
+
+The six tests of the review rows R18 to R22 and of the close-marker race share a few rules.
+
+* The engine-down tests keep the flows that the model reports in its waiting-map walk and measure each one's first CODE_ENGINE_DOWN event at the pins from the failure. A flow that starts waiting after the walk gets its event from its park and is not counted.
+* A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure.
+* The model cannot place an engine-down event of a flow whose run is still being released, because the slice moves expected in steps as the releases probe and the event takes the number reached at the sweep (on the release 1.0 RTL, in an earlier form of the test with mask 1F, flow 8501 got CODE_ENGINE_DOWN at number 98 of its run of 1,598, and the model put it after the run). r20_two_long_runs therefore gives its two long flows mask 0F, and r20_filled_runs builds the same backlog from runs of 32 that one operation queues, which the model places exactly.
+* r22_drain_hold and close_marker_stall start their second phase from a monitor, when the model counts 14 events of the drained queue inside, or when no event has left slice 0 for 400 ns with four of its arrivals inside.
+
+The bench cannot see the class of an event, so any_ways uses two signs of it. Within a class a slice sends in the order in which the arrivals entered it, and a first-class event goes ahead of every second-class one, so an in-order completion that a later arrival of its slice overtakes at the slice output went second class. Not every such completion is overtaken, so the bench also keeps the pending table of the slice specification as it sees it, from the model's events of each arrival taken when the arrival enters its slice and from the events leaving the slice. A completion is counted as reclassified when either sign holds, and every other in-order completion is checked against 1.5 us. A probe of the slice's own class, added to a copy of the testbench for one run on the release 1.0 RTL, found 282 in-order completions sent second class, and the two signs together disagreed with it on 14 of 1,324 (3 missed, 11 extra). The reported ANY figures are therefore the bench's, not the slice's, and the slice's own count was 95 ANY ways against the bench's 97.
+
+Results of the tests of commit 6c88f48 on the release 1.0 RTL (commit ba6b6e7), and with the slice changes of commit 154626b merged for the run only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 1.0 RTL
+     - With the slice changes
+   * - r22_drain_hold
+     - fails, 1,911 ns on queue 453, three bursts each hold the slice 0 input for the drain (1,389 ns in the scheduler stage)
+     - fails, the same
+   * - r18_engine_fail_runs
+     - fails, 376 of 960 events after 50 us, the last at 70.3 us, 732 runs inside at the failure, healthy links at 100% of 44.4 M/s, no pause
+     - passes, 783 flows swept, the last at 16.4 us, the pause lines high for the whole 50 us, so the healthy links accepted nothing in that window
+   * - r20_two_long_runs
+     - passes, 1,550 parked a flow, the last of 96 events at 5.4 us
+     - passes, the parks stopped at 343 and 344, the last event at 4.2 us
+   * - r20_filled_runs
+     - fails, 60 of 96 events after 50 us, the last at 72.5 us
+     - passes, the parks stopped at 392 and 391 a slice, the last event at 16.2 us
+   * - close_marker_stall
+     - fails, the first open was taken at 13.6 us while the marker was in the slice (it left the slice at 19.8 us and the pins at 21.3 us)
+     - passes, five opens refused, the sixth taken at 23.8 us after the marker left the pins at 22.2 us
+   * - any_ways
+     - passes, 97 ANY ways, 290 completions reclassified with a worst latency of 2,388 ns, 1,034 others with a worst of 1,379 ns
+     - passes, the same figures
+
+The tests do not check the in-order latency of their other traffic. r20_filled_runs on the release 1.0 RTL shows 40.7 us for the flows that send in order during the failure, almost all of it between the completion FIFO and the slice while the runs are released, and r18_engine_fail_runs 10.5 us.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 
