@@ -959,8 +959,8 @@ static void r12_group_replay(Plan& plan, bool full) {
 static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned first_tag) {
   plan.tick_cycles = 360;
   plan.gap_timeout = 31;
-  plan.registers.push_back({REG_WAITING_BOUND, 4000});
   plan.setup_ns = 2000000;
+  plan.registers.push_back({REG_WAITING_BOUND, 4000});
   std::vector<unsigned> queues;
   for (unsigned q = 200; q < 230; ++q) {
     plan.queue(q, 64, q % 3, 1024);
