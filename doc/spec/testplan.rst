@@ -240,20 +240,20 @@ The six tests of the review rows R18 to R22 and of the close-marker race share a
 
 The bench cannot see the class of an event, so any_ways uses two signs of it. Within a class a slice sends in the order in which the arrivals entered it, and a first-class event goes ahead of every second-class one, so an in-order completion that a later arrival of its slice overtakes at the slice output went second class. Not every such completion is overtaken, so the bench also keeps the pending table of the slice specification as it sees it, from the model's events of each arrival taken when the arrival enters its slice and from the events leaving the slice. A completion is counted as reclassified when either sign holds, and every other in-order completion is checked against 1.5 us. A probe of the slice's own class, added to a copy of the testbench for one run on the release 1.0 RTL, found 282 in-order completions sent second class, and the two signs together disagreed with it on 14 of 1,324 (3 missed, 11 extra). The reported ANY figures are therefore the bench's, not the slice's, and the slice's own count was 95 ANY ways against the bench's 97.
 
-Results of the tests of commit 6c88f48 on the release 1.0 RTL (commit ba6b6e7), and with the slice changes of commit 154626b merged for the run only:
+Results of the tests of commit 4fc382c on the release 1.0 RTL (commit ba6b6e7), and with the slice changes of commit 12d5c62 and the scheduler changes of commit 6b014b9 merged for the run only. The slice changes alone (commit 154626b) gave the same figures except for r22_drain_hold, which failed as on the release RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Release 1.0 RTL
-     - With the slice changes
+     - With the slice and scheduler changes
    * - r22_drain_hold
      - fails, 1,911 ns on queue 453, three bursts each hold the slice 0 input for the drain (1,389 ns in the scheduler stage)
-     - fails, the same
+     - passes, 696 ns
    * - r18_engine_fail_runs
      - fails, 376 of 960 events after 50 us, the last at 70.3 us, 732 runs inside at the failure, healthy links at 100% of 44.4 M/s, no pause
-     - passes, 783 flows swept, the last at 16.4 us, the pause lines high for the whole 50 us, so the healthy links accepted nothing in that window
+     - passes, 783 flows swept, the last at 16.4 us. The parked bound stopped 1,137 parks, and the pause lines stayed high for the whole 50 us, so the healthy links accepted nothing in that window
    * - r20_two_long_runs
      - passes, 1,550 parked a flow, the last of 96 events at 5.4 us
      - passes, the parks stopped at 343 and 344, the last event at 4.2 us
@@ -266,6 +266,8 @@ Results of the tests of commit 6c88f48 on the release 1.0 RTL (commit ba6b6e7), 
    * - any_ways
      - passes, 97 ANY ways, 290 completions reclassified with a worst latency of 2,388 ns, 1,034 others with a worst of 1,379 ns
      - passes, the same figures
+
+Each new check was seen to fail once: the engine-down, drain and close-marker checks on the release 1.0 RTL (table above), the any_ways latency check with the latency plant (3,378 ns) and r20_two_long_runs with the late plant (96 of 96 events after 50 us), both run by hand. The checks that stimulus happened as meant (runs inside at the failure, a pause rise when the parks stop short) were not seen to fail.
 
 The tests do not check the in-order latency of their other traffic. r20_filled_runs on the release 1.0 RTL shows 40.7 us for the flows that send in order during the failure, almost all of it between the completion FIFO and the slice while the runs are released, and r18_engine_fail_runs 10.5 us.
 
