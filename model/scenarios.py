@@ -338,11 +338,12 @@ def tidy_pass():
     s = Scenario('model_slice_tidy_pass', '''
 Slice model, tidy slots while flows are pending.
 Twenty flows of slice 0, one in each of the pending table sets 5, 30, ..., 480,
-park 1 to 30. Each then fills its gap, which queues a run of 30, and keeps
+park 1 to 12, 240 completions in all, which stays below the default
+parked_bound. Each then fills its gap, which queues a run of 12, and keeps
 sending its next numbers, one flow a frame slot on engine 0. Engines 1 to 4
 carry in-order traffic of slice 1 at the same time, which leaves the second
 class of slice 0 about a third of the link, so the twenty flows stay pending
-for about 25 us while S0 of slice 0 is idle in most cycles. The tidy slots
+for about 20 us while S0 of slice 0 is idle in most cycles. The tidy slots
 pass every set several times meanwhile and must clear none of the live ways,
 so every number of the twenty flows leaves behind its own run.''')
     s.timing()
@@ -352,7 +353,7 @@ so every number of the twenty flows leaves behind its own run.''')
         s.flow(flow, 100 + k)
     for k, flow in enumerate(load):
         s.flow(flow, 200 + k)
-    for seq in range(1, 31):
+    for seq in range(1, 13):
         for k, flow in enumerate(pending):
             s.arrive((seq * 20 + k) % 5, flow, seq)
     s.wait(2000)
@@ -361,12 +362,12 @@ so every number of the twenty flows leaves behind its own run.''')
     for frame in range(320):
         flow = pending[frame % 20]
         s.arrive(0, flow, following[flow])
-        following[flow] = 31 if following[flow] == 0 else following[flow] + 1
+        following[flow] = 13 if following[flow] == 0 else following[flow] + 1
         for e, other in enumerate(load):
             s.arrive(e + 1, other, sent[e])
             sent[e] += 1
     for k, flow in enumerate(pending):
-        for seq in [0, 1, 30, 31, following[flow] - 1]:
+        for seq in [0, 1, 12, 13, following[flow] - 1]:
             s.expect(100 + k, flow, seq)
     for e, flow in enumerate(load):
         s.expect(200 + e, flow, 0)

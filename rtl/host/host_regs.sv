@@ -106,7 +106,7 @@ module host_regs
     tick_cycles:    16'd4096,
     gap_timeout:    6'd4,
     waiting_bound:  13'd640,
-    parked_bound:   12'd1600,
+    parked_bound:   12'd256,
     outbound_limit: 8'd24,
     second_limit:   8'd12,
     engine_enable:  5'h1F

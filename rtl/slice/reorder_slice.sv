@@ -29,6 +29,9 @@ module reorder_slice
 
   output logic [12:0]       waiting_count,
   output logic [11:0]       parked_count,
+  output logic [11:0]       held_count,      // parked plus released completions not yet out
+  output logic              down_second,     // an engine-down event waits in the second class
+  output logic              marker_decided,  // a close was decided, its marker is in the slice
 
   output logic              cnt_in_order,
   output logic              cnt_parked,
@@ -175,6 +178,7 @@ module reorder_slice
     logic [15:0] skip_base;                   // the skip is queued for one past it unless a scan
     logic        in_order, parked, released, late, duplicate;
     logic        park_full, closed_drop, gap_timeout, engine_down;
+    logic        marker;
   } result_t;
 
   // INDEX HASHES
@@ -1290,6 +1294,7 @@ module reorder_slice
     r.closed_drop = closed_drop;
     r.gap_timeout = skip_gap;
     r.engine_down = sweep_emit || (park && !waiting && down_hit);
+    r.marker      = closing;
     r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
 
     r.event_out.queue = e.queue;
@@ -1402,6 +1407,16 @@ module reorder_slice
     end
   end
 
+  // HELD COMPLETIONS
+  // A release frees its store entry in S5, but its completion stays in the slice until it
+  // leaves the release data FIFO, so the pause count adds the release data credits in use.
+  // A release between S0 and S5 is in both terms, which makes the count up to six high and
+  // never low.
+  always_ff @(posedge clk) begin
+    if (rst || clearing) held_count <= '0;
+    else held_count <= parked_count + 12'(5'(DATA_DEPTH) - data_credit);
+  end
+
   // S5 QUEUED WORK AND RELEASE DATA
   event_t event5;
 
@@ -1434,6 +1449,7 @@ module reorder_slice
   assign cnt_closed_drop = s5.valid && s5.closed_drop;
   assign cnt_gap_timeout = s5.valid && s5.gap_timeout;
   assign cnt_engine_down = s5.valid && s5.engine_down;
+  assign marker_decided  = s5.valid && s5.marker;
 
   // S5 SECOND-CLASS ITEMS
   // A second-class event is one item and a run adds its completions, in this order, which is
@@ -1449,11 +1465,12 @@ module reorder_slice
   // the output stage takes the tail count itself. Releases therefore never need an entry.
   typedef struct packed {
     logic [11:0] ahead;                       // completions sent before the event
+    logic        down;                        // the event is an engine-down event
     event_t      event_out;
     logic [5:0]  count;                       // completions sent after it
-  } entry_out_t;                              // 82 bits
+  } entry_out_t;                              // 83 bits, 21 LUT RAM columns as with 82
 
-  logic        s6_tail_add;
+  logic        s6_tail_add, s6_down;
   logic [5:0]  s6_count;
   event_t      s6_event;
   logic [11:0] tail_count;
@@ -1473,6 +1490,7 @@ module reorder_slice
     end
     s6_event <= event5;
     s6_count <= run_count5;
+    s6_down  <= s5.engine_down;
   end
 
   always_ff @(posedge clk) begin
@@ -1497,7 +1515,7 @@ module reorder_slice
 
   slice_fifo #(.WIDTH($bits(entry_out_t)), .DEPTH(ORDER_DEPTH)) order_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_order_push), .push_data({tail_count, s6_event, s6_count}),
+    .push(s6_order_push), .push_data({tail_count, s6_down, s6_event, s6_count}),
     .pop(order_pop), .head(order_head), .head_valid(order_valid), .count(order_count)
   );
 
@@ -1539,6 +1557,17 @@ module reorder_slice
   assign order_pop = second_go && !sending_data && event_ready && ev_ready;
 
   assign remove = data_pop || order_pop;
+
+  // ENGINE-DOWN EVENTS IN THE SECOND CLASS
+  // The schedulers hold their replays while this is high, so an engine-down event that waits
+  // behind its own flow's run shares the link with runs only.
+  logic [5:0] down_entries;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) down_entries <= '0;
+    else down_entries <= down_entries + 6'(s6_order_push && s6_down) - 6'(order_pop && order_head.down);
+    down_second <= !rst && !clearing && down_entries != 0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin

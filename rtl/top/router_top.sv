@@ -145,9 +145,12 @@ module router_top
   // Background error work yields above outbound_limit and release runs and replays above
   // second_limit. The levels are registered where they are summed, and each unit takes the
   // holds through its own register; the FIFOs check their own room, so the holds only steer.
+  // Replays also yield while an engine-down event waits behind a run in either slice, so that
+  // the run and the event never share the link with a replaying backlog.
   logic [2:0][7:0] out_level;
   logic [5:0]      slot_level;
-  logic            background_hold, second_hold;
+  logic            background_hold, second_hold, replay_hold;
+  logic [1:0]      down_second;
 
   if (1) begin : yield_end
     logic            rst_local;
@@ -155,6 +158,7 @@ module router_top
     logic [5:0]      slot_seen;
     logic [7:0]      outbound_limit, second_limit;
     logic [9:0]      queued;
+    logic [1:0]      down_seen;
 
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
 
@@ -163,6 +167,7 @@ module router_top
       slot_seen      <= slot_level;
       outbound_limit <= cfg.outbound_limit;
       second_limit   <= cfg.second_limit;
+      down_seen      <= down_second;
     end
 
     always_ff @(posedge clk) begin
@@ -170,10 +175,12 @@ module router_top
         queued          <= '0;
         background_hold <= 1'b0;
         second_hold     <= 1'b0;
+        replay_hold     <= 1'b0;
       end else begin
         queued          <= 10'(out_seen[0]) + 10'(out_seen[1]) + 10'(out_seen[2]) + 10'(slot_seen);
         background_hold <= queued > 10'(outbound_limit);
         second_hold     <= queued > 10'(second_limit);
+        replay_hold     <= queued > 10'(second_limit) || down_seen != 0;
       end
     end
   end
@@ -186,7 +193,7 @@ module router_top
   event_t    [1:0] slice_ev;
   logic      [1:0] slice_ev_valid, slice_ev_ready;
   logic [1:0][12:0] waiting_count;
-  logic [1:0][11:0] parked_count;
+  logic [1:0][11:0] parked_count, held_count;
   logic [1:0][8:0]  slice_count;
   event_t    [1:0] trace_event;
   logic      [1:0] trace_valid, marker_out;
@@ -245,7 +252,8 @@ module router_top
       .host_op(slice_host_op[s]), .host_valid(slice_host_valid[s]), .host_ready(slice_host_ready[s]),
       .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
       .ev(slice_ev[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
-      .waiting_count(waiting_count[s]), .parked_count(parked_count[s]),
+      .waiting_count(waiting_count[s]), .parked_count(parked_count[s]), .held_count(held_count[s]),
+      .down_second(down_second[s]), .marker_decided(marker_out[s]),
       .cnt_in_order(count_inc[0]), .cnt_parked(count_inc[1]),
       .cnt_released(count_inc[2]), .cnt_late(count_inc[3]),
       .cnt_duplicate(count_inc[4]), .cnt_park_full(count_inc[5]),
@@ -273,21 +281,18 @@ module router_top
 
     // TRACE, MARKERS AND COUNTERS
     event_t     trace_out;
-    logic       trace_out_valid, marker_seen;
+    logic       trace_out_valid;
     logic [8:0] count_out;
 
     always_ff @(posedge clk) begin
       trace_out       <= slice_ev[s];
       trace_out_valid <= !rst_local && slice_ev_valid[s] && slice_ev_ready[s]
                          && slice_ev[s].code >= CODE_ROUTER_BASE;
-      marker_seen     <= !rst_local && slice_ev_valid[s] && slice_ev_ready[s]
-                         && slice_ev[s].code == CODE_CLOSE_MARKER;
       count_out       <= count_inc;
     end
 
     assign trace_event[s] = trace_out;
     assign trace_valid[s] = trace_out_valid;
-    assign marker_out[s]  = marker_seen;
     assign slice_count[s] = count_out;
   end
 
@@ -400,7 +405,7 @@ module router_top
       .pop_event(returned), .pop_weight(returned_weight), .pop_event_valid(returned_valid),
       .out_event(sched_out_event), .out_marker(sched_out_marker),
       .out_valid(sched_out_valid), .out_ready(sched_out_ready),
-      .second_hold, .out_level(out_level[g]),
+      .second_hold(replay_hold), .out_level(out_level[g]),
       .qcfg_valid(qcfg_offer), .qcfg_write(qcfg_write_seen), .qcfg_queue(qcfg_queue_seen),
       .qcfg_credit_limit(qcfg_credit_seen), .qcfg_priority(qcfg_priority_seen),
       .qcfg_backlog_limit(qcfg_backlog_seen),
@@ -536,7 +541,7 @@ module router_top
   if (1) begin : pause_end
     logic             rst_local, pause_all, saturated;
     logic [1:0][12:0] waiting;
-    logic [1:0][11:0] parked;
+    logic [1:0][11:0] held;
     logic [4:0]       high;
     logic [12:0]      waiting_bound;
     logic [11:0]      parked_bound;
@@ -544,7 +549,7 @@ module router_top
     (* keep *) always_ff @(posedge clk) begin
       rst_local     <= rst;
       waiting       <= waiting_count;
-      parked        <= parked_count;
+      held          <= held_count;
       saturated     <= retry_saturated;
       high          <= fifo_high;
       waiting_bound <= cfg.waiting_bound;
@@ -557,8 +562,8 @@ module router_top
         pause     <= '0;
       end else begin
         pause_all <= (14'(waiting[0]) + 14'(waiting[1]) >= 14'(waiting_bound))
-                   || parked[0] >= parked_bound
-                   || parked[1] >= parked_bound
+                   || held[0] >= parked_bound
+                   || held[1] >= parked_bound
                    || saturated;
         pause     <= {5{pause_all}} | high;
       end
@@ -616,8 +621,8 @@ module router_top
     end
 
     // STATUS, TRACE AND RESPONSES
-    // A close marker is counted as emitted no later than its close response reaches the host,
-    // so an open that follows the response still sees the marker in flight.
+    // A close marker is counted when the slice decides the close, in the cycle of its close
+    // response, so a reopen is refused while the marker is still inside the slice.
     always_ff @(posedge clk) begin
       trace_seen       <= trace_event;
       trace_seen_valid <= trace_valid & {2{!rst_local}};

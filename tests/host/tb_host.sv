@@ -425,12 +425,12 @@ module tb_host;
     read_expect(REG_TICK_CYCLES, 4096, ST_DONE, "tick default");
     read_expect(REG_GAP_TIMEOUT, 4, ST_DONE, "gap default");
     read_expect(REG_WAITING_BOUND, 640, ST_DONE, "waiting default");
-    read_expect(REG_PARKED_BOUND, 1600, ST_DONE, "parked default");
+    read_expect(REG_PARKED_BOUND, 256, ST_DONE, "parked default");
     read_expect(REG_OUTBOUND_LIMIT, 24, ST_DONE, "outbound default");
     read_expect(REG_ENGINE_ENABLE, 5'h1F, ST_DONE, "engine default");
     read_expect(REG_SECOND_LIMIT, 12, ST_DONE, "second default");
     check("cfg defaults", cfg.tick_cycles == 4096 && cfg.gap_timeout == 4 && cfg.waiting_bound == 640
-          && cfg.parked_bound == 1600 && cfg.outbound_limit == 24 && cfg.engine_enable == 5'h1F
+          && cfg.parked_bound == 256 && cfg.outbound_limit == 24 && cfg.engine_enable == 5'h1F
           && cfg.second_limit == 12);
     finish_test("id_and_defaults");
 

@@ -2,6 +2,7 @@
 #include "Vtb_top.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <cstdio>
@@ -96,6 +97,7 @@ struct Model {
   uint64_t added = 0, left = 0;               // second-class items added and out
   std::deque<uint64_t> out_cycles;            // cycles of the latest items out
   unsigned probe_runs = 0, self_errors = 0, max_pending = 0, any_made = 0;
+  unsigned down_second = 0;                   // second-class engine-down events not yet out
   std::string last_error;
   bool second = false;                        // class of the operation being applied
   uint64_t now_cycle = 0;
@@ -118,6 +120,7 @@ struct Model {
     last_writes.clear();
     added = left = 0;
     out_cycles.clear();
+    down_second = 0;
   }
 
   // S3 of an operation in S4 at cycle t sees the items out up to cycle t-3
@@ -180,6 +183,7 @@ struct Model {
 
   unsigned pending_flows() const { return pending_count; }
   void add_second(unsigned f, const Item& item) {
+    if (!item.slot && item.event.code == kEngineDown) down_second++;
     second_out.push_back(item);
     flow_out[f].push_back(item);
     if (second_items[f]++ == 0) pending_count++;
@@ -451,6 +455,9 @@ struct Bench {
   bool previous_release = false, earlier_release = false;
   unsigned model_errors_seen = 0;
   unsigned lag_waiting = 0, lag_parked = 0;
+  bool pending_marker = false;
+  unsigned markers_decided = 0, max_held = 0;
+  std::deque<unsigned> held_window, down_window;   // model values at the end of recent cycles
 
   explicit Bench(Vtb_top* t) : top(t) { model.reset(); }
 
@@ -476,6 +483,7 @@ struct Bench {
       return;
     }
     Model::Item item = want.front();
+    if (!first && !item.slot && item.event.code == kEngineDown) model.down_second--;
     if (item.slot) {
       if (model.release_data.empty()) {
         fail("event " + text(got) + " ahead of the release that should supply it");
@@ -593,6 +601,26 @@ struct Bench {
     lag_waiting = model.waiting;
     lag_parked = model.parked_total;
 
+    // PAUSE COUNT AND MARKERS
+    // held_count is the parked count plus the release data credits in use. It follows a park
+    // three cycles late and an item out two cycles late, and counts each release in flight
+    // from S0 until its store entry is freed, so it may read up to six above the model.
+    if (!held_window.empty()) {
+      unsigned low = *std::min_element(held_window.begin(), held_window.end());
+      unsigned high = *std::max_element(held_window.begin(), held_window.end()) + 6;
+      if (top->held_count < low || top->held_count > high)
+        fail("held_count " + std::to_string(top->held_count) + ", model " + std::to_string(low) + " to " +
+             std::to_string(high));
+      bool some = false, none = false;
+      for (unsigned d : down_window) (d ? some : none) = true;
+      if (top->down_second ? !some : !none)
+        fail(std::string("down_second ") + (top->down_second ? "high" : "low") + " with " +
+             std::to_string(down_window.back()) + " engine-down events in the model's second class");
+    }
+    max_held = std::max(max_held, unsigned(top->held_count));
+    if (bool(top->marker_decided) != pending_marker) fail("close marker counted apart from its close response");
+    markers_decided += top->marker_decided;
+
     // QUEUE LEVELS
     if (top->first_count > 32) fail("first-class FIFO over its depth");
     if (top->order_count > 32) fail("event FIFO over its depth");
@@ -607,6 +635,7 @@ struct Bench {
     // OPERATION IN S4
     pending_counters = 0;
     pending_rsp = false;
+    pending_marker = false;
     bool release_now = false;
     if (top->s4_valid) {
       unsigned kind = top->s4_kind, f = top->s4_flow, s = top->s4_seq;
@@ -671,6 +700,7 @@ struct Bench {
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
+      pending_marker = kind == kHost && h.kind == kClose && r.rsp.status == kOk;
       release_now = r.released;
 
       // S0 issued a background operation four cycles back only while fewer than
@@ -718,6 +748,10 @@ struct Bench {
     if (tidy_previous && top->s1_valid) fail("S0 issued in a cycle with tidy_due");
     if (top->tidy_due) tidy_cycles.push_back(cycle);
     tidy_previous = top->tidy_due;
+    held_window.push_back(model.parked_total + unsigned(model.release_data.size()));
+    down_window.push_back(model.down_second);
+    while (held_window.size() > 4) held_window.pop_front();
+    while (down_window.size() > 6) down_window.pop_front();
 
     top->clk = 1;
     top->eval();
@@ -732,8 +766,11 @@ struct Bench {
     accepted_host.clear();
     pending_counters = 0;
     pending_rsp = false;
+    pending_marker = false;
     previous_release = earlier_release = false;
     lag_waiting = lag_parked = 0;
+    held_window.clear();
+    down_window.clear();
     background_held.clear();
   }
 
@@ -759,6 +796,9 @@ struct Bench {
     for (unsigned f = 0; f < kFlows; f++)
       if (model.stuck(f)) fail("flow " + std::to_string(f) + " stuck with its expected number parked");
     if (model.pending_flows() != 0) fail("pending flows left after draining");
+    if (top->held_count != model.parked_total)
+      fail("held_count " + std::to_string(top->held_count) + " after draining, parked " +
+           std::to_string(model.parked_total));
     auto [valid, live] = table_ways();
     if (live != 0) fail("pending table ways still live after draining: " + std::to_string(live));
   }
@@ -1723,6 +1763,72 @@ void test_background_ahead(Bench& b) {
   b.run(20);
 }
 
+// The pause count takes a run from its parks until its last completion has left the slice,
+// through a full release data FIFO, and an engine-down event behind the run raises
+// down_second until it leaves.
+void test_held_count(Bench& b) {
+  const unsigned f = 3100, g = 3203;
+  b.open(f, 31, 0x02, 0);
+  b.open(g, 32, 0x02, 0);
+  b.drain();
+  for (unsigned s = 1; s <= 100; s++) b.arrive(f, s, 2, s);
+  b.arrive(f, 150, 2, 150);
+  b.arrive(g, 5, 2, 5);
+  b.drain();
+  printf("    parked: held_count %u, parked_count %u\n", unsigned(b.top->held_count), unsigned(b.top->parked_count));
+  b.check(b.top->held_count == 102 && b.top->parked_count == 102, "held_count rises with the parks");
+
+  // the gap fills while the second class is held
+  bool hold = true;
+  b.second = [&hold](uint64_t) { return hold; };
+  b.arrive(f, 0, 1, 0);
+  b.run(300);
+  unsigned store_held = b.top->parked_count;
+  printf("    run held: held_count %u, parked_count %u, release data %u\n", unsigned(b.top->held_count),
+         store_held, unsigned(b.top->data_count));
+  b.check(b.top->held_count == 102, "held_count keeps the run while it waits");
+  b.check(b.top->data_count == 16 && store_held == 102 - 16, "the run released up to a full release data FIFO");
+  b.check(!b.top->down_second, "down_second low with no engine down");
+
+  // f waits on 150 behind its own run, g waits first class
+  b.engine_down = 0x02;
+  b.run(800);
+  b.engine_down = 0;
+  printf("    engine down: held_count %u, down_second %u\n", unsigned(b.top->held_count), unsigned(b.top->down_second));
+  b.check(b.top->held_count == 102, "held_count unchanged by the error events");
+  b.check(b.top->down_second, "down_second high while f's engine-down event waits behind its run");
+  b.expect_sequence(g, {{0, kEngineDown}});
+
+  hold = false;
+  b.drain();
+  printf("    run out: held_count %u, down_second %u\n", unsigned(b.top->held_count), unsigned(b.top->down_second));
+  b.check(b.top->held_count == 2 && !b.top->down_second, "held_count falls as the run leaves");
+  // the run stalls on the full release data FIFO, so the event carries the number it reached
+  auto ev = b.events_of(f);
+  size_t down_at = ev.size();
+  for (size_t i = 0; i < ev.size(); i++)
+    if (ev[i].code == kEngineDown) down_at = i;
+  b.check(b.complete(f, 0, 101) && ev.size() == 102 && down_at < ev.size() &&
+          ev[down_at].seq == down_at && !b.classes_of(f)[down_at], "the engine-down event second class in its flow's order");
+
+  for (unsigned s = 101; s < 150; s++) b.arrive(f, s, 3, s);
+  for (unsigned s = 0; s < 5; s++) b.arrive(g, s, 3, s);
+  b.drain();
+  b.check(b.top->held_count == 0 && b.complete(f, 0, 151) && b.complete(g, 0, 6), "held_count back to zero");
+
+  // a close decided behind a stalled output is counted at its response
+  const unsigned markers = b.markers_decided;
+  b.ready = [](uint64_t) { return false; };
+  b.host(kClose, g);
+  b.run(100);
+  size_t seen = b.seen.size();
+  b.check(b.markers_decided == markers + 1, "marker counted while the output is stalled");
+  b.ready = [](uint64_t) { return true; };
+  b.drain();
+  b.check(b.seen.size() == seen + 1 && b.seen.back().code == kCloseMarker, "the marker leaves once the output runs");
+  b.second = [](uint64_t) { return false; };
+}
+
 void test_tidy(Bench& b) {
   std::vector<unsigned> fl;
   for (unsigned i = 0; i < 600; i++) fl.push_back(6000 + i);
@@ -1797,6 +1903,7 @@ int main(int argc, char** argv) {
       {"any_set", test_any_set},
       {"tidy", test_tidy},
       {"background_ahead", test_background_ahead},
+      {"held_count", test_held_count},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;

@@ -957,6 +957,7 @@ static void r13_engine_fail_replay(Plan& plan, bool) {
   plan.gap_timeout = 31;
   const unsigned waiting = 1000, replayed = 301;
   plan.registers.push_back({REG_WAITING_BOUND, 4000});
+  plan.registers.push_back({REG_PARKED_BOUND, 4095});
   plan.setup_ns = 2000000;
   std::vector<unsigned> queues;
   for (unsigned q = 200; q < 230; ++q) {
