@@ -25,7 +25,7 @@ The engine sends completion frames back to back, with idle frames wherever it ha
 Pause lines
 -----------
 
-Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound parked completions, when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
+Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound completions (parked, or released and not yet sent), when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
 
 Event links
 -----------

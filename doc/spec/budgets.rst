@@ -75,18 +75,38 @@ The slices therefore send events in two classes (slice specification, Outbound c
 
 A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level. Sweeps, scans and skips issue on background_hold, which shows an event 13 cycles after its operation leaves S5, so each slice holds six background credits and has at most six error events on their way that the level does not show (slice specification, Arbitration). Error events then take the level to at most outbound_limit + 2 x 6 = 36 events, 0.54 us at 66.7 M/s. Without the credits the level reached 36 in r13_engine_fail_replay and its worst sample was 1,491 ns. With them the level stays at 25 or below and the worst samples of r5_engine_down_share and r13_engine_fail_replay are 1,254 and 1,456 ns (runs/latency.md).
 
-A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The second class holds at most the 2,048 parked completions of a slice and its 32-entry entry FIFO, so the longest wait of a second-class item is 2,080 / 11.1 M/s = 187 us at full in-order load.
+A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The run completions of a slice are part of its held_count, which stays below parked_bound + 320 = 576 with the default bound (Engine down to error event, below), so with the 32-entry entry FIFO the longest wait of a second-class item is 608 / 11.1 M/s = 55 us at full in-order load. A parked_bound raised to the store size gives 2,080 / 11.1 M/s = 187 us.
 
 Engine down to error event
 --------------------------
 
-The external 50 us bounds the internal figures. Detection takes at most about 1.5 us (the link monitor's 1 us loss-of-clock watchdog, or four bad frames, 360 ns). The waiting-map walk of one slice visits 8,192 flows in well under 2 us. With one engine down the four healthy engines keep 44.4 M/s of the 66.7 M/s bonded link, so error events get 22.2 M/s. In the 46 us left, that is about 1,020 events. The background credits do not slow this, because one slice alone sends six error events in every 19 cycles, 28.4 M/s. Every waiting flow holds at least one parked completion, and the two stores could hold 4,096 waiting flows, so the pause lines rise when the waiting flows of both slices reach waiting_bound. An engine may still send 64 completions after its pause line rises, and five engines can add 320 waiting flows, so waiting_bound defaults to 640 (review R6).
+The external 50 us bounds the internal figures. Detection takes at most about 1.5 us (the link monitor's 1 us loss-of-clock watchdog, or four bad frames, 360 ns), and the waiting-map walk of one slice visits 8,192 flows in well under 2 us, so we budget the events in the 46 us that are left. With one engine down the four healthy engines keep 44.4 M/s of the 66.7 M/s bonded link for in-order traffic, which goes first, so error events, runs and replays share the other 22.2 M/s. That is 46 x 22.2 = 1,021 slots. The background credits do not slow this, because one slice alone sends six error events in every 19 cycles, 28.4 M/s.
 
-Error events of flows with nothing in the second class are first class, so replays and runs do not delay them (review R13). What can sit ahead of them in the outbound FIFOs and the slot FIFO is the second class admitted before them, at most 42 events (Latency, above), which leaves 1,020 - 42 = 978 events for error events. 640 + 320 = 960 waiting flows fit. r13_engine_fail_replay measures 47.1 us from engine 4's failure to the last of 1,000 engine-down events while the pool replays 1,000 events, with waiting_bound raised to 4,000 so that pause does not limit the waiting flows.
+Every waiting flow with the failed engine in its mask gets one engine-down event, and what crosses the link ahead of it depends on its class:
 
-An error event of a flow that also has a run in the second class keeps its flow's order, so it leaves after that run and after every second-class item queued ahead of it in the slice. That wait is bounded only by the second class itself (up to 2,080 items a slice), and this case is not inside the 50 us budget. It is listed as a known issue.
+* A flow with nothing in the second class sends a first-class event. Ahead of it are the other first-class error events and the second-class events admitted to the outbound FIFOs before it, at most 42 (Latency, above). Runs and replays yield to it (review R13).
+* A flow with a run in the second class sends its event behind that run and behind every second-class item that its slice queued earlier (review R20). The other slice's second class shares the link with it. Replays are held while such an event waits (scheduler specification, Replay choice), so they add nothing beyond the 42 admitted before.
 
-Parked occupancy also raises the pause lines. parked_bound defaults to 1,600 of 2,048 per slice, which leaves room for the 320 completions that may still arrive and for index sets that fill before the store does.
+Let W be the waiting flows of both slices, R the run completions that have not yet left their slice, and E the second-class events in the two entry FIFOs, at most 2 x 32 = 64. In the second case the last engine-down event leaves within W + R + E + 42 slots of the walk. Every waiting flow holds at least one parked completion that is not in a run, so W + R is at most the completions held by both slices, the sum of their held_count (slice specification, Pause count). A gap fill moves parked completions into a run without changing that sum, so the bound holds however the runs form. The pause lines rise when either slice holds parked_bound completions, and an engine may still send 64 completions after its pause line rises, 320 for five engines. The two slices then hold fewer than 2 x parked_bound + 320 completions, and the budget needs
+
+    2 x parked_bound + 320 + 64 + 42 <= 1,021, that is parked_bound <= 297.
+
+parked_bound defaults to 256. That gives 512 + 320 + 64 + 42 = 938 slots (42.3 us), 83 slots (3.7 us) inside the budget.
+
+Two terms are left out of this sum. A flow that starts waiting during the walk can get a second event from the walk (slice implementation notes, Runs), at most one for each park in the walk's 1.4 us, about 62 if every completion of the healthy engines parks, which the 83 spare slots cover. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), which is not bounded here.
+
+The first case needs W + 42 <= 1,021. The pause lines also rise when the waiting flows of both slices reach waiting_bound, so W < waiting_bound + 320 and waiting_bound <= 659. waiting_bound defaults to 640 (960 + 42 = 1,002 slots, review R6). With the default parked_bound the held bound comes first, because two slices below 256 held completions have at most 510 waiting flows, so waiting_bound decides only when parked_bound is raised. A parked_bound above 297 leaves the second case outside the 50 us budget.
+
+parked_bound must also sit well above what full load holds, or the pause lines cost rate. Release bursts queue about (94.4 - 66.7) M/s x 1.7 us = 47 completions above the link rate (Latency, above), on top of the completions parked at the time. The highest held_count of one slice, read every cycle by a monitor added to a copy of commit da9538f, was 31 in full-length spread_early, 8 in full-length hot_flow_early, and 41 to 50 in queue_held_full, queue_held_full_retry, sram_third and crc_error at CI length. Both full-length runs kept the pause lines low throughout. Of the CI list only the tests built to park past the bound raise them on held_count: pause_parked, r11_long_run (one rise, a run of 300 in one slice) and the scenario model_slice_escape (266 held).
+
+r13_engine_fail_replay measures 47.3 us from engine 4's failure to the last of 1,000 first-class engine-down events while the pool replays 1,000 events, with waiting_bound raised to 4,000 and parked_bound to 4,095 so that pause does not limit the waiting flows (commit da9538f).
+
+A flow whose queue has no credit when its engine fails cannot deliver its event until the DPU returns credit, which the router does not control. For such a flow two figures meet:
+
+* The router's figure. The event leaves its slice within the slots counted above, because an item ahead of it that goes to the retry store takes no link slot, and its scheduler puts it into the queue's retry backlog in the cycle that it decides it. The event therefore enters the backlog within 50 us of the failure.
+* The queue's figure. The event leaves with the backlog, in the queue's order, once the DPU has returned credit for it and the events ahead of it in the backlog. The backlog drains at the rate that the retry specification gives for the queue (Recovery of a full queue), so b events ahead in the SRAM tier take at least b / 23.3 M/s from the credit's return, and less time in the on-chip pool.
+
+The 50 us of the requirements holds for every flow whose queue has credit and no backlog when the event reaches its scheduler.
 
 Resources
 ---------

@@ -213,8 +213,8 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x013
      - PARKED_BOUND
      - RW
-     - 1600
-     - [11:0] parked completions in one slice that raise the pause lines
+     - 256
+     - [11:0] completions held by one slice, parked or released and not yet sent, that raise the pause lines
    * - 0x014
      - OUTBOUND_LIMIT
      - RW
@@ -374,7 +374,7 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
    * - 7:6
      - host_rsp.state
 
-The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level must count a close marker in markers_emitted no later than the cycle in which the slice answers its HOST_CLOSE. The check is made at least a whole QSPI transaction after that answer, so a lag of a few cycles in markers_departed only delays a reopen.
+The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level counts a close marker in markers_emitted when the slice decides the close, from a pulse in the cycle of the close response, and not when the marker leaves the slice. A marker that waits in the slice behind a stalled output or behind its flow's run is therefore already counted when the response reaches the register bus. markers_emitted moves two core cycles after the slice's response and the refusal test follows one cycle later, while a reopen comes at least a whole QSPI transaction after the response. A lag of a few cycles in markers_departed only delays a reopen.
 
 An operation that the slice has not taken or answered within 2,048 core cycles is abandoned. host_valid falls, FLOW_STATUS bit 2 and alert bit 16 are set, and a response that arrives later is ignored. This only happens when the slice is held in reset or stalled for that long, because S0 takes a host operation ahead of everything else.
 

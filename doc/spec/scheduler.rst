@@ -145,10 +145,12 @@ An issue takes the credit at once (sent + 1, issued + 1) and drives pop_valid an
 
 * the outbound FIFO must have room for every outstanding pop, because pop_event has no backpressure,
 * at most POP_LIMIT (16) pops of the group may be outstanding or waiting for a refund,
-* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit,
+* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit, and while an engine-down event waits in the second class of either slice,
 * the hold FIFO must hold no direct event of the queue (see Returns and outbound order).
 
 These checks are registered and keep one entry spare for the issue of the previous cycle. The room register is the scheduler's own register of second_hold, so no replay is issued from the cycle after second_hold rises until the cycle after it falls. A pop issued in the cycle it rises still goes out.
+
+The scheduler's second_hold input is the top level's replay hold, the registered OR of queued > second_limit and the down_second outputs of both slices. Replays are bounded only by this hold of the picker, never by the pause lines. Pausing the engines would not stop replays, and every microsecond of pause costs the engine links rate, because they have no slack. While an engine-down event waits behind its own flow's run, the hold keeps replays from taking link slots from that run and event (budgets, Engine down to error event). The hold cannot deadlock, because a slice's second class never waits for a replay. The one wait on the way, a scheduler input held for a draining queue, ends with the drain's give-up time at the latest.
 
 Returns and outbound order
 --------------------------

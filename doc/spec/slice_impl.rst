@@ -56,7 +56,7 @@ The flow entry is stored in 81 bits: expected 16, bitmap 32, unmarked 12, queue 
 
 A way holds 32 bits: valid, flow 13, seq[15:9] and store address 11. In table 0 the set address and the flow give seq[8:0] directly. In table 1 the upper seven set bits give seq[6:0] ^ seq[15:9] and the lower two give seq[8:7] ^ seq[15:14], so seq[15:9] fixes the rest there too. Comparing flow and seq[15:9] within the set of a key is therefore exact in both tables, and the compare is 20 bits instead of 29. The probe copies need only a found bit, so their ways leave out the store address (21 bits, three columns).
 
-The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The first-class FIFO (32 x 64), the second-class entry FIFO (32 x 82), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
+The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The first-class FIFO (32 x 64), the second-class entry FIFO (32 x 83), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
 
 Both copies of the waiting map are LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, so they keep the block RAM timing. A write on the edge that reads returns the old word in both forms. The two copies cost about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4.
 
@@ -212,9 +212,13 @@ Tidy slots. A way that is never written again would read as live again once ``le
 Output stage
 ------------
 
-An operation's result is an own event, a run count, or both, and S4 gives the event its class. A first-class event goes to the first-class FIFO. A second-class event pushes an entry FIFO entry (ahead 12, event 64, count 6). A run whose operation has no second-class event, started by a probe, by a skip that found its number or behind a first-class event, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it.
+An operation's result is an own event, a run count, or both, and S4 gives the event its class. A first-class event goes to the first-class FIFO. A second-class event pushes an entry FIFO entry (ahead 12, engine-down flag 1, event 64, count 6). A run whose operation has no second-class event, started by a probe, by a skip that found its number or behind a first-class event, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it.
 
 The output stage sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
+
+A counter of the entries whose flag is set (six bits, at most 32) rises at the push and falls when the output stage sends the event. down_second is its registered zero test, so it follows the push by two cycles and the send by two. The flag is set from the engine-down outcome of S5 rather than from the event code, so an engine status never sets it. The 83-bit entry still takes 21 columns of TRELLIS_DPR16X4, as 82 bits did.
+
+held_count is registered from parked_count plus the release data credits in use (16 less data_credit). parked_count drops in S5 when a release frees its store entry, while the credit is taken at the release's issue in S0 and comes back when its word leaves the release data FIFO, so a completion is counted from its park until it leaves and a release in S1 to S5 is counted twice. The sum is an adder off the decision, beside the counters. marker_decided is S5's valid and closing bits, the same stage as host_rsp_valid, and the top level registers both once before the host port.
 
 Sizes and guards
 ----------------
@@ -276,7 +280,7 @@ A reset starts the clearing walk, 8,192 cycles that write zero to every flow ent
 Verification
 ------------
 
-The unit testbench (``tests/slice/run.sh``) runs 24 tests, 23 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
+The unit testbench (``tests/slice/run.sh``) runs 25 tests, 24 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must lie between the lowest model count (parked plus released and not yet out) of the last four cycles and the highest plus six, and equal the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
 The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends and the head of its flow's stream, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class items until they leave, and an operation on a flow with items out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
@@ -333,8 +337,10 @@ The model keeps each class as a stream in the order of the operations, and each 
      - second_hold high and background_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 20 entries, the flow's events leaving on the half-full rule, and the flow complete and in order when the hold falls
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
+   * - held_count
+     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event second class inside its run, down_second rises, and held_count does not move. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
 
-``tests/slice/plant.sh`` plants 28 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, and a credit returned 9 cycles after S5 instead of 13.
+``tests/slice/plant.sh`` plants 31 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, and the engine-down entry count never lowered.
 
 Results
 -------

@@ -11,7 +11,7 @@ cd "$root" || exit 1
 bugs='history_h3|reorder_slice.sv|s/m3.entry_c ? h3.entry : entry_read/entry_read/
 run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/top          = 1'"'"'b0;/
 release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_arrival \&\& probe_found/
-tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_event, s6_count})/.push_data({12'"'"'d0, s6_event, s6_count})/
+tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_down, s6_event, s6_count})/.push_data({12'"'"'d0, s6_down, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
 arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
 busy_ignored|reorder_slice.sv|s/(walk_sweep || skip_room) \&\& background_go;/(walk_sweep || skip_room);/
@@ -35,7 +35,10 @@ tidy_skipped|reorder_slice.sv|s/assign entry_ok   = !rst \&\& !clearing \&\& !ti
 probe_known|reorder_slice.sv|s/(probe_set \&\& !probe_known)/probe_set/
 background_credits|reorder_slice.sv|s/localparam int BACKGROUND_AHEAD = 6;/localparam int BACKGROUND_AHEAD = 8;/
 background_early|reorder_slice.sv|s/localparam int HOLD_DELAY       = 13;/localparam int HOLD_DELAY       = 9;/
-moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\], moved_bit\[31:1\]};/moved_bit;/'
+moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\], moved_bit\[31:1\]};/moved_bit;/
+held_parked_only|reorder_slice.sv|s/else held_count <= parked_count + 12'"'"'(5'"'"'(DATA_DEPTH) - data_credit);/else held_count <= parked_count;/
+marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.marker;/assign marker_decided  = ev_valid \&\& ev_ready \&\& ev.code == CODE_CLOSE_MARKER;/
+down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name

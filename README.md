@@ -99,7 +99,7 @@ The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more
 - **Core clock margin.** The release seeds meet 90 MHz by 5 to 10%. At 100 MHz the retry store's push ready into the push relay of scheduler 1 fails by up to 0.54 ns on seeds 3 and 4, with about 8 ns of its 10.5 ns in routing (runs/release-1.0.md). The oscillator domain missed 100 MHz on two seeds of an earlier release run until its two hold registers were kept apart, and one seed of that run hung in the placer's legaliser, which flow/pnr.sh now stops after 90 minutes.
 - **Latency margins.** r13_engine_fail_replay reaches 1,456 ns and sram_third 1,424 ns at full length. A parked completion waits for its queue's drain, which is bounded only by the drain's give-up time of 128 cycles (1.4 us), so the 1.5 us limit is not guaranteed for a completion that arrives while its own queue drains. A full park FIFO holds its scheduler input for the rest of a drain. The worst sample of r13_engine_fail_replay spends 745 ns in the scheduler stage, and that wait was not traced.
 - **sram_third runs above a third.** The test puts 35.4% of events through the SRAM tier in the release run, and its write path saturated in 678 core cycles of the full run on 27879be and raised the pause lines 102 times (102 in the release run too, against 37 on the tree before the scheduler's drain change). The design at exactly a third and other rotation patterns were not run.
-- **An engine-down event behind its own flow's run.** A flow that is waiting on a failed engine and also has a run in the second class gets its error event behind that run and every second-class item ahead of it in the slice, which is bounded only by the second class itself (up to 2,080 items a slice), so the 50 us budget is not guaranteed in that case (doc/spec/budgets.rst).
+- **Engine-down events behind runs are bounded by arithmetic only.** A waiting flow with a run in the second class sends its engine-down event behind that run. The pause count on parked plus released completions (PARKED_BOUND 256) bounds that case inside 50 us (938 of 1,021 slots, doc/spec/budgets.rst), but no top-level test yet fails an engine while waiting flows hold long runs. A flow whose queue has no credit when its engine fails gets its event into the queue's retry backlog within 50 us, and the event leaves only when the DPU returns credit.
 - **ANY in the pending table.** When three flows of one table set are pending at once, one way becomes ANY, and an in-order completion of a flow of that set goes second class until the position passes, so the 1.5 us limit is not guaranteed for it. Of the top-level tests only the scenario model_slice_any_set makes an ANY way, and scenarios do not check latency.
 - **The Murphi slice model leaves parts of the pending table out.** It has one set, positions of 4 bits and at most three flows, so a stale way that reads as live again after the positions come round is not reached, and a copy whose tidy slots clear nothing passes the six cases tried. That part, and a tidy slot that leaves the youngest write out of its way choice, are checked by the slice unit testbench only (doc/spec/models.rst, runs/model.md).
 - **Trailing gaps give no error event.** When a flow's last completions are lost, or an engine fails while the flow has nothing parked, the flow is not waiting and the router sends no gap-timeout or engine-down event. The DPU's own completion timeout must cover that case (doc/spec/models.rst).
@@ -113,6 +113,5 @@ The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more
 - **The netlist smoke models are partial.** The ODDRX1F model has no output latency, which a constant D0 and D1 does not expose, and the DP16KD model has no test of its own. The smoke test has no timing.
 - **A QSPI reset path is read by hand.** The QSPI output and release registers sit in the I/O cells, so their asynchronous reset from qspi_cs_n no longer appears among the crossings that nextpnr reports and flow/crossings.py bounds. The routed I/O figures give it (5.68 ns on seed 1 of the release run), which is read by hand against the 20 ns the script allowed before.
 - **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO, and a 17th waits at the slice input. No unit test reproduces the replay-behind-hold-FIFO case (review T3); its fix rests on the scheduler specification's argument.
-- **Close markers are counted at the slice output**, not when the slice decides them, so a stalled slice output could let a reopen through before its marker is counted. The register bus's QSPI turnaround (over 100 core cycles) covers it in practice; nothing in the design bounds it.
 - **The QSPI chip select** clears the SCK-domain frame registers and the qspi_io I/O cell registers directly, in up to 5.990 ns through general routing, and clocks frame_ok through 2.296 to 3.037 ns of general routing (05e3937, four seeds). No budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
 - **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures few completions by the in-order definition; its latency over all completions at the expected number is reported, not checked.
