@@ -457,7 +457,7 @@ struct Bench {
   unsigned lag_waiting = 0, lag_parked = 0;
   bool pending_marker = false;
   unsigned markers_decided = 0, max_held = 0;
-  std::deque<unsigned> held_window, down_window;   // model values at the end of recent cycles
+  std::deque<unsigned> parked_history, data_history, down_window;   // model values at the end of recent cycles
 
   explicit Bench(Vtb_top* t) : top(t) { model.reset(); }
 
@@ -602,12 +602,12 @@ struct Bench {
     lag_parked = model.parked_total;
 
     // PAUSE COUNT AND MARKERS
-    // held_count is the parked count plus the release data credits in use. It follows a park
-    // three cycles late and an item out two cycles late, and counts each release in flight
-    // from S0 until its store entry is freed, so it may read up to six above the model.
-    if (!held_window.empty()) {
-      unsigned low = *std::min_element(held_window.begin(), held_window.end());
-      unsigned high = *std::max_element(held_window.begin(), held_window.end()) + 6;
+    // held_count is the parked count plus the release data credits in use. It shows a park
+    // three cycles after its S4 and an item out two cycles after it leaves, and counts each
+    // release from its S0 until its store entry is freed, so it may read up to six above.
+    if (parked_history.size() == 3) {
+      unsigned low = parked_history.front() + data_history[1];
+      unsigned high = low + 6;
       if (top->held_count < low || top->held_count > high)
         fail("held_count " + std::to_string(top->held_count) + ", model " + std::to_string(low) + " to " +
              std::to_string(high));
@@ -748,9 +748,11 @@ struct Bench {
     if (tidy_previous && top->s1_valid) fail("S0 issued in a cycle with tidy_due");
     if (top->tidy_due) tidy_cycles.push_back(cycle);
     tidy_previous = top->tidy_due;
-    held_window.push_back(model.parked_total + unsigned(model.release_data.size()));
+    parked_history.push_back(model.parked_total);
+    data_history.push_back(unsigned(model.release_data.size()));
     down_window.push_back(model.down_second);
-    while (held_window.size() > 4) held_window.pop_front();
+    while (parked_history.size() > 3) parked_history.pop_front();
+    while (data_history.size() > 3) data_history.pop_front();
     while (down_window.size() > 6) down_window.pop_front();
 
     top->clk = 1;
@@ -769,7 +771,8 @@ struct Bench {
     pending_marker = false;
     previous_release = earlier_release = false;
     lag_waiting = lag_parked = 0;
-    held_window.clear();
+    parked_history.clear();
+    data_history.clear();
     down_window.clear();
     background_held.clear();
   }

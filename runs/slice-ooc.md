@@ -437,3 +437,28 @@ seed 2: loop region: 8 of 1737 cells placed outside
 ```
 
 Seeds 3 and 4 and hold time were not run.
+
+# reorder_slice out of context, pause count and close marker pulse
+
+The same flow on the slice of commit da9538f, which adds held_count (parked_count plus the release data credits in use), the engine-down flag in the second-class entry with its counter and down_second, and marker_decided from the S5 result. None of them is on the same-flow loop.
+
+| Run | Change | seed 1 | seed 2 |
+|---|---|---|---|
+| 40 | background credits | 110.9 MHz | 108.1 MHz |
+| 41 | pause count, down_second, marker pulse | 110.1 MHz | 112.1 MHz |
+
+The worst path of both seeds is still the loop, from the S3 entry through the first-gap carry chain into `next_bits` (9.08 ns on seed 1, 8.92 ns on seed 2). We did not rank the endpoints this time, so paths other than the worst one were not read. The move of -0.8 and +4.0 MHz is inside the spread of placement between small changes that runs 12 to 14 showed.
+
+```
+       61   DP16KD
+      354   TRELLIS_DPR16X4
+      693   CCU2C
+     4787   TRELLIS_FF
+     8214   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 110.10 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 2 of 1785 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 112.06 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 10 of 1785 cells placed outside
+```
+
+The target is still missed. Seeds 3 and 4 and hold time were not run.
