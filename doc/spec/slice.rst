@@ -225,17 +225,17 @@ Pause count
 
 Each slice reports held_count, the completions that it holds:
 
-* parked completions in the store, including those of runs whose releases have not yet issued
+* parked completions in the store, including those of queued runs whose releases have not yet freed their entries
 * released completions of runs that have not yet left the slice
 
-A completion counts from its park until it leaves the slice. A gap fill moves a parked run into the second class in one operation and leaves held_count unchanged, so the count bounds the parked completions and the second-class run items together. The pause lines are high while held_count of either slice is at least parked_bound (register 0x013, default 256, derived in the budgets).
+A completion counts from its park until it leaves the slice. A gap fill moves a parked run into the second class in one operation and leaves held_count unchanged, so the count bounds the parked completions and the second-class run items together. The pause lines are raised while held_count of either slice is at least parked_bound (register 0x013, default 256, derived in the budgets).
 
-held_count may read up to six above the completions held, never below, because a release is counted in both terms from its issue in S0 until its store entry is freed in S5. It follows a park three cycles after the park's S4 and a completion out two cycles after it leaves. The top level adds three registers, so the pause lines rise at most six cycles after the S4 of the park that brings held_count to parked_bound.
+held_count is formed from the store count and the release data credits, so a release is counted twice from its issue in S0 until its store entry is freed in S5, and held_count may read up to six above the completions held, never below. It follows a park three cycles after the park's S4 and a completion out two cycles after it leaves. The top level adds three registers, so the pause lines rise at most six cycles after the S4 of the park that brings held_count to parked_bound.
 
 Close markers
 -------------
 
-A close is accepted only on an open flow that is not waiting. Its marker (CODE_CLOSE_MARKER, with the flow's expected number) takes the flow's class like any other event, so a flow with a run still in the second class sends it behind that run. The slice raises marker_decided in the cycle of the close response, when the marker is queued, and the top level counts it in markers_emitted from that pulse. markers_emitted therefore counts every marker still inside the slice, also with the slice output stalled, and the register bus refuses a reopen until the marker has left the pins (host port specification, Flow operations).
+A close is accepted only on an open flow that is not waiting. Its marker (CODE_CLOSE_MARKER, with the flow's expected number) takes the flow's class like any other event, so a flow with a run still in the second class sends it behind that run. The slice raises marker_decided in the cycle of the close response, a cycle before the marker is queued, and the top level counts it in markers_emitted from that pulse. markers_emitted therefore counts every marker still inside the slice, also with the slice output stalled, and the register bus refuses a reopen until the marker has left the pins (host port specification, Flow operations).
 
 Gap timer
 ---------

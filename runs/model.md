@@ -516,13 +516,15 @@ To see whether a scenario catches its fault, we put the fault into a copy of the
 | | | | | S3 class without the op two ahead | fails: flow 12, 2 seen before 1 |
 | | | | | oldest table history entry not applied | fails: flow 32, 2 seen before 1 |
 | model_slice_any_set | any_missing, three_any_missing | pass, 224 events | pass | victim of a full set keeps its not-ANY mark and takes the new tag | fails: flow 2182, 3 seen before 1 |
-| model_slice_tidy_pass | tidy_clears_live | pass, 2,200 events | pass | tidy slots clear both ways | fails: flow 410, 31 seen before 1 |
+| model_slice_tidy_pass | tidy_clears_live | pass, 2,200 events (1,840 after the change below) | pass | tidy slots clear both ways | fails: flow 410, 31 seen before 1 (flow 110, 13 seen before 1 after the change) |
 | model_slice_position_held | position_short | pass, 801 events | pass | way written with the position less one | fails: flow 4, 2 seen before 1 |
 | model_slice_way_race | choice_no_young | pass, 640 events | pass | way choice of an operation without the youngest write | fails: flow 190, 2 seen before 1 |
 | none | tidy_no_young | | | way choice of a tidy slot without the youngest write | tidy_pass, pending_distance, any_set, position_held and way_race all pass |
 | model_slice_count_at_release | count_at_release | pass, 66 events | pass | not planted | |
 
 Two faults needed a second scenario. The position fault passed model_slice_count_at_release and model_slice_pending_distance. At full size `left` lags by two cycles and S3 looks up a cycle before S4, so a position one short matters only while the flow's last item waits at the head of the second class. model_slice_position_held makes it wait there, under a level held above second_limit by engine-down events and in-order traffic, and catches the fault. The way-choice fault of an operation passed model_slice_any_set, model_slice_pending_distance and model_slice_tidy_pass. model_slice_way_race sends pairs of flows of one set so that their gap fills often reach S0 one cycle apart, and catches it.
+
+model_slice_tidy_pass parked 30 numbers on each of its 20 flows, 600 completions in slice 0, which the pause count of commit da9538f (default parked_bound 256) stops: the pause lines stayed up for 3,024 cycles, the gap timeouts fired and the run failed. Its generator now parks 1 to 12 (240 completions), and the flows stay pending for about 20 us instead of 25 us. On commit 154626b the new file passes refsim (1,840 events, 108 expects) and the top-level testbench, and a copy of the RTL whose tidy slots clear both ways fails it (flow 110, 13 seen before 1).
 
 A copy of the RTL that prints the pending table's ANY count showed that model_slice_any_set makes one ANY way in slice 0 and that none of the other 29 scenarios makes one. The implementation notes record none for the earlier top-level runs.
 
