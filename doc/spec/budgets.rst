@@ -93,7 +93,7 @@ Let W be the waiting flows of both slices, R the run completions that have not y
 
 parked_bound defaults to 256. That gives 512 + 320 + 64 + 42 = 938 slots (42.3 us), 83 slots (3.7 us) inside the budget.
 
-Two terms are left out of this sum. A flow that starts waiting during the walk can get a second event from the walk (slice implementation notes, Runs), at most one for each park in the walk's 1.4 us, about 62 if every completion of the healthy engines parks, which the 83 spare slots cover. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), which is not bounded here.
+Two terms are left out of this sum. A flow that starts waiting during the walk can get a second event from the walk (slice implementation notes, Runs), at most one for each park in the walk's 1.4 us, about 62 if every completion of the healthy engines parks, which the 83 spare slots cover. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), and after 32 refused cycles the slice lets replays go again, which can then add to what is ahead of the event. Neither is bounded here.
 
 The first case needs W + 42 <= 1,021. The pause lines also rise when the waiting flows of both slices reach waiting_bound, so W < waiting_bound + 320 and waiting_bound <= 659. waiting_bound defaults to 640 (960 + 42 = 1,002 slots, review R6). With the default parked_bound the held bound comes first, because two slices below 256 held completions have at most 510 waiting flows, so waiting_bound decides only when parked_bound is raised. A parked_bound above 297 leaves the second case outside the 50 us budget.
 

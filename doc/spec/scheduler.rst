@@ -150,7 +150,7 @@ An issue takes the credit at once (sent + 1, issued + 1) and drives pop_valid an
 
 These checks are registered and keep one entry spare for the issue of the previous cycle. The room register is the scheduler's own register of second_hold, so no replay is issued from the cycle after second_hold rises until the cycle after it falls. A pop issued in the cycle it rises still goes out.
 
-The scheduler's second_hold input is the top level's replay hold, the registered OR of queued > second_limit and the down_second outputs of both slices. Replays are bounded only by this hold of the picker, never by the pause lines. Pausing the engines would not stop replays, and every microsecond of pause costs the engine links rate, because they have no slack. While an engine-down event waits behind its own flow's run, the hold keeps replays from taking link slots from that run and event (budgets, Engine down to error event). The hold cannot deadlock, because a slice's second class never waits for a replay. The one wait on the way, a scheduler input held for a draining queue, ends with the drain's give-up time at the latest.
+The scheduler's second_hold input is the top level's replay hold, the registered OR of queued > second_limit and the down_second outputs of both slices. Replays are bounded only by this hold of the picker, never by the pause lines. Pausing the engines would not stop replays, and every microsecond of pause costs the engine links rate, because they have no slack. While an engine-down event waits behind its own flow's run, the hold keeps replays from taking link slots from that run and event (budgets, Engine down to error event). A slice's second class never waits for a replay, but a scheduler input can. A full marker FIFO refuses the next marker until a held marker's queue has replayed its backlog, and a draining queue's park FIFO holds its input until the drain ends or gives up. So a slice drops down_second after 32 cycles in a row in which its output is refused, and the replays that the refusal waits for can go.
 
 Returns and outbound order
 --------------------------

@@ -218,7 +218,7 @@ Engine down
 
 Each slice keeps the down state of the five engines. When an engine goes down, the slice walks the waiting map and queues a sweep for every waiting flow. A park that makes a flow waiting while one of its engines is down emits CODE_ENGINE_DOWN from that update, so flows that start waiting after the walk are reported too. The engine stays down until its link rejoins.
 
-An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event second class, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
+An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event second class, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
 
 Pause count
 -----------

@@ -216,7 +216,7 @@ An operation's result is an own event, a run count, or both, and S4 gives the ev
 
 The output stage sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
 
-A counter of the entries whose flag is set (six bits, at most 32) rises at the push and falls when the output stage sends the event. down_second is its registered zero test, so it follows the push by two cycles and the send by two. The flag is set from the engine-down outcome of S5 rather than from the event code, so an engine status never sets it. The 83-bit entry still takes 21 columns of TRELLIS_DPR16X4, as 82 bits did.
+A counter of the entries whose flag is set (six bits, at most 32) rises at the push and falls when the output stage sends the event. down_second is its registered zero test, so it follows the push by two cycles and the send by two. A second counter runs while the output is valid and refused and stops at 32, and down_second is low while it stands at 32. A scheduler input refuses the slice while its marker FIFO is full, and the held markers leave only as their queues' backlogs replay, so a hold that ignored the refusal could stop every replay and the slice together. The flag is set from the engine-down outcome of S5 rather than from the event code, so an engine status never sets it. The 83-bit entry still takes 21 columns of TRELLIS_DPR16X4, as 82 bits did.
 
 held_count is registered from parked_count plus the release data credits in use (16 less data_credit). parked_count drops in S5 when a release frees its store entry, while the credit is taken at the release's issue in S0 and comes back when its word leaves the release data FIFO, so a completion is counted from its park until it leaves and a release in S1 to S5 is counted twice. The sum is an adder off the decision, beside the counters. marker_decided is S5's valid and closing bits, the same stage as host_rsp_valid, and the top level registers both once before the host port.
 
@@ -280,7 +280,7 @@ A reset starts the clearing walk, 8,192 cycles that write zero to every flow ent
 Verification
 ------------
 
-The unit testbench (``tests/slice/run.sh``) runs 25 tests, 24 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
+The unit testbench (``tests/slice/run.sh``) runs 25 tests, 24 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them or the output had been refused for 31 cycles in a row. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
 The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends and the head of its flow's stream, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class items until they leave, and an operation on a flow with items out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
@@ -338,9 +338,9 @@ The model keeps each class as a stream in the order of the operations, and each 
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
    * - held_count
-     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event second class inside its run, down_second rises, and held_count does not move. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
+     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event second class inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
 
-``tests/slice/plant.sh`` plants 31 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, and the engine-down entry count never lowered.
+``tests/slice/plant.sh`` plants 32 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, and down_second kept high through a refused output.
 
 Results
 -------

@@ -1560,13 +1560,23 @@ module reorder_slice
 
   // ENGINE-DOWN EVENTS IN THE SECOND CLASS
   // The schedulers hold their replays while this is high, so an engine-down event that waits
-  // behind its own flow's run shares the link with runs only.
-  logic [5:0] down_entries;
+  // behind its own flow's run shares the link with runs only. A scheduler input that refuses
+  // the slice can be waiting for replays (a full marker FIFO), so the hold is dropped after
+  // STALL_LIMIT refused cycles in a row, to avoid a deadlock.
+  localparam int STALL_LIMIT = 32;
+
+  logic [5:0] down_entries, refused;
 
   always_ff @(posedge clk) begin
-    if (rst || clearing) down_entries <= '0;
-    else down_entries <= down_entries + 6'(s6_order_push && s6_down) - 6'(order_pop && order_head.down);
-    down_second <= !rst && !clearing && down_entries != 0;
+    if (rst || clearing) begin
+      down_entries <= '0;
+      refused      <= '0;
+    end else begin
+      down_entries <= down_entries + 6'(s6_order_push && s6_down) - 6'(order_pop && order_head.down);
+      if (!(ev_valid && !ev_ready))        refused <= '0;
+      else if (refused != 6'(STALL_LIMIT)) refused <= refused + 1'b1;
+    end
+    down_second <= !rst && !clearing && down_entries != 0 && refused != 6'(STALL_LIMIT);
   end
 
   always_ff @(posedge clk) begin

@@ -38,7 +38,8 @@ background_early|reorder_slice.sv|s/localparam int HOLD_DELAY       = 13;/localp
 moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\], moved_bit\[31:1\]};/moved_bit;/
 held_parked_only|reorder_slice.sv|s/else held_count <= parked_count + 12'"'"'(5'"'"'(DATA_DEPTH) - data_credit);/else held_count <= parked_count;/
 marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.marker;/assign marker_decided  = ev_valid \&\& ev_ready \&\& ev.code == CODE_CLOSE_MARKER;/
-down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//'
+down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//
+stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name

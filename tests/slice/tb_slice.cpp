@@ -458,6 +458,8 @@ struct Bench {
   bool pending_marker = false;
   unsigned markers_decided = 0, max_held = 0;
   std::deque<unsigned> parked_history, data_history, down_window;   // model values at the end of recent cycles
+  std::deque<bool> refused_window;            // output refused for 32 cycles in a row
+  unsigned refused_run = 0;
 
   explicit Bench(Vtb_top* t) : top(t) { model.reset(); }
 
@@ -613,6 +615,7 @@ struct Bench {
              std::to_string(high));
       bool some = false, none = false;
       for (unsigned d : down_window) (d ? some : none) = true;
+      for (bool r : refused_window) none = none || r;
       if (top->down_second ? !some : !none)
         fail(std::string("down_second ") + (top->down_second ? "high" : "low") + " with " +
              std::to_string(down_window.back()) + " engine-down events in the model's second class");
@@ -751,6 +754,9 @@ struct Bench {
     parked_history.push_back(model.parked_total);
     data_history.push_back(unsigned(model.release_data.size()));
     down_window.push_back(model.down_second);
+    refused_run = top->ev_valid && !top->ev_ready ? std::min(refused_run + 1, 32u) : 0;
+    refused_window.push_back(refused_run >= 31);
+    while (refused_window.size() > 6) refused_window.pop_front();
     while (parked_history.size() > 3) parked_history.pop_front();
     while (data_history.size() > 3) data_history.pop_front();
     while (down_window.size() > 6) down_window.pop_front();
@@ -774,6 +780,8 @@ struct Bench {
     parked_history.clear();
     data_history.clear();
     down_window.clear();
+    refused_window.clear();
+    refused_run = 0;
     background_held.clear();
   }
 
@@ -1802,7 +1810,14 @@ void test_held_count(Bench& b) {
   b.check(b.top->down_second, "down_second high while f's engine-down event waits behind its run");
   b.expect_sequence(g, {{0, kEngineDown}});
 
+  // a scheduler that refuses the slice for 32 cycles in a row may be waiting for replays
+  b.ready = [](uint64_t) { return false; };
   hold = false;
+  b.run(40);
+  b.check(!b.top->down_second, "down_second dropped while the output is refused");
+  b.ready = [](uint64_t) { return true; };
+  b.run(3);
+  b.check(b.top->down_second, "down_second back once the output runs");
   b.drain();
   printf("    run out: held_count %u, down_second %u\n", unsigned(b.top->held_count), unsigned(b.top->down_second));
   b.check(b.top->held_count == 2 && !b.top->down_second, "held_count falls as the run leaves");
