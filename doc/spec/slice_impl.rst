@@ -355,11 +355,11 @@ The out-of-context script (``tests/slice/ooc.sh``) places the S4 loop cells in a
    * - DP16KD (synth_ecp5 stat)
      - 61
    * - LUT4, CCU2C, TRELLIS_DPR16X4
-     - 8,214, 693, 354 (commit da9538f)
+     - 8,221, 679, 354 (commit 12d5c62)
    * - TRELLIS_FF
-     - 4,787 (commit da9538f)
+     - 4,793 (commit 12d5c62)
    * - Fmax out of context
-     - 116.8, 103.9, 110.7 and 115.7 MHz (seeds 1 to 4, run 36 of the run record), 110.1 and 112.1 MHz (seeds 1 and 2, run 41, commit da9538f) against 120 MHz
+     - 116.8, 103.9, 110.7 and 115.7 MHz (seeds 1 to 4, run 36 of the run record), 111.5 and 108.0 MHz (seeds 1 and 2, run 42, commit 12d5c62) against 120 MHz
    * - pending table alone out of context, seed 1 and 2
      - 182.2 MHz and 182.7 MHz
    * - hot flow, a third early, offered every cycle

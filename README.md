@@ -80,7 +80,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 | Unit | Target | Seed 1 | Seed 2 | From |
 |---|---|---|---|---|
-| reorder slice | 120 MHz | 110.1 MHz | 112.1 MHz | da9538f, runs/slice-ooc.md |
+| reorder slice | 120 MHz | 111.5 MHz | 108.0 MHz | 12d5c62, runs/slice-ooc.md |
 | credit scheduler | 120 MHz | 123.8 MHz | 124.4 MHz | 7b573ff, runs/sched-ooc.md |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
 | engine receiver, core / lane | 120 / 267 MHz | 171.3 / 342.5 MHz | 171.4 / 326.3 MHz | 69959ed, runs/link-ooc.md |
@@ -93,7 +93,7 @@ The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more
 
 ## Known issues
 
-- **The reorder slice misses 120 MHz out of context.** It reaches 110.1 and 112.1 MHz (best 116.8 MHz on one seed of run 36), after more than three structural attempts on its same-flow loop (one-hot advance, per-candidate outcomes, register copies, a placement region for the loop, the pending table written in S6), each recorded in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation is what limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it (above).
+- **The reorder slice misses 120 MHz out of context.** It reaches 111.5 and 108.0 MHz (best 116.8 MHz on one seed of run 36), after more than three structural attempts on its same-flow loop (one-hot advance, per-candidate outcomes, register copies, a placement region for the loop, the pending table written in S6), each recorded in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation is what limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it (above).
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1, and the SRAM clock by 0.02 ns. The same netlist with one never-true term of the response queue match removed reached 111.9 MHz on seed 1, so the term is kept and the margin is placement (runs/retry-ooc.md). The store's unit tests do not catch a false queue match, which sends an answer through the response queue instead of straight out, later but still in order.
 - **Synthesis merges register copies that the slice RTL names as copies.** The four `kind_copy4` registers fold into `kind4`, and `young_bits` folds into the write record's bitmap register, so the RTL comments that call them copies overstate the netlist (runs/slice-ooc.md).
 - **Core clock margin.** The release seeds meet 90 MHz by 5 to 10%. At 100 MHz the retry store's push ready into the push relay of scheduler 1 fails by up to 0.54 ns on seeds 3 and 4, with about 8 ns of its 10.5 ns in routing (runs/release-1.0.md). The oscillator domain missed 100 MHz on two seeds of an earlier release run until its two hold registers were kept apart, and one seed of that run hung in the placer's legaliser, which flow/pnr.sh now stops after 90 minutes.

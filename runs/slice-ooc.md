@@ -446,10 +446,12 @@ The same flow on the slice of commit da9538f, which adds held_count (parked_coun
 |---|---|---|---|
 | 40 | background credits | 110.9 MHz | 108.1 MHz |
 | 41 | pause count, down_second, marker pulse | 110.1 MHz | 112.1 MHz |
+| 42 | down_second dropped after 32 refused output cycles (commit 12d5c62) | 111.5 MHz | 108.0 MHz |
 
-The worst path of both seeds is still the loop, from the S3 entry through the first-gap carry chain into `next_bits` (9.08 ns on seed 1, 8.92 ns on seed 2). We did not rank the endpoints this time, so paths other than the worst one were not read. The move of -0.8 and +4.0 MHz is inside the spread of placement between small changes that runs 12 to 14 showed.
+In run 41 the worst path of both seeds is still the loop, from the S3 entry through the first-gap carry chain into `next_bits` (9.08 ns on seed 1, 8.92 ns on seed 2). In run 42 both seeds end in the loop too, through the class sets behind a move (`known_self4`) and the gap carry chain (8.97 and 9.26 ns). We did not rank the endpoints this time, so paths other than the worst one were not read. Against run 40 the seeds moved by -0.8 and +4.0 MHz in run 41 and by +0.6 and -0.1 MHz in run 42, inside the spread of placement between small changes that runs 12 to 14 showed.
 
 ```
+run 41 (da9538f)
        61   DP16KD
       354   TRELLIS_DPR16X4
       693   CCU2C
@@ -459,6 +461,17 @@ seed 1: ERROR: Max frequency for clock 'clk': 110.10 MHz (FAIL at 120.00 MHz)
 seed 1: loop region: 2 of 1785 cells placed outside
 seed 2: ERROR: Max frequency for clock 'clk': 112.06 MHz (FAIL at 120.00 MHz)
 seed 2: loop region: 10 of 1785 cells placed outside
+
+run 42 (12d5c62)
+       61   DP16KD
+      354   TRELLIS_DPR16X4
+      679   CCU2C
+     4793   TRELLIS_FF
+     8221   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 111.53 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 6 of 1669 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 107.97 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 2 of 1669 cells placed outside
 ```
 
 The target is still missed. Seeds 3 and 4 and hold time were not run.
