@@ -976,6 +976,7 @@ static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned f
 static void r13_engine_fail_replay(Plan& plan, bool) {
   const unsigned waiting = 1000, replayed = 301;
   std::vector<unsigned> queues = many_waiting(plan, waiting, 7000);
+  plan.registers.push_back({REG_PARKED_BOUND, 4095});
   plan.queue(replayed, 64, 0, 4096);
   Lanes healthy = pin_flows(plan, 100, 8200, queues, {0, 1, 2, 3});
   Lanes backlog = pin_flows(plan, 5, 8400, {replayed}, {0, 1, 2, 3, 4});
