@@ -1605,9 +1605,9 @@ static void r22_drain_hold(Plan& plan, bool) {
 // the 17 us before engine 4 fails, so each is still waiting (on 3) and has number 1 queued in
 // the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early.
 // Number 2 of each waiting flow comes 57 us after the failure.
-static void r18_engine_fail_runs(Plan& plan, bool) {
+static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
   auto random = random_for(plan.name);
-  const unsigned waiting = 960, first = 12000;
+  const unsigned first = 12000;
   many_waiting(plan, waiting, first);
   plan.tick_cycles = 720;
   Traffic background;
@@ -1666,7 +1666,7 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
   plan.wait(12000);
 
   plan.checks.push_back(sweep_within(sweep, 50000));
-  plan.checks.push_back([runs_inside, rises](Bench& b, std::string& why) {
+  plan.checks.push_back([runs_inside, rises, rate_checked](Bench& b, std::string& why) {
     double seconds = (b.plan.rate_to - b.plan.rate_from) * 1e-9;
     double offered = 4 * 1e3 / 90.0;
     b.figures["runs_inside_at_failure"] = *runs_inside;
@@ -1690,9 +1690,22 @@ static void r18_engine_fail_runs(Plan& plan, bool) {
                         std::to_string(*runs_inside) + " runs inside at the failure");
     else if (*runs_inside < 100)
       why = "only " + std::to_string(*runs_inside) + " waiting flows had their run inside at the failure";
+    if (why.empty() && rate_checked && *rises)
+      why = "the pause lines rose before the failure, so the healthy links' rate is not measured";
+    else if (why.empty() && rate_checked && b.figures["healthy_rate_fraction"] < 0.95)
+      why = "the healthy links accepted " + std::to_string(int(100 * b.figures["healthy_rate_fraction"])) +
+            "% of their offered rate in the 50 us after the failure";
     return why.empty();
   });
 }
+
+// About 1,000 waiting flows, more than the parked bound lets wait, so the pause lines rise before
+// the failure and the healthy links' rate is reported only.
+static void r18_engine_fail_runs(Plan& plan, bool) { engine_fail_runs(plan, 960, false); }
+
+// Within the bounds the pause lines stay low, and the healthy links must keep 95% of their rate
+// through the 50 us after the failure.
+static void r18_runs_in_bounds(Plan& plan, bool) { engine_fail_runs(plan, 200, true); }
 
 // What was parked at the fill of the long runs, the pause rises until then, and the flows that
 // the failure is meant to find waiting. When the parked bound stopped the parks short, the test
@@ -2209,6 +2222,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"reset_core", reset_core},
     {"r22_drain_hold", r22_drain_hold},
     {"r18_engine_fail_runs", r18_engine_fail_runs},
+    {"r18_runs_in_bounds", r18_runs_in_bounds},
     {"r20_two_long_runs", r20_two_long_runs},
     {"r20_filled_runs", r20_filled_runs},
     {"close_marker_stall", close_marker_stall},
