@@ -84,11 +84,13 @@ if wanted pnr; then
 fi
 
 # FULL-LENGTH RUNS
-# sram_third sends a third of the events through the SRAM tier of the retry store.
-full_tests=(spread_early hot_flow_early queue_held_full sram_third)
+# Two million completions each, side by side. sram_third and sram_third_rotate send a third of
+# them through the SRAM tier of the retry store.
+full_tests=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate)
 if wanted full; then
   run_step full env BUILD="$out/tb" JOBS="$jobs" bash tests/top/run.sh --full "${full_tests[@]}"
-  key='^(accepted_rate_Mps|matched|events|latency_max_ns|worst_queue_delivered_fraction|scheduler_retry|sim_us)$'
+  key='^(accepted_rate_Mps|matched|events|latency_max_ns|latency_p95_ns|worst_queue_delivered_fraction|'
+  key+='sequence_wraps|sram_write_fraction|backlog_second_half_rise|pause_second_half_rise_ns|wall_s)$'
   for test in "${full_tests[@]}"; do
     line=$(grep -E "^(PASS|FAIL) $test( |$)" "$out/full.log" | tail -1)
     [[ -n $line ]] || line="FAIL $test (no result)"

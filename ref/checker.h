@@ -23,6 +23,13 @@ class Checker {
 
   uint64_t matched() const { return matched_; }
   uint64_t observed() const { return observed_; }
+
+  // For long runs: every model event taken so far, and the model's list shortened by count.
+  size_t taken() {
+    pull();
+    return pulled_;
+  }
+  void forgotten(size_t count) { pulled_ -= count; }
   const std::vector<std::string>& errors() const { return errors_; }
 
  private:

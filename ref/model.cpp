@@ -548,6 +548,12 @@ std::vector<Event> Router::queue_events(unsigned queue) const {
   return list;
 }
 
+void Router::forget_events(size_t count) {
+  count = std::min(count, events_.size());
+  events_.erase(events_.begin(), events_.begin() + long(count));
+  forgotten_ += count;
+}
+
 Counters Router::total() const {
   Counters sum = slices_[0].counters;
   sum += slices_[1].counters;

@@ -132,6 +132,8 @@ class Router {
 
   // RESULTS
   const std::vector<Event>& events() const { return events_; }
+  uint64_t emitted() const { return forgotten_ + events_.size(); }
+  void forget_events(size_t count);  // drops the oldest events once every reader has taken them
   std::vector<Event> flow_events(unsigned flow) const;
   std::vector<Event> queue_events(unsigned queue) const;
   const Counters& counters(unsigned slice) const { return slices_[slice].counters; }
@@ -240,6 +242,7 @@ class Router {
   std::vector<Watch> watches_ = std::vector<Watch>(FLOWS);
   std::priority_queue<Deadline, std::vector<Deadline>, std::greater<Deadline>> deadlines_;
   std::vector<Event> events_;
+  uint64_t forgotten_ = 0;
   std::array<uint64_t, ENGINES> crc_errors_{};
   std::array<bool, ENGINES> link_down_{};
   std::array<double, ENGINES> link_change_end_;   // window after a down or up

@@ -911,4 +911,116 @@ void Bench::pause_change(int lines) {
   }
 }
 
+// BOUNDED RECORDS
+void Bench::Histogram::add(double value) {
+  if (bins.empty()) bins.resize(200000);
+  size_t bin = value <= 0 ? 0 : std::min(bins.size() - 1, size_t(value));
+  ++bins[bin];
+  ++count;
+  max = std::max(max, value);
+}
+
+// The sample of rank fraction x (count - 1), as the sorted lists give it, to within a bin.
+double Bench::Histogram::quantile(double fraction) const {
+  if (!count) return 0;
+  uint64_t rank = uint64_t(fraction * double(count - 1)), seen = 0;
+  for (size_t bin = 0; bin < bins.size(); ++bin) {
+    seen += bins[bin];
+    if (seen > rank) return std::min(max, bin + 0.5);
+  }
+  return max;
+}
+
+void Bench::fold() {
+  for (const Latency& sample : latencies) in_order_histogram.add(sample.value);
+  for (const Latency& sample : clear_latencies) clear_histogram.add(sample.value);
+  for (const Latency& sample : expected_latencies)
+    if (sample.open) expected_open_max = std::max(expected_open_max, sample.value);
+  latencies.clear();
+  clear_latencies.clear();
+  expected_latencies.clear();
+  observed_words.clear();
+
+  auto faster = [](const std::pair<double, Breakdown>& a, const std::pair<double, Breakdown>& b) {
+    return a.first > b.first;
+  };
+  for (const Breakdown& sample : breakdowns) {
+    double total = 0;
+    for (int i = 0; i + 1 < STAGES; ++i) {
+      stage_histograms[i].add(sample.spans[i]);
+      total += sample.spans[i];
+    }
+    if (slowest.size() < SLOWEST || total > slowest.front().first) {
+      slowest.push_back({total, sample});
+      std::push_heap(slowest.begin(), slowest.end(), faster);
+      if (slowest.size() > SLOWEST) {
+        std::pop_heap(slowest.begin(), slowest.end(), faster);
+        slowest.pop_back();
+      }
+    }
+  }
+  breakdowns.clear();
+
+  // deliveries inside the window and clear of both bands are only counted
+  if (plan.rate_to - plan.rate_from > 2 * BAND_NS) {
+    double middle_from = plan.rate_from + BAND_NS;
+    for (unsigned q = 0; q < QUEUES; ++q) {
+      auto& list = deliveries[q];
+      auto kept = std::remove_if(list.begin(), list.end(), [&](double at) {
+        if (at >= middle_from && at < plan.rate_to) ++delivered_middle[q];
+        bool band = (at >= plan.rate_from && at < middle_from) || (at >= plan.rate_to && at < plan.rate_to + BAND_NS);
+        return !band;
+      });
+      list.erase(kept, list.end());
+    }
+  }
+
+  scan_model();
+  size_t count = std::min(checker->taken(), model_events_seen);
+  model->forget_events(count);
+  checker->forgotten(count);
+  model_events_seen -= count;
+}
+
+uint64_t Bench::delivered_between(unsigned queue, double from, double to) {
+  uint64_t count = 0;
+  for (double at : deliveries[queue])
+    if (at >= from && at < to) ++count;
+  if (!plan.bounded || plan.rate_to - plan.rate_from <= 2 * BAND_NS) return count;
+  if (from < plan.rate_from || from > plan.rate_from + BAND_NS || to < plan.rate_to || to > plan.rate_to + BAND_NS)
+    fail("deliveries counted from " + std::to_string(from) + " to " + std::to_string(to) +
+         " ns, outside the bands that a long run keeps");
+  return count + delivered_middle[queue];
+}
+
+// The figures that final_checks and report_breakdown take from the lists, from the histograms.
+void Bench::bounded_figures() {
+  auto spread = [this](const Histogram& histogram, const std::string& name) {
+    if (!histogram.count) return;
+    figures[name + "max_ns"] = histogram.max;
+    figures[name + "p999_ns"] = histogram.quantile(0.999);
+    figures[name + "p95_ns"] = histogram.quantile(0.95);
+    figures[name + "median_ns"] = histogram.quantile(0.5);
+  };
+  spread(in_order_histogram, "latency_");
+  spread(clear_histogram, "latency_clear_");
+  if (expected_open_max >= 0) figures["latency_expected_max_ns"] = expected_open_max;
+
+  static const char* names[STAGES - 1] = {"1_receiver", "2_merge", "3_slice", "4_scheduler", "5_slot_build", "6_transmit"};
+  uint64_t samples = stage_histograms[0].count;
+  if (!samples) return;
+  figures["stage_samples"] = double(samples);
+  std::sort(slowest.begin(), slowest.end(), [](const auto& a, const auto& b) { return a.first > b.first; });
+  size_t tail = std::min(slowest.size(), std::max<size_t>(1, samples / 1000));
+  for (int i = 0; i + 1 < STAGES; ++i) {
+    std::string name = std::string("stage") + names[i];
+    double tail_sum = 0;
+    for (size_t j = 0; j < tail; ++j) tail_sum += slowest[j].second.spans[i];
+    figures[name + "_median_ns"] = stage_histograms[i].quantile(0.5);
+    figures[name + "_p999_ns"] = stage_histograms[i].quantile(0.999);
+    figures[name + "_max_ns"] = stage_histograms[i].max;
+    figures[name + "_tail_ns"] = tail_sum / double(tail);
+  }
+}
+
 }  // namespace tb

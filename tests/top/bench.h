@@ -228,6 +228,11 @@ struct Plan {
   std::function<void(Bench&)> monitor;
   std::vector<std::function<void(const ref::Event&, double)>> watchers;  // every event at the pins, plan time
 
+  // FULL-LENGTH RUNS
+  double full_ms = 36;                // traffic length of a full-length run, +full_ms= sets it
+  bool bounded = false;               // fold per-event records as the run goes
+  std::function<bool(Bench&)> feed;   // tops up the engines' jobs, false once it has no more
+
   void preset_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void rtl_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void queue(unsigned queue, unsigned limit, unsigned priority, unsigned backlog);
@@ -453,6 +458,29 @@ class Bench {
   void wait_tables(std::function<void()> then);
   void align_rows();
   std::vector<std::string> segment_errors;
+
+  // BOUNDED RECORDS
+  // A long run keeps latency histograms, the slowest breakdowns and a band of delivery times at
+  // each end of the rate window, and drops the model events that every reader has taken.
+  struct Histogram {
+    std::vector<uint32_t> bins;  // 1 ns each up to 200 us, the last one open
+    uint64_t count = 0;
+    double max = 0;
+    void add(double value);
+    double quantile(double fraction) const;
+  };
+  static constexpr double BAND_NS = 20000;
+  static constexpr size_t SLOWEST = 4096;
+  bool feeding = true;
+  uint64_t next_fold = 0;
+  Histogram in_order_histogram, clear_histogram;
+  std::array<Histogram, STAGES - 1> stage_histograms;
+  double expected_open_max = -1;
+  std::vector<std::pair<double, Breakdown>> slowest;  // min-heap on the total
+  std::array<uint64_t, QUEUES> delivered_middle{};
+  void fold();
+  void bounded_figures();
+  uint64_t delivered_between(unsigned queue, double from, double to);
 };
 
 extern Bench* bench;

@@ -302,6 +302,10 @@ void Bench::step() {
     switch_at = -1;
     switch_segment(*this);
   }
+  if (plan.bounded && events_seen >= next_fold) {
+    fold();
+    next_fold = events_seen + 65536;
+  }
   if (monitor && (phase == Phase::run || phase == Phase::drain) && now >= next_monitor) {
     next_monitor = now + 100;
     monitor(*this);
@@ -319,14 +323,17 @@ void Bench::step() {
       break;
     case Phase::run:
       run_commands();
+      if (plan.feed && feeding) feeding = plan.feed(*this);
       break;
     case Phase::drain: {
+      if (plan.feed && feeding) feeding = plan.feed(*this);
       model_to_now();
       unsigned waiting = model->waiting(0) + model->waiting(1);
       double quiet = now - std::max(last_event_time, phase_start);
-      bool all = checker->matched() >= model->events().size();
+      bool all = checker->matched() >= model->emitted();
       for (const EngineLink& link : engines)
         if (!link.pending.empty()) all = false, quiet = 0;
+      if (plan.feed && feeding) all = false, quiet = 0;
       double longest = std::max(20000.0, timing.timeout_max_ns() + 5000);
       if ((waiting == 0 && quiet > 3000 && all) || quiet > longest) {
         phase = Phase::final_reads;
@@ -374,6 +381,8 @@ void Bench::read_counters() {
 
 // FINAL CHECKS
 void Bench::final_checks() {
+  if (plan.bounded) fold();
+  if (plan.bounded && !plan.expects.empty()) fail("expect lines need the whole event list, which a long run drops");
   model->finish();
   std::ostringstream log;
   if (!checker->finish(log)) {
@@ -487,10 +496,17 @@ void Bench::final_checks() {
   std::vector<double> values = spread(latencies, "latency_");
   spread(clear_latencies, "latency_clear_");
   double worst = values.empty() ? 0 : values.back();
-  figures["in_order_measured"] = double(latencies.size());
-  figures["clear_measured"] = double(clear_latencies.size());
+  size_t measured = values.size(), clear_measured = clear_latencies.size();
+  if (plan.bounded) {
+    bounded_figures();
+    measured = in_order_histogram.count;
+    clear_measured = clear_histogram.count;
+    worst = in_order_histogram.max;
+  }
+  figures["in_order_measured"] = double(measured);
+  figures["clear_measured"] = double(clear_measured);
   std::printf("in-order completions measured: %zu in order, %zu clear, of %llu at the expected number\n",
-              latencies.size(), clear_latencies.size(), (unsigned long long)in_order_candidates);
+              measured, clear_measured, (unsigned long long)in_order_candidates);
 
   // the same for every completion that came at its expected number, for comparison only
   double expected_worst = 0;
@@ -498,11 +514,11 @@ void Bench::final_checks() {
     if (sample.open) expected_worst = std::max(expected_worst, sample.value);
   if (!expected_latencies.empty()) figures["latency_expected_max_ns"] = expected_worst;
   report_breakdown();
-  if (!values.empty() && figures["stage_samples"] != double(values.size()))
+  if (measured && figures["stage_samples"] != double(measured))
     notes.push_back("latency breakdown covers " + std::to_string(int(figures["stage_samples"])) + " of " +
-                    std::to_string(values.size()) + " completions");
+                    std::to_string(measured) + " completions");
   if (plan.check_latency) {
-    if (values.empty()) fail("no in-order completion to an open queue was measured");
+    if (!measured) fail("no in-order completion to an open queue was measured");
     else if (worst > 1500) fail("in-order latency " + std::to_string(int(worst)) + " ns is above 1500 ns");
   }
 

@@ -60,6 +60,7 @@ int main(int argc, char** argv) {
   std::string test, scenario, plant, coverage = "coverage.dat";
   unsigned seed = 1;
   bool full = false;
+  double full_ms = 36;
   double wall_limit = 900;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
@@ -70,6 +71,7 @@ int main(int argc, char** argv) {
     else if (arg.rfind("+wall=", 0) == 0) wall_limit = std::stod(arg.substr(6));
     else if (arg.rfind("+plant=", 0) == 0) plant = arg.substr(7);
     else if (arg == "+full") full = true;
+    else if (arg.rfind("+full_ms=", 0) == 0) full_ms = std::stod(arg.substr(9));
     else if (arg == "+list") {
       tb::list_tests();
       return 0;
@@ -77,6 +79,7 @@ int main(int argc, char** argv) {
   }
 
   tb::Plan plan;
+  plan.full_ms = full_ms;
   std::string error;
   if (!scenario.empty()) {
     std::string name = scenario.substr(scenario.find_last_of('/') + 1);

@@ -28,7 +28,7 @@ fi
 if (( $# > 0 )); then
   list=("$@")
 elif [[ $mode == full ]]; then
-  list=(spread_early hot_flow_early sram_third)
+  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate)
 else
   mapfile -t list < <(grep -v '^#' "$here/tests.list" | awk 'NF {print $1}')
   for scenario in "$root"/tests/cases/*.scn; do list+=("scn:$scenario"); done
@@ -127,7 +127,7 @@ if [[ $mode == coverage ]]; then
 fi
 if [[ $mode == full ]]; then
   for item in "${list[@]}"; do
-    grep -h '^figure' "$logs/$item.log" | sed "s/^/$item /"
+    grep -h -E '^(figure|retry_window) ' "$logs/$item.log" | sed "s/^/$item /"
   done
 fi
 

@@ -182,9 +182,7 @@ static std::function<bool(Bench&, std::string&)> rate_kept(std::vector<unsigned>
     for (unsigned q : queues) {
       if (!b.offered_in_window[q]) continue;
       ++measured;
-      uint64_t delivered = 0;
-      for (double at : b.deliveries[q])
-        if (at >= b.plan.rate_from + shift && at < b.plan.rate_to + shift) ++delivered;
+      uint64_t delivered = b.delivered_between(q, b.plan.rate_from + shift, b.plan.rate_to + shift);
       double ratio = double(delivered) / double(b.offered_in_window[q]);
       if (ratio < worst) worst = ratio, worst_queue = q;
     }
@@ -211,6 +209,245 @@ static unsigned samples_between(const Bench& b, unsigned group, double from, dou
   return count;
 }
 
+// FULL-LENGTH TRAFFIC
+// A full-length run sends the traffic of generate a block at a time as the engines take it, so
+// it never holds millions of jobs. A block holds 2 x pair_distance completions of every flow, so
+// each swapped pair falls inside one block, as it does in generate.
+static unsigned full_rows(const Plan& plan) { return unsigned(plan.full_ms * 1e6 / 90.0 + 0.5); }
+
+struct Stream {
+  Traffic traffic;
+  std::map<unsigned, unsigned> next_seq;
+  std::mt19937 random;
+  size_t total = 0, made = 0, block = 0;
+  double start = 0;
+};
+
+static void stream(Plan& plan, const Traffic& traffic, std::map<unsigned, unsigned>& next_seq, std::mt19937& random) {
+  auto state = std::make_shared<Stream>();
+  state->traffic = traffic;
+  state->next_seq = next_seq;
+  state->random = random;
+  state->total = traffic.engines.size() * traffic.rows;
+  state->start = plan.now;
+  size_t pairs = 2 * traffic.pair_distance * traffic.flows.size();
+  state->block = pairs * ((1000 + pairs - 1) / pairs);
+  for (size_t i = 0; i < traffic.flows.size(); ++i)
+    next_seq[traffic.flows[i]] += unsigned(state->total / traffic.flows.size() + (i < state->total % traffic.flows.size()));
+  plan.bounded = true;
+
+  plan.feed = [state](Bench& b) {
+    const Traffic& traffic = state->traffic;
+    size_t engines = traffic.engines.size(), flows = traffic.flows.size(), d = traffic.pair_distance;
+    if (now_ns() < b.t_command + state->start - 1000) return true;
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    while (state->made < state->total) {
+      bool low = false;
+      for (unsigned e : traffic.engines) low |= b.engines[e].pending.size() < 2000;
+      if (!low) break;
+
+      size_t length = std::min(state->block, state->total - state->made);
+      std::vector<unsigned> seqs(length);
+      for (size_t i = 0; i < length; ++i) seqs[i] = state->next_seq[traffic.flows[i % flows]]++ & 0xFFFF;
+      for (size_t f = 0; f < flows; ++f) {
+        size_t count = (length + flows - 1 - f) / flows;
+        for (size_t first = 0; first + 2 * d <= count; first += 2 * d)
+          for (size_t i = first; i < first + d; ++i)
+            if (unit(state->random) < traffic.swap) std::swap(seqs[f + i * flows], seqs[f + (i + d) * flows]);
+      }
+      for (size_t i = 0; i < length; ++i) {
+        size_t p = state->made + i;
+        unsigned engine = traffic.engines[p % engines], flow = traffic.flows[i % flows];
+        double time = b.t_command + state->start + double(p / engines) * traffic.row_ns + b.engines[engine].lag;
+        b.engines[engine].pending.push_back(
+            Job{time, uint16_t(flow), uint16_t(seqs[i]), traffic.status, uint16_t((seqs[i] ^ flow * 7) & 0xFFFF)});
+      }
+      state->made += length;
+    }
+    return state->made < state->total;
+  };
+}
+
+static void send(Plan& plan, const Traffic& traffic, std::map<unsigned, unsigned>& next_seq, std::mt19937& random,
+                 bool full) {
+  if (full) stream(plan, traffic, next_seq, random);
+  else generate(plan, traffic, next_seq, random);
+}
+
+// Each flow's first number is set so that it wraps between a quarter and three quarters of the
+// way through its share of a full-length run, at a different time for each flow.
+static void wrap_midway(Plan& plan, const std::vector<unsigned>& flows, unsigned rows,
+                        std::map<unsigned, unsigned>& next_seq) {
+  uint64_t share = std::min<uint64_t>(5ull * rows / flows.size(), 0x10000);
+  for (size_t i = 0; i < flows.size(); ++i) {
+    unsigned first = unsigned(0x10000 - share / 4 - share / 2 * i / flows.size()) & 0xFFFF;
+    next_seq[flows[i]] = first;
+    for (Command& item : plan.setup)
+      if (item.kind == Kind::preset && item.value[0] == flows[i]) item.value[3] = first;
+  }
+}
+
+// Wraps of each listed flow's number at the pins, against the count that its traffic gives. The
+// numbers start below 2^16, and after holds each flow's next number without the wrap.
+static void check_wraps(Plan& plan, const std::vector<unsigned>& flows, const std::map<unsigned, unsigned>& after) {
+  auto last = std::make_shared<std::vector<int>>(ref::FLOWS, -1);
+  auto wraps = std::make_shared<std::vector<unsigned>>(ref::FLOWS, 0);
+  plan.watchers.push_back([last, wraps](const ref::Event& event, double) {
+    if (event.code >= ref::CODE_ROUTER_BASE) return;
+    int& previous = (*last)[event.flow];
+    if (previous >= 0 && event.seq < previous) ++(*wraps)[event.flow];
+    previous = event.seq;
+  });
+  std::map<unsigned, unsigned> expected;
+  for (unsigned flow : flows) expected[flow] = (after.at(flow) - 1) >> 16;
+  plan.checks.push_back([wraps, expected](Bench& b, std::string& why) {
+    unsigned total = 0, most = 0, wanted = 0;
+    for (auto& [flow, count] : expected) {
+      unsigned seen = (*wraps)[flow];
+      total += seen;
+      wanted += count;
+      most = std::max(most, seen);
+      if (seen != count && why.empty())
+        why = "flow " + std::to_string(flow) + " wrapped " + std::to_string(seen) + " times at the pins, its traffic " +
+              std::to_string(count);
+    }
+    b.figures["sequence_wraps"] = total;
+    b.figures["sequence_wraps_expected"] = wanted;
+    b.figures["sequence_wraps_most"] = most;
+    return why.empty();
+  });
+}
+
+// RETRY WINDOWS
+// A full-length retry run is cut into 1 ms windows from the start of its traffic. Each window
+// gets the largest SRAM backlog sampled in it (records written and not yet read, every 100 ns),
+// the backlog at its end, the SRAM words moved, the time with a pause line up, the completions
+// accepted and the records written.
+struct RetryWindow {
+  double backlog_max = 0, backlog_end = 0, words = 0, pause_ns = 0, accepted = 0, written = 0;
+};
+
+struct RetryWindows {
+  double start = 0, length = 1e6;
+  std::vector<RetryWindow> list;
+  size_t closed = 0;
+  uint64_t writes = 0, reads = 0, accepted = 0;  // at the start of the open window
+  size_t pause_seen = 0;
+  bool pause_high = false;
+  double pause_since = 0;
+};
+
+static uint64_t accepted_so_far(const Bench& b) {
+  uint64_t sent = 0;
+  for (const EngineLink& link : b.engines) sent += link.sent;
+  return sent;
+}
+
+static void add_pause(RetryWindows& windows, double from, double to) {
+  while (from < to) {
+    double index = std::floor((from - windows.start) / windows.length);
+    double end = std::min(to, windows.start + (index + 1) * windows.length);
+    if (index >= 0 && index < double(windows.list.size())) windows.list[size_t(index)].pause_ns += end - from;
+    from = end;
+  }
+}
+
+static void sample_windows(RetryWindows& windows, Bench& b) {
+  double now = b.plan_time();
+  for (; windows.pause_seen < b.pause_log.size(); ++windows.pause_seen) {
+    auto [at, lines] = b.pause_log[windows.pause_seen];
+    if (lines && !windows.pause_high) windows.pause_since = at;
+    if (!lines && windows.pause_high) add_pause(windows, windows.pause_since, at);
+    windows.pause_high = lines != 0;
+  }
+  if (now < windows.start) {
+    windows.writes = b.sram_writes;
+    windows.reads = b.sram_reads;
+    windows.accepted = accepted_so_far(b);
+    return;
+  }
+  double backlog = (double(b.sram_writes) - double(b.sram_reads)) / 2;
+  size_t index = size_t((now - windows.start) / windows.length);
+  for (; windows.closed < windows.list.size() && windows.closed < index; ++windows.closed) {
+    RetryWindow& window = windows.list[windows.closed];
+    window.backlog_end = backlog;
+    window.words = double(b.sram_writes + b.sram_reads - windows.writes - windows.reads);
+    window.written = double(b.sram_writes - windows.writes) / 2;
+    window.accepted = double(accepted_so_far(b) - windows.accepted);
+    windows.writes = b.sram_writes;
+    windows.reads = b.sram_reads;
+    windows.accepted = accepted_so_far(b);
+  }
+  if (index < windows.list.size()) windows.list[index].backlog_max = std::max(windows.list[index].backlog_max, backlog);
+}
+
+// GROWTH CHECK
+// A least-squares line through the second half of a series of per-window figures. The series
+// grows when that line rises over the half by more than a tenth of the half's mean plus floor.
+struct Growth {
+  double rise = 0, limit = 0, mean = 0;
+  size_t points = 0;
+};
+
+static Growth growth(const std::vector<double>& series, double floor) {
+  Growth result;
+  size_t first = series.size() / 2;
+  result.points = series.size() - first;
+  if (result.points < 5) return result;
+  double n = double(result.points), x_mean = (n - 1) / 2, y_mean = 0;
+  for (size_t i = first; i < series.size(); ++i) y_mean += series[i] / n;
+  double sxy = 0, sxx = 0;
+  for (size_t i = first; i < series.size(); ++i) {
+    double x = double(i - first) - x_mean;
+    sxy += x * (series[i] - y_mean);
+    sxx += x * x;
+  }
+  result.mean = y_mean;
+  result.rise = sxy / sxx * (n - 1);
+  result.limit = 0.1 * y_mean + floor;
+  return result;
+}
+
+// The growth check on each series, one line per window in the log. +plant=sram_growth adds a
+// ramp of 100 records and 5 us of pause per window to the series, which must fail both checks.
+static std::function<bool(Bench&, std::string&)> retry_windows_check(std::shared_ptr<RetryWindows> windows) {
+  return [windows](Bench& b, std::string& why) {
+    if (windows->pause_high) add_pause(*windows, windows->pause_since, b.plan_time());
+    std::vector<double> backlog, pause;
+    for (size_t i = 0; i < windows->closed; ++i) {
+      const RetryWindow& window = windows->list[i];
+      double ramp = b.plant == "sram_growth" ? double(i) : 0;
+      backlog.push_back(window.backlog_max + 100 * ramp);
+      pause.push_back(window.pause_ns + 5000 * ramp);
+      std::printf("retry_window %zu start_ms %.0f backlog_max %.0f backlog_end %.0f sram_Mwords_per_s %.2f pause_us %.2f "
+                  "accepted %.0f sram_fraction %.4f\n",
+                  i, (windows->start + i * windows->length) * 1e-6, backlog.back(), window.backlog_end,
+                  window.words / windows->length * 1e3, pause.back() * 1e-3, window.accepted,
+                  window.accepted ? window.written / window.accepted : 0);
+    }
+    Growth stored = growth(backlog, 64), paused = growth(pause, 1000);
+    b.figures["retry_windows"] = double(windows->closed);
+    b.figures["backlog_second_half_mean"] = stored.mean;
+    b.figures["backlog_second_half_rise"] = stored.rise;
+    b.figures["backlog_rise_limit"] = stored.limit;
+    b.figures["pause_second_half_mean_ns"] = paused.mean;
+    b.figures["pause_second_half_rise_ns"] = paused.rise;
+    b.figures["pause_rise_limit_ns"] = paused.limit;
+    if (windows->closed != windows->list.size())
+      why = std::to_string(windows->closed) + " of " + std::to_string(windows->list.size()) + " retry windows closed";
+    else if (stored.points < 5)
+      why = "only " + std::to_string(stored.points) + " retry windows in the second half, the growth check needs 5";
+    if (!why.empty()) return false;
+    if (stored.rise > stored.limit)
+      why = "the SRAM backlog still grows over the second half: the fitted line rises by " +
+            std::to_string(int(stored.rise)) + " records, limit " + std::to_string(int(stored.limit));
+    if (paused.rise > paused.limit)
+      why += std::string(why.empty() ? "" : ", and ") + "the pause time still grows over the second half: the fitted line rises by " +
+             std::to_string(int(paused.rise)) + " ns a window, limit " + std::to_string(int(paused.limit));
+    return why.empty();
+  };
+}
+
 // TESTS
 static void smoke_in_order(Plan& plan, bool full) {
   plan.strict_counters = true;
@@ -231,9 +468,11 @@ static void spread_early(Plan& plan, bool full) {
   plan.expect_no_pause = true;
   Traffic traffic;
   traffic.flows = spread_flows(plan, 64, 100, 10, 16, 0x1F);
-  traffic.rows = full ? 6000 : 250;
+  traffic.rows = full ? full_rows(plan) : 250;
   std::map<unsigned, unsigned> seq;
-  generate(plan, traffic, seq, random);
+  if (full) wrap_midway(plan, traffic.flows, traffic.rows, seq);
+  send(plan, traffic, seq, random, full);
+  if (full) check_wraps(plan, traffic.flows, seq);
   plan.rate_from = 2000;
   plan.rate_to = frames_ns(traffic.rows) - 500;
   plan.wait(frames_ns(traffic.rows) + 1000);
@@ -249,10 +488,11 @@ static void hot_flow_early(Plan& plan, bool full) {
   plan.preset_flow(1, 600, 0x1F, 0);
   Traffic traffic;
   traffic.flows = {1};
-  traffic.rows = full ? 6000 : 250;
+  traffic.rows = full ? full_rows(plan) : 250;
   traffic.pair_distance = 1;
   std::map<unsigned, unsigned> seq;
-  generate(plan, traffic, seq, random);
+  send(plan, traffic, seq, random, full);
+  if (full) check_wraps(plan, traffic.flows, seq);
   plan.rate_from = 2000;
   plan.rate_to = frames_ns(traffic.rows) - 500;
   plan.wait(frames_ns(traffic.rows) + 1000);
@@ -597,10 +837,16 @@ static void queue_held_full(Plan& plan, bool full) {
   auto random = random_for(plan.name);
   Traffic traffic;
   traffic.flows = spread_flows(plan, 96, 800, 10, 48, 0x1F);
-  traffic.rows = full ? 6000 : 500;
+  traffic.rows = full ? full_rows(plan) : 500;
   plan.hold(10);
   std::map<unsigned, unsigned> seq;
-  generate(plan, traffic, seq, random);
+  if (full) wrap_midway(plan, traffic.flows, traffic.rows, seq);
+  send(plan, traffic, seq, random, full);
+  // queue 10 overflows at full length, and the wraps of its flows are lost with the drops
+  std::vector<unsigned> open_flows;
+  for (size_t i = 0; i < traffic.flows.size(); ++i)
+    if (i % 48) open_flows.push_back(traffic.flows[i]);
+  if (full) check_wraps(plan, open_flows, seq);
   plan.rate_from = 3000;
   plan.rate_to = frames_ns(traffic.rows) - 1000;
   plan.wait(frames_ns(traffic.rows) + 500);
@@ -614,9 +860,7 @@ static void queue_held_full(Plan& plan, bool full) {
     double shift = b.figures.count("latency_clear_median_ns") ? b.figures["latency_clear_median_ns"] : 600;
     for (unsigned q = 11; q < 58; ++q) {
       if (!b.offered_in_window[q]) continue;
-      uint64_t delivered = 0;
-      for (double at : b.deliveries[q])
-        if (at >= b.plan.rate_from + shift && at < b.plan.rate_to + shift) ++delivered;
+      uint64_t delivered = b.delivered_between(q, b.plan.rate_from + shift, b.plan.rate_to + shift);
       double ratio = double(delivered) / double(b.offered_in_window[q]);
       if (ratio < worst) worst = ratio, worst_queue = q;
     }
@@ -1103,12 +1347,17 @@ static void smoke_sram(Plan& plan, bool) {
 // 1,150 events, so the spill pool stays full and every other backlog takes SRAM blocks. Twelve
 // queues carry 52% of the completions and are held in turn, each released for a third of every
 // 120 us period to replay its backlog, so the holds alone send 35% through the SRAM. Every link
-// runs at full rate with a third early.
-static void sram_third(Plan& plan, bool full) {
+// runs at full rate with a third early. The queues are released one after another (sram_third)
+// or a scheduler group at a time (sram_third_rotate). At full length each release is longer, so
+// that the holds and the drains after them send a third of the completions to the SRAM.
+static void retry_third(Plan& plan, bool full, bool by_group) {
   auto random = random_for(plan.name);
   plan.check_latency = true;
   const unsigned filler = 960, rotating = 12, released = 4;
   const double period = 120000;
+  double release = period * released / rotating;
+  // set from 3 ms runs, where 40 us gave 36.4% (one after another) and 41.4% (by group)
+  if (full) release = by_group ? 62250 : 46000;
 
   // pool filler
   plan.queue(filler, 16, 0, 4096);
@@ -1134,11 +1383,13 @@ static void sram_third(Plan& plan, bool full) {
   std::vector<unsigned> direct = spread_flows(plan, 56, 10100, 920, 24, 0x1F);
   traffic.flows.insert(traffic.flows.end(), direct.begin(), direct.end());
   std::shuffle(traffic.flows.begin(), traffic.flows.end(), random);
-  traffic.rows = full ? 9000 : 5000;
+  traffic.rows = full ? full_rows(plan) : 5000;
   double start = plan.now, length = frames_ns(traffic.rows);
-  generate(plan, traffic, seq, random);
+  if (full) wrap_midway(plan, traffic.flows, traffic.rows, seq);
+  send(plan, traffic, seq, random, full);
+  if (full) check_wraps(plan, traffic.flows, seq);
 
-  // queue i is released from i/12 of each period for a third of it
+  // queue i is released from i/12 of each period, or group g from g/3 of it
   std::array<bool, rotating> held{};
   for (unsigned q = 0; q < rotating; ++q) {
     plan.hold(900 + q);
@@ -1147,7 +1398,7 @@ static void sram_third(Plan& plan, bool full) {
   std::vector<std::tuple<double, unsigned, bool>> changes;
   for (double base = start; base < start + length; base += period)
     for (unsigned q = 0; q < rotating; ++q) {
-      double open = base + q * period / rotating, close = open + period * released / rotating;
+      double open = base + (by_group ? q % 3 * period / 3 : q * period / rotating), close = open + release;
       if (open < start + length) changes.push_back({open, q, false});
       if (close < start + length) changes.push_back({close, q, true});
     }
@@ -1197,9 +1448,7 @@ static void sram_third(Plan& plan, bool full) {
     double worst = 1e9;
     unsigned worst_queue = 0;
     for (unsigned q = 900; q < 912; ++q) {
-      uint64_t delivered = 0;
-      for (double at : b.deliveries[q])
-        if (at >= b.plan.rate_from && at < b.plan.rate_to) ++delivered;
+      uint64_t delivered = b.delivered_between(q, b.plan.rate_from, b.plan.rate_to);
       double ratio = b.offered_in_window[q] ? double(delivered) / double(b.offered_in_window[q]) : 0;
       if (ratio < worst) worst = ratio, worst_queue = q;
     }
@@ -1222,7 +1471,32 @@ static void sram_third(Plan& plan, bool full) {
             std::to_string(int((*stored)[1])) + " records over the window";
     return why.empty();
   });
+
+  // A full-length run also keeps the SRAM at no more than 0.7 points above a third, and its
+  // backlog and pause time must stop growing.
+  if (!full) return;
+  plan.checks.push_back([](Bench& b, std::string& why) {
+    double accepted = double(b.accepted_in_window), most = 1.0 / 3 + 0.007;
+    double written = b.sram_writes_in_window / 2.0, read = b.sram_reads_in_window / 2.0;
+    if (written > most * accepted || read > most * accepted)
+      why = "the SRAM took " + std::to_string(written / accepted) + " of the completions written and " +
+            std::to_string(read / accepted) + " read, above " + std::to_string(most);
+    return why.empty();
+  });
+  auto windows = std::make_shared<RetryWindows>();
+  windows->start = start;
+  windows->list.resize(size_t(length / windows->length + 1e-6));
+  auto ends = plan.monitor;
+  plan.monitor = [ends, windows](Bench& b) {
+    ends(b);
+    sample_windows(*windows, b);
+  };
+  plan.checks.push_back(retry_windows_check(windows));
 }
+
+static void sram_third(Plan& plan, bool full) { retry_third(plan, full, false); }
+
+static void sram_third_rotate(Plan& plan, bool full) { retry_third(plan, full, true); }
 
 // RESETS
 // Mid-traffic: flows of mask 1b carry early completions on engines 0, 1, 3 and 4, flows of
@@ -1439,6 +1713,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"close_marker_overflow", close_marker_overflow},
     {"smoke_sram", smoke_sram},
     {"sram_third", sram_third},
+    {"sram_third_rotate", sram_third_rotate},
     {"reset_eng2", reset_eng2},
     {"reset_tx", reset_tx},
     {"reset_sram", reset_sram},
