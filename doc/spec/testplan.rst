@@ -246,11 +246,67 @@ Each CI run plants the faults below into what the bench sees and runs one test w
 Outside CI
 ----------
 
-``make -C tests/top full`` runs spread_early and hot_flow_early for 540 us of traffic, and sram_third for 810 us (five periods measured).
-
-sram_third shows that the retry store carries a third of the aggregate rate through the SRAM for as long as the load lasts. The pool filler is what keeps the on-chip tier out of the way: while queue 960 holds all 64 pool blocks, every block that another queue's backlog takes is an SRAM block. A held rotating queue takes 24 events into the DPU's buffer and sends the rest of its share to the SRAM, and once released it replays from the SRAM while its new arrivals follow the backlog there until it drains. The bench counts the command cycles at the SRAM pins (one word each, two words a record) over whole periods, so that the backlog of a steady store is the same at both ends of the window, and samples the records written and not yet read at both ends. It also reports the rotating queue with the smallest ratio of deliveries to offered completions over the window, the cycles in which a scheduler's push waited for the store, the cycles in which the store reported its write path saturated, and the pause rises. None of these is checked, because the requirements ask only for the rate. ``tests/top/netlist_smoke.sh`` runs chosen tests on the synthesized netlist. smoke_sram is kept short for that run, and it is the one test there whose events pass through the SRAM tier and the SRAM data bus. ``make -C tests/top coverage`` builds with line coverage, runs the CI list and prints the line coverage of the RTL files.
+``tests/top/netlist_smoke.sh`` runs chosen tests on the synthesized netlist. smoke_sram is kept short for that run, and it is the one test there whose events pass through the SRAM tier and the SRAM data bus. ``make -C tests/top coverage`` builds with line coverage, runs the CI list and prints the line coverage of the RTL files.
 
 ``tests/top/fourstate.sh`` has Yosys elaborate router_top into a netlist of generic cells that keeps the ECP5 primitives as instances, and runs it in Icarus with the models of sim/ecp5 and an ODDRX1F model of its own (tests/top/fourstate_cells.v). The engines send idle frames and the credit channels idle messages. There is no QSPI access and no retry traffic. Every output that a far end acts on is watched, in groups: pause, alert, the event link clocks, the event link lanes, the SRAM clock, the SRAM address, the SRAM control (with sram_adv), the SRAM data enable and the QSPI data enable. Each group is watched from the release of the reset of the domain that drives it (core_rst, tx_arst, sram_arst or host_arst) until 200 us after the last group is armed. The watch is event driven, so an x or z of any length fails its group, and a group whose reset never ends fails too. Both tristate buses have weak pulls in the testbench, so a released bus reads as the pull, while an unknown enable or driven value reads as x. ``fourstate.sh --plant`` forces pause to x for 20 ns, 10 us after the core reset ends, and the run must then fail. The run does not check the outputs during reset, which tests/retry/fourstate.sh does for the retry store's own SRAM pins. It sees the data buses only released, attaches no SRAM (Icarus does not take the associative array of the SRAM model), and does not simulate the synthesized ECP5 netlist.
+
+Full-length runs
+----------------
+
+``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third and sram_third_rotate with ``+full``, side by side. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, and the log adds latency_p95_ns to the latency figures.
+
+Every flow's sequence numbers wrap. The bench counts, for each flow, the times its number at the pins is smaller than the one before, and the test fails unless each count equals what the flow's traffic gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - At full length
+     - Wraps checked
+   * - spread_early
+     - as at CI length. Each flow starts its numbers so that it wraps once, between a quarter and three quarters of the way through its 31,250 completions
+     - 64, one a flow
+   * - hot_flow_early
+     - as at CI length, the hot flow starts at 0
+     - 30, all of the hot flow
+   * - queue_held_full
+     - queue 10 is held for the whole 36 ms. It takes about 41,700 completions, fills its credit (64) and its backlog limit (1,024) and drops the rest with a count, which the checker accounts for (verification section, Retry drops and losses). The other 47 queues must keep 95% of their offered rate
+     - 94, one for each flow of the open queues. Queue 10 loses its flows' wraps with the drops
+   * - sram_third, sram_third_rotate
+     - below
+     - 116, one a flow
+
+A long run holds no per-event record. The engines' jobs are made a block at a time while the run goes (at least 1,000 completions and a whole number of every flow's swapped pairs, whenever an engine has fewer than 2,000 jobs waiting). Latency samples are folded into histograms of 1 ns bins up to 200 us, so a percentile is exact to within its bin and the maximum is exact. The latency breakdown keeps its per-stage histograms and the 4,096 slowest samples. Delivery times are kept only in the 20 us at each end of the rate window, and the deliveries between are counted, so a rate check may move its window by up to 20 us. The model forgets the events that the checker and the in-order classification have taken (verification section, Long runs). The resident memory of the bench then stays near 50 MB for the whole run.
+
+Retry runs at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sram_third shows that the retry store carries a third of the aggregate rate through the SRAM for as long as the load lasts. The pool filler is what keeps the on-chip tier out of the way: while queue 960 holds all 64 pool blocks, every block that another queue's backlog takes is an SRAM block. A held rotating queue takes 24 events into the DPU's buffer and sends the rest of its share to the SRAM, and once released it replays from the SRAM while its new arrivals follow the backlog there until it drains.
+
+The two runs differ in the rotation of the held queues over each 120 us period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Rotation
+     - Release, full length
+   * - sram_third
+     - queue 900 + i is released at i/12 of the period, so releases of the three groups overlap
+     - 46 us (40 us at CI length)
+   * - sram_third_rotate
+     - the four queues of group g are released together at g/3 of the period, so one scheduler replays at a time
+     - 62.25 us
+
+The drains after each release add to what the holds send, and by an amount that the replay speed decides, so the release times were set from 3 ms runs of each test. At the release of a third of the period, sram_third sent 36.4% and sram_third_rotate 41.4% of the completions to the SRAM.
+
+"A third" is checked over the rate window (whole periods after the first): the records written to the SRAM and the records read back must each lie between 1/3 and 1/3 + 0.007 of the completions accepted, that is 33.3% to 34.0%. The lower edge keeps the SRAM at no less than the 74 M words/s that a third needs, which the test also checks.
+
+The run is cut into 1 ms windows from the start of its traffic. The log has one retry_window line for each, with the largest SRAM backlog sampled in the window (records written and not yet read, every 100 ns), the backlog at its end, the SRAM words per second, the time with a pause line up, the completions accepted and the fraction written.
+
+The backlog and the pause time must stop growing. For each of the two series (largest backlog and pause time per window) the bench fits a least-squares line to the windows of the second half of the run, 18 of 36. The series grows when that line rises over the half, its slope times 17 windows, by more than a tenth of the half's mean plus a floor of 64 records (one SRAM block) for the backlog and 1 us for the pause time. A growing series fails the test, and so does a half of fewer than five windows. ``+plant=sram_growth`` adds a ramp of 100 records and 5 us a window to the two series, and must fail both.
+
+The bench also reports the rotating queue with the smallest ratio of deliveries to offered completions over the window, the cycles in which a scheduler's push waited for the store, the cycles in which the store reported its write path saturated, and the pause rises. These are not checked.
 
 Slice hot loop
 --------------

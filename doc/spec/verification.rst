@@ -74,6 +74,11 @@ For a queue that may drop, the comparison uses accounting instead of exact equal
 * the number of missing events of the queue equals the sum of the data fields of its CODE_RETRY_DROP and CODE_RETRY_LOST events plus one per CODE_ECC_ERROR
 * the flow and seq of every CODE_RETRY_DROP name one of the missing events
 
+Long runs
+---------
+
+A full-length run has about two million events, and the comparison keeps only what is in flight. The checker drops each event as it matches, so its per-flow lists hold what one side has shown and the other not yet. The model's own list of emitted events is read by the checker and by the testbench's in-order classification. In a long run the testbench calls forget_events about every 65,536 events at the pins, with the count that both have taken, and tells the checker through forgotten() so that its place in the shortened list stays right. emitted() still counts every event, and the testbench's drain test uses it. Expect lines need the whole list, so a long run refuses them.
+
 Timing rules
 ------------
 
@@ -206,10 +211,14 @@ Testbench interface
      - before injecting SRAM errors, every queue is then compared by accounting
    * - problems()
      - undecided records, must be empty
+   * - emitted(), forget_events(count)
+     - every event emitted so far, and the oldest count events dropped from events() in a long run
    * - Checker checker(model), observe(word)
      - every event word at the pins, in slot order
    * - check_counters(slice, seen), finish(log)
      - end of run, true when everything matches
+   * - taken(), forgotten(count)
+     - the model events the checker has read, and its place moved back after forget_events
    * - Scenario load, run, check_expects
      - the same path for scenario files
 

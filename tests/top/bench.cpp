@@ -907,7 +907,7 @@ void Bench::pause_change(int lines) {
   if (lines && !before) {
     ++pause_rises;
     pause_rose = now_ns();
-    if (plan.expect_no_pause) fail("pause rose in a test that must not need it");
+    if (plan.expect_no_pause && pause_rises == 1) fail("pause rose in a test that must not need it");
   }
 }
 

@@ -210,9 +210,12 @@ static unsigned samples_between(const Bench& b, unsigned group, double from, dou
 }
 
 // FULL-LENGTH TRAFFIC
-// A full-length run sends the traffic of generate a block at a time as the engines take it, so
-// it never holds millions of jobs. A block holds 2 x pair_distance completions of every flow, so
-// each swapped pair falls inside one block, as it does in generate.
+// A full-length run makes the traffic of generate a block at a time while the run goes, so it
+// never holds millions of jobs. A block holds 2 x pair_distance completions of every flow, so
+// each swapped pair falls inside one block, as it does in generate. The completions go to the
+// engines in the order in which their frames start, not in turn. The link clocks differ by up to
+// 10 ppm, which over 36 ms moves one link four frames against another, and engines taken in turn
+// would then deliver the hot flow with about two thirds early instead of a third.
 static unsigned full_rows(const Plan& plan) { return unsigned(plan.full_ms * 1e6 / 90.0 + 0.5); }
 
 struct Stream {
@@ -221,8 +224,29 @@ struct Stream {
   std::mt19937 random;
   size_t total = 0, made = 0, block = 0;
   double start = 0;
+  std::deque<std::pair<unsigned, unsigned>> ready;  // flow, seq
 };
 
+static void make_block(Stream& state) {
+  const Traffic& traffic = state.traffic;
+  size_t flows = traffic.flows.size(), d = traffic.pair_distance;
+  size_t length = std::min(state.block, state.total - state.made);
+  std::vector<unsigned> seqs(length);
+  for (size_t i = 0; i < length; ++i) seqs[i] = state.next_seq[traffic.flows[i % flows]]++ & 0xFFFF;
+  std::uniform_real_distribution<double> unit(0.0, 1.0);
+  for (size_t f = 0; f < flows; ++f) {
+    size_t count = (length + flows - 1 - f) / flows;
+    for (size_t first = 0; first + 2 * d <= count; first += 2 * d)
+      for (size_t i = first; i < first + d; ++i)
+        if (unit(state.random) < traffic.swap) std::swap(seqs[f + i * flows], seqs[f + (i + d) * flows]);
+  }
+  for (size_t i = 0; i < length; ++i) state.ready.push_back({traffic.flows[i % flows], seqs[i]});
+  state.made += length;
+}
+
+// Each engine is kept about three frames ahead. The next completion goes to the engine whose
+// next unfilled frame starts first, which is its latest frame start plus one frame for each job
+// it holds and one more.
 static void stream(Plan& plan, const Traffic& traffic, std::map<unsigned, unsigned>& next_seq, std::mt19937& random) {
   auto state = std::make_shared<Stream>();
   state->traffic = traffic;
@@ -237,34 +261,25 @@ static void stream(Plan& plan, const Traffic& traffic, std::map<unsigned, unsign
   plan.bounded = true;
 
   plan.feed = [state](Bench& b) {
-    const Traffic& traffic = state->traffic;
-    size_t engines = traffic.engines.size(), flows = traffic.flows.size(), d = traffic.pair_distance;
-    if (now_ns() < b.t_command + state->start - 1000) return true;
-    std::uniform_real_distribution<double> unit(0.0, 1.0);
-    while (state->made < state->total) {
-      bool low = false;
-      for (unsigned e : traffic.engines) low |= b.engines[e].pending.size() < 2000;
-      if (!low) break;
-
-      size_t length = std::min(state->block, state->total - state->made);
-      std::vector<unsigned> seqs(length);
-      for (size_t i = 0; i < length; ++i) seqs[i] = state->next_seq[traffic.flows[i % flows]]++ & 0xFFFF;
-      for (size_t f = 0; f < flows; ++f) {
-        size_t count = (length + flows - 1 - f) / flows;
-        for (size_t first = 0; first + 2 * d <= count; first += 2 * d)
-          for (size_t i = first; i < first + d; ++i)
-            if (unit(state->random) < traffic.swap) std::swap(seqs[f + i * flows], seqs[f + (i + d) * flows]);
+    double now = now_ns();
+    if (now < b.t_command + state->start - 1000) return true;
+    for (;;) {
+      if (state->ready.empty() && state->made < state->total) make_block(*state);
+      if (state->ready.empty()) break;
+      EngineLink* next = nullptr;
+      double next_start = 0;
+      for (unsigned e : state->traffic.engines) {
+        EngineLink& link = b.engines[e];
+        double start = link.last_start + 90.0 * double(link.pending.size() + 1);
+        if (!next || start < next_start) next = &link, next_start = start;
       }
-      for (size_t i = 0; i < length; ++i) {
-        size_t p = state->made + i;
-        unsigned engine = traffic.engines[p % engines], flow = traffic.flows[i % flows];
-        double time = b.t_command + state->start + double(p / engines) * traffic.row_ns + b.engines[engine].lag;
-        b.engines[engine].pending.push_back(
-            Job{time, uint16_t(flow), uint16_t(seqs[i]), traffic.status, uint16_t((seqs[i] ^ flow * 7) & 0xFFFF)});
-      }
-      state->made += length;
+      if (next_start > now + 300) break;
+      auto [flow, seq] = state->ready.front();
+      state->ready.pop_front();
+      next->pending.push_back(Job{b.t_command + state->start, uint16_t(flow), uint16_t(seq), state->traffic.status,
+                                  uint16_t((seq ^ flow * 7) & 0xFFFF)});
     }
-    return state->made < state->total;
+    return !state->ready.empty() || state->made < state->total;
   };
 }
 
@@ -478,6 +493,7 @@ static void spread_early(Plan& plan, bool full) {
   plan.wait(frames_ns(traffic.rows) + 1000);
   plan.checks.push_back(figure_at_least("accepted_rate_Mps", 55.5));
   plan.checks.push_back(figure_at_least("early_fraction", 0.30));
+  if (full) plan.checks.push_back(figure_at_most("early_fraction", 0.37));
 }
 
 static void hot_flow_early(Plan& plan, bool full) {
@@ -498,6 +514,7 @@ static void hot_flow_early(Plan& plan, bool full) {
   plan.wait(frames_ns(traffic.rows) + 1000);
   plan.checks.push_back(figure_at_least("accepted_rate_Mps", 55.5));
   plan.checks.push_back(figure_at_least("early_fraction", 0.30));
+  if (full) plan.checks.push_back(figure_at_most("early_fraction", 0.37));
 }
 
 // Eight flows of slice 0 whose expected numbers are offset so that their parks at the same step
@@ -853,6 +870,10 @@ static void queue_held_full(Plan& plan, bool full) {
   plan.unhold(10);
   plan.wait(2000);
   plan.check_latency = true;
+  if (full) {
+    plan.checks.push_back(figure_at_least("early_fraction", 0.30));
+    plan.checks.push_back(figure_at_most("early_fraction", 0.37));
+  }
   plan.checks.push_back([](Bench& b, std::string& why) {
     double worst = 1e9;
     unsigned worst_queue = 0;
@@ -1475,6 +1496,7 @@ static void retry_third(Plan& plan, bool full, bool by_group) {
   // A full-length run also keeps the SRAM at no more than 0.7 points above a third, and its
   // backlog and pause time must stop growing.
   if (!full) return;
+  plan.checks.push_back(figure_at_most("early_fraction", 0.37));
   plan.checks.push_back([](Bench& b, std::string& why) {
     double accepted = double(b.accepted_in_window), most = 1.0 / 3 + 0.007;
     double written = b.sram_writes_in_window / 2.0, read = b.sram_reads_in_window / 2.0;
