@@ -97,7 +97,7 @@ if wanted full; then
     reason=$(echo "$line" | sed -n 's/^[A-Z]* [^ ]* (\(.*\))$/\1/p')
     figures=$(grep -E "^$test figure" "$out/full.log" | awk -v key="$key" '$3 ~ key {printf "%s %s, ", $3, $4}' | sed 's/, $//')
     grep -E "^$test figure" "$out/full.log" >> "$details"
-    grep -qx "$test" tests/known_misses.txt && [[ $line == FAIL* ]] && reason="known miss, $reason"
+    grep -qxE "(full_)?$test" tests/known_misses.txt && [[ $line == FAIL* ]] && reason="known miss, $reason"
     record "full_$test" "${line%% *}" "$reason${reason:+${figures:+; }}$figures"
   done
 fi

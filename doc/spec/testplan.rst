@@ -253,7 +253,9 @@ Outside CI
 Full-length runs
 ----------------
 
-``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third and sram_third_rotate with ``+full``, side by side. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, and the log adds latency_p95_ns to the latency figures.
+``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third and sram_third_rotate with ``+full``, side by side. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures.
+
+The completions of a full-length run go to the engines in the order in which the engines' frames start, not to each engine in turn. The link clocks differ by up to 10 ppm, which over 36 ms moves one link by four frames against another. With the engines taken in turn, a link that had fallen one row behind delivered the hot flow with 65% early, and the run failed for want of table updates (runs/tb-full.md).
 
 Every flow's sequence numbers wrap. The bench counts, for each flow, the times its number at the pins is smaller than the one before, and the test fails unless each count equals what the flow's traffic gives.
 
@@ -276,7 +278,7 @@ Every flow's sequence numbers wrap. The bench counts, for each flow, the times i
      - below
      - 116, one a flow
 
-A long run holds no per-event record. The engines' jobs are made a block at a time while the run goes (at least 1,000 completions and a whole number of every flow's swapped pairs, whenever an engine has fewer than 2,000 jobs waiting). Latency samples are folded into histograms of 1 ns bins up to 200 us, so a percentile is exact to within its bin and the maximum is exact. The latency breakdown keeps its per-stage histograms and the 4,096 slowest samples. Delivery times are kept only in the 20 us at each end of the rate window, and the deliveries between are counted, so a rate check may move its window by up to 20 us. The model forgets the events that the checker and the in-order classification have taken (verification section, Long runs). The resident memory of the bench then stays near 50 MB for the whole run.
+A long run holds no per-event record. The completions are made a block at a time while the run goes (at least 1,000 completions and a whole number of every flow's swapped pairs), and each engine is given about three frames of them ahead. Latency samples are folded into histograms of 1 ns bins up to 200 us, so a percentile is exact to within its bin and the maximum is exact. The latency breakdown keeps its per-stage histograms and the 4,096 slowest samples. Delivery times are kept only in the 20 us at each end of the rate window, and the deliveries between are counted, so a rate check may move its window by up to 20 us. The model forgets the events that the checker and the in-order classification have taken (verification section, Long runs). The resident memory of the bench then stays near 50 MB for the whole run.
 
 Retry runs at full length
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +300,7 @@ The two runs differ in the rotation of the held queues over each 120 us period.
      - the four queues of group g are released together at g/3 of the period, so one scheduler replays at a time
      - 62.25 us
 
-The drains after each release add to what the holds send, and by an amount that the replay speed decides, so the release times were set from 3 ms runs of each test. At the release of a third of the period, sram_third sent 36.4% and sram_third_rotate 41.4% of the completions to the SRAM.
+The drains after each release add to what the holds send, and by an amount that the replay speed decides, so the release times were set from 3 ms runs of each test (runs/tb-full.md). A release of 40 us sent 36.6% of the completions to the SRAM in sram_third, and one of 48 us still sent 41.4% in sram_third_rotate.
 
 "A third" is checked over the rate window (whole periods after the first): the records written to the SRAM and the records read back must each lie between 1/3 and 1/3 + 0.007 of the completions accepted, that is 33.3% to 34.0%. The lower edge keeps the SRAM at no less than the 74 M words/s that a third needs, which the test also checks.
 

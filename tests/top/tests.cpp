@@ -458,7 +458,7 @@ static std::function<bool(Bench&, std::string&)> retry_windows_check(std::shared
             std::to_string(int(stored.rise)) + " records, limit " + std::to_string(int(stored.limit));
     if (paused.rise > paused.limit)
       why += std::string(why.empty() ? "" : ", and ") + "the pause time still grows over the second half: the fitted line rises by " +
-             std::to_string(int(paused.rise)) + " ns a window, limit " + std::to_string(int(paused.limit));
+             std::to_string(int(paused.rise)) + " ns, limit " + std::to_string(int(paused.limit));
     return why.empty();
   };
 }
@@ -1377,7 +1377,7 @@ static void retry_third(Plan& plan, bool full, bool by_group) {
   const unsigned filler = 960, rotating = 12, released = 4;
   const double period = 120000;
   double release = period * released / rotating;
-  // set from 3 ms runs, where 40 us gave 36.4% (one after another) and 41.4% (by group)
+  // set from 3 ms runs, where 40 us gave 36.6% one after another and 48 us gave 41.4% by group
   if (full) release = by_group ? 62250 : 46000;
 
   // pool filler

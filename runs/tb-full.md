@@ -136,3 +136,105 @@ The full-length items of the release run of 05e3937 (runs/release-1.0.md), `test
 | hot_flow_early | 55.56 M/s | 30,000 of 30,000 | 1 | 615 ns | | pass |
 | queue_held_full | 55.55 M/s | 30,000 of 30,000 | 17,784 | 1,099 ns | 561 retried, worst other queue 99.84% | pass |
 | sram_third | 55.56 M/s | 46,150 of 46,150 | 17,178 | 1,424 ns | 16,327 events (35.4%) through the SRAM, 81.4 M words/s, worst rotating queue 99.7%, pause raised 102 times | pass |
+
+## Two million completions a run
+
+The full-length runs now carry 36 ms of traffic each, 400,000 frames on every engine link and 2,000,000 completions at 55.6 M/s, so every flow is reused and every flow's number wraps. The test plan (Full-length runs) gives the checks. We ran `BUILD=build/tb JOBS=3 bash tests/top/run.sh --full` on a clean worktree of 4de3af7 (the RTL of main at ba6b6e7), three runs side by side on a machine that other jobs were also loading.
+
+| Run | Accepted rate | Events matched | Early | Wraps (expected) | In-order measured | Latency median, p95, max | Other | Wall | Peak RSS | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| spread_early | 55.56 M/s | 2,000,000 of 2,000,000 | 0.350 | 64 (64) | 1,152,836 | 741, 818, 1,124 ns | no pause | 472 s | 46 MB | pass |
+| hot_flow_early | 55.56 M/s | 2,000,000 of 2,000,000 | 0.350 | 30 (30) | 1 | 633 ns | every expected-number arrival: max 902 ns, no pause | 400 s | 41 MB | pass |
+| queue_held_full | 55.56 M/s | 1,959,421 of 1,959,422 | 0.350 | 94 (94) | 1,192,004 | 751, 853, 1,201 ns | worst other queue 99.998%, queue 10 retried 41,603 and dropped 40,579 with one marker | 480 s | 50 MB | pass |
+| sram_third | 55.56 M/s | 2,001,150 of 2,001,150 | 0.350 | 116 (116) | 799,233 | 747, 906, 1,959 ns | 33.64% written, 33.65% read, 74.8 M words/s | 400 s | 76 MB | fail, latency |
+| sram_third_rotate | 55.56 M/s | 2,001,150 of 2,001,150 | 0.350 | 116 (116) | 797,491 | 737, 898, 3,725 ns | 33.70% written, 33.71% read, 74.9 M words/s | 403 s | 74 MB | fail, latency |
+
+The five runs took 875 s of wall time together. In queue_held_full the one event observed beyond those matched is queue 10's overflow marker, and the checker found the 40,579 missing events accounted for by it. The resident memory was sampled every 15 s. It reached its level within the first minute and stayed there to the end (spread_early 46 to 47 MB from the third of 32 samples on). The retry runs sit higher because of their latency histograms and breakdown heap, and queue_held_full grows by about 3 MB with the keys of queue 10's dropped events, which the checker and the bench keep until the end.
+
+```
+hot_flow_early figure sequence_wraps 30
+hot_flow_early figure sequence_wraps_expected 30
+queue_held_full figure worst_queue_delivered_fraction 0.999976
+sram_third figure sram_write_fraction 0.336428
+sram_third figure backlog_second_half_rise -0.570175
+sram_third figure pause_second_half_rise_ns -745.869
+FAIL sram_third (in-order latency 1958 ns is above 1500 ns)
+FAIL sram_third_rotate (in-order latency 3725 ns is above 1500 ns)
+```
+
+### Retry runs over time
+
+Neither retry run shows growth. The SRAM backlog and the pause time are flat from the second window on, and the fitted lines over the second half fall slightly.
+
+| Run | Backlog max per window, second half | Fitted rise (limit) | Pause per window, second half | Fitted rise (limit) | Pause rises | Write path saturated |
+|---|---|---|---|---|---|---|
+| sram_third | 758 to 771 records, mean 763 | −0.6 (140) records | 1.4 to 3.2 us, mean 2.3 us | −0.75 (1.23) us | 1,699 | 8,008 core cycles |
+| sram_third_rotate | 682 to 689 records, mean 685 | −1.1 (132) records | 2.0 to 3.8 us, mean 2.9 us | −0.68 (1.29) us | 1,795 | 9,957 core cycles |
+
+```
+sram_third retry_window 0 start_ms 0 backlog_max 920 backlog_end 736 sram_Mwords_per_s 73.34 pause_us 2.80 accepted 55561 sram_fraction 0.3360
+sram_third retry_window 18 start_ms 18 backlog_max 760 backlog_end 718 sram_Mwords_per_s 74.58 pause_us 3.18 accepted 55555 sram_fraction 0.3356
+sram_third retry_window 35 start_ms 35 backlog_max 768 backlog_end 740 sram_Mwords_per_s 74.61 pause_us 1.94 accepted 55555 sram_fraction 0.3359
+sram_third_rotate retry_window 35 start_ms 35 backlog_max 684 backlog_end 658 sram_Mwords_per_s 74.84 pause_us 3.09 accepted 55555 sram_fraction 0.3368
+```
+
+The per-window SRAM fraction stays between 33.6% and 33.8% (sram_third) and 33.4% and 34.0% (sram_third_rotate). The first window is higher in backlog because the first holds start together.
+
+We showed the growth check failing with `tb +test=sram_third +full +full_ms=12 +plant=sram_growth`, which adds 100 records and 5 us of pause a window to the two series of a real 12 ms run. Both checks fired:
+
+```
+error the SRAM backlog still grows over the second half: the fitted line rises by 496 records, limit 215, and the pause time still grows over the second half: the fitted line rises by 25463 ns, limit 5021
+```
+
+Without the ramp its windows equal the first eleven windows of the 36 ms run of sram_third (767 records and 2.29 us in window 1 of both), which are flat. The 12 ms run without the plant was not run.
+
+### Setting the rotation for a third
+
+In 3 ms runs a release of 40 us in every 120 us period, as at the CI length, sent 36.6% of the completions through the SRAM in sram_third, and a release of 48 us still sent 41.4% in sram_third_rotate. The holds alone send about 30%, and the rest follows each released queue's backlog into the SRAM until it drains, which takes longer when a whole scheduler group drains at once. We lengthened each release in 3 ms runs (written fraction over the window):
+
+| Release | sram_third | sram_third_rotate |
+|---|---|---|
+| 40 us | 36.6% | |
+| 46 us | 33.8% | |
+| 48 us | 32.6% | 41.4% |
+| 56 us | | 37.3% |
+| 61 us | | 34.5% |
+| 62 us | | 34.0% |
+| 62.5 us | | 33.5% |
+| 63 us | | 33.3% |
+| 63.5 us | | 32.8% |
+| 64 us | | 32.5% |
+
+The tests use 46 us and 62.25 us. The first full-length runs with these settings (616c874) gave 33.63% and 33.60%, and the runs above 33.64% and 33.70%, inside the band of 33.3% to 34.0%. The fraction of sram_third_rotate falls by about one point for each microsecond near its setting, so a change in the replay speed of the design can move it out of the band. The test then fails and the release must be set again.
+
+### The first hot-flow run at full length
+
+The first run of the five, on 616c874, failed hot_flow_early. That tree gave the engines their completions in turn (completion p to engine p mod 5), as the CI length does.
+
+```
+6800824.5 ns: pause rose in a test that must not need it
+mismatch: flow 1 missing 960001191901191e queue 600 flow 1 seq 6425 code 01 data 191e
+figure accepted_rate_Mps 52.3869
+figure early_fraction 0.653056
+figure pause_rises 7355
+FAIL hot_flow_early (pause rose in a test that must not need it)
+```
+
+The event trace of an 8 ms run showed the cause. The link clocks have offsets of up to 5 ppm each, and over a few milliseconds link 4 fell a row behind links 0 and 1, so its completion of each row reached the slice after the next row's first two. The hot flow then arrived with 65% early instead of 35%. Each early completion costs two table updates, so the slice needed 55.6 × 1.65 = 92 M updates/s against its 90 M, the completion FIFO of link 4 filled, its pause line rose 7,355 times, and the rate fell to 52.4 M/s. At the end of the run about 95,000 completions had not yet reached the router, so the checker reported the first of them missing. The other four runs were unaffected, because consecutive numbers of one flow are 64 or more frames apart there. The stimulus, not the router, left the requirement's "a third early", so we changed the bench (4de3af7). Each completion now goes to the engine whose next frame starts first, and every full-length test fails if the early fraction leaves 0.30 to 0.37. A test that must not pause also fails once now instead of at every rise, because the 50 repeated messages had hidden the run's other errors.
+
+### Latency misses of the retry runs
+
+Both retry runs miss 1.5 us, sram_third by 459 ns and sram_third_rotate by 2,225 ns, while 99.9% of the in-order completions leave within 1,100 and 1,286 ns. In both the time goes to the scheduler stage (maximum 1,333 and 3,211 ns, mean of the slowest 0.1% 477 and 1,279 ns). A 3 ms run of sram_third_rotate with the latency trace had 43 samples above 1.5 us, every one on a rotating queue (900 to 911) and none on the 24 open queues. The slowest four spent 2.2 to 2.3 us in the scheduler stage and arrived 26 to 28 us after their group's release, about when the bench first counts the queue as open again (everything sent to it while held has left the pins).
+
+```
+stages 647139.7 queue 900 flow 10000 seq 64764: 255 22 78 2322 33 183
+stages 2087143.3 queue 909 flow 10057 seq 159: 256 22 78 2345 33 157
+```
+
+This is the known weakness of the scheduler specification (Recovery of a hot queue): a completion that arrives while its own queue still drains waits for the drain, and a drain is bounded only by its give-up time. Releasing four queues of one scheduler at once makes the drains longer. We did not trace it into the RTL and changed nothing there. The two runs are listed in tests/known_misses.txt as full_sram_third and full_sram_third_rotate. Neither run shows a growing backlog or pause time, so we found no fault of the retry store.
+
+### CI lengths
+
+The CI lengths of the changed tests give the same logs as before the change, apart from wall time (spread_early, hot_flow_early, queue_held_full and sram_third compared line by line). `bash tests/top/run.sh` passed 74 of 74 before and after. Under the load of other jobs the CI list took 75 and 76 s before and 84 and 80 s after, with 221 and 231 s summed over its tests. An alternating comparison of queue_held_full_retry alone gave 5.23, 4.72 and 4.83 s of CPU before and 4.83, 4.67 and 4.68 s after, so the change adds no measurable time.
+
+Not checked: seeds other than the default, runs longer than 36 ms, and the latency histograms against exact sorted samples at full length (the CI length keeps the exact lists). Only the staggered rotation's misses of sram_third were not traced, and no other rotation than the two was run.
