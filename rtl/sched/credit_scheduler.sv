@@ -69,7 +69,7 @@ module credit_scheduler
   localparam int SCW = $clog2(SMALL_DEPTH + 1);
   localparam int DRAIN_CYCLES  = 128;
   localparam int DRAIN_BACKLOG = 16;
-  localparam int PARK_DEPTH    = 16;
+  localparam int PARK_DEPTH    = 32;    // the hot queue parks about 25 events in a drain from the pool
   localparam int PKW = $clog2(PARK_DEPTH + 1);
   localparam int MARK_ROOM     = 4;     // room at or below which a credit message marks its queue, at most 7
   localparam int MARKER_DEPTH  = 16;
@@ -264,11 +264,12 @@ module credit_scheduler
   end
 
   assign cfg_inject = cfg_claim && !credit_valid && !rst;
-  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !park_claim
-                   && !send_hold_valid;
+  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !send_hold_valid;
 
   // A close marker of the parked queue is not parked, because the marker
   // FIFO counts its room at the input. It waits there and ends the drain.
+  // In a claimed cycle an input is taken only if its event is parked, since
+  // the lane is busy.
   logic [1:0] offer, offer_marker, park_hit;
   logic       drain_active, marker_room, parking, park_room, park_take;
   logic [9:0] drain_queue;
@@ -277,8 +278,10 @@ module credit_scheduler
   assign offer_marker[1] = ev[1].code == CODE_CLOSE_MARKER;
   assign park_hit[0] = parking && ev[0].queue == drain_queue;
   assign park_hit[1] = parking && ev[1].queue == drain_queue;
-  assign offer[0] = ev_valid[0] && !(park_hit[0] && (offer_marker[0] || !park_room)) && (marker_room || !offer_marker[0]);
-  assign offer[1] = ev_valid[1] && !(park_hit[1] && (offer_marker[1] || !park_room)) && (marker_room || !offer_marker[1]);
+  assign offer[0] = ev_valid[0] && !(park_hit[0] && (offer_marker[0] || !park_room)) && (marker_room || !offer_marker[0])
+                 && (park_hit[0] || !park_claim);
+  assign offer[1] = ev_valid[1] && !(park_hit[1] && (offer_marker[1] || !park_room)) && (marker_room || !offer_marker[1])
+                 && (park_hit[1] || !park_claim);
   assign grant[0] = offer[0] && (!offer[1] || last_slice);
   assign grant[1] = offer[1] && (!offer[0] || !last_slice);
   assign ev_ready = accept ? grant : 2'b00;
@@ -487,8 +490,8 @@ module credit_scheduler
   // backlog empty, so it would stay in retry. When such a queue has credit
   // and only a short backlog left, its events are parked until the backlog
   // has returned, and then go direct. Only one queue drains at a time, and a
-  // drain gives up after DRAIN_CYCLES or when a close marker of the queue
-  // waits at an input.
+  // drain gives up after DRAIN_CYCLES, when a close marker of the queue
+  // waits at an input, or when the park FIFO is full.
   //
   // The start takes effect a cycle after the decision. From then on the
   // count follows every push and return of the queue, also a cycle late.
@@ -534,12 +537,13 @@ module credit_scheduler
   // PARKING
   // While a queue drains, its events from the slices go into the park FIFO
   // instead of the lane, so the events behind them on the same input go on.
-  // After the drain the parked events claim the lane one a cycle, and later
-  // events of the queue are parked behind them until the FIFO is empty.
+  // After the drain the parked events claim the lane, and later events of
+  // the queue are parked behind them until the FIFO is empty.
   //
-  // A full park FIFO holds the queue's next event at its input for the rest
-  // of the drain. Giving up instead would push the parked events, and a hot
-  // queue would then never leave retry.
+  // A full park FIFO ends the drain, so an event of the queue waits at its
+  // input only until the claims make room, and the events behind it, of any
+  // queue, are not held for the rest of the drain. The parked events then
+  // go to the retry store and the queue tries another drain later.
   logic             park_push, park_next;
   logic [PKW-1:0]   park_count;
 
@@ -553,16 +557,19 @@ module credit_scheduler
     .count(park_count)
   );
 
-  // The claim leaves the same room in the lane as an accepted input, and no
-  // input is accepted in a claimed cycle, so nothing is pushed meanwhile.
-  assign park_next = !drain_active && park_count > PKW'(park_claim) && room_next && !send_hold_valid
-                  && !qcfg_valid && !cfg_claim && !cfg_busy;
+  // The claim leaves the same room in the lane as an accepted input. A claim
+  // skips a cycle when an input waits with an event that is not parked, so
+  // the other queues keep at least every other cycle of the lane. Claims go
+  // on while the queue's events are parked behind them, and the FIFO empties
+  // in the first claimed cycle without one, so a new drain can start.
+  assign park_next = !drain_active && (park_count > PKW'(park_claim) || park_push) && room_next && !send_hold_valid
+                  && !qcfg_valid && !cfg_claim && !cfg_busy && !(park_claim && |(ev_valid & ~park_hit));
 
   always_ff @(posedge clk) begin
     park_claim <= !rst && !clearing && park_next;
     // registered, with room for a push in this cycle
     park_room  <= (PKW+1)'(park_count) + (PKW+1)'(2) <= (PKW+1)'(PARK_DEPTH);
-    drain_stop <= |(ev_valid & offer_marker & park_hit);
+    drain_stop <= |(ev_valid & park_hit & (offer_marker | ~{2{park_room}}));
   end
 
   // ============================================================

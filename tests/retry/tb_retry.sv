@@ -203,6 +203,26 @@ module tb_retry;
     if (dut.h_we && (dut.h_raddr == dut.h_waddr || dut.hb_raddr == dut.h_waddr)) collisions++;
   end
 
+  // RESPONSE QUEUE PATH
+  // A pool answer or marker may enter the response queue only behind an entry of its own
+  // queue. A false match keeps the order and only delays the answer, so the path is checked.
+  localparam logic [2:0] KIND_SRAM = 3'd1;   // K_SRAM of the store's kind_t
+  int joined, false_joins;
+  always @(posedge clk) begin
+    if (!rst && dut.slow_push && 3'(dut.pop_6.kind) != KIND_SRAM) begin
+      bit own;
+      own = 0;
+      for (int i = 0; i < dut.SLOW_DEPTH; i++)
+        if (dut.slow_valid[i] && dut.slow_queue[i] == dut.pop_6.queue) own = 1;
+      if (own) joined++;
+      else begin
+        false_joins++;
+        fail($sformatf("queue %0d answer entered the response queue with no entry of its queue there",
+                       dut.pop_6.queue));
+      end
+    end
+  end
+
   // HELPERS
   task automatic idle_traffic();
     push_queues.delete();
@@ -609,6 +629,7 @@ module tb_retry;
     test_bandwidth();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
+    $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

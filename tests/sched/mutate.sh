@@ -74,5 +74,12 @@ plant credit_mark_every_gain credit_scheduler.sv \
 plant drain_holds_input credit_scheduler.sv \
   "!(park_hit[0] && (offer_marker[0] || !park_room))" "!park_hit[0]"
 
+plant drain_holds_when_full credit_scheduler.sv \
+  "drain_stop <= |(ev_valid & park_hit & (offer_marker | ~{2{park_room}}));" "drain_stop <= |(ev_valid & park_hit & offer_marker);"
+plant claims_pause_inputs credit_scheduler.sv \
+  "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
+plant claim_gap credit_scheduler.sv \
+  "(park_count > PKW'(park_claim) || park_push)" "park_count > PKW'(park_claim)"
+
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -751,6 +751,10 @@ static void test_hot_recovery(Bench &b) {
   if (b.pushes == 0) b.fail("the full report sent nothing to retry");
   if (!recovered_at) b.fail("hot queue never returned to the direct path");
   b.drain(20000);
+  // back in retry for good shows as pushes among the last events
+  size_t late_pushed = 0, total = b.items[q].size();
+  for (size_t i = total > 2000 ? total - 2000 : 0; i < total; i++) late_pushed += b.items[q][i].pushed;
+  if (late_pushed) b.fail("%zu of the last 2000 events of the hot queue went to retry", late_pushed);
 }
 
 // Reset in mid traffic, an event offered in the first cycle after reset.
@@ -1084,17 +1088,22 @@ static void test_lower_level_replay(Bench &b) {
 // A queue drains while its store answers slowly, and events of other queues
 // follow its events on the same input. They must not wait for the drain,
 // and the drained queue must be direct again afterwards.
+// A backlog of two without credit, then credit, with the store answering the queue late
+static void short_backlog(Bench &b, int q, int latency) {
+  b.config(q, true, 0, 0, 1000);
+  for (int i = 0; i < 2; i++) { b.offer(0, q); b.tick(); }
+  while (!b.source[0].empty()) b.tick();
+  b.run(20);
+  b.queue_latency[q] = latency;
+  b.config(q, true, 64, 0, 1000);
+}
+
 static void test_drain_input(Bench &b) {
   start(b);
   int hot = queue_of(60);
   std::vector<int> other = {queue_of(61), queue_of(62), queue_of(63)};
   for (int q : other) b.config(q, true, 64, 0, 1000);
-  b.config(hot, true, 0, 0, 1000);
-  for (int i = 0; i < 2; i++) { b.offer(0, hot); b.tick(); }
-  while (!b.source[0].empty()) b.tick();
-  b.run(20);
-  b.queue_latency[hot] = 40;
-  b.config(hot, true, 64, 0, 1000);
+  short_backlog(b, hot, 40);
   for (int i = 0; i < 1200; i++) {
     if (i % 6 == 0) b.offer(0, i % 12 ? other[(i / 12) % 3] : hot);
     b.tick();
@@ -1108,6 +1117,33 @@ static void test_drain_input(Bench &b) {
          (unsigned long)worst, pushed, b.items[hot].size());
   if (worst > 16) b.fail("events of other queues waited %lu cycles behind a drain", (unsigned long)worst);
   if (b.items[hot].empty() || b.items[hot].back().pushed) b.fail("the drained queue did not return to the direct path");
+}
+
+// A draining queue's event that finds the park FIFO full, and an open queue's event behind it on
+// the same input. The store answers the drained queue late, so the drain cannot complete. The
+// open queue's event is offered as soon as the draining queue's events pile up at the input,
+// and its wait is counted from its offer.
+static const uint64_t HELD_DRAIN_BOUND = 12;
+
+static void test_drain_held(Bench &b) {
+  start(b);
+  int draining = queue_of(80), open = queue_of(81);
+  b.config(open, true, 64, 0, 1000);
+  short_backlog(b, draining, 160);
+  int held = 0;
+  for (int round = 0; round < 2; round++) {
+    for (int i = 0; i < 64 && b.source[0].size() < 3; i++) { b.offer(0, draining); b.tick(); }
+    if (b.source[0].size() >= 3) held++;
+    b.offer(0, open);
+    b.run(300);
+  }
+  b.drain(40000);
+  printf("  held drain: %d of 2 rounds held the input, the open queue's event waited at most %lu cycles\n", held,
+         (unsigned long)b.worst_wait[open]);
+  if (!held) b.fail("the draining queue's events never filled the park FIFO");
+  if (b.worst_wait[open] > HELD_DRAIN_BOUND)
+    b.fail("an open queue's event waited %lu cycles behind a draining queue's event, bound %lu",
+           (unsigned long)b.worst_wait[open], (unsigned long)HELD_DRAIN_BOUND);
 }
 
 // ============================================================
@@ -1130,6 +1166,7 @@ int main(int argc, char **argv) {
       {"backlog_limit_marker", test_backlog_limit},
       {"hot_queue_recovery", test_hot_recovery},
       {"drain_input", test_drain_input},
+      {"drain_held", test_drain_held},
       {"reset_mid_traffic", test_reset},
       {"random_traffic", test_random},
       {"marker_overflow", test_marker_overflow},
