@@ -77,6 +77,43 @@ A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead o
 
 A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The second class holds at most the 2,048 parked completions of a slice and its 32-entry entry FIFO, so the longest wait of a second-class item is 2,080 / 11.1 M/s = 187 us at full in-order load.
 
+Open queues
+-----------
+
+The 1.5 us limit holds for in-order completions to open queues. A queue is open while the DPU gives it credit, because the DPU's completion timeout counts the events of the queues that it holds credit for. A queue that the DPU holds full is not open, and neither are the events that the hold left in the retry store, which leave as its credit returns. The queue is open again once every event sent to it up to the end of its last hold has left the pins. The testbench applies the same rule (verification plan).
+
+We take the unloaded path as the 590 ns measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), and the outbound term of the Latency section above: at most 42 events queued ahead of an in-order event (second_limit or outbound_limit with the nine-cycle lag of each slice, and error events at most 36), 630 ns at 66.7 M/s. The open states differ in what the scheduler adds to that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the completion's queue
+     - Scheduler path
+     - Added to 590 + 630 ns
+     - Bound
+   * - credit, no backlog, well inside its limit
+     - direct
+     - nothing
+     - 1.22 us
+   * - near its credit limit, limit at least its rate times the credit round trip
+     - direct, the credit test is exact
+     - nothing
+     - 1.22 us
+   * - another queue of its group draining
+     - direct, after the draining queue's events at its input
+     - 133 ns at the input, 8 events of the drained queue's claims
+     - 1.47 us
+   * - its own queue still draining a backlog from after its last hold
+     - parked until the drain ends, or pushed and replayed after a give-up
+     - up to 1.42 us (DRAIN_CYCLES) or 31 events at the queue's rate
+     - not guaranteed
+
+The near-limit row needs the interface document's rule. The scheduler decides direct while the DPU holds fewer events of the queue than its limit, with one compare and no margin, so a queue whose events at the DPU stay below the limit loses nothing near it. Such a queue never reaches the limit when the limit covers its rate times the credit round trip (71 events at 55.6 M/s with a DPU that consumes within 1 us). The credit must also cover the largest burst that the router sends the queue above its rate, which for a queue that has just drained is the claim of up to 31 parked events. An event that finds the limit reached goes to the retry store, and its queue is then in the last row until a drain brings it back.
+
+The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 42 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 42 + 31 - 23 = 50 events ahead of it, 750 ns, and leaves within 590 + 133 + 750 = 1,473 ns. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
+
+The last row is the only open state that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order, through a drain that lasts up to 128 cycles, or through the retry store when the drain gives up. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits. With the backlog in the SRAM a drain can take its whole 128 cycles, and the slowest sample of sram_third at full length is such a completion at 1,424 ns (runs/release-1.0.md). Cutting DRAIN_CYCLES does not help, because a drain from the SRAM that gives up sends its parked events through the SRAM as well.
+
 Engine down to error event
 --------------------------
 

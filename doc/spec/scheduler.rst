@@ -184,18 +184,51 @@ Recovery of a hot queue
 
 A queue fed faster than one event per replay loop never finds its backlog at zero, because each new event arrives while the previous ones are still between the push and the outbound FIFO. The hot-flow queue at 55.6 M/s sends an event every 1.6 core cycles against a loop of about ten cycles, so without help it would stay in retry for good (review R3), even with an on-chip tier that replays at link rate.
 
-We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below 16, the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (16) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. When it reaches zero, or the drain gives up after 128 cycles (1.4 us), the parked events claim the event lane one a cycle, as a held close marker does, with the inputs paused. After a completed drain the first of them goes direct. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
+We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below DRAIN_BACKLOG (16), the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (32) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. The drain ends when the count reaches zero, and gives up after DRAIN_CYCLES (128 cycles, 1.4 us), when a close marker of the queue waits at an input, or when the park FIFO is full. The parked events then claim the event lane. After a completed drain the first of them goes direct, and after a give-up they go to the retry store. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
+
+A claim takes the event lane for one cycle. In a claimed cycle an input is still taken if its event is parked, because that event does not use the lane, so the queue's own events keep flowing into the FIFO. A claim skips a cycle when an input waits with an event that is not parked, so the events of other queues get at least every other cycle of the lane while the parked events leave. Claims go on as long as the FIFO holds an event after the cycle, so it empties in the first claimed cycle in which the queue sends nothing new, and the next drain can start.
 
 Refusing the drained queue's events at the input instead holds every event behind them on that slice input until the drain ends. When the queue's backlog is in the SRAM its replays take 0.1 to 0.7 us and yield to second_hold, so a drain can last its whole 128 cycles, and in-order completions of other queues then missed 1.5 us (sram_third, runs/tb-full.md).
 
-A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO holds the queue's next event at its input, and the events behind it there, for the rest of the drain. Only a queue at a large share of the link rate parks 16 events in one drain (the hot queue at 0.62 a cycle in 26 cycles), and giving up instead would push the parked events, so that queue would never leave retry. The cost for the hot queue is the claim of its parked events, one input cycle each, once per recovery.
+A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO ends the drain too. Holding the queue's next event at the input instead kept every event behind it on that input, of any queue, for the rest of the drain, up to 92 cycles in the case below. A give-up pushes the parked events, so the FIFO must hold what a hot queue parks in a drain that succeeds. From the pool a drain of a backlog below 16 takes about 40 cycles in the router (hot_queue_recovery, 39 cycles), in which the hot queue at 0.62 events a cycle parks about 25. With 32 entries (31 usable, since the room is registered) the hot queue fills the FIFO in 50 cycles, so it still leaves retry. A queue that parks 31 events before its backlog returns gives up and tries again once its backlog is below 16.
 
-A parked event waits for its queue's drain, at most 128 cycles. With the backlog in the SRAM a drain takes one or two replay loops of 0.1 to 0.7 us, so an in-order completion that arrives while its own queue drains can miss 1.5 us. The slowest sample of sram_third at full length is such a completion, at 1,424 ns.
+A parked event waits for its queue's drain, at most 128 cycles, or 31 events at the queue's own rate. With the backlog in the SRAM a drain takes one or two replay loops of 0.1 to 0.7 us, so an in-order completion that arrives while its own queue drains can miss 1.5 us. The slowest sample of sram_third at full length on the tree before these changes is such a completion, at 1,424 ns.
+
+Draining queue and other queues
+-------------------------------
+
+An event of another queue on the same slice input waits behind an event of the draining queue only while the park FIFO has no room. If the drain is running, the full FIFO stops it (a registered test, one cycle), the claims start two cycles later, the registered room shows the first freed entry two cycles after that, and the held event is parked in the next cycle, claimed or not. The event behind it is then offered and takes the lane within two cycles, because the claims alternate with it. That is 8 cycles by this count, and we state the bound as 12 cycles (133 ns) from the event's arrival at the head of its input, plus the input stalls that do not depend on the drain (configuration access, held marker retry, held issue write, full hold or push FIFO). The unit test drain_held measures 7 cycles, against 129 on the tree before the change.
+
+The figures that a top-level test of this case needs (a hot flow to a draining queue Q, in-order completions to an open queue R of the same group behind Q's events on one slice input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - drain start
+     - a push of Q with credit and a backlog below 16 (DRAIN_BACKLOG), with the park FIFO empty
+   * - drain end
+     - Q's backlog returned, 128 cycles (DRAIN_CYCLES, 1.42 us), a close marker of Q at an input, or the park FIFO full
+   * - park FIFO
+     - 32 entries, 31 usable, one queue at a time
+   * - time to fill it
+     - 31 / r cycles for Q at r events a core cycle, 70 cycles (0.78 us) at 40 M/s (0.44 a cycle), 50 cycles at 55.6 M/s
+   * - a drain that lasts until the FIFO fills
+     - Q's backlog in the SRAM (replays 0.1 to 0.7 us, yielding to second_hold), not in the pool (about 40 cycles)
+   * - R's event at the scheduler input behind Q's event
+     - at most 12 cycles (133 ns) beyond the stalls that do not depend on the drain
+   * - claims of Q's parked events
+     - at most one a cycle, every other cycle while an input waits with another queue's event
+   * - Q's events ahead of R in the outbound FIFO after a completed drain
+     - at most 31, first class
+   * - R's latency bound
+     - the open-queue bound in the budgets (Open queues), 1.16 us with an other queue draining
 
 Rates
 -----
 
-* Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (at least two cycles), the retry of a held close marker (one cycle), the claim of a parked event (one cycle each), a held issue write, a full push or hold FIFO, the clear after reset, a full park FIFO or a close marker of the draining queue (the input offering that queue's event only) or a full marker FIFO (the input offering a marker only).
+* Events: one per cycle from the two inputs together, sustained. The inputs are refused only for a configuration access (at least two cycles), the retry of a held close marker (one cycle), the claim of a parked event (one cycle each, every other cycle while an input waits with an event that is not parked), a held issue write, a full push or hold FIFO, the clear after reset, a full park FIFO or a close marker of the draining queue (the input offering that queue's event only) or a full marker FIFO (the input offering a marker only). An input whose event is parked is taken in a claimed cycle too.
 * Credit messages: one per cycle, with no backpressure. The DPU sends at most one per 7.2 core cycles per channel.
 * Returns: one per cycle, with no backpressure.
 * Replays: one per cycle. A single queue replays at most MAX_INFLIGHT per loop. The loop is 1 + L cycles, where L is the number of cycles from the store taking pop_valid to its pop_event, because the next issue is decided in the cycle the return arrives. The hot queue needs 55.6 / 90 = 0.62 replays per cycle before it can drain, so with MAX_INFLIGHT = 2 the on-chip tier must answer within two cycles (1.0 per cycle at L = 1, 0.67 at L = 2, 0.5 at L = 3). A slower tier needs MAX_INFLIGHT >= 0.74 x (1 + L) to reach the link rate, and the parameter changes only the width of the issued and returned counters. The router answers a pool replay nine cycles after the scheduler issues it (seven in the store, and the relay and the return register between them), so the top level sets MAX_INFLIGHT to 8, which gives 8 / 10 = 0.8 replays a cycle for one queue.
@@ -350,10 +383,13 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - 15 drops, one marker of weight 15, backlog 0 after it, back to direct
    * - hot_queue_recovery
      - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
-     - events pushed to retry, then the queue is direct again
+     - events pushed to retry, then the queue is direct again, and none of its last 2,000 events is pushed
    * - drain_input
      - a queue with a backlog of two given credit, store latency 40, its events alternating on one input with events of three other queues, one event every six cycles
      - events of the other queues wait at most 16 cycles at the input, the drained queue's last event goes direct
+   * - drain_held
+     - a queue with a backlog of two given credit, store latency 160, its events one a cycle on one input until they pile up there (the park FIFO is full), then one event of an open queue behind them, twice
+     - the open queue's event is taken at most 12 cycles after its offer, every event in order
    * - reset_mid_traffic
      - reset during traffic, an event offered in the first cycle after it
      - no port active during the clear, the event goes to retry (limit 0), state cleared
@@ -373,6 +409,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - one queue mixing direct and replayed events with store latency 3, then a level-0 queue sending one event direct and the next to retry while two level-1 queues keep the return lane busy (store latencies 12 and 1)
      - order of every queue
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. In the router a pool answer can pass SRAM answers of other queues, which the test does not reproduce, so the rule rests on the argument above.

@@ -254,7 +254,7 @@ module credit_scheduler
   // first claimed cycle without a credit message, so the input grant
   // depends on registers only. A held close marker and a parked event claim
   // it the same way.
-  logic cfg_claim, cfg_first, marker_claim, park_claim;
+  logic cfg_claim, cfg_first, marker_claim, park_claim, park_pop;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) cfg_claim <= 1'b0;
@@ -298,7 +298,7 @@ module credit_scheduler
     end else begin
       if (ev_ready[0]) last_slice <= 1'b0;
       if (ev_ready[1]) last_slice <= 1'b1;
-      ev1_valid  <= (|ev_ready && !park_take) || marker_claim || park_claim;
+      ev1_valid  <= (|ev_ready && !park_take) || marker_claim || park_pop;
       ev1_config <= cfg_inject;
     end
     if (cfg_inject) begin
@@ -307,7 +307,7 @@ module credit_scheduler
       ev1_event  <= marker_head;
       ev1_index  <= marker_head_index;
       ev1_marker <= 1'b1;
-    end else if (park_claim) begin
+    end else if (park_pop) begin
       ev1_event  <= park_head;
       ev1_index  <= park_head_index;
       ev1_marker <= 1'b0;
@@ -553,17 +553,22 @@ module credit_scheduler
   sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH)) u_park_fifo (
     .clk, .rst(rst || clearing),
     .push(park_push), .push_data(ev_ready[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
-    .pop(park_claim), .head({park_head_index, park_head}), .valid(park_valid),
+    .pop(park_pop), .head({park_head_index, park_head}), .valid(park_valid),
     .count(park_count)
   );
 
   // The claim leaves the same room in the lane as an accepted input. A claim
   // skips a cycle when an input waits with an event that is not parked, so
   // the other queues keep at least every other cycle of the lane. Claims go
-  // on while the queue's events are parked behind them, and the FIFO empties
-  // in the first claimed cycle without one, so a new drain can start.
-  assign park_next = !drain_active && (park_count > PKW'(park_claim) || park_push) && room_next && !send_hold_valid
-                  && !qcfg_valid && !cfg_claim && !cfg_busy && !(park_claim && |(ev_valid & ~park_hit));
+  // on while the queue's events are offered behind them, and the FIFO
+  // empties in the first claimed cycle without one, so a new drain can
+  // start. The offer, not the push, keeps them going, to keep the input
+  // grant out of this path, so a claim can find the FIFO empty and then
+  // takes nothing.
+  assign park_pop  = park_claim && park_valid;
+  assign park_next = !drain_active && (park_count > PKW'(park_pop) || (park_claim && |(ev_valid & park_hit)))
+                  && room_next && !send_hold_valid && !qcfg_valid && !cfg_claim && !cfg_busy
+                  && !(park_claim && |(ev_valid & ~park_hit));
 
   always_ff @(posedge clk) begin
     park_claim <= !rst && !clearing && park_next;
@@ -687,12 +692,21 @@ module credit_scheduler
   logic [15:0]  is_backlog;
   logic [IW-1:0] is_inflight;
 
+  // The in-flight count is small, so the backlog compares against it take
+  // the low LW bits only and an OR of the rest. That keeps the held-word mux
+  // and the forwarded send word out of a 17-bit carry chain.
+  localparam int LW = IW + 2;
+  logic          is_backlog_large;
+  logic [LW-1:0] is_backlog_low;
+
   always_comb begin
     is_send     = send_hold_hit ? send_hold_data : send_read[1];
     is_credit   = credit_read[1];
     is_retire   = retire_read[1];
     is_backlog  = push_read[1].pushed - is_retire.retired;
     is_inflight = is_send.issued - is_retire.returned;
+    is_backlog_large = |is_backlog[15:LW];
+    is_backlog_low   = is_backlog[LW-1:0];
   end
 
   logic read_credit, read_credit_more, hold_credit, hold_credit_more;
@@ -745,9 +759,9 @@ module credit_scheduler
     // only selects, so it stays out of the carry chains
     is3_facts.credit            <= send_hold_hit ? hold_credit : read_credit;
     is3_facts.credit_more       <= send_hold_hit ? hold_credit_more : read_credit_more;
-    is3_facts.unrequested       <= 17'(is_backlog) > 17'(is_inflight);
-    is3_facts.unrequested_more  <= 17'(is_backlog) > 17'(is_inflight) + 17'd1;
-    is3_facts.unrequested_more2 <= 17'(is_backlog) > 17'(is_inflight) + 17'd2;
+    is3_facts.unrequested       <= is_backlog_large || is_backlog_low > LW'(is_inflight);
+    is3_facts.unrequested_more  <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
+    is3_facts.unrequested_more2 <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(2);
   end
 
   // DECISION

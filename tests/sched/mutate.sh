@@ -79,7 +79,7 @@ plant drain_holds_when_full credit_scheduler.sv \
 plant claims_pause_inputs credit_scheduler.sv \
   "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
 plant claim_gap credit_scheduler.sv \
-  "(park_count > PKW'(park_claim) || park_push)" "park_count > PKW'(park_claim)"
+  "|| (park_claim && |(ev_valid & park_hit))" ""
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
