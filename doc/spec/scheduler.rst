@@ -186,7 +186,7 @@ A queue fed faster than one event per replay loop never finds its backlog at zer
 
 We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below DRAIN_BACKLOG (16), the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (32) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. The drain ends when the count reaches zero, and gives up after DRAIN_CYCLES (128 cycles, 1.4 us), when a close marker of the queue waits at an input, or when the park FIFO is full. The parked events then claim the event lane. After a completed drain the first of them goes direct, and after a give-up they go to the retry store. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
 
-A claim takes the event lane for one cycle. In a claimed cycle an input is still taken if its event is parked, because that event does not use the lane, so the queue's own events keep flowing into the FIFO. A claim skips a cycle when an input waits with an event that is not parked, so the events of other queues get at least every other cycle of the lane while the parked events leave. Claims go on as long as the FIFO holds an event after the cycle, so it empties in the first claimed cycle in which the queue sends nothing new, and the next drain can start.
+A claim takes the event lane for one cycle. In a claimed cycle an input is still taken if its event is parked, because that event does not use the lane, so the queue's own events keep flowing into the FIFO. A claim skips a cycle when an input waits with an event that is not parked, so the events of other queues get at least every other cycle of the lane while the parked events leave. Claims go on while the FIFO holds more than the claimed event or the queue offers another event behind it, so the FIFO empties in the first claimed cycle in which the queue offers nothing new, and the next drain can start. The offer, not the accepted push, keeps the claims going, so that the input grant stays out of the claim register's path. A claim that then finds the FIFO empty takes nothing and costs one cycle of the lane.
 
 Refusing the drained queue's events at the input instead holds every event behind them on that slice input until the drain ends. When the queue's backlog is in the SRAM its replays take 0.1 to 0.7 us and yield to second_hold, so a drain can last its whole 128 cycles, and in-order completions of other queues then missed 1.5 us (sram_third, runs/tb-full.md).
 
@@ -222,8 +222,8 @@ The figures that a top-level test of this case needs (a hot flow to a draining q
      - at most one a cycle, every other cycle while an input waits with another queue's event
    * - Q's events ahead of R in the outbound FIFO after a completed drain
      - at most 31, first class
-   * - R's latency bound
-     - the open-queue bound in the budgets (Open queues), 1.16 us with an other queue draining
+   * - R's latency
+     - the 1.5 us limit of an open queue (derived bound in the budgets, Open queues)
 
 Rates
 -----
@@ -270,7 +270,7 @@ rst clears every register, and the scheduler then writes zero into all four word
 Resources
 ---------
 
-One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), with the default parameters and with the fourth priority level:
+One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), with the default parameters and with the fourth priority level (runs/sched-ooc.md, run 29):
 
 .. list-table::
    :header-rows: 1
@@ -281,19 +281,19 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - One scheduler, PRIORITIES 4
      - Requirements' estimate for three
    * - LUT4
-     - 6,186
-     - 18,558
-     - 6,218
+     - 6,213
+     - 18,639
+     - 6,207
      - 7,500
    * - carry cells (CCU2C)
-     - 449
-     - 1,347
-     - 449
+     - 438
+     - 1,314
+     - 438
      -
    * - flip-flops
-     - 3,115
-     - 9,345
-     - 3,130
+     - 3,119
+     - 9,357
+     - 3,134
      -
    * - DP16KD
      - 13
@@ -301,12 +301,12 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - 13
      - 6
    * - distributed RAM (DPR16X4)
-     - 122
-     - 366
-     - 122
+     - 141
+     - 423
+     - 141
      -
 
-The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund, marker and park FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 32 LUTs (0.5%) and 15 flip-flops (0.5%) to a scheduler and no block RAM, well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
+The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund, marker and park FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 15 flip-flops (0.5%) and no block RAM to a scheduler, and its LUT count comes out 6 below that of three levels (32 above it in the netlist before the 32-entry park FIFO), well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
 
 The LUT figure is well above the estimate. The copies follow from four lanes that each read a different queue in every cycle, which the rates require. Cutting them needs a different split of the state, for example keeping the issued and returned counts in flip-flops, and we have not tried that.
 

@@ -60,7 +60,7 @@ plant no_drain credit_scheduler.sv \
 plant marker_to_store credit_scheduler.sv \
   "ev_retry  = ev3_valid && !ev_direct && !ev3_marker &&" "ev_retry  = ev3_valid && !ev_direct &&"
 plant marker_no_room credit_scheduler.sv \
-  "&& (marker_room || !offer_marker[1]);" "&& 1'b1;"
+  "(marker_room || !offer_marker[1])" "1'b1"
 plant config_old_level credit_scheduler.sv \
   "credit_level <= cr3_config ? cfg_priority : cr_level;" "credit_level <= cr_level;"
 plant no_second_hold credit_scheduler.sv \

@@ -126,3 +126,50 @@ The overshoot no longer sets r13_engine_fail_replay. Its worst sample now comes 
 - Full-length runs.
 - The 13 cycles hold only while the event is not held on its way. An event that waits in the first-class FIFO or the steering register returns its credit before the level shows it, which happens only while a scheduler refuses its input. No CI test makes the schedulers refuse input during an engine failure.
 - Only the default seed of the testbench.
+
+# The scheduler stage of r13_engine_fail_replay
+
+The worst in-order sample of r13_engine_fail_replay (CI length, default seed) is flow 7398, number 0, to queue 208 of scheduler 1. It arrives at the pins 98,792 ns into the test and takes 1,456 ns, of which 745 ns are in the scheduler stage. We printed the input, drain, decision and outbound handshakes of scheduler 1 from a debug copy of rtl/ kept outside the tree, built with `RTL_ROOT` pointing at it and run on the tree of ba6b6e7. Times below are from the cycle in which the event is first offered at the scheduler input:
+
+```
++0.0    input  q0 208 f0 7398 offered, the other input granted, drain 0, out 4, hold 2, second_hold 1
++11.1   input  q0 208 f0 7398 accepted
++55.5   decide q 208 f 7398 s 0 direct (credit 1, backlog 0, idle 1)
++55.5   out    q 301 f 8404 s 256        (replay)
++88.9   out    q 217 f 7137 s 1          (release of a filled gap)
++122.2  out    q 301 f 8400 s 8          (replay)
+  ...   four more replays of queue 301, five more releases, one in-order event of queue 205
++544.4  out    q 229 f 7149 s 1          (release)
++566.7  out    q 208 f 7398 s 0
+```
+
+The event goes direct at once and then waits 511 ns in scheduler 1's hold and outbound FIFOs behind 13 events, 12 of them second class: seven replays of queue 301's backlog and five releases of number 1 from the gaps that the number-0 arrivals had just filled. They were admitted while the yield level was low. second_hold was high for the whole wait, so no new replay was issued (no pop outstanding from +88.9 on), but the events already queued stay ahead. With all three schedulers busy the slot builder takes about one event in three cycles from each outbound FIFO, 36 ns an event here. No drain was active in scheduler 1 during the wait, so the park FIFO and the drain give-up play no part. The rest of the stage (about 180 ns) is the steering and relay registers between the slice and the scheduler input and the relay after the outbound FIFO, which we did not trace cycle by cycle.
+
+This wait lies inside the outbound term of the latency budget (at most 42 events queued ahead of an in-order event). The change to the drain in this branch does not remove it: after the change the test gives the same 1,456.4 ns and the same 766.7 ns largest scheduler stage.
+
+# The drain give-up and other queues (R22)
+
+A draining queue's event that found the 16-entry park FIFO full held its slice input, and every event behind it, for the rest of the 128-cycle drain. Now a full park FIFO ends the drain, the FIFO holds 32 events, inputs whose event parks are taken in claimed cycles, and a claim skips a cycle when an input waits with another queue's event (scheduler specification, Recovery of a hot queue). The scheduler unit test drain_held puts an open queue's event behind the draining queue's held event: it waited 129 cycles on the tree before and 7 after, against a bound of 12.
+
+A first version that let a drain restart while the park FIFO still held events passed the unit tests but took sram_third from 1,071 to 1,143 ns, because a parked event could then wait for two drains in a row. A second version that kept claiming while events were pushed behind the claims met the tests, but its claim register depended on the input grant, and seed 2 out of context missed 120 MHz on that loop. The committed version keeps claiming on the offer instead (runs/sched-ooc.md).
+
+CI length, default seed, tests/top/run.sh on the tree of ba6b6e7 (before) and of this branch (after):
+
+| Test | Before, worst latency | After, worst latency | Before, largest scheduler stage | After |
+|---|---|---|---|---|
+| hot_flow_early | 614.6 ns | 614.6 ns | 133.3 ns | 133.3 ns |
+| queue_held_full | 1,026.6 ns | 1,026.6 ns | 344.5 ns | 344.5 ns |
+| queue_held_full_retry | 1,065.4 ns | 1,065.4 ns | 333.4 ns | 333.4 ns |
+| sram_third | 1,070.6 ns, pause raised 41 times | 1,096.2 ns, pause raised 50 times | 388.9 ns | 433.4 ns |
+| hot_queue_recovery | 695.9 ns after the recovery | 695.9 ns | 133.3 ns | 133.3 ns |
+| r13_engine_fail_replay | 1,456.4 ns | 1,456.4 ns | 766.7 ns | 766.7 ns |
+| r5_engine_down_share | 1,253.7 ns | 1,253.7 ns | 577.8 ns | 577.8 ns |
+| spread_early | 948.3 ns | 948.3 ns | 300.0 ns | 300.0 ns |
+
+The whole CI list of tests/top/run.sh gives 74 passed, 0 failed after the change. The worst sample of sram_third after the change is queue 927 at 668 us, 22 us after the last drain of its scheduler ended, so it is not a parked event. The drains move the timing of the retry traffic, and the write path saturated more often (pause raised 50 times against 41). In the CI length of sram_third no drain filled the park FIFO (at most 7 parked events), so the give-up on a full FIFO was not reached there. In the top-level hot_queue_recovery the drain of queue 603 took 39 cycles from a backlog of 12 with 15 events parked before the change, which is the figure the FIFO depth of 32 is sized from.
+
+## Not checked
+
+- Full-length runs, and seeds of the testbench other than the default.
+- No top-level test drives a hot flow to a draining queue next to an open queue of its group. The unit test drain_held covers the input, and the top-level case is written separately from the scheduler specification.
+- The 1.47 us bound of an open queue beside a draining one (budgets) is derived, not measured.

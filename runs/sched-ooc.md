@@ -34,7 +34,10 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 26 | marker FIFO keeps the local index | 132.08 | 126.28 | 5822 | 2990 | 13 | 103 |
 | 27 | only a queue with a direct event in the hold FIFO waits to replay | 125.69 | 129.08 | 5993 | 3077 | 13 | 103 |
 | 28a | credit messages mark only at a room of four or less, drained queue's events parked | 110.69 | 111.76 | 6190 | 3098 | 13 | 122 |
-| 28 | the same, with the room subtracted in stage 2 and tested by bits at the decision, the current state | 123.79 | 124.38 | 6186 | 3115 | 13 | 122 |
+| 28 | the same, with the room subtracted in stage 2 and tested by bits at the decision | 123.79 | 124.38 | 6186 | 3115 | 13 | 122 |
+| 29a | a full park FIFO ends the drain, 32 entries, claims alternate with waiting inputs, claims go on while events are pushed behind them | 127.06 | 117.37 | 6151 | 3119 | 13 | 141 |
+| 29b | 29a with the backlog compares of the issue lane on the low bits | 107.96 | 101.79 | 6101 | 3119 | 13 | 141 |
+| 29 | 29b with claims going on the offered parked event, the current state | 122.82 | 120.85 | 6213 | 3119 | 13 | 141 |
 
 ## Causes and fixes
 
@@ -103,6 +106,34 @@ seed 1: Info: Max frequency for clock 'clk': 123.79 MHz (PASS at 120.00 MHz)
 seed 2: Info: Max frequency for clock 'clk': 124.38 MHz (PASS at 120.00 MHz)
 ```
 
+## The drain give-up on a full park FIFO
+
+Run 29 carries the fix for a draining queue that held its slice input (review R22, runs/latency.md). The park FIFO grows from 16 to 32 entries (19 more DPR16X4), a full FIFO ends the drain, inputs whose event parks are taken in claimed cycles, and a claim skips a cycle when an input waits with another queue's event.
+
+Run 29a kept the claims going while the queue's events were pushed behind them, which put the input grant (and through it the configuration claim and the registered room) in front of the claim register. Seed 2 missed on that loop:
+
+```
+seed 2: ERROR: Max frequency for clock 'clk': 117.37 MHz (FAIL at 120.00 MHz)
+Info:      setup  0.00  8.52 Source is3_facts_TRELLIS_FF_Q_2.DI
+```
+
+Its worst path was in the issue lane, not in the new logic: the forwarding hit of the send word through the held-word mux and the in-flight subtraction into the 17-bit backlog compare (`is3_facts.unrequested`). Run 29b compares the backlog against the in-flight count on its low IW + 2 bits with an OR of the rest, which is exact because the count plus two fits in those bits. That moved the worst paths into the claim loop, through the park FIFO count, the input grant and the pushed event (seed 2, 9.82 ns). Run 29 keeps the claims going on the offered parked event instead, and takes nothing when a claim finds the FIFO empty. Its worst paths are a read of the credit word into its forwarding register (seed 1, 8.14 ns, 6.29 ns of it routing) and the picker's eligible-bit update (seed 2, 8.27 ns, 6.62 ns routing):
+
+```
+seed 1: Info: Max frequency for clock 'clk': 122.82 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 120.85 MHz (PASS at 120.00 MHz)
+```
+
+Seeds 3 and 4 were also run on runs 29 and 28 (tests/sched/ooc.sh with SEEDS="3 4"), and on run 29 with the old backlog compares:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 28 | 123.79 | 124.38 | 120.69 | 127.32 |
+| 29 with the 17-bit backlog compares | 124.56 | 116.93 | 113.43 | 125.68 |
+| 29 | 122.82 | 120.85 | 117.48 | 122.00 |
+
+Seeds 3 and 4 of run 29 end on the drain start count (`start_pending`, the backlog after the push less the returns in flight, 8.51 ns on seed 3 with 6.0 ns routing), which this change did not touch. Run 29 meets 120 MHz on the two seeds of the flow, with less margin than run 28, and misses on seed 3. The whole router synthesized with run 29 takes 51,789 LUT4, 35,078 flip-flops, 1,808 DPR16X4 and 197 DP16KD (make synth), 323 LUT4 more than the release netlist of 05e3937. It was not placed.
+
 ## Size of a fourth priority level
 
 Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_slang, with PRIORITIES set by `read_slang -G`, the other parameters at their defaults.
@@ -115,9 +146,11 @@ Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_sla
 | run 27 | 4 | 6078 | 434 | 3092 | 13 | 103 |
 | run 28 | 3 | 6186 | 449 | 3115 | 13 | 122 |
 | run 28 | 4 | 6218 | 449 | 3130 | 13 | 122 |
+| run 29 | 3 | 6213 | 438 | 3119 | 13 | 141 |
+| run 29 | 4 | 6207 | 438 | 3134 | 13 | 141 |
 
 The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a scheduler, against 327 LUTs (4.5%) and 412 flip-flops (10.2%) before. At run 28 it costs 32 LUTs (0.5%) and 15 flip-flops. That is within the mapping noise described next, since the fixes of run 28 touch no per-level logic. The picker alone grows by 76 LUTs from three to four levels (2,565 to 2,641). The same step measured 157 LUTs at run 26, so the scheduler figure moves by about 70 LUTs with the synthesis tool's mapping of the rest. Block RAM stays at 13 per scheduler in every build, so the device count of 193 does not move. The 51 added DPR16X4 are the level store (32) and the marker FIFO (19). The picker alone takes 2,565 LUTs, 622 flip-flops and 32 DPR16X4 at three levels and 2,641, 637 and 32 at four, and it now holds the eligible bitmap that used to sit in the scheduler. The figure of about 950 LUTs a level in the earlier notes was the average from one to three levels of the old picker (1,058 and 2,570 LUTs alone), not the step to a fourth.
 
 ## Not met, not checked
 
-120 MHz is met on seeds 1 and 2. No other seed was run. Hold time is not reported in out-of-context runs and was not checked. Only GROUP 0 was placed, and the PRIORITIES 4 netlist was synthesized but not placed and routed. The resource figures are still above the requirements' estimate (see the scheduler notes).
+120 MHz is met on seeds 1 and 2. Run 29 misses it on seed 3 (117.48 MHz) at the drain start count, and seeds 3 and 4 were run only for runs 28 and 29. Hold time is not reported in out-of-context runs and was not checked. Only GROUP 0 was placed, and the PRIORITIES 4 netlist was synthesized but not placed and routed. The resource figures are still above the requirements' estimate (see the scheduler notes).
