@@ -190,7 +190,7 @@ A claim takes the event lane for one cycle. In a claimed cycle an input is still
 
 Refusing the drained queue's events at the input instead holds every event behind them on that slice input until the drain ends. When the queue's backlog is in the SRAM its replays take 0.1 to 0.7 us and yield to second_hold, so a drain can last its whole 128 cycles, and in-order completions of other queues then missed 1.5 us (sram_third, runs/tb-full.md).
 
-A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO ends the drain too. Holding the queue's next event at the input instead kept every event behind it on that input, of any queue, for the rest of the drain, up to 92 cycles in the case below. A give-up pushes the parked events, so the FIFO must hold what a hot queue parks in a drain that succeeds. From the pool a drain of a backlog below 16 takes about 40 cycles in the router (hot_queue_recovery, 39 cycles), in which the hot queue at 0.62 events a cycle parks about 25. With 32 entries (31 usable, since the room is registered) the hot queue fills the FIFO in 50 cycles, so it still leaves retry. A queue that parks 31 events before its backlog returns gives up and tries again once its backlog is below 16.
+A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO ends the drain too. Holding the queue's next event at the input instead kept every event behind it on that input, of any queue, for the rest of the drain, 92 cycles when a queue at 40 M/s had filled the 16 entries in 36 cycles. A give-up pushes the parked events, so the FIFO must hold what a hot queue parks in a drain that succeeds. From the pool a drain of a backlog below 16 takes about 40 cycles in the router (hot_queue_recovery, 39 cycles), in which the hot queue at 0.62 events a cycle parks about 25. With 32 entries (31 usable, since the room is registered) the hot queue fills the FIFO in 50 cycles, so it still leaves retry. A queue that parks 31 events before its backlog returns gives up and tries again once its backlog is below 16.
 
 A parked event waits for its queue's drain, at most 128 cycles, or 31 events at the queue's own rate. With the backlog in the SRAM a drain takes one or two replay loops of 0.1 to 0.7 us, so an in-order completion that arrives while its own queue drains can miss 1.5 us. The slowest sample of sram_third at full length on the tree before these changes is such a completion, at 1,424 ns.
 
