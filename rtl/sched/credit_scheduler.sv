@@ -69,7 +69,7 @@ module credit_scheduler
   localparam int SCW = $clog2(SMALL_DEPTH + 1);
   localparam int DRAIN_CYCLES  = 128;
   localparam int DRAIN_BACKLOG = 16;
-  localparam int PARK_DEPTH    = 16;
+  localparam int PARK_DEPTH    = 32;    // the hot queue parks about 25 events in a drain from the pool
   localparam int PKW = $clog2(PARK_DEPTH + 1);
   localparam int MARK_ROOM     = 4;     // room at or below which a credit message marks its queue, at most 7
   localparam int MARKER_DEPTH  = 16;
@@ -254,7 +254,7 @@ module credit_scheduler
   // first claimed cycle without a credit message, so the input grant
   // depends on registers only. A held close marker and a parked event claim
   // it the same way.
-  logic cfg_claim, cfg_first, marker_claim, park_claim;
+  logic cfg_claim, cfg_first, marker_claim, park_claim, park_pop;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) cfg_claim <= 1'b0;
@@ -264,11 +264,12 @@ module credit_scheduler
   end
 
   assign cfg_inject = cfg_claim && !credit_valid && !rst;
-  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !park_claim
-                   && !send_hold_valid;
+  assign accept     = running && accept_room && !cfg_claim && !cfg_first && !marker_claim && !send_hold_valid;
 
   // A close marker of the parked queue is not parked, because the marker
   // FIFO counts its room at the input. It waits there and ends the drain.
+  // In a claimed cycle an input is taken only if its event is parked, since
+  // the lane is busy.
   logic [1:0] offer, offer_marker, park_hit;
   logic       drain_active, marker_room, parking, park_room, park_take;
   logic [9:0] drain_queue;
@@ -277,8 +278,10 @@ module credit_scheduler
   assign offer_marker[1] = ev[1].code == CODE_CLOSE_MARKER;
   assign park_hit[0] = parking && ev[0].queue == drain_queue;
   assign park_hit[1] = parking && ev[1].queue == drain_queue;
-  assign offer[0] = ev_valid[0] && !(park_hit[0] && (offer_marker[0] || !park_room)) && (marker_room || !offer_marker[0]);
-  assign offer[1] = ev_valid[1] && !(park_hit[1] && (offer_marker[1] || !park_room)) && (marker_room || !offer_marker[1]);
+  assign offer[0] = ev_valid[0] && !(park_hit[0] && (offer_marker[0] || !park_room)) && (marker_room || !offer_marker[0])
+                 && (park_hit[0] || !park_claim);
+  assign offer[1] = ev_valid[1] && !(park_hit[1] && (offer_marker[1] || !park_room)) && (marker_room || !offer_marker[1])
+                 && (park_hit[1] || !park_claim);
   assign grant[0] = offer[0] && (!offer[1] || last_slice);
   assign grant[1] = offer[1] && (!offer[0] || !last_slice);
   assign ev_ready = accept ? grant : 2'b00;
@@ -295,7 +298,7 @@ module credit_scheduler
     end else begin
       if (ev_ready[0]) last_slice <= 1'b0;
       if (ev_ready[1]) last_slice <= 1'b1;
-      ev1_valid  <= (|ev_ready && !park_take) || marker_claim || park_claim;
+      ev1_valid  <= (|ev_ready && !park_take) || marker_claim || park_pop;
       ev1_config <= cfg_inject;
     end
     if (cfg_inject) begin
@@ -304,7 +307,7 @@ module credit_scheduler
       ev1_event  <= marker_head;
       ev1_index  <= marker_head_index;
       ev1_marker <= 1'b1;
-    end else if (park_claim) begin
+    end else if (park_pop) begin
       ev1_event  <= park_head;
       ev1_index  <= park_head_index;
       ev1_marker <= 1'b0;
@@ -487,8 +490,8 @@ module credit_scheduler
   // backlog empty, so it would stay in retry. When such a queue has credit
   // and only a short backlog left, its events are parked until the backlog
   // has returned, and then go direct. Only one queue drains at a time, and a
-  // drain gives up after DRAIN_CYCLES or when a close marker of the queue
-  // waits at an input.
+  // drain gives up after DRAIN_CYCLES, when a close marker of the queue
+  // waits at an input, or when the park FIFO is full.
   //
   // The start takes effect a cycle after the decision. From then on the
   // count follows every push and return of the queue, also a cycle late.
@@ -534,12 +537,13 @@ module credit_scheduler
   // PARKING
   // While a queue drains, its events from the slices go into the park FIFO
   // instead of the lane, so the events behind them on the same input go on.
-  // After the drain the parked events claim the lane one a cycle, and later
-  // events of the queue are parked behind them until the FIFO is empty.
+  // After the drain the parked events claim the lane, and later events of
+  // the queue are parked behind them until the FIFO is empty.
   //
-  // A full park FIFO holds the queue's next event at its input for the rest
-  // of the drain. Giving up instead would push the parked events, and a hot
-  // queue would then never leave retry.
+  // A full park FIFO ends the drain, so an event of the queue waits at its
+  // input only until the claims make room, and the events behind it, of any
+  // queue, are not held for the rest of the drain. The parked events then
+  // go to the retry store and the queue tries another drain later.
   logic             park_push, park_next;
   logic [PKW-1:0]   park_count;
 
@@ -549,20 +553,28 @@ module credit_scheduler
   sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH)) u_park_fifo (
     .clk, .rst(rst || clearing),
     .push(park_push), .push_data(ev_ready[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
-    .pop(park_claim), .head({park_head_index, park_head}), .valid(park_valid),
+    .pop(park_pop), .head({park_head_index, park_head}), .valid(park_valid),
     .count(park_count)
   );
 
-  // The claim leaves the same room in the lane as an accepted input, and no
-  // input is accepted in a claimed cycle, so nothing is pushed meanwhile.
-  assign park_next = !drain_active && park_count > PKW'(park_claim) && room_next && !send_hold_valid
-                  && !qcfg_valid && !cfg_claim && !cfg_busy;
+  // The claim leaves the same room in the lane as an accepted input. A claim
+  // skips a cycle when an input waits with an event that is not parked, so
+  // the other queues keep at least every other cycle of the lane. Claims go
+  // on while the queue's events are offered behind them, and the FIFO
+  // empties in the first claimed cycle without one, so a new drain can
+  // start. The offer, not the push, keeps them going, to keep the input
+  // grant out of this path, so a claim can find the FIFO empty and then
+  // takes nothing.
+  assign park_pop  = park_claim && park_valid;
+  assign park_next = !drain_active && (park_count > PKW'(park_pop) || (park_claim && |(ev_valid & park_hit)))
+                  && room_next && !send_hold_valid && !qcfg_valid && !cfg_claim && !cfg_busy
+                  && !(park_claim && |(ev_valid & ~park_hit));
 
   always_ff @(posedge clk) begin
     park_claim <= !rst && !clearing && park_next;
     // registered, with room for a push in this cycle
     park_room  <= (PKW+1)'(park_count) + (PKW+1)'(2) <= (PKW+1)'(PARK_DEPTH);
-    drain_stop <= |(ev_valid & offer_marker & park_hit);
+    drain_stop <= |(ev_valid & park_hit & (offer_marker | ~{2{park_room}}));
   end
 
   // ============================================================
@@ -680,12 +692,21 @@ module credit_scheduler
   logic [15:0]  is_backlog;
   logic [IW-1:0] is_inflight;
 
+  // The in-flight count is small, so the backlog compares against it take
+  // the low LW bits only and an OR of the rest. That keeps the held-word mux
+  // and the forwarded send word out of a 17-bit carry chain.
+  localparam int LW = IW + 2;
+  logic          is_backlog_large;
+  logic [LW-1:0] is_backlog_low;
+
   always_comb begin
     is_send     = send_hold_hit ? send_hold_data : send_read[1];
     is_credit   = credit_read[1];
     is_retire   = retire_read[1];
     is_backlog  = push_read[1].pushed - is_retire.retired;
     is_inflight = is_send.issued - is_retire.returned;
+    is_backlog_large = |is_backlog[15:LW];
+    is_backlog_low   = is_backlog[LW-1:0];
   end
 
   logic read_credit, read_credit_more, hold_credit, hold_credit_more;
@@ -738,9 +759,9 @@ module credit_scheduler
     // only selects, so it stays out of the carry chains
     is3_facts.credit            <= send_hold_hit ? hold_credit : read_credit;
     is3_facts.credit_more       <= send_hold_hit ? hold_credit_more : read_credit_more;
-    is3_facts.unrequested       <= 17'(is_backlog) > 17'(is_inflight);
-    is3_facts.unrequested_more  <= 17'(is_backlog) > 17'(is_inflight) + 17'd1;
-    is3_facts.unrequested_more2 <= 17'(is_backlog) > 17'(is_inflight) + 17'd2;
+    is3_facts.unrequested       <= is_backlog_large || is_backlog_low > LW'(is_inflight);
+    is3_facts.unrequested_more  <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
+    is3_facts.unrequested_more2 <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(2);
   end
 
   // DECISION

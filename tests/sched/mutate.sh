@@ -60,7 +60,7 @@ plant no_drain credit_scheduler.sv \
 plant marker_to_store credit_scheduler.sv \
   "ev_retry  = ev3_valid && !ev_direct && !ev3_marker &&" "ev_retry  = ev3_valid && !ev_direct &&"
 plant marker_no_room credit_scheduler.sv \
-  "&& (marker_room || !offer_marker[1]);" "&& 1'b1;"
+  "(marker_room || !offer_marker[1])" "1'b1"
 plant config_old_level credit_scheduler.sv \
   "credit_level <= cr3_config ? cfg_priority : cr_level;" "credit_level <= cr_level;"
 plant no_second_hold credit_scheduler.sv \
@@ -73,6 +73,13 @@ plant credit_mark_every_gain credit_scheduler.sv \
   "cr_gain && (cr_short || cr_after_accept || cr_after_config)" "cr_gain"
 plant drain_holds_input credit_scheduler.sv \
   "!(park_hit[0] && (offer_marker[0] || !park_room))" "!park_hit[0]"
+
+plant drain_holds_when_full credit_scheduler.sv \
+  "drain_stop <= |(ev_valid & park_hit & (offer_marker | ~{2{park_room}}));" "drain_stop <= |(ev_valid & park_hit & offer_marker);"
+plant claims_pause_inputs credit_scheduler.sv \
+  "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
+plant claim_gap credit_scheduler.sv \
+  "|| (park_claim && |(ev_valid & park_hit))" ""
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
