@@ -282,6 +282,7 @@ Bench::Bench(Plan& plan_, unsigned seed) : plan(plan_), random(seed) {
     receivers[k].id = k;
     refresh[k] = 0;
   }
+  if (plan.prepare) plan.prepare(*this);
 }
 
 void Bench::fail(const std::string& text) {
@@ -301,8 +302,59 @@ void Bench::clock_half(int id, int& delay) {
 }
 
 // ENGINE LINKS
+// Training frame, one bit a symbol on all four lanes: the marker 1,1,1,1,0,0, then 1,0 repeated.
+static std::array<uint8_t, 36> training_symbols() {
+  std::array<uint8_t, 36> symbols{};
+  for (int i = 0; i < 36; ++i) {
+    bool bit = i < 4 || (i >= 6 && i % 2 == 0);
+    symbols[i] = bit ? 0xF : 0x0;
+  }
+  return symbols;
+}
+
+// A high pulse and the low before it both under 300 ns continue a run of short pulses, and four
+// in a row are a retrain request. The request ends when the line then holds one level for
+// 200 ns, twice its pulse and gap. Any level held for 300 ns is the pause level.
+void EngineLink::watch_line(Bench& b, bool pause) {
+  double now = now_ns();
+  if (pause != line) {
+    double length = now - line_since;
+    if (line) short_highs = length < 300 ? short_highs + 1 : 0;
+    else if (length >= 300) short_highs = 0;
+    line = pause;
+    line_since = now;
+    if (short_highs >= 4 && !request) {
+      request = true;
+      ++requests;
+      if (b.trace_events) std::printf("%.1f engine %d retrain request\n", now - b.t0, id);
+    }
+  }
+  if (request && now - line_since >= 200) {
+    request = false;
+    short_highs = 0;
+    training_left = 1024;
+    request_end = now;
+  }
+  if (now - line_since >= 300) pause_level = line;
+}
+
 void EngineLink::start_frame(Bench& b, double start) {
   ref::CplFrame frame;
+  if (training_left > 0 || request) {
+    // A request that is still arriving holds back every job, because the router is not
+    // taking frames by then.
+    if (training_left > 0) {
+      symbols = training_symbols();
+      ++training_frames;
+      if (--training_left == 0) training_end = start + 90;
+    } else {
+      symbols = ref::to_symbols(ref::cpl_idle());
+      ++idle;
+    }
+    last_start = start;
+    index = 0;
+    return;
+  }
   if (probe_next || probes_after > 0 || start < probe_until) {
     probe_next = false;
     if (probes_after > 0) --probes_after;
@@ -353,8 +405,9 @@ void EngineLink::start_frame(Bench& b, double start) {
 }
 
 void EngineLink::half(Bench& b, bool pause, int& symbol, int& to_change, int& to_edge, bool& run) {
-  if (pause && !paused) allowance = 64;
-  paused = pause;
+  watch_line(b, pause);
+  if (pause_level && !paused) allowance = 64;
+  paused = pause_level;
   run = clock_on;
   int length;
   if (clock_on) {
@@ -381,7 +434,17 @@ void Bench::engine_half(int link, bool paused, int& symbol, int& to_change, int&
   engines[link].half(*this, paused, symbol, to_change, to_edge, run);
 }
 
+void Bench::engine_delay(int link, int& clock_ps, std::array<int, 4>& lanes_ps) {
+  clock_ps = engines[link].clock_delay_ps;
+  lanes_ps = engines[link].lane_delay_ps;
+}
+
 // CREDIT SENDERS
+void Bench::credit_delay(int channel, int& clock_ps, int& data_ps) {
+  clock_ps = credits[channel].clock_delay_ps;
+  data_ps = credits[channel].data_delay_ps;
+}
+
 void CreditSender::half(Bench& b, int& symbol, int& to_change, int& to_edge) {
   int length = clock.half();
   to_change = length / 2;
@@ -898,7 +961,22 @@ void Bench::reset_edge(int domain, bool level) {
   if (domain >= D_CREDIT0 && domain < D_CREDIT0 + 3) credits[domain - D_CREDIT0].restart = true;
 }
 
+// The bench takes a pause line's level after it has held for 300 ns, so the pulses of a retrain
+// request are not counted as pauses.
 void Bench::pause_change(int lines) {
+  for (int k = 0; k < ENGINES; ++k)
+    if ((lines ^ pause_raw) >> k & 1) pause_raw_since[k] = now_ns();
+  pause_raw = lines;
+}
+
+void Bench::pause_filter() {
+  int lines = pause_lines;
+  for (int k = 0; k < ENGINES; ++k)
+    if (now_ns() - pause_raw_since[k] >= 300) lines = (lines & ~(1 << k)) | (pause_raw & (1 << k));
+  if (lines != pause_lines) pause_level_change(lines);
+}
+
+void Bench::pause_level_change(int lines) {
   int before = pause_lines;
   pause_lines = lines;
   if (phase < Phase::run) return;

@@ -46,6 +46,9 @@ enum : uint32_t {
   REG_QCFG_LIMITS = 0x031,
   REG_QCFG_PRIORITY = 0x032,
   REG_QCFG_CMD = 0x033,
+  REG_LINK_TRAIN = 0x050,
+  REG_LINK_CRC_LIMIT = 0x051,
+  REG_LANE_BASE = 0x060,
   REG_COUNTER_BASE = 0x100,
 };
 
@@ -122,8 +125,23 @@ struct EngineLink {
   double last_start = 0;   // pin time of the latest frame start
   double lag = 0;          // added to every job time, keeps the rows in engine order
 
+  // pause line and retrain requests
+  bool line = false;           // pause line at the last half period
+  double line_since = 0;       // time of its last change
+  bool pause_level = false;    // the line after it held one level for 300 ns
+  int short_highs = 0;         // high pulses under 300 ns in a row, with lows under 300 ns between
+  bool request = false;        // a retrain request is being received
+  int training_left = 0;       // training frames still to send
+  uint64_t requests = 0, training_frames = 0;
+  double request_end = -1, training_end = -1;
+
+  // capture timing at the router's pins
+  int clock_delay_ps = 0;
+  std::array<int, 4> lane_delay_ps{};
+
   void half(Bench& bench, bool pause, int& symbol, int& to_change, int& to_edge, bool& run);
   void start_frame(Bench& bench, double start);
+  void watch_line(Bench& bench, bool pause);
 };
 
 // CREDIT SENDER
@@ -134,6 +152,7 @@ struct CreditSender {
   int index = 8;
   bool restart = false;
   uint64_t messages = 0;
+  int clock_delay_ps = 0, data_delay_ps = 0;
 
   void half(Bench& bench, int& symbol, int& to_change, int& to_edge);
 };
@@ -227,6 +246,8 @@ struct Plan {
   bool aligned_links = false;   // engine links start in phase, for cycle-level collisions
   std::function<void(Bench&)> monitor;
   std::vector<std::function<void(const ref::Event&, double)>> watchers;  // every event at the pins, plan time
+  std::function<void(Bench&)> prepare;              // pin timing, before the reset is released
+  std::map<std::string, std::string> options;       // +name=value arguments of the run
 
   void preset_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
   void rtl_flow(unsigned flow, unsigned queue, unsigned mask, unsigned seq);
@@ -263,6 +284,8 @@ class Bench {
   void qspi_done(int op, uint32_t rdata);
   void reset_edge(int domain, bool level);
   void pause_change(int lines);
+  void engine_delay(int link, int& clock_ps, std::array<int, 4>& lanes_ps);
+  void credit_delay(int channel, int& clock_ps, int& data_ps);
   void alert_change(bool level) { alert_level = level; }
   void sram_access(bool write);
   void retry_state(int waiting, bool saturated);
@@ -332,7 +355,9 @@ class Bench {
   std::array<bool, DOMAINS> in_reset{};
   std::array<double, DOMAINS> reset_end{};
   std::array<int, DOMAINS> reset_count{};
-  int pause_lines = 0;
+  int pause_lines = 0;          // each line after it held one level for 300 ns
+  int pause_raw = 0;
+  std::array<double, ENGINES> pause_raw_since{};
   bool alert_level = false;
   double pause_rose = -1;
   std::vector<std::pair<double, int>> pause_log;
@@ -432,6 +457,8 @@ class Bench {
   void process_slot();
   void dpu_consume();
   void core_reset_started();
+  void pause_filter();
+  void pause_level_change(int lines);
 
  public:
   void process_slot_public() { process_slot(); }

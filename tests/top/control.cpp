@@ -92,9 +92,9 @@ void Bench::wait_links(std::function<void()> then) {
     bool receivers_locked = receivers[0].locked && receivers[1].locked && receivers[2].locked;
     if (links && receivers_locked) {
       then();
-    } else if (now_ns() - phase_start > 150000) {
+    } else if (now_ns() - phase_start > 250000) {
       char text[160];
-      std::snprintf(text, sizeof text, "links not up after 150 us: link_up %02x credit_locked %x, receivers %d%d%d",
+      std::snprintf(text, sizeof text, "links not up after 250 us: link_up %02x credit_locked %x, receivers %d%d%d",
                     value & 0x1F, value >> 5 & 7, receivers[0].locked, receivers[1].locked, receivers[2].locked);
       fail(text);
       phase = Phase::done;
@@ -297,6 +297,7 @@ static void switch_segment(Bench& b) {
 // STEP
 void Bench::step() {
   dpu_consume();
+  pause_filter();
   double now = now_ns();
   if (switch_at >= 0 && now >= switch_at) {
     switch_at = -1;

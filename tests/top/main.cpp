@@ -29,6 +29,17 @@ void tb_engine_half(int link, svBit paused, int* symbol, int* to_change_ps, int*
   *clock_on = run;
 }
 
+void tb_engine_delay(int link, int* clock_ps, int* lane0_ps, int* lane1_ps, int* lane2_ps, int* lane3_ps) {
+  std::array<int, 4> lanes;
+  tb::bench->engine_delay(link, *clock_ps, lanes);
+  *lane0_ps = lanes[0];
+  *lane1_ps = lanes[1];
+  *lane2_ps = lanes[2];
+  *lane3_ps = lanes[3];
+}
+
+void tb_credit_delay(int channel, int* clock_ps, int* data_ps) { tb::bench->credit_delay(channel, *clock_ps, *data_ps); }
+
 void tb_credit_half(int channel, int* symbol, int* to_change_ps, int* to_edge_ps) {
   tb::bench->credit_half(channel, *symbol, *to_change_ps, *to_edge_ps);
 }
@@ -61,6 +72,7 @@ int main(int argc, char** argv) {
   unsigned seed = 1;
   bool full = false;
   double wall_limit = 900;
+  tb::Plan plan;
   for (int i = 1; i < argc; ++i) {
     std::string arg = argv[i];
     if (arg.rfind("+test=", 0) == 0) test = arg.substr(6);
@@ -73,10 +85,10 @@ int main(int argc, char** argv) {
     else if (arg == "+list") {
       tb::list_tests();
       return 0;
-    }
+    } else if (arg[0] == '+' && arg.find('=') != std::string::npos)
+      plan.options[arg.substr(1, arg.find('=') - 1)] = arg.substr(arg.find('=') + 1);
   }
 
-  tb::Plan plan;
   std::string error;
   if (!scenario.empty()) {
     std::string name = scenario.substr(scenario.find_last_of('/') + 1);

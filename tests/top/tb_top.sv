@@ -15,14 +15,18 @@ module tb_top (
   import "DPI-C" function void tb_pause(input int lines);
   import "DPI-C" function void tb_alert(input bit level);
 
+  import "DPI-C" function void tb_engine_delay(input int link, output int clock_ps, output int lane0_ps,
+                                               output int lane1_ps, output int lane2_ps, output int lane3_ps);
+  import "DPI-C" function void tb_credit_delay(input int channel, output int clock_ps, output int data_ps);
+
   logic        osc_clk;
-  logic [4:0]  eng_clk;
-  logic [19:0] eng_data;
+  logic [4:0]  eng_clk, eng_clk_out;
+  logic [19:0] eng_data, eng_data_out;
   logic [4:0]  pause;
   logic [2:0]  evl_clk;
   logic [11:0] evl_data;
-  logic [2:0]  credit_clk;
-  logic [11:0] credit_data;
+  logic [2:0]  credit_clk, credit_clk_out;
+  logic [11:0] credit_data, credit_data_out;
   logic        sram_clk;
   logic [18:0] sram_addr;
   wire  [35:0] sram_dq;
@@ -61,31 +65,72 @@ module tb_top (
     initial begin
       int symbol, to_change, to_edge;
       bit run;
-      eng_clk[k] = 1'b0;
-      eng_data[4*k +: 4] = 4'h0;
+      eng_clk_out[k] = 1'b0;
+      eng_data_out[4*k +: 4] = 4'h0;
       forever begin
         tb_engine_half(k, pause[k], symbol, to_change, to_edge, run);
         #(real'(to_change) / 1000.0);
-        eng_data[4*k +: 4] = symbol[3:0];
+        eng_data_out[4*k +: 4] = symbol[3:0];
         #(real'(to_edge) / 1000.0);
-        if (run) eng_clk[k] = ~eng_clk[k];
+        if (run) eng_clk_out[k] = ~eng_clk_out[k];
       end
     end
+  end
+
+  // CAPTURE CLOCK DELAYS
+  // The forwarded clock reaches the router N later than its data, which stands for the
+  // insertion delay of the clock network up to the capture cells, and each lane has its own
+  // skew. The delays are read again at every clock change, so a test may move them slowly.
+  // They act as transport delays, so a delay must never fall faster than the edges come.
+  real engine_clock_delay[5];
+  real engine_lane_delay[20];
+
+  for (genvar k = 0; k < 5; k++) begin : g_engine_delay
+    always @(eng_clk_out[k]) begin
+      int clock_ps, lane_ps[4];
+      tb_engine_delay(k, clock_ps, lane_ps[0], lane_ps[1], lane_ps[2], lane_ps[3]);
+      engine_clock_delay[k] = real'(clock_ps) / 1000.0;
+      for (int lane = 0; lane < 4; lane++) engine_lane_delay[4*k + lane] = real'(lane_ps[lane]) / 1000.0;
+      eng_clk[k] <= #(engine_clock_delay[k]) eng_clk_out[k];
+    end
+  end
+  for (genvar i = 0; i < 20; i++) begin : g_lane_delay
+    initial engine_lane_delay[i] = 0.0;
+    always @(eng_data_out[i]) eng_data[i] <= #(engine_lane_delay[i]) eng_data_out[i];
   end
 
   // CREDIT SENDERS
   for (genvar k = 0; k < 3; k++) begin : g_credit
     initial begin
       int symbol, to_change, to_edge;
-      credit_clk[k] = 1'b0;
-      credit_data[4*k +: 4] = 4'h0;
+      credit_clk_out[k] = 1'b0;
+      credit_data_out[4*k +: 4] = 4'h0;
       forever begin
         tb_credit_half(k, symbol, to_change, to_edge);
         #(real'(to_change) / 1000.0);
-        credit_data[4*k +: 4] = symbol[3:0];
+        credit_data_out[4*k +: 4] = symbol[3:0];
         #(real'(to_edge) / 1000.0);
-        credit_clk[k] = ~credit_clk[k];
+        credit_clk_out[k] = ~credit_clk_out[k];
       end
+    end
+  end
+
+  // Each credit channel has a delay of its clock line and one of its four data lines.
+  real credit_clock_delay[3];
+  real credit_data_delay[3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_credit_delay
+    initial credit_data_delay[k] = 0.0;
+    always @(credit_clk_out[k]) begin
+      int clock_ps, data_ps;
+      tb_credit_delay(k, clock_ps, data_ps);
+      credit_clock_delay[k] = real'(clock_ps) / 1000.0;
+      credit_data_delay[k] = real'(data_ps) / 1000.0;
+      credit_clk[k] <= #(credit_clock_delay[k]) credit_clk_out[k];
+    end
+    for (genvar line = 0; line < 4; line++) begin : g_line
+      always @(credit_data_out[4*k + line])
+        credit_data[4*k + line] <= #(credit_data_delay[k]) credit_data_out[4*k + line];
     end
   end
 

@@ -4,6 +4,7 @@
 #include <functional>
 #include <map>
 #include <random>
+#include <set>
 #include <tuple>
 
 #include "bench.h"
@@ -210,6 +211,8 @@ static unsigned samples_between(const Bench& b, unsigned group, double from, dou
   }
   return count;
 }
+
+static void wait_links_up(Plan& plan, unsigned mask);
 
 // TESTS
 static void smoke_in_order(Plan& plan, bool full) {
@@ -505,7 +508,7 @@ static void lost_credit_refresh(Plan& plan, bool) {
 }
 
 static void engine_down_late_waiter(Plan& plan, bool) {
-  plan.tick_cycles = 90;
+  plan.tick_cycles = 540;   // gap timeouts well after the training of the rejoin
   plan.gap_timeout = 31;
   plan.queue(37, 64, 0, 256);
   plan.queue(38, 64, 1, 256);
@@ -521,6 +524,7 @@ static void engine_down_late_waiter(Plan& plan, bool) {
   plan.arrive(3, 84, 2, 0x01, 2);
   plan.wait(2000);
   plan.up(2);
+  wait_links_up(plan, 0x1F);
   plan.wait(12000);
   for (unsigned n = 0; n < 5; ++n) plan.arrive(2, 80, n, 0x01, n);
   for (unsigned n = 0; n < 3; ++n) plan.arrive(0, 82, n, 0x01, n);
@@ -559,7 +563,7 @@ static void crc_error(Plan& plan, bool) {
 }
 
 static void loss_of_clock_rejoin(Plan& plan, bool) {
-  plan.tick_cycles = 180;
+  plan.tick_cycles = 540;   // gap timeouts well after the training of the rejoin
   plan.gap_timeout = 31;
   plan.queue(41, 64, 0, 256);
   plan.queue(42, 64, 1, 256);
@@ -575,7 +579,8 @@ static void loss_of_clock_rejoin(Plan& plan, bool) {
       if (i != 3) plan.arrive(i, 700 + i, n, 0x01, n);
   plan.wait(10000);
   plan.up(3);
-  plan.wait(15000);
+  wait_links_up(plan, 0x1F);
+  plan.wait(12000);
   auto rejoined = std::make_shared<bool>(false);
   plan.call([rejoined] {
     bench->read(REG_STATUS, [rejoined](uint32_t value) { *rejoined = value >> 3 & 1; });
@@ -781,6 +786,8 @@ static void r10_window_probe(Plan& plan, bool) {
 static void r10_long_loss(Plan& plan, bool) {
   plan.tick_cycles = 90;
   plan.gap_timeout = 16;
+  // eight losses on each link would otherwise take every link down for a retrain
+  plan.registers.push_back({REG_LINK_CRC_LIMIT, 0});
   const unsigned flow = 8002, other = 8004;
   plan.queue(401, 256, 0, 1024);
   plan.queue(402, 64, 0, 256);
@@ -1411,6 +1418,355 @@ static void reset_core(Plan& plan, bool full) {
   });
 }
 
+// LINK TRAINING AND CREDIT CAPTURE
+// Engine link k runs at the clock insertion delay of its sweep point, and its lanes have skews
+// of up to a third of a bit, with lane k mod 4 half a bit late. +link_delay=<ps> puts every
+// link at one point and +lane_skew=0 removes the skews.
+constexpr double TAP_NS = 0.025;   // DELAYF tap, assumed
+constexpr double BIT_NS = 2.5;
+static const std::array<int, 5> sweep_ps = {0, 600, 1100, 1600, 2200};
+
+struct PinTiming {
+  std::array<int, 5> clock_ps{};
+  std::array<std::array<int, 4>, 5> lane_ps{};
+};
+
+static std::shared_ptr<PinTiming> sweep_timing(Plan& plan) {
+  auto timing = std::make_shared<PinTiming>();
+  auto random = random_for(plan.name);
+  std::uniform_int_distribution<int> skew(0, 833);
+  bool skews = !plan.options.count("lane_skew") || plan.options["lane_skew"] != "0";
+  for (int k = 0; k < 5; ++k) {
+    timing->clock_ps[k] = plan.options.count("link_delay") ? std::stoi(plan.options["link_delay"]) : sweep_ps[k];
+    for (int lane = 0; lane < 4; ++lane) timing->lane_ps[k][lane] = skews ? skew(random) : 0;
+    if (skews) timing->lane_ps[k][k % 4] = 1250;
+  }
+  plan.prepare = [timing](Bench& b) {
+    for (int k = 0; k < 5; ++k) {
+      b.engines[k].clock_delay_ps = timing->clock_ps[k];
+      b.engines[k].lane_delay_ps = timing->lane_ps[k];
+    }
+  };
+  return timing;
+}
+
+using Registers = std::map<uint32_t, uint32_t>;
+
+static void read_registers(Plan& plan, const std::vector<uint32_t>& addresses, std::shared_ptr<Registers> values) {
+  plan.call([addresses, values] {
+    for (uint32_t addr : addresses) bench->read(addr, [values, addr](uint32_t value) { (*values)[addr] = value; });
+  });
+}
+
+static std::vector<uint32_t> lane_registers() {
+  std::vector<uint32_t> list;
+  for (uint32_t i = 0; i < 20; ++i) list.push_back(REG_LANE_BASE + i);
+  return list;
+}
+
+// Holds the plan until the status register shows every link of the mask up.
+static void wait_links_up(Plan& plan, unsigned mask) {
+  plan.call([mask] {
+    Bench& b = *bench;
+    auto reading = std::make_shared<bool>(false);
+    auto up = std::make_shared<bool>(false);
+    double start = now_ns();
+    b.barrier = [&b, reading, up, mask, start] {
+      if (*up) return true;
+      if (now_ns() - start > 200000) {
+        b.fail("engine links " + std::to_string(mask) + " not all up 200 us after their rejoin began");
+        return true;
+      }
+      if (!*reading) {
+        *reading = true;
+        b.read(REG_STATUS, [reading, up, mask](uint32_t value) {
+          *reading = false;
+          *up = (value & mask) == mask;
+        });
+      }
+      return false;
+    };
+  });
+}
+
+// A lane is sensible when it is trained, its window is at least the minimum width of 32 taps and
+// at most a bit, and its tap puts the sample within 0.45 ns of the bit centre, from the pin
+// timing that the bench applied. A lane whose sample then lies b whole bits late must be slipped
+// so that b + slip is the same on every lane of its link (b - slip if the slip counts the other
+// way, the same way on every link).
+static bool lanes_sensible(Bench& b, const PinTiming& timing, const Registers& values, const std::string& when,
+                           std::string& why) {
+  double worst = 0;
+  unsigned narrowest = 127;
+  std::array<std::array<std::set<int>, 5>, 2> aligned;
+  for (int k = 0; k < 5; ++k)
+    for (int lane = 0; lane < 4; ++lane) {
+      uint32_t addr = REG_LANE_BASE + 4 * k + lane;
+      auto found = values.find(addr);
+      std::string name = when + ": link " + std::to_string(k) + " lane " + std::to_string(lane);
+      if (found == values.end()) {
+        why = name + " register was not read";
+        return false;
+      }
+      uint32_t value = found->second;
+      unsigned tap = value & 0x7F, slip = value >> 8 & 3, width = value >> 16 & 0x7F;
+      if (!(value >> 31)) {
+        why = name + " is not trained";
+        return false;
+      }
+      if (width < 32 || width > 100) {
+        why = name + " reports a passing window of " + std::to_string(width) + " taps";
+        return false;
+      }
+      double skew = (timing.lane_ps[k][lane] - timing.clock_ps[k]) / 1000.0 + tap * TAP_NS;
+      int late = int(std::lround(skew / BIT_NS));
+      double error = std::fabs(skew - late * BIT_NS);
+      if (error > 0.45) {
+        char text[200];
+        std::snprintf(text, sizeof text, "%s: tap %u samples %.2f ns from the bit centre", name.c_str(), tap, error);
+        why = text;
+        return false;
+      }
+      worst = std::max(worst, error);
+      narrowest = std::min(narrowest, width);
+      aligned[0][k].insert(late + int(slip));
+      aligned[1][k].insert(late - int(slip));
+    }
+  bool plus = true, minus = true;
+  for (int k = 0; k < 5; ++k) {
+    plus = plus && aligned[0][k].size() == 1;
+    minus = minus && aligned[1][k].size() == 1;
+  }
+  b.figures[when + "_centre_error_max_ns"] = worst;
+  b.figures[when + "_window_min_taps"] = narrowest;
+  if (!plus && !minus) why = when + ": the bit slips do not line up the lanes of every link";
+  return why.empty();
+}
+
+// Every link trains at reset, carries traffic, loses its clock in turn, trains again, rejoins
+// and carries traffic again.
+static void link_train_sweep(Plan& plan, bool) {
+  auto timing = sweep_timing(plan);
+  plan.check_latency = true;
+  std::vector<unsigned> queues;
+  for (unsigned q = 0; q < 6; ++q) {
+    plan.queue(100 + q, 64, q % 3, 1024);
+    queues.push_back(100 + q);
+  }
+  Lanes lanes = pin_flows(plan, 20, 1200, queues, {0, 1, 2, 3, 4});
+  std::map<unsigned, unsigned> seq;
+  auto before = std::make_shared<Registers>();
+  auto after = std::make_shared<Registers>();
+  auto requests = std::make_shared<std::array<uint64_t, 5>>();
+  plan.call([requests] {
+    for (int k = 0; k < 5; ++k) (*requests)[k] = bench->engines[k].requests;
+  });
+  std::vector<uint32_t> first = lane_registers();
+  first.push_back(REG_LINK_TRAIN);
+  first.push_back(REG_LINK_CRC_LIMIT);
+  read_registers(plan, first, before);
+  send_lanes(plan, lanes, seq, {0, 1, 2, 3, 4}, 10000);
+  plan.wait(12000);
+
+  // one link at a time, so the model's link changes never overlap
+  for (unsigned k = 0; k < 5; ++k) {
+    plan.down(k);
+    plan.wait(3000);
+    plan.up(k);
+    plan.wait(12000);
+  }
+  wait_links_up(plan, 0x1F);
+  plan.wait(1000);
+  send_lanes(plan, lanes, seq, {0, 1, 2, 3, 4}, 10000);
+  plan.wait(12000);
+  std::vector<uint32_t> last = lane_registers();
+  last.push_back(REG_LINK_TRAIN);
+  for (uint32_t k = 0; k < 5; ++k) last.push_back(REG_COUNTER_BASE + 2 * (CNT_LINK_DOWN + k));
+  read_registers(plan, last, after);
+
+  plan.checks.push_back([timing, before, after, requests](Bench& b, std::string& why) {
+    for (int k = 0; k < 5; ++k) {
+      const EngineLink& link = b.engines[k];
+      b.figures["engine" + std::to_string(k) + "_requests"] = double(link.requests);
+      b.figures["engine" + std::to_string(k) + "_training_frames"] = double(link.training_frames);
+      if ((*requests)[k] == 0) why = "engine " + std::to_string(k) + " got no retrain request at reset";
+      else if (link.requests == (*requests)[k]) why = "engine " + std::to_string(k) + " got no retrain request at its rejoin";
+      else if ((*after)[REG_COUNTER_BASE + 2 * (CNT_LINK_DOWN + k)] == 0)
+        why = "link " + std::to_string(k) + " never counted a link-down";
+      if (!why.empty()) return false;
+    }
+    uint32_t trained = (*after)[REG_LINK_TRAIN];
+    b.figures["link_train_after"] = trained;
+    if ((*before)[REG_LINK_CRC_LIMIT] != 8) why = "LINK_CRC_LIMIT reads " + std::to_string((*before)[REG_LINK_CRC_LIMIT]) + " after reset";
+    else if ((trained & 0x1F) != 0 || (trained >> 8 & 0x1F) != 0x1F)
+      why = "LINK_TRAIN reads " + std::to_string(trained) + " after every link retrained";
+    if (!why.empty()) return false;
+    return lanes_sensible(b, *timing, *before, "lanes_at_reset", why) && lanes_sensible(b, *timing, *after, "lanes_at_rejoin", why);
+  });
+}
+
+// Link 2 counts eight CRC errors in 1.3 us and must go down, send the engine-down events of its
+// waiting flows, train again and rejoin, while links 0, 1, 3 and 4 carry full-rate traffic.
+static void link_retrain_crc(Plan& plan, bool) {
+  plan.tick_cycles = 450;   // gap timeouts well after the rejoin
+  plan.gap_timeout = 31;
+  plan.check_latency = true;
+  std::vector<unsigned> healthy_queues;
+  for (unsigned q = 0; q < 6; ++q) {
+    plan.queue(110 + q, 64, q % 3, 1024);
+    if (q < 4) healthy_queues.push_back(110 + q);
+  }
+  Lanes healthy = pin_flows(plan, 16, 1300, healthy_queues, {0, 1, 3, 4});
+  Lanes own = pin_flows(plan, 4, 1320, {114, 115}, {2});
+  for (unsigned i = 0; i < 20; ++i) plan.preset_flow(1340 + i, 114 + i % 2, 0x04, 0);
+  plan.preset_flow(1398, 115, 0x04, 0);
+  std::map<unsigned, unsigned> seq;
+
+  auto requests = std::make_shared<std::array<uint64_t, 5>>();
+  auto limit = std::make_shared<Registers>();
+  plan.call([requests] {
+    for (int k = 0; k < 5; ++k) (*requests)[k] = bench->engines[k].requests;
+  });
+  read_registers(plan, {REG_LINK_CRC_LIMIT}, limit);
+  send_lanes(plan, healthy, seq, {0, 1, 3, 4}, 150000);
+  send_lanes(plan, own, seq, {2}, 8000);
+  plan.wait(9000);
+  for (unsigned i = 0; i < 20; ++i) plan.arrive(2, 1340 + i, 1, 0x01, 1);
+  plan.wait(3000);
+
+  // eight bad frames, each followed by an idle frame, so the link keeps its lock
+  double errors = plan.now;
+  for (unsigned n = 0; n < 8; ++n) {
+    plan.corrupt(2);
+    plan.arrive(2, 1398, n, 0x01, n);
+    plan.wait(180);
+  }
+  plan.wait(2000);
+  plan.call([errors] {
+    Bench& b = *bench;
+    b.model_to_now();
+    b.model->engine_down(2);
+    b.down_time[2] = b.t0 + errors + 7 * 180;
+    b.down_last_event[2] = 0;
+  });
+
+  // status and LINK_TRAIN are polled from the errors on until the link is back
+  struct Watch {
+    double down = -1, training = -1, up = -1;
+    uint32_t trained = 0;
+  };
+  auto seen = std::make_shared<Watch>();
+  plan.now = errors;
+  plan.call([seen] {
+    auto poll = std::make_shared<std::function<void()>>();
+    *poll = [seen, poll] {
+      bench->read(REG_STATUS, [seen, poll](uint32_t status) {
+        bench->read(REG_LINK_TRAIN, [seen, poll, status](uint32_t train) {
+          double t = bench->plan_time();
+          if (!(status >> 2 & 1) && seen->down < 0) seen->down = t;
+          if ((train >> 2 & 1) && seen->training < 0) seen->training = t;
+          if (seen->down >= 0 && (status >> 2 & 1)) {
+            seen->up = t;
+            seen->trained = train;
+          } else if (t < 200000) {
+            (*poll)();
+          }
+        });
+      });
+    };
+    (*poll)();
+  });
+  plan.now = errors + 8 * 180 + 2000;
+  plan.rate_from = errors - 1000;
+  plan.rate_to = errors + 110000;
+  plan.wait(118000);
+  plan.call([] {
+    Bench& b = *bench;
+    b.model_to_now();
+    b.model->engine_up(2);
+  });
+  plan.wait(11000);
+  for (unsigned i = 0; i < 20; ++i) plan.arrive(2, 1340 + i, 0, 0x01, 0);
+  for (unsigned n = 0; n < 8; ++n) plan.arrive(2, 1398, n, 0x01, n);
+  send_lanes(plan, own, seq, {2}, 8000);
+  plan.wait(12000);
+
+  for (unsigned i = 0; i < 20; ++i) {
+    plan.expect(114 + i % 2, 1340 + i, 0, 0xF4);
+    plan.expect(114 + i % 2, 1340 + i, 0, 0x01);
+    plan.expect(114 + i % 2, 1340 + i, 1, 0x01);
+  }
+  plan.checks.push_back(figure_at_most("engine2_down_to_last_error_ns", 50000));
+  plan.checks.push_back(rate_kept(healthy_queues, 0.95));
+  plan.checks.push_back([seen, requests, limit, errors](Bench& b, std::string& why) {
+    b.figures["link2_down_after_errors_ns"] = seen->down - errors;
+    b.figures["link2_up_after_errors_ns"] = seen->up - errors;
+    if ((*limit)[REG_LINK_CRC_LIMIT] != 8) why = "LINK_CRC_LIMIT reads " + std::to_string((*limit)[REG_LINK_CRC_LIMIT]) + " after reset";
+    else if (seen->down < 0) why = "link 2 never went down after eight CRC errors";
+    else if (seen->training < 0) why = "LINK_TRAIN never showed link 2 training";
+    else if (seen->up < 0) why = "link 2 did not come back up";
+    else if (!(seen->trained >> 10 & 1)) why = "LINK_TRAIN does not show link 2 trained after its rejoin";
+    else if (seen->up > errors + 118000) why = "link 2 came back up only " + std::to_string(int(seen->up - errors)) + " ns after the errors";
+    if (!why.empty()) return false;
+    for (int k = 0; k < 5; ++k) {
+      uint64_t asked = b.engines[k].requests - (*requests)[k];
+      if (k == 2 && asked == 0) why = "engine 2 got no retrain request";
+      if (k != 2 && asked != 0) why = "engine " + std::to_string(k) + " was asked to retrain";
+    }
+    return why.empty();
+  });
+}
+
+// Credit channel k runs at the clock insertion delay of its point, 3, 5 or 7 ns unless
+// +credit_delay=<ps>,<ps>,<ps> gives others. With the oversampled capture the credit clock line
+// is sampled like a data line, so the delay moves the whole channel against the sampling clock.
+// The queues then take exactly their credit while the DPU holds them, which they can only if
+// the last count of every queue came back.
+static void credit_sweep(Plan& plan, bool) {
+  auto points = std::make_shared<std::array<int, 3>>(std::array<int, 3>{3000, 5000, 7000});
+  if (plan.options.count("credit_delay"))
+    std::sscanf(plan.options["credit_delay"].c_str(), "%d,%d,%d", &(*points)[0], &(*points)[1], &(*points)[2]);
+  plan.prepare = [points](Bench& b) {
+    for (int k = 0; k < 3; ++k) b.credits[k].clock_delay_ps = b.credits[k].data_delay_ps = (*points)[k];
+  };
+  plan.check_latency = true;
+  const unsigned limit = 8;
+  std::vector<unsigned> queues;
+  for (unsigned q = 0; q < 12; ++q) {
+    plan.queue(120 + q, limit, q % 3, 1024);
+    queues.push_back(120 + q);
+  }
+  Lanes lanes = pin_flows(plan, 24, 1400, queues, {0, 1, 2, 3, 4});
+  std::map<unsigned, unsigned> seq;
+  send_lanes(plan, lanes, seq, {0, 1, 2, 3, 4}, 40000);
+  plan.wait(43000);
+
+  for (unsigned q : queues) plan.hold(q);
+  for (unsigned i = 0; i < 24 * limit / 2; ++i) {
+    unsigned tag = 1400 + i % 24;
+    unsigned n = seq[tag]++;
+    plan.arrive(tag % 5, tag, n & 0xFFFF, 0x01, n);
+  }
+  plan.wait(5000);
+  auto buffered = std::make_shared<std::vector<size_t>>();
+  plan.call([buffered, queues] {
+    for (unsigned q : queues) buffered->push_back(bench->dpu[q].buffer.size());
+  });
+  for (unsigned q : queues) plan.unhold(q);
+  plan.wait(5000);
+
+  plan.checks.push_back([buffered, queues, limit](Bench& b, std::string& why) {
+    for (size_t i = 0; i < queues.size(); ++i)
+      if (i >= buffered->size() || (*buffered)[i] != limit)
+        why = "queue " + std::to_string(queues[i]) + " took " +
+              std::to_string(i < buffered->size() ? (*buffered)[i] : 0) + " events of its credit of " + std::to_string(limit);
+    if (why.empty() && b.figures["scheduler_retry"] != 0)
+      why = std::to_string(int(b.figures["scheduler_retry"])) + " events went to the retry store for want of credit";
+    for (int k = 0; k < 3; ++k) b.figures["credit" + std::to_string(k) + "_messages"] = double(b.credits[k].messages);
+    return why.empty();
+  });
+}
+
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
 static const std::vector<std::pair<const char*, Builder>> tests = {
@@ -1445,6 +1801,9 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"reset_credit1", reset_credit1},
     {"reset_host", reset_host},
     {"reset_core", reset_core},
+    {"link_train_sweep", link_train_sweep},
+    {"link_retrain_crc", link_retrain_crc},
+    {"credit_sweep", credit_sweep},
 };
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
