@@ -16,7 +16,9 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - engine link driver
      - centre-aligned data, frames back to back with idle frames in between, a frame with a bad CRC on request, the clock stopped for loss of clock. The links start their frames a fifth of a frame apart in engine order, so a row of completions queued for one time reaches the pins in engine order.
    * - engine
-     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows.
+     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. The engine takes the line's level only after it has held for 300 ns. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training.
+   * - capture timing
+     - each engine link's forwarded clock reaches the router N later than its data (the clock insertion delay up to the capture cells), and each lane has its own skew. Each credit channel has a delay of its clock line and one of its data lines. Both are set per test and are 0 unless a test says otherwise.
    * - event link receiver
      - samples both clock edges, hunts the 18 symbol offsets of each link and locks after four good frames in a row (even parity, a valid kind, zero fields in filler and idle frames), and loses lock after four bad frames. Partial slots are dropped when a link loses lock.
    * - bonded merge
@@ -28,7 +30,7 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - board controller
      - a QSPI master at 50 MHz. Every write and read is followed by a status read, a busy status is read again and a timeout retries the access. All flow and queue tables are loaded through it. After a core reset it repeats a flow read until the slices, which clear their tables for 8,192 core cycles, answer it.
 
-The bench waits until every engine link and credit channel reports up in the status register and every event link receiver is locked, and that moment is time zero for the model. Completion records reach the model at the pin time of their frame. Host operations, holds, link failures and resets reach it when the bench issues them.
+The bench takes a pause line's level 300 ns after it changes, so the pulses of a retrain request never count as a pause. The bench waits until every engine link and credit channel reports up in the status register, which includes the training at the release of reset, and every event link receiver is locked, and that moment is time zero for the model. Completion records reach the model at the pin time of their frame. Host operations, holds, link failures and resets reach it when the bench issues them.
 
 Checks
 ------
@@ -136,7 +138,7 @@ CI tests
      - the next event leaves within 27.4 us plus 3 us of the loss
      - S3
    * - engine_down_late_waiter
-     - engine 2 down with no flow waiting, then flows start waiting with and without engine 2 in their mask
+     - engine 2 down with no flow waiting, then flows start waiting with and without engine 2 in their mask. The missing numbers follow once engine 2 has trained and rejoined
      - CODE_ENGINE_DOWN from the park, none for the other mask
      - S5
    * - crc_error
@@ -144,7 +146,7 @@ CI tests
      - CODE_GAP_TIMEOUT per lost number, CRC counters
      - R4
    * - loss_of_clock_rejoin
-     - 20 waiting flows, engine 3 clock stopped for 10 us while the others carry traffic, then the missing numbers sent on engine 3
+     - 20 waiting flows, engine 3 clock stopped for 10 us while the others carry traffic, then the missing numbers sent on engine 3 once every link reports up again after its training
      - every waiting flow gets its engine-down event within 50 us, link 3 reports up again, no core reset
      - R6
    * - queue_held_full
@@ -168,7 +170,7 @@ CI tests
      - all 41 completions in order with no CODE_GAP_TIMEOUT, 34 leaves within 1 us of 33, latency at most 1.5 us
      - R10
    * - r10_long_loss
-     - a flow sending at full rate on all engines loses 40 numbers in a row to CRC errors (each lost frame followed by a good one of another flow, so no link loses lock) and parks the next 120, all beyond the bitmap, with gap_timeout 16 ticks of 1 us. 60 other flows send 33 M/s in order through the timeout
+     - a flow sending at full rate on all engines loses 40 numbers in a row to CRC errors (each lost frame followed by a good one of another flow, so no link loses lock) and parks the next 120, all beyond the bitmap, with gap_timeout 16 ticks of 1 us and LINK_CRC_LIMIT 0, so that no link retrains. 60 other flows send 33 M/s in order through the timeout
      - the 40 skips and 120 releases leave within 14 us (the shortest timeout) of one another, and the last no later than the longest timeout plus 160 operations and 2 us after the first park, latency at most 1.5 us
      - R10
    * - r11_long_run
@@ -199,10 +201,24 @@ CI tests
      - mid-traffic reset of one domain through domain_reset_req, with an access to that domain's port in the first cycle after its reset ends (a data frame on the engine link, a fresh credit message, a QSPI frame, the first register access after the core reset)
      - nothing lost or duplicated beyond what the reset table of the verification section allows, the reset seen at the domain
      - R7, S6
+   * - link_train_sweep
+     - link k at N = 0, 0.6, 1.1, 1.6 and 2.2 ns, lane skews of up to a third of a bit, lane k mod 4 half a bit late. All links train at reset and carry 10 us of in-order traffic, then each loses its clock for 3 us in turn, trains again and rejoins, and all carry 10 us of traffic again
+     - every engine asked to retrain at reset and at its rejoin, a link-down counted on every link, LINK_CRC_LIMIT 8 after reset, LINK_TRAIN all trained and none training at the end. At reset and after the rejoins every lane register shows the lane trained, a window of 32 to 100 taps and a tap within 0.45 ns of the bit centre that the applied delays give, and slips that line up the lanes of each link
+     - R16, R17
+   * - link_retrain_crc
+     - 20 flows waiting on link 2 and links 0, 1, 3 and 4 at full rate in order, then eight frames with a bad CRC on link 2 in 1.3 us, each followed by an idle frame. The missing numbers are sent on link 2 after its rejoin
+     - link 2 goes down, shows training in LINK_TRAIN and is up and trained within 118 us, every waiting flow gets CODE_ENGINE_DOWN within 50 us, no other engine is asked to retrain, the other links' queues keep 95% of their offered rate through the retrain, latency at most 1.5 us
+     - R17
+   * - credit_sweep
+     - credit channels at N = 3, 5 and 7 ns (0 ns in every other test), twelve queues with a credit of 8 carrying 40 us of full-rate traffic, then every queue held while it receives exactly its credit
+     - every held queue takes all 8 events, no event goes to the retry store, latency at most 1.5 us
+     - none
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
      - as the scenario
+
+With the oversampled credit capture the credit clock line is sampled like a data line, on the router's own sampling clock, so N delays that clock at the clock line and the data lines alike. credit_sweep therefore moves each channel as a whole against the router's clocks. A delay of the credit clock line alone, which is how N acted while the credit clock was the capture clock, is a skew between clock and data at the pins, and the interface does not allow 3 to 7 ns of it.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 

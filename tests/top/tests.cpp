@@ -1584,6 +1584,8 @@ static void link_train_sweep(Plan& plan, bool) {
   for (uint32_t k = 0; k < 5; ++k) last.push_back(REG_COUNTER_BASE + 2 * (CNT_LINK_DOWN + k));
   read_registers(plan, last, after);
 
+  // +lane_check=0 leaves the registers out, for a copy of the RTL whose training is forced off
+  if (plan.options.count("lane_check") && plan.options["lane_check"] == "0") return;
   plan.checks.push_back([timing, before, after, requests](Bench& b, std::string& why) {
     for (int k = 0; k < 5; ++k) {
       const EngineLink& link = b.engines[k];
@@ -1724,10 +1726,18 @@ static void link_retrain_crc(Plan& plan, bool) {
 // the last count of every queue came back.
 static void credit_sweep(Plan& plan, bool) {
   auto points = std::make_shared<std::array<int, 3>>(std::array<int, 3>{3000, 5000, 7000});
+  auto skews = std::make_shared<std::array<int, 3>>();
   if (plan.options.count("credit_delay"))
     std::sscanf(plan.options["credit_delay"].c_str(), "%d,%d,%d", &(*points)[0], &(*points)[1], &(*points)[2]);
-  plan.prepare = [points](Bench& b) {
-    for (int k = 0; k < 3; ++k) b.credits[k].clock_delay_ps = b.credits[k].data_delay_ps = (*points)[k];
+  // +credit_skew=<ps>,<ps>,<ps> delays the clock lines alone on top, as N did while the credit
+  // clock was the capture clock
+  if (plan.options.count("credit_skew"))
+    std::sscanf(plan.options["credit_skew"].c_str(), "%d,%d,%d", &(*skews)[0], &(*skews)[1], &(*skews)[2]);
+  plan.prepare = [points, skews](Bench& b) {
+    for (int k = 0; k < 3; ++k) {
+      b.credits[k].data_delay_ps = (*points)[k];
+      b.credits[k].clock_delay_ps = (*points)[k] + (*skews)[k];
+    }
   };
   plan.check_latency = true;
   const unsigned limit = 8;
