@@ -33,7 +33,17 @@ module engine_rx
   output logic              cnt_frame,     // good completion frame
   output logic              cnt_crc_error,
   output logic              cnt_sync_loss,
-  output logic              cnt_link_down
+  output logic              cnt_link_down,
+
+  // TRAINING
+  output logic              train_request, // pulse: send a retrain request on the pause line
+  input  logic              train_sent,    // pulse: the request has ended
+  input  logic              train_host,    // pulse: retrain asked by the host
+  input  logic [7:0]        crc_limit,     // CRC errors in one interval that take the link down, 0 never
+  input  logic              crc_interval,  // pulse every 65,536 core cycles
+  output logic              training,
+  output logic              trained,
+  output logic [3:0][16:0]  lane_status    // passed, width [15:9], slip [8:7], tap [6:0]
 );
 
   // ===================================================================
@@ -44,15 +54,26 @@ module engine_rx
 
   link_reset_sync #(.STAGES(3)) u_eng_rst (.clk(lane_clk), .arst(eng_arst), .rst(eng_rst));
 
-  // CAPTURE
+  // DELAY AND CAPTURE
   // Q0 holds the symbol sampled on the rising edge, which is the earlier of the two.
-  logic [3:0] rise_sym, fall_sym;
+  logic [3:0] rise_raw, fall_raw;
+  logic       delay_load_n;
+  logic [3:0] delay_move;
 
   if (IOLOGIC) begin : g_iddr
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic delayed;
+
+      /* verilator lint_off PINCONNECTEMPTY */
+      DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
+        .A(lane_data[lane]), .LOADN(delay_load_n), .MOVE(delay_move[lane]), .DIRECTION(1'b0),
+        .Z(delayed), .CFLAG()
+      );
+      /* verilator lint_on PINCONNECTEMPTY */
+
       IDDRX1F u_iddr (
-        .D(lane_data[lane]), .SCLK(lane_clk), .RST(eng_rst),
-        .Q0(rise_sym[lane]), .Q1(fall_sym[lane])
+        .D(delayed), .SCLK(lane_clk), .RST(eng_rst),
+        .Q0(rise_raw[lane]), .Q1(fall_raw[lane])
       );
     end
   end else begin : g_fabric
@@ -60,9 +81,62 @@ module engine_rx
     always_ff @(posedge lane_clk) rise_in <= lane_data;
     always_ff @(negedge lane_clk) fall_in <= lane_data;
     always_ff @(posedge lane_clk) begin
-      rise_sym <= rise_in;
-      fall_sym <= fall_in;
+      rise_raw <= rise_in;
+      fall_raw <= fall_in;
     end
+  end
+
+  // BIT SLIP
+  // A lane slipped by s bits is taken s bits late from its own last three bits. The slips
+  // change only while the link trains, when the framer does not run.
+  logic [3:0][1:0] slip_core, slip;
+  logic [3:0]      rise_sym, fall_sym, last_rise, last_fall, older_fall;
+
+  link_sync #(.WIDTH(8), .STAGES(2)) u_slip (.clk(lane_clk), .rst(1'b0), .d(slip_core), .q(slip));
+
+  always_ff @(posedge lane_clk) begin
+    last_rise  <= rise_raw;
+    last_fall  <= fall_raw;
+    older_fall <= last_fall;
+    for (int lane = 0; lane < 4; lane++)
+      unique case (slip[lane])
+        2'd0: {rise_sym[lane], fall_sym[lane]} <= {rise_raw[lane], fall_raw[lane]};
+        2'd1: {rise_sym[lane], fall_sym[lane]} <= {last_fall[lane], rise_raw[lane]};
+        2'd2: {rise_sym[lane], fall_sym[lane]} <= {last_rise[lane], last_fall[lane]};
+        2'd3: {rise_sym[lane], fall_sym[lane]} <= {older_fall[lane], last_rise[lane]};
+      endcase
+  end
+
+  // PATTERN CHECK
+  // The core starts every check and asks for the phase snapshot by toggles. The snapshot is
+  // taken when lane 0 is in the middle of its period, so the phases of four lanes within
+  // three bits of each other never wrap.
+  logic            clear_core, snap_core, clear_level, snap_level, clear_last;
+  logic            check_clear, snap_done;
+  logic [3:0]      passing;
+  logic [3:0][5:0] phase, snap_phase;
+
+  link_sync #(.WIDTH(2), .STAGES(3)) u_check_ctl (
+    .clk(lane_clk), .rst(1'b0), .d({clear_core, snap_core}), .q({clear_level, snap_level})
+  );
+
+  always_ff @(posedge lane_clk) clear_last <= clear_level;
+
+  always_ff @(posedge lane_clk or posedge eng_rst)
+    if (eng_rst) begin
+      snap_done  <= 1'b0;
+      snap_phase <= '0;
+    end else if (snap_level != snap_done && phase[0][5:1] == 5'd9) begin
+      snap_done  <= snap_level;
+      snap_phase <= phase;
+    end
+  assign check_clear = clear_level != clear_last;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_check
+    train_check check (
+      .clk(lane_clk), .rst(eng_rst), .early(rise_sym[lane]), .late(fall_sym[lane]),
+      .clear(check_clear), .passing(passing[lane]), .phase(phase[lane])
+    );
   end
 
   // PACKING
@@ -102,12 +176,34 @@ module engine_rx
   // CORE DOMAIN
   // ===================================================================
 
+  // TRAINING
+  logic [3:0] passing_core;
+  logic       snap_taken;
+
+  link_sync #(.WIDTH(5), .STAGES(2)) u_check_result (
+    .clk, .rst, .d({snap_done, passing}), .q({snap_taken, passing_core})
+  );
+
+  link_train train (
+    .clk, .rst, .enable,
+    .train_request, .train_sent, .training, .trained,
+    .delay_load_n, .delay_move,
+    .check_clear(clear_core), .snap_request(snap_core), .passing(passing_core), .snap_taken,
+    .snap_phase, .slip(slip_core), .lane_status
+  );
+
+  // The framer sees no word until the link has trained.
   logic [31:0] word;
-  logic        word_valid;
+  logic        word_valid, word_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) word_valid <= 1'b0;
-    else     word_valid <= !fifo_empty;
+    if (rst) begin
+      word_valid <= 1'b0;
+      word_seen  <= 1'b0;
+    end else begin
+      word_valid <= !fifo_empty && trained;
+      word_seen  <= !fifo_empty;
+    end
     word <= fifo_word;
   end
 
@@ -300,6 +396,20 @@ module engine_rx
   logic deliver;
   logic link_state_up;
 
+  // CRC LIMIT
+  logic [7:0] crc_count;
+  logic       crc_over;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      crc_count <= '0;
+      crc_over  <= 1'b0;
+    end else begin
+      if (crc_interval)             crc_count <= {7'h0, cnt_crc_error};
+      else if (cnt_crc_error && crc_count != 8'hFF) crc_count <= crc_count + 8'd1;
+      crc_over <= crc_limit != '0 && crc_count >= crc_limit;
+    end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       locked        <= 1'b0;
@@ -398,15 +508,16 @@ module engine_rx
       rejoin_req    <= 1'b0;
       cnt_link_down <= 1'b0;
 
-      if (word_valid) quiet <= '0;
+      if (word_seen) quiet <= '0;
       else if (!silent) quiet <= quiet + 1'b1;
 
       case (monitor)
         MON_HUNT:
-          if (enable && locked && !silent) monitor <= MON_UP;
+          if (train_host) monitor <= MON_DRAIN;
+          else if (enable && locked && !silent) monitor <= MON_UP;
         MON_UP:
           if (!enable) monitor <= MON_HUNT;
-          else if (!locked || silent) begin
+          else if (!locked || silent || crc_over || train_host) begin
             monitor       <= MON_DRAIN;
             cnt_link_down <= 1'b1;
           end

@@ -3,12 +3,20 @@
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off MULTIDRIVEN */
+/* verilator lint_off ZERODLY */
 
 // IDDRX1F
 // D is sampled on both SCLK edges. At each rising edge Q0 presents the bit sampled on
 // the previous rising edge and Q1 the bit sampled on the falling edge after it.
+// A change of D less than SETUP_PS before or HOLD_PS after a sampling edge gives a random
+// bit. The window is the capture cell's setup and hold of the speed-8 timing data (Interface
+// timing, Device figures).
 module IDDRX1F #(
-  parameter GSR = "ENABLED"
+  parameter GSR      = "ENABLED",
+  parameter SETUP_PS = 305,
+  parameter HOLD_PS  = 197
 ) (
   input  wire D,
   input  wire SCLK,
@@ -17,23 +25,41 @@ module IDDRX1F #(
   output reg  Q1
 );
 
-  reg rise_bit, fall_bit;
+  reg      rise_bit, fall_bit;
+  realtime last_change, rise_time, fall_time;
 
-  always @(posedge SCLK or posedge RST)
-    if (RST) rise_bit <= 1'b0;
-    else     rise_bit <= D;
+  initial begin
+    last_change = 0;
+    rise_time   = -1.0e6;
+    fall_time   = -1.0e6;
+  end
 
-  always @(negedge SCLK or posedge RST)
-    if (RST) fall_bit <= 1'b0;
-    else     fall_bit <= D;
+  // A change inside the hold time spoils the bit already taken. The bits are read at the
+  // next rising edge at the earliest, so they can still be replaced here.
+  always @(D) begin
+    if ($realtime - rise_time < HOLD_PS * 1ps) rise_bit = 1'($random);
+    if ($realtime - fall_time < HOLD_PS * 1ps) fall_bit = 1'($random);
+    last_change = $realtime;
+  end
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
+      rise_bit = 1'b0;
       Q0 <= 1'b0;
       Q1 <= 1'b0;
     end else begin
       Q0 <= rise_bit;
       Q1 <= fall_bit;
+      rise_time = $realtime;
+      rise_bit  = ($realtime - last_change < SETUP_PS * 1ps) ? 1'($random) : D;
+    end
+
+  always @(negedge SCLK or posedge RST)
+    if (RST) begin
+      fall_bit = 1'b0;
+    end else begin
+      fall_time = $realtime;
+      fall_bit  = ($realtime - last_change < SETUP_PS * 1ps) ? 1'($random) : D;
     end
 
 endmodule
@@ -119,5 +145,51 @@ module DELAYG #(
   initial Z = 1'b0;
 
   always @(A) Z <= #(DEL_VALUE * TAP_PS * 1ps) A;
+
+endmodule
+
+// DELAYF
+// Input delay of tap x TAP_PS. The tap of 25 ps is ASSUMED, the data sheet figure is not at
+// hand. LOADN low returns the tap to DEL_VALUE, and each rising edge of MOVE with LOADN high
+// steps it by one, up for DIRECTION 0 and down for 1, within 0 to 127. CFLAG is high at the
+// end of the range in the direction selected.
+module DELAYF #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0,
+  parameter TAP_PS    = 25
+) (
+  input  wire A, LOADN, MOVE, DIRECTION,
+  output reg  Z,
+  output wire CFLAG
+);
+
+  integer tap;
+
+  initial begin
+    tap = DEL_VALUE;
+    Z   = 1'b0;
+  end
+
+  always @(negedge LOADN) tap = DEL_VALUE;
+
+  always @(posedge MOVE)
+    if (LOADN === 1'b1) begin
+      if (DIRECTION === 1'b0 && tap < 127)    tap = tap + 1;
+      else if (DIRECTION === 1'b1 && tap > 0) tap = tap - 1;
+    end
+
+  assign CFLAG = DIRECTION ? tap == 0 : tap == 127;
+
+  // Every transition gets a process of its own, because the delay can exceed a bit time and
+  // a single waiting process would miss the transitions behind it. Transitions already on
+  // their way keep the delay they started with, so a step can reorder edges near it, as a
+  // glitch would.
+  always @(A) begin
+    automatic logic    value = A;
+    automatic realtime delay = tap * TAP_PS * 1ps;
+    fork
+      #(delay) Z = value;
+    join_none
+  end
 
 endmodule

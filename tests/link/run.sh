@@ -19,8 +19,12 @@ record() {
 }
 
 # LINT
-for unit in engine_rx credit_rx slot_fifo event_tx merge; do
-  verilator --lint-only -Wall --timing $common rtl/link/$unit.sv --top-module $unit \
+# engine_rx takes its training units along
+training="rtl/link/train_check.sv rtl/link/link_train.sv"
+for unit in engine_rx credit_rx slot_fifo event_tx merge pause_line; do
+  extra=""
+  [ $unit = engine_rx ] && extra=$training
+  verilator --lint-only -Wall --timing $common $extra rtl/link/$unit.sv --top-module $unit \
     > "$out/lint_$unit.log" 2>&1
   record $? "lint $unit"
 done
@@ -45,7 +49,7 @@ run() {
   fi
 }
 
-build tb_engine_rx rtl/link/engine_rx.sv &
+build tb_engine_rx $training rtl/link/pause_line.sv rtl/link/engine_rx.sv &
 build tb_credit_rx rtl/link/credit_rx.sv &
 wait
 build tb_slot_tx rtl/link/slot_fifo.sv rtl/link/event_tx.sv &

@@ -1,4 +1,4 @@
-// Testbench for engine_rx with a bit-level lane driver and a drifting forwarded clock.
+// Testbench for engine_rx with a bit-level engine model, lane skews and a drifting forwarded clock.
 module tb_engine_rx;
   import router_pkg::*;
 
@@ -8,6 +8,8 @@ module tb_engine_rx;
 
   logic       lane_clk  = 1'b0;
   logic [3:0] lane_data = 4'h0;
+  logic       tx_clk    = 1'b0;           // forwarded clock and data at the engine pins
+  logic [3:0] tx_data   = 4'h0;
   logic       eng_arst  = 1'b1;
   logic       rst       = 1'b1;
   logic       enable    = 1'b1;
@@ -16,8 +18,45 @@ module tb_engine_rx;
   logic cpl_valid, cpl_ready;
   logic link_up, rejoin_req, fifo_high;
   logic cnt_frame, cnt_crc_error, cnt_sync_loss, cnt_link_down;
+  logic train_request, train_sent, train_host = 1'b0, crc_interval = 1'b0;
+  logic training, trained;
+  logic [7:0] crc_limit = 8'd8;
+  logic [3:0][16:0] lane_status;
 
   engine_rx #(.ENGINE(2)) dut (.*);
+
+  // PAUSE LINE
+  logic pause_pin;
+
+  pause_line pause (
+    .clk, .rst, .level(fifo_high), .retrain(train_request), .sent(train_sent), .line(pause_pin)
+  );
+
+  int interval_cycle = 0;
+  always @(posedge clk) begin
+    interval_cycle <= (interval_cycle + 1) % 65536;
+    crc_interval   <= interval_cycle == 65535;
+  end
+
+  // BOARD
+  // The capture clock reaches the receiver insertion ns late, and lane L skew[L] ns late.
+  // Every edge of lane L is jitter[L] ns later still, or not, at random.
+  real insertion = 0.0;
+  real skew [4]  = '{0.0, 0.0, 0.0, 0.0};
+  real jitter [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  // Each edge gets a process of its own, because a delay can exceed the time to the next edge.
+  // Every line has 1 ns more, so that a lane ahead of its clock has a delay too.
+  task automatic send_edge(input int lane, input logic level);
+    real delay = 1.0 + ((lane < 4) ? skew[lane] + jitter[lane] * $urandom_range(1) : insertion);
+    fork
+      begin
+        #(delay);
+        if (lane < 4) lane_data[lane] = level;
+        else          lane_clk = level;
+      end
+    join_none
+  endtask
 
   int errors = 0;
 
@@ -48,18 +87,59 @@ module tb_engine_rx;
     return {body, ref_crc(body)};
   endfunction
 
-  // LANE DRIVER
+  // ENGINE MODEL
   // Each symbol is held for half a clock period and the clock edge falls in its middle.
+  // A retrain request is four high pulses under 300 ns with lows under 300 ns between them.
+  // The engine starts its training sequence at the next frame boundary once the line has
+  // been quiet for 300 ns, and holds its own frames meanwhile.
   logic [3:0] symbols [$];
+  bit         starts [$];               // the symbol opens a frame
   bit   clock_on    = 1'b1;
   bit   bad_clock   = 1'b0;
   real  half        = 2.5;
   real  drift       = 0.0004;
   int   sent_symbols = 0;
 
-  task automatic push_frame(input logic [143:0] f);
-    for (int j = 0; j < 36; j++) symbols.push_back(f[143-4*j -: 4]);
+  task automatic push_symbol(input logic [3:0] symbol, input bit start);
+    symbols.push_back(symbol);
+    starts.push_back(start);
   endtask
+
+  task automatic clear_symbols();
+    symbols.delete();
+    starts.delete();
+  endtask
+
+  task automatic push_frame(input logic [143:0] f);
+    for (int j = 0; j < 36; j++) push_symbol(f[143-4*j -: 4], j == 0);
+  endtask
+
+  localparam logic [35:0] TRAIN_PATTERN = 36'hF2AAAAAAA;   // symbol 0 in bit 35
+
+  int  requests_seen = 0;
+  int  training_left = 0;                  // training symbols still to send
+  int  training_phase = 0;
+  bit  training_due = 1'b0;
+  time last_edge = 0, high_start = 0, low_start = 0;
+  int  short_pulses = 0;
+  time sequence_start, sequence_end;
+
+  always @(pause_pin) begin
+    if (pause_pin) begin
+      high_start = $time;
+    end else begin
+      if ($time - high_start < 300ns && (short_pulses == 0 || high_start - low_start < 300ns))
+        short_pulses++;
+      else
+        short_pulses = ($time - high_start < 300ns) ? 1 : 0;
+      low_start = $time;
+      if (short_pulses == 4) begin
+        requests_seen++;
+        training_due = 1'b1;
+      end
+    end
+    last_edge = $time;
+  end
 
   function automatic logic [143:0] idle_frame();
     completion_t z = '0;
@@ -72,10 +152,27 @@ module tb_engine_rx;
         #1;
       end else begin
         if (symbols.size() == 0) push_frame(idle_frame());
-        lane_data = symbols.pop_front();
+        if (training_due && starts[0] && $time - last_edge >= 300ns) begin
+          training_due   = 1'b0;
+          training_left  = 1024 * 36;
+          training_phase = 0;
+          short_pulses   = 0;
+          sequence_start = $time;
+        end
+        if (training_left > 0) begin
+          tx_data = {4{TRAIN_PATTERN[35 - training_phase]}};
+          training_phase = (training_phase + 1) % 36;
+          training_left--;
+          if (training_left == 0) sequence_end = $time;
+        end else begin
+          tx_data = symbols.pop_front();
+          void'(starts.pop_front());
+        end
+        for (int lane = 0; lane < 4; lane++) send_edge(lane, tx_data[lane]);
         sent_symbols++;
         #(half / 2.0);
-        lane_clk = ~lane_clk;
+        tx_clk = ~tx_clk;
+        send_edge(4, tx_clk);
         #(half / 2.0);
         if (sent_symbols % 2000 == 0) begin
           half = half + drift;
@@ -109,8 +206,11 @@ module tb_engine_rx;
   int delivered = 0, frames_counted = 0, crc_errors = 0, sync_losses = 0, link_downs = 0;
   time last_down;
 
-  always @(posedge clk) begin
+  // Sampled mid-cycle, because the bench drives rst at the rising edge.
+  always @(negedge clk)
     if (rst && cpl_valid) fail("cpl_valid during reset");
+
+  always @(posedge clk) begin
     if (!rst && cpl_valid && cpl_ready) begin
       if (expected.size() == 0) fail($sformatf("unexpected completion seq %0d", cpl.seq));
       else begin
@@ -181,27 +281,92 @@ module tb_engine_rx;
     else $display("  link up %0t after %s", $time - t0, what);
   endtask
 
+  // TRAINING MONITOR
+  // Training must end while the engine still sends its training sequence.
+  time request_end = 0;
+  time longest_training = 0;
+  int  trainings = 0;
+  bit  trained_before = 1'b0;
+
+  always @(posedge clk) begin
+    trained_before <= trained;
+    if (train_sent) request_end = $time;
+    if (trained && !trained_before) begin
+      trainings++;
+      if ($time - request_end > longest_training) longest_training = $time - request_end;
+      $display("  trained %0t after the end of the request", $time - request_end);
+      if (training_left == 0) fail("training ended after the training sequence");
+    end
+  end
+
+  task automatic wait_trained(input int limit_us, input string what);
+    time t0 = $time;
+    while (!trained && ($time - t0) < limit_us * 1us) #100;
+    if (!trained) fail({"link did not train: ", what});
+  endtask
+
+  // The lane that samples the newest bit must carry the largest slip.
+  task automatic check_lanes(input string what);
+    int sample_bit [4];
+    int lowest = 1000;
+    for (int lane = 0; lane < 4; lane++) begin
+      real offset = half / 2.0 + insertion - skew[lane] - lane_status[lane][6:0] * 0.025;
+      sample_bit[lane] = int'($floor(offset / half));
+      if (sample_bit[lane] < lowest) lowest = sample_bit[lane];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [16:0] status = lane_status[lane];
+      $display("  %s lane %0d: skew %.2f ns, tap %0d, slip %0d, width %0d, passed %0d", what, lane,
+               skew[lane], status[6:0], status[8:7], status[15:9], status[16]);
+      if (!status[16] || status[15:9] < 7'd32) fail($sformatf("%s: lane %0d not trained", what, lane));
+      if (int'(status[8:7]) != sample_bit[lane] - lowest)
+        fail($sformatf("%s: lane %0d slip %0d, expected %0d", what, lane, status[8:7],
+                       sample_bit[lane] - lowest));
+    end
+  endtask
+
+  task automatic host_retrain();
+    @(posedge clk) train_host <= 1'b1;
+    @(posedge clk) train_host <= 1'b0;
+  endtask
+
+  task automatic wait_interval();
+    @(posedge clk iff crc_interval);
+  endtask
+
+  task automatic wait_retrained(input string what);
+    wait_trained(250, what);
+    wait_up(30000, what);
+  endtask
+
+  task automatic carry_traffic(input int count, input int idle_percent);
+    send_data(count, idle_percent);
+    wait_symbols_sent();
+    wait_drained(20000);
+  endtask
+
   // SEQUENCE
   initial begin : sequence_run
     time t_stop;
-    int downs_before, errors_before;
+    int downs_before, errors_before, requests_before, losses_before;
     int seed = 7;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("tb_engine_rx seed %0d", seed);
 
     // random symbol offset and a frame in the first cycle after reset
-    repeat ($urandom_range(35) + 1) symbols.push_back(4'($urandom));
+    repeat ($urandom_range(35) + 1) push_symbol(4'($urandom), 1'b0);
     push_frame(idle_frame());
     repeat (20) @(posedge clk);
     eng_arst = 1'b0;
     @(posedge clk) rst <= 1'b0;
-    wait_up(5000, "power-on reset");
+    wait_trained(150, "power-on reset");
+    wait_up(30000, "power-on training");
+    check_lanes("power-on");
+    if (requests_seen != 1) fail($sformatf("%0d retrain requests at power-on, expected 1", requests_seen));
 
     $display("T1 back-to-back traffic");
-    send_data(400, 10);
-    wait_symbols_sent();
-    wait_drained(20000);
+    carry_traffic(400, 10);
     if (frames_counted != 400) fail($sformatf("cnt_frame %0d, expected 400", frames_counted));
 
     $display("T2 single CRC errors keep the lock");
@@ -209,13 +374,11 @@ module tb_engine_rx;
     send_corrupt();
     send_data(20, 0);
     send_corrupt();
-    send_data(20, 0);
-    wait_symbols_sent();
-    wait_drained(20000);
+    carry_traffic(20, 0);
     if (crc_errors != 2) fail($sformatf("cnt_crc_error %0d, expected 2", crc_errors));
     if (link_downs != 0 || sync_losses != 0) fail("link dropped on single CRC errors");
 
-    $display("T3 loss of clock drains the FIFO, then rejoins");
+    $display("T3 loss of clock drains the FIFO, then rejoins and trains");
     ready_percent = 0;
     send_data(40, 0);
     wait_symbols_sent();
@@ -234,10 +397,8 @@ module tb_engine_rx;
     #2us;
     if (rejoins != 1) fail($sformatf("rejoins %0d after drain, expected 1", rejoins));
     clock_on = 1'b1;
-    wait_up(10000, "clock restart");
-    send_data(100, 20);
-    wait_symbols_sent();
-    wait_drained(20000);
+    wait_retrained("clock restart");
+    carry_traffic(100, 20);
 
     $display("T4 four bad frames lose the lock");
     repeat (4) send_corrupt();
@@ -246,10 +407,8 @@ module tb_engine_rx;
     #1us;
     if (sync_losses != 1) fail($sformatf("cnt_sync_loss %0d, expected 1", sync_losses));
     if (link_downs != 2) fail($sformatf("cnt_link_down %0d, expected 2", link_downs));
-    wait_up(10000, "sync loss");
-    send_data(50, 5);
-    wait_symbols_sent();
-    wait_drained(20000);
+    wait_retrained("sync loss");
+    carry_traffic(50, 5);
 
     $display("T5 reset mid-traffic, data frame at the first cycle after reset");
     send_data(60, 0);
@@ -257,33 +416,33 @@ module tb_engine_rx;
     auto_rejoin = 1'b0;
     eng_arst = 1'b1;
     @(posedge clk) rst <= 1'b1;
-    symbols.delete();
+    clear_symbols();
     expected.delete();
     repeat (10) @(posedge clk);
-    // one data frame at reset release, then idle frames full of false sync bytes
     push_frame(make_frame(CPL_TYPE_DATA, next_completion(1'b1), 58'h0));
-    for (int i = 0; i < 12; i++)
-      push_frame(make_frame(CPL_TYPE_IDLE, next_completion(1'b1), 58'h2E2E2E2E2E2E2E));
     eng_arst = 1'b0;
     @(posedge clk) rst <= 1'b0;
     if (cpl_valid) fail("cpl_valid in the first cycle after reset");
     auto_rejoin = 1'b1;
-    wait_up(20000, "reset mid-traffic");
-    send_data(100, 0);
-    wait_symbols_sent();
-    wait_drained(20000);
+    // idle frames full of false sync bytes while the framer hunts after training
+    wait (training_left > 0);
+    push_frame(make_frame(CPL_TYPE_DATA, next_completion(1'b1), 58'h0));
+    for (int i = 0; i < 12; i++)
+      push_frame(make_frame(CPL_TYPE_IDLE, next_completion(1'b1), 58'h2E2E2E2E2E2E2E));
+    wait_retrained("reset mid-traffic");
+    carry_traffic(100, 0);
 
     $display("T6 enable low keeps the link down quietly");
     downs_before = link_downs;
+    requests_before = requests_seen;
     enable = 1'b0;
     #1us;
     if (link_up) fail("link_up with enable low");
     enable = 1'b1;
     wait_up(2000, "enable");
     if (link_downs != downs_before) fail("enable low counted a link down");
-    send_data(30, 0);
-    wait_symbols_sent();
-    wait_drained(20000);
+    if (requests_seen != requests_before) fail("enable low asked for a retrain");
+    carry_traffic(30, 0);
 
     $display("T7 pause mark");
     ready_percent = 0;
@@ -291,20 +450,88 @@ module tb_engine_rx;
     wait_symbols_sent();
     #500ns;
     if (!fifo_high) fail("fifo_high low with 440 entries held");
+    if (!pause_pin) fail("pause line low with fifo_high");
     errors_before = errors;
     ready_percent = 100;
     wait_drained(40000);
     #100ns;
     if (fifo_high) fail("fifo_high still high after drain");
+    if (requests_seen != requests_before) fail("a pause was taken for a retrain request");
 
-    $display("tb_engine_rx: %0d delivered, %0d errors", delivered, errors);
+    $display("T8 lane skews up to a third of a bit, one lane half a bit late, clock delays");
+    for (int run = 0; run < 3; run++) begin
+      int late_lane;
+      late_lane = $urandom_range(3);
+      insertion = (run == 0) ? 1.1 : (run == 1) ? 3.7 : $urandom_range(5000) / 1000.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int picoseconds;
+        picoseconds = $urandom_range(1666);
+        skew[lane] = (lane == late_lane) ? 1.25 : (picoseconds - 833) / 1000.0;
+      end
+      $display("  clock delay %.3f ns", insertion);
+      host_retrain();
+      wait (!trained);
+      wait_retrained("skews");
+      check_lanes("skews");
+      carry_traffic(100, 10);
+    end
+
+    $display("T9 a window too narrow fails the training, which is asked for again");
+    requests_before = requests_seen;
+    jitter[2] = 1.4;
+    host_retrain();
+    wait (!trained);
+    wait (lane_status[0][16]);
+    $display("  lane 2: width %0d, passed %0d", lane_status[2][15:9], lane_status[2][16]);
+    if (lane_status[2][16] || lane_status[2][15:9] >= 7'd32) fail("narrow window on lane 2 passed");
+    if (trained) fail("trained with a narrow window");
+    jitter[2] = 0.0;
+    wait (requests_seen == requests_before + 2);
+    wait_retrained("retry");
+    check_lanes("retry");
+    carry_traffic(50, 0);
+
+    $display("T10 CRC errors: none below the limit, the limit takes the link down, 0 disables");
+    downs_before = link_downs;
+    requests_before = requests_seen;
+    losses_before = sync_losses;
+    crc_limit = 8'd0;
+    wait_interval();
+    repeat (10) begin
+      send_corrupt();
+      send_data(1, 0);
+    end
+    wait_symbols_sent();
+    wait_drained(20000);
+    if (link_downs != downs_before) fail("CRC errors took the link down with the limit at 0");
+    wait_interval();
+    @(posedge clk) crc_limit <= 8'd8;
+    repeat (7) begin
+      send_corrupt();
+      send_data(1, 0);
+    end
+    wait_symbols_sent();
+    wait_drained(20000);
+    if (link_downs != downs_before) fail("seven CRC errors took the link down");
+    send_corrupt();
+    repeat (2) push_frame(idle_frame());
+    wait_symbols_sent();
+    #1us;
+    if (link_downs != downs_before + 1) fail("eighth CRC error kept the link up");
+    if (sync_losses != losses_before) fail("CRC limit counted as a sync loss");
+    wait_retrained("CRC limit");
+    if (requests_seen != requests_before + 1) fail("CRC limit did not ask for one retrain");
+    carry_traffic(50, 0);
+
+    $display("tb_engine_rx: %0d delivered, %0d trainings, longest %0t from the end of the request, %0d errors",
+             delivered, trainings, longest_training, errors);
     if (errors == 0) $display("PASS tb_engine_rx");
     else             $display("FAIL tb_engine_rx");
     $finish;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $display("FAIL tb_engine_rx: time-out");
     $finish;
   end

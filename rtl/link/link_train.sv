@@ -1,0 +1,266 @@
+// Engine link training: delay sweep, window search, centring and bit slip of four lanes.
+module link_train #(
+  parameter int START     = 180,     // core cycles from the end of the request to the first check
+  parameter int SETTLE    = 12,      // core cycles from a delay change to the start of a check
+  parameter int CHECK     = 36,      // core cycles from the start of a check to its result
+  parameter int MIN_WIDTH = 32       // narrowest passing window in taps
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             enable,
+
+  // PAUSE LINE REQUEST
+  output logic             train_request, // pulse
+  input  logic             train_sent,    // pulse: the request has ended
+
+  output logic             training,
+  output logic             trained,
+
+  // DELAY CELLS
+  output logic             delay_load_n,
+  output logic [3:0]       delay_move,
+
+  // LANE CHECKS
+  output logic             check_clear,   // toggles to start a check on every lane
+  output logic             snap_request,  // toggles to take a phase snapshot
+  input  logic [3:0]       passing,       // synchronized into the core
+  input  logic             snap_taken,    // synchronized toggle
+  input  logic [3:0][5:0]  snap_phase,    // stable from the toggle of snap_taken
+  output logic [3:0][1:0]  slip,
+
+  output logic [3:0][16:0] lane_status    // passed, width [15:9], slip [8:7], tap [6:0]
+);
+
+  typedef enum logic [3:0] {
+    IDLE, ASK, SENT_WAIT, START_WAIT, SETTLE_WAIT, CHECK_WAIT, EVALUATE, LOAD, CENTRE,
+    SNAP, SCAN, APPLY, DONE, FAIL, RETRY
+  } state_t;
+
+  state_t      state;
+  logic [7:0]  timer;
+  logic [6:0]  tap;              // tap of every lane during the sweep, step count when centring
+  logic [1:0]  step_phase;
+  logic        verify;           // the check runs at the centres, not in the sweep
+  logic [5:0]  scan;
+  logic [2:0]  spread;           // scan steps since the first lane was found, saturating at 4
+  logic        spread_bad;
+
+  // LANE WINDOWS
+  logic [3:0][7:0] run_length, best_length;
+  logic [3:0][6:0] best_end, centre;
+  logic [3:0]      at_centre, reached, lane_passed, wide, hit;
+  logic            sample;
+
+  assign sample = state == CHECK_WAIT && timer == '0 && !verify;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // The run in progress only overtakes the widest one by growing past it, so equality is
+    // the whole comparison.
+    always_ff @(posedge clk)
+      if (state == ASK) begin
+        run_length[lane]  <= '0;
+        best_length[lane] <= '0;
+        best_end[lane]    <= '0;
+      end else if (sample) begin
+        if (passing[lane]) begin
+          run_length[lane] <= run_length[lane] + 8'd1;
+          if (run_length[lane] == best_length[lane]) begin
+            best_length[lane] <= run_length[lane] + 8'd1;
+            best_end[lane]    <= tap;
+          end
+        end else begin
+          run_length[lane] <= '0;
+        end
+      end
+
+    assign centre[lane]    = best_end[lane] - best_length[lane][7:1];
+    assign at_centre[lane] = tap == centre[lane];
+    assign wide[lane]      = int'(best_length[lane]) >= MIN_WIDTH;
+    assign hit[lane]       = snap_phase[lane] == scan;
+
+    assign lane_status[lane] = {lane_passed[lane],
+                                best_length[lane][7] ? 7'd127 : best_length[lane][6:0],
+                                slip[lane], centre[lane]};
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk)
+    if (rst) begin
+      state         <= IDLE;
+      timer         <= '0;
+      tap           <= '0;
+      step_phase    <= '0;
+      verify        <= 1'b0;
+      train_request <= 1'b0;
+      trained       <= 1'b0;
+      delay_load_n  <= 1'b0;
+      delay_move    <= '0;
+      check_clear   <= 1'b0;
+      snap_request  <= 1'b0;
+      scan          <= '0;
+      spread        <= '0;
+      spread_bad    <= 1'b0;
+      reached       <= '0;
+      lane_passed   <= '0;
+      slip          <= '0;
+    end else begin
+      train_request <= 1'b0;
+      if (timer != '0) timer <= timer - 8'd1;
+
+      unique case (state)
+        IDLE:
+          if (enable) state <= ASK;
+
+        ASK: begin
+          train_request <= 1'b1;
+          tap           <= '0;
+          trained       <= 1'b0;
+          lane_passed   <= '0;
+          slip          <= '0;
+          delay_load_n  <= 1'b0;
+          delay_move    <= '0;
+          state         <= SENT_WAIT;
+        end
+
+        SENT_WAIT:
+          if (train_sent) begin
+            timer <= 8'(START);
+            state <= START_WAIT;
+          end
+
+        START_WAIT:
+          if (timer == '0) begin
+            tap          <= '0;
+            verify       <= 1'b0;
+            delay_load_n <= 1'b1;
+            timer        <= 8'(SETTLE);
+            state        <= SETTLE_WAIT;
+          end
+
+        // one tap of the sweep, or the check at the centres
+        SETTLE_WAIT: begin
+          if (timer == 8'(SETTLE - 2)) delay_move <= '0;
+          if (timer == '0) begin
+            check_clear <= ~check_clear;
+            timer       <= 8'(CHECK);
+            state       <= CHECK_WAIT;
+          end
+        end
+
+        CHECK_WAIT:
+          if (timer == '0) begin
+            if (verify) begin
+              if (&passing) begin
+                snap_request <= ~snap_request;
+                timer        <= 8'hFF;
+                state        <= SNAP;
+              end else begin
+                state <= FAIL;
+              end
+            end else if (tap == 7'd127) begin
+              state <= EVALUATE;
+            end else begin
+              tap        <= tap + 7'd1;
+              delay_move <= '1;
+              timer      <= 8'(SETTLE);
+              state      <= SETTLE_WAIT;
+            end
+          end
+
+        EVALUATE: begin
+          lane_passed <= wide;
+          if (&wide) begin
+            delay_load_n <= 1'b0;
+            timer        <= 8'd2;
+            state        <= LOAD;
+          end else begin
+            state <= FAIL;
+          end
+        end
+
+        // back to tap 0, then every lane steps up until it reaches its centre
+        LOAD:
+          if (timer == '0) begin
+            delay_load_n <= 1'b1;
+            tap          <= '0;
+            step_phase   <= '0;
+            reached      <= '0;
+            state        <= CENTRE;
+          end
+
+        CENTRE: begin
+          step_phase <= step_phase + 2'd1;
+          if (step_phase == 2'd0) begin
+            reached <= reached | at_centre;
+            if (&(reached | at_centre)) begin
+              verify <= 1'b1;
+              timer  <= 8'(SETTLE);
+              state  <= SETTLE_WAIT;
+            end else begin
+              delay_move <= ~(reached | at_centre);
+            end
+          end
+          if (step_phase == 2'd2) delay_move <= '0;
+          if (step_phase == 2'd3) tap <= tap + 7'd1;
+        end
+
+        SNAP:
+          if (snap_taken == snap_request) begin
+            scan       <= '0;
+            spread     <= '0;
+            spread_bad <= 1'b0;
+            state      <= SCAN;
+          end else if (timer == '0) begin
+            state <= FAIL;
+          end
+
+        // The lane whose pattern is furthest behind keeps slip 0, and every other lane is
+        // delayed by the number of bits that it is ahead.
+        SCAN: begin
+          for (int lane = 0; lane < 4; lane++)
+            if (hit[lane]) slip[lane] <= spread[1:0];
+          if (|hit && spread[2]) spread_bad <= 1'b1;
+          if (spread != '0 || |hit) spread <= spread[2] ? spread : spread + 3'd1;
+          scan <= scan + 6'd1;
+          if (scan == 6'd35) begin
+            timer <= 8'(SETTLE);
+            state <= (spread_bad || (|hit && spread[2])) ? FAIL : APPLY;
+          end
+        end
+
+        APPLY:
+          if (timer == '0) begin
+            trained <= 1'b1;
+            state   <= DONE;
+          end
+
+        DONE: ;
+
+        // The engine may still be sending the training sequence of the failed attempt, so the
+        // next request waits 32 x 256 cycles, past the end of any sequence.
+        FAIL: begin
+          tap   <= '0;
+          timer <= 8'hFF;
+          state <= RETRY;
+        end
+
+        RETRY:
+          if (timer == '0) begin
+            tap   <= tap + 7'd1;
+            timer <= 8'hFF;
+            if (tap == 7'd31) state <= ASK;
+          end
+
+        default: state <= IDLE;
+      endcase
+
+      // a disabled link stops training and asks again when it is enabled
+      if (!enable && state != DONE && state != IDLE) begin
+        state      <= IDLE;
+        delay_move <= '0;
+      end
+    end
+
+  assign training = state != IDLE && state != DONE;
+
+endmodule

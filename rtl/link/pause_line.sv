@@ -1,0 +1,56 @@
+// Pause line of one engine: minimum hold of every level and the retrain request pattern.
+module pause_line #(
+  parameter int HOLD = 64             // core cycles every ordinary level is held at least
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic level,                 // pause wanted
+  input  logic retrain,               // pulse: send a retrain request
+  output logic sent,                  // pulse: the request has ended
+  output logic line
+);
+
+  // A request is 16 cycles low, then eight pulses of 8 cycles high with 8 cycles low between
+  // them, 136 cycles in all. Step s of the request is high when s >= 16 and s[3] is clear.
+  localparam int REQUEST = 136;
+
+  logic       pending, requesting;
+  logic [7:0] count;                  // cycles since the last change, or the request step
+  logic [7:0] step;
+
+  assign step = count + 8'd1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      line       <= 1'b0;
+      count      <= '0;
+      pending    <= 1'b0;
+      requesting <= 1'b0;
+      sent       <= 1'b0;
+    end else begin
+      sent <= 1'b0;
+      if (retrain) pending <= 1'b1;
+
+      if (requesting) begin
+        count <= step;
+        line  <= step >= 8'd16 && !step[3];
+        if (int'(step) == REQUEST) begin
+          requesting <= 1'b0;
+          line       <= level;
+          count      <= '0;
+          sent       <= 1'b1;
+        end
+      end else if (int'(count) < HOLD - 1) begin
+        count <= step;
+      end else if (pending) begin
+        pending    <= 1'b0;
+        requesting <= 1'b1;
+        count      <= '0;
+        line       <= 1'b0;
+      end else if (level != line) begin
+        line  <= level;
+        count <= '0;
+      end
+    end
+
+endmodule
