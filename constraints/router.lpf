@@ -9,7 +9,8 @@ BANK 7 VCCIO 2.5 V;
 BANK 8 VCCIO 3.3 V;
 
 # nextpnr derives the PLL, edge clock and divider outputs from the EHXPLLL and CLKDIVF
-# parameters, so only the pin clocks carry a FREQUENCY.
+# parameters, so only the pin clocks carry a FREQUENCY. The credit clocks are sampled as data
+# lines, so they have none.
 
 # An LVDS port names the true ball of its pair and nextpnr takes the complement.
 
@@ -124,7 +125,6 @@ IOBUF PORT "evl_data[11]" IO_TYPE=LVDS;
 # CREDIT CHANNEL 0
 LOCATE COMP "credit_clk[0]" SITE "E13";
 IOBUF PORT "credit_clk[0]" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "credit_clk[0]" 50 MHZ;
 LOCATE COMP "credit_data[0]" SITE "AA22";
 IOBUF PORT "credit_data[0]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[1]" SITE "AA23";
@@ -137,7 +137,6 @@ IOBUF PORT "credit_data[3]" IO_TYPE=LVCMOS33;
 # CREDIT CHANNEL 1
 LOCATE COMP "credit_clk[1]" SITE "D13";
 IOBUF PORT "credit_clk[1]" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "credit_clk[1]" 50 MHZ;
 LOCATE COMP "credit_data[4]" SITE "AB25";
 IOBUF PORT "credit_data[4]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[5]" SITE "AA25";
@@ -150,7 +149,6 @@ IOBUF PORT "credit_data[7]" IO_TYPE=LVCMOS33;
 # CREDIT CHANNEL 2
 LOCATE COMP "credit_clk[2]" SITE "C13";
 IOBUF PORT "credit_clk[2]" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "credit_clk[2]" 50 MHZ;
 LOCATE COMP "credit_data[8]" SITE "AF25";
 IOBUF PORT "credit_data[8]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[9]" SITE "AE26";
@@ -299,7 +297,7 @@ IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 # HOST PORT
 LOCATE COMP "qspi_sck" SITE "A12";
 IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "qspi_sck" 50 MHZ;
+FREQUENCY PORT "qspi_sck" 25 MHZ;
 LOCATE COMP "qspi_cs_n" SITE "A13";
 IOBUF PORT "qspi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "qspi_io[0]" SITE "E11";

@@ -13,25 +13,23 @@ PERIODS = {
     "tx_eclk": 5.0,
     "sram_core_clk": 7.5,
     "sram_rd_clk": 7.5,
-    "osc_clk": 10.0,
+    "clocks.control_clk": 10.0,
+    "sample_clk": 5.0,
     "qspi_sck": 20.0,
     "qspi_cs_n": 20.0,
 }
 for index in range(5):
     PERIODS[f"eng_clk[{index}]"] = 5.0
-for index in range(3):
-    PERIODS[f"credit_clk[{index}]"] = 20.0
 
 # CROSSINGS
 # Clock pairs with a crossing in the specification's table (crossings section). A routed path
 # between any other pair of clocks is a crossing that nobody designed, and fails.
 ENGINES = [f"eng_clk[{index}]" for index in range(5)]
-CREDITS = [f"credit_clk[{index}]" for index in range(3)]
 LISTED = set()
-for clock in ENGINES + CREDITS + ["tx_clk", "sram_core_clk", "qspi_sck", "osc_clk"]:
+for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck", "clocks.control_clk"]:
     LISTED |= {("clk", clock), (clock, "clk")}
-for clock in ENGINES + CREDITS + ["tx_clk", "sram_core_clk", "qspi_sck", "qspi_cs_n", "clk"]:
-    LISTED.add(("osc_clk", clock))          # domain resets, released in the receiving domain
+for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck", "qspi_cs_n", "clk"]:
+    LISTED.add(("clocks.control_clk", clock))  # domain resets, released in the receiving domain
 LISTED.add(("qspi_cs_n", "qspi_sck"))       # chip select clears the QSPI frame state
 
 PATH = re.compile(r"^Info: Max delay (posedge|negedge|<async>)\s*(\S*)\s*-> (posedge|negedge|<async>)\s*(\S*?)\s*: ([\d.]+) ns")

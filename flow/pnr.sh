@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # INPUTS
 # A run is redone when the content of its inputs changes, not their dates.
-inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py | sha256sum | cut -c1-16)-$seed
+inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py flow/clock_routes.py | sha256sum | cut -c1-16)-$seed
 if [[ -f $out/inputs && $(cat "$out/inputs") == "$inputs" && -f $out/report.json ]]; then
   echo "pnr seed $seed: inputs unchanged, keeping $out"
   exec python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check
@@ -21,13 +21,13 @@ rm -f "$out/inputs"
 # PLACE AND ROUTE
 cp flow/floorplan.py "$out/floorplan.py"
 start=$SECONDS
-export PLACEMENT_CSV=$out/placement.csv FLOORPLAN_CSV=$out/floorplan.csv
+export PLACEMENT_CSV=$out/placement.csv FLOORPLAN_CSV=$out/floorplan.csv CLOCK_ROUTES=$out/clock_routes.txt
 status=0
 # A seed whose placer has not finished in 90 minutes is stopped and fails for want of a report.
 timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --placer static --seed "$seed" \
-  --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+  --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/clock_routes.py \
   --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" --textcfg "$out/router.config" --log "$out/nextpnr.log" \
   > "$out/nextpnr.out" 2>&1 || status=$?
 echo "$((SECONDS - start))" > "$out/seconds"

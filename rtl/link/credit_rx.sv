@@ -1,4 +1,4 @@
-// Credit channel receiver: DDR capture of four lines, message framing and check, clock crossing.
+// Credit channel receiver: oversampled capture of clock and four lines, message framing and check.
 module credit_rx
   import router_pkg::*;
   import link_pkg::*;
@@ -7,11 +7,14 @@ module credit_rx
   parameter int GROUP   = 0,
   /* verilator lint_on UNUSEDPARAM */
   parameter bit IOLOGIC = 1,         // 0 puts fabric flip-flops in place of IDDRX1F, for timing runs
-  parameter int SILENCE = 64         // core cycles without a symbol pair that drop the lock
+  parameter int SILENCE = 64,        // core cycles without a symbol pair that drop the lock
+  parameter int CARRY   = 3          // sample_clk registers between the I/O cells and the edge search
 ) (
-  input  logic              credit_clk,    // 50 MHz from the DPU
+  input  logic              credit_clk,    // 50 MHz from the DPU, sampled as a data line
   input  logic [3:0]        credit_data,
-  input  logic              credit_arst,
+
+  input  logic              sample_clk,    // 200 MHz, two samples a cycle
+  input  logic              sample_arst,
 
   input  logic              clk,
   input  logic              rst,
@@ -25,53 +28,108 @@ module credit_rx
 );
 
   // ===================================================================
-  // CREDIT DOMAIN
+  // SAMPLE DOMAIN
   // ===================================================================
 
-  logic credit_rst;
+  logic sample_rst;
 
-  link_reset_sync #(.STAGES(2)) u_credit_rst (.clk(credit_clk), .arst(credit_arst), .rst(credit_rst));
+  link_reset_sync #(.STAGES(2)) u_sample_rst (.clk(sample_clk), .arst(sample_arst), .rst(sample_rst));
 
   // CAPTURE
-  logic [3:0] rise_sym, fall_sym;
+  // Bit 0 of each line is the sample on the rising edge of sample_clk, bit 1 the one on the
+  // following falling edge, 2.5 ns later. Line 4 is the credit clock.
+  logic [4:0] lines;
+  logic [4:0] early_in, late_in;
+
+  assign lines = {credit_clk, credit_data};
 
   if (IOLOGIC) begin : g_iddr
-    for (genvar line = 0; line < 4; line++) begin : g_line
+    for (genvar line = 0; line < 5; line++) begin : g_line
       IDDRX1F u_iddr (
-        .D(credit_data[line]), .SCLK(credit_clk), .RST(credit_rst),
-        .Q0(rise_sym[line]), .Q1(fall_sym[line])
+        .D(lines[line]), .SCLK(sample_clk), .RST(1'b0),
+        .Q0(early_in[line]), .Q1(late_in[line])
       );
     end
   end else begin : g_fabric
-    logic [3:0] rise_in, fall_in;
-    always_ff @(posedge credit_clk) rise_in <= credit_data;
-    always_ff @(negedge credit_clk) fall_in <= credit_data;
-    always_ff @(posedge credit_clk) begin
-      rise_sym <= rise_in;
-      fall_sym <= fall_in;
+    logic [4:0] rise_in, fall_in;
+    always_ff @(posedge sample_clk) rise_in <= lines;
+    always_ff @(negedge sample_clk) fall_in <= lines;
+    always_ff @(posedge sample_clk) begin
+      early_in <= rise_in;
+      late_in  <= fall_in;
+    end
+  end
+
+  // CARRY
+  // The lines are asynchronous to sample_clk, and the clock line enters at the top of the die
+  // while the data lines enter at the bottom. Every sample therefore passes CARRY registers,
+  // which the placer spreads over that distance, and the first one lets a metastable sample settle.
+  logic [4:0] early_carry [CARRY];
+  logic [4:0] late_carry  [CARRY];
+  logic [4:0] early, late;
+  logic       clock_last;
+
+  always_ff @(posedge sample_clk) begin
+    early_carry[0] <= early_in;
+    late_carry[0]  <= late_in;
+    for (int stage = 1; stage < CARRY; stage++) begin
+      early_carry[stage] <= early_carry[stage-1];
+      late_carry[stage]  <= late_carry[stage-1];
+    end
+    clock_last <= late[4];
+  end
+
+  assign early = early_carry[CARRY-1];
+  assign late  = late_carry[CARRY-1];
+
+  // EDGE SEARCH
+  // A credit clock edge is the first sample at the new level. The DPU centres each symbol on
+  // its clock edge, so the data sample taken together with that sample is the middle of the bit.
+  logic       edge_early, edge_late;
+  logic       rising;
+  logic [3:0] symbol;
+
+  assign edge_early = early[4] != clock_last;
+  assign edge_late  = !edge_early && late[4] != early[4];
+  assign rising     = edge_early ? early[4] : late[4];
+  assign symbol     = edge_early ? early[3:0] : late[3:0];
+
+  // PAIRING
+  // A symbol pair closes on every falling edge that follows a rising one, with the symbol of the
+  // rising edge in bits [7:4].
+  logic       have_rise;
+  logic [3:0] rise_sym;
+  logic       pair_wr;
+  logic [7:0] pair_in;
+
+  always_ff @(posedge sample_clk or posedge sample_rst) begin
+    if (sample_rst) begin
+      have_rise <= 1'b0;
+      rise_sym  <= '0;
+      pair_wr   <= 1'b0;
+      pair_in   <= '0;
+    end else begin
+      pair_wr <= 1'b0;
+      if (edge_early || edge_late) begin
+        if (rising) begin
+          have_rise <= 1'b1;
+          rise_sym  <= symbol;
+        end else if (have_rise) begin
+          have_rise <= 1'b0;
+          pair_wr   <= 1'b1;
+          pair_in   <= {rise_sym, symbol};
+        end
+      end
     end
   end
 
   // CROSSING
-  // One symbol pair per credit clock, the earlier symbol in bits [7:4].
-  logic       pair_wr;
-  logic [7:0] pair_in;
-
-  always_ff @(posedge credit_clk or posedge credit_rst)
-    if (credit_rst) begin
-      pair_wr <= 1'b0;
-      pair_in <= '0;
-    end else begin
-      pair_wr <= 1'b1;
-      pair_in <= {rise_sym, fall_sym};
-    end
-
   logic [7:0] fifo_pair;
   logic       fifo_empty;
 
   /* verilator lint_off PINCONNECTEMPTY */
   link_async_fifo #(.WIDTH(8), .ADDR(3), .WSYNC(2), .RSYNC(2)) u_cross (
-    .wclk(credit_clk), .wrst(credit_rst), .wen(pair_wr), .wdata(pair_in), .wfull(),
+    .wclk(sample_clk), .wrst(sample_rst), .wen(pair_wr), .wdata(pair_in), .wfull(),
     .rclk(clk), .rrst(rst), .ren(1'b1), .rdata(fifo_pair), .rempty(fifo_empty)
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -1,16 +1,17 @@
 // Clock generation and per-domain reset control.
 module clock_reset #(
-  parameter int RESET_CYCLES = 100,  // oscillator cycles a domain reset is held, 1 us
-  parameter int RELEASE_GAP  = 32    // oscillator cycles from far-side release to core-side release
+  parameter int RESET_CYCLES = 100,  // control_clk cycles a domain reset is held, 1 us
+  parameter int RELEASE_GAP  = 32    // control_clk cycles from far-side release to core-side release
 ) (
-  input  logic        osc_clk,       // 100 MHz
+  input  logic        osc_clk,       // 100 MHz, PLL A reference only
   input  logic        reset_n,       // board reset
 
   output logic        core_clk,      // 90 MHz, PLL B
-  output logic        tx_eclk,       // 200 MHz, PLL A CLKOP through ECLKSYNC
+  output logic        tx_eclk,       // 200 MHz, PLL A CLKOP through ECLKSYNCB
   output logic        tx_clk,        // 100 MHz, CLKDIVF
   output logic        sram_clk,      // 133.33 MHz, PLL A CLKOS
   output logic        sram_rd_clk,   // 133.33 MHz, PLL A CLKOS2, shifted, drives the SRAM clock pin
+  output logic        sample_clk,    // 200 MHz, PLL A CLKOP on the primary network, credit sampling
 
   input  logic [11:0] domain_reset_req,  // core domain, from host_regs
   input  logic [4:0]  rejoin_req,        // core domain pulses, from engine_rx
@@ -21,7 +22,7 @@ module clock_reset #(
   output logic        tx_arst,
   output logic        sram_arst,
   output logic        sram_core_rst,
-  output logic [2:0]  credit_arst,
+  output logic [2:0]  credit_arst,       // sample_clk side of each credit channel
   output logic [2:0]  credit_core_rst,
   output logic        host_arst,
   output logic        core_rst
@@ -47,10 +48,11 @@ module clock_reset #(
   end
 
   // PLL A
-  // VCO 800 MHz: CLKOP 200 MHz, CLKOS 133.33 MHz, CLKOS2 133.33 MHz at 210 degrees
+  // VCO 800 MHz: CLKOP 200 MHz, CLKOS 133.33 MHz, CLKOS2 133.33 MHz at 210 degrees, CLKOS3 100 MHz.
+  // osc_clk has no other load, so it reaches CLKI by the dedicated input path of its pin.
   logic pll_a_clkop;
   logic pll_a_lock;
-  logic pll_a_spare_os3;
+  logic control_clk;                 // CLKOS3, this controller and the reference of PLL B
   logic pll_a_spare_intlock;
   logic pll_a_spare_refclk;
   logic pll_a_spare_intfb;
@@ -71,7 +73,11 @@ module clock_reset #(
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (6),
     .CLKOS2_CPHASE (8),
-    .CLKOS2_FPHASE (4)
+    .CLKOS2_FPHASE (4),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (8),
+    .CLKOS3_CPHASE (7),
+    .CLKOS3_FPHASE (0)
   ) pll_a (
     .CLKI         (osc_clk),
     .CLKFB        (pll_a_clkop),
@@ -90,7 +96,7 @@ module clock_reset #(
     .CLKOP        (pll_a_clkop),
     .CLKOS        (sram_clk),
     .CLKOS2       (sram_rd_clk),
-    .CLKOS3       (pll_a_spare_os3),
+    .CLKOS3       (control_clk),
     .LOCK         (pll_a_lock),
     .INTLOCK      (pll_a_spare_intlock),
     .REFCLK       (pll_a_spare_refclk),
@@ -98,7 +104,7 @@ module clock_reset #(
   );
 
   // PLL B
-  // PFD 10 MHz, VCO 720 MHz, CLKOP 90 MHz
+  // Reference from PLL A CLKOS3 over the primary network. PFD 10 MHz, VCO 720 MHz, CLKOP 90 MHz
   logic pll_b_lock;
   logic pll_b_spare_os;
   logic pll_b_spare_os2;
@@ -117,7 +123,7 @@ module clock_reset #(
     .CLKOP_CPHASE  (7),
     .CLKOP_FPHASE  (0)
   ) pll_b (
-    .CLKI         (osc_clk),
+    .CLKI         (control_clk),
     .CLKFB        (core_clk),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
@@ -142,12 +148,16 @@ module clock_reset #(
   );
 
   logic unused;
-  assign unused = &{1'b0, pll_a_spare_os3, pll_a_spare_intlock, pll_a_spare_refclk, pll_a_spare_intfb,
+  assign unused = &{1'b0, pll_a_spare_intlock, pll_a_spare_refclk, pll_a_spare_intfb,
                     pll_b_spare_os, pll_b_spare_os2, pll_b_spare_os3, pll_b_spare_intlock,
                     pll_b_spare_refclk, pll_b_spare_intfb};
 
   // TRANSMIT EDGE CLOCK AND DIVIDER
+  // nextpnr feeds ECLKSYNCB from the CLKOP global buffer by a dedicated path, so the event links
+  // keep one edge clock for their data and forwarded clock.
   logic tx_eclk_stop;
+
+  assign sample_clk = pll_a_clkop;
   logic tx_div_rst;
 
   ECLKSYNCB tx_sync (
@@ -166,13 +176,26 @@ module clock_reset #(
   );
 
   // BOARD RESET AND LOCK
+  // The controller runs on control_clk, so after the first lock a loss of lock resets it at once,
+  // and it stays in reset until PLL A locks again. Before the first lock only reset_n resets it, so
+  // the assertion of reset_n is never hidden behind a reset that is already low. hold keeps every
+  // domain in reset until both PLLs lock, and every register here loads its reset value while hold
+  // is asserted, so the asynchronous release is safe.
+  logic       lock_armed;            // PLL A has locked since the last board reset
+  logic       control_arst_n;
   logic [1:0] board_sync;
   logic [1:0] lock_sync;
   logic       hold;                  // every domain held in reset
   logic       hold_arst;             // copy of hold that only resets core domain flops
 
-  always_ff @(posedge osc_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge control_clk or negedge reset_n)
+    if (!reset_n)          lock_armed <= 1'b0;
+    else if (lock_sync[1]) lock_armed <= 1'b1;
+
+  assign control_arst_n = reset_n & (pll_a_lock | !lock_armed);
+
+  always_ff @(posedge control_clk or negedge control_arst_n) begin
+    if (!control_arst_n) begin
       board_sync <= '0;
       lock_sync  <= '0;
     end else begin
@@ -182,15 +205,15 @@ module clock_reset #(
   end
 
   // Both copies carry keep, or synthesis folds them into one register that the
-  // core-domain resets pull away from the channel logic of the osc_clk domain.
+  // core-domain resets pull away from the channel logic of the control_clk domain.
   (* keep *)
-  always_ff @(posedge osc_clk or negedge reset_n)
-    if (!reset_n) hold <= 1'b1;
+  always_ff @(posedge control_clk or negedge control_arst_n)
+    if (!control_arst_n) hold <= 1'b1;
     else          hold <= !(board_sync[1] && lock_sync[1]);
 
   (* keep *)
-  always_ff @(posedge osc_clk or negedge reset_n)
-    if (!reset_n) hold_arst <= 1'b1;
+  always_ff @(posedge control_clk or negedge control_arst_n)
+    if (!control_arst_n) hold_arst <= 1'b1;
     else          hold_arst <= !(board_sync[1] && lock_sync[1]);
 
   // CORE SIDE HOLD
@@ -218,7 +241,7 @@ module clock_reset #(
   logic [CHANNELS-1:0] ack_meta;
   logic [CHANNELS-1:0] ack_core;
   logic [CHANNELS-1:0] req_meta;
-  logic [CHANNELS-1:0] req_osc;
+  logic [CHANNELS-1:0] req_control;
   logic [CHANNELS-1:0] req_seen;
   logic [CHANNELS-1:0] start;
 
@@ -236,25 +259,25 @@ module clock_reset #(
       request_prev <= domain_reset_req;
       pending  <= (pending | request) & ~launch;
       req_core <= (req_core | launch) & ~ack_core;
-      ack_meta <= req_osc;
+      ack_meta <= req_control;
       ack_core <= ack_meta;
     end
   end
 
-  // REQUESTS, OSCILLATOR SIDE
-  always_ff @(posedge osc_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // REQUESTS, CONTROLLER SIDE
+  always_ff @(posedge control_clk or negedge control_arst_n) begin
+    if (!control_arst_n) begin
       req_meta <= '0;
-      req_osc  <= '0;
+      req_control  <= '0;
       req_seen <= '0;
     end else begin
       req_meta <= req_core;
-      req_osc  <= req_meta;
-      req_seen <= req_osc;
+      req_control  <= req_meta;
+      req_seen <= req_control;
     end
   end
 
-  assign start = req_osc & ~req_seen;
+  assign start = req_control & ~req_seen;
 
   // CHANNEL SEQUENCERS
   // Each reset asserts the core side, waits until it is seen asserted, asserts the far side for
@@ -271,10 +294,10 @@ module clock_reset #(
   logic [CHANNELS-1:0] core_level;
   logic [CHANNELS-1:0] far_level;
   logic [CHANNELS-1:0] echo_meta;
-  logic [CHANNELS-1:0] echo_osc;
+  logic [CHANNELS-1:0] echo_control;
   logic [CHANNELS-1:0] core_ack;
 
-  assign core_ack = (echo_osc & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
+  assign core_ack = (echo_control & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
@@ -285,8 +308,8 @@ module clock_reset #(
     logic                  core_on;
     logic                  far_on;
 
-    always_ff @(posedge osc_clk or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge control_clk or negedge control_arst_n) begin
+      if (!control_arst_n) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
         queued  <= 1'b0;
@@ -355,8 +378,8 @@ module clock_reset #(
   // FAR SIDE RESETS
   logic tx_held;                     // copy of tx_arst for the clock restart below
 
-  always_ff @(posedge osc_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge control_clk or negedge control_arst_n) begin
+    if (!control_arst_n) begin
       eng_arst    <= '1;
       tx_arst     <= 1'b1;
       tx_held     <= 1'b1;
@@ -399,13 +422,13 @@ module clock_reset #(
   end
 
   // The echo leaves the core domain on the same edge as the outputs above.
-  always_ff @(posedge osc_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge control_clk or negedge control_arst_n) begin
+    if (!control_arst_n) begin
       echo_meta <= CORE_ONLY;
-      echo_osc  <= CORE_ONLY;
+      echo_control  <= CORE_ONLY;
     end else begin
       echo_meta <= level_echo;
-      echo_osc  <= echo_meta;
+      echo_control  <= echo_meta;
     end
   end
 
@@ -415,8 +438,8 @@ module clock_reset #(
   // restart ends 24 cycles in, well before tx_arst falls.
   logic [4:0] tx_restart;
 
-  always_ff @(posedge osc_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge control_clk or negedge control_arst_n) begin
+    if (!control_arst_n) begin
       tx_restart   <= '0;
       tx_div_rst   <= 1'b1;
       tx_eclk_stop <= 1'b0;

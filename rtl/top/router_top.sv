@@ -41,7 +41,7 @@ module router_top
 
   // CLOCKS AND RESETS
   logic        clk;
-  logic        tx_eclk, tx_clk, sram_core_clk, sram_rd_clk;
+  logic        tx_eclk, tx_clk, sram_core_clk, sram_rd_clk, sample_clk;
   logic [11:0] domain_reset_req;
   logic [4:0]  rejoin_req;
   logic [4:0]  eng_arst, eng_core_rst;
@@ -52,7 +52,7 @@ module router_top
 
   clock_reset clocks (
     .osc_clk, .reset_n,
-    .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk,
+    .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk, .sample_clk,
     .domain_reset_req(reset_req_core), .rejoin_req(rejoin_core),
     .eng_arst, .eng_core_rst, .tx_arst, .sram_arst,
     .sram_core_rst(),  // the retry store synchronizes sram_arst into the core itself
@@ -72,7 +72,7 @@ module router_top
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
   // cycle after the reset controller's output, which is still well before the engine side
-  // (the echo through the oscillator domain takes at least three oscillator cycles).
+  // (the echo through the reset controller takes at least three control_clk cycles).
   completion_t [4:0] rx_cpl, cpl;
   logic [4:0]  rx_cpl_valid, rx_cpl_ready, cpl_valid, cpl_ready, cpl_open, cpl_give;
   logic [4:0]  link_up, fifo_high;
@@ -323,7 +323,8 @@ module router_top
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
 
     credit_rx #(.GROUP(g)) credit_in (
-      .credit_clk(credit_clk[g]), .credit_data(credit_data[4*g +: 4]), .credit_arst(credit_arst[g]),
+      .credit_clk(credit_clk[g]), .credit_data(credit_data[4*g +: 4]),
+      .sample_clk, .sample_arst(credit_arst[g]),
       .clk, .rst(credit_core_rst[g]),
       .credit(credit[g]), .credit_valid(credit_valid[g]), .locked(credit_locked[g]),
       .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])

@@ -35,7 +35,8 @@ module tb_clock_reset;
   logic        host_arst;
   logic        core_rst;
 
-  always #(OSC_PERIOD / 2.0) osc_clk = !osc_clk;
+  bit osc_run = 1'b1;
+  always #(OSC_PERIOD / 2.0) if (osc_run) osc_clk = !osc_clk;
 
   clock_reset #(
     .RESET_CYCLES (RESET_CYCLES),
@@ -389,6 +390,25 @@ module tb_clock_reset;
     wait (far == '0);
     check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD), "lock loss: full hold after lock");
     wait (near == '0 && !core_rst);
+    #200.0;
+
+    // PLL A LOCK LOSS
+    // The reference stops, so PLL A and the controller clock stop with it, and PLL B follows.
+    clear_records();
+    osc_run = 1'b0;
+    #100.0;
+    check(far == 11'h7ff && near == HAS_CORE_SIDE && core_rst, "PLL A lock loss: everything asserted");
+    check(!dut.control_arst_n, "PLL A lock loss: controller held in reset");
+    #500.0;
+    check(far == 11'h7ff && near == HAS_CORE_SIDE && core_rst, "PLL A lock loss: still asserted while unlocked");
+    osc_run = 1'b1;
+    wait (dut.hold == 1'b0);
+    hold_end = $realtime;
+    wait (far == '0);
+    check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD), "PLL A lock loss: full hold after lock");
+    edge_a = $realtime;
+    wait (near == '0 && !core_rst);
+    check($realtime - edge_a >= GAP_TIME, "PLL A lock loss: core sides released last");
     #200.0;
 
     // WHOLE RUN

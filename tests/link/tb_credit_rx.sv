@@ -1,13 +1,16 @@
-// Testbench for credit_rx with a bit-level line driver and a drifting credit clock.
+// Testbench for credit_rx with a bit-level line driver, a drifting credit clock and skewed lines.
 module tb_credit_rx;
   import router_pkg::*;
 
   logic clk = 1'b0;
   always #5.555 clk = ~clk;                  // 90 MHz core
 
+  logic sample_clk = 1'b0;
+  always #2.5 sample_clk = ~sample_clk;      // 200 MHz sampling
+
   logic       credit_clk  = 1'b0;
   logic [3:0] credit_data = 4'h0;
-  logic       credit_arst = 1'b1;
+  logic       sample_arst = 1'b1;
   logic       rst         = 1'b1;
 
   credit_t credit;
@@ -64,12 +67,25 @@ module tb_credit_rx;
   endfunction
 
   // LINE DRIVER
+  // Each data line changes at its own time within SKEW of the nominal point, half a bit before
+  // and after the clock edge, so the lines move up to SKEW towards the edge from either side.
+  // The drift walks the clock edges across the sampling grid, and every restart of the clock
+  // begins at a random phase of sample_clk.
+  localparam real SKEW = 1.5;
+
   logic [3:0] symbols [$];
   bit   clock_on = 1'b1;
+  bit   stopped  = 1'b0;
   real  half     = 10.0;
   real  drift    = 0.002;
   int   sent_symbols = 0;
   int   filler_count = 0;
+  int   restarts     = 0;
+
+  task automatic drive_line(input int line, input logic value, input real delay);
+    #(delay);
+    credit_data[line] = value;
+  endtask
 
   task automatic push_message(input logic [31:0] m);
     for (int j = 0; j < 8; j++) symbols.push_back(m[31-4*j -: 4]);
@@ -85,8 +101,14 @@ module tb_credit_rx;
   initial begin : driver
     forever begin
       if (!clock_on) begin
+        stopped = 1'b1;
         #1;
       end else begin
+        if (stopped) begin
+          stopped = 1'b0;
+          restarts++;
+          #($urandom_range(4999) / 1000.0);
+        end
         if (symbols.size() == 0) begin
           // repeated running counts while the test has nothing queued
           credit_t c;
@@ -95,11 +117,18 @@ module tb_credit_rx;
           filler_count++;
           push_message(make_message(c));
         end
-        credit_data = symbols.pop_front();
+        begin
+          automatic logic [3:0] next = symbols.pop_front();
+          for (int line = 0; line < 4; line++) begin
+            automatic int  l = line;
+            automatic real d = $urandom_range(2000) / 1000.0 * SKEW;
+            fork drive_line(l, next[l], d); join_none
+          end
+        end
         sent_symbols++;
-        #(half / 2.0);
+        #(half / 2.0 + SKEW);
         credit_clk = ~credit_clk;
-        #(half / 2.0);
+        #(half / 2.0 - SKEW);
         if (sent_symbols % 500 == 0) begin
           half = half + drift;
           if (half > 10.02 || half < 9.98) drift = -drift;
@@ -255,7 +284,7 @@ module tb_credit_rx;
 
     repeat ($urandom_range(7) + 1) symbols.push_back(4'($urandom));
     repeat (20) @(posedge clk);
-    credit_arst = 1'b0;
+    sample_arst = 1'b0;
     @(posedge clk) rst <= 1'b0;
     wait_locked("power-on reset");
 
@@ -288,7 +317,7 @@ module tb_credit_rx;
     $display("T4 reset mid-traffic, message at the first cycle after reset");
     send_checked(40);
     #400ns;
-    credit_arst = 1'b1;
+    sample_arst = 1'b1;
     @(posedge clk) rst <= 1'b1;
     wait (symbols.size() == 0);
     checking = 1'b0;
@@ -296,7 +325,7 @@ module tb_credit_rx;
     repeat (30) @(posedge clk);
     @(negedge credit_clk);
     push_message(make_message(random_credit()));
-    credit_arst = 1'b0;
+    sample_arst = 1'b0;
     @(posedge clk) rst <= 1'b0;
     if (credit_valid) fail("credit_valid in the first cycle after reset");
     wait_locked("reset mid-traffic");
@@ -328,8 +357,8 @@ module tb_credit_rx;
       $display("  %0d contents at 8 offsets, locked offset = start + %0d", contents.size(), base);
     end
 
-    $display("tb_credit_rx: %0d credits, %0d messages, %0d check errors, %0d errors",
-             received, messages, check_errors, errors);
+    $display("tb_credit_rx: %0d credits, %0d messages, %0d check errors, %0d clock restarts, %0d errors",
+             received, messages, check_errors, restarts, errors);
     if (errors == 0) $display("PASS tb_credit_rx");
     else             $display("FAIL tb_credit_rx");
     $finish;

@@ -1,0 +1,39 @@
+# Run by nextpnr after routing: writes the routed path of every PLL reference and of every DCCA
+# fed by a PLL, for the clock path check of flow/io_figures.py.
+import os
+
+
+def wire_name(wire):
+    return str(wire)
+
+
+def dump(out, label, cell, port):
+    net = cell.ports[port].net
+    if net is None:
+        out.write(f"open\t{label}\t{cell.name}\t{port}\n")
+        return
+    driver = net.driver
+    source = ctx.getBelPinWire(driver.cell.bel, driver.port)
+    sink = ctx.getBelPinWire(cell.bel, port)
+    out.write(f"net\t{label}\t{cell.name}\t{port}\t{net.name}\t{driver.cell.name}\t{driver.cell.type}\t"
+              f"{driver.port}\t{wire_name(source)}\t{wire_name(sink)}\n")
+    users = list(net.users)
+    out.write(f"users\t{label}\t{len(users)}\n")
+    for user in users[:16]:
+        out.write(f"user\t{label}\t{user.cell.name}\t{user.cell.type}\t{user.port}\n")
+    for wire, binding in net.wires:
+        if binding.pip is not None:
+            out.write(f"pip\t{label}\t{wire_name(ctx.getPipSrcWire(binding.pip))}\t{wire_name(wire)}\n")
+    out.write(f"end\t{label}\n")
+
+
+with open(os.environ["CLOCK_ROUTES"], "w") as out:
+    for name, cell in ctx.cells:
+        if cell.type == "EHXPLLL":
+            out.write(f"pll\t{name}\t{cell.bel}\n")
+            dump(out, f"{name}.CLKI", cell, "CLKI")
+    for name, cell in ctx.cells:
+        if cell.type == "DCCA" and cell.ports["CLKI"].net is not None:
+            driver = cell.ports["CLKI"].net.driver
+            if driver.cell is not None and driver.cell.type == "EHXPLLL":
+                dump(out, f"{name}.CLKI", cell, "CLKI")
