@@ -21,9 +21,12 @@ def dump(out, label, cell, port):
     out.write(f"users\t{label}\t{len(users)}\n")
     for user in users[:16]:
         out.write(f"user\t{label}\t{user.cell.name}\t{user.cell.type}\t{user.port}\n")
+    # A wire bound without a pip is the source, or a global spine wire that nextpnr binds whole.
     for wire, binding in net.wires:
         if binding.pip is not None:
             out.write(f"pip\t{label}\t{wire_name(ctx.getPipSrcWire(binding.pip))}\t{wire_name(wire)}\n")
+        else:
+            out.write(f"bound\t{label}\t{wire_name(wire)}\n")
     out.write(f"end\t{label}\n")
 
 
@@ -32,8 +35,15 @@ with open(os.environ["CLOCK_ROUTES"], "w") as out:
         if cell.type == "EHXPLLL":
             out.write(f"pll\t{name}\t{cell.bel}\n")
             dump(out, f"{name}.CLKI", cell, "CLKI")
+    # the global buffers that feed a PLL or are fed by one
+    feeding = set()
+    for name, cell in ctx.cells:
+        if cell.type == "EHXPLLL" and cell.ports["CLKI"].net is not None:
+            driver = cell.ports["CLKI"].net.driver
+            if driver.cell is not None and driver.cell.type == "DCCA":
+                feeding.add(driver.cell.name)
     for name, cell in ctx.cells:
         if cell.type == "DCCA" and cell.ports["CLKI"].net is not None:
             driver = cell.ports["CLKI"].net.driver
-            if driver.cell is not None and driver.cell.type == "EHXPLLL":
+            if name in feeding or (driver.cell is not None and driver.cell.type == "EHXPLLL"):
                 dump(out, f"{name}.CLKI", cell, "CLKI")

@@ -13,7 +13,6 @@ PERIODS = {
     "tx_eclk": 5.0,
     "sram_core_clk": 7.5,
     "sram_rd_clk": 7.5,
-    "clocks.control_clk": 10.0,
     "sample_clk": 5.0,
     "qspi_sck": 20.0,
     "qspi_cs_n": 20.0,
@@ -26,10 +25,10 @@ for index in range(5):
 # between any other pair of clocks is a crossing that nobody designed, and fails.
 ENGINES = [f"eng_clk[{index}]" for index in range(5)]
 LISTED = set()
-for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck", "clocks.control_clk"]:
+for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck"]:
     LISTED |= {("clk", clock), (clock, "clk")}
-for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck", "qspi_cs_n", "clk"]:
-    LISTED.add(("clocks.control_clk", clock))  # domain resets, released in the receiving domain
+for clock in ENGINES + ["tx_clk", "sram_core_clk", "qspi_sck", "qspi_cs_n"]:
+    LISTED.add(("sample_clk", clock))       # domain resets, released in the receiving domain
 LISTED.add(("qspi_cs_n", "qspi_sck"))       # chip select clears the QSPI frame state
 
 PATH = re.compile(r"^Info: Max delay (posedge|negedge|<async>)\s*(\S*)\s*-> (posedge|negedge|<async>)\s*(\S*?)\s*: ([\d.]+) ns")

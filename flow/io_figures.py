@@ -26,8 +26,8 @@ def port_groups():
         lanes = [f"evl_data[{4 * link + lane}]" for lane in range(4)]
         groups.append(Group(f"event link {link}", "launch", f"evl_clk[{link}]", lanes, 2.5))
     for channel in range(3):
-        lines = [f"credit_data[{4 * channel + line}]" for line in range(4)]
-        groups.append(Group(f"credit channel {channel}", "capture", f"credit_clk[{channel}]", lines, 10.0))
+        lines = [f"credit_clk[{channel}]"] + [f"credit_data[{4 * channel + line}]" for line in range(4)]
+        groups.append(Group(f"credit channel {channel}", "sampled", None, lines, 2.5))
     sram = [f"sram_addr[{bit}]" for bit in range(19)] + ["sram_we_n", "sram_ce_n", "sram_oe_n"]
     sram += [f"sram_dq[{bit}]" for bit in range(36)] + ["sram_adv"]
     groups.append(Group("SRAM", "sram", "sram_clk", sram, None))
@@ -505,6 +505,34 @@ def capture_group(design, group, out):
     return figures
 
 
+def sampled_group(design, group, out):
+    # Clock line and data lines are all sampled by IDDRX1F on one internal clock, so only the
+    # differences between the five cells count, not the insertion delay itself.
+    sdf = design.sdf
+    out.append(f"  sample spacing {group.bit:.2f} ns")
+    out.append(f"  {'line':18s} {'ball':5s} {'cell mode':14s} {'clock at cell':>13s} {'pad to cell':>11s}")
+    origins = set()
+    clocks = []
+    pads = []
+    for line in group.ports:
+        cell, data = design.io_cell_on(line, "PADDI")
+        if cell is None:
+            raise FigureError(f"{group.name}: {line} has no I/O register cell on its pad")
+        if (cell, "RXDATA0") not in sdf.clock_out or (cell, "RXDATA1") not in sdf.clock_out:
+            raise FigureError(f"{group.name}: the I/O cell of {line} has no DDR outputs RXDATA0 and RXDATA1")
+        chain = sdf.clock_chain((cell, "CLK"))
+        origins.add(describe_origin(design, chain))
+        mode = design.io_mode(line)["mode"]
+        clocks.append(chain["delay"][1])
+        pads.append(data[1])
+        out.append(f"  {line:18s} {design.ball[line]['name']:5s} {mode:14s} {chain['delay'][1]:13.3f} {data[1]:11.3f}")
+    if len(origins) != 1:
+        raise FigureError(f"{group.name}: the five I/O cells do not share one sampling clock ({sorted(origins)})")
+    out.append(f"  sampling clock from {origins.pop()}, path (ns): {chain_text(chain)}")
+    out.append(f"  spread over the five cells: clock {max(clocks) - min(clocks):.3f} ns, "
+               f"pad to cell {max(pads) - min(pads):.3f} ns")
+
+
 def launch_group(design, group, out):
     sdf = design.sdf
     out.append(f"  {'pin':18s} {'ball':5s} {'cell mode':10s} {'delay':>5s} {'outdel':8s} {'edge clock':>10s} "
@@ -710,6 +738,102 @@ def reference_group(design, group, out):
         out.append(f"  {group.clock} pad to {show(pin)}: {times[1]:.3f} ns")
 
 
+# PLL REFERENCE PATHS
+# The routed wires of every PLL reference, from flow/clock_routes.py. A span wire (H00 to V06) or
+# a clock entry from the fabric (PCLKCIB) is general routing.
+GENERAL = re.compile(r"^([HV]0\d[NSEWLRTB]\d{4}|.*PCLKCIB.*)$")
+Route = collections.namedtuple("Route", "label pin net driver kind port source sink users pips bound")
+
+
+def read_routes(path):
+    plls = {}
+    routes = {}
+    current = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise FigureError(f"{path}: cannot read the clock routes ({error.strerror})")
+    with handle:
+        for number, raw in enumerate(handle, 1):
+            fields = raw.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "pll" and len(fields) == 3:
+                plls[fields[1]] = fields[2]
+            elif kind == "net" and len(fields) == 10:
+                current = Route(fields[1], fields[2], fields[4], fields[5], fields[6], fields[7], fields[8],
+                                fields[9], [0], {}, set())
+                routes[(fields[2], fields[3])] = current
+            elif kind == "users" and current is not None and len(fields) == 3:
+                current.users[0] = int(fields[2])
+            elif kind == "user" and current is not None and len(fields) == 5:
+                continue
+            elif kind == "pip" and current is not None and len(fields) == 4:
+                current.pips[fields[3]] = fields[2]
+            elif kind == "bound" and current is not None and len(fields) == 3:
+                current.bound.add(fields[2])
+            elif kind == "end" and current is not None:
+                current = None
+            else:
+                raise FigureError(f"{path}:{number}: cannot read the line '{raw.strip()[:100]}'")
+    if current is not None:
+        raise FigureError(f"{path}: the last route has no end line; the file is truncated")
+    return plls, routes
+
+
+def local(wire):
+    return wire.rsplit("/", 1)[-1]
+
+
+def trace(route):
+    # Back from the sink to the source, or to the global spine wire where the path joins a clock
+    # network. Every wire of the net is checked, because a global net is one tree.
+    wires = [route.sink]
+    while wires[-1] != route.source:
+        if wires[-1] in route.bound and local(wires[-1]).startswith(("G_", "L_")):
+            break
+        if wires[-1] not in route.pips or len(wires) > 200:
+            raise FigureError(f"{route.label}: no routed path from {route.source} to {route.sink}")
+        wires.append(route.pips[wires[-1]])
+    joined = wires[-1] != route.source
+    wires.reverse()
+    every = set(route.pips) | set(route.pips.values()) | route.bound
+    general = sorted(wire for wire in every if GENERAL.match(local(wire)))
+    text = " > ".join(local(wire) for wire in wires)
+    return ("clock network " + text if joined else text), joined, general
+
+
+def reference_paths(path, out):
+    plls, routes = read_routes(path)
+    missed = []
+    if not plls:
+        raise FigureError(f"{path}: no PLL in the clock routes")
+    for pll, bel in sorted(plls.items()):
+        route = routes.get((pll, "CLKI"))
+        if route is None:
+            raise FigureError(f"{path}: no route into {pll} CLKI")
+        out.append(f"  {pll} at {bel}")
+        wires, joined, general = trace(route)
+        if route.kind == "TRELLIS_IO":
+            out.append(f"  {pll} CLKI from pad buffer {route.driver}, {route.users[0]} load(s): {wires}")
+            if route.users[0] != 1 or joined:
+                missed.append(f"{pll}: the reference pad net has {route.users[0]} loads, not the PLL alone")
+        elif route.kind == "DCCA":
+            feed = routes.get((route.driver, "CLKI"))
+            if feed is None:
+                raise FigureError(f"{path}: no route into {route.driver}, which drives {pll} CLKI")
+            feed_wires, _, feed_general = trace(feed)
+            out.append(f"  {pll} CLKI over the clock network from {route.driver}: {wires}")
+            out.append(f"  {route.driver} CLKI from {feed.driver}/{feed.port} ({feed.kind}): {feed_wires}")
+            general += feed_general
+            if feed.kind != "EHXPLLL":
+                missed.append(f"{pll}: its clock network is fed from {feed.driver} ({feed.kind}), not a PLL output")
+        else:
+            missed.append(f"{pll}: CLKI driven by {route.driver} ({route.kind}), neither a pad nor a DCCA")
+        if general:
+            missed.append(f"{pll}: general routing on the reference path ({', '.join(general)})")
+    return missed
+
+
 # REPORT
 def report(run, lpf_path, database, timing=None):
     design = Design(run, lpf_path, database, timing)
@@ -737,6 +861,8 @@ def report(run, lpf_path, database, timing=None):
         out.append(group.name.upper())
         if group.kind == "capture":
             capture_group(design, group, out)
+        elif group.kind == "sampled":
+            sampled_group(design, group, out)
         elif group.kind == "launch":
             if not launch_group(design, group, out):
                 missed.append(f"{group.name}: no output delay in the forwarded clock cell")
@@ -745,6 +871,7 @@ def report(run, lpf_path, database, timing=None):
                 missed.append(f"SRAM: {pin} has no register in its I/O cell and is not tied to a constant")
         elif group.kind == "reference":
             reference_group(design, group, out)
+            missed += reference_paths(os.path.join(run, "clock_routes.txt"), out)
         else:
             if group.clock:
                 chains = [design.sdf.clock_chain(pin) for pin, _ in
@@ -770,7 +897,18 @@ def main():
     options.add_argument("--db", help="Trellis iodb.json or database folder (default TRELLIS_DB, then installed)")
     options.add_argument("--timing", help="speed-8 cells.json of the Trellis timing database (default beside the "
                                           "database of --db)")
+    options.add_argument("--clock-paths", action="store_true",
+                         help="check only the PLL reference paths of clock_routes.txt in the run folder")
     arguments = options.parse_args()
+    if arguments.clock_paths:
+        lines = [f"PLL reference paths of {os.path.basename(os.path.normpath(arguments.run))}"]
+        try:
+            missed = reference_paths(os.path.join(arguments.run, "clock_routes.txt"), lines)
+        except FigureError as error:
+            print(f"io_figures: {error}", file=sys.stderr)
+            return 2
+        print("\n".join(lines + [f"MISSED {line}" for line in missed]))
+        return 1 if missed else 0
     try:
         database = find_database(arguments.db)
         lines, missed = report(arguments.run, arguments.lpf, database, arguments.timing)

@@ -1,7 +1,7 @@
 // Clock generation and per-domain reset control.
 module clock_reset #(
-  parameter int RESET_CYCLES = 100,  // control_clk cycles a domain reset is held, 1 us
-  parameter int RELEASE_GAP  = 32    // control_clk cycles from far-side release to core-side release
+  parameter int RESET_CYCLES = 200,  // sample_clk cycles a domain reset is held, 1 us
+  parameter int RELEASE_GAP  = 64    // sample_clk cycles from far-side release to core-side release
 ) (
   input  logic        osc_clk,       // 100 MHz, PLL A reference only
   input  logic        reset_n,       // board reset
@@ -11,7 +11,7 @@ module clock_reset #(
   output logic        tx_clk,        // 100 MHz, CLKDIVF
   output logic        sram_clk,      // 133.33 MHz, PLL A CLKOS
   output logic        sram_rd_clk,   // 133.33 MHz, PLL A CLKOS2, shifted, drives the SRAM clock pin
-  output logic        sample_clk,    // 200 MHz, PLL A CLKOP on the primary network, credit sampling
+  output logic        sample_clk,    // 200 MHz, PLL A CLKOS3, credit sampling and this controller
 
   input  logic [11:0] domain_reset_req,  // core domain, from host_regs
   input  logic [4:0]  rejoin_req,        // core domain pulses, from engine_rx
@@ -42,17 +42,17 @@ module clock_reset #(
 
   localparam int COUNT_BITS = $clog2(RESET_CYCLES + RELEASE_GAP + 1);
 
-  // The transmit clock restart below needs 24 cycles inside every transmit reset.
-  if (RESET_CYCLES < 40) begin : g_reset_too_short
-    $error("RESET_CYCLES must be at least 40");
+  // The transmit clock restart below needs 48 cycles inside every transmit reset.
+  if (RESET_CYCLES < 80) begin : g_reset_too_short
+    $error("RESET_CYCLES must be at least 80");
   end
 
   // PLL A
-  // VCO 800 MHz: CLKOP 200 MHz, CLKOS 133.33 MHz, CLKOS2 133.33 MHz at 210 degrees, CLKOS3 100 MHz.
-  // osc_clk has no other load, so it reaches CLKI by the dedicated input path of its pin.
+  // VCO 800 MHz: CLKOP 200 MHz, CLKOS 133.33 MHz, CLKOS2 133.33 MHz at 210 degrees, CLKOS3 200 MHz.
+  // osc_clk has no other load, so it reaches CLKI by the dedicated input path of its pin. CLKOP
+  // feeds only the transmit edge clock, which nextpnr can reach from the PLL alone.
   logic pll_a_clkop;
   logic pll_a_lock;
-  logic control_clk;                 // CLKOS3, this controller and the reference of PLL B
   logic pll_a_spare_intlock;
   logic pll_a_spare_refclk;
   logic pll_a_spare_intfb;
@@ -75,8 +75,8 @@ module clock_reset #(
     .CLKOS2_CPHASE (8),
     .CLKOS2_FPHASE (4),
     .CLKOS3_ENABLE ("ENABLED"),
-    .CLKOS3_DIV    (8),
-    .CLKOS3_CPHASE (7),
+    .CLKOS3_DIV    (4),
+    .CLKOS3_CPHASE (3),
     .CLKOS3_FPHASE (0)
   ) pll_a (
     .CLKI         (osc_clk),
@@ -96,7 +96,7 @@ module clock_reset #(
     .CLKOP        (pll_a_clkop),
     .CLKOS        (sram_clk),
     .CLKOS2       (sram_rd_clk),
-    .CLKOS3       (control_clk),
+    .CLKOS3       (sample_clk),
     .LOCK         (pll_a_lock),
     .INTLOCK      (pll_a_spare_intlock),
     .REFCLK       (pll_a_spare_refclk),
@@ -115,7 +115,7 @@ module clock_reset #(
 
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV      (10),
+    .CLKI_DIV      (20),
     .CLKFB_DIV     (9),
     .FEEDBK_PATH   ("CLKOP"),
     .CLKOP_ENABLE  ("ENABLED"),
@@ -123,7 +123,7 @@ module clock_reset #(
     .CLKOP_CPHASE  (7),
     .CLKOP_FPHASE  (0)
   ) pll_b (
-    .CLKI         (control_clk),
+    .CLKI         (sample_clk),
     .CLKFB        (core_clk),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
@@ -153,11 +153,7 @@ module clock_reset #(
                     pll_b_spare_refclk, pll_b_spare_intfb};
 
   // TRANSMIT EDGE CLOCK AND DIVIDER
-  // nextpnr feeds ECLKSYNCB from the CLKOP global buffer by a dedicated path, so the event links
-  // keep one edge clock for their data and forwarded clock.
   logic tx_eclk_stop;
-
-  assign sample_clk = pll_a_clkop;
   logic tx_div_rst;
 
   ECLKSYNCB tx_sync (
@@ -176,7 +172,7 @@ module clock_reset #(
   );
 
   // BOARD RESET AND LOCK
-  // The controller runs on control_clk, so after the first lock a loss of lock resets it at once,
+  // The controller runs on sample_clk, so after the first lock a loss of lock resets it at once,
   // and it stays in reset until PLL A locks again. Before the first lock only reset_n resets it, so
   // the assertion of reset_n is never hidden behind a reset that is already low. hold keeps every
   // domain in reset until both PLLs lock, and every register here loads its reset value while hold
@@ -188,13 +184,13 @@ module clock_reset #(
   logic       hold;                  // every domain held in reset
   logic       hold_arst;             // copy of hold that only resets core domain flops
 
-  always_ff @(posedge control_clk or negedge reset_n)
+  always_ff @(posedge sample_clk or negedge reset_n)
     if (!reset_n)          lock_armed <= 1'b0;
     else if (lock_sync[1]) lock_armed <= 1'b1;
 
   assign control_arst_n = reset_n & (pll_a_lock | !lock_armed);
 
-  always_ff @(posedge control_clk or negedge control_arst_n) begin
+  always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin
       board_sync <= '0;
       lock_sync  <= '0;
@@ -205,14 +201,14 @@ module clock_reset #(
   end
 
   // Both copies carry keep, or synthesis folds them into one register that the
-  // core-domain resets pull away from the channel logic of the control_clk domain.
+  // core-domain resets pull away from the channel logic of the sample_clk domain.
   (* keep *)
-  always_ff @(posedge control_clk or negedge control_arst_n)
+  always_ff @(posedge sample_clk or negedge control_arst_n)
     if (!control_arst_n) hold <= 1'b1;
     else          hold <= !(board_sync[1] && lock_sync[1]);
 
   (* keep *)
-  always_ff @(posedge control_clk or negedge control_arst_n)
+  always_ff @(posedge sample_clk or negedge control_arst_n)
     if (!control_arst_n) hold_arst <= 1'b1;
     else          hold_arst <= !(board_sync[1] && lock_sync[1]);
 
@@ -265,15 +261,15 @@ module clock_reset #(
   end
 
   // REQUESTS, CONTROLLER SIDE
-  always_ff @(posedge control_clk or negedge control_arst_n) begin
+  always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin
-      req_meta <= '0;
-      req_control  <= '0;
-      req_seen <= '0;
+      req_meta    <= '0;
+      req_control <= '0;
+      req_seen    <= '0;
     end else begin
-      req_meta <= req_core;
-      req_control  <= req_meta;
-      req_seen <= req_control;
+      req_meta    <= req_core;
+      req_control <= req_meta;
+      req_seen    <= req_control;
     end
   end
 
@@ -308,7 +304,7 @@ module clock_reset #(
     logic                  core_on;
     logic                  far_on;
 
-    always_ff @(posedge control_clk or negedge control_arst_n) begin
+    always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
@@ -376,23 +372,38 @@ module clock_reset #(
   end
 
   // FAR SIDE RESETS
+  // Each reset leaves through a second register, so the placer can move the output register
+  // toward its far domain without stretching the 5 ns paths inside the controller.
   logic tx_held;                     // copy of tx_arst for the clock restart below
+  logic [4:0] eng_far;
+  logic       tx_far, sram_far, host_far;
+  logic [2:0] credit_far;
 
-  always_ff @(posedge control_clk or negedge control_arst_n) begin
+  always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin
+      eng_far     <= '1;
+      tx_far      <= 1'b1;
+      tx_held     <= 1'b1;
+      sram_far    <= 1'b1;
+      credit_far  <= '1;
+      host_far    <= 1'b1;
       eng_arst    <= '1;
       tx_arst     <= 1'b1;
-      tx_held     <= 1'b1;
       sram_arst   <= 1'b1;
       credit_arst <= '1;
       host_arst   <= 1'b1;
     end else begin
-      eng_arst    <= {5{hold | far_level[CH_CORE]}} | far_level[CH_ENG +: 5];
-      tx_arst     <= hold | far_level[CH_CORE] | far_level[CH_TX];
-      tx_held     <= hold | far_level[CH_CORE] | far_level[CH_TX];
-      sram_arst   <= hold | far_level[CH_CORE] | far_level[CH_SRAM];
-      credit_arst <= {3{hold | far_level[CH_CORE]}} | far_level[CH_CREDIT +: 3];
-      host_arst   <= hold | far_level[CH_CORE] | far_level[CH_HOST];
+      eng_far     <= {5{hold | far_level[CH_CORE]}} | far_level[CH_ENG +: 5];
+      tx_far      <= hold | far_level[CH_CORE] | far_level[CH_TX];
+      sram_far    <= hold | far_level[CH_CORE] | far_level[CH_SRAM];
+      credit_far  <= {3{hold | far_level[CH_CORE]}} | far_level[CH_CREDIT +: 3];
+      host_far    <= hold | far_level[CH_CORE] | far_level[CH_HOST];
+      eng_arst    <= eng_far;
+      tx_arst     <= tx_far;
+      tx_held     <= tx_far;
+      sram_arst   <= sram_far;
+      credit_arst <= credit_far;
+      host_arst   <= host_far;
     end
   end
 
@@ -422,23 +433,23 @@ module clock_reset #(
   end
 
   // The echo leaves the core domain on the same edge as the outputs above.
-  always_ff @(posedge control_clk or negedge control_arst_n) begin
+  always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin
-      echo_meta <= CORE_ONLY;
-      echo_control  <= CORE_ONLY;
+      echo_meta    <= CORE_ONLY;
+      echo_control <= CORE_ONLY;
     end else begin
-      echo_meta <= level_echo;
-      echo_control  <= echo_meta;
+      echo_meta    <= level_echo;
+      echo_control <= echo_meta;
     end
   end
 
   // TRANSMIT CLOCK RESTART
   // Inside every transmit reset the divider is held, the edge clock is stopped, the divider is
   // released and the edge clock restarts, so tx_clk starts in a known phase of tx_eclk. The
-  // restart ends 24 cycles in, well before tx_arst falls.
-  logic [4:0] tx_restart;
+  // restart ends 48 cycles in, well before tx_arst falls.
+  logic [5:0] tx_restart;
 
-  always_ff @(posedge control_clk or negedge control_arst_n) begin
+  always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin
       tx_restart   <= '0;
       tx_div_rst   <= 1'b1;
@@ -446,11 +457,11 @@ module clock_reset #(
     end else begin
       if (hold || !tx_held)
         tx_restart <= '0;
-      else if (tx_restart != 5'd31)
+      else if (tx_restart != 6'd63)
         tx_restart <= tx_restart + 1'b1;
 
-      tx_div_rst   <= hold || (tx_held && tx_restart < 5'd16);
-      tx_eclk_stop <= !hold && tx_held && tx_restart >= 5'd8 && tx_restart < 5'd24;
+      tx_div_rst   <= hold || (tx_held && tx_restart < 6'd32);
+      tx_eclk_stop <= !hold && tx_held && tx_restart >= 6'd16 && tx_restart < 6'd48;
     end
   end
 

@@ -72,7 +72,7 @@ module router_top
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
   // cycle after the reset controller's output, which is still well before the engine side
-  // (the echo through the reset controller takes at least three control_clk cycles).
+  // (the echo through the reset controller takes at least three sample_clk cycles, 15 ns).
   completion_t [4:0] rx_cpl, cpl;
   logic [4:0]  rx_cpl_valid, rx_cpl_ready, cpl_valid, cpl_ready, cpl_open, cpl_give;
   logic [4:0]  link_up, fifo_high;

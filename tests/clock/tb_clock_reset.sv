@@ -2,11 +2,12 @@
 
 module tb_clock_reset;
 
-  localparam int      RESET_CYCLES = 100;
-  localparam int      RELEASE_GAP  = 32;
-  localparam realtime OSC_PERIOD   = 10.0;
-  localparam realtime HOLD_TIME    = RESET_CYCLES * OSC_PERIOD;
-  localparam realtime GAP_TIME     = RELEASE_GAP * OSC_PERIOD;
+  localparam int      RESET_CYCLES   = 200;
+  localparam int      RELEASE_GAP    = 64;
+  localparam realtime OSC_PERIOD     = 10.0;
+  localparam realtime CONTROL_PERIOD = 5.0;   // sample_clk, the controller's clock
+  localparam realtime HOLD_TIME      = RESET_CYCLES * CONTROL_PERIOD;
+  localparam realtime GAP_TIME       = RELEASE_GAP * CONTROL_PERIOD;
 
   // Channel order of domain_reset_req. Far and core vectors use the same bit positions.
   localparam int CH_TX   = 5;
@@ -25,6 +26,7 @@ module tb_clock_reset;
   logic        tx_clk;
   logic        sram_clk;
   logic        sram_rd_clk;
+  logic        sample_clk;
   logic [4:0]  eng_arst;
   logic [4:0]  eng_core_rst;
   logic        tx_arst;
@@ -49,6 +51,7 @@ module tb_clock_reset;
     .tx_clk           (tx_clk),
     .sram_clk         (sram_clk),
     .sram_rd_clk      (sram_rd_clk),
+    .sample_clk       (sample_clk),
     .domain_reset_req (domain_reset_req),
     .rejoin_req       (rejoin_req),
     .eng_arst         (eng_arst),
@@ -213,7 +216,7 @@ module tb_clock_reset;
     for (int i = 0; i < 11; i++) begin
       if (far_expected[i]) begin
         check(far_count[i] == 1, $sformatf("%s: far side %0d reset once", name, i));
-        check(near_value(far_fall[i] - far_rise[i], HOLD_TIME, 2.0 * OSC_PERIOD),
+        check(near_value(far_fall[i] - far_rise[i], HOLD_TIME, 4.0 * CONTROL_PERIOD),
               $sformatf("%s: far side %0d held %0.0f ns", name, i, far_fall[i] - far_rise[i]));
       end
       if (near_expected[i]) begin
@@ -248,7 +251,7 @@ module tb_clock_reset;
     hold_end = $realtime;
     check(far == 11'h7ff && near == HAS_CORE_SIDE && core_rst, "power-up: all asserted at lock");
     wait (far == '0);
-    check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD),
+    check(near_value($realtime - hold_end, HOLD_TIME, 4.0 * CONTROL_PERIOD),
           $sformatf("power-up: far sides held %0.0f ns after lock", $realtime - hold_end));
     check(near == HAS_CORE_SIDE && core_rst, "power-up: core sides still held after far release");
     edge_a = $realtime;
@@ -266,6 +269,9 @@ module tb_clock_reset;
     @(posedge tx_eclk) edge_a = $realtime;
     repeat (20) @(posedge tx_eclk);
     check(near_value(($realtime - edge_a) / 20.0, 5.0, 0.01), "tx_eclk 200 MHz");
+    @(posedge sample_clk) edge_a = $realtime;
+    repeat (20) @(posedge sample_clk);
+    check(near_value(($realtime - edge_a) / 20.0, 5.0, 0.01), "sample_clk 200 MHz");
     @(posedge tx_clk) edge_a = $realtime;
     repeat (10) @(posedge tx_clk);
     check(near_value(($realtime - edge_a) / 10.0, 10.0, 0.01), "tx_clk 100 MHz");
@@ -372,7 +378,7 @@ module tb_clock_reset;
     wait (dut.hold == 1'b0);
     hold_end = $realtime;
     wait (far == '0);
-    check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD), "board reset: full hold after release");
+    check(near_value($realtime - hold_end, HOLD_TIME, 4.0 * CONTROL_PERIOD), "board reset: full hold after release");
     wait (near == '0 && !core_rst);
     check(far_count[3] == 1, "board reset: no stale engine 3 reset afterwards");
     #(HOLD_TIME + GAP_TIME + 200.0);
@@ -388,7 +394,7 @@ module tb_clock_reset;
     wait (dut.hold == 1'b0);
     hold_end = $realtime;
     wait (far == '0);
-    check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD), "lock loss: full hold after lock");
+    check(near_value($realtime - hold_end, HOLD_TIME, 4.0 * CONTROL_PERIOD), "lock loss: full hold after lock");
     wait (near == '0 && !core_rst);
     #200.0;
 
@@ -405,7 +411,7 @@ module tb_clock_reset;
     wait (dut.hold == 1'b0);
     hold_end = $realtime;
     wait (far == '0);
-    check(near_value($realtime - hold_end, HOLD_TIME, 2.0 * OSC_PERIOD), "PLL A lock loss: full hold after lock");
+    check(near_value($realtime - hold_end, HOLD_TIME, 4.0 * CONTROL_PERIOD), "PLL A lock loss: full hold after lock");
     edge_a = $realtime;
     wait (near == '0 && !core_rst);
     check($realtime - edge_a >= GAP_TIME, "PLL A lock loss: core sides released last");

@@ -31,7 +31,7 @@ ctx.addClock("lane_clk", 267)
 PY
 cat > "$out/credit_rx.py" <<PY
 ctx.addClock("clk", 120)
-ctx.addClock("credit_clk", 67)
+ctx.addClock("sample_clk", 267)
 PY
 cat > "$out/slot_fifo.py" <<PY
 ctx.addClock("clk", 120)
