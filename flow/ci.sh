@@ -74,6 +74,7 @@ step lint    make -s lint
 step ref     make -s ref-test
 step units   bash flow/run_units.sh
 step tb      make -s tb
+step trainoff bash tests/top/train_off.sh
 step synth   wait_for_synth
 step pins    bash flow/check_pins_ci.sh
 step paths   python3 flow/path_rank.py --self-test tests/cases

@@ -220,6 +220,8 @@ CI tests
 
 With the oversampled credit capture the credit clock line is sampled like a data line, on the router's own sampling clock, so N delays that clock at the clock line and the data lines alike. credit_sweep therefore moves each channel as a whole against the router's clocks. A delay of the credit clock line alone, which is how N acted while the credit clock was the capture clock, is a skew between clock and data at the pins, and the interface does not allow 3 to 7 ns of it.
 
+``tests/top/train_off.sh`` builds the testbench on a copy of the RTL in which every DELAYF stays at tap 0 and every lane at slip 0, whatever the training decides, and runs link_train_sweep on it with every link at one N and no lane skews, leaving out the lane registers. The copy must pass at N = 0, which shows that it works at all, and must fail at N = 1.1 ns, where every sample falls inside the capture cell's setup time. The script fails if either run goes the other way, or if its edits do not apply. It takes about a minute, most of it the build, and flow/ci.sh runs it.
+
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 
 Planted faults

@@ -434,15 +434,25 @@ void Bench::engine_half(int link, bool paused, int& symbol, int& to_change, int&
   engines[link].half(*this, paused, symbol, to_change, to_edge, run);
 }
 
+// A transport delay cannot be negative.
 void Bench::engine_delay(int link, int& clock_ps, std::array<int, 4>& lanes_ps) {
   clock_ps = engines[link].clock_delay_ps;
   lanes_ps = engines[link].lane_delay_ps;
+  if (clock_ps < 0 || *std::min_element(lanes_ps.begin(), lanes_ps.end()) < 0) {
+    fail("engine link " + std::to_string(link) + " has a negative pin delay");
+    clock_ps = 0;
+    lanes_ps.fill(0);
+  }
 }
 
 // CREDIT SENDERS
 void Bench::credit_delay(int channel, int& clock_ps, int& data_ps) {
   clock_ps = credits[channel].clock_delay_ps;
   data_ps = credits[channel].data_delay_ps;
+  if (clock_ps < 0 || data_ps < 0) {
+    fail("credit channel " + std::to_string(channel) + " has a negative pin delay");
+    clock_ps = data_ps = 0;
+  }
 }
 
 void CreditSender::half(Bench& b, int& symbol, int& to_change, int& to_edge) {
