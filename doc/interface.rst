@@ -10,6 +10,26 @@ Each engine link has four LVDS data lanes and a forwarded clock, at 400 Mb/s a l
 
 The engine sends completion frames back to back, with idle frames wherever it has no completion. The router hunts the frame boundary over the 36 symbol offsets and locks after four good frames in a row (sync and CRC correct). Four bad frames in a row, or no clock for about 1 us, take the link down.
 
+Training
+~~~~~~~~
+
+The router places its capture point in every lane by training, so the link works whatever the delay of its clock network. Training is always asked for by the router, never started by the engine. The router asks when its core reset ends (for every enabled link), after every rejoin of a link that went down, when a link's CRC errors reach their limit and when the board controller writes LINK_TRAIN. The request is a pattern on the engine's pause line (Pause lines, below).
+
+When the request has ended the engine sends exactly 1,024 training frames back to back and then goes on with ordinary frames, idle or data. The completions that it holds meanwhile wait in the engine. A training frame is 36 symbols, and all four lanes carry the same bit in each symbol. Symbol 0 comes first, and the 36 bits are 1, 1, 1, 1, 0, 0 followed by fifteen pairs 1, 0. The run of four ones occurs once a period and marks the frame in every lane. The sequence lasts 1,024 x 36 x 2.5 ns = 92.16 us.
+
+* The engine must start the first training frame no later than 1.5 us after the end of the request. It finishes the frame in progress first.
+* The router starts its delay sweep 2.0 us after the end of the request and has trained the link at most 80.2 us after it (Engine link receiver, Training, in the specification). The sweep therefore sees training frames from its first tap to its last.
+* After training, the router hunts the frame boundary in the ordinary frames that follow the training sequence and the link comes up as after any rejoin.
+* A training attempt can fail, for example when a lane shows no passing window of at least 32 delay taps. The router then asks again, no sooner than 91 us after the end of the failed attempt, when the engine has finished the training sequence of the failed attempt.
+* A request that reaches the engine during a training sequence ends that sequence, and a new one of 1,024 frames starts after the end of the new request. The router sends one only when a reset of the link or a LINK_TRAIN write cuts a training short.
+
+The lane delays, slips and window widths chosen by the last training are in the lane registers (0x060 to 0x073, Host port).
+
+CRC errors and retraining
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router counts each link's CRC errors in consecutive intervals of 65,536 core cycles (728 us at 90 MHz). When the count within one interval reaches LINK_CRC_LIMIT (8 after reset, 0 disables the limit), the link goes down exactly as on a loss of lock, and after its rejoin it asks for training. The other links carry on. A retrain therefore costs the flows of that engine their engine-down events, and the link stays down for about 96 us: the drain and rejoin, the request (1.5 us, up to 0.7 us more while the pause line finishes its hold), the training sequence and four good frames.
+
 .. list-table::
    :header-rows: 1
 
@@ -19,6 +39,10 @@ The engine sends completion frames back to back, with idle frames wherever it ha
      - the frame is dropped and counted, and its flow later gets CODE_GAP_TIMEOUT for that number
    * - loss of lock or clock
      - link down, every flow waiting with this engine in its mask gets CODE_ENGINE_DOWN within 50 us, both sides of the link are reset, and the link hunts again
+   * - CRC errors reach LINK_CRC_LIMIT within one interval, or a LINK_TRAIN write
+     - as a loss of lock, then training after the rejoin
+   * - training fails
+     - the link stays down and the router asks for training again
    * - four good frames after a rejoin
      - link up, the engine-down state of the slices clears, no device reset is needed
 
@@ -26,6 +50,26 @@ Pause lines
 -----------
 
 Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound parked completions, when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
+
+Every ordinary level of a pause line is held for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high or a low time shorter than that. A pause that is wanted sooner shows when the hold ends, at most 711 ns late.
+
+The same line carries the retrain request, a pattern that no pause can make. It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles each with 8 core cycles low between them, and then returns to its pause level. The request takes 136 core cycles (1.51 us), and it ends when the line returns to its pause level. The level that follows is held for 64 cycles like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycles from the start
+     - Line
+   * - 0 to 15
+     - low
+   * - 16 + 16j to 23 + 16j, j = 0 to 7
+     - high (pulse j)
+   * - 24 + 16j to 31 + 16j, j = 0 to 6
+     - low
+   * - 136 on
+     - pause level, held for at least 64 cycles
+
+An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It takes the end of the request to be the point where the line has kept one level for 300 ns after the last pulse. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.
 
 Event links
 -----------

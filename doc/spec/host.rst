@@ -320,6 +320,21 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - R
      - 0
      - data [31:0] of the captured entry
+   * - 0x050
+     - LINK_TRAIN
+     - RW
+     - 0
+     - write 1 in bit k to retrain engine link k. Read gives [4:0] links training now, [12:8] links trained since their last request
+   * - 0x051
+     - LINK_CRC_LIMIT
+     - RW
+     - 8
+     - [7:0] CRC errors of one link within one interval of 65,536 core cycles that take it down for a retrain, 0 disables
+   * - 0x060 + 4k + l
+     - LANE(k, l)
+     - R
+     - 0
+     - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check
    * - 0x100 + 2i
      - COUNT_LO(i)
      - R
@@ -505,6 +520,15 @@ A write to DOMAIN_RESET sets the written bits of domain_reset_req for 16 core cy
      - core
 
 The access that sets the host or core bit is acknowledged before the reset reaches the port, and a later status read reports refused until the reset is over. The core bit also resets this unit's core side and cuts its own request short, so the reset controller must latch a request in its first cycle.
+
+Link training
+-------------
+
+A LINK_TRAIN write with bit k set takes link k down as a loss of lock does (engine-down events for its waiting flows, drain and rejoin), and the link asks for training after its rejoin. A link that is already down is rejoined and trained the same way. Bits [4:0] of a read show the links whose training is under way, from the end of their reset until they are trained, including the wait before a retry. Bits [12:8] show the links trained since their last request. The core reset clears them, so a link that is disabled in ENGINE_ENABLE when the core reset ends reads 0 in both until it is enabled and trained.
+
+The lane registers hold the results of the link's latest delay sweep. The width, and bit 31, are set when the sweep ends, and the slip when the lanes have been aligned. A link whose training fails keeps the results of the failed sweep until the next sweep starts, so a lane with a narrow window can be found by its width and bit 31. During a sweep the registers show the widest window found so far. The chosen tap is the centre of the widest window, the last tap of the window less half its width, rounded down.
+
+LINK_CRC_LIMIT takes effect at once. A link goes down in the cycle its count of the current interval equals the limit, so a limit written below that count acts from the next interval.
 
 Gap timer
 ---------

@@ -9,7 +9,9 @@ Engine link receiver
 Capture
 ~~~~~~~
 
-Each of the four lanes goes through an IDDRX1F clocked by the forwarded 200 MHz clock (``lane_clk``). The clock is centre aligned, so both edges sample the middle of a bit. At every rising edge the cell presents two symbols, Q0 (sampled on the previous rising edge, the earlier one) and Q1 (sampled on the falling edge after it). Lane L carries bit L of every symbol.
+Each of the four lanes goes through a DELAYF and then an IDDRX1F clocked by the forwarded 200 MHz clock (``lane_clk``), both in the lane's I/O cell. The engine centres its data on its clock, but the clock reaches the IDDRX1F through the primary clock network, whose insertion delay is not known, so training sets each lane's DELAYF to put the sampling edges in the middle of its bits (Training, below). At every rising edge the cell presents two symbols, Q0 (sampled on the previous rising edge, the earlier one) and Q1 (sampled on the falling edge after it). Lane L carries bit L of every symbol.
+
+Each lane then passes a bit slip of 0 to 3 bits, set by training, which takes the lane's bits from its own last three bits so that all four lanes present bits of the same symbol. The slip adds one ``lane_clk`` register to the capture path.
 
 Four captures make one 32-bit word of eight symbols, the oldest in bits [31:28]. The word phase is wherever the counter happens to be after reset. The framer finds the frame offset, so nothing in the engine domain needs to know where a frame starts. A word is written every fourth ``lane_clk`` cycle, 50 M words/s.
 
@@ -19,6 +21,88 @@ Pulse width of IDDRX1F
 ~~~~~~~~~~~~~~~~~~~~~~
 
 nextpnr does not check the minimum clock pulse width of IDDRX1F. The engine link budget of the interface timing section (doc/spec/io_timing.rst, Pulse width) checks it by hand against the forwarded clock, and it gives the duty cycle that the engine must keep. The same limit is why the 267 MHz out-of-context target of the capture domain applies to its fabric paths only.
+
+Training
+~~~~~~~~
+
+Training runs after every reset of the link, including the rejoin that follows a link-down and the release of the core reset, once ``enable`` is high. Until it has ended the framer sees no word. The sequence is in ``link_train``, in the core clock like the framer. Only the pattern check of each lane runs in ``lane_clk`` (``train_check``), because there the lane delivers two bits a cycle and a check needs about 20 LUTs, where a check of the eight bits a word in the core would need several times that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - What happens
+   * - request
+     - 64 + 136
+     - ``train_request`` pulses, and the pause line sends the request when its level has been held for 64 cycles. ``train_sent`` marks its end. LOADN holds every delay at tap 0.
+   * - start
+     - 181
+     - the engine starts its training sequence within 1.5 us of the end of the request
+   * - sweep, 128 taps
+     - 128 x 50
+     - at each tap: a MOVE pulse of 3 cycles on all lanes, 10 cycles to settle, a check of 37 cycles
+   * - width check
+     - 1
+     - every lane must have a window of at least 32 taps
+   * - centring
+     - 3 + 4 per tap
+     - LOADN back to tap 0, then every lane steps up until it reaches its centre
+   * - check at the centres
+     - 50
+     - every lane must pass
+   * - phase snapshot and slip
+     - about 15 + 37
+     - the slips are set from the pattern phases of the four lanes
+   * - apply
+     - 13
+     - the slips reach ``lane_clk``, then ``trained`` rises and the framer hunts
+
+The whole training takes at most 181 + 6,400 + 1 + 3 + 512 + 50 + 52 + 13 = 7,212 core cycles, 80.2 us at 90 MHz after the end of the request, against the 92.16 us of the training sequence. The unit testbench measures 78.1 to 78.8 us, with centres near tap 92.
+
+Pattern check
+    Each ``train_check`` follows the lane's position in the 36-bit period. The period has exactly one pair of equal zeros, so every such pair sets the position and the check needs no search. A check starts when the core toggles ``check_clear``. Mismatches count from the first pair of zeros after that, and the lane passes if none follows. The core reads the result 36 cycles after the toggle: the toggle takes up to 4 ``lane_clk`` cycles to arrive, the first marker up to 18 more, two periods 36 more, and the result 3 core cycles to return, 333 ns in all against 400 ns. Every passing tap has therefore shown at least two whole periods without an error.
+
+Settling
+    A tap change can glitch the lane. The check of a tap starts 10 core cycles (111 ns) after its MOVE pulse has ended, when anything the glitch has spoiled has passed the IDDRX1F, the slip register and the check. The DELAYF settling time is assumed to be below that.
+
+Window search
+    For each lane the core keeps the length of the passing run in progress and the widest run so far, with its last tap. A run in progress overtakes the widest only by growing one tap past it, so an equality compare decides it and the first of two equal windows is kept. The centre is the last tap less half the width, rounded down.
+
+Minimum width
+    The delay range is 127 x 25 ps = 3.2 ns (tap assumed) and a bit is 2.5 ns, so the range holds at least one whole window. A range that starts inside a window shows only a part of it. With the 1.40 ns window of the interface budget the widest visible window is never narrower than (3.175 - 2.5 + 1.40) / 2 = 1.04 ns, where the cut window at the start and the cut one at the end are equal. The minimum width of 32 taps (0.80 ns) stays below that, so a good lane never fails it. A window narrower than 32 taps fails the training.
+
+Bit slip
+    The lanes of one link may end at taps up to 3.2 ns apart and have a skew of their own, so they can sample bits one or more bits apart (review R16). After the check at the centres the engine side copies the pattern positions of all four lanes in the cycle where lane 0 is in the middle of its period, so lanes within 3 bits of lane 0 never wrap around the period. The core scans the 36 positions in order. The lane with the lowest position is furthest behind and keeps slip 0, and every other lane gets the number of bits it is ahead. A spread of more than 3 bits fails the training.
+
+Retry
+    A failed width check, a failed check at the centres, a snapshot that does not come back within 255 cycles or a spread above 3 bits fails the attempt. The link waits 32 x 256 core cycles (91 us), so that the engine has finished the training sequence of the failed attempt, and asks again. ``enable`` low stops a training, and the link asks again when ``enable`` returns. It does not retrain a trained link.
+
+The results are the lane registers of the host port. ``lane_status`` carries, for each lane, whether it passed the width check, the window width (8 bits, up to 128), the slip and the centre.
+
+Drift of the trained point
+    Training measures the window once. Afterwards the insertion delay of the clock network and the delay of each DELAYF move with temperature and voltage, and they do not move together. We assume (to be measured on the board) that after training the sample point moves against the data by at most 0.25 ns over the operating range. That is 4% of a network delay of about 3 ns plus 4% of a full DELAYF setting of 3.2 ns. Training leaves half the visible window on each side of the sample point, less half a tap.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Window after training
+         - Half window less half a tap (ns)
+         - Left after 0.25 ns of drift (ns)
+       * - whole window of the interface budget, 1.40 ns
+         - 0.70 - 0.0125 = 0.69
+         - 0.44
+       * - narrowest visible window, 1.04 ns
+         - 0.52 - 0.0125 = 0.51
+         - 0.26
+       * - minimum width, 32 taps, 0.80 ns
+         - 0.40 - 0.0125 = 0.39
+         - 0.14
+
+    A drift beyond the margin puts the sampling edge into the transitions of that lane. Its bits turn random near the edge, frames fail their CRC, and every such frame costs its completion (its flow later skips the number on a gap timeout). When the CRC errors of one interval of 65,536 core cycles reach LINK_CRC_LIMIT (8 after reset), the link goes down, its waiting flows get their engine-down events, and it retrains at the new conditions. At the default limit a link that drifts out of its window loses at most about 8 completions before it retrains, plus those in the frames that arrive while it drains.
+
+CRC limit
+    ``crc_count`` counts ``cnt_crc_error`` and restarts at every ``crc_interval`` pulse (every 65,536 core cycles, from the host port). When it equals ``crc_limit`` and the limit is not 0, the monitor takes the link down as for a loss of lock, with a ``cnt_link_down`` pulse, and the rejoin that follows brings the training. ``train_host``, from a LINK_TRAIN write, does the same, and it also rejoins a link that is hunting.
 
 Framing
 ~~~~~~~
@@ -57,10 +141,10 @@ Link monitor and rejoin
      - Leaves when
    * - hunt
      - low
-     - locked and ``enable`` high: up
+     - locked and ``enable`` high: up. ``train_host``: drain
    * - up
      - high
-     - ``enable`` low: hunt, quietly. Lock lost, or no word for 96 core cycles: drain, with a ``cnt_link_down`` pulse
+     - ``enable`` low: hunt, quietly. Lock lost, no word for 96 core cycles, the CRC limit or ``train_host``: drain, with a ``cnt_link_down`` pulse
    * - drain
      - low
      - completion FIFO empty: held, with a ``rejoin_req`` pulse
@@ -172,6 +256,26 @@ Clock crossings
      - ``lane_clk``, core
      - 8 x 32 LUT RAM FIFO, Gray pointers of 4 bits
      - write pointer 2 flip-flops into the core, read pointer 3 into ``lane_clk``
+   * - training: check start and snapshot request
+     - core, ``lane_clk``
+     - two toggles
+     - 3
+   * - training: lane results and snapshot done
+     - ``lane_clk``, core
+     - four levels, each meaningful alone, and a toggle
+     - 2
+   * - training: phase snapshot
+     - ``lane_clk``, core
+     - 24 bits held from the snapshot until the next request, copied in the core after the done toggle
+     - none, stable data
+   * - training: bit slips
+     - core, ``lane_clk``
+     - 8 bits that change only while the framer is held, every bit synchronized alone
+     - 2
+   * - training: DELAYF LOADN and MOVE
+     - core, delay cells
+     - asynchronous controls, each change followed by a settling time
+     - none
    * - credit symbol pairs
      - ``credit_clk``, core
      - 8 x 8 LUT RAM FIFO, Gray pointers of 4 bits
@@ -214,7 +318,7 @@ Verification
    * - Testbench
      - Covers
    * - ``tb_engine_rx``
-     - bit-level lane driver with a drifting clock (about 0.2%) and a random symbol offset, back-to-back traffic, single CRC errors, four bad frames, loss of clock with drain and rejoin, reset mid-traffic with a data frame at reset release and false sync bytes while hunting, ``enable``, the pause mark, no ``cpl_valid`` during reset
+     - bit-level engine model with a drifting clock (about 0.2%), a random symbol offset, a clock insertion delay and a skew per lane, which decodes the retrain request on the pause line and answers with the training sequence. Training at power-on and after every rejoin, ending before the sequence does. Back-to-back traffic, single CRC errors, four bad frames, loss of clock with drain, rejoin and training, reset mid-traffic with a data frame at reset release and false sync bytes while hunting, ``enable`` (no retrain), the pause mark (no false request). Lane skews up to a third of a bit with one lane half a bit late, at clock delays of 1.1 ns, 3.7 ns and a random one up to 5 ns, with the slip of every lane checked against the bit its centre samples. A lane with 1.4 ns of edge jitter whose window is too narrow, which fails the training, shows in its registers and trains on the retry once the jitter is gone. The CRC limit at 0, 7 errors, and the eighth error taking the link down with one retrain
    * - ``tb_credit_rx``
      - bit-level line driver with a drifting clock, random offset, check errors, lock loss, reset mid-traffic with a message at reset release, credit clock stopped, spacing of at least four cycles. Sixteen constant messages are each repeated from all eight symbol offsets, and every lock must land on the true offset and deliver the message. They are six corner contents, six random contents with a rotation that a CRC-6 check (x^6 + x + 1 over bits 31:6) would accept, and four random contents.
    * - ``tb_slot_tx``

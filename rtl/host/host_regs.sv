@@ -48,6 +48,14 @@ module host_regs
   input  logic [15:0]       markers_emitted,
   input  logic [15:0]       markers_departed,
 
+  // ENGINE LINK TRAINING
+  output logic [4:0]        link_train,    // pulse: retrain link k
+  output logic [7:0]        crc_limit,
+  output logic              crc_interval,  // pulse every 65,536 core cycles
+  input  logic [4:0]        link_training,
+  input  logic [4:0]        link_trained,
+  input  logic [19:0][17:0] lane_status,   // link-major: passed, width, slip, tap
+
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
   input  event_t [1:0]      trace_event,   // error events of each slice
@@ -97,6 +105,9 @@ module host_regs
   localparam logic [23:0] REG_TRACE_TIME     = 24'h043;
   localparam logic [23:0] REG_TRACE_HI       = 24'h044;
   localparam logic [23:0] REG_TRACE_LO       = 24'h045;
+  localparam logic [23:0] REG_LINK_TRAIN     = 24'h050;
+  localparam logic [23:0] REG_LINK_CRC_LIMIT = 24'h051;
+  localparam logic [23:0] REG_LANE_FIRST     = 24'h060;  // 0x060 + 4 x link + lane, to 0x073
   localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
@@ -261,6 +272,11 @@ module host_regs
     return page_hit && reg_select == register;
   endfunction
 
+  logic        lane_hit;
+  logic [17:0] lane_seen;
+  assign lane_hit  = reg_select[6:5] == REG_LANE_FIRST[6:5] && reg_select[4:0] < 5'd20;
+  assign lane_seen = lane_status[reg_select[4:0]];
+
   logic markers_differ, open_blocked;
   always_ff @(posedge clk) markers_differ <= markers_emitted != markers_departed;
   assign open_blocked = host_kind_t'(bus_wdata[17:16]) == HOST_OPEN && markers_differ;
@@ -406,7 +422,18 @@ module host_regs
           exec_refuse = bus_write;
         end
 
-        default: exec_refuse = 1'b1;
+        REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained, 3'h0, link_training};
+        REG_LINK_CRC_LIMIT[6:0]: exec_value = {24'h0, crc_limit};
+
+        default:
+          if (lane_hit) begin
+            // a window of all 128 taps reads 127
+            exec_value  = {lane_seen[17], 8'h0, lane_seen[16] ? 7'd127 : lane_seen[15:9], 6'h0,
+                           lane_seen[8:7], 1'b0, lane_seen[6:0]};
+            exec_refuse = bus_write;
+          end else begin
+            exec_refuse = 1'b1;
+          end
       endcase
     end
   end
@@ -426,6 +453,7 @@ module host_regs
       trace_index       <= '0;
       trace_snapshot    <= '0;
       counter_snapshot  <= '0;
+      crc_limit         <= 8'd8;
     end else begin
       if (commit_write)
         unique case ({page_hit, reg_select})
@@ -443,6 +471,7 @@ module host_regs
           {1'b1, REG_QCFG_LIMITS[6:0]}: qcfg_limits_reg        <= bus_wdata;
           {1'b1, REG_QCFG_PRIORITY[6:0]}: qcfg_priority_reg      <= bus_wdata[1:0];
           {1'b1, REG_QCFG_CMD[6:0]}: qcfg_cmd_last          <= bus_wdata[1:0];
+          {1'b1, REG_LINK_CRC_LIMIT[6:0]}: crc_limit      <= bus_wdata[7:0];
           {1'b1, REG_TRACE_INDEX[6:0]}: begin
             trace_index    <= bus_wdata[7:0];
             trace_snapshot <= trace_entry;
@@ -504,6 +533,16 @@ module host_regs
     end
 
   assign domain_reset_req = reset_bits;
+
+  // LINK TRAINING REQUESTS AND CRC INTERVAL
+  always_ff @(posedge clk)
+    if (rst) begin
+      link_train   <= '0;
+      crc_interval <= 1'b0;
+    end else begin
+      link_train   <= (commit_write && selected(REG_LINK_TRAIN[6:0])) ? bus_wdata[4:0] : 5'h0;
+      crc_interval <= now_cycles[15:0] == 16'hFFFF;
+    end
 
   // GAP TIMER AND TIMESTAMP
   logic [15:0] tick_count;

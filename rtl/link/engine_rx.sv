@@ -43,7 +43,7 @@ module engine_rx
   input  logic              crc_interval,  // pulse every 65,536 core cycles
   output logic              training,
   output logic              trained,
-  output logic [3:0][16:0]  lane_status    // passed, width [15:9], slip [8:7], tap [6:0]
+  output logic [3:0][17:0]  lane_status    // passed, width [16:9], slip [8:7], tap [6:0]
 );
 
   // ===================================================================
@@ -405,9 +405,9 @@ module engine_rx
       crc_count <= '0;
       crc_over  <= 1'b0;
     end else begin
-      if (crc_interval)             crc_count <= {7'h0, cnt_crc_error};
-      else if (cnt_crc_error && crc_count != 8'hFF) crc_count <= crc_count + 8'd1;
-      crc_over <= crc_limit != '0 && crc_count >= crc_limit;
+      if (crc_interval)       crc_count <= {7'h0, cnt_crc_error};
+      else if (cnt_crc_error) crc_count <= crc_count + 8'd1;
+      crc_over <= crc_limit != '0 && crc_count == crc_limit;
     end
 
   always_ff @(posedge clk) begin

@@ -28,7 +28,7 @@ module link_train #(
   input  logic [3:0][5:0]  snap_phase,    // stable from the toggle of snap_taken
   output logic [3:0][1:0]  slip,
 
-  output logic [3:0][16:0] lane_status    // passed, width [15:9], slip [8:7], tap [6:0]
+  output logic [3:0][17:0] lane_status    // passed, width [16:9], slip [8:7], tap [6:0]
 );
 
   typedef enum logic [3:0] {
@@ -44,6 +44,7 @@ module link_train #(
   logic [5:0]  scan;
   logic [2:0]  spread;           // scan steps since the first lane was found, saturating at 4
   logic        spread_bad;
+  logic [3:0][5:0] phase;        // the snapshot, copied when its handshake completes
 
   // LANE WINDOWS
   logic [3:0][7:0] run_length, best_length;
@@ -56,31 +57,27 @@ module link_train #(
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     // The run in progress only overtakes the widest one by growing past it, so equality is
     // the whole comparison.
-    always_ff @(posedge clk)
-      if (state == ASK) begin
-        run_length[lane]  <= '0;
-        best_length[lane] <= '0;
-        best_end[lane]    <= '0;
-      end else if (sample) begin
-        if (passing[lane]) begin
-          run_length[lane] <= run_length[lane] + 8'd1;
-          if (run_length[lane] == best_length[lane]) begin
-            best_length[lane] <= run_length[lane] + 8'd1;
-            best_end[lane]    <= tap;
-          end
-        end else begin
-          run_length[lane] <= '0;
-        end
-      end
+    logic grow, best;
+
+    assign grow = sample && passing[lane];
+    assign best = grow && run_length[lane] == best_length[lane];
+
+    always_ff @(posedge clk) begin
+      if (state == ASK || (sample && !passing[lane])) run_length[lane] <= '0;
+      else if (grow) run_length[lane] <= run_length[lane] + 8'd1;
+
+      if (state == ASK) best_length[lane] <= '0;
+      else if (best) best_length[lane] <= run_length[lane] + 8'd1;
+
+      if (best) best_end[lane] <= tap;
+    end
 
     assign centre[lane]    = best_end[lane] - best_length[lane][7:1];
     assign at_centre[lane] = tap == centre[lane];
     assign wide[lane]      = int'(best_length[lane]) >= MIN_WIDTH;
-    assign hit[lane]       = snap_phase[lane] == scan;
+    assign hit[lane]       = phase[lane] == scan;
 
-    assign lane_status[lane] = {lane_passed[lane],
-                                best_length[lane][7] ? 7'd127 : best_length[lane][6:0],
-                                slip[lane], centre[lane]};
+    assign lane_status[lane] = {lane_passed[lane], best_length[lane], slip[lane], centre[lane]};
   end
 
   // SEQUENCE
@@ -206,6 +203,7 @@ module link_train #(
 
         SNAP:
           if (snap_taken == snap_request) begin
+            phase      <= snap_phase;
             scan       <= '0;
             spread     <= '0;
             spread_bad <= 1'b0;

@@ -17,6 +17,7 @@ module train_check (
   logic       previous_late;
   logic       expect_early, expect_late;
   logic       zeros_here, zeros_across, match;
+  logic       marker_seen, match_seen;  // registered, to keep the pair decode off the flag path
   logic       seen, error;
 
   always_comb begin
@@ -33,7 +34,11 @@ module train_check (
   assign zeros_here   = !early && !late;
   assign zeros_across = !previous_late && !early;
 
-  always_ff @(posedge clk) previous_late <= late;
+  always_ff @(posedge clk) begin
+    previous_late <= late;
+    marker_seen   <= zeros_here || zeros_across;
+    match_seen    <= match;
+  end
 
   // Mismatches count only from the first marker after the clear, so the check starts
   // with whatever phase the lane has.
@@ -59,8 +64,8 @@ module train_check (
         seen  <= 1'b0;
         error <= 1'b0;
       end else begin
-        if (zeros_here || zeros_across) seen <= 1'b1;
-        if (seen && !match) error <= 1'b1;
+        if (marker_seen) seen <= 1'b1;
+        if (seen && !match_seen) error <= 1'b1;
       end
 
       passing <= seen && !error;

@@ -78,13 +78,22 @@ module router_top
   logic [4:0]  link_up, fifo_high;
   logic [4:0]  cnt_frame, cnt_crc_error, cnt_sync_loss, cnt_link_down;
   logic        rst_merge;
+  logic [4:0]  train_request, train_sent, train_host, link_training, link_trained;
+  logic [7:0]  crc_limit;
+  logic        crc_interval;
+  logic [19:0][17:0] lane_status;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
-    logic rst_link, enable;
+    logic rst_link, enable, sent, host_request, interval;
+    logic [7:0] limit;
 
     always_ff @(posedge clk) begin
-      rst_link <= eng_core_rst[k];
-      enable   <= cfg.engine_enable[k];
+      rst_link     <= eng_core_rst[k];
+      enable       <= cfg.engine_enable[k];
+      sent         <= train_sent[k];
+      host_request <= train_host[k];
+      limit        <= crc_limit;
+      interval     <= crc_interval;
     end
 
     engine_rx #(.ENGINE(k)) rx (
@@ -93,7 +102,10 @@ module router_top
       .cpl(rx_cpl[k]), .cpl_valid(rx_cpl_valid[k]), .cpl_ready(rx_cpl_ready[k]),
       .link_up(link_up[k]), .rejoin_req(rejoin_req[k]), .fifo_high(fifo_high[k]),
       .cnt_frame(cnt_frame[k]), .cnt_crc_error(cnt_crc_error[k]),
-      .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k])
+      .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k]),
+      .train_request(train_request[k]), .train_sent(sent), .train_host(host_request),
+      .crc_limit(limit), .crc_interval(interval),
+      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4])
     );
 
     // The relay resets with the core, not the link, so completions that have left a
@@ -532,12 +544,13 @@ module router_top
   );
 
   // PAUSE
-  // Registered so that the pins see one clean level per core cycle.
+  // Every line leaves a register of its pause_line, which holds each level for 64 core
+  // cycles and sends the retrain requests.
   if (1) begin : pause_end
     logic             rst_local, pause_all, saturated;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] parked;
-    logic [4:0]       high;
+    logic [4:0]       high, retrain;
     logic [12:0]      waiting_bound;
     logic [11:0]      parked_bound;
 
@@ -547,21 +560,24 @@ module router_top
       parked        <= parked_count;
       saturated     <= retry_saturated;
       high          <= fifo_high;
+      retrain       <= train_request;
       waiting_bound <= cfg.waiting_bound;
       parked_bound  <= cfg.parked_bound;
     end
 
     always_ff @(posedge clk) begin
-      if (rst_local) begin
-        pause_all <= 1'b0;
-        pause     <= '0;
-      end else begin
-        pause_all <= (14'(waiting[0]) + 14'(waiting[1]) >= 14'(waiting_bound))
-                   || parked[0] >= parked_bound
-                   || parked[1] >= parked_bound
-                   || saturated;
-        pause     <= {5{pause_all}} | high;
-      end
+      if (rst_local) pause_all <= 1'b0;
+      else pause_all <= (14'(waiting[0]) + 14'(waiting[1]) >= 14'(waiting_bound))
+                      || parked[0] >= parked_bound
+                      || parked[1] >= parked_bound
+                      || saturated;
+    end
+
+    for (genvar k = 0; k < ENGINES; k++) begin : g_line
+      pause_line driver (
+        .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
+        .sent(train_sent[k]), .line(pause[k])
+      );
     end
   end
 
@@ -575,7 +591,8 @@ module router_top
     logic   [1:0]        trace_seen_valid, marker_seen, rsp_valid_seen;
     host_rsp_t [1:0]     rsp_seen;
     logic [15:0]         markers_emitted, departed_seen;
-    logic [4:0]          link_seen;
+    logic [4:0]          link_seen, training_seen, trained_seen;
+    logic [19:0][17:0]   lanes_seen;
     logic [2:0]          locked_seen;
     logic [1:0][12:0]    waiting_seen;
     logic [1:0][11:0]    parked_seen;
@@ -626,6 +643,9 @@ module router_top
       rsp_valid_seen   <= host_rsp_valid & {2{!rst_local}};
       departed_seen    <= markers_departed;
       link_seen        <= link_up;
+      training_seen    <= link_training;
+      trained_seen     <= link_trained;
+      lanes_seen       <= lane_status;
       locked_seen      <= credit_locked;
       waiting_seen     <= waiting_count;
       parked_seen      <= parked_count;
@@ -659,6 +679,9 @@ module router_top
     .waiting_count(13'(host_end.waiting_seen[0]) + 13'(host_end.waiting_seen[1])),
     .parked_count(host_end.parked_seen), .pause(host_end.pause_seen), .retry_saturated(host_end.saturated_seen),
     .markers_emitted(host_end.markers_emitted), .markers_departed(host_end.departed_seen),
+    .link_train(train_host), .crc_limit, .crc_interval,
+    .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
+    .lane_status(host_end.lanes_seen),
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .alert
   );

@@ -21,7 +21,7 @@ module tb_engine_rx;
   logic train_request, train_sent, train_host = 1'b0, crc_interval = 1'b0;
   logic training, trained;
   logic [7:0] crc_limit = 8'd8;
-  logic [3:0][16:0] lane_status;
+  logic [3:0][17:0] lane_status;
 
   engine_rx #(.ENGINE(2)) dut (.*);
 
@@ -315,10 +315,10 @@ module tb_engine_rx;
       if (sample_bit[lane] < lowest) lowest = sample_bit[lane];
     end
     for (int lane = 0; lane < 4; lane++) begin
-      logic [16:0] status = lane_status[lane];
+      logic [17:0] status = lane_status[lane];
       $display("  %s lane %0d: skew %.2f ns, tap %0d, slip %0d, width %0d, passed %0d", what, lane,
-               skew[lane], status[6:0], status[8:7], status[15:9], status[16]);
-      if (!status[16] || status[15:9] < 7'd32) fail($sformatf("%s: lane %0d not trained", what, lane));
+               skew[lane], status[6:0], status[8:7], status[16:9], status[17]);
+      if (!status[17] || status[16:9] < 8'd32) fail($sformatf("%s: lane %0d not trained", what, lane));
       if (int'(status[8:7]) != sample_bit[lane] - lowest)
         fail($sformatf("%s: lane %0d slip %0d, expected %0d", what, lane, status[8:7],
                        sample_bit[lane] - lowest));
@@ -481,9 +481,9 @@ module tb_engine_rx;
     jitter[2] = 1.4;
     host_retrain();
     wait (!trained);
-    wait (lane_status[0][16]);
-    $display("  lane 2: width %0d, passed %0d", lane_status[2][15:9], lane_status[2][16]);
-    if (lane_status[2][16] || lane_status[2][15:9] >= 7'd32) fail("narrow window on lane 2 passed");
+    wait (lane_status[0][17]);
+    $display("  lane 2: width %0d, passed %0d", lane_status[2][16:9], lane_status[2][17]);
+    if (lane_status[2][17] || lane_status[2][16:9] >= 8'd32) fail("narrow window on lane 2 passed");
     if (trained) fail("trained with a narrow window");
     jitter[2] = 0.0;
     wait (requests_seen == requests_before + 2);
