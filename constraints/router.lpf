@@ -297,7 +297,7 @@ IOBUF PORT "sram_dq[35]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 # HOST PORT
 LOCATE COMP "qspi_sck" SITE "A12";
 IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33;
-FREQUENCY PORT "qspi_sck" 25 MHZ;
+FREQUENCY PORT "qspi_sck" 50 MHZ;
 LOCATE COMP "qspi_cs_n" SITE "A13";
 IOBUF PORT "qspi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "qspi_io[0]" SITE "E11";

@@ -54,7 +54,7 @@ module host_qspi #(
   logic [7:0]  command;
   logic [23:0] frame_addr;
   logic        issue_wait;       // read waiting for the previous access
-  logic [31:0] shift_out;
+  logic [27:0] shift_out;         // nibbles still to send after the one on io
   logic        drive;
 
   // PERSISTENT STATE
@@ -139,34 +139,44 @@ module host_qspi #(
     end
 
   // TRANSMIT
+  logic [31:0] shift_next;
+  logic        drive_next;
+
+  always_comb begin
+    shift_next = {shift_out, 4'h0};
+    drive_next = drive;
+    if (read_end) begin
+      shift_next = read_ok ? ack_rdata : 32'h0;
+      drive_next = 1'b1;
+    end else if (status_end) begin
+      shift_next = {last_addr, 5'b0, last_write, status_code};
+      drive_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge qspi_sck or posedge frame_clear)
     if (frame_clear) begin
       shift_out <= '0;
       drive     <= 1'b0;
-    end else if (read_end) begin
-      shift_out <= read_ok ? ack_rdata : 32'h0;
-      drive     <= 1'b1;
-    end else if (status_end) begin
-      shift_out <= {last_addr, 5'b0, last_write, status_code};
-      drive     <= 1'b1;
     end else begin
-      shift_out <= {shift_out[27:0], 4'h0};
+      shift_out <= shift_next[27:0];
+      drive     <= drive_next;
     end
 
-  // Data changes on the falling edge, the master samples on the rising edge.
-  // The output and release registers go into the I/O cells, one of each a
-  // pin, because from the fabric the first nibble after the turn misses the
-  // half period at 50 MHz.
+  // The router changes io just after a rising edge and the master samples it at the next one, so
+  // a nibble has a whole SCK period to reach the master, whatever the SCK network delay adds to
+  // it. The output and release registers sit in the I/O cells, one of each a pin, and load the
+  // same nibble as shift_out.
   for (genvar i = 0; i < 4; i++) begin : g_io
     (* syn_useioff, ioff_dir = "output" *)
-    always_ff @(negedge qspi_sck or posedge frame_clear)
+    always_ff @(posedge qspi_sck or posedge frame_clear)
       if (frame_clear) io_out[i] <= 1'b0;
-      else             io_out[i] <= shift_out[28 + i];
+      else             io_out[i] <= shift_next[28 + i];
 
     (* syn_useioff, ioff_dir = "output", keep *)
-    always_ff @(negedge qspi_sck or posedge frame_clear)
+    always_ff @(posedge qspi_sck or posedge frame_clear)
       if (frame_clear) io_release[i] <= 1'b1;
-      else             io_release[i] <= !drive;
+      else             io_release[i] <= !drive_next;
   end
 
 endmodule
