@@ -1719,6 +1719,31 @@ static void link_retrain_crc(Plan& plan, bool) {
   });
 }
 
+// Completions that wait in engine 4 while it trains after a rejoin leave right behind its
+// 1,024th training frame, which the interface allows, and must all reach the pins.
+static void link_jobs_after_training(Plan& plan, bool) {
+  plan.queue(116, 64, 0, 1024);
+  plan.queue(117, 64, 1, 1024);
+  Lanes lanes = pin_flows(plan, 8, 1360, {116, 117}, {4});
+  std::map<unsigned, unsigned> seq;
+  send_lanes(plan, lanes, seq, {4}, 3000);
+  plan.wait(5000);
+  plan.down(4);
+  plan.wait(3000);
+  plan.up(4);
+  plan.wait(12000);
+  send_lanes(plan, lanes, seq, {4}, 3000);
+  plan.wait(3000);
+  plan.checks.push_back([](Bench& b, std::string& why) {
+    const EngineLink& link = b.engines[4];
+    b.figures["engine4_training_end_us"] = (link.training_end - b.t0) / 1000;
+    b.figures["engine4_last_sent_us"] = (link.last_sent - b.t0) / 1000;
+    if (link.training_end < b.t0 || link.last_sent < link.training_end)
+      why = "the completions of engine 4 did not wait for its training";
+    return why.empty();
+  });
+}
+
 // Credit channel k runs at the clock insertion delay of its point, 3, 5 or 7 ns unless
 // +credit_delay=<ps>,<ps>,<ps> gives others. With the oversampled capture the credit clock line
 // is sampled like a data line, so the delay moves the whole channel against the sampling clock.
@@ -1813,6 +1838,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"reset_core", reset_core},
     {"link_train_sweep", link_train_sweep},
     {"link_retrain_crc", link_retrain_crc},
+    {"link_jobs_after_training", link_jobs_after_training},
     {"credit_sweep", credit_sweep},
 };
 
