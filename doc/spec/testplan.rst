@@ -209,6 +209,10 @@ CI tests
      - 20 flows waiting on link 2 and links 0, 1, 3 and 4 at full rate in order, then eight frames with a bad CRC on link 2 in 1.3 us, each followed by an idle frame. The missing numbers are sent on link 2 after its rejoin
      - link 2 goes down, shows training in LINK_TRAIN and is up and trained within 118 us, every waiting flow gets CODE_ENGINE_DOWN within 50 us, no other engine is asked to retrain, the other links' queues keep 95% of their offered rate through the retrain, latency at most 1.5 us
      - R17
+   * - link_jobs_after_training
+     - engine 4 loses its clock for 3 us, and 12 us after the clock is back 34 completions of eight in-order flows are queued in the engine, which holds them through its training and sends them right after the 1,024th training frame
+     - exact compare, the completions left the engine after its training
+     - R17
    * - credit_sweep
      - credit channels at N = 3, 5 and 7 ns (0 ns in every other test), twelve queues with a credit of 8 carrying 40 us of full-rate traffic, then every queue held while it receives exactly its credit
      - every held queue takes all 8 events, no event goes to the retry store, latency at most 1.5 us

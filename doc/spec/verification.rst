@@ -173,7 +173,7 @@ The expect lines of one flow must be found in that flow's predicted list in file
    * - ref_gap_timeout
      - a lost frame and three missing numbers skipped one by one, then a late arrival of a skipped number
    * - ref_engine_down
-     - walk of waiting flows, a flow that starts waiting while down, no report after the link is back
+     - walk of waiting flows, a flow that starts waiting while down, no report after the link is back and trained again
    * - ref_close_reopen
      - close refused while parked, open refused on an open flow, close marker, closed drop, reopen on a new queue
 
