@@ -1623,6 +1623,12 @@ static void link_retrain_crc(Plan& plan, bool) {
   for (unsigned i = 0; i < 20; ++i) plan.preset_flow(1340 + i, 114 + i % 2, 0x04, 0);
   plan.preset_flow(1398, 115, 0x04, 0);
   std::map<unsigned, unsigned> seq;
+  // +crc_limit=<n> sets LINK_CRC_LIMIT, which shows the checks fail when the link stays up
+  unsigned crc_limit = 8;
+  if (plan.options.count("crc_limit")) {
+    crc_limit = unsigned(std::stoul(plan.options["crc_limit"]));
+    plan.registers.push_back({REG_LINK_CRC_LIMIT, crc_limit});
+  }
 
   auto requests = std::make_shared<std::array<uint64_t, 5>>();
   auto limit = std::make_shared<Registers>();
@@ -1648,8 +1654,6 @@ static void link_retrain_crc(Plan& plan, bool) {
     Bench& b = *bench;
     b.model_to_now();
     b.model->engine_down(2);
-    b.down_time[2] = b.t0 + errors + 7 * 180;
-    b.down_last_event[2] = 0;
   });
 
   // status and LINK_TRAIN are polled from the errors on until the link is back
@@ -1660,6 +1664,9 @@ static void link_retrain_crc(Plan& plan, bool) {
   auto seen = std::make_shared<Watch>();
   plan.now = errors;
   plan.call([seen] {
+    // the link-down counts from the eighth error, before the events can leave
+    bench->down_time[2] = now_ns() + 7 * 180;
+    bench->down_last_event[2] = 0;
     auto poll = std::make_shared<std::function<void()>>();
     *poll = [seen, poll] {
       bench->read(REG_STATUS, [seen, poll](uint32_t status) {
@@ -1699,11 +1706,13 @@ static void link_retrain_crc(Plan& plan, bool) {
     plan.expect(114 + i % 2, 1340 + i, 1, 0x01);
   }
   plan.checks.push_back(figure_at_most("engine2_down_to_last_error_ns", 50000));
+  plan.checks.push_back(figure_at_least("engine2_down_to_last_error_ns", 1));
   plan.checks.push_back(rate_kept(healthy_queues, 0.95));
-  plan.checks.push_back([seen, requests, limit, errors](Bench& b, std::string& why) {
+  plan.checks.push_back([seen, requests, limit, errors, crc_limit](Bench& b, std::string& why) {
     b.figures["link2_down_after_errors_ns"] = seen->down - errors;
     b.figures["link2_up_after_errors_ns"] = seen->up - errors;
-    if ((*limit)[REG_LINK_CRC_LIMIT] != 8) why = "LINK_CRC_LIMIT reads " + std::to_string((*limit)[REG_LINK_CRC_LIMIT]) + " after reset";
+    if ((*limit)[REG_LINK_CRC_LIMIT] != crc_limit)
+      why = "LINK_CRC_LIMIT reads " + std::to_string((*limit)[REG_LINK_CRC_LIMIT]) + ", not " + std::to_string(crc_limit);
     else if (seen->down < 0) why = "link 2 never went down after eight CRC errors";
     else if (seen->training < 0) why = "LINK_TRAIN never showed link 2 training";
     else if (seen->up < 0) why = "link 2 did not come back up";
