@@ -69,7 +69,7 @@ The same line carries the retrain request, a pattern that no pause can make. It 
    * - 136 on
      - pause level, held for at least 64 cycles
 
-An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It takes the end of the request to be the point where the line has kept one level for 300 ns after the last pulse. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.
+An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It can tell that the request has ended once the line has kept one level for 300 ns after the last pulse, which is still well inside the 1.5 us it has to start the training sequence. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.
 
 Event links
 -----------

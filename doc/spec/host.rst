@@ -526,7 +526,7 @@ Link training
 
 A LINK_TRAIN write with bit k set takes link k down as a loss of lock does (engine-down events for its waiting flows, drain and rejoin), and the link asks for training after its rejoin. A link that is already down is rejoined and trained the same way. Bits [4:0] of a read show the links whose training is under way, from the end of their reset until they are trained, including the wait before a retry. Bits [12:8] show the links trained since their last request. The core reset clears them, so a link that is disabled in ENGINE_ENABLE when the core reset ends reads 0 in both until it is enabled and trained.
 
-The lane registers hold the results of the link's latest delay sweep. The width, and bit 31, are set when the sweep ends, and the slip when the lanes have been aligned. A link whose training fails keeps the results of the failed sweep until the next sweep starts, so a lane with a narrow window can be found by its width and bit 31. During a sweep the registers show the widest window found so far. The chosen tap is the centre of the widest window, the last tap of the window less half its width, rounded down.
+The lane registers hold the results of the link's latest delay sweep. The width, and bit 31, are set when the sweep ends, and the slip when the lanes have been aligned. A link whose training fails keeps the results of the failed sweep for the 91 us until it asks again, so a lane with a narrow window can be found by its width and bit 31. During a sweep the registers show the widest window found so far. The chosen tap is the centre of the widest window, the last tap of the window less half its width, rounded down.
 
 LINK_CRC_LIMIT takes effect at once. A link goes down in the cycle its count of the current interval equals the limit, so a limit written below that count acts from the next interval.
 

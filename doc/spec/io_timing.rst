@@ -63,7 +63,7 @@ The LVCMOS33 figures are for one drive setting. The DRIVE and SLEWRATE chosen fo
 Engine links
 ------------
 
-Each lane is captured by an IDDRX1F in its own I/O cell. The forwarded 200 MHz clock enters on a PCLKT ball and reaches the four IDDRX1F of its link over the primary clock network. The data lanes have no delay cell, so the clock arrives at the cells later than the data by the insertion delay of the clock network less the data input delay. We call that difference D.
+Each lane is captured by an IDDRX1F in its own I/O cell. The forwarded 200 MHz clock enters on a PCLKT ball and reaches the four IDDRX1F of its link over the primary clock network. In the release route the data lanes had no delay cell, so the clock arrives at the cells later than the data by the insertion delay of the clock network less the data input delay. We call that difference D. Each lane now has a DELAYF in front of its IDDRX1F, set by training, and the last paragraph of this section gives the budget with it.
 
 The engine centres data on its clock at its pins. Only D modulo the bit time matters, because a sample that lands one bit later shifts all four lanes of the link by one symbol and the framer finds the frame offset from the symbols anyway. The sample lies at an offset p = ((D + 1.25) mod 2.5) - 1.25 from the centre of a bit.
 
@@ -94,6 +94,8 @@ The budget is met when p lies between -0.645 and +0.753 ns for every lane at eve
 In seed 1 each engine clock reaches its DCCA 0.25 ns after its PCLK pad, and each lane reaches the PADDI input of its IDDRX1F 0.05 ns after its own pad. The two LVDS input buffers cancel. D is 0.200 ns on all 20 lanes, with no spread between the lanes of a link, so p = 0.200, the setup slack is 0.645 + 0.200 = 0.845 ns and the hold slack 0.753 - 0.200 = 0.553 ns. Seeds 2 to 4 give the same figures.
 
 The budget is **not confirmed**. The real D is 0.200 + N, and it fails when N modulo 2.5 ns lies between 0.753 - 0.200 = 0.553 and 2.5 - 0.645 - 0.200 = 1.655 ns, before the 15% allowance. All lanes of a link share one primary network and sit in one bank, so N moves them together.
+
+With training the receiver delays each lane's data by 0 to 3.175 ns (127 taps of 25 ps, assumed) and places the sample in the middle of the passing window it measures, so the budget no longer depends on N or on the skew between lanes. The window of 0.645 + 0.753 = 1.40 ns above is what training finds, less the part of it outside the delay range, and never less than 1.04 ns. What remains is the drift of the trained point with temperature and voltage against half that window. The engine link receiver section of the specification gives the assumed drift bound of 0.25 ns and the margins of 0.26 to 0.44 ns that it leaves. The placement of DELAYF and IDDRX1F in one I/O cell on each of the 20 lane pins is checked at packing (runs/link-ooc.md), not yet in a routed design.
 
 Pulse width
 ~~~~~~~~~~~

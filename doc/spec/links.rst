@@ -326,7 +326,7 @@ Verification
    * - ``tb_merge``
      - slice choice, flow index, per-engine order, fairness, reset mid-traffic with a transfer in the first cycle after it, ``engine_down``
 
-Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A second script plants seven faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
+Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A second script plants nine faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, minimum window width of 8 taps, slips reversed, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
 
 .. list-table::
    :header-rows: 1
@@ -339,9 +339,9 @@ Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A
      - RAM
    * - engine_rx
      - core 120 MHz, ``lane_clk`` 267 MHz
-     - 171.3 MHz, 342.5 MHz
-     - 1015
-     - 739
+     - 151.7 MHz, 325.5 MHz
+     - 1536
+     - 1043
      - 2 DP16KD, 8 LUT RAM
    * - credit_rx
      - core 120 MHz, ``credit_clk`` 67 MHz
@@ -368,4 +368,6 @@ Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A
      - 124
      - none
 
-The ECP5 primitives are simulated by the behavioural models in ``sim/ecp5/ecp5_io.sv``. Out-of-context timing runs replace the I/O cells by fabric flip-flops (parameter ``IOLOGIC = 0``), because nextpnr places IDDRX1F and ODDRX2F only next to a pad.
+Training added 521 logic cells and 304 flip-flops to each receiver (engine_rx was 1,015 and 739 before, commit ba6b6e7), far above the estimate of about 150 LUTs. Of the 1,090 LUT4 and 128 CCU2C of synthesis, ``link_train`` takes about 250 LUT4 and 43 CCU2C and the four ``train_check`` about 72 LUT4 and 12 CCU2C. The rest is the bit slip, the CRC limit and the framer gating. A window search shared by the four lanes in turn would save most of the per-lane counters and compares of ``link_train``. The whole design packs at 76,720 of 83,640 logic cells (91.7%, against 88.0% in release 1.0), see runs/link-ooc.md.
+
+The ECP5 primitives are simulated by the behavioural models in ``sim/ecp5/ecp5_io.sv``. The IDDRX1F model gives a random bit for a data change less than 0.305 ns before or 0.197 ns after a sampling edge, the setup and hold of the capture cell (Interface timing). The DELAYF model delays by 25 ps a tap, the assumed figure, follows LOADN, MOVE and DIRECTION and raises CFLAG at the end of the range. Out-of-context timing runs replace the I/O cells by fabric flip-flops (parameter ``IOLOGIC = 0``), because nextpnr places IDDRX1F and ODDRX2F only next to a pad.

@@ -183,7 +183,9 @@ module DELAYF #(
   // Every transition gets a process of its own, because the delay can exceed a bit time and
   // a single waiting process would miss the transitions behind it. Transitions already on
   // their way keep the delay they started with, so a step can reorder edges near it, as a
-  // glitch would.
+  // glitch would. Icarus takes no automatic variable in an always block, and Verilator does
+  // not settle a task forked from one, so each simulator gets the form it accepts.
+`ifdef VERILATOR
   always @(A) begin
     automatic logic    value = A;
     automatic realtime delay = tap * TAP_PS * 1ps;
@@ -191,5 +193,15 @@ module DELAYF #(
       #(delay) Z = value;
     join_none
   end
+`else
+  task automatic pass_edge(input reg value, input realtime delay);
+    #(delay) Z = value;
+  endtask
+
+  always @(A)
+    fork
+      pass_edge(A, tap * TAP_PS * 1ps);
+    join_none
+`endif
 
 endmodule

@@ -109,3 +109,12 @@ The run drives idle links and no retry traffic, so the SRAM address and control 
 ## Release 1.0
 
 The fourstate item of the release run of 05e3937 (runs/release-1.0.md) gave the same nine lines, `9 passed, 0 failed`. With the QSPI output and release registers now in the I/O cells, qspi data enable is still never unknown after host_arst falls.
+
+## Result with engine link training
+
+The same run on the tree of the engine link training (commit f078565 with the DELAYF model as committed after it) passes every group. The pause lines now change 32 times in the watch, the retrain requests that every receiver sends when the core reset ends. The engine model of tb_fourstate sends idle frames only and never answers them, so no link trains.
+
+```
+PASS pause (armed at 1.703 us, 32 changes, never unknown)
+9 passed, 0 failed
+```

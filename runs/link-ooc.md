@@ -47,3 +47,50 @@ The first merge run closed at 89.5 MHz. The round robin took the last grant modu
 - Hold time, which nextpnr does not report out of context.
 - The IDDRX1F pulse width, checked by hand in the link design notes with an assumed 45/55 duty cycle.
 - slot_fifo has the smallest margin, 136.0 MHz against 120 MHz on the core side. Only seed 1 was run for it.
+
+# Engine receiver with training
+
+The receiver of commit f078565, with DELAYF, bit slip, lane checks and `link_train`, synthesized and placed as in `tests/link/ooc.sh` (engine_rx only, `IOLOGIC = 0`, seeds 1 and 2, core 120 MHz and `lane_clk` 267 MHz). The fabric stand-in has no DELAYF, so the delay cells are not in these runs.
+
+| Run | Seed | Core MHz | lane_clk MHz | lane_clk to core (ns) | Logic cells | FF |
+|---|---|---|---|---|---|---|
+| before training (above) | 1 | 171.3 | 342.5 | 1.11 | 1015 | 739 |
+| first run with training | 1 | 154.2 | 261.2 (FAIL) | 4.47 | | |
+| first run with training | 2 | 155.2 | 257.0 (FAIL) | 5.31 | | |
+| f078565 | 1 | 151.7 | 325.5 | 1.16 | 1536 | 1043 |
+| f078565 | 2 | 155.4 | 335.0 | 1.17 | 1536 | 1043 |
+
+The first run, on the working tree before f078565, failed the capture clock on both seeds.
+
+```
+ERROR: Max frequency for clock 'lane_clk': 261.23 MHz (FAIL at 267.02 MHz)
+Info: Max delay posedge lane_clk -> posedge clk     : 5.31 ns
+```
+
+The lane check decoded its pattern position, compared the pair and set its error flag in one cycle, five LUT levels from the position register to the flag. The match and the marker are now registered first, and the flags follow a cycle later. The longest path from `lane_clk` into the core, 5.31 ns on seed 2, ran from the phase snapshot through the scan compare into the slip registers, above the 5 ns that flow/crossings.py allows between these clocks. The core now copies the snapshot into its own registers when the handshake completes and scans the copy, so the crossing is one flip-flop to flip-flop route.
+
+## Packing on the pins
+
+`make synth` and `make pack` of router_top at f078565 with constraints/router.lpf, which this change leaves untouched (no line differs from ba6b6e7). Synthesis took 4 min 55 s and gives 20 DELAYF and 32 IDDRX1F (20 engine lanes, 12 credit lines). We wrote the packed netlist with `nextpnr-ecp5 --pack-only --write` and read the I/O logic cell of each engine data pin. On all 20 lanes one IOLOGIC cell at the pin's site holds both the delay (LOADN and MOVE connected, DEL_VALUE 0) and the capture (MODE IDDRX1_ODDRX1).
+
+```
+eng_data[0] X126/Y50/IOLOGICA IOLOGIC mode IDDRX1_ODDRX1 delay 0 loadn True move True ok
+eng_data[19] X0/Y20/IOLOGICC IOLOGIC mode IDDRX1_ODDRX1 delay 0 loadn True move True ok
+20 of 20 lanes with delay and capture in one I/O cell
+```
+
+| Figure | Release 1.0 | f078565 |
+|---|---|---|
+| LUT4 | 51,466 | 54,056 |
+| CCU2C | 4,046 | 4,246 |
+| TRELLIS_FF | 35,066 | 37,074 |
+| logic cells after packing | 73,566 (88.0%) | 76,720 (91.7%) |
+| DP16KD | 197 | 197 |
+
+The release figure of logic cells is from its placed design, ours from packing only.
+
+## Not checked
+
+- Place and route of the whole design with the delay cells, so no routed figure of the DELAYF control nets or of the full-design timing. The logic growth of 3,154 cells is about four times the plan's estimate.
+- The DELAYF tap of 25 ps and its settling time after a MOVE pulse are assumed. The check starts 10 core cycles after the pulse.
+- Hold time, as before.
