@@ -530,6 +530,8 @@ The lane registers hold the results of the link's latest delay sweep. The width,
 
 LINK_CRC_LIMIT takes effect at once. A link goes down in the cycle its count of the current interval equals the limit, so a limit written below that count acts from the next interval.
 
+The host testbench (link_training) reads both link registers with the status inputs driven, writes the limit and a retrain of links 2 and 4 and sees a single pulse of link_train, reads all 20 lane registers from random lane status including a window of 128 taps, sees a write to a lane register and a read of 0x074 refused, and measures 65,536 core cycles between crc_interval pulses. A copy whose lane registers read 126 for a window of 128 taps fails it.
+
 Gap timer
 ---------
 

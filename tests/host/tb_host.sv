@@ -23,7 +23,7 @@ module tb_host;
     REG_QCFG_QUEUE = 'h030, REG_QCFG_LIMITS = 'h031, REG_QCFG_PRIORITY = 'h032, REG_QCFG_CMD = 'h033,
     REG_QCFG_RDATA_LO = 'h034, REG_QCFG_RDATA_HI = 'h035, REG_TRACE_COUNT = 'h040, REG_TRACE_INDEX = 'h041,
     REG_TRACE_KIND = 'h042, REG_TRACE_TIME = 'h043, REG_TRACE_HI = 'h044, REG_TRACE_LO = 'h045,
-    REG_COUNT_BASE = 'h100;
+    REG_LINK_TRAIN = 'h050, REG_LINK_CRC_LIMIT = 'h051, REG_LANE_FIRST = 'h060, REG_COUNT_BASE = 'h100;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -66,6 +66,10 @@ module tb_host;
   logic              retry_saturated = 1'b0;
   logic [15:0]       markers_emitted = '0;
   logic [15:0]       markers_departed = '0;
+  logic [4:0]        link_train, link_training = '0, link_trained = '0;
+  logic [7:0]        crc_limit;
+  logic              crc_interval;
+  logic [19:0][17:0] lane_status = '0;
   logic [COUNTERS-1:0] count_inc = '0;
   event_t [1:0]      trace_event = '0;
   logic   [1:0]      trace_valid = '0;
@@ -79,6 +83,7 @@ module tb_host;
     .qcfg_ready, .qcfg_rdata,
     .link_up, .credit_locked, .waiting_count, .parked_count, .pause, .retry_saturated,
     .markers_emitted, .markers_departed,
+    .link_train, .crc_limit, .crc_interval, .link_training, .link_trained, .lane_status,
     .count_inc, .trace_event, .trace_valid, .alert
   );
 
@@ -509,6 +514,49 @@ module tb_host;
     read_value(REG_TIME, data);
     check("time runs", data > 32'd1000);
     finish_test("status_inputs");
+
+    // engine link training
+    link_training = 5'h05;
+    link_trained  = 5'h12;
+    read_expect(REG_LINK_TRAIN, 32'h0000_1205, ST_DONE, "links training and trained");
+    read_expect(REG_LINK_CRC_LIMIT, 32'd8, ST_DONE, "CRC limit after reset");
+    write_expect(REG_LINK_CRC_LIMIT, 32'h0000_0123, ST_DONE, "CRC limit");
+    read_expect(REG_LINK_CRC_LIMIT, 32'h0000_0023, ST_DONE, "CRC limit [7:0]");
+    check("CRC limit output", crc_limit == 8'h23);
+    begin
+      int pulses = 0;
+      fork
+        write_expect(REG_LINK_TRAIN, 32'h0000_0014, ST_DONE, "retrain links 2 and 4");
+        repeat (4000) @(posedge clk) if (link_train != '0) begin
+          pulses++;
+          check($sformatf("retrain bits %02h", link_train), link_train == 5'h14);
+        end
+      join
+      check($sformatf("retrain pulse of %0d cycles", pulses), pulses == 1);
+    end
+    lane_status[7] = {1'b1, 8'd128, 2'd3, 7'd99};
+    for (int lane = 0; lane < 20; lane++) begin
+      logic [17:0] status;
+      if (lane != 7) lane_status[lane] = 18'($urandom);
+      status = lane_status[lane];
+      read_expect(REG_LANE_FIRST + 24'(lane),
+                  {status[17], 8'h0, status[16] ? 7'd127 : status[15:9], 6'h0, status[8:7], 1'b0, status[6:0]},
+                  ST_DONE, $sformatf("lane register %0d", lane));
+    end
+    write_expect(REG_LANE_FIRST, 32'h0, ST_REFUSED, "lane register is read only");
+    read_expect(REG_LANE_FIRST + 24'd20, 32'h0, ST_REFUSED, "no lane register past link 4");
+    begin
+      int interval = 0;
+      @(posedge clk iff crc_interval);
+      @(posedge clk);
+      while (!crc_interval) begin
+        @(posedge clk);
+        interval++;
+      end
+      check($sformatf("CRC interval of %0d cycles", interval + 1), interval + 1 == 65536);
+    end
+    write_expect(REG_LINK_CRC_LIMIT, 32'd8, ST_DONE, "CRC limit back");
+    finish_test("link_training");
 
     // gap timer tick
     write_expect(REG_TICK_CYCLES, 10, ST_DONE, "tick 10");
