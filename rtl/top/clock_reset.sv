@@ -172,23 +172,17 @@ module clock_reset #(
   );
 
   // BOARD RESET AND LOCK
-  // The controller runs on sample_clk, so after the first lock a loss of lock resets it at once,
-  // and it stays in reset until PLL A locks again. Before the first lock only reset_n resets it, so
-  // the assertion of reset_n is never hidden behind a reset that is already low. hold keeps every
-  // domain in reset until both PLLs lock, and every register here loads its reset value while hold
-  // is asserted, so the asynchronous release is safe.
-  logic       lock_armed;            // PLL A has locked since the last board reset
+  // The controller runs on sample_clk, so it is held in reset while PLL A is unlocked, and hold
+  // keeps every domain in reset until both PLLs lock. Every register here loads its reset value
+  // while hold is asserted, so the asynchronous release is safe. Both terms of the reset come
+  // from pins, so no timed path runs into the reset inputs.
   logic       control_arst_n;
   logic [1:0] board_sync;
   logic [1:0] lock_sync;
   logic       hold;                  // every domain held in reset
   logic       hold_arst;             // copy of hold that only resets core domain flops
 
-  always_ff @(posedge sample_clk or negedge reset_n)
-    if (!reset_n)          lock_armed <= 1'b0;
-    else if (lock_sync[1]) lock_armed <= 1'b1;
-
-  assign control_arst_n = reset_n & (pll_a_lock | !lock_armed);
+  assign control_arst_n = reset_n & pll_a_lock;
 
   always_ff @(posedge sample_clk or negedge control_arst_n) begin
     if (!control_arst_n) begin

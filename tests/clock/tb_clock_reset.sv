@@ -237,6 +237,16 @@ module tb_clock_reset;
   realtime longest_gap;
   bit      aligned;
 
+  // CONFIGURATION
+  // The device loads every register with its reset value when it is configured. The controller's
+  // reset is low from time zero, before PLL A locks, and an event simulator sees no edge on it,
+  // so a short pulse at time zero stands in for the configuration.
+  initial begin
+    force dut.control_arst_n = 1'b1;
+    #0.05;
+    release dut.control_arst_n;
+  end
+
   initial begin
     clear_records();
 
