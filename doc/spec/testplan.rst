@@ -16,7 +16,7 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - engine link driver
      - centre-aligned data, frames back to back with idle frames in between, a frame with a bad CRC on request, the clock stopped for loss of clock. The links start their frames a fifth of a frame apart in engine order, so a row of completions queued for one time reaches the pins in engine order.
    * - engine
-     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. The engine takes the line's level only after it has held for 300 ns. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training.
+     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. The engine takes the line's level only after it has held for 300 ns, and fails the test when an ordinary level holds for less than 700 ns or a request is not eight pulses and seven gaps of 8 core cycles. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training.
    * - capture timing
      - each engine link's forwarded clock reaches the router N later than its data (the clock insertion delay up to the capture cells), and each lane has its own skew. Each credit channel has a delay of its clock line and one of its data lines. Both are set per test and are 0 unless a test says otherwise.
    * - event link receiver
@@ -226,7 +226,7 @@ With the oversampled credit capture the credit clock line is sampled like a data
 
 ``tests/top/train_off.sh`` builds the testbench on a copy of the RTL in which every DELAYF stays at tap 0 and every lane at slip 0, whatever the training decides, and runs link_train_sweep on it with every link at one N and no lane skews, leaving out the lane registers. The copy must pass at N = 0, which shows that it works at all, and must fail at N = 1.1 ns, where every sample falls inside the capture cell's setup time. The script fails if either run goes the other way, or if its edits do not apply. It takes about a minute, most of it the build, and flow/ci.sh runs it.
 
-The new checks were each seen to fail once on a bad input, on the merge of the link training and credit capture work into this bench. On the copy without training, link_train_sweep with its lane registers fails on the first lane (a window of 127 taps, because every tap passes when none moves the sample). link_retrain_crc with ``+crc_limit=9`` or ``+crc_limit=0`` keeps link 2 up through the eight errors, and the compare fails on the first engine-down event. credit_sweep with ``+credit_skew=2000,2000,2000``, which delays the credit clock lines alone by 2 ns, fails its latency check. On release 1.0, whose credit clock is the capture clock, ``+credit_skew=3000,3000,3000`` keeps every credit channel from locking.
+The new checks were each seen to fail once on a bad input, on the merge of the link training and credit capture work into this bench. On the copy without training, link_train_sweep with its lane registers fails on the first lane (a window of 127 taps, because every tap passes when none moves the sample). link_retrain_crc with ``+crc_limit=9`` or ``+crc_limit=0`` keeps link 2 up through the eight errors, and the compare fails on the first engine-down event. credit_sweep with ``+credit_skew=2000,2000,2000``, which delays the credit clock lines alone by 2 ns, fails its latency check. A copy of the RTL whose request pulses are 4 core cycles fails smoke_in_order on the request check. On release 1.0, whose credit clock is the capture clock, ``+credit_skew=3000,3000,3000`` keeps every credit channel from locking.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 

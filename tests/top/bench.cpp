@@ -321,6 +321,22 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     double length = now - line_since;
     if (line) short_highs = length < 300 ? short_highs + 1 : 0;
     else if (length >= 300) short_highs = 0;
+
+    // An ordinary level is held for 64 core cycles (711 ns) at least. A request is eight
+    // pulses of 8 core cycles (89 ns) with 8 cycles between them, checked at its end.
+    if (length >= 300 && length < 700) {
+      char text[120];
+      std::snprintf(text, sizeof text, "pause line %d held %s for only %.0f ns", id, line ? "high" : "low", length);
+      b.fail(text);
+    }
+    if (length >= 300) {
+      pulse_highs.clear();
+      pulse_lows.clear();
+    } else if (line) {
+      pulse_highs.push_back(length);
+    } else if (!pulse_highs.empty()) {
+      pulse_lows.push_back(length);
+    }
     line = pause;
     line_since = now;
     if (short_highs >= 4 && !request) {
@@ -330,6 +346,14 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     }
   }
   if (request && now - line_since >= 200) {
+    bool shaped = pulse_highs.size() == 8 && pulse_lows.size() == 7;
+    for (double length : pulse_highs) shaped = shaped && length > 75 && length < 103;
+    for (double length : pulse_lows) shaped = shaped && length > 75 && length < 103;
+    if (!shaped)
+      b.fail("retrain request on pause line " + std::to_string(id) + " has " + std::to_string(pulse_highs.size()) +
+             " pulses, or a pulse or gap other than 8 core cycles");
+    pulse_highs.clear();
+    pulse_lows.clear();
     request = false;
     short_highs = 0;
     training_left = 1024;

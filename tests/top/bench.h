@@ -130,6 +130,7 @@ struct EngineLink {
   double line_since = 0;       // time of its last change
   bool pause_level = false;    // the line after it held one level for 300 ns
   int short_highs = 0;         // high pulses under 300 ns in a row, with lows under 300 ns between
+  std::vector<double> pulse_highs, pulse_lows;  // lengths in the run, for the format check
   bool request = false;        // a retrain request is being received
   int training_left = 0;       // training frames still to send
   uint64_t requests = 0, training_frames = 0;
