@@ -25,7 +25,7 @@ nextpnr does not check the minimum clock pulse width of IDDRX1F. The engine link
 Training
 ~~~~~~~~
 
-Training runs after every reset of the link, including the rejoin that follows a link-down and the release of the core reset, once ``enable`` is high. Until it has ended the framer sees no word. The sequence is in ``link_train``, in the core clock like the framer. Only the pattern check of each lane runs in ``lane_clk`` (``train_check``), because there the lane delivers two bits a cycle and a check needs about 20 LUTs, where a check of the eight bits a word in the core would need several times that.
+Training runs after every reset of the link, including the rejoin that follows a link-down and the release of the core reset, once ``enable`` is high. Until it has ended the framer sees no word. The sequence is in ``link_train``, in the core clock like the framer. Only the pattern check of each lane runs in ``lane_clk`` (``train_check``), because there the lane delivers two bits a cycle and the check is a small counter and a two-bit compare (18 LUT4 and 3 CCU2C in synthesis). In the core it would have to place and compare eight bits of every word.
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,13 @@ The second run of 2a74705 shared the machine with the build of the swapped-pad c
 ## Release 1.0
 
 The netlist item of the release run of 05e3937 (runs/release-1.0.md) built the synthesized netlist in 394 s and passed smoke_in_order (75 s) and smoke_sram (92 s). The copy with one LUT inverted failed as it must (links not up after 150 us). The QSPI pads are now explicit BB cells like the SRAM data pads, and the bench builds with them unchanged.
+
+## Engine link training
+
+`tests/netlist/run.sh` on the netlist of f078565 (20 DELAYF cells, the models of 0a521a2) built in 342 s, so the DELAYF model takes the ports and parameters that Yosys gives the cell. smoke_in_order ran for 102 s and failed, as the RTL run of the same bench does:
+
+```
+FAIL smoke_in_order (links not up after 150 us: link_up 00 credit_locked 7, receivers 111)
+```
+
+Every receiver asks for training when the core reset ends, and the bench's engine model does not yet answer the request on the pause line, so no link trains. The model check (cells_check) passed. The planted-LUT copy was not run.
