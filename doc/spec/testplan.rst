@@ -226,6 +226,8 @@ With the oversampled credit capture the credit clock line is sampled like a data
 
 ``tests/top/train_off.sh`` builds the testbench on a copy of the RTL in which every DELAYF stays at tap 0 and every lane at slip 0, whatever the training decides, and runs link_train_sweep on it with every link at one N and no lane skews, leaving out the lane registers. The copy must pass at N = 0, which shows that it works at all, and must fail at N = 1.1 ns, where every sample falls inside the capture cell's setup time. The script fails if either run goes the other way, or if its edits do not apply. It takes about a minute, most of it the build, and flow/ci.sh runs it.
 
+On commit bb55b10, the CI list gives 75 passed and 3 failed. link_train_sweep takes 18 s of wall time for 399 us simulated, and its lanes sit at most 0.35 ns from the bit centre with windows of at least 50 taps. link_retrain_crc sees link 2 up again 101.5 us after the first error and the last engine-down event 1.5 us after the eighth, and its healthy queues keep 99.9% of their rate. reset_eng2 and link_jobs_after_training fail because the first four ordinary frames after the training are lost while the framer locks, so completions that the engine held through the training and sends right behind it never arrive. sram_third fails with one in-order completion at 1,799 ns, 1,156 ns of it in the scheduler of queue 902 while the rotating queues drain (it passes with the bench seeds 2 and 3, and on either branch alone).
+
 The new checks were each seen to fail once on a bad input, on the merge of the link training and credit capture work into this bench. On the copy without training, link_train_sweep with its lane registers fails on the first lane (a window of 127 taps, because every tap passes when none moves the sample). link_retrain_crc with ``+crc_limit=9`` or ``+crc_limit=0`` keeps link 2 up through the eight errors, and the compare fails on the first engine-down event. credit_sweep with ``+credit_skew=2000,2000,2000``, which delays the credit clock lines alone by 2 ns, fails its latency check. A copy of the RTL whose request pulses are 4 core cycles fails smoke_in_order on the request check. On release 1.0, whose credit clock is the capture clock, ``+credit_skew=3000,3000,3000`` keeps every credit channel from locking.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
