@@ -41,7 +41,7 @@ module router_top
 
   // CLOCKS AND RESETS
   logic        clk;
-  logic        tx_eclk, tx_clk, sram_core_clk, sram_rd_clk;
+  logic        tx_eclk, tx_clk, sram_core_clk, sram_rd_clk, sample_clk;
   logic [11:0] domain_reset_req;
   logic [4:0]  rejoin_req;
   logic [4:0]  eng_arst, eng_core_rst;
@@ -52,7 +52,7 @@ module router_top
 
   clock_reset clocks (
     .osc_clk, .reset_n,
-    .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk,
+    .core_clk(clk), .tx_eclk, .tx_clk, .sram_clk(sram_core_clk), .sram_rd_clk, .sample_clk,
     .domain_reset_req(reset_req_core), .rejoin_req(rejoin_core),
     .eng_arst, .eng_core_rst, .tx_arst, .sram_arst,
     .sram_core_rst(),  // the retry store synchronizes sram_arst into the core itself
@@ -72,19 +72,28 @@ module router_top
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
   // cycle after the reset controller's output, which is still well before the engine side
-  // (the echo through the oscillator domain takes at least three oscillator cycles).
+  // (the echo through the reset controller takes at least three sample_clk cycles, 15 ns).
   completion_t [4:0] rx_cpl, cpl;
   logic [4:0]  rx_cpl_valid, rx_cpl_ready, cpl_valid, cpl_ready, cpl_open, cpl_give;
   logic [4:0]  link_up, fifo_high;
   logic [4:0]  cnt_frame, cnt_crc_error, cnt_sync_loss, cnt_link_down;
   logic        rst_merge;
+  logic [4:0]  train_request, train_sent, train_host, link_training, link_trained;
+  logic [7:0]  crc_limit;
+  logic        crc_interval;
+  logic [19:0][17:0] lane_status;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
-    logic rst_link, enable;
+    logic rst_link, enable, sent, host_request, interval;
+    logic [7:0] limit;
 
     always_ff @(posedge clk) begin
-      rst_link <= eng_core_rst[k];
-      enable   <= cfg.engine_enable[k];
+      rst_link     <= eng_core_rst[k];
+      enable       <= cfg.engine_enable[k];
+      sent         <= train_sent[k];
+      host_request <= train_host[k];
+      limit        <= crc_limit;
+      interval     <= crc_interval;
     end
 
     engine_rx #(.ENGINE(k)) rx (
@@ -93,7 +102,10 @@ module router_top
       .cpl(rx_cpl[k]), .cpl_valid(rx_cpl_valid[k]), .cpl_ready(rx_cpl_ready[k]),
       .link_up(link_up[k]), .rejoin_req(rejoin_req[k]), .fifo_high(fifo_high[k]),
       .cnt_frame(cnt_frame[k]), .cnt_crc_error(cnt_crc_error[k]),
-      .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k])
+      .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k]),
+      .train_request(train_request[k]), .train_sent(sent), .train_host(host_request),
+      .crc_limit(limit), .crc_interval(interval),
+      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4])
     );
 
     // The relay resets with the core, not the link, so completions that have left a
@@ -328,7 +340,8 @@ module router_top
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
 
     credit_rx #(.GROUP(g)) credit_in (
-      .credit_clk(credit_clk[g]), .credit_data(credit_data[4*g +: 4]), .credit_arst(credit_arst[g]),
+      .credit_clk(credit_clk[g]), .credit_data(credit_data[4*g +: 4]),
+      .sample_clk, .sample_arst(credit_arst[g]),
       .clk, .rst(credit_core_rst[g]),
       .credit(credit[g]), .credit_valid(credit_valid[g]), .locked(credit_locked[g]),
       .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])
@@ -537,12 +550,13 @@ module router_top
   );
 
   // PAUSE
-  // Registered so that the pins see one clean level per core cycle.
+  // Every line leaves a register of its pause_line, which holds each level for 64 core
+  // cycles and sends the retrain requests.
   if (1) begin : pause_end
     logic             rst_local, pause_all, saturated;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
-    logic [4:0]       high;
+    logic [4:0]       high, retrain;
     logic [12:0]      waiting_bound;
     logic [11:0]      parked_bound;
 
@@ -552,21 +566,24 @@ module router_top
       held          <= held_count;
       saturated     <= retry_saturated;
       high          <= fifo_high;
+      retrain       <= train_request;
       waiting_bound <= cfg.waiting_bound;
       parked_bound  <= cfg.parked_bound;
     end
 
     always_ff @(posedge clk) begin
-      if (rst_local) begin
-        pause_all <= 1'b0;
-        pause     <= '0;
-      end else begin
-        pause_all <= (14'(waiting[0]) + 14'(waiting[1]) >= 14'(waiting_bound))
-                   || held[0] >= parked_bound
-                   || held[1] >= parked_bound
-                   || saturated;
-        pause     <= {5{pause_all}} | high;
-      end
+      if (rst_local) pause_all <= 1'b0;
+      else pause_all <= (14'(waiting[0]) + 14'(waiting[1]) >= 14'(waiting_bound))
+                      || held[0] >= parked_bound
+                      || held[1] >= parked_bound
+                      || saturated;
+    end
+
+    for (genvar k = 0; k < ENGINES; k++) begin : g_line
+      pause_line driver (
+        .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
+        .sent(train_sent[k]), .line(pause[k])
+      );
     end
   end
 
@@ -580,7 +597,8 @@ module router_top
     logic   [1:0]        trace_seen_valid, marker_seen, rsp_valid_seen;
     host_rsp_t [1:0]     rsp_seen;
     logic [15:0]         markers_emitted, departed_seen;
-    logic [4:0]          link_seen;
+    logic [4:0]          link_seen, training_seen, trained_seen;
+    logic [19:0][17:0]   lanes_seen;
     logic [2:0]          locked_seen;
     logic [1:0][12:0]    waiting_seen;
     logic [1:0][11:0]    parked_seen;
@@ -631,6 +649,9 @@ module router_top
       rsp_valid_seen   <= host_rsp_valid & {2{!rst_local}};
       departed_seen    <= markers_departed;
       link_seen        <= link_up;
+      training_seen    <= link_training;
+      trained_seen     <= link_trained;
+      lanes_seen       <= lane_status;
       locked_seen      <= credit_locked;
       waiting_seen     <= waiting_count;
       parked_seen      <= parked_count;
@@ -664,6 +685,9 @@ module router_top
     .waiting_count(13'(host_end.waiting_seen[0]) + 13'(host_end.waiting_seen[1])),
     .parked_count(host_end.parked_seen), .pause(host_end.pause_seen), .retry_saturated(host_end.saturated_seen),
     .markers_emitted(host_end.markers_emitted), .markers_departed(host_end.departed_seen),
+    .link_train(train_host), .crc_limit, .crc_interval,
+    .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
+    .lane_status(host_end.lanes_seen),
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .alert
   );
