@@ -28,7 +28,7 @@ The lane delays, slips and window widths chosen by the last training are in the 
 CRC errors and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The router counts each link's CRC errors in consecutive intervals of 65,536 core cycles (728 us at 90 MHz). When the count within one interval reaches LINK_CRC_LIMIT (8 after reset, 0 disables the limit), the link goes down exactly as on a loss of lock, and after its rejoin it asks for training. The other links carry on. A retrain therefore costs the flows of that engine their engine-down events, and the link stays down for about 96 us: the drain and rejoin, the request (1.5 us, up to 0.7 us more while a high pause line finishes its hold), the training sequence, the 128 idle frames and the hunt.
+The router counts each link's CRC errors in consecutive intervals of 65,536 core cycles (728 us at 90 MHz). When the count within one interval reaches LINK_CRC_LIMIT (8 after reset, 0 disables the limit), the link goes down exactly as on a loss of lock, and after its rejoin it asks for training. The other links carry on. A retrain therefore costs the flows of that engine their engine-down events, and the link stays down for about 96 us: the drain and rejoin, the request (1.6 us, up to 0.7 us more while a high pause line finishes its hold), the training sequence, the 128 idle frames and the hunt.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Each engine has one 3.3 V pause line. While it is high, the engine must start no
 
 A pause line rises as soon as a pause is wanted, and once high it stays high for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high time shorter than that. A low time can be short. Only the retrain request below has high pulses shorter than 300 ns.
 
-The same line carries the retrain request, a pattern that no pause can make. It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles each with 8 core cycles low between them, and then returns to its pause level. The request takes 136 core cycles (1.51 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other.
+The same line carries the retrain request, a pattern that no pause can make. It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles, each followed by 8 core cycles low, and then returns to its pause level. The request takes 144 core cycles (1.60 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +64,9 @@ The same line carries the retrain request, a pattern that no pause can make. It 
      - low
    * - 16 + 16j to 23 + 16j, j = 0 to 7
      - high (pulse j)
-   * - 24 + 16j to 31 + 16j, j = 0 to 6
+   * - 24 + 16j to 31 + 16j, j = 0 to 7
      - low
-   * - 136 on
+   * - 144 on
      - pause level, high for at least 64 cycles
 
 An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It can tell that the request has ended once the line has kept one level for 300 ns after the last pulse, which is still well inside the 1.5 us it has to start the training sequence. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.

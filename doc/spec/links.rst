@@ -34,7 +34,7 @@ Training runs after every reset of the link, including the rejoin that follows a
      - Core cycles
      - What happens
    * - request
-     - 64 + 136
+     - 64 + 144
      - ``train_request`` pulses, and the pause line sends the request when its level has been held for 64 cycles. ``train_sent`` marks its end. LOADN holds every delay at tap 0.
    * - start
      - 181

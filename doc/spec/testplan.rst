@@ -16,7 +16,7 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - engine link driver
      - centre-aligned data, frames back to back with idle frames in between, a frame with a bad CRC on request, the clock stopped for loss of clock. The links start their frames a fifth of a frame apart in engine order, so a row of completions queued for one time reaches the pins in engine order.
    * - engine
-     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. A completion that a test marks as accepted before the pause (a late number that fills a gap) is sent while the line is high, ahead of new jobs. The engine takes the line's level only after it has held for 300 ns, and fails the test when an ordinary level holds for less than 700 ns or a request is not eight pulses and seven gaps of 8 core cycles. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training.
+     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. A completion that a test marks as accepted before the pause (a late number that fills a gap) is sent while the line is high, ahead of new jobs. The engine takes the line's level only after it has held for 300 ns, and fails the test when an ordinary high level holds for less than 700 ns or a request is not eight pulses of 8 core cycles with gaps of 8 core cycles. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training and of the 128 idle frames after it.
    * - capture timing
      - each engine link's forwarded clock reaches the router N later than its data (the clock insertion delay up to the capture cells), and each lane has its own skew. Each credit channel has a delay of its clock line and one of its data lines. Both are set per test and are 0 unless a test says otherwise.
    * - event link receiver

@@ -10,9 +10,10 @@ module pause_line #(
   output logic line
 );
 
-  // A request is 16 cycles low, then eight pulses of 8 cycles high with 8 cycles low between
-  // them, 136 cycles in all. Step s of the request is high when s >= 16 and s[3] is clear.
-  localparam int REQUEST = 136;
+  // A request is 16 cycles low, then eight pulses of 8 cycles high each followed by 8 cycles
+  // low, 144 cycles in all, so a high pause level after it never merges with the last pulse.
+  // Step s of the request is high when s >= 16 and s[3] is clear.
+  localparam int REQUEST = 144;
 
   logic       pending, requesting;
   logic [7:0] count;                  // cycles since the last change, or the request step

@@ -354,7 +354,7 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     }
   }
   if (request && now - line_since >= 200) {
-    bool shaped = pulse_highs.size() == 8 && pulse_lows.size() == 7;
+    bool shaped = pulse_highs.size() == 8 && (pulse_lows.size() == 7 || pulse_lows.size() == 8);
     for (double length : pulse_highs) shaped = shaped && length > 75 && length < 103;
     for (double length : pulse_lows) shaped = shaped && length > 75 && length < 103;
     if (!shaped)

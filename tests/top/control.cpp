@@ -90,7 +90,11 @@ void Bench::wait_links(std::function<void()> then) {
   read(REG_STATUS, [this, then](uint32_t value) {
     bool links = (value & 0x1F) == 0x1F && (value >> 5 & 7) == 7;
     bool receivers_locked = receivers[0].locked && receivers[1].locked && receivers[2].locked;
-    if (links && receivers_locked) {
+    // a link may lock on the idle frames after its training, before its engine takes jobs again
+    bool engines_ready = true;
+    for (const EngineLink& link : engines)
+      engines_ready = engines_ready && link.clock_on && link.training_left == 0 && link.settle_left == 0 && !link.request;
+    if (links && receivers_locked && engines_ready) {
       then();
     } else if (now_ns() - phase_start > 250000) {
       char text[160];
