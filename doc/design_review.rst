@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, and faults found while building the fixes and running the tests are T1 to T8. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T12. R19 belongs to the later release with the per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,36 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - One figure, as built, in the budget table. The fourth priority level uses no block RAM.
      - budget table in the specification, runs/sched-ooc.md (priorities 3 and 4)
+   * - R16
+     - Lane 0 passes at 0 to 1.4 ns and 2.5 to 3.2 ns of its delay range and centres at 0.7 ns, lane 1 (0.5 ns later) centres at 2.6 ns and samples one bit behind lane 0. Every frame then fails its CRC and the link retrains into the same choice. A range that starts inside a window shows only about 1.05 ns of it, so a minimum width near 1.4 ns rejects a good lane.
+     - critical
+     - The training frame carries an alignment marker (four ones once a period) in every lane, and each lane gets a bit slip of 0 to 3 bits after its tap is set. The minimum window is 32 taps (0.8 ns at the assumed tap).
+     - link unit skew cases (a third of a bit, one lane half a bit late), top link_train_sweep, tests/top/train_off.sh
+   * - R17
+     - Training happens only at lock and rejoin, while the insertion delay and the tap chain drift apart. Drift shows only as CRC errors, lost completions and gap timeouts, and the engine has no way to learn that it must retrain.
+     - major
+     - A drift bound (assumed) is stated against the half window that training leaves. A link with LINK_CRC_LIMIT CRC errors in one interval of 65,536 core cycles goes down and asks its engine to retrain by a pause-line pattern that no pause makes. The retrain counts as a link-down in the budgets.
+     - link unit CRC-limit case, top link_retrain_crc
+   * - R18
+     - A credit message frees 64 credits of a backlogged queue and the replays fill a second-class bound of about 50 in well under a microsecond, so a bound kept by the pause lines stops all five engines with no arrival to blame, and a waiting flow on a full queue puts its error event behind that backlog.
+     - major
+     - Replays are held at the picker (second_hold, with down_second from the slices), never by the pause lines. The 50 us arithmetic counts the waiting-flow bound and the slices' held items against the 1,021 slots. A flow whose queue has no credit gets its event into the queue's retry backlog within 50 us.
+     - top r18_engine_fail_runs, r18_runs_in_bounds, slice unit held_count
+   * - R20
+     - Flows F and G park 1,599 numbers each under a parked bound of 1,600, both gaps fill and 3,198 completions enter the second class. Engine 4 fails and F's engine-down event waits behind 3,560 events, 53.4 us.
+     - major
+     - Each slice raises the pause lines on its held count (parked plus released run items not yet sent), PARKED_BOUND is lowered to 256, and the held items enter the 50 us arithmetic.
+     - top r20_filled_runs, r20_two_long_runs
+   * - R21
+     - Flows 0 and 545 of pending-table set 0 have runs queued and flow 1090 queues a run of 10, so way 0 becomes ANY. An in-order completion of flow 1635 of that set, with nothing in the router, then goes second class.
+     - major
+     - ANY keeps reclassifying, because order comes first. Exact positions need about six DP16KD a slice, twelve in all, and with the error counters the device has three to spare. Freeing twelve would mean rebuilding another unit's memories, which was not attempted. The reclassified completions and their latency are measured and the hole is a listed miss.
+     - top any_ways (figures reported, 1.5 us checked on the others)
+   * - R22
+     - The hot flow sends 40 M/s to queue Q while Q drains. The park FIFO fills in 36 cycles and Q's next event holds the scheduler input for the rest of a 128-cycle drain, so an in-order completion to open queue R waits 1.02 us there.
+     - major
+     - A full park FIFO ends the drain, the FIFO holds 32 entries, and the parked events take the lane in turns with waiting inputs, so other queues' events pass within 12 cycles.
+     - top r22_drain_hold, sched unit drain_held
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
@@ -127,6 +157,26 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - The drained queue's events go into a 16-entry park FIFO and claim the event lane after the drain, so the events behind them on the input go on.
      - sched unit drain_input, top sram_third and hot_queue_recovery
+   * - T9
+     - A pool answer whose queue matched a response queue entry by mistake waited behind an SRAM answer of another queue. Order held, so no unit test saw it, and its latency grew by up to a replay loop.
+     - minor
+     - The retry testbench checks that an answer enters the response queue only behind an entry of its own queue, and the fault is row M5 of the planted-bug table.
+     - retry unit path check, mutants M5
+   * - T10
+     - A pause line that held every level for 64 cycles delayed a rise by up to 711 ns, about 8 more completions an engine than the waiting-flow budget counts.
+     - minor
+     - A rise is never held. Only the high time is, so no pause gives a high pulse shorter than 711 ns and the retrain request stays unique.
+     - top r18_engine_fail_runs, link unit pause line checks
+   * - T11
+     - The engine sends data frames straight after its training, but the framer needs its hunt (up to about 8 us) on the frames that follow, so the first completions after a retrain were lost.
+     - major
+     - The engine sends 128 idle frames after the training sequence before any data frame (interface document).
+     - top link_jobs_after_training, reset_eng2
+   * - T12
+     - The worst in-order sample of r13_engine_fail_replay spent 745 ns in the scheduler stage. It went direct at once and then waited behind 13 events in the outbound FIFO, twelve of them replays and gap-fill releases admitted before second_hold rose.
+     - minor
+     - None. The wait is inside 1.5 us (1,456 ns worst) and the yield threshold bounds it.
+     - runs/latency.md
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical
