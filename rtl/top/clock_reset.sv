@@ -297,6 +297,26 @@ module clock_reset #(
     logic                  queued;
     logic                  core_on;
     logic                  far_on;
+    logic                  hold_here;
+    logic                  start_here;
+    logic                  ack_here;
+
+    // The sequencers sit apart, each near the resets it drives, so each takes its inputs through
+    // registers of its own before its next-state logic. keep stops synthesis from folding the
+    // twelve copies of hold into one.
+    (* keep *)
+    always_ff @(posedge sample_clk or negedge control_arst_n)
+      if (!control_arst_n) hold_here <= 1'b1;
+      else                 hold_here <= hold;
+
+    always_ff @(posedge sample_clk or negedge control_arst_n)
+      if (!control_arst_n) begin
+        start_here <= 1'b0;
+        ack_here   <= FIRST;
+      end else begin
+        start_here <= start[c];
+        ack_here   <= core_ack[c];
+      end
 
     always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
@@ -305,19 +325,19 @@ module clock_reset #(
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
-      end else if (hold) begin
+      end else if (hold_here) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
       end else begin
-        if (start[c] && step != IDLE)
+        if (start_here && step != IDLE)
           queued <= 1'b1;
 
         case (step)
           IDLE: begin
-            if (start[c] || queued) begin
+            if (start_here || queued) begin
               step    <= CORE_ON;
               queued  <= 1'b0;
               core_on <= 1'b1;
@@ -325,7 +345,7 @@ module clock_reset #(
           end
 
           CORE_ON: begin
-            if (core_ack[c]) begin
+            if (ack_here) begin
               step   <= FAR_ON;
               count  <= COUNT_BITS'(RESET_CYCLES - 1);
               far_on <= 1'b1;
@@ -352,7 +372,7 @@ module clock_reset #(
           end
 
           CORE_OFF: begin
-            if (!core_ack[c])
+            if (!ack_here)
               step <= IDLE;
           end
 
