@@ -39,7 +39,7 @@ Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and take
 Credit channels
 ---------------
 
-Channel k carries the credits of queues q with q mod 3 = k, on four 3.3 V lines and a 50 MHz credit clock, DDR, one 32-bit message per 80 ns. A message holds the running count of events that the DPU has consumed from the queue, modulo 2^16. The DPU sends a message whenever a count changes and, when it has no new count, repeats the counts of all its queues of that channel in turn. A lost or corrupted message therefore costs at most one refresh cycle, 342 x 80 ns = 27.4 us.
+Channel k carries the credits of queues q with q mod 3 = k, on four 3.3 V lines and a 50 MHz credit clock, DDR, one 32-bit message per 80 ns. The DPU centres each symbol on a clock edge, with its data within 1.0 ns of that position either side (assumed requirement), and keeps the clock's high and low times at 7.5 ns or more. The router does not use the credit clock as a clock. It samples the clock line and the four data lines in the same kind of input cell on one internal 200 MHz clock, four samples a bit, finds the clock edges in the samples and takes each symbol from the sample at its edge. The capture margin therefore does not depend on the router's clock network delay, and the clock may drift in frequency (Interface timing). A message holds the running count of events that the DPU has consumed from the queue, modulo 2^16. The DPU sends a message whenever a count changes and, when it has no new count, repeats the counts of all its queues of that channel in turn. A lost or corrupted message therefore costs at most one refresh cycle, 342 x 80 ns = 27.4 us.
 
 The DPU sends the messages back to back, eight symbols each, and sets the six check bits as the specification gives them (Credit receiver), so that the message syndrome is 6'h01. The router hunts the message boundary over the eight symbol offsets, locks after four good messages in a row at one offset and drops the lock after four bad messages in a row or about 0.7 us without a credit clock. No message is good at a wrong offset of itself, so a channel may repeat one message for any time and still locks on the true offset.
 

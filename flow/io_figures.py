@@ -471,8 +471,17 @@ def wrap(value, bit):
 
 
 # GROUP FIGURES
+def ddr_input(design, group, pin):
+    # pad to IDDRX1F route and the clock chain of that cell
+    cell, data = design.io_cell_on(pin, "PADDI")
+    if cell is None:
+        raise FigureError(f"{group.name}: {pin} has no I/O register cell on its pad")
+    if (cell, "RXDATA0") not in design.sdf.clock_out or (cell, "RXDATA1") not in design.sdf.clock_out:
+        raise FigureError(f"{group.name}: the I/O cell of {pin} has no DDR outputs RXDATA0 and RXDATA1")
+    return data, design.sdf.clock_chain((cell, "CLK"))
+
+
 def capture_group(design, group, out):
-    sdf = design.sdf
     clock_pad = design.pad_out(group.clock)
     out.append(f"  clock {group.clock} on {design.ball[group.clock]['name']} ({design.iotype[group.clock]}), "
                f"bit time {group.bit:.2f} ns")
@@ -481,12 +490,7 @@ def capture_group(design, group, out):
     figures = []
     chain_seen = None
     for lane in group.ports:
-        cell, data = design.io_cell_on(lane, "PADDI")
-        if cell is None:
-            raise FigureError(f"{group.name}: {lane} has no I/O register cell on its pad")
-        if (cell, "RXDATA0") not in sdf.clock_out or (cell, "RXDATA1") not in sdf.clock_out:
-            raise FigureError(f"{group.name}: the I/O cell of {lane} has no DDR outputs RXDATA0 and RXDATA1")
-        chain = sdf.clock_chain((cell, "CLK"))
+        data, chain = ddr_input(design, group, lane)
         if chain["origin"] != clock_pad:
             raise FigureError(f"{group.name}: the I/O cell of {lane} is clocked from "
                               f"{describe_origin(design, chain)}, not from pad {group.clock}")
@@ -508,19 +512,13 @@ def capture_group(design, group, out):
 def sampled_group(design, group, out):
     # Clock line and data lines are all sampled by IDDRX1F on one internal clock, so only the
     # differences between the five cells count, not the insertion delay itself.
-    sdf = design.sdf
     out.append(f"  sample spacing {group.bit:.2f} ns")
     out.append(f"  {'line':18s} {'ball':5s} {'cell mode':14s} {'clock at cell':>13s} {'pad to cell':>11s}")
     origins = set()
     clocks = []
     pads = []
     for line in group.ports:
-        cell, data = design.io_cell_on(line, "PADDI")
-        if cell is None:
-            raise FigureError(f"{group.name}: {line} has no I/O register cell on its pad")
-        if (cell, "RXDATA0") not in sdf.clock_out or (cell, "RXDATA1") not in sdf.clock_out:
-            raise FigureError(f"{group.name}: the I/O cell of {line} has no DDR outputs RXDATA0 and RXDATA1")
-        chain = sdf.clock_chain((cell, "CLK"))
+        data, chain = ddr_input(design, group, line)
         origins.add(describe_origin(design, chain))
         mode = design.io_mode(line)["mode"]
         clocks.append(chain["delay"][1])

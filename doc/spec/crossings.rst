@@ -14,10 +14,10 @@ Every signal that passes between two clocks goes through one of three structures
      - engine words; read pointer back
      - 8 x 32 FIFO, 4-bit Gray pointers, 2 flip-flops into the core, 3 into the engine clock
      - below 5 ns
-   * - credit k, core
-     - credit symbol pairs; read pointer back
-     - 8 x 8 FIFO, 4-bit Gray pointers, 2 flip-flops each way
-     - below 11.1 ns
+   * - sample, core
+     - credit symbol pairs of the three channels; read pointers back
+     - one 8 x 8 FIFO a channel, 4-bit Gray pointers, 2 flip-flops each way
+     - below 5 ns
    * - core, transmit
      - slots; core reset level
      - 8 x 198 LUT RAM, 5-bit Gray write pointer, 2 flip-flops
@@ -38,10 +38,12 @@ Every signal that passes between two clocks goes through one of three structures
      - clear of the frame registers
      - asynchronous clear while the select is high or the frame enable, set at the fall of the select, is low
      - below 10 ns
-   * - core, oscillator and oscillator, every domain
+   * - core, sample and sample, every domain
      - reset requests and their acknowledges, domain resets
      - four-phase handshake, 2 flip-flops; asynchronous assert and synchronized release
-     - below the receiving period
+     - below 5 ns
+
+The credit lines cross no clock on their way in. The credit clock of each channel is sampled by IDDRX1F like its data lines, on sample_clk (PLL A CLKOS3, 200 MHz), and the reset controller runs on the same clock, so the three credit domains of release 1.0 and the oscillator domain are gone. The asynchronous lines meet sample_clk only in their I/O cells, whose samples settle in the first register behind them (Interface timing, Credit channels).
 
 The SRAM read data cross no clock. Their capture registers sit in the I/O cells on sram_core_clk, like every other SRAM pin register, and sram_rd_clk drives only the SRAM clock pin through an ODDRX1F, so it has no path to another clock. The phase between the two is part of the SRAM interface budget.
 

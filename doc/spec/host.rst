@@ -8,7 +8,7 @@ We keep the SCK side small: a frame decoder, one request register set and a two-
 QSPI transactions
 -----------------
 
-The port uses SPI mode 0 with all phases on four lines. CS low frames a transaction. Data is sampled on the rising edge of SCK and changed on the falling edge, by the master while it drives and by the router during the read data phase. Nibbles go most significant first.
+The port uses SPI mode 0 with all phases on four lines, with SCK at up to 50 MHz. CS low frames a transaction. Both sides sample on the rising edge of SCK. The master changes its data on the falling edge. The router changes its read data just after a rising edge, and the master samples each nibble at the next rising edge. Nibbles go most significant first.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Rising edges are counted from the fall of CS.
      - data out
      -
 
-The router drives io from the falling edge after the last dummy edge until CS rises, so the master has the whole dummy phase for turnaround. The first data nibble is valid at the next rising edge. Note that the path from the SCK pin through the falling-edge output register to the io pins must fit in half an SCK period less the master's setup time (10 ns at 50 MHz), which the top-level interface budget checks. Each io pin therefore has its own output and release register in its I/O cell, clocked on the inverted SCK. From the fabric the release register missed that budget by up to 1 ns.
+The router drives io from the last dummy edge until CS rises, so the master must have released io before that edge. The first data nibble is valid at the next rising edge. The path from the SCK pin through the I/O cell register to the io pins, with the master's setup time, must fit in one SCK period, which the top-level interface budget checks. That path holds the insertion delay N of the SCK clock network. A whole period at 50 MHz covers any N up to 12.4 ns (Interface timing, Board controller port), where the half period of a falling-edge launch failed above 2.4 ns. The router's earliest change after a rising edge, about 4.1 ns at the master, must exceed the master's hold time (1.0 ns, assumed). Each io pin has its own output and release register in its I/O cell, on the rising edge of SCK, loaded with the nibble that shift_out takes on the same edge. The 28 dummy cycles stay as they are, because they size the core's time for the slowest read and not the pad timing.
 
 Dummy cycles
 ~~~~~~~~~~~~

@@ -7,7 +7,7 @@ The router has three kinds of external interface: source-synchronous DDR links (
 * The method of Lattice's *ECP5 and ECP5-5G High-Speed I/O Interface* technical note (section "Timing Analysis for High-Speed DDR Interfaces"), which defines centred and aligned interfaces and works its examples with figures of the *ECP5 and ECP5-5G Family Data Sheet* (section "External Switching Characteristics").
 * Figures of the routed design. These are the clock insertion delays to the I/O cells, the routes inside the I/O tiles and the fabric paths to and from the pads. flow/io_figures.py reads them from the SDF file, the bitstream configuration and the log of one routed seed, and flow/pnr.sh writes its output to io.txt beside the route. They are not in report.json, whose detailed net timings leave out every clock net.
 
-Figures of the parts at the far end of each interface, of the board and of the PLL are marked *assumed*. The routed figures below come from the release route of commit 05e3937, seed 1 (nextpnr-ecp5 0.11, ``--placer static``). Seed 1 is the committed seed, from which the release bitstream is packed. All four seeds of that release route meet every clock with no hold violation, and seeds 2 to 4 give the same figures as seed 1 except where the last table says.
+Figures of the parts at the far end of each interface, of the board and of the PLL are marked *assumed*. The routed figures below come from the release route of commit 05e3937, seed 1 (nextpnr-ecp5 0.11, ``--placer static``), except those of the credit channels, the board controller port and the oscillator, which come from one seed of the route of fe22eed, where the credit capture, the QSPI launch edge and the PLL references changed. Seed 1 is the committed seed, from which the release bitstream is packed. All four seeds of that release route meet every clock with no hold violation, and seeds 2 to 4 give the same figures as seed 1 except where the last table says.
 
 We could not read the data sheet's pin-to-pin table for the x1 DDR modes in the copies available to us. The x1 budgets below are therefore cell sums plus routed insertion delays, and the data sheet's pin-level figures for GDDRX1 must be checked against them before the board is laid out.
 
@@ -158,139 +158,101 @@ The bitstream configuration of seed 1 has the output delay in the I/O cell of ea
 Credit channels
 ---------------
 
-Each credit line is captured by an IDDRX1F on its channel's 50 MHz credit clock, DDR, so the bit time is 10 ns. The clocks enter on PCLKT1_1 and PCLKT1_0 and, for channel 2, on GR_PCLK1_0, which reaches the primary network through general routing. The clocks are in bank 1 at the top and the lines in bank 4 at the bottom, so D is the insertion delay from the top of the die to the bottom I/O cells. The framer hunts all eight symbol offsets, so again only p = ((D + 5) mod 10) - 5 counts.
+The credit clock is sampled, not used as a clock. Each channel's clock line and four data lines go through one IDDRX1F each, all on sample_clk (PLL A CLKOS3, 200 MHz, primary network), so every line is sampled on both edges, 2.5 ns apart. The receiver takes the first sample of the clock line at its new level as the edge and keeps the data sample of the same position (Links, Credit receiver). The bit time is 10 ns and the DPU centres each bit on its clock edge.
+
+Let T be the time at which the clock line changes at its cell. A sample at t reads the new level for certain when T is at least one setup time before t, and the old level for certain when T is at least one hold time after t. In between it may read either and may go metastable. The first sample that reads the new level therefore lies between T - 0.197 and T + 0.305 + 2.5 + d, where d is the error of the sample spacing. A metastable clock sample only moves the edge by one sample inside this range, and it settles in the first CARRY register, whose 5 ns period leaves about 4 ns for it. The data sample of the same position must see its line stable from one setup time before to one hold time after it, with s for the skew of sample_clk between the cells. The data of a bit are stable from T - 5 + u to T + 5 - u, where u is the movement of the data lines against the clock line at the cells. The late side is the binding one:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure (ns)
-   * - bit time
-     - 10.0
-   * - DPU, data to clock uncertainty at its pins, each side (assumed requirement, data centred on the clock)
+   * - half a bit, from the clock edge to the end of the bit
+     - 5.000
+   * - sample spacing, the largest distance from T to the first new sample less the setup
+     - 2.500
+   * - IDDRX1F setup and hold, since a clock sample and a data sample both need their window
+     - 0.305 + 0.197 = 0.502
+   * - sample spacing error, PLL duty cycle and jitter (assumed)
+     - 0.10
+   * - skew of sample_clk between the cell of the clock line in bank 1 and the cells of the data lines in bank 4 (assumed)
+     - 0.20
+   * - DPU, data to clock uncertainty at its pins, each side (assumed requirement)
      - 1.00
    * - board, line to clock mismatch (assumed)
      - 0.50
-   * - setup slack
-     - 5.0 - 1.5 - 0.305 + p = 3.195 + p
-   * - hold slack
-     - 5.0 - 1.5 - 0.197 - p = 3.303 - p
-   * - D for each line (routed, seed 1), without N
-     - channel 0: 0.779 - 0.050 = 0.729, channel 1: 0.250 - 0.050 = 0.200, channel 2: 0.701 - 0.050 = 0.651
+   * - pad to cell, clock line less data line (routed, seed 1)
+     - 0.050 - 0.050 = 0.000
+   * - margin, 5.0 - 2.5 - 0.502 - 0.10 - 0.20 - 1.00 - 0.50 - 0.000
+     - 0.198
 
-The budget fails only when D modulo 10 ns falls between 3.3 and 6.8 ns. A top-to-bottom insertion delay of a few ns can land there, so this is the first routed figure to check. If it does, the DPU can launch its lines on the other edge, or the lines get a DELAYG. The credit clock's half period of 10 ns is far above the IDDRX1F pulse limit.
+The early side has 5.0 - 0.502 - 0.20 - 1.50 = 2.80 ns. The margin holds for any clock network delay N. N is the same for the five cells, so it moves every sample of a channel together and cancels between the clock line and its data lines. Only the skew s between the cells enters, and it is assumed until the data sheet's figure for the primary clock skew across the device is read. A data sample one position later would move its late side out by 2.5 ns and fail, so the position is fixed at the edge itself.
 
-In seed 1 the clock of channel 1 reaches its DCCA 0.25 ns after its pad. Channel 0 enters on a PCLK pin too, but the route takes it to its DCCA through 0.779 ns of general routing, and channel 2 takes 0.701 ns from GR_PCLK1_0. Every line reaches its IDDRX1F 0.050 ns after its pad, and the four lines of a channel have the same D. Without N, p is 0.729, 0.200 and 0.651 ns, far inside the window of -3.195 to +3.303 ns.
+The margin is thin because a bit holds only four samples, so the edge is known to one 2.5 ns step, and because the DPU figure of 1.00 ns each side is large. A DPU that holds 0.50 ns each side would leave 0.70 ns more. No figure here depends on the seed except the routed pad to cell difference.
 
-The budget is **not confirmed**, for the same reason as the engine links. D modulo 10 ns must stay out of 3.303 to 10 - 3.195 = 6.805 ns, so the budget fails when N lies between 3.303 - 0.729 = 2.57 and 6.805 - 0.729 = 6.08 ns for channel 0, between 3.303 - 0.200 = 3.10 and 6.805 - 0.200 = 6.61 ns for channel 1 and between 3.303 - 0.651 = 2.65 and 6.805 - 0.651 = 6.15 ns for channel 2 (or those ranges plus a multiple of 10 ns). The general routing of channels 0 and 2 changes from seed to seed (last table).
+The credit clock's high and low times must each be at least 7.5 ns, three samples, so that two edges never fall in one pair of samples. A 45/55 clock gives 9 ns. A drift of its frequency costs nothing, because every edge is found again. sample_clk has a half period of 2.5 ns less 0.10 ns of duty cycle error, above the 2.0 ns IDDRX1F pulse limit.
 
-SRAM
-----
-
-The retry SRAM runs at 133.33 MHz (7.50 ns). Every SRAM pin register sits in the pin's I/O cell: the output register of each address and control pin, and the output, tristate and capture registers of each data pin. An ECP5 I/O cell has one clock and one set/reset line for its registers, so all of them run on sram_core_clk (sram_clk inside the retry store) and share the store's pin reset. sram_rd_clk, another output of the same PLL at the same frequency and 210 degrees later, clocks no register. It drives the SRAM clock pin through an ODDRX1F, so its phase delays the part's clock against the address and data pins, and the read data reach the capture registers in time for the third sram_core_clk edge after the address leaves its I/O cell. There is therefore no clock crossing at read capture. The sequencer spends one idle bus cycle at every turn between writes and reads.
-
-The retry store section of the specification (SRAM pins, Interface timing) gives the pin registers, READ_LATENCY and the whole budget, with the speed-8 cell figures, the routed pad routes and the assumed figures of the part and the board. Its margins are summarized here.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Margin (ns)
-   * - part setup of address, control and write data
-     - 1.62
-   * - part hold
-     - 1.93
-   * - capture setup at the third sram_core_clk edge
-     - 0.55
-   * - capture hold at the same edge
-     - 1.84
-   * - write to read turn, router released before the part drives
-     - 4.37
-   * - read to write turn, part released before the router drives
-     - 6.32
-
-Without the idle cycle the router's data drivers and the part's would overlap at both turns. The phase of sram_rd_clk and READ_LATENCY must be set together once the part and the board are fixed.
-
-In seed 1 every SRAM register sits in its pin's I/O cell (IREG_OREG on the 22 address and control pins and the 36 data pins, an ODDRX1F on sram_clk), and sram_adv is tied to ground. The 130 registers on sram_core_clk and the ODDRX1F on sram_rd_clk all get their clock 0.15 ns after their PLL output. Each cell reaches its pad 0.10 ns later on the output and 0.05 ns on the enable, and the pad reaches the capture register in 0.05 ns. The margins above include these pad routes, and seeds 2 to 4 give the same SRAM figures. The routed skew of 0.00 ns between the two clocks comes from a network that nextpnr does not time, so it does not confirm the 0.5 ns each way taken for net skew and PLL phase error, and every margin still rests on that assumed figure.
-
-Pause and alert
----------------
-
-Both are level outputs from a core register (pause and the alert register of the host port), LVCMOS33 with DRIVE=4 and SLEWRATE=SLOW. They are asynchronous to their receivers, so they have no setup or hold budget, only a latency.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure (ns)
-   * - condition to pause register, two core cycles
-     - 22.2
-   * - register to pad, worst of the six lines (routed, seed 1, alert)
-     - 7.392
-   * - output buffer with slow slew (assumed)
-     - 5.0
-   * - board (assumed)
-     - 1.0
-   * - engine synchronizer, two cycles at 100 MHz (assumed)
-     - 20.0
-   * - total, 22.2 + 7.392 + 5.0 + 1.0 + 20.0
-     - 55.6
-
-In seed 1 the register-to-pad paths, with clock to output, take 3.601 and 3.342 ns for pause[0] and pause[1] in bank 4, 5.696 to 6.899 ns for pause[2] to pause[4] and 7.392 ns for alert in bank 8. Their clock comes from PLL B with the network untimed, as above. An engine may still send 64 completions after pause rises, 5.76 us at the full link rate, so the latency uses under 1% of that allowance and the budget is met. Each line comes straight from one register, so it never glitches.
+In the route of fe22eed, seed 1 (runs/pnr-credit-clocks.md), every one of the 15 lines reaches its IDDRX1F 0.050 ns after its pad, and every cell gets sample_clk 0.150 ns after the PLL output, through its DCCA, which nextpnr does not time. The routed spread between the cells of a channel is therefore 0.000 ns for the clock and for the pad routes, and the margin is 0.198 ns. The old capture failed for N between about 2.2 and 6.6 ns, and this one has no such window.
 
 Board controller port
 ---------------------
 
-The QSPI port uses SPI mode 0 at up to 50 MHz (10 ns half period). SCK enters on PCLKT0_0 and reaches every SCK-domain register through the primary network. The router samples io and cs_n on the rising edge in fabric flip-flops. Each qspi_io pin has its own output register (reset to 0) and release register (set, so the pad is released) in its I/O cell, and the cell inverts SCK (CLKOMUX INV), so both launch on the falling edge. They take their data from the rising-edge registers shift_out and drive in the fabric. Let S be the delay from the SCK pad to a register clock pin and F the path from a register to its pad or from a pad to its register. For an output, F is the clock to output of the I/O cell register from the timing database plus the route inside the I/O tile. For the input, F is the routed path from the pad to the capture flip-flop.
+The QSPI port uses SPI mode 0 at up to 50 MHz (20 ns period). SCK enters on PCLKT0_0 and reaches every SCK-domain register through the primary network. The router samples io and cs_n on the rising edge in fabric flip-flops. Each qspi_io pin has its own output register (reset to 0) and release register (set, so the pad is released) in its I/O cell, on the rising edge of SCK, and both take the nibble that shift_out takes on the same edge. The router therefore changes its read data just after a rising edge, and the controller samples it at the next one. Let S be the delay from the SCK pad to a register clock pin and F the path from a register to its pad or from a pad to its register. For an output, F is the clock to output of the I/O cell register from the timing database plus the route inside the I/O tile. For the input, F is the routed path from the pad to the capture flip-flop.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure (ns)
+   * - SCK period at 50 MHz
+     - 20.0
    * - SCK low time, 50/50 duty cycle (assumed)
      - 10.0
    * - board flight, each way (assumed)
      - 0.50
    * - controller setup at its pins (assumed)
      - 2.00
+   * - controller hold at its pins (assumed)
+     - 1.00
    * - controller clock to output, maximum (assumed)
      - 3.00
-   * - read data, S + F must not exceed 10.0 - 0.50 - 2.193 - 0.50 - 2.00
-     - 4.807
-   * - first read nibble after the turn, S + F must not exceed 10.0 - 0.50 - 2.542 - 0.50 - 2.00
-     - 4.458
+   * - read data, S + F must not exceed 20.0 - 0.50 - 2.193 - 0.50 - 2.00
+     - 14.807
+   * - first read nibble after the turn, S + F must not exceed 20.0 - 0.50 - 2.542 - 0.50 - 2.00
+     - 14.458
+   * - read data hold, earliest change at the controller, S + F + 1.819 with no flight
+     - 1.171 + 1.118 + 1.819 = 4.108, margin 3.108 without N
    * - input setup slack, 10.0 - 3.00 - 0.970 - F + S less the flip-flop setup
      - 6.03 - F + S
-   * - S, SCK input buffer and pad to DCCA (routed, seed 1), without N
+   * - S, SCK input buffer and pad to DCCA (route of fe22eed, seed 1), without N
      - 0.921 to 0.970 + 0.250 = 1.171 to 1.220
-   * - F, output register to pad, every line (timing database and routed, seed 1)
+   * - F, output register to pad, every line (timing database and route of fe22eed, seed 1)
      - 1.018 + 0.100 = 1.118
-   * - F, release register to pad, every line (timing database and routed, seed 1)
+   * - F, release register to pad, every line (timing database and route of fe22eed, seed 1)
      - 0.763 + 0.050 = 0.813
-   * - F, pad to register, worst line (routed, seed 1, qspi_io[2])
-     - 4.729
-   * - read data, S + F = 1.220 + 1.118 = 2.338 against 4.807
-     - margin 2.469, without N
-   * - first read nibble, S + F = 1.220 + 0.813 = 2.033 against 4.458
-     - margin 2.425, without N
-   * - input setup slack, 6.030 - 4.729 + 1.171 less a flip-flop setup of 0
-     - 2.472
+   * - F, pad to register, worst line (route of fe22eed, seed 1)
+     - 4.748 (qspi_io[0])
+   * - read data, S + F = 1.220 + 1.118 = 2.338 against 14.807
+     - margin 12.469, without N
+   * - first read nibble, S + F = 1.220 + 0.813 = 2.033 against 14.458
+     - margin 12.425, without N
+   * - input setup slack, 6.030 - 4.748 + 1.171 less a flip-flop setup of 0
+     - 2.453
 
-Before N both output budgets are met. Every part of F lies inside the I/O cell and its tile, so the output figures are the same on every seed. The first nibble after the turn is the tighter one, since the pad buffer takes longer to enable than to switch. N adds to S, so the outputs fail if N exceeds 2.425 ns. They are therefore **not confirmed** until N is known. Input setup is met, and N adds to its slack. Input hold is not at risk, since the controller holds its data for half a period. Every budget here rests on the low time of SCK, so a controller whose SCK has a 45/55 duty cycle takes 1.0 ns from each margin.
+N adds to S. The read data and the first nibble after the turn therefore meet the controller's setup for any N up to the smaller of the two margins, 12.425 ns, and the read data hold improves with N. The first nibble is the tighter one, since the pad buffer takes longer to enable than to switch. Every part of F lies inside the I/O cell and its tile, so the output figures are the same on every seed. The bound is well above the few ns that a primary network is expected to take, but it is a bound, not a confirmation, until N is known. At 50 MHz the release 1.0 port, which launched on the falling edge, failed for N above 2.425 ns, so the change of edge is what removes that limit. A controller whose SCK has a 45/55 duty cycle changes none of the output figures, because they span a whole period, and takes 1.0 ns from the input setup slack only. Input hold is not at risk, since the controller holds its data for half a period.
 
-The path from shift_out and drive to the I/O cell registers has a half period, from the rising edge to the falling edge. The SDF file and the timing report of nextpnr take every I/O cell register on the rising edge, with a setup of 0.1 ns, so nextpnr checks this path against a full period and we check it by hand. On seed 1 the latest path, with the source clock to output, reaches the release register input (TSDATA0) of qspi_io[2] in 3.476 ns through one LUT, and with the setup of 0.155 ns from the timing database it needs 3.476 + 0.155 = 3.631 ns of the 10.0 ns high time. Both ends are on the SCK network, so N does not change this margin of 6.369 ns.
+The dummy cycles stay at 28 (Host port, Dummy cycles). They give the core time for the slowest read and do not enter this budget, because the router starts driving at the last dummy edge whatever their number. The controller must release io before that edge, half a period earlier than a falling-edge launch would need.
 
-qspi_cs_n has no line in this budget. In seed 1 it reaches the asynchronous set and reset of 100 SCK-domain flip-flops and of the four qspi_io I/O cells in up to 5.679 ns, and it clocks one register on its falling edge through 3.037 ns of general routing.
+The paths from shift_out, drive and the read state into the I/O cell registers run from rising edge to rising edge, so nextpnr times them against the full SCK period. qspi_cs_n has no line in this budget. It reaches the asynchronous set and reset of the SCK-domain flip-flops and of the four qspi_io I/O cells, and it clocks one register on its falling edge. In the same route the latest path into an I/O cell register takes 7.086 + 0.113 = 7.199 ns of the 20 ns period (TXDATA0 of qspi_io[3]), and qspi_cs_n reaches the reset of the qspi_io cells in up to 5.538 ns.
 
 Reset and oscillator
 --------------------
 
-reset_n (LVCMOS33, pull-up) asserts every domain reset asynchronously, and its release is synchronized by two osc_clk registers. The board must hold it low for at least 100 ns (assumed requirement) with clean edges. Every domain leaves reset 1.0 us after reset_n is high and both PLLs have locked, in the order given in the Resets section of Pins, clocks and resets.
+reset_n (LVCMOS33, pull-up) asserts every domain reset asynchronously, and its release is synchronized by two sample_clk registers. The board must hold it low for at least 100 ns (assumed requirement) with clean edges. Every domain leaves reset 1.0 us after reset_n is high and both PLLs have locked, in the order given in the Resets section of Pins, clocks and resets.
 
-osc_clk (100 MHz, LVCMOS33 on ULC_GPLL1T_IN) is the reference of both PLLs. Its stability and jitter must meet the PLL input figures of the data sheet's sysCLOCK PLL table, which we did not have. The budgets above take 0.10 ns of PLL output jitter (assumed).
+osc_clk (100 MHz, LVCMOS33 on ULC_GPLL1T_IN) is the reference of PLL A and has no other load, so it reaches the PLL through the dedicated input path of its pin, with no general routing and no global buffer. PLL B takes its reference from PLL A CLKOS3 (200 MHz, sample_clk) over the primary clock network. The reset controller that ran on osc_clk in release 1.0 runs on sample_clk, and once PLL A has locked, a loss of its lock resets the controller and with it every domain until PLL A locks again. Its stability and jitter must meet the PLL input figures of the data sheet's sysCLOCK PLL table, which we did not have. The budgets above take 0.10 ns of jitter at each PLL output (assumed). PLL B now also sees the output jitter of PLL A at its input, and the data sheet's figures for two PLLs in cascade are not checked.
 
-In seed 1 osc_clk reaches its DCCA through 3.314 ns of general routing, and both PLLs take their reference from that global net, not from the dedicated input path of ULC_GPLL1T_IN. Any jitter that this routing adds is outside the assumed figure. reset_n reaches the reset pins of 248 registers 2.454 to 8.353 ns after its pad. Its assertion is asynchronous and its release is synchronized, so these paths have no budget.
+flow/clock_routes.py writes the routed wires of every PLL reference after routing, and ``io_figures.py --clock-paths`` follows each one from the PLL input back to its source. A span wire (H00 to V06) or a clock entry from the fabric (PCLKCIB) on the way, a pad net with more than one load, or a clock network fed from anything but a PLL output fails the seed, and flow/pnr.sh counts it with the timing. In the route of fe22eed, seed 1, osc_clk reaches CLKI of PLL A (EHXPLL_UL) through JPADDIA_PIO, JREFCLK0_4, REFCLK0 and the reference select, with the PLL as its only load. PLL B (EHXPLL_LL) takes CLKOS3 of PLL A through its DCCA (G_JULCPLL0CLKOS3, G_TDCC4CLKI) and the branch G_HPBX0700 into JCLK0 and its reference select. Neither path has a span wire or a fabric entry. Planted copies of that route file fail the check, one with a span wire and a second load on the PLL A path and one with a span wire between PLL A and the DCCA (runs/pnr-credit-clocks.md). In the release route osc_clk took 3.2 to 3.5 ns of general routing to a DCCA that fed both PLLs.
 
 Routed figures of the release route
 -----------------------------------
@@ -304,9 +266,9 @@ Routed figures of the release route
    * - D of each engine lane, without N
      - 0.200 on all 20 lanes, spread 0.000
      - not confirmed, fails for N modulo 2.5 between 0.553 and 1.655
-   * - D of each credit line, without N
-     - 0.729, 0.200 and 0.651 by channel, spread 0.000
-     - not confirmed, fails for N from 2.57 to 6.61 depending on the channel (above)
+   * - credit channels, spread of sample_clk and of pad to cell over the five cells of a channel (fe22eed)
+     - 0.000 and 0.000
+     - met for any N on assumed figures, margin 0.198
    * - event link, edge clock to pad, spread over a link
      - 0.000, 50-tap output delay in each clock cell
      - met on assumed figures, margin 0.49
@@ -316,12 +278,12 @@ Routed figures of the release route
    * - SRAM, I/O cell to pad and pad to capture
      - 0.100 out, 0.050 enable, 0.050 in
      - in the SRAM margins
-   * - QSPI, S without N, and F for read data, release and input
-     - 1.220, and 1.118, 0.813 and 4.729
-     - read data and first nibble met before N (2.469 and 2.425) but not confirmed, input met (2.472)
-   * - QSPI, fabric to I/O cell register with setup, half period
-     - 3.631
-     - met, 6.369 of 10.0 (checked by hand)
+   * - QSPI, S without N, and F for read data, release and input (fe22eed)
+     - 1.220, and 1.118, 0.813 and 4.748
+     - read data and first nibble met for N up to 12.425, input met (2.453)
+   * - QSPI, fabric to I/O cell register with setup, whole period (fe22eed)
+     - 7.199
+     - met, timed by nextpnr
    * - pause and alert, register to pad
      - 3.342 to 7.392
      - met, 55.6 ns in all
@@ -336,16 +298,6 @@ The figures that differ between the seeds of the release route are these. The ot
      - Seed 2
      - Seed 3
      - Seed 4
-   * - D of credit channel 0, without N
-     - 0.729
-     - 1.117
-     - 0.729
-     - 1.117
-   * - D of credit channel 2, without N
-     - 0.651
-     - 0.996
-     - 0.651
-     - 0.651
    * - QSPI F, pad to register, worst line
      - 4.729
      - 4.617
@@ -371,17 +323,12 @@ The figures that differ between the seeds of the release route are these. The ot
      - 8.197
      - 7.282
      - 7.507
-   * - osc_clk pad to its DCCA
-     - 3.314
-     - 3.457
-     - 3.187
-     - 3.457
    * - reset_n pad to the reset pins, latest
      - 8.353
      - 8.891
      - 9.194
      - 9.111
 
-On seeds 2 and 4 the credit budget of channel 0 fails for N between 3.303 - 1.117 = 2.19 and 6.805 - 1.117 = 5.69 ns. With D of 0.996 ns on seed 2, channel 2 fails for N between 2.31 and 5.81 ns. The worst pause and alert path (8.197 ns, pause[3] on seed 2) makes the total 22.2 + 8.197 + 26.0 = 56.4 ns, and the budget is still met. The worst path into the QSPI I/O cell registers (4.017 ns on seed 3) leaves 5.983 ns of the half period.
+The credit capture, the QSPI launch and the oscillator routing of the release route were replaced after it, so its seeds table keeps only the figures that still apply, and its QSPI rows describe the falling-edge launch of release 1.0. The worst pause and alert path (8.197 ns, pause[3] on seed 2) makes the total 22.2 + 8.197 + 26.0 = 56.4 ns, and the budget is still met. On release 1.0 the worst path into the QSPI I/O cell registers (4.017 ns on seed 3) left 5.983 ns of the half period.
 
-flow/io_figures.py prints these figures for one seed. For a pad driven from an I/O cell register it gives the register, the origin and edge of its clock, the insertion delay, the clock to output from the timing database and the route inside the I/O tile. It stops with an error when a file is missing or truncated, when a line of the SDF file or the configuration cannot be read, when a port of the pin constraints or a port group has no figure, and when the configuration selects an I/O cell register that has no route in the SDF file or no figure in the timing database. The figures in this section are its output on the four seeds of the release route.
+flow/io_figures.py prints these figures for one seed. For a pad driven from an I/O cell register it gives the register, the origin and edge of its clock, the insertion delay, the clock to output from the timing database and the route inside the I/O tile. It stops with an error when a file is missing or truncated, when a line of the SDF file or the configuration cannot be read, when a port of the pin constraints or a port group has no figure, and when the configuration selects an I/O cell register that has no route in the SDF file or no figure in the timing database. The figures in this section are its output on the four seeds of the release route and on seed 1 of the route of fe22eed. With ``--clock-paths`` it checks only the PLL reference paths, which flow/pnr.sh makes a condition of every seed.

@@ -77,7 +77,14 @@ The monitor waits for the completion FIFO to drain before it asks for the rejoin
 Credit receiver
 ---------------
 
-Each credit line goes through an IDDRX1F on the 50 MHz credit clock. The two symbols of every credit clock cross to the core as one 8-bit entry. A 32-bit message is eight symbols, four entries, and may start at any of eight symbol offsets.
+The credit clock is not used as a clock. The credit clock line and the four data lines of a channel each go through an IDDRX1F on ``sample_clk``, the 200 MHz output CLKOS3 of PLL A, so every line is sampled on both edges, every 2.5 ns, four samples a bit. Clock and data pass through the same kind of cell on the same clock, and the margin does not depend on the insertion delay of the clock network (Interface timing, Credit channels).
+
+* Each sample passes three more ``sample_clk`` registers (parameter ``CARRY``). The first lets a metastable sample settle. The others carry the samples of the clock line, which enters in bank 1 at the top of the die, to the data lines in bank 4 at the bottom, and the data samples take the same three stages.
+* A credit clock edge is the first sample at the new level. At most one edge falls in a pair of samples, because a half period of the credit clock is four samples.
+* The DPU centres each symbol on its clock edge, so the data sample taken in the same position as the first new clock sample is the middle of the bit. No further offset is added.
+* The symbol of a rising edge is held, and the next falling edge closes a pair with the rising symbol in bits [7:4]. The pair is written into the crossing FIFO to the core, one entry every 20 ns.
+
+A 32-bit message is eight symbols, four entries, and may start at any of eight symbol offsets.
 
 In the core every entry closes two 32-bit windows, one ending on each of its symbols, and the check of each window is computed in parallel. Messages arrive every 80 ns, 7.2 core cycles. Good messages enter a four-entry buffer, and ``credit_valid`` pulses at most once in any four core cycles. The buffer takes the bunching of the crossing. It never fills, because the output drains 22.5 M messages/s against 12.5 M/s in.
 
@@ -115,6 +122,8 @@ Lock
 * While hunting, each of the eight offsets keeps its own run of good messages. The first offset with four good messages in a row locks, so the lock takes four messages once the channel carries them.
 * A locked channel keeps its offset. A bad message is dropped and counted (``cnt_check_error``).
 * Four bad messages in a row, or 64 core cycles without an entry (the credit clock has stopped), drop the lock and clear every run.
+
+The domain reset of a channel (its DOMAIN_RESET bit) resets that channel alone. Its far side, the edge search, pairing and FIFO write side on ``sample_clk``, and its core side are reset together under the handshake of the reset controller, and ``credit_valid`` is gated by the core-side reset, so no credit leaves a channel in reset. The other two channels and ``sample_clk`` itself run on. The IDDRX1F cells have no reset, since their samples flush in two cycles.
 
 Slot FIFO
 ---------
@@ -173,7 +182,7 @@ Clock crossings
      - 8 x 32 LUT RAM FIFO, Gray pointers of 4 bits
      - write pointer 2 flip-flops into the core, read pointer 3 into ``lane_clk``
    * - credit symbol pairs
-     - ``credit_clk``, core
+     - ``sample_clk``, core
      - 8 x 8 LUT RAM FIFO, Gray pointers of 4 bits
      - 2 each way
    * - slots
@@ -216,13 +225,13 @@ Verification
    * - ``tb_engine_rx``
      - bit-level lane driver with a drifting clock (about 0.2%) and a random symbol offset, back-to-back traffic, single CRC errors, four bad frames, loss of clock with drain and rejoin, reset mid-traffic with a data frame at reset release and false sync bytes while hunting, ``enable``, the pause mark, no ``cpl_valid`` during reset
    * - ``tb_credit_rx``
-     - bit-level line driver with a drifting clock, random offset, check errors, lock loss, reset mid-traffic with a message at reset release, credit clock stopped, spacing of at least four cycles. Sixteen constant messages are each repeated from all eight symbol offsets, and every lock must land on the true offset and deliver the message. They are six corner contents, six random contents with a rotation that a CRC-6 check (x^6 + x + 1 over bits 31:6) would accept, and four random contents.
+     - bit-level line driver with a drifting clock, each data line moved by up to 1.5 ns towards the clock edge from either side at random, symbol by symbol, a random phase against ``sample_clk`` at every start of the clock (129 starts a run), random offset, check errors, lock loss, reset mid-traffic with a message at reset release, credit clock stopped, spacing of at least four cycles. Sixteen constant messages are each repeated from all eight symbol offsets, and every lock must land on the true offset and deliver the message. They are six corner contents, six random contents with a rotation that a CRC-6 check (x^6 + x + 1 over bits 31:6) would accept, and four random contents.
    * - ``tb_slot_tx``
      - slot FIFO and transmitter with the ODDRX2F and DELAYG models, a bit-level DPU receiver per link that hunts, deskews by slot number and discards duplicates, light-load latency, full bonded rate (653 events in 10 us, 98% of 66.7 M/s), three transmit resets mid-traffic, per-stream order, no slot taken in reset, ``markers_departed``
    * - ``tb_merge``
      - slice choice, flow index, per-engine order, fairness, reset mid-traffic with a transfer in the first cycle after it, ``engine_down``
 
-Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A second script plants seven faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
+Every testbench passes with seeds 1 to 3, and the run takes about two minutes. ``tb_credit_rx`` is sensitive to the capture position: with the data lines moved by up to 2.7 ns instead of 1.5 ns, past the 2.5 ns that the ideal cell models leave, a copy of the testbench reports 477 errors on seed 1. A second script plants seven faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +249,10 @@ Every testbench passes with seeds 1 to 3, and the run takes about two minutes. A
      - 739
      - 2 DP16KD, 8 LUT RAM
    * - credit_rx
-     - core 120 MHz, ``credit_clk`` 67 MHz
-     - 165.6 MHz, 368.5 MHz
-     - 252
-     - 237
+     - core 120 MHz, ``sample_clk`` 267 MHz
+     - 158.8 MHz, 377.9 MHz
+     - 265
+     - 277
      - 9 LUT RAM
    * - slot_fifo
      - core 120 MHz, ``tx_clk`` 133 MHz

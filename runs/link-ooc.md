@@ -10,16 +10,44 @@ Post-route figures, seed 1 unless noted.
 |---|---|---|---|---|---|---|---|
 | engine_rx | clk | 120 | 171.3 (seed 2: 171.4) | 1015 | 739 | 2 DP16KD | 8 |
 | engine_rx | lane_clk | 267 | 342.5 (seed 2: 326.3) | | | | |
-| credit_rx | clk | 120 | 165.6 | 252 | 237 | 0 | 9 |
-| credit_rx | credit_clk | 67 | 368.5 | | | | |
+| credit_rx | clk | 120 | 158.8 (seed 2: 160.1) | 265 | 277 | 0 | 9 |
+| credit_rx | sample_clk | 267 | 377.9 (seed 2: 363.5) | | | | |
 | slot_fifo | clk | 120 | 136.0 | 1086 | 313 | 0 | 51 |
 | slot_fifo | tx_clk | 133 | 188.0 | | | | |
 | event_tx | tx_clk | 133 | 208.2 (seed 2: 188.4) | 514 | 530 | 0 | 0 |
 | merge | clk | 120 | 173.1 | 644 | 124 | 0 | 0 |
 
-Synthesis cell counts (LUT4, CCU2C, TRELLIS_FF): engine_rx 751, 69, 739; credit_rx 184, 4, 237; slot_fifo 682, 30, 313; event_tx 500, 4, 530; merge 602, 12, 124. Five receivers, three credit channels and one each of the others come to about 8,100 LUTs and 10 block RAMs.
+Synthesis cell counts (LUT4, CCU2C, TRELLIS_FF): engine_rx 751, 69, 739; credit_rx 197, 4, 277; slot_fifo 682, 30, 313; event_tx 500, 4, 530; merge 602, 12, 124. Five receivers, three credit channels and one each of the others come to about 8,100 LUTs and 10 block RAMs.
 
 The longest cross-domain paths, a Gray pointer register to the first flip-flop of its synchronizer, are 1.13 ns (slot_fifo, tx_clk to clk) and 1.11 ns (engine_rx, lane_clk to clk), far below the one-period skew bound of each bus.
+
+## Credit sampler
+
+The credit receiver of release 1.0 captured its lines on the credit clock itself (67 MHz target above). It now samples the credit clock line and the four data lines with IDDRX1F on sample_clk (200 MHz), finds the clock edges in the samples and writes symbol pairs into the crossing FIFO from the sample_clk side. Its fabric paths on sample_clk get the usual third, 267 MHz. The figures in the table above are from that design (credit_rx.sv as of commit c82b4c2), timed by the credit_rx steps of `tests/link/ooc.sh`, run alone, one nextpnr at a time, because the full `flow/ooc.sh` starts every unit at once:
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang <link package files> rtl/link/credit_rx.sv --top credit_rx -G IOLOGIC=0;
+          synth_ecp5 -nowidelut -top credit_rx -json credit_rx.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json credit_rx.json --out-of-context --placer static --seed 1|2 \
+  --pre-pack credit_rx.py     # clk 120 MHz, sample_clk 267 MHz
+```
+
+```
+Info: Max frequency for clock 'sample_clk': 377.93 MHz (PASS at 267.02 MHz)
+Info: Max frequency for clock        'clk': 158.83 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'sample_clk': 363.50 MHz (PASS at 267.02 MHz)
+Info: Max frequency for clock        'clk': 160.10 MHz (PASS at 120.00 MHz)
+```
+
+| Figure | Release 1.0 | Sampler |
+|---|---|---|
+| capture clock, target | credit_clk, 67 MHz | sample_clk, 267 MHz |
+| capture clock, achieved, seed 1 | 368.5 MHz | 377.9 MHz |
+| core clock, achieved, seed 1 | 165.6 MHz | 158.8 MHz |
+| LUT (COMB), FF | 252, 237 | 265, 277 |
+| longest path between the two clocks | not recorded | 1.14 ns (clk to sample_clk), 1.01 ns (sample_clk to clk) |
+
+The fabric stand-in of the IDDRX1F (`IOLOGIC = 0`) is timed here, not the cells. The three carry registers between the I/O cells and the edge search have no distance to cover out of context, so the paths that cross the die from the clock line in bank 1 to the data lines in bank 4 are timed only in the full place and route (runs/pnr-credit-clocks.md). The other link units were not rerun.
 
 ## Runs that failed
 
