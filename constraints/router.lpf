@@ -10,7 +10,7 @@ BANK 8 VCCIO 3.3 V;
 
 # nextpnr derives the PLL, edge clock and divider outputs from the EHXPLLL and CLKDIVF
 # parameters, so only the pin clocks carry a FREQUENCY. The credit clocks are sampled as data
-# lines, so they have none.
+# lines by sample_clk, and their FREQUENCY only records the DPU's rate; it constrains no path.
 
 # An LVDS port names the true ball of its pair and nextpnr takes the complement.
 
@@ -125,6 +125,7 @@ IOBUF PORT "evl_data[11]" IO_TYPE=LVDS;
 # CREDIT CHANNEL 0
 LOCATE COMP "credit_clk[0]" SITE "E13";
 IOBUF PORT "credit_clk[0]" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "credit_clk[0]" 50 MHZ;
 LOCATE COMP "credit_data[0]" SITE "AA22";
 IOBUF PORT "credit_data[0]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[1]" SITE "AA23";
@@ -137,6 +138,7 @@ IOBUF PORT "credit_data[3]" IO_TYPE=LVCMOS33;
 # CREDIT CHANNEL 1
 LOCATE COMP "credit_clk[1]" SITE "D13";
 IOBUF PORT "credit_clk[1]" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "credit_clk[1]" 50 MHZ;
 LOCATE COMP "credit_data[4]" SITE "AB25";
 IOBUF PORT "credit_data[4]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[5]" SITE "AA25";
@@ -149,6 +151,7 @@ IOBUF PORT "credit_data[7]" IO_TYPE=LVCMOS33;
 # CREDIT CHANNEL 2
 LOCATE COMP "credit_clk[2]" SITE "C13";
 IOBUF PORT "credit_clk[2]" IO_TYPE=LVCMOS33;
+FREQUENCY PORT "credit_clk[2]" 50 MHZ;
 LOCATE COMP "credit_data[8]" SITE "AF25";
 IOBUF PORT "credit_data[8]" IO_TYPE=LVCMOS33;
 LOCATE COMP "credit_data[9]" SITE "AE26";
