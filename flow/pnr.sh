@@ -41,6 +41,12 @@ python3 flow/placement_png.py "$out/placement.csv" "$out/placement.png" "$out/fl
 cat "$out/regions.txt"
 python3 flow/crossings.py "$out/nextpnr.log" > "$out/crossings.txt" || status=1
 cat "$out/crossings.txt"
+
+# PLL REFERENCES
+# A PLL fed through general routing fails the seed, like a missed clock.
+python3 flow/io_figures.py "$out" --clock-paths > "$out/clock_paths.txt" 2>&1 || status=1
+cat "$out/clock_paths.txt"
+
 python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check || status=1
 
 # FAILING PATHS
