@@ -294,6 +294,7 @@ module clock_reset #(
 
     step_t                 step;
     logic [COUNT_BITS-1:0] count;
+    logic                  count_out;   // count is zero, registered off the compare
     logic                  queued;
     logic                  core_on;
     logic                  far_on;
@@ -322,12 +323,14 @@ module clock_reset #(
       if (!control_arst_n) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        count_out <= 1'b0;
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
       end else if (hold_here) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        count_out <= 1'b0;
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
@@ -346,28 +349,32 @@ module clock_reset #(
 
           CORE_ON: begin
             if (ack_here) begin
-              step   <= FAR_ON;
-              count  <= COUNT_BITS'(RESET_CYCLES - 1);
-              far_on <= 1'b1;
+              step      <= FAR_ON;
+              count     <= COUNT_BITS'(RESET_CYCLES - 1);
+              count_out <= 1'b0;
+              far_on    <= 1'b1;
             end
           end
 
           FAR_ON: begin
-            if (count == '0) begin
-              step   <= FAR_OFF;
-              count  <= COUNT_BITS'(RELEASE_GAP - 1);
-              far_on <= 1'b0;
+            if (count_out) begin
+              step      <= FAR_OFF;
+              count     <= COUNT_BITS'(RELEASE_GAP - 1);
+              count_out <= 1'b0;
+              far_on    <= 1'b0;
             end else begin
-              count <= count - 1'b1;
+              count     <= count - 1'b1;
+              count_out <= count == COUNT_BITS'(1);
             end
           end
 
           FAR_OFF: begin
-            if (count == '0) begin
+            if (count_out) begin
               step    <= CORE_OFF;
               core_on <= 1'b0;
             end else begin
-              count <= count - 1'b1;
+              count     <= count - 1'b1;
+              count_out <= count == COUNT_BITS'(1);
             end
           end
 
