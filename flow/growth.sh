@@ -56,6 +56,12 @@ synth_unit() {
   rtl=$(cd "$out/$tree/tree" && ls rtl/router_pkg.sv rtl/*/*_pkg.sv rtl/link/*.sv rtl/slice/*.sv \
         rtl/sched/*.sv rtl/retry/*.sv rtl/host/*.sv rtl/top/*.sv 2>/dev/null | awk '!seen[$0]++' | tr '\n' ' ')
   for param in "$@"; do params+=" -G $param"; done
+
+  # Literal parameters of the unit's instance in the tree's own router_top come last, so a
+  # setting that the top level changes between the trees (PRIORITIES, say) follows it.
+  params+=$(sed -n "/^ *$top #(/,/) /p" "$out/$tree/tree/rtl/top/router_top.sv" | head -3 |
+            grep -o '\.[A-Z_]*([0-9]*)' | sed 's/^\.\([A-Z_]*\)(\([0-9]*\))/ -G \1=\2/' | tr -d '\n')
+  echo "$params" > "$dir/parameters"
   (cd "$out/$tree/tree" && yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top $params; \
     synth_ecp5 -nowidelut -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
     synth_ecp5 -nowidelut -top $top -run map_ffs:; tee -q -o $dir/stat.txt stat") \
