@@ -30,8 +30,8 @@ REGIONS = {
 # Block RAM sites: each unit's RAMs go on the free sites of its window nearest its anchor point.
 # The windows follow the pins and the RAM rows: receivers beside banks 2, 3 and 7, the host near
 # the QSPI pins, the retry store under the SRAM pins, the schedulers in rows 22 and 46, and the
-# slices in rows 70 and 82, which hold 104 of the 122 RAMs they need. The slices place last and
-# may take any free site of rows 46 to 82, so the schedulers keep theirs.
+# slices in rows 70 and 82, which hold 104 of the 130 RAMs they need with the error counts. The
+# slices place last and may take any free site of the die, so the other units keep theirs.
 RAM_WINDOW = {
     "engines_right":  ((104, 18, 124, 75), (120, 46)),
     "engine_left":    ((2, 12, 15, 45), (4, 30)),
@@ -40,8 +40,8 @@ RAM_WINDOW = {
     "sched0":         ((14, 10, 48, 70), (30, 34)),
     "sched1":         ((44, 10, 80, 70), (61, 34)),
     "sched2":         ((76, 10, 110, 70), (92, 34)),
-    "slice0":         ((2, 40, 124, 93), (33, 76)),
-    "slice1":         ((2, 40, 124, 93), (92, 76)),
+    "slice0":         ((2, 2, 124, 93), (33, 76)),
+    "slice1":         ((2, 2, 124, 93), (92, 76)),
 }
 RAM_ORDER = ["engines_right", "engine_left", "host", "retry", "sched0", "sched1", "sched2", "slice0", "slice1"]
 
@@ -136,9 +136,12 @@ for region, (x0, y0, x1, y1) in REGIONS.items():
 
 wanted = {}
 groups = {}
+# Only fabric cells take a region. An I/O cell's logic (IOLOGIC with its DELAYF, say) has
+# legal sites only at its pad, outside every region, and the strict legaliser then never ends.
+REGION_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 for name, cell in ctx.cells:
     name = str(name)
-    if cell.bel is not None:
+    if cell.bel is not None or cell.type not in REGION_TYPES:
         continue
     wanted[name] = region_of(name, cell)
     groups.setdefault(root(name), set()).add(wanted[name])
