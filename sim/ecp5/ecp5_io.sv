@@ -25,7 +25,7 @@ module IDDRX1F #(
   output reg  Q1
 );
 
-  reg      rise_bit, fall_bit;
+  reg      rise_bit, fall_bit, rise_held;
   realtime last_change, rise_time, fall_time;
 
   initial begin
@@ -42,13 +42,16 @@ module IDDRX1F #(
     last_change = $realtime;
   end
 
+  // Q0 takes a copy made on the falling edge, after the hold time of its sample. Verilator may
+  // run the update of rise_time ahead of the block above when D changes on the rising edge
+  // itself, and that change would otherwise also spoil the sample one period before it.
   always @(posedge SCLK or posedge RST)
     if (RST) begin
       rise_bit = 1'b0;
       Q0 <= 1'b0;
       Q1 <= 1'b0;
     end else begin
-      Q0 <= rise_bit;
+      Q0 <= rise_held;
       Q1 <= fall_bit;
       rise_time = $realtime;
       rise_bit  = ($realtime - last_change < SETUP_PS * 1ps) ? 1'($random) : D;
@@ -56,8 +59,10 @@ module IDDRX1F #(
 
   always @(negedge SCLK or posedge RST)
     if (RST) begin
-      fall_bit = 1'b0;
+      fall_bit  = 1'b0;
+      rise_held = 1'b0;
     end else begin
+      rise_held = rise_bit;
       fall_time = $realtime;
       fall_bit  = ($realtime - last_change < SETUP_PS * 1ps) ? 1'($random) : D;
     end
