@@ -335,7 +335,9 @@ Verification
    * - ``tb_merge``
      - slice choice, flow index, per-engine order, fairness, reset mid-traffic with a transfer in the first cycle after it, ``engine_down``
 
-Every testbench passes with seeds 1 to 3, and the run takes about two minutes. ``tb_credit_rx`` is sensitive to the capture position: with the data lines moved by up to 2.7 ns instead of 1.5 ns, past the 2.5 ns that the ideal cell models leave, a copy of the testbench reports 477 errors on seed 1. A second script plants nine faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, minimum window width of 8 taps, slips reversed, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
+Every testbench passes with seeds 1 to 3, and the run takes about two minutes. The IDDRX1F model gives a random bit for a change inside the cell's setup and hold window (0.305 and 0.197 ns). The data lines of ``tb_credit_rx`` move by up to 1.5 ns, the DPU's 1.0 ns and the board's 0.5 ns of the credit budget, against a limit of 5.0 - 2.5 - 0.502 = 2.0 ns on a sample clock without skew or spacing error. On commit 24754a0 a copy with 1.9 ns passes seeds 1 to 3, and one with 2.1 ns fails all three (106, 1 and 241 errors).
+
+When the window was added, ``tb_credit_rx`` failed seeds 1 to 3 (28 errors on seed 1), although every line stayed inside that limit. A data line that changed exactly on a rising edge of ``sample_clk`` also spoiled the sample taken one period earlier, because Verilator ran the model's update of its last rising-edge time before the hold check and the Q0 output took the spoiled bit afterwards. The model now presents Q0 from a copy taken on the falling edge, and the receiver RTL is unchanged. A second script plants nine faults in copies of the units (CRC check removed, slow silence limit, rejoin without drain, minimum window width of 8 taps, slips reversed, credit check removed, no resend after a transmit reset, odd frame parity, wrong slice) and every one makes its testbench fail.
 
 .. list-table::
    :header-rows: 1
