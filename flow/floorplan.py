@@ -43,6 +43,10 @@ RAM_WINDOW = {
     "slice0":         ((2, 2, 124, 93), (33, 76)),
     "slice1":         ((2, 2, 124, 93), (92, 76)),
 }
+# With the training logic in the receivers the strict legaliser of the release run of 8d31693
+# did not end, so no logic cell is fenced. Block RAMs keep their fixed sites.
+FENCED = set()
+
 RAM_ORDER = ["engines_right", "engine_left", "host", "retry", "sched0", "sched1", "sched2", "slice0", "slice1"]
 
 # CELLS
@@ -182,7 +186,7 @@ for name, cell in ctx.cells:
         free += 1
         continue
     # block RAMs get fixed sites below instead
-    if cell.type != "DP16KD":
+    if cell.type != "DP16KD" and region in FENCED:
         ctx.constrainCellToRegion(name, region)
     members[region].append(cell)
 
