@@ -141,6 +141,7 @@ void Router::emit(Slice& slice, unsigned flow, unsigned seq, unsigned code, unsi
   Flow& entry = slice.flows[flow];
   unsigned tag = flow << 1 | unsigned(&slice - &slices_[0]);
   events_.push_back(Event{entry.queue, uint16_t(tag), uint16_t(seq), uint8_t(code), uint16_t(data)});
+  if (counted_error(code) && entry.errors < ERROR_COUNT_MAX) ++entry.errors;
   Queue& queue = queues_[entry.queue];
   if (queue.held && ++queue.held_events > queue.backlog_limit) queue.may_overflow = true;
 }
@@ -301,13 +302,21 @@ void Router::config_queue(unsigned queue, unsigned credit_limit, unsigned priori
 
 void Router::preset(unsigned flow, unsigned queue, unsigned engines, unsigned seq) {
   Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
-  unsigned generation = entry.generation;
+  unsigned generation = entry.generation, errors = entry.errors;
   entry = Flow();
   entry.generation = generation;
+  entry.errors = errors;
   entry.open = true;
   entry.queue = uint16_t(queue % QUEUES);
   entry.engines = uint8_t(engines & 0x1F);
   entry.expected = uint16_t(seq);
+}
+
+unsigned Router::count_read(unsigned flow, bool clear) {
+  Flow& entry = slices_[flow & 1].flows[flow >> 1];
+  unsigned count = entry.errors;
+  if (clear) entry.errors = 0;
+  return count;
 }
 
 HostStatus Router::open(unsigned flow, unsigned queue, unsigned engines, unsigned seq) {

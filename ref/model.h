@@ -18,6 +18,7 @@ constexpr unsigned FLOWS = 16384;
 constexpr unsigned SLICE_FLOWS = 8192;
 constexpr unsigned QUEUES = 1024;
 constexpr unsigned PARKED = 2048;
+constexpr unsigned ERROR_COUNT_MAX = 511;
 constexpr unsigned INDEX_SETS = 512;
 constexpr unsigned INDEX_WAYS = 4;
 
@@ -118,6 +119,7 @@ class Router {
   HostStatus open(unsigned flow, unsigned queue, unsigned engines, unsigned seq);
   HostStatus close(unsigned flow);
   FlowView read(unsigned flow) const;
+  unsigned count_read(unsigned flow, bool clear);  // per-flow error count, saturating at ERROR_COUNT_MAX
 
   // STIMULUS
   void arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data);
@@ -137,6 +139,8 @@ class Router {
   const Counters& counters(unsigned slice) const { return slices_[slice].counters; }
   Counters total() const;
   uint64_t crc_errors(unsigned engine) const { return crc_errors_[engine]; }
+  unsigned error_count(unsigned flow) const { return slices_[flow & 1].flows[flow >> 1].errors; }
+  static bool counted_error(unsigned code) { return code >= CODE_LATE && code <= CODE_PARK_FULL; }
   unsigned waiting(unsigned slice) const { return unsigned(slices_[slice].waiting.size()); }
   unsigned parked(unsigned slice) const { return slices_[slice].index.used(); }
   const ParkedIndex& index(unsigned slice) const { return slices_[slice].index; }
@@ -162,6 +166,7 @@ class Router {
     double gap_start = 0;     // latest time the current gap may have begun
     double gap_earliest = 0;  // earliest time it may have begun
     unsigned generation = 0;
+    unsigned errors = 0;      // F1 to F5 events, saturating
   };
 
   struct StoreEntry {

@@ -537,3 +537,34 @@ TEST(reserved_status_is_a_problem) {
   bench.model.arrive(0, 64, 0, CODE_LATE, 0);
   CHECK(!bench.model.problems().empty());
 }
+
+// PER-FLOW ERROR COUNTS
+TEST(error_count_each_code) {
+  Bench bench;
+  bench.model.preset(10, 5, 0x01, 0);
+  bench.arrive(0, 10, 3, 0xA);
+  bench.arrive(0, 10, 3, 0xB);          // duplicate
+  bench.arrive(0, 10, 0xFFF0, 0xC);     // late
+  CHECK_EQ(bench.model.error_count(10), 2u);
+  bench.next(5000);
+  bench.model.engine_down(0);           // waiting on engine 0
+  CHECK_EQ(bench.model.error_count(10), 3u);
+  CHECK_EQ(bench.model.error_count(12), 0u);
+  CHECK_EQ(bench.model.count_read(10, true), 3u);
+  CHECK_EQ(bench.model.error_count(10), 0u);
+  bench.model.preset(10, 6, 0x1F, 4);   // reopening keeps the count
+  bench.arrive(1, 10, 2, 0xD);
+  CHECK_EQ(bench.model.count_read(10, false), 1u);
+  CHECK_EQ(bench.model.error_count(10), 1u);
+}
+
+TEST(error_count_saturates) {
+  Bench bench;
+  bench.model.preset(40, 7, 0x1F, 1000);
+  for (unsigned n = 0; n < 600; ++n) bench.arrive(n % 5, 40, n % 1000, n);
+  CHECK_EQ(bench.model.counters(0).late, 600u);
+  CHECK_EQ(bench.model.error_count(40), ERROR_COUNT_MAX);
+  CHECK_EQ(bench.model.count_read(40, true), 511u);
+  bench.arrive(0, 40, 1, 0);
+  CHECK_EQ(bench.model.error_count(40), 1u);
+}
