@@ -113,12 +113,19 @@ package router_pkg;
     HOST_TOUCH = 2'd3       // no change, orders a read behind traffic
   } host_kind_t;
 
+  typedef enum logic [1:0] {
+    COUNT_NONE       = 2'd0,
+    COUNT_READ       = 2'd1,
+    COUNT_READ_CLEAR = 2'd2
+  } count_kind_t;           // error count access, sent with HOST_TOUCH
+
   typedef struct packed {
     host_kind_t  kind;
     logic [12:0] flow;
     logic [9:0]  queue;
     logic [4:0]  engines;
     logic [15:0] seq;
+    count_kind_t count;
   } host_op_t;
 
   typedef enum logic [1:0] {

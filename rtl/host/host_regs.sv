@@ -27,6 +27,9 @@ module host_regs
   input  logic      [1:0]   host_ready,
   input  host_rsp_t [1:0]   host_rsp,
   input  logic      [1:0]   host_rsp_valid,
+  input  logic [1:0][8:0]   flow_errors,
+  input  logic      [1:0]   flow_errors_valid,
+  input  logic      [1:0]   slice_clearing,
 
   // QUEUE CONFIGURATION
   output logic      [2:0]   qcfg_valid,
@@ -85,6 +88,7 @@ module host_regs
   localparam logic [23:0] REG_FLOW_EXPECTED  = 24'h023;
   localparam logic [23:0] REG_FLOW_BITMAP    = 24'h024;
   localparam logic [23:0] REG_FLOW_ENTRY     = 24'h025;
+  localparam logic [23:0] REG_FLOW_ERRORS    = 24'h026;
   localparam logic [23:0] REG_QCFG_QUEUE     = 24'h030;
   localparam logic [23:0] REG_QCFG_LIMITS    = 24'h031;
   localparam logic [23:0] REG_QCFG_PRIORITY  = 24'h032;
@@ -242,6 +246,8 @@ module host_regs
 
   logic         flow_busy, flow_responded, flow_bus_refused, flow_timeout;
   host_rsp_t    flow_rsp;
+  logic         flow_counting;
+  logic [31:0]  flow_count;
   logic         qcfg_busy, qcfg_timeout;
   logic [63:0]  qcfg_result;
 
@@ -261,9 +267,14 @@ module host_regs
     return page_hit && reg_select == register;
   endfunction
 
-  logic markers_differ, open_blocked;
+  // FLOW_CMD kinds 4 and 5 are counter accesses, which the slice takes as HOST_TOUCH
+  logic [2:0] command_kind;
+  logic       markers_differ, open_blocked, kind_unknown;
+
+  assign command_kind = bus_wdata[18:16];
   always_ff @(posedge clk) markers_differ <= markers_emitted != markers_departed;
-  assign open_blocked = host_kind_t'(bus_wdata[17:16]) == HOST_OPEN && markers_differ;
+  assign open_blocked = command_kind == 3'(HOST_OPEN) && markers_differ;
+  assign kind_unknown = command_kind > 3'd5;
 
   // DECODE
   always_comb begin
@@ -338,7 +349,7 @@ module host_regs
         REG_FLOW_CMD[6:0]: begin
           exec_value  = flow_cmd;
           exec_finish = !bus_write || !flow_busy;
-          exec_refuse = bus_write && open_blocked;
+          exec_refuse = bus_write && (open_blocked || kind_unknown);
         end
         REG_FLOW_STATUS[6:0]: begin
           exec_value  = {24'h0, flow_rsp.state, flow_rsp.status, 1'b0,
@@ -358,6 +369,11 @@ module host_regs
         end
         REG_FLOW_ENTRY[6:0]: begin
           exec_value  = {10'h0, flow_rsp.gap_start, 1'b0, flow_rsp.engines, flow_rsp.queue};
+          exec_finish = !flow_busy;
+          exec_refuse = bus_write;
+        end
+        REG_FLOW_ERRORS[6:0]: begin
+          exec_value  = flow_count;
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
@@ -451,7 +467,7 @@ module host_regs
         endcase
 
       if (commit && bus_write && selected(REG_FLOW_CMD[6:0]))
-        flow_cmd <= {14'h0, bus_wdata[17:16], 2'h0, bus_wdata[13:0]};
+        flow_cmd <= {13'h0, command_kind, 2'h0, bus_wdata[13:0]};
 
       if (commit && !bus_write && counter_hit && !bus_addr[0])
         counter_snapshot <= counter_value[47:32];
@@ -525,8 +541,11 @@ module host_regs
 
   // FLOW OPERATIONS
   // Tag bit 0 picks the slice. An operation is abandoned after WATCHDOG cycles,
-  // and a response that comes later is ignored.
-  logic                  flow_start, flow_refuse;
+  // and a response that comes later is ignored. A counter access ends with the
+  // count, which follows the slice's response. The watchdog does not run while the
+  // slice clears its tables after a core reset, so an operation issued right after
+  // the reset waits for the clearing walk instead of being abandoned.
+  logic                  flow_start, flow_refuse, flow_end;
   host_op_t              flow_op;
   logic [1:0]            flow_valid;
   logic                  flow_slice;
@@ -534,9 +553,10 @@ module host_regs
 
   assign flow_start  = commit_write && selected(REG_FLOW_CMD[6:0]);
   assign flow_refuse = commit && bus_write && selected(REG_FLOW_CMD[6:0]) && retire_refuse;
+  assign flow_end    = flow_valid == 2'b00 && (flow_counting ? flow_errors_valid[flow_slice]
+                                                             : host_rsp_valid[flow_slice]);
   assign flow_abandon = flow_busy && flow_watch == WATCH_BITS'(WATCHDOG - 1)
-                        && !(flow_valid != 2'b00 && host_ready[flow_slice])
-                        && !(flow_valid == 2'b00 && host_rsp_valid[flow_slice]);
+                        && !(flow_valid != 2'b00 && host_ready[flow_slice]) && !flow_end;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -549,12 +569,18 @@ module host_regs
       flow_bus_refused <= 1'b0;
       flow_timeout     <= 1'b0;
       flow_rsp         <= '0;
+      flow_counting    <= 1'b0;
+      flow_count       <= '0;
     end else if (flow_start) begin
-      flow_op          <= '{kind:    host_kind_t'(bus_wdata[17:16]),
+      flow_op          <= '{kind:    command_kind[2] ? HOST_TOUCH : host_kind_t'(command_kind[1:0]),
                             flow:    bus_wdata[13:1],
                             queue:   flow_data[9:0],
                             engines: flow_data[14:10],
-                            seq:     flow_data[31:16]};
+                            seq:     flow_data[31:16],
+                            count:   command_kind == 3'd4 ? COUNT_READ :
+                                     command_kind == 3'd5 ? COUNT_READ_CLEAR : COUNT_NONE};
+      flow_counting    <= command_kind[2];
+      flow_count       <= '0;
       flow_slice       <= bus_wdata[0];
       flow_valid       <= bus_wdata[0] ? 2'b10 : 2'b01;
       flow_watch       <= '0;
@@ -565,17 +591,22 @@ module host_regs
       flow_timeout     <= 1'b0;
     end else if (flow_refuse) begin
       flow_rsp         <= '0;
+      flow_count       <= '0;
       flow_responded   <= 1'b0;
       flow_bus_refused <= 1'b1;
       flow_timeout     <= 1'b0;
     end else if (flow_busy) begin
-      flow_watch <= flow_watch + 1'b1;
+      flow_watch <= slice_clearing[flow_slice] ? '0 : flow_watch + 1'b1;
       if (flow_valid != 2'b00) begin
         if (host_ready[flow_slice]) flow_valid <= 2'b00;
-      end else if (host_rsp_valid[flow_slice]) begin
-        flow_rsp       <= host_rsp[flow_slice];
-        flow_responded <= 1'b1;
-        flow_busy      <= 1'b0;
+      end else begin
+        if (host_rsp_valid[flow_slice]) begin
+          flow_rsp       <= host_rsp[flow_slice];
+          flow_responded <= 1'b1;
+        end
+        if (flow_counting && flow_errors_valid[flow_slice])
+          flow_count <= {1'b1, 22'h0, flow_errors[flow_slice]};
+        if (flow_end) flow_busy <= 1'b0;
       end
       if (flow_abandon) begin
         flow_valid   <= 2'b00;

@@ -38,7 +38,11 @@ module reorder_slice
   output logic              cnt_park_full,
   output logic              cnt_closed_drop,
   output logic              cnt_gap_timeout,
-  output logic              cnt_engine_down
+  output logic              cnt_engine_down,
+
+  output logic [8:0]        flow_errors,     // answer to a count access, three cycles after host_rsp_valid
+  output logic              flow_errors_valid,
+  output logic              table_clearing
 );
 
   // TYPES
@@ -112,6 +116,7 @@ module reorder_slice
     logic [15:0] probe_seq;
     logic [8:0]  own0, own1;                  // own key sets, table 0 and 1
     logic [8:0]  probe0, probe1;              // probe key sets
+    count_kind_t count;
   } op_t;
 
   typedef struct packed {
@@ -175,6 +180,7 @@ module reorder_slice
     logic [15:0] skip_base;                   // the skip is queued for one past it unless a scan
     logic        in_order, parked, released, late, duplicate;
     logic        park_full, closed_drop, gap_timeout, engine_down;
+    count_kind_t count;
   } result_t;
 
   // INDEX HASHES
@@ -516,6 +522,7 @@ module reorder_slice
       s0.host_kind    = host_op.kind;
       s0.host_queue   = host_op.queue;
       s0.host_engines = host_op.engines;
+      s0.count        = host_op.count;
     end else if (pick_release) begin
       s0.kind = OP_RELEASE;
       s0.flow = run_flow;
@@ -1290,6 +1297,7 @@ module reorder_slice
     r.closed_drop = closed_drop;
     r.gap_timeout = skip_gap;
     r.engine_down = sweep_emit || (park && !waiting && down_hit);
+    r.count       = s4.count;
     r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
 
     r.event_out.queue = e.queue;
@@ -1434,6 +1442,16 @@ module reorder_slice
   assign cnt_closed_drop = s5.valid && s5.closed_drop;
   assign cnt_gap_timeout = s5.valid && s5.gap_timeout;
   assign cnt_engine_down = s5.valid && s5.engine_down;
+
+  // S5 ERROR COUNTS
+  slice_counters error_counts (
+    .clk, .rst, .clearing, .clear_address,
+    .valid(s5.valid), .flow(s5.flow),
+    .error(s5.late || s5.duplicate || s5.park_full || s5.gap_timeout || s5.engine_down),
+    .command(s5.count), .count(flow_errors), .count_valid(flow_errors_valid)
+  );
+
+  assign table_clearing = clearing;
 
   // S5 SECOND-CLASS ITEMS
   // A second-class event is one item and a run adds its completions, in this order, which is

@@ -183,6 +183,8 @@ module router_top
   logic      [1:0] host_valid, host_ready, host_open, host_give;
   logic      [1:0] slice_host_valid, slice_host_ready, host_rsp_valid;
   host_rsp_t [1:0] host_rsp;
+  logic [1:0][8:0] flow_errors;
+  logic      [1:0] flow_errors_valid, table_clearing;
   event_t    [1:0] slice_ev;
   logic      [1:0] slice_ev_valid, slice_ev_ready;
   logic [1:0][12:0] waiting_count;
@@ -250,7 +252,9 @@ module router_top
       .cnt_released(count_inc[2]), .cnt_late(count_inc[3]),
       .cnt_duplicate(count_inc[4]), .cnt_park_full(count_inc[5]),
       .cnt_closed_drop(count_inc[6]), .cnt_gap_timeout(count_inc[7]),
-      .cnt_engine_down(count_inc[8])
+      .cnt_engine_down(count_inc[8]),
+      .flow_errors(flow_errors[s]), .flow_errors_valid(flow_errors_valid[s]),
+      .table_clearing(table_clearing[s])
     );
 
     // EVENT STEERING
@@ -391,7 +395,7 @@ module router_top
     logic        pop_valid, pop_ready;
     logic        sched_out_marker, sched_out_valid, sched_out_ready;
 
-    credit_scheduler #(.GROUP(g), .MAX_INFLIGHT(8)) scheduler (
+    credit_scheduler #(.GROUP(g), .PRIORITIES(4), .MAX_INFLIGHT(8)) scheduler (
       .clk, .rst(rst_local),
       .ev, .ev_valid, .ev_ready,
       .credit(credit_seen), .credit_valid(credit_seen_valid),
@@ -574,6 +578,8 @@ module router_top
     event_t [1:0]        trace_seen;
     logic   [1:0]        trace_seen_valid, marker_seen, rsp_valid_seen;
     host_rsp_t [1:0]     rsp_seen;
+    logic [1:0][8:0]     errors_seen;
+    logic [1:0]          errors_valid_seen, clearing_seen;
     logic [15:0]         markers_emitted, departed_seen;
     logic [4:0]          link_seen;
     logic [2:0]          locked_seen;
@@ -624,6 +630,9 @@ module router_top
       marker_seen      <= marker_out & {2{!rst_local}};
       rsp_seen         <= host_rsp;
       rsp_valid_seen   <= host_rsp_valid & {2{!rst_local}};
+      errors_seen       <= flow_errors;
+      errors_valid_seen <= flow_errors_valid & {2{!rst_local}};
+      clearing_seen     <= table_clearing;
       departed_seen    <= markers_departed;
       link_seen        <= link_up;
       locked_seen      <= credit_locked;
@@ -653,6 +662,8 @@ module router_top
     .clk, .rst(host_end.rst_local),
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp(host_end.rsp_seen), .host_rsp_valid(host_end.rsp_valid_seen),
+    .flow_errors(host_end.errors_seen), .flow_errors_valid(host_end.errors_valid_seen),
+    .slice_clearing(host_end.clearing_seen),
     .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority,
     .qcfg_backlog_limit, .qcfg_ready, .qcfg_rdata,
     .link_up(host_end.link_seen), .credit_locked(host_end.locked_seen),

@@ -78,7 +78,7 @@ module tb_top
 
   assign arr     = '{engine: arr_engine, flow: arr_flow, seq: arr_seq, status: arr_status, data: arr_data};
   assign host_op = '{kind: host_kind_t'(host_kind), flow: host_flow, queue: host_queue,
-                     engines: host_engines, seq: host_seq};
+                     engines: host_engines, seq: host_seq, count: COUNT_NONE};
 
   reorder_slice #(.SLICE(1)) dut (
     .clk, .rst,
@@ -89,7 +89,8 @@ module tb_top
     .waiting_count, .parked_count,
     .cnt_in_order(counters[0]), .cnt_parked(counters[1]), .cnt_released(counters[2]),
     .cnt_late(counters[3]), .cnt_duplicate(counters[4]), .cnt_park_full(counters[5]),
-    .cnt_closed_drop(counters[6]), .cnt_gap_timeout(counters[7]), .cnt_engine_down(counters[8])
+    .cnt_closed_drop(counters[6]), .cnt_gap_timeout(counters[7]), .cnt_engine_down(counters[8]),
+    .flow_errors(), .flow_errors_valid(), .table_clearing()
   );
 
   assign ev            = event_out;
