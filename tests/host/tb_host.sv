@@ -20,6 +20,7 @@ module tb_host;
     REG_TICK_CYCLES = 'h010, REG_GAP_TIMEOUT = 'h011, REG_WAITING_BOUND = 'h012, REG_PARKED_BOUND = 'h013,
     REG_OUTBOUND_LIMIT = 'h014, REG_ENGINE_ENABLE = 'h015, REG_SECOND_LIMIT = 'h016, REG_FLOW_DATA = 'h020, REG_FLOW_CMD = 'h021,
     REG_FLOW_STATUS = 'h022, REG_FLOW_EXPECTED = 'h023, REG_FLOW_BITMAP = 'h024, REG_FLOW_ENTRY = 'h025,
+    REG_FLOW_ERRORS = 'h026,
     REG_QCFG_QUEUE = 'h030, REG_QCFG_LIMITS = 'h031, REG_QCFG_PRIORITY = 'h032, REG_QCFG_CMD = 'h033,
     REG_QCFG_RDATA_LO = 'h034, REG_QCFG_RDATA_HI = 'h035, REG_TRACE_COUNT = 'h040, REG_TRACE_INDEX = 'h041,
     REG_TRACE_KIND = 'h042, REG_TRACE_TIME = 'h043, REG_TRACE_HI = 'h044, REG_TRACE_LO = 'h045,
@@ -50,6 +51,9 @@ module tb_host;
   logic      [1:0]   host_ready = '0;
   host_rsp_t [1:0]   host_rsp = '0;
   logic      [1:0]   host_rsp_valid = '0;
+  logic [1:0][8:0]   flow_errors = '0;
+  logic      [1:0]   flow_errors_valid = '0;
+  logic      [1:0]   slice_clearing = '0;
   logic      [2:0]   qcfg_valid;
   logic              qcfg_write;
   logic [9:0]        qcfg_queue;
@@ -75,6 +79,7 @@ module tb_host;
     .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .clk, .rst,
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
+    .flow_errors, .flow_errors_valid, .slice_clearing,
     .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
     .qcfg_ready, .qcfg_rdata,
     .link_up, .credit_locked, .waiting_count, .parked_count, .pause, .retry_saturated,
@@ -262,6 +267,20 @@ module tb_host;
            end
         default: if (slice_mode != 2) stub_state[s] <= 0;
       endcase
+    end
+
+  // the count follows the response by three cycles, as from the slice
+  function automatic logic [8:0] stub_count(logic [12:0] flow, int slice);
+    return flow[8:0] ^ 9'(slice * 37);
+  endfunction
+
+  logic [1:0][2:0] count_delay = '0;
+
+  always @(posedge clk)
+    for (int s = 0; s < 2; s++) begin
+      count_delay[s]       <= {count_delay[s][1:0], host_rsp_valid[s] && taken_op[s].count != COUNT_NONE};
+      flow_errors_valid[s] <= count_delay[s][2];
+      flow_errors[s]       <= stub_count(taken_op[s].flow, s);
     end
 
   // SCHEDULER STUBS
@@ -594,7 +613,7 @@ module tb_host;
       write_expect(REG_FLOW_DATA, flow_data, ST_DONE, "flow data");
       qspi_write(REG_FLOW_CMD, {14'h0, kind, 2'h0, tag});
       op = '{kind: host_kind_t'(kind), flow: tag[13:1], queue: flow_data[9:0], engines: flow_data[14:10],
-             seq: flow_data[31:16]};
+             seq: flow_data[31:16], count: COUNT_NONE};
       answer = stub_answer(op, slice);
       read_expect(REG_FLOW_STATUS, {24'h0, answer.state, answer.status, 4'b0001}, ST_DONE, "flow status");
       read_expect(REG_FLOW_EXPECTED, {4'h0, answer.parked, answer.expected}, ST_DONE, "flow expected");
@@ -700,6 +719,46 @@ module tb_host;
     read_value(REG_FLOW_STATUS, data);
     check("flow after abandon answered", data[0] == 1'b1);
     finish_test("flow_watchdog");
+
+    // counter accesses: kinds 4 and 5 go out as HOST_TOUCH and end with the count
+    for (int i = 0; i < 8; i++) begin
+      logic [13:0] tag;
+      logic [2:0]  kind;
+      int          slice;
+      tag = 14'($urandom);
+      kind = 3'(4 + i % 2);
+      slice = tag[0];
+      qspi_write(REG_FLOW_CMD, {13'h0, kind, 2'h0, tag});
+      read_expect(REG_FLOW_ERRORS, {1'b1, 22'h0, stub_count(tag[13:1], slice)}, ST_DONE, "flow errors");
+      read_value(REG_FLOW_STATUS, data);
+      check("counter access answered", data[0] == 1'b1);
+      read_expect(REG_FLOW_CMD, {13'h0, kind, 2'h0, tag}, ST_DONE, "counter cmd echo");
+      check($sformatf("counter access %0d fields", i), taken_op[slice].kind == HOST_TOUCH
+            && taken_op[slice].flow == tag[13:1]
+            && taken_op[slice].count == (kind == 3'd4 ? COUNT_READ : COUNT_READ_CLEAR));
+    end
+    write_expect(REG_FLOW_CMD, {13'h0, 3'd6, 2'h0, 14'd3}, ST_REFUSED, "kind 6 refused");
+    write_expect(REG_FLOW_CMD, {13'h0, 3'd7, 2'h0, 14'd3}, ST_REFUSED, "kind 7 refused");
+    read_expect(REG_FLOW_ERRORS, 32'h0, ST_DONE, "refused access leaves no count");
+    write_expect(REG_FLOW_CMD, {14'h0, 2'd0, 2'h0, 14'd3}, ST_DONE, "plain read");
+    read_expect(REG_FLOW_ERRORS, 32'h0, ST_DONE, "plain read leaves no count");
+    write_expect(REG_FLOW_ERRORS, 32'h1, ST_REFUSED, "flow errors read only");
+
+    // no watchdog while the slice clears its tables, and the access then completes
+    slice_mode = 1;
+    slice_clearing = 2'b10;
+    write_expect(REG_FLOW_CMD, {13'h0, 3'd5, 2'h0, 14'd9}, ST_DONE, "counter access while clearing");
+    cycles(WATCHDOG + 100);
+    read_value(REG_STATUS, data);
+    check("still waiting after the watchdog time", data[30] == 1'b1 && host_valid == 2'b10);
+    slice_clearing = 2'b00;
+    slice_mode = 0;
+    read_value(REG_STATUS, data);
+    cycles(100);
+    read_expect(REG_FLOW_ERRORS, {1'b1, 22'h0, stub_count(13'd4, 1)}, ST_DONE, "counter access after clearing");
+    read_value(REG_FLOW_STATUS, data);
+    check("not abandoned", data[2] == 1'b0 && data[0] == 1'b1);
+    finish_test("flow_counters");
 
     // queue configuration
     for (int i = 0; i < 12; i++) begin
