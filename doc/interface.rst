@@ -106,6 +106,46 @@ Router events
 
 Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8.
 
+Per-flow error counts
+---------------------
+
+The router counts, for every flow, the router events F1 to F5 that it has sent for that flow: late and duplicate completions dropped, park overflow drops, gap-timeout skips and engine-down events. The count is 9 bits wide and stays at 511 once it gets there. A core reset sets every count to zero. Completions dropped on a closed flow have no event and are not counted.
+
+The board controller reads a count, or reads and clears it, with a flow command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Use
+   * - FLOW_CMD (0x021)
+     - write kind 4 (COUNT_READ) or kind 5 (COUNT_READ_CLEAR) in [18:16] with the flow tag in [13:0]
+   * - FLOW_ERRORS (0x026)
+     - [8:0] the count before the access, [31] set when the count is valid, read after the command like the other flow results
+
+A read and clear returns the count that it cleared. The access enters the flow's slice in the same pipeline as the flow's completions, so the count is exact at the point where the slice took the access: it includes every event of the operations taken before it and none of those taken after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - clear and an error of the same flow in one cycle
+     - the clear goes first, and the count is 1 afterwards
+   * - read or clear during a burst of errors of one flow
+     - exact at the access. Every error before it is in the count read, and every error after it is counted afterwards, also with an error in every cycle
+   * - counter access in the first cycle after a core reset
+     - FLOW_CMD is done and FLOW_ERRORS reads 0x80000000 (count zero, valid). The slices take no operation during their 8,192-cycle clearing walk, so the register bus answers counter accesses itself in that time, and FLOW_STATUS bit 0 stays clear. Other flow commands in that time wait and may be abandoned (FLOW_STATUS bit 2)
+   * - count at 511 and a further error
+     - the count stays at 511, and a clear restarts it from zero
+   * - retry overflow drop or uncorrectable retry record
+     - not counted per flow. These losses belong to a queue and stay in F6 (with its drop count), F7 and the register bus counters
+
+Replay priority
+---------------
+
+QCFG_PRIORITY sets a queue's replay priority from 0 (first) to 3 (last). Among the queues that have a backlog and credit, a scheduler replays the lowest level first and goes round robin within a level. Direct events do not depend on the priority. Release 1.x accepted the value 3 too, but replayed such a queue at level 2, with the queues of priority 2.
+
 Flow close and reopen
 ---------------------
 
@@ -137,6 +177,8 @@ Collisions
      - order free. They belong to different flows.
    * - host queue configuration and event on one queue
      - ordered at the scheduler. The event decided after the write sees the new limit.
+   * - counter access and errors of one flow
+     - ordered in the slice like any host operation (Per-flow error counts above).
 
 .. include:: spec/pins.rst
 

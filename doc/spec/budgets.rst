@@ -124,4 +124,4 @@ The device has 83,640 LUTs and 208 block RAMs. The estimates are the requirement
 Later release
 -------------
 
-A later release adds per-flow error counters and a fourth scheduler priority, grows no unit by more than a tenth, and closes again on the same pins. A per-flow error counter of 9 bits is one more 2048x9 column per 2K flows, four block RAMs per slice, about 6% of a slice's RAM, plus a saturating increment in S4. A fourth priority is one more set of word flags and a word pointer in each scheduler's replay picker, 85 LUTs and 15 flip-flops (1.4% and 0.5% of a scheduler) and no block RAM (runs/sched-ooc.md). The scheduler takes the number of priorities as a parameter. No pin changes.
+A later release adds per-flow error counters and a fourth scheduler priority, grows no unit by more than a tenth, and closes again on the same pins. A per-flow error counter of 9 bits is one more 2048x9 column per 2K flows, four block RAMs per slice, about 6% of a slice's RAM, plus a saturating read-modify-write behind S5 (built: 61 to 65 block RAMs, 2.0% more LUT4 and 2.5% more flip-flops in a slice, runs/slice-ooc.md). A fourth priority is one more set of word flags and a word pointer in each scheduler's replay picker, 85 LUTs and 15 flip-flops (1.4% and 0.5% of a scheduler) and no block RAM (runs/sched-ooc.md). The scheduler takes the number of priorities as a parameter. No pin changes.

@@ -80,12 +80,14 @@ The slowest read is a flow result read that has to wait for a slice operation. T
      - 3
    * - slice operation (S0 priority and the pipeline)
      - 20
+   * - error count after the slice response (counter accesses only)
+     - 3
    * - busy release, retire and acknowledge
      - 2
    * - total
-     - 28
+     - 31
 
-At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 18 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 7 core cycles after its request.
+At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 15 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 7 core cycles after its request.
 
 Status word
 ~~~~~~~~~~~
@@ -239,7 +241,7 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - FLOW_CMD
      - RW
      - 0
-     - [13:0] flow tag, [17:16] kind, a write issues the operation
+     - [13:0] flow tag, [18:16] kind, a write issues the operation, kinds 6 and 7 refused
    * - 0x022
      - FLOW_STATUS
      - R, held
@@ -260,6 +262,11 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - R, held
      - 0
      - [9:0] queue, [14:10] engines, [21:16] gap_start
+   * - 0x026
+     - FLOW_ERRORS
+     - R, held
+     - 0
+     - [8:0] error count of the last counter access, [31] count valid
    * - 0x030
      - QCFG_QUEUE
      - RW
@@ -274,7 +281,7 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - QCFG_PRIORITY
      - RW
      - 0
-     - [1:0] priority
+     - [1:0] replay priority, 0 highest to 3 lowest
    * - 0x033
      - QCFG_CMD
      - RW
@@ -366,7 +373,7 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
    * - 0
      - the slice answered the last command
    * - 1
-     - the register bus refused the last command (HOST_OPEN with close markers in flight)
+     - the register bus refused the last command (HOST_OPEN with close markers in flight, or kind 6 or 7)
    * - 2
      - the last command was abandoned after 2,048 core cycles
    * - 5:4
@@ -376,10 +383,39 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
 
 The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level must count a close marker in markers_emitted no later than the cycle in which the slice answers its HOST_CLOSE. The check is made at least a whole QSPI transaction after that answer, so a lag of a few cycles in markers_departed only delays a reopen.
 
-An operation that the slice has not taken or answered within 2,048 core cycles is abandoned. host_valid falls, FLOW_STATUS bit 2 and alert bit 16 are set, and a response that arrives later is ignored. This only happens when the slice is held in reset or stalled for that long, because S0 takes a host operation ahead of everything else.
+.. list-table:: FLOW_CMD kinds
+   :header-rows: 1
+
+   * - Kind
+     - Operation
+     - Sent to the slice as
+   * - 0
+     - HOST_READ
+     - HOST_READ
+   * - 1
+     - HOST_OPEN
+     - HOST_OPEN
+   * - 2
+     - HOST_CLOSE
+     - HOST_CLOSE
+   * - 3
+     - HOST_TOUCH
+     - HOST_TOUCH
+   * - 4
+     - COUNT_READ, read the flow's error count
+     - HOST_TOUCH with count COUNT_READ
+   * - 5
+     - COUNT_READ_CLEAR, read the flow's error count and clear it
+     - HOST_TOUCH with count COUNT_READ_CLEAR
+
+A counter access is answered twice by the slice: host_rsp_valid with the flow entry as for HOST_TOUCH, and three cycles later flow_errors_valid with the count before the access. The operation ends with the count, which FLOW_ERRORS then holds with bit 31 set. Every other command clears FLOW_ERRORS when it starts. While the slice runs its clearing walk after a core reset (table_clearing, seen through one register), the register bus answers a counter access itself with a count of zero and bit 31 set, and sends nothing to the slice. Every count is zero then, and no operation can change one before the walk ends, so this answer is the one the slice would give. FLOW_STATUS bit 0 stays clear for such an answer, because the slice gave no entry.
+
+An operation that the slice has not taken or answered within 2,048 core cycles is abandoned. host_valid falls, FLOW_STATUS bit 2 and alert bit 16 are set, and a response that arrives later is ignored. This only happens when the slice is held in reset, runs its clearing walk or is stalled for that long, because S0 takes a host operation ahead of everything else. The walk lasts 8,192 cycles after a core reset, so a command other than a counter access issued in roughly its first 6,100 cycles is abandoned and has to be repeated.
 
 Queue configuration
 -------------------
+
+QCFG_PRIORITY takes every value from 0 to 3 and the schedulers replay at four levels, 0 first. Release 1.x also took the value 3 without a refusal, but its schedulers had three levels and replayed a queue of priority 3 at level 2.
 
 A write of 1 or 2 to QCFG_CMD copies QCFG_QUEUE, QCFG_LIMITS and QCFG_PRIORITY into the qcfg outputs and raises qcfg_valid[q mod 3], with qcfg_write set for 1. The outputs stay stable until qcfg_ready from that scheduler. For a read, qcfg_rdata of that scheduler is taken in the cycle of qcfg_ready and appears in QCFG_RDATA_LO and QCFG_RDATA_HI. The same 2,048-cycle watchdog applies, and sets QCFG_CMD bit 4 and alert bit 16.
 
@@ -401,6 +437,8 @@ Host operations never race traffic on the same flow or queue, because they enter
      - Refused by the register bus until every marker has left the pins, so a flow reopens on a new queue only behind its old events.
    * - HOST_READ or HOST_TOUCH and traffic
      - The entry returned is the state after every operation ahead of it in S0.
+   * - counter access and errors of the same flow
+     - The count returned includes every error of the operations ahead of it in S0 and none behind it. A clear is followed by the increments behind it, so a clear and an error that meet in S0 leave a count of one.
    * - queue configuration write and events of that queue
      - The scheduler orders the write with its events. Events it decided before the write use the old settings and events after it use the new ones.
    * - queue configuration read and events

@@ -137,7 +137,7 @@ The picker is a pipeline of four stages and a flag update:
 
 Each level keeps a word pointer, and each word a bit pointer that the levels share, so the choice is strict priority and round robin within a level. Only one level issues at a time, so the shared bit pointer keeps the round robin. The pointers move one cycle after a pick is taken. A pick made with the old pointers may repeat a queue, which costs nothing. A stale flag costs a few cycles without a pick, until its clear has passed the pipeline.
 
-The number of levels is the parameter PRIORITIES (3, at most 4). A level costs its 11 flags, its word pointer and its share of the level choice and the flag update. The bitmap, the level store and the word search are shared, so a fourth level adds about 80 LUTs and 15 flip-flops to the picker (see Resources).
+The number of levels is the parameter PRIORITIES (3 by default, at most 4), and the router sets it to 4. A level costs its 11 flags, its word pointer and its share of the level choice and the flag update. The bitmap, the level store and the word search are shared, so a fourth level adds about 80 LUTs and 15 flip-flops to the picker (see Resources).
 
 A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
 

@@ -82,7 +82,7 @@ Operations
      - Work
    * - host
      - register bus
-     - read, open or close a flow
+     - read, open or close a flow, or read or clear its error count
    * - release (f, s)
      - release FIFO
      - read (f, s) from the store into the release data FIFO, free its store entry and index way
@@ -212,6 +212,11 @@ Update pipeline
      - push the first-class event, the second-class entry or the release data
 
 RAMs are read at the end of S1 and written at the end of S5. An operation in S3 or S4 has therefore not seen the writes of the four operations ahead of it. The write history keeps the last four writes. It is matched by flow for the flow entry, by set address for the own-key sets of both tables and the pending table, and by word address for the waiting map, and a matching entry supplies its whole contents. The probe results are matched by key, because a key changes state only when that key is parked or released. Two parks of different flows that hash to one set therefore never take the same way. The three older writes are applied in S3 and the youngest in S4, so every decision sees the state left by all earlier operations.
+
+Error counts
+------------
+
+Each slice keeps a 9-bit count of error events for each of its flows: late and duplicate completions dropped, park overflow, gap-timeout skips and engine-down events (F1 to F5). Every operation that emits one of them adds one, and a count stays at 511 once there. The board controller reads a count, or reads and clears it, with a host operation, which enters S0 like every host operation. A count access is therefore ordered with the flow's own operations, and its answer is the count after every operation that S0 took before it. The counts sit in their own RAM behind S5 and are off the same-flow loop (implementation notes, Error counts). Losses that belong to a queue (retry overflow drops and uncorrectable retry records) arise in the schedulers and the retry store, never in a slice. They keep their own reports (F6 with its drop count, F7, and the register bus counters) and are not counted per flow, although an F6 event names the flow of its first dropped event.
 
 Engine down
 -----------

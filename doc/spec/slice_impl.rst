@@ -1,7 +1,7 @@
 Reorder slice implementation
 ============================
 
-The slice is one update pipeline around its tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. Runs leave the pipeline through a release FIFO. The output stage sends first-class events from their own FIFO, and merges the second-class events with the release data in the order of their operations. The RTL is ``reorder_slice`` with six submodules: ``slice_ram`` (inferred simple dual-port RAM, block or LUT), ``slice_fifo`` (small distributed RAM FIFO), ``slice_queue`` (block RAM FIFO with a prefetched head), ``slice_free_list``, ``slice_walker`` and ``slice_pending`` (the pending table).
+The slice is one update pipeline around its tables, with a write history that stands in for every write the RAMs have not yet returned. One operation enters each cycle and nothing stalls once it is in. Runs leave the pipeline through a release FIFO. The output stage sends first-class events from their own FIFO, and merges the second-class events with the release data in the order of their operations. The RTL is ``reorder_slice`` with seven submodules: ``slice_ram`` (inferred simple dual-port RAM, block or LUT), ``slice_fifo`` (small distributed RAM FIFO), ``slice_queue`` (block RAM FIFO with a prefetched head), ``slice_free_list``, ``slice_walker``, ``slice_pending`` (the pending table) and ``slice_counters`` (the per-flow error counts).
 
 RAM organisation
 ----------------
@@ -47,10 +47,14 @@ Every table has one read port and one write port. The read port serves the pipel
      - 2 x 512 x 36
      - one PDPW16KD each
      - 2
+   * - error counts
+     - 8,192 x 9
+     - 4 banks of 2,048 x 9, bank multiplexer before the output register
+     - 4
    * - total
      -
      -
-     - 61
+     - 65
 
 The flow entry is stored in 81 bits: expected 16, bitmap 32, unmarked 12, queue 10, engines 5 and gap_start 6. unmarked counts the parked numbers ahead of expected that have no bitmap bit, that is parked less the bits set in the bitmap. The same-flow loop needs unmarked rather than parked (Runs, below), and only the host reads parked, so S3 counts the bits of an entry read from the RAM and S4 adds unmarked for the host response. The history and the write record keep both. The state has no bit of its own. A closed flow is stored with unmarked all ones, which an open flow never reaches, because a slice parks at most 2,048 numbers. The read side decodes the state in S3, and the clearing walk writes the closed form. We kept gap_start at 6 bits rather than taking the state bit from a 5-bit timer. Modulo 32, a gap that has aged past the timeout looks aged only for 32 - gap_timeout ticks of every 32, which is a single tick at a gap_timeout of 31, so the timeout walk could miss it again and again.
 
@@ -216,6 +220,41 @@ An operation's result is an own event, a run count, or both, and S4 gives the ev
 
 The output stage sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
 
+Error counts
+------------
+
+``slice_counters`` counts the error events of every flow in a read-modify-write pipeline of its own behind S5. Its RAM is apart from the flow table and it takes its inputs from the S5 result register, so no part of it is on the same-flow loop.
+
+An operation enters at S5 with its flow, an error bit and a counter command. The error bit is the OR of the late, duplicate, park full, gap timeout and engine down flags of the result, which are exactly the operations that emit F1 to F5, so a flow's count is the number of those events it has been sent, up to 511. An operation emits at most one event and adds at most one. A closed-flow drop has no event and is not counted. The command comes from a host operation, HOST_TOUCH with ``count`` set to COUNT_READ or COUNT_READ_CLEAR, which the register bus sends for FLOW_CMD kinds 4 and 5. S0 takes one operation a cycle, so one counter operation at most reaches the pipeline each cycle, and increments, reads and clears of a flow are applied in the order in which S0 took them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S5
+     - t
+     - count RAM read at the operation's flow
+   * - fetch
+     - t+1
+     - RAM output, flow compared with the three operations ahead
+   * - update
+     - t+2
+     - registered RAM output, forward select, clear or saturating add
+   * - write
+     - t+3
+     - write record, RAM written at the end of the cycle, answer to the host
+   * - history
+     - t+4, t+5
+     - the two records before it, kept for forwarding
+
+The read of an operation misses the writes of the three operations ahead of it. The third of them lands on the edge that reads, and the RAM does not order a read and a write of one address on one edge, so that write counts as missed too. The fetch stage compares the flow with the operations then in update, write and the first history stage, which hold the write and both history stages when this one updates. The update takes the count of the youngest matching record, else the RAM word. Every record holds its count after the operation, saturated at 511, so a forwarded count is exact whichever stage it comes from, and errors of one flow in consecutive cycles all count. A read writes nothing but is forwarded like the others. A clear writes zero, and an increment behind it adds one to that zero.
+
+The answer is the count before the operation. It leaves from the write record on ``flow_errors`` with ``flow_errors_valid``, three cycles after ``host_rsp_valid`` of the same operation, so a read and clear returns the count it cleared. The clearing walk writes zero to every count, and ``table_clearing`` shows the walk to the register bus (Host port).
+
+Out of context alone at 120 MHz (seed 1) the counts take 150 LUT4, 5 CCU2C, 114 flip-flops and 4 DP16KD and reach 157.3 MHz. The operation registers S1 to S5 carry the 2-bit command.
+
 Sizes and guards
 ----------------
 
@@ -271,7 +310,7 @@ The walker reads one 64-bit word of its map copy a cycle and passes empty words 
 Reset and clearing
 ------------------
 
-A reset starts the clearing walk, 8,192 cycles that write zero to every flow entry (state closed), every index set and every waiting word, and write 0 to 2,047 into the free list. arr_ready, host_ready, ev_valid and host_rsp_valid stay low during the reset and the walk, and the first-class, entry, release data, release and skip FIFOs, the tail count, the pending table positions and the output stage are emptied. The pending table is cleared in the first 512 cycles of the walk.
+A reset starts the clearing walk, 8,192 cycles that write zero to every flow entry (state closed), every index set, every waiting word and every error count, and write 0 to 2,047 into the free list. arr_ready, host_ready, ev_valid and host_rsp_valid stay low during the reset and the walk, and the first-class, entry, release data, release and skip FIFOs, the tail count, the pending table positions and the output stage are emptied. The pending table is cleared in the first 512 cycles of the walk.
 
 Verification
 ------------
@@ -336,8 +375,12 @@ The model keeps each class as a stream in the order of the operations, and each 
 
 ``tests/slice/plant.sh`` plants 28 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, and a credit returned 9 cycles after S5 instead of 13.
 
+The error counts have a unit testbench of their own (``tests/counters/run.sh``), which drives ``slice_counters`` with one operation a cycle as S5 gives them and checks every answer against a model that applies each operation in the order it enters. It covers the counts after the clearing walk, a read in the first cycle after the walk, one flow with an error every cycle for 1,000 cycles with reads and clears inside the burst, saturation at 511 with a clear and an increment right behind it, a clear and an error of one flow at distances 1 to 5, 40,000 random operations on four flows (so that every forwarding distance meets every kind) and a reset in mid-burst. ``tests/counters/plant.sh`` plants seven bugs (each of the three forwards left out, no saturation, an increment lost behind a clear, the answer taken after the operation, no clearing walk) and counts one as caught only when its copy builds and a simulated test fails. The slice unit testbench ties the command to COUNT_NONE and does not check the counts, so the hook from the S5 flags to the error bit is checked only by the top-level tests.
+
 Results
 -------
+
+With the error counts (run 41 of the run record) the slice takes 65 DP16KD, 8,354 LUT4, 680 CCU2C and 4,887 flip-flops, and reaches 110.8 and 109.9 MHz on seeds 1 and 2 against 110.9 and 108.1 MHz without them. The table below is that of run 36.
 
 The out-of-context script (``tests/slice/ooc.sh``) places the S4 loop cells in a region of their own through a nextpnr pre-place hook, ``tests/slice/loop_region.py``. The hook picks the cells by the RTL names that synthesis keeps and fails when none match. After routing it reports the cells placed outside the region, four and three of 1,670 on seeds 1 and 2.
 
@@ -408,5 +451,5 @@ Known issues
 * Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 second-class events are ahead of a first-class event instead of 12 + 18. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.
 * sram_third missed at 2,490 ns with this slice and 3,155 ns with the pending slots. The waits were in the scheduler (a drain that refused a whole slice input, and empty picks ahead of the lowest level's replays), not in the slice, and the scheduler's fix brings the test to 1,071 ns at CI length (runs/tb-full.md).
 * A completion of a flow whose set holds a live ANY way is in order but goes second class. It takes more pending flows than ways, or three pending flows of one set, and the unit test ``many_pending`` shows it. With flows allocated at random, a burst of gap fills on 320 waiting flows a slice would make about 13 such sets.
-* The slice takes 61 block RAMs, and the per-flow error counters of the later release add a column of four (65). The release FIFO (four) and the free list (two) are the remaining candidates for a cut, and neither has a safe smaller form yet.
+* The slice takes 65 block RAMs with the per-flow error counts (61 without them). The release FIFO (four) and the free list (two) are the remaining candidates for a cut, and neither has a safe smaller form yet.
 * The waiting map in LUT RAM raised the slice to 9,144 TRELLIS_COMB, the pending slots and the first-class FIFO to 11,797, and the pending table brought it back to 9,977, still well above the 7,000 LUTs a slice of the unit estimates in the requirements.

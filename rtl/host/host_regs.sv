@@ -542,10 +542,11 @@ module host_regs
   // FLOW OPERATIONS
   // Tag bit 0 picks the slice. An operation is abandoned after WATCHDOG cycles,
   // and a response that comes later is ignored. A counter access ends with the
-  // count, which follows the slice's response. The watchdog does not run while the
-  // slice clears its tables after a core reset, so an operation issued right after
-  // the reset waits for the clearing walk instead of being abandoned.
-  logic                  flow_start, flow_refuse, flow_end;
+  // count, which follows the slice's response.
+  // The slice takes no operation while it clears its tables after a core reset, and
+  // every count is zero until it takes one, so a counter access in that time is
+  // answered here with zero rather than left to the watchdog.
+  logic                  flow_start, flow_refuse, flow_end, count_cleared;
   host_op_t              flow_op;
   logic [1:0]            flow_valid;
   logic                  flow_slice;
@@ -553,6 +554,7 @@ module host_regs
 
   assign flow_start  = commit_write && selected(REG_FLOW_CMD[6:0]);
   assign flow_refuse = commit && bus_write && selected(REG_FLOW_CMD[6:0]) && retire_refuse;
+  assign count_cleared = command_kind[2] && slice_clearing[bus_wdata[0]];
   assign flow_end    = flow_valid == 2'b00 && (flow_counting ? flow_errors_valid[flow_slice]
                                                              : host_rsp_valid[flow_slice]);
   assign flow_abandon = flow_busy && flow_watch == WATCH_BITS'(WATCHDOG - 1)
@@ -580,11 +582,11 @@ module host_regs
                             count:   command_kind == 3'd4 ? COUNT_READ :
                                      command_kind == 3'd5 ? COUNT_READ_CLEAR : COUNT_NONE};
       flow_counting    <= command_kind[2];
-      flow_count       <= '0;
+      flow_count       <= {count_cleared, 31'h0};
       flow_slice       <= bus_wdata[0];
-      flow_valid       <= bus_wdata[0] ? 2'b10 : 2'b01;
+      flow_valid       <= count_cleared ? 2'b00 : bus_wdata[0] ? 2'b10 : 2'b01;
       flow_watch       <= '0;
-      flow_busy        <= 1'b1;
+      flow_busy        <= !count_cleared;
       flow_rsp         <= '0;
       flow_responded   <= 1'b0;
       flow_bus_refused <= 1'b0;
@@ -596,7 +598,7 @@ module host_regs
       flow_bus_refused <= 1'b1;
       flow_timeout     <= 1'b0;
     end else if (flow_busy) begin
-      flow_watch <= slice_clearing[flow_slice] ? '0 : flow_watch + 1'b1;
+      flow_watch <= flow_watch + 1'b1;
       if (flow_valid != 2'b00) begin
         if (host_ready[flow_slice]) flow_valid <= 2'b00;
       end else begin

@@ -744,20 +744,22 @@ module tb_host;
     read_expect(REG_FLOW_ERRORS, 32'h0, ST_DONE, "plain read leaves no count");
     write_expect(REG_FLOW_ERRORS, 32'h1, ST_REFUSED, "flow errors read only");
 
-    // no watchdog while the slice clears its tables, and the access then completes
-    slice_mode = 1;
-    slice_clearing = 2'b10;
-    write_expect(REG_FLOW_CMD, {13'h0, 3'd5, 2'h0, 14'd9}, ST_DONE, "counter access while clearing");
-    cycles(WATCHDOG + 100);
-    read_value(REG_STATUS, data);
-    check("still waiting after the watchdog time", data[30] == 1'b1 && host_valid == 2'b10);
-    slice_clearing = 2'b00;
-    slice_mode = 0;
-    read_value(REG_STATUS, data);
-    cycles(100);
-    read_expect(REG_FLOW_ERRORS, {1'b1, 22'h0, stub_count(13'd4, 1)}, ST_DONE, "counter access after clearing");
-    read_value(REG_FLOW_STATUS, data);
-    check("not abandoned", data[2] == 1'b0 && data[0] == 1'b1);
+    // answered zero at once while the slice clears its tables, and nothing reaches it
+    begin
+      int taken_before;
+      taken_before = taken_count[1];
+      slice_clearing = 2'b10;
+      write_expect(REG_FLOW_CMD, {13'h0, 3'd5, 2'h0, 14'd9}, ST_DONE, "counter access while clearing");
+      read_expect(REG_FLOW_ERRORS, 32'h8000_0000, ST_DONE, "zero count while clearing");
+      read_expect(REG_FLOW_STATUS, 32'h0, ST_DONE, "no slice response while clearing");
+      write_expect(REG_FLOW_CMD, {13'h0, 3'd4, 2'h0, 14'd10}, ST_DONE, "other slice not clearing");
+      read_expect(REG_FLOW_ERRORS, {1'b1, 22'h0, stub_count(13'd5, 0)}, ST_DONE, "count of the other slice");
+      cycles(40);
+      check("nothing reached the clearing slice", taken_count[1] == taken_before);
+      slice_clearing = 2'b00;
+      write_expect(REG_FLOW_CMD, {13'h0, 3'd5, 2'h0, 14'd9}, ST_DONE, "counter access after clearing");
+      read_expect(REG_FLOW_ERRORS, {1'b1, 22'h0, stub_count(13'd4, 1)}, ST_DONE, "count after clearing");
+    end
     finish_test("flow_counters");
 
     // queue configuration

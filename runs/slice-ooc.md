@@ -437,3 +437,41 @@ seed 2: loop region: 8 of 1737 cells placed outside
 ```
 
 Seeds 3 and 4 and hold time were not run.
+
+# reorder_slice out of context, per-flow error counts
+
+The slice with the per-flow error counts of the later release: `slice_counters` (8K x 9 in four DP16KD, a read-modify-write behind S5 forwarding from three records), the 2-bit counter command carried from S0 to S5, and the `flow_errors`, `flow_errors_valid` and `table_clearing` outputs. The same-flow loop is not touched. `tests/slice/ooc.sh`, seeds 1 and 2 side by side, run once on a clean export of the tree before the change (ba6b6e7) and once on the tree with it (6210ec7).
+
+| Run | Tree | seed 1 | seed 2 |
+|---|---|---|---|
+| 40 | ba6b6e7, background credits (the same RTL as run 40 above) | 110.88 MHz | 108.06 MHz |
+| 41 | 6210ec7, with the error counts | 110.80 MHz | 109.89 MHz |
+
+Run 40 reproduces the figures and cell counts recorded above. In run 41 both seeds end in the same-flow loop, from the class set behind a probe move through the late and duplicate tests, the bitmap select and `next_bits` into `young_bits` (9.02 and 9.10 ns). No cell of the counts is on either path, and their flip-flops are not in the loop region, which picks cells by loop names (1,767 cells constrained, 3 and 9 placed outside).
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 110.80 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 3 of 1767 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 109.89 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 9 of 1767 cells placed outside
+```
+
+## Resources
+
+Yosys `synth_ecp5 -nowidelut` through `read_slang`, the stat of `tests/slice/ooc.sh`:
+
+| Figure | Run 40 | Run 41 | Growth |
+|---|---|---|---|
+| LUT4 | 8,187 | 8,354 | +167 (2.0%) |
+| CCU2C | 657 | 680 | +23 |
+| TRELLIS_FF | 4,766 | 4,887 | +121 (2.5%) |
+| DP16KD | 61 | 65 | +4 (6.6%) |
+| TRELLIS_DPR16X4 | 354 | 354 | 0 |
+
+Every figure grows by less than a tenth. `slice_counters` alone (the same synthesis, then nextpnr out of context at 120 MHz, seed 1) takes 150 LUT4, 5 CCU2C, 114 flip-flops and 4 DP16KD and reaches 157.28 MHz, so the counts are not near the slice's limit. The rest of the growth is the command carried in the operation registers and the S5 result.
+
+## Not checked
+
+- Hold time, which nextpnr does not report here.
+- Seeds 3 and 4, and the counts' own paths in the whole slice beyond the one critical path per clock that nextpnr reports.
+- The slice inside the top level, and the design's block RAM total (197 + 8 = 205 of 208 by count, not synthesized here).
