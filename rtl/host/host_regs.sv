@@ -542,10 +542,9 @@ module host_regs
   // FLOW OPERATIONS
   // Tag bit 0 picks the slice. An operation is abandoned after WATCHDOG cycles,
   // and a response that comes later is ignored. A counter access ends with the
-  // count, which follows the slice's response.
-  // The slice takes no operation while it clears its tables after a core reset, and
-  // every count is zero until it takes one, so a counter access in that time is
-  // answered here with zero rather than left to the watchdog.
+  // count, which follows the slice's response. While the slice clears its tables
+  // after a core reset it takes no operation and every count is zero, so a counter
+  // access in that time is answered here with zero instead of waiting for the watchdog.
   logic                  flow_start, flow_refuse, flow_end, count_cleared;
   host_op_t              flow_op;
   logic [1:0]            flow_valid;

@@ -578,8 +578,8 @@ module router_top
     event_t [1:0]        trace_seen;
     logic   [1:0]        trace_seen_valid, marker_seen, rsp_valid_seen;
     host_rsp_t [1:0]     rsp_seen;
-    logic [1:0][8:0]     errors_seen;
-    logic [1:0]          errors_valid_seen, clearing_seen;
+    logic [1:0][8:0]     count_seen;
+    logic [1:0]          count_valid_seen, clearing_seen;
     logic [15:0]         markers_emitted, departed_seen;
     logic [4:0]          link_seen;
     logic [2:0]          locked_seen;
@@ -630,9 +630,9 @@ module router_top
       marker_seen      <= marker_out & {2{!rst_local}};
       rsp_seen         <= host_rsp;
       rsp_valid_seen   <= host_rsp_valid & {2{!rst_local}};
-      errors_seen       <= flow_errors;
-      errors_valid_seen <= flow_errors_valid & {2{!rst_local}};
-      clearing_seen     <= table_clearing;
+      count_seen       <= flow_errors;
+      count_valid_seen <= flow_errors_valid & {2{!rst_local}};
+      clearing_seen    <= table_clearing;
       departed_seen    <= markers_departed;
       link_seen        <= link_up;
       locked_seen      <= credit_locked;
@@ -662,7 +662,7 @@ module router_top
     .clk, .rst(host_end.rst_local),
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp(host_end.rsp_seen), .host_rsp_valid(host_end.rsp_valid_seen),
-    .flow_errors(host_end.errors_seen), .flow_errors_valid(host_end.errors_valid_seen),
+    .flow_errors(host_end.count_seen), .flow_errors_valid(host_end.count_valid_seen),
     .slice_clearing(host_end.clearing_seen),
     .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority,
     .qcfg_backlog_limit, .qcfg_ready, .qcfg_rdata,

@@ -121,3 +121,14 @@ The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a schedule
 ## Not met, not checked
 
 120 MHz is met on seeds 1 and 2. No other seed was run. Hold time is not reported in out-of-context runs and was not checked. Only GROUP 0 was placed, and the PRIORITIES 4 netlist was synthesized but not placed and routed. The resource figures are still above the requirements' estimate (see the scheduler notes).
+
+## Four levels in the router
+
+The router now builds its three schedulers with PRIORITIES 4, and the register bus value 3 of QCFG_PRIORITY selects the fourth level instead of level 2. The scheduler RTL is that of run 28. Synthesized alone again on this tree, as in the table above (`read_slang -G PRIORITIES=3` and `=4`, `synth_ecp5 -nowidelut`, other parameters at their defaults):
+
+| PRIORITIES | LUT4 | CCU2C | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|
+| 3 | 6186 | 449 | 3115 | 13 | 122 |
+| 4 | 6218 | 449 | 3130 | 13 | 122 |
+
+The figures repeat those of run 28: 32 LUT4 (0.5%) and 15 flip-flops (0.5%) more, and no block RAM. The four-level netlist was not placed and routed, so its out-of-context clock is not known.
