@@ -313,10 +313,21 @@ void Router::preset(unsigned flow, unsigned queue, unsigned engines, unsigned se
 }
 
 unsigned Router::count_read(unsigned flow, bool clear) {
-  Flow& entry = slices_[flow & 1].flows[flow >> 1];
+  Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
   unsigned count = entry.errors;
   if (clear) entry.errors = 0;
   return count;
+}
+
+// The errors after the clear are those counted now less the ones the clear returned. A count
+// that has reached the limit no longer tells them apart.
+void Router::count_taken(unsigned flow, unsigned value) {
+  Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
+  std::string name = "count clear of flow " + std::to_string(flow & 0x3FFF);
+  if (entry.errors >= ERROR_COUNT_MAX) problem(name + " on a saturated count");
+  else if (value > entry.errors) problem(name + " returned " + std::to_string(value) + ", more than " +
+                                         std::to_string(entry.errors) + " counted");
+  else entry.errors -= value;
 }
 
 HostStatus Router::open(unsigned flow, unsigned queue, unsigned engines, unsigned seq) {

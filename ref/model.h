@@ -120,6 +120,7 @@ class Router {
   HostStatus close(unsigned flow);
   FlowView read(unsigned flow) const;
   unsigned count_read(unsigned flow, bool clear);  // per-flow error count, saturating at ERROR_COUNT_MAX
+  void count_taken(unsigned flow, unsigned value);  // a clear that met the flow's errors returned value
 
   // STIMULUS
   void arrive(unsigned engine, unsigned flow, unsigned seq, unsigned status, unsigned data);
@@ -139,7 +140,7 @@ class Router {
   const Counters& counters(unsigned slice) const { return slices_[slice].counters; }
   Counters total() const;
   uint64_t crc_errors(unsigned engine) const { return crc_errors_[engine]; }
-  unsigned error_count(unsigned flow) const { return slices_[flow & 1].flows[flow >> 1].errors; }
+  unsigned error_count(unsigned flow) const { return slices_[flow & 1].flows[flow >> 1 & 0x1FFF].errors; }
   static bool counted_error(unsigned code) { return code >= CODE_LATE && code <= CODE_PARK_FULL; }
   unsigned waiting(unsigned slice) const { return unsigned(slices_[slice].waiting.size()); }
   unsigned parked(unsigned slice) const { return slices_[slice].index.used(); }

@@ -568,3 +568,24 @@ TEST(error_count_saturates) {
   bench.arrive(0, 40, 1, 0);
   CHECK_EQ(bench.model.error_count(40), 1u);
 }
+
+TEST(error_count_clear_inside_burst) {
+  Bench bench;
+  bench.model.preset(16384 + 42, 9, 0x1F, 1000);
+  for (unsigned n = 0; n < 30; ++n) bench.arrive(n % 5, 42, n, n);
+  CHECK_EQ(bench.model.error_count(42), 30u);
+  CHECK_EQ(bench.model.error_count(16384 + 42), 30u);
+  bench.model.count_taken(42, 12);
+  CHECK_EQ(bench.model.error_count(42), 18u);
+  CHECK(bench.clean());
+  bench.model.count_taken(42, 19);
+  CHECK(!bench.model.problems().empty());
+}
+
+TEST(error_count_clear_after_saturation_undecided) {
+  Bench bench;
+  bench.model.preset(44, 9, 0x1F, 1000);
+  for (unsigned n = 0; n < 520; ++n) bench.arrive(n % 5, 44, n % 1000, n);
+  bench.model.count_taken(44, 300);
+  CHECK(!bench.model.problems().empty());
+}
