@@ -243,8 +243,9 @@ void Router::note(Watch& watch, const Activity& activity, bool sensitive) {
   list.erase(std::remove_if(list.begin(), list.end(), [&](const Activity& old) { return old.end < horizon; }),
              list.end());
 
+  // Two identical error events of one flow give the same events and counts in either order.
   for (const Activity& old : list)
-    if (old.end > activity.start && !ordered(activity, old.source))
+    if (old.end > activity.start && !ordered(activity, old.source) && !(activity.error && old.error == activity.error))
       problem(activity.what + " may reach the slice before " + old.what);
   if (sensitive)
     for (int source = 0; source < SOURCES; ++source)
@@ -259,8 +260,9 @@ void Router::note(Watch& watch, const Activity& activity, bool sensitive) {
 }
 
 void Router::note_flow(unsigned tag, double start, double end, int source, int after, bool sensitive,
-                       const std::string& what) {
-  note(watches_[tag], Activity{start, end, source, after, what + " (flow " + std::to_string(tag) + ")"}, sensitive);
+                       const std::string& what, uint64_t error) {
+  note(watches_[tag], Activity{start, end, source, after, what + " (flow " + std::to_string(tag) + ")", error},
+       sensitive);
 }
 
 void Router::note_index(unsigned slice, unsigned set, double start, double end, int source, bool sensitive,
@@ -413,14 +415,14 @@ void Router::arrive(unsigned engine, unsigned flow, unsigned seq, unsigned statu
   if (distance >= 0x8000) {
     ++slice.counters.late;
     emit(slice, local, seq, CODE_LATE, data);
-    note_flow(flow, now_, settled, int(engine), -1, true, "late " + name);
+    note_flow(flow, now_, settled, int(engine), -1, true, "late " + name, events_.back().word());
     return;
   }
   bool parked = distance <= 32 ? (entry.bitmap >> (distance - 1) & 1) : slice.index.find(local, seq) >= 0;
   if (parked) {
     ++slice.counters.duplicate;
     emit(slice, local, seq, CODE_DUPLICATE, data);
-    note_flow(flow, now_, settled, int(engine), -1, true, "duplicate " + name);
+    note_flow(flow, now_, settled, int(engine), -1, true, "duplicate " + name, events_.back().word());
     return;
   }
 

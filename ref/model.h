@@ -183,6 +183,7 @@ class Router {
     int source;
     int after;  // source whose record triggered it, or -1
     std::string what;
+    uint64_t error = 0;  // error event word, which an identical one may pass
   };
 
   struct Watch {
@@ -230,7 +231,7 @@ class Router {
   // timing checks
   void note(Watch& watch, const Activity& activity, bool sensitive);
   void note_flow(unsigned tag, double start, double end, int source, int after, bool sensitive,
-                 const std::string& what);
+                 const std::string& what, uint64_t error = 0);
   void note_index(unsigned slice, unsigned set, double start, double end, int source, bool sensitive,
                   const std::string& what);
   void note_freed(unsigned slice, double start, double end, const std::string& what);

@@ -589,3 +589,18 @@ TEST(error_count_clear_after_saturation_undecided) {
   bench.model.count_taken(44, 300);
   CHECK(!bench.model.problems().empty());
 }
+
+TEST(identical_errors_from_two_engines_are_order_free) {
+  Bench bench;
+  bench.model.preset(46, 9, 0x1F, 1000);
+  bench.next();
+  for (unsigned n = 0; n < 10; ++n) {
+    bench.model.advance_to(bench.time += 18);
+    bench.model.arrive(n % 5, 46, 500, 0x01, 0x5A5A);
+  }
+  CHECK_EQ(bench.model.error_count(46), 10u);
+  CHECK(bench.clean());
+  bench.model.advance_to(bench.time += 18);
+  bench.model.arrive(1, 46, 501, 0x01, 0x5A5A);
+  CHECK(!bench.model.problems().empty());
+}

@@ -49,6 +49,8 @@ enum : uint32_t {
   REG_COUNTER_BASE = 0x100,
 };
 
+enum : uint32_t { REG_FLOW_ERRORS = 0x026, COUNT_READ = 4, COUNT_READ_CLEAR = 5, COUNT_VALID = 0x80000000u };
+
 // counter indices of router_top
 enum : unsigned {
   CNT_FRAME = 0,
@@ -453,6 +455,20 @@ class Bench {
   void wait_tables(std::function<void()> then);
   void align_rows();
   std::vector<std::string> segment_errors;
+
+  // PER-FLOW ERROR COUNTS
+  // Every flow of the current segment is compared with the model at the end, from the counter
+  // RAMs by backdoor, and up to eight flows with errors also over QSPI.
+  void count_access(unsigned kind, unsigned tag, std::function<void(uint32_t)> done);
+  int count_ram(unsigned tag) const;
+  std::set<unsigned> touched_flows() const;
+  void read_error_counts();
+  void check_error_counts();
+  std::map<unsigned, uint32_t> counts_by_bus;
+  bool counts_by_backdoor = true;
+  void count_error(int slice, unsigned local, uint64_t cycle);
+  std::map<unsigned, std::vector<uint64_t>> error_cycles;  // core cycle of every counted error, watched flows
+  std::set<unsigned> watched_counts;
 };
 
 extern Bench* bench;

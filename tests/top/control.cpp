@@ -5,12 +5,31 @@
 #include <sstream>
 
 #include "bench.h"
+#include "svdpi.h"
 
 namespace tb {
 
 static const char* status_name(int status) {
   static const char* names[] = {"ok", "refused", "not_open", "?"};
   return names[status & 3];
+}
+
+static std::string hex32(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%08x", value);
+  return text;
+}
+
+// The counter RAM read through tb_top, or -1 where the RAM is not visible. tb_top names its
+// own scope at time zero through a context import.
+static svScope count_scope = nullptr;
+extern "C" int tb_count_peek(int tag);
+extern "C" void tb_count_scope() { count_scope = svGetScope(); }
+
+static int count_peek(unsigned tag) {
+  if (!count_scope) return -1;
+  svSetScope(count_scope);
+  return tb_count_peek(int(tag));
 }
 
 static int model_status(ref::HostStatus status) {
@@ -370,6 +389,7 @@ void Bench::read_counters() {
   for (unsigned index : wanted)
     read(REG_COUNTER_BASE + 2 * index, [this, index](uint32_t value) { counters[index] = value; });
   counters_read = true;
+  read_error_counts();
 }
 
 // FINAL CHECKS
@@ -382,6 +402,7 @@ void Bench::final_checks() {
       if (line.rfind("mismatch: ", 0) == 0) fail(line.substr(10));
   }
   std::printf("%s", log.str().c_str());
+  check_error_counts();
 
   // segments ended by a core reset may only miss their tail
   for (size_t i = 0; i < old_checkers.size(); ++i) {
@@ -576,6 +597,95 @@ void Bench::report_breakdown() {
     figures[name + "_max_ns"] = spans.back();
     figures[name + "_tail_ns"] = tail_sum / double(tail);
   }
+}
+
+// PER-FLOW ERROR COUNTS
+void Bench::count_access(unsigned kind, unsigned tag, std::function<void(uint32_t)> done) {
+  write(REG_FLOW_CMD, kind << 16 | (tag & 0x3FFF));
+  read(REG_FLOW_ERRORS, std::move(done));
+}
+
+int Bench::count_ram(unsigned tag) const { return count_peek(tag); }
+
+// Flows opened at setup and flows that the current segment's commands name
+std::set<unsigned> Bench::touched_flows() const {
+  std::set<unsigned> flows;
+  for (const Command& item : plan.setup)
+    if (item.kind == Kind::preset || item.kind == Kind::rtl_flow) flows.insert(item.value[0] & 0x3FFF);
+  for (const Command& item : plan.commands) {
+    if (item.segment != segment) continue;
+    if (item.kind == Kind::arrive) flows.insert(item.value[1] & 0x3FFF);
+    if (item.kind == Kind::open || item.kind == Kind::close) flows.insert(item.value[0] & 0x3FFF);
+  }
+  for (unsigned flow : watched_counts) flows.insert(flow);
+  return flows;
+}
+
+// The netlist has no counter RAM by name, so there every touched flow is read over QSPI.
+void Bench::read_error_counts() {
+  counts_by_backdoor = count_peek(0) >= 0;
+  std::set<unsigned> flows = touched_flows();
+  std::vector<unsigned> chosen;
+  if (!counts_by_backdoor) {
+    if (flows.size() > 64) {
+      fail(std::to_string(flows.size()) + " flows to compare counts of, and no backdoor to read them by");
+      return;
+    }
+    chosen.assign(flows.begin(), flows.end());
+  } else {
+    model_to_now();
+    std::vector<unsigned> with_errors;
+    for (unsigned flow : flows)
+      if (model->error_count(flow)) with_errors.push_back(flow);
+    size_t stride = std::max<size_t>(1, (with_errors.size() + 7) / 8);
+    for (size_t i = 0; i < with_errors.size() && chosen.size() < 8; i += stride) chosen.push_back(with_errors[i]);
+  }
+  for (unsigned flow : chosen)
+    count_access(COUNT_READ, flow, [this, flow](uint32_t value) {
+      counts_by_bus[flow] = plant == "count_bus" ? value ^ 1 : value;
+    });
+}
+
+void Bench::check_error_counts() {
+  std::set<unsigned> flows = touched_flows();
+  unsigned compared = 0, with_errors = 0, mismatched = 0;
+  auto mismatch = [&](const std::string& text) {
+    if (++mismatched <= 5) fail(text);
+  };
+  bool planted_count = plant == "count";
+  for (unsigned flow : flows) {
+    unsigned want = model->error_count(flow);
+    with_errors += want != 0;
+    if (counts_by_backdoor) {
+      int seen = count_peek(flow);
+      if (planted_count && want) seen += 1, planted_count = false;
+      ++compared;
+      if (seen != int(want))
+        mismatch("error count of flow " + std::to_string(flow) + ": counter RAM " + std::to_string(seen) + ", model " +
+                 std::to_string(want));
+    }
+  }
+  for (auto& [flow, value] : counts_by_bus) {
+    unsigned want = model->error_count(flow);
+    if (value != (COUNT_VALID | want))
+      mismatch("error count of flow " + std::to_string(flow) + ": FLOW_ERRORS " + hex32(value) + ", model " +
+               std::to_string(want));
+    if (counts_by_backdoor && int(value & 0x1FF) != count_peek(flow))
+      mismatch("error count of flow " + std::to_string(flow) + ": FLOW_ERRORS and the counter RAM disagree");
+  }
+  if (!counts_by_backdoor && counts_by_bus.size() != flows.size())
+    fail("only " + std::to_string(counts_by_bus.size()) + " of " + std::to_string(flows.size()) +
+         " error counts were read over QSPI");
+  if (mismatched > 5) fail(std::to_string(mismatched) + " error count mismatches in all");
+  figures["error_count_flows"] = double(flows.size());
+  figures["error_count_flows_with_errors"] = double(with_errors);
+  figures["error_count_backdoor_reads"] = double(compared);
+  figures["error_count_bus_reads"] = double(counts_by_bus.size());
+}
+
+void Bench::count_error(int slice, unsigned local, uint64_t cycle) {
+  unsigned flow = local << 1 | unsigned(slice);
+  if (watched_counts.count(flow)) error_cycles[flow].push_back(cycle);
 }
 
 void Bench::report() {

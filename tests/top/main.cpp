@@ -51,6 +51,10 @@ void tb_sram_access(svBit write) { tb::bench->sram_access(write); }
 
 void tb_retry_state(int waiting, svBit saturated) { tb::bench->retry_state(waiting, saturated); }
 
+void tb_count_error(int slice, int flow, long long cycle) {
+  tb::bench->count_error(slice, unsigned(flow), uint64_t(cycle));
+}
+
 void tb_stage(int stage, int flow, int seq, int code) {
   tb::bench->stage(stage, unsigned(flow), unsigned(seq), unsigned(code));
 }

@@ -95,6 +95,8 @@ plants=(
   "no_marker|close_marker_overflow|close marker of flow"
   "no_sram|smoke_sram|words were written to the SRAM"
   "sram_bit|smoke_sram|SRAM ECC counters"
+  "count|crc_error|counter RAM"
+  "count_bus|crc_error|FLOW_ERRORS and the counter RAM disagree"
 )
 
 run_plant() {

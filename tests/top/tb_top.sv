@@ -230,4 +230,35 @@ module tb_top (
                dut.slots.held, dut.slots.waiting, dut.slots.build_count, {dut.background_hold, dut.second_hold});
 `endif
 
+  // ERROR COUNTS
+  // tb_count_peek reads a flow's count straight from its slice's counter RAM. The netlist keeps
+  // no RAM by that name, so there it answers -1 and the bench reads the counts over QSPI.
+  export "DPI-C" function tb_count_peek;
+  import "DPI-C" context function void tb_count_scope();
+  import "DPI-C" function void tb_count_error(input int slice, input int flow, input longint cycle);
+
+  initial tb_count_scope();
+
+`ifndef NETLIST
+`define TB_COUNTS(s) dut.g_slice[s].slice.error_counts
+
+  function automatic int tb_count_peek(input int tag);
+    return tag[0] ? int'(`TB_COUNTS(1).counts.block_array.memory[tag[13:1]])
+                  : int'(`TB_COUNTS(0).counts.block_array.memory[tag[13:1]]);
+  endfunction
+
+  longint core_cycle = 0;
+
+  always @(posedge dut.clk) core_cycle <= core_cycle + 1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_count_monitor
+    always @(posedge dut.clk)
+      if (`TB_COUNTS(s).valid && `TB_COUNTS(s).error) tb_count_error(s, int'(`TB_COUNTS(s).flow), core_cycle);
+  end
+`else
+  function automatic int tb_count_peek(input int tag);
+    return -1;
+  endfunction
+`endif
+
 endmodule

@@ -1360,6 +1360,27 @@ static void reset_host(Plan& plan, bool full) {
   });
 }
 
+// The commands wait until the tables are loaded again after a core reset and the links are up.
+static std::function<bool()> reload_barrier(Bench& b) {
+  auto ready = std::make_shared<bool>(false);
+  return [ready, &b] {
+    if (b.switch_at >= 0 || b.in_reset[D_CORE]) return false;
+    // the slices refuse flow commands until their clearing walk ends
+    if (!*ready && b.host_idle()) {
+      *ready = true;
+      b.phase_start = now_ns();
+      b.wait_tables([&b] {
+        b.configure_tables(true);
+        b.read(REG_ID, [&b](uint32_t) {
+          b.phase_start = now_ns();
+          b.wait_links([&b] { b.link_status_ok = true; });
+        });
+      });
+    }
+    return b.link_status_ok;
+  };
+}
+
 static void reset_core(Plan& plan, bool full) {
   auto random = random_for(plan.name);
   reset_setup(plan);
@@ -1380,23 +1401,7 @@ static void reset_core(Plan& plan, bool full) {
     access.after_count = b.reset_count[D_CORE] + (b.in_reset[D_CORE] ? 0 : 1);
     access.done = [identity](uint32_t value, int) { *identity = value; };
     b.host.push_back(access);
-    auto ready = std::make_shared<bool>(false);
-    b.barrier = [ready, &b] {
-      if (b.switch_at >= 0 || b.in_reset[D_CORE]) return false;
-      // the slices refuse flow commands until their clearing walk ends
-      if (!*ready && b.host_idle()) {
-        *ready = true;
-        b.phase_start = now_ns();
-        b.wait_tables([&b] {
-          b.configure_tables(true);
-          b.read(REG_ID, [&b](uint32_t) {
-            b.phase_start = now_ns();
-            b.wait_links([&b] { b.link_status_ok = true; });
-          });
-        });
-      }
-      return b.link_status_ok;
-    };
+    b.barrier = reload_barrier(b);
   });
   plan.wait(1000);
   plan.segment = 1;
@@ -1407,6 +1412,235 @@ static void reset_core(Plan& plan, bool full) {
     if (b.reset_count[D_CORE] < 2) why = "the core was never reset";
     else if (*identity != 0x43525452) why = "the first read after the core reset returned " + std::to_string(*identity);
     else if (b.old_checkers.empty()) why = "no traffic segment before the reset";
+    return why.empty();
+  });
+}
+
+// PER-FLOW ERROR COUNTS
+// Every late or duplicate completion of a burst carries the same number and data, so their
+// error events are alike and the order in which the slice takes them does not matter.
+static void count_timing(Plan& plan) {
+  plan.tick_cycles = 900;
+  plan.gap_timeout = 31;
+}
+
+static void late_burst(Plan& plan, unsigned flow, unsigned count) {
+  for (unsigned n = 0; n < count; ++n) plan.arrive(n % 5, flow, 500, 0x01, 0x5A5A);
+}
+
+// A flow that expects 1000 on a queue of its own, and its first late completions
+static void count_flow(Plan& plan, unsigned flow, unsigned queue, unsigned lates) {
+  count_timing(plan);
+  plan.queue(queue, 256, 0, 4096);
+  plan.preset_flow(flow, queue, 0x1F, 1000);
+  late_burst(plan, flow, lates);
+}
+
+// An access at a quiet point, answered with the model's count. want < 0 takes any count.
+static void count_expect(Plan& plan, unsigned kind, unsigned tag, int want) {
+  plan.call([kind, tag, want] {
+    Bench& b = *bench;
+    b.model_to_now();
+    unsigned model = b.model->count_read(tag, kind == COUNT_READ_CLEAR);
+    std::string name = "count access kind " + std::to_string(kind) + " of flow " + std::to_string(tag);
+    if (want >= 0 && model != unsigned(want))
+      b.fail(name + ": model count " + std::to_string(model) + ", the test expects " + std::to_string(want));
+    b.count_access(kind, tag, [name, model](uint32_t value) {
+      if (value != (COUNT_VALID | model))
+        bench->fail(name + ": FLOW_ERRORS " + std::to_string(value) + ", model " + std::to_string(model));
+    });
+  });
+}
+
+// A read and clear that meets the flow's errors. The model takes the router's answer out.
+static void count_clear_inside(Plan& plan, unsigned tag, std::shared_ptr<std::vector<uint32_t>> answers) {
+  plan.call([tag, answers] {
+    bench->count_access(COUNT_READ_CLEAR, tag, [tag, answers](uint32_t value) {
+      Bench& b = *bench;
+      b.model_to_now();
+      answers->push_back(value);
+      b.model->count_taken(tag, value & 0x1FF);
+    });
+  });
+}
+
+// The clears' answers and the count left at the end add up to the errors sent. Each clear and
+// the rest must be nonzero, or the clears did not fall inside the burst.
+static std::function<bool(Bench&, std::string&)> counts_conserved(unsigned tag, unsigned sent, unsigned clears,
+                                                                  std::shared_ptr<std::vector<uint32_t>> answers) {
+  return [tag, sent, clears, answers](Bench& b, std::string& why) {
+    int rest = b.count_ram(tag);
+    unsigned taken = 0;
+    for (uint32_t value : *answers) {
+      unsigned count = value & 0x1FF;
+      taken += count;
+      if (!(value & COUNT_VALID)) why = "a read and clear of flow " + std::to_string(tag) + " came back without bit 31";
+      else if (count == 0 || count > sent) why = "a read and clear of flow " + std::to_string(tag) + " returned " +
+                                                  std::to_string(count) + " of " + std::to_string(sent) + " errors";
+    }
+    b.figures["count_cleared"] = taken;
+    b.figures["count_left"] = rest;
+    if (!why.empty()) return false;
+    if (answers->size() != clears) why = std::to_string(answers->size()) + " of " + std::to_string(clears) + " clears answered";
+    else if (rest <= 0 || unsigned(rest) > sent) why = "the count left at the end is " + std::to_string(rest);
+    else if (taken + unsigned(rest) != sent)
+      why = "clears returned " + std::to_string(taken) + " and " + std::to_string(rest) + " are left, against " +
+            std::to_string(sent) + " errors sent";
+    return why.empty();
+  };
+}
+
+// One flow takes 600 late completions. The count stops at 511, a read and clear returns 511,
+// and the count then starts again from zero.
+static void counter_saturate(Plan& plan, bool) {
+  const unsigned flow = 2000;
+  count_flow(plan, flow, 500, 600);
+  plan.wait(frames_ns(120) + 3000);
+  count_expect(plan, COUNT_READ, flow, 511);
+  plan.wait(4000);
+  count_expect(plan, COUNT_READ_CLEAR, flow, 511);
+  plan.wait(4000);
+  count_expect(plan, COUNT_READ, flow, 0);
+  plan.wait(4000);
+  late_burst(plan, flow, 7);
+  plan.wait(3000);
+  count_expect(plan, COUNT_READ, flow, 7);
+  plan.wait(4000);
+}
+
+// A read and clear issued 2 us into 400 late completions of one flow on all five engines.
+static void counter_clear_burst(Plan& plan, bool) {
+  const unsigned flow = 2002, sent = 400;
+  count_flow(plan, flow, 501, sent);
+  auto answers = std::make_shared<std::vector<uint32_t>>();
+  plan.wait(2000);
+  count_clear_inside(plan, flow, answers);
+  plan.wait(frames_ns(sent / 5) + 3000);
+  count_expect(plan, COUNT_READ, flow, -1);
+  plan.wait(4000);
+  plan.checks.push_back(counts_conserved(flow, sent, 1, answers));
+}
+
+// The hot flow parks 1 to 5 and then gets 1,000 duplicates of 3, all five engines back to
+// back with the links in phase, so that the slice takes them in runs of consecutive cycles.
+// Three reads and clears fall inside the burst, and number 0 ends it.
+static void r19_hot_duplicates(Plan& plan, bool) {
+  count_timing(plan);
+  plan.aligned_links = true;
+  const unsigned flow = 2004, sent = 1000;
+  plan.queue(502, 256, 0, 4096);
+  plan.preset_flow(flow, 502, 0x1F, 0);
+  plan.call([flow] { bench->watched_counts.insert(flow); });
+  for (unsigned n = 1; n <= 5; ++n) plan.arrive(0, flow, n, 0x01, n);
+  plan.wait(3000);
+  double start = plan.now;
+  for (unsigned n = 0; n < sent; ++n) plan.arrive(n % 5, flow, 3, 0x01, 3);
+  auto answers = std::make_shared<std::vector<uint32_t>>();
+  for (unsigned k = 1; k <= 3; ++k) {
+    plan.now = start + 4000.0 * k;
+    count_clear_inside(plan, flow, answers);
+  }
+  plan.now = start + frames_ns(sent / 5) + 3000;
+  plan.arrive(0, flow, 0, 0x01, 0);
+  plan.wait(3000);
+  count_expect(plan, COUNT_READ, flow, -1);
+  plan.wait(4000);
+  for (unsigned n = 0; n <= 5; ++n) plan.expect(502, flow, n, 0x01);
+  plan.checks.push_back(counts_conserved(flow, sent, 3, answers));
+
+  // error rate at the slice, in core cycles
+  plan.checks.push_back([flow, sent](Bench& b, std::string& why) {
+    const std::vector<uint64_t>& cycles = b.error_cycles[flow];
+    if (cycles.size() != sent) {
+      why = std::to_string(cycles.size()) + " errors of flow " + std::to_string(flow) + " reached the counts, not " +
+            std::to_string(sent);
+      return false;
+    }
+    uint64_t run = 1, longest = 1, runs_of_three = 0;
+    std::array<uint64_t, 4> spacing{};
+    for (size_t i = 1; i < cycles.size(); ++i) {
+      uint64_t gap = cycles[i] - cycles[i - 1];
+      if (gap < spacing.size()) ++spacing[gap];
+      run = gap == 1 ? run + 1 : 1;
+      if (run == 3) ++runs_of_three;
+      longest = std::max(longest, run);
+    }
+    double span = double(cycles.back() - cycles.front() + 1);
+    b.figures["r19_errors_per_cycle"] = double(cycles.size()) / span;
+    b.figures["r19_span_cycles"] = span;
+    b.figures["r19_longest_run_cycles"] = double(longest);
+    b.figures["r19_runs_of_three"] = double(runs_of_three);
+    b.figures["r19_spacing_1"] = double(spacing[1]);
+    b.figures["r19_spacing_2"] = double(spacing[2]);
+    b.figures["r19_spacing_3"] = double(spacing[3]);
+    if (longest < 3) why = "no three errors of the hot flow in consecutive cycles";
+    return why.empty();
+  });
+}
+
+// Flow 2006 counts five late completions and the core is reset. A read and clear of it goes out
+// in the first SCK cycle after the reset ends, then a read of flow 2007 in the other slice.
+// Both come during the clearing walk, so the register bus answers them with a zero count.
+// After the walk flow 2006 counts again from zero.
+static void counter_after_reset(Plan& plan, bool) {
+  const unsigned flow = 2006;
+  count_flow(plan, flow, 503, 5);
+  plan.preset_flow(flow + 1, 503, 0x1F, 1000);
+  late_burst(plan, flow + 1, 3);
+  plan.wait(3000);
+  count_expect(plan, COUNT_READ, flow, 5);
+  count_expect(plan, COUNT_READ, flow + 1, 3);
+  plan.wait(5000);
+  plan.reset(D_CORE);
+  plan.wait(500);
+
+  struct Seen {
+    int command = -1;
+    uint32_t errors = 0, status = 0;
+    double at = -1;
+  };
+  auto seen = std::make_shared<std::array<Seen, 2>>();
+  plan.call([flow, seen] {
+    Bench& b = *bench;
+    for (unsigned i = 0; i < 2; ++i) {
+      Access command;
+      command.op = 1;
+      command.addr = REG_FLOW_CMD;
+      command.wdata = (i == 0 ? COUNT_READ_CLEAR : COUNT_READ) << 16 | (flow + i);
+      if (i == 0) {
+        command.after_reset = D_CORE;
+        command.after_count = b.reset_count[D_CORE] + (b.in_reset[D_CORE] ? 0 : 1);
+      }
+      command.done = [seen, i](uint32_t, int status) {
+        (*seen)[i].command = status;
+        (*seen)[i].at = now_ns() - bench->reset_end[D_CORE];
+      };
+      b.host.push_back(command);
+      b.read(REG_FLOW_ERRORS, [seen, i](uint32_t value) { (*seen)[i].errors = value; });
+      b.read(REG_FLOW_STATUS, [seen, i](uint32_t value) { (*seen)[i].status = value; });
+    }
+    b.barrier = reload_barrier(b);
+  });
+  plan.wait(1000);
+  plan.segment = 1;
+  late_burst(plan, flow, 4);
+  plan.wait(3000);
+  count_expect(plan, COUNT_READ, flow, 4);
+  count_expect(plan, COUNT_READ, flow + 1, 0);
+  plan.wait(4000);
+  plan.checks.push_back([seen](Bench& b, std::string& why) {
+    const double walk_ns = 8192 / 0.09;
+    for (unsigned i = 0; i < 2; ++i) {
+      const Seen& access = (*seen)[i];
+      std::string name = std::string(i == 0 ? "read and clear" : "read") + " after the core reset";
+      if (access.command != QSPI_DONE) why = name + ": FLOW_CMD answered " + std::to_string(access.command);
+      else if (access.errors != COUNT_VALID) why = name + ": FLOW_ERRORS " + std::to_string(access.errors);
+      else if (access.status & 0x07) why = name + ": FLOW_STATUS " + std::to_string(access.status & 0xFF);
+      else if (access.at < 0 || access.at > walk_ns) why = name + " ended " + std::to_string(access.at) + " ns after the reset";
+      if (!why.empty()) return false;
+    }
+    b.figures["count_access_after_reset_ns"] = (*seen)[0].at;
+    if (b.reset_count[D_CORE] < 2) why = "the core was never reset";
     return why.empty();
   });
 }
@@ -1445,6 +1679,11 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"reset_credit1", reset_credit1},
     {"reset_host", reset_host},
     {"reset_core", reset_core},
+    // per-flow error counts and four replay priorities
+    {"counter_saturate", counter_saturate},
+    {"counter_clear_burst", counter_clear_burst},
+    {"r19_hot_duplicates", r19_hot_duplicates},
+    {"counter_after_reset", counter_after_reset},
 };
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
