@@ -40,6 +40,7 @@ Every test applies these checks, so a test name below only adds to them.
 * The slice counters, read through QSPI at the end, match the model. Arrivals of one flow from two engines a few cycles apart can park in either order at the slice, so by default the sum of in-order and parked completions and the number still parked are compared, and the rest exactly. smoke_in_order compares every counter.
 * The CRC error counters match the model in tests without link failures or resets.
 * No event link loses alignment and no slot repeats without a transmit or core reset, and no DPU queue receives beyond its credit.
+* The per-flow error count of every flow that the test opened or sent to, in the segment after the last core reset, matches the model. The bench reads them from the counter RAM of each slice through a DPI function of tb_top (the one place that names the RAM), and also reads up to eight of them with errors through FLOW_CMD kind 4 and FLOW_ERRORS, which must give the model's count with bit 31 set and agree with the RAM. On the synthesized netlist the RAM has no name, so every count is read over QSPI there, and a test with more than 64 flows fails.
 
 The bench also measures the completion rate accepted at the pins, the delivered rate of each queue, the pin-to-pin latency of in-order completions to open queues (first bit of the completion frame to the last bit of the event frame), the time from an engine link failure to its last CODE_ENGINE_DOWN event, and the command cycles at the SRAM pins.
 
@@ -199,10 +200,44 @@ CI tests
      - mid-traffic reset of one domain through domain_reset_req, with an access to that domain's port in the first cycle after its reset ends (a data frame on the engine link, a fresh credit message, a QSPI frame, the first register access after the core reset)
      - nothing lost or duplicated beyond what the reset table of the verification section allows, the reset seen at the domain
      - R7, S6
+   * - counter_saturate
+     - one flow takes 600 late completions on all five links, then 7 more after a read and clear
+     - COUNT_READ gives 511, COUNT_READ_CLEAR 511, then 0, then 7, each equal to the model
+     - none
+   * - counter_clear_burst
+     - 400 late completions of one flow on all five links back to back (7.2 us), a COUNT_READ_CLEAR issued 2 us in
+     - the count returned plus the count left at the end equals 400, both nonzero and at most 400
+     - R19
+   * - r19_hot_duplicates
+     - a flow parks 1 to 5, then gets 1,000 duplicates of 3 on all five links back to back with the links in phase, three COUNT_READ_CLEARs inside the burst, then number 0
+     - the three counts returned plus the count left equal 1,000, each nonzero. Every duplicate reaches the counter pipeline, and at least three land in consecutive core cycles. The rate at the slice is reported
+     - R19
+   * - counter_after_reset
+     - two flows count 5 and 3 late completions, then a core reset. A COUNT_READ_CLEAR of the first goes out in the first SCK cycle after the reset ends, then a COUNT_READ of the second. After the tables are loaded again the first flow takes 4 late completions
+     - FLOW_CMD done, FLOW_ERRORS 0x80000000 and FLOW_STATUS bits 0 to 2 clear for both accesses, which end inside the 8,192-cycle clearing walk. Counts 4 and 0 afterwards
+     - none
+   * - priority_four_levels
+     - group 0 has two queues at each of the four levels and group 1 one queue at each. All twelve are held while one flow each sends 80 events into the credit and 64 into the spill pool, then released at once
+     - the replay order of each group against the expected-order model below, pins and pops in the same order
+     - none
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
      - as the scenario
+
+The late and duplicate completions of one burst carry the same number and data, so their error events are identical and the model leaves the order in which the slice takes them free. A read and clear inside a burst cannot be placed by the model, so the bench gives the model the count that the router returned, and the model takes it out of the flow's count. The model fails the test if its count has saturated by then.
+
+The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles (figures r19_errors_per_cycle and r19_longest_run_cycles). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
+
+Replay order
+~~~~~~~~~~~~
+
+In priority_four_levels the DPU returns each queue's whole credit in one message, and the messages of a channel go out queue by queue in ascending number, 80 ns apart. Group 0 therefore gets the credit of its level 3 queues first and that of level 0 last, so each new level must take over from the one replaying. Group 1 gets its credit in level order. The bench records, in core cycles, each credit message and each retry pop of the watched queues as the scheduler takes or issues it. The expected-order model replays the pops of a group in order and keeps each queue's remaining backlog.
+
+* A queue may not pop before its credit arrived.
+* At every pop, the expected level is the first level among the queues that still have backlog and whose credit arrived at least 12 cycles earlier (the credit lane and the picker pipeline). A pop of a lower level than expected is allowed only within 8 pops after the expected level changed, the picker's lag at a level switch (scheduler specification, Replay choice).
+* While two queues of the expected level can replay, one of them pops at most 12 times in a row (BURST of 4 plus the same lag of 8).
+* The replays at the pins come in the same order as the pops of their group, and every backlog entry is replayed once.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 
@@ -242,6 +277,18 @@ Each CI run plants the faults below into what the bench sees and runs one test w
      - SRAM command cycles not counted
      - smoke_sram
      - SRAM words written
+   * - count
+     - the counter RAM word of the first flow with errors read one too high
+     - crc_error
+     - error count against the model
+   * - count_bus
+     - bit 0 of every FLOW_ERRORS value read at the end inverted
+     - crc_error
+     - FLOW_ERRORS against the counter RAM
+   * - priority_order
+     - the expected-order model takes the levels the wrong way round (3 first)
+     - priority_four_levels
+     - replay order
 
 Outside CI
 ----------

@@ -469,6 +469,18 @@ class Bench {
   void count_error(int slice, unsigned local, uint64_t cycle);
   std::map<unsigned, std::vector<uint64_t>> error_cycles;  // core cycle of every counted error, watched flows
   std::set<unsigned> watched_counts;
+
+  // REPLAY ORDER
+  struct Replay {
+    bool pop;
+    unsigned queue, count;   // count of a credit message
+    uint64_t cycle;
+  };
+  std::array<std::vector<Replay>, LINKS> replays;  // per scheduler group, watched queues only
+  std::set<unsigned> replay_queues;
+  void replay_seen(int group, bool pop, unsigned queue, unsigned count, uint64_t cycle) {
+    if (replay_queues.count(queue)) replays[group].push_back(Replay{pop, queue, count, cycle});
+  }
 };
 
 extern Bench* bench;

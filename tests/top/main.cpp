@@ -55,6 +55,10 @@ void tb_count_error(int slice, int flow, long long cycle) {
   tb::bench->count_error(slice, unsigned(flow), uint64_t(cycle));
 }
 
+void tb_replay_seen(int group, svBit pop, int queue, int count, long long cycle) {
+  tb::bench->replay_seen(group, pop, unsigned(queue), unsigned(count), uint64_t(cycle));
+}
+
 void tb_stage(int stage, int flow, int seq, int code) {
   tb::bench->stage(stage, unsigned(flow), unsigned(seq), unsigned(code));
 }

@@ -97,6 +97,7 @@ plants=(
   "sram_bit|smoke_sram|SRAM ECC counters"
   "count|crc_error|counter RAM"
   "count_bus|crc_error|FLOW_ERRORS and the counter RAM disagree"
+  "priority_order|priority_four_levels|replay order: pop"
 )
 
 run_plant() {

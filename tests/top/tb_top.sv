@@ -255,6 +255,21 @@ module tb_top (
     always @(posedge dut.clk)
       if (`TB_COUNTS(s).valid && `TB_COUNTS(s).error) tb_count_error(s, int'(`TB_COUNTS(s).flow), core_cycle);
   end
+
+  // REPLAY MONITOR
+  // Credit messages as each scheduler takes them and retry pops as they issue, in core cycles.
+  import "DPI-C" function void tb_replay_seen(input int group, input bit pop, input int number, input int count,
+                                              input longint cycle);
+
+  for (genvar g = 0; g < 3; g++) begin : g_replay_monitor
+    always @(posedge dut.clk) begin
+      if (dut.g_group[g].credit_seen_valid)
+        tb_replay_seen(g, 1'b0, int'(dut.g_group[g].credit_seen.queue), int'(dut.g_group[g].credit_seen.count),
+                       core_cycle);
+      if (dut.g_group[g].pop_valid && dut.g_group[g].pop_ready)
+        tb_replay_seen(g, 1'b1, int'(dut.g_group[g].pop_queue), 0, core_cycle);
+    end
+  end
 `else
   function automatic int tb_count_peek(input int tag);
     return -1;

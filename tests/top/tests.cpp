@@ -1645,6 +1645,130 @@ static void counter_after_reset(Plan& plan, bool) {
   });
 }
 
+// REPLAY PRIORITY
+// Expected order of one group's replays, replayed in pop order: at each pop the level must be
+// the first level among the queues whose credit reached the scheduler credit_delay cycles
+// before and that still have backlog. A pop of a lower level is allowed for up to lag pops
+// after the expected level changed, the picker's lag at a switch. Within a level, while two
+// queues can replay, one queue pops at most burst + lag times in a row.
+struct ReplayOrder {
+  std::map<unsigned, unsigned> level;
+  unsigned backlog = 0;
+  uint64_t credit_delay = 12;
+  unsigned lag = 8, burst = 4;
+  bool inverted = false;   // the planted fault: levels expected the wrong way round
+};
+
+static bool replay_order_kept(Bench& b, const ReplayOrder& order, unsigned group, const std::vector<unsigned>& pins,
+                              std::string& why) {
+  std::map<unsigned, uint64_t> credited;
+  std::map<unsigned, unsigned> remaining;
+  std::vector<std::pair<unsigned, uint64_t>> pops;
+  for (const Bench::Replay& record : b.replays[group]) {
+    if (record.pop) pops.push_back({record.queue, record.cycle});
+    else if (record.count && !credited.count(record.queue)) credited[record.queue] = record.cycle;
+  }
+  auto level = [&](unsigned queue) { return order.inverted ? 3 - order.level.at(queue) : order.level.at(queue); };
+  std::string name = "group " + std::to_string(group) + " replay order: ";
+  unsigned wanted = 0;
+  for (auto& [queue, value] : order.level)
+    if (queue % 3 == group) remaining[queue] = order.backlog, wanted += order.backlog;
+  std::vector<unsigned> popped;
+  for (auto& [queue, cycle] : pops) popped.push_back(queue);
+  if (pops.size() != wanted || pins != popped) {
+    why = name + std::to_string(pops.size()) + " pops and " + std::to_string(pins.size()) + " replays at the pins of " +
+          std::to_string(wanted) + ", or not in the same order";
+    return false;
+  }
+
+  int expected_before = -1;
+  unsigned since_change = 0, switches = 0, late_pops = 0, longest = 0;
+  std::map<unsigned, std::pair<unsigned, unsigned>> runs;  // level -> queue, run length
+  for (size_t i = 0; i < pops.size(); ++i) {
+    auto [queue, cycle] = pops[i];
+    if (!credited.count(queue) || credited[queue] > cycle) {
+      why = name + "queue " + std::to_string(queue) + " popped before its credit arrived";
+      return false;
+    }
+    int expected = -1;
+    unsigned ready = 0;
+    for (auto& [other, left] : remaining)
+      if (left && credited.count(other) && credited[other] + order.credit_delay <= cycle) {
+        if (expected < 0 || int(level(other)) < expected) expected = int(level(other)), ready = 0;
+        ready += int(level(other)) == expected;
+      }
+    if (expected != expected_before) since_change = 0, ++switches, expected_before = expected;
+    int actual = int(level(queue));
+    if (expected >= 0 && actual > expected) {
+      ++late_pops;
+      if (since_change >= order.lag) {
+        why = name + "pop " + std::to_string(i) + " of queue " + std::to_string(queue) + " at level " +
+              std::to_string(actual) + " while level " + std::to_string(expected) + " could replay for " +
+              std::to_string(since_change) + " pops";
+        return false;
+      }
+    }
+    auto& run = runs[unsigned(actual)];
+    run = run.first == queue ? std::make_pair(queue, run.second + 1) : std::make_pair(queue, 1u);
+    if (actual == expected && ready >= 2) {
+      longest = std::max(longest, run.second);
+      if (run.second > order.burst + order.lag) {
+        why = name + "queue " + std::to_string(queue) + " popped " + std::to_string(run.second) +
+              " times in a row while another queue of level " + std::to_string(actual) + " could replay";
+        return false;
+      }
+    }
+    ++since_change;
+    --remaining[queue];
+  }
+  std::string prefix = "group" + std::to_string(group) + "_";
+  b.figures[prefix + "replay_pops"] = double(pops.size());
+  b.figures[prefix + "expected_level_changes"] = double(switches);
+  b.figures[prefix + "pops_of_a_lower_level_in_lag"] = double(late_pops);
+  b.figures[prefix + "longest_run_within_level"] = double(longest);
+  return true;
+}
+
+// Eight queues of group 0, two a level, and four of group 1, one a level, are held by the DPU
+// while one flow each sends 80 events into the credit and 64 more into the spill pool. All
+// twelve are then released at once. The DPU returns each queue's whole credit in one message,
+// queue by queue in ascending number, so group 0 gets the credit of level 3 first and of level 0
+// last, and group 1 the other way round.
+static void priority_four_levels(Plan& plan, bool) {
+  const unsigned limit = 80;
+  auto order = std::make_shared<ReplayOrder>();
+  order->backlog = 64;
+  for (unsigned i = 0; i < 8; ++i) order->level[702 + 3 * i] = 3 - i / 2;
+  for (unsigned i = 0; i < 4; ++i) order->level[703 + 3 * i] = i;
+  std::vector<unsigned> tags;
+  for (auto& [queue, level] : order->level) {
+    unsigned tag = 3000 + unsigned(tags.size());
+    plan.queue(queue, limit, level, 4096);
+    plan.preset_flow(tag, queue, 1u << (tags.size() % 5), 0);
+    tags.push_back(tag);
+    plan.hold(queue);
+  }
+  plan.call([order] {
+    for (auto& [queue, level] : order->level) bench->replay_queues.insert(queue);
+    order->inverted = bench->plant == "priority_order";
+  });
+  for (unsigned n = 0; n < limit + order->backlog; ++n)
+    for (size_t k = 0; k < tags.size(); ++k) plan.arrive(unsigned(k % 5), tags[k], n, 0x01, n);
+  plan.wait(frames_ns(3 * (limit + order->backlog)) + 3000);
+
+  // replays at the pins are every event of a queue after its first limit events
+  auto pins = std::make_shared<std::array<std::vector<unsigned>, 2>>();
+  plan.watchers.push_back([order, pins, limit](const ref::Event& event, double) {
+    static std::map<unsigned, unsigned> seen;
+    if (order->level.count(event.queue) && ++seen[event.queue] > limit) (*pins)[event.queue % 3].push_back(event.queue);
+  });
+  for (auto& [queue, level] : order->level) plan.unhold(queue);
+  plan.wait(15000);
+  plan.checks.push_back([order, pins](Bench& b, std::string& why) {
+    return replay_order_kept(b, *order, 0, (*pins)[0], why) && replay_order_kept(b, *order, 1, (*pins)[1], why);
+  });
+}
+
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
 static const std::vector<std::pair<const char*, Builder>> tests = {
@@ -1684,6 +1808,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"counter_clear_burst", counter_clear_burst},
     {"r19_hot_duplicates", r19_hot_duplicates},
     {"counter_after_reset", counter_after_reset},
+    {"priority_four_levels", priority_four_levels},
 };
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
