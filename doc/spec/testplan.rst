@@ -202,7 +202,7 @@ CI tests
      - R7, S6
    * - counter_saturate
      - one flow takes 600 late completions on all five links, then 7 more after a read and clear
-     - COUNT_READ gives 511, COUNT_READ_CLEAR 511, then 0, then 7, each equal to the model
+     - COUNT_READ gives 511, COUNT_READ_CLEAR 511, then 0, then 7, each equal to the model. A flow read afterwards leaves FLOW_ERRORS at zero
      - none
    * - counter_clear_burst
      - 400 late completions of one flow on all five links back to back (7.2 us), a COUNT_READ_CLEAR issued 2 us in
@@ -210,7 +210,7 @@ CI tests
      - R19
    * - r19_hot_duplicates
      - a flow parks 1 to 5, then gets 1,000 duplicates of 3 on all five links back to back with the links in phase, three COUNT_READ_CLEARs inside the burst, then number 0
-     - the three counts returned plus the count left equal 1,000, each nonzero. Every duplicate reaches the counter pipeline, and at least three land in consecutive core cycles. The rate at the slice is reported
+     - the three counts returned plus the count left equal 1,000, each nonzero. Every duplicate reaches the counter pipeline, and at least three land in consecutive core cycles. The rate at the slice and the distance from each clear to the nearest error of the flow in the counter pipeline are reported
      - R19
    * - counter_after_reset
      - two flows count 5 and 3 late completions, then a core reset. A COUNT_READ_CLEAR of the first goes out in the first SCK cycle after the reset ends, then a COUNT_READ of the second. After the tables are loaded again the first flow takes 4 late completions
@@ -227,7 +227,7 @@ CI tests
 
 The late and duplicate completions of one burst carry the same number and data, so their error events are identical and the model leaves the order in which the slice takes them free. A read and clear inside a burst cannot be placed by the model, so the bench gives the model the count that the router returned, and the model takes it out of the flow's count. The model fails the test if its count has saturated by then.
 
-The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles (figures r19_errors_per_cycle and r19_longest_run_cycles). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
+The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, run on commit d234d5a with the working tree of the next commit). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
 
 Replay order
 ~~~~~~~~~~~~

@@ -466,8 +466,9 @@ class Bench {
   void check_error_counts();
   std::map<unsigned, uint32_t> counts_by_bus;
   bool counts_by_backdoor = true;
-  void count_error(int slice, unsigned local, uint64_t cycle);
+  void count_op(int slice, unsigned local, bool error, unsigned command, uint64_t cycle);
   std::map<unsigned, std::vector<uint64_t>> error_cycles;  // core cycle of every counted error, watched flows
+  std::map<unsigned, std::vector<uint64_t>> clear_cycles;  // and of every read and clear
   std::set<unsigned> watched_counts;
 
   // REPLAY ORDER

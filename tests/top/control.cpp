@@ -683,9 +683,11 @@ void Bench::check_error_counts() {
   figures["error_count_bus_reads"] = double(counts_by_bus.size());
 }
 
-void Bench::count_error(int slice, unsigned local, uint64_t cycle) {
+void Bench::count_op(int slice, unsigned local, bool error, unsigned command, uint64_t cycle) {
   unsigned flow = local << 1 | unsigned(slice);
-  if (watched_counts.count(flow)) error_cycles[flow].push_back(cycle);
+  if (!watched_counts.count(flow)) return;
+  if (error) error_cycles[flow].push_back(cycle);
+  if (command == 2) clear_cycles[flow].push_back(cycle);
 }
 
 void Bench::report() {

@@ -51,8 +51,8 @@ void tb_sram_access(svBit write) { tb::bench->sram_access(write); }
 
 void tb_retry_state(int waiting, svBit saturated) { tb::bench->retry_state(waiting, saturated); }
 
-void tb_count_error(int slice, int flow, long long cycle) {
-  tb::bench->count_error(slice, unsigned(flow), uint64_t(cycle));
+void tb_count_op(int slice, int flow, svBit error, int command, long long cycle) {
+  tb::bench->count_op(slice, unsigned(flow), error, unsigned(command), uint64_t(cycle));
 }
 
 void tb_replay_seen(int group, svBit pop, int queue, int count, long long cycle) {

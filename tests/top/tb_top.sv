@@ -235,7 +235,8 @@ module tb_top (
   // no RAM by that name, so there it answers -1 and the bench reads the counts over QSPI.
   export "DPI-C" function tb_count_peek;
   import "DPI-C" context function void tb_count_scope();
-  import "DPI-C" function void tb_count_error(input int slice, input int flow, input longint cycle);
+  import "DPI-C" function void tb_count_op(input int slice, input int flow, input bit error, input int command,
+                                           input longint cycle);
 
   initial tb_count_scope();
 
@@ -253,7 +254,8 @@ module tb_top (
 
   for (genvar s = 0; s < 2; s++) begin : g_count_monitor
     always @(posedge dut.clk)
-      if (`TB_COUNTS(s).valid && `TB_COUNTS(s).error) tb_count_error(s, int'(`TB_COUNTS(s).flow), core_cycle);
+      if (`TB_COUNTS(s).valid && (`TB_COUNTS(s).error || `TB_COUNTS(s).command != router_pkg::COUNT_NONE))
+        tb_count_op(s, int'(`TB_COUNTS(s).flow), `TB_COUNTS(s).error, int'(`TB_COUNTS(s).command), core_cycle);
   end
 
   // REPLAY MONITOR

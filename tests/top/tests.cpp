@@ -1506,6 +1506,15 @@ static void counter_saturate(Plan& plan, bool) {
   plan.wait(3000);
   count_expect(plan, COUNT_READ, flow, 7);
   plan.wait(4000);
+
+  // any other flow command clears FLOW_ERRORS when it starts
+  plan.call([flow] {
+    bench->flow_op(0, flow, 0, 0, 0, nullptr);
+    bench->read(REG_FLOW_ERRORS, [](uint32_t value) {
+      if (value) bench->fail("FLOW_ERRORS reads " + std::to_string(value) + " after a flow read");
+    });
+  });
+  plan.wait(4000);
 }
 
 // A read and clear issued 2 us into 400 late completions of one flow on all five engines.
@@ -1565,6 +1574,14 @@ static void r19_hot_duplicates(Plan& plan, bool) {
       if (run == 3) ++runs_of_three;
       longest = std::max(longest, run);
     }
+    // the clears' distances to the nearest error of the flow in the counter pipeline
+    double nearest = 1e9;
+    for (uint64_t clear : b.clear_cycles[flow]) {
+      auto after = std::lower_bound(cycles.begin(), cycles.end(), clear);
+      if (after != cycles.end()) nearest = std::min(nearest, double(*after - clear));
+      if (after != cycles.begin()) nearest = std::min(nearest, double(clear - *(after - 1)));
+    }
+    b.figures["r19_clear_to_nearest_error_cycles"] = nearest;
     double span = double(cycles.back() - cycles.front() + 1);
     b.figures["r19_errors_per_cycle"] = double(cycles.size()) / span;
     b.figures["r19_span_cycles"] = span;
