@@ -227,7 +227,7 @@ CI tests
 
 The late and duplicate completions of one burst carry the same number and data, so their error events are identical and the model leaves the order in which the slice takes them free. A read and clear inside a burst cannot be placed by the model, so the bench gives the model the count that the router returned, and the model takes it out of the flow's count. The model fails the test if its count has saturated by then.
 
-The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, run on commit d234d5a with the working tree of the next commit). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
+The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, CI run of commit 8342884). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
 
 Replay order
 ~~~~~~~~~~~~
@@ -238,6 +238,8 @@ In priority_four_levels the DPU returns each queue's whole credit in one message
 * At every pop, the expected level is the first level among the queues that still have backlog and whose credit arrived at least 12 cycles earlier (the credit lane and the picker pipeline). A pop of a lower level than expected is allowed only within 8 pops after the expected level changed, the picker's lag at a level switch (scheduler specification, Replay choice).
 * While two queues of the expected level can replay, one of them pops at most 12 times in a row (BURST of 4 plus the same lag of 8).
 * The replays at the pins come in the same order as the pops of their group, and every backlog entry is replayed once.
+
+In the CI run of commit 8342884 the expected level of group 0 changed seven times (3, 2, 1, 0, then 1, 2, 3 as the levels drained), 6 of its 512 pops were of a lower level inside the lag, and the longest run of one queue within a level was 9. Two copies of the RTL built from that commit failed the check: one with levels 1 and 2 swapped where router_top passes the queue priority to the scheduler (pop 158, a level 2 queue while level 1 could replay), and one with the scheduler's PRIORITIES set to 3, which replays level 3 with level 2 (pop 283). The planted fault priority_order shows the same in every CI run.
 
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 
