@@ -537,3 +537,70 @@ TEST(reserved_status_is_a_problem) {
   bench.model.arrive(0, 64, 0, CODE_LATE, 0);
   CHECK(!bench.model.problems().empty());
 }
+
+// PER-FLOW ERROR COUNTS
+TEST(error_count_each_code) {
+  Bench bench;
+  bench.model.preset(10, 5, 0x01, 0);
+  bench.arrive(0, 10, 3, 0xA);
+  bench.arrive(0, 10, 3, 0xB);          // duplicate
+  bench.arrive(0, 10, 0xFFF0, 0xC);     // late
+  CHECK_EQ(bench.model.error_count(10), 2u);
+  bench.next(5000);
+  bench.model.engine_down(0);           // waiting on engine 0
+  CHECK_EQ(bench.model.error_count(10), 3u);
+  CHECK_EQ(bench.model.error_count(12), 0u);
+  CHECK_EQ(bench.model.count_read(10, true), 3u);
+  CHECK_EQ(bench.model.error_count(10), 0u);
+  bench.model.preset(10, 6, 0x1F, 4);   // reopening keeps the count
+  bench.arrive(1, 10, 2, 0xD);
+  CHECK_EQ(bench.model.count_read(10, false), 1u);
+  CHECK_EQ(bench.model.error_count(10), 1u);
+}
+
+TEST(error_count_saturates) {
+  Bench bench;
+  bench.model.preset(40, 7, 0x1F, 1000);
+  for (unsigned n = 0; n < 600; ++n) bench.arrive(n % 5, 40, n % 1000, n);
+  CHECK_EQ(bench.model.counters(0).late, 600u);
+  CHECK_EQ(bench.model.error_count(40), ERROR_COUNT_MAX);
+  CHECK_EQ(bench.model.count_read(40, true), 511u);
+  bench.arrive(0, 40, 1, 0);
+  CHECK_EQ(bench.model.error_count(40), 1u);
+}
+
+TEST(error_count_clear_inside_burst) {
+  Bench bench;
+  bench.model.preset(16384 + 42, 9, 0x1F, 1000);
+  for (unsigned n = 0; n < 30; ++n) bench.arrive(n % 5, 42, n, n);
+  CHECK_EQ(bench.model.error_count(42), 30u);
+  CHECK_EQ(bench.model.error_count(16384 + 42), 30u);
+  bench.model.count_taken(42, 12);
+  CHECK_EQ(bench.model.error_count(42), 18u);
+  CHECK(bench.clean());
+  bench.model.count_taken(42, 19);
+  CHECK(!bench.model.problems().empty());
+}
+
+TEST(error_count_clear_after_saturation_undecided) {
+  Bench bench;
+  bench.model.preset(44, 9, 0x1F, 1000);
+  for (unsigned n = 0; n < 520; ++n) bench.arrive(n % 5, 44, n % 1000, n);
+  bench.model.count_taken(44, 300);
+  CHECK(!bench.model.problems().empty());
+}
+
+TEST(identical_errors_from_two_engines_are_order_free) {
+  Bench bench;
+  bench.model.preset(46, 9, 0x1F, 1000);
+  bench.next();
+  for (unsigned n = 0; n < 10; ++n) {
+    bench.model.advance_to(bench.time += 18);
+    bench.model.arrive(n % 5, 46, 500, 0x01, 0x5A5A);
+  }
+  CHECK_EQ(bench.model.error_count(46), 10u);
+  CHECK(bench.clean());
+  bench.model.advance_to(bench.time += 18);
+  bench.model.arrive(1, 46, 501, 0x01, 0x5A5A);
+  CHECK(!bench.model.problems().empty());
+}

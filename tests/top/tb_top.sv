@@ -275,4 +275,52 @@ module tb_top (
                dut.slots.held, dut.slots.waiting, dut.slots.build_count, {dut.background_hold, dut.second_hold});
 `endif
 
+  // ERROR COUNTS
+  // tb_count_peek reads a flow's count straight from its slice's counter RAM. The netlist keeps
+  // no RAM by that name, so there it answers -1 and the bench reads the counts over QSPI.
+  export "DPI-C" function tb_count_peek;
+  import "DPI-C" context function void tb_count_scope();
+  import "DPI-C" function void tb_count_op(input int slice, input int flow, input bit error, input int command,
+                                           input longint cycle);
+
+  initial tb_count_scope();
+
+`ifndef NETLIST
+`define TB_COUNTS(s) dut.g_slice[s].slice.error_counts
+
+  function automatic int tb_count_peek(input int tag);
+    return tag[0] ? int'(`TB_COUNTS(1).counts.block_array.memory[tag[13:1]])
+                  : int'(`TB_COUNTS(0).counts.block_array.memory[tag[13:1]]);
+  endfunction
+
+  longint core_cycle = 0;
+
+  always @(posedge dut.clk) core_cycle <= core_cycle + 1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_count_monitor
+    always @(posedge dut.clk)
+      if (`TB_COUNTS(s).valid && (`TB_COUNTS(s).error || `TB_COUNTS(s).command != router_pkg::COUNT_NONE))
+        tb_count_op(s, int'(`TB_COUNTS(s).flow), `TB_COUNTS(s).error, int'(`TB_COUNTS(s).command), core_cycle);
+  end
+
+  // REPLAY MONITOR
+  // Credit messages as each scheduler takes them and retry pops as they issue, in core cycles.
+  import "DPI-C" function void tb_replay_seen(input int group, input bit pop, input int number, input int count,
+                                              input longint cycle);
+
+  for (genvar g = 0; g < 3; g++) begin : g_replay_monitor
+    always @(posedge dut.clk) begin
+      if (dut.g_group[g].credit_seen_valid)
+        tb_replay_seen(g, 1'b0, int'(dut.g_group[g].credit_seen.queue), int'(dut.g_group[g].credit_seen.count),
+                       core_cycle);
+      if (dut.g_group[g].pop_valid && dut.g_group[g].pop_ready)
+        tb_replay_seen(g, 1'b1, int'(dut.g_group[g].pop_queue), 0, core_cycle);
+    end
+  end
+`else
+  function automatic int tb_count_peek(input int tag);
+    return -1;
+  endfunction
+`endif
+
 endmodule
