@@ -294,30 +294,53 @@ module clock_reset #(
 
     step_t                 step;
     logic [COUNT_BITS-1:0] count;
+    logic                  count_out;   // count is zero, registered off the compare
     logic                  queued;
     logic                  core_on;
     logic                  far_on;
+    logic                  hold_here;
+    logic                  start_here;
+    logic                  ack_here;
+
+    // The sequencers sit apart, each near the resets it drives, so each takes its inputs through
+    // registers of its own before its next-state logic. keep stops synthesis from folding the
+    // twelve copies of hold into one.
+    (* keep *)
+    always_ff @(posedge sample_clk or negedge control_arst_n)
+      if (!control_arst_n) hold_here <= 1'b1;
+      else                 hold_here <= hold;
+
+    always_ff @(posedge sample_clk or negedge control_arst_n)
+      if (!control_arst_n) begin
+        start_here <= 1'b0;
+        ack_here   <= FIRST;
+      end else begin
+        start_here <= start[c];
+        ack_here   <= core_ack[c];
+      end
 
     always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        count_out <= 1'b0;
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
-      end else if (hold) begin
+      end else if (hold_here) begin
         step    <= FIRST ? FAR_ON : IDLE;
         count   <= COUNT_BITS'(RESET_CYCLES - 1);
+        count_out <= 1'b0;
         queued  <= 1'b0;
         core_on <= FIRST;
         far_on  <= FIRST;
       end else begin
-        if (start[c] && step != IDLE)
+        if (start_here && step != IDLE)
           queued <= 1'b1;
 
         case (step)
           IDLE: begin
-            if (start[c] || queued) begin
+            if (start_here || queued) begin
               step    <= CORE_ON;
               queued  <= 1'b0;
               core_on <= 1'b1;
@@ -325,34 +348,38 @@ module clock_reset #(
           end
 
           CORE_ON: begin
-            if (core_ack[c]) begin
-              step   <= FAR_ON;
-              count  <= COUNT_BITS'(RESET_CYCLES - 1);
-              far_on <= 1'b1;
+            if (ack_here) begin
+              step      <= FAR_ON;
+              count     <= COUNT_BITS'(RESET_CYCLES - 1);
+              count_out <= 1'b0;
+              far_on    <= 1'b1;
             end
           end
 
           FAR_ON: begin
-            if (count == '0) begin
-              step   <= FAR_OFF;
-              count  <= COUNT_BITS'(RELEASE_GAP - 1);
-              far_on <= 1'b0;
+            if (count_out) begin
+              step      <= FAR_OFF;
+              count     <= COUNT_BITS'(RELEASE_GAP - 1);
+              count_out <= 1'b0;
+              far_on    <= 1'b0;
             end else begin
-              count <= count - 1'b1;
+              count     <= count - 1'b1;
+              count_out <= count == COUNT_BITS'(1);
             end
           end
 
           FAR_OFF: begin
-            if (count == '0) begin
+            if (count_out) begin
               step    <= CORE_OFF;
               core_on <= 1'b0;
             end else begin
-              count <= count - 1'b1;
+              count     <= count - 1'b1;
+              count_out <= count == COUNT_BITS'(1);
             end
           end
 
           CORE_OFF: begin
-            if (!core_ack[c])
+            if (!ack_here)
               step <= IDLE;
           end
 
