@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T12. R19 belongs to the later release with the per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T12. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - Replays are held at the picker (second_hold, with down_second from the slices), never by the pause lines. The 50 us arithmetic counts the waiting-flow bound and the slices' held items against the 1,021 slots. A flow whose queue has no credit gets its event into the queue's retry backlog within 50 us.
      - top r18_engine_fail_runs, r18_runs_in_bounds, slice unit held_count
+   * - R19
+     - Three duplicates of the hot flow in cycles t, t+1 and t+2 with a counter forward from the stage ahead only count 2. A host clear of one flow and an increment of another in one cycle need two reads and two writes.
+     - major
+     - The counter pipeline forwards from every stage up to and including the write, saturating in the forward path. Counter reads and clears enter at S0 as host operations, so at most one counter operation a cycle reaches the pipeline, in pipeline order.
+     - counters unit testbench (one error every cycle for 1,000 cycles, collisions at distances 1 to 5), top r19_hot_duplicates, counter_clear_burst, counter_saturate, counter_after_reset
    * - R20
      - Flows F and G park 1,599 numbers each under a parked bound of 1,600, both gaps fill and 3,198 completions enter the second class. Engine 4 fails and F's engine-down event waits behind 3,560 events, 53.4 us.
      - major
