@@ -141,6 +141,7 @@ void Router::emit(Slice& slice, unsigned flow, unsigned seq, unsigned code, unsi
   Flow& entry = slice.flows[flow];
   unsigned tag = flow << 1 | unsigned(&slice - &slices_[0]);
   events_.push_back(Event{entry.queue, uint16_t(tag), uint16_t(seq), uint8_t(code), uint16_t(data)});
+  if (counted_error(code) && entry.errors < ERROR_COUNT_MAX) ++entry.errors;
   Queue& queue = queues_[entry.queue];
   if (queue.held && ++queue.held_events > queue.backlog_limit) queue.may_overflow = true;
 }
@@ -242,8 +243,9 @@ void Router::note(Watch& watch, const Activity& activity, bool sensitive) {
   list.erase(std::remove_if(list.begin(), list.end(), [&](const Activity& old) { return old.end < horizon; }),
              list.end());
 
+  // Two identical error events of one flow give the same events and counts in either order.
   for (const Activity& old : list)
-    if (old.end > activity.start && !ordered(activity, old.source))
+    if (old.end > activity.start && !ordered(activity, old.source) && !(activity.error && old.error == activity.error))
       problem(activity.what + " may reach the slice before " + old.what);
   if (sensitive)
     for (int source = 0; source < SOURCES; ++source)
@@ -258,8 +260,9 @@ void Router::note(Watch& watch, const Activity& activity, bool sensitive) {
 }
 
 void Router::note_flow(unsigned tag, double start, double end, int source, int after, bool sensitive,
-                       const std::string& what) {
-  note(watches_[tag], Activity{start, end, source, after, what + " (flow " + std::to_string(tag) + ")"}, sensitive);
+                       const std::string& what, uint64_t error) {
+  note(watches_[tag], Activity{start, end, source, after, what + " (flow " + std::to_string(tag) + ")", error},
+       sensitive);
 }
 
 void Router::note_index(unsigned slice, unsigned set, double start, double end, int source, bool sensitive,
@@ -301,13 +304,32 @@ void Router::config_queue(unsigned queue, unsigned credit_limit, unsigned priori
 
 void Router::preset(unsigned flow, unsigned queue, unsigned engines, unsigned seq) {
   Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
-  unsigned generation = entry.generation;
+  unsigned generation = entry.generation, errors = entry.errors;
   entry = Flow();
   entry.generation = generation;
+  entry.errors = errors;
   entry.open = true;
   entry.queue = uint16_t(queue % QUEUES);
   entry.engines = uint8_t(engines & 0x1F);
   entry.expected = uint16_t(seq);
+}
+
+unsigned Router::count_read(unsigned flow, bool clear) {
+  Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
+  unsigned count = entry.errors;
+  if (clear) entry.errors = 0;
+  return count;
+}
+
+// The errors after the clear are those counted now less the ones the clear returned. A count
+// that has reached the limit no longer tells them apart.
+void Router::count_taken(unsigned flow, unsigned value) {
+  Flow& entry = slices_[flow & 1].flows[flow >> 1 & 0x1FFF];
+  std::string name = "count clear of flow " + std::to_string(flow & 0x3FFF);
+  if (entry.errors >= ERROR_COUNT_MAX) problem(name + " on a saturated count");
+  else if (value > entry.errors) problem(name + " returned " + std::to_string(value) + ", more than " +
+                                         std::to_string(entry.errors) + " counted");
+  else entry.errors -= value;
 }
 
 HostStatus Router::open(unsigned flow, unsigned queue, unsigned engines, unsigned seq) {
@@ -393,14 +415,14 @@ void Router::arrive(unsigned engine, unsigned flow, unsigned seq, unsigned statu
   if (distance >= 0x8000) {
     ++slice.counters.late;
     emit(slice, local, seq, CODE_LATE, data);
-    note_flow(flow, now_, settled, int(engine), -1, true, "late " + name);
+    note_flow(flow, now_, settled, int(engine), -1, true, "late " + name, events_.back().word());
     return;
   }
   bool parked = distance <= 32 ? (entry.bitmap >> (distance - 1) & 1) : slice.index.find(local, seq) >= 0;
   if (parked) {
     ++slice.counters.duplicate;
     emit(slice, local, seq, CODE_DUPLICATE, data);
-    note_flow(flow, now_, settled, int(engine), -1, true, "duplicate " + name);
+    note_flow(flow, now_, settled, int(engine), -1, true, "duplicate " + name, events_.back().word());
     return;
   }
 

@@ -42,6 +42,7 @@ Every test applies these checks, so a test name below only adds to them.
 * The slice counters, read through QSPI at the end, match the model. Arrivals of one flow from two engines a few cycles apart can park in either order at the slice, so by default the sum of in-order and parked completions and the number still parked are compared, and the rest exactly. smoke_in_order compares every counter.
 * The CRC error counters match the model in tests without link failures or resets.
 * No event link loses alignment and no slot repeats without a transmit or core reset, and no DPU queue receives beyond its credit.
+* The per-flow error count of every flow that the test opened or sent to, in the segment after the last core reset, matches the model. The bench reads them from the counter RAM of each slice through a DPI function of tb_top (the one place that names the RAM), and also reads up to eight of them with errors through FLOW_CMD kind 4 and FLOW_ERRORS, which must give the model's count with bit 31 set and agree with the RAM. On the synthesized netlist the RAM has no name, so every count is read over QSPI there, and a test with more than 64 flows fails.
 
 The bench also measures the completion rate accepted at the pins, the delivered rate of each queue, the pin-to-pin latency of in-order completions to open queues (first bit of the completion frame to the last bit of the event frame), the time from an engine link failure to its last CODE_ENGINE_DOWN event, and the command cycles at the SRAM pins.
 
@@ -240,6 +241,25 @@ CI tests
    * - credit_sweep
      - credit channels at N = 3, 5 and 7 ns (0 ns in every other test), twelve queues with a credit of 8 carrying 40 us of full-rate traffic, then every queue held while it receives exactly its credit
      - every held queue takes all 8 events, no event goes to the retry store, latency at most 1.5 us
+   * - counter_saturate
+     - one flow takes 600 late completions on all five links, then 7 more after a read and clear
+     - COUNT_READ gives 511, COUNT_READ_CLEAR 511, then 0, then 7, each equal to the model. A flow read afterwards leaves FLOW_ERRORS at zero
+     - none
+   * - counter_clear_burst
+     - 400 late completions of one flow on all five links back to back (7.2 us), a COUNT_READ_CLEAR issued 2 us in
+     - the count returned plus the count left at the end equals 400, both nonzero and at most 400
+     - R19
+   * - r19_hot_duplicates
+     - a flow parks 1 to 5, then gets 1,000 duplicates of 3 on all five links back to back with the links in phase, three COUNT_READ_CLEARs inside the burst, then number 0
+     - the three counts returned plus the count left equal 1,000, each nonzero. Every duplicate reaches the counter pipeline, and at least three land in consecutive core cycles. The rate at the slice and the distance from each clear to the nearest error of the flow in the counter pipeline are reported
+     - R19
+   * - counter_after_reset
+     - two flows count 5 and 3 late completions, then a core reset. A COUNT_READ_CLEAR of the first goes out in the first SCK cycle after the reset ends, then a COUNT_READ of the second. After the tables are loaded again the first flow takes 4 late completions
+     - FLOW_CMD done, FLOW_ERRORS 0x80000000 and FLOW_STATUS bits 0 to 2 clear for both accesses, which end inside the 8,192-cycle clearing walk. Counts 4 and 0 afterwards
+     - none
+   * - priority_four_levels
+     - group 0 has two queues at each of the four levels and group 1 one queue at each. All twelve are held while one flow each sends 80 events into the credit and 64 into the spill pool, then released at once
+     - the replay order of each group against the expected-order model below, pins and pops in the same order
      - none
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
@@ -297,6 +317,22 @@ On commit bb55b10, the CI list gives 75 passed and 3 failed. link_train_sweep ta
 
 The new checks were each seen to fail once on a bad input, on the merge of the link training and credit capture work into this bench. On the copy without training, link_train_sweep with its lane registers fails on the first lane (a window of 127 taps, because every tap passes when none moves the sample). link_retrain_crc with ``+crc_limit=9`` or ``+crc_limit=0`` keeps link 2 up through the eight errors, and the compare fails on the first engine-down event. credit_sweep with ``+credit_skew=2000,2000,2000``, which delays the credit clock lines alone by 2 ns, fails its latency check. A copy of the RTL whose request pulses are 4 core cycles fails smoke_in_order on the request check. On release 1.0, whose credit clock is the capture clock, ``+credit_skew=3000,3000,3000`` keeps every credit channel from locking.
 
+The late and duplicate completions of one burst carry the same number and data, so their error events are identical and the model leaves the order in which the slice takes them free. A read and clear inside a burst cannot be placed by the model, so the bench gives the model the count that the router returned, and the model takes it out of the flow's count. The model fails the test if its count has saturated by then.
+
+The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, CI run of commit 8342884). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
+
+Replay order
+~~~~~~~~~~~~
+
+In priority_four_levels the DPU returns each queue's whole credit in one message, and the messages of a channel go out queue by queue in ascending number, 80 ns apart. Group 0 therefore gets the credit of its level 3 queues first and that of level 0 last, so each new level must take over from the one replaying. Group 1 gets its credit in level order. The bench records, in core cycles, each credit message and each retry pop of the watched queues as the scheduler takes or issues it. The expected-order model replays the pops of a group in order and keeps each queue's remaining backlog.
+
+* A queue may not pop before its credit arrived.
+* At every pop, the expected level is the first level among the queues that still have backlog and whose credit arrived at least 12 cycles earlier (the credit lane and the picker pipeline). A pop of a lower level than expected is allowed only within 8 pops after the expected level changed, the picker's lag at a level switch (scheduler specification, Replay choice).
+* While two queues of the expected level can replay, one of them pops at most 12 times in a row (BURST of 4 plus the same lag of 8).
+* The replays at the pins come in the same order as the pops of their group, and every backlog entry is replayed once.
+
+In the CI run of commit 8342884 the expected level of group 0 changed seven times (3, 2, 1, 0, then 1, 2, 3 as the levels drained), 6 of its 512 pops were of a lower level inside the lag, and the longest run of one queue within a level was 9. Two copies of the RTL built from that commit failed the check: one with levels 1 and 2 swapped where router_top passes the queue priority to the scheduler (pop 158, a level 2 queue while level 1 could replay), and one with the scheduler's PRIORITIES set to 3, which replays level 3 with level 2 (pop 283). The planted fault priority_order shows the same in every CI run.
+
 In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
 
 Planted faults
@@ -335,6 +371,18 @@ Each CI run plants the faults below into what the bench sees and runs one test w
      - SRAM command cycles not counted
      - smoke_sram
      - SRAM words written
+   * - count
+     - the counter RAM word of the first flow with errors read one too high
+     - crc_error
+     - error count against the model
+   * - count_bus
+     - bit 0 of every FLOW_ERRORS value read at the end inverted
+     - crc_error
+     - FLOW_ERRORS against the counter RAM
+   * - priority_order
+     - the expected-order model takes the levels the wrong way round (3 first)
+     - priority_four_levels
+     - replay order
 
 Outside CI
 ----------

@@ -52,6 +52,8 @@ enum : uint32_t {
   REG_COUNTER_BASE = 0x100,
 };
 
+enum : uint32_t { REG_FLOW_ERRORS = 0x026, COUNT_READ = 4, COUNT_READ_CLEAR = 5, COUNT_VALID = 0x80000000u };
+
 // counter indices of router_top
 enum : unsigned {
   CNT_FRAME = 0,
@@ -519,6 +521,33 @@ class Bench {
   void fold();
   void bounded_figures();
   uint64_t delivered_between(unsigned queue, double from, double to);
+
+  // PER-FLOW ERROR COUNTS
+  // Every flow of the current segment is compared with the model at the end, from the counter
+  // RAMs by backdoor, and up to eight flows with errors also over QSPI.
+  void count_access(unsigned kind, unsigned tag, std::function<void(uint32_t)> done);
+  int count_ram(unsigned tag) const;
+  std::set<unsigned> touched_flows() const;
+  void read_error_counts();
+  void check_error_counts();
+  std::map<unsigned, uint32_t> counts_by_bus;
+  bool counts_by_backdoor = true;
+  void count_op(int slice, unsigned local, bool error, unsigned command, uint64_t cycle);
+  std::map<unsigned, std::vector<uint64_t>> error_cycles;  // core cycle of every counted error, watched flows
+  std::map<unsigned, std::vector<uint64_t>> clear_cycles;  // and of every read and clear
+  std::set<unsigned> watched_counts;
+
+  // REPLAY ORDER
+  struct Replay {
+    bool pop;
+    unsigned queue, count;   // count of a credit message
+    uint64_t cycle;
+  };
+  std::array<std::vector<Replay>, LINKS> replays;  // per scheduler group, watched queues only
+  std::set<unsigned> replay_queues;
+  void replay_seen(int group, bool pop, unsigned queue, unsigned count, uint64_t cycle) {
+    if (replay_queues.count(queue)) replays[group].push_back(Replay{pop, queue, count, cycle});
+  }
 };
 
 extern Bench* bench;

@@ -62,6 +62,14 @@ void tb_sram_access(svBit write) { tb::bench->sram_access(write); }
 
 void tb_retry_state(int waiting, svBit saturated) { tb::bench->retry_state(waiting, saturated); }
 
+void tb_count_op(int slice, int flow, svBit error, int command, long long cycle) {
+  tb::bench->count_op(slice, unsigned(flow), error, unsigned(command), uint64_t(cycle));
+}
+
+void tb_replay_seen(int group, svBit pop, int queue, int count, long long cycle) {
+  tb::bench->replay_seen(group, pop, unsigned(queue), unsigned(count), uint64_t(cycle));
+}
+
 void tb_stage(int stage, int flow, int seq, int code) {
   tb::bench->stage(stage, unsigned(flow), unsigned(seq), unsigned(code));
 }
