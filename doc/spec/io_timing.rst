@@ -16,7 +16,7 @@ What the route contains
 
 nextpnr-ecp5 gives every global clock net zero delay from its DCCA to each load, and it has no arc for the edge clock cells, the clock dividers, the sysIO buffers or the I/O cell registers. In each of the four seeds all 42,437 routes from a DCCA to a pin are 0 ps. A routed clock insertion delay therefore holds only the general routing from the clock pad to its DCCA. The insertion delay N of the primary clock network itself is in no file that our tools write, and it is not small against a 2.5 ns bit. Every pad figure starts or ends at the fabric side of the sysIO buffer, and we add the buffer figures of the device table by hand. The clock to output of an I/O cell register also comes from that table, and flow/io_figures.py reads it from the timing database.
 
-A budget that needs N is marked *not confirmed* below, with the values of N for which it would fail. N must come from the data sheet or from a measurement on the board.
+Every budget below now holds for any N. The engine lanes are trained, the credit lines are sampled with their clock line on one internal clock, and the QSPI read data launch on the rising edge with a bound on N of 12.425 ns. N must still come from the data sheet or from a measurement on the board to confirm the QSPI bound.
 
 Device figures
 --------------
@@ -93,9 +93,11 @@ The budget is met when p lies between -0.645 and +0.753 ns for every lane at eve
 
 In seed 1 each engine clock reaches its DCCA 0.25 ns after its PCLK pad, and each lane reaches the PADDI input of its IDDRX1F 0.05 ns after its own pad. The two LVDS input buffers cancel. D is 0.200 ns on all 20 lanes, with no spread between the lanes of a link, so p = 0.200, the setup slack is 0.645 + 0.200 = 0.845 ns and the hold slack 0.753 - 0.200 = 0.553 ns. Seeds 2 to 4 give the same figures.
 
-The budget is **not confirmed**. The real D is 0.200 + N, and it fails when N modulo 2.5 ns lies between 0.753 - 0.200 = 0.553 and 2.5 - 0.645 - 0.200 = 1.655 ns, before the 15% allowance. All lanes of a link share one primary network and sit in one bank, so N moves them together.
+Release 1.0 met this budget only with N taken as zero. The real D is 0.200 + N, and it failed when N modulo 2.5 ns lay between 0.553 and 1.655 ns. All lanes of a link share one primary network and sit in one bank, so N moves them together.
 
-With training the receiver delays each lane's data by 0 to 3.175 ns (127 taps of 25 ps, assumed) and places the sample in the middle of the passing window it measures, so the budget no longer depends on N or on the skew between lanes. The window of 0.645 + 0.753 = 1.40 ns above is what training finds, less the part of it outside the delay range, and never less than 1.04 ns. What remains is the drift of the trained point with temperature and voltage against half that window. The engine link receiver section of the specification gives the assumed drift bound of 0.25 ns and the margins of 0.26 to 0.44 ns that it leaves. The placement of DELAYF and IDDRX1F in one I/O cell on each of the 20 lane pins is checked at packing (runs/link-ooc.md), not yet in a routed design.
+With training the receiver delays each lane's data by 0 to 3.175 ns (127 taps of 25 ps, assumed) and places the sample in the middle of the passing window it measures, so the budget no longer depends on N or on the skew between lanes. The window of 0.645 + 0.753 = 1.40 ns above is what training finds, less the part of it outside the delay range. The delay range is longer than a bit, so at least 1.04 ns of some window always lies inside it, whatever N is, and the lane ends on the widest one it sees. Lanes that end a whole bit apart are brought back into line by their bit slips. What remains is the drift of the trained point with temperature and voltage against half that window. The engine link receiver section of the specification gives the assumed drift bound of 0.25 ns and the margins of 0.26 to 0.44 ns that it leaves.
+
+In the route of b8e70ed, seed 1, each engine clock reaches its DCCA 0.25 ns after its PCLK pad and each lane reaches its I/O cell 0.05 ns after its pad, so D is 0.200 ns on all 20 lanes with no spread between the lanes of a link, as in release 1.0. Training absorbs D and N together, and the window it leaves at the worst lane of that route is the 1.04 ns that any lane keeps at least, half of it 0.52 ns against the assumed drift of 0.25 ns.
 
 Pulse width
 ~~~~~~~~~~~
@@ -266,8 +268,8 @@ Routed figures of the release route
      - Seed 1 (ns)
      - Budget
    * - D of each engine lane, without N
-     - 0.200 on all 20 lanes, spread 0.000
-     - not confirmed, fails for N modulo 2.5 between 0.553 and 1.655
+     - 0.200 on all 20 lanes, spread 0.000 (b8e70ed)
+     - met for any N by training, window at least 1.04 ns at the worst lane, drift margin at least 0.26 on the assumed 0.25 ns drift
    * - credit channels, spread of sample_clk and of pad to cell over the five cells of a channel (fe22eed)
      - 0.000 and 0.000
      - met for any N on assumed figures, margin 0.198

@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it takes about eight minutes.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it took 23 minutes with sixteen place-and-route runs beside it, and takes about twelve when the machine is otherwise idle (estimate from the earlier runs, not measured on this tree).
 
 Other targets, run outside CI:
 
@@ -41,77 +41,85 @@ Other targets, run outside CI:
 | make model | Murphi models (Debian package rumur), the good ones must pass and every broken variant must fail |
 | make ooc | out-of-context place and route of each unit against a third above its clock, two seeds |
 | make pnr SEED=n | full place and route on one seed, with a placement PNG |
-| make release | every full-size result from a clean checkout: synthesis, four seeds, bitstream, full-length runs, coverage, four-state run, netlist smoke test, models |
+| make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions, coverage, four-state run, netlist smoke test, models |
+| flow/growth.sh OUT BEFORE AFTER | each unit synthesized alone on two trees, fails on growth above a tenth |
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, rumur, g++ and librsvg2-bin.
 
 ## Status
 
-Release 1.0 is commit 05e3937. `make release` was run once on a fresh clone of that commit (runs/release-1.0.md). The repository holds no release tag, so a release is named by its commit. The release record and this README came in the documentation commits after it, c03563a and ba6b6e7, which change documents only and flow/io_figures.py, the report script of the interface figures, run again on the release seeds.
+Release 1.0 is commit 05e3937 (runs/release-1.0.md). The repository holds no release tag, so a release is named by its commit. Two more release runs were made on fresh clones, of a release 1.1 candidate and a release 2.0 candidate, and each failed one item: timing on the committed seed (below). Neither release is therefore complete. The 1.1 candidate (runs/release-1.1.md) makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. The 2.0 candidate (runs/release-2.0.md) adds a 9-bit error count per flow and a fourth replay priority on the same pins.
 
-Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst).
+Each candidate was made in two runs of `make release`. The first runs, of 8d31693 (1.1) and 17ff5b8 (2.0), made every item but place and route: their placement hook fenced cells so that the static placer's legaliser never ended (1.1), or found no block RAM sites for the slices (2.0). The floorplan script was changed, and synthesis, place and route and the bitstream were made again on fresh clones of 11fa492 (1.1) and b8e70ed (2.0). Each of those commits differs from its first run's tree in flow/floorplan.py and flow/growth.sh only. The landed tree differs from the 2.0 candidate in the IDDRX1F simulation model (tests only), the documents and the records.
+
+Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s accepted, 30,000 of 30,000 events matched, in-order latency max 993 ns (spread_early, full length) | 05e3937, runs/release-1.0.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 30,000 of 30,000 matched, latency max 615 ns (hot_flow_early, full length) | 05e3937, runs/release-1.0.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.84% at full length, 30,000 of 30,000 matched, latency max 1,099 ns (queue_held_full); 97.6% with queue 10 really retried (queue_held_full_retry, CI length) | 05e3937, runs/release-1.0.md; bbffcdc, runs/tb-full.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation | every CI test and every full-length run; largest margins used: r13_engine_fail_replay 1,456 ns, sram_third 1,424 ns (full length), r5_engine_down_share 1,254 ns, sram_third 1,071 ns (CI length) | 1873add, runs/latency.md; 05e3937, runs/release-1.0.md |
-| error event within 50 us of an engine link failure | met in simulation | 47.1 us to the last of 1,000 engine-down events while the pool replays 1,000 events (r13_engine_fail_replay); 9.7 us in r5_engine_down_share | 1873add, runs/latency.md |
-| timing met on every clock with real I/O | met | every clock met with setup and hold on all four seeds of the release run, core 99.43, 97.95, 94.84 and 96.26 MHz against 90 MHz, every other clock at least 29% above its target, all 37 reported crossings bounded; external interface budgets in doc/spec/io_timing.rst, with the open points below | 05e3937, runs/release-1.0.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length) | 17ff5b8, runs/release-2.0.md |
+| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 17ff5b8, runs/release-2.0.md |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 17ff5b8, runs/release-2.0.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the two retry runs | every CI test and the three full-length runs above; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third and sram_third_rotate at full length reach 2,117 and 3,808 ns (known issue) | 17ff5b8, runs/release-2.0.md; runs/latency.md |
+| error event within 50 us of an engine link failure | met in simulation | r18_runs_in_bounds 10.9 us with runs inside at the failure and the healthy links at 99.99% of their rate; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | b7f90e9, CI list of tests/top |
+| timing met on every clock with real I/O | not met on the committed seed | release 2.0: every clock, hold and crossing met on seed 2 (core 93.63 MHz); the committed seed 1 misses the core by 0.036 ns (89.71 MHz) on the merge grant into engine 4's relay, seeds 3 and 4 by 0.08 and 0.14 ns (89.39, 88.92 MHz). Release 1.1: seed 3 met everything (core 90.53 MHz), seed 1 misses the core (87.60 MHz) on the same path, seed 2 two crossing bounds, seed 4 sample_clk (185.12 MHz against 200). Hold 0 on every seed of both. Interface budgets in doc/spec/io_timing.rst | b8e70ed, runs/release-2.0.md; 11fa492, runs/release-1.1.md |
 
 Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 661 passed, 0 failed: lint, reference model, 520 unit checks, 74 top-level tests, scenarios and plants, synthesis, pins, path ranking, packing and 4 planted bugs; 9 min 3 s | c03563a |
-| Murphi models (make model) | 40 passed, 0 failed: 12 good cases pass and 28 broken variants fail; the slice model covers the position form of the pending table | 05e3937, runs/model.md |
-| planted bugs in CI | 4 of 4 caught (scheduler, receiver, host port, constraints) | c03563a |
-| top-level line coverage | 96.8% of RTL lines (3,705 of 3,828), every unit above 86%; uncovered lines listed by unit in runs/coverage-uncovered.txt | 05e3937, runs/coverage.md |
-| four-state run after reset | 9 of 9 output groups never unknown from their reset release for 200 us (Icarus) | 05e3937, runs/fourstate.md |
-| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, a copy with one LUT inverted fails | 05e3937, runs/netlist-smoke.md |
-| SRAM registers in the I/O cells | address, control, write data, output enable and capture registers in IOLOGIC, one clock a cell, checked on the packed netlist | 476851e, runs/retry-ooc.md |
-| a third of events through the SRAM tier | 16,327 of 46,150 events (35.4%) written to and read back from the SRAM for the whole full-length run, matched event for event, 81.4 M SRAM words/s against 74 needed, in-order latency max 1,424 ns | 05e3937, runs/release-1.0.md; 27879be, runs/tb-full.md |
-| whole-design synthesis | 51,466 LUT4, 4,046 CCU2C, 35,066 FF and 197 DP16KD of 208; 73,566 of 83,640 logic cells (88.0%) after placement | 05e3937, runs/release-1.0.md |
-| bitstream | ecppack packs the route of seed 1, 1,816,662 bytes | 05e3937, runs/release-1.0.md |
-| external interface budgets | a budget for every external interface from the speed-8 I/O figures and the release route; met on the routed figures with N, the clock network delay that nextpnr does not report, taken as zero, and assumed figures marked (known issues below) | doc/spec/io_timing.rst |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 712 passed, 0 failed: lint, reference model, 544 unit checks, 93 top-level tests with scenarios and plants, the training-off check, synthesis, pins, path ranking, packing and 5 planted bugs; 23 min 28 s with sixteen place-and-route runs on the machine beside it, of which the top-level tests took 12 min 25 s | 95bc390 (its RTL, tests and flow are the landed tree's but for the floorplan script) |
+| external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
+| PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
+| Murphi models (make model) | 40 passed, 0 failed | 8d31693 and 17ff5b8 |
+| planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
+| top-level line coverage | 95.9% (1.1) and 96.0% (2.0) of RTL lines | 8d31693, 17ff5b8 |
+| four-state run after reset | 9 of 9 output groups never unknown after their reset | 8d31693, 17ff5b8 |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails | 8d31693, 17ff5b8 |
+| SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM, 74.8 M words/s; backlog and pause time fall over the second half (fitted rises -3.1 records and -980 ns) | 17ff5b8, runs/release-2.0.md |
+| whole-design synthesis | 1.1: 54,209 LUT4, 4,307 CCU2C, 37,341 FF, 197 DP16KD. 2.0: 54,672 LUT4, 4,399 CCU2C, 37,668 FF, 205 DP16KD | 8d31693, 17ff5b8 |
+| growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.3%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
+| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | 8d31693, 17ff5b8 |
+| bitstream | ecppack packs the routes; the release script took seed 2 of release 2.0 (1,901,661 bytes) and seed 3 of release 1.1 (1,870,506 bytes), the first timing-clean seeds, because seed 1 misses | b8e70ed |
 
 Out of context, each unit against a third above its clock (two seeds):
 
 | Unit | Target | Seed 1 | Seed 2 | From |
 |---|---|---|---|---|
 | reorder slice | 120 MHz | 111.5 MHz | 108.0 MHz | 12d5c62, runs/slice-ooc.md |
-| credit scheduler | 120 MHz | 123.8 MHz | 124.4 MHz | 7b573ff, runs/sched-ooc.md |
+| reorder slice with the error counts | 120 MHz | 110.8 MHz | 109.9 MHz | 6210ec7, runs/slice-ooc.md |
+| credit scheduler | 120 MHz | 122.8 MHz | 120.9 MHz (seed 3 117.5 MHz) | run 29, runs/sched-ooc.md |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
-| engine receiver, core / lane | 120 / 267 MHz | 171.3 / 342.5 MHz | 171.4 / 326.3 MHz | 69959ed, runs/link-ooc.md |
-| credit receiver, core | 120 MHz | 154.1 MHz | not run | 3c66193, doc/spec/links.rst |
+| engine receiver with training, core / lane | 120 / 267 MHz | 151.7 / 325.5 MHz | 155.4 / 335.0 MHz | runs/link-ooc.md |
+| credit sampler, sample / core | 267 / 120 MHz | 377.9 / 158.8 MHz | 363.5 / 160.1 MHz | runs/link-ooc.md |
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
 | slot FIFO, core / transmit | 120 / 133 MHz | 136.0 / 188.0 MHz | not run | 69959ed, runs/link-ooc.md |
 | host port, core / SCK | 120 / 67 MHz | 132.6 / 206.2 MHz | 136.0 / 205.5 MHz | e548e01, runs/host-ooc.md |
 
-The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more LUTs and 15 more flip-flops than with three, and no more block RAM (7b573ff, runs/sched-ooc.md).
-
 ## Known issues
 
-- **The reorder slice misses 120 MHz out of context.** It reaches 111.5 and 108.0 MHz (best 116.8 MHz on one seed of run 36), after more than three structural attempts on its same-flow loop (one-hot advance, per-candidate outcomes, register copies, a placement region for the loop, the pending table written in S6), each recorded in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation is what limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it (above).
-- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1, and the SRAM clock by 0.02 ns. The same netlist with one never-true term of the response queue match removed reached 111.9 MHz on seed 1, so the term is kept and the margin is placement (runs/retry-ooc.md). The store's unit tests do not catch a false queue match, which sends an answer through the response queue instead of straight out, later but still in order.
-- **Synthesis merges register copies that the slice RTL names as copies.** The four `kind_copy4` registers fold into `kind4`, and `young_bits` folds into the write record's bitmap register, so the RTL comments that call them copies overstate the netlist (runs/slice-ooc.md).
-- **Core clock margin.** The release seeds meet 90 MHz by 5 to 10%. At 100 MHz the retry store's push ready into the push relay of scheduler 1 fails by up to 0.54 ns on seeds 3 and 4, with about 8 ns of its 10.5 ns in routing (runs/release-1.0.md). The oscillator domain missed 100 MHz on two seeds of an earlier release run until its two hold registers were kept apart, and one seed of that run hung in the placer's legaliser, which flow/pnr.sh now stops after 90 minutes.
-- **Latency margins.** r13_engine_fail_replay reaches 1,456 ns and sram_third 1,424 ns at full length. A parked completion waits for its queue's drain, which is bounded only by the drain's give-up time of 128 cycles (1.4 us), so the 1.5 us limit is not guaranteed for a completion that arrives while its own queue drains. A full park FIFO holds its scheduler input for the rest of a drain. The worst sample of r13_engine_fail_replay spends 745 ns in the scheduler stage, and that wait was not traced.
-- **sram_third runs above a third.** The test puts 35.4% of events through the SRAM tier in the release run, and its write path saturated in 678 core cycles of the full run on 27879be and raised the pause lines 102 times (102 in the release run too, against 37 on the tree before the scheduler's drain change). The design at exactly a third and other rotation patterns were not run.
-- **Engine-down events behind runs are bounded by arithmetic only.** A waiting flow with a run in the second class sends its engine-down event behind that run. The pause count on parked plus released completions (PARKED_BOUND 256) bounds that case inside 50 us (938 of 1,021 slots, doc/spec/budgets.rst), but no top-level test yet fails an engine while waiting flows hold long runs. A flow whose queue has no credit when its engine fails gets its event into the queue's retry backlog within 50 us, and the event leaves only when the DPU returns credit.
-- **ANY in the pending table.** When three flows of one table set are pending at once, one way becomes ANY, and an in-order completion of a flow of that set goes second class until the position passes, so the 1.5 us limit is not guaranteed for it. Of the top-level tests only the scenario model_slice_any_set makes an ANY way, and scenarios do not check latency.
-- **The Murphi slice model leaves parts of the pending table out.** It has one set, positions of 4 bits and at most three flows, so a stale way that reads as live again after the positions come round is not reached, and a copy whose tidy slots clear nothing passes the six cases tried. That part, and a tidy slot that leaves the youngest write out of its way choice, are checked by the slice unit testbench only (doc/spec/models.rst, runs/model.md).
-- **Trailing gaps give no error event.** When a flow's last completions are lost, or an engine fails while the flow has nothing parked, the flow is not waiting and the router sends no gap-timeout or engine-down event. The DPU's own completion timeout must cover that case (doc/spec/models.rst).
-- **The device is 88% full in logic cells** after placement, mostly the slice's loop copies and pending table and the relays between units, which leaves little room for the placer and for the later release.
-- **Block RAM headroom for the later release is 3.** The design uses 197 of 208 block RAMs, and the per-flow error counters add 8. The fourth priority needs none.
-- **Resource estimates exceeded.** A slice takes about 8,200 LUT4 and 61 block RAMs against the requirements' 7,000 and 34, and the retry store 18 block RAMs against 8. The three schedulers take about 18,600 LUT4 and 39 block RAMs against 7,500 and 6.
-- **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing and its 50/50 SCK duty cycle, the engine and DPU pin timing and the board's skews are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read, so the x1 budgets are cell sums (doc/spec/io_timing.rst). The routed figures come from the release route of 05e3937, seed 1, with seeds 2 to 4 where they differ.
-- **The clock network delay is not in the route.** nextpnr gives all 42,437 routes from a global buffer to its loads 0 ps on the four seeds of the release route of 05e3937, so the insertion delay N of the primary clock network is in none of our reports. The engine-link capture fails if N modulo 2.5 ns lies between 0.553 and 1.655 ns, the credit capture if N lies between 2.19 and 6.61 ns (over the four seeds), and the QSPI outputs if N exceeds 2.425 ns. These budgets are met with N taken as zero and stay unconfirmed until N comes from the data sheet or the board (doc/spec/io_timing.rst).
-- **QSPI timing inside the device is read by hand.** With the output and release registers in the qspi_io I/O cells, the read data meet the 50 MHz half period with 2.469 ns and the first nibble after the turn with 2.425 ns before N on all four seeds. nextpnr takes every I/O cell register on the rising edge, so it times the path from shift_out and drive to the falling-edge I/O registers over a full SCK period. By hand it needs at most 4.017 ns of the 10 ns high time (seed 3). A 45/55 SCK takes 1.0 ns from each margin.
-- **osc_clk reaches both PLLs through general routing.** On the four seeds osc_clk takes 3.187 to 3.457 ns of general routing to its global buffer, and both PLLs take their reference from that net, not from the dedicated input of ULC_GPLL1T_IN. Any jitter this adds is outside the assumed 0.10 ns. credit_clk[0] also reaches its global buffer through general routing (0.779 or 1.167 ns by seed) although it is on a PCLK pin, so that channel's D changes between seeds.
-- **The netlist smoke models are partial.** The ODDRX1F model has no output latency, which a constant D0 and D1 does not expose, and the DP16KD model has no test of its own. The smoke test has no timing.
-- **A QSPI reset path is read by hand.** The QSPI output and release registers sit in the I/O cells, so their asynchronous reset from qspi_cs_n no longer appears among the crossings that nextpnr reports and flow/crossings.py bounds. The routed I/O figures give it (5.68 ns on seed 1 of the release run), which is read by hand against the 20 ns the script allowed before.
-- **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO, and a 17th waits at the slice input. No unit test reproduces the replay-behind-hold-FIFO case (review T3); its fix rests on the scheduler specification's argument.
-- **The QSPI chip select** clears the SCK-domain frame registers and the qspi_io I/O cell registers directly, in up to 5.990 ns through general routing, and clocks frame_ok through 2.296 to 3.037 ns of general routing (05e3937, four seeds). No budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
-- **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures few completions by the in-order definition; its latency over all completions at the expected number is reported, not checked.
+- **The reorder slice misses 120 MHz out of context.** It reaches 111.5 and 108.0 MHz, and 110.8 and 109.9 MHz with the error counts, after more than three structural attempts on its same-flow loop, each in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it.
+- **The scheduler misses 120 MHz out of context on one of four seeds** (117.5 MHz on seed 3, at the drain start count) since the drain change of R22, and meets it on the other three (runs/sched-ooc.md).
+- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
+- **Synthesis merges register copies that the slice RTL names as copies** (`kind_copy4`, `young_bits`), so those comments overstate the netlist (runs/slice-ooc.md).
+- **Timing is not met on the committed seed of releases 1.1 and 2.0.** Seed 1 misses the 90 MHz core clock by 0.30 ns (1.1, 87.60 MHz) and 0.036 ns (2.0, 89.71 MHz), in both on the path from the merge's grant into the pop of engine 4's relay, 2.7 ns of it one net across the die. Release 2.0 meets every clock on seed 2, release 1.1 on seed 3, so the rule of the committed seed and one other is missed by one seed. Release 1.1's seed 2 also exceeds two crossing bounds from sample_clk into the QSPI domain (2.93 ns against 2.50 and 5.07 against 5.00), and its seed 4 misses sample_clk (185.12 MHz). The floorplan no longer fences logic (below), which moved engine 4's relay away from the merge. Registering the grant on that path is the next fix; it was not made or routed (runs/release-2.0.md).
+- **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
+- **sram_third and sram_third_rotate miss 1.5 us at full length** (2,117 and 3,808 ns, listed misses). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its backlog and its drain (up to 128 cycles). The scheduler specification does not guarantee that state (doc/spec/budgets.rst, Open queues); the bench counts it as open. The third and the backlog hold: 33.6% through the SRAM and no growth over the second half.
+- **About 1,000 waiting flows keep the pause lines up.** Each waiting flow holds a parked completion, and PARKED_BOUND (256 a slice, from the 50 us arithmetic) raises the pause lines long before 1,000 flows wait. In r18_engine_fail_runs the healthy links therefore accept nothing in the 50 us after the failure, and their in-order latency reaches 4.35 us (not checked in that test). Every engine-down event still arrives within 50 us. Within the bounds (r18_runs_in_bounds) the healthy links keep 99.99%.
+- **ANY ways in the pending table (R21).** any_ways makes 97 ANY ways at full load with a third early, and 290 in-order completions are reclassified into the second class, the worst at 2,388 ns. The 1,034 others stay under 1.5 us (1,379 ns). Exact positions need twelve more block RAMs, and the device has three to spare after the error counts.
+- **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. Its unit testbench drives the 1.5 ns of DPU and board skew but not the clock skew, so the last 0.2 ns of the budget is argued, not simulated.
+- **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in fixed intervals of 65,536 cycles, so 8 errors split across a boundary do not trigger a retrain.
+- **The engine receivers are larger than planned.** Each grew by about 520 logic cells with training, against an estimate of 150, so the device holds 78,212 of 83,640 logic cells (93.5%) after placement in release 2.0.
+- **Block RAM headroom is 3** (205 of 208 in release 2.0).
+- **Resource estimates exceeded.** A slice takes about 8,300 LUT4 and 65 block RAMs against 7,000 and 34, the retry store 18 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
+- **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
+- **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count or the counter pipeline (doc/spec/models.rst).
+- **Trailing gaps give no error event.** A flow whose last completions are lost, or whose engine fails while it has nothing parked, is not waiting, so it gets no gap-timeout or engine-down event.
+- **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
+- **r20_two_long_runs leaves its two long-run flows out of the engine-down check**, because the model cannot place a flow's engine-down event inside its own run while the slice releases it in steps. r20_filled_runs covers the case with runs of 32, which the model places.
+- **The reference model's rejoin time** (10 us) no longer matches a rejoin with training (about 100 us); the tests that rejoin set their own timing.
+- **The netlist smoke models are partial.** The ODDRX1F model has no output latency, the DP16KD model has no test of its own, and the DELAYF model has one form for Verilator and one for Icarus.
+- **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO. No unit test reproduces the replay-behind-hold-FIFO case (review T3).
+- **The QSPI chip select** clears the SCK-domain registers and the qspi_io I/O cell registers directly through general routing, read by hand from the routed figures, and no budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
+- **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures few completions by the in-order definition (one at full length); its latency over all completions at the expected number is reported, not checked.
+- **The slice's planted-bug script counts a copy that fails to build as caught** (tests/slice/plant.sh), so a planted fault that breaks the build passes unseen.
+- **tests/top/run.sh needs an absolute BUILD path**, and tests/link/mutants.sh writes to build/ whatever BUILD says. Both fail loudly otherwise.
