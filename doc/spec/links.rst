@@ -249,7 +249,9 @@ The cadence counter and the shift registers have no reset, so a transmit reset n
 Merge
 -----
 
-Each receiver's head completion belongs to one slice by flow tag bit 0. Each slice has its own round-robin arbiter over the five receivers and one output register, so the two slices never contend for one receiver. ``arr`` carries the engine number and the slice-local flow index, flow tag bits [13:1]. ``engine_down`` is ``engine_enable & ~link_up``. The testbench sees a head wait at most 15 cycles with every receiver and both slices loaded.
+Each receiver's head completion belongs to one slice by flow tag bit 0. Each slice has its own round-robin arbiter over the five receivers and one output register, so the two slices never contend for one receiver. ``arr`` carries the engine number and the slice-local flow index, flow tag bits [13:1]. ``engine_down`` is ``engine_enable & ~link_up``.
+
+The output register copies a head in the cycle of its grant, and ``cpl_ready`` for that receiver is asserted from a flip-flop in the next cycle, when the relay pops the head. The head does not change between the two cycles, so the transfer is an ordinary valid and ready handshake, but its data have reached ``arr`` one edge before it. The head that is being popped is not granted again, so one receiver gives at most one completion every two core cycles. A link delivers one frame every 90 ns (8.1 core cycles), so this costs no rate. The registered ready keeps the arbiters out of the relays' head enables, which on the release route cost the core clock 0.30 ns (release 1.1) with engine 4's relay on the far side of the die.
 
 Clock crossings
 ---------------

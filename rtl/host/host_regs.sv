@@ -12,6 +12,7 @@ module host_regs
   input  logic              qspi_cs_n,
   inout  wire  [3:0]        qspi_io,
   input  logic              host_arst,     // host domain reset
+  input  logic              qspi_arst,     // copy of host_arst for the SCK side
 
   input  logic              clk,
   input  logic              rst,
@@ -155,7 +156,7 @@ module host_regs
   end
 
   host_qspi #(.DUMMY(DUMMY)) qspi (
-    .qspi_sck, .qspi_cs_n, .io_in, .io_out, .io_release, .host_arst,
+    .qspi_sck, .qspi_cs_n, .io_in, .io_out, .io_release, .host_arst(qspi_arst),
     .req_toggle, .req_write, .req_addr, .req_wdata,
     .ack_toggle, .ack_rdata, .ack_refused
   );

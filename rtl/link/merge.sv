@@ -27,6 +27,13 @@ module merge
   logic [1:0][4:0] request, after, grant;
   logic [1:0]      held;              // output registers full
   logic [1:0]      load;
+  logic [4:0]      taken;
+
+  // The head is copied in the cycle of its grant and popped one cycle later, so cpl_ready
+  // leaves a flop and the relays' head enables never wait for the arbiters. The popping
+  // head is still valid in that cycle and must not be granted twice, so each engine gives
+  // at most one completion every two cycles, four times a link's frame rate.
+  assign cpl_ready = taken;
 
   // A synchronous reset clears the registers one edge late, so the outputs are gated too.
   assign arr_valid = held & {2{~rst}};
@@ -49,14 +56,11 @@ module merge
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      for (int e = 0; e < 5; e++) request[s][e] = cpl_valid[e] && (cpl[e].flow[0] == s[0]);
+      for (int e = 0; e < 5; e++)
+        request[s][e] = cpl_valid[e] && !taken[e] && (cpl[e].flow[0] == s[0]);
       grant[s] = ((request[s] & after[s]) != '0) ? lowest(request[s] & after[s]) : lowest(request[s]);
       load[s]  = (request[s] != '0) && !rst && (!held[s] || arr_ready[s]);
     end
-
-    cpl_ready = '0;
-    for (int s = 0; s < 2; s++)
-      if (load[s]) cpl_ready = cpl_ready | grant[s];
   end
 
   // OUTPUT REGISTERS
@@ -64,7 +68,9 @@ module merge
     if (rst) begin
       held  <= '0;
       after <= '{default: 5'b11111};
+      taken <= '0;
     end else begin
+      taken <= ({5{load[0]}} & grant[0]) | ({5{load[1]}} & grant[1]);
       for (int s = 0; s < 2; s++) begin
         if (load[s]) begin
           held[s]  <= 1'b1;

@@ -24,7 +24,8 @@ module clock_reset #(
   output logic        sram_core_rst,
   output logic [2:0]  credit_arst,       // sample_clk side of each credit channel
   output logic [2:0]  credit_core_rst,
-  output logic        host_arst,
+  output logic        host_arst,         // host_regs core-side synchronizer
+  output logic        qspi_arst,         // SCK and chip select registers, a copy of host_arst
   output logic        core_rst
 );
 
@@ -412,7 +413,6 @@ module clock_reset #(
       tx_arst     <= 1'b1;
       sram_arst   <= 1'b1;
       credit_arst <= '1;
-      host_arst   <= 1'b1;
     end else begin
       eng_far     <= {5{hold | far_level[CH_CORE]}} | far_level[CH_ENG +: 5];
       tx_far      <= hold | far_level[CH_CORE] | far_level[CH_TX];
@@ -424,9 +424,20 @@ module clock_reset #(
       tx_held     <= tx_far;
       sram_arst   <= sram_far;
       credit_arst <= credit_far;
-      host_arst   <= host_far;
     end
   end
+
+  // The host reset leaves in two kept copies, because one register cannot sit near both the
+  // core-side synchronizer and the QSPI pins, whose chip select and pad registers it clears.
+  (* keep *)
+  always_ff @(posedge sample_clk or negedge control_arst_n)
+    if (!control_arst_n) host_arst <= 1'b1;
+    else                 host_arst <= host_far;
+
+  (* keep *)
+  always_ff @(posedge sample_clk or negedge control_arst_n)
+    if (!control_arst_n) qspi_arst <= 1'b1;
+    else                 qspi_arst <= host_far;
 
   // CORE SIDE RESETS
   logic [CHANNELS-1:0] level_meta;

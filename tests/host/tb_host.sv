@@ -76,7 +76,7 @@ module tb_host;
   logic              alert;
 
   host_regs #(.COUNTERS(COUNTERS), .DUMMY(DUMMY), .RESET_HOLD(RESET_HOLD), .WATCHDOG(WATCHDOG)) dut (
-    .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .clk, .rst,
+    .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .qspi_arst(host_arst), .clk, .rst,
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .qcfg_valid, .qcfg_write, .qcfg_queue, .qcfg_credit_limit, .qcfg_priority, .qcfg_backlog_limit,
