@@ -77,7 +77,10 @@ module link_train #(
     assign wide[lane]      = int'(best_length[lane]) >= MIN_WIDTH;
     assign hit[lane]       = phase[lane] == scan;
 
-    assign lane_status[lane] = {lane_passed[lane], best_length[lane], slip[lane], centre[lane]};
+    // Registered here so the host's read path does not pull the sweep registers and the
+    // centre subtractor across the die, away from the stepping logic.
+    always_ff @(posedge clk)
+      lane_status[lane] <= {lane_passed[lane], best_length[lane], slip[lane], centre[lane]};
   end
 
   // SEQUENCE

@@ -481,6 +481,7 @@ module tb_engine_rx;
     jitter[2] = 1.4;
     host_retrain();
     wait (!trained);
+    wait (!lane_status[0][17]);
     wait (lane_status[0][17]);
     $display("  lane 2: width %0d, passed %0d", lane_status[2][16:9], lane_status[2][17]);
     if (lane_status[2][17] || lane_status[2][16:9] >= 8'd32) fail("narrow window on lane 2 passed");
