@@ -70,9 +70,11 @@ module link_train #(
       else if (best) best_length[lane] <= run_length[lane] + 8'd1;
 
       if (best) best_end[lane] <= tap;
+
+      // a cycle behind the window, which is final long before CENTRE reads it
+      centre[lane] <= best_end[lane] - best_length[lane][7:1];
     end
 
-    assign centre[lane]    = best_end[lane] - best_length[lane][7:1];
     assign at_centre[lane] = tap == centre[lane];
     assign wide[lane]      = int'(best_length[lane]) >= MIN_WIDTH;
     assign hit[lane]       = phase[lane] == scan;
