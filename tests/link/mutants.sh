@@ -2,7 +2,7 @@
 # Planted faults in copies of the link units. Each must make its testbench fail.
 set -u
 cd "$(dirname "$0")/../.."
-out=build/link/mutants
+out=${BUILD:-build}/link/mutants
 mkdir -p "$out"
 caught=0
 missed=0
@@ -13,6 +13,7 @@ common="tests/link/lint.vlt rtl/router_pkg.sv"
 training="link_train.sv train_check.sv pause_line.sv"
 
 # name | file | testbench | extra units | text | replacement
+# A replacement cannot hold a |, so the merge rows join disjoint ready vectors with ^.
 mutants=(
   "no_crc|engine_rx.sv|tb_engine_rx|$training|(crc_calc == checked_crc)|1'b1"
   "slow_silence|engine_rx.sv|tb_engine_rx|$training|SILENCE    = 96|SILENCE    = 250"
@@ -23,10 +24,19 @@ mutants=(
   "no_resend|slot_fifo.sv|tb_slot_tx|event_tx.sv|taken      <= sent;|taken      <= taken;"
   "odd_parity|event_tx.sv|tb_slot_tx|slot_fifo.sv|f.parity = ^{kind, number, ev};|f.parity = ~^{kind, number, ev};"
   "wrong_slice|merge.sv|tb_merge||(cpl[e].flow[0] == s[0])|(cpl[e].flow[0] != s[0])"
+  "regrant|merge.sv|tb_merge||cpl_valid[e] && !taken[e] &&|cpl_valid[e] &&"
+  "early_pop|merge.sv|tb_merge||assign cpl_ready = taken;|assign cpl_ready = taken ^ ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
+  "combinational_ready|merge.sv|tb_merge||assign cpl_ready = taken;|assign cpl_ready = ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
+  "fixed_priority|merge.sv|tb_merge||? lowest(request[s] & after[s]) : lowest(request[s]);|? lowest(request[s]) : lowest(request[s]);"
+  "reset_taken|merge.sv|tb_merge||taken <= '0;|taken <= '1;"
 )
+
+# names on the command line pick a subset
+selected=" $* "
 
 for entry in "${mutants[@]}"; do
   IFS='|' read -r name file bench extra text replacement <<< "$entry"
+  [ $# -gt 0 ] && [[ "$selected" != *" $name "* ]] && continue
   dir="$out/$name"
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
@@ -48,6 +58,9 @@ PY
     $dir/rtl/link_pkg.sv $dir/rtl/link_reset_sync.sv $dir/rtl/link_sync.sv $dir/rtl/link_async_fifo.sv \
     $dir/rtl/link_fifo.sv sim/ecp5/ecp5_io.sv $units tests/link/$bench.sv --top-module $bench \
     -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    missed=$((missed + 1)); echo "MISSED $name (did not build)"; continue
+  fi
   timeout 120 "$dir/obj/sim" +seed=1 > "$dir/run.log" 2>&1
   if grep -q "^PASS $bench" "$dir/run.log" && ! grep -q "^ERROR" "$dir/run.log"; then
     missed=$((missed + 1)); echo "MISSED $name"
