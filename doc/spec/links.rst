@@ -339,11 +339,11 @@ Verification
 
 Every testbench passes with seeds 1 to 3, and the run takes about two minutes. The IDDRX1F model gives a random bit for a change inside the cell's setup and hold window (0.305 and 0.197 ns). The data lines of ``tb_credit_rx`` move by up to 1.5 ns, the DPU's 1.0 ns and the board's 0.5 ns of the credit budget, against a limit of 5.0 - 2.5 - 0.502 = 2.0 ns on a sample clock without skew or spacing error. On commit 24754a0 a copy with 1.9 ns passes seeds 1 to 3, and one with 2.1 ns fails all three (106, 1 and 241 errors).
 
-When the window was added, ``tb_credit_rx`` failed seeds 1 to 3 (28 errors on seed 1), although every line stayed inside that limit. A data line that changed exactly on a rising edge of ``sample_clk`` also spoiled the sample taken one period earlier, because Verilator ran the model's update of its last rising-edge time before the hold check and the Q0 output took the spoiled bit afterwards. The model now presents Q0 from a copy taken on the falling edge, and the receiver RTL is unchanged. A second script (``tests/link/mutants.sh``) plants fourteen faults in copies of the units and runs each against its testbench on seed 1. The faults are a CRC check removed, a slow silence limit, a rejoin without drain, a minimum window width of 8 taps, slips reversed, the credit check removed, no resend after a transmit reset, odd frame parity and a wrong slice. Five more break the merge's contract: a taken head granted again, a pop in the grant cycle and again from the flop, a combinational ``cpl_ready`` as before the taken flops, a fixed-priority arbiter and taken flops set by the reset. On commit 9b494cb every one builds and makes its testbench fail, and a fault that does not build counts as missed. The combinational ``cpl_ready`` moves no data wrongly, so the scoreboard passes it, and it is caught by the check that a popped head is already in ``arr``. The fixed priority leaves engine 4 gaps of up to 60 cycles and a head wait of 99 cycles.
+When the window was added, ``tb_credit_rx`` failed seeds 1 to 3 (28 errors on seed 1), although every line stayed inside that limit. A data line that changed exactly on a rising edge of ``sample_clk`` also spoiled the sample taken one period earlier, because Verilator ran the model's update of its last rising-edge time before the hold check and the Q0 output took the spoiled bit afterwards. The model now presents Q0 from a copy taken on the falling edge, and the receiver RTL is unchanged. A second script (``tests/link/mutants.sh``) plants fifteen faults in copies of the units and runs each against its testbench on seed 1. The faults are a CRC check removed, a slow silence limit, a rejoin without drain, a minimum window width of 8 taps, slips reversed, the credit check removed, no resend after a transmit reset, odd frame parity and a wrong slice. Six more break the merge's contract: a taken head granted again, a pop in the grant cycle and again from the flop, a combinational ``cpl_ready`` as before the taken flops, ``cpl_ready`` without its reset gate, a fixed-priority arbiter and taken flops set by the reset. Every one builds and makes its testbench fail, and a fault that does not build counts as missed. The combinational ``cpl_ready`` moves no data wrongly, so the scoreboard passes it, and it is caught by the check that a popped head is already in ``arr``. The fixed priority leaves engine 4 gaps of up to 60 cycles and a head wait of 99 cycles.
 
 The gap bound of ``tb_merge`` follows from the arbitration. An engine offers its next head in the cycle after a pop, at most the four other receivers of its slice are granted before it, one a cycle, and its pop follows in the cycle after its grant. On seeds 1 to 3 (commit 2270350) every engine made 0.332 to 0.346 transfers a cycle over the 1,800 cycles of full load, 30 to 31 M/s at 90 MHz against the 11.1 M/s of a link. The widest gap was 6 cycles, and no head waited more than 15 cycles in the whole first test.
 
-The testbench counts no handshake while ``rst`` is asserted. ``cpl_ready`` comes from the taken flops, which the synchronous reset clears one edge late, so at unit level the merge can still pop a head in the first cycle of a reset. A probe in a copy of the testbench saw this once each on seeds 1 and 2. In the router the receive relays share the merge's reset and drop that head with the rest of their contents.
+The testbench counts no handshake while ``rst`` is asserted, and fails if ``cpl_ready`` is asserted then. The taken flops clear one edge after the synchronous reset, so ``cpl_ready`` is gated by ``rst`` as ``arr_valid`` is. Before the gate, a probe in a copy of the testbench saw a head popped in the first cycle of a reset once each on seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ module merge
   // leaves a flop and the relays' head enables never wait for the arbiters. The popping
   // head is still valid in that cycle and must not be granted twice, so each engine gives
   // at most one completion every two cycles, four times a link's frame rate.
-  assign cpl_ready = taken;
+  assign cpl_ready = taken & {5{~rst}};
 
   // A synchronous reset clears the registers one edge late, so the outputs are gated too.
   assign arr_valid = held & {2{~rst}};

@@ -25,8 +25,9 @@ mutants=(
   "odd_parity|event_tx.sv|tb_slot_tx|slot_fifo.sv|f.parity = ^{kind, number, ev};|f.parity = ~^{kind, number, ev};"
   "wrong_slice|merge.sv|tb_merge||(cpl[e].flow[0] == s[0])|(cpl[e].flow[0] != s[0])"
   "regrant|merge.sv|tb_merge||cpl_valid[e] && !taken[e] &&|cpl_valid[e] &&"
-  "early_pop|merge.sv|tb_merge||assign cpl_ready = taken;|assign cpl_ready = taken ^ ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
-  "combinational_ready|merge.sv|tb_merge||assign cpl_ready = taken;|assign cpl_ready = ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
+  "early_pop|merge.sv|tb_merge||assign cpl_ready = taken & {5{~rst}};|assign cpl_ready = (taken & {5{~rst}}) ^ ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
+  "combinational_ready|merge.sv|tb_merge||assign cpl_ready = taken & {5{~rst}};|assign cpl_ready = ({5{load[0]}} & grant[0]) ^ ({5{load[1]}} & grant[1]);"
+  "ungated_ready|merge.sv|tb_merge||assign cpl_ready = taken & {5{~rst}};|assign cpl_ready = taken;"
   "fixed_priority|merge.sv|tb_merge||? lowest(request[s] & after[s]) : lowest(request[s]);|? lowest(request[s]) : lowest(request[s]);"
   "reset_taken|merge.sv|tb_merge||taken <= '0;|taken <= '1;"
 )

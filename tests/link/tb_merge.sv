@@ -95,6 +95,7 @@ module tb_merge;
   always @(posedge clk) begin
     if (rst) begin
       if (arr_valid != 2'b00) fail("arr_valid during reset");
+      if (cpl_ready != '0) fail("cpl_ready during reset");
       expected.delete();
       for (int s = 0; s < 2; s++) for (int e = 0; e < 5; e++) last_seq[s][e] = -1;
       received = 0;
