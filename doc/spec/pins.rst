@@ -259,8 +259,8 @@ The core side of a crossing is therefore in reset whenever its far side is. The 
      - credit_arst[k], credit_core_rst[k]
      - Capture, framing and the FIFO of credit channel k restart. Counts are absolute, so the next good message restores every count.
    * - host
-     - host_arst
-     - The QSPI slave restarts. An access in flight is lost and the board controller must repeat it.
+     - host_arst, qspi_arst
+     - The QSPI slave restarts. An access in flight is lost and the board controller must repeat it. qspi_arst is a kept copy of host_arst for the SCK and chip select registers, so each copy can be placed near its own loads.
    * - core
      - every output
      - Every domain restarts and every table is cleared, because every crossing has a core side.
