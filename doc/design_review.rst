@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T12. R19 belongs to the later release with the per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T14. R19 belongs to the later release with the per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +177,16 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - None. The wait is inside 1.5 us (1,456 ns worst) and the yield threshold bounds it.
      - runs/latency.md
+   * - T13
+     - With the merge's ready taken from flip-flops, a head granted in the last cycle before a merge reset was still popped in the first cycle of the reset, when no port may accept a transfer.
+     - minor
+     - cpl_ready is gated by the merge's reset, as arr_valid is. The receive relays share that reset, so no completion was lost in the router.
+     - link tb_merge (ready in reset), link mutants ungated_ready
+   * - T14
+     - One register drove host_arst both to the core-side synchronizer and to the QSPI chip select and pad registers. On one route of release 1.1 it was placed far from the QSPI pins, and its paths into the chip select and SCK domains took 2.93 and 5.07 ns against bounds of 2.50 and 5.00 ns.
+     - minor
+     - The QSPI side takes qspi_arst, a kept copy of host_arst, which can be placed near its own loads.
+     - clock tb_clock_reset (copy equals host_arst), crossings of every release route
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical
