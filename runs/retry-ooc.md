@@ -284,3 +284,14 @@ In AJ the worst clk path on seeds 1 and 2 is the push decision (head bits of the
 - The drop-count saturation at 2^20 - 1 and the lost-marker split above 65,535 events are still not exercised.
 - The full router with this store met the core clock on four seeds in the release run (runs/release-1.0.md).
 - Run AL was made after the first release run of the tree before AJ missed the core clock on seed 1 at the retry store's push ready into the push relay (runs/release-1.0.md). It is logically the same as AJ (checked over all 32 inputs of the grant) and passed tests/retry/run.sh (10 passed) and the top-level CI list (69 passed), but out of context it ended on the sweep offset's carry chain (seed 1) and the push decision (seed 2). It was not kept, because the release run of AJ met the core clock on all four seeds.
+
+## Push grant after release 1.1
+
+The release 1.1 route of 11fa492 missed the core clock on seed 1 at the merge, and the next group on that seed was the path from the push round-robin pointer through `push_any` into `push_accept` and on into the push relay of group 2 (slack -0.13 ns at 90 MHz, 2.1 ns of it one net). `push_any` came out of the rotating loop, so the pointer's modulo arithmetic sat in front of every pop of the three relays. Run AM writes `push_any` as the OR of the valid bits and the grant as a three-way table, on f05c9d6, with the same flow and seeds 1 to 4.
+
+| Run | Change | clk seed 1 | clk seed 2 | clk seed 3 | clk seed 4 |
+|---|---|---|---|---|---|
+| AJ | as in the tree | 121.51 | 123.76 | 122.52 | 127.03 |
+| AM | `push_any` as the OR of the valid bits, the grant as a table (not kept) | 104.33 | 122.88 | 103.71 | 126.01 |
+
+tests/retry/run.sh passed (10 passed, 0 failed). Seed 3 ends on the push decision into the pop select (push_hb_older, stash_any, push_dropped, pop_sel, pick_flags), 7.24 ns of routing in 9.07 ns, the path of AJ placed wider. Like AL, AM loses two of four seeds by some 18 MHz with a path that it does not touch, so it was not kept. The push relay path stays as in the tree, and the release routes judge it.
