@@ -8,7 +8,7 @@ module credit_rx
   /* verilator lint_on UNUSEDPARAM */
   parameter bit IOLOGIC = 1,         // 0 puts fabric flip-flops in place of IDDRX1F, for timing runs
   parameter int SILENCE = 64,        // core cycles without a symbol pair that drop the lock
-  parameter int CARRY   = 3          // sample_clk registers between the I/O cells and the edge search
+  parameter int CARRY   = 5          // sample_clk registers between the I/O cells and the edge search
 ) (
   input  logic              credit_clk,    // 50 MHz from the DPU, sampled as a data line
   input  logic [3:0]        credit_data,

@@ -274,14 +274,6 @@ module clock_reset #(
   // Each reset asserts the core side, waits until it is seen asserted, asserts the far side for
   // RESET_CYCLES, releases the far side, waits RELEASE_GAP and releases the core side. The core
   // side of a crossing is therefore in reset whenever its far side is.
-  typedef enum logic [2:0] {
-    IDLE,
-    CORE_ON,
-    FAR_ON,
-    FAR_OFF,
-    CORE_OFF
-  } step_t;
-
   logic [CHANNELS-1:0] core_level;
   logic [CHANNELS-1:0] far_level;
   logic [CHANNELS-1:0] echo_meta;
@@ -290,18 +282,30 @@ module clock_reset #(
 
   assign core_ack = (echo_control & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
 
+  // near needs two cycles of count after each load
+  if (RESET_CYCLES < 3 || RELEASE_GAP < 3) begin : g_count_check
+    $error("RESET_CYCLES and RELEASE_GAP must be at least 3");
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
 
-    step_t                 step;
+    // one-hot steps
+    logic idle;                          // both sides out of reset
+    logic core_wait;                     // core side asserted, waiting for its echo
+    logic far_step;                      // far side held for RESET_CYCLES
+    logic gap_step;                      // far side released, RELEASE_GAP before the core side
+    logic release_wait;                  // core side released, waiting for its echo to fall
+
     logic [COUNT_BITS-1:0] count;
-    logic                  count_out;   // count is zero, registered off the compare
+    logic                  near;         // count will be 1 next cycle
+    logic                  count_out;    // count is zero
     logic                  queued;
     logic                  core_on;
-    logic                  far_on;
     logic                  hold_here;
     logic                  start_here;
     logic                  ack_here;
+    logic                  begin_reset, load_far, load_gap, end_gap;
 
     // The sequencers sit apart, each near the resets it drives, so each takes its inputs through
     // registers of its own before its next-state logic. keep stops synthesis from folding the
@@ -320,77 +324,56 @@ module clock_reset #(
         ack_here   <= core_ack[c];
       end
 
+    assign begin_reset = idle && (start_here || queued);
+    assign load_far    = core_wait && ack_here;
+    assign load_gap    = far_step && count_out;
+    assign end_gap     = gap_step && count_out;
+
+    // The counter runs down freely and is loaded on entry to the far and gap steps, and the
+    // zero flag is formed a cycle ahead from near, so no step waits on a compare of the count.
     always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
-        step    <= FIRST ? FAR_ON : IDLE;
-        count   <= COUNT_BITS'(RESET_CYCLES - 1);
-        count_out <= 1'b0;
-        queued  <= 1'b0;
-        core_on <= FIRST;
-        far_on  <= FIRST;
+        idle         <= !FIRST;
+        core_wait    <= 1'b0;
+        far_step     <= FIRST;
+        gap_step     <= 1'b0;
+        release_wait <= 1'b0;
+        count        <= COUNT_BITS'(RESET_CYCLES - 1);
+        near         <= 1'b0;
+        count_out    <= 1'b0;
+        queued       <= 1'b0;
+        core_on      <= FIRST;
       end else if (hold_here) begin
-        step    <= FIRST ? FAR_ON : IDLE;
-        count   <= COUNT_BITS'(RESET_CYCLES - 1);
-        count_out <= 1'b0;
-        queued  <= 1'b0;
-        core_on <= FIRST;
-        far_on  <= FIRST;
+        idle         <= !FIRST;
+        core_wait    <= 1'b0;
+        far_step     <= FIRST;
+        gap_step     <= 1'b0;
+        release_wait <= 1'b0;
+        count        <= COUNT_BITS'(RESET_CYCLES - 1);
+        near         <= 1'b0;
+        count_out    <= 1'b0;
+        queued       <= 1'b0;
+        core_on      <= FIRST;
       end else begin
-        if (start_here && step != IDLE)
-          queued <= 1'b1;
+        idle         <= idle ? !(start_here || queued) : release_wait && !ack_here;
+        core_wait    <= core_wait ? !ack_here : begin_reset;
+        far_step     <= far_step ? !count_out : load_far;
+        gap_step     <= gap_step ? !count_out : load_gap;
+        release_wait <= release_wait ? ack_here : end_gap;
+        queued       <= !idle && (queued || start_here);
+        core_on      <= core_on ? !end_gap : begin_reset;
 
-        case (step)
-          IDLE: begin
-            if (start_here || queued) begin
-              step    <= CORE_ON;
-              queued  <= 1'b0;
-              core_on <= 1'b1;
-            end
-          end
+        if (load_far)      count <= COUNT_BITS'(RESET_CYCLES - 1);
+        else if (load_gap) count <= COUNT_BITS'(RELEASE_GAP - 1);
+        else               count <= count - 1'b1;
 
-          CORE_ON: begin
-            if (ack_here) begin
-              step      <= FAR_ON;
-              count     <= COUNT_BITS'(RESET_CYCLES - 1);
-              count_out <= 1'b0;
-              far_on    <= 1'b1;
-            end
-          end
-
-          FAR_ON: begin
-            if (count_out) begin
-              step      <= FAR_OFF;
-              count     <= COUNT_BITS'(RELEASE_GAP - 1);
-              count_out <= 1'b0;
-              far_on    <= 1'b0;
-            end else begin
-              count     <= count - 1'b1;
-              count_out <= count == COUNT_BITS'(1);
-            end
-          end
-
-          FAR_OFF: begin
-            if (count_out) begin
-              step    <= CORE_OFF;
-              core_on <= 1'b0;
-            end else begin
-              count     <= count - 1'b1;
-              count_out <= count == COUNT_BITS'(1);
-            end
-          end
-
-          CORE_OFF: begin
-            if (!ack_here)
-              step <= IDLE;
-          end
-
-          default: step <= IDLE;
-        endcase
+        near      <= !load_far && !load_gap && count == COUNT_BITS'(2);
+        count_out <= !load_far && !load_gap && near;
       end
     end
 
     assign core_level[c] = core_on;
-    assign far_level[c]  = far_on;
+    assign far_level[c]  = far_step;
   end
 
   // FAR SIDE RESETS
