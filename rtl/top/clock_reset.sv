@@ -282,30 +282,35 @@ module clock_reset #(
 
   assign core_ack = (echo_control & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
 
-  // near needs two cycles of count after each load
+  // nearly_out needs two cycles of count after each load
   if (RESET_CYCLES < 3 || RELEASE_GAP < 3) begin : g_count_check
     $error("RESET_CYCLES and RELEASE_GAP must be at least 3");
   end
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
-
-    // one-hot steps
-    logic idle;                          // both sides out of reset
-    logic core_wait;                     // core side asserted, waiting for its echo
-    logic far_step;                      // far side held for RESET_CYCLES
-    logic gap_step;                      // far side released, RELEASE_GAP before the core side
-    logic release_wait;                  // core side released, waiting for its echo to fall
-
+  // one-hot steps, counter and flags of one sequencer
+  typedef struct packed {
+    logic                  idle;           // both sides out of reset
+    logic                  core_wait;      // core side asserted, waiting for its echo
+    logic                  far_step;       // far side held for RESET_CYCLES
+    logic                  gap_step;       // far side released, RELEASE_GAP before the core side
+    logic                  release_wait;   // core side released, waiting for its echo to fall
     logic [COUNT_BITS-1:0] count;
-    logic                  near;         // count will be 1 next cycle
-    logic                  count_out;    // count is zero
+    logic                  nearly_out;     // count will be 1 next cycle
+    logic                  count_out;      // count is zero
     logic                  queued;
     logic                  core_on;
-    logic                  hold_here;
-    logic                  start_here;
-    logic                  ack_here;
-    logic                  begin_reset, load_far, load_gap, end_gap;
+  } sequencer_t;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
+    // idle or far_step, counter loaded for the far step, core_on as far_step
+    localparam sequencer_t START = {!FIRST, 1'b0, FIRST, 2'b00, COUNT_BITS'(RESET_CYCLES - 1), 3'b000, FIRST};
+
+    sequencer_t seq;
+    logic       hold_here;
+    logic       start_here;
+    logic       ack_here;
+    logic       begin_reset, load_far, load_gap, end_gap;
 
     // The sequencers sit apart, each near the resets it drives, so each takes its inputs through
     // registers of its own before its next-state logic. keep stops synthesis from folding the
@@ -324,56 +329,38 @@ module clock_reset #(
         ack_here   <= core_ack[c];
       end
 
-    assign begin_reset = idle && (start_here || queued);
-    assign load_far    = core_wait && ack_here;
-    assign load_gap    = far_step && count_out;
-    assign end_gap     = gap_step && count_out;
+    assign begin_reset = seq.idle && (start_here || seq.queued);
+    assign load_far    = seq.core_wait && ack_here;
+    assign load_gap    = seq.far_step && seq.count_out;
+    assign end_gap     = seq.gap_step && seq.count_out;
 
     // The counter runs down freely and is loaded on entry to the far and gap steps, and the
-    // zero flag is formed a cycle ahead from near, so no step waits on a compare of the count.
+    // zero flag is formed a cycle ahead from nearly_out, so no step waits on a compare of the count.
     always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
-        idle         <= !FIRST;
-        core_wait    <= 1'b0;
-        far_step     <= FIRST;
-        gap_step     <= 1'b0;
-        release_wait <= 1'b0;
-        count        <= COUNT_BITS'(RESET_CYCLES - 1);
-        near         <= 1'b0;
-        count_out    <= 1'b0;
-        queued       <= 1'b0;
-        core_on      <= FIRST;
+        seq <= START;
       end else if (hold_here) begin
-        idle         <= !FIRST;
-        core_wait    <= 1'b0;
-        far_step     <= FIRST;
-        gap_step     <= 1'b0;
-        release_wait <= 1'b0;
-        count        <= COUNT_BITS'(RESET_CYCLES - 1);
-        near         <= 1'b0;
-        count_out    <= 1'b0;
-        queued       <= 1'b0;
-        core_on      <= FIRST;
+        seq <= START;
       end else begin
-        idle         <= idle ? !(start_here || queued) : release_wait && !ack_here;
-        core_wait    <= core_wait ? !ack_here : begin_reset;
-        far_step     <= far_step ? !count_out : load_far;
-        gap_step     <= gap_step ? !count_out : load_gap;
-        release_wait <= release_wait ? ack_here : end_gap;
-        queued       <= !idle && (queued || start_here);
-        core_on      <= core_on ? !end_gap : begin_reset;
+        seq.idle         <= seq.idle ? !(start_here || seq.queued) : seq.release_wait && !ack_here;
+        seq.core_wait    <= seq.core_wait ? !ack_here : begin_reset;
+        seq.far_step     <= seq.far_step ? !seq.count_out : load_far;
+        seq.gap_step     <= seq.gap_step ? !seq.count_out : load_gap;
+        seq.release_wait <= seq.release_wait ? ack_here : end_gap;
+        seq.queued       <= !seq.idle && (seq.queued || start_here);
+        seq.core_on      <= seq.core_on ? !end_gap : begin_reset;
 
-        if (load_far)      count <= COUNT_BITS'(RESET_CYCLES - 1);
-        else if (load_gap) count <= COUNT_BITS'(RELEASE_GAP - 1);
-        else               count <= count - 1'b1;
+        if (load_far)      seq.count <= COUNT_BITS'(RESET_CYCLES - 1);
+        else if (load_gap) seq.count <= COUNT_BITS'(RELEASE_GAP - 1);
+        else               seq.count <= seq.count - 1'b1;
 
-        near      <= !load_far && !load_gap && count == COUNT_BITS'(2);
-        count_out <= !load_far && !load_gap && near;
+        seq.nearly_out <= !load_far && !load_gap && seq.count == COUNT_BITS'(2);
+        seq.count_out  <= !load_far && !load_gap && seq.nearly_out;
       end
     end
 
-    assign core_level[c] = core_on;
-    assign far_level[c]  = far_step;
+    assign core_level[c] = seq.core_on;
+    assign far_level[c]  = seq.far_step;
   end
 
   // FAR SIDE RESETS
