@@ -274,14 +274,6 @@ module clock_reset #(
   // Each reset asserts the core side, waits until it is seen asserted, asserts the far side for
   // RESET_CYCLES, releases the far side, waits RELEASE_GAP and releases the core side. The core
   // side of a crossing is therefore in reset whenever its far side is.
-  typedef enum logic [2:0] {
-    IDLE,
-    CORE_ON,
-    FAR_ON,
-    FAR_OFF,
-    CORE_OFF
-  } step_t;
-
   logic [CHANNELS-1:0] core_level;
   logic [CHANNELS-1:0] far_level;
   logic [CHANNELS-1:0] echo_meta;
@@ -290,18 +282,35 @@ module clock_reset #(
 
   assign core_ack = (echo_control & HAS_CORE_SIDE) | (core_level & ~HAS_CORE_SIDE);
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
+  // nearly_out needs two cycles of count after each load
+  if (RESET_CYCLES < 3 || RELEASE_GAP < 3) begin : g_count_check
+    $error("RESET_CYCLES and RELEASE_GAP must be at least 3");
+  end
 
-    step_t                 step;
+  // one-hot steps, counter and flags of one sequencer
+  typedef struct packed {
+    logic                  idle;           // both sides out of reset
+    logic                  core_wait;      // core side asserted, waiting for its echo
+    logic                  far_step;       // far side held for RESET_CYCLES
+    logic                  gap_step;       // far side released, RELEASE_GAP before the core side
+    logic                  release_wait;   // core side released, waiting for its echo to fall
     logic [COUNT_BITS-1:0] count;
-    logic                  count_out;   // count is zero, registered off the compare
+    logic                  nearly_out;     // count will be 1 next cycle
+    logic                  count_out;      // count is zero
     logic                  queued;
     logic                  core_on;
-    logic                  far_on;
-    logic                  hold_here;
-    logic                  start_here;
-    logic                  ack_here;
+  } sequencer_t;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    localparam logic FIRST = (c == CH_CORE);  // power-up and hold start in the core reset
+    // idle or far_step, counter loaded for the far step, core_on as far_step
+    localparam sequencer_t START = {!FIRST, 1'b0, FIRST, 2'b00, COUNT_BITS'(RESET_CYCLES - 1), 3'b000, FIRST};
+
+    sequencer_t seq;
+    logic       hold_here;
+    logic       start_here;
+    logic       ack_here;
+    logic       begin_reset, load_far, load_gap, end_gap;
 
     // The sequencers sit apart, each near the resets it drives, so each takes its inputs through
     // registers of its own before its next-state logic. keep stops synthesis from folding the
@@ -320,77 +329,38 @@ module clock_reset #(
         ack_here   <= core_ack[c];
       end
 
+    assign begin_reset = seq.idle && (start_here || seq.queued);
+    assign load_far    = seq.core_wait && ack_here;
+    assign load_gap    = seq.far_step && seq.count_out;
+    assign end_gap     = seq.gap_step && seq.count_out;
+
+    // The counter runs down freely and is loaded on entry to the far and gap steps, and the
+    // zero flag is formed a cycle ahead from nearly_out, so no step waits on a compare of the count.
     always_ff @(posedge sample_clk or negedge control_arst_n) begin
       if (!control_arst_n) begin
-        step    <= FIRST ? FAR_ON : IDLE;
-        count   <= COUNT_BITS'(RESET_CYCLES - 1);
-        count_out <= 1'b0;
-        queued  <= 1'b0;
-        core_on <= FIRST;
-        far_on  <= FIRST;
+        seq <= START;
       end else if (hold_here) begin
-        step    <= FIRST ? FAR_ON : IDLE;
-        count   <= COUNT_BITS'(RESET_CYCLES - 1);
-        count_out <= 1'b0;
-        queued  <= 1'b0;
-        core_on <= FIRST;
-        far_on  <= FIRST;
+        seq <= START;
       end else begin
-        if (start_here && step != IDLE)
-          queued <= 1'b1;
+        seq.idle         <= seq.idle ? !(start_here || seq.queued) : seq.release_wait && !ack_here;
+        seq.core_wait    <= seq.core_wait ? !ack_here : begin_reset;
+        seq.far_step     <= seq.far_step ? !seq.count_out : load_far;
+        seq.gap_step     <= seq.gap_step ? !seq.count_out : load_gap;
+        seq.release_wait <= seq.release_wait ? ack_here : end_gap;
+        seq.queued       <= !seq.idle && (seq.queued || start_here);
+        seq.core_on      <= seq.core_on ? !end_gap : begin_reset;
 
-        case (step)
-          IDLE: begin
-            if (start_here || queued) begin
-              step    <= CORE_ON;
-              queued  <= 1'b0;
-              core_on <= 1'b1;
-            end
-          end
+        if (load_far)      seq.count <= COUNT_BITS'(RESET_CYCLES - 1);
+        else if (load_gap) seq.count <= COUNT_BITS'(RELEASE_GAP - 1);
+        else               seq.count <= seq.count - 1'b1;
 
-          CORE_ON: begin
-            if (ack_here) begin
-              step      <= FAR_ON;
-              count     <= COUNT_BITS'(RESET_CYCLES - 1);
-              count_out <= 1'b0;
-              far_on    <= 1'b1;
-            end
-          end
-
-          FAR_ON: begin
-            if (count_out) begin
-              step      <= FAR_OFF;
-              count     <= COUNT_BITS'(RELEASE_GAP - 1);
-              count_out <= 1'b0;
-              far_on    <= 1'b0;
-            end else begin
-              count     <= count - 1'b1;
-              count_out <= count == COUNT_BITS'(1);
-            end
-          end
-
-          FAR_OFF: begin
-            if (count_out) begin
-              step    <= CORE_OFF;
-              core_on <= 1'b0;
-            end else begin
-              count     <= count - 1'b1;
-              count_out <= count == COUNT_BITS'(1);
-            end
-          end
-
-          CORE_OFF: begin
-            if (!ack_here)
-              step <= IDLE;
-          end
-
-          default: step <= IDLE;
-        endcase
+        seq.nearly_out <= !load_far && !load_gap && seq.count == COUNT_BITS'(2);
+        seq.count_out  <= !load_far && !load_gap && seq.nearly_out;
       end
     end
 
-    assign core_level[c] = core_on;
-    assign far_level[c]  = far_on;
+    assign core_level[c] = seq.core_on;
+    assign far_level[c]  = seq.far_step;
   end
 
   // FAR SIDE RESETS
