@@ -96,8 +96,14 @@ module router_top
       interval     <= crc_interval;
     end
 
+    // The lane clocks take buffers of their own. nextpnr then promotes only clk and sample_clk,
+    // whose block RAM and PLL loads need one of globals 0 to 7, and routes those two first.
+    logic lane_clk;
+
+    DCCA lane_buffer (.CLKI(eng_clk[k]), .CE(1'b1), .CLKO(lane_clk));
+
     engine_rx #(.ENGINE(k)) rx (
-      .lane_clk(eng_clk[k]), .lane_data(eng_data[4*k +: 4]), .eng_arst(eng_arst[k]),
+      .lane_clk, .lane_data(eng_data[4*k +: 4]), .eng_arst(eng_arst[k]),
       .clk, .rst(rst_link), .enable,
       .cpl(rx_cpl[k]), .cpl_valid(rx_cpl_valid[k]), .cpl_ready(rx_cpl_ready[k]),
       .link_up(link_up[k]), .rejoin_req(rejoin_req[k]), .fifo_high(fifo_high[k]),

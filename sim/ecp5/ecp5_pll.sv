@@ -201,6 +201,17 @@ module EHXPLLL #(
 
 endmodule
 
+// GLOBAL CLOCK BUFFER
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
+
 // EDGE CLOCK SYNCHRONISER
 // STOP is taken on two falling edges, so the output stops and restarts low without a runt pulse.
 module ECLKSYNCB (
