@@ -1,5 +1,6 @@
 # Run by nextpnr after routing: writes the routed path of every PLL reference and of every DCCA
-# fed by a PLL, for the clock path check of flow/io_figures.py.
+# fed by a PLL, for the clock path check of flow/io_figures.py, and for every global clock net
+# the number of its sinks that no routed wire reaches, for flow/global_sinks.py.
 import os
 
 
@@ -47,3 +48,17 @@ with open(os.environ["CLOCK_ROUTES"], "w") as out:
             driver = cell.ports["CLKI"].net.driver
             if name in feeding or (driver.cell is not None and driver.cell.type == "EHXPLLL"):
                 dump(out, f"{name}.CLKI", cell, "CLKI")
+
+    # nextpnr 0.11 routes a global that drives a non-clock pin (a block RAM clock, a PLL input) only
+    # on one of globals 0 to 7, and when those are taken it skips the net without a message.
+    for name, cell in ctx.cells:
+        if cell.type != "DCCA" or cell.ports["CLKO"].net is None:
+            continue
+        net = cell.ports["CLKO"].net
+        users = list(net.users)
+        missing = 0
+        for user in users:
+            bound = ctx.getBoundWireNet(ctx.getBelPinWire(user.cell.bel, user.port))
+            if bound is None or bound.name != net.name:
+                missing += 1
+        out.write(f"global\t{net.name}\t{len(users)}\t{missing}\n")

@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # INPUTS
 # A run is redone when the content of its inputs changes, not their dates.
-inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py flow/clock_routes.py | sha256sum | cut -c1-16)-$seed
+inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py flow/clock_routes.py flow/global_sinks.py | sha256sum | cut -c1-16)-$seed
 if [[ -f $out/inputs && $(cat "$out/inputs") == "$inputs" && -f $out/report.json ]]; then
   echo "pnr seed $seed: inputs unchanged, keeping $out"
   exec python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check
@@ -46,6 +46,12 @@ cat "$out/crossings.txt"
 # A PLL fed through general routing fails the seed, like a missed clock.
 python3 flow/io_figures.py "$out" --clock-paths > "$out/clock_paths.txt" 2>&1 || status=1
 cat "$out/clock_paths.txt"
+
+# GLOBAL CLOCK SINKS
+# A clock pin that its global never reaches fails the seed. The timing report cannot show it,
+# because nextpnr gives every global net zero delay whether it is routed or not.
+python3 flow/global_sinks.py "$out/clock_routes.txt" > "$out/global_sinks.txt" 2>&1 || status=1
+cat "$out/global_sinks.txt"
 
 python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check || status=1
 

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-units="slice slice_loop sched retry link host clock pins"
+units="slice slice_loop sched retry link host clock pins globals"
 logs=$(mktemp -d)
 declare -A codes
 
