@@ -37,13 +37,17 @@ module retry_async_fifo #(
   endfunction
 
   // WRITE SIDE
-  logic [DEPTH_BITS:0] rd_bin_w;
+  // The level is registered from the next values of both pointers, so it equals their
+  // difference in every cycle and its users start from a flip-flop.
+  logic [DEPTH_BITS:0] rd_bin_w_next, wr_bin_next;
+  assign rd_bin_w_next = from_gray(rd_gray_w2);
+  assign wr_bin_next   = wr_bin + (DEPTH_BITS + 1)'(wr_en && !wr_full);
+
   always_ff @(posedge wr_clk) begin
-    if (wr_rst) rd_bin_w <= '0;
-    else        rd_bin_w <= from_gray(rd_gray_w2);
+    if (wr_rst) wr_level <= '0;
+    else        wr_level <= wr_bin_next - rd_bin_w_next;
   end
-  assign wr_level = wr_bin - rd_bin_w;
-  assign wr_full  = wr_level[DEPTH_BITS];
+  assign wr_full = wr_level[DEPTH_BITS];
 
   always_ff @(posedge wr_clk) begin
     if (wr_en && !wr_full) mem[wr_bin[DEPTH_BITS-1:0]] <= wr_data;
@@ -58,10 +62,8 @@ module retry_async_fifo #(
     end else begin
       rd_gray_w1 <= rd_gray;
       rd_gray_w2 <= rd_gray_w1;
-      if (wr_en && !wr_full) begin
-        wr_bin  <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
-      end
+      wr_bin  <= wr_bin_next;
+      wr_gray <= to_gray(wr_bin_next);
     end
   end
 
