@@ -17,13 +17,14 @@ PERIODS = {
     "qspi_sck": 20.0,
     "qspi_cs_n": 20.0,
 }
+# the engine lane clocks are named after the outputs of their own buffers
 for index in range(5):
-    PERIODS[f"eng_clk[{index}]"] = 5.0
+    PERIODS[f"g_rx[{index}].lane_clk"] = 5.0
 
 # CROSSINGS
 # Clock pairs with a crossing in the specification's table (crossings section). A routed path
 # between any other pair of clocks is a crossing that nobody designed, and fails.
-ENGINES = [f"eng_clk[{index}]" for index in range(5)]
+ENGINES = [f"g_rx[{index}].lane_clk" for index in range(5)]
 LISTED = set()
 for clock in ENGINES + ["sample_clk", "tx_clk", "sram_core_clk", "qspi_sck"]:
     LISTED |= {("clk", clock), (clock, "clk")}

@@ -771,6 +771,8 @@ def read_routes(path):
                 current.bound.add(fields[2])
             elif kind == "end" and current is not None:
                 current = None
+            elif kind == "global" and len(fields) == 4:
+                pass  # the sink counts of flow/global_sinks.py
             else:
                 raise FigureError(f"{path}:{number}: cannot read the line '{raw.strip()[:100]}'")
     if current is not None:

@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 # INPUTS
 # A run is redone when the content of its inputs changes, not their dates.
-inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py flow/clock_routes.py flow/global_sinks.py | sha256sum | cut -c1-16)-$seed
+inputs=$(cat "$netlist" constraints/router.lpf flow/pnr.sh flow/floorplan.py flow/clock_routes.py flow/global_sinks.py flow/crossings.py flow/io_figures.py flow/timing_summary.py | sha256sum | cut -c1-16)-$seed
 if [[ -f $out/inputs && $(cat "$out/inputs") == "$inputs" && -f $out/report.json ]]; then
   echo "pnr seed $seed: inputs unchanged, keeping $out"
   exec python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" --check
