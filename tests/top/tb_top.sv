@@ -273,6 +273,52 @@ module tb_top (
                dut.g_group[2].scheduler.out_count, dut.g_group[0].scheduler.hold_count,
                dut.g_group[1].scheduler.hold_count, dut.g_group[2].scheduler.hold_count,
                dut.slots.held, dut.slots.waiting, dut.slots.build_count, {dut.background_hold, dut.second_hold});
+
+  // RETRY TRACE
+  // One line per scheduler decision that is not direct, drain start and end, park push and claim,
+  // pop issue and return, and the store's read path levels every 16 cycles, for tracing a slow
+  // completion through the retry path (tests/top/retry_trace.py).
+  bit trace_retry;
+  int unsigned trace_cycle;
+  initial trace_retry = $test$plusargs("trace_retry");
+
+  for (genvar g = 0; g < 3; g++) begin : g_retry_trace
+    always @(posedge dut.clk)
+      if (trace_retry) begin
+        if (dut.g_group[g].scheduler.ev_direct || dut.g_group[g].scheduler.ev_retry)
+          $display("rt %0.1f %0d dec %0d %0d %0d %s", $realtime, g, dut.g_group[g].scheduler.ev3_event.queue,
+                   dut.g_group[g].scheduler.ev3_event.flow, dut.g_group[g].scheduler.ev3_event.seq,
+                   dut.g_group[g].scheduler.ev_direct ? "direct" : "retry");
+        if (dut.g_group[g].scheduler.park_push)
+          $display("rt %0.1f %0d park %0d", $realtime, g, dut.g_group[g].scheduler.park_count);
+        if (dut.g_group[g].scheduler.park_pop)
+          $display("rt %0.1f %0d claim %0d %0d %0d", $realtime, g, dut.g_group[g].scheduler.park_head.queue,
+                   dut.g_group[g].scheduler.park_head.flow, dut.g_group[g].scheduler.park_head.seq);
+        if (!dut.g_group[g].scheduler.drain_active && dut.g_group[g].scheduler.start_request)
+          $display("rt %0.1f %0d start %0d %0d", $realtime, g, dut.g_group[g].scheduler.start_queue,
+                   dut.g_group[g].scheduler.start_pending);
+        if (dut.g_group[g].scheduler.drain_active
+            && (dut.g_group[g].scheduler.drain_pending == 0 || dut.g_group[g].scheduler.drain_stop
+                || dut.g_group[g].scheduler.drain_timer == 8'd127))
+          $display("rt %0.1f %0d end %0d %s %0d %0d", $realtime, g, dut.g_group[g].scheduler.drain_queue,
+                   dut.g_group[g].scheduler.drain_pending == 0 ? "done"
+                   : dut.g_group[g].scheduler.drain_stop ? "stop" : "timer",
+                   dut.g_group[g].scheduler.drain_pending, dut.g_group[g].scheduler.park_count);
+        if (dut.g_group[g].scheduler.pop_valid && dut.g_group[g].scheduler.pop_ready)
+          $display("rt %0.1f %0d pop %0d", $realtime, g, dut.g_group[g].scheduler.pop_queue);
+        if (dut.g_group[g].scheduler.pop_event_valid)
+          $display("rt %0.1f %0d ret %0d %0d %0d %0d", $realtime, g, dut.g_group[g].scheduler.pop_event.queue,
+                   dut.g_group[g].scheduler.pop_event.flow, dut.g_group[g].scheduler.pop_event.seq,
+                   dut.g_group[g].scheduler.pop_weight);
+      end
+  end
+
+  always @(posedge dut.clk) begin
+    trace_cycle <= trace_cycle + 1;
+    if (trace_retry && trace_cycle[3:0] == 0)
+      $display("rt %0.1f level wf %0d rf %0d slow %0d hold %b", $realtime, dut.retry.wf_level,
+               dut.retry.rf_level, dut.retry.slow_count, dut.second_hold);
+  end
 `endif
 
 endmodule
