@@ -42,6 +42,7 @@ module credit_scheduler
   input  logic              out_ready,
 
   input  logic              second_hold,   // events queued ahead of the links above second_limit
+  input  logic              drain_hold,    // the same above outbound_limit, for short backlogs
   output logic [7:0]        out_level,     // outbound and hold FIFO entries
 
   // QUEUE CONFIGURATION
@@ -490,14 +491,17 @@ module credit_scheduler
   // backlog empty, so it would stay in retry. When such a queue has credit
   // and only a short backlog left, its events are parked until the backlog
   // has returned, and then go direct. Only one queue drains at a time, and a
-  // drain gives up after DRAIN_CYCLES, when a close marker of the queue
-  // waits at an input, or when the park FIFO is full.
+  // drain gives up when DRAIN_CYCLES pass without a return of the queue,
+  // when a close marker of the queue waits at an input, or when the park
+  // FIFO is full. A give-up sends the parked events through the retry store,
+  // so a drain that still gets its replays back is let run.
   //
   // The start takes effect a cycle after the decision. From then on the
   // count follows every push and return of the queue, also a cycle late.
   logic [15:0] drain_pending, start_pending, drain_change, drain_retire;
   logic        drain_push, drain_stop;
   logic [7:0]  drain_timer;
+  logic [8:0]  drain_index;
   logic        start_request;
   logic [9:0]  start_queue, count_queue;
   logic        park_valid;
@@ -525,11 +529,12 @@ module credit_scheduler
     end else if (!drain_active && start_request) begin
       drain_active  <= 1'b1;
       drain_queue   <= start_queue;
+      drain_index   <= local_index(start_queue);
       drain_timer   <= '0;
       drain_pending <= start_pending;
     end else if (drain_active) begin
       drain_pending <= drain_pending + drain_change;
-      drain_timer   <= drain_timer + 1'b1;
+      drain_timer   <= drain_retire != 0 ? 8'd0 : drain_timer + 1'b1;
       if (drain_pending == 0 || drain_timer == 8'(DRAIN_CYCLES - 1) || drain_stop) drain_active <= 1'b0;
     end
   end
@@ -678,6 +683,7 @@ module credit_scheduler
   // ============================================================
   // ISSUE LANE
   logic       pick_valid, pick_take;
+  logic       drain_want, drain_inject, owner_drain;
   logic [8:0] pick_index;
   logic [BW-1:0] burst;
   logic       refund_loaded;
@@ -769,7 +775,7 @@ module credit_scheduler
   send_word_t    last_issue_data, is_base, send_issue_data;
   logic [IW-1:0] is_pending, is_inflight_now;
   logic          is_has_credit, is_unrequested, is_room, is_refund_done;
-  logic          is_eligible_after, is_stay, room_registered;
+  logic          is_eligible_after, is_stay, room_registered, room_drain, is3_drain, is3_short;
 
   // Returns not yet in the retire array count against the in-flight limit at
   // once, so a queue can refill its replay slots every cycle.
@@ -788,7 +794,7 @@ module credit_scheduler
     is_has_credit   = after_issue ? is3_facts.credit_more : is3_facts.credit;
     is_unrequested  = after_issue ? is3_facts.unrequested_more : is3_facts.unrequested;
 
-    is_room        = (!pop_valid || pop_ready) && room_registered;
+    is_room        = (!pop_valid || pop_ready) && (is3_drain || is3_short ? room_drain : room_registered);
     is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
                   && is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;
     // A refund can meet a direct take of its own queue, so it waits for a
@@ -809,7 +815,7 @@ module credit_scheduler
     else
       is_eligible_after = is_unrequested && is_has_credit;
 
-    is_stay = burst < BW'(BURST);
+    is_stay = burst < BW'(BURST) || owner_drain;
   end
 
   always_ff @(posedge clk) begin
@@ -827,18 +833,54 @@ module credit_scheduler
     out_level <= rst ? 8'd0 : 8'(9'(out_count) + 9'(hold_count));
 
   // The room checks are registered, so they leave space for the issue that
-  // the previous cycle may have made.
-  always_ff @(posedge clk)
-    room_registered <= !rst
-      && (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
-      && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT)
-      && !second_hold;
+  // the previous cycle may have made. A short backlog is all that stands
+  // between its queue and the direct path, and the draining queue's backlog
+  // holds back its parked first-class events, so their replays yield only
+  // above the higher level of drain_hold.
+  logic room_fifo;
+
+  assign room_fifo = (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
+                  && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT);
+
+  always_ff @(posedge clk) begin
+    room_registered <= !rst && room_fifo && !second_hold;
+    room_drain      <= !rst && room_fifo && !drain_hold;
+    is3_drain       <= drain_active && is2_index == drain_index;
+    is3_short       <= is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;   // DRAIN_BACKLOG is a power of two
+  end
 
   // Candidate choice: a refund first, then the queue that is issuing, then
-  // the picker. The issuing queue keeps the lane while it issues, and yields
-  // after BURST issues once the picker offers another queue.
+  // the draining queue, then the picker. The issuing queue keeps the lane
+  // while it issues, and yields after BURST issues once the picker offers
+  // another queue.
   logic       stay_issue, stay_keep, other_pick, owner_issued, owner_moved;
   logic [8:0] owner;
+
+  // DRAIN FIRST
+  // The parked events wait for the draining queue's backlog, so that queue
+  // is offered ahead of the picker and keeps the lane while it issues. An
+  // offer is made while the drain has backlog that it has not asked for, and
+  // then at most every seventh cycle, because pops issued before the drain
+  // started are not counted and the offer can find nothing to ask.
+  logic [4:0] drain_asked;
+  logic [2:0] drain_cool;
+
+  assign drain_inject = drain_want && running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing || !drain_active) begin
+      drain_asked <= '0;
+      drain_cool  <= '0;
+      drain_want  <= 1'b0;
+      owner_drain <= 1'b0;
+    end else begin
+      if (is_issue && is3_index == drain_index && drain_asked != 5'd31) drain_asked <= drain_asked + 1'b1;
+      if (drain_inject) drain_cool <= 3'd6;
+      else if (drain_cool != 0) drain_cool <= drain_cool - 1'b1;
+      drain_want  <= drain_pending > 16'(drain_asked) && drain_cool <= 3'd1 && !drain_inject;
+      owner_drain <= owner == drain_index;
+    end
+  end
 
   always_comb begin
     other_pick = pick_valid && pick_index != owner;
@@ -877,6 +919,12 @@ module credit_scheduler
         is1_marked <= 1'b1;
         is1_index  <= is3_index;
         is1_queue  <= is3_queue;
+      end else if (drain_inject) begin
+        is1_valid  <= 1'b1;
+        is1_refund <= 1'b0;
+        is1_marked <= 1'b1;
+        is1_index  <= drain_index;
+        is1_queue  <= drain_queue;
       end else if (!stay_keep) begin
         is1_valid  <= pick_valid;
         is1_refund <= 1'b0;
@@ -885,10 +933,11 @@ module credit_scheduler
         is1_queue  <= global_queue(pick_index);
       end
 
-      if (pick_take && pick_valid) owner <= pick_index;
+      if (drain_inject) owner <= drain_index;
+      else if (pick_take && pick_valid) owner <= pick_index;
       // burst follows the issues one cycle late
       owner_issued <= is_issue && is3_index == owner;
-      owner_moved  <= pick_take && other_pick;
+      owner_moved  <= (pick_take && other_pick) || (drain_inject && drain_index != owner);
       if (owner_moved) burst <= '0;
       else if (owner_issued && burst != BW'(BURST)) burst <= burst + 1'b1;
     end
@@ -900,7 +949,7 @@ module credit_scheduler
     is2_queue  <= isr_queue;
   end
 
-  assign pick_take = running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep;
+  assign pick_take = running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep && !drain_want;
 
   assign refund_pop = is_refund_done;
 

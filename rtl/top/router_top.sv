@@ -158,10 +158,11 @@ module router_top
   // second_limit. The levels are registered where they are summed, and each unit takes the
   // holds through its own register; the FIFOs check their own room, so the holds only steer.
   // Replays also yield while an engine-down event waits behind a run in either slice, so that
-  // the run and the event never share the link with a replaying backlog.
+  // the run and the event never share the link with a replaying backlog. A backlog below
+  // DRAIN_BACKLOG, which the scheduler's drain waits for, replays up to outbound_limit.
   logic [2:0][7:0] out_level;
   logic [5:0]      slot_level;
-  logic            background_hold, second_hold, replay_hold;
+  logic            background_hold, second_hold, replay_hold, drain_hold;
   logic [1:0]      down_second;
 
   if (1) begin : yield_end
@@ -188,11 +189,13 @@ module router_top
         background_hold <= 1'b0;
         second_hold     <= 1'b0;
         replay_hold     <= 1'b0;
+        drain_hold      <= 1'b0;
       end else begin
         queued          <= 10'(out_seen[0]) + 10'(out_seen[1]) + 10'(out_seen[2]) + 10'(slot_seen);
         background_hold <= queued > 10'(outbound_limit);
         second_hold     <= queued > 10'(second_limit);
         replay_hold     <= queued > 10'(second_limit) || down_seen != 0;
+        drain_hold      <= queued > 10'(outbound_limit) || down_seen != 0;
       end
     end
   end
@@ -418,7 +421,7 @@ module router_top
       .pop_event(returned), .pop_weight(returned_weight), .pop_event_valid(returned_valid),
       .out_event(sched_out_event), .out_marker(sched_out_marker),
       .out_valid(sched_out_valid), .out_ready(sched_out_ready),
-      .second_hold(replay_hold), .out_level(out_level[g]),
+      .second_hold(replay_hold), .drain_hold, .out_level(out_level[g]),
       .qcfg_valid(qcfg_offer), .qcfg_write(qcfg_write_seen), .qcfg_queue(qcfg_queue_seen),
       .qcfg_credit_limit(qcfg_credit_seen), .qcfg_priority(qcfg_priority_seen),
       .qcfg_backlog_limit(qcfg_backlog_seen),

@@ -914,20 +914,24 @@ static void test_second_hold(Bench &b) {
   for (int i = 0; i < 30; i++) { b.offer(0, q); b.tick(); }
   b.run(50);
   b.dut->second_hold = 1;
+  b.dut->drain_hold = 1;
   b.config(q, true, 100, 0, 1000);
   uint64_t pops0 = b.pops;
   b.run(300);
   if (b.pops != pops0) b.fail("%lu pops while second_hold was high", (unsigned long)(b.pops - pops0));
   b.dut->second_hold = 0;
+  b.dut->drain_hold = 0;
   b.run(12);
   if (b.pops == pops0) b.fail("no pop after second_hold fell");
   // high again in mid replay, at most two more pops get through the registers
   b.dut->second_hold = 1;
+  b.dut->drain_hold = 1;
   b.run(3);
   uint64_t pops1 = b.pops;
   b.run(200);
   if (b.pops != pops1) b.fail("%lu pops later than 3 cycles after second_hold rose", (unsigned long)(b.pops - pops1));
   b.dut->second_hold = 0;
+  b.dut->drain_hold = 0;
   b.drain(3000);
 
   // out_level with the link stopped
@@ -1146,6 +1150,50 @@ static void test_drain_held(Bench &b) {
            (unsigned long)b.worst_wait[open], (unsigned long)HELD_DRAIN_BOUND);
 }
 
+// A queue with a short backlog drains while two queues of its level replay long backlogs from a
+// slow store and take every pop of the group. The drain asks for its own backlog first and runs
+// as long as its replays come back, so its parked events go direct and none is pushed again.
+static void test_drain_first(Bench &b) {
+  start(b);
+  const int backlog = 12, latency = 40;
+  int drained = queue_of(90);
+  std::vector<int> busy;
+  for (int k = 91; k < 97; k++) busy.push_back(queue_of(k));
+  for (int q : busy) {
+    b.config(q, true, 0, 0, 1000);
+    for (int i = 0; i < 100; i++) { b.offer(1, q); b.tick(); }
+  }
+  b.config(drained, true, 0, 0, 1000);
+  for (int i = 0; i < backlog; i++) { b.offer(0, drained); b.tick(); }
+  while (!b.source[0].empty() || !b.source[1].empty()) b.tick();
+  b.run(20);
+  b.store_latency = latency;
+  for (int q : busy) b.config(q, true, 1000, 0, 1000);
+  b.run(40);
+  b.config(drained, true, 64, 0, 1000);
+  size_t first = b.items[drained].size();
+  uint64_t begin = b.cycle, done = 0;
+  for (int i = 0; i < 2000; i++) {
+    if (i % 20 == 0 && i < 800) b.offer(0, drained);
+    b.tick();
+    if (!done && b.delivered[drained] >= uint64_t(backlog + 1)) done = b.cycle;
+  }
+  b.drain(40000);
+  size_t pushed = 0;
+  for (size_t i = first + 1; i < b.items[drained].size(); i++) pushed += b.items[drained][i].pushed;
+  printf("  drain first: backlog of %d returned %ld cycles after the drain's first event, %zu of %zu later events pushed\n",
+         backlog + 1, done ? long(done - begin) : -1L, pushed, b.items[drained].size() - first - 1);
+  // The queue alone needs one loop of 1 + latency cycles for every MAX_INFLIGHT events, with a
+  // margin of 30%, and one loop more for the busy queues' pops that hold the group's pop limit.
+  uint64_t loops = (backlog + SCHED_MAX_INFLIGHT) / SCHED_MAX_INFLIGHT;
+  uint64_t bound = loops * (1 + latency) * 13 / 10 + (1 + latency) + 20;
+  if (!done) b.fail("the drained queue's backlog did not return");
+  else if (done - begin > bound)
+    b.fail("the drained queue's backlog took %lu cycles, bound %lu", (unsigned long)(done - begin),
+           (unsigned long)bound);
+  if (pushed) b.fail("%zu parked events of the drained queue went to the retry store", pushed);
+}
+
 // ============================================================
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -1167,6 +1215,7 @@ int main(int argc, char **argv) {
       {"hot_queue_recovery", test_hot_recovery},
       {"drain_input", test_drain_input},
       {"drain_held", test_drain_held},
+      {"drain_first", test_drain_first},
       {"reset_mid_traffic", test_reset},
       {"random_traffic", test_random},
       {"marker_overflow", test_marker_overflow},
@@ -1183,6 +1232,7 @@ int main(int argc, char **argv) {
     b.dut->clk = 0;
     b.dut->rst = 1;
     b.dut->second_hold = 0;
+    b.dut->drain_hold = 0;
     b.dut->eval();
     t.second(b);
     if (b.errors.empty()) {
