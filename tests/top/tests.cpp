@@ -1392,8 +1392,10 @@ static void retry_third(Plan& plan, bool full, bool by_group) {
   const unsigned filler = 960, rotating = 12, released = 4;
   const double period = 120000;
   double release = period * released / rotating;
-  // set from 3 ms runs, where 40 us gave 36.6% one after another and 48 us gave 41.4% by group
-  if (full) release = by_group ? 62250 : 46000;
+  // set from 3 ms runs, where 40 us gave 36.6% one after another and 48 us gave 41.4% by group,
+  // and again by group when short backlogs drained sooner (62.25 us gave 32.8%, 61 us 33.7%)
+  if (full) release = by_group ? 61000 : 46000;
+  if (plan.options.count("release_ns")) release = std::stod(plan.options["release_ns"]);
 
   // pool filler
   plan.queue(filler, 16, 0, 4096);
