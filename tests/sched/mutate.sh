@@ -80,6 +80,12 @@ plant claims_pause_inputs credit_scheduler.sv \
   "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
 plant claim_gap credit_scheduler.sv \
   "|| (park_claim && |(ev_valid & park_hit))" ""
+plant drain_not_first credit_scheduler.sv \
+  "drain_want  <= drain_pending > 16'(drain_asked)" "drain_want  <= 1'b0 && drain_pending > 16'(drain_asked)"
+plant drain_fixed_time credit_scheduler.sv \
+  "drain_timer   <= drain_retire != 0 ? 8'd0 : drain_timer + 1'b1;" "drain_timer   <= drain_timer + 1'b1;"
+plant short_backlog_second_hold credit_scheduler.sv \
+  "(is3_drain || is3_short ? room_drain : room_registered)" "(is3_drain ? room_drain : room_registered)"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

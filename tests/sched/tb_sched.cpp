@@ -1194,6 +1194,30 @@ static void test_drain_first(Bench &b) {
   if (pushed) b.fail("%zu parked events of the drained queue went to the retry store", pushed);
 }
 
+// With second_hold high and drain_hold low, a queue with a backlog below DRAIN_BACKLOG replays and
+// a queue with a long backlog waits.
+static void test_short_backlog_hold(Bench &b) {
+  start(b);
+  int short_queue = queue_of(100), long_queue = queue_of(101);
+  b.config(short_queue, true, 0, 0, 1000);
+  b.config(long_queue, true, 0, 0, 1000);
+  for (int i = 0; i < 6; i++) { b.offer(0, short_queue); b.tick(); }
+  for (int i = 0; i < 40; i++) { b.offer(1, long_queue); b.tick(); }
+  while (!b.source[0].empty() || !b.source[1].empty()) b.tick();
+  b.run(20);
+  b.dut->second_hold = 1;
+  b.config(short_queue, true, 64, 0, 1000);
+  b.config(long_queue, true, 64, 0, 1000);
+  b.run(300);
+  uint64_t short_out = b.delivered[short_queue], long_out = b.delivered[long_queue];
+  b.dut->second_hold = 0;
+  b.drain(20000);
+  printf("  short backlog: %lu of 6 replayed and %lu of 40 of the long backlog while second_hold was high\n",
+         (unsigned long)short_out, (unsigned long)long_out);
+  if (short_out != 6) b.fail("the short backlog replayed %lu of 6 events below drain_hold", (unsigned long)short_out);
+  if (long_out != 0) b.fail("the long backlog replayed %lu events while second_hold was high", (unsigned long)long_out);
+}
+
 // ============================================================
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -1216,6 +1240,7 @@ int main(int argc, char **argv) {
       {"drain_input", test_drain_input},
       {"drain_held", test_drain_held},
       {"drain_first", test_drain_first},
+      {"short_backlog_hold", test_short_backlog_hold},
       {"reset_mid_traffic", test_reset},
       {"random_traffic", test_random},
       {"marker_overflow", test_marker_overflow},
