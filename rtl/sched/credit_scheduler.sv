@@ -501,7 +501,7 @@ module credit_scheduler
   logic [15:0] drain_pending, start_pending, drain_change, drain_retire;
   logic        drain_push, drain_stop;
   logic [7:0]  drain_timer;
-  logic [8:0]  drain_index;
+  logic [8:0]  drain_index, start_index;
   logic        start_request;
   logic [9:0]  start_queue, count_queue;
   logic        park_valid;
@@ -509,6 +509,7 @@ module credit_scheduler
   always_ff @(posedge clk) begin
     start_request <= !rst && !clearing && !drain_active && !park_valid && ev_retry && ev_has_credit && ev_short;
     start_queue   <= ev3_event.queue;
+    start_index   <= ev3_index;
     start_pending <= ev_backlog_now + 1'b1
                    - (ev3_returned_now ? ev3_returned_weight : 16'd0)
                    - (rt2_valid && rt2_event.queue == ev3_event.queue ? rt2_weight : 16'd0);
@@ -529,7 +530,7 @@ module credit_scheduler
     end else if (!drain_active && start_request) begin
       drain_active  <= 1'b1;
       drain_queue   <= start_queue;
-      drain_index   <= local_index(start_queue);
+      drain_index   <= start_index;
       drain_timer   <= '0;
       drain_pending <= start_pending;
     end else if (drain_active) begin
@@ -775,7 +776,7 @@ module credit_scheduler
   send_word_t    last_issue_data, is_base, send_issue_data;
   logic [IW-1:0] is_pending, is_inflight_now;
   logic          is_has_credit, is_unrequested, is_room, is_refund_done;
-  logic          is_eligible_after, is_stay, room_registered, room_drain, is3_drain, is3_short;
+  logic          is_eligible_after, is_stay, is3_room;
 
   // Returns not yet in the retire array count against the in-flight limit at
   // once, so a queue can refill its replay slots every cycle.
@@ -794,7 +795,7 @@ module credit_scheduler
     is_has_credit   = after_issue ? is3_facts.credit_more : is3_facts.credit;
     is_unrequested  = after_issue ? is3_facts.unrequested_more : is3_facts.unrequested;
 
-    is_room        = (!pop_valid || pop_ready) && (is3_drain || is3_short ? room_drain : room_registered);
+    is_room        = (!pop_valid || pop_ready) && is3_room;
     is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
                   && is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;
     // A refund can meet a direct take of its own queue, so it waits for a
@@ -815,7 +816,7 @@ module credit_scheduler
     else
       is_eligible_after = is_unrequested && is_has_credit;
 
-    is_stay = burst < BW'(BURST) || owner_drain;
+    is_stay = burst < BW'(BURST);
   end
 
   always_ff @(posedge clk) begin
@@ -836,21 +837,20 @@ module credit_scheduler
   // the previous cycle may have made. A short backlog is all that stands
   // between its queue and the direct path, and the draining queue's backlog
   // holds back its parked first-class events, so their replays yield only
-  // above the higher level of drain_hold.
-  logic room_fifo;
+  // above the higher level of drain_hold. The check is made for the
+  // candidate in stage 2, so no choice follows it in the issue decision.
+  logic room_fifo, is2_relaxed;
 
   assign room_fifo = (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
                   && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT);
+  // DRAIN_BACKLOG is a power of two
+  assign is2_relaxed = (drain_active && is2_index == drain_index) || is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;
 
-  always_ff @(posedge clk) begin
-    room_registered <= !rst && room_fifo && !second_hold;
-    room_drain      <= !rst && room_fifo && !drain_hold;
-    is3_drain       <= drain_active && is2_index == drain_index;
-    is3_short       <= is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;   // DRAIN_BACKLOG is a power of two
-  end
+  always_ff @(posedge clk)
+    is3_room <= !rst && room_fifo && !(is2_relaxed ? drain_hold : second_hold);
 
-  // Candidate choice: a refund first, then the queue that is issuing, then
-  // the draining queue, then the picker. The issuing queue keeps the lane
+  // Candidate choice: a refund first, then the draining queue, then the
+  // queue that is issuing, then the picker. The issuing queue keeps the lane
   // while it issues, and yields after BURST issues once the picker offers
   // another queue.
   logic       stay_issue, stay_keep, other_pick, owner_issued, owner_moved;
@@ -858,26 +858,31 @@ module credit_scheduler
 
   // DRAIN FIRST
   // The parked events wait for the draining queue's backlog, so that queue
-  // is offered ahead of the picker and keeps the lane while it issues. An
-  // offer is made while the drain has backlog that it has not asked for, and
-  // then at most every seventh cycle, because pops issued before the drain
-  // started are not counted and the offer can find nothing to ask.
+  // is offered ahead of the queue that is issuing and of the picker, and
+  // keeps the lane while it issues. An offer is made while the drain has
+  // backlog that it has not asked for, at most every seventh cycle, because
+  // pops issued before the drain started are not counted and the offer can
+  // find nothing to ask. Issues are counted a cycle late, which can cost
+  // one offer more.
   logic [4:0] drain_asked;
   logic [2:0] drain_cool;
+  logic       drain_last;
 
-  assign drain_inject = drain_want && running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep;
+  assign drain_inject = drain_want && running && !(refund_valid && !refund_loaded);
 
   always_ff @(posedge clk) begin
     if (rst || clearing || !drain_active) begin
       drain_asked <= '0;
       drain_cool  <= '0;
       drain_want  <= 1'b0;
+      drain_last  <= 1'b0;
       owner_drain <= 1'b0;
     end else begin
-      if (is_issue && is3_index == drain_index && drain_asked != 5'd31) drain_asked <= drain_asked + 1'b1;
+      drain_last <= is3_valid && is3_index == drain_index;
+      if (last_issue && drain_last && drain_asked != 5'd31) drain_asked <= drain_asked + 1'b1;
       if (drain_inject) drain_cool <= 3'd6;
       else if (drain_cool != 0) drain_cool <= drain_cool - 1'b1;
-      drain_want  <= drain_pending > 16'(drain_asked) && drain_cool <= 3'd1 && !drain_inject;
+      drain_want  <= (drain_pending[15:5] != '0 || drain_pending[4:0] > drain_asked) && drain_cool <= 3'd1 && !drain_inject;
       owner_drain <= owner == drain_index;
     end
   end
@@ -913,18 +918,18 @@ module credit_scheduler
         is1_index     <= refund_head;
         is1_queue     <= global_queue(refund_head);
         refund_loaded <= 1'b1;
-      end else if (stay_issue) begin
-        is1_valid  <= 1'b1;
-        is1_refund <= 1'b0;
-        is1_marked <= 1'b1;
-        is1_index  <= is3_index;
-        is1_queue  <= is3_queue;
       end else if (drain_inject) begin
         is1_valid  <= 1'b1;
         is1_refund <= 1'b0;
         is1_marked <= 1'b1;
         is1_index  <= drain_index;
         is1_queue  <= drain_queue;
+      end else if (stay_issue) begin
+        is1_valid  <= 1'b1;
+        is1_refund <= 1'b0;
+        is1_marked <= 1'b1;
+        is1_index  <= is3_index;
+        is1_queue  <= is3_queue;
       end else if (!stay_keep) begin
         is1_valid  <= pick_valid;
         is1_refund <= 1'b0;
@@ -939,7 +944,7 @@ module credit_scheduler
       owner_issued <= is_issue && is3_index == owner;
       owner_moved  <= (pick_take && other_pick) || (drain_inject && drain_index != owner);
       if (owner_moved) burst <= '0;
-      else if (owner_issued && burst != BW'(BURST)) burst <= burst + 1'b1;
+      else if (owner_issued && burst != BW'(BURST) && !owner_drain) burst <= burst + 1'b1;
     end
     isr_refund <= is1_refund;
     isr_index  <= is1_index;

@@ -64,7 +64,7 @@ plant marker_no_room credit_scheduler.sv \
 plant config_old_level credit_scheduler.sv \
   "credit_level <= cr3_config ? cfg_priority : cr_level;" "credit_level <= cr_level;"
 plant no_second_hold credit_scheduler.sv \
-  "&& !second_hold;" ";"
+  "? drain_hold : second_hold)" "? drain_hold : 1'b0)"
 plant flag_clear_lost sched_picker.sv \
   "if (visit_empty && !visit_set)" "if (visit_empty)"
 plant stale_clear sched_picker.sv \
@@ -81,11 +81,11 @@ plant claims_pause_inputs credit_scheduler.sv \
 plant claim_gap credit_scheduler.sv \
   "|| (park_claim && |(ev_valid & park_hit))" ""
 plant drain_not_first credit_scheduler.sv \
-  "drain_want  <= drain_pending > 16'(drain_asked)" "drain_want  <= 1'b0 && drain_pending > 16'(drain_asked)"
+  "drain_want  <= (drain_pending[15:5]" "drain_want  <= 1'b0 && (drain_pending[15:5]"
 plant drain_fixed_time credit_scheduler.sv \
   "drain_timer   <= drain_retire != 0 ? 8'd0 : drain_timer + 1'b1;" "drain_timer   <= drain_timer + 1'b1;"
 plant short_backlog_second_hold credit_scheduler.sv \
-  "(is3_drain || is3_short ? room_drain : room_registered)" "(is3_drain ? room_drain : room_registered)"
+  "(is2_relaxed ? drain_hold : second_hold)" "second_hold"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
