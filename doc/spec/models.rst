@@ -239,7 +239,7 @@ The RTL must follow these points.
 * **Direct decision.** An event may go direct only when the queue has credit, no backlog and no replay in flight. With the replay check removed (variant ``DIRECT_IN_REPLAY``) the direct event overtakes the replay. A replay that leaves flight as it is picked (variant ``FLIGHT_END=0``) fails the same way, because a direct event decided while the replay is in the store reaches the outbound FIFO first.
 * **End of flight.** A replay may leave flight as it enters the outbound FIFO (message_flight_to_outbound passes) or as it leaves it (the other cases). A direct event reaches the outbound FIFO only through the hold FIFO, behind every replay that entered before it was decided, so the later end buys no order and keeps the queue off the direct path longer.
 * **Replay behind a held direct event.** A replay enters the outbound FIFO ahead of the hold FIFO, so it can pass a direct event of its own queue that waits there. Queue 0 sends 0 and 1 direct and 2 to the retry list, 0 leaves and its credit returns, and the replay of 2 leaves before 1 (variant ``HOLD_CHECK=false``). No replay may start while a direct event of its queue waits in the hold FIFO. The model keeps that per queue, and a scheduler that starts no replay while its hold FIFO holds anything meets it too.
-* **Replays behind the level.** Replays start only while the events queued ahead of the links are at or below second_limit, and error events never wait for that level. The level drains whenever the links take events, so the hold adds no deadlock, and the model checks no timing for it.
+* **Replays behind the level.** Replays start only while the events queued ahead of the links are at or below second_limit, and error events never wait for that level. The level drains whenever the links take events, so the hold adds no deadlock, and the model checks no timing for it. The router lets a backlog below 16 replay up to outbound_limit, a higher level of the same kind, which the model does not hold apart and which changes no order rule.
 * **Credit count.** The scheduler sets its consumed count to the count in the message. A count ahead of the events sent is an error. Taken as a delta (variant ``CREDIT_AS_DELTA``), the repeated counts push the queue past its limit.
 * **Trailing gaps.** A flow is waiting only while it has something parked. When the last completions of a flow are lost, or an engine fails while a flow has nothing parked, the router sends no error event for them. The DPU's own completion timeout covers that case.
 

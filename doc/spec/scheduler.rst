@@ -139,18 +139,18 @@ Each level keeps a word pointer, and each word a bit pointer that the levels sha
 
 The number of levels is the parameter PRIORITIES (3, at most 4). A level costs its 11 flags, its word pointer and its share of the level choice and the flag update. The bitmap, the level store and the word search are shared, so a fourth level adds about 80 LUTs and 15 flip-flops to the picker (see Resources).
 
-A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
+A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. A draining queue is offered ahead of both (see Recovery of a hot queue). Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
 
 An issue takes the credit at once (sent + 1, issued + 1) and drives pop_valid and pop_queue until pop_ready. It also needs room:
 
 * the outbound FIFO must have room for every outstanding pop, because pop_event has no backpressure,
 * at most POP_LIMIT (16) pops of the group may be outstanding or waiting for a refund,
-* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit, and while an engine-down event waits in the second class of either slice,
+* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit, and while an engine-down event waits in the second class of either slice. For the draining queue and for a queue whose backlog is below DRAIN_BACKLOG (16), drain_hold takes its place, the same test against outbound_limit (24),
 * the hold FIFO must hold no direct event of the queue (see Returns and outbound order).
 
 These checks are registered and keep one entry spare for the issue of the previous cycle. The room register is the scheduler's own register of second_hold, so no replay is issued from the cycle after second_hold rises until the cycle after it falls. A pop issued in the cycle it rises still goes out.
 
-The scheduler's second_hold input is the top level's replay hold, the registered OR of queued > second_limit and the down_second outputs of both slices. Replays are bounded only by this hold of the picker, never by the pause lines. Pausing the engines would not stop replays, and every microsecond of pause costs the engine links rate, because they have no slack. While an engine-down event waits behind its own flow's run, the hold keeps replays from taking link slots from that run and event (budgets, Engine down to error event). A slice's second class never waits for a replay, but a scheduler input can. A full marker FIFO refuses the next marker until a held marker's queue has replayed its backlog, and a draining queue's park FIFO holds its input until the drain ends or gives up. So a slice drops down_second after 32 cycles in a row in which its output is refused, and the replays that the refusal waits for can go.
+The scheduler's second_hold input is the top level's replay hold, the registered OR of queued > second_limit and the down_second outputs of both slices. Its drain_hold input is the registered OR of queued > outbound_limit and the same down_second outputs. Replays are bounded only by this hold of the picker, never by the pause lines. Pausing the engines would not stop replays, and every microsecond of pause costs the engine links rate, because they have no slack. While an engine-down event waits behind its own flow's run, the hold keeps replays from taking link slots from that run and event (budgets, Engine down to error event). A slice's second class never waits for a replay, but a scheduler input can. A full marker FIFO refuses the next marker until a held marker's queue has replayed its backlog, and a draining queue's park FIFO holds its input until the drain ends or gives up. So a slice drops down_second after 32 cycles in a row in which its output is refused, and the replays that the refusal waits for can go.
 
 Returns and outbound order
 --------------------------
@@ -186,7 +186,7 @@ Recovery of a hot queue
 
 A queue fed faster than one event per replay loop never finds its backlog at zero, because each new event arrives while the previous ones are still between the push and the outbound FIFO. The hot-flow queue at 55.6 M/s sends an event every 1.6 core cycles against a loop of about ten cycles, so without help it would stay in retry for good (review R3), even with an on-chip tier that replays at link rate.
 
-We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below DRAIN_BACKLOG (16), the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (32) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. The drain ends when the count reaches zero, and gives up after DRAIN_CYCLES (128 cycles, 1.4 us), when a close marker of the queue waits at an input, or when the park FIFO is full. The parked events then claim the event lane. After a completed drain the first of them goes direct, and after a give-up they go to the retry store. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
+We drain such a queue. When the event lane pushes an event of a queue that has credit and a backlog below DRAIN_BACKLOG (16), the scheduler records that queue and the backlog it must wait for. From then on the queue's events from the slice inputs go into a park FIFO of PARK_DEPTH (32) entries instead of the event lane, and the events behind them on the same input, of any queue, go on. The count drops with every return of the queue. The drain ends when the count reaches zero, and gives up when DRAIN_CYCLES (128 cycles, 1.4 us) pass without a return of the queue, when a close marker of the queue waits at an input, or when the park FIFO is full. The parked events then claim the event lane. After a completed drain the first of them goes direct, and after a give-up they go to the retry store. Events of the queue that arrive before the park FIFO is empty are parked behind them, so the queue keeps its order. One queue drains at a time, and a drain starts only with the park FIFO empty.
 
 A claim takes the event lane for one cycle. In a claimed cycle an input is still taken if its event is parked, because that event does not use the lane, so the queue's own events keep flowing into the FIFO. A claim skips a cycle when an input waits with an event that is not parked, so the events of other queues get at least every other cycle of the lane while the parked events leave. Claims go on while the FIFO holds more than the claimed event or the queue offers another event behind it, so the FIFO empties in the first claimed cycle in which the queue offers nothing new, and the next drain can start. The offer, not the accepted push, keeps the claims going, so that the input grant stays out of the claim register's path. A claim that then finds the FIFO empty takes nothing and costs one cycle of the lane.
 
@@ -194,7 +194,13 @@ Refusing the drained queue's events at the input instead holds every event behin
 
 A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO ends the drain too. Holding the queue's next event at the input instead kept every event behind it on that input, of any queue, for the rest of the drain, 92 cycles when a queue at 40 M/s had filled the 16 entries in 36 cycles. A give-up pushes the parked events, so the FIFO must hold what a hot queue parks in a drain that succeeds. From the pool a drain of a backlog below 16 takes about 40 cycles in the router (hot_queue_recovery, 39 cycles), in which the hot queue at 0.62 events a cycle parks about 25. With 32 entries (31 usable, since the room is registered) the hot queue fills the FIFO in 50 cycles, so it still leaves retry. A queue that parks 31 events before its backlog returns gives up and tries again once its backlog is below 16.
 
-A parked event waits for its queue's drain, at most 128 cycles, or 31 events at the queue's own rate. With the backlog in the SRAM a drain takes one or two replay loops of 0.1 to 0.7 us, so an in-order completion that arrives while its own queue drains can miss 1.5 us. The slowest sample of sram_third at full length on the tree before these changes is such a completion, at 1,424 ns.
+A parked event waits for its queue's drain, and the drain is made short in three ways.
+
+* The draining queue is offered to the issue lane ahead of the issuing queue and the picker, and keeps the lane while it issues, with no BURST limit. An offer is made while the drain has backlog that it has not yet asked for, at most every seventh cycle, because pops issued before the drain started are not counted and an offer can then find nothing to ask.
+* Replays of the draining queue, and of every queue whose backlog is below DRAIN_BACKLOG, yield at outbound_limit (drain_hold) rather than at second_limit. A backlog that short is all that keeps its queue from the direct path, and the draining queue's backlog holds back its parked first-class events. The test is made for the issue lane's candidate in stage 2 and registered with the other room checks.
+* A drain gives up only when 128 cycles pass without a return of its queue. A give-up sends the parked events through the retry store behind the backlog, which costs them a further SRAM write and read and makes the next drain wait for them too.
+
+A backlog below 16 with MAX_INFLIGHT 8 then returns in two replay loops once its pops are issued, and the longest pop-to-return time of a replay in the traced 3 ms runs of sram_third and sram_third_rotate, before and after the change, is 778 ns (runs/sram-latency.md). Before these changes a drain gave up after 128 cycles whether or not its replays were returning, its replays took turns in round robin with other queues' long backlogs and waited for the level to fall below second_limit, and in-order completions that arrived while their own queue drained left after up to 2,117 ns (sram_third) and 3,808 ns (sram_third_rotate) at full length. The budgets (Open queues) give what this state can expect now.
 
 Draining queue and other queues
 -------------------------------
@@ -211,13 +217,13 @@ The figures that a top-level test of this case needs (a hot flow to a draining q
    * - drain start
      - a push of Q with credit and a backlog below 16 (DRAIN_BACKLOG), with the park FIFO empty
    * - drain end
-     - Q's backlog returned, 128 cycles (DRAIN_CYCLES, 1.42 us), a close marker of Q at an input, or the park FIFO full
+     - Q's backlog returned, 128 cycles (DRAIN_CYCLES, 1.42 us) without a return of Q, a close marker of Q at an input, or the park FIFO full
    * - park FIFO
      - 32 entries, 31 usable, one queue at a time
    * - time to fill it
      - 31 / r cycles for Q at r events a core cycle, 70 cycles (0.78 us) at 40 M/s (0.44 a cycle), 50 cycles at 55.6 M/s
    * - a drain that lasts until the FIFO fills
-     - Q's backlog in the SRAM (replays 0.1 to 0.7 us, yielding to second_hold), not in the pool (about 40 cycles)
+     - Q fast enough to park 31 events before its backlog returns (SRAM replays of 0.25 to 0.78 us, yielding above outbound_limit), not a backlog in the pool (about 40 cycles)
    * - R's event at the scheduler input behind Q's event
      - at most 12 cycles (133 ns) beyond the stalls that do not depend on the drain
    * - claims of Q's parked events
@@ -308,6 +314,8 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - 141
      -
 
+The drain changes of run 30 (drain first, drain_hold and the give-up without a return) take the default scheduler to 6,257 LUT4, 443 CCU2C and 3,139 flip-flops, 44 LUTs and 20 flip-flops above the table, with the same block and distributed RAM. The fourth level was not synthesized again.
+
 The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund, marker and park FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 15 flip-flops (0.5%) and no block RAM to a scheduler, and its LUT count comes out 6 below that of three levels (32 above it in the netlist before the 32-entry park FIFO), well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
 
 The LUT figure is well above the estimate. The copies follow from four lanes that each read a different queue in every cycle, which the rates require. Cutting them needs a different split of the state, for example keeping the issued and returned counts in flip-flops, and we have not tried that.
@@ -392,6 +400,12 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
    * - drain_held
      - a queue with a backlog of two given credit, store latency 160, its events one a cycle on one input until they pile up there (the park FIFO is full), then one event of an open queue behind them, twice
      - the open queue's event is taken at most 12 cycles after its offer, every event in order
+   * - drain_first
+     - a backlog of 12 given credit, store latency 40, while six queues of its level replay backlogs of 100 and hold the group's pop limit, its events one every 20 cycles on one input
+     - the backlog and the push that started the drain return within 1.3 loops per MAX_INFLIGHT events plus one loop and 20 cycles, and none of the later events is pushed
+   * - short_backlog_hold
+     - a backlog of 6 and one of 40 given credit while second_hold is high and drain_hold low
+     - the short backlog replays in full and the long one not at all
    * - reset_mid_traffic
      - reset during traffic, an event offered in the first cycle after it
      - no port active during the clear, the event goes to retry (limit 0), state cleared
@@ -411,6 +425,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - one queue mixing direct and replayed events with store latency 3, then a level-0 queue sending one event direct and the next to retry while two level-1 queues keep the return lane busy (store latencies 12 and 1)
      - order of every queue
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, a draining queue that is not offered first, a drain that gives up after a fixed time, short backlogs that yield at second_limit) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. In the router a pool answer can pass SRAM answers of other queues, which the test does not reproduce, so the rule rests on the argument above.
