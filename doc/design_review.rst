@@ -177,6 +177,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - None. The wait is inside 1.5 us (1,456 ns worst) and the yield threshold bounds it.
      - runs/latency.md
+   * - T13
+     - A rotating queue of sram_third_rotate is released with two others of its group and drains a backlog of 16 from the SRAM. Its pops take turns with the other two queues' long backlogs and wait below second_limit, the drain gives up after 128 cycles with one event left, and its three parked events go through the SRAM again. The next two drains of three give up the same way, and an in-order completion among the parked events leaves after 3.2 us (3.8 us at full length).
+     - major
+     - The draining queue is offered to the issue lane first, backlogs below 16 replay up to outbound_limit, and a drain gives up only after 128 cycles without a return. The state stays outside the 1.5 us bound on paper (budgets, Open queues).
+     - sched unit drain_first and short_backlog_hold, top sram_third and sram_third_rotate at full length
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

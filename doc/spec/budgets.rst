@@ -70,10 +70,12 @@ Under load all of the queueing is in the outbound FIFOs and the slot FIFO. Relea
 The slices therefore send events in two classes (slice specification, Outbound classes). Runs, replays and the events of a flow that still has items in the second class wait, and in-order events do not. Downstream of the slice both classes share one ordered path, so what limits an in-order event's wait is the number of second-class events admitted ahead of it:
 
 * A slice sends its second class only while its first-class FIFO is empty and the events queued ahead of the links (the three schedulers' outbound and hold FIFOs and the slot FIFO) number at most second_limit (12), or at most outbound_limit (24) while its second-class entry FIFO is more than half full.
-* A scheduler starts a replay only while that count is at most second_limit.
+* A scheduler starts a replay only while that count is at most second_limit, or at most outbound_limit for a queue that drains or has a backlog below 16 (scheduler specification, Recovery of a hot queue).
 * The count reaches the units about nine cycles after an event leaves a slice, so each slice can send nine events beyond the limit.
 
-A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level. Sweeps, scans and skips issue on background_hold, which shows an event 13 cycles after its operation leaves S5, so each slice holds six background credits and has at most six error events on their way that the level does not show (slice specification, Arbitration). Error events then take the level to at most outbound_limit + 2 x 6 = 36 events, 0.54 us at 66.7 M/s. Without the credits the level reached 36 in r13_engine_fail_replay and its worst sample was 1,491 ns. With them the level stays at 25 or below and the worst samples of r5_engine_down_share and r13_engine_fail_replay are 1,254 and 1,456 ns (runs/latency.md).
+Replays already issued when the count passes its limit still arrive, at most POP_LIMIT (16) a scheduler, and the figures below do not count them.
+
+A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full or a short backlog replays. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level. Sweeps, scans and skips issue on background_hold, which shows an event 13 cycles after its operation leaves S5, so each slice holds six background credits and has at most six error events on their way that the level does not show (slice specification, Arbitration). Error events then take the level to at most outbound_limit + 2 x 6 = 36 events, 0.54 us at 66.7 M/s. Without the credits the level reached 36 in r13_engine_fail_replay and its worst sample was 1,491 ns. With them the level stays at 25 or below and the worst samples of r5_engine_down_share and r13_engine_fail_replay are 1,254 and 1,456 ns (runs/latency.md).
 
 A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The run completions of a slice are part of its held_count, which stays below parked_bound + 320 = 576 with the default bound (Engine down to error event, below), so with the 32-entry entry FIFO the longest wait of a second-class item is 608 / 11.1 M/s = 55 us at full in-order load. A parked_bound raised to the store size gives 2,080 / 11.1 M/s = 187 us.
 
@@ -103,16 +105,22 @@ We take the unloaded path as the 590 ns measured in smoke_in_order, which alread
      - direct, after the draining queue's events at its input
      - 133 ns at the input, 8 events of the drained queue's claims
      - 1.47 us
-   * - its own queue still draining a backlog from after its last hold
-     - parked until the drain ends, or pushed and replayed after a give-up
-     - up to 1.42 us (DRAIN_CYCLES) or 31 events at the queue's rate
-     - not guaranteed
+   * - its own queue still returning a backlog below 16 from after its last hold
+     - parked until its drain ends, or pushed behind the backlog while another queue of the group drains
+     - three replay loops of at most 778 ns
+     - 3.55 us derived, 1,466 ns measured
+   * - its own queue returning a longer backlog
+     - pushed behind the backlog until a drain can start
+     - the backlog at the replay rate that the group leaves it
+     - not bounded
 
 The near-limit row needs the interface document's rule. The scheduler decides direct while the DPU holds fewer events of the queue than its limit, with one compare and no margin, so a queue whose events at the DPU stay below the limit loses nothing near it. Such a queue never reaches the limit when the limit covers its rate times the credit round trip (71 events at 55.6 M/s with a DPU that consumes within 1 us). The credit must also cover the largest burst that the router sends the queue above its rate, which for a queue that has just drained is the claim of up to 31 parked events. An event that finds the limit reached goes to the retry store, and its queue is then in the last row until a drain brings it back.
 
 The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 42 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 42 + 31 - 23 = 50 events ahead of it, 750 ns, and leaves within 590 + 133 + 750 = 1,473 ns. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
 
-The last row is the only open state that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order, through a drain that lasts up to 128 cycles, or through the retry store when the drain gives up. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits. With the backlog in the SRAM a drain can take its whole 128 cycles, and the slowest sample of sram_third at full length is such a completion at 1,424 ns (runs/release-1.0.md). Cutting DRAIN_CYCLES does not help, because a drain from the SRAM that gives up sends its parked events through the SRAM as well.
+The last two rows are the open states that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order. Once that backlog is below 16 (DRAIN_BACKLOG), a push of the queue starts a drain and later completions are parked until the backlog has returned. The draining queue asks for its backlog ahead of the picker, a backlog below 16 replays while the count ahead of the links is at most outbound_limit, and a drain gives up only after 128 cycles without a return (scheduler specification, Recovery of a hot queue). The backlog, at most 15 events and the push that started the drain, then returns in two replay loops of MAX_INFLIGHT (8). Its first pops can wait one loop more for the group's pop limit (16), which other queues' pops may hold. The longest pop-to-return time of a replay in the traced 3 ms runs of the two tests is 778 ns, so the completion leaves within 590 + 3 x 778 + 630 = 3,554 ns. A completion that arrives while another queue of the group drains is pushed behind its own backlog, which replays at the same level but takes its turn in the picker, so the same figure holds only as long as no more than one drain comes first. Neither figure counts the time in which the level stays above outbound_limit, which holds every replay. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits within 1.5 us.
+
+Measured at full length, the slowest in-order completions of sram_third and sram_third_rotate, which are all in this state, leave after 1,291 and 1,466 ns (runs/sram-latency.md, commit 67b0f98), against 2,117 and 3,808 ns before the drain changes. A longer backlog is the recovery case of the retry store (retry specification, Recovery of a full queue), and a completion behind it waits for the whole backlog.
 
 Engine down to error event
 --------------------------
