@@ -391,9 +391,11 @@ The two runs differ in the rotation of the held queues over each 120 us period.
      - 46 us (40 us at CI length)
    * - sram_third_rotate
      - the four queues of group g are released together at g/3 of the period, so one scheduler replays at a time
-     - 62.25 us
+     - 61 us
 
-The drains after each release add to what the holds send, and by an amount that the replay speed decides, so the release times were set from 3 ms runs of each test (runs/tb-full.md). A release of 40 us sent 36.6% of the completions to the SRAM in sram_third, and one of 48 us still sent 41.4% in sram_third_rotate.
+The drains after each release add to what the holds send, and by an amount that the replay speed decides, so the release times were set from 3 ms runs of each test (runs/tb-full.md). A release of 40 us sent 36.6% of the completions to the SRAM in sram_third, and one of 48 us still sent 41.4% in sram_third_rotate. When the scheduler's drains became shorter, sram_third_rotate fell to 32.8% at 62.25 us, and its release was set again to 61 us (33.7%, runs/sram-latency.md). ``+release_ns=`` sets another release for such a look.
+
+``+trace_retry`` prints every scheduler decision that goes direct or to the retry store, every drain start and end with its reason, park pushes and claims, pop issues and returns, and the store's read path levels every 16 cycles. With ``TB_TRACE_LATENCY`` set as well, ``tests/top/retry_trace.py LOG [COUNT] [LIMIT]`` follows the slowest in-order completions through that trace.
 
 "A third" is checked over the rate window (whole periods after the first): the records written to the SRAM and the records read back must each lie between 1/3 and 1/3 + 0.007 of the completions accepted, that is 33.3% to 34.0%. The lower edge keeps the SRAM at no less than the 74 M words/s that a third needs, which the test also checks.
 
