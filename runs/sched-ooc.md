@@ -37,7 +37,11 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 28 | the same, with the room subtracted in stage 2 and tested by bits at the decision | 123.79 | 124.38 | 6186 | 3115 | 13 | 122 |
 | 29a | a full park FIFO ends the drain, 32 entries, claims alternate with waiting inputs, claims go on while events are pushed behind them | 127.06 | 117.37 | 6151 | 3119 | 13 | 141 |
 | 29b | 29a with the backlog compares of the issue lane on the low bits | 107.96 | 101.79 | 6101 | 3119 | 13 | 141 |
-| 29 | 29b with claims going on the offered parked event, the current state | 122.82 | 120.85 | 6213 | 3119 | 13 | 141 |
+| 29 | 29b with claims going on the offered parked event (0d5b17f, run again with the same figures) | 122.82 | 120.85 | 6213 | 3119 | 13 | 141 |
+| 30a | draining queue offered first, give-up after 128 cycles without a return, short backlogs replay up to outbound_limit (689cad8) | 102.97 | 107.85 | 6298 | 3141 | 13 | 141 |
+| 30b | room test formed for the stage-2 candidate, draining queue offered ahead of the issuing queue | 111.50 | 118.74 | 6308 | 3139 | 13 | 141 |
+| 30c | drain index from the event lane, ask compare on 5 bits | 113.22 | 114.78 | 6271 | 3139 | 13 | 141 |
+| 30 | ask count from registered issues, burst held while the drain owns the lane, the current state (67b0f98) | 113.57 | 118.11 | 6257 | 3139 | 13 | 141 |
 
 ## Causes and fixes
 
@@ -151,6 +155,20 @@ Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_sla
 
 The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a scheduler, against 327 LUTs (4.5%) and 412 flip-flops (10.2%) before. At run 28 it costs 32 LUTs (0.5%) and 15 flip-flops. That is within the mapping noise described next, since the fixes of run 28 touch no per-level logic. The picker alone grows by 76 LUTs from three to four levels (2,565 to 2,641). The same step measured 157 LUTs at run 26, so the scheduler figure moves by about 70 LUTs with the synthesis tool's mapping of the rest. Block RAM stays at 13 per scheduler in every build, so the device count of 193 does not move. The 51 added DPR16X4 are the level store (32) and the marker FIFO (19). The picker alone takes 2,565 LUTs, 622 flip-flops and 32 DPR16X4 at three levels and 2,641, 637 and 32 at four, and it now holds the eligible bitmap that used to sit in the scheduler. The figure of about 950 LUTs a level in the earlier notes was the average from one to three levels of the old picker (1,058 and 2,570 LUTs alone), not the step to a fourth.
 
+## Drain first and short backlogs (run 30)
+
+Run 30 carries the drain changes for the in-order latency of the retry runs (runs/sram-latency.md). Run 30a put a choice between two registered room tests into the issue decision, and its worst path ran from the returns' queue match through the issue decision into the send word's write history (9.71 ns, 7.70 ns of it routing). Runs 30b to 30 form the room test for the candidate in stage 2, take the drain's local index from the event lane, count the drain's issues from the registered issue and hold the burst count instead of widening the stay test, so the issue decision has the logic of run 29 again. Their worst paths are that same issue-to-write-history path and the picker's eligible-bit update, at 8.47 to 8.83 ns with about 6.5 ns of routing, and run 30 misses 120 MHz on both seeds:
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 113.57 MHz (FAIL at 120.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 118.11 MHz (FAIL at 120.00 MHz)
+```
+
+A form that offers the draining queue every seventh cycle with no ask count (6,229 LUT4) gave 118.68 and 115.85 MHz and was not kept, because the full-length runs were made on run 30.
+
 ## Not met, not checked
+
+Run 30, the current state, misses 120 MHz on seeds 1 and 2 (113.57 and 118.11 MHz). Seeds 3 and 4 were not run for it. The text below is about run 29.
+
 
 120 MHz is met on seeds 1 and 2. Run 29 misses it on seed 3 (117.48 MHz) at the drain start count, and seeds 3 and 4 were run only for runs 28 and 29. Hold time is not reported in out-of-context runs and was not checked. Only GROUP 0 was placed, and the PRIORITIES 4 netlist was synthesized but not placed and routed. The resource figures are still above the requirements' estimate (see the scheduler notes).
