@@ -56,7 +56,7 @@ Each figure below names the commit of the tree it was measured on and the record
 | 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s accepted, 30,000 of 30,000 events matched, in-order latency max 993 ns (spread_early, full length) | 05e3937, runs/release-1.0.md |
 | the same with one hot flow | met in simulation | 55.56 M/s, 30,000 of 30,000 matched, latency max 615 ns (hot_flow_early, full length) | 05e3937, runs/release-1.0.md |
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.84% at full length, 30,000 of 30,000 matched, latency max 1,099 ns (queue_held_full); 97.6% with queue 10 really retried (queue_held_full_retry, CI length) | 05e3937, runs/release-1.0.md; bbffcdc, runs/tb-full.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation | every CI test and every full-length run; largest margins used: r13_engine_fail_replay 1,456 ns, sram_third 1,424 ns (full length), r5_engine_down_share 1,254 ns, sram_third 1,071 ns (CI length) | 1873add, runs/latency.md; 05e3937, runs/release-1.0.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation, not by derivation for a queue that returns its own backlog | every CI test and every full-length run; sram_third 1,291 ns and sram_third_rotate 1,466 ns at full length on 67b0f98 (runs/sram-latency.md); largest margins used before: r13_engine_fail_replay 1,456 ns, sram_third 1,424 ns (full length), r5_engine_down_share 1,254 ns, sram_third 1,071 ns (CI length) | 1873add, runs/latency.md; 05e3937, runs/release-1.0.md |
 | error event within 50 us of an engine link failure | met in simulation | 47.1 us to the last of 1,000 engine-down events while the pool replays 1,000 events (r13_engine_fail_replay); 9.7 us in r5_engine_down_share | 1873add, runs/latency.md |
 | timing met on every clock with real I/O | met | every clock met with setup and hold on all four seeds of the release run, core 99.43, 97.95, 94.84 and 96.26 MHz against 90 MHz, every other clock at least 29% above its target, all 37 reported crossings bounded; external interface budgets in doc/spec/io_timing.rst, with the open points below | 05e3937, runs/release-1.0.md |
 
@@ -81,7 +81,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | Unit | Target | Seed 1 | Seed 2 | From |
 |---|---|---|---|---|
 | reorder slice | 120 MHz | 111.5 MHz | 108.0 MHz | 12d5c62, runs/slice-ooc.md |
-| credit scheduler | 120 MHz | 123.8 MHz | 124.4 MHz | 7b573ff, runs/sched-ooc.md |
+| credit scheduler | 120 MHz | 113.6 MHz | 118.1 MHz | 67b0f98, runs/sched-ooc.md (122.8 and 120.9 MHz before the drain changes, 0d5b17f) |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
 | engine receiver, core / lane | 120 / 267 MHz | 171.3 / 342.5 MHz | 171.4 / 326.3 MHz | 69959ed, runs/link-ooc.md |
 | credit receiver, core | 120 MHz | 154.1 MHz | not run | 3c66193, doc/spec/links.rst |
@@ -95,9 +95,11 @@ The scheduler with a fourth priority level (PRIORITIES 4) synthesizes to 32 more
 
 - **The reorder slice misses 120 MHz out of context.** It reaches 111.5 and 108.0 MHz (best 116.8 MHz on one seed of run 36), after more than three structural attempts on its same-flow loop (one-hot advance, per-candidate outcomes, register copies, a placement region for the loop, the pending table written in S6), each recorded in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation is what limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it (above).
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1, and the SRAM clock by 0.02 ns. The same netlist with one never-true term of the response queue match removed reached 111.9 MHz on seed 1, so the term is kept and the margin is placement (runs/retry-ooc.md). The store's unit tests do not catch a false queue match, which sends an answer through the response queue instead of straight out, later but still in order.
+- **The credit scheduler misses 120 MHz out of context since the drain changes.** It reaches 113.6 and 118.1 MHz on seeds 1 and 2 (122.8 and 120.9 MHz before). The worst paths are the issue decision into the send word's write history and the picker's eligible-bit update, about three quarters routing, which the change left as they were, and the change adds 44 LUTs (runs/sched-ooc.md, run 30). The whole design was not placed with it.
 - **Synthesis merges register copies that the slice RTL names as copies.** The four `kind_copy4` registers fold into `kind4`, and `young_bits` folds into the write record's bitmap register, so the RTL comments that call them copies overstate the netlist (runs/slice-ooc.md).
 - **Core clock margin.** The release seeds meet 90 MHz by 5 to 10%. At 100 MHz the retry store's push ready into the push relay of scheduler 1 fails by up to 0.54 ns on seeds 3 and 4, with about 8 ns of its 10.5 ns in routing (runs/release-1.0.md). The oscillator domain missed 100 MHz on two seeds of an earlier release run until its two hold registers were kept apart, and one seed of that run hung in the placer's legaliser, which flow/pnr.sh now stops after 90 minutes.
-- **Latency margins.** r13_engine_fail_replay reaches 1,456 ns and sram_third 1,424 ns at full length. A parked completion waits for its queue's drain, which is bounded only by the drain's give-up time of 128 cycles (1.4 us), so the 1.5 us limit is not guaranteed for a completion that arrives while its own queue drains. A full park FIFO holds its scheduler input for the rest of a drain. The worst sample of r13_engine_fail_replay spends 745 ns in the scheduler stage, and that wait was not traced.
+- **Latency margins.** r13_engine_fail_replay reaches 1,456 ns. A completion that arrives while its own queue returns a backlog from after its last hold waits for that backlog. The draining queue now asks for its replays first, short backlogs replay up to outbound_limit, and a drain gives up only when its replays stop returning, but the derived bound of that state is 3.55 us, not 1.5 us (doc/spec/budgets.rst, Open queues). At full length on 67b0f98 the slowest in-order completions of sram_third and sram_third_rotate leave after 1,291 and 1,466 ns, against 2,117 and 3,808 ns before (runs/sram-latency.md). The worst sample of r13_engine_fail_replay spends 745 ns in the scheduler stage, and that wait was not traced.
+- **sram_third_rotate fails its pause growth check at full length** (a listed miss, tests/known_misses.txt). The fitted pause time per window rises by 4,066 ns over the second half against a limit of 3,809 ns, with a mean of 28.1 us a window that the tree before the drain changes also shows (31.3 us). The run meets 1.5 us and a third through the SRAM (runs/sram-latency.md).
 - **sram_third runs above a third.** The test puts 35.4% of events through the SRAM tier in the release run, and its write path saturated in 678 core cycles of the full run on 27879be and raised the pause lines 102 times (102 in the release run too, against 37 on the tree before the scheduler's drain change). The design at exactly a third and other rotation patterns were not run.
 - **Engine-down events behind runs are bounded by arithmetic only.** A waiting flow with a run in the second class sends its engine-down event behind that run. The pause count on parked plus released completions (PARKED_BOUND 256) bounds that case inside 50 us (938 of 1,021 slots, doc/spec/budgets.rst), but no top-level test yet fails an engine while waiting flows hold long runs. A flow whose queue has no credit when its engine fails gets its event into the queue's retry backlog within 50 us, and the event leaves only when the DPU returns credit.
 - **ANY in the pending table.** When three flows of one table set are pending at once, one way becomes ANY, and an in-order completion of a flow of that set goes second class until the position passes, so the 1.5 us limit is not guaranteed for it. Of the top-level tests only the scenario model_slice_any_set makes an ANY way, and scenarios do not check latency.
