@@ -91,7 +91,7 @@ seed 2: ERROR: Max frequency for clock 'clk': 118.11 MHz (FAIL at 120.00 MHz)
 
 ## Full length
 
-We ran `BUILD=<build> JOBS=2 bash tests/top/run.sh --full sram_third sram_third_rotate` on a clean worktree of 67b0f98, the two side by side on a machine that other jobs were also loading (1,273 s of wall time each). For the figure before the change, sram_third_rotate ran alone at full length on 0d5b17f.
+We ran `BUILD=<build> JOBS=2 bash tests/top/run.sh --full sram_third sram_third_rotate` on 67b0f98 (the working tree differed only in documents), the two side by side on a machine that other jobs were also loading (1,273 s of wall time each). For the figure before the change, sram_third_rotate ran alone at full length on 0d5b17f.
 
 | Run | Tree | Latency max | p99.9 | Scheduler stage max | Written, read | SRAM words | Pause per window, second half | Fitted rise (limit) | Result |
 |---|---|---|---|---|---|---|---|---|---|
