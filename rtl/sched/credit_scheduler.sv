@@ -684,7 +684,6 @@ module credit_scheduler
   // ============================================================
   // ISSUE LANE
   logic       pick_valid, pick_take;
-  logic       drain_want, drain_inject, owner_drain;
   logic [8:0] pick_index;
   logic [BW-1:0] burst;
   logic       refund_loaded;
@@ -776,7 +775,7 @@ module credit_scheduler
   send_word_t    last_issue_data, is_base, send_issue_data;
   logic [IW-1:0] is_pending, is_inflight_now;
   logic          is_has_credit, is_unrequested, is_room, is_refund_done;
-  logic          is_eligible_after, is_stay, is3_room;
+  logic          is_eligible_after, is_stay, is3_room, is3_relaxed, is3_second, is_held_long;
 
   // Returns not yet in the retire array count against the in-flight limit at
   // once, so a queue can refill its replay slots every cycle.
@@ -798,6 +797,8 @@ module credit_scheduler
     is_room        = (!pop_valid || pop_ready) && is3_room;
     is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
                   && is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;
+    is_held_long   = is3_valid && !is3_refund && !is3_relaxed && is3_second && is_has_credit && is_unrequested
+                  && is_inflight_now < IW'(MAX_INFLIGHT) && !is3_held;
     // A refund can meet a direct take of its own queue, so it waits for a
     // cycle with no event decision and none on that queue one cycle either
     // side.
@@ -839,53 +840,30 @@ module credit_scheduler
   // holds back its parked first-class events, so their replays yield only
   // above the higher level of drain_hold. The check is made for the
   // candidate in stage 2, so no choice follows it in the issue decision.
-  logic room_fifo, is2_relaxed;
+  logic room_fifo, is2_relaxed, held_long;
 
   assign room_fifo = (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
                   && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT);
   // DRAIN_BACKLOG is a power of two
   assign is2_relaxed = (drain_active && is2_index == drain_index) || is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;
 
-  always_ff @(posedge clk)
-    is3_room <= !rst && room_fifo && !(is2_relaxed ? drain_hold : second_hold);
+  // Once second_hold has stopped a longer backlog that was otherwise ready,
+  // the short backlogs wait for second_hold as well until it falls. Without
+  // that the picker passes the stopped queue, and a short backlog replays
+  // turn after turn ahead of queues of its own or a higher level.
+  always_ff @(posedge clk) begin
+    is3_room    <= !rst && room_fifo && !(is2_relaxed ? drain_hold || held_long : second_hold);
+    is3_relaxed <= is2_relaxed;
+    is3_second  <= second_hold;
+    if (rst || clearing || !second_hold) held_long <= 1'b0;
+    else if (is_held_long) held_long <= 1'b1;
+  end
 
-  // Candidate choice: a refund first, then the draining queue, then the
-  // queue that is issuing, then the picker. The issuing queue keeps the lane
-  // while it issues, and yields after BURST issues once the picker offers
-  // another queue.
+  // Candidate choice: a refund first, then the queue that is issuing, then
+  // the picker. The issuing queue keeps the lane while it issues, and yields
+  // after BURST issues once the picker offers another queue.
   logic       stay_issue, stay_keep, other_pick, owner_issued, owner_moved;
   logic [8:0] owner;
-
-  // DRAIN FIRST
-  // The parked events wait for the draining queue's backlog, so that queue
-  // is offered ahead of the queue that is issuing and of the picker, and
-  // keeps the lane while it issues. An offer is made while the drain has
-  // backlog that it has not asked for, at most every seventh cycle, because
-  // pops issued before the drain started are not counted and the offer can
-  // find nothing to ask. Issues are counted a cycle late, which can cost
-  // one offer more.
-  logic [4:0] drain_asked;
-  logic [2:0] drain_cool;
-  logic       drain_last;
-
-  assign drain_inject = drain_want && running && !(refund_valid && !refund_loaded);
-
-  always_ff @(posedge clk) begin
-    if (rst || clearing || !drain_active) begin
-      drain_asked <= '0;
-      drain_cool  <= '0;
-      drain_want  <= 1'b0;
-      drain_last  <= 1'b0;
-      owner_drain <= 1'b0;
-    end else begin
-      drain_last <= is3_valid && is3_index == drain_index;
-      if (last_issue && drain_last && drain_asked != 5'd31) drain_asked <= drain_asked + 1'b1;
-      if (drain_inject) drain_cool <= 3'd6;
-      else if (drain_cool != 0) drain_cool <= drain_cool - 1'b1;
-      drain_want  <= (drain_pending[15:5] != '0 || drain_pending[4:0] > drain_asked) && drain_cool <= 3'd1 && !drain_inject;
-      owner_drain <= owner == drain_index;
-    end
-  end
 
   always_comb begin
     other_pick = pick_valid && pick_index != owner;
@@ -918,12 +896,6 @@ module credit_scheduler
         is1_index     <= refund_head;
         is1_queue     <= global_queue(refund_head);
         refund_loaded <= 1'b1;
-      end else if (drain_inject) begin
-        is1_valid  <= 1'b1;
-        is1_refund <= 1'b0;
-        is1_marked <= 1'b1;
-        is1_index  <= drain_index;
-        is1_queue  <= drain_queue;
       end else if (stay_issue) begin
         is1_valid  <= 1'b1;
         is1_refund <= 1'b0;
@@ -938,13 +910,12 @@ module credit_scheduler
         is1_queue  <= global_queue(pick_index);
       end
 
-      if (drain_inject) owner <= drain_index;
-      else if (pick_take && pick_valid) owner <= pick_index;
+      if (pick_take && pick_valid) owner <= pick_index;
       // burst follows the issues one cycle late
       owner_issued <= is_issue && is3_index == owner;
-      owner_moved  <= (pick_take && other_pick) || (drain_inject && drain_index != owner);
+      owner_moved  <= pick_take && other_pick;
       if (owner_moved) burst <= '0;
-      else if (owner_issued && burst != BW'(BURST) && !owner_drain) burst <= burst + 1'b1;
+      else if (owner_issued && burst != BW'(BURST)) burst <= burst + 1'b1;
     end
     isr_refund <= is1_refund;
     isr_index  <= is1_index;
@@ -954,7 +925,7 @@ module credit_scheduler
     is2_queue  <= isr_queue;
   end
 
-  assign pick_take = running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep && !drain_want;
+  assign pick_take = running && !(refund_valid && !refund_loaded) && !stay_issue && !stay_keep;
 
   assign refund_pop = is_refund_done;
 
