@@ -501,7 +501,6 @@ module credit_scheduler
   logic [15:0] drain_pending, start_pending, drain_change, drain_retire;
   logic        drain_push, drain_stop;
   logic [7:0]  drain_timer;
-  logic [8:0]  drain_index, start_index;
   logic        start_request;
   logic [9:0]  start_queue, count_queue;
   logic        park_valid;
@@ -509,7 +508,6 @@ module credit_scheduler
   always_ff @(posedge clk) begin
     start_request <= !rst && !clearing && !drain_active && !park_valid && ev_retry && ev_has_credit && ev_short;
     start_queue   <= ev3_event.queue;
-    start_index   <= ev3_index;
     start_pending <= ev_backlog_now + 1'b1
                    - (ev3_returned_now ? ev3_returned_weight : 16'd0)
                    - (rt2_valid && rt2_event.queue == ev3_event.queue ? rt2_weight : 16'd0);
@@ -530,7 +528,6 @@ module credit_scheduler
     end else if (!drain_active && start_request) begin
       drain_active  <= 1'b1;
       drain_queue   <= start_queue;
-      drain_index   <= start_index;
       drain_timer   <= '0;
       drain_pending <= start_pending;
     end else if (drain_active) begin
@@ -835,25 +832,27 @@ module credit_scheduler
     out_level <= rst ? 8'd0 : 8'(9'(out_count) + 9'(hold_count));
 
   // The room checks are registered, so they leave space for the issue that
-  // the previous cycle may have made. A short backlog is all that stands
-  // between its queue and the direct path, and the draining queue's backlog
-  // holds back its parked first-class events, so their replays yield only
-  // above the higher level of drain_hold. The check is made for the
-  // candidate in stage 2, so no choice follows it in the issue decision.
-  logic room_fifo, is2_relaxed, held_long;
+  // the previous cycle may have made. The check is made for the candidate in
+  // stage 2, so no choice follows it in the issue decision.
+  //
+  // The draining queue's backlog holds back its parked first-class events,
+  // so while a drain runs every replay of the group yields only above the
+  // higher level of drain_hold. A level for the draining queue alone would
+  // let it pass queues of its own or a higher level that second_hold stops.
+  // A short backlog is all that stands between its queue and the direct
+  // path, so it also replays below drain_hold, but only until second_hold
+  // has stopped a longer backlog that was otherwise ready, and then waits
+  // with it until second_hold falls.
+  logic room_fifo, is2_short, held_long;
 
   assign room_fifo = (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
                   && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT);
   // DRAIN_BACKLOG is a power of two
-  assign is2_relaxed = (drain_active && is2_index == drain_index) || is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;
+  assign is2_short = is_backlog[15:$clog2(DRAIN_BACKLOG)] == '0;
 
-  // Once second_hold has stopped a longer backlog that was otherwise ready,
-  // the short backlogs wait for second_hold as well until it falls. Without
-  // that the picker passes the stopped queue, and a short backlog replays
-  // turn after turn ahead of queues of its own or a higher level.
   always_ff @(posedge clk) begin
-    is3_room    <= !rst && room_fifo && !(is2_relaxed ? drain_hold || held_long : second_hold);
-    is3_relaxed <= is2_relaxed;
+    is3_room    <= !rst && room_fifo && !(drain_active ? drain_hold : is2_short ? drain_hold || held_long : second_hold);
+    is3_relaxed <= drain_active || is2_short;
     is3_second  <= second_hold;
     if (rst || clearing || !second_hold) held_long <= 1'b0;
     else if (is_held_long) held_long <= 1'b1;
