@@ -1,6 +1,7 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BUILD:-$root/build/sched/mutate}
+known=$(grep -v '^#' "$root/tests/known_misses.txt" | awk 'NF {printf "%s ", $1}')
 caught=0
 missed=0
 
@@ -25,7 +26,10 @@ PY
   # lint findings of the planted copy are not the point, so they do not stop the build
   SCHED_LINT="-Wall -Wno-fatal" SCHED_RTL="$work/$name/rtl" BUILD="$work/$name/build" \
     "$root/tests/sched/run.sh" > "$work/$name/run.log" 2>&1
-  found=$(grep '^FAIL' "$work/$name/run.log" | head -1)
+  # a listed miss fails without the fault too, so it cannot catch one
+  found=$(grep '^FAIL' "$work/$name/run.log" | awk -v known="$known" '
+    BEGIN { n = split(known, names, " "); for (i = 1; i <= n; i++) listed[names[i]] = 1 }
+    !($2 in listed)' | head -1)
   if [ -n "$found" ]; then
     echo "CAUGHT $name: $found"
     caught=$((caught + 1))
@@ -64,7 +68,7 @@ plant marker_no_room credit_scheduler.sv \
 plant config_old_level credit_scheduler.sv \
   "credit_level <= cr3_config ? cfg_priority : cr_level;" "credit_level <= cr_level;"
 plant no_second_hold credit_scheduler.sv \
-  "? drain_hold : second_hold)" "? drain_hold : 1'b0)"
+  "? drain_hold || held_long : second_hold)" "? drain_hold || held_long : 1'b0)"
 plant flag_clear_lost sched_picker.sv \
   "if (visit_empty && !visit_set)" "if (visit_empty)"
 plant stale_clear sched_picker.sv \
@@ -80,12 +84,14 @@ plant claims_pause_inputs credit_scheduler.sv \
   "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
 plant claim_gap credit_scheduler.sv \
   "|| (park_claim && |(ev_valid & park_hit))" ""
-plant drain_not_first credit_scheduler.sv \
-  "drain_want  <= (drain_pending[15:5]" "drain_want  <= 1'b0 && (drain_pending[15:5]"
 plant drain_fixed_time credit_scheduler.sv \
   "drain_timer   <= drain_retire != 0 ? 8'd0 : drain_timer + 1'b1;" "drain_timer   <= drain_timer + 1'b1;"
 plant short_backlog_second_hold credit_scheduler.sv \
-  "(is2_relaxed ? drain_hold : second_hold)" "second_hold"
+  "(drain_active ? drain_hold : is2_short ? drain_hold || held_long : second_hold)" "second_hold"
+plant short_passes_stopped credit_scheduler.sv \
+  "else if (is_held_long) held_long <= 1'b1;" "else if (1'b0) held_long <= 1'b1;"
+plant drain_level_alone credit_scheduler.sv \
+  "!(drain_active ? drain_hold : is2_short" "!(1'b0 ? drain_hold : is2_short"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

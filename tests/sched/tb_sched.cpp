@@ -5,6 +5,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <algorithm>
+#include <array>
 #include <cstdarg>
 #include <cstdint>
 #include <deque>
@@ -1218,6 +1219,73 @@ static void test_short_backlog_hold(Bench &b) {
   if (long_out != 0) b.fail("the long backlog replayed %lu events while second_hold was high", (unsigned long)long_out);
 }
 
+// Backlogs of two queues of one level, built without credit, one queue on each input
+static void held_backlogs(Bench &b, int first, int first_count, int second, int second_count, int level) {
+  b.config(first, true, 0, level, 1000);
+  b.config(second, true, 0, level, 1000);
+  for (int i = 0; i < first_count; i++) { b.offer(0, first); b.tick(); }
+  for (int i = 0; i < second_count; i++) { b.offer(1, second); b.tick(); }
+  while (!b.source[0].empty() || !b.source[1].empty()) b.tick();
+  b.run(20);
+}
+
+// While a drain runs, every replay of its group yields at drain_hold, so the draining queue takes
+// its turns without passing a longer backlog of its level that second_hold would stop. Both
+// queues are given credit while second_hold is high and drain_hold low. The store answers late,
+// so the drain outlasts DRAIN_CYCLES and must not give up while its replays return.
+static void test_drain_group_level(Bench &b) {
+  start(b);
+  int drained = queue_of(120), other = queue_of(121);
+  held_backlogs(b, drained, 6, other, 40, 0);
+  b.store_latency = 70;
+  b.dut->second_hold = 1;
+  b.config(other, true, 1000, 0, 1000);
+  b.run(40);
+  b.config(drained, true, 64, 0, 1000);
+  size_t first = b.items[drained].size();
+  for (int i = 0; i < 1000; i++) {
+    if (i % 10 == 0 && i < 300) b.offer(0, drained);
+    b.tick();
+  }
+  uint64_t drained_out = b.delivered[drained], other_out = b.delivered[other];
+  b.dut->second_hold = 0;
+  b.drain(40000);
+  size_t pushed = 0;
+  for (size_t i = first + 1; i < b.items[drained].size(); i++) pushed += b.items[drained][i].pushed;
+  printf("  drain level: %lu of 36 events of the drained queue and %lu of 40 of the other queue out while "
+         "second_hold was high, %zu of %zu later events pushed\n",
+         (unsigned long)drained_out, (unsigned long)other_out, pushed, b.items[drained].size() - first - 1);
+  if (drained_out != 36) b.fail("the drained queue delivered %lu of 36 events", (unsigned long)drained_out);
+  if (other_out == 0) b.fail("the other queue of the level did not replay during the drain");
+  if (pushed) b.fail("%zu parked events of the drained queue went to the retry store", pushed);
+}
+
+// A short backlog replays below drain_hold only until second_hold has stopped a longer backlog
+// that was otherwise ready. The long queue gets its credit first and is stopped, so the short
+// queue of the same level, given credit after it, must wait for second_hold to fall as well.
+static void test_short_behind_long(Bench &b) {
+  start(b);
+  int long_queue = queue_of(110), short_queue = queue_of(111);
+  held_backlogs(b, long_queue, 40, short_queue, 6, 1);
+  b.dut->second_hold = 1;
+  b.config(long_queue, true, 64, 1, 1000);
+  b.run(40);
+  b.config(short_queue, true, 64, 1, 1000);
+  std::array<uint64_t, 2> during{};
+  for (int i = 0; i < 300; i++) {
+    b.tick();
+    during = {b.delivered[short_queue], b.delivered[long_queue]};
+  }
+  b.dut->second_hold = 0;
+  b.drain(20000);
+  printf("  short behind long: %lu of 6 and %lu of 40 replayed while second_hold was high, %lu and %lu in all\n",
+         (unsigned long)during[0], (unsigned long)during[1], (unsigned long)b.delivered[short_queue],
+         (unsigned long)b.delivered[long_queue]);
+  if (during[0]) b.fail("the short backlog replayed %lu events past a stopped longer one", (unsigned long)during[0]);
+  if (during[1]) b.fail("the long backlog replayed %lu events while second_hold was high", (unsigned long)during[1]);
+  if (b.delivered[short_queue] != 6 || b.delivered[long_queue] != 40) b.fail("not every event replayed after the hold");
+}
+
 // ============================================================
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
@@ -1241,6 +1309,8 @@ int main(int argc, char **argv) {
       {"drain_held", test_drain_held},
       {"drain_first", test_drain_first},
       {"short_backlog_hold", test_short_backlog_hold},
+      {"short_behind_long", test_short_behind_long},
+      {"drain_group_level", test_drain_group_level},
       {"reset_mid_traffic", test_reset},
       {"random_traffic", test_random},
       {"marker_overflow", test_marker_overflow},
