@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T15. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T16. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T15
      - A rotating queue of sram_third_rotate is released with two others of its group and drains a backlog of 16 from the SRAM. Its pops take turns with the other two queues' long backlogs and wait below second_limit, the drain gives up after 128 cycles with one event left, and its three parked events go through the SRAM again. The next two drains of three give up the same way, and an in-order completion among the parked events leaves after 3.2 us (3.8 us at full length).
      - major
-     - The draining queue is offered to the issue lane first, backlogs below 16 replay up to outbound_limit, and a drain gives up only after 128 cycles without a return. The state stays outside the 1.5 us bound on paper (budgets, Open queues).
+     - The draining queue is offered to the issue lane first, backlogs below 16 replay up to outbound_limit, and a drain gives up only after 128 cycles without a return. The state stays outside the 1.5 us bound on paper (budgets, Open queues). The first two parts broke the replay order and were replaced (T16).
      - sched unit drain_first and short_backlog_hold, top sram_third and sram_third_rotate at full length
+   * - T16
+     - Group 0 of priority_four_levels holds queues 714 and 717 at level 1. With 14 events left, 717 replays up to outbound_limit, while 714 with 17 left waits for second_limit. The picker passes over 714 each time the room checks stop it, and 717 pops 13 times in a row. A draining queue offered ahead of the picker would pass queues of its own and higher levels in the same way.
+     - major
+     - The draining queue takes its turns in the picker. While a drain runs, every replay of its group yields at outbound_limit. A short backlog keeps that level only until second_limit has stopped a longer backlog. The 1.5 us limit is then missed when a drain shares its level with long backlogs (budgets, Open queues).
+     - top priority_four_levels, sched unit short_behind_long and drain_group_level, drain_first listed as a miss
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

@@ -107,8 +107,8 @@ We take the unloaded path as the 590 ns measured in smoke_in_order, which alread
      - 1.47 us
    * - its own queue still returning a backlog below 16 from after its last hold
      - parked until its drain ends, or pushed behind the backlog while another queue of the group drains
-     - three replay loops of at most 778 ns
-     - 3.55 us derived, 1,466 ns measured
+     - three replay loops of at most 900 ns, and (k - 1) / 2 loops a turn for k queues of its level
+     - 3.9 us derived alone at its level, 6.6 us for four queues of its level
    * - its own queue returning a longer backlog
      - pushed behind the backlog until a drain can start
      - the backlog at the replay rate that the group leaves it
@@ -118,9 +118,11 @@ The near-limit row needs the interface document's rule. The scheduler decides di
 
 The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 42 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 42 + 31 - 23 = 50 events ahead of it, 750 ns, and leaves within 590 + 133 + 750 = 1,473 ns. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
 
-The last two rows are the open states that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order. Once that backlog is below 16 (DRAIN_BACKLOG), a push of the queue starts a drain and later completions are parked until the backlog has returned. The draining queue asks for its backlog ahead of the picker, a backlog below 16 replays while the count ahead of the links is at most outbound_limit, and a drain gives up only after 128 cycles without a return (scheduler specification, Recovery of a hot queue). The backlog, at most 15 events and the push that started the drain, then returns in two replay loops of MAX_INFLIGHT (8). Its first pops can wait one loop more for the group's pop limit (16), which other queues' pops may hold. The longest pop-to-return time of a replay in the traced 3 ms runs of the two tests is 778 ns, so the completion leaves within 590 + 3 x 778 + 630 = 3,554 ns. A completion that arrives while another queue of the group drains is pushed behind its own backlog, which replays at the same level but takes its turn in the picker, so the same figure holds only as long as no more than one drain comes first. Neither figure counts the time in which the level stays above outbound_limit, which holds every replay. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits within 1.5 us.
+The last two rows are the open states that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order. Once that backlog is below 16 (DRAIN_BACKLOG), a push of the queue starts a drain and later completions are parked until the backlog has returned. While the drain runs, every replay of the group yields only above outbound_limit, and a drain gives up only after 128 cycles without a return (scheduler specification, Recovery of a hot queue). The draining queue takes its turns in the round robin of its level, because the replay order is strict priority and round robin within a level, so its backlog returns at the rate that its level's other queues leave it.
 
-Measured at full length, the slowest in-order completions of sram_third and sram_third_rotate, which are all in this state, leave after 1,291 and 1,466 ns (runs/sram-latency.md, commit 67b0f98), against 2,117 and 3,808 ns before the drain changes. A longer backlog is the recovery case of the retry store (retry specification, Recovery of a full queue), and a completion behind it waits for the whole backlog.
+The backlog, at most 15 events and the push that started the drain, returns in two replay loops of MAX_INFLIGHT (8) once its pops are issued, and its first pops can wait one loop more for the group's pop limit (16). The longest pop-to-return time in the traced 3 ms runs of the two tests is 900 ns. Alone at its level the queue therefore leaves within 590 + 3 x 900 + 630 = 3,920 ns. With k queues of its level replaying, each of the other k - 1 takes a turn of up to about eight issues before each of the draining queue's turns, (k - 1) x 8 / 16 loops at the pop limit, and the drain needs two turns. For the four queues of a group that sram_third_rotate releases together that adds 2 x 1.5 = 3 loops, and the bound becomes 590 + 6 x 900 + 630 = 6,620 ns. A completion that arrives while another queue of the group drains is pushed behind its own backlog and waits for the same turns. Neither figure counts the time in which the level stays above outbound_limit, which holds every replay. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits within 1.5 us.
+
+Offering the draining queue ahead of the picker would remove the turns of the other queues, and the bound would fall back to three loops for every k. That form (commit 67b0f98) reached 1,291 and 1,466 ns at full length, but it passed queues of its own and higher levels, which the replay order forbids (review T16). The order takes precedence, so the 1.5 us limit is not met in this state when the draining queue shares its level with long backlogs. The measured figures are in runs/sram-latency.md. A longer backlog is the recovery case of the retry store (retry specification, Recovery of a full queue), and a completion behind it waits for the whole backlog.
 
 Engine down to error event
 --------------------------

@@ -139,14 +139,16 @@ Each level keeps a word pointer, and each word a bit pointer that the levels sha
 
 The number of levels is the parameter PRIORITIES (3 by default, at most 4), and the router sets it to 4. A level costs its 11 flags, its word pointer and its share of the level choice and the flag update. The bitmap, the level store and the word search are shared, so a fourth level adds about 80 LUTs and 15 flip-flops to the picker (see Resources).
 
-A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. A draining queue is offered ahead of both (see Recovery of a hot queue). Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
+A queue that has just issued keeps the issue lane and is checked again in the next cycle without a new pick, so one queue can issue every cycle. It yields after BURST (4) issues once the picker offers another queue. A draining queue has no place ahead of either and takes its turns like any other queue of its level (see Recovery of a hot queue). Because the lane has four stages, up to three more decisions of the old queue are still in flight, and a level switch or a round-robin turn can lag by up to about eight issues.
 
 An issue takes the credit at once (sent + 1, issued + 1) and drives pop_valid and pop_queue until pop_ready. It also needs room:
 
 * the outbound FIFO must have room for every outstanding pop, because pop_event has no backpressure,
 * at most POP_LIMIT (16) pops of the group may be outstanding or waiting for a refund,
-* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit, and while an engine-down event waits in the second class of either slice. For the draining queue and for a queue whose backlog is below DRAIN_BACKLOG (16), drain_hold takes its place, the same test against outbound_limit (24),
+* second_hold must be low, so replays yield while the events queued ahead of the links (over all three schedulers and the slot FIFO) exceed second_limit, and while an engine-down event waits in the second class of either slice. drain_hold, the same test against outbound_limit (24), takes its place in two cases, given below,
 * the hold FIFO must hold no direct event of the queue (see Returns and outbound order).
+
+drain_hold replaces second_hold for every candidate of the group while a drain runs in it, and for a queue whose backlog is below DRAIN_BACKLOG (16) until second_hold stops a longer backlog that was ready in every other respect. From then on until second_hold falls, a short backlog must pass both tests. The picker passes over a queue that the room checks stop and offers the next one, so a level for short backlogs alone let a queue of 14 replay turn after turn while a queue of 17 of its level waited (priority_four_levels, 13 pops in a row). The level is therefore one for the whole group during a drain, and short backlogs keep it only while no longer backlog has been stopped. Neither rule lets a queue pass another of its own or a higher level.
 
 These checks are registered and keep one entry spare for the issue of the previous cycle. The room register is the scheduler's own register of second_hold, so no replay is issued from the cycle after second_hold rises until the cycle after it falls. A pop issued in the cycle it rises still goes out.
 
@@ -194,13 +196,14 @@ Refusing the drained queue's events at the input instead holds every event behin
 
 A close marker of the draining queue is not parked, because the marker FIFO counts its room at the input. It waits at its input and ends the drain. A full park FIFO ends the drain too. Holding the queue's next event at the input instead kept every event behind it on that input, of any queue, for the rest of the drain, 92 cycles when a queue at 40 M/s had filled the 16 entries in 36 cycles. A give-up pushes the parked events, so the FIFO must hold what a hot queue parks in a drain that succeeds. From the pool a drain of a backlog below 16 takes about 40 cycles in the router (hot_queue_recovery, 39 cycles), in which the hot queue at 0.62 events a cycle parks about 25. With 32 entries (31 usable, since the room is registered) the hot queue fills the FIFO in 50 cycles, so it still leaves retry. A queue that parks 31 events before its backlog returns gives up and tries again once its backlog is below 16.
 
-A parked event waits for its queue's drain, and the drain is made short in three ways.
+A parked event waits for its queue's drain, and the drain is kept short in two ways.
 
-* The draining queue is offered to the issue lane ahead of the issuing queue and the picker, and keeps the lane while it issues, with no BURST limit. An offer is made while the drain has backlog that it has not yet asked for, at most every seventh cycle, because pops issued before the drain started are not counted and an offer can then find nothing to ask.
-* Replays of the draining queue, and of every queue whose backlog is below DRAIN_BACKLOG, yield at outbound_limit (drain_hold) rather than at second_limit. A backlog that short is all that keeps its queue from the direct path, and the draining queue's backlog holds back its parked first-class events. The test is made for the issue lane's candidate in stage 2 and registered with the other room checks.
+* While a drain runs, every replay of its group yields at outbound_limit (drain_hold) rather than at second_limit (Replay choice). A backlog below DRAIN_BACKLOG also replays up to outbound_limit while no longer backlog has been stopped.
 * A drain gives up only when 128 cycles pass without a return of its queue. A give-up sends the parked events through the retry store behind the backlog, which costs them a further SRAM write and read and makes the next drain wait for them too.
 
-A backlog below 16 with MAX_INFLIGHT 8 then returns in two replay loops once its pops are issued, and the longest pop-to-return time of a replay in the traced 3 ms runs of sram_third and sram_third_rotate, before and after the change, is 778 ns (runs/sram-latency.md). Before these changes a drain gave up after 128 cycles whether or not its replays were returning, its replays took turns in round robin with other queues' long backlogs and waited for the level to fall below second_limit, and in-order completions that arrived while their own queue drained left after up to 2,117 ns (sram_third) and 3,808 ns (sram_third_rotate) at full length. The budgets (Open queues) give what this state can expect now.
+The draining queue is not offered ahead of the picker. It takes its turns in the round robin of its level, BURST issues at a time, and waits for every queue of a higher level. An earlier form offered it to the issue lane first, with no BURST limit, and gave the short backlogs their level one queue at a time. Both let a queue pass others of its own or a higher level, which the replay order forbids, so they were removed.
+
+The cost falls on a drain that shares its level with long backlogs. With k queues of the level replaying, each of the other k - 1 takes a turn of up to about eight issues (BURST and the lane's lag) before the draining queue's next turn, and the group holds at most POP_LIMIT (16) pops. A backlog entry that the queue did not have at its last turn therefore waits up to (k - 1) x 8 / 16 loops for the next one. In the traced 3 ms runs the median drain took 600 and 878 ns (sram_third and sram_third_rotate) against 478 and 578 ns with the draining queue first, and the longest 1,244 and 2,767 ns against 978 and 1,367 ns (runs/sram-latency.md). A backlog below 16 with MAX_INFLIGHT 8 returns in two replay loops once its pops are issued, and the longest pop-to-return time of a replay in those runs is 800 ns. The budgets (Open queues) give what this state can expect.
 
 Draining queue and other queues
 -------------------------------
@@ -314,7 +317,7 @@ One scheduler, after synth_ecp5 -nowidelut (three are placed in the router), wit
      - 141
      -
 
-The drain changes of run 30 (drain first, drain_hold and the give-up without a return) take the default scheduler to 6,257 LUT4, 443 CCU2C and 3,139 flip-flops, 44 LUTs and 20 flip-flops above the table, with the same block and distributed RAM. The fourth level was not synthesized again.
+The drain changes of run 30 (drain first, drain_hold and the give-up without a return) took the default scheduler to 6,257 LUT4, 443 CCU2C and 3,139 flip-flops. Run 32, with the draining queue in the picker and the group's drain level, gives 6,249 LUT4, 438 CCU2C and 3,122 flip-flops, with the same block and distributed RAM (runs/sched-ooc.md). The fourth level was not synthesized again.
 
 The block RAMs are the four state words in 11 read copies (each copy holds 342 entries in one DP16KD) and two for the outbound FIFO. The distributed RAM holds the hold, push, refund, marker and park FIFOs and the picker's level store. The picker alone, with the eligible bitmap, takes 2,565 LUTs and 622 flip-flops. The fourth level adds 15 flip-flops (0.5%) and no block RAM to a scheduler, and its LUT count comes out 6 below that of three levels (32 above it in the netlist before the 32-entry park FIFO), well inside the tenth that the later release allows. The scheduler figure moves by about 70 LUTs from one netlist to the next with the synthesis tool's mapping. The picker that kept one bitmap, summary and word select per level added 327 LUTs and 412 flip-flops for it (runs/sched-ooc.md).
 
@@ -402,10 +405,16 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - the open queue's event is taken at most 12 cycles after its offer, every event in order
    * - drain_first
      - a backlog of 12 given credit, store latency 40, while six queues of its level replay backlogs of 100 and hold the group's pop limit, its events one every 20 cycles on one input
-     - the backlog and the push that started the drain return within 1.3 loops per MAX_INFLIGHT events plus one loop and 20 cycles, and none of the later events is pushed
+     - the backlog and the push that started the drain return within 1.3 loops per MAX_INFLIGHT events plus one loop and 20 cycles, and none of the later events is pushed (a listed miss since the draining queue takes its turns, 487 and 722 cycles against 434 and 167)
    * - short_backlog_hold
      - a backlog of 6 and one of 40 given credit while second_hold is high and drain_hold low
      - the short backlog replays in full and the long one not at all
+   * - short_behind_long
+     - a backlog of 40 given credit while second_hold is high and drain_hold low, then a backlog of 6 of the same level 40 cycles later
+     - neither replays until second_hold falls, then both in full
+   * - drain_group_level
+     - a drain of a backlog of 6 with store latency 70, and a backlog of 40 of the same level, both given credit while second_hold is high and drain_hold low
+     - every event of the drained queue leaves while second_hold is high, the other queue replays too, and none of the parked events is pushed
    * - reset_mid_traffic
      - reset during traffic, an event offered in the first cycle after it
      - no port active during the clear, the event goes to retry (limit 0), state cleared
@@ -425,6 +434,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - one queue mixing direct and replayed events with store latency 3, then a level-0 queue sending one event direct and the next to retry while two level-1 queues keep the return lane busy (store latencies 12 and 1)
      - order of every queue
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, a draining queue that is not offered first, a drain that gives up after a fixed time, short backlogs that yield at second_limit) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, a drain that gives up after a fixed time, short backlogs that yield at second_limit, short backlogs that pass a longer backlog that second_hold stopped, a drain level for the draining queue alone) and fails unless the testbench reports a failing test for every one. A failing test that tests/known_misses.txt lists does not count as a catch. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. In the router a pool answer can pass SRAM answers of other queues, which the test does not reproduce, so the rule rests on the argument above.
