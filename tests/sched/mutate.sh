@@ -50,7 +50,7 @@ plant stale_accepted credit_scheduler.sv \
 plant drop_late credit_scheduler.sv \
   "ev_drop        = ev_backlog_now >= ev_push_base.backlog_limit;" "ev_drop        = ev_backlog_now > ev_push_base.backlog_limit;"
 plant no_inflight_limit credit_scheduler.sv \
-  "is_inflight_now < IW'(MAX_INFLIGHT)" "1'b1"
+  "is_inflight_now < IW'(MAX_INFLIGHT) && is_room" "1'b1 && is_room"
 plant no_refund credit_scheduler.sv \
   "is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;" "is_refund_done ? is_base.sent : is_base.sent_next;"
 plant ready_in_clear credit_scheduler.sv \
