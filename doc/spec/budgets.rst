@@ -122,7 +122,7 @@ The last two rows are the open states that the design does not bound within 1.5 
 
 The backlog, at most 15 events and the push that started the drain, returns in two replay loops of MAX_INFLIGHT (8) once its pops are issued, and its first pops can wait one loop more for the group's pop limit (16). The longest pop-to-return time in the traced 3 ms runs of the two tests is 900 ns. Alone at its level the queue therefore leaves within 590 + 3 x 900 + 630 = 3,920 ns. With k queues of its level replaying, each of the other k - 1 takes a turn of up to about eight issues before each of the draining queue's turns, (k - 1) x 8 / 16 loops at the pop limit, and the drain needs two turns. For the four queues of a group that sram_third_rotate releases together that adds 2 x 1.5 = 3 loops, and the bound becomes 590 + 6 x 900 + 630 = 6,620 ns. A completion that arrives while another queue of the group drains is pushed behind its own backlog and waits for the same turns. Neither figure counts the time in which the level stays above outbound_limit, which holds every replay. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits within 1.5 us.
 
-Offering the draining queue ahead of the picker would remove the turns of the other queues, and the bound would fall back to three loops for every k. That form (commit 67b0f98) reached 1,291 and 1,466 ns at full length, but it passed queues of its own and higher levels, which the replay order forbids (review T16). The order takes precedence, so the 1.5 us limit is not met in this state when the draining queue shares its level with long backlogs. The measured figures are in runs/sram-latency.md. A longer backlog is the recovery case of the retry store (retry specification, Recovery of a full queue), and a completion behind it waits for the whole backlog.
+Offering the draining queue ahead of the picker would remove the turns of the other queues, and the bound would fall back to three loops for every k. That form (commit 67b0f98) reached 1,291 and 1,466 ns at full length, but it passed queues of its own and higher levels, which the replay order forbids (review T16). The order takes precedence, so the 1.5 us limit is not met in this state when the draining queue shares its level with long backlogs. At full length the slowest in-order completions of sram_third and sram_third_rotate, all in this state, leave after 1,346 and 1,978 ns (runs/sram-latency.md, commit 659b4f0). A longer backlog is the recovery case of the retry store (retry specification, Recovery of a full queue), and a completion behind it waits for the whole backlog.
 
 Engine down to error event
 --------------------------

@@ -203,7 +203,7 @@ A parked event waits for its queue's drain, and the drain is kept short in two w
 
 The draining queue is not offered ahead of the picker. It takes its turns in the round robin of its level, BURST issues at a time, and waits for every queue of a higher level. An earlier form offered it to the issue lane first, with no BURST limit, and gave the short backlogs their level one queue at a time. Both let a queue pass others of its own or a higher level, which the replay order forbids, so they were removed.
 
-The cost falls on a drain that shares its level with long backlogs. With k queues of the level replaying, each of the other k - 1 takes a turn of up to about eight issues (BURST and the lane's lag) before the draining queue's next turn, and the group holds at most POP_LIMIT (16) pops. A backlog entry that the queue did not have at its last turn therefore waits up to (k - 1) x 8 / 16 loops for the next one. In the traced 3 ms runs the median drain took 600 and 878 ns (sram_third and sram_third_rotate) against 478 and 578 ns with the draining queue first, and the longest 1,244 and 2,767 ns against 978 and 1,367 ns (runs/sram-latency.md). A backlog below 16 with MAX_INFLIGHT 8 returns in two replay loops once its pops are issued, and the longest pop-to-return time of a replay in those runs is 800 ns. The budgets (Open queues) give what this state can expect.
+The cost falls on a drain that shares its level with long backlogs. With k queues of the level replaying, each of the other k - 1 takes a turn of up to about eight issues (BURST and the lane's lag) before the draining queue's next turn, and the group holds at most POP_LIMIT (16) pops. A backlog entry that the queue did not have at its last turn therefore waits up to (k - 1) x 8 / 16 loops for the next one. In the traced 3 ms runs the median drain took 600 and 878 ns (sram_third and sram_third_rotate) against 478 and 578 ns with the draining queue first, and the longest 1,244 and 2,767 ns against 978 and 1,367 ns (runs/sram-latency.md). A backlog below 16 with MAX_INFLIGHT 8 returns in two replay loops once its pops are issued, and the longest pop-to-return time of a replay in those runs is 900 ns. The budgets (Open queues) give what this state can expect.
 
 Draining queue and other queues
 -------------------------------

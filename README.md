@@ -98,12 +98,12 @@ Out of context, each unit against a third above its clock (two seeds):
 ## Known issues
 
 - **The reorder slice misses 120 MHz out of context.** It reaches 111.5 and 108.0 MHz, and 110.8 and 109.9 MHz with the error counts, after more than three structural attempts on its same-flow loop, each in runs/slice-ooc.md. The loop from the write record through the gap search into the class sets of the next operation limits it, with about two thirds of each path in routing. The full design meets 90 MHz with it.
-- **The scheduler misses 120 MHz out of context on one of four seeds** (117.5 MHz on seed 3, at the drain start count) since the drain change of R22, and meets it on the other three (runs/sched-ooc.md).
+- **The scheduler misses 120 MHz out of context on three of four seeds** (108.0, 116.5 and 115.1 MHz on seeds 1 to 3, 120.7 MHz on seed 4, run 32 in runs/sched-ooc.md). The worst paths run through the park FIFO's input grant and the drain start count, which the replay-order change did not touch.
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Synthesis merges register copies that the slice RTL names as copies** (`kind_copy4`, `young_bits`), so those comments overstate the netlist (runs/slice-ooc.md).
 - **Timing is not met on the committed seed of releases 1.1 and 2.0.** Seed 1 misses the 90 MHz core clock by 0.30 ns (1.1, 87.60 MHz) and 0.036 ns (2.0, 89.71 MHz), in both on the path from the merge's grant into the pop of engine 4's relay, 2.7 ns of it one net across the die. Release 2.0 meets every clock on seed 2, release 1.1 on seed 3, so the rule of the committed seed and one other is missed by one seed. Release 1.1's seed 2 also exceeds two crossing bounds from sample_clk into the QSPI domain (2.93 ns against 2.50 and 5.07 against 5.00), and its seed 4 misses sample_clk (185.12 MHz). The floorplan no longer fences logic (below), which moved engine 4's relay away from the merge. Registering the grant on that path is the next fix; it was not made or routed (runs/release-2.0.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
-- **sram_third and sram_third_rotate miss 1.5 us at full length** (2,117 and 3,808 ns, listed misses). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its backlog and its drain (up to 128 cycles). The scheduler specification does not guarantee that state (doc/spec/budgets.rst, Open queues); the bench counts it as open. The third and the backlog hold: 33.6% through the SRAM and no growth over the second half.
+- **sram_third_rotate misses 1.5 us at full length** (1,978 ns, listed miss), and sram_third fails the growth check of its pause time (a fitted rise of 3,654 ns against 3,468 ns, latency 1,346 ns, listed miss). The slow completions go to a rotating queue just after its hold, parked while the queue drains a short backlog. The replay order is strict priority and round robin within a level, so the draining queue takes its turns with the long backlogs of its level, and with four queues of a level released together a drain can take 2.8 us. Offering the draining queue first met the limit (1,466 ns) but broke the order (doc/spec/budgets.rst, Open queues; runs/sram-latency.md). sram_third_rotate also writes 33.29% of the completions to the SRAM, just below the third. The scheduler unit test drain_first, which asks for a drain that passes six queues of its level, is a listed miss for the same reason.
 - **About 1,000 waiting flows keep the pause lines up.** Each waiting flow holds a parked completion, and PARKED_BOUND (256 a slice, from the 50 us arithmetic) raises the pause lines long before 1,000 flows wait. In r18_engine_fail_runs the healthy links therefore accept nothing in the 50 us after the failure, and their in-order latency reaches 4.35 us (not checked in that test). Every engine-down event still arrives within 50 us. Within the bounds (r18_runs_in_bounds) the healthy links keep 99.99%.
 - **ANY ways in the pending table (R21).** any_ways makes 97 ANY ways at full load with a third early, and 290 in-order completions are reclassified into the second class, the worst at 2,388 ns. The 1,034 others stay under 1.5 us (1,379 ns). Exact positions need twelve more block RAMs, and the device has three to spare after the error counts.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. Its unit testbench drives the 1.5 ns of DPU and board skew but not the clock skew, so the last 0.2 ns of the budget is argued, not simulated.

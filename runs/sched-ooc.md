@@ -41,7 +41,9 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 30a | draining queue offered first, give-up after 128 cycles without a return, short backlogs replay up to outbound_limit (689cad8) | 102.97 | 107.85 | 6298 | 3141 | 13 | 141 |
 | 30b | room test formed for the stage-2 candidate, draining queue offered ahead of the issuing queue | 111.50 | 118.74 | 6308 | 3139 | 13 | 141 |
 | 30c | drain index from the event lane, ask compare on 5 bits | 113.22 | 114.78 | 6271 | 3139 | 13 | 141 |
-| 30 | ask count from registered issues, burst held while the drain owns the lane, the current state (67b0f98) | 113.57 | 118.11 | 6257 | 3139 | 13 | 141 |
+| 30 | ask count from registered issues, burst held while the drain owns the lane (67b0f98) | 113.57 | 118.11 | 6257 | 3139 | 13 | 141 |
+| 31 | no drain offer, short backlogs stop at second_hold once it has stopped a longer backlog (84e4d3c) | 116.31 | 119.23 | 6150 | 3131 | 13 | 141 |
+| 32 | 31 with every replay of the group at drain_hold while a drain runs, the current state (1d74366) | 108.04 | 116.47 | 6249 | 3122 | 13 | 141 |
 
 ## Causes and fixes
 
@@ -166,9 +168,22 @@ seed 2: ERROR: Max frequency for clock 'clk': 118.11 MHz (FAIL at 120.00 MHz)
 
 A form that offers the draining queue every seventh cycle with no ask count (6,229 LUT4) gave 118.68 and 115.85 MHz and was not kept, because the full-length runs were made on run 30.
 
+## Replay order (runs 31 and 32)
+
+Runs 31 and 32 remove the draining queue's offer ahead of the picker, which the replay order forbids (runs/sram-latency.md), and add one registered flag and the group's choice between second_hold and drain_hold to the registered room test. Neither change is on the worst path. Run 32's worst path on seed 1 runs from the park FIFO count through the input grant into the park FIFO push (9.26 ns, 7.34 ns of it routing), and on seed 2 from rt2_valid through the drain start count, the path that limited run 29 on seed 3. Run 32 misses 120 MHz on seeds 1, 2 and 3 and meets it on seed 4:
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 108.04 MHz (FAIL at 120.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 116.47 MHz (FAIL at 120.00 MHz)
+seed 3: ERROR: Max frequency for clock 'clk': 115.05 MHz (FAIL at 120.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 120.71 MHz (PASS at 120.00 MHz)
+```
+
+Seeds 3 and 4 were run with `SEEDS="3 4"` on the same netlist. Run 31 was placed on seeds 1 and 2 only.
+
 ## Not met, not checked
 
-Run 30, the current state, misses 120 MHz on seeds 1 and 2 (113.57 and 118.11 MHz). Seeds 3 and 4 were not run for it. The text below is about run 29.
+Run 32, the current state, misses 120 MHz on seeds 1, 2 and 3 (108.04, 116.47 and 115.05 MHz) and meets it on seed 4 (120.71 MHz). Run 30 missed it on seeds 1 and 2 (113.57 and 118.11 MHz). The text below is about run 29.
 
 
 120 MHz is met on seeds 1 and 2. Run 29 misses it on seed 3 (117.48 MHz) at the drain start count, and seeds 3 and 4 were run only for runs 28 and 29. Hold time is not reported in out-of-context runs and was not checked. Only GROUP 0 was placed, and the PRIORITIES 4 netlist was synthesized but not placed and routed. The resource figures are still above the requirements' estimate (see the scheduler notes).

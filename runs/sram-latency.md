@@ -121,3 +121,96 @@ On 67b0f98: `make unit BUILD=<build>` gave 540 passed and 3 failed, the three be
 - The count at which a replay starts does not include pops already in flight, at most 16 a scheduler, which the budgets did not count before either. A short backlog may now start its pops at 24 instead of 12.
 - Only one queue drains at a time in a scheduler. A completion whose queue waits for another queue's drain goes through the SRAM and takes its turn in the picker.
 - Seeds other than the default, and rotations other than the two tests, were not run.
+
+## Replay order on the release 2.0 tree
+
+The drain fix above, merged into the release 2.0 tree (957fc64), broke priority_four_levels, the test of four replay levels against an expected-order model:
+
+```
+error group 0 replay order: queue 717 popped 13 times in a row while another queue of level 1 could replay
+FAIL priority_four_levels (group 0 replay order: queue 717 popped 13 times in a row while another queue of level 1 could replay)
+```
+
+### Cause
+
+We ran the test alone with `+trace_retry`. No drain starts in it, because every event arrives before the credit returns, so the offer of the draining queue ahead of the picker plays no part. The pops come from the level given to short backlogs. Queues 714 and 717 (level 1) each replay 64 events and take turns of two to four pops. At 195.68 us 717 has 14 events left and 714 has 17. second_hold is then high in every 16-cycle sample, so 714 waits for second_limit while 717, below DRAIN_BACKLOG, replays up to outbound_limit. The picker passes over 714 each time the room checks stop it, and 717 takes every turn:
+
+```
+rt 195656.2 0 pop 714
+rt 195678.4 0 pop 714
+rt 195700.6 level wf 0 rf 0 slow 0 hold 1
+rt 195856.2 0 pop 717
+rt 195867.3 0 pop 717
+...
+rt 196067.3 0 pop 717          13th pop of 717 in a row, 714 still at 17
+```
+
+The offer of the draining queue first, with no BURST limit, breaks the order in the same way whenever a drain runs, although this test does not reach it. The scheduler unit test drain_first asks for exactly that, a drain that passes six queues of its own level.
+
+### Fix
+
+- The draining queue is no longer offered ahead of the picker. It takes its turns in the round robin of its level.
+- A backlog below 16 replays up to outbound_limit only until second_hold has stopped a longer backlog that was ready in every other respect. It then waits for second_hold to fall as well (84e4d3c).
+- While a drain runs, every replay of its group yields at drain_hold, so the draining queue's turns come round without it passing anyone (1d74366).
+
+priority_four_levels passes on both commits, with the longest run of one queue within a level at 10 pops and 7 pops of a lower level inside the picker's lag.
+
+### Figures
+
+3 ms runs with the trace, `TB_TRACE_LATENCY=1 <build>/tb/sim/tb +test=<test> +full +full_ms=3 +trace_retry`, the drains and replay loops counted from the trace (latency in ns):
+
+| Tree | sram_third max | sram_third_rotate max | Drain median, sram_third / rotate | Longest drain | Longest replay loop | Written to the SRAM, rotate |
+|---|---|---|---|---|---|---|
+| 957fc64, draining queue first | 1,242 | 1,350 | 478 / 578 | 978 / 1,367 | 756 / 667 | 33.85% |
+| 84e4d3c, draining queue in the picker | 1,220 | 2,103 | 589 / 1,300 | 1,634 / 4,045 | 789 / 700 | 34.10% |
+| 1d74366, the group at drain_hold during a drain | 1,245 | 1,851 | 600 / 878 | 1,244 / 2,767 | 833 / 900 | 33.28% |
+
+On 84e4d3c 6 of the 216 drains of sram_third_rotate gave up, because every short backlog of the group, the draining queue's too, waited for second_hold once a long one had been stopped. sram_third keeps its gain on 1d74366. sram_third_rotate does not, and it also falls to 33.28% through the SRAM at its release of 61 us, below the third that it must carry. Every 3 ms run fails the growth check, which needs 18 windows, as before.
+
+The slowest completion of sram_third_rotate on 1d74366 was parked behind a drain of two events on queue 900:
+
+```
+2183189.9 queue 900 flow 10012 seq 260: 1850 ns, stages 259 67 78 1145 11 292
+  parked, claimed at +1036 ns
+  drain of 900: +-241 to +1003 ns (1244 ns), backlog 2, done, park FIFO 3
+```
+
+In those 1,244 ns group 0 issued 46 pops: 2 of queue 900 and 11, 18 and 15 of 903, 906 and 909, its three level-0 neighbours, which the rotation releases together. Each of 900's last two backlog entries became ready after its turn had passed and waited for a round of the other three, and each of its three returns took one SRAM loop.
+
+### The order and the 1.5 us limit
+
+The unloaded path (590 ns) and the outbound term (630 ns) leave 280 ns of the 1.5 us for the drain itself, less than one SRAM replay loop (244 ns at the shortest, about 300 ns median). The limit was met with the draining queue first because the worst drain and the worst outbound queue did not meet in the runs, not by the bound. With k queues of its level replaying, each turn of the other k - 1 adds up to about eight issues, (k - 1) x 8 / 16 loops at the group's pop limit, before every turn of the draining queue (budgets, Open queues). For the rotation by group (k = 4) that is 1.5 loops a turn, about 450 ns, so a single missed turn takes a parked completion past 1.5 us. Neither of the two forms that we tried returns such a drain inside the limit, and the arithmetic leaves no room for even one turn of another queue. The order takes precedence, so sram_third_rotate misses 1.5 us.
+
+One option within the order was not tried: shorter turns for the whole group while a drain runs (a BURST of 1), which still is round robin. The lane's pipeline lag of about four issues a turn would remain.
+
+### Other checks
+
+We ran `BUILD=<build>/tb JOBS=2 bash tests/top/run.sh` (the CI list) on 659b4f0 and on 84e4d3c, 93 passed and 0 failed on both. priority_four_levels passes, its planted copy with swapped levels is still caught, and r22_drain_hold gives 736 ns on the open queue behind a draining one. sram_third at CI length passes at 1,090 ns, as it did on 957fc64, so it leaves the known misses. `BUILD=<build>/sched bash tests/sched/run.sh` gives 44 passed and 2 failed, the two being drain_first in both builds (487 and 722 cycles against bounds of 434 and 167), which is now a listed miss. short_behind_long and drain_group_level are new. tests/sched/mutate.sh now skips a listed miss when it looks for the failure that catches a planted fault, because drain_first fails without any fault. Its new faults (short backlogs that pass a stopped longer one, a drain level for the draining queue alone) are caught by the new tests, and the fault of a drain with a fixed give-up time, which only drain_first caught before, is now caught by drain_group_level.
+
+### Full length
+
+We ran `<build>/tb/sim/tb +test=<test> +full +wall=7200` for both tests side by side on 659b4f0, on a machine that other jobs were also loading (1,284 and 1,264 s of wall time):
+
+| Run | Tree | Latency max | p99.9 | Scheduler stage max | Written, read | SRAM words | Pause per window, second half | Fitted rise (limit) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| sram_third | 67b0f98 | 1,291 ns | 1,071 ns | 589 ns | 33.38%, 33.38% | 74.2 M/s | 22.0 us mean | 749 ns (3,205 ns) | pass |
+| sram_third | 659b4f0 | 1,346 ns | 1,075 ns | 644 ns | 33.44%, 33.44% | 74.3 M/s | 24.7 us mean | 3,654 ns (3,468 ns) | fail, pause growth |
+| sram_third_rotate | 67b0f98 | 1,466 ns | 1,124 ns | 778 ns | 33.70%, 33.70% | 74.9 M/s | 28.1 us mean | 4,066 ns (3,809 ns) | fail, pause growth |
+| sram_third_rotate | 659b4f0 | 1,978 ns | 1,216 ns | 1,300 ns | 33.29%, 33.29% | 74.0 M/s | 25.8 us mean | -771 ns (3,581 ns) | fail, latency and SRAM share |
+
+```
+sram_third figure latency_max_ns 1345.64
+FAIL sram_third (the pause time still grows over the second half: the fitted line rises by 3653 ns, limit 3468)
+sram_third_rotate figure latency_max_ns 1978.34
+error only 0.332874 of the completions were written to the SRAM
+FAIL sram_third_rotate (in-order latency 1978 ns is above 1500 ns)
+```
+
+Both runs matched 2,001,150 of 2,001,150 events. The growth check now fails on sram_third and passes on sram_third_rotate, the reverse of 67b0f98, with means of 24.7 and 25.8 us a window. We read that as the same scatter as before, but the check is not changed, and full_sram_third joins full_sram_third_rotate in the known misses.
+
+### Not done or not checked
+
+- sram_third_rotate misses 1.5 us (1,978 ns at full length) and carries 33.29% through the SRAM, below the third. Its release time was not tuned again, because that would not change the latency.
+- The scheduler misses 120 MHz out of context on three of four seeds (runs/sched-ooc.md, run 32).
+- The draining queue's turns follow the picker's shared bit pointer. A level that a higher level interrupts within one 32-queue word can find the pointer moved past the queue that was next, so the interrupted turn and the next can go to the same queue. An intermediate form of this change with longer turns showed 14 pops in a row in priority_four_levels this way. The final form stays within the test's limit (10), but the pointer was not changed.
+- Shorter turns for the group during a drain were not tried. The whole design was not placed with the change, and other seeds and rotations were not run.
