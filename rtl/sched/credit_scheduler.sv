@@ -42,7 +42,7 @@ module credit_scheduler
   input  logic              out_ready,
 
   input  logic              second_hold,   // events queued ahead of the links above second_limit
-  input  logic              drain_hold,    // the same above outbound_limit, for short backlogs
+  input  logic              drain_hold,    // the same above outbound_limit, for drains and short backlogs
   output logic [7:0]        out_level,     // outbound and hold FIFO entries
 
   // QUEUE CONFIGURATION

@@ -185,7 +185,7 @@ One option within the order was not tried: shorter turns for the whole group whi
 
 ### Other checks
 
-We ran `BUILD=<build>/tb JOBS=2 bash tests/top/run.sh` (the CI list) on 659b4f0 and on 84e4d3c, 93 passed and 0 failed on both. priority_four_levels passes, its planted copy with swapped levels is still caught, and r22_drain_hold gives 736 ns on the open queue behind a draining one. sram_third at CI length passes at 1,090 ns, as it did on 957fc64, so it leaves the known misses. `BUILD=<build>/sched bash tests/sched/run.sh` gives 44 passed and 2 failed, the two being drain_first in both builds (487 and 722 cycles against bounds of 434 and 167), which is now a listed miss. short_behind_long and drain_group_level are new. tests/sched/mutate.sh now skips a listed miss when it looks for the failure that catches a planted fault, because drain_first fails without any fault. Its new faults (short backlogs that pass a stopped longer one, a drain level for the draining queue alone) are caught by the new tests, and the fault of a drain with a fixed give-up time, which only drain_first caught before, is now caught by drain_group_level.
+We ran `BUILD=<build>/tb JOBS=2 bash tests/top/run.sh` (the CI list) on 659b4f0 and on 84e4d3c, 93 passed and 0 failed on both. priority_four_levels passes, its planted copy with swapped levels is still caught, and r22_drain_hold gives 736 ns on the open queue behind a draining one. sram_third at CI length passes at 1,090 ns, as it did on 957fc64, so it leaves the known misses. `BUILD=<build>/sched bash tests/sched/run.sh` gives 44 passed and 2 failed, the two being drain_first in both builds (487 and 722 cycles against bounds of 434 and 167), which is now a listed miss. short_behind_long and drain_group_level are new. tests/sched/mutate.sh now skips a listed miss when it looks for the failure that catches a planted fault, because drain_first fails without any fault. Its new faults (short backlogs that pass a stopped longer one, a drain level for the draining queue alone) are caught by the new tests, and the fault of a drain with a fixed give-up time, which only drain_first caught before, is now caught by drain_group_level. The whole script, `BUILD=<build> sh tests/sched/mutate.sh` on 9510f0b, reports 26 caught and 0 missed. The in-flight fault had to name its line more exactly, because the stop flag repeats the in-flight test.
 
 ### Full length
 
