@@ -179,9 +179,9 @@ In those 1,244 ns group 0 issued 46 pops: 2 of queue 900 and 11, 18 and 15 of 90
 
 ### The order and the 1.5 us limit
 
-The unloaded path (590 ns) and the outbound term (630 ns) leave 280 ns of the 1.5 us for the drain itself, less than one SRAM replay loop (244 ns at the shortest, about 300 ns median). The limit was met with the draining queue first because the worst drain and the worst outbound queue did not meet in the runs, not by the bound. With k queues of its level replaying, each turn of the other k - 1 adds up to about eight issues, (k - 1) x 8 / 16 loops at the group's pop limit, before every turn of the draining queue (budgets, Open queues). For the rotation by group (k = 4) that is 1.5 loops a turn, about 450 ns, so a single missed turn takes a parked completion past 1.5 us. Neither of the two forms that we tried returns such a drain inside the limit, and the arithmetic leaves no room for even one turn of another queue. The order takes precedence, so sram_third_rotate misses 1.5 us.
+The unloaded path (590 ns) and the outbound term (630 ns) leave 280 ns of the 1.5 us for the drain itself, less than one SRAM replay loop (244 ns at the shortest, about 300 ns median). The limit was met with the draining queue first because the worst drain and the worst outbound queue did not meet in the runs, not by the bound. With k queues of its level replaying, each turn of the other k - 1 adds up to about eight issues, (k - 1) x 8 / 16 loops at the group's pop limit, before every turn of the draining queue (budgets, Open queues). For the rotation by group (k = 4) that is 1.5 loops a turn, about 450 ns, so a single missed turn takes a parked completion past 1.5 us. None of the three forms that we tried returns such a drain inside the limit, and the arithmetic leaves no room for even one turn of another queue. The order takes precedence, so sram_third_rotate misses 1.5 us.
 
-One option within the order was not tried: shorter turns for the whole group while a drain runs (a BURST of 1), which still is round robin. The lane's pipeline lag of about four issues a turn would remain.
+A third form within the order gave every queue of the group a BURST of 1 while a drain runs, which is still round robin (`is_stay = drain_active ? burst == '0 : burst < BW'(BURST)` on 450c5ae, not kept). The lane's lag of about four issues a turn remains, and the 3 ms runs gave 1,245 and 2,058 ns, with a median drain of 600 and 900 ns and the longest 1,244 and 2,900 ns. priority_four_levels passed on it.
 
 ### Other checks
 
@@ -213,4 +213,4 @@ Both runs matched 2,001,150 of 2,001,150 events. The growth check now fails on s
 - sram_third_rotate misses 1.5 us (1,978 ns at full length) and carries 33.29% through the SRAM, below the third. Its release time was not tuned again, because that would not change the latency.
 - The scheduler misses 120 MHz out of context on three of four seeds (runs/sched-ooc.md, run 32).
 - The draining queue's turns follow the picker's shared bit pointer. A level that a higher level interrupts within one 32-queue word can find the pointer moved past the queue that was next, so the interrupted turn and the next can go to the same queue. An intermediate form of this change with longer turns showed 14 pops in a row in priority_four_levels this way. The final form stays within the test's limit (10), but the pointer was not changed.
-- Shorter turns for the group during a drain were not tried. The whole design was not placed with the change, and other seeds and rotations were not run.
+- Turns without the lane's lag (squashing the owner's copies in the issue lane when it yields) were not tried. The whole design was not placed with the change, and other seeds and rotations were not run.
