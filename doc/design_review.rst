@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T14. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, and faults found while building the fixes and running the tests are T1 to T15. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The QSPI side takes qspi_arst, a kept copy of host_arst, which can be placed near its own loads.
      - clock tb_clock_reset (copy equals host_arst), crossings of every release route
+   * - T15
+     - nextpnr routes a global clock with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight nets have taken those. The core clock, with the most clock pins, was routed last of eleven globals, so every route left it unrouted while its timing report met 90 MHz, since global nets count as zero delay.
+     - critical
+     - The five engine lane clocks take DCCAs in the netlist, which leaves six promoted globals, and every seed must show every sink of every global reached by a routed wire (flow/global_sinks.py).
+     - globals (small design, skipped and routed forms), the global sink check of every release seed (runs/clock-globals.md)
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

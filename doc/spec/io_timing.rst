@@ -335,4 +335,6 @@ The figures that differ between the seeds of the release route are these. The ot
 
 The credit capture, the QSPI launch and the oscillator routing of the release route were replaced after it, so its seeds table keeps only the figures that still apply, and its QSPI rows describe the falling-edge launch of release 1.0. The worst pause and alert path (8.197 ns, pause[3] on seed 2) makes the total 22.2 + 8.197 + 26.0 = 56.4 ns, and the budget is still met. On release 1.0 the worst path into the QSPI I/O cell registers (4.017 ns on seed 3) left 5.983 ns of the half period.
 
+We read the same figures again from the four seeds of the release 2.0 route (34cfc6e, its lane clocks on buffers of the netlist). Every engine lane has D = 0.200 ns with no spread between the lanes of a link, so the lane clock buffers kept their dedicated paths from the clock pins. Every credit line reaches its IDDRX1F 0.050 ns after its pad and every cell gets sample_clk 0.150 ns after the PLL output, as in the route of fe22eed. The worst pause and alert path is 8.089 ns, inside the 8.197 ns of the budget above, and the worst QSPI pad to register path is 4.702 ns. The figures inside the I/O cells are those of every route before.
+
 flow/io_figures.py prints these figures for one seed. For a pad driven from an I/O cell register it gives the register, the origin and edge of its clock, the insertion delay, the clock to output from the timing database and the route inside the I/O tile. It stops with an error when a file is missing or truncated, when a line of the SDF file or the configuration cannot be read, when a port of the pin constraints or a port group has no figure, and when the configuration selects an I/O cell register that has no route in the SDF file or no figure in the timing database. The figures in this section are its output on the four seeds of the release route and on seed 1 of the route of fe22eed. With ``--clock-paths`` it checks only the PLL reference paths, which flow/pnr.sh makes a condition of every seed.

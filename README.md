@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it took 23 minutes with sixteen place-and-route runs beside it, and takes about twelve when the machine is otherwise idle (estimate from the earlier runs, not measured on this tree).
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it took 16 min 40 s on 34cfc6e with two release runs beside it. It was not timed on an idle machine.
 
 Other targets, run outside CI:
 
@@ -40,7 +40,7 @@ Other targets, run outside CI:
 |---|---|
 | make model | Murphi models (Debian package rumur), the good ones must pass and every broken variant must fail |
 | make ooc | out-of-context place and route of each unit against a third above its clock, two seeds |
-| make pnr SEED=n | full place and route on one seed, with a placement PNG |
+| make pnr SEED=n | full place and route on one seed, with a placement PNG and the clock, crossing and global sink checks |
 | make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions, coverage, four-state run, netlist smoke test, models |
 | flow/growth.sh OUT BEFORE AFTER | each unit synthesized alone on two trees, fails on growth above a tenth |
 
@@ -48,38 +48,39 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is commit 05e3937 (runs/release-1.0.md). The repository holds no release tag, so a release is named by its commit. Two more release runs were made on fresh clones, of a release 1.1 candidate and a release 2.0 candidate, and each failed one item: timing on the committed seed (below). Neither release is therefore complete. The 1.1 candidate (runs/release-1.1.md) makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. The 2.0 candidate (runs/release-2.0.md) adds a 9-bit error count per flow and a fourth replay priority on the same pins.
+Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md) and release 2.0 is commit 34cfc6e (runs/release-2.0.md). The repository holds no release tag, so a release is named by its commit. Each of the two later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins.
 
-Each candidate was made in two runs of `make release`. The first runs, of 8d31693 (1.1) and 17ff5b8 (2.0), made every item but place and route: their placement hook fenced cells so that the static placer's legaliser never ended (1.1), or found no block RAM sites for the slices (2.0). The floorplan script was changed, and synthesis, place and route and the bitstream were made again on fresh clones of 11fa492 (1.1) and b8e70ed (2.0). Each of those commits differs from its first run's tree in flow/floorplan.py and flow/growth.sh only. The landed tree differs from the 2.0 candidate in the IDDRX1F simulation model (tests only), the documents and the records.
+Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
 Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length) | 17ff5b8, runs/release-2.0.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 17ff5b8, runs/release-2.0.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 17ff5b8, runs/release-2.0.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the two retry runs | every CI test and the three full-length runs above; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third and sram_third_rotate at full length reach 2,117 and 3,808 ns (known issue) | 17ff5b8, runs/release-2.0.md; runs/latency.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length) | 342ec93, runs/release-2.0.md |
+| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 342ec93, runs/release-2.0.md |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 342ec93, runs/release-2.0.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third and sram_third_rotate reach 1,961 and 3,598 ns at full length and sram_third 1,554 ns at CI length (known issue, three attempts) | 342ec93, runs/release-2.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | r18_runs_in_bounds 10.9 us with runs inside at the failure and the healthy links at 99.99% of their rate; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | b7f90e9, CI list of tests/top |
-| timing met on every clock with real I/O | not met on the committed seed | release 2.0: every clock, hold and crossing met on seed 2 (core 93.63 MHz); the committed seed 1 misses the core by 0.036 ns (89.71 MHz) on the merge grant into engine 4's relay, seeds 3 and 4 by 0.08 and 0.14 ns (89.39, 88.92 MHz). Release 1.1: seed 3 met everything (core 90.53 MHz), seed 1 misses the core (87.60 MHz) on the same path, seed 2 two crossing bounds, seed 4 sample_clk (185.12 MHz against 200). Hold 0 on every seed of both. Interface budgets in doc/spec/io_timing.rst | b8e70ed, runs/release-2.0.md; 11fa492, runs/release-1.1.md |
+| timing met on every clock with real I/O | met | release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz on seeds 1 to 4, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Every other clock at least 22% above its target, hold 0, all 28 crossings bounded, every sink of every global routed, on all eight routes. Interface budgets in doc/spec/io_timing.rst | f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
 Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 712 passed, 0 failed: lint, reference model, 544 unit checks, 93 top-level tests with scenarios and plants, the training-off check, synthesis, pins, path ranking, packing and 5 planted bugs; 23 min 28 s with sixteen place-and-route runs on the machine beside it, of which the top-level tests took 12 min 25 s | 95bc390 (its RTL, tests and flow are the landed tree's but for the floorplan script) |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 715 passed, 0 failed, 1 known miss (sram_third at CI length): lint, reference model, 548 unit checks with the global sink check, 93 top-level tests with scenarios and plants, the training-off check, synthesis, pins, path ranking, packing and 5 planted bugs; 16 min 40 s with two release runs on the machine beside it | 34cfc6e |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
-| Murphi models (make model) | 40 passed, 0 failed | 8d31693 and 17ff5b8 |
+| global clock sinks | every sink of all eleven globals reached on the eight release routes; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
+| Murphi models (make model) | 40 passed, 0 failed | 6b1e045 and 342ec93 |
 | planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
-| top-level line coverage | 95.9% (1.1) and 96.0% (2.0) of RTL lines | 8d31693, 17ff5b8 |
-| four-state run after reset | 9 of 9 output groups never unknown after their reset | 8d31693, 17ff5b8 |
-| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails | 8d31693, 17ff5b8 |
-| SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM, 74.8 M words/s; backlog and pause time fall over the second half (fitted rises -3.1 records and -980 ns) | 17ff5b8, runs/release-2.0.md |
-| whole-design synthesis | 1.1: 54,209 LUT4, 4,307 CCU2C, 37,341 FF, 197 DP16KD. 2.0: 54,672 LUT4, 4,399 CCU2C, 37,668 FF, 205 DP16KD | 8d31693, 17ff5b8 |
-| growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.3%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
-| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | 8d31693, 17ff5b8 |
-| bitstream | ecppack packs the routes; the release script took seed 2 of release 2.0 (1,901,661 bytes) and seed 3 of release 1.1 (1,870,506 bytes), the first timing-clean seeds, because seed 1 misses | b8e70ed |
+| top-level line coverage | 96.1% (1.1) and 96.2% (2.0) of RTL lines | 6b1e045, 342ec93 |
+| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93 |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails | 6b1e045, 342ec93 |
+| SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; sram_third's backlog and pause time rise by 4.9 records and 1,381 ns over the second half, sram_third_rotate's fall (-1.2 records, -1,645 ns) | 342ec93, runs/release-2.0.md |
+| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD | f3233bb, 34cfc6e |
+| growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
+| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e |
+| bitstream | ecppack packs seed 1, the committed seed, of each release (1,890,426 and 1,923,570 bytes) | f3233bb, 34cfc6e |
 
 Out of context, each unit against a third above its clock (two seeds):
 
@@ -89,7 +90,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | reorder slice with the error counts | 120 MHz | 110.8 MHz | 109.9 MHz | 6210ec7, runs/slice-ooc.md |
 | credit scheduler | 120 MHz | 122.8 MHz | 120.9 MHz (seed 3 117.5 MHz) | run 29, runs/sched-ooc.md |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
-| engine receiver with training, core / lane | 120 / 267 MHz | 151.7 / 325.5 MHz | 155.4 / 335.0 MHz | runs/link-ooc.md |
+| engine receiver with training, core / lane | 120 / 267 MHz | 146.8 / 333.6 MHz | 156.2 / 320.3 MHz | e95fc36, runs/link-ooc.md |
 | credit sampler, sample / core | 267 / 120 MHz | 377.9 / 158.8 MHz | 363.5 / 160.1 MHz | runs/link-ooc.md |
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
 | slot FIFO, core / transmit | 120 / 133 MHz | 136.0 / 188.0 MHz | not run | 69959ed, runs/link-ooc.md |
@@ -101,14 +102,15 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The scheduler misses 120 MHz out of context on one of four seeds** (117.5 MHz on seed 3, at the drain start count) since the drain change of R22, and meets it on the other three (runs/sched-ooc.md).
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Synthesis merges register copies that the slice RTL names as copies** (`kind_copy4`, `young_bits`), so those comments overstate the netlist (runs/slice-ooc.md).
-- **Timing is not met on the committed seed of releases 1.1 and 2.0.** Seed 1 misses the 90 MHz core clock by 0.30 ns (1.1, 87.60 MHz) and 0.036 ns (2.0, 89.71 MHz), in both on the path from the merge's grant into the pop of engine 4's relay, 2.7 ns of it one net across the die. Release 2.0 meets every clock on seed 2, release 1.1 on seed 3, so the rule of the committed seed and one other is missed by one seed. Release 1.1's seed 2 also exceeds two crossing bounds from sample_clk into the QSPI domain (2.93 ns against 2.50 and 5.07 against 5.00), and its seed 4 misses sample_clk (185.12 MHz). The floorplan no longer fences logic (below), which moved engine 4's relay away from the merge. Registering the grant on that path is the next fix; it was not made or routed (runs/release-2.0.md).
+- **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). The release routes of f3233bb and 34cfc6e route all eleven globals and reach every sink. A board has never run any of these bitstreams.
+- **sample_clk has little margin.** The reset sequencers and the credit samplers run at 200 MHz and reach 202.51 to 227.63 MHz on the release seeds, 1.3% above the target at the least (release 2.0, seed 2). Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
-- **sram_third and sram_third_rotate miss 1.5 us at full length** (2,117 and 3,808 ns, listed misses). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its backlog and its drain (up to 128 cycles). The scheduler specification does not guarantee that state (doc/spec/budgets.rst, Open queues); the bench counts it as open. The third and the backlog hold: 33.6% through the SRAM and no growth over the second half.
+- **sram_third and sram_third_rotate miss 1.5 us at full length** (1,961 and 3,598 ns on 6b1e045, listed misses), and sram_third also at CI length since the five credit carry registers (1,554 ns, listed). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its own backlog in the SRAM and its drain. Three attempts are recorded (runs/sram-latency.md): the trace of the cause, a drain that goes ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third then failing its pause growth check and the scheduler at 108.0 MHz). The limit is the arithmetic of the last row of the open-queue bounds: 590 ns unloaded and 630 ns of outbound queueing leave 280 ns for a drain, less than one SRAM replay loop (244 to 778 ns), before the other queues of the same level take their turns. Neither fix is in this tree. The third and the backlog hold: 33.6% through the SRAM.
 - **About 1,000 waiting flows keep the pause lines up.** Each waiting flow holds a parked completion, and PARKED_BOUND (256 a slice, from the 50 us arithmetic) raises the pause lines long before 1,000 flows wait. In r18_engine_fail_runs the healthy links therefore accept nothing in the 50 us after the failure, and their in-order latency reaches 4.35 us (not checked in that test). Every engine-down event still arrives within 50 us. Within the bounds (r18_runs_in_bounds) the healthy links keep 99.99%.
 - **ANY ways in the pending table (R21).** any_ways makes 97 ANY ways at full load with a third early, and 290 in-order completions are reclassified into the second class, the worst at 2,388 ns. The 1,034 others stay under 1.5 us (1,379 ns). Exact positions need twelve more block RAMs, and the device has three to spare after the error counts.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. Its unit testbench drives the 1.5 ns of DPU and board skew but not the clock skew, so the last 0.2 ns of the budget is argued, not simulated.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in fixed intervals of 65,536 cycles, so 8 errors split across a boundary do not trigger a retrain.
-- **The engine receivers are larger than planned.** Each grew by about 520 logic cells with training, against an estimate of 150, so the device holds 78,212 of 83,640 logic cells (93.5%) after placement in release 2.0.
+- **The engine receivers are larger than planned.** Each grew by about 520 logic cells with training, against an estimate of 150, so the device holds 77,868 of 83,640 logic cells (93%) after placement in release 2.0.
 - **Block RAM headroom is 3** (205 of 208 in release 2.0).
 - **Resource estimates exceeded.** A slice takes about 8,300 LUT4 and 65 block RAMs against 7,000 and 34, the retry store 18 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.

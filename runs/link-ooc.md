@@ -122,3 +122,15 @@ The release figure of logic cells is from its placed design, ours from packing o
 - Place and route of the whole design with the delay cells, so no routed figure of the DELAYF control nets or of the full-design timing. The logic growth of 3,154 cells is about four times the plan's estimate.
 - The DELAYF tap of 25 ps and its settling time after a MOVE pulse are assumed. The check starts 10 core cycles after the pulse.
 - Hold time, as before.
+
+## Registered lane status and merge ready
+
+On e95fc36 the training logic registers its lane status outputs and its window centre, and the merge pops a granted head one cycle later from a flip-flop. tests/link/ooc.sh on that tree, seeds 1 and 2:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| engine_rx | clk | 120 | 146.78 | 156.20 |
+| engine_rx | lane_clk | 267 | 333.56 | 320.31 |
+| merge | clk | 120 | 188.71 | not run |
+
+The receiver's core clock is 4.9 MHz lower on seed 1 and 0.8 MHz higher on seed 2 than before the change, both a fifth above the target. In the full design the change removed the training paths that the host's status read had stretched across the die (runs/release-1.1.md).
