@@ -197,6 +197,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - critical
      - The five engine lane clocks take DCCAs in the netlist, which leaves six promoted globals, and every seed must show every sink of every global reached by a routed wire (flow/global_sinks.py).
      - globals (small design, skipped and routed forms), the global sink check of every release seed (runs/clock-globals.md)
+   * - T16
+     - Engine 4 fails while about 800 flows wait on it with a parked completion each. After its walk every flow has its event, but the flows keep their parked completions until their gaps fill or time out, so the held counts stay above parked_bound and the pause lines stop the four healthy engines for the whole 50 us after the failure.
+     - major
+     - While an engine is out and both walks are over, the pause lines use down_waiting_bound and down_parked_bound, derived for a next failure that leaves three healthy engines. An engine that rejoins above the normal bounds keeps its own line high until the counts fall below them.
+     - top r18_engine_fail_runs, r18_engine_returns, host unit register defaults
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

@@ -156,6 +156,8 @@ package router_pkg;
     logic [5:0]  gap_timeout;       // ticks, 1 to 31
     logic [12:0] waiting_bound;     // pause when waiting flows of both slices reach this
     logic [11:0] parked_bound;      // pause when one slice holds this many parked
+    logic [12:0] down_waiting_bound; // the same two bounds while an engine is out, after its walk
+    logic [11:0] down_parked_bound;
     logic [7:0]  outbound_limit;    // events queued ahead of the links above which background work yields
     logic [7:0]  second_limit;      // events queued ahead of the links above which runs and replays yield
     logic [4:0]  engine_enable;

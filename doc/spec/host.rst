@@ -232,6 +232,16 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - RW
      - 12
      - [7:0] events queued ahead of the links above which release runs and replays yield
+   * - 0x017
+     - DOWN_WAITING_BOUND
+     - RW
+     - 896
+     - [12:0] waiting flows of both slices that raise the pause lines while an engine is out and the walks are over
+   * - 0x018
+     - DOWN_PARKED_BOUND
+     - RW
+     - 544
+     - [11:0] completions held by one slice that raise the pause lines while an engine is out and the walks are over
    * - 0x020
      - FLOW_DATA
      - RW

@@ -204,8 +204,12 @@ CI tests
      - R22
    * - r18_engine_fail_runs
      - 960 flows (mask 1F, waiting_bound 4,000, parked_bound left at its default) park 1 and 3 on engines 0 to 3, then number 0 of each arrives in the 17 us before engine 4 fails, so each waits on 3 with number 1 in the second class. 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, for 55 us. Number 2 follows 57 us after the failure
-     - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure unless the pause lines rose before it. The accepted rate of engines 0 to 3 over the 50 us is reported against the offered 44.4 M/s, with the pause time in that window
-     - R18, R6
+     - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure unless the pause lines rose before it, counting only flows whose numbers 1 and 3 both parked. The pause lines of engines 0 to 3 fall no later than 3 us after the last engine-down event of the walk leaves the pins, and from the later of the two to the end of the 50 us engines 0 to 3 accept at least 95% of their offered 44.4 M/s. The accepted fraction over the whole 50 us and the pause time of engines 0 to 3 in it are reported
+     - R18, R6, T16
+   * - r18_engine_returns
+     - as r18_engine_fail_runs up to engine 4's failure. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 40 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after that
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds, and falls within 2 us after that. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
+     - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3
      - every engine-down event within 50 us. When the parked bound stops the parks short the log says so, and the pause lines must have risen

@@ -91,6 +91,8 @@ module host_regs
   localparam logic [23:0] REG_OUTBOUND_LIMIT = 24'h014;
   localparam logic [23:0] REG_ENGINE_ENABLE  = 24'h015;
   localparam logic [23:0] REG_SECOND_LIMIT   = 24'h016;
+  localparam logic [23:0] REG_DOWN_WAITING_BOUND = 24'h017;
+  localparam logic [23:0] REG_DOWN_PARKED_BOUND  = 24'h018;
   localparam logic [23:0] REG_FLOW_DATA      = 24'h020;
   localparam logic [23:0] REG_FLOW_CMD       = 24'h021;
   localparam logic [23:0] REG_FLOW_STATUS    = 24'h022;
@@ -119,13 +121,15 @@ module host_regs
   localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd1, 8'd0};
 
   localparam router_cfg_t CFG_DEFAULT = '{
-    tick_cycles:    16'd4096,
-    gap_timeout:    6'd4,
-    waiting_bound:  13'd640,
-    parked_bound:   12'd256,
-    outbound_limit: 8'd24,
-    second_limit:   8'd12,
-    engine_enable:  5'h1F
+    tick_cycles:        16'd4096,
+    gap_timeout:        6'd4,
+    waiting_bound:      13'd640,
+    parked_bound:       12'd256,
+    down_waiting_bound: 13'd896,
+    down_parked_bound:  12'd544,
+    outbound_limit:     8'd24,
+    second_limit:       8'd12,
+    engine_enable:      5'h1F
   };
 
   localparam logic [1:0] QCFG_CMD_WRITE = 2'd1;
@@ -360,6 +364,8 @@ module host_regs
         REG_OUTBOUND_LIMIT[6:0]: exec_value = {24'h0, cfg.outbound_limit};
         REG_ENGINE_ENABLE[6:0]:  exec_value = {27'h0, cfg.engine_enable};
         REG_SECOND_LIMIT[6:0]:   exec_value = {24'h0, cfg.second_limit};
+        REG_DOWN_WAITING_BOUND[6:0]: exec_value = {19'h0, cfg.down_waiting_bound};
+        REG_DOWN_PARKED_BOUND[6:0]:  exec_value = {20'h0, cfg.down_parked_bound};
 
         // A flow command waits for the previous one, and so do reads of its result.
         REG_FLOW_DATA[6:0]:      exec_value = flow_data;
@@ -483,6 +489,8 @@ module host_regs
           {1'b1, REG_OUTBOUND_LIMIT[6:0]}: cfg.outbound_limit     <= bus_wdata[7:0];
           {1'b1, REG_ENGINE_ENABLE[6:0]}: cfg.engine_enable      <= bus_wdata[4:0];
           {1'b1, REG_SECOND_LIMIT[6:0]}:  cfg.second_limit       <= bus_wdata[7:0];
+          {1'b1, REG_DOWN_WAITING_BOUND[6:0]}: cfg.down_waiting_bound <= bus_wdata[12:0];
+          {1'b1, REG_DOWN_PARKED_BOUND[6:0]}:  cfg.down_parked_bound  <= bus_wdata[11:0];
           {1'b1, REG_FLOW_DATA[6:0]}: flow_data              <= bus_wdata;
           {1'b1, REG_QCFG_QUEUE[6:0]}: qcfg_queue_reg         <= bus_wdata[9:0];
           {1'b1, REG_QCFG_LIMITS[6:0]}: qcfg_limits_reg        <= bus_wdata;
