@@ -150,21 +150,20 @@ While an engine is out
 
 The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In r18_engine_fail_runs about 800 flows wait on engine 4, and on commit aae2d8a the healthy links accepted nothing in the 50 us after the failure.
 
-Once the walk is over, those flows matter only to the next failure, and the next failure leaves three healthy engines. Their in-order traffic takes 33.3 M/s of the bonded link and leaves the other 33.3 M/s to the events, 46 x 33.3 = 1,532 slots. So while an engine is out and both walks are over, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018).
+Once every engine-down event of the walk has left its slice, those flows matter only to the next failure, and the next failure leaves three healthy engines. Their in-order traffic takes 33.3 M/s of the bonded link and leaves the other 33.3 M/s to the events, 46 x 33.3 = 1,532 slots. So while an engine is out and the slices have no engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018).
 
-* An engine is out while its link is down. An engine that rejoins while the normal bounds are exceeded stays out, and its own pause line stays high, until the waiting flows and both held counts are below the normal bounds again. It starts no job in that time and sends at most the 64 completions of jobs it accepted before it failed, which the 320 below counts, so a failure of another engine still finds only three healthy engines.
-* Both walks are over once neither slice has offered a sweep for 16 core cycles and no engine has gone down in that time. The sweeps are then out of the slice pipelines, and their events wait in the entry and outbound FIFOs that the terms below count.
+* An engine is out while its link is down. An engine that is down while the normal bounds are exceeded stays out, with its own pause line high, until the waiting flows and both held counts are below the normal bounds and 50 us have passed since the newest engine failure. It starts no job in that time and sends at most the 64 completions of jobs it accepted before it failed, which the 320 below counts. A failure therefore keeps, for its whole 50 us, the healthy engines that its budget counted, also when another engine's link comes back meanwhile.
+* The slices have no engine-down work left once, for 16 core cycles, neither has offered a sweep or held an engine-down event in its second class, and no engine has gone down. Events of the walk can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts.
 
 The second case then needs
 
-    2 x down_parked_bound + 320 + 64 + 42 <= 1,532, that is down_parked_bound <= 553.
+    2 x down_parked_bound + 320 + 64 + 64 + 42 <= 1,532, that is down_parked_bound <= 521,
 
-The first case needs W + 42 <= 1,532 with W < down_waiting_bound + 320. One slice sends at most 28.4 M/s of error events, so when the waiting flows sit in one slice they also need (W + 42) / 28.4 M/s <= 46 us, and that gives down_waiting_bound <= 944. The defaults are down_parked_bound 544 (1,514 slots, 45.5 us) and down_waiting_bound 896 (1,258 events, 44.3 us from one slice).
+where the first 64 is the entry FIFOs as above and the second the first-class FIFOs. down_parked_bound defaults to 480, which gives 1,450 slots (43.5 us) and leaves 82, as the normal bounds do, for the second events that a walk can give flows that start waiting during it. The first case needs W + 64 + 42 <= 1,532 with W < down_waiting_bound + 320. One slice sends at most 28.4 M/s of error events, so when the waiting flows sit in one slice they also need W + 32 + 42 + 62 <= 46 x 28.4 = 1,306, and that gives down_waiting_bound <= 850. It defaults to 832. With the default down_parked_bound the held bound comes first here too, because one slice below 480 held completions has at most 800 waiting flows.
 
-A walk that is under way uses the normal bounds, because its own events have not yet left their slices. Two failures less than one walk apart are outside this arithmetic, as they are under the normal bounds.
+While a walk is under way, and while any of its events waits in a second class, the normal bounds apply, because new second-class items would share the link with the events still inside. Two failures less than one walk apart are outside this arithmetic, as they are under the normal bounds.
 
-The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind up to 1,514 items at the 22.2 M/s that four healthy engines leave, 68 us from the park, against 42 us under the normal bounds. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
-
+The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 480 + 320 + 64 + 42 = 1,386 items at the 22.2 M/s that four healthy engines leave, 62 us from the park, against 42 us under the normal bounds. While that event is inside its slice the normal bounds are back, so it waits that long only when the held counts were already near the down bounds when it was queued. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
 
 Resources
 ---------

@@ -208,7 +208,7 @@ CI tests
      - R18, R6, T16
    * - r18_engine_returns
      - as r18_engine_fail_runs up to engine 4's failure. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 40 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after that
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds, and falls within 2 us after that. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds and 50 us have passed since engine 2's failure, and falls within 2 us after the later of the two. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3

@@ -31,7 +31,7 @@ module reorder_slice
   output logic [11:0]       parked_count,
   output logic [11:0]       held_count,      // parked plus released completions not yet out
   output logic              down_second,     // an engine-down event waits in the second class
-  output logic              sweep_busy,      // the walker still offers engine-down sweeps
+  output logic              down_busy,       // sweeps offered, or an engine-down event in the second class
   output logic              marker_decided,  // a close was decided, its marker is in the slice
 
   output logic              cnt_in_order,
@@ -413,10 +413,6 @@ module reorder_slice
     .offer_valid(walk_valid), .offer_sweep(walk_sweep), .offer_flow(walk_flow),
     .map_read(walk_read), .map_address(walk_address), .map_word(walk_word)
   );
-
-  always_ff @(posedge clk)
-    sweep_busy <= !rst && (walk_sweep || start_sweep);
-
   // S0 ARBITRATION
   localparam int FIRST_DEPTH = 32;
   localparam int ORDER_DEPTH = 32;
@@ -1599,6 +1595,7 @@ module reorder_slice
       else if (refused != 6'(STALL_LIMIT)) refused <= refused + 1'b1;
     end
     down_second <= !rst && !clearing && down_entries != 0 && refused != 6'(STALL_LIMIT);
+    down_busy   <= !rst && !clearing && (walk_sweep || start_sweep || down_entries != 0);
   end
 
   always_ff @(posedge clk) begin

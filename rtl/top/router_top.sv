@@ -214,7 +214,7 @@ module router_top
   logic      [1:0] slice_ev_valid, slice_ev_ready;
   logic [1:0][12:0] waiting_count;
   logic [1:0][11:0] parked_count, held_count;
-  logic [1:0]       sweep_busy;
+  logic [1:0]       down_busy;
   logic [1:0][8:0]  slice_count;
   event_t    [1:0] trace_event;
   logic      [1:0] trace_valid, marker_out;
@@ -274,7 +274,7 @@ module router_top
       .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
       .ev(slice_ev[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
       .waiting_count(waiting_count[s]), .parked_count(parked_count[s]), .held_count(held_count[s]),
-      .down_second(down_second[s]), .sweep_busy(sweep_busy[s]), .marker_decided(marker_out[s]),
+      .down_second(down_second[s]), .down_busy(down_busy[s]), .marker_decided(marker_out[s]),
       .cnt_in_order(count_inc[0]), .cnt_parked(count_inc[1]),
       .cnt_released(count_inc[2]), .cnt_late(count_inc[3]),
       .cnt_duplicate(count_inc[4]), .cnt_park_full(count_inc[5]),
@@ -563,21 +563,25 @@ module router_top
   // PAUSE
   // Every line leaves a register of its pause_line, which holds each level for 64 core
   // cycles and sends the retrain requests.
-  // While an engine is out (down, or back but still held) and both walks are over, the
-  // down bounds replace the normal ones, because the next failure then leaves three
-  // healthy engines and half again as many link slots for its events. An engine that
-  // comes back above the normal bounds keeps its own line high until the held counts
-  // fall below them, so that a failure right after its return still meets the normal budget.
+  // While an engine is out and no engine-down work is left in either slice, the down
+  // bounds replace the normal ones, because the next failure then leaves three healthy
+  // engines and half again as many link slots for its events. An engine that is down
+  // while the normal bounds are exceeded stays out, with its own line high, until the
+  // counts are below them and 50 us have passed since the newest failure, so that every
+  // failure keeps the healthy engines that its budget counted.
+  localparam int FAILURE_CYCLES = 4500;       // 50 us at 90 MHz
+
   if (1) begin : pause_end
     logic             rst_local, pause_all, saturated;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
     logic [4:0]       high, retrain, down, out;
-    logic [1:0]       sweeping;
+    logic [1:0]       down_work;
     logic [12:0]      waiting_bound, down_waiting_bound;
     logic [11:0]      parked_bound, down_parked_bound;
-    logic             within_normal, within_down, walks_over;
-    logic [4:0]       quiet;                  // cycles since the last walk or new down engine
+    logic             within_normal, within_down, walks_over, settled;
+    logic [4:0]       quiet;                  // cycles without engine-down work
+    logic [12:0]      since_failure;
 
     (* keep *) always_ff @(posedge clk) begin
       rst_local          <= rst;
@@ -587,7 +591,7 @@ module router_top
       high               <= fifo_high;
       retrain            <= train_request;
       down               <= engine_down;
-      sweeping           <= sweep_busy;
+      down_work          <= down_busy;
       waiting_bound      <= cfg.waiting_bound;
       parked_bound       <= cfg.parked_bound;
       down_waiting_bound <= cfg.down_waiting_bound;
@@ -600,21 +604,25 @@ module router_top
     assign within_down   = 14'(waiting[0]) + 14'(waiting[1]) < 14'(down_waiting_bound)
                            && held[0] < down_parked_bound && held[1] < down_parked_bound;
 
-    // WALK STATE
-    // The sixteen quiet cycles cover the slices' view of a new down engine, which reaches
-    // their walkers and comes back as sweep_busy about six cycles later, and the sweeps
-    // still inside the slice pipelines.
+    // ENGINE-DOWN WORK
+    // A new down engine shows in down_busy three cycles later, and a sweep leaves S0 about
+    // seven cycles before its event enters the second class, so the slices count as done
+    // only after sixteen quiet cycles.
     always_ff @(posedge clk) begin
-      if (rst_local || sweeping != 0 || (engine_down & ~down) != 0) quiet <= '0;
+      if (rst_local || down_work != 0 || (engine_down & ~down) != 0) quiet <= '0;
       else if (!quiet[4]) quiet <= quiet + 1'b1;
+
+      if (rst_local || (engine_down & ~down) != 0) since_failure <= '0;
+      else if (!settled) since_failure <= since_failure + 1'b1;
     end
 
     assign walks_over = quiet[4];
+    assign settled    = since_failure == 13'(FAILURE_CYCLES);
 
     // ENGINES OUT
     always_ff @(posedge clk) begin
       if (rst_local) out <= '0;
-      else out <= (down | out) & {5{!within_normal}};
+      else out <= (down & {5{!within_normal}}) | (out & {5{!(within_normal && settled)}});
     end
 
     always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Planted faults in copies of the link units. Each must make its testbench fail.
 set -u
-cd "$(dirname "$0")/../.."
-out=${BUILD:-build}/link/mutants
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$(realpath -m "${BUILD:-$root/build}")/link/mutants
+cd "$root"
 mkdir -p "$out"
 caught=0
 missed=0

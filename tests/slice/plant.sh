@@ -55,6 +55,8 @@ echo "$bugs" | while IFS='|' read -r name file expression; do
   fi
   if BUILD=$copy/build sh "$copy/tests/slice/run.sh" > "$copy/run.log" 2>&1; then
     echo "FAIL $name (not caught)"
+  elif [ ! -x "$copy/build/slice/sim/tb_slice" ]; then
+    echo "FAIL $name (copy does not build)"
   else
     echo "PASS $name ($(grep -c '^FAIL' "$copy/run.log") tests failed)"
   fi

@@ -44,7 +44,7 @@ module tb_top
   output logic [11:0] parked_count,
   output logic [11:0] held_count,
   output logic        down_second,
-  output logic        sweep_busy,
+  output logic        down_busy,
   output logic        marker_decided,
   output logic [8:0]  counters,
 
@@ -90,7 +90,7 @@ module tb_top
     .engine_down, .now_tick, .gap_timeout, .background_hold, .second_hold,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .ev(event_out), .ev_valid, .ev_ready,
-    .waiting_count, .parked_count, .held_count, .down_second, .sweep_busy, .marker_decided,
+    .waiting_count, .parked_count, .held_count, .down_second, .down_busy, .marker_decided,
     .cnt_in_order(counters[0]), .cnt_parked(counters[1]), .cnt_released(counters[2]),
     .cnt_late(counters[3]), .cnt_duplicate(counters[4]), .cnt_park_full(counters[5]),
     .cnt_closed_drop(counters[6]), .cnt_gap_timeout(counters[7]), .cnt_engine_down(counters[8]),

@@ -3,7 +3,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${BUILD:-$root/build/tb}
+build=$(realpath -m "${BUILD:-$root/build/tb}")
 jobs=${JOBS:-2}
 mode=ci
 case ${1:-} in
