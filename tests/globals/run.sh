@@ -34,7 +34,8 @@ route() {
   fi
   python3 flow/global_sinks.py "$dir/clock_routes.txt" > "$dir/sinks.txt" 2>&1
   local code=$?
-  cat "$dir/sinks.txt"
+  # Indented, so that the expected FAIL line is not read as a result line.
+  sed 's/^/  /' "$dir/sinks.txt"
   [[ $code -eq $expect ]]
   result $? "$name: sink check exits $code, expected $expect"
 }
