@@ -418,17 +418,21 @@ void EngineLink::start_frame(Bench& b, double start) {
       b.scan_model();
       unsigned slice = job.flow & 1;
       uint64_t before = b.model->counters(slice).in_order;
+      uint64_t parked = b.model->counters(slice).parked;
+      double t = start - b.t0;
       if (job.corrupt) {
         b.model->lost(unsigned(id));
       } else {
         bool clear = b.flow_delivered[job.flow] >= b.flow_emitted[job.flow];
         b.model->arrive(unsigned(id), job.flow, job.seq, job.status, job.data);
         if (b.model->counters(slice).in_order != before) b.classify_arrival(job.flow, job.seq, start, clear);
+        if (b.model->counters(slice).parked != parked)
+          for (auto& watch : b.plan.park_watchers) watch(job.flow, job.seq, t);
         b.scan_model();
       }
-      double t = start - b.t0;
       if (t >= b.plan.rate_from && t < b.plan.rate_to) {
         ++b.accepted_in_window;
+        if (b.plan.accepted_times) b.accepted_at.push_back(t);
         ++b.offered_in_window[b.model->read(job.flow).queue];
       }
     }
@@ -833,6 +837,13 @@ void Bench::retry_state(int waiting, bool saturated) {
   if (phase < Phase::run) return;
   if (waiting) ++retry_push_waits;
   if (saturated) ++retry_saturated_cycles;
+}
+
+void Bench::counts_change(int waiting, int held0, int held1) {
+  if (phase < Phase::run) return;
+  ++count_samples;
+  std::array<unsigned, 2> held{unsigned(held0), unsigned(held1)};
+  for (auto& watch : plan.count_watchers) watch(unsigned(waiting), held, plan_time());
 }
 
 void Bench::dpu_consume() {

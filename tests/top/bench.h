@@ -254,6 +254,9 @@ struct Plan {
   bool aligned_links = false;   // engine links start in phase, for cycle-level collisions
   std::function<void(Bench&)> monitor;
   std::vector<std::function<void(const ref::Event&, double)>> watchers;  // every event at the pins, plan time
+  std::vector<std::function<void(unsigned flow, unsigned seq, double)>> park_watchers;  // arrivals the model parks
+  std::vector<std::function<void(unsigned waiting, const std::array<unsigned, 2>& held, double)>> count_watchers;
+  bool accepted_times = false;        // keep the start of every completion accepted in the rate window
   std::function<void(Bench&)> prepare;              // pin timing, before the reset is released
   std::map<std::string, std::string> options;       // +name=value arguments of the run
 
@@ -302,6 +305,7 @@ class Bench {
   void alert_change(bool level) { alert_level = level; }
   void sram_access(bool write);
   void retry_state(int waiting, bool saturated);
+  void counts_change(int waiting, int held0, int held1);
 
   // called from the main loop after every time step
   void step();
@@ -446,6 +450,8 @@ class Bench {
   std::array<std::vector<double>, QUEUES> deliveries;  // plan time of every event at the pins
   std::array<uint64_t, QUEUES> offered_in_window{};
   uint64_t accepted_in_window = 0;
+  std::vector<double> accepted_at;           // plan time, only when the plan asks for it
+  uint64_t count_samples = 0;                // changes of the waiting and held counts seen
   std::map<unsigned, double> down_time;      // engine -> pin time of failure
   std::map<unsigned, double> down_last_event;
   uint64_t events_seen = 0;

@@ -62,6 +62,8 @@ void tb_sram_access(svBit write) { tb::bench->sram_access(write); }
 
 void tb_retry_state(int waiting, svBit saturated) { tb::bench->retry_state(waiting, saturated); }
 
+void tb_counts(int waiting, int held0, int held1) { tb::bench->counts_change(waiting, held0, held1); }
+
 void tb_count_op(int slice, int flow, svBit error, int command, long long cycle) {
   tb::bench->count_op(slice, unsigned(flow), error, unsigned(command), uint64_t(cycle));
 }

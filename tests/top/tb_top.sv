@@ -262,6 +262,21 @@ module tb_top (
     if ((dut.retry_push_valid & ~dut.retry_push_ready) != 0 || dut.retry_saturated)
       tb_retry_state($countones(dut.retry_push_valid & ~dut.retry_push_ready), dut.retry_saturated);
 
+  // HELD AND WAITING COUNTS
+  // The slices' waiting and held counts that the pause lines compare, sent on every change.
+  import "DPI-C" function void tb_counts(input int waiting, input int held0, input int held1);
+
+  logic [1:0][12:0] waiting_seen;
+  logic [1:0][11:0] held_seen;
+
+  always @(posedge dut.clk) begin
+    waiting_seen <= dut.waiting_count;
+    held_seen    <= dut.held_count;
+    if (dut.waiting_count != waiting_seen || dut.held_count != held_seen)
+      tb_counts(int'(dut.waiting_count[0]) + int'(dut.waiting_count[1]), int'(dut.held_count[0]),
+                int'(dut.held_count[1]));
+  end
+
   // OCCUPANCY TRACE
   bit trace_occupancy;
   initial trace_occupancy = $test$plusargs("trace_occupancy");
