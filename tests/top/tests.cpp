@@ -463,7 +463,7 @@ static std::function<bool(Bench&, std::string&)> retry_windows_check(std::shared
     return why.empty();
   };
 }
-static void wait_links_up(Plan& plan, unsigned mask);
+static void wait_links_up(Plan& plan, unsigned mask, std::shared_ptr<double> seen = nullptr);
 
 // TESTS
 static void smoke_in_order(Plan& plan, bool full) {
@@ -1761,9 +1761,14 @@ static std::shared_ptr<Held> hold_back(Plan& plan, unsigned first, unsigned coun
   return held;
 }
 
-static void send_held(Plan& plan, std::shared_ptr<Held> held) {
-  plan.call([held] {
-    for (auto& [engine, job] : *held) send_now(*bench, engine, job.flow, job.seq, 0, true);
+// Parks held back from an engine that is down by then go to the other three of engines 0 to 3.
+static void send_held(Plan& plan, std::shared_ptr<Held> held, unsigned down = ENGINES) {
+  plan.call([held, down] {
+    unsigned moved = 0;
+    for (auto& [engine, job] : *held) {
+      unsigned to = engine == down ? (down + 1 + moved++ % 3) % 4 : engine;
+      send_now(*bench, to, job.flow, job.seq, 0, true);
+    }
     bench->figures["parks_held_back"] = double(held->size());
   });
 }
@@ -1771,12 +1776,14 @@ static void send_held(Plan& plan, std::shared_ptr<Held> held) {
 // Engine failure that keeps the flows the model reports in its waiting-map walk, and the pin
 // time of each one's first CODE_ENGINE_DOWN event.
 struct Sweep {
+  unsigned engine = 0;
   double down = -1;                      // plan time of the failure
   std::map<unsigned, double> reported;   // flow -> plan time at the pins, -1 until seen
 };
 
 static std::shared_ptr<Sweep> fail_engine(Plan& plan, unsigned engine) {
   auto sweep = std::make_shared<Sweep>();
+  sweep->engine = engine;
   auto before = std::make_shared<size_t>(0);
   plan.call([before] {
     bench->model_to_now();
@@ -1799,8 +1806,9 @@ static std::shared_ptr<Sweep> fail_engine(Plan& plan, unsigned engine) {
 }
 
 // Every flow of the walk has its event within limit ns of the failure.
-static std::function<bool(Bench&, std::string&)> sweep_within(std::shared_ptr<Sweep> sweep, double limit) {
-  return [sweep, limit](Bench& b, std::string& why) {
+static std::function<bool(Bench&, std::string&)> sweep_within(std::shared_ptr<Sweep> sweep, double limit,
+                                                              const std::string& name = "sweep") {
+  return [sweep, limit, name](Bench& b, std::string& why) {
     double worst = 0;
     unsigned missing = 0, late = 0, worst_flow = 0;
     for (auto& [flow, at] : sweep->reported) {
@@ -1811,9 +1819,9 @@ static std::function<bool(Bench&, std::string&)> sweep_within(std::shared_ptr<Sw
       if (at - sweep->down > limit) ++late;
       if (at - sweep->down > worst) worst = at - sweep->down, worst_flow = flow;
     }
-    b.figures["sweep_flows"] = double(sweep->reported.size());
-    b.figures["sweep_last_error_ns"] = worst;
-    b.figures["sweep_late_flows"] = late;
+    b.figures[name + "_flows"] = double(sweep->reported.size());
+    b.figures[name + "_last_error_ns"] = worst;
+    b.figures[name + "_late_flows"] = late;
     if (sweep->down < 0) why = "the engine never failed";
     else if (sweep->reported.empty()) why = "no flow was waiting on the engine when it failed";
     else if (missing) why = std::to_string(missing) + " flows of the walk never got their engine-down event";
@@ -1908,13 +1916,72 @@ static void r22_drain_hold(Plan& plan, bool) {
   });
 }
 
+// PAUSE LOG
+// Time in [from, to) in which any line of mask is high, from the bench's filtered levels.
+static double lines_high_ns(const Bench& b, int mask, double from, double to) {
+  double high = 0, rose = -1;
+  auto add = [&](double end) { high += std::max(0.0, std::min(end, to) - std::max(rose, from)); };
+  for (auto& [at, lines] : b.pause_log) {
+    if ((lines & mask) && rose < 0) rose = at;
+    if (!(lines & mask) && rose >= 0) add(at), rose = -1;
+  }
+  if (rose >= 0) add(to);
+  return high;
+}
+
+// Infinity when a line of mask is high at time t, otherwise the time at which they last went all
+// low, or -1 when none was high before t.
+static double lines_low_since(const Bench& b, int mask, double t) {
+  double since = -1;
+  bool high = false;
+  for (auto& [at, lines] : b.pause_log) {
+    if (at > t) break;
+    if (high && !(lines & mask)) since = at;
+    high = lines & mask;
+  }
+  return high ? INFINITY : since;
+}
+
+static double walk_last_event(const Sweep& sweep) {
+  double last = sweep.down;
+  for (auto& [flow, at] : sweep.reported) last = std::max(last, at);
+  return last;
+}
+
+// The lines of mask must be low 3 us after the last event of the walk. Returns the later of
+// their fall and that event, or a negative time with why set.
+static double lines_fall_after_walk(const Bench& b, const Sweep& sweep, int mask, std::string& why) {
+  double last = walk_last_event(sweep);
+  double since = lines_low_since(b, mask, last + 3000);
+  if (std::isinf(since)) {
+    char text[160];
+    std::snprintf(text, sizeof text, "pause lines %02x still high 3 us after the last engine-down event of the walk"
+                  " of engine %u (%.1f us after its failure)", mask, sweep.engine, (last - sweep.down) / 1000);
+    why = text;
+    return -1;
+  }
+  return std::max(since, last);
+}
+
 // 960 flows (mask 1F) each park numbers 1 and 3 at full rate, then number 0 of each arrives in
 // the 17 us before engine 4 fails, so each is still waiting (on 3) and has number 1 queued in
-// the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early.
-// Number 2 of each waiting flow comes 57 us after the failure.
-static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
-  auto random = random_for(plan.name);
-  const unsigned first = 12000;
+// the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early,
+// for 55 us after the fills.
+struct FailRuns {
+  unsigned first = 12000, waiting = 0;
+  double filled = 0;                     // plan time at which the fills have been sent
+  std::shared_ptr<Held> held;
+  std::shared_ptr<Sweep> sweep;
+  std::shared_ptr<unsigned> runs_inside = std::make_shared<unsigned>(0);
+  std::shared_ptr<unsigned> both_parked = std::make_shared<unsigned>(0);
+  std::shared_ptr<uint64_t> rises = std::make_shared<uint64_t>(0);
+};
+
+static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& seed) {
+  FailRuns runs;
+  runs.waiting = waiting;
+  const unsigned first = runs.first;
+  auto random = random_for(seed);
   many_waiting(plan, waiting, first);
   plan.tick_cycles = 720;
   Traffic background;
@@ -1935,71 +2002,101 @@ static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
     plan.arrive(i % 5, first + i, 0, 0x01, first + i, true);
   }
   plan.now = parked + 2000;
-  auto held = hold_back(plan, first, waiting);
-  double filled = parked + (waiting + 4) / 5 * 90.0;
+  runs.held = hold_back(plan, first, waiting);
+  runs.filled = parked + (waiting + 4) / 5 * 90.0;
 
   // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
-  plan.now = filled;
-  const double after = 55000;
-  background.rows = unsigned(after / 90);
+  plan.now = runs.filled;
+  background.rows = unsigned(55000 / 90);
   std::map<unsigned, unsigned> seq;
   generate(plan, background, seq, random);
-  plan.now = filled + 1500;
-  auto runs_inside = std::make_shared<unsigned>(0);
-  auto released = std::make_shared<std::map<unsigned, double>>();
-  plan.watchers.push_back([released, first, waiting](const ref::Event& event, double at) {
+  plan.now = runs.filled + 1500;
+
+  // A run is inside when numbers 1 and 3 both parked and 1 has not left the pins.
+  auto parks = std::make_shared<std::vector<uint8_t>>(waiting);
+  plan.park_watchers.push_back([parks, first, waiting](unsigned flow, unsigned number, double) {
+    if (flow >= first && flow < first + waiting && (number == 1 || number == 3)) (*parks)[flow - first] |= number == 1 ? 1 : 2;
+  });
+  auto released = std::make_shared<std::set<unsigned>>();
+  plan.watchers.push_back([released, first, waiting](const ref::Event& event, double) {
     if (event.flow >= first && event.flow < first + waiting && event.seq == 1 && event.code < ref::CODE_ROUTER_BASE)
-      released->emplace(event.flow, at);
+      released->insert(event.flow);
   });
-  auto rises = std::make_shared<uint64_t>(0);
-  plan.call([runs_inside, released, waiting, rises] {
-    *runs_inside = waiting - unsigned(released->size());
-    *rises = bench->pause_rises;
+  plan.call([runs, parks, released] {
+    for (unsigned i = 0; i < runs.waiting; ++i)
+      if ((*parks)[i] == 3) {
+        ++*runs.both_parked;
+        if (!released->count(runs.first + i)) ++*runs.runs_inside;
+      }
+    *runs.rises = bench->pause_rises;
   });
-  auto sweep = fail_engine(plan, 4);
+  runs.sweep = fail_engine(plan, 4);
+  return runs;
+}
+
+// The runs inside at the failure, unless the bounds stopped the parks first.
+static bool runs_or_pause(Bench& b, const FailRuns& runs, std::string& why) {
+  b.figures["flows_parked_1_and_3"] = *runs.both_parked;
+  b.figures["runs_inside_at_failure"] = *runs.runs_inside;
+  b.figures["pause_rises_before_failure"] = double(*runs.rises);
+  // A pause before the failure means that the bounds stopped the parks, and the walk then
+  // finds fewer flows, which is what the specification gives.
+  if (*runs.rises)
+    b.notes.push_back("the pause lines rose " + std::to_string(*runs.rises) + " times before the failure, " +
+                      std::to_string(*runs.runs_inside) + " runs inside at the failure");
+  else if (*runs.runs_inside < 100)
+    why = "only " + std::to_string(*runs.runs_inside) + " waiting flows had their run inside at the failure";
+  return why.empty();
+}
+
+// Number 2 of each waiting flow comes 57 us after the failure.
+static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
+  FailRuns runs = fail_with_runs(plan, waiting, plan.name);
   plan.rate_from = plan.now;
   plan.rate_to = plan.now + 50000;
+  plan.accepted_times = true;
 
   // number 2 of each waiting flow releases its 3
+  double filled = runs.filled, after = 55000;
   plan.now = filled + after + 2000;
-  send_held(plan, held);
-  job = 0;
-  for (unsigned i = 0; i < waiting; ++i, ++job) {
-    plan.now = filled + after + 2000 + job / 4 * 90.0;
-    plan.arrive(job % 4, first + i, 2, 0x01, 2 ^ (first + i), true);
+  send_held(plan, runs.held);
+  for (unsigned i = 0; i < waiting; ++i) {
+    plan.now = filled + after + 2000 + i / 4 * 90.0;
+    plan.arrive(i % 4, runs.first + i, 2, 0x01, 2 ^ (runs.first + i), true);
   }
   plan.wait(3000);
   plan.up(4);
   plan.wait(12000);
 
-  plan.checks.push_back(sweep_within(sweep, 50000));
-  plan.checks.push_back([runs_inside, rises, rate_checked](Bench& b, std::string& why) {
-    double seconds = (b.plan.rate_to - b.plan.rate_from) * 1e-9;
-    double offered = 4 * 1e3 / 90.0;
-    b.figures["runs_inside_at_failure"] = *runs_inside;
+  plan.checks.push_back(sweep_within(runs.sweep, 50000));
+  plan.checks.push_back([runs, rate_checked](Bench& b, std::string& why) {
+    const int healthy = 0x0F;
+    const double offered = 4 * 1e3 / 90.0;
+    double from = b.plan.rate_from, to = b.plan.rate_to;
     b.figures["offered_rate_Mps"] = offered;
-    b.figures["healthy_rate_fraction"] = b.accepted_in_window / seconds * 1e-6 / offered;
-    double paused = 0, rose = -1;
-    auto overlap = [&b](double from, double to) {
-      return std::max(0.0, std::min(to, b.plan.rate_to) - std::max(from, b.plan.rate_from));
-    };
-    for (auto& [at, lines] : b.pause_log) {
-      if (lines && rose < 0) rose = at;
-      if (!lines && rose >= 0) paused += overlap(rose, at), rose = -1;
+    b.figures["healthy_rate_fraction"] = b.accepted_in_window / ((to - from) * 1e-3) / offered;
+    b.figures["pause_ns_in_window"] = lines_high_ns(b, healthy, from, to);
+    if (!runs_or_pause(b, runs, why)) return false;
+
+    // rate from the later of the pause fall and the walk's last event to the end of the window
+    double start = lines_fall_after_walk(b, *runs.sweep, healthy, why);
+    if (start < 0) return false;
+    uint64_t accepted = 0;
+    for (double at : b.accepted_at) accepted += at >= start && at < to;
+    b.figures["walk_last_event_ns"] = walk_last_event(*runs.sweep) - from;
+    b.figures["rate_start_ns"] = start - from;
+    if (to - start < 1000) {
+      why = "less than 1 us of the 50 us window left after the walk and the pause lines";
+      return false;
     }
-    if (rose >= 0) paused += overlap(rose, b.plan.rate_to);
-    b.figures["pause_ns_in_window"] = paused;
-    b.figures["pause_rises_before_failure"] = double(*rises);
-    // A pause before the failure means that the bounds stopped the parks, and the walk then
-    // finds fewer flows, which is what the specification gives.
-    if (*rises)
-      b.notes.push_back("the pause lines rose " + std::to_string(*rises) + " times before the failure, " +
-                        std::to_string(*runs_inside) + " runs inside at the failure");
-    else if (*runs_inside < 100)
-      why = "only " + std::to_string(*runs_inside) + " waiting flows had their run inside at the failure";
-    if (why.empty() && rate_checked && *rises)
+    double fraction = accepted / ((to - start) * 1e-3) / offered;
+    b.figures["healthy_rate_fraction_after_walk"] = fraction;
+    if (fraction < 0.95)
+      why = "engines 0 to 3 accepted " + std::to_string(int(100 * fraction)) + "% of their offered rate from " +
+            std::to_string(int((start - from) / 1000)) + " us to the end of the 50 us after the failure";
+    else if (rate_checked && *runs.rises)
       why = "the pause lines rose before the failure, so the healthy links' rate is not measured";
-    else if (why.empty() && rate_checked && b.figures["healthy_rate_fraction"] < 0.95)
+    else if (rate_checked && b.figures["healthy_rate_fraction"] < 0.95)
       why = "the healthy links accepted " + std::to_string(int(100 * b.figures["healthy_rate_fraction"])) +
             "% of their offered rate in the 50 us after the failure";
     return why.empty();
@@ -2007,12 +2104,142 @@ static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
 }
 
 // About 1,000 waiting flows, more than the parked bound lets wait, so the pause lines rise before
-// the failure and the healthy links' rate is reported only.
+// the failure, and fall again once the walk is over.
 static void r18_engine_fail_runs(Plan& plan, bool) { engine_fail_runs(plan, 960, false); }
 
 // Within the bounds the pause lines stay low, and the healthy links must keep 95% of their rate
 // through the 50 us after the failure.
 static void r18_runs_in_bounds(Plan& plan, bool) { engine_fail_runs(plan, 200, true); }
+
+// Engine 4 rejoins while the held counts are still above parked_bound, so it stays out and its own
+// line high. Engine 2 then fails, and the walks and lines are judged with engines 2 and 4 out.
+// Gap ticks are twice those of r18_engine_fail_runs so that no gap times out before number 2.
+static void r18_engine_returns(Plan& plan, bool) {
+  constexpr unsigned waiting_bound = 4000, parked_bound = 256;
+  FailRuns runs = fail_with_runs(plan, 960, "r18_engine_fail_runs");
+  plan.tick_cycles = 1440;
+
+  // Counts are kept once a microsecond and at every crossing of a normal bound.
+  struct Counts {
+    std::vector<std::tuple<double, unsigned, unsigned, unsigned>> samples;  // time, waiting, held of each slice
+    int state = -1;
+    double sampled = -1;
+  };
+  auto counts = std::make_shared<Counts>();
+  plan.count_watchers.push_back([counts](unsigned waiting, const std::array<unsigned, 2>& held, double at) {
+    int state = (waiting >= waiting_bound) | (held[0] >= parked_bound) << 1 | (held[1] >= parked_bound) << 2;
+    if (state == counts->state && at < counts->sampled + 1000) return;
+    counts->state = state;
+    counts->sampled = at;
+    counts->samples.push_back({at, waiting, held[0], held[1]});
+  });
+
+  // engine 4 back 20 us after its failure, then engine 2 down 5 us after link 4 reports up
+  double failure = plan.now;
+  plan.now = failure + 20000;
+  plan.up(4);
+  plan.now = runs.filled + 56000;
+  auto rejoined = std::make_shared<double>(-1);
+  wait_links_up(plan, 0x10, rejoined);
+  plan.wait(5000);
+  auto second = fail_engine(plan, 2);
+
+  // The missing numbers on engines 0, 1 and 3, 45 us after the failure because the model gives
+  // the walk of about 800 flows up to 40.4 us. Engine 2 comes back 10 us after the last of them
+  // and of the held parks has been sent. The model clears the engine's down state at the
+  // rejoin, the slices only when its link is up again, so no park may come in between.
+  plan.wait(45000);
+  double filling = plan.now;
+  send_held(plan, runs.held, 2);
+  const std::array<unsigned, 3> healthy = {0, 1, 3};
+  for (unsigned i = 0; i < runs.waiting; ++i) {
+    plan.now = filling + i / 3 * 90.0;
+    plan.arrive(healthy[i % 3], runs.first + i, 2, 0x01, 2 ^ (runs.first + i), true);
+  }
+  plan.now = filling + runs.waiting / 3 * 90.0 + 100;
+  plan.call([] {
+    bench->barrier = [] {
+      for (const EngineLink& link : bench->engines)
+        if (!link.pending.empty()) return false;
+      return true;
+    };
+  });
+  plan.wait(10000);
+  plan.up(2);
+  wait_links_up(plan, 0x1F);
+  plan.wait(5000);
+
+  plan.checks.push_back(sweep_within(runs.sweep, 50000, "sweep4"));
+  plan.checks.push_back(sweep_within(second, 50000, "sweep2"));
+  plan.checks.push_back([runs, second, counts, rejoined](Bench& b, std::string& why) {
+    const Sweep& first = *runs.sweep;
+    double end = b.plan_time();
+    for (int k = 0; k < ENGINES; ++k)
+      b.figures["line" + std::to_string(k) + "_pause_ns"] = lines_high_ns(b, 1 << k, first.down, end);
+    b.figures["sweep4_last_at_ns"] = walk_last_event(first) - first.down;
+    b.figures["sweep2_last_at_ns"] = walk_last_event(*second) - first.down;
+    b.figures["engine2_down_at_ns"] = second->down - first.down;
+    b.figures["link4_up_at_ns"] = *rejoined - first.down;
+    b.figures["count_samples"] = double(counts->samples.size());
+    if (!runs_or_pause(b, runs, why)) return false;
+    if (!b.count_samples) {
+      why = "the bench saw no waiting or held count, so the line hold cannot be judged";
+      return false;
+    }
+    if (*rejoined < 0) {
+      why = "link 4 never reported up after its rejoin";
+      return false;
+    }
+
+    // counts at the rejoin, and their first fall below the normal bounds after it
+    std::tuple<double, unsigned, unsigned, unsigned> at_rejoin{-1, 0, 0, 0};
+    double below = -1;
+    for (auto& change : counts->samples) {
+      auto [at, waiting, held0, held1] = change;
+      if (at <= *rejoined) at_rejoin = change;
+      else if (below < 0 && waiting < waiting_bound && held0 < parked_bound && held1 < parked_bound) below = at;
+    }
+    auto [seen, waiting, held0, held1] = at_rejoin;
+    b.figures["waiting_at_rejoin"] = waiting;
+    b.figures["held0_at_rejoin"] = held0;
+    b.figures["held1_at_rejoin"] = held1;
+    if (seen < 0 || held0 < parked_bound || held1 < parked_bound) {
+      why = "the held counts were not both at or above parked_bound when link 4 came up (" + std::to_string(held0) +
+            " and " + std::to_string(held1) + ")";
+      return false;
+    }
+    if (below < 0) {
+      why = "the waiting flows and held counts never fell below the normal bounds after engine 4 rejoined";
+      return false;
+    }
+    b.figures["below_normal_at_ns"] = below - first.down;
+
+    // engine 4's own line from its rejoin
+    double line4_low = lines_low_since(b, 0x10, below + 2000);
+    b.figures["line4_fell_at_ns"] = std::isinf(line4_low) ? -1 : line4_low - first.down;
+    double low = below - *rejoined - lines_high_ns(b, 0x10, *rejoined, below);
+    if (low > 1) {
+      char text[160];
+      std::snprintf(text, sizeof text, "pause line 4 was low for %.0f ns between the rejoin at %.1f us and the fall"
+                    " below the normal bounds at %.1f us", low, (*rejoined - first.down) / 1000,
+                    (below - first.down) / 1000);
+      why = text;
+      return false;
+    }
+    if (std::isinf(line4_low)) {
+      why = "pause line 4 still high 2 us after the counts fell below the normal bounds";
+      return false;
+    }
+
+    // engines 0, 1 and 3 after each walk
+    for (const Sweep* walk : {&first, static_cast<const Sweep*>(second.get())}) {
+      double fell = lines_fall_after_walk(b, *walk, 0x0B, why);
+      if (fell < 0) return false;
+      b.figures["lines_013_low_after_sweep" + std::to_string(walk->engine) + "_ns"] = fell - walk->down;
+    }
+    return true;
+  });
+}
 
 // What was parked at the fill of the long runs, the pause rises until then, and the flows that
 // the failure is meant to find waiting. When the parked bound stopped the parks short, the test
@@ -2540,13 +2767,15 @@ static std::vector<uint32_t> lane_registers() {
 }
 
 // Holds the plan until the status register shows every link of the mask up.
-static void wait_links_up(Plan& plan, unsigned mask) {
-  plan.call([mask] {
+// When seen is given, it takes the plan time at which the read that first showed the links up
+// was issued.
+static void wait_links_up(Plan& plan, unsigned mask, std::shared_ptr<double> seen) {
+  plan.call([mask, seen] {
     Bench& b = *bench;
     auto reading = std::make_shared<bool>(false);
     auto up = std::make_shared<bool>(false);
     double start = now_ns();
-    b.barrier = [&b, reading, up, mask, start] {
+    b.barrier = [&b, reading, up, mask, start, seen] {
       if (*up) return true;
       if (now_ns() - start > 200000) {
         b.fail("engine links " + std::to_string(mask) + " not all up 200 us after their rejoin began");
@@ -2554,9 +2783,11 @@ static void wait_links_up(Plan& plan, unsigned mask) {
       }
       if (!*reading) {
         *reading = true;
-        b.read(REG_STATUS, [reading, up, mask](uint32_t value) {
+        double issued = b.plan_time();
+        b.read(REG_STATUS, [reading, up, mask, seen, issued](uint32_t value) {
           *reading = false;
           *up = (value & mask) == mask;
+          if (*up && seen) *seen = issued;
         });
       }
       return false;
@@ -3294,6 +3525,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"r22_drain_hold", r22_drain_hold},
     {"r18_engine_fail_runs", r18_engine_fail_runs},
     {"r18_runs_in_bounds", r18_runs_in_bounds},
+    {"r18_engine_returns", r18_engine_returns},
     {"r20_two_long_runs", r20_two_long_runs},
     {"r20_filled_runs", r20_filled_runs},
     {"close_marker_stall", close_marker_stall},
