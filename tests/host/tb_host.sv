@@ -18,7 +18,8 @@ module tb_host;
     REG_MARKERS = 'h004, REG_TIME = 'h005, REG_TICK = 'h006, REG_ALERT_ENABLE = 'h008,
     REG_ALERT_STATUS = 'h009, REG_DOMAIN_RESET = 'h00A, REG_SCRATCH = 'h00B, REG_COUNTER_CLEAR = 'h00C,
     REG_TICK_CYCLES = 'h010, REG_GAP_TIMEOUT = 'h011, REG_WAITING_BOUND = 'h012, REG_PARKED_BOUND = 'h013,
-    REG_OUTBOUND_LIMIT = 'h014, REG_ENGINE_ENABLE = 'h015, REG_SECOND_LIMIT = 'h016, REG_FLOW_DATA = 'h020, REG_FLOW_CMD = 'h021,
+    REG_OUTBOUND_LIMIT = 'h014, REG_ENGINE_ENABLE = 'h015, REG_SECOND_LIMIT = 'h016, REG_DOWN_WAITING_BOUND = 'h017,
+    REG_DOWN_PARKED_BOUND = 'h018, REG_FLOW_DATA = 'h020, REG_FLOW_CMD = 'h021,
     REG_FLOW_STATUS = 'h022, REG_FLOW_EXPECTED = 'h023, REG_FLOW_BITMAP = 'h024, REG_FLOW_ENTRY = 'h025,
     REG_FLOW_ERRORS = 'h026,
     REG_QCFG_QUEUE = 'h030, REG_QCFG_LIMITS = 'h031, REG_QCFG_PRIORITY = 'h032, REG_QCFG_CMD = 'h033,
@@ -453,9 +454,11 @@ module tb_host;
     read_expect(REG_OUTBOUND_LIMIT, 24, ST_DONE, "outbound default");
     read_expect(REG_ENGINE_ENABLE, 5'h1F, ST_DONE, "engine default");
     read_expect(REG_SECOND_LIMIT, 12, ST_DONE, "second default");
+    read_expect(REG_DOWN_WAITING_BOUND, 896, ST_DONE, "down waiting default");
+    read_expect(REG_DOWN_PARKED_BOUND, 544, ST_DONE, "down parked default");
     check("cfg defaults", cfg.tick_cycles == 4096 && cfg.gap_timeout == 4 && cfg.waiting_bound == 640
           && cfg.parked_bound == 256 && cfg.outbound_limit == 24 && cfg.engine_enable == 5'h1F
-          && cfg.second_limit == 12);
+          && cfg.second_limit == 12 && cfg.down_waiting_bound == 896 && cfg.down_parked_bound == 544);
     finish_test("id_and_defaults");
 
     // scratch at 50 MHz and at a slow rate
@@ -479,15 +482,19 @@ module tb_host;
     write_expect(REG_OUTBOUND_LIMIT, 60, ST_DONE, "outbound");
     write_expect(REG_ENGINE_ENABLE, 5'h0B, ST_DONE, "engines");
     write_expect(REG_SECOND_LIMIT, 40, ST_DONE, "second");
+    write_expect(REG_DOWN_WAITING_BOUND, 8000, ST_DONE, "down waiting");
+    write_expect(REG_DOWN_PARKED_BOUND, 4000, ST_DONE, "down parked");
     write_expect(REG_GAP_TIMEOUT, 0, ST_REFUSED, "gap zero");
     write_expect(REG_GAP_TIMEOUT, 32, ST_REFUSED, "gap 32");
     write_expect(REG_TICK_CYCLES, 0, ST_REFUSED, "tick zero");
     cycles(2);
     check("cfg written", cfg.tick_cycles == 1000 && cfg.gap_timeout == 17 && cfg.waiting_bound == 1000
           && cfg.parked_bound == 1234 && cfg.outbound_limit == 60 && cfg.engine_enable == 5'h0B
-          && cfg.second_limit == 40);
+          && cfg.second_limit == 40 && cfg.down_waiting_bound == 8000 && cfg.down_parked_bound == 4000);
     read_expect(REG_GAP_TIMEOUT, 17, ST_DONE, "gap kept");
     read_expect(REG_TICK_CYCLES, 1000, ST_DONE, "tick kept");
+    read_expect(REG_DOWN_WAITING_BOUND, 8000, ST_DONE, "down waiting kept");
+    read_expect(REG_DOWN_PARKED_BOUND, 4000, ST_DONE, "down parked kept");
     finish_test("config");
 
     // refusals and unknown commands
@@ -1042,7 +1049,8 @@ module tb_host;
       check($sformatf("some reads at the reset end executed (%0d)", executed), executed > 0 && executed < 12);
     end
     read_expect(REG_SCRATCH, 0, ST_DONE, "scratch cleared by core reset");
-    check("cfg back to default", cfg.gap_timeout == 4 && cfg.tick_cycles == 4096);
+    check("cfg back to default", cfg.gap_timeout == 4 && cfg.tick_cycles == 4096 && cfg.down_waiting_bound == 896
+          && cfg.down_parked_bound == 544);
     write_expect(REG_SCRATCH, 32'h600D, ST_DONE, "write after core reset");
     read_expect(REG_SCRATCH, 32'h600D, ST_DONE, "read after core reset");
     finish_test("core_reset");
