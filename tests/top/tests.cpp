@@ -2146,8 +2146,8 @@ static void r18_engine_returns(Plan& plan, bool) {
 
   // The missing numbers on engines 0, 1 and 3, 45 us after the failure because the model gives
   // the walk of about 800 flows up to 40.4 us. Engine 2 comes back 10 us after the last of them
-  // and of the held parks has been sent. The model clears the engine's down state at the
-  // rejoin, the slices only when its link is up again, so no park may come in between.
+  // and of the held parks has left those engines. The model clears the engine's down state at
+  // the rejoin, the slices only when its link is up again, so no park may come in between.
   plan.wait(45000);
   double filling = plan.now;
   send_held(plan, runs.held, 2);
@@ -2157,10 +2157,15 @@ static void r18_engine_returns(Plan& plan, bool) {
     plan.arrive(healthy[i % 3], runs.first + i, 2, 0x01, 2 ^ (runs.first + i), true);
   }
   plan.now = filling + runs.waiting / 3 * 90.0 + 100;
-  plan.call([] {
-    bench->barrier = [] {
-      for (const EngineLink& link : bench->engines)
-        if (!link.pending.empty()) return false;
+  plan.call([healthy] {
+    double start = now_ns();
+    bench->barrier = [healthy, start] {
+      if (now_ns() - start > 200000) {
+        bench->fail("engines 0, 1 and 3 still have jobs 200 us after the last missing number");
+        return true;
+      }
+      for (unsigned engine : healthy)
+        if (!bench->engines[engine].pending.empty()) return false;
       return true;
     };
   });
