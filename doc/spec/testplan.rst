@@ -207,7 +207,7 @@ CI tests
      - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure unless the pause lines rose before it, counting only flows whose numbers 1 and 3 both parked. The pause lines of engines 0 to 3 fall no later than 3 us after the last engine-down event of the walk leaves the pins, and from the later of the two to the end of the 50 us engines 0 to 3 accept at least 95% of their offered 44.4 M/s. The accepted fraction over the whole 50 us and the pause time of engines 0 to 3 in it are reported
      - R18, R6, T16
    * - r18_engine_returns
-     - as r18_engine_fail_runs up to engine 4's failure. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 40 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after that
+     - as r18_engine_fail_runs up to engine 4's failure, with gap ticks twice as long. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 45 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
      - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds, and falls within 2 us after that. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
      - T16
    * - r20_two_long_runs
@@ -273,7 +273,7 @@ CI tests
 Guarantee tests
 ~~~~~~~~~~~~~~~
 
-The six tests of the review rows R18 to R22 and of the close-marker race share a few rules.
+The tests of the review rows R18 to R22 and T16 and of the close-marker race share a few rules.
 
 * The engine-down tests keep the flows that the model reports in its waiting-map walk and measure each one's first CODE_ENGINE_DOWN event at the pins from the failure. A flow that starts waiting after the walk gets its event from its park and is not counted.
 * A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure.
@@ -309,9 +309,37 @@ Results of the tests of commit 4fc382c on the release 1.0 RTL (commit ba6b6e7), 
      - passes, 97 ANY ways, 290 completions reclassified with a worst latency of 2,388 ns, 1,034 others with a worst of 1,379 ns
      - passes, the same figures
 
+The RTL of commit aae2d8a, the last before the down bounds, also keeps the pause lines high for the whole 50 us of r18_engine_fail_runs (results below).
+
 Each new check was seen to fail once: the engine-down, drain and close-marker checks on the release 1.0 RTL (table above), the any_ways latency check with the latency plant (3,378 ns) and r20_two_long_runs with the late plant (96 of 96 events after 50 us), both run by hand. The checks that stimulus happened as meant (runs inside at the failure, a pause rise when the parks stop short) were not seen to fail.
 
 The tests do not check the in-order latency of their other traffic. r20_filled_runs on the release 1.0 RTL shows 40.7 us for the flows that send in order during the failure, almost all of it between the completion FIFO and the slice while the runs are released, and r18_engine_fail_runs 10.5 us.
+
+The pause lines in r18_engine_fail_runs and r18_engine_returns are judged from the bench's view of each line, a level that has held for 300 ns, so every fall is seen 300 ns late. The bench takes the waiting and held counts from the slice outputs at every change, and takes the rejoin of engine 4 as the start of the status read that first shows link 4 up. The engine-down walk that the model allows for about 800 waiting flows lasts up to 40.4 us, and a park inside it cannot be placed, so r18_engine_returns sends the missing numbers 45 us after engine 2's failure. The model clears an engine's down state when it rejoins and the slices when its link is up again, about 100 us later, so engine 2 rejoins only once engines 0, 1 and 3 have sent every job.
+
+Results of commit 7cde4ca (the RTL of the down bounds), CI list, and of the same testbench built by hand on the RTL of commit aae2d8a. Times are from engine 4's failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL of aae2d8a
+     - RTL with the down bounds
+   * - r18_engine_fail_runs
+     - fails, lines of engines 0 to 3 still high 3 us after the last engine-down event (16.6 us) and high for the whole 50 us, none of the offered 44.4 M/s accepted, in-order latency up to 3,926 ns
+     - passes, 796 flows swept, the last at 16.6 us, lines 0 to 3 low from 17.0 us, 99.97% of the offered rate accepted from then to 50 us and 66.0% over the whole 50 us, in-order latency up to 1,023 ns
+   * - r18_runs_in_bounds
+     - passes, 200 flows swept, the last at 10.9 us, 120 runs inside at the failure, no pause, 99.99% of the offered rate
+     - passes, the same figures
+   * - r18_engine_returns
+     - fails, lines 0, 1 and 3 still high 3 us after the last event of engine 4's walk (16.6 us), every line high for 216.9 us after the failure
+     - passes. Link 4 is up at 113.3 us with 807 waiting flows and held counts of 410 and 405. Engine 2 fails at 119.5 us, and its walk of 796 flows ends at 136.1 us. Lines 0, 1 and 3 are low 17.0 us after each failure. The counts fall below the normal bounds at 212.3 us and line 4 falls 0.3 us later. Pause time from engine 4's failure to the end: 59.4 us on lines 0, 1 and 3, 109.4 us on line 2, 212.7 us on line 4
+
+In r18_engine_fail_runs and r18_engine_returns the pause lines rise 12.2 us into the parks, while the numbers 3 are still arriving. The pause keeps every number 1 and 164 numbers 3 in their engines (1,124 parks), so 796 flows wait with one parked completion each and none has a run inside at the failure. The earlier figure of 960 runs inside counted every flow whose number 1 had not left the pins. At the default parked_bound the runs check of r18_engine_fail_runs is therefore only a note, and r18_runs_in_bounds is the one test that fails an engine with runs inside (120 of 200).
+
+Of the 59.4 us on lines 0, 1 and 3 in r18_engine_returns, 17.0 us follow engine 4's failure, 15.5 us fall in engine 2's walk and 26.8 us come after the missing numbers start. The parks that the pause held back are sent with them, and each slice then holds more than down_parked_bound until the numbers 2 catch up. Line 2 falls with line 4 at about 213 us while link 2 is still down, because the RTL keeps a down engine out only while the counts are above the normal bounds. The interface document calls an engine out for as long as its link is down, with its line high. No test checks the line of an engine whose link is down.
+
+The new checks were each seen to fail once on a bad input, by hand on copies outside the tree. On the RTL of aae2d8a, r18_engine_fail_runs fails its pause check (lines 0F still high 3 us after the last event of the walk, at 16.6 us). The rate check after the walk is not reached there, so it was seen to fail on a copy of the present RTL in which every line is also high for 1,024 of every 4,096 core cycles: 82% of the offered rate from 17.0 us to 50 us. r18_engine_returns fails its line-hold check on a copy of ``rtl/top/router_top.sv`` whose pause_line level leaves out ``|| out[k]``, with line 4 low for 56.7 us between the rejoin at 113.3 us and the fall below the normal bounds at 212.3 us. The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with a DOWN_PARKED_BOUND default of 512 fails id_and_defaults (0x018 read 0x200, expected 0x220) and core_reset (cfg back to default).
 
 With the oversampled credit capture the credit clock line is sampled like a data line, on the router's own sampling clock, so N delays that clock at the clock line and the data lines alike. credit_sweep therefore moves each channel as a whole against the router's clocks. A delay of the credit clock line alone, which is how N acted while the credit clock was the capture clock, is a skew between clock and data at the pins, and the interface does not allow 3 to 7 ns of it.
 
