@@ -51,7 +51,7 @@ Pause lines
 
 Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound completions (parked, or released and not yet sent), when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
 
-While an engine is out and no engine-down event or sweep is left in either slice, down_waiting_bound and down_parked_bound take the place of waiting_bound and parked_bound. An engine counts as out while its link is down. When the normal bounds are exceeded while an engine is down, that engine's own line is held high, also after it rejoins, until the counts are below the normal bounds and 50 us have passed since the newest engine failure, so it starts no job in that time. A down engine's line is otherwise driven as any other.
+While an engine is down and no engine-down event or sweep is left in either slice, down_waiting_bound and down_parked_bound take the place of waiting_bound and parked_bound. Engine-down work that meets the waiting flows or a held count above the normal bounds holds every line high until neither slice has such work left.
 
 A pause line rises as soon as a pause is wanted, and once high it stays high for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high time shorter than that. A low time can be short. Only the retrain request below has high pulses shorter than 300 ns.
 

@@ -130,7 +130,7 @@ Let W be the waiting flows of both slices, R the run completions that have not y
 
 parked_bound defaults to 256. That gives 512 + 320 + 64 + 42 = 938 slots (42.3 us), 83 slots (3.7 us) inside the budget.
 
-Two terms are left out of this sum. A flow that starts waiting during the walk can get a second event from the walk (slice implementation notes, Runs), at most one for each park in the walk's 1.4 us, about 62 if every completion of the healthy engines parks, which the 83 spare slots cover. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), and after 32 refused cycles the slice lets replays go again, which can then add to what is ahead of the event. Neither is bounded here.
+Two terms are left out of this sum. A flow that starts waiting during the walk can get a second event from the walk (slice implementation notes, Runs), at most one for each park ahead of the walker. The walk is paced by the background credits at up to 28.4 M/s a slice, so a walk of 500 flows in one slice takes about 17.6 us, and with the pause lines low the healthy engines can park 14.8 M/s (a third of 44.4 M/s) in that time, about 260 completions against the 83 spare slots. With the lines high the parks are at most the 320 counted above, and each adds one event at most. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), and after 32 refused cycles the slice lets replays go again, which can then add to what is ahead of the event. The first term is bounded only while the lines are high, and the second is not bounded here.
 
 The first case needs W + 42 <= 1,021. The pause lines also rise when the waiting flows of both slices reach waiting_bound, so W < waiting_bound + 320 and waiting_bound <= 659. waiting_bound defaults to 640 (960 + 42 = 1,002 slots, review R6). With the default parked_bound the held bound comes first, because two slices below 256 held completions have at most 510 waiting flows, so waiting_bound decides only when parked_bound is raised. A parked_bound above 297 leaves the second case outside the 50 us budget.
 
@@ -145,25 +145,22 @@ A flow whose queue has no credit when its engine fails cannot deliver its event 
 
 The 50 us of the requirements holds for every flow whose queue has credit and no backlog when the event reaches its scheduler.
 
-While an engine is out
-----------------------
+While an engine is down
+-----------------------
 
 The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In r18_engine_fail_runs about 800 flows wait on engine 4, and on commit aae2d8a the healthy links accepted nothing in the 50 us after the failure.
 
-Once every engine-down event of the walk has left its slice, those flows matter only to the next failure, and the next failure leaves three healthy engines. Their in-order traffic takes 33.3 M/s of the bonded link and leaves the other 33.3 M/s to the events, 46 x 33.3 = 1,532 slots. So while an engine is out and the slices have no engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018).
+So while an engine is down and neither slice has engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). A slice has engine-down work while its walker offers sweeps or an engine-down event waits in its second class. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. Their events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
 
-* An engine is out while its link is down. An engine that is down while the normal bounds are exceeded stays out, with its own pause line high, until the waiting flows and both held counts are below the normal bounds and 50 us have passed since the newest engine failure. It starts no job in that time and sends at most the 64 completions of jobs it accepted before it failed, which the 320 below counts. A failure therefore keeps, for its whole 50 us, the healthy engines that its budget counted, also when another engine's link comes back meanwhile.
-* The slices have no engine-down work left once, for 16 core cycles, neither has offered a sweep or held an engine-down event in its second class, and no engine has gone down. Events of the walk can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts.
+The down bounds let the held counts rise above the normal bounds, where the budget of the previous section no longer covers a failure. One more rule closes that. When engine-down work meets counts above the normal bounds, every pause line is held high until the slices are done with that work. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
 
-The second case then needs
+    (2 x down_parked_bound + 320 + 64 + 64 + 42) / 66.7 M/s <= 46 us,
 
-    2 x down_parked_bound + 320 + 64 + 64 + 42 <= 1,532, that is down_parked_bound <= 521,
+where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. down_parked_bound defaults to 480, which gives 1,450 slots, 21.7 us. The parks that the walk meets add at most one event each for the 320 completions, 1,770 slots and 26.5 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 800 completions and so fewer than 800 waiting flows, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
 
-where the first 64 is the entry FIFOs as above and the second the first-class FIFOs. down_parked_bound defaults to 480, which gives 1,450 slots (43.5 us) and leaves 82, as the normal bounds do, for the second events that a walk can give flows that start waiting during it. The first case needs W + 64 + 42 <= 1,532 with W < down_waiting_bound + 320. One slice sends at most 28.4 M/s of error events, so when the waiting flows sit in one slice they also need W + 32 + 42 + 62 <= 46 x 28.4 = 1,306, and that gives down_waiting_bound <= 850. It defaults to 832. With the default down_parked_bound the held bound comes first here too, because one slice below 480 held completions has at most 800 waiting flows.
+The same rule shortens the wait of a flow that starts waiting after the walk. Its event comes from its park (slice specification, Engine down), and when the flow has a run of its own in the second class that event is engine-down work of its slice, so with the counts above the normal bounds every line stays high until it has left the slice, at most 1,450 items at 66.7 M/s (21.7 us from the park). These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
 
-While a walk is under way, and while any of its events waits in a second class, the normal bounds apply, because new second-class items would share the link with the events still inside. Two failures less than one walk apart are outside this arithmetic, as they are under the normal bounds.
-
-The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 480 + 320 + 64 + 42 = 1,386 items at the 22.2 M/s that four healthy engines leave, 62 us from the park, against 42 us under the normal bounds. While that event is inside its slice the normal bounds are back, so it waits that long only when the held counts were already near the down bounds when it was queued. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
+When the engine comes back the normal bounds apply again, and counts above them hold every line high, as they do before any failure, until the waiting flows clear. The rule costs the healthy links the walk. They stay paused from the failure until the last engine-down event has left its slice, 17.0 us in r18_engine_fail_runs, and accept their full rate after it.
 
 Resources
 ---------

@@ -235,13 +235,13 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x017
      - DOWN_WAITING_BOUND
      - RW
-     - 832
-     - [12:0] waiting flows of both slices that raise the pause lines while an engine is out and no engine-down work is left
+     - 1280
+     - [12:0] waiting flows of both slices that raise the pause lines while an engine is down and no engine-down work is left
    * - 0x018
      - DOWN_PARKED_BOUND
      - RW
      - 480
-     - [11:0] completions held by one slice that raise the pause lines while an engine is out and no engine-down work is left
+     - [11:0] completions held by one slice that raise the pause lines while an engine is down and no engine-down work is left
    * - 0x020
      - FLOW_DATA
      - RW

@@ -208,7 +208,7 @@ CI tests
      - R18, R6, T16
    * - r18_engine_returns
      - as r18_engine_fail_runs up to engine 4's failure, with gap ticks twice as long. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 45 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds and 50 us have passed since engine 2's failure, and falls within 2 us after the later of the two. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. From engine 4's rejoin to engine 2's failure every line is high, because no engine is down and the counts are above the normal bounds. From engine 2's failure to the last engine-down event of its walk at the pins every line is high, and lines 0, 1, 3 and 4 fall no later than 3 us after that event. The pause time of each line and the time from each failure to its last engine-down event of any kind (walk and later parks) are reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3

@@ -125,7 +125,7 @@ module host_regs
     gap_timeout:        6'd4,
     waiting_bound:      13'd640,
     parked_bound:       12'd256,
-    down_waiting_bound: 13'd832,
+    down_waiting_bound: 13'd1280,
     down_parked_bound:  12'd480,
     outbound_limit:     8'd24,
     second_limit:       8'd12,

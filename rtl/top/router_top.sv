@@ -563,25 +563,20 @@ module router_top
   // PAUSE
   // Every line leaves a register of its pause_line, which holds each level for 64 core
   // cycles and sends the retrain requests.
-  // While an engine is out and no engine-down work is left in either slice, the down
-  // bounds replace the normal ones, because the next failure then leaves three healthy
-  // engines and half again as many link slots for its events. An engine that is down
-  // while the normal bounds are exceeded stays out, with its own line high, until the
-  // counts are below them and 50 us have passed since the newest failure, so that every
-  // failure keeps the healthy engines that its budget counted.
-  localparam int FAILURE_CYCLES = 4500;       // 50 us at 90 MHz
-
+  // While an engine is down and no engine-down work is left in either slice, the down
+  // bounds replace the normal ones. Engine-down work that meets the counts above the normal
+  // bounds holds every line high until it is done, so that its events have the whole link
+  // and no healthy engine adds to what is ahead of them.
   if (1) begin : pause_end
-    logic             rst_local, pause_all, saturated;
+    logic             rst_local, pause_all, saturated, draining;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
-    logic [4:0]       high, retrain, down, out;
+    logic [4:0]       high, retrain, down;
     logic [1:0]       down_work;
     logic [12:0]      waiting_bound, down_waiting_bound;
     logic [11:0]      parked_bound, down_parked_bound;
-    logic             within_normal, within_down, walks_over, settled;
+    logic             within_normal, within_down, walks_over;
     logic [4:0]       quiet;                  // cycles without engine-down work
-    logic [12:0]      since_failure;
 
     (* keep *) always_ff @(posedge clk) begin
       rst_local          <= rst;
@@ -611,29 +606,24 @@ module router_top
     always_ff @(posedge clk) begin
       if (rst_local || down_work != 0 || (engine_down & ~down) != 0) quiet <= '0;
       else if (!quiet[4]) quiet <= quiet + 1'b1;
-
-      if (rst_local || (engine_down & ~down) != 0) since_failure <= '0;
-      else if (!settled) since_failure <= since_failure + 1'b1;
     end
 
     assign walks_over = quiet[4];
-    assign settled    = since_failure == 13'(FAILURE_CYCLES);
 
-    // ENGINES OUT
     always_ff @(posedge clk) begin
-      if (rst_local) out <= '0;
-      else out <= (down & {5{!within_normal}}) | (out & {5{!(within_normal && settled)}});
+      if (rst_local || walks_over) draining <= 1'b0;
+      else if (!within_normal)     draining <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
       if (rst_local) pause_all <= 1'b0;
-      else pause_all <= saturated
-                        || !(within_normal || (within_down && walks_over && (down | out) != 0));
+      else pause_all <= saturated || draining
+                        || !(within_normal || (within_down && walks_over && down != 0));
     end
 
     for (genvar k = 0; k < ENGINES; k++) begin : g_line
       pause_line driver (
-        .clk, .rst(rst_local), .level(pause_all || high[k] || out[k]), .retrain(retrain[k]),
+        .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
         .sent(train_sent[k]), .line(pause[k])
       );
     end
