@@ -152,15 +152,15 @@ The bounds above take every engine as healthy when the failure comes. A flow wai
 
 So while an engine is down and neither slice has engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). A slice has engine-down work while its walker offers sweeps or an engine-down event waits in its second class. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. Their events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
 
-The down bounds let the held counts rise above the normal bounds, where the budget of the previous section no longer covers a failure. One more rule closes that. When engine-down work meets counts above the normal bounds, every pause line is held high until the slices are done with that work. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
+The down bounds let the counts rise past what the normal bounds can leave (held counts summing to 2 x parked_bound + 320, or waiting_bound + 320 waiting flows), where the budget of the previous section no longer covers a failure. One more rule closes that. When engine-down work meets counts past those sums, every pause line is held high until the slices are done with that work. Below them the normal bounds alone are enough, as before any failure. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
 
     (2 x down_parked_bound + 320 + 64 + 64 + 42) / 66.7 M/s <= 46 us,
 
 where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. down_parked_bound defaults to 480, which gives 1,450 slots, 21.7 us. The parks that the walk meets add at most one event each for the 320 completions, 1,770 slots and 26.5 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 800 completions and so fewer than 800 waiting flows, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
 
-The same rule shortens the wait of a flow that starts waiting after the walk. Its event comes from its park (slice specification, Engine down), and when the flow has a run of its own in the second class that event is engine-down work of its slice, so with the counts above the normal bounds every line stays high until it has left the slice, at most 1,450 items at 66.7 M/s (21.7 us from the park). These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
+The same rule shortens the wait of a flow that starts waiting after the walk. Its event comes from its park (slice specification, Engine down), and when the flow has a run of its own in the second class that event is engine-down work of its slice, so with the counts past those sums every line stays high until it has left the slice, at most 1,450 items at 66.7 M/s (21.7 us from the park). These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
 
-When the engine comes back the normal bounds apply again, and counts above them hold every line high, as they do before any failure, until the waiting flows clear. The rule costs the healthy links the walk. They stay paused from the failure until the last engine-down event has left its slice, 17.0 us in r18_engine_fail_runs, and accept their full rate after it.
+When the engine comes back the normal bounds apply again, and counts above them hold every line high, as they do before any failure, until the waiting flows clear. A failure that finds the counts past the sums costs the healthy links its walk, because they stay paused until its last engine-down event has left its slice.
 
 Resources
 ---------

@@ -564,9 +564,9 @@ module router_top
   // Every line leaves a register of its pause_line, which holds each level for 64 core
   // cycles and sends the retrain requests.
   // While an engine is down and no engine-down work is left in either slice, the down
-  // bounds replace the normal ones. Engine-down work that meets the counts above the normal
-  // bounds holds every line high until it is done, so that its events have the whole link
-  // and no healthy engine adds to what is ahead of them.
+  // bounds replace the normal ones. Engine-down work that meets counts beyond what the
+  // normal bounds can leave holds every line high until it is done, so that its events
+  // have the whole link and no healthy engine adds to what is ahead of them.
   if (1) begin : pause_end
     logic             rst_local, pause_all, saturated, draining;
     logic [1:0][12:0] waiting;
@@ -575,7 +575,7 @@ module router_top
     logic [1:0]       down_work;
     logic [12:0]      waiting_bound, down_waiting_bound;
     logic [11:0]      parked_bound, down_parked_bound;
-    logic             within_normal, within_down, walks_over;
+    logic             within_normal, within_down, within_budget, walks_over;
     logic [4:0]       quiet;                  // cycles without engine-down work
 
     (* keep *) always_ff @(posedge clk) begin
@@ -599,6 +599,10 @@ module router_top
     assign within_down   = 14'(waiting[0]) + 14'(waiting[1]) < 14'(down_waiting_bound)
                            && held[0] < down_parked_bound && held[1] < down_parked_bound;
 
+    // what the normal bounds can leave, with 64 completions from each engine after a rise
+    assign within_budget = 14'(waiting[0]) + 14'(waiting[1]) < 14'(waiting_bound) + 14'd320
+                           && 14'(held[0]) + 14'(held[1]) < 14'({parked_bound, 1'b0}) + 14'd320;
+
     // ENGINE-DOWN WORK
     // A new down engine shows in down_busy three cycles later, and a sweep leaves S0 about
     // seven cycles before its event enters the second class, so the slices count as done
@@ -612,7 +616,7 @@ module router_top
 
     always_ff @(posedge clk) begin
       if (rst_local || walks_over) draining <= 1'b0;
-      else if (!within_normal)     draining <= 1'b1;
+      else if (!within_budget)     draining <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
