@@ -403,7 +403,7 @@ void EngineLink::start_frame(Bench& b, double start) {
     pending.erase(pick);
     if (paused && !job.started) {
       --allowance;
-      ++sent_paused;
+      most_since_rise = std::max(most_since_rise, ++since_rise);
     }
     ref::Completion cpl{job.flow, job.seq, job.status, job.data};
     frame = ref::cpl_pack(cpl);
@@ -447,7 +447,11 @@ void EngineLink::start_frame(Bench& b, double start) {
 
 void EngineLink::half(Bench& b, bool pause, int& symbol, int& to_change, int& to_edge, bool& run) {
   watch_line(b, pause);
-  if (pause_level && !paused) allowance = 64;
+  if (pause_level && !paused) {
+    allowance = 64;
+    ++line_rises;
+    since_rise = 0;
+  }
   paused = pause_level;
   run = clock_on;
   int length;

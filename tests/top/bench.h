@@ -123,7 +123,10 @@ struct EngineLink {
   uint16_t probe_flow = 0;
   double probe_until = -1; // probe frames instead of idle until then
   int probes_after = 0;    // probe frames still to send after a reset ends
-  uint64_t sent = 0, sent_paused = 0, idle = 0, probes = 0;
+  uint64_t sent = 0, idle = 0, probes = 0;
+  uint64_t line_rises = 0;       // rises of this engine's own pause line
+  unsigned since_rise = 0;       // new jobs sent since the latest rise, line still high
+  unsigned most_since_rise = 0;  // largest since_rise of the run
   double first_sent = -1, last_sent = -1;
   double last_start = 0;   // pin time of the latest frame start
   double lag = 0;          // added to every job time, keeps the rows in engine order

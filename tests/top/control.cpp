@@ -505,9 +505,13 @@ void Bench::final_checks() {
     if (receiver.unlocks && !tx_reset)
       fail("event link " + std::to_string(receiver.id) + " lost its alignment without a transmit reset");
   if (slots_duplicate && !tx_reset) fail("duplicate slots without a transmit reset");
-  for (const EngineLink& link : engines)
-    if (link.sent_paused > 64u * std::max<uint64_t>(1, pause_rises))
-      fail("engine model sent too many completions after pause");
+  // Each line counts on its own, because one engine's line can stay high while another rises again.
+  for (const EngineLink& link : engines) {
+    figures["pause_line" + std::to_string(link.id) + "_rises"] = double(link.line_rises);
+    if (link.most_since_rise > 64)
+      fail("engine model sent too many completions after pause: engine " + std::to_string(link.id) + " sent " +
+           std::to_string(link.most_since_rise) + " new jobs after one rise of its line");
+  }
 
   // latency of in-order completions
   auto spread = [this](const std::vector<Latency>& samples, const std::string& name) {
