@@ -1963,10 +1963,12 @@ static double lines_fall_after_walk(const Bench& b, const Sweep& sweep, int mask
   return std::max(since, last);
 }
 
-// 960 flows (mask 1F) each park numbers 1 and 3 at full rate, then number 0 of each arrives in
-// the 17 us before engine 4 fails, so each is still waiting (on 3) and has number 1 queued in
-// the second class. Engines 0 to 3 go on at full rate with 64 flows of mask 0F, a third early,
-// for 55 us after the fills.
+// Flows of mask 1F park 3 and then 1, flow after flow, on engines 0 to 3 at full rate, so that
+// the flows that park before the pause stops them have parked both. With fills, number 0 of
+// every flow follows in one burst on all five engines, the flows that parked last in it, and
+// engine 4 fails 1.5 us after the burst. Each flow that parked both then waits on 2 with its run
+// of 1 still in the second class. Engines 0 to 3 carry 64 flows of mask 0F, a third early, from
+// the end of the burst for 55 us.
 struct FailRuns {
   unsigned first = 12000, waiting = 0;
   double filled = 0;                     // plan time at which the fills have been sent
@@ -1977,7 +1979,7 @@ struct FailRuns {
   std::shared_ptr<uint64_t> rises = std::make_shared<uint64_t>(0);
 };
 
-static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& seed) {
+static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& seed, bool fills = true) {
   FailRuns runs;
   runs.waiting = waiting;
   const unsigned first = runs.first;
@@ -1988,22 +1990,29 @@ static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& 
   background.flows = spread_flows(plan, 64, 11000, 240, 16, 0x0F);
   background.engines = {0, 1, 2, 3};
 
-  // Parks on engines 0 to 3, then the fills on all five engines. A fill completes a job that
-  // its engine accepted before the parks, so a pause line does not hold it back.
+  // parks, two a flow
   unsigned job = 0;
-  for (unsigned number : {3u, 1u})
-    for (unsigned i = 0; i < waiting; ++i, ++job) {
+  for (unsigned i = 0; i < waiting; ++i)
+    for (unsigned number : {3u, 1u}) {
       plan.now = job / 4 * 90.0;
       plan.arrive(job % 4, first + i, number, 0x01, number ^ (first + i));
+      ++job;
     }
-  double parked = job / 4 * 90.0;
-  for (unsigned i = 0; i < waiting; ++i) {
-    plan.now = parked + i / 5 * 90.0;
-    plan.arrive(i % 5, first + i, 0, 0x01, first + i, true);
-  }
-  plan.now = parked + 2000;
+  double parked = job / 4 * 90.0 + 2000;
+  plan.now = parked;
   runs.held = hold_back(plan, first, waiting);
-  runs.filled = parked + (waiting + 4) / 5 * 90.0;
+
+  // A fill completes a job that its engine accepted before the parks, so a pause line does
+  // not hold it back. Reverse order puts the flows that parked at the end of the burst.
+  runs.filled = parked;
+  if (fills) {
+    for (unsigned i = 0; i < waiting; ++i) {
+      unsigned flow = first + waiting - 1 - i;
+      plan.now = parked + i / 5 * 90.0;
+      plan.arrive(i % 5, flow, 0, 0x01, flow, true);
+    }
+    runs.filled = parked + (waiting + 4) / 5 * 90.0;
+  }
 
   // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
   plan.now = runs.filled;
@@ -2034,19 +2043,43 @@ static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& 
   return runs;
 }
 
-// The runs inside at the failure, unless the bounds stopped the parks first.
-static bool runs_or_pause(Bench& b, const FailRuns& runs, std::string& why) {
+// At least 100 runs inside at the failure, counting only flows that parked 1 and 3.
+static bool runs_at_failure(Bench& b, const FailRuns& runs, std::string& why) {
   b.figures["flows_parked_1_and_3"] = *runs.both_parked;
   b.figures["runs_inside_at_failure"] = *runs.runs_inside;
   b.figures["pause_rises_before_failure"] = double(*runs.rises);
-  // A pause before the failure means that the bounds stopped the parks, and the walk then
-  // finds fewer flows, which is what the specification gives.
-  if (*runs.rises)
-    b.notes.push_back("the pause lines rose " + std::to_string(*runs.rises) + " times before the failure, " +
-                      std::to_string(*runs.runs_inside) + " runs inside at the failure");
-  else if (*runs.runs_inside < 100)
+  if (*runs.runs_inside < 100)
     why = "only " + std::to_string(*runs.runs_inside) + " waiting flows had their run inside at the failure";
   return why.empty();
+}
+
+// The held parks of each flow and then its number 2 go back to back to one engine of the list,
+// so that they reach the slice as 1, 3, 2 whatever the other engines send. Plan time stands
+// until every engine of the list has sent them.
+static void send_missing(Plan& plan, const FailRuns& runs, const std::vector<unsigned>& engines) {
+  plan.call([runs, engines] {
+    std::map<unsigned, std::vector<unsigned>> numbers;
+    for (auto& [engine, job] : *runs.held) numbers[job.flow].push_back(job.seq);
+    for (unsigned i = 0; i < runs.waiting; ++i) {
+      unsigned flow = runs.first + i, engine = engines[i % engines.size()];
+      std::vector<unsigned>& list = numbers[flow];
+      std::sort(list.begin(), list.end());
+      list.push_back(2);
+      for (unsigned number : list) send_now(*bench, engine, flow, number, 0, true);
+    }
+    bench->figures["parks_held_back"] = double(runs.held->size());
+
+    double start = now_ns();
+    bench->barrier = [engines, start] {
+      if (now_ns() - start > 200000) {
+        bench->fail("the missing numbers are still in their engines after 200 us");
+        return true;
+      }
+      for (unsigned engine : engines)
+        if (!bench->engines[engine].pending.empty()) return false;
+      return true;
+    };
+  });
 }
 
 // Number 2 of each waiting flow comes 57 us after the failure.
@@ -2057,13 +2090,8 @@ static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
   plan.accepted_times = true;
 
   // number 2 of each waiting flow releases its 3
-  double filled = runs.filled, after = 55000;
-  plan.now = filled + after + 2000;
-  send_held(plan, runs.held);
-  for (unsigned i = 0; i < waiting; ++i) {
-    plan.now = filled + after + 2000 + i / 4 * 90.0;
-    plan.arrive(i % 4, runs.first + i, 2, 0x01, 2 ^ (runs.first + i), true);
-  }
+  plan.now = runs.filled + 57000;
+  send_missing(plan, runs, {0, 1, 2, 3});
   plan.wait(3000);
   plan.up(4);
   plan.wait(12000);
@@ -2076,11 +2104,13 @@ static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
     b.figures["offered_rate_Mps"] = offered;
     b.figures["healthy_rate_fraction"] = b.accepted_in_window / ((to - from) * 1e-3) / offered;
     b.figures["pause_ns_in_window"] = lines_high_ns(b, healthy, from, to);
-    if (!runs_or_pause(b, runs, why)) return false;
+    if (!runs_at_failure(b, runs, why)) return false;
 
     // rate from the later of the pause fall and the walk's last event to the end of the window
     double start = lines_fall_after_walk(b, *runs.sweep, healthy, why);
     if (start < 0) return false;
+    double fell = lines_low_since(b, healthy, start);
+    b.figures["pause_fall_ns"] = fell < 0 ? -1 : fell - from;
     uint64_t accepted = 0;
     for (double at : b.accepted_at) accepted += at >= start && at < to;
     b.figures["walk_last_event_ns"] = walk_last_event(*runs.sweep) - from;
@@ -2111,12 +2141,15 @@ static void r18_engine_fail_runs(Plan& plan, bool) { engine_fail_runs(plan, 960,
 // through the 50 us after the failure.
 static void r18_runs_in_bounds(Plan& plan, bool) { engine_fail_runs(plan, 200, true); }
 
-// Engine 4 rejoins while the held counts are still above parked_bound, so it stays out and its own
-// line high. Engine 2 then fails, and the walks and lines are judged with engines 2 and 4 out.
-// Gap ticks are twice those of r18_engine_fail_runs so that no gap times out before number 2.
+// The parks of r18_engine_fail_runs without the fills, so the flows that parked 1 and 3 wait on 0
+// and hold two completions each. Engine 4 rejoins while the held counts are still above
+// parked_bound, so it stays out and its own line high. Engine 2 then fails, and the fills bring
+// the counts below the normal bounds well inside the 50 us after it, so the line is judged on
+// both terms. Gap ticks are twice those of r18_engine_fail_runs so that no gap times out before
+// number 2.
 static void r18_engine_returns(Plan& plan, bool) {
   constexpr unsigned waiting_bound = 4000, parked_bound = 256;
-  FailRuns runs = fail_with_runs(plan, 960, "r18_engine_fail_runs");
+  FailRuns runs = fail_with_runs(plan, 960, "r18_engine_fail_runs", false);
   plan.tick_cycles = 1440;
 
   // Counts are kept once a microsecond and at every crossing of a normal bound.
@@ -2144,31 +2177,22 @@ static void r18_engine_returns(Plan& plan, bool) {
   plan.wait(5000);
   auto second = fail_engine(plan, 2);
 
-  // The missing numbers on engines 0, 1 and 3, 45 us after the failure because the model gives
-  // the walk of about 800 flows up to 40.4 us. Engine 2 comes back 10 us after the last of them
-  // and of the held parks has left those engines. The model clears the engine's down state at
-  // the rejoin, the slices only when its link is up again, so no park may come in between.
-  plan.wait(45000);
+  // Number 0 of every flow on engines 0, 1 and 3 once the model's walk of engine 2 is over, which
+  // takes 6 us and 44.5 ns a waiting flow, 23 us for the 390 or so that the pause lets park. A
+  // fill sends its flow's 1 on, so the held counts fall with the first fills. The held parks and
+  // the missing numbers follow 60 us after the failure, once line 4 has fallen, and engine 2 comes
+  // back 10 us after the last of them. The model clears the engine's down state at the rejoin and
+  // the slices only when its link is up again, so no park may come in between.
+  double failed = plan.now;
+  plan.wait(28000);
   double filling = plan.now;
-  send_held(plan, runs.held, 2);
   const std::array<unsigned, 3> healthy = {0, 1, 3};
   for (unsigned i = 0; i < runs.waiting; ++i) {
     plan.now = filling + i / 3 * 90.0;
-    plan.arrive(healthy[i % 3], runs.first + i, 2, 0x01, 2 ^ (runs.first + i), true);
+    plan.arrive(healthy[i % 3], runs.first + i, 0, 0x01, runs.first + i, true);
   }
-  plan.now = filling + runs.waiting / 3 * 90.0 + 100;
-  plan.call([healthy] {
-    double start = now_ns();
-    bench->barrier = [healthy, start] {
-      if (now_ns() - start > 200000) {
-        bench->fail("engines 0, 1 and 3 still have jobs 200 us after the last missing number");
-        return true;
-      }
-      for (unsigned engine : healthy)
-        if (!bench->engines[engine].pending.empty()) return false;
-      return true;
-    };
-  });
+  plan.now = std::max(plan.now + 1000, failed + 60000);
+  send_missing(plan, runs, {0, 1, 3});
   plan.wait(10000);
   plan.up(2);
   wait_links_up(plan, 0x1F);
@@ -2186,7 +2210,7 @@ static void r18_engine_returns(Plan& plan, bool) {
     b.figures["engine2_down_at_ns"] = second->down - first.down;
     b.figures["link4_up_at_ns"] = *rejoined - first.down;
     b.figures["count_samples"] = double(counts->samples.size());
-    if (!runs_or_pause(b, runs, why)) return false;
+    b.figures["flows_parked_1_and_3"] = *runs.both_parked;
     if (!b.count_samples) {
       why = "the bench saw no waiting or held count, so the line hold cannot be judged";
       return false;
@@ -2218,21 +2242,28 @@ static void r18_engine_returns(Plan& plan, bool) {
       return false;
     }
     b.figures["below_normal_at_ns"] = below - first.down;
+    if (below >= second->down + 50000) {
+      why = "the counts fell below the normal bounds only " + std::to_string(int((below - second->down) / 1000)) +
+            " us after engine 2's failure, so the 50 us hold is not exercised";
+      return false;
+    }
 
-    // engine 4's own line from its rejoin
-    double line4_low = lines_low_since(b, 0x10, below + 2000);
+    // engine 4's own line from its rejoin to the later of the fall and 50 us after engine 2's failure
+    double later = std::max(below, second->down + 50000);
+    double line4_low = lines_low_since(b, 0x10, later + 2000);
     b.figures["line4_fell_at_ns"] = std::isinf(line4_low) ? -1 : line4_low - first.down;
-    double low = below - *rejoined - lines_high_ns(b, 0x10, *rejoined, below);
+    double low = later - *rejoined - lines_high_ns(b, 0x10, *rejoined, later);
     if (low > 1) {
-      char text[160];
-      std::snprintf(text, sizeof text, "pause line 4 was low for %.0f ns between the rejoin at %.1f us and the fall"
-                    " below the normal bounds at %.1f us", low, (*rejoined - first.down) / 1000,
-                    (below - first.down) / 1000);
+      char text[200];
+      std::snprintf(text, sizeof text, "pause line 4 was low for %.0f ns between the rejoin at %.1f us and %.1f us,"
+                    " the later of the fall below the normal bounds and 50 us after engine 2's failure", low,
+                    (*rejoined - first.down) / 1000, (later - first.down) / 1000);
       why = text;
       return false;
     }
     if (std::isinf(line4_low)) {
-      why = "pause line 4 still high 2 us after the counts fell below the normal bounds";
+      why = "pause line 4 still high 2 us after the later of the fall below the normal bounds and 50 us after"
+            " engine 2's failure";
       return false;
     }
 
