@@ -2021,7 +2021,8 @@ static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& 
   generate(plan, background, seq, random);
   plan.now = runs.filled + 1500;
 
-  // A run is inside when numbers 1 and 3 both parked and 1 has not left the pins.
+  // A run is inside when numbers 1 and 3 both parked, the model has taken number 0 and sent 1 on,
+  // and 1 has not left the pins.
   auto parks = std::make_shared<std::vector<uint8_t>>(waiting);
   plan.park_watchers.push_back([parks, first, waiting](unsigned flow, unsigned number, double) {
     if (flow >= first && flow < first + waiting && (number == 1 || number == 3)) (*parks)[flow - first] |= number == 1 ? 1 : 2;
@@ -2032,10 +2033,12 @@ static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& 
       released->insert(event.flow);
   });
   plan.call([runs, parks, released] {
+    bench->model_to_now();
     for (unsigned i = 0; i < runs.waiting; ++i)
       if ((*parks)[i] == 3) {
         ++*runs.both_parked;
-        if (!released->count(runs.first + i)) ++*runs.runs_inside;
+        unsigned flow = runs.first + i;
+        if (bench->model->read(flow).expected >= 2 && !released->count(flow)) ++*runs.runs_inside;
       }
     *runs.rises = bench->pause_rises;
   });
