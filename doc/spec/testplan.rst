@@ -16,7 +16,7 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - engine link driver
      - centre-aligned data, frames back to back with idle frames in between, a frame with a bad CRC on request, the clock stopped for loss of clock. The links start their frames a fifth of a frame apart in engine order, so a row of completions queued for one time reaches the pins in engine order.
    * - engine
-     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. A completion that a test marks as accepted before the pause (a late number that fills a gap) is sent while the line is high, ahead of new jobs. The engine takes the line's level only after it has held for 300 ns, and fails the test when an ordinary high level holds for less than 700 ns or a request is not eight pulses of 8 core cycles with gaps of 8 core cycles. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training and of the 128 idle frames after it.
+     - takes each completion as a job. While its pause line is high it starts no new job, except that it still sends up to 64 completions after each rise of the line, which is the worst case the interface allows. The bench fails the test when an engine sends more than 64 new jobs after one rise of its own line. A completion that a test marks as accepted before the pause (a late number that fills a gap) is sent while the line is high, ahead of new jobs. The engine takes the line's level only after it has held for 300 ns, and fails the test when an ordinary high level holds for less than 700 ns or a request is not eight pulses of 8 core cycles with gaps of 8 core cycles. Four high pulses in a row, each under 300 ns and with lows under 300 ns between them, are a retrain request. Once the line has then held one level for 200 ns, the engine sends exactly 1,024 training frames after the frame in progress, then ordinary frames. It starts no job from the first pulse of a request to the end of its training and of the 128 idle frames after it.
    * - capture timing
      - each engine link's forwarded clock reaches the router N later than its data (the clock insertion delay up to the capture cells), and each lane has its own skew. Each credit channel has a delay of its clock line and one of its data lines. Both are set per test and are 0 unless a test says otherwise.
    * - event link receiver
@@ -203,12 +203,12 @@ CI tests
      - every in-order completion to queue 453 within 1.5 us, three bursts, at least 68 events retried
      - R22
    * - r18_engine_fail_runs
-     - 960 flows (mask 1F, waiting_bound 4,000, parked_bound left at its default) park 1 and 3 on engines 0 to 3, then number 0 of each arrives in the 17 us before engine 4 fails, so each waits on 3 with number 1 in the second class. 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, for 55 us. Number 2 follows 57 us after the failure
-     - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure unless the pause lines rose before it, counting only flows whose numbers 1 and 3 both parked. The pause lines of engines 0 to 3 fall no later than 3 us after the last engine-down event of the walk leaves the pins, and from the later of the two to the end of the 50 us engines 0 to 3 accept at least 95% of their offered 44.4 M/s. The accepted fraction over the whole 50 us and the pause time of engines 0 to 3 in it are reported
+     - 960 flows (mask 1F, waiting_bound 4,000, parked_bound left at its default) park 3 and then 1 on engines 0 to 3, one flow after the other, so every flow that parks before the pause stops the parks has parked both. Number 0 of every flow follows in one burst on all five engines, in reverse flow order so that the flows that parked come last, and engine 4 fails 1.5 us after the burst. Each flow that parked both then waits on 2 with its number 1 in the second class. 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, from the end of the burst for 55 us. The held parks and number 2 of each flow follow 55.5 us after the failure, each flow on one engine
+     - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure, counting only flows whose numbers 1 and 3 both parked and whose number 0 the model has taken. The pause lines of engines 0 to 3 fall no later than 3 us after the last engine-down event of the walk leaves the pins, and from the later of the two to the end of the 50 us engines 0 to 3 accept at least 95% of their offered 44.4 M/s. The accepted fraction over the whole 50 us and the pause time of engines 0 to 3 in it are reported
      - R18, R6, T16
    * - r18_engine_returns
-     - as r18_engine_fail_runs up to engine 4's failure, with gap ticks twice as long. Engine 4 rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 45 us after engine 2's failure the missing number 2 of each waiting flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds and 50 us have passed since engine 2's failure, and falls within 2 us after the later of the two. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
+     - the parks of r18_engine_fail_runs without the fills, so each flow that parked 1 and 3 waits on 0 and holds both, with gap ticks twice as long. Engine 4 fails 3.5 us after the last planned park, rejoins and trains 20 us after its failure while both held counts are above parked_bound, and engine 2 fails 5 us after engine 4 is up. 28 us after engine 2's failure number 0 of every flow follows on engines 0, 1 and 3, which sends each number 1 on and brings the counts below the normal bounds inside the 50 us. 60 us after the failure the held parks and number 2 of each flow follow, each flow on one of engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The counts fall below the normal bounds less than 50 us after engine 2's failure. Engine 4's pause line is high from its rejoin until the waiting flows and both held counts are below the normal bounds and 50 us have passed since engine 2's failure, and falls within 2 us after the later of the two. The pause lines of engines 0, 1 and 3 fall no later than 3 us after the last event of each walk leaves the pins. The pause time of each line is reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3
@@ -276,7 +276,7 @@ Guarantee tests
 The tests of the review rows R18 to R22 and T16 and of the close-marker race share a few rules.
 
 * The engine-down tests keep the flows that the model reports in its waiting-map walk and measure each one's first CODE_ENGINE_DOWN event at the pins from the failure. A flow that starts waiting after the walk gets its event from its park and is not counted.
-* A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure.
+* A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure. In the T16 tests the held parks of a flow and its missing number go back to back to one engine, so they reach the slice in order. On a first run with each park on its own engine, the 1 and the 3 of a flow left the pins in one row while an engine was down, the number carried by the park's engine-down event depended on their order at the slice, and the compare failed in r18_engine_fail_runs while the model refused to decide it in r18_engine_returns.
 * The model cannot place an engine-down event of a flow whose run is still being released, because the slice moves expected in steps as the releases probe and the event takes the number reached at the sweep (on the release 1.0 RTL, in an earlier form of the test with mask 1F, flow 8501 got CODE_ENGINE_DOWN at number 98 of its run of 1,598, and the model put it after the run). r20_two_long_runs therefore gives its two long flows mask 0F, and r20_filled_runs builds the same backlog from runs of 32 that one operation queues, which the model places exactly.
 * r22_drain_hold and close_marker_stall start their second phase from a monitor, when the model counts 14 events of the drained queue inside, or when no event has left slice 0 for 400 ns with four of its arrivals inside.
 
@@ -311,11 +311,11 @@ Results of the tests of commit 4fc382c on the release 1.0 RTL (commit ba6b6e7), 
 
 The RTL of commit aae2d8a, the last before the down bounds, also keeps the pause lines high for the whole 50 us of r18_engine_fail_runs (results below).
 
-Each new check was seen to fail once: the engine-down, drain and close-marker checks on the release 1.0 RTL (table above), the any_ways latency check with the latency plant (3,378 ns) and r20_two_long_runs with the late plant (96 of 96 events after 50 us), both run by hand. The checks that stimulus happened as meant (runs inside at the failure, a pause rise when the parks stop short) were not seen to fail.
+Each new check was seen to fail once: the engine-down, drain and close-marker checks on the release 1.0 RTL (table above), the any_ways latency check with the latency plant (3,378 ns) and r20_two_long_runs with the late plant (96 of 96 events after 50 us), both run by hand. The check that a pause rose when the parks stopped short was not seen to fail. The runs check of r18_engine_fail_runs was seen to fail with the revised pause rules (below).
 
 The tests do not check the in-order latency of their other traffic. r20_filled_runs on the release 1.0 RTL shows 40.7 us for the flows that send in order during the failure, almost all of it between the completion FIFO and the slice while the runs are released, and r18_engine_fail_runs 10.5 us.
 
-The pause lines in r18_engine_fail_runs and r18_engine_returns are judged from the bench's view of each line, a level that has held for 300 ns, so every fall is seen 300 ns late. The bench takes the waiting and held counts from the slice outputs at every change, and takes the rejoin of engine 4 as the start of the status read that first shows link 4 up. The engine-down walk that the model allows for about 800 waiting flows lasts up to 40.4 us, and a park inside it cannot be placed, so r18_engine_returns sends the missing numbers 45 us after engine 2's failure. The model clears an engine's down state when it rejoins and the slices when its link is up again, about 100 us later, so engine 2 rejoins only once engines 0, 1 and 3 have sent every job.
+The pause lines in r18_engine_fail_runs and r18_engine_returns are judged from the bench's view of each line, a level that has held for 300 ns, so every fall is seen 300 ns late. The bench takes the waiting and held counts from the slice outputs at every change, and takes the rejoin of engine 4 as the start of the status read that first shows link 4 up. The model allows a walk 6 us and 44.5 ns for each waiting flow, and no arrival of a swept flow can be placed inside it, so r18_engine_returns sends its fills 28 us after engine 2's failure, which covers up to 494 waiting flows. The model clears an engine's down state when it rejoins and the slices when its link is up again, about 100 us later, so engine 2 rejoins only once engines 0, 1 and 3 have sent every job.
 
 Results of commit 7cde4ca (the RTL of the down bounds), CI list, and of the same testbench built by hand on the RTL of commit aae2d8a. Times are from engine 4's failure.
 
@@ -335,11 +335,39 @@ Results of commit 7cde4ca (the RTL of the down bounds), CI list, and of the same
      - fails, lines 0, 1 and 3 still high 3 us after the last event of engine 4's walk (16.6 us), every line high for 216.9 us after the failure
      - passes. Link 4 is up at 113.3 us with 807 waiting flows and held counts of 410 and 405. Engine 2 fails at 119.5 us, and its walk of 796 flows ends at 136.1 us. Lines 0, 1 and 3 are low 17.0 us after each failure. The counts fall below the normal bounds at 212.3 us and line 4 falls 0.3 us later. Pause time from engine 4's failure to the end: 59.4 us on lines 0, 1 and 3, 109.4 us on line 2, 212.7 us on line 4
 
-In r18_engine_fail_runs and r18_engine_returns the pause lines rise 12.2 us into the parks, while the numbers 3 are still arriving. The pause keeps every number 1 and 164 numbers 3 in their engines (1,124 parks), so 796 flows wait with one parked completion each and none has a run inside at the failure. The earlier figure of 960 runs inside counted every flow whose number 1 had not left the pins. At the default parked_bound the runs check of r18_engine_fail_runs is therefore only a note, and r18_runs_in_bounds is the one test that fails an engine with runs inside (120 of 200).
+In the form of r18_engine_fail_runs and r18_engine_returns in this table, every flow parked 3 before any flow parked 1. The pause lines rose 12.2 us into the parks, while the numbers 3 were still arriving, and kept every number 1 and 164 numbers 3 in their engines (1,124 parks). So 796 flows waited with one parked completion each and none had a run inside at the failure. The earlier figure of 960 runs inside counted every flow whose number 1 had not left the pins. The runs check was then only a note, and r18_runs_in_bounds was the one test that failed an engine with runs inside (120 of 200).
 
-Of the 59.4 us on lines 0, 1 and 3 in r18_engine_returns, 17.0 us follow engine 4's failure, 15.5 us fall in engine 2's walk and 26.8 us come after the missing numbers start. The parks that the pause held back are sent with them, and each slice then holds more than down_parked_bound until the numbers 2 catch up. Line 2 falls with line 4 at about 213 us while link 2 is still down, because the RTL keeps a down engine out only while the counts are above the normal bounds. The interface document calls an engine out for as long as its link is down, with its line high. No test checks the line of an engine whose link is down.
+Of the 59.4 us on lines 0, 1 and 3 in that run of r18_engine_returns, 17.0 us followed engine 4's failure, 15.5 us fell in engine 2's walk and 26.8 us came after the missing numbers started. The parks that the pause held back were sent with them, and each slice then held more than down_parked_bound until the numbers 2 caught up. Line 2 fell with line 4 at about 213 us while link 2 was still down. The counts fell below the normal bounds 92.8 us after engine 2's failure, so the run could not tell whether line 4 waited for the 50 us after the newest failure.
 
 The new checks were each seen to fail once on a bad input, by hand on copies outside the tree. On the RTL of aae2d8a, r18_engine_fail_runs fails its pause check (lines 0F still high 3 us after the last event of the walk, at 16.6 us). The rate check after the walk is not reached there, so it was seen to fail on a copy of the present RTL in which every line is also high for 1,024 of every 4,096 core cycles: 82% of the offered rate from 17.0 us to 50 us. r18_engine_returns fails its line-hold check on a copy of ``rtl/top/router_top.sv`` whose pause_line level leaves out ``|| out[k]``, with line 4 low for 56.7 us between the rejoin at 113.3 us and the fall below the normal bounds at 212.3 us. The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with a DOWN_PARKED_BOUND default of 512 fails id_and_defaults (0x018 read 0x200, expected 0x220) and core_reset (cfg back to default).
+
+With the pause rules of commit 4d6727f the engine model's after-pause check failed r18_engine_fail_runs and r18_engine_returns on a legal engine (commit 9c432ff). It compared the completions sent while paused with 64 times the rises of the whole line mask, so a line that rose again while another line stayed high was not counted. The check now counts each line's own rises and fails when an engine sends more than 64 new jobs after one rise of its line. We also changed the stimulus of both tests:
+
+* r18_engine_fail_runs parks 3 and 1 flow after flow, so the flows that park before the pause have both numbers inside, and sends the fills in one burst that ends 1.5 us before the failure. Its runs check is no longer waived after a pause.
+* r18_engine_returns leaves out the fills until engine 2's walk is over. The fills then bring the counts below the normal bounds well inside the 50 us after engine 2's failure, so the hold of line 4 is judged on both of its terms.
+
+Results of the CI run of commit b0e5424 (the RTL of commit 4d6727f), which gives 93 passed and 1 failed, the listed miss sram_third (1,554 ns). Times are from engine 4's failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - r18_engine_fail_runs
+     - passes. 398 flows parked 1 and 3 and were swept, 279 of them with the run inside at the failure, 1,124 parks held back. The last engine-down event left at 19.4 us. Lines 0 to 3 fell at 3.3 us, under the normal bounds, so the rate is measured from the last event: 99.98% of the offered 44.4 M/s from 19.4 us to 50 us, 93.5% over the whole 50 us, 3.3 us of pause. In-order latency up to 1,405 ns (not checked)
+   * - r18_runs_in_bounds
+     - passes. 200 flows swept, 125 runs inside at the failure, the last event at 11.2 us, no pause, 99.99% of the offered rate over the whole 50 us
+   * - r18_engine_returns
+     - passes. The walk of engine 4 (398 flows) ends at 9.6 us. Link 4 is up at 113.3 us with 408 waiting flows and held counts of 413 and 406. Engine 2 fails at 119.5 us and its walk of 398 flows ends at 129.1 us. Lines 0, 1 and 3 are low 9.9 us after each failure. The counts fall below the normal bounds at 156.7 us, 37.2 us after engine 2's failure, and line 4 falls at 171.0 us, 1.5 us after the 50 us. Pause time from engine 4's failure to the end: 18.4 us on lines 0, 1 and 3, 59.9 us on line 2, 171.0 us on line 4
+
+Line 2 falls with line 4 while link 2 is still down. The interface document holds a down engine's own line for the same two terms only, so this is the documented behaviour. No test checks the line of an engine whose link is down.
+
+The changed checks were each seen to fail once, by hand on copies of commit b0e5424 outside the tree:
+
+* A copy of the engine model that sends 65 new jobs after a rise (``allowance = 65`` in ``tests/top/bench.cpp``) fails r18_engine_fail_runs on each of engines 0 to 3, with 65 new jobs after one rise of its line.
+* A copy of ``rtl/top/router_top.sv`` whose out register clears on within_normal alone fails the line-hold check of r18_engine_returns. Line 4 falls at 157.0 us, 0.3 us after the counts, and is low for 12.5 us before 169.5 us.
+* A copy of ``tests/top/tests.cpp`` whose r18_engine_fail_runs sends no fills before the failure fails the runs check (0 runs inside).
+* The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with the earlier DOWN_PARKED_BOUND default of 544 fails id_and_defaults and core_reset.
 
 With the oversampled credit capture the credit clock line is sampled like a data line, on the router's own sampling clock, so N delays that clock at the clock line and the data lines alike. credit_sweep therefore moves each channel as a whole against the router's clocks. A delay of the credit clock line alone, which is how N acted while the credit clock was the capture clock, is a skew between clock and data at the pins, and the interface does not allow 3 to 7 ns of it.
 

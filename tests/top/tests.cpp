@@ -2085,7 +2085,7 @@ static void send_missing(Plan& plan, const FailRuns& runs, const std::vector<uns
   });
 }
 
-// Number 2 of each waiting flow comes 57 us after the failure.
+// The held parks and number 2 of each flow come 55.5 us after the failure.
 static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
   FailRuns runs = fail_with_runs(plan, waiting, plan.name);
   plan.rate_from = plan.now;
@@ -2136,8 +2136,8 @@ static void engine_fail_runs(Plan& plan, unsigned waiting, bool rate_checked) {
   });
 }
 
-// About 1,000 waiting flows, more than the parked bound lets wait, so the pause lines rise before
-// the failure, and fall again once the walk is over.
+// 960 flows, more than the parked bound lets park, so the pause lines rise during the parks and
+// must be low again 3 us after the walk.
 static void r18_engine_fail_runs(Plan& plan, bool) { engine_fail_runs(plan, 960, false); }
 
 // Within the bounds the pause lines stay low, and the healthy links must keep 95% of their rate
