@@ -148,7 +148,7 @@ The 50 us of the requirements holds for every flow whose queue has credit and no
 While an engine is down
 -----------------------
 
-The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In r18_engine_fail_runs about 800 flows wait on engine 4, and on commit aae2d8a the healthy links accepted nothing in the 50 us after the failure.
+The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In the form of r18_engine_fail_runs on commit aae2d8a about 800 flows waited on engine 4, and the healthy links accepted nothing in the 50 us after the failure.
 
 So while an engine is down and neither slice has engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). A slice has engine-down work while its walker offers sweeps or an engine-down event waits in its second class. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. Their events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
 
