@@ -200,7 +200,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T16
      - Engine 4 fails while about 800 flows wait on it with a parked completion each. After its walk every flow has its event, but the flows keep their parked completions until their gaps fill or time out, so the held counts stay above parked_bound and the pause lines stop the four healthy engines for the whole 50 us after the failure.
      - major
-     - While an engine is down and no engine-down work is left in either slice, the pause lines use down_waiting_bound and down_parked_bound. Engine-down work that meets counts past what the normal bounds can leave holds every line high until it is done, so its events have the whole link. Two earlier forms were dropped: one switched bounds when the walkers stopped, while events still waited behind runs, and one held a rejoined engine's own line high, which could stall flows whose numbers it held until their gap timeouts.
+     - From a failure until the counts are back within the normal bounds, and outside walks, the pause lines use down_waiting_bound and down_parked_bound. Walk work that meets counts past what the normal bounds can leave holds every line high until it is done, so its events have the whole link. Earlier forms were dropped: one switched bounds when the walkers stopped, while events still waited behind runs. One held a rejoined engine's own line high, and one went back to the normal bounds at the rejoin. Both kept back the jobs that fill the gaps until gap timeouts. Events that parks send while an engine is down were walk work at first, and a flow that kept parking then held every line.
      - top r18_engine_fail_runs, r18_engine_returns, host unit register defaults
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.

@@ -51,7 +51,7 @@ Pause lines
 
 Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound completions (parked, or released and not yet sent), when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
 
-While an engine is down and no engine-down event or sweep is left in either slice, down_waiting_bound and down_parked_bound take the place of waiting_bound and parked_bound. Engine-down work that meets more than waiting_bound + 320 waiting flows, or held counts summing to more than 2 x parked_bound + 320, holds every line high until neither slice has such work left.
+From an engine failure until the waiting flows and held counts are back within waiting_bound and parked_bound, and while neither slice has a sweep or a swept engine-down event left, down_waiting_bound and down_parked_bound take the place of waiting_bound and parked_bound, also after the engine rejoins. Walk work that meets more than waiting_bound + 320 waiting flows, or held counts summing to more than 2 x parked_bound + 320, holds every line high until neither slice has such work left.
 
 A pause line rises as soon as a pause is wanted, and once high it stays high for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high time shorter than that. A low time can be short. Only the retrain request below has high pulses shorter than 300 ns.
 

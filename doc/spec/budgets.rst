@@ -150,7 +150,7 @@ While an engine is down
 
 The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In the form of r18_engine_fail_runs on commit aae2d8a about 800 flows waited on engine 4, and the healthy links accepted nothing in the 50 us after the failure.
 
-So while an engine is down and neither slice has engine-down work left, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). A slice has engine-down work while its walker offers sweeps or an engine-down event waits in its second class. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. Their events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
+So from an engine failure until the counts are back within the normal bounds, and while neither slice has engine-down work, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). The down bounds stay after the engine rejoins, until the counts are back within the normal bounds, because pausing every engine there would also hold back the jobs whose completions fill the waiting flows' gaps. A slice has engine-down work while its walker offers sweeps or an engine-down event from a sweep waits in its second class. The events that a park sends while an engine is down are not walk work, so a flow that keeps parking with the down engine in its mask does not hold the lines. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. The walk's events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
 
 The down bounds let the counts rise past what the normal bounds can leave (held counts summing to 2 x parked_bound + 320, or waiting_bound + 320 waiting flows), where the budget of the previous section no longer covers a failure. One more rule closes that. When engine-down work meets counts past those sums, every pause line is held high until the slices are done with that work. Below them the normal bounds alone are enough, as before any failure. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
 
@@ -158,9 +158,11 @@ The down bounds let the counts rise past what the normal bounds can leave (held 
 
 where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. down_parked_bound defaults to 480, which gives 1,450 slots, 21.7 us. The parks that the walk meets add at most one event each for the 320 completions, 1,770 slots and 26.5 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 800 completions and so fewer than 800 waiting flows, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
 
-The same rule shortens the wait of a flow that starts waiting after the walk. Its event comes from its park (slice specification, Engine down), and when the flow has a run of its own in the second class that event is engine-down work of its slice, so with the counts past those sums every line stays high until it has left the slice, at most 1,450 items at 66.7 M/s (21.7 us from the park). These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
+The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 480 + 320 + 64 + 42 = 1,386 items at the 22.2 M/s that four healthy engines leave, 62 us from the park, against 42 us under the normal bounds. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
 
-When the engine comes back the normal bounds apply again, and counts above them hold every line high, as they do before any failure, until the waiting flows clear. A failure that finds the counts past the sums costs the healthy links its walk, because they stay paused until its last engine-down event has left its slice.
+A failure that finds the counts past the sums costs the healthy links its walk, because they stay paused until its last engine-down event has left its slice.
+
+Three terms stay outside both budgets. A new failure restarts the walk of both slices from the first word of the waiting map, so two failures less than one walk apart can leave the first failure's last flows to the second walk. Gap-timeout skips go ahead of sweeps at S0 and each sends an event, so a skip backlog at the failure delays the walk and adds its events (a flow timing out 64 numbers queues 64 skips). Replays that a slice lets go after 32 refused cycles, and the drain give-up hold, are left out as above.
 
 Resources
 ---------

@@ -208,7 +208,7 @@ CI tests
      - R18, R6, T16
    * - r18_engine_returns
      - the parks of r18_engine_fail_runs without the fills, so each flow that parked 1 and 3 waits on 0 and holds both, with gap ticks twice as long. Engine 4 fails 3.5 us after the last planned park. After its walk, while the down bounds apply, more flows of mask 0F park one number each on engines 0 to 3, so that the held counts sum to more than 2 x parked_bound + 320 = 832. Engine 4 rejoins and trains 20 us after its failure, and engine 2 fails 5 us after engine 4 is up. 3 us after engine 2's failure, inside its walk, number 0 of every flow of the first group follows on engines 0, 1 and 3, which sends each number 1 on and brings the counts below the normal bounds. Later the held parks, the missing numbers of the 0F flows and number 2 of each flow follow, each flow on one of engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 when engine 2 fails and fall below the normal bounds before the last engine-down event of its walk leaves the pins. From engine 4's rejoin to engine 2's failure every line is high, because no engine is down and the counts are above the normal bounds. From engine 2's failure to the last engine-down event of its walk at the pins every line is high, also after the counts have fallen below the normal bounds, and lines 0, 1, 3 and 4 fall no later than 3 us after that event. The pause time of each line and the time from each failure to its last engine-down event of any kind (walk and later parks) are reported
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 when engine 2 fails and fall below the normal bounds before the last engine-down event of its walk leaves the pins. From engine 4's rejoin to engine 2's failure every line is low, because the down bounds stay until the counts are within the normal bounds. From engine 2's failure to the last engine-down event of its walk at the pins every line is high, also after the counts have fallen below the normal bounds, and lines 0, 1, 3 and 4 fall no later than 3 us after that event. The pause time of each line and the time from each failure to its last engine-down event of any kind (walk and later parks) are reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3

@@ -31,7 +31,7 @@ module reorder_slice
   output logic [11:0]       parked_count,
   output logic [11:0]       held_count,      // parked plus released completions not yet out
   output logic              down_second,     // an engine-down event waits in the second class
-  output logic              down_busy,       // sweeps offered, or an engine-down event in the second class
+  output logic              down_busy,       // sweeps offered, or a swept engine-down event in the second class
   output logic              marker_decided,  // a close was decided, its marker is in the slice
 
   output logic              cnt_in_order,
@@ -184,6 +184,7 @@ module reorder_slice
     logic [15:0] skip_base;                   // the skip is queued for one past it unless a scan
     logic        in_order, parked, released, late, duplicate;
     logic        park_full, closed_drop, gap_timeout, engine_down;
+    logic        swept;                       // the engine-down event comes from a sweep
     logic        marker;
     count_kind_t count;
   } result_t;
@@ -1301,6 +1302,7 @@ module reorder_slice
     r.closed_drop = closed_drop;
     r.gap_timeout = skip_gap;
     r.engine_down = sweep_emit || (park && !waiting && down_hit);
+    r.swept       = sweep_emit;
     r.marker      = closing;
     r.count       = s4.count;
     r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
@@ -1484,11 +1486,12 @@ module reorder_slice
   typedef struct packed {
     logic [11:0] ahead;                       // completions sent before the event
     logic        down;                        // the event is an engine-down event
+    logic        swept;                       // and comes from a sweep
     event_t      event_out;
     logic [5:0]  count;                       // completions sent after it
-  } entry_out_t;                              // 83 bits, 21 LUT RAM columns as with 82
+  } entry_out_t;                              // 84 bits, 21 LUT RAM columns
 
-  logic        s6_tail_add, s6_down;
+  logic        s6_tail_add, s6_down, s6_swept;
   logic [5:0]  s6_count;
   event_t      s6_event;
   logic [11:0] tail_count;
@@ -1509,6 +1512,7 @@ module reorder_slice
     s6_event <= event5;
     s6_count <= run_count5;
     s6_down  <= s5.engine_down;
+    s6_swept <= s5.swept;
   end
 
   always_ff @(posedge clk) begin
@@ -1533,7 +1537,7 @@ module reorder_slice
 
   slice_fifo #(.WIDTH($bits(entry_out_t)), .DEPTH(ORDER_DEPTH)) order_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_order_push), .push_data({tail_count, s6_down, s6_event, s6_count}),
+    .push(s6_order_push), .push_data({tail_count, s6_down, s6_swept, s6_event, s6_count}),
     .pop(order_pop), .head(order_head), .head_valid(order_valid), .count(order_count)
   );
 
@@ -1583,19 +1587,23 @@ module reorder_slice
   // STALL_LIMIT refused cycles in a row, to avoid a deadlock.
   localparam int STALL_LIMIT = 32;
 
-  logic [5:0] down_entries, refused;
+  // Only the events of a walk count as its work, so that parks after the walk, which send
+  // their own engine-down events, do not hold the pause block in the walk.
+  logic [5:0] down_entries, swept_entries, refused;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      down_entries <= '0;
-      refused      <= '0;
+      down_entries  <= '0;
+      swept_entries <= '0;
+      refused       <= '0;
     end else begin
-      down_entries <= down_entries + 6'(s6_order_push && s6_down) - 6'(order_pop && order_head.down);
+      down_entries  <= down_entries + 6'(s6_order_push && s6_down) - 6'(order_pop && order_head.down);
+      swept_entries <= swept_entries + 6'(s6_order_push && s6_swept) - 6'(order_pop && order_head.swept);
       if (!(ev_valid && !ev_ready))        refused <= '0;
       else if (refused != 6'(STALL_LIMIT)) refused <= refused + 1'b1;
     end
     down_second <= !rst && !clearing && down_entries != 0 && refused != 6'(STALL_LIMIT);
-    down_busy   <= !rst && !clearing && (walk_sweep || start_sweep || down_entries != 0);
+    down_busy   <= !rst && !clearing && (walk_sweep || start_sweep || swept_entries != 0);
   end
 
   always_ff @(posedge clk) begin

@@ -563,12 +563,12 @@ module router_top
   // PAUSE
   // Every line leaves a register of its pause_line, which holds each level for 64 core
   // cycles and sends the retrain requests.
-  // While an engine is down and no engine-down work is left in either slice, the down
-  // bounds replace the normal ones. Engine-down work that meets counts beyond what the
-  // normal bounds can leave holds every line high until it is done, so that its events
-  // have the whole link and no healthy engine adds to what is ahead of them.
+  // From an engine failure until the counts are back within the normal bounds, and while
+  // no walk is under way, the down bounds replace the normal ones. Engine-down work that
+  // meets counts beyond what the normal bounds can leave holds every line high until it is
+  // done, so that its events have the whole link and no healthy engine adds to them.
   if (1) begin : pause_end
-    logic             rst_local, pause_all, saturated, draining;
+    logic             rst_local, pause_all, saturated, draining, degraded;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
     logic [4:0]       high, retrain, down;
@@ -619,10 +619,19 @@ module router_top
       else if (!within_budget)     draining <= 1'b1;
     end
 
+    // The down bounds stay after the last rejoin until the counts are back within the
+    // normal bounds. Pausing every engine there would keep back the jobs that fill the
+    // gaps, and any failure in that state still finds the drain rule.
+    always_ff @(posedge clk) begin
+      if (rst_local)          degraded <= 1'b0;
+      else if (down != 0)     degraded <= 1'b1;
+      else if (within_normal) degraded <= 1'b0;
+    end
+
     always_ff @(posedge clk) begin
       if (rst_local) pause_all <= 1'b0;
       else pause_all <= saturated || draining
-                        || !(within_normal || (within_down && walks_over && down != 0));
+                        || !(within_normal || (within_down && walks_over && degraded));
     end
 
     for (genvar k = 0; k < ENGINES; k++) begin : g_line
