@@ -156,13 +156,19 @@ The down bounds let the counts rise past what the normal bounds can leave (held 
 
     (2 x down_parked_bound + 320 + 64 + 64 + 42) / 66.7 M/s <= 46 us,
 
-where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. down_parked_bound defaults to 480, which gives 1,450 slots, 21.7 us. The parks that the walk meets add at most one event each for the 320 completions, 1,770 slots and 26.5 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 800 completions and so fewer than 800 waiting flows, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
+where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. It must also be above parked_bound + 320, the most that one slice can hold under the normal bounds, or a walk that leaves that much in one slice keeps every line high after it as before. down_parked_bound defaults to 608, which gives 1,706 slots, 25.6 us. The parks that the walk meets add at most one event each for the 320 completions, 2,026 slots and 30.4 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 928 completions and so fewer than 928 waiting flows, 35.3 us of sweeps, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
 
-The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 480 + 320 + 64 + 42 = 1,386 items at the 22.2 M/s that four healthy engines leave, 62 us from the park, against 42 us under the normal bounds. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
+The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 608 + 320 + 64 + 42 = 1,642 items at the 22.2 M/s that four healthy engines leave, 74 us from the park, against 42 us under the normal bounds. These flows began to wait after the failure, and the engine-down tests do not count them in the 50 us (top-level test plan, Guarantee tests).
 
 A failure that finds the counts past the sums costs the healthy links its walk, because they stay paused until its last engine-down event has left its slice.
 
-Three terms stay outside both budgets. A new failure restarts the walk of both slices from the first word of the waiting map, so two failures less than one walk apart can leave the first failure's last flows to the second walk. Gap-timeout skips go ahead of sweeps at S0 and each sends an event, so a skip backlog at the failure delays the walk and adds its events (a flow timing out 64 numbers queues 64 skips). Replays that a slice lets go after 32 refused cycles, and the drain give-up hold, are left out as above.
+Three terms stay outside both budgets, and the first two can miss the 50 us. Both figures below are worked by hand and have not been simulated.
+
+* A new failure restarts the walk of both slices from the first word of the waiting map. With 575 waiting flows in one slice under the normal bounds a walk takes 20.2 us, so three link-downs 20 us apart leave the first failure's last flows to the third walk, about 61.7 us after the first failure.
+* Gap-timeout skips go ahead of sweeps at S0, and each sends an event. Twelve flows that lost 100 numbers each on one engine and time out together queue 1,200 skips, 42.3 us at 28.4 M/s, and a failure at that moment with 300 waiting flows in one slice gets its last sweep about 54.4 us after it.
+* Replays that a slice lets go after 32 refused cycles, and the drain give-up hold, are left out as above.
+
+The fixes would be a walk that keeps its place at a new failure and runs one lap from there, and sweeps ahead of skips while a walk runs.
 
 Resources
 ---------

@@ -240,7 +240,7 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x018
      - DOWN_PARKED_BOUND
      - RW
-     - 480
+     - 608
      - [11:0] completions held by one slice that raise the pause lines while an engine is down and no engine-down work is left
    * - 0x020
      - FLOW_DATA

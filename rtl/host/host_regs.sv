@@ -126,7 +126,7 @@ module host_regs
     waiting_bound:      13'd640,
     parked_bound:       12'd256,
     down_waiting_bound: 13'd1280,
-    down_parked_bound:  12'd480,
+    down_parked_bound:  12'd608,
     outbound_limit:     8'd24,
     second_limit:       8'd12,
     engine_enable:      5'h1F
