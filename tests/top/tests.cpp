@@ -1222,12 +1222,13 @@ static void r12_group_replay(Plan& plan, bool full) {
 }
 
 // MANY WAITING FLOWS
-// Queues 200 to 229 of all groups and count flows of mask 1F from first_tag, with a timeout of at
-// least 119 us and the waiting bound raised so that pause does not limit the waiting flows.
+// Queues 200 to 229 of all groups and count flows of the mask (1F unless given) from first_tag,
+// with a timeout of at least 119 us and the waiting bound raised so that pause does not limit the
+// waiting flows.
 // Consecutive flows take different queues, so that neither the walk nor the gap fills send a
 // burst to one queue beyond its credit. The table load takes them queue by queue, which writes
 // FLOW_DATA once a queue.
-static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned first_tag) {
+static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned first_tag, unsigned mask = 0x1F) {
   plan.tick_cycles = 360;
   plan.gap_timeout = 31;
   plan.setup_ns = 2000000;
@@ -1238,7 +1239,7 @@ static std::vector<unsigned> many_waiting(Plan& plan, unsigned count, unsigned f
     queues.push_back(q);
   }
   for (unsigned q = 0; q < queues.size(); ++q)
-    for (unsigned i = q; i < count; i += unsigned(queues.size())) plan.preset_flow(first_tag + i, queues[q], 0x1F, 0);
+    for (unsigned i = q; i < count; i += unsigned(queues.size())) plan.preset_flow(first_tag + i, queues[q], mask, 0);
   return queues;
 }
 
@@ -1964,8 +1965,8 @@ static double lines_fall_after_walk(const Bench& b, const Sweep& sweep, int mask
 }
 
 // Flows of mask 1F park 3 and then 1, flow after flow, on engines 0 to 3 at full rate, so that
-// the flows that park before the pause stops them have parked both. With fills, number 0 of
-// every flow follows in one burst on all five engines, the flows that parked last in it, and
+// the flows that park before the pause stops them have parked both. Number 0 of every flow
+// follows in one burst on all five engines, the flows that parked last in it, and
 // engine 4 fails 1.5 us after the burst. Each flow that parked both then waits on 2 with its run
 // of 1 still in the second class. Engines 0 to 3 carry 64 flows of mask 0F, a third early, from
 // the end of the burst for 55 us.
@@ -1979,7 +1980,7 @@ struct FailRuns {
   std::shared_ptr<uint64_t> rises = std::make_shared<uint64_t>(0);
 };
 
-static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& seed, bool fills = true) {
+static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& seed) {
   FailRuns runs;
   runs.waiting = waiting;
   const unsigned first = runs.first;
@@ -2004,15 +2005,12 @@ static FailRuns fail_with_runs(Plan& plan, unsigned waiting, const std::string& 
 
   // A fill completes a job that its engine accepted before the parks, so a pause line does
   // not hold it back. Reverse order puts the flows that parked at the end of the burst.
-  runs.filled = parked;
-  if (fills) {
-    for (unsigned i = 0; i < waiting; ++i) {
-      unsigned flow = first + waiting - 1 - i;
-      plan.now = parked + i / 5 * 90.0;
-      plan.arrive(i % 5, flow, 0, 0x01, flow, true);
-    }
-    runs.filled = parked + (waiting + 4) / 5 * 90.0;
+  for (unsigned i = 0; i < waiting; ++i) {
+    unsigned flow = first + waiting - 1 - i;
+    plan.now = parked + i / 5 * 90.0;
+    plan.arrive(i % 5, flow, 0, 0x01, flow, true);
   }
+  runs.filled = parked + (waiting + 4) / 5 * 90.0;
 
   // engine 4 fails 1.5 us after its last frame while engines 0 to 3 keep full rate
   plan.now = runs.filled;
@@ -2144,78 +2142,136 @@ static void r18_engine_fail_runs(Plan& plan, bool) { engine_fail_runs(plan, 960,
 // through the 50 us after the failure.
 static void r18_runs_in_bounds(Plan& plan, bool) { engine_fail_runs(plan, 200, true); }
 
-// The parks of r18_engine_fail_runs without the fills, so the flows that parked 1 and 3 wait on 0
-// and hold two completions each. Engine 4 rejoins while the held counts are still above
-// parked_bound, so it stays out and its own line high. Engine 2 then fails, and the fills bring
-// the counts below the normal bounds well inside the 50 us after it, so the line is judged on
-// both terms. Gap ticks are twice those of r18_engine_fail_runs so that no gap times out before
-// number 2.
+// A first group of 52 flows (mask 1B) parks numbers 1 to 8 each, 208 a slice, below parked_bound,
+// and engine 4 fails and walks them. While the down bounds apply, 460 flows of mask 0F park number
+// 1 each, so that the held counts sum to 876, more than 2 x parked_bound + 320. Engine 4 rejoins,
+// and engine 2 fails 5 us after link 4 is up, with every line high under the normal bounds. 2 us
+// later the fills of the first group bring the counts below the normal bounds inside engine 2's
+// walk, and every line must stay high until the walk is done. Engine 2 does not walk the first
+// group, so the model can place its fills inside that walk. Gap ticks of 16 us keep every gap from
+// timing out.
 static void r18_engine_returns(Plan& plan, bool) {
-  constexpr unsigned waiting_bound = 4000, parked_bound = 256;
-  FailRuns runs = fail_with_runs(plan, 960, "r18_engine_fail_runs", false);
+  constexpr unsigned waiting_bound = 4000, parked_bound = 256, budget = 2 * parked_bound + 320;
+  const unsigned first = 12000, firsts = 52, run = 8, second_first = 13000, seconds = 460;
+  many_waiting(plan, seconds, second_first, 0x0F);
   plan.tick_cycles = 1440;
 
-  // Counts are kept once a microsecond and at every crossing of a normal bound.
+  // The first group's eight queues are held throughout, each with a credit of exactly the
+  // engine-down events of its flows in engine 4's walk. Their fills then go to the retry store
+  // and take no link slot from engine 2's walk, which the released runs would otherwise delay.
+  std::vector<unsigned> holding;
+  for (unsigned q = 0; q < 8; ++q) {
+    plan.queue(300 + q, (firsts + 7 - q) / 8, q % 3, 4096);
+    holding.push_back(300 + q);
+  }
+  for (unsigned i = 0; i < firsts; ++i) plan.preset_flow(first + i, holding[i % 8], 0x1B, 0);
+  auto random = random_for("r18_engine_fail_runs");
+  Traffic background;
+  background.flows = spread_flows(plan, 64, 11000, 240, 16, 0x0F);
+  background.engines = {0, 1, 2, 3};
+
+  // first group, each flow's numbers back to back on one of engines 0, 1 and 3
+  for (unsigned queue : holding) plan.hold(queue);
+  const std::array<unsigned, 3> parking = {0, 1, 3};
+  for (unsigned i = 0; i < firsts; ++i)
+    for (unsigned number = 1; number <= run; ++number) {
+      plan.now = (i / 3 * run + number - 1) * 90.0;
+      plan.arrive(parking[i % 3], first + i, number, 0x01, number ^ (first + i));
+    }
+  plan.now = (firsts + 2) / 3 * run * 90.0 + 2000;
+  background.rows = unsigned(55000 / 90);
+  std::map<unsigned, unsigned> seq;
+  generate(plan, background, seq, random);
+  plan.now += 1500;
+
+  // Counts are kept at every crossing of a normal bound or of the budget, at most once a
+  // microsecond otherwise, and the latest at every change.
   struct Counts {
-    std::vector<std::tuple<double, unsigned, unsigned, unsigned>> samples;  // time, waiting, held of each slice
+    using Sample = std::tuple<double, unsigned, unsigned, unsigned>;  // time, waiting, held of each slice
+    std::vector<Sample> samples;
+    Sample latest{-1, 0, 0, 0}, at_failure{-1, 0, 0, 0};
     int state = -1;
     double sampled = -1;
   };
   auto counts = std::make_shared<Counts>();
   plan.count_watchers.push_back([counts](unsigned waiting, const std::array<unsigned, 2>& held, double at) {
-    int state = (waiting >= waiting_bound) | (held[0] >= parked_bound) << 1 | (held[1] >= parked_bound) << 2;
+    counts->latest = {at, waiting, held[0], held[1]};
+    int state = (waiting >= waiting_bound) | (held[0] >= parked_bound) << 1 | (held[1] >= parked_bound) << 2 |
+                (held[0] + held[1] >= budget) << 3 | (waiting >= waiting_bound + 320) << 4;
     if (state == counts->state && at < counts->sampled + 1000) return;
     counts->state = state;
     counts->sampled = at;
-    counts->samples.push_back({at, waiting, held[0], held[1]});
+    counts->samples.push_back(counts->latest);
   });
 
-  // engine 4 back 20 us after its failure, then engine 2 down 5 us after link 4 reports up
+  // last engine-down event of any kind of each engine
+  auto last_down = std::make_shared<std::array<double, ENGINES>>();
+  last_down->fill(-1);
+  plan.watchers.push_back([last_down](const ref::Event& event, double at) {
+    if (event.code != ref::CODE_ENGINE_DOWN) return;
+    for (int k = 0; k < ENGINES; ++k)
+      if (event.data >> k & 1) (*last_down)[k] = std::max((*last_down)[k], at);
+  });
+
+  // engine 4 down, back 20 us later, the second group parked from 58 us after its failure
+  auto sweep = fail_engine(plan, 4);
   double failure = plan.now;
   plan.now = failure + 20000;
   plan.up(4);
-  plan.now = runs.filled + 56000;
+  for (unsigned i = 0; i < seconds; ++i) {
+    plan.now = failure + 58000 + i / 4 * 90.0;
+    plan.arrive(i % 4, second_first + i, 1, 0x01, 1 ^ (second_first + i));
+  }
   auto rejoined = std::make_shared<double>(-1);
   wait_links_up(plan, 0x10, rejoined);
   plan.wait(5000);
+  plan.call([counts] { counts->at_failure = counts->latest; });
   auto second = fail_engine(plan, 2);
 
-  // Number 0 of every flow on engines 0, 1 and 3 once the model's walk of engine 2 is over, which
-  // takes 6 us and 44.5 ns a waiting flow, 23 us for the 390 or so that the pause lets park. A
-  // fill sends its flow's 1 on, so the held counts fall with the first fills. The held parks and
-  // the missing numbers follow 60 us after the failure, once line 4 has fallen, and engine 2 comes
-  // back 10 us after the last of them. The model clears the engine's down state at the rejoin and
-  // the slices only when its link is up again, so no park may come in between.
+  // Number 0 of the first group on engines 0, 1, 3 and 4 releases each run of 8. The queues are
+  // released and the second group's number 0 follows once the model's walk of engine 2 is over,
+  // 6 us and 44.5 ns a waiting flow, and engine 2 comes back 10 us after the last of them. The
+  // model clears the engine's down state at the rejoin and the slices only when its link is up
+  // again, so no park may come in between.
   double failed = plan.now;
-  plan.wait(28000);
-  double filling = plan.now;
-  const std::array<unsigned, 3> healthy = {0, 1, 3};
-  for (unsigned i = 0; i < runs.waiting; ++i) {
-    plan.now = filling + i / 3 * 90.0;
-    plan.arrive(healthy[i % 3], runs.first + i, 0, 0x01, runs.first + i, true);
+  const std::array<unsigned, 4> filling = {0, 1, 3, 4};
+  for (unsigned i = 0; i < firsts; ++i) {
+    plan.now = failed + 2000 + i / 4 * 90.0;
+    plan.arrive(filling[i % 4], first + i, 0, 0x01, first + i, true);
   }
-  plan.now = std::max(plan.now + 1000, failed + 60000);
-  send_missing(plan, runs, {0, 1, 3});
+  double walked = std::max(failed + 6000 + 44.5 * (firsts + seconds), plan.now + 1000);
+  plan.now = walked;
+  for (unsigned queue : holding) plan.unhold(queue);
+  for (unsigned i = 0; i < seconds; ++i) {
+    plan.now = walked + i / 3 * 90.0;
+    plan.arrive(parking[i % 3], second_first + i, 0, 0x01, second_first + i, true);
+  }
   plan.wait(10000);
   plan.up(2);
   wait_links_up(plan, 0x1F);
   plan.wait(5000);
 
-  plan.checks.push_back(sweep_within(runs.sweep, 50000, "sweep4"));
+  plan.checks.push_back(sweep_within(sweep, 50000, "sweep4"));
   plan.checks.push_back(sweep_within(second, 50000, "sweep2"));
-  plan.checks.push_back([runs, second, counts, rejoined](Bench& b, std::string& why) {
-    const Sweep& first = *runs.sweep;
-    double end = b.plan_time();
-    for (int k = 0; k < ENGINES; ++k)
-      b.figures["line" + std::to_string(k) + "_pause_ns"] = lines_high_ns(b, 1 << k, first.down, end);
-    b.figures["sweep4_last_at_ns"] = walk_last_event(first) - first.down;
-    b.figures["sweep2_last_at_ns"] = walk_last_event(*second) - first.down;
-    b.figures["engine2_down_at_ns"] = second->down - first.down;
-    b.figures["link4_up_at_ns"] = *rejoined - first.down;
+  plan.checks.push_back([sweep, second, counts, rejoined, last_down](Bench& b, std::string& why) {
+    const Sweep& walk4 = *sweep;
+    const Sweep& walk2 = *second;
+    double end = b.plan_time(), last = walk_last_event(walk2);
+    for (int k = 0; k < ENGINES; ++k) {
+      std::string line = "line" + std::to_string(k);
+      b.figures[line + "_pause_ns"] = lines_high_ns(b, 1 << k, walk4.down, end);
+      double since = lines_low_since(b, 1 << k, last + 3000);
+      b.figures[line + "_fell_after_sweep2_ns"] = std::isinf(since) ? -1 : since - walk2.down;
+    }
+    b.figures["sweep4_last_at_ns"] = walk_last_event(walk4) - walk4.down;
+    b.figures["sweep2_last_at_ns"] = last - walk2.down;
+    b.figures["engine4_last_down_event_ns"] = (*last_down)[4] < 0 ? -1 : (*last_down)[4] - walk4.down;
+    b.figures["engine2_last_down_event_ns"] = (*last_down)[2] < 0 ? -1 : (*last_down)[2] - walk2.down;
+    b.figures["engine2_down_at_ns"] = walk2.down - walk4.down;
+    b.figures["link4_up_at_ns"] = *rejoined - walk4.down;
     b.figures["count_samples"] = double(counts->samples.size());
-    b.figures["flows_parked_1_and_3"] = *runs.both_parked;
     if (!b.count_samples) {
-      why = "the bench saw no waiting or held count, so the line hold cannot be judged";
+      why = "the bench saw no waiting or held count, so the pause lines cannot be judged";
       return false;
     }
     if (*rejoined < 0) {
@@ -2223,60 +2279,68 @@ static void r18_engine_returns(Plan& plan, bool) {
       return false;
     }
 
-    // counts at the rejoin, and their first fall below the normal bounds after it
-    std::tuple<double, unsigned, unsigned, unsigned> at_rejoin{-1, 0, 0, 0};
+    // held sum from engine 2's failure until the first fill, and the first fall below the normal bounds
+    auto [seen, waiting, held0, held1] = counts->at_failure;
+    unsigned least = held0 + held1;
     double below = -1;
-    for (auto& change : counts->samples) {
-      auto [at, waiting, held0, held1] = change;
-      if (at <= *rejoined) at_rejoin = change;
-      else if (below < 0 && waiting < waiting_bound && held0 < parked_bound && held1 < parked_bound) below = at;
+    for (auto& [at, waiting_now, held0_now, held1_now] : counts->samples) {
+      if (at <= walk2.down) continue;
+      if (at <= walk2.down + 2000) least = std::min(least, held0_now + held1_now);
+      if (below < 0 && waiting_now < waiting_bound && held0_now < parked_bound && held1_now < parked_bound) below = at;
     }
-    auto [seen, waiting, held0, held1] = at_rejoin;
-    b.figures["waiting_at_rejoin"] = waiting;
-    b.figures["held0_at_rejoin"] = held0;
-    b.figures["held1_at_rejoin"] = held1;
-    if (seen < 0 || held0 < parked_bound || held1 < parked_bound) {
-      why = "the held counts were not both at or above parked_bound when link 4 came up (" + std::to_string(held0) +
-            " and " + std::to_string(held1) + ")";
-      return false;
-    }
-    if (below < 0) {
-      why = "the waiting flows and held counts never fell below the normal bounds after engine 4 rejoined";
-      return false;
-    }
-    b.figures["below_normal_at_ns"] = below - first.down;
-    if (below >= second->down + 50000) {
-      why = "the counts fell below the normal bounds only " + std::to_string(int((below - second->down) / 1000)) +
-            " us after engine 2's failure, so the 50 us hold is not exercised";
+    b.figures["waiting_at_engine2_failure"] = waiting;
+    b.figures["held0_at_engine2_failure"] = held0;
+    b.figures["held1_at_engine2_failure"] = held1;
+    b.figures["held_sum_at_engine2_failure"] = held0 + held1;
+    b.figures["held_sum_least_to_first_fill"] = least;
+    if (seen < 0 || least <= budget) {
+      why = "the held counts summed to " + std::to_string(least) + " between engine 2's failure and the first fill," +
+            " not more than " + std::to_string(budget);
       return false;
     }
 
-    // engine 4's own line from its rejoin to the later of the fall and 50 us after engine 2's failure
-    double later = std::max(below, second->down + 50000);
-    double line4_low = lines_low_since(b, 0x10, later + 2000);
-    b.figures["line4_fell_at_ns"] = std::isinf(line4_low) ? -1 : line4_low - first.down;
-    double low = later - *rejoined - lines_high_ns(b, 0x10, *rejoined, later);
-    if (low > 1) {
+    // Once the slices are done the walk's events can still wait in the first-class FIFOs and the
+    // outbound FIFOs, 2 x 32 + 42 events at 66.7 M/s, so the lines are judged until that long
+    // before the last event, and the counts must fall at least 1 us earlier.
+    double judged = last - 106 * 15.0;
+    if (below < 0) {
+      why = "the waiting flows and held counts never fell below the normal bounds after engine 2 failed";
+      return false;
+    }
+    b.figures["below_normal_at_ns"] = below - walk2.down;
+    if (below > judged - 1000) {
       char text[200];
-      std::snprintf(text, sizeof text, "pause line 4 was low for %.0f ns between the rejoin at %.1f us and %.1f us,"
-                    " the later of the fall below the normal bounds and 50 us after engine 2's failure", low,
-                    (*rejoined - first.down) / 1000, (later - first.down) / 1000);
+      std::snprintf(text, sizeof text, "the counts fell below the normal bounds %.1f us after engine 2's failure, not"
+                    " at least 1 us before the line check ends at %.1f us", (below - walk2.down) / 1000,
+                    (judged - walk2.down) / 1000);
       why = text;
       return false;
     }
-    if (std::isinf(line4_low)) {
-      why = "pause line 4 still high 2 us after the later of the fall below the normal bounds and 50 us after"
-            " engine 2's failure";
+
+    // every line high from link 4 up to engine 2's failure, and on through its walk
+    for (int k = 0; k < ENGINES; ++k) {
+      double up = *rejoined + 1000;
+      double low_up = walk2.down - up - lines_high_ns(b, 1 << k, up, walk2.down);
+      double low_walk = judged - walk2.down - lines_high_ns(b, 1 << k, walk2.down, judged);
+      char text[240];
+      if (low_up > 1)
+        std::snprintf(text, sizeof text, "pause line %d was low for %.0f ns between link 4 up and engine 2's failure,"
+                      " with the counts above the normal bounds", k, low_up);
+      else if (low_walk > 1)
+        std::snprintf(text, sizeof text, "pause line %d was low for %.0f ns of engine 2's walk up to %.1f us after the"
+                      " failure, after the counts fell below the normal bounds at %.1f us", k, low_walk,
+                      (judged - walk2.down) / 1000, (below - walk2.down) / 1000);
+      else
+        continue;
+      why = text;
       return false;
     }
 
-    // engines 0, 1 and 3 after each walk
-    for (const Sweep* walk : {&first, static_cast<const Sweep*>(second.get())}) {
-      double fell = lines_fall_after_walk(b, *walk, 0x0B, why);
-      if (fell < 0) return false;
-      b.figures["lines_013_low_after_sweep" + std::to_string(walk->engine) + "_ns"] = fell - walk->down;
-    }
-    return true;
+    // engines 0, 1 and 3 after engine 4's walk, and 0, 1, 3 and 4 after engine 2's
+    double fell = lines_fall_after_walk(b, walk4, 0x0B, why);
+    if (fell < 0) return false;
+    b.figures["lines_013_low_after_sweep4_ns"] = fell - walk4.down;
+    return lines_fall_after_walk(b, walk2, 0x1B, why) >= 0;
   });
 }
 
