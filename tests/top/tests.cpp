@@ -2204,15 +2204,6 @@ static void r18_engine_returns(Plan& plan, bool) {
     counts->samples.push_back(counts->latest);
   });
 
-  // last engine-down event of any kind of each engine
-  auto last_down = std::make_shared<std::array<double, ENGINES>>();
-  last_down->fill(-1);
-  plan.watchers.push_back([last_down](const ref::Event& event, double at) {
-    if (event.code != ref::CODE_ENGINE_DOWN) return;
-    for (int k = 0; k < ENGINES; ++k)
-      if (event.data >> k & 1) (*last_down)[k] = std::max((*last_down)[k], at);
-  });
-
   // engine 4 down, back 20 us later, the second group parked from 58 us after its failure
   auto sweep = fail_engine(plan, 4);
   double failure = plan.now;
@@ -2253,7 +2244,7 @@ static void r18_engine_returns(Plan& plan, bool) {
 
   plan.checks.push_back(sweep_within(sweep, 50000, "sweep4"));
   plan.checks.push_back(sweep_within(second, 50000, "sweep2"));
-  plan.checks.push_back([sweep, second, counts, rejoined, last_down](Bench& b, std::string& why) {
+  plan.checks.push_back([sweep, second, counts, rejoined](Bench& b, std::string& why) {
     const Sweep& walk4 = *sweep;
     const Sweep& walk2 = *second;
     double end = b.plan_time(), last = walk_last_event(walk2);
@@ -2265,8 +2256,6 @@ static void r18_engine_returns(Plan& plan, bool) {
     }
     b.figures["sweep4_last_at_ns"] = walk_last_event(walk4) - walk4.down;
     b.figures["sweep2_last_at_ns"] = last - walk2.down;
-    b.figures["engine4_last_down_event_ns"] = (*last_down)[4] < 0 ? -1 : (*last_down)[4] - walk4.down;
-    b.figures["engine2_last_down_event_ns"] = (*last_down)[2] < 0 ? -1 : (*last_down)[2] - walk2.down;
     b.figures["engine2_down_at_ns"] = walk2.down - walk4.down;
     b.figures["link4_up_at_ns"] = *rejoined - walk4.down;
     b.figures["count_samples"] = double(counts->samples.size());
