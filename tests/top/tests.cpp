@@ -2156,9 +2156,10 @@ static void r18_engine_returns(Plan& plan, bool) {
   many_waiting(plan, seconds, second_first, 0x0F);
   plan.tick_cycles = 1440;
 
-  // The first group's eight queues are held throughout, each with a credit of exactly the
-  // engine-down events of its flows in engine 4's walk. Their fills then go to the retry store
-  // and take no link slot from engine 2's walk, which the released runs would otherwise delay.
+  // The first group's eight queues are held until engine 2's walk is over, each with a credit of
+  // exactly the engine-down events of its flows in engine 4's walk. Their fills then go to the
+  // retry store and take no link slot from engine 2's walk, which the released runs would
+  // otherwise delay.
   std::vector<unsigned> holding;
   for (unsigned q = 0; q < 8; ++q) {
     plan.queue(300 + q, (firsts + 7 - q) / 8, q % 3, 4096);
