@@ -207,8 +207,8 @@ CI tests
      - every flow of the walk gets CODE_ENGINE_DOWN within 50 us of the failure. At least 100 runs inside at the failure, counting only flows whose numbers 1 and 3 both parked and whose number 0 the model has taken. The pause lines of engines 0 to 3 fall no later than 3 us after the last engine-down event of the walk leaves the pins, and from the later of the two to the end of the 50 us engines 0 to 3 accept at least 95% of their offered 44.4 M/s. The accepted fraction over the whole 50 us and the pause time of engines 0 to 3 in it are reported
      - R18, R6, T16
    * - r18_engine_returns
-     - the parks of r18_engine_fail_runs without the fills, so each flow that parked 1 and 3 waits on 0 and holds both, with gap ticks twice as long. Engine 4 fails 3.5 us after the last planned park. After its walk, while the down bounds apply, more flows of mask 0F park one number each on engines 0 to 3, so that the held counts sum to more than 2 x parked_bound + 320 = 832. Engine 4 rejoins and trains 20 us after its failure, and engine 2 fails 5 us after engine 4 is up. 3 us after engine 2's failure, inside its walk, number 0 of every flow of the first group follows on engines 0, 1 and 3, which sends each number 1 on and brings the counts below the normal bounds. Later the held parks, the missing numbers of the 0F flows and number 2 of each flow follow, each flow on one of engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 when engine 2 fails and fall below the normal bounds before the last engine-down event of its walk leaves the pins. From engine 4's rejoin to engine 2's failure every line is high, because no engine is down and the counts are above the normal bounds. From engine 2's failure to the last engine-down event of its walk at the pins every line is high, also after the counts have fallen below the normal bounds, and lines 0, 1, 3 and 4 fall no later than 3 us after that event. The pause time of each line and the time from each failure to its last engine-down event of any kind (walk and later parks) are reported
+     - 52 flows of mask 1B park numbers 1 to 8 each on engines 0, 1 and 3 (208 a slice, below parked_bound, waiting_bound 4,000, gap ticks of 16 us). Their eight queues are held from the start, each with a credit of exactly its flows' engine-down events from engine 4's walk. Engine 4 fails 3.5 us after the last park while 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, for 55 us. Engine 4 rejoins and trains 20 us after its failure. From 58 us, while the down bounds apply, 460 flows of mask 0F park number 1 each on engines 0 to 3, so that the held counts sum to 876, more than 2 x parked_bound + 320 = 832. Engine 2 fails 5 us after link 4 is up. 2 us later, inside engine 2's walk, number 0 of every 1B flow follows on engines 0, 1, 3 and 4. It releases the flow's run of 8 into the retry store, and the counts fall below the normal bounds. Once the model's walk is over the queues are released, number 0 of every 0F flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 from engine 2's failure until the first fill, and fall below the normal bounds at least 1 us before the end of the line check below. Every line is high from 1 us after link 4 is up until engine 2's failure, because no engine is down and the counts are above the normal bounds. Every line stays high from engine 2's failure until 106 events (1.59 us at 66.7 M/s) before the last engine-down event of its walk leaves the pins, also after the counts have fallen below the normal bounds. Lines 0, 1 and 3 fall no later than 3 us after the last event of engine 4's walk, and lines 0, 1, 3 and 4 no later than 3 us after the last event of engine 2's walk. The held sum at engine 2's failure, the time at which the counts fall, the fall and pause time of each line and the time from each failure to its last engine-down event of any kind are reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3
@@ -276,7 +276,7 @@ Guarantee tests
 The tests of the review rows R18 to R22 and T16 and of the close-marker race share a few rules.
 
 * The engine-down tests keep the flows that the model reports in its waiting-map walk and measure each one's first CODE_ENGINE_DOWN event at the pins from the failure. A flow that starts waiting after the walk gets its event from its park and is not counted.
-* A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure. In the T16 tests the held parks of a flow and its missing number go back to back to one engine, so they reach the slice in order. On a first run with each park on its own engine, the 1 and the 3 of a flow left the pins in one row while an engine was down, the number carried by the park's engine-down event depended on their order at the slice, and the compare failed in r18_engine_fail_runs while the model refused to decide it in r18_engine_returns.
+* A fill or a missing number is a completion of a job accepted before the parks, so a pause does not hold it back. Parks that a pause kept in their engines until the fills are taken out there and sent again with the missing numbers, so that none arrives close to the failure. In r18_engine_fail_runs the held parks of a flow and its missing number go back to back to one engine, so they reach the slice in order. On a first run with each park on its own engine, the 1 and the 3 of a flow left the pins in one row while an engine was down, the number carried by the park's engine-down event depended on their order at the slice, and the compare failed in r18_engine_fail_runs while the model refused to decide it in r18_engine_returns.
 * The model cannot place an engine-down event of a flow whose run is still being released, because the slice moves expected in steps as the releases probe and the event takes the number reached at the sweep (on the release 1.0 RTL, in an earlier form of the test with mask 1F, flow 8501 got CODE_ENGINE_DOWN at number 98 of its run of 1,598, and the model put it after the run). r20_two_long_runs therefore gives its two long flows mask 0F, and r20_filled_runs builds the same backlog from runs of 32 that one operation queues, which the model places exactly.
 * r22_drain_hold and close_marker_stall start their second phase from a monitor, when the model counts 14 events of the drained queue inside, or when no event has left slice 0 for 400 ns with four of its arrivals inside.
 
@@ -315,7 +315,7 @@ Each new check was seen to fail once: the engine-down, drain and close-marker ch
 
 The tests do not check the in-order latency of their other traffic. r20_filled_runs on the release 1.0 RTL shows 40.7 us for the flows that send in order during the failure, almost all of it between the completion FIFO and the slice while the runs are released, and r18_engine_fail_runs 10.5 us.
 
-The pause lines in r18_engine_fail_runs and r18_engine_returns are judged from the bench's view of each line, a level that has held for 300 ns, so every fall is seen 300 ns late. The bench takes the waiting and held counts from the slice outputs at every change, and takes the rejoin of engine 4 as the start of the status read that first shows link 4 up. The model allows a walk 6 us and 44.5 ns for each waiting flow, and no arrival of a swept flow can be placed inside it, so r18_engine_returns sends its fills 28 us after engine 2's failure, which covers up to 494 waiting flows. The model clears an engine's down state when it rejoins and the slices when its link is up again, about 100 us later, so engine 2 rejoins only once engines 0, 1 and 3 have sent every job.
+The pause lines in r18_engine_fail_runs and r18_engine_returns are judged from the bench's view of each line, a level that has held for 300 ns, so every fall is seen 300 ns late. The bench takes the waiting and held counts from the slice outputs at every change, and takes the rejoin of engine 4 as the start of the status read that first shows link 4 up. The model allows a walk 6 us and 44.5 ns for each waiting flow, and no arrival of a swept flow can be placed inside it. So inside engine 2's walk r18_engine_returns fills only flows whose mask leaves out engine 2, and sends the number 0 of the walked flows 28.8 us after the failure, which covers its 512 waiting flows. Once the slices are done, the walk's events can still wait in the first-class FIFOs (2 x 32) and in the 42 outbound places of the budget (Engine down to error event), so the line check of r18_engine_returns ends 106 events before the walk's last event. The model clears an engine's down state when it rejoins and the slices when its link is up again, about 100 us later, so engine 2 rejoins only once engines 0, 1 and 3 have sent every job.
 
 Results of commit 7cde4ca (the RTL of the down bounds), CI list, and of the same testbench built by hand on the RTL of commit aae2d8a. Times are from engine 4's failure.
 
@@ -339,14 +339,14 @@ In the form of r18_engine_fail_runs and r18_engine_returns in this table, every 
 
 Of the 59.4 us on lines 0, 1 and 3 in that run of r18_engine_returns, 17.0 us followed engine 4's failure, 15.5 us fell in engine 2's walk and 26.8 us came after the missing numbers started. The parks that the pause held back were sent with them, and each slice then held more than down_parked_bound until the numbers 2 caught up. Line 2 fell with line 4 at about 213 us while link 2 was still down. The counts fell below the normal bounds 92.8 us after engine 2's failure, so the run could not tell whether line 4 waited for the 50 us after the newest failure.
 
-The new checks were each seen to fail once on a bad input, by hand on copies outside the tree. On the RTL of aae2d8a, r18_engine_fail_runs fails its pause check (lines 0F still high 3 us after the last event of the walk, at 16.6 us). The rate check after the walk is not reached there, so it was seen to fail on a copy of the present RTL in which every line is also high for 1,024 of every 4,096 core cycles: 82% of the offered rate from 17.0 us to 50 us. r18_engine_returns fails its line-hold check on a copy of ``rtl/top/router_top.sv`` whose pause_line level leaves out ``|| out[k]``, with line 4 low for 56.7 us between the rejoin at 113.3 us and the fall below the normal bounds at 212.3 us. The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with a DOWN_PARKED_BOUND default of 512 fails id_and_defaults (0x018 read 0x200, expected 0x220) and core_reset (cfg back to default).
+The new checks were each seen to fail once on a bad input, by hand on copies outside the tree. On the RTL of aae2d8a, r18_engine_fail_runs fails its pause check (lines 0F still high 3 us after the last event of the walk, at 16.6 us). The rate check after the walk is not reached there, so it was seen to fail on a copy of the present RTL in which every line is also high for 1,024 of every 4,096 core cycles: 82% of the offered rate from 17.0 us to 50 us. The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with a DOWN_PARKED_BOUND default of 512 fails id_and_defaults (0x018 read 0x200, expected 0x220) and core_reset (cfg back to default).
 
 With the pause rules of commit 4d6727f the engine model's after-pause check failed r18_engine_fail_runs and r18_engine_returns on a legal engine (commit 9c432ff). It compared the completions sent while paused with 64 times the rises of the whole line mask, so a line that rose again while another line stayed high was not counted. The check now counts each line's own rises and fails when an engine sends more than 64 new jobs after one rise of its line. We also changed the stimulus of both tests:
 
 * r18_engine_fail_runs parks 3 and 1 flow after flow, so the flows that park before the pause have both numbers inside, and sends the fills in one burst that ends 1.5 us before the failure. Its runs check is no longer waived after a pause.
-* r18_engine_returns leaves out the fills until engine 2's walk is over. The fills then bring the counts below the normal bounds well inside the 50 us after engine 2's failure, so the hold of line 4 is judged on both of its terms.
+* r18_engine_returns sent its fills only after engine 2's walk. That form judged the hold of a rejoined engine's own line, which the RTL of commit e3be202 dropped, and the test now has the form given in the table of CI tests.
 
-Results of the CI run of commit b0e5424 (the RTL of commit 4d6727f), which gives 93 passed and 1 failed, the listed miss sram_third (1,554 ns). Times are from engine 4's failure.
+Results of the CI run of commit 50a005c (the RTL of commit 41c4286), ``bash tests/top/run.sh`` with JOBS=3, which gives 93 passed and 1 failed, the listed miss sram_third (1,554 ns). Times are from the failure named.
 
 .. list-table::
    :header-rows: 1
@@ -354,20 +354,28 @@ Results of the CI run of commit b0e5424 (the RTL of commit 4d6727f), which gives
    * - Test
      - Result
    * - r18_engine_fail_runs
-     - passes. 398 flows parked 1 and 3 and were swept, 279 of them with the run inside at the failure, 1,124 parks held back. The last engine-down event left at 19.4 us. Lines 0 to 3 fell at 3.3 us, under the normal bounds, so the rate is measured from the last event: 99.98% of the offered 44.4 M/s from 19.4 us to 50 us, 93.5% over the whole 50 us, 3.3 us of pause. In-order latency up to 1,405 ns (not checked)
+     - passes. 398 flows parked 1 and 3 and were swept, 279 of them with the run inside at the failure, 1,124 parks held back. The last event of the walk left 19.4 us after engine 4's failure. Lines 0 to 3 rose once and fell at 3.3 us, under the normal bounds, so the rate is measured from the last event: 99.98% of the offered 44.4 M/s from 19.4 us to 50 us, 93.5% over the whole 50 us, 3.3 us of pause. The last engine-down event of any kind left at 105.7 us, from the held parks that were sent 55.5 us after the failure while engine 4 was still down. In-order latency up to 1,405 ns (not checked)
    * - r18_runs_in_bounds
-     - passes. 200 flows swept, 125 runs inside at the failure, the last event at 11.2 us, no pause, 99.99% of the offered rate over the whole 50 us
+     - passes. 200 flows swept, 125 runs inside at the failure, the last event at 11.2 us, which is also the last engine-down event of any kind, no pause, 99.99% of the offered rate over the whole 50 us
    * - r18_engine_returns
-     - passes. The walk of engine 4 (398 flows) ends at 9.6 us. Link 4 is up at 113.3 us with 408 waiting flows and held counts of 413 and 406. Engine 2 fails at 119.5 us and its walk of 398 flows ends at 129.1 us. Lines 0, 1 and 3 are low 9.9 us after each failure. The counts fall below the normal bounds at 156.7 us, 37.2 us after engine 2's failure, and line 4 falls at 171.0 us, 1.5 us after the 50 us. Pause time from engine 4's failure to the end: 18.4 us on lines 0, 1 and 3, 59.9 us on line 2, 171.0 us on line 4
+     - passes. Engine 4's walk of 52 flows ends at 3.7 us, and no line rises in it. Link 4 is up 112.7 us after engine 4's failure, and every line rises 0.3 us after the start of that status read. Engine 2 fails at 118.9 us with 512 waiting flows and held counts of 438 and 438 (876). The counts fall below the normal bounds 7.5 us after engine 2's failure, and its walk of 460 flows ends at 12.3 us. Every line falls at 12.7 us. The last engine-down event of any kind is the last of each walk. Pause time from engine 4's failure to the end: 18.6 us on every line, in one rise
 
-Line 2 falls with line 4 while link 2 is still down. The interface document holds a down engine's own line for the same two terms only, so this is the documented behaviour. No test checks the line of an engine whose link is down.
+Line 2 falls with the others after engine 2's walk while link 2 is still down, because the down bounds then apply to every line. No test checks the line of an engine whose link is down.
 
-The changed checks were each seen to fail once, by hand on copies of commit b0e5424 outside the tree:
+The checks changed with commit b0e5424 were each seen to fail once, by hand on copies of that commit outside the tree:
 
 * A copy of the engine model that sends 65 new jobs after a rise (``allowance = 65`` in ``tests/top/bench.cpp``) fails r18_engine_fail_runs on each of engines 0 to 3, with 65 new jobs after one rise of its line.
-* A copy of ``rtl/top/router_top.sv`` whose out register clears on within_normal alone fails the line-hold check of r18_engine_returns. Line 4 falls at 157.0 us, 0.3 us after the counts, and is low for 12.5 us before 169.5 us.
 * A copy of ``tests/top/tests.cpp`` whose r18_engine_fail_runs sends no fills before the failure fails the runs check (0 runs inside).
 * The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with the earlier DOWN_PARKED_BOUND default of 544 fails id_and_defaults and core_reset.
+
+The checks of r18_engine_returns in its present form were each seen to fail once, by hand on copies of commit 50a005c outside the tree:
+
+* A copy of ``rtl/top/router_top.sv`` in which the draining latch is never set fails the line check. Every line falls at 7.8 us after engine 2's failure, 0.3 us after the counts, and line 0 is low for 2,918 ns before the check ends at 10.7 us. With the latch the lines fall at 12.7 us.
+* A copy of ``tests/top/tests.cpp`` with 400 flows of mask 0F instead of 460 fails the held-sum check (816).
+* A copy of ``tests/top/tests.cpp`` whose fills start 9 us after engine 2's failure fails the check on the fall of the counts, which come below the normal bounds at 14.2 us against a check end of 10.1 us.
+* The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with the earlier DOWN_WAITING_BOUND default of 832 fails id_and_defaults (0x017 read 0x340, expected 0x500) and core_reset (cfg back to default).
+
+On a first form of the stimulus the 1B flows (110 of them, four numbers each) sent to open queues, and the fills started 3 us after engine 2's failure. Their runs then shared the link with the walk's events, and the counts fell below the normal bounds 17.8 us after the failure, 5.6 us after the walk's last event, so the test failed its check on the fall. The held queues keep the runs off the link.
 
 With the oversampled credit capture the credit clock line is sampled like a data line, on the router's own sampling clock, so N delays that clock at the clock line and the data lines alike. credit_sweep therefore moves each channel as a whole against the router's clocks. A delay of the credit clock line alone, which is how N acted while the credit clock was the capture clock, is a skew between clock and data at the pins, and the interface does not allow 3 to 7 ns of it.
 
