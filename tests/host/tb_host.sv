@@ -455,10 +455,10 @@ module tb_host;
     read_expect(REG_ENGINE_ENABLE, 5'h1F, ST_DONE, "engine default");
     read_expect(REG_SECOND_LIMIT, 12, ST_DONE, "second default");
     read_expect(REG_DOWN_WAITING_BOUND, 1280, ST_DONE, "down waiting default");
-    read_expect(REG_DOWN_PARKED_BOUND, 480, ST_DONE, "down parked default");
+    read_expect(REG_DOWN_PARKED_BOUND, 608, ST_DONE, "down parked default");
     check("cfg defaults", cfg.tick_cycles == 4096 && cfg.gap_timeout == 4 && cfg.waiting_bound == 640
           && cfg.parked_bound == 256 && cfg.outbound_limit == 24 && cfg.engine_enable == 5'h1F
-          && cfg.second_limit == 12 && cfg.down_waiting_bound == 1280 && cfg.down_parked_bound == 480);
+          && cfg.second_limit == 12 && cfg.down_waiting_bound == 1280 && cfg.down_parked_bound == 608);
     finish_test("id_and_defaults");
 
     // scratch at 50 MHz and at a slow rate
@@ -1050,7 +1050,7 @@ module tb_host;
     end
     read_expect(REG_SCRATCH, 0, ST_DONE, "scratch cleared by core reset");
     check("cfg back to default", cfg.gap_timeout == 4 && cfg.tick_cycles == 4096 && cfg.down_waiting_bound == 1280
-          && cfg.down_parked_bound == 480);
+          && cfg.down_parked_bound == 608);
     write_expect(REG_SCRATCH, 32'h600D, ST_DONE, "write after core reset");
     read_expect(REG_SCRATCH, 32'h600D, ST_DONE, "read after core reset");
     finish_test("core_reset");
