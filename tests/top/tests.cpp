@@ -2145,7 +2145,7 @@ static void r18_runs_in_bounds(Plan& plan, bool) { engine_fail_runs(plan, 200, t
 // A first group of 52 flows (mask 1B) parks numbers 1 to 8 each, 208 a slice, below parked_bound,
 // and engine 4 fails and walks them. While the down bounds apply, 460 flows of mask 0F park number
 // 1 each, so that the held counts sum to 876, more than 2 x parked_bound + 320. Engine 4 rejoins,
-// and engine 2 fails 5 us after link 4 is up, with every line high under the normal bounds. 2 us
+// and engine 2 fails 5 us after link 4 is up, with every line still low under the down bounds. 2 us
 // later the fills of the first group bring the counts below the normal bounds inside engine 2's
 // walk, and every line must stay high until the walk is done. Engine 2 does not walk the first
 // group, so the model can place its fills inside that walk. Gap ticks of 16 us keep every gap from
@@ -2307,18 +2307,28 @@ static void r18_engine_returns(Plan& plan, bool) {
       return false;
     }
 
-    // every line high from link 4 up to engine 2's failure, and on through its walk
+    // every line low from link 4 up to engine 2's failure, then high through its walk
+    // The lines are low at the failure, and the router takes engine 2 down only after its
+    // loss-of-clock watchdog, up to 1.5 us. The filter shows a level 300 ns late, so each window
+    // is judged from 300 ns after its start, and the walk from 1.8 us after the failure.
+    double detected = walk2.down + 1500 + 300;
     for (int k = 0; k < ENGINES; ++k) {
-      double up = *rejoined + 1000;
-      double low_up = walk2.down - up - lines_high_ns(b, 1 << k, up, walk2.down);
-      double low_walk = judged - walk2.down - lines_high_ns(b, 1 << k, walk2.down, judged);
+      double up = *rejoined + 300;
+      double high_up = lines_high_ns(b, 1 << k, up, walk2.down);
+      double low_walk = judged - detected - lines_high_ns(b, 1 << k, detected, judged);
+      b.figures["line" + std::to_string(k) + "_high_link4_up_to_engine2_ns"] = high_up;
+      for (auto& [at, lines] : b.pause_log)
+        if (at >= walk2.down && (lines >> k & 1)) {
+          b.figures["line" + std::to_string(k) + "_rose_after_engine2_ns"] = at - walk2.down;
+          break;
+        }
       char text[240];
-      if (low_up > 1)
-        std::snprintf(text, sizeof text, "pause line %d was low for %.0f ns between link 4 up and engine 2's failure,"
-                      " with the counts above the normal bounds", k, low_up);
+      if (high_up > 1)
+        std::snprintf(text, sizeof text, "pause line %d was high for %.0f ns between link 4 up and engine 2's failure,"
+                      " while the down bounds still apply", k, high_up);
       else if (low_walk > 1)
-        std::snprintf(text, sizeof text, "pause line %d was low for %.0f ns of engine 2's walk up to %.1f us after the"
-                      " failure, after the counts fell below the normal bounds at %.1f us", k, low_walk,
+        std::snprintf(text, sizeof text, "pause line %d was low for %.0f ns of engine 2's walk from 1.8 us to %.1f us"
+                      " after the failure, after the counts fell below the normal bounds at %.1f us", k, low_walk,
                       (judged - walk2.down) / 1000, (below - walk2.down) / 1000);
       else
         continue;
