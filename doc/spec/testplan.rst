@@ -208,7 +208,7 @@ CI tests
      - R18, R6, T16
    * - r18_engine_returns
      - 52 flows of mask 1B park numbers 1 to 8 each on engines 0, 1 and 3 (208 a slice, below parked_bound, waiting_bound 4,000, gap ticks of 16 us). Their eight queues are held from the start, each with a credit of exactly its flows' engine-down events from engine 4's walk. Engine 4 fails 3.5 us after the last park while 64 flows of mask 0F keep engines 0 to 3 at full rate, a third early, for 55 us. Engine 4 rejoins and trains 20 us after its failure. From 58 us, while the down bounds apply, 460 flows of mask 0F park number 1 each on engines 0 to 3, so that the held counts sum to 876, more than 2 x parked_bound + 320 = 832. Engine 2 fails 5 us after link 4 is up. 2 us later, inside engine 2's walk, number 0 of every 1B flow follows on engines 0, 1, 3 and 4. It releases the flow's run of 8 into the retry store, and the counts fall below the normal bounds. Once the model's walk is over the queues are released, number 0 of every 0F flow follows on engines 0, 1 and 3, and engine 2 rejoins 10 us after the last of them has been sent
-     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 from engine 2's failure until the first fill, and fall below the normal bounds at least 1 us before the end of the line check below. Every line is low from link 4 up until engine 2's failure, because the down bounds stay after the rejoin until the counts are within the normal bounds. Every line stays high from engine 2's failure until 106 events (1.59 us at 66.7 M/s) before the last engine-down event of its walk leaves the pins, also after the counts have fallen below the normal bounds. Lines 0, 1 and 3 fall no later than 3 us after the last event of engine 4's walk, and lines 0, 1, 3 and 4 no later than 3 us after the last event of engine 2's walk. The held sum at engine 2's failure, the time at which the counts fall, the fall and pause time of each line and the time from each failure to its last engine-down event of any kind are reported
+     - every flow of each walk gets CODE_ENGINE_DOWN within 50 us of its engine's failure. The held counts sum to more than 832 from engine 2's failure until the first fill, and fall below the normal bounds at least 1 us before the end of the line check below. Every line is low from link 4 up until engine 2's failure, because the down bounds stay after the rejoin until the counts are within the normal bounds. Every line stays high from 1.8 us after engine 2's failure (up to 1.5 us of detection and the bench's 300 ns filter) until 106 events (1.59 us at 66.7 M/s) before the last engine-down event of its walk leaves the pins, also after the counts have fallen below the normal bounds. Lines 0, 1 and 3 fall no later than 3 us after the last event of engine 4's walk, and lines 0, 1, 3 and 4 no later than 3 us after the last event of engine 2's walk. The held sum at engine 2's failure, the time at which the counts fall, the rise after engine 2's failure, the fall and the pause time of each line and the time from each failure to its last engine-down event of any kind are reported
      - T16
    * - r20_two_long_runs
      - flows 8500 and 8501 (one a slice, group 0, mask 0F) park 1 to 1,550 from engines 0 to 3 while number 0 of each is late, and 96 flows of mask 1F park number 1, so each slice holds 1,598. Both gaps fill, engine 4 fails 1.5 us later while the runs are released and 40 flows send 33 M/s in order on engines 0 to 3
@@ -374,6 +374,29 @@ The checks of r18_engine_returns in its present form were each seen to fail once
 * A copy of ``tests/top/tests.cpp`` with 400 flows of mask 0F instead of 460 fails the held-sum check (816).
 * A copy of ``tests/top/tests.cpp`` whose fills start 9 us after engine 2's failure fails the check on the fall of the counts, which come below the normal bounds at 14.2 us against a check end of 10.1 us.
 * The host unit testbench on a copy of ``rtl/host/host_regs.sv`` with the earlier DOWN_WAITING_BOUND default of 832 fails id_and_defaults (0x017 read 0x340, expected 0x500) and core_reset (cfg back to default).
+
+The down bounds now stay after the rejoin until the counts are within the normal bounds (RTL of commit b27fe0b), so the lines no longer rise when link 4 comes up, and r18_engine_returns checks that every line is low from 300 ns after the status read that shows link 4 up until engine 2's failure. Engine 2 therefore fails with every line low, and the lines rise only once the router has taken the engine down. The walk is judged from 1.8 us after the failure, which allows the detection of up to 1.5 us (Budgets, Engine down to error event) and the bench's filter.
+
+Results of commit 98d4692 (the RTL of commit 7d9a34d, DOWN_PARKED_BOUND default 608), ``bash tests/top/run.sh r18_engine_returns r18_engine_fail_runs r18_runs_in_bounds`` with JOBS=3, which gives 19 passed and 0 failed (the three tests and the 16 planted faults). Times are from the failure named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - r18_engine_fail_runs
+     - passes with the figures of the CI run of commit 50a005c. 398 flows swept, 279 runs inside at the failure, 1,124 parks held back, the last event of the walk at 19.4 us, lines 0 to 3 low from 3.3 us, 99.98% of the offered rate from 19.4 us to 50 us and 93.5% over the whole 50 us. The last engine-down event of any kind left at 105.7 us. In-order latency up to 1,405 ns (not checked)
+   * - r18_runs_in_bounds
+     - passes with the figures of the CI run of commit 50a005c. 200 flows swept, 125 runs inside at the failure, the last event at 11.2 us, no pause, 99.99% of the offered rate over the whole 50 us
+   * - r18_engine_returns
+     - passes. Engine 4's walk of 52 flows ends at 3.7 us, and no line rises in it. Link 4 is up 112.7 us after engine 4's failure, and no line is high from then until engine 2 fails at 118.9 us with 512 waiting flows and held counts of 438 and 438 (876). The bench sees every line high 1.45 us after engine 2's failure. The counts fall below the normal bounds at 7.5 us, the walk of 460 flows ends at 12.3 us and every line falls at 12.7 us. The last engine-down event of any kind is the last of each walk. Pause time from engine 4's failure to the end: 11.3 us on every line, in one rise, against 18.6 us on commit 50a005c
+
+The two line checks of r18_engine_returns were each seen to fail once, by hand on copies of ``rtl/top/router_top.sv`` of commit 98d4692 outside the tree:
+
+* A copy in which ``degraded`` is cleared whenever no engine is down (``else if (within_normal)`` replaced by ``else``) fails the first check. Line 0 is high for 5,846 ns of the 5.9 us from 300 ns after link 4 up to engine 2's failure.
+* A copy in which the draining latch is never set fails the walk check. Every line falls at 7.8 us after engine 2's failure, and line 0 is low for 2,918 ns between 1.8 us and the end of the check at 10.7 us.
+
+The host unit testbench now expects the DOWN_PARKED_BOUND default of 608. On a copy of ``rtl/host/host_regs.sv`` with the earlier default of 480 it fails id_and_defaults (0x018 read 0x1E0, expected 0x260) and core_reset (cfg back to default).
 
 On a first form of the stimulus the 1B flows (110 of them, four numbers each) sent to open queues, and the fills started 3 us after engine 2's failure. Their runs then shared the link with the walk's events, and the counts fell below the normal bounds 17.8 us after the failure, 5.6 us after the walk's last event, so the test failed its check on the fall. The held queues keep the runs off the link.
 
