@@ -1085,7 +1085,7 @@ module credit_scheduler
   // that run direct inside their limit would fill the picker with empty
   // picks at their level and hold off every lower level.
   logic       issue_mark, issue_value, event_mark, credit_mark, config_mark;
-  logic [8:0] issue_queue, event_queue, credit_queue, config_queue;
+  logic [8:0] event_queue, credit_queue, config_queue;
   logic [1:0] issue_level, event_level, credit_level, config_level;
 
   always_ff @(posedge clk) begin
@@ -1102,7 +1102,6 @@ module credit_scheduler
       config_mark <= ev3_config && cfg_write_q;
     end
     issue_value  <= is_eligible_after;
-    issue_queue  <= is3_index;
     issue_level  <= is3_level;
     event_queue  <= ev3_index;
     event_level  <= ev3_level;
@@ -1115,7 +1114,7 @@ module credit_scheduler
   // The level store is cleared with the state arrays.
   sched_picker #(.QUEUES(QN), .PRIORITIES(PRIORITIES)) u_picker (
     .clk, .rst(rst || clearing),
-    .issue_mark, .issue_value, .issue_queue, .issue_level,
+    .issue_mark, .issue_value, .issue_next(is3_index), .issue_level,
     .event_mark, .event_queue, .event_level,
     .credit_mark, .credit_queue, .credit_level,
     .level_write(clearing || config_mark),
