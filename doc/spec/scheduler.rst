@@ -121,7 +121,7 @@ A queue is left without its bit for want of credit only when the event lane push
 
 A queue that sends direct well inside its limit is therefore not marked. It has nothing to replay, and every mark of it costs an empty pick. Marking every gain put such queues in the bitmap with nearly every credit message (up to 12.5 M/s a channel). At a higher level each of those marks took the issue lane from a replaying queue of a lower level until the empty pick and its word flag had passed the picker, so the lower level replayed at a fraction of its rate (sram_third in runs/tb-full.md, and lower_level_replay below). A queue that sends direct within MARK_ROOM of its limit is still marked on every gain.
 
-Each write carries the queue's level as its lane read it from the credit word (a configuration write carries the new level). All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. The issue lane decides from a view that misses the writes decided in the cycle before its decision, so its clear can land one cycle after a set that it did not see (a push or a credit gain of the same queue). A clear of a queue that was set in either of the two cycles before it is therefore dropped. A bit is thus never left clear while its queue can replay. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
+Each write carries the queue's level as its lane read it from the credit word (a configuration write carries the new level). All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. The issue lane decides from a view that misses the writes decided in the cycle before its decision, so its clear can land one cycle after a set that it did not see (a push or a credit gain of the same queue). A clear of a queue that was set in either of the two cycles before it is therefore dropped. A bit is thus never left clear while its queue can replay. The picker takes the issue lane's queue a cycle before its write (is3_index) and compares it then with the sets of that cycle and the one before, so the drop reaches the bitmap update as one registered bit. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
 
 The levels are kept as 2-bit codes in 32 small LUT RAMs, one per bit position, each holding that position of all 11 words. A word therefore reads the levels of its 32 queues in one access. The configuration write and the clear after reset write them.
 
@@ -412,5 +412,7 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - order of every queue
 
 tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+
+tests/sched/equiv.sh proves the picker sequentially equivalent (Yosys equiv_simple and equiv_induct over four cycles, at three and four levels) to the picker of commit 9c432ff, which compared the issue queue in the cycle of the write. The wrapper in tests/cases/picker_equiv.sv gives the older picker its issue queue from a register, as the scheduler did. The script also plants a match taken from the wrong cycle in a copy and fails unless that copy is found unequal. It reads the older picker from the git history, so it does not run from an exported tree.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. In the router a pool answer can pass SRAM answers of other queues, which the test does not reproduce, so the rule rests on the argument above.
