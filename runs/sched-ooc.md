@@ -38,6 +38,7 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 29a | a full park FIFO ends the drain, 32 entries, claims alternate with waiting inputs, claims go on while events are pushed behind them | 127.06 | 117.37 | 6151 | 3119 | 13 | 141 |
 | 29b | 29a with the backlog compares of the issue lane on the low bits | 107.96 | 101.79 | 6101 | 3119 | 13 | 141 |
 | 29 | 29b with claims going on the offered parked event, the current state | 122.82 | 120.85 | 6213 | 3119 | 13 | 141 |
+| 30 | drop-test matches made a cycle early, issue_queue register in the picker, not taken | 110.67 | 114.89 | 6151 | 3100 | 13 | 141 |
 
 ## Causes and fixes
 
@@ -150,6 +151,65 @@ Both states were synthesized alone with `synth_ecp5 -nowidelut` through read_sla
 | run 29 | 4 | 6207 | 438 | 3134 | 13 | 141 |
 
 The fourth level now costs 85 LUTs (1.4%) and 15 flip-flops (0.5%) of a scheduler, against 327 LUTs (4.5%) and 412 flip-flops (10.2%) before. At run 28 it costs 32 LUTs (0.5%) and 15 flip-flops. That is within the mapping noise described next, since the fixes of run 28 touch no per-level logic. The picker alone grows by 76 LUTs from three to four levels (2,565 to 2,641). The same step measured 157 LUTs at run 26, so the scheduler figure moves by about 70 LUTs with the synthesis tool's mapping of the rest. Block RAM stays at 13 per scheduler in every build, so the device count of 193 does not move. The 51 added DPR16X4 are the level store (32) and the marker FIFO (19). The picker alone takes 2,565 LUTs, 622 flip-flops and 32 DPR16X4 at three levels and 2,641, 637 and 32 at four, and it now holds the eligible bitmap that used to sit in the scheduler. The figure of about 950 LUTs a level in the earlier notes was the average from one to three levels of the old picker (1,058 and 2,570 LUTs alone), not the step to a fourth.
+
+## The issue-lane clear
+
+The router's worst core path on seed 3 (make pnr on 4d6727f, 86.24 MHz against 90) ran from the scheduler's issue_queue register through the picker's drop test into the eligible bitmap, 11.60 ns with 9.40 ns of routing. The drop test compared issue_queue with the event and credit sets of the two cycles before, four 9-bit compares, and the result gated the write of all 342 bits:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_group[0].scheduler.issue_queue_TRELLIS_FF_Q_2.Q
+Info:    routing  2.33  7.74 Net g_group[0].scheduler.u_picker.event_recent_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[2] (12,48) -> (9,84)
+Info:    routing  1.80 10.66 Net g_group[0].scheduler.u_picker.eligible_TRELLIS_FF_Q_15_DI_LUT4_Z_D_LUT4_Z_C[3] (6,86) -> (11,74)
+Info:      setup  0.00 11.60 Source g_group[0].scheduler.u_picker.eligible_TRELLIS_FF_Q_115.DI
+```
+
+Release 2.0 on seed 2 ended on the same kind of path through credit_recent and issue_mark. Run 30 gives the picker the queue of the next issue write (is3_index, port issue_next) and moves the issue_queue register into the picker. The four matches are made a cycle early against the sets of that cycle and the one before, and one register (issue_drop) holds their OR, so the bitmap update sees issue_mark, issue_value and issue_drop only. The scheduler loses 62 LUT4 and 19 flip-flops.
+
+The change keeps the picker's behaviour cycle for cycle. tests/sched/equiv.sh of commit 4294641 proves the new picker equivalent to that of 9c432ff at three and four levels, and a planted copy that compares the older set with the current queue is found unequal (issue_apply unproven). The sched unit testbench passes 38 of 38, and the stale_clear plant, moved to the new line, is still caught by flag_race. The top-level tests queue_held_full, hot_queue_recovery, priority_four_levels, r22_drain_hold and sram_third give the same logs on 4294641 and on 9c432ff apart from the wall-clock line (sram_third stays a known miss at 1,554 ns).
+
+To see the picker apart from the rest, seeds 1 to 3 were placed again with `--detailed-timing-report --sdf` and ranked by flow/path_rank.py at 160 MHz. The worst eligible-bit endpoint is the path that changed.
+
+| Seed | Run 29 eligible slack (ns) | Run 30 eligible slack (ns) | Run 29 picker endpoints failing | Run 30 picker endpoints failing |
+|---|---|---|---|---|
+| 1 | -1.345 | -0.164 | 353 | 42 |
+| 2 | -2.025 | -0.159 | 370 | 50 |
+| 3 | -1.651 | -0.534 | 383 | 47 |
+
+The eligible path is 1.1 to 1.9 ns shorter, and the picker's worst endpoint is now the lowest-bit search (pick_bit). The scheduler's clock did not improve. Every seed ends lower than run 29, on paths that the change does not touch:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| 29 | 122.82 | 120.85 | 117.48 | 122.00 | 6213 | 3119 |
+| 30 | 110.67 | 114.89 | 111.62 | 98.98 | 6151 | 3100 |
+
+| Seed | Run 30 worst path | ns |
+|---|---|---|
+| 1 | park FIFO count through park_push into the drain stop carry chain | 9.04 |
+| 2 | ev3_same through ev_direct and ev3_hold_hit into the send word address | 8.70 |
+| 3 | rt2_event through the return matches into start_pending (the endpoint of run 29 seed 3) | 8.96 |
+| 4 | cnt_retry through ev_direct and drain_push into the push word | 10.10 |
+
+Each of these paths has hops of 1.3 to 2.5 ns between parts of the event lane that sit far apart, so the placer spread the event lane and the drain logic further than in run 29. Run 29 was placed again on seeds 1 to 3 and gave the recorded figures exactly. Seed 4 of run 29 is taken from the table above.
+
+The whole router was synthesized and placed on seed 3 with this change (make synth, make pnr SEED=3, commit 4294641). The core clock now meets 90 MHz there, with no hold violation, and every other clock is met too:
+
+| Seed 3, whole router | 4d6727f | 4294641 |
+|---|---|---|
+| Core clock (MHz) | 86.24 | 92.38 |
+| Worst core path (ns) | 11.60, picker eligible bit | 10.82, slice 1 young_bits |
+| Scheduler endpoints failing at 100 MHz | not ranked | 1 (group 2 ev1_index, -0.237 ns) |
+| LUT4 / FF / DP16KD after synthesis | not taken | 54,662 / 38,283 / 205 |
+
+```
+$glbnet$clk                           92.38      90.00  met
+hold violations: 0
+```
+
+The new worst path runs from same4 through free_pop into young_bits in slice 1 (8.81 ns of routing), and no picker endpoint fails at 100 MHz. The region check of flow/pnr.sh reports cells outside every region on this run, as a report and not a condition of the run. The 4d6727f run was not repeated here, so its region figures are not known.
+
+Run 30 is not in the tree. It closes the path it was made for, but it costs the scheduler 8% out of context on every seed, and only one whole-router seed was placed with it, so it stays on record (commits 29fdaea and 4294641) as the first attempt at this path. The tree keeps run 29's picker, and the whole-router seeds of each route are in the README.
+
+Not run: the whole router on seeds 1, 2 and 4, the full tests/sched/mutate.sh (only the stale_clear plant was run on a copy), make ci, and hold in the out-of-context runs. The out-of-context figures above are single placements per seed, and no placer setting was changed.
 
 ## Not met, not checked
 
