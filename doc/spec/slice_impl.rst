@@ -379,7 +379,7 @@ The model keeps each class as a stream in the order of the operations, and each 
    * - held_count
      - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event second class inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
 
-``tests/slice/plant.sh`` plants 32 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, and down_second kept high through a refused output.
+``tests/slice/plant.sh`` plants 32 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, and down_second kept high through a refused output. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
 
 The error counts have a unit testbench of their own (``tests/counters/run.sh``), which drives ``slice_counters`` with one operation a cycle as S5 gives them and checks every answer against a model that applies each operation in the order it enters. It covers the counts after the clearing walk, a read in the first cycle after the walk, one flow with an error every cycle for 1,000 cycles with reads and clears inside the burst, saturation at 511 with a clear and an increment right behind it, a clear and an error of one flow at distances 1 to 5, 40,000 random operations on four flows (so that every forwarding distance meets every kind) and a reset in mid-burst. ``tests/counters/plant.sh`` plants seven bugs (each of the three forwards left out, no saturation, an increment lost behind a clear, the answer taken after the operation, no clearing walk) and counts one as caught only when its copy builds and a simulated test fails. The slice unit testbench ties the command to COUNT_NONE and does not check the counts, so the hook from the S5 flags to the error bit is checked only by the top-level tests.
 

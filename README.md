@@ -50,6 +50,8 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md) and release 2.0 is commit 34cfc6e (runs/release-2.0.md). The repository holds no release tag, so a release is named by its commit. Each of the two later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins.
 
+Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done. The figures of this tree are those of commit ROUTE_COMMIT below, made in `make release` from a clean clone.
+
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
 Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
@@ -60,7 +62,7 @@ Each figure below names the commit of the tree it was measured on and the record
 | the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 342ec93, runs/release-2.0.md |
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 342ec93, runs/release-2.0.md |
 | 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third and sram_third_rotate reach 1,961 and 3,598 ns at full length and sram_third 1,554 ns at CI length (known issue, three attempts) | 342ec93, runs/release-2.0.md; runs/sram-latency.md |
-| error event within 50 us of an engine link failure | met in simulation | r18_runs_in_bounds 10.9 us with runs inside at the failure and the healthy links at 99.99% of their rate; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | b7f90e9, CI list of tests/top |
+| error event within 50 us of an engine link failure | met in simulation, with two corners that miss it by hand arithmetic (known issue) | r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us (125 runs inside, 99.99%); r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
 | timing met on every clock with real I/O | met | release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz on seeds 1 to 4, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Every other clock at least 22% above its target, hold 0, all 28 crossings bounded, every sink of every global routed, on all eight routes. Interface budgets in doc/spec/io_timing.rst | f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
 Other results:
@@ -106,7 +108,11 @@ Out of context, each unit against a third above its clock (two seeds):
 - **sample_clk has little margin.** The reset sequencers and the credit samplers run at 200 MHz and reach 202.51 to 227.63 MHz on the release seeds, 1.3% above the target at the least (release 2.0, seed 2). Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
 - **sram_third and sram_third_rotate miss 1.5 us at full length** (1,961 and 3,598 ns on 6b1e045, listed misses), and sram_third also at CI length since the five credit carry registers (1,554 ns, listed). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its own backlog in the SRAM and its drain. Three attempts are recorded (runs/sram-latency.md): the trace of the cause, a drain that goes ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third then failing its pause growth check and the scheduler at 108.0 MHz). The limit is the arithmetic of the last row of the open-queue bounds: 590 ns unloaded and 630 ns of outbound queueing leave 280 ns for a drain, less than one SRAM replay loop (244 to 778 ns), before the other queues of the same level take their turns. Neither fix is in this tree. The third and the backlog hold: 33.6% through the SRAM.
-- **About 1,000 waiting flows keep the pause lines up.** Each waiting flow holds a parked completion, and PARKED_BOUND (256 a slice, from the 50 us arithmetic) raises the pause lines long before 1,000 flows wait. In r18_engine_fail_runs the healthy links therefore accept nothing in the 50 us after the failure, and their in-order latency reaches 4.35 us (not checked in that test). Every engine-down event still arrives within 50 us. Within the bounds (r18_runs_in_bounds) the healthy links keep 99.99%.
+- **About 1,000 waiting flows with runs queued do not arise.** The pause lines keep the completions held by both slices below 2 x PARKED_BOUND + 320 = 832, and every waiting flow and every run item is one of them, so r18_engine_fail_runs reaches 398 waiting flows with 279 runs inside at the failure (the parked bound held back 1,124 parks). The 50 us arithmetic needs that bound: with the healthy links at full rate the events have 22.2 M/s, 1,021 slots after detection and walk.
+- **The healthy links pause for a walk that finds the counts past the normal budget**, from the failure until its last engine-down event has left its slice (12.7 us in r18_engine_returns), and whenever a slice holds DOWN_PARKED_BOUND (608) while flows wait on a down engine. Above that bound, flows whose missing numbers are new jobs wait for their gap timeouts (137 to 182 us at the default registers), as they did above PARKED_BOUND before.
+- **Two corners of the engine-down guarantee miss 50 us by hand arithmetic** (doc/spec/budgets.rst, While an engine is down). A new failure restarts both walks from the first word, so three link-downs 20 us apart with 575 waiting flows in one slice leave the first failure's last flows at about 61.7 us. Gap-timeout skips go ahead of sweeps, so 1,200 skips queued at the failure delay a walk of 300 flows to about 54.4 us. Neither case has been simulated. The fixes would be a walk that keeps its place and runs one lap, and sweeps ahead of skips during a walk.
+- **Flows that start waiting after a walk** get their engine-down event from the park, outside the 50 us. Under the down bounds such an event can wait behind up to 1,642 items, 74 us from the park.
+- **The down bounds can outlast the failure.** They stay after the rejoin until the counts are within the normal bounds, and traffic that keeps a slice above 256 held keeps them for as long, with no register to show it.
 - **ANY ways in the pending table (R21).** any_ways makes 97 ANY ways at full load with a third early, and 290 in-order completions are reclassified into the second class, the worst at 2,388 ns. The 1,034 others stay under 1.5 us (1,379 ns). Exact positions need twelve more block RAMs, and the device has three to spare after the error counts.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. Its unit testbench drives the 1.5 ns of DPU and board skew but not the clock skew, so the last 0.2 ns of the budget is argued, not simulated.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in fixed intervals of 65,536 cycles, so 8 errors split across a boundary do not trigger a retrain.
@@ -123,5 +129,3 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO. No unit test reproduces the replay-behind-hold-FIFO case (review T3).
 - **The QSPI chip select** clears the SCK-domain registers and the qspi_io I/O cell registers directly through general routing, read by hand from the routed figures, and no budget covers the time from chip select to the first SCK edge (doc/spec/crossings.rst).
 - **The hot flow's in-order latency is hardly measured.** Its flow almost always has a released completion in the router, so hot_flow_early measures few completions by the in-order definition (one at full length); its latency over all completions at the expected number is reported, not checked.
-- **The slice's planted-bug script counts a copy that fails to build as caught** (tests/slice/plant.sh), so a planted fault that breaks the build passes unseen.
-- **tests/top/run.sh needs an absolute BUILD path**, and tests/link/mutants.sh writes to build/ whatever BUILD says. Both fail loudly otherwise.
