@@ -152,7 +152,7 @@ The bounds above take every engine as healthy when the failure comes. A flow wai
 
 So from an engine failure until the counts are back within the normal bounds, and while neither slice has engine-down work, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). The down bounds stay after the engine rejoins, until the counts are back within the normal bounds, because pausing every engine there would also hold back the jobs whose completions fill the waiting flows' gaps. A slice has engine-down work while its walker offers sweeps or an engine-down event from a sweep waits in its second class. The events that a park sends while an engine is down are not walk work, so a flow that keeps parking with the down engine in its mask does not hold the lines. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. The walk's events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
 
-The down bounds let the counts rise past what the normal bounds can leave (held counts summing to 2 x parked_bound + 320, or waiting_bound + 320 waiting flows), where the budget of the previous section no longer covers a failure. One more rule closes that. When engine-down work meets counts past those sums, every pause line is held high until the slices are done with that work. Below them the normal bounds alone are enough, as before any failure. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
+The down bounds let the counts rise past what the normal bounds can leave (held counts summing to 2 x parked_bound + 320, or waiting_bound + 320 waiting flows), where the budget of the previous section no longer covers a failure. Below those sums it still does. One more rule closes the gap. When engine-down work meets counts past those sums, every pause line is held high until the slices are done with that work. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
 
     (2 x down_parked_bound + 320 + 64 + 64 + 42) / 66.7 M/s <= 46 us,
 
