@@ -50,7 +50,7 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md) and release 2.0 is commit 34cfc6e (runs/release-2.0.md). The repository holds no release tag, so a release is named by its commit. Each of the two later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins.
 
-Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done. The figures of this tree are those of commit ROUTE_COMMIT below, made in `make release` from a clean clone.
+Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done. `make release` on a clean clone of 3808ba4, whose RTL is that of this tree, gave the figures named by that commit below (runs/pause-down-bounds.md).
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -58,12 +58,12 @@ Each figure below names the commit of the tree it was measured on and the record
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length) | 342ec93, runs/release-2.0.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 342ec93, runs/release-2.0.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 342ec93, runs/release-2.0.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length) | 342ec93, runs/release-2.0.md; the same on 3808ba4 |
+| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length) | 342ec93, runs/release-2.0.md; the same on 3808ba4 |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 342ec93, runs/release-2.0.md; the same on 3808ba4 |
 | 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third and sram_third_rotate reach 1,961 and 3,598 ns at full length and sram_third 1,554 ns at CI length (known issue, three attempts) | 342ec93, runs/release-2.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation, with two corners that miss it by hand arithmetic (known issue) | r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us (125 runs inside, 99.99%); r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
-| timing met on every clock with real I/O | met | release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz on seeds 1 to 4, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Every other clock at least 22% above its target, hold 0, all 28 crossings bounded, every sink of every global routed, on all eight routes. Interface budgets in doc/spec/io_timing.rst | f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
+| timing met on every clock with real I/O | met | this tree (3808ba4): core 95.09, 95.08, 93.11 and 94.95 MHz on seeds 1 to 4, sample_clk 219.59 to 231.80 MHz, lane clocks 209.21 to 304.60 MHz, SRAM clock 160.69 to 167.84 MHz, transmit 144.18 to 166.14 MHz, every clock met and hold 0 on all four seeds, every global sink routed. Seeds 1, 2 and 4 bound all 28 crossings, and seed 3 misses the bound of the QSPI reset pair (known issue). Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. On the eight release routes every other clock is at least 22% above its target, with hold 0, all 28 crossings bounded and every sink of every global routed. Interface budgets in doc/spec/io_timing.rst | 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
 Other results:
 
@@ -72,17 +72,17 @@ Other results:
 | CI (bash .ci/run) in a clean clone with an empty HOME | 716 passed, 0 failed, 1 known miss (sram_third at CI length): lint, reference model, 548 unit checks with the global sink check, 94 top-level tests with scenarios and plants, the training-off check, synthesis, pins, path ranking, packing and 5 planted bugs; 18 min 30 s with a release run on the machine beside it | 3808ba4 |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
-| global clock sinks | every sink of all eleven globals reached on the eight release routes; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
-| Murphi models (make model) | 40 passed, 0 failed | 6b1e045 and 342ec93 |
+| global clock sinks | every sink of all eleven globals reached on the eight release routes and the four of 3808ba4; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
+| Murphi models (make model) | 40 passed, 0 failed | 6b1e045, 342ec93 and 3808ba4 |
 | planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
-| top-level line coverage | 96.1% (1.1) and 96.2% (2.0) of RTL lines | 6b1e045, 342ec93 |
-| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93 |
-| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails | 6b1e045, 342ec93 |
+| top-level line coverage | 96.1% (1.1), 96.2% (2.0) and 96.1% (this tree) of RTL lines | 6b1e045, 342ec93, 3808ba4 |
+| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93, 3808ba4 |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails | 6b1e045, 342ec93, 3808ba4 |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; sram_third's backlog and pause time rise by 4.9 records and 1,381 ns over the second half, sram_third_rotate's fall (-1.2 records, -1,645 ns) | 342ec93, runs/release-2.0.md |
-| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD | f3233bb, 34cfc6e |
+| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. This tree: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD | f3233bb, 34cfc6e, 3808ba4 |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
-| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e |
-| bitstream | ecppack packs seed 1, the committed seed, of each release (1,890,426 and 1,923,570 bytes) | f3233bb, 34cfc6e |
+| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4 |
+| bitstream | ecppack packs seed 1, the committed seed, of each release and of this tree (1,890,426, 1,923,570 and 1,932,382 bytes) | f3233bb, 34cfc6e, 3808ba4 |
 
 Out of context, each unit against a third above its clock (two seeds):
 
@@ -105,7 +105,8 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Synthesis merges register copies that the slice RTL names as copies** (`kind_copy4`, `young_bits`), so those comments overstate the netlist (runs/slice-ooc.md).
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). The release routes of f3233bb and 34cfc6e route all eleven globals and reach every sink. A board has never run any of these bitstreams.
-- **sample_clk has little margin.** The reset sequencers and the credit samplers run at 200 MHz and reach 202.51 to 227.63 MHz on the release seeds, 1.3% above the target at the least (release 2.0, seed 2). Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
+- **The 200 MHz clocks have thin margins on some seeds.** sample_clk reached 202.51 MHz at the least on release 2.0 (seed 2) and 219.59 MHz on 3808ba4. The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0, so its margin moves with the placement. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
+- **Seed 3 of 3808ba4 misses the crossing bound of the QSPI reset.** Its clocks all meet, but the path from sample_clk to the QSPI registers is 5.22 ns against the bound of one sample_clk period (5.00 ns), and 2.87 ns against 2.50 ns to the chip-select edge. The other three seeds bound it at 4.56 to 4.71 ns, so this is the thinnest crossing. The check applies one bound to every pair, and the seed counts as a miss. The committed seed and two others pass, as the sign-off needs, and the cause was not traced further.
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
 - **sram_third and sram_third_rotate miss 1.5 us at full length** (1,961 and 3,598 ns on 6b1e045, listed misses), and sram_third also at CI length since the five credit carry registers (1,554 ns, listed). The slow completions go to a rotating queue just after its hold ends, when every event of the hold has left the pins but the queue's newer events still wait in its own backlog in the SRAM and its drain. Three attempts are recorded (runs/sram-latency.md): the trace of the cause, a drain that goes ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third then failing its pause growth check and the scheduler at 108.0 MHz). The limit is the arithmetic of the last row of the open-queue bounds: 590 ns unloaded and 630 ns of outbound queueing leave 280 ns for a drain, less than one SRAM replay loop (244 to 778 ns), before the other queues of the same level take their turns. Neither fix is in this tree. The third and the backlog hold: 33.6% through the SRAM.
 - **About 1,000 waiting flows with runs queued do not arise.** The pause lines keep the completions held by both slices below 2 x PARKED_BOUND + 320 = 832, and every waiting flow and every run item is one of them, so r18_engine_fail_runs reaches 398 waiting flows with 279 runs inside at the failure (the parked bound held back 1,124 parks). The 50 us arithmetic needs that bound: with the healthy links at full rate the events have 22.2 M/s, 1,021 slots after detection and walk.

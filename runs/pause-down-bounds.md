@@ -40,6 +40,35 @@ PASS pnr_seed4 ($glbnet$clk 93.01/90.00, ... $glbnet$sample_clk 221.43/200.00, .
 
 Seed 3's worst core path runs from the scheduler's issue_queue through the picker's drop test to the eligible bits, 11.60 ns with 9.40 ns of routing, the path family that limits release 2.0's seed 2 as well. Run 30 of runs/sched-ooc.md moves that test a cycle earlier. It met every clock on the whole router at seed 3 (92.38 MHz) but lost 8% out of context on all four seeds, so it is not in the tree.
 
+## Release flow on the final form
+
+`make release` on a clean clone of 3808ba4, whose RTL is that of form 4, passed every item but the two listed retry-run misses and seed 3's crossing check:
+
+| Item | Result |
+|---|---|
+| synth | 54,840 LUT4, 4,460 CCU2C, 38,340 TRELLIS_FF, 205 DP16KD |
+| pins, pin lines | 11 passed, 266 lines identical to release 1.0 |
+| full-length runs | spread_early 1,049 ns, hot_flow_early 627 ns, queue_held_full 99.998%, the two retry runs 1,961 and 3,598 ns (listed), all matched event for event, the same figures as release 2.0 |
+| coverage, four-state, netlist, models | 96.1%, 9 of 9, smoke_in_order and smoke_sram pass, 40 of 40 |
+| timing | met on seeds 1, 2 and 4 of four, hold 0 on all four |
+| bitstream | seed 1, 1,932,382 bytes |
+
+| Seed | Core | sample_clk | Lane clocks | SRAM | Transmit | Crossings |
+|---|---|---|---|---|---|---|
+| 1 | 95.09 | 225.02 | 249.38 to 284.17 | 161.89 | 146.56 | 28 of 28 |
+| 2 | 95.08 | 219.59 | 232.45 to 296.82 | 167.84 | 166.14 | 28 of 28 |
+| 3 | 93.11 | 231.80 | 218.05 to 294.29 | 160.69 | 159.67 | 26 of 28 |
+| 4 | 94.95 | 228.41 | 209.21 to 304.60 | 161.34 | 144.18 | 28 of 28 |
+
+Every clock meets on all four seeds and every global sink is routed. Seed 3 misses the bound of the QSPI reset pair, which the other seeds meet with 0.29 to 0.44 ns to spare:
+
+```
+FAIL posedge sample_clk -> negedge qspi_cs_n: 2.87 ns >= 2.50 ns
+FAIL posedge sample_clk -> posedge qspi_sck: 5.22 ns >= 5.00 ns
+```
+
+The core clock gains 1 to 3 MHz on every seed against release 2.0 with the same picker, so the seed 3 miss of form 2 (86.24 MHz) was the placement of that netlist. runs/placement.png is the placement of seed 1.
+
 ## Not checked
 
 - Flows that start waiting after a walk get their event from the park and are outside the 50 us. Under the down bounds one with a run of its own can wait up to 74 us from its park.
