@@ -67,7 +67,7 @@ FAIL posedge sample_clk -> negedge qspi_cs_n: 2.87 ns >= 2.50 ns
 FAIL posedge sample_clk -> posedge qspi_sck: 5.22 ns >= 5.00 ns
 ```
 
-The core clock gains 1 to 3 MHz on every seed against release 2.0 with the same picker, so the seed 3 miss of form 2 (86.24 MHz) was the placement of that netlist. runs/placement.png is the placement of seed 1.
+Against release 2.0 the core clock is 0.1 to 2.6 MHz faster on each seed, with the same picker, and the seed 3 miss of form 2 (86.24 MHz) did not recur. runs/placement.png is the placement of seed 1.
 
 ## Not checked
 
