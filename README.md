@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it took 18 min 30 s on 3808ba4 with a release run beside it. It was not timed on an idle machine.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. On this machine it took 18 min 30 s on 3808ba4 with a release run beside it, and 14 min 21 s on ece1fe0 with nothing else running.
 
 Other targets, run outside CI:
 
