@@ -8,6 +8,10 @@ LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 export BUILD
 
+# top-level tests side by side, half the cores and at most eight
+cores=$(nproc)
+tb_jobs=$(( cores / 2 > 8 ? 8 : (cores / 2 < 2 ? 2 : cores / 2) ))
+
 passed=0
 failed=0
 missed=0
@@ -73,8 +77,8 @@ wait_for_synth() {
 step lint    make -s lint
 step ref     make -s ref-test
 step units   bash flow/run_units.sh
-step tb      make -s tb
-step trainoff bash tests/top/train_off.sh
+step tb      make -s tb JOBS=$tb_jobs
+step trainoff env JOBS=$tb_jobs bash tests/top/train_off.sh
 step synth   wait_for_synth
 step pins    bash flow/check_pins_ci.sh
 step paths   python3 flow/path_rank.py --self-test tests/cases
