@@ -168,6 +168,7 @@ The credit clock is not used as a clock. The credit clock line and the four data
 * Each sample passes five more ``sample_clk`` registers (parameter ``CARRY``). The first lets a metastable sample settle. The others carry the samples of the clock line, which enters in bank 1 at the top of the die, to the data lines in bank 4 at the bottom, and the data samples take the same five stages. With three stages one route of release 1.1 placed the first register 4.9 ns of wire from its data pin, and sample_clk missed 200 MHz (185.4 MHz).
 * A credit clock edge is the first sample at the new level. At most one edge falls in a pair of samples, because a half period of the credit clock is four samples.
 * The DPU centres each symbol on its clock edge, so the data sample taken in the same position as the first new clock sample is the middle of the bit. No further offset is added.
+* The edge, its direction and its symbol are registered once before the pairing, so the last carry stage drives one LUT level. Without that register the placer left the last stage 4 ns of wire from the pair registers, and sample_clk reached only 208.42 MHz on one seed of release 2.1's candidate.
 * The symbol of a rising edge is held, and the next falling edge closes a pair with the rising symbol in bits [7:4]. The pair is written into the crossing FIFO to the core, one entry every 20 ns.
 
 A 32-bit message is eight symbols, four entries, and may start at any of eight symbol offsets.

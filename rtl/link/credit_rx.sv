@@ -94,6 +94,18 @@ module credit_rx
   assign rising     = edge_early ? early[4] : late[4];
   assign symbol     = edge_early ? early[3:0] : late[3:0];
 
+  // The decode is registered so that the last carry stage drives one LUT level only. Without
+  // it the placer left that stage far from the pairing registers (4 ns of routing).
+  logic       found_edge;
+  logic       found_rising;
+  logic [3:0] found_symbol;
+
+  always_ff @(posedge sample_clk) begin
+    found_edge   <= edge_early || edge_late;
+    found_rising <= rising;
+    found_symbol <= symbol;
+  end
+
   // PAIRING
   // A symbol pair closes on every falling edge that follows a rising one, with the symbol of the
   // rising edge in bits [7:4].
@@ -110,14 +122,14 @@ module credit_rx
       pair_in   <= '0;
     end else begin
       pair_wr <= 1'b0;
-      if (edge_early || edge_late) begin
-        if (rising) begin
+      if (found_edge) begin
+        if (found_rising) begin
           have_rise <= 1'b1;
-          rise_sym  <= symbol;
+          rise_sym  <= found_symbol;
         end else if (have_rise) begin
           have_rise <= 1'b0;
           pair_wr   <= 1'b1;
-          pair_in   <= {rise_sym, symbol};
+          pair_in   <= {rise_sym, found_symbol};
         end
       end
     end
