@@ -164,4 +164,16 @@ package router_pkg;
     logic [4:0]  engine_enable;
   } router_cfg_t;
 
+  // GROUPS
+  // Queue q belongs to event link group q mod 3.
+  function automatic logic [1:0] group_of(input logic [9:0] queue);
+    logic [3:0] digits;  // 4 = 1 mod 3, so the base-4 digit sum keeps the residue
+    digits = 4'(queue[1:0]) + 4'(queue[3:2]) + 4'(queue[5:4]) + 4'(queue[7:6]) + 4'(queue[9:8]);
+    case (digits)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: group_of = 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       group_of = 2'd1;
+      default:                              group_of = 2'd2;
+    endcase
+  endfunction
+
 endpackage

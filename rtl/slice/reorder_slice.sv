@@ -26,6 +26,7 @@ module reorder_slice
   output logic              host_rsp_valid,
 
   output event_t            ev,
+  output logic [1:0]        ev_group,        // event link group of ev.queue
   output logic              ev_valid,
   input  logic              ev_ready,
 
@@ -1542,12 +1543,18 @@ module reorder_slice
   // the output stage takes the tail count itself. Releases therefore never need an entry.
   typedef struct packed {
     logic [11:0] ahead;                       // completions sent before the event
+    logic        ahead_zero;
     logic        down;                        // the event is an engine-down event
     logic        swept;                       // and comes from a sweep
+    logic [1:0]  group;
     event_t      event_out;
     logic [5:0]  count;                       // completions sent after it
-  } entry_out_t;                              // 84 bits, 21 LUT RAM columns
+  } entry_out_t;                              // 87 bits, 22 LUT RAM columns
 
+  // The link group and the zero test of the ahead count are formed before the FIFOs and
+  // stored with each entry, because after the LUT RAM read they set the core clock's
+  // longest path (ten levels into the steering register).
+  logic [1:0]  s6_group;
   logic        s6_tail_add, s6_down, s6_swept;
   logic [5:0]  s6_count;
   event_t      s6_event;
@@ -1567,6 +1574,7 @@ module reorder_slice
       s6_tail_add   <= s5.valid && s5.run_valid && !(s5.event_valid && s5.second);
     end
     s6_event <= event5;
+    s6_group <= group_of(event5.queue);
     s6_count <= run_count5;
     s6_down  <= s5.engine_down;
     s6_swept <= s5.swept;
@@ -1580,28 +1588,31 @@ module reorder_slice
   end
 
   event_t     first_head;
+  logic [1:0] first_group;
   logic       first_valid;
   entry_out_t order_head;
   logic       order_valid;
   event_t     data_head;
+  logic [1:0] data_group;
   logic       data_valid;
 
-  slice_fifo #(.WIDTH(64), .DEPTH(FIRST_DEPTH)) first_fifo (
+  slice_fifo #(.WIDTH(66), .DEPTH(FIRST_DEPTH)) first_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_first_push), .push_data(s6_event),
-    .pop(first_pop), .head(first_head), .head_valid(first_valid), .count(first_count)
+    .push(s6_first_push), .push_data({s6_group, s6_event}),
+    .pop(first_pop), .head({first_group, first_head}), .head_valid(first_valid), .count(first_count)
   );
 
   slice_fifo #(.WIDTH($bits(entry_out_t)), .DEPTH(ORDER_DEPTH)) order_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_order_push), .push_data({tail_count, s6_down, s6_swept, s6_event, s6_count}),
+    .push(s6_order_push),
+    .push_data({tail_count, tail_count == 0, s6_down, s6_swept, s6_group, s6_event, s6_count}),
     .pop(order_pop), .head(order_head), .head_valid(order_valid), .count(order_count)
   );
 
-  slice_fifo #(.WIDTH(64), .DEPTH(DATA_DEPTH)) data_fifo (
+  slice_fifo #(.WIDTH(66), .DEPTH(DATA_DEPTH)) data_fifo (
     .clk, .rst(rst || clearing),
-    .push(s6_data_push), .push_data(s6_event),
-    .pop(data_pop), .head(data_head), .head_valid(data_valid), .count(data_count)
+    .push(s6_data_push), .push_data({s6_group, s6_event}),
+    .pop(data_pop), .head({data_group, data_head}), .head_valid(data_valid), .count(data_count)
   );
 
   // OUTPUT STAGE
@@ -1624,12 +1635,13 @@ module reorder_slice
   assign second_open  = !second_busy || (second_half && !busy);
   assign second_go    = !first_valid && second_open && !rst;
   assign sending_data = data_left != 0;
-  assign event_ready  = order_valid && (held || order_head.ahead == 0);
-  assign load_ahead   = !sending_data && order_valid && !held && order_head.ahead != 0;
+  assign event_ready  = order_valid && (held || order_head.ahead_zero);
+  assign load_ahead   = !sending_data && order_valid && !held && !order_head.ahead_zero;
   assign tail_take    = !sending_data && !order_valid && tail_count != 0 && !s6_order_push;
   assign present      = sending_data ? data_valid : event_ready;
 
   assign ev        = first_valid ? first_head : sending_data ? data_head : order_head.event_out;
+  assign ev_group  = first_valid ? first_group : sending_data ? data_group : order_head.group;
   assign ev_valid  = !rst && (first_valid || (second_open && present));
   assign first_pop = first_valid && ev_ready && !rst;
   assign data_pop  = second_go && sending_data && data_valid && ev_ready;

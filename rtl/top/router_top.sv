@@ -211,6 +211,7 @@ module router_top
   logic [1:0][8:0] flow_errors;
   logic      [1:0] flow_errors_valid, table_clearing;
   event_t    [1:0] slice_ev;
+  logic [1:0][1:0] slice_ev_group;
   logic      [1:0] slice_ev_valid, slice_ev_ready;
   logic [1:0][12:0] waiting_count;
   logic [1:0][11:0] parked_count, held_count;
@@ -222,16 +223,6 @@ module router_top
 
   // Each slice event goes to the scheduler of group queue % 3. The group is formed before the
   // register slice, so the scheduler's ready reaches the slice through flops only.
-  function automatic logic [1:0] group_of(input logic [9:0] queue);
-    logic [3:0] digits;  // 4 = 1 mod 3, so the base-4 digit sum keeps the residue
-    digits = 4'(queue[1:0]) + 4'(queue[3:2]) + 4'(queue[5:4]) + 4'(queue[7:6]) + 4'(queue[9:8]);
-    case (digits)
-      4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: group_of = 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       group_of = 2'd1;
-      default:                              group_of = 2'd2;
-    endcase
-  endfunction
-
   event_t [1:0]      steer_ev;
   logic   [1:0]      steer_valid;
   logic   [2:0][1:0] to_valid, to_open, to_give;
@@ -275,7 +266,7 @@ module router_top
       .background_hold, .second_hold, .age_hold, .down_event_age,
       .host_op(slice_host_op[s]), .host_valid(slice_host_valid[s]), .host_ready(slice_host_ready[s]),
       .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
-      .ev(slice_ev[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
+      .ev(slice_ev[s]), .ev_group(slice_ev_group[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),
       .waiting_count(waiting_count[s]), .parked_count(parked_count[s]), .held_count(held_count[s]),
       .down_second(down_second[s]), .down_busy(down_busy[s]), .down_aged(down_aged[s]),
       .marker_decided(marker_out[s]),
@@ -291,7 +282,7 @@ module router_top
     // EVENT STEERING
     skid_buffer #(.WIDTH(2 + $bits(event_t))) steer (
       .clk, .rst(rst_local),
-      .in_data({group_of(slice_ev[s].queue), slice_ev[s]}), .in_valid(slice_ev_valid[s]),
+      .in_data({slice_ev_group[s], slice_ev[s]}), .in_valid(slice_ev_valid[s]),
       .in_ready(slice_ev_ready[s]),
       .out_data({steer_group, steer_ev[s]}), .out_valid(steer_valid[s]), .out_ready(steer_ready)
     );

@@ -1935,6 +1935,7 @@ int main(int argc, char** argv) {
     b.reset();
     fn(b);
     b.drain();
+    b.check(top->group_mismatches == 0, "every event leaves with the link group of its queue");
     bool ok = b.errors == 0;
     printf("%s %s\n", ok ? "PASS" : "FAIL", name.c_str());
     (ok ? passed : failed)++;

@@ -77,13 +77,15 @@ module tb_top
   output logic [4:0]  data_count,
   output logic [11:0] release_queued,
   output logic [11:0] tail_count,
-  output logic [31:0] class_mismatches
+  output logic [31:0] class_mismatches,
+  output logic [31:0] group_mismatches
 );
 
   arrival_t  arr;
   host_op_t  host_op;
   host_rsp_t host_rsp;
   event_t    event_out;
+  logic [1:0] ev_group;
 
   assign arr     = '{engine: arr_engine, flow: arr_flow, seq: arr_seq, status: arr_status, data: arr_data};
   assign host_op = '{kind: host_kind_t'(host_kind), flow: host_flow, queue: host_queue,
@@ -94,7 +96,7 @@ module tb_top
     .arr, .arr_valid, .arr_ready,
     .engine_down, .now_tick, .gap_timeout, .background_hold, .second_hold, .age_hold, .down_event_age,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
-    .ev(event_out), .ev_valid, .ev_ready,
+    .ev(event_out), .ev_group, .ev_valid, .ev_ready,
     .waiting_count, .parked_count, .held_count, .down_second, .down_busy, .down_aged, .marker_decided,
     .cnt_in_order(counters[0]), .cnt_parked(counters[1]), .cnt_released(counters[2]),
     .cnt_late(counters[3]), .cnt_duplicate(counters[4]), .cnt_park_full(counters[5]),
@@ -124,6 +126,11 @@ module tb_top
   assign s4_host_engines = dut.s4.host_engines;
   assign s4_sweep_engines = dut.s4.sweep_engines;
   assign s4_swept_later  = dut.walk_ahead | dut.sweep_behind4;
+
+  // LINK GROUP
+  always_ff @(posedge clk)
+    if (rst)                                                      group_mismatches <= '0;
+    else if (ev_valid && ev_ready && ev_group != group_of(event_out.queue)) group_mismatches <= group_mismatches + 1;
 
   // ADVANCE CLASSES
   // The classes formed for the operation behind a move must equal the plain classes of the
