@@ -32,3 +32,25 @@ The frame copy bounds the pair on every seed with at least 1.26 ns to spare. The
 
 - The credit sampler's cells were not placed near their pins, which is the next step for the sample_clk margin. No other constraint or placement form was tried.
 - Hold and the global sinks were checked by flow/pnr.sh on both trees, and no bitstream was packed from these runs.
+
+## sample_clk: the credit receiver's decode register
+
+On the candidate of 15127f4 seed 3 ended in the credit sampler again (early_carry into pair_in, 4.80 ns with 4.04 ns of routing). The last carry stage fed three LUT levels of edge search and symbol selection before the pair registers, and the placer put it between the carry chain and those registers. e28351e registers the edge, its direction and its symbol once, so the last carry stage drives one LUT level and the pairing reads registers. The credit path gains one sample_clk cycle (5 ns), which the credit round trip of the interface covers. tests/link/run.sh passes all 22 checks with it.
+
+We placed and routed the tree of 3b001f3 with only this change on four seeds, once with the 200 MHz line and once with `FREQUENCY NET "sample_clk" 210 MHZ` added. The two gave the same placement and the same figures, so in nextpnr 0.11 the line only changes the target that the report compares with.
+
+| Seed | 15127f4 sample_clk | decode register, sample_clk | decode register, core |
+|---|---|---|---|
+| 1 | 219.11 MHz | 223.06 MHz | 90.47 MHz |
+| 2 | 216.08 MHz | 246.12 MHz | 87.96 MHz (FAIL) |
+| 3 | 208.42 MHz | 234.41 MHz | 93.96 MHz |
+| 4 | 210.13 MHz | 229.10 MHz | 91.94 MHz |
+
+```
+seed 1: path posedge $glbnet$sample_clk -> posedge $glbnet$sample_clk: 4.48 ns, 1.12 logic, 3.37 routing, 5 levels:
+  clocks.g_channel[0].seq_..._TRELLIS_FF_Q_2 -> clocks.g_channel[0].seq_LUT4_B_Z_LUT4_Z_6_A_TRELLIS_FF_Q
+seed 2: path posedge $glbnet$clk -> posedge $glbnet$clk: 11.37 ns, 2.48 logic, 8.89 routing, 11 levels:
+  g_slice[1].slice.clearing_TRELLIS_FF_Q -> g_slice[1].slice.s1_TRELLIS_FF_Q_41
+```
+
+Every seed now has more than 5% on sample_clk, and its limit moved to the reset sequencer's channel counters. The core clock moved with the placement. Seed 2 missed it on the slice's S0 choice (the arrival relay's pop and the skip FIFO's pop into S1), a path of the one-update-a-cycle loop that had 5.7% on 3808ba4. The tree that follows adds the slice output change of 19c915e, and its four seeds are those of the release run (runs/release-2.1.md).
