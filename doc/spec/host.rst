@@ -145,8 +145,8 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x001
      - VERSION
      - R
-     - 0x00400100
-     - [7:0] minor 0, [15:8] major 1, [31:16] number of counters
+     - 0x00400300
+     - [7:0] minor 0, [15:8] major 3, [31:16] number of counters
    * - 0x002
      - STATUS
      - R
@@ -357,6 +357,46 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - R
      - 0
      - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check
+   * - 0x0A0
+     - MAINT_CTRL
+     - RW
+     - 0
+     - [0] maintenance wanted
+   * - 0x0A1
+     - MAINT_STATUS
+     - R
+     - 0
+     - [2:0] maintenance state, [3] no completion for MAINT_QUIET cycles, [4] slices and schedulers idle, [5] links idle, [6] retry store empty, [31:12] events held in the retry store
+   * - 0x0A2
+     - MAINT_QUIET
+     - RW
+     - 9000
+     - [19:0] core cycles without a completion that end the pausing state. A write of 0 is refused
+   * - 0x0A3
+     - EVL_TEST
+     - RW
+     - 0
+     - [2:0] event link k sends PRBS-31. A write with a bit set is refused outside the empty state
+   * - 0x0A4
+     - LINE_RAW
+     - R
+     -
+     - [4:0] credit channel 0 data 0 to 3 and clock, [9:5] channel 1, [14:10] channel 2, [20:16] pause lines as driven
+   * - 0x0A5
+     - LINE_FORCE
+     - RW
+     - 0
+     - [4:0] pause levels, [8:5] event link 0 lanes 0 to 3, [9] its clock, [14:10] link 1, [19:15] link 2, [31] force. A write with bit 31 set is refused outside the empty state
+   * - 0x0F0 + i
+     - BUILD_COMMIT(i)
+     - R
+     - build
+     - commit name bits [159 - 32i : 128 - 32i], i = 0 to 4
+   * - 0x0F5
+     - BUILD_FLAGS
+     - R
+     - build
+     - [0] uncommitted changes at synthesis, [1] no commit read
    * - 0x100 + 2i
      - COUNT_LO(i)
      - R
@@ -367,6 +407,8 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - R
      - 0
      - [15:0] high word snapshot of the last COUNT_LO read
+
+The maintenance registers, the test modes behind them and their resets are specified in Bring-up and field service. EVL_TEST and LINE_FORCE read zero from the first cycle of the leaving state. MAINT_STATUS bits [6:3] are observations at most four core cycles old, while the move from draining to empty needs all of them to hold for 256 cycles in a row. LINE_RAW takes each credit line through its capture registers and two core-clock flops, so a reading is less than 100 ns old, and each pause line from its output register.
 
 STATUS bit 10 is the top level's degraded state (``pause_end.degraded``). It is set from the first cycle in which an engine is down and stays set after the last rejoin until the waiting flows and held counts are back within WAITING_BOUND and PARKED_BOUND. While it is set the pause lines compare the counts with DOWN_WAITING_BOUND and DOWN_PARKED_BOUND whenever no engine-down walk is under way, and the drain rule holds every line while a walk meets counts past what the normal bounds leave (``draining``, which is not shown on its own). Bit 11 is set while an engine-down event of either slice has waited DOWN_EVENT_AGE core cycles in its second class and has not yet left its slice. Both bits reach the register bus through one register.
 

@@ -5,7 +5,9 @@ module host_regs
   parameter int COUNTERS   = 64,
   parameter int DUMMY      = 28,      // read dummy cycles
   parameter int RESET_HOLD = 16,      // core cycles a domain reset request is held
-  parameter int WATCHDOG   = 2048     // core cycles before a flow or queue operation is abandoned
+  parameter int WATCHDOG   = 2048,    // core cycles before a flow or queue operation is abandoned
+  parameter logic [159:0] BUILD_COMMIT = '0,
+  parameter logic [1:0]   BUILD_FLAGS  = 2'b10
 ) (
   // QSPI PINS
   input  logic              qspi_sck,
@@ -68,6 +70,17 @@ module host_regs
   input  event_t [1:0]      trace_event,   // error events of each slice
   input  logic   [1:0]      trace_valid,
 
+  // MAINTENANCE AND LINE TESTS
+  output logic              maint_wanted,
+  output logic [19:0]       maint_quiet,
+  input  logic [2:0]        maint_state,
+  input  logic [3:0]        maint_seen,    // quiet, path idle, links idle, store empty
+  input  logic [19:0]       store_held,
+  output logic [2:0]        evl_test,
+  output logic [19:0]       line_levels,
+  output logic              line_force,
+  input  logic [20:0]       line_raw,
+
   output logic              alert
 );
 
@@ -120,9 +133,17 @@ module host_regs
   localparam logic [23:0] REG_LINK_CRC_LIMIT = 24'h051;
   localparam logic [23:0] REG_LANE_FIRST     = 24'h060;  // 0x060 + 4 x link + lane, to 0x073
   localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
+  localparam logic [23:0] REG_MAINT_CTRL     = 24'h0A0;
+  localparam logic [23:0] REG_MAINT_STATUS   = 24'h0A1;
+  localparam logic [23:0] REG_MAINT_QUIET    = 24'h0A2;
+  localparam logic [23:0] REG_EVL_TEST       = 24'h0A3;
+  localparam logic [23:0] REG_LINE_RAW       = 24'h0A4;
+  localparam logic [23:0] REG_LINE_FORCE     = 24'h0A5;
+  localparam logic [23:0] REG_BUILD_COMMIT   = 24'h0F0;  // 0x0F0 + i, i = 0 to 4
+  localparam logic [23:0] REG_BUILD_FLAGS    = 24'h0F5;
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
-  localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd1, 8'd0};
+  localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd3, 8'd0};
 
   localparam router_cfg_t CFG_DEFAULT = '{
     tick_cycles:        16'd4096,
@@ -200,6 +221,7 @@ module host_regs
   logic [31:0] bus_wdata;
   logic [2:0]  exec_wait;
   logic        page_hit;         // address below 0x80
+  logic        upper_hit;        // address 0x80 to 0xFF
   logic        counter_hit;
   logic [6:0]  reg_select;
 
@@ -280,6 +302,7 @@ module host_regs
   // ADDRESS DECODE, one cycle ahead of the access
   always_ff @(posedge clk) begin
     page_hit    <= bus_addr[23:7] == 17'h0;
+    upper_hit   <= bus_addr[23:7] == 17'h1;
     counter_hit <= bus_addr[23:8] == REG_COUNT_PAGE && {1'b0, bus_addr[7:1]} < 8'(COUNTERS);
     reg_select  <= bus_addr[6:0];
   end
@@ -302,6 +325,12 @@ module host_regs
   assign open_blocked = command_kind == 3'(HOST_OPEN) && markers_differ;
   assign kind_unknown = command_kind > 3'd5;
 
+  logic maint_empty, maint_leaving, upper_write;
+
+  assign maint_empty   = maint_state == 3'd3;
+  assign maint_leaving = maint_state == 3'd4;
+  assign upper_write   = commit_write && upper_hit;
+
   // DECODE
   always_comb begin
     exec_finish      = 1'b1;
@@ -318,6 +347,35 @@ module host_regs
       end else begin
         exec_value = {16'h0, counter_snapshot};
       end
+    end else if (upper_hit) begin
+      exec_refuse = bus_write;
+      unique case (reg_select)
+        REG_MAINT_CTRL[6:0]: begin
+          exec_value  = {31'h0, maint_wanted};
+          exec_refuse = 1'b0;
+        end
+        REG_MAINT_STATUS[6:0]: exec_value = {store_held, 5'h0, maint_seen, maint_state};
+        REG_MAINT_QUIET[6:0]: begin
+          exec_value  = {12'h0, maint_quiet};
+          exec_refuse = bus_write && bus_wdata[19:0] == 20'h0;
+        end
+        REG_EVL_TEST[6:0]: begin
+          exec_value  = {29'h0, evl_test};
+          exec_refuse = bus_write && bus_wdata[2:0] != 3'h0 && !maint_empty;
+        end
+        REG_LINE_RAW[6:0]: exec_value = {11'h0, line_raw};
+        REG_LINE_FORCE[6:0]: begin
+          exec_value  = {line_force, 11'h0, line_levels};
+          exec_refuse = bus_write && bus_wdata[31] && !maint_empty;
+        end
+        REG_BUILD_COMMIT[6:0]:       exec_value = BUILD_COMMIT[159:128];
+        REG_BUILD_COMMIT[6:0] + 7'd1: exec_value = BUILD_COMMIT[127:96];
+        REG_BUILD_COMMIT[6:0] + 7'd2: exec_value = BUILD_COMMIT[95:64];
+        REG_BUILD_COMMIT[6:0] + 7'd3: exec_value = BUILD_COMMIT[63:32];
+        REG_BUILD_COMMIT[6:0] + 7'd4: exec_value = BUILD_COMMIT[31:0];
+        REG_BUILD_FLAGS[6:0]:        exec_value = {30'h0, BUILD_FLAGS};
+        default: exec_refuse = 1'b1;
+      endcase
     end else if (!page_hit) begin
       exec_refuse = 1'b1;
     end else begin
@@ -516,6 +574,31 @@ module host_regs
 
       if (commit && !bus_write && counter_hit && !bus_addr[0])
         counter_snapshot <= counter_value[47:32];
+    end
+
+  // MAINTENANCE AND LINE TESTS
+  // Leaving maintenance ends every test mode.
+  always_ff @(posedge clk)
+    if (rst) begin
+      maint_wanted <= 1'b0;
+      maint_quiet  <= 20'd9000;
+      evl_test     <= '0;
+      line_levels  <= '0;
+      line_force   <= 1'b0;
+    end else begin
+      if (upper_write && reg_select == REG_MAINT_CTRL[6:0])  maint_wanted <= bus_wdata[0];
+      if (upper_write && reg_select == REG_MAINT_QUIET[6:0]) maint_quiet  <= bus_wdata[19:0];
+      if (maint_leaving) begin
+        evl_test    <= '0;
+        line_levels <= '0;
+        line_force  <= 1'b0;
+      end else begin
+        if (upper_write && reg_select == REG_EVL_TEST[6:0]) evl_test <= bus_wdata[2:0];
+        if (upper_write && reg_select == REG_LINE_FORCE[6:0]) begin
+          line_levels <= bus_wdata[19:0];
+          line_force  <= bus_wdata[31];
+        end
+      end
     end
 
   // ALERT

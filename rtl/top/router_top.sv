@@ -1,7 +1,10 @@
 // Completion router top level: five engine links in, three bonded event links out.
 module router_top
   import router_pkg::*;
-(
+#(
+  parameter logic [159:0] BUILD_COMMIT = '0,     // source commit, set by the synthesis flow
+  parameter logic [1:0]   BUILD_FLAGS  = 2'b10   // uncommitted changes, no commit read
+) (
   input  logic        osc_clk,
   input  logic        reset_n,
 
@@ -68,6 +71,11 @@ module router_top
 
   router_cfg_t cfg;
   logic [5:0]  now_tick;
+  logic        maint_wanted, maint_pause, maint_hold, maint_arrival;
+  logic [19:0] maint_quiet;
+  logic [2:0]  maint_state;
+  logic [3:0]  maint_seen;
+  logic        rebuild_busy;
 
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
@@ -219,6 +227,7 @@ module router_top
   logic [1:0][8:0]  slice_count;
   event_t    [1:0] trace_event;
   logic      [1:0] trace_valid, marker_out;
+  logic      [1:0] slice_idle;
 
   // Each slice event goes to the scheduler of group queue % 3. The group is formed before the
   // register slice, so the scheduler's ready reaches the slice through flops only.
@@ -321,6 +330,11 @@ module router_top
     assign trace_event[s] = trace_out;
     assign trace_valid[s] = trace_out_valid;
     assign slice_count[s] = count_out;
+
+    // OUTPUT PATH IDLE
+    always_ff @(posedge clk)
+      slice_idle[s] <= !slice_ev_valid[s] && !steer_valid[s] && !down_busy[s]
+                       && held_count[s] == parked_count[s];
   end
 
   // CREDIT CHANNELS AND SCHEDULERS
@@ -348,6 +362,8 @@ module router_top
   logic [2:0]        sched_qcfg_ready;
   logic [2:0][63:0]  sched_qcfg_rdata;
   logic [2:0]        cnt_direct, cnt_retry, cnt_replay, cnt_credit;
+  logic [2:0][4:0]   line_seen;
+  logic [2:0]        group_idle;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic rst_local;
@@ -361,6 +377,16 @@ module router_top
       .credit(credit[g]), .credit_valid(credit_valid[g]), .locked(credit_locked[g]),
       .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])
     );
+
+    // LINE_RAW takes the receiver's last carried samples by name, because the receiver's
+    // testbench binds its ports by name and has no net for another output. Each bit is an
+    // independent level, so each has a synchronizer of its own.
+    logic [4:0] line_meta;
+
+    always_ff @(posedge clk) begin
+      line_meta    <= credit_in.early;
+      line_seen[g] <= line_meta;
+    end
 
     // EVENTS FROM THE SLICES
     event_t [1:0] ev;
@@ -481,6 +507,11 @@ module router_top
       .clk, .rst(rst_local),
       .in_valid(out_word_valid[g]), .in_ready(out_ready_out), .open(out_open[g]), .give(out_give[g])
     );
+
+    // OUTPUT PATH IDLE
+    always_ff @(posedge clk)
+      group_idle[g] <= ev_valid == 2'b00 && !push_valid && !pop_valid && !returned_valid
+                       && !sched_out_valid && !push_word_valid[g] && !out_word_valid[g];
   end
 
   // RETRY STORE
@@ -490,6 +521,8 @@ module router_top
   logic   [2:0]      retry_pop_valid, retry_pop_ready;
   logic              retry_saturated;
   logic              cnt_retry_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_retry_lost;
+  logic              store_empty;
+  logic [19:0]       store_held;
 
   if (1) begin : retry_end
     logic rst_local;
@@ -513,6 +546,12 @@ module router_top
       );
     end
 
+    logic idle, empty;
+
+    always_ff @(posedge clk) begin
+      idle  <= retry_push_valid == 3'b000 && retry_pop_valid == 3'b000 && pop_event_valid == 3'b000;
+      empty <= store_empty;
+    end
   end
 
   retry_store retry (
@@ -526,7 +565,8 @@ module router_top
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
     .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
-    .cnt_lost(cnt_retry_lost)
+    .cnt_lost(cnt_retry_lost),
+    .store_empty, .store_held
   );
 
   // EVENT LINK TRANSMIT
@@ -534,11 +574,26 @@ module router_top
   logic        cnt_slot, cnt_resend;
   slot_t       slot;
   logic        slot_valid, slot_taken;
+  logic [2:0]  evl_test;
+  logic [19:0] line_levels;
+  logic        line_force;
 
   if (1) begin : slots_end
-    logic rst_local;
+    logic rst_local, idle;
+    logic [2:0]  test;
+    logic [14:0] levels;
+    logic        force_lines;
 
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
+
+    // TEST MODES
+    // Registered beside the transmitter, so the crossing into tx_clk starts from a near flop.
+    always_ff @(posedge clk) begin
+      test        <= evl_test;
+      levels      <= line_levels[19:5];
+      force_lines <= line_force;
+      idle        <= out_valid == 3'b000 && slot_level == 6'd0;
+    end
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_out
       relay_recv #(.WIDTH(65)) recv (
@@ -561,6 +616,7 @@ module router_top
   event_tx transmit (
     .tx_eclk, .tx_clk, .tx_arst,
     .slot, .slot_valid, .slot_taken,
+    .test(slots_end.test), .force_lines(slots_end.force_lines), .force_levels(slots_end.levels),
     .link_clk(evl_clk), .link_data(evl_data)
   );
 
@@ -581,9 +637,15 @@ module router_top
     logic [11:0]      parked_bound, down_parked_bound;
     logic             within_normal, within_down, within_budget, walks_over;
     logic [4:0]       quiet;                  // cycles without engine-down work
+    logic             service, service_hold, forcing;
+    logic [4:0]       forced, driven;
 
     (* keep *) always_ff @(posedge clk) begin
       rst_local          <= rst;
+      service            <= maint_pause;
+      service_hold       <= maint_hold;
+      forcing            <= line_force;
+      forced             <= line_levels[4:0];
       waiting            <= waiting_count;
       held               <= held_count;
       saturated          <= retry_saturated;
@@ -635,7 +697,7 @@ module router_top
 
     always_ff @(posedge clk) begin
       if (rst_local) pause_all <= 1'b0;
-      else pause_all <= saturated || draining || aged
+      else pause_all <= saturated || draining || aged || service
                         || !(within_normal || (within_down && walks_over && degraded));
     end
 
@@ -643,15 +705,38 @@ module router_top
     // An engine-down event of either slice that has waited down_event_age in the second class
     // holds skips and scans in both slices as well as every line, because their first-class
     // events would otherwise take the link ahead of the runs in front of it.
-    assign age_hold = aged;
+    // The maintenance state holds them as well from draining on.
+    assign age_hold = aged || service_hold;
 
+    // LINE_FORCE passes one more register, so every line still leaves a flip-flop.
     for (genvar k = 0; k < ENGINES; k++) begin : g_line
       pause_line driver (
         .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
-        .sent(train_sent[k]), .line(pause[k])
+        .sent(train_sent[k]), .line(driven[k])
       );
+
+      always_ff @(posedge clk)
+        pause[k] <= !rst_local && (forcing ? forced[k] : driven[k]);
     end
   end
+
+  // MAINTENANCE
+  // The retry store's rebuild port drives rebuild_busy.
+  assign rebuild_busy = 1'b0;
+
+  always_ff @(posedge clk) maint_arrival <= merge_end.rst_local ? 1'b0 : |(cpl_valid & cpl_ready);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  maintenance maint (
+    .clk, .rst,
+    .wanted(maint_wanted), .quiet_cycles(maint_quiet), .arrival(maint_arrival),
+    .path_idle(slice_idle == 2'b11 && group_idle == 3'b111 && retry_end.idle
+               && host_end.markers_emitted == host_end.departed_seen),
+    .links_idle(slots_end.idle && yield_end.queued == 10'd0), .store_empty(retry_end.empty),
+    .rebuild_busy, .rebuild(),
+    .state(maint_state), .pause(maint_pause), .hold(maint_hold), .seen(maint_seen)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // HOST PORT
   localparam int COUNTERS = 64;
@@ -671,6 +756,8 @@ module router_top
     logic [1:0][12:0]    waiting_seen;
     logic [1:0][11:0]    parked_seen;
     logic                pause_seen, saturated_seen, degraded_seen, aged_seen;
+    logic [20:0]         line_raw;
+    logic [19:0]         held_seen;
 
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
 
@@ -732,6 +819,8 @@ module router_top
       saturated_seen   <= retry_saturated;
       qcfg_ready       <= sched_qcfg_ready & qcfg_valid & {3{!rst_local}};
       qcfg_rdata       <= sched_qcfg_rdata;
+      line_raw         <= {pause, 1'b0, line_seen};
+      held_seen        <= store_held;
     end
 
     always_ff @(posedge clk)
@@ -747,7 +836,7 @@ module router_top
 
   end
 
-  host_regs #(.COUNTERS(COUNTERS)) host (
+  host_regs #(.COUNTERS(COUNTERS), .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) host (
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst, .qspi_arst, .qspi_frame_arst,
     .clk, .rst(host_end.rst_local),
     .cfg, .domain_reset_req, .now_tick,
@@ -765,6 +854,8 @@ module router_top
     .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
     .lane_status(host_end.lanes_seen),
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
+    .maint_wanted, .maint_quiet, .maint_state, .maint_seen, .store_held(host_end.held_seen),
+    .evl_test, .line_levels, .line_force, .line_raw(host_end.line_raw),
     .alert
   );
 
