@@ -81,6 +81,8 @@ The same line carries the retrain request, a pattern that no pause can make. It 
    * - 144 on
      - pause level, high for at least 64 cycles
 
+In every maintenance state but service (Maintenance below) every line is high, whatever the rules above ask, and a retrain request still runs when it is due. While LINE_FORCE bit 31 is set, each line is driven to its LINE_FORCE bit instead, with no minimum high time and no request. An engine must expect any level for as long as the board controller tests the lines.
+
 An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It can tell that the request has ended once the line has kept one level for 300 ns after the last pulse, which is still well inside the 1.5 us it has to start the training sequence. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.
 
 Event links
@@ -92,12 +94,16 @@ The DPU must deskew the three links by slot number and take the events in slot o
 
 Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and takes slot s only when (s - last) mod 32 is 1 to 15. Any other number is a slot it has already accepted and must be discarded. After a transmit domain reset the router resends every slot it had not seen reported sent, unchanged, under its original number, so this rule makes the resend harmless. The router keeps at most 8 unreported slots.
 
+In the test modes of the maintenance state the links carry no frames. From the write that starts a test, all three links send all-zero frames, so the DPU drops its alignment, and 16 transmit cycles later a link in PRBS mode sends PRBS-31 on its four lanes with its clock running, while the other links keep sending zeros. Under LINE_FORCE every lane and clock of the three links holds the level of its register bit. When the test ends, the links send four frame times of zeros and 60 of idle frames before the next slot, as after a transmit reset, so the DPU locks again before any event. The transmitter section of the specification gives the generator's seed and bit order (Link units, Event link transmitter). The DPU must treat what it receives during a test as test data and not as frames.
+
 Credit channels
 ---------------
 
 Channel k carries the credits of queues q with q mod 3 = k, on four 3.3 V lines and a 50 MHz credit clock, DDR, one 32-bit message per 80 ns. The DPU centres each symbol on a clock edge, with its data within 1.0 ns of that position either side (assumed requirement), and keeps the clock's high and low times at 7.5 ns or more. The router does not use the credit clock as a clock. It samples the clock line and the four data lines in the same kind of input cell on one internal 200 MHz clock, four samples a bit, finds the clock edges in the samples and takes each symbol from the sample at its edge. The capture margin therefore does not depend on the router's clock network delay, and the clock may drift in frequency (Interface timing). A message holds the running count of events that the DPU has consumed from the queue, modulo 2^16. The DPU sends a message whenever a count changes and, when it has no new count, repeats the counts of all its queues of that channel in turn. A lost or corrupted message therefore costs at most one refresh cycle, 342 x 80 ns = 27.4 us.
 
 The DPU sends the messages back to back, eight symbols each, and sets the six check bits as the specification gives them (Credit receiver), so that the message syndrome is 6'h01. The router hunts the message boundary over the eight symbol offsets, locks after four good messages in a row at one offset and drops the lock after four bad messages in a row or about 0.7 us without a credit clock. No message is good at a wrong offset of itself, so a channel may repeat one message for any time and still locks on the true offset.
+
+LINE_RAW shows the five lines of each channel as last sampled, at any time and in any state, so the board controller can check each line's continuity while the DPU drives it to static levels.
 
 The router takes a count c for queue q only when (c - consumed) mod 2^16 is at most (sent - consumed) mod 2^16. Anything else is stale or corrupt and is ignored. Queue q has credit while (sent - consumed) mod 2^16 is below its credit limit.
 
@@ -213,6 +219,19 @@ A flow's queue changes only while the flow is closed.
 2. The board controller waits until the marker counters show every marker departed (markers_emitted equal to markers_departed).
 3. The board controller issues OPEN with the new queue, engine mask and first expected number. The register bus refuses OPEN while any marker is still inside the chip, and the slice refuses it on a flow that is not closed.
 
+Maintenance
+-----------
+
+The board controller asks for maintenance with MAINT_CTRL and follows the state in MAINT_STATUS. The states, their ends and the register fields are in the specification (Bring-up and field service). At the pins the router behaves as follows.
+
+* From the request every pause line is high. Completions are still taken, and the engines send at most the 64 completions of the jobs they had accepted.
+* After MAINT_QUIET core cycles without a completion, gap-timeout skips and timeout scans stop in both slices. Events already formed leave as in service, replays included, so a queue held full keeps the router in draining until the DPU returns its credit.
+* The router reports empty once no event waits anywhere on its way to the pins, every slot has been reported sent and the retry store holds no event, all of it for 256 core cycles in a row. Parked completions and waiting flows stay in the flow tables.
+* An event formed in the empty state (an engine-down event, say) takes the state back to draining until it has left. It cannot leave while a test mode stops the event links, so the board controller must end the test to let it out.
+* A write of 0 to MAINT_CTRL in the empty state ends the test modes, rebuilds the retry store's free list and returns to service, where the pause lines follow their own rules again. A write of 0 in pausing or draining returns to service at once, unless the empty state was reached since the request, in which case the router leaves through the leaving state as from empty.
+
+Every event formed before or during maintenance is delivered, in its flow's order.
+
 Collisions
 ----------
 
@@ -237,6 +256,10 @@ Collisions
      - ordered at the scheduler. The event decided after the write sees the new limit.
    * - counter access and errors of one flow
      - ordered in the slice like any host operation (Per-flow error counts above).
+   * - EVL_TEST or LINE_FORCE write and an event formed in the empty state
+     - the write is taken if it reaches the register bus while the state still reads empty. The event then waits until the test ends, and no slot is cut.
+   * - MAINT_CTRL write of 0 and the move from draining to empty
+     - ordered at the maintenance state. A write seen in draining before empty was ever reached returns to service, one seen in the empty state leaves through the leaving state.
 
 .. include:: spec/pins.rst
 

@@ -15,12 +15,12 @@ Every signal that passes between two clocks goes through one of three structures
      - 8 x 32 FIFO, 4-bit Gray pointers, 2 flip-flops into the core, 3 into the engine clock
      - below 5 ns
    * - sample, core
-     - credit symbol pairs of the three channels; read pointers back
-     - one 8 x 8 FIFO a channel, 4-bit Gray pointers, 2 flip-flops each way
+     - credit symbol pairs of the three channels; read pointers back; line samples for LINE_RAW
+     - one 8 x 8 FIFO a channel, 4-bit Gray pointers, 2 flip-flops each way; 15 independent levels, 2 flip-flops each
      - below 5 ns
    * - core, transmit
-     - slots; core reset level
-     - 8 x 198 LUT RAM, 5-bit Gray write pointer, 2 flip-flops
+     - slots; core reset level; EVL_TEST and LINE_FORCE bits
+     - 8 x 198 LUT RAM, 5-bit Gray write pointer, 2 flip-flops; 19 independent levels, 2 flip-flops each
      - below 10 ns
    * - transmit, core
      - sent report, taken pointer, resend toggle
@@ -48,5 +48,7 @@ The credit lines cross no clock on their way in. The credit clock of each channe
 nextpnr does not time the QSPI select into the set and reset of the SCK-domain registers and of the qspi_io I/O cells, which it reaches through general routing, so flow/crossings.py does not see that part of the row above. Its release ahead of the first SCK edge of a frame, and its assertion after the last one, are budgeted by hand from the routed delays (Interface timing, Board controller port, Chip select).
 
 The SRAM read data cross no clock. Their capture registers sit in the I/O cells on sram_core_clk, like every other SRAM pin register, and sram_rd_clk drives only the SRAM clock pin through an ODDRX1F, so it has no path to another clock. The phase between the two is part of the SRAM interface budget.
+
+The LINE_RAW samples and the test mode bits are levels that are read or used one by one, so a skew between their bits does no harm, and they fall under the bound of their clock pair like the pointers. The test mode bits leave a core register beside the transmitter (``slots_end``), so their route is as short as that of the slot pointers.
 
 flow/crossings.py checks every place and route against this table. A routed path between two clocks that the table does not pair fails, and so does a pair of the table without a routed path. Every path must be shorter than the shorter period of its two clocks (half of it between opposite edges), which bounds the skew between the bits of a Gray bus to less than one period of either clock. nextpnr reports one worst delay per pair of clocks, so the bound covers every bus of that pair. Paths from pads are timed by the interface budgets instead. The host reset reaches the SCK side in two kept copies, one for the handshake registers and one for the chip select flop and the frame clear, because a single register placed between those loads missed the bound of its pair on one seed (runs/closure-2.1.md). The second place and route (runs/pnr-second.md) passed all 40 pairs, the largest being 4.1 ns from the core to the transmit clock. That route and the third one predate the SRAM pin registers in the I/O cells, and their 40 pairs include the read capture path from sram_rd_clk to sram_core_clk, which the present RTL no longer has.

@@ -248,6 +248,16 @@ The forwarded clock of each link is an ODDRX2F with the fixed pattern 1010. This
 
 The cadence counter and the shift registers have no reset, so a transmit reset never cuts a frame short. A cut frame could pass the DPU's parity check with part of its event replaced by zeros. From the reset until four frame times after it the framers send all-zero frames, which no offset accepts, so the DPU drops its alignment. Idle frames follow until 64 frame times after the reset, enough for the DPU to lock again, and then slots. The same sequence follows power-up.
 
+The test modes of the maintenance state (Bring-up and field service) replace what the serializers are given, never the cadence.
+
+* While any EVL_TEST bit or LINE_FORCE bit 31 is set, the preamble count is held at zero. No slot is taken on any link, and the framers load all-zero frames.
+* Sixteen tx cycles after the request, when the last slot taken before it has passed the pins (the slot FIFO's SENT_DELAY of 12 cycles), the chunk registers take the test data instead of the shift registers. So no slot that is reported sent is ever cut short.
+* A link in PRBS mode gives each lane its own x^31 + x^28 + 1 generator, which steps four bits a cycle into D0 to D3. Each bit is the XOR of the bits 28 and 31 before it. Lane l holds the state 2^31 - 1 - l, with the newest bit in bit 0, until the test starts, so its first bit is bit 30 XOR bit 27 of that state. Links not in PRBS mode keep sending all-zero frames.
+* LINE_FORCE bit 31 sets every lane of the three links to its register bit, and the clock ODDRX2F takes four copies of the clock bit in place of 1010. It takes precedence over EVL_TEST.
+* When the last bit clears, the preamble runs again as after a transmit reset, and slots follow 64 frame times later.
+
+A transmit reset clears the wait of 16 cycles, so the test data resume 16 cycles after the reset ends, and every generator restarts from its seed.
+
 Merge
 -----
 
@@ -312,6 +322,14 @@ Clock crossings
    * - core reset into the transmit side
      - core, ``tx_clk``
      - level
+     - 2
+   * - EVL_TEST and LINE_FORCE bits
+     - core, ``tx_clk``
+     - 19 levels, each synchronized alone. A change may reach two lanes one cycle apart, which neither a static level nor a test that waits 16 cycles notices
+     - 2
+   * - credit line samples for LINE_RAW
+     - ``sample_clk``, core
+     - 15 levels, each meaningful alone
      - 2
    * - engine, credit and transmit resets
      - asynchronous, each domain

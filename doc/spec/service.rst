@@ -103,7 +103,9 @@ The host asks for maintenance by writing 1 to MAINT_CTRL bit 0 and leaves it by 
      - test modes ended, the retry store rebuilds its free list
      - the free list is rebuilt, then service
 
-The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
+A write of 0 to MAINT_CTRL in pausing or draining returns to service at once, because no test mode can have run and the retry store may still hold events. If the empty state was reached since the request, the state goes back to draining when an event forms, and a write of 0 then goes to leaving as from empty.
+
+The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM, all of it for 256 core cycles in a row. The wait covers events between the points that are observed, and a scheduler's parked events, whose drain ends within 128 cycles. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
 
 Engine-down events are not held. A link that fails during maintenance gets its sweeps, and their events leave when the links are free. An event that is formed while a test mode holds the event links or the SRAM waits in the output path, and the state goes back to draining until it has left. The pause lines stay high in every state but service, so the engines send at most the 64 completions of jobs they had accepted.
 
