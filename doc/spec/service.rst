@@ -18,46 +18,57 @@ The device held 93% of its logic cells at release 2.1, so each feature was sized
      - LUT4
      - Flip-flops
      - DP16KD
+     - Measured
    * - PRBS-31 checker and error count, 20 lanes
      - engine link receiver
      - 1,200
      - 1,300
      - 0
+     -
    * - test request pattern
      - pause line
      - 20
      - 5
      - 0
+     -
    * - PRBS-31 generators and forced levels, 12 lanes and 3 clocks
      - event link transmitter
      - 150
      - 400
      - 0
+     - 161, 421, 0
    * - maintenance state and line register
      - top level
      - 150
      - 80
      - 0
+     - 228, 151, 0 and 55, 39, 0 in the retry store
    * - march engine with address walk
      - retry store
      - 300
      - 180
      - 0
+     -
    * - ECC injection and per-queue double-error count
      - retry store
      - 80
      - 40
      - 1
+     -
    * - new registers and the build identity
      - register bus
      - 250
      - 120
      - 0
+     - 102, 46, 0 for the maintenance, line and build registers
    * - total
      -
      - 2,150
      - 2,125
      - 1
+     -
+
+The measured column gives LUT4, flip-flops and DP16KD added at commit c91d492 against 21824a8. The transmitter, retry store and register bus figures are the unit growth that flow/growth.sh reported (runs/maint-rtl.md). The top-level figure is the growth of the whole design under flow/synth.tcl, 546 LUT4 and 657 flip-flops, less that of the three units, so it also holds the idle detection, the line synchronizers and the forced pause registers. The maintenance controller alone synthesizes to 36 LUT4, 24 CCU2C and 41 flip-flops. flow/growth.sh marks the transmitter over its 10% limit (+33% LUT4, +81% flip-flops), which the estimate above already allowed for, because 372 of the flip-flops are the generator states of the twelve lanes.
 
 Engine link eye scan
 --------------------
