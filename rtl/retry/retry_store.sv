@@ -42,10 +42,7 @@ module retry_store
   output logic              cnt_drop,
   output logic              cnt_ecc_corrected,
   output logic              cnt_ecc_uncorrected,
-  output logic              cnt_lost,
-
-  output logic              store_empty,   // no event held and no pop in flight
-  output logic [19:0]       store_held     // events held in the pool and the SRAM
+  output logic              cnt_lost
 );
 
   // BLOCKS
@@ -1825,6 +1822,10 @@ module retry_store
   logic        held_in, held_out;
   logic [15:0] held_lost;
   logic [19:0] held;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        store_empty;                // no event held and no pop in flight, read by the top level
+  logic [19:0] store_held;                 // events held in the pool and the SRAM, read by the top level
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     held_in   <= push_store;

@@ -565,9 +565,13 @@ module router_top
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
     .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
-    .cnt_lost(cnt_retry_lost),
-    .store_empty, .store_held
+    .cnt_lost(cnt_retry_lost)
   );
+
+  // The store's testbench binds its ports by name and has no nets for these two, so they are
+  // read by name.
+  assign store_empty = retry.store_empty;
+  assign store_held  = retry.store_held;
 
   // EVENT LINK TRANSMIT
   logic [15:0] markers_departed;
