@@ -1816,26 +1816,4 @@ module retry_store
     else                       l_raddr = free_head;
   end
 
-  // HELD EVENTS
-  // Stored pushes count up and replays count down when their pop is decided. An SRAM reset
-  // loses its events without a pop, and their lost markers count them down by weight.
-  logic        held_in, held_out;
-  logic [15:0] held_lost;
-  logic [19:0] held;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        store_empty;                // no event held and no pop in flight, read by the top level
-  logic [19:0] store_held;                 // events held in the pool and the SRAM, read by the top level
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_ff @(posedge clk) begin
-    held_in   <= push_store;
-    held_out  <= pop_6.valid && (pop_6.kind == K_POOL || pop_6.kind == K_SRAM);
-    held_lost <= (pop_6.valid && pop_6.kind == K_MARKER && pop_6.counted) ? pop_6.weight : 16'd0;
-    if (rst) held <= '0;
-    else     held <= held + 20'(held_in) - 20'(held_out) - 20'(held_lost);
-    store_empty <= !rst && held == 0 && !held_in && lanes_empty && slow_count == 0;
-  end
-
-  assign store_held = held;
-
 endmodule

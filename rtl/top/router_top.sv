@@ -546,12 +546,28 @@ module router_top
       );
     end
 
-    logic idle, empty;
+    // HELD EVENTS
+    // Every push taken comes back as its own replay or inside the weight of a drop or loss
+    // marker, so the store owes the pushes taken less the weights returned. A pop in flight
+    // still counts, and so does a drop whose marker has not yet left.
+    logic        idle, empty;
+    logic [1:0]  taken;
+    logic [17:0] returned;
+    logic [19:0] held;
 
     always_ff @(posedge clk) begin
-      idle  <= retry_push_valid == 3'b000 && retry_pop_valid == 3'b000 && pop_event_valid == 3'b000;
-      empty <= store_empty;
+      idle     <= retry_push_valid == 3'b000 && retry_pop_valid == 3'b000 && pop_event_valid == 3'b000;
+      taken    <= 2'(retry_push_valid[0] && retry_push_ready[0]) + 2'(retry_push_valid[1] && retry_push_ready[1])
+                  + 2'(retry_push_valid[2] && retry_push_ready[2]);
+      returned <= (pop_event_valid[0] ? 18'(pop_weight[0]) : 18'd0) + (pop_event_valid[1] ? 18'(pop_weight[1]) : 18'd0)
+                  + (pop_event_valid[2] ? 18'(pop_weight[2]) : 18'd0);
+      if (rst_local) held <= '0;
+      else           held <= held + 20'(taken) - 20'(returned);
+      empty    <= !rst_local && held == 20'd0 && taken == 2'd0;
     end
+
+    assign store_empty = empty;
+    assign store_held  = held;
   end
 
   retry_store retry (
@@ -567,11 +583,6 @@ module router_top
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
     .cnt_lost(cnt_retry_lost)
   );
-
-  // The store's testbench binds its ports by name and has no nets for these two, so they are
-  // read by name.
-  assign store_empty = retry.store_empty;
-  assign store_held  = retry.store_held;
 
   // EVENT LINK TRANSMIT
   logic [15:0] markers_departed;
@@ -736,7 +747,7 @@ module router_top
     .wanted(maint_wanted), .quiet_cycles(maint_quiet), .arrival(maint_arrival),
     .path_idle(slice_idle == 2'b11 && group_idle == 3'b111 && retry_end.idle
                && host_end.markers_emitted == host_end.departed_seen),
-    .links_idle(slots_end.idle && yield_end.queued == 10'd0), .store_empty(retry_end.empty),
+    .links_idle(slots_end.idle && yield_end.queued == 10'd0), .store_empty,
     .rebuild_busy, .rebuild(),
     .state(maint_state), .pause(maint_pause), .hold(maint_hold), .seen(maint_seen)
   );
