@@ -42,7 +42,7 @@ The device held 93% of its logic cells at release 2.1, so each feature was sized
      - 150
      - 80
      - 0
-     - 228, 151, 0 and 55, 39, 0 in the retry store
+     - 334, 191, 0
    * - march engine with address walk
      - retry store
      - 300
@@ -68,7 +68,7 @@ The device held 93% of its logic cells at release 2.1, so each feature was sized
      - 1
      -
 
-The measured column gives LUT4, flip-flops and DP16KD added at commit c91d492 against 21824a8. The transmitter, retry store and register bus figures are the unit growth that flow/growth.sh reported (runs/maint-rtl.md). The top-level figure is the growth of the whole design under flow/synth.tcl, 546 LUT4 and 657 flip-flops, less that of the three units, so it also holds the idle detection, the line synchronizers and the forced pause registers. The maintenance controller alone synthesizes to 36 LUT4, 24 CCU2C and 41 flip-flops. flow/growth.sh marks the transmitter over its 10% limit (+33% LUT4, +81% flip-flops), which the estimate above already allowed for, because 372 of the flip-flops are the generator states of the twelve lanes.
+The measured column gives LUT4, flip-flops and DP16KD added at commit 356e85d against 21824a8 (runs/maint-rtl.md). The transmitter and register bus figures are the unit growth that flow/growth.sh reported, and the retry store is unchanged. The top-level figure is the growth of the whole design under flow/synth.tcl, 597 LUT4 and 658 flip-flops, less that of the two units, so it holds the maintenance controller, the count of events that the retry store owes, the idle detection, the line synchronizers and the forced pause registers. The maintenance controller alone synthesizes to 36 LUT4, 24 CCU2C and 41 flip-flops. The top level is over its estimate by 184 LUT4 and 111 flip-flops. flow/growth.sh marks the transmitter over its 10% limit (+33% LUT4, +81% flip-flops), which the estimate above already allowed for, because 372 of its flip-flops are the generator states of the twelve lanes.
 
 Engine link eye scan
 --------------------
