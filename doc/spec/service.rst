@@ -18,46 +18,57 @@ The device held 93% of its logic cells at release 2.1, so each feature was sized
      - LUT4
      - Flip-flops
      - DP16KD
+     - Measured
    * - PRBS-31 checker and error count, 20 lanes
      - engine link receiver
      - 1,200
      - 1,300
      - 0
+     -
    * - test request pattern
      - pause line
      - 20
      - 5
      - 0
+     -
    * - PRBS-31 generators and forced levels, 12 lanes and 3 clocks
      - event link transmitter
      - 150
      - 400
      - 0
+     - 161, 421, 0
    * - maintenance state and line register
      - top level
      - 150
      - 80
      - 0
+     - 334, 191, 0
    * - march engine with address walk
      - retry store
      - 300
      - 180
      - 0
+     -
    * - ECC injection and per-queue double-error count
      - retry store
      - 80
      - 40
      - 1
+     -
    * - new registers and the build identity
      - register bus
      - 250
      - 120
      - 0
+     - 102, 46, 0 for the maintenance, line and build registers
    * - total
      -
      - 2,150
      - 2,125
      - 1
+     -
+
+The measured column gives LUT4, flip-flops and DP16KD added at commit 356e85d against 21824a8 (runs/maint-rtl.md). The transmitter and register bus figures are the unit growth that flow/growth.sh reported, and the retry store is unchanged. The top-level figure is the growth of the whole design under flow/synth.tcl, 597 LUT4 and 658 flip-flops, less that of the two units, so it holds the maintenance controller, the count of events that the retry store owes, the idle detection, the line synchronizers and the forced pause registers. The maintenance controller alone synthesizes to 36 LUT4, 24 CCU2C and 41 flip-flops. The top level is over its estimate by 184 LUT4 and 111 flip-flops. flow/growth.sh marks the transmitter over its 10% limit (+33% LUT4, +81% flip-flops), which the estimate above already allowed for, because 372 of its flip-flops are the generator states of the twelve lanes.
 
 Engine link eye scan
 --------------------
@@ -103,7 +114,9 @@ The host asks for maintenance by writing 1 to MAINT_CTRL bit 0 and leaves it by 
      - test modes ended, the retry store rebuilds its free list
      - the free list is rebuilt, then service
 
-The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
+A write of 0 to MAINT_CTRL in pausing or draining returns to service at once, because no test mode can have run and the retry store may still hold events. If the empty state was reached since the request, the state goes back to draining when an event forms, and a write of 0 then goes to leaving as from empty.
+
+The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM, all of it for 256 core cycles in a row. The wait covers events between the points that are observed, and a scheduler's parked events, whose drain ends within 128 cycles. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
 
 Engine-down events are not held. A link that fails during maintenance gets its sweeps, and their events leave when the links are free. An event that is formed while a test mode holds the event links or the SRAM waits in the output path, and the state goes back to draining until it has left. The pause lines stay high in every state but service, so the engines send at most the 64 completions of jobs they had accepted.
 
