@@ -31,7 +31,16 @@ module retry_sequencer #(
   output logic        sram_ce_n,
   output logic        sram_oe_n,
 
-  output logic        bus_busy         // one word moved this cycle
+  output logic        bus_busy,        // one word moved this cycle
+
+  // MARCH
+  input  logic        hold,            // start no record
+  input  logic        march_own,       // pin registers take the march ops
+  input  logic [18:0] march_addr,
+  input  logic        march_write,
+  input  logic        march_read,
+  input  logic [35:0] march_data,
+  output logic [35:0] capture
 );
 
   // BATCH STATE
@@ -74,8 +83,8 @@ module retry_sequencer #(
       can_write <= 1'b0;
       can_read  <= 1'b0;
     end else begin
-      can_write <= can_write_now && !wr_take;
-      can_read  <= can_read_now && !rd_take;
+      can_write <= can_write_now && !wr_take && !hold;
+      can_read  <= can_read_now && !rd_take && !hold;
     end
   end
 
@@ -134,7 +143,13 @@ module retry_sequencer #(
       wvalid_0   <= 1'b0;
 
       // word 0 goes out with the command, word 1 on the next cycle
-      if (start_write) begin
+      if (march_own) begin
+        sram_addr   <= march_addr;
+        sram_ce_n   <= !(march_write || march_read);
+        sram_we_n   <= !march_write;
+        wdata_0     <= march_data;
+        wvalid_0    <= march_write;
+      end else if (start_write) begin
         sram_addr   <= {wr_cmd[89:72], 1'b0};
         sram_ce_n   <= 1'b0;
         sram_we_n   <= 1'b0;
@@ -186,7 +201,6 @@ module retry_sequencer #(
   // READ CAPTURE
   // The I/O cell captures the word on clk, and it is registered once more
   // before use, so the capture path never leaves an I/O cell in one cycle.
-  logic [35:0] capture;
   always_ff @(posedge clk) capture <= sram_dq_in;
 
   always_ff @(posedge clk) begin

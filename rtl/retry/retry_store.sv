@@ -26,6 +26,32 @@ module retry_store
 
   output logic              saturated,     // write path cannot keep up, raise pause
 
+  // SRAM MARCH AND REBUILD
+  input  logic              test_allowed,  // router in the maintenance empty state
+  input  logic              march_start,
+  input  logic [18:0]       march_last,
+  output logic              march_running,
+  output logic              march_done,
+  output logic              march_pass,
+  output logic              march_walk_failed,
+  output logic [7:0]        march_mismatches,
+  output logic [18:0]       march_fail_addr,
+  output logic [35:0]       march_fail_bits,
+  input  logic              rebuild,
+  output logic              rebuild_busy,
+
+  // ECC INJECTION
+  input  logic              inject_arm,
+  input  logic              inject_disarm,
+  input  logic [9:0]        inject_queue,
+  input  logic [5:0]        inject_first,
+  input  logic [5:0]        inject_second,
+  input  logic              inject_two,
+  output logic              inject_armed,
+  input  logic [9:0]        ecc_queue,
+  output logic [7:0]        ecc_queue_count,
+  input  logic              ecc_queue_clear,
+
   // SRAM DOMAIN
   input  logic              sram_clk,      // 133.33 MHz
   input  logic              sram_rd_clk,   // shifted sram_clk for the SRAM clock pin, sets the read capture phase
@@ -173,7 +199,10 @@ module retry_store
   logic [5:0] slow_sram_count;
   logic       sram_reinit;
 
-  assign run_ok = (state == S_RUN) && !sram_down && !rst;
+  // A rebuild closes the ports and waits for every op and SRAM read in
+  // flight, then walks the lists as after an SRAM reset.
+  logic rebuild_wait, rebuild_go;
+  assign run_ok     = (state == S_RUN) && !sram_down && !rst && !rebuild_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,7 +219,7 @@ module retry_store
           end
         end
         S_WAIT:  if (sram_up_core && !sram_down) state <= S_RUN;
-        S_RUN:   if (sram_down) state <= S_DRAIN;
+        S_RUN:   if (sram_down || rebuild_go) state <= S_DRAIN;
         S_DRAIN: if (lanes_empty) state <= S_SWEEP;
         S_SWEEP: if (sweep_done) state <= S_WAIT;
         default: state <= S_INIT;
@@ -345,6 +374,12 @@ module retry_store
       endcase
     end
   end
+
+  // While the march holds the SRAM a push is taken only with eight pool
+  // blocks free, which covers the four pushes ahead of it and the one cycle
+  // of this register, so no push needs an SRAM block or is dropped.
+  logic pool_spare;
+  always_ff @(posedge clk) pool_spare <= pool_fresh <= 7'd56 || pool_count[6:3] != 4'd0;
 
   // SRAM blocks come from a never-used counter first, then from returned
   // blocks, then from the linked free list through the link table.
@@ -538,6 +573,9 @@ module retry_store
   logic [35:0] seq_dq_out, seq_dq_in;
   logic        seq_dq_oe, seq_we_n, seq_ce_n, seq_oe_n;
   logic        bus_busy_unused;
+  logic        march_bus_hold, march_own, march_write, march_read;
+  logic [18:0] march_addr;
+  logic [35:0] march_data, march_capture;
 
   retry_sequencer #(.READ_LATENCY(READ_LATENCY)) sequencer (
     .clk(sram_clk), .rst(sram_rst),
@@ -545,7 +583,58 @@ module retry_store
     .rd_cmd(seq_rd_cmd), .rd_empty(seq_rd_empty), .rd_take(seq_rd_take),
     .ret_data(seq_ret_data), .ret_write(seq_ret_write), .ret_level(seq_ret_level),
     .sram_addr(seq_addr), .sram_dq_in(seq_dq_in), .sram_dq_out(seq_dq_out), .sram_dq_oe(seq_dq_oe),
-    .sram_we_n(seq_we_n), .sram_ce_n(seq_ce_n), .sram_oe_n(seq_oe_n), .bus_busy(bus_busy_unused));
+    .sram_we_n(seq_we_n), .sram_ce_n(seq_ce_n), .sram_oe_n(seq_oe_n), .bus_busy(bus_busy_unused),
+    .hold(march_bus_hold), .march_own, .march_addr, .march_write, .march_read, .march_data,
+    .capture(march_capture));
+
+  // SRAM MARCH
+  // The request and allowed levels, the last address and the results cross
+  // as a four-phase handshake with stable data. The SRAM side freezes its
+  // results before it raises the acknowledge.
+  logic        march_request, march_allowed, march_ack;
+  logic [18:0] march_last_held;
+  logic [64:0] march_result;
+  (* async_reg = "true" *) logic [1:0] march_ack_sync;
+  logic        march_acked;
+
+  retry_march #(.READ_LATENCY(READ_LATENCY)) march (
+    .clk(sram_clk), .rst(sram_rst),
+    .request(march_request), .allowed(march_allowed), .last(march_last_held),
+    .acknowledge(march_ack), .result(march_result),
+    .hold(march_bus_hold), .own(march_own), .op_addr(march_addr), .op_write(march_write), .op_read(march_read),
+    .op_data(march_data), .capture(march_capture));
+
+  always_ff @(posedge clk) begin
+    march_ack_sync <= {march_ack_sync[0], march_ack};
+    march_allowed  <= test_allowed && !rst;
+  end
+  assign march_acked = march_ack_sync[1];
+
+  // An SRAM reset ends the march at once, with done set and pass clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      march_request     <= 1'b0;
+      march_running     <= 1'b0;
+      march_done        <= 1'b0;
+      march_last_held   <= '0;
+      {march_walk_failed, march_pass, march_mismatches, march_fail_addr, march_fail_bits} <= '0;
+    end else if (!march_running) begin
+      if (march_start && test_allowed) begin
+        march_request   <= 1'b1;
+        march_running   <= 1'b1;
+        march_done      <= 1'b0;
+        march_last_held <= march_last;
+        {march_walk_failed, march_pass, march_mismatches, march_fail_addr, march_fail_bits} <= '0;
+      end
+    end else if (march_request) begin
+      if (march_acked || sram_down) march_request <= 1'b0;
+      if (march_acked && !sram_down)
+        {march_walk_failed, march_pass, march_mismatches, march_fail_addr, march_fail_bits} <= march_result;
+    end else if (!march_acked) begin
+      march_running <= 1'b0;
+      march_done    <= 1'b1;
+    end
+  end
 
   retry_pins #(.IO_CELLS(IO_CELLS)) pins (
     .clk(sram_clk), .pin_clk(sram_rd_clk), .rst(pin_rst),
@@ -597,7 +686,7 @@ module retry_store
     end
   end
   assign wf_ok       = wf_stage ? wf_level <= 5'd11 : wf_level <= 5'd12;
-  assign push_accept = run_ok && stash_ok && wf_ok && push_any;
+  assign push_accept = run_ok && stash_ok && wf_ok && push_any && (!march_running || pool_spare);
   always_comb begin
     push_ready = '0;
     if (push_accept) push_ready[push_grant] = 1'b1;
@@ -666,7 +755,7 @@ module retry_store
     push_ovf     = push_t_flags.ovf != push_hb.oclr;
     push_full    = !push_empty && push_t_flags.full;
     push_need    = push_empty || push_full;
-    push_have    = pool_avail || stash_any;
+    push_have    = pool_avail || (stash_any && !march_running);
     push_new_blk = pool_avail ? pool_id : stash_first;
 
     tail_if_store = push_t;
@@ -735,8 +824,27 @@ module retry_store
     wf_stage_data <= {push_target_blk, push_target_off, push_2.ev[63:32], push_ecc[7:4], push_2.ev[31:0], push_ecc[3:0]};
   end
 
+  // ECC INJECTION
+  // The flip is applied to word 0 of the staged record, after its check bits.
+  logic        inject_hit, inject_fire, inject_stage;
+  logic [35:0] inject_mask;
+  assign inject_fire = inject_armed && inject_hit && push_store && !push_target_pool;
+
+  always_ff @(posedge clk) begin
+    inject_hit  <= push_1.ev.queue == inject_queue;
+    inject_mask <= (36'd1 << inject_first) | (inject_two ? 36'd1 << inject_second : 36'd0);
+    if (rst) begin
+      inject_armed <= 1'b0;
+      inject_stage <= 1'b0;
+    end else begin
+      inject_stage <= inject_fire;
+      if (inject_arm)                         inject_armed <= 1'b1;
+      else if (inject_disarm || inject_fire)  inject_armed <= 1'b0;
+    end
+  end
+
   assign wf_write = wf_stage && !xrst;
-  assign wf_data  = wf_stage_data;
+  assign wf_data  = wf_stage_data ^ {18'd0, inject_stage ? inject_mask : 36'd0, 36'd0};
 
   always_ff @(posedge clk) begin
     if (rst) cnt_drop <= 1'b0;
@@ -1637,6 +1745,75 @@ module retry_store
       cnt_ecc_corrected   <= slow_pop && head_corrected;
       cnt_ecc_uncorrected <= slow_pop && head_bad;
       cnt_lost            <= (fast_fire && pop_6.counted) || (slow_pop && (head_lost || slow_head.counted));
+    end
+  end
+
+  // DOUBLE-ERROR COUNTS
+  // A count is read the cycle after its error and written the cycle after
+  // that. The write of the cycle before is forwarded, because it meets the
+  // read on the RAM. A clear waits for a cycle without an increment, and a
+  // host read that meets a write is dropped and made again.
+  logic        error_valid, error_queue_hit, clear_wait, host_read;
+  logic [9:0]  error_queue, count_queue;
+  logic        count_valid;
+  logic        ec_we, ec_we_last;
+  logic [9:0]  ec_waddr, ec_raddr, ec_waddr_last;
+  logic [7:0]  ec_wdata, ec_rdata, ec_wdata_last, count_base;
+
+  retry_table #(.WIDTH(8), .DEPTH(1024)) ecc_counts (
+    .clk, .we(ec_we), .waddr(ec_waddr), .wdata(ec_wdata), .re(1'b1), .raddr(ec_raddr), .rdata(ec_rdata));
+
+  always_ff @(posedge clk) begin
+    error_queue <= slow_queue[slow_rd];
+    count_queue <= error_queue;
+    ec_waddr_last <= ec_waddr;
+    ec_wdata_last <= ec_wdata;
+    if (rst) begin
+      count_valid <= 1'b0;
+      ec_we_last  <= 1'b0;
+      clear_wait  <= 1'b0;
+      host_read   <= 1'b0;
+      ecc_queue_count <= '0;
+    end else begin
+      count_valid <= error_valid;
+      ec_we_last  <= ec_we;
+      if (ecc_queue_clear) clear_wait <= 1'b1;
+      else if (!count_valid && state != S_INIT) clear_wait <= 1'b0;
+      host_read <= !error_valid && !(ec_we && ec_waddr == ecc_queue);
+      if (host_read) ecc_queue_count <= ec_rdata;
+    end
+  end
+  assign error_valid     = cnt_ecc_uncorrected;
+  assign error_queue_hit = ec_we_last && ec_waddr_last == count_queue;
+  assign count_base      = error_queue_hit ? ec_wdata_last : ec_rdata;
+  assign ec_raddr        = error_valid ? error_queue : ecc_queue;
+
+  always_comb begin
+    ec_we    = count_valid;
+    ec_waddr = count_queue;
+    ec_wdata = (count_base == 8'hFF) ? count_base : count_base + 8'd1;
+    if (state == S_INIT) begin
+      ec_we    = 1'b1;
+      ec_waddr = init_queue;
+      ec_wdata = '0;
+    end else if (!count_valid && clear_wait) begin
+      ec_we    = 1'b1;
+      ec_waddr = ecc_queue;
+      ec_wdata = '0;
+    end
+  end
+
+  // REBUILD
+  assign rebuild_go = rebuild_wait && lanes_empty && slow_count == 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuild_wait <= 1'b0;
+      rebuild_busy <= 1'b1;
+    end else begin
+      if (rebuild) rebuild_wait <= 1'b1;
+      else if (state == S_RUN && rebuild_go) rebuild_wait <= 1'b0;
+      rebuild_busy <= rebuild || rebuild_wait || state != S_RUN;
     end
   end
 

@@ -8,7 +8,7 @@ mkdir -p "$build"
 # Icarus does not parse the RTL, so Yosys turns it into a netlist of generic cells that keeps
 # the ECP5 primitives as instances of their simulation models.
 rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/retry_table.sv \
-  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv \
+  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv $root/rtl/retry/retry_march.sv \
   $root/rtl/retry/retry_store.sv"
 if ! yosys -q -l "$build/prep.log" -p "read_slang -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v $rtl \
     --top retry_store -G SRAM_BLOCKS=32; prep -top retry_store; memory_collect; \

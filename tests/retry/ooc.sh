@@ -10,7 +10,7 @@ cd "$build"
 # A bare tristate has no pad out of context, so inout ports get BB cells before mapping.
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/retry_table.sv \
-  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv \
+  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv $root/rtl/retry/retry_march.sv \
   $root/rtl/retry/retry_store.sv"
 yosys -q -l synth.log -p "read_slang -v $cells -DSYNTHESIS $rtl --top retry_store -G IO_CELLS=0; \
   synth_ecp5 -nowidelut -top retry_store -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \

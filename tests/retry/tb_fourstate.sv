@@ -31,7 +31,10 @@ module tb_fourstate;
     .pop_queue, .pop_valid, .pop_ready, .pop_event, .pop_weight, .pop_event_valid, .saturated,
     .sram_clk, .sram_rd_clk, .sram_arst,
     .sram_clk_out, .sram_addr, .sram_dq, .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
-    .cnt_drop, .cnt_ecc_corrected, .cnt_ecc_uncorrected, .cnt_lost
+    .cnt_drop, .cnt_ecc_corrected, .cnt_ecc_uncorrected, .cnt_lost,
+    .test_allowed(1'b0), .march_start(1'b0), .march_last(19'h7FFFF), .rebuild(1'b0),
+    .inject_arm(1'b0), .inject_disarm(1'b0), .inject_queue(10'd0), .inject_first(6'd0), .inject_second(6'd0),
+    .inject_two(1'b0), .ecc_queue(10'd0), .ecc_queue_clear(1'b0)
   );
 
   // SRAM

@@ -31,6 +31,19 @@ module tb_retry;
   wire  [35:0] sram_dq;
   logic cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost;
 
+  // service ports, idle in these tests
+  logic        test_allowed = 0, march_start = 0, rebuild = 0;
+  logic [18:0] march_last = '1;
+  logic        march_running, march_done, march_pass, march_walk_failed, rebuild_busy;
+  logic [7:0]  march_mismatches;
+  logic [18:0] march_fail_addr;
+  logic [35:0] march_fail_bits;
+  logic        inject_arm = 0, inject_disarm = 0, inject_two = 0, inject_armed;
+  logic [9:0]  inject_queue = '0, ecc_queue = '0;
+  logic [5:0]  inject_first = '0, inject_second = '0;
+  logic [7:0]  ecc_queue_count;
+  logic        ecc_queue_clear = 0;
+
   retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
