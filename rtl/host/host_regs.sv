@@ -63,6 +63,22 @@ module host_regs
   input  logic [4:0]        link_trained,
   input  logic [19:0][17:0] lane_status,   // link-major: passed, width, slip, tap
 
+  // SRAM MARCH AND ECC INJECTION
+  input  logic              march_allowed, // maintenance empty state
+  output logic              march_start,
+  output logic [18:0]       march_last,
+  input  logic [3:0]        march_flags,   // walk failed, pass, done, running
+  input  logic [7:0]        march_mismatches,
+  input  logic [18:0]       march_fail_addr,
+  input  logic [35:0]       march_fail_bits,
+  output logic              inject_arm,
+  output logic              inject_disarm,
+  output logic [22:0]       inject_setting, // second bit too, second bit, first bit, queue
+  input  logic              inject_armed,
+  output logic [9:0]        ecc_queue,
+  input  logic [7:0]        ecc_queue_count,
+  output logic              ecc_queue_clear,
+
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
   input  event_t [1:0]      trace_event,   // error events of each slice
@@ -119,6 +135,15 @@ module host_regs
   localparam logic [23:0] REG_LINK_TRAIN     = 24'h050;
   localparam logic [23:0] REG_LINK_CRC_LIMIT = 24'h051;
   localparam logic [23:0] REG_LANE_FIRST     = 24'h060;  // 0x060 + 4 x link + lane, to 0x073
+  localparam logic [23:0] REG_MARCH_CTRL     = 24'h0B0;
+  localparam logic [23:0] REG_MARCH_LAST     = 24'h0B1;
+  localparam logic [23:0] REG_MARCH_STATUS   = 24'h0B2;
+  localparam logic [23:0] REG_MARCH_FAIL_ADDR = 24'h0B3;
+  localparam logic [23:0] REG_MARCH_FAIL_LO  = 24'h0B4;
+  localparam logic [23:0] REG_MARCH_FAIL_HI  = 24'h0B5;
+  localparam logic [23:0] REG_ECC_INJECT     = 24'h0B8;
+  localparam logic [23:0] REG_ECC_QUEUE      = 24'h0B9;
+  localparam logic [23:0] REG_ECC_QUEUE_ERRORS = 24'h0BA;
   localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
@@ -288,6 +313,14 @@ module host_regs
     return page_hit && reg_select == register;
   endfunction
 
+  // SRAM march and ECC registers, 0x0B0 to 0x0BF
+  logic march_hit;
+  always_ff @(posedge clk) march_hit <= bus_addr[23:4] == REG_MARCH_CTRL[23:4];
+
+  function automatic logic march_selected(input logic [3:0] register);
+    return march_hit && reg_select[3:0] == register;
+  endfunction
+
   logic        lane_hit;
   logic [17:0] lane_seen;
   assign lane_hit  = reg_select[6:5] == REG_LANE_FIRST[6:5] && reg_select[4:0] < 5'd20;
@@ -318,6 +351,33 @@ module host_regs
       end else begin
         exec_value = {16'h0, counter_snapshot};
       end
+    end else if (march_hit) begin
+      exec_refuse = bus_write;
+      unique case (reg_select[3:0])
+        REG_MARCH_CTRL[3:0]:
+          exec_refuse = bus_write && bus_wdata[0] && (!march_allowed || march_flags[0]);
+        REG_MARCH_LAST[3:0]: begin
+          exec_value  = {13'h0, march_last};
+          exec_refuse = 1'b0;
+        end
+        REG_MARCH_STATUS[3:0]:    exec_value = {16'h0, march_mismatches, 4'h0, march_flags};
+        REG_MARCH_FAIL_ADDR[3:0]: exec_value = {13'h0, march_fail_addr};
+        REG_MARCH_FAIL_LO[3:0]:   exec_value = march_fail_bits[31:0];
+        REG_MARCH_FAIL_HI[3:0]:   exec_value = {28'h0, march_fail_bits[35:32]};
+        REG_ECC_INJECT[3:0]: begin
+          exec_value  = {inject_armed, 8'h0, inject_setting};
+          exec_refuse = 1'b0;
+        end
+        REG_ECC_QUEUE[3:0]: begin
+          exec_value  = {22'h0, ecc_queue};
+          exec_refuse = 1'b0;
+        end
+        REG_ECC_QUEUE_ERRORS[3:0]: begin
+          exec_value  = {24'h0, ecc_queue_count};
+          exec_refuse = 1'b0;
+        end
+        default: exec_refuse = 1'b1;
+      endcase
     end else if (!page_hit) begin
       exec_refuse = 1'b1;
     end else begin
@@ -516,6 +576,26 @@ module host_regs
 
       if (commit && !bus_write && counter_hit && !bus_addr[0])
         counter_snapshot <= counter_value[47:32];
+    end
+
+  // SRAM MARCH AND ECC WRITES
+  always_ff @(posedge clk)
+    if (rst) begin
+      march_start     <= 1'b0;
+      march_last      <= 19'h7FFFF;
+      inject_arm      <= 1'b0;
+      inject_disarm   <= 1'b0;
+      inject_setting  <= '0;
+      ecc_queue       <= '0;
+      ecc_queue_clear <= 1'b0;
+    end else begin
+      march_start     <= commit_write && march_selected(REG_MARCH_CTRL[3:0]) && bus_wdata[0];
+      inject_arm      <= commit_write && march_selected(REG_ECC_INJECT[3:0]) && bus_wdata[31];
+      inject_disarm   <= commit_write && march_selected(REG_ECC_INJECT[3:0]) && !bus_wdata[31];
+      ecc_queue_clear <= commit_write && march_selected(REG_ECC_QUEUE_ERRORS[3:0]);
+      if (commit_write && march_selected(REG_MARCH_LAST[3:0])) march_last     <= bus_wdata[18:0];
+      if (commit_write && march_selected(REG_ECC_INJECT[3:0])) inject_setting <= bus_wdata[22:0];
+      if (commit_write && march_selected(REG_ECC_QUEUE[3:0]))  ecc_queue      <= bus_wdata[9:0];
     end
 
   // ALERT

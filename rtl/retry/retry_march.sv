@@ -56,6 +56,7 @@ module retry_march #(
   phase_t      phase;
   logic [3:0]  wait_count;
   logic [4:0]  line, below;
+  logic        line_zero, line_end, below_end;   // line 0, line 18, below + 1 == line
   logic [2:0]  element;
   logic        second;             // second op of the address
   logic [18:0] addr;
@@ -108,7 +109,7 @@ module retry_march #(
   // A change of direction spends one idle bus cycle, as in the sequencer.
   logic turn_now, next_line;
   assign turn_now  = issued && cur_write != last_write && !turned;
-  assign next_line = (phase == WALK_ZERO && line == 5'd0) || (phase == WALK_BELOW && below + 5'd1 == line);
+  assign next_line = (phase == WALK_ZERO && line_zero) || (phase == WALK_BELOW && below_end);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,6 +146,8 @@ module retry_march #(
           issued     <= 1'b0;
           turned     <= 1'b0;
           line       <= '0;
+          line_zero  <= 1'b1;
+          line_end   <= 1'b0;
           if (wait_count == 4'hF) begin
             state <= RUN;
             own   <= 1'b1;
@@ -170,10 +173,14 @@ module retry_march #(
             unique case (phase)
               WALK_A:    phase <= WALK_LINE;
               WALK_LINE: phase <= WALK_ZERO;
-              WALK_ZERO, WALK_BELOW: begin
-                below <= below + 5'd1;
-                if (phase == WALK_ZERO) below <= '0;
-                if (phase == WALK_ZERO && !next_line) phase <= WALK_BELOW;
+              WALK_ZERO: begin
+                below     <= '0;
+                below_end <= line == 5'd1;
+                if (!next_line) phase <= WALK_BELOW;
+              end
+              WALK_BELOW: begin
+                below     <= below + 5'd1;
+                below_end <= below + 5'd2 == line;
               end
               default: begin
                 second <= !address_done;
@@ -192,9 +199,11 @@ module retry_march #(
             endcase
 
             if (next_line) begin
-              line  <= line + 5'd1;
-              phase <= WALK_LINE;
-              if (line == 5'd18) begin
+              line      <= line + 5'd1;
+              line_zero <= 1'b0;
+              line_end  <= line == 5'd17;
+              phase     <= WALK_LINE;
+              if (line_end) begin
                 phase   <= ELEMENT;
                 element <= '0;
                 second  <= 1'b0;

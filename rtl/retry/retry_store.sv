@@ -378,8 +378,10 @@ module retry_store
   // While the march holds the SRAM a push is taken only with eight pool
   // blocks free, which covers the four pushes ahead of it and the one cycle
   // of this register, so no push needs an SRAM block or is dropped.
-  logic pool_spare;
-  always_ff @(posedge clk) pool_spare <= pool_fresh <= 7'd56 || pool_count[6:3] != 4'd0;
+  // The stash is offered to the push a cycle after the march starts, which
+  // is harmless because the store is empty then and the pool serves first.
+  logic push_room;
+  always_ff @(posedge clk) push_room <= !march_running || pool_fresh <= 7'd56 || pool_count[6:3] != 4'd0;
 
   // SRAM blocks come from a never-used counter first, then from returned
   // blocks, then from the linked free list through the link table.
@@ -408,7 +410,7 @@ module retry_store
   logic        put_write;
   logic        push_link_we, pop_link_re, sweep_link_we;
   logic        sram_exhausted, stash_ok;
-  logic        stash_any;        // stash holds a block, registered
+  logic        stash_any;        // stash holds a block and no march runs, registered
   logic [11:0] stash_first;      // its oldest block, registered
   logic [2:0]  stash_rd_next;
   logic [3:0]  stash_count_next;
@@ -479,7 +481,8 @@ module retry_store
       end
       stash_rd    <= stash_rd_next;
       stash_count <= stash_count_next;
-      stash_any   <= stash_take ? (stash_count > 4'd1 || stash_put) : (stash_count != 0 || stash_put);
+      stash_any   <= (stash_take ? (stash_count > 4'd1 || stash_put) : (stash_count != 0 || stash_put))
+                  && !march_running;
       stash_first <= stash_take ? ((stash_put && stash_count == 4'd1) ? stash_put_id : stash_next[stash_rd + 3'd1])
                                 : ((stash_put && stash_count == 4'd0) ? stash_put_id : stash[stash_rd]);
 
@@ -686,7 +689,7 @@ module retry_store
     end
   end
   assign wf_ok       = wf_stage ? wf_level <= 5'd11 : wf_level <= 5'd12;
-  assign push_accept = run_ok && stash_ok && wf_ok && push_any && (!march_running || pool_spare);
+  assign push_accept = run_ok && stash_ok && wf_ok && push_any && push_room;
   always_comb begin
     push_ready = '0;
     if (push_accept) push_ready[push_grant] = 1'b1;
@@ -755,7 +758,7 @@ module retry_store
     push_ovf     = push_t_flags.ovf != push_hb.oclr;
     push_full    = !push_empty && push_t_flags.full;
     push_need    = push_empty || push_full;
-    push_have    = pool_avail || (stash_any && !march_running);
+    push_have    = pool_avail || stash_any;
     push_new_blk = pool_avail ? pool_id : stash_first;
 
     tail_if_store = push_t;
@@ -1749,54 +1752,60 @@ module retry_store
   end
 
   // DOUBLE-ERROR COUNTS
-  // A count is read the cycle after its error and written the cycle after
-  // that. The write of the cycle before is forwarded, because it meets the
-  // read on the RAM. A clear waits for a cycle without an increment, and a
-  // host read that meets a write is dropped and made again.
-  logic        error_valid, error_queue_hit, clear_wait, host_read;
-  logic [9:0]  error_queue, count_queue;
-  logic        count_valid;
+  // A count is read the cycle after its error, registered, and written a
+  // cycle later. The two writes made since the read are forwarded. A clear
+  // waits for a cycle without an increment, and a host read that meets a
+  // write is dropped and made again.
+  logic        error_valid, count_valid, count_write, clear_wait, host_read;
+  logic [9:0]  error_queue, count_queue, count_queue_write;
+  logic        newer_hit, older_hit;
   logic        ec_we, ec_we_last;
   logic [9:0]  ec_waddr, ec_raddr, ec_waddr_last;
-  logic [7:0]  ec_wdata, ec_rdata, ec_wdata_last, count_base;
+  logic [7:0]  ec_wdata, ec_rdata, ec_wdata_last, ec_wdata_older, count_read, count_base;
 
   retry_table #(.WIDTH(8), .DEPTH(1024)) ecc_counts (
     .clk, .we(ec_we), .waddr(ec_waddr), .wdata(ec_wdata), .re(1'b1), .raddr(ec_raddr), .rdata(ec_rdata));
 
   always_ff @(posedge clk) begin
-    error_queue <= slow_queue[slow_rd];
-    count_queue <= error_queue;
-    ec_waddr_last <= ec_waddr;
-    ec_wdata_last <= ec_wdata;
+    error_queue       <= slow_queue[slow_rd];
+    count_queue       <= error_queue;
+    count_queue_write <= count_queue;
+    count_read        <= ec_rdata;
+    newer_hit         <= ec_we && ec_waddr == count_queue;
+    older_hit         <= ec_we_last && ec_waddr_last == count_queue;
+    ec_waddr_last     <= ec_waddr;
+    ec_wdata_last     <= ec_wdata;
+    ec_wdata_older    <= ec_wdata_last;
     if (rst) begin
-      count_valid <= 1'b0;
-      ec_we_last  <= 1'b0;
-      clear_wait  <= 1'b0;
-      host_read   <= 1'b0;
+      count_valid     <= 1'b0;
+      count_write     <= 1'b0;
+      ec_we_last      <= 1'b0;
+      clear_wait      <= 1'b0;
+      host_read       <= 1'b0;
       ecc_queue_count <= '0;
     end else begin
       count_valid <= error_valid;
+      count_write <= count_valid;
       ec_we_last  <= ec_we;
       if (ecc_queue_clear) clear_wait <= 1'b1;
-      else if (!count_valid && state != S_INIT) clear_wait <= 1'b0;
+      else if (!count_write && state != S_INIT) clear_wait <= 1'b0;
       host_read <= !error_valid && !(ec_we && ec_waddr == ecc_queue);
       if (host_read) ecc_queue_count <= ec_rdata;
     end
   end
-  assign error_valid     = cnt_ecc_uncorrected;
-  assign error_queue_hit = ec_we_last && ec_waddr_last == count_queue;
-  assign count_base      = error_queue_hit ? ec_wdata_last : ec_rdata;
-  assign ec_raddr        = error_valid ? error_queue : ecc_queue;
+  assign error_valid = cnt_ecc_uncorrected;
+  assign ec_raddr    = error_valid ? error_queue : ecc_queue;
+  assign count_base  = newer_hit ? ec_wdata_last : older_hit ? ec_wdata_older : count_read;
 
   always_comb begin
-    ec_we    = count_valid;
-    ec_waddr = count_queue;
+    ec_we    = count_write;
+    ec_waddr = count_queue_write;
     ec_wdata = (count_base == 8'hFF) ? count_base : count_base + 8'd1;
     if (state == S_INIT) begin
       ec_we    = 1'b1;
       ec_waddr = init_queue;
       ec_wdata = '0;
-    end else if (!count_valid && clear_wait) begin
+    end else if (!count_write && clear_wait) begin
       ec_we    = 1'b1;
       ec_waddr = ecc_queue;
       ec_wdata = '0;

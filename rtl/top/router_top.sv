@@ -491,6 +491,22 @@ module router_top
   logic              retry_saturated;
   logic              cnt_retry_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_retry_lost;
 
+  // SRAM MARCH AND ECC INJECTION
+  logic              maint_empty, retry_rebuild;
+  // The maintenance controller leaves its leaving state on this, once wired.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              retry_rebuild_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              march_start, inject_arm, inject_disarm, inject_armed, ecc_queue_clear;
+  logic [18:0]       march_last, march_fail_addr;
+  logic [3:0]        march_flags;
+  logic [7:0]        march_mismatches, ecc_queue_count;
+  logic [35:0]       march_fail_bits;
+  logic [22:0]       inject_setting;
+  logic [9:0]        ecc_queue;
+  assign maint_empty   = 1'b0;   // driven by the maintenance controller
+  assign retry_rebuild = 1'b0;   // driven by the maintenance controller
+
   if (1) begin : retry_end
     logic rst_local;
 
@@ -526,7 +542,14 @@ module router_top
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
     .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
-    .cnt_lost(cnt_retry_lost)
+    .cnt_lost(cnt_retry_lost),
+    .test_allowed(maint_empty), .march_start, .march_last,
+    .march_running(march_flags[0]), .march_done(march_flags[1]), .march_pass(march_flags[2]),
+    .march_walk_failed(march_flags[3]), .march_mismatches, .march_fail_addr, .march_fail_bits,
+    .rebuild(retry_rebuild), .rebuild_busy(retry_rebuild_busy),
+    .inject_arm, .inject_disarm, .inject_queue(inject_setting[9:0]), .inject_first(inject_setting[15:10]),
+    .inject_second(inject_setting[21:16]), .inject_two(inject_setting[22]), .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear
   );
 
   // EVENT LINK TRANSMIT
@@ -764,6 +787,9 @@ module router_top
     .link_train(train_host), .crc_limit, .crc_interval,
     .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
     .lane_status(host_end.lanes_seen),
+    .march_allowed(maint_empty), .march_start, .march_last, .march_flags, .march_mismatches,
+    .march_fail_addr, .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear,
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .alert
   );
