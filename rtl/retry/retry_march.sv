@@ -63,7 +63,7 @@ module retry_march #(
   logic        at_end;             // addr is the last of the element
   logic [18:0] last_less;          // last - 1
   logic        last_zero;
-  logic        turned, last_write, issued;
+  logic        turn;               // idle cycle before the next op
   logic        aborted, failed, walk_failed, pass;
   logic [7:0]  mismatches;
   logic [18:0] fail_addr;
@@ -107,8 +107,11 @@ module retry_march #(
 
   // PROGRAM
   // A change of direction spends one idle bus cycle, as in the sequencer.
-  logic turn_now, next_line;
-  assign turn_now  = issued && cur_write != last_write && !turned;
+  // Where the direction changes is known from the op being issued, so the
+  // idle cycle is decided a cycle ahead.
+  logic next_line, turn_after;
+  assign turn_after = phase == WALK_LINE || ((phase == WALK_ZERO || phase == WALK_BELOW) && next_line)
+                   || (phase == ELEMENT && (element != 3'd5 && (element != 3'd0 || at_end)));
   assign next_line = (phase == WALK_ZERO && line_zero) || (phase == WALK_BELOW && below_end);
 
   always_ff @(posedge clk) begin
@@ -143,8 +146,7 @@ module retry_march #(
         GUARD: begin
           wait_count <= wait_count + 4'd1;
           phase      <= WALK_A;
-          issued     <= 1'b0;
-          turned     <= 1'b0;
+          turn       <= 1'b0;
           line       <= '0;
           line_zero  <= 1'b1;
           line_end   <= 1'b0;
@@ -158,17 +160,15 @@ module retry_march #(
           if (!permitted) begin
             aborted <= 1'b1;
             state   <= DRAIN;
-          end else if (turn_now) begin
-            turned <= 1'b1;
+          end else if (turn) begin
+            turn <= 1'b0;
           end else begin
             op_write   <= cur_write;
             op_read    <= !cur_write;
             op_addr    <= cur_addr;
             op_code    <= cur_code;
             op_walk    <= cur_walk;
-            last_write <= cur_write;
-            issued     <= 1'b1;
-            turned     <= 1'b0;
+            turn       <= turn_after;
 
             unique case (phase)
               WALK_A:    phase <= WALK_LINE;
