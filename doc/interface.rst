@@ -199,6 +199,13 @@ A read and clear returns the count that it cleared. The access enters the flow's
    * - retry overflow drop or uncorrectable retry record
      - not counted per flow. These losses belong to a queue and stay in F6 (with its drop count), F7 and the register bus counters
 
+Retry store ECC errors
+----------------------
+
+An SRAM record of the retry store with one wrong bit is corrected, and the event leaves as it was pushed. A record with two wrong bits leaves as F7 in the place of its event, with the queue of the list and the number of the SRAM block that held it. Every other event of the queue is delivered in its order. The register bus counts corrected and uncorrectable records in its counters and each queue's uncorrectable records in ECC_QUEUE_ERRORS, 8 bits, saturating at 255 and cleared by a write or a core reset.
+
+A flip armed in ECC_INJECT goes to the first SRAM record written for its queue after the arm, so the F7 or the correction that follows belongs to an event of that queue that spilled to the SRAM. An event that stays in the on-chip pool is never flipped, and the flip stays armed. The consumer sees an injected double flip exactly as a fault of the part.
+
 Replay priority
 ---------------
 

@@ -30,6 +30,10 @@ Every signal that passes between two clocks goes through one of three structures
      - write and read commands, returned records, reset
      - three Gray-pointer FIFOs, 2 flip-flops; reset synchronizer
      - below 7.5 ns
+   * - core, SRAM and SRAM, core
+     - SRAM march request, test allowed and last address; acknowledge and results
+     - four-phase handshake, 3 flip-flops for the request and 2 for the others, with stable data each way
+     - below 7.5 ns
    * - SCK, core and core, SCK
      - register request and acknowledge
      - toggle handshake with stable data, 2 flip-flops each way
@@ -48,5 +52,7 @@ The credit lines cross no clock on their way in. The credit clock of each channe
 nextpnr does not time the QSPI select into the set and reset of the SCK-domain registers and of the qspi_io I/O cells, which it reaches through general routing, so flow/crossings.py does not see that part of the row above. Its release ahead of the first SCK edge of a frame, and its assertion after the last one, are budgeted by hand from the routed delays (Interface timing, Board controller port, Chip select).
 
 The SRAM read data cross no clock. Their capture registers sit in the I/O cells on sram_core_clk, like every other SRAM pin register, and sram_rd_clk drives only the SRAM clock pin through an ODDRX1F, so it has no path to another clock. The phase between the two is part of the SRAM interface budget.
+
+The SRAM march paths share the clock pair of the retry store's FIFOs, so flow/crossings.py bounds them by the same 7.5 ns, with no change to the script. The march last address and the results are read by the receiving side only while the handshake holds them still.
 
 flow/crossings.py checks every place and route against this table. A routed path between two clocks that the table does not pair fails, and so does a pair of the table without a routed path. Every path must be shorter than the shorter period of its two clocks (half of it between opposite edges), which bounds the skew between the bits of a Gray bus to less than one period of either clock. nextpnr reports one worst delay per pair of clocks, so the bound covers every bus of that pair. Paths from pads are timed by the interface budgets instead. The host reset reaches the SCK side in two kept copies, one for the handshake registers and one for the chip select flop and the frame clear, because a single register placed between those loads missed the bound of its pair on one seed (runs/closure-2.1.md). The second place and route (runs/pnr-second.md) passed all 40 pairs, the largest being 4.1 ns from the core to the transmit clock. That route and the third one predate the SRAM pin registers in the I/O cells, and their 40 pairs include the read capture path from sram_rd_clk to sram_core_clk, which the present RTL no longer has.

@@ -357,6 +357,51 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - R
      - 0
      - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check
+   * - 0x0B0
+     - MARCH_CTRL
+     - W
+     -
+     - a write with [0] set starts the SRAM march. Refused outside the maintenance empty state or while a march runs. Reads 0
+   * - 0x0B1
+     - MARCH_LAST
+     - RW
+     - 0x7FFFF
+     - [18:0] last address of March C-, taken at the start
+   * - 0x0B2
+     - MARCH_STATUS
+     - R
+     - 0
+     - [0] running, [1] done, [2] pass, [3] the address walk failed, [15:8] mismatching reads, saturating at 255
+   * - 0x0B3
+     - MARCH_FAIL_ADDR
+     - R
+     - 0
+     - [18:0] address of the first mismatching read
+   * - 0x0B4
+     - MARCH_FAIL_LO
+     - R
+     - 0
+     - [31:0] bits that differed in the first mismatching read
+   * - 0x0B5
+     - MARCH_FAIL_HI
+     - R
+     - 0
+     - [3:0] bits [35:32] of the same
+   * - 0x0B8
+     - ECC_INJECT
+     - RW
+     - 0
+     - [9:0] queue, [15:10] first bit, [21:16] second bit, [22] flip the second bit too, [31] armed. A write with [31] set arms, a write with it clear disarms, and either sets the fields
+   * - 0x0B9
+     - ECC_QUEUE
+     - RW
+     - 0
+     - [9:0] queue whose count ECC_QUEUE_ERRORS reads
+   * - 0x0BA
+     - ECC_QUEUE_ERRORS
+     - R, W clears
+     - 0
+     - [7:0] uncorrectable SRAM records of that queue, saturating at 255. A write of any value clears the count
    * - 0x100 + 2i
      - COUNT_LO(i)
      - R
@@ -369,6 +414,8 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - [15:0] high word snapshot of the last COUNT_LO read
 
 STATUS bit 10 is the top level's degraded state (``pause_end.degraded``). It is set from the first cycle in which an engine is down and stays set after the last rejoin until the waiting flows and held counts are back within WAITING_BOUND and PARKED_BOUND. While it is set the pause lines compare the counts with DOWN_WAITING_BOUND and DOWN_PARKED_BOUND whenever no engine-down walk is under way, and the drain rule holds every line while a walk meets counts past what the normal bounds leave (``draining``, which is not shown on its own). Bit 11 is set while an engine-down event of either slice has waited DOWN_EVENT_AGE core cycles in its second class and has not yet left its slice. Both bits reach the register bus through one register.
+
+The MARCH_STATUS count and the MARCH_FAIL registers read zero while a march runs and take the test's results with done (Retry store, SRAM march). ECC_QUEUE_ERRORS follows a write of ECC_QUEUE within three core cycles, which is shorter than any register access.
 
 A held register is read only when its operation engine is idle. The read waits in the core, which the dummy cycles allow for, so a result can be read right after the command that produces it.
 

@@ -44,6 +44,27 @@ Ports
    * - sram_adv
      - held low, so every cycle loads its own address
      - constant
+   * - test_allowed
+     - router in the maintenance empty state, a march may start and keeps running
+     - maintenance controller
+   * - march_start, march_last
+     - start pulse of the SRAM march and the last address of March C-, taken at the start
+     - register bus
+   * - march_running, march_done, march_pass, march_walk_failed, march_mismatches, march_fail_addr, march_fail_bits
+     - march state and results, below
+     - registers, reset low
+   * - rebuild, rebuild_busy
+     - pulse that rebuilds the free lists, and its busy level (high in reset too)
+     - maintenance controller, register
+   * - inject_arm, inject_disarm, inject_queue, inject_first, inject_second, inject_two
+     - arm and disarm pulses of the ECC injection, its queue, bit numbers and whether the second bit flips too, held by the register bus
+     - register bus
+   * - inject_armed
+     - an injection waits for its write
+     - register, reset low
+   * - ecc_queue, ecc_queue_count, ecc_queue_clear
+     - queue whose double-error count is read, the count, and a pulse that clears it
+     - register bus, register, register bus
 
 push_ready and pop_ready depend on the valid inputs through the arbiter, never the other way round. The answer outputs leave straight from registers because their users, the schedulers' return accounting, are placed far from the store, and the whole core period is left for that route. tests/retry/ooc.sh checks in the synthesized netlist that every bit of the registered outputs above is the Q of a flip-flop.
 
@@ -245,6 +266,55 @@ The pin registers reset asynchronously from a copy of the SRAM reset of their ow
 
 A read word thus reaches the sequencer READ_LATENCY = 5 sram_clk edges after its address register: one edge into the I/O cell, three edges to the capture register in the I/O cell and one to the sequencer's capture register.
 
+SRAM march
+----------
+
+The march engine (retry_march) runs on sram_clk beside the sequencer and owns the SRAM bus only while a test runs. The core side takes march_start only while test_allowed is high and no march is running, keeps march_last for the whole test and raises march_running. The SRAM side sees the request through three flip-flops, holds the sequencer so that it starts no record, and waits 16 cycles for the record in progress and its reads. It then drives the sequencer's address, control and write data registers itself, so every pin keeps the sequencer's timing: write data leave two cycles after their address, and a read word is in the sequencer's capture register READ_LATENCY edges after its address register. After the last op the engine waits 16 cycles for the last reads to be compared, gives the bus back and raises the acknowledge.
+
+While march_running is high the store takes no new SRAM block. The allocation stash is not offered to the push lane, and a push is accepted only while at least eight pool blocks are free, which covers the four pushes ahead of it and the cycle of the registered test. Pushes therefore wait at the port once the pool is short, and none is dropped for want of a block. The store is empty when a march starts, so nothing it holds is in the SRAM. A record or a read that is already in a crossing FIFO waits there until the sequencer is released.
+
+The test is the address walk and March C- of the specification (Bring-up and field service, SRAM march). Pattern A is all zeros. The word written at 2^i is the complement of A in bits 35 to 5 and the line number i in bits 4 to 0. A single complement word cannot find two lines that a short ORs together, because the write at 2^i then lands on the cell of 2^j with the same word. With the line number in the word the read of 2^j returns the wrong word, and shorts that AND two lines, lines stuck at either level and open lines still make the read of address 0 fail. The backgrounds of March C- are all zeros and all ones.
+
+Each change of bus direction spends one idle cycle, as in the sequencer. The walk takes 210 accesses and 38 turns. Each address of March C- takes 1 + 4 x 4 + 1 = 18 cycles, so a test takes 18 (MARCH_LAST + 1) + 265 cycles with the bus owned, 9,437,449 cycles or 70.8 ms over the whole part, plus the 16 cycles of the start and the handshakes.
+
+Every read is compared with its expected word two cycles after its capture, with no effect on the test. The results are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Content
+   * - march_running
+     - from the accepted start until the handshake has ended
+   * - march_done
+     - the last test has ended, normally or stopped
+   * - march_pass
+     - the last test ran to its end with no mismatching read
+   * - march_walk_failed
+     - a read of the address walk mismatched
+   * - march_mismatches
+     - mismatching reads of the walk and the march, saturating at 255
+   * - march_fail_addr, march_fail_bits
+     - address of the first mismatching read and the bits in which it differed
+
+The results cross to the core as stable data with the acknowledge, so march_mismatches, march_fail_addr and march_fail_bits read zero while a test runs and take their values with march_done. A start clears all of them.
+
+A test stops when test_allowed falls, when the router leaves the empty state. The SRAM side ends at once, drains its reads and acknowledges, and the results show what was found until then with march_pass clear. An SRAM reset stops it with march_done set and every other result zero. A core reset returns every result to zero with march_done clear, and holds the SRAM domain in reset, which stops the engine too.
+
+ECC injection
+-------------
+
+inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
+
+The read path treats the flipped record as any other. One flipped bit is corrected and pulses cnt_ecc_corrected. Two give the CODE_ECC_ERROR answer in place of the event and pulse cnt_ecc_uncorrected. A flip in word 0 never touches the block and offset of the write command, so the record lands where it belongs and every other event of the queue is delivered.
+
+Each queue has an 8-bit count of its uncorrectable records, saturating at 255, in one DP16KD (1,024 x 8). The count of an error is read the cycle after the error answer leaves, registered, and written a cycle later, and the two writes made since its read are forwarded, so it is exact with an error in every cycle. The table clear after a core reset sets every count to zero. ecc_queue_count follows the count of ecc_queue within three cycles. A read that meets a write on the RAM is dropped and made again in the next cycle. ecc_queue_clear sets the count of ecc_queue to zero in the first cycle without an increment write. A clear and an error of the same queue close together leave the count at 0 or 1, as their writes fall.
+
+Rebuild
+-------
+
+A rebuild pulse closes both ports and waits until no op is in either lane and no SRAM read waits in the response queue. The store then walks every queue list as after an SRAM reset (Resets below). SRAM blocks are unlinked and their events are owed by a lost marker, pool blocks are relinked in their order, and every SRAM block becomes free, with the never-used counter at zero as after a reset. The maintenance state leaves the store empty, so the walk normally finds no SRAM block and sends no marker. The crossing FIFOs are not reset. A record that is still in the write FIFO is written into a block that is free by then, which no list reads. rebuild_busy is high from the pulse until the ports open again. A queue without blocks takes 4 cycles of the walk, so an empty store is rebuilt in about 4,100 core cycles (46 us at 90 MHz).
+
 Clock crossings
 ---------------
 
@@ -272,6 +342,21 @@ Clock crossings
    * - core hold of the SRAM domain
      - core, SRAM
      - asynchronous assert, two-stage release
+   * - march request
+     - core, SRAM
+     - level of a four-phase handshake, three-stage synchronizer
+   * - test allowed
+     - core, SRAM
+     - registered level, two-stage synchronizer
+   * - march last address (19 bits)
+     - core, SRAM
+     - stable data, held from before the request until the handshake ends
+   * - march acknowledge
+     - SRAM, core
+     - level of the four-phase handshake, two-stage synchronizer
+   * - march results (65 bits)
+     - SRAM, core
+     - stable data, frozen before the acknowledge rises, copied when the synchronized acknowledge is seen
    * - SRAM clock pin
      - sram_rd_clk, SRAM
      - fixed phase, budgeted below

@@ -60,9 +60,8 @@ module retry_march #(
   logic [2:0]  element;
   logic        second;             // second op of the address
   logic [18:0] addr;
-  logic        at_end;             // addr is the last of the element
-  logic [18:0] last_less;          // last - 1
-  logic        last_zero;
+  logic [19:0] left, left_first;   // steps to the end of the element, less one
+  logic        at_end;
   logic        turn;               // idle cycle before the next op
   logic        aborted, failed, walk_failed, pass;
   logic [7:0]  mismatches;
@@ -130,8 +129,7 @@ module retry_march #(
       unique case (state)
         IDLE: begin
           wait_count <= '0;
-          last_less  <= last - 19'd1;
-          last_zero  <= last == 19'd0;
+          left_first <= {1'b0, last} - 20'd1;
           if (requested && !acknowledge) begin
             aborted <= !permitted;
             pass    <= 1'b0;
@@ -188,11 +186,11 @@ module retry_march #(
                   if (at_end) begin
                     element <= element + 3'd1;
                     addr    <= (element == 3'd2 || element == 3'd3) ? last : '0;
-                    at_end  <= last_zero;
+                    left    <= left_first;
                     if (element == 3'd5) state <= DRAIN;
                   end else begin
-                    addr   <= element_down ? addr - 19'd1 : addr + 19'd1;
-                    at_end <= element_down ? addr == 19'd1 : addr == last_less;
+                    addr <= element_down ? addr - 19'd1 : addr + 19'd1;
+                    left <= left - 20'd1;
                   end
                 end
               end
@@ -208,7 +206,7 @@ module retry_march #(
                 element <= '0;
                 second  <= 1'b0;
                 addr    <= '0;
-                at_end  <= last_zero;
+                left    <= left_first;
               end
             end
           end
@@ -233,6 +231,8 @@ module retry_march #(
     end
   end
 
+  // The count of steps left goes below zero at the last address.
+  assign at_end  = left[19];
   assign op_data = word_of(op_code);
 
   // READ CHECK
@@ -243,7 +243,8 @@ module retry_march #(
   logic [3:0]            record_wr;
   logic [READ_LATENCY:0] read_pipe;
   logic                  check_valid;
-  logic [35:0]           check_diff;
+  logic [35:0]           check_diff, diff_now;
+  logic [8:0]            check_groups;    // check_diff ORed in groups of four
   logic [3:0]            checked_at;
   logic                  checked_walk;
   logic [18:0]           checked_addr;
@@ -266,8 +267,10 @@ module retry_march #(
       read_pipe   <= {read_pipe[READ_LATENCY-1:0], op_read};
       check_valid <= read_pipe[READ_LATENCY];
     end
-    check_diff <= capture ^ word_of(expect_code);
+    check_diff <= diff_now;
+    for (int g = 0; g < 9; g++) check_groups[g] <= |diff_now[4*g +: 4];
   end
+  assign diff_now = capture ^ word_of(expect_code);
 
   // RESULTS
   always_ff @(posedge clk) begin
@@ -277,7 +280,7 @@ module retry_march #(
       mismatches  <= '0;
       fail_addr   <= '0;
       fail_bits   <= '0;
-    end else if (check_valid && check_diff != '0) begin
+    end else if (check_valid && check_groups != '0) begin
       failed <= 1'b1;
       if (checked_walk) walk_failed <= 1'b1;
       if (mismatches != 8'hFF) mismatches <= mismatches + 8'd1;
