@@ -143,13 +143,7 @@ module retry_sequencer #(
       wvalid_0   <= 1'b0;
 
       // word 0 goes out with the command, word 1 on the next cycle
-      if (march_own) begin
-        sram_addr   <= march_addr;
-        sram_ce_n   <= !(march_write || march_read);
-        sram_we_n   <= !march_write;
-        wdata_0     <= march_data;
-        wvalid_0    <= march_write;
-      end else if (start_write) begin
+      if (start_write) begin
         sram_addr   <= {wr_cmd[89:72], 1'b0};
         sram_ce_n   <= 1'b0;
         sram_we_n   <= 1'b0;
@@ -187,6 +181,13 @@ module retry_sequencer #(
         issue_read  <= 1'b1;
         issue_word  <= 1'b1;
         phase       <= IDLE;
+      end else if (march_own) begin
+        // last, because the sequencer is idle while the march owns the bus
+        sram_addr   <= march_addr;
+        sram_ce_n   <= !(march_write || march_read);
+        sram_we_n   <= !march_write;
+        wdata_0     <= march_data;
+        wvalid_0    <= march_write;
       end
 
       wdata_1     <= wdata_0;
