@@ -87,7 +87,7 @@ push_ready and pop_ready depend on the valid inputs through the arbiter, never t
 Resources
 ---------
 
-The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CELLS 0, as tests/retry/ooc.sh runs it. With IO_CELLS 1 the 130 pin registers leave the fabric for the I/O cells.
+The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CELLS 0, as tests/retry/ooc.sh runs it, on commit 9220e9f. With IO_CELLS 1 the 130 pin registers leave the fabric for the I/O cells.
 
 .. list-table::
    :header-rows: 1
@@ -95,15 +95,15 @@ The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CE
    * - Item
      - Count
    * - LUT4 (logic)
-     - 5,423
+     - 6,202
    * - carry cells (CCU2C)
-     - 236
+     - 300
    * - flip-flops
-     - 3,757
+     - 4,233
    * - DP16KD
-     - 18
+     - 19
    * - DPR16X4
-     - 224
+     - 239
 
 The block RAMs hold the following.
 
@@ -113,8 +113,32 @@ The block RAMs hold the following.
 * Tail record, pop-side copy (3).
 * Drop record, flow and sequence of the first dropped push, 30 bits (2).
 * Head record, 53 bits a queue (3).
+* Double-error counts, 8 bits a queue (1).
 
-The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue and the small free-block queues. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+
+Growth in release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The march, the injection, the double-error counts and the rebuild were sized at 380 LUT4, 220 flip-flops and one DP16KD (Bring-up and field service, Size). flow/growth.sh of 21824a8 against 494b1a5 measured more in the store. The register bus figures hold the new registers of this feature only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - Flip-flops
+     - DP16KD
+   * - retry_store
+     - 5,598 to 6,279 (+681, +12.2%)
+     - 3,836 to 4,268 (+432, +11.3%)
+     - 18 to 19
+   * - host_regs
+     - 3,212 to 3,348 (+136, +4.2%)
+     - 2,637 to 2,694 (+57, +2.2%)
+     - 8 to 8
+
+The march engine alone synthesizes to 370 LUT4, 50 CCU2C, 250 flip-flops and 9 DPR16X4. The rest of the store's growth is the core copy of the results (65 flip-flops) and of the last address (19), the injection mask with its two bit decoders, the count pipeline with its forwarding, and the extra input of the sequencer's address and write data registers. growth.sh marks the store over its 10% limit in LUT4 and flip-flops.
 
 Blocks
 ------
@@ -533,6 +557,8 @@ Tests
 
 tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants six faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle) and passes only if run.sh fails on each.
 
+The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
+
 tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and runs it in Icarus from time zero, with every input known. It checks that address and control are known at the middle of every sram_clk cycle from the first edge, the SRAM clock pin from the first edge of sram_rd_clk, and the core control outputs from the first clk edge, all while reset is still asserted, and that 1,200 events pushed to one queue, the last of them through the SRAM, come back known and in order. tests/retry/pack.sh packs the synthesized router with the pin constraints and checks every SRAM pin's cell in the packed netlist (tests/retry/pack_check.py).
 
 .. list-table::
@@ -560,3 +586,43 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - ports closed, clean restart
    * - sustained SRAM bandwidth
      - table above, at least 18.5 M events/s each way and 74 M words/s
+
+Verification of release 3.0
+---------------------------
+
+A simulation of commit 9220e9f with the ZBT model, outside the test list, gave the following. It was not committed, and the committed tests of these features are written apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - march, MARCH_LAST 255, good part
+     - pass, 4,873 cycles with the bus owned, 18 x 256 + 265
+   * - march, MARCH_LAST 4095, good part
+     - pass, 73,993 cycles, 18 x 4,096 + 265
+   * - march, MARCH_LAST 0, good part
+     - pass, 283 cycles
+   * - address lines 3 and 9 shorted, OR and AND
+     - walk failed, first mismatch at 0x8 (OR) and 0x0 (AND)
+   * - address line 17 stuck at 0
+     - walk failed, first mismatch at 0x0
+   * - data bit 7 of word 100 stuck at 1
+     - walk passed, 3 mismatches, first at 100 with bits 0x80
+   * - test_allowed falls during a march
+     - done, pass clear
+   * - march_start without test_allowed
+     - not started
+   * - 1,100 pushes to one queue during a march
+     - 900 taken, the pool kept eight blocks free, the rest waited at the port and left after the march
+   * - single flip of one queue's first SRAM record
+     - one corrected record, every event delivered, injection disarmed by the write
+   * - double flip
+     - one CODE_ECC_ERROR in place, the queue's count 1, other queues 0, cleared by ecc_queue_clear
+   * - double errors in 77 consecutive SRAM records of one queue
+     - 77 uncorrectable answers and a count of 77
+   * - rebuild with an empty store
+     - ports closed while busy, 1,500 events through pool and SRAM afterwards
+
+The full 524,288-word march (70.8 ms) was not simulated.
+
