@@ -120,7 +120,7 @@ The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), becaus
 Growth in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-The march, the injection, the double-error counts and the rebuild were sized at 380 LUT4, 220 flip-flops and one DP16KD (Bring-up and field service, Size). flow/growth.sh of 21824a8 against 494b1a5 measured more in the store. The register bus figures hold the new registers of this feature only.
+The march, the injection, the double-error counts and the rebuild were sized at 380 LUT4, 220 flip-flops and one DP16KD (Bring-up and field service, Size). flow/growth.sh of 21824a8 against 1e2966d (the RTL of 9220e9f) measured more in the store. The register bus figures hold the new registers of this feature only.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ The march, the injection, the double-error counts and the rebuild were sized at 
      - Flip-flops
      - DP16KD
    * - retry_store
-     - 5,598 to 6,279 (+681, +12.2%)
+     - 5,598 to 6,203 (+605, +10.8%)
      - 3,836 to 4,268 (+432, +11.3%)
      - 18 to 19
    * - host_regs
@@ -138,7 +138,30 @@ The march, the injection, the double-error counts and the rebuild were sized at 
      - 2,637 to 2,694 (+57, +2.2%)
      - 8 to 8
 
-The march engine alone synthesizes to 370 LUT4, 50 CCU2C, 250 flip-flops and 9 DPR16X4. The rest of the store's growth is the core copy of the results (65 flip-flops) and of the last address (19), the injection mask with its two bit decoders, the count pipeline with its forwarding, and the extra input of the sequencer's address and write data registers. growth.sh marks the store over its 10% limit in LUT4 and flip-flops.
+The march engine alone synthesizes to 370 LUT4, 50 CCU2C, 250 flip-flops and 9 DPR16X4. The rest of the store's growth is the core copy of the results (65 flip-flops) and of the last address (19), the injection mask with its two bit decoders, the count pipeline with its forwarding, and the extra input of the sequencer's address and write data registers. growth.sh marks the store over its 10% limit in LUT4 and flip-flops, by 43 LUT4 and 48 flip-flops. Three cuts are known and not yet made: the start of each element can take its count from the last address directly (20 flip-flops), the register bus can refuse MARCH_LAST writes during a march so that the store keeps no copy (19), and the injection mask can be decoded from the held register inputs instead of registered (36).
+
+tests/retry/ooc.sh gave the following on the same day for both trees, seeds 1 and 2 side by side, with targets of 120 MHz (clk) and 178 MHz (sram_clk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk, seed 1
+     - sram_clk, seed 1
+     - clk, seed 2
+     - sram_clk, seed 2
+   * - 21824a8
+     - 123.90
+     - 160.49 (missed)
+     - 121.01
+     - 195.58
+   * - 9220e9f
+     - 127.80
+     - 187.69
+     - 115.62 (missed)
+     - 195.39
+
+The missed figure of 9220e9f lies in the pop lane's head pick (pick_pos to pop_head5), which the release did not change, and routing takes 6.8 ns of its 8.6 ns. The missed figure of 21824a8 is the sequencer's start decision into its write valid register. Each tree meets three of its four figures.
 
 Blocks
 ------
