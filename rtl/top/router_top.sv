@@ -75,7 +75,6 @@ module router_top
   logic [19:0] maint_quiet;
   logic [2:0]  maint_state;
   logic [3:0]  maint_seen;
-  logic        rebuild_busy;
 
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
@@ -515,6 +514,24 @@ module router_top
   logic              store_empty;
   logic [19:0]       store_held;
 
+  // SRAM MARCH AND ECC INJECTION
+  logic              maint_empty, retry_rebuild, retry_rebuild_busy;
+  logic              march_start, inject_arm, inject_disarm, inject_armed, ecc_queue_clear;
+  logic [18:0]       march_last, march_fail_addr;
+  logic [3:0]        march_flags;
+  logic [7:0]        march_mismatches, ecc_queue_count;
+  logic [35:0]       march_fail_bits;
+  logic [22:0]       inject_setting;
+  logic [9:0]        ecc_queue;
+  logic              march_allowed;
+
+  // A march starts only in the empty state, which the register bus checks, and runs on when
+  // an event formed meanwhile takes the state back to draining.
+  always_ff @(posedge clk) begin
+    maint_empty   <= !rst && maint_state == 3'd3;
+    march_allowed <= !rst && (maint_state == 3'd2 || maint_state == 3'd3);
+  end
+
   if (1) begin : retry_end
     logic rst_local;
 
@@ -572,7 +589,14 @@ module router_top
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
     .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
-    .cnt_lost(cnt_retry_lost)
+    .cnt_lost(cnt_retry_lost),
+    .test_allowed(march_allowed), .march_start, .march_last,
+    .march_running(march_flags[0]), .march_done(march_flags[1]), .march_pass(march_flags[2]),
+    .march_walk_failed(march_flags[3]), .march_mismatches, .march_fail_addr, .march_fail_bits,
+    .rebuild(retry_rebuild), .rebuild_busy(retry_rebuild_busy),
+    .inject_arm, .inject_disarm, .inject_queue(inject_setting[9:0]), .inject_first(inject_setting[15:10]),
+    .inject_second(inject_setting[21:16]), .inject_two(inject_setting[22]), .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear
   );
 
   // EVENT LINK TRANSMIT
@@ -727,9 +751,6 @@ module router_top
   end
 
   // MAINTENANCE
-  // The retry store's rebuild port drives rebuild_busy.
-  assign rebuild_busy = 1'b0;
-
   always_ff @(posedge clk) maint_arrival <= merge_end.rst_local ? 1'b0 : |(cpl_valid & cpl_ready);
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -739,7 +760,7 @@ module router_top
     .path_idle(slice_idle == 2'b11 && group_idle == 3'b111 && retry_end.idle
                && host_end.markers_emitted == host_end.departed_seen),
     .links_idle(slots_end.idle && yield_end.queued == 10'd0), .store_empty,
-    .rebuild_busy, .rebuild(),
+    .rebuild_busy(retry_rebuild_busy), .rebuild(retry_rebuild),
     .state(maint_state), .pause(maint_pause), .hold(maint_hold), .seen(maint_seen)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -859,6 +880,9 @@ module router_top
     .link_train(train_host), .crc_limit, .crc_interval,
     .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
     .lane_status(host_end.lanes_seen),
+    .march_allowed(maint_empty), .march_start, .march_last, .march_flags, .march_mismatches,
+    .march_fail_addr, .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear,
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .maint_wanted, .maint_quiet, .maint_state, .maint_seen, .store_held(host_end.held_seen),
     .evl_test, .line_levels, .line_force, .line_raw(host_end.line_raw),
