@@ -135,9 +135,9 @@ LINE_RAW can be read at any time. It gives each credit line as the last sample o
 SRAM march
 ~~~~~~~~~~
 
-In the empty state a write of 1 to MARCH_CTRL starts a test of the SRAM. An address walk runs first over all 19 address lines: pattern A at address 0, then for each line i the complement of A at 2^i followed by a read of address 0 and of every 2^j with j < i. It finds two shorted or open address lines whatever MARCH_LAST is. March C- then runs over addresses 0 to MARCH_LAST, with the background all zeros and all ones in each 36-bit word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). Over all 524,288 words that is 10 x 524,288 accesses and at least 39.3 ms at 133.33 MHz, with the bus turns of the SRAM controller on top.
+In the empty state a write of 1 to MARCH_CTRL starts a test of the SRAM. An address walk runs first over all 19 address lines: pattern A (all zeros) at address 0, then for each line i a word at 2^i followed by a read of address 0 and of every 2^j with j < i. The word at 2^i is the complement of A in bits 35 to 5 and the line number i in bits 4 to 0, because with one complement word for every line a short that ORs lines i and j would write the same word over the cell of 2^j and go unseen. The walk finds two shorted or open address lines whatever MARCH_LAST is. March C- then runs over addresses 0 to MARCH_LAST, with the background all zeros and all ones in each 36-bit word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). Over all 524,288 words that is 10 x 524,288 accesses and at least 39.3 ms at 133.33 MHz. Each bus turn costs one idle cycle, so an address of March C- takes 18 cycles and the whole test 18 (MARCH_LAST + 1) + 265 cycles, 70.8 ms over the part (Retry store, SRAM march).
 
-The first mismatch sets MARCH_FAIL_ADDR and the bits that differ in MARCH_FAIL_LO and MARCH_FAIL_HI, and the test runs on to its end, so MARCH_STATUS counts every mismatching read up to 255. A write of MARCH_CTRL outside the empty state, or while a march runs, is refused. The SRAM contents are lost, so leaving maintenance rebuilds the retry store's free list as if after a reset of the store.
+The first mismatch sets MARCH_FAIL_ADDR and the bits that differ in MARCH_FAIL_LO and MARCH_FAIL_HI, and the test runs on to its end, so MARCH_STATUS counts every mismatching read up to 255. A write of MARCH_CTRL outside the empty state, or while a march runs, is refused. A march that has started runs on if an event formed meanwhile takes the state back to draining. The SRAM contents are lost, so leaving maintenance rebuilds the retry store's free list as if after a reset of the store.
 
 ECC injection
 -------------
