@@ -449,7 +449,7 @@ module tb_host;
 
     // identification and defaults
     read_expect(REG_ID, 32'h4352_5452, ST_DONE, "id");
-    read_expect(REG_VERSION, {16'(COUNTERS), 16'h0100}, ST_DONE, "version");
+    read_expect(REG_VERSION, {16'(COUNTERS), 16'h0300}, ST_DONE, "version");
     read_expect(REG_TICK_CYCLES, 4096, ST_DONE, "tick default");
     read_expect(REG_GAP_TIMEOUT, 4, ST_DONE, "gap default");
     read_expect(REG_WAITING_BOUND, 640, ST_DONE, "waiting default");
