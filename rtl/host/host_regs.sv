@@ -63,6 +63,15 @@ module host_regs
   input  logic [4:0]        link_trained,
   input  logic [19:0][17:0] lane_status,   // link-major: passed, width, slip, tap
 
+  // ENGINE LINK TEST
+  output logic [4:0]        link_test,
+  output logic [4:0]        tap_write,     // pulse: set the tap of one lane of link k
+  output logic [1:0]        tap_lane,
+  output logic [6:0]        tap_value,
+  input  logic [4:0]        test_answered,
+  input  logic [4:0]        test_busy,
+  input  logic [19:0][16:0] lane_errors,   // link-major: in sync, mismatches
+
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
   input  event_t [1:0]      trace_event,   // error events of each slice
@@ -118,7 +127,9 @@ module host_regs
   localparam logic [23:0] REG_TRACE_LO       = 24'h045;
   localparam logic [23:0] REG_LINK_TRAIN     = 24'h050;
   localparam logic [23:0] REG_LINK_CRC_LIMIT = 24'h051;
+  localparam logic [23:0] REG_LINK_TEST      = 24'h052;
   localparam logic [23:0] REG_LANE_FIRST     = 24'h060;  // 0x060 + 4 x link + lane, to 0x073
+  localparam logic [23:0] REG_LANE_ERRORS    = 24'h080;  // 0x080 + 4 x link + lane, to 0x093
   localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
@@ -293,6 +304,26 @@ module host_regs
   assign lane_hit  = reg_select[6:5] == REG_LANE_FIRST[6:5] && reg_select[4:0] < 5'd20;
   assign lane_seen = lane_status[reg_select[4:0]];
 
+  // LINK TEST DECODE
+  // One link at a time, and only an enabled one, can be put in test mode. A write that sets a
+  // bit while another is set is refused, so a test moves to another link by way of 0.
+  logic             errors_hit, test_refused;
+  logic [4:0]       test_wanted, test_added, answered_seen, busy_seen;
+  logic [19:0][16:0] errors_seen;
+
+  always_ff @(posedge clk) begin
+    errors_hit    <= bus_addr[23:5] == REG_LANE_ERRORS[23:5] && bus_addr[4:0] < 5'd20;
+    answered_seen <= test_answered;
+    busy_seen     <= test_busy;
+    errors_seen   <= lane_errors;
+  end
+
+  assign test_wanted  = bus_wdata[4:0];
+  assign test_added   = test_wanted & ~link_test;
+  assign test_refused = (test_wanted & (test_wanted - 5'd1)) != 5'h0
+                        || (test_added != 5'h0 && link_test != 5'h0)
+                        || (test_added & ~cfg.engine_enable) != 5'h0;
+
   // FLOW_CMD kinds 4 and 5 are counter accesses, which the slice takes as HOST_TOUCH
   logic [2:0] command_kind;
   logic       markers_differ, open_blocked, kind_unknown;
@@ -318,6 +349,9 @@ module host_regs
       end else begin
         exec_value = {16'h0, counter_snapshot};
       end
+    end else if (errors_hit) begin
+      exec_value  = {errors_seen[bus_addr[4:0]][16], 15'h0, errors_seen[bus_addr[4:0]][15:0]};
+      exec_refuse = bus_write;
     end else if (!page_hit) begin
       exec_refuse = 1'b1;
     end else begin
@@ -453,13 +487,17 @@ module host_regs
 
         REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained, 3'h0, link_training};
         REG_LINK_CRC_LIMIT[6:0]: exec_value = {24'h0, crc_limit};
+        REG_LINK_TEST[6:0]: begin
+          exec_value  = {11'h0, busy_seen, 3'h0, answered_seen, 3'h0, link_test};
+          exec_refuse = bus_write && test_refused;
+        end
 
         default:
           if (lane_hit) begin
             // a window of all 128 taps reads 127
             exec_value  = {lane_seen[17], 8'h0, lane_seen[16] ? 7'd127 : lane_seen[15:9], 6'h0,
                            lane_seen[8:7], 1'b0, lane_seen[6:0]};
-            exec_refuse = bus_write;
+            exec_refuse = bus_write && !link_test[reg_select[4:2]];
           end else begin
             exec_refuse = 1'b1;
           end
@@ -574,8 +612,23 @@ module host_regs
       link_train   <= '0;
       crc_interval <= 1'b0;
     end else begin
-      link_train   <= (commit_write && selected(REG_LINK_TRAIN[6:0])) ? bus_wdata[4:0] : 5'h0;
+      link_train   <= (commit_write && selected(REG_LINK_TRAIN[6:0])) ? bus_wdata[4:0] :
+                      (commit_write && selected(REG_LINK_TEST[6:0])) ? test_added : 5'h0;
       crc_interval <= now_cycles[12:0] == 13'h1FFF;
+    end
+
+  // LINK TEST AND TAP WRITES
+  always_ff @(posedge clk)
+    if (rst) begin
+      link_test <= '0;
+      tap_write <= '0;
+      tap_lane  <= '0;
+      tap_value <= '0;
+    end else begin
+      if (commit_write && selected(REG_LINK_TEST[6:0])) link_test <= test_wanted;
+      tap_write <= (commit_write && page_hit && lane_hit) ? 5'b1 << reg_select[4:2] : 5'h0;
+      tap_lane  <= reg_select[1:0];
+      tap_value <= bus_wdata[6:0];
     end
 
   // GAP TIMER AND TIMESTAMP

@@ -43,7 +43,17 @@ module engine_rx
   input  logic              crc_interval,  // pulse every 8,192 core cycles, a step of the window
   output logic              training,
   output logic              trained,
-  output logic [3:0][17:0]  lane_status    // passed, width [16:9], slip [8:7], tap [6:0]
+  output logic [3:0][17:0]  lane_status,   // passed, width [16:9], slip [8:7], tap [6:0]
+
+  // TEST MODE
+  input  logic              test,          // level: PRBS test mode
+  input  logic              tap_write,     // pulse: set the tap of one lane
+  input  logic [1:0]        tap_lane,
+  input  logic [6:0]        tap_value,
+  output logic              request_test,  // with train_request: send the test request
+  output logic              test_answered, // every lane has been in sync since the request
+  output logic              test_busy,     // taps moving or counts not yet cleared
+  output logic [3:0][16:0]  lane_errors    // in sync [16], mismatches [15:0]
 );
 
   // ===================================================================
@@ -110,25 +120,33 @@ module engine_rx
   // PATTERN CHECK
   // The core starts every check and asks for the phase snapshot by toggles. The snapshot is
   // taken when lane 0 is in the middle of its period, so the phases of four lanes within
-  // three bits of each other never wrap.
-  logic            clear_core, snap_core, clear_level, snap_level, clear_last;
-  logic            check_clear, snap_done;
-  logic [3:0]      passing;
-  logic [3:0][5:0] phase, snap_phase;
+  // three bits of each other never wrap. In test mode the snapshot carries the PRBS counts
+  // instead and is taken at once. The check start also clears the counts.
+  logic             clear_core, snap_core, clear_level, snap_level, clear_last;
+  logic             testing, scan_level;
+  logic             check_clear, snap_done;
+  logic [3:0]       passing, in_sync, snap_sync;
+  logic [3:0][5:0]  phase, snap_phase;
+  logic [3:0][15:0] errors, snap_errors;
 
-  link_sync #(.WIDTH(2), .STAGES(3)) u_check_ctl (
-    .clk(lane_clk), .rst(1'b0), .d({clear_core, snap_core}), .q({clear_level, snap_level})
+  link_sync #(.WIDTH(3), .STAGES(3)) u_check_ctl (
+    .clk(lane_clk), .rst(1'b0), .d({clear_core, snap_core, testing}),
+    .q({clear_level, snap_level, scan_level})
   );
 
   always_ff @(posedge lane_clk) clear_last <= clear_level;
 
   always_ff @(posedge lane_clk or posedge eng_rst)
     if (eng_rst) begin
-      snap_done  <= 1'b0;
-      snap_phase <= '0;
-    end else if (snap_level != snap_done && phase[0][5:1] == 5'd9) begin
-      snap_done  <= snap_level;
-      snap_phase <= phase;
+      snap_done   <= 1'b0;
+      snap_phase  <= '0;
+      snap_errors <= '0;
+      snap_sync   <= '0;
+    end else if (snap_level != snap_done && (phase[0][5:1] == 5'd9 || scan_level)) begin
+      snap_done   <= snap_level;
+      snap_phase  <= phase;
+      snap_errors <= errors;
+      snap_sync   <= in_sync;
     end
   assign check_clear = clear_level != clear_last;
 
@@ -136,6 +154,11 @@ module engine_rx
     train_check check (
       .clk(lane_clk), .rst(eng_rst), .early(rise_sym[lane]), .late(fall_sym[lane]),
       .clear(check_clear), .passing(passing[lane]), .phase(phase[lane])
+    );
+
+    lane_prbs prbs (
+      .clk(lane_clk), .rst(eng_rst), .early(rise_sym[lane]), .late(fall_sym[lane]),
+      .clear(check_clear), .errors(errors[lane]), .in_sync(in_sync[lane])
     );
   end
 
@@ -187,10 +210,32 @@ module engine_rx
   link_train train (
     .clk, .rst, .enable,
     .train_request, .train_sent, .training, .trained,
+    .test, .tap_write, .tap_lane, .tap_value, .testing, .test_busy,
     .delay_load_n, .delay_move,
     .check_clear(clear_core), .snap_request(snap_core), .passing(passing_core), .snap_taken,
     .snap_phase, .slip(slip_core), .lane_status
   );
+
+  assign request_test = testing;
+
+  // TEST COUNTS
+  // The counts are stable data from the done toggle until the next request, which the core
+  // sends no earlier than the cycle in which it copies them.
+  logic taken_last;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      taken_last    <= 1'b0;
+      lane_errors   <= '0;
+      test_answered <= 1'b0;
+    end else begin
+      taken_last <= snap_taken;
+      if (snap_taken != taken_last && testing) begin
+        for (int lane = 0; lane < 4; lane++) lane_errors[lane] <= {snap_sync[lane], snap_errors[lane]};
+        if (&snap_sync) test_answered <= 1'b1;
+      end
+      if (!testing) test_answered <= 1'b0;
+    end
 
   // The framer sees no word until the link has trained.
   logic [31:0] word;
@@ -523,7 +568,7 @@ module engine_rx
       case (monitor)
         MON_HUNT:
           if (train_host) monitor <= MON_DRAIN;
-          else if (enable && locked && !silent) monitor <= MON_UP;
+          else if (enable && locked && !silent && !test) monitor <= MON_UP;
         MON_UP:
           if (!enable) monitor <= MON_HUNT;
           else if (!locked || silent || crc_over || train_host) begin

@@ -16,6 +16,14 @@ module link_train #(
   output logic             training,
   output logic             trained,
 
+  // TEST MODE
+  input  logic             test,          // the link is in PRBS test mode
+  input  logic             tap_write,     // pulse: set the tap of one lane
+  input  logic [1:0]       tap_lane,
+  input  logic [6:0]       tap_value,
+  output logic             testing,       // the present or next request is the test request
+  output logic             test_busy,     // taps moving or counts not yet cleared
+
   // DELAY CELLS
   output logic             delay_load_n,
   output logic [3:0]       delay_move,
@@ -31,9 +39,9 @@ module link_train #(
   output logic [3:0][17:0] lane_status    // passed, width [16:9], slip [8:7], tap [6:0]
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE, ASK, SENT_WAIT, START_WAIT, SETTLE_WAIT, CHECK_WAIT, EVALUATE, LOAD, CENTRE,
-    SNAP, SCAN, APPLY, DONE, FAIL, RETRY
+    SNAP, SCAN, APPLY, DONE, FAIL, RETRY, TEST_SETTLE, TEST_CLEAR, TEST_FIRST, TEST_HOLD
   } state_t;
 
   state_t      state;
@@ -45,6 +53,8 @@ module link_train #(
   logic [2:0]  spread;           // scan steps since the first lane was found, saturating at 4
   logic        spread_bad;
   logic [3:0][5:0] phase;        // the snapshot, copied when its handshake completes
+  logic [3:0][6:0] target;       // taps that centring moves to, kept through a rejoin
+  logic            retap;        // a tap write waits for the moves
 
   // LANE WINDOWS
   logic [3:0][7:0] run_length, best_length;
@@ -53,6 +63,9 @@ module link_train #(
   logic            sample;
 
   assign sample = state == CHECK_WAIT && timer == '0 && !verify;
+
+  // The windows of the last training survive the rejoin into test mode, so the lane
+  // registers keep their widths.
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     // The run in progress only overtakes the widest one by growing past it, so equality is
@@ -63,10 +76,10 @@ module link_train #(
     assign best = grow && run_length[lane] == best_length[lane];
 
     always_ff @(posedge clk) begin
-      if (state == ASK || (sample && !passing[lane])) run_length[lane] <= '0;
+      if ((state == ASK && !testing) || (sample && !passing[lane])) run_length[lane] <= '0;
       else if (grow) run_length[lane] <= run_length[lane] + 8'd1;
 
-      if (state == ASK) best_length[lane] <= '0;
+      if (state == ASK && !testing) best_length[lane] <= '0;
       else if (best) best_length[lane] <= run_length[lane] + 8'd1;
 
       if (best) best_end[lane] <= tap;
@@ -75,14 +88,15 @@ module link_train #(
       centre[lane] <= best_end[lane] - best_length[lane][7:1];
     end
 
-    assign at_centre[lane] = tap == centre[lane];
+    assign at_centre[lane] = tap == target[lane];
     assign wide[lane]      = int'(best_length[lane]) >= MIN_WIDTH;
     assign hit[lane]       = phase[lane] == scan;
 
     // Registered here so the host's read path does not pull the sweep registers and the
     // centre subtractor across the die, away from the stepping logic.
     always_ff @(posedge clk)
-      lane_status[lane] <= {lane_passed[lane], best_length[lane], slip[lane], centre[lane]};
+      lane_status[lane] <= {lane_passed[lane], best_length[lane], slip[lane],
+                            testing ? target[lane] : centre[lane]};
   end
 
   // SEQUENCE
@@ -105,13 +119,23 @@ module link_train #(
       reached       <= '0;
       lane_passed   <= '0;
       slip          <= '0;
+      testing       <= 1'b0;
+      retap         <= 1'b0;
     end else begin
       train_request <= 1'b0;
       if (timer != '0) timer <= timer - 8'd1;
 
+      if (tap_write && test) begin
+        target[tap_lane] <= tap_value;
+        retap            <= 1'b1;
+      end
+
       unique case (state)
         IDLE:
-          if (enable) state <= ASK;
+          if (enable) begin
+            testing <= test;
+            state   <= ASK;
+          end
 
         ASK: begin
           train_request <= 1'b1;
@@ -125,7 +149,10 @@ module link_train #(
         end
 
         SENT_WAIT:
-          if (train_sent) begin
+          if (train_sent && testing) begin
+            timer <= 8'd2;
+            state <= LOAD;
+          end else if (train_sent) begin
             timer <= 8'(START);
             state <= START_WAIT;
           end
@@ -183,6 +210,7 @@ module link_train #(
         // back to tap 0, then every lane steps up until it reaches its centre
         LOAD:
           if (timer == '0) begin
+            if (!testing) target <= centre;
             delay_load_n <= 1'b1;
             tap          <= '0;
             step_phase   <= '0;
@@ -194,7 +222,10 @@ module link_train #(
           step_phase <= step_phase + 2'd1;
           if (step_phase == 2'd0) begin
             reached <= reached | at_centre;
-            if (&(reached | at_centre)) begin
+            if (&(reached | at_centre) && testing) begin
+              timer <= 8'(SETTLE);
+              state <= TEST_SETTLE;
+            end else if (&(reached | at_centre)) begin
               verify <= 1'b1;
               timer  <= 8'(SETTLE);
               state  <= SETTLE_WAIT;
@@ -254,8 +285,45 @@ module link_train #(
             if (tap == 7'd31) state <= ASK;
           end
 
+        // The clear reaches the lane clock well before the snapshot request that follows it
+        // four cycles later, so the first snapshot after the clear holds cleared counts.
+        TEST_SETTLE:
+          if (timer == '0) begin
+            check_clear <= ~check_clear;
+            timer       <= 8'd4;
+            state       <= TEST_CLEAR;
+          end
+
+        TEST_CLEAR:
+          if (timer == '0 && snap_taken == snap_request) begin
+            snap_request <= ~snap_request;
+            state        <= TEST_FIRST;
+          end
+
+        TEST_FIRST:
+          if (snap_taken == snap_request) state <= TEST_HOLD;
+
+        // snapshots back to back while the host scans, each a few core cycles
+        TEST_HOLD:
+          if (retap) begin
+            retap        <= 1'b0;
+            delay_load_n <= 1'b0;
+            timer        <= 8'd2;
+            state        <= LOAD;
+          end else if (snap_taken == snap_request) begin
+            snap_request <= ~snap_request;
+          end
+
         default: state <= IDLE;
       endcase
+
+      // Leaving test mode asks for training at once. A test request still on its way is
+      // let finish, because its end would otherwise pass for the end of the new request.
+      if (testing && !test && state inside {LOAD, CENTRE, TEST_SETTLE, TEST_CLEAR, TEST_FIRST,
+                                            TEST_HOLD}) begin
+        testing    <= 1'b0;
+        state      <= ASK;
+      end
 
       // a disabled link stops training and asks again when it is enabled
       if (!enable && state != DONE && state != IDLE) begin
@@ -264,6 +332,8 @@ module link_train #(
       end
     end
 
-  assign training = state != IDLE && state != DONE;
+  assign training = state != IDLE && state != DONE && !testing;
+
+  always_ff @(posedge clk) test_busy <= test && !(testing && state == TEST_HOLD && !retap);
 
 endmodule

@@ -6,16 +6,19 @@ module pause_line #(
   input  logic rst,
   input  logic level,                 // pause wanted
   input  logic retrain,               // pulse: send a retrain request
+  input  logic test,                  // with retrain: send the test request instead
   output logic sent,                  // pulse: the request has ended
   output logic line
 );
 
   // A request is 16 cycles low, then eight pulses of 8 cycles high each followed by 8 cycles
   // low, 144 cycles in all, so a high pause level after it never merges with the last pulse.
-  // Step s of the request is high when s >= 16 and s[3] is clear.
+  // Step s of the request is high when s >= 16 and s[3] is clear. The test request has twelve
+  // pulses and ends at step 208.
   localparam int REQUEST = 144;
+  localparam int TEST_REQUEST = 208;
 
-  logic       pending, requesting;
+  logic       pending, requesting, pending_test, requesting_test;
   logic [7:0] count;                  // cycles since the last change, or the request step
   logic [7:0] step;
 
@@ -28,14 +31,19 @@ module pause_line #(
       pending    <= 1'b0;
       requesting <= 1'b0;
       sent       <= 1'b0;
+      pending_test    <= 1'b0;
+      requesting_test <= 1'b0;
     end else begin
       sent <= 1'b0;
-      if (retrain) pending <= 1'b1;
+      if (retrain) begin
+        pending      <= 1'b1;
+        pending_test <= test;
+      end
 
       if (requesting) begin
         count <= step;
         line  <= step >= 8'd16 && !step[3];
-        if (int'(step) == REQUEST) begin
+        if (int'(step) == (requesting_test ? TEST_REQUEST : REQUEST)) begin
           requesting <= 1'b0;
           line       <= level;
           count      <= '0;
@@ -50,6 +58,7 @@ module pause_line #(
       end else if (pending) begin
         pending    <= 1'b0;
         requesting <= 1'b1;
+        requesting_test <= pending_test;
         count      <= '0;
         line       <= 1'b0;
       end else if (level != line) begin

@@ -82,10 +82,17 @@ module router_top
   logic [7:0]  crc_limit;
   logic        crc_interval;
   logic [19:0][17:0] lane_status;
+  logic [4:0]  link_test, tap_write, request_test, test_answered, test_busy;
+  logic [1:0]  tap_lane;
+  logic [6:0]  tap_value;
+  logic [19:0][16:0] lane_errors;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
     logic rst_link, enable, sent, host_request, interval;
     logic [7:0] limit;
+    logic test, tap_set;
+    logic [1:0] lane;
+    logic [6:0] tap;
 
     always_ff @(posedge clk) begin
       rst_link     <= eng_core_rst[k];
@@ -94,6 +101,10 @@ module router_top
       host_request <= train_host[k];
       limit        <= crc_limit;
       interval     <= crc_interval;
+      test         <= link_test[k];
+      tap_set      <= tap_write[k];
+      lane         <= tap_lane;
+      tap          <= tap_value;
     end
 
     // The lane clocks take buffers of their own. nextpnr then promotes only clk and sample_clk,
@@ -111,7 +122,10 @@ module router_top
       .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k]),
       .train_request(train_request[k]), .train_sent(sent), .train_host(host_request),
       .crc_limit(limit), .crc_interval(interval),
-      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4])
+      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4]),
+      .test, .tap_write(tap_set), .tap_lane(lane), .tap_value(tap),
+      .request_test(request_test[k]), .test_answered(test_answered[k]), .test_busy(test_busy[k]),
+      .lane_errors(lane_errors[4*k +: 4])
     );
 
     // The relay resets with the core, not the link, so completions that have left a
@@ -575,7 +589,7 @@ module router_top
     logic             rst_local, pause_all, saturated, draining, degraded, aged;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
-    logic [4:0]       high, retrain, down;
+    logic [4:0]       high, retrain, retrain_test, down;
     logic [1:0]       down_work;
     logic [12:0]      waiting_bound, down_waiting_bound;
     logic [11:0]      parked_bound, down_parked_bound;
@@ -589,6 +603,7 @@ module router_top
       saturated          <= retry_saturated;
       high               <= fifo_high;
       retrain            <= train_request;
+      retrain_test       <= request_test;
       down               <= engine_down;
       down_work          <= down_busy;
       aged               <= down_aged != 0;
@@ -648,7 +663,7 @@ module router_top
     for (genvar k = 0; k < ENGINES; k++) begin : g_line
       pause_line driver (
         .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
-        .sent(train_sent[k]), .line(pause[k])
+        .test(retrain_test[k]), .sent(train_sent[k]), .line(pause[k])
       );
     end
   end
@@ -764,6 +779,7 @@ module router_top
     .link_train(train_host), .crc_limit, .crc_interval,
     .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
     .lane_status(host_end.lanes_seen),
+    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .lane_errors,
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .alert
   );

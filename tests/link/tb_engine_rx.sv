@@ -22,6 +22,11 @@ module tb_engine_rx;
   logic training, trained;
   logic [7:0] crc_limit = 8'd8;
   logic [3:0][17:0] lane_status;
+  logic test = 1'b0, tap_write = 1'b0;
+  logic [1:0] tap_lane = '0;
+  logic [6:0] tap_value = '0;
+  logic request_test, test_answered, test_busy;
+  logic [3:0][16:0] lane_errors;
 
   engine_rx #(.ENGINE(2)) dut (.*);
 
@@ -29,7 +34,8 @@ module tb_engine_rx;
   logic pause_pin;
 
   pause_line pause (
-    .clk, .rst, .level(fifo_high), .retrain(train_request), .sent(train_sent), .line(pause_pin)
+    .clk, .rst, .level(fifo_high), .retrain(train_request), .test(request_test), .sent(train_sent),
+    .line(pause_pin)
   );
 
   int interval_cycle = 0;
