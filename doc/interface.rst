@@ -25,6 +25,17 @@ When the request has ended the engine sends exactly 1,024 training frames back t
 
 The lane delays, slips and window widths chosen by the last training are in the lane registers (0x060 to 0x073, Host port).
 
+Test request
+~~~~~~~~~~~~
+
+The router can also ask an engine for a bit error test of its lanes (Bring-up and field service, Engine link eye scan, in the specification). The test request is the training request with twelve high pulses instead of eight (Pause lines, below). It is sent only while the link is down, after the rejoin that follows a LINK_TEST write, and the router asks for training again when the host ends the test.
+
+* The engine counts the high pulses of a request. Ten or more mean the test request, and fewer mean the training request.
+* After the test request has ended the engine finishes the frame in progress and then sends PRBS-31 (x^31 + x^28 + 1) on each of its four lanes, each lane from a state of its own that is not all zeros, every bit in the lane's own bit time. It starts no later than 1.5 us after the end of the request.
+* The engine sends no other frame until the next request, which is a training request or, after a reset of the link, the test request again. It holds its completions meanwhile, as during training.
+
+A lane that is stuck low passes the router's check, because the all-zero sequence also meets the PRBS recurrence. The engine must therefore never send a lane of zeros in place of the sequence.
+
 CRC errors and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -65,7 +76,7 @@ An engine-down event that has waited DOWN_EVENT_AGE core cycles (1,350 after res
 
 A pause line rises as soon as a pause is wanted, and once high it stays high for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high time shorter than that. A low time can be short. Only the retrain request below has high pulses shorter than 300 ns.
 
-The same line carries the retrain request, a pattern that no pause can make. It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles, each followed by 8 core cycles low, and then returns to its pause level. The request takes 144 core cycles (1.60 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other.
+The same line carries the retrain request, a pattern that no pause can make, and the test request, which has twelve pulses instead of eight and takes 208 core cycles (2.31 us). It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles, each followed by 8 core cycles low, and then returns to its pause level. The request takes 144 core cycles (1.60 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +91,8 @@ The same line carries the retrain request, a pattern that no pause can make. It 
      - low
    * - 144 on
      - pause level, high for at least 64 cycles
+   * - test request: 16 + 16j to 23 + 16j, j = 0 to 11
+     - high (pulse j), low between the pulses, pause level from 208 on
 
 An engine that sees four consecutive high pulses, each shorter than 300 ns and separated by lows shorter than 300 ns, treats them as a request. It can tell that the request has ended once the line has kept one level for 300 ns after the last pulse, which is still well inside the 1.5 us it has to start the training sequence. Requests are sent only while the link is down, so a pause that is wanted during one is not urgent. It shows at the end of the request.
 

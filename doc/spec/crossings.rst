@@ -14,6 +14,10 @@ Every signal that passes between two clocks goes through one of three structures
      - engine words; read pointer back
      - 8 x 32 FIFO, 4-bit Gray pointers, 2 flip-flops into the core, 3 into the engine clock
      - below 5 ns
+   * - engine k, core
+     - training check results, phase snapshot, eye scan counts and sync flags; check start, snapshot request, test mode level and bit slips back
+     - levels and toggles through 2 flip-flops into the core and 3 into the engine clock (the slips 2), snapshot data held stable from its done toggle until the next request
+     - below 5 ns
    * - sample, core
      - credit symbol pairs of the three channels; read pointers back
      - one 8 x 8 FIFO a channel, 4-bit Gray pointers, 2 flip-flops each way

@@ -352,11 +352,21 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - RW
      - 8
      - [7:0] CRC errors of one link within its sliding window of 65,536 core cycles that take it down for a retrain, 0 disables
+   * - 0x052
+     - LINK_TEST
+     - RW
+     - 0
+     - write [4:0] the link in PRBS test mode. Read [4:0] links in test mode, [12:8] links whose engine has answered the test request, [20:16] links whose taps are moving or whose counts are not yet cleared
    * - 0x060 + 4k + l
      - LANE(k, l)
+     - R, W in test
+     - 0
+     - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check. A write while link k is in test mode sets the tap from [6:0]
+   * - 0x080 + 4k + l
+     - LANE_ERRORS(k, l)
      - R
      - 0
-     - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check
+     - lane l of engine link k: [15:0] mismatches of the PRBS checker, saturating, [31] lane in sync
    * - 0x100 + 2i
      - COUNT_LO(i)
      - R
@@ -592,6 +602,15 @@ The lane registers hold the results of the link's latest delay sweep. The width,
 LINK_CRC_LIMIT takes effect at once. A link goes down when the count of its window is at or above the limit, so a limit written at or below that count takes an up link down. The unit pulses ``crc_interval`` once every 8,192 core cycles, when the low 13 bits of the cycle count are all ones, and each pulse ends one step of the eight that make up a link's window.
 
 The host testbench (link_training) reads both link registers with the status inputs driven, writes the limit and a retrain of links 2 and 4 and sees a single pulse of link_train, reads all 20 lane registers from random lane status including a window of 128 taps, sees a write to a lane register and a read of 0x074 refused, and measures 8,192 core cycles between crc_interval pulses. A copy whose lane registers read 126 for a window of 128 taps fails it.
+
+Link test
+---------
+
+A LINK_TEST write is refused when it sets more than one bit, when it sets a bit while another link is in test mode, or when it sets the bit of a link that is disabled in ENGINE_ENABLE. To move the test to another link the host first writes 0. A write of the bit that is already set is accepted and changes nothing. For each newly set bit the unit pulses ``link_train`` as a LINK_TRAIN write does, so the link goes down and rejoins, and it holds the bit as the level ``link_test``. Clearing the bit ends the test without a pulse, because the link is already down.
+
+A LANE(k, l) write is accepted only while bit k of LINK_TEST is set, and it pulses bit k of ``tap_write`` with the lane in ``tap_lane`` and bits [6:0] in ``tap_value``. Other writes of the lane registers stay refused. The answered and busy bits and the 20 counts enter the unit through registers of their own (``answered_seen``, ``busy_seen``, ``errors_seen``), so the paths from the receivers end in flip-flops beside the bus. LANE_ERRORS(k, l) reads the copy of the last snapshot of the lane even when its link is no longer in test mode, and a write to it is refused. 0x094 to 0x09F are refused like any unlisted address.
+
+The busy bit of a link is set in a read four core cycles after the LINK_TEST write that sets its test bit is done, and five after a LANE write. Any later access therefore finds it set, since a QSPI access takes far longer.
 
 Gap timer
 ---------

@@ -160,6 +160,34 @@ The monitor waits for the completion FIFO to drain before it asks for the rejoin
 
 ``enable`` low keeps the link down without counting, draining or asking for a rejoin. While ``rst`` is asserted ``cpl_valid`` is low, gated by ``rst`` itself because the synchronous reset clears the output stage one edge late.
 
+Eye scan test mode
+~~~~~~~~~~~~~~~~~~
+
+The registers, states and figures of the eye scan are given in the specification (Bring-up and field service, Engine link eye scan). Here we describe how the receiver carries them out.
+
+PRBS checker
+    Each lane has a ``lane_prbs`` behind its bit slip, on ``lane_clk``, so it sees the same two bits a cycle as the pattern check. It keeps the last 31 bits and predicts each new bit as the XOR of the bits 28 and 31 before it. The mismatches of each pair are registered and then added to a 17-bit count that stops once its top bit is set. The top bit travels with the count to the register bus, whose read multiplexer shows 65,535 while it is set. A saturating multiplexer at the end of the carry chain was the critical path of ``lane_clk`` on commit 6b6fd9c (226.9 MHz on seed 2, against 267 MHz), and one after the register cost 16 LUT4 a lane, 320 in all, where the read side needs 16. A run counter of clean bits sets ``in_sync`` at 64 and is reset by a mismatch. The engine domain reset clears the checker. The count is cleared by the toggle that starts a training check, so training clears it too, which does no harm.
+
+Entry
+    The host port pulses ``train_host`` for a newly set LINK_TEST bit and holds the bit as the level ``test``. The monitor takes the link down, drains and rejoins as for LINK_TRAIN. After the reset ``link_train`` leaves IDLE with ``testing`` set, so ``request_test`` goes with its ``train_request`` and the pause line sends the 208-cycle test request. The request does not clear the window registers, so the lane registers keep the widths of the last training. When ``train_sent`` arrives the delay cells are loaded to tap 0 and centred on the target taps exactly as after a sweep (LOAD and CENTRE), which restores the taps of the last training. After SETTLE cycles the check toggle clears the counts, and four cycles later the first snapshot is asked for. When it is back the link is in TEST_HOLD and ``test_busy`` drops.
+
+Target taps
+    ``target`` holds one tap per lane. Centring after a sweep loads it from the centres, and a LANE write in test mode (``tap_write``) sets one lane of it and marks a retap. It has no reset, so it keeps its value through the rejoin into test mode and through an engine domain reset during the test, after which the router sends the test request again and moves the lanes back to the same taps. In TEST_HOLD a retap loads all four cells to tap 0 again and centres them, because the cells share LOADN, and the settle, clear and first snapshot follow as at entry. A write that arrives while the taps move marks a further retap. The lane registers show ``target`` as the tap while the link is in test mode. Their passed bit and slip read 0, because the rejoin clears them.
+
+Status
+    ``test_busy`` is registered from ``test`` and the state, and is set from the LINK_TEST write, through the rejoin and every retap, until the link is in TEST_HOLD with no retap waiting. Through the host port it is seen four core cycles after the write that causes it, far less than the next QSPI access takes. ``test_answered`` is set by the first snapshot in which all four lanes are in sync and cleared by the link reset and at the end of test mode. LINK_TRAIN bits [4:0] do not count a link in test mode as training.
+
+Keeping the link down
+    ``trained`` stays low in test mode, so the framer receives no word and cannot lock. The monitor also refuses the step from hunt to up while ``test`` is high. The link therefore counts as down, and ``engine_down`` holds for its flows, for the whole test.
+
+Exit
+    When ``test`` falls, ``link_train`` goes to ASK without ``testing`` from any test state after the end of the test request. A test request that is still being sent is allowed to finish, because its ``train_sent`` would otherwise be taken as the end of the training request. The training request follows, the windows are cleared, and the link trains and comes up as after a rejoin.
+
+Counts into the core
+    The counts and sync flags cross by the snapshot handshake of training. In test mode the core asks for a snapshot as soon as the last one is back. A synchronized copy of ``testing`` tells the engine side to take the snapshot at once instead of waiting for lane 0 to reach the middle of its period. The decision is registered ahead of the enables of the 140 snapshot flip-flops, so the copy is one ``lane_clk`` cycle after the decision in both modes, which moves the training phases by one cycle for all four lanes together. The core copies the 72 bits into ``lane_errors`` at each toggle of ``snap_taken`` in test mode. In the unit testbench a snapshot returned every 50 ns (19,969 in 1 ms), so a count read through the host port is well under 1 us old.
+
+A lane that the engine leaves low meets the recurrence, because the all-zero sequence is a PRBS-31 sequence too. The checker then counts mismatches only in the first 31 bits and afterwards shows the lane in sync with no errors. The interface document forbids the engine from sending zeros in place of the sequence, but a fault on the board that holds a lane low is not found by the count.
+
 Credit receiver
 ---------------
 
@@ -289,6 +317,14 @@ Clock crossings
      - core, delay cells
      - asynchronous controls, each change followed by a settling time
      - none
+   * - test mode level
+     - core, ``lane_clk``
+     - level, changed only at the entry to test mode and at its end, with the check start and snapshot request
+     - 3
+   * - test counts and sync flags
+     - ``lane_clk``, core
+     - 68 bits held from the snapshot until the next request, copied in the core after the done toggle
+     - none, stable data
    * - credit symbol pairs
      - ``sample_clk``, core
      - 8 x 8 LUT RAM FIFO, Gray pointers of 4 bits

@@ -70,7 +70,7 @@ module host_regs
   output logic [6:0]        tap_value,
   input  logic [4:0]        test_answered,
   input  logic [4:0]        test_busy,
-  input  logic [19:0][16:0] lane_errors,   // link-major: in sync, mismatches
+  input  logic [19:0][17:0] lane_errors,   // link-major: in sync, past 65,535, mismatches
 
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
@@ -307,9 +307,10 @@ module host_regs
   // LINK TEST DECODE
   // One link at a time, and only an enabled one, can be put in test mode. A write that sets a
   // bit while another is set is refused, so a test moves to another link by way of 0.
-  logic             errors_hit, test_refused;
-  logic [4:0]       test_wanted, test_added, answered_seen, busy_seen;
-  logic [19:0][16:0] errors_seen;
+  logic              errors_hit, test_refused;
+  logic [4:0]        test_wanted, test_added, answered_seen, busy_seen;
+  logic [19:0][17:0] errors_seen;
+  logic [17:0]       errors_read;
 
   always_ff @(posedge clk) begin
     errors_hit    <= bus_addr[23:5] == REG_LANE_ERRORS[23:5] && bus_addr[4:0] < 5'd20;
@@ -318,6 +319,7 @@ module host_regs
     errors_seen   <= lane_errors;
   end
 
+  assign errors_read  = errors_seen[bus_addr[4:0]];
   assign test_wanted  = bus_wdata[4:0];
   assign test_added   = test_wanted & ~link_test;
   assign test_refused = (test_wanted & (test_wanted - 5'd1)) != 5'h0
@@ -350,7 +352,7 @@ module host_regs
         exec_value = {16'h0, counter_snapshot};
       end
     end else if (errors_hit) begin
-      exec_value  = {errors_seen[bus_addr[4:0]][16], 15'h0, errors_seen[bus_addr[4:0]][15:0]};
+      exec_value  = {errors_read[17], 15'h0, errors_read[16] ? 16'hFFFF : errors_read[15:0]};
       exec_refuse = bus_write;
     end else if (!page_hit) begin
       exec_refuse = 1'b1;

@@ -53,7 +53,7 @@ module engine_rx
   output logic              request_test,  // with train_request: send the test request
   output logic              test_answered, // every lane has been in sync since the request
   output logic              test_busy,     // taps moving or counts not yet cleared
-  output logic [3:0][16:0]  lane_errors    // in sync [16], mismatches [15:0]
+  output logic [3:0][17:0]  lane_errors    // in sync [17], past 65,535 [16], mismatches [15:0]
 );
 
   // ===================================================================
@@ -124,10 +124,10 @@ module engine_rx
   // instead and is taken at once. The check start also clears the counts.
   logic             clear_core, snap_core, clear_level, snap_level, clear_last;
   logic             testing, scan_level;
-  logic             check_clear, snap_done;
+  logic             check_clear, snap_take, snap_done;
   logic [3:0]       passing, in_sync, snap_sync;
   logic [3:0][5:0]  phase, snap_phase;
-  logic [3:0][15:0] errors, snap_errors;
+  logic [3:0][16:0] errors, snap_errors;
 
   link_sync #(.WIDTH(3), .STAGES(3)) u_check_ctl (
     .clk(lane_clk), .rst(1'b0), .d({clear_core, snap_core, testing}),
@@ -136,17 +136,22 @@ module engine_rx
 
   always_ff @(posedge lane_clk) clear_last <= clear_level;
 
+  // The decision is registered ahead of the 140 enables, so the copy is one cycle later.
   always_ff @(posedge lane_clk or posedge eng_rst)
     if (eng_rst) begin
+      snap_take   <= 1'b0;
       snap_done   <= 1'b0;
       snap_phase  <= '0;
       snap_errors <= '0;
       snap_sync   <= '0;
-    end else if (snap_level != snap_done && (phase[0][5:1] == 5'd9 || scan_level)) begin
-      snap_done   <= snap_level;
-      snap_phase  <= phase;
-      snap_errors <= errors;
-      snap_sync   <= in_sync;
+    end else begin
+      snap_take <= snap_level != snap_done && !snap_take && (phase[0][5:1] == 5'd9 || scan_level);
+      if (snap_take) begin
+        snap_done   <= snap_level;
+        snap_phase  <= phase;
+        snap_errors <= errors;
+        snap_sync   <= in_sync;
+      end
     end
   assign check_clear = clear_level != clear_last;
 

@@ -85,7 +85,7 @@ module router_top
   logic [4:0]  link_test, tap_write, request_test, test_answered, test_busy;
   logic [1:0]  tap_lane;
   logic [6:0]  tap_value;
-  logic [19:0][16:0] lane_errors;
+  logic [19:0][17:0] lane_errors;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
     logic rst_link, enable, sent, host_request, interval;

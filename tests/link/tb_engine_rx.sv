@@ -26,7 +26,7 @@ module tb_engine_rx;
   logic [1:0] tap_lane = '0;
   logic [6:0] tap_value = '0;
   logic request_test, test_answered, test_busy;
-  logic [3:0][16:0] lane_errors;
+  logic [3:0][17:0] lane_errors;
 
   engine_rx #(.ENGINE(2)) dut (.*);
 
