@@ -236,7 +236,8 @@ module engine_rx
     end else begin
       taken_last <= snap_taken;
       if (snap_taken != taken_last && testing) begin
-        for (int lane = 0; lane < 4; lane++) lane_errors[lane] <= {snap_sync[lane], snap_errors[lane]};
+        for (int lane = 0; lane < 4; lane++)
+          lane_errors[lane] <= {snap_sync[lane], snap_errors[lane]};
         if (&snap_sync) test_answered <= 1'b1;
       end
       if (!testing) test_answered <= 1'b0;

@@ -13,25 +13,30 @@ module lane_prbs (
   // the checker follows any phase of the sequence. history[0] is the newest bit.
   logic [30:0] history;
   logic        miss_early, miss_late;
-  logic [1:0]  misses;                // mismatches of the last pair
-  logic [6:0]  clean;                 // bits since the last mismatch, stops past 64
+  logic        missed_early, missed_late; // the last pair, registered
+  logic [1:0]  misses;                   // their number
+  logic [6:0]  clean;                    // bits since the last mismatch, stops past 64
 
   assign miss_early = early != (history[30] ^ history[27]);
   assign miss_late  = late != (history[29] ^ history[26]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      history <= '0;
-      misses  <= '0;
-      clean   <= '0;
-      errors  <= '0;
+      history      <= '0;
+      missed_early <= 1'b0;
+      missed_late  <= 1'b0;
+      misses       <= '0;
+      clean        <= '0;
+      errors       <= '0;
     end else begin
-      history <= {history[28:0], early, late};
-      misses  <= {miss_early && miss_late, miss_early != miss_late};
+      history      <= {history[28:0], early, late};
+      missed_early <= miss_early;
+      missed_late  <= miss_late;
+      misses       <= {miss_early && miss_late, miss_early != miss_late};
 
-      if (miss_late)       clean <= '0;
-      else if (miss_early) clean <= 7'd1;
-      else if (!clean[6])  clean <= clean + 7'd2;
+      if (missed_late)       clean <= '0;
+      else if (missed_early) clean <= 7'd1;
+      else if (!clean[6])    clean <= clean + 7'd2;
 
       // The count stops once bit 16 is set. The register bus shows 65,535 from then on, so
       // no saturation logic sits at the end of the carry chain or in every lane.

@@ -64,9 +64,6 @@ module link_train #(
 
   assign sample = state == CHECK_WAIT && timer == '0 && !verify;
 
-  // The windows of the last training survive the rejoin into test mode, so the lane
-  // registers keep their widths.
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     // The run in progress only overtakes the widest one by growing past it, so equality is
     // the whole comparison.
@@ -75,6 +72,7 @@ module link_train #(
     assign grow = sample && passing[lane];
     assign best = grow && run_length[lane] == best_length[lane];
 
+    // The test request keeps the windows, so the lane registers show the last training.
     always_ff @(posedge clk) begin
       if ((state == ASK && !testing) || (sample && !passing[lane])) run_length[lane] <= '0;
       else if (grow) run_length[lane] <= run_length[lane] + 8'd1;
