@@ -76,7 +76,7 @@ An engine-down event that has waited DOWN_EVENT_AGE core cycles (1,350 after res
 
 A pause line rises as soon as a pause is wanted, and once high it stays high for at least 64 core cycles (711 ns at 90 MHz), so no pause ever gives a high time shorter than that. A low time can be short. Only the retrain request below has high pulses shorter than 300 ns.
 
-The same line carries the retrain request, a pattern that no pause can make, and the test request, which has twelve pulses instead of eight and takes 208 core cycles (2.31 us). It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles, each followed by 8 core cycles low, and then returns to its pause level. The request takes 144 core cycles (1.60 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other.
+The same line carries the retrain request, a pattern that no pause can make. It starts when the line has held its level for 64 cycles. The line is driven low for 16 core cycles, then gives eight high pulses of 8 core cycles, each followed by 8 core cycles low, and then returns to its pause level. The request takes 144 core cycles (1.60 us), and it ends when the line returns to its pause level. A high level that follows is held for 64 cycles like any other. The test request is the same pattern with twelve pulses instead of eight, and it takes 208 core cycles (2.31 us).
 
 .. list-table::
    :header-rows: 1

@@ -188,6 +188,32 @@ Counts into the core
 
 A lane that the engine leaves low meets the recurrence, because the all-zero sequence is a PRBS-31 sequence too. The checker then counts mismatches only in the first 31 bits and afterwards shows the lane in sync with no errors. The interface document forbids the engine from sending zeros in place of the sequence, but a fault on the board that holds a lane low is not found by the count.
 
+Size and timing of the eye scan
+    We measured commit be039ba against 21824a8 with ``flow/growth.sh`` (each unit alone, synth_ecp5 -nowidelut) and ran ``tests/link/ooc.sh`` on be039ba.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Unit
+         - LUT4 before, after
+         - Flip-flops before, after
+         - DP16KD
+       * - engine_rx, one link
+         - 1,120, 1,376 (+256)
+         - 1,199, 1,589 (+390)
+         - 2, 2
+       * - host_regs
+         - 3,212, 3,592 (+380)
+         - 2,637, 3,027 (+390)
+         - 8, 8
+
+    Five receivers grow by 1,280 LUT4 and 1,950 flip-flops, against the 1,200 and 1,300 of the estimate in the specification. The flip-flops of one link are about 236 in the four checkers (history, mismatch registers, clean run and count), 73 in the engine-side snapshot, 72 in the core copy and about 35 in the test control and the target taps. The estimate left out the two copies that the crossing and the register bus need. The register bus grows by 380 LUT4 and 390 flip-flops, against 250 and 120 for every new register of the release. Most of it is the register stage of the 20 counts (360 flip-flops) and the 20-way read multiplexer of 18 bits. The pause line adds two flip-flops a link. ``growth.sh`` marks both units over its limit of 10%, which is the growth rule of release 2.x and not the budget of this release.
+
+    Out of context (``IOLOGIC = 0``) the receiver synthesizes to 1,369 LUT4, 193 CCU2C, 1,600 flip-flops, 2 DP16KD and 8 LUT RAM. After routing, ``lane_clk`` reaches 295.1 MHz on seed 1 and 300.6 MHz on seed 2 against 267 MHz, and the core clock 156.0 and 149.3 MHz against 120 MHz. The longest path between the two clocks is 2.81 ns from ``lane_clk`` to the core and 1.19 ns back, under the 5 ns bound. The whole design was not synthesized or placed with the eye scan, so its fill of the device is not known.
+
+Verification of the eye scan
+    The committed testbenches do not exercise the test mode yet. ``tb_engine_rx`` and the host testbench tie the new inputs idle and pass unchanged. On be039ba an uncommitted copy of ``tb_engine_rx`` with an engine that answers the test request with PRBS-31 ran the entry, a single flipped bit (counted three times), a scan of lane 1 over every third tap (errors at taps 39 to 57, where the model's setup and hold window lies, and none elsewhere), saturation after 1 ms in the window, an engine reset during the test, a lane held low, and the end of the test with retraining and traffic, on seeds 1 to 3. An uncommitted copy of the host testbench checked the refusals, the pulses and the reads of LINK_TEST, LANE and LANE_ERRORS.
+
 Credit receiver
 ---------------
 
