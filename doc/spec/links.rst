@@ -209,7 +209,7 @@ Size and timing of the eye scan
 
     Five receivers grow by 1,280 LUT4 and 1,950 flip-flops, against the 1,200 and 1,300 of the estimate in the specification. The flip-flops of one link are about 236 in the four checkers (history, mismatch registers, clean run and count), 73 in the engine-side snapshot, 72 in the core copy and about 35 in the test control and the target taps. The estimate left out the two copies that the crossing and the register bus need. The register bus grows by 380 LUT4 and 390 flip-flops, against 250 and 120 for every new register of the release. Most of it is the register stage of the 20 counts (360 flip-flops) and the 20-way read multiplexer of 18 bits. The pause line adds two flip-flops a link. ``growth.sh`` marks both units over its limit of 10%, which is the growth rule of release 2.x and not the budget of this release.
 
-    Out of context (``IOLOGIC = 0``) the receiver synthesizes to 1,369 LUT4, 193 CCU2C, 1,600 flip-flops, 2 DP16KD and 8 LUT RAM. After routing, ``lane_clk`` reaches 295.1 MHz on seed 1 and 300.6 MHz on seed 2 against 267 MHz, and the core clock 156.0 and 149.3 MHz against 120 MHz. The longest path between the two clocks is 2.81 ns from ``lane_clk`` to the core and 1.19 ns back, under the 5 ns bound. The whole design was not synthesized or placed with the eye scan, so its fill of the device is not known.
+    Out of context (``IOLOGIC = 0``) the receiver synthesizes to 1,369 LUT4, 193 CCU2C, 1,600 flip-flops, 2 DP16KD and 8 LUT RAM. After routing, ``lane_clk`` reaches 295.1 MHz on seed 1 and 300.6 MHz on seed 2 against 267 MHz, and the core clock 156.0 and 149.3 MHz against 120 MHz. The longest path between the two clocks is 2.81 ns from ``lane_clk`` to the core and 1.19 ns back, under the 5 ns bound. ``make synth`` of ccbc871, whose RTL is that of be039ba, gives 57,471 LUT4, 4,970 CCU2C, 41,614 flip-flops and 205 DP16KD for the whole router, against 55,887, 4,776, 39,240 and 205 for the release 2.1 candidate 15127f4, which has the RTL of 21824a8. That is 1,584 LUT4, 194 CCU2C and 2,374 flip-flops more. The design was not placed with the eye scan, so its fill of the device after packing is not known.
 
 Verification of the eye scan
     The committed testbenches do not exercise the test mode yet. ``tb_engine_rx`` and the host testbench tie the new inputs idle and pass unchanged. On be039ba an uncommitted copy of ``tb_engine_rx`` with an engine that answers the test request with PRBS-31 ran the entry, a single flipped bit (counted three times), a scan of lane 1 over every third tap (errors at taps 39 to 57, where the model's setup and hold window lies, and none elsewhere), saturation after 1 ms in the window, an engine reset during the test, a lane held low, and the end of the test with retraining and traffic, on seeds 1 to 3. An uncommitted copy of the host testbench checked the refusals, the pulses and the reads of LINK_TEST, LANE and LANE_ERRORS.
