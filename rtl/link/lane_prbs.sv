@@ -16,6 +16,10 @@ module lane_prbs (
   logic        missed_early, missed_late; // the last pair, registered
   logic [1:0]  misses;                   // their number
   logic [6:0]  clean;                    // bits since the last mismatch, stops past 64
+  logic        zeros;                    // the last 31 bits were all zeros
+
+  // A lane held low satisfies the recurrence, so 31 zeros in a row, which PRBS-31 never
+  // sends, count as two mismatches a cycle until a one arrives.
 
   assign miss_early = early != (history[30] ^ history[27]);
   assign miss_late  = late != (history[29] ^ history[26]);
@@ -26,13 +30,15 @@ module lane_prbs (
       missed_early <= 1'b0;
       missed_late  <= 1'b0;
       misses       <= '0;
+      zeros        <= 1'b0;
       clean        <= '0;
       errors       <= '0;
     end else begin
       history      <= {history[28:0], early, late};
+      zeros        <= history == '0;
       missed_early <= miss_early;
-      missed_late  <= miss_late;
-      misses       <= {miss_early && miss_late, miss_early != miss_late};
+      missed_late  <= miss_late || zeros;
+      misses       <= zeros ? 2'd2 : {miss_early && miss_late, miss_early != miss_late};
 
       if (missed_late)       clean <= '0;
       else if (missed_early) clean <= 7'd1;
