@@ -88,7 +88,7 @@ module host_regs
   output logic [6:0]        tap_value,
   input  logic [4:0]        test_answered,
   input  logic [4:0]        test_busy,
-  input  logic [19:0][17:0] lane_errors,   // link-major: in sync, past 65,535, mismatches
+  input  logic [3:0][17:0]  test_errors,   // lanes of the last link in test: in sync, past 65,535, mismatches
 
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
@@ -365,17 +365,18 @@ module host_regs
   // bit while another is set is refused, so a test moves to another link by way of 0.
   logic              errors_hit, test_refused;
   logic [4:0]        test_wanted, test_added, answered_seen, busy_seen;
-  logic [19:0][17:0] errors_seen;
+  logic [3:0][17:0]  errors_seen;
+  logic [2:0]        tested_link;      // the last link put into test mode
   logic [17:0]       errors_read;
 
   always_ff @(posedge clk) begin
     errors_hit    <= bus_addr[23:5] == REG_LANE_ERRORS[23:5] && bus_addr[4:0] < 5'd20;
     answered_seen <= test_answered;
     busy_seen     <= test_busy;
-    errors_seen   <= lane_errors;
+    errors_seen   <= test_errors;
   end
 
-  assign errors_read  = errors_seen[bus_addr[4:0]];
+  assign errors_read  = bus_addr[4:2] == tested_link ? errors_seen[bus_addr[1:0]] : '0;
   assign test_wanted  = bus_wdata[4:0];
   assign test_added   = test_wanted & ~link_test;
   assign test_refused = (test_wanted & (test_wanted - 5'd1)) != 5'h0
@@ -785,12 +786,16 @@ module host_regs
   // LINK TEST AND TAP WRITES
   always_ff @(posedge clk)
     if (rst) begin
-      link_test <= '0;
-      tap_write <= '0;
+      link_test   <= '0;
+      tested_link <= 3'd7;
+      tap_write   <= '0;
       tap_lane  <= '0;
       tap_value <= '0;
     end else begin
       if (commit_write && selected(REG_LINK_TEST[6:0])) link_test <= test_wanted;
+      if (commit_write && selected(REG_LINK_TEST[6:0]))
+        for (int k = 0; k < 5; k++)
+          if (test_wanted[k]) tested_link <= 3'(k);
       tap_write <= (commit_write && page_hit && lane_hit) ? 5'b1 << reg_select[4:2] : 5'h0;
       tap_lane  <= reg_select[1:0];
       tap_value <= bus_wdata[6:0];

@@ -51,9 +51,10 @@ module engine_rx
   input  logic [1:0]        tap_lane,
   input  logic [6:0]        tap_value,
   output logic              request_test,  // with train_request: send the test request
-  output logic              test_answered, // every lane has been in sync since the request
   output logic              test_busy,     // taps moving or counts not yet cleared
-  output logic [3:0][17:0]  lane_errors    // in sync [17], past 65,535 [16], mismatches [15:0]
+  output logic [31:0]       test_word,     // the crossing's words, for the shared PRBS checker
+  output logic              test_word_valid,
+  output logic              test_clear     // pulse: the taps have settled, restart the counts
 );
 
   // ===================================================================
@@ -120,14 +121,12 @@ module engine_rx
   // PATTERN CHECK
   // The core starts every check and asks for the phase snapshot by toggles. The snapshot is
   // taken when lane 0 is in the middle of its period, so the phases of four lanes within
-  // three bits of each other never wrap. In test mode the snapshot carries the PRBS counts
-  // instead and is taken at once. The check start also clears the counts.
+  // three bits of each other never wrap. In test mode the snapshot is taken at once.
   logic             clear_core, snap_core, clear_level, snap_level, clear_last;
   logic             testing, scan_level;
   logic             check_clear, snap_take, snap_done;
-  logic [3:0]       passing, in_sync, snap_sync;
+  logic [3:0]       passing;
   logic [3:0][5:0]  phase, snap_phase;
-  logic [3:0][16:0] errors, snap_errors;
 
   link_sync #(.WIDTH(3), .STAGES(3)) u_check_ctl (
     .clk(lane_clk), .rst(1'b0), .d({clear_core, snap_core, testing}),
@@ -142,15 +141,11 @@ module engine_rx
       snap_take   <= 1'b0;
       snap_done   <= 1'b0;
       snap_phase  <= '0;
-      snap_errors <= '0;
-      snap_sync   <= '0;
     end else begin
       snap_take <= snap_level != snap_done && !snap_take && (phase[0][5:1] == 5'd9 || scan_level);
       if (snap_take) begin
         snap_done   <= snap_level;
         snap_phase  <= phase;
-        snap_errors <= errors;
-        snap_sync   <= in_sync;
       end
     end
   assign check_clear = clear_level != clear_last;
@@ -159,11 +154,6 @@ module engine_rx
     train_check check (
       .clk(lane_clk), .rst(eng_rst), .early(rise_sym[lane]), .late(fall_sym[lane]),
       .clear(check_clear), .passing(passing[lane]), .phase(phase[lane])
-    );
-
-    lane_prbs prbs (
-      .clk(lane_clk), .rst(eng_rst), .early(rise_sym[lane]), .late(fall_sym[lane]),
-      .clear(check_clear), .errors(errors[lane]), .in_sync(in_sync[lane])
     );
   end
 
@@ -223,26 +213,6 @@ module engine_rx
 
   assign request_test = testing;
 
-  // TEST COUNTS
-  // The counts are stable data from the done toggle until the next request, which the core
-  // sends no earlier than the cycle in which it copies them.
-  logic taken_last;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      taken_last    <= 1'b0;
-      lane_errors   <= '0;
-      test_answered <= 1'b0;
-    end else begin
-      taken_last <= snap_taken;
-      if (snap_taken != taken_last && testing) begin
-        for (int lane = 0; lane < 4; lane++)
-          lane_errors[lane] <= {snap_sync[lane], snap_errors[lane]};
-        if (&snap_sync) test_answered <= 1'b1;
-      end
-      if (!testing) test_answered <= 1'b0;
-    end
-
   // The framer sees no word until the link has trained.
   logic [31:0] word;
   logic        word_valid, word_seen;
@@ -257,6 +227,19 @@ module engine_rx
     end
     word <= fifo_word;
   end
+
+  // TEST WORDS
+  // In test mode the words go to the shared PRBS checker of the top level instead of the
+  // framer, with a clear for every check start of the training.
+  logic clear_last_core;
+
+  always_ff @(posedge clk) begin
+    clear_last_core <= clear_core;
+    test_clear      <= !rst && testing && clear_core != clear_last_core;
+  end
+
+  assign test_word       = word;
+  assign test_word_valid = word_seen && testing;
 
   // FRAMER STATE
   logic        tracking;          // an alignment is chosen and frames are produced

@@ -89,10 +89,12 @@ module router_top
   logic [7:0]  crc_limit;
   logic        crc_interval;
   logic [19:0][17:0] lane_status;
-  logic [4:0]  link_test, tap_write, request_test, test_answered, test_busy;
+  logic [4:0]  link_test, tap_write, request_test, test_answered, test_busy, train_busy;
   logic [1:0]  tap_lane;
   logic [6:0]  tap_value;
-  logic [19:0][17:0] lane_errors;
+  logic [4:0][31:0] test_word;
+  logic [4:0]  test_word_valid, test_clear;
+  logic [3:0][17:0] test_errors;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
     logic rst_link, enable, sent, host_request, interval;
@@ -131,8 +133,8 @@ module router_top
       .crc_limit(limit), .crc_interval(interval),
       .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4]),
       .test, .tap_write(tap_set), .tap_lane(lane), .tap_value(tap),
-      .request_test(request_test[k]), .test_answered(test_answered[k]), .test_busy(test_busy[k]),
-      .lane_errors(lane_errors[4*k +: 4])
+      .request_test(request_test[k]), .test_busy(train_busy[k]),
+      .test_word(test_word[k]), .test_word_valid(test_word_valid[k]), .test_clear(test_clear[k])
     );
 
     // The relay resets with the core, not the link, so completions that have left a
@@ -765,6 +767,43 @@ module router_top
     end
   end
 
+  // LINK TEST CHECKER
+  // Only one link can be in test mode, so its words go through one set of four checkers.
+  logic [31:0]      checked_word;
+  logic             checked_valid, checked_clear, checking, checker_holding;
+  logic [3:0][16:0] checker_errors;
+  logic [3:0]       checker_sync;
+  logic             all_in_sync;
+
+  always_ff @(posedge clk) begin
+    checked_word  <= '0;
+    checked_valid <= 1'b0;
+    checked_clear <= 1'b0;
+    for (int k = 0; k < ENGINES; k++)
+      if (link_test[k]) begin
+        checked_word  <= test_word[k];
+        checked_valid <= test_word_valid[k];
+        checked_clear <= test_clear[k];
+      end
+    checking <= link_test != '0;
+  end
+
+  link_prbs test_checker (
+    .clk, .rst,
+    .word(checked_word), .word_valid(checked_valid), .clear(checked_clear),
+    .errors(checker_errors), .in_sync(checker_sync), .holding(checker_holding)
+  );
+
+  // answered once every lane has been in sync since the test began
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      test_errors[lane] <= {checker_sync[lane], checker_errors[lane]};
+    if (rst || !checking) all_in_sync <= 1'b0;
+    else if (&checker_sync) all_in_sync <= 1'b1;
+    test_answered <= link_test & {ENGINES{all_in_sync}};
+    test_busy     <= train_busy | (link_test & {ENGINES{checker_holding}});
+  end
+
   // MAINTENANCE
   always_ff @(posedge clk) maint_arrival <= merge_end.rst_local ? 1'b0 : |(cpl_valid & cpl_ready);
 
@@ -898,7 +937,7 @@ module router_top
     .march_allowed(maint_empty), .march_start, .march_last, .march_flags, .march_mismatches,
     .march_fail_addr, .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed,
     .ecc_queue, .ecc_queue_count, .ecc_queue_clear,
-    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .lane_errors,
+    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .test_errors,
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
     .maint_wanted, .maint_quiet, .maint_state, .maint_seen, .store_held(host_end.held_seen),
     .evl_test, .line_levels, .line_force, .line_raw(host_end.line_raw),

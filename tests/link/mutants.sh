@@ -11,7 +11,7 @@ missed=0
 common="tests/link/lint.vlt rtl/router_pkg.sv"
 
 # The engine receiver is built with its training units.
-training="link_train.sv train_check.sv lane_prbs.sv pause_line.sv"
+training="link_train.sv train_check.sv pause_line.sv"
 
 # name | file | testbench[:case] | extra units | text | replacement
 # A replacement cannot hold a |, so the merge rows join disjoint ready vectors with ^.
@@ -19,8 +19,8 @@ mutants=(
   "no_crc|engine_rx.sv|tb_engine_rx|$training|(crc_calc == checked_crc)|1'b1"
   "slow_silence|engine_rx.sv|tb_engine_rx|$training|SILENCE    = 96|SILENCE    = 250"
   "no_drain|engine_rx.sv|tb_engine_rx|$training|if (cpl_empty) begin|if (1'b1) begin"
-  "narrow_window|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv lane_prbs.sv pause_line.sv|MIN_WIDTH = 32|MIN_WIDTH = 8"
-  "slip_reversed|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv lane_prbs.sv pause_line.sv|if (hit[lane]) slip[lane] <= spread[1:0];|if (hit[lane]) slip[lane] <= 2'd3 - spread[1:0];"
+  "narrow_window|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv pause_line.sv|MIN_WIDTH = 32|MIN_WIDTH = 8"
+  "slip_reversed|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv pause_line.sv|if (hit[lane]) slip[lane] <= spread[1:0];|if (hit[lane]) slip[lane] <= 2'd3 - spread[1:0];"
   "no_credit_check|credit_rx.sv|tb_credit_rx||assign here_good    = offset[0] ? odd_good : even_good;|assign here_good    = 1'b1;"
   "no_resend|slot_fifo.sv|tb_slot_tx|event_tx.sv|taken      <= sent;|taken      <= taken;"
   "odd_parity|event_tx.sv|tb_slot_tx|slot_fifo.sv|f.parity = ^{kind, number, ev};|f.parity = ~^{kind, number, ev};"

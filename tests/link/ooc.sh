@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=build/link/ooc
 mkdir -p "$out"
 common="rtl/router_pkg.sv rtl/link/link_pkg.sv rtl/link/link_reset_sync.sv rtl/link/link_sync.sv"
-common="$common rtl/link/link_async_fifo.sv rtl/link/link_fifo.sv rtl/link/train_check.sv rtl/link/lane_prbs.sv rtl/link/link_train.sv"
+common="$common rtl/link/link_async_fifo.sv rtl/link/link_fifo.sv rtl/link/train_check.sv rtl/link/link_train.sv"
 
 # SYNTHESIS
 # The I/O cells only place next to a pad, so the timing runs take the fabric stand-ins.

@@ -20,7 +20,7 @@ record() {
 
 # LINT
 # engine_rx takes its training units along
-training="rtl/link/train_check.sv rtl/link/lane_prbs.sv rtl/link/link_train.sv"
+training="rtl/link/train_check.sv rtl/link/link_train.sv"
 for unit in engine_rx credit_rx slot_fifo event_tx merge pause_line; do
   extra=""
   [ $unit = engine_rx ] && extra=$training
