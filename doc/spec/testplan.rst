@@ -539,6 +539,112 @@ Each check of these tests was seen to fail once on a bad input:
 
 The per-flow error count with the router's grouping, and the checks that every flow got an event and every failed engine named, were not seen to fail.
 
+Link test, event link PRBS, lines and build identity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests cover the bring-up and field service features of the service specification that run on the links, the lines and the register bus. The maintenance state is only entered, waited for and left here.
+
+The bench models added for them:
+
+* The engine takes a request of twelve pulses as the test request and sends PRBS-31 on its four lanes, each lane from its own start, until the next request. It keeps the sequence going while a request comes in and starts training after a request of eight pulses. It can flip one bit of a chosen lane every n bits and keeps the pin time of every flip.
+* The event link receiver follows what the bench writes to EVL_TEST and LINE_FORCE. For a link under test it runs a self-synchronizing PRBS-31 checker on each lane, which syncs after 64 predicted bits and counts every mismatch from then on. A bit that follows a history of zeros does not count towards sync, so the idle frames before the test cannot sync it. The receiver is switched before the write and checks from a fresh start once the write is answered, so a sequence that starts at the write is never counted. While the lines are forced the receiver ignores the pins, and afterwards it hunts for frames again without counting a loss of alignment.
+* A credit channel can hold its four data lines and its clock line at static levels.
+* tb_top gives the bench the levels of the pause lines and of the event lanes and clocks at the pins, and the build parameters that it passed to router_top.
+
+The passing taps of an eye scan are worked out from the pin timing. An IDDRX1F edge takes a clean bit while the data is stable from 305 ps before the edge to 197 ps after it (the setup and hold of the model in sim/ecp5), and the shorter half period m of the forwarded clock bounds the bit. With s the lane skew plus 25 ps per DELAYF tap less the clock delay N, a tap passes when s lies in [2500 j - m/2 + 197, 2500 j + m/2 - 305] ps for some whole j. A tap within 8 ps of an edge is not judged, which covers the drift and rounding of the bench's half periods. link_eye_scan runs link 2 at N = 1.1 ns with its clock at a duty cycle of 46/54, so m is 2.3 ns, an eye is 72 taps and the failing band between eyes is 8 taps. On the RTL of 21824a8, which has no test mode, the training at reset found the same windows to within a tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane of link 2
+     - Skew
+     - Predicted longest run
+     - Trained width and tap
+   * - 0
+     - 0.063 ns
+     - taps 4 to 74
+     - 72 taps, tap 39
+   * - 1
+     - 0.189 ns
+     - taps 0 to 69
+     - 71 taps, tap 35
+   * - 2
+     - 0.650 ns
+     - taps 0 to 51
+     - 52 taps, tap 25
+   * - 3
+     - 1.250 ns
+     - taps 57 to 127
+     - 72 taps, tap 91
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Test
+     - Drives
+     - Checks in addition
+   * - link_eye_scan
+     - 20 flows of mask 05 park number 1 on engine 0, and link 2 goes into test mode while links 0, 1, 3 and 4 carry in-order traffic. The model takes engine 2 down at the write. At CI length each lane is set to the centre of its longest predicted run and to the taps on both sides of each predicted edge, four lanes a step, with a dwell of 4 us. With ``+full`` every tap from 0 to 127 is a step, with a dwell of 10 us. A last step puts every lane at its centre and flips one bit of lane 1 every 1,000 bits for 12 us. LINK_TEST is then cleared, and after the link is up and the model's rejoin window has passed, number 0 of each waiting flow and in-order traffic follow on every link
+     - every waiting flow gets CODE_ENGINE_DOWN within 50 us of the write, engine 2 gets a test request of twelve pulses, LINK_TEST shows link 2 in test mode and answered and STATUS shows it down. After each tap write LINK_TEST bit 18 clears. Every judged tap reads 0 errors and in sync where the skews give a passing tap, and a count where they give a failing one. Lane 1 counts three mismatches for each flip from the clear to the read and no other lane counts. After the clear engine 2 is asked to train, sends no PRBS, and every event arrives once and in order, latency at most 1.5 us. The longest found and predicted runs and the trained windows are reported
+   * - link_test_refused
+     - link 1 in test mode, then writes of LINK_TEST for links 1 and 3, of LANE(3, 0), of LANE(1, 2), of LANE(1, 0) outside test mode, and of LINK_TEST for link 4 while ENGINE_ENABLE disables it
+     - every refused write is answered refused, LANE(1, 2) in test mode is taken, LINK_TEST shows link 1 alone after the refusals and nothing after the write for link 4, only engine 1 gets a test request
+   * - evl_prbs
+     - EVL_TEST written in service, then maintenance with MAINT_QUIET 900. In the empty state all three event links send PRBS-31 for 20 us, then link 1 alone for 12 us, and EVL_TEST is cleared. The traffic after maintenance runs on every link
+     - the write in service is refused and EVL_TEST reads 0, MAINT_STATUS shows the empty state with bits 3 to 6 set and nothing held, every lane of each link under test syncs and checks at least 3,000 bits with no error and no two lanes of a link carry the same sequence, links 0 and 2 lock on idle frames while link 1 sends PRBS, every receiver locks again after the clear, and every event after maintenance arrives once and in order
+   * - line_continuity
+     - LINE_FORCE with bit 31 in service, then maintenance. The credit lines are held at eight patterns, and LINE_FORCE is written with nine patterns of the 20 forced lines. The patterns are none, all, the two alternating ones and one for each bit of the line's number plus one, so any two lines differ in one of them
+     - the write in service is refused, LINE_FORCE reads 0 and LINE_RAW shows no pause line high. In maintenance LINE_RAW shows each credit pattern on its 15 lines with every pause line high, each forced pattern is seen at the pins, in LINE_RAW's pause lines and in LINE_FORCE. After a write of 0 LINE_FORCE reads 0 and every pause line is high again, and the credit channels and event links lock again
+   * - build_identity
+     - reads VERSION, BUILD_COMMIT(0) to (4) and BUILD_FLAGS, and writes BUILD_COMMIT(0)
+     - the Makefile read a commit, the simulation was built from the commit and changes that git gives at the check, VERSION reads 0x00400300, BUILD_COMMIT(i) is bits [159 - 32i : 128 - 32i] of the commit and BUILD_FLAGS bit 0 is set exactly when ``git status --porcelain`` lists a change. The write is refused
+   * - link_test_resets
+     - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. After the core reset the tables are loaded again and every link carries traffic
+     - lane 0 counts before the resets. LINK_TEST reads link 3 in test mode after the host, transmit and engine resets, engine 3 gets a new test request after its reset, and 5 us later LANE_ERRORS of all four lanes read 0 and in sync. The first read after the core reset gives LINK_TEST 0, engine 3 is asked to train and sends no PRBS, and the traffic after it is exact
+   * - evl_prbs_resets
+     - all three event links send PRBS-31 in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of EVL_TEST in the first SCK cycle after it ends. The checkers start again 1 us after the transmit reset ends
+     - EVL_TEST reads 7 after the first three resets and 0 after the core reset, every lane is clean before and after the transmit reset, MAINT_STATUS stays empty through the transmit reset, maintenance has ended after the core reset, and the traffic after it is exact
+   * - line_force_resets
+     - LINE_FORCE holds 0x800A5A5A in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of LINE_FORCE in the first SCK cycle after it ends
+     - LINE_FORCE reads 0x800A5A5A after the first three resets and 0 after the core reset, the pins show the forced levels before the resets and after each of the first three (2 us after the transmit reset ends), and maintenance has ended after the core reset
+
+The model is told that a link in test mode is down from the LINK_TEST write, and up from the write that clears it, so an arrival on that engine is only sent once the link reports up and the model's rejoin window of 100 us has passed. A reset of engine 3 while its link is in test mode is not given to the model, because the model would take the link up at once. The engine resets of the maintenance tests are given to it as in reset_eng2.
+
+Each check is seen to fail on a planted fault. The first six rows are planted in every CI run (tests/top/run.sh), the last was run by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Effect
+     - Test
+     - Check that must fire
+   * - eye_window
+     - the bench expects every eye four taps later than the skews give
+     - link_eye_scan
+     - tap against its prediction
+   * - refusal
+     - the write meant to set a second link sets link 1 again, which must be taken
+     - link_test_refused
+     - a second link refused
+   * - evl_bit
+     - the DPU model flips the 1,000th checked bit of lane 2 of every link under test
+     - evl_prbs, evl_prbs_resets (checkers after the transmit reset)
+     - PRBS errors counted
+   * - line_swap
+     - the bench crosses data lines 1 and 2 of credit channel 1 at its pins
+     - line_continuity
+     - LINE_RAW against the credit lines
+   * - build_commit
+     - bit 0 of BUILD_COMMIT(4) read inverted
+     - build_identity
+     - BUILD_COMMIT against git
+   * - eye_lane
+     - the bit errors go to lane 2 instead of lane 1
+     - link_eye_scan
+     - the injected lane counts
+
 Planted faults
 --------------
 

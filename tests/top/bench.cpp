@@ -354,7 +354,10 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     }
   }
   if (request && now - line_since >= 200) {
-    bool shaped = pulse_highs.size() == 8 && (pulse_lows.size() == 7 || pulse_lows.size() == 8);
+    // twelve pulses ask for the PRBS test instead of training
+    size_t pulses = pulse_highs.size();
+    bool test = pulses == 12;
+    bool shaped = (pulses == 8 || test) && (pulse_lows.size() == pulses - 1 || pulse_lows.size() == pulses);
     for (double length : pulse_highs) shaped = shaped && length > 75 && length < 103;
     for (double length : pulse_lows) shaped = shaped && length > 75 && length < 103;
     if (!shaped)
@@ -364,9 +367,14 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     pulse_lows.clear();
     request = false;
     short_highs = 0;
-    training_left = 1024;
+    prbs = test;
+    training_left = test ? 0 : 1024;
     settle_left = 0;
     request_end = now;
+    if (test) {
+      ++test_requests;
+      index = 36;
+    }
   }
   if (now - line_since >= 300) pause_level = line;
 }
@@ -468,6 +476,11 @@ void EngineLink::half(Bench& b, bool pause, int& symbol, int& to_change, int& to
     symbol = index < 36 ? symbols[index] : 0;
     return;
   }
+  // the PRBS goes on while a request comes in, up to its end
+  if (prbs) {
+    symbol = prbs_symbol(b, now_ns() + to_change / 1000.0);
+    return;
+  }
   if (restart) {
     restart = false;
     index = 36;
@@ -505,6 +518,11 @@ void CreditSender::half(Bench& b, int& symbol, int& to_change, int& to_edge) {
   int length = clock.half();
   to_change = length / 2;
   to_edge = length - to_change;
+  if (static_levels >= 0) {
+    symbol = static_levels & 0xF;
+    restart = true;
+    return;
+  }
   if (restart) {
     restart = false;
     index = 8;
@@ -564,6 +582,10 @@ static bool frame_good(unsigned __int128 bits, uint8_t& kind, uint8_t& slot, uin
 void EventReceiver::symbol(Bench& b, uint8_t value) {
   using u128 = unsigned __int128;
   const u128 mask = (u128(1) << 72) - 1;
+  if (mode != FRAMES) {
+    if (mode == PRBS) take_prbs(b, value);
+    return;
+  }
   shift = ((shift << 4) | (value & 0xF)) & mask;
   position = (position + 1) % 18;
   uint8_t kind, slot;

@@ -115,6 +115,42 @@ struct Job {
 
 class Bench;
 
+// PRBS-31
+// x^31 + x^28 + 1, so each bit is the XOR of the bits 28 and 31 before it. history bit 0 is
+// the newest bit.
+struct Prbs31 {
+  uint32_t history = 0x7FFFFFFF;
+  bool next() {
+    bool bit = ((history >> 30) ^ (history >> 27)) & 1;
+    history = (history << 1 | bit) & 0x7FFFFFFF;
+    return bit;
+  }
+};
+
+// Self-synchronizing checker. It syncs after 64 predicted bits in a row, and counts every
+// mismatch from then on. A history of zeros predicts zeros, so bits that follow only zeros
+// never count towards sync, and an idle line cannot sync it.
+struct PrbsCheck {
+  uint32_t history = 0;
+  unsigned taken = 0, clean = 0;
+  bool synced = false;
+  uint64_t checked = 0, errors = 0;
+  void take(bool bit) {
+    if (taken >= 31) {
+      bool predicted = ((history >> 30) ^ (history >> 27)) & 1;
+      if (predicted != bit) {
+        clean = 0;
+        if (synced) ++errors;
+      } else if (history && ++clean >= 64) {
+        synced = true;
+      }
+      if (synced) ++checked;
+    }
+    history = (history << 1 | bit) & 0x7FFFFFFF;
+    ++taken;
+  }
+};
+
 struct EngineLink {
   int id = 0;
   Clock clock;
@@ -155,6 +191,15 @@ struct EngineLink {
   int clock_delay_ps = 0;
   std::array<int, 4> lane_delay_ps{};
 
+  // link test mode, after a request of twelve pulses until the next request
+  bool prbs = false;
+  std::array<Prbs31, 4> prbs_lanes;
+  uint64_t test_requests = 0, prbs_symbols = 0;
+  int error_lane = -1;                 // one bit of this lane flipped every error_period bits
+  unsigned error_period = 0, error_phase = 0;
+  std::vector<double> flips;           // pin time of every flipped bit
+  int prbs_symbol(Bench& bench, double at);
+
   void half(Bench& bench, bool pause, int& symbol, int& to_change, int& to_edge, bool& run);
   void start_frame(Bench& bench, double start);
   std::deque<Job>::iterator next_job(double start);
@@ -170,6 +215,7 @@ struct CreditSender {
   bool restart = false;
   uint64_t messages = 0;
   int clock_delay_ps = 0, data_delay_ps = 0;
+  int static_levels = -1;  // [3:0] data lines and [4] clock held at these levels, -1 runs
 
   void half(Bench& bench, int& symbol, int& to_change, int& to_edge);
 };
@@ -184,6 +230,12 @@ struct EventReceiver {
   std::array<int, 18> runs{};
   int bad_run = 0;
   uint64_t frames = 0, bad = 0, locks = 0, unlocks = 0;
+
+  // service modes: frames, PRBS-31 checked on every lane, or pins ignored (forced levels)
+  enum Mode { FRAMES, PRBS, IGNORED } mode = FRAMES;
+  std::array<PrbsCheck, 4> checks;
+  uint64_t planted_at = 0;   // bit of lane 2 flipped by the evl_bit plant, 0 for none
+  void take_prbs(Bench& bench, uint8_t value);
 
   void symbol(Bench& bench, uint8_t value);
 };
@@ -526,6 +578,15 @@ class Bench {
   void wait_tables(std::function<void()> then);
   void align_rows();
   std::vector<std::string> segment_errors;
+
+  // SERVICE MODES
+  // The event receiver's mode follows what the bench writes to EVL_TEST and LINE_FORCE. A change
+  // drops the frame alignment without counting it as lost, and a return to frames hunts again.
+  void evl_mode(int link, EventReceiver::Mode mode);
+  int line_pins() const;                // [11:0] evl_data, [14:12] evl_clk, [19:15] pause, at the pins
+  int credit_clock(int channel) const;  // -1 toggles, 0 or 1 holds the credit clock line
+  std::array<uint32_t, 5> build_commit{};  // the parameters tb_top was built with
+  int build_flags = -1;
 
   // STAGE WATCH
   // Sees every record at each stage monitor, before the in-order filter: stage 2 an arrival

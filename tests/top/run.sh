@@ -99,6 +99,12 @@ plants=(
   "count|crc_error|counter RAM"
   "count_bus|crc_error|FLOW_ERRORS and the counter RAM disagree"
   "priority_order|priority_four_levels|replay order: pop"
+  "eye_window|link_eye_scan|where the skews give"
+  "refusal|link_test_refused|a second link in test mode"
+  "evl_bit|evl_prbs|the PRBS checker counted"
+  "evl_bit|evl_prbs_resets|the PRBS checker counted"
+  "line_swap|line_continuity|with the credit lines at"
+  "build_commit|build_identity|BUILD_COMMIT(4) reads"
 )
 
 run_plant() {

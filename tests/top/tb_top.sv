@@ -1,5 +1,8 @@
 // Top-level testbench wrapper: router, SRAM and the bit-level link models that take their content from C++.
-module tb_top (
+module tb_top #(
+  parameter logic [159:0] BUILD_COMMIT = '0,
+  parameter logic [1:0]   BUILD_FLAGS  = 2'b10   // no commit read, unless the Makefile sets both
+) (
   input  logic reset_n
 );
 
@@ -18,6 +21,7 @@ module tb_top (
   import "DPI-C" function void tb_engine_delay(input int link, output int clock_ps, output int lane0_ps,
                                                output int lane1_ps, output int lane2_ps, output int lane3_ps);
   import "DPI-C" function void tb_credit_delay(input int channel, output int clock_ps, output int data_ps);
+  import "DPI-C" function int tb_credit_clock(input int channel);
 
   logic        osc_clk;
   logic [4:0]  eng_clk, eng_clk_out;
@@ -35,7 +39,11 @@ module tb_top (
   wire  [3:0]  qspi_io;
   logic        alert;
 
+`ifdef TB_BUILD_IDENTITY
+  router_top #(.BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) dut (
+`else
   router_top dut (
+`endif
     .osc_clk, .reset_n,
     .eng_clk, .eng_data, .pause,
     .evl_clk, .evl_data, .credit_clk, .credit_data,
@@ -102,7 +110,7 @@ module tb_top (
   // CREDIT SENDERS
   for (genvar k = 0; k < 3; k++) begin : g_credit
     initial begin
-      int symbol, to_change, to_edge;
+      int symbol, to_change, to_edge, level;
       credit_clk_out[k] = 1'b0;
       credit_data_out[4*k +: 4] = 4'h0;
       forever begin
@@ -110,7 +118,8 @@ module tb_top (
         #(real'(to_change) / 1000.0);
         credit_data_out[4*k +: 4] = symbol[3:0];
         #(real'(to_edge) / 1000.0);
-        credit_clk_out[k] = ~credit_clk_out[k];
+        level = tb_credit_clock(k);
+        credit_clk_out[k] = level < 0 ? ~credit_clk_out[k] : level[0];
       end
     end
   end
@@ -211,6 +220,22 @@ module tb_top (
   import "DPI-C" function void tb_sram_access(input bit write);
 
   always @(pause) tb_pause(int'(pause));
+
+  // LINE LEVELS AND BUILD IDENTITY
+  export "DPI-C" function tb_line_pins;
+  import "DPI-C" context function void tb_line_scope();
+  import "DPI-C" function void tb_build_identity(input int word0, input int word1, input int word2, input int word3,
+                                                 input int word4, input int flags);
+
+  function automatic int tb_line_pins();
+    return int'({pause, evl_clk, evl_data});
+  endfunction
+
+  initial begin
+    tb_line_scope();
+    tb_build_identity(int'(BUILD_COMMIT[159:128]), int'(BUILD_COMMIT[127:96]), int'(BUILD_COMMIT[95:64]),
+                      int'(BUILD_COMMIT[63:32]), int'(BUILD_COMMIT[31:0]), int'(BUILD_FLAGS));
+  end
   always @(alert) tb_alert(alert);
   always @(posedge sram_clk)
     if (!sram_ce_n && !sram_adv) tb_sram_access(!sram_we_n);

@@ -1738,7 +1738,7 @@ static void reset_host(Plan& plan, bool full) {
 }
 
 // The commands wait until the tables are loaded again after a core reset and the links are up.
-static std::function<bool()> reload_barrier(Bench& b) {
+std::function<bool()> reload_barrier(Bench& b) {
   auto ready = std::make_shared<bool>(false);
   return [ready, &b] {
     if (b.switch_at >= 0 || b.in_reset[D_CORE]) return false;
@@ -4172,6 +4172,16 @@ static void down_status(Plan& plan, bool) {
   });
 }
 
+// release 3.0 link and line tests, in tests_links.cpp
+void link_eye_scan(Plan& plan, bool full);
+void link_test_refused(Plan& plan, bool full);
+void evl_prbs(Plan& plan, bool full);
+void line_continuity(Plan& plan, bool full);
+void build_identity(Plan& plan, bool full);
+void link_test_resets(Plan& plan, bool full);
+void evl_prbs_resets(Plan& plan, bool full);
+void line_force_resets(Plan& plan, bool full);
+
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
 static const std::vector<std::pair<const char*, Builder>> tests = {
@@ -4231,6 +4241,15 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"r19_hot_duplicates", r19_hot_duplicates},
     {"counter_after_reset", counter_after_reset},
     {"priority_four_levels", priority_four_levels},
+    // link test mode, event link PRBS, line continuity and build identity
+    {"link_eye_scan", link_eye_scan},
+    {"link_test_refused", link_test_refused},
+    {"evl_prbs", evl_prbs},
+    {"line_continuity", line_continuity},
+    {"build_identity", build_identity},
+    {"link_test_resets", link_test_resets},
+    {"evl_prbs_resets", evl_prbs_resets},
+    {"line_force_resets", line_force_resets},
 };
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
