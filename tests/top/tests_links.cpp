@@ -401,6 +401,7 @@ static bool taps_match(Bench& b, const Scan& scan, std::string& why) {
 
 // Windows found in a full sweep, as first and last passing tap of each lane's longest run.
 static void window_figures(Bench& b, const Scan& scan) {
+  if (scan.steps.size() <= TAPS) return;
   for (int lane = 0; lane < 4; ++lane) {
     std::array<int, TAPS> found;
     found.fill(-1);
@@ -799,7 +800,7 @@ static void hold_credit_lines(Bench& b, uint32_t pattern) {
   }
 }
 
-static void credit_patterns(Plan& plan, std::shared_ptr<LineLog> log) {
+static void credit_patterns(Plan& plan, std::shared_ptr<LineLog> log, std::shared_ptr<Values> held) {
   for (uint32_t pattern : line_patterns(15)) {
     plan.call([pattern] { hold_credit_lines(*bench, pattern); });
     plan.wait(1500);
@@ -810,6 +811,9 @@ static void credit_patterns(Plan& plan, std::shared_ptr<LineLog> log) {
     });
     plan.wait(2000);
   }
+  // the credit channels have lost their lock by now, which shows that the lines were held
+  read_into(plan, {REG_STATUS}, held);
+  plan.wait(2000);
   plan.call([] {
     for (CreditSender& sender : bench->credits) sender.static_levels = -1;
   });
@@ -872,7 +876,8 @@ void line_continuity(Plan& plan, bool) {
   auto empty = enter_maintenance(plan);
 
   auto credit = std::make_shared<LineLog>(), forced = std::make_shared<LineLog>();
-  credit_patterns(plan, credit);
+  auto held = std::make_shared<Values>();
+  credit_patterns(plan, credit, held);
   plan.call([] {
     for (int link = 0; link < LINKS; ++link) bench->evl_mode(link, EventReceiver::IGNORED);
   });
@@ -893,6 +898,8 @@ void line_continuity(Plan& plan, bool) {
     else if ((*service)[reg::LINE_RAW] >> 16 & 0x1F)
       why = "LINE_RAW shows pause lines " + hex((*service)[reg::LINE_RAW]) + " in service with no pause";
     else if (!empty_status(*empty, why)) return false;
+    else if ((*held)[REG_STATUS] >> 5 & 7)
+      why = "STATUS reads " + hex((*held)[REG_STATUS]) + " with every credit line held static, a channel still locked";
     else if ((*released)[reg::LINE_FORCE]) why = "LINE_FORCE reads " + hex((*released)[reg::LINE_FORCE]) + " after a write of 0";
     else if (((*released)[reg::LINE_RAW] >> 16 & 0x1F) != 0x1F)
       why = "LINE_RAW shows pause lines " + hex((*released)[reg::LINE_RAW]) + " in maintenance after the force";
@@ -1088,6 +1095,7 @@ void evl_prbs_resets(Plan& plan, bool) {
 
   evl_to_frames(plan);
   auto core = core_reset(plan, reg::EVL_TEST);
+  for (auto& [tag, next] : lanes.next) next = 0;
   auto after_core = std::make_shared<Values>();
   read_into(plan, {reg::MAINT_STATUS, reg::MAINT_CTRL}, after_core);
   traffic(plan, lanes, 0x1F, 8000);
@@ -1146,6 +1154,7 @@ void line_force_resets(Plan& plan, bool) {
 
   evl_to_frames(plan);
   auto core = core_reset(plan, reg::LINE_FORCE);
+  for (auto& [tag, next] : lanes.next) next = 0;
   auto after_core = std::make_shared<Values>();
   read_into(plan, {reg::MAINT_STATUS, reg::LINE_FORCE}, after_core);
   traffic(plan, lanes, 0x1F, 8000);
