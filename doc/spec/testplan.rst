@@ -645,6 +645,10 @@ Each check is seen to fail on a planted fault. The first six rows are planted in
      - link_eye_scan
      - the injected lane counts
 
+A simulation built with ``make -C tests/top COMMIT=``, which stands for a checkout where git gives no commit, sets BUILD_FLAGS to 2, and build_identity fails on it with "the testbench Makefile could not read the commit" (run by hand on 74d5de7).
+
+On the RTL of 21824a8, which refuses the new registers, the CI list run with this bench (commit 7268dbb) gave 100 passed and 15 failed: the eight new tests and their six plants, each on the first refused access, and the listed miss sram_third (1,554 ns). Every other test and plant passed, so the changes to the engine, credit and event link models leave them as they were.
+
 Planted faults
 --------------
 
