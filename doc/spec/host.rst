@@ -145,8 +145,8 @@ An access to an unlisted address is refused. The counter registers start at 0x10
    * - 0x001
      - VERSION
      - R
-     - 0x00400100
-     - [7:0] minor 0, [15:8] major 1, [31:16] number of counters
+     - 0x00400300
+     - [7:0] minor 0, [15:8] major 3, [31:16] number of counters
    * - 0x002
      - STATUS
      - R
@@ -352,11 +352,106 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - RW
      - 8
      - [7:0] CRC errors of one link within its sliding window of 65,536 core cycles that take it down for a retrain, 0 disables
+   * - 0x052
+     - LINK_TEST
+     - RW
+     - 0
+     - write [4:0] the link in PRBS test mode. Read [4:0] links in test mode, [12:8] links whose engine has answered the test request, [20:16] links whose taps are moving or whose counts are not yet cleared
    * - 0x060 + 4k + l
      - LANE(k, l)
+     - R, W in test
+     - 0
+     - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check. A write while link k is in test mode sets the tap from [6:0]
+   * - 0x080 + 4k + l
+     - LANE_ERRORS(k, l)
      - R
      - 0
-     - lane l of engine link k: [6:0] chosen tap, [9:8] bit slip, [22:16] passing window width in taps (127 for all 128), [31] lane passed its width check
+     - lane l of engine link k: [15:0] mismatches of the PRBS checker, saturating, [31] lane in sync
+   * - 0x0A0
+     - MAINT_CTRL
+     - RW
+     - 0
+     - [0] maintenance wanted
+   * - 0x0A1
+     - MAINT_STATUS
+     - R
+     - 0
+     - [2:0] maintenance state, [3] no completion for MAINT_QUIET cycles, [4] slices and schedulers idle, [5] links idle, [6] retry store empty, [31:12] events the retry store owes
+   * - 0x0A2
+     - MAINT_QUIET
+     - RW
+     - 9000
+     - [19:0] core cycles without a completion that end the pausing state. A write of 0 is refused
+   * - 0x0A3
+     - EVL_TEST
+     - RW
+     - 0
+     - [2:0] event link k sends PRBS-31. A write with a bit set is refused outside the empty state
+   * - 0x0A4
+     - LINE_RAW
+     - R
+     -
+     - [4:0] credit channel 0 data 0 to 3 and clock, [9:5] channel 1, [14:10] channel 2, [20:16] pause lines as driven
+   * - 0x0A5
+     - LINE_FORCE
+     - RW
+     - 0
+     - [4:0] pause levels, [8:5] event link 0 lanes 0 to 3, [9] its clock, [14:10] link 1, [19:15] link 2, [31] force. A write with bit 31 set is refused outside the empty state
+   * - 0x0B0
+     - MARCH_CTRL
+     - W
+     -
+     - a write with [0] set starts the SRAM march. Refused outside the maintenance empty state or while a march runs. Reads 0
+   * - 0x0B1
+     - MARCH_LAST
+     - RW
+     - 0x7FFFF
+     - [18:0] last address of March C-, taken at the start
+   * - 0x0B2
+     - MARCH_STATUS
+     - R
+     - 0
+     - [0] running, [1] done, [2] pass, [3] the address walk failed, [15:8] mismatching reads, saturating at 255
+   * - 0x0B3
+     - MARCH_FAIL_ADDR
+     - R
+     - 0
+     - [18:0] address of the first mismatching read
+   * - 0x0B4
+     - MARCH_FAIL_LO
+     - R
+     - 0
+     - [31:0] bits that differed in the first mismatching read
+   * - 0x0B5
+     - MARCH_FAIL_HI
+     - R
+     - 0
+     - [3:0] bits [35:32] of the same
+   * - 0x0B8
+     - ECC_INJECT
+     - RW
+     - 0
+     - [9:0] queue, [15:10] first bit, [21:16] second bit, [22] flip the second bit too, [31] armed. A write with [31] set arms, a write with it clear disarms, and either sets the fields
+   * - 0x0B9
+     - ECC_QUEUE
+     - RW
+     - 0
+     - [9:0] queue whose count ECC_QUEUE_ERRORS reads
+   * - 0x0BA
+     - ECC_QUEUE_ERRORS
+     - R, W clears
+     - 0
+     - [7:0] uncorrectable SRAM records of that queue, saturating at 255. A write of any value clears the count
+   * - 0x0F0 + i
+     - BUILD_COMMIT(i)
+     - R
+     - build
+     - commit name bits [159 - 32i : 128 - 32i], i = 0 to 4
+   * - 0x0F5
+     - BUILD_FLAGS
+     - R
+     - build
+     - [0] uncommitted changes at synthesis, [1] no commit read
    * - 0x100 + 2i
      - COUNT_LO(i)
      - R
@@ -368,7 +463,11 @@ An access to an unlisted address is refused. The counter registers start at 0x10
      - 0
      - [15:0] high word snapshot of the last COUNT_LO read
 
+The maintenance registers, the test modes behind them and their resets are specified in Bring-up and field service. EVL_TEST and LINE_FORCE read zero from the first cycle of the leaving state. MAINT_STATUS bits [6:3] are observations at most four core cycles old, while the move from draining to empty needs all of them to hold for 256 cycles in a row. MAINT_STATUS bits [31:12] count the pushes that the retry store has taken less the weights of the events it has returned, so they hold the events in its pool and SRAM, those of pops in flight, and drops whose marker has not yet left. LINE_RAW takes each credit line through its capture registers and two core-clock flops, so a reading is less than 100 ns old, and each pause line from its output register.
+
 STATUS bit 10 is the top level's degraded state (``pause_end.degraded``). It is set from the first cycle in which an engine is down and stays set after the last rejoin until the waiting flows and held counts are back within WAITING_BOUND and PARKED_BOUND. While it is set the pause lines compare the counts with DOWN_WAITING_BOUND and DOWN_PARKED_BOUND whenever no engine-down walk is under way, and the drain rule holds every line while a walk meets counts past what the normal bounds leave (``draining``, which is not shown on its own). Bit 11 is set while an engine-down event of either slice has waited DOWN_EVENT_AGE core cycles in its second class and has not yet left its slice. Both bits reach the register bus through one register.
+
+The MARCH_STATUS count and the MARCH_FAIL registers read zero while a march runs and take the test's results with done (Retry store, SRAM march). ECC_QUEUE_ERRORS follows a write of ECC_QUEUE within three core cycles, which is shorter than any register access.
 
 A held register is read only when its operation engine is idle. The read waits in the core, which the dummy cycles allow for, so a result can be read right after the command that produces it.
 
@@ -592,6 +691,15 @@ The lane registers hold the results of the link's latest delay sweep. The width,
 LINK_CRC_LIMIT takes effect at once. A link goes down when the count of its window is at or above the limit, so a limit written at or below that count takes an up link down. The unit pulses ``crc_interval`` once every 8,192 core cycles, when the low 13 bits of the cycle count are all ones, and each pulse ends one step of the eight that make up a link's window.
 
 The host testbench (link_training) reads both link registers with the status inputs driven, writes the limit and a retrain of links 2 and 4 and sees a single pulse of link_train, reads all 20 lane registers from random lane status including a window of 128 taps, sees a write to a lane register and a read of 0x074 refused, and measures 8,192 core cycles between crc_interval pulses. A copy whose lane registers read 126 for a window of 128 taps fails it.
+
+Link test
+---------
+
+A LINK_TEST write is refused when it sets more than one bit, when it sets a bit while another link is in test mode, or when it sets the bit of a link that is disabled in ENGINE_ENABLE. To move the test to another link the host first writes 0. A write of the bit that is already set is accepted and changes nothing. For each newly set bit the unit pulses ``link_train`` as a LINK_TRAIN write does, so the link goes down and rejoins, and it holds the bit as the level ``link_test``. Clearing the bit ends the test without a pulse, because the link is already down.
+
+A LANE(k, l) write is accepted only while bit k of LINK_TEST is set, and it pulses bit k of ``tap_write`` with the lane in ``tap_lane`` and bits [6:0] in ``tap_value``. Other writes of the lane registers stay refused. The answered and busy bits and the 20 counts enter the unit through registers of their own (``answered_seen``, ``busy_seen``, ``errors_seen``), so the paths from the receivers end in flip-flops beside the bus. LANE_ERRORS(k, l) reads the copy of the last snapshot of the lane even when its link is no longer in test mode, and a write to it is refused. 0x094 to 0x09F are refused like any unlisted address.
+
+The busy bit of a link is set in a read four core cycles after the LINK_TEST write that sets its test bit is done, and five after a LANE write. Any later access therefore finds it set, since a QSPI access takes far longer.
 
 Gap timer
 ---------

@@ -44,6 +44,27 @@ Ports
    * - sram_adv
      - held low, so every cycle loads its own address
      - constant
+   * - test_allowed
+     - router in the maintenance empty state, a march may start and keeps running
+     - maintenance controller
+   * - march_start, march_last
+     - start pulse of the SRAM march and the last address of March C-, taken at the start
+     - register bus
+   * - march_running, march_done, march_pass, march_walk_failed, march_mismatches, march_fail_addr, march_fail_bits
+     - march state and results, below
+     - registers, reset low
+   * - rebuild, rebuild_busy
+     - pulse that rebuilds the free lists, and its busy level (high in reset too)
+     - maintenance controller, register
+   * - inject_arm, inject_disarm, inject_queue, inject_first, inject_second, inject_two
+     - arm and disarm pulses of the ECC injection, its queue, bit numbers and whether the second bit flips too, held by the register bus
+     - register bus
+   * - inject_armed
+     - an injection waits for its write
+     - register, reset low
+   * - ecc_queue, ecc_queue_count, ecc_queue_clear
+     - queue whose double-error count is read, the count, and a pulse that clears it
+     - register bus, register, register bus
 
 push_ready and pop_ready depend on the valid inputs through the arbiter, never the other way round. The answer outputs leave straight from registers because their users, the schedulers' return accounting, are placed far from the store, and the whole core period is left for that route. tests/retry/ooc.sh checks in the synthesized netlist that every bit of the registered outputs above is the Q of a flip-flop.
 
@@ -66,7 +87,7 @@ push_ready and pop_ready depend on the valid inputs through the arbiter, never t
 Resources
 ---------
 
-The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CELLS 0, as tests/retry/ooc.sh runs it. With IO_CELLS 1 the 130 pin registers leave the fabric for the I/O cells.
+The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CELLS 0, as tests/retry/ooc.sh runs it, on commit 9220e9f. With IO_CELLS 1 the 130 pin registers leave the fabric for the I/O cells.
 
 .. list-table::
    :header-rows: 1
@@ -74,15 +95,15 @@ The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CE
    * - Item
      - Count
    * - LUT4 (logic)
-     - 5,423
+     - 6,202
    * - carry cells (CCU2C)
-     - 236
+     - 300
    * - flip-flops
-     - 3,757
+     - 4,233
    * - DP16KD
-     - 18
+     - 19
    * - DPR16X4
-     - 224
+     - 239
 
 The block RAMs hold the following.
 
@@ -92,8 +113,55 @@ The block RAMs hold the following.
 * Tail record, pop-side copy (3).
 * Drop record, flow and sequence of the first dropped push, 30 bits (2).
 * Head record, 53 bits a queue (3).
+* Double-error counts, 8 bits a queue (1).
 
-The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue and the small free-block queues. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+
+Growth in release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The march, the injection, the double-error counts and the rebuild were sized at 380 LUT4, 220 flip-flops and one DP16KD (Bring-up and field service, Size). flow/growth.sh of 21824a8 against 1e2966d (the RTL of 9220e9f) measured more in the store. The register bus figures hold the new registers of this feature only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - Flip-flops
+     - DP16KD
+   * - retry_store
+     - 5,598 to 6,203 (+605, +10.8%)
+     - 3,836 to 4,268 (+432, +11.3%)
+     - 18 to 19
+   * - host_regs
+     - 3,212 to 3,348 (+136, +4.2%)
+     - 2,637 to 2,694 (+57, +2.2%)
+     - 8 to 8
+
+The march engine alone synthesizes to 370 LUT4, 50 CCU2C, 250 flip-flops and 9 DPR16X4. The rest of the store's growth is the core copy of the results (65 flip-flops) and of the last address (19), the injection mask with its two bit decoders, the count pipeline with its forwarding, and the extra input of the sequencer's address and write data registers. growth.sh marks the store over its 10% limit in LUT4 and flip-flops, by 43 LUT4 and 48 flip-flops. Three cuts are known and not yet made: the start of each element can take its count from the last address directly (20 flip-flops), the register bus can refuse MARCH_LAST writes during a march so that the store keeps no copy (19), and the injection mask can be decoded from the held register inputs instead of registered (36).
+
+tests/retry/ooc.sh gave the following on the same day for both trees, seeds 1 and 2 side by side, with targets of 120 MHz (clk) and 178 MHz (sram_clk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk, seed 1
+     - sram_clk, seed 1
+     - clk, seed 2
+     - sram_clk, seed 2
+   * - 21824a8
+     - 123.90
+     - 160.49 (missed)
+     - 121.01
+     - 195.58
+   * - 9220e9f
+     - 127.80
+     - 187.69
+     - 115.62 (missed)
+     - 195.39
+
+The missed figure of 9220e9f lies in the pop lane's head pick (pick_pos to pop_head5), which the release did not change, and routing takes 6.8 ns of its 8.6 ns. The missed figure of 21824a8 is the sequencer's start decision into its write valid register. Each tree meets three of its four figures.
 
 Blocks
 ------
@@ -245,6 +313,55 @@ The pin registers reset asynchronously from a copy of the SRAM reset of their ow
 
 A read word thus reaches the sequencer READ_LATENCY = 5 sram_clk edges after its address register: one edge into the I/O cell, three edges to the capture register in the I/O cell and one to the sequencer's capture register.
 
+SRAM march
+----------
+
+The march engine (retry_march) runs on sram_clk beside the sequencer and owns the SRAM bus only while a test runs. The core side takes march_start only while test_allowed is high and no march is running, keeps march_last for the whole test and raises march_running. The SRAM side sees the request through three flip-flops, holds the sequencer so that it starts no record, and waits 16 cycles for the record in progress and its reads. It then drives the sequencer's address, control and write data registers itself, so every pin keeps the sequencer's timing: write data leave two cycles after their address, and a read word is in the sequencer's capture register READ_LATENCY edges after its address register. After the last op the engine waits 16 cycles for the last reads to be compared, gives the bus back and raises the acknowledge.
+
+While march_running is high the store takes no new SRAM block. The allocation stash is not offered to the push lane, and a push is accepted only while at least eight pool blocks are free, which covers the four pushes ahead of it and the cycle of the registered test. Pushes therefore wait at the port once the pool is short, and none is dropped for want of a block. The store is empty when a march starts, so nothing it holds is in the SRAM. A record or a read that is already in a crossing FIFO waits there until the sequencer is released.
+
+The test is the address walk and March C- of the specification (Bring-up and field service, SRAM march). Pattern A is all zeros. The word written at 2^i is the complement of A in bits 35 to 5 and the line number i in bits 4 to 0. A single complement word cannot find two lines that a short ORs together, because the write at 2^i then lands on the cell of 2^j with the same word. With the line number in the word the read of 2^j returns the wrong word, and shorts that AND two lines, lines stuck at either level and open lines still make the read of address 0 fail. The backgrounds of March C- are all zeros and all ones.
+
+Each change of bus direction spends one idle cycle, as in the sequencer. The walk takes 210 accesses and 38 turns. Each address of March C- takes 1 + 4 x 4 + 1 = 18 cycles, so a test takes 18 (MARCH_LAST + 1) + 265 cycles with the bus owned, 9,437,449 cycles or 70.8 ms over the whole part, plus the 16 cycles of the start and the handshakes.
+
+Every read is compared with its expected word two cycles after its capture, with no effect on the test. The results are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Content
+   * - march_running
+     - from the accepted start until the handshake has ended
+   * - march_done
+     - the last test has ended, normally or stopped
+   * - march_pass
+     - the last test ran to its end with no mismatching read
+   * - march_walk_failed
+     - a read of the address walk mismatched
+   * - march_mismatches
+     - mismatching reads of the walk and the march, saturating at 255
+   * - march_fail_addr, march_fail_bits
+     - address of the first mismatching read and the bits in which it differed
+
+The results cross to the core as stable data with the acknowledge, so march_mismatches, march_fail_addr and march_fail_bits read zero while a test runs and take their values with march_done. A start clears all of them.
+
+A test stops when test_allowed falls, when the router leaves the empty state. The SRAM side ends at once, drains its reads and acknowledges, and the results show what was found until then with march_pass clear. An SRAM reset stops it with march_done set and every other result zero. A core reset returns every result to zero with march_done clear, and holds the SRAM domain in reset, which stops the engine too.
+
+ECC injection
+-------------
+
+inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
+
+The read path treats the flipped record as any other. One flipped bit is corrected and pulses cnt_ecc_corrected. Two give the CODE_ECC_ERROR answer in place of the event and pulse cnt_ecc_uncorrected. A flip in word 0 never touches the block and offset of the write command, so the record lands where it belongs and every other event of the queue is delivered.
+
+Each queue has an 8-bit count of its uncorrectable records, saturating at 255, in one DP16KD (1,024 x 8). The count of an error is read the cycle after the error answer leaves, registered, and written a cycle later, and the two writes made since its read are forwarded, so it is exact with an error in every cycle. The table clear after a core reset sets every count to zero. ecc_queue_count follows the count of ecc_queue within three cycles. A read that meets a write on the RAM is dropped and made again in the next cycle. ecc_queue_clear sets the count of ecc_queue to zero in the first cycle without an increment write. A clear and an error of the same queue close together leave the count at 0 or 1, as their writes fall.
+
+Rebuild
+-------
+
+A rebuild pulse closes both ports and waits until no op is in either lane and no SRAM read waits in the response queue. The store then walks every queue list as after an SRAM reset (Resets below). SRAM blocks are unlinked and their events are owed by a lost marker, pool blocks are relinked in their order, and every SRAM block becomes free, with the never-used counter at zero as after a reset. The maintenance state leaves the store empty, so the walk normally finds no SRAM block and sends no marker. The crossing FIFOs are not reset. A record that is still in the write FIFO is written into a block that is free by then, which no list reads. rebuild_busy is high from the pulse until the ports open again. A queue without blocks takes 4 cycles of the walk, so an empty store is rebuilt in about 4,100 core cycles (46 us at 90 MHz).
+
 Clock crossings
 ---------------
 
@@ -272,6 +389,21 @@ Clock crossings
    * - core hold of the SRAM domain
      - core, SRAM
      - asynchronous assert, two-stage release
+   * - march request
+     - core, SRAM
+     - level of a four-phase handshake, three-stage synchronizer
+   * - test allowed
+     - core, SRAM
+     - registered level, two-stage synchronizer
+   * - march last address (19 bits)
+     - core, SRAM
+     - stable data, held from before the request until the handshake ends
+   * - march acknowledge
+     - SRAM, core
+     - level of the four-phase handshake, two-stage synchronizer
+   * - march results (65 bits)
+     - SRAM, core
+     - stable data, frozen before the acknowledge rises, copied when the synchronized acknowledge is seen
    * - SRAM clock pin
      - sram_rd_clk, SRAM
      - fixed phase, budgeted below
@@ -448,6 +580,8 @@ Tests
 
 tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants six faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle) and passes only if run.sh fails on each.
 
+The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
+
 tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and runs it in Icarus from time zero, with every input known. It checks that address and control are known at the middle of every sram_clk cycle from the first edge, the SRAM clock pin from the first edge of sram_rd_clk, and the core control outputs from the first clk edge, all while reset is still asserted, and that 1,200 events pushed to one queue, the last of them through the SRAM, come back known and in order. tests/retry/pack.sh packs the synthesized router with the pin constraints and checks every SRAM pin's cell in the packed netlist (tests/retry/pack_check.py).
 
 .. list-table::
@@ -475,3 +609,43 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - ports closed, clean restart
    * - sustained SRAM bandwidth
      - table above, at least 18.5 M events/s each way and 74 M words/s
+
+Verification of release 3.0
+---------------------------
+
+A simulation of commit 9220e9f with the ZBT model, outside the test list, gave the following. It was not committed, and the committed tests of these features are written apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - march, MARCH_LAST 255, good part
+     - pass, 4,873 cycles with the bus owned, 18 x 256 + 265
+   * - march, MARCH_LAST 4095, good part
+     - pass, 73,993 cycles, 18 x 4,096 + 265
+   * - march, MARCH_LAST 0, good part
+     - pass, 283 cycles
+   * - address lines 3 and 9 shorted, OR and AND
+     - walk failed, first mismatch at 0x8 (OR) and 0x0 (AND)
+   * - address line 17 stuck at 0
+     - walk failed, first mismatch at 0x0
+   * - data bit 7 of word 100 stuck at 1
+     - walk passed, 3 mismatches, first at 100 with bits 0x80
+   * - test_allowed falls during a march
+     - done, pass clear
+   * - march_start without test_allowed
+     - not started
+   * - 1,100 pushes to one queue during a march
+     - 900 taken, the pool kept eight blocks free, the rest waited at the port and left after the march
+   * - single flip of one queue's first SRAM record
+     - one corrected record, every event delivered, injection disarmed by the write
+   * - double flip
+     - one CODE_ECC_ERROR in place, the queue's count 1, other queues 0, cleared by ecc_queue_clear
+   * - double errors in 77 consecutive SRAM records of one queue
+     - 77 uncorrectable answers and a count of 77
+   * - rebuild with an empty store
+     - ports closed while busy, 1,500 events through pool and SRAM afterwards
+
+The full 524,288-word march (70.8 ms) was not simulated.
+

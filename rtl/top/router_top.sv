@@ -1,7 +1,10 @@
 // Completion router top level: five engine links in, three bonded event links out.
 module router_top
   import router_pkg::*;
-(
+#(
+  parameter logic [159:0] BUILD_COMMIT = '0,     // source commit, set by the synthesis flow
+  parameter logic [1:0]   BUILD_FLAGS  = 2'b10   // uncommitted changes, no commit read
+) (
   input  logic        osc_clk,
   input  logic        reset_n,
 
@@ -68,6 +71,10 @@ module router_top
 
   router_cfg_t cfg;
   logic [5:0]  now_tick;
+  logic        maint_wanted, maint_pause, maint_hold, maint_arrival;
+  logic [19:0] maint_quiet;
+  logic [2:0]  maint_state;
+  logic [3:0]  maint_seen;
 
   // ENGINE LINK RECEIVERS
   // A receiver's core side takes a registered copy of its link reset. The copy rises one core
@@ -82,10 +89,17 @@ module router_top
   logic [7:0]  crc_limit;
   logic        crc_interval;
   logic [19:0][17:0] lane_status;
+  logic [4:0]  link_test, tap_write, request_test, test_answered, test_busy;
+  logic [1:0]  tap_lane;
+  logic [6:0]  tap_value;
+  logic [19:0][17:0] lane_errors;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_rx
     logic rst_link, enable, sent, host_request, interval;
     logic [7:0] limit;
+    logic test, tap_set;
+    logic [1:0] lane;
+    logic [6:0] tap;
 
     always_ff @(posedge clk) begin
       rst_link     <= eng_core_rst[k];
@@ -94,6 +108,10 @@ module router_top
       host_request <= train_host[k];
       limit        <= crc_limit;
       interval     <= crc_interval;
+      test         <= link_test[k];
+      tap_set      <= tap_write[k];
+      lane         <= tap_lane;
+      tap          <= tap_value;
     end
 
     // The lane clocks take buffers of their own. nextpnr then promotes only clk and sample_clk,
@@ -111,7 +129,10 @@ module router_top
       .cnt_sync_loss(cnt_sync_loss[k]), .cnt_link_down(cnt_link_down[k]),
       .train_request(train_request[k]), .train_sent(sent), .train_host(host_request),
       .crc_limit(limit), .crc_interval(interval),
-      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4])
+      .training(link_training[k]), .trained(link_trained[k]), .lane_status(lane_status[4*k +: 4]),
+      .test, .tap_write(tap_set), .tap_lane(lane), .tap_value(tap),
+      .request_test(request_test[k]), .test_answered(test_answered[k]), .test_busy(test_busy[k]),
+      .lane_errors(lane_errors[4*k +: 4])
     );
 
     // The relay resets with the core, not the link, so completions that have left a
@@ -220,6 +241,7 @@ module router_top
   logic [1:0][8:0]  slice_count;
   event_t    [1:0] trace_event;
   logic      [1:0] trace_valid, marker_out;
+  logic      [1:0] slice_idle;
 
   // Each slice event goes to the scheduler of group queue % 3. The group is formed before the
   // register slice, so the scheduler's ready reaches the slice through flops only.
@@ -312,6 +334,11 @@ module router_top
     assign trace_event[s] = trace_out;
     assign trace_valid[s] = trace_out_valid;
     assign slice_count[s] = count_out;
+
+    // OUTPUT PATH IDLE
+    always_ff @(posedge clk)
+      slice_idle[s] <= !slice_ev_valid[s] && !steer_valid[s] && !down_busy[s]
+                       && held_count[s] == parked_count[s];
   end
 
   // CREDIT CHANNELS AND SCHEDULERS
@@ -339,6 +366,8 @@ module router_top
   logic [2:0]        sched_qcfg_ready;
   logic [2:0][63:0]  sched_qcfg_rdata;
   logic [2:0]        cnt_direct, cnt_retry, cnt_replay, cnt_credit;
+  logic [2:0][4:0]   line_seen;
+  logic [2:0]        group_idle;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic rst_local;
@@ -352,6 +381,16 @@ module router_top
       .credit(credit[g]), .credit_valid(credit_valid[g]), .locked(credit_locked[g]),
       .cnt_message(cnt_credit_message[g]), .cnt_check_error(cnt_credit_check[g])
     );
+
+    // LINE_RAW takes the receiver's last carried samples by name, because the receiver's
+    // testbench binds its ports by name and has no net for another output. Each bit is an
+    // independent level, so each has a synchronizer of its own.
+    logic [4:0] line_meta;
+
+    always_ff @(posedge clk) begin
+      line_meta    <= credit_in.early;
+      line_seen[g] <= line_meta;
+    end
 
     // EVENTS FROM THE SLICES
     event_t [1:0] ev;
@@ -472,6 +511,11 @@ module router_top
       .clk, .rst(rst_local),
       .in_valid(out_word_valid[g]), .in_ready(out_ready_out), .open(out_open[g]), .give(out_give[g])
     );
+
+    // OUTPUT PATH IDLE
+    always_ff @(posedge clk)
+      group_idle[g] <= ev_valid == 2'b00 && !push_valid && !pop_valid && !returned_valid
+                       && !sched_out_valid && !push_word_valid[g] && !out_word_valid[g];
   end
 
   // RETRY STORE
@@ -481,6 +525,26 @@ module router_top
   logic   [2:0]      retry_pop_valid, retry_pop_ready;
   logic              retry_saturated;
   logic              cnt_retry_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_retry_lost;
+  logic              store_empty;
+  logic [19:0]       store_held;
+
+  // SRAM MARCH AND ECC INJECTION
+  logic              maint_empty, retry_rebuild, retry_rebuild_busy;
+  logic              march_start, inject_arm, inject_disarm, inject_armed, ecc_queue_clear;
+  logic [18:0]       march_last, march_fail_addr;
+  logic [3:0]        march_flags;
+  logic [7:0]        march_mismatches, ecc_queue_count;
+  logic [35:0]       march_fail_bits;
+  logic [22:0]       inject_setting;
+  logic [9:0]        ecc_queue;
+  logic              march_allowed;
+
+  // A march starts only in the empty state, which the register bus checks, and runs on when
+  // an event formed meanwhile takes the state back to draining.
+  always_ff @(posedge clk) begin
+    maint_empty   <= !rst && maint_state == 3'd3;
+    march_allowed <= !rst && (maint_state == 3'd2 || maint_state == 3'd3);
+  end
 
   if (1) begin : retry_end
     logic rst_local;
@@ -504,6 +568,28 @@ module router_top
       );
     end
 
+    // HELD EVENTS
+    // Every push taken comes back as its own replay or inside the weight of a drop or loss
+    // marker, so the store owes the pushes taken less the weights returned. A pop in flight
+    // still counts, and so does a drop whose marker has not yet left.
+    logic        idle, empty;
+    logic [1:0]  taken;
+    logic [17:0] returned;
+    logic [19:0] held;
+
+    always_ff @(posedge clk) begin
+      idle     <= retry_push_valid == 3'b000 && retry_pop_valid == 3'b000 && pop_event_valid == 3'b000;
+      taken    <= 2'(retry_push_valid[0] && retry_push_ready[0]) + 2'(retry_push_valid[1] && retry_push_ready[1])
+                  + 2'(retry_push_valid[2] && retry_push_ready[2]);
+      returned <= (pop_event_valid[0] ? 18'(pop_weight[0]) : 18'd0) + (pop_event_valid[1] ? 18'(pop_weight[1]) : 18'd0)
+                  + (pop_event_valid[2] ? 18'(pop_weight[2]) : 18'd0);
+      if (rst_local) held <= '0;
+      else           held <= held + 20'(taken) - 20'(returned);
+      empty    <= !rst_local && held == 20'd0 && taken == 2'd0;
+    end
+
+    assign store_empty = empty;
+    assign store_held  = held;
   end
 
   retry_store retry (
@@ -517,7 +603,14 @@ module router_top
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
     .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop(cnt_retry_drop), .cnt_ecc_corrected, .cnt_ecc_uncorrected,
-    .cnt_lost(cnt_retry_lost)
+    .cnt_lost(cnt_retry_lost),
+    .test_allowed(march_allowed), .march_start, .march_last,
+    .march_running(march_flags[0]), .march_done(march_flags[1]), .march_pass(march_flags[2]),
+    .march_walk_failed(march_flags[3]), .march_mismatches, .march_fail_addr, .march_fail_bits,
+    .rebuild(retry_rebuild), .rebuild_busy(retry_rebuild_busy),
+    .inject_arm, .inject_disarm, .inject_queue(inject_setting[9:0]), .inject_first(inject_setting[15:10]),
+    .inject_second(inject_setting[21:16]), .inject_two(inject_setting[22]), .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear
   );
 
   // EVENT LINK TRANSMIT
@@ -525,11 +618,26 @@ module router_top
   logic        cnt_slot, cnt_resend;
   slot_t       slot;
   logic        slot_valid, slot_taken;
+  logic [2:0]  evl_test;
+  logic [19:0] line_levels;
+  logic        line_force;
 
   if (1) begin : slots_end
-    logic rst_local;
+    logic rst_local, idle;
+    logic [2:0]  test;
+    logic [14:0] levels;
+    logic        force_lines;
 
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
+
+    // TEST MODES
+    // Registered beside the transmitter, so the crossing into tx_clk starts from a near flop.
+    always_ff @(posedge clk) begin
+      test        <= evl_test;
+      levels      <= line_levels[19:5];
+      force_lines <= line_force;
+      idle        <= out_valid == 3'b000 && slot_level == 6'd0;
+    end
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_out
       relay_recv #(.WIDTH(65)) recv (
@@ -552,6 +660,7 @@ module router_top
   event_tx transmit (
     .tx_eclk, .tx_clk, .tx_arst,
     .slot, .slot_valid, .slot_taken,
+    .test(slots_end.test), .force_lines(slots_end.force_lines), .force_levels(slots_end.levels),
     .link_clk(evl_clk), .link_data(evl_data)
   );
 
@@ -566,20 +675,27 @@ module router_top
     logic             rst_local, pause_all, saturated, draining, degraded, aged;
     logic [1:0][12:0] waiting;
     logic [1:0][11:0] held;
-    logic [4:0]       high, retrain, down;
+    logic [4:0]       high, retrain, retrain_test, down;
     logic [1:0]       down_work;
     logic [12:0]      waiting_bound, down_waiting_bound;
     logic [11:0]      parked_bound, down_parked_bound;
     logic             within_normal, within_down, within_budget, walks_over;
     logic [4:0]       quiet;                  // cycles without engine-down work
+    logic             service, service_hold, forcing;
+    logic [4:0]       forced, driven;
 
     (* keep *) always_ff @(posedge clk) begin
       rst_local          <= rst;
+      service            <= maint_pause;
+      service_hold       <= maint_hold;
+      forcing            <= line_force;
+      forced             <= line_levels[4:0];
       waiting            <= waiting_count;
       held               <= held_count;
       saturated          <= retry_saturated;
       high               <= fifo_high;
       retrain            <= train_request;
+      retrain_test       <= request_test;
       down               <= engine_down;
       down_work          <= down_busy;
       aged               <= down_aged != 0;
@@ -626,7 +742,7 @@ module router_top
 
     always_ff @(posedge clk) begin
       if (rst_local) pause_all <= 1'b0;
-      else pause_all <= saturated || draining || aged
+      else pause_all <= saturated || draining || aged || service
                         || !(within_normal || (within_down && walks_over && degraded));
     end
 
@@ -634,15 +750,35 @@ module router_top
     // An engine-down event of either slice that has waited down_event_age in the second class
     // holds skips and scans in both slices as well as every line, because their first-class
     // events would otherwise take the link ahead of the runs in front of it.
-    assign age_hold = aged;
+    // The maintenance state holds them as well from draining on.
+    assign age_hold = aged || service_hold;
 
+    // LINE_FORCE passes one more register, so every line still leaves a flip-flop.
     for (genvar k = 0; k < ENGINES; k++) begin : g_line
       pause_line driver (
         .clk, .rst(rst_local), .level(pause_all || high[k]), .retrain(retrain[k]),
-        .sent(train_sent[k]), .line(pause[k])
+        .test(retrain_test[k]), .sent(train_sent[k]), .line(driven[k])
       );
+
+      always_ff @(posedge clk)
+        pause[k] <= !rst_local && (forcing ? forced[k] : driven[k]);
     end
   end
+
+  // MAINTENANCE
+  always_ff @(posedge clk) maint_arrival <= merge_end.rst_local ? 1'b0 : |(cpl_valid & cpl_ready);
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  maintenance maint (
+    .clk, .rst,
+    .wanted(maint_wanted), .quiet_cycles(maint_quiet), .arrival(maint_arrival),
+    .path_idle(slice_idle == 2'b11 && group_idle == 3'b111 && retry_end.idle
+               && host_end.markers_emitted == host_end.departed_seen),
+    .links_idle(slots_end.idle && yield_end.queued == 10'd0), .store_empty,
+    .rebuild_busy(retry_rebuild_busy), .rebuild(retry_rebuild),
+    .state(maint_state), .pause(maint_pause), .hold(maint_hold), .seen(maint_seen)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // HOST PORT
   localparam int COUNTERS = 64;
@@ -662,6 +798,8 @@ module router_top
     logic [1:0][12:0]    waiting_seen;
     logic [1:0][11:0]    parked_seen;
     logic                pause_seen, saturated_seen, degraded_seen, aged_seen;
+    logic [20:0]         line_raw;
+    logic [19:0]         held_seen;
 
     (* keep *) always_ff @(posedge clk) rst_local <= rst;
 
@@ -723,6 +861,8 @@ module router_top
       saturated_seen   <= retry_saturated;
       qcfg_ready       <= sched_qcfg_ready & qcfg_valid & {3{!rst_local}};
       qcfg_rdata       <= sched_qcfg_rdata;
+      line_raw         <= {pause, 1'b0, line_seen};
+      held_seen        <= store_held;
     end
 
     always_ff @(posedge clk)
@@ -738,7 +878,7 @@ module router_top
 
   end
 
-  host_regs #(.COUNTERS(COUNTERS)) host (
+  host_regs #(.COUNTERS(COUNTERS), .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) host (
     .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst, .qspi_arst, .qspi_frame_arst,
     .clk, .rst(host_end.rst_local),
     .cfg, .domain_reset_req, .now_tick,
@@ -755,7 +895,13 @@ module router_top
     .link_train(train_host), .crc_limit, .crc_interval,
     .link_training(host_end.training_seen), .link_trained(host_end.trained_seen),
     .lane_status(host_end.lanes_seen),
+    .march_allowed(maint_empty), .march_start, .march_last, .march_flags, .march_mismatches,
+    .march_fail_addr, .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed,
+    .ecc_queue, .ecc_queue_count, .ecc_queue_clear,
+    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .lane_errors,
     .count_inc(host_end.count_inc), .trace_event(host_end.trace_seen), .trace_valid(host_end.trace_seen_valid),
+    .maint_wanted, .maint_quiet, .maint_state, .maint_seen, .store_held(host_end.held_seen),
+    .evl_test, .line_levels, .line_force, .line_raw(host_end.line_raw),
     .alert
   );
 
