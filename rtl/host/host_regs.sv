@@ -5,7 +5,9 @@ module host_regs
   parameter int COUNTERS   = 64,
   parameter int DUMMY      = 28,      // read dummy cycles
   parameter int RESET_HOLD = 16,      // core cycles a domain reset request is held
-  parameter int WATCHDOG   = 2048     // core cycles before a flow or queue operation is abandoned
+  parameter int WATCHDOG   = 2048,    // core cycles before a flow or queue operation is abandoned
+  parameter logic [159:0] BUILD_COMMIT = '0,
+  parameter logic [1:0]   BUILD_FLAGS  = 2'b10
 ) (
   // QSPI PINS
   input  logic              qspi_sck,
@@ -63,10 +65,46 @@ module host_regs
   input  logic [4:0]        link_trained,
   input  logic [19:0][17:0] lane_status,   // link-major: passed, width, slip, tap
 
+  // SRAM MARCH AND ECC INJECTION
+  input  logic              march_allowed, // maintenance empty state
+  output logic              march_start,
+  output logic [18:0]       march_last,
+  input  logic [3:0]        march_flags,   // walk failed, pass, done, running
+  input  logic [7:0]        march_mismatches,
+  input  logic [18:0]       march_fail_addr,
+  input  logic [35:0]       march_fail_bits,
+  output logic              inject_arm,
+  output logic              inject_disarm,
+  output logic [22:0]       inject_setting, // second bit too, second bit, first bit, queue
+  input  logic              inject_armed,
+  output logic [9:0]        ecc_queue,
+  input  logic [7:0]        ecc_queue_count,
+  output logic              ecc_queue_clear,
+
+  // ENGINE LINK TEST
+  output logic [4:0]        link_test,
+  output logic [4:0]        tap_write,     // pulse: set the tap of one lane of link k
+  output logic [1:0]        tap_lane,
+  output logic [6:0]        tap_value,
+  input  logic [4:0]        test_answered,
+  input  logic [4:0]        test_busy,
+  input  logic [19:0][17:0] lane_errors,   // link-major: in sync, past 65,535, mismatches
+
   // COUNTERS AND TRACE
   input  logic [COUNTERS-1:0] count_inc,
   input  event_t [1:0]      trace_event,   // error events of each slice
   input  logic   [1:0]      trace_valid,
+
+  // MAINTENANCE AND LINE TESTS
+  output logic              maint_wanted,
+  output logic [19:0]       maint_quiet,
+  input  logic [2:0]        maint_state,
+  input  logic [3:0]        maint_seen,    // quiet, path idle, links idle, store empty
+  input  logic [19:0]       store_held,
+  output logic [2:0]        evl_test,
+  output logic [19:0]       line_levels,
+  output logic              line_force,
+  input  logic [20:0]       line_raw,
 
   output logic              alert
 );
@@ -118,11 +156,30 @@ module host_regs
   localparam logic [23:0] REG_TRACE_LO       = 24'h045;
   localparam logic [23:0] REG_LINK_TRAIN     = 24'h050;
   localparam logic [23:0] REG_LINK_CRC_LIMIT = 24'h051;
+  localparam logic [23:0] REG_LINK_TEST      = 24'h052;
   localparam logic [23:0] REG_LANE_FIRST     = 24'h060;  // 0x060 + 4 x link + lane, to 0x073
+  localparam logic [23:0] REG_MARCH_CTRL     = 24'h0B0;
+  localparam logic [23:0] REG_MARCH_LAST     = 24'h0B1;
+  localparam logic [23:0] REG_MARCH_STATUS   = 24'h0B2;
+  localparam logic [23:0] REG_MARCH_FAIL_ADDR = 24'h0B3;
+  localparam logic [23:0] REG_MARCH_FAIL_LO  = 24'h0B4;
+  localparam logic [23:0] REG_MARCH_FAIL_HI  = 24'h0B5;
+  localparam logic [23:0] REG_ECC_INJECT     = 24'h0B8;
+  localparam logic [23:0] REG_ECC_QUEUE      = 24'h0B9;
+  localparam logic [23:0] REG_ECC_QUEUE_ERRORS = 24'h0BA;
+  localparam logic [23:0] REG_LANE_ERRORS    = 24'h080;  // 0x080 + 4 x link + lane, to 0x093
   localparam logic [15:0] REG_COUNT_PAGE     = 16'h0001;  // 0x100 + 2i low word, 0x101 + 2i high word
+  localparam logic [23:0] REG_MAINT_CTRL     = 24'h0A0;
+  localparam logic [23:0] REG_MAINT_STATUS   = 24'h0A1;
+  localparam logic [23:0] REG_MAINT_QUIET    = 24'h0A2;
+  localparam logic [23:0] REG_EVL_TEST       = 24'h0A3;
+  localparam logic [23:0] REG_LINE_RAW       = 24'h0A4;
+  localparam logic [23:0] REG_LINE_FORCE     = 24'h0A5;
+  localparam logic [23:0] REG_BUILD_COMMIT   = 24'h0F0;  // 0x0F0 + i, i = 0 to 4
+  localparam logic [23:0] REG_BUILD_FLAGS    = 24'h0F5;
 
   localparam logic [31:0] ID_VALUE = 32'h4352_5452;       // "CRTR"
-  localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd1, 8'd0};
+  localparam logic [31:0] VERSION_VALUE = {16'(COUNTERS), 8'd3, 8'd0};
 
   localparam router_cfg_t CFG_DEFAULT = '{
     tick_cycles:        16'd4096,
@@ -200,6 +257,7 @@ module host_regs
   logic [31:0] bus_wdata;
   logic [2:0]  exec_wait;
   logic        page_hit;         // address below 0x80
+  logic        upper_hit;        // address 0x80 to 0xFF
   logic        counter_hit;
   logic [6:0]  reg_select;
 
@@ -280,6 +338,7 @@ module host_regs
   // ADDRESS DECODE, one cycle ahead of the access
   always_ff @(posedge clk) begin
     page_hit    <= bus_addr[23:7] == 17'h0;
+    upper_hit   <= bus_addr[23:7] == 17'h1;
     counter_hit <= bus_addr[23:8] == REG_COUNT_PAGE && {1'b0, bus_addr[7:1]} < 8'(COUNTERS);
     reg_select  <= bus_addr[6:0];
   end
@@ -288,10 +347,40 @@ module host_regs
     return page_hit && reg_select == register;
   endfunction
 
+  // SRAM march and ECC registers, 0x0B0 to 0x0BF
+  logic march_hit;
+  always_ff @(posedge clk) march_hit <= bus_addr[23:4] == REG_MARCH_CTRL[23:4];
+
+  function automatic logic march_selected(input logic [3:0] register);
+    return march_hit && reg_select[3:0] == register;
+  endfunction
+
   logic        lane_hit;
   logic [17:0] lane_seen;
   assign lane_hit  = reg_select[6:5] == REG_LANE_FIRST[6:5] && reg_select[4:0] < 5'd20;
   assign lane_seen = lane_status[reg_select[4:0]];
+
+  // LINK TEST DECODE
+  // One link at a time, and only an enabled one, can be put in test mode. A write that sets a
+  // bit while another is set is refused, so a test moves to another link by way of 0.
+  logic              errors_hit, test_refused;
+  logic [4:0]        test_wanted, test_added, answered_seen, busy_seen;
+  logic [19:0][17:0] errors_seen;
+  logic [17:0]       errors_read;
+
+  always_ff @(posedge clk) begin
+    errors_hit    <= bus_addr[23:5] == REG_LANE_ERRORS[23:5] && bus_addr[4:0] < 5'd20;
+    answered_seen <= test_answered;
+    busy_seen     <= test_busy;
+    errors_seen   <= lane_errors;
+  end
+
+  assign errors_read  = errors_seen[bus_addr[4:0]];
+  assign test_wanted  = bus_wdata[4:0];
+  assign test_added   = test_wanted & ~link_test;
+  assign test_refused = (test_wanted & (test_wanted - 5'd1)) != 5'h0
+                        || (test_added != 5'h0 && link_test != 5'h0)
+                        || (test_added & ~cfg.engine_enable) != 5'h0;
 
   // FLOW_CMD kinds 4 and 5 are counter accesses, which the slice takes as HOST_TOUCH
   logic [2:0] command_kind;
@@ -301,6 +390,12 @@ module host_regs
   always_ff @(posedge clk) markers_differ <= markers_emitted != markers_departed;
   assign open_blocked = command_kind == 3'(HOST_OPEN) && markers_differ;
   assign kind_unknown = command_kind > 3'd5;
+
+  logic maint_empty, maint_leaving, upper_write;
+
+  assign maint_empty   = maint_state == 3'd3;
+  assign maint_leaving = maint_state == 3'd4;
+  assign upper_write   = commit_write && upper_hit;
 
   // DECODE
   always_comb begin
@@ -318,6 +413,65 @@ module host_regs
       end else begin
         exec_value = {16'h0, counter_snapshot};
       end
+    end else if (march_hit) begin
+      exec_refuse = bus_write;
+      unique case (reg_select[3:0])
+        REG_MARCH_CTRL[3:0]:
+          exec_refuse = bus_write && bus_wdata[0] && (!march_allowed || march_flags[0]);
+        REG_MARCH_LAST[3:0]: begin
+          exec_value  = {13'h0, march_last};
+          exec_refuse = 1'b0;
+        end
+        REG_MARCH_STATUS[3:0]:    exec_value = {16'h0, march_mismatches, 4'h0, march_flags};
+        REG_MARCH_FAIL_ADDR[3:0]: exec_value = {13'h0, march_fail_addr};
+        REG_MARCH_FAIL_LO[3:0]:   exec_value = march_fail_bits[31:0];
+        REG_MARCH_FAIL_HI[3:0]:   exec_value = {28'h0, march_fail_bits[35:32]};
+        REG_ECC_INJECT[3:0]: begin
+          exec_value  = {inject_armed, 8'h0, inject_setting};
+          exec_refuse = 1'b0;
+        end
+        REG_ECC_QUEUE[3:0]: begin
+          exec_value  = {22'h0, ecc_queue};
+          exec_refuse = 1'b0;
+        end
+        REG_ECC_QUEUE_ERRORS[3:0]: begin
+          exec_value  = {24'h0, ecc_queue_count};
+          exec_refuse = 1'b0;
+        end
+        default: exec_refuse = 1'b1;
+      endcase
+    end else if (errors_hit) begin
+      exec_value  = {errors_read[17], 15'h0, errors_read[16] ? 16'hFFFF : errors_read[15:0]};
+      exec_refuse = bus_write;
+    end else if (upper_hit) begin
+      exec_refuse = bus_write;
+      unique case (reg_select)
+        REG_MAINT_CTRL[6:0]: begin
+          exec_value  = {31'h0, maint_wanted};
+          exec_refuse = 1'b0;
+        end
+        REG_MAINT_STATUS[6:0]: exec_value = {store_held, 5'h0, maint_seen, maint_state};
+        REG_MAINT_QUIET[6:0]: begin
+          exec_value  = {12'h0, maint_quiet};
+          exec_refuse = bus_write && bus_wdata[19:0] == 20'h0;
+        end
+        REG_EVL_TEST[6:0]: begin
+          exec_value  = {29'h0, evl_test};
+          exec_refuse = bus_write && bus_wdata[2:0] != 3'h0 && !maint_empty;
+        end
+        REG_LINE_RAW[6:0]: exec_value = {11'h0, line_raw};
+        REG_LINE_FORCE[6:0]: begin
+          exec_value  = {line_force, 11'h0, line_levels};
+          exec_refuse = bus_write && bus_wdata[31] && !maint_empty;
+        end
+        REG_BUILD_COMMIT[6:0]:       exec_value = BUILD_COMMIT[159:128];
+        REG_BUILD_COMMIT[6:0] + 7'd1: exec_value = BUILD_COMMIT[127:96];
+        REG_BUILD_COMMIT[6:0] + 7'd2: exec_value = BUILD_COMMIT[95:64];
+        REG_BUILD_COMMIT[6:0] + 7'd3: exec_value = BUILD_COMMIT[63:32];
+        REG_BUILD_COMMIT[6:0] + 7'd4: exec_value = BUILD_COMMIT[31:0];
+        REG_BUILD_FLAGS[6:0]:        exec_value = {30'h0, BUILD_FLAGS};
+        default: exec_refuse = 1'b1;
+      endcase
     end else if (!page_hit) begin
       exec_refuse = 1'b1;
     end else begin
@@ -453,13 +607,17 @@ module host_regs
 
         REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained, 3'h0, link_training};
         REG_LINK_CRC_LIMIT[6:0]: exec_value = {24'h0, crc_limit};
+        REG_LINK_TEST[6:0]: begin
+          exec_value  = {11'h0, busy_seen, 3'h0, answered_seen, 3'h0, link_test};
+          exec_refuse = bus_write && test_refused;
+        end
 
         default:
           if (lane_hit) begin
             // a window of all 128 taps reads 127
             exec_value  = {lane_seen[17], 8'h0, lane_seen[16] ? 7'd127 : lane_seen[15:9], 6'h0,
                            lane_seen[8:7], 1'b0, lane_seen[6:0]};
-            exec_refuse = bus_write;
+            exec_refuse = bus_write && !link_test[reg_select[4:2]];
           end else begin
             exec_refuse = 1'b1;
           end
@@ -518,6 +676,51 @@ module host_regs
         counter_snapshot <= counter_value[47:32];
     end
 
+  // MAINTENANCE AND LINE TESTS
+  // Leaving maintenance ends every test mode.
+  always_ff @(posedge clk)
+    if (rst) begin
+      maint_wanted <= 1'b0;
+      maint_quiet  <= 20'd9000;
+      evl_test     <= '0;
+      line_levels  <= '0;
+      line_force   <= 1'b0;
+    end else begin
+      if (upper_write && reg_select == REG_MAINT_CTRL[6:0])  maint_wanted <= bus_wdata[0];
+      if (upper_write && reg_select == REG_MAINT_QUIET[6:0]) maint_quiet  <= bus_wdata[19:0];
+      if (maint_leaving) begin
+        evl_test    <= '0;
+        line_levels <= '0;
+        line_force  <= 1'b0;
+      end else begin
+        if (upper_write && reg_select == REG_EVL_TEST[6:0]) evl_test <= bus_wdata[2:0];
+        if (upper_write && reg_select == REG_LINE_FORCE[6:0]) begin
+          line_levels <= bus_wdata[19:0];
+          line_force  <= bus_wdata[31];
+        end
+      end
+    end
+
+  // SRAM MARCH AND ECC WRITES
+  always_ff @(posedge clk)
+    if (rst) begin
+      march_start     <= 1'b0;
+      march_last      <= 19'h7FFFF;
+      inject_arm      <= 1'b0;
+      inject_disarm   <= 1'b0;
+      inject_setting  <= '0;
+      ecc_queue       <= '0;
+      ecc_queue_clear <= 1'b0;
+    end else begin
+      march_start     <= commit_write && march_selected(REG_MARCH_CTRL[3:0]) && bus_wdata[0];
+      inject_arm      <= commit_write && march_selected(REG_ECC_INJECT[3:0]) && bus_wdata[31];
+      inject_disarm   <= commit_write && march_selected(REG_ECC_INJECT[3:0]) && !bus_wdata[31];
+      ecc_queue_clear <= commit_write && march_selected(REG_ECC_QUEUE_ERRORS[3:0]);
+      if (commit_write && march_selected(REG_MARCH_LAST[3:0])) march_last     <= bus_wdata[18:0];
+      if (commit_write && march_selected(REG_ECC_INJECT[3:0])) inject_setting <= bus_wdata[22:0];
+      if (commit_write && march_selected(REG_ECC_QUEUE[3:0]))  ecc_queue      <= bus_wdata[9:0];
+    end
+
   // ALERT
   logic [4:0]  link_up_prev;
   logic [2:0]  credit_prev;
@@ -574,8 +777,23 @@ module host_regs
       link_train   <= '0;
       crc_interval <= 1'b0;
     end else begin
-      link_train   <= (commit_write && selected(REG_LINK_TRAIN[6:0])) ? bus_wdata[4:0] : 5'h0;
+      link_train   <= (commit_write && selected(REG_LINK_TRAIN[6:0])) ? bus_wdata[4:0] :
+                      (commit_write && selected(REG_LINK_TEST[6:0])) ? test_added : 5'h0;
       crc_interval <= now_cycles[12:0] == 13'h1FFF;
+    end
+
+  // LINK TEST AND TAP WRITES
+  always_ff @(posedge clk)
+    if (rst) begin
+      link_test <= '0;
+      tap_write <= '0;
+      tap_lane  <= '0;
+      tap_value <= '0;
+    end else begin
+      if (commit_write && selected(REG_LINK_TEST[6:0])) link_test <= test_wanted;
+      tap_write <= (commit_write && page_hit && lane_hit) ? 5'b1 << reg_select[4:2] : 5'h0;
+      tap_lane  <= reg_select[1:0];
+      tap_value <= bus_wdata[6:0];
     end
 
   // GAP TIMER AND TIMESTAMP
