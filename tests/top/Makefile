@@ -27,9 +27,6 @@ ifeq ($(words $(COMMIT)),1)
 else
   IDENTITY := -GBUILD_COMMIT=160\'h0 -GBUILD_FLAGS=2\'d2
 endif
-ifneq ($(shell grep -l BUILD_COMMIT $(RTL_ROOT)/top/router_top.sv 2> /dev/null),)
-  IDENTITY += +define+TB_BUILD_IDENTITY
-endif
 STAMP := $(BUILD)/identity
 $(shell mkdir -p $(BUILD) && echo "$(IDENTITY)" | cmp -s - $(STAMP) || echo "$(IDENTITY)" > $(STAMP))
 

@@ -371,10 +371,7 @@ void EngineLink::watch_line(Bench& b, bool pause) {
     training_left = test ? 0 : 1024;
     settle_left = 0;
     request_end = now;
-    if (test) {
-      ++test_requests;
-      index = 36;
-    }
+    if (test) ++test_requests;
   }
   if (now - line_since >= 300) pause_level = line;
 }
@@ -476,8 +473,8 @@ void EngineLink::half(Bench& b, bool pause, int& symbol, int& to_change, int& to
     symbol = index < 36 ? symbols[index] : 0;
     return;
   }
-  // the PRBS goes on while a request comes in, up to its end
-  if (prbs) {
+  // the PRBS follows the frame in progress, and goes on while a request comes in
+  if (prbs && index >= 36) {
     symbol = prbs_symbol(b, now_ns() + to_change / 1000.0);
     return;
   }
@@ -584,6 +581,8 @@ void EventReceiver::symbol(Bench& b, uint8_t value) {
   const u128 mask = (u128(1) << 72) - 1;
   if (mode != FRAMES) {
     if (mode == PRBS) take_prbs(b, value);
+    ignored += mode == IGNORED;
+    ignored_nonzero += mode == IGNORED && (value & 0xF);
     return;
   }
   shift = ((shift << 4) | (value & 0xF)) & mask;

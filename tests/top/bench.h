@@ -235,6 +235,7 @@ struct EventReceiver {
   enum Mode { FRAMES, PRBS, IGNORED } mode = FRAMES;
   std::array<PrbsCheck, 4> checks;
   uint64_t planted_at = 0;   // bit of lane 2 flipped by the evl_bit plant, 0 for none
+  uint64_t ignored = 0, ignored_nonzero = 0;   // symbols while ignored, and those not all zeros
   void take_prbs(Bench& bench, uint8_t value);
 
   void symbol(Bench& bench, uint8_t value);

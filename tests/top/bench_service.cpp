@@ -40,6 +40,7 @@ void Bench::evl_mode(int link, EventReceiver::Mode mode) {
     receiver.planted_at = 0;
   }
   receiver.mode = mode;
+  receiver.ignored = receiver.ignored_nonzero = 0;
   receiver.locked = false;
   receiver.runs.fill(0);
   receiver.bad_run = 0;

@@ -39,10 +39,10 @@ module tb_top #(
   wire  [3:0]  qspi_io;
   logic        alert;
 
-`ifdef TB_BUILD_IDENTITY
-  router_top #(.BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) dut (
-`else
+`ifdef NETLIST
   router_top dut (
+`else
+  router_top #(.BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) dut (
 `endif
     .osc_clk, .reset_n,
     .eng_clk, .eng_data, .pause,

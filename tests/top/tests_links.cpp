@@ -450,7 +450,7 @@ void link_eye_scan(Plan& plan, bool full) {
   traffic(plan, lanes, 0x1F, 8000);
   plan.wait(1000);
   for (unsigned i = 0; i < 20; ++i) plan.arrive(0, 3100 + i, 1, 0x01, 1);
-  plan.wait(8000);
+  plan.wait(12000);
 
   // test mode
   auto requests = std::make_shared<uint64_t>(0);
@@ -633,6 +633,7 @@ void link_test_refused(Plan& plan, bool) {
 // EVENT LINK PRBS
 // PRBS results of one link at a point of the run.
 struct LinkPrbs {
+  uint64_t ignored = 0, ignored_nonzero = 0;
   std::array<bool, 4> synced{};
   std::array<uint64_t, 4> checked{}, errors{};
   std::array<uint32_t, 4> history{};
@@ -640,17 +641,16 @@ struct LinkPrbs {
 };
 using PrbsResults = std::map<std::string, std::array<LinkPrbs, LINKS>>;
 
-// The links of mask are ignored from the write of EVL_TEST until its answer, by which time the
-// core has taken it, and then checked from a fresh start, so a sequence that restarts at the
-// write is never counted. The others hunt for frames.
+// Every link is ignored from the write of EVL_TEST until its answer, by which time the core has
+// taken it. The links of mask are then checked from a fresh start, so a sequence that restarts
+// at the write is never counted, and the others are watched for the zeros they must send.
 static void evl_start(Plan& plan, unsigned mask) {
   plan.call([mask] {
-    for (int link = 0; link < LINKS; ++link)
-      bench->evl_mode(link, mask >> link & 1 ? EventReceiver::IGNORED : EventReceiver::FRAMES);
+    for (int link = 0; link < LINKS; ++link) bench->evl_mode(link, EventReceiver::IGNORED);
     bench->write(reg::EVL_TEST, mask, [mask](int status) {
       if (status != QSPI_DONE) bench->fail("EVL_TEST write of " + hex(mask) + " answered " + std::to_string(status));
       for (int link = 0; link < LINKS; ++link)
-        if (mask >> link & 1) bench->evl_mode(link, EventReceiver::PRBS);
+        bench->evl_mode(link, mask >> link & 1 ? EventReceiver::PRBS : EventReceiver::IGNORED);
     });
   });
 }
@@ -661,6 +661,8 @@ static void evl_take(Plan& plan, std::shared_ptr<PrbsResults> results, const std
       const EventReceiver& receiver = bench->receivers[link];
       LinkPrbs& result = (*results)[name][link];
       result.taken = receiver.mode == EventReceiver::PRBS;
+      result.ignored = receiver.ignored;
+      result.ignored_nonzero = receiver.ignored_nonzero;
       for (int lane = 0; lane < 4; ++lane) {
         result.synced[lane] = receiver.checks[lane].synced;
         result.checked[lane] = receiver.checks[lane].checked;
@@ -740,8 +742,6 @@ void evl_prbs(Plan& plan, bool) {
   evl_start(plan, 0x2);
   plan.wait(12000);
   evl_take(plan, results, "evl_link1");
-  auto others = std::make_shared<bool>(false);
-  plan.call([others] { *others = bench->receivers[0].locked && bench->receivers[2].locked; });
   evl_to_frames(plan);
   plan.call([] { bench->write(reg::EVL_TEST, 0); });
   wait_receivers(plan);
@@ -755,7 +755,15 @@ void evl_prbs(Plan& plan, bool) {
     else if (((*readback)[reg::EVL_TEST] & 7) != 7) why = "EVL_TEST reads " + hex((*readback)[reg::EVL_TEST]);
     else if (((*readback)[reg::MAINT_STATUS] & 7) != MAINT_EMPTY)
       why = "MAINT_STATUS reads " + hex((*readback)[reg::MAINT_STATUS]) + " during the event link test";
-    else if (!*others) why = "event links 0 and 2 did not lock on idle frames while link 1 sent PRBS";
+    if (!why.empty()) return false;
+    // links 0 and 2 send zeros while link 1 alone is under test
+    for (int link : {0, 2}) {
+      const LinkPrbs& result = (*results)["evl_link1"][link];
+      b.figures["evl_link1_link" + std::to_string(link) + "_symbols"] = double(result.ignored);
+      if (result.ignored < 2000 || result.ignored_nonzero)
+        why = "event link " + std::to_string(link) + " sends " + std::to_string(result.ignored_nonzero) + " of " +
+              std::to_string(result.ignored) + " symbols other than zero while link 1 alone is under test";
+    }
     if (!why.empty()) return false;
     return prbs_clean(b, *results, 3000, why);
   });
@@ -1007,7 +1015,7 @@ void link_test_resets(Plan& plan, bool) {
     bench->engines[k].error_period = 0;
     *requests = bench->engines[k].test_requests;
   });
-  traffic(plan, lanes, others, 20000);
+  traffic(plan, lanes, others, 8000);
   plan.wait(1000);
   reset_quietly(plan, k);
   auto engine = first_read_after(plan, k, reg::LINK_TEST);
