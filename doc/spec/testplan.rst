@@ -547,7 +547,7 @@ These tests cover the bring-up and field service features of the service specifi
 The bench models added for them:
 
 * The engine takes a request of twelve pulses as the test request and sends PRBS-31 on its four lanes, each lane from its own start, until the next request. It keeps the sequence going while a request comes in and starts training after a request of eight pulses. It can flip one bit of a chosen lane every n bits and keeps the pin time of every flip.
-* The event link receiver follows what the bench writes to EVL_TEST and LINE_FORCE. For a link under test it runs a self-synchronizing PRBS-31 checker on each lane, which syncs after 64 predicted bits and counts every mismatch from then on. A bit that follows a history of zeros does not count towards sync, so the idle frames before the test cannot sync it. The receiver is switched before the write and checks from a fresh start once the write is answered, so a sequence that starts at the write is never counted. While the lines are forced the receiver ignores the pins, and afterwards it hunts for frames again without counting a loss of alignment.
+* The event link receiver follows what the bench writes to EVL_TEST and LINE_FORCE. For a link under test it runs a self-synchronizing PRBS-31 checker on each lane, which syncs after 64 predicted bits and counts every mismatch from then on. A bit that follows a history of zeros does not count towards sync, so the zeros and idle frames around the test cannot sync it. Every receiver ignores its pins from the write of EVL_TEST until the write is answered. A link under test is then checked from a fresh start, so a sequence that starts at the write is never counted, and a link not under test is watched for the zeros that the interface gives it. While the lines are forced the receiver ignores the pins, and afterwards it hunts for frames again without counting a loss of alignment.
 * A credit channel can hold its four data lines and its clock line at static levels.
 * tb_top gives the bench the levels of the pause lines and of the event lanes and clocks at the pins, and the build parameters that it passed to router_top.
 
@@ -592,7 +592,7 @@ The passing taps of an eye scan are worked out from the pin timing. An IDDRX1F e
      - every refused write is answered refused, LANE(1, 2) in test mode is taken, LINK_TEST shows link 1 alone after the refusals and nothing after the write for link 4, only engine 1 gets a test request
    * - evl_prbs
      - EVL_TEST written in service, then maintenance with MAINT_QUIET 900. In the empty state all three event links send PRBS-31 for 20 us, then link 1 alone for 12 us, and EVL_TEST is cleared. The traffic after maintenance runs on every link
-     - the write in service is refused and EVL_TEST reads 0, MAINT_STATUS shows the empty state with bits 3 to 6 set and nothing held, every lane of each link under test syncs and checks at least 3,000 bits with no error and no two lanes of a link carry the same sequence, links 0 and 2 lock on idle frames while link 1 sends PRBS, every receiver locks again after the clear, and every event after maintenance arrives once and in order
+     - the write in service is refused and EVL_TEST reads 0, MAINT_STATUS shows the empty state with bits 3 to 6 set and nothing held, every lane of each link under test syncs and checks at least 3,000 bits with no error and no two lanes of a link carry the same sequence, links 0 and 2 send at least 2,000 symbols and only zeros while link 1 alone sends PRBS, every receiver locks again after the clear, and every event after maintenance arrives once and in order
    * - line_continuity
      - LINE_FORCE with bit 31 in service, then maintenance. The credit lines are held at eight patterns, and LINE_FORCE is written with nine patterns of the 20 forced lines. The patterns are none, all, the two alternating ones and one for each bit of the line's number plus one, so any two lines differ in one of them
      - the write in service is refused, LINE_FORCE reads 0 and LINE_RAW shows no pause line high. In maintenance LINE_RAW shows each credit pattern on its 15 lines with every pause line high, each forced pattern is seen at the pins, in LINE_RAW's pause lines and in LINE_FORCE. After a write of 0 LINE_FORCE reads 0 and every pause line is high again, and the credit channels and event links lock again
@@ -600,7 +600,7 @@ The passing taps of an eye scan are worked out from the pin timing. An IDDRX1F e
      - reads VERSION, BUILD_COMMIT(0) to (4) and BUILD_FLAGS, and writes BUILD_COMMIT(0)
      - the Makefile read a commit, the simulation was built from the commit and changes that git gives at the check, VERSION reads 0x00400300, BUILD_COMMIT(i) is bits [159 - 32i : 128 - 32i] of the commit and BUILD_FLAGS bit 0 is set exactly when ``git status --porcelain`` lists a change. The write is refused
    * - link_test_resets
-     - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. After the core reset the tables are loaded again and every link carries traffic
+     - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. The traffic stops 8 us before the core reset, because the model takes no core reset with traffic inside. After the core reset the tables are loaded again and every link carries traffic
      - lane 0 counts before the resets. LINK_TEST reads link 3 in test mode after the host, transmit and engine resets, engine 3 gets a new test request after its reset, and 5 us later LANE_ERRORS of all four lanes read 0 and in sync. The first read after the core reset gives LINK_TEST 0, engine 3 is asked to train and sends no PRBS, and the traffic after it is exact
    * - evl_prbs_resets
      - all three event links send PRBS-31 in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of EVL_TEST in the first SCK cycle after it ends. The checkers start again 1 us after the transmit reset ends
@@ -646,6 +646,48 @@ Each check is seen to fail on a planted fault. The first six rows are planted in
      - the injected lane counts
 
 A simulation built with ``make -C tests/top COMMIT=``, which stands for a checkout where git gives no commit, sets BUILD_FLAGS to 2, and build_identity fails on it with "the testbench Makefile could not read the commit" (run by hand on 74d5de7).
+
+Results of ``bash tests/top/run.sh`` with the eight tests on the merged RTL of release 3.0 (commit 2cd2cb8 with the bench of this change), JOBS=3: 31 passed and 0 failed, the eight tests and every planted fault. The eye_lane plant and the full sweep were run by hand on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Simulated, wall
+   * - link_eye_scan
+     - 20 judged taps match the skews, lane 1 counts 18 for 6 flips inside its window (11 from the write to the read), the last engine-down event 2.1 us after the write, latency at most 1,094 ns
+     - 503 us, 22 s
+   * - link_eye_scan ``+full``
+     - 505 of 512 taps judged, none against the prediction. The longest found runs are taps 4 to 75, 0 to 70, 0 to 51 and 56 to 127, the predicted ones 4 to 74, 0 to 69, 0 to 51 and 57 to 127, and the taps between lie within 8 ps of an edge
+     - 3,563 us, 148 s
+   * - link_test_refused
+     - passes
+     - 310 us, 10 s
+   * - evl_prbs
+     - no error in at least 3,506 checked bits a lane with link 1 alone and 7,650 with all three
+     - 290 us, 11 s
+   * - line_continuity
+     - 8 credit and 9 forced patterns as written
+     - 342 us, 14 s
+   * - build_identity
+     - BUILD_FLAGS 1 (the tree had changes), the commit as git gives it
+     - 164 us, 6 s
+   * - link_test_resets
+     - lane 0 counts 12 before the resets and 0 after the engine reset, engine 3 gets its second test request after that reset
+     - 373 us, 17 s
+   * - evl_prbs_resets
+     - no error in at least 3,906 bits a lane after the transmit reset
+     - 366 us, 15 s
+   * - line_force_resets
+     - passes
+     - 354 us, 15 s
+
+The first run on the merged RTL failed three tests, each for a fault of the test, which was fixed as follows:
+
+* link_eye_scan wrote LINK_TEST 9 us into the plan, less than a frame and the settle time after engine 2's last frame, which the model refuses to decide. The write now comes 12 us after the parks.
+* evl_prbs expected links 0 and 2 to send idle frames while link 1 alone sent PRBS. The interface gives them zeros, so they are now checked for zeros.
+* link_test_resets reset the core with traffic inside. A slot that left just after the reset began set the bench's last slot number, and the new numbering from 0 was taken as a resend. The traffic now stops 8 us before the core reset.
 
 On the RTL of 21824a8, which refuses the new registers, the CI list run with this bench (commit 7268dbb) gave 100 passed and 15 failed: the eight new tests and their six plants, each on the first refused access, and the listed miss sram_third (1,554 ns). Every other test and plant passed, so the changes to the engine, credit and event link models leave them as they were.
 
