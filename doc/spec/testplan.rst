@@ -647,7 +647,7 @@ Each check is seen to fail on a planted fault. The first six rows are planted in
 
 A simulation built with ``make -C tests/top COMMIT=``, which stands for a checkout where git gives no commit, sets BUILD_FLAGS to 2, and build_identity fails on it with "the testbench Makefile could not read the commit" (run by hand on 74d5de7).
 
-Results of ``bash tests/top/run.sh`` with the eight tests on the merged RTL of release 3.0 (commit 2cd2cb8 with the bench of this change), JOBS=3: 31 passed and 0 failed, the eight tests and every planted fault. The eye_lane plant and the full sweep were run by hand on the same build.
+Results of ``make tb JOBS=3`` on commit e32952f, the merged RTL of release 3.0 with this bench, from a tree without changes: 114 passed and 1 failed, the listed miss sram_third (1,554 ns), in 9 min 10 s. The eight tests and their six plants passed, and so did every other test and plant. The table gives their figures, which a run of the eight on the tree just before (31 passed, 0 failed) gave alike apart from BUILD_FLAGS, 1 there because the tree had changes. The eye_lane plant and the full sweep were run by hand on that earlier build.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +671,7 @@ Results of ``bash tests/top/run.sh`` with the eight tests on the merged RTL of r
      - 8 credit and 9 forced patterns as written
      - 342 us, 14 s
    * - build_identity
-     - BUILD_FLAGS 1 (the tree had changes), the commit as git gives it
+     - BUILD_FLAGS 0, the commit as git gives it
      - 164 us, 6 s
    * - link_test_resets
      - lane 0 counts 12 before the resets and 0 after the engine reset, engine 3 gets its second test request after that reset
