@@ -25,7 +25,19 @@ module tb_host;
     REG_QCFG_QUEUE = 'h030, REG_QCFG_LIMITS = 'h031, REG_QCFG_PRIORITY = 'h032, REG_QCFG_CMD = 'h033,
     REG_QCFG_RDATA_LO = 'h034, REG_QCFG_RDATA_HI = 'h035, REG_TRACE_COUNT = 'h040, REG_TRACE_INDEX = 'h041,
     REG_TRACE_KIND = 'h042, REG_TRACE_TIME = 'h043, REG_TRACE_HI = 'h044, REG_TRACE_LO = 'h045,
-    REG_LINK_TRAIN = 'h050, REG_LINK_CRC_LIMIT = 'h051, REG_LANE_FIRST = 'h060, REG_COUNT_BASE = 'h100;
+    REG_LINK_TRAIN = 'h050, REG_LINK_CRC_LIMIT = 'h051, REG_LANE_FIRST = 'h060, REG_COUNT_BASE = 'h100,
+    REG_LINK_TEST = 'h052, REG_LANE_ERRORS = 'h080, REG_MAINT_CTRL = 'h0A0, REG_MAINT_STATUS = 'h0A1,
+    REG_MAINT_QUIET = 'h0A2, REG_EVL_TEST = 'h0A3, REG_LINE_RAW = 'h0A4, REG_LINE_FORCE = 'h0A5,
+    REG_MARCH_CTRL = 'h0B0, REG_MARCH_LAST = 'h0B1, REG_MARCH_STATUS = 'h0B2, REG_MARCH_FAIL_ADDR = 'h0B3,
+    REG_MARCH_FAIL_LO = 'h0B4, REG_MARCH_FAIL_HI = 'h0B5, REG_ECC_INJECT = 'h0B8, REG_ECC_QUEUE = 'h0B9,
+    REG_ECC_QUEUE_ERRORS = 'h0BA, REG_BUILD_COMMIT = 'h0F0, REG_BUILD_FLAGS = 'h0F5;
+
+  // build identity given to the unit, as flow/synth.tcl gives it to the top level
+  localparam logic [159:0] BUILD_COMMIT = 160'h19c915e4_a1b2c3d4_e5f60718_293a4b5c_6d7e8f90;
+  localparam logic [1:0]   BUILD_FLAGS  = 2'b01;
+
+  localparam logic [2:0] MAINT_SERVICE = 3'd0, MAINT_PAUSING = 3'd1, MAINT_DRAINING = 3'd2,
+    MAINT_EMPTY = 3'd3, MAINT_LEAVING = 3'd4;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -77,12 +89,40 @@ module tb_host;
   logic [7:0]        crc_limit;
   logic              crc_interval;
   logic [19:0][17:0] lane_status = '0;
+  logic [4:0]        link_test, tap_write;
+  logic [1:0]        tap_lane;
+  logic [6:0]        tap_value;
+  logic [4:0]        test_answered = '0, test_busy = '0;
+  logic [19:0][17:0] lane_errors = '0;     // in sync, past 65,535, mismatches
+  logic              march_allowed = 1'b0;
+  logic              march_start;
+  logic [18:0]       march_last;
+  logic [3:0]        march_flags = '0;     // walk failed, pass, done, running
+  logic [7:0]        march_mismatches = '0;
+  logic [18:0]       march_fail_addr = '0;
+  logic [35:0]       march_fail_bits = '0;
+  logic              inject_arm, inject_disarm;
+  logic [22:0]       inject_setting;
+  logic              inject_armed = 1'b0;
+  logic [9:0]        ecc_queue;
+  logic [7:0]        ecc_queue_count = '0;
+  logic              ecc_queue_clear;
+  logic              maint_wanted;
+  logic [19:0]       maint_quiet;
+  logic [2:0]        maint_state = MAINT_SERVICE;
+  logic [3:0]        maint_seen = '0;
+  logic [19:0]       store_held = '0;
+  logic [2:0]        evl_test;
+  logic [19:0]       line_levels;
+  logic              line_force;
+  logic [20:0]       line_raw = '0;
   logic [COUNTERS-1:0] count_inc = '0;
   event_t [1:0]      trace_event = '0;
   logic   [1:0]      trace_valid = '0;
   logic              alert;
 
-  host_regs #(.COUNTERS(COUNTERS), .DUMMY(DUMMY), .RESET_HOLD(RESET_HOLD), .WATCHDOG(WATCHDOG)) dut (
+  host_regs #(.COUNTERS(COUNTERS), .DUMMY(DUMMY), .RESET_HOLD(RESET_HOLD), .WATCHDOG(WATCHDOG),
+              .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) dut (
     .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .qspi_arst(host_arst), .qspi_frame_arst(host_arst), .clk, .rst,
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
@@ -93,6 +133,12 @@ module tb_host;
     .down_bounds, .age_rule,
     .markers_emitted, .markers_departed,
     .link_train, .crc_limit, .crc_interval, .link_training, .link_trained, .lane_status,
+    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .lane_errors,
+    .march_allowed, .march_start, .march_last, .march_flags, .march_mismatches, .march_fail_addr,
+    .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed, .ecc_queue,
+    .ecc_queue_count, .ecc_queue_clear,
+    .maint_wanted, .maint_quiet, .maint_state, .maint_seen, .store_held, .evl_test, .line_levels,
+    .line_force, .line_raw,
     .count_inc, .trace_event, .trace_valid, .alert
   );
 
@@ -435,10 +481,49 @@ module tb_host;
       reset_seen <= reset_seen | domain_reset_req;
     end
 
+  // SERVICE PULSES
+  int          march_starts = 0, inject_arms = 0, inject_disarms = 0, queue_clears = 0, tap_writes = 0;
+  logic [4:0]  tap_links_seen;
+  logic [1:0]  tap_lane_seen;
+  logic [6:0]  tap_value_seen;
+  logic [22:0] arm_setting_seen;
+
+  always @(posedge clk) begin
+    if (march_start) march_starts <= march_starts + 1;
+    if (inject_arm) begin
+      inject_arms      <= inject_arms + 1;
+      arm_setting_seen <= inject_setting;
+    end
+    if (inject_disarm) inject_disarms <= inject_disarms + 1;
+    if (ecc_queue_clear) queue_clears <= queue_clears + 1;
+    if (tap_write != 5'h0) begin
+      tap_writes     <= tap_writes + 1;
+      tap_links_seen <= tap_write;
+      tap_lane_seen  <= tap_lane;
+      tap_value_seen <= tap_value;
+    end
+  end
+
+  // cycles from the end of a core reset to the cycle in which the core takes an access
+  int core_cycle = 0, reset_end_cycle = 0, taken_after_reset = -1;
+  logic rst_last = 1'b1;
+
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+    rst_last   <= rst;
+    if (rst_last && !rst) begin
+      reset_end_cycle   <= core_cycle;
+      taken_after_reset <= -1;
+    end
+    if (!rst && dut.bus_state != 2'd0 && taken_after_reset < 0) taken_after_reset <= core_cycle - reset_end_cycle;
+  end
+
   // TESTS
   initial begin
     logic [31:0] data, word;
     logic [47:0] wide;
+    logic [23:0] unmapped_service [] = '{24'h053, 24'h07F, 24'h094, 24'h09F, 24'h0A6, 24'h0AF, 24'h0B6,
+                                         24'h0B7, 24'h0BB, 24'h0BF, 24'h0EF, 24'h0F6, 24'h0FF};
 
     for (int i = 0; i < COUNTERS; i++) count_model[i] = 0;
 
@@ -449,7 +534,7 @@ module tb_host;
 
     // identification and defaults
     read_expect(REG_ID, 32'h4352_5452, ST_DONE, "id");
-    read_expect(REG_VERSION, {16'(COUNTERS), 16'h0100}, ST_DONE, "version");
+    read_expect(REG_VERSION, 32'h0040_0300, ST_DONE, "version");
     read_expect(REG_TICK_CYCLES, 4096, ST_DONE, "tick default");
     read_expect(REG_GAP_TIMEOUT, 4, ST_DONE, "gap default");
     read_expect(REG_WAITING_BOUND, 640, ST_DONE, "waiting default");
@@ -463,6 +548,47 @@ module tb_host;
           && cfg.parked_bound == 256 && cfg.outbound_limit == 24 && cfg.engine_enable == 5'h1F
           && cfg.second_limit == 12 && cfg.down_waiting_bound == 1280 && cfg.down_parked_bound == 608);
     finish_test("id_and_defaults");
+
+    // service registers after reset
+    read_expect(REG_LINK_TEST, 0, ST_DONE, "LINK_TEST reset");
+    read_expect(REG_MAINT_CTRL, 0, ST_DONE, "MAINT_CTRL reset");
+    read_expect(REG_MAINT_STATUS, 0, ST_DONE, "MAINT_STATUS reset");
+    read_expect(REG_MAINT_QUIET, 9000, ST_DONE, "MAINT_QUIET reset");
+    read_expect(REG_EVL_TEST, 0, ST_DONE, "EVL_TEST reset");
+    read_expect(REG_LINE_FORCE, 0, ST_DONE, "LINE_FORCE reset");
+    read_expect(REG_MARCH_LAST, 32'h7FFFF, ST_DONE, "MARCH_LAST reset");
+    read_expect(REG_MARCH_STATUS, 0, ST_DONE, "MARCH_STATUS reset");
+    read_expect(REG_MARCH_FAIL_ADDR, 0, ST_DONE, "MARCH_FAIL_ADDR reset");
+    read_expect(REG_MARCH_FAIL_LO, 0, ST_DONE, "MARCH_FAIL_LO reset");
+    read_expect(REG_MARCH_FAIL_HI, 0, ST_DONE, "MARCH_FAIL_HI reset");
+    read_expect(REG_ECC_INJECT, 0, ST_DONE, "ECC_INJECT reset");
+    read_expect(REG_ECC_QUEUE, 0, ST_DONE, "ECC_QUEUE reset");
+    read_expect(REG_ECC_QUEUE_ERRORS, 0, ST_DONE, "ECC_QUEUE_ERRORS reset");
+    for (int i = 0; i < 20; i++)
+      read_expect(REG_LANE_ERRORS + 24'(i), 0, ST_DONE, "LANE_ERRORS reset");
+    for (int i = 0; i < 5; i++)
+      read_expect(REG_BUILD_COMMIT + 24'(i), BUILD_COMMIT[159 - 32 * i -: 32], ST_DONE, "BUILD_COMMIT");
+    read_expect(REG_BUILD_FLAGS, 32'(BUILD_FLAGS), ST_DONE, "BUILD_FLAGS");
+    check("service outputs after reset", link_test == 0 && maint_wanted == 0 && maint_quiet == 9000
+          && evl_test == 0 && line_force == 0 && line_levels == 0 && march_last == 19'h7FFFF && ecc_queue == 0);
+    check("no service pulse after reset", march_starts == 0 && inject_arms == 0 && tap_writes == 0);
+
+    // neighbours of the new registers are not mapped
+    foreach (unmapped_service[i]) begin
+      read_expect(unmapped_service[i], 0, ST_REFUSED, "unmapped service read");
+      write_expect(unmapped_service[i], 32'h1, ST_REFUSED, "unmapped service write");
+    end
+    write_expect(REG_VERSION, 32'h0, ST_REFUSED, "VERSION write");
+    write_expect(REG_BUILD_COMMIT, 32'h0, ST_REFUSED, "BUILD_COMMIT write");
+    write_expect(REG_BUILD_FLAGS, 32'h0, ST_REFUSED, "BUILD_FLAGS write");
+    write_expect(REG_MAINT_STATUS, 32'h0, ST_REFUSED, "MAINT_STATUS write");
+    write_expect(REG_LINE_RAW, 32'h0, ST_REFUSED, "LINE_RAW write");
+    write_expect(REG_MARCH_STATUS, 32'h0, ST_REFUSED, "MARCH_STATUS write");
+    write_expect(REG_MARCH_FAIL_ADDR, 32'h0, ST_REFUSED, "MARCH_FAIL_ADDR write");
+    write_expect(REG_MARCH_FAIL_LO, 32'h0, ST_REFUSED, "MARCH_FAIL_LO write");
+    write_expect(REG_MARCH_FAIL_HI, 32'h0, ST_REFUSED, "MARCH_FAIL_HI write");
+    write_expect(REG_LANE_ERRORS + 24'd5, 32'h0, ST_REFUSED, "LANE_ERRORS write");
+    finish_test("service_defaults");
 
     // scratch at 50 MHz and at a slow rate
     for (int rate = 0; rate < 2; rate++) begin
@@ -973,6 +1099,206 @@ module tb_host;
     credit_locked = 3'h7;
     finish_test("trace_ring");
 
+    // engine link test mode
+    write_expect(REG_ENGINE_ENABLE, 32'h1B, ST_DONE, "link 2 disabled");
+    write_expect(REG_LINK_TEST, 32'h04, ST_REFUSED, "test of a disabled link");
+    write_expect(REG_LINK_TEST, 32'h03, ST_REFUSED, "two links at once");
+    cycles(2);
+    check("refused test writes leave no link in test", link_test == 5'h00);
+    write_expect(REG_LANE_FIRST + 24'd1, 32'h11, ST_REFUSED, "LANE write outside test mode");
+    write_expect(REG_LINK_TEST, 32'h02, ST_DONE, "link 1 into test");
+    cycles(2);
+    check($sformatf("link_test %05b after the write of link 1", link_test), link_test == 5'h02);
+    read_expect(REG_LINK_TEST, 32'h02, ST_DONE, "link 1 in test");
+    write_expect(REG_LINK_TEST, 32'h0A, ST_REFUSED, "second bit beside link 1");
+    write_expect(REG_LINK_TEST, 32'h06, ST_REFUSED, "link 2 disabled beside link 1");
+    cycles(2);
+    check("a refused second bit keeps link 1 alone", link_test == 5'h02);
+    test_answered = 5'h02;
+    test_busy     = 5'h12;
+    read_expect(REG_LINK_TEST, 32'h0012_0202, ST_DONE, "answered and busy bits");
+    test_busy     = 5'h00;
+    begin
+      int count_before;
+      count_before = tap_writes;
+      write_expect(REG_LANE_FIRST + 24'd4 * 0 + 24'd2, 32'h7F, ST_REFUSED, "LANE write of a link not in test");
+      write_expect(REG_LANE_FIRST + 24'd4 * 2 + 24'd0, 32'h7F, ST_REFUSED, "LANE write of link 2");
+      cycles(4);
+      check("no tap moved by a refused LANE write", tap_writes == count_before);
+      write_expect(REG_LANE_FIRST + 24'd4 * 1 + 24'd3, 32'hFFFF_FF35, ST_DONE, "LANE(1, 3) tap in test");
+      cycles(4);
+      check($sformatf("one tap write for LANE(1, 3), %0d seen", tap_writes - count_before), tap_writes == count_before + 1);
+      check($sformatf("tap write link %05b lane %0d value %0d", tap_links_seen, tap_lane_seen, tap_value_seen),
+            tap_links_seen == 5'h02 && tap_lane_seen == 2'd3 && tap_value_seen == 7'h35);
+      write_expect(REG_LANE_FIRST + 24'd4 * 1 + 24'd0, 32'h0000_0001, ST_DONE, "LANE(1, 0) tap in test");
+      cycles(4);
+      check("tap write of LANE(1, 0)", tap_writes == count_before + 2 && tap_links_seen == 5'h02
+            && tap_lane_seen == 2'd0 && tap_value_seen == 7'h01);
+    end
+    lane_status[5] = {1'b1, 8'd60, 2'd1, 7'd77};
+    read_expect(REG_LANE_FIRST + 24'd5, {1'b1, 8'h0, 7'd60, 6'h0, 2'd1, 1'b0, 7'd77}, ST_DONE,
+                "LANE read in test mode");
+    lane_status[5] = '0;
+    for (int i = 0; i < 20; i++) begin
+      lane_errors[i] = 18'($urandom);
+      if (i == 3) lane_errors[i][16] = 1'b1;
+      if (i == 4) lane_errors[i][16] = 1'b0;
+    end
+    for (int i = 0; i < 20; i++)
+      read_expect(REG_LANE_ERRORS + 24'(i),
+                  {lane_errors[i][17], 15'h0, lane_errors[i][16] ? 16'hFFFF : lane_errors[i][15:0]},
+                  ST_DONE, $sformatf("LANE_ERRORS(%0d, %0d)", i / 4, i % 4));
+    lane_errors = '0;
+    write_expect(REG_LINK_TEST, 32'h00, ST_DONE, "end of the test");
+    cycles(2);
+    check("no link in test after the write of 0", link_test == 5'h00);
+    test_answered = 5'h00;
+    read_expect(REG_LINK_TEST, 32'h0, ST_DONE, "LINK_TEST after the end");
+    write_expect(REG_LANE_FIRST + 24'd4, 32'h10, ST_REFUSED, "LANE write after the end");
+    write_expect(REG_LINK_TEST, 32'h10, ST_DONE, "link 4 into test");
+    cycles(2);
+    check("link 4 alone in test", link_test == 5'h10);
+    write_expect(REG_LINK_TEST, 32'h00, ST_DONE, "end of the second test");
+    write_expect(REG_ENGINE_ENABLE, 32'h1F, ST_DONE, "links enabled");
+    finish_test("link_test_rules");
+
+    // maintenance request and status
+    write_expect(REG_MAINT_CTRL, 32'hFFFF_FFFF, ST_DONE, "maintenance wanted");
+    read_expect(REG_MAINT_CTRL, 32'h1, ST_DONE, "MAINT_CTRL bit 0");
+    check("maint_wanted set", maint_wanted == 1'b1);
+    for (int i = 0; i < 5; i++) begin
+      maint_state = 3'(i);
+      maint_seen  = 4'($urandom);
+      store_held  = 20'($urandom);
+      read_expect(REG_MAINT_STATUS, {store_held, 5'h0, maint_seen, maint_state}, ST_DONE, "MAINT_STATUS");
+    end
+    maint_state = MAINT_SERVICE;
+    maint_seen  = '0;
+    store_held  = '0;
+    write_expect(REG_MAINT_CTRL, 32'h0, ST_DONE, "maintenance left");
+    check("maint_wanted clear", maint_wanted == 1'b0);
+    write_expect(REG_MAINT_QUIET, 32'h0, ST_REFUSED, "MAINT_QUIET 0");
+    read_expect(REG_MAINT_QUIET, 9000, ST_DONE, "MAINT_QUIET kept after the refusal");
+    write_expect(REG_MAINT_QUIET, 32'hFFF0_0001, ST_DONE, "MAINT_QUIET 1");
+    read_expect(REG_MAINT_QUIET, 32'h1, ST_DONE, "MAINT_QUIET [19:0]");
+    write_expect(REG_MAINT_QUIET, 32'h000F_FFFF, ST_DONE, "MAINT_QUIET largest");
+    read_expect(REG_MAINT_QUIET, 32'h000F_FFFF, ST_DONE, "MAINT_QUIET largest");
+    check("maint_quiet output", maint_quiet == 20'hFFFFF);
+    write_expect(REG_MAINT_QUIET, 9000, ST_DONE, "MAINT_QUIET default again");
+    for (int i = 0; i < 3; i++) begin
+      line_raw = 21'($urandom) & ~21'h8000;
+      read_expect(REG_LINE_RAW, {11'h0, line_raw}, ST_DONE, "LINE_RAW");
+    end
+    line_raw = '0;
+    finish_test("maintenance_registers");
+
+    // test modes of the empty state
+    for (int state = 0; state < 5; state++) begin
+      if (state == MAINT_EMPTY) continue;
+      maint_state = 3'(state);
+      write_expect(REG_EVL_TEST, 32'h2, ST_REFUSED, $sformatf("EVL_TEST in state %0d", state));
+      write_expect(REG_LINE_FORCE, 32'h8000_0003, ST_REFUSED, $sformatf("LINE_FORCE in state %0d", state));
+      write_expect(REG_EVL_TEST, 32'h0, ST_DONE, $sformatf("EVL_TEST 0 in state %0d", state));
+      write_expect(REG_LINE_FORCE, 32'h000A_5A5A, ST_DONE, $sformatf("LINE_FORCE levels in state %0d", state));
+      cycles(2);
+      check($sformatf("no test mode in state %0d", state), evl_test == 0 && line_force == 0);
+      if (state != MAINT_LEAVING)
+        read_expect(REG_LINE_FORCE, 32'h000A_5A5A, ST_DONE, "LINE_FORCE levels without the force bit");
+    end
+    maint_state = MAINT_EMPTY;
+    write_expect(REG_EVL_TEST, 32'hFFFF_FFF5, ST_DONE, "EVL_TEST in the empty state");
+    read_expect(REG_EVL_TEST, 32'h5, ST_DONE, "EVL_TEST [2:0]");
+    check("evl_test output", evl_test == 3'h5);
+    write_expect(REG_LINE_FORCE, 32'hFFFF_FFFF, ST_DONE, "LINE_FORCE in the empty state");
+    read_expect(REG_LINE_FORCE, 32'h800F_FFFF, ST_DONE, "LINE_FORCE fields");
+    write_expect(REG_LINE_FORCE, 32'h8005_A5A5, ST_DONE, "LINE_FORCE pattern");
+    read_expect(REG_LINE_FORCE, 32'h8005_A5A5, ST_DONE, "LINE_FORCE pattern");
+    cycles(2);
+    check("line force outputs", line_force == 1'b1 && line_levels == 20'h5A5A5);
+    write_expect(REG_EVL_TEST, 32'h0, ST_DONE, "EVL_TEST off");
+    write_expect(REG_EVL_TEST, 32'h3, ST_DONE, "EVL_TEST again");
+    maint_state = MAINT_LEAVING;
+    cycles(4);
+    check("leaving ends the event-link and force modes", evl_test == 0 && line_force == 0);
+    read_expect(REG_EVL_TEST, 32'h0, ST_DONE, "EVL_TEST while leaving");
+    read_expect(REG_LINE_FORCE, 32'h0, ST_DONE, "LINE_FORCE while leaving");
+    maint_state = MAINT_SERVICE;
+    read_expect(REG_EVL_TEST, 32'h0, ST_DONE, "EVL_TEST after leaving");
+    read_expect(REG_LINE_FORCE, 32'h0, ST_DONE, "LINE_FORCE after leaving");
+    finish_test("maintenance_test_modes");
+
+    // SRAM march registers
+    begin
+      int count_before;
+      count_before = march_starts;
+      march_allowed = 1'b0;
+      write_expect(REG_MARCH_CTRL, 32'h1, ST_REFUSED, "march outside the empty state");
+      cycles(4);
+      check("no march start from a refused write", march_starts == count_before);
+      march_allowed = 1'b1;
+      march_flags   = 4'b0001;
+      write_expect(REG_MARCH_CTRL, 32'h1, ST_REFUSED, "march while one runs");
+      cycles(4);
+      check("no march start while one runs", march_starts == count_before);
+      march_flags   = 4'b0010;
+      write_expect(REG_MARCH_LAST, 32'hFFF8_1234, ST_DONE, "MARCH_LAST");
+      read_expect(REG_MARCH_LAST, 32'h0000_1234, ST_DONE, "MARCH_LAST [18:0]");
+      write_expect(REG_MARCH_CTRL, 32'h1, ST_DONE, "march start");
+      cycles(4);
+      check($sformatf("one march start, %0d seen", march_starts - count_before), march_starts == count_before + 1);
+      check("march_last output", march_last == 19'h01234);
+      read_expect(REG_MARCH_CTRL, 32'h0, ST_DONE, "MARCH_CTRL reads 0");
+      march_allowed = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        march_flags      = 4'($urandom);
+        march_mismatches = 8'($urandom);
+        march_fail_addr  = 19'($urandom);
+        march_fail_bits  = {4'($urandom), 32'($urandom)};
+        read_expect(REG_MARCH_STATUS, {16'h0, march_mismatches, 4'h0, march_flags}, ST_DONE, "MARCH_STATUS");
+        read_expect(REG_MARCH_FAIL_ADDR, {13'h0, march_fail_addr}, ST_DONE, "MARCH_FAIL_ADDR");
+        read_expect(REG_MARCH_FAIL_LO, march_fail_bits[31:0], ST_DONE, "MARCH_FAIL_LO");
+        read_expect(REG_MARCH_FAIL_HI, {28'h0, march_fail_bits[35:32]}, ST_DONE, "MARCH_FAIL_HI");
+      end
+      march_flags = '0;
+      march_mismatches = '0;
+      march_fail_addr = '0;
+      march_fail_bits = '0;
+      write_expect(REG_MARCH_LAST, 32'h7FFFF, ST_DONE, "MARCH_LAST default again");
+    end
+    finish_test("march_registers");
+
+    // ECC injection and per-queue counts
+    begin
+      int arms, disarms, clears;
+      arms    = inject_arms;
+      disarms = inject_disarms;
+      clears  = queue_clears;
+      write_expect(REG_ECC_INJECT, 32'h804D_32A5, ST_DONE, "ECC_INJECT arm");
+      cycles(4);
+      check($sformatf("one arm, %0d seen", inject_arms - arms), inject_arms == arms + 1 && inject_disarms == disarms);
+      check($sformatf("arm setting %06h", arm_setting_seen), arm_setting_seen == 23'h4D32A5);
+      inject_armed = 1'b1;
+      read_expect(REG_ECC_INJECT, 32'h804D_32A5, ST_DONE, "ECC_INJECT armed");
+      inject_armed = 1'b0;
+      read_expect(REG_ECC_INJECT, 32'h004D_32A5, ST_DONE, "ECC_INJECT after the write was made");
+      write_expect(REG_ECC_INJECT, 32'h7F80_0011, ST_DONE, "ECC_INJECT disarm");
+      cycles(4);
+      check($sformatf("one disarm, %0d seen", inject_disarms - disarms),
+            inject_disarms == disarms + 1 && inject_arms == arms + 1);
+      read_expect(REG_ECC_INJECT, 32'h0000_0011, ST_DONE, "ECC_INJECT fields after the disarm");
+      write_expect(REG_ECC_QUEUE, 32'hFFFF_FE07, ST_DONE, "ECC_QUEUE");
+      read_expect(REG_ECC_QUEUE, 32'h0000_0207, ST_DONE, "ECC_QUEUE [9:0]");
+      check("ecc_queue output", ecc_queue == 10'h207);
+      ecc_queue_count = 8'd201;
+      read_expect(REG_ECC_QUEUE_ERRORS, 32'd201, ST_DONE, "ECC_QUEUE_ERRORS");
+      write_expect(REG_ECC_QUEUE_ERRORS, 32'h0, ST_DONE, "ECC_QUEUE_ERRORS clear");
+      cycles(4);
+      check($sformatf("one count clear, %0d seen", queue_clears - clears), queue_clears == clears + 1);
+      ecc_queue_count = 8'd0;
+      write_expect(REG_ECC_QUEUE, 32'h0, ST_DONE, "ECC_QUEUE 0");
+    end
+    finish_test("ecc_registers");
+
     // host reset in the middle of a write, the rest of that frame ignored
     write_expect(REG_SCRATCH, 32'h0BAD_F00D, ST_DONE, "scratch taken_before reset");
     frame_start();
@@ -1057,6 +1383,79 @@ module tb_host;
     write_expect(REG_SCRATCH, 32'h600D, ST_DONE, "write after core reset");
     read_expect(REG_SCRATCH, 32'h600D, ST_DONE, "read after core reset");
     finish_test("core_reset");
+
+    // core reset of the service registers, and accesses in the first cycle after it
+    maint_state = MAINT_EMPTY;
+    march_allowed = 1'b1;
+    write_expect(REG_LINK_TEST, 32'h01, ST_DONE, "link 0 into test before the reset");
+    write_expect(REG_MAINT_CTRL, 32'h1, ST_DONE, "maintenance before the reset");
+    write_expect(REG_MAINT_QUIET, 32'd77, ST_DONE, "MAINT_QUIET before the reset");
+    write_expect(REG_EVL_TEST, 32'h7, ST_DONE, "EVL_TEST before the reset");
+    write_expect(REG_LINE_FORCE, 32'h8000_1234, ST_DONE, "LINE_FORCE before the reset");
+    write_expect(REG_MARCH_LAST, 32'h3FF, ST_DONE, "MARCH_LAST before the reset");
+    write_expect(REG_ECC_INJECT, 32'h8000_0005, ST_DONE, "ECC_INJECT before the reset");
+    write_expect(REG_ECC_QUEUE, 32'h5, ST_DONE, "ECC_QUEUE before the reset");
+    cycles(2);
+    check("service registers set before the reset", link_test == 5'h01 && maint_wanted && maint_quiet == 77
+          && evl_test == 3'h7 && line_force && march_last == 19'h3FF && ecc_queue == 10'h5);
+    maint_state = MAINT_SERVICE;
+    march_allowed = 1'b0;
+    @(posedge clk) rst <= 1'b1;
+    cycles(4);
+    check("service outputs in the core reset", link_test == 0 && !maint_wanted && maint_quiet == 9000
+          && evl_test == 0 && !line_force && line_levels == 0 && march_last == 19'h7FFFF && ecc_queue == 0);
+    @(posedge clk) rst <= 1'b0;
+    cycles(4);
+    read_expect(REG_LINK_TEST, 0, ST_DONE, "LINK_TEST after the core reset");
+    read_expect(REG_MAINT_CTRL, 0, ST_DONE, "MAINT_CTRL after the core reset");
+    read_expect(REG_MAINT_QUIET, 9000, ST_DONE, "MAINT_QUIET after the core reset");
+    read_expect(REG_EVL_TEST, 0, ST_DONE, "EVL_TEST after the core reset");
+    read_expect(REG_LINE_FORCE, 0, ST_DONE, "LINE_FORCE after the core reset");
+    read_expect(REG_MARCH_LAST, 32'h7FFFF, ST_DONE, "MARCH_LAST after the core reset");
+    read_expect(REG_ECC_INJECT, 0, ST_DONE, "ECC_INJECT after the core reset");
+    read_expect(REG_ECC_QUEUE, 0, ST_DONE, "ECC_QUEUE after the core reset");
+    begin
+      int first_read = 99, first_write = 99, done_reads = 0, done_writes = 0;
+      // The request reaches the core about three core cycles after edge 8 of a read and edge 16
+      // of a write, so the releases sweep that time in steps of half a core cycle.
+      for (int offset = 0; offset < 32; offset++) begin
+        bit as_write;
+        as_write = offset % 2;
+        rst = 1'b1;
+        cycles(4);
+        fork
+          begin
+            #((as_write ? 32 : 16) * sck_half + 5.0 * (offset / 2));
+            @(posedge clk) rst <= 1'b0;
+          end
+          if (as_write) qspi_write(REG_MAINT_QUIET, 32'd1234);
+          else          qspi_read(REG_MARCH_LAST, data);
+        join
+        qspi_status(word);
+        if (as_write) begin
+          qspi_read(REG_MAINT_QUIET, data);
+          if (word[1:0] == ST_DONE) begin
+            done_writes++;
+            if (taken_after_reset >= 0 && taken_after_reset < first_write) first_write = taken_after_reset;
+            check($sformatf("write at the reset end, offset %0d, left MAINT_QUIET %0d", offset, data), data == 1234);
+          end else begin
+            check($sformatf("write at the reset end, offset %0d, status %0d", offset, word[1:0]), word[1:0] == ST_REFUSED);
+            check($sformatf("refused write at the reset end left MAINT_QUIET %0d", data), data == 9000);
+          end
+        end else if (word[1:0] == ST_DONE) begin
+          done_reads++;
+          if (taken_after_reset >= 0 && taken_after_reset < first_read) first_read = taken_after_reset;
+          check($sformatf("read at the reset end, offset %0d, gave %05h", offset, data), data == 32'h7FFFF);
+        end else begin
+          check($sformatf("read at the reset end, offset %0d, status %0d", offset, word[1:0]), word[1:0] == ST_REFUSED);
+        end
+      end
+      $display("  accesses at the end of the core reset: %0d reads and %0d writes done, first taken %0d and %0d cycles after it",
+               done_reads, done_writes, first_read, first_write);
+      check("a read taken in the first cycle after the core reset", first_read == 1);
+      check("a write taken in the first cycle after the core reset", first_write == 1);
+    end
+    finish_test("service_core_reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host testbench failed");
