@@ -56,6 +56,23 @@ module zbt_sram #(
 
   assign dq = (drive && !oe_n_d) ? out : 'z;
 
+  // FAULTS
+  // A testbench may give the part one cell with a bit stuck at a level, and two address lines
+  // shorted so that both carry the AND, or the OR, of what the FPGA drives on them.
+  int   stuck_address = -1, stuck_bit = 0;
+  logic stuck_level = 1'b0;
+  int   short_low = -1, short_high = -1;
+  bit   short_or = 0;
+
+  function automatic logic [18:0] part_address(input logic [18:0] a);
+    logic both;
+    if (short_low < 0) return a;
+    both = short_or ? a[short_low] | a[short_high] : a[short_low] & a[short_high];
+    a[short_low]  = both;
+    a[short_high] = both;
+    return a;
+  endfunction
+
   initial begin
     v1 = 0; v2 = 0; w1 = 0; w2 = 0; drive = 0; out = '0;
     reads = 0; writes = 0;
@@ -74,13 +91,14 @@ module zbt_sram #(
     read_word = '0;
     if (read_now) begin
       read_word = mem.exists(a1) ? mem[a1] : 36'h0;
+      if (int'(a1) == stuck_address) read_word[stuck_bit] = stuck_level;
       reads++;
     end
 
     v2 = v1; w2 = w1; a2 = a1;
     v1 = !ce_n_d && !adv_d;
     w1 = !we_n_d;
-    a1 = addr_d;
+    a1 = part_address(addr_d);
 
     #(T_IN + T_DOH) out = ~out;
     #(T_CHZ - T_DOH) if (!read_now) drive = 0;
@@ -101,6 +119,12 @@ module zbt_sram #(
 
   function automatic void clear();
     mem.delete();
+  endfunction
+
+  function automatic void clear_faults();
+    stuck_address = -1;
+    short_low     = -1;
+    short_high    = -1;
   endfunction
 
 endmodule

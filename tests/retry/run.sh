@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${BUILD:-$root/build/retry}/tb"
 mkdir -p "$build"
 rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/retry_table.sv \
-  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv \
+  $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv $root/rtl/retry/retry_march.sv \
   $root/rtl/retry/retry_store.sv"
 models="$root/sim/ecp5/ecp5_io.sv $root/sim/models/zbt_sram.sv"
 verilator --lint-only -Wall "$root/tests/retry/lint.vlt" $rtl "$root/sim/ecp5/ecp5_io.sv" --top-module retry_store \

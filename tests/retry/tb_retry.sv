@@ -31,6 +31,19 @@ module tb_retry;
   wire  [35:0] sram_dq;
   logic cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost;
 
+  // service ports, idle in these tests
+  logic        test_allowed = 0, march_start = 0, rebuild = 0;
+  logic [18:0] march_last = '1;
+  logic        march_running, march_done, march_pass, march_walk_failed, rebuild_busy;
+  logic [7:0]  march_mismatches;
+  logic [18:0] march_fail_addr;
+  logic [35:0] march_fail_bits;
+  logic        inject_arm = 0, inject_disarm = 0, inject_two = 0, inject_armed;
+  logic [9:0]  inject_queue = '0, ecc_queue = '0;
+  logic [5:0]  inject_first = '0, inject_second = '0;
+  logic [7:0]  ecc_queue_count;
+  logic        ecc_queue_clear = 0;
+
   retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
@@ -719,6 +732,454 @@ module tb_retry;
     finish_test("sustained SRAM bandwidth");
   endtask
 
+  // SRAM MARCH
+  // The expected walk and March C- come from the algorithm of the specification. Pattern A is
+  // whatever the march writes to address 0 first, because its value is left open, and every
+  // other expected word follows from it or from the all-zeros and all-ones backgrounds.
+  typedef struct {
+    bit          write;
+    logic [18:0] address;
+    logic [35:0] data;
+  } sram_op_t;
+
+  sram_op_t    seen_ops [$];              // accesses at the part's pins while recording
+  bit          record_ops = 0;
+  int          write_back [2] = '{-1, -1}; // ops whose data arrives one and two edges later
+  int          n_uncorrected = 0;
+
+  always @(posedge sram.clk_d) begin
+    if (write_back[1] >= 0) seen_ops[write_back[1]].data = sram.dq_d;
+    write_back[1] = write_back[0];
+    write_back[0] = -1;
+    if (record_ops && !sram.ce_n_d && !sram.adv_d) begin
+      sram_op_t op;
+      op.write   = !sram.we_n_d;
+      op.address = sram.addr_d;
+      op.data    = 'x;
+      seen_ops.push_back(op);
+      if (op.write) write_back[0] = seen_ops.size() - 1;
+    end
+  end
+
+  always @(posedge clk) if (cnt_ecc_uncorrected) n_uncorrected++;
+
+  function automatic sram_op_t march_op(input bit write, input logic [18:0] address, input logic [35:0] data);
+    sram_op_t op;
+    op.write   = write;
+    op.address = address;
+    op.data    = data;
+    return op;
+  endfunction
+
+  localparam int WALK_OPS = 1 + 19 * 2 + 19 * 18 / 2;
+
+  // The walk words are those that the march wrote, so that a fault is judged by the order of
+  // the algorithm whatever words the walk uses. The words themselves are checked apart.
+  function automatic void walk_words_seen(output logic [35:0] pattern, output logic [35:0] words [19]);
+    pattern = seen_ops.size() != 0 ? seen_ops[0].data : '0;
+    for (int i = 0; i < 19; i++) begin
+      words[i] = ~pattern;
+      for (int n = 0; n < WALK_OPS && n < seen_ops.size(); n++)
+        if (seen_ops[n].write && seen_ops[n].address == 19'(1 << i)) begin
+          words[i] = seen_ops[n].data;
+          break;
+        end
+    end
+  endfunction
+
+  function automatic void expected_march(input logic [35:0] pattern, input logic [35:0] words [19],
+                                         input int last, ref sram_op_t ops [$]);
+    ops.delete();
+    ops.push_back(march_op(1, 0, pattern));
+    for (int i = 0; i < 19; i++) begin
+      ops.push_back(march_op(1, 19'(1 << i), words[i]));
+      ops.push_back(march_op(0, 0, pattern));
+      for (int j = 0; j < i; j++) ops.push_back(march_op(0, 19'(1 << j), words[j]));
+    end
+    // up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0)
+    for (int a = 0; a <= last; a++) ops.push_back(march_op(1, 19'(a), '0));
+    for (int a = 0; a <= last; a++) begin
+      ops.push_back(march_op(0, 19'(a), '0));
+      ops.push_back(march_op(1, 19'(a), '1));
+    end
+    for (int a = 0; a <= last; a++) begin
+      ops.push_back(march_op(0, 19'(a), '1));
+      ops.push_back(march_op(1, 19'(a), '0));
+    end
+    for (int a = last; a >= 0; a--) begin
+      ops.push_back(march_op(0, 19'(a), '0));
+      ops.push_back(march_op(1, 19'(a), '1));
+    end
+    for (int a = last; a >= 0; a--) begin
+      ops.push_back(march_op(0, 19'(a), '1));
+      ops.push_back(march_op(1, 19'(a), '0));
+    end
+    for (int a = 0; a <= last; a++) ops.push_back(march_op(0, 19'(a), '0));
+  endfunction
+
+  // The expected ops run on a memory with the faults that the SRAM model has been given.
+  typedef struct {
+    bit          walk_failed, pass;
+    int          mismatches;
+    logic [18:0] fail_address;
+    logic [35:0] fail_bits;
+  } march_result_t;
+
+  function automatic march_result_t run_model(ref sram_op_t ops [$]);
+    logic [35:0]   cells [logic [18:0]];
+    march_result_t r;
+    r.walk_failed  = 0;
+    r.mismatches   = 0;
+    r.fail_address = '0;
+    r.fail_bits    = '0;
+    foreach (ops[n]) begin
+      logic [18:0] location;
+      logic [35:0] value;
+      location = sram.part_address(ops[n].address);
+      if (ops[n].write) begin
+        cells[location] = ops[n].data;
+        continue;
+      end
+      value = cells.exists(location) ? cells[location] : '0;
+      if (int'(location) == sram.stuck_address) value[sram.stuck_bit] = sram.stuck_level;
+      if (value != ops[n].data) begin
+        if (r.mismatches == 0) begin
+          r.fail_address = ops[n].address;
+          r.fail_bits    = value ^ ops[n].data;
+        end
+        if (r.mismatches < 255) r.mismatches++;
+        if (n < WALK_OPS) r.walk_failed = 1;
+      end
+    end
+    r.pass = r.mismatches == 0;
+    return r;
+  endfunction
+
+  // one-cycle pulses of the control inputs
+  task automatic pulse(input string name);
+    @(negedge clk);
+    case (name)
+      "march_start":     march_start = 1;
+      "rebuild":         rebuild = 1;
+      "inject_arm":      inject_arm = 1;
+      "inject_disarm":   inject_disarm = 1;
+      "ecc_queue_clear": ecc_queue_clear = 1;
+      default:           fail({"no pulse ", name});
+    endcase
+    @(negedge clk);
+    {march_start, rebuild, inject_arm, inject_disarm, ecc_queue_clear} = '0;
+  endtask
+
+  // waits for the march to end, up to a limit in core cycles
+  task automatic wait_march(input int limit);
+    int n = 0;
+    while (!march_done && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!march_done) fail($sformatf("march not done after %0d cycles", limit));
+  endtask
+
+  // One march on the model as it is set, judged op by op and by its results.
+  bit march_walk_seen;                    // the walk of the last march failed
+
+  task automatic march_case(input string name, input int last, input bit check_ops);
+    sram_op_t      expected [$];
+    march_result_t want;
+    logic [35:0]   pattern, words [19];
+    int            cycles_taken;
+    drain(20000);
+    wait_sram_idle();
+    @(negedge clk);
+    test_allowed = 1;
+    march_last   = 19'(last);
+    seen_ops.delete();
+    record_ops   = 1;
+    cycles_taken = cycle;
+    pulse("march_start");
+    wait_cycles(4);
+    if (!march_running) fail("march not running after its start");
+    wait_march(200000);
+    cycles_taken = cycle - cycles_taken;
+    wait_cycles(8);
+    record_ops = 0;
+    if (seen_ops.size() == 0) begin
+      fail("no SRAM access during the march");
+    end else begin
+      walk_words_seen(pattern, words);
+      expected_march(pattern, words, last, expected);
+      march_walk_seen = march_walk_failed;
+      want = run_model(expected);
+      $display("  %s: %0d accesses in %0d core cycles, pass %0d walk %0d mismatches %0d first %05h bits %09h",
+               name, seen_ops.size(), cycles_taken, march_pass, march_walk_failed, march_mismatches,
+               march_fail_addr, march_fail_bits);
+      if (march_running || !march_done) fail("march still running at its end");
+      if (march_pass !== want.pass || march_walk_failed !== want.walk_failed
+          || int'(march_mismatches) != want.mismatches)
+        fail($sformatf("%s: pass %0d walk failed %0d mismatches %0d, expected %0d %0d %0d", name,
+                       march_pass, march_walk_failed, march_mismatches, want.pass, want.walk_failed,
+                       want.mismatches));
+      if (!want.pass && (march_fail_addr !== want.fail_address || march_fail_bits !== want.fail_bits))
+        fail($sformatf("%s: first mismatch at %05h bits %09h, expected %05h bits %09h", name,
+                       march_fail_addr, march_fail_bits, want.fail_address, want.fail_bits));
+      if (check_ops) begin
+        if (seen_ops.size() != expected.size())
+          fail($sformatf("%s: %0d SRAM accesses, the walk and March C- make %0d", name,
+                         seen_ops.size(), expected.size()));
+        for (int n = 0, shown = 0; n < seen_ops.size() && n < expected.size() && shown < 4; n++)
+          if (seen_ops[n].write != expected[n].write || seen_ops[n].address != expected[n].address
+              || (seen_ops[n].write && seen_ops[n].data !== expected[n].data)) begin
+            fail($sformatf("%s: access %0d is %s %05h data %09h, expected %s %05h data %09h", name, n,
+                           seen_ops[n].write ? "write" : "read", seen_ops[n].address, seen_ops[n].data,
+                           expected[n].write ? "write" : "read", expected[n].address, expected[n].data));
+            shown++;
+          end
+      end
+    end
+    leave_maintenance();
+  endtask
+
+  // Leaving ends the test mode and rebuilds the free list, as the maintenance state does.
+  task automatic leave_maintenance();
+    int n = 0;
+    @(negedge clk);
+    test_allowed = 0;
+    wait_cycles(4);
+    pulse("rebuild");
+    wait_cycles(2);
+    while ((rebuild_busy || !dut.run_ok) && n < 20000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (n >= 20000) fail("free list not rebuilt");
+    wait_cycles(4);
+  endtask
+
+  // The SRAM blocks must be in the free list again: 1,024 events fill the pool and 1,876 more
+  // take 30 of the 32 blocks of 64 events, with none dropped, then all leave in order.
+  task automatic traffic_after_march(input string name);
+    int words, drops, target;
+    words = write_words;
+    target = pushes + 2900;
+    push_queues = '{500, 501, 502};
+    push_percent = 100;
+    while (pushes < target) @(posedge clk);
+    idle_traffic();
+    wait_sram_idle();
+    drops = n_drop_markers;
+    drain(80000);
+    if (n_drop_markers != drops) fail($sformatf("%s: %0d pushes dropped after the rebuild", name, n_drop_markers - drops));
+    if (write_words - words < 2 * 1800) fail($sformatf("%s: only %0d SRAM words written after the rebuild", name, write_words - words));
+  endtask
+
+  task automatic test_march_good();
+    core_reset();
+    sram.clear_faults();
+    march_case("good SRAM", 1023, 1);
+    traffic_after_march("good SRAM");
+    finish_test("march_good");
+  endtask
+
+  // The specification writes the complement of pattern A at every 2^i.
+  task automatic test_march_walk_words();
+    logic [35:0] pattern, words [19];
+    core_reset();
+    sram.clear_faults();
+    march_case("walk words", 0, 0);
+    walk_words_seen(pattern, words);
+    for (int i = 0; i < 19; i++)
+      if (words[i] !== ~pattern && errors < 3)
+        fail($sformatf("walk word at 2^%0d is %09h, pattern A %09h, its complement %09h", i, words[i], pattern, ~pattern));
+    finish_test("march_walk_words");
+  endtask
+
+  task automatic test_march_stuck();
+    core_reset();
+    sram.clear_faults();
+    sram.stuck_address = 19'h155;
+    sram.stuck_bit     = 33;
+    sram.stuck_level   = 1'b1;
+    march_case("bit 33 of 0x155 stuck at 1", 1023, 0);
+    sram.stuck_address = 19'h2AA;
+    sram.stuck_bit     = 7;
+    sram.stuck_level   = 1'b0;
+    march_case("bit 7 of 0x2AA stuck at 0", 1023, 0);
+    sram.stuck_address = 19'h100;
+    sram.stuck_bit     = 0;
+    sram.stuck_level   = 1'b1;
+    march_case("bit 0 of 0x100 stuck at 1", 1023, 0);
+    sram.clear_faults();
+    traffic_after_march("stuck bit removed");
+    finish_test("march_stuck_bit");
+  endtask
+
+  task automatic test_march_short();
+    core_reset();
+    sram.clear_faults();
+    sram.short_low  = 4;
+    sram.short_high = 9;
+    sram.short_or   = 0;
+    // the walk finds two shorted lines whatever MARCH_LAST is
+    march_case("lines 4 and 9 shorted, AND", 1023, 0);
+    if (!march_walk_seen) fail("walk passed lines 4 and 9 shorted, AND");
+    sram.short_low  = 12;
+    sram.short_high = 16;
+    march_case("lines 12 and 16 shorted, AND, above MARCH_LAST", 1023, 0);
+    if (!march_walk_seen) fail("walk passed lines 12 and 16 shorted, AND");
+    sram.short_low  = 3;
+    sram.short_high = 6;
+    sram.short_or   = 1;
+    march_case("lines 3 and 6 shorted, OR", 1023, 0);
+    if (!march_walk_seen) fail("walk passed lines 3 and 6 shorted, OR");
+    sram.short_low  = 11;
+    sram.short_high = 18;
+    march_case("lines 11 and 18 shorted, OR, above MARCH_LAST", 255, 0);
+    if (!march_walk_seen) fail("walk passed lines 11 and 18 shorted, OR");
+    sram.clear_faults();
+    traffic_after_march("short removed");
+    finish_test("march_address_short");
+  endtask
+
+  task automatic test_march_refused_and_stopped();
+    int words;
+    core_reset();
+    sram.clear_faults();
+    // not allowed: no march and no SRAM access
+    drain(20000);
+    wait_sram_idle();
+    words = bus_words;
+    pulse("march_start");
+    wait_cycles(2000);
+    if (march_running || march_done || bus_words != words)
+      fail($sformatf("march outside the empty state: running %0d done %0d, %0d SRAM accesses",
+                     march_running, march_done, bus_words - words));
+    // leaving stops a march over the whole SRAM
+    @(negedge clk);
+    test_allowed = 1;
+    march_last   = 19'h7FFFF;
+    pulse("march_start");
+    wait_cycles(3000);
+    if (!march_running) fail("whole-SRAM march not running");
+    @(negedge clk);
+    test_allowed = 0;
+    wait_cycles(400);
+    if (march_running || !march_done || march_pass)
+      fail($sformatf("march after leaving: running %0d done %0d pass %0d", march_running, march_done, march_pass));
+    leave_maintenance();
+    traffic_after_march("march stopped by leaving");
+    // an SRAM reset stops one too
+    drain(20000);
+    @(negedge clk);
+    test_allowed = 1;
+    pulse("march_start");
+    wait_cycles(3000);
+    if (!march_running) fail("second whole-SRAM march not running");
+    sram_arst = 1;
+    wait_cycles(20);
+    sram_arst = 0;
+    wait_cycles(400);
+    if (march_running || !march_done || march_pass)
+      fail($sformatf("march after an SRAM reset: running %0d done %0d pass %0d", march_running, march_done, march_pass));
+    leave_maintenance();
+    traffic_after_march("march stopped by an SRAM reset");
+    finish_test("march_refused_and_stopped");
+  endtask
+
+  // ECC INJECTION
+  // The pool is held full by a queue that is not popped, so the queue under test spills to the
+  // SRAM. The injection flips bits of the first word of that queue's next SRAM write.
+  task automatic inject(input int q, input int first_bit, input int second_bit, input bit two);
+    @(negedge clk);
+    inject_queue  = 10'(q);
+    inject_first  = 6'(first_bit);
+    inject_second = 6'(second_bit);
+    inject_two    = two;
+    pulse("inject_arm");
+    wait_cycles(2);
+  endtask
+
+  task automatic spill(input int q, input int events);
+    int target;
+    target = backlog[q] + events;
+    push_queues = '{q};
+    push_percent = 100;
+    while (backlog[q] < target) @(posedge clk);
+    idle_traffic();
+    wait_sram_idle();
+  endtask
+
+  task automatic read_queue_count(input int q, output int count);
+    @(negedge clk);
+    ecc_queue = 10'(q);
+    wait_cycles(4);
+    count = int'(ecc_queue_count);
+  endtask
+
+  task automatic test_ecc_injection();
+    int corrected, uncorrected, events, count;
+    core_reset();
+    sram.clear_faults();
+
+    // armed on a queue that stays in the pool, then disarmed
+    inject(70, 3, 0, 0);
+    if (!inject_armed) fail("not armed after the arm");
+    spill(70, 40);
+    if (!inject_armed) fail("armed state lost while queue 70 stayed on chip");
+    pulse("inject_disarm");
+    wait_cycles(2);
+    if (inject_armed) fail("still armed after the disarm");
+    drain(20000);
+
+    // single flip, with another queue spilling first
+    fill_pool();
+    corrected = n_corrected;
+    uncorrected = n_uncorrected;
+    inject(40, 35, 0, 0);
+    spill(41, 70);
+    if (!inject_armed) fail("armed state lost on another queue's SRAM write");
+    spill(40, 70);
+    if (inject_armed) fail("still armed after queue 40 wrote to the SRAM");
+    drain(40000);
+    if (n_corrected != corrected + 1 || n_uncorrected != uncorrected)
+      fail($sformatf("single flip: %0d corrected, %0d uncorrected, expected 1 and 0",
+                     n_corrected - corrected, n_uncorrected - uncorrected));
+    if (n_ecc_errors != 0) fail("ECC error event after a single flip");
+    read_queue_count(40, count);
+    if (count != 0) fail($sformatf("queue 40 count %0d after a single flip", count));
+
+    // two double flips on queue 40, one on queue 43
+    for (int round = 0; round < 3; round++) begin
+      int q;
+      q = round == 2 ? 43 : 40;
+      fill_pool();
+      corrected = n_corrected;
+      uncorrected = n_uncorrected;
+      events = n_ecc_errors;
+      inject(q, 5 + round, 30 - round, 1);
+      spill(q, 70);
+      if (inject_armed) fail($sformatf("still armed after queue %0d wrote to the SRAM", q));
+      drain(40000);
+      if (n_uncorrected != uncorrected + 1 || n_corrected != corrected)
+        fail($sformatf("double flip: %0d uncorrected, %0d corrected, expected 1 and 0",
+                       n_uncorrected - uncorrected, n_corrected - corrected));
+      if (n_ecc_errors != events + 1)
+        fail($sformatf("double flip gave %0d ECC error events", n_ecc_errors - events));
+    end
+    read_queue_count(40, count);
+    if (count != 2) fail($sformatf("queue 40 count %0d after two double flips", count));
+    read_queue_count(43, count);
+    if (count != 1) fail($sformatf("queue 43 count %0d after one double flip", count));
+    read_queue_count(41, count);
+    if (count != 0) fail($sformatf("queue 41 count %0d", count));
+    read_queue_count(40, count);
+    pulse("ecc_queue_clear");
+    read_queue_count(40, count);
+    if (count != 0) fail($sformatf("queue 40 count %0d after its clear", count));
+    read_queue_count(43, count);
+    if (count != 1) fail($sformatf("queue 43 count %0d after the clear of queue 40", count));
+    finish_test("ecc_injection");
+  endtask
+
   initial begin
     #20ms;
     $display("watchdog expired");
@@ -748,6 +1209,12 @@ module tb_retry;
     test_bandwidth();
     test_tail_long_backlog();
     test_held_out_of_share();
+    test_march_good();
+    test_march_walk_words();
+    test_march_stuck();
+    test_march_short();
+    test_march_refused_and_stopped();
+    test_ecc_injection();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
