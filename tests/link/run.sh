@@ -57,6 +57,9 @@ wait
 build tb_slot_tx rtl/link/slot_fifo.sv rtl/link/event_tx.sv &
 build tb_merge rtl/link/merge.sv &
 wait
+build tb_lane_prbs rtl/link/lane_prbs.sv &
+build tb_pause_line rtl/link/pause_line.sv &
+wait
 
 for seed in 1 2 3; do
   run tb_engine_rx $seed
@@ -64,7 +67,10 @@ for seed in 1 2 3; do
   run tb_slot_tx $seed
   run tb_merge $seed
   run tb_engine_rx $seed crc_window
+  run tb_lane_prbs $seed
+  run tb_slot_tx $seed evl_test
 done
+run tb_pause_line 1
 
 # CREDIT FRAMING
 g++ -std=c++17 -O2 -Wall -Wextra -Werror -Iref tests/link/credit_framing.cpp -o "$out/credit_framing" \

@@ -23,8 +23,13 @@ module tb_slot_tx;
   logic [2:0]   link_clk;
   logic [2:0][3:0] link_data;
 
+  logic [2:0]      evl_test = '0;
+  logic            force_lines = 1'b0;
+  logic [2:0][4:0] force_levels = '0;  // clock and lanes 3 to 0 of each link
+
   slot_fifo u_fifo (.*);
-  event_tx  u_tx (.tx_eclk, .tx_clk, .tx_arst, .slot, .slot_valid, .slot_taken, .link_clk, .link_data);
+  event_tx  u_tx (.tx_eclk, .tx_clk, .tx_arst, .slot, .slot_valid, .slot_taken,
+                  .test(evl_test), .force_lines, .force_levels, .link_clk, .link_data);
 
   int errors = 0;
 
@@ -210,6 +215,222 @@ module tb_slot_tx;
     tx_arst = 1'b0;
   endtask
 
+  // EVENT LINK TEST MODES
+  // Each lane is kept as the bits that the receiver samples on both edges of its forwarded
+  // clock, oldest first, while a test records them. Fixed arrays hold them, because pushes into
+  // queues of an unpacked array from several processes lost entries in Verilator 5.046.
+  localparam int LANE_BITS = 16384;
+  bit lane_bits [12][LANE_BITS];              // link 4k + lane l
+  int lane_count [12];
+  bit record_lanes = 0;
+
+  for (genvar link = 0; link < 3; link++) begin : g_lane_record
+    always @(posedge link_clk[link])
+      if (record_lanes)
+        for (int lane = 0; lane < 4; lane++)
+          if (lane_count[4 * link + lane] < LANE_BITS) begin
+            lane_bits[4 * link + lane][lane_count[4 * link + lane]] = link_data[link][lane];
+            lane_count[4 * link + lane]++;
+          end
+    always @(negedge link_clk[link])
+      if (record_lanes)
+        for (int lane = 0; lane < 4; lane++)
+          if (lane_count[4 * link + lane] < LANE_BITS) begin
+            lane_bits[4 * link + lane][lane_count[4 * link + lane]] = link_data[link][lane];
+            lane_count[4 * link + lane]++;
+          end
+  end
+
+  int taken_in_test = 0;
+  bit watch_taken = 0;
+  always @(posedge tx_clk) if (watch_taken && slot_taken) taken_in_test++;
+
+  // The sequence of lane l starts from the state 2^31 - 1 - l. Its bits before the first new
+  // one are taken as the state read from bit 30 down to bit 0, and the other bit order is
+  // tried too, since the state's bit order is not given.
+  function automatic void prbs_from(input logic [30:0] state, input bit newest_low, input int count,
+                                    ref bit expected_bits [$]);
+    expected_bits.delete();
+    for (int i = 0; i < 31; i++) expected_bits.push_back(newest_low ? state[30 - i] : state[i]);
+    for (int n = 31; n < count; n++) expected_bits.push_back(expected_bits[n - 28] ^ expected_bits[n - 31]);
+  endfunction
+
+  // Returns where the new bits of the sequence start in the recorded lane, or -1.
+  function automatic int find_start(input int index, ref bit expected_bits [$], input int span);
+    for (int q = 0; q + span < lane_count[index]; q++) begin
+      bit same = 1;
+      for (int i = 0; i < span && same; i++)
+        if (lane_bits[index][q + i] != expected_bits[31 + i]) same = 0;
+      if (same) return q;
+    end
+    return -1;
+  endfunction
+
+  // A self-synchronizing check of every bit from 31 bits after start on.
+  function automatic int prbs_errors(input int index, input int start);
+    int errors_seen = 0;
+    for (int n = start + 31; n < lane_count[index]; n++)
+      if (lane_bits[index][n] != (lane_bits[index][n - 28] ^ lane_bits[index][n - 31])) errors_seen++;
+    return errors_seen;
+  endfunction
+
+  task automatic clear_lanes();
+    for (int index = 0; index < 12; index++) lane_count[index] = 0;
+  endtask
+
+  task automatic check_prbs(input logic [2:0] links);
+    for (int link = 0; link < 3; link++) begin
+      if (!links[link]) continue;
+      for (int lane = 0; lane < 4; lane++) begin
+        bit expected_bits [$];
+        int start, bits_checked, errors_seen;
+        bit state_seen, low_first;
+        start = -1;
+        for (int order = 0; order < 2 && start < 0; order++) begin
+          low_first = order == 0;
+          prbs_from(31'h7FFF_FFFF - 31'(lane), low_first, 300, expected_bits);
+          start = find_start(4 * link + lane, expected_bits, 200);
+        end
+        if (start < 0) begin
+          fail($sformatf("link %0d lane %0d: no PRBS-31 from state 2^31 - 1 - %0d in %0d bits", link, lane, lane,
+                         lane_count[4 * link + lane]));
+          continue;
+        end
+        state_seen = start >= 31;
+        for (int i = 0; i < 31 && state_seen; i++)
+          if (lane_bits[4 * link + lane][start - 31 + i] != expected_bits[i]) state_seen = 0;
+        errors_seen  = prbs_errors(4 * link + lane, start);
+        bits_checked = lane_count[4 * link + lane] - start;
+        if (link == 0 || lane == 3)
+          $display("  link %0d lane %0d: PRBS from bit %0d of %0d (state bits %s, %s), %0d errors",
+                   link, lane, start, lane_count[4 * link + lane], state_seen ? "sent" : "not sent",
+                   low_first ? "bit 0 newest" : "bit 30 newest", errors_seen);
+        if (!low_first) fail($sformatf("link %0d lane %0d: state taken with bit 30 as the newest bit", link, lane));
+        if (errors_seen != 0) fail($sformatf("link %0d lane %0d: %0d PRBS errors", link, lane, errors_seen));
+        if (bits_checked < 2000) fail($sformatf("link %0d lane %0d: only %0d PRBS bits", link, lane, bits_checked));
+      end
+    end
+  endtask
+
+  // The receiver must lock again and every slot arrive in order after a test mode, and the first
+  // slot must wait for the preamble of 64 frame times that follows a transmit reset.
+  time test_end;
+  time first_slot_after;
+  always @(posedge tx_clk) if (slot_taken && first_slot_after == 0 && test_end != 0) first_slot_after = $time;
+
+  task automatic end_test_mode(input string what);
+    @(posedge clk);
+    test_end = $time;
+    first_slot_after = 0;
+    evl_test      <= '0;
+    force_lines   <= 1'b0;
+    #6us;
+    if (first_slot_after == 0) fail($sformatf("%s: no slot within 6 us of the end", what));
+    else if (first_slot_after - test_end < 64 * 45ns)
+      fail($sformatf("%s: first slot %0t after the end, before 64 idle frame times", what, first_slot_after - test_end));
+    else $display("  %s: first slot %0t after the end", what, first_slot_after - test_end);
+    test_end = 0;
+  endtask
+
+  task automatic start_test_mode(input logic [2:0] links, input bit force_them, input logic [2:0][4:0] levels);
+    @(posedge clk);
+    evl_test     <= links;
+    force_lines  <= force_them;
+    force_levels <= levels;
+    // the lanes may follow once the slot in flight has left
+    #200ns;
+    watch_taken   = 1;
+    taken_in_test = 0;
+  endtask
+
+  task automatic check_forced(input logic [2:0][4:0] levels, input string what);
+    int wrong = 0;
+    for (int i = 0; i < 100; i++) begin
+      #13ns;
+      for (int link = 0; link < 3; link++) begin
+        if (link_clk[link] !== levels[link][4]) wrong++;
+        for (int lane = 0; lane < 4; lane++) if (link_data[link][lane] !== levels[link][lane]) wrong++;
+      end
+    end
+    if (wrong != 0) fail($sformatf("%s: %0d samples off the forced levels", what, wrong));
+  endtask
+
+  task automatic evl_test_sequence();
+    logic [2:0][4:0] pattern;
+    int start_events;
+
+    offered_percent = 60;
+    limit_seq = 400;
+    #3us;
+
+    $display("E1 PRBS-31 on event link 1 in mid traffic");
+    clear_lanes();
+    record_lanes = 1;
+    start_test_mode(3'b010, 0, '0);
+    limit_seq = limit_seq + 200;
+    #20us;
+    record_lanes = 0;
+    if (taken_in_test != 0) fail($sformatf("%0d slots taken while link 1 sent PRBS", taken_in_test));
+    watch_taken = 0;
+    check_prbs(3'b010);
+    end_test_mode("PRBS on link 1");
+    wait_delivered(100us);
+
+    $display("E2 PRBS-31 on every link");
+    clear_lanes();
+    record_lanes = 1;
+    start_test_mode(3'b111, 0, '0);
+    limit_seq = limit_seq + 200;
+    #12us;
+    record_lanes = 0;
+    if (taken_in_test != 0) fail($sformatf("%0d slots taken while every link sent PRBS", taken_in_test));
+    watch_taken = 0;
+    check_prbs(3'b111);
+    end_test_mode("PRBS on every link");
+    wait_delivered(100us);
+
+    $display("E3 forced levels");
+    limit_seq = limit_seq + 200;
+    for (int round = 0; round < 3; round++) begin
+      pattern = round == 0 ? 15'h5A93 : round == 1 ? ~15'h5A93 : 15'($urandom);
+      start_test_mode(3'b000, 1, pattern);
+      #1us;
+      check_forced(pattern, $sformatf("pattern %04h", pattern));
+      // a transmit reset stops the levels until it ends, then they come back
+      if (round == 2) begin
+        transmit_reset(40);
+        #1us;
+        check_forced(pattern, "after a transmit reset");
+      end
+      if (taken_in_test != 0) fail($sformatf("%0d slots taken with the lines forced", taken_in_test));
+      watch_taken = 0;
+    end
+    end_test_mode("forced levels");
+
+    $display("E4 PRBS over forced levels and a transmit reset");
+    start_test_mode(3'b001, 1, 15'h7FFF);
+    #1us;
+    check_forced(15'h7FFF, "force with a PRBS bit set");
+    watch_taken = 0;
+    clear_lanes();
+    @(posedge clk) force_lines <= 1'b0;
+    #1us;
+    record_lanes = 1;
+    transmit_reset(40);
+    #12us;
+    record_lanes = 0;
+    begin
+      int start;
+      for (int lane = 0; lane < 4; lane++) begin
+        start = lane_count[lane] - 4000;
+        if (start < 0 || prbs_errors(lane, start) != 0)
+          fail($sformatf("link 0 lane %0d: no clean PRBS in the last 4,000 bits after a transmit reset", lane));
+      end
+    end
+    end_test_mode("PRBS after a transmit reset");
+    wait_delivered(100us);
+  endtask
+
   initial begin : sequence_run
     int seed = 3;
     int window_start;
@@ -225,6 +446,17 @@ module tb_slot_tx;
     $display("  receivers locked at %0t", $time);
 
     wait (u_tx.ready);
+    if ($test$plusargs("evl_test")) begin
+      evl_test_sequence();
+      #2us;
+      if (markers_received != markers_sent) fail($sformatf("markers received %0d, sent %0d", markers_received, markers_sent));
+      $display("evl_test: %0d slots accepted, %0d events, %0d errors", slots_accepted, events_received, errors);
+      if (errors == 0) $display("PASS evl_test");
+      else             $display("FAIL evl_test");
+      $finish;
+      disable sequence_run;
+    end
+
     $display("T1 light load latency");
     offered_percent = 2;
     limit_seq = 40;
