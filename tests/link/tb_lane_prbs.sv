@@ -196,8 +196,9 @@ module tb_lane_prbs;
     finish("prbs_flips_apart");
 
     // BURST
-    // Random bits miss about half the predictions, so 70,000 cycles pass 65,535. The count
-    // stays at 65,535 through more errors and a clean stream, and only a clear restarts it.
+    // Random bits miss about half the predictions, one a cycle, so 150,000 cycles give twice
+    // 65,535 and more. The count stays at 65,535 through them and a clean stream, and only a
+    // clear restarts it.
     begin
       int          last;
       bit          went_down;
@@ -205,7 +206,7 @@ module tb_lane_prbs;
       settle();
       went_down = 0;
       last = 0;
-      for (int block = 0; block < 80; block++) begin
+      for (int block = 0; block < 150; block++) begin
         send_random(1000);
         if (count() < last) went_down = 1;
         last = count();
