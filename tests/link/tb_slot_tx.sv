@@ -224,21 +224,18 @@ module tb_slot_tx;
   int lane_count [12];
   bit record_lanes = 0;
 
+  task automatic keep_symbol(input int link, input logic [3:0] symbol);
+    if (record_lanes)
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_count[4 * link + lane] < LANE_BITS) begin
+          lane_bits[4 * link + lane][lane_count[4 * link + lane]] = symbol[lane];
+          lane_count[4 * link + lane]++;
+        end
+  endtask
+
   for (genvar link = 0; link < 3; link++) begin : g_lane_record
-    always @(posedge link_clk[link])
-      if (record_lanes)
-        for (int lane = 0; lane < 4; lane++)
-          if (lane_count[4 * link + lane] < LANE_BITS) begin
-            lane_bits[4 * link + lane][lane_count[4 * link + lane]] = link_data[link][lane];
-            lane_count[4 * link + lane]++;
-          end
-    always @(negedge link_clk[link])
-      if (record_lanes)
-        for (int lane = 0; lane < 4; lane++)
-          if (lane_count[4 * link + lane] < LANE_BITS) begin
-            lane_bits[4 * link + lane][lane_count[4 * link + lane]] = link_data[link][lane];
-            lane_count[4 * link + lane]++;
-          end
+    always @(posedge link_clk[link]) keep_symbol(link, link_data[link]);
+    always @(negedge link_clk[link]) keep_symbol(link, link_data[link]);
   end
 
   int taken_in_test = 0;
@@ -302,7 +299,7 @@ module tb_slot_tx;
         errors_seen  = prbs_errors(4 * link + lane, start);
         bits_checked = lane_count[4 * link + lane] - start;
         if (link == 0 || lane == 3)
-          $display("  link %0d lane %0d: PRBS from bit %0d of %0d (state bits %s, %s), %0d errors",
+          $display("  link %0d lane %0d: PRBS from bit %0d of %0d (state bits %0s, %0s), %0d errors",
                    link, lane, start, lane_count[4 * link + lane], state_seen ? "sent" : "not sent",
                    low_first ? "bit 0 newest" : "bit 30 newest", errors_seen);
         if (!low_first) fail($sformatf("link %0d lane %0d: state taken with bit 30 as the newest bit", link, lane));
