@@ -1401,6 +1401,14 @@ module tb_host;
     cycles(2);
     check("service registers set before the reset", link_test == 5'h01 && maint_wanted && maint_quiet == 77
           && evl_test == 3'h7 && line_force && march_last == 19'h3FF && ecc_queue == 10'h5);
+    // a host reset changes none of the modes
+    host_arst = 1'b1;
+    #200;
+    host_arst = 1'b0;
+    #200;
+    check("service registers kept through a host reset", link_test == 5'h01 && maint_wanted && maint_quiet == 77
+          && evl_test == 3'h7 && line_force && march_last == 19'h3FF && ecc_queue == 10'h5);
+    read_expect(REG_EVL_TEST, 32'h7, ST_DONE, "EVL_TEST after a host reset");
     maint_state = MAINT_SERVICE;
     march_allowed = 1'b0;
     @(posedge clk) rst <= 1'b1;

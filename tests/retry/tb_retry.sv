@@ -1179,6 +1179,14 @@ module tb_retry;
     if (count != 0) fail($sformatf("queue 40 count %0d after its clear", count));
     read_queue_count(43, count);
     if (count != 1) fail($sformatf("queue 43 count %0d after the clear of queue 40", count));
+
+    // a core reset drops an armed injection and the counts
+    inject(44, 1, 2, 1);
+    if (!inject_armed) fail("not armed before the core reset");
+    core_reset();
+    if (inject_armed) fail("injection still armed after a core reset");
+    read_queue_count(43, count);
+    if (count != 0) fail($sformatf("queue 43 count %0d after a core reset", count));
     finish_test("ecc_injection");
   endtask
 
