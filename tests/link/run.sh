@@ -67,6 +67,7 @@ for seed in 1 2 3; do
   run tb_slot_tx $seed
   run tb_merge $seed
   run tb_engine_rx $seed crc_window
+  run tb_engine_rx $seed eye_scan
   run tb_lane_prbs $seed
   run tb_slot_tx $seed evl_test
 done

@@ -22,6 +22,11 @@ module tb_engine_rx;
   logic training, trained;
   logic [7:0] crc_limit = 8'd8;
   logic [3:0][17:0] lane_status;
+  logic test = 1'b0, tap_write = 1'b0;
+  logic [1:0] tap_lane = '0;
+  logic [6:0] tap_value = '0;
+  logic request_test, test_answered, test_busy;
+  logic [3:0][17:0] lane_errors;
 
   engine_rx #(.ENGINE(2)) dut (.*);
 
@@ -29,7 +34,8 @@ module tb_engine_rx;
   logic pause_pin;
 
   pause_line pause (
-    .clk, .rst, .level(fifo_high), .retrain(train_request), .sent(train_sent), .line(pause_pin)
+    .clk, .rst, .level(fifo_high), .retrain(train_request), .test(request_test), .sent(train_sent),
+    .line(pause_pin)
   );
 
   int interval_cycle = 0;
@@ -141,6 +147,21 @@ module tb_engine_rx;
     last_edge = $time;
   end
 
+  // A request of twelve pulses or more is the test request, which the engine answers with
+  // PRBS-31 on each lane, lane l from its own state, until the next request.
+  bit          prbs_mode = 1'b0;
+  logic [30:0] prbs_state [4];
+  logic [3:0]  prbs_flip = 4'h0;        // lanes whose next bit leaves inverted
+
+  function automatic logic [3:0] prbs_symbol();
+    logic [3:0] symbol;
+    for (int lane = 0; lane < 4; lane++) begin
+      symbol[lane] = prbs_state[lane][27] ^ prbs_state[lane][30];
+      prbs_state[lane] = {prbs_state[lane][29:0], symbol[lane]};
+    end
+    return symbol;
+  endfunction
+
   function automatic logic [143:0] idle_frame();
     completion_t z = '0;
     return make_frame(CPL_TYPE_IDLE, z, 58'h0);
@@ -152,14 +173,19 @@ module tb_engine_rx;
         #1;
       end else begin
         if (symbols.size() == 0) push_frame(idle_frame());
-        if (training_due && starts[0] && $time - last_edge >= 300ns) begin
+        if (training_due && (starts[0] || prbs_mode) && $time - last_edge >= 300ns) begin
           training_due   = 1'b0;
-          training_left  = 1024 * 36;
+          prbs_mode      = short_pulses >= 12;
+          training_left  = prbs_mode ? 0 : 1024 * 36;
           training_phase = 0;
           short_pulses   = 0;
           sequence_start = $time;
+          if (prbs_mode) for (int lane = 0; lane < 4; lane++) prbs_state[lane] = 31'($urandom) | 31'd1;
         end
-        if (training_left > 0) begin
+        if (prbs_mode) begin
+          tx_data = prbs_symbol() ^ prbs_flip;
+          prbs_flip = 4'h0;
+        end else if (training_left > 0) begin
           tx_data = {4{TRAIN_PATTERN[35 - training_phase]}};
           training_phase = (training_phase + 1) % 36;
           training_left--;
@@ -433,6 +459,80 @@ module tb_engine_rx;
     carry_traffic(50, 0);
   endtask
 
+  // EYE SCAN
+  // The link is put in test mode and retrained by the host, the engine answers the test request
+  // with PRBS-31, and the counts and sync reach lane_errors through the lane snapshot. A tap write
+  // clears the counts, one flipped bit of lane 2 must count three there and nowhere else, and
+  // leaving test mode trains the link and brings it up again.
+  task automatic wait_counts_cleared(input string what);
+    time t0 = $time;
+    #200ns;
+    while (test_busy && $time - t0 < 20us) #10ns;
+    if (test_busy) fail({"counts not cleared: ", what});
+  endtask
+
+  task automatic tap_to(input int lane, input int tap);
+    @(posedge clk);
+    tap_write <= 1'b1;
+    tap_lane  <= 2'(lane);
+    tap_value <= 7'(tap);
+    @(posedge clk) tap_write <= 1'b0;
+  endtask
+
+  task automatic eye_scan_case();
+    time t0;
+    int  taps [4];
+    for (int lane = 0; lane < 4; lane++) taps[lane] = lane_status[lane][6:0];
+    @(posedge clk) test <= 1'b1;
+    host_retrain();
+    t0 = $time;
+    while (!prbs_mode && $time - t0 < 200us) #100ns;
+    if (!prbs_mode) begin
+      fail("no test request of twelve pulses reached the engine");
+      return;
+    end
+    $display("  PRBS-31 from %0t after the test mode was set", $time - t0);
+    while (!test_answered && $time - t0 < 300us) #100ns;
+    if (!test_answered) fail("test_answered did not rise");
+    if (link_up) fail("link up in test mode");
+    // a write of the tap that training chose clears the counts
+    tap_to(0, taps[0]);
+    wait_counts_cleared("first tap write");
+    #20us;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_errors[lane] !== {1'b1, 17'd0})
+        fail($sformatf("lane %0d after 20 us of PRBS-31: sync %0b count %0d", lane, lane_errors[lane][17],
+                       lane_errors[lane][16:0]));
+    prbs_flip = 4'b0100;
+    #5us;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_errors[lane] !== {1'b1, 17'(lane == 2 ? 3 : 0)})
+        fail($sformatf("lane %0d after one flipped bit of lane 2: sync %0b count %0d", lane, lane_errors[lane][17],
+                       lane_errors[lane][16:0]));
+    // With 0.4 ns of edge jitter on lane 1, a tap half a bit from its centre samples on the
+    // transitions and counts errors, and its own tap brings it back clean after a clear.
+    jitter[1] = 0.4;
+    tap_to(1, taps[1] >= 50 ? taps[1] - 50 : taps[1] + 50);
+    wait_counts_cleared("tap moved to the edge");
+    #5us;
+    $display("  lane 1 at tap %0d with jitter: sync %0b count %0d", taps[1] >= 50 ? taps[1] - 50 : taps[1] + 50,
+             lane_errors[1][17], lane_errors[1][16:0]);
+    if (lane_errors[1][16:0] == 0) fail("no errors on lane 1 sampled at its transitions");
+    if (lane_errors[0] !== {1'b1, 17'd0}) fail("lane 0 counted while lane 1 moved");
+    tap_to(1, taps[1]);
+    wait_counts_cleared("tap moved back");
+    #10us;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_errors[lane] !== {1'b1, 17'd0})
+        fail($sformatf("lane %0d after its tap came back: sync %0b count %0d", lane, lane_errors[lane][17],
+                       lane_errors[lane][16:0]));
+    jitter[1] = 0.0;
+    @(posedge clk) test <= 1'b0;
+    wait_retrained("end of the test mode");
+    if (prbs_mode) fail("engine still in PRBS after the test mode ended");
+    carry_traffic(50, 0);
+  endtask
+
   // SEQUENCE
   initial begin : sequence_run
     time t_stop;
@@ -452,6 +552,15 @@ module tb_engine_rx;
     wait_up(30000, "power-on training");
     check_lanes("power-on");
     if (requests_seen != 1) fail($sformatf("%0d retrain requests at power-on, expected 1", requests_seen));
+
+    if ($test$plusargs("eye_scan")) begin
+      eye_scan_case();
+      $display("eye_scan: %0d errors", errors);
+      if (errors == 0) $display("PASS eye_scan");
+      else             $display("FAIL eye_scan");
+      $finish;
+      disable sequence_run;
+    end
 
     if ($test$plusargs("crc_window")) begin
       crc_window_case();
