@@ -48,11 +48,11 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md) and release 2.0 is commit 34cfc6e (runs/release-2.0.md). The repository holds no release tag, so a release is named by its commit. Each of the two later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins.
+Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md), release 2.0 is commit 34cfc6e (runs/release-2.0.md) and release 2.1 is commit 19c915e (runs/release-2.1.md). The repository holds no release tag, so a release is named by its commit. Each of the three later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins. Release 2.1 closes the engine-down corners and the review cases that had no test, and gives sample_clk 5% on every seed.
 
 Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done.
 
-The work towards release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once per wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree. `make release` on a clean clone of 15127f4, whose RTL is that of this tree, gave the figures named by that commit below (runs/release-2.1-candidate.md).
+Release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once per wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The credit receiver registers its edge decode and the slices store each event's link group with it, which took the sample_clk and core paths of the candidate's reports off the limit. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree, and the retry runs still miss 1.5 us after four attempts.
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -60,12 +60,12 @@ Each figure below names the commit of the tree it was measured on and the record
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,049 ns (spread_early, full length); 1,062 ns on 15127f4, no ANY way formed | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). On 15127f4 every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length), the same on 15127f4 | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. On 15127f4 sram_third has 27 of 799,676 in-order completions over 1.5 us (worst 1,990 ns) and sram_third_rotate 676 of 798,090 (worst 4,020 ns) at full length; sram_third reaches 1,554 ns at CI length (1 of 9,587 over). Known issue, four attempts | 15127f4, runs/release-2.1-candidate.md; runs/sram-latency.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 19c915e, runs/release-2.1.md |
+| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 19c915e, runs/release-2.1.md |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 19c915e, runs/release-2.1.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reaches 1,554 ns at CI length (1 of 9,587 over). Known issue, four attempts | 19c915e, runs/release-2.1.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
-| timing met on every clock with real I/O | met | this tree (15127f4): core 90.88, 91.22, 94.22 and 92.72 MHz on seeds 1 to 4, sample_clk 208.42 to 219.11 MHz, lane clocks 255.62 to 310.66 MHz, SRAM clock 153.07 to 166.09 MHz, transmit 142.03 to 155.28 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.58 to 4.10 ns against 5.00 ns, every global sink routed. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
+| timing met on every clock with real I/O | met | release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
 Other results:
 
@@ -75,18 +75,18 @@ Other results:
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the eight release routes and the four of 3808ba4; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
-| Murphi models (make model) | 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant | 6b1e045, 342ec93 and 3808ba4; 15127f4 |
+| Murphi models (make model) | 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant | 6b1e045, 342ec93 and 3808ba4; 15127f4 and 19c915e |
 | planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
 | ANY ways in the required traffic | none formed and no in-order completion reclassified in spread_early, hot_flow_early, queue_held_full and both retry runs at full length; any_ways 96 ANY ways and 277 reclassified | 5606f79, runs/any-ways.md; 15127f4 |
-| top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4) and 96.2% (this tree) of RTL lines | 6b1e045, 342ec93, 3808ba4, 15127f4 |
-| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93, 3808ba4, 15127f4 |
-| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency | 6b1e045, 342ec93, 3808ba4, 15127f4 |
+| top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4) and 96.2% (2.1) of RTL lines | 6b1e045, 342ec93, 3808ba4, 19c915e |
+| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93, 3808ba4, 19c915e |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency | 6b1e045, 342ec93, 3808ba4, 19c915e |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; on 15127f4 sram_third's backlog falls by 0.3 records over the second half while its pause time rises 3,135 ns, and sram_third_rotate's backlog rises 1.0 record while its pause time falls 1,143 ns, within the growth checks | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. This tree: 55,887 LUT4, 4,776 CCU2C, 39,240 FF, 205 DP16KD | f3233bb, 34cfc6e, 3808ba4, 15127f4 |
+| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD | f3233bb, 34cfc6e, 3808ba4, 19c915e |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
 | growth of each unit from 3808ba4 to this tree | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
-| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 15127f4 |
-| bitstream | ecppack packs seed 1, the committed seed, of each release, of 3808ba4 and of this tree (1,890,426, 1,923,570, 1,932,382 and 1,958,481 bytes) | f3233bb, 34cfc6e, 3808ba4, 15127f4 |
+| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e |
+| bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of release 2.1 (1,890,426, 1,923,570, 1,932,382 and 1,969,465 bytes) | f3233bb, 34cfc6e, 3808ba4, 19c915e |
 
 Out of context, each unit against a third above its clock (two seeds):
 
@@ -105,10 +105,8 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **Release 2.1 is not yet declared.** The engine-down guarantee, the review cases and the QSPI reset copy are in this tree, and `make release` on a clean clone of 15127f4 passed every item but the two listed retry-run misses (runs/release-2.1-candidate.md). The retry runs still miss 1.5 us after four attempts, the read-ahead share of the plan is not in the tree, and sample_clk has less than 5% on seed 3, so the candidate is not named release 2.1.
-- **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). On 15127f4 27 of 799,676 in-order completions of sram_third were over 1.5 us (worst 1,990 ns) and 676 of 798,090 of sram_third_rotate (worst 4,020 ns) (runs/release-2.1-candidate.md); at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
-- **sample_clk has 5% margin on three of four seeds.** The target is 210 MHz on every seed, because nextpnr leaves out the skew of its global network. 15127f4 reached 219.11, 216.08, 208.42 and 210.13 MHz on seeds 1 to 4 (runs/release-2.1-candidate.md), 3808ba4 219.59 MHz at the least and release 2.0 202.51 MHz. The limiting paths are the credit sampler's carry registers into its pair and symbol registers, about 4.0 ns of routing in 4.8 ns, with the sampler cells spread by the placement. A 210 MHz constraint on sample_clk, with the far-side reset registers copied beside each sequencer, gave 199.44, 215.29, 244.38 and 258.53 MHz (e2c4a67, runs/closure-2.1.md), so it is not in the tree. Placing the carry stages along the path from the credit pins was not tried.
-- **The core clock has 1.0% left on seed 1 of 15127f4** (90.88 MHz, and 91.22, 94.22 and 92.72 MHz on seeds 2 to 4), against 5.7% on 3808ba4. The path runs from the slice's second-class FIFO output, whose entry the lap walker widened, through ten levels into the steering register, 82% of it in routing (runs/release-2.1-candidate.md).
+- **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
+- **The core clock has 1.5% left on seed 1 of release 2.1** (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4). The limiting path moves with the placement: the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
 - **links_together sends two events to some flows.** Three links that fail within 1 us reach the walker up to about 2.5 us apart, because loss-of-clock detection takes a variable time, and a flow swept between two detections gets one event for each. 64 of 575 flows got two events on an intermediate tree, and the test allows 77. No engine is named twice, and every event is within 50 us. A short gathering time before a lap starts would merge them, at the cost of that time on the 50 us budget.
 - **skip_backlog does not fail on 3808ba4.** The hand figure of 54.4 us assumed all 1,200 skips ahead of the sweeps. On the RTL of 3808ba4 skips and sweeps interleave and the last event came at 39.7 us, so the test shows the present 16.3 us but no failure of the old tree. The fault it was written for did occur on an intermediate form of the lap walker (61.0 us, review T17).
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
