@@ -32,6 +32,7 @@ module tb_lane_prbs;
   longint      bit_count = 0;                // bits given since the line started
   bit          swap_pairs = 0;               // give the later bit of a pair as the early one
   bit          random_bits = 0;
+  bit          hold_low = 0;                 // the lane held at zero
   bit          flip_early = 0, flip_late = 0;
   longint      flip_index = -1;              // line bit of the last flip
 
@@ -49,6 +50,7 @@ module tb_lane_prbs;
     if (flip_early)     flip_index = bit_count;
     else if (flip_late) flip_index = bit_count + 1;
     if (random_bits) {first, second} = 2'($urandom);
+    if (hold_low) {first, second} = 2'b00;
     if (swap_pairs) {early, late} <= {second, first};
     else            {early, late} <= {first, second};
     flip_early = 0;
@@ -247,6 +249,34 @@ module tb_lane_prbs;
     send_clean(500);
     if (count() != 0 || !in_sync) fail("no clean sync after the pairs are put back in order");
     finish("prbs_bit_order");
+
+    // LANE HELD LOW
+    // PRBS-31 never has 31 zeros in a row, so a lane held low counts two mismatches a cycle once
+    // its last 31 bits are zeros, and never reaches sync. The count stops growing and sync comes
+    // back once the stream returns.
+    begin
+      int at_100, at_400, low_count;
+      clear_count();
+      settle();
+      hold_low = 1;
+      send_clean(100);
+      at_100 = count();
+      if (in_sync) fail("in sync with the lane held low");
+      send_clean(300);
+      at_400 = count();
+      if (at_400 - at_100 != 600)
+        fail($sformatf("lane held low for 300 cycles counted %0d, expected 600", at_400 - at_100));
+      if (in_sync) fail("in sync with the lane held low");
+      low_count = at_400 - at_100;
+      hold_low = 0;
+      send_clean(100);
+      at_100 = count();
+      send_clean(300);
+      if (count() != at_100 || !in_sync)
+        fail($sformatf("after the lane came back: %0d more mismatches, sync %0b", count() - at_100, in_sync));
+      $display("  lane held low: %0d mismatches in 300 cycles", low_count);
+    end
+    finish("prbs_lane_low");
 
     // RESET
     // A reset clears the count and sync.

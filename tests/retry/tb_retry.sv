@@ -31,7 +31,7 @@ module tb_retry;
   wire  [35:0] sram_dq;
   logic cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost;
 
-  // service ports, idle in these tests
+  // service ports, driven by the march and injection tests
   logic        test_allowed = 0, march_start = 0, rebuild = 0;
   logic [18:0] march_last = '1;
   logic        march_running, march_done, march_pass, march_walk_failed, rebuild_busy;
@@ -733,9 +733,9 @@ module tb_retry;
   endtask
 
   // SRAM MARCH
-  // The expected walk and March C- come from the algorithm of the specification. Pattern A is
-  // whatever the march writes to address 0 first, because its value is left open, and every
-  // other expected word follows from it or from the all-zeros and all-ones backgrounds.
+  // The expected walk and March C- come from the algorithm of the specification. The expected
+  // reads of the walk follow the words that the march wrote, which march_walk_words checks
+  // apart, and those of March C- the all-zeros and all-ones backgrounds.
   typedef struct {
     bit          write;
     logic [18:0] address;
@@ -981,16 +981,18 @@ module tb_retry;
     finish_test("march_good");
   endtask
 
-  // The specification writes the complement of pattern A at every 2^i.
+  // Pattern A is all zeros, and the word at 2^i is its complement in bits 35 to 5 with the line
+  // number i in bits 4 to 0.
   task automatic test_march_walk_words();
     logic [35:0] pattern, words [19];
     core_reset();
     sram.clear_faults();
     march_case("walk words", 0, 0);
     walk_words_seen(pattern, words);
+    if (pattern !== 36'h0) fail($sformatf("pattern A is %09h, not all zeros", pattern));
     for (int i = 0; i < 19; i++)
-      if (words[i] !== ~pattern && errors < 3)
-        fail($sformatf("walk word at 2^%0d is %09h, pattern A %09h, its complement %09h", i, words[i], pattern, ~pattern));
+      if (words[i] !== {~pattern[35:5], 5'(i)} && errors < 3)
+        fail($sformatf("walk word at 2^%0d is %09h, expected %09h", i, words[i], {~pattern[35:5], 5'(i)}));
     finish_test("march_walk_words");
   endtask
 
