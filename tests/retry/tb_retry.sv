@@ -269,13 +269,16 @@ module tb_retry;
 
   // until the SRAM bus has been idle for 200 cycles
   task automatic wait_sram_idle();
-    int words, quiet;
+    int words, quiet, waited;
     quiet = 0;
-    while (quiet < 200) begin
+    waited = 0;
+    while (quiet < 200 && waited < 100000) begin
       words = bus_words;
       wait_cycles(10);
+      waited += 10;
       quiet = bus_words == words ? quiet + 10 : 0;
     end
+    if (quiet < 200) fail("SRAM bus busy for 100,000 cycles");
   endtask
 
   // The general pool is filled by a queue that is neither popped nor pushed with push_share.
