@@ -728,3 +728,182 @@ crc_window is a case of the engine receiver testbench (``tb_engine_rx +crc_windo
      - passes, 23 CRC errors and 2 link downs on each seed
 
 Each check was seen to fail on a copy of the merged RTL (``tests/link/mutants.sh`` rows crc_one_step, crc_never_forgets, crc_limit_equal and crc_kept_at_rejoin, seed 1). A window of one step fails W1, a count that never drops old steps fails W3, a limit compared for equality fails the written limit of W2, and a count kept through the rejoin fails the seven errors of W2.
+
+Service units
+-------------
+
+The bring-up and field service features of release 3.0 have unit tests written from the specification (Bring-up and field service) and the interface document, not from the RTL. Each runs in ``flow/run_units.sh`` with its unit. The tests below are added to the existing testbenches of the link, retry and host units, except the lane checker and the pause line, which have small testbenches of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Test
+     - Testbench
+     - Drives and checks
+   * - prbs_clean
+     - tests/link/tb_lane_prbs.sv
+     - a PRBS-31 stream of 2,000 bits after a clear counts zero and keeps sync
+   * - prbs_one_flip
+     - tb_lane_prbs
+     - one flipped bit, on the early and on the late bit of a pair, counts three. Sync falls with the first mismatch and rises again exactly when 64 clean bits follow the last one, with the same latency at both ends
+   * - prbs_flips_apart
+     - tb_lane_prbs
+     - two flips 41 bits apart count six, and a flip 82 bits after another drops sync again before it had come back
+   * - prbs_saturate
+     - tb_lane_prbs
+     - 150,000 cycles of random bits (about 150,000 mismatches) leave the count at 65,535 without a fall, and more errors and a clean stream keep it there until a clear
+   * - prbs_bit_order
+     - tb_lane_prbs
+     - the checker takes the rising-edge bit of each lane clock cycle as the earlier one, as the receiver gives it. The same stream with the two bits of every pair exchanged never reaches sync in 1,000 bits
+   * - prbs_lane_low
+     - tb_lane_prbs
+     - a lane held low counts exactly 600 over 300 cycles and never reaches sync, and the count stops and sync returns once the stream comes back
+   * - prbs_reset
+     - tb_lane_prbs
+     - a reset clears the count and sync
+   * - eye_scan
+     - tests/link/tb_engine_rx.sv, ``+eye_scan``
+     - after the power-on training the link is put in test mode and retrained. The engine model answers a request of twelve pulses with PRBS-31 on every lane. test_answered must rise and the link stay down. After a tap write lane_errors shows sync and a zero count on every lane for 20 us, one flipped bit of lane 2 counts three there and nowhere else, lane 1 with 0.4 ns of edge jitter counts errors at a tap half a bit from its centre and none back at its own tap, and the link trains and carries traffic after the test. This checks the order in which the receiver gives the checker its two bits a lane clock cycle, through the capture cells and the bit slip
+   * - pause_test_request
+     - tests/link/tb_pause_line.sv
+     - the test request on a low and on a high line: at least 16 cycles low, twelve high pulses of 8 cycles each followed by 8 low, 208 cycles in all, then the pause level, a high one held at least 64 cycles, and one end pulse
+   * - pause_train_request
+     - tb_pause_line
+     - the training request keeps eight pulses and 144 cycles, also right after a test request
+   * - pause_request_hold
+     - tb_pause_line
+     - a request asked right after a rise starts only once the line has held 64 cycles, and a pause wanted during a test request shows at its end for 64 cycles
+   * - evl_test
+     - tests/link/tb_slot_tx.sv, ``+evl_test``
+     - PRBS-31 on link 1 in mid traffic, then on all three links. Every lane sampled on both edges of its forwarded clock must carry the sequence whose bits before its first new bit are the state 2^31 - 1 - l (bit 0 newest), with no error in a self-synchronizing check of every bit. No slot is taken while a test bit or the force is set, the first slot comes at least 64 frame times after the end, and every event arrives once and in order. Forced levels of every lane and clock are static at the register's values, also after a transmit reset, and PRBS-31 comes back clean after a transmit reset
+   * - service_defaults
+     - tests/host/tb_host.sv
+     - reset values of every new register and output, BUILD_COMMIT(0 to 4) and BUILD_FLAGS from the unit's parameters, 13 unmapped neighbours refused, writes of the read-only registers refused. id_and_defaults reads VERSION 0x00400300
+   * - link_test_rules
+     - tb_host
+     - LINK_TEST refuses a disabled link, two bits at once and a second bit beside the link in test. Its read gives the answered and busy bits. A LANE write outside test mode or of another link is refused and moves no tap, one in test mode gives one tap write with its lane and value, and lane status reads on. LANE_ERRORS of all 20 lanes give the count, 65,535 past saturation, and the sync bit, and refuse a write
+   * - maintenance_registers
+     - tb_host
+     - MAINT_CTRL, MAINT_STATUS in all five states, MAINT_QUIET with 0 refused, and LINE_RAW
+   * - maintenance_test_modes
+     - tb_host
+     - EVL_TEST with a bit set and LINE_FORCE with bit 31 set are refused in service, pausing, draining and leaving and taken in the empty state, and leaving returns both to zero
+   * - march_registers
+     - tb_host
+     - MARCH_CTRL is refused outside the empty state and while a march runs, a write with bit 0 clear starts nothing, and a start gives one pulse. MARCH_LAST, MARCH_STATUS and the failure registers read their fields
+   * - ecc_registers
+     - tb_host
+     - ECC_INJECT arms and disarms with one pulse each and reads the armed state in bit 31, ECC_QUEUE reads [9:0], and a write of ECC_QUEUE_ERRORS gives one clear
+   * - service_core_reset
+     - tb_host
+     - a host reset keeps every service register and output, and a core reset returns each to its reset value. Reads of MARCH_LAST and writes of MAINT_QUIET whose requests reach the core around the end of the reset are refused or done, each with the right result, and at least one read and one write are taken in the first core cycle after the reset
+   * - march_good
+     - tests/retry/tb_retry.sv
+     - a march with MARCH_LAST 1,023 on the good SRAM model. Every access at the part's pins is compared with the address walk and March C- of the specification, 210 + 10 x 1,024 = 10,450 accesses, and the march must pass. 2,900 events then go through the rebuilt store, 1,876 of them through 30 of the 32 SRAM blocks, none dropped and every one in order
+   * - march_walk_words
+     - tb_retry
+     - pattern A is all zeros, and the word of the walk at 2^i is its complement in bits 35 to 5 with i in bits 4 to 0
+   * - march_stuck_bit
+     - tb_retry
+     - one cell bit stuck at 1 or 0 at 0x155, 0x2AA and 0x100. The expected results come from running the access list of the algorithm on a model of the faulty part, with the walk words the march wrote, and MARCH_FAIL_ADDR, MARCH_FAIL_LO and MARCH_FAIL_HI, the walk bit, pass and the count must equal them
+   * - march_address_short
+     - tb_retry
+     - address lines 4 and 9 and lines 12 and 16 shorted to their AND, lines 3 and 6 and lines 11 and 18 to their OR, two of them above MARCH_LAST, judged as march_stuck_bit. The walk must fail in each case, because the specification says that it finds two shorted lines whatever MARCH_LAST is
+   * - march_refused_and_stopped
+     - tb_retry
+     - a start outside the empty state makes no access in 2,000 cycles. A march over the whole SRAM stops with done set and pass clear within 400 cycles of leaving, and another within 400 cycles of an SRAM reset, and traffic through the rebuilt store is correct after each
+   * - ecc_injection
+     - tb_retry
+     - an injection armed on a queue that stays in the pool stays armed until disarmed. With the pool held full, a single flip of queue 40 survives another queue's SRAM write, ends with queue 40's write, and is corrected once with no error event. Two double flips of queue 40 and one of queue 43 each give one uncorrectable count and one ECC error event in place of one event, every other event delivered. The per-queue counts read 2, 1 and 0 for queues 40, 43 and 41, a clear of queue 40 leaves queue 43 at 1, and a core reset drops an armed injection and the counts
+
+The ZBT model takes the faults from the testbench: one cell bit stuck at a level, and two address lines that both carry the AND or the OR of what the FPGA drives on them. The part sees the faulty address for reads and writes alike. The expected march results are computed in the testbench, so a change of MARCH_LAST or of a fault needs no hand figure.
+
+Results on the merged RTL of commit 62a6228, whose RTL is that of 2dae0fe, by ``tests/link/run.sh``, ``tests/host/run.sh`` and ``tests/retry/run.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Result
+   * - link
+     - 32 passed, 0 failed, eye_scan, tb_lane_prbs and evl_test on seeds 1 to 3 and tb_pause_line once among them
+   * - host
+     - 31 passed, 0 failed
+   * - retry
+     - 17 passed, 2 failed, the two listed misses of the read-ahead share. Every march and injection test passes
+   * - all units, ``flow/run_units.sh`` on commit d70fa43
+     - 578 passed, 2 failed (the same two listed misses), in 220 s with the units side by side
+
+Some figures of those runs: the lane checker's sync falls 3 bits after the pair that holds a flip. A march over MARCH_LAST 1,023 makes 10,450 accesses in 12,645 core cycles. Bit 33 of 0x155 stuck at 1 gives 3 mismatching reads, bit 7 of 0x2AA stuck at 0 gives 2, and bit 0 of 0x100 stuck at 1 fails the walk with 13. Lines 4 and 9 shorted to their AND fail the walk at address 0 with bits 0xFFFFFFFE4 and 255 reads, lines 3 and 6 shorted to their OR fail it at 0x8 with bits 0x5, and lines 11 and 18 shorted to their OR, above a MARCH_LAST of 255, fail it at 0x800 with one read. The event-link lanes follow their states with bit 0 as the newest bit and do not send the state's own bits, the first new bit leaving 83 or 84 bits after the lanes are recorded, and the first slot comes 2.89 to 2.93 us after a test mode ends.
+
+Each check was seen to fail once on a copy of the merged RTL with one planted fault, built and run by hand outside the tree against the testbenches of this section (seed 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted fault
+     - Tests that failed
+   * - lane checker: early bit predicted from the bits 27 and 31 before it
+     - prbs_clean (no sync after 200 clean bits) and six others
+   * - lane checker: only early mismatches counted
+     - prbs_one_flip (2 counted), prbs_flips_apart
+   * - lane checker: sync after 32 clean bits
+     - prbs_one_flip (sync timing) and five others
+   * - lane checker: count not stopped at bit 16
+     - prbs_saturate (the count fell during the burst)
+   * - lane checker: late bit taken as the earlier one
+     - prbs_bit_order and six others
+   * - lane checker: clear ignored
+     - prbs_clean (9 mismatches) and five others
+   * - lane checker: sync kept through a late mismatch
+     - prbs_one_flip (rose 2 bits early), prbs_lane_low
+   * - lane checker: no zero-run rule
+     - prbs_lane_low (in sync with the lane held low)
+   * - receiver: checker fed the falling-edge bit as the early one
+     - eye_scan (test_answered never rose)
+   * - receiver: counts never cleared
+     - eye_scan (646 on lane 0 after 20 us)
+   * - receiver: training request sent in place of the test request
+     - eye_scan
+   * - pause line: eleven test pulses, the test flag dropped, nine training pulses, a hold of 32 cycles
+     - pause_test_request, pause_train_request and pause_request_hold as each applies
+   * - transmitter: every lane from state 2^31 - 1, a wrong tap in one of the four bits, the bits of a cycle reversed
+     - evl_test (no PRBS-31 from the lane's state)
+   * - transmitter: slots taken during a test
+     - evl_test (444 slots taken while link 1 sent PRBS)
+   * - transmitter: no preamble after a test
+     - evl_test (links disagree on the slot)
+   * - transmitter: the clock not forced, the lane levels reversed
+     - evl_test (samples off the forced levels)
+   * - register bus: VERSION minor 1
+     - id_and_defaults
+   * - register bus: MAINT_QUIET reset 8,999, MAINT_QUIET 0 taken
+     - service_defaults, maintenance_registers, service_core_reset
+   * - register bus: a second LINK_TEST bit or a disabled link taken, LANE writes taken outside test mode, tap lane from the wrong address bits, LANE_ERRORS not saturated
+     - link_test_rules (and link_training for the LANE writes)
+   * - register bus: EVL_TEST or LINE_FORCE taken outside the empty state, leaving not clearing them
+     - maintenance_test_modes
+   * - register bus: MARCH_CTRL taken while a march runs, a start without bit 0
+     - march_registers
+   * - register bus: no count clear pulse
+     - ecc_registers
+   * - register bus: the maintenance registers cleared by a host reset
+     - service_core_reset
+   * - march: element 4 run upwards
+     - march_good (255 mismatches on the good part), march_stuck_bit, march_address_short
+   * - march: the failing address and bits of the last mismatch kept
+     - march_address_short
+   * - march: one complement word for every line of the walk
+     - march_walk_words, march_address_short (the walk passed the OR shorts of lines 3 and 6 and of 11 and 18)
+   * - march: not stopped when the empty state ends, started outside it, pass set by an SRAM reset
+     - march_refused_and_stopped
+   * - retry store: rebuild never ends
+     - every march test (free list not rebuilt)
+   * - retry store: injection fired on a pool write, on any queue, with one bit only, the count clear ignored, the armed state kept through a core reset
+     - ecc_injection
+
+The one-complement walk is the walk of the specification before it was amended. On it march_address_short failed the specification's claim that the walk finds two shorted lines whatever MARCH_LAST is, which is why the amended walk carries the line number.
+
+Not covered here: the per-queue count's saturation at 255, which would take 255 injections, the maintenance state machine itself (the top level drives it), the snapshot age of at most 1 us, the LINK_TEST refusal of a bit set while another link is in test when the written value has a single bit, and a rebuild that finds events in the store, which the maintenance state does not allow, so a rebuild with no effect on an empty store would pass.
