@@ -776,7 +776,7 @@ The bring-up and field service features of release 3.0 have unit tests written f
      - a request asked right after a rise starts only once the line has held 64 cycles, and a pause wanted during a test request shows at its end for 64 cycles
    * - evl_test
      - tests/link/tb_slot_tx.sv, ``+evl_test``
-     - PRBS-31 on link 1 in mid traffic, then on all three links. Every lane sampled on both edges of its forwarded clock must carry the sequence whose bits before its first new bit are the state 2^31 - 1 - l (bit 0 newest), with no error in a self-synchronizing check of every bit. No slot is taken while a test bit or the force is set, the first slot comes at least 64 frame times after the end, and every event arrives once and in order. Forced levels of every lane and clock are static at the register's values, also after a transmit reset, and PRBS-31 comes back clean after a transmit reset
+     - PRBS-31 on link 1 in mid traffic, then on all three links. Every lane sampled on both edges of its forwarded clock must carry the sequence whose 31 bits before its first new bit are the state 2^31 - 1 - l, read with either bit as the newest because the specification does not give the order, with no error in a self-synchronizing check of every bit. No slot is taken while a test bit or the force is set, the first slot comes at least 64 frame times after the end, and every event arrives once and in order. Forced levels of every lane and clock are static at the register's values, also after a transmit reset, and PRBS-31 comes back clean after a transmit reset
    * - service_defaults
      - tests/host/tb_host.sv
      - reset values of every new register and output, BUILD_COMMIT(0 to 4) and BUILD_FLAGS from the unit's parameters, 13 unmapped neighbours refused, writes of the read-only registers refused. id_and_defaults reads VERSION 0x00400300
