@@ -816,6 +816,9 @@ The bring-up and field service features of release 3.0 have unit tests written f
    * - ecc_injection
      - tb_retry
      - an injection armed on a queue that stays in the pool stays armed until disarmed. With the pool held full, a single flip of queue 40 survives another queue's SRAM write, ends with queue 40's write, and is corrected once with no error event. Two double flips of queue 40 and one of queue 43 each give one uncorrectable count and one ECC error event in place of one event, every other event delivered. The per-queue counts read 2, 1 and 0 for queues 40, 43 and 41, a clear of queue 40 leaves queue 43 at 1, and a core reset drops an armed injection and the counts
+   * - ecc_count_saturates
+     - tb_retry
+     - with the pool held full, 260 rounds each spill two events of queue 45 with a double flip armed and pop them. Every round gives one uncorrectable count and one ECC error event, the queue's count reads 255 after 255 and after 260 flips, and a clear returns it to 0
 
 The ZBT model takes the faults from the testbench: one cell bit stuck at a level, and two address lines that both carry the AND or the OR of what the FPGA drives on them. The part sees the faulty address for reads and writes alike. The expected march results are computed in the testbench, so a change of MARCH_LAST or of a fault needs no hand figure.
 
@@ -831,7 +834,7 @@ Results on the merged RTL of commit 62a6228, whose RTL is that of 2dae0fe, by ``
    * - host
      - 31 passed, 0 failed
    * - retry
-     - 17 passed, 2 failed, the two listed misses of the read-ahead share. Every march and injection test passes
+     - 17 passed, 2 failed, the two listed misses of the read-ahead share. Every march and injection test passes. ecc_count_saturates, added after that run, passes on commit 457a210 with the test (18 passed, 2 failed, 39 s with the build)
    * - all units, ``flow/run_units.sh`` on commit d70fa43
      - 578 passed, 2 failed (the same two listed misses), in 220 s with the units side by side
 
@@ -903,7 +906,9 @@ Each check was seen to fail once on a copy of the merged RTL with one planted fa
      - every march test (free list not rebuilt)
    * - retry store: injection fired on a pool write, on any queue, with one bit only, the count clear ignored, the armed state kept through a core reset
      - ecc_injection
+   * - retry store: per-queue count not saturated
+     - ecc_count_saturates (4 after 260 flips)
 
 The one-complement walk is the walk of the specification before it was amended. On it march_address_short failed the specification's claim that the walk finds two shorted lines whatever MARCH_LAST is, which is why the amended walk carries the line number.
 
-Not covered here: the per-queue count's saturation at 255, which would take 255 injections, the maintenance state machine itself (the top level drives it), the snapshot age of at most 1 us, the LINK_TEST refusal of a bit set while another link is in test when the written value has a single bit, and a rebuild that finds events in the store, which the maintenance state does not allow, so a rebuild with no effect on an empty store would pass.
+Not covered here: the maintenance state machine itself (the top level drives it), the snapshot age of at most 1 us, the LINK_TEST refusal of a bit set while another link is in test when the written value has a single bit, and a rebuild that finds events in the store, which the maintenance state does not allow, so a rebuild with no effect on an empty store would pass.

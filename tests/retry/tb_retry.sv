@@ -1195,6 +1195,41 @@ module tb_retry;
     finish_test("ecc_injection");
   endtask
 
+  // The per-queue count saturates at 255. The pool stays full of the filler queue, and each round
+  // spills two events of queue 45 with a double flip armed and pops them again.
+  task automatic test_ecc_saturation();
+    int count, uncorrected, events;
+    core_reset();
+    sram.clear_faults();
+    fill_pool();
+    uncorrected = n_uncorrected;
+    events = n_ecc_errors;
+    for (int round = 0; round < 260 && errors == 0; round++) begin
+      int n = 0;
+      inject(45, 3, 9, 1);
+      spill(45, 2);
+      if (inject_armed) fail($sformatf("round %0d: still armed after the SRAM write", round));
+      pop_queues = '{45};
+      while ((backlog[45] != 0 || inflight[45] != 0) && n < 5000) begin
+        @(posedge clk);
+        n++;
+      end
+      pop_queues.delete();
+      if (round == 254 || round == 259) begin
+        read_queue_count(45, count);
+        if (count != 255) fail($sformatf("queue 45 count %0d after %0d double flips", count, round + 1));
+      end
+    end
+    if (n_uncorrected - uncorrected != 260 || n_ecc_errors - events != 260)
+      fail($sformatf("260 double flips gave %0d uncorrectable counts and %0d ECC error events",
+                     n_uncorrected - uncorrected, n_ecc_errors - events));
+    pulse("ecc_queue_clear");
+    read_queue_count(45, count);
+    if (count != 0) fail($sformatf("queue 45 count %0d after its clear", count));
+    drain(40000);
+    finish_test("ecc_count_saturates");
+  endtask
+
   initial begin
     #20ms;
     $display("watchdog expired");
@@ -1230,6 +1265,7 @@ module tb_retry;
     test_march_short();
     test_march_refused_and_stopped();
     test_ecc_injection();
+    test_ecc_saturation();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
