@@ -40,6 +40,8 @@ synth: $(BUILD)/synth/$(TOP).json
 pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/synth/pack.log
+	! python3 flow/check_fill.py tests/cases/pack_fill_over.log > /dev/null
+	python3 flow/check_fill.py $(BUILD)/synth/pack.log
 
 pins: $(BUILD)/synth/$(TOP).json
 	python3 flow/check_pins.py --lpf $(LPF) --netlist $<
