@@ -23,12 +23,37 @@ void Checker::pull() {
   }
 }
 
+// An ECC error event of a queue with a replaced completion must come exactly where that
+// completion would have, so every earlier event of its flow has come and no later one.
+bool Checker::take_replacement(const Event& marker) {
+  bool pending = false;
+  for (const auto& [flow, seq] : model_.ecc_replaced()) {
+    if (replaced_.count({flow, seq}) || model_.read(flow).queue != marker.queue) continue;
+    pending = true;
+    FlowTrack& track = flows_[flow];
+    if (track.failed || track.expected.empty() || !track.seen.empty()) continue;
+    const Event& want = track.expected.front();
+    if (want.seq == seq && want.code < CODE_ROUTER_BASE) {
+      replaced_.insert({flow, seq});
+      track.expected.pop_front();
+      ++matched_;
+      match(flow);
+      return true;
+    }
+  }
+  if (pending)
+    error("ECC error event of queue " + std::to_string(marker.queue) + " not in the place of a replaced event: " +
+          marker.text());
+  return pending;
+}
+
 // Drop, loss and ECC markers stand for missing events of their queue, so they
 // take no place in a flow's order.
 void Checker::observe(uint64_t word) {
   pull();
   ++observed_;
   Event event = Event::from_word(word);
+  if (event.code == CODE_ECC_ERROR && take_replacement(event)) return;
   if (event.code == CODE_RETRY_DROP || event.code == CODE_RETRY_LOST || event.code == CODE_ECC_ERROR) {
     QueueTrack& queue = queues_[event.queue];
     queue.markers = true;
@@ -73,6 +98,12 @@ void Checker::match(unsigned flow) {
     if (track.seen.empty()) break;
     const Event& want = track.expected.front();
     const Event& got = track.seen.front();
+    if (replaced(want)) {
+      error("flow " + std::to_string(flow) + " mismatch after " + std::to_string(matched_) + " matched: expected an ECC " +
+            "error event in place of " + want.text() + ", seen " + got.text());
+      track.failed = true;
+      break;
+    }
 
     // a report sent inside its run moves up to the number it carries
     uint16_t back = uint16_t(track.moving.seq - track.run.first);
@@ -144,6 +175,10 @@ bool Checker::finish(std::ostream& log) {
     FlowTrack& track = flows_[flow];
     if (track.failed) continue;
     for (const Event& want : track.expected) {
+      if (replaced(want)) {
+        error("no ECC error event took the place of " + want.text());
+        break;
+      }
       if (may_drop(want.queue)) {
         ++queues_[want.queue].missing;
         queues_[want.queue].missing_keys.insert({want.flow, want.seq});

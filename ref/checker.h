@@ -59,6 +59,11 @@ class Checker {
 
   void pull();
   void match(unsigned flow);
+  bool replaced(const Event& event) const {
+    return event.code < CODE_ROUTER_BASE && model_.ecc_replaced().count({event.flow, event.seq}) &&
+           !replaced_.count({event.flow, event.seq});
+  }
+  bool take_replacement(const Event& marker);
   bool may_drop(unsigned queue) const { return model_.queue_may_drop(queue) || queues_[queue].markers; }
   void error(const std::string& text);
 
@@ -66,6 +71,7 @@ class Checker {
   size_t pulled_ = 0;
   std::vector<FlowTrack> flows_ = std::vector<FlowTrack>(FLOWS);
   std::vector<QueueTrack> queues_ = std::vector<QueueTrack>(QUEUES);
+  std::set<std::pair<unsigned, unsigned>> replaced_;  // replaced events whose ECC error event came
   uint64_t matched_ = 0, observed_ = 0;
   bool finished_ = false;
   std::vector<std::string> errors_;

@@ -134,6 +134,10 @@ class Router {
   void reset(Domain domain, unsigned index = 0);
   void finish();  // the run goes on until every waiting flow has timed out
   void allow_retry_loss() { retry_loss_ = true; }  // the testbench injects SRAM errors
+  // The testbench made the SRAM record of this completion uncorrectable, so an ECC error event of
+  // its queue takes its place at the pins.
+  void ecc_replace(unsigned flow, unsigned seq) { ecc_replaced_.insert({flow & (FLOWS - 1), seq & 0xFFFF}); }
+  const std::set<std::pair<unsigned, unsigned>>& ecc_replaced() const { return ecc_replaced_; }
 
   // RESULTS
   const std::vector<Event>& events() const { return events_; }
@@ -284,6 +288,7 @@ class Router {
   std::array<double, ENGINES> last_frame_;
   double last_activity_end_ = NEVER;
   bool retry_loss_ = false;
+  std::set<std::pair<unsigned, unsigned>> ecc_replaced_;  // (flow, seq)
   bool broken_ = false;  // the model's own tables disagree
   std::vector<std::string> problems_;
 };

@@ -124,6 +124,40 @@ TEST(checker_drop_accounting) {
   }
 }
 
+// Completion 2 of flow 2 (queue 10) has an uncorrectable SRAM record. Its ECC error event must
+// come in its place, and any other position, a missing or a second marker, or the completion
+// itself fails.
+static bool ecc_case(int marker_at, bool keep_completion, int markers = 1) {
+  Router model;
+  double time = 0;
+  traffic(model, time);
+  model.ecc_replace(2, 2);
+  std::vector<uint64_t> seen;
+  int position = 0;
+  for (const Event& event : model.events()) {
+    if (event.flow != 2) {
+      seen.push_back(event.word());
+      continue;
+    }
+    if (position++ == marker_at)
+      for (int i = 0; i < markers; ++i) seen.push_back(Event{10, 0, 0, CODE_ECC_ERROR, 7}.word());
+    if (event.seq != 2 || keep_completion) seen.push_back(event.word());
+  }
+  return compare(model, seen);
+}
+
+TEST(checker_ecc_error_in_place) { CHECK(ecc_case(2, false)); }
+
+TEST(checker_ecc_error_early) { CHECK(!ecc_case(1, false)); }
+
+TEST(checker_ecc_error_late) { CHECK(!ecc_case(4, false)); }
+
+TEST(checker_ecc_error_missing) { CHECK(!ecc_case(-1, false)); }
+
+TEST(checker_ecc_error_twice) { CHECK(!ecc_case(2, false, 2)); }
+
+TEST(checker_ecc_replaced_completion_delivered) { CHECK(!ecc_case(2, true)); }
+
 TEST(checker_counters_and_model_problems) {
   Router model;
   double time = 0;

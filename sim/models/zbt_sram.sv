@@ -54,6 +54,31 @@ module zbt_sram #(
   // with bit 0 flipped, one correctable error a record.
   initial stuck = $test$plusargs("plant=sram_bit") ? 36'd1 : 36'd0;
 
+  // FAULTS OF THE PART
+  // Set by the testbench for the SRAM test. A stuck cell reads its masked bits at a fixed level,
+  // and a shorted address pin takes the level of the pin that drives it, at the part's balls.
+  logic        cell_stuck = 1'b0;
+  logic [18:0] cell_address = '0;
+  logic [35:0] cell_mask = '0, cell_level = '0;
+  int          follower = -1, driver = -1;
+
+  function automatic logic [18:0] wired(input logic [18:0] address);
+    logic [18:0] result = address;
+    if (follower >= 0) result[follower] = address[driver];
+    return result;
+  endfunction
+
+  // kind 0 clears every fault, 1 makes bit `second` of word `first` read as `level`,
+  // 2 makes address pin `first` follow pin `second`
+  function automatic void set_fault(input int kind, input int first, input int second, input int level);
+    cell_stuck   = kind == 1;
+    cell_address = 19'(first);
+    cell_mask    = kind == 1 ? 36'd1 << second : '0;
+    cell_level   = level != 0 ? cell_mask : '0;
+    follower     = kind == 2 ? first : -1;
+    driver       = kind == 2 ? second : -1;
+  endfunction
+
   assign dq = (drive && !oe_n_d) ? out : 'z;
 
   initial begin
@@ -74,13 +99,14 @@ module zbt_sram #(
     read_word = '0;
     if (read_now) begin
       read_word = mem.exists(a1) ? mem[a1] : 36'h0;
+      if (cell_stuck && a1 == cell_address) read_word = (read_word & ~cell_mask) | cell_level;
       reads++;
     end
 
     v2 = v1; w2 = w1; a2 = a1;
     v1 = !ce_n_d && !adv_d;
     w1 = !we_n_d;
-    a1 = addr_d;
+    a1 = wired(addr_d);
 
     #(T_IN + T_DOH) out = ~out;
     #(T_CHZ - T_DOH) if (!read_now) drive = 0;

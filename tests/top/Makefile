@@ -8,7 +8,7 @@ RTL := $(RTL_ROOT)/router_pkg.sv $(sort $(wildcard $(RTL_ROOT)/link/*.sv $(RTL_R
          $(RTL_ROOT)/sched/*.sv $(RTL_ROOT)/retry/*.sv $(RTL_ROOT)/host/*.sv $(RTL_ROOT)/top/*.sv))
 MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv)) $(ROOT)/sim/models/zbt_sram.sv
 BENCH_SV := $(HERE)/tb_top.sv
-BENCH_CPP := $(HERE)/main.cpp $(HERE)/bench.cpp $(HERE)/control.cpp $(HERE)/tests.cpp \
+BENCH_CPP := $(HERE)/main.cpp $(HERE)/bench.cpp $(HERE)/control.cpp $(HERE)/tests.cpp $(HERE)/tests_store.cpp \
              $(ROOT)/ref/model.cpp $(ROOT)/ref/checker.cpp
 HEADERS := $(wildcard $(HERE)/*.h $(ROOT)/ref/*.h)
 

@@ -256,6 +256,7 @@ struct Plan {
   bool check_latency = false;
   bool measure_rate = false;
   bool expect_no_pause = false;
+  bool ecc_expected = false;    // the test flips SRAM bits and checks the ECC counters itself
   double rate_from = 0, rate_to = 0;  // steady window for rates, plan time
   unsigned order = 0;
   std::vector<std::function<bool(Bench&, std::string&)>> checks;

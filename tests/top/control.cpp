@@ -514,7 +514,7 @@ void Bench::final_checks() {
              ", model " + std::to_string(model->crc_errors(e)));
 
   // The SRAM model never corrupts a word, so an ECC error is the router's own.
-  if (counters[CNT_ECC_CORRECTED] || counters[CNT_ECC_UNCORRECTED])
+  if (!plan.ecc_expected && (counters[CNT_ECC_CORRECTED] || counters[CNT_ECC_UNCORRECTED]))
     fail("SRAM ECC counters: " + std::to_string(counters[CNT_ECC_CORRECTED]) + " corrected, " +
          std::to_string(counters[CNT_ECC_UNCORRECTED]) + " uncorrected");
 

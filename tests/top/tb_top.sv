@@ -207,6 +207,17 @@ module tb_top (
     end
   end
 
+  // SRAM FAULTS
+  // tb_sram_fault sets a fault of the part model at run time (zbt_sram set_fault).
+  export "DPI-C" function tb_sram_fault;
+  import "DPI-C" context function void tb_store_scope();
+
+  function automatic void tb_sram_fault(input int kind, input int first, input int second, input int level);
+    sram.set_fault(kind, first, second, level);
+  endfunction
+
+  initial tb_store_scope();
+
   // PIN MONITORS
   import "DPI-C" function void tb_sram_access(input bit write);
 

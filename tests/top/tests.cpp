@@ -1738,7 +1738,7 @@ static void reset_host(Plan& plan, bool full) {
 }
 
 // The commands wait until the tables are loaded again after a core reset and the links are up.
-static std::function<bool()> reload_barrier(Bench& b) {
+std::function<bool()> reload_barrier(Bench& b) {
   auto ready = std::make_shared<bool>(false);
   return [ready, &b] {
     if (b.switch_at >= 0 || b.in_reset[D_CORE]) return false;
@@ -4233,7 +4233,11 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"priority_four_levels", priority_four_levels},
 };
 
+bool build_store_plan(const std::string& name, bool full, Plan& plan);
+void list_store_tests();
+
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
+  if (build_store_plan(name, full, plan)) return true;
   for (auto& [test, builder] : tests)
     if (name == test) {
       plan.name = name;
@@ -4246,6 +4250,7 @@ bool build_plan(const std::string& name, bool full, Plan& plan, std::string& err
 
 void list_tests() {
   for (auto& [test, builder] : tests) std::printf("%s\n", test);
+  list_store_tests();
 }
 
 }  // namespace tb
