@@ -539,6 +539,74 @@ Each check of these tests was seen to fail once on a bad input:
 
 The per-flow error count with the router's grouping, and the checks that every flow got an event and every failed engine named, were not seen to fail.
 
+Maintenance, SRAM march and ECC injection
+-----------------------------------------
+
+These tests come from the bring-up and field service specification and sit in ``tests/top/tests_store.cpp``. Every test that enters maintenance sets TICK_CYCLES to 4,096 and GAP_TIMEOUT to 31, so no gap can time out in the run (at least 1.36 ms). The slices hold their skips during maintenance and the model does not know that, so a gap that opens while the engines are paused is filled only after the return to service.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Test
+     - Drives
+     - Checks in addition
+   * - maint_drain
+     - queue 220 (credit 32) is held while it takes about 1,200 events and queue 221 (credit 16) about 75, so the spill pool fills and both take SRAM blocks. 40 flows on 12 open queues run at full rate, a quarter of them early, until 80 us. MAINT_QUIET is 900. Maintenance is asked for at 40 us and MAINT_STATUS is read back to back from then. The held queues get their credit at 100 us, the router leaves maintenance 30 us after the first read that shows it empty, and the engines then send the jobs they held
+     - the states read are 1, 2, 3, then 4 if it is seen, and 0. No read shows draining before 10 us after the last completion at the pins, and none shows pausing when issued more than 11.5 us after it. Every pause line is high from 0.5 us after the request until the leave, and each engine sends between 1 and 64 completions in that time. The router stays draining for at least 20 us while the two queues are held, and the last such read shows their events still inside the router in bits 31:12, bit 3 set and bit 6 clear. Every empty read has bits 3 to 6 set and no events held. No event leaves the pins from the first empty read to the leave. After the return four flows read back their queue, engines and expected number as the model has them, and five queues their priority, credit, no backlog, and sent and consumed counts equal to the DPU model's. At least 128 SRAM words are written
+   * - march_pass
+     - five in-order flows, maintenance with MAINT_QUIET 90, then a march of addresses 0 to 2,047 (the whole part with ``+full``), the return to service and 5 us of traffic
+     - MARCH_LAST reads 0x7FFFF and MARCH_STATUS 0 before the first march. MARCH_STATUS reads done and pass with no mismatch, and the march makes exactly the reads and writes of the walk and of March C- at the SRAM pins (190 and 20 for the walk, five of each per word for March C-)
+   * - march_stuck_bit
+     - as march_pass with bit 33 of word 1,234 of the SRAM model reading 1
+     - MARCH_STATUS, MARCH_FAIL_ADDR, MARCH_FAIL_LO and MARCH_FAIL_HI as the bench's own run of the specified walk and March C- on the faulty part gives them: done, pass clear, the walk clean, three mismatching reads, address 1,234, LO 0 and HI 0x2
+   * - march_address_short
+     - as march_pass with address pin 17 of the SRAM model taking the level of pin 3
+     - as march_stuck_bit: done, pass clear, the walk failed, two mismatching reads, address 0 and all 36 bits. The bench also runs March C- alone on the faulty part and records that it finds nothing below 2^17
+   * - march_refused_stopped
+     - in-order traffic, a MARCH_CTRL write in service, maintenance with MAINT_QUIET 900 and a write while pausing, a whole-part march in the empty state and a second write while it runs. 20 us into the march the router leaves maintenance, and queue 251 (credit 16) is then held while it takes 1,250 events and released
+     - the three writes refused and the start accepted, MARCH_STATUS 0 after each refused start, running alone 20 us into the march and done with pass clear after the leave, and at least 128 SRAM words written after the return
+   * - ecc_inject
+     - an injection armed on open queue 261, which never spills, and disarmed. Queue 260 (credit 16) is held while it takes 1,300 events. With the SRAM writes over for 3 us, one flip of bit 5 is armed and one completion of flow 7601 sent, then flips of bits 7 and 29 and one completion of flow 7602, each after the previous write is seen made. More events of the queue follow and its credit returns
+     - ECC_INJECT reads each armed value with bit 31 set, keeps it on queue 261, reads the value with bit 31 clear after the disarm and after each flipped write. The model is told that the completion of flow 7602 is replaced, and the checker requires the ECC error event of queue 260 in exactly its place, flow and number zero and an SRAM block number (below 4,032), with every other event delivered. ecc_corrected and ecc_uncorrected (counters 57 and 58) are 1 each, ECC_QUEUE_ERRORS of queue 260 reads 1 and 0 after its write, and that of queue 261 reads 0
+   * - maint_resets
+     - eight flows wait on engine 2 when the router goes empty. A host reset and a transmit reset follow, then an engine 2 reset during a march of 512 words, an SRAM reset during a second march, the return to service, the missing numbers once link 2 is up again, and a backlog of 1,250 events on queue 241. The SRAM reset is not given to the model, because the store is empty then
+     - the first access after each reset, in its first SCK cycle: MAINT_STATUS empty after the host and transmit resets, empty or draining after the engine reset, MARCH_STATUS done with pass clear after the SRAM reset. MAINT_CTRL reads 1 after the host reset and MAINT_STATUS empty 20 us after the transmit reset. Eight engine-down events, none at the pins before a read that still showed the march running, and a draining read before the march was done. At least 128 SRAM words after the return
+   * - maint_reset_core
+     - a core reset during a whole-part march in the empty state, the table reload, then a backlog of 1,250 events on queue 271
+     - MAINT_STATUS 0 in the first access after the reset and in every read for 20 us after it, MAINT_CTRL, MARCH_STATUS, ECC_INJECT 0, MARCH_LAST 0x7FFFF and MAINT_QUIET 9,000, at least 128 SRAM words after the reload
+   * - ecc_resets
+     - an injection of two flips armed on queue 280, which carries direct traffic only, then host, transmit, SRAM and core resets, the reload, and queue 280 held while it takes 1,250 events
+     - ECC_INJECT reads the armed value in the first access after the host, transmit and SRAM resets and 0 after the core reset, ECC_QUEUE and MAINT_STATUS 0. The backlog then goes through the SRAM with both ECC counters at 0, so the dropped injection flips nothing
+
+The march outcomes are worked out by the bench from the specified order of the walk (pattern A at address 0, then for each line i its complement at 2^i and reads of 0 and of 2^j for j < i) and of March C-. The pattern is not specified, so the bench runs both with two patterns and fails the test when the outcomes differ. The address short is chosen so that the walk sees it and March C- below 2^17 cannot.
+
+The stuck cell and the address short are options of the ZBT model (``set_fault``), which the bench sets through ``tb_sram_fault`` in tb_top after the router is empty, and clears before the return to service.
+
+Each feature has a planted fault in the CI list, and each must make its test fail with the message of its check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Effect
+     - Test
+     - Check that must fire
+   * - maint_late
+     - the last event before the first empty read is seen 1 us after it
+     - maint_drain
+     - no event while MAINT_STATUS shows empty
+   * - march_wrong_bit
+     - the SRAM model sticks bit 32 of the word, where the bench expects bit 33
+     - march_stuck_bit
+     - MARCH_FAIL_HI
+   * - ecc_place
+     - the model is told that the completion after the flipped one is replaced
+     - ecc_inject
+     - the ECC error event in place of the replaced completion
+
+On the RTL of commit 21824a8, which has none of these registers, every test of the list fails at its first access to them (MAINT_QUIET, MARCH_LAST or ECC_INJECT refused), and ecc_inject also fails its compare, because the completion that the model takes as replaced arrives intact. The six checker cases of the ECC replacement (``make -C ref test``) pass with the rule in place, and the case of the completion in its place fails without it, since the queue may not drop.
+
 Planted faults
 --------------
 
@@ -598,7 +666,7 @@ Outside CI
 Full-length runs
 ----------------
 
-``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third and sram_third_rotate with ``+full``, side by side. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
+``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate and march_pass with ``+full``, side by side. march_pass runs the march over the whole part there. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
 
 The completions of a full-length run go to the engines in the order in which the engines' frames start, not to each engine in turn. The link clocks differ by up to 10 ppm, which over 36 ms moves one link by four frames against another. With the engines taken in turn, a link that had fallen one row behind delivered the hot flow with 65% early, and the run failed for want of table updates (runs/tb-full.md).
 

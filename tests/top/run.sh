@@ -28,7 +28,7 @@ fi
 if (( $# > 0 )); then
   list=("$@")
 elif [[ $mode == full ]]; then
-  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate)
+  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass)
 else
   mapfile -t list < <(grep -v '^#' "$here/tests.list" | awk 'NF {print $1}')
   for scenario in "$root"/tests/cases/*.scn; do list+=("scn:$scenario"); done
@@ -99,6 +99,9 @@ plants=(
   "count|crc_error|counter RAM"
   "count_bus|crc_error|FLOW_ERRORS and the counter RAM disagree"
   "priority_order|priority_four_levels|replay order: pop"
+  "maint_late|maint_drain|while MAINT_STATUS showed empty"
+  "march_wrong_bit|march_stuck_bit|MARCH_FAIL_HI"
+  "ecc_place|ecc_inject|not in the place of a replaced event"
 )
 
 run_plant() {
