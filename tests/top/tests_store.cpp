@@ -627,7 +627,7 @@ static std::vector<unsigned> quiet_setup(Plan& plan, unsigned first_tag, unsigne
   plan.tick_cycles = 4096;
   plan.gap_timeout = 31;
   plan.registers.push_back({REG_MAINT_QUIET, 90});
-  plan.queue(queue, 64, 0, 1024);
+  plan.queue(queue, 64, 0, 8192);
   std::vector<unsigned> flows;
   for (unsigned e = 0; e < ENGINES; ++e) {
     plan.preset_flow(first_tag + e, queue, 1u << e, 0);
@@ -941,7 +941,8 @@ static void maint_resets(Plan& plan, bool) {
   wait_for(plan, REG_MARCH_STATUS, [](uint32_t value) { return value & MARCH_RUNNING; }, "MARCH_STATUS running", 20000);
   quiet_reset(plan, D_SRAM);
   first_read(plan, run, D_SRAM, REG_MARCH_STATUS, "sram");
-  plan.wait(2000);
+  // the store walks its lists after an SRAM reset, up to 193 us with its ports closed
+  plan.wait(200000);
   leave_maintenance(plan);
 
   // engine 2 trains, its flows get their missing numbers, and a backlog goes through the SRAM
