@@ -553,7 +553,7 @@ These tests come from the bring-up and field service specification and sit in ``
      - Checks in addition
    * - maint_drain
      - queue 220 (credit 32) is held while it takes about 1,200 events and queue 221 (credit 16) about 75, so the spill pool fills and both take SRAM blocks. 40 flows on 12 open queues run at full rate, a quarter of them early, until 80 us. MAINT_QUIET is 900. Maintenance is asked for at 40 us and MAINT_STATUS is read back to back from then. The held queues get their credit at 100 us, the router leaves maintenance 30 us after the first read that shows it empty, and the engines then send the jobs they held
-     - the states read are 1, 2, 3, then 4 if it is seen, and 0. No read shows draining before 10 us after the last completion at the pins, and none shows pausing when issued more than 11.5 us after it. Every pause line is high from 0.5 us after the request until the leave, and each engine sends between 1 and 64 completions in that time. The router stays draining for at least 20 us while the two queues are held, and the last such read shows their events still inside the router in bits 31:12, bit 3 set and bit 6 clear. Every empty read has bits 3 to 6 set and no events held. No event leaves the pins from the first empty read to the leave. After the return four flows read back their queue, engines and expected number as the model has them, and five queues their priority, credit, no backlog, and sent and consumed counts equal to the DPU model's. At least 128 SRAM words are written
+     - the states read are 1, 2, 3, then 4 if it is seen, and 0. No read shows draining before 10 us after the last completion at the pins, and none shows pausing when issued more than 11.5 us after it. Every pause line is high from 0.5 us after the request until the leave, and each engine sends 1 to 64 new jobs after its line rose. The router stays draining for at least 20 us while the two queues are held, and the last such read shows their events still inside the router in bits 31:12, bit 3 set and bit 6 clear. Every empty read has bits 3 to 6 set and no events held. No event leaves the pins from the first empty read to the leave. After the return four flows read back their queue, engines and expected number as the model has them, and five queues their priority, credit, no backlog, and sent and consumed counts equal to the DPU model's. At least 128 SRAM words are written
    * - march_pass
      - five in-order flows, maintenance with MAINT_QUIET 90, then a march of addresses 0 to 2,047 (the whole part with ``+full``), the return to service and 5 us of traffic
      - MARCH_LAST reads 0x7FFFF and MARCH_STATUS 0 before the first march. MARCH_STATUS reads done and pass with no mismatch, and the march makes exactly the reads and writes of the walk and of March C- at the SRAM pins (190 and 20 for the walk, five of each per word for March C-)
@@ -570,7 +570,7 @@ These tests come from the bring-up and field service specification and sit in ``
      - an injection armed on open queue 261, which never spills, and disarmed. Queue 260 (credit 16) is held while it takes 1,300 events. With the SRAM writes over for 3 us, one flip of bit 5 is armed and one completion of flow 7601 sent, then flips of bits 7 and 29 and one completion of flow 7602, each after the previous write is seen made. More events of the queue follow and its credit returns
      - ECC_INJECT reads each armed value with bit 31 set, keeps it on queue 261, reads the value with bit 31 clear after the disarm and after each flipped write. The model is told that the completion of flow 7602 is replaced, and the checker requires the ECC error event of queue 260 in exactly its place, flow and number zero and an SRAM block number (below 4,032), with every other event delivered. ecc_corrected and ecc_uncorrected (counters 57 and 58) are 1 each, ECC_QUEUE_ERRORS of queue 260 reads 1 and 0 after its write, and that of queue 261 reads 0
    * - maint_resets
-     - eight flows wait on engine 2 when the router goes empty. A host reset and a transmit reset follow, then an engine 2 reset during a march of 512 words, an SRAM reset during a second march, the return to service, the missing numbers once link 2 is up again, and a backlog of 1,250 events on queue 241. The SRAM reset is not given to the model, because the store is empty then
+     - eight flows wait on engine 2 when the router goes empty. A host reset and a transmit reset follow, then an engine 2 reset during a march of 512 words, an SRAM reset during a second march, 200 us for the list walk of the store, the return to service, the missing numbers once link 2 is up again, and a backlog of 1,250 events on queue 241. The SRAM reset is not given to the model, because the store is empty then
      - the first access after each reset, in its first SCK cycle: MAINT_STATUS empty after the host and transmit resets, empty or draining after the engine reset, MARCH_STATUS done with pass clear after the SRAM reset. MAINT_CTRL reads 1 after the host reset and MAINT_STATUS empty 20 us after the transmit reset. Eight engine-down events, none at the pins before a read that still showed the march running, and a draining read before the march was done. At least 128 SRAM words after the return
    * - maint_reset_core
      - a core reset during a whole-part march in the empty state, the table reload, then a backlog of 1,250 events on queue 271

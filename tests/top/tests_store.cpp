@@ -276,7 +276,7 @@ struct MaintRun {
   std::shared_ptr<bool> polling = std::make_shared<bool>(false);
   double request_done = -1, first_empty = -1, leave_issued = -1, back = -1;
   std::vector<double> arrivals, events;
-  std::array<uint64_t, ENGINES> sent_at_request{}, sent_in_maintenance{};
+  std::array<uint64_t, ENGINES> sent_in_maintenance{};  // new jobs after the rise of each line
   std::vector<uint64_t> backlog;  // events of the held queues inside the router at each answer
   bool tables_read = false, reading_tables = false;
   Values flows, queues;
@@ -363,7 +363,6 @@ static void maint_drain(Plan& plan, bool) {
 
   plan.call([run] {
     Bench& b = *bench;
-    for (const EngineLink& link : b.engines) run->sent_at_request[link.id] = link.sent;
     b.write(REG_MAINT_CTRL, 1, [run, &b](int status) {
       if (status != QSPI_DONE) b.fail("MAINT_CTRL write answered " + std::to_string(status));
       run->request_done = b.plan_time();
@@ -382,8 +381,7 @@ static void maint_drain(Plan& plan, bool) {
     double now = b.plan_time();
     if (run->first_empty >= 0 && run->leave_issued < 0 && now - run->first_empty > 30000) {
       run->leave_issued = now;
-      for (const EngineLink& link : b.engines)
-        run->sent_in_maintenance[link.id] = link.sent - run->sent_at_request[link.id];
+      for (const EngineLink& link : b.engines) run->sent_in_maintenance[link.id] = link.paused ? link.since_rise : 999;
       b.write(REG_MAINT_CTRL, 0);
     }
     if (run->leave_issued >= 0 && run->back < 0 && !run->log->empty() &&
@@ -435,9 +433,10 @@ static void maint_drain(Plan& plan, bool) {
     // the engines' accepted jobs, and no more
     for (unsigned e = 0; e < ENGINES; ++e) {
       uint64_t sent = run->sent_in_maintenance[e];
-      b.figures["maint_engine" + std::to_string(e) + "_sent_after_request"] = double(sent);
+      b.figures["maint_engine" + std::to_string(e) + "_jobs_after_rise"] = double(sent);
       if (sent > 64 || sent == 0)
-        b.fail("engine " + std::to_string(e) + " sent " + std::to_string(sent) + " completions between the request and the leave");
+        b.fail("engine " + std::to_string(e) + " sent " + std::to_string(sent) + " new jobs after its pause line rose for " +
+               "maintenance, expected 1 to 64 (999: the line was low at the leave)");
     }
 
     // draining while the held queues have no credit, with their events counted
@@ -799,7 +798,7 @@ static void ecc_inject(Plan& plan, bool) {
   send_rows(plan, {{flows, 0.9}, {others, 0.1}}, seq, 1300 / 0.9 / 5 * 90);
   plan.wait(1300 / 0.9 / 5 * 90 + 2000);
   read_into(plan, part(&EccRun::still_open), {REG_ECC_INJECT});
-  plan.call([] { bench->write(REG_ECC_INJECT, 0); });
+  plan.call([on_open] { bench->write(REG_ECC_INJECT, on_open & ~ECC_ARMED); });
   read_into(plan, part(&EccRun::disarmed), {REG_ECC_INJECT});
   wait_sram_quiet(plan);
 
