@@ -18,53 +18,64 @@ The device held 93% of its logic cells at release 2.1, so each feature was sized
      - LUT4
      - Flip-flops
      - DP16KD
+     - Measured
    * - PRBS-31 checker and error count, 20 lanes
      - engine link receiver
      - 1,200
      - 1,300
      - 0
+     -
    * - test request pattern
      - pause line
      - 20
      - 5
      - 0
+     -
    * - PRBS-31 generators and forced levels, 12 lanes and 3 clocks
      - event link transmitter
      - 150
      - 400
      - 0
+     - 161, 421, 0
    * - maintenance state and line register
      - top level
      - 150
      - 80
      - 0
+     - 334, 191, 0
    * - march engine with address walk
      - retry store
      - 300
      - 180
      - 0
+     -
    * - ECC injection and per-queue double-error count
      - retry store
      - 80
      - 40
      - 1
+     -
    * - new registers and the build identity
      - register bus
      - 250
      - 120
      - 0
+     - 102, 46, 0 for the maintenance, line and build registers
    * - total
      -
      - 2,150
      - 2,125
      - 1
+     -
+
+The measured column gives LUT4, flip-flops and DP16KD added at commit 356e85d against 21824a8 (runs/maint-rtl.md). The transmitter and register bus figures are the unit growth that flow/growth.sh reported, and the retry store is unchanged. The top-level figure is the growth of the whole design under flow/synth.tcl, 597 LUT4 and 658 flip-flops, less that of the two units, so it holds the maintenance controller, the count of events that the retry store owes, the idle detection, the line synchronizers and the forced pause registers. The maintenance controller alone synthesizes to 36 LUT4, 24 CCU2C and 41 flip-flops. The top level is over its estimate by 184 LUT4 and 111 flip-flops. flow/growth.sh marks the transmitter over its 10% limit (+33% LUT4, +81% flip-flops), which the estimate above already allowed for, because 372 of its flip-flops are the generator states of the twelve lanes.
 
 Engine link eye scan
 --------------------
 
 A write of 1 to bit k of LINK_TEST takes engine link k down as a LINK_TRAIN write does. The drain and rejoin then run as after any link-down, so every flow waiting on engine k gets its engine-down event within 50 us, and after the rejoin the router sends the test request on pause line k instead of the training request. The test request is the training request with twelve high pulses instead of eight (16 + 12 x 16 = 208 core cycles). The engine answers by sending PRBS-31 (x^31 + x^28 + 1) on each of its four lanes until the next request. The link stays down, and its lanes keep the taps of the last training until the host writes them.
 
-Each lane has a self-synchronizing checker on the lane clock. It predicts every received bit from the bits 28 and 31 before it and counts mismatches, so one flipped bit on the line counts three times. The count saturates at 65,535. A lane is in sync after 64 bits in a row without a mismatch and drops sync at the first mismatch. Counts and sync cross into the core by the snapshot handshake of the lane registers and are at most 1 us old when read.
+Each lane has a self-synchronizing checker on the lane clock. It predicts every received bit from the bits 28 and 31 before it and counts mismatches, so one flipped bit on the line counts three times. The count saturates at 65,535. PRBS-31 never sends more than 30 zeros in a row, so while the last 31 bits of a lane are all zeros the checker counts two mismatches a lane clock cycle, because a lane held low would otherwise satisfy the recurrence. A lane is in sync after 64 bits in a row without a mismatch and drops sync at the first mismatch. Counts and sync cross into the core by the snapshot handshake of the lane registers and are at most 1 us old when read.
 
 While link k is in test mode, a write of LANE(k, l) sets lane l's tap from bits [6:0]. The link loads all four delay cells to tap 0 and moves each to its tap, because the cells share one load line, then waits the training's settle time and clears the four counts of link k. LINK_TEST bit 16 + k is set from the write until the counts are cleared. An eye scan therefore writes a tap, waits for bit 16 + k to clear, dwells and reads LANE_ERRORS(k, l). At 400 Mb/s a dwell of 100 us checks 40,000 bits.
 
@@ -103,7 +114,9 @@ The host asks for maintenance by writing 1 to MAINT_CTRL bit 0 and leaves it by 
      - test modes ended, the retry store rebuilds its free list
      - the free list is rebuilt, then service
 
-The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
+A write of 0 to MAINT_CTRL in pausing or draining returns to service at once, because no test mode can have run and the retry store may still hold events. If the empty state was reached since the request, the state goes back to draining when an event forms, and a write of 0 then goes to leaving as from empty.
+
+The output path is empty when no event waits in either slice's FIFOs, the schedulers' queues, the hold FIFO or the slot FIFOs, every slot has been reported sent, and the retry store holds no event in its pool or in the SRAM, all of it for 256 core cycles in a row. The wait covers events between the points that are observed, and a scheduler's parked events, whose drain ends within 128 cycles. Parked completions and waiting flows stay in the flow tables and are not part of it. A queue held full with a backlog keeps the router in draining until the DPU returns its credit, and MAINT_STATUS shows the events still held in the retry store so that the host can tell why.
 
 Engine-down events are not held. A link that fails during maintenance gets its sweeps, and their events leave when the links are free. An event that is formed while a test mode holds the event links or the SRAM waits in the output path, and the state goes back to draining until it has left. The pause lines stay high in every state but service, so the engines send at most the 64 completions of jobs they had accepted.
 
@@ -122,9 +135,9 @@ LINE_RAW can be read at any time. It gives each credit line as the last sample o
 SRAM march
 ~~~~~~~~~~
 
-In the empty state a write of 1 to MARCH_CTRL starts a test of the SRAM. An address walk runs first over all 19 address lines: pattern A at address 0, then for each line i the complement of A at 2^i followed by a read of address 0 and of every 2^j with j < i. It finds two shorted or open address lines whatever MARCH_LAST is. March C- then runs over addresses 0 to MARCH_LAST, with the background all zeros and all ones in each 36-bit word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). Over all 524,288 words that is 10 x 524,288 accesses and at least 39.3 ms at 133.33 MHz, with the bus turns of the SRAM controller on top.
+In the empty state a write of 1 to MARCH_CTRL starts a test of the SRAM. An address walk runs first over all 19 address lines: pattern A (all zeros) at address 0, then for each line i a word at 2^i followed by a read of address 0 and of every 2^j with j < i. The word at 2^i is the complement of A in bits 35 to 5 and the line number i in bits 4 to 0, because with one complement word for every line a short that ORs lines i and j would write the same word over the cell of 2^j and go unseen. The walk finds two shorted or open address lines whatever MARCH_LAST is. March C- then runs over addresses 0 to MARCH_LAST, with the background all zeros and all ones in each 36-bit word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). Over all 524,288 words that is 10 x 524,288 accesses and at least 39.3 ms at 133.33 MHz. Each bus turn costs one idle cycle, so an address of March C- takes 18 cycles and the whole test 18 (MARCH_LAST + 1) + 265 cycles, 70.8 ms over the part (Retry store, SRAM march).
 
-The first mismatch sets MARCH_FAIL_ADDR and the bits that differ in MARCH_FAIL_LO and MARCH_FAIL_HI, and the test runs on to its end, so MARCH_STATUS counts every mismatching read up to 255. A write of MARCH_CTRL outside the empty state, or while a march runs, is refused. The SRAM contents are lost, so leaving maintenance rebuilds the retry store's free list as if after a reset of the store.
+The first mismatch sets MARCH_FAIL_ADDR and the bits that differ in MARCH_FAIL_LO and MARCH_FAIL_HI, and the test runs on to its end, so MARCH_STATUS counts every mismatching read up to 255. A write of MARCH_CTRL outside the empty state, or while a march runs, is refused. A march that has started runs on if an event formed meanwhile takes the state back to draining. The SRAM contents are lost, so leaving maintenance rebuilds the retry store's free list as if after a reset of the store.
 
 ECC injection
 -------------
