@@ -562,24 +562,24 @@ These tests come from the bring-up and field service specification and sit in ``
      - MARCH_STATUS, MARCH_FAIL_ADDR, MARCH_FAIL_LO and MARCH_FAIL_HI as the bench's own run of the specified walk and March C- on the faulty part gives them: done, pass clear, the walk clean, three mismatching reads, address 1,234, LO 0 and HI 0x2
    * - march_address_short
      - as march_pass with address pin 17 of the SRAM model taking the level of pin 3
-     - as march_stuck_bit: done, pass clear, the walk failed, two mismatching reads, address 0 and all 36 bits. The bench also runs March C- alone on the faulty part and records that it finds nothing below 2^17
+     - as march_stuck_bit: done, pass clear, the walk failed, two mismatching reads, address 0, LO 0xFFFFFFF1 and HI 0xF (the word of line 17 over address 0). The bench also runs March C- alone on the faulty part and records that it finds nothing below 2^17
    * - march_refused_stopped
      - in-order traffic, a MARCH_CTRL write in service, maintenance with MAINT_QUIET 900 and a write while pausing, a whole-part march in the empty state and a second write while it runs. 20 us into the march the router leaves maintenance, and queue 251 (credit 16) is then held while it takes 1,250 events and released
      - the three writes refused and the start accepted, MARCH_STATUS 0 after each refused start, running alone 20 us into the march and done with pass clear after the leave, and at least 128 SRAM words written after the return
    * - ecc_inject
-     - an injection armed on open queue 261, which never spills, and disarmed. Queue 260 (credit 16) is held while it takes 1,300 events. With the SRAM writes over for 3 us, one flip of bit 5 is armed and one completion of flow 7601 sent, then flips of bits 7 and 29 and one completion of flow 7602, each after the previous write is seen made. More events of the queue follow and its credit returns
+     - an injection armed on open queue 261, which never spills, and disarmed. Queue 260 (credit 16) is held while it takes 1,300 events. With the SRAM writes over for 3 us, one flip of bit 5 is armed and one completion of flow 7601 sent, then flips of bits 7 and 29 and one completion of flow 7602, each after the previous write is seen made. More events of the queue follow and its credit returns. The counts are read 3 us after the ECC error event has left, which comes near the end of the replay
      - ECC_INJECT reads each armed value with bit 31 set, keeps it on queue 261, reads the value with bit 31 clear after the disarm and after each flipped write. The model is told that the completion of flow 7602 is replaced, and the checker requires the ECC error event of queue 260 in exactly its place, flow and number zero and an SRAM block number (below 4,032), with every other event delivered. ecc_corrected and ecc_uncorrected (counters 57 and 58) are 1 each, ECC_QUEUE_ERRORS of queue 260 reads 1 and 0 after its write, and that of queue 261 reads 0
    * - maint_resets
      - eight flows wait on engine 2 when the router goes empty. A host reset and a transmit reset follow, then an engine 2 reset during a march of 512 words, an SRAM reset during a second march, 200 us for the list walk of the store, the return to service, the missing numbers once link 2 is up again, and a backlog of 1,250 events on queue 241. The SRAM reset is not given to the model, because the store is empty then
-     - the first access after each reset, in its first SCK cycle: MAINT_STATUS empty after the host and transmit resets, empty or draining after the engine reset, MARCH_STATUS done with pass clear after the SRAM reset. MAINT_CTRL reads 1 after the host reset and MAINT_STATUS empty 20 us after the transmit reset. Eight engine-down events, none at the pins before a read that still showed the march running, and a draining read before the march was done. At least 128 SRAM words after the return
+     - the first access after each reset, in its first SCK cycle: MAINT_STATUS empty after the host and transmit resets, empty or draining after the engine reset, MARCH_STATUS done with pass clear after the SRAM reset. MAINT_CTRL reads 1 after the host reset and MAINT_STATUS empty 20 us after the transmit reset. Eight engine-down events, a draining read before the march was done and an empty read after it, and the march done with pass. The engine-down events leave on the event links during the march, which are free (Maintenance state). At least 128 SRAM words after the return
    * - maint_reset_core
      - a core reset during a whole-part march in the empty state, the table reload, then a backlog of 1,250 events on queue 271
      - MAINT_STATUS 0 in the first access after the reset and in every read for 20 us after it, MAINT_CTRL, MARCH_STATUS, ECC_INJECT 0, MARCH_LAST 0x7FFFF and MAINT_QUIET 9,000, at least 128 SRAM words after the reload
    * - ecc_resets
      - an injection of two flips armed on queue 280, which carries direct traffic only, then host, transmit, SRAM and core resets, the reload, and queue 280 held while it takes 1,250 events
-     - ECC_INJECT reads the armed value in the first access after the host, transmit and SRAM resets and 0 after the core reset, ECC_QUEUE and MAINT_STATUS 0. The backlog then goes through the SRAM with both ECC counters at 0, so the dropped injection flips nothing
+     - ECC_INJECT reads the armed value in the first access after the host, transmit and SRAM resets and 0 after the core reset, ECC_QUEUE 0 and MAINT_STATUS in service with no events held (bits 6 to 3 are observations, set when the router is idle). The backlog then goes through the SRAM with both ECC counters at 0, so the dropped injection flips nothing
 
-The march outcomes are worked out by the bench from the specified order of the walk (pattern A at address 0, then for each line i its complement at 2^i and reads of 0 and of 2^j for j < i) and of March C-. The pattern is not specified, so the bench runs both with two patterns and fails the test when the outcomes differ. The address short is chosen so that the walk sees it and March C- below 2^17 cannot.
+The march outcomes are worked out by the bench from the specified order of the walk (zeros at address 0, then for each line i ones with i in bits 4 to 0 at 2^i, and reads of 0 and of 2^j for j < i) and of March C-. The address short is chosen so that the walk sees it and March C- below 2^17 cannot.
 
 The stuck cell and the address short are options of the ZBT model (``set_fault``), which the bench sets through ``tb_sram_fault`` in tb_top after the router is empty, and clears before the return to service.
 

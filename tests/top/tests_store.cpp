@@ -510,23 +510,16 @@ static void maint_drain(Plan& plan, bool) {
 }
 
 // SRAM MARCH
-// The address walk and March C- as the specification orders them, on a part with the given fault.
-// The pattern of the walk is not specified, so the test takes an outcome only when it is the same
-// for two patterns.
+// The address walk and March C- as the specification orders them, on a part with the given fault
 struct MarchOutcome {
   unsigned mismatches = 0;
   bool walk_failed = false;
   uint32_t first_address = 0;
   uint64_t first_bits = 0;
   uint64_t reads = 0, writes = 0;
-  bool operator==(const MarchOutcome& other) const {
-    return mismatches == other.mismatches && walk_failed == other.walk_failed &&
-           first_address == other.first_address && first_bits == other.first_bits;
-  }
 };
 
-static MarchOutcome march_model(unsigned last, const SramFault& fault, uint64_t pattern, bool walk_only = false,
-                                bool march_only = false) {
+static MarchOutcome march_model(unsigned last, const SramFault& fault, bool march_only = false) {
   MarchOutcome out;
   std::unordered_map<uint32_t, uint64_t> memory;
   auto physical = [&](uint32_t address) {
@@ -555,17 +548,18 @@ static MarchOutcome march_model(unsigned last, const SramFault& fault, uint64_t 
     out.walk_failed = out.walk_failed || walking;
   };
 
+  // the walk writes zeros at 0, and at 2^i ones with the line number in bits 4 to 0
+  auto line_word = [](unsigned i) { return (WORD & ~uint64_t(0x1F)) | i; };
   if (!march_only) {
     walking = true;
-    write(0, pattern);
+    write(0, 0);
     for (unsigned i = 0; i < 19; ++i) {
-      write(1u << i, ~pattern);
-      read(0, pattern);
-      for (unsigned j = 0; j < i; ++j) read(1u << j, ~pattern);
+      write(1u << i, line_word(i));
+      read(0, 0);
+      for (unsigned j = 0; j < i; ++j) read(1u << j, line_word(j));
     }
     walking = false;
   }
-  if (walk_only) return out;
   const uint64_t zeros = 0, ones = WORD;
   for (uint32_t a = 0; a <= last; ++a) write(a, zeros);
   for (uint32_t a = 0; a <= last; ++a) read(a, zeros), write(a, ones);
@@ -583,12 +577,7 @@ struct MarchRun {
 };
 
 static void march_check(Bench& b, const MarchRun& run, unsigned last, const SramFault& fault) {
-  MarchOutcome want = march_model(last, fault, 0), other = march_model(last, fault, 0xA5A5A5A5Aull);
-  if (!(want == other)) {
-    b.fail("the expected outcome of this fault depends on the walk pattern, which the specification leaves open");
-    return;
-  }
-  MarchOutcome march_alone = march_model(last, fault, 0, false, true);
+  MarchOutcome want = march_model(last, fault), march_alone = march_model(last, fault, true);
   b.figures["march_expected_mismatches"] = want.mismatches;
   b.figures["march_c_alone_mismatches"] = march_alone.mismatches;
   b.figures["march_expected_reads"] = double(want.reads);
@@ -827,10 +816,21 @@ static void ecc_inject(Plan& plan, bool) {
   send_rows(plan, {{flows, 0.5}, {others, 0.5}}, seq, 2000);
   plan.wait(5000);
   plan.unhold(held);
-  plan.wait(40000);
-  plan.call([held] {
-    bench->write(REG_ECC_QUEUE, held);
+
+  // the counts are read once the ECC error event has left, near the end of the replay
+  plan.call([run] {
+    Bench& b = *bench;
+    double start = now_ns();
+    auto seen = std::make_shared<double>(-1);
+    b.barrier = [run, start, seen, &b] {
+      if (*seen < 0 && !run->markers.empty()) *seen = now_ns();
+      if (*seen >= 0) return now_ns() - *seen > 3000;
+      if (now_ns() - start < 200000) return false;
+      b.fail("no ECC error event at the pins 200 us after queue 260 got its credit");
+      return true;
+    };
   });
+  plan.call([held] { bench->write(REG_ECC_QUEUE, held); });
   read_into(plan, part(&EccRun::counts), {REG_ECC_QUEUE, REG_ECC_QUEUE_ERRORS});
   plan.call([run, held] {
     Bench& b = *bench;
@@ -890,8 +890,9 @@ static void expect_first(Bench& b, ResetRun& run, const std::string& name, std::
 }
 
 // In the empty state with flows waiting on engine 2: a host reset and a transmit reset leave the
-// state, an engine 2 reset during a march forms engine-down events that wait for the march to
-// end, and an SRAM reset stops a second march with done set and pass clear.
+// state, an engine 2 reset during a march forms engine-down events, which leave on the free links
+// while the state goes back to draining and the march runs on, and an SRAM reset stops a second
+// march with done set and pass clear.
 static void maint_resets(Plan& plan, bool) {
   std::vector<unsigned> flows = quiet_setup(plan, 7700, 240);
   std::vector<unsigned> spill = held_flows(plan, 5, 7730, 241, 16);
@@ -963,22 +964,25 @@ static void maint_resets(Plan& plan, bool) {
       b.fail("MAINT_STATUS " + hex(run->values[REG_MAINT_STATUS]) + " 20 us after the transmit reset, expected empty");
     expect_value(b, run->values, REG_MAINT_CTRL, 1, "MAINT_CTRL after the host reset");
 
-    // the engine-down events wait for the march
-    double last_running = -1, done_at = -1, draining_at = -1;
-    for (const Reading& reading : *march) {
-      if (reading.value & MARCH_RUNNING) last_running = reading.issued;
-      if ((reading.value & MARCH_DONE) && done_at < 0) done_at = reading.answered;
-    }
-    for (const Reading& reading : *after_engine)
+    // the engine-down events take the state back to draining and the march runs on
+    double done_at = -1, draining_at = -1, empty_again = -1;
+    uint32_t result = 0;
+    for (const Reading& reading : *march)
+      if ((reading.value & MARCH_DONE) && done_at < 0) done_at = reading.answered, result = reading.value;
+    for (const Reading& reading : *after_engine) {
       if (state_of(reading.value) == DRAINING && draining_at < 0) draining_at = reading.answered;
+      if (state_of(reading.value) == EMPTY && draining_at >= 0 && empty_again < 0) empty_again = reading.answered;
+    }
+    double last_event = down_events->empty() ? -1 : *std::max_element(down_events->begin(), down_events->end());
     b.figures["engine_down_events"] = double(down_events->size());
+    b.figures["engine_down_last_to_march_done_ns"] = done_at - last_event;
+    b.figures["march_status_after_engine_reset"] = result;
     if (down_events->size() < 8) b.fail(std::to_string(down_events->size()) + " engine-down events for 8 waiting flows");
-    double first_event = down_events->empty() ? -1 : *std::min_element(down_events->begin(), down_events->end());
-    b.figures["engine_down_first_after_march_ns"] = first_event - last_running;
-    if (first_event >= 0 && first_event < last_running)
-      b.fail("an engine-down event left the pins " + us(last_running - first_event) + " before a read that showed the march running");
+    if (empty_again < 0) b.fail("MAINT_STATUS not empty again after the engine-down events left");
     if (draining_at < 0 || (done_at >= 0 && draining_at > done_at))
-      b.fail("MAINT_STATUS did not show draining while the march held the engine-down events");
+      b.fail("MAINT_STATUS did not show draining while the engine-down events formed in the march");
+    if ((result & 0xFF07) != (MARCH_DONE | MARCH_PASS))
+      b.fail("MARCH_STATUS " + hex(result) + " at the end of the march that the engine reset met, expected done and pass");
     return true;
   });
 }
@@ -1072,7 +1076,9 @@ static void ecc_resets(Plan& plan, bool) {
     expect_first(b, *run, "sram", is(armed), hex(armed));
     expect_first(b, *run, "core", is(0), "0");
     expect_value(b, run->values, REG_ECC_QUEUE, 0, "after the core reset");
-    expect_value(b, run->values, REG_MAINT_STATUS, 0, "after the core reset");
+    uint32_t status = run->values.count(REG_MAINT_STATUS) ? run->values[REG_MAINT_STATUS] : 0xFFFFFFFFu;
+    if (state_of(status) != SERVICE || held_of(status))
+      b.fail("MAINT_STATUS " + hex(status) + " after the core reset, expected service with nothing held");
     return true;
   });
 }
