@@ -605,6 +605,39 @@ Each feature has a planted fault in the CI list, and each must make its test fai
      - ecc_inject
      - the ECC error event in place of the replaced completion
 
+Results of ``make tb JOBS=3`` on commit 93d344c, which holds the service RTL of main at 2dae0fe: 112 passed and 1 failed, the listed miss sram_third (1,554 ns), in 8 min 36 s. All nine tests and the three plants pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Test
+     - Figures
+     - Simulated, wall
+   * - maint_drain
+     - states read 1, 2, 3, 4, 0. Draining read 11.8 us after the last completion, draining for 41.7 us while queues 220 and 221 were held, MAINT_STATUS showing 1,166 events held against 1,166 expected, empty for 30.1 us with no event at the pins, 64 new jobs from each engine after its line rose, 284 SRAM words written
+     - 529 us, 22 s
+   * - march_pass, march_stuck_bit, march_address_short
+     - 10,430 reads and 10,260 writes at the SRAM pins as expected. MARCH_STATUS 0x006, 0x302 and 0x20A, with the failing address and bits as worked out. March C- alone would have seen 0, 3 and 0 mismatches
+     - 512 us, 17 to 19 s
+   * - march_refused_stopped
+     - three starts refused, the whole-part march running at 20 us and done with pass clear after the leave, 260 SRAM words after the return
+     - 347 us, 11 s
+   * - ecc_inject
+     - ecc_corrected 1, ecc_uncorrected 1, one ECC error event in place of the replaced completion, 626 SRAM words
+     - 294 us, 9 s
+   * - maint_resets
+     - first reads 0x7B after the host and transmit resets, 0x6A (draining) after the engine 2 reset and MARCH_STATUS 0x002 after the SRAM reset. Eight engine-down events, the last 68.5 us before the march ended with pass. 420 SRAM words after the return
+     - 657 us, 25 s
+   * - maint_reset_core
+     - MAINT_STATUS 0x70 (service, idle) in the first access and in ten reads after the core reset, 420 SRAM words after the reload
+     - 395 us, 19 s
+   * - ecc_resets
+     - ECC_INJECT 0x80491118 after the host, transmit and SRAM resets and 0 after the core reset, 324 SRAM words with no ECC error after the reload
+     - 359 us, 12 s
+
+Three checks were wrong against the specification on the first run of the merge and were corrected. maint_resets required the engine-down events formed during a march to wait for its end, but the specification lets engine-down events leave when the links are free, and a march holds only the SRAM, so the test now requires the state to go back to draining and then to empty, and the march to end with pass. ecc_resets compared the whole of MAINT_STATUS after the core reset with 0, while bits 6 to 3 observe the idle router. ecc_inject read the per-queue count 40 us after the release, before the ECC error event had left (the count was written at 235 us, the read came at 202 us). The march model also follows the walk word of the revised specification, which carries the line number in bits 4 to 0, so the short of march_address_short fails with LO 0xFFFFFFF1.
+
 On the RTL of commit 21824a8, which has none of these registers, every test of the list fails at its first access to them (MAINT_QUIET, MARCH_LAST or ECC_INJECT refused), and ecc_inject also fails its compare, because the completion that the model takes as replaced arrives intact. The six checker cases of the ECC replacement (``make -C ref test``) pass with the rule in place, and the case of the completion in its place fails without it, since the queue may not drop.
 
 Planted faults
