@@ -28,7 +28,7 @@ fi
 if (( $# > 0 )); then
   list=("$@")
 elif [[ $mode == full ]]; then
-  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate)
+  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass)
 else
   mapfile -t list < <(grep -v '^#' "$here/tests.list" | awk 'NF {print $1}')
   for scenario in "$root"/tests/cases/*.scn; do list+=("scn:$scenario"); done
@@ -105,6 +105,9 @@ plants=(
   "evl_bit|evl_prbs_resets|the PRBS checker counted"
   "line_swap|line_continuity|with the credit lines at"
   "build_commit|build_identity|BUILD_COMMIT(4) reads"
+  "maint_late|maint_drain|while MAINT_STATUS showed empty"
+  "march_wrong_bit|march_stuck_bit|MARCH_FAIL_HI"
+  "ecc_place|ecc_inject|not in the place of a replaced event"
 )
 
 run_plant() {

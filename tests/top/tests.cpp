@@ -4252,7 +4252,11 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"line_force_resets", line_force_resets},
 };
 
+bool build_store_plan(const std::string& name, bool full, Plan& plan);
+void list_store_tests();
+
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
+  if (build_store_plan(name, full, plan)) return true;
   for (auto& [test, builder] : tests)
     if (name == test) {
       plan.name = name;
@@ -4265,6 +4269,7 @@ bool build_plan(const std::string& name, bool full, Plan& plan, std::string& err
 
 void list_tests() {
   for (auto& [test, builder] : tests) std::printf("%s\n", test);
+  list_store_tests();
 }
 
 }  // namespace tb
