@@ -93,7 +93,7 @@ module tb_host;
   logic [1:0]        tap_lane;
   logic [6:0]        tap_value;
   logic [4:0]        test_answered = '0, test_busy = '0;
-  logic [19:0][17:0] lane_errors = '0;     // in sync, past 65,535, mismatches
+  logic [3:0][17:0]  test_errors = '0;     // in sync, past 65,535, mismatches
   logic              march_allowed = 1'b0;
   logic              march_start;
   logic [18:0]       march_last;
@@ -133,7 +133,7 @@ module tb_host;
     .down_bounds, .age_rule,
     .markers_emitted, .markers_departed,
     .link_train, .crc_limit, .crc_interval, .link_training, .link_trained, .lane_status,
-    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .lane_errors,
+    .link_test, .tap_write, .tap_lane, .tap_value, .test_answered, .test_busy, .test_errors,
     .march_allowed, .march_start, .march_last, .march_flags, .march_mismatches, .march_fail_addr,
     .march_fail_bits, .inject_arm, .inject_disarm, .inject_setting, .inject_armed, .ecc_queue,
     .ecc_queue_count, .ecc_queue_clear,
@@ -1139,16 +1139,18 @@ module tb_host;
     read_expect(REG_LANE_FIRST + 24'd5, {1'b1, 8'h0, 7'd60, 6'h0, 2'd1, 1'b0, 7'd77}, ST_DONE,
                 "LANE read in test mode");
     lane_status[5] = '0;
-    for (int i = 0; i < 20; i++) begin
-      lane_errors[i] = 18'($urandom);
-      if (i == 3) lane_errors[i][16] = 1'b1;
-      if (i == 4) lane_errors[i][16] = 1'b0;
+    // the shared checker's counts belong to link 1, the last link put into test
+    for (int i = 0; i < 4; i++) begin
+      test_errors[i] = 18'($urandom);
+      if (i == 3) test_errors[i][16] = 1'b1;
+      if (i == 2) test_errors[i][16] = 1'b0;
     end
     for (int i = 0; i < 20; i++)
       read_expect(REG_LANE_ERRORS + 24'(i),
-                  {lane_errors[i][17], 15'h0, lane_errors[i][16] ? 16'hFFFF : lane_errors[i][15:0]},
+                  i / 4 != 1 ? 32'h0
+                  : {test_errors[i % 4][17], 15'h0, test_errors[i % 4][16] ? 16'hFFFF : test_errors[i % 4][15:0]},
                   ST_DONE, $sformatf("LANE_ERRORS(%0d, %0d)", i / 4, i % 4));
-    lane_errors = '0;
+    test_errors = '0;
     write_expect(REG_LINK_TEST, 32'h00, ST_DONE, "end of the test");
     cycles(2);
     check("no link in test after the write of 0", link_test == 5'h00);
