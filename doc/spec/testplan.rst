@@ -636,6 +636,8 @@ Results of ``make tb JOBS=3`` on commit 93d344c, which holds the service RTL of 
      - ECC_INJECT 0x80491118 after the host, transmit and SRAM resets and 0 after the core reset, 324 SRAM words with no ECC error after the reload
      - 359 us, 12 s
 
+``march_pass +full`` on the same build marches the whole part: MARCH_STATUS 0x006, 2,621,630 reads and 2,621,460 writes at the SRAM pins as expected, 71.0 ms simulated in 2,180 s.
+
 Three checks were wrong against the specification on the first run of the merge and were corrected. maint_resets required the engine-down events formed during a march to wait for its end, but the specification lets engine-down events leave when the links are free, and a march holds only the SRAM, so the test now requires the state to go back to draining and then to empty, and the march to end with pass. ecc_resets compared the whole of MAINT_STATUS after the core reset with 0, while bits 6 to 3 observe the idle router. ecc_inject read the per-queue count 40 us after the release, before the ECC error event had left (the count was written at 235 us, the read came at 202 us). The march model also follows the walk word of the revised specification, which carries the line number in bits 4 to 0, so the short of march_address_short fails with LO 0xFFFFFFF1.
 
 On the RTL of commit 21824a8, which has none of these registers, every test of the list fails at its first access to them (MAINT_QUIET, MARCH_LAST or ECC_INJECT refused), and ecc_inject also fails its compare, because the completion that the model takes as replaced arrives intact. The six checker cases of the ECC replacement (``make -C ref test``) pass with the rule in place, and the case of the completion in its place fails without it, since the queue may not drop.
