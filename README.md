@@ -54,6 +54,8 @@ Since release 2.0 the tree changes how the pause lines behave around an engine f
 
 Release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once per wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The credit receiver registers its edge decode and the slices store each event's link group with it, which took the sample_clk and core paths of the candidate's reports off the limit. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree, and the retry runs still miss 1.5 us after four attempts.
 
+The tree since release 2.1 adds the bring-up and field service features of release 3.0 (doc/spec/service.rst): a PRBS-31 test mode of one engine link with per-lane taps and error counts for an eye scan, a maintenance state that pauses the engines and empties the output path, PRBS-31 and forced levels on the event links, a register of the raw credit and pause line levels, an SRAM march test with an address walk, ECC error injection with per-queue double-error counts, and the build's commit in BUILD_COMMIT. Each has its top-level tests through the register bus and unit tests, written from the specification. Release 3.0 is not built: the whole design packs into 99.7% of the device's logic cells (runs/device-fill-3.0.md), and its place and route has not yet passed.
+
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
 Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
@@ -104,6 +106,12 @@ Out of context, each unit against a third above its clock (two seeds):
 | host port, core / SCK | 120 / 67 MHz | 132.6 / 206.2 MHz | 136.0 / 205.5 MHz | e548e01, runs/host-ooc.md |
 
 ## Known issues
+
+- **Release 3.0 is not built.** With every service feature the design first packed into 101.5% of the device's logic cells, which CI's pack step did not catch (it now does). One shared set of lane checkers for the link in test brought it to 83,416 of 83,640 (99.7%), against 96.8% for release 2.1 (runs/device-fill-3.0.md). The place and route, the release runs and the closure of release 3.0 are still to come, and the next cuts are listed in that record. The features grew the units by far more than their sizing: the engine receiver by 28% of its LUT4 before the shared checker, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 21% and the retry store by 10.8% (flow/growth.sh, 19c915e against d5ac479).
+- **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
+- **The service tests were not each seen to fail on their own.** The unit checks were run against about 50 planted copies (doc/spec/testplan.rst, Service units), but the script that planted them is not in the repository. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The maintenance state machine has no unit test.
+- **link_test_resets fails (listed miss).** The bench forgets the DPU's last slot when a core reset starts, so a slot that leaves just after the start sets it again and the new numbering from 0 reads as resends. The same race can reach reset_core. What the DPU must do at a router core reset is not in the interface document.
+- **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
 - **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
 - **The core clock has 1.5% left on seed 1 of release 2.1** (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4). The limiting path moves with the placement: the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
