@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, and faults found while building the fixes and running the tests are T1 to T17. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, and faults found while building the fixes and running the tests are T1 to T17. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,16 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - The share is for queues with credit only, so a held queue neither reads ahead nor keeps a tail there, a tail is linked after the list's last block in whatever tier, and a short on-chip backlog replays up to outbound_limit. The share was specified and its tail blocks and on-chip rule built, but the read-ahead windows were not finished, so the tree keeps the store without the share (runs/sram-latency.md, fourth attempt).
      - retry unit tail_order_long_backlog (passes), tail_on_chip_long_backlog and held_queue_out_of_share (listed misses until the share is built)
+   * - R26
+     - At 55.6 M/s the host puts event link 1 into PRBS-31. The links are bonded and every queue's events go over all three, so filling link 1's slot positions loses one event in three, filling only links 0 and 2 gives 44.4 M/s, and holding one group as if full fills the retry store (259,072 events) in 14 ms.
+     - major
+     - Event-link PRBS and the forced line levels run only in a maintenance state with every pause line held and the output path empty, shown in MAINT_STATUS. Writes of EVL_TEST and LINE_FORCE outside the empty state are refused.
+     - top maint_drain, evl_prbs, evl_prbs_resets, line_continuity, line_force_resets; host unit service registers
+   * - R27
+     - A march of 10 operations over 524,288 words takes at least 39 ms at 133 MHz. At 18.5 M/s of retries the spill pool fills in 55 us, waiting pushes block the schedulers and dropped pushes lose about 720,000 events. A queue held with an SRAM backlog at the request keeps the test from starting.
+     - major
+     - The march runs only in the maintenance empty state, with the SRAM empty, and pushes stay in the on-chip pool while it owns the bus. MAINT_STATUS shows the events still held so that the host can tell why the state stays in draining. Leaving rebuilds the free list.
+     - top march_pass, march_stuck_bit, march_address_short, march_refused_stopped, maint_drain (held queue); retry unit march and ECC cases
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
