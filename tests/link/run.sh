@@ -21,7 +21,7 @@ record() {
 # LINT
 # engine_rx takes its training units along
 training="rtl/link/train_check.sv rtl/link/link_train.sv"
-for unit in engine_rx credit_rx slot_fifo event_tx merge pause_line; do
+for unit in engine_rx credit_rx slot_fifo event_tx merge pause_line link_prbs; do
   extra=""
   [ $unit = engine_rx ] && extra=$training
   verilator --lint-only -Wall --timing $common $extra rtl/link/$unit.sv --top-module $unit \
@@ -51,13 +51,13 @@ run() {
   fi
 }
 
-build tb_engine_rx $training rtl/link/pause_line.sv rtl/link/engine_rx.sv &
+build tb_engine_rx $training rtl/link/pause_line.sv rtl/link/engine_rx.sv rtl/link/link_prbs.sv &
 build tb_credit_rx rtl/link/credit_rx.sv &
 wait
 build tb_slot_tx rtl/link/slot_fifo.sv rtl/link/event_tx.sv &
 build tb_merge rtl/link/merge.sv &
 wait
-build tb_lane_prbs rtl/link/lane_prbs.sv &
+build tb_link_prbs rtl/link/link_prbs.sv &
 build tb_pause_line rtl/link/pause_line.sv &
 wait
 
@@ -68,7 +68,7 @@ for seed in 1 2 3; do
   run tb_merge $seed
   run tb_engine_rx $seed crc_window
   run tb_engine_rx $seed eye_scan
-  run tb_lane_prbs $seed
+  run tb_link_prbs $seed
   run tb_slot_tx $seed evl_test
 done
 run tb_pause_line 1

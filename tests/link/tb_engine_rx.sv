@@ -25,10 +25,42 @@ module tb_engine_rx;
   logic test = 1'b0, tap_write = 1'b0;
   logic [1:0] tap_lane = '0;
   logic [6:0] tap_value = '0;
-  logic request_test, test_answered, test_busy;
-  logic [3:0][17:0] lane_errors;
+  logic request_test, test_busy;
+  logic [31:0] test_word;
+  logic test_word_valid, test_clear;
 
   engine_rx #(.ENGINE(2)) dut (.*);
+
+  // LINK TEST CHECKER
+  // Connected as at the top level, through one register stage with the link in test selected.
+  // The checker resets with the core, not with the link.
+  logic             core_rst = 1'b1;
+  logic [31:0]      checked_word;
+  logic             checked_valid, checked_clear, checker_holding, all_in_sync;
+  logic [3:0][16:0] checker_errors;
+  logic [3:0]       checker_sync;
+  logic [3:0][17:0] lane_errors;           // as LANE_ERRORS reads them, sync in [17]
+  logic             test_answered, link_busy;
+
+  always_ff @(posedge clk) begin
+    checked_word  <= test ? test_word : '0;
+    checked_valid <= test && test_word_valid;
+    checked_clear <= test && test_clear;
+  end
+
+  link_prbs test_checker (
+    .clk, .rst(core_rst), .word(checked_word), .word_valid(checked_valid), .clear(checked_clear),
+    .errors(checker_errors), .in_sync(checker_sync), .holding(checker_holding)
+  );
+
+  // answered once all four lanes have been in sync together since the test began
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) lane_errors[lane] <= {checker_sync[lane], checker_errors[lane]};
+    if (core_rst || !test)  all_in_sync <= 1'b0;
+    else if (&checker_sync) all_in_sync <= 1'b1;
+    test_answered <= test && all_in_sync;
+    link_busy     <= test_busy || (test && checker_holding);
+  end
 
   // PAUSE LINE
   logic pause_pin;
@@ -460,15 +492,16 @@ module tb_engine_rx;
   endtask
 
   // EYE SCAN
-  // The link is put in test mode and retrained by the host, the engine answers the test request
-  // with PRBS-31, and the counts and sync reach lane_errors through the lane snapshot. A tap write
-  // clears the counts, one flipped bit of lane 2 must count three there and nowhere else, and
-  // leaving test mode trains the link and brings it up again.
+  // The link is put in test mode and retrained by the host, and the engine answers the test
+  // request with PRBS-31. The words leave the crossing for the core checker, so a clean count on
+  // every lane checks the bit order through the capture cells, the bit slip and the crossing. A
+  // tap write clears the counts, one flipped bit of lane 2 must count three there and nowhere
+  // else, and leaving test mode trains the link and brings it up again.
   task automatic wait_counts_cleared(input string what);
     time t0 = $time;
     #200ns;
-    while (test_busy && $time - t0 < 20us) #10ns;
-    if (test_busy) fail({"counts not cleared: ", what});
+    while (link_busy && $time - t0 < 20us) #10ns;
+    if (link_busy) fail({"counts not cleared: ", what});
   endtask
 
   task automatic tap_to(input int lane, input int tap);
@@ -486,7 +519,10 @@ module tb_engine_rx;
     @(posedge clk) test <= 1'b1;
     host_retrain();
     t0 = $time;
-    while (!prbs_mode && $time - t0 < 200us) #100ns;
+    while (!prbs_mode && $time - t0 < 200us) begin
+      if (test_answered) fail("test_answered before the engine sent PRBS-31");
+      #100ns;
+    end
     if (!prbs_mode) begin
       fail("no test request of twelve pulses reached the engine");
       return;
@@ -547,7 +583,10 @@ module tb_engine_rx;
     push_frame(idle_frame());
     repeat (20) @(posedge clk);
     eng_arst = 1'b0;
-    @(posedge clk) rst <= 1'b0;
+    @(posedge clk) begin
+      rst      <= 1'b0;
+      core_rst <= 1'b0;
+    end
     wait_trained(150, "power-on reset");
     wait_up(30000, "power-on training");
     check_lanes("power-on");
