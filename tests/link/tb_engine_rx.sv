@@ -62,6 +62,21 @@ module tb_engine_rx;
     link_busy     <= test_busy || (test && checker_holding);
   end
 
+  // Busy must cover the 16 words that follow a clear, allowing two cycles for its registers.
+  int words_after_clear = 16, cycles_after_clear = 16, busy_gaps = 0;
+
+  always @(posedge clk) begin
+    if (checked_clear) begin
+      words_after_clear  = 0;
+      cycles_after_clear = 0;
+    end else begin
+      if (checked_valid && words_after_clear < 16) words_after_clear++;
+      if (cycles_after_clear < 16) cycles_after_clear++;
+    end
+    #1;
+    if (test && !link_busy && words_after_clear < 16 && cycles_after_clear >= 2) busy_gaps++;
+  end
+
   // PAUSE LINE
   logic pause_pin;
 
@@ -562,6 +577,7 @@ module tb_engine_rx;
       if (lane_errors[lane] !== {1'b1, 17'd0})
         fail($sformatf("lane %0d after its tap came back: sync %0b count %0d", lane, lane_errors[lane][17],
                        lane_errors[lane][16:0]));
+    if (busy_gaps != 0) fail($sformatf("busy low in %0d cycles within 16 words of a clear", busy_gaps));
     jitter[1] = 0.0;
     @(posedge clk) test <= 1'b0;
     wait_retrained("end of the test mode");
