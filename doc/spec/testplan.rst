@@ -884,7 +884,7 @@ Each check was seen to fail on a copy of the merged RTL (``tests/link/mutants.sh
 Service units
 -------------
 
-The bring-up and field service features of release 3.0 have unit tests written from the specification (Bring-up and field service) and the interface document, not from the RTL. Each runs in ``flow/run_units.sh`` with its unit. The tests below are added to the existing testbenches of the link, retry and host units, except the lane checker and the pause line, which have small testbenches of their own.
+The bring-up and field service features of release 3.0 have unit tests written from the specification (Bring-up and field service) and the interface document, not from the RTL. Each runs in ``flow/run_units.sh`` with its unit. The tests below are added to the existing testbenches of the link, retry and host units, except the checker of the link in test and the pause line, which have small testbenches of their own.
 
 .. list-table::
    :header-rows: 1
@@ -893,30 +893,33 @@ The bring-up and field service features of release 3.0 have unit tests written f
    * - Test
      - Testbench
      - Drives and checks
-   * - prbs_clean
-     - tests/link/tb_lane_prbs.sv
-     - a PRBS-31 stream of 2,000 bits after a clear counts zero and keeps sync
-   * - prbs_one_flip
-     - tb_lane_prbs
-     - one flipped bit, on the early and on the late bit of a pair, counts three. Sync falls with the first mismatch and rises again exactly when 64 clean bits follow the last one, with the same latency at both ends
-   * - prbs_flips_apart
-     - tb_lane_prbs
-     - two flips 41 bits apart count six, and a flip 82 bits after another drops sync again before it had come back
-   * - prbs_saturate
-     - tb_lane_prbs
-     - 150,000 cycles of random bits (about 150,000 mismatches) leave the count at 65,535 without a fall, and more errors and a clean stream keep it there until a clear
-   * - prbs_bit_order
-     - tb_lane_prbs
-     - the checker takes the rising-edge bit of each lane clock cycle as the earlier one, as the receiver gives it. The same stream with the two bits of every pair exchanged never reaches sync in 1,000 bits
-   * - prbs_lane_low
-     - tb_lane_prbs
-     - a lane held low counts exactly 600 over 300 cycles and never reaches sync, and the count stops and sync returns once the stream comes back
-   * - prbs_reset
-     - tb_lane_prbs
-     - a reset clears the count and sync
+   * - link_prbs_clean
+     - tests/link/tb_link_prbs.sv
+     - four lanes of PRBS-31, each from its own state, packed as the crossing gives them (eight symbols a word, the oldest in bits [31:28], lane l in bit l), with noise on the bus between words and gaps of zero to two core cycles. After a clear and its 16 words, eight clean words give sync and a zero count on every lane, and 3,000 more keep them
+   * - link_prbs_one_flip
+     - tb_link_prbs
+     - one flipped bit on each lane at each of the eight symbols of a word counts three on that lane and nothing on the others. Sync of that lane falls after the word that holds the flip, stays low, and rises exactly after the eighth clean word that follows the word holding the mismatch 31 bits later, while the other lanes keep sync
+   * - link_prbs_flips_apart
+     - tb_link_prbs
+     - two flips five words apart count six, and the second drops sync again before it had come back
+   * - link_prbs_hold
+     - tb_link_prbs
+     - holding is high from a clear and falls exactly with the 16th word. Random bits in the first twelve words after a clear count nothing, and eight clean words after the hold give sync. A flip at bit 96, 97, 100, 127 or 128 after a clear counts 0, 1, 2, 2 and 3, the mismatches that fall in the 17th word or later, so the hold is exactly 16 words and the held words still predict the words after them
+   * - link_prbs_saturate
+     - tb_link_prbs
+     - 40,000 words of random bits (about 160,000 mismatches a lane) leave every count at 65,535 without a fall and sync low, and more errors and a clean stream keep it there until a clear
+   * - link_prbs_bit_order
+     - tb_link_prbs
+     - the same lanes with the eight symbols of every word in reverse order never reach sync in 500 words and count at least 500 on every lane
+   * - link_prbs_lane_low
+     - tb_link_prbs
+     - lane 1 held low counts exactly 2,400 over 300 words once 31 zeros precede them, eight a word, and never reaches sync while the other lanes stay clean. The count stops and sync returns once the stream comes back
+   * - link_prbs_reset
+     - tb_link_prbs
+     - a reset clears the counts and sync, and sync returns on a clean stream
    * - eye_scan
      - tests/link/tb_engine_rx.sv, ``+eye_scan``
-     - after the power-on training the link is put in test mode and retrained. The engine model answers a request of twelve pulses with PRBS-31 on every lane. test_answered must rise and the link stay down. After a tap write lane_errors shows sync and a zero count on every lane for 20 us, one flipped bit of lane 2 counts three there and nowhere else, lane 1 with 0.4 ns of edge jitter counts errors at a tap half a bit from its centre and none back at its own tap, and the link trains and carries traffic after the test. This checks the order in which the receiver gives the checker its two bits a lane clock cycle, through the capture cells and the bit slip
+     - link_prbs sits beside engine_rx as the top level connects it: test_word, test_word_valid and test_clear of the link in test through one register stage, the counts and sync registered as LANE_ERRORS reads them, answered once all four lanes have been in sync together since the test began, and busy while the taps move or the checker holds. Busy must stay high from two cycles after every clear until 16 words have passed it. After the power-on training the link is put in test mode and retrained. The engine model answers a request of twelve pulses with PRBS-31 on every lane. answered must not rise before the engine sends PRBS-31 and must rise after, and the link must stay down. After a tap write every lane shows sync and a zero count for 20 us, one flipped bit of lane 2 counts three there and nowhere else, lane 1 with 0.4 ns of edge jitter counts errors at a tap half a bit from its centre and none back at its own tap, and the link trains and carries traffic after the test. The clean counts check the bit order of the words end to end, through the capture cells, the bit slip and the crossing
    * - pause_test_request
      - tests/link/tb_pause_line.sv
      - the test request on a low and on a high line: at least 16 cycles low, twelve high pulses of 8 cycles each followed by 8 low, 208 cycles in all, then the pause level, a high one held at least 64 cycles, and one end pulse
@@ -990,7 +993,64 @@ Results on the merged RTL of commit 62a6228, whose RTL is that of 2dae0fe, by ``
    * - all units, ``flow/run_units.sh`` on commit d70fa43
      - 578 passed, 2 failed (the same two listed misses), in 220 s with the units side by side
 
-Some figures of those runs: the lane checker's sync falls 3 bits after the pair that holds a flip. A march over MARCH_LAST 1,023 makes 10,450 accesses in 12,645 core cycles. Bit 33 of 0x155 stuck at 1 gives 3 mismatching reads, bit 7 of 0x2AA stuck at 0 gives 2, and bit 0 of 0x100 stuck at 1 fails the walk with 13. Lines 4 and 9 shorted to their AND fail the walk at address 0 with bits 0xFFFFFFFE4 and 255 reads, lines 3 and 6 shorted to their OR fail it at 0x8 with bits 0x5, and lines 11 and 18 shorted to their OR, above a MARCH_LAST of 255, fail it at 0x800 with one read. The event-link lanes follow their states with bit 0 as the newest bit and do not send the state's own bits, the first new bit leaving 83 or 84 bits after the lanes are recorded, and the first slot comes 2.89 to 2.93 us after a test mode ends.
+Some figures of those runs: a march over MARCH_LAST 1,023 makes 10,450 accesses in 12,645 core cycles. Bit 33 of 0x155 stuck at 1 gives 3 mismatching reads, bit 7 of 0x2AA stuck at 0 gives 2, and bit 0 of 0x100 stuck at 1 fails the walk with 13. Lines 4 and 9 shorted to their AND fail the walk at address 0 with bits 0xFFFFFFFE4 and 255 reads, lines 3 and 6 shorted to their OR fail it at 0x8 with bits 0x5, and lines 11 and 18 shorted to their OR, above a MARCH_LAST of 255, fail it at 0x800 with one read. The event-link lanes follow their states with bit 0 as the newest bit and do not send the state's own bits, the first new bit leaving 83 or 84 bits after the lanes are recorded, and the first slot comes 2.89 to 2.93 us after a test mode ends.
+
+The checker of the link in test (link_prbs) took the place of the lane checkers at commit 03ba502, and tb_link_prbs replaced their testbench. On commit 75d5d9f ``tests/link/run.sh`` gives 33 passed and 0 failed, with tb_link_prbs, eye_scan and evl_test on seeds 1 to 3 among them. In those runs a flip at bit 96, 97, 100, 127 or 128 after a clear counts 0, 1, 2, 2 and 3, a lane held low counts 2,400 over 300 words, 500 words with their symbols reversed count 1,886 to 2,035 a lane on seed 1, and lane 1 at a tap 50 from its own with 0.4 ns of jitter counts 564 in 5 us in eye_scan on seed 1.
+
+Each of these checks was seen to fail on a copy of the RTL with one planted fault, as rows of ``tests/link/mutants.sh`` (commit 75d5d9f, seed 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Row
+     - Planted fault
+     - Tests that failed
+   * - prbs_symbols_reversed
+     - the newest symbol of a word taken from bits [31:28]
+     - all eight link_prbs tests
+   * - prbs_lanes_swapped
+     - lanes 0 and 1 and lanes 2 and 3 exchanged
+     - link_prbs_one_flip (the flip counted on the other lane), flips_apart, hold, lane_low
+   * - prbs_wrong_tap
+     - every bit predicted from the bits 27 and 31 before it
+     - all eight link_prbs tests
+   * - prbs_no_hold
+     - no words held after a clear
+     - link_prbs_hold (holding low after a clear), bit_order
+   * - prbs_hold_15
+     - 15 words held after a clear
+     - link_prbs_hold (the flip at bit 96 counted 2)
+   * - prbs_history_held
+     - the held words not taken into the history
+     - seven link_prbs tests, link_prbs_clean with 13 to 19 mismatches after the hold
+   * - prbs_count_kept
+     - the counts not cleared
+     - seven link_prbs tests, link_prbs_one_flip with the counts of earlier flips
+   * - prbs_sync_at_four
+     - sync taken from the fourth clean word, so it drops again at the eighth
+     - all eight link_prbs tests
+   * - prbs_sync_kept
+     - sync kept through a word with one mismatch
+     - link_prbs_one_flip (sync high right after the flip), flips_apart
+   * - prbs_no_saturation
+     - the count not stopped past 65,535
+     - link_prbs_saturate (a count went down during the burst)
+   * - prbs_no_zero_rule
+     - no count for a word that follows 31 zeros
+     - link_prbs_lane_low (in sync and no count with lane 1 held low)
+   * - eye_symbols_reversed
+     - link_prbs with the newest symbol of a word taken from bits [31:28], behind engine_rx
+     - eye_scan (answered never rose, about 4,000 on every lane after 20 us)
+   * - eye_halves_swapped
+     - engine_rx gives the two halves of each test word exchanged
+     - eye_scan (answered never rose)
+   * - eye_no_clear
+     - engine_rx never pulses test_clear
+     - eye_scan (559 to 639 on the lanes after 20 us)
+   * - eye_no_hold
+     - link_prbs without its hold, behind engine_rx
+     - eye_scan (busy low within 16 words of a clear). The counts stay clean, because in the testbench the crossing holds no word from before the move by the time of the clear, so only the busy check sees the missing hold
 
 Each check was seen to fail once on a copy of the merged RTL with one planted fault, built and run by hand outside the tree against the testbenches of this section (seed 1):
 
@@ -1000,26 +1060,6 @@ Each check was seen to fail once on a copy of the merged RTL with one planted fa
 
    * - Planted fault
      - Tests that failed
-   * - lane checker: early bit predicted from the bits 27 and 31 before it
-     - prbs_clean (no sync after 200 clean bits) and six others
-   * - lane checker: only early mismatches counted
-     - prbs_one_flip (2 counted), prbs_flips_apart
-   * - lane checker: sync after 32 clean bits
-     - prbs_one_flip (sync timing) and five others
-   * - lane checker: count not stopped at bit 16
-     - prbs_saturate (the count fell during the burst)
-   * - lane checker: late bit taken as the earlier one
-     - prbs_bit_order and six others
-   * - lane checker: clear ignored
-     - prbs_clean (9 mismatches) and five others
-   * - lane checker: sync kept through a late mismatch
-     - prbs_one_flip (rose 2 bits early), prbs_lane_low
-   * - lane checker: no zero-run rule
-     - prbs_lane_low (in sync with the lane held low)
-   * - receiver: checker fed the falling-edge bit as the early one
-     - eye_scan (test_answered never rose)
-   * - receiver: counts never cleared
-     - eye_scan (646 on lane 0 after 20 us)
    * - receiver: training request sent in place of the test request
      - eye_scan
    * - pause line: eleven test pulses, the test flag dropped, nine training pulses, a hold of 32 cycles
