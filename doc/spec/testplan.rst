@@ -997,7 +997,7 @@ Some figures of those runs: a march over MARCH_LAST 1,023 makes 10,450 accesses 
 
 The checker of the link in test (link_prbs) took the place of the lane checkers at commit 03ba502, and tb_link_prbs replaced their testbench. On commit 75d5d9f ``tests/link/run.sh`` gives 33 passed and 0 failed, with tb_link_prbs, eye_scan and evl_test on seeds 1 to 3 among them. In those runs a flip at bit 96, 97, 100, 127 or 128 after a clear counts 0, 1, 2, 2 and 3, a lane held low counts 2,400 over 300 words, 500 words with their symbols reversed count 1,886 to 2,035 a lane on seed 1, and lane 1 at a tap 50 from its own with 0.4 ns of jitter counts 564 in 5 us in eye_scan on seed 1.
 
-Each of these checks was seen to fail on a copy of the RTL with one planted fault, as rows of ``tests/link/mutants.sh`` (commit 75d5d9f, seed 1):
+Each of these checks was seen to fail on a copy of the RTL with one planted fault, as rows of ``tests/link/mutants.sh`` (commit 75d5d9f, seed 1). All 34 rows of the script were caught in that run, so the rows of the engine receiver still build with the checker beside it:
 
 .. list-table::
    :header-rows: 1
