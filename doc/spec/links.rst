@@ -166,7 +166,7 @@ Eye scan test mode
 The registers, states and figures of the eye scan are given in the specification (Bring-up and field service, Engine link eye scan). Here we describe how the receiver carries them out.
 
 PRBS checker
-    Each lane has a ``lane_prbs`` behind its bit slip, on ``lane_clk``, so it sees the same two bits a cycle as the pattern check. It keeps the last 31 bits and predicts each new bit as the XOR of the bits 28 and 31 before it. The mismatches of each pair are registered and then added to a 17-bit count that stops once its top bit is set. The top bit travels with the count to the register bus, whose read multiplexer shows 65,535 while it is set. A saturating multiplexer at the end of the carry chain was the critical path of ``lane_clk`` on commit 6b6fd9c (226.9 MHz on seed 2, against 267 MHz), and one after the register cost 16 LUT4 a lane, 320 in all, where the read side needs 16. A run counter of clean bits sets ``in_sync`` at 64 and is reset by a mismatch. The engine domain reset clears the checker. The count is cleared by the toggle that starts a training check, so training clears it too, which does no harm.
+    Only one link can be in test mode, so one set of four checkers (``link_prbs``) sits in the core and takes the words of the link under test from its crossing FIFO, eight symbols a word with the oldest in bits [31:28] and lane l in bit l of each symbol. The receiver sends its words (``test_word``, ``test_word_valid``) and a clear at every check start of its training (``test_clear``), and the top level selects the link whose LINK_TEST bit is set. Each checker keeps the last 31 bits of its lane and predicts each of the eight new bits as the XOR of the bits 28 and 31 before it, which for one word all lie in the history. The mismatches are registered, counted and added to a 17-bit count that stops once its top bit is set, and the register bus shows 65,535 while it is set. A word after 31 zeros counts eight. A lane is in sync after eight clean words and drops it at a word with a mismatch. After a clear the checkers skip 16 words, because the FIFO can still hold words sampled while the taps moved, and ``test_busy`` stays set until they have passed. A checker per lane of every link, on ``lane_clk`` with a snapshot copy on each side, took about 2,300 logic cells and the design no longer fitted the device (runs/device-fill-3.0.md).
 
 Entry
     The host port pulses ``train_host`` for a newly set LINK_TEST bit and holds the bit as the level ``test``. The monitor takes the link down, drains and rejoins as for LINK_TRAIN. After the reset ``link_train`` leaves IDLE with ``testing`` set, so ``request_test`` goes with its ``train_request`` and the pause line sends the 208-cycle test request. The request does not clear the window registers, so the lane registers keep the widths of the last training. When ``train_sent`` arrives the delay cells are loaded to tap 0 and centred on the target taps exactly as after a sweep (LOAD and CENTRE), which restores the taps of the last training. After SETTLE cycles the check toggle clears the counts, and four cycles later the first snapshot is asked for. When it is back the link is in TEST_HOLD and ``test_busy`` drops.
@@ -175,7 +175,7 @@ Target taps
     ``target`` holds one tap per lane. Centring after a sweep loads it from the centres, and a LANE write in test mode (``tap_write``) sets one lane of it and marks a retap. It has no reset, so it keeps its value through the rejoin into test mode and through an engine domain reset during the test, after which the router sends the test request again and moves the lanes back to the same taps. In TEST_HOLD a retap loads all four cells to tap 0 again and centres them, because the cells share LOADN, and the settle, clear and first snapshot follow as at entry. A write that arrives while the taps move marks a further retap. The lane registers show ``target`` as the tap while the link is in test mode. Their passed bit and slip read 0, because the rejoin clears them.
 
 Status
-    ``test_busy`` is registered from ``test`` and the state, and is set from the LINK_TEST write, through the rejoin and every retap, until the link is in TEST_HOLD with no retap waiting. Through the host port it is seen four core cycles after the write that causes it, far less than the next QSPI access takes. ``test_answered`` is set by the first snapshot in which all four lanes are in sync and cleared by the link reset and at the end of test mode. LINK_TRAIN bits [4:0] do not count a link in test mode as training.
+    ``test_busy`` is registered from ``test`` and the state, and is set from the LINK_TEST write, through the rejoin and every retap, until the link is in TEST_HOLD with no retap waiting. Through the host port it is seen four core cycles after the write that causes it, far less than the next QSPI access takes. ``test_answered`` is set once all four lanes of the shared checkers are in sync since the test began, and the checkers are cleared when a link enters test mode, so a new test never starts from the state of the last one. LINK_TRAIN bits [4:0] do not count a link in test mode as training.
 
 Keeping the link down
     ``trained`` stays low in test mode, so the framer receives no word and cannot lock. The monitor also refuses the step from hunt to up while ``test`` is high. The link therefore counts as down, and ``engine_down`` holds for its flows, for the whole test.
@@ -184,9 +184,9 @@ Exit
     When ``test`` falls, ``link_train`` goes to ASK without ``testing`` from any test state after the end of the test request. A test request that is still being sent is allowed to finish, because its ``train_sent`` would otherwise be taken as the end of the training request. The training request follows, the windows are cleared, and the link trains and comes up as after a rejoin.
 
 Counts into the core
-    The counts and sync flags cross by the snapshot handshake of training. In test mode the core asks for a snapshot as soon as the last one is back. A synchronized copy of ``testing`` tells the engine side to take the snapshot at once instead of waiting for lane 0 to reach the middle of its period. The decision is registered ahead of the enables of the 140 snapshot flip-flops, so the copy is one ``lane_clk`` cycle after the decision in both modes, which moves the training phases by one cycle for all four lanes together. The core copies the 72 bits into ``lane_errors`` at each toggle of ``snap_taken`` in test mode. In the unit testbench a snapshot returned every 50 ns (19,969 in 1 ms), so a count read through the host port is well under 1 us old.
+    The counts are formed in the core, so no count crosses a clock. The test words cross in the receiver's own FIFO like any other word, and a count read through the host port is a few core cycles old.
 
-A lane that the engine leaves low meets the recurrence, because the all-zero sequence is a PRBS-31 sequence too. The checker then counts mismatches only in the first 31 bits and afterwards shows the lane in sync with no errors. The interface document forbids the engine from sending zeros in place of the sequence, but a fault on the board that holds a lane low is not found by the count.
+A lane that the engine leaves low meets the recurrence, because the all-zero sequence is a PRBS-31 sequence too, so the checkers count eight mismatches for every word that follows 31 zeros.
 
 Size and timing of the eye scan
     We measured commit be039ba against 21824a8 with ``flow/growth.sh`` (each unit alone, synth_ecp5 -nowidelut) and ran ``tests/link/ooc.sh`` on be039ba.
@@ -207,7 +207,7 @@ Size and timing of the eye scan
          - 2,637, 3,027 (+390)
          - 8, 8
 
-    Five receivers grow by 1,280 LUT4 and 1,950 flip-flops, against the 1,200 and 1,300 of the estimate in the specification. The flip-flops of one link are about 236 in the four checkers (history, mismatch registers, clean run and count), 73 in the engine-side snapshot, 72 in the core copy and about 35 in the test control and the target taps. The estimate left out the two copies that the crossing and the register bus need. The register bus grows by 380 LUT4 and 390 flip-flops, against 250 and 120 for every new register of the release. Most of it is the register stage of the 20 counts (360 flip-flops) and the 20-way read multiplexer of 18 bits. The pause line adds two flip-flops a link. ``growth.sh`` marks both units over its limit of 10%, which is the growth rule of release 2.x and not the budget of this release.
+    With a checker per lane of every link, five receivers grew by 1,280 LUT4 and 1,950 flip-flops and the register bus by 380 LUT4 and 390 flip-flops, most of it four checkers a link, a snapshot copy on each side of the crossing and 20 count registers with their read multiplexer. That design did not fit the device, and the shared checkers replaced it (runs/device-fill-3.0.md). The figures below are those of the per-lane design.
 
     Out of context (``IOLOGIC = 0``) the receiver synthesizes to 1,369 LUT4, 193 CCU2C, 1,600 flip-flops, 2 DP16KD and 8 LUT RAM. After routing, ``lane_clk`` reaches 295.1 MHz on seed 1 and 300.6 MHz on seed 2 against 267 MHz, and the core clock 156.0 and 149.3 MHz against 120 MHz. The longest path between the two clocks is 2.81 ns from ``lane_clk`` to the core and 1.19 ns back, under the 5 ns bound. ``make synth`` of ccbc871, whose RTL is that of be039ba, gives 57,471 LUT4, 4,970 CCU2C, 41,614 flip-flops and 205 DP16KD for the whole router, against 55,887, 4,776, 39,240 and 205 for the release 2.1 candidate 15127f4, which has the RTL of 21824a8. That is 1,584 LUT4, 194 CCU2C and 2,374 flip-flops more. The design was not placed with the eye scan, so its fill of the device after packing is not known.
 
@@ -358,10 +358,6 @@ Clock crossings
      - core, ``lane_clk``
      - level, changed only at the entry to test mode and at its end, with the check start and snapshot request
      - 3
-   * - test counts and sync flags
-     - ``lane_clk``, core
-     - 68 bits held from the snapshot until the next request, copied in the core after the done toggle
-     - none, stable data
    * - credit symbol pairs
      - ``sample_clk``, core
      - 8 x 8 LUT RAM FIFO, Gray pointers of 4 bits

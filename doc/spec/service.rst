@@ -75,7 +75,7 @@ Engine link eye scan
 
 A write of 1 to bit k of LINK_TEST takes engine link k down as a LINK_TRAIN write does. The drain and rejoin then run as after any link-down, so every flow waiting on engine k gets its engine-down event within 50 us, and after the rejoin the router sends the test request on pause line k instead of the training request. The test request is the training request with twelve high pulses instead of eight (16 + 12 x 16 = 208 core cycles). The engine answers by sending PRBS-31 (x^31 + x^28 + 1) on each of its four lanes until the next request. The link stays down, and its lanes keep the taps of the last training until the host writes them.
 
-Only one link can be in test mode, so the four lanes of that link share one set of four checkers in the core. They take the words that the link's crossing FIFO delivers, eight bits of each lane a word every 20 ns, after the bit slip of the last training. A checker per lane of every link did not fit the device (Size, below). Each checker is self-synchronizing. It predicts every received bit from the bits 28 and 31 before it and counts mismatches, so one flipped bit on the line counts three times. The count saturates at 65,535. PRBS-31 never sends more than 30 zeros in a row, so a word that follows 31 zeros counts eight mismatches, because a lane held low would otherwise satisfy the recurrence. A lane is in sync after eight words (64 bits) in a row without a mismatch and drops sync at the first word with one. The counts are at most a few core cycles old when read.
+Only one link can be in test mode, so the four lanes of that link share one set of four checkers in the core. They take the words that the link's crossing FIFO delivers, eight bits of each lane a word every 20 ns, after the bit slip of the last training. A checker per lane of every link did not fit the device (Size, below). Each checker is self-synchronizing. It predicts every received bit from the bits 28 and 31 before it and counts mismatches, so one flipped bit on the line counts three times. The count saturates at 65,535. PRBS-31 never sends more than 30 zeros in a row, so a word that follows 31 zeros counts eight mismatches, because a lane held low would otherwise satisfy the recurrence. A lane is in sync after eight words (64 bits) in a row without a mismatch and drops sync at the first word with one. The counts and the sync state are cleared when a link enters test mode, so a test never starts from the state of the last one, and they are at most a few core cycles old when read.
 
 While link k is in test mode, a write of LANE(k, l) sets lane l's tap from bits [6:0]. The link loads all four delay cells to tap 0 and moves each to its tap, because the cells share one load line, then waits the training's settle time and clears the four counts. The checkers then skip 16 words (320 ns), which covers the words still in the crossing FIFO from before the move. LINK_TEST bit 16 + k is set from the write until those words have passed. An eye scan therefore writes a tap, waits for bit 16 + k to clear, dwells and reads LANE_ERRORS(k, l). At 400 Mb/s a dwell of 100 us checks 40,000 bits.
 

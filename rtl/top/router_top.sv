@@ -770,7 +770,7 @@ module router_top
   // LINK TEST CHECKER
   // Only one link can be in test mode, so its words go through one set of four checkers.
   logic [31:0]      checked_word;
-  logic             checked_valid, checked_clear, checking, checker_holding;
+  logic             checked_valid, checked_clear, checking, checking_last, checker_holding;
   logic [3:0][16:0] checker_errors;
   logic [3:0]       checker_sync;
   logic             all_in_sync;
@@ -785,12 +785,13 @@ module router_top
         checked_valid <= test_word_valid[k];
         checked_clear <= test_clear[k];
       end
-    checking <= link_test != '0;
+    checking      <= link_test != '0;
+    checking_last <= checking;
   end
 
   link_prbs test_checker (
     .clk, .rst,
-    .word(checked_word), .word_valid(checked_valid), .clear(checked_clear),
+    .word(checked_word), .word_valid(checked_valid), .clear(checked_clear || (checking && !checking_last)),
     .errors(checker_errors), .in_sync(checker_sync), .holding(checker_holding)
   );
 
@@ -798,7 +799,7 @@ module router_top
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++)
       test_errors[lane] <= {checker_sync[lane], checker_errors[lane]};
-    if (rst || !checking) all_in_sync <= 1'b0;
+    if (rst || !checking || !checking_last) all_in_sync <= 1'b0;
     else if (&checker_sync) all_in_sync <= 1'b1;
     test_answered <= link_test & {ENGINES{all_in_sync}};
     test_busy     <= train_busy | (link_test & {ENGINES{checker_holding}});
