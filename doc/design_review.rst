@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R21
      - Flows 0 and 545 of pending-table set 0 have runs queued and flow 1090 queues a run of 10, so way 0 becomes ANY. An in-order completion of flow 1635 of that set, with nothing in the router, then goes second class.
      - major
-     - ANY keeps reclassifying, because order comes first. Exact positions need about six DP16KD a slice, twelve in all, and with the error counters the device has three to spare. Freeing twelve would mean rebuilding another unit's memories, which was not attempted. The reclassified completions and their latency are measured and the hole is a listed miss.
+     - ANY keeps reclassifying, because order comes first. Exact positions need about six DP16KD a slice, twelve in all, and since release 3.0 every DP16KD of the device is used. Freeing twelve would mean rebuilding another unit's memories, which was not attempted. The reclassified completions and their latency are measured and the hole is a listed miss.
      - top any_ways (figures reported, 1.5 us checked on the others)
    * - R22
      - The hot flow sends 40 M/s to queue Q while Q drains. The park FIFO fills in 36 cycles and Q's next event holds the scheduler input for the rest of a 128-cycle drain, so an in-order completion to open queue R waits 1.02 us there.

@@ -30,8 +30,8 @@ REGIONS = {
 # Block RAM sites: each unit's RAMs go on the free sites of its window nearest its anchor point.
 # The windows follow the pins and the RAM rows: receivers beside banks 2, 3 and 7, the host near
 # the QSPI pins, the retry store under the SRAM pins, the schedulers in rows 22 and 46, and the
-# slices in rows 70 and 82, which hold 104 of the 130 RAMs they need with the error counts. The
-# slices place last and may take any free site of the die, so the other units keep theirs.
+# slices in rows 70 and 82, which hold 104 of the 134 RAMs they need. The slices place last and
+# may take any free site of the die, so the other units keep theirs.
 RAM_WINDOW = {
     "engines_right":  ((104, 18, 124, 75), (120, 46)),
     "engine_left":    ((2, 12, 15, 45), (4, 30)),

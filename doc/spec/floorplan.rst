@@ -32,12 +32,12 @@ The hook fixes every block RAM before placement starts. Each unit's memories go 
      - 4, 30
      - beside bank 7
    * - host port
-     - 8
+     - 6
      - 90-124, 2-22
      - 118, 22
      - near the QSPI pins, clear of the SRAM pins
    * - retry store
-     - 18
+     - 19
      - 14-97, 2-22
      - 56, 22
      - under the SRAM pins of banks 0 and 1
@@ -47,12 +47,12 @@ The hook fixes every block RAM before placement starts. Each unit's memories go 
      - 30, 34; 61, 34; 92, 34
      - rows 22 and 46, between the retry store and the slices
    * - slices 0 and 1
-     - 59 each
+     - 67 each
      - 2-64, 62-124; each 46-93
      - 33, 76; 92, 76
-     - rows 70 and 82 hold 104 of the 118 they need, row 46 the rest
+     - rows 70 and 82 hold 104 of the 134 they need, the rest go to any free site
 
-The slices need 118 of the 208 RAMs and the schedulers, the retry store and the host 65 more, so the windows are set by the RAM count first. The placer's global solve grows every unit around its fixed memories, and the units come out in one piece each: the retry store along the top left, scheduler 2 at the top right, schedulers 0 and 1 on the left and in the middle, the slices along the bottom, the receivers on the right edge and the transmit path on the left edge.
+The slices need 134 of the 208 RAMs and the receivers, the schedulers, the retry store and the host the other 74. Every site is taken, so the windows are set by the RAM count first. The placer's global solve grows every unit around its fixed memories, and the units come out in one piece each: the retry store along the top left, scheduler 2 at the top right, schedulers 0 and 1 on the left and in the middle, the slices along the bottom, the receivers on the right edge and the transmit path on the left edge.
 
 Regions
 -------

@@ -584,7 +584,7 @@ Host operations never race traffic on the same flow or queue, because they enter
 Counters
 --------
 
-Each counter has a prescaler of 8 bits in flops and a 48-bit total in block RAM. A count_inc strobe adds one to its prescaler in the cycle it is high. A sweep visits one counter a cycle, reads its total, adds the prescaler and writes the sum back, and the prescaler restarts from the strobe of that cycle. The RAM output is registered in the fabric, so a total is read two cycles before it is written back and the two writes in between are forwarded. A counter is visited at least once every 64 cycles plus one cycle per host read, well below the 256 increments that a prescaler holds, so no increment is lost.
+Each counter has a prescaler of 8 bits in flops and a 48-bit total in LUT RAM (48 TRELLIS_DPR16X4). A count_inc strobe adds one to its prescaler in the cycle it is high. A sweep visits one counter a cycle, reads its total, adds the prescaler and writes the sum back, and the prescaler restarts from the strobe of that cycle. The RAM read is registered twice, so a total is read two cycles before it is written back and the two writes in between are forwarded. A counter is visited at least once every 64 cycles plus one cycle per host read, well below the 256 increments that a prescaler holds, so no increment is lost.
 
 A COUNT_LO read takes the next sweep slot for its counter, so it returns the exact count at that cycle, all 48 bits, and keeps bits [47:32] as the snapshot. COUNT_HI returns the snapshot of the last COUNT_LO read of any counter, so the host reads the low word first. COUNTER_CLEAR marks every total as stale and clears every prescaler in one cycle. A stale total is read as zero at its next visit. Increments from the cycle after the clear are counted.
 
@@ -709,4 +709,4 @@ now_tick counts modulo 64 and steps once every TICK_CYCLES core cycles. A smalle
 Implementation figures
 ----------------------
 
-Out of context with synth_ecp5 -nowidelut and nextpnr-ecp5 at 120 MHz core and 67 MHz SCK, the unit takes about 3,800 logic cells (2,721 LUT4 and 367 CCU2C), 2,558 flip-flops and 8 DP16KD. The counters use 2 DP16KD and the trace ring 6. A flip-flop design of the counters would need about 3,000 more flip-flops and 3,000 more LUTs for the adders.
+Out of context with synth_ecp5 -nowidelut and nextpnr-ecp5 at 120 MHz core and 67 MHz SCK, the unit takes about 3,800 logic cells (2,721 LUT4 and 367 CCU2C), 2,558 flip-flops and 8 DP16KD. The counters used 2 DP16KD and the trace ring 6. Since release 3.0 the counter totals are LUT RAM, which frees the two block RAMs for the slices' waiting maps, so the unit takes 6 DP16KD. A flip-flop design of the counters would need about 3,000 more flip-flops and 3,000 more LUTs for the adders.

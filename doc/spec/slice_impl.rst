@@ -31,9 +31,13 @@ Every table has one read port and one write port. The read port serves the pipel
      - 2,048 x 24
      - 3 columns of 9 bits
      - 3
-   * - waiting map, pipeline copy and walker copy
-     - 2 x 128 x 64
-     - LUT RAM, 128 TRELLIS_DPR16X4 each
+   * - waiting map, pipeline copy
+     - 128 x 64
+     - two PDPW16KD of 32 bits
+     - 2
+   * - waiting map, walker copy
+     - 128 x 64
+     - LUT RAM, 128 TRELLIS_DPR16X4
      - 0
    * - free list
      - 2,048 x 11
@@ -54,7 +58,7 @@ Every table has one read port and one write port. The read port serves the pipel
    * - total
      -
      -
-     - 65
+     - 67
 
 The flow entry is stored in 81 bits: expected 16, bitmap 32, unmarked 12, queue 10, engines 5 and gap_start 6. unmarked counts the parked numbers ahead of expected that have no bitmap bit, that is parked less the bits set in the bitmap. The same-flow loop needs unmarked rather than parked (Runs, below), and only the host reads parked, so S3 counts the bits of an entry read from the RAM and S4 adds unmarked for the host response. The history and the write record keep both. The state has no bit of its own. A closed flow is stored with unmarked all ones, which an open flow never reaches, because a slice parks at most 2,048 numbers. The read side decodes the state in S3, and the clearing walk writes the closed form. We kept gap_start at 6 bits rather than taking the state bit from a 5-bit timer. Modulo 32, a gap that has aged past the timeout looks aged only for 32 - gap_timeout ticks of every 32, which is a single tick at a gap_timeout of 31, so the timeout walk could miss it again and again.
 
@@ -62,7 +66,7 @@ A way holds 32 bits: valid, flow 13, seq[15:9] and store address 11. In table 0 
 
 The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The first-class FIFO (32 x 64), the second-class entry FIFO (32 x 83), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
 
-Both copies of the waiting map are LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, so they keep the block RAM timing. A write on the edge that reads returns the old word in both forms. The two copies cost about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4.
+The pipeline copy of the waiting map is in two block RAMs with the output register, like the other tables. The walker's copy is LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, because the walker uses its word in the cycle after the read and a block RAM's clock-to-output leaves too little of that cycle. A write on the edge that reads returns the old word in both forms. Until release 3.0 both copies were LUT RAM, at about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4. The service features then filled the device, and the two block RAMs of the host's counter totals and the two that were free went to the pipeline copies, which gave back about 2,400 logic cells after packing (runs/device-fill-3.0.md).
 
 The release FIFO stays at 2,048 runs in four block RAMs. Each of its 35 bits is needed, and a depth of 1,024 (two block RAMs) cannot be guarded, as set out under Sizes and guards.
 

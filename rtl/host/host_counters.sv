@@ -1,4 +1,4 @@
-// 48-bit event counters kept in block RAM behind small per-counter prescalers.
+// 48-bit event counters kept in LUT RAM behind small per-counter prescalers.
 module host_counters #(
   parameter int COUNTERS = 64
 ) (
@@ -58,9 +58,10 @@ module host_counters #(
       cleared[select_index] <= 1'b0;
 
   // ACCUMULATE
-  // The RAM output register is used, so a word is read two cycles before it
+  // The RAM read is registered twice, so a word is read two cycles before it
   // is written back and the two writes in between are forwarded.
-  (* ram_style = "block" *)
+  // LUT RAM, so that the two block RAMs go to the slices' waiting maps
+  (* ram_style = "distributed" *)
   logic [47:0] total [COUNTERS];
   logic [47:0] total_fetch, total_out;
 

@@ -711,7 +711,9 @@ module reorder_slice
     .read_enable(1'b1), .read_address(s1_addressed.probe1), .read_data(probe1_read)
   );
 
-  slice_ram #(.WIDTH(64), .DEPTH(128), .DISTRIBUTED(1)) map_pipeline (
+  // The pipeline copy of the waiting map takes two block RAMs, and the walker's copy, read
+  // without an output register, stays in LUT RAM.
+  slice_ram #(.WIDTH(64), .DEPTH(128)) map_pipeline (
     .clk, .write_enable(map_write), .write_address(map_write_address), .write_data(map_write_data),
     .read_enable(1'b1), .read_address(s1.flow[12:6]), .read_data(word_read)
   );
