@@ -49,3 +49,21 @@ seed 2: Info:    1068000 |   363110     700089 |  402   560 |     16644|       9
 ```
 
 The fourth column, the overused wires, fell from about 94,000 and 77,000 after 16 minutes to 21,734 and 16,644. Release 2.1's routes finished within the 55 minutes of a whole release run. So it is not known whether the tree routes, or whether it meets timing, and no crossing, global sink or hold figure exists for it.
+
+## CI over the device, and the waiting maps in block RAM
+
+CI of d1c402e failed its pack step: that synthesis, with its own BUILD_COMMIT constant, packed into 83,784 logic cells (100.2%), so the margin left at 99.7% was within the run-to-run spread of the mapping.
+
+A synthesis that kept the hierarchy of the memories before mapping showed where the LUT RAM went. Of the 1,843 TRELLIS_DPR16X4, 512 were the two copies of each slice's waiting map (128 x 64), each with a 64-bit read multiplexer, and after packing a DPR16X4 takes six logic cells. The pipeline copy has a registered read and an output register, the same timing as the slice's block RAM tables, so it can move to two PDPW16KD without a change of behaviour. The walker's copy is used in the cycle after its read and stays in LUT RAM. The two free block RAMs and the two of the host's 64 x 48 counter totals, now in 48 DPR16X4, give the four that the two pipeline copies need.
+
+| Tree | LUT4 | CCU2C | Flip-flops | DP16KD | DPR16X4 | Logic cells after packing |
+|---|---|---|---|---|---|---|
+| d1c402e, CI | 58,460 | 4,952 | 41,137 | 206 | 1,843 | 83,784 (100.2%) |
+| 50aee02, release run | 57,637 | 4,934 | 41,055 | 208 | 1,635 | |
+| 50aee02, CI | | | | 208 | 1,635 | 81,657 (97.6%) |
+
+flow/growth.sh of 19c915e against 50aee02 gives the slice 8,559 LUT4 (-4.0%) and 67 DP16KD (+3.1%), and the register bus 3,726 LUT4 (+16.0%) and 6 DP16KD. The other units are as above.
+
+The slice out of context (tests/slice/ooc.sh, 50aee02) reaches 108.30 and 108.84 MHz on seeds 1 and 2 against 120 MHz, and 106.99 and 110.12 MHz before (run 48 of runs/slice-ooc.md). Both seeds end in the same-flow loop, as before, not at the map.
+
+Every block RAM of the device is now used, so the twelve that exact ANY positions would need (R21) are further away.

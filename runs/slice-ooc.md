@@ -568,3 +568,29 @@ seed 2: loop region: 1 of 1621 cells placed outside
 | TRELLIS_DPR16X4 | 354 | 362 | +8 (the age FIFO) |
 
 Against run 41 the seeds moved by -3.8 and +0.2 MHz. Runs 45 to 48 spread by 7 MHz on seed 1 between small changes off the worst paths, as runs 12 to 14 did, so we read the two seeds together rather than the loss of one. The target of 120 MHz is still missed, as before. Seeds 3 and 4, hold time and paths other than the worst one of each seed were not checked.
+
+# reorder_slice out of context, waiting map's pipeline copy in block RAM
+
+Release 3.0 moves the pipeline copy of the waiting map from LUT RAM into two PDPW16KD to fit the device (runs/device-fill-3.0.md). `tests/slice/ooc.sh` on 50aee02, seeds 1 and 2 side by side, run 49.
+
+```
+       67   DP16KD
+      239   TRELLIS_DPR16X4
+      799   CCU2C
+     5117   TRELLIS_FF
+     8559   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 108.30 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 5 of 1762 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 108.84 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 0 of 1762 cells placed outside
+```
+
+| Figure | Run 48 | Run 49 | Change |
+|---|---|---|---|
+| LUT4 | 8,934 | 8,559 | -375 |
+| TRELLIS_DPR16X4 | 362 | 239 | -123 |
+| DP16KD | 65 | 67 | +2 |
+| seed 1 | 106.99 MHz | 108.30 MHz | +1.31 |
+| seed 2 | 110.12 MHz | 108.84 MHz | -1.28 |
+
+Both seeds end in the same-flow loop: seed 1 from `young_bits` into the first-gap carry chain (2.68 ns logic, 6.55 ns routing), seed 2 from `young_flow` through the bitmap shift into `w5` (1.84 ns logic, 7.35 ns routing). No map cell is on either path. The loop region's hook matched 1,762 cells against 1,621 in run 48, whose tree had neither this change nor the link group and ahead fields that 19c915e added to the slice FIFO entries. The difference was not traced. Seeds 3 and 4 and hold were not checked, and the run 48 figures of the table are those of its tree, not of 19c915e.
