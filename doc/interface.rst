@@ -105,7 +105,7 @@ The three event links carry 72-bit frames, each on four LVDS lanes with a forwar
 
 The DPU must deskew the three links by slot number and take the events in slot order, link 0 then 1 then 2 within a slot. Event order at the pins is defined by that order.
 
-Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and takes slot s only when (s - last) mod 32 is 1 to 15. Any other number is a slot it has already accepted and must be discarded. After a transmit domain reset the router resends every slot it had not seen reported sent, unchanged, under its original number, so this rule makes the resend harmless. The router keeps at most 8 unreported slots.
+Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and takes slot s only when (s - last) mod 32 is 1 to 15. Any other number is a slot it has already accepted and must be discarded. After a transmit domain reset the router resends every slot it had not seen reported sent, unchanged, under its original number, so this rule makes the resend harmless. The router keeps at most 8 unreported slots. A core reset restarts the numbering, and the DPU then follows the board controller (Router core reset, below).
 
 In the test modes of the maintenance state the links carry no frames. From the write that starts a test, all three links send all-zero frames, so the DPU drops its alignment, and 16 transmit cycles later a link in PRBS mode sends PRBS-31 on its four lanes with its clock running, while the other links keep sending zeros. Under LINE_FORCE every lane and clock of the three links holds the level of its register bit. When the test ends, the links send four frame times of zeros and 60 of idle frames before the next slot, as after a transmit reset, so the DPU locks again before any event. The transmitter section of the specification gives the generator's seed and bit order (Link units, Event link transmitter). The DPU must treat what it receives during a test as test data and not as frames.
 
@@ -121,6 +121,19 @@ LINE_RAW shows the five lines of each channel as last sampled, at any time and i
 The router takes a count c for queue q only when (c - consumed) mod 2^16 is at most (sent - consumed) mod 2^16. Anything else is stale or corrupt and is ignored. Queue q has credit while (sent - consumed) mod 2^16 is below its credit limit.
 
 A queue sustains rate r without running out of credit only if its credit limit is at least r times the credit round trip. The round trip is the time from an event's slot leaving the pins to its credit count being used by the scheduler: the DPU's own consumption delay, at most 80 ns of message wait, 80 ns of message, and about 100 ns of capture, crossing and decision in the router. For a queue at 55.6 M/s and a DPU that consumes within 1 us, the limit must be at least 55.6 x 1.26 = 71 events.
+
+Router core reset
+-----------------
+
+A core reset of the router (DOMAIN_RESET bit 11, reset_n or a loss of PLL lock) clears every table, and the events still inside the router are lost. The transmit domain is reset with the core. Frames already loaded into the framers still leave, so slots formed before the reset can arrive after it has begun. All-zero frames follow until four frame times after the transmit reset ends, so the DPU drops its alignment, and then idle frames. The slot numbers and the sent count of every queue restart at 0, so the first slot after the reset is number 0. That slot cannot leave before the board controller opens a flow, because the reset leaves every flow closed.
+
+At the links a core reset looks like a transmit reset until its first slot. A DPU that kept its last slot number would discard up to 15 new slots as resends. The DPU therefore relies on the board controller:
+
+* The board controller tells the DPU of every core reset once the reset has ended, and opens no flow until the DPU has taken the notice. A reset that the board controller started has ended when a register access is answered done again (Host port, Domain resets). A board reset or a loss of lock that it did not start shows as SCRATCH back at zero, provided the board controller keeps a nonzero value there.
+* On the notice the DPU forgets its last slot number and takes the next slot as new, whatever its number. The ordinary rule applies from that slot on.
+* On the same notice the DPU sets the consumed count of every queue to zero. It still consumes the events that it took before the notice, but leaves them out of the counts, because the router's sent counts no longer include them.
+
+Slots that arrive between the start of the reset and the notice carry events formed before the reset, and the DPU takes them by the ordinary rule. No slot can arrive between the notice and the first flow opened after it, so the notice needs no finer timing, and every event that reaches the pins is taken once.
 
 Retry SRAM
 ----------

@@ -22,13 +22,13 @@ Every clock drifts. Each engine link has its own forwarded 200 MHz clock with a 
    * - event link receiver
      - samples both clock edges, hunts the 18 symbol offsets of each link and locks after four good frames in a row (even parity, a valid kind, zero fields in filler and idle frames), and loses lock after four bad frames. Partial slots are dropped when a link loses lock.
    * - bonded merge
-     - takes slot s when all three links have shown it, link 0 then 1 then 2. A slot is new when (s - last) mod 32 is 1 to 15, and a duplicate is compared with the slot it repeats.
+     - takes slot s when all three links have shown it, link 0 then 1 then 2. A slot is new when (s - last) mod 32 is 1 to 15, and a duplicate is compared with the slot it repeats. After the notice of a core reset the next slot is new whatever its number, and the test fails unless it is slot 0.
    * - DPU
-     - consumes each queue 100 ns after delivery, or not at all while the queue is held, and fails the test if a queue ever holds more unconsumed events than its credit limit.
+     - consumes each queue 100 ns after delivery, or not at all while the queue is held, and fails the test if a queue ever holds more unconsumed events than its credit limit. The notice of a core reset sets every consumed count to zero and drops the events not yet consumed, which the router's counts no longer include.
    * - credit sender
      - one 32-bit message per 80 ns, a changed count first, the cyclic refresh of every queue of the channel otherwise. A message can be dropped or corrupted on request.
    * - board controller
-     - a QSPI master at 50 MHz. Every write and read is followed by a status read, a busy status is read again and a timeout retries the access. All flow and queue tables are loaded through it. After a core reset it repeats a flow read until the slices, which clear their tables for 8,192 core cycles, answer it.
+     - a QSPI master at 50 MHz. Every write and read is followed by a status read, a busy status is read again and a timeout retries the access. All flow and queue tables are loaded through it. It gives the DPU the notice of a core reset as the reset ends, the earliest point that the interface allows (Router core reset), and long before its first open. After a core reset it repeats a flow read until the slices, which clear their tables for 8,192 core cycles, answer it.
 
 The bench takes a pause line's level 300 ns after it changes, so the pulses of a retrain request never count as a pause. The bench waits until every engine link and credit channel reports up in the status register, which includes the training at the release of reset, and every event link receiver is locked, and that moment is time zero for the model. Completion records reach the model at the pin time of their frame. Host operations, holds, link failures and resets reach it when the bench issues them.
 
@@ -479,7 +479,9 @@ In priority_four_levels the DPU returns each queue's whole credit in one message
 
 In the CI run of commit 8342884 the expected level of group 0 changed seven times (3, 2, 1, 0, then 1, 2, 3 as the levels drained), 6 of its 512 pops were of a lower level inside the lag, and the longest run of one queue within a level was 9. Two copies of the RTL built from that commit failed the check: one with levels 1 and 2 swapped where router_top passes the queue priority to the scheduler (pop 158, a level 2 queue while level 1 could replay), and one with the scheduler's PRIORITIES set to 3, which replays level 3 with level 2 (pop 283). The planted fault priority_order shows the same in every CI run.
 
-In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again.
+In reset_eng2 the engine sends frames of a flow that only the router knows from the start of the reset to three frames after its end. None of them may reach the pins, because the link must hunt and lock again first. In reset_core the events before the reset are checked as an ordered prefix of each flow's list, then a new model takes the traffic after the tables are loaded again. A slot that leaves after the core reset has begun is taken by the ordinary slot rule, and the figure slots_in_core_reset counts such slots.
+
+The rule of the interface for a core reset was seen to matter in two runs by hand. A copy of the RTL in which the core reset only reloads the transmit pointers of the slot FIFO as a transmit reset does, so that the old slots are sent again under new numbers, failed reset_core and link_test_resets on the first slot after the notice (slot 21 and slot 15, not 0). A bench whose DPU is never told of the core reset failed link_test_resets, where slot 15 had been the last before the reset, with "slot 0 was resent with other content", and passed reset_core, where the last number before the reset lets slot 0 pass as new. The bench before the rule, which forgot the last slot when the core reset began, failed link_test_resets in the same way, because slot 15 left 4 ns after the start and set the number again.
 
 Engine-down corners
 ~~~~~~~~~~~~~~~~~~~
@@ -604,7 +606,7 @@ These tests come from the bring-up and field service specification and sit in ``
      - reads VERSION, BUILD_COMMIT(0) to (4) and BUILD_FLAGS, and writes BUILD_COMMIT(0)
      - the Makefile read a commit, the simulation was built from the commit and changes that git gives at the check, VERSION reads 0x00400300, BUILD_COMMIT(i) is bits [159 - 32i : 128 - 32i] of the commit and BUILD_FLAGS bit 0 is set exactly when ``git status --porcelain`` lists a change. The write is refused
    * - link_test_resets
-     - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. The traffic stops 8 us before the core reset, because the model takes no core reset with traffic inside. After the core reset the tables are loaded again and every link carries traffic
+     - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. The engines are still sending when the core reset begins, so slots formed before it leave after its start. After the core reset the tables are loaded again and every link carries traffic
      - lane 0 counts before the resets. LINK_TEST reads link 3 in test mode after the host, transmit and engine resets, engine 3 gets a new test request after its reset, and 5 us later LANE_ERRORS of all four lanes read 0 and in sync. The first read after the core reset gives LINK_TEST 0, engine 3 is asked to train and sends no PRBS, and the traffic after it is exact
    * - evl_prbs_resets
      - all three event links send PRBS-31 in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of EVL_TEST in the first SCK cycle after it ends. The checkers start again 1 us after the transmit reset ends
@@ -724,7 +726,7 @@ The first run on the merged RTL failed three tests, each for a fault of the test
 
 * link_eye_scan wrote LINK_TEST 9 us into the plan, less than a frame and the settle time after engine 2's last frame, which the model refuses to decide. The write now comes 12 us after the parks.
 * evl_prbs expected links 0 and 2 to send idle frames while link 1 alone sent PRBS. The interface gives them zeros, so they are now checked for zeros.
-* link_test_resets reset the core with traffic inside. A slot that left just after the reset began set the bench's last slot number, and the new numbering from 0 was taken as a resend. The traffic now stops 8 us before the core reset.
+* link_test_resets reset the core with traffic inside. A slot that left just after the reset began set the bench's last slot number, and the new numbering from 0 was taken as a resend. The traffic was made to end before the core reset, but its last completion is queued 2 us before the reset and the engines, which run behind the plan, still send until the reset begins. Once the eye-scan checker moved to the core the test failed again. It stayed a listed miss until the interface gave the DPU's rule at a core reset (Router core reset), which the bench now follows.
 
 On the RTL of 21824a8, which refuses the new registers, the CI list run with this bench (commit 7268dbb) gave 100 passed and 15 failed: the eight new tests and their six plants, each on the first refused access, and the listed miss sram_third (1,554 ns). Every other test and plant passed, so the changes to the engine, credit and event link models leave them as they were.
    * - maint_late
@@ -825,6 +827,10 @@ Each CI run plants the faults below into what the bench sees and runs one test w
      - the expected-order model takes the levels the wrong way round (3 first)
      - priority_four_levels
      - replay order
+   * - slot_forget
+     - the DPU model forgets its last slot number whenever a link loses its alignment, so it takes a slot resent after a transmit reset again
+     - reset_tx
+     - compare
 
 Outside CI
 ----------

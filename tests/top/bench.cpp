@@ -600,6 +600,7 @@ void EventReceiver::symbol(Bench& b, uint8_t value) {
         ++unlocks;
         // partial slots are dropped with the alignment
         for (auto& frames : b.slot_frames) frames.clear();
+        if (b.plant == "slot_forget") b.have_last = false;
       }
       return;
     }
@@ -653,6 +654,12 @@ void Bench::process_slot() {
     for (auto& frames : slot_frames) frames.pop_front();
     std::array<SlotFrame, 3> frame = {a, c1, c2};
     uint8_t s = a.slot;
+    if (in_reset[D_CORE]) ++slots_in_core_reset;
+    if (numbering_restarts) {
+      if (s != 0) fail("the first slot after a core reset is " + std::to_string(s) + ", not 0");
+      numbering_restarts = false;
+      have_last = false;
+    }
     unsigned distance = unsigned(s - last_slot) & 31;
     if (!have_last || (distance >= 1 && distance <= 15)) {
       have_last = true;
@@ -1064,6 +1071,7 @@ void Bench::reset_edge(int domain, bool level) {
     return;
   }
   reset_end[domain] = now_ns();
+  if (domain == D_CORE && phase >= Phase::run) core_reset_notice();
   // first cycle after the reset: each port sees an access at once
   if (domain < 5 && phase >= Phase::run) {
     engines[domain].restart = true;

@@ -421,6 +421,8 @@ class Bench {
   std::array<std::deque<SlotFrame>, LINKS> slot_frames;
   bool have_last = false;
   uint8_t last_slot = 0;
+  bool numbering_restarts = false;     // the next slot is new whatever its number
+  uint64_t slots_in_core_reset = 0;    // taken while the core was in reset
   std::array<std::array<uint64_t, 3>, 32> slot_content{};
   std::array<std::array<uint8_t, 3>, 32> slot_kinds{};
   uint64_t slots_accepted = 0, slots_duplicate = 0;
@@ -557,6 +559,7 @@ class Bench {
   void process_slot();
   void dpu_consume();
   void core_reset_started();
+  void core_reset_notice();
   void pause_filter();
   void pause_level_change(int lines);
 

@@ -283,11 +283,21 @@ void Bench::run_commands() {
 }
 
 // A core reset clears every table. The events of the old tables are checked as a prefix of the
-// old model's lists, and a new model takes the traffic after the reset.
+// old model's lists, and a new model takes the traffic after the reset. The DPU keeps its slot
+// number and counts until the board controller's notice, since old slots can still leave.
 void Bench::core_reset_started() {
   switch_at = now_ns() + 2000;
   for (EngineLink& link : engines) link.pending.clear();
-  have_last = false;
+  in_order_start.clear();
+  clear_start.clear();
+  expected_start.clear();
+  second_class.clear();
+}
+
+// The board controller tells the DPU of a core reset once the reset has ended and before it
+// opens a flow. The bench gives the notice as the reset ends, the earliest point the rule allows.
+void Bench::core_reset_notice() {
+  numbering_restarts = true;
   for (DpuQueue& queue : dpu) {
     queue.buffer.clear();
     queue.consumed = 0;
@@ -295,10 +305,6 @@ void Bench::core_reset_started() {
     queue.scheduled = false;
   }
   for (auto& list : dirty) list.clear();
-  in_order_start.clear();
-  clear_start.clear();
-  expected_start.clear();
-  second_class.clear();
 }
 
 static void switch_segment(Bench& b) {
@@ -612,6 +618,7 @@ void Bench::final_checks() {
   figures["scheduler_replay"] = replayed;
   if (counters[CNT_SLOT]) figures["events_per_slot"] = (direct + replayed) / counters[CNT_SLOT];
   figures["slots_duplicate"] = double(slots_duplicate);
+  if (reset_count[D_CORE] > 1) figures["slots_in_core_reset"] = double(slots_in_core_reset);
   figures["sram_write_words"] = double(sram_writes);
   figures["sram_read_words"] = double(sram_reads);
   figures["retry_push_wait_cycles"] = double(retry_push_waits);

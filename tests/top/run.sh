@@ -86,6 +86,7 @@ plants=(
   "drop|smoke_in_order|mismatch after"
   "duplicate|smoke_in_order|mismatch after"
   "order|smoke_in_order|mismatch after"
+  "slot_forget|reset_tx|mismatch after"
   "latency|smoke_in_order|in-order latency"
   "late|r10_window_probe|not as the run behind it"
   "late|r10_long_loss|more than one timeout"

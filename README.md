@@ -9,7 +9,7 @@ The target is a Lattice LFE5U-85F, speed grade 8, in the CABGA554 package. The d
 | Document | Contents |
 |---|---|
 | doc/specification.rst | units, formats, reorder rules, update pipeline, output path, links, crossings, budgets, verification and test plan |
-| doc/interface.rst | link protocols, pause and credit rules, event codes, flow close and reopen, collision outcomes, pin and bank plan, clocks and resets, QSPI commands and register map |
+| doc/interface.rst | link protocols, pause and credit rules, the DPU at a router core reset, event codes, flow close and reopen, collision outcomes, pin and bank plan, clocks and resets, QSPI commands and register map |
 | doc/design_review.rst | faults found in the plan, each with its fix and covering test |
 | doc/spec/ | the sections that the specification includes, one per unit or topic |
 | runs/ | records of the runs that decided something, with report excerpts |
@@ -110,7 +110,6 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Release 3.0 is not built.** With every service feature the design first packed into 101.5% of the device's logic cells, which CI's pack step did not catch (it now does). One shared set of lane checkers for the link in test brought it to 83,416 of 83,640 (99.7%), against 96.8% for release 2.1 (runs/device-fill-3.0.md). The place and route, the release runs and the closure of release 3.0 are still to come, and the next cuts are listed in that record. The features grew the units by far more than their sizing: the engine receiver by 28% of its LUT4 before the shared checker, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 21% and the retry store by 10.8% (flow/growth.sh, 19c915e against d5ac479).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **The service tests were not each seen to fail on their own.** The unit checks were run against about 50 planted copies (doc/spec/testplan.rst, Service units), but the script that planted them is not in the repository. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The maintenance state machine has no unit test.
-- **link_test_resets fails (listed miss).** The bench forgets the DPU's last slot when a core reset starts, so a slot that leaves just after the start sets it again and the new numbering from 0 reads as resends. The same race can reach reset_core. What the DPU must do at a router core reset is not in the interface document.
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
 - **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
