@@ -483,6 +483,8 @@ In reset_eng2 the engine sends frames of a flow that only the router knows from 
 
 The rule of the interface for a core reset was seen to matter in two runs by hand. A copy of the RTL in which the core reset only reloads the transmit pointers of the slot FIFO as a transmit reset does, so that the old slots are sent again under new numbers, failed reset_core and link_test_resets on the first slot after the notice (slot 21 and slot 15, not 0). A bench whose DPU is never told of the core reset failed link_test_resets, where slot 15 had been the last before the reset, with "slot 0 was resent with other content", and passed reset_core, where the last number before the reset lets slot 0 pass as new. The bench before the rule, which forgot the last slot when the core reset began, failed link_test_resets in the same way, because slot 15 left 4 ns after the start and set the number again.
 
+Results of ``make tb JOBS=6`` on commit 863e083, from a tree without changes: 127 passed and 1 failed, the listed miss sram_third (1,554 ns), in 9 min 39 s. link_test_resets passed with one slot taken after its core reset began and one slot discarded as a resend after its transmit reset, and reset_core, evl_prbs_resets, line_force_resets, maint_reset_core, ecc_resets, counter_after_reset and down_status passed with no slot after the start of their core resets. The plant slot_forget failed reset_tx on the resent slot (flow 950 saw number 12 twice).
+
 Engine-down corners
 ~~~~~~~~~~~~~~~~~~~
 
