@@ -10,7 +10,7 @@ RTL     := $(RTL_PKG) $(sort $(wildcard rtl/link/*.sv rtl/slice/*.sv rtl/sched/*
 LPF     := constraints/router.lpf
 VLT_WARN := -Wall flow/lint.vlt
 
-.PHONY: all ci lint unit ref-test tb synth pack pins mutants model ooc pnr release clean
+.PHONY: all ci lint unit ref-test tb synth pack pins mutants model ooc pnr release service-plants clean
 
 all: ci
 
@@ -55,6 +55,9 @@ model:
 
 ooc:
 	bash flow/ooc.sh $(BUILD)/ooc
+
+service-plants:
+	BUILD=$(BUILD) bash tests/service/plant.sh
 
 pnr: $(BUILD)/synth/$(TOP).json
 	NETLIST=$< bash flow/pnr.sh $(BUILD)/pnr $(SEED)

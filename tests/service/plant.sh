@@ -312,11 +312,11 @@ for i in "${!names[@]}"; do
   dir=$out/${names[$i]}
   result=$(cat "$dir/result" 2>/dev/null || echo "MISSED ${names[$i]} (no result)")
 
-  # other cases that failed on the copy and pass unplanted
+  # other cases that failed on the copy and not unplanted, without the testbench's own summary
   others=""
   if [ -f "$dir/failing" ]; then
     while read -r case; do
-      [[ " ${cases[$i]} " == *" $case "* ]] && continue
+      [[ " ${cases[$i]} ${benches[$i]} " == *" $case "* ]] && continue
       grep -qxF "$case" "$out/unplanted_${benches[$i]}/failing" 2>/dev/null && continue
       others="$others${others:+,} $case"
     done < <(sort -u "$dir/failing")
