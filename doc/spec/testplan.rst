@@ -1138,54 +1138,141 @@ Each of these checks was seen to fail on a copy of the RTL with one planted faul
      - link_prbs without its hold, behind engine_rx
      - eye_scan (busy low within 16 words of a clear). The counts stay clean, because in the testbench the crossing holds no word from before the move by the time of the clear, so only the busy check sees the missing hold
 
-Each check was seen to fail once on a copy of the merged RTL with one planted fault, built and run by hand outside the tree against the testbenches of this section (seed 1):
+Each check was seen to fail on a copy of the merged RTL with one planted fault, as rows of ``tests/service/plant.sh`` (commit 202d185, seed 1 for the link testbenches). A row copies rtl/, replaces the one line that holds its anchor, builds the unit testbench on the copy and runs the cases that it names. The row is caught only when every named case runs and fails. A copy that is unchanged or does not build, an anchor found on no line or on two, and a named case with no verdict all count as missed. Before the rows, the script builds each testbench on the unplanted RTL, and every named case must pass there.
+
+In that run the five testbenches were clean and all 40 rows were caught (45 passed, 0 failed). The script took 8 minutes with six jobs on one run and 12 on another, on a shared machine, so it runs outside CI with ``make service-plants``. Other cases that failed on a copy are given after "also".
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 25 40 35
 
-   * - Planted fault
+   * - Row
+     - Planted fault
      - Tests that failed
-   * - receiver: training request sent in place of the test request
-     - eye_scan
-   * - pause line: eleven test pulses, the test flag dropped, nine training pulses, a hold of 32 cycles
-     - pause_test_request, pause_train_request and pause_request_hold as each applies
-   * - transmitter: every lane from state 2^31 - 1, a wrong tap in one of the four bits, the bits of a cycle reversed
-     - evl_test (no PRBS-31 from the lane's state)
-   * - transmitter: slots taken during a test
+   * - rx_train_for_test
+     - receiver: the training request sent in place of the test request
+     - eye_scan (no test request of twelve pulses reached the engine)
+   * - pause_eleven_test_pulses
+     - pause line: eleven test pulses
+     - pause_test_request (11 pulses, expected 12), also pause_train_request and pause_request_hold
+   * - pause_test_flag_dropped
+     - pause line: the test flag dropped, so a test request goes out as a training request
+     - pause_test_request (8 pulses), also pause_train_request and pause_request_hold
+   * - pause_nine_train_pulses
+     - pause line: nine training pulses
+     - pause_train_request (9 pulses, expected 8)
+   * - pause_hold_32
+     - pause line: a hold of 32 cycles
+     - pause_request_hold (rise held 32 cycles)
+   * - evl_one_seed
+     - transmitter: every lane from state 2^31 - 1
+     - evl_test (no PRBS-31 from the lane's state on lane 2 of each link)
+   * - evl_wrong_tap
+     - transmitter: the second bit of each cycle from state bits 29 and 25
+     - evl_test (no PRBS-31 from the lane's state on every lane)
+   * - evl_bits_reversed
+     - transmitter: the four bits of a cycle reversed
+     - evl_test (no PRBS-31 from the lane's state on every lane)
+   * - evl_slots_in_test
+     - transmitter: slots taken during a test
      - evl_test (444 slots taken while link 1 sent PRBS)
-   * - transmitter: no preamble after a test
+   * - evl_no_preamble
+     - transmitter: no preamble after a test
      - evl_test (links disagree on the slot)
-   * - transmitter: the clock not forced, the lane levels reversed
-     - evl_test (samples off the forced levels)
-   * - register bus: VERSION minor 1
+   * - evl_clock_not_forced
+     - transmitter: the clock not forced
+     - evl_test (120 to 180 samples off the forced levels)
+   * - evl_levels_reversed
+     - transmitter: lanes 0 to 3 forced to the levels of lanes 3 to 0
+     - evl_test (400 to 600 samples off the forced levels)
+   * - version_minor_1
+     - register bus: VERSION minor 1
      - id_and_defaults
-   * - register bus: MAINT_QUIET reset 8,999, MAINT_QUIET 0 taken
+   * - quiet_reset_8999
+     - register bus: MAINT_QUIET reset 8,999
      - service_defaults, maintenance_registers, service_core_reset
-   * - register bus: a second LINK_TEST bit or a disabled link taken, LANE writes taken outside test mode, tap lane from the wrong address bits, LANE_ERRORS not saturated
-     - link_test_rules (and link_training for the LANE writes)
-   * - register bus: EVL_TEST or LINE_FORCE taken outside the empty state, leaving not clearing them
+   * - quiet_zero_taken
+     - register bus: MAINT_QUIET 0 taken
+     - maintenance_registers
+   * - link_test_two_bits
+     - register bus: two LINK_TEST bits taken at once
+     - link_test_rules
+   * - link_test_disabled
+     - register bus: a disabled link taken
+     - link_test_rules
+   * - lane_write_outside_test
+     - register bus: LANE writes taken outside test mode
+     - link_test_rules, link_training
+   * - tap_lane_bits
+     - register bus: tap lane from address bits 2 and 1
+     - link_test_rules (the tap write of LANE(1, 0))
+   * - lane_errors_unsaturated
+     - register bus: LANE_ERRORS not saturated
+     - link_test_rules
+   * - evl_test_outside_empty
+     - register bus: EVL_TEST taken outside the empty state
      - maintenance_test_modes
-   * - register bus: MARCH_CTRL taken while a march runs, a start without bit 0
+   * - line_force_outside_empty
+     - register bus: LINE_FORCE taken outside the empty state
+     - maintenance_test_modes
+   * - leaving_keeps_modes
+     - register bus: leaving not clearing EVL_TEST and LINE_FORCE
+     - maintenance_test_modes
+   * - march_ctrl_while_running
+     - register bus: MARCH_CTRL taken while a march runs
      - march_registers
-   * - register bus: no count clear pulse
+   * - march_start_without_bit0
+     - register bus: a start without bit 0
+     - march_registers
+   * - no_count_clear_pulse
+     - register bus: no count clear pulse
      - ecc_registers
-   * - register bus: the maintenance registers cleared by a host reset
+   * - host_reset_clears_maintenance
+     - register bus: the maintenance registers cleared by a host reset
      - service_core_reset
-   * - march: element 4 run upwards
+   * - element_4_upwards
+     - march: element 4 run upwards from MARCH_LAST
      - march_good (255 mismatches on the good part), march_stuck_bit, march_address_short
-   * - march: the failing address and bits of the last mismatch kept
+   * - last_mismatch_kept
+     - march: the failing address and bits of the last mismatch kept
      - march_address_short
-   * - march: one complement word for every line of the walk
+   * - one_walk_word
+     - march: one complement word for every line of the walk
      - march_walk_words, march_address_short (the walk passed the OR shorts of lines 3 and 6 and of 11 and 18)
-   * - march: not stopped when the empty state ends, started outside it, pass set by an SRAM reset
+   * - march_not_stopped
+     - march: not stopped when the empty state ends
+     - march_refused_and_stopped (still running after leaving)
+   * - march_outside_empty
+     - march: started outside the empty state by the core side
+     - march_refused_and_stopped (done set with no SRAM access, because the SRAM side still refuses)
+   * - march_pass_at_sram_reset
+     - march: pass set by an SRAM reset
      - march_refused_and_stopped
-   * - retry store: rebuild never ends
+   * - rebuild_never_ends
+     - retry store: rebuild never ends
      - every march test (free list not rebuilt)
-   * - retry store: injection fired on a pool write, on any queue, with one bit only, the count clear ignored, the armed state kept through a core reset
+   * - inject_on_pool_write
+     - retry store: injection fired on a pool write
+     - ecc_injection (armed state lost while queue 70 stayed on chip)
+   * - inject_any_queue
+     - retry store: injection fired on any queue
+     - ecc_injection (armed state lost on another queue's SRAM write)
+   * - inject_one_bit
+     - retry store: injection with one bit only
+     - ecc_injection (each double flip corrected), also ecc_count_saturates
+   * - count_clear_ignored
+     - retry store: the count clear ignored
+     - ecc_injection (queue 40 count 2 after its clear), also ecc_count_saturates
+   * - armed_through_core_reset
+     - retry store: the armed state kept through a core reset
      - ecc_injection
-   * - retry store: per-queue count not saturated
+   * - count_unsaturated
+     - retry store: per-queue count not saturated
      - ecc_count_saturates (4 after 260 flips)
+
+With every lane started from 2^31 - 1, only lane 2 of each link fails evl_test. From that state the generator's first two new bits are 0, so the sequences of lanes 1 and 3 are the sequence of lane 0 one and two bits later, and evl_test looks for each lane's sequence anywhere in its record (lanes 0, 1 and 3 were found from bits 83, 84 and 85). A check that the lanes of a link start within a bit of each other would catch the other two lanes.
+
+The script was seen to miss rows on a copy of it with seven bad rows: an anchor on two lines, an anchor on none, an unchanged copy, a copy that does not build, a named case that passes alone and beside one that fails (the hold of 32 cycles named with pause_test_request), and a named case with no verdict. It gave 1 passed, 8 failed, the one pass being the clean tb_slot_tx and the eighth failure the unplanted tb_pause_line, on which the misspelled case has no verdict either. A row name on the command line that the table lacks gives 0 passed, 1 failed.
 
 The one-complement walk is the walk of the specification before it was amended. On it march_address_short failed the specification's claim that the walk finds two shorted lines whatever MARCH_LAST is, which is why the amended walk carries the line number.
 
