@@ -299,6 +299,7 @@ CI tests
    * - credit_sweep
      - credit channels at N = 3, 5 and 7 ns (0 ns in every other test), twelve queues with a credit of 8 carrying 40 us of full-rate traffic, then every queue held while it receives exactly its credit
      - every held queue takes all 8 events, no event goes to the retry store, latency at most 1.5 us
+     - none
    * - counter_saturate
      - one flow takes 600 late completions on all five links, then 7 more after a read and clear
      - COUNT_READ gives 511, COUNT_READ_CLEAR 511, then 0, then 7, each equal to the model. A flow read afterwards leaves FLOW_ERRORS at zero

@@ -233,4 +233,4 @@ Testbench interface
 Unit tests
 ----------
 
-make -C ref test builds the library, runs the unit tests and every ref_ scenario, and checks that the runner rejects a scenario with a wrong expect line and one with an undecided record. The unit tests compare the table CRCs with bitwise references, check CRC-16 against the CCITT check value 0x29B1 and a frame value from an independent routine, check the credit syndrome against 1, x, x^7 and x^7 (x^3 + x + 1) reduced by hand, and flip every single bit of each frame (every pair and triple for the credit message). 2,000 random credit messages are checked at all seven wrong offsets. Model tests cover each classification case, the hash values, index collisions and table choice, store capacity, release runs inside and past the bitmap, skips, engine down and up, close and open, the timing rules and the checker's accounting. The unit tests run in about a second, and a clean build and run of the whole target takes about 20 s.
+make -C ref test builds the library, runs the unit tests and every ``ref_`` scenario, and checks that the runner rejects a scenario with a wrong expect line and one with an undecided record. The unit tests compare the table CRCs with bitwise references, check CRC-16 against the CCITT check value 0x29B1 and a frame value from an independent routine, check the credit syndrome against 1, x, x^7 and x^7 (x^3 + x + 1) reduced by hand, and flip every single bit of each frame (every pair and triple for the credit message). 2,000 random credit messages are checked at all seven wrong offsets. Model tests cover each classification case, the hash values, index collisions and table choice, store capacity, release runs inside and past the bitmap, skips, engine down and up, close and open, the timing rules and the checker's accounting. The unit tests run in about a second, and a clean build and run of the whole target takes about 20 s.
