@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-units="slice slice_loop counters sched sched_plant retry link host clock pins globals"
+units="slice slice_loop counters sched sched_plant retry link host clock pins globals maint maint_plant"
 logs=$(mktemp -d)
 declare -A codes
 
@@ -15,6 +15,9 @@ for unit in $units; do
   if [[ $unit == sched_plant ]]; then
     build=$build/sched/mutate
     command=(tests/sched/mutate.sh hold_fifo_ignored)
+  elif [[ $unit == maint_plant ]]; then
+    build=$build/maint
+    command=(tests/maint/plant.sh settle_short rebuild_before_empty leave_without_busy)
   fi
 
   if [[ -f ${command[0]} ]]; then
