@@ -1189,4 +1189,185 @@ Each check was seen to fail once on a copy of the merged RTL with one planted fa
 
 The one-complement walk is the walk of the specification before it was amended. On it march_address_short failed the specification's claim that the walk finds two shorted lines whatever MARCH_LAST is, which is why the amended walk carries the line number.
 
-Not covered here: the maintenance state machine itself (the top level drives it), the snapshot age of at most 1 us, the LINK_TEST refusal of a bit set while another link is in test when the written value has a single bit, and a rebuild that finds events in the store, which the maintenance state does not allow, so a rebuild with no effect on an empty store would pass.
+Not covered here: the snapshot age of at most 1 us, the LINK_TEST refusal of a bit set while another link is in test when the written value has a single bit, and a rebuild that finds events in the store, which the maintenance state does not allow, so a rebuild with no effect on an empty store would pass.
+
+Maintenance state machine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/maint/tb_maint.sv`` drives ``rtl/top/maintenance.sv`` alone at its default settle length of 256, and ``tests/maint/run.sh`` lints the unit, builds the bench with Verilator and runs it. The bench stands in for the retry store with a rebuild_busy that rises on the edge after the rebuild pulse and stays high for 1, 40 or 600 cycles, as the store gives it. Every case starts with a reset from the state in which the previous case ended.
+
+A monitor checks every edge of every case:
+
+* only the transitions of the state table. A request and a withdrawal are acted on at the first edge that samples them, so a withdrawal gives service from pausing and from draining before empty was reached, and leaving from empty and from draining after it.
+* no move to draining before MAINT_QUIET cycles without an arrival, and none to empty before 256 cycles with path_idle, links_idle and store_empty all high. The runs are counted at the unit's inputs. A move may come up to two edges after its run ends, never before.
+* pause high in every state but service, and hold high in draining, empty and leaving. The leaving row of the state table names only what differs from empty, so we read it as holding the skips and scans too.
+* one rebuild cycle in a visit that goes through leaving, none in any other visit and none from a reset.
+* leaving ends only after rebuild_busy has been high and is low again.
+* seen bits 1 to 3 follow path_idle, links_idle and store_empty with at most one edge of lag. The quiet bit is never set before MAINT_QUIET cycles without an arrival and is set one edge after.
+* no unknown output after the first reset. This acts only under a four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Test
+     - Drives and checks
+   * - request_to_pausing
+     - 1,000 cycles of service with the path idle and MAINT_QUIET 1, then a request gives pausing on the next edge
+   * - pausing_held
+     - arrivals 49 cycles apart keep pausing for 2,000 cycles with MAINT_QUIET 900
+   * - quiet_boundary_1, _7, _900
+     - six runs of MAINT_QUIET - 1 cycles between arrivals keep pausing. A run of exactly MAINT_QUIET cycles followed at once by an arrival gives draining within two edges, and arrivals in draining change nothing
+   * - quiet_latency
+     - with no further arrival, draining within two edges of the 300th quiet cycle
+   * - quiet_longest
+     - MAINT_QUIET 1,048,575: still pausing after 1,048,573 quiet cycles, draining at the end of the run, and the quiet bit set for 1,000 edges more
+   * - settle_continuous
+     - still draining after 255 idle cycles, empty within two edges of the 256th, and empty while the path stays idle
+   * - settle_boundary_255
+     - three runs of exactly 255 idle cycles, each ended by one busy cycle of another input, must not give empty
+   * - settle_boundary_256
+     - three runs of exactly 256 idle cycles, ended the same way, give empty within two edges of the run's end, then draining
+   * - settle_restart
+     - six runs of 254 idle cycles, each ended by one busy cycle of the inputs in turn, and 200 cycles of alternate idle and busy keep draining, and a full run then gives empty. The runs are one short of settle_boundary_255, so the case checks the restart alone
+   * - empty_to_draining
+     - one busy cycle of each input in turn gives draining within two edges and empty again after a full run. Arrivals with the path idle leave the state in empty
+   * - withdraw_pausing
+     - a withdrawal in pausing gives service on the next edge and no rebuild pulse
+   * - withdraw_draining
+     - a withdrawal 100 idle cycles into draining gives service on the next edge, no rebuild pulse and service for 300 cycles
+   * - withdraw_at_empty
+     - a withdrawal sampled on the edge that enters empty in a reference run gives service with no rebuild pulse, which is the collision row of the interface document. One sampled an edge later gives leaving and one pulse
+   * - leave_busy_1, _40, _600
+     - a withdrawal in empty gives leaving on the next edge and one pulse. Pause and hold stay high until service, which comes after rebuild_busy falls and within 16 edges of it, with no second pulse
+   * - leave_from_draining
+     - empty, then one input busy gives draining, and a withdrawal there gives leaving and one pulse
+   * - second_request
+     - after a visit through leaving, the next request withdrawn in draining returns to service with no pulse
+   * - request_in_leaving
+     - a request written during leaving: leaving ends as before, then service, and pausing on the next edge
+   * - outputs_per_state
+     - all five states visited, with the state value, pause and hold read in each
+   * - seen_bits
+     - each idle input alone, all three and none, with the seen bits read two edges later. With MAINT_QUIET 50 the quiet bit is clear after the 50th quiet cycle, set on the next edge and clear again after an arrival
+   * - seen_bits_draining
+     - 100 edges of mixed inputs and arrivals in draining, judged by the monitor
+   * - reset_in_service, _pausing, _draining, _empty, _leaving
+     - a reset of one edge in each state (in leaving with rebuild_busy high) gives service on that edge with pause and hold low, service for 700 edges after it and no pulse from the reset, and then a whole visit to empty
+   * - request_first_cycle
+     - a request in the first cycle after a reset gives pausing on the next edge, then draining
+   * - request_through_reset
+     - a request held through a reset of three edges in empty: service through the reset, no pulse, and pausing on the first edge after it
+
+On commit e9d2abd ``tests/maint/run.sh`` gives 31 passed and 1 failed: the lint and 30 cases pass, and settle_boundary_255 fails. ``flow/run_units.sh`` gives 614 passed and 3 failed there, the two listed misses of the retry store and settle_boundary_255. The bench was also run once by hand under Icarus 13, with the same result and no unknown output, and there a copy whose state register is not reset fails with unknown outputs after reset.
+
+settle_boundary_255 fails because the RTL takes 255 idle cycles as a settled path, where the specification (Maintenance state) asks for 256. The unit registers the three inputs into idle and counts idle cycles in an 8-bit count that settles at its all-ones value, 255. The register delays the count by one edge but adds no cycle to it. We leave the RTL as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs idle on edges
+     - Next edge
+     - RTL
+     - Specification
+   * - 1 to 255
+     - busy
+     - empty after edge 257, draining again after edge 258
+     - stays draining
+   * - 1 to 256
+     - busy
+     - empty after edge 257, draining again after edge 258
+     - empty
+   * - 1 onwards
+     - idle
+     - empty after edge 257
+     - empty
+
+Each check was seen to fail on a copy of the unit with one planted fault. ``tests/maint/plant.sh`` runs the unplanted copy and every fault side by side, and counts a fault as caught only when a case that passes on the unplanted copy fails, because settle_boundary_255 fails there already. The script fails when a fault's text is not found exactly once, when a copy does not build, or when no further case fails, and each of these was seen on a temporary copy of the script. On commit e9d2abd all 24 faults were caught in 4 min 13 s, seven copies at a time on 15 cores. That is too long for CI, so ``flow/run_units.sh`` runs settle_short, rebuild_before_empty and leave_without_busy, and the whole list is run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Fault
+     - Planted
+     - Cases that failed
+   * - settle_short
+     - empty after 254 idle cycles
+     - settle_restart
+   * - settle_two_long
+     - empty after 257 idle cycles, three edges after the 256th
+     - settle_continuous, settle_boundary_256, settle_restart
+   * - settle_paused
+     - a busy cycle pauses the idle count in place of restarting it
+     - settle_restart, settle_boundary_256, empty_to_draining and 6 more
+   * - idle_without_links
+     - links_idle left out of the idle test
+     - settle_restart, empty_to_draining
+   * - quiet_greater
+     - quiet taken as more than MAINT_QUIET cycles
+     - quiet_boundary_1, _7, _900 and 25 more
+   * - quiet_one_early
+     - quiet taken after MAINT_QUIET - 1 cycles
+     - quiet_boundary_1, _7, _900, seen_bits, request_to_pausing
+   * - quiet_wraps
+     - the quiet count wraps in place of saturating
+     - quiet_longest
+   * - pausing_keeps_request
+     - a withdrawal in pausing ignored
+     - withdraw_pausing
+   * - draining_withdraw_leaves
+     - a withdrawal in draining always goes to leaving
+     - withdraw_draining, withdraw_at_empty, second_request
+   * - empty_stays
+     - no return from empty to draining
+     - empty_to_draining, leave_from_draining, settle_boundary_256
+   * - reached_kept
+     - the reached flag kept from one request to the next
+     - second_request
+   * - no_rebuild
+     - no rebuild pulse
+     - leave_busy_1, _40, _600 and 6 more
+   * - rebuild_before_empty
+     - a pulse on a withdrawal in draining before empty was reached
+     - withdraw_draining, withdraw_at_empty, second_request
+   * - rebuild_twice
+     - a second pulse in the first leaving cycle
+     - leave_busy_1, _40, _600 and 6 more
+   * - rebuild_in_pausing
+     - a pulse on any withdrawal
+     - withdraw_pausing, withdraw_draining, withdraw_at_empty, second_request
+   * - leave_without_busy
+     - leaving ends after eight cycles whatever rebuild_busy is
+     - leave_busy_40, _600 and 6 more
+   * - leave_without_linger
+     - leaving ends at the first cycle with rebuild_busy low, before it rises
+     - leave_busy_1, _40, _600 and 5 more
+   * - hold_in_pausing
+     - hold high in pausing
+     - pausing_held, outputs_per_state and 27 more
+   * - hold_not_leaving
+     - hold low in leaving
+     - leave_busy_1, _40, _600, outputs_per_state and 5 more
+   * - pause_not_leaving
+     - pause low in leaving
+     - leave_busy_1, _40, _600, outputs_per_state and 5 more
+   * - seen_swapped
+     - the links and store bits of seen exchanged
+     - seen_bits, seen_bits_draining and 3 more
+   * - reset_to_leaving
+     - a reset in empty goes to leaving
+     - reset_in_empty, and 8 more through the reset that starts each case
+   * - reset_rebuilds
+     - a reset in empty pulses rebuild
+     - reset_in_empty, and 8 more through the reset that starts each case
+   * - reset_one_late
+     - the state held in service for one edge after a reset
+     - request_first_cycle, request_through_reset
+
+This bench leaves out:
+
+* rebuild_busy rising later than one edge after the pulse. The unit trusts it after eight leaving cycles, and the specification gives no figure.
+* whether the quiet count may start before the request. The specification asks only for MAINT_QUIET cycles without a completion, and the unit counts from the last arrival or reset, service included. Every case has an arrival on the request edge.
+* MAINT_QUIET changed during pausing.
+* the top-level signals that feed the unit (the arrival and the three idle inputs), which only the top-level maintenance tests exercise.
