@@ -1355,31 +1355,9 @@ A monitor checks every edge of every case:
    * - request_through_reset
      - a request held through a reset of three edges in empty: service through the reset, no pulse, and pausing on the first edge after it
 
-On commit e9d2abd ``tests/maint/run.sh`` gives 31 passed and 1 failed: the lint and 30 cases pass, and settle_boundary_255 fails. ``flow/run_units.sh`` gives 614 passed and 3 failed there, the two listed misses of the retry store and settle_boundary_255. The bench was also run once by hand under Icarus 13, with the same result and no unknown output, and there a copy whose state register is not reset fails with unknown outputs after reset.
+The first run of the bench, on the RTL of e9d2abd, gave 31 passed and 1 failed: settle_boundary_255 failed, because the RTL took 255 idle cycles as a settled path where the specification (Maintenance state) asks for 256. The unit registers the three inputs into idle and counted the idle cycles in an 8-bit count that settled at its all-ones value, so the register delayed the count by an edge but added no cycle to it. A run of idle inputs on edges 1 to 255 then gave empty after edge 257. The count is now 9 bits and settles at 256, and ``tests/maint/run.sh`` gives 32 passed and 0 failed. The bench was also run once by hand under Icarus 13 on e9d2abd, with no unknown output, and there a copy whose state register is not reset fails with unknown outputs after reset.
 
-settle_boundary_255 fails because the RTL takes 255 idle cycles as a settled path, where the specification (Maintenance state) asks for 256. The unit registers the three inputs into idle and counts idle cycles in an 8-bit count that settles at its all-ones value, 255. The register delays the count by one edge but adds no cycle to it. We leave the RTL as it is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Inputs idle on edges
-     - Next edge
-     - RTL
-     - Specification
-   * - 1 to 255
-     - busy
-     - empty after edge 257, draining again after edge 258
-     - stays draining
-   * - 1 to 256
-     - busy
-     - empty after edge 257, draining again after edge 258
-     - empty
-   * - 1 onwards
-     - idle
-     - empty after edge 257
-     - empty
-
-Each check was seen to fail on a copy of the unit with one planted fault. ``tests/maint/plant.sh`` runs the unplanted copy and every fault side by side, and counts a fault as caught only when a case that passes on the unplanted copy fails, because settle_boundary_255 fails there already. The script fails when a fault's text is not found exactly once, when a copy does not build, or when no further case fails, and each of these was seen on a temporary copy of the script. On commit e9d2abd all 24 faults were caught in 4 min 13 s, seven copies at a time on 15 cores. That is too long for CI, so ``flow/run_units.sh`` runs settle_short, rebuild_before_empty and leave_without_busy, and the whole list is run by hand.
+Each check was seen to fail on a copy of the unit with one planted fault. ``tests/maint/plant.sh`` runs the unplanted copy and every fault side by side, and counts a fault as caught only when a case that passes on the unplanted copy fails, which kept the count honest while settle_boundary_255 failed there. The script fails when a fault's text is not found exactly once, when a copy does not build, or when no further case fails, and each of these was seen on a temporary copy of the script. With the 256-cycle count all 24 faults were caught, seven copies at a time on 15 cores (4 min 13 s on e9d2abd under load). That is too long for CI, so ``flow/run_units.sh`` runs settle_short, rebuild_before_empty and leave_without_busy, and the whole list is run by hand. The settle rows below are from the run with the 256-cycle count, the others from e9d2abd, where each fault also failed the cases named (the later run fails a few more cases on some faults).
 
 .. list-table::
    :header-rows: 1
@@ -1389,10 +1367,10 @@ Each check was seen to fail on a copy of the unit with one planted fault. ``test
      - Planted
      - Cases that failed
    * - settle_short
-     - empty after 254 idle cycles
-     - settle_restart
+     - empty after 255 idle cycles
+     - settle_boundary_255
    * - settle_two_long
-     - empty after 257 idle cycles, three edges after the 256th
+     - empty after 257 idle cycles
      - settle_continuous, settle_boundary_256, settle_restart
    * - settle_paused
      - a busy cycle pauses the idle count in place of restarting it

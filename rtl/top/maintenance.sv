@@ -41,9 +41,10 @@ module maintenance #(
   // An event between two of the observed points, or in a scheduler's park FIFO while its
   // queue drains (at most 128 cycles), shows nowhere, so the path must stay idle for SETTLE
   // cycles in a row before it counts as empty.
-  logic                      idle;
-  logic [$clog2(SETTLE)-1:0] settle;
-  logic                      settled;
+  // settle counts one per idle cycle of the inputs, through the idle register
+  logic                        idle;
+  logic [$clog2(SETTLE+1)-1:0] settle;
+  logic                        settled;
 
   always_ff @(posedge clk) begin
     idle <= path_idle && links_idle && store_empty;
@@ -52,7 +53,7 @@ module maintenance #(
     else if (!settled) settle <= settle + 1'b1;
   end
 
-  assign settled = settle == '1;
+  assign settled = int'(settle) == SETTLE;
 
   // STATE
   // A request withdrawn before the empty state was reached returns to service at once, since

@@ -43,10 +43,9 @@ PY
 plant baseline
 
 plant settle_short \
-  "assign settled = settle == '1;" "assign settled = settle == 8'd254;"
+  "assign settled = int'(settle) == SETTLE;" "assign settled = int'(settle) == SETTLE - 1;"
 plant settle_two_long \
-  "logic [\$clog2(SETTLE)-1:0] settle;" "logic [\$clog2(SETTLE):0] settle;" \
-  "assign settled = settle == '1;" "assign settled = settle == 9'd257;"
+  "assign settled = int'(settle) == SETTLE;" "assign settled = int'(settle) == SETTLE + 1;"
 plant settle_paused \
   "if (rst || !idle) settle <= '0;
     else if (!settled) settle <= settle + 1'b1;" \
