@@ -43,6 +43,8 @@ Other targets, run outside CI:
 | make pnr SEED=n | full place and route on one seed, with a placement PNG and the clock, crossing and global sink checks |
 | make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions, coverage, four-state run, netlist smoke test, models |
 | flow/growth.sh OUT BEFORE AFTER | each unit synthesized alone on two trees, fails on growth above a tenth |
+| make service-plants | the 40 planted faults of the release 3.0 service unit tests (tests/service/plant.sh), each against the unit cases that must fail on it, 8 to 12 min |
+| bash tests/maint/plant.sh | the 24 planted faults of the maintenance state machine; CI runs three of them |
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, rumur, g++ and librsvg2-bin.
 
@@ -109,7 +111,8 @@ Out of context, each unit against a third above its clock (two seeds):
 
 - **Release 3.0 is not built.** With every service feature the design first packed into 101.5% of the device's logic cells, which CI's pack step did not catch (it now does). One shared set of lane checkers for the link in test brought it to 83,416 of 83,640 (99.7%), against 96.8% for release 2.1 (runs/device-fill-3.0.md). The place and route, the release runs and the closure of release 3.0 are still to come, and the next cuts are listed in that record. The features grew the units by far more than their sizing: the engine receiver by 28% of its LUT4 before the shared checker, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 21% and the retry store by 10.8% (flow/growth.sh, 19c915e against d5ac479).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
-- **The service tests were not each seen to fail on their own.** The unit checks were run against about 50 planted copies (doc/spec/testplan.rst, Service units), but the script that planted them is not in the repository. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The maintenance state machine has no unit test.
+- **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. evl_test catches a transmitter that seeds every lane from 2^31 - 1 only on lane 2 of each link, because it searches each lane's record for the sequence and finds lanes 1 and 3 a bit or two later. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
+- **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
 - **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
@@ -128,12 +131,12 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The down bounds can outlast the failure.** They stay after the rejoin until the counts are within the normal bounds, and traffic that keeps a slice above 256 held keeps them for as long. STATUS bit 10 shows them and alert bit 17 marks their start. Alert bit 17 is also set after every reset, because the links start down, so the board controller clears it once the links are up.
 - **Engine-down naming at a quick rejoin.** An engine that rejoins and fails again within a few cycles could be named twice to one flow. A rejoin takes about 100 us with training. Scans passed over during a lap run up to one walk late.
 - **The engine-down checks rest partly on the slice.** The slice unit testbench takes the engines still to come from the slice (walk_ahead, sweep_behind4), so it does not check that rule on its own. The top-level tests check every flow's naming against the reference model. A random stress of the walker with all five engines failing and rejoining was run once on a copy of the slice testbench and is not kept. The Murphi message model covers the lap rule with one flow of four completions, cut to finish in five minutes, and two flows with two failures are not covered.
-- **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and the device has three to spare.
+- **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and since release 3.0 every block RAM of the device is used.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. The unit testbench now drives all three and passes up to 0.5 ns of added clock skew. It fails from 0.6 ns.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in eight steps of 8,192 cycles, so LINK_CRC_LIMIT errors within 57,344 cycles always retrain, errors 65,536 cycles or more apart never count together, and between the two it depends on where the steps fall (doc/interface.rst).
 - **The device is 93% full.** Each engine receiver grew by about 520 logic cells with training, against an estimate of 150, and the device held 77,868 of 83,640 logic cells (93%) after placement in release 2.0. The CRC window adds 335 flip-flops and the lap walker and age rule about 1,000 LUT4.
-- **Block RAM headroom is 3** (205 of 208).
-- **Resource estimates exceeded.** A slice takes about 8,900 LUT4 and 65 block RAMs against 7,000 and 34, the retry store 18 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
+- **No block RAM is free** (208 of 208). The pipeline copies of the slices' waiting maps took the two free ones and the two of the counter totals, which moved to LUT RAM (runs/device-fill-3.0.md).
+- **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
 - **The QSPI chip select budget rests on an old route.** The select path to the SCK-side resets (5.990 ns) comes from the release 1.0 route, because later routes did not record it, and the frame-enable path, which matters for the first frame after a host reset, is in no route record (limit 9.414 ns). The end of a frame limits N to 9.201 ns with the controller's assumed 10 ns hold of the select, below the 12.425 ns of the read data (doc/spec/io_timing.rst, Chip select).
 - **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count or the counter pipeline (doc/spec/models.rst).
