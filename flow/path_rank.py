@@ -116,8 +116,9 @@ class Report:
         return None
 
     def endpoints(self):
-        # The report names the launch clock once per net, so an endpoint with two arrivals for
-        # this capture clock cannot be attributed and stops the run.
+        # The report names the launch clock once per net. An endpoint with several arrivals for
+        # this capture clock keeps the latest when they share one launch clock, and stops the run
+        # when they do not, because the arrivals cannot then be told apart.
         entries = collections.defaultdict(list)
         for net in self.nets:
             for end in net.get("endpoints", []):
@@ -126,10 +127,12 @@ class Report:
         found = {}
         crossing = 0
         for key, seen in entries.items():
-            if len(seen) > 1:
+            launches = {net.get("event") for net, _ in seen}
+            if len(launches) > 1:
                 raise InputError(f"{self.path}: endpoint {key[0]}.{key[1]} has {len(seen)} arrivals "
-                                 f"for {self.clock}, so their launch clocks are unknown")
-            net, end = seen[0]
+                                 f"for {self.clock} from {len(launches)} launch clocks, so they "
+                                 f"cannot be told apart")
+            net, end = max(seen, key=lambda item: item[1]["delay"][1])
             if net.get("event") != self.event:
                 crossing += 1
                 continue
@@ -844,6 +847,11 @@ def self_test(cases):
     data["detailed_net_timings"][2]["endpoints"][0]["delay"] = [1.5, 2.2]
     data["fmax"]["$glbnet$clk"]["achieved"] = 1000.0 / 2.2
     variants["path_rank_other_critical"] = json.dumps(data)
+    data = json.loads(original)
+    other = dict(data["detailed_net_timings"][0], event="posedge $glbnet$sram_core_clk",
+                 endpoints=[dict(data["detailed_net_timings"][0]["endpoints"][0])])
+    data["detailed_net_timings"].append(other)
+    variants["path_rank_two_launches"] = json.dumps(data)
     with tempfile.TemporaryDirectory() as folder:
         for name, content in variants.items():
             path = os.path.join(folder, name + ".json")
@@ -852,6 +860,20 @@ def self_test(cases):
             status, text = attempt(path, "--check")
             detail = text.strip().splitlines()[-1].replace(folder + os.sep, "")
             outcome(name, status != 0, f"rejected, {detail}" if status != 0 else "accepted")
+
+        # Two arrivals of one launch clock at one endpoint, as nextpnr reports for a net that
+        # reaches the endpoint twice, keep the later one. An earlier copy goes first, so taking
+        # the first would differ from the SDF.
+        data = json.loads(original)
+        net = data["detailed_net_timings"][0]
+        net["endpoints"].insert(0, dict(net["endpoints"][0], delay=[1.0, 1.0]))
+        path = os.path.join(folder, "path_rank_two_arrivals.json")
+        with open(path, "w") as handle:
+            handle.write(json.dumps(data))
+        status, text = attempt(path, "--check", "--sdf", sdf)
+        good = status == 0 and "worst difference 0.000 ns; 0 endpoints not reached" in text
+        outcome("path_rank_two_arrivals", good, "the later arrival kept" if good else
+                f"status {status}, {text.strip().splitlines()[-1] if text.strip() else ''}")
 
         # a route 50 ps longer than nextpnr timed it
         with open(sdf) as handle:
