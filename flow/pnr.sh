@@ -23,8 +23,9 @@ cp flow/floorplan.py "$out/floorplan.py"
 start=$SECONDS
 export PLACEMENT_CSV=$out/placement.csv FLOORPLAN_CSV=$out/floorplan.csv CLOCK_ROUTES=$out/clock_routes.txt
 status=0
-# A seed whose placer has not finished in 90 minutes is stopped and fails for want of a report.
-timeout 5400 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A seed that has not finished in two hours is stopped and fails for want of a report. At 97.6% of
+# the logic cells the routes of release 3.0 took up to 90 minutes with two release runs side by side.
+timeout 7200 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/router.lpf \
   --placer static --seed "$seed" \
   --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/clock_routes.py \
