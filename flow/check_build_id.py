@@ -9,7 +9,8 @@ import sys
 
 # The host read multiplexer is evaluated for each register with the bus state fixed, in three
 # values, from the flip-flops that hold the decode to the D inputs of retire_value.
-FIXED = {"host.bus_state": 2, "host.bus_write": 0, "host.page_hit": 0, "host.upper_hit": 1, "host.counter_hit": 0}
+FIXED = {"host.bus_state": 2, "host.bus_write": 0, "host.page_hit": 0, "host.upper_hit": 1, "host.counter_hit": 0,
+         "host.march_hit": 0, "host.errors_hit": 0}
 
 
 def main():

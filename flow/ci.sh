@@ -64,6 +64,10 @@ step() {
 }
 
 # synthesis takes about six minutes, so it runs beside the simulations
+# The checkout's commit and state are kept for the identity check, because the runs below may
+# leave files in the tree.
+commit=$(git rev-parse HEAD 2>/dev/null || echo none)
+dirty=$( [[ -z $(git status --porcelain 2>/dev/null) ]] && echo 0 || echo 1 )
 make -s synth >"$LOGS/synth.bg" 2>&1 &
 synth_job=$!
 
@@ -80,6 +84,7 @@ step units   bash flow/run_units.sh
 step tb      make -s tb JOBS=$tb_jobs
 step trainoff env JOBS=$tb_jobs bash tests/top/train_off.sh
 step synth   wait_for_synth
+step identity python3 flow/check_build_id.py "$BUILD/synth/router_top.json" "$commit" "$dirty"
 step pins    bash flow/check_pins_ci.sh
 step paths   python3 flow/path_rank.py --self-test tests/cases
 step pack    make -s pack

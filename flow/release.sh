@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${1:-build/release}
 seeds=${2:-1 2 3 4}
 jobs=${JOBS:-4}
-steps=${STEPS:-checkout synth pins pin_lines pnr bitstream full coverage fourstate netlist model}
+steps=${STEPS:-checkout synth pins identity pin_lines pnr bitstream full coverage fourstate netlist model}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 summary=$out/summary.md
@@ -69,6 +69,15 @@ if wanted pins; then
     record pins PASS "$(tail -1 "$out/pins.log")"
   else
     record pins FAIL "$(tail -1 "$out/pins.log")"
+  fi
+fi
+
+# BUILD_COMMIT and BUILD_FLAGS read back from the netlist match the checkout.
+if wanted identity; then
+  if run_step identity python3 flow/check_build_id.py "$netlist"; then
+    record identity PASS "$(grep -m1 '^netlist:' "$out/identity.log" | sed 's/^netlist: //')"
+  else
+    record identity FAIL "$(tail -1 "$out/identity.log")"
   fi
 fi
 
@@ -202,7 +211,7 @@ if wanted bitstream; then
 fi
 
 # SUMMARY
-all="checkout synth pins pnr bitstream full coverage fourstate netlist model"
+all="checkout synth pins identity pnr bitstream full coverage fourstate netlist model"
 for step in $all; do
   wanted "$step" || record "$step" FAIL "not run in this release"
 done
