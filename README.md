@@ -50,13 +50,13 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md), release 2.0 is commit 34cfc6e (runs/release-2.0.md) and release 2.1 is commit 19c915e (runs/release-2.1.md). The repository holds no release tag, so a release is named by its commit. Each of the three later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins. Release 2.1 closes the engine-down corners and the review cases that had no test, and gives sample_clk 5% on every seed.
+Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md), release 2.0 is commit 34cfc6e (runs/release-2.0.md), release 2.1 is commit 19c915e (runs/release-2.1.md) and release 3.0 is commit 2ef5c5b (runs/release-3.0.md). The repository holds no release tag, so a release is named by its commit. Each of the four later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins. Release 2.1 closes the engine-down corners and the review cases that had no test, and gives sample_clk 5% on every seed. Release 3.0 adds the bring-up and field service features on the same pins.
 
 Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done.
 
 Release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once per wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The credit receiver registers its edge decode and the slices store each event's link group with it, which took the sample_clk and core paths of the candidate's reports off the limit. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree, and the retry runs still miss 1.5 us after four attempts.
 
-The tree since release 2.1 adds the bring-up and field service features of release 3.0 (doc/spec/service.rst): a PRBS-31 test mode of one engine link with per-lane taps and error counts for an eye scan, a maintenance state that pauses the engines and empties the output path, PRBS-31 and forced levels on the event links, a register of the raw credit and pause line levels, an SRAM march test with an address walk, ECC error injection with per-queue double-error counts, and the build's commit in BUILD_COMMIT. Each has its top-level tests through the register bus and unit tests, written from the specification. Release 3.0 is not built: the whole design packs into 99.7% of the device's logic cells (runs/device-fill-3.0.md), and its place and route has not yet passed.
+Release 3.0 adds the bring-up and field service features (doc/spec/service.rst): a PRBS-31 test mode of one engine link with per-lane taps and error counts for an eye scan, a maintenance state that pauses the engines and empties the output path, PRBS-31 and forced levels on the event links, a register of the raw credit and pause line levels, an SRAM march test with an address walk, ECC error injection with per-queue double-error counts, and the build's commit in BUILD_COMMIT. Each has its top-level tests through the register bus and unit tests, written from the specification, and the maintenance state machine has a unit test of its own. The features first left the design over the device. The pipeline copies of the slices' waiting maps now sit in block RAM, which brought the packed design to 97.6% of the logic cells and uses every block RAM (runs/device-fill-3.0.md). doc/interface.rst now says what the DPU does at a router core reset, which the bench follows.
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -64,12 +64,12 @@ Each figure below names the commit of the tree it was measured on and the record
 
 | Target | Status | Figure | From |
 |---|---|---|---|
-| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 19c915e, runs/release-2.1.md |
-| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 19c915e, runs/release-2.1.md |
-| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 19c915e, runs/release-2.1.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reaches 1,554 ns at CI length (1 of 9,587 over). Known issue, four attempts | 19c915e, runs/release-2.1.md; runs/sram-latency.md |
+| 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
+| the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
+| 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reaches 1,554 ns at CI length (1 of 9,587 over). Known issue, four attempts. Release 3.0 gives the same full-length figures | 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
-| timing met on every clock with real I/O | met | release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
+| timing met on every clock with real I/O | met | release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 2ef5c5b and 50aee02, runs/release-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
 Other results:
 
@@ -78,19 +78,21 @@ Other results:
 | CI (bash .ci/run) in a clean clone with an empty HOME | 805 passed, 0 failed, 4 known misses (sram_third at CI length, link_test_resets and the two retry share cases): lint, reference model (80), 582 unit checks with the service units, the global sink check and the T3 plant, 127 top-level tests with scenarios and plants, the training-off check, synthesis, pins, path ranking, packing with the device fill check and 5 planted bugs; 14 min 27 s with two place and route runs beside it (the top-level step took 323 s on eight cores against 675 s on two for 911805e) | 7a4caaa |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
-| global clock sinks | every sink of all eleven globals reached on the eight release routes and the four of 3808ba4; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
-| Murphi models (make model) | 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant | 6b1e045, 342ec93 and 3808ba4; 15127f4 and 19c915e |
+| global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
+| Murphi models (make model) | 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant | 6b1e045, 342ec93 and 3808ba4; 15127f4, 19c915e and 2ef5c5b |
 | planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
 | ANY ways in the required traffic | none formed and no in-order completion reclassified in spread_early, hot_flow_early, queue_held_full and both retry runs at full length; any_ways 96 ANY ways and 277 reclassified | 5606f79, runs/any-ways.md; 15127f4 |
-| top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4) and 96.2% (2.1) of RTL lines | 6b1e045, 342ec93, 3808ba4, 19c915e |
-| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93, 3808ba4, 19c915e |
-| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency | 6b1e045, 342ec93, 3808ba4, 19c915e |
+| top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4), 96.2% (2.1) and 97.1% (3.0) of RTL lines | 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b |
+| four-state run after reset | 9 of 9 output groups never unknown after their reset | 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b |
+| gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency | 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; on 15127f4 sram_third's backlog falls by 0.3 records over the second half while its pause time rises 3,135 ns, and sram_third_rotate's backlog rises 1.0 record while its pause time falls 1,143 ns, within the growth checks | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, runs/device-fill-3.0.md |
+| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features before the fit: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%), and 83,784 (100.2%) in CI of d1c402e. 3.0: 57,773 LUT4, 4,838 CCU2C, 41,056 FF, 208 DP16KD, 81,657 logic cells (97.6%) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, d1c402e, 2ef5c5b, runs/device-fill-3.0.md, runs/release-3.0.md |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
-| growth of each unit from 3808ba4 to this tree | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
-| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e |
-| bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of release 2.1 (1,890,426, 1,923,570, 1,932,382 and 1,969,465 bytes) | f3233bb, 34cfc6e, 3808ba4, 19c915e |
+| growth of each unit from 3808ba4 to release 2.1 | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
+| growth of each unit from release 2.1 to 3.0 | engine receiver LUT4 +15.4%, retry store LUT4 +10.8% and FF +11.3%, event transmitter LUT4 +33.1% and FF +81.4%, register bus LUT4 +16.0%, slice LUT4 -4.0% and block RAM 65 to 67, register bus block RAM 8 to 6; no tenth limit applies to this release | 19c915e against 50aee02, runs/release-3.0.md |
+| pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
+| bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of releases 2.1 and 3.0 (1,890,426, 1,923,570, 1,932,382, 1,969,465 and 1,978,859 bytes) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
+| build identity | BUILD_COMMIT and BUILD_FLAGS read back from the synthesized netlist by flow/check_build_id.py give the checkout's commit, in CI and in make release; the check fails against another commit | 2ef5c5b (release netlist), da5b5ee |
 
 Out of context, each unit against a third above its clock (two seeds):
 
@@ -99,6 +101,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | reorder slice | 120 MHz | 111.5 MHz | 108.0 MHz | 12d5c62, runs/slice-ooc.md |
 | reorder slice with the error counts | 120 MHz | 110.8 MHz | 109.9 MHz | 6210ec7, runs/slice-ooc.md |
 | reorder slice with the lap walker and the age rule | 120 MHz | 106.99 MHz | 110.12 MHz | 6b3836e, runs/slice-ooc.md run 48 |
+| reorder slice, waiting map's pipeline copy in block RAM | 120 MHz | 108.30 MHz | 108.84 MHz | 50aee02, runs/slice-ooc.md run 49 |
 | credit scheduler | 120 MHz | 122.8 MHz | 120.9 MHz (seed 3 117.5 MHz) | run 29, runs/sched-ooc.md |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
 | engine receiver with training, core / lane | 120 / 267 MHz | 146.8 / 333.6 MHz | 156.2 / 320.3 MHz | e95fc36, runs/link-ooc.md |
@@ -109,18 +112,18 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **Release 3.0 is not built.** With every service feature the design first packed into 101.5% of the device's logic cells, which CI's pack step did not catch (it now does). One shared set of lane checkers for the link in test brought it to 83,416 of 83,640 (99.7%), against 96.8% for release 2.1 (runs/device-fill-3.0.md). The place and route, the release runs and the closure of release 3.0 are still to come, and the next cuts are listed in that record. The features grew the units by far more than their sizing: the engine receiver by 28% of its LUT4 before the shared checker, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 21% and the retry store by 10.8% (flow/growth.sh, 19c915e against d5ac479).
+- **Release 3.0 has thin margins.** The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. evl_test catches a transmitter that seeds every lane from 2^31 - 1 only on lane 2 of each link, because it searches each lane's record for the sequence and finds lanes 1 and 3 a bit or two later. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
 - **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
-- **The core clock has 1.5% left on seed 1 of release 2.1** (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4). The limiting path moves with the placement: the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
+- **The core clock's limiting path moves with the placement.** In release 2.1 it had 1.5% on seed 1 (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4), limited by the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). In release 3.0 the read mux limits seeds 2 to 4 and the slot FIFO's build register seed 1. On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
 - **links_together sends two events to some flows.** Three links that fail within 1 us reach the walker up to about 2.5 us apart, because loss-of-clock detection takes a variable time, and a flow swept between two detections gets one event for each. 64 of 575 flows got two events on an intermediate tree, and the test allows 77. No engine is named twice, and every event is within 50 us. A short gathering time before a lap starts would merge them, at the cost of that time on the 50 us budget.
 - **skip_backlog does not fail on 3808ba4.** The hand figure of 54.4 us assumed all 1,200 skips ahead of the sweeps. On the RTL of 3808ba4 skips and sweeps interleave and the last event came at 39.7 us, so the test shows the present 16.3 us but no failure of the old tree. The fault it was written for did occur on an intermediate form of the lap walker (61.0 us, review T17).
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
-- **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before. Seed 1 ends on the path from the S4 decision to the result register, which the tree before had too, and seed 2 in the same-flow loop, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The full design meets 90 MHz with it.
+- **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The full design meets 90 MHz with it.
 - **The scheduler misses 120 MHz out of context on one of four seeds** (117.5 MHz on seed 3, at the drain start count) since the drain change of R22, and meets it on the other three (runs/sched-ooc.md).
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
@@ -134,7 +137,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and since release 3.0 every block RAM of the device is used.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. The unit testbench now drives all three and passes up to 0.5 ns of added clock skew. It fails from 0.6 ns.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in eight steps of 8,192 cycles, so LINK_CRC_LIMIT errors within 57,344 cycles always retrain, errors 65,536 cycles or more apart never count together, and between the two it depends on where the steps fall (doc/interface.rst).
-- **The device is 93% full.** Each engine receiver grew by about 520 logic cells with training, against an estimate of 150, and the device held 77,868 of 83,640 logic cells (93%) after placement in release 2.0. The CRC window adds 335 flip-flops and the lap walker and age rule about 1,000 LUT4.
+- **The device is 97.6% full.** Release 3.0 packs into 81,657 of 83,640 logic cells and uses all 208 block RAMs (runs/release-3.0.md), against 96.8% and 205 for release 2.1. Each engine receiver grew by about 520 logic cells with training in release 1.1, against an estimate of 150, and release 2.1 added the CRC window (335 flip-flops) and the lap walker and age rule (about 1,000 LUT4). A further feature needs logic cells found elsewhere first.
 - **No block RAM is free** (208 of 208). The pipeline copies of the slices' waiting maps took the two free ones and the two of the counter totals, which moved to LUT RAM (runs/device-fill-3.0.md).
 - **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
