@@ -1,3 +1,4 @@
+// Testbench for the maintenance state machine with a monitor of every edge.
 module tb_maint;
 
   localparam int SETTLE = 256;
