@@ -1026,7 +1026,7 @@ The bring-up and field service features of release 3.0 have unit tests written f
      - a request asked right after a rise starts only once the line has held 64 cycles, and a pause wanted during a test request shows at its end for 64 cycles
    * - evl_test
      - tests/link/tb_slot_tx.sv, ``+evl_test``
-     - PRBS-31 on link 1 in mid traffic, then on all three links. Every lane sampled on both edges of its forwarded clock must carry the sequence whose 31 bits before its first new bit are the state 2^31 - 1 - l, read with either bit as the newest because the specification does not give the order, with no error in a self-synchronizing check of every bit. No slot is taken while a test bit or the force is set, the first slot comes at least 64 frame times after the end, and every event arrives once and in order. Forced levels of every lane and clock are static at the register's values, also after a transmit reset, and PRBS-31 comes back clean after a transmit reset
+     - PRBS-31 on link 1 in mid traffic, then on all three links, then on link 0 after a transmit reset. Every lane sampled on both edges of its forwarded clock must equal PRBS-31 from the state 2^31 - 1 - l with the newest bit in bit 0, D0 first, bit for bit from the first PRBS bit to the end of the record. The first bit must be sampled 190 to 220 ns after the request or the end of the reset. It was seen at 199 to 209 ns, the spread being the tx cycle of phase of the crossing, and the window adds a cycle either side. The four lanes of a link share one start, the sample in the window from which most lanes follow their own sequence, the earliest of equals. No slot is taken while a test bit or the force is set, the first slot comes at least 64 frame times after the end, and every event arrives once and in order. Forced levels of every lane and clock are static at the register's values, also after a transmit reset
    * - service_defaults
      - tests/host/tb_host.sv
      - reset values of every new register and output, BUILD_COMMIT(0 to 4) and BUILD_FLAGS from the unit's parameters, 13 unmapped neighbours refused, writes of the read-only registers refused. id_and_defaults reads VERSION 0x00400300
@@ -1149,7 +1149,7 @@ Each of these checks was seen to fail on a copy of the RTL with one planted faul
 
 Each check was seen to fail on a copy of the merged RTL with one planted fault, as rows of ``tests/service/plant.sh`` (commit 202d185, seed 1 for the link testbenches). A row copies rtl/, replaces the one line that holds its anchor, builds the unit testbench on the copy and runs the cases that it names. The row is caught only when every named case runs and fails. A copy that is unchanged or does not build, an anchor found on no line or on two, and a named case with no verdict all count as missed. Before the rows, the script builds each testbench on the unplanted RTL, and every named case must pass there.
 
-In that run the five testbenches were clean and all 40 rows were caught (45 passed, 0 failed). The script took 8 minutes with six jobs on one run and 12 on another, on a shared machine, so it runs outside CI with ``make service-plants``. Other cases that failed on a copy are given after "also".
+In that run the five testbenches were clean and all 40 rows were caught (45 passed, 0 failed). The script took 8 minutes with six jobs on one run and 12 on another, on a shared machine, so it runs outside CI with ``make service-plants``. Other cases that failed on a copy are given after "also". The seven transmitter rows were run again once evl_test compared every lane with its own state (tb_slot_tx clean, 8 passed, 0 failed), and the table gives that run for them.
 
 .. list-table::
    :header-rows: 1
@@ -1175,13 +1175,13 @@ In that run the five testbenches were clean and all 40 rows were caught (45 pass
      - pause_request_hold (rise held 32 cycles)
    * - evl_one_seed
      - transmitter: every lane from state 2^31 - 1
-     - evl_test (no PRBS-31 from the lane's state on lane 2 of each link)
+     - evl_test (lanes 1, 2 and 3 of every link under test in each of the three PRBS parts, while lane 0 follows its state)
    * - evl_wrong_tap
      - transmitter: the second bit of each cycle from state bits 29 and 25
-     - evl_test (no PRBS-31 from the lane's state on every lane)
+     - evl_test (every lane differs from its state from bit 26, 27 or 28)
    * - evl_bits_reversed
      - transmitter: the four bits of a cycle reversed
-     - evl_test (no PRBS-31 from the lane's state on every lane)
+     - evl_test (every lane differs from its state from bit 26, 27 or 28)
    * - evl_slots_in_test
      - transmitter: slots taken during a test
      - evl_test (444 slots taken while link 1 sent PRBS)
@@ -1279,7 +1279,7 @@ In that run the five testbenches were clean and all 40 rows were caught (45 pass
      - retry store: per-queue count not saturated
      - ecc_count_saturates (4 after 260 flips)
 
-With every lane started from 2^31 - 1, only lane 2 of each link fails evl_test. From that state the generator's first two new bits are 0, so the sequences of lanes 1 and 3 are the sequence of lane 0 one and two bits later, and evl_test looks for each lane's sequence anywhere in its record (lanes 0, 1 and 3 were found from bits 83, 84 and 85). A check that the lanes of a link start within a bit of each other would catch the other two lanes.
+With every lane started from 2^31 - 1, evl_test used to fail only on lane 2 of each link. From that state the generator's first two new bits are 0, so the sequences of lanes 1 and 3 are the sequence of lane 0 one and two bits later, and evl_test looked for each lane's sequence anywhere in its record. The lanes of a link now share one start in the window after the request, and each lane is compared with its own state from there. The row then fails on lanes 1, 2 and 3 of every link under test in each of the three PRBS parts of evl_test, and only lane 0 passes. Lane 1 differs first at bit 27 and lanes 2 and 3 at bit 26, and 34% to 47% of their bits differ (3,132, 3,133 and 3,717 of 7,997 on link 1 in the first part).
 
 The script was seen to miss rows on a copy of it with seven bad rows: an anchor on two lines, an anchor on none, an unchanged copy, a copy that does not build, a named case that passes alone and beside one that fails (the hold of 32 cycles named with pause_test_request), and a named case with no verdict. It gave 1 passed, 8 failed, the one pass being the clean tb_slot_tx and the eighth failure the unplanted tb_pause_line, on which the misspelled case has no verdict either. A row name on the command line that the table lacks gives 0 passed, 1 failed.
 

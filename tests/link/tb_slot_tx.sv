@@ -209,28 +209,34 @@ module tb_slot_tx;
       fail($sformatf("events missing: %0d %0d %0d of %0d", expect_seq[0], expect_seq[1], expect_seq[2], limit_seq));
   endtask
 
+  time reset_end;
+
   task automatic transmit_reset(input int cycles);
     tx_arst = 1'b1;
     repeat (cycles) @(posedge tx_clk);
     tx_arst = 1'b0;
+    reset_end = $time;
   endtask
 
   // EVENT LINK TEST MODES
   // Each lane is kept as the bits that the receiver samples on both edges of its forwarded
-  // clock, oldest first, while a test records them. Fixed arrays hold them, because pushes into
-  // queues of an unpacked array from several processes lost entries in Verilator 5.046.
+  // clock, oldest first, while a test records them, with the time of every sample of the link.
+  // Fixed arrays hold them, because pushes into queues of an unpacked array from several
+  // processes lost entries in Verilator 5.046.
   localparam int LANE_BITS = 16384;
-  bit lane_bits [12][LANE_BITS];              // link 4k + lane l
-  int lane_count [12];
-  bit record_lanes = 0;
+  bit  lane_bits [12][LANE_BITS];             // link 4k + lane l
+  int  lane_count [12];
+  time sample_time [3][LANE_BITS];
+  bit  record_lanes = 0;
 
   task automatic keep_symbol(input int link, input logic [3:0] symbol);
-    if (record_lanes)
-      for (int lane = 0; lane < 4; lane++)
-        if (lane_count[4 * link + lane] < LANE_BITS) begin
-          lane_bits[4 * link + lane][lane_count[4 * link + lane]] = symbol[lane];
-          lane_count[4 * link + lane]++;
-        end
+    if (record_lanes && lane_count[4 * link] < LANE_BITS) begin
+      sample_time[link][lane_count[4 * link]] = $time;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bits[4 * link + lane][lane_count[4 * link + lane]] = symbol[lane];
+        lane_count[4 * link + lane]++;
+      end
+    end
   endtask
 
   for (genvar link = 0; link < 3; link++) begin : g_lane_record
@@ -242,67 +248,84 @@ module tb_slot_tx;
   bit watch_taken = 0;
   always @(posedge tx_clk) if (watch_taken && slot_taken) taken_in_test++;
 
-  // The sequence of lane l starts from the state 2^31 - 1 - l. Its bits before the first new
-  // one are taken as the state read from bit 30 down to bit 0, and the other bit order is
-  // tried too, since the state's bit order is not given.
-  function automatic void prbs_from(input logic [30:0] state, input bit newest_low, input int count,
-                                    ref bit expected_bits [$]);
-    expected_bits.delete();
-    for (int i = 0; i < 31; i++) expected_bits.push_back(newest_low ? state[30 - i] : state[i]);
-    for (int n = 31; n < count; n++) expected_bits.push_back(expected_bits[n - 28] ^ expected_bits[n - 31]);
-  endfunction
+  // LANE SEQUENCES
+  // Lane l starts from the state 2^31 - 1 - l with the newest bit in bit 0, so its first bit is
+  // bit 30 XOR bit 27 of that state, and its bits leave D0 first, in the order of the record.
+  bit lane_sequence [4][LANE_BITS];
 
-  // Returns where the new bits of the sequence start in the recorded lane, or -1.
-  function automatic int find_start(input int index, ref bit expected_bits [$], input int span);
-    for (int q = 0; q + span < lane_count[index]; q++) begin
-      bit same = 1;
-      for (int i = 0; i < span && same; i++)
-        if (lane_bits[index][q + i] != expected_bits[31 + i]) same = 0;
-      if (same) return q;
+  initial
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [30:0] state;
+      bit next;
+      state = 31'h7FFF_FFFF - 31'(lane);
+      for (int n = 0; n < LANE_BITS; n++) begin
+        next = state[30] ^ state[27];
+        lane_sequence[lane][n] = next;
+        state = {state[29:0], next};
+      end
     end
-    return -1;
-  endfunction
 
-  // A self-synchronizing check of every bit from 31 bits after start on.
-  function automatic int prbs_errors(input int index, input int start);
-    int errors_seen = 0;
-    for (int n = start + 31; n < lane_count[index]; n++)
-      if (lane_bits[index][n] != (lane_bits[index][n - 28] ^ lane_bits[index][n - 31])) errors_seen++;
-    return errors_seen;
+  // The first PRBS bit leaves 16 tx cycles after the request or the end of a transmit reset,
+  // behind the two-flop crossing or the reset synchronizer, the chunk register and the
+  // serializer, 199 to 209 ns after the request with the tx cycle of phase that the crossing
+  // leaves. The window adds a cycle either side. Every lane of a link starts in the same cycle.
+  localparam time FIRST_BIT_MIN = 190ns;
+  localparam time FIRST_BIT_MAX = 220ns;
+
+  function automatic bit lane_follows(input int link, input int lane, input int start);
+    int index = 4 * link + lane;
+    for (int n = 0; start + n < lane_count[index]; n++)
+      if (lane_bits[index][start + n] != lane_sequence[lane][n]) return 0;
+    return 1;
   endfunction
 
   task automatic clear_lanes();
     for (int index = 0; index < 12; index++) lane_count[index] = 0;
   endtask
 
-  task automatic check_prbs(input logic [2:0] links);
+  // The start of a link is the sample in the window from which most of its lanes follow their
+  // own sequences, the earliest of equals. Each lane is then compared bit for bit from there, so
+  // a lane that carries another lane's sequence a bit or two apart fails.
+  task automatic check_prbs(input logic [2:0] links, input time anchor, input string what);
     for (int link = 0; link < 3; link++) begin
+      int start, most;
       if (!links[link]) continue;
+      start = -1;
+      most  = -1;
+      for (int q = 0; q < lane_count[4 * link]; q++) begin
+        int following;
+        if (sample_time[link][q] < anchor + FIRST_BIT_MIN) continue;
+        if (sample_time[link][q] > anchor + FIRST_BIT_MAX) break;
+        following = 0;
+        for (int lane = 0; lane < 4; lane++) following += int'(lane_follows(link, lane, q));
+        if (following > most) begin
+          most  = following;
+          start = q;
+        end
+      end
+      if (start < 0) begin
+        fail($sformatf("link %0d: no sample from %0t to %0t after the %s", link, FIRST_BIT_MIN, FIRST_BIT_MAX, what));
+        continue;
+      end
+      $display("  link %0d: PRBS from sample %0d of %0d, %0t after the %s, %0d of 4 lanes following their state",
+               link, start, lane_count[4 * link], sample_time[link][start] - anchor, what, most);
+
       for (int lane = 0; lane < 4; lane++) begin
-        bit expected_bits [$];
-        int start, bits_checked, errors_seen;
-        bit state_seen, low_first;
-        start = -1;
-        for (int order = 0; order < 2 && start < 0; order++) begin
-          low_first = order == 0;
-          prbs_from(31'h7FFF_FFFF - 31'(lane), low_first, 300, expected_bits);
-          start = find_start(4 * link + lane, expected_bits, 200);
-        end
-        if (start < 0) begin
-          fail($sformatf("link %0d lane %0d: no PRBS-31 from state 2^31 - 1 - %0d in %0d bits", link, lane, lane,
-                         lane_count[4 * link + lane]));
-          continue;
-        end
-        state_seen = start >= 31;
-        for (int i = 0; i < 31 && state_seen; i++)
-          if (lane_bits[4 * link + lane][start - 31 + i] != expected_bits[i]) state_seen = 0;
-        errors_seen  = prbs_errors(4 * link + lane, start);
-        bits_checked = lane_count[4 * link + lane] - start;
-        if (link == 0 || lane == 3)
-          $display("  link %0d lane %0d: PRBS from bit %0d of %0d (state bits %0s, %0s), %0d errors",
-                   link, lane, start, lane_count[4 * link + lane], state_seen ? "sent" : "not sent",
-                   low_first ? "bit 0 newest" : "bit 30 newest", errors_seen);
-        if (errors_seen != 0) fail($sformatf("link %0d lane %0d: %0d PRBS errors", link, lane, errors_seen));
+        int index, wrong, first, bits_checked;
+        index = 4 * link + lane;
+        wrong = 0;
+        first = -1;
+        bits_checked = lane_count[index] - start;
+        for (int n = 0; n < bits_checked; n++)
+          if (lane_bits[index][start + n] != lane_sequence[lane][n]) begin
+            if (first < 0) first = n;
+            wrong++;
+          end
+        if (wrong != 0)
+          fail({$sformatf("link %0d lane %0d: %0d of %0d bits differ from PRBS-31 from state 2^31 - 1 - %0d, ",
+                          link, lane, wrong, bits_checked, lane),
+                $sformatf("the first at bit %0d (expected %0b, received %0b)", first, lane_sequence[lane][first],
+                          lane_bits[index][start + first])});
         if (bits_checked < 2000) fail($sformatf("link %0d lane %0d: only %0d PRBS bits", link, lane, bits_checked));
       end
     end
@@ -328,8 +351,11 @@ module tb_slot_tx;
     test_end = 0;
   endtask
 
+  time request_time;
+
   task automatic start_test_mode(input logic [2:0] links, input bit force_them, input logic [2:0][4:0] levels);
     @(posedge clk);
+    request_time = $time;
     evl_test     <= links;
     force_lines  <= force_them;
     force_levels <= levels;
@@ -368,7 +394,7 @@ module tb_slot_tx;
     record_lanes = 0;
     if (taken_in_test != 0) fail($sformatf("%0d slots taken while link 1 sent PRBS", taken_in_test));
     watch_taken = 0;
-    check_prbs(3'b010);
+    check_prbs(3'b010, request_time, "request");
     end_test_mode("PRBS on link 1");
     wait_delivered(100us);
 
@@ -381,7 +407,7 @@ module tb_slot_tx;
     record_lanes = 0;
     if (taken_in_test != 0) fail($sformatf("%0d slots taken while every link sent PRBS", taken_in_test));
     watch_taken = 0;
-    check_prbs(3'b111);
+    check_prbs(3'b111, request_time, "request");
     end_test_mode("PRBS on every link");
     wait_delivered(100us);
 
@@ -415,14 +441,7 @@ module tb_slot_tx;
     transmit_reset(40);
     #12us;
     record_lanes = 0;
-    begin
-      int start;
-      for (int lane = 0; lane < 4; lane++) begin
-        start = lane_count[lane] - 4000;
-        if (start < 0 || prbs_errors(lane, start) != 0)
-          fail($sformatf("link 0 lane %0d: no clean PRBS in the last 4,000 bits after a transmit reset", lane));
-      end
-    end
+    check_prbs(3'b001, reset_end, "transmit reset");
     end_test_mode("PRBS after a transmit reset");
     wait_delivered(100us);
   endtask
