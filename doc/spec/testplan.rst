@@ -552,7 +552,9 @@ These tests cover the bring-up and field service features of the service specifi
 The bench models added for them:
 
 * The engine takes a request of twelve pulses as the test request and sends PRBS-31 on its four lanes, each lane from its own start, until the next request. It keeps the sequence going while a request comes in and starts training after a request of eight pulses. It can flip one bit of a chosen lane every n bits and keeps the pin time of every flip.
-* The event link receiver follows what the bench writes to EVL_TEST and LINE_FORCE. For a link under test it runs a self-synchronizing PRBS-31 checker on each lane, which syncs after 64 predicted bits and counts every mismatch from then on. A bit that follows a history of zeros does not count towards sync, so the zeros and idle frames around the test cannot sync it. Every receiver ignores its pins from the write of EVL_TEST until the write is answered. A link under test is then checked from a fresh start, so a sequence that starts at the write is never counted, and a link not under test is watched for the zeros that the interface gives it. While the lines are forced the receiver ignores the pins, and afterwards it hunts for frames again without counting a loss of alignment.
+* The event link receiver follows what the bench writes to EVL_TEST and LINE_FORCE. Each lane of a link whose bit a write sets is compared bit for bit with PRBS-31 from its state in the specification, 2^31 - 1 - l with the newest bit in bit 0, the bits in the order D0 to D3. The receiver holds the symbols from the write and looks for the start in a window of 210 to 265 ns after the end of the write on the bus, as the bench sees it. The first bit left at 236 ns, and the window holds the phase of the register bus crossing (a core cycle), the phase of the crossing into tx_clk (a tx cycle) and the clock drift. Every lane of a link starts in the same tx cycle, so the start is the one sample in the window from which most lanes follow their own sequence, the earliest of equals, and every lane is compared from there. A lane that carries the sequence of another lane's state, which is the same sequence a bit or two apart, therefore fails.
+* We read the start "at the write" as the write that sets a link's bit, since the transmitter holds a lane's state until its link starts the test. A link whose bit stays set through a later write keeps its sequence and its comparison. After a transmit reset every lane starts again from its state, in a window of 190 to 225 ns after the reset ends (206 ns seen).
+* A link not under test is ignored from the write of EVL_TEST until the write is answered, and is then watched for the zeros that the interface gives it. While the lines are forced the receiver ignores the pins, and afterwards it hunts for frames again without counting a loss of alignment.
 * A credit channel can hold its four data lines and its clock line at static levels.
 * tb_top gives the bench the levels of the pause lines and of the event lanes and clocks at the pins, and the build parameters that it passed to router_top.
 
@@ -601,7 +603,7 @@ These tests come from the bring-up and field service specification and sit in ``
      - every refused write is answered refused, LANE(1, 2) in test mode is taken, LINK_TEST shows link 1 alone after the refusals and nothing after the write for link 4, only engine 1 gets a test request
    * - evl_prbs
      - EVL_TEST written in service, then maintenance with MAINT_QUIET 900. In the empty state all three event links send PRBS-31 for 20 us, then link 1 alone for 12 us, and EVL_TEST is cleared. The traffic after maintenance runs on every link
-     - the write in service is refused and EVL_TEST reads 0, MAINT_STATUS shows the empty state with bits 3 to 6 set and nothing held, every lane of each link under test syncs and checks at least 3,000 bits with no error and no two lanes of a link carry the same sequence, links 0 and 2 send at least 2,000 symbols and only zeros while link 1 alone sends PRBS, every receiver locks again after the clear, and every event after maintenance arrives once and in order
+     - the write in service is refused and EVL_TEST reads 0, MAINT_STATUS shows the empty state with bits 3 to 6 set and nothing held, every lane of each link under test starts in the window after the write and follows PRBS-31 from its own state with no error over at least 3,000 bits, link 1 with no restart at the second write, links 0 and 2 send at least 2,000 symbols and only zeros while link 1 alone sends PRBS, every receiver locks again after the clear, and every event after maintenance arrives once and in order
    * - line_continuity
      - LINE_FORCE with bit 31 in service, then maintenance. The credit lines are held at eight patterns, and LINE_FORCE is written with nine patterns of the 20 forced lines. The patterns are none, all, the two alternating ones and one for each bit of the line's number plus one, so any two lines differ in one of them
      - the write in service is refused, LINE_FORCE reads 0 and LINE_RAW shows no pause line high. In maintenance LINE_RAW shows each credit pattern on its 15 lines with every pause line high, each forced pattern is seen at the pins, in LINE_RAW's pause lines and in LINE_FORCE. After a write of 0 LINE_FORCE reads 0 and every pause line is high again, and the credit channels and event links lock again
@@ -612,8 +614,8 @@ These tests come from the bring-up and field service specification and sit in ``
      - link 3 in test mode with lane 0 flipping a bit every 400 bits while links 0, 1, 2 and 4 carry traffic. A host reset, a transmit reset, a reset of engine 3 and a core reset follow, each with a register read in the first SCK cycle after it ends. The engines are still sending when the core reset begins, so slots formed before it leave after its start. After the core reset the tables are loaded again and every link carries traffic
      - lane 0 counts before the resets. LINK_TEST reads link 3 in test mode after the host, transmit and engine resets, engine 3 gets a new test request after its reset, and 5 us later LANE_ERRORS of all four lanes read 0 and in sync. The first read after the core reset gives LINK_TEST 0, engine 3 is asked to train and sends no PRBS, and the traffic after it is exact
    * - evl_prbs_resets
-     - all three event links send PRBS-31 in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of EVL_TEST in the first SCK cycle after it ends. The checkers start again 1 us after the transmit reset ends
-     - EVL_TEST reads 7 after the first three resets and 0 after the core reset, every lane is clean before and after the transmit reset, MAINT_STATUS stays empty through the transmit reset, maintenance has ended after the core reset, and the traffic after it is exact
+     - all three event links send PRBS-31 in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of EVL_TEST in the first SCK cycle after it ends
+     - EVL_TEST reads 7 after the first three resets and 0 after the core reset, every lane follows its own state exactly from the write through the host and engine resets and starts from it again in the window after the transmit reset, MAINT_STATUS stays empty through the transmit reset, maintenance has ended after the core reset, and the traffic after it is exact
    * - line_force_resets
      - LINE_FORCE holds 0x800A5A5A in the empty state. A host reset, a reset of engine 2, a transmit reset and a core reset follow, each with a read of LINE_FORCE in the first SCK cycle after it ends
      - LINE_FORCE reads 0x800A5A5A after the first three resets and 0 after the core reset, the pins show the forced levels before the resets and after each of the first three (2 us after the transmit reset ends), and maintenance has ended after the core reset
@@ -671,8 +673,8 @@ Each feature has a planted fault in the CI list, and each must make its test fai
      - link_test_refused
      - a second link refused
    * - evl_bit
-     - the DPU model flips the 1,000th checked bit of lane 2 of every link under test
-     - evl_prbs, evl_prbs_resets (checkers after the transmit reset)
+     - the DPU model flips bit 1,000 after each start of lane 2 of every link under test
+     - evl_prbs, evl_prbs_resets (before and after the transmit reset)
      - PRBS errors counted
    * - line_swap
      - the bench crosses data lines 1 and 2 of credit channel 1 at its pins
@@ -730,6 +732,8 @@ The first run on the merged RTL failed three tests, each for a fault of the test
 * link_eye_scan wrote LINK_TEST 9 us into the plan, less than a frame and the settle time after engine 2's last frame, which the model refuses to decide. The write now comes 12 us after the parks.
 * evl_prbs expected links 0 and 2 to send idle frames while link 1 alone sent PRBS. The interface gives them zeros, so they are now checked for zeros.
 * link_test_resets reset the core with traffic inside. A slot that left just after the reset began set the bench's last slot number, and the new numbering from 0 was taken as a resend. The traffic was made to end before the core reset, but its last completion is queued 2 us before the reset and the engines, which run behind the plan, still send until the reset begins. Once the eye-scan checker moved to the core the test failed again. It stayed a listed miss until the interface gave the DPU's rule at a core reset (Router core reset), which the bench now follows.
+
+With each lane compared with its own state, ``tests/top/run.sh evl_prbs evl_prbs_resets`` gives 29 passed and 0 failed, the two tests and every plant of the list. Every lane started 236.3 ns after the end of its write and 206.3 ns after the transmit reset, with all four lanes of each link following their states from that sample. The lanes followed them with no error over 7,758 bits with all three links, 4,800 with link 1 alone, 5,758 before the transmit reset and 4,500 after it. The evl_bit plant is now one error, where the self-synchronizing checker counted three.
 
 On the RTL of 21824a8, which refuses the new registers, the CI list run with this bench (commit 7268dbb) gave 100 passed and 15 failed: the eight new tests and their six plants, each on the first refused access, and the listed miss sram_third (1,554 ns). Every other test and plant passed, so the changes to the engine, credit and event link models leave them as they were.
    * - maint_late
@@ -1280,6 +1284,8 @@ In that run the five testbenches were clean and all 40 rows were caught (45 pass
      - ecc_count_saturates (4 after 260 flips)
 
 With every lane started from 2^31 - 1, evl_test used to fail only on lane 2 of each link. From that state the generator's first two new bits are 0, so the sequences of lanes 1 and 3 are the sequence of lane 0 one and two bits later, and evl_test looked for each lane's sequence anywhere in its record. The lanes of a link now share one start in the window after the request, and each lane is compared with its own state from there. The row then fails on lanes 1, 2 and 3 of every link under test in each of the three PRBS parts of evl_test, and only lane 0 passes. Lane 1 differs first at bit 27 and lanes 2 and 3 at bit 26, and 34% to 47% of their bits differ (3,132, 3,133 and 3,717 of 7,997 on link 1 in the first part).
+
+The same faulty copy was built into the top-level bench by hand (``RTL_ROOT`` set to the copy). evl_prbs and evl_prbs_resets fail on lanes 1, 2 and 3 of every link in every part and on no lane 0, and copies with evl_wrong_tap and evl_bits_reversed fail on every lane. The windows were also moved by hand so that they miss the true start (212 to 240 ns in evl_test, 245 to 275 ns and 215 to 245 ns in the top-level bench), and evl_test and evl_prbs_resets then failed on every lane of the RTL as it is. On the evl_wrong_tap copy evl_prbs_resets also reported an unexpected event before its core reset. The receiver is set back to frames before that reset while the links still send PRBS-31, so it can lock onto random data that passes the frame checks four times in a row. This did not happen on the RTL as it is, whose sequence is fixed, but a change of the PRBS or of the timing could make the test fail that way.
 
 The script was seen to miss rows on a copy of it with seven bad rows: an anchor on two lines, an anchor on none, an unchanged copy, a copy that does not build, a named case that passes alone and beside one that fails (the hold of 32 cycles named with pause_test_request), and a named case with no verdict. It gave 1 passed, 8 failed, the one pass being the clean tb_slot_tx and the eighth failure the unplanted tb_pause_line, on which the misspelled case has no verdict either. A row name on the command line that the table lacks gives 0 passed, 1 failed.
 

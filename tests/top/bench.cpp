@@ -931,11 +931,12 @@ void Bench::dpu_consume() {
 }
 
 // HOST
-void Bench::write(uint32_t addr, uint32_t data, std::function<void(int)> done) {
+void Bench::write(uint32_t addr, uint32_t data, std::function<void(int)> done, std::function<void()> sent) {
   Access access;
   access.op = 1;
   access.addr = addr;
   access.wdata = data;
+  access.sent = sent;
   access.done = [this, addr, done](uint32_t, int status) {
     if (done) done(status);
     else if (status != QSPI_DONE) fail("register write " + hex(addr) + " answered " + std::to_string(status));
@@ -1019,6 +1020,7 @@ void Bench::qspi_fetch(int& op, int& addr, int& wdata, int& gap) {
 void Bench::qspi_done(int op, uint32_t rdata) {
   if (!host_active) return;
   if (op != 3) {
+    if (current.sent) current.sent();
     current.value = rdata;
     current.poll_stage = current.no_poll ? 4 : 2;
     if (current.no_poll) {
@@ -1064,6 +1066,15 @@ void Bench::reset_edge(int domain, bool level) {
   if (std::getenv("TB_TRACE_HOST")) std::printf("%.1f reset domain %d level %d\n", now_ns(), domain, level);
   if (domain < 0 || domain >= DOMAINS) return;
   in_reset[domain] = level;
+  // every PRBS generator starts again from its state after a transmit reset
+  if (domain == D_TX)
+    for (EventReceiver& receiver : receivers) {
+      if (receiver.mode != EventReceiver::PRBS) continue;
+      if (level)
+        receiver.prbs_restart("transmit reset", EventReceiver::AFTER_RESET_MIN_NS, EventReceiver::AFTER_RESET_MAX_NS);
+      else
+        receiver.anchor = now_ns();
+    }
   if (level) {
     ++reset_count[domain];
     if (domain == D_CORE && phase >= Phase::run) core_reset_started();

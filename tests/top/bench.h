@@ -127,28 +127,13 @@ struct Prbs31 {
   }
 };
 
-// Self-synchronizing checker. It syncs after 64 predicted bits in a row, and counts every
-// mismatch from then on. A history of zeros predicts zeros, so bits that follow only zeros
-// never count towards sync, and an idle line cannot sync it.
-struct PrbsCheck {
-  uint32_t history = 0;
-  unsigned taken = 0, clean = 0;
-  bool synced = false;
+// One event lane compared bit for bit with PRBS-31 from its own state 2^31 - 1 - l.
+struct LaneCheck {
+  Prbs31 sequence;
   uint64_t checked = 0, errors = 0;
-  void take(bool bit) {
-    if (taken >= 31) {
-      bool predicted = ((history >> 30) ^ (history >> 27)) & 1;
-      if (predicted != bit) {
-        clean = 0;
-        if (synced) ++errors;
-      } else if (history && ++clean >= 64) {
-        synced = true;
-      }
-      if (synced) ++checked;
-    }
-    history = (history << 1 | bit) & 0x7FFFFFFF;
-    ++taken;
-  }
+  int64_t first_error = -1;   // bit after the latest start
+  double first_error_at = 0;  // pin time in ns
+  bool expected = false, received = false;
 };
 
 struct EngineLink {
@@ -233,10 +218,33 @@ struct EventReceiver {
 
   // service modes: frames, PRBS-31 checked on every lane, or pins ignored (forced levels)
   enum Mode { FRAMES, PRBS, IGNORED } mode = FRAMES;
-  std::array<PrbsCheck, 4> checks;
-  uint64_t planted_at = 0;   // bit of lane 2 flipped by the evl_bit plant, 0 for none
   uint64_t ignored = 0, ignored_nonzero = 0;   // symbols while ignored, and those not all zeros
+
+  // PRBS start
+  // The symbols are held from the request until the start is found in a window after the
+  // anchor, the end of the EVL_TEST write on the bus or of a transmit reset. The first bit
+  // leaves 16 tx cycles after the bit reaches the transmitter. Behind the register bus crossing
+  // and execution, the core register and the crossing into tx_clk it was seen 236 ns after the
+  // write as the bench sees its end (CS high and one SCK period later), and 206 ns after a
+  // transmit reset ends. The windows hold the phase of each crossing and the clock drift.
+  static constexpr double AFTER_WRITE_MIN_NS = 210, AFTER_WRITE_MAX_NS = 265;
+  static constexpr double AFTER_RESET_MIN_NS = 190, AFTER_RESET_MAX_NS = 225;
+  static constexpr double HELD_AFTER_NS = 500;
+  std::string anchor_name;
+  double anchor = -1;                     // -1 until the anchor has passed
+  double first_min = 0, first_max = 0;    // window of the first bit after the anchor
+  std::vector<uint8_t> held;
+  std::vector<double> held_at;
+  bool started = false;
+  double start_after = -1;                // pin time of the first bit less the anchor
+  int start_lanes = 0;                    // lanes that followed their state in the held symbols
+  uint64_t since_start = 0;
+  bool planted = false;                   // the evl_bit plant has flipped a bit since the start
+  std::array<LaneCheck, 4> lanes;
+  void prbs_restart(const std::string& name, double earliest, double latest);
+  void prbs_start();
   void take_prbs(Bench& bench, uint8_t value);
+  void compare(Bench& bench, uint8_t value, double at);
 
   void symbol(Bench& bench, uint8_t value);
 };
@@ -262,6 +270,7 @@ struct Access {
   int op;                  // 1 write, 2 read, 3 status
   uint32_t addr = 0, wdata = 0;
   std::function<void(uint32_t value, int status)> done;
+  std::function<void()> sent;   // the access has left the bus, its status not yet read
   int tries = 0;
   int poll_stage = 0;      // 0 issue, 1 in flight, 2 poll, 3 poll in flight
   bool no_poll = false;    // the access resets the port, so its status is not read
@@ -380,7 +389,8 @@ class Bench {
   void report();
 
   // host helpers
-  void write(uint32_t addr, uint32_t data, std::function<void(int)> done = nullptr);
+  void write(uint32_t addr, uint32_t data, std::function<void(int)> done = nullptr,
+             std::function<void()> sent = nullptr);
   void read(uint32_t addr, std::function<void(uint32_t)> done);
   void flow_op(unsigned kind, unsigned tag, unsigned queue, unsigned mask, unsigned seq,
                std::function<void(int bus, int status, int state)> done);

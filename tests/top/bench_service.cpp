@@ -21,23 +21,101 @@ int EngineLink::prbs_symbol(Bench&, double at) {
 }
 
 // EVENT LINK PRBS CHECK
-// The evl_bit plant flips the 1,000th checked bit of lane 2 once on every link.
+// A restart drops the held symbols and the start, and waits for its anchor.
+void EventReceiver::prbs_restart(const std::string& name, double earliest, double latest) {
+  anchor_name = name;
+  anchor = -1;
+  first_min = earliest;
+  first_max = latest;
+  held.clear();
+  held_at.clear();
+  started = false;
+  start_after = -1;
+  start_lanes = 0;
+}
+
+// The start is the held symbol in the window from which most lanes follow their own sequence,
+// the earliest of equals, because every lane of a link starts in the same tx cycle. A lane that
+// carries the sequence of another lane's state a bit or two apart therefore fails from there.
+void EventReceiver::prbs_start() {
+  auto follows = [this](int lane, size_t from) {
+    Prbs31 sequence;
+    sequence.history = 0x7FFFFFFFu - uint32_t(lane);
+    for (size_t i = from; i < held.size(); ++i)
+      if (bool(held[i] >> lane & 1) != sequence.next()) return false;
+    return true;
+  };
+
+  size_t start = held.size();
+  int most = -1;
+  for (size_t i = 0; i < held.size(); ++i) {
+    if (held_at[i] < anchor + first_min) continue;
+    if (held_at[i] > anchor + first_max) break;
+    int following = 0;
+    for (int lane = 0; lane < 4; ++lane) following += follows(lane, i);
+    if (following > most) {
+      most = following;
+      start = i;
+    }
+  }
+  if (start == held.size()) return;
+
+  started = true;
+  start_after = held_at[start] - anchor;
+  start_lanes = most;
+  since_start = 0;
+  planted = false;
+  for (int lane = 0; lane < 4; ++lane) lanes[lane].sequence.history = 0x7FFFFFFFu - uint32_t(lane);
+  held.erase(held.begin(), held.begin() + std::ptrdiff_t(start));
+  held_at.erase(held_at.begin(), held_at.begin() + std::ptrdiff_t(start));
+}
+
 void EventReceiver::take_prbs(Bench& b, uint8_t value) {
+  if (started) {
+    compare(b, value, now_ns());
+    return;
+  }
+
+  held.push_back(value);
+  held_at.push_back(now_ns());
+  if (anchor < 0 || now_ns() < anchor + first_max + HELD_AFTER_NS) return;
+  prbs_start();
+  if (started)
+    for (size_t i = 0; i < held.size(); ++i) compare(b, held[i], held_at[i]);
+  held.clear();
+  held_at.clear();
+}
+
+// The evl_bit plant flips the 1,000th bit of lane 2 after every start on every link.
+void EventReceiver::compare(Bench& b, uint8_t value, double at) {
   for (int lane = 0; lane < 4; ++lane) {
+    LaneCheck& check = lanes[lane];
     bool bit = value >> lane & 1;
-    if (lane == 2 && b.plant == "evl_bit" && !planted_at && checks[lane].checked == 1000) {
-      planted_at = checks[lane].checked;
+    if (lane == 2 && b.plant == "evl_bit" && !planted && since_start == 1000) {
+      planted = true;
       bit = !bit;
     }
-    checks[lane].take(bit);
+    bool expected = check.sequence.next();
+    if (bit != expected) {
+      if (check.first_error < 0) {
+        check.first_error = int64_t(since_start);
+        check.first_error_at = at;
+        check.expected = expected;
+        check.received = bit;
+      }
+      ++check.errors;
+    }
+    ++check.checked;
   }
+  ++since_start;
 }
 
 void Bench::evl_mode(int link, EventReceiver::Mode mode) {
   EventReceiver& receiver = receivers[link];
   if (mode == EventReceiver::PRBS) {
-    receiver.checks = {};
-    receiver.planted_at = 0;
+    receiver.lanes = {};
+    receiver.prbs_restart("write of EVL_TEST", EventReceiver::AFTER_WRITE_MIN_NS,
+                          EventReceiver::AFTER_WRITE_MAX_NS);
   }
   receiver.mode = mode;
   receiver.ignored = receiver.ignored_nonzero = 0;

@@ -631,82 +631,106 @@ void link_test_refused(Plan& plan, bool) {
 }
 
 // EVENT LINK PRBS
-// PRBS results of one link at a point of the run.
+// PRBS results of one link over a part of the run, from the previous take.
 struct LinkPrbs {
   uint64_t ignored = 0, ignored_nonzero = 0;
-  std::array<bool, 4> synced{};
-  std::array<uint64_t, 4> checked{}, errors{};
-  std::array<uint32_t, 4> history{};
-  bool taken = false;
+  bool taken = false, started = false;
+  std::string anchor_name;
+  double start_after = -1;
+  int start_lanes = 0;
+  std::array<LaneCheck, 4> lanes{};
 };
 using PrbsResults = std::map<std::string, std::array<LinkPrbs, LINKS>>;
 
-// Every link is ignored from the write of EVL_TEST until its answer, by which time the core has
-// taken it. The links of mask are then checked from a fresh start, so a sequence that restarts
-// at the write is never counted, and the others are watched for the zeros they must send.
+// A link whose bit the write sets starts from its states in the window after the write leaves
+// the bus. A link already under test keeps its sequence and its check. The others are
+// ignored until the write is answered, by which time the core has taken it, and are then
+// watched for the zeros they must send.
 static void evl_start(Plan& plan, unsigned mask) {
   plan.call([mask] {
-    for (int link = 0; link < LINKS; ++link) bench->evl_mode(link, EventReceiver::IGNORED);
+    unsigned fresh = 0;
+    for (int link = 0; link < LINKS; ++link) {
+      if (!(mask >> link & 1)) {
+        bench->evl_mode(link, EventReceiver::IGNORED);
+      } else if (bench->receivers[link].mode != EventReceiver::PRBS) {
+        bench->evl_mode(link, EventReceiver::PRBS);
+        fresh |= 1u << link;
+      }
+    }
+    auto sent = [fresh] {
+      for (int link = 0; link < LINKS; ++link)
+        if (fresh >> link & 1 && !bench->receivers[link].started) bench->receivers[link].anchor = now_ns();
+    };
     bench->write(reg::EVL_TEST, mask, [mask](int status) {
       if (status != QSPI_DONE) bench->fail("EVL_TEST write of " + hex(mask) + " answered " + std::to_string(status));
       for (int link = 0; link < LINKS; ++link)
-        bench->evl_mode(link, mask >> link & 1 ? EventReceiver::PRBS : EventReceiver::IGNORED);
-    });
+        if (!(mask >> link & 1)) bench->evl_mode(link, EventReceiver::IGNORED);
+    }, sent);
   });
 }
 
 static void evl_take(Plan& plan, std::shared_ptr<PrbsResults> results, const std::string& name) {
   plan.call([results, name] {
     for (int link = 0; link < LINKS; ++link) {
-      const EventReceiver& receiver = bench->receivers[link];
+      EventReceiver& receiver = bench->receivers[link];
       LinkPrbs& result = (*results)[name][link];
       result.taken = receiver.mode == EventReceiver::PRBS;
       result.ignored = receiver.ignored;
       result.ignored_nonzero = receiver.ignored_nonzero;
+      result.started = receiver.started;
+      result.anchor_name = receiver.anchor_name;
+      result.start_after = receiver.start_after;
+      result.start_lanes = receiver.start_lanes;
       for (int lane = 0; lane < 4; ++lane) {
-        result.synced[lane] = receiver.checks[lane].synced;
-        result.checked[lane] = receiver.checks[lane].checked;
-        result.errors[lane] = receiver.checks[lane].errors;
-        result.history[lane] = receiver.checks[lane].history;
+        LaneCheck& check = receiver.lanes[lane];
+        result.lanes[lane] = check;
+        check.checked = check.errors = 0;
+        check.first_error = -1;
       }
     }
   });
 }
 
-// Every lane of every link under test synced, checked at least least bits with no error, and
-// carries a sequence of its own.
+// Every lane of every link under test started in the window after its anchor, and followed
+// the sequence of its own state with no error over at least least bits. Every failing lane is
+// reported.
 static bool prbs_clean(Bench& b, const PrbsResults& results, uint64_t least, std::string& why) {
-  char text[200];
+  std::vector<std::string> faults;
+  char text[300];
   for (auto& [name, links] : results)
     for (int link = 0; link < LINKS; ++link) {
       const LinkPrbs& result = links[link];
       if (!result.taken) continue;
-      for (int lane = 0; lane < 4; ++lane) {
-        std::string key = name + "_link" + std::to_string(link) + "_lane" + std::to_string(lane);
-        b.figures[key + "_bits"] = double(result.checked[lane]);
-        if (!result.synced[lane]) std::snprintf(text, sizeof text, "%s: event link %d lane %d never synced to PRBS-31",
-                                                name.c_str(), link, lane);
-        else if (result.errors[lane]) std::snprintf(text, sizeof text, "%s: event link %d lane %d: the PRBS checker "
-                                                    "counted %llu errors in %llu bits", name.c_str(), link, lane,
-                                                    (unsigned long long)result.errors[lane],
-                                                    (unsigned long long)result.checked[lane]);
-        else if (result.checked[lane] < least) std::snprintf(text, sizeof text, "%s: event link %d lane %d checked only "
-                                                             "%llu bits", name.c_str(), link, lane,
-                                                             (unsigned long long)result.checked[lane]);
-        else continue;
-        why = text;
-        return false;
+      std::string key = name + "_link" + std::to_string(link);
+      if (!result.started) {
+        std::snprintf(text, sizeof text, "%s: event link %d: no symbol in the window of the first PRBS bit after "
+                      "the %s", name.c_str(), link, result.anchor_name.c_str());
+        faults.push_back(text);
+        continue;
       }
-      for (int lane = 1; lane < 4; ++lane)
-        for (int other = 0; other < lane; ++other)
-          if (result.history[lane] == result.history[other]) {
-            std::snprintf(text, sizeof text, "%s: event link %d lanes %d and %d carry the same sequence", name.c_str(),
-                          link, other, lane);
-            why = text;
-            return false;
-          }
+      b.figures[key + "_start_ns"] = result.start_after;
+      b.figures[key + "_start_lanes"] = result.start_lanes;
+      for (int lane = 0; lane < 4; ++lane) {
+        const LaneCheck& check = result.lanes[lane];
+        b.figures[key + "_lane" + std::to_string(lane) + "_bits"] = double(check.checked);
+        if (check.errors)
+          std::snprintf(text, sizeof text, "%s: event link %d lane %d: the PRBS checker counted %llu errors in %llu "
+                        "bits from state 2^31 - 1 - %d, the first at bit %lld after its start, %.1f ns (expected %d, "
+                        "received %d)", name.c_str(), link, lane, (unsigned long long)check.errors,
+                        (unsigned long long)check.checked, lane, (long long)check.first_error, check.first_error_at,
+                        int(check.expected), int(check.received));
+        else if (check.checked < least)
+          std::snprintf(text, sizeof text, "%s: event link %d lane %d checked only %llu bits", name.c_str(), link,
+                        lane, (unsigned long long)check.checked);
+        else
+          continue;
+        faults.push_back(text);
+      }
     }
-  return true;
+  if (faults.empty()) return true;
+  why = faults.front();
+  for (size_t i = 1; i < faults.size(); ++i) b.fail(faults[i]);
+  return false;
 }
 
 static void evl_to_frames(Plan& plan) {
@@ -721,8 +745,9 @@ static void wait_receivers(Plan& plan) {
 }
 
 // Traffic, then maintenance. In the empty state all three links send PRBS-31 for 20 us, then
-// link 1 alone while the others send idle frames. The DPU locks again after EVL_TEST is cleared,
-// and the traffic after maintenance must arrive exactly once and in order.
+// link 1 alone, which keeps its sequence because its bit stays set, while the others send zeros.
+// The DPU locks again after EVL_TEST is cleared, and the traffic after maintenance must arrive
+// exactly once and in order.
 void evl_prbs(Plan& plan, bool) {
   maintenance_setup(plan);
   Lanes lanes = in_order_flows(plan, 3300, 150);
@@ -1061,8 +1086,8 @@ void link_test_resets(Plan& plan, bool) {
 }
 
 // The three event links send PRBS-31 in the empty state. A host reset and a reset of engine 2
-// leave the mode, a transmit reset stops the PRBS until it ends and it then resumes, and a core
-// reset ends the mode and maintenance.
+// leave the mode, a transmit reset stops the PRBS until it ends and every lane then starts again
+// from its state, and a core reset ends the mode and maintenance.
 void evl_prbs_resets(Plan& plan, bool) {
   maintenance_setup(plan);
   plan.tick_cycles = 20000;
@@ -1083,19 +1108,13 @@ void evl_prbs_resets(Plan& plan, bool) {
   plan.wait(6000);
   evl_take(plan, results, "before_tx_reset");
 
-  // The PRBS stops in the transmit reset, so the checkers start again once it has ended.
-  plan.call([] {
-    for (int link = 0; link < LINKS; ++link) bench->evl_mode(link, EventReceiver::IGNORED);
-  });
+  // Every generator starts again from its state after the transmit reset, and the receivers
+  // look for the start in the window after the reset ends.
   plan.reset(D_TX);
   auto transmit = first_read_after(plan, D_TX, reg::EVL_TEST);
   wait_bench(plan, [](Bench& b) { return !b.in_reset[D_TX] && b.reset_count[D_TX] >= 2; }, 20000,
              "the end of the transmit reset");
-  plan.wait(1000);
-  plan.call([] {
-    for (int link = 0; link < LINKS; ++link) bench->evl_mode(link, EventReceiver::PRBS);
-  });
-  plan.wait(10000);
+  plan.wait(11000);
   evl_take(plan, results, "after_tx_reset");
   auto status = std::make_shared<Values>();
   read_into(plan, {reg::MAINT_STATUS, reg::EVL_TEST}, status);
