@@ -114,7 +114,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 - **Release 3.0 has thin margins.** The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
-- **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. evl_test catches a transmitter that seeds every lane from 2^31 - 1 only on lane 2 of each link, because it searches each lane's record for the sequence and finds lanes 1 and 3 a bit or two later. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
+- **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The event-link PRBS checks (evl_test, evl_prbs, evl_prbs_resets) compare every lane bit for bit with its own seed from one start per link in a window after the write; a start moved by less than the window (about 22 bits at the pins) is not seen, and after a transmit reset in test mode the DPU model hunts frames in PRBS data, which could pass its frame checks by chance on another sequence. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
