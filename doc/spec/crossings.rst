@@ -60,4 +60,4 @@ The SRAM read data cross no clock. Their capture registers sit in the I/O cells 
 The LINE_RAW samples and the test mode bits are levels that are read or used one by one, so a skew between their bits does no harm, and they fall under the bound of their clock pair like the pointers. The test mode bits leave a core register beside the transmitter (``slots_end``), so their route is as short as that of the slot pointers.
 The SRAM march paths share the clock pair of the retry store's FIFOs, so flow/crossings.py bounds them by the same 7.5 ns, with no change to the script. The march last address and the results are read by the receiving side only while the handshake holds them still.
 
-flow/crossings.py checks every place and route against this table. A routed path between two clocks that the table does not pair fails, and so does a pair of the table without a routed path. Every path must be shorter than the shorter period of its two clocks (half of it between opposite edges), which bounds the skew between the bits of a Gray bus to less than one period of either clock. nextpnr reports one worst delay per pair of clocks, so the bound covers every bus of that pair. Paths from pads are timed by the interface budgets instead. The host reset reaches the SCK side in two kept copies, one for the handshake registers and one for the chip select flop and the frame clear, because a single register placed between those loads missed the bound of its pair on one seed (runs/closure-2.1.md). The second place and route (runs/pnr-second.md) passed all 40 pairs, the largest being 4.1 ns from the core to the transmit clock. That route and the third one predate the SRAM pin registers in the I/O cells, and their 40 pairs include the read capture path from sram_rd_clk to sram_core_clk, which the present RTL no longer has.
+flow/crossings.py checks every place and route against this table. A routed path between two clocks that the table does not pair fails, and so does a pair of the table without a routed path. Every path must be shorter than the shorter period of its two clocks (half of it between opposite edges), which bounds the skew between the bits of a Gray bus to less than one period of either clock. nextpnr reports one worst delay per pair of clocks, so the bound covers every bus of that pair. Paths from pads are timed by the interface budgets instead. The host reset reaches the SCK side in three kept copies, one for the handshake registers, one for the frame clear and one for the chip select flop alone, because a register placed between several of those loads missed the bound of its pair: a single one on one seed before release 2.1 (runs/closure-2.1.md), and the copy shared by the chip select flop and the frame clear on seed 2 of 50aee02 (2.81 ns against 2.50 ns, runs/release-3.0.md). The second place and route (runs/pnr-second.md) passed all 40 pairs, the largest being 4.1 ns from the core to the transmit clock. That route and the third one predate the SRAM pin registers in the I/O cells, and their 40 pairs include the read capture path from sram_rd_clk to sram_core_clk, which the present RTL no longer has.

@@ -89,6 +89,8 @@ The slowest read is a flow result read that has to wait for a slice operation. T
 
 At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 15 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 7 core cycles after its request.
 
+The status that reads return from other units (STATUS, PARKED, MARKERS, LINK_TRAIN, the march, ECC and maintenance registers and LINE_RAW) is registered where it enters the register bus, so the read multiplexer starts from flops beside it. A read returns that status one core cycle late, and the refusals of MARCH_CTRL, EVL_TEST and LINE_FORCE use the same copies. The alert logic and the HOST_OPEN refusal take the status directly.
+
 Status word
 ~~~~~~~~~~~
 

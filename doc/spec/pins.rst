@@ -319,7 +319,7 @@ Note that host_arst and eng_arst are released by their units on the domain's own
 Verification
 ------------
 
-tests/clock/run.sh lints clock_reset with Verilator (-Wall) and runs its testbench with Verilator and with Icarus, using the behavioural PLL, ECLKSYNCB and CLKDIVF models of sim/ecp5/ecp5_pll.sv. The models carry no timescale and measure the reference period, so a simulation must give them a 1 ns unit with 1 ps precision (--timescale 1ns/1ps in Verilator, a timescale line ahead of the sources in Icarus). The PLL model locks after 32 steady reference periods, far sooner than the device. The testbench checks the reset sequence at power-up, the clock frequencies and the read clock phase, a reset of each domain alone (by request and by rejoin), several domains at once, a request during a reset, a request held for three cycles, a board reset and a loss of lock in the middle of a domain reset, and the transmit clock restart. Throughout the run it checks that no far side is in reset without its core side, that core_rst covers every core side, and that core-side outputs change only on core_clk outside the board hold. It also checks that qspi_arst and qspi_frame_arst equal host_arst between sample_clk edges. A copy whose qspi_frame_arst follows hold instead of host_far fails that check in both simulators (1,209 samples).
+tests/clock/run.sh lints clock_reset with Verilator (-Wall) and runs its testbench with Verilator and with Icarus, using the behavioural PLL, ECLKSYNCB and CLKDIVF models of sim/ecp5/ecp5_pll.sv. The models carry no timescale and measure the reference period, so a simulation must give them a 1 ns unit with 1 ps precision (--timescale 1ns/1ps in Verilator, a timescale line ahead of the sources in Icarus). The PLL model locks after 32 steady reference periods, far sooner than the device. The testbench checks the reset sequence at power-up, the clock frequencies and the read clock phase, a reset of each domain alone (by request and by rejoin), several domains at once, a request during a reset, a request held for three cycles, a board reset and a loss of lock in the middle of a domain reset, and the transmit clock restart. Throughout the run it checks that no far side is in reset without its core side, that core_rst covers every core side, and that core-side outputs change only on core_clk outside the board hold. It also checks that qspi_arst, qspi_frame_arst and qspi_select_arst equal host_arst between sample_clk edges. A copy whose qspi_frame_arst follows hold instead of host_far fails that check in both simulators (1,209 samples).
 
 tests/pins/run.sh runs check_pins on the LPF and on the bad case, checks that the tables above are up to date, and places, routes and packs a pin test design (tests/pins/pin_top.sv) that has the router's ports, clock_reset and the I/O registers of each interface (IDDRX1F, ODDRX2F, ODDRX1F and tristate buffers). It places both PLLs, the edge clock in banks 6 and 7 and all 129 pins.
 

@@ -8,7 +8,8 @@ module host_qspi #(
   output logic [3:0]  io_out,
   output logic [3:0]  io_release,  // high releases the pad
   input  logic        host_arst,
-  input  logic        frame_arst,   // copy of host_arst near the chip select and the pads
+  input  logic        frame_arst,   // copy of host_arst near the pads
+  input  logic        select_arst,  // copy of host_arst beside the chip select flop
 
   // REQUEST TO THE CORE
   output logic        req_toggle,
@@ -42,8 +43,8 @@ module host_qspi #(
   // is released is ignored up to its end instead of being decoded from the middle.
   logic frame_ok;
 
-  always_ff @(negedge qspi_cs_n or posedge frame_arst)
-    if (frame_arst) frame_ok <= 1'b0;
+  always_ff @(negedge qspi_cs_n or posedge select_arst)
+    if (select_arst) frame_ok <= 1'b0;
     else            frame_ok <= 1'b1;
 
   logic frame_clear;

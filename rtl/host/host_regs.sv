@@ -15,7 +15,8 @@ module host_regs
   inout  wire  [3:0]        qspi_io,
   input  logic              host_arst,     // host domain reset
   input  logic              qspi_arst,     // copy of host_arst for the SCK side
-  input  logic              qspi_frame_arst, // copy of host_arst for the chip select and pads
+  input  logic              qspi_frame_arst, // copy of host_arst for the frame clear and pads
+  input  logic              qspi_select_arst, // copy of host_arst for the chip select flop
 
   input  logic              clk,
   input  logic              rst,
@@ -227,6 +228,7 @@ module host_regs
 
   host_qspi #(.DUMMY(DUMMY)) qspi (
     .qspi_sck, .qspi_cs_n, .io_in, .io_out, .io_release, .host_arst(qspi_arst), .frame_arst(qspi_frame_arst),
+    .select_arst(qspi_select_arst),
     .req_toggle, .req_write, .req_addr, .req_wdata,
     .ack_toggle, .ack_rdata, .ack_refused
   );
@@ -394,9 +396,55 @@ module host_regs
 
   logic maint_empty, maint_leaving, upper_write;
 
-  assign maint_empty   = maint_state == 3'd3;
   assign maint_leaving = maint_state == 3'd4;
   assign upper_write   = commit_write && upper_hit;
+
+  // STATUS INPUTS
+  // The status that the read multiplexer returns is registered where it enters, so the
+  // multiplexer starts from flops beside it rather than from the far units. A read returns it
+  // one core cycle late.
+  logic [4:0]       link_up_read, link_training_read, link_trained_read;
+  logic [2:0]       credit_locked_read;
+  logic [12:0]      waiting_count_read;
+  logic [1:0][11:0] parked_count_read;
+  logic             pause_read, retry_saturated_read, down_bounds_read, age_rule_read;
+  logic [15:0]      markers_emitted_read, markers_departed_read;
+  logic             march_allowed_read, inject_armed_read;
+  logic [3:0]       march_flags_read, maint_seen_read;
+  logic [7:0]       march_mismatches_read, ecc_queue_count_read;
+  logic [18:0]      march_fail_addr_read;
+  logic [35:0]      march_fail_bits_read;
+  logic [2:0]       maint_state_read;
+  logic [19:0]      store_held_read;
+  logic [20:0]      line_raw_read;
+
+  always_ff @(posedge clk) begin
+    link_up_read          <= link_up;
+    link_training_read    <= link_training;
+    link_trained_read     <= link_trained;
+    credit_locked_read    <= credit_locked;
+    waiting_count_read    <= waiting_count;
+    parked_count_read     <= parked_count;
+    pause_read            <= pause;
+    retry_saturated_read  <= retry_saturated;
+    down_bounds_read      <= down_bounds;
+    age_rule_read         <= age_rule;
+    markers_emitted_read  <= markers_emitted;
+    markers_departed_read <= markers_departed;
+    march_allowed_read    <= march_allowed;
+    march_flags_read      <= march_flags;
+    march_mismatches_read <= march_mismatches;
+    march_fail_addr_read  <= march_fail_addr;
+    march_fail_bits_read  <= march_fail_bits;
+    inject_armed_read     <= inject_armed;
+    ecc_queue_count_read  <= ecc_queue_count;
+    maint_state_read      <= maint_state;
+    maint_seen_read       <= maint_seen;
+    store_held_read       <= store_held;
+    line_raw_read         <= line_raw;
+  end
+
+  assign maint_empty = maint_state_read == 3'd3;
 
   // DECODE
   always_comb begin
@@ -418,17 +466,17 @@ module host_regs
       exec_refuse = bus_write;
       unique case (reg_select[3:0])
         REG_MARCH_CTRL[3:0]:
-          exec_refuse = bus_write && bus_wdata[0] && (!march_allowed || march_flags[0]);
+          exec_refuse = bus_write && bus_wdata[0] && (!march_allowed_read || march_flags_read[0]);
         REG_MARCH_LAST[3:0]: begin
           exec_value  = {13'h0, march_last};
           exec_refuse = 1'b0;
         end
-        REG_MARCH_STATUS[3:0]:    exec_value = {16'h0, march_mismatches, 4'h0, march_flags};
-        REG_MARCH_FAIL_ADDR[3:0]: exec_value = {13'h0, march_fail_addr};
-        REG_MARCH_FAIL_LO[3:0]:   exec_value = march_fail_bits[31:0];
-        REG_MARCH_FAIL_HI[3:0]:   exec_value = {28'h0, march_fail_bits[35:32]};
+        REG_MARCH_STATUS[3:0]:    exec_value = {16'h0, march_mismatches_read, 4'h0, march_flags_read};
+        REG_MARCH_FAIL_ADDR[3:0]: exec_value = {13'h0, march_fail_addr_read};
+        REG_MARCH_FAIL_LO[3:0]:   exec_value = march_fail_bits_read[31:0];
+        REG_MARCH_FAIL_HI[3:0]:   exec_value = {28'h0, march_fail_bits_read[35:32]};
         REG_ECC_INJECT[3:0]: begin
-          exec_value  = {inject_armed, 8'h0, inject_setting};
+          exec_value  = {inject_armed_read, 8'h0, inject_setting};
           exec_refuse = 1'b0;
         end
         REG_ECC_QUEUE[3:0]: begin
@@ -436,7 +484,7 @@ module host_regs
           exec_refuse = 1'b0;
         end
         REG_ECC_QUEUE_ERRORS[3:0]: begin
-          exec_value  = {24'h0, ecc_queue_count};
+          exec_value  = {24'h0, ecc_queue_count_read};
           exec_refuse = 1'b0;
         end
         default: exec_refuse = 1'b1;
@@ -451,7 +499,7 @@ module host_regs
           exec_value  = {31'h0, maint_wanted};
           exec_refuse = 1'b0;
         end
-        REG_MAINT_STATUS[6:0]: exec_value = {store_held, 5'h0, maint_seen, maint_state};
+        REG_MAINT_STATUS[6:0]: exec_value = {store_held_read, 5'h0, maint_seen_read, maint_state_read};
         REG_MAINT_QUIET[6:0]: begin
           exec_value  = {12'h0, maint_quiet};
           exec_refuse = bus_write && bus_wdata[19:0] == 20'h0;
@@ -460,7 +508,7 @@ module host_regs
           exec_value  = {29'h0, evl_test};
           exec_refuse = bus_write && bus_wdata[2:0] != 3'h0 && !maint_empty;
         end
-        REG_LINE_RAW[6:0]: exec_value = {11'h0, line_raw};
+        REG_LINE_RAW[6:0]: exec_value = {11'h0, line_raw_read};
         REG_LINE_FORCE[6:0]: begin
           exec_value  = {line_force, 11'h0, line_levels};
           exec_refuse = bus_write && bus_wdata[31] && !maint_empty;
@@ -486,16 +534,16 @@ module host_regs
           exec_refuse = bus_write;
         end
         REG_STATUS[6:0]: begin
-          exec_value  = {qcfg_busy, flow_busy, 1'b0, waiting_count, 4'h0, age_rule, down_bounds,
-                         retry_saturated, pause, credit_locked, link_up};
+          exec_value  = {qcfg_busy, flow_busy, 1'b0, waiting_count_read, 4'h0, age_rule_read, down_bounds_read,
+                         retry_saturated_read, pause_read, credit_locked_read, link_up_read};
           exec_refuse = bus_write;
         end
         REG_PARKED[6:0]: begin
-          exec_value  = {4'h0, parked_count[1], 4'h0, parked_count[0]};
+          exec_value  = {4'h0, parked_count_read[1], 4'h0, parked_count_read[0]};
           exec_refuse = bus_write;
         end
         REG_MARKERS[6:0]: begin
-          exec_value  = {markers_departed, markers_emitted};
+          exec_value  = {markers_departed_read, markers_emitted_read};
           exec_refuse = bus_write;
         end
         REG_TIME[6:0]: begin
@@ -606,7 +654,7 @@ module host_regs
           exec_refuse = bus_write;
         end
 
-        REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained, 3'h0, link_training};
+        REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained_read, 3'h0, link_training_read};
         REG_LINK_CRC_LIMIT[6:0]: exec_value = {24'h0, crc_limit};
         REG_LINK_TEST[6:0]: begin
           exec_value  = {11'h0, busy_seen, 3'h0, answered_seen, 3'h0, link_test};

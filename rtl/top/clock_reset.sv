@@ -26,7 +26,8 @@ module clock_reset #(
   output logic [2:0]  credit_core_rst,
   output logic        host_arst,         // host_regs core-side synchronizer
   output logic        qspi_arst,         // SCK handshake registers, a copy of host_arst
-  output logic        qspi_frame_arst,   // chip select flop and frame clear, a copy of host_arst
+  output logic        qspi_frame_arst,   // frame clear and pads, a copy of host_arst
+  output logic        qspi_select_arst,  // chip select flop alone, a copy of host_arst
   output logic        core_rst
 );
 
@@ -398,10 +399,11 @@ module clock_reset #(
     end
   end
 
-  // The host reset leaves in three kept copies, because one register cannot sit near the
+  // The host reset leaves in four kept copies, because one register cannot sit near the
   // core-side synchronizer, the SCK handshake registers and the QSPI pads at once. The frame copy
-  // drives only the chip select flop and the frame clear, which reaches the pad registers, so
-  // it is placed beside them instead of between them and the handshake.
+  // drives the frame clear, which reaches the pad registers. The select copy drives only the
+  // chip select flop, whose reset must arrive within half a sample_clk period, so it is placed
+  // beside that flop instead of between it and the pads.
   (* keep *)
   always_ff @(posedge sample_clk or negedge control_arst_n)
     if (!control_arst_n) host_arst <= 1'b1;
@@ -416,6 +418,11 @@ module clock_reset #(
   always_ff @(posedge sample_clk or negedge control_arst_n)
     if (!control_arst_n) qspi_frame_arst <= 1'b1;
     else                 qspi_frame_arst <= host_far;
+
+  (* keep *)
+  always_ff @(posedge sample_clk or negedge control_arst_n)
+    if (!control_arst_n) qspi_select_arst <= 1'b1;
+    else                 qspi_select_arst <= host_far;
 
   // CORE SIDE RESETS
   logic [CHANNELS-1:0] level_meta;

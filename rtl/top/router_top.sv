@@ -48,7 +48,7 @@ module router_top
   logic [11:0] domain_reset_req;
   logic [4:0]  rejoin_req;
   logic [4:0]  eng_arst, eng_core_rst;
-  logic        tx_arst, sram_arst, host_arst, qspi_arst, qspi_frame_arst, rst;
+  logic        tx_arst, sram_arst, host_arst, qspi_arst, qspi_frame_arst, qspi_select_arst, rst;
   logic [2:0]  credit_arst, credit_core_rst;
   logic [11:0] reset_req_core;
   logic [4:0]  rejoin_core;
@@ -59,7 +59,8 @@ module router_top
     .domain_reset_req(reset_req_core), .rejoin_req(rejoin_core),
     .eng_arst, .eng_core_rst, .tx_arst, .sram_arst,
     .sram_core_rst(),  // the retry store synchronizes sram_arst into the core itself
-    .credit_arst, .credit_core_rst, .host_arst, .qspi_arst, .qspi_frame_arst, .core_rst(rst)
+    .credit_arst, .credit_core_rst, .host_arst, .qspi_arst, .qspi_frame_arst, .qspi_select_arst,
+    .core_rst(rst)
   );
 
   // The receivers and the host port are placed far from the reset controller, so their
@@ -919,7 +920,7 @@ module router_top
   end
 
   host_regs #(.COUNTERS(COUNTERS), .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) host (
-    .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst, .qspi_arst, .qspi_frame_arst,
+    .qspi_sck, .qspi_cs_n, .qspi_io, .host_arst, .qspi_arst, .qspi_frame_arst, .qspi_select_arst,
     .clk, .rst(host_end.rst_local),
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp(host_end.rsp_seen), .host_rsp_valid(host_end.rsp_valid_seen),

@@ -37,6 +37,7 @@ module tb_clock_reset;
   logic        host_arst;
   logic        qspi_arst;
   logic        qspi_frame_arst;
+  logic        qspi_select_arst;
   logic        core_rst;
 
   bit osc_run = 1'b1;
@@ -66,6 +67,7 @@ module tb_clock_reset;
     .host_arst        (host_arst),
     .qspi_arst        (qspi_arst),
     .qspi_frame_arst  (qspi_frame_arst),
+    .qspi_select_arst (qspi_select_arst),
     .core_rst         (core_rst)
   );
 
@@ -142,7 +144,7 @@ module tb_clock_reset;
 
   // the QSPI copies of the host reset must match host_arst between sample_clk edges
   always @(negedge sample_clk)
-    if (qspi_arst !== host_arst || qspi_frame_arst !== host_arst) copy_errors++;
+    if (qspi_arst !== host_arst || qspi_frame_arst !== host_arst || qspi_select_arst !== host_arst) copy_errors++;
 
   always begin
     #0.5;
@@ -439,7 +441,7 @@ module tb_clock_reset;
     // WHOLE RUN
     check(crossing_errors == 0, $sformatf("far side never in reset without its core side (%0d samples)", crossing_errors));
     check(core_errors == 0, $sformatf("core reset always covers every core side (%0d samples)", core_errors));
-    check(copy_errors == 0, $sformatf("qspi_arst and qspi_frame_arst equal host_arst (%0d samples)", copy_errors));
+    check(copy_errors == 0, $sformatf("qspi_arst, qspi_frame_arst and qspi_select_arst equal host_arst (%0d samples)", copy_errors));
     check(async_changes == 0, $sformatf("core-side resets move only on core_clk (%0d changes)", async_changes));
 
     $display("%0d passed, %0d failed", passed, failed);

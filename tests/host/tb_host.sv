@@ -123,7 +123,8 @@ module tb_host;
 
   host_regs #(.COUNTERS(COUNTERS), .DUMMY(DUMMY), .RESET_HOLD(RESET_HOLD), .WATCHDOG(WATCHDOG),
               .BUILD_COMMIT(BUILD_COMMIT), .BUILD_FLAGS(BUILD_FLAGS)) dut (
-    .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .qspi_arst(host_arst), .qspi_frame_arst(host_arst), .clk, .rst,
+    .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io, .host_arst, .qspi_arst(host_arst), .qspi_frame_arst(host_arst), .qspi_select_arst(host_arst),
+    .clk, .rst,
     .cfg, .domain_reset_req, .now_tick,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .flow_errors, .flow_errors_valid, .slice_clearing,
