@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 15 min 0 s on da5b5ee with four place and route runs beside it.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 12 min 24 s on b5b443b, and 15 min 0 s on da5b5ee with four place and route runs beside it.
 
 Other targets, run outside CI:
 
@@ -75,7 +75,7 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 845 passed, 0 failed, 3 known misses (sram_third at CI length and the two retry share cases): lint, reference model (80), 617 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 127 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 15 min 0 s with four place and route runs beside it | da5b5ee |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 845 passed, 0 failed, 3 known misses (sram_third at CI length and the two retry share cases): lint, reference model (80), 617 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 127 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 15 min 0 s with four place and route runs beside it (da5b5ee), and the same counts in 12 min 24 s alone (b5b443b) | da5b5ee, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
