@@ -179,7 +179,7 @@ A flow's queue changes only while the flow is closed, and the register bus refus
 
 A held marker leaves only when its queue has backlog 0 and nothing in flight. Every event that its queue took before it, replayed or dropped, has then entered the outbound FIFO, the dropped ones as part of the drop marker that stands for them. The marker's flow is closed, so the slice sends nothing more on that flow until the marker has left and the flow is reopened. The marker thus leaves exactly once and after every earlier event of its flow. Events of other flows of the same queue can pass a held marker, because order across flows is free.
 
-The inputs take a marker only while the FIFO and the markers already in the event lane leave room for it. Otherwise the input that offers it waits and the other input goes on. That happens only with more than 16 closes on busy queues of one group at once. A held marker costs one input cycle in 32 and waits for its queue to drain, which the drain below brings about on a busy queue.
+The register bus refuses a close while 14 close markers are inside the router (markers_emitted less markers_departed), so at most 14 markers exist in all three groups together. The FIFO, the markers already in the event lane and the registered room test leave room for them all, and an input never waits with a marker. An input that did wait would hold every later event of its slice, of any queue, behind a queue that the DPU holds. The room test stays in the input's offer as a guard. A held marker costs one input cycle in 32 and waits for its queue to drain, which the drain below brings about on a busy queue.
 
 Recovery of a hot queue
 -----------------------

@@ -387,11 +387,19 @@ module host_regs
 
   // FLOW_CMD kinds 4 and 5 are counter accesses, which the slice takes as HOST_TOUCH
   logic [2:0] command_kind;
-  logic       markers_differ, open_blocked, kind_unknown;
+  logic       markers_differ, markers_crowded, open_blocked, close_blocked, kind_unknown;
+  logic [15:0] markers_inside;
 
-  assign command_kind = bus_wdata[18:16];
-  always_ff @(posedge clk) markers_differ <= markers_emitted != markers_departed;
-  assign open_blocked = command_kind == 3'(HOST_OPEN) && markers_differ;
+  // A close is refused while 14 markers are inside, so the scheduler's marker FIFO of 16
+  // always has room and a held marker never stops other queues at a slice input.
+  assign command_kind   = bus_wdata[18:16];
+  assign markers_inside = markers_emitted - markers_departed;
+  always_ff @(posedge clk) begin
+    markers_differ  <= markers_emitted != markers_departed;
+    markers_crowded <= markers_inside >= 16'd14;
+  end
+  assign open_blocked  = command_kind == 3'(HOST_OPEN) && markers_differ;
+  assign close_blocked = command_kind == 3'(HOST_CLOSE) && markers_crowded;
   assign kind_unknown = command_kind > 3'd5;
 
   logic maint_empty, maint_leaving, upper_write;
@@ -581,7 +589,7 @@ module host_regs
         REG_FLOW_CMD[6:0]: begin
           exec_value  = flow_cmd;
           exec_finish = !bus_write || !flow_busy;
-          exec_refuse = bus_write && (open_blocked || kind_unknown);
+          exec_refuse = bus_write && (open_blocked || close_blocked || kind_unknown);
         end
         REG_FLOW_STATUS[6:0]: begin
           exec_value  = {24'h0, flow_rsp.state, flow_rsp.status, 1'b0,

@@ -45,7 +45,7 @@ module clock_reset #(
 
   localparam int COUNT_BITS = $clog2(RESET_CYCLES + RELEASE_GAP + 1);
 
-  // The transmit clock restart below needs 48 cycles inside every transmit reset.
+  // The transmit clock restart below needs 48 cycles inside the transmit reset after lock.
   if (RESET_CYCLES < 80) begin : g_reset_too_short
     $error("RESET_CYCLES must be at least 80");
   end
@@ -368,7 +368,6 @@ module clock_reset #(
   // FAR SIDE RESETS
   // Each reset leaves through a second register, so the placer can move the output register
   // toward its far domain without stretching the 5 ns paths inside the controller.
-  logic tx_held;                     // copy of tx_arst for the clock restart below
   logic [4:0] eng_far;
   logic       tx_far, sram_far, host_far;
   logic [2:0] credit_far;
@@ -377,7 +376,6 @@ module clock_reset #(
     if (!control_arst_n) begin
       eng_far     <= '1;
       tx_far      <= 1'b1;
-      tx_held     <= 1'b1;
       sram_far    <= 1'b1;
       credit_far  <= '1;
       host_far    <= 1'b1;
@@ -393,7 +391,6 @@ module clock_reset #(
       host_far    <= hold | far_level[CH_CORE] | far_level[CH_HOST];
       eng_arst    <= eng_far;
       tx_arst     <= tx_far;
-      tx_held     <= tx_far;
       sram_arst   <= sram_far;
       credit_arst <= credit_far;
     end
@@ -461,25 +458,29 @@ module clock_reset #(
   end
 
   // TRANSMIT CLOCK RESTART
-  // Inside every transmit reset the divider is held, the edge clock is stopped, the divider is
-  // released and the edge clock restarts, so tx_clk starts in a known phase of tx_eclk. The
-  // restart ends 48 cycles in, well before tx_arst falls.
+  // The divider is held, the edge clock stopped and both released only after PLL A gains lock,
+  // so tx_clk starts in a known phase of tx_eclk. A transmit, core or board reset leaves both
+  // clocks running, because the framers finish the frame in flight only while tx_clk runs. The
+  // restart ends 48 cycles after lock, inside the transmit reset that hold keeps.
   logic [5:0] tx_restart;
+  logic       restart_arst_n;         // PLL A lock alone, so a board reset restarts nothing
 
-  always_ff @(posedge sample_clk or negedge control_arst_n) begin
-    if (!control_arst_n) begin
+  assign restart_arst_n = pll_a_lock;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge sample_clk or negedge restart_arst_n) begin
+    if (!restart_arst_n) begin
       tx_restart   <= '0;
       tx_div_rst   <= 1'b1;
       tx_eclk_stop <= 1'b0;
     end else begin
-      if (hold || !tx_held)
-        tx_restart <= '0;
-      else if (tx_restart != 6'd63)
+      if (tx_restart != 6'd63)
         tx_restart <= tx_restart + 1'b1;
 
-      tx_div_rst   <= hold || (tx_held && tx_restart < 6'd32);
-      tx_eclk_stop <= !hold && tx_held && tx_restart >= 6'd16 && tx_restart < 6'd48;
+      tx_div_rst   <= tx_restart < 6'd32;
+      tx_eclk_stop <= tx_restart >= 6'd16 && tx_restart < 6'd48;
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

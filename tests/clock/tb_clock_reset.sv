@@ -254,8 +254,10 @@ module tb_clock_reset;
   // so a short pulse at time zero stands in for the configuration.
   initial begin
     force dut.control_arst_n = 1'b1;
+    force dut.restart_arst_n = 1'b1;
     #0.05;
     release dut.control_arst_n;
+    release dut.restart_arst_n;
   end
 
   initial begin
@@ -313,14 +315,14 @@ module tb_clock_reset;
     for (int k = 0; k < 5; k++)
       single_reset(k, 1'b1, $sformatf("rejoin %0d", k));
 
-    // TRANSMIT CLOCK RESTART
+    // TRANSMIT CLOCKS THROUGH A TRANSMIT RESET
     longest_gap = 0.0;
     pulse_request(12'b1 << CH_TX, '0);
     wait (tx_arst);
     edge_a = $realtime;
     fork
       begin
-        #(HOLD_TIME / 2.0);
+        wait (!tx_arst);
       end
       begin
         forever begin
@@ -332,26 +334,7 @@ module tb_clock_reset;
       end
     join_any
     disable fork;
-    check(longest_gap >= 200.0, $sformatf("tx restart: tx_clk stopped inside the reset (%0.0f ns)", longest_gap));
-    restart_edges = 0;
-    aligned = 1'b1;
-    fork
-      begin
-        wait (!tx_arst);
-      end
-      begin
-        forever begin
-          @(posedge tx_clk);
-          restart_edges++;
-          #0.001;
-          if (!tx_eclk)
-            aligned = 1'b0;
-        end
-      end
-    join_any
-    disable fork;
-    check(restart_edges >= 8, $sformatf("tx restart: tx_clk running before release (%0d edges)", restart_edges));
-    check(aligned, "tx restart: tx_clk rises with tx_eclk");
+    check(longest_gap <= 10.5, $sformatf("transmit reset: tx_clk keeps running (longest gap %0.1f ns)", longest_gap));
     #(GAP_TIME + 200.0);
 
     // SEVERAL DOMAINS AT ONCE
@@ -394,7 +377,18 @@ module tb_clock_reset;
     reset_n = 1'b0;
     #0.5;
     check(far == 11'h7ff && near == HAS_CORE_SIDE && core_rst, "board reset: everything asserted at once");
-    #99.5;
+    count_a = 0;
+    fork
+      begin
+        #99.5;
+      end
+      forever begin
+        @(posedge tx_clk);
+        count_a++;
+      end
+    join_any
+    disable fork;
+    check(count_a >= 9, $sformatf("board reset: tx_clk keeps running (%0d edges in 99.5 ns)", count_a));
     reset_n = 1'b1;
     wait (dut.hold == 1'b0);
     hold_end = $realtime;
@@ -431,6 +425,26 @@ module tb_clock_reset;
     osc_run = 1'b1;
     wait (dut.hold == 1'b0);
     hold_end = $realtime;
+    wait (!dut.tx_div_rst);
+    restart_edges = 0;
+    aligned = 1'b1;
+    fork
+      begin
+        wait (!tx_arst);
+      end
+      begin
+        forever begin
+          @(posedge tx_clk);
+          restart_edges++;
+          #0.001;
+          if (!tx_eclk)
+            aligned = 1'b0;
+        end
+      end
+    join_any
+    disable fork;
+    check(restart_edges >= 8, $sformatf("PLL A lock loss: tx_clk restarted before release (%0d edges)", restart_edges));
+    check(aligned, "PLL A lock loss: tx_clk rises with tx_eclk after the restart");
     wait (far == '0);
     check(near_value($realtime - hold_end, HOLD_TIME, 4.0 * CONTROL_PERIOD), "PLL A lock loss: full hold after lock");
     edge_a = $realtime;

@@ -839,6 +839,27 @@ module tb_host;
     end
     finish_test("refused_open");
 
+    // close refused while 14 close markers are inside, counted across the wrap
+    begin
+      int before0, before1;
+      before0 = taken_count[0];
+      before1 = taken_count[1];
+      markers_emitted = 16'd3;
+      markers_departed = 16'hFFF5;
+      write_expect(REG_FLOW_CMD, {14'h0, 2'd2, 2'h0, 14'd100}, ST_REFUSED, "close refused at 14 inside");
+      read_expect(REG_FLOW_STATUS, 32'h2, ST_DONE, "close refusal flagged");
+      cycles(40);
+      check("refused close issued nothing", taken_count[0] == before0 && taken_count[1] == before1);
+      markers_departed = 16'hFFF6;
+      write_expect(REG_FLOW_CMD, {14'h0, 2'd2, 2'h0, 14'd100}, ST_DONE, "close accepted at 13 inside");
+      read_value(REG_FLOW_STATUS, data);
+      check("close answered", data[0] == 1'b1 && data[1] == 1'b0);
+      check("close reached slice 0", taken_count[0] == before0 + 1 && taken_op[0].kind == HOST_CLOSE);
+      markers_emitted = 0;
+      markers_departed = 0;
+    end
+    finish_test("refused_close");
+
     // slow slice: a held read times out, a held write shows busy, a later write is dropped
     begin
       logic [31:0] scratch_before;
