@@ -76,6 +76,8 @@ module credit_scheduler
   localparam int MARKER_RETRY  = 32;
   localparam int MCW = $clog2(MARKER_DEPTH + 1);
   localparam int MWW = $clog2(MARKER_RETRY);
+  localparam int BLW = 20;              // backlog counters
+  localparam logic [BLW-1:0] BACKLOG_CAP = '1;
 
   // Queue q of this group sits at (q - GROUP) / 3. The division is exact,
   // so it is a product with the inverse of 3 modulo 1024.
@@ -110,14 +112,15 @@ module credit_scheduler
     logic [15:0] consumed;
   } credit_word_t;
 
+  // The push word is exactly 36 bits, the width of one DP16KD at 512 entries.
   typedef struct packed {
-    logic [15:0] backlog_limit;
-    logic [15:0] pushed;
+    logic [15:0]    backlog_limit;
+    logic [BLW-1:0] pushed;
   } push_word_t;
 
   typedef struct packed {
-    logic [IW-1:0] returned;      // replays returned, modulo
-    logic [15:0]   retired;
+    logic [IW-1:0]  returned;     // replays returned, modulo
+    logic [BLW-1:0] retired;
   } retire_word_t;
 
   // RESET AND CLEAR
@@ -370,9 +373,9 @@ module credit_scheduler
   send_word_t   ev_send;
   credit_word_t ev_credit;
   push_word_t   ev_push;
-  retire_word_t ev_retire;
-  logic [15:0]  ev_backlog;
-  logic [16:0]  ev_sent;
+  retire_word_t   ev_retire;
+  logic [BLW-1:0] ev_backlog;
+  logic [16:0]    ev_sent;
 
   always_comb begin
     ev_send    = send_read[0];
@@ -388,14 +391,15 @@ module credit_scheduler
     logic credit_more;       // credit after one more take
     logic idle;              // nothing in flight
     logic empty;             // backlog 0
-    logic full;              // backlog 0xFFFF
+    logic full;              // backlog at BACKLOG_CAP
     logic full_more;         // the same after one more push
   } facts_t;
 
-  facts_t      ev3_facts;
-  send_word_t  ev3_send;
-  push_word_t  ev3_push;
-  logic [15:0] ev3_backlog, ev3_consumed;
+  facts_t         ev3_facts;
+  send_word_t     ev3_send;
+  push_word_t     ev3_push;
+  logic [BLW-1:0] ev3_backlog;
+  logic [15:0]    ev3_consumed;
   logic [IW-1:0] ev3_inflight;
   logic [1:0]  ev3_level;
   logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
@@ -431,8 +435,8 @@ module credit_scheduler
                           && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
     ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
     ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
-    ev3_facts.full        <= ev_backlog == 16'hFFFF;
-    ev3_facts.full_more   <= ev_backlog == 16'hFFFE;
+    ev3_facts.full        <= ev_backlog == BACKLOG_CAP;
+    ev3_facts.full_more   <= ev_backlog == BACKLOG_CAP - 1'b1;
   end
 
   // DECISION
@@ -442,8 +446,8 @@ module credit_scheduler
   push_word_t  last_push_word;
   send_word_t  ev_send_base;
   push_word_t  ev_push_base;
-  logic        ev_has_credit, ev_direct, ev_retry, ev_park, ev_drop, ev_short;
-  logic [15:0] ev_backlog_now;
+  logic           ev_has_credit, ev_direct, ev_retry, ev_park, ev_drop, ev_short;
+  logic [BLW-1:0] ev_backlog_now;
 
   always_comb begin
     after_take = ev3_same && last_take;
@@ -454,9 +458,9 @@ module credit_scheduler
 
     ev_has_credit  = after_take ? ev3_facts.credit_more : ev3_facts.credit;
     // the drop and drain tests only feed registers, so they are formed here
-    ev_backlog_now = ev3_backlog + 16'(after_push);
-    ev_drop        = ev_backlog_now >= ev_push_base.backlog_limit;
-    ev_short       = ev3_backlog < 16'(DRAIN_BACKLOG);   // a heuristic, so the push ahead is ignored
+    ev_backlog_now = ev3_backlog + BLW'(after_push);
+    ev_drop        = ev_backlog_now >= BLW'(ev_push_base.backlog_limit);
+    ev_short       = ev3_backlog < BLW'(DRAIN_BACKLOG);   // a heuristic, so the push ahead is ignored
 
     // An issue decided a cycle ago is too young for the facts. Its view was
     // a cycle older still, so a return since then may have emptied the
@@ -464,7 +468,9 @@ module credit_scheduler
     ev_direct = ev3_valid && ev_has_credit && ev3_facts.empty && !after_push && ev3_facts.idle
              && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
-    // count it as a drop. It waits in the marker FIFO instead.
+    // count it as a drop. It waits in the marker FIFO instead. At the cap an
+    // event is discarded uncounted, because one more push would wrap the
+    // backlog and the store's drop count stops at the same value.
     ev_retry  = ev3_valid && !ev_direct && !ev3_marker && !(after_push ? ev3_facts.full_more : ev3_facts.full);
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
@@ -505,7 +511,8 @@ module credit_scheduler
   always_ff @(posedge clk) begin
     start_request <= !rst && !clearing && !drain_active && !park_valid && ev_retry && ev_has_credit && ev_short;
     start_queue   <= ev3_event.queue;
-    start_pending <= ev_backlog_now + 1'b1
+    // a drain starts only below DRAIN_BACKLOG, so its count needs 16 bits
+    start_pending <= 16'(ev_backlog_now) + 1'b1
                    - (ev3_returned_now ? ev3_returned_weight : 16'd0)
                    - (rt2_valid && rt2_event.queue == ev3_event.queue ? rt2_weight : 16'd0);
   end
@@ -686,11 +693,11 @@ module credit_scheduler
   // As in the event lane, stage 2 forms each test for the queue as the
   // arrays show it and after one more issue, and stage 3 corrects for the
   // decision just ahead of it on the same queue.
-  send_word_t   is_send;
-  credit_word_t is_credit;
-  retire_word_t is_retire;
-  logic [15:0]  is_backlog;
-  logic [IW-1:0] is_inflight;
+  send_word_t     is_send;
+  credit_word_t   is_credit;
+  retire_word_t   is_retire;
+  logic [BLW-1:0] is_backlog;
+  logic [IW-1:0]  is_inflight;
 
   // The in-flight count is small, so the backlog compares against it take
   // the low LW bits only and an OR of the rest. That keeps the held-word mux
@@ -705,7 +712,7 @@ module credit_scheduler
     is_retire   = retire_read[1];
     is_backlog  = push_read[1].pushed - is_retire.retired;
     is_inflight = is_send.issued - is_retire.returned;
-    is_backlog_large = |is_backlog[15:LW];
+    is_backlog_large = |is_backlog[BLW-1:LW];
     is_backlog_low   = is_backlog[LW-1:0];
   end
 
@@ -1068,7 +1075,7 @@ module credit_scheduler
       retire_data  = '0;
     end else if (rt2_valid) begin
       retire_write = 1'b1;
-      retire_data.retired  = rt_retire.retired + rt2_weight;
+      retire_data.retired  = rt_retire.retired + BLW'(rt2_weight);
       retire_data.returned = rt_retire.returned + 1'b1;
     end
   end
@@ -1260,7 +1267,7 @@ module credit_scheduler
     if (ev3_config) begin
       qcfg_rdata[63:48] <= ev_send_base.sent;
       qcfg_rdata[47:32] <= ev3_consumed;
-      qcfg_rdata[31:16] <= ev_backlog_now;
+      qcfg_rdata[31:16] <= |ev_backlog_now[BLW-1:16] ? 16'hFFFF : ev_backlog_now[15:0];
       qcfg_rdata[15:12] <= 4'(ev3_inflight);
       qcfg_rdata[11:10] <= ev3_level;
       qcfg_rdata[9]     <= ev_has_credit;

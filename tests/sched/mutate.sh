@@ -55,7 +55,7 @@ plant no_same_queue_correction credit_scheduler.sv \
 plant stale_accepted credit_scheduler.sv \
   "unwrapped(cr2_count, cr_credit.consumed) <= unwrapped(cr_sent, cr_credit.consumed)" "1'b1"
 plant drop_late credit_scheduler.sv \
-  "ev_drop        = ev_backlog_now >= ev_push_base.backlog_limit;" "ev_drop        = ev_backlog_now > ev_push_base.backlog_limit;"
+  "ev_drop        = ev_backlog_now >= BLW'(ev_push_base.backlog_limit);" "ev_drop        = ev_backlog_now > BLW'(ev_push_base.backlog_limit);"
 plant no_inflight_limit credit_scheduler.sv \
   "is_inflight_now < IW'(MAX_INFLIGHT)" "1'b1"
 plant no_refund credit_scheduler.sv \
@@ -91,6 +91,12 @@ plant claims_pause_inputs credit_scheduler.sv \
   "&& !(park_claim && |(ev_valid & ~park_hit));" ";"
 plant claim_gap credit_scheduler.sv \
   "|| (park_claim && |(ev_valid & park_hit))" ""
+
+# the discard at the old 16-bit cap, and a backlog read that wraps instead of saturating
+plant cap_16_bits credit_scheduler.sv \
+  "BACKLOG_CAP = '1;" "BACKLOG_CAP = 20'hFFFF;" held_past_16_bits
+plant backlog_read_wraps credit_scheduler.sv \
+  "|ev_backlog_now[BLW-1:16] ? 16'hFFFF : ev_backlog_now[15:0];" "ev_backlog_now[15:0];" held_past_16_bits
 
 # a replay issued while the hold FIFO still has a direct event of its queue (review case T3)
 plant hold_fifo_ignored credit_scheduler.sv \

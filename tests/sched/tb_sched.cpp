@@ -63,8 +63,11 @@ struct Item {
 struct StoreEntry {
   Event ev;
   bool marker;
-  uint16_t count;
+  uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
+  uint32_t reported;   // weight of the markers of 65,535 already returned
 };
+
+static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
 
 struct Marker {
   Event ev;
@@ -94,6 +97,8 @@ struct Bench {
   size_t next_item[1024] = {};
   std::map<uint32_t, size_t> item_of[1024];   // seq -> item
   uint64_t delivered[1024] = {};
+  uint64_t events_out[1024] = {}, drop_weight[1024] = {};
+  std::deque<bool> marker_continues[1024];    // per drop marker popped, whether it goes on an earlier one
   uint64_t direct_seen = 0, retry_seen = 0;
   std::vector<Marker> markers[1024];          // close markers accepted, not yet out
   uint64_t markers_in = 0, markers_out = 0;
@@ -154,6 +159,8 @@ struct Bench {
       item_of[q].clear();
       next_item[q] = 0;
       delivered[q] = offered[q] = worst_wait[q] = 0;
+      events_out[q] = drop_weight[q] = 0;
+      marker_continues[q].clear();
       received[q] = consumed[q] = reported[q] = 0;
       limit[q] = 0;
       held[q] = lose_next[q] = false;
@@ -280,9 +287,10 @@ struct Bench {
       if (drop) {
         drops++;
         if (overflow[e.queue]) {
-          store[e.queue].back().count++;
+          uint32_t &count = store[e.queue].back().count;
+          if (count < DROP_COUNT_MAX) count++;
         } else {
-          StoreEntry m{e, true, 1};
+          StoreEntry m{e, true, 1, 0};
           m.ev.code = CODE_RETRY_DROP;
           m.ev.data = 1;
           store[e.queue].push_back(m);
@@ -290,7 +298,7 @@ struct Bench {
           overflow[e.queue] = true;
         }
       } else {
-        store[e.queue].push_back(StoreEntry{e, false, 1});
+        store[e.queue].push_back(StoreEntry{e, false, 1, 0});
         stored++;
       }
     }
@@ -308,19 +316,27 @@ struct Bench {
         r.ev = Event{uint16_t(q), 0, 0, 0, 0};
         r.weight = 0;
         voids++;
+      } else if (store[q].front().marker) {
+        // A count above 65,535 leaves in markers of 65,535, and the queue
+        // keeps dropping until the last of them.
+        StoreEntry &en = store[q].front();
+        uint32_t left = en.count - en.reported;
+        uint16_t weight = left > 0xFFFF ? 0xFFFF : left;
+        marker_continues[q].push_back(en.reported != 0);
+        r.ev = en.ev;
+        r.ev.data = weight;
+        r.weight = weight;
+        en.reported += weight;
+        if (left <= 0xFFFF) {
+          overflow[q] = false;
+          store[q].pop_front();
+          stored--;
+        }
       } else {
-        StoreEntry en = store[q].front();
+        r.ev = store[q].front().ev;
+        r.weight = 1;
         store[q].pop_front();
         stored--;
-        if (en.marker) {
-          overflow[q] = false;
-          r.ev = en.ev;
-          r.ev.data = en.count;
-          r.weight = en.count;
-        } else {
-          r.ev = en.ev;
-          r.weight = 1;
-        }
       }
       responses.push_back(r);
     }
@@ -375,7 +391,14 @@ struct Bench {
     }
     if (e.code == CODE_RETRY_DROP) {
       int k = e.data;
-      if (n >= list.size() || list[n].ev.flow != e.flow || list[n].ev.seq != e.seq)
+      bool continues = false;
+      if (marker_continues[q].empty()) fail("drop marker q%d seq%d was never popped", q, e.seq);
+      else {
+        continues = marker_continues[q].front();
+        marker_continues[q].pop_front();
+      }
+      drop_weight[q] += k;
+      if (!continues && (n >= list.size() || list[n].ev.flow != e.flow || list[n].ev.seq != e.seq))
         fail("drop marker q%d seq%d does not match its first drop", q, e.seq);
       for (int i = 0; i < k; i++) {
         if (n >= list.size() || !list[n].dropped) { fail("drop marker q%d covers %d, not all dropped", q, k); return; }
@@ -391,6 +414,7 @@ struct Bench {
       return;
     }
     if (!it.pushed) direct_seen++; else retry_seen++;
+    events_out[q]++;
     n++;
   }
 
@@ -727,6 +751,58 @@ static void test_backlog_limit(Bench &b) {
   b.offer(0, q);
   b.drain(500);
   if (b.direct_seen != before + 1) b.fail("queue did not return to the direct path after the marker");
+}
+
+// One queue without credit takes events at 55.6 M/s, far beyond its backlog
+// limit, and is then given credit. Every event offered must leave, or be
+// counted in the weight of a drop marker.
+static uint64_t held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
+  b.config(q, true, 16, 0, 20);
+  b.held[q] = true;
+  double acc = 0;
+  while (b.offered[q] < events) {
+    acc += rate;
+    if (acc >= 1.0) { acc -= 1.0; b.offer(0, q); }
+    b.tick();
+  }
+  while (!b.source[0].empty()) b.tick();
+  b.run(100);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 0xFFFF) b.fail("backlog read %d, expected the saturated 65535", b.backlog_of(r));
+  b.held[q] = false;
+  for (int i = 0; i < 20000 && b.events_out[q] + b.drop_weight[q] < b.offered[q]; i++) b.tick();
+  b.run(200);
+  uint64_t accounted = b.events_out[q] + b.drop_weight[q];
+  printf("  held past %lu: %lu offered, %lu delivered, %lu in drop markers, %ld not accounted for\n",
+         (unsigned long)events, (unsigned long)b.offered[q], (unsigned long)b.events_out[q],
+         (unsigned long)b.drop_weight[q], long(b.offered[q]) - long(accounted));
+  if (accounted != b.offered[q])
+    b.fail("q%d: %lu events offered, %lu delivered and %lu in drop markers", q, (unsigned long)b.offered[q],
+           (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
+  return accounted;
+}
+
+static void test_held_past_16_bits(Bench &b) {
+  start(b);
+  int q = queue_of(150);
+  held_backlog_round(b, q, 70000, 55.6 / 90.0);
+  if (!b.errors.empty()) return;
+  b.drain(2000);
+  b.run(50);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != 0) b.fail("backlog %d after the drop markers", b.backlog_of(r));
+  uint64_t before = b.direct_seen;
+  b.offer(0, q);
+  b.drain(500);
+  if (b.direct_seen != before + 1) b.fail("queue did not return to the direct path after the markers");
+}
+
+// Past a backlog of 2^20 - 1 the scheduler discards an event without a
+// push, so this accounting fails by the events beyond the cap.
+static void test_held_past_cap(Bench &b) {
+  start(b);
+  int q = queue_of(151);
+  held_backlog_round(b, q, (1u << 20) + 4000, 1.0);
 }
 
 // R3: the hot queue goes into retry for 1 us and must come back to the direct path.
@@ -1246,6 +1322,8 @@ int main(int argc, char **argv) {
       {"flag_race", test_flag_race},
       {"lower_level_replay", test_lower_level_replay},
       {"backlog_limit_marker", test_backlog_limit},
+      {"held_past_16_bits", test_held_past_16_bits},
+      {"held_past_cap", test_held_past_cap},
       {"hot_queue_recovery", test_hot_recovery},
       {"drain_input", test_drain_input},
       {"drain_held", test_drain_held},
