@@ -805,6 +805,38 @@ static void test_held_past_cap(Bench &b) {
   held_backlog_round(b, q, (1u << 20) + 4000, 1.0);
 }
 
+// A held queue reaches the cap without a discard, so the store's drop count
+// then stands at 2^20 - 21. Events keep coming at 55.6 M/s once credit is
+// given. The store keeps dropping until its last marker and its count stops
+// at 2^20 - 1, while each marker of 65,535 lets the scheduler push again.
+// The backlog must still return to zero.
+static void test_held_to_cap_then_traffic(Bench &b) {
+  start(b);
+  int q = queue_of(152);
+  b.config(q, true, 16, 0, 20);
+  b.held[q] = true;
+  while (b.offered[q] < 16 + (1u << 20) - 1) { b.offer(0, q); b.tick(); }
+  while (!b.source[0].empty()) b.tick();
+  b.run(100);
+  b.held[q] = false;
+  double acc = 0;
+  for (int i = 0; i < 3000; i++) {
+    acc += 55.6 / 90.0;
+    if (acc >= 1.0) { acc -= 1.0; b.offer(0, q); }
+    b.tick();
+  }
+  b.run(20000);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  uint64_t accounted = b.events_out[q] + b.drop_weight[q];
+  printf("  held to the cap, then traffic: %lu offered, %lu delivered, %lu in drop markers, backlog %d left\n",
+         (unsigned long)b.offered[q], (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q],
+         b.backlog_of(r));
+  if (b.backlog_of(r) != 0) b.fail("backlog %d left after the drop markers", b.backlog_of(r));
+  if (accounted != b.offered[q])
+    b.fail("q%d: %lu events offered, %lu delivered and %lu in drop markers", q, (unsigned long)b.offered[q],
+           (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
+}
+
 // R3: the hot queue goes into retry for 1 us and must come back to the direct path.
 static void test_hot_recovery(Bench &b) {
   start(b);
@@ -1324,6 +1356,7 @@ int main(int argc, char **argv) {
       {"backlog_limit_marker", test_backlog_limit},
       {"held_past_16_bits", test_held_past_16_bits},
       {"held_past_cap", test_held_past_cap},
+      {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
       {"hot_queue_recovery", test_hot_recovery},
       {"drain_input", test_drain_input},
       {"drain_held", test_drain_held},
