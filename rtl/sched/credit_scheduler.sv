@@ -77,7 +77,9 @@ module credit_scheduler
   localparam int MCW = $clog2(MARKER_DEPTH + 1);
   localparam int MWW = $clog2(MARKER_RETRY);
   localparam int BLW = 20;              // backlog counters
-  localparam logic [BLW-1:0] BACKLOG_CAP = '1;
+  // The cap stays 65,536 below the store's drop count limit of 2^20 - 1, because an overflow
+  // keeps dropping while its markers of 65,535 return and the scheduler counts those drops too.
+  localparam logic [BLW-1:0] BACKLOG_CAP = 20'hEFFFF;
 
   // Queue q of this group sits at (q - GROUP) / 3. The division is exact,
   // so it is a product with the inverse of 3 modulo 1024.
@@ -469,8 +471,8 @@ module credit_scheduler
              && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
     // count it as a drop. It waits in the marker FIFO instead. At the cap an
-    // event is discarded uncounted, because one more push would wrap the
-    // backlog and the store's drop count stops at the same value.
+    // event is discarded uncounted, so the store's drop count never stops
+    // short of the pushes counted here.
     ev_retry  = ev3_valid && !ev_direct && !ev3_marker && !(after_push ? ev3_facts.full_more : ev3_facts.full);
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
