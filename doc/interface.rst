@@ -6,7 +6,7 @@ This document gives what is seen at the router's pins and registers, fully enoug
 Engine links
 ------------
 
-Each engine link has four LVDS data lanes and a forwarded clock, at 400 Mb/s a lane. The clock runs at 200 MHz and data change midway between its edges (centre-aligned). The clock's duty cycle must stay within 45/55, because the capture cells' minimum pulse width leaves only 0.15 ns at that limit (Interface timing).
+Each engine link has four LVDS data lanes and a forwarded clock, at 400 Mb/s a lane. Lane l of link k is bit 4k + l of eng_data, evl_data and credit_data. The clock runs at 200 MHz and data change midway between its edges (centre-aligned). The clock's duty cycle must stay within 45/55, because the capture cells' minimum pulse width leaves only 0.15 ns at that limit (Interface timing).
 
 The engine sends completion frames back to back, with idle frames wherever it has no completion. The router hunts the frame boundary over the 36 symbol offsets and locks after four good frames in a row (sync and CRC correct). Four bad frames in a row, or no clock for about 1 us, take the link down.
 
@@ -68,7 +68,7 @@ The rejoin that follows a link-down clears the window, so a retrained link start
 Pause lines
 -----------
 
-Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound completions (parked, or released and not yet sent), when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
+Each engine has one 3.3 V pause line. While it is high, the engine must start no new job. It may still send the completions of jobs already accepted, at most 64 whose frames start after the line rises. The line rises when the waiting flows of both slices reach waiting_bound, when a slice holds parked_bound completions (parked, or released and not yet sent), when the engine's completion FIFO passes its mark, or when the retry write path saturates. The engine must not treat pause as a reason to hold a completion back.
 
 From an engine failure until the waiting flows and held counts are back within waiting_bound and parked_bound, and while neither slice has a sweep or a swept engine-down event left, down_waiting_bound and down_parked_bound take the place of waiting_bound and parked_bound, also after the engine rejoins. Walk work that meets waiting_bound + 320 waiting flows or more, or held counts summing to 2 x parked_bound + 320 or more, holds every line high until neither slice has such work left. STATUS bit 10 shows the down bounds in force and alert bit 17 their start (Host port).
 
@@ -105,6 +105,8 @@ The three event links carry 72-bit frames, each on four LVDS lanes with a forwar
 
 The DPU must deskew the three links by slot number and take the events in slot order, link 0 then 1 then 2 within a slot. Event order at the pins is defined by that order.
 
+The DPU hunts each link's frame boundary over the 18 symbol offsets. It locks each link after at most 60 good frames in a row at one offset, and drops a link's alignment at any frame of that link with kind 0 or odd parity. A slot that has not been received whole on all three links when an alignment drops is discarded. After power-up and every transmit reset the router sends at least four all-zero frames and then exactly 60 idle frames before its next slot, so these rules drop the alignment on the zeros and lock again before the first slot.
+
 Slot numbers are 5 bits. The DPU keeps the last slot number it accepted and takes slot s only when (s - last) mod 32 is 1 to 15. Any other number is a slot it has already accepted and must be discarded. After a transmit domain reset the router resends every slot it had not seen reported sent, unchanged, under its original number, so this rule makes the resend harmless. The router keeps at most 8 unreported slots. A core reset restarts the numbering, and the DPU then follows the board controller (Router core reset, below).
 
 In the test modes of the maintenance state the links carry no frames. From the write that starts a test, all three links send all-zero frames, so the DPU drops its alignment, and 16 transmit cycles later a link in PRBS mode sends PRBS-31 on its four lanes with its clock running, while the other links keep sending zeros. Under LINE_FORCE every lane and clock of the three links holds the level of its register bit. When the test ends, the links send four frame times of zeros and 60 of idle frames before the next slot, as after a transmit reset, so the DPU locks again before any event. The transmitter section of the specification gives the generator's seed and bit order (Link units, Event link transmitter). The DPU must treat what it receives during a test as test data and not as frames.
@@ -129,7 +131,7 @@ A core reset of the router (DOMAIN_RESET bit 11, reset_n or a loss of PLL lock) 
 
 At the links a core reset looks like a transmit reset until its first slot. A DPU that kept its last slot number would discard up to 15 new slots as resends. The DPU therefore relies on the board controller:
 
-* The board controller tells the DPU of every core reset once the reset has ended, and opens no flow until the DPU has taken the notice. A reset that the board controller started has ended when a register access is answered done again (Host port, Domain resets). A board reset or a loss of lock that it did not start shows as SCRATCH back at zero, provided the board controller keeps a nonzero value there.
+* The board controller tells the DPU of every core reset once the reset has ended, and opens no flow until the DPU has taken the notice. A reset that the board controller started has ended when a read of ID returns 0x43525452 with status done. Reads before then may return the undriven QSPI lines (Host port, Domain resets). A board reset or a loss of lock that it did not start shows as SCRATCH back at zero, provided the board controller keeps a nonzero value there.
 * On the notice the DPU forgets its last slot number and takes the next slot as new, whatever its number. The ordinary rule applies from that slot on.
 * On the same notice the DPU sets the consumed count of every queue to zero. It still consumes the events that it took before the notice, but leaves them out of the counts, because the router's sent counts no longer include them.
 
@@ -178,7 +180,7 @@ Router events
    * - F6
      - retry overflow, events dropped
      - number of the first dropped event
-     - events dropped (saturating at 65535)
+     - events dropped, at most 65,535 an event. A larger drop is counted by several F6 in a row
    * - F7
      - uncorrectable retry record
      - zero
@@ -194,7 +196,7 @@ Router events
 
 Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8.
 
-An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
+An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
 
 Per-flow error counts
 ---------------------

@@ -129,7 +129,7 @@ The core reset returns every register to its reset value, including the configur
 Register map
 ------------
 
-An access to an unlisted address is refused. The counter registers start at 0x100.
+An access to an unlisted address is refused. Bits outside a register's fields do not make a write refused, and what they read back is free. The counter registers start at 0x100.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +514,9 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
    * - 2
      - the last command was abandoned after 2,048 core cycles
    * - 5:4
-     - host_rsp.status
+     - host_rsp.status: 0 done, 1 refused (OPEN of a flow that is not closed, CLOSE with completions parked), 2 CLOSE of a flow that is not open
    * - 7:6
-     - host_rsp.state
+     - host_rsp.state after the operation: 0 closed, 1 open
 
 The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level counts a close marker in markers_emitted when the slice decides the close, from a pulse in the cycle of the close response, and not when the marker leaves the slice. A marker that waits in the slice behind a stalled output or behind its flow's run is therefore already counted when the response reaches the register bus. markers_emitted moves two core cycles after the slice's response and the refusal test follows one cycle later, while a reopen comes at least a whole QSPI transaction after the response. A lag of a few cycles in markers_departed only delays a reopen.
 
@@ -590,26 +590,54 @@ Each counter has a prescaler of 8 bits in flops and a 48-bit total in LUT RAM (4
 
 A COUNT_LO read takes the next sweep slot for its counter, so it returns the exact count at that cycle, all 48 bits, and keeps bits [47:32] as the snapshot. COUNT_HI returns the snapshot of the last COUNT_LO read of any counter, so the host reads the low word first. COUNTER_CLEAR marks every total as stale and clears every prescaler in one cycle. A stale total is read as zero at its next visit. Increments from the cycle after the clear are counted.
 
-The top level assigns the count_inc bits. The map below is proposed and is fixed by the top level.
+The top level assigns the count_inc bits as follows, with k the engine link, s the slice and g the scheduler or credit channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Index
      - Source
-   * - 0 to 8
-     - slice 0: in order, parked, released, late, duplicate, park full, closed drop, gap timeout, engine down
-   * - 9 to 17
-     - slice 1, in the same order
-   * - 18 to 29
-     - schedulers 0 to 2: direct, retry, replay, credit message
-   * - 30 to 63
-     - assigned by the top level
+   * - 0 + k, 0 to 4
+     - good completion frames delivered by engine link k
+   * - 5 + k, 5 to 9
+     - CRC errors of engine link k
+   * - 10 + k, 10 to 14
+     - losses of frame sync of engine link k
+   * - 15 + k, 15 to 19
+     - link downs of engine link k
+   * - 20 + s to 36 + s, in steps of 2
+     - the nine counts of slice s, in this order: in order, parked, released, late, duplicate, park full, closed drop, gap timeout, engine down
+   * - 38 + g, 38 to 40
+     - direct events of scheduler g
+   * - 41 + g, 41 to 43
+     - events sent to the retry store by scheduler g
+   * - 44 + g, 44 to 46
+     - replays of scheduler g
+   * - 47 + g, 47 to 49
+     - credit messages accepted by scheduler g
+   * - 50 + g, 50 to 52
+     - good credit messages of credit channel g
+   * - 53 + g, 53 to 55
+     - credit messages of channel g that failed their check
+   * - 56
+     - pushes dropped by the retry store
+   * - 57
+     - corrected retry records
+   * - 58
+     - uncorrectable retry records
+   * - 59
+     - CODE_RETRY_LOST (F8) events returned by the retry store, each for up to 65,535 lost events
+   * - 60
+     - slots sent
+   * - 61
+     - slots resent after a transmit reset
+   * - 62, 63
+     - unused, read 0
 
 Trace ring
 ----------
 
-The ring keeps the last 256 entries of two kinds: the error events of both slices (trace_event and trace_valid) and changes of link_up or credit_locked. An entry is 98 bits.
+The ring keeps the last 256 entries of two kinds: the router events that the slices send (F1 to F5 and the close marker F9, on trace_event and trace_valid) and changes of link_up or credit_locked. An entry is 98 bits.
 
 .. list-table::
    :header-rows: 1
@@ -618,10 +646,10 @@ The ring keeps the last 256 entries of two kinds: the error events of both slice
      - Meaning
      - Data
    * - 1
-     - error event of slice 0
+     - router event of slice 0
      - the event, 64 bits
    * - 2
-     - error event of slice 1
+     - router event of slice 1
      - the event, 64 bits
    * - 3
      - link change
@@ -681,14 +709,14 @@ A write to DOMAIN_RESET sets the written bits of domain_reset_req for 16 core cy
    * - 11
      - core
 
-The access that sets the host or core bit is acknowledged before the reset reaches the port, and a later status read reports refused until the reset is over. The core bit also resets this unit's core side and cuts its own request short, so the reset controller must latch a request in its first cycle.
+The access that sets the host or core bit is acknowledged before the reset reaches the port. While host_arst is asserted the port drives nothing (Resets, above), and the QSPI data pins have no pull-up, so for about the first 1.0 us of a host or core reset, and at power-up, a status read returns the level of the lines, and all zeros reads as done, read, address 0. The reset has ended when a read of ID returns 0x43525452 with status done. The core bit also resets this unit's core side and cuts its own request short, so the reset controller must latch a request in its first cycle.
 
 Link training
 -------------
 
 A LINK_TRAIN write with bit k set takes link k down as a loss of lock does (engine-down events for its waiting flows, drain and rejoin), and the link asks for training after its rejoin. A link that is already down is rejoined and trained the same way. Bits [4:0] of a read show the links whose training is under way, from the end of their reset until they are trained, including the wait before a retry. Bits [12:8] show the links trained since their last request. The core reset clears them, so a link that is disabled in ENGINE_ENABLE when the core reset ends reads 0 in both until it is enabled and trained.
 
-The lane registers hold the results of the link's latest delay sweep. The width, and bit 31, are set when the sweep ends, and the slip when the lanes have been aligned. A link whose training fails keeps the results of the failed sweep for the 91 us until it asks again, so a lane with a narrow window can be found by its width and bit 31. During a sweep the registers show the widest window found so far. The chosen tap is the centre of the widest window, the last tap of the window less half its width, rounded down.
+The lane registers hold the results of the link's latest delay sweep. The width, and bit 31, are set when the sweep ends, and the slip when the lanes have been aligned. A link whose training fails keeps the results of the failed sweep for the 91 us until it asks again, so a lane with a narrow window can be found by its width and bit 31. During a sweep the registers show the widest window found so far. For a lane whose sweep found no passing window, the width reads 0, bit 31 is clear and the tap is free. The chosen tap is the centre of the widest window, the last tap of the window less half its width, rounded down.
 
 LINK_CRC_LIMIT takes effect at once. A link goes down when the count of its window is at or above the limit, so a limit written at or below that count takes an up link down. The unit pulses ``crc_interval`` once every 8,192 core cycles, when the low 13 bits of the cycle count are all ones, and each pulse ends one step of the eight that make up a link's window.
 

@@ -148,7 +148,10 @@ Clocks
      - Source
    * - osc_clk
      - 100 MHz
-     - ball A2, PLL A by the dedicated input, PLL B and the reset controller over a primary clock
+     - ball A2, PLL A by the dedicated input, no other load
+   * - sample_clk
+     - 200 MHz
+     - PLL A CLKOS3, the reset controller, the credit capture and the reference of PLL B
    * - core_clk
      - 90 MHz
      - PLL B CLKOP
@@ -178,7 +181,7 @@ sram_core_clk is the sram_clk output of the reset controller and the sram_clk in
 
 The design uses 14 of the 16 primary clocks (ten pin clocks and four PLL or divider outputs), so two remain for later work.
 
-The LFE5U-85F has four PLLs, at the corners (EHXPLL_UL, UR, LL and LR). Ball A2 reaches only the upper-left one by its dedicated route, and nextpnr places PLL A there. PLL B has no dedicated route from A2. Because the reset controller clocks on osc_clk, the oscillator is promoted to a primary clock anyway, and PLL B takes its reference from that network. nextpnr places PLL B at the lower-left site. We leave the site to the placer.
+The LFE5U-85F has four PLLs, at the corners (EHXPLL_UL, UR, LL and LR). Ball A2 reaches only the upper-left one by its dedicated route, and nextpnr places PLL A there. PLL B has no dedicated route from A2, so it takes sample_clk as its reference over the primary network. nextpnr places PLL B at the lower-left site. We leave the site to the placer.
 
 Both PLLs run the VCO between 400 and 800 MHz with feedback from CLKOP. The output phase counts CPHASE - (DIV - 1) VCO periods plus FPHASE eighths, so CPHASE = DIV - 1 is zero phase.
 
@@ -190,7 +193,7 @@ Both PLLs run the VCO between 400 and 800 MHz with feedback from CLKOP. The outp
      - PLL B
    * - CLKI_DIV, CLKFB_DIV
      - 1, 2
-     - 10, 9
+     - 20, 9
    * - PFD
      - 100 MHz
      - 10 MHz
@@ -205,6 +208,9 @@ Both PLLs run the VCO between 400 and 800 MHz with feedback from CLKOP. The outp
      - disabled
    * - CLKOS2_DIV, CPHASE, FPHASE
      - 6, 8, 4 (133.33 MHz, 210 degrees)
+     - disabled
+   * - CLKOS3_DIV, CPHASE, FPHASE
+     - 4, 3, 0 (200 MHz)
      - disabled
 
 The loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2) are the values that ecppll from Project Trellis gives. The vendor tool would choose them from the PFD frequency, so they are assumed, notably for the 10 MHz PFD of PLL B.
@@ -222,21 +228,23 @@ Whenever tx_arst is asserted, the controller restarts the transmit clocks so tha
 Resets
 ------
 
-The reset controller runs on osc_clk, which is always present. The board reset and the lock of both PLLs hold every domain in reset. After reset_n rises and both PLLs have locked, every domain stays in reset for another 1.0 us and is then released in the normal order.
+The reset controller runs on sample_clk from PLL A and is held in reset while PLL A is unlocked. The board reset and the lock of both PLLs hold every domain in reset. After reset_n rises and both PLLs have locked, every domain stays in reset for another 1.0 us and is then released in the normal order.
 
 Each reset output is asserted by the controller and released in one of two ways:
 
 * Every \*_arst output (eng_arst, tx_arst, sram_arst, credit_arst, host_arst) is asserted asynchronously. The unit that receives it must release it synchronously inside its own domain with its own reset synchroniser.
 * Every \*_core_rst output and core_rst is synchronous to core_clk. Only the board reset and a loss of lock assert them asynchronously.
 
-A pulse on a domain_reset_req bit (bit order eng 0 to 4, tx, sram, credit 0 to 2, host, core) or on rejoin_req[k] starts a reset of that domain. The pulses are in the core domain. Each bit crosses to the oscillator domain through its own four-phase handshake and waits in a pending flag while the handshake is busy, so no pulse is lost. rejoin_req[k] acts exactly like the eng k bit.
+A pulse on a domain_reset_req bit (bit order eng 0 to 4, tx, sram, credit 0 to 2, host, core) or on rejoin_req[k] starts a reset of that domain. The pulses are in the core domain. Each bit crosses to the sample_clk domain through its own four-phase handshake and waits in a pending flag while the handshake is busy, so no pulse is lost. rejoin_req[k] acts exactly like the eng k bit.
 
 A domain reset runs in this order:
 
-#. The core side is asserted. It is seen on the outputs about 70 to 80 ns after the request.
-#. When the controller sees the core side asserted, it asserts the far side, about 105 to 120 ns after the request.
-#. The far side is held for 100 oscillator cycles (1.0 us) and released.
-#. The core side is released 32 oscillator cycles later, about 340 ns after the far side.
+#. The core side is asserted. It is seen on the outputs 69 to 74 ns after the request.
+#. When the controller sees the core side asserted, it asserts the far side, 94 to 100 ns after the request.
+#. The far side is held for 200 sample_clk cycles (1.0 us) and released.
+#. The core side is released 64 sample_clk cycles later, 337 to 342 ns after the far side.
+
+The three delays are the extremes that the clock testbench printed for every domain in both simulators on commit 75da278.
 
 The core side of a crossing is therefore in reset whenever its far side is. The core never acts on a far side that is in reset or leaving it, and the far side always leaves reset against a core side that is still held clear. A request that arrives while its domain is being reset starts one more complete reset after the current one ends. Requests for different domains run independently.
 
@@ -278,38 +286,38 @@ The controller has these crossings. Every one carries single-bit levels, each sy
      - Signal
      - Synchroniser
    * - board
-     - oscillator
+     - sample_clk
      - reset_n
      - asynchronous assert, two registers for release
    * - PLL A and B
-     - oscillator
+     - sample_clk
      - LOCK
      - two registers
    * - core
-     - oscillator
+     - sample_clk
      - request of each channel
      - two registers, four-phase handshake
-   * - oscillator
+   * - sample_clk
      - core
      - acknowledge of each channel
      - two registers
-   * - oscillator
+   * - sample_clk
      - core
      - core-side reset level of each channel
      - two registers, then the output register
    * - core
-     - oscillator
+     - sample_clk
      - echo of each core-side level
      - two registers
-   * - oscillator
+   * - sample_clk
      - core
      - board hold
      - asynchronous assert, two registers for release
-   * - oscillator
+   * - sample_clk
      - every far domain
      - \*_arst
      - asynchronous assert, released by the unit
-   * - oscillator
+   * - sample_clk
      - tx_eclk
      - ECLKSYNCB STOP, CLKDIVF RST
      - inside the primitives
@@ -327,6 +335,8 @@ These were not checked: signal integrity and the DRIVE and SLEWRATE choices, the
 
 Pin table
 ---------
+
+Lane l of link k is bit 4k + l of eng_data, evl_data and credit_data.
 
 .. begin pin table, written by flow/pin_table.py
 

@@ -266,7 +266,7 @@ A marker that stands for more than 65,535 pushes is split into several markers i
 Records
 -------
 
-A record is the event and an (72,64) SECDED code over it. Word 0 holds event[63:32] and ecc[7:4], word 1 holds event[31:0] and ecc[3:0]. Check bit c_i (ecc[i], i = 0 to 6) sits at Hamming position 2^i, the 64 data bits fill the other positions from 3 to 71 in ascending order of bit number, and ecc[7] is even parity over all 72 bits. A single error is corrected and pulses cnt_ecc_corrected. A double error gives the error answer above and pulses cnt_ecc_uncorrected.
+A record is the event and an (72,64) SECDED code over it. Word 0 is {event[63:32], ecc[7:4]}, with the check bits in [3:0], and word 1 is {event[31:0], ecc[3:0]}, so bit k of word 0 in ECC_INJECT is a check bit for k below 4. Check bit c_i (ecc[i], i = 0 to 6) sits at Hamming position 2^i, the 64 data bits fill the other positions from 3 to 71 in ascending order of bit number, and ecc[7] is even parity over all 72 bits. A single error is corrected and pulses cnt_ecc_corrected. A double error gives the error answer above and pulses cnt_ecc_uncorrected.
 
 Overflow
 --------

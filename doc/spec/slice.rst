@@ -113,7 +113,7 @@ A gap timeout skips one missing number per operation, each with its own CODE_GAP
 Outbound classes
 ----------------
 
-A completion is in order when it arrives with its flow's expected number on an open flow and no earlier completion of its flow is still in the router. The 1.5 us limit applies to in-order completions.
+A completion is in order when it arrives with its flow's expected number on an open flow, its queue is open (budgets, Open queues), and every earlier completion of its flow that is still in the router is itself in order. The 1.5 us limit applies to in-order completions. A router event of the flow does not take a completion out of the class. The slice nevertheless sends a completion second class behind a second-class event of its flow, for example the late drop of a number that arrived after its skip, so such a completion can take longer than 1.5 us.
 
 Every item that leaves a slice is in one of two classes:
 
@@ -223,9 +223,9 @@ Engine down
 
 Each slice keeps the down state of the five engines. The walker goes round the waiting map without end, one word at a time, and offers every flow that is waiting when its word is fetched. Each engine that goes down joins the walk where the walker stands and stays in it for one lap of 128 word fetches, so its lap ends where it joined. Each fetched word carries the set of engines whose lap it belongs to (the lap set), and the walker offers its waiting flows as sweeps with that set, or as scans when the set is empty. A failure does not move the walker, so the laps of engines that fail close together run side by side, and each ends one lap after its own engine joined. A rejoin ends the engine's lap at once. The engine stays down until its link rejoins.
 
-A flow is told each down engine of its mask once per wait, in the sweep or in the park that starts the wait:
+A flow is told each down engine of its mask once per failure in each wait, in the sweep or in the park that starts the wait:
 
-* A sweep of a waiting flow emits one CODE_ENGINE_DOWN whose data is its lap set & engines & down. Every engine of the set has joined before the word was fetched and visits the flow once in its lap, so none of them has been reported to the flow in its present wait, either by an earlier sweep or by the park.
+* A sweep of a waiting flow emits one CODE_ENGINE_DOWN whose data is its lap set & engines & down. Every engine of the set has joined before the word was fetched and visits the flow once in its lap, so none of them has been reported to the flow for its present failure, either by an earlier sweep or by the park.
 * A park that makes a flow waiting emits CODE_ENGINE_DOWN for the down engines of its mask except those whose sweep of the flow is still to come. An engine whose lap is over, or has already passed the flow, is reported by the park.
 
 A sweep is still to come for engine e when, at the park's S4, the flow is the walker's offer, is set in its current or fetched word, or lies in a word that e's lap has yet to fetch, in each case with e in the lap set, or when a sweep of the flow that S0 took after the park is in S1 to S3. Every such sweep reaches S4 after the park, sees the flow waiting and reports e. Every other sweep of the flow in e's lap either reached S4 before the park or comes from a fetch that saw the flow not waiting.
@@ -238,7 +238,7 @@ The rule depends on the order of S0 and on what a fetch shows. We chose it over 
 * A flow that stops waiting and starts again within one lap is reported by the sweep when that sweep is still to come. Otherwise the new wait's park reports the engine, and the flow is named again in its new wait.
 * The lap set travels with the sweep from S0, and S4 takes its AND with the down state, so a sweep already in flight at a rejoin names nothing for that engine.
 
-Engines that fail within a few cycles of each other can still reach one flow in two events, a park and a sweep or two sweeps, but never name an engine twice in one wait. The unit testbench takes the engines that are still to come from the slice (``walk_ahead`` and ``sweep_behind4``) and checks the events against them. A random test in a copy of that testbench that is not kept (commits 5863b66 to 6b3836e, 600 and 160 flows, all five engines failing among parks and gap fills, one of them with rejoins) found no engine named twice, and no flow waiting at the end without every down engine of its mask.
+Engines that fail within a few cycles of each other can still reach one flow in two events, a park and a sweep or two sweeps, but never name an engine twice for one failure. An engine that rejoins and fails again while a flow is still in one wait joins the walk again, and its new lap names it to the flow again. The unit testbench takes the engines that are still to come from the slice (``walk_ahead`` and ``sweep_behind4``) and checks the events against them. A random test in a copy of that testbench that is not kept (commits 5863b66 to 6b3836e, 600 and 160 flows, all five engines failing among parks and gap fills, one of them with rejoins) found no engine named twice, and no flow waiting at the end without every down engine of its mask.
 
 An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event second class, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
 

@@ -49,7 +49,7 @@ The bench also measures the completion rate accepted at the pins, the delivered 
 In-order completions
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1.5 us limit applies to in-order completions. A completion is in order when it arrives with its flow's expected number, its queue is open, and every earlier completion of its flow that is still in the router is itself in order. Only completions behind an early arrival, a released run, a replay or a retry of their own flow are left out. The bench decides this at the pin time of the completion's frame, from the model and from what it has seen at the event link pins:
+The 1.5 us limit applies to in-order completions as the slice specification defines them (Outbound classes). The bench decides this at the pin time of the completion's frame, from the model and from what it has seen at the event link pins:
 
 * The model takes the completion at its flow's expected number (its in_order counter moves).
 * Its queue is open. A queue is open while the DPU model does not hold it and every event that the model sent to the queue up to the end of its last hold has left the pins. A CODE_RETRY_DROP or CODE_RETRY_LOST event counts for the number of events in its data field, and a CODE_ECC_ERROR event for one.
@@ -583,6 +583,7 @@ The passing taps of an eye scan are worked out from the pin timing. An IDDRX1F e
      - 1.250 ns
      - taps 57 to 127
      - 72 taps, tap 91
+
 Maintenance, SRAM march and ECC injection
 -----------------------------------------
 

@@ -29,14 +29,14 @@ Classification uses d = (s - expected) mod 2^16 as specified. Events are packed 
      - flow's engine mask
    * - CODE_ENGINE_DOWN
      - expected number
-     - the down engines of the flow's mask not yet named in its present wait
+     - the down engines of the flow's mask not yet named for their present failure
    * - CODE_CLOSE_MARKER
      - expected number
      - zero
 
 A close of a closed flow returns HOST_NOT_OPEN, and an open of an open flow returns HOST_REFUSED without changing it. The queue field is the flow's queue at the time of the event. A close marker therefore carries the old queue, and the first event after a reopen carries the new one.
 
-A flow's wait lasts from the park that makes it waiting until nothing of it is parked, and in one wait each down engine of its mask is named once. An engine-down walk emits one event for every waiting flow that has a down engine of its mask not yet named, and names those engines. A park that makes a flow waiting names every down engine of its mask. A flow whose wait ends and a new one starts while an engine is down gets that engine named again. An engine that rejoins and fails again in the same wait of a flow is not named again to it. Failures may overlap, because the grouping of the names into events is left free (comparison rule, below).
+A flow's wait lasts from the park that makes it waiting until nothing of it is parked, and in one wait each down engine of its mask is named once for each failure. An engine-down walk emits one event for every waiting flow that has a down engine of its mask not yet named, and names those engines. A park that makes a flow waiting names every down engine of its mask. A flow whose wait ends and a new one starts while an engine is down gets that engine named again. An engine that rejoins and fails again in the same wait of a flow is named again for its new failure. The model keeps the engines named in the present wait and does not clear them at a rejoin, so it names such an engine only once and the checker counts a second naming as a fault. That case is therefore not covered. Failures may overlap, because the grouping of the names into events is left free (comparison rule, below).
 
 A walk can meet a flow whose run an arrival released less than the release window ago (below). The slice moves expected in steps while it releases a run longer than its bitmap, so the event may come right before any number of the run with that number. The model emits the event after the run and marks it as free to move up to the run's first number. When the run left the flow with nothing parked, the slice may have ended the wait before the walk came, and the event is optional.
 

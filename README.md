@@ -132,7 +132,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **About 1,000 waiting flows with runs queued do not arise.** The pause lines keep the completions held by both slices below 2 x PARKED_BOUND + 320 = 832, and every waiting flow and every run item is one of them, so r18_engine_fail_runs reaches 398 waiting flows with 279 runs inside at the failure (the parked bound held back 1,124 parks). The 50 us arithmetic needs that bound.
 - **The healthy links pause for a walk that finds the counts past the normal budget**, from the failure until its last engine-down event has left its slice (12.7 us in r18_engine_returns), whenever a slice holds DOWN_PARKED_BOUND (608) while flows wait on a down engine, and while an engine-down event older than DOWN_EVENT_AGE waits in a slice. Above DOWN_PARKED_BOUND, flows whose missing numbers are new jobs wait for their gap timeouts (137 to 182 us at the default registers).
 - **The down bounds can outlast the failure.** They stay after the rejoin until the counts are within the normal bounds, and traffic that keeps a slice above 256 held keeps them for as long. STATUS bit 10 shows them and alert bit 17 marks their start. Alert bit 17 is also set after every reset, because the links start down, so the board controller clears it once the links are up.
-- **Engine-down naming at a quick rejoin.** An engine that rejoins and fails again within a few cycles could be named twice to one flow. A rejoin takes about 100 us with training. Scans passed over during a lap run up to one walk late.
+- **Engine-down naming at a quick rejoin.** An engine that rejoins and fails again while a flow is still in one wait is named to that flow again for its new failure, as the 50 us rule asks. The reference model names it only once per wait, so no test covers that case. A rejoin takes about 100 us with training. Scans passed over during a lap run up to one walk late.
 - **The engine-down checks rest partly on the slice.** The slice unit testbench takes the engines still to come from the slice (walk_ahead, sweep_behind4), so it does not check that rule on its own. The top-level tests check every flow's naming against the reference model. A random stress of the walker with all five engines failing and rejoining was run once on a copy of the slice testbench and is not kept. The Murphi message model covers the lap rule with one flow of four completions, cut to finish in five minutes, and two flows with two failures are not covered.
 - **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and since release 3.0 every block RAM of the device is used.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. The unit testbench now drives all three and passes up to 0.5 ns of added clock skew. It fails from 0.6 ns.
