@@ -127,7 +127,9 @@ A queue sustains rate r without running out of credit only if its credit limit i
 Router core reset
 -----------------
 
-A core reset of the router (DOMAIN_RESET bit 11, reset_n or a loss of PLL lock) clears every table, and the events still inside the router are lost. The transmit domain is reset with the core. Frames already loaded into the framers still leave, so slots formed before the reset can arrive after it has begun. All-zero frames follow until four frame times after the transmit reset ends, so the DPU drops its alignment, and then idle frames. The slot numbers and the sent count of every queue restart at 0, so the first slot after the reset is number 0. That slot cannot leave before the board controller opens a flow, because the reset leaves every flow closed.
+A core reset of the router (DOMAIN_RESET bit 11, reset_n or a loss of PLL lock) clears every table, and the events still inside the router are lost. The transmit domain is reset with the core. A reset by DOMAIN_RESET or reset_n leaves the transmit clocks running, so frames already loaded into the framers still leave, and slots formed before the reset can arrive after it has begun. All-zero frames follow until four frame times after the transmit reset ends, so the DPU drops its alignment, and then idle frames. The slot numbers and the sent count of every queue restart at 0, so the first slot after the reset is number 0. That slot cannot leave before the board controller opens a flow, because the reset leaves every flow closed.
+
+A loss of PLL A lock also takes the transmit clocks away until PLL A locks again, so it may cut the frame in flight on each link. The DPU then sees a frame that fails its checks or one with a repeated byte. In both cases the all-zero frames that follow the lock drop its alignment by the rules of Event links, and the slot in progress is discarded. A cut frame can still pass the parity check, so an event of the last slot before a loss of lock may reach the DPU corrupted.
 
 At the links a core reset looks like a transmit reset until its first slot. A DPU that kept its last slot number would discard up to 15 new slots as resends. The DPU therefore relies on the board controller:
 
@@ -250,7 +252,7 @@ Flow close and reopen
 
 A flow's queue changes only while the flow is closed.
 
-1. The board controller issues CLOSE. It is refused while the flow has completions parked. Otherwise the flow emits F9 through its current queue and is closed. Completions that arrive for a closed flow are dropped and counted, without an event.
+1. The board controller issues CLOSE. It is refused while the flow has completions parked, and while 14 or more close markers are inside the router, in which case the board controller tries again later (Host port, Flow operations). Otherwise the flow emits F9 through its current queue and is closed. Completions that arrive for a closed flow are dropped and counted, without an event.
 2. The board controller waits until the marker counters show every marker departed (markers_emitted equal to markers_departed).
 3. The board controller issues OPEN with the new queue, engine mask and first expected number. The register bus refuses OPEN while any marker is still inside the chip, and the slice refuses it on a flow that is not closed.
 

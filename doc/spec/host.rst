@@ -510,7 +510,7 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
    * - 0
      - the slice answered the last command
    * - 1
-     - the register bus refused the last command (HOST_OPEN with close markers in flight, or kind 6 or 7)
+     - the register bus refused the last command (HOST_OPEN with close markers in flight, HOST_CLOSE with 14 or more close markers inside, or kind 6 or 7)
    * - 2
      - the last command was abandoned after 2,048 core cycles
    * - 5:4
@@ -518,7 +518,7 @@ A write to FLOW_CMD issues one host operation. The operation takes its kind and 
    * - 7:6
      - host_rsp.state after the operation: 0 closed, 1 open
 
-The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. The top level counts a close marker in markers_emitted when the slice decides the close, from a pulse in the cycle of the close response, and not when the marker leaves the slice. A marker that waits in the slice behind a stalled output or behind its flow's run is therefore already counted when the response reaches the register bus. markers_emitted moves two core cycles after the slice's response and the refusal test follows one cycle later, while a reopen comes at least a whole QSPI transaction after the response. A lag of a few cycles in markers_departed only delays a reopen.
+The response fields are cleared when a command starts. A FLOW_CMD write that arrives while an operation is in flight waits for it to finish. The register bus refuses HOST_OPEN, with verdict refused and no operation, while markers_emitted differs from markers_departed. It refuses HOST_CLOSE in the same way while 14 or more close markers are inside the router (markers_emitted less markers_departed, modulo 2^16). This keeps the scheduler's marker FIFO of 16 entries from filling, so a held close marker never stops the events of another queue at a slice input. The board controller repeats the close later, and the markers of held queues leave once the DPU returns their credit. The top level counts a close marker in markers_emitted when the slice decides the close, from a pulse in the cycle of the close response, and not when the marker leaves the slice. A marker that waits in the slice behind a stalled output or behind its flow's run is therefore already counted when the response reaches the register bus. markers_emitted moves two core cycles after the slice's response and the refusal test follows one cycle later, while a reopen comes at least a whole QSPI transaction after the response. A lag of a few cycles in markers_departed only delays a reopen.
 
 .. list-table:: FLOW_CMD kinds
    :header-rows: 1

@@ -223,7 +223,9 @@ sram_rd_clk clocks no register. It drives the SRAM clock pin through an ODDRX1F 
 Transmit clock restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Whenever tx_arst is asserted, the controller restarts the transmit clocks so that tx_clk starts in a known phase of tx_eclk. It holds the CLKDIVF in reset for 16 oscillator cycles, stops the edge clock at ECLKSYNCB from cycle 8 to 24, and so releases the divider while the edge clock is stopped. tx_clk then runs again for at least 76 cycles before tx_arst falls, which the transmit unit needs to release its own reset. The ODDRX2F resets belong to that unit.
+The controller restarts the transmit clocks only when PLL A gains lock, at power-up and after every loss of PLL A lock, so that tx_clk starts in a known phase of tx_eclk. It holds the CLKDIVF in reset, stops the edge clock at ECLKSYNCB and releases the divider while the edge clock is stopped. The restart ends 48 sample_clk cycles after lock, inside the transmit reset that the loss of lock holds, so tx_clk runs for at least 152 sample_clk cycles (0.76 us) before tx_arst falls, which the transmit unit needs to release its own reset. The ODDRX2F resets belong to that unit.
+
+A transmit reset (DOMAIN_RESET bit 5), a core reset (bit 11) or a board reset (reset_n) leaves tx_eclk and tx_clk running. The cadence counter and the shift registers of the transmitter have no reset, so they finish every frame already loaded. A loss of PLL A lock takes the transmit clocks away and may cut the frame in flight (Router core reset).
 
 Resets
 ------
@@ -259,7 +261,7 @@ The core side of a crossing is therefore in reset whenever its far side is. The 
      - Capture, packing, both sides of the link FIFO, the framer and the link monitor of link k restart. The link reports down until it locks again. This is the rejoin path.
    * - tx
      - tx_arst
-     - The framers, serializers and the transmit side of the slot FIFO restart with the transmit clocks. The core keeps every slot not reported sent and resends it under its original slot number, so no event is lost and no credit leaks.
+     - The framers, serializers and the transmit side of the slot FIFO restart, while the transmit clocks keep running. The core keeps every slot not reported sent and resends it under its original slot number, so no event is lost and no credit leaks.
    * - sram
      - sram_arst, sram_core_rst
      - The SRAM sequencer, the SRAM pin registers and both sides of the retry store's crossings restart. Events held in the SRAM tier are declared lost, with one CODE_RETRY_LOST event for each queue.
