@@ -47,21 +47,23 @@ The state of a queue is split into four words by the lane that writes it, so eve
      - credit lane (message, configuration write)
      - event, issue, credit
    * - push
-     - pushed (16), backlog limit (16)
+     - pushed (20), backlog limit (16)
      - event lane (push, configuration write)
      - event, issue
    * - retire
-     - retired (16), returned (2)
+     - retired (20), returned (2)
      - return lane
      - event, issue, return
 
 The quantities of the plan are differences of these counters:
 
-* backlog = pushed - retired (mod 2^16). It counts every push, dropped ones too, less the sum of pop_weight returned.
+* backlog = pushed - retired (mod 2^20). It counts every push, dropped ones too, less the sum of pop_weight returned.
 * in flight = issued - returned, in counters one bit wider than MAX_INFLIGHT needs.
 * credit is available when (sent - consumed) mod 2^16 < limit. The credit word holds grant = consumed + limit unwrapped, and sent is unwrapped as {sent < consumed, sent}, so the test is one 17-bit compare whose two carry chains run side by side. The send word also keeps sent + 1, so the test after one more take is the same compare. The limit is recovered as grant - consumed where the credit lane needs it.
 
 Splitting backlog and in flight into two counters with one writer each is what lets a push and a return, or an issue and a return, meet on one queue in one cycle.
+
+The backlog counters are 20 bits wide, so that a held queue can count as many drops as the retry store does in one overflow episode. The push word is then 36 bits, exactly the width of a DP16KD at 512 entries, and the retire word is at most 24 bits (MAX_INFLIGHT 8). Every read copy therefore still takes one block RAM. One scheduler synthesized alone at commit 46866b4 has 13 DP16KD, 6,290 LUT4, 452 CCU2C and 3,171 flip-flops, and the router keeps its 208 DP16KD. A wider counter would need a second block RAM for every copy of the push word.
 
 The array is written one cycle after the lane decides, and a read takes two cycles. A read therefore misses up to three younger writes of its own word. The older two are merged in the second read stage and the youngest in the cycle of use, so stage 2 sees every write decided up to the previous cycle.
 
@@ -94,12 +96,16 @@ For an event of queue q, decided with the state above:
      - direct: sent + 1, event into the hold FIFO and then the outbound FIFO
    * - otherwise, a close marker (CODE_CLOSE_MARKER)
      - held in the marker FIFO, never pushed (see Close markers)
-   * - otherwise, backlog below 0xFFFF
+   * - otherwise, backlog below 2^20 - 1 (BACKLOG_CAP)
      - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
    * - otherwise
      - discarded without a push
 
-The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The retry store can therefore rely on a drop count that fits in 16 bits.
+The backlog limit is 16 bits and is compared with the whole 20-bit backlog, so a backlog of 65,536 or more is always at or above it.
+
+The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The cap is the value at which the retry store's drop count of one overflow episode stops, and the backlog counts the stored records and the drops together. Up to the cap every event of a held queue is therefore either sent or counted in a drop marker. A held queue at the full 55.6 M/s reaches the cap after about 19 ms.
+
+The discard is a remaining limit of the design. An event that arrives while its queue's backlog is at the cap is lost, and no drop marker or counter reports it, so the rule that every sequence number is delivered, named or counted (Completion router interface, Router events) does not hold for that queue. The unit test held_past_cap shows it (3,985 of 2^20 + 4,000 events offered to a held queue are not accounted for). A queue that reaches the cap and is then given credit while its events keep coming loses count as well, in the retry store (Retry store, Overflow), and its backlog does not return to zero afterwards (held_to_cap_then_traffic, 9 left).
 
 The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
 
@@ -250,7 +256,7 @@ An access claims the event lane in the cycle after qcfg_valid is seen and is sta
    * - 47:32
      - consumed
    * - 31:16
-     - backlog
+     - backlog, 0xFFFF for any backlog of 65,535 or more
    * - 15:12
      - in flight
    * - 11:10
@@ -343,9 +349,9 @@ Parameters
 Verification
 ------------
 
-The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the drop marker is popped, as the retry store does, can be given a limit on the entries it holds, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test.
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the drop marker is popped, as the retry store does, and like the store it stops the drop count at 2^20 - 1 and returns a count above 65,535 in markers of 65,535, dropping on until the last of them. It can be given a limit on the entries it holds, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test.
 
-run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level).
+run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level). It counts a listed miss (tests/known_misses.txt) as a failure, but only other failures set its exit status, so a planted fault is caught only by a test that passes on the tree.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +389,15 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
    * - backlog_limit_marker
      - 20 events without credit, backlog limit 5
      - 15 drops, one marker of weight 15, backlog 0 after it, back to direct
+   * - held_past_16_bits
+     - 70,000 events at 55.6 / 90 per cycle to a queue without credit (limit 16, backlog limit 20), then credit
+     - the backlog read gives 0xFFFF, the events sent and the drop marker weights add up to the events offered, backlog 0 afterwards, back to direct
+   * - held_past_cap
+     - 2^20 + 4,000 events at one per cycle to a queue without credit (limit 16, backlog limit 20), then credit
+     - as held_past_16_bits. It fails by the 3,985 events discarded at the cap and is a listed miss
+   * - held_to_cap_then_traffic
+     - 16 + 2^20 - 1 events to a queue without credit, so the backlog reaches the cap without a discard, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
+     - backlog 0 at the end and every event accounted for. It fails with a backlog of 9 left and is a listed miss
    * - hot_queue_recovery
      - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
      - events pushed to retry, then the queue is direct again, and none of its last 2,000 events is pushed
@@ -414,6 +429,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - 24 rounds. Eight level-1 queues replay with store latency 1 and their answers are held for 40 cycles, so about 14 come due at once. A level-0 queue whose answers pass them sends one event direct with its last credit and the next to retry, and then gets the credit of an earlier event
      - order of every queue, and the credit arrives while the direct event has waited behind returns since its offer in at least half the rounds
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, the discard at the old cap of 0xFFFF, a backlog read that wraps instead of saturating) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. hold_fifo_pass closes that gap with held answers that come due together and a tested queue whose answers pass them. tests/sched/plant.sh removes the hold FIFO test from the issue condition in a copy of the RTL, and hold_fifo_pass then fails in the first round in both builds (a replayed event of the tested queue ahead of its direct event). The unit flow runs that plant in every CI run.

@@ -8,6 +8,9 @@ missed=0
 # alone, which must fail in both builds.
 selected=" $* "
 
+# the listed misses fail on every copy, so they catch nothing
+known=$(grep -v '^#' "$root/tests/known_misses.txt" | awk 'NF {print "FAIL " $1 " "}')
+
 plant() {
   name=$1 file=$2 from=$3 to=$4 test=${5:-}
   case "$selected" in "  "|*" $name "*) ;; *) return ;; esac
@@ -30,7 +33,7 @@ PY
   # lint findings of the planted copy are not the point, so they do not stop the build
   SCHED_LINT="-Wall -Wno-fatal" SCHED_RTL="$work/$name/rtl" BUILD="$work/$name/build" \
     sh "$root/tests/sched/run.sh" ${test:+"+test=$test"} > "$work/$name/run.log" 2>&1
-  found=$(grep '^FAIL' "$work/$name/run.log" | head -1)
+  found=$(grep '^FAIL' "$work/$name/run.log" | grep -vF "$known" | head -1)
   if [ -n "$test" ] && [ "$(grep -c "^FAIL [a-z_]*\.$test " "$work/$name/run.log")" -ne 2 ]; then
     found=""
   fi

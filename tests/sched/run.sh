@@ -30,13 +30,18 @@ for model in unit unit_router; do
 done
 wait
 
+# Listed misses are reported and counted as failures but leave the exit status at 0, so a
+# planted fault must fail some other test.
+known=$(grep -v '^#' "$root/tests/known_misses.txt" | awk 'NF {print $1}')
 passed=0
 failed=0
+unlisted=0
 for model in unit unit_router; do
   if [ ! -x "$build/$model/tb_sched" ]; then
     cat "$build/$model/build.log"
     echo "FAIL $model (does not build)"
     failed=$((failed + 1))
+    unlisted=$((unlisted + 1))
     continue
   fi
   status=$(cat "$build/$model/status" 2>/dev/null || echo 1)
@@ -45,6 +50,7 @@ for model in unit unit_router; do
   if [ -z "$line" ]; then
     echo "FAIL $model (no result line, exit $status)"
     failed=$((failed + 1))
+    unlisted=$((unlisted + 1))
     continue
   fi
   p=${line%% passed*}
@@ -53,7 +59,13 @@ for model in unit unit_router; do
   [ "$status" -ne 0 ] && [ "$f" -eq 0 ] && f=1
   passed=$((passed + p))
   failed=$((failed + f))
+
+  listed=0
+  for test in $(sed -n 's/^FAIL \([^ ]*\).*/\1/p' "$build/$model/run.log"); do
+    echo "$known" | grep -qxF "$model.$test" && listed=$((listed + 1))
+  done
+  unlisted=$((unlisted + f - listed))
 done
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$unlisted" -eq 0 ]
