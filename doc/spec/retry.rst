@@ -277,7 +277,7 @@ The head keeps the number c of markers of 65,535 already returned in this episod
 
 The flag is cleared only by the last marker of an episode, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count.
 
-The scheduler discards an event, without a push, once its queue's backlog has reached 2^20 - 1 (Credit scheduler, Event decision). Its backlog holds every stored record of the queue and every drop of the episode until a marker returns them, so the count cannot stop early while no marker of the episode has returned. After a marker of 65,535 has returned, the scheduler's backlog is 65,535 lower but the count is not, and the queue's pushes are still dropped and counted. If the count was already close to 2^20 - 1, it reaches that limit, and every later drop of the episode stays in the scheduler's backlog and in no marker. The backlog of that queue then never returns to zero. This needs a queue held for about 19 ms at the full rate whose events keep coming while its markers return. The scheduler's unit test held_to_cap_then_traffic shows it with this store's counting modelled in the testbench (a backlog of 9 left), and it is a listed miss. The store itself was not run in that case.
+The scheduler discards an event, without a push, once its queue's backlog has reached 2^20 - 2^16 - 1 (Credit scheduler, Event decision). Its backlog holds every stored record of the queue and every drop of the episode until a marker returns them, so the count cannot stop early while no marker of the episode has returned. After a marker of 65,535 has returned, the scheduler's backlog is 65,535 lower but the count is not, and the queue's pushes are still dropped and counted. The scheduler's cap leaves the count 65,536 drops of room for that. A queue whose markers return more slowly than that, with its events still arriving, brings the count to 2^20 - 1, and every later drop of the episode stays in the scheduler's backlog and in no marker, so that backlog never returns to zero. The scheduler's unit test held_to_cap_then_traffic runs the case within the room with this store's counting modelled in the testbench. The store itself was not run in that case.
 
 SRAM sequencer
 --------------

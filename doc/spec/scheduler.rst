@@ -63,7 +63,7 @@ The quantities of the plan are differences of these counters:
 
 Splitting backlog and in flight into two counters with one writer each is what lets a push and a return, or an issue and a return, meet on one queue in one cycle.
 
-The backlog counters are 20 bits wide, so that a held queue can count as many drops as the retry store does in one overflow episode. The push word is then 36 bits, exactly the width of a DP16KD at 512 entries, and the retire word is at most 24 bits (MAX_INFLIGHT 8). Every read copy therefore still takes one block RAM. One scheduler synthesized alone at commit 46866b4 has 13 DP16KD, 6,290 LUT4, 452 CCU2C and 3,171 flip-flops, and the router keeps its 208 DP16KD. A wider counter would need a second block RAM for every copy of the push word.
+The backlog counters are 20 bits wide, so that a held queue counts its drops up to the cap of Event decision. The push word is then 36 bits, exactly the width of a DP16KD at 512 entries, and the retire word is at most 24 bits (MAX_INFLIGHT 8). Every read copy therefore still takes one block RAM. One scheduler synthesized alone at commit 46866b4 has 13 DP16KD, 6,290 LUT4, 452 CCU2C and 3,171 flip-flops, and the router keeps its 208 DP16KD. A wider counter would need a second block RAM for every copy of the push word.
 
 The array is written one cycle after the lane decides, and a read takes two cycles. A read therefore misses up to three younger writes of its own word. The older two are merged in the second read stage and the youngest in the cycle of use, so stage 2 sees every write decided up to the previous cycle.
 
@@ -96,16 +96,16 @@ For an event of queue q, decided with the state above:
      - direct: sent + 1, event into the hold FIFO and then the outbound FIFO
    * - otherwise, a close marker (CODE_CLOSE_MARKER)
      - held in the marker FIFO, never pushed (see Close markers)
-   * - otherwise, backlog below 2^20 - 1 (BACKLOG_CAP)
+   * - otherwise, backlog below 2^20 - 2^16 - 1 (BACKLOG_CAP, 983,039)
      - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
    * - otherwise
      - discarded without a push
 
 The backlog limit is 16 bits and is compared with the whole 20-bit backlog, so a backlog of 65,536 or more is always at or above it.
 
-The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The cap is the value at which the retry store's drop count of one overflow episode stops, and the backlog counts the stored records and the drops together. Up to the cap every event of a held queue is therefore either sent or counted in a drop marker. A held queue at the full 55.6 M/s reaches the cap after about 19 ms.
+The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The backlog counts the stored records and the drops together, so up to the cap every event of a held queue is either sent or counted in a drop marker. An overflow keeps dropping while its markers of 65,535 return, and the scheduler counts those drops again after each return while the retry store's count of the episode goes on from where it was. The cap therefore stays 65,536 below the store's limit of 2^20 - 1, which covers the drops of a queue whose markers return within 1.18 ms at the full rate. A held queue at the full 55.6 M/s reaches the cap after about 17.7 ms.
 
-The discard is a remaining limit of the design. An event that arrives while its queue's backlog is at the cap is lost, and no drop marker or counter reports it, so the rule that every sequence number is delivered, named or counted (Completion router interface, Router events) does not hold for that queue. The unit test held_past_cap shows it (3,985 of 2^20 + 4,000 events offered to a held queue are not accounted for). A queue that reaches the cap and is then given credit while its events keep coming loses count as well, in the retry store (Retry store, Overflow), and its backlog does not return to zero afterwards (held_to_cap_then_traffic, 9 left).
+The discard is a remaining limit of the design. An event that arrives while its queue's backlog is at the cap is lost, and no drop marker or counter reports it, so the rule that every sequence number is delivered, named or counted (Completion router interface, Router events) does not hold for that queue. The unit test held_past_cap shows it (69,521 of 2^20 + 4,000 events offered to a held queue are not accounted for). If more than 65,536 drops of one overflow arrive while its markers return, which needs credit returned at less than one a millisecond to a queue still fed at the full rate, the store's count stops at 2^20 - 1 and the queue's backlog does not return to zero afterwards (Retry store, Overflow).
 
 The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
 
@@ -394,10 +394,10 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - the backlog read gives 0xFFFF, the events sent and the drop marker weights add up to the events offered, backlog 0 afterwards, back to direct
    * - held_past_cap
      - 2^20 + 4,000 events at one per cycle to a queue without credit (limit 16, backlog limit 20), then credit
-     - as held_past_16_bits. It fails by the 3,985 events discarded at the cap and is a listed miss
+     - as held_past_16_bits. It fails by the 69,521 events discarded at the cap and is a listed miss
    * - held_to_cap_then_traffic
-     - 16 + 2^20 - 1 events to a queue without credit, so the backlog reaches the cap without a discard, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
-     - backlog 0 at the end and every event accounted for. It fails with a backlog of 9 left and is a listed miss
+     - 2^20 - 2^16 - 4,001 events to a queue without credit, so the backlog comes within 4,000 of the cap, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
+     - backlog 0 at the end and every event accounted for
    * - hot_queue_recovery
      - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
      - events pushed to retry, then the queue is direct again, and none of its last 2,000 events is pushed
