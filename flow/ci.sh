@@ -16,51 +16,42 @@ passed=0
 failed=0
 missed=0
 failures=()
-known=$(grep -v '^#' tests/known_misses.txt 2>/dev/null | awk 'NF {print $1}')
 
-# A step either prints its own 'N passed, N failed' line with 'FAIL <name>' lines,
-# or counts as one check judged by its exit code.
+# A step either prints its own 'N passed, N failed' line with 'FAIL <name>' lines, or counts
+# as one check judged by its exit code. flow/tally.py counts it and takes out the listed misses.
 step() {
   local name=$1; shift
   local log=$LOGS/$name.log
   local start=$SECONDS
   "$@" >"$log" 2>&1
   local code=$?
-  local line
-  line=$(grep -E '^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
-  local step_pass step_fail
-  if [[ -n $line ]]; then
-    step_pass=$(sed -E 's/^([A-Za-z]+: )?([0-9]+) passed.*/\2/' <<<"$line")
-    step_fail=$(sed -E 's/^([A-Za-z]+: )?[0-9]+ passed, ([0-9]+) failed.*/\2/' <<<"$line")
-    if (( code != 0 && step_fail == 0 )); then
-      step_fail=1
-      echo "FAIL $name (exit $code)" >>"$log"
-    fi
-  elif (( code == 0 )); then
-    step_pass=1; step_fail=0
+  local tally
+  tally=$(python3 flow/tally.py tests/known_misses.txt "$log" "$code" 2>&1)
+  local counts
+  counts=$(tail -1 <<<"$tally")
+  local step_pass step_fail step_known
+  if [[ $counts =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed,\ ([0-9]+)\ known$ ]]; then
+    step_pass=${BASH_REMATCH[1]}
+    step_fail=${BASH_REMATCH[2]}
+    step_known=${BASH_REMATCH[3]}
   else
-    step_pass=0; step_fail=1
-    echo "FAIL $name" >>"$log"
+    echo "$tally" >>"$log"
+    tally="failed: the count of this step did not run (see $log)"
+    step_pass=0; step_fail=1; step_known=0
   fi
 
   # known misses stay in the run and are reported apart from new failures
-  local names
-  names=$(grep -E '^FAIL ' "$log" | awk '{print $2}')
-  local known_here=0
-  for test in $names; do
-    if grep -qxF "$test" <<<"$known"; then
-      known_here=$((known_here + 1))
-      echo "known miss: $test"
-    else
-      failures+=("$name:$test")
-    fi
-  done
-  if (( step_fail > 0 && known_here > step_fail )); then known_here=$step_fail; fi
+  while IFS= read -r line; do
+    case $line in
+      "known miss: "*) echo "$line" ;;
+      "failed: "*) failures+=("$name: ${line#failed: }") ;;
+    esac
+  done <<<"$tally"
   passed=$((passed + step_pass))
-  failed=$((failed + step_fail - known_here))
-  missed=$((missed + known_here))
-  printf '%-12s %3d passed %3d failed %3d known  (%ds)\n' "$name" "$step_pass" \
-    "$((step_fail - known_here))" "$known_here" "$((SECONDS - start))"
+  failed=$((failed + step_fail))
+  missed=$((missed + step_known))
+  printf '%-12s %3d passed %3d failed %3d known  (%ds)\n' "$name" "$step_pass" "$step_fail" "$step_known" \
+    "$((SECONDS - start))"
 }
 
 # synthesis takes about six minutes, so it runs beside the simulations
@@ -78,6 +69,7 @@ wait_for_synth() {
   return $code
 }
 
+step tally   python3 flow/tally.py --self-test tests/cases/tally_list.txt tests/cases
 step lint    make -s lint
 step ref     make -s ref-test
 step units   bash flow/run_units.sh

@@ -109,15 +109,25 @@ if wanted full; then
   run_step full env BUILD="$out/tb" JOBS="$jobs" bash tests/top/run.sh --full "${full_tests[@]}"
   key='^(accepted_rate_Mps|matched|events|latency_max_ns|latency_p95_ns|worst_queue_delivered_fraction|'
   key+='sequence_wraps|sram_write_fraction|backlog_second_half_rise|pause_second_half_rise_ns|wall_s)$'
+  python3 flow/tally.py tests/known_misses.txt "$out/full.log" 1 full_ > "$out/full_tally.log" 2>&1
   for test in "${full_tests[@]}"; do
     line=$(grep -E "^(PASS|FAIL) $test( |$)" "$out/full.log" | tail -1)
     [[ -n $line ]] || line="FAIL $test (no result)"
-    reason=$(echo "$line" | sed -n 's/^[A-Z]* [^ ]* (\(.*\))$/\1/p')
+    reason=$(echo "$line" | sed -n 's/^[A-Z]* [^ ]*\( \[.*\]\)\? (\(.*\))$/\2/p')
+    checks=$(echo "$line" | sed -n 's/^FAIL [^ ]* \[\(.*\)\].*/\1/p')
     figures=$(grep -E "^$test figure" "$out/full.log" | awk -v key="$key" '$3 ~ key {printf "%s %s, ", $3, $4}' | sed 's/, $//')
     grep -E "^$test figure" "$out/full.log" >> "$details"
-    grep -qxE "(full_)?$test" tests/known_misses.txt && [[ $line == FAIL* ]] && reason="known miss, $reason"
+
+    # A listed miss is still a FAIL item. Only the miss that tests/known_misses.txt waives is
+    # marked as known, and any other failed check is named.
+    if grep -q "^known miss: full_$test \[" "$out/full_tally.log"; then
+      reason="known miss $checks, $reason"
+    elif [[ -n $checks ]]; then
+      reason="failed $checks, $reason"
+    fi
     record "full_$test" "${line%% *}" "$reason${reason:+${figures:+; }}$figures"
   done
+  cat "$out/full_tally.log" >> "$details"
 fi
 
 # COVERAGE
@@ -227,5 +237,6 @@ passed=$(awk -F'\t' '$2 == "PASS"' "$out/items" | wc -l)
 failed=$(awk -F'\t' '$2 != "PASS" && $2 != "MISSED"' "$out/items" | wc -l)
 missed=$(awk -F'\t' '$2 == "MISSED"' "$out/items" | wc -l)
 echo "$missed seeds missed timing, judged by the timing item"
+echo "$(awk -F'\t' '$2 == "FAIL" && $3 ~ /^known miss /' "$out/items" | wc -l) of the failed items are listed misses"
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

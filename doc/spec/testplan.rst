@@ -46,6 +46,27 @@ Every test applies these checks, so a test name below only adds to them.
 
 The bench also measures the completion rate accepted at the pins, the delivered rate of each queue, the pin-to-pin latency of in-order completions to open queues (first bit of the completion frame to the last bit of the event frame), the time from an engine link failure to its last CODE_ENGINE_DOWN event, and the command cycles at the SRAM pins.
 
+Results and listed misses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test ends with one line, ``PASS name`` or ``FAIL name [checks] (first failure)``. The bracket names every failed check of the test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check name
+     - Failure
+   * - latency=N
+     - the in-order latency check, N the worst latency in ns
+   * - order
+     - an event mismatch of the checker
+   * - wall, events, finish
+     - the wall-clock limit, the simulation ran out of events, the run did not finish
+   * - other
+     - every other failure
+
+A listed miss (tests/known_misses.txt) names a test, one check and the figure up to which that check is waived. CI and the release count a FAIL line as a known miss only when every check in its bracket is waived for its test, and a FAIL line without a bracket (a crash, a time-out or a build failure) never. A step whose result line counts more or fewer failures than it has FAIL lines has nothing waived, because a failure without a line of its own could otherwise hide behind a listed miss. The count is made by ``flow/tally.py``, and the first CI step runs it on the step logs ``tests/cases/tally_*.log``, each with the count it must give.
+
 In-order completions
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -955,7 +976,7 @@ The retry unit testbench drives the cases that R25 names for the read-ahead shar
 * tail_on_chip_long_backlog. The same run must write no SRAM word while the tail is pushed.
 * held_queue_out_of_share. Queue 700, never popped and never pushed with push_share, gets 100 events, and then queue 701 gets 256 events with push_share high. Exactly 200 SRAM words must be written for queue 700, none for queue 701, and no word read while neither is popped. Queue 700 then replays in order.
 
-The retry store of commit d506d57 has no share. There tail_order_long_backlog passes, since the tail is linked behind the SRAM backlog, while tail_on_chip_long_backlog (80 SRAM words written for the tail) and held_queue_out_of_share (512 SRAM words written for queue 701) fail. Both are listed in tests/known_misses.txt until the share is in the tree.
+The retry store of commit d506d57 has no share. There tail_order_long_backlog passes, since the tail is linked behind the SRAM backlog, while tail_on_chip_long_backlog (80 SRAM words written for the tail) and held_queue_out_of_share (512 SRAM words written for queue 701) fail. Both are listed in tests/known_misses.txt until the share is in the tree, each for its word count only. The testbench names these checks tail_sram_words and share_sram_words on the FAIL line with the count (``[share_sram_words=512]``), and every other failed check of a case as other.
 
 The order check was seen to fail on a copy of that RTL in which a push into a full SRAM tail block starts a new list (plant tail_new_list in tests/retry/plant.sh). The tail then left ahead of the backlog, with the first error "queue 600 skipped 975 events". The two share checks fail on the RTL without the share, as given above.
 

@@ -55,6 +55,8 @@ module tb_retry;
   int inflight [1024];
   int budget [1024];
   int errors, passed, failed;
+  string failed_checks;          // names of the failed checks of the running test
+  bit check_failed [string];
   int n_drop_markers, n_lost_markers, n_ecc_errors, n_corrected, n_empty;
   int drop_weight, lost_weight, n_full_markers;
   int pushes, pops_out;
@@ -71,9 +73,13 @@ module tb_retry;
     drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
 
-  task automatic fail(input string msg);
+  task automatic fail(input string msg, input string check = "other");
     if (errors < 20) $display("  ERROR %0t: %s", $time, msg);
     errors++;
+    if (!check_failed.exists(check)) begin
+      check_failed[check] = 1;
+      failed_checks = failed_checks == "" ? check : {failed_checks, ",", check};
+    end
   endtask
 
   function automatic event_t make_event(input int q);
@@ -350,16 +356,19 @@ module tb_retry;
   endtask
 
   task automatic finish_test(input string name);
-    if (contention != 0) fail($sformatf("%0d times the part and the FPGA drove the data pins at once", contention));
+    if (contention != 0)
+      fail($sformatf("%0d times the part and the FPGA drove the data pins at once", contention), "contention");
     contention = 0;
     if (errors == 0) begin
       passed++;
       $display("PASS %s", name);
     end else begin
       failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
+      $display("FAIL %s [%s] (%0d errors)", name, failed_checks, errors);
     end
     errors = 0;
+    failed_checks = "";
+    check_failed.delete();
   endtask
 
   // TESTS
@@ -669,7 +678,8 @@ module tb_retry;
     if (ref_fifo[A].size() != 0) fail($sformatf("%0d events of queue %0d not answered", ref_fifo[A].size(), A));
     drain(40000);
     finish_test("tail_order_long_backlog");
-    if (tail_words != 0) fail($sformatf("%0d SRAM words written for the tail", tail_words));
+    if (tail_words != 0) fail($sformatf("%0d SRAM words written for the tail", tail_words),
+                              $sformatf("tail_sram_words=%0d", tail_words));
     finish_test("tail_on_chip_long_backlog");
   endtask
 
@@ -693,7 +703,8 @@ module tb_retry;
     $display("  held queue: %0d SRAM words written for 100 held events, %0d for 256 shared, %0d read",
              held_words, share_words, reads);
     if (held_words != 200) fail($sformatf("%0d SRAM words written for the held queue, expected 200", held_words));
-    if (share_words != 0) fail($sformatf("%0d SRAM words written for the queue with credit", share_words));
+    if (share_words != 0) fail($sformatf("%0d SRAM words written for the queue with credit", share_words),
+                               $sformatf("share_sram_words=%0d", share_words));
     if (reads != 0) fail($sformatf("%0d SRAM words read while the held queue was not popped", reads));
     pop_queues = '{H};
     start = cycle;

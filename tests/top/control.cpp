@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <iostream>
+#include <regex>
 #include <sstream>
 
 #include "bench.h"
@@ -760,12 +761,38 @@ void Bench::count_op(int slice, unsigned local, bool error, unsigned command, ui
   if (command == 2) clear_cycles[flow].push_back(cycle);
 }
 
+// A listed miss waives one check of a test by the name given here, up to its listed figure, so
+// only the exact text of the 1.5 us check is named latency, and a text not in this table is other.
+static std::string check_name(const std::string& text) {
+  static const std::regex latency("in-order latency ([0-9]+) ns is above 1500 ns");
+  std::smatch match;
+  if (std::regex_match(text, match, latency)) return "latency=" + match[1].str();
+  if (text.find(" mismatch after ") != std::string::npos) return "order";
+  if (text.rfind("wall-clock limit reached", 0) == 0) return "wall";
+  if (text == "the simulation ran out of events") return "events";
+  return "other";
+}
+
 void Bench::report() {
   for (auto& [name, value] : figures) std::printf("figure %s %.6g\n", name.c_str(), value);
   for (const std::string& text : notes) std::printf("note %s\n", text.c_str());
   for (const std::string& text : failures) std::printf("error %s\n", text.c_str());
-  if (failures.empty() && done) std::printf("PASS %s\n", plan.name.c_str());
-  else std::printf("FAIL %s (%s)\n", plan.name.c_str(), failures.empty() ? "did not finish" : failures[0].c_str());
+  if (failures.empty() && done) {
+    std::printf("PASS %s\n", plan.name.c_str());
+    return;
+  }
+
+  // every failed check by name, then the first failure
+  std::vector<std::string> checks;
+  if (!done) checks.push_back("finish");
+  for (const std::string& text : failures) {
+    std::string name = check_name(text);
+    if (std::find(checks.begin(), checks.end(), name) == checks.end()) checks.push_back(name);
+  }
+  std::string list;
+  for (const std::string& name : checks) list += (list.empty() ? "" : ",") + name;
+  std::printf("FAIL %s [%s] (%s)\n", plan.name.c_str(), list.c_str(),
+              failures.empty() ? "did not finish" : failures[0].c_str());
 }
 
 }  // namespace tb
