@@ -142,13 +142,27 @@ struct Bench {
   bool force_credit = false;
   uint16_t force_queue = 0, force_count = 0;
 
+  // names of the failed checks for the FAIL line, "other" unless a check names itself
+  std::vector<std::string> checks;
+
+  void note_check(const std::string &name) {
+    for (auto &c : checks) if (c == name) return;
+    checks.push_back(name);
+  }
+
   void fail(const char *fmt, ...) {
     char buf[512];
     va_list ap;
     va_start(ap, fmt);
     vsnprintf(buf, sizeof buf, fmt, ap);
     va_end(ap);
+    note_check("other");
     if (errors.size() < 8) errors.push_back(std::string(buf) + " at cycle " + std::to_string(cycle));
+  }
+
+  void fail_unaccounted(long missing, const std::string &text) {
+    note_check("unaccounted=" + std::to_string(missing));
+    if (errors.size() < 8) errors.push_back(text + " at cycle " + std::to_string(cycle));
   }
 
   void reset_models() {
@@ -776,9 +790,12 @@ static uint64_t held_backlog_round(Bench &b, int q, uint64_t events, double rate
   printf("  held past %lu: %lu offered, %lu delivered, %lu in drop markers, %ld not accounted for\n",
          (unsigned long)events, (unsigned long)b.offered[q], (unsigned long)b.events_out[q],
          (unsigned long)b.drop_weight[q], long(b.offered[q]) - long(accounted));
-  if (accounted != b.offered[q])
-    b.fail("q%d: %lu events offered, %lu delivered and %lu in drop markers", q, (unsigned long)b.offered[q],
-           (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
+  if (accounted != b.offered[q]) {
+    char text[200];
+    snprintf(text, sizeof text, "q%d: %lu events offered, %lu delivered and %lu in drop markers", q,
+             (unsigned long)b.offered[q], (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
+    b.fail_unaccounted(long(b.offered[q]) - long(accounted), text);
+  }
   return accounted;
 }
 
@@ -1382,7 +1399,9 @@ int main(int argc, char **argv) {
       printf("PASS %s\n", t.first.c_str());
       passed++;
     } else {
-      printf("FAIL %s (%s)\n", t.first.c_str(), b.errors[0].c_str());
+      std::string names;
+      for (auto &c : b.checks) names += (names.empty() ? "" : ",") + c;
+      printf("FAIL %s [%s] (%s)\n", t.first.c_str(), names.c_str(), b.errors[0].c_str());
       for (size_t i = 1; i < b.errors.size(); i++) printf("     %s\n", b.errors[i].c_str());
       failed++;
     }
