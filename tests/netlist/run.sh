@@ -65,7 +65,7 @@ models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$here/cells.v"
         "$root"/sim/ecp5/*.sv "$root/sim/models/zbt_sram.sv")
 sources=("$bench/tb_top.sv" "$here/probes.sv"
          "$bench/main.cpp" "$bench/bench.cpp" "$bench/bench_service.cpp" "$bench/control.cpp" "$bench/tests.cpp"
-         "$bench/tests_links.cpp" "$bench/tests_store.cpp"
+         "$bench/tests_links.cpp" "$bench/tests_store.cpp" "$bench/tests_faults.cpp"
          "$root/ref/model.cpp" "$root/ref/checker.cpp")
 for file in "${models[@]}" "${sources[@]}" "$here/cells_check.sv" "$here/dp16kd_check.sv"; do
   [[ -f $file ]] || give_up "missing $file"

@@ -9,7 +9,7 @@ RTL := $(RTL_ROOT)/router_pkg.sv $(sort $(wildcard $(RTL_ROOT)/link/*.sv $(RTL_R
 MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.sv)) $(ROOT)/sim/models/zbt_sram.sv
 BENCH_SV := $(HERE)/tb_top.sv
 BENCH_CPP := $(HERE)/main.cpp $(HERE)/bench.cpp $(HERE)/bench_service.cpp $(HERE)/control.cpp $(HERE)/tests.cpp \
-             $(HERE)/tests_links.cpp $(HERE)/tests_store.cpp $(ROOT)/ref/model.cpp $(ROOT)/ref/checker.cpp
+             $(HERE)/tests_links.cpp $(HERE)/tests_store.cpp $(HERE)/tests_faults.cpp $(ROOT)/ref/model.cpp $(ROOT)/ref/checker.cpp
 HEADERS := $(wildcard $(HERE)/*.h $(ROOT)/ref/*.h)
 
 VERILATOR_FLAGS := --cc --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

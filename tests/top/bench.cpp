@@ -593,6 +593,7 @@ void EventReceiver::symbol(Bench& b, uint8_t value) {
     if (position != lock_position) return;
     ++frames;
     if (!frame_good(shift, kind, slot, event)) {
+      if (b.whole_frames && shift != 0) b.reject_frame(id, shift, "a bad kind or parity");
       ++bad;
       if (++bad_run >= 4) {
         locked = false;
@@ -621,7 +622,35 @@ void EventReceiver::symbol(Bench& b, uint8_t value) {
   }
 }
 
-void Bench::evl_symbol(int link, int symbol) { receivers[link].symbol(*this, uint8_t(symbol)); }
+void Bench::evl_symbol(int link, int symbol) {
+  double now = now_ns();
+  if (whole_frames && phase >= Phase::run && evl_last_edge[link] > 0)
+    evl_longest_gap[link] = std::max(evl_longest_gap[link], now - evl_last_edge[link]);
+  evl_last_edge[link] = now;
+  receivers[link].symbol(*this, uint8_t(symbol));
+}
+
+// WHOLE FRAMES
+void Bench::await_model_events() {
+  model_to_now();
+  if (awaited_model != model.get()) {
+    // the rest of the model that a core reset retired
+    for (const auto& old : old_models)
+      if (old.get() == awaited_model)
+        for (size_t i = awaited_seen; i < old->events().size(); ++i) ++awaited[old->events()[i].word()];
+    awaited_model = model.get();
+    awaited_seen = 0;
+  }
+  const std::vector<ref::Event>& events = model->events();
+  for (; awaited_seen < events.size(); ++awaited_seen) ++awaited[events[awaited_seen].word()];
+}
+
+void Bench::reject_frame(int link, unsigned __int128 bits, const std::string& why) {
+  char text[200];
+  std::snprintf(text, sizeof text, "event link %d took frame %02llx%016llx at %.1f ns, neither whole nor all zeros (%s)",
+                link, (unsigned long long)(bits >> 64) & 0xFF, (unsigned long long)bits, now_ns() - t0, why.c_str());
+  if (++frames_rejected <= 8) fail(text);
+}
 
 // BONDED MERGE
 // The links start frames on the same cycle, so slot s shows on all three together.
@@ -647,7 +676,8 @@ void Bench::process_slot() {
       char text[128];
       std::snprintf(text, sizeof text, "event links out of step: slots %u %u %u", a.slot, c1.slot, c2.slot);
       double since_reset = std::min(now_ns() - reset_end[D_TX], now_ns() - reset_end[D_CORE]);
-      if (since_reset < 10000 || in_reset[D_TX] || in_reset[D_CORE]) notes.push_back(text);
+      if (whole_frames) fail(text);
+      else if (since_reset < 10000 || in_reset[D_TX] || in_reset[D_CORE]) notes.push_back(text);
       else fail(text);
       continue;
     }
@@ -669,6 +699,19 @@ void Bench::process_slot() {
       for (int k = 0; k < LINKS; ++k) {
         slot_content[s][k] = frame[k].event;
         slot_kinds[s][k] = frame[k].kind;
+      }
+      if (whole_frames) {
+        await_model_events();
+        for (int k = 0; k < LINKS; ++k) {
+          if (frame[k].kind != ref::EVL_EVENT) continue;
+          auto found = awaited.find(frame[k].event);
+          unsigned __int128 bits = (unsigned __int128)(frame[k].kind << 6 | s << 1) << 64 | frame[k].event;
+          if (found == awaited.end()) {
+            reject_frame(k, bits, "slot " + std::to_string(s) + " carries an event that is not awaited");
+          } else if (--found->second == 0) {
+            awaited.erase(found);
+          }
+        }
       }
       for (int k = 0; k < LINKS; ++k)
         if (frame[k].kind == ref::EVL_EVENT) deliver(ref::Event::from_word(frame[k].event), at);

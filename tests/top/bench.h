@@ -603,6 +603,22 @@ class Bench {
   std::array<uint32_t, 5> build_commit{};  // the parameters tb_top was built with
   int build_flags = -1;
 
+  // WHOLE FRAMES
+  // In this mode the DPU fails the test on any frame at its alignment that is not all zeros and
+  // not whole. A whole frame has a known kind and even parity, a filler or idle frame carries
+  // zeros, and a slot taken as new carries only events that a model has emitted and no slot has
+  // taken yet, word for word. A resent slot must repeat what was taken. The links must stay in
+  // step, and the longest gap between edges of each forwarded clock is kept.
+  bool whole_frames = false;
+  std::map<uint64_t, unsigned> awaited;      // event words emitted and not yet taken
+  const ref::Router* awaited_model = nullptr;
+  size_t awaited_seen = 0;
+  uint64_t frames_rejected = 0;
+  std::array<double, LINKS> evl_last_edge{};
+  std::array<double, LINKS> evl_longest_gap{};
+  void await_model_events();
+  void reject_frame(int link, unsigned __int128 bits, const std::string& why);
+
   // STAGE WATCH
   // Sees every record at each stage monitor, before the in-order filter: stage 2 an arrival
   // taken by its slice (full flow tag), stage 3 an event leaving its slice.

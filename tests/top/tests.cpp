@@ -4182,6 +4182,11 @@ void link_test_resets(Plan& plan, bool full);
 void evl_prbs_resets(Plan& plan, bool full);
 void line_force_resets(Plan& plan, bool full);
 
+// faults found in the router, in tests_faults.cpp
+void evl_reset_tx(Plan& plan, bool full);
+void evl_reset_core(Plan& plan, bool full);
+void evl_reset_board(Plan& plan, bool full);
+
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
 static const std::vector<std::pair<const char*, Builder>> tests = {
@@ -4250,6 +4255,10 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"link_test_resets", link_test_resets},
     {"evl_prbs_resets", evl_prbs_resets},
     {"line_force_resets", line_force_resets},
+    // faults found in the router
+    {"evl_reset_tx", evl_reset_tx},
+    {"evl_reset_core", evl_reset_core},
+    {"evl_reset_board", evl_reset_board},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

@@ -92,7 +92,7 @@ static std::shared_ptr<Seen> wait_for(Plan& plan, uint32_t addr, std::function<b
 }
 
 // Holds the plan until the bench's condition holds.
-static void wait_bench(Plan& plan, std::function<bool(Bench&)> until, double limit, const std::string& what) {
+void wait_bench(Plan& plan, std::function<bool(Bench&)> until, double limit, const std::string& what) {
   plan.call([=] {
     Bench& b = *bench;
     double start = now_ns();

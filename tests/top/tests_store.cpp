@@ -125,7 +125,7 @@ static void poll(Bench& b, uint32_t addr, std::shared_ptr<Log> log, std::shared_
 }
 
 // A read that the board controller starts in the first SCK cycle after the next reset of domain ends
-static void read_after_reset(Plan& plan, unsigned domain, uint32_t addr, std::function<void(uint32_t, int)> done) {
+void read_after_reset(Plan& plan, unsigned domain, uint32_t addr, std::function<void(uint32_t, int)> done) {
   plan.call([=] {
     Bench& b = *bench;
     Access access;
