@@ -4186,6 +4186,7 @@ void line_force_resets(Plan& plan, bool full);
 void evl_reset_tx(Plan& plan, bool full);
 void evl_reset_core(Plan& plan, bool full);
 void evl_reset_board(Plan& plan, bool full);
+void markers_held_open_queue(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4259,6 +4260,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"evl_reset_tx", evl_reset_tx},
     {"evl_reset_core", evl_reset_core},
     {"evl_reset_board", evl_reset_board},
+    {"markers_held_open_queue", markers_held_open_queue},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

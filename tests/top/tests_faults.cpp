@@ -134,4 +134,159 @@ void evl_reset_tx(Plan& plan, bool) { evl_reset(plan, Cut::transmit); }
 void evl_reset_core(Plan& plan, bool) { evl_reset(plan, Cut::core); }
 void evl_reset_board(Plan& plan, bool) { evl_reset(plan, Cut::board); }
 
+// HELD CLOSE MARKERS
+// Five queues of one group are held with a backlog each, and their twenty flows are closed.
+// The register bus must refuse a close while 14 or more markers are inside (MARKERS emitted
+// less departed), and only then. Queue 150 of the same group stays open and takes 300
+// in-order completions during the hold, each of which must leave within 1.5 us. Refused closes
+// are repeated after the release.
+struct Closes {
+  std::vector<unsigned> flows;
+  std::deque<unsigned> to_close;
+  std::vector<unsigned> refused;
+  unsigned accepted = 0, attempts = 0, refusals = 0;
+  unsigned most_inside = 0, rounds = 0;
+  bool repeat = false, finished = false;
+  std::vector<std::string> faults;
+};
+
+static unsigned inside(uint32_t markers) { return (markers - (markers >> 16)) & 0xFFFF; }
+
+static void close_next(std::shared_ptr<Closes> state) {
+  Bench& b = *bench;
+  // refused again after the release, tried once more each round
+  if (state->to_close.empty() && state->repeat && !state->refused.empty() && ++state->rounds < 20) {
+    state->to_close.assign(state->refused.begin(), state->refused.end());
+    state->refused.clear();
+  }
+  if (state->to_close.empty()) {
+    state->finished = true;
+    return;
+  }
+  unsigned flow = state->to_close.front();
+  state->to_close.pop_front();
+  b.read(REG_MARKERS, [state, flow](uint32_t before) {
+    Bench& b = *bench;
+    unsigned before_inside = inside(before);
+    state->most_inside = std::max(state->most_inside, before_inside);
+    ++state->attempts;
+    b.flow_op(2, flow, 0, 0, 0, [state, flow, before_inside](int bus, int status, int) {
+      Bench& b = *bench;
+      if (bus != QSPI_REFUSED && status == 0) {
+        ++state->accepted;
+        b.model_to_now();
+        if (b.model->close(flow) != ref::HostStatus::ok) b.fail("the model refused the close of flow " + std::to_string(flow));
+        if (before_inside >= 14)
+          state->faults.push_back("close of flow " + std::to_string(flow) + " accepted while MARKERS showed " +
+                                  std::to_string(before_inside) + " markers inside");
+        close_next(state);
+        return;
+      }
+      ++state->refusals;
+      b.read(REG_MARKERS, [state, flow](uint32_t after) {
+        unsigned now_inside = inside(after);
+        if (now_inside < 14)
+          state->faults.push_back("close of flow " + std::to_string(flow) + " refused while MARKERS showed only " +
+                                  std::to_string(now_inside) + " markers inside");
+        state->refused.push_back(flow);
+        close_next(state);
+      });
+    });
+  });
+}
+
+static void close_all(Plan& plan, std::shared_ptr<Closes> state, bool repeat) {
+  plan.call([state, repeat] {
+    state->finished = false;
+    state->repeat = repeat;
+    if (repeat) {
+      state->to_close.assign(state->refused.begin(), state->refused.end());
+      state->refused.clear();
+    } else {
+      state->to_close.assign(state->flows.begin(), state->flows.end());
+    }
+    close_next(state);
+  });
+  wait_bench(plan, [state](Bench&) { return state->finished; }, 300000, repeat ? "the repeated closes" : "the twenty closes");
+}
+
+void markers_held_open_queue(Plan& plan, bool) {
+  plan.tick_cycles = 20000;
+  plan.gap_timeout = 31;
+  const std::vector<unsigned> held = {120, 123, 126, 129, 132};
+  const unsigned open_queue = 150;
+  for (unsigned q : held) plan.queue(q, 4, 0, 256);
+  plan.queue(open_queue, 300, 0, 1024);
+
+  auto state = std::make_shared<Closes>();
+  for (unsigned i = 0; i < 20; ++i) {
+    plan.preset_flow(6000 + i, held[i / 4], 1u << (i % ENGINES), 0);
+    state->flows.push_back(6000 + i);
+  }
+  std::vector<unsigned> steady;
+  for (unsigned i = 0; i < 6; ++i) {
+    plan.preset_flow(6100 + i, open_queue, 1u << (i % ENGINES), 0);
+    steady.push_back(6100 + i);
+  }
+
+  // backlogs of the held queues
+  for (unsigned q : held) plan.hold(q);
+  for (unsigned n = 0; n < 3; ++n)
+    for (unsigned i = 0; i < 20; ++i) {
+      plan.now = (n * 20 + i) * 100.0;
+      plan.arrive(i % ENGINES, state->flows[i], n, 0x01, (n << 8 | i) & 0xFFFF);
+    }
+  plan.now = 8000;
+  close_all(plan, state, false);
+
+  // 300 in-order completions to queue 150 at 20 M/s, the five queues held for 20 us
+  plan.wait(500);
+  std::map<unsigned, unsigned> next;
+  double start = plan.now;
+  for (unsigned k = 0; k < 300; ++k) {
+    plan.now = start + 50.0 * k;
+    unsigned i = k % 6;
+    plan.arrive(i % ENGINES, steady[i], next[steady[i]]++, 0x01, (k * 3) & 0xFFFF);
+  }
+  plan.now = start + 20000;
+  for (unsigned q : held) plan.unhold(q);
+  plan.wait(10000);
+  close_all(plan, state, true);
+  plan.wait(10000);
+  auto markers = std::make_shared<int64_t>(-1);
+  plan.call([markers] { bench->read(REG_MARKERS, [markers](uint32_t value) { *markers = value; }); });
+  plan.wait(3000);
+  plan.check_latency = true;
+
+  plan.checks.push_back([state, markers, open_queue](Bench& b, std::string& why) {
+    double worst = 0;
+    unsigned measured = 0, over = 0;
+    for (const Bench::Latency& sample : b.latencies)
+      if (sample.queue == open_queue) {
+        ++measured;
+        worst = std::max(worst, sample.value);
+        over += sample.value > 1500;
+      }
+    b.figures["queue150_measured"] = measured;
+    b.figures["queue150_latency_max_ns"] = worst;
+    b.figures["queue150_over_1500ns"] = over;
+    b.figures["close_attempts"] = state->attempts;
+    b.figures["close_refusals"] = state->refusals;
+    b.figures["closes_accepted"] = state->accepted;
+    b.figures["markers_inside_most"] = state->most_inside;
+    unsigned emitted = unsigned(*markers) & 0xFFFF, departed = unsigned(*markers) >> 16 & 0xFFFF;
+    if (!state->faults.empty()) why = state->faults.front();
+    else if (over) why = std::to_string(over) + " of queue 150's in-order completions took over 1.5 us, worst " +
+                         std::to_string(int(worst)) + " ns";
+    else if (measured != 300) why = std::to_string(measured) + " of queue 150's 300 completions were measured";
+    else if (state->accepted != 20 || !state->refused.empty())
+      why = std::to_string(state->accepted) + " of the twenty closes were accepted in the end";
+    else if (*markers < 0) why = "MARKERS was not read at the end";
+    else if (emitted != 20 || departed != 20)
+      why = "MARKERS shows " + std::to_string(emitted) + " emitted and " + std::to_string(departed) + " departed at the end";
+    for (size_t i = 1; i < state->faults.size() && i < 6; ++i) b.notes.push_back(state->faults[i]);
+    return why.empty();
+  });
+}
+
 }  // namespace tb
