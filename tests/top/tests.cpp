@@ -4187,6 +4187,7 @@ void evl_reset_tx(Plan& plan, bool full);
 void evl_reset_core(Plan& plan, bool full);
 void evl_reset_board(Plan& plan, bool full);
 void markers_held_open_queue(Plan& plan, bool full);
+void retry_drop_wide(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4261,6 +4262,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"evl_reset_core", evl_reset_core},
     {"evl_reset_board", evl_reset_board},
     {"markers_held_open_queue", markers_held_open_queue},
+    {"retry_drop_wide", retry_drop_wide},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

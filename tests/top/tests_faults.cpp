@@ -289,4 +289,72 @@ void markers_held_open_queue(Plan& plan, bool) {
   });
 }
 
+// RETRY DROPS PAST 65,535
+// One flow in order at 55.6 M/s on all five engines to queue 160 (limit 16, backlog 20), held
+// while 70,000 completions arrive and then released. Numbers wrap, so the accounting is per
+// arrival: completions delivered, events F1 to F5 of the flow and the weights of F6 and F8 of the
+// queue must add up to the arrivals at the engine pins.
+struct Tally {
+  uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, widest = 0;
+  double released = -1;
+};
+
+void retry_drop_wide(Plan& plan, bool) {
+  plan.tick_cycles = 90;
+  plan.gap_timeout = 31;
+  const unsigned flow = 6200, queue = 160, count = 70000;
+  plan.queue(queue, 16, 0, 20);
+  plan.preset_flow(flow, queue, 0x1F, 0);
+  plan.limit_ns = 2000000;
+
+  auto tally = std::make_shared<Tally>();
+  plan.arrival_watchers.push_back([tally, flow](unsigned tag, unsigned, double) { tally->arrivals += tag == flow; });
+  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double) {
+    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) ++tally->delivered;
+    else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) ++tally->named;
+    else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
+      tally->dropped += event.data;
+      ++tally->markers;
+      tally->widest = std::max<uint64_t>(tally->widest, event.data);
+    } else if (event.queue == queue && event.code == ref::CODE_RETRY_LOST) {
+      tally->lost += event.data;
+    }
+  });
+
+  // Every job is queued at once, so each engine sends back to back at its own rate and the
+  // five links stay in number order. Jobs given one frame time apart drift off their frames.
+  plan.hold(queue);
+  for (unsigned n = 0; n < count; ++n) plan.arrive(n % ENGINES, flow, n & 0xFFFF, 0x01, (n * 7) & 0xFFFF);
+
+  // Pauses can stretch the arrivals, so the release waits for the last one at the pins.
+  plan.now = (count / ENGINES) * 90.0;
+  wait_bench(plan, [tally, count](Bench&) { return tally->arrivals >= count; }, 3000000, "the last arrival");
+  plan.wait(500);
+  plan.call([tally] { tally->released = bench->plan_time(); });
+  plan.unhold(queue);
+  plan.wait(20000);
+
+  plan.checks.push_back([tally, count](Bench& b, std::string& why) {
+    uint64_t accounted = tally->delivered + tally->named + tally->dropped + tally->lost;
+    b.figures["arrivals"] = double(tally->arrivals);
+    b.figures["delivered"] = double(tally->delivered);
+    b.figures["named_f1_to_f5"] = double(tally->named);
+    b.figures["retry_drop_events"] = double(tally->markers);
+    b.figures["retry_drop_weight"] = double(tally->dropped);
+    b.figures["retry_lost_weight"] = double(tally->lost);
+    b.figures["unaccounted"] = double(tally->arrivals) - double(accounted);
+    b.figures["released_ns"] = tally->released;
+    if (tally->arrivals != count)
+      why = std::to_string(tally->arrivals) + " of the " + std::to_string(count) + " completions reached the engine pins";
+    else if (accounted != tally->arrivals)
+      why = std::to_string(tally->arrivals) + " arrivals, but " + std::to_string(accounted) + " accounted for (" +
+            std::to_string(tally->delivered) + " delivered, " + std::to_string(tally->named) + " named, " +
+            std::to_string(tally->dropped) + " in " + std::to_string(tally->markers) + " retry drop events, " +
+            std::to_string(tally->lost) + " lost)";
+    else if (tally->dropped > 65535 && tally->markers < 2)
+      why = std::to_string(tally->dropped) + " drops counted by one retry drop event";
+    return why.empty();
+  });
+}
+
 }  // namespace tb
