@@ -341,6 +341,7 @@ void retry_drop_wide(Plan& plan, bool) {
     b.figures["named_f1_to_f5"] = double(tally->named);
     b.figures["retry_drop_events"] = double(tally->markers);
     b.figures["retry_drop_weight"] = double(tally->dropped);
+    b.figures["retry_drop_widest"] = double(tally->widest);
     b.figures["retry_lost_weight"] = double(tally->lost);
     b.figures["unaccounted"] = double(tally->arrivals) - double(accounted);
     b.figures["released_ns"] = tally->released;
