@@ -145,6 +145,20 @@ module tb_fourstate;
   always @(sram_dq)                                     observe(7, $isunknown(sram_dq));
   always @(qspi_io)                                     observe(8, $isunknown(qspi_io));
 
+  // CONFIGURATION
+  // The device loads every register with its reset value when it is configured. The transmit
+  // clock restart is reset by the PLL A lock alone, which starts low with no edge an event
+  // simulator sees, so a short force at time zero stands in for the configuration.
+  initial begin
+    force dut.\clocks.tx_restart  = '0;
+    force dut.\clocks.tx_div_rst  = 1'b1;
+    force dut.\clocks.tx_eclk_stop  = 1'b0;
+    #0.05;
+    release dut.\clocks.tx_restart ;
+    release dut.\clocks.tx_div_rst ;
+    release dut.\clocks.tx_eclk_stop ;
+  end
+
   // ARMING
   // The reset outputs are read inside the router, so the netlist must keep these names.
   initial begin

@@ -225,3 +225,16 @@ The router now builds its three schedulers with PRIORITIES 4, and the register b
 | 4 | 6218 | 449 | 3130 | 13 | 122 |
 
 The figures repeat those of run 28: 32 LUT4 (0.5%) and 15 flip-flops (0.5%) more, and no block RAM. The four-level netlist was not placed and routed, so its out-of-context clock is not known.
+
+## Run 31: 20-bit backlog counters
+
+The pushed and retired counters grew from 16 to 20 bits (46866b4), so that a held queue counts every drop up to its cap instead of discarding at a backlog of 0xFFFF. tests/sched/ooc.sh, GROUP 0, five seeds against 120 MHz, before (75da278) and after (46866b4):
+
+| Seed | 1 | 2 | 3 | 4 | 5 |
+|---|---|---|---|---|---|
+| 75da278 | 122.82 | 120.85 | 117.48 | 122.00 | 123.44 |
+| 46866b4 | 109.64 | 115.37 | 109.55 | 112.46 | 119.88 |
+
+One scheduler synthesized alone goes from 6,213 to 6,290 LUT4, 438 to 452 CCU2C and 3,119 to 3,171 flip-flops, with 13 DP16KD before and after. The LUT depth at the endpoints of the event decision, the push word history and the issue lane's facts is the same in both netlists (6 to 8 levels). The worst paths after the change run through logic that the change left alone: the event decision into the push write enable (seed 1), the issue lane's credit compare (seed 2), the return match into is_issue (seeds 3 and 5) and the park FIFO write enable (seed 4). We read this as placement spread from the wider arrays and carry chains rather than a new level, but the loss shows on every seed, so the scheduler now misses 120 MHz out of context on all five. The whole router with this change is in runs/release-3.1.md.
+
+Not run: hold in the out-of-context runs, the PRIORITIES 4 build alone.
