@@ -54,20 +54,22 @@ Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233
 
 Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done.
 
-Release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once per wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The credit receiver registers its edge decode and the slices store each event's link group with it, which took the sample_clk and core paths of the candidate's reports off the limit. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree, and the retry runs still miss 1.5 us after four attempts.
+Release 2.1 closes the engine-down corners that the budgets had worked by hand (reviews R23, R24 and T17). Each slice's walker keeps its place, a new failure joins the walk where it stands and runs one lap, and a sweep sends one engine-down event that names every engine of its lap in the flow's mask, so each engine is named once for each of its failures in a wait. Sweeps go ahead of gap-timeout skips during a walk. An engine-down event that has waited DOWN_EVENT_AGE (register 0x019, 15 us) in a slice raises every pause line and holds skips and scans until it leaves. STATUS bits 10 and 11 and alert bit 17 show the down bounds and the age rule. The CRC limit now counts over a sliding window of eight 8,192-cycle steps, the host reset reaches the QSPI chip select through a copy of its own, and the bench counts ANY ways, completions over 1.5 us and the hot flow's latency in every run. The credit receiver registers its edge decode and the slices store each event's link group with it, which took the sample_clk and core paths of the candidate's reports off the limit. The retry store's read-ahead share (R25) was specified and partly built but is not in the tree, and the retry runs still miss 1.5 us after four attempts.
 
 Release 3.0 adds the bring-up and field service features (doc/spec/service.rst): a PRBS-31 test mode of one engine link with per-lane taps and error counts for an eye scan, a maintenance state that pauses the engines and empties the output path, PRBS-31 and forced levels on the event links, a register of the raw credit and pause line levels, an SRAM march test with an address walk, ECC error injection with per-queue double-error counts, and the build's commit in BUILD_COMMIT. Each has its top-level tests through the register bus and unit tests, written from the specification, and the maintenance state machine has a unit test of its own. The features first left the design over the device. The pipeline copies of the slices' waiting maps now sit in block RAM, which brought the packed design to 97.6% of the logic cells and uses every block RAM (runs/device-fill-3.0.md). doc/interface.rst now says what the DPU does at a router core reset, which the bench follows.
 
+Release 3.1 mends four faults found after release 3.0, each with a test that fails on the release 3.0 tree and passes now. The transmit clocks restart only when PLL A gains lock, so a transmit, core or board reset no longer cuts the event-link frame in flight (evl_reset_tx, evl_reset_core and evl_reset_board, whose DPU receiver fails the test on any frame that is neither whole nor all zeros). The register bus refuses a close while 14 close markers are inside the router, so the scheduler's marker FIFO always has room and a held marker no longer stops the other queues of its slice (markers_held_open_queue: the open queue's worst latency 709 ns during the hold, against 23.3 us before). The scheduler's backlog counters are 20 bits, so a held queue's drops are counted past 65,535 (retry_drop_wide: 70,000 arrivals, 36 delivered and 69,964 counted by two F6 events, against 4,449 lost before) up to a cap that is listed below. CI and the release waive a listed miss only for its one listed check and up to its listed figure (flow/tally.py, with 19 self-test logs in tests/cases). The whole design packs into 81,978 logic cells (98.0%).
+
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
-Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every completion that arrives with its flow's expected number to an open queue, with no earlier completion of its flow still in the router (doc/spec/testplan.rst). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
+Each figure below names the commit of the tree it was measured on and the record in runs/ that holds it. Rates and latency come from Verilator runs of the whole router at its pins (tests/top), compared event for event with the reference model. In-order latency is checked on every in-order completion as the slice specification defines it (Outbound classes). A queue is open while the DPU gives it credit and every event from its last hold has left the pins (doc/spec/budgets.rst).
 
 | Target | Status | Figure | From |
 |---|---|---|---|
 | 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test but sram_third; r22_drain_hold 696 ns on the open queue behind a draining one. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reaches 1,554 ns at CI length (1 of 9,587 over). Known issue, four attempts. Release 3.0 gives the same full-length figures | 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
 | timing met on every clock with real I/O | met | release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. The tree after the release (29f9691) met every clock on four seeds, core 91.15, 96.14, 90.94 and 93.04 MHz, QSPI reset pair at most 1.64 ns (runs/closure-3.0.md). Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 2ef5c5b and 50aee02, runs/release-3.0.md; 29f9691, runs/closure-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md |
 
@@ -118,13 +120,13 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
-- **sram_third and sram_third_rotate miss 1.5 us at full length**, and sram_third also at CI length (listed misses). In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
+- **sram_third and sram_third_rotate miss 1.5 us at full length** (listed misses). Release 3.1 gives 2,042 ns (22 of 799,513 over) and 3,726 ns (642 of 797,816) (runs/release-3.1.md). sram_third at CI length stays listed at 1,554 ns, the figure it gave until release 3.0, although it gives 1,056 ns since the transmit clocks stopped restarting at every transmit reset. In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
 - **The core clock's limiting path moves with the placement.** In release 2.1 it had 1.5% on seed 1 (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4), limited by the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). In release 3.0 the read mux limits seeds 2 to 4 and the slot FIFO's build register seed 1. On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
 - **links_together sends two events to some flows.** Three links that fail within 1 us reach the walker up to about 2.5 us apart, because loss-of-clock detection takes a variable time, and a flow swept between two detections gets one event for each. 64 of 575 flows got two events on an intermediate tree, and the test allows 77. No engine is named twice, and every event is within 50 us. A short gathering time before a lap starts would merge them, at the cost of that time on the 50 us budget.
 - **skip_backlog does not fail on 3808ba4.** The hand figure of 54.4 us assumed all 1,200 skips ahead of the sweeps. On the RTL of 3808ba4 skips and sweeps interleave and the last event came at 39.7 us, so the test shows the present 16.3 us but no failure of the old tree. The fault it was written for did occur on an intermediate form of the lap walker (61.0 us, review T17).
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
 - **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The full design meets 90 MHz with it.
-- **The scheduler misses 120 MHz out of context on one of four seeds** (117.5 MHz on seed 3, at the drain start count) since the drain change of R22, and meets it on the other three (runs/sched-ooc.md).
+- **The scheduler misses 120 MHz out of context on every seed.** With the 20-bit backlog counters it reaches 109.64, 115.37, 109.55, 112.46 and 119.88 MHz on seeds 1 to 5, against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz before (46866b4 against 75da278, runs/sched-ooc.md run 31). The LUT depth of its endpoints is unchanged and the worst paths run through logic the change left alone, so the loss is placement spread from the wider arrays and carry chains. The whole router meets 90 MHz with it (runs/release-3.1.md).
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
 - **The lane clocks' margins move with the placement.** The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
@@ -146,5 +148,11 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Trailing gaps give no error event.** A flow whose last completions are lost, or whose engine fails while it has nothing parked, is not waiting, so it gets no gap-timeout or engine-down event.
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
-- **Held close markers** (at most 16 a scheduler) are lost in a scheduler reset, like the outbound FIFO.
+- **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
+- **Retry accounting stops at the scheduler's backlog cap.** A queue's backlog counters are 20 bits, and at a backlog of 983,039 (2^20 - 2^16 - 1, about 17.7 ms of a queue held at the full 55.6 M/s) the scheduler discards the queue's events without counting them, so the interface's rule that every number is delivered, named or counted no longer holds for that queue. The scheduler unit case held_past_cap shows it (69,521 of 1,052,576 events offered to a held queue are not accounted for) and is a listed miss. The cap leaves the retry store's drop count (2^20 - 1 an overflow) room for 65,536 drops made while the overflow's markers of 65,535 return. A queue still fed at the full rate whose credit comes back at less than one a millisecond can use up that room, and its backlog then never returns to zero (not run on the router). Wider counts need block RAM that the device no longer has.
+- **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
+- **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
+- **An in-order completion behind a second-class router event of its flow can miss 1.5 us.** The slice sends such a completion in the second class, for example after the late drop of a number that arrived after its skip (doc/spec/slice.rst, Outbound classes). No test measures that case.
+- **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
+- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh and tests/sched/mutate.sh still pick listed misses by test name alone for their exit status, so a planted fault that only changes the failed check of held_past_cap would not count as caught there.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
