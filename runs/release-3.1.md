@@ -17,4 +17,4 @@ Release 3.1 mends four faults found after release 3.0:
 | scheduler unit held_past_16_bits | 4,449 not accounted for | pass |
 | clock unit, transmit and board reset | tx_clk stopped 255 ns, no edge during reset_n low | pass |
 | host unit refused_close | 4 checks failed | pass |
-| tally self-test | 11 of 19 logs judged wrongly by the old rule | 19 of 19 |
+| tally self-test | a copy of flow/tally.py with the old rule fails 11 of its 19 checks | 19 of 19 |
