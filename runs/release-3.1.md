@@ -18,3 +18,53 @@ Release 3.1 mends four faults found after release 3.0:
 | clock unit, transmit and board reset | tx_clk stopped 255 ns, no edge during reset_n low | pass |
 | host unit refused_close | 4 checks failed | pass |
 | tally self-test | a copy of flow/tally.py with the old rule fails 11 of its 19 checks | 19 of 19 |
+## Candidate run, b3121d7
+
+The same flow ran first on b3121d7, the tree with every RTL change of this release and the tests and flow scripts of release 3.0, beside CI and unit runs. It passed 16 items, failed the two listed retry-run misses and failed fourstate. Every clock met setup and hold on all four seeds, all 28 crossings were bounded, every global sink was routed and the bitstream packed from seed 1 (1,986,122 bytes).
+
+| Seed | Core (90) | sample_clk (200) | SRAM (133.33) | Transmit (100) | SCK (50) | Lane clocks (200) | QSPI reset pair, CS | Place and route |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 95.00 | 247.59 | 166.09 | 120.74 | 184.50 | 237.30 to 314.96 | 1.34 ns | 65 min |
+| 2 | 95.11 | 245.28 | 166.58 | 147.04 | 173.07 | 213.81 to 330.36 | 1.35 ns | 69 min |
+| 3 | 94.11 | 248.26 | 194.55 | 137.53 | 181.16 | 235.63 to 318.78 | 1.67 ns | 72 min |
+| 4 | 92.40 | 256.67 | 189.36 | 137.08 | 176.71 | 248.51 to 311.04 | 1.18 ns | 66 min |
+
+```
+seed 4: path posedge $glbnet$clk -> posedge $glbnet$clk: 10.82 ns, 2.02 logic, 8.81 routing, 10 levels:
+  host.reg_select_TRELLIS_FF_Q_2 -> host.retire_value_TRELLIS_FF_Q_4 (host)
+seed 1: path posedge $glbnet$clk -> posedge $glbnet$clk: 10.53 ns, 2.14 logic, 8.38 routing, 10 levels:
+  g_slice[0].slice.order_credit_TRELLIS_FF_Q_5 -> g_slice[0].slice.release_fifo.memory.0.2
+TRELLIS_COMB    81978 /  83640  (98.0%)
+DP16KD            208 /    208  (100.0%)
+hold violations: 0
+```
+
+The register bus read multiplexer still sets the core clock on seeds 2 to 4, and no scheduler path is the worst on any seed, although the scheduler alone lost about 8 MHz out of context (runs/sched-ooc.md run 31). The full-length runs gave sram_third 2,042 ns (22 of 799,513 in-order completions over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816), both below the listed figures of release 3.0.
+
+The fourstate item failed: the event link clocks and lanes were unknown from 1.5 us after the start until the first frames. The transmit clock restart is now reset by the PLL A lock alone, which the simulation model starts low with no edge, so the restart registers never took their reset value. In the device they load it at configuration and the low lock holds them there. The four-state testbench now forces them at time zero, as the clock unit testbench does for the controller's reset (d73bb9e), and the run passes 9 of 9. The netlist is unchanged by that fix.
+
+## Run of d73bb9e
+
+The flow on d73bb9e, the first tree with the fixed four-state testbench, passed every test item and missed the core clock on seeds 1 and 3. Seeds 2 and 4 met every clock. All 28 crossings were bounded, every global sink was routed and hold was met on all four seeds, so the timing item failed on the committed seed.
+
+| Seed | Core (90) | sample_clk (200) | SRAM (133.33) | Transmit (100) | SCK (50) | Lane clocks (200) | QSPI reset pair, CS | Place and route |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 86.68 (missed) | 246.49 | 186.88 | 135.94 | 170.88 | 271.74 to 313.87 | 0.95 ns | 71 min |
+| 2 | 95.68 | 245.52 | 191.61 | 145.75 | 152.39 | 272.41 to 298.42 | 1.19 ns | 82 min |
+| 3 | 89.99 (missed) | 221.39 | 196.73 | 130.75 | 165.48 | 259.94 to 315.06 | 1.62 ns | 82 min |
+| 4 | 91.27 | 249.13 | 188.79 | 136.26 | 164.34 | 228.99 to 307.41 | 1.59 ns | 66 min |
+
+```
+seed 1: 104599 endpoints on the clock, 15 failing in 1 groups
+g_slice[1].slice: slack -0.426 ns, arrival and setup 11.537 ns
+path posedge $glbnet$clk -> posedge $glbnet$clk: 11.54 ns, 2.30 logic, 9.24 routing, 10 levels:
+  g_slice[1].slice.w5_TRELLIS_FF_Q_443 -> g_slice[1].slice.s5_TRELLIS_FF_Q_41 (g_slice[1].slice)
+seed 3: path posedge $glbnet$clk -> posedge $glbnet$clk: 11.11 ns, 2.20 logic, 8.92 routing, 11 levels:
+  host.reg_select_TRELLIS_FF_Q_6 -> host.retire_value_TRELLIS_FF_Q_9 (host)
+```
+
+The RTL of d73bb9e is that of b3121d7. Only the BUILD_COMMIT constant differs in the netlist, which moves the placement. Seed 1 missed on a path inside slice 1, from the S5 stage's held word into the reset of an S5 register, with 80% of it in routing. The slice alone misses 120 MHz out of context (README, known issues). Seed 3 missed by 1 ps on the register bus read multiplexer, which limits most seeds of releases 3.0 and 3.1. Both paths were on the limit before this release, and no scheduler path failed. With the device 98.0% full and the core clock at 90 MHz, the margin depends on the seed (92.40 to 95.11 MHz on b3121d7, 86.68 to 95.68 MHz here).
+
+## Not run
+
+flow/growth.sh was not run against release 3.0. `make ooc` was not run; the scheduler alone was run on five seeds (runs/sched-ooc.md run 31). No test runs a loss of PLL A lock under traffic. The runs shared the machine with each other, with CI and with unit runs, so the route times are not those of an idle machine.
