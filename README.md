@@ -50,7 +50,7 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 1
 
 ## Status
 
-Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md), release 2.0 is commit 34cfc6e (runs/release-2.0.md), release 2.1 is commit 19c915e (runs/release-2.1.md) and release 3.0 is commit 2ef5c5b (runs/release-3.0.md). The repository holds no release tag, so a release is named by its commit. Each of the four later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins. Release 2.1 closes the engine-down corners and the review cases that had no test, and gives sample_clk 5% on every seed. Release 3.0 adds the bring-up and field service features on the same pins.
+Release 1.0 is commit 05e3937 (runs/release-1.0.md), release 1.1 is commit f3233bb (runs/release-1.1.md), release 2.0 is commit 34cfc6e (runs/release-2.0.md), release 2.1 is commit 19c915e (runs/release-2.1.md) release 3.0 is commit 2ef5c5b (runs/release-3.0.md) and release 3.1 is commit 160e46c (runs/release-3.1.md). The repository holds no release tag, so a release is named by its commit. Each of the four later releases was made from clean clones in `make release` and passed every item but the two listed retry-run misses. Release 1.1 makes the external interfaces independent of the clock network delay, closes the engine-down, close-marker and drain holes that release 1.0 listed, and runs the full-length tests at 2 million completions. Release 2.0 adds a 9-bit error count per flow and a fourth replay priority on the same pins. Release 2.1 closes the engine-down corners and the review cases that had no test, and gives sample_clk 5% on every seed. Release 3.0 adds the bring-up and field service features on the same pins.
 
 Since release 2.0 the tree changes how the pause lines behave around an engine failure (review T16, runs/pause-down-bounds.md). From a failure until the counts are back within the normal bounds, and outside walks, two new bounds (registers 0x017 and 0x018) let the healthy engines run while flows wait on the failed one, and a failure that finds the counts past the normal budget holds every line until its walk is done.
 
@@ -71,7 +71,7 @@ Each figure below names the commit of the tree it was measured on and the record
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
-| timing met on every clock with real I/O | met on every seed of b3121d7, missed on seeds 1 and 3 of d73bb9e | release 3.1's RTL: b3121d7 met every clock on all four seeds (core 95.00, 95.11, 94.11 and 92.40 MHz, sample_clk 245.28 to 256.67 MHz, lane clocks 213.81 to 330.36 MHz, SRAM clock 166.09 to 194.55 MHz, transmit 120.74 to 147.04 MHz), hold 0, all 28 crossings bounded with the QSPI reset pair at 1.18 to 1.67 ns, every global sink routed. d73bb9e, whose netlist differs only in BUILD_COMMIT, met seeds 2 and 4 (core 95.68 and 91.27 MHz) and missed seed 1 (86.68 MHz, slice 1) and seed 3 (89.99 MHz, register bus read multiplexer), with every other clock, hold, crossing and global sink met. Release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. The tree after the release (29f9691) met every clock on four seeds, core 91.15, 96.14, 90.94 and 93.04 MHz, QSPI reset pair at most 1.64 ns (runs/closure-3.0.md). Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 2ef5c5b and 50aee02, runs/release-3.0.md; 29f9691, runs/closure-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md, b3121d7 and d73bb9e, runs/release-3.1.md |
+| timing met on every clock with real I/O | met | release 3.1 (160e46c): core 90.11, 90.31, 92.34 and 90.35 MHz on seeds 1 to 4, sample_clk 232.88 to 266.03 MHz, lane clocks 244.98 to 319.39 MHz, SRAM clock 193.20 to 201.45 MHz, transmit 122.00 to 145.56 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded with the QSPI reset pair at 1.15 to 1.64 ns, every global sink routed. The same RTL: b3121d7 met every clock on all four seeds (core 95.00, 95.11, 94.11 and 92.40 MHz, sample_clk 245.28 to 256.67 MHz, lane clocks 213.81 to 330.36 MHz, SRAM clock 166.09 to 194.55 MHz, transmit 120.74 to 147.04 MHz), hold 0, all 28 crossings bounded with the QSPI reset pair at 1.18 to 1.67 ns, every global sink routed. d73bb9e, whose netlist differs only in BUILD_COMMIT, met seeds 2 and 4 (core 95.68 and 91.27 MHz) and missed seed 1 (86.68 MHz, slice 1) and seed 3 (89.99 MHz, register bus read multiplexer), with every other clock, hold, crossing and global sink met. Release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. The tree after the release (29f9691) met every clock on four seeds, core 91.15, 96.14, 90.94 and 93.04 MHz, QSPI reset pair at most 1.64 ns (runs/closure-3.0.md). Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 2ef5c5b and 50aee02, runs/release-3.0.md; 29f9691, runs/closure-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md, 160e46c, b3121d7 and d73bb9e, runs/release-3.1.md |
 
 Other results:
 
@@ -93,7 +93,7 @@ Other results:
 | growth of each unit from 3808ba4 to release 2.1 | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
 | growth of each unit from release 2.1 to 3.0 | engine receiver LUT4 +15.4%, retry store LUT4 +10.8% and FF +11.3%, event transmitter LUT4 +33.1% and FF +81.4%, register bus LUT4 +16.0%, slice LUT4 -4.0% and block RAM 65 to 67, register bus block RAM 8 to 6; no tenth limit applies to this release | 19c915e against 50aee02, runs/release-3.0.md |
 | pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
-| bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of releases 2.1 and 3.0 (1,890,426, 1,923,570, 1,932,382, 1,969,465 and 1,978,859 bytes) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
+| bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of releases 2.1, 3.0 and 3.1 (1,890,426, 1,923,570, 1,932,382, 1,969,465, 1,978,859 and 1,998,760 bytes) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b, 160e46c |
 | build identity | BUILD_COMMIT and BUILD_FLAGS read back from the synthesized netlist by flow/check_build_id.py give the checkout's commit, in CI and in make release; the check fails against another commit | 2ef5c5b (release netlist), da5b5ee |
 
 Out of context, each unit against a third above its clock (two seeds):
@@ -114,7 +114,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **The core clock's margin depends on the seed.** Release 3.1's RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limits most seeds since release 3.0; an idea not yet tried is to form the read value a cycle ahead from the bus address. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
+- **The core clock's margin depends on the seed.** Release 3.1 (160e46c) met the core clock on all four seeds with 0.12% to 2.6% to spare (90.11, 90.31, 92.34 and 90.35 MHz). The same RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limits most seeds since release 3.0; an idea not yet tried is to form the read value a cycle ahead from the bus address. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The event-link PRBS checks (evl_test, evl_prbs, evl_prbs_resets) compare every lane bit for bit with its own seed from one start per link in a window after the write; a start moved by less than the window (about 22 bits at the pins) is not seen, and after a transmit reset in test mode the DPU model hunts frames in PRBS data, which could pass its frame checks by chance on another sequence. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).

@@ -7,6 +7,28 @@ Release 3.1 mends four faults found after release 3.0:
 - A held queue's backlog counter stopped at 0xFFFF and the scheduler then discarded its events uncounted. The counters are 20 bits wide, with a cap of 2^20 - 2^16 - 1.
 - CI and the release took any failure of a listed test as its listed miss. A listed miss now names its one check and the figure up to which it is waived (flow/tally.py).
 
+`make release` ran on a fresh clone of 160e46c (`bash flow/release.sh OUT "1 2 3 4"`, JOBS=6), beside a CI run. It passed 17 items and failed only the two listed retry-run misses, each for its latency alone and below its listed figure. Every clock met setup and hold on all four seeds, all 28 crossings were bounded, every sink of the eleven globals was routed and the bitstream packed from seed 1 (1,998,760 bytes). Release 3.1 is commit 160e46c.
+
+| Seed | Core (90) | sample_clk (200) | SRAM (133.33) | Transmit (100) | SCK (50) | Lane clocks (200) | QSPI reset pair, CS | Place and route |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 90.11 | 235.63 | 193.20 | 122.00 | 169.72 | 262.74 to 315.16 | 1.64 ns | 90 min |
+| 2 | 90.31 | 232.88 | 201.45 | 135.67 | 172.53 | 244.98 to 300.66 | 1.15 ns | 83 min |
+| 3 | 92.34 | 248.02 | 198.37 | 133.44 | 164.45 | 271.15 to 319.39 | 1.38 ns | 78 min |
+| 4 | 90.35 | 266.03 | 193.50 | 145.56 | 184.40 | 250.25 to 297.71 | 1.43 ns | 79 min |
+
+```
+seed 1: path posedge $glbnet$clk -> posedge $glbnet$clk: 11.10 ns, 2.02 logic, 9.08 routing, 10 levels:
+  host.reg_select_TRELLIS_FF_Q_1 -> host.retire_value_TRELLIS_FF_Q_8 (host > retry > host > retry > host)
+seed 2: 11.07 ns, g_rx[4].rx.train.target -> g_rx[4].rx.train.timer
+seed 3: 10.83 ns, g_slice[0].slice.first_credit -> g_slice[0].slice.release_fifo
+seed 4: 11.07 ns, host.reg_select -> host.retire_value
+synth: 58,150 LUT4, 4,902 CCU2C, 41,418 flip-flops, 208 DP16KD; TRELLIS_COMB 81978 / 83640 (98.0%)
+full length: spread_early 1,074 ns, hot_flow_early 637 ns, queue_held_full 99.998%, sram_third 2,042 ns, sram_third_rotate 3,726 ns
+coverage 97.6%, fourstate 9/9, netlist smoke pass, models 42/0
+```
+
+The core clock met on every seed with 0.12% to 2.6% to spare, limited by the register bus read multiplexer on seeds 1 and 4.
+
 | Test | Release 3.0 tree (75da278) | This release |
 |---|---|---|
 | evl_reset_tx | 5 frames neither whole nor zero, forwarded clocks stopped 162 ns | pass |
