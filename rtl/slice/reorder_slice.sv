@@ -765,20 +765,23 @@ module reorder_slice
   end
 
   // PENDING TABLE
-  // S3 looks the op's flow up against the position of the last item out. S3 adds the op two
-  // ahead on the same flow, whose items land on that edge, and S4 adds the op just ahead, so
-  // the class is one OR after registers.
-  logic       pending3, pending4, s5_adds;
+  // S3 looks the op's flow up against the position of its last second-class completion and
+  // the count of items out. S3 adds the op two ahead on the same flow, whose completions land
+  // on that edge, and S4 adds the op just ahead, so the class is one OR after registers.
+  // Only completions make a flow pending. A second-class router event takes a position like
+  // every item but writes no way, so a later item of its flow can pass it.
+  logic       pending3, pending4, s5_adds, s5_counts;
   logic [5:0] add_amount;
   logic       remove;
 
   slice_pending pending_table (
     .clk, .rst(rst || clearing),
     .lookup_valid(s1.valid), .lookup_flow(s1.flow), .pending3,
-    .add(s5_adds), .add_amount, .remove, .tidy_due
+    .count(s5_counts), .add(s5_adds), .add_amount, .remove, .tidy_due
   );
 
-  assign s5_adds = s5.valid && (s5.run_valid || (s5.event_valid && s5.second));
+  assign s5_counts = s5.valid && (s5.run_valid || (s5.event_valid && s5.second));
+  assign s5_adds   = s5.valid && (s5.run_valid || (s5.in_order && s5.second));
 
   // S1 DISTANCE TO THE OPERATION AHEAD
   logic [15:0] delta_self2, delta_probe2;

@@ -1,4 +1,4 @@
-// Pending table: the last second-class position of each pending flow, two ways of 512 sets.
+// Pending table: each pending flow's last second-class completion, two ways of 512 sets.
 module slice_pending #(
   parameter int POSITION_BITS = 30,
   parameter int TIDY_LIMIT    = 65536          // busy S1 cycles before S0 leaves one empty
@@ -10,7 +10,8 @@ module slice_pending #(
   input  logic [12:0] lookup_flow,
   output logic        pending3,                // the S3 op's flow holds a live way, or its set a live ANY
 
-  input  logic        add,                     // S5, the op adds add_amount second-class items
+  input  logic        count,                   // S5, the op adds add_amount second-class items
+  input  logic        add,                     // and the last of them is a completion of its flow
   input  logic [5:0]  add_amount,
   input  logic        remove,                  // one second-class item left the slice
 
@@ -25,7 +26,7 @@ module slice_pending #(
     logic          valid;
     logic          any;
     logic [3:0]    tag;
-    logic [PB-1:0] position;                   // second-class items added up to the flow's last
+    logic [PB-1:0] position;                   // second-class items added up to the flow's last completion
   } way_t;                                     // 36 bits
 
   typedef struct packed {
@@ -46,7 +47,9 @@ module slice_pending #(
   // POSITIONS
   // added counts every second-class item at S5 and left every item out of the slice. An item
   // has left exactly when left has passed its position, because the second class leaves in the
-  // order of its positions. The removal passes a register to keep the output handshake short.
+  // order of its positions. A way keeps the position of its flow's last completion, so an op
+  // whose items are router events alone moves added and writes no way. The removal passes a
+  // register to keep the output handshake short.
   logic [PB-1:0]    added, left, written_position;
   logic [PB-13:0]   left_high_next;            // left[PB-1:12] + 1
   logic             removing;
@@ -60,7 +63,7 @@ module slice_pending #(
       left           <= '0;
       left_high_next <= (PB-12)'(1);
     end else begin
-      if (add) added <= written_position;
+      if (count) added <= written_position;
       if (removing) begin
         left <= left + 1'b1;
         if (&left[11:0]) left_high_next <= left_high_next + 1'b1;
