@@ -435,7 +435,7 @@ module reorder_slice
   logic [4:0] data_count;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] share;
-  logic       entry_ok, release_ok, release_next, tidy_due;
+  logic       entry_ok, release_ok, release_ready, release_next, release_yield, tidy_due;
   logic       skip_offer, walk_offer, background, background_first;
   logic       pick_host, pick_arrival, pick_background, pick_skip, issue;
   logic       s6_first_push, s6_order_push, s6_data_push;
@@ -528,10 +528,18 @@ module reorder_slice
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
+  // A release taken while an arrival waited gives the next issue to an arrival or a
+  // background operation, so an arrival never waits behind two releases in a row. The release
+  // still goes when neither of them issues, because releases drain the FIFOs that hold them.
+  always_ff @(posedge clk)
+    if (rst || clearing) release_yield <= 1'b0;
+    else if (issue)      release_yield <= pick_release && arr_valid;
+
   assign host_ready      = entry_ok;
   assign pick_host       = entry_ok && host_valid;
-  assign release_next    = release_ok && run_valid;
-  assign pick_release    = release_next && !pick_host;
+  assign release_ready   = release_ok && run_valid;
+  assign release_next    = release_ready && !release_yield;
+  assign pick_release    = release_ready && !pick_host && !(release_yield && entry_ok && (arr_valid || background));
   assign arr_ready       = entry_ok && !host_valid && !release_next && !background_first;
   assign pick_arrival    = arr_ready && arr_valid;
   assign pick_background = entry_ok && !host_valid && !release_next && background && !pick_arrival;
