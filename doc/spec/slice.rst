@@ -106,21 +106,27 @@ Runs
 
 An operation that gives expected its output position starts a run. Let k be the number of trailing ones of {probe found at expected+33, bitmap}, counted from bit 0. The operation moves expected past the whole run at once, to expected+1+k, takes k from parked, and queues the k numbers of the run in the release FIFO. It emits its own event (none for a run started by a probe) and queues the k completions of the run behind it. When a probe starts a run at expected, the run holds expected itself and its k parked successors, so its count is k+1 and expected moves to expected+k+1.
 
-Because expected has already moved, a later arrival of the flow takes its number behind the run and costs one operation. A run's completions are second-class items (below), and the second class keeps the order of the operations that queued them. Releases leave the release FIFO in order, one a cycle, ahead of every other operation except host operations, so the release data arrive in the order in which their runs were queued.
+Because expected has already moved, a later arrival of the flow takes its number behind the run and costs one operation. A run's completions are second-class items (below), and the second class keeps the order of the operations that queued them. Releases leave the release FIFO in order, at most one a cycle (Arbitration, below), so the release data arrive in the order in which their runs were queued.
 
 A gap timeout skips one missing number per operation, each with its own CODE_GAP_TIMEOUT event. A skip that finds the next number parked starts a run. A skip that leaves the flow waiting with the next number not parked queues the next skip (f, s+1).
 
 Outbound classes
 ----------------
 
-A completion is in order when it arrives with its flow's expected number on an open flow, its queue is open (budgets, Open queues), and every earlier completion of its flow that is still in the router is itself in order. The 1.5 us limit applies to in-order completions. A router event of the flow does not take a completion out of the class. The slice nevertheless sends a completion second class behind a second-class event of its flow, for example the late drop of a number that arrived after its skip, so such a completion can take longer than 1.5 us.
+A completion is in order when it arrives with its flow's expected number on an open flow, its queue is open (budgets, Open queues), and every earlier completion of its flow that is still in the router is itself in order. The 1.5 us limit applies to in-order completions. A router event of the flow (F1 to F5, an engine-down event or a close marker) does not take a completion out of the class, and the slice never holds a completion behind one.
 
 Every item that leaves a slice is in one of two classes:
 
-* first class: in-order completions and error events of flows that are not pending
+* first class: in-order completions and router events of flows that are not pending
 * second class: release runs (completions released from the parked store) and every event of a pending flow
 
-Replays from the retry store are second class too, in the schedulers. A flow is pending while any of its second-class items has not yet left the slice, whether run completions queued or not yet released, or its second-class events. An operation on a pending flow puts its event in the second class. An operation on a flow that is not pending puts its event in the first class and any run it starts in the second class, and the flow is pending from then until the last of those items has left. A flow therefore returns to the first class only after everything it had in the second class has left the slice, and its order holds across the two classes. The in-order arrival that fills a gap is first class and its run second class. The run cannot pass it, because the first class goes first and the run's completions are released after the event was queued.
+Replays from the retry store are second class too, in the schedulers. A flow is pending while any of its second-class completions has not yet left the slice, whether run completions queued or not yet released, or completions that it sent in the second class. An operation on a pending flow puts its event in the second class. A router event that goes second class this way waits behind those completions, but it does not make its flow pending. An operation on a flow that is not pending puts its event in the first class and any run it starts in the second class, and the flow is pending from then until the last of those completions has left. So within a flow:
+
+* a completion never passes an earlier completion,
+* a router event never passes an earlier completion,
+* a later completion or router event may pass a router event that waits in the second class.
+
+The in-order arrival that fills a gap is first class and its run second class. The run cannot pass it, because the first class goes first and the run's completions are released after the event was queued.
 
 The output takes a first-class event whenever it holds one. It takes a second-class item only while it holds no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on background_hold alone while its entry FIFO holds more than 16 entries. Within each class items leave in the order of their operations.
 
@@ -145,13 +151,13 @@ queued counts the events in the three schedulers' outbound and hold FIFOs and in
 Pending flows
 -------------
 
-The slice numbers its second-class items in the order in which they leave. Each operation gives the next positions to the items it adds at S5, its second-class event first and then the completions of the run it starts, and a flow's last position is that of its last item so far. Because the second class leaves in the order of its positions, an item has left exactly when the count of second-class items out of the slice has passed its position, and a flow is pending exactly while that count has not passed its last position.
+The slice numbers its second-class items in the order in which they leave. Each operation gives the next positions to the items it adds at S5, its second-class event first and then the completions of the run it starts. A flow's last position is that of its last second-class completion so far. An operation whose only second-class item is a router event takes a position for it and leaves the flow's last position as it was. Because the second class leaves in the order of its positions, an item has left exactly when the count of second-class items out of the slice has passed its position, and a flow is pending exactly while that count has not passed its last position.
 
 The pending table keeps the last position of each pending flow, in 1,024 ways (Pending table in the implementation notes). It needs no slot per flow and no count, so S0 never waits for room in it. When three flows of one set of two ways are pending at once, the table keeps one way as ANY with the newest of their positions. An operation's event goes to the second class when
 
 * its flow's last position has not been passed, or
 * its flow's set holds an ANY position that has not been passed, or
-* its flow's last item left the slice fewer than three cycles before the decision in S4.
+* its flow's last second-class completion left the slice fewer than three cycles before the decision in S4.
 
 The last two cases make a flow pending needlessly and never the reverse, so every flow's order is exact. A completion of a flow that is pending only needlessly is in order by the definition above, but is sent second class like the others. ANY arises only when three pending flows share a set, which takes more pending flows than the table has ways, or flows that collide in its sets. The second class never holds 4,096 items (at most the 2,048 parked completions, the 16 words of the release data FIFO, the 32 entries of the entry FIFO and the operations in flight), which the table's position test relies on.
 
@@ -181,10 +187,13 @@ Arbitration
 S0 picks one operation a cycle in this order:
 
 1. host operation
-2. release
+2. release, unless the last operation that S0 took was a release taken while an arrival waited
 3. sweep, scan or skip, when the share counter allows it
 4. arrival
 5. sweep, scan or skip
+6. release
+
+So an arrival and a ready release alternate, and an arrival never waits behind two releases in a row. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so releases keep at least every other operation while arrivals keep coming and never wait for the room that holds arrivals. An arrival at the head of the input waits at most for a host operation, a tidy slot, one background operation and two releases (release, background operation, release), five cycles.
 
 Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without a second-class event of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 

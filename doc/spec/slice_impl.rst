@@ -164,7 +164,7 @@ Runs
 Pending table
 -------------
 
-``slice_pending`` numbers the second-class items in the order in which the output stage sends them, which is the order of S5 with each operation's second-class event ahead of the completions of its run. ``added`` counts every item at S5 and ``left`` every item that leaves the slice, both 30 bits. An operation that adds items writes its flow with the position ``added`` takes after them, and the flow has an item in the slice exactly while ``left`` has not reached that position. The table needs no slot and no count per flow, so nothing in S0 waits for it.
+``slice_pending`` numbers the second-class items in the order in which the output stage sends them, which is the order of S5 with each operation's second-class event ahead of the completions of its run. ``added`` counts every item at S5 and ``left`` every item that leaves the slice, both 30 bits. An operation whose second-class items end with a completion of its flow (a run, or an in-order completion of a pending flow) writes its flow with the position ``added`` takes after them, and the flow has a second-class completion in the slice exactly while ``left`` has not reached that position. An operation whose only second-class item is a router event moves ``added`` and writes no way (``count`` without ``add`` at the table's ports), so the event does not make its flow pending. The table needs no slot and no count per flow, so nothing in S0 waits for it.
 
 The table has 512 sets of two ways, one block RAM (512 x 36) per way. The set of flow f is f[8:0] ^ {f[12:9], 0, f[12:9]}, and a way holds
 
@@ -185,19 +185,19 @@ The table has 512 sets of two ways, one block RAM (512 x 36) per way. The set of
      - f[12:9], which with the set gives the whole flow
    * - position
      - 30
-     - ``added`` after the flow's last item
+     - ``added`` after the flow's last second-class completion
 
 A way is live while its position is 1 to 4,095 ahead of ``left``, modulo 2^30. The second class never holds 4,096 items (the specification bounds it), so a live way always has items in the slice and a way that is not live has none. The test is (P[29:12] = left[29:12] and P[11:0] > left[11:0]) or (P[29:12] = left[29:12] + 1 and P[11:0] < left[11:0]), which needs a 12-bit compare and two equality tests, with left[29:12] + 1 kept in its own register.
 
 * S1 reads both ways of the op's set.
 * S2 compares the set with those of the four writes that the read will miss (the op in S4 and the writes in S5, S6 and S7), and S3 applies them by way, with their write masks, which are known only in S5.
-* S3 looks the flow up: a live way with its tag or ANY makes it pending. A way written by one of those four ops is live without a test, because none of its items can have left within four cycles of its S5. The lookup leaves out the write now in S5, because the class adds the items of the two ops ahead on the same flow on its own (``pending4`` and the young OR in S4, as before) and a write of another flow can only add an ANY. pending3 leaves through a register and enters the S4 class as one OR.
-* S4 applies the youngest write and chooses the way that the op will write if it adds items: its own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY. Nothing of this reaches the S4 decision.
-* S5 forms the write of that way with the tag, or ANY, and the position ``added`` + the op's items, and adds the items to ``added``. The write enables, set and way word are registered, and the block RAMs are written from that register in S6, so the position adder ends at a register and not at the RAM inputs. This costs the fourth history entry above. The reset clear of the table also passes the register, one cycle late, which the 512-cycle minimum reset covers.
+* S3 looks the flow up: a live way with its tag or ANY makes it pending. A way written by one of those four ops is live without a test, because none of its items can have left within four cycles of its S5. The lookup leaves out the write now in S5, because the class adds the completions of the two ops ahead on the same flow on its own (``pending4`` and the young OR in S4, both from ``s5_adds``) and a write of another flow can only add an ANY. pending3 leaves through a register and enters the S4 class as one OR.
+* S4 applies the youngest write and chooses the way that the op will write if it adds completions: its own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY. Nothing of this reaches the S4 decision.
+* S5 forms the write of that way with the tag, or ANY, and the position ``added`` + the op's items, and adds the items to ``added``, also when the op writes no way. The write enables, set and way word are registered, and the block RAMs are written from that register in S6, so the position adder ends at a register and not at the RAM inputs. This costs the fourth history entry above. The reset clear of the table also passes the register, one cycle late, which the 512-cycle minimum reset covers.
 
 ANY takes the new position, which is past every position of the flow it replaces, so that flow stays pending and its order holds. Every other flow of the set is pending too until ``left`` passes that position. Consecutive flows fill all 512 sets before any set takes a third flow, so 1,024 consecutive flows can be pending without ANY. With flows spread at random, ANY needs three pending flows in one set. At 320 pending flows a slice (waiting_bound over both slices) about 13 of the 512 sets would hold three or more at once, if they were all pending together.
 
-``left`` takes each removal through a register, so S3 sees an item out two cycles after it left. An op decided in S4 fewer than three cycles after its flow's last item left is therefore still second class.
+``left`` takes each removal through a register, so S3 sees an item out two cycles after it left. An op decided in S4 fewer than three cycles after its flow's last second-class completion left is therefore still second class.
 
 Tidy slots. A way that is never written again would read as live again once ``left`` has moved 2^30 - 4,095 items past its position. Every cycle without an op in S1 is a tidy slot, which reads the next set in turn, passes through S3 and S4 like an op, and clears in S5 every way that is not live. It goes through the write history like any write, so an op behind it sees the cleared ways, and a way that an op ahead has written is live and stays. After 65,536 busy cycles in a row S0 leaves one cycle empty (``tidy_due``). The 512 sets are then visited within 2^25 items, well inside 2^30 - 4,095, at a cost of one cycle in 65,536 while S0 has work every cycle. We use 30 position bits, which the 36-bit way holds, rather than 20. With 20 bits the same bound would need an empty cycle after every 1,024 busy cycles, which the hot-flow test would see, and without tidy slots an old way would make its flow pending needlessly for 4,095 items in every 2^20.
 
@@ -299,12 +299,16 @@ The release FIFO needs no guard. Every queued run holds at least one store entry
 
 The reserve of entries that the specification gives releases is kept as the tail count, so a release never takes an entry. With one entry per probe-started run, a release that starts a run takes an entry while the head entry waits for that release's data, and the number of such runs behind a waiting head is not small. In the worst case a flow has a run of 33 queued whose every release finds the next number parked at expected and starts a run of one, and every such run's release does the same while numbers remain, so several flows with 66 parked numbers each keep about 33 entries each in flight. No fixed reserve below the store size covers that. The tail count merges them into the ahead field of one entry. The tail count is bounded by the completions queued or in flight, at most 2,048 + 16 + 6, so 12 bits suffice.
 
-The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while background_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic and error events. We left it at 32 entries. Over the top-level CI list it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
+The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while background_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic and error events. We left it at 32 entries. Over the top-level CI list it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The alternation with arrivals holds a release only in a cycle in which an arrival or a background operation issues in its place, so it never holds the releases while the entry guards hold every other operation. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
 
 Arbitration
 -----------
 
-S0 takes a host operation while both entry guards allow, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation. The background operation is a sweep when the walker offers one, else a skip, else a scan, and age_hold holds skips and scans. While the walker is busy with a lap, a scan offer is granted without an operation (``scan_drop``), which passes it over. An arrival is held while a release can issue. The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0. S0 issues nothing in a cycle with ``tidy_due``.
+S0 takes a host operation while both entry guards allow, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation, then a release that yielded. The background operation is a sweep when the walker offers one, else a skip, else a scan, and age_hold holds skips and scans. While the walker is busy with a lap, a scan offer is granted without an operation (``scan_drop``), which passes it over.
+
+A flop (``release_yield``) records whether the last operation issued was a release taken while an arrival was offered. While it is set the release does not go ahead of arrivals and background operations (``release_next`` is low), and it yields only in a cycle in which both entry guards allow and an arrival or a background operation is offered, so exactly that operation issues instead. arr_ready depends on the flop and not on arr_valid. Only the release's own pick reads arr_valid and the background offer, in front of the release FIFO pop.
+
+The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0. S0 issues nothing in a cycle with ``tidy_due``.
 
 While background_hold is high S0 issues no sweep, scan or skip, so that their error events yield link slots to in-order traffic. Arrivals, releases and host operations are not affected. The input passes one register, so S0 follows it one cycle late.
 
@@ -329,7 +333,7 @@ Verification
 
 The unit testbench (``tests/slice/run.sh``) runs 25 tests, 24 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them or the output had been refused for 31 cycles in a row. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
-The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends and the head of its flow's stream, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class items until they leave, and an operation on a flow with items out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
+The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends and the head of its flow's stream, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class completions until they leave, and an operation on a flow with completions out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
 .. list-table::
    :header-rows: 1
