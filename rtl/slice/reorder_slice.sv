@@ -528,12 +528,15 @@ module reorder_slice
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
-  // A release taken while an arrival waited gives the next issue to an arrival or a
-  // background operation, so an arrival never waits behind two releases in a row. The release
-  // still goes when neither of them issues, because releases drain the FIFOs that hold them.
+  // A release taken while an arrival waited yields to arrivals and background operations until
+  // that arrival has issued, so an arrival never waits behind two releases. The yield holds
+  // across a background operation, because the share would otherwise leave arrivals one slot
+  // in four while a run drains. The release still goes when neither of them issues, because
+  // releases drain the FIFOs that hold the others.
   always_ff @(posedge clk)
-    if (rst || clearing) release_yield <= 1'b0;
-    else if (issue)      release_yield <= pick_release && arr_valid;
+    if (rst || clearing)                            release_yield <= 1'b0;
+    else if (pick_release && arr_valid)             release_yield <= 1'b1;
+    else if (pick_arrival || (issue && !arr_valid)) release_yield <= 1'b0;
 
   assign host_ready      = entry_ok;
   assign pick_host       = entry_ok && host_valid;
