@@ -67,13 +67,35 @@ The testbench measures each stage of every in-order completion. Unloaded (smoke_
 
 Under load all of the queueing is in the outbound FIFOs and the slot FIFO. Release bursts can exceed the link rate: when the gaps of many early completions fill together the events reach 1.7 x 55.6 = 94.4 M/s for 1.7 us (queue_held_full), or 88.9 M/s for 4.5 us when 200 gaps fill at 44.4 M/s (r5_engine_down_share). With one outbound path, those runs queued 48 and 100 events ahead of other flows' in-order events and gave 1,545 and 2,151 ns.
 
-The slices therefore send events in two classes (slice specification, Outbound classes). Runs, replays and the events of a flow that still has items in the second class wait, and in-order events do not. Downstream of the slice both classes share one ordered path, so what limits an in-order event's wait is the number of second-class events admitted ahead of it:
+The slices therefore send events in two classes (slice specification, Outbound classes). Runs, replays and the events of a flow that still has completions in the second class wait, and in-order events do not. An in-order completion to an open queue waits for the following, on top of its own path:
 
-* A slice sends its second class only while its first-class FIFO is empty and the events queued ahead of the links (the three schedulers' outbound and hold FIFOs and the slot FIFO) number at most second_limit (12), or at most outbound_limit (24) while its second-class entry FIFO is more than half full.
-* A scheduler starts a replay only while that count is at most second_limit.
-* The count reaches the units about nine cycles after an event leaves a slice, so each slice can send nine events beyond the limit.
+* S0. An arrival at the head of its slice's input waits for at most a host operation, a tidy slot, one release and one background operation, four cycles or 44 ns (slice specification, Arbitration).
+* The pipeline and the link. The unloaded path of 590 ns holds the slice pipeline, the scheduler's decision and outbound FIFO, the slot build, the wait for the next slot and the frame itself.
+* Second-class events ahead of it downstream. A slice sends its second class only while its first-class FIFO is empty and queued (the three schedulers' outbound and hold FIFOs and the slot FIFO) is at most second_limit (12), or at most outbound_limit (24) while its second-class entry FIFO is more than half full. A scheduler starts a replay only while queued is at most second_limit. An event shows in queued about nine cycles after it leaves its slice, so each slice can send nine more. The slot FIFO also stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. So 12 + 2 x 9 + 3 = 33 second-class events can be ahead of it, or 24 + 18 + 3 = 45 while an entry FIFO is more than half full.
+* First-class events ahead of it. In-order demand is at most 55.6 M/s on 66.7 M/s of link. The five engines can bring five completions within one 90 ns frame, in which the links send six events, so in-order traffic adds at most a burst of 5 that queued does not hold. Error events are gated at outbound_limit like the second class, and each slice has at most six of them on their way that the level does not show (six background credits, slice specification, Arbitration), so they take queued to at most 24 + 2 x 6 = 36, inside the 45 above.
 
-A first-class event then has at most 12 + 2 x 9 = 30 second-class events ahead of it (0.45 us at 66.7 M/s), or 24 + 18 = 42 (0.63 us) while an entry FIFO is half full. In-order demand is at most 55.6 M/s on 66.7 M/s of link, so its own class queues only in short bursts. With the 0.5 us unloaded path that is about 1.1 us. Error events also raise the level. Sweeps, scans and skips issue on background_hold, which shows an event 13 cycles after its operation leaves S5, so each slice holds six background credits and has at most six error events on their way that the level does not show (slice specification, Arbitration). Error events then take the level to at most outbound_limit + 2 x 6 = 36 events, 0.54 us at 66.7 M/s. Without the credits the level reached 36 in r13_engine_fail_replay and its worst sample was 1,491 ns. With them the level stays at 25 or below and the worst samples of r5_engine_down_share and r13_engine_fail_replay are 1,254 and 1,456 ns (runs/latency.md).
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - second_limit applies
+     - an entry FIFO more than half full
+   * - S0 wait
+     - 44 ns
+     - 44 ns
+   * - unloaded path
+     - 590 ns
+     - 590 ns
+   * - events ahead at 66.7 M/s
+     - (33 + 5) x 15 = 570 ns
+     - (45 + 5) x 15 = 750 ns
+   * - bound
+     - 1,204 ns
+     - 1,384 ns
+
+These bounds take the events ahead as leaving at the bonded rate. The slot builder takes the three schedulers' streams in turn, one event each, so while both other streams stay busy an event moves up its own stream by one event per slot (45 ns). If the events ahead of it are all in its own stream, that gives 590 + 44 + 50 x 45 = 2,884 ns. It needs the other two groups to keep more than 22.2 M/s each queued for the whole wait, with the second class of the completion's own group admitted ahead of it, which in-order traffic together with second-class events of those groups can do at the specification's rates. The design does not bound that case within 1.5 us, and no test drives it.
+
+On commit c113818 releases_ahead_of_arrivals, a run drained on background_hold alone in slice 1 while 30 flows load that slice at 33 M/s, measures 1,386 ns, and in_order_behind_event 835 ns. Counted at the pins in a drain of the same kind (a scratch copy of the testbench, not kept), at most 29 second-class events were ahead of an in-order event, against the 24 + 9 + 3 = 36 of the one slice that drained.
 
 A second-class event gets the link that in-order traffic leaves, at least 66.7 - 55.6 = 11.1 M/s at the specification's rates and 22.2 M/s with one engine down. A run of n leaves after the second-class items ahead of it, and on its own needs n / 66.7 M/s when in-order traffic is light, up to n / 11.1 M/s at full in-order load: a run of 300 needs 4.5 us to 27 us. A completion that arrives while its own flow's run is still in the slice goes second class behind that run, so it can expect the run's time plus the 1.5 us path. The run completions of a slice are part of its held_count, which stays below parked_bound + 320 = 576 with the default bound (Engine down to error event, below), so with the 32-entry entry FIFO the longest wait of a second-class item is 608 / 11.1 M/s = 55 us at full in-order load. A parked_bound raised to the store size gives 2,080 / 11.1 M/s = 187 us.
 
@@ -82,27 +104,27 @@ Open queues
 
 The 1.5 us limit holds for in-order completions to open queues. A queue is open while the DPU gives it credit, because the DPU's completion timeout counts the events of the queues that it holds credit for. A queue that the DPU holds full is not open, and neither are the events that the hold left in the retry store, which leave as its credit returns. The queue is open again once every event sent to it up to the end of its last hold has left the pins. The testbench applies the same rule (verification plan).
 
-We take the unloaded path as the 590 ns measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), and the outbound term of the Latency section above: at most 42 events queued ahead of an in-order event (second_limit or outbound_limit with the nine-cycle lag of each slice, and error events at most 36), 630 ns at 66.7 M/s. The open states differ in what the scheduler adds to that.
+We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 44 ns and at most 50 events ahead of an in-order event, 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above).
 
 .. list-table::
    :header-rows: 1
 
    * - State of the completion's queue
      - Scheduler path
-     - Added to 590 + 630 ns
+     - Added to 590 + 44 + 750 ns
      - Bound
    * - credit, no backlog, well inside its limit
      - direct
      - nothing
-     - 1.22 us
+     - 1.38 us
    * - near its credit limit, limit at least its rate times the credit round trip
      - direct, the credit test is exact
      - nothing
-     - 1.22 us
+     - 1.38 us
    * - another queue of its group draining
      - direct, after the draining queue's events at its input
      - 133 ns at the input, 8 events of the drained queue's claims
-     - 1.47 us
+     - 1.64 us, not within 1.5 us
    * - its own queue still draining a backlog from after its last hold
      - parked until the drain ends, or pushed and replayed after a give-up
      - up to 1.42 us (DRAIN_CYCLES) or 31 events at the queue's rate
@@ -110,9 +132,9 @@ We take the unloaded path as the 590 ns measured in smoke_in_order, which alread
 
 The near-limit row needs the interface document's rule. The scheduler decides direct while the DPU holds fewer events of the queue than its limit, with one compare and no margin, so a queue whose events at the DPU stay below the limit loses nothing near it. Such a queue never reaches the limit when the limit covers its rate times the credit round trip (71 events at 55.6 M/s with a DPU that consumes within 1 us). The credit must also cover the largest burst that the router sends the queue above its rate, which for a queue that has just drained is the claim of up to 31 parked events. An event that finds the limit reached goes to the retry store, and its queue is then in the last row until a drain brings it back.
 
-The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 42 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 42 + 31 - 23 = 50 events ahead of it, 750 ns, and leaves within 590 + 133 + 750 = 1,473 ns. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
+The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 50 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 50 + 31 - 23 = 58 events ahead of it, 870 ns, and leaves within 590 + 44 + 133 + 870 = 1,637 ns, which is outside the 1.5 us. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
 
-The last row is the only open state that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order, through a drain that lasts up to 128 cycles, or through the retry store when the drain gives up. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits. With the backlog in the SRAM a drain can take its whole 128 cycles, and the slowest sample of sram_third at full length is such a completion at 1,424 ns (runs/release-1.0.md). Cutting DRAIN_CYCLES does not help, because a drain from the SRAM that gives up sends its parked events through the SRAM as well.
+The last row is the other open state that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order, through a drain that lasts up to 128 cycles, or through the retry store when the drain gives up. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits. With the backlog in the SRAM a drain can take its whole 128 cycles, and the slowest sample of sram_third at full length is such a completion at 1,424 ns (runs/release-1.0.md). Cutting DRAIN_CYCLES does not help, because a drain from the SRAM that gives up sends its parked events through the SRAM as well.
 
 Engine down to error event
 --------------------------
@@ -121,18 +143,18 @@ The external 50 us bounds the internal figures. Detection takes at most about 1.
 
 Every waiting flow with the failed engine in its mask gets one engine-down event, and what crosses the link ahead of it depends on its class:
 
-* A flow with nothing in the second class sends a first-class event. Ahead of it are the other first-class error events and the second-class events admitted to the outbound FIFOs before it, at most 42 (Latency, above). Runs and replays yield to it (review R13).
-* A flow with a run in the second class sends its event behind that run and behind every second-class item that its slice queued earlier (review R20). The other slice's second class shares the link with it. Replays are held while such an event waits (scheduler specification, Replay choice), so they add nothing beyond the 42 admitted before.
+* A flow with nothing in the second class sends a first-class event. Ahead of it are the other first-class error events and the second-class events admitted to the outbound FIFOs before it, at most 45 (Latency, above). Runs and replays yield to it (review R13).
+* A flow with a run in the second class sends its event behind that run and behind every second-class item that its slice queued earlier (review R20). The other slice's second class shares the link with it. Replays are held while such an event waits (scheduler specification, Replay choice), so they add nothing beyond the 45 admitted before.
 
-Let W be the waiting flows of both slices, R the run completions that have not yet left their slice, and E the second-class events in the two entry FIFOs, at most 2 x 32 = 64. In the second case the last engine-down event leaves within W + R + E + 42 slots of the walk. Every waiting flow holds at least one parked completion that is not in a run, so W + R is at most the completions held by both slices, the sum of their held_count (slice specification, Pause count). A gap fill moves parked completions into a run without changing that sum, so the bound holds however the runs form. The pause lines rise when either slice holds parked_bound completions, and an engine may still send 64 completions after its pause line rises, 320 for five engines. The two slices then hold fewer than 2 x parked_bound + 320 completions, and the budget needs
+Let W be the waiting flows of both slices, R the run completions that have not yet left their slice, and E the second-class events in the two entry FIFOs, at most 2 x 32 = 64. In the second case the last engine-down event leaves within W + R + E + 45 slots of the walk. Every waiting flow holds at least one parked completion that is not in a run, so W + R is at most the completions held by both slices, the sum of their held_count (slice specification, Pause count). A gap fill moves parked completions into a run without changing that sum, so the bound holds however the runs form. The pause lines rise when either slice holds parked_bound completions, and an engine may still send 64 completions after its pause line rises, 320 for five engines. The two slices then hold fewer than 2 x parked_bound + 320 completions, and the budget needs
 
-    2 x parked_bound + 320 + 64 + 42 <= 1,021, that is parked_bound <= 297.
+    2 x parked_bound + 320 + 64 + 45 <= 1,021, that is parked_bound <= 296.
 
-parked_bound defaults to 256. That gives 512 + 320 + 64 + 42 = 938 slots (42.3 us), 83 slots (3.7 us) inside the budget.
+parked_bound defaults to 256. That gives 512 + 320 + 64 + 45 = 941 slots (42.4 us), 80 slots (3.6 us) inside the budget.
 
 A flow that starts waiting during the walk has its engine named once, by its park when the walker has passed it and by the walk's sweep otherwise (slice specification, Engine down), so the walk sends no second event to it. One term is left out of this sum. A scheduler input held for a draining queue delays the events behind it by up to the drain's give-up time (scheduler specification, Recovery of a hot queue), and after 32 refused cycles the slice lets replays go again, which can then add to what is ahead of the event. It is not bounded here.
 
-The first case needs W + 42 <= 1,021. The pause lines also rise when the waiting flows of both slices reach waiting_bound, so W < waiting_bound + 320 and waiting_bound <= 659. waiting_bound defaults to 640 (960 + 42 = 1,002 slots, review R6). With the default parked_bound the held bound comes first, because two slices below 256 held completions have at most 510 waiting flows, so waiting_bound decides only when parked_bound is raised. A parked_bound above 297 leaves the second case outside the 50 us budget.
+The first case needs W + 45 <= 1,021. The pause lines also rise when the waiting flows of both slices reach waiting_bound, so W < waiting_bound + 320 and waiting_bound <= 656. waiting_bound defaults to 640 (960 + 45 = 1,002 slots, review R6). With the default parked_bound the held bound comes first, because two slices below 256 held completions have at most 510 waiting flows, so waiting_bound decides only when parked_bound is raised. A parked_bound above 296 leaves the second case outside the 50 us budget.
 
 parked_bound must also sit well above what full load holds, or the pause lines cost rate. Release bursts queue about (94.4 - 66.7) M/s x 1.7 us = 47 completions above the link rate (Latency, above), on top of the completions parked at the time. The highest held_count of one slice, read every cycle by a monitor added to a copy of commit da9538f, was 31 in full-length spread_early, 8 in full-length hot_flow_early, and 41 to 50 in queue_held_full, queue_held_full_retry, sram_third and crc_error at CI length. Both full-length runs kept the pause lines low throughout. Of the CI list only the tests built to park past the bound raise them on held_count: pause_parked, r11_long_run (one rise, a run of 300 in one slice) and the scenario model_slice_escape (266 held).
 
@@ -150,17 +172,17 @@ While an engine is down
 
 The bounds above take every engine as healthy when the failure comes. A flow waiting on a failed engine keeps its parked completions until its gap fills or times out, so a failure that finds many waiting flows leaves the held counts above parked_bound after its walk, and the normal bounds then hold every pause line high until those flows clear. In the form of r18_engine_fail_runs on commit aae2d8a about 800 flows waited on engine 4, and the healthy links accepted nothing in the 50 us after the failure.
 
-So from an engine failure until the counts are back within the normal bounds, and while neither slice has engine-down work, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). The down bounds stay after the engine rejoins, until the counts are back within the normal bounds, because pausing every engine there would also hold back the jobs whose completions fill the waiting flows' gaps. A slice has engine-down work while its walker offers sweeps or an engine-down event from a sweep waits in its second class. The events that a park sends while an engine is down are not walk work, so a flow that keeps parking with the down engine in its mask does not hold the lines. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. The walk's events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 42 counts, ahead of any later traffic.
+So from an engine failure until the counts are back within the normal bounds, and while neither slice has engine-down work, the pause lines compare the same counts with a second pair of bounds, down_waiting_bound and down_parked_bound (registers 0x017 and 0x018). The down bounds stay after the engine rejoins, until the counts are back within the normal bounds, because pausing every engine there would also hold back the jobs whose completions fill the waiting flows' gaps. A slice has engine-down work while its walker offers sweeps or an engine-down event from a sweep waits in its second class. The events that a park sends while an engine is down are not walk work, so a flow that keeps parking with the down engine in its mask does not hold the lines. The slices count as done once neither has had such work for 16 core cycles and no engine has gone down in that time. The walk's events can then still wait in the first-class FIFOs (32 a slice) and in the outbound FIFOs that the 45 counts, ahead of any later traffic.
 
 The down bounds let the counts rise past what the normal bounds can leave (held counts summing to 2 x parked_bound + 320, or waiting_bound + 320 waiting flows), where the budget of the previous section no longer covers a failure. Below those sums it still does. One more rule closes the gap. When engine-down work meets counts past those sums, every pause line is held high until the slices are done with that work. The healthy engines then send at most the 64 completions each that they accepted before their lines rose, which the 320 already counts, so the events have the whole 66.7 M/s of the bonded link rather than the 22.2 M/s that in-order traffic leaves. A failure that finds the counts at the down bounds then needs
 
-    (2 x down_parked_bound + 320 + 64 + 64 + 42) / 66.7 M/s <= 46 us,
+    (2 x down_parked_bound + 320 + 64 + 64 + 45) / 66.7 M/s <= 46 us,
 
-where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,289. It must also be above parked_bound + 320, the most that one slice can hold under the normal bounds, or a walk that leaves that much in one slice keeps every line high after it as before. down_parked_bound defaults to 608, which gives 1,706 slots, 25.6 us. The parks that the walk meets add at most one event each for the 320 completions, 2,026 slots and 30.4 us in all. The waiting flows need (W + 64 + 42) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 42) / 28.4 M/s <= 46 us, W <= 1,232. With the default down_parked_bound one slice holds fewer than 928 completions and so fewer than 928 waiting flows, 35.3 us of sweeps, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
+where the first 64 is the entry FIFOs and the second the first-class FIFOs, so down_parked_bound <= 1,287. It must also be above parked_bound + 320, the most that one slice can hold under the normal bounds, or a walk that leaves that much in one slice keeps every line high after it as before. down_parked_bound defaults to 608, which gives 1,709 slots, 25.6 us. The parks that the walk meets add at most one event each for the 320 completions, 2,029 slots and 30.4 us in all. The waiting flows need (W + 64 + 45) / 66.7 M/s <= 46 us, and each slice sends at most 28.4 M/s of sweeps, so the flows of one slice need (W + 32 + 45) / 28.4 M/s <= 46 us, W <= 1,229. With the default down_parked_bound one slice holds fewer than 928 completions and so fewer than 928 waiting flows, 35.3 us of sweeps, and down_waiting_bound (default 1,280) binds only when down_parked_bound is raised.
 
-The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 608 + 320 + 64 + 42 = 1,642 items. At the 22.2 M/s that four healthy engines leave that would take 74 us, and gap-timeout skips, which are first class, can take even that share. So the age rule raises every pause line once an engine-down event has waited down_event_age in the second class of its slice, and holds skips and scans at S0 of both slices until the event has left (slice specification, Engine down). The healthy engines then send at most the 4 x 64 = 256 completions of jobs that they accepted before the lines rose, and the link carries at most 1,642 + 256 items at 66.7 M/s. With the registers' defaults (down_event_age 1,350 cycles, down_parked_bound 608) the event leaves within
+The down bounds cost the flows that start waiting after the walk. Such a flow gets its event from its park (slice specification, Engine down), and when it has a run of its own in the second class the event waits behind at most 2 x 608 + 320 + 64 + 45 = 1,645 items. At the 22.2 M/s that four healthy engines leave that would take 74 us, and gap-timeout skips, which are first class, can take even that share. So the age rule raises every pause line once an engine-down event has waited down_event_age in the second class of its slice, and holds skips and scans at S0 of both slices until the event has left (slice specification, Engine down). The healthy engines then send at most the 4 x 64 = 256 completions of jobs that they accepted before the lines rose, and the link carries at most 1,645 + 256 items at 66.7 M/s. With the registers' defaults (down_event_age 1,350 cycles, down_parked_bound 608) the event leaves within
 
-    15 us + (1,642 + 256) / 66.7 M/s = 15 + 28.5 = 43.5 us
+    15 us + (1,645 + 256) / 66.7 M/s = 15 + 28.5 = 43.5 us
 
 of the park, 6.5 us inside the 50 us. On commits 157fc35 and 6b3836e late_waiter_worst (1,411 items ahead at the park) measured 35.4 us from the park to its event at the pins, and late_waiter_skips, with the skips of twelve flows timing out 4.2 us before the park, 39.9 us. Sweeps are not held by the rule, so a failure in that time adds its walk on top, which is the walk's own budget. A flow that keeps parking cannot hold the lines, because the rule follows the age of one event and ends when that event leaves.
 

@@ -146,7 +146,7 @@ The output takes a first-class event whenever it holds one. It takes a second-cl
      - 12
      - the second class at the slice output, and replays in the schedulers
 
-queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share one ordered path, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. From the slices, at most 12 + 18 = 30 second-class events (450 ns at 66.7 M/s) are then ahead of a first-class event, or 24 + 18 = 42 (630 ns) while the entry FIFO is more than half full.
+queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 24 + 18 + 3 = 45 while the entry FIFO is more than half full. The budgets (Latency) turn these counts into time.
 
 Pending flows
 -------------
@@ -187,13 +187,13 @@ Arbitration
 S0 picks one operation a cycle in this order:
 
 1. host operation
-2. release, unless the last operation that S0 took was a release taken while an arrival waited
+2. release, unless a release was taken while an arrival waited and no arrival has issued since
 3. sweep, scan or skip, when the share counter allows it
 4. arrival
 5. sweep, scan or skip
 6. release
 
-So an arrival and a ready release alternate, and an arrival never waits behind two releases in a row. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so releases keep at least every other operation while arrivals keep coming and never wait for the room that holds arrivals. An arrival at the head of the input waits at most for a host operation, a tidy slot, one background operation and two releases (release, background operation, release), five cycles.
+So an arrival and a ready release alternate, and an arrival never waits behind two releases. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so it never waits for the room that holds arrivals. Without background work releases and arrivals take every other cycle. With sweeps, scans or skips at their share as well, the turn is release, background operation, arrival, release, arrival, two slots in five each for releases and arrivals. An arrival at the head of the input waits at most for a host operation, a tidy slot, one release and one background operation, four cycles.
 
 Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without a second-class event of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 

@@ -306,7 +306,7 @@ Arbitration
 
 S0 takes a host operation while both entry guards allow, then a release while the release data guard allows, then a background operation at its share, then an arrival, then a background operation, then a release that yielded. The background operation is a sweep when the walker offers one, else a skip, else a scan, and age_hold holds skips and scans. While the walker is busy with a lap, a scan offer is granted without an operation (``scan_drop``), which passes it over.
 
-A flop (``release_yield``) records whether the last operation issued was a release taken while an arrival was offered. While it is set the release does not go ahead of arrivals and background operations (``release_next`` is low), and it yields only in a cycle in which both entry guards allow and an arrival or a background operation is offered, so exactly that operation issues instead. arr_ready depends on the flop and not on arr_valid. Only the release's own pick reads arr_valid and the background offer, in front of the release FIFO pop.
+A flop (``release_yield``) is set by a release taken while an arrival is offered, and cleared when an arrival issues or an operation issues with no arrival offered. While it is set the release does not go ahead of arrivals and background operations (``release_next`` is low), and it yields only in a cycle in which both entry guards allow and an arrival or a background operation is offered, so exactly that operation issues instead. arr_ready depends on the flop and not on arr_valid. Only the release's own pick reads arr_valid and the background offer, in front of the release FIFO pop.
 
 The share counter (2 bits) is loaded with 3 when a sweep, scan or skip is issued and counts down every cycle, and a background operation goes ahead of arrivals only at 0. S0 issues nothing in a cycle with ``tidy_due``.
 
@@ -466,7 +466,7 @@ Known issues
 * The class sets and copies that shortened the loop cost about 2,300 logic cells and 870 flip-flops.
 * With the testbench's earlier in-order classification, full-length spread_early reaches 1,546 ns on commit 3c66193 with this slice. The slowest samples arrive at their expected number behind a run of their own flow, so they are second class and not in order by the definition above. A testbench that measures by that definition gives 993 ns for the same test (working tree of this change, not yet a commit).
 * r13_engine_fail_replay passes at 1,456 ns and r5_engine_down_share at 1,254 ns. Before the background credits the sweeps took queued to 36 and 40 against outbound_limit 24, and the two tests gave 1,491 and 1,498 ns. With the credits queued stays at 25 or below in both. The worst r13_engine_fail_replay sample now waits 745 ns in the scheduler stage with queued at 24 or below, which was not traced further.
-* Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 second-class events are ahead of a first-class event instead of 12 + 18. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.
+* Sending the second class on background_hold instead of second_hold raised the worst in-order latency of several tests (table above): r10_long_loss to 1,499 ns, 1 ns inside the limit, r11_long_run to 1,453 ns and queue_held_full to 1,320 ns. Up to 24 + 18 + 3 second-class events are ahead of a first-class event instead of 12 + 18 + 3. With this table and the second class on second_hold, on the earlier working tree, these three were 1,004, 1,048 and 1,027 ns and r13_engine_fail_replay was unchanged.
 * sram_third missed at 2,490 ns with this slice and 3,155 ns with the pending slots. The waits were in the scheduler (a drain that refused a whole slice input, and empty picks ahead of the lowest level's replays), not in the slice, and the scheduler's fix brings the test to 1,071 ns at CI length (runs/tb-full.md).
 * A completion of a flow whose set holds a live ANY way is in order but goes second class. It takes more pending flows than ways, or three pending flows of one set, and the unit test ``many_pending`` shows it. With flows allocated at random, a burst of gap fills on 320 waiting flows a slice would make about 13 such sets.
 * The slice takes 65 block RAMs with the per-flow error counts (61 without them). The release FIFO (four) and the free list (two) are the remaining candidates for a cut, and neither has a safe smaller form yet.

@@ -594,3 +594,42 @@ seed 2: loop region: 0 of 1762 cells placed outside
 | seed 2 | 110.12 MHz | 108.84 MHz | -1.28 |
 
 Both seeds end in the same-flow loop: seed 1 from `young_bits` into the first-gap carry chain (2.68 ns logic, 6.55 ns routing), seed 2 from `young_flow` through the bitmap shift into `w5` (1.84 ns logic, 7.35 ns routing). No map cell is on either path. The loop region's hook matched 1,762 cells against 1,621 in run 48, whose tree had neither this change nor the link group and ahead fields that 19c915e added to the slice FIFO entries. The difference was not traced. Seeds 3 and 4 and hold were not checked, and the run 48 figures of the table are those of its tree, not of 19c915e.
+
+# reorder_slice out of context, pending by completions and arrivals alternating with releases
+
+This change lets only second-class completions make a flow pending (the pending table takes a count of every second-class item apart from the write of the flow's way) and makes an arrival and a ready release alternate at S0 (`release_yield`). `tests/slice/ooc.sh` ran seeds 1 and 2 side by side and then seeds 3 and 4, on bd12b44 (the slice RTL of run 49) and on two trees of this change. Run 50 is d8b5407, where the yield ended at any issue that was not a release. Run 51 is c113818, where it ends when an arrival issues, the tree of the change.
+
+| Run | Tree | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| 49 | bd12b44 | 108.30 MHz | 108.84 MHz | 112.25 MHz | 109.65 MHz |
+| 50 | d8b5407 | 105.79 MHz | 92.69 MHz | 108.60 MHz | 105.79 MHz |
+| 51 | c113818 | 99.79 MHz | 109.42 MHz | 103.71 MHz | 113.53 MHz |
+
+The seeds 1 and 2 of bd12b44 repeat the figures of run 49 to the hundredth. In run 50 seed 2 ends at the S5 result register, from `same4` through the late and duplicate decisions, the free-list pop and the write record into a set input of `s5` (2.30 ns logic, 8.49 ns routing). In run 51 seeds 1 and 2 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `fetch_next` into `ahead_fetch` (3.39 ns logic and 6.64 ns routing on seed 1), and seeds 3 and 4 in the same-flow loop, from `moved_probe4` and `young_bits` into `w5` and `moved_probe4` (2.02 and 2.34 ns logic, 7.63 and 6.47 ns routing). No cell of `release_yield`, the release pick, `s5_adds`, `s5_counts` or the pending table is on any of the eight worst paths.
+
+```
+run 51 (c113818)
+       67   DP16KD
+      239   TRELLIS_DPR16X4
+      854   CCU2C
+     5118   TRELLIS_FF
+     8487   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 99.79 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 0 of 1752 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 109.42 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 1 of 1752 cells placed outside
+seed 3: ERROR: Max frequency for clock 'clk': 103.71 MHz (FAIL at 120.00 MHz)
+seed 3: loop region: 1 of 1752 cells placed outside
+seed 4: ERROR: Max frequency for clock 'clk': 113.53 MHz (FAIL at 120.00 MHz)
+seed 4: loop region: 3 of 1752 cells placed outside
+```
+
+| Figure | Run 49 | Run 51 | Change |
+|---|---|---|---|
+| LUT4 | 8,559 | 8,487 | -72 |
+| CCU2C | 799 | 854 | +55 |
+| TRELLIS_FF | 5,117 | 5,118 | +1 (`release_yield`) |
+| mean of four seeds | 109.76 MHz | 106.61 MHz | -3.15 |
+| worst seed | 108.30 MHz | 99.79 MHz | -8.51 |
+
+The mean of the four seeds fell by 3.2 MHz and the worst seed by 8.5 MHz, on paths that the change does not touch. Runs 45 to 48 already moved one seed by 7 MHz between changes off the worst paths, but a loss on the worst seed is not shown to be noise, and it is a loss against run 49. Every seed stays above the 90 MHz core clock, and the 120 MHz target is missed as before. Hold, the loop region's hook on the walker cells and the whole design's place and route were not run for this change.
