@@ -93,7 +93,7 @@ The slices therefore send events in two classes (slice specification, Outbound c
      - 1,204 ns
      - 1,384 ns
 
-These bounds take the events ahead as leaving at the bonded rate. The slot builder takes the three schedulers' streams in turn, one event each, so while both other streams stay busy an event moves up its own stream by one event per slot (45 ns). If the events ahead of it are all in its own stream, that gives 590 + 44 + 50 x 45 = 2,884 ns. It needs the other two groups to keep more than 22.2 M/s each queued for the whole wait, with the second class of the completion's own group admitted ahead of it, which in-order traffic together with second-class events of those groups can do at the specification's rates. The design does not bound that case within 1.5 us, and no test drives it.
+These bounds take the events ahead as leaving at the bonded rate. The slot builder takes the three schedulers' streams in turn, one event each, so while both other streams stay busy an event moves up its own stream by one event per slot (45 ns). If the events ahead of it are all in its own stream, that gives 590 + 44 + 50 x 45 = 2,884 ns. It needs the other two groups to be offered more than 22.2 M/s each for the whole wait while the second class of the completion's own group is admitted ahead of it. In-order traffic alone cannot do that at the specification's rates, but second-class events of those groups can add to it. The design does not bound that case within 1.5 us, and no test drives it. The nearest case that was run, a run of 300 to a group 0 queue while groups 1 and 2 took 44.4 M/s in order (a scratch copy of the testbench, not kept), measured at most 863 ns on the group 0 in-order completions.
 
 On commit c113818 releases_ahead_of_arrivals, a run drained on background_hold alone in slice 1 while 30 flows load that slice at 33 M/s, measures 1,386 ns, and in_order_behind_event 835 ns. Counted at the pins in a drain of the same kind (a scratch copy of the testbench, not kept), at most 29 second-class events were ahead of an in-order event, against the 24 + 9 + 3 = 36 of the one slice that drained.
 
