@@ -315,3 +315,55 @@ TEST(checker_report_of_a_flow_still_waiting) {
   CHECK(compare_waiting(model, after));
   CHECK(!compare_waiting(model, run_with_report(0, 100)));
 }
+
+// ORDER AROUND ROUTER EVENTS
+namespace {
+
+// Flow 2 on queue 10 takes numbers 0 to 2 with a second copy of number 0 after the first, so
+// its events are completion 0, a router event, then completions 1 and 2. The pins show them in
+// the order given by positions, and the checker's log is returned.
+std::string around_router_event(const std::vector<unsigned>& positions) {
+  Router model;
+  model.preset(2, 10, 0x1F, 0);
+  double time = 0;
+  for (unsigned seq : {0u, 0u, 1u, 2u}) {
+    model.advance_to(time += 200);
+    model.arrive(0, 2, seq, 1, seq);
+  }
+  std::vector<uint64_t> events = words(model), seen;
+  if (events.size() != 4 || Event::from_word(events[1]).code < CODE_ROUTER_BASE) return "unexpected model events";
+  for (unsigned at : positions) seen.push_back(events[at]);
+
+  Checker checker(model);
+  for (uint64_t word : seen) checker.observe(word);
+  model.finish();
+  std::ostringstream log;
+  return checker.finish(log) ? "" : log.str();
+}
+
+bool says(const std::string& log, const std::string& text) { return log.find(text) != std::string::npos; }
+
+}  // namespace
+
+TEST(checker_router_event_in_order) { CHECK_EQ(around_router_event({0, 1, 2, 3}).size(), 0u); }
+
+TEST(checker_completion_passes_router_event) {
+  CHECK_EQ(around_router_event({0, 2, 1, 3}).size(), 0u);
+  CHECK_EQ(around_router_event({0, 2, 3, 1}).size(), 0u);
+}
+
+TEST(checker_completion_passes_completion) {
+  std::string log = around_router_event({0, 3, 1, 2});
+  CHECK(says(log, "flow 2 mismatch after 1 matched: expected ") && says(log, " seq 1 code 01 data 0001, seen "));
+}
+
+TEST(checker_router_event_passes_completion) {
+  std::string log = around_router_event({1, 0, 2, 3});
+  CHECK(says(log, "flow 2 mismatch after 0 matched: expected ") && says(log, " seq 0 code 01 data 0000, seen ") &&
+        says(log, " code f1 "));
+}
+
+TEST(checker_passed_router_event_missing) {
+  std::string log = around_router_event({0, 2, 3});
+  CHECK(says(log, "flow 2 missing ") && says(log, " code f1 ") && says(log, "compare: 3 matched"));
+}
