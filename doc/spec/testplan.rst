@@ -341,6 +341,14 @@ CI tests
      - group 0 has two queues at each of the four levels and group 1 one queue at each. All twelve are held while one flow each sends 80 events into the credit and 64 into the spill pool, then released at once
      - the replay order of each group against the expected-order model below, pins and pops in the same order
      - none
+   * - in_order_behind_event
+     - flow A (queue 5) and flows B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B, with parked_bound 1,500 and gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 8). Six flows on queues 9 to 11 send 1,000 completions in order at 40 M/s on engines 1 to 4. 3 us into that load engine 0 sends the 0 of B1, A, B2, B3 and B4 100 ns apart and a second copy of A's 0 1.2 us after the first, so the copy's late event queues behind the runs of B2 to B4. A's 2 is sent when A's 1 leaves the pins
+     - A's 2 leaves within 1.5 us of its frame while the late event of its flow is still inside, latency at most 1.5 us, exact compare with the order rule around router events
+     - none
+   * - releases_ahead_of_arrivals
+     - thirty flows of slice 1 on queues 1 to 5 wait while engine 1 fails and rejoins (gap ticks of 45.5 us, gap_timeout 31), then second_limit is 0 and down_event_age 200. Flow H (queue 0) parks 2 to 59 and 61 to 69 from engine 0, and thirty new flows send 2,500 completions in order at 33 M/s on engines 1 to 3. Fifteen of the waiting flows fill their one gap and fifteen fill two of their three, each ahead of a run of four. 3 us into the load H's 0 and 1 queue its run of 58 second class, and 1 us later engine 4 loses its clock, so the engine-down events of the sixteen flows still waiting take slice 1's second-class entry FIFO past half. The last gaps are filled after the load
+     - latency at most 1.5 us for every in-order completion, including those that reach the slice while it releases runs on background_hold alone
+     - none
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines

@@ -4188,6 +4188,8 @@ void evl_reset_core(Plan& plan, bool full);
 void evl_reset_board(Plan& plan, bool full);
 void markers_held_open_queue(Plan& plan, bool full);
 void retry_drop_wide(Plan& plan, bool full);
+void in_order_behind_event(Plan& plan, bool full);
+void releases_ahead_of_arrivals(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4263,6 +4265,8 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"evl_reset_board", evl_reset_board},
     {"markers_held_open_queue", markers_held_open_queue},
     {"retry_drop_wide", retry_drop_wide},
+    {"in_order_behind_event", in_order_behind_event},
+    {"releases_ahead_of_arrivals", releases_ahead_of_arrivals},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

@@ -358,4 +358,221 @@ void retry_drop_wide(Plan& plan, bool) {
   });
 }
 
+// IN-ORDER COMPLETIONS BEHIND ROUTER EVENTS
+// Queues a completion on one engine now, behind any job already waiting there.
+static void send_now(Bench& b, unsigned engine, unsigned flow, unsigned seq) {
+  EngineLink& link = b.engines[engine];
+  double at = now_ns() + link.lag;
+  if (!link.pending.empty()) at = std::max(at, link.pending.back().time);
+  link.pending.push_back(Job{at, uint16_t(flow), uint16_t(seq), 0x01, uint16_t((seq ^ flow) & 0xFFFF)});
+}
+
+// Pin times of one completion and of the router event that it follows in its flow
+struct Behind {
+  unsigned flow = 0, seq = 0;
+  double arrived = -1, left = -1;
+  double event_left = -1;
+  unsigned event_code = 0;
+};
+
+// Flow A (queue 5) and B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B while six
+// flows on queues 9 to 11 load engines 1 to 4 with 1,000 completions at 40 M/s. B1's 0, A's 0
+// and B2 to B4's 0 then come 100 ns apart on engine 0 and a second copy of A's 0 after them, so A's run of one
+// is second class behind B1's run and the copy's router event behind the runs of B2 to B4. A's
+// 2 is sent as soon as A's 1 is out, so nothing of A is left in the router but that event, and
+// A's 2 is in order and must leave within 1.5 us.
+void in_order_behind_event(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 8;
+  plan.registers.push_back({REG_PARKED_BOUND, 1500});
+  plan.check_latency = true;
+  const unsigned flow = 6300, parked = 55, load_count = 1000;
+  const std::vector<unsigned> runs = {6302, 6304, 6306, 6308};
+  plan.queue(5, 300, 0, 1024);
+  plan.queue(6, 600, 0, 1024);
+  for (unsigned q = 9; q <= 11; ++q) plan.queue(q, 300, 0, 1024);
+  plan.preset_flow(flow, 5, 0x1F, 0);
+  for (unsigned tag : runs) plan.preset_flow(tag, 6, 0x1F, 0);
+  std::array<std::vector<unsigned>, 4> load;  // flows of engines 1 to 4
+  for (unsigned i = 0; i < 6; ++i) {
+    load[i % 4].push_back(6320 + 2 * i);
+    plan.preset_flow(6320 + 2 * i, 9 + i % 3, 0x1F, 0);
+  }
+
+  // parks
+  unsigned position = 0;
+  plan.arrive(position++ % ENGINES, flow, 1, 0x01, 1);
+  for (unsigned seq = 1; seq <= parked; ++seq)
+    for (unsigned tag : runs) plan.arrive(position++ % ENGINES, tag, seq, 0x01, (seq ^ tag) & 0xFFFF);
+  plan.wait(90.0 * (position / ENGINES + 1) + 2000);
+
+  // 40 M/s in order on engines 1 to 4, each flow on one engine
+  double start = plan.now;
+  std::map<unsigned, unsigned> next;
+  for (unsigned k = 0; k < load_count; ++k) {
+    plan.now = start + 100.0 * (k / 4);
+    const std::vector<unsigned>& flows = load[k % 4];
+    unsigned tag = flows[k / 4 % flows.size()];
+    plan.arrive(1 + k % 4, tag, next[tag]++, 0x01, k & 0xFFFF);
+  }
+
+  // The second copy comes 1.2 us after the first, because the model cannot tell the order of a
+  // late arrival and the release of its flow's run closer than its settle time.
+  plan.now = start + 3000;
+  for (unsigned tag : {runs[0], flow, runs[1], runs[2], runs[3]}) {
+    plan.arrive(0, tag, 0, 0x01, tag & 0xFFFF);
+    plan.wait(100);
+  }
+  plan.wait(800);
+  plan.arrive(0, flow, 0, 0x01, flow & 0xFFFF);
+
+  auto behind = std::make_shared<Behind>();
+  behind->flow = flow;
+  behind->seq = 2;
+  plan.arrival_watchers.push_back([behind](unsigned tag, unsigned seq, double t) {
+    if (tag == behind->flow && seq == behind->seq) behind->arrived = t;
+  });
+  plan.watchers.push_back([behind](const ref::Event& event, double at) {
+    if (event.flow != behind->flow) return;
+    if (event.code >= ref::CODE_ROUTER_BASE) {
+      behind->event_left = at;
+      behind->event_code = event.code;
+    } else if (event.seq == 1) {
+      send_now(*bench, 0, behind->flow, behind->seq);
+    } else if (event.seq == behind->seq) {
+      behind->left = at;
+    }
+  });
+  plan.now = start + 100.0 * (load_count / 4) + 20000;
+
+  plan.checks.push_back([behind](Bench& b, std::string& why) {
+    double latency = behind->left - behind->arrived;
+    b.figures["flow_a2_latency_ns"] = latency;
+    b.figures["flow_a_event_code"] = behind->event_code;
+    b.figures["flow_a_event_after_a2_arrival_ns"] = behind->event_left - behind->arrived;
+    if (behind->arrived < 0 || behind->left < 0) why = "number 2 of flow A was not sent or did not leave";
+    else if (behind->event_left < behind->arrived)
+      why = "the router event of the second copy left before number 2 of flow A arrived";
+    else if (latency > 1500)
+      why = "number 2 of flow A left " + std::to_string(int(latency)) + " ns after its arrival, behind the router event " +
+            "of its flow, above 1500 ns";
+    return why.empty();
+  });
+}
+
+// Holds the plan until STATUS shows every engine link of the mask up.
+static void wait_links_up(Plan& plan, unsigned mask) {
+  plan.call([mask] {
+    Bench& b = *bench;
+    auto reading = std::make_shared<bool>(false);
+    auto up = std::make_shared<bool>(false);
+    double start = now_ns();
+    b.barrier = [&b, reading, up, mask, start] {
+      if (*up) return true;
+      if (now_ns() - start > 200000) {
+        b.fail("engine links " + hex(mask) + " not all up 200 us after their rejoin began");
+        return true;
+      }
+      if (!*reading) {
+        *reading = true;
+        b.read(REG_STATUS, [reading, up, mask](uint32_t value) {
+          *reading = false;
+          *up = (value & mask) == mask;
+        });
+      }
+      return false;
+    };
+  });
+}
+
+// RELEASES AHEAD OF ARRIVALS
+// Thirty flows of slice 1 wait while engine 1 fails and rejoins. Then SECOND_LIMIT is 0, so the
+// second class moves only while nothing is queued ahead of the links, and DOWN_EVENT_AGE is 200.
+// Flow H (queue 0) parks 2 to 59 and 61 to 69 from engine 0, and thirty new flows send 2,500
+// completions in order at 33 M/s on engines 1 to 3. Fifteen of the waiting flows get their one
+// gap filled, and fifteen get two of their three filled, the second while the run behind the
+// first is still in the slice, so its event is second class. 3 us into the load H's 0 and 1 come on
+// engine 0, which queues H's run of 58 second class, and 1 us later engine 4 loses its clock.
+// The engine-down events of the sixteen flows still waiting go second class behind their
+// runs and take the entry FIFO past half, so the second class drains on background_hold alone.
+// Every in-order completion must still leave within 1.5 us.
+void releases_ahead_of_arrivals(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.check_latency = true;
+  const unsigned hot = 6401, failing = 4, load_count = 2500;
+  for (unsigned q = 0; q <= 5; ++q) plan.queue(q, 300, 0, 1024);
+  plan.preset_flow(hot, 0, 0x1F, 0);
+  std::vector<unsigned> filled, waiting, load;
+  for (unsigned i = 0; i < 15; ++i) {
+    filled.push_back(6411 + 2 * i);
+    waiting.push_back(6441 + 2 * i);
+  }
+  for (unsigned i = 0; i < 30; ++i) load.push_back(6501 + 2 * i);
+  for (unsigned i = 0; i < 15; ++i) {
+    plan.preset_flow(filled[i], 1 + i % 5, 0x1F, 0);
+    plan.preset_flow(waiting[i], 1 + i % 5, 0x1F, 0);
+  }
+  for (unsigned i = 0; i < 30; ++i) plan.preset_flow(load[i], 1 + i % 5, 0x1F, 0);
+
+  // Thirty waiting flows, with gaps at 0 for the first fifteen and at 0, 5 and 10 for the others.
+  // The runs of four behind the first two gaps give the second class more to drain at one a
+  // cycle. All parks together stay below PARKED_BOUND.
+  unsigned position = 0;
+  auto park = [&](unsigned tag, unsigned seq) { plan.arrive(position++ % 4, tag, seq, 0x01, (seq ^ tag) & 0xFFFF); };
+  const unsigned second_gap = 5, last_gap = 10;
+  for (unsigned tag : filled)
+    for (unsigned seq : {1u, 2u}) park(tag, seq);
+  for (unsigned tag : waiting)
+    for (unsigned seq = 1; seq <= 12; ++seq)
+      if (seq != second_gap && seq != last_gap) park(tag, seq);
+  plan.wait(90.0 * (position / 4 + 1) + 2000);
+
+  // Engine 1 fails and rejoins while they wait. The model names an engine once in one wait of a
+  // flow, so the engine that fails later must be another.
+  plan.down(1);
+  plan.wait(10000);
+  plan.up(1);
+  wait_links_up(plan, 0x1F);
+  plan.wait(5000);
+  plan.call([] {
+    bench->write(REG_SECOND_LIMIT, 0);
+    bench->write(REG_DOWN_EVENT_AGE, 200);
+  });
+  plan.wait(2000);
+
+  // H parks on engine 0
+  for (unsigned seq = 2; seq <= 69; ++seq)
+    if (seq != 60) plan.arrive(0, hot, seq, 0x01, (seq ^ hot) & 0xFFFF);
+  plan.wait(90.0 * 68 + 1000);
+
+  // 33 M/s in order on engines 1 to 3, ten flows an engine
+  double start = plan.now;
+  std::map<unsigned, unsigned> next;
+  for (unsigned k = 0; k < load_count; ++k) {
+    plan.now = start + 90.0 * (k / 3);
+    unsigned tag = load[(k / 3 % 10) * 3 + k % 3];
+    plan.arrive(1 + k % 3, tag, next[tag]++, 0x01, k & 0xFFFF);
+  }
+
+  // The fills come on engines 4 and 0, the second of each flow on engine 0 after its first, and
+  // the last frame of engine 4 ends over a microsecond before its failure.
+  plan.now = start;
+  for (unsigned tag : waiting) plan.arrive(failing, tag, 0, 0x01, tag & 0xFFFF);
+  for (unsigned tag : filled) plan.arrive(failing, tag, 0, 0x01, tag & 0xFFFF);
+  plan.now = start + 1500;
+  for (unsigned tag : waiting) plan.arrive(0, tag, second_gap, 0x01, (second_gap ^ tag) & 0xFFFF);
+  plan.now = start + 3000;
+  plan.arrive(0, hot, 0, 0x01, hot & 0xFFFF);
+  plan.arrive(0, hot, 1, 0x01, (1 ^ hot) & 0xFFFF);
+  plan.now = start + 4000;
+  plan.down(failing);
+
+  // the last gaps are filled after the load, so that no gap is left to time out
+  plan.now = start + 90.0 * (load_count / 3) + 5000;
+  plan.arrive(0, hot, 60, 0x01, (60 ^ hot) & 0xFFFF);
+  for (unsigned i = 0; i < 15; ++i) plan.arrive(i % 4, waiting[i], last_gap, 0x01, (last_gap ^ waiting[i]) & 0xFFFF);
+  plan.wait(20000);
+}
+
 }  // namespace tb
