@@ -497,6 +497,30 @@ The late and duplicate completions of one burst carry the same number and data, 
 
 The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, CI run of commit 8342884). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
 
+In-order completions behind router events and releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+in_order_behind_event and releases_ahead_of_arrivals (CI tests, above) check the 1.5 us rule in two places where the slice held an in-order completion back. In the first the slice sent it second class behind a late event of its flow. In the second a drain of runs on background_hold alone took S0 ahead of the arrivals, whose events then queued behind the drained completions downstream.
+
+In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. Once A's 2 is first class it leaves ahead of the late event of its flow, which the comparison rule allows (verification section, Comparison rule). In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
+
+Results of commit e708bc0 on the release 3.1 RTL and with the slice changes of commits 8bf1707, d8b5407 and c113818 merged for the run only, bench seeds 1 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 3.1 RTL
+     - With the slice changes
+   * - in_order_behind_event
+     - fails, A's 2 at 4,733, 4,598, 5,364 and 4,733 ns, 0.9 to 1.7 us after the late event of its flow
+     - passes, A's 2 at 683, 773, 684 and 683 ns, the late event 4.7 to 5.1 us after A's 2 arrived
+   * - releases_ahead_of_arrivals
+     - fails, worst 2,066, 2,069, 2,088 and 2,067 ns, 42 of 2,548 in-order completions over 1.5 us on seed 1
+     - passes, worst 1,386, 1,387, 1,390 and 1,386 ns
+
+With the first two slice changes alone, in which an arrival and a release alternate at S0, releases_ahead_of_arrivals still failed at 1,523 to 1,529 ns on the four seeds, about 450 ns of it between the slice and the outbound FIFOs. On the release 3.1 RTL the rest of the CI list passed with the new comparison rule (133 of 133, the build identity plant in a second run because the tree changed during the first), and the whole list passed on the merge (135 of 135). Two tests whose other traffic is not checked for latency moved up, r18_runs_in_bounds from 1,449 to 1,539 ns (one completion over 1.5 us) and r18_engine_fail_runs from 1,033 to 1,316 ns, and sram_third from 1,056 to 1,437 ns.
+
 Replay order
 ~~~~~~~~~~~~
 
