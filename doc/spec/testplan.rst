@@ -341,6 +341,14 @@ CI tests
      - group 0 has two queues at each of the four levels and group 1 one queue at each. All twelve are held while one flow each sends 80 events into the credit and 64 into the spill pool, then released at once
      - the replay order of each group against the expected-order model below, pins and pops in the same order
      - none
+   * - in_order_behind_event
+     - flow A (queue 5) and flows B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B, with parked_bound 1,500 and gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 8). Six flows on queues 9 to 11 send 1,000 completions in order at 40 M/s on engines 1 to 4. 3 us into that load engine 0 sends the 0 of B1, A, B2, B3 and B4 100 ns apart and a second copy of A's 0 1.2 us after the first, so the copy's late event queues behind the runs of B2 to B4. A's 2 is sent when A's 1 leaves the pins
+     - A's 2 leaves within 1.5 us of its frame while the late event of its flow is still inside, latency at most 1.5 us, exact compare with the order rule around router events
+     - none
+   * - releases_ahead_of_arrivals
+     - thirty flows of slice 1 on queues 1 to 5 wait while engine 1 fails and rejoins (gap ticks of 45.5 us, gap_timeout 31), then second_limit is 0 and down_event_age 200. Flow H (queue 0) parks 2 to 59 and 61 to 69 from engine 0, and thirty new flows send 2,500 completions in order at 33 M/s on engines 1 to 3. Fifteen of the waiting flows fill their one gap and fifteen fill two of their three, each ahead of a run of four. 3 us into the load H's 0 and 1 queue its run of 58 second class, and 1 us later engine 4 loses its clock, so the engine-down events of the sixteen flows still waiting take slice 1's second-class entry FIFO past half. The last gaps are filled after the load
+     - latency at most 1.5 us for every in-order completion, including those that reach the slice while it releases runs on background_hold alone
+     - none
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
@@ -488,6 +496,30 @@ The new checks were each seen to fail once on a bad input, on the merge of the l
 The late and duplicate completions of one burst carry the same number and data, so their error events are identical and the model leaves the order in which the slice takes them free. A read and clear inside a burst cannot be placed by the model, so the bench gives the model the count that the router returned, and the model takes it out of the flow's count. The model fails the test if its count has saturated by then.
 
 The five links carry at most 55.6 M completions/s, which is 0.62 a core cycle, so no stimulus at the pins gives the hot flow a duplicate in every core cycle for a thousand cycles. Error events leave on the event links at no more than 0.74 a core cycle in any case. r19_hot_duplicates reaches 0.62 a cycle over 1,616 cycles, in runs of up to five consecutive cycles, and one of its clears enters the counter pipeline one cycle from an error of the flow (figures r19_errors_per_cycle, r19_longest_run_cycles and r19_clear_to_nearest_error_cycles, CI run of commit 8342884). The error count unit testbench (tests/counters) drives an error in every cycle for 1,000 cycles.
+
+In-order completions behind router events and releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+in_order_behind_event and releases_ahead_of_arrivals (CI tests, above) check the 1.5 us rule in two places where the slice held an in-order completion back. In the first the slice sent it second class behind a late event of its flow. In the second a drain of runs on background_hold alone took S0 ahead of the arrivals, whose events then queued behind the drained completions downstream.
+
+In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. Once A's 2 is first class it leaves ahead of the late event of its flow, which the comparison rule allows (verification section, Comparison rule). In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
+
+Results of commit e708bc0 on the release 3.1 RTL and with the slice changes of commits 8bf1707, d8b5407 and c113818 merged for the run only, bench seeds 1 to 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 3.1 RTL
+     - With the slice changes
+   * - in_order_behind_event
+     - fails, A's 2 at 4,733, 4,598, 5,364 and 4,733 ns, 0.9 to 1.7 us after the late event of its flow
+     - passes, A's 2 at 683, 773, 684 and 683 ns, the late event 4.7 to 5.1 us after A's 2 arrived
+   * - releases_ahead_of_arrivals
+     - fails, worst 2,066, 2,069, 2,088 and 2,067 ns, 42 of 2,548 in-order completions over 1.5 us on seed 1
+     - passes, worst 1,386, 1,387, 1,390 and 1,386 ns
+
+With the first two slice changes alone, in which an arrival and a release alternate at S0, releases_ahead_of_arrivals still failed at 1,523 to 1,529 ns on the four seeds, about 450 ns of it between the slice and the outbound FIFOs. On the release 3.1 RTL the rest of the CI list passed with the new comparison rule (133 of 133, the build identity plant in a second run because the tree changed during the first), and the whole list passed on the merge (135 of 135). Two tests whose other traffic is not checked for latency moved up, r18_runs_in_bounds from 1,449 to 1,539 ns (one completion over 1.5 us) and r18_engine_fail_runs from 1,033 to 1,316 ns, and sram_third from 1,056 to 1,437 ns.
 
 Replay order
 ~~~~~~~~~~~~
