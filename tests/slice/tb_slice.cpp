@@ -69,14 +69,15 @@ struct Response { unsigned status, state, expected, bitmap, parked, queue, engin
 // keys at or ahead of expected. Each operation appends its own event to the stream of its
 // class, and one slot per run number to the second-class stream, and each release fills the
 // oldest open slot. The same items are also kept per flow, with the releases of that flow,
-// so that a flow's order is checked on its own, across the two classes. A flow's second-class
-// items not yet out are counted, and an operation on a flow with any of them out must take the
-// second class. The pending table is kept as well, with exact positions, and gives the class
-// that each operation must take: the table may make a flow pending needlessly, never the reverse.
+// so that a flow's order is checked on its own, across the two classes. An item may leave ahead
+// of an earlier error event of its flow that waits in the second class, and of nothing else.
+// A flow's second-class completions not yet out are counted, and an operation on a flow with
+// any of them out must take the second class. The pending table is kept as well, with exact
+// positions over every second-class item, and gives the class that each operation must take.
 struct Model {
   struct Flow { unsigned expected = 0, bitmap = 0, parked = 0, queue = 0, engines = 0, state = 0, gap_start = 0; };
   struct Way { bool valid = false; unsigned flow = 0, seq = 0; };
-  struct Item { bool slot; Event event; uint64_t cycle; };
+  struct Item { bool slot; Event event; uint64_t cycle; bool completion = true, first = false; };
   struct TableWay { bool valid = false, any = false; unsigned tag = 0; uint64_t position = 0; };
   struct TableWrite { int64_t cycle = -10; unsigned flow = 0, set = 0, way = 0; bool adds = false; TableWay old; };
   std::vector<Flow> flows;
@@ -91,7 +92,8 @@ struct Model {
   std::vector<std::deque<Item>> flow_out;     // both classes of one flow, in the flow's order
   std::vector<std::deque<Event>> flow_release;
   std::vector<unsigned> second_items;         // second-class items of a flow not yet out
-  unsigned pending_count = 0;                 // flows with second-class items out
+  std::vector<unsigned> second_completions;   // and of them completions, which make the flow pending
+  unsigned pending_count = 0;                 // flows with second-class completions out
   std::vector<std::array<TableWay, 2>> table; // pending table, positions without wrap
   std::deque<TableWrite> last_writes;         // the operations in S4 one and two cycles earlier
   uint64_t added = 0, left = 0;               // second-class items added and out
@@ -115,6 +117,7 @@ struct Model {
     flow_out.assign(kFlows, {});
     flow_release.assign(kFlows, {});
     second_items.assign(kFlows, 0);
+    second_completions.assign(kFlows, 0);
     pending_count = 0;
     table.assign(kSets, {});
     last_writes.clear();
@@ -132,7 +135,7 @@ struct Model {
   static bool live(const TableWay& w, uint64_t out) { return w.valid && w.position > out; }
 
   // The lookup sees every table write but those of the operations in S4 one and two cycles
-  // earlier, whose own flow's items are added instead.
+  // earlier, whose own flow's completions are added instead.
   bool table_pending(unsigned f, uint64_t cycle) const {
     unsigned set = pending_set(f), tag = f >> 9;
     auto ways = table[set];
@@ -148,13 +151,13 @@ struct Model {
     return hit || ahead;
   }
 
-  // An operation that added items writes its own live way, else one not live, else a live ANY
-  // way, else it turns way 0 into ANY. ANY takes the new position.
-  void table_write(unsigned f, uint64_t cycle, uint64_t before) {
-    last_writes.push_back({int64_t(cycle), f, pending_set(f), 0, added != before, {}});
+  // An operation that added completions writes its own live way, else one not live, else a live
+  // ANY way, else it turns way 0 into ANY. ANY takes the new position.
+  void table_write(unsigned f, uint64_t cycle, bool adds) {
+    last_writes.push_back({int64_t(cycle), f, pending_set(f), 0, adds, {}});
     while (last_writes.size() > 2) last_writes.pop_front();
     TableWrite& last_write = last_writes.back();
-    if (added == before) return;
+    if (!adds) return;
     unsigned tag = f >> 9;
     auto& ways = table[pending_set(f)];
     uint64_t out = left_seen(cycle);
@@ -186,7 +189,8 @@ struct Model {
     if (!item.slot && item.event.code == kEngineDown) down_second++;
     second_out.push_back(item);
     flow_out[f].push_back(item);
-    if (second_items[f]++ == 0) pending_count++;
+    second_items[f]++;
+    if (item.completion && second_completions[f]++ == 0) pending_count++;
     added++;
     max_pending = std::max(max_pending, pending_count);
   }
@@ -266,8 +270,8 @@ struct Model {
     const bool open = e.state == 1;
     const bool was_waiting = e.parked != 0;
     const unsigned tag = (f << 1) | kSlice;
-    auto emit = [&](unsigned seq, unsigned code, unsigned d) {
-      Item item{false, {e.queue, tag, seq & 0xffff, code, d & 0xffff}, now_cycle};
+    auto emit = [&](unsigned seq, unsigned code, unsigned d, bool completion = false) {
+      Item item{false, {e.queue, tag, seq & 0xffff, code, d & 0xffff}, now_cycle, completion, !second};
       if (second) {
         add_second(f, item);
       } else {
@@ -290,7 +294,7 @@ struct Model {
           emit(s, kDuplicate, data);
           r.counters |= cDuplicate;
         } else if (d == 0) {
-          emit(s, status, data);
+          emit(s, status, data, true);
           r.counters |= cInOrder;
           advance(f, top, false, now);
         } else {
@@ -428,6 +432,8 @@ struct Bench {
   std::vector<uint64_t> seen_cycle;
   std::vector<std::pair<uint64_t, unsigned>> s4_log;   // cycle, kind
   std::vector<uint64_t> arrival_accept_cycles;
+  std::vector<uint64_t> arrival_offer_cycles;  // first cycle each accepted arrival was offered
+  int64_t offered_at = -1;
   std::vector<uint64_t> issue_cycles;
   std::vector<Response> responses;
   std::array<unsigned, 9> counted{};
@@ -507,19 +513,33 @@ struct Bench {
         fail("second-class event " + text(got) + " sent while second_hold was high");
       if (model.second_items[f] == 0) {
         fail("second-class event " + text(got) + " of a flow with none counted");
-      } else if (--model.second_items[f] == 0) {
-        model.pending_count--;
+      } else {
+        model.second_items[f]--;
+      }
+      if (item.completion) {
+        if (model.second_completions[f] == 0)
+          fail("second-class completion " + text(got) + " of a flow with none counted");
+        else if (--model.second_completions[f] == 0)
+          model.pending_count--;
       }
       model.item_out(cycle);
     }
 
+    // the flow's oldest item of this class, with only second-class error events ahead of it
     auto& own = model.flow_out[f];
-    if (own.empty()) {
+    auto at = own.begin();
+    while (at != own.end() && at->first != first) at++;
+    if (at == own.end()) {
       fail("event " + text(got) + " beyond its flow's stream");
       return;
     }
-    Model::Item mine = own.front();
-    own.pop_front();
+    for (auto ahead = own.begin(); ahead != at; ++ahead)
+      if (ahead->completion || ahead->first) {
+        fail("flow order: event " + text(got) + " ahead of " + (ahead->slot ? "a released completion" : text(ahead->event)));
+        break;
+      }
+    Model::Item mine = *at;
+    own.erase(at);
     if (mine.slot) {
       if (model.flow_release[f].empty()) {
         fail("event " + text(got) + " ahead of its flow's release");
@@ -536,6 +556,7 @@ struct Bench {
     top->rst = reset_pin;
     if (!offer_arrivals.empty()) {
       auto& a = offer_arrivals.front();
+      if (offered_at < 0) offered_at = int64_t(cycle);
       top->arr_valid = 1;
       top->arr_flow = a.flow;
       top->arr_seq = a.seq & 0xffff;
@@ -544,6 +565,7 @@ struct Bench {
       top->arr_engine = a.engine;
     } else {
       top->arr_valid = 0;
+      offered_at = -1;
     }
     if (!offer_host.empty()) {
       auto& h = offer_host.front();
@@ -691,18 +713,19 @@ struct Bench {
       model.now_cycle = cycle;
       model.second = model.table_pending(f, cycle);
       class_checks++;
-      if (model.second_items[f] != 0 && !top->s4_second)
+      if (model.second_completions[f] != 0 && !top->s4_second)
         fail("operation on flow " + std::to_string(f) + " classed first with " +
-             std::to_string(model.second_items[f]) + " items out");
+             std::to_string(model.second_completions[f]) + " completions out");
       if (bool(top->s4_second) != model.second)
         fail(std::string("operation on flow ") + std::to_string(f) + " classed " +
              (top->s4_second ? "second" : "first") + ", table model " + (model.second ? "second" : "first") +
-             " with " + std::to_string(model.second_items[f]) + " items out");
-      uint64_t added_before = model.added;
+             " with " + std::to_string(model.second_completions[f]) + " completions and " +
+             std::to_string(model.second_items[f]) + " items out");
+      unsigned completions_before = model.second_completions[f];
       auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
                            gap_timeout, int(previous_release) + int(earlier_release),
                            top->s4_sweep_engines, top->s4_swept_later);
-      model.table_write(f, cycle, added_before);
+      model.table_write(f, cycle, model.second_completions[f] != completions_before);
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
@@ -736,6 +759,8 @@ struct Bench {
       accepted_arrivals.push_back(offer_arrivals.front());
       offer_arrivals.pop_front();
       arrival_accept_cycles.push_back(cycle);
+      arrival_offer_cycles.push_back(uint64_t(offered_at));
+      offered_at = -1;
     }
     if (top->host_valid && top->host_ready) {
       accepted_host.push_back(offer_host.front());
@@ -1894,6 +1919,170 @@ void test_tidy(Bench& b) {
   b.check(!due.empty() && due[0] - b.issue_cycles.front() <= kTidyLimit + 2, "the empty cycle within 65,536 busy cycles");
 }
 
+
+// Flow f parks the given numbers and a filler flow parks 1 to 30. With second_hold high, f's 0
+// goes first class, f's run, the filler's run of 30 and then a late copy of f's 0 second class.
+void fill_behind_filler(Bench& b, bool& hold, unsigned f, unsigned filler, const std::vector<unsigned>& parks) {
+  b.open(f, 5, 1, 0);
+  b.open(filler, 6, 1, 0);
+  b.drain();
+  for (unsigned s : parks) b.arrive(f, s, 2, s);
+  for (unsigned s = 1; s <= 30; s++) b.arrive(filler, s, 2, s);
+  b.drain();
+  hold = true;
+  b.second = [&hold](uint64_t) { return hold; };
+  b.arrive(f, 0, 1, 0);
+  b.arrive(filler, 0, 1, 0);
+  b.arrive(f, 0, 3, 0x33);
+}
+
+// second_hold falls until f's run of 1 has left and rises again, so the filler's run and
+// the late copy of f's 0 stay in the second class
+void let_first_run_out(Bench& b, bool& hold, unsigned f) {
+  hold = false;
+  for (unsigned n = 0; n < 200 && b.events_of(f).size() < 2; n++) b.step();
+  hold = true;
+  b.run(40);
+}
+
+// A flow whose only second-class item is an error event is not pending. Its in-order arrival
+// goes first class and leaves while that event is still held.
+void test_error_not_pending(Bench& b) {
+  const unsigned a = 2700, filler = 2702;
+  bool hold = true;
+  fill_behind_filler(b, hold, a, filler, {1});
+  b.run(100);
+  b.expect_sequence(a, {{0, 1}});
+  let_first_run_out(b, hold, a);
+  b.check(b.events_of(a).size() == 2 && b.top->order_count == 1, "a's run out, its late copy held");
+  b.arrive(a, 2, 4, 2);
+  b.run(40);
+  b.expect_sequence(a, {{0, 1}, {1, 2}, {2, 4}});
+  b.check(b.classes_of(a).size() == 3 && b.classes_of(a)[2], "the in-order arrival first class ahead of the late copy");
+
+  hold = false;
+  b.drain();
+  b.expect_sequence(a, {{0, 1}, {1, 2}, {2, 4}, {0, kLate}});
+  auto cls = b.classes_of(a);
+  b.check(cls.size() == 4 && cls[0] && !cls[1] && cls[2] && !cls[3], "classes first, second, first, second");
+  b.check(b.complete(filler, 0, 31), "filler complete");
+  b.second = [](uint64_t) { return false; };
+}
+
+// A second-class completion keeps its flow pending, also where an error event of the flow
+// waits between it and the arrival. Every later event of the flow then goes second class.
+void test_completion_pending(Bench& b) {
+  const unsigned d = 2800, filler = 2802;
+  bool hold = true;
+  fill_behind_filler(b, hold, d, filler, {1, 3});
+  b.arrive(d, 2, 4, 2);          // in order behind the late copy, with its own run of 3
+  b.run(100);
+  b.expect_sequence(d, {{0, 1}});
+
+  // 1 leaves, the late copy, 2 and 3 stay held
+  let_first_run_out(b, hold, d);
+  b.check(b.events_of(d).size() == 2, "only d's first run out");
+  b.arrive(d, 0, 6, 0x66);       // late again, now the flow's last second-class item
+  b.arrive(d, 4, 5, 4);
+  b.run(40);
+  b.check(b.events_of(d).size() == 2, "d's later arrivals held behind its completions");
+
+  hold = false;
+  b.drain();
+  b.expect_sequence(d, {{0, 1}, {1, 2}, {0, kLate}, {2, 4}, {3, 2}, {0, kLate}, {4, 5}});
+  auto cls = b.classes_of(d);
+  bool ok = cls.size() == 7 && cls[0];
+  for (size_t i = 1; ok && i < cls.size(); i++) ok = !cls[i];
+  b.check(ok, "every event after the first second class");
+  b.second = [](uint64_t) { return false; };
+}
+
+// Error events of every kind, decided while the flow has completions in the second class, leave
+// behind those completions, with the output stalling at random.
+void test_error_behind_completion(Bench& b) {
+  const unsigned e = 2900;
+  b.open(e, 9, 0x02, 0);
+  b.drain();
+  for (unsigned s = 1; s <= 20; s++) b.arrive(e, s, 2, s);
+  b.arrive(e, 40, 2, 40);
+  b.drain();
+
+  bool hold = true;
+  std::mt19937 rng(31);
+  b.second = [&hold](uint64_t) { return hold; };
+  b.ready = [&rng](uint64_t) { return (rng() % 3) != 0; };
+  b.arrive(e, 0, 1, 0);          // 0 first class, 1 to 20 second
+  b.arrive(e, 0, 3, 0x30);       // late
+  b.arrive(e, 40, 3, 0x31);      // duplicate
+  b.run(60);
+  b.engine_down = 0x02;          // the sweep finds e waiting on 21
+  b.run(400);
+  b.engine_down = 0;
+  b.expect_sequence(e, {{0, 1}});
+  hold = false;
+  b.drain();
+
+  std::vector<std::pair<unsigned, unsigned>> want{{0, 1}};
+  for (unsigned s = 1; s <= 20; s++) want.push_back({s, 2});
+  want.push_back({0, kLate});
+  want.push_back({40, kDuplicate});
+  want.push_back({21, kEngineDown});
+  b.expect_sequence(e, want);
+  auto cls = b.classes_of(e);
+  bool ok = cls.size() == want.size() && cls[0];
+  for (size_t i = 1; ok && i < cls.size(); i++) ok = !cls[i];
+  b.check(ok, "the error events second class behind the run");
+  for (unsigned s = 21; s < 40; s++) b.arrive(e, s, 4, s);
+  b.drain();
+  b.check(b.complete(e, 0, 41), "e complete");
+  b.ready = [](uint64_t) { return true; };
+  b.second = [](uint64_t) { return false; };
+}
+
+// A run of 200 releases while in-order arrivals of other flows are offered every cycle. S0
+// alternates, so no arrival waits behind more than one release, and the run still drains.
+// background_hold stays high, because the run's flow waits on its far parks and its scans
+// would otherwise take turns of their own at S0.
+void test_release_turns(Bench& b) {
+  const unsigned r = 3300;
+  std::vector<unsigned> others;
+  for (unsigned i = 0; i < 8; i++) others.push_back(3310 + 3 * i);
+  b.open(r, 10, 1, 0);
+  for (unsigned x : others) b.open(x, 11, 1, 0);
+  b.drain();
+  for (unsigned s = 1; s <= 200; s++) b.arrive(r, s, 2, s);
+  b.drain();
+
+  b.s4_log.clear();
+  b.arrival_accept_cycles.clear();
+  b.arrival_offer_cycles.clear();
+  b.busy = [](uint64_t) { return true; };
+  b.arrive(r, 0, 1, 0);
+  for (unsigned n = 0; n < 60; n++)
+    for (unsigned x : others) b.arrive(x, n, 1, n);
+  b.drain();
+  b.busy = [](uint64_t) { return false; };
+
+  std::vector<uint64_t> releases;            // S0 cycles of the releases
+  for (auto& [cycle, kind] : b.s4_log)
+    if (kind == kRelease) releases.push_back(cycle - 4);
+  unsigned longest = 0, waited = 0;
+  for (size_t k = 0; k < b.arrival_accept_cycles.size(); k++) {
+    auto from = std::lower_bound(releases.begin(), releases.end(), b.arrival_offer_cycles[k]);
+    auto to = std::lower_bound(releases.begin(), releases.end(), b.arrival_accept_cycles[k]);
+    unsigned n = unsigned(to - from);
+    longest = std::max(longest, n);
+    waited += n > 0;
+  }
+  auto& c = b.arrival_accept_cycles;
+  printf("    %zu releases, %zu arrivals in %llu cycles, %u waited for a release, at most %u releases\n",
+         releases.size(), c.size(), (unsigned long long)(c.back() - c.front() + 1), waited, longest);
+  b.check(releases.size() == 200, "the whole run released");
+  b.check(c.size() == 481 && longest <= 1, "no arrival waits behind more than one release");
+  b.check(b.complete(r, 0, 201), "the run's flow complete");
+  for (unsigned x : others) b.check(b.complete(x, 0, 60), "flow " + std::to_string(x) + " complete");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1925,6 +2114,10 @@ int main(int argc, char** argv) {
       {"tidy", test_tidy},
       {"background_ahead", test_background_ahead},
       {"held_count", test_held_count},
+      {"error_not_pending", test_error_not_pending},
+      {"completion_pending", test_completion_pending},
+      {"error_behind_completion", test_error_behind_completion},
+      {"release_turns", test_release_turns},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;
