@@ -20,6 +20,7 @@ slice                       := slice.m pass
 slice_skip                  := slice.m pass COUNT0=5 COUNT1=1 SCANS=2 STALLS=1
 slice_late                  := slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1
 slice_small_fifo            := slice.m pass COUNT1=1 ORDER_DEPTH=3
+slice_late_small_fifo       := slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1 ORDER_DEPTH=3
 slice_stall                 := slice.m pass COUNT0=3 COUNT1=2 STALLS=8
 slice_one_way               := slice.m pass PENDING_WAYS=1
 slice_tidy                  := slice.m pass TIDY_LIMIT=4
@@ -33,6 +34,8 @@ slice_no_reserve            := slice.m "FIFO deadlock" COUNT1=1 ORDER_DEPTH=2 RE
 slice_count_at_release      := slice.m "first class behind" COUNT0=4 COUNT1=1 DUPLICATES=1 COUNT_AT_OUTPUT=false
 slice_second_ahead          := slice.m "out of its flow's order" COUNT0=3 COUNT1=2 STALLS=8 FIRST_AHEAD=false
 slice_errors_first          := slice.m "first class behind" COUNT0=4 COUNT1=1 DUPLICATES=1 ERRORS_FIRST=true
+slice_errors_pending        := slice.m "with nothing pending" COUNT0=4 COUNT1=1 DUPLICATES=1 ORDER_DEPTH=3 EVENTS_PEND=true
+slice_position_completions  := slice.m "past the position range" COUNT0=4 COUNT1=1 DUPLICATES=1 POSITION_ALL=false
 slice_no_fifo_escape        := slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=3 ESCAPE_FIFO=false
 slice_escape_above_stop     := slice.m "first class stopped" COUNT1=1 ORDER_DEPTH=2
 slice_class_no_young        := slice.m "first class behind" CLASS_YOUNG=false

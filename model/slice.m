@@ -34,6 +34,9 @@ const
   COUNT_AT_OUTPUT : true;   -- a run item counts into left at the slice output, not at its release
   FIRST_AHEAD : true;   -- the first class goes ahead of the second
   ERRORS_FIRST : false; -- error events go first class even for a pending flow
+  EVENTS_PEND : false;  -- a second-class error event makes its flow pending
+  POSITION_ALL : true;  -- positions count every second-class item, error events too
+  ALTERNATE   : true;   -- a waiting arrival and a ready release take S0 in turn
   ESCAPE_FIFO : true;   -- the second class passes second_hold when its FIFO is over half used
   TABLE_HISTORY : 3;    -- older table writes that S3 applies, of the three that the RAM read missed
   CLASS_SECOND : true;  -- the class adds the items of the op two ahead on the same flow
@@ -234,6 +237,7 @@ var
   skips     : array [0..SKIP_DEPTH-1] of cell_t;
   skip_used : 0..SKIP_DEPTH;
   share     : 0..3;
+  yielded   : boolean;                -- the last S0 issue was a release taken while an arrival waited
 
   firsts    : array [0..FIRST_DEPTH-1] of first_entry_t;
   first_used : 0..FIRST_DEPTH;
@@ -256,7 +260,7 @@ var
   tidy_due  : boolean;
   recent    : array [flow_t] of 0..2; -- cycles in which the flow's last item out is not yet seen
 
-  out_next  : array [flow_t] of seq_t;
+  done      : array [flow_t] of array [number_t] of boolean;   -- sent as data or timed out
   given     : array [flow_t] of items_t;   -- events and run items of the flow not yet out
   arrived   : array [flow_t] of array [number_t] of boolean;
   duplicates : 0..DUPLICATES;
@@ -583,8 +587,8 @@ begin
   return false;
 end;
 
--- second-class items of a flow still in the slice, counted from the structures that hold them
-function items(f : flow_t) : 0..2*ITEMS;
+-- second-class completions of a flow still in the slice, counted from the structures that hold them
+function completions(f : flow_t) : 0..2*ITEMS;
 var n : 0..2*ITEMS;
 begin
   n := 0;
@@ -593,12 +597,12 @@ begin
   endfor;
   if result5.valid & result5.op.flow = f then
     if result5.op.kind = RELEASE then n := n + 1; endif;
-    if result5.code != NONE & result5.second then n := n + 1; endif;
+    if result5.code = DATA & result5.second then n := n + 1; endif;
     if result5.run then n := n + result5.count; endif;
   endif;
   if result6.valid & result6.op.flow = f then
     if result6.op.kind = RELEASE then n := n + 1; endif;
-    if result6.code != NONE & result6.second then n := n + 1; endif;
+    if result6.code = DATA & result6.second then n := n + 1; endif;
   endif;
   if run_valid & run_head.flow = f then n := n + run_head.count; endif;
   for j : 0..STORE-1 do
@@ -608,7 +612,7 @@ begin
   endfor;
   for j : 0..ORDER_DEPTH-1 do
     if j < order_used then
-      if orders[j].flow = f & orders[j].code != NONE then n := n + 1; endif;
+      if orders[j].flow = f & orders[j].code = DATA then n := n + 1; endif;
     endif;
   endfor;
   for j : 0..DATA_DEPTH-1 do
@@ -630,6 +634,16 @@ begin
   return pipeline_empty() & !run_valid & run_used = 0 & skip_used = 0;
 end;
 
+function can_offer() : boolean;
+begin
+  for f : flow_t do
+    for i : number_t do
+      if i < count_of(f) & (!arrived[f][i] | duplicates > 0) then return true; endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function all_arrived() : boolean;
 begin
   for f : flow_t do
@@ -640,7 +654,7 @@ begin
   return true;
 end;
 
--- lowest place in the flow's order of its second-class items, ITEMS with none
+-- lowest place in the flow's order of its second-class completions, ITEMS with none
 function second_first(f : flow_t) : items_t;
 var n : items_t;
 begin
@@ -652,12 +666,12 @@ begin
   endfor;
   if result5.valid & result5.op.flow = f then
     if result5.op.kind = RELEASE & result5.op.stamp < n then n := result5.op.stamp; endif;
-    if result5.code != NONE & result5.second & result5.stamp < n then n := result5.stamp; endif;
+    if result5.code = DATA & result5.second & result5.stamp < n then n := result5.stamp; endif;
     if result5.run & result5.run_stamp < n then n := result5.run_stamp; endif;
   endif;
   if result6.valid & result6.op.flow = f then
     if result6.op.kind = RELEASE & result6.op.stamp < n then n := result6.op.stamp; endif;
-    if result6.code != NONE & result6.second & result6.stamp < n then n := result6.stamp; endif;
+    if result6.code = DATA & result6.second & result6.stamp < n then n := result6.stamp; endif;
   endif;
   if run_valid & run_head.flow = f & run_head.count > 0 & run_head.stamp < n then n := run_head.stamp; endif;
   for j : 0..STORE-1 do
@@ -667,7 +681,7 @@ begin
   endfor;
   for j : 0..ORDER_DEPTH-1 do
     if j < order_used then
-      if orders[j].flow = f & orders[j].code != NONE & orders[j].stamp < n then n := orders[j].stamp; endif;
+      if orders[j].flow = f & orders[j].code = DATA & orders[j].stamp < n then n := orders[j].stamp; endif;
     endif;
   endfor;
   for j : 0..DATA_DEPTH-1 do
@@ -678,20 +692,58 @@ begin
   return n;
 end;
 
--- a first-class event of the flow placed after one of its second-class items
-function first_behind(f : flow_t) : boolean;
-var n : items_t;
+-- lowest and highest place of a first-class event of the flow, ITEMS and 0 with none
+procedure first_places(f : flow_t; var low : items_t; var high : items_t);
 begin
-  n := second_first(f);
-  if result5.valid & result5.op.flow = f & result5.code != NONE & !result5.second & result5.stamp > n then
-    return true;
+  low := ITEMS;
+  high := 0;
+  if result5.valid & result5.op.flow = f & result5.code != NONE & !result5.second then
+    low := result5.stamp;
+    high := result5.stamp;
   endif;
-  if result6.valid & result6.op.flow = f & result6.code != NONE & !result6.second & result6.stamp > n then
-    return true;
+  if result6.valid & result6.op.flow = f & result6.code != NONE & !result6.second then
+    if result6.stamp < low then low := result6.stamp; endif;
+    if result6.stamp > high then high := result6.stamp; endif;
   endif;
   for j : 0..FIRST_DEPTH-1 do
     if j < first_used then
-      if firsts[j].flow = f & firsts[j].stamp > n then return true; endif;
+      if firsts[j].flow = f then
+        if firsts[j].stamp < low then low := firsts[j].stamp; endif;
+        if firsts[j].stamp > high then high := firsts[j].stamp; endif;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- a first-class event of the flow placed after one of its second-class completions
+function first_behind(f : flow_t) : boolean;
+var low : items_t; high : items_t;
+begin
+  first_places(f, low, high);
+  return low < ITEMS & high > second_first(f);
+end;
+
+-- lowest place of a completion or a first-class event of the flow, which nothing may pass
+function must_lead(f : flow_t) : items_t;
+var low : items_t; high : items_t; n : items_t;
+begin
+  first_places(f, low, high);
+  n := second_first(f);
+  if low < n then return low; else return n; endif;
+end;
+
+-- a gap timeout of the flow that waits in the second class
+function timeout_waiting(f : flow_t; s : seq_t) : boolean;
+begin
+  if result5.valid & result5.op.flow = f & result5.code = GAP_TIMEOUT & result5.second & result5.op.seq = s then
+    return true;
+  endif;
+  if result6.valid & result6.op.flow = f & result6.code = GAP_TIMEOUT & result6.second & result6.op.seq = s then
+    return true;
+  endif;
+  for j : 0..ORDER_DEPTH-1 do
+    if j < order_used then
+      if orders[j].flow = f & orders[j].code = GAP_TIMEOUT & orders[j].seq = s then return true; endif;
     endif;
   endfor;
   return false;
@@ -703,17 +755,19 @@ begin
   return f % PENDING_SETS;
 end;
 
+-- an op that puts a completion in the second class makes its flow pending
 function adds(var r : result_t) : boolean;
 begin
-  return r.valid & (r.run | (r.code != NONE & r.second));
+  return r.valid & (r.run | (r.code != NONE & r.second & (r.code = DATA | EVENTS_PEND)));
 end;
 
+-- second-class items of an op, which the positions count
 function amount(var r : result_t) : 0..WINDOW+3;
 var n : 0..WINDOW+3;
 begin
   n := 0;
   if r.run then n := r.count; endif;
-  if r.code != NONE & r.second then n := n + 1; endif;
+  if r.code != NONE & r.second & (r.code = DATA | POSITION_ALL | EVENTS_PEND) then n := n + 1; endif;
   return n;
 end;
 
@@ -811,16 +865,17 @@ begin
   return false;
 end;
 
--- S5 gives an adding write the position after the op's items
+-- S5 counts the op's items and gives an adding write the position after them
 procedure table_position();
 var n : 0..WINDOW+3;
 begin
-  if !writes(write5) then return; endif;
-  if !write5.mark.valid then return; endif;
-  n := amount(result5);
-  write5.position := (added + n) % (POSITION_HIGH * POSITION_LOW);
-  if POSITION_SHORT then
-    write5.position := (write5.position + POSITION_HIGH * POSITION_LOW - 1) % (POSITION_HIGH * POSITION_LOW);
+  n := 0;
+  if result5.valid then n := amount(result5); endif;
+  if writes(write5) & write5.mark.valid then
+    write5.position := (added + n) % (POSITION_HIGH * POSITION_LOW);
+    if POSITION_SHORT then
+      write5.position := (write5.position + POSITION_HIGH * POSITION_LOW - 1) % (POSITION_HIGH * POSITION_LOW);
+    endif;
   endif;
   added := (added + n) % (POSITION_HIGH * POSITION_LOW);
 end;
@@ -893,12 +948,13 @@ end;
 
 -- 0 bubble, 1 release, 2 skip, 3 scan, 4 arrival
 function pick(arrival : boolean; scan : boolean) : 0..4;
-var skip_offer : boolean; scan_offer : boolean;
+var skip_offer : boolean; scan_offer : boolean; arrival_next : boolean;
 begin
   skip_offer := skip_used > 0;
   scan_offer := scan & skip_used + scans_in_flight() <= SKIP_DEPTH - 1;
+  arrival_next := arrival & other_ok() & !(share = 0 & (skip_offer | scan_offer));
   if tidy_due then return 0; endif;
-  if release_ok() then return 1; endif;
+  if release_ok() & !(ALTERNATE & yielded & arrival_next) then return 1; endif;
   if !other_ok() then return 0; endif;
   if share = 0 & skip_offer then return 2; endif;
   if share = 0 & scan_offer then return 3; endif;
@@ -919,53 +975,68 @@ begin
   return first_used > 0 | second_ready();
 end;
 
+-- Nothing passes a completion or a first-class event of its flow. Any item may pass an error
+-- event that waits in the second class, so a completion may pass a gap timeout there.
 procedure emit(f : flow_t; code : code_t; s : seq_t; stamp : stamp_t);
+var k : seq_t;
 begin
-  assert stamp = 0 "event out of its flow's order";
+  assert stamp <= must_lead(f) "event out of its flow's order";
   if code = DATA | code = GAP_TIMEOUT then
-    assert s = out_next[f] "completion out of order or twice";
-    out_next[f] := plus(out_next[f], 1);
+    k := distance(s, BASE);
+    assert k < count_of(f) "completion out of order or twice";
+    assert !done[f][k] "completion out of order or twice";
+    if code = DATA then
+      for j : number_t do
+        if j < k then
+          assert done[f][j] | timeout_waiting(f, plus(BASE, j)) "completion out of order or twice";
+        endif;
+      endfor;
+    endif;
+    done[f][k] := true;
   endif;
 end;
 
--- every place in the flow's order moves up by one when an item has left
-procedure settle(f : flow_t);
+procedure close_up(var stamp : stamp_t; n : stamp_t);
+begin
+  if stamp > n then stamp := stamp - 1; endif;
+end;
+
+-- the places in the flow's order behind the item that left move up by one
+procedure settle(f : flow_t; n : stamp_t);
 begin
   given[f] := given[f] - 1;
   for j : 0..FIRST_DEPTH-1 do
     if j < first_used then
-      if firsts[j].flow = f then firsts[j].stamp := firsts[j].stamp - 1; endif;
+      if firsts[j].flow = f then close_up(firsts[j].stamp, n); endif;
     endif;
   endfor;
   for j : 0..ORDER_DEPTH-1 do
     if j < order_used then
-      if orders[j].flow = f & orders[j].code != NONE then orders[j].stamp := orders[j].stamp - 1; endif;
+      if orders[j].flow = f & orders[j].code != NONE then close_up(orders[j].stamp, n); endif;
     endif;
   endfor;
   for j : 0..DATA_DEPTH-1 do
     if j < data_used then
-      if data[j].flow = f then data[j].stamp := data[j].stamp - 1; endif;
+      if data[j].flow = f then close_up(data[j].stamp, n); endif;
     endif;
   endfor;
   for j : 0..STORE-1 do
     if j < run_used then
-      if runs[j].flow = f then runs[j].stamp := runs[j].stamp - 1; endif;
+      if runs[j].flow = f then close_up(runs[j].stamp, n); endif;
     endif;
   endfor;
-  if run_valid & run_head.flow = f then run_head.stamp := run_head.stamp - 1; endif;
+  if run_valid & run_head.flow = f & run_head.count > 0 then close_up(run_head.stamp, n); endif;
   for i : 1..4 do
-    if stage[i].valid & stage[i].kind = RELEASE & stage[i].flow = f then
-      stage[i].stamp := stage[i].stamp - 1;
-    endif;
+    if stage[i].valid & stage[i].kind = RELEASE & stage[i].flow = f then close_up(stage[i].stamp, n); endif;
   endfor;
   if result5.valid & result5.op.flow = f then
-    if result5.op.kind = RELEASE then result5.op.stamp := result5.op.stamp - 1; endif;
-    if result5.code != NONE then result5.stamp := result5.stamp - 1; endif;
-    if result5.run then result5.run_stamp := result5.run_stamp - 1; endif;
+    if result5.op.kind = RELEASE then close_up(result5.op.stamp, n); endif;
+    if result5.code != NONE then close_up(result5.stamp, n); endif;
+    if result5.run then close_up(result5.run_stamp, n); endif;
   endif;
   if result6.valid & result6.op.flow = f then
-    if result6.op.kind = RELEASE then result6.op.stamp := result6.op.stamp - 1; endif;
-    if result6.code != NONE then result6.stamp := result6.stamp - 1; endif;
+    if result6.op.kind = RELEASE then close_up(result6.op.stamp, n); endif;
+    if result6.code != NONE then close_up(result6.stamp, n); endif;
   endif;
 end;
 
@@ -977,9 +1048,8 @@ begin
     for i : bit_t do ram.flow[f].bitmap[i] := false; endfor;
     ram.flow[f].parked := 0;
     ram.waiting[f] := false;
-    out_next[f] := BASE;
     given[f] := 0;
-    for i : number_t do arrived[f][i] := false; endfor;
+    for i : number_t do arrived[f][i] := false; done[f][i] := false; endfor;
   endfor;
   for t : table_t do
     for x : set_t do
@@ -1002,6 +1072,7 @@ begin
   undefine run_head; run_valid := false;
   undefine skips; skip_used := 0;
   share := 0;
+  yielded := false;
   undefine firsts; first_used := 0;
   undefine orders; order_used := 0;
   undefine data; data_used := 0;
@@ -1030,7 +1101,8 @@ begin
 end;
 
 -- CYCLE
--- choice (f, i) offers completion i of flow f, i = MAXCOUNT offers none. hold 1 raises
+-- choice (f, i) offers completion i of flow f. With i = MAXCOUNT, f = 0 offers none and f = 1
+-- offers one that waits while S0 takes a release. hold 1 raises
 -- second_hold and hold 2 raises background_hold too, each only where it changes the output.
 ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0..2 do
   rule "cycle"
@@ -1039,7 +1111,8 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     & (hold < 2 | order_used > ORDER_DEPTH / 2)
     & (scan = FLOWS | (scans > 0 & ram.waiting[scan] & pick(i < MAXCOUNT, true) = 3))
     & (i = MAXCOUNT
-       ? f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4)
+       ? (f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4))
+         | (f = 1 & ALTERNATE & can_offer() & pick(true, scan < FLOWS) = 1)
        : i < count_of(f) & (!arrived[f][i] | duplicates > 0) & pick(true, scan < FLOWS) = 4)
   ==>
   var
@@ -1050,16 +1123,21 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     push_run : boolean; new_run : run_t;
     truth : boolean; refused : boolean; second_go : boolean;
     second : boolean; look : lookup_t; next_lookup : lookup_t; next_write : table_write_t;
-    way : pway_t; any : boolean; removal : 0..2; second_out : boolean;
-    head : data_t; leaving : 0..FLOWS; g : flow_t;
+    way : pway_t; any : boolean; removal : 0..2;
+    head : data_t; leaving : 0..FLOWS; leaving_stamp : stamp_t; completion_out : boolean; g : flow_t;
   begin
     -- START OF CYCLE
-    if stage[4].valid then truth := items(stage[4].flow) > 0; endif;
+    if stage[4].valid then truth := completions(stage[4].flow) > 0; endif;
     second_go := hold = 0 | (hold = 1 & ESCAPE_FIFO & order_used > ORDER_DEPTH / 2);
     removal := 0;
 
     -- S0 SELECT
     chosen := pick(i < MAXCOUNT, scan < FLOWS);
+    if chosen = 1 then
+      yielded := i = MAXCOUNT & f = 1;
+    elsif chosen != 0 then
+      yielded := false;
+    endif;
     if i = MAXCOUNT & !all_arrived() & chosen = 0 & pick(true, scan < FLOWS) = 4 then
       idle := idle - 1;
     endif;
@@ -1220,11 +1298,13 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     -- the first class goes whenever it has an event, the second only when second_go allows
     progress := false;
     leaving := FLOWS;
-    second_out := false;
+    undefine leaving_stamp;
+    completion_out := false;
     if !stall then
       if first_used > 0 & (FIRST_AHEAD | !(second_go & second_ready())) then
         emit(firsts[0].flow, firsts[0].code, firsts[0].seq, firsts[0].stamp);
         leaving := firsts[0].flow;
+        leaving_stamp := firsts[0].stamp;
         for j := 0 to FIRST_DEPTH - 2 do
           if j + 1 < first_used then firsts[j] := firsts[j + 1]; endif;
         endfor;
@@ -1237,7 +1317,8 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
           assert head.flow = out_flow "release data of another flow";
           emit(head.flow, DATA, head.seq, head.stamp);
           leaving := head.flow;
-          second_out := true;
+          leaving_stamp := head.stamp;
+          completion_out := true;
           if COUNT_AT_OUTPUT then removal := removal + 1; endif;
           for j := 0 to DATA_DEPTH - 2 do data[j] := data[j + 1]; endfor;
           undefine data[DATA_DEPTH - 1];
@@ -1250,7 +1331,8 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
         if orders[0].code != NONE then
           emit(orders[0].flow, orders[0].code, orders[0].seq, orders[0].stamp);
           leaving := orders[0].flow;
-          second_out := true;
+          leaving_stamp := orders[0].stamp;
+          completion_out := orders[0].code = DATA;
           removal := removal + 1;
         endif;
         out_left := orders[0].count;
@@ -1367,11 +1449,11 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     if stage[1].valid then view[2] := snapshot; else undefine view[2]; endif;
     stage[1] := issue;
 
-    if leaving < FLOWS then settle(leaving); endif;
+    if leaving < FLOWS then settle(leaving, leaving_stamp); endif;
 
-    -- the flow's last second-class item has left, and S3 sees it two cycles later
-    if second_out then
-      if items(leaving) = 0 then recent[leaving] := 2; endif;
+    -- the flow's last second-class completion has left, and S3 sees it two cycles later
+    if completion_out then
+      if completions(leaving) = 0 then recent[leaving] := 2; endif;
     endif;
   end;
 endruleset;
@@ -1442,7 +1524,8 @@ invariant "parked completion behind expected without a release"
 invariant "completion lost"
   (all_arrived() & quiet() & first_used = 0 & order_used = 0 & data_used = 0 & out_left = 0)
     -> forall f : flow_t do
-         out_next[f] = plus(BASE, count_of(f)) & ram.flow[f].parked = 0 & given[f] = 0
+         ram.flow[f].parked = 0 & given[f] = 0
+         & forall i : number_t do i < count_of(f) -> done[f][i] endforall
        endforall;
 
 invariant "event sent first class behind a second-class item of its flow"

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 42 cases in all. Each case is a target of its own, so ``make -j`` runs several at once. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
+Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 45 cases in all. Each case is a target of its own, so ``make -j`` runs several at once. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
 
 Message model
 -------------
@@ -133,7 +133,7 @@ Slice model
      - any
      - at most 2 cycles without an arrival while one could issue
 
-S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while
+S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A release and an arrival that can issue take turns, so a release waits when the last operation that S0 issued was a release taken while an arrival was offered. The model offers such an arrival as a choice of its own in every cycle in which S0 takes a release. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while
 
 * the second-class entries held plus the operations in S1 to S6 are at most the depth less one less the reserve, and
 * the first-class events held plus the operations other than releases in S1 to S6 are at most the depth less one.
@@ -143,17 +143,17 @@ A release issues only while the second-class entries held plus the operations in
 Two classes
 ~~~~~~~~~~~
 
-The pending table has the position form of the implementation (Pending table in the implementation notes). ``added`` counts the second-class items that S5 adds and ``left`` the items that have left the slice, through one register. An operation that adds items writes its flow's way with the position that ``added`` takes after them. The model follows the implementation stage by stage:
+The pending table has the position form of the implementation (Pending table in the implementation notes). ``added`` counts every second-class item that S5 adds, error events included, and ``left`` every item that has left the slice, through one register. A completion is an in-order event or a completion of a run. An operation that puts a completion in the second class writes its flow's way with the position that ``added`` takes after the operation's items, so a flow is pending while a second-class completion of it is in the slice. An error event in the second class moves ``added`` and writes no way. The model follows the implementation stage by stage:
 
 * S1 reads the operation's set. A cycle with S1 empty is a tidy slot, which reads the set that the tidy counter gives.
 * S3 applies the three writes formed in S5 one to three cycles earlier, which the read missed, as marks that are live without a position test, and tests the other ways against ``left``. A live way with the operation's tag, or a live ANY way, makes the flow pending. The write now in S5 is left out of this lookup.
-* The class also takes the items of the operation two ahead, in S5 while the operation is in S3, and of the operation just ahead, in S5 while the operation is in S4, when they are on the same flow.
+* The class also takes the completions of the operation two ahead, in S5 while the operation is in S3, and of the operation just ahead, in S5 while the operation is in S4, when they are on the same flow.
 * S4 applies the write now in S5 and chooses the own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY when it holds another live flow. A tidy slot in S4 marks every way that is not live for clearing.
 * S5 gives the write its position, ``added`` plus the operation's items, and the RAM is written at the end of S6.
 
-An own event goes second class when its flow is pending, and any other own event goes first class. A run adds its count, and a release is one of its flow's items already and adds nothing. Each second-class item that leaves the slice adds one to ``left``. The output sends a first-class event whenever it holds one. It sends a second-class item only while the first-class FIFO is empty and second_hold is low, or background_hold is low and more than half of the second-class entries are in use. An entry without an own event is popped in one cycle, and the entry's count of words then follows from the release data FIFO.
+An own event goes second class when its flow is pending, and any other own event goes first class. An error event of a pending flow therefore waits behind the flow's completions, while a later completion or error event of the flow may pass it once those completions have left. A run adds its count, and a release is one of its flow's items already and adds nothing. Each second-class item that leaves the slice adds one to ``left``. The output sends a first-class event whenever it holds one. It sends a second-class item only while the first-class FIFO is empty and second_hold is low, or background_hold is low and more than half of the second-class entries are in use. An entry without an own event is popped in one cycle, and the entry's count of words then follows from the release data FIFO.
 
-The target runs the model in eight sizes. Each must close within five minutes.
+The target runs the model in nine sizes. Each must close within five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,9 @@ The target runs the model in eight sizes. Each must close within five minutes.
    * - slice_small_fifo
      - flow 1 one completion, 3 second-class entries with 1 kept for releases
      - the FIFO guards with the entries full, the half-used case on entries
+   * - slice_late_small_fifo
+     - as slice_late, with the entries of slice_small_fifo
+     - an error event held in the second class after the completions ahead of it have left, and the arrivals that pass it
    * - slice_stall
      - flow 0 three completions, eight stalls
      - a first-class event that waits while its run's data arrive
@@ -192,10 +195,10 @@ After every cycle the model compares the RAMs with a sequential reference that e
 * bitmap, a set bit is parked, the parked count equals the parked keys at or ahead of expected, and the waiting bit equals parked nonzero
 * probes in flight, a parked number in the window whose bit is clear has the operation that probes it (release or late arrival of the number 3 below) queued or in the pipeline
 * stranding, a number parked at expected has its probe, its own release or a skip of it queued or in the pipeline, and a number parked behind expected has its release queued or in the pipeline
-* class, after every cycle no first-class event of a flow waits in the pipeline or the first-class FIFO behind a second-class item of the same flow, the items counted from the structures that hold them and not from the table, and in S4 an own event goes second class with no item of its flow in the slice only where the S3 lookup hit an ANY way or the flow's last item left fewer than three cycles before
+* class, after every cycle no first-class event of a flow waits in the pipeline or the first-class FIFO behind a second-class completion of the same flow, the completions counted from the structures that hold them and not from the table, and in S4 an own event goes second class with no completion of its flow in the slice only where the S3 lookup hit an ANY way or the flow's last completion left fewer than three cycles before
 * positions, the items added and not yet counted out stay below 8 (the model's form of the bound of 4,096 that the live test relies on), and at rest ``added`` equals ``left`` and no way of the pending table is live
-* order, every event and run completion of a flow gets its place in the flow's order in S4 and must leave the output stage in that order and once, data events, release data and gap timeouts also in sequence order, and release data belong to the flow of the entry that takes them
-* completeness, once every completion has arrived and everything has drained, every number of every flow has left and nothing is parked
+* order, every event and run completion of a flow gets its place in the flow's order in S4 and leaves the output stage once. No item may leave ahead of an earlier completion or first-class event of its flow, and only an error event that waits in the second class may be passed. Data events and release data leave in sequence order, each number once as data or as a gap timeout, and a number may be passed only by a later one while its gap timeout waits in the second class. Release data belong to the flow of the entry that takes them
+* completeness, once every completion has arrived and everything has drained, every number of every flow has left as data or as a gap timeout and nothing is parked
 * deadlock, a cycle with an empty pipeline and a ready consumer in which nothing issues and nothing leaves is an error while work remains and second_hold is low, and also while second_hold alone is high and the first class holds an event or S0 refuses an arrival, and an overflow of any FIFO is an error
 
 Every cycle is one rule, so the deadlock check is the model's own and rumur's is turned off. The consumer stalls only a bounded number of cycles, so a stall never hides a deadlock. second_hold may stay high for good, because error events of other sources can hold the level between second_limit and outbound_limit, so with second_hold high the second class may wait but the first class must still go. With background_hold high as well the model checks no progress, since then the links are behind and the slice holds back by design.
@@ -227,8 +230,11 @@ Two classes. The slice model checks the pending table in its position form and t
 * **ANY when the set is full.** An operation that finds every way of its set live with other flows must turn one into ANY. Given the new flow's tag instead, the flow it replaces reads as not pending and its next in-order arrival goes first class ahead of its run. The model shows it with two flows in one way (variant ``slice_any_missing``) and with three flows pending in one set of two ways, where the third flow's gap fill takes way 0 from flow 0 (variant ``slice_three_any_missing``).
 * **Tidy slots keep live ways.** A tidy slot must clear only the ways that are not live (variant ``TIDY_KEEPS_LIVE=false`` clears them all and fails like the missing ANY).
 * **Position after the items.** A way must take the position after its flow's last item, and the live test must be strict. One short (variant ``POSITION_SHORT``) the flow reads as done while its last item waits. With a position equal to ``left`` taken as live (variant ``LIVE_AT_LEFT``) a drained flow stays pending for good, and the table holds a live way at rest.
-* **Needless second class.** No case found a needless second class other than where the slice rules allow it, behind ANY and for fewer than three cycles after the flow's last item left, because ``left`` takes each removal through a register and S3 looks up one cycle before S4 decides. The history marks never make a flow pending needlessly, because an item added in S5 leaves the slice in S7 at the earliest and is counted into ``left`` two cycles later.
+* **Needless second class.** No case found a needless second class other than where the slice rules allow it, behind ANY and for fewer than three cycles after the flow's last completion left, because ``left`` takes each removal through a register and S3 looks up one cycle before S4 decides. The history marks never make a flow pending needlessly, because an item added in S5 leaves the slice in S7 at the earliest and is counted into ``left`` two cycles later.
 * **Error events of a pending flow.** CODE_LATE, CODE_DUPLICATE, CODE_PARK_FULL and CODE_GAP_TIMEOUT of a pending flow go second class. Sent first class (variant ``ERRORS_FIRST``), a late copy of a gap-filling number overtakes the run that its first copy started.
+* **Error events do not make a flow pending.** A flow whose only second-class items are error events is not pending. Where a second-class error event writes the flow's way as a completion does (variant ``EVENTS_PEND``, the rule before this one), flow 0 parks 15 and 1, 14 arrives and its run of 15 goes second class with a late copy of 14 behind it, and 0 arrives once 15 has left while second_hold keeps the late copy. 0 then goes second class with no completion of its flow in the slice, and the class check fails. The variant needs the three entries of slice_late_small_fifo, whose full FIFO holds S0 back. At the size of slice_late, and with six idle cycles as well, no arrival of the flow reaches S4 late enough.
+* **Positions over every item.** ``added`` and ``left`` must count the same items. The model counts every second-class item in both, and an error event moves ``added`` without writing a way. With ``added`` counting completions only (variant ``POSITION_ALL=false``), ``left`` passes ``added`` once a second-class error event has left, and the range check fails. An implementation may instead count completions only in both.
+* **Turns at S0.** A release and an arrival taking turns at S0 adds no case to the order, class and FIFO checks. The main case has 2,082,689 states with releases always first and 2,120,547 with the turns. The model checks no latency, so the bound of one release ahead of a waiting arrival is checked by the slice unit testbench.
 * **Escape on the entries.** Under a second_hold that stays high, the second class must go once more than half of its entries are in use (variant ``ESCAPE_FIFO=false``), or S0 stops taking arrivals for good.
 * **Escape below the stop.** The half-used case must set in no later than S0 stops with an empty pipeline. With a reserve of r entries kept for releases in d entries, that holds while r is below d/2. With 2 entries and 1 kept (case slice_escape_above_stop) S0 stops at one entry and the escape needs two. The implementation keeps no reserve (the tail count), so with 32 entries the escape starts at 17 and S0 stops only when the entries held and the operations in flight fill all 32.
 * **No wait for the table.** S0 never waits for the pending table, and no case found a deadlock or a lost class without a guard on it. The points that the slot form of the table needed (a slot passed to younger operations, a slot guard over the operations in flight, releases that never wait for a slot, and the escape on slots) went with the slots, and the run record keeps their results.
@@ -278,5 +284,6 @@ The slice model leaves out:
 * late and duplicate arrivals outside slice_late, and more than one extra arrival there
 * runs of more than four numbers (the window, the probe and expected), and more than seven completions in a flow, so one wrap of the numbers is covered
 * the status and data fields of events, and the 10-bit distance that the implementation forms in S4 for an operation behind one of its own flow
+* latency, so the turns of releases and arrivals at S0 are checked for order and the FIFO guards only
 
-A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table the main case takes 2.1 million states and 74 s on four threads on an otherwise loaded machine, and slice_three_flows 1.9 million states and 94 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.
+A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table and the class rule on completions the main case takes 2.1 million states and 83 s on four threads, and slice_three_flows 1.9 million states and 127 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.
