@@ -435,7 +435,7 @@ module reorder_slice
   logic [4:0] data_count;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] share;
-  logic       entry_ok, release_ok, release_next, tidy_due;
+  logic       entry_ok, release_ok, release_ready, release_next, release_yield, tidy_due;
   logic       skip_offer, walk_offer, background, background_first;
   logic       pick_host, pick_arrival, pick_background, pick_skip, issue;
   logic       s6_first_push, s6_order_push, s6_data_push;
@@ -528,10 +528,21 @@ module reorder_slice
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
+  // A release taken while an arrival waited yields to arrivals and background operations until
+  // that arrival has issued, so an arrival never waits behind two releases. The yield holds
+  // across a background operation, because the share would otherwise leave arrivals one slot
+  // in four while a run drains. The release still goes when neither of them issues, because
+  // releases drain the FIFOs that hold the others.
+  always_ff @(posedge clk)
+    if (rst || clearing)                            release_yield <= 1'b0;
+    else if (pick_release && arr_valid)             release_yield <= 1'b1;
+    else if (pick_arrival || (issue && !arr_valid)) release_yield <= 1'b0;
+
   assign host_ready      = entry_ok;
   assign pick_host       = entry_ok && host_valid;
-  assign release_next    = release_ok && run_valid;
-  assign pick_release    = release_next && !pick_host;
+  assign release_ready   = release_ok && run_valid;
+  assign release_next    = release_ready && !release_yield;
+  assign pick_release    = release_ready && !pick_host && !(release_yield && entry_ok && (arr_valid || background));
   assign arr_ready       = entry_ok && !host_valid && !release_next && !background_first;
   assign pick_arrival    = arr_ready && arr_valid;
   assign pick_background = entry_ok && !host_valid && !release_next && background && !pick_arrival;
@@ -765,20 +776,23 @@ module reorder_slice
   end
 
   // PENDING TABLE
-  // S3 looks the op's flow up against the position of the last item out. S3 adds the op two
-  // ahead on the same flow, whose items land on that edge, and S4 adds the op just ahead, so
-  // the class is one OR after registers.
-  logic       pending3, pending4, s5_adds;
+  // S3 looks the op's flow up against the position of its last second-class completion and
+  // the count of items out. S3 adds the op two ahead on the same flow, whose completions land
+  // on that edge, and S4 adds the op just ahead, so the class is one OR after registers.
+  // Only completions make a flow pending. A second-class router event takes a position like
+  // every item but writes no way, so a later item of its flow can pass it.
+  logic       pending3, pending4, s5_adds, s5_counts;
   logic [5:0] add_amount;
   logic       remove;
 
   slice_pending pending_table (
     .clk, .rst(rst || clearing),
     .lookup_valid(s1.valid), .lookup_flow(s1.flow), .pending3,
-    .add(s5_adds), .add_amount, .remove, .tidy_due
+    .count(s5_counts), .add(s5_adds), .add_amount, .remove, .tidy_due
   );
 
-  assign s5_adds = s5.valid && (s5.run_valid || (s5.event_valid && s5.second));
+  assign s5_counts = s5.valid && (s5.run_valid || (s5.event_valid && s5.second));
+  assign s5_adds   = s5.valid && (s5.run_valid || (s5.in_order && s5.second));
 
   // S1 DISTANCE TO THE OPERATION AHEAD
   logic [15:0] delta_self2, delta_probe2;
