@@ -196,7 +196,7 @@ Router events
      - the expected number
      - zero
 
-Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8. This holds while the queue's retry backlog stays below 983,039 events, which a queue held by the DPU reaches after about 17.7 ms at the full 55.6 M/s. Past that the router discards the queue's events without counting them (Credit scheduler, Event decision).
+Each router event takes the flow's place in its order, so a consumer that counts a flow's events sees every sequence number accounted for exactly once: delivered, or named by F1 to F5, or counted by F6 or F8. It fails only when more than 1,048,575 (2^20 - 1) events of one queue are dropped in one overflow, between the queue's first drop and its last F6, which takes a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The drops past that count are in no F6 (Retry store, Overflow).
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
 

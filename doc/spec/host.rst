@@ -465,7 +465,7 @@ An access to an unlisted address is refused. Bits outside a register's fields do
      - 0
      - [15:0] high word snapshot of the last COUNT_LO read
 
-The maintenance registers, the test modes behind them and their resets are specified in Bring-up and field service. EVL_TEST and LINE_FORCE read zero from the first cycle of the leaving state. MAINT_STATUS bits [6:3] are observations at most four core cycles old, while the move from draining to empty needs all of them to hold for 256 cycles in a row. MAINT_STATUS bits [31:12] count the pushes that the retry store has taken less the weights of the events it has returned, so they hold the events in its pool and SRAM, those of pops in flight, and drops whose marker has not yet left. LINE_RAW takes each credit line through its capture registers and two core-clock flops, so a reading is less than 100 ns old, and each pause line from its output register.
+The maintenance registers, the test modes behind them and their resets are specified in Bring-up and field service. EVL_TEST and LINE_FORCE read zero from the first cycle of the leaving state. MAINT_STATUS bits [6:3] are observations at most four core cycles old, while the move from draining to empty needs all of them to hold for 256 cycles in a row. MAINT_STATUS bits [31:12] count the pushes that the retry store has taken less the weights of the events it has returned, so they hold the events in its pool and SRAM, those of pops in flight, and one for each overflow whose last drop marker has not yet left. LINE_RAW takes each credit line through its capture registers and two core-clock flops, so a reading is less than 100 ns old, and each pause line from its output register.
 
 STATUS bit 10 is the top level's degraded state (``pause_end.degraded``). It is set from the first cycle in which an engine is down and stays set after the last rejoin until the waiting flows and held counts are back within WAITING_BOUND and PARKED_BOUND. While it is set the pause lines compare the counts with DOWN_WAITING_BOUND and DOWN_PARKED_BOUND whenever no engine-down walk is under way, and the drain rule holds every line while a walk meets counts past what the normal bounds leave (``draining``, which is not shown on its own). Bit 11 is set while an engine-down event of either slice has waited DOWN_EVENT_AGE core cycles in its second class and has not yet left its slice. Both bits reach the register bus through one register.
 

@@ -271,13 +271,13 @@ A record is the event and an (72,64) SECDED code over it. Word 0 is {event[63:32
 Overflow
 --------
 
-A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts drops to 2^20 - 1 per episode and saturates there, which at 55.6 M/s is 19 ms of one hot queue.
+A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number, and its entry in the scheduler's backlog. Every later drop of the overflow gives its backlog entry back at once: drop_return pulses for the scheduler of the push's group, with the queue in drop_queue, a cycle after the decision. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts drops to 2^20 - 1 per overflow and saturates there.
 
-The head keeps the number c of markers of 65,535 already returned in this episode (at most 16). What is left for a count n is n - 65,535 c. Its low half is n[15:0] + c, and it fits one marker unless n[19:16] + carry exceeds c, so the pop loop needs a five-bit sum and no wide subtraction.
+The head keeps the number c of markers of 65,535 already returned in this overflow (at most 16). What is left for a count n is n - 65,535 c. Its low half is n[15:0] + c, and it fits one marker unless n[19:16] + carry exceeds c, so the pop loop needs a five-bit sum and no wide subtraction.
 
-The flag is cleared only by the last marker of an episode, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count.
+The flag is cleared only by the last marker of an overflow, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count. The last marker has pop_weight 1, which returns the first drop's entry. The others have pop_weight 0 and leave like replays.
 
-The scheduler discards an event, without a push, once its queue's backlog has reached 2^20 - 2^16 - 1 (Credit scheduler, Event decision). Its backlog holds every stored record of the queue and every drop of the episode until a marker returns them, so the count cannot stop early while no marker of the episode has returned. After a marker of 65,535 has returned, the scheduler's backlog is 65,535 lower but the count is not, and the queue's pushes are still dropped and counted. The scheduler's cap leaves the count 65,536 drops of room for that. A queue whose markers return more slowly than that, with its events still arriving, brings the count to 2^20 - 1, and every later drop of the episode stays in the scheduler's backlog and in no marker, so that backlog never returns to zero. The scheduler's unit test held_to_cap_then_traffic runs the case within the room with this store's counting modelled in the testbench. The store itself was not run in that case.
+The scheduler's backlog thus holds a single entry for all the drops of an overflow, and it returns to zero with the last marker whatever the rate at which credit comes back. A count that reaches 2^20 - 1 stops there. The later drops of that overflow still give their entries back, but no marker counts them. That needs more than 2^20 - 1 events of one queue between its first drop and its last marker, for example a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs, and no block RAM of the device is free, so the count cannot be made wider.
 
 SRAM sequencer
 --------------

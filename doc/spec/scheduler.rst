@@ -57,13 +57,13 @@ The state of a queue is split into four words by the lane that writes it, so eve
 
 The quantities of the plan are differences of these counters:
 
-* backlog = pushed - retired (mod 2^20). It counts every push, dropped ones too, less the sum of pop_weight returned.
+* backlog = pushed - retired (mod 2^17). It counts every push less the sum of pop_weight returned and the drop returns (Event decision).
 * in flight = issued - returned, in counters one bit wider than MAX_INFLIGHT needs.
 * credit is available when (sent - consumed) mod 2^16 < limit. The credit word holds grant = consumed + limit unwrapped, and sent is unwrapped as {sent < consumed, sent}, so the test is one 17-bit compare whose two carry chains run side by side. The send word also keeps sent + 1, so the test after one more take is the same compare. The limit is recovered as grant - consumed where the credit lane needs it.
 
 Splitting backlog and in flight into two counters with one writer each is what lets a push and a return, or an issue and a return, meet on one queue in one cycle.
 
-The backlog counters are 20 bits wide, so that a held queue counts its drops up to the cap of Event decision. The push word is then 36 bits, exactly the width of a DP16KD at 512 entries, and the retire word is at most 24 bits (MAX_INFLIGHT 8). Every read copy therefore still takes one block RAM. One scheduler synthesized alone at commit 46866b4 has 13 DP16KD, 6,290 LUT4, 452 CCU2C and 3,171 flip-flops, and the router keeps its 208 DP16KD. A wider counter would need a second block RAM for every copy of the push word.
+The backlog counters are 17 bits wide. The push word is 33 bits and the retire word at most 21 bits (MAX_INFLIGHT 8), so every read copy takes one DP16KD at 512 entries.
 
 The array is written one cycle after the lane decides, and a read takes two cycles. A read therefore misses up to three younger writes of its own word. The older two are merged in the second read stage and the youngest in the cycle of use, so stage 2 sees every write decided up to the previous cycle.
 
@@ -76,7 +76,7 @@ A decision does not see what another lane decided in the cycle before it or in i
 * An event may miss a recent credit message. It can only miss credit, so it goes to the retry store and is replayed.
 * An event may miss a recent return. It sees a larger backlog and goes to the retry store.
 * An issue may miss a recent push. It sees one entry less and picks the queue again later.
-* An issue may miss a recent return in the backlog. With weight 1 the unrequested count is unchanged. With a larger weight it overstates the backlog, and the pop finds an empty list (see below). The in-flight count does see the return, through a bypass from pop_event and the return lane stages, so a queue can refill its replay slots in the cycle its event comes back.
+* An issue may miss a recent return in the backlog. It then overstates the backlog, and the pop can find an empty list (see below). The in-flight count does see the return, through a bypass from pop_event and the return lane stages, so a queue can refill its replay slots in the cycle its event comes back.
 * A direct take and an issue never meet on one queue, because the first needs a zero backlog and the second a nonzero one. An issue decided one cycle before an event saw the arrays one cycle earlier than the event does, and a return in between can empty the queue under it, so an event does not go direct when an issue for its queue was decided in the previous cycle.
 * A refund can meet a direct take of its own queue, because both need no backlog. A refund is therefore made only in a cycle without an event decision and with no event of its queue one cycle ahead or behind.
 
@@ -96,16 +96,14 @@ For an event of queue q, decided with the state above:
      - direct: sent + 1, event into the hold FIFO and then the outbound FIFO
    * - otherwise, a close marker (CODE_CLOSE_MARKER)
      - held in the marker FIFO, never pushed (see Close markers)
-   * - otherwise, backlog below 2^20 - 2^16 - 1 (BACKLOG_CAP, 983,039)
-     - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
    * - otherwise
-     - discarded without a push
+     - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
 
-The backlog limit is 16 bits and is compared with the whole 20-bit backlog, so a backlog of 65,536 or more is always at or above it.
+The backlog is pushed - retired, 17 bits. A replay retires one entry. A push that the retry store drops inside an overflow that is already open retires its entry at once through a drop return, and the first drop of an overflow keeps its entry until the last drop marker of the overflow returns it (Retry store, Overflow). The backlog therefore holds the stored events, one entry for each open overflow and the drop returns not yet applied, and the backlog limit (16 bits) bounds it below 2^17 however long a queue is held. No event is discarded at the scheduler.
 
-The discard keeps the backlog counter from wrapping when a held queue keeps dropping. The backlog counts the stored records and the drops together, so up to the cap every event of a held queue is either sent or counted in a drop marker. An overflow keeps dropping while its markers of 65,535 return, and the scheduler counts those drops again after each return while the retry store's count of the episode goes on from where it was. The cap therefore stays 65,536 below the store's limit of 2^20 - 1, which covers the drops of a queue whose markers return within 1.18 ms at the full rate. A held queue at the full 55.6 M/s reaches the cap after about 17.7 ms.
+Drop returns come from the store one a cycle at most. Returns of one queue in a row are summed in a register, up to 255, and each finished sum waits in a FIFO of 32. A sum enters the return lane in a cycle in which no replay or marker arrives, and retires its count there without taking a replay slot or making an event. While eight or more sums wait, no replay is issued, so the lane is free again once the replays in flight (at most POP_LIMIT, 16) have come back, and at most 8 + 16 more sums can arrive before then. Until a sum is applied the backlog is larger than the store's, which can only send an event to the retry store instead of direct or make one more drop.
 
-The discard is a remaining limit of the design. An event that arrives while its queue's backlog is at the cap is lost, and no drop marker or counter reports it, so the rule that every sequence number is delivered, named or counted (Completion router interface, Router events) does not hold for that queue. The unit test held_past_cap shows it (69,521 of 2^20 + 4,000 events offered to a held queue are not accounted for). If more than 65,536 drops of one overflow arrive while its markers return, which needs credit returned at less than one a millisecond to a queue still fed at the full rate, the store's count stops at 2^20 - 1 and the queue's backlog does not return to zero afterwards (Retry store, Overflow).
+A pop answered with weight 0 found nothing to replay and gives its credit back (Refunds), except a drop marker that is not the last of its overflow, which leaves like a replay and retires nothing.
 
 The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
 
@@ -161,7 +159,7 @@ The scheduler's second_hold input is the top level's replay hold, the registered
 Returns and outbound order
 --------------------------
 
-The return lane adds pop_weight to retired and one to returned, and puts the event into the outbound FIFO in the same cycle. Error events (CODE_RETRY_DROP with the drop count, CODE_ECC_ERROR, CODE_RETRY_LOST) go out like any event and use the credit taken at issue. Replayed events have the outbound FIFO's write port ahead of the hold FIFO, because pop_event cannot wait.
+The return lane adds pop_weight to retired and one to returned, and puts the event into the outbound FIFO in the same cycle. A drop return adds its count to retired only. Error events (CODE_RETRY_DROP with the drop count, CODE_ECC_ERROR, CODE_RETRY_LOST) go out like any event and use the credit taken at issue. Replayed events have the outbound FIFO's write port ahead of the hold FIFO, because pop_event cannot wait.
 
 One queue keeps its order in both directions:
 
@@ -170,7 +168,7 @@ One queue keeps its order in both directions:
 
 out_level is the number of entries in the outbound FIFO and the hold FIFO, registered. The router adds the three schedulers' out_level and the slot FIFO level to form second_hold.
 
-The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a drop marker or a lost-backlog event counts for many backlog entries but is one list entry, so the scheduler can ask for a second replay that does not exist. A weight-0 answer is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker is seen, the queue's backlog is overstated by the marker's weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
+The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a lost-backlog event counts for many backlog entries but is one list entry, and because drop returns not yet applied overstate the backlog, so the scheduler can ask for a replay that does not exist. A weight-0 answer is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker or a drop return is seen, the queue's backlog is overstated by its weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
 
 The outbound FIFO holds OUT_DEPTH (64) events in block RAM with a two-entry output stage. out_marker is set when the event code is CODE_CLOSE_MARKER.
 

@@ -23,6 +23,8 @@ module retry_store
   output event_t [2:0]      pop_event,
   output logic   [2:0][15:0] pop_weight,
   output logic   [2:0]      pop_event_valid,
+  output logic   [2:0]      drop_return,   // a push dropped inside an overflow, its backlog entry returns now
+  output logic   [9:0]      drop_queue,
 
   output logic              saturated,     // write path cannot keep up, raise pause
 
@@ -663,6 +665,7 @@ module retry_store
   // PUSH LANE
   typedef struct packed {
     logic       valid;
+    logic [1:0] port;
     event_t     ev;
     logic       drop;
   } push_op_t;
@@ -703,6 +706,7 @@ module retry_store
       push_rr      <= '0;
     end else begin
       push_0.valid <= push_accept;
+      push_0.port  <= push_grant;
       push_0.ev    <= push_event[push_grant];
       push_0.drop  <= push_drop[push_grant];
       if (push_accept) push_rr <= (push_grant == 2'd2) ? 2'd0 : push_grant + 1'b1;
@@ -849,9 +853,18 @@ module retry_store
   assign wf_write = wf_stage && !xrst;
   assign wf_data  = wf_stage_data ^ {18'd0, inject_stage ? inject_mask : 36'd0, 36'd0};
 
+  // Only the first drop of an overflow keeps its backlog entry, which the
+  // last marker returns. Every later drop gives its entry back at once, so the
+  // scheduler's backlog never holds more than one entry for the dropped pushes.
   always_ff @(posedge clk) begin
-    if (rst) cnt_drop <= 1'b0;
-    else     cnt_drop <= push_dropped;
+    if (rst) begin
+      cnt_drop    <= 1'b0;
+      drop_return <= '0;
+    end else begin
+      cnt_drop    <= push_dropped;
+      drop_return <= (push_dropped && push_ovf) ? 3'(1 << push_2.port) : 3'd0;
+    end
+    drop_queue <= push_2.ev.queue;
   end
 
   // POP LANE
@@ -1211,7 +1224,7 @@ module retry_store
       o.res.ev.seq  = d.seq;
       o.res.ev.code = CODE_RETRY_DROP;
       o.res.ev.data = w;
-      o.res.weight  = w;
+      o.res.weight  = 16'(drop_final);
       if (drop_final) begin
         o.head.oclr    = t.ovf;
         o.head.dchunks = '0;

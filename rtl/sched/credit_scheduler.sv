@@ -35,6 +35,9 @@ module credit_scheduler
   input  logic [15:0]       pop_weight,    // backlog entries this pop retires, 1 or the drop count
   input  logic              pop_event_valid,
 
+  input  logic              drop_return,   // the store dropped a push of drop_queue inside an overflow
+  input  logic [9:0]        drop_queue,
+
   // OUTBOUND
   output event_t            out_event,
   output logic              out_marker,
@@ -76,10 +79,12 @@ module credit_scheduler
   localparam int MARKER_RETRY  = 32;
   localparam int MCW = $clog2(MARKER_DEPTH + 1);
   localparam int MWW = $clog2(MARKER_RETRY);
-  localparam int BLW = 20;              // backlog counters
-  // The cap stays 65,536 below the store's drop count limit of 2^20 - 1, because an overflow
-  // keeps dropping while its markers of 65,535 return and the scheduler counts those drops too.
-  localparam logic [BLW-1:0] BACKLOG_CAP = 20'hEFFFF;
+  // The backlog holds the stored events, which the backlog limit keeps below 2^16, one entry
+  // for an overflow's dropped pushes and the drops not yet returned.
+  localparam int BLW = 17;
+  localparam int DROP_DEPTH = 32;       // drop returns waiting for a free return lane
+  localparam int DROP_HOLD  = 8;        // no replay is issued while this many wait
+  localparam int DCW = $clog2(DROP_DEPTH + 1);
 
   // Queue q of this group sits at (q - GROUP) / 3. The division is exact,
   // so it is a product with the inverse of 3 modulo 1024.
@@ -159,6 +164,7 @@ module credit_scheduler
   logic [9:0] is1_queue, isr_queue, is2_queue, is3_queue;
 
   logic        rt1_valid, rtr_valid, rt2_valid;
+  logic        rt1_pop, rtr_pop, rt2_pop;         // a replay or marker, not a drop return
   event_t      rt1_event, rtr_event, rt2_event;
   logic [15:0] rt1_weight, rtr_weight, rt2_weight;
   logic [8:0]  rt1_index, rtr_index, rt2_index;
@@ -393,8 +399,6 @@ module credit_scheduler
     logic credit_more;       // credit after one more take
     logic idle;              // nothing in flight
     logic empty;             // backlog 0
-    logic full;              // backlog at BACKLOG_CAP
-    logic full_more;         // the same after one more push
   } facts_t;
 
   facts_t         ev3_facts;
@@ -437,8 +441,6 @@ module credit_scheduler
                           && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
     ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
     ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
-    ev3_facts.full        <= ev_backlog == BACKLOG_CAP;
-    ev3_facts.full_more   <= ev_backlog == BACKLOG_CAP - 1'b1;
   end
 
   // DECISION
@@ -470,10 +472,8 @@ module credit_scheduler
     ev_direct = ev3_valid && ev_has_credit && ev3_facts.empty && !after_push && ev3_facts.idle
              && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
-    // count it as a drop. It waits in the marker FIFO instead. At the cap an
-    // event is discarded uncounted, so the store's drop count never stops
-    // short of the pushes counted here.
-    ev_retry  = ev3_valid && !ev_direct && !ev3_marker && !(after_push ? ev3_facts.full_more : ev3_facts.full);
+    // count it as a drop. It waits in the marker FIFO instead.
+    ev_retry  = ev3_valid && !ev_direct && !ev3_marker;
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
   end
@@ -759,9 +759,9 @@ module credit_scheduler
     is3_event_last <= ev3_index == is2_index;     // the event deciding now
     is3_held       <= hold_has(is2_index) || (ev_direct && ev3_index == is2_index);
     // returns in flight, each matched a stage ahead of its use
-    is3_returned_before <= rt2_valid && rt2_event.queue == is2_queue;
-    is3_returned_rt2    <= rtr_valid && rtr_event.queue == is2_queue;
-    is3_returned_rtr    <= rt1_valid && rt1_event.queue == is2_queue;
+    is3_returned_before <= rt2_valid && rt2_pop && rt2_event.queue == is2_queue;
+    is3_returned_rt2    <= rtr_valid && rtr_pop && rtr_event.queue == is2_queue;
+    is3_returned_rtr    <= rt1_valid && rt1_pop && rt1_event.queue == is2_queue;
     is3_returned_rt1    <= running && pop_event_valid && pop_event.queue == is2_queue;
 
     // the credit tests are formed for both words and the held-word hit
@@ -841,6 +841,7 @@ module credit_scheduler
     room_registered <= !rst
       && (OCW+1)'(out_count) + (OCW+1)'(outstanding) + (OCW+1)'(2) <= (OCW+1)'(OUT_DEPTH)
       && (PCW+1)'(outstanding) + (PCW+1)'(refund_count) + (PCW+1)'(2) <= (PCW+1)'(POP_LIMIT)
+      && drop_waiting < DCW'(DROP_HOLD)
       && !second_hold;
 
   // Candidate choice: a refund first, then the queue that is issuing, then
@@ -924,6 +925,51 @@ module credit_scheduler
   end
 
   // ============================================================
+  // DROP RETURNS
+  // Each push dropped inside an overflow gives its backlog entry back. The
+  // returns of one queue in a row are summed, and a sum enters the return
+  // lane in a cycle without a replay. Replays stop while DROP_HOLD sums wait,
+  // so the lane frees within the POP_LIMIT replays in flight and the FIFO
+  // never fills.
+  typedef struct packed {
+    logic [9:0] queue;
+    logic [7:0] count;
+  } drop_sum_t;
+
+  drop_sum_t         drop_acc, drop_head;
+  logic              drop_acc_valid, drop_head_valid, drop_push, drop_pop, drop_flush, flush_acc, drop_join;
+  logic [DCW-1:0]    drop_waiting;
+  drop_sum_t         flush_sum;
+
+  always_comb begin
+    drop_flush = running && !pop_event_valid && (drop_head_valid || drop_acc_valid);
+    drop_pop   = drop_flush && drop_head_valid;
+    flush_acc  = drop_flush && !drop_head_valid;
+    flush_sum  = drop_head_valid ? drop_head : drop_acc;
+    drop_join  = drop_acc_valid && !flush_acc && drop_acc.queue == drop_queue && drop_acc.count != 8'hFF;
+    drop_push  = running && drop_return && drop_acc_valid && !flush_acc && !drop_join;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      drop_acc_valid <= 1'b0;
+    end else if (drop_return) begin
+      drop_acc_valid <= 1'b1;
+      drop_acc       <= drop_join ? '{queue: drop_acc.queue, count: drop_acc.count + 1'b1}
+                                  : '{queue: drop_queue, count: 8'd1};
+    end else if (flush_acc) begin
+      drop_acc_valid <= 1'b0;
+    end
+  end
+
+  sched_fifo #(.WIDTH($bits(drop_sum_t)), .DEPTH(DROP_DEPTH)) u_drop_fifo (
+    .clk, .rst(rst || clearing),
+    .push(drop_push), .push_data(drop_acc),
+    .pop(drop_pop), .head(drop_head), .valid(drop_head_valid),
+    .count(drop_waiting)
+  );
+
+  // ============================================================
   // RETURN LANE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -931,34 +977,47 @@ module credit_scheduler
       rtr_valid <= 1'b0;
       rt2_valid <= 1'b0;
     end else begin
-      rt1_valid <= running && pop_event_valid;
+      rt1_valid <= running && (pop_event_valid || drop_flush);
       rtr_valid <= rt1_valid;
       rt2_valid <= rtr_valid;
     end
-    rt1_event  <= pop_event;
-    rt1_weight <= pop_weight;
-    rt1_index  <= local_index(pop_event.queue);
+    rt1_pop <= pop_event_valid;
+    if (pop_event_valid) begin
+      rt1_event  <= pop_event;
+      rt1_weight <= pop_weight;
+      rt1_index  <= local_index(pop_event.queue);
+    end else begin
+      rt1_event       <= '0;
+      rt1_event.queue <= flush_sum.queue;
+      rt1_weight      <= 16'(flush_sum.count);
+      rt1_index       <= local_index(flush_sum.queue);
+    end
+    rtr_pop    <= rt1_pop;
     rtr_event  <= rt1_event;
     rtr_weight <= rt1_weight;
     rtr_index  <= rt1_index;
+    rt2_pop    <= rtr_pop;
     rt2_event  <= rtr_event;
     rt2_weight <= rtr_weight;
     rt2_index  <= rtr_index;
   end
 
+  // A pop answered with weight 0 found nothing to replay, except a drop
+  // marker that is not the last of its overflow.
   retire_word_t rt_retire;
-  logic         rt_void;
+  logic         rt_void, rt_replay;
 
   always_comb begin
     rt_retire = retire_read[2];
-    rt_void   = rt2_weight == 0;
+    rt_void   = rt2_pop && rt2_weight == 0 && rt2_event.code != CODE_RETRY_DROP;
+    rt_replay = rt2_valid && rt2_pop && !rt_void;
   end
 
   assign refund_push = rt2_valid && rt_void;
 
   always_ff @(posedge clk)
     if (rst || clearing) outstanding <= '0;
-    else outstanding <= outstanding + PCW'(is_issue) - PCW'(rt2_valid);
+    else outstanding <= outstanding + PCW'(is_issue) - PCW'(rt2_valid && rt2_pop);
 
   // ============================================================
   // STATE WRITES
@@ -1078,7 +1137,7 @@ module credit_scheduler
     end else if (rt2_valid) begin
       retire_write = 1'b1;
       retire_data.retired  = rt_retire.retired + BLW'(rt2_weight);
-      retire_data.returned = rt_retire.returned + 1'b1;
+      retire_data.returned = rt_retire.returned + IW'(rt2_pop);
     end
   end
 
@@ -1245,7 +1304,7 @@ module credit_scheduler
     out_push       = 1'b0;
     out_push_event = hold_head;
     hold_pop       = 1'b0;
-    if (rt2_valid && !rt_void) begin
+    if (rt_replay) begin
       out_push       = 1'b1;
       out_push_event = rt2_event;
     end else if (hold_valid && (OCW+1)'(out_count) + (OCW+1)'(outstanding) < (OCW+1)'(OUT_DEPTH)) begin
@@ -1289,7 +1348,7 @@ module credit_scheduler
     end else begin
       cnt_direct <= ev_direct;
       cnt_retry  <= ev_retry;
-      cnt_replay <= rt2_valid && !rt_void;
+      cnt_replay <= rt_replay;
       cnt_credit <= cr_accept;
     end
   end

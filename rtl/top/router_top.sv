@@ -352,6 +352,8 @@ module router_top
   event_t [2:0]      pop_event, out_event;
   logic   [2:0][15:0] pop_weight;
   logic   [2:0]      pop_event_valid;
+  logic   [2:0]      drop_return;
+  logic   [9:0]      drop_queue;
   logic   [2:0][64:0] push_word;
   logic   [2:0]      push_word_valid, push_open, push_give;
   logic   [2:0][9:0] pop_word;
@@ -416,6 +418,8 @@ module router_top
     event_t      returned;
     logic [15:0] returned_weight;
     logic        returned_valid;
+    logic        dropped_seen;
+    logic [9:0]  dropped_queue;
 
     always_ff @(posedge clk) begin
       credit_seen       <= credit[g];
@@ -423,6 +427,8 @@ module router_top
       returned          <= pop_event[g];
       returned_weight   <= pop_weight[g];
       returned_valid    <= !rst_local && pop_event_valid[g];
+      dropped_seen      <= !rst_local && drop_return[g];
+      dropped_queue     <= drop_queue;
     end
 
     // The host holds a request until its answer comes back, which takes a few cycles more
@@ -464,6 +470,7 @@ module router_top
       .push_event, .push_drop, .push_valid, .push_ready,
       .pop_queue, .pop_valid, .pop_ready,
       .pop_event(returned), .pop_weight(returned_weight), .pop_event_valid(returned_valid),
+      .drop_return(dropped_seen), .drop_queue(dropped_queue),
       .out_event(sched_out_event), .out_marker(sched_out_marker),
       .out_valid(sched_out_valid), .out_ready(sched_out_ready),
       .second_hold(replay_hold), .out_level(out_level[g]),
@@ -572,9 +579,10 @@ module router_top
     end
 
     // HELD EVENTS
-    // Every push taken comes back as its own replay or inside the weight of a drop or loss
-    // marker, so the store owes the pushes taken less the weights returned. A pop in flight
-    // still counts, and so does a drop whose marker has not yet left.
+    // Every push taken comes back as its own replay, inside the weight of a loss marker, as
+    // the last drop marker of its overflow (the overflow's first drop) or as a drop return, so
+    // the store owes the pushes taken less the weights and drops returned. A pop in flight
+    // still counts, and so does an overflow whose marker has not yet left.
     logic        idle, empty;
     logic [1:0]  taken;
     logic [17:0] returned;
@@ -585,7 +593,7 @@ module router_top
       taken    <= 2'(retry_push_valid[0] && retry_push_ready[0]) + 2'(retry_push_valid[1] && retry_push_ready[1])
                   + 2'(retry_push_valid[2] && retry_push_ready[2]);
       returned <= (pop_event_valid[0] ? 18'(pop_weight[0]) : 18'd0) + (pop_event_valid[1] ? 18'(pop_weight[1]) : 18'd0)
-                  + (pop_event_valid[2] ? 18'(pop_weight[2]) : 18'd0);
+                  + (pop_event_valid[2] ? 18'(pop_weight[2]) : 18'd0) + 18'(|drop_return);
       if (rst_local) held <= '0;
       else           held <= held + 20'(taken) - 20'(returned);
       empty    <= !rst_local && held == 20'd0 && taken == 2'd0;
@@ -601,6 +609,7 @@ module router_top
     .push_ready(retry_push_ready),
     .pop_queue(retry_pop_queue), .pop_valid(retry_pop_valid), .pop_ready(retry_pop_ready),
     .pop_event, .pop_weight, .pop_event_valid,
+    .drop_return, .drop_queue,
     .saturated(retry_saturated),
     .sram_clk(sram_core_clk), .sram_rd_clk, .sram_arst,
     .sram_clk_out(sram_clk), .sram_addr, .sram_dq,
