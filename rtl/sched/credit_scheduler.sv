@@ -238,6 +238,7 @@ module credit_scheduler
 
   logic             refund_push, refund_pop, refund_valid;
   logic [8:0]       refund_head;
+  logic             refund_recheck, refund_push_recheck, is3_recheck;
   logic [PCW-1:0]   refund_count;
 
   logic             out_push;
@@ -914,6 +915,10 @@ module credit_scheduler
 
   assign refund_pop = is_refund_done;
 
+  // The refund in the issue lane is the FIFO head until it is done.
+  always_ff @(posedge clk)
+    is3_recheck <= refund_recheck;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pop_valid <= 1'b0;
@@ -1013,7 +1018,12 @@ module credit_scheduler
     rt_replay = rt2_valid && rt2_pop && !rt_void;
   end
 
-  assign refund_push = rt2_valid && rt_void;
+  // A drop marker that is not the last of its overflow retires nothing, so
+  // the issue lane, which cleared the queue's bit when it issued that pop, is
+  // asked through the refund FIFO to look at the queue again. It takes no
+  // credit back for it.
+  assign refund_push_recheck = rt2_pop && rt2_weight == 0 && rt2_event.code == CODE_RETRY_DROP;
+  assign refund_push         = rt2_valid && (rt_void || refund_push_recheck);
 
   always_ff @(posedge clk)
     if (rst || clearing) outstanding <= '0;
@@ -1029,8 +1039,10 @@ module credit_scheduler
   always_comb begin
     send_issue_data        = is_base;
     send_issue_data.issued = is_base.issued + IW'(is_issue);
-    send_issue_data.sent      = is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;
-    send_issue_data.sent_next = is_refund_done ? is_base.sent : is_base.sent_next + 1'b1;
+    send_issue_data.sent      = !is_refund_done ? is_base.sent_next
+                              : is3_recheck ? is_base.sent : is_base.sent - 1'b1;
+    send_issue_data.sent_next = !is_refund_done ? is_base.sent_next + 1'b1
+                              : is3_recheck ? is_base.sent_next : is_base.sent;
   end
 
   always_comb begin
@@ -1245,10 +1257,10 @@ module credit_scheduler
   end
 
   // REFUNDS
-  sched_fifo #(.WIDTH(9), .DEPTH(POP_LIMIT)) u_refund_fifo (
+  sched_fifo #(.WIDTH(10), .DEPTH(POP_LIMIT)) u_refund_fifo (
     .clk, .rst(rst || clearing),
-    .push(refund_push), .push_data(rt2_index),
-    .pop(refund_pop), .head(refund_head), .valid(refund_valid),
+    .push(refund_push), .push_data({refund_push_recheck, rt2_index}),
+    .pop(refund_pop), .head({refund_recheck, refund_head}), .valid(refund_valid),
     .count(refund_count)
   );
 
