@@ -967,6 +967,12 @@ module credit_scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (drop_push && !drop_pop && drop_waiting == DCW'(DROP_DEPTH))
+      $error("credit_scheduler: drop return FIFO overflow");
+`endif
+
   sched_fifo #(.WIDTH($bits(drop_sum_t)), .DEPTH(DROP_DEPTH)) u_drop_fifo (
     .clk, .rst(rst || clearing),
     .push(drop_push), .push_data(drop_acc),
