@@ -239,6 +239,7 @@ module credit_scheduler
   logic             refund_push, refund_pop, refund_valid;
   logic [8:0]       refund_head;
   logic             refund_recheck, refund_push_recheck, is3_recheck;
+  logic [DCW-1:0]   drop_waiting;        // drop return sums in the FIFO
   logic [PCW-1:0]   refund_count;
 
   logic             out_push;
@@ -943,7 +944,6 @@ module credit_scheduler
 
   drop_sum_t         drop_acc, drop_head;
   logic              drop_acc_valid, drop_head_valid, drop_push, drop_pop, drop_flush, flush_acc, drop_join;
-  logic [DCW-1:0]    drop_waiting;
   drop_sum_t         flush_sum;
 
   always_comb begin
