@@ -939,29 +939,40 @@ module credit_scheduler
   // never fills.
   typedef struct packed {
     logic [9:0] queue;
+    logic [8:0] index;
     logic [7:0] count;
   } drop_sum_t;
 
   drop_sum_t         drop_acc, drop_head;
   logic              drop_acc_valid, drop_head_valid, drop_push, drop_pop, drop_flush, flush_acc, drop_join;
   drop_sum_t         flush_sum;
+  logic              drop_seen;
+  logic [9:0]        drop_seen_queue;
+  logic [8:0]        drop_seen_index;
+
+  // the local index is formed here, off the path from the FIFO into the lane
+  always_ff @(posedge clk) begin
+    drop_seen       <= running && drop_return;
+    drop_seen_queue <= drop_queue;
+    drop_seen_index <= local_index(drop_queue);
+  end
 
   always_comb begin
     drop_flush = running && !pop_event_valid && (drop_head_valid || drop_acc_valid);
     drop_pop   = drop_flush && drop_head_valid;
     flush_acc  = drop_flush && !drop_head_valid;
     flush_sum  = drop_head_valid ? drop_head : drop_acc;
-    drop_join  = drop_acc_valid && !flush_acc && drop_acc.queue == drop_queue && drop_acc.count != 8'hFF;
-    drop_push  = running && drop_return && drop_acc_valid && !flush_acc && !drop_join;
+    drop_join  = drop_acc_valid && !flush_acc && drop_acc.queue == drop_seen_queue && drop_acc.count != 8'hFF;
+    drop_push  = running && drop_seen && drop_acc_valid && !flush_acc && !drop_join;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
       drop_acc_valid <= 1'b0;
-    end else if (drop_return) begin
+    end else if (drop_seen) begin
       drop_acc_valid <= 1'b1;
-      drop_acc       <= drop_join ? '{queue: drop_acc.queue, count: drop_acc.count + 1'b1}
-                                  : '{queue: drop_queue, count: 8'd1};
+      drop_acc       <= drop_join ? '{queue: drop_acc.queue, index: drop_acc.index, count: drop_acc.count + 1'b1}
+                                  : '{queue: drop_seen_queue, index: drop_seen_index, count: 8'd1};
     end else if (flush_acc) begin
       drop_acc_valid <= 1'b0;
     end
@@ -1001,7 +1012,7 @@ module credit_scheduler
       rt1_event       <= '0;
       rt1_event.queue <= flush_sum.queue;
       rt1_weight      <= 16'(flush_sum.count);
-      rt1_index       <= local_index(flush_sum.queue);
+      rt1_index       <= flush_sum.index;
     end
     rtr_pop    <= rt1_pop;
     rtr_event  <= rt1_event;
