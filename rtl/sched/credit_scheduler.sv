@@ -399,6 +399,8 @@ module credit_scheduler
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // credit after one more take
+    logic drop;              // backlog at or above its limit
+    logic drop_more;         // the same after one more push
     logic idle;              // nothing in flight
     logic empty;             // backlog 0
   } facts_t;
@@ -441,6 +443,8 @@ module credit_scheduler
     // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
     ev3_facts.credit_more <= ev_sent < ev_credit.grant
                           && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
+    ev3_facts.drop        <= ev_backlog >= BLW'(ev_push.backlog_limit);
+    ev3_facts.drop_more   <= ev_backlog + 1'b1 >= BLW'(ev_push.backlog_limit);
     ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
     ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
   end
@@ -465,7 +469,9 @@ module credit_scheduler
     ev_has_credit  = after_take ? ev3_facts.credit_more : ev3_facts.credit;
     // the drop and drain tests only feed registers, so they are formed here
     ev_backlog_now = ev3_backlog + BLW'(after_push);
-    ev_drop        = ev_backlog_now >= BLW'(ev_push_base.backlog_limit);
+    // The push ahead does not change the limit, because a configuration write is an
+    // operation of this lane and would sit between the two.
+    ev_drop        = after_push ? ev3_facts.drop_more : ev3_facts.drop;
     ev_short       = ev3_backlog < BLW'(DRAIN_BACKLOG);   // a heuristic, so the push ahead is ignored
 
     // An issue decided a cycle ago is too young for the facts. Its view was
