@@ -399,8 +399,6 @@ module credit_scheduler
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // credit after one more take
-    logic drop;              // backlog at or above its limit
-    logic drop_more;         // the same after one more push
     logic idle;              // nothing in flight
     logic empty;             // backlog 0
   } facts_t;
@@ -414,6 +412,8 @@ module credit_scheduler
   logic [1:0]  ev3_level;
   logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
   logic [15:0] ev3_returned_weight;
+  logic [15:0] ev3_limit, ev3_limit_less;   // backlog limit, and one less
+  logic        ev3_limit_zero;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -438,13 +438,14 @@ module credit_scheduler
                                                         : send_hold_valid && ev_take && send_hold_addr == ev2_index);
     ev3_returned_now    <= rt2_valid && rt2_event.queue == ev2_event.queue;
     ev3_returned_weight <= rt2_weight;
+    ev3_limit           <= ev_push.backlog_limit;
+    ev3_limit_less      <= ev_push.backlog_limit - 1'b1;
+    ev3_limit_zero      <= ev_push.backlog_limit == 16'd0;
 
     ev3_facts.credit      <= ev_sent < ev_credit.grant;
     // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
     ev3_facts.credit_more <= ev_sent < ev_credit.grant
                           && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
-    ev3_facts.drop        <= ev_backlog >= BLW'(ev_push.backlog_limit);
-    ev3_facts.drop_more   <= ev_backlog + 1'b1 >= BLW'(ev_push.backlog_limit);
     ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
     ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
   end
@@ -470,8 +471,10 @@ module credit_scheduler
     // the drop and drain tests only feed registers, so they are formed here
     ev_backlog_now = ev3_backlog + BLW'(after_push);
     // The push ahead does not change the limit, because a configuration write is an
-    // operation of this lane and would sit between the two.
-    ev_drop        = after_push ? ev3_facts.drop_more : ev3_facts.drop;
+    // operation of this lane and would sit between the two. Both compares start from
+    // registers and the push ahead only selects.
+    ev_drop        = after_push ? ev3_limit_zero || ev3_backlog >= BLW'(ev3_limit_less)
+                                : ev3_backlog >= BLW'(ev3_limit);
     ev_short       = ev3_backlog < BLW'(DRAIN_BACKLOG);   // a heuristic, so the push ahead is ignored
 
     // An issue decided a cycle ago is too young for the facts. Its view was
@@ -1062,10 +1065,9 @@ module credit_scheduler
   always_comb begin
     send_issue_data        = is_base;
     send_issue_data.issued = is_base.issued + IW'(is_issue);
-    send_issue_data.sent      = !is_refund_done ? is_base.sent_next
-                              : is3_recheck ? is_base.sent : is_base.sent - 1'b1;
-    send_issue_data.sent_next = !is_refund_done ? is_base.sent_next + 1'b1
-                              : is3_recheck ? is_base.sent_next : is_base.sent;
+    // a recheck refund takes nothing back, and its flag is an early register
+    send_issue_data.sent      = is_refund_done ? is_base.sent - 16'(!is3_recheck) : is_base.sent_next;
+    send_issue_data.sent_next = is_refund_done ? is_base.sent_next - 16'(!is3_recheck) : is_base.sent_next + 1'b1;
   end
 
   always_comb begin
