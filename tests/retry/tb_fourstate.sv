@@ -21,6 +21,8 @@ module tb_fourstate;
   wire  [2:0]   push_ready, pop_ready, pop_event_valid;
   wire  [191:0] pop_event;
   wire  [47:0]  pop_weight;
+  wire  [2:0]   drop_return;
+  wire  [9:0]   drop_queue;
   wire          saturated, cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost;
   wire          sram_clk_out, sram_we_n, sram_ce_n, sram_oe_n, sram_adv;
   wire  [18:0]  sram_addr;
@@ -28,7 +30,8 @@ module tb_fourstate;
 
   retry_store dut (
     .clk, .rst, .push_event, .push_drop, .push_valid, .push_ready,
-    .pop_queue, .pop_valid, .pop_ready, .pop_event, .pop_weight, .pop_event_valid, .saturated,
+    .pop_queue, .pop_valid, .pop_ready, .pop_event, .pop_weight, .pop_event_valid,
+    .drop_return, .drop_queue, .saturated,
     .sram_clk, .sram_rd_clk, .sram_arst,
     .sram_clk_out, .sram_addr, .sram_dq, .sram_we_n, .sram_ce_n, .sram_oe_n, .sram_adv,
     .cnt_drop, .cnt_ecc_corrected, .cnt_ecc_uncorrected, .cnt_lost,
@@ -80,6 +83,7 @@ module tb_fourstate;
   // CHECKS
   int passes, fails, unknown_pins, unknown_clock, unknown_core, unknown_answer;
   int pushed, popped, answered, out_of_order, words;
+  int returns, unknown_return, wrong_return;
 
   task automatic report(input string name, input bit ok, input string detail);
     if (ok) begin
@@ -109,7 +113,7 @@ module tb_fourstate;
   always @(posedge sram_clk) if (sram_ce_n === 1'b0) words++;
 
   always @(negedge clk)
-    if (core_started && (^{push_ready, pop_ready, pop_event_valid, saturated,
+    if (core_started && (^{push_ready, pop_ready, pop_event_valid, drop_return, saturated,
                            cnt_drop, cnt_ecc_corrected, cnt_ecc_uncorrected, cnt_lost}) === 1'bx) unknown_core++;
 
   always @(posedge clk) begin
@@ -119,6 +123,11 @@ module tb_fourstate;
         else if (pop_event[64*p +: 16] != 16'(answered)) out_of_order++;
         answered++;
       end
+    if (drop_return !== 3'b000 && (^drop_return) !== 1'bx) begin
+      if ((^drop_queue) === 1'bx) unknown_return++;
+      else if (drop_return != 3'b001 || drop_queue != 10'd6) wrong_return++;
+      returns++;
+    end
   end
 
   // TRAFFIC
@@ -153,6 +162,18 @@ module tb_fourstate;
     end
     @(negedge clk);
     pop_valid = '0;
+
+    // Four dropped pushes of queue 6, so the last three return their entries
+    push_drop[0] = 1'b1;
+    while (pushed < EVENTS + 4) begin
+      push_event[63:0] = {10'd6, 14'd7, 16'(pushed), 8'd1, 16'(pushed)};
+      push_valid[0]    = 1'b1;
+      #1;
+      if (push_ready[0] === 1'b1) pushed++;
+      @(negedge clk);
+    end
+    push_valid = '0;
+    push_drop  = '0;
     repeat (400) @(posedge clk);
 
     report("sram address and control", unknown_pins == 0, $sformatf("%0d unknown samples", unknown_pins));
@@ -161,6 +182,8 @@ module tb_fourstate;
     report("answers known and in order", unknown_answer == 0 && out_of_order == 0 && answered == EVENTS,
            $sformatf("%0d answers, %0d unknown, %0d out of order", answered, unknown_answer, out_of_order));
     report("traffic through the SRAM", words > 0, $sformatf("%0d SRAM words", words));
+    report("drop returns known and on their queue", returns == 3 && unknown_return == 0 && wrong_return == 0,
+           $sformatf("%0d returns, %0d unknown queues, %0d wrong", returns, unknown_return, wrong_return));
     $display("%0d passed, %0d failed", passes, fails);
     $finish;
   end

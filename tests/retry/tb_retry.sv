@@ -26,6 +26,8 @@ module tb_retry;
   logic   [2:0][15:0] pop_weight;
   logic   [2:0]       pop_event_valid;
   logic   [2:0]       pop_onchip;
+  logic   [2:0]       drop_return;
+  logic   [9:0]       drop_queue;
   logic saturated, sram_clk_out, sram_we_n, sram_ce_n, sram_oe_n, sram_adv;
   logic [18:0] sram_addr;
   wire  [35:0] sram_dq;
@@ -60,6 +62,10 @@ module tb_retry;
   int n_drop_markers, n_lost_markers, n_ecc_errors, n_corrected, n_empty;
   int drop_weight, lost_weight, n_full_markers;
   int pushes, pops_out;
+  int open_drop [1024];          // first drop of the overflow whose markers of 65,535 have begun, or -1
+  int kept_drops [1024][$];      // drops that kept their backlog entry, in order
+  int final_drops [1024][$];     // first drops named by the last marker of their overflow
+  int n_drops, n_drop_returns;
   int seq_next [1024];
   int trace_q = -1;
   longint uid;
@@ -68,7 +74,11 @@ module tb_retry;
     for (int q = 0; q < 1024; q++) begin
       ref_fifo[q].delete();
       backlog[q] = 0; inflight[q] = 0; budget[q] = 0; seq_next[q] = 0;
+      open_drop[q] = -1;
+      kept_drops[q].delete();
+      final_drops[q].delete();
     end
+    n_drops = 0; n_drop_returns = 0;
     n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
     drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
@@ -104,20 +114,31 @@ module tb_retry;
     inflight[q]--;
     if (int'(w) > backlog[q]) fail($sformatf("queue %0d weight %0d above backlog %0d", q, w, backlog[q]));
     backlog[q] -= int'(w);
+
+    // Drop markers carry the count and return only the first drop's entry, with the last marker.
+    if (e.code == CODE_RETRY_DROP) begin
+      n_drop_markers++; drop_weight += int'(e.data);
+      if (e.data == 16'hFFFF) n_full_markers++;
+      if (budget[q] + int'(e.data) != ref_fifo[q].size() && ref_fifo[q].size() < int'(e.data))
+        fail("drop marker count above what is left");
+      if (w > 1) fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
+      if (w == 0 && e.data != 16'hFFFF)
+        fail($sformatf("queue %0d drop marker of %0d has weight 0", q, e.data), "marker_weight");
+      if (open_drop[q] >= 0 && int'(e.seq) != open_drop[q])
+        fail($sformatf("queue %0d drop marker of seq %0d inside the overflow of seq %0d", q, e.seq, open_drop[q]),
+             "marker_weight");
+      open_drop[q] = w == 0 ? int'(e.seq) : -1;
+      if (w == 1) final_drops[q].push_back(int'(e.seq));
+      budget[q] += int'(e.data);
+      return;
+    end
     if (w == 0) begin
       n_empty++;
       return;
     end
-    if (e.code == CODE_RETRY_DROP || e.code == CODE_RETRY_LOST) begin
+    if (e.code == CODE_RETRY_LOST) begin
       if (e.data != w) fail($sformatf("marker data %0d weight %0d", e.data, w));
-      if (e.code == CODE_RETRY_DROP) begin
-        n_drop_markers++; drop_weight += int'(w);
-        if (w == 16'hFFFF) n_full_markers++;
-        if (budget[q] + int'(w) != ref_fifo[q].size() && ref_fifo[q].size() < int'(w))
-          fail("drop marker weight above what is left");
-      end else begin
-        n_lost_markers++; lost_weight += int'(w);
-      end
+      n_lost_markers++; lost_weight += int'(w);
       budget[q] += int'(w);
       return;
     end
@@ -145,7 +166,7 @@ module tb_retry;
   int  pop_queues  [$];
   int  push_percent;
   bit  drop_mode;
-  int  drop_queue;
+  int  dropping_queue;
   int  inflight_limit = 8;
   bit  hold_valid;
   int  first_pop_cycle;
@@ -173,7 +194,7 @@ module tb_retry;
         int q;
         q = cand[$urandom_range(0, cand.size() - 1)];
         push_event[p] = make_event(q);
-        push_drop[p]  = drop_mode && q == drop_queue;
+        push_drop[p]  = drop_mode && q == dropping_queue;
         push_share[p] = (share_queues.find(x) with (x == q)).size() != 0;
         push_valid[p] = 1'b1;
       end
@@ -223,6 +244,55 @@ module tb_retry;
   always @(posedge clk) begin
     if (cnt_ecc_corrected) n_corrected++;
   end
+
+  // DROP RETURNS
+  // A drop decided in one cycle shows its return, if it has one, in the next.
+  // Whether it should have one is judged from the markers: only the drops that
+  // the last marker of an overflow names keep their entry.
+  bit drop_pending;
+  int drop_pending_queue, drop_pending_seq;
+  always @(negedge clk) begin
+    if (rst) begin
+      drop_pending = 0;
+      if (drop_return != 0) fail("drop return in reset", "drop_return");
+    end else begin
+      if (drop_pending) begin
+        int q;
+        q = drop_pending_queue;
+        if (drop_return == 0) kept_drops[q].push_back(drop_pending_seq);
+        else if (drop_return != 3'(1 << (q % 3)) || int'(drop_queue) != q)
+          fail($sformatf("drop of queue %0d returned as %b for queue %0d", q, drop_return, drop_queue), "drop_return");
+        else begin
+          n_drop_returns++;
+          backlog[q]--;
+        end
+      end else if (drop_return != 0) begin
+        fail($sformatf("drop return %b for queue %0d without a drop", drop_return, drop_queue), "drop_return");
+      end
+      drop_pending = dut.push_dropped;
+      drop_pending_queue = int'(dut.push_2.ev.queue);
+      drop_pending_seq = int'(dut.push_2.ev.seq);
+      if (drop_pending) n_drops++;
+    end
+  end
+
+  // Every drop that kept its entry is named by the last marker of its overflow, in order, except
+  // the first drop of an overflow that is still open.
+  task automatic check_kept_drops(input bit closed);
+    for (int q = 0; q < 1024; q++) begin
+      int extra;
+      extra = kept_drops[q].size() - final_drops[q].size();
+      for (int i = 0; i < final_drops[q].size() && i < kept_drops[q].size(); i++)
+        if (final_drops[q][i] != kept_drops[q][i]) begin
+          fail($sformatf("queue %0d: the last marker names seq %0d, the drop that kept its entry was seq %0d", q,
+                         final_drops[q][i], kept_drops[q][i]), "drop_return");
+          break;
+        end
+      if (extra < 0 || extra > (closed ? 0 : 1))
+        fail($sformatf("queue %0d: %0d drops kept their entry, %0d overflows closed", q, kept_drops[q].size(),
+                       final_drops[q].size()), "drop_return");
+    end
+  endtask
 
   int bus_words, write_words;
   always @(posedge sram_clk) if (!sram_ce_n) bus_words++;
@@ -353,9 +423,11 @@ module tb_retry;
       if (ref_fifo[q].size() != budget[q])
         fail($sformatf("queue %0d reference holds %0d, markers owe %0d", q, ref_fifo[q].size(), budget[q]));
     end
+    check_kept_drops(1);
   endtask
 
   task automatic finish_test(input string name);
+    check_kept_drops(0);
     if (contention != 0)
       fail($sformatf("%0d times the part and the FPGA drove the data pins at once", contention), "contention");
     contention = 0;
@@ -460,7 +532,7 @@ module tb_retry;
     core_reset();
     // limit drop on one queue, then no free block at all
     drop_mode = 1;
-    drop_queue = 20;
+    dropping_queue = 20;
     push_queues = '{20};
     push_percent = 100;
     wait_cycles(50);
@@ -468,6 +540,8 @@ module tb_retry;
     drain(2000);
     if (n_drop_markers != 1 || drop_weight != pushes) fail($sformatf("limit drop marker %0d weight %0d of %0d",
                                                                       n_drop_markers, drop_weight, pushes));
+    if (n_drops != pushes || n_drop_returns != pushes - 1)
+      fail($sformatf("%0d pushes, %0d drops, %0d returned at once", pushes, n_drops, n_drop_returns), "drop_return");
     drop_mode = 0;
     clear_model();
     push_queues = '{30, 31, 32};
@@ -495,7 +569,7 @@ module tb_retry;
     drain(20000);
     // limit drops while the same queue is popped, markers meet drops in flight
     drop_mode = 1;
-    drop_queue = 21;
+    dropping_queue = 21;
     push_queues = '{21, 24};
     pop_queues = '{21, 24};
     push_percent = 60;
@@ -515,7 +589,7 @@ module tb_retry;
   task automatic test_split_marker();
     core_reset();
     drop_mode = 1;
-    drop_queue = 50;
+    dropping_queue = 50;
     push_queues = '{50};
     push_percent = 100;
     while (pushes < 131102) @(posedge clk);
@@ -533,13 +607,17 @@ module tb_retry;
     idle_traffic();
     drain(4000);
     if (drop_weight != pushes) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
+    $display("  %0d drops, %0d of them returned at once", n_drops, n_drop_returns);
+    if (n_drop_returns != n_drops - final_drops[50].size())
+      fail($sformatf("%0d drops in %0d overflows, %0d returned at once", n_drops, final_drops[50].size(),
+                     n_drop_returns), "drop_return");
     // 131,070 drops leave 65,534 + 1 in the low half after the first marker,
     // one short of the carry, which the all-ones test must see exactly
     begin
       int p0, m0, w0;
       p0 = pushes; m0 = n_drop_markers; w0 = drop_weight;
       drop_mode = 1;
-      drop_queue = 51;
+      dropping_queue = 51;
       push_queues = '{51};
       push_percent = 100;
       while (pushes - p0 < 131070) @(posedge clk);
