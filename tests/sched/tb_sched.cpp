@@ -64,7 +64,7 @@ struct StoreEntry {
   Event ev;
   bool marker;
   uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
-  uint32_t reported;   // weight of the markers of 65,535 already returned
+  uint32_t reported;   // drops in the markers of 65,535 already returned
 };
 
 static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
@@ -113,6 +113,8 @@ struct Bench {
   bool pop_ready_enable = true;
   std::deque<std::pair<uint64_t, int>> consume_line;
   int consume_delay = 6;
+  uint64_t consume_period[1024] = {};   // nonzero: the DPU takes one event of the queue per period
+  uint64_t consume_next[1024] = {};
   int credit_period = 4;
   int refresh_pointer = 0;
   bool credits_enabled = true;
@@ -120,9 +122,16 @@ struct Bench {
   double out_tokens = 0;
 
   // retry store, which drops every push of a queue from its first drop
-  // until the drop marker is popped, as the RTL store does
+  // until the last drop marker is popped, as the RTL store does
   std::deque<StoreEntry> store[1024];
   bool overflow[1024] = {};
+  uint64_t overflow_drops[1024] = {};   // drops of the open overflow, past the count limit too
+
+  // Every drop after the first of an overflow gives its backlog entry back,
+  // as the store's drop_return does a few cycles after the push.
+  std::deque<std::pair<uint64_t, int>> drop_returns;
+  int drop_return_delay = 4;
+  uint64_t drop_returns_sent = 0;
   size_t store_room = SIZE_MAX;   // entries of all queues together
   size_t stored = 0;
   std::deque<Response> responses;
@@ -160,6 +169,16 @@ struct Bench {
     if (errors.size() < 8) errors.push_back(std::string(buf) + " at cycle " + std::to_string(cycle));
   }
 
+  // A simulation error of the DUT ($error) fails the running test.
+  int sim_errors = Verilated::threadContextp()->errorCount();
+  void check_sim_errors() {
+    int count = Verilated::threadContextp()->errorCount();
+    if (count != sim_errors) {
+      sim_errors = count;
+      fail("simulation error in the DUT");
+    }
+  }
+
   void fail_unaccounted(long missing, const std::string &text) {
     note_check("unaccounted=" + std::to_string(missing));
     if (errors.size() < 8) errors.push_back(text + " at cycle " + std::to_string(cycle));
@@ -181,12 +200,16 @@ struct Bench {
       waiting[q] = 0;
       store[q].clear();
       overflow[q] = false;
+      overflow_drops[q] = 0;
+      consume_period[q] = consume_next[q] = 0;
       markers[q].clear();
       in_flight[q] = 0;
       queue_latency[q] = 0;
       pool_answer[q] = false;
     }
     answers_held = false;
+    drop_returns.clear();
+    drop_returns_sent = 0;
     consume_line.clear();
     responses.clear();
     pop_order.clear();
@@ -248,6 +271,13 @@ struct Bench {
       dut->pop_weight = responses[answer].weight;
       dut->pop_event_valid = 1;
     }
+    dut->drop_return = 0;
+    if (!drop_returns.empty() && drop_returns.front().first <= cycle) {
+      dut->drop_return = 1;
+      dut->drop_queue = drop_returns.front().second;
+      drop_returns.pop_front();
+      drop_returns_sent++;
+    }
 
     // outbound
     out_tokens = std::min(out_tokens + out_rate, 2.0);
@@ -300,9 +330,11 @@ struct Bench {
       }
       if (drop) {
         drops++;
+        overflow_drops[e.queue]++;
         if (overflow[e.queue]) {
           uint32_t &count = store[e.queue].back().count;
           if (count < DROP_COUNT_MAX) count++;
+          drop_returns.push_back({cycle + drop_return_delay, e.queue});
         } else {
           StoreEntry m{e, true, 1, 0};
           m.ev.code = CODE_RETRY_DROP;
@@ -334,15 +366,17 @@ struct Bench {
         // A count above 65,535 leaves in markers of 65,535, and the queue
         // keeps dropping until the last of them.
         StoreEntry &en = store[q].front();
+        // Only the last marker returns a backlog entry, that of the first drop.
         uint32_t left = en.count - en.reported;
-        uint16_t weight = left > 0xFFFF ? 0xFFFF : left;
+        uint16_t count = left > 0xFFFF ? 0xFFFF : left;
         marker_continues[q].push_back(en.reported != 0);
         r.ev = en.ev;
-        r.ev.data = weight;
-        r.weight = weight;
-        en.reported += weight;
+        r.ev.data = count;
+        r.weight = left <= 0xFFFF;
+        en.reported += count;
         if (left <= 0xFFFF) {
           overflow[q] = false;
+          overflow_drops[q] = 0;
           store[q].pop_front();
           stored--;
         }
@@ -372,11 +406,20 @@ struct Bench {
     while (!consume_line.empty() && consume_line.front().first <= cycle) {
       int q = consume_line.front().second;
       consume_line.pop_front();
-      if (held[q]) waiting[q]++;
+      if (held[q] || consume_period[q]) waiting[q]++;
       else consumed[q]++;
     }
-    for (int q = GROUP; q < 1024; q += 3)
-      if (!held[q] && waiting[q]) { consumed[q] += waiting[q]; waiting[q] = 0; }
+    for (int q = GROUP; q < 1024; q += 3) {
+      if (held[q] || !waiting[q]) continue;
+      if (!consume_period[q]) {
+        consumed[q] += waiting[q];
+        waiting[q] = 0;
+      } else if (cycle >= consume_next[q]) {
+        consumed[q]++;
+        waiting[q]--;
+        consume_next[q] = cycle + consume_period[q];
+      }
+    }
   }
 
   int trace = getenv("TB_TRACE") ? atoi(getenv("TB_TRACE")) : -1;
@@ -439,6 +482,7 @@ struct Bench {
     sample();
     dut->clk = 1;
     dut->eval();
+    check_sim_errors();
     cycle++;
   }
 
@@ -476,6 +520,7 @@ struct Bench {
       sample();
       dut->clk = 1;
       dut->eval();
+      check_sim_errors();
       cycle++;
       if (done) {
         dut->qcfg_valid = 0;
@@ -491,7 +536,7 @@ struct Bench {
   void run(int cycles) { for (int i = 0; i < cycles; i++) tick(); }
 
   bool drained() {
-    if (!source[0].empty() || !source[1].empty() || !responses.empty()) return false;
+    if (!source[0].empty() || !source[1].empty() || !responses.empty() || !drop_returns.empty()) return false;
     for (int q = GROUP; q < 1024; q += 3)
       if (next_item[q] != items[q].size() || !markers[q].empty()) return false;
     return true;
@@ -752,8 +797,9 @@ static void test_backlog_limit(Bench &b) {
   for (int i = 0; i < 20; i++) { b.offer(i & 1, q); b.tick(); }
   b.run(100);
   uint64_t r = b.config(q, false, 0, 0, 0);
-  if (b.backlog_of(r) != 20) b.fail("backlog %d, expected 20", b.backlog_of(r));
+  if (b.backlog_of(r) != 6) b.fail("backlog %d, expected 5 stored and 1 for the overflow", b.backlog_of(r));
   if (b.drops != 15) b.fail("%lu drops, expected 15", (unsigned long)b.drops);
+  if (b.drop_returns_sent != 14) b.fail("%lu drop returns, expected 14", (unsigned long)b.drop_returns_sent);
   if (!((r >> 8) & 1)) b.fail("backlog limit flag not set");
   b.config(q, true, 100, 0, 5);
   b.drain(3000);
@@ -767,12 +813,8 @@ static void test_backlog_limit(Bench &b) {
   if (b.direct_seen != before + 1) b.fail("queue did not return to the direct path after the marker");
 }
 
-// One queue without credit takes events at 55.6 M/s, far beyond its backlog
-// limit, and is then given credit. Every event offered must leave, or be
-// counted in the weight of a drop marker.
-static uint64_t held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
-  b.config(q, true, 16, 0, 20);
-  b.held[q] = true;
+// Offers events of q on slice 0 at the given rate until it has had the given number.
+static void feed(Bench &b, int q, uint64_t events, double rate) {
   double acc = 0;
   while (b.offered[q] < events) {
     acc += rate;
@@ -780,30 +822,39 @@ static uint64_t held_backlog_round(Bench &b, int q, uint64_t events, double rate
     b.tick();
   }
   while (!b.source[0].empty()) b.tick();
-  b.run(100);
-  uint64_t r = b.config(q, false, 0, 0, 0);
-  if (b.backlog_of(r) != 0xFFFF) b.fail("backlog read %d, expected the saturated 65535", b.backlog_of(r));
-  b.held[q] = false;
-  for (int i = 0; i < 20000 && b.events_out[q] + b.drop_weight[q] < b.offered[q]; i++) b.tick();
-  b.run(200);
-  uint64_t accounted = b.events_out[q] + b.drop_weight[q];
-  printf("  held past %lu: %lu offered, %lu delivered, %lu in drop markers, %ld not accounted for\n",
-         (unsigned long)events, (unsigned long)b.offered[q], (unsigned long)b.events_out[q],
-         (unsigned long)b.drop_weight[q], long(b.offered[q]) - long(accounted));
-  if (accounted != b.offered[q]) {
-    char text[200];
-    snprintf(text, sizeof text, "q%d: %lu events offered, %lu delivered and %lu in drop markers", q,
-             (unsigned long)b.offered[q], (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
-    b.fail_unaccounted(long(b.offered[q]) - long(accounted), text);
-  }
-  return accounted;
 }
 
-static void test_held_past_16_bits(Bench &b) {
-  start(b);
-  int q = queue_of(150);
-  held_backlog_round(b, q, 70000, 55.6 / 90.0);
-  if (!b.errors.empty()) return;
+// Waits until every event of q has left or been counted in a drop marker, or
+// until the store has nothing left for q. Events that no marker counts are
+// reported, and then written off so that later checks of the queue can go on.
+static void account(Bench &b, int q, const char *label, uint64_t bound = 100000) {
+  uint64_t quiet = 0, last = 0;
+  for (uint64_t i = 0; i < bound; i++) {
+    uint64_t accounted = b.events_out[q] + b.drop_weight[q];
+    if (accounted == b.offered[q]) break;
+    if (accounted != last) { last = accounted; quiet = 0; }
+    if (b.store[q].empty() && ++quiet > 20000) break;
+    b.tick();
+  }
+  b.run(200);
+  uint64_t accounted = b.events_out[q] + b.drop_weight[q];
+  printf("  %s: %lu offered, %lu delivered, %lu in drop markers, %ld not accounted for\n", label,
+         (unsigned long)b.offered[q], (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q],
+         long(b.offered[q]) - long(accounted));
+  if (accounted == b.offered[q]) return;
+  char text[200];
+  snprintf(text, sizeof text, "q%d: %lu events offered, %lu delivered and %lu in drop markers", q,
+           (unsigned long)b.offered[q], (unsigned long)b.events_out[q], (unsigned long)b.drop_weight[q]);
+  b.fail_unaccounted(long(b.offered[q]) - long(accounted), text);
+  for (size_t &n = b.next_item[q]; n < b.items[q].size(); n++)
+    if (!b.items[q][n].dropped) {
+      b.fail("q%d seq%d was stored and never left", q, b.items[q][n].ev.seq);
+      break;
+    }
+}
+
+// The backlog is back to zero and the next event goes direct.
+static void check_direct_again(Bench &b, int q) {
   b.drain(2000);
   b.run(50);
   uint64_t r = b.config(q, false, 0, 0, 0);
@@ -814,18 +865,187 @@ static void test_held_past_16_bits(Bench &b) {
   if (b.direct_seen != before + 1) b.fail("queue did not return to the direct path after the markers");
 }
 
-// Past a backlog of 2^20 - 1 the scheduler discards an event without a
-// push, so this accounting fails by the events beyond the cap.
+// One queue with credit limit 16 and backlog limit 20 is held by the DPU while
+// its events arrive, far beyond the backlog limit, and is then given credit.
+// Every event offered must leave or be counted in a drop marker. While the
+// queue is held its backlog is the stored events and one entry for the overflow.
+static void held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
+  b.config(q, true, 16, 0, 20);
+  b.held[q] = true;
+  feed(b, q, events, rate);
+  b.run(100);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.backlog_of(r) != b.store[q].size())
+    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), b.store[q].size() - 1);
+  b.held[q] = false;
+  std::string label = "held for " + std::to_string(events);
+  account(b, q, label.c_str());
+}
+
+static void test_held_past_16_bits(Bench &b) {
+  start(b);
+  int q = queue_of(150);
+  held_backlog_round(b, q, 70000, 55.6 / 90.0);
+  if (!b.errors.empty()) return;
+  check_direct_again(b, q);
+}
+
+// A queue without credit and with backlog limit 65,535 stores 65,535 events
+// and drops the next, so its backlog passes 16 bits and the read saturates.
+static void test_backlog_past_16_bits(Bench &b) {
+  start(b);
+  int q = queue_of(157);
+  b.config(q, true, 0, 0, 0xFFFF);
+  feed(b, q, 0xFFFF + 4, 1.0);
+  b.run(100);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  if (b.store[q].size() != 0x10000) b.fail("the store holds %zu entries of q%d, expected 65,536", b.store[q].size(), q);
+  if (b.backlog_of(r) != 0xFFFF) b.fail("backlog read %d, expected the saturated 65535", b.backlog_of(r));
+  b.config(q, true, 64, 0, 0xFFFF);
+  b.drain(400000);
+  check_direct_again(b, q);
+}
+
+// 990,000 and 1,000,000 events at 55.6 M/s
+static void test_held_990000(Bench &b) {
+  start(b);
+  int q = queue_of(154);
+  held_backlog_round(b, q, 990000, 55.6 / 90.0);
+  check_direct_again(b, q);
+}
+
+static void test_held_1000000(Bench &b) {
+  start(b);
+  int q = queue_of(155);
+  held_backlog_round(b, q, 1000000, 55.6 / 90.0);
+  check_direct_again(b, q);
+}
+
+// The 16 direct and 20 stored events and then exactly 2^20 - 1 drops, all of
+// which the store counts.
+static void test_held_to_store_limit(Bench &b) {
+  start(b);
+  int q = queue_of(156);
+  held_backlog_round(b, q, 36 + DROP_COUNT_MAX, 1.0);
+  if (b.drops != DROP_COUNT_MAX) b.fail("%lu drops, expected %u", (unsigned long)b.drops, DROP_COUNT_MAX);
+  check_direct_again(b, q);
+}
+
+// 3,965 drops past the store's count of 2^20 - 1 are in no drop marker. The
+// backlog must still return to zero.
 static void test_held_past_cap(Bench &b) {
   start(b);
   int q = queue_of(151);
   held_backlog_round(b, q, (1u << 20) + 4000, 1.0);
+  check_direct_again(b, q);
 }
 
-// A held queue comes within 4,000 of the cap (2^20 - 2^16 - 1). Events keep
-// coming at 55.6 M/s once credit is given, and the store keeps dropping until
-// its last marker while each marker of 65,535 lets the scheduler push again.
-// Every event must be accounted for and the backlog must return to zero.
+// A held queue overflows, and then the DPU returns one credit a millisecond
+// while the queue's events keep arriving at 55.6 M/s, so its markers of
+// 65,535 return while the overflow goes on. The overflow passes the store's
+// count of 2^20 - 1 by 1,000 drops, which no marker counts. The backlog must
+// still return to zero, so a close marker of the queue leaves and the queue
+// goes direct again.
+static void test_held_slow_markers(Bench &b) {
+  start(b);
+  int q = queue_of(153);
+  const uint64_t millisecond = 90000, kept = 17, past = 1000;
+  double rate = 55.6 / 90.0;
+  b.config(q, true, 16, 0, 1);
+  b.held[q] = true;
+  feed(b, q, 800000, rate);
+  b.held[q] = false;
+  b.consume_period[q] = millisecond;
+  uint64_t slow_start = b.cycle;
+  feed(b, q, kept + DROP_COUNT_MAX + past, rate);
+  uint64_t during = b.drop_weight[q];
+  printf("  slow markers: %.1f ms of traffic after the first credit, %lu drops counted in markers meanwhile\n",
+         double(b.cycle - slow_start) / millisecond, (unsigned long)during);
+  if (during < 2 * 0xFFFF) b.fail("only %lu drops returned in markers while events arrived", (unsigned long)during);
+  for (uint64_t i = 0; i < 20 * millisecond && !b.store[q].empty(); i++) b.tick();
+  if (b.drops != DROP_COUNT_MAX + past) b.fail("%lu drops, expected %lu", (unsigned long)b.drops,
+                                               (unsigned long)(DROP_COUNT_MAX + past));
+  printf("  slow markers: the last marker popped %.1f ms after the first credit\n",
+         double(b.cycle - slow_start) / millisecond);
+  b.consume_period[q] = 0;
+  account(b, q, "slow markers");
+  b.offer(0, q, CODE_CLOSE_MARKER);
+  b.drain(2000);
+  if (b.markers_out != 1) b.fail("the close marker of q%d did not leave", q);
+  check_direct_again(b, q);
+}
+
+// Twelve held queues overflow together with their events interleaved, so
+// that nearly every drop return is for another queue than the one before,
+// while a queue with a deep backlog replays every cycle. Then one held queue
+// drops alone, so that its returns are summed. The drop returns take only the
+// cycles that the replays leave, and the drop return FIFO must not overflow.
+static void test_overflow_together(Bench &b) {
+  start(b);
+  int replaying = queue_of(160);
+  std::vector<int> held;
+  for (int k = 161; k < 173; k++) held.push_back(queue_of(k));
+  b.store_latency = 1;
+  b.config(replaying, true, 0, 0, 60000);
+  for (int i = 0; i < 40000; i++) { b.offer(i & 1, replaying); b.tick(); }
+  while (!b.source[0].empty() || !b.source[1].empty()) b.tick();
+  for (int q : held) {
+    b.config(q, true, 2, 1, 2);
+    b.held[q] = true;
+  }
+  b.config(replaying, true, 8000, 0, 60000);
+  b.run(300);
+
+  std::uniform_real_distribution<double> u(0, 1);
+  struct Window { uint64_t cycles, replays, returns; };
+  auto measure = [&](const char *name, double out_rate, int cycles, int sources, double rate) {
+    b.out_rate = out_rate;
+    b.run(500);
+    Window w{uint64_t(cycles), b.delivered[replaying], b.drop_returns_sent};
+    int next = 0;
+    for (int i = 0; i < cycles; i++) {
+      for (int s = 0; s < 2; s++)
+        if (sources && u(b.rng) < rate) b.offer(s, held[next++ % sources]);
+      b.tick();
+    }
+    w.replays = b.delivered[replaying] - w.replays;
+    w.returns = b.drop_returns_sent - w.returns;
+    printf("  overflow together, %s: %.3f replays a cycle, %lu drop returns in %lu cycles\n", name,
+           double(w.replays) / w.cycles, (unsigned long)w.returns, (unsigned long)w.cycles);
+    return w;
+  };
+
+  // The return lane is busy with replays, so each drop return that is not
+  // summed takes a cycle from them. Together they must fill the lane.
+  measure("alone", 1.0, 3000, 0, 0);
+  Window together = measure("twelve held queues", 1.0, 8000, int(held.size()), 0.3);
+  if (together.replays + together.returns < 0.95 * together.cycles)
+    b.fail("replays and drop returns took %lu of %lu return lane cycles", (unsigned long)(together.replays + together.returns),
+           (unsigned long)together.cycles);
+  measure("one held queue", 1.0, 4000, 1, 0.3);
+
+  // At the 22.2 M/s of an event link, with the rest of 55.6 M/s dropped
+  const double link = 22.2 / 90.0;
+  Window link_alone = measure("alone at the link rate", link, 4000, 0, 0);
+  Window link_together = measure("twelve held queues at the link rate", link, 8000, int(held.size()), (55.6 - 22.2) / 90.0 / 2);
+  if (link_together.replays < 0.95 * link_alone.replays * link_together.cycles / link_alone.cycles)
+    b.fail("the replaying queue kept %lu of %lu replays", (unsigned long)link_together.replays,
+           (unsigned long)(link_alone.replays * link_together.cycles / link_alone.cycles));
+  if (b.store[replaying].empty()) b.fail("the replaying queue ran out of backlog");
+  b.out_rate = 1.0;
+  for (int q : held) b.held[q] = false;
+  b.config(replaying, true, 8000, 0, 60000);
+  b.drain(200000);
+  b.run(100);
+  for (int q : held) {
+    uint64_t r = b.config(q, false, 0, 0, 0);
+    if (b.backlog_of(r) != 0) b.fail("q%d backlog %d left", q, b.backlog_of(r));
+  }
+}
+
+// A held queue takes 2^20 - 2^16 - 1 - 4,000 events. Events keep coming at
+// 55.6 M/s once credit is given, and the store keeps dropping until its last
+// marker. Every event must be accounted for and the backlog must return to zero.
 static void test_held_to_cap_then_traffic(Bench &b) {
   start(b);
   int q = queue_of(152);
@@ -913,6 +1133,7 @@ static void test_reset(Bench &b) {
     b.sample();
     b.dut->clk = 1;
     b.dut->eval();
+    b.check_sim_errors();
     b.cycle++;
     waited++;
   }
@@ -1355,6 +1576,8 @@ static void test_drain_held(Bench &b) {
 // ============================================================
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
+  // An $error would stop the whole run. It is counted instead and fails the test that raised it.
+  Verilated::threadContextp()->fatalOnError(false);
   const char *only = nullptr;
   for (int i = 1; i < argc; i++)
     if (!strncmp(argv[i], "+test=", 6)) only = argv[i] + 6;
@@ -1371,7 +1594,13 @@ int main(int argc, char **argv) {
       {"lower_level_replay", test_lower_level_replay},
       {"backlog_limit_marker", test_backlog_limit},
       {"held_past_16_bits", test_held_past_16_bits},
+      {"backlog_past_16_bits", test_backlog_past_16_bits},
+      {"held_to_store_limit", test_held_to_store_limit},
       {"held_past_cap", test_held_past_cap},
+      {"held_990000", test_held_990000},
+      {"held_1000000", test_held_1000000},
+      {"held_slow_markers", test_held_slow_markers},
+      {"overflow_together", test_overflow_together},
       {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
       {"hot_queue_recovery", test_hot_recovery},
       {"drain_input", test_drain_input},
