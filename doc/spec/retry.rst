@@ -582,11 +582,11 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a marker of weight w allows w later reference events to be skipped, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants six faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle) and passes only if run.sh fails on each.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped and a drop marker as many as its count, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops named by the last markers of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants six faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle) and passes only if run.sh fails on each.
 
 The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
 
-tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and runs it in Icarus from time zero, with every input known. It checks that address and control are known at the middle of every sram_clk cycle from the first edge, the SRAM clock pin from the first edge of sram_rd_clk, and the core control outputs from the first clk edge, all while reset is still asserted, and that 1,200 events pushed to one queue, the last of them through the SRAM, come back known and in order. tests/retry/pack.sh packs the synthesized router with the pin constraints and checks every SRAM pin's cell in the packed netlist (tests/retry/pack_check.py).
+tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and runs it in Icarus from time zero, with every input known. It checks that address and control are known at the middle of every sram_clk cycle from the first edge, the SRAM clock pin from the first edge of sram_rd_clk, and the core control outputs from the first clk edge, all while reset is still asserted, and that 1,200 events pushed to one queue, the last of them through the SRAM, come back known and in order. drop_return is checked with the core control outputs, and four dropped pushes of another queue must then give three drop returns with that queue known in drop_queue. tests/retry/pack.sh packs the synthesized router with the pin constraints and checks every SRAM pin's cell in the packed netlist (tests/retry/pack_check.py).
 
 .. list-table::
    :header-rows: 1

@@ -347,7 +347,7 @@ Parameters
 Verification
 ------------
 
-The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the drop marker is popped, as the retry store does, and like the store it stops the drop count at 2^20 - 1 and returns a count above 65,535 in markers of 65,535, dropping on until the last of them. It can be given a limit on the entries it holds, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test.
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push. Like the store, the model stops the drop count at 2^20 - 1 and returns a count above 65,535 in markers of 65,535 with weight 0, dropping on until the last marker, which has weight 1. It can be given a limit on the entries it holds, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
 
 run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level). It counts a listed miss (tests/known_misses.txt) as a failure, but only other failures set its exit status, so a planted fault is caught only by a test that passes on the tree.
 
@@ -386,16 +386,34 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - the backlog replays within 1.25 times the time that one queue needs alone (MAX_INFLIGHT replays per 21 cycles)
    * - backlog_limit_marker
      - 20 events without credit, backlog limit 5
-     - 15 drops, one marker of weight 15, backlog 0 after it, back to direct
+     - 15 drops and 14 drop returns, backlog 6 (5 stored and the overflow), one marker of 15, backlog 0 after it, back to direct
+   * - backlog_past_16_bits
+     - 65,539 events at one per cycle to a queue without credit and with backlog limit 65,535, then credit
+     - the backlog read gives 0xFFFF at a backlog of 65,536, every event accounted for, backlog 0 afterwards, back to direct
    * - held_past_16_bits
      - 70,000 events at 55.6 / 90 per cycle to a queue without credit (limit 16, backlog limit 20), then credit
-     - the backlog read gives 0xFFFF, the events sent and the drop marker weights add up to the events offered, backlog 0 afterwards, back to direct
+     - the backlog read equals the stored events plus one for the overflow, the events sent and the drop marker counts add up to the events offered, backlog 0 afterwards, back to direct
+   * - held_to_store_limit
+     - as held_past_16_bits with 36 + 2^20 - 1 events at one per cycle, so the overflow has exactly 2^20 - 1 drops
+     - as held_past_16_bits
+   * - marker_recheck
+     - 20 + 65,545 events at one per cycle to a queue without credit (backlog limit 20), then credit by a configuration write with no credit messages, store latency 40
+     - both drop markers leave, backlog 0, the sent count equals the events at the DPU
    * - held_past_cap
-     - 2^20 + 4,000 events at one per cycle to a queue without credit (limit 16, backlog limit 20), then credit
-     - as held_past_16_bits. It fails by the 69,521 events discarded at the cap and is a listed miss
+     - as held_past_16_bits with 2^20 + 4,000 events at one per cycle
+     - as held_past_16_bits. It fails by the 3,965 drops past the store's count of 2^20 - 1 and is a listed miss for them
+   * - held_990000, held_1000000
+     - as held_past_16_bits with 990,000 and 1,000,000 events
+     - as held_past_16_bits
+   * - held_slow_markers
+     - a queue without credit (limit 16, backlog limit 1) takes 800,000 events at 55.6 / 90 per cycle. The DPU then takes one event a millisecond (90,000 cycles) while 249,592 more events arrive at the same rate, so the overflow has 1,000 drops past 2^20 - 1
+     - at least two markers of 65,535 leave while the events arrive, backlog 0 after the last marker, a close marker of the queue leaves, back to direct. It fails by the 1,000 drops that no marker counts and is a listed miss for them
    * - held_to_cap_then_traffic
-     - 2^20 - 2^16 - 4,001 events to a queue without credit, so the backlog comes within 4,000 of the cap, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
+     - 2^20 - 2^16 - 4,001 events to a queue without credit, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
      - backlog 0 at the end and every event accounted for
+   * - overflow_together
+     - a level-0 queue with a backlog of 40,000 replays from a store with latency 1 while twelve held level-1 queues (backlog limit 2) take events in turn at 0.3 per cycle on each input, then one of them alone, each with the link at one event a cycle. Then the link runs at 22.2 / 90 per cycle and the twelve queues take the rest of 55.6 / 90
+     - no simulation error, replays and drop returns together take at least 95% of the return lane's cycles while the twelve queues drop, at the link rate the replaying queue keeps 95% of its rate alone, every event accounted for and every backlog 0 afterwards
    * - hot_queue_recovery
      - one queue at 55.6 / 90 per cycle, held for 1 us, store latency 1
      - events pushed to retry, then the queue is direct again, and none of its last 2,000 events is pushed
@@ -427,6 +445,6 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - 24 rounds. Eight level-1 queues replay with store latency 1 and their answers are held for 40 cycles, so about 14 come due at once. A level-0 queue whose answers pass them sends one event direct with its last credit and the next to retry, and then gets the credit of an earlier event
      - order of every queue, and the credit arrives while the direct event has waited behind returns since its offer in at least half the rounds
 
-tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, the discard at the old cap of 0xFFFF, a backlog read that wraps instead of saturating) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
+tests/sched/mutate.sh plants one fault at a time in a copy of the RTL (direct path ignoring the backlog, credit test off by one, missing same-queue correction, stale message accepted, late drop, no in-flight limit, no refund, ports open during the clear, reversed priority, no write forwarding, no drain, close marker pushed, marker FIFO room ignored, configuration write flagged at the old level, second_hold ignored, flag clear without the late-set check, stale issue-lane clear applied, a credit mark on every gain, a drain that holds its input, a full park FIFO that holds its input for the rest of the drain, claims that never skip a cycle for a waiting input, claims that stop while the queue's events are still parked behind them, a backlog read that wraps instead of saturating, drop returns ignored, a drop return applied twice, a sum of drop returns that wraps past 255, replays issued while the drop return FIFO holds eight sums, a last drop marker that retires nothing, a marker of 65,535 refunded as an empty pop, no recheck after such a marker, and a recheck that takes credit back) and fails unless the testbench reports a failing test for every one. With the store answering three cycles after a pop, hot_queue_recovery fails with the default MAX_INFLIGHT, as the rate arithmetic above predicts.
 
 The last case of replay_order did not show the reordering that the hold FIFO rule prevents, also with the rule removed. Its return lane was busy in half to three quarters of the cycles, and every direct take that meets an issue leaves a gap in the issues that reaches the return lane before the later replay. hold_fifo_pass closes that gap with held answers that come due together and a tested queue whose answers pass them. tests/sched/plant.sh removes the hold FIFO test from the issue condition in a copy of the RTL, and hold_fifo_pass then fails in the first round in both builds (a replayed event of the tested queue ahead of its direct event). The unit flow runs that plant in every CI run.

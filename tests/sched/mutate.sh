@@ -62,7 +62,7 @@ plant drop_late credit_scheduler.sv \
 plant no_inflight_limit credit_scheduler.sv \
   "is_inflight_now < IW'(MAX_INFLIGHT)" "1'b1"
 plant no_refund credit_scheduler.sv \
-  "is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;" "is_refund_done ? is_base.sent : is_base.sent_next;"
+  ": is3_recheck ? is_base.sent : is_base.sent - 1'b1;" ": is3_recheck ? is_base.sent : is_base.sent;"
 plant ready_in_clear credit_scheduler.sv \
   "assign running = !rst && !clearing;" "assign running = !rst;"
 plant level_order sched_picker.sv \
@@ -95,11 +95,32 @@ plant claims_pause_inputs credit_scheduler.sv \
 plant claim_gap credit_scheduler.sv \
   "|| (park_claim && |(ev_valid & park_hit))" ""
 
-# the discard at the old 16-bit cap, and a backlog read that wraps instead of saturating
-plant cap_16_bits credit_scheduler.sv \
-  "BACKLOG_CAP = '1;" "BACKLOG_CAP = 20'hFFFF;" held_past_16_bits
+# a backlog read that wraps instead of saturating
 plant backlog_read_wraps credit_scheduler.sv \
-  "|ev_backlog_now[BLW-1:16] ? 16'hFFFF : ev_backlog_now[15:0];" "ev_backlog_now[15:0];" held_past_16_bits
+  "|ev_backlog_now[BLW-1:16] ? 16'hFFFF : ev_backlog_now[15:0];" "ev_backlog_now[15:0];" backlog_past_16_bits
+
+# drop returns lost, applied twice or unbounded in a sum, replays issued with the drop return FIFO full
+plant drop_returns_ignored credit_scheduler.sv \
+  "end else if (drop_return) begin" "end else if (1'b0) begin" held_past_16_bits
+plant drop_return_twice credit_scheduler.sv \
+  "retire_data.retired  = rt_retire.retired + BLW'(rt2_weight);" \
+  "retire_data.retired  = rt_retire.retired + BLW'(rt2_pop ? rt2_weight : rt2_weight << 1);" backlog_limit_marker
+plant drop_sum_wraps credit_scheduler.sv \
+  "drop_acc.count != 8'hFF" "1'b1" overflow_together
+plant no_drop_hold credit_scheduler.sv \
+  "&& drop_waiting < DCW'(DROP_HOLD)" "" overflow_together
+
+# drop markers: the last one retiring nothing, one of 65,535 refunded, no recheck, or credit taken back
+plant last_marker_weight_0 credit_scheduler.sv \
+  "rt1_weight <= pop_weight;" "rt1_weight <= pop_event.code == CODE_RETRY_DROP ? 16'd0 : pop_weight;" backlog_limit_marker
+plant marker_refunded credit_scheduler.sv \
+  "rt_void   = rt2_pop && rt2_weight == 0 && rt2_event.code != CODE_RETRY_DROP;" "rt_void   = rt2_pop && rt2_weight == 0;" \
+  held_past_16_bits
+plant no_recheck credit_scheduler.sv \
+  "assign refund_push         = rt2_valid && (rt_void || refund_push_recheck);" \
+  "assign refund_push         = rt2_valid && rt_void;" marker_recheck
+plant recheck_takes_credit credit_scheduler.sv \
+  ".push_data({refund_push_recheck, rt2_index})" ".push_data({1'b0, rt2_index})" marker_recheck
 
 # a replay issued while the hold FIFO still has a direct event of its queue (review case T3)
 plant hold_fifo_ignored credit_scheduler.sv \

@@ -906,6 +906,32 @@ static void test_backlog_past_16_bits(Bench &b) {
   check_direct_again(b, q);
 }
 
+// A queue without credit stores 20 events and then drops 65,545, so its
+// overflow leaves in a marker of 65,535 and a last marker. Credit is then
+// given by a configuration write with no credit messages, and the store answers
+// late, so nothing but the recheck after the first marker brings the queue
+// back to the issue lane.
+// The sent count must equal the events at the DPU afterwards.
+static void test_marker_recheck(Bench &b) {
+  start(b);
+  int q = queue_of(158);
+  b.config(q, true, 0, 0, 20);
+  feed(b, q, 20 + 0xFFFF + 10, 1.0);
+  b.run(100);
+  b.credits_enabled = false;
+  b.store_latency = 40;
+  b.config(q, true, 1000, 0, 20);
+  b.drain(5000);
+  b.run(50);
+  uint64_t r = b.config(q, false, 0, 0, 0);
+  uint16_t sent = r >> 48;
+  printf("  marker recheck: %lu drops in markers, sent count %d, DPU received %d\n", (unsigned long)b.drop_weight[q],
+         sent, b.received[q]);
+  if (sent != b.received[q]) b.fail("q%d sent count %d, DPU received %d", q, sent, b.received[q]);
+  if (b.backlog_of(r) != 0) b.fail("backlog %d after the drop markers", b.backlog_of(r));
+  b.credits_enabled = true;
+}
+
 // 990,000 and 1,000,000 events at 55.6 M/s
 static void test_held_990000(Bench &b) {
   start(b);
@@ -1596,6 +1622,7 @@ int main(int argc, char **argv) {
       {"held_past_16_bits", test_held_past_16_bits},
       {"backlog_past_16_bits", test_backlog_past_16_bits},
       {"held_to_store_limit", test_held_to_store_limit},
+      {"marker_recheck", test_marker_recheck},
       {"held_past_cap", test_held_past_cap},
       {"held_990000", test_held_990000},
       {"held_1000000", test_held_1000000},
