@@ -1002,6 +1002,38 @@ crc_window is a case of the engine receiver testbench (``tb_engine_rx +crc_windo
 
 Each check was seen to fail on a copy of the merged RTL (``tests/link/mutants.sh`` rows crc_one_step, crc_never_forgets, crc_limit_equal and crc_kept_at_rejoin, seed 1). A window of one step fails W1, a count that never drops old steps fails W3, a limit compared for equality fails the written limit of W2, and a count kept through the rejoin fails the seven errors of W2.
 
+Retry accounting
+----------------
+
+The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The figures are those of both builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of bd12b44
+     - This tree
+   * - held_990000
+     - fails, 6,945 events not accounted for
+     - passes
+   * - held_1000000
+     - fails, 16,945 events not accounted for
+     - passes
+   * - held_to_store_limit
+     - fails, 65,556 events not accounted for
+     - passes
+   * - held_past_cap
+     - fails, 69,521 events not accounted for
+     - fails, 3,965 drops past 2^20 - 1 not counted (listed miss)
+   * - held_slow_markers
+     - fails, 1,000 drops not counted, backlog 1,000 left, the close marker never leaves
+     - fails, 1,000 drops past 2^20 - 1 not counted (listed miss), backlog 0, the close marker leaves
+   * - overflow_together
+     - passes (that RTL has no drop returns)
+     - passes, replays and drop returns take 99.8% of the return lane, and at the link rate the replaying queue keeps 0.247 replays a cycle against 0.246 alone
+
+On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Verification), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
+
 Service units
 -------------
 

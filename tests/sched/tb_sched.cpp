@@ -848,7 +848,7 @@ static void account(Bench &b, int q, const char *label, uint64_t bound = 100000)
   b.fail_unaccounted(long(b.offered[q]) - long(accounted), text);
   for (size_t &n = b.next_item[q]; n < b.items[q].size(); n++)
     if (!b.items[q][n].dropped) {
-      b.fail("q%d seq%d was stored and never left", q, b.items[q][n].ev.seq);
+      b.fail("q%d seq%d was not dropped and never left", q, b.items[q][n].ev.seq);
       break;
     }
 }
