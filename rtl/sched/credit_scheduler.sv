@@ -391,10 +391,6 @@ module credit_scheduler
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // credit after one more take
-    logic idle;              // nothing in flight
-    logic empty;             // backlog 0
-    logic full;              // backlog at BACKLOG_CAP
-    logic full_more;         // the same after one more push
   } facts_t;
 
   facts_t         ev3_facts;
@@ -406,6 +402,23 @@ module credit_scheduler
   logic [1:0]  ev3_level;
   logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
   logic [15:0] ev3_returned_weight;
+
+  // Outcomes decided ahead, one for each kind of decision just before
+  logic        ev3_direct_none, ev3_direct_take, ev3_direct_push, ev3_retry_none, ev3_retry_push;
+  logic        ev_credit_now, ev_credit_more, ev_idle, ev_empty, ev_full, ev_full_more, ev_same_next;
+  logic        ev_direct_base;
+
+  always_comb begin
+    ev_credit_now  = ev_sent < ev_credit.grant;
+    // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
+    ev_credit_more = ev_credit_now && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
+    ev_idle        = ev_send.issued == ev_retire.returned;
+    ev_empty       = ev_push.pushed == ev_retire.retired;
+    ev_full        = ev_backlog == BACKLOG_CAP;
+    ev_full_more   = ev_backlog == BACKLOG_CAP - 1'b1;
+    ev_same_next   = ev3_valid && ev2_index == ev3_index;
+    ev_direct_base = !rst && ev2_valid && ev_empty && ev_idle;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -424,21 +437,21 @@ module credit_scheduler
     ev3_consumed <= ev_credit.consumed;
     ev3_level    <= ev_credit.priority_level;
     ev3_inflight <= ev_send.issued - ev_retire.returned;
-    ev3_same  <= ev3_valid && ev2_index == ev3_index;
+    ev3_same  <= ev_same_next;
     ev3_issue_same <= is3_index == ev2_index;
     ev3_hold_hit   <= !clearing && (ev_take && is_issue ? is3_index == ev2_index
                                                         : send_hold_valid && ev_take && send_hold_addr == ev2_index);
     ev3_returned_now    <= rt2_valid && rt2_event.queue == ev2_event.queue;
     ev3_returned_weight <= rt2_weight;
 
-    ev3_facts.credit      <= ev_sent < ev_credit.grant;
-    // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
-    ev3_facts.credit_more <= ev_sent < ev_credit.grant
-                          && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
-    ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
-    ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
-    ev3_facts.full        <= ev_backlog == BACKLOG_CAP;
-    ev3_facts.full_more   <= ev_backlog == BACKLOG_CAP - 1'b1;
+    ev3_facts.credit      <= ev_credit_now;
+    ev3_facts.credit_more <= ev_credit_more;
+
+    ev3_direct_none <= ev_direct_base && ev_credit_now;
+    ev3_direct_take <= ev_direct_base && (ev_same_next ? ev_credit_more : ev_credit_now);
+    ev3_direct_push <= ev_direct_base && ev_credit_now && !ev_same_next;
+    ev3_retry_none  <= !rst && ev2_valid && !ev2_marker && !ev_full;
+    ev3_retry_push  <= !rst && ev2_valid && !ev2_marker && !(ev_same_next ? ev_full_more : ev_full);
   end
 
   // DECISION
@@ -448,6 +461,8 @@ module credit_scheduler
   push_word_t  last_push_word;
   send_word_t  ev_send_base;
   push_word_t  ev_push_base;
+  send_word_t  take_data;
+  push_word_t  retry_data;
   logic           ev_has_credit, ev_direct, ev_retry, ev_park, ev_drop, ev_short;
   logic [BLW-1:0] ev_backlog_now;
 
@@ -467,15 +482,23 @@ module credit_scheduler
     // An issue decided a cycle ago is too young for the facts. Its view was
     // a cycle older still, so a return since then may have emptied the
     // queue, and the event must not go direct.
-    ev_direct = ev3_valid && ev_has_credit && ev3_facts.empty && !after_push && ev3_facts.idle
+    // The take and push of the previous cycle never both hold, so each picks its own outcome
+    // and only those registers and the issue lane's reach the decision.
+    ev_direct = (last_take ? ev3_direct_take : last_push ? ev3_direct_push : ev3_direct_none)
              && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
     // count it as a drop. It waits in the marker FIFO instead. At the cap an
     // event is discarded uncounted, so the store's drop count never stops
     // short of the pushes counted here.
-    ev_retry  = ev3_valid && !ev_direct && !ev3_marker && !(after_push ? ev3_facts.full_more : ev3_facts.full);
+    ev_retry  = (last_push ? ev3_retry_push : ev3_retry_none) && !ev_direct;
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
+
+    take_data           = ev_send_base;
+    take_data.sent      = ev_send_base.sent_next;
+    take_data.sent_next = ev_send_base.sent_next + 1'b1;
+    retry_data          = ev_push_base;
+    retry_data.pushed   = ev_push_base.pushed + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -486,8 +509,9 @@ module credit_scheduler
       last_take <= ev_take;
       last_push <= ev_retry;
     end
-    last_send       <= send_data;
-    last_push_word  <= push_data;
+    // read only after a take or a push, so the words are kept without the late decisions
+    last_send       <= take_data;
+    last_push_word  <= retry_data;
   end
 
   assign hold_push  = ev_direct;
@@ -559,9 +583,11 @@ module credit_scheduler
   assign parking   = drain_active || park_valid;
   assign park_push = |ev_ready && park_take;
 
-  sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH)) u_park_fifo (
+  // An input is parked only while park_room shows two free entries, so the FIFO is never
+  // pushed when full. The data follow the grant, which equals ev_ready in a pushing cycle.
+  sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH), .FREE_WRITE(1'b1)) u_park_fifo (
     .clk, .rst(rst || clearing),
-    .push(park_push), .push_data(ev_ready[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
+    .push(park_push), .push_data(grant[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
     .pop(park_pop), .head({park_head_index, park_head}), .valid(park_valid),
     .count(park_count)
   );
@@ -737,69 +763,90 @@ module credit_scheduler
 
   issue_facts_t  is3_facts;
   send_word_t    is3_send;
-  logic [IW-1:0] is3_inflight;
   logic [1:0]    is3_level;
-  logic          is3_same, is3_event_next, is3_event_last, is3_returned_before, is3_returned_rt2, is3_returned_rtr, is3_returned_rt1;
+  logic          is3_same, is3_event_next, is3_event_last;
   logic          is3_held;
+
+  // Issue outcomes decided ahead, for an issue on the queue in the previous cycle or none,
+  // each with and without a return of the queue at pop_event in the deciding cycle. Returns
+  // not yet in the retire array count against the in-flight limit at once, so a queue can
+  // refill its replay slots every cycle.
+  logic [1:0]    is3_issue_none, is3_issue_after;
+  logic          is_same_next, is_returned_rt2, is_returned_rtr, is_returned_rt1, is_returned_pop;
+  logic          is_credit_now, is_credit_more, is_unrequested_now, is_unrequested_more;
+  logic [IW-1:0] is_returns;
+  logic [1:0]    is_limit_none, is_limit_after;
+
+  always_comb begin
+    is_same_next        = is3_valid && is2_index == is3_index;
+    is_returned_rt2     = rt2_valid && rt2_event.queue == is2_queue;
+    is_returned_rtr     = rtr_valid && rtr_event.queue == is2_queue;
+    is_returned_rt1     = rt1_valid && rt1_event.queue == is2_queue;
+    is_returned_pop     = running && pop_event_valid && pop_event.queue == is2_queue;
+    is_returns          = IW'(is_returned_rt2) + IW'(is_returned_rtr) + IW'(is_returned_rt1) + IW'(is_returned_pop);
+    is_credit_now       = send_hold_hit ? hold_credit : read_credit;
+    is_credit_more      = send_hold_hit ? hold_credit_more : read_credit_more;
+    is_unrequested_now  = is_backlog_large || is_backlog_low > LW'(is_inflight);
+    is_unrequested_more = is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
+    for (int hit = 0; hit < 2; hit++) begin
+      is_limit_none[hit]  = IW'(is_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_limit_after[hit] = IW'(is_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      is3_valid <= 1'b0;
+      is3_valid       <= 1'b0;
+      is3_issue_none  <= '0;
+      is3_issue_after <= '0;
     end else begin
       is3_valid <= is2_valid;
+      for (int hit = 0; hit < 2; hit++) begin
+        is3_issue_none[hit]  <= is2_valid && !is2_refund && is_credit_now && is_unrequested_now && is_limit_none[hit];
+        is3_issue_after[hit] <= is2_valid && !is2_refund
+                             && (is_same_next ? is_credit_more && is_unrequested_more && is_limit_after[hit]
+                                              : is_credit_now && is_unrequested_now && is_limit_none[hit]);
+      end
     end
     is3_refund   <= is2_refund;
     is3_index    <= is2_index;
     is3_queue    <= is2_queue;
     is3_send     <= is_send;
-    is3_inflight <= is_inflight;
     is3_level    <= is_credit.priority_level;
-    is3_same     <= is3_valid && is2_index == is3_index;
+    is3_same     <= is_same_next;
     is3_event_next <= evr_index == is2_index;     // the event deciding next cycle
     is3_event_last <= ev3_index == is2_index;     // the event deciding now
     is3_held       <= hold_has(is2_index) || (ev_direct && ev3_index == is2_index);
-    // returns in flight, each matched a stage ahead of its use
-    is3_returned_before <= rt2_valid && rt2_event.queue == is2_queue;
-    is3_returned_rt2    <= rtr_valid && rtr_event.queue == is2_queue;
-    is3_returned_rtr    <= rt1_valid && rt1_event.queue == is2_queue;
-    is3_returned_rt1    <= running && pop_event_valid && pop_event.queue == is2_queue;
 
     // the credit tests are formed for both words and the held-word hit
     // only selects, so it stays out of the carry chains
-    is3_facts.credit            <= send_hold_hit ? hold_credit : read_credit;
-    is3_facts.credit_more       <= send_hold_hit ? hold_credit_more : read_credit_more;
-    is3_facts.unrequested       <= is_backlog_large || is_backlog_low > LW'(is_inflight);
-    is3_facts.unrequested_more  <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
+    is3_facts.credit            <= is_credit_now;
+    is3_facts.credit_more       <= is_credit_more;
+    is3_facts.unrequested       <= is_unrequested_now;
+    is3_facts.unrequested_more  <= is_unrequested_more;
     is3_facts.unrequested_more2 <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(2);
   end
 
   // DECISION
   logic          after_issue, after_refund;
   send_word_t    last_issue_data, is_base, send_issue_data;
-  logic [IW-1:0] is_pending, is_inflight_now;
-  logic          is_has_credit, is_unrequested, is_room, is_refund_done;
+  logic          is_has_credit, is_unrequested, is_room, is_refund_done, is_returned_now;
   logic          is_eligible_after, is_stay, room_registered;
-
-  // Returns not yet in the retire array count against the in-flight limit at
-  // once, so a queue can refill its replay slots every cycle.
-  always_comb begin
-    is_pending = IW'(is3_returned_before) + IW'(is3_returned_rt2) + IW'(is3_returned_rtr)
-               + IW'(is3_returned_rt1) + IW'(pop_event_valid && pop_event.queue == is3_queue);
-  end
+  logic [1:0]    is_outcome;
 
   always_comb begin
     after_issue  = is3_same && last_issue;
     after_refund = is3_same && last_refund;
     is_base      = after_issue || after_refund ? last_issue_data : is3_send;
 
-    is_inflight_now = is3_inflight + IW'(after_issue) - is_pending;
     // after a refund the test is kept one credit short, which is safe
     is_has_credit   = after_issue ? is3_facts.credit_more : is3_facts.credit;
     is_unrequested  = after_issue ? is3_facts.unrequested_more : is3_facts.unrequested;
 
     is_room        = (!pop_valid || pop_ready) && room_registered;
-    is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
-                  && is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;
+    is_returned_now = pop_event_valid && pop_event.queue == is3_queue;
+    is_outcome      = last_issue ? is3_issue_after : is3_issue_none;
+    is_issue        = is_outcome[is_returned_now] && send_free && is_room && !is3_held;
     // A refund can meet a direct take of its own queue, so it waits for a
     // cycle with no event decision and none on that queue one cycle either
     // side.
@@ -980,8 +1027,7 @@ module credit_scheduler
       send_data  = '0;
       send_data.sent_next = 16'd1;
     end else if (ev_take) begin
-      send_data.sent      = ev_send_base.sent_next;
-      send_data.sent_next = ev_send_base.sent_next + 1'b1;
+      send_data  = take_data;
     end else if (is_issue || is_refund_done) begin
       send_data  = send_issue_data;
     end else if (send_hold_valid) begin
@@ -1065,7 +1111,7 @@ module credit_scheduler
       push_data.backlog_limit  = cfg_backlog_limit;
     end else if (ev_retry) begin
       push_write = 1'b1;
-      push_data.pushed = ev_push_base.pushed + 1'b1;
+      push_data  = retry_data;
     end
   end
 

@@ -1,7 +1,8 @@
 // Small first-word-fall-through FIFO in registers.
 module sched_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit FREE_WRITE = 1'b0   // write the free slot in every cycle, for a user that never pushes when full
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -35,7 +36,9 @@ module sched_fifo #(
       if (pop)  read_ptr  <= read_ptr == AW'(DEPTH - 1) ? '0 : read_ptr + AW'(1);
       count <= count + CW'(push) - CW'(pop);
     end
-    if (push) slots[write_ptr] <= push_data;
+    // The slot at write_ptr holds no entry unless the FIFO is full, so the
+    // late push then reaches only the pointers.
+    if (FREE_WRITE ? count != CW'(DEPTH) : push) slots[write_ptr] <= push_data;
   end
 
 endmodule
