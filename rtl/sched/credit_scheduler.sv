@@ -317,9 +317,10 @@ module credit_scheduler
       ev1_index  <= park_head_index;
       ev1_marker <= 1'b0;
     end else begin
-      ev1_event  <= ev_ready[1] ? ev[1] : ev[0];
-      ev1_index  <= ev_ready[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
-      ev1_marker <= ev_ready[1] ? offer_marker[1] : offer_marker[0];
+      // the grant equals ev_ready whenever ev1_valid is set here
+      ev1_event  <= grant[1] ? ev[1] : ev[0];
+      ev1_index  <= grant[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
+      ev1_marker <= grant[1] ? offer_marker[1] : offer_marker[0];
     end
   end
 
@@ -391,6 +392,8 @@ module credit_scheduler
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // credit after one more take
+    logic full;              // backlog at BACKLOG_CAP
+    logic full_more;         // the same after one more push
   } facts_t;
 
   facts_t         ev3_facts;
@@ -403,22 +406,8 @@ module credit_scheduler
   logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
   logic [15:0] ev3_returned_weight;
 
-  // Outcomes decided ahead, one for each kind of decision just before
-  logic        ev3_direct_none, ev3_direct_take, ev3_direct_push, ev3_retry_none, ev3_retry_push;
-  logic        ev_credit_now, ev_credit_more, ev_idle, ev_empty, ev_full, ev_full_more, ev_same_next;
-  logic        ev_direct_base;
-
-  always_comb begin
-    ev_credit_now  = ev_sent < ev_credit.grant;
-    // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
-    ev_credit_more = ev_credit_now && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
-    ev_idle        = ev_send.issued == ev_retire.returned;
-    ev_empty       = ev_push.pushed == ev_retire.retired;
-    ev_full        = ev_backlog == BACKLOG_CAP;
-    ev_full_more   = ev_backlog == BACKLOG_CAP - 1'b1;
-    ev_same_next   = ev3_valid && ev2_index == ev3_index;
-    ev_direct_base = !rst && ev2_valid && ev_empty && ev_idle;
-  end
+  logic        ev3_quiet;        // valid, backlog 0 and nothing in flight
+  logic        ev3_open;         // valid and not a close marker
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -437,21 +426,21 @@ module credit_scheduler
     ev3_consumed <= ev_credit.consumed;
     ev3_level    <= ev_credit.priority_level;
     ev3_inflight <= ev_send.issued - ev_retire.returned;
-    ev3_same  <= ev_same_next;
+    ev3_same  <= ev3_valid && ev2_index == ev3_index;
     ev3_issue_same <= is3_index == ev2_index;
     ev3_hold_hit   <= !clearing && (ev_take && is_issue ? is3_index == ev2_index
                                                         : send_hold_valid && ev_take && send_hold_addr == ev2_index);
     ev3_returned_now    <= rt2_valid && rt2_event.queue == ev2_event.queue;
     ev3_returned_weight <= rt2_weight;
 
-    ev3_facts.credit      <= ev_credit_now;
-    ev3_facts.credit_more <= ev_credit_more;
-
-    ev3_direct_none <= ev_direct_base && ev_credit_now;
-    ev3_direct_take <= ev_direct_base && (ev_same_next ? ev_credit_more : ev_credit_now);
-    ev3_direct_push <= ev_direct_base && ev_credit_now && !ev_same_next;
-    ev3_retry_none  <= !rst && ev2_valid && !ev2_marker && !ev_full;
-    ev3_retry_push  <= !rst && ev2_valid && !ev2_marker && !(ev_same_next ? ev_full_more : ev_full);
+    ev3_facts.credit      <= ev_sent < ev_credit.grant;
+    // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
+    ev3_facts.credit_more <= ev_sent < ev_credit.grant
+                          && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
+    ev3_facts.full        <= ev_backlog == BACKLOG_CAP;
+    ev3_facts.full_more   <= ev_backlog == BACKLOG_CAP - 1'b1;
+    ev3_quiet <= !rst && ev2_valid && ev_push.pushed == ev_retire.retired && ev_send.issued == ev_retire.returned;
+    ev3_open  <= !rst && ev2_valid && !ev2_marker;
   end
 
   // DECISION
@@ -482,15 +471,12 @@ module credit_scheduler
     // An issue decided a cycle ago is too young for the facts. Its view was
     // a cycle older still, so a return since then may have emptied the
     // queue, and the event must not go direct.
-    // The take and push of the previous cycle never both hold, so each picks its own outcome
-    // and only those registers and the issue lane's reach the decision.
-    ev_direct = (last_take ? ev3_direct_take : last_push ? ev3_direct_push : ev3_direct_none)
-             && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
+    ev_direct = ev3_quiet && ev_has_credit && !after_push && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
     // count it as a drop. It waits in the marker FIFO instead. At the cap an
     // event is discarded uncounted, so the store's drop count never stops
     // short of the pushes counted here.
-    ev_retry  = (last_push ? ev3_retry_push : ev3_retry_none) && !ev_direct;
+    ev_retry  = ev3_open && !(after_push ? ev3_facts.full_more : ev3_facts.full) && !ev_direct;
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
 
@@ -753,6 +739,22 @@ module credit_scheduler
     hold_credit_more = hold_credit && unwrapped(send_hold_data.sent_next, is_credit.consumed) < is_credit.grant;
   end
 
+  // The backlog tests are formed for both words in the same way.
+  function automatic logic [2:0] unrequested_tests(input logic [IW-1:0] issued);
+    logic [IW-1:0] inflight;
+    inflight = issued - is_retire.returned;
+    for (int extra = 0; extra < 3; extra++)
+      unrequested_tests[extra] = is_backlog_large || is_backlog_low > LW'(inflight) + LW'(extra);
+  endfunction
+
+  logic [2:0] read_unrequested, hold_unrequested, is_unrequested_tests;
+
+  always_comb begin
+    read_unrequested     = unrequested_tests(send_read[1].issued);
+    hold_unrequested     = unrequested_tests(send_hold_data.issued);
+    is_unrequested_tests = send_hold_hit ? hold_unrequested : read_unrequested;
+  end
+
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // after one more issue
@@ -767,64 +769,38 @@ module credit_scheduler
   logic          is3_same, is3_event_next, is3_event_last;
   logic          is3_held;
 
-  // Issue outcomes decided ahead, for an issue on the queue in the previous cycle or none,
-  // each with and without a return of the queue at pop_event in the deciding cycle. Returns
-  // not yet in the retire array count against the in-flight limit at once, so a queue can
-  // refill its replay slots every cycle.
-  logic [1:0]    is3_issue_none, is3_issue_after;
-  logic          is_same_next, is_returned_rt2, is_returned_rtr, is_returned_rt1, is_returned_pop;
-  logic          is_credit_now, is_credit_more, is_unrequested_now, is_unrequested_more;
-  logic [IW-1:0] is_returns;
-  logic [1:0]    is_limit_none, is_limit_after;
-
-  always_comb begin
-    is_same_next        = is3_valid && is2_index == is3_index;
-    is_returned_rt2     = rt2_valid && rt2_event.queue == is2_queue;
-    is_returned_rtr     = rtr_valid && rtr_event.queue == is2_queue;
-    is_returned_rt1     = rt1_valid && rt1_event.queue == is2_queue;
-    is_returned_pop     = running && pop_event_valid && pop_event.queue == is2_queue;
-    is_returns          = IW'(is_returned_rt2) + IW'(is_returned_rtr) + IW'(is_returned_rt1) + IW'(is_returned_pop);
-    is_credit_now       = send_hold_hit ? hold_credit : read_credit;
-    is_credit_more      = send_hold_hit ? hold_credit_more : read_credit_more;
-    is_unrequested_now  = is_backlog_large || is_backlog_low > LW'(is_inflight);
-    is_unrequested_more = is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
-    for (int hit = 0; hit < 2; hit++) begin
-      is_limit_none[hit]  = IW'(is_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
-      is_limit_after[hit] = IW'(is_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
-    end
-  end
+  logic [IW-1:0] is3_inflight;
+  logic          is3_returned_before, is3_returned_rt2, is3_returned_rtr, is3_returned_rt1;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      is3_valid       <= 1'b0;
-      is3_issue_none  <= '0;
-      is3_issue_after <= '0;
+      is3_valid <= 1'b0;
     end else begin
       is3_valid <= is2_valid;
-      for (int hit = 0; hit < 2; hit++) begin
-        is3_issue_none[hit]  <= is2_valid && !is2_refund && is_credit_now && is_unrequested_now && is_limit_none[hit];
-        is3_issue_after[hit] <= is2_valid && !is2_refund
-                             && (is_same_next ? is_credit_more && is_unrequested_more && is_limit_after[hit]
-                                              : is_credit_now && is_unrequested_now && is_limit_none[hit]);
-      end
     end
     is3_refund   <= is2_refund;
     is3_index    <= is2_index;
     is3_queue    <= is2_queue;
     is3_send     <= is_send;
     is3_level    <= is_credit.priority_level;
-    is3_same     <= is_same_next;
+    is3_inflight <= is_inflight;
+    is3_same     <= is3_valid && is2_index == is3_index;
     is3_event_next <= evr_index == is2_index;     // the event deciding next cycle
     is3_event_last <= ev3_index == is2_index;     // the event deciding now
     is3_held       <= hold_has(is2_index) || (ev_direct && ev3_index == is2_index);
+    // returns in flight, each matched a stage ahead of its use
+    is3_returned_before <= rt2_valid && rt2_event.queue == is2_queue;
+    is3_returned_rt2    <= rtr_valid && rtr_event.queue == is2_queue;
+    is3_returned_rtr    <= rt1_valid && rt1_event.queue == is2_queue;
+    is3_returned_rt1    <= running && pop_event_valid && pop_event.queue == is2_queue;
 
     // the credit tests are formed for both words and the held-word hit
     // only selects, so it stays out of the carry chains
-    is3_facts.credit            <= is_credit_now;
-    is3_facts.credit_more       <= is_credit_more;
-    is3_facts.unrequested       <= is_unrequested_now;
-    is3_facts.unrequested_more  <= is_unrequested_more;
-    is3_facts.unrequested_more2 <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(2);
+    is3_facts.credit            <= send_hold_hit ? hold_credit : read_credit;
+    is3_facts.credit_more       <= send_hold_hit ? hold_credit_more : read_credit_more;
+    is3_facts.unrequested       <= is_unrequested_tests[0];
+    is3_facts.unrequested_more  <= is_unrequested_tests[1];
+    is3_facts.unrequested_more2 <= is_unrequested_tests[2];
   end
 
   // DECISION
@@ -832,7 +808,25 @@ module credit_scheduler
   send_word_t    last_issue_data, is_base, send_issue_data;
   logic          is_has_credit, is_unrequested, is_room, is_refund_done, is_returned_now;
   logic          is_eligible_after, is_stay, room_registered;
-  logic [1:0]    is_outcome;
+  logic [IW-1:0] is_returns;
+  logic [1:0]    is_limit_none, is_limit_after, is_outcome_none, is_outcome_after;
+
+  // Returns not yet in the retire array count against the in-flight limit at
+  // once, so a queue can refill its replay slots every cycle. The limit and
+  // the outcome are formed for both values of the return at pop_event, which
+  // comes late and only selects.
+  always_comb begin
+    is_returns = IW'(is3_returned_before) + IW'(is3_returned_rt2) + IW'(is3_returned_rtr) + IW'(is3_returned_rt1);
+    for (int hit = 0; hit < 2; hit++) begin
+      is_limit_none[hit]    = IW'(is3_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_limit_after[hit]   = IW'(is3_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_outcome_none[hit]  = is3_valid && !is3_refund && !is3_held
+                           && is3_facts.credit && is3_facts.unrequested && is_limit_none[hit];
+      is_outcome_after[hit] = is3_valid && !is3_refund && !is3_held
+                           && (is3_same ? is3_facts.credit_more && is3_facts.unrequested_more && is_limit_after[hit]
+                                        : is3_facts.credit && is3_facts.unrequested && is_limit_none[hit]);
+    end
+  end
 
   always_comb begin
     after_issue  = is3_same && last_issue;
@@ -845,8 +839,8 @@ module credit_scheduler
 
     is_room        = (!pop_valid || pop_ready) && room_registered;
     is_returned_now = pop_event_valid && pop_event.queue == is3_queue;
-    is_outcome      = last_issue ? is3_issue_after : is3_issue_none;
-    is_issue        = is_outcome[is_returned_now] && send_free && is_room && !is3_held;
+    is_issue        = (last_issue ? is_outcome_after[is_returned_now] : is_outcome_none[is_returned_now])
+                   && send_free && is_room;
     // A refund can meet a direct take of its own queue, so it waits for a
     // cycle with no event decision and none on that queue one cycle either
     // side.
@@ -1046,7 +1040,11 @@ module credit_scheduler
     else if (is_issue || is_refund_done)
       send_select[2] = 1'b1;
 
-    send_address  = send_select;
+    // No issue or refund is made while a word is held, so the address needs
+    // the take alone and stays off the issue decision.
+    send_address[0] = clearing || (!ev_take && send_hold_valid);
+    send_address[1] = !clearing && ev_take;
+    send_address[2] = !clearing && !ev_take && !send_hold_valid;
     credit_address = {!clearing, clearing};
     push_address   = {!clearing, clearing};
     retire_address = {!clearing, clearing};

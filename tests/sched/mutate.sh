@@ -50,7 +50,7 @@ PY
 }
 
 plant direct_ignores_backlog credit_scheduler.sv \
-  "ev_has_credit && ev3_facts.empty && !after_push" "ev_has_credit && !after_push"
+  "ev2_valid && ev_push.pushed == ev_retire.retired &&" "ev2_valid &&"
 plant credit_off_by_one credit_scheduler.sv \
   "ev3_facts.credit      <= ev_sent < ev_credit.grant;" "ev3_facts.credit      <= ev_sent <= ev_credit.grant;"
 plant no_same_queue_correction credit_scheduler.sv \
@@ -60,7 +60,10 @@ plant stale_accepted credit_scheduler.sv \
 plant drop_late credit_scheduler.sv \
   "ev_drop        = ev_backlog_now >= BLW'(ev_push_base.backlog_limit);" "ev_drop        = ev_backlog_now > BLW'(ev_push_base.backlog_limit);"
 plant no_inflight_limit credit_scheduler.sv \
-  "is_inflight_now < IW'(MAX_INFLIGHT)" "1'b1"
+  "is_limit_none[hit]    = IW'(is3_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_limit_after[hit]   = IW'(is3_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);" \
+  "is_limit_none[hit]    = 1'b1;
+      is_limit_after[hit]   = 1'b1;"
 plant no_refund credit_scheduler.sv \
   "is_refund_done ? is_base.sent - 1'b1 : is_base.sent_next;" "is_refund_done ? is_base.sent : is_base.sent_next;"
 plant ready_in_clear credit_scheduler.sv \
@@ -72,7 +75,7 @@ plant no_forward sched_ram.sv \
 plant no_drain credit_scheduler.sv \
   "start_request <= !rst && !clearing && !drain_active" "start_request <= 1'b0 && !drain_active"
 plant marker_to_store credit_scheduler.sv \
-  "ev_retry  = ev3_valid && !ev_direct && !ev3_marker &&" "ev_retry  = ev3_valid && !ev_direct &&"
+  "ev3_open  <= !rst && ev2_valid && !ev2_marker;" "ev3_open  <= !rst && ev2_valid;"
 plant marker_no_room credit_scheduler.sv \
   "(marker_room || !offer_marker[1])" "1'b1"
 plant config_old_level credit_scheduler.sv \
@@ -103,8 +106,7 @@ plant backlog_read_wraps credit_scheduler.sv \
 
 # a replay issued while the hold FIFO still has a direct event of its queue (review case T3)
 plant hold_fifo_ignored credit_scheduler.sv \
-  "&& is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;" \
-  "&& is_inflight_now < IW'(MAX_INFLIGHT) && is_room;" hold_fifo_pass
+  "is3_held       <= hold_has(is2_index) || " "is3_held       <= " hold_fifo_pass
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ] && [ "$caught" -gt 0 ]
