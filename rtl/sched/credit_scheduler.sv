@@ -325,9 +325,10 @@ module credit_scheduler
       ev1_index  <= park_head_index;
       ev1_marker <= 1'b0;
     end else begin
-      ev1_event  <= ev_ready[1] ? ev[1] : ev[0];
-      ev1_index  <= ev_ready[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
-      ev1_marker <= ev_ready[1] ? offer_marker[1] : offer_marker[0];
+      // the grant equals ev_ready whenever ev1_valid is set here
+      ev1_event  <= grant[1] ? ev[1] : ev[0];
+      ev1_index  <= grant[1] ? local_index(ev[1].queue) : local_index(ev[0].queue);
+      ev1_marker <= grant[1] ? offer_marker[1] : offer_marker[0];
     end
   end
 
@@ -399,8 +400,6 @@ module credit_scheduler
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // credit after one more take
-    logic idle;              // nothing in flight
-    logic empty;             // backlog 0
   } facts_t;
 
   facts_t         ev3_facts;
@@ -414,6 +413,9 @@ module credit_scheduler
   logic [15:0] ev3_returned_weight;
   logic [15:0] ev3_limit, ev3_limit_less;   // backlog limit, and one less
   logic        ev3_limit_zero;
+
+  logic        ev3_quiet;        // valid, backlog 0 and nothing in flight
+  logic        ev3_open;         // valid and not a close marker
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -446,8 +448,8 @@ module credit_scheduler
     // (sent + 1 - consumed) mod 2^16 wraps only when there is no credit at all
     ev3_facts.credit_more <= ev_sent < ev_credit.grant
                           && unwrapped(ev_send.sent_next, ev_credit.consumed) < ev_credit.grant;
-    ev3_facts.idle        <= ev_send.issued == ev_retire.returned;
-    ev3_facts.empty       <= ev_push.pushed == ev_retire.retired;
+    ev3_quiet <= !rst && ev2_valid && ev_push.pushed == ev_retire.retired && ev_send.issued == ev_retire.returned;
+    ev3_open  <= !rst && ev2_valid && !ev2_marker;
   end
 
   // DECISION
@@ -457,6 +459,8 @@ module credit_scheduler
   push_word_t  last_push_word;
   send_word_t  ev_send_base;
   push_word_t  ev_push_base;
+  send_word_t  take_data;
+  push_word_t  retry_data;
   logic           ev_has_credit, ev_direct, ev_retry, ev_park, ev_drop, ev_short;
   logic [BLW-1:0] ev_backlog_now;
 
@@ -480,13 +484,18 @@ module credit_scheduler
     // An issue decided a cycle ago is too young for the facts. Its view was
     // a cycle older still, so a return since then may have emptied the
     // queue, and the event must not go direct.
-    ev_direct = ev3_valid && ev_has_credit && ev3_facts.empty && !after_push && ev3_facts.idle
-             && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
+    ev_direct = ev3_quiet && ev_has_credit && !after_push && !(last_issue && ev3_issue_same) && !ev3_hold_hit;
     // A close marker never enters the retry store, where an overflow would
     // count it as a drop. It waits in the marker FIFO instead.
-    ev_retry  = ev3_valid && !ev_direct && !ev3_marker;
+    ev_retry  = ev3_open && !ev_direct;
     ev_park   = ev3_valid && !ev_direct && ev3_marker;
     ev_take   = ev_direct;
+
+    take_data           = ev_send_base;
+    take_data.sent      = ev_send_base.sent_next;
+    take_data.sent_next = ev_send_base.sent_next + 1'b1;
+    retry_data          = ev_push_base;
+    retry_data.pushed   = ev_push_base.pushed + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -497,8 +506,9 @@ module credit_scheduler
       last_take <= ev_take;
       last_push <= ev_retry;
     end
-    last_send       <= send_data;
-    last_push_word  <= push_data;
+    // read only after a take or a push, so the words are kept without the late decisions
+    last_send       <= take_data;
+    last_push_word  <= retry_data;
   end
 
   assign hold_push  = ev_direct;
@@ -570,9 +580,11 @@ module credit_scheduler
   assign parking   = drain_active || park_valid;
   assign park_push = |ev_ready && park_take;
 
-  sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH)) u_park_fifo (
+  // An input is parked only while park_room shows two free entries, so the FIFO is never
+  // pushed when full. The data follow the grant, which equals ev_ready in a pushing cycle.
+  sched_fifo #(.WIDTH(73), .DEPTH(PARK_DEPTH), .FREE_WRITE(1'b1)) u_park_fifo (
     .clk, .rst(rst || clearing),
-    .push(park_push), .push_data(ev_ready[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
+    .push(park_push), .push_data(grant[1] ? {local_index(ev[1].queue), ev[1]} : {local_index(ev[0].queue), ev[0]}),
     .pop(park_pop), .head({park_head_index, park_head}), .valid(park_valid),
     .count(park_count)
   );
@@ -738,6 +750,22 @@ module credit_scheduler
     hold_credit_more = hold_credit && unwrapped(send_hold_data.sent_next, is_credit.consumed) < is_credit.grant;
   end
 
+  // The backlog tests are formed for both words in the same way.
+  function automatic logic [2:0] unrequested_tests(input logic [IW-1:0] issued);
+    logic [IW-1:0] inflight;
+    inflight = issued - is_retire.returned;
+    for (int extra = 0; extra < 3; extra++)
+      unrequested_tests[extra] = is_backlog_large || is_backlog_low > LW'(inflight) + LW'(extra);
+  endfunction
+
+  logic [2:0] read_unrequested, hold_unrequested, is_unrequested_tests;
+
+  always_comb begin
+    read_unrequested     = unrequested_tests(send_read[1].issued);
+    hold_unrequested     = unrequested_tests(send_hold_data.issued);
+    is_unrequested_tests = send_hold_hit ? hold_unrequested : read_unrequested;
+  end
+
   typedef struct packed {
     logic credit;            // credit available
     logic credit_more;       // after one more issue
@@ -748,10 +776,12 @@ module credit_scheduler
 
   issue_facts_t  is3_facts;
   send_word_t    is3_send;
-  logic [IW-1:0] is3_inflight;
   logic [1:0]    is3_level;
-  logic          is3_same, is3_event_next, is3_event_last, is3_returned_before, is3_returned_rt2, is3_returned_rtr, is3_returned_rt1;
+  logic          is3_same, is3_event_next, is3_event_last;
   logic          is3_held;
+
+  logic [IW-1:0] is3_inflight;
+  logic          is3_returned_before, is3_returned_rt2, is3_returned_rtr, is3_returned_rt1;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -763,8 +793,8 @@ module credit_scheduler
     is3_index    <= is2_index;
     is3_queue    <= is2_queue;
     is3_send     <= is_send;
-    is3_inflight <= is_inflight;
     is3_level    <= is_credit.priority_level;
+    is3_inflight <= is_inflight;
     is3_same     <= is3_valid && is2_index == is3_index;
     is3_event_next <= evr_index == is2_index;     // the event deciding next cycle
     is3_event_last <= ev3_index == is2_index;     // the event deciding now
@@ -779,23 +809,34 @@ module credit_scheduler
     // only selects, so it stays out of the carry chains
     is3_facts.credit            <= send_hold_hit ? hold_credit : read_credit;
     is3_facts.credit_more       <= send_hold_hit ? hold_credit_more : read_credit_more;
-    is3_facts.unrequested       <= is_backlog_large || is_backlog_low > LW'(is_inflight);
-    is3_facts.unrequested_more  <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(1);
-    is3_facts.unrequested_more2 <= is_backlog_large || is_backlog_low > LW'(is_inflight) + LW'(2);
+    is3_facts.unrequested       <= is_unrequested_tests[0];
+    is3_facts.unrequested_more  <= is_unrequested_tests[1];
+    is3_facts.unrequested_more2 <= is_unrequested_tests[2];
   end
 
   // DECISION
   logic          after_issue, after_refund;
   send_word_t    last_issue_data, is_base, send_issue_data;
-  logic [IW-1:0] is_pending, is_inflight_now;
-  logic          is_has_credit, is_unrequested, is_room, is_refund_done;
+  logic          is_has_credit, is_unrequested, is_room, is_refund_done, is_returned_now;
   logic          is_eligible_after, is_stay, room_registered;
+  logic [IW-1:0] is_returns;
+  logic [1:0]    is_limit_none, is_limit_after, is_outcome_none, is_outcome_after;
 
   // Returns not yet in the retire array count against the in-flight limit at
-  // once, so a queue can refill its replay slots every cycle.
+  // once, so a queue can refill its replay slots every cycle. The limit and
+  // the outcome are formed for both values of the return at pop_event, which
+  // comes late and only selects.
   always_comb begin
-    is_pending = IW'(is3_returned_before) + IW'(is3_returned_rt2) + IW'(is3_returned_rtr)
-               + IW'(is3_returned_rt1) + IW'(pop_event_valid && pop_event.queue == is3_queue);
+    is_returns = IW'(is3_returned_before) + IW'(is3_returned_rt2) + IW'(is3_returned_rtr) + IW'(is3_returned_rt1);
+    for (int hit = 0; hit < 2; hit++) begin
+      is_limit_none[hit]    = IW'(is3_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_limit_after[hit]   = IW'(is3_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
+      is_outcome_none[hit]  = is3_valid && !is3_refund && !is3_held
+                           && is3_facts.credit && is3_facts.unrequested && is_limit_none[hit];
+      is_outcome_after[hit] = is3_valid && !is3_refund && !is3_held
+                           && (is3_same ? is3_facts.credit_more && is3_facts.unrequested_more && is_limit_after[hit]
+                                        : is3_facts.credit && is3_facts.unrequested && is_limit_none[hit]);
+    end
   end
 
   always_comb begin
@@ -803,14 +844,14 @@ module credit_scheduler
     after_refund = is3_same && last_refund;
     is_base      = after_issue || after_refund ? last_issue_data : is3_send;
 
-    is_inflight_now = is3_inflight + IW'(after_issue) - is_pending;
     // after a refund the test is kept one credit short, which is safe
     is_has_credit   = after_issue ? is3_facts.credit_more : is3_facts.credit;
     is_unrequested  = after_issue ? is3_facts.unrequested_more : is3_facts.unrequested;
 
     is_room        = (!pop_valid || pop_ready) && room_registered;
-    is_issue       = is3_valid && !is3_refund && send_free && is_has_credit && is_unrequested
-                  && is_inflight_now < IW'(MAX_INFLIGHT) && is_room && !is3_held;
+    is_returned_now = pop_event_valid && pop_event.queue == is3_queue;
+    is_issue        = (last_issue ? is_outcome_after[is_returned_now] : is_outcome_none[is_returned_now])
+                   && send_free && is_room;
     // A refund can meet a direct take of its own queue, so it waits for a
     // cycle with no event decision and none on that queue one cycle either
     // side.
@@ -1076,8 +1117,7 @@ module credit_scheduler
       send_data  = '0;
       send_data.sent_next = 16'd1;
     end else if (ev_take) begin
-      send_data.sent      = ev_send_base.sent_next;
-      send_data.sent_next = ev_send_base.sent_next + 1'b1;
+      send_data  = take_data;
     end else if (is_issue || is_refund_done) begin
       send_data  = send_issue_data;
     end else if (send_hold_valid) begin
@@ -1096,7 +1136,11 @@ module credit_scheduler
     else if (is_issue || is_refund_done)
       send_select[2] = 1'b1;
 
-    send_address  = send_select;
+    // No issue or refund is made while a word is held, so the address needs
+    // the take alone and stays off the issue decision.
+    send_address[0] = clearing || (!ev_take && send_hold_valid);
+    send_address[1] = !clearing && ev_take;
+    send_address[2] = !clearing && !ev_take && !send_hold_valid;
     credit_address = {!clearing, clearing};
     push_address   = {!clearing, clearing};
     retire_address = {!clearing, clearing};
@@ -1161,7 +1205,7 @@ module credit_scheduler
       push_data.backlog_limit  = cfg_backlog_limit;
     end else if (ev_retry) begin
       push_write = 1'b1;
-      push_data.pushed = ev_push_base.pushed + 1'b1;
+      push_data  = retry_data;
     end
   end
 
