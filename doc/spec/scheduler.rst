@@ -69,6 +69,16 @@ The array is written one cycle after the lane decides, and a read takes two cycl
 
 In the event, issue and credit lanes the decision comes a cycle after stage 2, so it misses the decision just ahead of it. Stage 2 therefore forms every test twice, for the queue as the arrays show it and after one more take, push, issue or accepted message, and stage 3 picks the second form when the decision ahead was for the same queue. The words to be written are taken from that decision's own write in the same case, and a message just behind a configuration write of its queue takes the new limit and priority.
 
+Stage 3 keeps the late signals in front of as little logic as it can. The decisions of the previous cycle (take, push, issue) and the return at pop_event in the deciding cycle only select between results that are formed from registers:
+
+* The event lane registers whether the event is valid with no backlog and nothing in flight, and whether it is valid and not a close marker, beside its credit and cap tests.
+* The issue lane forms its in-flight limit and its outcome for both values of the pop_event match, which selects last. Its backlog and credit tests are formed for the array's word and the held word alike, and the held-word hit only selects.
+* The words kept for a decision just behind a take or a push are formed whether or not it is made, since they are read only after one. The send word's write address follows the take alone, because no issue or refund is made while a word is held, and so does its write data.
+* The outstanding pop count is formed with and without the issue.
+* The park FIFO writes its free slot in every cycle and a push moves only its pointers. The registered room keeps a push off a full FIFO, so no entry is overwritten.
+
+The picker's drop test for an issue clear is compared a cycle early against the next issue queue, so one registered bit stands in front of the bitmap update.
+
 The priority sits in the credit word because every lane that writes an eligible bit (below) reads that word and passes the queue's level along with the write.
 
 A decision does not see what another lane decided in the cycle before it or in its own cycle. We checked each such meeting, and every one is conservative or is prevented:

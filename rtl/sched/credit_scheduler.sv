@@ -997,9 +997,17 @@ module credit_scheduler
 
   assign refund_push = rt2_valid && rt_void;
 
+  // both counts are formed ahead, so the issue only selects
+  logic [PCW-1:0] outstanding_kept, outstanding_issued;
+
+  always_comb begin
+    outstanding_kept   = outstanding - PCW'(rt2_valid);
+    outstanding_issued = outstanding + PCW'(1) - PCW'(rt2_valid);
+  end
+
   always_ff @(posedge clk)
     if (rst || clearing) outstanding <= '0;
-    else outstanding <= outstanding + PCW'(is_issue) - PCW'(rt2_valid);
+    else outstanding <= is_issue ? outstanding_issued : outstanding_kept;
 
   // ============================================================
   // STATE WRITES
@@ -1016,16 +1024,16 @@ module credit_scheduler
   end
 
   always_comb begin
-    send_data  = ev_send_base;
     if (clearing) begin
       send_data  = '0;
       send_data.sent_next = 16'd1;
     end else if (ev_take) begin
       send_data  = take_data;
-    end else if (is_issue || is_refund_done) begin
-      send_data  = send_issue_data;
     end else if (send_hold_valid) begin
       send_data  = send_hold_data;
+    end else begin
+      // written only with an issue or a refund, which never meet a held word
+      send_data  = send_issue_data;
     end
   end
 
@@ -1138,7 +1146,7 @@ module credit_scheduler
   // that run direct inside their limit would fill the picker with empty
   // picks at their level and hold off every lower level.
   logic       issue_mark, issue_value, event_mark, credit_mark, config_mark;
-  logic [8:0] issue_queue, event_queue, credit_queue, config_queue;
+  logic [8:0] event_queue, credit_queue, config_queue;
   logic [1:0] issue_level, event_level, credit_level, config_level;
 
   always_ff @(posedge clk) begin
@@ -1155,7 +1163,6 @@ module credit_scheduler
       config_mark <= ev3_config && cfg_write_q;
     end
     issue_value  <= is_eligible_after;
-    issue_queue  <= is3_index;
     issue_level  <= is3_level;
     event_queue  <= ev3_index;
     event_level  <= ev3_level;
@@ -1168,7 +1175,7 @@ module credit_scheduler
   // The level store is cleared with the state arrays.
   sched_picker #(.QUEUES(QN), .PRIORITIES(PRIORITIES)) u_picker (
     .clk, .rst(rst || clearing),
-    .issue_mark, .issue_value, .issue_queue, .issue_level,
+    .issue_mark, .issue_value, .issue_next(is3_index), .issue_level,
     .event_mark, .event_queue, .event_level,
     .credit_mark, .credit_queue, .credit_level,
     .level_write(clearing || config_mark),

@@ -9,7 +9,7 @@ module sched_picker #(
   // ELIGIBILITY WRITES
   input  logic       issue_mark,      // write issue_value
   input  logic       issue_value,
-  input  logic [8:0] issue_queue,
+  input  logic [8:0] issue_next,      // issue_queue one cycle ahead
   input  logic [1:0] issue_level,
   input  logic       event_mark,      // set
   input  logic [8:0] event_queue,
@@ -94,24 +94,29 @@ module sched_picker #(
   // see. A clear of a queue set in either of the two cycles before is
   // therefore dropped. The bit is a hint, so a bit kept without cause costs
   // one empty pick.
+  //
+  // The drop test compares the next issue queue a cycle ahead, so only a
+  // registered bit sits in front of the bitmap update.
   logic [QUEUES-1:0] eligible, issue_hits, event_hits, credit_hits;
-  logic [1:0]        event_recent, credit_recent;
-  logic [1:0][8:0]   event_recent_queue, credit_recent_queue;
-  logic              issue_apply;
+  logic              event_last, credit_last;
+  logic [8:0]        event_last_queue, credit_last_queue;
+  logic [8:0]        issue_queue;
+  logic              issue_drop, issue_apply;
 
   always_ff @(posedge clk) begin
-    event_recent        <= rst ? 2'b00 : {event_recent[0], event_mark};
-    credit_recent       <= rst ? 2'b00 : {credit_recent[0], credit_mark};
-    event_recent_queue  <= {event_recent_queue[0], event_queue};
-    credit_recent_queue <= {credit_recent_queue[0], credit_queue};
+    event_last        <= !rst && event_mark;
+    credit_last       <= !rst && credit_mark;
+    event_last_queue  <= event_queue;
+    credit_last_queue <= credit_queue;
+    issue_queue       <= issue_next;
+    issue_drop        <= !rst && ((event_mark && event_queue == issue_next)
+                               || (event_last && event_last_queue == issue_next)
+                               || (credit_mark && credit_queue == issue_next)
+                               || (credit_last && credit_last_queue == issue_next));
   end
 
   always_comb begin
-    issue_apply = issue_mark;
-    for (int k = 0; k < 2; k++)
-      if (!issue_value && ((event_recent[k] && event_recent_queue[k] == issue_queue)
-                        || (credit_recent[k] && credit_recent_queue[k] == issue_queue)))
-        issue_apply = 1'b0;
+    issue_apply = issue_mark && (issue_value || !issue_drop);
     issue_hits  = queue_hit(issue_apply, issue_queue);
     event_hits  = queue_hit(event_mark, event_queue);
     credit_hits = queue_hit(credit_mark, credit_queue);

@@ -85,7 +85,7 @@ plant no_second_hold credit_scheduler.sv \
 plant flag_clear_lost sched_picker.sv \
   "if (visit_empty && !visit_set)" "if (visit_empty)"
 plant stale_clear sched_picker.sv \
-  "if (!issue_value && ((event_recent[k]" "if (1'b0 && !issue_value && ((event_recent[k]"
+  "issue_apply = issue_mark && (issue_value || !issue_drop);" "issue_apply = issue_mark;"
 plant credit_mark_every_gain credit_scheduler.sv \
   "cr_gain && (cr_short || cr_after_accept || cr_after_config)" "cr_gain"
 plant drain_holds_input credit_scheduler.sv \
