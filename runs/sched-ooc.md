@@ -39,6 +39,8 @@ One credit_scheduler (GROUP 0, defaults) is synthesized with `synth_ecp5 -nowide
 | 29b | 29a with the backlog compares of the issue lane on the low bits | 107.96 | 101.79 | 6101 | 3119 | 13 | 141 |
 | 29 | 29b with claims going on the offered parked event, the current state | 122.82 | 120.85 | 6213 | 3119 | 13 | 141 |
 | 30 | drop-test matches made a cycle early, issue_queue register in the picker, not taken | 110.67 | 114.89 | 6151 | 3100 | 13 | 141 |
+| 31 | 20-bit pushed and retired counters, cap at 2^20 - 2^16 - 1 (bd12b44) | 105.64 | 118.89 | 6281 | 3171 | 13 | 141 |
+| 32 | late decisions only select, picker drop test a cycle early (1850321) | 121.82 | 129.08 | 6264 | 3222 | 13 | 141 |
 
 ## Causes and fixes
 
@@ -238,3 +240,55 @@ The pushed and retired counters grew from 16 to 20 bits (46866b4), so that a hel
 One scheduler synthesized alone goes from 6,213 to 6,290 LUT4, 438 to 452 CCU2C and 3,119 to 3,171 flip-flops, with 13 DP16KD before and after. The LUT depth at the endpoints of the event decision, the push word history and the issue lane's facts is the same in both netlists (6 to 8 levels). The worst paths after the change run through logic that the change left alone: the event decision into the push write enable (seed 1), the issue lane's credit compare (seed 2), the return match into is_issue (seeds 3 and 5) and the park FIFO write enable (seed 4). We read this as placement spread from the wider arrays and carry chains rather than a new level, but the loss shows on every seed, so the scheduler now misses 120 MHz out of context on all five. The whole router with this change is in runs/release-3.1.md.
 
 Not run: hold in the out-of-context runs, the PRIORITIES 4 build alone.
+
+## Run 32: late decisions off the wide logic
+
+At bd12b44, after the cap moved to 2^20 - 2^16 - 1, the scheduler missed 120 MHz on seeds 1 to 3 and fell below the 117.5 MHz of run 29 on seeds 1 and 3. We placed seeds 1 to 3 again with `--detailed-timing-report --sdf` and the placement dump and ranked them with flow/path_rank.py at 120 MHz. Seed 1 had 198 failing endpoints: 157 LUT RAM write enables of the park FIFO, 36 bits of last_push_word, and the push array's write history. Seed 3 failed at last_send and the send array's write select, seed 2 at one picker eligible bit. The seed 1 path starts at last_push, which the synthesis tool merges with cnt_retry because both register ev_retry:
+
+```
+Info:   clk-to-q  0.40  0.40 Source cnt_retry_TRELLIS_FF_Q.Q
+Info:    routing  1.60  2.00 Net cnt_retry (60,57) -> (66,35)
+Info:    routing  1.53  5.66 Net ev3_issue_same_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (57,42) -> (60,57)
+Info:    routing  1.89  7.73 Net drain_push_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C[2] (60,57) -> (59,28)
+Info:      setup  0.00  9.47 Source u_push.hist_valid_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 7.99 ns routing
+```
+
+The cause is not a new logic level. Every failing path carries a decision of the cycle before (take, push, issue), the input grant or the pop_event match into logic of wide fan-out: the 36-bit take and push words kept for the next decision, the send word's write data and address, the park FIFO's 19 LUT RAMs, and the in-flight sum and compare of the issue decision. The wider push word and its carry chains spread the event lane, and the hops between these cones grew to 1.3 to 1.9 ns. The counters themselves stay 20 bits.
+
+The fix makes the late signals select between results formed from registers:
+
+* last_send and last_push_word take the word of a take and of a push in every cycle, since they are read only after one.
+* The send word's write data and address follow the take and the held word only, because an issue or refund never meets a held word.
+* The issue lane forms its in-flight limit and outcome for both values of the pop_event match, and the unrequested tests for the array's word and the held word. The outstanding count is formed with and without the issue.
+* The event lane registers its valid, empty and idle bits as one, and its valid and not-a-marker bits as another. Its input word follows the grant.
+* The park FIFO writes its free slot in every cycle, and the push moves only its pointers. A push needs two free entries in the registered room, so it never meets a full FIFO.
+* The picker's drop test of run 30 is taken up again, since the paths that made run 30 slower are gone.
+
+A first attempt (b9d2e81) formed the outcomes of both lanes in stage 2. It put two or three LUTs behind the credit and backlog carry chains, and stage 2 became the limit (seed 3 at 99.56 MHz, ending on is3_issue_after). 8ab57db keeps the stage-2 facts as they were and combines them in stage 3.
+
+tests/sched/ooc.sh at 120 MHz, seeds side by side (seeds 4 and 5 of bd12b44 placed from the same netlist with the script's settings):
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|---|
+| 75da278 (run 29, from run 31) | 122.82 | 120.85 | 117.48 | 122.00 | 123.44 | 6213 | 438 | 3119 |
+| bd12b44 | 105.64 | 118.89 | 111.84 | 124.42 | 121.02 | 6281 | 452 | 3171 |
+| b9d2e81 | 113.05 | 106.81 | 99.56 | | | 6271 | 452 | 3240 |
+| 8ab57db without the unrequested split | 117.26 | 115.25 | 119.60 | | | 6281 | 452 | 3241 |
+| 8ab57db | 106.11 | 117.37 | 117.54 | | | 6303 | 452 | 3241 |
+| 1850321 | 121.82 | 129.08 | 121.11 | 127.60 | 125.63 | 6264 | 455 | 3222 |
+
+The 8ab57db seed 1 path ran from is3_queue through the pop_event match and is_issue into the outstanding count's carry chain, with 2.36 ns on the is_issue net alone. Taking is_issue off the send word's 36-bit write data and out of the outstanding chain closed it. At 1850321 every seed meets 120 MHz. Seeds 1 and 2 end in the issue lane's stage 2 (the read forwarding and the held-word mux into is3_facts, 8.21 ns on seed 1), seed 3 at the input word (park FIFO count into ev1_event), seed 4 at the outbound FIFO count and seed 5 at ev1_index:
+
+```
+seed 1: Info: Max frequency for clock 'clk': 121.82 MHz (PASS at 120.00 MHz)
+seed 3: Info:   clk-to-q  0.40  0.40 Source u_park_fifo.count_TRELLIS_FF_Q_2.Q
+seed 3: Info:      setup  0.00  8.26 Source ev1_event_TRELLIS_FF_Q_7.DI
+seed 3: Info: 1.84 ns logic, 6.42 ns routing
+```
+
+The ports are unchanged cycle for cycle. tests/sched/run.sh passes 44 of 46 at every step, and the two misses are the listed held_past_cap with 69,521 events unaccounted for, as before. At each step the unit bench was also run on a wrapper that holds this scheduler and the one of bd12b44 on the same inputs and stops when any output differs in any cycle. Both builds (defaults, and MAX_INFLIGHT 8 with four levels) ran every test with equal outputs. The wrapper was seen to stop on a copy with the pop_event match tied low ("ports differ at cycle 626"). It was run from the build folder and is not in the tree. The lint step of flow/ci.sh passes. The mutate.sh plants whose lines moved follow them, and each was run and caught (direct_ignores_backlog, no_inflight_limit and stale_clear by flag_race, marker_to_store by marker_overflow, hold_fifo_ignored by hold_fifo_pass).
+
+The top-level tests that exercise the scheduler and the retry store (tests/top/run.sh, 4 jobs at most) pass on the RTL of 1850321: hot_flow_early, lost_credit_refresh, queue_held_full, hot_queue_recovery, queue_held_full_retry, r12_group_replay, r13_engine_fail_replay, close_marker_overflow, sram_third, reset_credit1, r22_drain_hold, close_marker_stall, credit_sweep, r19_hot_duplicates, priority_four_levels, markers_held_open_queue, retry_drop_wide and skip_backlog. The same 18 tests on a build with the scheduler files of bd12b44 give logs that are equal line for line apart from the wall-clock figure.
+
+Not run: hold in the out-of-context runs, the PRIORITIES 4 build out of context, and the whole router's place and route with this scheduler.
