@@ -73,11 +73,9 @@ Stage 3 keeps the late signals in front of as little logic as it can. The decisi
 
 * The event lane registers whether the event is valid with no backlog and nothing in flight, and whether it is valid and not a close marker, beside its credit and cap tests.
 * The issue lane forms its in-flight limit and its outcome for both values of the pop_event match, which selects last. Its backlog and credit tests are formed for the array's word and the held word alike, and the held-word hit only selects.
-* The words kept for a decision just behind a take or a push are formed whether or not it is made, since they are read only after one. The send word's write address follows the take alone, because no issue or refund is made while a word is held, and so does its write data.
+* The words kept for a decision just behind a take or a push are formed whether or not it is made, since they are read only after one. The send word's write address and data follow the take and the held word alone, because no issue or refund is made while a word is held.
 * The outstanding pop count is formed with and without the issue.
 * The park FIFO writes its free slot in every cycle and a push moves only its pointers. The registered room keeps a push off a full FIFO, so no entry is overwritten.
-
-The picker's drop test for an issue clear is compared a cycle early against the next issue queue, so one registered bit stands in front of the bitmap update.
 
 The priority sits in the credit word because every lane that writes an eligible bit (below) reads that word and passes the queue's level along with the write.
 
@@ -137,7 +135,7 @@ A queue is left without its bit for want of credit only when the event lane push
 
 A queue that sends direct well inside its limit is therefore not marked. It has nothing to replay, and every mark of it costs an empty pick. Marking every gain put such queues in the bitmap with nearly every credit message (up to 12.5 M/s a channel). At a higher level each of those marks took the issue lane from a replaying queue of a lower level until the empty pick and its word flag had passed the picker, so the lower level replayed at a fraction of its rate (sram_third in runs/tb-full.md, and lower_level_replay below). A queue that sends direct within MARK_ROOM of its limit is still marked on every gain.
 
-Each write carries the queue's level as its lane read it from the credit word (a configuration write carries the new level). All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. The issue lane decides from a view that misses the writes decided in the cycle before its decision, so its clear can land one cycle after a set that it did not see (a push or a credit gain of the same queue). A clear of a queue that was set in either of the two cycles before it is therefore dropped. A bit is thus never left clear while its queue can replay. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
+Each write carries the queue's level as its lane read it from the credit word (a configuration write carries the new level). All writes are registered and applied together a cycle later, and a set wins over a clear of the same queue. The issue lane decides from a view that misses the writes decided in the cycle before its decision, so its clear can land one cycle after a set that it did not see (a push or a credit gain of the same queue). A clear of a queue that was set in either of the two cycles before it is therefore dropped. The drop test compares the next issue queue with the recent sets a cycle early, so one registered bit stands in front of the bitmap update. A bit is thus never left clear while its queue can replay. A bit left set without cause costs one empty pick, after which the issue lane clears it. The in-flight limit is not part of the bit, so a queue waiting for its own returns stays in the bitmap and is picked again at once.
 
 The levels are kept as 2-bit codes in 32 small LUT RAMs, one per bit position, each holding that position of all 11 words. A word therefore reads the levels of its 32 queues in one access. The configuration write and the clear after reset write them.
 
