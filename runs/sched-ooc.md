@@ -287,7 +287,7 @@ seed 3: Info:      setup  0.00  8.26 Source ev1_event_TRELLIS_FF_Q_7.DI
 seed 3: Info: 1.84 ns logic, 6.42 ns routing
 ```
 
-The ports are unchanged cycle for cycle. tests/sched/run.sh passes 44 of 46 at every step, and the two misses are the listed held_past_cap with 69,521 events unaccounted for, as before. At each step the unit bench was also run on a wrapper that holds this scheduler and the one of bd12b44 on the same inputs and stops when any output differs in any cycle. Both builds (defaults, and MAX_INFLIGHT 8 with four levels) ran every test with equal outputs. The wrapper was seen to stop on a copy with the pop_event match tied low ("ports differ at cycle 626"). It was run from the build folder and is not in the tree. The lint step of flow/ci.sh passes. The mutate.sh plants whose lines moved follow them, and each was run and caught (direct_ignores_backlog, no_inflight_limit and stale_clear by flag_race, marker_to_store by marker_overflow, hold_fifo_ignored by hold_fifo_pass).
+The ports are unchanged cycle for cycle. tests/sched/run.sh passes 44 of 46 at every step, and the two misses are the listed held_past_cap with 69,521 events unaccounted for, as before. At each step the unit bench was also run on a wrapper that holds this scheduler and the one of bd12b44 on the same inputs and stops when any output differs in any cycle. Both builds (defaults, and MAX_INFLIGHT 8 with four levels) ran every test with equal outputs. The wrapper was seen to stop on a copy with the pop_event match tied low ("ports differ at cycle 626"). It was run from the build folder and is not in the tree. The lint step of flow/ci.sh passes. The mutate.sh plants whose lines moved follow them, and each was run and caught (direct_ignores_backlog, no_inflight_limit and stale_clear by flag_race, marker_to_store by marker_overflow, hold_fifo_ignored by hold_fifo_pass). The whole of tests/sched/mutate.sh was then run on 1850321: 24 of 25 plants are caught, and cap_16_bits reports its fault site not found. Its line plants a cap of 0xFFFF over `BACKLOG_CAP = '1`, which bd12b44 no longer has either, so that plant was already dead there and is left as it is.
 
 The top-level tests that exercise the scheduler and the retry store (tests/top/run.sh, 4 jobs at most) pass on the RTL of 1850321: hot_flow_early, lost_credit_refresh, queue_held_full, hot_queue_recovery, queue_held_full_retry, r12_group_replay, r13_engine_fail_replay, close_marker_overflow, sram_third, reset_credit1, r22_drain_hold, close_marker_stall, credit_sweep, r19_hot_duplicates, priority_four_levels, markers_held_open_queue, retry_drop_wide and skip_backlog. The same 18 tests on a build with the scheduler files of bd12b44 give logs that are equal line for line apart from the wall-clock figure.
 
