@@ -1032,7 +1032,7 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
      - passes (that RTL has no drop returns)
      - passes, replays and drop returns take 99.8% of the return lane, and at the link rate the replaying queue keeps 0.247 replays a cycle against 0.246 alone
 
-On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Verification), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
+On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Tests), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
 
 Service units
 -------------

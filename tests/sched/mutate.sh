@@ -72,7 +72,7 @@ plant no_forward sched_ram.sv \
 plant no_drain credit_scheduler.sv \
   "start_request <= !rst && !clearing && !drain_active" "start_request <= 1'b0 && !drain_active"
 plant marker_to_store credit_scheduler.sv \
-  "ev_retry  = ev3_valid && !ev_direct && !ev3_marker &&" "ev_retry  = ev3_valid && !ev_direct &&"
+  "ev_retry  = ev3_valid && !ev_direct && !ev3_marker;" "ev_retry  = ev3_valid && !ev_direct;"
 plant marker_no_room credit_scheduler.sv \
   "(marker_room || !offer_marker[1])" "1'b1"
 plant config_old_level credit_scheduler.sv \

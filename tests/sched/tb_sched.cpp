@@ -1183,6 +1183,7 @@ static void random_round(Bench &b, int round) {
   for (int k = 0; k < queues; k++)
     b.config(queue_of(k * 13 % GROUP_QUEUES), true, 4 + k % 20, k % 3, 6 + k % 30);
   b.store_latency = 1 + round;
+  b.drop_return_delay = 2 + 5 * round;
   b.push_ready_rate = 0.6 + 0.15 * round;
   b.out_rate = 0.5 + 0.2 * round;
   b.credit_period = 1 + 2 * round;   // back-to-back messages of one queue in round 0
