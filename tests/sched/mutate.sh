@@ -58,14 +58,14 @@ plant no_same_queue_correction credit_scheduler.sv \
 plant stale_accepted credit_scheduler.sv \
   "unwrapped(cr2_count, cr_credit.consumed) <= unwrapped(cr_sent, cr_credit.consumed)" "1'b1"
 plant drop_late credit_scheduler.sv \
-  "ev_drop        = ev_backlog_now >= BLW'(ev_push_base.backlog_limit);" "ev_drop        = ev_backlog_now > BLW'(ev_push_base.backlog_limit);"
+  ": ev3_backlog >= BLW'(ev3_limit);" ": ev3_backlog > BLW'(ev3_limit);"
 plant no_inflight_limit credit_scheduler.sv \
   "is_limit_none[hit]    = IW'(is3_inflight - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);
       is_limit_after[hit]   = IW'(is3_inflight + IW'(1) - is_returns - IW'(hit)) < IW'(MAX_INFLIGHT);" \
   "is_limit_none[hit]    = 1'b1;
       is_limit_after[hit]   = 1'b1;"
 plant no_refund credit_scheduler.sv \
-  ": is3_recheck ? is_base.sent : is_base.sent - 1'b1;" ": is3_recheck ? is_base.sent : is_base.sent;"
+  "is_refund_done ? is_base.sent - 16'(!is3_recheck) : is_base.sent_next;" "is_refund_done ? is_base.sent : is_base.sent_next;"
 plant ready_in_clear credit_scheduler.sv \
   "assign running = !rst && !clearing;" "assign running = !rst;"
 plant level_order sched_picker.sv \
@@ -104,7 +104,7 @@ plant backlog_read_wraps credit_scheduler.sv \
 
 # drop returns lost, applied twice or unbounded in a sum, replays issued with the drop return FIFO full
 plant drop_returns_ignored credit_scheduler.sv \
-  "end else if (drop_return) begin" "end else if (1'b0) begin" held_past_16_bits
+  "end else if (drop_seen) begin" "end else if (1'b0) begin" held_past_16_bits
 plant drop_return_twice credit_scheduler.sv \
   "retire_data.retired  = rt_retire.retired + BLW'(rt2_weight);" \
   "retire_data.retired  = rt_retire.retired + BLW'(rt2_pop ? rt2_weight : rt2_weight << 1);" backlog_limit_marker
