@@ -165,6 +165,7 @@ module credit_scheduler
 
   logic        rt1_valid, rtr_valid, rt2_valid;
   logic        rt1_pop, rtr_pop, rt2_pop;         // a replay or marker, not a drop return
+  logic        rt2_void, rt2_recheck;             // formed a stage early from rtr
   event_t      rt1_event, rtr_event, rt2_event;
   logic [15:0] rt1_weight, rtr_weight, rt2_weight;
   logic [8:0]  rt1_index, rtr_index, rt2_index;
@@ -409,7 +410,7 @@ module credit_scheduler
   logic [15:0]    ev3_consumed;
   logic [IW-1:0] ev3_inflight;
   logic [1:0]  ev3_level;
-  logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now;
+  logic        ev3_same, ev3_issue_same, ev3_hold_hit, ev3_returned_now, ev3_rt2_same;
   logic [15:0] ev3_returned_weight;
   logic [15:0] ev3_limit, ev3_limit_less;   // backlog limit, and one less
   logic        ev3_limit_zero;
@@ -439,6 +440,7 @@ module credit_scheduler
     ev3_hold_hit   <= !clearing && (ev_take && is_issue ? is3_index == ev2_index
                                                         : send_hold_valid && ev_take && send_hold_addr == ev2_index);
     ev3_returned_now    <= rt2_valid && rt2_event.queue == ev2_event.queue;
+    ev3_rt2_same        <= rtr_valid && rtr_event.queue == ev2_event.queue;   // rt2 beside ev3
     ev3_returned_weight <= rt2_weight;
     ev3_limit           <= ev_push.backlog_limit;
     ev3_limit_less      <= ev_push.backlog_limit - 1'b1;
@@ -537,7 +539,7 @@ module credit_scheduler
     // a drain starts only below DRAIN_BACKLOG, so its count needs 16 bits
     start_pending <= 16'(ev_backlog_now) + 1'b1
                    - (ev3_returned_now ? ev3_returned_weight : 16'd0)
-                   - (rt2_valid && rt2_event.queue == ev3_event.queue ? rt2_weight : 16'd0);
+                   - (ev3_rt2_same ? rt2_weight : 16'd0);
   end
 
   assign count_queue = drain_active ? drain_queue : start_queue;
@@ -1069,6 +1071,8 @@ module credit_scheduler
     rtr_weight <= rt1_weight;
     rtr_index  <= rt1_index;
     rt2_pop    <= rtr_pop;
+    rt2_void   <= rtr_pop && rtr_weight == 16'd0 && rtr_event.code != CODE_RETRY_DROP;
+    rt2_recheck <= rtr_pop && rtr_weight == 16'd0 && rtr_event.code == CODE_RETRY_DROP;
     rt2_event  <= rtr_event;
     rt2_weight <= rtr_weight;
     rt2_index  <= rtr_index;
@@ -1081,7 +1085,7 @@ module credit_scheduler
 
   always_comb begin
     rt_retire = retire_read[2];
-    rt_void   = rt2_pop && rt2_weight == 0 && rt2_event.code != CODE_RETRY_DROP;
+    rt_void   = rt2_void;
     rt_replay = rt2_valid && rt2_pop && !rt_void;
   end
 
@@ -1089,7 +1093,7 @@ module credit_scheduler
   // the issue lane, which cleared the queue's bit when it issued that pop, is
   // asked through the refund FIFO to look at the queue again. It takes no
   // credit back for it.
-  assign refund_push_recheck = rt2_pop && rt2_weight == 0 && rt2_event.code == CODE_RETRY_DROP;
+  assign refund_push_recheck = rt2_recheck;
   assign refund_push         = rt2_valid && (rt_void || refund_push_recheck);
 
   // both counts are formed ahead, so the issue only selects
