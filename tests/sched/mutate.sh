@@ -117,7 +117,7 @@ plant no_drop_hold credit_scheduler.sv \
 plant last_marker_weight_0 credit_scheduler.sv \
   "rt1_weight <= pop_weight;" "rt1_weight <= pop_event.code == CODE_RETRY_DROP ? 16'd0 : pop_weight;" backlog_limit_marker
 plant marker_refunded credit_scheduler.sv \
-  "rt_void   = rt2_pop && rt2_weight == 0 && rt2_event.code != CODE_RETRY_DROP;" "rt_void   = rt2_pop && rt2_weight == 0;" \
+  "rt2_void   <= rtr_pop && rtr_weight == 16'd0 && rtr_event.code != CODE_RETRY_DROP;" "rt2_void   <= rtr_pop && rtr_weight == 16'd0;" \
   held_past_16_bits
 plant no_recheck credit_scheduler.sv \
   "assign refund_push         = rt2_valid && (rt_void || refund_push_recheck);" \
