@@ -36,7 +36,7 @@ const
   ERRORS_FIRST : false; -- error events go first class even for a pending flow
   EVENTS_PEND : false;  -- a second-class error event makes its flow pending
   POSITION_ALL : true;  -- positions count every second-class item, error events too
-  ALTERNATE   : true;   -- a waiting arrival and a ready release take S0 in turn
+  ALTERNATE   : true;   -- a release taken while an arrival waits yields until an arrival issues
   ESCAPE_FIFO : true;   -- the second class passes second_hold when its FIFO is over half used
   TABLE_HISTORY : 3;    -- older table writes that S3 applies, of the three that the RAM read missed
   CLASS_SECOND : true;  -- the class adds the items of the op two ahead on the same flow
@@ -237,7 +237,7 @@ var
   skips     : array [0..SKIP_DEPTH-1] of cell_t;
   skip_used : 0..SKIP_DEPTH;
   share     : 0..3;
-  yielded   : boolean;                -- the last S0 issue was a release taken while an arrival waited
+  yielded   : boolean;                -- a release was taken while an arrival waited, which has not issued
 
   firsts    : array [0..FIRST_DEPTH-1] of first_entry_t;
   first_used : 0..FIRST_DEPTH;
@@ -948,13 +948,12 @@ end;
 
 -- 0 bubble, 1 release, 2 skip, 3 scan, 4 arrival
 function pick(arrival : boolean; scan : boolean) : 0..4;
-var skip_offer : boolean; scan_offer : boolean; arrival_next : boolean;
+var skip_offer : boolean; scan_offer : boolean;
 begin
   skip_offer := skip_used > 0;
   scan_offer := scan & skip_used + scans_in_flight() <= SKIP_DEPTH - 1;
-  arrival_next := arrival & other_ok() & !(share = 0 & (skip_offer | scan_offer));
   if tidy_due then return 0; endif;
-  if release_ok() & !(ALTERNATE & yielded & arrival_next) then return 1; endif;
+  if release_ok() & !(ALTERNATE & yielded & other_ok() & (arrival | skip_offer | scan_offer)) then return 1; endif;
   if !other_ok() then return 0; endif;
   if share = 0 & skip_offer then return 2; endif;
   if share = 0 & scan_offer then return 3; endif;
@@ -1102,7 +1101,7 @@ end;
 
 -- CYCLE
 -- choice (f, i) offers completion i of flow f. With i = MAXCOUNT, f = 0 offers none and f = 1
--- offers one that waits while S0 takes a release. hold 1 raises
+-- offers one that waits while S0 takes something else. hold 1 raises
 -- second_hold and hold 2 raises background_hold too, each only where it changes the output.
 ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0..2 do
   rule "cycle"
@@ -1112,11 +1111,11 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     & (scan = FLOWS | (scans > 0 & ram.waiting[scan] & pick(i < MAXCOUNT, true) = 3))
     & (i = MAXCOUNT
        ? (f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4))
-         | (f = 1 & ALTERNATE & can_offer() & pick(true, scan < FLOWS) = 1)
+         | (f = 1 & ALTERNATE & can_offer() & pick(true, scan < FLOWS) != 4 & pick(true, scan < FLOWS) != 0)
        : i < count_of(f) & (!arrived[f][i] | duplicates > 0) & pick(true, scan < FLOWS) = 4)
   ==>
   var
-    issue : op_t; chosen : 0..4; progress : boolean;
+    issue : op_t; chosen : 0..4; progress : boolean; waits : boolean;
     w : record_t; r : result_t; rw : record_t; rr : result_t;
     merged : view_t; snapshot : view_t; rview : view_t;
     addr : addr_t; room : boolean; pushed : freed_t;
@@ -1132,10 +1131,11 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     removal := 0;
 
     -- S0 SELECT
-    chosen := pick(i < MAXCOUNT, scan < FLOWS);
+    waits := i = MAXCOUNT & f = 1;
+    chosen := pick(i < MAXCOUNT | waits, scan < FLOWS);
     if chosen = 1 then
-      yielded := i = MAXCOUNT & f = 1;
-    elsif chosen != 0 then
+      yielded := waits;
+    elsif chosen = 4 | (chosen != 0 & !waits) then
       yielded := false;
     endif;
     if i = MAXCOUNT & !all_arrived() & chosen = 0 & pick(true, scan < FLOWS) = 4 then

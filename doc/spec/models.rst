@@ -133,7 +133,7 @@ Slice model
      - any
      - at most 2 cycles without an arrival while one could issue
 
-S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A release and an arrival that can issue take turns, so a release waits when the last operation that S0 issued was a release taken while an arrival was offered. The model offers such an arrival as a choice of its own in every cycle in which S0 takes a release. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while
+S0 issues a release when the sequencer holds one and its guards allow it, then a skip or scan at the share counter, then the offered arrival, then a skip or scan. A release taken while an arrival was offered yields until an arrival has issued. While it yields, a waiting arrival or a skip or scan goes ahead of the next release, and the release goes when neither can issue. The model offers such a waiting arrival as a choice of its own in every cycle in which S0 takes something else. A run pushed at the end of S5 reaches the sequencer one cycle later, as in the implementation. An operation other than a release issues only while
 
 * the second-class entries held plus the operations in S1 to S6 are at most the depth less one less the reserve, and
 * the first-class events held plus the operations other than releases in S1 to S6 are at most the depth less one.
@@ -286,4 +286,4 @@ The slice model leaves out:
 * the status and data fields of events, and the 10-bit distance that the implementation forms in S4 for an operation behind one of its own flow
 * latency, so the turns of releases and arrivals at S0 are checked for order and the FIFO guards only
 
-A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table and the class rule on completions the main case takes 2.1 million states and 83 s on four threads, and slice_three_flows 1.9 million states and 127 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.
+A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table and the class rule on completions the main case takes 2.1 million states and 103 s on four threads at a machine load of about 15, and slice_three_flows 1.9 million states and 111 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.
