@@ -39,7 +39,10 @@ moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\],
 held_parked_only|reorder_slice.sv|s/else held_count <= parked_count + 12'"'"'(5'"'"'(DATA_DEPTH) - data_credit);/else held_count <= parked_count;/
 marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.marker;/assign marker_decided  = ev_valid \&\& ev_ready \&\& ev.code == CODE_CLOSE_MARKER;/
 down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//
-stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/'
+stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/
+errors_pending|reorder_slice.sv|s/(s5.in_order \&\& s5.second)/(s5.event_valid \&\& s5.second)/
+release_no_yield|reorder_slice.sv|s/release_yield <= 1'"'"'b1;/release_yield <= 1'"'"'b0;/
+position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name
