@@ -578,3 +578,44 @@ message_engine_down grew from 461,198 to 517,179 states with the engine sets in 
 ### Not checked
 
 - Two flows with two failures, an engine that comes back and fails again, and the cycle timing of the walker (the S3 question, the fetch in the park's S4), which only the slice unit testbench and the top-level tests reach.
+
+## Class rule on completions and turns at S0
+
+The slice model now follows the class rule in which only second-class completions make a flow pending. A run, or an in-order event sent second class, writes its flow's way. A second-class error event moves `added` and writes no way, so it waits behind the completions of its flow but does not hold the flow's later arrivals. The order check changed with it. An item may leave ahead of an earlier error event of its flow that waits in the second class, and of nothing else. Each number leaves once as data or as a gap timeout, and data in sequence order. S0 follows the turns of the RTL: a release taken while an arrival was offered yields to arrivals and to skips and scans until an arrival has issued, and it still goes when nothing else can.
+
+Three cases were added. slice_late_small_fifo is slice_late with the three entries of slice_small_fifo, where the full FIFO holds S0 back long enough for an arrival to meet a held error event. slice_errors_pending puts the earlier rule back at that size and fails the class check. slice_position_completions counts completions only into `added` while `left` counts every item, and fails the range check.
+
+The first run of the target, with the yield ending at any other issue, printed `45 passed, 0 failed`, with the main case at 2,120,547 states in 83 s. The model was then changed to hold the yield across a skip or scan, as the RTL of commit c113818 does, and the target was run again on the merge of that RTL (commit 473f1ac with the model change in the working tree):
+
+```
+make -C model model BUILD=<dir>
+45 passed, 0 failed
+```
+
+Each verifier ran on four threads, one at a time, on the shared machine at a load of about 15. The passing cases, against the figures of the position-form run above (earlier class rule, releases always first):
+
+| Case | States before | States now | Time now |
+|---|---|---|---|
+| slice | 2,083,220 | 2,120,547 | 103 s |
+| slice_skip | 1,110,654 | 1,126,941 | 65 s |
+| slice_late | 764,174 | 786,040 | 36 s |
+| slice_small_fifo | 406,605 | 492,350 | 24 s |
+| slice_late_small_fifo | (new) | 903,309 | 43 s |
+| slice_stall | 67,512 | 67,512 | 3 s |
+| slice_one_way | 1,946,773 | 1,982,177 | 88 s |
+| slice_tidy | 2,507,741 | 2,593,349 | 156 s |
+| slice_three_flows | 1,854,416 | 1,875,620 | 111 s |
+
+The main case with the new class rule and releases always first (ALTERNATE false) has 2,082,689 states, so the turns add about 2% there. The new variants:
+
+```
+PASS slice_errors_pending: fails as intended (with nothing pending), 72684 states, 2 s
+PASS slice_position_completions: fails as intended (past the position range), 73218 states, 1 s
+```
+
+The counterexample of slice_errors_pending: flow 0 parks 15 and 1, 14 arrives and its run of 15 goes second class with a late copy of 14 behind it, 15 leaves and second_hold keeps the late copy, and 0 then arrives in order and goes second class with no completion of its flow in the slice. With six idle cycles at the size of slice_late, the same variant found no error. Every other broken variant failed with its own error as before.
+
+### Not checked
+
+- The bound of one release ahead of a waiting arrival, which is a latency and is checked in the slice unit testbench (release_turns).
+- A gap timeout passed by a later completion was allowed by the order check but not looked for in a trace.
