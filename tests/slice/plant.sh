@@ -11,7 +11,7 @@ cd "$root" || exit 1
 bugs='history_h3|reorder_slice.sv|s/m3.entry_c ? h3.entry : entry_read/entry_read/
 run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/top          = 1'"'"'b0;/
 release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_arrival \&\& probe_found/
-tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_down, s6_swept, s6_event, s6_count})/.push_data({12'"'"'d0, s6_down, s6_swept, s6_event, s6_count})/
+tail_count|reorder_slice.sv|s/.push_data({tail_count, tail_count == 0, s6_down, s6_swept, s6_group, s6_event, s6_count})/.push_data({12'"'"'d0, 1'"'"'b1, s6_down, s6_swept, s6_group, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
 arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
 busy_ignored|reorder_slice.sv|s/= walk_sweep \&\& background_go;/= walk_sweep;/;s/skip_room \&\& background_go \&\& !skip_held;/skip_room \&\& !skip_held;/
