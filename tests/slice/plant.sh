@@ -11,7 +11,7 @@ cd "$root" || exit 1
 bugs='history_h3|reorder_slice.sv|s/m3.entry_c ? h3.entry : entry_read/entry_read/
 run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/top          = 1'"'"'b0;/
 release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_arrival \&\& probe_found/
-tail_count|reorder_slice.sv|s/.push_data({tail_count, s6_down, s6_swept, s6_event, s6_count})/.push_data({12'"'"'d0, s6_down, s6_swept, s6_event, s6_count})/
+tail_count|reorder_slice.sv|s/.push_data({tail_count, tail_count == 0, s6_down, s6_swept, s6_group, s6_event, s6_count})/.push_data({12'"'"'d0, 1'"'"'b1, s6_down, s6_swept, s6_group, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
 arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
 busy_ignored|reorder_slice.sv|s/= walk_sweep \&\& background_go;/= walk_sweep;/;s/skip_room \&\& background_go \&\& !skip_held;/skip_room \&\& !skip_held;/
@@ -39,7 +39,10 @@ moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\],
 held_parked_only|reorder_slice.sv|s/else held_count <= parked_count + 12'"'"'(5'"'"'(DATA_DEPTH) - data_credit);/else held_count <= parked_count;/
 marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.marker;/assign marker_decided  = ev_valid \&\& ev_ready \&\& ev.code == CODE_CLOSE_MARKER;/
 down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//
-stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/'
+stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/
+errors_pending|reorder_slice.sv|s/(s5.in_order \&\& s5.second)/(s5.event_valid \&\& s5.second)/
+release_no_yield|reorder_slice.sv|s/release_yield <= 1'"'"'b1;/release_yield <= 1'"'"'b0;/
+position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name
