@@ -18,6 +18,7 @@ message_run_fixed           := message.m "without a release" FAULTS=0 RUN_FIXED_
 
 slice                       := slice.m pass
 slice_skip                  := slice.m pass COUNT0=5 COUNT1=1 SCANS=2 STALLS=1
+slice_release_first         := slice.m pass ALTERNATE=false
 slice_late                  := slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1
 slice_small_fifo            := slice.m pass COUNT1=1 ORDER_DEPTH=3
 slice_late_small_fifo       := slice.m pass COUNT0=4 COUNT1=1 DUPLICATES=1 ORDER_DEPTH=3

@@ -234,7 +234,7 @@ Two classes. The slice model checks the pending table in its position form and t
 * **Error events of a pending flow.** CODE_LATE, CODE_DUPLICATE, CODE_PARK_FULL and CODE_GAP_TIMEOUT of a pending flow go second class. Sent first class (variant ``ERRORS_FIRST``), a late copy of a gap-filling number overtakes the run that its first copy started.
 * **Error events do not make a flow pending.** A flow whose only second-class items are error events is not pending. Where a second-class error event writes the flow's way as a completion does (variant ``EVENTS_PEND``, the rule before this one), flow 0 parks 15 and 1, 14 arrives and its run of 15 goes second class with a late copy of 14 behind it, and 0 arrives once 15 has left while second_hold keeps the late copy. 0 then goes second class with no completion of its flow in the slice, and the class check fails. The variant needs the three entries of slice_late_small_fifo, whose full FIFO holds S0 back. At the size of slice_late, and with six idle cycles as well, no arrival of the flow reaches S4 late enough.
 * **Positions over every item.** ``added`` and ``left`` must count the same items. The model counts every second-class item in both, and an error event moves ``added`` without writing a way. With ``added`` counting completions only (variant ``POSITION_ALL=false``), ``left`` passes ``added`` once a second-class error event has left, and the range check fails. An implementation may instead count completions only in both.
-* **Turns at S0.** A release and an arrival taking turns at S0 adds no case to the order, class and FIFO checks. The main case has 2,082,689 states with releases always first and 2,120,547 with the turns. The model checks no latency, so the bound of one release ahead of a waiting arrival is checked by the slice unit testbench.
+* **Turns at S0.** The slice takes turns between a release and an arrival of another flow, and lets a run go first ahead of an arrival of its own flow. The model checks each policy for every arrival on its own: turns in the main cases (2,120,547 states in the main case) and releases always first in slice_release_first (2,082,689 states). Neither adds a case to the order, class and FIFO checks, and the mix of the two is not modelled. The model checks no latency, so the bound of one release ahead of a waiting arrival is checked by the slice unit testbench.
 * **Escape on the entries.** Under a second_hold that stays high, the second class must go once more than half of its entries are in use (variant ``ESCAPE_FIFO=false``), or S0 stops taking arrivals for good.
 * **Escape below the stop.** The half-used case must set in no later than S0 stops with an empty pipeline. With a reserve of r entries kept for releases in d entries, that holds while r is below d/2. With 2 entries and 1 kept (case slice_escape_above_stop) S0 stops at one entry and the escape needs two. The implementation keeps no reserve (the tail count), so with 32 entries the escape starts at 17 and S0 stops only when the entries held and the operations in flight fill all 32.
 * **No wait for the table.** S0 never waits for the pending table, and no case found a deadlock or a lost class without a guard on it. The points that the slot form of the table needed (a slot passed to younger operations, a slot guard over the operations in flight, releases that never wait for a slot, and the escape on slots) went with the slots, and the run record keeps their results.

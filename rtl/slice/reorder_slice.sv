@@ -528,15 +528,23 @@ module reorder_slice
   assign background       = skip_offer || walk_offer;
   assign background_first = background && share == 2'd0;
 
-  // A release taken while an arrival waited yields to arrivals and background operations until
-  // that arrival has issued, so an arrival never waits behind two releases. The yield holds
-  // across a background operation, because the share would otherwise leave arrivals one slot
-  // in four while a run drains. The release still goes when neither of them issues, because
-  // releases drain the FIFOs that hold the others.
+  // A release taken while an arrival of another flow waited yields to arrivals and background
+  // operations until an arrival has issued, so such an arrival never waits behind two
+  // releases. The yield holds across a background operation, because the share would
+  // otherwise leave arrivals one slot in four while a run drains. An arrival of the run's own
+  // flow lets the run go first, because it would park behind the numbers still to be released
+  // and cost a park and a release more. The flow compare is a register a cycle old, which only
+  // moves a turn. A release still goes when neither of the others issues, because releases
+  // drain the FIFOs that hold them.
+  logic run_same;
+
   always_ff @(posedge clk)
-    if (rst || clearing)                            release_yield <= 1'b0;
-    else if (pick_release && arr_valid)             release_yield <= 1'b1;
-    else if (pick_arrival || (issue && !arr_valid)) release_yield <= 1'b0;
+    run_same <= arr.flow == run_flow;
+
+  always_ff @(posedge clk)
+    if (rst || clearing)                                release_yield <= 1'b0;
+    else if (pick_release && arr_valid && !run_same)    release_yield <= 1'b1;
+    else if (pick_arrival || (issue && !arr_valid))     release_yield <= 1'b0;
 
   assign host_ready      = entry_ok;
   assign pick_host       = entry_ok && host_valid;
