@@ -292,3 +292,26 @@ The ports are unchanged cycle for cycle. tests/sched/run.sh passes 44 of 46 at e
 The top-level tests that exercise the scheduler and the retry store (tests/top/run.sh, 4 jobs at most) pass on the RTL of 1850321: hot_flow_early, lost_credit_refresh, queue_held_full, hot_queue_recovery, queue_held_full_retry, r12_group_replay, r13_engine_fail_replay, close_marker_overflow, sram_third, reset_credit1, r22_drain_hold, close_marker_stall, credit_sweep, r19_hot_duplicates, priority_four_levels, markers_held_open_queue, retry_drop_wide and skip_backlog. The same 18 tests on a build with the scheduler files of bd12b44 give logs that are equal line for line apart from the wall-clock figure.
 
 Not run: hold in the out-of-context runs, the PRIORITIES 4 build out of context, and the whole router's place and route with this scheduler.
+
+## Run 33: the retry accounting without a cap, on top of run 32
+
+The retry accounting change (retry store, Overflow) returns a dropped push's backlog entry at once, so the backlog counters went back to 17 bits, the cap and its facts left the event lane, and the scheduler gained a drop return FIFO and a recheck path through the refund FIFO. Alone on bd12b44 it placed at 115.51, 116.89 and 116.78 MHz on seeds 1 to 3, worst paths in the picker and the park FIFO write enables, which run 32 then took off. Merged with run 32 the drop returns showed their own paths, which we took off one at a time:
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Worst path |
+|---|---|---|---|---|---|---|
+| accounting alone on bd12b44 | 115.51 | 116.89 | 116.78 | | | picker, park FIFO write enable |
+| merged with run 32 | 114.36 | 102.59 | 119.49 | | | drop FIFO head through local_index (a divide by three) into rt1_index |
+| local index kept in the drop sum | 122.49 | 116.04 | 106.78 | 119.85 | | push ahead into the 17-bit add and the limit compare of ev_drop |
+| drop test formed in stage 2 | 115.74 | 115.58 | 116.32 | 115.18 | | array read, backlog subtract and limit compare chained in stage 2 |
+| limit and limit - 1 registered, compares in stage 3 | 123.41 | 116.81 | 119.70 | 126.47 | | is3_queue through the pop_event match into is_issue |
+| with the last commit of run 32 (int30 merge) | 119.93 | 121.04 | 127.18 | 115.07 | 119.32 | rt2_weight through the void test into the outbound FIFO count |
+| 8f8644f, void, recheck and drain match registered | 127.57 | 121.65 | 124.25 | 122.28 | 119.15 | |
+
+The stage-2 form of the drop test was a mistake of the same kind as b9d2e81 in run 32: it chained the backlog subtract and the limit compare behind the array read. The kept form registers the limit and the limit less one in stage 2 and compares the registered backlog with each in stage 3, so the push just ahead only selects. At 8f8644f one scheduler alone has 6,346 LUT4, 488 CCU2C, 155 DPR16X4, 3,271 flip-flops and 13 DP16KD (against 6,264, 455, 151, 3,222 and 13 at run 32's 1850321). Seeds 1 to 4 meet 120 MHz and seed 5 misses by 0.06 ns, so every seed is above the 117.48 MHz of 75da278's worst seed.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 127.57 MHz (PASS at 120.00 MHz)
+seed 5: ERROR: Max frequency for clock 'clk': 119.15 MHz (FAIL at 120.00 MHz)
+```
+
+tests/sched/run.sh on 8f8644f passes 56 of 60, and the four failures are the listed held_past_cap and held_slow_markers of both builds, each at its listed figure. Not run: hold out of context, the PRIORITIES 4 build alone.
