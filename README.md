@@ -126,7 +126,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **skip_backlog does not fail on 3808ba4.** The hand figure of 54.4 us assumed all 1,200 skips ahead of the sweeps. On the RTL of 3808ba4 skips and sweeps interleave and the last event came at 39.7 us, so the test shows the present 16.3 us but no failure of the old tree. The fault it was written for did occur on an intermediate form of the lap walker (61.0 us, review T17).
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
 - **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The full design meets 90 MHz with it.
-- **The scheduler misses 120 MHz out of context on every seed.** With the 20-bit backlog counters it reaches 109.64, 115.37, 109.55, 112.46 and 119.88 MHz on seeds 1 to 5, against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz before (46866b4 against 75da278, runs/sched-ooc.md run 31). The LUT depth of its endpoints is unchanged and the worst paths run through logic the change left alone, so the loss is placement spread from the wider arrays and carry chains. The whole router meets 90 MHz with it (runs/release-3.1.md).
+- **The scheduler misses 120 MHz out of context on one of five seeds.** With the uncapped retry accounting and the late decisions taken off its wide logic it reaches 127.57, 121.65, 124.25, 122.28 and 119.15 MHz on seeds 1 to 5 (8f8644f, runs/sched-ooc.md run 33), against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz on 75da278 and 109.64 to 119.88 MHz with the 20-bit counters of release 3.1. Seed 5 ends 0.06 ns short, in the return lane.
 - **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
 - **The lane clocks' margins move with the placement.** The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
@@ -149,10 +149,10 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting stops at the scheduler's backlog cap.** A queue's backlog counters are 20 bits, and at a backlog of 983,039 (2^20 - 2^16 - 1, about 17.7 ms of a queue held at the full 55.6 M/s) the scheduler discards the queue's events without counting them, so the interface's rule that every number is delivered, named or counted no longer holds for that queue. The scheduler unit case held_past_cap shows it (69,521 of 1,052,576 events offered to a held queue are not accounted for) and is a listed miss. The cap leaves the retry store's drop count (2^20 - 1 an overflow) room for 65,536 drops made while the overflow's markers of 65,535 return. A queue still fed at the full rate whose credit comes back at less than one a millisecond can use up that room, and its backlog then never returns to zero (not run on the router). Wider counts need block RAM that the device no longer has.
+- **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit cases held_past_cap (3,965 of 1,052,576 events unaccounted for) and held_slow_markers (1,000, with one credit a millisecond) show it and are listed misses. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
-- **An in-order completion behind a second-class router event of its flow can miss 1.5 us.** The slice sends such a completion in the second class, for example after the late drop of a number that arrived after its skip (doc/spec/slice.rst, Outbound classes). No test measures that case.
+- **A router event can be passed by a later event of its flow.** Only a flow's second-class completions make it pending, so a completion that arrives behind nothing but a second-class router event of its flow goes first class and leaves ahead of it (in_order_behind_event: 683 ns). A consumer places a router event by its sequence field (doc/interface.rst, Router events). The reference checker accepts exactly that pass and no other.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh and tests/sched/mutate.sh still pick listed misses by test name alone for their exit status, so a planted fault that only changes the failed check of held_past_cap would not count as caught there.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
