@@ -130,7 +130,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R24
      - Engine 4 is down and its walk is over. Each slice holds about 600 run completions, under DOWN_PARKED_BOUND, so the lines stay low. Flow F parks with its run queued and its event waits behind about 1,320 items, then twelve flows time out together with 1,200 first-class skips. The lines rise at 20 us, but 256 completions of accepted jobs and 756 skips still go ahead, and F's event leaves about 55 us after its park.
      - major
-     - An engine-down event that has waited DOWN_EVENT_AGE (1,350 cycles, 15 us) in the second class raises every pause line and holds skips and scans at S0 of both slices until it has left its slice, so the event leaves within 15 + (1,642 + 256) / 66.7 M/s = 43.5 us of the park. STATUS bit 10 and alert bit 17 show the down bounds, and STATUS bit 11 the age rule.
+     - An engine-down event that has waited DOWN_EVENT_AGE (1,350 cycles, 15 us) in the second class raises every pause line and holds skips and scans at S0 of both slices until it has left its slice, so the event leaves within 15 + (1,645 + 256) / 66.7 M/s = 43.5 us of the park. STATUS bit 10 and alert bit 17 show the down bounds, and STATUS bit 11 the age rule.
      - top late_waiter_worst, late_waiter_skips, down_status
    * - R25
      - sram_third holds queue 960 for the whole run to keep the pool full. If a held queue may read ahead, 960 takes the share and keeps it for the whole run (queue 10 of queue_held_full for 36 ms), and the 1,961 and 3,598 ns stay. A tail linked behind a short read-ahead of a queue with 1,000 events in the SRAM leaves ahead of about 900 older events of its own queue. The traced sample of queue 902 spent 700 ns with no pop under second_limit, which an on-chip backlog alone does not remove.

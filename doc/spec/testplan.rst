@@ -579,7 +579,7 @@ On the RTL of commit fe87bc6, whose walker changed again, all six tests pass, wi
 
 links_together allows 77 flows with more than one event. With a limit of 35 (the flows swept in the 1 us between the failures and six credits) the RTL of b98081f failed with 64, so the detections of the three failures lie further apart than the failures themselves.
 
-late_waiter_worst builds the held counts of the bound directly (768 a slice), but the bench leaves the 64 places of the entry FIFOs and the 45 of the outbound FIFOs to the traffic, and 3.5 us of the runs leave between the fills and the park, so the event has 1,411 run completions ahead of it against the 1,642 of the arithmetic. The RTL of b98081f gives 35.4 us against the 43.5 us worked by hand.
+late_waiter_worst builds the held counts of the bound directly (768 a slice), but the bench leaves the 64 places of the entry FIFOs and the 45 of the outbound FIFOs to the traffic, and 3.5 us of the runs leave between the fills and the park, so the event has 1,411 run completions ahead of it against the 1,645 of the arithmetic. The RTL of b98081f gives 35.4 us against the 43.5 us worked by hand.
 
 On the RTL of b98081f alert bit 17 is set after every reset, because the links start down, and STATUS bit 10 stays set while an engine is down with the counts within the normal bounds, as the host port specification gives it. down_status therefore clears bit 17 once the links are up and expects bit 10 to fall only after the rejoin.
 
