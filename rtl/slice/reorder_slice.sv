@@ -532,19 +532,27 @@ module reorder_slice
   // operations until an arrival has issued, so such an arrival never waits behind two
   // releases. The yield holds across a background operation, because the share would
   // otherwise leave arrivals one slot in four while a run drains. An arrival of the run's own
-  // flow lets the run go first, because it would park behind the numbers still to be released
-  // and cost a park and a release more. The flow compare is a register a cycle old, which only
+  // flow lets up to OWN_RUN releases go first, because it would park behind the numbers still
+  // to be released and cost a park and a release more, and the limit keeps the arrivals behind
+  // it from waiting for a whole run. The flow compare is a register a cycle old, which only
   // moves a turn. A release still goes when neither of the others issues, because releases
   // drain the FIFOs that hold them.
-  logic run_same;
+  localparam int OWN_RUN = 4;
+
+  logic       run_same;
+  logic [1:0] release_streak;
 
   always_ff @(posedge clk)
     run_same <= arr.flow == run_flow;
 
   always_ff @(posedge clk)
-    if (rst || clearing)                                release_yield <= 1'b0;
-    else if (pick_release && arr_valid && !run_same)    release_yield <= 1'b1;
-    else if (pick_arrival || (issue && !arr_valid))     release_yield <= 1'b0;
+    if (rst || clearing || pick_arrival || (issue && !arr_valid)) begin
+      release_yield  <= 1'b0;
+      release_streak <= '0;
+    end else if (pick_release && arr_valid) begin
+      release_yield  <= !run_same || release_streak == 2'(OWN_RUN - 1);
+      release_streak <= release_streak + 1'b1;
+    end
 
   assign host_ready      = entry_ok;
   assign pick_host       = entry_ok && host_valid;
@@ -1373,7 +1381,9 @@ module reorder_slice
     r.skip_base   = scan_skip ? e.expected : s4.seq;
     r.from_store  = is_release;
     r.background  = is_skip || is_sweep || is_scan;
-    r.second      = pending4 || (young_flow && s5_adds);
+    // A close marker always goes second class, so that it leaves after every router event of
+    // its flow still waiting there, which a later item of the flow may otherwise pass.
+    r.second      = pending4 || (young_flow && s5_adds) || closing;
     r.scan        = scan_skip;
     r.in_order    = in_order;
     r.parked      = park;

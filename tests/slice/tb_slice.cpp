@@ -397,6 +397,7 @@ struct Model {
             r.rsp.status = kRefused;
           } else {
             e.state = 0;
+            second = true;        // a close marker always goes second class
             emit(e.expected, kCloseMarker, 0);
           }
         }
@@ -711,7 +712,9 @@ struct Bench {
       if ((kind == kSkip || kind == kSweep || kind == kScan) && cycle >= 5 && busy_log[cycle - 5])
         fail("background operation issued while background_hold was high");
       model.now_cycle = cycle;
-      model.second = model.table_pending(f, cycle);
+      // an accepted close sends its marker second class whatever the table says
+      bool closes = kind == kHost && h.kind == kClose && model.flows[f].state == 1 && model.flows[f].parked == 0;
+      model.second = model.table_pending(f, cycle) || closes;
       class_checks++;
       if (model.second_completions[f] != 0 && !top->s4_second)
         fail("operation on flow " + std::to_string(f) + " classed first with " +
