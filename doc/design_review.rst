@@ -150,28 +150,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R28
      - Flow F of slice 0, at 10 M/s to queue Q that the DPU holds full, parks 200 completions behind a slow number, and the number arrives. The run's events go to the retry store and never show in queued, so second_hold stays low and a release takes S0 every cycle. F's next completion reaches the head of slice 0's input 10 cycles later and, being of the run's own flow, lets the other 190 releases go first. G's in-order completion to open queue R is right behind it and waits about 190 cycles (2.1 us) against the 56 ns of the S0 term in the budgets (Latency), so it leaves after about 2.7 us.
      - major
-     - open: an arrival of the run's own flow lets at most four releases pass, after which the release yields as to another flow. That adds F's four releases and its own slot, 56 ns, to the S0 term and gives 1,452 ns in the Open queues bound. Arrivals behind several of F's own wait that long for each, so the share of S0 that arrivals get during a run is stated as well. A top-level test of the case above checks 1.5 us on R, and hot_flow_early is run again for its parks.
-     - not yet covered
+     - An arrival of the run's own flow lets at most four releases go first, after which the release yields as to another flow (slice specification, Arbitration). G then waits behind F's four releases and F's own slot, and the S0 term of the budgets counts them. The slice loop testbench still gives 5,132 in-order arrivals of 5,276.
+     - slice unit own_flow_release_bound, slice_loop hot_loop
    * - R29
      - Flow F of slice 0 has a run of 40 (101 to 140) at second-class positions 1,000 to 1,039 and flow G a run of 200 at 1,040 to 1,239. A duplicate of F's number 95 then gives F2(95) at position 1,240. Three cycles after position 1,039 has left, F is no longer pending and its in-order completions from 141 on go first class. At full in-order load the second class drains at 11.1 M/s, so F2(95) leaves about 18 us later, behind about 180 of F's completions. Router events allows this, but the requirements and the opening of the slice specification have every event leave in its flow's order.
      - major
-     - open: a router event of a pending flow waits in a small FIFO beside the entry FIFO only until its flow's last position has passed, then moves to the first class, and the flow's later events queue behind it there. Keeping the flow pending until the event has left the whole second class would also restore the order, but a later in-order completion would then wait for G's run. A top-level test of the case above.
-     - not yet covered
+     - open: a router event of a pending flow waits in a small FIFO beside the entry FIFO only until its flow's last position has passed, then moves to the first class, and the flow's later events queue behind it there. Keeping the flow pending until the event has left the whole second class restores the order but puts a later in-order completion behind G's run, which is the 1.5 us fault that the present rule mends. Router events (interface) states the order that holds now: no router event passes an earlier completion of its flow, and a consumer places a router event by its sequence field.
+     - not yet covered; in_order_behind_event shows the pass that the rule allows
    * - R30
      - As in R29, F2(95) waits at position 1,240 behind G's run after F's own run has left. F is not waiting, so the host closes it, and the close marker goes first class because F is not pending. The marker leaves within a microsecond, markers_departed reaches markers_emitted and the host reopens F on queue 41. F2(95) then leaves on queue 40 about 18 us later, after the marker that ended F on that queue and after F's first events on queue 41. The scheduler specification (Close markers) relies on a marker leaving after every earlier event of its flow.
      - major
-     - open: a close marker follows every second-class item of its flow, router events included, which the fix of R29 gives. Until then a close is refused while a router event of the flow is in the second class. A top-level test of the case above with the reopen.
-     - not yet covered
+     - A close marker always goes second class, so it leaves after every second-class item of its flow, router events included, and the first class cannot hold an item of the flow behind it because the flow is closed.
+     - slice unit close_after_router_event
    * - R31
      - Early completion 105 of flow F is dropped with F5 while the parked store is full. When expected reaches 105 the flow waits, and the gap timeout skips 105 with F3, so 105 is named twice. A duplicate of delivered number 7 gives F2(7), so 7 is delivered and named. An overflow of queue 40 that drops three events of flow A and two of flow B sends one F6 with A's first dropped number and a count of 5, and a consumer of B cannot place its two lost numbers. Router events says that a consumer sees every number accounted for exactly once.
      - minor
-     - open: Router events states what each code accounts for. F1 and F2 name numbers already delivered or skipped, F5 names a number that a later F3 can skip again, and F6 and F8 count events of their queue, of any flow and router events included. A flow's count is then exact only on a queue that carries that flow alone.
-     - not yet covered
+     - Router events (interface) states what each code accounts for: F1 and F2 name numbers already delivered or skipped, F5 names a number that a later F3 can skip again, and F6 and F8 count events of their queue of any flow, so a flow's count is exact only on a queue that carries that flow alone.
+     - documentation only
    * - R32
      - Queue 40 (credit limit 64) is held through an overflow of 70,000 drops, and its credit returns by a configuration write with no credit message. After its stored events have replayed, the issue lane pops the overflow entry and writes the eligible bit clear (backlog 1, in flight 1). The answer is a marker of 65,535 with weight 0. Returns and outbound order says without exception that a weight-0 answer is not sent out and is refunded, which would lose that F6. Event decision says that it leaves, and cites a Refunds section that the scheduler specification does not have. Neither says what marks the queue again, and under the rules of Replay choice no push, message or issue decision sets the bit. The last marker of at least 4,465 then waits for the queue's next event, which is dropped although the queue has credit and nothing stored.
      - minor
-     - open: one Refunds section gives the rule for every weight-0 answer. A marker that is not the last leaves like a replay and queues a recheck in the refund FIFO, for which the issue lane writes the exact eligible bit without moving sent. The retry store's Replay answers no longer gives a large marker weight as the cause of an empty answer, since drop markers now weigh 0 or 1.
-     - not yet covered
+     - The RTL already queued such a marker as a recheck in the refund FIFO, which sets the eligible bit without moving sent. The scheduler specification (Returns and outbound order) now gives the rule for every weight-0 answer and the recheck, and the retry store's Replay answers gives the drop marker weights and the causes of an empty answer.
+     - sched unit marker_recheck, sched plants no_recheck and recheck_takes_credit, top retry_drop_wide
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

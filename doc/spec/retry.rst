@@ -252,8 +252,8 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
      - CODE_ECC_ERROR, queue of the list, flow and seq 0, data = block number
      - 1
    * - drop marker
-     - CODE_RETRY_DROP, flow and seq of the first dropped push, data = weight
-     - pushes it stands for, at most 65,535
+     - CODE_RETRY_DROP, flow and seq of the first dropped push, data = drops it counts, at most 65,535
+     - 1 for the last marker of an overflow, 0 for the markers before it (Overflow)
    * - lost marker
      - CODE_RETRY_LOST, flow and seq 0, data = weight
      - events it stands for, at most 65,535
@@ -261,7 +261,7 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
      - CODE_RETRY_LOST, data 0
      - 0
 
-A marker that stands for more than 65,535 pushes is split into several markers in a row, so the weights always add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than it pushed, which happens when several pops are in flight as a drop marker retires a large weight.
+A drop count above 65,535 is split into several markers in a row. The pushes taken come back as replays, as lost-marker weights, as the last drop marker of each overflow (its first drop) and as drop returns, so they add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than its backlog has entries, which happens when several pops are in flight as a lost marker retires a large weight, or while drop returns wait to be applied.
 
 Records
 -------

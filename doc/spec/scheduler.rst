@@ -47,11 +47,11 @@ The state of a queue is split into four words by the lane that writes it, so eve
      - credit lane (message, configuration write)
      - event, issue, credit
    * - push
-     - pushed (20), backlog limit (16)
+     - pushed (17), backlog limit (16)
      - event lane (push, configuration write)
      - event, issue
    * - retire
-     - retired (20), returned (2)
+     - retired (17), returned (2)
      - return lane
      - event, issue, return
 
@@ -111,7 +111,7 @@ The backlog is pushed - retired, 17 bits. A replay retires one entry. A push tha
 
 Drop returns come from the store one a cycle at most. Returns of one queue in a row are summed in a register, up to 255, and each finished sum waits in a FIFO of 32. A sum enters the return lane in a cycle in which no replay or marker arrives, and retires its count there without taking a replay slot or making an event. While eight or more sums wait, no replay is issued, so the lane is free again once the replays in flight (at most POP_LIMIT, 16) have come back, and at most 8 + 16 more sums can arrive before then. Until a sum is applied the backlog is larger than the store's, which can only send an event to the retry store instead of direct or make one more drop.
 
-A pop answered with weight 0 found nothing to replay and gives its credit back (Refunds), except a drop marker that is not the last of its overflow, which leaves like a replay and retires nothing.
+A pop answered with weight 0 found nothing to replay and gives its credit back, except a drop marker that is not the last of its overflow, which leaves like a replay and retires nothing (Returns and outbound order).
 
 The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
 
@@ -176,7 +176,7 @@ One queue keeps its order in both directions:
 
 out_level is the number of entries in the outbound FIFO and the hold FIFO, registered. The router adds the three schedulers' out_level and the slot FIFO level to form second_hold.
 
-The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a lost-backlog event counts for many backlog entries but is one list entry, and because drop returns not yet applied overstate the backlog, so the scheduler can ask for a replay that does not exist. A weight-0 answer is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker or a drop return is seen, the queue's backlog is overstated by its weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
+The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a lost-backlog event counts for many backlog entries but is one list entry, and because drop returns not yet applied overstate the backlog, so the scheduler can ask for a replay that does not exist. A weight-0 answer other than a drop marker is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). A drop marker of weight 0 (one that is not the last of its overflow) goes out like a replay and keeps its credit. The issue lane cleared the queue's eligible bit when it issued that pop, because the backlog then held only the overflow's entry, and no push, message or issue would set it again. So the return lane also queues the queue in the refund FIFO, flagged as a recheck, and the issue lane sets the queue's eligible bit for it, as for a refund, without moving sent. The next decision on the queue corrects the bit. The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker or a drop return is seen, the queue's backlog is overstated by its weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
 
 The outbound FIFO holds OUT_DEPTH (64) events in block RAM with a two-entry output stage. out_marker is set when the event code is CODE_CLOSE_MARKER.
 
