@@ -69,7 +69,7 @@ Under load all of the queueing is in the outbound FIFOs and the slot FIFO. Relea
 
 The slices therefore send events in two classes (slice specification, Outbound classes). Runs, replays and the events of a flow that still has completions in the second class wait, and in-order events do not. An in-order completion to an open queue waits for the following, on top of its own path:
 
-* S0. An in-order arrival at the head of its slice's input waits for at most a host operation, a tidy slot, two releases and one background operation, five cycles or 56 ns. A release of its own flow cannot be ahead of it, because the arrival would then not be in order (slice specification, Arbitration). It also waits while the slice's first-class or entry FIFO has no room, and behind earlier arrivals while they come faster than their share of S0 during a drain (one slot in two, or two in five with background work at its share), neither of which is bounded here. Over the CI list the entry FIFO filled only in r4_far_early (slice implementation notes, Sizes and guards).
+* S0. An in-order arrival at the head of its slice's input waits for at most a host operation, a tidy slot, two releases and one background operation, five cycles. A release of its own flow cannot be ahead of it, because the arrival would then not be in order. The arrival just ahead of it can be of a releasing run's own flow, which lets up to five releases go first and then takes its own slot, six cycles more, so the term is eleven cycles or 122 ns. Each further arrival of that flow ahead of it adds up to six cycles (slice specification, Arbitration). It also waits while the slice's first-class or entry FIFO has no room, and behind earlier arrivals while they come faster than their share of S0 during a drain (one slot in two, or two in five with background work at its share), neither of which is bounded here. Over the CI list the entry FIFO filled only in r4_far_early (slice implementation notes, Sizes and guards).
 * The pipeline and the link. The unloaded path of 590 ns holds the slice pipeline, the scheduler's decision and outbound FIFO, the slot build, the wait for the next slot and the frame itself.
 * Second-class events ahead of it downstream. A slice sends its second class only while its first-class FIFO is empty and queued (the three schedulers' outbound and hold FIFOs and the slot FIFO) is at most second_limit (12), or at most outbound_limit (24) while its second-class entry FIFO is more than half full. A scheduler starts a replay only while queued is at most second_limit. An event shows in queued about nine cycles after it leaves its slice, so each slice can send nine more. The slot FIFO also stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. So 12 + 2 x 9 + 3 = 33 second-class events can be ahead of it, or 24 + 18 + 3 = 45 while an entry FIFO is more than half full.
 * First-class events ahead of it. In-order demand is at most 55.6 M/s on 66.7 M/s of link. The five engines can bring five completions within one 90 ns frame, in which the links send six events, so in-order traffic adds at most a burst of 5 that queued does not hold. Error events are gated at outbound_limit like the second class, and each slice has at most six of them on their way that the level does not show (six background credits, slice specification, Arbitration), so they take queued to at most 24 + 2 x 6 = 36, inside the 45 above.
@@ -81,8 +81,8 @@ The slices therefore send events in two classes (slice specification, Outbound c
      - second_limit applies
      - an entry FIFO more than half full
    * - S0 wait
-     - 56 ns
-     - 56 ns
+     - 122 ns
+     - 122 ns
    * - unloaded path
      - 590 ns
      - 590 ns
@@ -90,10 +90,10 @@ The slices therefore send events in two classes (slice specification, Outbound c
      - (33 + 5) x 15 = 570 ns
      - (45 + 5) x 15 = 750 ns
    * - bound
-     - 1,216 ns
-     - 1,396 ns
+     - 1,282 ns
+     - 1,462 ns
 
-These bounds take the events ahead as leaving at the bonded rate. The slot builder takes the three schedulers' streams in turn, one event each, so while both other streams stay busy an event moves up its own stream by one event per slot (45 ns). If the events ahead of it are all in its own stream, that gives 590 + 56 + 50 x 45 = 2,896 ns. It needs the other two groups to be offered more than 22.2 M/s each for the whole wait while the second class of the completion's own group is admitted ahead of it. In-order traffic alone cannot do that at the specification's rates, but second-class events of those groups can add to it. The design does not bound that case within 1.5 us, and no test drives it. The nearest case that was run, a run of 300 to a group 0 queue while groups 1 and 2 took 44.4 M/s in order (a scratch copy of the testbench, not kept), measured at most 863 ns on the group 0 in-order completions.
+These bounds take the events ahead as leaving at the bonded rate. The slot builder takes the three schedulers' streams in turn, one event each, so while both other streams stay busy an event moves up its own stream by one event per slot (45 ns). If the events ahead of it are all in its own stream, that gives 590 + 122 + 50 x 45 = 2,962 ns. It needs the other two groups to be offered more than 22.2 M/s each for the whole wait while the second class of the completion's own group is admitted ahead of it. In-order traffic alone cannot do that at the specification's rates, but second-class events of those groups can add to it. The design does not bound that case within 1.5 us, and no test drives it. The nearest case that was run, a run of 300 to a group 0 queue while groups 1 and 2 took 44.4 M/s in order (a scratch copy of the testbench, not kept), measured at most 863 ns on the group 0 in-order completions.
 
 On commit c113818 releases_ahead_of_arrivals, a run drained on background_hold alone in slice 1 while 30 flows load that slice at 33 M/s, measures 1,386 ns, and in_order_behind_event 835 ns. Counted at the pins in a drain of the same kind (a scratch copy of the testbench, not kept), at most 29 second-class events were ahead of an in-order event, against the 24 + 9 + 3 = 36 of the one slice that drained.
 
@@ -104,27 +104,27 @@ Open queues
 
 The 1.5 us limit holds for in-order completions to open queues. A queue is open while the DPU gives it credit, because the DPU's completion timeout counts the events of the queues that it holds credit for. A queue that the DPU holds full is not open, and neither are the events that the hold left in the retry store, which leave as its credit returns. The queue is open again once every event sent to it up to the end of its last hold has left the pins. The testbench applies the same rule (verification plan).
 
-We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 56 ns and at most 50 events ahead of an in-order event, 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above).
+We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 122 ns and at most 50 events ahead of an in-order event, 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above).
 
 .. list-table::
    :header-rows: 1
 
    * - State of the completion's queue
      - Scheduler path
-     - Added to 590 + 56 + 750 ns
+     - Added to 590 + 122 + 750 ns
      - Bound
    * - credit, no backlog, well inside its limit
      - direct
      - nothing
-     - 1.40 us
+     - 1.46 us
    * - near its credit limit, limit at least its rate times the credit round trip
      - direct, the credit test is exact
      - nothing
-     - 1.40 us
+     - 1.46 us
    * - another queue of its group draining
      - direct, after the draining queue's events at its input
      - 133 ns at the input, 8 events of the drained queue's claims
-     - 1.65 us, not within 1.5 us
+     - 1.72 us, not within 1.5 us
    * - its own queue still draining a backlog from after its last hold
      - parked until the drain ends, or pushed and replayed after a give-up
      - up to 1.42 us (DRAIN_CYCLES) or 31 events at the queue's rate
@@ -132,7 +132,7 @@ We take the bound of the Latency section above with an entry FIFO more than half
 
 The near-limit row needs the interface document's rule. The scheduler decides direct while the DPU holds fewer events of the queue than its limit, with one compare and no margin, so a queue whose events at the DPU stay below the limit loses nothing near it. Such a queue never reaches the limit when the limit covers its rate times the credit round trip (71 events at 55.6 M/s with a DPU that consumes within 1 us). The credit must also cover the largest burst that the router sends the queue above its rate, which for a queue that has just drained is the claim of up to 31 parked events. An event that finds the limit reached goes to the retry store, and its queue is then in the last row until a drain brings it back.
 
-The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 50 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 50 + 31 - 23 = 58 events ahead of it, 870 ns, and leaves within 590 + 56 + 133 + 870 = 1,649 ns, which is outside the 1.5 us. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
+The third row is the case of a hot flow to a draining queue Q with in-order completions to an open queue R of the same group. While Q drains, its events go into the 32-entry park FIFO and R's events pass them on the same slice input. A full park FIFO ends the drain, so R's event waits at its input at most 12 cycles (133 ns) for Q's events ahead of it (scheduler specification, Draining queue and other queues). After a drain that completes, Q's parked events claim the event lane at most one a cycle, alternating with R's input, and enter the outbound FIFO as first-class events. R's event can find up to 31 of them and the 50 events of the outbound term ahead of it, but the 31 claims take at least 31 cycles, in which the busy links send at least 0.74 x 31 = 23 events. R's event therefore has at most 50 + 31 - 23 = 58 events ahead of it, 870 ns, and leaves within 590 + 122 + 133 + 870 = 1,715 ns, which is outside the 1.5 us. The give-up time no longer enters this bound. Before the change Q's next event held R's input for the rest of a 128-cycle drain, 92 cycles (1.02 us) after Q's 16 parked events filled the FIFO, and R's event left after about 1.61 us.
 
 The last row is the other open state that the design does not bound within 1.5 us. The queue has credit again, but its events follow its own backlog in order, through a drain that lasts up to 128 cycles, or through the retry store when the drain gives up. With the backlog in the pool a drain takes about 40 cycles (0.44 us) and the state fits. With the backlog in the SRAM a drain can take its whole 128 cycles, and the slowest sample of sram_third at full length is such a completion at 1,424 ns (runs/release-1.0.md). Cutting DRAIN_CYCLES does not help, because a drain from the SRAM that gives up sends its parked events through the SRAM as well.
 
