@@ -2042,16 +2042,14 @@ void test_error_behind_completion(Bench& b) {
   b.second = [](uint64_t) { return false; };
 }
 
-// A run of 200 releases while in-order arrivals of other flows are offered every cycle. S0
-// alternates, so no arrival waits behind more than one release, and the run still drains.
-// background_hold stays high, because the run's flow waits on its far parks and its scans
-// would otherwise take turns of their own at S0.
-void test_release_turns(Bench& b) {
-  const unsigned r = 3300;
+// Flow r parks 1 to 200 and eight other flows open, then r's 0 starts the run. background_hold
+// stays high, because r waits on its far parks and its scans would otherwise take turns of
+// their own at S0. The S4 and arrival logs start with r's 0.
+std::vector<unsigned> start_long_run(Bench& b, unsigned r, unsigned queue) {
   std::vector<unsigned> others;
-  for (unsigned i = 0; i < 8; i++) others.push_back(3310 + 3 * i);
-  b.open(r, 10, 1, 0);
-  for (unsigned x : others) b.open(x, 11, 1, 0);
+  for (unsigned i = 0; i < 8; i++) others.push_back(r + 10 + 3 * i);
+  b.open(r, queue, 1, 0);
+  for (unsigned x : others) b.open(x, queue + 1, 1, 0);
   b.drain();
   for (unsigned s = 1; s <= 200; s++) b.arrive(r, s, 2, s);
   b.drain();
@@ -2061,19 +2059,38 @@ void test_release_turns(Bench& b) {
   b.arrival_offer_cycles.clear();
   b.busy = [](uint64_t) { return true; };
   b.arrive(r, 0, 1, 0);
+  return others;
+}
+
+// S0 cycles of the releases in the S4 log
+std::vector<uint64_t> release_cycles(const Bench& b) {
+  std::vector<uint64_t> releases;
+  for (auto& [cycle, kind] : b.s4_log)
+    if (kind == kRelease) releases.push_back(cycle - 4);
+  return releases;
+}
+
+// releases that S0 took while accepted arrival k was at the head of the input
+unsigned releases_waited(const Bench& b, const std::vector<uint64_t>& releases, size_t k) {
+  auto from = std::lower_bound(releases.begin(), releases.end(), b.arrival_offer_cycles[k]);
+  auto to = std::lower_bound(releases.begin(), releases.end(), b.arrival_accept_cycles[k]);
+  return unsigned(to - from);
+}
+
+// A run of 200 releases while in-order arrivals of other flows are offered every cycle. S0
+// alternates, so no arrival waits behind more than one release, and the run still drains.
+void test_release_turns(Bench& b) {
+  const unsigned r = 3300;
+  auto others = start_long_run(b, r, 10);
   for (unsigned n = 0; n < 60; n++)
     for (unsigned x : others) b.arrive(x, n, 1, n);
   b.drain();
   b.busy = [](uint64_t) { return false; };
 
-  std::vector<uint64_t> releases;            // S0 cycles of the releases
-  for (auto& [cycle, kind] : b.s4_log)
-    if (kind == kRelease) releases.push_back(cycle - 4);
+  auto releases = release_cycles(b);
   unsigned longest = 0, waited = 0;
   for (size_t k = 0; k < b.arrival_accept_cycles.size(); k++) {
-    auto from = std::lower_bound(releases.begin(), releases.end(), b.arrival_offer_cycles[k]);
-    auto to = std::lower_bound(releases.begin(), releases.end(), b.arrival_accept_cycles[k]);
-    unsigned n = unsigned(to - from);
+    unsigned n = releases_waited(b, releases, k);
     longest = std::max(longest, n);
     waited += n > 0;
   }
@@ -2086,6 +2103,84 @@ void test_release_turns(Bench& b) {
   for (unsigned x : others) b.check(b.complete(x, 0, 60), "flow " + std::to_string(x) + " complete");
 }
 
+// A late copy of c's 0 waits in the second class behind the filler's run after c's own run has
+// left, so c is not pending when the host closes it. The close marker still goes second class
+// and leaves behind the late copy, and the flow reopens on another queue once it has left.
+void test_close_after_router_event(Bench& b) {
+  const unsigned c = 3400, filler = 3402;
+  bool hold = true;
+  fill_behind_filler(b, hold, c, filler, {1});
+  b.run(100);
+  let_first_run_out(b, hold, c);
+  b.check(b.events_of(c).size() == 2 && b.top->order_count == 1, "c's run out, its late copy held");
+
+  b.host(kClose, c);
+  b.run(40);
+  b.check(!b.responses.empty() && b.responses.back().status == kOk && b.responses.back().state == 0,
+          "close accepted with the late copy held");
+  b.check(b.events_of(c).size() == 2, "the marker held behind the late copy");
+
+  hold = false;
+  b.drain();
+  b.expect_sequence(c, {{0, 1}, {1, 2}, {0, kLate}, {2, kCloseMarker}});
+  auto cls = b.classes_of(c);
+  b.check(cls.size() == 4 && cls[0] && !cls[1] && !cls[2] && !cls[3], "classes first, second, second, second");
+  b.check(b.complete(filler, 0, 31), "filler complete");
+
+  b.open(c, 7, 1, 2);
+  b.arrive(c, 2, 4, 2);
+  b.drain();
+  b.check(b.responses.back().status == kOk, "reopen accepted after the marker");
+  b.expect_sequence(c, {{0, 1}, {1, 2}, {0, kLate}, {2, kCloseMarker}, {2, 4}});
+  auto ev = b.events_of(c);
+  cls = b.classes_of(c);
+  b.check(ev.size() == 5 && ev[3].queue == 5 && ev[4].queue == 7 && cls[4],
+          "the marker on the old queue, the reopened flow first class on the new one");
+  b.second = [](uint64_t) { return false; };
+}
+
+// A run of 200 releases while the input holds the run's own next completion and behind it
+// in-order arrivals of other flows, with two more of the run's own among them. Each own arrival
+// lets at most four releases go first, and one more because S0 compares the flows a cycle
+// late, so no arrival waits behind more than five releases.
+void test_own_flow_release_bound(Bench& b) {
+  const unsigned r = 3500;
+  auto others = start_long_run(b, r, 12);
+  auto released = [&b] { return !release_cycles(b).empty(); };
+  for (unsigned n = 0; n < 100 && !released(); n++) b.step();
+  b.check(released(), "the run releasing before the next arrivals");
+
+  std::vector<unsigned> flow_order{r};
+  b.arrive(r, 201, 1, 201);
+  for (unsigned n = 0; n < 60; n++) {
+    if (n == 20 || n == 40) {
+      b.arrive(r, 201 + n / 20, 1, 201 + n / 20);
+      flow_order.push_back(r);
+    }
+    for (unsigned x : others) {
+      b.arrive(x, n, 1, n);
+      flow_order.push_back(x);
+    }
+  }
+  b.drain();
+  b.busy = [](uint64_t) { return false; };
+
+  auto releases = release_cycles(b);
+  auto& c = b.arrival_accept_cycles;
+  unsigned longest_own = 0, longest_other = 0;
+  bool counted = c.size() == flow_order.size() + 1;
+  for (size_t k = 1; counted && k < c.size(); k++) {
+    unsigned& longest = flow_order[k - 1] == r ? longest_own : longest_other;
+    longest = std::max(longest, releases_waited(b, releases, k));
+  }
+  printf("    %zu releases, %zu arrivals in %llu cycles, at most %u releases ahead of an own arrival, %u of another\n",
+         releases.size(), c.size() - 1, (unsigned long long)(c.back() - c[1] + 1), longest_own, longest_other);
+  b.check(counted, "every arrival accepted");
+  b.check(releases.size() >= 200, "the whole run released");
+  b.check(longest_own <= 5 && longest_other <= 5, "no arrival waits behind more than five releases");
+  b.check(b.complete(r, 0, 204), "the run's flow complete");
+  for (unsigned x : others) b.check(b.complete(x, 0, 60), "flow " + std::to_string(x) + " complete");
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2121,6 +2216,8 @@ int main(int argc, char** argv) {
       {"completion_pending", test_completion_pending},
       {"error_behind_completion", test_error_behind_completion},
       {"release_turns", test_release_turns},
+      {"close_after_router_event", test_close_after_router_event},
+      {"own_flow_release_bound", test_own_flow_release_bound},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;
