@@ -1034,6 +1034,42 @@ crc_window is a case of the engine receiver testbench (``tb_engine_rx +crc_windo
 
 Each check was seen to fail on a copy of the merged RTL (``tests/link/mutants.sh`` rows crc_one_step, crc_never_forgets, crc_limit_equal and crc_kept_at_rejoin, seed 1). A window of one step fails W1, a count that never drops old steps fails W3, a limit compared for equality fails the written limit of W2, and a count kept through the rejoin fails the seven errors of W2.
 
+Close markers and S0 turns (R28, R30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases of the slice unit testbench (``tests/slice/run.sh``) build the slice end of R28 and R30. Its model checks every event, class, counter and response in them as in its other tests (slice implementation, Verification).
+
+* close_after_router_event (R30). Flow c parks 1 and a filler flow parks 1 to 30. With second_hold high, c's 0 goes first class, and c's run of one, the filler's run of 30 and a late copy of c's 0 go second class. second_hold falls until c's run has left and rises again, so the late event waits behind the filler's run while c is not pending. The host then closes c. The close must be accepted with the marker held in the slice, and once second_hold falls c must send its 0, its 1, the late event and the marker in that order, all but the 0 second class. c then reopens on another queue at number 2, and its next completion must leave first class on the new queue.
+* own_flow_release_bound (R28). Flow r parks 1 to 200, and its 0 starts the run with background_hold high, as in release_turns. Once the first release has reached S4, the input holds r's 201 and then 60 in-order completions of each of eight other flows, with r's 202 and 203 among them after 20 and 40 rounds. For each arrival the testbench counts the releases that S0 took from the cycle in which the arrival reached the head of the input until it was taken. No arrival may wait behind more than five releases (four for the run's own flow and one for the flow compare, which is a cycle old), and every flow must be complete and in order.
+
+Results of ``tests/slice/run.sh`` (seed 7) on the RTL before commit d9cd1de, on copies of this tree with one change taken out, and on this tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - close_after_router_event
+     - own_flow_release_bound
+     - Whole testbench
+   * - before commit d9cd1de
+     - fails, the marker leaves first class ahead of the late event
+     - fails, r's 201 waits behind 195 releases
+     - 27 of 31
+   * - this tree without ``|| closing`` in the S4 class
+     - fails as above
+     - passes
+     - 28 of 31
+   * - this tree with the own-flow limit taken out of the release yield
+     - passes
+     - fails, r's 201 waits behind 195 releases
+     - 30 of 31
+   * - this tree
+     - passes
+     - passes, 201 releases, at most 4 ahead of an arrival of r and 2 ahead of any other
+     - 31 of 31
+
+Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. The top-level tests that R28 and R30 ask for (1.5 us on queue R, and the reopen of F on another queue behind F2) are not written yet.
+
 Retry accounting
 ----------------
 
