@@ -1068,7 +1068,7 @@ Results of ``tests/slice/run.sh`` (seed 7) on the RTL before commit d9cd1de, on 
      - passes, 201 releases, at most 4 ahead of an arrival of r and 2 ahead of any other
      - 31 of 31
 
-Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. The top-level tests that R28 and R30 ask for (1.5 us on queue R, and the reopen of F on another queue behind F2) are not written yet.
+Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. ``tests/slice/plant.sh`` keeps both faults as the rows close_first and own_run_unbounded, and the rows class_young and release_no_yield follow the lines that the change rewrote. All 37 rows were caught on this tree. The top-level tests that R28 and R30 ask for (1.5 us on queue R, and the reopen of F on another queue behind F2) are not written yet.
 
 Retry accounting
 ----------------

@@ -19,7 +19,7 @@ closed_state|reorder_slice.sv|s/unmarked: closed ? 12'"'"'d0 : word.unmarked,/un
 table1_tag|reorder_slice.sv|s/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq\[15:9\]};/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq[6:0]};/
 window_rule|reorder_slice.sv|s/low <= 7'"'"'(j + 33);/low <= 7'"'"'(j + 32);/
 remove_at_release|reorder_slice.sv|s/assign remove = data_pop || order_pop;/assign remove = s6_data_push || order_pop;/
-class_young|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds);/r.second      = pending4;/
+class_young|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || closing;/
 class_older|reorder_slice.sv|s/pending4 <= pending3 || (m3.entry_a \&\& s5_adds);/pending4 <= pending3;/
 events_first|reorder_slice.sv|s/s6_first_push <= s5.valid \&\& s5.event_valid \&\& !s5.second;/s6_first_push <= s5.valid \&\& s5.event_valid;/;s/s6_order_push <= s5.valid \&\& s5.event_valid \&\& s5.second;/s6_order_push <= 1'"'"'b0;/
 background_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = !second_busy || second_half;/
@@ -41,8 +41,10 @@ marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.ma
 down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//
 stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/
 errors_pending|reorder_slice.sv|s/(s5.in_order \&\& s5.second)/(s5.event_valid \&\& s5.second)/
-release_no_yield|reorder_slice.sv|s/release_yield <= 1'"'"'b1;/release_yield <= 1'"'"'b0;/
-position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/'
+release_no_yield|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= 1'"'"'b0;/
+position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/
+close_first|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || (young_flow \&\& s5_adds);/
+own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name
