@@ -633,3 +633,16 @@ seed 4: loop region: 3 of 1752 cells placed outside
 | worst seed | 108.30 MHz | 99.79 MHz | -8.51 |
 
 The mean of the four seeds fell by 3.2 MHz and the worst seed by 8.5 MHz, on paths that the change does not touch. Runs 45 to 48 already moved one seed by 7 MHz between changes off the worst paths, but a loss on the worst seed is not shown to be noise, and it is a loss against run 49. Every seed stays above the 90 MHz core clock, and the 120 MHz target is missed as before. Hold, the loop region's hook on the walker cells and the whole design's place and route were not run for this change.
+
+# reorder_slice out of context, the own-flow turn and close markers in the second class
+
+Turns after every release cost the slice loop testbench's hot flow a third more operations (a yield at the next arrival of the run's own flow parks it behind its own unreleased numbers), so 35b4392 lets a release yield only to an arrival of another flow, decided from a register of the two flows a cycle old. A review then showed that an own-flow arrival at the head let a whole run of about 190 go first, and that a close marker in the first class could pass a waiting router event of its flow, so d9cd1de bounds the own-flow turn at four releases and sends every close marker second class. `tests/slice/ooc.sh`, seeds 1 to 4 side by side:
+
+| Run | Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C |
+|---|---|---|---|---|---|---|---|
+| 49 | bd12b44 | 108.30 MHz | 108.84 MHz | 112.25 MHz | 109.65 MHz | 8,559 | 799 |
+| 51 | c113818 | 99.79 MHz | 109.42 MHz | 103.71 MHz | 113.53 MHz | 8,487 | 854 |
+| 52 | 35b4392 | 110.33 MHz | 106.53 MHz | 106.62 MHz | 109.40 MHz | 8,521 | 857 |
+| 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | | |
+
+Seeds 1 and 2 of run 53 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `fetch_next` into `ahead_fetch` (3.34 ns logic and 6.97 ns routing on seed 2), the path of run 51's seeds 1 and 2. No cell of the S0 turn or the class is on it. Seed 2 at 97.00 MHz is the worst single figure of the slice so far, with two thirds of its path in routing. Every seed stays above the 90 MHz core clock. The whole design's place and route of d9cd1de is in runs/release-3.2.md. Hold was not checked out of context.
