@@ -643,6 +643,6 @@ Turns after every release cost the slice loop testbench's hot flow a third more 
 | 49 | bd12b44 | 108.30 MHz | 108.84 MHz | 112.25 MHz | 109.65 MHz | 8,559 | 799 |
 | 51 | c113818 | 99.79 MHz | 109.42 MHz | 103.71 MHz | 113.53 MHz | 8,487 | 854 |
 | 52 | 35b4392 | 110.33 MHz | 106.53 MHz | 106.62 MHz | 109.40 MHz | 8,521 | 857 |
-| 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | | |
+| 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | 8,610 | 794 |
 
 Seeds 1 and 2 of run 53 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `fetch_next` into `ahead_fetch` (3.34 ns logic and 6.97 ns routing on seed 2), the path of run 51's seeds 1 and 2. No cell of the S0 turn or the class is on it. Seed 2 at 97.00 MHz is the worst single figure of the slice so far, with two thirds of its path in routing. Every seed stays above the 90 MHz core clock. The whole design's place and route of d9cd1de is in runs/release-3.2.md. Hold was not checked out of context.
