@@ -48,6 +48,6 @@ A first release run of 35b4392, the tree before review cases R28 and R30, was st
 | slice loop hot_loop | 5,277 in order (releases first) | 5,132 in order, entry FIFO 13 (1,220 when releases yielded to every arrival) |
 | scheduler out of context, seeds 1 to 3 | 105.64, 118.89 and 111.84 MHz | 127.57, 121.65 and 124.25 MHz (8f8644f) |
 
-CI on d9cd1de in a clean clone: 900 passed, 0 failed, 6 listed misses, 24 min 38 s beside this release run, the slice out-of-context runs and a helper's unit runs. On 35b4392: 900 passed, 0 failed, 21 min 22 s beside the first release run.
+CI on d9cd1de in a clean clone: 900 passed, 0 failed, 6 listed misses, 24 min 38 s beside this release run, the slice out-of-context runs and unit runs. On 35b4392: 900 passed, 0 failed, 21 min 22 s beside the first release run.
 
 Not run: hold out of context, a whole-router route with the read multiplexer formed a cycle ahead, top-level tests of the review cases R28 and R30.
