@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 16 min 39 s on ef922c5 and 18 min 43 s on 160e46c, each beside a release run, and 12 min 24 s alone on b5b443b before the tests of release 3.1.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 19 min 9 s alone on ff8021a, and 24 min 38 s on d9cd1de and 18 min 43 s on 160e46c, each beside a release run.1.
 
 Other targets, run outside CI:
 
@@ -79,7 +79,7 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 900 passed, 0 failed, 6 known misses (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | d9cd1de, 35b4392, 160e46c, b5b443b |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
