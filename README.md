@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 19 min 9 s alone on ff8021a, and 24 min 38 s on d9cd1de and 18 min 43 s on 160e46c, each beside a release run.1.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 19 min 9 s alone on ff8021a, and 24 min 38 s on d9cd1de and 18 min 43 s on 160e46c, each beside a release run.
 
 Other targets, run outside CI:
 
