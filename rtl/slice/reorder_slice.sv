@@ -450,7 +450,8 @@ module reorder_slice
   // are kept in registers so that S0 tests zero flags. Releases never push an entry of
   // their own (see the tail count at S6), so no entry credit can hold up the releases that
   // drain the second class.
-  logic [5:0] first_credit, order_credit;
+  logic [5:0] first_credit, order_credit, order_credit_next;
+  logic       order_spare, arrival_ok;
   logic [4:0] data_credit;
   logic       first_return, order_return, take_entry;
 
@@ -465,12 +466,24 @@ module reorder_slice
       data_credit  <= 5'(DATA_DEPTH);
     end else begin
       first_credit <= first_credit - 6'(take_entry) + 6'(first_pop) + 6'(first_return);
-      order_credit <= order_credit - 6'(take_entry) + 6'(order_pop) + 6'(order_return);
+      order_credit <= order_credit_next;
       data_credit  <= data_credit - 5'(pick_release) + 5'(data_pop);
     end
   end
 
-  assign entry_ok   = !rst && !clearing && !tidy_due && first_credit != 0 && order_credit != 0;
+  // The last ARRIVAL_RESERVE entries are kept for arrivals, because an arrival's class is
+  // known only at S4, and an in-order arrival must not wait behind sweeps and host ops that
+  // filled the entry FIFO while the second class is held. Other operations need more than
+  // the reserve.
+  localparam int ARRIVAL_RESERVE = 8;
+
+  assign order_credit_next = order_credit - 6'(take_entry) + 6'(order_pop) + 6'(order_return);
+
+  always_ff @(posedge clk)
+    order_spare <= !rst && !clearing && order_credit_next > 6'(ARRIVAL_RESERVE);
+
+  assign arrival_ok = !rst && !clearing && !tidy_due && first_credit != 0 && order_credit != 0;
+  assign entry_ok   = arrival_ok && order_spare;
   assign release_ok = !rst && !clearing && !tidy_due && data_credit != 0;
 
   // Background work and the second class yield while the outbound FIFOs are busy, because
@@ -558,8 +571,8 @@ module reorder_slice
   assign pick_host       = entry_ok && host_valid;
   assign release_ready   = release_ok && run_valid;
   assign release_next    = release_ready && !release_yield;
-  assign pick_release    = release_ready && !pick_host && !(release_yield && entry_ok && (arr_valid || background));
-  assign arr_ready       = entry_ok && !host_valid && !release_next && !background_first;
+  assign pick_release    = release_ready && !pick_host && !(release_yield && ((arrival_ok && arr_valid) || (entry_ok && background)));
+  assign arr_ready       = arrival_ok && !pick_host && !release_next && !(background_first && entry_ok);
   assign pick_arrival    = arr_ready && arr_valid;
   assign pick_background = entry_ok && !host_valid && !release_next && background && !pick_arrival;
   assign pick_skip       = pick_background && skip_offer;
