@@ -104,6 +104,8 @@ Open queues
 
 The 1.5 us limit holds for in-order completions to open queues. A queue is open while the DPU gives it credit, because the DPU's completion timeout counts the events of the queues that it holds credit for. A queue that the DPU holds full is not open, and neither are the events that the hold left in the retry store, which leave as its credit returns. The queue is open again once every event sent to it up to the end of its last hold has left the pins. The testbench applies the same rule (verification plan).
 
+A transmit or core reset stops the slots for its length and for the all-zero and idle frames that follow it (interface, Event links), and the events queued meanwhile then fill the links. After a transmit or core reset the 1.5 us holds again from the first slot with a filler, or the first idle frame, after the links return.
+
 We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 122 ns and at most 50 events ahead of an in-order event, 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above).
 
 .. list-table::
