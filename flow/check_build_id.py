@@ -7,10 +7,11 @@ import json
 import subprocess
 import sys
 
-# The host read multiplexer is evaluated for each register with the bus state fixed, in three
-# values, from the flip-flops that hold the decode to the D inputs of retire_value.
-FIXED = {"host.bus_state": 2, "host.bus_write": 0, "host.page_hit": 0, "host.upper_hit": 1, "host.counter_hit": 0,
+# The host read multiplexer is evaluated for each register of a read, in three values, from the
+# flip-flops that hold the decode to the D inputs of the upper page's read register.
+FIXED = {"host.bus_write": 0, "host.page_hit": 0, "host.upper_hit": 1, "host.counter_hit": 0,
          "host.march_hit": 0, "host.errors_hit": 0}
+VALUE = "host.upper_read"
 
 
 def main():
@@ -35,7 +36,7 @@ def main():
                 for bit in cell["connections"][port]:
                     driver[bit] = cell
 
-    missing = [name for name in list(FIXED) + ["host.reg_select", "host.retire_value"] if name not in nets]
+    missing = [name for name in list(FIXED) + ["host.reg_select", VALUE] if name not in nets]
     if missing:
         print(f"FAIL build identity (netlist has no {', '.join(missing)})")
         return 1
@@ -70,8 +71,8 @@ def main():
             return memo[bit]
 
         word = 0
-        for index, bit in enumerate(nets["host.retire_value"]["bits"]):
-            level = value(flop_input[bit]) if bit in flop_input else None
+        for index, bit in enumerate(nets[VALUE]["bits"]):
+            level = value(flop_input[bit]) if bit in flop_input else value(bit) if bit in ("0", "1") else None
             if level is None:
                 return None
             word |= level << index

@@ -64,6 +64,29 @@ Rising edges are counted from the fall of CS.
 
 The router drives io from the last dummy edge until CS rises, so the master must have released io before that edge. The first data nibble is valid at the next rising edge. The path from the SCK pin through the I/O cell register to the io pins, with the master's setup time, must fit in one SCK period, which the top-level interface budget checks. That path holds the insertion delay N of the SCK clock network. A whole period at 50 MHz covers any N up to 12.4 ns (Interface timing, Board controller port), where the half period of a falling-edge launch failed above 2.4 ns. The router's earliest change after a rising edge, about 4.1 ns at the master, must exceed the master's hold time (1.0 ns, assumed). Each io pin has its own output and release register in its I/O cell, on the rising edge of SCK, loaded with the nibble that shift_out takes on the same edge. The 28 dummy cycles stay as they are, because they size the core's time for the slowest read and not the pad timing.
 
+Access cycle
+~~~~~~~~~~~~
+
+The core side takes one access at a time and spends at least one core cycle in each state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Work
+   * - idle
+     - takes the synchronized request and copies the request registers
+   * - decode
+     - decodes the address into registered group and register selects
+   * - execute
+     - decides the verdict and whether the access is finished. Held reads, FLOW_CMD and QCFG_CMD writes, counter reads and TRACE_INDEX writes wait here
+   * - select, reads only
+     - loads retire_value with the OR of the group read registers
+   * - retire
+     - applies the side effects from the registered verdict and toggles the acknowledge with the data
+
+The read multiplexer ends in four registers, one for each group: the counters, the upper page (maintenance, line, march, ECC and build registers), the registers below 0x060, and the lane and lane error registers. They are loaded in every cycle, and each reads zero unless the access reads one of its registers. A read therefore returns the value of its last execute cycle and retires one cycle after it. A write clears all four and goes from execute straight to retire, so it retires zero and takes one cycle less than a read. We split the multiplexer because the single one from the decode registers into retire_value had 10 logic levels, and at 99.8% of the logic cells its routing alone took 9.0 to 9.5 ns of the 11.1 ns core period (runs/release-3.2.md).
+
 Dummy cycles
 ~~~~~~~~~~~~
 
@@ -82,12 +105,12 @@ The slowest read is a flow result read that has to wait for a slice operation. T
      - 20
    * - error count after the slice response (counter accesses only)
      - 3
-   * - busy release, retire and acknowledge
-     - 2
+   * - busy release, select, retire and acknowledge
+     - 3
    * - total
-     - 31
+     - 32
 
-At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 15 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 7 core cycles after its request.
+At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 14 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 8 core cycles after its request and a write about 7.
 
 The status that reads return from other units (STATUS, PARKED, MARKERS, LINK_TRAIN, the march, ECC and maintenance registers and LINE_RAW) is registered where it enters the register bus, so the read multiplexer starts from flops beside it. A read returns that status one core cycle late, and the refusals of MARCH_CTRL, EVL_TEST and LINE_FORCE use the same copies. The alert logic and the HOST_OPEN refusal take the status directly.
 

@@ -898,7 +898,7 @@ Outside CI
 
 ``tests/top/netlist_smoke.sh`` runs chosen tests on the synthesized netlist. smoke_sram is kept short for that run, and it is the one test there whose events pass through the SRAM tier and the SRAM data bus. Before each build of the netlist, ``tests/netlist/run.sh`` checks the cell models that only that run uses, in Icarus. ``cells_check`` compares the BB pad with the library TRELLIS_IO and checks that ODDRX1F puts D0 and D1 on its output one SCK period after the edge that takes them. ``dp16kd_check`` runs the DP16KD model in the four configurations that synthesis gives the router (a 36-bit pseudo dual port with byte enables, and 18, 9 and 4 bits on both ports with READBEFOREWRITE, all without output register) for 4,000 random cycles each against a reference array, over 16 words so that reads and writes of one word meet on one edge. Each read must show the word as it was before its edge, from that edge until the next enabled read, on its own port and across ports. A block with an output register must fail to build. Each check was seen to fail on a bad model: the ODDRX1F model without its period of latency (203 errors), a DP16KD whose READBEFOREWRITE port keeps its output during a write (10,981 errors), one whose read on port B shows a word written on port A at the same edge (890 errors), and one with the byte enables of the 36-bit mode reversed (6,958 errors). ``make -C tests/top coverage`` builds with line coverage, runs the CI list and prints the line coverage of the RTL files.
 
-``flow/check_build_id.py`` reads BUILD_COMMIT and BUILD_FLAGS back from the synthesized netlist. It evaluates the host read multiplexer in three values for each of the six registers, from the decode flip-flops to the D inputs of retire_value, and compares the words with ``git rev-parse HEAD`` and ``git status --porcelain`` of the checkout, or with a commit and flags given on its command line. A bit that the netlist leaves undecided fails. It failed on the netlist of 21824a8, which has no such registers, and on the netlist of 755ad6a checked against the commit of 21824a8. The script was not called from any flow until release 3.0, and by then the LANE_ERRORS and march decodes of the read multiplexer, which it did not fix, left every bit undecided, so it failed on the netlist of 2ef5c5b. It now fixes those two decode flip-flops as well, reads the commit of 2ef5c5b back from that netlist, and fails it against another commit. CI runs it on its own synthesis with the commit and state of its checkout, and ``make release`` runs it as the identity item.
+``flow/check_build_id.py`` reads BUILD_COMMIT and BUILD_FLAGS back from the synthesized netlist. It evaluates the host read multiplexer in three values for each of the six registers, from the decode flip-flops to the D inputs of the upper page's read register (upper_read), and compares the words with ``git rev-parse HEAD`` and ``git status --porcelain`` of the checkout, or with a commit and flags given on its command line. A bit that the netlist leaves undecided fails. It failed on the netlist of 21824a8, which has no such registers, and on the netlist of 755ad6a checked against the commit of 21824a8. The script was not called from any flow until release 3.0, and by then the LANE_ERRORS and march decodes of the read multiplexer, which it did not fix, left every bit undecided, so it failed on the netlist of 2ef5c5b. It now fixes those two decode flip-flops as well, reads the commit of 2ef5c5b back from that netlist, and fails it against another commit. CI runs it on its own synthesis with the commit and state of its checkout, and ``make release`` runs it as the identity item.
 
 ``tests/top/fourstate.sh`` has Yosys elaborate router_top into a netlist of generic cells that keeps the ECP5 primitives as instances, and runs it in Icarus with the models of sim/ecp5, ODDRX1F included. The engines send idle frames and the credit channels idle messages. There is no QSPI access and no retry traffic. Every output that a far end acts on is watched, in groups: pause, alert, the event link clocks, the event link lanes, the SRAM clock, the SRAM address, the SRAM control (with sram_adv), the SRAM data enable and the QSPI data enable. Each group is watched from the release of the reset of the domain that drives it (core_rst, tx_arst, sram_arst or host_arst) until 200 us after the last group is armed. The watch is event driven, so an x or z of any length fails its group, and a group whose reset never ends fails too. Both tristate buses have weak pulls in the testbench, so a released bus reads as the pull, while an unknown enable or driven value reads as x. ``fourstate.sh --plant`` forces pause to x for 20 ns, 10 us after the core reset ends, and the run must then fail. The run does not check the outputs during reset, which tests/retry/fourstate.sh does for the retry store's own SRAM pins. It sees the data buses only released, attaches no SRAM (Icarus does not take the associative array of the SRAM model), and does not simulate the synthesized ECP5 netlist.
 

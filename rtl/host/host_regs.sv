@@ -252,7 +252,7 @@ module host_regs
   end
 
   // BUS STATE
-  typedef enum logic [1:0] {BUS_IDLE, BUS_DECODE, BUS_EXEC, BUS_RETIRE} bus_state_t;
+  typedef enum logic [2:0] {BUS_IDLE, BUS_DECODE, BUS_EXEC, BUS_RETIRE, BUS_SELECT} bus_state_t;
   bus_state_t  bus_state;
   logic        bus_write;
   logic [23:0] bus_addr;
@@ -264,7 +264,7 @@ module host_regs
   logic [6:0]  reg_select;
 
   logic        exec_finish, exec_refuse;
-  logic [31:0] exec_value;
+  logic [31:0] read_value;
   logic        retire_refuse;
   logic [31:0] retire_value;
   logic        commit, commit_write;
@@ -298,10 +298,13 @@ module host_regs
     end else if (bus_state == BUS_EXEC) begin
       if (exec_wait != 3'h7) exec_wait <= exec_wait + 3'd1;
       if (exec_finish) begin
-        bus_state     <= BUS_RETIRE;
+        bus_state     <= bus_write ? BUS_RETIRE : BUS_SELECT;
         retire_refuse <= exec_refuse;
-        retire_value  <= bus_write ? 32'h0 : exec_value;
+        retire_value  <= read_value;
       end
+    end else if (bus_state == BUS_SELECT) begin
+      bus_state    <= BUS_RETIRE;
+      retire_value <= read_value;
     end else begin
       bus_state   <= BUS_IDLE;
       ack_toggle  <= ~ack_toggle;
@@ -455,10 +458,18 @@ module host_regs
   assign maint_empty = maint_state_read == 3'd3;
 
   // DECODE
+  // The read multiplexer ends in one register per group of registers. BUS_SELECT takes their OR
+  // into retire_value a cycle after the decision, so a read retires one cycle later than a write.
+  logic [31:0] counter_next, upper_next, page_next, lane_next;
+  logic [31:0] counter_read, upper_read, page_read, lane_read;
+
   always_comb begin
     exec_finish      = 1'b1;
     exec_refuse      = 1'b0;
-    exec_value       = '0;
+    counter_next     = '0;
+    upper_next       = '0;
+    page_next        = '0;
+    lane_next        = '0;
     counter_read_req = 1'b0;
 
     if (counter_hit) begin
@@ -466,9 +477,9 @@ module host_regs
       if (!bus_write && !bus_addr[0]) begin
         counter_read_req = bus_state == BUS_EXEC && exec_wait == 3'd0;
         exec_finish      = counter_read_done && exec_wait != 3'd0;
-        exec_value       = counter_value[31:0];
+        counter_next     = counter_value[31:0];
       end else begin
-        exec_value = {16'h0, counter_snapshot};
+        counter_next = {16'h0, counter_snapshot};
       end
     end else if (march_hit) begin
       exec_refuse = bus_write;
@@ -476,57 +487,57 @@ module host_regs
         REG_MARCH_CTRL[3:0]:
           exec_refuse = bus_write && bus_wdata[0] && (!march_allowed_read || march_flags_read[0]);
         REG_MARCH_LAST[3:0]: begin
-          exec_value  = {13'h0, march_last};
+          upper_next  = {13'h0, march_last};
           exec_refuse = 1'b0;
         end
-        REG_MARCH_STATUS[3:0]:    exec_value = {16'h0, march_mismatches_read, 4'h0, march_flags_read};
-        REG_MARCH_FAIL_ADDR[3:0]: exec_value = {13'h0, march_fail_addr_read};
-        REG_MARCH_FAIL_LO[3:0]:   exec_value = march_fail_bits_read[31:0];
-        REG_MARCH_FAIL_HI[3:0]:   exec_value = {28'h0, march_fail_bits_read[35:32]};
+        REG_MARCH_STATUS[3:0]:    upper_next = {16'h0, march_mismatches_read, 4'h0, march_flags_read};
+        REG_MARCH_FAIL_ADDR[3:0]: upper_next = {13'h0, march_fail_addr_read};
+        REG_MARCH_FAIL_LO[3:0]:   upper_next = march_fail_bits_read[31:0];
+        REG_MARCH_FAIL_HI[3:0]:   upper_next = {28'h0, march_fail_bits_read[35:32]};
         REG_ECC_INJECT[3:0]: begin
-          exec_value  = {inject_armed_read, 8'h0, inject_setting};
+          upper_next  = {inject_armed_read, 8'h0, inject_setting};
           exec_refuse = 1'b0;
         end
         REG_ECC_QUEUE[3:0]: begin
-          exec_value  = {22'h0, ecc_queue};
+          upper_next  = {22'h0, ecc_queue};
           exec_refuse = 1'b0;
         end
         REG_ECC_QUEUE_ERRORS[3:0]: begin
-          exec_value  = {24'h0, ecc_queue_count_read};
+          upper_next  = {24'h0, ecc_queue_count_read};
           exec_refuse = 1'b0;
         end
         default: exec_refuse = 1'b1;
       endcase
     end else if (errors_hit) begin
-      exec_value  = {errors_read[17], 15'h0, errors_read[16] ? 16'hFFFF : errors_read[15:0]};
+      lane_next   = {errors_read[17], 15'h0, errors_read[16] ? 16'hFFFF : errors_read[15:0]};
       exec_refuse = bus_write;
     end else if (upper_hit) begin
       exec_refuse = bus_write;
       unique case (reg_select)
         REG_MAINT_CTRL[6:0]: begin
-          exec_value  = {31'h0, maint_wanted};
+          upper_next  = {31'h0, maint_wanted};
           exec_refuse = 1'b0;
         end
-        REG_MAINT_STATUS[6:0]: exec_value = {store_held_read, 5'h0, maint_seen_read, maint_state_read};
+        REG_MAINT_STATUS[6:0]: upper_next = {store_held_read, 5'h0, maint_seen_read, maint_state_read};
         REG_MAINT_QUIET[6:0]: begin
-          exec_value  = {12'h0, maint_quiet};
+          upper_next  = {12'h0, maint_quiet};
           exec_refuse = bus_write && bus_wdata[19:0] == 20'h0;
         end
         REG_EVL_TEST[6:0]: begin
-          exec_value  = {29'h0, evl_test};
+          upper_next  = {29'h0, evl_test};
           exec_refuse = bus_write && bus_wdata[2:0] != 3'h0 && !maint_empty;
         end
-        REG_LINE_RAW[6:0]: exec_value = {11'h0, line_raw_read};
+        REG_LINE_RAW[6:0]: upper_next = {11'h0, line_raw_read};
         REG_LINE_FORCE[6:0]: begin
-          exec_value  = {line_force, 11'h0, line_levels};
+          upper_next  = {line_force, 11'h0, line_levels};
           exec_refuse = bus_write && bus_wdata[31] && !maint_empty;
         end
-        REG_BUILD_COMMIT[6:0]:       exec_value = BUILD_COMMIT[159:128];
-        REG_BUILD_COMMIT[6:0] + 7'd1: exec_value = BUILD_COMMIT[127:96];
-        REG_BUILD_COMMIT[6:0] + 7'd2: exec_value = BUILD_COMMIT[95:64];
-        REG_BUILD_COMMIT[6:0] + 7'd3: exec_value = BUILD_COMMIT[63:32];
-        REG_BUILD_COMMIT[6:0] + 7'd4: exec_value = BUILD_COMMIT[31:0];
-        REG_BUILD_FLAGS[6:0]:        exec_value = {30'h0, BUILD_FLAGS};
+        REG_BUILD_COMMIT[6:0]:       upper_next = BUILD_COMMIT[159:128];
+        REG_BUILD_COMMIT[6:0] + 7'd1: upper_next = BUILD_COMMIT[127:96];
+        REG_BUILD_COMMIT[6:0] + 7'd2: upper_next = BUILD_COMMIT[95:64];
+        REG_BUILD_COMMIT[6:0] + 7'd3: upper_next = BUILD_COMMIT[63:32];
+        REG_BUILD_COMMIT[6:0] + 7'd4: upper_next = BUILD_COMMIT[31:0];
+        REG_BUILD_FLAGS[6:0]:        upper_next = {30'h0, BUILD_FLAGS};
         default: exec_refuse = 1'b1;
       endcase
     end else if (!page_hit) begin
@@ -534,145 +545,145 @@ module host_regs
     end else begin
       unique case (reg_select)
         REG_ID[6:0]: begin
-          exec_value  = ID_VALUE;
+          page_next   = ID_VALUE;
           exec_refuse = bus_write;
         end
         REG_VERSION[6:0]: begin
-          exec_value  = VERSION_VALUE;
+          page_next   = VERSION_VALUE;
           exec_refuse = bus_write;
         end
         REG_STATUS[6:0]: begin
-          exec_value  = {qcfg_busy, flow_busy, 1'b0, waiting_count_read, 4'h0, age_rule_read, down_bounds_read,
+          page_next   = {qcfg_busy, flow_busy, 1'b0, waiting_count_read, 4'h0, age_rule_read, down_bounds_read,
                          retry_saturated_read, pause_read, credit_locked_read, link_up_read};
           exec_refuse = bus_write;
         end
         REG_PARKED[6:0]: begin
-          exec_value  = {4'h0, parked_count_read[1], 4'h0, parked_count_read[0]};
+          page_next   = {4'h0, parked_count_read[1], 4'h0, parked_count_read[0]};
           exec_refuse = bus_write;
         end
         REG_MARKERS[6:0]: begin
-          exec_value  = {markers_departed_read, markers_emitted_read};
+          page_next   = {markers_departed_read, markers_emitted_read};
           exec_refuse = bus_write;
         end
         REG_TIME[6:0]: begin
-          exec_value  = now_cycles;
+          page_next   = now_cycles;
           exec_refuse = bus_write;
         end
         REG_TICK[6:0]: begin
-          exec_value  = {26'h0, now_tick};
+          page_next   = {26'h0, now_tick};
           exec_refuse = bus_write;
         end
-        REG_ALERT_ENABLE[6:0]:   exec_value = {14'h0, alert_enable};
-        REG_ALERT_STATUS[6:0]:   exec_value = {14'h0, alert_status};
-        REG_DOMAIN_RESET[6:0]:   exec_value = {20'h0, reset_bits};
-        REG_SCRATCH[6:0]:        exec_value = scratch;
-        REG_COUNTER_CLEAR[6:0]:  exec_value = '0;
+        REG_ALERT_ENABLE[6:0]:   page_next = {14'h0, alert_enable};
+        REG_ALERT_STATUS[6:0]:   page_next = {14'h0, alert_status};
+        REG_DOMAIN_RESET[6:0]:   page_next = {20'h0, reset_bits};
+        REG_SCRATCH[6:0]:        page_next = scratch;
+        REG_COUNTER_CLEAR[6:0]:  page_next = '0;
         REG_TICK_CYCLES[6:0]: begin
-          exec_value  = {16'h0, cfg.tick_cycles};
+          page_next   = {16'h0, cfg.tick_cycles};
           exec_refuse = bus_write && bus_wdata[15:0] == 16'h0;
         end
         REG_GAP_TIMEOUT[6:0]: begin
-          exec_value  = {26'h0, cfg.gap_timeout};
+          page_next   = {26'h0, cfg.gap_timeout};
           exec_refuse = bus_write && (bus_wdata[5:0] == 6'h0 || bus_wdata[5]);
         end
-        REG_WAITING_BOUND[6:0]:  exec_value = {19'h0, cfg.waiting_bound};
-        REG_PARKED_BOUND[6:0]:   exec_value = {20'h0, cfg.parked_bound};
-        REG_OUTBOUND_LIMIT[6:0]: exec_value = {24'h0, cfg.outbound_limit};
-        REG_ENGINE_ENABLE[6:0]:  exec_value = {27'h0, cfg.engine_enable};
-        REG_SECOND_LIMIT[6:0]:   exec_value = {24'h0, cfg.second_limit};
-        REG_DOWN_WAITING_BOUND[6:0]: exec_value = {19'h0, cfg.down_waiting_bound};
-        REG_DOWN_PARKED_BOUND[6:0]:  exec_value = {20'h0, cfg.down_parked_bound};
-        REG_DOWN_EVENT_AGE[6:0]:     exec_value = {16'h0, cfg.down_event_age};
+        REG_WAITING_BOUND[6:0]:  page_next = {19'h0, cfg.waiting_bound};
+        REG_PARKED_BOUND[6:0]:   page_next = {20'h0, cfg.parked_bound};
+        REG_OUTBOUND_LIMIT[6:0]: page_next = {24'h0, cfg.outbound_limit};
+        REG_ENGINE_ENABLE[6:0]:  page_next = {27'h0, cfg.engine_enable};
+        REG_SECOND_LIMIT[6:0]:   page_next = {24'h0, cfg.second_limit};
+        REG_DOWN_WAITING_BOUND[6:0]: page_next = {19'h0, cfg.down_waiting_bound};
+        REG_DOWN_PARKED_BOUND[6:0]:  page_next = {20'h0, cfg.down_parked_bound};
+        REG_DOWN_EVENT_AGE[6:0]:     page_next = {16'h0, cfg.down_event_age};
 
         // A flow command waits for the previous one, and so do reads of its result.
-        REG_FLOW_DATA[6:0]:      exec_value = flow_data;
+        REG_FLOW_DATA[6:0]:      page_next = flow_data;
         REG_FLOW_CMD[6:0]: begin
-          exec_value  = flow_cmd;
+          page_next   = flow_cmd;
           exec_finish = !bus_write || !flow_busy;
           exec_refuse = bus_write && (open_blocked || close_blocked || kind_unknown);
         end
         REG_FLOW_STATUS[6:0]: begin
-          exec_value  = {24'h0, flow_rsp.state, flow_rsp.status, 1'b0,
+          page_next   = {24'h0, flow_rsp.state, flow_rsp.status, 1'b0,
                          flow_timeout, flow_bus_refused, flow_responded};
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
         REG_FLOW_EXPECTED[6:0]: begin
-          exec_value  = {4'h0, flow_rsp.parked, flow_rsp.expected};
+          page_next   = {4'h0, flow_rsp.parked, flow_rsp.expected};
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
         REG_FLOW_BITMAP[6:0]: begin
-          exec_value  = flow_rsp.bitmap;
+          page_next   = flow_rsp.bitmap;
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
         REG_FLOW_ENTRY[6:0]: begin
-          exec_value  = {10'h0, flow_rsp.gap_start, 1'b0, flow_rsp.engines, flow_rsp.queue};
+          page_next   = {10'h0, flow_rsp.gap_start, 1'b0, flow_rsp.engines, flow_rsp.queue};
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
         REG_FLOW_ERRORS[6:0]: begin
-          exec_value  = flow_count;
+          page_next   = flow_count;
           exec_finish = !flow_busy;
           exec_refuse = bus_write;
         end
 
-        REG_QCFG_QUEUE[6:0]:     exec_value = {22'h0, qcfg_queue_reg};
-        REG_QCFG_LIMITS[6:0]:    exec_value = qcfg_limits_reg;
-        REG_QCFG_PRIORITY[6:0]:  exec_value = {30'h0, qcfg_priority_reg};
+        REG_QCFG_QUEUE[6:0]:     page_next = {22'h0, qcfg_queue_reg};
+        REG_QCFG_LIMITS[6:0]:    page_next = qcfg_limits_reg;
+        REG_QCFG_PRIORITY[6:0]:  page_next = {30'h0, qcfg_priority_reg};
         REG_QCFG_CMD[6:0]: begin
-          exec_value  = {27'h0, qcfg_timeout, 2'h0, qcfg_cmd_last};
+          page_next   = {27'h0, qcfg_timeout, 2'h0, qcfg_cmd_last};
           exec_finish = !bus_write || !qcfg_busy;
           exec_refuse = bus_write && bus_wdata[1:0] != QCFG_CMD_WRITE && bus_wdata[1:0] != QCFG_CMD_READ;
         end
         REG_QCFG_RDATA_LO[6:0]: begin
-          exec_value  = qcfg_result[31:0];
+          page_next   = qcfg_result[31:0];
           exec_finish = !qcfg_busy;
           exec_refuse = bus_write;
         end
         REG_QCFG_RDATA_HI[6:0]: begin
-          exec_value  = qcfg_result[63:32];
+          page_next   = qcfg_result[63:32];
           exec_finish = !qcfg_busy;
           exec_refuse = bus_write;
         end
 
         REG_TRACE_COUNT[6:0]: begin
-          exec_value  = trace_count;
+          page_next   = trace_count;
           exec_refuse = bus_write;
         end
         REG_TRACE_INDEX[6:0]: begin
-          exec_value  = {24'h0, trace_index};
+          page_next   = {24'h0, trace_index};
           exec_finish = !bus_write || exec_wait == 3'd1;
         end
         REG_TRACE_KIND[6:0]: begin
-          exec_value  = {30'h0, trace_snapshot[97:96]};
+          page_next   = {30'h0, trace_snapshot[97:96]};
           exec_refuse = bus_write;
         end
         REG_TRACE_TIME[6:0]: begin
-          exec_value  = trace_snapshot[95:64];
+          page_next   = trace_snapshot[95:64];
           exec_refuse = bus_write;
         end
         REG_TRACE_HI[6:0]: begin
-          exec_value  = trace_snapshot[63:32];
+          page_next   = trace_snapshot[63:32];
           exec_refuse = bus_write;
         end
         REG_TRACE_LO[6:0]: begin
-          exec_value  = trace_snapshot[31:0];
+          page_next   = trace_snapshot[31:0];
           exec_refuse = bus_write;
         end
 
-        REG_LINK_TRAIN[6:0]:     exec_value = {19'h0, link_trained_read, 3'h0, link_training_read};
-        REG_LINK_CRC_LIMIT[6:0]: exec_value = {24'h0, crc_limit};
+        REG_LINK_TRAIN[6:0]:     page_next = {19'h0, link_trained_read, 3'h0, link_training_read};
+        REG_LINK_CRC_LIMIT[6:0]: page_next = {24'h0, crc_limit};
         REG_LINK_TEST[6:0]: begin
-          exec_value  = {11'h0, busy_seen, 3'h0, answered_seen, 3'h0, link_test};
+          page_next   = {11'h0, busy_seen, 3'h0, answered_seen, 3'h0, link_test};
           exec_refuse = bus_write && test_refused;
         end
 
         default:
           if (lane_hit) begin
             // a window of all 128 taps reads 127
-            exec_value  = {lane_seen[17], 8'h0, lane_seen[16] ? 7'd127 : lane_seen[15:9], 6'h0,
+            lane_next   = {lane_seen[17], 8'h0, lane_seen[16] ? 7'd127 : lane_seen[15:9], 6'h0,
                            lane_seen[8:7], 1'b0, lane_seen[6:0]};
             exec_refuse = bus_write && !link_test[reg_select[4:2]];
           end else begin
@@ -681,6 +692,23 @@ module host_regs
       endcase
     end
   end
+
+  // READ GROUPS
+  // A write clears them, so it retires zero.
+  always_ff @(posedge clk)
+    if (bus_write) begin
+      counter_read <= '0;
+      upper_read   <= '0;
+      page_read    <= '0;
+      lane_read    <= '0;
+    end else begin
+      counter_read <= counter_next;
+      upper_read   <= upper_next;
+      page_read    <= page_next;
+      lane_read    <= lane_next;
+    end
+
+  assign read_value = counter_read | upper_read | page_read | lane_read;
 
   // REGISTER WRITES
   always_ff @(posedge clk)
