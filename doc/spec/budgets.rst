@@ -36,7 +36,7 @@ The speed-8 timing data give IDDRX1F a minimum clock pulse width of 2.0 ns high 
 Latency
 -------
 
-An in-order completion to an open queue must leave within 1.5 us, pin to pin. The path is: frame in (90 ns), capture and packing (4 engine cycles, 20 ns), crossing FIFO (3 core cycles), framer and CRC (about 4 cycles), completion FIFO and merge (about 3 cycles), the slice pipeline S0 to S6 (7 cycles), event FIFO and steering (2 cycles), scheduler decision and outbound FIFO (about 3 cycles), slot builder and slot crossing (about 3 core and 3 transmit cycles), wait for the next slot (up to 45 ns) and frame out (45 ns). That is about 26 core cycles (290 ns) plus 200 ns of link and crossing time, about 0.5 us unloaded, which leaves about 1 us of outbound queueing, about 60 events at 66.7 M/s. The two outbound classes below keep in-order traffic within this margin. The measured figures are in the README.
+An in-order completion to an open queue must leave within 1.5 us, pin to pin. The path is: frame in (90 ns), capture and packing (5 engine cycles, 25 ns), crossing FIFO (3 core cycles), framer and CRC (about 4 cycles), completion FIFO and merge (about 3 cycles), the slice pipeline S0 to S6 (7 cycles), event FIFO and steering (2 cycles), scheduler decision and outbound FIFO (about 3 cycles), slot builder and slot crossing (about 3 core and 3 transmit cycles), wait for the next slot (up to 45 ns) and frame out (45 ns). That is about 26 core cycles (290 ns) plus 200 ns of link and crossing time, about 0.5 us unloaded, which leaves about 1 us of outbound queueing, about 60 events at 66.7 M/s. The two outbound classes below keep in-order traffic within this margin. The measured figures are in the README.
 
 The testbench measures each stage of every in-order completion. Unloaded (smoke_in_order, medians) the path takes 590 ns:
 

@@ -11,7 +11,7 @@ Capture
 
 Each of the four lanes goes through a DELAYF and then an IDDRX1F clocked by the forwarded 200 MHz clock (``lane_clk``), both in the lane's I/O cell. The engine centres its data on its clock, but the clock reaches the IDDRX1F through the primary clock network, whose insertion delay is not known, so training sets each lane's DELAYF to put the sampling edges in the middle of its bits (Training, below). At every rising edge the cell presents two symbols, Q0 (sampled on the previous rising edge, the earlier one) and Q1 (sampled on the falling edge after it). Lane L carries bit L of every symbol.
 
-Each lane then passes a bit slip of 0 to 3 bits, set by training, which takes the lane's bits from its own last three bits so that all four lanes present bits of the same symbol. The slip adds one ``lane_clk`` register to the capture path.
+Each lane then passes a bit slip of 0 to 3 bits, set by training, which takes the lane's bits from its own last three bits so that all four lanes present bits of the same symbol. The capture cell feeds a plain register pair and nothing else, and the slip selects from that pair and older copies of it, so the route out of the I/O cell ends in a flip-flop that the placer can put beside the pad. The pair and the slip add two ``lane_clk`` registers to the capture path. With the slip reading the cell directly, engine 4's lane clock missed 200 MHz on seed 3 of the release 3.2 candidate (186.57 MHz, 4.32 ns of routing from the cell to the slip register).
 
 Four captures make one 32-bit word of eight symbols, the oldest in bits [31:28]. The word phase is wherever the counter happens to be after reset. The framer finds the frame offset, so nothing in the engine domain needs to know where a frame starts. A word is written every fourth ``lane_clk`` cycle, 50 M words/s.
 
@@ -64,7 +64,7 @@ Pattern check
     Each ``train_check`` follows the lane's position in the 36-bit period. The period has exactly one pair of equal zeros, so every such pair sets the position and the check needs no search. A check starts when the core toggles ``check_clear``. Mismatches count from the first pair of zeros after that, and the lane passes if none follows. The core reads the result 36 cycles after the toggle: the toggle takes up to 4 ``lane_clk`` cycles to arrive, the first marker up to 18 more, two periods 36 more, and the result 3 core cycles to return, 333 ns in all against 400 ns. Every passing tap has therefore shown at least two whole periods without an error.
 
 Settling
-    A tap change can glitch the lane. The check of a tap starts 10 core cycles (111 ns) after its MOVE pulse has ended, when anything the glitch has spoiled has passed the IDDRX1F, the slip register and the check. The DELAYF settling time is assumed to be below that.
+    A tap change can glitch the lane. The check of a tap starts 10 core cycles (111 ns) after its MOVE pulse has ended, when anything the glitch has spoiled has passed the IDDRX1F, the capture pair, the slip register and the check. The DELAYF settling time is assumed to be below that.
 
 Window search
     For each lane the core keeps the length of the passing run in progress and the widest run so far, with its last tap. A run in progress overtakes the widest only by growing one tap past it, so an equality compare decides it and the first of two equal windows is kept. The centre is the last tap less half the width, rounded down.

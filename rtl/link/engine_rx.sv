@@ -100,21 +100,25 @@ module engine_rx
   // BIT SLIP
   // A lane slipped by s bits is taken s bits late from its own last three bits. The slips
   // change only while the link trains, when the framer does not run.
+  // The capture cell feeds only last_rise and last_fall, and the slip selects from those, so the
+  // route out of the I/O cell ends in a plain flip-flop that can be placed beside the pad.
   logic [3:0][1:0] slip_core, slip;
-  logic [3:0]      rise_sym, fall_sym, last_rise, last_fall, older_fall;
+  logic [3:0]      rise_sym, fall_sym, last_rise, last_fall, older_rise, older_fall, oldest_fall;
 
   link_sync #(.WIDTH(8), .STAGES(2)) u_slip (.clk(lane_clk), .rst(1'b0), .d(slip_core), .q(slip));
 
   always_ff @(posedge lane_clk) begin
-    last_rise  <= rise_raw;
-    last_fall  <= fall_raw;
-    older_fall <= last_fall;
+    last_rise   <= rise_raw;
+    last_fall   <= fall_raw;
+    older_rise  <= last_rise;
+    older_fall  <= last_fall;
+    oldest_fall <= older_fall;
     for (int lane = 0; lane < 4; lane++)
       unique case (slip[lane])
-        2'd0: {rise_sym[lane], fall_sym[lane]} <= {rise_raw[lane], fall_raw[lane]};
-        2'd1: {rise_sym[lane], fall_sym[lane]} <= {last_fall[lane], rise_raw[lane]};
-        2'd2: {rise_sym[lane], fall_sym[lane]} <= {last_rise[lane], last_fall[lane]};
-        2'd3: {rise_sym[lane], fall_sym[lane]} <= {older_fall[lane], last_rise[lane]};
+        2'd0: {rise_sym[lane], fall_sym[lane]} <= {last_rise[lane], last_fall[lane]};
+        2'd1: {rise_sym[lane], fall_sym[lane]} <= {older_fall[lane], last_rise[lane]};
+        2'd2: {rise_sym[lane], fall_sym[lane]} <= {older_rise[lane], older_fall[lane]};
+        2'd3: {rise_sym[lane], fall_sym[lane]} <= {oldest_fall[lane], older_rise[lane]};
       endcase
   end
 
