@@ -89,8 +89,8 @@ plant line_force_outside_empty host/host_regs.sv tb_host "maintenance_test_modes
 plant leaving_keeps_modes host/host_regs.sv tb_host "maintenance_test_modes" \
   "if (maint_leaving) begin" "if (1'b0) begin"
 plant march_ctrl_while_running host/host_regs.sv tb_host "march_registers" \
-  "exec_refuse = bus_write && bus_wdata[0] && (!march_allowed || march_flags[0]);" \
-  "exec_refuse = bus_write && bus_wdata[0] && !march_allowed;"
+  "exec_refuse = bus_write && bus_wdata[0] && (!march_allowed_read || march_flags_read[0]);" \
+  "exec_refuse = bus_write && bus_wdata[0] && !march_allowed_read;"
 plant march_start_without_bit0 host/host_regs.sv tb_host "march_registers" \
   "march_start     <= commit_write && march_selected(REG_MARCH_CTRL[3:0]) && bus_wdata[0];" \
   "march_start     <= commit_write && march_selected(REG_MARCH_CTRL[3:0]);"
