@@ -39,7 +39,7 @@ Other targets, run outside CI:
 | Target | Work |
 |---|---|
 | make model | Murphi models (Debian package rumur), the good ones must pass and every broken variant must fail |
-| make ooc | out-of-context place and route of each unit against a third above its clock, two seeds |
+| make ooc | out-of-context place and route of each unit against a third above its clock, two seeds (`bash flow/ooc.sh OUT host` runs one unit) |
 | make pnr SEED=n | full place and route on one seed, with a placement PNG and the clock, crossing and global sink checks |
 | make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions, coverage, four-state run, netlist smoke test, models |
 | flow/growth.sh OUT BEFORE AFTER | each unit synthesized alone on two trees, fails on growth above a tenth |
@@ -60,7 +60,7 @@ Release 3.0 adds the bring-up and field service features (doc/spec/service.rst):
 
 Release 3.1 mends four faults found after release 3.0, each with a test that fails on the release 3.0 tree and passes now. The transmit clocks restart only when PLL A gains lock, so a transmit, core or board reset no longer cuts the event-link frame in flight (evl_reset_tx, evl_reset_core and evl_reset_board, whose DPU receiver fails the test on any frame that is neither whole nor all zeros). The register bus refuses a close while 14 close markers are inside the router, so the scheduler's marker FIFO always has room and a held marker no longer stops the other queues of its slice (markers_held_open_queue: the open queue's worst latency 709 ns during the hold, against 23.3 us before). The scheduler's backlog counters are 20 bits, so a held queue's drops are counted past 65,535 (retry_drop_wide: 70,000 arrivals, 36 delivered and 69,964 counted by two F6 events, against 4,449 lost before) up to a cap that is listed below. CI and the release waive a listed miss only for its one listed check and up to its listed figure (flow/tally.py, with 19 self-test logs in tests/cases). The whole design packs into 81,978 to 82,200 logic cells (98.0% to 98.3%), the figure moving with the BUILD_COMMIT constant.
 
-The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mends four further faults and three review cases, and its release run failed on timing, so it is not a release. Only a flow's second-class completions make it pending, so an in-order completion behind a second-class router event of its flow goes first class (in_order_behind_event: 683 ns against 4.7 us), and a later item of a flow may pass its router events (doc/interface.rst, Router events). A release taken while an arrival of another flow waits yields until an arrival issues, and an arrival of the run's own flow lets at most four releases go first (releases_ahead_of_arrivals: 1,386 ns against 2,066 ns). Close markers always go second class. Every drop after an overflow's first gives its scheduler backlog entry back at once, so the scheduler no longer discards events at a cap, its 17-bit backlog returns to zero with the last drop marker at any credit rate, and the scheduler alone meets 120 MHz out of context on four of five seeds again (runs/sched-ooc.md runs 32 and 33). The release run passed every other item, but at 99.8% of the logic cells only seed 4 met every clock: the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3. Release 3.1 (160e46c) stays the signed-off release.
+The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mends four further faults and three review cases, and its release run failed on timing, so it is not a release. Only a flow's second-class completions make it pending, so an in-order completion behind a second-class router event of its flow goes first class (in_order_behind_event: 683 ns against 4.7 us), and a later item of a flow may pass its router events (doc/interface.rst, Router events). A release taken while an arrival of another flow waits yields until an arrival issues, and an arrival of the run's own flow lets at most four releases go first (releases_ahead_of_arrivals: 1,386 ns against 2,066 ns). Close markers always go second class. Every drop after an overflow's first gives its scheduler backlog entry back at once, so the scheduler no longer discards events at a cap, its 17-bit backlog returns to zero with the last drop marker at any credit rate, and the scheduler alone meets 120 MHz out of context on four of five seeds again (runs/sched-ooc.md runs 32 and 33). The release run passed every other item, but at 99.8% of the logic cells only seed 4 met every clock: the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3. Release 3.1 (160e46c) stays the signed-off release. On the tree after it a register read takes one more core cycle, because the read multiplexer ends in group registers, and the engine receivers register the capture cells before the bit slip (b4a466d, runs/read-select.md). The packed design then takes 83,150 logic cells (99.4%), and 100 fewer than before with the same BUILD_COMMIT. It has not been placed and routed whole.
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -90,7 +90,7 @@ Other results:
 | four-state run after reset | 9 of 9 output groups never unknown after their reset, with the transmit clock restart forced to its reset value at time zero as the configuration loads it (7 of 9 on b3121d7 without the force); 9 of 9 on d9cd1de | d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
 | gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency; pass on d9cd1de | d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, b3121d7, d73bb9e |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; on 15127f4 sram_third's backlog falls by 0.3 records over the second half while its pause time rises 3,135 ns, and sram_third_rotate's backlog rises 1.0 record while its pause time falls 1,143 ns, within the growth checks | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
-| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features before the fit: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%), and 83,784 (100.2%) in CI of d1c402e. 3.0: 57,773 LUT4, 4,838 CCU2C, 41,056 FF, 208 DP16KD, 81,657 logic cells (97.6%). 3.1: 58,246 LUT4, 4,874 CCU2C, 41,418 FF, 208 DP16KD, 81,978 logic cells (98.0%) on b3121d7, and 58,306 LUT4, 4,921 CCU2C and 82,200 logic cells (98.3%) on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant; d9cd1de: 58,641 LUT4, 5,138 CCU2C, 41,739 FF, 208 DP16KD, 83,485 logic cells packed (99.8%) | d9cd1de, f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, d1c402e, 2ef5c5b, b3121d7, d73bb9e, runs/device-fill-3.0.md, runs/release-3.0.md, runs/release-3.1.md |
+| whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features before the fit: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%), and 83,784 (100.2%) in CI of d1c402e. 3.0: 57,773 LUT4, 4,838 CCU2C, 41,056 FF, 208 DP16KD, 81,657 logic cells (97.6%). 3.1: 58,246 LUT4, 4,874 CCU2C, 41,418 FF, 208 DP16KD, 81,978 logic cells (98.0%) on b3121d7, and 58,306 LUT4, 4,921 CCU2C and 82,200 logic cells (98.3%) on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant; d9cd1de: 58,641 LUT4, 5,138 CCU2C, 41,739 FF, 208 DP16KD, 83,485 logic cells packed (99.8%); b4a466d: 58,530 LUT4, 5,072 CCU2C, 41,900 FF, 208 DP16KD, 83,150 logic cells packed (99.4%) | d9cd1de, b4a466d, f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, d1c402e, 2ef5c5b, b3121d7, d73bb9e, runs/device-fill-3.0.md, runs/release-3.0.md, runs/release-3.1.md, runs/read-select.md |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
 | growth of each unit from 3808ba4 to release 2.1 | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
 | growth of each unit from release 2.1 to 3.0 | engine receiver LUT4 +15.4%, retry store LUT4 +10.8% and FF +11.3%, event transmitter LUT4 +33.1% and FF +81.4%, register bus LUT4 +16.0%, slice LUT4 -4.0% and block RAM 65 to 67, register bus block RAM 8 to 6; no tenth limit applies to this release | 19c915e against 50aee02, runs/release-3.0.md |
@@ -115,10 +115,11 @@ Out of context, each unit against a third above its clock (two seeds):
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
 | slot FIFO, core / transmit | 120 / 133 MHz | 136.0 / 188.0 MHz | not run | 69959ed, runs/link-ooc.md |
 | host port, core / SCK | 120 / 67 MHz | 132.6 / 206.2 MHz | 136.0 / 205.5 MHz | e548e01, runs/host-ooc.md |
+| host port, read multiplexer in group registers, core / SCK | 120 / 67 MHz | 123.05 / 163.32 MHz | 122.19 / 163.72 MHz | f52ce10, runs/read-select.md (07bf8ad: 121.02 and 115.27 MHz) |
 
 ## Known issues
 
-- **The core clock's margin depends on the seed.** On d9cd1de, the tree after release 3.1, the design fills 99.8% of the logic cells and the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz), both at the register bus read multiplexer with 9.0 to 9.5 ns of routing, while seeds 3 and 4 met it (91.22 and 90.94 MHz); seed 3 missed engine 4's lane clock (186.57 MHz), so only seed 4 met every clock and the tree is not signed off (runs/release-3.2.md). Forming the read value a cycle ahead from the bus address, the known idea, has not been tried. Release 3.1 (160e46c) met the core clock on all four seeds with 0.12% to 2.6% to spare (90.11, 90.31, 92.34 and 90.35 MHz). The same RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limits most seeds since release 3.0; an idea not yet tried is to form the read value a cycle ahead from the bus address. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
+- **The core clock's margin depends on the seed.** On d9cd1de, the tree after release 3.1, the design fills 99.8% of the logic cells and the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz), both at the register bus read multiplexer with 9.0 to 9.5 ns of routing, while seeds 3 and 4 met it (91.22 and 90.94 MHz); seed 3 missed engine 4's lane clock (186.57 MHz), so only seed 4 met every clock and the tree is not signed off (runs/release-3.2.md). Since then the read multiplexer ends in four group registers a cycle ahead of retire_value, and each engine receiver registers its capture cells before the bit slip (b4a466d, runs/read-select.md). Out of context the host unit then meets 120 MHz on both seeds (123.05 and 122.19 MHz, against 121.02 and 115.27 MHz), but no whole-router route of that tree has been run, so neither miss is shown to be mended. Release 3.1 (160e46c) met the core clock on all four seeds with 0.12% to 2.6% to spare (90.11, 90.31, 92.34 and 90.35 MHz). The same RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limited most seeds from release 3.0 to d9cd1de. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The event-link PRBS checks (evl_test, evl_prbs, evl_prbs_resets) compare every lane bit for bit with its own seed from one start per link in a window after the write; a start moved by less than the window (about 22 bits at the pins) is not seen, and after a transmit reset in test mode the DPU model hunts frames in PRBS data, which could pass its frame checks by chance on another sequence. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
