@@ -1,6 +1,5 @@
 #include "checker.h"
 
-#include <algorithm>
 #include <cstdio>
 
 namespace ref {
@@ -25,18 +24,18 @@ void Checker::pull() {
 }
 
 // An ECC error event of a queue with a replaced completion must come exactly where that
-// completion could have, so every earlier completion of its flow has come and no later event.
+// completion would have, so every earlier event of its flow has come and no later one.
 bool Checker::take_replacement(const Event& marker) {
   bool pending = false;
   for (const auto& [flow, seq] : model_.ecc_replaced()) {
     if (replaced_.count({flow, seq}) || model_.read(flow).queue != marker.queue) continue;
     pending = true;
     FlowTrack& track = flows_[flow];
-    size_t at = first_completion(track.expected);
-    if (track.failed || at == track.expected.size() || !track.seen.empty()) continue;
-    if (track.expected[at].seq == seq) {
+    if (track.failed || track.expected.empty() || !track.seen.empty()) continue;
+    const Event& want = track.expected.front();
+    if (want.seq == seq && !router_event(want)) {
       replaced_.insert({flow, seq});
-      track.expected.erase(track.expected.begin() + long(at));
+      track.expected.pop_front();
       ++matched_;
       match(flow);
       return true;
@@ -68,17 +67,10 @@ void Checker::observe(uint64_t word) {
   match(event.flow);
 }
 
-size_t Checker::first_completion(const std::deque<Event>& list) {
-  size_t at = 0;
-  while (at < list.size() && router_event(list[at])) ++at;
-  return at;
-}
-
-Checker::Reports Checker::reports_at(const std::deque<Event>& list, size_t start) {
+Checker::Reports Checker::reports_at(const std::deque<Event>& list) {
   Reports reports;
-  const Event& first = list[start];
-  for (size_t at = start; at < list.size(); ++at) {
-    const Event& event = list[at];
+  const Event& first = list.front();
+  for (const Event& event : list) {
     if (event.code != CODE_ENGINE_DOWN || event.queue != first.queue || event.seq != first.seq) {
       reports.closed = true;
       break;
@@ -90,37 +82,35 @@ Checker::Reports Checker::reports_at(const std::deque<Event>& list, size_t start
   return reports;
 }
 
-// The slice may let a completion or a router event of a flow pass a router event of the same
-// flow, and nothing else. A seen event therefore matches the first expected event equal to it
-// among the leading router events and the first completion, and the router events it passes
-// stay expected.
-//
-// Engine-down events of a flow at one number are compared as the union of the engines they
-// name, each engine named once, because engines that fail close together may be reported in one
-// event or in several. Every other event is compared one for one.
+// Every event of a flow, router events included, comes in the model's order. Engine-down events
+// of a flow at one number are compared as the union of the engines they name, each engine named
+// once, because engines that fail close together may be reported in one event or in several.
+// Every other event is compared one for one.
 void Checker::match(unsigned flow) {
   FlowTrack& track = flows_[flow];
   while (!track.failed && !track.expected.empty()) {
-    size_t head = first_completion(track.expected);
-
     // an optional report that no number of its run took was never sent
-    if (track.floating && track.run.optional) {
-      auto report = std::find(track.expected.begin(), track.expected.begin() + long(head), track.moving);
-      if (report != track.expected.begin() + long(head)) {
-        track.expected.erase(report);
-        track.floating = false;
-        ++matched_;
-        continue;
-      }
+    if (track.floating && track.run.optional && track.expected.front() == track.moving) {
+      track.expected.pop_front();
+      track.floating = false;
+      ++matched_;
+      continue;
     }
     if (track.seen.empty()) break;
+    const Event& want = track.expected.front();
     const Event& got = track.seen.front();
+    if (replaced(want)) {
+      error("flow " + std::to_string(flow) + " mismatch after " + std::to_string(matched_) + " matched: expected an ECC " +
+            "error event in place of " + want.text() + ", seen " + got.text());
+      track.failed = true;
+      break;
+    }
 
     // a report sent inside its run moves up to the number it carries
     uint16_t back = uint16_t(track.moving.seq - track.run.first);
-    if (track.floating && head < track.expected.size() && got.code == CODE_ENGINE_DOWN &&
-        got.queue == track.moving.queue && uint16_t(got.seq - track.run.first) < back &&
-        track.expected[head].queue == got.queue && track.expected[head].seq == got.seq) {
+    if (track.floating && got.code == CODE_ENGINE_DOWN && got.queue == track.moving.queue &&
+        uint16_t(got.seq - track.run.first) < back && !router_event(want) && want.queue == got.queue &&
+        want.seq == got.seq) {
       for (auto at = track.expected.begin(); at != track.expected.end(); ++at)
         if (*at == track.moving) {
           track.expected.erase(at);
@@ -128,61 +118,40 @@ void Checker::match(unsigned flow) {
         }
       Event moved = track.moving;
       moved.seq = got.seq;
-      track.expected.insert(track.expected.begin() + long(head), moved);
+      track.expected.push_front(moved);
       track.floating = false;
       continue;
     }
 
-    size_t limit = std::min(head + 1, track.expected.size()), at = 0;
-    for (; at < limit; ++at) {
-      const Event& want = track.expected[at];
-      if (want == got && !replaced(want)) break;
-      if (want.code == CODE_ENGINE_DOWN && got.code == CODE_ENGINE_DOWN && want.queue == got.queue &&
-          want.seq == got.seq)
-        break;
-    }
-
-    if (at < limit && got.code == CODE_ENGINE_DOWN) {
-      Reports wanted = reports_at(track.expected, at), found = reports_at(track.seen);
+    if (want.code == CODE_ENGINE_DOWN && got.code == CODE_ENGINE_DOWN && want.queue == got.queue &&
+        want.seq == got.seq) {
+      Reports wanted = reports_at(track.expected), found = reports_at(track.seen);
       char text[160];
       if (found.repeated) {
         std::snprintf(text, sizeof text, " an engine-down event at number %u names no engine or one named before",
-                      got.seq);
+                      want.seq);
       } else if (found.engines == wanted.engines) {
-        track.expected.erase(track.expected.begin() + long(at), track.expected.begin() + long(at + wanted.count));
+        track.expected.erase(track.expected.begin(), track.expected.begin() + long(wanted.count));
         track.seen.erase(track.seen.begin(), track.seen.begin() + long(found.count));
         matched_ += wanted.count;
         continue;
       } else if (!finished_ && !(wanted.closed && found.closed)) {
         return;
       } else {
-        std::snprintf(text, sizeof text, " engine-down events at number %u name engines %02x, expected %02x", got.seq,
+        std::snprintf(text, sizeof text, " engine-down events at number %u name engines %02x, expected %02x", want.seq,
                       found.engines, wanted.engines);
       }
       error("flow " + std::to_string(flow) + " mismatch after " + std::to_string(matched_) + " matched:" + text);
       track.failed = true;
-      break;
-    }
-    if (at < limit) {
-      track.expected.erase(track.expected.begin() + long(at));
+    } else if (want == got) {
+      track.expected.pop_front();
       track.seen.pop_front();
       ++matched_;
-      continue;
-    }
-
-    // Only router events are expected, so the seen event may be one the model has yet to give.
-    if (head == track.expected.size() && !finished_) break;
-    size_t blocking = head < track.expected.size() ? head : 0;
-    const Event& want = track.expected[blocking];
-    if (replaced(want)) {
-      error("flow " + std::to_string(flow) + " mismatch after " + std::to_string(matched_) + " matched: expected an ECC " +
-            "error event in place of " + want.text() + ", seen " + got.text());
-      track.failed = true;
     } else if (may_drop(want.queue)) {
       QueueTrack& queue = queues_[want.queue];
       ++queue.missing;
       queue.missing_keys.insert({want.flow, want.seq});
-      track.expected.erase(track.expected.begin() + long(blocking));
+      track.expected.pop_front();
     } else {
       error("flow " + std::to_string(flow) + " mismatch after " + std::to_string(matched_) + " matched: expected " +
             want.text() + ", seen " + got.text());

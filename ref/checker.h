@@ -55,9 +55,8 @@ class Checker {
     bool repeated = false;  // an engine named twice, or an event that names none
     bool closed = false;    // another event follows, so no more can join
   };
-  static Reports reports_at(const std::deque<Event>& list, size_t start = 0);
+  static Reports reports_at(const std::deque<Event>& list);
   static bool router_event(const Event& event) { return event.code >= CODE_ROUTER_BASE; }
-  static size_t first_completion(const std::deque<Event>& list);
 
   void pull();
   void match(unsigned flow);

@@ -55,9 +55,7 @@ Comparison rule
    * - Item
      - Rule
    * - events of one flow
-     - the list seen at the pins (slot order, then link 0, 1, 2) holds the model's events exactly, all 64 bits, in the model's order except as the next two rows allow
-   * - order around router events of one flow
-     - a completion or a router event (codes F1 to F9) may come before a router event that the model placed earlier, and that router event must still come. No event comes before a completion that the model placed earlier
+     - the list seen at the pins (slot order, then link 0, 1, 2) equals the model's list exactly, all 64 bits, in order, router events included, except as the next row allows
    * - engine-down events of one flow at one expected number
      - consecutive in the flow's list on both sides, and compared as the union of the engines they name. Each engine is named exactly once at the pins, and no event names none. An event that the model marks as free may come right before any number of its run
    * - per-flow error counts
@@ -71,7 +69,7 @@ Comparison rule
    * - host status of open and close
      - equal exactly
 
-The Checker class applies the rule as the events arrive. It matches each event seen against the first equal event among the model's leading router events and first completion of the flow, keeps the router events passed on the model's list, keeps an event that comes before the model has made it (a gap timeout that fired early in its window), and reports the first mismatch of each flow, every event left over on either side, and every record the model could not decide.
+The Checker class applies the rule as the events arrive. It matches each flow's head against the model's, keeps an event that comes before the model has made it (a gap timeout that fired early in its window), and reports the first mismatch of each flow, every event left over on either side, and every record the model could not decide.
 
 Retry drops and losses
 ----------------------

@@ -319,19 +319,22 @@ TEST(checker_report_of_a_flow_still_waiting) {
 // ORDER AROUND ROUTER EVENTS
 namespace {
 
-// Flow 2 on queue 10 takes numbers 0 to 2 with a second copy of number 0 after the first, so
-// its events are completion 0, a router event, then completions 1 and 2. The pins show them in
-// the order given by positions, and the checker's log is returned.
+// Flow 2 on queue 10 takes number 0, two late copies of it with other data, then numbers 1 and 2,
+// so its events are completion 0, two router events and completions 1 and 2. The pins show them
+// in the order given by positions, and the checker's log is returned.
 std::string around_router_event(const std::vector<unsigned>& positions) {
   Router model;
   model.preset(2, 10, 0x1F, 0);
   double time = 0;
-  for (unsigned seq : {0u, 0u, 1u, 2u}) {
+  const std::vector<std::pair<unsigned, unsigned>> arrivals = {{0, 0}, {0, 0x100}, {0, 0x200}, {1, 1}, {2, 2}};
+  for (auto [seq, data] : arrivals) {
     model.advance_to(time += 200);
-    model.arrive(0, 2, seq, 1, seq);
+    model.arrive(0, 2, seq, 1, data);
   }
   std::vector<uint64_t> events = words(model), seen;
-  if (events.size() != 4 || Event::from_word(events[1]).code < CODE_ROUTER_BASE) return "unexpected model events";
+  if (events.size() != 5 || Event::from_word(events[1]).code < CODE_ROUTER_BASE ||
+      Event::from_word(events[2]).code < CODE_ROUTER_BASE)
+    return "unexpected model events";
   for (unsigned at : positions) seen.push_back(events[at]);
 
   Checker checker(model);
@@ -345,25 +348,40 @@ bool says(const std::string& log, const std::string& text) { return log.find(tex
 
 }  // namespace
 
-TEST(checker_router_event_in_order) { CHECK_EQ(around_router_event({0, 1, 2, 3}).size(), 0u); }
+TEST(checker_router_events_in_order) { CHECK_EQ(around_router_event({0, 1, 2, 3, 4}).size(), 0u); }
 
 TEST(checker_completion_passes_router_event) {
-  CHECK_EQ(around_router_event({0, 2, 1, 3}).size(), 0u);
-  CHECK_EQ(around_router_event({0, 2, 3, 1}).size(), 0u);
+  for (auto positions : {std::vector<unsigned>{0, 3, 1, 2, 4}, std::vector<unsigned>{0, 1, 3, 2, 4},
+                         std::vector<unsigned>{0, 3, 4, 1, 2}}) {
+    std::string log = around_router_event(positions);
+    CHECK(says(log, "flow 2 mismatch after ") && says(log, " code f1 ") && says(log, ", seen ") &&
+          says(log, " seq 1 code 01 "));
+  }
+}
+
+TEST(checker_router_event_passes_router_event) {
+  std::string log = around_router_event({0, 2, 1, 3, 4});
+  CHECK(says(log, "flow 2 mismatch after 1 matched: expected ") && says(log, " code f1 data 0100, seen ") &&
+        says(log, " code f1 data 0200"));
 }
 
 TEST(checker_completion_passes_completion) {
-  std::string log = around_router_event({0, 3, 1, 2});
-  CHECK(says(log, "flow 2 mismatch after 1 matched: expected ") && says(log, " seq 1 code 01 data 0001, seen "));
+  std::string log = around_router_event({0, 1, 2, 4, 3});
+  CHECK(says(log, "flow 2 mismatch after 3 matched: expected ") && says(log, " seq 1 code 01 data 0001, seen "));
 }
 
 TEST(checker_router_event_passes_completion) {
-  std::string log = around_router_event({1, 0, 2, 3});
+  std::string log = around_router_event({1, 0, 2, 3, 4});
   CHECK(says(log, "flow 2 mismatch after 0 matched: expected ") && says(log, " seq 0 code 01 data 0000, seen ") &&
         says(log, " code f1 "));
 }
 
-TEST(checker_passed_router_event_missing) {
-  std::string log = around_router_event({0, 2, 3});
-  CHECK(says(log, "flow 2 missing ") && says(log, " code f1 ") && says(log, "compare: 3 matched"));
+TEST(checker_router_event_missing) {
+  std::string log = around_router_event({0, 1, 3, 4});
+  CHECK(says(log, "flow 2 mismatch after 2 matched: expected ") && says(log, " code f1 data 0200, seen "));
+}
+
+TEST(checker_router_event_missing_at_the_end) {
+  std::string log = around_router_event({0, 1});
+  CHECK(says(log, "flow 2 missing ") && says(log, " code f1 data 0200") && says(log, "compare: 2 matched"));
 }
