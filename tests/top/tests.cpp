@@ -4190,6 +4190,11 @@ void markers_held_open_queue(Plan& plan, bool full);
 void retry_drop_wide(Plan& plan, bool full);
 void in_order_behind_event(Plan& plan, bool full);
 void releases_ahead_of_arrivals(Plan& plan, bool full);
+void down_event_order(Plan& plan, bool full);
+void walk_arrivals_e2(Plan& plan, bool full);
+void walk_arrivals_e4(Plan& plan, bool full);
+void r28_own_flow_turn(Plan& plan, bool full);
+void r30_close_behind_event(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4267,6 +4272,11 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"retry_drop_wide", retry_drop_wide},
     {"in_order_behind_event", in_order_behind_event},
     {"releases_ahead_of_arrivals", releases_ahead_of_arrivals},
+    {"down_event_order", down_event_order},
+    {"walk_arrivals_e2", walk_arrivals_e2},
+    {"walk_arrivals_e4", walk_arrivals_e4},
+    {"r28_own_flow_turn", r28_own_flow_turn},
+    {"r30_close_behind_event", r30_close_behind_event},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

@@ -5,6 +5,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -496,7 +497,24 @@ static void wait_links_up(Plan& plan, unsigned mask) {
 // The engine-down events of the sixteen flows still waiting go second class behind their
 // runs and take the entry FIFO past half, so the second class drains on background_hold alone.
 // Every in-order completion must still leave within 1.5 us.
-void releases_ahead_of_arrivals(Plan& plan, bool) {
+//
+// In down_event_order each waiting flow's last gap is filled instead as soon as its run of four
+// has left the pins, but not before its engine-down event is settled in the model. Its
+// engine-down event can then still wait in the second class behind H's run, and the fill, which
+// is in order, must not leave ahead of it.
+struct Fills {
+  double earliest = -1;                         // pin time
+  std::map<unsigned, unsigned> engine;          // waiting flow -> engine of its fill
+  std::set<unsigned> ready, sent;
+  std::map<unsigned, double> fill_left, event_left;
+};
+
+static void send_fill(Bench& b, Fills& fills, unsigned tag, unsigned seq) {
+  if (!fills.sent.insert(tag).second) return;
+  send_now(b, fills.engine[tag], tag, seq);
+}
+
+static void drain_with_failure(Plan& plan, bool fill_in_drain) {
   plan.tick_cycles = 4096;
   plan.gap_timeout = 31;
   plan.check_latency = true;
@@ -569,10 +587,337 @@ void releases_ahead_of_arrivals(Plan& plan, bool) {
   plan.down(failing);
 
   // the last gaps are filled after the load, so that no gap is left to time out
-  plan.now = start + 90.0 * (load_count / 3) + 5000;
+  double after_load = start + 90.0 * (load_count / 3) + 5000;
+  if (!fill_in_drain) {
+    plan.now = after_load;
+    plan.arrive(0, hot, 60, 0x01, (60 ^ hot) & 0xFFFF);
+    for (unsigned i = 0; i < 15; ++i) plan.arrive(i % 4, waiting[i], last_gap, 0x01, (last_gap ^ waiting[i]) & 0xFFFF);
+    plan.wait(20000);
+    return;
+  }
+
+  // The model settles the walk 4 us after the failure, plus one operation for each waiting flow
+  // and its settle time, so no fill may reach the pins in the first 7.5 us.
+  auto fills = std::make_shared<Fills>();
+  for (unsigned i = 0; i < 15; ++i) fills->engine[waiting[i]] = i % 4;
+  plan.watchers.push_back([fills, last_gap](const ref::Event& event, double at) {
+    if (!fills->engine.count(event.flow)) return;
+    if (event.code == ref::CODE_ENGINE_DOWN && event.seq == last_gap) {
+      fills->event_left[event.flow] = at;
+    } else if (event.code < ref::CODE_ROUTER_BASE && event.seq == last_gap) {
+      fills->fill_left[event.flow] = at;
+    } else if (event.code < ref::CODE_ROUTER_BASE && event.seq == last_gap - 1) {
+      fills->ready.insert(event.flow);
+      if (fills->earliest >= 0) send_fill(*bench, *fills, event.flow, last_gap);
+    }
+  });
+  plan.now = start + 4000 + 7500;
+  plan.call([fills, last_gap] {
+    fills->earliest = now_ns();
+    for (unsigned tag : fills->ready) send_fill(*bench, *fills, tag, last_gap);
+  });
+  plan.now = after_load;
   plan.arrive(0, hot, 60, 0x01, (60 ^ hot) & 0xFFFF);
-  for (unsigned i = 0; i < 15; ++i) plan.arrive(i % 4, waiting[i], last_gap, 0x01, (last_gap ^ waiting[i]) & 0xFFFF);
+  plan.call([fills, last_gap] {
+    for (auto& [tag, engine] : fills->engine) send_fill(*bench, *fills, tag, last_gap);
+  });
   plan.wait(20000);
+
+  plan.checks.push_back([fills, last_gap](Bench& b, std::string& why) {
+    unsigned passed = 0, events = 0;
+    double worst = 0;
+    unsigned worst_flow = 0;
+    for (auto& [tag, left] : fills->event_left) {
+      ++events;
+      auto fill = fills->fill_left.find(tag);
+      if (fill == fills->fill_left.end() || fill->second > left) continue;
+      ++passed;
+      if (left - fill->second > worst) worst = left - fill->second, worst_flow = tag;
+    }
+    b.figures["down_events_at_last_gap"] = events;
+    b.figures["fills_sent_in_drain"] = double(fills->sent.size());
+    b.figures["down_events_passed"] = passed;
+    b.figures["down_event_passed_by_ns"] = worst;
+    if (events == 0) why = "no waiting flow got an engine-down event at number " + std::to_string(last_gap);
+    else if (passed)
+      why = std::to_string(passed) + " engine-down events left after the number they name, flow " +
+            std::to_string(worst_flow) + "'s " + std::to_string(int(worst)) + " ns after it";
+    return why.empty();
+  });
+}
+
+void releases_ahead_of_arrivals(Plan& plan, bool) { drain_with_failure(plan, false); }
+void down_event_order(Plan& plan, bool) { drain_with_failure(plan, true); }
+
+// ARRIVALS DURING A WALK
+// 200 flows of both slices (queues 0 to 15, mask 1F) park 3 and 1 on the four engines other than
+// e, then get their 0 on all five engines, last flows first, so each has a run of one in the
+// second class and waits at 2. 64 other flows of slice 0 (queues 16 to 31, without e in their
+// mask) then send in order at 44.4 M/s on those four engines for 55 us, and engine e loses its
+// clock 1.5 us after the last 0. The walk's engine-down events queue second class behind the
+// runs, and slice 0's entry FIFO fills while its second class drains on background_hold alone.
+// No in-order arrival may wait at S0 for it. The 2s come after the load, so that no gap is left
+// to time out.
+//
+// The load is all in slice 0 because its output then has the least room for the second class.
+// With the load spread over both slices the entry FIFOs stayed at 24 entries or fewer.
+static void walk_arrivals(Plan& plan, unsigned failing) {
+  plan.setup_ns = 2000000;
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.check_latency = true;
+  for (unsigned q = 0; q < 32; ++q) plan.queue(q, 400, 0, 1024);
+  std::vector<unsigned> engines;
+  for (unsigned e = 0; e < ENGINES; ++e)
+    if (e != failing) engines.push_back(e);
+  std::vector<unsigned> waiting, load;
+  for (unsigned i = 0; i < 200; ++i) waiting.push_back(7000 + i);
+  for (unsigned i = 0; i < 64; ++i) load.push_back(7400 + 2 * i);
+
+  // table load grouped by queue, which saves FLOW_DATA writes
+  for (unsigned q = 0; q < 16; ++q) {
+    for (unsigned i = q; i < 200; i += 16) plan.preset_flow(waiting[i], q, 0x1F, 0);
+    for (unsigned i = q; i < 64; i += 16) plan.preset_flow(load[i], 16 + q, 0x1F & ~(1u << failing), 0);
+  }
+
+  // parks, four engines at the full rate
+  unsigned position = 0;
+  for (unsigned tag : waiting)
+    for (unsigned seq : {3u, 1u}) {
+      plan.now = 90.0 * (position / 4);
+      plan.arrive(engines[position++ % 4], tag, seq, 0x01, (seq ^ tag) & 0xFFFF);
+    }
+  plan.now = 90.0 * (position / 4) + 2000;
+
+  // the 0s, five every 90 ns
+  double fills = plan.now;
+  for (unsigned k = 0; k < 200; ++k) {
+    plan.now = fills + 90.0 * (k / 5);
+    unsigned tag = waiting[199 - k];
+    plan.arrive(k % 5, tag, 0, 0x01, tag & 0xFFFF);
+  }
+  double last_fill = plan.now;
+  double start = last_fill + 90;
+
+  // 44.4 M/s in order for 55 us, sixteen flows an engine
+  std::map<unsigned, unsigned> next;
+  unsigned rows = unsigned(55000 / 90);
+  for (unsigned row = 0; row < rows; ++row)
+    for (unsigned k = 0; k < 4; ++k) {
+      plan.now = start + 90.0 * row;
+      unsigned tag = load[(row % 16) * 4 + k];
+      plan.arrive(engines[k], tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
+    }
+
+  plan.now = last_fill + 1500;
+  plan.down(failing);
+
+  plan.now = start + 90.0 * rows + 5000;
+  for (unsigned k = 0; k < 200; ++k) {
+    plan.now = start + 90.0 * rows + 5000 + 90.0 * (k / 4);
+    plan.arrive(engines[k % 4], waiting[k], 2, 0x01, (2 ^ waiting[k]) & 0xFFFF);
+  }
+  plan.wait(20000);
+
+  plan.checks.push_back([failing](Bench& b, std::string& why) {
+    b.figures["failed_engine"] = failing;
+    b.figures["engine_down_events"] = double(b.counters[CNT_SLICE + 16] + b.counters[CNT_SLICE + 17]);
+    if (!b.down_time.count(failing)) why = "engine " + std::to_string(failing) + " never failed";
+    return why.empty();
+  });
+}
+
+void walk_arrivals_e2(Plan& plan, bool) { walk_arrivals(plan, 2); }
+void walk_arrivals_e4(Plan& plan, bool) { walk_arrivals(plan, 4); }
+
+// OWN-FLOW ARRIVALS DURING A RUN (R28)
+// Flow F of slice 0 sends 10 M/s to queue 60, which the DPU holds full after four events of
+// another flow, and parks 1 to 200 behind its 0. The 0 comes on engine 0 2 us later, and one
+// frame after it F's next numbers on engine 1 and in-order completions of G1 and G2 (open
+// queues 61 and 62) on engines 2 and 3, each every 100 ns for 4 us. The run goes to the retry
+// store, so nothing holds it at the slice output and a release can take S0 in every cycle.
+// Each arrival of F lets at most four releases go first, so G1 and G2 never wait for the whole
+// run and must leave within 1.5 us.
+void r28_own_flow_turn(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.check_latency = true;
+  const unsigned flow = 8600, filler = 8606, held = 60, run = 200;
+  const std::array<unsigned, 2> others = {8602, 8604};
+  plan.queue(held, 4, 0, 1024);
+  plan.queue(61, 64, 0, 1024);
+  plan.queue(62, 64, 0, 1024);
+  plan.preset_flow(flow, held, 0x1F, 0);
+  plan.preset_flow(filler, held, 0x1F, 0);
+  plan.preset_flow(others[0], 61, 0x1F, 0);
+  plan.preset_flow(others[1], 62, 0x1F, 0);
+  plan.hold(held);
+  for (unsigned seq = 0; seq < 4; ++seq) plan.arrive(seq, filler, seq, 0x01, seq);
+
+  for (unsigned seq = 1; seq <= run; ++seq) {
+    plan.now = 100.0 * seq;
+    plan.arrive(1 + seq % 4, flow, seq, 0x01, (seq ^ flow) & 0xFFFF);
+  }
+  plan.now = 100.0 * run + 2000;
+  double start = plan.now;
+  plan.arrive(0, flow, 0, 0x01, flow & 0xFFFF);
+  for (unsigned k = 0; k < 40; ++k) {
+    plan.now = start + 90 + 100.0 * k;
+    plan.arrive(1, flow, run + 1 + k, 0x01, (run + 1 + k) & 0xFFFF);
+    plan.arrive(2, others[0], k, 0x01, k);
+    plan.arrive(3, others[1], k, 0x01, k ^ 0xFF);
+  }
+  plan.now = start + 10000;
+  plan.unhold(held);
+  plan.wait(20000);
+
+  plan.checks.push_back([held](Bench& b, std::string& why) {
+    double worst = 0;
+    unsigned measured = 0;
+    for (const Bench::Latency& sample : b.latencies)
+      if (sample.queue != held) {
+        ++measured;
+        worst = std::max(worst, sample.value);
+      }
+    b.figures["open_queues_measured"] = measured;
+    b.figures["open_queues_latency_max_ns"] = worst;
+    b.figures["held_queue_retried"] = b.counters[CNT_SCHED_RETRY + held % 3];
+    if (measured != 80) why = std::to_string(measured) + " of the 80 in-order completions to queues 61 and 62 measured";
+    else if (b.counters[CNT_SCHED_RETRY + held % 3] < 200) why = "the run of queue 60 did not go to the retry store";
+    return why.empty();
+  });
+}
+
+// CLOSE BEHIND A ROUTER EVENT (R30)
+// Flow F (queue 40) of slice 0 parks its 1, and 32 filler flows (queue 42) park 1 to 32 each,
+// so each filler's run takes its positions in one operation. Six flows load engines 1 to 4 in
+// order at 44.4 M/s, so the second class gets about a third of the links. 3 us into the load the
+// 0s of eight fillers, F's 0 and the 0s of the other 24 fillers come on engine 0, and a late copy
+// of F's 0 3 us after F's. F's run of one waits behind 256 run completions and the late event
+// behind 768 more. Once F's 1 has left the pins, F is neither pending nor waiting and the host
+// closes it while the late event still waits. The host then waits until MARKERS shows every
+// marker departed, reopens F on queue 41 at number 2 and sends its 2 and 3. The late event must
+// leave before the marker, and the marker before F's first event on queue 41.
+struct Reopen {
+  int stage = 0;                     // 0 run inside, 1 closing, 2 polling MARKERS, 3 opening, 4 open, 5 sent
+  double closed = -1, reopened = -1;  // pin time of the flow commands
+  bool reading = false;
+  double run_left = -1, late_left = -1, marker_left = -1, new_queue_left = -1;  // plan time
+};
+
+void r30_close_behind_event(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.registers.push_back({REG_PARKED_BOUND, 1500});
+  plan.check_latency = true;
+  const unsigned flow = 8700, old_queue = 40, new_queue = 41, run = 32;
+  std::vector<unsigned> fillers;
+  for (unsigned i = 0; i < 32; ++i) fillers.push_back(8800 + 2 * i);
+  plan.queue(old_queue, 64, 0, 1024);
+  plan.queue(new_queue, 64, 0, 1024);
+  plan.queue(42, 300, 0, 1024);
+  for (unsigned q = 50; q <= 52; ++q) plan.queue(q, 300, 0, 1024);
+  plan.preset_flow(flow, old_queue, 0x1F, 0);
+  for (unsigned tag : fillers) plan.preset_flow(tag, 42, 0x1F, 0);
+  std::array<std::vector<unsigned>, 4> load;
+  for (unsigned i = 0; i < 6; ++i) {
+    load[i % 4].push_back(8720 + 2 * i);
+    plan.preset_flow(8720 + 2 * i, 50 + i % 3, 0x1F, 0);
+  }
+
+  // The parks come on one engine, because some index sets fill, and the model cannot order
+  // parks of two engines into a nearly full set.
+  plan.arrive(0, flow, 1, 0x01, 1);
+  for (unsigned seq = 1; seq <= run; ++seq)
+    for (unsigned tag : fillers) plan.arrive(0, tag, seq, 0x01, (seq ^ tag) & 0xFFFF);
+  plan.now = 90.0 * (run * fillers.size() + 1) + 2000;
+
+  // 44.4 M/s in order on engines 1 to 4 for 80 us
+  double start = plan.now;
+  std::map<unsigned, unsigned> next;
+  const unsigned rows = 80000 / 90;
+  for (unsigned row = 0; row < rows; ++row)
+    for (unsigned k = 0; k < 4; ++k) {
+      plan.now = start + 90.0 * row;
+      const std::vector<unsigned>& flows = load[k];
+      unsigned tag = flows[row % flows.size()];
+      plan.arrive(1 + k, tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
+    }
+
+  plan.now = start + 3000;
+  for (unsigned i = 0; i <= fillers.size(); ++i) {
+    if (i == 8) plan.arrive(0, flow, 0, 0x01, flow & 0xFFFF);
+    else plan.arrive(0, fillers[i - (i > 8)], 0, 0x01, fillers[i - (i > 8)] & 0xFFFF);
+    plan.wait(90);
+  }
+  plan.now = start + 3000 + 8 * 90 + 3000;
+  plan.arrive(0, flow, 0, 0x01, 0x5A5A);
+
+  auto reopen = std::make_shared<Reopen>();
+  plan.watchers.push_back([reopen, flow, new_queue](const ref::Event& event, double at) {
+    if (event.flow != flow) return;
+    if (event.code == ref::CODE_LATE) reopen->late_left = at;
+    else if (event.code == ref::CODE_CLOSE_MARKER) reopen->marker_left = at;
+    else if (event.queue == new_queue && reopen->new_queue_left < 0) reopen->new_queue_left = at;
+    else if (event.seq == 1 && event.code < ref::CODE_ROUTER_BASE) reopen->run_left = at;
+  });
+
+  // The model takes a marker as inside for 6 us after its close and an open as unsettled for
+  // 6 us after it, so the reopen and the arrivals behind it keep those distances.
+  plan.monitor = [reopen, flow, new_queue](Bench& b) {
+    double now = now_ns();
+    if (reopen->stage == 0 && reopen->run_left >= 0) {
+      reopen->stage = 1;
+      reopen->closed = now;
+      b.model_to_now();
+      if (b.model->close(flow) != ref::HostStatus::ok) b.fail("the model refused the close of flow F");
+      b.flow_op(2, flow, 0, 0, 0, [&b, reopen](int bus, int status, int) {
+        if (bus != QSPI_DONE || status != 0) b.fail("the close of flow F was not accepted");
+        reopen->stage = 2;
+      });
+    } else if (reopen->stage == 2 && now > reopen->closed + 6500 && !reopen->reading) {
+      reopen->reading = true;
+      b.read(REG_MARKERS, [reopen](uint32_t value) {
+        reopen->reading = false;
+        if ((value & 0xFFFF) == (value >> 16)) reopen->stage = 3;
+      });
+    } else if (reopen->stage == 3) {
+      reopen->stage = 4;
+      reopen->reopened = now;
+      b.model_to_now();
+      if (b.model->open(flow, new_queue, 0x1F, 2) != ref::HostStatus::ok) b.fail("the model refused the reopen of flow F");
+      b.flow_op(1, flow, new_queue, 0x1F, 2, [&b](int bus, int status, int) {
+        if (bus != QSPI_DONE || status != 0) b.fail("the reopen of flow F was not accepted");
+      });
+    } else if (reopen->stage == 4 && now > reopen->reopened + 6500) {
+      reopen->stage = 5;
+      send_now(b, 0, flow, 2);
+      send_now(b, 0, flow, 3);
+    }
+  };
+  plan.now = start + 90.0 * rows;
+  wait_bench(plan, [reopen](Bench&) { return reopen->stage == 5; }, 200000, "the reopen of flow F");
+  plan.wait(5000);
+
+  plan.checks.push_back([reopen](Bench& b, std::string& why) {
+    b.figures["run_left_ns"] = reopen->run_left;
+    b.figures["close_ns"] = reopen->closed < 0 ? -1 : reopen->closed - b.t0;
+    b.figures["late_event_left_ns"] = reopen->late_left;
+    b.figures["marker_left_ns"] = reopen->marker_left;
+    b.figures["reopen_ns"] = reopen->reopened < 0 ? -1 : reopen->reopened - b.t0;
+    b.figures["new_queue_first_left_ns"] = reopen->new_queue_left;
+    if (reopen->late_left < 0 || reopen->marker_left < 0 || reopen->new_queue_left < 0)
+      why = "the late event, the close marker or F's first event on queue 41 never left";
+    else if (reopen->late_left < reopen->closed - b.t0)
+      why = "the late event left before the close, so the case was not driven";
+    else if (reopen->marker_left < reopen->late_left)
+      why = "the close marker left " + std::to_string(int(reopen->late_left - reopen->marker_left)) +
+            " ns ahead of the late event of its flow";
+    else if (reopen->new_queue_left < reopen->late_left)
+      why = "F's first event on queue 41 left " + std::to_string(int(reopen->late_left - reopen->new_queue_left)) +
+            " ns ahead of its late event on queue 40";
+    return why.empty();
+  });
 }
 
 }  // namespace tb
