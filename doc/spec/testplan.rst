@@ -343,12 +343,28 @@ CI tests
      - none
    * - in_order_behind_event
      - flow A (queue 5) and flows B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B, with parked_bound 1,500 and gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 8). Six flows on queues 9 to 11 send 1,000 completions in order at 40 M/s on engines 1 to 4. 3 us into that load engine 0 sends the 0 of B1, A, B2, B3 and B4 100 ns apart and a second copy of A's 0 1.2 us after the first, so the copy's late event queues behind the runs of B2 to B4. A's 2 is sent when A's 1 leaves the pins
-     - A's 2 leaves within 1.5 us of its frame while the late event of its flow is still inside, latency at most 1.5 us, exact compare with the order rule around router events
-     - none
+     - the late event of its flow is still inside when A's 2 arrives, A's 2 leaves after it and within 1.5 us of its frame, latency at most 1.5 us, exact compare
+     - R29
    * - releases_ahead_of_arrivals
      - thirty flows of slice 1 on queues 1 to 5 wait while engine 1 fails and rejoins (gap ticks of 45.5 us, gap_timeout 31), then second_limit is 0 and down_event_age 200. Flow H (queue 0) parks 2 to 59 and 61 to 69 from engine 0, and thirty new flows send 2,500 completions in order at 33 M/s on engines 1 to 3. Fifteen of the waiting flows fill their one gap and fifteen fill two of their three, each ahead of a run of four. 3 us into the load H's 0 and 1 queue its run of 58 second class, and 1 us later engine 4 loses its clock, so the engine-down events of the sixteen flows still waiting take slice 1's second-class entry FIFO past half. The last gaps are filled after the load
      - latency at most 1.5 us for every in-order completion, including those that reach the slice while it releases runs on background_hold alone
      - none
+   * - down_event_order
+     - the input of releases_ahead_of_arrivals up to engine 4's failure. Each of the fifteen waiting flows then gets its last gap (number 10) as soon as its 9 has left the pins, and no earlier than 7.5 us after the failure, when the model has settled the walk. Its engine-down event went second class behind its run of four and can still wait behind H's run
+     - every engine-down event at number 10 leaves before that number, exact compare, latency at most 1.5 us for every in-order completion, the 10s included
+     - R29
+   * - walk_arrivals_e2, walk_arrivals_e4
+     - gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 31), other registers at their defaults, queues 0 to 31 with credit limit 400. 200 flows of both slices on queues 0 to 15 (mask 1F) park 3 and 1 on the four engines other than e at their full rate. 2 us later their 0s come on all five engines, last flows first, five every 90 ns, so each leaves a run of one in the second class and waits at 2. From the end of those, 64 flows of slice 0 on queues 16 to 31, without e in their mask, send in order at 44.4 M/s on the four engines for 55 us, and engine e (2 or 4) loses its clock 1.5 us after the last 0. The 2s come 5 us after the load
+     - latency at most 1.5 us for every in-order completion while the walk's engine-down events fill slice 0's entry FIFO
+     - none
+   * - r28_own_flow_turn
+     - queue 60 has credit limit 4 and is held by the DPU after four events of another flow. Flow F of slice 0 parks 1 to 200 to queue 60 at 10 M/s, and 2 us later its 0 comes on engine 0. One frame after it F's 201 to 240 on engine 1 and two flows in order to open queues 61 and 62 on engines 2 and 3 come every 100 ns for 4 us. The run goes to the retry store, so nothing holds the releases at the slice output. Queue 60 is released 10 us after F's 0
+     - latency at most 1.5 us for the 80 completions to queues 61 and 62, at least 200 events of queue 60 in the retry store
+     - R28
+   * - r30_close_behind_event
+     - parked_bound 1,500. Flow F (queue 40) of slice 0 parks its 1 and 32 filler flows (queue 42) park 1 to 32 each, all on engine 0. Six flows load engines 1 to 4 in order at 44.4 M/s for 80 us. 3 us into the load engine 0 sends the 0s of eight fillers, F's 0 and the 0s of the other 24 fillers 90 ns apart, and a late copy of F's 0 3 us after F's, so F's run of one waits behind 256 run completions and the late event behind 768 more. When F's 1 has left the pins the host closes F, then waits at least 6.5 us and until MARKERS shows every marker departed, reopens F on queue 41 at number 2, and sends F's 2 and 3 6.5 us after the reopen
+     - the close and the reopen are accepted, the late event is still inside at the close, it leaves before the marker and the marker before F's first event on queue 41, exact compare, latency at most 1.5 us
+     - R30
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
@@ -502,7 +518,7 @@ In-order completions behind router events and releases
 
 in_order_behind_event and releases_ahead_of_arrivals (CI tests, above) check the 1.5 us rule in two places where the slice held an in-order completion back. In the first the slice sent it second class behind a late event of its flow. In the second a drain of runs on background_hold alone took S0 ahead of the arrivals, whose events then queued behind the drained completions downstream.
 
-In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. Once A's 2 is first class it leaves ahead of the late event of its flow, which the comparison rule allows (verification section, Comparison rule). In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
+In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. A's 2 must leave after the late event of its flow (verification section, Comparison rule) and still within 1.5 us. In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
 
 Results of commit e708bc0 on the release 3.1 RTL and with the slice changes of commits 8bf1707, d8b5407 and c113818 merged for the run only, bench seeds 1 to 4:
 
@@ -520,6 +536,59 @@ Results of commit e708bc0 on the release 3.1 RTL and with the slice changes of c
      - passes, worst 1,386, 1,387, 1,390 and 1,386 ns
 
 With the first two slice changes alone, in which an arrival and a release alternate at S0, releases_ahead_of_arrivals still failed at 1,523 to 1,529 ns on the four seeds, about 450 ns of it between the slice and the outbound FIFOs. On the release 3.1 RTL the rest of the CI list passed with the new comparison rule (133 of 133, the build identity plant in a second run because the tree changed during the first), and the whole list passed on the merge (135 of 135). Two tests whose other traffic is not checked for latency moved up, r18_runs_in_bounds from 1,449 to 1,539 ns (one completion over 1.5 us) and r18_engine_fail_runs from 1,033 to 1,316 ns, and sram_third from 1,056 to 1,437 ns.
+
+Router events in their flow's order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison rule takes a router event as part of its flow's order, so no later completion or router event of the flow may leave ahead of it. The results above of in_order_behind_event on the slice changes were taken under an earlier rule, which let a later item of a flow pass a router event of the flow. in_order_behind_event and down_event_order drive the pass, and r30_close_behind_event drives it for a close marker. walk_arrivals_e2 and walk_arrivals_e4 check in-order arrivals while a walk fills an entry FIFO, and r28_own_flow_turn the release turn of a run's own flow at S0.
+
+* down_event_order sends each waiting flow's last gap as soon as its number 9 has left the pins, because its engine-down event is then queued behind H's run and its flow is no longer pending. The fill waits at least 7.5 us after the failure. The model settles a walk 4 us after the failure plus one operation for each waiting flow and its settle time, and refuses to decide an arrival of a swept flow inside that window.
+* In walk_arrivals the 64 loaded flows are all in slice 0, so that slice's output has the least room for its second class. With the load spread over both slices, no placement of the 200 waiting flows filled an entry FIFO on the RTL of commit 07bf8ad (24 entries at most over 24 tag placements, counted by a diagnostic copy of the slice that is not kept), and the worst in-order latency, 1,393 to 1,528 ns, came from events queued downstream.
+* r28_own_flow_turn gives queue 60 a credit limit of 4 and lets another flow use it up before the run, so that every event of the run goes to the retry store and never shows in queued.
+* r30_close_behind_event uses a late copy of F's 0 in place of the duplicate of the review case, as the slice unit case does. Each filler parks exactly 32 numbers, so its run takes its positions in one operation. A longer run takes them in steps as its releases probe, and a first form of the test with runs of 300 and 600 let F's run and its late event leave within 2 us of F's 0. The parks come on one engine, because some index sets fill and the model cannot order parks of two engines into a nearly full set. The model takes a marker as inside for 6 us after its close and an open as unsettled for 6 us, so the reopen and the arrivals behind it wait 6.5 us.
+
+Results of the tests of commit d06c5cb, run by ``tests/top/run.sh`` with the tests named (bench seed 1), on the RTL of four commits. Bench seeds 2 to 4 were run by hand on walk_arrivals, r28_own_flow_turn, r30_close_behind_event and down_event_order with the RTL of 95b87ff, and on walk_arrivals with that of 07bf8ad, with the same outcome in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL of bd12b44
+     - RTL of 35b4392
+     - RTL of 07bf8ad
+     - RTL of 95b87ff
+   * - in_order_behind_event
+     - not run
+     - not run
+     - not run
+     - fails, A's 2 at 683 ns leaves ahead of the late event of its flow, which leaves 4,913 ns after A's 2 arrived
+   * - down_event_order
+     - not run
+     - not run
+     - not run
+     - fails, 14 of 15 engine-down events at number 10 leave after that number, by up to 4,140 ns (14 on seeds 1 to 4). Latency 1,189 ns
+   * - walk_arrivals_e2
+     - not run
+     - not run
+     - fails, 1,777 ns, 54 of 2,844 over 1.5 us (seeds 2 to 4: 2,417, 1,721 and 2,107 ns)
+     - passes, 1,348 ns (seeds 2 to 4: 1,402, 1,347 and 1,350 ns)
+   * - walk_arrivals_e4
+     - not run
+     - not run
+     - fails, 2,069 ns, 71 of 2,844 over 1.5 us (seeds 2 to 4: 2,176, 2,126 and 2,197 ns)
+     - passes, 1,393 ns (seeds 2 to 4: 1,337, 1,368 and 1,369 ns)
+   * - r28_own_flow_turn
+     - fails, 2,832 ns, 43 of 80 over 1.5 us
+     - fails, 2,832 ns, 43 of 80 over 1.5 us
+     - not run
+     - passes, 718 ns
+   * - r30_close_behind_event
+     - passes, the late event keeps F pending, so its marker goes second class and leaves in the same slot as the late event
+     - fails, the marker goes first class and leaves 34,695 ns ahead of the late event, and F's first event on queue 41 leaves 20.3 us ahead of it
+     - not run
+     - passes, the late event leaves 35.5 us after the close and the marker one slot after it
+
+On the RTL of 07bf8ad slice 0's entry FIFO reached 32 entries in both walk_arrivals tests, and an in-order arrival waited at S0 until a slot opened. Commit bd12b44 is release 3.1, before the change in which only second-class completions make a flow pending, so a late event there keeps its flow pending and r30_close_behind_event passes. Commit 35b4392 has that change and not yet the close marker's second class. Each test took 9 to 30 s of wall time in these runs, seven tests at a time on six jobs. in_order_behind_event and down_event_order add up to 400 us of simulated quiet at the end while they fail, because the drain waits for the unmatched events.
 
 Replay order
 ~~~~~~~~~~~~
@@ -1068,7 +1137,7 @@ Results of ``tests/slice/run.sh`` (seed 7) on the RTL before commit d9cd1de, on 
      - passes, 201 releases, at most 4 ahead of an arrival of r and 2 ahead of any other
      - 31 of 31
 
-Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. ``tests/slice/plant.sh`` keeps both faults as the rows close_first and own_run_unbounded, and the rows class_young and release_no_yield follow the lines that the change rewrote. All 37 rows were caught on this tree. The top-level tests that R28 and R30 ask for (1.5 us on queue R, and the reopen of F on another queue behind F2) are not written yet.
+Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. ``tests/slice/plant.sh`` keeps both faults as the rows close_first and own_run_unbounded, and the rows class_young and release_no_yield follow the lines that the change rewrote. All 37 rows were caught on this tree. The top-level tests of R28 and R30 are r28_own_flow_turn and r30_close_behind_event (Router events in their flow's order, above).
 
 Retry accounting
 ----------------
