@@ -590,6 +590,8 @@ Results of the tests of commit d06c5cb, run by ``tests/top/run.sh`` with the tes
 
 On the RTL of 07bf8ad slice 0's entry FIFO reached 32 entries in both walk_arrivals tests, and an in-order arrival waited at S0 until a slot opened. Commit bd12b44 is release 3.1, before the change in which only second-class completions make a flow pending, so a late event there keeps its flow pending and r30_close_behind_event passes. Commit 35b4392 has that change and not yet the close marker's second class. Each test took 9 to 30 s of wall time in these runs, seven tests at a time on six jobs. in_order_behind_event and down_event_order add up to 400 us of simulated quiet at the end while they fail, because the drain waits for the unmatched events.
 
+With this comparison rule the whole CI list on the RTL of 95b87ff (tests of commit d06c5cb, ``JOBS=6``) gave 136 passed and 4 failed in 18 min 33 s. in_order_behind_event and down_event_order failed as above, and build_identity and its plant failed because the documents were edited during the run. Both passed in a second run from a clean tree.
+
 Replay order
 ~~~~~~~~~~~~
 
