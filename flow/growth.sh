@@ -45,7 +45,7 @@ export_tree before "$before" || { echo "FAIL cannot export $before"; exit 1; }
 export_tree after "$after" || { echo "FAIL cannot export $after"; exit 1; }
 
 # SYNTHESIS
-# Each unit alone with synth_ecp5 -nowidelut, as for the whole design. Inout ports get BB
+# Each unit alone with synth_ecp5 -nowidelut -cmp2softlogic, as for the whole design. Inout ports get BB
 # cells before mapping, as out of context.
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 synth_unit() {
@@ -63,8 +63,8 @@ synth_unit() {
             grep -o '\.[A-Z_]*([0-9]*)' | sed 's/^\.\([A-Z_]*\)(\([0-9]*\))/ -G \1=\2/' | tr -d '\n')
   echo "$params" > "$dir/parameters"
   (cd "$out/$tree/tree" && yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top $params; \
-    synth_ecp5 -nowidelut -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
-    synth_ecp5 -nowidelut -top $top -run map_ffs:; tee -q -o $dir/stat.txt stat") \
+    synth_ecp5 -nowidelut -cmp2softlogic -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
+    synth_ecp5 -nowidelut -cmp2softlogic -top $top -run map_ffs:; tee -q -o $dir/stat.txt stat") \
     > /dev/null 2>&1 || echo failed > "$dir/failed"
 }
 

@@ -40,8 +40,8 @@ for unit in "${units[@]}"; do
   # A bare tristate has no pad out of context, so inout ports get BB cells before mapping.
   cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
   yosys -q -l "$dir/yosys.log" -p "read_slang -v $cells $rtl --top $top ${overrides:-}; \
-    synth_ecp5 -nowidelut -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
-    synth_ecp5 -nowidelut -top $top -run map_ffs: -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
+    synth_ecp5 -nowidelut -cmp2softlogic -top $top -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
+    synth_ecp5 -nowidelut -cmp2softlogic -top $top -run map_ffs: -json $dir/$top.json; tee -q -o $dir/stat.txt stat"
 
   : > "$dir/clocks.py"
   for clock in ${clocks//,/ }; do

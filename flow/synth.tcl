@@ -16,5 +16,5 @@ set cells [exec yosys-config --datdir]/lattice/cells_bb_ecp5.v
 yosys read_slang -v $cells {*}$::env(RTL) --top $top -G BUILD_COMMIT=160'h$commit -G BUILD_FLAGS=2'd$flags
 
 # SYNTHESIZE
-yosys synth_ecp5 -nowidelut -top $top -json $out/$top.json
+yosys synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $out/$top.json
 yosys tee -q -o $out/stat.txt stat

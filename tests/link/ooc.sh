@@ -13,7 +13,7 @@ synth() {
   local unit=$1 params=$2
   yosys -q -l "$out/$unit.synth.log" -p "read_verilog -lib +/ecp5/cells_bb.v;
     read_slang $common rtl/link/$unit.sv --top $unit $params;
-    synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat"
+    synth_ecp5 -nowidelut -cmp2softlogic -top $unit -json $out/$unit.json; tee -o $out/$unit.stat stat"
 }
 
 synth engine_rx "-G IOLOGIC=0" & first=$!

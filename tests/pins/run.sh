@@ -45,7 +45,7 @@ result $status "pin and bank tables in doc/spec/pins.rst match the constraint fi
 
 # PLACEMENT
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-yosys -q -l "$build/yosys.log" -p "read_slang $cells $root/rtl/top/clock_reset.sv $root/tests/pins/pin_top.sv --top pin_top; synth_ecp5 -nowidelut -top pin_top -json $build/pin_top.json" > /dev/null 2>&1
+yosys -q -l "$build/yosys.log" -p "read_slang $cells $root/rtl/top/clock_reset.sv $root/tests/pins/pin_top.sv --top pin_top; synth_ecp5 -nowidelut -cmp2softlogic -top pin_top -json $build/pin_top.json" > /dev/null 2>&1
 result $? "pin test design synthesizes"
 
 python3 "$root/flow/check_pins.py" --lpf "$lpf" --netlist "$build/pin_top.json" > "$build/check_netlist.log" 2>&1

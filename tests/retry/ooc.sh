@@ -13,8 +13,8 @@ rtl="$root/rtl/router_pkg.sv $root/rtl/retry/retry_ecc_pkg.sv $root/rtl/retry/re
   $root/rtl/retry/retry_async_fifo.sv $root/rtl/retry/retry_sequencer.sv $root/rtl/retry/retry_pins.sv $root/rtl/retry/retry_march.sv \
   $root/rtl/retry/retry_store.sv"
 yosys -q -l synth.log -p "read_slang -v $cells -DSYNTHESIS $rtl --top retry_store -G IO_CELLS=0; \
-  synth_ecp5 -nowidelut -top retry_store -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
-  synth_ecp5 -nowidelut -top retry_store -run map_ffs: -json retry_store.json; tee -q -o stat.txt stat"
+  synth_ecp5 -nowidelut -cmp2softlogic -top retry_store -run :map_ffs; iopadmap -bits -tinoutpad BB ~T:O:I:B A:top; \
+  synth_ecp5 -nowidelut -cmp2softlogic -top retry_store -run map_ffs: -json retry_store.json; tee -q -o stat.txt stat"
 
 # REGISTERED OUTPUTS
 # The answers travel across the die to the schedulers, so nothing may follow their registers.

@@ -8,7 +8,7 @@ cd "$root"
 
 yosys -q -l "$build/synth.log" -p "
   read_slang rtl/router_pkg.sv rtl/sched/sched_ram.sv rtl/sched/sched_fifo.sv rtl/sched/sched_out_fifo.sv rtl/sched/sched_picker.sv rtl/sched/credit_scheduler.sv --top credit_scheduler
-  synth_ecp5 -nowidelut -top credit_scheduler -json $build/credit_scheduler.json
+  synth_ecp5 -nowidelut -cmp2softlogic -top credit_scheduler -json $build/credit_scheduler.json
   tee -o $build/stat.txt stat"
 
 for seed in ${SEEDS:-1 2}; do

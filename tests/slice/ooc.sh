@@ -10,7 +10,7 @@ cd "$root"
 sources="rtl/router_pkg.sv rtl/slice/slice_ram.sv rtl/slice/slice_fifo.sv rtl/slice/slice_queue.sv
   rtl/slice/slice_free_list.sv rtl/slice/slice_walker.sv rtl/slice/slice_pending.sv rtl/slice/slice_counters.sv
   rtl/slice/reorder_slice.sv"
-yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top reorder_slice; synth_ecp5 -nowidelut -json $out/slice.json; tee -o $out/stat.txt stat"
+yosys -q -l "$out/synth.log" -p "read_slang $(echo $sources) --top reorder_slice; synth_ecp5 -nowidelut -cmp2softlogic -json $out/slice.json; tee -o $out/stat.txt stat"
 
 for seed in ${SEEDS:-1 2}; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/slice.json" --out-of-context \
