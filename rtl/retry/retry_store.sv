@@ -118,6 +118,19 @@ module retry_store
     return (n[19:16] != 4'd0) ? 16'hFFFF : n[15:0];
   endfunction
 
+  // count >= 65,534 and 65,535, the drop counts at which a rollover record is
+  // due after the next drop and now. A rollover clears the flag, because the
+  // drop record it writes is not read again until the count is in the RAM.
+  function automatic logic due_before_drop(input logic [19:0] count);
+    logic unused_low;
+    unused_low = count[0];
+    return (count[19:16] != 4'd0) || (&count[15:1]);
+  endfunction
+
+  function automatic logic due_now(input logic [19:0] count);
+    return (count[19:16] != 4'd0) || (&count[15:0]);
+  endfunction
+
   // QUEUE RECORDS
   typedef struct packed {
     logic [11:0] blk;       // tail block
@@ -148,7 +161,14 @@ module retry_store
     logic gen;
     logic none;
     logic oclr;
+    logic split;            // a marker of 65,535 has left, dchunks != 0
   } head_bits_t;
+
+  function automatic head_bits_t bits_of(input head_t h);
+    head_t unused_rest;
+    unused_rest = h;
+    return '{gen: h.gen, none: h.none, oclr: h.oclr, split: h.dchunks != 5'd0};
+  endfunction
 
   typedef struct packed {
     logic [13:0] flow;
@@ -240,25 +260,39 @@ module retry_store
   logic [9:0]  hb_raddr;                      head_bits_t hb_rdata;
   logic        l_we;   logic [11:0] l_waddr; logic [11:0] l_wdata;
   logic [11:0] l_raddr;                       logic [11:0] l_rdata;
-  logic        pd_we;  logic [9:0] pd_waddr; logic [63:0] pd_wdata;
-  logic [9:0]  pd_raddr;                      logic [63:0] pd_rdata;
+  logic        pd_we;  logic [9:0] pd_waddr; logic [64:0] pd_wdata;     // bit 64 marks a rollover record
+  logic [9:0]  pd_raddr;                      logic [64:0] pd_rdata;
 
   retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_push (
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t1_raddr), .rdata(t1_rdata));
   retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_pop (
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t2_raddr), .rdata(t2_rdata));
-  retry_table #(.WIDTH($bits(drop_info_t)), .DEPTH(1024)) tail_drop (
-    .clk, .we(td_we), .waddr(td_waddr), .wdata(td_wdata), .re(1'b1), .raddr(td_raddr), .rdata(td_rdata));
+  // The drop record has a third reader, the push lane, which takes port A
+  // in every cycle without a write. A read that gives way is marked, and
+  // the push then writes no rollover record. Both ports are undefined when
+  // they meet on one address, as in retry_table.
+  logic [9:0]  td_addr_a;
+  drop_info_t  td_push_rdata;
+  (* no_rw_check *) logic [$bits(drop_info_t)-1:0] drop_mem [1024];
+  always_ff @(posedge clk) begin
+    if (td_we) drop_mem[td_addr_a] <= td_wdata;
+    td_push_rdata <= drop_mem[td_addr_a];
+    td_rdata      <= drop_mem[td_raddr];
+`ifndef SYNTHESIS
+    if (td_we) td_push_rdata <= ~drop_mem[td_addr_a];
+    if (td_we && td_raddr == td_addr_a) td_rdata <= ~(drop_mem[td_raddr] ^ td_wdata);
+`endif
+  end
   retry_table #(.WIDTH($bits(head_t)), .DEPTH(1024)) head_pop (
     .clk, .we(h_we), .waddr(h_waddr), .wdata(h_wdata), .re(1'b1), .raddr(h_raddr), .rdata(h_rdata));
-  // The push lane's copy of three head bits sits in LUT RAM, since a block
+  // The push lane's copy of four head bits sits in LUT RAM, since a block
   // RAM would hold nothing else.
   retry_table #(.WIDTH($bits(head_bits_t)), .DEPTH(1024), .LUT_RAM(1'b1)) head_push (
-    .clk, .we(h_we), .waddr(h_waddr), .wdata({h_wdata.gen, h_wdata.none, h_wdata.oclr}), .re(1'b1),
+    .clk, .we(h_we), .waddr(h_waddr), .wdata(bits_of(h_wdata)), .re(1'b1),
     .raddr(hb_raddr), .rdata(hb_rdata));
   retry_table #(.WIDTH(12), .DEPTH(4096)) links (
     .clk, .we(l_we), .waddr(l_waddr), .wdata(l_wdata), .re(1'b1), .raddr(l_raddr), .rdata(l_rdata));
-  retry_table #(.WIDTH(64), .DEPTH(1024)) pool_data (
+  retry_table #(.WIDTH(65), .DEPTH(1024)) pool_data (
     .clk, .we(pd_we), .waddr(pd_waddr), .wdata(pd_wdata), .re(1'b1), .raddr(pd_raddr), .rdata(pd_rdata));
 
   // WRITE HISTORIES
@@ -266,6 +300,7 @@ module retry_store
     logic       valid;
     logic [9:0] queue;
     tail_t      tail;
+    logic       due;        // tail.dcount >= 65,535
     logic       drop_we;
     drop_info_t drop;
   } push_hist_t;
@@ -673,7 +708,10 @@ module retry_store
   push_op_t   push_0, push_1, push_2;
   tail_t      push_t, push_t_raw;
   head_bits_t push_hb;
-  logic [7:0] push_ecc;
+  logic       push_due, push_due_raw;
+  drop_info_t push_d;
+  logic       push_d_known, push_d_read_known;
+  logic       push_d_missed;     // the drop record read of the op in push_1 gave way to a write
   logic [1:0] push_rr;
   logic [1:0] push_grant;
   logic       push_any, push_accept;
@@ -713,11 +751,13 @@ module retry_store
       push_1   <= push_0;
       push_2   <= push_1;
     end
-    push_ecc   <= ecc_encode(push_1.ev);
-    push_t_raw <= t1_rdata;
+    push_t_raw   <= t1_rdata;
+    push_due_raw <= due_now(t1_rdata.dcount);
+    push_d_missed <= td_we;
   end
-  assign t1_raddr = push_0.ev.queue;
-  assign hb_raddr = push_0.ev.queue;
+  assign t1_raddr  = push_0.ev.queue;
+  assign hb_raddr  = push_0.ev.queue;
+  assign td_addr_a = td_we ? td_waddr : push_0.ev.queue;
 
   // History matches are found one stage early against the entries that will
   // be in the history when the op decides, and kept as one-hot picks, so each
@@ -745,15 +785,29 @@ module retry_store
                          | ({$bits(tail_t){push_flag_pick[1]}} & push_hist[1].tail)
                          | ({$bits(tail_t){push_flag_pick[2]}} & push_hist[2].tail)
                          | ({$bits(tail_t){push_flag_pick[3]}} & push_t_raw));
-    push_hb = head_bits_t'({3{push_hb_pick[5]}} & push_hb_older);
-    for (int i = 0; i < 5; i++) push_hb = push_hb | ({3{push_hb_pick[i]}} & pop_variant_bits[i]);
+    push_hb = head_bits_t'({$bits(head_bits_t){push_hb_pick[5]}} & push_hb_older);
+    for (int i = 0; i < 5; i++) push_hb = push_hb | ({$bits(head_bits_t){push_hb_pick[i]}} & pop_variant_bits[i]);
+    push_due = |(push_flag_pick & {push_due_raw, push_hist[2].due, push_hist[1].due, push_hist[0].due});
   end
 
+  // The drop record is taken from the RAM alone. It is not known while a
+  // decision of the same queue that wrote it is still in the history, which
+  // only delays a rollover by up to three drops, since a write comes from a
+  // first drop or a rollover, at least 65,535 drops before the next one is due.
+  always_ff @(posedge clk) begin
+    push_d            <= td_push_rdata;
+    push_d_read_known <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
+                                        && !(push_own[2] && push_hist[1].drop_we);
+  end
+  assign push_d_known = push_d_read_known && !(push_t_pick[0] && push_hist[0].drop_we);
+
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
+  logic        push_roll_ok, push_roll;
   logic [11:0] push_new_blk, push_target_blk;
   logic [5:0]  push_target_off;
   tail_t       push_t_new, tail_if_store, tail_if_drop;
   drop_info_t  drop_if_drop;
+  event_t      push_record;      // what a store writes, the event or a rollover record
 
   // Both outcomes are formed before the choice, so the pop lane can take the
   // one that applies without waiting for the push decision itself.
@@ -765,7 +819,10 @@ module retry_store
     push_have    = pool_avail || stash_any;
     push_new_blk = pool_avail ? pool_id : stash_first;
 
+    // A store inside an overflow is a rollover record, which takes 65,535
+    // drops off the count and leaves the present drop counted.
     tail_if_store = push_t;
+    if (push_ovf) tail_if_store.dcount = push_t.dcount - 20'd65534;
     if (push_need) begin
       tail_if_store.blk = push_new_blk;
       tail_if_store.last = 6'd0;
@@ -788,9 +845,17 @@ module retry_store
       tail_if_drop.dcount = 20'd1;
     end
 
+    // A drop of an overflow whose count has reached 65,535 writes a rollover
+    // record where a push would store, unless markers of 65,535 have already
+    // begun to leave or its drop record read gave way.
+    push_roll_ok    = push_due && !push_hb.split && push_d_known;
     push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
-    push_store      = push_2.valid && !push_dropped;
-    push_t_new      = push_dropped ? tail_if_drop : tail_if_store;
+    push_store      = push_2.valid && (push_ovf ? push_roll_ok : !push_2.drop) && (!push_need || push_have);
+    push_roll       = push_store && push_ovf;
+    push_t_new      = push_store ? tail_if_store : tail_if_drop;
+    push_record     = push_ovf ? '{queue: push_2.ev.queue, flow: push_d.flow, seq: push_d.seq, code: CODE_RETRY_DROP,
+                                   data: 16'hFFFF}
+                               : push_2.ev;
     push_target_blk = push_need ? push_new_blk : push_t.blk;
     push_target_off = tail_if_store.last;
     pool_take       = push_store && push_need && pool_avail;
@@ -802,7 +867,8 @@ module retry_store
       push_now.valid    = 1'b1;
       push_now.queue    = push_2.ev.queue;
       push_now.tail     = push_t_new;
-      push_now.drop_we  = push_dropped && !push_ovf;
+      push_now.due      = push_ovf && !push_store && due_before_drop(push_t.dcount);
+      push_now.drop_we  = (push_dropped && !push_ovf) || push_roll;
       push_now.drop     = drop_if_drop;
     end
     if (push_store && push_need && !push_empty)
@@ -813,9 +879,13 @@ module retry_store
   // RECORD WRITES
   // Records are written a cycle after the decision from registers. A pool
   // read of the slot in that cycle takes the registered word instead, and
-  // the write FIFO room counts the staged record as already written.
+  // the write FIFO room counts the staged record as already written. The
+  // check bits are formed from the staged record, because a rollover record
+  // is only known at the decision.
   logic        push_target_pool;
-  logic [89:0] wf_stage_data;
+  logic [17:0] wf_stage_addr;
+  event_t      wf_stage_ev;
+  logic [7:0]  wf_stage_ecc;
   assign push_target_pool = push_need ? pool_avail : is_pool(push_t.blk);
 
   always_ff @(posedge clk) begin
@@ -827,9 +897,11 @@ module retry_store
       wf_stage <= push_store && !push_target_pool;
     end
     pd_waddr      <= {push_target_blk[5:0], push_target_off[3:0]};
-    pd_wdata      <= push_2.ev;
-    wf_stage_data <= {push_target_blk, push_target_off, push_2.ev[63:32], push_ecc[7:4], push_2.ev[31:0], push_ecc[3:0]};
+    pd_wdata      <= {push_ovf, push_record};
+    wf_stage_addr <= {push_target_blk, push_target_off};
+    wf_stage_ev   <= push_record;
   end
+  assign wf_stage_ecc = ecc_encode(wf_stage_ev);
 
   // ECC INJECTION
   // The flip is applied to word 0 of the staged record, after its check bits.
@@ -851,11 +923,13 @@ module retry_store
   end
 
   assign wf_write = wf_stage && !xrst;
-  assign wf_data  = wf_stage_data ^ {18'd0, inject_stage ? inject_mask : 36'd0, 36'd0};
+  assign wf_data  = {wf_stage_addr, wf_stage_ev[63:32], wf_stage_ecc[7:4], wf_stage_ev[31:0], wf_stage_ecc[3:0]}
+                  ^ {18'd0, inject_stage ? inject_mask : 36'd0, 36'd0};
 
   // Only the first drop of an overflow keeps its backlog entry, which the
-  // last marker returns. Every later drop gives its entry back at once, so the
-  // scheduler's backlog never holds more than one entry for the dropped pushes.
+  // last marker returns. Every later drop gives its entry back at once, a
+  // rollover drop too, so the scheduler's backlog never holds more than one
+  // entry for the dropped pushes.
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_drop    <= 1'b0;
@@ -1355,14 +1429,15 @@ module retry_store
                                          pop_link_base, 1'b0);
     pop_next[V_START]    = pop_head_next(pop_h, tail_if_start, 4'd0, 1'b0, pop_link_base, 1'b0);
 
-    if (!pop_same_next)    pop_pick = V_ALONE;
-    else if (push_dropped) pop_pick = push_ovf ? V_DROP : V_START;
-    else                   pop_pick = push_empty ? V_ACTIVATE : V_APPEND;
+    // A rollover record is appended like a stored event.
+    if (!pop_same_next)  pop_pick = V_ALONE;
+    else if (push_store) pop_pick = push_empty ? V_ACTIVATE : V_APPEND;
+    else                 pop_pick = push_ovf ? V_DROP : V_START;
     pop_sel[V_ALONE]    = !pop_same_next;
-    pop_sel[V_APPEND]   = pop_same_next && !push_dropped && !push_empty;
-    pop_sel[V_ACTIVATE] = pop_same_next && !push_dropped && push_empty;
-    pop_sel[V_DROP]     = pop_same_next && push_dropped && push_ovf;
-    pop_sel[V_START]    = pop_same_next && push_dropped && !push_ovf;
+    pop_sel[V_APPEND]   = pop_same_next && push_store && !push_empty;
+    pop_sel[V_ACTIVATE] = pop_same_next && push_store && push_empty;
+    pop_sel[V_DROP]     = pop_same_next && !push_store && push_ovf;
+    pop_sel[V_START]    = pop_same_next && !push_store && !push_ovf;
   end
 
   // The heads of the five outcomes, the block each frees and the slot it
@@ -1412,15 +1487,11 @@ module retry_store
     push_pop_ahead = pop_4.valid && pop_4.queue == push_1.ev.queue;
     push_pop_new   = pop_5.valid && pop_5.queue == push_1.ev.queue;
     push_pop_old   = pop_hist[0].valid && pop_hist[0].queue == push_1.ev.queue;
-    for (int i = 0; i < 5; i++)
-      pop_variant_bits[i] = '{gen: pop_head5[i].gen, none: pop_head5[i].none, oclr: pop_head5[i].oclr};
+    for (int i = 0; i < 5; i++) pop_variant_bits[i] = bits_of(pop_head5[i]);
   end
   always_ff @(posedge clk) begin
     push_hb_pick  <= push_pop_ahead ? {1'b0, pop_sel} : 6'b100000;
-    push_hb_older <= push_pop_new ? '{gen: pop_head_out.gen, none: pop_head_out.none, oclr: pop_head_out.oclr}
-                   : push_pop_old ? '{gen: pop_hist[0].head.gen, none: pop_hist[0].head.none,
-                                      oclr: pop_hist[0].head.oclr}
-                   : hb_rdata;
+    push_hb_older <= push_pop_new ? bits_of(pop_head_out) : push_pop_old ? bits_of(pop_hist[0].head) : hb_rdata;
   end
 
   tail_t       pop_t_pick;
@@ -1500,7 +1571,7 @@ module retry_store
 `endif
 
   logic        pool_forward;
-  logic [63:0] pool_forward_data;
+  logic [64:0] pool_forward_data;
   always_ff @(posedge clk) begin
     if (rst) pop_6.valid <= 1'b0;
     else     pop_6 <= pop_res;
@@ -1537,6 +1608,8 @@ module retry_store
   logic       head_valid;        // slow_valid[slow_rd], registered
   slow_ctrl_t head_ctrl;         // slow_ctrl[slow_rd], registered
   event_t     pop_6_ev;
+  logic [15:0] pop_6_weight;     // zero for a rollover record from the pool
+  logic       pool_roll;
   logic       fast_fire;
 
   // Queue matches are found two stages early. slow_hit holds, for the op in
@@ -1570,13 +1643,18 @@ module retry_store
                         || (wr_match && !slow_push);
   end
 
-  assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data : pd_rdata) : pop_6.ev;
+  assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data[63:0] : pd_rdata[63:0]) : pop_6.ev;
+  assign pool_roll = pool_forward ? pool_forward_data[64] : pd_rdata[64];
+  always_comb begin
+    pop_6_weight    = pop_6.weight;
+    pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);
+  end
   assign slow_push = pop_6.valid && (pop_6.kind == K_SRAM || slow_match);
   assign fast_fire = pop_6.valid && !slow_push;
   always_comb begin
     ctrl_in.kind   = (pop_6.kind == K_SRAM && (xrst || state != S_RUN)) ? K_LOST1 : pop_6.kind;
     ctrl_in.port   = pop_6.port;
-    slow_in.weight = pop_6.weight;
+    slow_in.weight = pop_6_weight;
     slow_in.ev     = pop_6_ev;
     slow_in.blk    = pop_6.blk;
     slow_in.counted = pop_6.counted;
@@ -1670,6 +1748,8 @@ module retry_store
             head_bad       = dec_status == 2'd2;
             if (head_bad) head_ev = '{queue: slow_queue[slow_rd], flow: '0, seq: '0, code: CODE_ECC_ERROR,
                                       data: {4'd0, slow_head.blk}};
+            // The scheduler never pushes an F6, so one read back is a rollover record.
+            else if (head_ev.code == CODE_RETRY_DROP) head_w = 16'd0;
           end
         end
         K_LOST1: begin
@@ -1740,15 +1820,15 @@ module retry_store
       fast_here[p]    = fast_fire && pop_6.port == 2'(p);
       slow_here[p]    = slow_pop && head_ctrl.port == 2'(p);
       take_ram[p]     = fast_here[p] && pop_6.kind == K_POOL && !pool_forward;
-      answer_other[p] = !fast_here[p] ? head_ev : (pop_6.kind == K_POOL) ? pool_forward_data : pop_6.ev;
+      answer_other[p] = !fast_here[p] ? head_ev : (pop_6.kind == K_POOL) ? pool_forward_data[63:0] : pop_6.ev;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
       if (fast_here[p] || slow_here[p]) begin
-        pop_event[p]  <= take_ram[p] ? pd_rdata : answer_other[p];
-        pop_weight[p] <= fast_here[p] ? pop_6.weight : head_w;
+        pop_event[p]  <= take_ram[p] ? pd_rdata[63:0] : answer_other[p];
+        pop_weight[p] <= fast_here[p] ? pop_6_weight : head_w;
       end
     end
     if (rst) begin

@@ -62,10 +62,16 @@ module tb_retry;
   int n_drop_markers, n_lost_markers, n_ecc_errors, n_corrected, n_empty;
   int drop_weight, lost_weight, n_full_markers;
   int pushes, pops_out;
-  int open_drop [1024];          // first drop of the overflow whose markers of 65,535 have begun, or -1
   int kept_drops [1024][$];      // drops that kept their backlog entry, in order
-  int final_drops [1024][$];     // first drops named by the last marker of their overflow
+  int final_drops [1024][$];     // first drops of the overflows whose last marker has left
+  int drop_seqs [1024][$];       // seqs of the dropped pushes not yet counted by a marker
+  int ov_first [1024][$];        // per overflow not yet closed by its last marker: its first drop,
+  int ov_name [1024][$];         // the drop that its markers at drain name,
+  int ov_rolls [1024][$];        // and its rollover records not yet answered
+  int roll_names [1024][$];      // drops that the rollover records name, in order
   int n_drops, n_drop_returns;
+  int n_rollovers, n_late_names;  // rollover records written, markers naming a later drop than their first
+  int roll_beside_pop, roll_activations, roll_waited;
   int seq_next [1024];
   int trace_q = -1;
   longint uid;
@@ -74,11 +80,16 @@ module tb_retry;
     for (int q = 0; q < 1024; q++) begin
       ref_fifo[q].delete();
       backlog[q] = 0; inflight[q] = 0; budget[q] = 0; seq_next[q] = 0;
-      open_drop[q] = -1;
       kept_drops[q].delete();
+      ov_first[q].delete();
+      ov_name[q].delete();
+      ov_rolls[q].delete();
+      roll_names[q].delete();
       final_drops[q].delete();
+      drop_seqs[q].delete();
     end
-    n_drops = 0; n_drop_returns = 0;
+    n_drops = 0; n_drop_returns = 0; n_rollovers = 0; n_late_names = 0; roll_beside_pop = 0; roll_activations = 0;
+    roll_waited = 0;
     n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
     drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
@@ -115,21 +126,60 @@ module tb_retry;
     if (int'(w) > backlog[q]) fail($sformatf("queue %0d weight %0d above backlog %0d", q, w, backlog[q]));
     backlog[q] -= int'(w);
 
-    // Drop markers carry the count and return only the first drop's entry, with the last marker.
+    // Drop markers carry the count and return only the first drop's entry, with the last marker. A
+    // marker counts the oldest drops of its queue not yet counted, which must lead the queue once
+    // the events that lost markers stand for are skipped. A rollover record names the drop info
+    // of its overflow when it was written, and the markers at drain name the last drop info.
     if (e.code == CODE_RETRY_DROP) begin
-      n_drop_markers++; drop_weight += int'(e.data);
+      int n, name;
+      bit roll;
+      n = int'(e.data);
+      n_drop_markers++; drop_weight += n;
       if (e.data == 16'hFFFF) n_full_markers++;
-      if (budget[q] + int'(e.data) != ref_fifo[q].size() && ref_fifo[q].size() < int'(e.data))
-        fail("drop marker count above what is left");
       if (w > 1) fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
       if (w == 0 && e.data != 16'hFFFF)
         fail($sformatf("queue %0d drop marker of %0d has weight 0", q, e.data), "marker_weight");
-      if (open_drop[q] >= 0 && int'(e.seq) != open_drop[q])
-        fail($sformatf("queue %0d drop marker of seq %0d inside the overflow of seq %0d", q, e.seq, open_drop[q]),
-             "marker_weight");
-      open_drop[q] = w == 0 ? int'(e.seq) : -1;
-      if (w == 1) final_drops[q].push_back(int'(e.seq));
-      budget[q] += int'(e.data);
+      while (ref_fifo[q].size() != 0 && drop_seqs[q].size() != 0 && int'(ref_fifo[q][0].seq) != drop_seqs[q][0]
+             && budget[q] > 0) begin
+        void'(ref_fifo[q].pop_front());
+        budget[q]--;
+      end
+      if (drop_seqs[q].size() < n) begin
+        fail($sformatf("queue %0d drop marker of %0d with %0d drops left to count", q, n, drop_seqs[q].size()),
+             "marker_order");
+        n = drop_seqs[q].size();
+      end
+      for (int i = 0; i < n; i++)
+        if (ref_fifo[q].size() <= i || int'(ref_fifo[q][i].seq) != drop_seqs[q][i]) begin
+          fail($sformatf("queue %0d drop marker of seq %0d counts a drop that does not lead the queue", q, e.seq),
+               "marker_order");
+          break;
+        end
+      if (ov_first[q].size() == 0) begin
+        fail($sformatf("queue %0d drop marker with no overflow open", q), "marker_order");
+      end else begin
+        roll = ov_rolls[q][0] != 0;
+        name = roll ? roll_names[q][0] : ov_name[q][0];
+        if (int'(e.seq) != name)
+          fail($sformatf("queue %0d %s names seq %0d, expected %0d", q, roll ? "rollover record" : "drop marker",
+                         e.seq, name), "marker_name");
+        if (roll && (w != 0 || e.data != 16'hFFFF))
+          fail($sformatf("queue %0d rollover record of %0d with weight %0d", q, e.data, w), "marker_weight");
+        if (n != 0 && name != drop_seqs[q][0]) n_late_names++;
+        if (roll) begin
+          void'(roll_names[q].pop_front());
+          ov_rolls[q][0]--;
+        end else if (w == 1) begin
+          final_drops[q].push_back(ov_first[q][0]);
+          void'(ov_first[q].pop_front());
+          void'(ov_name[q].pop_front());
+          void'(ov_rolls[q].pop_front());
+        end
+      end
+      for (int i = 0; i < n; i++) begin
+        void'(ref_fifo[q].pop_front());
+        void'(drop_seqs[q].pop_front());
+      end
       return;
     end
     if (w == 0) begin
@@ -176,6 +226,10 @@ module tb_retry;
   int  share_queues [$];   // pushed with push_share high
   int  tail_queue = -1;    // pushed once with push_share high after every tail_every of its pops
   int  tail_every, tail_left, tail_pops;
+  int  push_cap;           // a queue is offered pushes while its backlog is below this
+  int  held_queue = -1;    // queue popped only held_pops more times
+  int  held_pops;
+  int  pop_once = -1;      // queue offered one pop now, whatever its backlog
 
   // Inputs change on the falling edge, the handshake is judged just after.
   always @(negedge clk) begin
@@ -189,7 +243,7 @@ module tb_retry;
     pop_valid  = '0;
     for (int p = 0; p < 3; p++) begin
       int cand [$];
-      cand = push_queues.find(x) with (x % 3 == p);
+      cand = push_queues.find(x) with (x % 3 == p && backlog[x] < push_cap);
       if (cand.size() && $urandom_range(0, 99) < push_percent) begin
         int q;
         q = cand[$urandom_range(0, cand.size() - 1)];
@@ -205,8 +259,12 @@ module tb_retry;
         push_share[p] = 1'b1;
         push_valid[p] = 1'b1;
       end
-      cand = pop_queues.find(x) with (x % 3 == p && backlog[x] > inflight[x] && inflight[x] < inflight_limit);
-      if (cand.size()) begin
+      cand = pop_queues.find(x) with (x % 3 == p && backlog[x] > inflight[x] && inflight[x] < inflight_limit
+                                      && (x != held_queue || held_pops > 0));
+      if (pop_once >= 0 && pop_once % 3 == p) begin
+        pop_queue[p] = 10'(pop_once);
+        pop_valid[p] = 1'b1;
+      end else if (cand.size()) begin
         pop_queue[p] = 10'(cand[$urandom_range(0, cand.size() - 1)]);
         pop_valid[p] = 1'b1;
       end else if (hold_valid) begin
@@ -233,6 +291,8 @@ module tb_retry;
         seq_next[int'(push_event[p].queue)]--;
       end
       if (pop_valid[p] && pop_ready[p]) begin
+        if (int'(pop_queue[p]) == pop_once) pop_once = -1;
+        else if (int'(pop_queue[p]) == held_queue) held_pops--;
         inflight[int'(pop_queue[p])]++;
         if (int'(pop_queue[p]) == tail_queue) tail_pops++;
         if (int'(pop_queue[p]) == trace_q) $display("%0t pop q%0d port %0d", $time, pop_queue[p], p);
@@ -247,8 +307,8 @@ module tb_retry;
 
   // DROP RETURNS
   // A drop decided in one cycle shows its return, if it has one, in the next.
-  // Whether it should have one is judged from the markers: only the drops that
-  // the last marker of an overflow names keep their entry.
+  // Whether it should have one is judged from the markers: only the first drop
+  // of each overflow, which the overflow's first marker names, keeps its entry.
   bit drop_pending;
   int drop_pending_queue, drop_pending_seq;
   always @(negedge clk) begin
@@ -272,19 +332,33 @@ module tb_retry;
       drop_pending = dut.push_dropped;
       drop_pending_queue = int'(dut.push_2.ev.queue);
       drop_pending_seq = int'(dut.push_2.ev.seq);
-      if (drop_pending) n_drops++;
+      if (drop_pending) begin
+        int q;
+        q = drop_pending_queue;
+        n_drops++;
+        drop_seqs[q].push_back(drop_pending_seq);
+        if (!dut.push_ovf) begin
+          ov_first[q].push_back(drop_pending_seq);
+          ov_name[q].push_back(drop_pending_seq);
+          ov_rolls[q].push_back(0);
+        end else if (dut.push_roll && ov_name[q].size() != 0) begin
+          roll_names[q].push_back(ov_name[q][$]);
+          ov_name[q][$] = drop_pending_seq;
+          ov_rolls[q][$]++;
+        end
+      end
     end
   end
 
-  // Every drop that kept its entry is named by the last marker of its overflow, in order, except
-  // the first drop of an overflow that is still open.
+  // Every drop that kept its entry is the first drop of its overflow, which the overflow's first
+  // marker names, in order, except the first drop of an overflow that is still open.
   task automatic check_kept_drops(input bit closed);
     for (int q = 0; q < 1024; q++) begin
       int extra;
       extra = kept_drops[q].size() - final_drops[q].size();
       for (int i = 0; i < final_drops[q].size() && i < kept_drops[q].size(); i++)
         if (final_drops[q][i] != kept_drops[q][i]) begin
-          fail($sformatf("queue %0d: the last marker names seq %0d, the drop that kept its entry was seq %0d", q,
+          fail($sformatf("queue %0d: the first marker names seq %0d, the drop that kept its entry was seq %0d", q,
                          final_drops[q][i], kept_drops[q][i]), "drop_return");
           break;
         end
@@ -293,6 +367,17 @@ module tb_retry;
                        final_drops[q].size()), "drop_return");
     end
   endtask
+
+  // ROLLOVERS
+  // A rollover decided beside a pop of its queue at pop_4 takes the append or activation outcome.
+  always @(posedge clk) begin
+    if (!rst && dut.push_roll) begin
+      n_rollovers++;
+      if (dut.pop_4.valid && dut.pop_4.queue == dut.push_2.ev.queue) roll_beside_pop++;
+      if (dut.push_empty) roll_activations++;
+    end
+    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_due && !dut.push_d_known) roll_waited++;
+  end
 
   int bus_words, write_words;
   always @(posedge sram_clk) if (!sram_ce_n) bus_words++;
@@ -338,6 +423,7 @@ module tb_retry;
     pop_queues.delete();
     share_queues.delete();
     push_percent = 0;
+    push_cap = 1 << 30;
     hold_valid = 0;
     tail_queue = -1;
     tail_left = 0;
@@ -404,6 +490,7 @@ module tb_retry;
 
   task automatic drain(input int limit);
     int n, left;
+    held_queue = -1;
     push_queues.delete();
     push_percent = 0;
     pop_queues.delete();
@@ -582,31 +669,66 @@ module tb_retry;
     finish_test("overflow with drop marker weight");
   endtask
 
-  // One overflow of more than 2 x 65,535 drops leaves in markers of 65,535
-  // and a remainder. The first count sits where the low five bits of the
-  // remainder carry (131,102 or 131,103 drops, two markers returned), then
-  // drops go on while the queue is popped.
-  task automatic test_split_marker();
-    core_reset();
-    drop_mode = 1;
-    dropping_queue = 50;
-    push_queues = '{50};
+  // STORE FULL
+  // The filler takes every pool and SRAM block left, so that no other queue finds a record slot.
+  localparam int STORE_EVENTS = 1024 + SRAM_BLOCKS * 64;
+
+  task automatic fill_store(input int events);
+    push_cap = events;
+    push_queues = '{FILLER};
     push_percent = 100;
-    while (pushes < 131102) @(posedge clk);
+    while (backlog[FILLER] < events) @(posedge clk);
+    idle_traffic();
+    wait_sram_idle();
+    if (dut.pool_avail || dut.stash_any) fail("store not full");
+  endtask
+
+  // pops the filler's oldest events, which free pool blocks
+  task automatic free_blocks(input int events);
+    int target;
+    target = backlog[FILLER] - events;
+    pop_queues = '{FILLER};
+    while (backlog[FILLER] > target + inflight[FILLER]) @(posedge clk);
+    pop_queues.delete();
+    wait_cycles(100);
+  endtask
+
+  // pushes with push_drop set to one queue, n of them
+  task automatic drop_pushes(input int q, input int n, input int percent = 100);
+    int p0;
+    p0 = pushes;
+    drop_mode = 1;
+    dropping_queue = q;
+    push_queues = '{q};
+    push_percent = percent;
+    while (pushes - p0 < n) @(posedge clk);
     idle_traffic();
     wait_cycles(10);
+  endtask
+
+  // With the store full no rollover record can be written, so one overflow of more than
+  // 2 x 65,535 drops leaves at drain in markers of 65,535 and a remainder. The first count sits
+  // where the low five bits of the remainder carry (131,102 drops, two markers returned), then
+  // drops go on while the queue is popped.
+  task automatic test_split_marker();
+    int p0;
+    core_reset();
+    fill_store(STORE_EVENTS);
+    p0 = pushes;
+    drop_pushes(50, 131102);
     pop_queues = '{50};
     wait_cycles(200);
     $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight, n_drop_markers, n_full_markers);
-    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes)
-      fail($sformatf("%0d drops left in %0d markers of weight %0d", pushes, n_drop_markers, drop_weight));
+    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0 || n_rollovers != 0)
+      fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollover records", pushes - p0,
+                     n_drop_markers, drop_weight, n_rollovers));
     push_queues = '{50};
     push_percent = 100;
     wait_cycles(3000);
     drop_mode = 0;
     idle_traffic();
-    drain(4000);
-    if (drop_weight != pushes) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
+    drain(20000);
+    if (drop_weight != pushes - STORE_EVENTS) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
     $display("  %0d drops, %0d of them returned at once", n_drops, n_drop_returns);
     if (n_drop_returns != n_drops - final_drops[50].size())
       fail($sformatf("%0d drops in %0d overflows, %0d returned at once", n_drops, final_drops[50].size(),
@@ -614,15 +736,10 @@ module tb_retry;
     // 131,070 drops leave 65,534 + 1 in the low half after the first marker,
     // one short of the carry, which the all-ones test must see exactly
     begin
-      int p0, m0, w0;
+      int m0, w0;
+      fill_store(STORE_EVENTS);
       p0 = pushes; m0 = n_drop_markers; w0 = drop_weight;
-      drop_mode = 1;
-      dropping_queue = 51;
-      push_queues = '{51};
-      push_percent = 100;
-      while (pushes - p0 < 131070) @(posedge clk);
-      idle_traffic();
-      wait_cycles(10);
+      drop_pushes(51, 131070);
       pop_queues = '{51};
       wait_cycles(200);
       $display("  %0d drops in %0d markers", drop_weight - w0, n_drop_markers - m0);
@@ -630,10 +747,154 @@ module tb_retry;
         fail($sformatf("%0d drops left in %0d markers of weight %0d", pushes - p0, n_drop_markers - m0,
                        drop_weight - w0));
       drop_mode = 0;
-      idle_traffic();
-      drain(4000);
+      drain(20000);
+    end
+    // Blocks come free after a marker of 65,535 has left. The count less the markers returned may
+    // then be below 65,535, so the drops that follow must not roll over.
+    begin
+      int m0, w0, r0;
+      fill_store(STORE_EVENTS);
+      p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers;
+      drop_pushes(52, 70000);
+      free_blocks(64);
+      pop_once = 52;
+      wait_cycles(100);
+      if (n_drop_markers - m0 != 1) fail($sformatf("%0d markers after one pop", n_drop_markers - m0));
+      drop_pushes(52, 2000);
+      pop_queues = '{52};
+      wait_cycles(200);
+      $display("  blocks free after the first marker: %0d drops in %0d markers, %0d rollover records",
+               drop_weight - w0, n_drop_markers - m0, n_rollovers - r0);
+      if (n_rollovers != r0) fail($sformatf("%0d rollover records after a marker of 65,535", n_rollovers - r0),
+                                  "rollover_after_split");
+      if (drop_weight - w0 != pushes - p0)
+        fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
+      drop_mode = 0;
+      drain(20000);
+    end
+    // Rollovers that waited for a slot take 65,535 each off a count above 2 x 65,535, on the first
+    // two drops after blocks come free, and each drop that made one names what follows it.
+    begin
+      int m0, w0, r0, l0;
+      push_backlog(53, 16);
+      fill_store(STORE_EVENTS - 16);
+      p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers; l0 = n_late_names;
+      drop_pushes(53, 131100);
+      if (n_rollovers != r0) fail("rollover record written with no slot");
+      free_blocks(64);
+      drop_pushes(53, 100, 40);
+      pop_queues = '{53};
+      wait_cycles(400);
+      $display("  rollovers after 131,100 drops: %0d drops in %0d markers, %0d rollover records, %0d named late",
+               drop_weight - w0, n_drop_markers - m0, n_rollovers - r0, n_late_names - l0);
+      if (n_rollovers - r0 != 2 || n_drop_markers - m0 != 3 || n_late_names - l0 != 2 || drop_weight - w0 != pushes - p0)
+        fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollover records, %0d named late",
+                       pushes - p0, n_drop_markers - m0, drop_weight - w0, n_rollovers - r0, n_late_names - l0));
+      drop_mode = 0;
+      drain(20000);
     end
     finish_test("overflow split into markers of 65,535");
+  endtask
+
+  // A queue with 40 stored events overflows for 2 x 65,535 + 500 drops while it is not popped,
+  // so two rollover records follow its events, and the last marker counts the remainder. The
+  // pool is full, so they lie in the SRAM. Then the queue overflows again behind 40 events in
+  // the pool, and pops run while its rollover record is written.
+  task automatic test_rollover();
+    localparam int A = 60;
+    int p0, n;
+    core_reset();
+    fill_pool();
+    push_backlog(A, 40);
+    p0 = pushes;
+    drop_pushes(A, 2 * 65535 + 500);
+    if (n_rollovers != 2) fail($sformatf("%0d rollover records, expected 2", n_rollovers));
+    pop_queues = '{A};
+    for (n = 0; (backlog[A] != 0 || inflight[A] != 0) && n < 4000; n++) @(posedge clk);
+    $display("  %0d drops in %0d markers, %0d of them of 65,535, %0d rollover records", drop_weight,
+             n_drop_markers, n_full_markers, n_rollovers);
+    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0 || n_late_names != 0)
+      fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d named late", pushes - p0, n_drop_markers,
+                     drop_weight, n_late_names));
+    if (bus_words == 0) fail("nothing went through the SRAM");
+    drop_mode = 0;
+    drain(20000);
+    push_backlog(A, 40);
+    drop_pushes(A, 65535 - 30);
+    push_queues = '{A};
+    push_percent = 100;
+    pop_queues = '{A};
+    wait_cycles(300);
+    drop_mode = 0;
+    idle_traffic();
+    drain(4000);
+    $display("  %0d rollover records, %0d decided beside a pop of their queue", n_rollovers, roll_beside_pop);
+    if (n_rollovers != 3 || roll_beside_pop == 0)
+      fail($sformatf("%0d rollover records, %0d beside a pop", n_rollovers, roll_beside_pop));
+    // The drop record read of the drop that finds 65,535 gives way to the write of another
+    // queue's first drop, so the rollover waits for the next drop.
+    begin
+      localparam int B = 61, C = 62;
+      int r0, l0;
+      r0 = n_rollovers; l0 = n_late_names;
+      drop_pushes(A, 65535);
+      dropping_queue = B;
+      push_percent = 100;
+      push_queues = '{B};
+      @(posedge clk) push_queues = '{C};
+      @(posedge clk) push_queues = '{C};
+      @(posedge clk) push_queues = '{A};
+      @(posedge clk) push_queues = '{A};
+      @(posedge clk) idle_traffic();
+      wait_cycles(10);
+      $display("  drop record read given way: %0d rollover records, %0d of them waited", n_rollovers - r0,
+               roll_waited);
+      if (n_rollovers - r0 != 1 || roll_waited != 1)
+        fail($sformatf("%0d rollover records, %0d waited for a drop record read", n_rollovers - r0, roll_waited));
+      drop_mode = 0;
+      drain(4000);
+      if (n_late_names - l0 != 1) fail($sformatf("%0d markers named late, expected 1", n_late_names - l0));
+    end
+    finish_test("rollover records");
+  endtask
+
+  // The list of a queue drains while its overflow stays open, so its rollover record starts a
+  // new activation from a drained head. The first round has no pop near the rollover, and in the
+  // second a pop of the queue decides beside it.
+  task automatic test_rollover_drained();
+    localparam int B = 70;
+    int p0, beside;
+    core_reset();
+    for (int round = 0; round < 2; round++) begin
+      push_backlog(B, 10);
+      held_queue = B;
+      held_pops = 10;
+      pop_queues = '{B};
+      p0 = pushes;
+      drop_mode = 1;
+      dropping_queue = B;
+      push_queues = '{B};
+      push_percent = 100;
+      // a pop taken now decides beside the push taken two cycles later, the 65,536th drop
+      while (pushes - p0 < 65533) @(posedge clk);
+      if (held_pops != 0 || inflight[B] != 0) fail("stored events not popped before the rollover");
+      beside = roll_beside_pop;
+      if (round == 1) pop_once = B;
+      while (pushes - p0 < 65536 + 100) @(posedge clk);
+      idle_traffic();
+      wait_cycles(20);
+      if (n_rollovers != round + 1 || roll_activations != round + 1)
+        fail($sformatf("round %0d: %0d rollover records, %0d into an empty list", round, n_rollovers,
+                       roll_activations));
+      if (roll_beside_pop - beside != round)
+        fail($sformatf("round %0d: %0d rollovers beside a pop", round, roll_beside_pop - beside));
+      drop_mode = 0;
+      drain(4000);
+    end
+    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight, n_drop_markers, n_full_markers);
+    if (n_drop_markers != 4 || n_full_markers != 2 || drop_weight != 2 * (65536 + 100) || n_late_names != 0)
+      fail($sformatf("%0d drops in %0d markers, %0d named late", drop_weight, n_drop_markers, n_late_names));
+    finish_test("rollover into a drained list");
   endtask
 
   task automatic test_ecc();
@@ -1320,7 +1581,7 @@ module tb_retry;
   endtask
 
   initial begin
-    #20ms;
+    #30ms;
     $display("watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -1342,6 +1603,8 @@ module tb_retry;
     test_tiers();
     test_overflow();
     test_split_marker();
+    test_rollover();
+    test_rollover_drained();
     test_ecc();
     test_sram_reset();
     test_core_reset();
