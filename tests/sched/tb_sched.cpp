@@ -65,6 +65,8 @@ struct StoreEntry {
   bool marker;
   uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
   uint32_t reported;   // drops in the markers of 65,535 already returned
+  bool rollover;       // a rollover record of 65,535 drops, answered with weight 0
+  bool named_late;     // names a later drop than the first it counts
 };
 
 static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
@@ -98,7 +100,7 @@ struct Bench {
   std::map<uint32_t, size_t> item_of[1024];   // seq -> item
   uint64_t delivered[1024] = {};
   uint64_t events_out[1024] = {}, drop_weight[1024] = {};
-  std::deque<bool> marker_continues[1024];    // per drop marker popped, whether it goes on an earlier one
+  std::deque<bool> marker_continues[1024];    // per drop marker popped, whether it may name another drop than its first
   uint64_t direct_seen = 0, retry_seen = 0;
   std::vector<Marker> markers[1024];          // close markers accepted, not yet out
   uint64_t markers_in = 0, markers_out = 0;
@@ -332,11 +334,25 @@ struct Bench {
         drops++;
         overflow_drops[e.queue]++;
         if (overflow[e.queue]) {
-          uint32_t &count = store[e.queue].back().count;
-          if (count < DROP_COUNT_MAX) count++;
+          // A drop that finds 65,535 or more writes a rollover record ahead of
+          // the marker when the store has room and no marker of 65,535 has left.
+          // The present drop is counted and names what remains.
+          StoreEntry &m = store[e.queue].back();
+          if (m.count >= 0xFFFF && m.reported == 0 && stored < store_room) {
+            StoreEntry r{m.ev, false, 0xFFFF, 0, true, m.named_late};
+            r.ev.data = 0xFFFF;
+            m.named_late = m.count > 0xFFFF;
+            m.count -= 0xFFFE;
+            m.ev.flow = e.flow;
+            m.ev.seq = e.seq;
+            store[e.queue].insert(store[e.queue].end() - 1, r);
+            stored++;
+          } else if (m.count < DROP_COUNT_MAX) {
+            m.count++;
+          }
           drop_returns.push_back({cycle + drop_return_delay, e.queue});
         } else {
-          StoreEntry m{e, true, 1, 0};
+          StoreEntry m{e, true, 1, 0, false, false};
           m.ev.code = CODE_RETRY_DROP;
           m.ev.data = 1;
           store[e.queue].push_back(m);
@@ -344,7 +360,7 @@ struct Bench {
           overflow[e.queue] = true;
         }
       } else {
-        store[e.queue].push_back(StoreEntry{e, false, 1, 0});
+        store[e.queue].push_back(StoreEntry{e, false, 1, 0, false, false});
         stored++;
       }
     }
@@ -369,7 +385,7 @@ struct Bench {
         // Only the last marker returns a backlog entry, that of the first drop.
         uint32_t left = en.count - en.reported;
         uint16_t count = left > 0xFFFF ? 0xFFFF : left;
-        marker_continues[q].push_back(en.reported != 0);
+        marker_continues[q].push_back(en.reported != 0 || en.named_late);
         r.ev = en.ev;
         r.ev.data = count;
         r.weight = left <= 0xFFFF;
@@ -382,7 +398,8 @@ struct Bench {
         }
       } else {
         r.ev = store[q].front().ev;
-        r.weight = 1;
+        r.weight = !store[q].front().rollover;
+        if (store[q].front().rollover) marker_continues[q].push_back(store[q].front().named_late);
         store[q].pop_front();
         stored--;
       }
@@ -868,15 +885,18 @@ static void check_direct_again(Bench &b, int q) {
 // One queue with credit limit 16 and backlog limit 20 is held by the DPU while
 // its events arrive, far beyond the backlog limit, and is then given credit.
 // Every event offered must leave or be counted in a drop marker. While the
-// queue is held its backlog is the stored events and one entry for the overflow.
+// queue is held its backlog is the stored events and one entry for the overflow,
+// and its rollover records have none.
 static void held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
   b.config(q, true, 16, 0, 20);
   b.held[q] = true;
   feed(b, q, events, rate);
   b.run(100);
   uint64_t r = b.config(q, false, 0, 0, 0);
-  if (b.backlog_of(r) != b.store[q].size())
-    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), b.store[q].size() - 1);
+  size_t entries = 0;
+  for (const StoreEntry &en : b.store[q]) entries += !en.rollover;
+  if (b.backlog_of(r) != entries)
+    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), entries - 1);
   b.held[q] = false;
   std::string label = "held for " + std::to_string(events);
   account(b, q, label.c_str());
@@ -957,8 +977,8 @@ static void test_held_to_store_limit(Bench &b) {
   check_direct_again(b, q);
 }
 
-// 3,965 drops past the store's count of 2^20 - 1 are in no drop marker. The
-// backlog must still return to zero.
+// 2^20 + 4,000 events, so the overflow passes 2^20 - 1 drops, which the store
+// can only count in rollover records. The backlog must return to zero.
 static void test_held_past_cap(Bench &b) {
   start(b);
   int q = queue_of(151);
@@ -968,10 +988,10 @@ static void test_held_past_cap(Bench &b) {
 
 // A held queue overflows, and then the DPU returns one credit a millisecond
 // while the queue's events keep arriving at 55.6 M/s, so its markers of
-// 65,535 return while the overflow goes on. The overflow passes the store's
-// count of 2^20 - 1 by 1,000 drops, which no marker counts. The backlog must
-// still return to zero, so a close marker of the queue leaves and the queue
-// goes direct again.
+// 65,535 return while the overflow goes on. The overflow passes 2^20 - 1
+// drops by 1,000, which only rollover records can count. The backlog must
+// return to zero, so a close marker of the queue leaves and the queue goes
+// direct again.
 static void test_held_slow_markers(Bench &b) {
   start(b);
   int q = queue_of(153);
