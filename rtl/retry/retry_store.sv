@@ -152,6 +152,7 @@ module retry_store
     logic        gen;       // head belongs to the activation act == gen
     logic        oclr;
     logic [4:0]  dchunks;   // markers of 65,535 already returned for this overflow
+    logic        split;     // dchunks != 0, kept apart for the push lane's copy
     logic [17:0] lcount;    // events lost to an SRAM reset, not yet reported
     lost_t       lstate;
     logic [5:0]  lafter;    // marker goes after this pool block
@@ -161,13 +162,13 @@ module retry_store
     logic gen;
     logic none;
     logic oclr;
-    logic split;            // a marker of 65,535 has left, dchunks != 0
+    logic split;
   } head_bits_t;
 
   function automatic head_bits_t bits_of(input head_t h);
     head_t unused_rest;
     unused_rest = h;
-    return '{gen: h.gen, none: h.none, oclr: h.oclr, split: h.dchunks != 5'd0};
+    return '{gen: h.gen, none: h.none, oclr: h.oclr, split: h.split};
   endfunction
 
   typedef struct packed {
@@ -708,10 +709,11 @@ module retry_store
   push_op_t   push_0, push_1, push_2;
   tail_t      push_t, push_t_raw;
   head_bits_t push_hb;
-  logic       push_due, push_due_raw;
   drop_info_t push_d;
-  logic       push_d_known, push_d_read_known;
   logic       push_d_missed;     // the drop record read of the op in push_1 gave way to a write
+  logic       push_roll_known;   // the drop record read holds, and no newer write of the queue is in the history
+  logic       push_roll_older;   // push_roll_known, and the count of the older view is due
+  logic       push_roll_ready;
   logic [1:0] push_rr;
   logic [1:0] push_grant;
   logic       push_any, push_accept;
@@ -751,8 +753,7 @@ module retry_store
       push_1   <= push_0;
       push_2   <= push_1;
     end
-    push_t_raw   <= t1_rdata;
-    push_due_raw <= due_now(t1_rdata.dcount);
+    push_t_raw    <= t1_rdata;
     push_d_missed <= td_we;
   end
   assign t1_raddr  = push_0.ev.queue;
@@ -787,19 +788,28 @@ module retry_store
                          | ({$bits(tail_t){push_flag_pick[3]}} & push_t_raw));
     push_hb = head_bits_t'({$bits(head_bits_t){push_hb_pick[5]}} & push_hb_older);
     for (int i = 0; i < 5; i++) push_hb = push_hb | ({$bits(head_bits_t){push_hb_pick[i]}} & pop_variant_bits[i]);
-    push_due = |(push_flag_pick & {push_due_raw, push_hist[2].due, push_hist[1].due, push_hist[0].due});
   end
 
   // The drop record is taken from the RAM alone. It is not known while a
   // decision of the same queue that wrote it is still in the history, which
   // only delays a rollover by up to three drops, since a write comes from a
   // first drop or a rollover, at least 65,535 drops before the next one is due.
-  always_ff @(posedge clk) begin
-    push_d            <= td_push_rdata;
-    push_d_read_known <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
-                                        && !(push_own[2] && push_hist[1].drop_we);
+  // The due flag of every view but the op ahead is merged with it a stage
+  // early. A decision that wrote the drop record leaves its due flag clear.
+  logic push_due_older;
+  always_comb begin
+    if (push_own[1])      push_due_older = push_hist[0].due;
+    else if (push_own[2]) push_due_older = push_hist[1].due;
+    else                  push_due_older = due_now(t1_rdata.dcount);
   end
-  assign push_d_known = push_d_read_known && !(push_t_pick[0] && push_hist[0].drop_we);
+  always_ff @(posedge clk) begin
+    push_d          <= td_push_rdata;
+    push_roll_known <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
+                                      && !(push_own[2] && push_hist[1].drop_we);
+    push_roll_older <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
+                                      && !(push_own[2] && push_hist[1].drop_we) && push_due_older;
+  end
+  assign push_roll_ready = push_t_pick[0] ? push_hist[0].due && push_roll_known : push_roll_older;
 
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
   logic        push_roll_ok, push_roll;
@@ -848,7 +858,7 @@ module retry_store
     // A drop of an overflow whose count has reached 65,535 writes a rollover
     // record where a push would store, unless markers of 65,535 have already
     // begun to leave or its drop record read gave way.
-    push_roll_ok    = push_due && !push_hb.split && push_d_known;
+    push_roll_ok    = push_roll_ready && !push_hb.split;
     push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
     push_store      = push_2.valid && (push_ovf ? push_roll_ok : !push_2.drop) && (!push_need || push_have);
     push_roll       = push_store && push_ovf;
@@ -1302,8 +1312,10 @@ module retry_store
       if (drop_final) begin
         o.head.oclr    = t.ovf;
         o.head.dchunks = '0;
+        o.head.split   = 1'b0;
       end else begin
         o.head.dchunks = h.dchunks + 1'b1;
+        o.head.split   = 1'b1;
       end
     end else begin
       // pop on a queue with nothing stored or owed, answered with weight 0
@@ -1343,6 +1355,7 @@ module retry_store
     end else if (ovf) begin
       keep.oclr    = drop_final ? t.ovf : h.oclr;
       keep.dchunks = drop_final ? 5'd0 : h.dchunks + 1'b1;
+      keep.split   = !drop_final;
     end
 
     // stored events, stay if the pop drains the list and move otherwise

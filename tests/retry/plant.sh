@@ -1,10 +1,14 @@
 #!/bin/sh
-# Plants known faults in copies of the retry store and checks that run.sh fails on each.
+# Plants known faults in copies of the retry store and checks that run.sh fails on each, on a test
+# other than the listed misses.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${BUILD:-$root/build/retry}/plant"
 caught=0
 missed=0
+
+# the listed misses fail on every copy, so they catch nothing
+known=$(grep -v '^#' "$root/tests/known_misses.txt" | awk 'NF {print "FAIL " $1 " "}')
 
 plant() {
   name=$1
@@ -27,13 +31,19 @@ plant() {
   fi
   python3 -c 'import sys; p, a, b = sys.argv[1:4]; s = open(p).read(); open(p, "w").write(s.replace(a, b, 1))' \
     "$file" "$pattern" "$replacement"
-  summary=$(BUILD="$copy/build" sh "$copy/tests/retry/run.sh" 2>&1 | tail -1)
-  # a copy that fails lint or does not build proves nothing about the tests
+  output=$(BUILD="$copy/build" sh "$copy/tests/retry/run.sh" 2>&1 || true)
+  summary=$(echo "$output" | tail -1)
+  found=$(echo "$output" | grep '^FAIL ' | grep -vF "$known" | head -1 || true)
+  # A copy that fails lint or does not build proves nothing about the tests. A run that stops on
+  # an assertion of the store ends without its own count.
   if [ ! -x "$copy/build/tb/Vtb_retry" ]; then
     echo "MISSED $name (copy does not lint or build)"
     missed=$((missed + 1))
-  elif echo "$summary" | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$'; then
-    echo "CAUGHT $name ($summary)"
+  elif [ -n "$found" ]; then
+    echo "CAUGHT $name ($found)"
+    caught=$((caught + 1))
+  elif [ "$summary" = "0 passed, 1 failed" ]; then
+    echo "CAUGHT $name (the run stopped)"
     caught=$((caught + 1))
   else
     echo "MISSED $name ($summary)"
@@ -64,6 +74,35 @@ plant turn_gap retry_sequencer.sv "else if (can_read) start_turn = 1'b1;" "else 
 # the backlog that is still in the SRAM
 plant tail_new_list retry_store.sv "push_empty   = (push_hb.gen == push_t_flags.act) && push_hb.none;" \
   "push_empty   = (push_hb.gen == push_t_flags.act) && push_hb.none || (push_t_flags.full && !is_pool(push_t.blk));"
+
+# ROLLOVER RECORDS
+# a rollover after a marker of 65,535 has left at drain, which counts drops twice
+plant rollover_after_split retry_store.sv "push_roll_ok    = push_roll_ready && !push_hb.split;" \
+  "push_roll_ok    = push_roll_ready;"
+
+# a rollover whose drop record read gave way, which names a scrambled drop
+plant rollover_read_gave_way retry_store.sv "    push_roll_older <= !push_d_missed &&" \
+  "    push_roll_older <= 1'b1 &&"
+
+# the rollover takes 65,535 off the count without counting the present drop
+plant rollover_count retry_store.sv "tail_if_store.dcount = push_t.dcount - 20'd65534;" \
+  "tail_if_store.dcount = push_t.dcount - 20'd65535;"
+
+# a count read from the RAM is never due
+plant rollover_due_from_ram retry_store.sv "    else                  push_due_older = due_now(t1_rdata.dcount);" \
+  "    else                  push_due_older = 1'b0;"
+
+# rollover records from the pool or from the SRAM answered with weight 1
+plant rollover_pool_weight retry_store.sv \
+  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);" "pop_6_weight[0] = pop_6.weight[0];"
+plant rollover_sram_weight retry_store.sv "else if (head_ev.code == CODE_RETRY_DROP) head_w = 16'd0;" \
+  "else if (1'b0) head_w = 16'd0;"
+
+# a pop beside a rollover into a drained list, or into a list with events, takes no outcome
+plant rollover_beside_activation retry_store.sv "pop_sel[V_ACTIVATE] = pop_same_next && push_store && push_empty;" \
+  "pop_sel[V_ACTIVATE] = pop_same_next && push_store && !push_ovf && push_empty;"
+plant rollover_beside_append retry_store.sv "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_empty;" \
+  "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_ovf && !push_empty;"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -376,7 +376,8 @@ module tb_retry;
       if (dut.pop_4.valid && dut.pop_4.queue == dut.push_2.ev.queue) roll_beside_pop++;
       if (dut.push_empty) roll_activations++;
     end
-    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_due && !dut.push_d_known) roll_waited++;
+    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_t.dcount >= 20'd65535 && !dut.push_hb.split
+        && !dut.push_roll_ready) roll_waited++;
   end
 
   int bus_words, write_words;
