@@ -118,17 +118,11 @@ module retry_store
     return (n[19:16] != 4'd0) ? 16'hFFFF : n[15:0];
   endfunction
 
-  // count >= 65,534 and 65,535, the drop counts at which a rollover record is
-  // due after the next drop and now. A rollover clears the flag, because the
-  // drop record it writes is not read again until the count is in the RAM.
+  // count >= 65,534, at which a rollover record is due after the next drop
   function automatic logic due_before_drop(input logic [19:0] count);
     logic unused_low;
     unused_low = count[0];
     return (count[19:16] != 4'd0) || (&count[15:1]);
-  endfunction
-
-  function automatic logic due_now(input logic [19:0] count);
-    return (count[19:16] != 4'd0) || (&count[15:0]);
   endfunction
 
   // QUEUE RECORDS
@@ -139,6 +133,7 @@ module retry_store
     logic        act;       // toggles when an empty queue takes its first block
     logic        ovf;       // overflow flag is ovf != oclr
     logic [19:0] dcount;    // pushes dropped in this overflow
+    logic        due;       // dcount >= 65,535 in an overflow, so the next drop may roll over
     logic [11:0] start;     // first block of the current activation
   } tail_t;
 
@@ -301,7 +296,6 @@ module retry_store
     logic       valid;
     logic [9:0] queue;
     tail_t      tail;
-    logic       due;        // tail.dcount >= 65,535
     logic       drop_we;
     drop_info_t drop;
   } push_hist_t;
@@ -795,12 +789,14 @@ module retry_store
   // only delays a rollover by up to three drops, since a write comes from a
   // first drop or a rollover, at least 65,535 drops before the next one is due.
   // The due flag of every view but the op ahead is merged with it a stage
-  // early. A decision that wrote the drop record leaves its due flag clear.
+  // early. It is kept in the tail record, so no compare follows the RAM. A
+  // decision that wrote the drop record leaves it clear, and the next
+  // decision without a write sets it again.
   logic push_due_older;
   always_comb begin
-    if (push_own[1])      push_due_older = push_hist[0].due;
-    else if (push_own[2]) push_due_older = push_hist[1].due;
-    else                  push_due_older = due_now(t1_rdata.dcount);
+    if (push_own[1])      push_due_older = push_hist[0].tail.due;
+    else if (push_own[2]) push_due_older = push_hist[1].tail.due;
+    else                  push_due_older = t1_rdata.due;
   end
   always_ff @(posedge clk) begin
     push_d          <= td_push_rdata;
@@ -809,7 +805,7 @@ module retry_store
     push_roll_older <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
                                       && !(push_own[2] && push_hist[1].drop_we) && push_due_older;
   end
-  assign push_roll_ready = push_t_pick[0] ? push_hist[0].due && push_roll_known : push_roll_older;
+  assign push_roll_ready = push_t_pick[0] ? push_hist[0].tail.due && push_roll_known : push_roll_older;
 
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
   logic        push_roll_ok, push_roll;
@@ -877,7 +873,7 @@ module retry_store
       push_now.valid    = 1'b1;
       push_now.queue    = push_2.ev.queue;
       push_now.tail     = push_t_new;
-      push_now.due      = push_ovf && !push_store && due_before_drop(push_t.dcount);
+      push_now.tail.due = push_ovf && !push_store && due_before_drop(push_t.dcount);
       push_now.drop_we  = (push_dropped && !push_ovf) || push_roll;
       push_now.drop     = drop_if_drop;
     end
@@ -1230,12 +1226,12 @@ module retry_store
     pop_out_t    o;
     logic        fresh, ovf;
     logic [15:0] w;
-    logic [20:0] unused_tail;
+    logic [21:0] unused_tail;
     logic [5:0]  drop_sum;
     logic [15:0] drop_low;
     logic        drop_carry, drop_final;
     logic        next_last;
-    unused_tail = {t.dcount, t.full};
+    unused_tail = {t.dcount, t.full, t.due};
     fresh    = h.gen != t.act;
     o.empty  = !fresh && h.none;
     ovf      = t.ovf != h.oclr;
@@ -1331,8 +1327,8 @@ module retry_store
     head_t      keep, stay, move;
     logic       fresh, empty, armed, stored, ovf, drains, hit_after, next_last;
     logic       drop_final;
-    logic [20:0] unused_tail;
-    unused_tail = {t.dcount, t.full};
+    logic [21:0] unused_tail;
+    unused_tail = {t.dcount, t.full, t.due};
     fresh     = h.gen != t.act;
     empty     = !fresh && h.none;
     armed     = h.lstate == LOST_ARMED;

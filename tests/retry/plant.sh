@@ -89,7 +89,7 @@ plant rollover_count retry_store.sv "tail_if_store.dcount = push_t.dcount - 20'd
   "tail_if_store.dcount = push_t.dcount - 20'd65535;"
 
 # a count read from the RAM is never due
-plant rollover_due_from_ram retry_store.sv "    else                  push_due_older = due_now(t1_rdata.dcount);" \
+plant rollover_due_from_ram retry_store.sv "    else                  push_due_older = t1_rdata.due;" \
   "    else                  push_due_older = 1'b0;"
 
 # rollover records from the pool or from the SRAM answered with weight 1
