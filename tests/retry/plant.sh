@@ -33,17 +33,16 @@ plant() {
     "$file" "$pattern" "$replacement"
   output=$(BUILD="$copy/build" sh "$copy/tests/retry/run.sh" 2>&1 || true)
   summary=$(echo "$output" | tail -1)
+  failed=$(echo "$summary" | sed -n 's/^[0-9]* passed, \([0-9]*\) failed$/\1/p')
+  listed=$(echo "$output" | grep '^FAIL ' | grep -cF "$known" || true)
   found=$(echo "$output" | grep '^FAIL ' | grep -vF "$known" | head -1 || true)
   # A copy that fails lint or does not build proves nothing about the tests. A run that stops on
-  # an assertion of the store ends without its own count.
+  # an assertion of the store or on the watchdog counts a failure with no FAIL line.
   if [ ! -x "$copy/build/tb/Vtb_retry" ]; then
     echo "MISSED $name (copy does not lint or build)"
     missed=$((missed + 1))
-  elif [ -n "$found" ]; then
-    echo "CAUGHT $name ($found)"
-    caught=$((caught + 1))
-  elif [ "$summary" = "0 passed, 1 failed" ]; then
-    echo "CAUGHT $name (the run stopped)"
+  elif [ -n "$failed" ] && [ "$failed" -gt "$listed" ]; then
+    echo "CAUGHT $name (${found:-the run stopped, $summary})"
     caught=$((caught + 1))
   else
     echo "MISSED $name ($summary)"
@@ -94,7 +93,8 @@ plant rollover_due_from_ram retry_store.sv "    else                  push_due_o
 
 # rollover records from the pool or from the SRAM answered with weight 1
 plant rollover_pool_weight retry_store.sv \
-  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);" "pop_6_weight[0] = pop_6.weight[0];"
+  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);" \
+  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_SRAM && pool_roll);"
 plant rollover_sram_weight retry_store.sv "else if (head_ev.code == CODE_RETRY_DROP) head_w = 16'd0;" \
   "else if (1'b0) head_w = 16'd0;"
 

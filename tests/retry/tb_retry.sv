@@ -707,6 +707,14 @@ module tb_retry;
     wait_cycles(10);
   endtask
 
+  // drops pushed one at a time, gap cycles apart, so each decision reads its records from the RAM
+  task automatic spaced_drops(input int q, input int n, input int gap);
+    for (int i = 0; i < n; i++) begin
+      drop_pushes(q, 1);
+      wait_cycles(gap);
+    end
+  endtask
+
   // With the store full no rollover record can be written, so one overflow of more than
   // 2 x 65,535 drops leaves at drain in markers of 65,535 and a remainder. The first count sits
   // where the low five bits of the remainder carry (131,102 drops, two markers returned), then
@@ -799,8 +807,9 @@ module tb_retry;
 
   // A queue with 40 stored events overflows for 2 x 65,535 + 500 drops while it is not popped,
   // so two rollover records follow its events, and the last marker counts the remainder. The
-  // pool is full, so they lie in the SRAM. Then the queue overflows again behind 40 events in
-  // the pool, and pops run while its rollover record is written.
+  // pool is full, so they lie in the SRAM. The drops around the first rollover come some 20
+  // cycles apart, so the drop that finds 65,535 reads its count from the RAM. Then the queue overflows
+  // again behind 40 events in the pool, and pops run while its rollover record is written.
   task automatic test_rollover();
     localparam int A = 60;
     int p0, n;
@@ -808,7 +817,9 @@ module tb_retry;
     fill_pool();
     push_backlog(A, 40);
     p0 = pushes;
-    drop_pushes(A, 2 * 65535 + 500);
+    drop_pushes(A, 65535 - 3);
+    spaced_drops(A, 6, 8);
+    drop_pushes(A, 65535 + 500 - 3);
     if (n_rollovers != 2) fail($sformatf("%0d rollover records, expected 2", n_rollovers));
     pop_queues = '{A};
     for (n = 0; (backlog[A] != 0 || inflight[A] != 0) && n < 4000; n++) @(posedge clk);
