@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, and faults found while building the fixes and running the tests are T1 to T17. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, and faults found while building the fixes and running the tests are T1 to T19. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +257,16 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - While a lap runs, a scan offer of a word fetched before the failure is passed over, so the lap never waits behind a scan. Scans passed over run up to one walk late.
      - top skip_backlog (16.3 us)
+   * - T18
+     - Rollover records as first planned, retried at every drop once the count reaches 65,535. The store is full while queue Q, whose list has drained, drops 70,000 events, so no record can be written. Q gets credit and its first pop returns a marker of 65,535 at drain, which leaves 4,465 drops to report. A block then comes free and the next drop, finding 70,000, writes a record of 65,535. The F6 of the overflow then count about 65,535 drops more than were made.
+     - major
+     - A head bit, copied to the push lane, shows that a marker of 65,535 has left at drain, and no rollover record is written after it in that overflow. The count then stops only if that overflow reaches about 2^20 - 1 drops before its last marker (Retry store, Overflow).
+     - retry unit overflow split into markers of 65,535 (the 70,000 drop case), retry plant rollover_after_split
+   * - T19
+     - A queue is held through an overflow of 200,000 drops while the pool is full, so its three rollover records are SRAM records, and an SRAM reset comes before they replay. The sweep counts each lost record as one lost event, so the lost marker retires three backlog entries that the scheduler never had, and the 196,605 drops that they counted are in no F6. An uncorrectable rollover record does the same through its CODE_ECC_ERROR answer.
+     - major
+     - open: the sweep cannot tell a lost rollover record from a lost event. The case needs an SRAM reset or a double-bit error during an overflow of more than 65,535 drops whose records lie in the SRAM. Retry store, Overflow and Router events (interface) state it.
+     - not covered
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

@@ -181,7 +181,7 @@ Router events
      - its data
    * - F6
      - retry overflow, events dropped
-     - number of the first dropped event
+     - number of a dropped event, below
      - events dropped, at most 65,535 an event. A larger drop is counted by several F6 in a row
    * - F7
      - uncorrectable retry record
@@ -196,7 +196,15 @@ Router events
      - the expected number
      - zero
 
-A flow's completions leave in the flow's order, and a router event never leaves ahead of a completion that comes before it in that order. A later completion or router event of the flow can pass a router event of the flow, so a consumer places a router event by its sequence field rather than by its position among the flow's events. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone. The rule fails only when more than 1,048,575 (2^20 - 1) events of one queue are dropped in one overflow, between the queue's first drop and its last F6, which takes a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The drops past that count are in no F6 (Retry store, Overflow).
+A flow's completions leave in the flow's order, and a router event never leaves ahead of a completion that comes before it in that order. A later completion or router event of the flow can pass a router event of the flow, so a consumer places a router event by its sequence field rather than by its position among the flow's events. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone.
+
+The F6 events of one overflow of a queue come in the order of the drops that they count. An F6 names the first dropped event that it counts, with two exceptions. The F6 that follow one of 65,535 at the end of an overflow repeat its number. After the router had no room to write an F6 while the overflow went on, the F6 that follow it name a dropped event inside what they count.
+
+The rule fails only in three cases (Retry store, Overflow).
+
+* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the retry store has no free record slot, for example a queue held without credit for 18.9 ms at the full 55.6 M/s while the store is full. The drops past that count are in no F6.
+* An F6 of 65,535 has left at the end of an overflow, which happens only after the store had no free slot, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops.
+* An SRAM reset loses an F6 that the router stored during an overflow, or its record cannot be corrected. Its 65,535 drops are then counted as one event by F8, or replaced by one F7, and until a core reset the later events of that queue that go to the retry store can be dropped without an F6.
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
 

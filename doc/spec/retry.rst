@@ -107,15 +107,15 @@ The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CE
 
 The block RAMs hold the following.
 
-* Pool data, 1,024 events of 64 bits (4).
+* Pool data, 1,024 events of 64 bits and a bit that marks a rollover record (4).
 * Link table, 4,096 links of 12 bits (3).
-* Tail record, push-side copy, 53 bits a queue (3).
+* Tail record, push-side copy, 54 bits a queue (3).
 * Tail record, pop-side copy (3).
-* Drop record, flow and sequence of the first dropped push, 30 bits (2).
-* Head record, 53 bits a queue (3).
+* Drop record, flow and sequence of the overflow's first drop, 30 bits (2). The push lane writes it and reads it on one port, and the pop lane reads it on the other.
+* Head record, 54 bits a queue (3).
 * Double-error counts, 8 bits a queue (1).
 
-The three head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+The four head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
 
 Growth in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -163,6 +163,50 @@ tests/retry/ooc.sh gave the following on the same day for both trees, seeds 1 an
 
 The missed figure of 9220e9f lies in the pop lane's head pick (pick_pos to pop_head5), which the release did not change, and routing takes 6.8 ns of its 8.6 ns. The missed figure of 21824a8 is the sequencer's start decision into its write valid register. Each tree meets three of its four figures.
 
+Growth of the rollover records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rollover records (Overflow) add no block RAM. They use the spare bit of the tail and head records and of the pool words, a fourth bit in the LUT RAM of the push lane's head bits, and the second port of the drop record. flow/growth.sh of 5190854 against 07bf8ad gave the following for the store, and no other unit changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 07bf8ad
+     - 5190854
+   * - LUT4
+     - 6,318
+     - 6,370 (+52, +0.8%)
+   * - CCU2C
+     - 300
+     - 310 (+10)
+   * - flip-flops
+     - 4,292
+     - 4,357 (+65, +1.5%)
+   * - DP16KD
+     - 19
+     - 19
+   * - DPR16X4
+     - 239
+     - 239
+
+tests/retry/ooc.sh on both trees, four seeds side by side, gave the following in MHz, with targets of 120 (clk) and 178 (sram_clk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - clk, seeds 1 to 4
+     - sram_clk, seeds 1 to 4
+   * - 07bf8ad
+     - 118.69, 123.21, 121.32, 123.85
+     - 199.84, 191.17, 189.83, 196.89
+   * - 5190854
+     - 121.02, 119.46, 120.09, 119.03
+     - 206.19, 216.64, 197.71, 190.29
+
+Every clk figure of 5190854 ends in the push decision, from the head bits through the overflow test to the pool take or the pop outcome select, the path that limited the store before, with four fifths of it in routing. The rollover adds one input to that decision. The missed figure of 07bf8ad is the sweep's link write address.
+
 Blocks
 ------
 
@@ -203,16 +247,16 @@ The push side owns the tail record and the pop side owns the head record. Each s
      - Fields
      - Written by
    * - tail (two copies)
-     - tail block, slot of the newest event, block full, act, overflow toggle, drop count (20), start block of the activation
+     - tail block, slot of the newest event, block full, act, overflow toggle, drop count (20), whether a rollover is due, start block of the activation
      - push
    * - drop
-     - flow and sequence of the first dropped push
+     - flow and sequence of the overflow's first drop, replaced at each rollover
      - push
    * - head
-     - head block and offset, last slot, drained, gen, overflow clear toggle, markers of 65,535 returned, lost count, marker state and pool block it follows
+     - head block and offset, last slot, drained, gen, overflow clear toggle, markers of 65,535 returned and whether there are any (split), lost count, marker state and pool block it follows
      - pop
    * - head bits (LUT RAM)
-     - gen, drained, overflow clear toggle (copy for the push side)
+     - gen, drained, overflow clear toggle, split (dchunks not zero), copied for the push side
      - pop
 
 A queue is empty when its head says drained and its gen equals the tail's act. A push to an empty queue takes a new block, records it as start and toggles act. The pop side then sees gen different from act and takes its head from start at offset 0. The pop that removes the last stored event frees its block and marks the head drained, so an empty queue holds no block. The block-full and last-slot flags are kept one slot ahead in the records, so neither lane compares an offset with a block size in its loop.
@@ -222,9 +266,9 @@ The overflow flag is the exclusive or of the push side's set toggle and the pop 
 Pipelines
 ---------
 
-One push and one pop enter each cycle, chosen round robin among the three ports, and one queue may take both every cycle. The push lane reads its records in stage 0 and decides in stage 2 (push_2). The pop lane reads in stage 0, reads the link of the head block in stage 2, works out its result in stage 4 (pop_4) and completes it in stage 5 (pop_5). The push writes its tail, drop and link records a cycle after push_2 from its history register, and the pop writes its head at the end of pop_5.
+One push and one pop enter each cycle, chosen round robin among the three ports, and one queue may take both every cycle. The push lane reads its records in stage 0 and decides in stage 2 (push_2). It reads the drop record in stage 0 too, on the port that writes it, in any cycle without a write. The pop lane reads in stage 0, reads the link of the head block in stage 2, works out its result in stage 4 (pop_4) and completes it in stage 5 (pop_5). The push writes its tail, drop and link records a cycle after push_2 from its history register, and the pop writes its head at the end of pop_5.
 
-In one cycle the push comes first, and a pop of the same queue sees its result. The pop in pop_4 is therefore worked out for each outcome of the push in push_2 (no push, append, activation, drop, start of an overflow) from pop-side values only. The five heads, the block each outcome frees and the slot it reads are registered with the push outcome, and pop_5 picks one. The answer itself (kind, event, weight) is worked out again at pop_5, from the registered inputs of the outcome that applies, since no later pop waits for it. No path runs from the push decision into the pop result. The head of each outcome is formed so that the drain test, its slowest input, only chooses between the head after a drain and the head after an ordinary step. The pool read leaves from pop_5, and its word meets only the last choice before the output register. A hot queue needs both decisions in one cycle, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
+In one cycle the push comes first, and a pop of the same queue sees its result. The pop in pop_4 is therefore worked out for each outcome of the push in push_2 (no push, append, activation, drop, start of an overflow) from pop-side values only. A rollover record takes the append or the activation outcome, like a stored event. The five heads, the block each outcome frees and the slot it reads are registered with the push outcome, and pop_5 picks one. The answer itself (kind, event, weight) is worked out again at pop_5, from the registered inputs of the outcome that applies, since no later pop waits for it. No path runs from the push decision into the pop result. The head of each outcome is formed so that the drain test, its slowest input, only chooses between the head after a drain and the head after an ordinary step. The pool read leaves from pop_5, and its word meets only the last choice before the output register. A hot queue needs both decisions in one cycle, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
 
 Every view of a record is the RAM word with later writes laid over it from a write history. The histories are as deep as the distance from the read to the decision: three push decisions for the push lane, the pop in pop_5 and four completed pops for the pop lane, five push decisions for the pop lane's tail and drop views and three link writes. Matches are found one stage ahead against the entries as they will stand and kept as registered one-hot picks. All sources except the op directly ahead are merged one stage early, so each lane's loop from one decision to the next of the same queue is a six-way pick followed by the decision.
 
@@ -232,7 +276,7 @@ A read that meets a write of its own address in the same cycle is undefined on t
 
 The link read is issued from the head as seen in stage 2. It is used only when the pop takes the last slot of a block. At most three pops of the queue (in stages 3 to 5) are undecided in between, and each moves the head by one slot. The read is issued whenever the head is within the last four slots, and a block has at least 16 slots, so the block read early is the block whose link is needed. Links written since are matched against that early address a stage ahead, so the head never enters a compare. The testbench asserts on every block crossing that the early read was issued for the right block.
 
-Records are written to the pool and to the write FIFO one cycle after the push decision, from registers. A pool read of the same slot in that cycle takes the registered word. The room test of the write FIFO counts a staged record as written, so the push port closes at the fill given below.
+Records are written to the pool and to the write FIFO one cycle after the push decision, from registers. The check bits of an SRAM record are formed in that cycle from the staged record, because a rollover record is only known at the decision. A pool read of the same slot in that cycle takes the registered word. The room test of the write FIFO counts a staged record as written, so the push port closes at the fill given below.
 
 Replay answers
 --------------
@@ -251,8 +295,11 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
    * - uncorrectable record
      - CODE_ECC_ERROR, queue of the list, flow and seq 0, data = block number
      - 1
+   * - rollover record
+     - CODE_RETRY_DROP as stored, flow and seq of the first drop it counts, data = 65,535
+     - 0
    * - drop marker
-     - CODE_RETRY_DROP, flow and seq of the first dropped push, data = drops it counts, at most 65,535
+     - CODE_RETRY_DROP, flow and seq of the overflow's first drop, data = drops it counts, at most 65,535
      - 1 for the last marker of an overflow, 0 for the markers before it (Overflow)
    * - lost marker
      - CODE_RETRY_LOST, flow and seq 0, data = weight
@@ -261,7 +308,7 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
      - CODE_RETRY_LOST, data 0
      - 0
 
-A drop count above 65,535 is split into several markers in a row. The pushes taken come back as replays, as lost-marker weights, as the last drop marker of each overflow (its first drop) and as drop returns, so they add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than its backlog has entries, which happens when several pops are in flight as a lost marker retires a large weight, or while drop returns wait to be applied.
+A drop count above 65,535 is split into several markers in a row, and rollover records take 65,535 drops each out of the count while the overflow goes on. The pushes taken come back as replays, as lost-marker weights, as the last drop marker of each overflow (its first drop) and as drop returns, so they add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than its backlog has entries, which happens when several pops are in flight as a lost marker retires a large weight, or while drop returns wait to be applied.
 
 Records
 -------
@@ -271,13 +318,32 @@ A record is the event and an (72,64) SECDED code over it. Word 0 is {event[63:32
 Overflow
 --------
 
-A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number, and its entry in the scheduler's backlog. Every later drop of the overflow gives its backlog entry back at once: drop_return pulses for the scheduler of the push's group, with the queue in drop_queue, a cycle after the decision. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts drops to 2^20 - 1 per overflow and saturates there.
+A push with push_drop set, or one that needs a block when none is free in either tier, sets the overflow flag and is dropped. While the flag is set every push of that queue is dropped. Each drop pulses cnt_drop. The first drop keeps its flow and sequence number, and its entry in the scheduler's backlog. Every later drop of the overflow gives its backlog entry back at once: drop_return pulses for the scheduler of the push's group, with the queue in drop_queue, a cycle after the decision. The events stored before the flag was set replay as usual, and when the list is drained the next pop returns the drop marker and clears the flag. The store counts the drops of an overflow in 20 bits (dcount) and saturates at 2^20 - 1.
 
 The head keeps the number c of markers of 65,535 already returned in this overflow (at most 16). What is left for a count n is n - 65,535 c. Its low half is n[15:0] + c, and it fits one marker unless n[19:16] + carry exceeds c, so the pop loop needs a five-bit sum and no wide subtraction.
 
-The flag is cleared only by the last marker of an overflow, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count. The last marker has pop_weight 1, which returns the first drop's entry. The others have pop_weight 0 and leave like replays.
+The flag is cleared only by the last marker of an overflow, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count. The last marker has pop_weight 1, which returns the first drop's entry. The others have pop_weight 0 and leave like replays. The scheduler's backlog thus holds a single entry for all the drops of an overflow, and it returns to zero with the last marker whatever the rate at which credit comes back.
 
-The scheduler's backlog thus holds a single entry for all the drops of an overflow, and it returns to zero with the last marker whatever the rate at which credit comes back. A count that reaches 2^20 - 1 stops there. The later drops of that overflow still give their entries back, but no marker counts them. That needs more than 2^20 - 1 events of one queue between its first drop and its last marker, for example a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs, and no block RAM of the device is free, so the count cannot be made wider.
+Rollover records
+~~~~~~~~~~~~~~~~
+
+Without more, the count would stop at 2^20 - 1 drops, for example in a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs and no block RAM of the device is free, so we keep the count small instead of making it wider.
+
+When a drop of an open overflow finds the count at 65,535 or more and a push would find a record slot (a free slot in the tail block, or a free block in either tier), the store writes a rollover record into that slot, appended to the queue's list like a stored event. It is an F6 event (CODE_RETRY_DROP) with the flow and sequence number of the overflow's first drop and data 65,535. The store takes 65,535 off the count and makes the present drop the first drop of what remains. The present drop is counted, its flow and sequence number replace the drop record, and it gives its backlog entry back like every drop after the first. The flag stays set.
+
+The scheduler never pushes an F6, so a stored record with that code is a rollover record. It is answered with pop_weight 0, and it leaves and takes DPU credit like a marker of 65,535. A pool word carries a 65th bit that marks it, so the weight does not wait for a compare after the block RAM, and an SRAM record is known by its code after correction. A queue's answers are therefore the events stored before the overflow, its rollover records in order, and then the markers of the remainder at drain, of which the last has pop_weight 1 and clears the flag. A rollover into a list that has drained starts a new activation, as a push would.
+
+A drop whose count is due makes no rollover in these cases, and is counted like any other drop.
+
+* No record slot can be had.
+* A marker of 65,535 of the overflow has already left at drain (the head bit split). What remains could then be less than the 65,535 that a record counts.
+* The push lane's read of the drop record gave way to a write of another queue's record in the same cycle, or a decision of the same queue that wrote the drop record is still in the push history. A write comes from a first drop or a rollover, at least 65,535 drops before the next rollover is due, so this only delays a rollover by up to three drops.
+
+The rollover is tried again at the next drop. After a rollover that had to wait, more than 65,535 drops had been counted, so the drop that names the remainder is not its first. The counts stay exact, and only the sequence field of the later F6 of that overflow names a drop inside what it counts.
+
+The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no free record slot for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. The drops past 2^20 - 1 are then in no F6.
+
+A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
 
 SRAM sequencer
 --------------
@@ -582,7 +648,7 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped and a drop marker as many as its count, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops named by the last markers of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants six faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle) and passes only if run.sh fails on each.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, and eight faults of the rollover records) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy.
 
 The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
 
@@ -604,7 +670,11 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
    * - overflow with drop marker weight
      - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
    * - overflow split into markers of 65,535
-     - 131,102 or 131,103 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers
+     - the store full of another queue's events, so no rollover record can be written. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 70,000 drops on a third queue, one marker of 65,535, blocks freed and 2,000 more drops with no rollover record. Then 131,100 drops on a fourth queue behind a full block of events, blocks freed and 100 more drops in 40% of the cycles. The first makes a rollover record named by the overflow's first drop, and since the count is still due, a later drop makes a second one named by the first rollover's drop. The last marker names the second rollover's drop
+   * - rollover records
+     - 40 events in the SRAM and 2 x 65,535 + 500 drops, two rollover records behind the events, each naming the first drop it counts, then the remainder. The drops around the first rollover come some 20 cycles apart, so the drop that finds 65,535 reads its due flag from the RAM. Then 40 events in the pool with pops running while the next rollover is written, at least one rollover decided beside a pop of its queue. Then a first drop of another queue whose drop record write meets the read of the drop that finds 65,535, so the rollover waits for the next drop, which names the remainder
+   * - rollover into a drained list
+     - 10 events popped while the overflow begins, so the list has drained when the 65,536th drop writes its rollover record into a new activation, once with no pop near and once with a pop of the queue in pop_4 beside it, then the remainder of 101
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

@@ -1092,10 +1092,10 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
      - passes
    * - held_past_cap
      - fails, 69,521 events not accounted for
-     - fails, 3,965 drops past 2^20 - 1 not counted (listed miss)
+     - passes, with the rollover records of the retry store in the store model (before them 3,965 drops past 2^20 - 1 were not counted)
    * - held_slow_markers
      - fails, 1,000 drops not counted, backlog 1,000 left, the close marker never leaves
-     - fails, 1,000 drops past 2^20 - 1 not counted (listed miss), backlog 0, the close marker leaves
+     - passes, with rollover records (before them 1,000 drops past 2^20 - 1 were not counted), backlog 0, the close marker leaves
    * - overflow_together
      - passes (that RTL has no drop returns)
      - passes, replays and drop returns take 99.8% of the return lane, and at the link rate the replaying queue keeps 0.247 replays a cycle against 0.246 alone

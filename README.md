@@ -110,6 +110,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | credit scheduler | 120 MHz | 122.8 MHz | 120.9 MHz (seed 3 117.5 MHz) | run 29, runs/sched-ooc.md |
 | credit scheduler, retry accounting without a cap | 120 MHz | 127.57 MHz | 121.65 MHz (seeds 3 to 5 124.25, 122.28 and 119.15 MHz) | 8f8644f, runs/sched-ooc.md run 33 |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
+| retry store with rollover records, core / SRAM | 120 / 178 MHz | 121.02 / 206.19 MHz | 119.46 / 216.64 MHz (seeds 3 and 4 120.09 / 197.71 and 119.03 / 190.29 MHz) | 5190854, runs/retry-rollover.md |
 | engine receiver with training, core / lane | 120 / 267 MHz | 146.8 / 333.6 MHz | 156.2 / 320.3 MHz | e95fc36, runs/link-ooc.md |
 | credit sampler, sample / core | 267 / 120 MHz | 377.9 / 158.8 MHz | 363.5 / 160.1 MHz | runs/link-ooc.md |
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
@@ -131,7 +132,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
 - **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The tree of release 3.2 (d9cd1de, run 53) reaches 105.00, 97.00, 113.52 and 110.27 MHz on seeds 1 to 4, with seeds 1 and 2 ending in the walker's fetch path, which the change did not touch, two thirds of it in routing.
 - **The scheduler misses 120 MHz out of context on one of five seeds.** With the uncapped retry accounting and the late decisions taken off its wide logic it reaches 127.57, 121.65, 124.25, 122.28 and 119.15 MHz on seeds 1 to 5 (8f8644f, runs/sched-ooc.md run 33), against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz on 75da278 and 109.64 to 119.88 MHz with the 20-bit counters of release 3.1. Seed 5 ends 0.06 ns short, in the return lane.
-- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md).
+- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md). With the rollover records (5190854) the core clock reaches 121.02, 119.46, 120.09 and 119.03 MHz on seeds 1 to 4, against 118.69, 123.21, 121.32 and 123.85 MHz for the tree before (runs/retry-rollover.md), each seed ending in the push decision.
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
 - **The lane clocks' margins move with the placement.** The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
@@ -153,12 +154,12 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit cases held_past_cap (3,965 of 1,052,576 events unaccounted for) and held_slow_markers (1,000, with one credit a millisecond) show it and are listed misses. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
+- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list where a push would find a slot, answered with weight 0, and names the rest (Retry store, Overflow). The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no free record slot in the store (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap and held_slow_markers pass in both builds. The whole router was run to 70,000 arrivals (retry_drop_wide), not with the 1,100,000-number input of the fault report.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A router event can be passed by a later event of its flow.** Only a flow's second-class completions make it pending, so a completion that arrives behind nothing but a second-class router event of its flow goes first class and leaves ahead of it (in_order_behind_event: 683 ns). A consumer places a router event by its sequence field (doc/interface.rst, Router events). The reference checker accepts exactly that pass and no other.
 - **A waiting router event can be passed for a long time (review R29, open).** A router event of a flow that waits in the second class behind another flow's run can be passed by the flow's later completions for as long as that run takes, about 18 us at full in-order load in the review's case. Keeping it in order would put a later in-order completion behind the other flow's run again, which is the 1.5 us fault the change mends. The fix the review proposes (a router event moves to the first class once its flow's completions ahead have left) is not built. No top-level test drives the review cases R28 and R30 either; the slice unit cases own_flow_release_bound and close_after_router_event do.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). Tests built around resets, lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: evl_reset_tx and reset_tx (542 and 54, worst 4,697 ns), link_test_resets (62), close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
-- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh and tests/sched/mutate.sh still pick listed misses by test name alone for their exit status, so a planted fault that only changes the failed check of held_past_cap would not count as caught there.
+- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
