@@ -79,7 +79,7 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
@@ -144,7 +144,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and since release 3.0 every block RAM of the device is used.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. The unit testbench now drives all three and passes up to 0.5 ns of added clock skew. It fails from 0.6 ns.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in eight steps of 8,192 cycles, so LINK_CRC_LIMIT errors within 57,344 cycles always retrain, errors 65,536 cycles or more apart never count together, and between the two it depends on where the steps fall (doc/interface.rst).
-- **The device is 99.8% full** on d9cd1de (83,485 of 83,640 logic cells, runs/release-3.2.md), 98.0% on release 3.1. Release 3.0 packs into 81,657 of 83,640 logic cells and uses all 208 block RAMs (runs/release-3.0.md), against 96.8% and 205 for release 2.1. Each engine receiver grew by about 520 logic cells with training in release 1.1, against an estimate of 150, and release 2.1 added the CRC window (335 flip-flops) and the lap walker and age rule (about 1,000 LUT4). A further feature needs logic cells found elsewhere first.
+- **The device is 99.8% full** on d9cd1de (83,485 of 83,640 logic cells, runs/release-3.2.md), 98.0% on release 3.1. With the rollover records, CI packed 2ac7f53 into 83,541 cells (99.9%). With the build commit constant at zero in both, the tree before packs into 83,444 and 5190854 into 83,415 (runs/retry-rollover.md), so the constant and synthesis move the figure more than the change does. Release 3.0 packs into 81,657 of 83,640 logic cells and uses all 208 block RAMs (runs/release-3.0.md), against 96.8% and 205 for release 2.1. Each engine receiver grew by about 520 logic cells with training in release 1.1, against an estimate of 150, and release 2.1 added the CRC window (335 flip-flops) and the lap walker and age rule (about 1,000 LUT4). A further feature needs logic cells found elsewhere first.
 - **No block RAM is free** (208 of 208). The pipeline copies of the slices' waiting maps took the two free ones and the two of the counter totals, which moved to LUT RAM (runs/device-fill-3.0.md).
 - **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.

@@ -38,7 +38,7 @@ The store with the rollover records (flow/growth.sh, 5190854 against 07bf8ad), a
 | TRELLIS_COMB, packed router | 83,444 (99.8%) | 83,415 (99.7%) |
 | TRELLIS_FF, packed router | 41,601 | 41,666 |
 
-No other unit changed. b389f9d packed into 83,243 cells, so synthesis moves the figure by some 200 cells either way.
+No other unit changed. b389f9d packed into 83,243 cells, so synthesis moves the figure by some 200 cells either way. CI packed 2ac7f53 with its own commit constant into 83,541 cells (99.9%).
 
 | Check | Before | After |
 |---|---|---|
@@ -47,9 +47,15 @@ No other unit changed. b389f9d packed into 83,243 cells, so synthesis moves the 
 | tests/sched/run.sh | 56 passed, 4 failed (listed) | 60 passed, 0 failed |
 | tests/retry/run.sh | 18 passed, 2 failed (listed) | 20 passed, 2 failed (the same listed misses) |
 | tests/retry/fourstate.sh | 6 passed | 6 passed |
-| top retry_drop_wide | 69,964 drops in 2 F6, 0 unaccounted | the same, the first F6 now a rollover record written during the hold |
+| top retry_drop_wide | 70,000 arrivals, 36 delivered, 69,964 drops in 2 F6, 0 unaccounted | the same figures (2ac7f53). By the rule the first F6, of 65,535, is now a rollover record written during the hold |
+| tests/retry/plant.sh | every plant counted as caught, the two listed misses failing on every copy | 15 of 15 caught by a test other than the listed misses or a stopped run (2ac7f53, 24 min 29 s) |
+| CI (make ci) | 900 passed, 6 known (d9cd1de) | 908 passed, 0 failed, 2 known (2ac7f53, 23 min 31 s beside the plant run) |
 
 ```
+figure arrivals 70000
+figure retry_drop_events 2
+figure retry_drop_widest 65535
+figure unaccounted 0
 slow markers: 1049592 offered, 17 delivered, 1049575 in drop markers, 0 not accounted for
 held for 1052576: 1052576 offered, 36 delivered, 1052540 in drop markers, 0 not accounted for
 rollovers after 131,100 drops: 131200 drops in 3 markers, 2 rollover records, 2 named late
@@ -62,4 +68,4 @@ tests/sched/mutate.sh was run for its eight drop and marker plants only (drop_re
 
 - The 1,100,000-number input on the whole router. retry_drop_wide stops at 70,000 arrivals.
 - An SRAM reset or an uncorrectable read of a rollover record (review T19), which the testbenches do not make.
-- The whole of tests/sched/mutate.sh, CI, place and route of the router and hold out of context.
+- The whole of tests/sched/mutate.sh, CI from a clean clone, place and route of the router and hold out of context.
