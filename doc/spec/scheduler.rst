@@ -413,6 +413,9 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
    * - held_990000, held_1000000
      - as held_past_16_bits with 990,000 and 1,000,000 events
      - as held_past_16_bits
+   * - held_1100000
+     - as held_past_16_bits with 1,100,000 events, 19.8 ms without credit and 1,099,964 drops in one overflow
+     - as held_past_16_bits. It fails by the 51,389 drops past the store's count of 2^20 - 1 and is a listed miss for them
    * - held_slow_markers
      - a queue without credit (limit 16, backlog limit 1) takes 800,000 events at 55.6 / 90 per cycle. The DPU then takes one event a millisecond (90,000 cycles) while 249,592 more events arrive at the same rate, so the overflow has 1,000 drops past 2^20 - 1
      - at least two markers of 65,535 leave while the events arrive, backlog 0 after the last marker, a close marker of the queue leaves, back to direct. It fails by the 1,000 drops that no marker counts and is a listed miss for them

@@ -947,6 +947,15 @@ static void test_held_1000000(Bench &b) {
   check_direct_again(b, q);
 }
 
+// 1,100,000 events at 55.6 M/s, so the queue goes 19.8 ms without credit and
+// its overflow has 1,099,964 drops, more than a 20-bit count holds.
+static void test_held_1100000(Bench &b) {
+  start(b);
+  int q = queue_of(159);
+  held_backlog_round(b, q, 1100000, 55.6 / 90.0);
+  check_direct_again(b, q);
+}
+
 // The 16 direct and 20 stored events and then exactly 2^20 - 1 drops, all of
 // which the store counts.
 static void test_held_to_store_limit(Bench &b) {
@@ -1627,6 +1636,7 @@ int main(int argc, char **argv) {
       {"held_past_cap", test_held_past_cap},
       {"held_990000", test_held_990000},
       {"held_1000000", test_held_1000000},
+      {"held_1100000", test_held_1100000},
       {"held_slow_markers", test_held_slow_markers},
       {"overflow_together", test_overflow_together},
       {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
