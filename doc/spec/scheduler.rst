@@ -355,7 +355,7 @@ Parameters
 Verification
 ------------
 
-The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model stops the drop count at 2^20 - 1 and returns a count above 65,535 in markers of 65,535 with weight 0, dropping on until the last marker, which has weight 1. It can be given a limit on the entries it holds, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model keeps each 65,535 drops of an overflow as a drop record of weight 0 in the queue's list, stored at the drop that finds the count at 65,535 or more, and that drop starts the count again. When the model has no room for the record the count grows on, up to 2^20 - 1, and a count above 65,535 at the head leaves in markers of 65,535 with weight 0. The queue drops on until the last marker, which has weight 1. It can be given a limit on the entries it holds, records included, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers and the drop it names, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
 
 run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level). It counts a listed miss (tests/known_misses.txt) as a failure, but only other failures set its exit status, so a planted fault is caught only by a test that passes on the tree.
 
@@ -409,16 +409,19 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - both drop markers leave, backlog 0, the sent count equals the events at the DPU
    * - held_past_cap
      - as held_past_16_bits with 2^20 + 4,000 events at one per cycle
-     - as held_past_16_bits. It fails by the 3,965 drops past the store's count of 2^20 - 1 and is a listed miss for them
+     - as held_past_16_bits
    * - held_990000, held_1000000
      - as held_past_16_bits with 990,000 and 1,000,000 events
      - as held_past_16_bits
    * - held_1100000
      - as held_past_16_bits with 1,100,000 events, 19.8 ms without credit and 1,099,964 drops in one overflow
-     - as held_past_16_bits. It fails by the 51,389 drops past the store's count of 2^20 - 1 and is a listed miss for them
+     - as held_past_16_bits. A store model whose count stops at 2^20 - 1 fails it by 51,389 events
    * - held_slow_markers
      - a queue without credit (limit 16, backlog limit 1) takes 800,000 events at 55.6 / 90 per cycle. The DPU then takes one event a millisecond (90,000 cycles) while 249,592 more events arrive at the same rate, so the overflow has 1,000 drops past 2^20 - 1
-     - at least two markers of 65,535 leave while the events arrive, backlog 0 after the last marker, a close marker of the queue leaves, back to direct. It fails by the 1,000 drops that no marker counts and is a listed miss for them
+     - at least two drop records leave while the events arrive, every event accounted for, backlog 0 after the last marker, a close marker of the queue leaves, back to direct
+   * - held_store_full
+     - a store model with room for 40 entries, 39 of them taken by a queue without credit. A second queue stores one event and drops 139,999, then the first queue gets credit and 10 more drops follow. A third queue later does the same with 69,999 drops and is given credit while the store is still full
+     - no drop record while the store is full, two records at the first two drops after it has room, the third queue's count leaves from the head in two markers, every event accounted for, both queues back to direct
    * - held_to_cap_then_traffic
      - 2^20 - 2^16 - 4,001 events to a queue without credit, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
      - backlog 0 at the end and every event accounted for

@@ -1073,7 +1073,7 @@ Where the close marker goes first class, host_race and held_count fail as well, 
 Retry accounting
 ----------------
 
-The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The figures are those of both builds.
+The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The store model of this tree keeps every 65,535 drops of an overflow as a drop record in the list (Retry store, Overflow), and the last column also gives the cases past 2^20 - 1 drops with the earlier model, whose count stopped there. The figures are those of both builds.
 
 .. list-table::
    :header-rows: 1
@@ -1092,10 +1092,13 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
      - passes
    * - held_past_cap
      - fails, 69,521 events not accounted for
-     - fails, 3,965 drops past 2^20 - 1 not counted (listed miss)
+     - passes. The earlier model fails it by 3,965 drops past 2^20 - 1
+   * - held_1100000
+     - not run
+     - passes. The earlier model fails it by 51,389 drops past 2^20 - 1
    * - held_slow_markers
      - fails, 1,000 drops not counted, backlog 1,000 left, the close marker never leaves
-     - fails, 1,000 drops past 2^20 - 1 not counted (listed miss), backlog 0, the close marker leaves
+     - passes, backlog 0, the close marker leaves. The earlier model fails it by 1,000 drops past 2^20 - 1
    * - overflow_together
      - passes (that RTL has no drop returns)
      - passes, replays and drop returns take 99.8% of the return lane, and at the link rate the replaying queue keeps 0.247 replays a cycle against 0.246 alone

@@ -62,9 +62,12 @@ struct Item {
 
 struct StoreEntry {
   Event ev;
-  bool marker;
+  bool marker;         // the last drop marker of the open overflow
+  bool record;         // a drop record of 65,535 stored in the list
   uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
   uint32_t reported;   // drops in the markers of 65,535 already returned
+  size_t first;        // item of the first drop counted
+  size_t named;        // item whose flow and sequence number the marker carries
 };
 
 static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
@@ -97,8 +100,8 @@ struct Bench {
   size_t next_item[1024] = {};
   std::map<uint32_t, size_t> item_of[1024];   // seq -> item
   uint64_t delivered[1024] = {};
-  uint64_t events_out[1024] = {}, drop_weight[1024] = {};
-  std::deque<bool> marker_continues[1024];    // per drop marker popped, whether it goes on an earlier one
+  uint64_t events_out[1024] = {}, drop_weight[1024] = {}, drop_markers[1024] = {};
+  std::deque<std::pair<size_t, size_t>> marker_items[1024];   // first and named item of each drop marker popped
   uint64_t direct_seen = 0, retry_seen = 0;
   std::vector<Marker> markers[1024];          // close markers accepted, not yet out
   uint64_t markers_in = 0, markers_out = 0;
@@ -141,7 +144,7 @@ struct Bench {
   size_t answer = 0;              // response presented this cycle
   int store_latency = 1;
   double push_ready_rate = 1.0;
-  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0;
+  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0, records = 0;
 
   // pop order record
   std::vector<int> pop_order;
@@ -192,8 +195,8 @@ struct Bench {
       item_of[q].clear();
       next_item[q] = 0;
       delivered[q] = offered[q] = worst_wait[q] = 0;
-      events_out[q] = drop_weight[q] = 0;
-      marker_continues[q].clear();
+      events_out[q] = drop_weight[q] = drop_markers[q] = 0;
+      marker_items[q].clear();
       received[q] = consumed[q] = reported[q] = 0;
       limit[q] = 0;
       held[q] = lose_next[q] = false;
@@ -213,7 +216,7 @@ struct Bench {
     consume_line.clear();
     responses.clear();
     pop_order.clear();
-    direct_seen = retry_seen = voids = pops = pushes = drops = 0;
+    direct_seen = retry_seen = voids = pops = pushes = drops = records = 0;
     markers_in = markers_out = 0;
     stored = 0;
     store_room = SIZE_MAX;
@@ -284,6 +287,43 @@ struct Bench {
     dut->out_ready = out_tokens >= 1.0;
   }
 
+  // A drop that finds 65,535 or more drops of its overflow not yet in a marker
+  // stores a drop record of 65,535 ahead of the last marker, if the store has
+  // room, and the marker starts again from this drop. Without room the count
+  // grows on and the record is tried again at the next drop.
+  void count_drop(const Event &e, size_t index) {
+    auto &list = store[e.queue];
+    StoreEntry &last = list.back();
+    uint32_t left = last.count - last.reported;
+    if (left < 0xFFFF || stored >= store_room) {
+      if (last.count < DROP_COUNT_MAX) last.count++;
+      return;
+    }
+    StoreEntry record = last;
+    record.marker = false;
+    record.record = true;
+    record.count = 0xFFFF;
+    record.reported = 0;
+    record.first = last.first + last.reported;
+    record.ev.data = 0xFFFF;
+    last.first = record.first + 0xFFFF;
+    last.count = left - 0xFFFF + 1;
+    last.reported = 0;
+    last.named = index;
+    last.ev.flow = e.flow;
+    last.ev.seq = e.seq;
+    list.insert(list.end() - 1, record);
+    stored++;
+    records++;
+  }
+
+  // entries that hold a backlog entry in the scheduler, which drop records do not
+  size_t backlog_entries(int q) const {
+    size_t n = 0;
+    for (const StoreEntry &en : store[q]) n += !en.record;
+    return n;
+  }
+
   // sample handshakes before the clock edge
   void sample() {
     bool in_reset = dut->rst;
@@ -321,8 +361,10 @@ struct Bench {
       if (e.queue == trace) printf("    %lu push seq %d drop %d\n", (unsigned long)cycle, e.seq, drop);
       if (e.code == CODE_CLOSE_MARKER) fail("close marker q%d seq%d pushed to the store", e.queue, e.seq);
       auto f = item_of[e.queue].find(e.seq);
+      size_t index = SIZE_MAX;
       if (f == item_of[e.queue].end()) fail("push of unknown event q%d seq%d", e.queue, e.seq);
       else {
+        index = f->second;
         Item &it = items[e.queue][f->second];
         if (it.pushed) fail("event pushed twice q%d seq%d", e.queue, e.seq);
         it.pushed = true;
@@ -332,11 +374,10 @@ struct Bench {
         drops++;
         overflow_drops[e.queue]++;
         if (overflow[e.queue]) {
-          uint32_t &count = store[e.queue].back().count;
-          if (count < DROP_COUNT_MAX) count++;
+          count_drop(e, index);
           drop_returns.push_back({cycle + drop_return_delay, e.queue});
         } else {
-          StoreEntry m{e, true, 1, 0};
+          StoreEntry m{e, true, false, 1, 0, index, index};
           m.ev.code = CODE_RETRY_DROP;
           m.ev.data = 1;
           store[e.queue].push_back(m);
@@ -344,7 +385,7 @@ struct Bench {
           overflow[e.queue] = true;
         }
       } else {
-        store[e.queue].push_back(StoreEntry{e, false, 1, 0});
+        store[e.queue].push_back(StoreEntry{e, false, false, 1, 0, index, index});
         stored++;
       }
     }
@@ -369,7 +410,7 @@ struct Bench {
         // Only the last marker returns a backlog entry, that of the first drop.
         uint32_t left = en.count - en.reported;
         uint16_t count = left > 0xFFFF ? 0xFFFF : left;
-        marker_continues[q].push_back(en.reported != 0);
+        marker_items[q].push_back({en.first + en.reported, en.named});
         r.ev = en.ev;
         r.ev.data = count;
         r.weight = left <= 0xFFFF;
@@ -381,8 +422,10 @@ struct Bench {
           stored--;
         }
       } else {
-        r.ev = store[q].front().ev;
-        r.weight = 1;
+        const StoreEntry &en = store[q].front();
+        r.ev = en.ev;
+        r.weight = !en.record;
+        if (en.record) marker_items[q].push_back({en.first, en.named});
         store[q].pop_front();
         stored--;
       }
@@ -448,15 +491,17 @@ struct Bench {
     }
     if (e.code == CODE_RETRY_DROP) {
       int k = e.data;
-      bool continues = false;
-      if (marker_continues[q].empty()) fail("drop marker q%d seq%d was never popped", q, e.seq);
-      else {
-        continues = marker_continues[q].front();
-        marker_continues[q].pop_front();
-      }
       drop_weight[q] += k;
-      if (!continues && (n >= list.size() || list[n].ev.flow != e.flow || list[n].ev.seq != e.seq))
-        fail("drop marker q%d seq%d does not match its first drop", q, e.seq);
+      drop_markers[q]++;
+      if (marker_items[q].empty()) fail("drop marker q%d seq%d was never popped", q, e.seq);
+      else {
+        size_t first = marker_items[q].front().first, named = marker_items[q].front().second;
+        marker_items[q].pop_front();
+        if (first != n) fail("drop marker q%d seq%d counts from item %zu, expected %zu", q, e.seq, n, first);
+        if (named >= list.size() || !list[named].dropped || list[named].ev.flow != e.flow ||
+            list[named].ev.seq != e.seq)
+          fail("drop marker q%d seq%d does not name its drop", q, e.seq);
+      }
       for (int i = 0; i < k; i++) {
         if (n >= list.size() || !list[n].dropped) { fail("drop marker q%d covers %d, not all dropped", q, k); return; }
         n++;
@@ -875,8 +920,8 @@ static void held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
   feed(b, q, events, rate);
   b.run(100);
   uint64_t r = b.config(q, false, 0, 0, 0);
-  if (b.backlog_of(r) != b.store[q].size())
-    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), b.store[q].size() - 1);
+  if (b.backlog_of(r) != b.backlog_entries(q))
+    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), b.backlog_entries(q) - 1);
   b.held[q] = false;
   std::string label = "held for " + std::to_string(events);
   account(b, q, label.c_str());
@@ -966,8 +1011,8 @@ static void test_held_to_store_limit(Bench &b) {
   check_direct_again(b, q);
 }
 
-// 3,965 drops past the store's count of 2^20 - 1 are in no drop marker. The
-// backlog must still return to zero.
+// The overflow has 3,965 drops more than a 20-bit count holds, and the drop
+// records of 65,535 must count them all.
 static void test_held_past_cap(Bench &b) {
   start(b);
   int q = queue_of(151);
@@ -976,11 +1021,10 @@ static void test_held_past_cap(Bench &b) {
 }
 
 // A held queue overflows, and then the DPU returns one credit a millisecond
-// while the queue's events keep arriving at 55.6 M/s, so its markers of
-// 65,535 return while the overflow goes on. The overflow passes the store's
-// count of 2^20 - 1 by 1,000 drops, which no marker counts. The backlog must
-// still return to zero, so a close marker of the queue leaves and the queue
-// goes direct again.
+// while the queue's events keep arriving at 55.6 M/s, so its drop records of
+// 65,535 leave while the overflow goes on. The overflow has 1,000 drops more
+// than 2^20 - 1. The backlog must return to zero, so a close marker of the
+// queue leaves and the queue goes direct again.
 static void test_held_slow_markers(Bench &b) {
   start(b);
   int q = queue_of(153);
@@ -1008,6 +1052,56 @@ static void test_held_slow_markers(Bench &b) {
   b.drain(2000);
   if (b.markers_out != 1) b.fail("the close marker of q%d did not leave", q);
   check_direct_again(b, q);
+}
+
+// The store holds 40 entries and a queue without credit takes 39 of them. A
+// second queue overflows in the full store, so no drop record can be stored
+// and its count passes 65,535. Once the first queue has replayed, the next
+// drops store the records that are due, one a drop. A third queue then
+// overflows in the full store and is given credit while the store stays
+// full, so its count leaves from the head in markers of 65,535.
+static void test_held_store_full(Bench &b) {
+  start(b);
+  int filler = queue_of(174), deferred = queue_of(175), split = queue_of(176);
+  b.store_room = 40;
+  b.config(filler, true, 0, 0, 1000);
+  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
+  while (!b.source[1].empty()) b.tick();
+
+  // records deferred while the store is full
+  b.config(deferred, true, 0, 0, 1000);
+  feed(b, deferred, 140000, 1.0);
+  b.run(100);
+  uint32_t count = b.store[deferred].back().count;
+  if (b.records || count <= 0xFFFF) b.fail("%lu drop records in a full store, count %u", (unsigned long)b.records, count);
+  b.config(filler, true, 64, 0, 1000);
+  for (int i = 0; i < 4000 && b.stored > 2; i++) b.tick();
+  feed(b, deferred, 140010, 1.0);
+  b.run(100);
+  printf("  store full: count %u without room, %lu drop records stored once the store had room\n", count,
+         (unsigned long)b.records);
+  if (b.records != 2) b.fail("%lu drop records stored once the store had room, expected 2", (unsigned long)b.records);
+  b.config(deferred, true, 64, 0, 1000);
+  account(b, deferred, "deferred records");
+  check_direct_again(b, deferred);
+
+  // markers of 65,535 from the head
+  b.config(filler, true, 0, 0, 1000);
+  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
+  while (!b.source[1].empty()) b.tick();
+  b.run(100);
+  uint64_t records = b.records;
+  b.config(split, true, 0, 0, 1000);
+  feed(b, split, 70000, 1.0);
+  b.run(100);
+  b.config(split, true, 64, 0, 1000);
+  account(b, split, "split at the head");
+  printf("  store full: %lu drop markers of the split queue\n", (unsigned long)b.drop_markers[split]);
+  if (b.records != records || b.drop_markers[split] != 2)
+    b.fail("%lu drop records and %lu markers for the split queue, expected 0 and 2",
+           (unsigned long)(b.records - records), (unsigned long)b.drop_markers[split]);
+  b.config(filler, true, 64, 0, 1000);
+  check_direct_again(b, split);
 }
 
 // Twelve held queues overflow together with their events interleaved, so
@@ -1638,6 +1732,7 @@ int main(int argc, char **argv) {
       {"held_1000000", test_held_1000000},
       {"held_1100000", test_held_1100000},
       {"held_slow_markers", test_held_slow_markers},
+      {"held_store_full", test_held_store_full},
       {"overflow_together", test_overflow_together},
       {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
       {"hot_queue_recovery", test_hot_recovery},
