@@ -605,6 +605,8 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
    * - overflow split into markers of 65,535
      - 131,102 or 131,103 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers
+   * - drop_records_1100000
+     - 10 stored events and then 1,099,990 pushes with push_drop in one overflow, popped afterwards. The answers must be the stored events in order, 16 drop records of 65,535 with weight 0 and one last marker of 51,430 with weight 1, each marker naming the drop it counts from, adding up to every push. cnt_drop pulses for every drop and drop_return for every drop but the first, and 20 later pushes are stored and answered
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

@@ -68,6 +68,7 @@ module tb_retry;
   int n_drops, n_drop_returns;
   int seq_next [1024];
   int trace_q = -1;
+  int rollover_queue = -1;       // queue whose answers go to check_rollover_output
   longint uid;
 
   function automatic void clear_model();
@@ -110,6 +111,10 @@ module tb_retry;
     q = int'(e.queue);
     pops_out++;
     if (q == trace_q) $display("%0t out port %0d %h w %0d", $time, port, e, w);
+    if (q == rollover_queue) begin
+      check_rollover_output(port, e, w);
+      return;
+    end
     if (q % 3 != port) fail($sformatf("queue %0d answered on port %0d", q, port));
     inflight[q]--;
     if (int'(w) > backlog[q]) fail($sformatf("queue %0d weight %0d above backlog %0d", q, w, backlog[q]));
@@ -634,6 +639,141 @@ module tb_retry;
       drain(4000);
     end
     finish_test("overflow split into markers of 65,535");
+  endtask
+
+  // DROP RECORDS PAST 2^20 DROPS
+  // One queue stores a few events and then drops the rest of 1,100,000 pushes in one overflow.
+  // Every 65,535 drops become a drop record in the queue's list, so the answers are the stored
+  // events, the records in order with weight 0 and one last marker of weight 1.
+  localparam int ROLLOVER_QUEUE = 80, ROLLOVER_STORED = 10, ROLLOVER_PUSHES = 1100000;
+  int rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_empty;
+  int rollover_first_seq;      // seq of the first marker of the open overflow, -1 before it
+  int rollover_drops, rollover_returns;
+
+  always @(posedge clk)
+    if (!rst && rollover_queue >= 0) begin
+      if (cnt_drop) rollover_drops++;
+      if (drop_return[rollover_queue % 3] && int'(drop_queue) == rollover_queue) rollover_returns++;
+    end
+
+  // A marker must name the drop it counts from, which follows what the markers before it counted.
+  task automatic check_rollover_output(input int port, input event_t e, input logic [15:0] w);
+    int q;
+    q = int'(e.queue);
+    if (q % 3 != port) fail($sformatf("queue %0d answered on port %0d", q, port));
+    inflight[q]--;
+    if (int'(w) > backlog[q]) fail($sformatf("queue %0d weight %0d above backlog %0d", q, w, backlog[q]));
+    backlog[q] -= int'(w);
+
+    if (e.code == CODE_RETRY_DROP) begin
+      n_drop_markers++;
+      drop_weight += int'(e.data);
+      if (budget[q] >= ref_fifo[q].size())
+        fail($sformatf("queue %0d drop marker of %0d with no drop left to count", q, e.data), "marker_seq");
+      else if (e.flow != ref_fifo[q][budget[q]].flow || e.seq != ref_fifo[q][budget[q]].seq)
+        fail($sformatf("queue %0d drop marker %0d names seq %0d, its first drop is seq %0d", q,
+                       rollover_records + rollover_last, e.seq, ref_fifo[q][budget[q]].seq), "marker_seq");
+      if (rollover_first_seq < 0) rollover_first_seq = int'(e.seq);
+      if (w == 0) begin
+        rollover_records++;
+        if (e.data != 16'hFFFF) fail($sformatf("queue %0d drop record of %0d with weight 0", q, e.data), "records");
+        if (rollover_last != 0) fail($sformatf("queue %0d drop record after the last marker", q), "records");
+      end else if (w == 1) begin
+        rollover_last++;
+        rollover_last_data = int'(e.data);
+        final_drops[q].push_back(rollover_first_seq);
+        rollover_first_seq = -1;
+      end else begin
+        fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
+      end
+      budget[q] += int'(e.data);
+      return;
+    end
+
+    if (w == 0) begin
+      rollover_empty++;
+      if (e.code != CODE_RETRY_LOST || e.data != 0) fail($sformatf("queue %0d answer %h with weight 0", q, e));
+      return;
+    end
+    if (w != 1 || budget[q] >= ref_fifo[q].size() || e != ref_fifo[q][budget[q]]) begin
+      fail($sformatf("queue %0d answer %h weight %0d, expected %h after %0d counted drops", q, e, w,
+                     budget[q] < ref_fifo[q].size() ? ref_fifo[q][budget[q]] : 64'h0, budget[q]), "order");
+      return;
+    end
+    rollover_events++;
+    repeat (budget[q] + 1) void'(ref_fifo[q].pop_front());
+    budget[q] = 0;
+  endtask
+
+  task automatic drain_rollover_queue();
+    int n;
+    pop_queues = '{ROLLOVER_QUEUE};
+    n = 0;
+    while ((backlog[ROLLOVER_QUEUE] != 0 || inflight[ROLLOVER_QUEUE] != 0) && n < 20000) begin
+      @(posedge clk);
+      n++;
+    end
+    wait_cycles(40);
+    pop_queues.delete();
+    if (backlog[ROLLOVER_QUEUE] != 0 || inflight[ROLLOVER_QUEUE] != 0)
+      fail($sformatf("queue %0d backlog %0d in flight %0d after its drain", ROLLOVER_QUEUE,
+                     backlog[ROLLOVER_QUEUE], inflight[ROLLOVER_QUEUE]), "backlog");
+  endtask
+
+  task automatic test_drop_records();
+    int drops, records, missing, drops_before;
+    core_reset();
+    rollover_queue = ROLLOVER_QUEUE;
+    rollover_events = 0; rollover_records = 0; rollover_last = 0; rollover_last_data = 0; rollover_empty = 0;
+    rollover_first_seq = -1;
+    rollover_drops = 0; rollover_returns = 0;
+
+    push_queues = '{ROLLOVER_QUEUE};
+    push_percent = 100;
+    while (pushes < ROLLOVER_STORED) @(posedge clk);
+    drop_mode = 1;
+    dropping_queue = ROLLOVER_QUEUE;
+    while (pushes < ROLLOVER_PUSHES) @(posedge clk);
+    idle_traffic();
+    drop_mode = 0;
+    wait_cycles(20);
+    drain_rollover_queue();
+
+    drops = pushes - ROLLOVER_STORED;
+    records = (drops - 1) / 65535;
+    missing = pushes - rollover_events - budget[ROLLOVER_QUEUE];
+    $display("  %0d pushes: %0d stored, %0d drop records and %0d last marker of %0d, %0d drop returns, %0d empty answers",
+             pushes, rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_returns,
+             rollover_empty);
+    if (rollover_events != ROLLOVER_STORED)
+      fail($sformatf("%0d stored events answered, expected %0d", rollover_events, ROLLOVER_STORED), "order");
+    if (rollover_records != records || rollover_last != 1)
+      fail($sformatf("%0d drop records and %0d last markers, expected %0d and 1", rollover_records, rollover_last,
+                     records), "records");
+    if (missing > 0)
+      fail($sformatf("%0d of %0d pushes neither answered nor counted", missing, pushes),
+           $sformatf("unaccounted=%0d", missing));
+    else if (missing < 0)
+      fail($sformatf("%0d drops counted twice", -missing), "overcounted");
+    if (rollover_drops != drops || rollover_returns != drops - 1)
+      fail($sformatf("%0d drops, %0d drop pulses and %0d drop returns", drops, rollover_drops, rollover_returns),
+           "drop_return");
+
+    // the flag is clear, so new pushes are stored and come back as they are
+    drops_before = rollover_drops;
+    ref_fifo[ROLLOVER_QUEUE].delete();
+    budget[ROLLOVER_QUEUE] = 0;
+    push_queues = '{ROLLOVER_QUEUE};
+    push_percent = 100;
+    while (pushes < ROLLOVER_PUSHES + 20) @(posedge clk);
+    idle_traffic();
+    wait_cycles(20);
+    drain_rollover_queue();
+    if (rollover_drops != drops_before || rollover_events != ROLLOVER_STORED + 20)
+      fail($sformatf("after the last marker %0d drops and %0d of 20 events answered", rollover_drops - drops_before,
+                     rollover_events - ROLLOVER_STORED), "flag");
+    rollover_queue = -1;
+    finish_test("drop_records_1100000");
   endtask
 
   task automatic test_ecc();
@@ -1320,7 +1460,7 @@ module tb_retry;
   endtask
 
   initial begin
-    #20ms;
+    #40ms;
     $display("watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -1342,6 +1482,7 @@ module tb_retry;
     test_tiers();
     test_overflow();
     test_split_marker();
+    test_drop_records();
     test_ecc();
     test_sram_reset();
     test_core_reset();
