@@ -153,7 +153,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit testbench now models the store with drop records of 65,535 in the queue's list, by which the store is to count such overflows, so its cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) account for every event against the scheduler RTL. With the earlier model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case drop_records_1100000 pushes 1,100,000 events into one overflow of the store itself. It is a listed miss, with 51,415 pushes counted by no marker and every marker after the first naming the overflow's first drop. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
+- **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit testbench now models the store with drop records of 65,535 in the queue's list, by which the store is to count such overflows, so its cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) account for every event against the scheduler RTL. With the earlier model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case drop_records_1100000 pushes 1,100,000 events into one overflow of the store itself. The store with rollover records answers them with 10 stored events, 16 drop records and a last marker of 51,430, and the store before them left 51,415 pushes counted by no marker. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A router event can be passed by a later event of its flow.** Only a flow's second-class completions make it pending, so a completion that arrives behind nothing but a second-class router event of its flow goes first class and leaves ahead of it (in_order_behind_event: 683 ns). A consumer places a router event by its sequence field (doc/interface.rst, Router events). The reference checker accepts exactly that pass and no other.
