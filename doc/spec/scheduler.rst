@@ -355,7 +355,7 @@ Parameters
 Verification
 ------------
 
-The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model keeps each 65,535 drops of an overflow as a drop record of weight 0 in the queue's list, stored at the drop that finds the count at 65,535 or more, and that drop starts the count again. When the model has no room for the record the count grows on, up to 2^20 - 1, and a count above 65,535 at the head leaves in markers of 65,535 with weight 0. The queue drops on until the last marker, which has weight 1. It can be given a limit on the entries it holds, records included, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers and the drop it names, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model keeps each 65,535 drops of an overflow as a drop record of weight 0 in the queue's list, stored at the drop that finds the count at 65,535 or more, and that drop starts the count again. When the model has no room for the record, or once markers of 65,535 have begun to leave from the head, the count grows on, up to 2^20 - 1. A count above 65,535 at the head leaves in such markers with weight 0. The queue drops on until the last marker, which has weight 1. It can be given a limit on the entries it holds, records included, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers and the drop it names, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
 
 run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level). It counts a listed miss (tests/known_misses.txt) as a failure, but only other failures set its exit status, so a planted fault is caught only by a test that passes on the tree.
 

@@ -287,15 +287,15 @@ struct Bench {
     dut->out_ready = out_tokens >= 1.0;
   }
 
-  // A drop that finds 65,535 or more drops of its overflow not yet in a marker
-  // stores a drop record of 65,535 ahead of the last marker, if the store has
-  // room, and the marker starts again from this drop. Without room the count
-  // grows on and the record is tried again at the next drop.
+  // A drop that finds 65,535 or more drops of its overflow stores a drop record
+  // of 65,535 ahead of the last marker, if the store has room, and the marker
+  // starts again from this drop. Without room the count grows on and the
+  // record is tried again at the next drop. Once markers of 65,535 have begun
+  // to leave from the head, no record is stored, as in the store.
   void count_drop(const Event &e, size_t index) {
     auto &list = store[e.queue];
     StoreEntry &last = list.back();
-    uint32_t left = last.count - last.reported;
-    if (left < 0xFFFF || stored >= store_room) {
+    if (last.count < 0xFFFF || last.reported || stored >= store_room) {
       if (last.count < DROP_COUNT_MAX) last.count++;
       return;
     }
@@ -304,11 +304,9 @@ struct Bench {
     record.record = true;
     record.count = 0xFFFF;
     record.reported = 0;
-    record.first = last.first + last.reported;
     record.ev.data = 0xFFFF;
     last.first = record.first + 0xFFFF;
-    last.count = left - 0xFFFF + 1;
-    last.reported = 0;
+    last.count = last.count - 0xFFFF + 1;
     last.named = index;
     last.ev.flow = e.flow;
     last.ev.seq = e.seq;
