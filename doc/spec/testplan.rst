@@ -1073,7 +1073,7 @@ Where the close marker goes first class, host_race and held_count fail as well, 
 Retry accounting
 ----------------
 
-The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The store model of this tree keeps every 65,535 drops of an overflow as a drop record in the list (Retry store, Overflow), and the last column also gives the cases past 2^20 - 1 drops with the earlier model, whose count stopped there. The figures are those of both builds.
+The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The store model of this tree keeps every 65,535 drops of an overflow as a rollover record in the list (Retry store, Overflow), and the last column also gives the cases past 2^20 - 1 drops with the earlier model, whose count stopped there. The figures are those of both builds.
 
 .. list-table::
    :header-rows: 1

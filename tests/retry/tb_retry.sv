@@ -381,7 +381,8 @@ module tb_retry;
       if (dut.pop_4.valid && dut.pop_4.queue == dut.push_2.ev.queue) roll_beside_pop++;
       if (dut.push_empty) roll_activations++;
     end
-    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_due && !dut.push_d_known) roll_waited++;
+    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_t.dcount >= 20'd65535 && !dut.push_hb.split
+        && !dut.push_roll_ready) roll_waited++;
   end
 
   int bus_words, write_words;
@@ -711,6 +712,14 @@ module tb_retry;
     wait_cycles(10);
   endtask
 
+  // drops pushed one at a time, gap cycles apart, so each decision reads its records from the RAM
+  task automatic spaced_drops(input int q, input int n, input int gap);
+    for (int i = 0; i < n; i++) begin
+      drop_pushes(q, 1);
+      wait_cycles(gap);
+    end
+  endtask
+
   // With the store full no rollover record can be written, so one overflow of more than
   // 2 x 65,535 drops leaves at drain in markers of 65,535 and a remainder. The first count sits
   // where the low five bits of the remainder carry (131,102 drops, two markers returned), then
@@ -801,9 +810,9 @@ module tb_retry;
     finish_test("overflow split into markers of 65,535");
   endtask
 
-  // DROP RECORDS PAST 2^20 DROPS
+  // ROLLOVER RECORDS PAST 2^20 DROPS
   // One queue stores a few events and then drops the rest of 1,100,000 pushes in one overflow.
-  // Every 65,535 drops become a drop record in the queue's list, so the answers are the stored
+  // Every 65,535 drops become a rollover record in the queue's list, so the answers are the stored
   // events, the records in order with weight 0 and one last marker of weight 1.
   localparam int ROLLOVER_QUEUE = 80, ROLLOVER_STORED = 10, ROLLOVER_PUSHES = 1100000;
   int rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_empty;
@@ -836,8 +845,8 @@ module tb_retry;
       if (rollover_first_seq < 0) rollover_first_seq = int'(e.seq);
       if (w == 0) begin
         rollover_records++;
-        if (e.data != 16'hFFFF) fail($sformatf("queue %0d drop record of %0d with weight 0", q, e.data), "records");
-        if (rollover_last != 0) fail($sformatf("queue %0d drop record after the last marker", q), "records");
+        if (e.data != 16'hFFFF) fail($sformatf("queue %0d rollover record of %0d with weight 0", q, e.data), "records");
+        if (rollover_last != 0) fail($sformatf("queue %0d rollover record after the last marker", q), "records");
       end else if (w == 1) begin
         rollover_last++;
         rollover_last_data = int'(e.data);
@@ -880,7 +889,7 @@ module tb_retry;
                      backlog[ROLLOVER_QUEUE], inflight[ROLLOVER_QUEUE]), "backlog");
   endtask
 
-  task automatic test_drop_records();
+  task automatic test_rollover_1100000();
     int drops, records, missing, drops_before;
     core_reset();
     rollover_queue = ROLLOVER_QUEUE;
@@ -902,13 +911,13 @@ module tb_retry;
     drops = pushes - ROLLOVER_STORED;
     records = (drops - 1) / 65535;
     missing = pushes - rollover_events - budget[ROLLOVER_QUEUE];
-    $display("  %0d pushes: %0d stored, %0d drop records and %0d last marker of %0d, %0d drop returns, %0d empty answers",
+    $display("  %0d pushes: %0d stored, %0d rollover records and %0d last marker of %0d, %0d drop returns, %0d empty answers",
              pushes, rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_returns,
              rollover_empty);
     if (rollover_events != ROLLOVER_STORED)
       fail($sformatf("%0d stored events answered, expected %0d", rollover_events, ROLLOVER_STORED), "order");
     if (rollover_records != records || rollover_last != 1)
-      fail($sformatf("%0d drop records and %0d last markers, expected %0d and 1", rollover_records, rollover_last,
+      fail($sformatf("%0d rollover records and %0d last markers, expected %0d and 1", rollover_records, rollover_last,
                      records), "records");
     if (missing > 0)
       fail($sformatf("%0d of %0d pushes neither answered nor counted", missing, pushes),
@@ -933,13 +942,14 @@ module tb_retry;
       fail($sformatf("after the last marker %0d drops and %0d of 20 events answered", rollover_drops - drops_before,
                      rollover_events - ROLLOVER_STORED), "flag");
     rollover_queue = -1;
-    finish_test("drop_records_1100000");
+    finish_test("rollover_1100000");
   endtask
 
   // A queue with 40 stored events overflows for 2 x 65,535 + 500 drops while it is not popped,
   // so two rollover records follow its events, and the last marker counts the remainder. The
-  // pool is full, so they lie in the SRAM. Then the queue overflows again behind 40 events in
-  // the pool, and pops run while its rollover record is written.
+  // pool is full, so they lie in the SRAM. The drops around the first rollover come some 20
+  // cycles apart, so the drop that finds 65,535 reads its count from the RAM. Then the queue overflows
+  // again behind 40 events in the pool, and pops run while its rollover record is written.
   task automatic test_rollover();
     localparam int A = 60;
     int p0, n;
@@ -947,7 +957,9 @@ module tb_retry;
     fill_pool();
     push_backlog(A, 40);
     p0 = pushes;
-    drop_pushes(A, 2 * 65535 + 500);
+    drop_pushes(A, 65535 - 3);
+    spaced_drops(A, 6, 8);
+    drop_pushes(A, 65535 + 500 - 3);
     if (n_rollovers != 2) fail($sformatf("%0d rollover records, expected 2", n_rollovers));
     pop_queues = '{A};
     for (n = 0; (backlog[A] != 0 || inflight[A] != 0) && n < 4000; n++) @(posedge clk);
@@ -1743,7 +1755,7 @@ module tb_retry;
     test_tiers();
     test_overflow();
     test_split_marker();
-    test_drop_records();
+    test_rollover_1100000();
     test_rollover();
     test_rollover_drained();
     test_ecc();

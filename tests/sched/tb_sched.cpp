@@ -63,7 +63,7 @@ struct Item {
 struct StoreEntry {
   Event ev;
   bool marker;         // the last drop marker of the open overflow
-  bool record;         // a drop record of 65,535 stored in the list
+  bool record;         // a rollover record of 65,535 stored in the list
   uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
   uint32_t reported;   // drops in the markers of 65,535 already returned
   size_t first;        // item of the first drop counted
@@ -287,7 +287,7 @@ struct Bench {
     dut->out_ready = out_tokens >= 1.0;
   }
 
-  // A drop that finds 65,535 or more drops of its overflow stores a drop record
+  // A drop that finds 65,535 or more drops of its overflow stores a rollover record
   // of 65,535 ahead of the last marker, if the store has room, and the marker
   // starts again from this drop. Without room the count grows on and the
   // record is tried again at the next drop. Once markers of 65,535 have begun
@@ -315,7 +315,7 @@ struct Bench {
     records++;
   }
 
-  // entries that hold a backlog entry in the scheduler, which drop records do not
+  // entries that hold a backlog entry in the scheduler, which rollover records do not
   size_t backlog_entries(int q) const {
     size_t n = 0;
     for (const StoreEntry &en : store[q]) n += !en.record;
@@ -1019,7 +1019,7 @@ static void test_held_past_cap(Bench &b) {
 }
 
 // A held queue overflows, and then the DPU returns one credit a millisecond
-// while the queue's events keep arriving at 55.6 M/s, so its drop records of
+// while the queue's events keep arriving at 55.6 M/s, so its rollover records of
 // 65,535 leave while the overflow goes on. The overflow has 1,000 drops more
 // than 2^20 - 1. The backlog must return to zero, so a close marker of the
 // queue leaves and the queue goes direct again.
@@ -1053,7 +1053,7 @@ static void test_held_slow_markers(Bench &b) {
 }
 
 // The store holds 40 entries and a queue without credit takes 39 of them. A
-// second queue overflows in the full store, so no drop record can be stored
+// second queue overflows in the full store, so no rollover record can be stored
 // and its count passes 65,535. Once the first queue has replayed, the next
 // drops store the records that are due, one a drop. A third queue then
 // overflows in the full store and is given credit while the store stays
@@ -1071,14 +1071,14 @@ static void test_held_store_full(Bench &b) {
   feed(b, deferred, 140000, 1.0);
   b.run(100);
   uint32_t count = b.store[deferred].back().count;
-  if (b.records || count <= 0xFFFF) b.fail("%lu drop records in a full store, count %u", (unsigned long)b.records, count);
+  if (b.records || count <= 0xFFFF) b.fail("%lu rollover records in a full store, count %u", (unsigned long)b.records, count);
   b.config(filler, true, 64, 0, 1000);
   for (int i = 0; i < 4000 && b.stored > 2; i++) b.tick();
   feed(b, deferred, 140010, 1.0);
   b.run(100);
-  printf("  store full: count %u without room, %lu drop records stored once the store had room\n", count,
+  printf("  store full: count %u without room, %lu rollover records stored once the store had room\n", count,
          (unsigned long)b.records);
-  if (b.records != 2) b.fail("%lu drop records stored once the store had room, expected 2", (unsigned long)b.records);
+  if (b.records != 2) b.fail("%lu rollover records stored once the store had room, expected 2", (unsigned long)b.records);
   b.config(deferred, true, 64, 0, 1000);
   account(b, deferred, "deferred records");
   check_direct_again(b, deferred);
@@ -1096,7 +1096,7 @@ static void test_held_store_full(Bench &b) {
   account(b, split, "split at the head");
   printf("  store full: %lu drop markers of the split queue\n", (unsigned long)b.drop_markers[split]);
   if (b.records != records || b.drop_markers[split] != 2)
-    b.fail("%lu drop records and %lu markers for the split queue, expected 0 and 2",
+    b.fail("%lu rollover records and %lu markers for the split queue, expected 0 and 2",
            (unsigned long)(b.records - records), (unsigned long)b.drop_markers[split]);
   b.config(filler, true, 64, 0, 1000);
   check_direct_again(b, split);
