@@ -671,6 +671,8 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
    * - overflow split into markers of 65,535
      - the store full of another queue's events, so no rollover record can be written. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 70,000 drops on a third queue, one marker of 65,535, blocks freed and 2,000 more drops with no rollover record. Then 131,100 drops on a fourth queue behind a full block of events, blocks freed and 100 more drops in 40% of the cycles. The first makes a rollover record named by the overflow's first drop, and since the count is still due, a later drop makes a second one named by the first rollover's drop. The last marker names the second rollover's drop
+   * - rollover_1100000
+     - 10 stored events and then 1,099,990 pushes with push_drop in one overflow, popped afterwards. The answers must be the stored events in order, 16 rollover records of 65,535 with weight 0 and one last marker of 51,430 with weight 1, each marker naming the drop it counts from, adding up to every push. cnt_drop pulses for every drop and drop_return for every drop but the first, and 20 later pushes are stored and answered
    * - rollover records
      - 40 events in the SRAM and 2 x 65,535 + 500 drops, two rollover records behind the events, each naming the first drop it counts, then the remainder. The drops around the first rollover come some 20 cycles apart, so the drop that finds 65,535 reads its due flag from the RAM. Then 40 events in the pool with pops running while the next rollover is written, at least one rollover decided beside a pop of its queue. Then a first drop of another queue whose drop record write meets the read of the drop that finds 65,535, so the rollover waits for the next drop, which names the remainder
    * - rollover into a drained list

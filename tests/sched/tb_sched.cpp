@@ -62,11 +62,12 @@ struct Item {
 
 struct StoreEntry {
   Event ev;
-  bool marker;
+  bool marker;         // the last drop marker of the open overflow
+  bool record;         // a rollover record of 65,535 stored in the list
   uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
   uint32_t reported;   // drops in the markers of 65,535 already returned
-  bool rollover;       // a rollover record of 65,535 drops, answered with weight 0
-  bool named_late;     // names a later drop than the first it counts
+  size_t first;        // item of the first drop counted
+  size_t named;        // item whose flow and sequence number the marker carries
 };
 
 static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
@@ -99,8 +100,8 @@ struct Bench {
   size_t next_item[1024] = {};
   std::map<uint32_t, size_t> item_of[1024];   // seq -> item
   uint64_t delivered[1024] = {};
-  uint64_t events_out[1024] = {}, drop_weight[1024] = {};
-  std::deque<bool> marker_continues[1024];    // per drop marker popped, whether it may name another drop than its first
+  uint64_t events_out[1024] = {}, drop_weight[1024] = {}, drop_markers[1024] = {};
+  std::deque<std::pair<size_t, size_t>> marker_items[1024];   // first and named item of each drop marker popped
   uint64_t direct_seen = 0, retry_seen = 0;
   std::vector<Marker> markers[1024];          // close markers accepted, not yet out
   uint64_t markers_in = 0, markers_out = 0;
@@ -143,7 +144,7 @@ struct Bench {
   size_t answer = 0;              // response presented this cycle
   int store_latency = 1;
   double push_ready_rate = 1.0;
-  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0;
+  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0, records = 0;
 
   // pop order record
   std::vector<int> pop_order;
@@ -194,8 +195,8 @@ struct Bench {
       item_of[q].clear();
       next_item[q] = 0;
       delivered[q] = offered[q] = worst_wait[q] = 0;
-      events_out[q] = drop_weight[q] = 0;
-      marker_continues[q].clear();
+      events_out[q] = drop_weight[q] = drop_markers[q] = 0;
+      marker_items[q].clear();
       received[q] = consumed[q] = reported[q] = 0;
       limit[q] = 0;
       held[q] = lose_next[q] = false;
@@ -215,7 +216,7 @@ struct Bench {
     consume_line.clear();
     responses.clear();
     pop_order.clear();
-    direct_seen = retry_seen = voids = pops = pushes = drops = 0;
+    direct_seen = retry_seen = voids = pops = pushes = drops = records = 0;
     markers_in = markers_out = 0;
     stored = 0;
     store_room = SIZE_MAX;
@@ -286,6 +287,41 @@ struct Bench {
     dut->out_ready = out_tokens >= 1.0;
   }
 
+  // A drop that finds 65,535 or more drops of its overflow stores a rollover record
+  // of 65,535 ahead of the last marker, if the store has room, and the marker
+  // starts again from this drop. Without room the count grows on and the
+  // record is tried again at the next drop. Once markers of 65,535 have begun
+  // to leave from the head, no record is stored, as in the store.
+  void count_drop(const Event &e, size_t index) {
+    auto &list = store[e.queue];
+    StoreEntry &last = list.back();
+    if (last.count < 0xFFFF || last.reported || stored >= store_room) {
+      if (last.count < DROP_COUNT_MAX) last.count++;
+      return;
+    }
+    StoreEntry record = last;
+    record.marker = false;
+    record.record = true;
+    record.count = 0xFFFF;
+    record.reported = 0;
+    record.ev.data = 0xFFFF;
+    last.first = record.first + 0xFFFF;
+    last.count = last.count - 0xFFFF + 1;
+    last.named = index;
+    last.ev.flow = e.flow;
+    last.ev.seq = e.seq;
+    list.insert(list.end() - 1, record);
+    stored++;
+    records++;
+  }
+
+  // entries that hold a backlog entry in the scheduler, which rollover records do not
+  size_t backlog_entries(int q) const {
+    size_t n = 0;
+    for (const StoreEntry &en : store[q]) n += !en.record;
+    return n;
+  }
+
   // sample handshakes before the clock edge
   void sample() {
     bool in_reset = dut->rst;
@@ -323,8 +359,10 @@ struct Bench {
       if (e.queue == trace) printf("    %lu push seq %d drop %d\n", (unsigned long)cycle, e.seq, drop);
       if (e.code == CODE_CLOSE_MARKER) fail("close marker q%d seq%d pushed to the store", e.queue, e.seq);
       auto f = item_of[e.queue].find(e.seq);
+      size_t index = SIZE_MAX;
       if (f == item_of[e.queue].end()) fail("push of unknown event q%d seq%d", e.queue, e.seq);
       else {
+        index = f->second;
         Item &it = items[e.queue][f->second];
         if (it.pushed) fail("event pushed twice q%d seq%d", e.queue, e.seq);
         it.pushed = true;
@@ -334,25 +372,10 @@ struct Bench {
         drops++;
         overflow_drops[e.queue]++;
         if (overflow[e.queue]) {
-          // A drop that finds 65,535 or more writes a rollover record ahead of
-          // the marker when the store has room and no marker of 65,535 has left.
-          // The present drop is counted and names what remains.
-          StoreEntry &m = store[e.queue].back();
-          if (m.count >= 0xFFFF && m.reported == 0 && stored < store_room) {
-            StoreEntry r{m.ev, false, 0xFFFF, 0, true, m.named_late};
-            r.ev.data = 0xFFFF;
-            m.named_late = m.count > 0xFFFF;
-            m.count -= 0xFFFE;
-            m.ev.flow = e.flow;
-            m.ev.seq = e.seq;
-            store[e.queue].insert(store[e.queue].end() - 1, r);
-            stored++;
-          } else if (m.count < DROP_COUNT_MAX) {
-            m.count++;
-          }
+          count_drop(e, index);
           drop_returns.push_back({cycle + drop_return_delay, e.queue});
         } else {
-          StoreEntry m{e, true, 1, 0, false, false};
+          StoreEntry m{e, true, false, 1, 0, index, index};
           m.ev.code = CODE_RETRY_DROP;
           m.ev.data = 1;
           store[e.queue].push_back(m);
@@ -360,7 +383,7 @@ struct Bench {
           overflow[e.queue] = true;
         }
       } else {
-        store[e.queue].push_back(StoreEntry{e, false, 1, 0, false, false});
+        store[e.queue].push_back(StoreEntry{e, false, false, 1, 0, index, index});
         stored++;
       }
     }
@@ -385,7 +408,7 @@ struct Bench {
         // Only the last marker returns a backlog entry, that of the first drop.
         uint32_t left = en.count - en.reported;
         uint16_t count = left > 0xFFFF ? 0xFFFF : left;
-        marker_continues[q].push_back(en.reported != 0 || en.named_late);
+        marker_items[q].push_back({en.first + en.reported, en.named});
         r.ev = en.ev;
         r.ev.data = count;
         r.weight = left <= 0xFFFF;
@@ -397,9 +420,10 @@ struct Bench {
           stored--;
         }
       } else {
-        r.ev = store[q].front().ev;
-        r.weight = !store[q].front().rollover;
-        if (store[q].front().rollover) marker_continues[q].push_back(store[q].front().named_late);
+        const StoreEntry &en = store[q].front();
+        r.ev = en.ev;
+        r.weight = !en.record;
+        if (en.record) marker_items[q].push_back({en.first, en.named});
         store[q].pop_front();
         stored--;
       }
@@ -465,15 +489,17 @@ struct Bench {
     }
     if (e.code == CODE_RETRY_DROP) {
       int k = e.data;
-      bool continues = false;
-      if (marker_continues[q].empty()) fail("drop marker q%d seq%d was never popped", q, e.seq);
-      else {
-        continues = marker_continues[q].front();
-        marker_continues[q].pop_front();
-      }
       drop_weight[q] += k;
-      if (!continues && (n >= list.size() || list[n].ev.flow != e.flow || list[n].ev.seq != e.seq))
-        fail("drop marker q%d seq%d does not match its first drop", q, e.seq);
+      drop_markers[q]++;
+      if (marker_items[q].empty()) fail("drop marker q%d seq%d was never popped", q, e.seq);
+      else {
+        size_t first = marker_items[q].front().first, named = marker_items[q].front().second;
+        marker_items[q].pop_front();
+        if (first != n) fail("drop marker q%d seq%d counts from item %zu, expected %zu", q, e.seq, n, first);
+        if (named >= list.size() || !list[named].dropped || list[named].ev.flow != e.flow ||
+            list[named].ev.seq != e.seq)
+          fail("drop marker q%d seq%d does not name its drop", q, e.seq);
+      }
       for (int i = 0; i < k; i++) {
         if (n >= list.size() || !list[n].dropped) { fail("drop marker q%d covers %d, not all dropped", q, k); return; }
         n++;
@@ -885,18 +911,15 @@ static void check_direct_again(Bench &b, int q) {
 // One queue with credit limit 16 and backlog limit 20 is held by the DPU while
 // its events arrive, far beyond the backlog limit, and is then given credit.
 // Every event offered must leave or be counted in a drop marker. While the
-// queue is held its backlog is the stored events and one entry for the overflow,
-// and its rollover records have none.
+// queue is held its backlog is the stored events and one entry for the overflow.
 static void held_backlog_round(Bench &b, int q, uint64_t events, double rate) {
   b.config(q, true, 16, 0, 20);
   b.held[q] = true;
   feed(b, q, events, rate);
   b.run(100);
   uint64_t r = b.config(q, false, 0, 0, 0);
-  size_t entries = 0;
-  for (const StoreEntry &en : b.store[q]) entries += !en.rollover;
-  if (b.backlog_of(r) != entries)
-    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), entries - 1);
+  if (b.backlog_of(r) != b.backlog_entries(q))
+    b.fail("backlog read %d, expected %zu stored and 1 for the overflow", b.backlog_of(r), b.backlog_entries(q) - 1);
   b.held[q] = false;
   std::string label = "held for " + std::to_string(events);
   account(b, q, label.c_str());
@@ -967,6 +990,15 @@ static void test_held_1000000(Bench &b) {
   check_direct_again(b, q);
 }
 
+// 1,100,000 events at 55.6 M/s, so the queue goes 19.8 ms without credit and
+// its overflow has 1,099,964 drops, more than a 20-bit count holds.
+static void test_held_1100000(Bench &b) {
+  start(b);
+  int q = queue_of(159);
+  held_backlog_round(b, q, 1100000, 55.6 / 90.0);
+  check_direct_again(b, q);
+}
+
 // The 16 direct and 20 stored events and then exactly 2^20 - 1 drops, all of
 // which the store counts.
 static void test_held_to_store_limit(Bench &b) {
@@ -977,8 +1009,8 @@ static void test_held_to_store_limit(Bench &b) {
   check_direct_again(b, q);
 }
 
-// 2^20 + 4,000 events, so the overflow passes 2^20 - 1 drops, which the store
-// can only count in rollover records. The backlog must return to zero.
+// The overflow has 3,965 drops more than a 20-bit count holds, and the drop
+// records of 65,535 must count them all.
 static void test_held_past_cap(Bench &b) {
   start(b);
   int q = queue_of(151);
@@ -987,11 +1019,10 @@ static void test_held_past_cap(Bench &b) {
 }
 
 // A held queue overflows, and then the DPU returns one credit a millisecond
-// while the queue's events keep arriving at 55.6 M/s, so its markers of
-// 65,535 return while the overflow goes on. The overflow passes 2^20 - 1
-// drops by 1,000, which only rollover records can count. The backlog must
-// return to zero, so a close marker of the queue leaves and the queue goes
-// direct again.
+// while the queue's events keep arriving at 55.6 M/s, so its rollover records of
+// 65,535 leave while the overflow goes on. The overflow has 1,000 drops more
+// than 2^20 - 1. The backlog must return to zero, so a close marker of the
+// queue leaves and the queue goes direct again.
 static void test_held_slow_markers(Bench &b) {
   start(b);
   int q = queue_of(153);
@@ -1019,6 +1050,56 @@ static void test_held_slow_markers(Bench &b) {
   b.drain(2000);
   if (b.markers_out != 1) b.fail("the close marker of q%d did not leave", q);
   check_direct_again(b, q);
+}
+
+// The store holds 40 entries and a queue without credit takes 39 of them. A
+// second queue overflows in the full store, so no rollover record can be stored
+// and its count passes 65,535. Once the first queue has replayed, the next
+// drops store the records that are due, one a drop. A third queue then
+// overflows in the full store and is given credit while the store stays
+// full, so its count leaves from the head in markers of 65,535.
+static void test_held_store_full(Bench &b) {
+  start(b);
+  int filler = queue_of(174), deferred = queue_of(175), split = queue_of(176);
+  b.store_room = 40;
+  b.config(filler, true, 0, 0, 1000);
+  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
+  while (!b.source[1].empty()) b.tick();
+
+  // records deferred while the store is full
+  b.config(deferred, true, 0, 0, 1000);
+  feed(b, deferred, 140000, 1.0);
+  b.run(100);
+  uint32_t count = b.store[deferred].back().count;
+  if (b.records || count <= 0xFFFF) b.fail("%lu rollover records in a full store, count %u", (unsigned long)b.records, count);
+  b.config(filler, true, 64, 0, 1000);
+  for (int i = 0; i < 4000 && b.stored > 2; i++) b.tick();
+  feed(b, deferred, 140010, 1.0);
+  b.run(100);
+  printf("  store full: count %u without room, %lu rollover records stored once the store had room\n", count,
+         (unsigned long)b.records);
+  if (b.records != 2) b.fail("%lu rollover records stored once the store had room, expected 2", (unsigned long)b.records);
+  b.config(deferred, true, 64, 0, 1000);
+  account(b, deferred, "deferred records");
+  check_direct_again(b, deferred);
+
+  // markers of 65,535 from the head
+  b.config(filler, true, 0, 0, 1000);
+  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
+  while (!b.source[1].empty()) b.tick();
+  b.run(100);
+  uint64_t records = b.records;
+  b.config(split, true, 0, 0, 1000);
+  feed(b, split, 70000, 1.0);
+  b.run(100);
+  b.config(split, true, 64, 0, 1000);
+  account(b, split, "split at the head");
+  printf("  store full: %lu drop markers of the split queue\n", (unsigned long)b.drop_markers[split]);
+  if (b.records != records || b.drop_markers[split] != 2)
+    b.fail("%lu rollover records and %lu markers for the split queue, expected 0 and 2",
+           (unsigned long)(b.records - records), (unsigned long)b.drop_markers[split]);
+  b.config(filler, true, 64, 0, 1000);
+  check_direct_again(b, split);
 }
 
 // Twelve held queues overflow together with their events interleaved, so
@@ -1647,7 +1728,9 @@ int main(int argc, char **argv) {
       {"held_past_cap", test_held_past_cap},
       {"held_990000", test_held_990000},
       {"held_1000000", test_held_1000000},
+      {"held_1100000", test_held_1100000},
       {"held_slow_markers", test_held_slow_markers},
+      {"held_store_full", test_held_store_full},
       {"overflow_together", test_overflow_together},
       {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
       {"hot_queue_recovery", test_hot_recovery},
