@@ -191,6 +191,8 @@ module reorder_slice
     logic        park_full, closed_drop, gap_timeout, engine_down;
     logic        swept;                       // the engine-down event comes from a sweep
     logic        marker;
+    logic        router;                      // F1 to F5
+    logic [11:0] position;                    // last holding item of the flow, for a second-class router event
     count_kind_t count;
   } result_t;
 
@@ -455,9 +457,16 @@ module reorder_slice
   logic [4:0] data_credit;
   logic       first_return, order_return, take_entry;
 
+  // A second-class router event of a pending flow goes to the event buffer while it has room
+  // (EVENT BUFFER below), and then returns its entry credit at S5 like a first-class event.
+  logic event_room, buffered5, s5_entry;
+
+  assign buffered5 = s5.valid && s5.router && s5.second && event_room;
+  assign s5_entry  = s5.valid && s5.event_valid && s5.second && !buffered5;
+
   assign take_entry   = issue && !pick_release;
   assign first_return = s5.valid && !s5.from_store && !(s5.event_valid && !s5.second);
-  assign order_return = s5.valid && !s5.from_store && !(s5.event_valid && s5.second);
+  assign order_return = s5.valid && !s5.from_store && !s5_entry;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -805,23 +814,25 @@ module reorder_slice
   end
 
   // PENDING TABLE
-  // S3 looks the op's flow up against the position of its last second-class completion and
-  // the count of items out. S3 adds the op two ahead on the same flow, whose completions land
-  // on that edge, and S4 adds the op just ahead, so the class is one OR after registers.
-  // Only completions make a flow pending. A second-class router event takes a position like
-  // every item but writes no way, so a later item of its flow can pass it.
-  logic       pending3, pending4, s5_adds, s5_counts;
-  logic [5:0] add_amount;
-  logic       remove;
+  // S3 looks the op's flow up against the position of its last holding item and the count of
+  // items out. S3 adds the op two ahead on the same flow, whose items land on that edge, and S4
+  // adds the op just ahead, so the class is one OR after registers. Completions hold a flow
+  // pending, and so does a router event that finds the event buffer full. A buffered router
+  // event takes no position and carries the flow's last one instead, from the same three
+  // sources, the youngest first.
+  logic        pending3, pending4, s5_adds, s5_counts;
+  logic [5:0]  add_amount;
+  logic        remove;
+  logic [11:0] position3, position4, written5;
 
   slice_pending pending_table (
     .clk, .rst(rst || clearing),
-    .lookup_valid(s1.valid), .lookup_flow(s1.flow), .pending3,
-    .count(s5_counts), .add(s5_adds), .add_amount, .remove, .tidy_due
+    .lookup_valid(s1.valid), .lookup_flow(s1.flow), .pending3, .position3,
+    .count(s5_counts), .add(s5_adds), .add_amount, .remove, .written(written5), .tidy_due
   );
 
-  assign s5_counts = s5.valid && (s5.run_valid || (s5.event_valid && s5.second));
-  assign s5_adds   = s5.valid && (s5.run_valid || (s5.in_order && s5.second));
+  assign s5_counts = s5.valid && (s5.run_valid || s5_entry);
+  assign s5_adds   = s5.valid && (s5.run_valid || (s5.in_order && s5.second) || (s5.router && s5.second && !event_room));
 
   // S1 DISTANCE TO THE OPERATION AHEAD
   logic [15:0] delta_self2, delta_probe2;
@@ -970,8 +981,10 @@ module reorder_slice
 
   // S3 CLASS
   // The op two ahead is in S5, and its items reach the count on this edge.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     pending4 <= pending3 || (m3.entry_a && s5_adds);
+    position4 <= (m3.entry_a && s5_adds) ? written5 : position3;
+  end
 
   distance_t   same3, near_young_class, near_ram_class, near_h2_class, near_h3_class;
   logic        from_ram3;
@@ -1409,6 +1422,8 @@ module reorder_slice
     r.engine_down = sweep_emit || (park && !waiting && park_report != 0);
     r.swept       = sweep_emit;
     r.marker      = closing;
+    r.router      = late || duplicate || park_full || skip_gap || r.engine_down;
+    r.position    = (young_flow && s5_adds) ? written5 : position4;
     r.count       = s4.count;
     r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
 
@@ -1577,15 +1592,15 @@ module reorder_slice
   assign table_clearing = clearing;
 
   // S5 SECOND-CLASS ITEMS
-  // A second-class event is one item and a run adds its completions, in this order, which is
-  // the order in which the output stage sends them.
-  assign add_amount = (s5.run_valid ? run_count5 : 6'd0) + 6'(s5.event_valid && s5.second);
+  // An entry's event is one item and a run adds its completions, in this order, which is the
+  // order in which the output stage sends them. A buffered event is no item.
+  assign add_amount = (s5.run_valid ? run_count5 : 6'd0) + 6'(s5_entry);
 
   // S6 EVENT PUSH OR RELEASE DATA
-  // A first-class event goes to the first-class FIFO, and a second-class event with its
-  // run count to the entry FIFO. A run without a second-class event of its own (started
-  // by a probe, by a skip that found its number, or behind a first-class event) adds its
-  // count to the tail count instead of taking an entry. The next entry carries the tail
+  // A first-class event goes to the first-class FIFO, a buffered event to its slot, and any
+  // other second-class event with its run count to the entry FIFO. A run without an entry of
+  // its own (started by a probe, by a skip that found its number, or behind a first-class or
+  // buffered event) adds its count to the tail count instead of taking an entry. The next entry carries the tail
   // count as the completions to send ahead of its own event, and with no entry behind it
   // the output stage takes the tail count itself. Releases therefore never need an entry.
   typedef struct packed {
@@ -1602,7 +1617,7 @@ module reorder_slice
   // stored with each entry, because after the LUT RAM read they set the core clock's
   // longest path (ten levels into the steering register).
   logic [1:0]  s6_group;
-  logic        s6_tail_add, s6_down, s6_swept;
+  logic        s6_tail_add, s6_buffer_push, s6_down, s6_swept;
   logic [5:0]  s6_count;
   event_t      s6_event;
   logic [11:0] tail_count;
@@ -1614,11 +1629,13 @@ module reorder_slice
       s6_order_push <= 1'b0;
       s6_data_push  <= 1'b0;
       s6_tail_add   <= 1'b0;
+      s6_buffer_push <= 1'b0;
     end else begin
       s6_first_push <= s5.valid && s5.event_valid && !s5.second;
-      s6_order_push <= s5.valid && s5.event_valid && s5.second;
+      s6_order_push <= s5_entry;
       s6_data_push  <= s5.valid && s5.from_store;
-      s6_tail_add   <= s5.valid && s5.run_valid && !(s5.event_valid && s5.second);
+      s6_tail_add   <= s5.valid && s5.run_valid && !s5_entry;
+      s6_buffer_push <= buffered5;
     end
     s6_event <= event5;
     s6_group <= group_of(event5.queue);
@@ -1662,8 +1679,97 @@ module reorder_slice
     .pop(data_pop), .head({data_group, data_head}), .head_valid(data_valid), .count(data_count)
   );
 
+  // EVENT BUFFER
+  // A second-class router event of a pending flow waits here instead of behind other flows'
+  // runs. It carries the position of its flow's last holding item and is due once the second
+  // class has sent that item. next_out is the position of the next second-class item to leave.
+  // Slots are taken in order at the tail and leave out of order, the oldest due slot first and
+  // ahead of both classes. A slot must show as due in the cycle after the pop that sent its
+  // position, so that no later item of its flow leaves in between, so each slot compares its
+  // position with next_out in the cycle of the pop.
+  localparam int EVENT_SLOTS = 8;
+
+  logic [2:0]             event_head, event_tail, s6_slot;
+  logic [3:0]             event_used, event_used_next;
+  logic                   event_room_next, head_free, passed, event_due;
+  logic [11:0]            next_out, passed_by;
+  logic [EVENT_SLOTS-1:0] slot_valid, slot_due, slot_due_next, slot_down, slot_swept;
+  logic [11:0]            slot_position [EVENT_SLOTS];
+  logic [65:0]            event_memory [EVENT_SLOTS];
+  logic [2:0]             pick, pick_offset, first_due;
+  logic                   pick_valid, pick_pop;
+  logic [EVENT_SLOTS-1:0] due_rotated;
+
+  // The lookup sees left two cycles late, so the flow's last item may be out already. The
+  // second class holds fewer than 3,072 items, so a position up to 1,023 behind counts as sent.
+  assign passed_by       = next_out - s5.position;
+  assign passed          = passed_by != 0 && passed_by[11:10] == 2'd0;
+  assign head_free       = event_used != 0 && !slot_valid[event_head];
+  assign event_used_next = event_used + 4'(buffered5) - 4'(head_free);
+  assign event_room_next = event_used_next != 4'(EVENT_SLOTS);
+
+  always_comb
+    for (int i = 0; i < EVENT_SLOTS; i++) begin
+      slot_due_next[i] = slot_valid[i] && !(pick_pop && pick == 3'(i)) &&
+                         (slot_due[i] || (remove && slot_position[i] == next_out));
+      if (buffered5 && event_tail == 3'(i))
+        slot_due_next[i] = passed || (remove && s5.position == next_out);
+    end
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      event_head <= '0;
+      event_tail <= '0;
+      event_used <= '0;
+      event_room <= 1'b1;
+      next_out   <= 12'd1;
+      slot_valid <= '0;
+      slot_due   <= '0;
+      event_due  <= 1'b0;
+    end else begin
+      if (buffered5) event_tail <= event_tail + 1'b1;
+      if (head_free) event_head <= event_head + 1'b1;
+      if (remove)    next_out   <= next_out + 1'b1;
+      event_used <= event_used_next;
+      event_room <= event_room_next;
+      slot_due   <= slot_due_next;
+      event_due  <= slot_due_next != 0;
+      for (int i = 0; i < EVENT_SLOTS; i++)
+        if (pick_pop && pick == 3'(i)) slot_valid[i] <= 1'b0;
+      if (buffered5) slot_valid[event_tail] <= 1'b1;
+    end
+    if (buffered5) begin
+      slot_position[event_tail] <= s5.position;
+      slot_down[event_tail]     <= s5.engine_down;
+      slot_swept[event_tail]    <= s5.swept;
+    end
+    s6_slot <= event_tail;
+  end
+
+  always_ff @(posedge clk)
+    if (s6_buffer_push) event_memory[s6_slot] <= {s6_group, s6_event};
+
+  // The oldest due slot is picked a cycle ahead, leaving out the slot that leaves now, so due
+  // events leave back to back. The first of them waits one cycle, while event_due already
+  // holds both classes.
+  always_comb begin
+    pick_offset = pick - event_head;
+    for (int j = 0; j < EVENT_SLOTS; j++)
+      due_rotated[j] = slot_due[event_head + 3'(j)] && !(pick_pop && pick_offset == 3'(j));
+    first_due = '0;
+    for (int j = EVENT_SLOTS - 1; j >= 0; j--)
+      if (due_rotated[j]) first_due = 3'(j);
+  end
+
+  always_ff @(posedge clk) begin
+    pick_valid <= !rst && !clearing && due_rotated != 0;
+    pick       <= event_head + first_due;
+  end
+
+  assign pick_pop = pick_valid && ev_ready && !rst;
+
   // OUTPUT STAGE
-  // The first class goes whenever it has an event. The second class goes behind an empty
+  // Due router events go first. The first class goes whenever it has an event. The second class goes behind an empty
   // first-class FIFO while second_hold is low, so error events, which wait only for
   // background_hold, go ahead of runs. While its entry FIFO is more than half full the
   // second class goes on background_hold instead, so that it cannot fill and stop S0.
@@ -1680,17 +1786,22 @@ module reorder_slice
   logic        held, sending_data, event_ready, load_ahead, present, second_open, second_go;
 
   assign second_open  = !second_busy || (second_half && !busy);
-  assign second_go    = !first_valid && second_open && !rst;
+  assign second_go    = !first_valid && second_open && !rst && !event_due;
   assign sending_data = data_left != 0;
   assign event_ready  = order_valid && (held || order_head.ahead_zero);
   assign load_ahead   = !sending_data && order_valid && !held && !order_head.ahead_zero;
   assign tail_take    = !sending_data && !order_valid && tail_count != 0 && !s6_order_push;
   assign present      = sending_data ? data_valid : event_ready;
 
-  assign ev        = first_valid ? first_head : sending_data ? data_head : order_head.event_out;
-  assign ev_group  = first_valid ? first_group : sending_data ? data_group : order_head.group;
-  assign ev_valid  = !rst && (first_valid || (second_open && present));
-  assign first_pop = first_valid && ev_ready && !rst;
+  event_t     buffer_head;
+  logic [1:0] buffer_group;
+
+  assign {buffer_group, buffer_head} = event_memory[pick];
+
+  assign ev        = pick_valid ? buffer_head : first_valid ? first_head : sending_data ? data_head : order_head.event_out;
+  assign ev_group  = pick_valid ? buffer_group : first_valid ? first_group : sending_data ? data_group : order_head.group;
+  assign ev_valid  = !rst && (pick_valid || (!event_due && (first_valid || (second_open && present))));
+  assign first_pop = first_valid && ev_ready && !rst && !event_due;
   assign data_pop  = second_go && sending_data && data_valid && ev_ready;
   assign order_pop = second_go && !sending_data && event_ready && ev_ready;
 
@@ -1718,8 +1829,10 @@ module reorder_slice
       if (!(ev_valid && !ev_ready))        refused <= '0;
       else if (refused != 6'(STALL_LIMIT)) refused <= refused + 1'b1;
     end
-    down_second <= !rst && !clearing && down_entries != 0 && refused != 6'(STALL_LIMIT);
-    down_busy   <= !rst && !clearing && (walk_busy || start_sweep || swept_entries != 0);
+    down_second <= !rst && !clearing && (down_entries != 0 || (slot_valid & slot_down) != 0) &&
+                   refused != 6'(STALL_LIMIT);
+    down_busy   <= !rst && !clearing && (walk_busy || start_sweep || swept_entries != 0 ||
+                                         (slot_valid & slot_swept) != 0);
   end
 
   // ENGINE-DOWN EVENT AGE
@@ -1754,7 +1867,36 @@ module reorder_slice
     end
   end
 
-  assign down_aged = aged_seen;
+  // The event buffer's oldest engine-down slot is found like the pick, and its push time read
+  // from a copy of the stamps. Slots leave out of order, so the flag belongs to the slot it
+  // follows and falls once that slot has left.
+  logic [15:0]            stamp_memory [EVENT_SLOTS];
+  logic [15:0]            slot_pushed;
+  logic [EVENT_SLOTS-1:0] down_rotated;
+  logic [2:0]             first_down, age_slot;
+  logic                   age_slot_valid, aged_buffer;
+
+  always_ff @(posedge clk)
+    if (s6_buffer_push) stamp_memory[s6_slot] <= age_clock;
+
+  always_comb begin
+    for (int j = 0; j < EVENT_SLOTS; j++)
+      down_rotated[j] = slot_valid[event_head + 3'(j)] && slot_down[event_head + 3'(j)];
+    first_down = '0;
+    for (int j = EVENT_SLOTS - 1; j >= 0; j--)
+      if (down_rotated[j]) first_down = 3'(j);
+  end
+
+  assign slot_pushed = stamp_memory[age_slot];
+
+  always_ff @(posedge clk) begin
+    age_slot       <= event_head + first_down;
+    age_slot_valid <= !rst && !clearing && down_rotated != 0;
+    aged_buffer    <= !rst && !clearing && age_limit != 0 && age_slot_valid && slot_valid[age_slot] &&
+                      (aged_buffer || 16'(age_clock - slot_pushed) >= age_limit);
+  end
+
+  assign down_aged = aged_seen || aged_buffer;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin

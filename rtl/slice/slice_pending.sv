@@ -1,4 +1,4 @@
-// Pending table: each pending flow's last second-class completion, two ways of 512 sets.
+// Pending table: the last second-class item that holds each pending flow, two ways of 512 sets.
 module slice_pending #(
   parameter int POSITION_BITS = 30,
   parameter int TIDY_LIMIT    = 65536          // busy S1 cycles before S0 leaves one empty
@@ -9,11 +9,13 @@ module slice_pending #(
   input  logic        lookup_valid,            // S1, a tidy slot when low
   input  logic [12:0] lookup_flow,
   output logic        pending3,                // the S3 op's flow holds a live way, or its set a live ANY
+  output logic [11:0] position3,               // and the low bits of that way's position
 
   input  logic        count,                   // S5, the op adds add_amount second-class items
-  input  logic        add,                     // and the last of them is a completion of its flow
+  input  logic        add,                     // and the last of them holds its flow pending
   input  logic [5:0]  add_amount,
   input  logic        remove,                  // one second-class item left the slice
+  output logic [11:0] written,                 // low bits of the S5 op's position after its items
 
   output logic        tidy_due                 // S0 issues nothing in this cycle
 );
@@ -26,7 +28,7 @@ module slice_pending #(
     logic          valid;
     logic          any;
     logic [3:0]    tag;
-    logic [PB-1:0] position;                   // second-class items added up to the flow's last completion
+    logic [PB-1:0] position;                   // second-class items added up to the flow's last holding item
   } way_t;                                     // 36 bits
 
   typedef struct packed {
@@ -38,6 +40,7 @@ module slice_pending #(
   typedef struct packed {
     logic [1:0]  write;
     mark_t [1:0] mark;
+    logic [11:0] position;
   } history_t;                                 // h1 is the write formed in S5, h2 the one in S6
 
   function automatic logic [8:0] set_of(logic [12:0] flow);
@@ -47,14 +50,16 @@ module slice_pending #(
   // POSITIONS
   // added counts every second-class item at S5 and left every item out of the slice. An item
   // has left exactly when left has passed its position, because the second class leaves in the
-  // order of its positions. A way keeps the position of its flow's last completion, so an op
-  // whose items are router events alone moves added and writes no way. The removal passes a
-  // register to keep the output handshake short.
+  // order of its positions. A way keeps the position of the last item that holds its flow
+  // pending, a completion or a router event that found the event buffer full. Close markers
+  // move added and write no way, and buffered router events take no position at all. The
+  // removal passes a register to keep the output handshake short.
   logic [PB-1:0]    added, left, written_position;
   logic [PB-13:0]   left_high_next;            // left[PB-1:12] + 1
   logic             removing;
 
   assign written_position = added + PB'(add_amount);
+  assign written          = written_position[11:0];
 
   always_ff @(posedge clk) begin
     removing <= !rst && remove;
@@ -164,27 +169,41 @@ module slice_pending #(
   // only the RAM ways need the position test. The lookup leaves out the write now in S5, as
   // the class takes the additions of the two ops ahead on the same flow on its own, and a
   // write of another flow can only add an ANY. The way choice takes every write.
-  mark_t [1:0] look3, mark3;
-  logic  [1:0] live3, own3, hit3;
-  way_t  [1:0] read3;
+  // The position of a hit goes with the router events that wait for it. A flow's own way is
+  // taken ahead of an ANY way, whose position can lie before the flow's last item.
+  mark_t [1:0]       look3, mark3;
+  logic  [1:0]       live3, own3, hit3, mine3;
+  logic  [1:0][11:0] place3;
+  way_t  [1:0]       read3;
 
   assign read3 = {read1, read0};
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      if (match_b && h2.write[w])      look3[w] = h2.mark[w];
-      else if (match_c && h3.write[w]) look3[w] = h3.mark[w];
-      else if (match_d && h4.write[w]) look3[w] = h4.mark[w];
-      else look3[w] = '{valid: read3[w].valid && live_position(read3[w].position, left, left_high_next),
-                         any: read3[w].any, tag: read3[w].tag};
+      if (match_b && h2.write[w]) begin
+        look3[w]  = h2.mark[w];
+        place3[w] = h2.position;
+      end else if (match_c && h3.write[w]) begin
+        look3[w]  = h3.mark[w];
+        place3[w] = h3.position;
+      end else if (match_d && h4.write[w]) begin
+        look3[w]  = h4.mark[w];
+        place3[w] = h4.position;
+      end else begin
+        look3[w]  = '{valid: read3[w].valid && live_position(read3[w].position, left, left_high_next),
+                      any: read3[w].any, tag: read3[w].tag};
+        place3[w] = read3[w].position[11:0];
+      end
       mark3[w] = match_a && h1.write[w] ? h1.mark[w] : look3[w];
       hit3[w]  = look3[w].valid && (look3[w].any || look3[w].tag == tag3);
+      mine3[w] = hit3[w] && !look3[w].any;
       live3[w] = mark3[w].valid;
       own3[w]  = live3[w] && !mark3[w].any && mark3[w].tag == tag3;
     end
   end
 
-  assign pending3 = hit3 != 0;
+  assign pending3  = hit3 != 0;
+  assign position3 = mine3[0] ? place3[0] : mine3[1] ? place3[1] : hit3[0] ? place3[0] : place3[1];
 
   // S4 WAY CHOICE
   // The youngest write, now in S5, is applied here. An op that adds items writes its own live
@@ -237,6 +256,7 @@ module slice_pending #(
   always_comb begin
     h1.write = rst ? 2'b00 : add ? (way5 ? 2'b10 : 2'b01) : tidy5 ? clear5 : 2'b00;
     for (int w = 0; w < 2; w++) h1.mark[w] = '{valid: add, any: any5, tag: tag5};
+    h1.position = written_position[11:0];
   end
 
   always_ff @(posedge clk) begin

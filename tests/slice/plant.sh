@@ -21,7 +21,7 @@ window_rule|reorder_slice.sv|s/low <= 7'"'"'(j + 33);/low <= 7'"'"'(j + 32);/
 remove_at_release|reorder_slice.sv|s/assign remove = data_pop || order_pop;/assign remove = s6_data_push || order_pop;/
 class_young|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || closing;/
 class_older|reorder_slice.sv|s/pending4 <= pending3 || (m3.entry_a \&\& s5_adds);/pending4 <= pending3;/
-events_first|reorder_slice.sv|s/s6_first_push <= s5.valid \&\& s5.event_valid \&\& !s5.second;/s6_first_push <= s5.valid \&\& s5.event_valid;/;s/s6_order_push <= s5.valid \&\& s5.event_valid \&\& s5.second;/s6_order_push <= 1'"'"'b0;/
+events_first|reorder_slice.sv|s/s6_first_push <= s5.valid \&\& s5.event_valid \&\& !s5.second;/s6_first_push <= s5.valid \&\& s5.event_valid;/;s/s6_order_push <= s5_entry;/s6_order_push <= 1'"'"'b0;/
 background_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = !second_busy || second_half;/
 second_hold_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = 1'"'"'b1;/
 half_override|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = !second_busy;/
@@ -39,12 +39,18 @@ moved_probe_bit|reorder_slice.sv|s/moved_self_sel ? moved_bit : {moved_bit\[0\],
 held_parked_only|reorder_slice.sv|s/else held_count <= parked_count + 12'"'"'(5'"'"'(DATA_DEPTH) - data_credit);/else held_count <= parked_count;/
 marker_at_output|reorder_slice.sv|s/assign marker_decided  = s5.valid \&\& s5.marker;/assign marker_decided  = ev_valid \&\& ev_ready \&\& ev.code == CODE_CLOSE_MARKER;/
 down_kept|reorder_slice.sv|s/ - 6'"'"'(order_pop \&\& order_head.down)//
-stall_kept|reorder_slice.sv|s/down_entries != 0 \&\& refused != 6'"'"'(STALL_LIMIT);/down_entries != 0;/
+stall_kept|reorder_slice.sv|s/^\( *\)refused != 6'"'"'(STALL_LIMIT);/\11'"'"'b1;/
 errors_pending|reorder_slice.sv|s/(s5.in_order \&\& s5.second)/(s5.event_valid \&\& s5.second)/
 release_no_yield|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= 1'"'"'b0;/
 position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/
 close_first|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || (young_flow \&\& s5_adds);/
-own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/'
+own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/
+event_due_late|reorder_slice.sv|s/(slot_due\[i\] || (remove \&\& slot_position\[i\] == next_out));/(slot_due[i] || slot_position[i] == next_out - 12'"'"'d1);/
+event_not_due|reorder_slice.sv|s/due_rotated\[j\] = slot_due\[event_head + 3'"'"'(j)\]/due_rotated[j] = slot_valid[event_head + 3'"'"'(j)]/
+event_position_young|reorder_slice.sv|s/r.position    = (young_flow \&\& s5_adds) ? written5 : position4;/r.position    = position4;/
+event_room_ignored|reorder_slice.sv|s/event_room <= event_room_next;/event_room <= 1'"'"'b1;/
+event_age_ignored|reorder_slice.sv|s/(aged_buffer || 16'"'"'(age_clock - slot_pushed) >= age_limit);/aged_buffer;/
+event_down_ignored|reorder_slice.sv|s/(down_entries != 0 || (slot_valid \& slot_down) != 0) \&\&/down_entries != 0 \&\&/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name

@@ -25,12 +25,14 @@ constexpr unsigned kLive = 4096;             // a live way is 1 to kLive - 1 ite
 constexpr unsigned kTidyLimit = 65536;       // busy cycles before S0 leaves one empty
 constexpr unsigned kBackgroundAhead = 6;     // background credits of a slice
 constexpr unsigned kHoldDelay = 13;          // cycles from S5 until background_hold shows the event
+constexpr unsigned kEventSlots = 8;          // event buffer of a slice
 
 enum : unsigned { kLate = 0xF1, kDuplicate = 0xF2, kGapTimeout = 0xF3, kEngineDown = 0xF4,
                   kParkFull = 0xF5, kCloseMarker = 0xF9 };
 enum : unsigned { kHost = 0, kRelease = 1, kSkip = 2, kArrival = 3, kSweep = 4, kScan = 5 };
 enum : unsigned { kRead = 0, kOpen = 1, kClose = 2, kTouch = 3 };
 enum : unsigned { kOk = 0, kRefused = 1, kNotOpen = 2 };
+enum Source : unsigned { kFirst = 0, kSecond = 1, kBuffer = 2 };
 enum : unsigned { cInOrder = 1, cParked = 2, cReleased = 4, cLate = 8, cDuplicate = 16,
                   cParkFull = 32, cClosedDrop = 64, cGapTimeout = 128, cEngineDown = 256 };
 
@@ -68,18 +70,28 @@ struct Response { unsigned status, state, expected, bitmap, parked, queue, engin
 // after every operation: a set bit must be parked, and the parked count must equal the parked
 // keys at or ahead of expected. Each operation appends its own event to the stream of its
 // class, and one slot per run number to the second-class stream, and each release fills the
-// oldest open slot. The same items are also kept per flow, with the releases of that flow,
-// so that a flow's order is checked on its own, across the two classes. An item may leave ahead
-// of an earlier error event of its flow that waits in the second class, and of nothing else.
-// A flow's second-class completions not yet out are counted, and an operation on a flow with
-// any of them out must take the second class. The pending table is kept as well, with exact
-// positions over every second-class item, and gives the class that each operation must take.
+// oldest open slot. A second-class router event goes to the event buffer instead, with the
+// position of its flow's last holding item, and is due once that item is out. The same items
+// are also kept per flow, with the releases of that flow, so that a flow's order is checked on
+// its own, across the classes and the buffer, and no item may pass another of its flow. A
+// flow's second-class items that hold it pending (completions, and router events that found
+// the buffer full) are counted, and an operation on a flow with any of them out must take the
+// second class. The pending table is kept as well, with exact positions over every second-class
+// item, and gives the class that each operation must take and the position a buffered event
+// waits for.
 struct Model {
   struct Flow { unsigned expected = 0, bitmap = 0, parked = 0, queue = 0, engines = 0, state = 0, gap_start = 0; };
   struct Way { bool valid = false; unsigned flow = 0, seq = 0; };
-  struct Item { bool slot; Event event; uint64_t cycle; bool completion = true, first = false; };
+  struct Item { bool slot; Event event; uint64_t cycle; bool completion = true; Source source = kSecond; };
   struct TableWay { bool valid = false, any = false; unsigned tag = 0; uint64_t position = 0; };
-  struct TableWrite { int64_t cycle = -10; unsigned flow = 0, set = 0, way = 0; bool adds = false; TableWay old; };
+  struct TableWrite {
+    int64_t cycle = -10;
+    unsigned flow = 0, set = 0, way = 0;
+    bool adds = false;
+    uint64_t position = 0;
+    TableWay old;
+  };
+  struct Buffered { Event event; unsigned flow; uint64_t position, cycle; bool left = false; };
   std::vector<Flow> flows;
   std::vector<std::array<std::array<Way, 4>, 512>> index;
   std::map<uint32_t, std::pair<unsigned, unsigned>> store;
@@ -92,7 +104,7 @@ struct Model {
   std::vector<std::deque<Item>> flow_out;     // both classes of one flow, in the flow's order
   std::vector<std::deque<Event>> flow_release;
   std::vector<unsigned> second_items;         // second-class items of a flow not yet out
-  std::vector<unsigned> second_completions;   // and of them completions, which make the flow pending
+  std::vector<unsigned> second_completions;   // and of them those that hold the flow pending
   unsigned pending_count = 0;                 // flows with second-class completions out
   std::vector<std::array<TableWay, 2>> table; // pending table, positions without wrap
   std::deque<TableWrite> last_writes;         // the operations in S4 one and two cycles earlier
@@ -100,6 +112,11 @@ struct Model {
   std::deque<uint64_t> out_cycles;            // cycles of the latest items out
   unsigned probe_runs = 0, self_errors = 0, max_pending = 0, any_made = 0;
   unsigned down_second = 0;                   // second-class engine-down events not yet out
+  std::deque<Buffered> buffer;                // from the oldest event not yet out, in allocation order
+  bool room = true;                           // the buffer takes the event of the operation being applied
+  uint64_t position = 0;                      // and the position it waits for
+  unsigned buffered = 0, fallbacks = 0;
+  uint64_t front_cleared = 0;                 // cycle in which the oldest buffered events last left
   std::string last_error;
   bool second = false;                        // class of the operation being applied
   uint64_t now_cycle = 0;
@@ -124,6 +141,7 @@ struct Model {
     added = left = 0;
     out_cycles.clear();
     down_second = 0;
+    buffer.clear();
   }
 
   // S3 of an operation in S4 at cycle t sees the items out up to cycle t-3
@@ -151,6 +169,26 @@ struct Model {
     return hit || ahead;
   }
 
+  // The position a buffered event of flow f waits for: that of the youngest operation ahead of
+  // the flow that added items, else the flow's own live way, else a live ANY way of its set.
+  uint64_t table_position(unsigned f, uint64_t cycle) const {
+    for (auto it = last_writes.rbegin(); it != last_writes.rend(); ++it)
+      if (it->cycle + 2 >= int64_t(cycle) && it->adds && it->flow == f) return it->position;
+    unsigned set = pending_set(f), tag = f >> 9;
+    auto ways = table[set];
+    for (auto it = last_writes.rbegin(); it != last_writes.rend(); ++it)
+      if (it->cycle + 2 >= int64_t(cycle) && it->adds && it->set == set) ways[it->way] = it->old;
+    uint64_t out = left_seen(cycle);
+    for (auto& w : ways)
+      if (live(w, out) && !w.any && w.tag == tag) return w.position;
+    for (auto& w : ways)
+      if (live(w, out) && w.any) return w.position;
+    return 0;
+  }
+
+  // the event buffer is due where the second class has sent the position
+  bool due(const Buffered& b) const { return !b.left && b.position <= left; }
+
   // An operation that added completions writes its own live way, else one not live, else a live
   // ANY way, else it turns way 0 into ANY. ANY takes the new position.
   void table_write(unsigned f, uint64_t cycle, bool adds) {
@@ -171,6 +209,7 @@ struct Model {
     if (any && !ways[way].any) any_made++;
     last_write.way = way;
     last_write.old = ways[way];
+    last_write.position = added;
     ways[way] = {true, any, tag, added};
     if (added - out >= kLive) {
       self_errors++;
@@ -270,9 +309,22 @@ struct Model {
     const bool open = e.state == 1;
     const bool was_waiting = e.parked != 0;
     const unsigned tag = (f << 1) | kSlice;
+    // A second-class router event goes to the event buffer while it has room, and otherwise
+    // to the second class, where it holds its flow pending like a completion.
     auto emit = [&](unsigned seq, unsigned code, unsigned d, bool completion = false) {
-      Item item{false, {e.queue, tag, seq & 0xffff, code, d & 0xffff}, now_cycle, completion, !second};
-      if (second) {
+      Item item{false, {e.queue, tag, seq & 0xffff, code, d & 0xffff}, now_cycle, completion, second ? kSecond : kFirst};
+      bool router = !completion && code != kCloseMarker;
+      if (second && router && room) {
+        item.source = kBuffer;
+        buffer.push_back({item.event, f, position, now_cycle});
+        flow_out[f].push_back(item);
+        if (code == kEngineDown) down_second++;
+        buffered++;
+      } else if (second) {
+        if (router) {
+          item.completion = true;
+          fallbacks++;
+        }
         add_second(f, item);
       } else {
         first_out.push_back(item);
@@ -430,6 +482,7 @@ struct Bench {
   std::deque<HostOp> accepted_host;
   std::vector<Event> seen;
   std::vector<bool> seen_first;
+  std::vector<bool> seen_buffered;
   std::vector<uint64_t> seen_cycle;
   std::vector<std::pair<uint64_t, unsigned>> s4_log;   // cycle, kind
   std::vector<uint64_t> arrival_accept_cycles;
@@ -446,8 +499,9 @@ struct Bench {
   std::vector<bool> busy_log;              // background_hold as driven in each cycle
   std::vector<bool> second_log;            // second_hold as driven in each cycle
   std::vector<bool> half_log;              // entry FIFO more than half full in each cycle
-  unsigned first_events = 0, second_events = 0, max_first = 0, class_checks = 0;
-  unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31;
+  unsigned first_events = 0, second_events = 0, buffer_events = 0, max_first = 0, class_checks = 0;
+  unsigned max_buffer = 0;
+  unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31, down_event_age = 0;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
 
@@ -477,70 +531,89 @@ struct Bench {
     errors++;
   }
 
-  // The output stage says which class it sends. The event must be the head of that class's
-  // stream and of its flow's own stream, and a second-class item must not pass a first-class
-  // event that has had time to reach its FIFO (three cycles after its S4), nor go while
-  // second_hold was high a cycle earlier, unless the entry FIFO was more than half full and
-  // background_hold was low.
-  void check_event(const Event& got, bool first) {
+  // The output stage says what it sends. A buffered event must be the oldest due one. Any other
+  // event must be the head of its class's stream, and must not pass a buffered event that has
+  // been due for a cycle, nor, in the second class, a first-class event that has had time to
+  // reach its FIFO (three cycles after its S4), nor go while second_hold was high a cycle
+  // earlier, unless the entry FIFO was more than half full and background_hold was low. Every
+  // event must be the head of its flow's own stream.
+  void check_event(const Event& got, Source source) {
     unsigned f = got.flow >> 1;
     if (f >= kFlows || (got.flow & 1) != kSlice) {
       fail("event " + text(got) + " of another slice");
       return;
     }
-    auto& want = first ? model.first_out : model.second_out;
-    if (want.empty()) {
-      fail(std::string("unexpected ") + (first ? "first" : "second") + "-class event " + text(got));
-      return;
-    }
-    Model::Item item = want.front();
-    if (!first && !item.slot && item.event.code == kEngineDown) model.down_second--;
-    if (item.slot) {
-      if (model.release_data.empty()) {
-        fail("event " + text(got) + " ahead of the release that should supply it");
+    if (source == kBuffer) {
+      auto at = model.buffer.begin();
+      while (at != model.buffer.end() && !model.due(*at)) at++;
+      if (at == model.buffer.end()) {
+        fail("buffered event " + text(got) + " with none due");
         return;
       }
-      item.event = model.release_data.front();
-      model.release_data.pop_front();
-    }
-    want.pop_front();
-    if (!(got == item.event))
-      fail(std::string(first ? "first" : "second") + "-class event " + text(got) + ", model " + text(item.event));
-
-    if (!first) {
-      if (!model.first_out.empty() && model.first_out.front().cycle + 3 <= cycle)
-        fail("second-class event " + text(got) + " ahead of first-class " + text(model.first_out.front().event));
-      if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !busy_log[cycle - 1]))
-        fail("second-class event " + text(got) + " sent while second_hold was high");
-      if (model.second_items[f] == 0) {
-        fail("second-class event " + text(got) + " of a flow with none counted");
-      } else {
-        model.second_items[f]--;
+      if (!(got == at->event)) fail("buffered event " + text(got) + ", model " + text(at->event));
+      if (at->event.code == kEngineDown) model.down_second--;
+      at->left = true;
+      bool front = at == model.buffer.begin();
+      while (!model.buffer.empty() && model.buffer.front().left) model.buffer.pop_front();
+      if (front) model.front_cleared = cycle;
+    } else {
+      for (auto& b : model.buffer)
+        if (model.due(b) && b.cycle + 2 <= cycle) {
+          fail("event " + text(got) + " ahead of due router event " + text(b.event));
+          break;
+        }
+      bool first = source == kFirst;
+      auto& want = first ? model.first_out : model.second_out;
+      if (want.empty()) {
+        fail(std::string("unexpected ") + (first ? "first" : "second") + "-class event " + text(got));
+        return;
       }
-      if (item.completion) {
-        if (model.second_completions[f] == 0)
-          fail("second-class completion " + text(got) + " of a flow with none counted");
-        else if (--model.second_completions[f] == 0)
-          model.pending_count--;
+      Model::Item item = want.front();
+      if (!first && !item.slot && item.event.code == kEngineDown) model.down_second--;
+      if (item.slot) {
+        if (model.release_data.empty()) {
+          fail("event " + text(got) + " ahead of the release that should supply it");
+          return;
+        }
+        item.event = model.release_data.front();
+        model.release_data.pop_front();
       }
-      model.item_out(cycle);
+      want.pop_front();
+      if (!(got == item.event))
+        fail(std::string(first ? "first" : "second") + "-class event " + text(got) + ", model " + text(item.event));
+
+      if (!first) {
+        if (!model.first_out.empty() && model.first_out.front().cycle + 3 <= cycle)
+          fail("second-class event " + text(got) + " ahead of first-class " + text(model.first_out.front().event));
+        if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !busy_log[cycle - 1]))
+          fail("second-class event " + text(got) + " sent while second_hold was high");
+        if (model.second_items[f] == 0) {
+          fail("second-class event " + text(got) + " of a flow with none counted");
+        } else {
+          model.second_items[f]--;
+        }
+        if (item.completion) {
+          if (model.second_completions[f] == 0)
+            fail("second-class completion " + text(got) + " of a flow with none counted");
+          else if (--model.second_completions[f] == 0)
+            model.pending_count--;
+        }
+        model.item_out(cycle);
+      }
     }
 
-    // the flow's oldest item of this class, with only second-class error events ahead of it
+    // the flow's oldest item, from the same source
     auto& own = model.flow_out[f];
-    auto at = own.begin();
-    while (at != own.end() && at->first != first) at++;
-    if (at == own.end()) {
+    if (own.empty()) {
       fail("event " + text(got) + " beyond its flow's stream");
       return;
     }
-    for (auto ahead = own.begin(); ahead != at; ++ahead)
-      if (ahead->completion || ahead->first) {
-        fail("flow order: event " + text(got) + " ahead of " + (ahead->slot ? "a released completion" : text(ahead->event)));
-        break;
-      }
-    Model::Item mine = *at;
-    own.erase(at);
+    Model::Item mine = own.front();
+    if (mine.source != source) {
+      fail("flow order: event " + text(got) + " ahead of " + (mine.slot ? "a released completion" : text(mine.event)));
+      return;
+    }
+    own.pop_front();
     if (mine.slot) {
       if (model.flow_release[f].empty()) {
         fail("event " + text(got) + " ahead of its flow's release");
@@ -585,6 +658,7 @@ struct Bench {
     top->gap_timeout = gap_timeout;
     top->background_hold = busy(cycle);
     top->second_hold = second(cycle);
+    top->down_event_age = down_event_age;
     busy_log.push_back(top->background_hold);
     second_log.push_back(top->second_hold);
     half_log.push_back(top->order_count > 16);
@@ -725,10 +799,27 @@ struct Bench {
              " with " + std::to_string(model.second_completions[f]) + " completions and " +
              std::to_string(model.second_items[f]) + " items out");
       unsigned completions_before = model.second_completions[f];
+      unsigned buffered_before = model.buffered, fallbacks_before = model.fallbacks;
+      model.room = top->s4_event_room;
+      model.position = model.table_position(f, cycle);
       auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
                            gap_timeout, int(previous_release) + int(earlier_release),
                            top->s4_sweep_engines, top->s4_swept_later);
       model.table_write(f, cycle, model.second_completions[f] != completions_before);
+
+      // A buffered event carries its flow's last holding position. The buffer takes slots in
+      // order and frees them from the oldest, a cycle a slot, so it may read full for a few
+      // cycles after its oldest events left, and never with fewer than eight held otherwise.
+      if (model.buffered != buffered_before && (model.position & 0xfff) != top->s4_position)
+        fail("buffered event of flow " + std::to_string(f) + " waits for position " +
+             std::to_string(top->s4_position) + ", model " + std::to_string(model.position & 0xfff));
+      if (model.fallbacks != fallbacks_before && model.buffer.size() < kEventSlots &&
+          model.front_cleared + 12 < cycle)
+        fail("router event of flow " + std::to_string(f) + " in the entry FIFO with " +
+             std::to_string(model.buffer.size()) + " buffered");
+      if (model.buffered != buffered_before && model.buffer.size() > kEventSlots)
+        fail("more than eight events buffered");
+      max_buffer = std::max(max_buffer, unsigned(model.buffer.size()));
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
@@ -771,11 +862,13 @@ struct Bench {
     }
     if (top->ev_valid && top->ev_ready) {
       Event got = unpack(top->ev);
+      Source source = top->ev_buffered ? kBuffer : top->ev_first ? kFirst : kSecond;
       seen.push_back(got);
-      seen_first.push_back(top->ev_first);
+      seen_first.push_back(source == kFirst);
+      seen_buffered.push_back(source == kBuffer);
       seen_cycle.push_back(cycle);
-      (top->ev_first ? first_events : second_events)++;
-      check_event(got, top->ev_first);
+      (source == kBuffer ? buffer_events : source == kFirst ? first_events : second_events)++;
+      check_event(got, source);
     }
     if (top->s1_valid) issue_cycles.push_back(cycle - 1);
     // S0 issues nothing in a cycle with tidy_due, so S1 is empty a cycle later
@@ -821,7 +914,7 @@ struct Bench {
   bool idle() const {
     return offer_arrivals.empty() && offer_host.empty() && accepted_arrivals.empty() &&
            accepted_host.empty() && model.first_out.empty() && model.second_out.empty() &&
-           model.runs.empty() && model.skips.empty();
+           model.buffer.empty() && model.runs.empty() && model.skips.empty();
   }
 
   void drain(unsigned limit = 20000) {
@@ -831,7 +924,8 @@ struct Bench {
       quiet = idle() ? quiet + 1 : 0;
     }
     if (!idle()) {
-      fail("did not drain: " + std::to_string(model.first_out.size() + model.second_out.size()) + " events and " +
+      fail("did not drain: " + std::to_string(model.first_out.size() + model.second_out.size() + model.buffer.size()) +
+           " events and " +
            std::to_string(model.runs.size()) + " runs outstanding");
       return;
     }
@@ -884,6 +978,21 @@ struct Bench {
     for (size_t i = 0; i < seen.size(); i++)
       if (seen[i].flow == ((flow << 1) | kSlice)) out.push_back(seen_first[i]);
     return out;
+  }
+
+  // the same, true for an event sent from the event buffer
+  std::vector<bool> buffered_of(unsigned flow) const {
+    std::vector<bool> out;
+    for (size_t i = 0; i < seen.size(); i++)
+      if (seen[i].flow == ((flow << 1) | kSlice)) out.push_back(seen_buffered[i]);
+    return out;
+  }
+
+  // position of an event in the whole output, or the output's length when it never left
+  size_t seen_at(unsigned flow, unsigned seq, unsigned code) const {
+    for (size_t i = 0; i < seen.size(); i++)
+      if (seen[i].flow == ((flow << 1) | kSlice) && seen[i].seq == (seq & 0xffff) && seen[i].code == code) return i;
+    return seen.size();
   }
 
   void check(bool ok, const std::string& what) {
@@ -1203,6 +1312,7 @@ void test_park_full(Bench& b) {
   b.reset();
   b.seen.clear();
   b.seen_first.clear();
+  b.seen_buffered.clear();
   b.seen_cycle.clear();
   std::mt19937 rng(99);
   std::vector<unsigned> fl;
@@ -1388,6 +1498,7 @@ void test_reset(Bench& b) {
   b.check(b.responses.size() >= 1 && b.responses.back().state == 0, "table cleared");
   b.seen.clear();
   b.seen_first.clear();
+  b.seen_buffered.clear();
   b.seen_cycle.clear();
   b.open(f, 8, 1, 0);
   b.drain();
@@ -1643,8 +1754,9 @@ void test_random_classes(Bench& b) {
   b.drain(200000);
   for (unsigned i = 0; i < nflows; i++)
     b.check(b.complete(flows[i], 0, next[i]), "flow " + std::to_string(i) + " complete and in order");
-  printf("    %u first-class and %u second-class events, at most %u flows pending, %u ANY ways made\n",
-         b.first_events - first_before, b.second_events - second_before, b.model.max_pending, b.model.any_made);
+  printf("    %u first-class and %u second-class events, %u buffered, at most %u flows pending, %u ANY ways made\n",
+         b.first_events - first_before, b.second_events - second_before, b.model.buffered, b.model.max_pending,
+         b.model.any_made);
   b.check(b.first_events > first_before && b.second_events > second_before, "both classes used");
   b.ready = [](uint64_t) { return true; };
   b.busy = [](uint64_t) { return false; };
@@ -1948,26 +2060,30 @@ void let_first_run_out(Bench& b, bool& hold, unsigned f) {
   b.run(40);
 }
 
-// A flow whose only second-class item is an error event is not pending. Its in-order arrival
-// goes first class and leaves while that event is still held.
+// A flow whose only second-class item is a router event is not pending. The event waits in
+// the event buffer for the flow's run alone, and leaves ahead of the flow's next in-order
+// arrival, which goes first class while the filler's run is still held.
 void test_error_not_pending(Bench& b) {
   const unsigned a = 2700, filler = 2702;
   bool hold = true;
   fill_behind_filler(b, hold, a, filler, {1});
   b.run(100);
   b.expect_sequence(a, {{0, 1}});
+  b.check(b.top->event_used == 1, "a's late copy in the event buffer");
   let_first_run_out(b, hold, a);
-  b.check(b.events_of(a).size() == 2 && b.top->order_count == 1, "a's run out, its late copy held");
+  b.expect_sequence(a, {{0, 1}, {1, 2}, {0, kLate}});
+  b.check(b.top->order_count == 0 && b.events_of(filler).size() == 1,
+          "the late copy out behind a's run, the filler's run still held");
   b.arrive(a, 2, 4, 2);
   b.run(40);
-  b.expect_sequence(a, {{0, 1}, {1, 2}, {2, 4}});
-  b.check(b.classes_of(a).size() == 3 && b.classes_of(a)[2], "the in-order arrival first class ahead of the late copy");
+  b.expect_sequence(a, {{0, 1}, {1, 2}, {0, kLate}, {2, 4}});
+  b.check(b.classes_of(a).size() == 4 && b.classes_of(a)[3], "the in-order arrival first class behind the late copy");
 
   hold = false;
   b.drain();
-  b.expect_sequence(a, {{0, 1}, {1, 2}, {2, 4}, {0, kLate}});
   auto cls = b.classes_of(a);
-  b.check(cls.size() == 4 && cls[0] && !cls[1] && cls[2] && !cls[3], "classes first, second, first, second");
+  auto buf = b.buffered_of(a);
+  b.check(cls.size() == 4 && cls[0] && !cls[1] && buf[2] && cls[3], "classes first, second, buffered, first");
   b.check(b.complete(filler, 0, 31), "filler complete");
   b.second = [](uint64_t) { return false; };
 }
@@ -1982,13 +2098,13 @@ void test_completion_pending(Bench& b) {
   b.run(100);
   b.expect_sequence(d, {{0, 1}});
 
-  // 1 leaves, the late copy, 2 and 3 stay held
+  // 1 and the late copy behind it leave, 2 and 3 stay held
   let_first_run_out(b, hold, d);
-  b.check(b.events_of(d).size() == 2, "only d's first run out");
-  b.arrive(d, 0, 6, 0x66);       // late again, now the flow's last second-class item
+  b.check(b.events_of(d).size() == 3, "d's first run and the late copy out");
+  b.arrive(d, 0, 6, 0x66);       // late again, buffered behind 3
   b.arrive(d, 4, 5, 4);
   b.run(40);
-  b.check(b.events_of(d).size() == 2, "d's later arrivals held behind its completions");
+  b.check(b.events_of(d).size() == 3, "d's later arrivals held behind its completions");
 
   hold = false;
   b.drain();
@@ -1997,6 +2113,8 @@ void test_completion_pending(Bench& b) {
   bool ok = cls.size() == 7 && cls[0];
   for (size_t i = 1; ok && i < cls.size(); i++) ok = !cls[i];
   b.check(ok, "every event after the first second class");
+  auto buf = b.buffered_of(d);
+  b.check(buf.size() == 7 && buf[2] && buf[5] && !buf[3], "both late copies buffered");
   b.second = [](uint64_t) { return false; };
 }
 
@@ -2103,28 +2221,29 @@ void test_release_turns(Bench& b) {
   for (unsigned x : others) b.check(b.complete(x, 0, 60), "flow " + std::to_string(x) + " complete");
 }
 
-// A late copy of c's 0 waits in the second class behind the filler's run after c's own run has
-// left, so c is not pending when the host closes it. The close marker still goes second class
-// and leaves behind the late copy, and the flow reopens on another queue once it has left.
+// A late copy of c's 0 waits in the event buffer while c's own run is held, and leaves once the
+// run has left. The host then closes c, which is not pending. The close marker still goes second
+// class behind the filler's run, and the flow reopens on another queue once it has left.
 void test_close_after_router_event(Bench& b) {
   const unsigned c = 3400, filler = 3402;
   bool hold = true;
   fill_behind_filler(b, hold, c, filler, {1});
   b.run(100);
   let_first_run_out(b, hold, c);
-  b.check(b.events_of(c).size() == 2 && b.top->order_count == 1, "c's run out, its late copy held");
+  b.check(b.events_of(c).size() == 3 && b.top->order_count == 0, "c's run and its late copy out");
 
   b.host(kClose, c);
   b.run(40);
   b.check(!b.responses.empty() && b.responses.back().status == kOk && b.responses.back().state == 0,
-          "close accepted with the late copy held");
-  b.check(b.events_of(c).size() == 2, "the marker held behind the late copy");
+          "close accepted with the filler's run held");
+  b.check(b.events_of(c).size() == 3 && b.top->order_count == 1, "the marker held behind the filler's run");
 
   hold = false;
   b.drain();
   b.expect_sequence(c, {{0, 1}, {1, 2}, {0, kLate}, {2, kCloseMarker}});
   auto cls = b.classes_of(c);
-  b.check(cls.size() == 4 && cls[0] && !cls[1] && !cls[2] && !cls[3], "classes first, second, second, second");
+  auto buf = b.buffered_of(c);
+  b.check(cls.size() == 4 && cls[0] && !cls[1] && buf[2] && !cls[3] && !buf[3], "classes first, second, buffered, second");
   b.check(b.complete(filler, 0, 31), "filler complete");
 
   b.open(c, 7, 1, 2);
@@ -2181,6 +2300,285 @@ void test_own_flow_release_bound(Bench& b) {
   b.check(b.complete(r, 0, 204), "the run's flow complete");
   for (unsigned x : others) b.check(b.complete(x, 0, 60), "flow " + std::to_string(x) + " complete");
 }
+
+// arrivals of first to last on flow f, which park when the flow waits below first
+void park_numbers(Bench& b, unsigned f, unsigned first, unsigned last) {
+  for (unsigned s = first; s <= last; s++) b.arrive(f, s, 2, s);
+}
+
+// second_hold follows hold, which starts high
+void hold_second(Bench& b, bool& hold) {
+  hold = true;
+  b.second = [&hold](uint64_t) { return hold; };
+}
+
+// Review R29 at unit size: f's run of 30 and g's run of 200 wait in the second class, and a late
+// copy of f's 95 is decided behind both. Once f's run has left, the late copy is due and leaves
+// while g's run is still held. f's next in-order arrival then goes first class behind it and
+// does not wait for g's run.
+void test_r29_event_order(Bench& b) {
+  const unsigned f = 3600, g = 3700;
+  b.open(f, 14, 1, 100);
+  b.open(g, 15, 1, 0);
+  b.drain();
+  park_numbers(b, f, 101, 130);
+  park_numbers(b, g, 1, 200);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  b.arrive(f, 100, 1, 100);
+  b.arrive(g, 0, 1, 0);
+  b.arrive(f, 95, 3, 0x95);
+  b.run(100);
+  b.check(b.top->event_used == 1, "the late copy in the event buffer");
+
+  hold = false;
+  for (unsigned n = 0; n < 1000 && b.events_of(f).size() < 31; n++) b.step();
+  hold = true;
+  b.run(40);
+  std::vector<std::pair<unsigned, unsigned>> want{{100, 1}};
+  for (unsigned s = 101; s <= 130; s++) want.push_back({s, 2});
+  want.push_back({95, kLate});
+  b.expect_sequence(f, want);
+  size_t g_out = b.events_of(g).size();
+  b.check(g_out <= 2, "g's run held, " + std::to_string(g_out) + " of g's events out");
+
+  b.arrival_accept_cycles.clear();
+  b.arrive(f, 131, 4, 131);
+  b.run(40);
+  want.push_back({131, 4});
+  b.expect_sequence(f, want);
+  size_t at = b.seen_at(f, 131, 4);
+  uint64_t took = at < b.seen.size() && !b.arrival_accept_cycles.empty()
+                      ? b.seen_cycle[at] - b.arrival_accept_cycles.front() : 9999;
+  printf("    late copy out behind f's run with %zu of g's events out, 131 out %llu cycles after its acceptance\n",
+         g_out, (unsigned long long)took);
+  b.check(b.classes_of(f).back() && took <= 12, "131 first class and out within 12 cycles");
+  b.check(b.events_of(g).size() == g_out, "g's run still held");
+
+  hold = false;
+  b.drain();
+  b.check(b.complete(g, 0, 201), "g complete");
+  auto buf = b.buffered_of(f);
+  b.check(buf.size() == 33 && buf[31], "the late copy sent from the event buffer");
+  b.second = [](uint64_t) { return false; };
+}
+
+// Two router events of f wait for the position of f's last run completion and leave together, in
+// the order they were decided, ahead of h's run. h's late copy was decided first and waits for
+// h's run, so the buffer's slots leave out of order.
+void test_events_due_together(Bench& b) {
+  const unsigned f = 3800, h = 3900;
+  b.open(f, 16, 1, 0);
+  b.open(h, 17, 1, 0);
+  b.drain();
+  park_numbers(b, f, 1, 10);
+  park_numbers(b, f, 20, 20);
+  park_numbers(b, h, 1, 5);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  b.arrive(f, 0, 1, 0);
+  b.arrive(h, 0, 1, 0);
+  b.arrive(h, 0, 3, 0x30);
+  b.arrive(f, 0, 3, 0x31);
+  b.arrive(f, 20, 3, 0x32);
+  b.run(100);
+  b.check(b.top->event_used == 3, "three events buffered");
+  hold = false;
+  b.drain();
+
+  std::vector<std::pair<unsigned, unsigned>> want{{0, 1}};
+  for (unsigned s = 1; s <= 10; s++) want.push_back({s, 2});
+  want.push_back({0, kLate});
+  want.push_back({20, kDuplicate});
+  b.expect_sequence(f, want);
+  b.expect_sequence(h, {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {4, 2}, {5, 2}, {0, kLate}});
+  size_t f_late = b.seen_at(f, 0, kLate), f_duplicate = b.seen_at(f, 20, kDuplicate);
+  size_t h_first = b.seen_at(h, 1, 2), h_late = b.seen_at(h, 0, kLate);
+  b.check(f_late + 1 == f_duplicate && f_duplicate + 1 == h_first, "f's two events together, ahead of h's run");
+  b.check(h_late == b.seen_at(h, 5, 2) + 1, "h's late copy right behind h's run");
+  auto fb = b.buffered_of(f), hb = b.buffered_of(h);
+  b.check(fb.size() == 13 && fb[11] && fb[12] && hb.size() == 7 && hb[6], "all three sent from the event buffer");
+  for (unsigned s = 11; s < 20; s++) b.arrive(f, s, 4, s);
+  b.drain();
+  b.check(b.complete(f, 0, 21), "f complete");
+  b.second = [](uint64_t) { return false; };
+}
+
+// Ten pending flows each decide a late copy while their runs are held. Eight fill the event
+// buffer, and the other two go to the entry FIFO, where they hold their flows pending. Once the
+// first flow's run and late copy have left, a slot is free, and a second late copy of the ninth
+// flow waits there for the first. The ninth flow's next in-order arrival goes second class
+// behind them, which is the limit of a full buffer.
+void test_buffer_full(Bench& b) {
+  std::vector<unsigned> fl;
+  for (unsigned i = 0; i < 10; i++) fl.push_back(4000 + 7 * i);
+  for (unsigned x : fl) b.open(x, 18, 1, 0);
+  b.drain();
+  for (unsigned x : fl) park_numbers(b, x, 1, 3);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  unsigned fallbacks = b.model.fallbacks;
+  for (unsigned x : fl) b.arrive(x, 0, 1, 0);
+  for (unsigned i = 0; i < fl.size(); i++) b.arrive(fl[i], 0, 3, 0x40 + i);
+  b.run(100);
+  printf("    ten late copies: %u buffered, %u in the entry FIFO\n", unsigned(b.top->event_used),
+         unsigned(b.top->order_count));
+  b.check(b.top->event_used == kEventSlots && b.top->order_count == 2 && b.model.fallbacks == fallbacks + 2,
+          "eight late copies buffered, two in the entry FIFO");
+
+  hold = false;
+  for (unsigned n = 0; n < 200 && b.events_of(fl[0]).size() < 4; n++) b.step();
+  hold = true;
+  b.run(40);
+  b.check(b.events_of(fl[0]).size() == 5 && b.buffered_of(fl[0]).back(), "the first flow's late copy out");
+  b.check(b.top->event_used == kEventSlots - 1, "its slot free again");
+  b.arrive(fl[8], 0, 3, 0x50);
+  b.arrive(fl[8], 4, 4, 4);
+  b.run(40);
+  b.check(b.top->event_used == kEventSlots && b.top->order_count == 3, "the second late copy buffered, 4 in the entry FIFO");
+
+  hold = false;
+  b.drain();
+  b.expect_sequence(fl[8], {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {0, kLate}, {0, kLate}, {4, 4}});
+  auto cls = b.classes_of(fl[8]), buf = b.buffered_of(fl[8]);
+  auto ev = b.events_of(fl[8]);
+  b.check(ev.size() == 7 && ev[4].data == 0x48 && ev[5].data == 0x50, "the late copies in the order decided");
+  b.check(cls.size() == 7 && cls[0] && !cls[4] && !buf[4] && buf[5] && !cls[6] && !buf[6],
+          "the first late copy in the entry FIFO, the second buffered, 4 second class");
+  for (unsigned x : fl) b.check(b.complete(x, 0, x == fl[8] ? 5 : 4), "flow " + std::to_string(x) + " complete");
+  b.second = [](uint64_t) { return false; };
+}
+
+// S4 cycle of the next engine-down event, whose count pulse the bench sees a cycle later
+uint64_t down_event_sent(Bench& b) {
+  unsigned before = b.counted[8];
+  for (unsigned n = 0; n < 1000; n++) {
+    b.step();
+    if (b.counted[8] != before) return b.cycle - 2;
+  }
+  return 0;
+}
+
+// cycle in which down_aged rises, from the present cycle, or 0 if it stays low
+uint64_t aged_rise(Bench& b, unsigned limit) {
+  for (unsigned n = 0; n < limit; n++) {
+    if (b.top->down_aged) return b.cycle;
+    b.step();
+  }
+  return 0;
+}
+
+// An engine-down event that waits in the event buffer counts like one in the entry FIFO. It
+// raises down_second and down_busy, and down_aged once it has waited down_event_age cycles.
+// With the buffer full, the next engine-down event goes to the entry FIFO and ages there.
+void test_buffer_engine_down(Bench& b) {
+  const unsigned f = 4200, g = 4300, age = 300;
+  std::vector<unsigned> pending;
+  for (unsigned i = 0; i < 8; i++) pending.push_back(4400 + 5 * i);
+  b.open(f, 19, 0x02, 0);
+  b.open(g, 20, 0x04, 0);
+  for (unsigned x : pending) b.open(x, 21, 1, 0);
+  b.drain();
+  park_numbers(b, f, 1, 20);
+  park_numbers(b, f, 40, 40);
+  park_numbers(b, g, 1, 3);
+  park_numbers(b, g, 10, 10);
+  for (unsigned x : pending) park_numbers(b, x, 1, 1);
+  b.drain();
+  b.down_event_age = age;
+
+  // f's engine fails while f's run is held
+  bool hold;
+  hold_second(b, hold);
+  b.arrive(f, 0, 1, 0);
+  b.run(60);
+  b.engine_down = 0x02;
+  uint64_t swept = down_event_sent(b);
+  b.run(280);
+  printf("    buffered engine-down event: down_second %u, down_busy %u, down_aged %u after %llu cycles\n",
+         unsigned(b.top->down_second), unsigned(b.top->down_busy), unsigned(b.top->down_aged),
+         (unsigned long long)(b.cycle - swept));
+  b.check(swept != 0 && b.top->event_used == 1 && b.top->order_count == 0, "f's engine-down event buffered");
+  b.check(b.top->down_second && b.top->down_busy && !b.top->down_aged, "down_second and down_busy high");
+  uint64_t rise = aged_rise(b, 100);
+  printf("    down_aged %llu cycles after the sweep's S4\n", (unsigned long long)(rise - swept));
+  b.check(rise >= swept + age && rise <= swept + age + 8, "down_aged once the event has waited down_event_age");
+  hold = false;
+  b.drain();
+  b.check(!b.top->down_aged && !b.top->down_second && !b.top->down_busy, "all three low once it has left");
+  std::vector<std::pair<unsigned, unsigned>> want{{0, 1}};
+  for (unsigned s = 1; s <= 20; s++) want.push_back({s, 2});
+  want.push_back({21, kEngineDown});
+  b.expect_sequence(f, want);
+  b.check(b.buffered_of(f).back(), "f's engine-down event sent from the buffer");
+
+  // eight late copies fill the buffer, so g's engine-down event takes the entry FIFO
+  hold = true;
+  b.arrive(g, 0, 1, 0);
+  for (unsigned x : pending) b.arrive(x, 0, 1, 0);
+  for (unsigned x : pending) b.arrive(x, 0, 3, 0x60);
+  b.run(60);
+  b.check(b.top->event_used == kEventSlots, "buffer full");
+  b.engine_down = 0x06;
+  swept = down_event_sent(b);
+  b.run(100);
+  b.check(swept != 0 && b.top->order_count == 1 && b.top->down_second && !b.top->down_aged,
+          "g's engine-down event in the entry FIFO");
+  b.run(180);
+  rise = aged_rise(b, 100);
+  printf("    engine-down event in the entry FIFO: down_aged %llu cycles after the sweep's S4\n",
+         (unsigned long long)(rise - swept));
+  b.check(rise >= swept + age && rise <= swept + age + 8, "down_aged for the entry FIFO's event");
+  hold = false;
+  b.drain();
+  b.check(!b.top->down_aged && !b.top->down_second, "down_aged and down_second low once it has left");
+  b.expect_sequence(g, {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {4, kEngineDown}});
+  for (unsigned s = 4; s < 10; s++) b.arrive(g, s, 3, s);
+  for (unsigned s = 21; s < 40; s++) b.arrive(f, s, 3, s);
+  b.drain();
+  b.check(b.complete(f, 0, 41) && b.complete(g, 0, 11), "f and g complete");
+  b.engine_down = 0;
+  b.down_event_age = 0;
+  b.run(20);
+  b.second = [](uint64_t) { return false; };
+}
+
+// A gap-timeout skip of a pending flow starts a run. Its F3 waits in the event buffer for the
+// flow's earlier run, its own run goes to the tail count, and the F3 leaves ahead of that run.
+void test_skip_with_run(Bench& b) {
+  const unsigned f = 4500;
+  b.gap_timeout = 3;
+  b.open(f, 22, 1, 0);
+  b.drain();
+  park_numbers(b, f, 1, 3);
+  park_numbers(b, f, 5, 7);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  unsigned skipped = b.counted[7];
+  b.arrive(f, 0, 1, 0);
+  b.run(60);
+  for (unsigned t = 0; t < 10 && b.counted[7] == skipped; t++) {
+    b.now_tick++;
+    b.run(400);
+  }
+  b.check(b.counted[7] == skipped + 1 && b.top->event_used == 1 && b.events_of(f).size() == 1,
+          "the skip's F3 buffered behind the held run");
+  hold = false;
+  b.drain();
+  b.expect_sequence(f, {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {4, kGapTimeout}, {5, 2}, {6, 2}, {7, 2}});
+  auto buf = b.buffered_of(f);
+  b.check(buf.size() == 8 && buf[4] && !buf[5], "the F3 sent from the buffer, its run from the second class");
+  b.gap_timeout = 31;
+  b.second = [](uint64_t) { return false; };
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2218,6 +2616,11 @@ int main(int argc, char** argv) {
       {"release_turns", test_release_turns},
       {"close_after_router_event", test_close_after_router_event},
       {"own_flow_release_bound", test_own_flow_release_bound},
+      {"r29_event_order", test_r29_event_order},
+      {"events_due_together", test_events_due_together},
+      {"buffer_full", test_buffer_full},
+      {"buffer_engine_down", test_buffer_engine_down},
+      {"skip_with_run", test_skip_with_run},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;

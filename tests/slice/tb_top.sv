@@ -65,7 +65,11 @@ module tb_top
   output logic [4:0]  s4_swept_later,
 
   output logic        s4_second,
+  output logic [11:0] s4_position,
+  output logic        s4_event_room,
   output logic        ev_first,
+  output logic        ev_buffered,
+  output logic [3:0]  event_used,
   output logic [31:0] any_made,
   output logic        tidy_due,
   input  logic        count_ways,
@@ -148,7 +152,11 @@ module tb_top
   end
 
   assign s4_second       = dut.r.second;
-  assign ev_first        = dut.first_valid;
+  assign s4_position     = dut.r.position;
+  assign s4_event_room   = dut.event_room_next;    // room for the S4 op when it reaches S5
+  assign ev_buffered     = dut.pick_valid;
+  assign ev_first        = dut.first_valid && !dut.pick_valid;
+  assign event_used      = dut.event_used;
   assign any_made        = dut.pending_table.any_made;
   assign tidy_due        = dut.pending_table.tidy_due;
 

@@ -138,7 +138,7 @@ void test_hot_loop(Bench& b) {
   printf("    outcomes: %u in order, %u parked, %u released, %u late, %u duplicate, %u gap timeout, %u park full\n",
          b.counted[0], b.counted[1], b.counted[2], b.counted[3], b.counted[4], b.counted[7], b.counted[5]);
   printf("    S0 idle %u cycles, host_ready low %u cycles, S4 empty %u cycles, largest first-class FIFO %u, "
-         "entry FIFO %u\n", gaps, not_ready, idle_s4, max_first, max_order);
+         "entry FIFO %u, event buffer %u\n", gaps, not_ready, idle_s4, max_first, max_order, b.max_buffer);
 
   b.check(last - first >= 10000, "at least 10,000 cycles of traffic");
   b.check(gaps == 0 && idle_s4 == 0, "one operation issued every cycle");
