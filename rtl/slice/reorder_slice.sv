@@ -1696,15 +1696,29 @@ module reorder_slice
   logic [EVENT_SLOTS-1:0] slot_valid, slot_due, slot_due_next, slot_down, slot_swept;
   logic [11:0]            slot_position [EVENT_SLOTS];
   logic [65:0]            event_memory [EVENT_SLOTS];
-  logic [2:0]             pick, pick_offset, first_due;
+  logic [2:0]             pick;
   logic                   pick_valid, pick_pop;
-  logic [EVENT_SLOTS-1:0] due_rotated;
+  logic [EVENT_SLOTS-1:0] head_upper, due_left;
+
+  // The slots from the head up are older than those that wrapped round below it, so the oldest
+  // of a set is its lowest slot at or above the head, or else its lowest slot. This keeps the
+  // choice free of adders.
+  function automatic logic [2:0] oldest(logic [EVENT_SLOTS-1:0] slots, logic [EVENT_SLOTS-1:0] upper);
+    logic [EVENT_SLOTS-1:0] chosen;
+    logic [2:0]             slot;
+    chosen = (slots & upper) != 0 ? slots & upper : slots;
+    slot   = '0;
+    for (int i = EVENT_SLOTS - 1; i >= 0; i--)
+      if (chosen[i]) slot = 3'(i);
+    return slot;
+  endfunction
 
   // The lookup sees left two cycles late, so the flow's last item may be out already. The
   // second class holds fewer than 3,072 items, so a position up to 1,023 behind counts as sent.
   assign passed_by       = next_out - s5.position;
   assign passed          = passed_by != 0 && passed_by[11:10] == 2'd0;
   assign head_free       = event_used != 0 && !slot_valid[event_head];
+  assign head_upper      = {EVENT_SLOTS{1'b1}} << event_head;
   assign event_used_next = event_used + 4'(buffered5) - 4'(head_free);
   assign event_room_next = event_used_next != 4'(EVENT_SLOTS);
 
@@ -1752,21 +1766,13 @@ module reorder_slice
   // The oldest due slot is picked a cycle ahead, leaving out the slot that leaves now, so due
   // events leave back to back. The first of them waits one cycle, while event_due already
   // holds both classes.
-  always_comb begin
-    pick_offset = pick - event_head;
-    for (int j = 0; j < EVENT_SLOTS; j++)
-      due_rotated[j] = slot_due[event_head + 3'(j)] && !(pick_pop && pick_offset == 3'(j));
-    first_due = '0;
-    for (int j = EVENT_SLOTS - 1; j >= 0; j--)
-      if (due_rotated[j]) first_due = 3'(j);
-  end
+  assign pick_pop = pick_valid && ev_ready && !rst;
+  assign due_left = slot_due & ~(pick_pop ? EVENT_SLOTS'(1) << pick : '0);
 
   always_ff @(posedge clk) begin
-    pick_valid <= !rst && !clearing && due_rotated != 0;
-    pick       <= event_head + first_due;
+    pick_valid <= !rst && !clearing && due_left != 0;
+    pick       <= oldest(due_left, head_upper);
   end
-
-  assign pick_pop = pick_valid && ev_ready && !rst;
 
   // OUTPUT STAGE
   // Due router events go first. The first class goes whenever it has an event. The second class goes behind an empty
@@ -1872,26 +1878,17 @@ module reorder_slice
   // follows and falls once that slot has left.
   logic [15:0]            stamp_memory [EVENT_SLOTS];
   logic [15:0]            slot_pushed;
-  logic [EVENT_SLOTS-1:0] down_rotated;
-  logic [2:0]             first_down, age_slot;
+  logic [2:0]             age_slot;
   logic                   age_slot_valid, aged_buffer;
 
   always_ff @(posedge clk)
     if (s6_buffer_push) stamp_memory[s6_slot] <= age_clock;
 
-  always_comb begin
-    for (int j = 0; j < EVENT_SLOTS; j++)
-      down_rotated[j] = slot_valid[event_head + 3'(j)] && slot_down[event_head + 3'(j)];
-    first_down = '0;
-    for (int j = EVENT_SLOTS - 1; j >= 0; j--)
-      if (down_rotated[j]) first_down = 3'(j);
-  end
-
   assign slot_pushed = stamp_memory[age_slot];
 
   always_ff @(posedge clk) begin
-    age_slot       <= event_head + first_down;
-    age_slot_valid <= !rst && !clearing && down_rotated != 0;
+    age_slot       <= oldest(slot_valid & slot_down, head_upper);
+    age_slot_valid <= !rst && !clearing && (slot_valid & slot_down) != 0;
     aged_buffer    <= !rst && !clearing && age_limit != 0 && age_slot_valid && slot_valid[age_slot] &&
                       (aged_buffer || 16'(age_clock - slot_pushed) >= age_limit);
   end

@@ -13,7 +13,7 @@ run_probe_bit|reorder_slice.sv|s/top          = probe_found \&\& place.equal;/to
 release_probe|reorder_slice.sv|s/(is_arrival || is_release) \&\& probe_found/is_arrival \&\& probe_found/
 tail_count|reorder_slice.sv|s/.push_data({tail_count, tail_count == 0, s6_down, s6_swept, s6_group, s6_event, s6_count})/.push_data({12'"'"'d0, 1'"'"'b1, s6_down, s6_swept, s6_group, s6_event, s6_count})/
 data_guard|reorder_slice.sv|s/data_credit  <= 5'"'"'(DATA_DEPTH);/data_credit  <= 5'"'"'(DATA_DEPTH + 3);/
-arrival_bubble|reorder_slice.sv|s/!release_next \&\& !background_first;/!release_next \&\& !background_first \&\& !s1.valid;/
+arrival_bubble|reorder_slice.sv|s/!release_next \&\& !(background_first \&\& entry_ok);/!release_next \&\& !(background_first \&\& entry_ok) \&\& !s1.valid;/
 busy_ignored|reorder_slice.sv|s/= walk_sweep \&\& background_go;/= walk_sweep;/;s/skip_room \&\& background_go \&\& !skip_held;/skip_room \&\& !skip_held;/
 closed_state|reorder_slice.sv|s/unmarked: closed ? 12'"'"'d0 : word.unmarked,/unmarked: word.unmarked,/
 table1_tag|reorder_slice.sv|s/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq\[15:9\]};/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq[6:0]};/
@@ -46,7 +46,7 @@ position_completions|slice_pending.sv|s/if (count) added <= written_position;/if
 close_first|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || (young_flow \&\& s5_adds);/
 own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/
 event_due_late|reorder_slice.sv|s/(slot_due\[i\] || (remove \&\& slot_position\[i\] == next_out));/(slot_due[i] || slot_position[i] == next_out - 12'"'"'d1);/
-event_not_due|reorder_slice.sv|s/due_rotated\[j\] = slot_due\[event_head + 3'"'"'(j)\]/due_rotated[j] = slot_valid[event_head + 3'"'"'(j)]/
+event_not_due|reorder_slice.sv|s/assign due_left = slot_due \& /assign due_left = slot_valid \& /
 event_position_young|reorder_slice.sv|s/r.position    = (young_flow \&\& s5_adds) ? written5 : position4;/r.position    = position4;/
 event_room_ignored|reorder_slice.sv|s/event_room <= event_room_next;/event_room <= 1'"'"'b1;/
 event_age_ignored|reorder_slice.sv|s/(aged_buffer || 16'"'"'(age_clock - slot_pushed) >= age_limit);/aged_buffer;/
