@@ -1600,9 +1600,10 @@ module reorder_slice
   // A first-class event goes to the first-class FIFO, a buffered event to its slot, and any
   // other second-class event with its run count to the entry FIFO. A run without an entry of
   // its own (started by a probe, by a skip that found its number, or behind a first-class or
-  // buffered event) adds its count to the tail count instead of taking an entry. The next entry carries the tail
-  // count as the completions to send ahead of its own event, and with no entry behind it
-  // the output stage takes the tail count itself. Releases therefore never need an entry.
+  // buffered event) adds its count to the tail count instead of taking an entry. The next
+  // entry carries the tail count as the completions to send ahead of its own event, and with
+  // no entry behind it the output stage takes the tail count itself. Releases therefore
+  // never need an entry.
   typedef struct packed {
     logic [11:0] ahead;                       // completions sent before the event
     logic        ahead_zero;
@@ -1775,10 +1776,11 @@ module reorder_slice
   end
 
   // OUTPUT STAGE
-  // Due router events go first. The first class goes whenever it has an event. The second class goes behind an empty
-  // first-class FIFO while second_hold is low, so error events, which wait only for
-  // background_hold, go ahead of runs. While its entry FIFO is more than half full the
-  // second class goes on background_hold instead, so that it cannot fill and stop S0.
+  // Due router events go first, whatever the holds. The first class goes whenever it has an
+  // event. The second class goes behind an empty first-class FIFO while second_hold is low, so
+  // error events, which wait only for background_hold, go ahead of runs. While its entry FIFO
+  // is more than half full the second class goes on background_hold instead, so that it
+  // cannot fill and stop S0.
   logic second_busy, second_half;
 
   always_ff @(posedge clk) begin

@@ -28,8 +28,8 @@ half_override|reorder_slice.sv|s/assign second_open  = !second_busy || (second_h
 left_ahead|slice_pending.sv|s/live_position(read3\[w\].position, left, left_high_next)/live_position(read3[w].position, left + 1'"'"'b1, left_high_next)/
 any_missing|slice_pending.sv|s/any5      <= live4\[way4\] \&\& !own4\[way4\];/any5      <= any4[way4];/
 young_way|slice_pending.sv|s/if (young4 \&\& h1.write\[w\]) begin/if (1'"'"'b0) begin/
-history_c|slice_pending.sv|s/else if (match_c \&\& h3.write\[w\]) look3\[w\] = h3.mark\[w\];//
-history_d|slice_pending.sv|s/else if (match_d \&\& h4.write\[w\]) look3\[w\] = h4.mark\[w\];//
+history_c|slice_pending.sv|s/end else if (match_c \&\& h3.write\[w\]) begin/end else if (1'"'"'b0) begin/
+history_d|slice_pending.sv|s/end else if (match_d \&\& h4.write\[w\]) begin/end else if (1'"'"'b0) begin/
 tidy_live|slice_pending.sv|s/clear5    <= tidy4 ? ~live4 : 2'"'"'b00;/clear5    <= tidy4 ? 2'"'"'b11 : 2'"'"'b00;/
 tidy_skipped|reorder_slice.sv|s/assign entry_ok   = !rst \&\& !clearing \&\& !tidy_due \&\&/assign entry_ok   = !rst \&\& !clearing \&\&/;s/assign release_ok = !rst \&\& !clearing \&\& !tidy_due \&\&/assign release_ok = !rst \&\& !clearing \&\&/
 probe_known|reorder_slice.sv|s/(probe_set \&\& !probe_known)/probe_set/

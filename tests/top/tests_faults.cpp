@@ -378,9 +378,9 @@ struct Behind {
 // Flow A (queue 5) and B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B while six
 // flows on queues 9 to 11 load engines 1 to 4 with 1,000 completions at 40 M/s. B1's 0, A's 0
 // and B2 to B4's 0 then come 100 ns apart on engine 0 and a second copy of A's 0 after them, so A's run of one
-// is second class behind B1's run and the copy's router event behind the runs of B2 to B4. A's
-// 2 is sent as soon as A's 1 is out, so nothing of A is left in the router but that event, and
-// A's 2 is in order and must leave within 1.5 us.
+// is second class behind B1's run, and the copy's router event waits in the slice's event buffer
+// for A's 1 while the runs of B2 to B4 are still queued. A's 2 is sent as soon as A's 1 is out, so
+// A's 2 is in order. The router event must leave ahead of it, and A's 2 within 1.5 us.
 void in_order_behind_event(Plan& plan, bool) {
   plan.tick_cycles = 4096;
   plan.gap_timeout = 8;
@@ -451,8 +451,8 @@ void in_order_behind_event(Plan& plan, bool) {
     b.figures["flow_a_event_code"] = behind->event_code;
     b.figures["flow_a_event_after_a2_arrival_ns"] = behind->event_left - behind->arrived;
     if (behind->arrived < 0 || behind->left < 0) why = "number 2 of flow A was not sent or did not leave";
-    else if (behind->event_left < behind->arrived)
-      why = "the router event of the second copy left before number 2 of flow A arrived";
+    else if (behind->event_left < 0 || behind->event_left > behind->left)
+      why = "the router event of the second copy did not leave ahead of number 2 of flow A";
     else if (latency > 1500)
       why = "number 2 of flow A left " + std::to_string(int(latency)) + " ns after its arrival, behind the router event " +
             "of its flow, above 1500 ns";
