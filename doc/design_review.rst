@@ -153,14 +153,14 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An arrival of the run's own flow lets at most four releases go first, after which the release yields as to another flow (slice specification, Arbitration). G then waits behind F's four releases and F's own slot, and the S0 term of the budgets counts them. The slice loop testbench gives 5,132 arrivals in order against 5,277 on the tree before the slice changes.
      - slice unit own_flow_release_bound, no top-level test yet
    * - R29
-     - Flow F of slice 0 has a run of 40 (101 to 140) at second-class positions 1,000 to 1,039 and flow G a run of 200 at 1,040 to 1,239. A duplicate of F's number 95 then gives F2(95) at position 1,240. Three cycles after position 1,039 has left, F is no longer pending and its in-order completions from 141 on go first class. At full in-order load the second class drains at 11.1 M/s, so F2(95) leaves about 18 us later, behind about 180 of F's completions. Router events allows this, but the requirements and the opening of the slice specification have every event leave in its flow's order.
+     - Flow F of slice 0 has a run of 40 (101 to 140) at second-class positions 1,000 to 1,039 and flow G a run of 200 at 1,040 to 1,239. A duplicate of F's number 95 then gives F2(95) at position 1,240. Three cycles after position 1,039 has left, F is no longer pending and its in-order completions from 141 on go first class. At full in-order load the second class drains at 11.1 M/s, so F2(95) leaves about 18 us later, behind about 180 of F's completions. The requirements and the opening of the slice specification have every event leave in its flow's order.
      - major
-     - open: a router event of a pending flow waits in a small FIFO beside the entry FIFO only until its flow's last position has passed, then moves to the first class, and the flow's later events queue behind it there. Keeping the flow pending until the event has left the whole second class restores the order but puts a later in-order completion behind G's run, which is the 1.5 us fault that the present rule mends. Router events (interface) states the order that holds now: no router event passes an earlier completion of its flow, and a consumer places a router event by its sequence field.
-     - not yet covered; in_order_behind_event shows the pass that the rule allows
+     - A router event of a pending flow waits in an event buffer of eight entries beside the entry FIFO, with the position of its flow's last holding item, and leaves ahead of both classes once the second class has sent that item. It takes no position of its own, so F2(95) leaves right behind F's 140 and F's 141 goes first class behind it without waiting for G's run. With the buffer full the event goes second class and holds its flow pending, which is the listed limit (slice specification, Event buffer)
+     - slice unit r29_event_order, events_due_together, buffer_full, buffer_engine_down and skip_with_run
    * - R30
      - As in R29, F2(95) waits at position 1,240 behind G's run after F's own run has left. F is not waiting, so the host closes it, and the close marker goes first class because F is not pending. The marker leaves within a microsecond, markers_departed reaches markers_emitted and the host reopens F on queue 41. F2(95) then leaves on queue 40 about 18 us later, after the marker that ended F on that queue and after F's first events on queue 41. The scheduler specification (Close markers) relies on a marker leaving after every earlier event of its flow.
      - major
-     - A close marker always goes second class, so it leaves after every second-class item of its flow, router events included, and the first class cannot hold an item of the flow behind it because the flow is closed.
+     - A close marker always goes second class, so it leaves after every earlier item of its flow, and the first class cannot hold an item of the flow behind it because the flow is closed.
      - slice unit close_after_router_event, no top-level test yet
    * - R31
      - Early completion 105 of flow F is dropped with F5 while the parked store is full. When expected reaches 105 the flow waits, and the gap timeout skips 105 with F3, so 105 is named twice. A duplicate of delivered number 7 gives F2(7), so 7 is delivered and named. An overflow of queue 40 that drops three events of flow A and two of flow B sends one F6 with A's first dropped number and a count of 5, and a consumer of B cannot place its two lost numbers. Router events says that a consumer sees every number accounted for exactly once.

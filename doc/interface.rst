@@ -196,7 +196,7 @@ Router events
      - the expected number
      - zero
 
-A flow's completions leave in the flow's order, and a router event never leaves ahead of a completion that comes before it in that order. A later completion or router event of the flow can pass a router event of the flow, so a consumer places a router event by its sequence field rather than by its position among the flow's events. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone. The rule fails only when more than 1,048,575 (2^20 - 1) events of one queue are dropped in one overflow, between the queue's first drop and its last F6, which takes a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The drops past that count are in no F6 (Retry store, Overflow).
+Each router event takes its flow's place in the flow's order. No later completion or router event of the flow leaves ahead of it, and it leaves ahead of no earlier one. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone. The rule fails only when more than 1,048,575 (2^20 - 1) events of one queue are dropped in one overflow, between the queue's first drop and its last F6, which takes a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The drops past that count are in no F6 (Retry store, Overflow).
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
 

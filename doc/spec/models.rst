@@ -277,6 +277,7 @@ The slice model leaves out:
 * more than one pending table set, so every history write matches the operation's set and the tidy counter never moves
 * the register on the half-used compare of the output, which the model makes on the current count
 * the engine-down events of sweeps, which follow the same class rule as other error events, and background_hold acting on scans
+* the event buffer of the slice. The model keeps an error event of a pending flow in the second class with a position, where a later completion or error event of its flow may pass it once the completions ahead of it have left, and its order check allows that pass. It therefore checks neither the buffer's due rule nor the flow order that the buffer keeps, and the slice unit testbench is the only check of them
 * more flows than two, except in slice_three_flows, which has three flows with two or three completions each
 * consumer stalls beyond two cycles outside slice_stall
 * the split into copy A and copy B of each index table, which take the same writes and hold the same contents

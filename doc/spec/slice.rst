@@ -113,24 +113,24 @@ A gap timeout skips one missing number per operation, each with its own CODE_GAP
 Outbound classes
 ----------------
 
-A completion is in order when it arrives with its flow's expected number on an open flow, its queue is open (budgets, Open queues), and every earlier completion of its flow that is still in the router is itself in order. The 1.5 us limit applies to in-order completions. A router event of the flow (F1 to F5, an engine-down event or a close marker) does not take a completion out of the class, and the slice never holds a completion behind one.
+A completion is in order when it arrives with its flow's expected number on an open flow, its queue is open (budgets, Open queues), and every earlier completion of its flow that is still in the router is itself in order. The 1.5 us limit applies to in-order completions. A router event of the flow (F1 to F5, an engine-down event or a close marker) does not take a completion out of the class.
 
-Every item that leaves a slice is in one of two classes:
+Every item that leaves a slice is in one of two classes, or is a router event in the event buffer (below):
 
 * first class: in-order completions and router events of flows that are not pending, except close markers
-* second class: release runs (completions released from the parked store), every event of a pending flow, and every close marker
+* second class: release runs (completions released from the parked store), in-order completions of pending flows, every close marker, and router events of pending flows that find the event buffer full
+* event buffer: the router events F1 to F5 of pending flows, up to EVENT_SLOTS (8) in each slice
 
-A close marker goes second class even when its flow is not pending, so that it leaves after every router event of the flow still waiting in the second class, which later items of the flow may pass.
+A close marker goes second class even when its flow is not pending, and never to the event buffer, so that it leaves after every earlier item of its flow (review R30).
 
-Replays from the retry store are second class too, in the schedulers. A flow is pending while any of its second-class completions has not yet left the slice, whether run completions queued or not yet released, or completions that it sent in the second class. An operation on a pending flow puts its event in the second class. A router event that goes second class this way waits behind those completions, but it does not make its flow pending. An operation on a flow that is not pending puts its event in the first class and any run it starts in the second class, and the flow is pending from then until the last of those completions has left. So within a flow:
+Replays from the retry store are second class too, in the schedulers. A flow is pending while any of its second-class completions has not yet left the slice, whether run completions queued or not yet released, or completions that it sent in the second class. A router event that found the event buffer full holds its flow pending in the same way. An operation on a flow that is not pending puts its event in the first class and any run it starts in the second class, and the flow is pending from then until the last of those completions has left. An operation on a pending flow puts a router event in the event buffer and any other event in the second class. A buffered router event waits for the flow's second-class items ahead of it and then leaves ahead of both classes, but it does not make its flow pending. So within a flow no item passes another:
 
-* a completion never passes an earlier completion,
-* a router event never passes an earlier completion,
-* a later completion or router event may pass a router event that waits in the second class.
+* a completion or close marker never passes an earlier item, because the first class goes first, the second class leaves in order and a buffered event leaves as soon as it is due,
+* a router event never passes an earlier item, because it waits in the buffer until the flow's last second-class item has left, and the first-class items decided before that item have left by then.
 
 The in-order arrival that fills a gap is first class and its run second class. The run cannot pass it, because the first class goes first and the run's completions are released after the event was queued.
 
-The output takes a first-class event whenever it holds one. It takes a second-class item only while it holds no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on background_hold alone while its entry FIFO holds more than 16 entries. Within each class items leave in the order of their operations.
+The output takes a due router event from the event buffer whenever it holds one, whatever the holds. Otherwise it takes a first-class event whenever it holds one. It takes a second-class item only while it holds no due router event and no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on background_hold alone while its entry FIFO holds more than 16 entries. Within each class items leave in the order of their operations.
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +148,32 @@ The output takes a first-class event whenever it holds one. It takes a second-cl
      - 12
      - the second class at the slice output, and replays in the schedulers
 
-queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 24 + 18 + 3 = 45 while the entry FIFO is more than half full. The budgets (Latency) turn these counts into time.
+queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 24 + 18 + 3 = 45 while the entry FIFO is more than half full. Up to EVENT_SLOTS due router events of its slice can go ahead of it as well. The budgets (Latency) turn these counts into time.
+
+Event buffer
+------------
+
+A second-class router event (F1 to F5) of a pending flow goes to the event buffer of its slice, EVENT_SLOTS = 8 entries beside the entry FIFO. It takes no second-class position. It keeps P instead, the position of its flow's last holding item (Pending flows, below), and it is due once the second class has sent the item at P. P is that of the flow's own way in the pending table, or of a live ANY way of its set, or of the operation one or two ahead on the same flow that added items, the youngest of these. An ANY position is past the flow's last item, so order holds with it too. The buffer returns the event's entry FIFO credit at S5, as for a first-class event.
+
+* Entries are taken in order at the tail and may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
+* An entry is seen due in the cycle after the pop that sent P, which is early enough that no later second-class item of its flow can leave between the two.
+* With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while more than EVENT_SLOTS router events of pending flows wait in one slice.
+* An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
+
+The buffer needs no room at S0, because an event that finds it full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
 
 Pending flows
 -------------
 
-The slice numbers its second-class items in the order in which they leave. Each operation gives the next positions to the items it adds at S5, its second-class event first and then the completions of the run it starts. A flow's last position is that of its last second-class completion so far. An operation whose only second-class item is a router event takes a position for it and leaves the flow's last position as it was. Because the second class leaves in the order of its positions, an item has left exactly when the count of second-class items out of the slice has passed its position, and a flow is pending exactly while that count has not passed its last position.
+The slice numbers its second-class items in the order in which they leave. Each operation gives the next positions to the items it adds at S5, its second-class event first and then the completions of the run it starts. A buffered router event is not a second-class item and takes no position. A flow's last position is that of its last holding item so far, a second-class completion or a router event that found the event buffer full. A close marker takes a position and leaves the flow's last position as it was. Because the second class leaves in the order of its positions, an item has left exactly when the count of second-class items out of the slice has passed its position, and a flow is pending exactly while that count has not passed its last position.
 
-The pending table keeps the last position of each pending flow, in 1,024 ways (Pending table in the implementation notes). It needs no slot per flow and no count, so S0 never waits for room in it. When three flows of one set of two ways are pending at once, the table keeps one way as ANY with the newest of their positions. An operation's event goes to the second class when
+The pending table keeps the last position of each pending flow, in 1,024 ways (Pending table in the implementation notes). It needs no slot per flow and no count, so S0 never waits for room in it. When three flows of one set of two ways are pending at once, the table keeps one way as ANY with the newest of their positions. An operation's flow is taken as pending, and its event goes to the second class or the event buffer, when
 
 * its flow's last position has not been passed, or
 * its flow's set holds an ANY position that has not been passed, or
-* its flow's last second-class completion left the slice fewer than three cycles before the decision in S4.
+* its flow's last holding item left the slice fewer than three cycles before the decision in S4.
+
+In the last case P has already been passed when the event reaches the buffer, and the event is due at once.
 
 The last two cases make a flow pending needlessly and never the reverse, so every flow's order is exact. A completion of a flow that is pending only needlessly is in order by the definition above, but is sent second class like the others. ANY arises only when three pending flows share a set, which takes more pending flows than the table has ways, or flows that collide in its sets. The second class never holds 4,096 items (at most the 2,048 parked completions, the 16 words of the release data FIFO, the 32 entries of the entry FIFO and the operations in flight), which the table's position test relies on.
 
@@ -197,7 +211,7 @@ S0 picks one operation a cycle in this order:
 
 So an arrival of another flow and a ready release alternate, and such an arrival with room in the entry FIFOs never waits behind two releases. An arrival of the run's own flow lets up to four releases go first, because it would otherwise find numbers of its flow not yet released and park behind them, which costs a park and a release more. The limit keeps an arrival of another flow behind it from waiting for a whole run. When releases yielded to every arrival, the hot flow of the slice loop testbench parked four times as many arrivals beyond the window, needed half again as many releases and filled the entry FIFO. S0 compares the flows in a register a cycle old, which can move one turn. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so it never waits for the room that holds arrivals. Without background work releases and arrivals of other flows take every other cycle. With sweeps, scans or skips at their share as well, the turn is release, background operation, arrival, release, arrival, two slots in five each for releases and arrivals. An arrival of another flow at the head of the input with that room waits at most for a host operation, a tidy slot, one release and one background operation, four cycles, and one cycle more when the flow compare is a cycle old.
 
-Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without a second-class event of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
+Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. A router event that goes to the event buffer gives its entry room back at S5, and the buffer itself needs no room at S0. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without an entry of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 
 Update pipeline
 ---------------
@@ -251,9 +265,9 @@ The rule depends on the order of S0 and on what a fetch shows. We chose it over 
 
 Engines that fail within a few cycles of each other can still reach one flow in two events, a park and a sweep or two sweeps, but never name an engine twice for one failure. An engine that rejoins and fails again while a flow is still in one wait joins the walk again, and its new lap names it to the flow again. The unit testbench takes the engines that are still to come from the slice (``walk_ahead`` and ``sweep_behind4``) and checks the events against them. A random test in a copy of that testbench that is not kept (commits 5863b66 to 6b3836e, 600 and 160 flows, all five engines failing among parks and gap fills, one of them with rejoins) found no engine named twice, and no flow waiting at the end without every down engine of its mask.
 
-An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event second class, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
+An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event to the event buffer, where it waits for that run, or with the buffer full to the entry FIFO, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, in the buffer or in the entry FIFO, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
 
-A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). down_aged is set once that age is reached and stays set, also if the stamp clock wraps, until the entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
+A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). The event buffer keeps a stamp for each of its entries. Its entries leave out of order but are taken in order, so its oldest engine-down entry is again the first to reach the limit, and its age is compared as well. down_aged is set once either age is reached and stays set, also if the stamp clock wraps, until that entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
 
 Pause count
 -----------
@@ -270,7 +284,7 @@ held_count is formed from the store count and the release data credits, so a rel
 Close markers
 -------------
 
-A close is accepted only on an open flow that is not waiting. Its marker (CODE_CLOSE_MARKER, with the flow's expected number) takes the flow's class like any other event, so a flow with a run still in the second class sends it behind that run. The slice raises marker_decided in the cycle of the close response, a cycle before the marker is queued, and the top level counts it in markers_emitted from that pulse. markers_emitted therefore counts every marker still inside the slice, also with the slice output stalled, and the register bus refuses a reopen until the marker has left the pins (host port specification, Flow operations).
+A close is accepted only on an open flow that is not waiting. Its marker (CODE_CLOSE_MARKER, with the flow's expected number) always goes second class (Outbound classes), so it leaves behind every earlier item of its flow. The slice raises marker_decided in the cycle of the close response, a cycle before the marker is queued, and the top level counts it in markers_emitted from that pulse. markers_emitted therefore counts every marker still inside the slice, also with the slice output stalled, and the register bus refuses a reopen until the marker has left the pins (host port specification, Flow operations).
 
 Gap timer
 ---------

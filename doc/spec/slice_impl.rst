@@ -164,7 +164,7 @@ Runs
 Pending table
 -------------
 
-``slice_pending`` numbers the second-class items in the order in which the output stage sends them, which is the order of S5 with each operation's second-class event ahead of the completions of its run. ``added`` counts every item at S5 and ``left`` every item that leaves the slice, both 30 bits. An operation whose second-class items end with a completion of its flow (a run, or an in-order completion of a pending flow) writes its flow with the position ``added`` takes after them, and the flow has a second-class completion in the slice exactly while ``left`` has not reached that position. An operation whose only second-class item is a router event moves ``added`` and writes no way (``count`` without ``add`` at the table's ports), so the event does not make its flow pending. The table needs no slot and no count per flow, so nothing in S0 waits for it.
+``slice_pending`` numbers the second-class items in the order in which the output stage sends them, which is the order of S5 with each operation's second-class event ahead of the completions of its run. ``added`` counts every item at S5 and ``left`` every item that leaves the slice, both 30 bits. An operation whose second-class items end with an item that holds its flow (a run, an in-order completion of a pending flow, or a router event that found the event buffer full) writes its flow with the position ``added`` takes after them, and the flow has such an item in the slice exactly while ``left`` has not reached that position. A close marker moves ``added`` and writes no way (``count`` without ``add`` at the table's ports). A buffered router event moves neither and takes the position that the lookup returns (Event buffer, below). The table needs no slot and no count per flow, so nothing in S0 waits for it.
 
 The table has 512 sets of two ways, one block RAM (512 x 36) per way. The set of flow f is f[8:0] ^ {f[12:9], 0, f[12:9]}, and a way holds
 
@@ -192,6 +192,7 @@ A way is live while its position is 1 to 4,095 ahead of ``left``, modulo 2^30. T
 * S1 reads both ways of the op's set.
 * S2 compares the set with those of the four writes that the read will miss (the op in S4 and the writes in S5, S6 and S7), and S3 applies them by way, with their write masks, which are known only in S5.
 * S3 looks the flow up: a live way with its tag or ANY makes it pending. A way written by one of those four ops is live without a test, because none of its items can have left within four cycles of its S5. The lookup leaves out the write now in S5, because the class adds the completions of the two ops ahead on the same flow on its own (``pending4`` and the young OR in S4, both from ``s5_adds``) and a write of another flow can only add an ANY. pending3 leaves through a register and enters the S4 class as one OR.
+* S3 also returns ``position3``, the low 12 bits of the position of the hit, taking the flow's own way ahead of an ANY way, whose position can lie before the flow's last item. Each history entry keeps the low 12 bits of its written position for this. ``written`` gives the same bits of ``added`` plus the items of the op in S5, which stands in for the lookup when that op is one or two ahead on the same flow and adds items (``position4`` and ``r.position`` in the slice). 12 bits suffice, because a live way is 1 to 4,095 ahead of ``left``.
 * S4 applies the youngest write and chooses the way that the op will write if it adds completions: its own live way, else a way that is not live, else a live ANY way, else way 0, which becomes ANY. Nothing of this reaches the S4 decision.
 * S5 forms the write of that way with the tag, or ANY, and the position ``added`` + the op's items, and adds the items to ``added``, also when the op writes no way. The write enables, set and way word are registered, and the block RAMs are written from that register in S6, so the position adder ends at a register and not at the RAM inputs. This costs the fourth history entry above. The reset clear of the table also passes the register, one cycle late, which the 512-cycle minimum reset covers.
 
@@ -220,13 +221,23 @@ Tidy slots. A way that is never written again would read as live again once ``le
 Output stage
 ------------
 
-An operation's result is an own event, a run count, or both, and S4 gives the event its class. A first-class event goes to the first-class FIFO. A second-class event pushes an entry FIFO entry (ahead 12, engine-down flag 1, event 64, count 6). A run whose operation has no second-class event, started by a probe, by a skip that found its number or behind a first-class event, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it.
+An operation's result is an own event, a run count, or both, and S4 gives the event its class. A first-class event goes to the first-class FIFO. A second-class router event goes to the event buffer while it has room (below). Any other second-class event pushes an entry FIFO entry (ahead 12, engine-down flag 1, event 64, count 6). A run whose operation has no entry, started by a probe, by a skip that found its number or behind a first-class or buffered event, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it.
 
-The output stage sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
+The output stage sends the picked entry of the event buffer whenever it has one, and nothing else while a buffered entry is due. Otherwise it sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
 
 A counter of the entries whose flag is set (six bits, at most 32) rises at the push and falls when the output stage sends the event. down_second is its registered zero test, so it follows the push by two cycles and the send by two. A second counter runs while the output is valid and refused and stops at 32, and down_second is low while it stands at 32. A scheduler input refuses the slice while its marker FIFO is full, and the held markers leave only as their queues' backlogs replay, so a hold that ignored the refusal could stop every replay and the slice together. The flag is set from the engine-down outcome of S5 rather than from the event code, so an engine status never sets it. The 83-bit entry still takes 21 columns of TRELLIS_DPR16X4, as 82 bits did.
 
 The push times of the flagged entries go to ``age_fifo``, 32 x 16 bits in distributed RAM, pushed and popped with the flagged entries, so its head is the push time of the oldest engine-down entry. The age test subtracts that head from a 16-bit cycle count and compares the result with down_event_age, registered, and ``down_aged`` is a sticky flop cleared by the pop of a flagged entry or a limit of 0. The test feeds only that flop.
+
+Event buffer. S5 decides where a second-class router event goes from ``event_room``, a register that is low while all eight slots are taken. A buffered event takes the slot at the tail, with its P (``r.position``, registered at S4) and its engine-down and swept flags in registers, and S6 writes the event with its link group and its push time into two LUT RAMs of eight words (66 and 16 bits), which the output and the age test read at a slot number. ``next_out`` is the position of the next second-class item to leave, a 12-bit counter moved by ``remove``.
+
+* A slot's due flag is set when ``remove`` is high and its P equals ``next_out``, so the compare is between registers and only the pop's AND comes from the handshake. ``event_due``, the OR of the next flags, is registered beside them and holds both classes in the cycle after the pop.
+* A slot taken at S5 is due at once when P lies 1 to 1,023 behind ``next_out`` (the lookup sees ``left`` two cycles late), or when the same cycle's pop sends P.
+* ``pick`` is the oldest due slot from the head, found on the due flags rotated by the head, with the slot that leaves in this cycle left out, and registered. The first of a group of due events therefore leaves a cycle after ``event_due`` rises, and the rest back to back.
+* ``event_head`` moves past one slot a cycle that has left, so a slot that left behind an older one is reused only after that one has left. ``event_used`` counts the slots from the head to the tail.
+* down_second and down_busy take the OR of the valid slots' engine-down and swept flags. The age test finds the oldest valid engine-down slot the same way as the pick, registers its number, reads its push time and keeps ``aged_buffer``, which stays set while that slot is valid. down_aged is the OR of the two sticky flops.
+
+The output multiplexer has four inputs: the picked slot, the first-class head, the release data head and the entry event. The slot number and the due flags come from registers, so the buffer adds one select level ahead of the existing ones.
 
 held_count is registered from parked_count plus the release data credits in use (16 less data_credit). parked_count drops in S5 when a release frees its store entry, while the credit is taken at the release's issue in S0 and comes back when its word leaves the release data FIFO, so a completion is counted from its park until it leaves and a release in S1 to S5 is counted twice. The sum is an adder off the decision, beside the counters. marker_decided is S5's valid and closing bits, the same stage as host_rsp_valid, and the top level registers both once before the host port.
 
@@ -280,6 +291,9 @@ Sizes and guards
    * - second-class entry FIFO
      - 32
      - the same
+   * - event buffer
+     - 8
+     - none, a router event that finds it full goes to the entry FIFO on the credit it holds
    * - release data FIFO
      - 16
      - a release issues only while words held plus releases in S1 to S6 is at most 15
@@ -331,9 +345,9 @@ A reset starts the clearing walk, 8,192 cycles that write zero to every flow ent
 Verification
 ------------
 
-The unit testbench (``tests/slice/run.sh``) runs 31 tests, 30 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them or the output had been refused for 31 cycles in a row. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
+The unit testbench (``tests/slice/run.sh``) runs 36 tests, 35 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them or the output had been refused for 31 cycles in a row. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
-The model keeps each class as a stream in the order of the operations, and each flow's own items as a third stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends, and in its flow's stream it may pass only earlier second-class router events of the flow, so a flow's order is checked across the two classes on its own. The model counts each flow's second-class completions until they leave, and an operation on a flow with completions out must be second class. A second-class router event does not count. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
+The model keeps each class as a stream in the order of the operations, the buffered router events in the order they were decided with the position each waits for, and each flow's own items as a further stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends, or the oldest buffered event whose position the second class has passed, and it must be the head of its flow's stream, so a flow's order is checked across the classes and the buffer on its own. No first-class or second-class event may leave while a buffered event decided two or more cycles earlier is due. The position that S4 gives a buffered event must equal the table model's, and a router event of a pending flow may go to the entry FIFO only while the model holds eight buffered events, or in the twelve cycles after its oldest ones left. The model counts each flow's holding items (second-class completions, and router events that found the buffer full) until they leave, and an operation on a flow with any of them out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +403,19 @@ The model keeps each class as a stream in the order of the operations, and each 
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
    * - held_count
-     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event second class inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
+     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event to the event buffer, where it waits inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
+   * - r29_event_order
+     - f's run of 30 and g's run of 200 held by second_hold, then a late copy of f's 95, buffered. The hold falls until f's run has left: the late copy leaves right behind it with at most two of g's events out, and f's 131 arrives, goes first class and leaves 7 cycles after its acceptance while g's run is still held
+   * - events_due_together
+     - a late copy of h, then a late copy and a duplicate of f, all buffered while f's run of 10 and h's run of 5 wait. f's two leave together, in that order, between f's 10 and h's 1, and h's late copy right behind h's 5
+   * - buffer_full
+     - ten pending flows each send a late copy: eight buffered, two in the entry FIFO. The first flow's run and late copy leave, the ninth flow's second late copy takes the free slot behind its first, and its next in-order arrival goes second class. Every flow in order
+   * - buffer_engine_down
+     - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
+   * - skip_with_run
+     - a gap-timeout skip of a flow whose run is held starts a run of three: its F3 is buffered, its run goes to the tail count, and the F3 leaves after the held run and ahead of its own
 
-``tests/slice/plant.sh`` plants 37 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, down_second kept high through a refused output, a router event that makes its flow pending, positions that count completions only, a release that never yields, a close marker classed like other router events, and an own-flow arrival that lets a whole run go first. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
+``tests/slice/plant.sh`` plants 43 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, down_second kept high through a refused output, a router event that makes its flow pending, positions that count completions only, a release that never yields, a close marker classed like other router events, an own-flow arrival that lets a whole run go first, a buffered event seen due a cycle after the pop that sent its position, buffered events sent before they are due, a buffered event that ignores the position of the op just ahead, a buffer that never reads full, buffered engine-down events left out of the age rule, and buffered engine-down events left out of down_second. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
 
 The error counts have a unit testbench of their own (``tests/counters/run.sh``), which drives ``slice_counters`` with one operation a cycle as S5 gives them and checks every answer against a model that applies each operation in the order it enters. It covers the counts after the clearing walk, a read in the first cycle after the walk, one flow with an error every cycle for 1,000 cycles with reads and clears inside the burst, saturation at 511 with a clear and an increment right behind it, a clear and an error of one flow at distances 1 to 5, 40,000 random operations on four flows (so that every forwarding distance meets every kind) and a reset in mid-burst. ``tests/counters/plant.sh`` plants seven bugs (each of the three forwards left out, no saturation, an increment lost behind a clear, the answer taken after the operation, no clearing walk) and counts one as caught only when its copy builds and a simulated test fails. The slice unit testbench ties the command to COUNT_NONE and does not check the counts, so the hook from the S5 flags to the error bit is checked only by the top-level tests.
 

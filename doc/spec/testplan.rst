@@ -343,7 +343,7 @@ CI tests
      - none
    * - in_order_behind_event
      - flow A (queue 5) and flows B1 to B4 (queue 6) of slice 0 park A's 1 and 1 to 55 of each B, with parked_bound 1,500 and gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 8). Six flows on queues 9 to 11 send 1,000 completions in order at 40 M/s on engines 1 to 4. 3 us into that load engine 0 sends the 0 of B1, A, B2, B3 and B4 100 ns apart and a second copy of A's 0 1.2 us after the first, so the copy's late event queues behind the runs of B2 to B4. A's 2 is sent when A's 1 leaves the pins
-     - A's 2 leaves within 1.5 us of its frame while the late event of its flow is still inside, latency at most 1.5 us, exact compare with the order rule around router events
+     - the late event of A leaves ahead of A's 2, and A's 2 within 1.5 us of its frame, latency at most 1.5 us, exact compare with the order rule around router events
      - none
    * - releases_ahead_of_arrivals
      - thirty flows of slice 1 on queues 1 to 5 wait while engine 1 fails and rejoins (gap ticks of 45.5 us, gap_timeout 31), then second_limit is 0 and down_event_age 200. Flow H (queue 0) parks 2 to 59 and 61 to 69 from engine 0, and thirty new flows send 2,500 completions in order at 33 M/s on engines 1 to 3. Fifteen of the waiting flows fill their one gap and fifteen fill two of their three, each ahead of a run of four. 3 us into the load H's 0 and 1 queue its run of 58 second class, and 1 us later engine 4 loses its clock, so the engine-down events of the sixteen flows still waiting take slice 1's second-class entry FIFO past half. The last gaps are filled after the load
@@ -502,7 +502,7 @@ In-order completions behind router events and releases
 
 in_order_behind_event and releases_ahead_of_arrivals (CI tests, above) check the 1.5 us rule in two places where the slice held an in-order completion back. In the first the slice sent it second class behind a late event of its flow. In the second a drain of runs on background_hold alone took S0 ahead of the arrivals, whose events then queued behind the drained completions downstream.
 
-In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. Once A's 2 is first class it leaves ahead of the late event of its flow, which the comparison rule allows (verification section, Comparison rule). In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
+In in_order_behind_event the second copy of A's 0 comes 1.2 us after the first and not 100 ns after it, because the model refuses to decide a late arrival closer than its settle time of 1 us to the release of its flow's run. The late event waits in slice 0's event buffer for A's 1 and leaves right behind it, so it is out before A's 2 arrives, while the runs of B2 to B4 are still queued, and A's 2 goes first class behind it. The comparison rule would also accept A's 2 ahead of the event (verification section, Comparison rule), so the test checks that order itself. In releases_ahead_of_arrivals each of the fifteen flows still waiting has runs of four ahead of its gaps. With runs of two the release 3.1 slice passed on half of eight seeds (worst 1,475 to 1,522 ns), and with runs of three it failed at 1,819 ns. A trace of slice 1 on seed 1 showed its entry FIFO above 16 entries for 4.0 us from engine 4's failure, with 17 entries at the start.
 
 Results of commit e708bc0 on the release 3.1 RTL and with the slice changes of commits 8bf1707, d8b5407 and c113818 merged for the run only, bench seeds 1 to 4:
 
@@ -1039,7 +1039,7 @@ Close markers and S0 turns (R28, R30)
 
 Two cases of the slice unit testbench (``tests/slice/run.sh``) build the slice end of R28 and R30. Its model checks every event, class, counter and response in them as in its other tests (slice implementation, Verification).
 
-* close_after_router_event (R30). Flow c parks 1 and a filler flow parks 1 to 30. With second_hold high, c's 0 goes first class, and c's run of one, the filler's run of 30 and a late copy of c's 0 go second class. second_hold falls until c's run has left and rises again, so the late event waits behind the filler's run while c is not pending. The host then closes c. The close must be accepted with the marker held in the slice, and once second_hold falls c must send its 0, its 1, the late event and the marker in that order, all but the 0 second class. c then reopens on another queue at number 2, and its next completion must leave first class on the new queue.
+* close_after_router_event (R30). Flow c parks 1 and a filler flow parks 1 to 30. With second_hold high, c's 0 goes first class, c's run of one and the filler's run of 30 go second class, and a late copy of c's 0 goes to the event buffer. second_hold falls until c's run has left and rises again, so the late event leaves from the buffer and the filler's run stays held while c is not pending. The host then closes c. The close must be accepted with the marker held in the slice behind the filler's run, and once second_hold falls c must send its 0, its 1, the late event and the marker in that order, the 0 first class and the late event from the buffer. c then reopens on another queue at number 2, and its next completion must leave first class on the new queue.
 * own_flow_release_bound (R28). Flow r parks 1 to 200, and its 0 starts the run with background_hold high, as in release_turns. Once the first release has reached S4, the input holds r's 201 and then 60 in-order completions of each of eight other flows, with r's 202 and 203 among them after 20 and 40 rounds. For each arrival the testbench counts the releases that S0 took from the cycle in which the arrival reached the head of the input until it was taken. No arrival may wait behind more than five releases (four for the run's own flow and one for the flow compare, which is a cycle old), and every flow must be complete and in order.
 
 Results of ``tests/slice/run.sh`` (seed 7) on the RTL before commit d9cd1de, on copies of this tree with one change taken out, and on this tree:
@@ -1069,6 +1069,29 @@ Results of ``tests/slice/run.sh`` (seed 7) on the RTL before commit d9cd1de, on 
      - 31 of 31
 
 Where the close marker goes first class, host_race and held_count fail as well, but only on the class check, since no router event of their flows is held at the close. close_after_router_event is the one case that checks the marker against a router event that waits in the second class. The late event stands in for the duplicate of the review case. A duplicate needs its number parked, so the flow would still be waiting and the close would be refused. On this tree r's 201 parks behind the run and is released by a probe, which is the extra release. ``tests/slice/plant.sh`` keeps both faults as the rows close_first and own_run_unbounded, and the rows class_young and release_no_yield follow the lines that the change rewrote. All 37 rows were caught on this tree. The top-level tests that R28 and R30 ask for (1.5 us on queue R, and the reopen of F on another queue behind F2) are not written yet.
+
+Router events in the event buffer (R29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five cases of the slice unit testbench build the slice end of R29 and the corners of the event buffer (slice implementation, Verification, has the table). The model checks in every case of the testbench that each event is the head of its flow's order, so no test may see a later item of a flow pass a router event of the flow, and that a buffered event leaves only once due, the oldest due first.
+
+* r29_event_order. f's run of 30 and g's run of 200 wait under second_hold, and a late copy of f's 95 follows them. second_hold falls until f's run has left. The late copy must leave next, with g's run still held, and f's 131 must then go first class and leave behind it within 12 cycles of its acceptance.
+* events_due_together, buffer_full, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with eight events buffered, engine-down events in the buffer and in the entry FIFO for down_second, down_busy and down_aged, and a skip's F3 ahead of its own run.
+
+Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - r29_event_order
+     - Whole testbench
+   * - commit 95b87ff, with the wrapper's buffer ports tied off
+     - fails, f's 131 leaves ahead of the late copy of 95 (flow order), and g's run leaves ahead of it too
+     - not run, the buffer cases need the buffer
+   * - commit 510024b
+     - passes, the late copy right behind f's 130 with 1 of g's events out, 131 out 7 cycles after its acceptance
+     - 36 of 36
 
 Retry accounting
 ----------------

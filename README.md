@@ -60,7 +60,7 @@ Release 3.0 adds the bring-up and field service features (doc/spec/service.rst):
 
 Release 3.1 mends four faults found after release 3.0, each with a test that fails on the release 3.0 tree and passes now. The transmit clocks restart only when PLL A gains lock, so a transmit, core or board reset no longer cuts the event-link frame in flight (evl_reset_tx, evl_reset_core and evl_reset_board, whose DPU receiver fails the test on any frame that is neither whole nor all zeros). The register bus refuses a close while 14 close markers are inside the router, so the scheduler's marker FIFO always has room and a held marker no longer stops the other queues of its slice (markers_held_open_queue: the open queue's worst latency 709 ns during the hold, against 23.3 us before). The scheduler's backlog counters are 20 bits, so a held queue's drops are counted past 65,535 (retry_drop_wide: 70,000 arrivals, 36 delivered and 69,964 counted by two F6 events, against 4,449 lost before) up to a cap that is listed below. CI and the release waive a listed miss only for its one listed check and up to its listed figure (flow/tally.py, with 19 self-test logs in tests/cases). The whole design packs into 81,978 to 82,200 logic cells (98.0% to 98.3%), the figure moving with the BUILD_COMMIT constant.
 
-The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mends four further faults and three review cases, and its release run failed on timing, so it is not a release. Only a flow's second-class completions make it pending, so an in-order completion behind a second-class router event of its flow goes first class (in_order_behind_event: 683 ns against 4.7 us), and a later item of a flow may pass its router events (doc/interface.rst, Router events). A release taken while an arrival of another flow waits yields until an arrival issues, and an arrival of the run's own flow lets at most four releases go first (releases_ahead_of_arrivals: 1,386 ns against 2,066 ns). Close markers always go second class. Every drop after an overflow's first gives its scheduler backlog entry back at once, so the scheduler no longer discards events at a cap, its 17-bit backlog returns to zero with the last drop marker at any credit rate, and the scheduler alone meets 120 MHz out of context on four of five seeds again (runs/sched-ooc.md runs 32 and 33). The release run passed every other item, but at 99.8% of the logic cells only seed 4 met every clock: the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3. Release 3.1 (160e46c) stays the signed-off release.
+The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mends four further faults and three review cases, and its release run failed on timing, so it is not a release. Only a flow's second-class completions make it pending, so an in-order completion behind a second-class router event of its flow goes first class (in_order_behind_event: 683 ns against 4.7 us), and on that tree a later item of a flow could pass its router events. The slice's event buffer has since restored the order (slice specification, Event buffer). A release taken while an arrival of another flow waits yields until an arrival issues, and an arrival of the run's own flow lets at most four releases go first (releases_ahead_of_arrivals: 1,386 ns against 2,066 ns). Close markers always go second class. Every drop after an overflow's first gives its scheduler backlog entry back at once, so the scheduler no longer discards events at a cap, its 17-bit backlog returns to zero with the last drop marker at any credit rate, and the scheduler alone meets 120 MHz out of context on four of five seeds again (runs/sched-ooc.md runs 32 and 33). The release run passed every other item, but at 99.8% of the logic cells only seed 4 met every clock: the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3. Release 3.1 (160e46c) stays the signed-off release.
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -148,7 +148,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
 - **The QSPI chip select budget rests on an old route.** The select path to the SCK-side resets (5.990 ns) comes from the release 1.0 route, because later routes did not record it, and the frame-enable path, which matters for the first frame after a host reset, is in no route record (limit 9.414 ns). The end of a frame limits N to 9.201 ns with the controller's assumed 10 ns hold of the select, below the 12.425 ns of the read data (doc/spec/io_timing.rst, Chip select).
-- **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count or the counter pipeline (doc/spec/models.rst).
+- **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count, the counter pipeline or the event buffer (doc/spec/models.rst).
 - **Trailing gaps give no error event.** A flow whose last completions are lost, or whose engine fails while it has nothing parked, is not waiting, so it gets no gap-timeout or engine-down event.
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
@@ -156,8 +156,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit cases held_past_cap (3,965 of 1,052,576 events unaccounted for) and held_slow_markers (1,000, with one credit a millisecond) show it and are listed misses. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
-- **A router event can be passed by a later event of its flow.** Only a flow's second-class completions make it pending, so a completion that arrives behind nothing but a second-class router event of its flow goes first class and leaves ahead of it (in_order_behind_event: 683 ns). A consumer places a router event by its sequence field (doc/interface.rst, Router events). The reference checker accepts exactly that pass and no other.
-- **A waiting router event can be passed for a long time (review R29, open).** A router event of a flow that waits in the second class behind another flow's run can be passed by the flow's later completions for as long as that run takes, about 18 us at full in-order load in the review's case. Keeping it in order would put a later in-order completion behind the other flow's run again, which is the 1.5 us fault the change mends. The fix the review proposes (a router event moves to the first class once its flow's completions ahead have left) is not built. No top-level test drives the review cases R28 and R30 either; the slice unit cases own_flow_release_bound and close_after_router_event do.
+- **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of eight entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). While more than eight router events of pending flows wait in one slice, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback). Due buffered events leave whatever the holds, so in the worst case eight of them from each slice add 240 ns to the latency bound, which then passes 1.5 us (doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). Tests built around resets, lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: evl_reset_tx and reset_tx (542 and 54, worst 4,697 ns), link_test_resets (62), close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh and tests/sched/mutate.sh still pick listed misses by test name alone for their exit status, so a planted fault that only changes the failed check of held_past_cap would not count as caught there.
