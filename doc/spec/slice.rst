@@ -119,7 +119,7 @@ Every item that leaves a slice is in one of two classes, or is a router event in
 
 * first class: in-order completions and router events of flows that are not pending, except close markers
 * second class: release runs (completions released from the parked store), in-order completions of pending flows, every close marker, and router events of pending flows that find the event buffer full
-* event buffer: the router events F1 to F5 of pending flows, up to EVENT_SLOTS (8) in each slice
+* event buffer: the router events F1 to F5 of pending flows, up to EVENT_SLOTS (4) in each slice
 
 A close marker goes second class even when its flow is not pending, and never to the event buffer, so that it leaves after every earlier item of its flow (review R30).
 
@@ -153,9 +153,9 @@ queued counts the events in the three schedulers' outbound and hold FIFOs and in
 Event buffer
 ------------
 
-A second-class router event (F1 to F5) of a pending flow goes to the event buffer of its slice, EVENT_SLOTS = 8 entries beside the entry FIFO. It takes no second-class position. It keeps P instead, the position of its flow's last holding item (Pending flows, below), and it is due once the second class has sent the item at P. P is that of the flow's own way in the pending table, or of a live ANY way of its set, or of the operation one or two ahead on the same flow that added items, the youngest of these. An ANY position is past the flow's last item, so order holds with it too. The buffer returns the event's entry FIFO credit at S5, as for a first-class event.
+A second-class router event (F1 to F5) of a pending flow goes to the event buffer of its slice, EVENT_SLOTS = 4 entries beside the entry FIFO. It takes no second-class position. It keeps P instead, the position of its flow's last holding item (Pending flows, below), and it is due once the second class has sent the item at P. P is that of the flow's own way in the pending table, or of a live ANY way of its set, or of the operation one or two ahead on the same flow that added items, the youngest of these. An ANY position is past the flow's last item, so order holds with it too. The buffer returns the event's entry FIFO credit at S5, as for a first-class event.
 
-* Entries are taken in order at the tail and may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
+* Entries are taken in order at the tail, and only while the entry there, the oldest one, has left. They may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
 * An entry is seen due in the cycle after the pop that sent P, which is early enough that no later second-class item of its flow can leave between the two.
 * With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while more than EVENT_SLOTS router events of pending flows wait in one slice.
 * An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
@@ -175,7 +175,7 @@ The pending table keeps the last position of each pending flow, in 1,024 ways (P
 
 In the last case P has already been passed when the event reaches the buffer, and the event is due at once.
 
-The last two cases make a flow pending needlessly and never the reverse, so every flow's order is exact. A completion of a flow that is pending only needlessly is in order by the definition above, but is sent second class like the others. ANY arises only when three pending flows share a set, which takes more pending flows than the table has ways, or flows that collide in its sets. The second class never holds 4,096 items (at most the 2,048 parked completions, the 16 words of the release data FIFO, the 32 entries of the entry FIFO and the operations in flight), which the table's position test relies on.
+The last two cases make a flow pending needlessly and never the reverse, so every flow's order is exact. A completion of a flow that is pending only needlessly is in order by the definition above, but is sent second class like the others. ANY arises only when three pending flows share a set, which takes more pending flows than the table has ways, or flows that collide in its sets. The second class never holds 4,096 items (at most the 2,048 parked completions, the 12 words of the release data FIFO, the 32 entries of the entry FIFO and the operations in flight), which the table's position test relies on.
 
 A completion that arrives behind a run of its own flow is not in order, and the 1.5 us limit does not apply to it. It is second class and leaves after the run, and the run drains at the rate that the first class leaves free on the links:
 

@@ -64,7 +64,7 @@ The flow entry is stored in 81 bits: expected 16, bitmap 32, unmarked 12, queue 
 
 A way holds 32 bits: valid, flow 13, seq[15:9] and store address 11. In table 0 the set address and the flow give seq[8:0] directly. In table 1 the upper seven set bits give seq[6:0] ^ seq[15:9] and the lower two give seq[8:7] ^ seq[15:14], so seq[15:9] fixes the rest there too. Comparing flow and seq[15:9] within the set of a key is therefore exact in both tables, and the compare is 20 bits instead of 29. The probe copies need only a found bit, so their ways leave out the store address (21 bits, three columns).
 
-The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The first-class FIFO (32 x 64), the second-class entry FIFO (32 x 83), the release data FIFO (16 x 64) and the skip FIFO (16 x 29) are distributed RAM.
+The store keeps only status and data, because the index already holds the sequence number and no event carries the engine. A release FIFO word is a run (flow 13, first number 16, count 6). The first-class FIFO (32 x 64), the second-class entry FIFO (32 x 83), the release data FIFO (12 x 64, in a RAM of 16 words that it shares with the event buffer) and the skip FIFO (16 x 29) are distributed RAM.
 
 The pipeline copy of the waiting map is in two block RAMs with the output register, like the other tables. The walker's copy is LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, because the walker uses its word in the cycle after the read and a block RAM's clock-to-output leaves too little of that cycle. A write on the edge that reads returns the old word in both forms. Until release 3.0 both copies were LUT RAM, at about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4. The service features then filled the device, and the two block RAMs of the host's counter totals and the two that were free went to the pipeline copies, which gave back about 2,400 logic cells after packing (runs/device-fill-3.0.md).
 
@@ -229,17 +229,16 @@ A counter of the entries whose flag is set (six bits, at most 32) rises at the p
 
 The push times of the flagged entries go to ``age_fifo``, 32 x 16 bits in distributed RAM, pushed and popped with the flagged entries, so its head is the push time of the oldest engine-down entry. The age test subtracts that head from a 16-bit cycle count and compares the result with down_event_age, registered, and ``down_aged`` is a sticky flop cleared by the pop of a flagged entry or a limit of 0. The test feeds only that flop.
 
-Event buffer. S5 decides where a second-class router event goes from ``event_room``, a register that is low while all eight slots are taken. A buffered event takes the slot at the tail, with its P (``r.position``, registered at S4) and its engine-down and swept flags in registers, and S6 writes the event with its link group and its push time into two LUT RAMs of eight words (66 and 16 bits), which the output and the age test read at a slot number. ``next_out`` is the position of the next second-class item to leave, a 12-bit counter moved by ``remove``.
+Event buffer. S5 decides where a second-class router event goes from ``event_room``, a register that is low while the slot at the tail is taken. Slots are taken in ring order, so the one at the tail is the oldest, and a slot that left behind an older one is taken again only after that one has left. A buffered event takes the slot at the tail, with its P (``r.position``, registered at S4) and its engine-down and swept flags in registers. S6 writes the event with its link group into words 12 to 15 of the release data FIFO's LUT RAM, whose words 0 to 11 hold the release data as a ring, and its push time into a LUT RAM of its own for the age test. A release and a router event are never one operation and both come from the S6 registers, so the shared RAM needs only a second write address. ``next_out`` is the position of the next second-class item to leave, a 12-bit counter moved by ``remove``.
 
 * A slot's due flag is set when ``remove`` is high and its P equals ``next_out``, so the compare is between registers and only the pop's AND comes from the handshake. ``event_due``, the OR of the next flags, is registered beside them and holds both classes in the cycle after the pop.
 * A slot taken at S5 is due at once when P lies 1 to 1,023 behind ``next_out`` (the lookup sees ``left`` two cycles late), or when the same cycle's pop sends P.
-* ``pick`` is the oldest due slot from the head, found on the due flags rotated by the head, with the slot that leaves in this cycle left out, and registered. The first of a group of due events therefore leaves a cycle after ``event_due`` rises, and the rest back to back.
-* ``event_head`` moves past one slot a cycle that has left, so a slot that left behind an older one is reused only after that one has left. ``event_used`` counts the slots from the head to the tail.
+* ``pick`` is the oldest due slot, the lowest due slot at or above the tail or else the lowest, with the slot that leaves in this cycle left out, and registered. The shared RAM's read address is registered with it, the picked slot while one is due and the head of the release data otherwise. The first of a group of due events therefore leaves a cycle after ``event_due`` rises, and the rest back to back.
 * down_second and down_busy take the OR of the valid slots' engine-down and swept flags. The age test finds the oldest valid engine-down slot the same way as the pick, registers its number, reads its push time and keeps ``aged_buffer``, which stays set while that slot is valid. down_aged is the OR of the two sticky flops.
 
-The output multiplexer has four inputs: the picked slot, the first-class head, the release data head and the entry event. The slot number and the due flags come from registers, so the buffer adds one select level ahead of the existing ones.
+The output multiplexer keeps its three inputs: the first-class head, the shared RAM's word and the entry event. The shared word goes out for a picked slot, ahead of the first class, or for release data. The whole design with eight slots and a RAM of their own needed 83,888 of the device's 83,640 logic cells after packing, so the buffer has four slots and shares the release data FIFO's RAM (runs/slice-ooc.md).
 
-held_count is registered from parked_count plus the release data credits in use (16 less data_credit). parked_count drops in S5 when a release frees its store entry, while the credit is taken at the release's issue in S0 and comes back when its word leaves the release data FIFO, so a completion is counted from its park until it leaves and a release in S1 to S5 is counted twice. The sum is an adder off the decision, beside the counters. marker_decided is S5's valid and closing bits, the same stage as host_rsp_valid, and the top level registers both once before the host port.
+held_count is registered from parked_count plus the release data credits in use (12 less data_credit). parked_count drops in S5 when a release frees its store entry, while the credit is taken at the release's issue in S0 and comes back when its word leaves the release data FIFO, so a completion is counted from its park until it leaves and a release in S1 to S5 is counted twice. The sum is an adder off the decision, beside the counters. marker_decided is S5's valid and closing bits, the same stage as host_rsp_valid, and the top level registers both once before the host port.
 
 Error counts
 ------------
@@ -292,11 +291,11 @@ Sizes and guards
      - 32
      - the same
    * - event buffer
-     - 8
+     - 4
      - none, a router event that finds it full goes to the entry FIFO on the credit it holds
    * - release data FIFO
-     - 16
-     - a release issues only while words held plus releases in S1 to S6 is at most 15
+     - 12
+     - a release issues only while words held plus releases in S1 to S6 is at most 11
    * - release FIFO
      - 2,048 runs
      - none
@@ -347,7 +346,7 @@ Verification
 
 The unit testbench (``tests/slice/run.sh``) runs 36 tests, 35 of them against a model in the testbench. The model keeps the parked keys as its ground truth, which decides duplicates and every probe, and keeps the bitmap by the rules. After every operation it checks that each set bit is parked and that the parked count equals the parked keys at or ahead of expected, and after each drain that no flow waits with its expected number parked and nothing queued. The counters, host responses, waiting and parked counts are compared every cycle. held_count must be at least the model's parked count of three cycles earlier plus its released completions not yet out of two cycles earlier, at most six above that, and equal to the parked count after each drain. down_second may be high only if the model had a second-class engine-down event out in one of the last six cycles, and low only if it had none in one of them or the output had been refused for 31 cycles in a row. marker_decided must pulse exactly with the response of each accepted close. Every sweep, scan or skip in S4 is checked against background_hold as S0 saw it, and against the credits: fewer than six earlier ones may hold theirs, each held until S5, or 13 cycles after S5 when it made an event.
 
-The model keeps each class as a stream in the order of the operations, the buffered router events in the order they were decided with the position each waits for, and each flow's own items as a further stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends, or the oldest buffered event whose position the second class has passed, and it must be the head of its flow's stream, so a flow's order is checked across the classes and the buffer on its own. No first-class or second-class event may leave while a buffered event decided two or more cycles earlier is due. The position that S4 gives a buffered event must equal the table model's, and a router event of a pending flow may go to the entry FIFO only while the model holds eight buffered events, or in the twelve cycles after its oldest ones left. The model counts each flow's holding items (second-class completions, and router events that found the buffer full) until they leave, and an operation on a flow with any of them out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
+The model keeps each class as a stream in the order of the operations, the buffered router events in the order they were decided with the position each waits for, and each flow's own items as a further stream. Every event that leaves must be the head of the stream of the class that the output stage says it sends, or the oldest buffered event whose position the second class has passed, and it must be the head of its flow's stream, so a flow's order is checked across the classes and the buffer on its own. No first-class or second-class event may leave while a buffered event decided two or more cycles earlier is due. The position that S4 gives a buffered event must equal the table model's, and a router event of a pending flow may go to the entry FIFO only while the model's buffered events, from the oldest not yet out to the newest, span the four slots, and must go there then. The model counts each flow's holding items (second-class completions, and router events that found the buffer full) until they leave, and an operation on a flow with any of them out must be second class. The model also keeps the pending table with exact positions, the same set, tag and way choice, the lookup that leaves out the writes of the two ops ahead and adds their own flow's items, and ``left`` as S3 sees it. The class that S4 gives every operation must equal the table model's, so a needless second class is allowed only where ANY or the lag of ``left`` makes it. A second-class item must not leave while a first-class event decided three or more cycles earlier waits, nor while second_hold was high a cycle earlier unless the entry FIFO was more than half full and background_hold low. After each drain no table way may be live, and S0 must issue nothing in a cycle with ``tidy_due``.
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +402,13 @@ The model keeps each class as a stream in the order of the operations, the buffe
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
    * - held_count
-     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 86. An engine goes down: the other flow's event leaves first class, the run's flow sends its event to the event buffer, where it waits inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
+     - 102 parked on two flows, held_count 102. The gap of one fills while second_hold is high: held_count stays 102 while the release data FIFO fills and the store count drops to 90. An engine goes down: the other flow's event leaves first class, the run's flow sends its event to the event buffer, where it waits inside its run, down_second rises, and held_count does not move. The output is refused for 40 cycles with the hold low: down_second falls and rises again once the output runs. The hold falls: held_count falls to 2 and down_second clears. The gaps fill and held_count returns to 0. A close with the output stalled pulses marker_decided at its response, and the marker leaves once the output runs
    * - r29_event_order
      - f's run of 30 and g's run of 200 held by second_hold, then a late copy of f's 95, buffered. The hold falls until f's run has left: the late copy leaves right behind it with at most two of g's events out, and f's 131 arrives, goes first class and leaves 7 cycles after its acceptance while g's run is still held
    * - events_due_together
      - a late copy of h, then a late copy and a duplicate of f, all buffered while f's run of 10 and h's run of 5 wait. f's two leave together, in that order, between f's 10 and h's 1, and h's late copy right behind h's 5
    * - buffer_full
-     - ten pending flows each send a late copy: eight buffered, two in the entry FIFO. The first flow's run and late copy leave, the ninth flow's second late copy takes the free slot behind its first, and its next in-order arrival goes second class. Every flow in order
+     - six pending flows each send a late copy: four buffered, two in the entry FIFO. The first flow's run and late copy leave, the fifth flow's second late copy takes the free slot behind its first, and its next in-order arrival goes second class. Every flow in order
    * - buffer_engine_down
      - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
    * - skip_with_run

@@ -429,7 +429,7 @@ module reorder_slice
   // S0 ARBITRATION
   localparam int FIRST_DEPTH = 32;
   localparam int ORDER_DEPTH = 32;
-  localparam int DATA_DEPTH  = 16;
+  localparam int DATA_DEPTH  = 12;                // words 12 to 15 of its RAM hold the event buffer
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0] first_count;                     // read by the unit testbench
@@ -1657,8 +1657,6 @@ module reorder_slice
   logic       first_valid;
   entry_out_t order_head;
   logic       order_valid;
-  event_t     data_head;
-  logic [1:0] data_group;
   logic       data_valid;
 
   slice_fifo #(.WIDTH(66), .DEPTH(FIRST_DEPTH)) first_fifo (
@@ -1674,11 +1672,6 @@ module reorder_slice
     .pop(order_pop), .head(order_head), .head_valid(order_valid), .count(order_count)
   );
 
-  slice_fifo #(.WIDTH(66), .DEPTH(DATA_DEPTH)) data_fifo (
-    .clk, .rst(rst || clearing),
-    .push(s6_data_push), .push_data({s6_group, s6_event}),
-    .pop(data_pop), .head({data_group, data_head}), .head_valid(data_valid), .count(data_count)
-  );
 
   // EVENT BUFFER
   // A second-class router event of a pending flow waits here instead of behind other flows'
@@ -1688,54 +1681,51 @@ module reorder_slice
   // ahead of both classes. A slot must show as due in the cycle after the pop that sent its
   // position, so that no later item of its flow leaves in between, so each slot compares its
   // position with next_out in the cycle of the pop.
-  localparam int EVENT_SLOTS = 8;
+  localparam int EVENT_SLOTS = 4;
 
-  logic [2:0]             event_head, event_tail, s6_slot;
-  logic [3:0]             event_used, event_used_next;
-  logic                   event_room_next, head_free, passed, event_due;
+  logic [1:0]             event_tail, s6_slot;
+  logic                   event_room_next, passed, event_due;
   logic [11:0]            next_out, passed_by;
-  logic [EVENT_SLOTS-1:0] slot_valid, slot_due, slot_due_next, slot_down, slot_swept;
+  logic [EVENT_SLOTS-1:0] slot_valid, slot_valid_next, slot_due, slot_due_next, slot_down, slot_swept;
   logic [11:0]            slot_position [EVENT_SLOTS];
-  logic [65:0]            event_memory [EVENT_SLOTS];
-  logic [2:0]             pick;
+  logic [1:0]             pick, pick_next;
   logic                   pick_valid, pick_pop;
-  logic [EVENT_SLOTS-1:0] head_upper, due_left;
+  logic [EVENT_SLOTS-1:0] tail_upper, due_left;
 
-  // The slots from the head up are older than those that wrapped round below it, so the oldest
-  // of a set is its lowest slot at or above the head, or else its lowest slot. This keeps the
+  // In ring order from the tail the slots run from the oldest to the newest, so the oldest of
+  // a set is its lowest slot at or above the tail, or else its lowest slot. This keeps the
   // choice free of adders.
-  function automatic logic [2:0] oldest(logic [EVENT_SLOTS-1:0] slots, logic [EVENT_SLOTS-1:0] upper);
+  function automatic logic [1:0] oldest(logic [EVENT_SLOTS-1:0] slots, logic [EVENT_SLOTS-1:0] upper);
     logic [EVENT_SLOTS-1:0] chosen;
-    logic [2:0]             slot;
+    logic [1:0]             slot;
     chosen = (slots & upper) != 0 ? slots & upper : slots;
     slot   = '0;
     for (int i = EVENT_SLOTS - 1; i >= 0; i--)
-      if (chosen[i]) slot = 3'(i);
+      if (chosen[i]) slot = 2'(i);
     return slot;
   endfunction
 
   // The lookup sees left two cycles late, so the flow's last item may be out already. The
   // second class holds fewer than 3,072 items, so a position up to 1,023 behind counts as sent.
-  assign passed_by       = next_out - s5.position;
-  assign passed          = passed_by != 0 && passed_by[11:10] == 2'd0;
-  assign head_free       = event_used != 0 && !slot_valid[event_head];
-  assign head_upper      = {EVENT_SLOTS{1'b1}} << event_head;
-  assign event_used_next = event_used + 4'(buffered5) - 4'(head_free);
-  assign event_room_next = event_used_next != 4'(EVENT_SLOTS);
+  assign passed_by  = next_out - s5.position;
+  assign passed     = passed_by != 0 && passed_by[11:10] == 2'd0;
+  assign tail_upper = {EVENT_SLOTS{1'b1}} << event_tail;
 
+  // A slot is taken only while the one at the tail is free, which is the oldest when it is not.
   always_comb
     for (int i = 0; i < EVENT_SLOTS; i++) begin
-      slot_due_next[i] = slot_valid[i] && !(pick_pop && pick == 3'(i)) &&
-                         (slot_due[i] || (remove && slot_position[i] == next_out));
-      if (buffered5 && event_tail == 3'(i))
+      slot_valid_next[i] = (slot_valid[i] && !(pick_pop && pick == 2'(i))) || (buffered5 && event_tail == 2'(i));
+      slot_due_next[i]   = slot_valid[i] && !(pick_pop && pick == 2'(i)) &&
+                           (slot_due[i] || (remove && slot_position[i] == next_out));
+      if (buffered5 && event_tail == 2'(i))
         slot_due_next[i] = passed || (remove && s5.position == next_out);
     end
 
+  assign event_room_next = !slot_valid_next[event_tail + 2'(buffered5)];
+
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      event_head <= '0;
       event_tail <= '0;
-      event_used <= '0;
       event_room <= 1'b1;
       next_out   <= 12'd1;
       slot_valid <= '0;
@@ -1743,15 +1733,11 @@ module reorder_slice
       event_due  <= 1'b0;
     end else begin
       if (buffered5) event_tail <= event_tail + 1'b1;
-      if (head_free) event_head <= event_head + 1'b1;
       if (remove)    next_out   <= next_out + 1'b1;
-      event_used <= event_used_next;
       event_room <= event_room_next;
+      slot_valid <= slot_valid_next;
       slot_due   <= slot_due_next;
       event_due  <= slot_due_next != 0;
-      for (int i = 0; i < EVENT_SLOTS; i++)
-        if (pick_pop && pick == 3'(i)) slot_valid[i] <= 1'b0;
-      if (buffered5) slot_valid[event_tail] <= 1'b1;
     end
     if (buffered5) begin
       slot_position[event_tail] <= s5.position;
@@ -1761,19 +1747,55 @@ module reorder_slice
     s6_slot <= event_tail;
   end
 
-  always_ff @(posedge clk)
-    if (s6_buffer_push) event_memory[s6_slot] <= {s6_group, s6_event};
-
   // The oldest due slot is picked a cycle ahead, leaving out the slot that leaves now, so due
   // events leave back to back. The first of them waits one cycle, while event_due already
   // holds both classes.
-  assign pick_pop = pick_valid && ev_ready && !rst;
-  assign due_left = slot_due & ~(pick_pop ? EVENT_SLOTS'(1) << pick : '0);
+  assign pick_pop  = pick_valid && ev_ready && !rst;
+  assign due_left  = slot_due & ~(pick_pop ? EVENT_SLOTS'(1) << pick : '0);
+  assign pick_next = oldest(due_left, tail_upper);
 
   always_ff @(posedge clk) begin
     pick_valid <= !rst && !clearing && due_left != 0;
-    pick       <= oldest(due_left, head_upper);
+    pick       <= pick_next;
   end
+
+  // RELEASE DATA AND EVENT SLOTS
+  // The release data FIFO and the event buffer share one LUT RAM of 16 words, the release data
+  // as a ring in words 0 to 11 and the buffered events in words 12 to 15. Both are written from
+  // the S6 registers, and a release and a router event are never one operation, so only the
+  // addresses differ. The output reads one word, at a registered address, and needs no input of
+  // its own for the buffer.
+  logic [65:0] data_memory [16];
+  logic [3:0]  data_write, data_read, data_read_next, read_address;
+  event_t      shared_head;
+  logic [1:0]  shared_group;
+
+  function automatic logic [3:0] ring_next(logic [3:0] pointer);
+    return pointer == 4'(DATA_DEPTH - 1) ? 4'd0 : pointer + 1'b1;
+  endfunction
+
+  assign data_read_next = data_pop ? ring_next(data_read) : data_read;
+  assign data_valid     = data_count != 0;
+
+  always_ff @(posedge clk) begin
+    if (rst || clearing) begin
+      data_write   <= '0;
+      data_read    <= '0;
+      data_count   <= '0;
+      read_address <= '0;
+    end else begin
+      if (s6_data_push) data_write <= ring_next(data_write);
+      data_read    <= data_read_next;
+      data_count   <= data_count + 5'(s6_data_push) - 5'(data_pop);
+      read_address <= due_left != 0 ? {2'b11, pick_next} : data_read_next;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (s6_data_push || s6_buffer_push)
+      data_memory[s6_buffer_push ? {2'b11, s6_slot} : data_write] <= {s6_group, s6_event};
+
+  assign {shared_group, shared_head} = data_memory[read_address];
 
   // OUTPUT STAGE
   // Due router events go first, whatever the holds. The first class goes whenever it has an
@@ -1801,13 +1823,11 @@ module reorder_slice
   assign tail_take    = !sending_data && !order_valid && tail_count != 0 && !s6_order_push;
   assign present      = sending_data ? data_valid : event_ready;
 
-  event_t     buffer_head;
-  logic [1:0] buffer_group;
+  logic shared_out;
 
-  assign {buffer_group, buffer_head} = event_memory[pick];
-
-  assign ev        = pick_valid ? buffer_head : first_valid ? first_head : sending_data ? data_head : order_head.event_out;
-  assign ev_group  = pick_valid ? buffer_group : first_valid ? first_group : sending_data ? data_group : order_head.group;
+  assign shared_out = pick_valid || (!first_valid && sending_data);
+  assign ev         = shared_out ? shared_head : first_valid ? first_head : order_head.event_out;
+  assign ev_group   = shared_out ? shared_group : first_valid ? first_group : order_head.group;
   assign ev_valid  = !rst && (pick_valid || (!event_due && (first_valid || (second_open && present))));
   assign first_pop = first_valid && ev_ready && !rst && !event_due;
   assign data_pop  = second_go && sending_data && data_valid && ev_ready;
@@ -1880,7 +1900,7 @@ module reorder_slice
   // follows and falls once that slot has left.
   logic [15:0]            stamp_memory [EVENT_SLOTS];
   logic [15:0]            slot_pushed;
-  logic [2:0]             age_slot;
+  logic [1:0]             age_slot;
   logic                   age_slot_valid, aged_buffer;
 
   always_ff @(posedge clk)
@@ -1889,7 +1909,7 @@ module reorder_slice
   assign slot_pushed = stamp_memory[age_slot];
 
   always_ff @(posedge clk) begin
-    age_slot       <= oldest(slot_valid & slot_down, head_upper);
+    age_slot       <= oldest(slot_valid & slot_down, tail_upper);
     age_slot_valid <= !rst && !clearing && (slot_valid & slot_down) != 0;
     aged_buffer    <= !rst && !clearing && age_limit != 0 && age_slot_valid && slot_valid[age_slot] &&
                       (aged_buffer || 16'(age_clock - slot_pushed) >= age_limit);

@@ -46,7 +46,7 @@ position_completions|slice_pending.sv|s/if (count) added <= written_position;/if
 close_first|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || (young_flow \&\& s5_adds);/
 own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/
 event_due_late|reorder_slice.sv|s/(slot_due\[i\] || (remove \&\& slot_position\[i\] == next_out));/(slot_due[i] || slot_position[i] == next_out - 12'"'"'d1);/
-event_not_due|reorder_slice.sv|s/assign due_left = slot_due \& /assign due_left = slot_valid \& /
+event_not_due|reorder_slice.sv|s/assign due_left  = slot_due \& /assign due_left  = slot_valid \& /
 event_position_young|reorder_slice.sv|s/r.position    = (young_flow \&\& s5_adds) ? written5 : position4;/r.position    = position4;/
 event_room_ignored|reorder_slice.sv|s/event_room <= event_room_next;/event_room <= 1'"'"'b1;/
 event_age_ignored|reorder_slice.sv|s/(aged_buffer || 16'"'"'(age_clock - slot_pushed) >= age_limit);/aged_buffer;/

@@ -25,7 +25,8 @@ constexpr unsigned kLive = 4096;             // a live way is 1 to kLive - 1 ite
 constexpr unsigned kTidyLimit = 65536;       // busy cycles before S0 leaves one empty
 constexpr unsigned kBackgroundAhead = 6;     // background credits of a slice
 constexpr unsigned kHoldDelay = 13;          // cycles from S5 until background_hold shows the event
-constexpr unsigned kEventSlots = 8;          // event buffer of a slice
+constexpr unsigned kEventSlots = 4;          // event buffer of a slice
+constexpr unsigned kDataDepth = 12;          // release data FIFO
 
 enum : unsigned { kLate = 0xF1, kDuplicate = 0xF2, kGapTimeout = 0xF3, kEngineDown = 0xF4,
                   kParkFull = 0xF5, kCloseMarker = 0xF9 };
@@ -116,7 +117,6 @@ struct Model {
   bool room = true;                           // the buffer takes the event of the operation being applied
   uint64_t position = 0;                      // and the position it waits for
   unsigned buffered = 0, fallbacks = 0;
-  uint64_t front_cleared = 0;                 // cycle in which the oldest buffered events last left
   std::string last_error;
   bool second = false;                        // class of the operation being applied
   uint64_t now_cycle = 0;
@@ -500,7 +500,7 @@ struct Bench {
   std::vector<bool> second_log;            // second_hold as driven in each cycle
   std::vector<bool> half_log;              // entry FIFO more than half full in each cycle
   unsigned first_events = 0, second_events = 0, buffer_events = 0, max_first = 0, class_checks = 0;
-  unsigned max_buffer = 0;
+  unsigned max_buffer = 0, span_check = 0, span_flow = 0;
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31, down_event_age = 0;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
@@ -553,9 +553,7 @@ struct Bench {
       if (!(got == at->event)) fail("buffered event " + text(got) + ", model " + text(at->event));
       if (at->event.code == kEngineDown) model.down_second--;
       at->left = true;
-      bool front = at == model.buffer.begin();
       while (!model.buffer.empty() && model.buffer.front().left) model.buffer.pop_front();
-      if (front) model.front_cleared = cycle;
     } else {
       for (auto& b : model.buffer)
         if (model.due(b) && b.cycle + 2 <= cycle) {
@@ -726,7 +724,7 @@ struct Bench {
     // QUEUE LEVELS
     if (top->first_count > 32) fail("first-class FIFO over its depth");
     if (top->order_count > 32) fail("event FIFO over its depth");
-    if (top->data_count > 16) fail("release data FIFO over its depth");
+    if (top->data_count > kDataDepth) fail("release data FIFO over its depth");
     if (top->release_queued > model.parked_total) fail("more runs queued than completions parked");
     max_order = std::max(max_order, unsigned(top->order_count));
     max_first = std::max(max_first, unsigned(top->first_count));
@@ -808,18 +806,14 @@ struct Bench {
       model.table_write(f, cycle, model.second_completions[f] != completions_before);
 
       // A buffered event carries its flow's last holding position. The buffer takes slots in
-      // order and frees them from the oldest, a cycle a slot, so it may read full for a few
-      // cycles after its oldest events left, and never with fewer than eight held otherwise.
+      // order, and only while the oldest slot is free, so it must read full exactly while its
+      // slots run from an event not yet out to the newest. The span is judged once this cycle's
+      // event out has been taken, as the slice judges it.
       if (model.buffered != buffered_before && (model.position & 0xfff) != top->s4_position)
         fail("buffered event of flow " + std::to_string(f) + " waits for position " +
              std::to_string(top->s4_position) + ", model " + std::to_string(model.position & 0xfff));
-      if (model.fallbacks != fallbacks_before && model.buffer.size() < kEventSlots &&
-          model.front_cleared + 12 < cycle)
-        fail("router event of flow " + std::to_string(f) + " in the entry FIFO with " +
-             std::to_string(model.buffer.size()) + " buffered");
-      if (model.buffered != buffered_before && model.buffer.size() > kEventSlots)
-        fail("more than eight events buffered");
-      max_buffer = std::max(max_buffer, unsigned(model.buffer.size()));
+      span_check = model.buffered != buffered_before ? 1 : model.fallbacks != fallbacks_before ? 2 : 0;
+      span_flow = f;
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
@@ -870,6 +864,13 @@ struct Bench {
       (source == kBuffer ? buffer_events : source == kFirst ? first_events : second_events)++;
       check_event(got, source);
     }
+    if (span_check == 1 && model.buffer.size() > kEventSlots)
+      fail("more events buffered than the buffer has slots");
+    if (span_check == 2 && model.buffer.size() < kEventSlots)
+      fail("router event of flow " + std::to_string(span_flow) + " in the entry FIFO with " +
+           std::to_string(model.buffer.size()) + " buffered");
+    max_buffer = std::max(max_buffer, unsigned(model.buffer.size()));
+    span_check = 0;
     if (top->s1_valid) issue_cycles.push_back(cycle - 1);
     // S0 issues nothing in a cycle with tidy_due, so S1 is empty a cycle later
     if (tidy_previous && top->s1_valid) fail("S0 issued in a cycle with tidy_due");
@@ -1161,7 +1162,7 @@ void test_release_reserve(Bench& b) {
   printf("    held: first-class FIFO %u, entry FIFO %u, release data %u, tail %u, arrivals waiting %zu\n",
          unsigned(b.top->first_count), unsigned(b.top->order_count), unsigned(b.top->data_count),
          unsigned(b.top->tail_count), b.offer_arrivals.size());
-  b.check(b.top->order_count >= 30 && b.top->data_count == 16, "both FIFOs full while held");
+  b.check(b.top->order_count >= 30 && b.top->data_count == kDataDepth, "both FIFOs full while held");
   b.check(!b.offer_arrivals.empty(), "arrivals held back by the event FIFO");
   hold = false;
   b.drain();
@@ -1941,7 +1942,7 @@ void test_held_count(Bench& b) {
   printf("    run held: held_count %u, parked_count %u, release data %u\n", unsigned(b.top->held_count),
          store_held, unsigned(b.top->data_count));
   b.check(b.top->held_count == 102, "held_count keeps the run while it waits");
-  b.check(b.top->data_count == 16 && store_held == 102 - 16, "the run released up to a full release data FIFO");
+  b.check(b.top->data_count == kDataDepth && store_held == 102 - kDataDepth, "the run released up to a full release data FIFO");
   b.check(!b.top->down_second, "down_second low with no engine down");
 
   // f waits on 150 behind its own run, g waits first class
@@ -2408,14 +2409,16 @@ void test_events_due_together(Bench& b) {
   b.second = [](uint64_t) { return false; };
 }
 
-// Ten pending flows each decide a late copy while their runs are held. Eight fill the event
-// buffer, and the other two go to the entry FIFO, where they hold their flows pending. Once the
-// first flow's run and late copy have left, a slot is free, and a second late copy of the ninth
-// flow waits there for the first. The ninth flow's next in-order arrival goes second class
-// behind them, which is the limit of a full buffer.
+// Two more pending flows than the event buffer has slots each decide a late copy while their
+// runs are held. The buffer takes the first ones, and the last two go to the entry FIFO, where
+// they hold their flows pending. Once the first flow's run and late copy have left, a slot is
+// free, and a second late copy of the first flow that fell back waits there for its first. That
+// flow's next in-order arrival goes second class behind them, which is the limit of a full
+// buffer.
 void test_buffer_full(Bench& b) {
   std::vector<unsigned> fl;
-  for (unsigned i = 0; i < 10; i++) fl.push_back(4000 + 7 * i);
+  for (unsigned i = 0; i < kEventSlots + 2; i++) fl.push_back(4000 + 7 * i);
+  const unsigned spill = fl[kEventSlots];
   for (unsigned x : fl) b.open(x, 18, 1, 0);
   b.drain();
   for (unsigned x : fl) park_numbers(b, x, 1, 3);
@@ -2427,10 +2430,10 @@ void test_buffer_full(Bench& b) {
   for (unsigned x : fl) b.arrive(x, 0, 1, 0);
   for (unsigned i = 0; i < fl.size(); i++) b.arrive(fl[i], 0, 3, 0x40 + i);
   b.run(100);
-  printf("    ten late copies: %u buffered, %u in the entry FIFO\n", unsigned(b.top->event_used),
+  printf("    %zu late copies: %u buffered, %u in the entry FIFO\n", fl.size(), unsigned(b.top->event_used),
          unsigned(b.top->order_count));
   b.check(b.top->event_used == kEventSlots && b.top->order_count == 2 && b.model.fallbacks == fallbacks + 2,
-          "eight late copies buffered, two in the entry FIFO");
+          "the buffer full of late copies, two in the entry FIFO");
 
   hold = false;
   for (unsigned n = 0; n < 200 && b.events_of(fl[0]).size() < 4; n++) b.step();
@@ -2438,20 +2441,20 @@ void test_buffer_full(Bench& b) {
   b.run(40);
   b.check(b.events_of(fl[0]).size() == 5 && b.buffered_of(fl[0]).back(), "the first flow's late copy out");
   b.check(b.top->event_used == kEventSlots - 1, "its slot free again");
-  b.arrive(fl[8], 0, 3, 0x50);
-  b.arrive(fl[8], 4, 4, 4);
+  b.arrive(spill, 0, 3, 0x50);
+  b.arrive(spill, 4, 4, 4);
   b.run(40);
   b.check(b.top->event_used == kEventSlots && b.top->order_count == 3, "the second late copy buffered, 4 in the entry FIFO");
 
   hold = false;
   b.drain();
-  b.expect_sequence(fl[8], {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {0, kLate}, {0, kLate}, {4, 4}});
-  auto cls = b.classes_of(fl[8]), buf = b.buffered_of(fl[8]);
-  auto ev = b.events_of(fl[8]);
-  b.check(ev.size() == 7 && ev[4].data == 0x48 && ev[5].data == 0x50, "the late copies in the order decided");
+  b.expect_sequence(spill, {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {0, kLate}, {0, kLate}, {4, 4}});
+  auto cls = b.classes_of(spill), buf = b.buffered_of(spill);
+  auto ev = b.events_of(spill);
+  b.check(ev.size() == 7 && ev[4].data == 0x40 + kEventSlots && ev[5].data == 0x50, "the late copies in the order decided");
   b.check(cls.size() == 7 && cls[0] && !cls[4] && !buf[4] && buf[5] && !cls[6] && !buf[6],
           "the first late copy in the entry FIFO, the second buffered, 4 second class");
-  for (unsigned x : fl) b.check(b.complete(x, 0, x == fl[8] ? 5 : 4), "flow " + std::to_string(x) + " complete");
+  for (unsigned x : fl) b.check(b.complete(x, 0, x == spill ? 5 : 4), "flow " + std::to_string(x) + " complete");
   b.second = [](uint64_t) { return false; };
 }
 
@@ -2480,7 +2483,7 @@ uint64_t aged_rise(Bench& b, unsigned limit) {
 void test_buffer_engine_down(Bench& b) {
   const unsigned f = 4200, g = 4300, age = 300;
   std::vector<unsigned> pending;
-  for (unsigned i = 0; i < 8; i++) pending.push_back(4400 + 5 * i);
+  for (unsigned i = 0; i < kEventSlots; i++) pending.push_back(4400 + 5 * i);
   b.open(f, 19, 0x02, 0);
   b.open(g, 20, 0x04, 0);
   for (unsigned x : pending) b.open(x, 21, 1, 0);
@@ -2518,7 +2521,7 @@ void test_buffer_engine_down(Bench& b) {
   b.expect_sequence(f, want);
   b.check(b.buffered_of(f).back(), "f's engine-down event sent from the buffer");
 
-  // eight late copies fill the buffer, so g's engine-down event takes the entry FIFO
+  // late copies fill the buffer, so g's engine-down event takes the entry FIFO
   hold = true;
   b.arrive(g, 0, 1, 0);
   for (unsigned x : pending) b.arrive(x, 0, 1, 0);

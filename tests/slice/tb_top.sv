@@ -156,7 +156,7 @@ module tb_top
   assign s4_event_room   = dut.event_room_next;    // room for the S4 op when it reaches S5
   assign ev_buffered     = dut.pick_valid;
   assign ev_first        = dut.first_valid && !dut.pick_valid;
-  assign event_used      = dut.event_used;
+  assign event_used      = 4'($countones(dut.slot_valid));
   assign any_made        = dut.pending_table.any_made;
   assign tidy_due        = dut.pending_table.tidy_due;
 

@@ -156,7 +156,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Retry accounting stops at 2^20 - 1 drops in one overflow.** The scheduler no longer discards events and its backlog returns to zero with an overflow's last drop marker at any credit rate, because every drop after an overflow's first gives its backlog entry back at once (Retry store, Overflow). The retry store still counts the drops of one overflow in 20 bits, so past 1,048,575 drops between a queue's first drop and its last marker (a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s) the further drops are in no F6, and the interface's rule that every number is delivered, named or counted does not hold for them. The scheduler unit cases held_past_cap (3,965 of 1,052,576 events unaccounted for) and held_slow_markers (1,000, with one credit a millisecond) show it and are listed misses. The queue records fill the bits of their block RAMs and no block RAM is free, so the count cannot be widened there. Not run on the whole router beyond 70,000 arrivals (retry_drop_wide); the 990,000 and 1,000,000 event cases of the fault report are scheduler unit cases (held_990000, held_1000000), which account for every event.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
-- **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of eight entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). While more than eight router events of pending flows wait in one slice, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback). Due buffered events leave whatever the holds, so in the worst case eight of them from each slice add 240 ns to the latency bound, which then passes 1.5 us (doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
+- **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). While more than four router events of pending flows wait in one slice, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback). Four slots, not eight, because with eight the whole design did not pack (83,888 of 83,640 logic cells). Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound, which then passes 1.5 us while an entry FIFO is more than half full (1,582 ns, doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). Tests built around resets, lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: evl_reset_tx and reset_tx (542 and 54, worst 4,697 ns), link_test_resets (62), close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh and tests/sched/mutate.sh still pick listed misses by test name alone for their exit status, so a planted fault that only changes the failed check of held_past_cap would not count as caught there.
