@@ -646,3 +646,61 @@ Turns after every release cost the slice loop testbench's hot flow a third more 
 | 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | 8,610 | 794 |
 
 Seeds 1 and 2 of run 53 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `fetch_next` into `ahead_fetch` (3.34 ns logic and 6.97 ns routing on seed 2), the path of run 51's seeds 1 and 2. No cell of the S0 turn or the class is on it. Seed 2 at 97.00 MHz is the worst single figure of the slice so far, with two thirds of its path in routing. Every seed stays above the 90 MHz core clock. The whole design's place and route of d9cd1de is in runs/release-3.2.md. Hold was not checked out of context.
+
+# reorder_slice out of context, the event buffer
+
+A router event of a pending flow waited in the entry FIFO behind other flows' runs, where later items of its flow could pass it (review R29). 510024b gives each slice an event buffer of eight entries that sends such an event as soon as its flow's last item ahead of it has left, ahead of both classes. `tests/slice/ooc.sh`, seeds 1 to 4 side by side, on 510024b (run 54), against run 53 above:
+
+```
+run 54 (510024b)
+       67   DP16KD
+      260   TRELLIS_DPR16X4
+      915   CCU2C
+     5348   TRELLIS_FF
+     8800   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 105.10 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 3 of 1083 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 103.94 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 1 of 1083 cells placed outside
+seed 3: ERROR: Max frequency for clock 'clk': 104.90 MHz (FAIL at 120.00 MHz)
+seed 3: loop region: 6 of 1083 cells placed outside
+seed 4: ERROR: Max frequency for clock 'clk': 107.23 MHz (FAIL at 120.00 MHz)
+seed 4: loop region: 1 of 1083 cells placed outside
+```
+
+| Run | Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C |
+|---|---|---|---|---|---|---|---|
+| 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | 8,610 | 794 |
+| 54 | 510024b | 105.10 MHz | 103.94 MHz | 104.90 MHz | 107.23 MHz | 8,800 | 915 |
+
+Seeds 1 and 4 end in the same-flow loop, from `young_bits` through the first-gap carry chain and the bitmap select into `young_bits` (2.57 ns logic and 6.94 ns routing on seed 1). Seed 2 ends in the walker, from `current_empty` through `map_read` and `fetch_next` into `ahead_fetch`, the path of run 53's seeds 1 and 2, and seed 3 in the class behind a move, from `young_bits` through the first gap into `moved_self4`. No cell of the event buffer, the pick or the output multiplexer is on a worst path. The worst seed rose by 6.9 MHz and the mean fell by 1.2 MHz, within the spread that earlier runs showed between changes off the worst paths. Every seed stays above the 90 MHz core clock, and the 120 MHz target is missed as before.
+
+95b87ff synthesized with the same commands gives 8,540 LUT4, 779 CCU2C and 5,122 TRELLIS_FF. Counted by source line, the buffer's own arithmetic takes 31 of the 136 more CCU2C (the 12-bit `next_out` counter and the compare of a position already sent, the slot count, and the 16-bit age test of the oldest engine-down slot). Another 108 are the class sets of `moved_flags`, whose range compares synthesis put on carry chains in this tree and in LUTs in 95b87ff (309 CCU2C on those lines against 201), although the change does not touch them. The first form of the buffer (d50dfb3), whose pick rotated the flags by the head with 3-bit adders, synthesized to 8,892 LUT4 and 866 CCU2C. Tree 95b87ff was not placed out of context. Hold was not checked out of context, and the whole design was not placed with the buffer.
+
+The whole design with that buffer did not pack (runs/event-buffer.md), so 717cad3 keeps four slots in words 12 to 15 of the release data FIFO's RAM and drops the buffer's own RAM and output multiplexer input. `tests/slice/ooc.sh`, seeds 1 to 4 side by side (run 55):
+
+```
+run 55 (717cad3)
+       67   DP16KD
+      243   TRELLIS_DPR16X4
+      930   CCU2C
+     5277   TRELLIS_FF
+     8671   LUT4
+seed 1: ERROR: Max frequency for clock 'clk': 101.73 MHz (FAIL at 120.00 MHz)
+seed 1: loop region: 3 of 1682 cells placed outside
+seed 2: ERROR: Max frequency for clock 'clk': 106.50 MHz (FAIL at 120.00 MHz)
+seed 2: loop region: 1 of 1682 cells placed outside
+seed 3: ERROR: Max frequency for clock 'clk': 108.80 MHz (FAIL at 120.00 MHz)
+seed 3: loop region: 1 of 1682 cells placed outside
+seed 4: ERROR: Max frequency for clock 'clk': 105.13 MHz (FAIL at 120.00 MHz)
+seed 4: loop region: 0 of 1682 cells placed outside
+```
+
+| Run | Tree | seed 1 | seed 2 | seed 3 | seed 4 | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| 53 | d9cd1de | 105.00 MHz | 97.00 MHz | 113.52 MHz | 110.27 MHz | 8,610 | 794 | | |
+| 54 | 510024b | 105.10 MHz | 103.94 MHz | 104.90 MHz | 107.23 MHz | 8,800 | 915 | 5,348 | 260 |
+| 55 | 717cad3 | 101.73 MHz | 106.50 MHz | 108.80 MHz | 105.13 MHz | 8,671 | 930 | 5,277 | 243 |
+
+All four seeds of run 55 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `idle_next` into `ahead_fetch` (3.39 ns logic and 6.44 ns routing on seed 1), the path of run 53's seeds 1 and 2. No cell of the event buffer is on a worst path. The worst seed is 4.7 MHz above run 53's and the mean 0.9 MHz below it. flow/growth.sh of 95b87ff against 717cad3 gives the slice 8,540 to 8,671 LUT4 (+1.5%), 5,122 to 5,277 flip-flops (+3.0%), 779 to 930 CCU2C, 239 to 243 TRELLIS_DPR16X4 and 67 DP16KD on both. Of the CCU2C, the class sets of `moved_flags` move with each synthesis as above. Hold was not checked out of context.
+
