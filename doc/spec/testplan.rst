@@ -1089,9 +1089,11 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
    * - commit 95b87ff, with the wrapper's buffer ports tied off
      - fails, f's 131 leaves ahead of the late copy of 95 (flow order), and g's run leaves ahead of it too
      - not run, the buffer cases need the buffer
-   * - commit 510024b
+   * - commit 717cad3
      - passes, the late copy right behind f's 130 with 1 of g's events out, 131 out 7 cycles after its acceptance
      - 36 of 36
+
+On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns).
 
 Retry accounting
 ----------------
