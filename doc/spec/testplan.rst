@@ -1093,7 +1093,7 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
      - passes, the late copy right behind f's 130 with 1 of g's events out, 131 out 7 cycles after its acceptance
      - 36 of 36
 
-On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns).
+On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns). in_order_behind_event now requires the late event ahead of A's 2, and on the RTL of 95b87ff it fails that check (the late event 4,913 ns after A's 2 arrived, A's 2 out at 683 ns).
 
 Retry accounting
 ----------------
