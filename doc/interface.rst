@@ -196,7 +196,7 @@ Router events
      - the expected number
      - zero
 
-A flow's completions leave in the flow's order, and a router event never leaves ahead of a completion that comes before it in that order. A later completion or router event of the flow can pass a router event of the flow, so a consumer places a router event by its sequence field rather than by its position among the flow's events. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone.
+Each router event takes its flow's place in the flow's order. No later completion or router event of the flow leaves ahead of it, and it leaves ahead of no earlier one. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone.
 
 The F6 events of one overflow of a queue come in the order of the drops that they count. An F6 names the first dropped event that it counts, with two exceptions. The F6 that follow one of 65,535 at the end of an overflow repeat its number. After the router had no room to write an F6 while the overflow went on, the F6 that follow it name a dropped event inside what they count.
 
