@@ -267,6 +267,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - open: the sweep cannot tell a lost rollover record from a lost event. The case needs an SRAM reset or a double-bit error during an overflow of more than 65,535 drops whose records lie in the SRAM. Retry store, Overflow and Router events (interface) state it.
      - not covered
+   * - T20
+     - 200 flows of both slices park numbers 3 and 1 and then get their 0, while 64 other flows send in order at 44.4 M/s on the four engines other than engine 2, which then loses its clock. The walk's engine-down events queue behind the 200 flows' runs and fill slice 0's entry FIFO while background_hold is high. Every operation but a release needed an entry credit, so S0 took no arrival for 570 ns, and an in-order completion of one of the 64 flows left 2,030 ns after its frame.
+     - major
+     - The last eight entry credits are kept for arrivals (slice specification, Arbitration), and a waiting host operation or background offer without room no longer holds an arrival with room. An arrival still waits while second-class events of arrivals of pending flows take those eight and the second class is held (Budgets, Latency).
+     - top walk_arrivals_e2 and walk_arrivals_e4
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical
