@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, and faults found while building the fixes and running the tests are T1 to T19. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, and faults found while building the fixes and running the tests are T1 to T20. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
