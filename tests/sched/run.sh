@@ -21,14 +21,44 @@ make_model unit &
 make_model unit_router -GMAX_INFLIGHT=8 -GPRIORITIES=4 -CFLAGS -DSCHED_MAX_INFLIGHT=8 -CFLAGS -DSCHED_PRIORITIES=4 &
 wait
 
+# Each build runs in SCHED_SHARDS processes side by side, every n-th test in each, and their
+# logs are joined with one summary line. A shard that stops early leaves no summary line and fails.
+shards=${SCHED_SHARDS:-4}
+case " $* " in *" +test="*) shards=1 ;; esac
 for model in unit unit_router; do
-  rm -f "$build/$model/status" "$build/$model/run.log"
+  rm -f "$build/$model/status" "$build/$model/run.log" "$build/$model"/shard.*
   if [ -x "$build/$model/tb_sched" ]; then
-    "$build/$model/tb_sched" "$@" > "$build/$model/run.log" 2>&1
-    echo $? > "$build/$model/status"
-  fi &
+    for k in $(seq 0 $((shards - 1))); do
+      ( "$build/$model/tb_sched" "$@" "+shard=$k/$shards" > "$build/$model/shard.$k.log" 2>&1
+        echo $? > "$build/$model/shard.$k.status" ) &
+    done
+  fi
 done
 wait
+
+for model in unit unit_router; do
+  [ -x "$build/$model/tb_sched" ] || continue
+  status=0
+  p=0
+  f=0
+  for k in $(seq 0 $((shards - 1))); do
+    code=$(cat "$build/$model/shard.$k.status" 2>/dev/null || echo 1)
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/$model/shard.$k.log" | tail -1)
+    if [ -z "$line" ]; then
+      echo "FAIL shard_$k (no result line, exit $code)" >> "$build/$model/run.log"
+      f=$((f + 1))
+      code=1
+    else
+      p=$((p + ${line%% passed*}))
+      n=${line#*, }
+      f=$((f + ${n%% failed}))
+    fi
+    grep -vE '^[0-9]+ passed, [0-9]+ failed$' "$build/$model/shard.$k.log" >> "$build/$model/run.log"
+    [ "$code" -ne 0 ] && status=$code
+  done
+  echo "$p passed, $f failed" >> "$build/$model/run.log"
+  echo $status > "$build/$model/status"
+done
 
 # Listed misses are reported and counted as failures but leave the exit status at 0, so a
 # planted fault must fail some other test.

@@ -1707,8 +1707,11 @@ int main(int argc, char **argv) {
   // An $error would stop the whole run. It is counted instead and fails the test that raised it.
   Verilated::threadContextp()->fatalOnError(false);
   const char *only = nullptr;
-  for (int i = 1; i < argc; i++)
+  unsigned shard = 0, shards = 1;
+  for (int i = 1; i < argc; i++) {
     if (!strncmp(argv[i], "+test=", 6)) only = argv[i] + 6;
+    if (!strncmp(argv[i], "+shard=", 7) && sscanf(argv[i] + 7, "%u/%u", &shard, &shards) != 2) shards = 1;
+  }
 
   std::vector<std::pair<std::string, TestBody>> tests = {
       {"direct_path", test_direct},
@@ -1745,9 +1748,12 @@ int main(int argc, char **argv) {
       {"hold_fifo_pass", test_hold_fifo_pass},
   };
 
+  // shard k of n takes every n-th test, so that run.sh can spread the long ones over cores
   int passed = 0, failed = 0;
-  for (auto &t : tests) {
+  for (size_t index = 0; index < tests.size(); index++) {
+    auto &t = tests[index];
     if (only && t.first != only) continue;
+    if (!only && shards > 1 && index % shards != shard) continue;
     Bench b;
     b.dut = new Vcredit_scheduler;
     b.dut->clk = 0;
