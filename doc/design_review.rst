@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, and faults found while building the fixes and running the tests are T1 to T20. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer and of the entry reserve added R33 to R36, and faults found while building the fixes and running the tests are T1 to T20. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The RTL already queued such a marker as a recheck in the refund FIFO, which sets the eligible bit without moving sent. The scheduler specification (Returns and outbound order) now gives the rule for every weight-0 answer and the recheck, and the retry store's Replay answers gives the drop marker weights and the causes of an empty answer.
      - sched unit marker_recheck, sched plants no_recheck and recheck_takes_credit, top retry_drop_wide
+   * - R33
+     - Slice 0 at full in-order load, second class at about 11.1 M/s. Runs of X, Y and Z hold positions 1 to 30, a run of H 31 to 330, F's 101 to 140 at 331 to 370 and G's run of 200 at 371 to 570. A duplicate of H takes slot 0 with P = 330, and late copies of X, Y and Z take slots 1 to 3 and leave about 3 us later. Slots were taken only at the ring tail and only once the slot there had left, so slot 0 kept event_room low while one event waited. A duplicate of F's 95 then went to the entry FIFO at 571 and held F pending, and F's in-order 141 went second class behind G's run and left about 18 us late, the case of R29 again. While slot 0 waits, up to about 187 us behind a long run, every router event of a pending flow in the slice takes the entry FIFO. buffer_full freed the oldest slot first and the testbench model checked only the span of the four slots, so neither saw it.
+     - major
+     - An event takes any free slot (free mask and priority encoder), and a 4 x 4 age matrix of six flops keeps the order in which the slots were taken. The pick is the due slot with no older due slot, and the age rule takes its oldest engine-down slot from the same matrix. The events stay in the release data FIFO's RAM. The testbench model now sends a router event to the entry FIFO only while four buffered events are not yet out (slice specification, Event buffer).
+     - slice unit oldest_slot_waits (fails on the tree before), buffer_full, events_due_together, random_classes
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

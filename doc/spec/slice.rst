@@ -155,9 +155,9 @@ Event buffer
 
 A second-class router event (F1 to F5) of a pending flow goes to the event buffer of its slice, EVENT_SLOTS = 4 entries beside the entry FIFO. It takes no second-class position. It keeps P instead, the position of its flow's last holding item (Pending flows, below), and it is due once the second class has sent the item at P. P is that of the flow's own way in the pending table, or of a live ANY way of its set, or of the operation one or two ahead on the same flow that added items, the youngest of these. An ANY position is past the flow's last item, so order holds with it too. The buffer returns the event's entry FIFO credit at S5, as for a first-class event.
 
-* Entries are taken in order at the tail, and only while the entry there, the oldest one, has left. They may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
+* An event takes any free entry, and the buffer keeps the order in which its entries were taken. Entries may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
 * An entry is seen due in the cycle after the pop that sent P, which is early enough that no later second-class item of its flow can leave between the two.
-* With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while more than EVENT_SLOTS router events of pending flows wait in one slice.
+* With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while EVENT_SLOTS buffered router events of one slice have not yet left. An entry that waits behind a long run does not keep the others from being taken again.
 * An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
 
 The buffer needs no room at S0, because an event that finds it full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
@@ -267,7 +267,7 @@ Engines that fail within a few cycles of each other can still reach one flow in 
 
 An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event to the event buffer, where it waits for that run, or with the buffer full to the entry FIFO, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, in the buffer or in the entry FIFO, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
 
-A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). The event buffer keeps a stamp for each of its entries. Its entries leave out of order but are taken in order, so its oldest engine-down entry is again the first to reach the limit, and its age is compared as well. down_aged is set once either age is reached and stays set, also if the stamp clock wraps, until that entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
+A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). The event buffer keeps a stamp for each of its entries. Its entries leave out of order, and its oldest engine-down entry, taken from the same order as the pick, is again the first to reach the limit, so its age is compared as well. down_aged is set once either age is reached and stays set, also if the stamp clock wraps, until that entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
 
 Pause count
 -----------

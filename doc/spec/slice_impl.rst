@@ -229,12 +229,13 @@ A counter of the entries whose flag is set (six bits, at most 32) rises at the p
 
 The push times of the flagged entries go to ``age_fifo``, 32 x 16 bits in distributed RAM, pushed and popped with the flagged entries, so its head is the push time of the oldest engine-down entry. The age test subtracts that head from a 16-bit cycle count and compares the result with down_event_age, registered, and ``down_aged`` is a sticky flop cleared by the pop of a flagged entry or a limit of 0. The test feeds only that flop.
 
-Event buffer. S5 decides where a second-class router event goes from ``event_room``, a register that is low while the slot at the tail is taken. Slots are taken in ring order, so the one at the tail is the oldest, and a slot that left behind an older one is taken again only after that one has left. A buffered event takes the slot at the tail, with its P (``r.position``, registered at S4) and its engine-down and swept flags in registers. S6 writes the event with its link group into words 12 to 15 of the release data FIFO's LUT RAM, whose words 0 to 11 hold the release data as a ring, and its push time into a LUT RAM of its own for the age test. A release and a router event are never one operation and both come from the S6 registers, so the shared RAM needs only a second write address. ``next_out`` is the position of the next second-class item to leave, a 12-bit counter moved by ``remove``.
+Event buffer. S5 decides where a second-class router event goes from ``event_room``, a register that is low while all four slots are taken. A buffered event takes ``event_slot``, the lowest free slot, registered from the free mask of the cycle before, with its P (``r.position``, registered at S4) and its engine-down and swept flags in registers. S6 writes the event with its link group into words 12 to 15 of the release data FIFO's LUT RAM, whose words 0 to 11 hold the release data as a ring, and its push time into a LUT RAM of its own for the age test. A release and a router event are never one operation and both come from the S6 registers, so the shared RAM needs only a second write address. ``next_out`` is the position of the next second-class item to leave, a 12-bit counter moved by ``remove``.
 
 * A slot's due flag is set when ``remove`` is high and its P equals ``next_out``, so the compare is between registers and only the pop's AND comes from the handshake. ``event_due``, the OR of the next flags, is registered beside them and holds both classes in the cycle after the pop.
 * A slot taken at S5 is due at once when P lies 1 to 1,023 behind ``next_out`` (the lookup sees ``left`` two cycles late), or when the same cycle's pop sends P.
-* ``pick`` is the oldest due slot, the lowest due slot at or above the tail or else the lowest, with the slot that leaves in this cycle left out, and registered. The shared RAM's read address is registered with it, the picked slot while one is due and the head of the release data otherwise. The first of a group of due events therefore leaves a cycle after ``event_due`` rises, and the rest back to back.
-* down_second and down_busy take the OR of the valid slots' engine-down and swept flags. The age test finds the oldest valid engine-down slot the same way as the pick, registers its number, reads its push time and keeps ``aged_buffer``, which stays set while that slot is valid. down_aged is the OR of the two sticky flops.
+* The order of the slots is an age matrix of six flops, one for each pair, set while the lower slot of the pair was taken first. A slot taken becomes the younger of each of its three pairs, which also overwrites the order of the event that held it before.
+* ``pick`` is the oldest due slot, the due slot with no older due slot, with the slot that leaves in this cycle left out, and registered. The shared RAM's read address is registered with it, the picked slot while one is due and the head of the release data otherwise. The first of a group of due events therefore leaves a cycle after ``event_due`` rises, and the rest back to back.
+* down_second and down_busy take the OR of the valid slots' engine-down and swept flags. The age test finds the oldest valid engine-down slot from the same matrix as the pick, registers its number, reads its push time and keeps ``aged_buffer``, which stays set while that slot is valid. down_aged is the OR of the two sticky flops.
 
 The output multiplexer keeps its three inputs: the first-class head, the shared RAM's word and the entry event. The shared word goes out for a picked slot, ahead of the first class, or for release data. The whole design with eight slots and a RAM of their own needed 83,888 of the device's 83,640 logic cells after packing, so the buffer has four slots and shares the release data FIFO's RAM (runs/slice-ooc.md).
 
@@ -409,6 +410,8 @@ The model keeps each class as a stream in the order of the operations, the buffe
      - a late copy of h, then a late copy and a duplicate of f, all buffered while f's run of 10 and h's run of 5 wait. f's two leave together, in that order, between f's 10 and h's 1, and h's late copy right behind h's 5
    * - buffer_full
      - six pending flows each send a late copy: four buffered, two in the entry FIFO. The first flow's run and late copy leave, the fifth flow's second late copy takes the free slot behind its first, and its next in-order arrival goes second class. Every flow in order
+   * - oldest_slot_waits
+     - h's late copy takes the first slot behind h's run of 30, and late copies of x, y and z take the other three behind runs of 3 that leave first. With h's slot still taken, late copies of a and c (pending behind h's run) are both buffered and none goes to the entry FIFO. After h's run and late copy have left, a second late copy of a takes h's slot, below a's first, and a's two leave in the order they were decided
    * - buffer_engine_down
      - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
    * - skip_with_run

@@ -1147,7 +1147,7 @@ Router events in the event buffer (R29)
 Five cases of the slice unit testbench build the slice end of R29 and the corners of the event buffer (slice implementation, Verification, has the table). The model checks in every case of the testbench that each event is the head of its flow's order, so no test may see a later item of a flow pass a router event of the flow, and that a buffered event leaves only once due, the oldest due first.
 
 * r29_event_order. f's run of 30 and g's run of 200 wait under second_hold, and a late copy of f's 95 follows them. second_hold falls until f's run has left. The late copy must leave next, with g's run still held, and f's 131 must then go first class and leave behind it within 12 cycles of its acceptance.
-* events_due_together, buffer_full, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with the buffer full, engine-down events in the buffer and in the entry FIFO for down_second, down_busy and down_aged, and a skip's F3 ahead of its own run.
+* events_due_together, buffer_full, oldest_slot_waits, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with the buffer full, free slots taken while the oldest one waits, engine-down events in the buffer and in the entry FIFO for down_second, down_busy and down_aged, and a skip's F3 ahead of its own run.
 
 Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
 

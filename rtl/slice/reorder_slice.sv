@@ -1677,31 +1677,52 @@ module reorder_slice
   // A second-class router event of a pending flow waits here instead of behind other flows'
   // runs. It carries the position of its flow's last holding item and is due once the second
   // class has sent that item. next_out is the position of the next second-class item to leave.
-  // Slots are taken in order at the tail and leave out of order, the oldest due slot first and
-  // ahead of both classes. A slot must show as due in the cycle after the pop that sent its
-  // position, so that no later item of its flow leaves in between, so each slot compares its
-  // position with next_out in the cycle of the pop.
+  // An event takes the lowest free slot, and slots leave out of order, the oldest due slot
+  // first and ahead of both classes. A slot must show as due in the cycle after the pop that
+  // sent its position, so that no later item of its flow leaves in between, so each slot
+  // compares its position with next_out in the cycle of the pop.
   localparam int EVENT_SLOTS = 4;
+  localparam int EVENT_PAIRS = EVENT_SLOTS * (EVENT_SLOTS - 1) / 2;
 
-  logic [1:0]             event_tail, s6_slot;
+  logic [1:0]             event_slot, event_slot_next, s6_slot;
   logic                   event_room_next, passed, event_due;
   logic [11:0]            next_out, passed_by;
   logic [EVENT_SLOTS-1:0] slot_valid, slot_valid_next, slot_due, slot_due_next, slot_down, slot_swept;
   logic [11:0]            slot_position [EVENT_SLOTS];
   logic [1:0]             pick, pick_next;
   logic                   pick_valid, pick_pop;
-  logic [EVENT_SLOTS-1:0] tail_upper, due_left;
+  logic [EVENT_SLOTS-1:0] due_left;
 
-  // In ring order from the tail the slots run from the oldest to the newest, so the oldest of
-  // a set is its lowest slot at or above the tail, or else its lowest slot. This keeps the
-  // choice free of adders.
-  function automatic logic [1:0] oldest(logic [EVENT_SLOTS-1:0] slots, logic [EVENT_SLOTS-1:0] upper);
-    logic [EVENT_SLOTS-1:0] chosen;
-    logic [1:0]             slot;
-    chosen = (slots & upper) != 0 ? slots & upper : slots;
-    slot   = '0;
-    for (int i = EVENT_SLOTS - 1; i >= 0; i--)
-      if (chosen[i]) slot = 2'(i);
+  // AGE MATRIX
+  // One flop per pair of slots, set while the lower slot of the pair is the older. A slot
+  // taken becomes the youngest of every pair it is in, which also overwrites the stale order
+  // of the slot it replaces.
+  logic [EVENT_PAIRS-1:0]                  slot_before;
+  logic [EVENT_SLOTS-1:0][EVENT_SLOTS-1:0] older;             // older[j][i]: slot j before slot i
+
+  function automatic int pair_of(int low, int high);
+    return low * (2 * EVENT_SLOTS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  always_comb
+    for (int j = 0; j < EVENT_SLOTS; j++)
+      for (int i = 0; i < EVENT_SLOTS; i++)
+        if (j < i)      older[j][i] = slot_before[pair_of(j, i)];
+        else if (j > i) older[j][i] = !slot_before[pair_of(i, j)];
+        else            older[j][i] = 1'b0;
+
+  // The member of a set with no older member, as a slot number.
+  function automatic logic [1:0] oldest(logic [EVENT_SLOTS-1:0] slots,
+                                        logic [EVENT_SLOTS-1:0][EVENT_SLOTS-1:0] order);
+    logic       first;
+    logic [1:0] slot;
+    slot = '0;
+    for (int i = 0; i < EVENT_SLOTS; i++) begin
+      first = slots[i];
+      for (int j = 0; j < EVENT_SLOTS; j++)
+        if (slots[j] && order[j][i]) first = 1'b0;
+      if (first) slot = slot | 2'(i);
+    end
     return slot;
   endfunction
 
@@ -1709,42 +1730,51 @@ module reorder_slice
   // second class holds fewer than 3,072 items, so a position up to 1,023 behind counts as sent.
   assign passed_by  = next_out - s5.position;
   assign passed     = passed_by != 0 && passed_by[11:10] == 2'd0;
-  assign tail_upper = {EVENT_SLOTS{1'b1}} << event_tail;
 
-  // A slot is taken only while the one at the tail is free, which is the oldest when it is not.
   always_comb
     for (int i = 0; i < EVENT_SLOTS; i++) begin
-      slot_valid_next[i] = (slot_valid[i] && !(pick_pop && pick == 2'(i))) || (buffered5 && event_tail == 2'(i));
+      slot_valid_next[i] = (slot_valid[i] && !(pick_pop && pick == 2'(i))) || (buffered5 && event_slot == 2'(i));
       slot_due_next[i]   = slot_valid[i] && !(pick_pop && pick == 2'(i)) &&
                            (slot_due[i] || (remove && slot_position[i] == next_out));
-      if (buffered5 && event_tail == 2'(i))
+      if (buffered5 && event_slot == 2'(i))
         slot_due_next[i] = passed || (remove && s5.position == next_out);
     end
 
-  assign event_room_next = !slot_valid_next[event_tail + 2'(buffered5)];
+  // free slot for the next event
+  assign event_room_next = !(&slot_valid_next);
+
+  always_comb begin
+    event_slot_next = '0;
+    for (int i = EVENT_SLOTS - 1; i >= 0; i--)
+      if (!slot_valid_next[i]) event_slot_next = 2'(i);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      event_tail <= '0;
+      event_slot <= '0;
       event_room <= 1'b1;
       next_out   <= 12'd1;
       slot_valid <= '0;
       slot_due   <= '0;
       event_due  <= 1'b0;
     end else begin
-      if (buffered5) event_tail <= event_tail + 1'b1;
-      if (remove)    next_out   <= next_out + 1'b1;
+      if (remove) next_out <= next_out + 1'b1;
+      event_slot <= event_slot_next;
       event_room <= event_room_next;
       slot_valid <= slot_valid_next;
       slot_due   <= slot_due_next;
       event_due  <= slot_due_next != 0;
     end
     if (buffered5) begin
-      slot_position[event_tail] <= s5.position;
-      slot_down[event_tail]     <= s5.engine_down;
-      slot_swept[event_tail]    <= s5.swept;
+      slot_position[event_slot] <= s5.position;
+      slot_down[event_slot]     <= s5.engine_down;
+      slot_swept[event_slot]    <= s5.swept;
+      for (int j = 0; j < EVENT_SLOTS; j++)
+        for (int i = j + 1; i < EVENT_SLOTS; i++)
+          if (event_slot == 2'(i))      slot_before[pair_of(j, i)] <= 1'b1;
+          else if (event_slot == 2'(j)) slot_before[pair_of(j, i)] <= 1'b0;
     end
-    s6_slot <= event_tail;
+    s6_slot <= event_slot;
   end
 
   // The oldest due slot is picked a cycle ahead, leaving out the slot that leaves now, so due
@@ -1752,7 +1782,7 @@ module reorder_slice
   // holds both classes.
   assign pick_pop  = pick_valid && ev_ready && !rst;
   assign due_left  = slot_due & ~(pick_pop ? EVENT_SLOTS'(1) << pick : '0);
-  assign pick_next = oldest(due_left, tail_upper);
+  assign pick_next = oldest(due_left, older);
 
   always_ff @(posedge clk) begin
     pick_valid <= !rst && !clearing && due_left != 0;
@@ -1895,8 +1925,8 @@ module reorder_slice
     end
   end
 
-  // The event buffer's oldest engine-down slot is found like the pick, and its push time read
-  // from a copy of the stamps. Slots leave out of order, so the flag belongs to the slot it
+  // The event buffer's oldest engine-down slot comes from the same age matrix as the pick, and
+  // its push time is read from a copy of the stamps. Slots leave out of order, so the flag belongs to the slot it
   // follows and falls once that slot has left.
   logic [15:0]            stamp_memory [EVENT_SLOTS];
   logic [15:0]            slot_pushed;
@@ -1909,7 +1939,7 @@ module reorder_slice
   assign slot_pushed = stamp_memory[age_slot];
 
   always_ff @(posedge clk) begin
-    age_slot       <= oldest(slot_valid & slot_down, tail_upper);
+    age_slot       <= oldest(slot_valid & slot_down, older);
     age_slot_valid <= !rst && !clearing && (slot_valid & slot_down) != 0;
     aged_buffer    <= !rst && !clearing && age_limit != 0 && age_slot_valid && slot_valid[age_slot] &&
                       (aged_buffer || 16'(age_clock - slot_pushed) >= age_limit);

@@ -500,7 +500,7 @@ struct Bench {
   std::vector<bool> second_log;            // second_hold as driven in each cycle
   std::vector<bool> half_log;              // entry FIFO more than half full in each cycle
   unsigned first_events = 0, second_events = 0, buffer_events = 0, max_first = 0, class_checks = 0;
-  unsigned max_buffer = 0, span_check = 0, span_flow = 0;
+  unsigned max_buffer = 0, buffer_check = 0, buffer_flow = 0;
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31, down_event_age = 0;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
@@ -805,15 +805,15 @@ struct Bench {
                            top->s4_sweep_engines, top->s4_swept_later);
       model.table_write(f, cycle, model.second_completions[f] != completions_before);
 
-      // A buffered event carries its flow's last holding position. The buffer takes slots in
-      // order, and only while the oldest slot is free, so it must read full exactly while its
-      // slots run from an event not yet out to the newest. The span is judged once this cycle's
-      // event out has been taken, as the slice judges it.
+      // A buffered event carries its flow's last holding position. The buffer takes any free
+      // slot, so a router event goes to the entry FIFO exactly while four buffered events are
+      // not yet out. The count is judged once this cycle's event out has been taken, as the
+      // slice judges it.
       if (model.buffered != buffered_before && (model.position & 0xfff) != top->s4_position)
         fail("buffered event of flow " + std::to_string(f) + " waits for position " +
              std::to_string(top->s4_position) + ", model " + std::to_string(model.position & 0xfff));
-      span_check = model.buffered != buffered_before ? 1 : model.fallbacks != fallbacks_before ? 2 : 0;
-      span_flow = f;
+      buffer_check = model.buffered != buffered_before ? 1 : model.fallbacks != fallbacks_before ? 2 : 0;
+      buffer_flow = f;
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
@@ -864,13 +864,15 @@ struct Bench {
       (source == kBuffer ? buffer_events : source == kFirst ? first_events : second_events)++;
       check_event(got, source);
     }
-    if (span_check == 1 && model.buffer.size() > kEventSlots)
+    unsigned waiting = 0;
+    for (auto& buffered : model.buffer) waiting += !buffered.left;
+    if (buffer_check == 1 && waiting > kEventSlots)
       fail("more events buffered than the buffer has slots");
-    if (span_check == 2 && model.buffer.size() < kEventSlots)
-      fail("router event of flow " + std::to_string(span_flow) + " in the entry FIFO with " +
-           std::to_string(model.buffer.size()) + " buffered");
-    max_buffer = std::max(max_buffer, unsigned(model.buffer.size()));
-    span_check = 0;
+    if (buffer_check == 2 && waiting < kEventSlots)
+      fail("router event of flow " + std::to_string(buffer_flow) + " in the entry FIFO with " +
+           std::to_string(waiting) + " buffered");
+    max_buffer = std::max(max_buffer, waiting);
+    buffer_check = 0;
     if (top->s1_valid) issue_cycles.push_back(cycle - 1);
     // S0 issues nothing in a cycle with tidy_due, so S1 is empty a cycle later
     if (tidy_previous && top->s1_valid) fail("S0 issued in a cycle with tidy_due");
@@ -2458,6 +2460,70 @@ void test_buffer_full(Bench& b) {
   b.second = [](uint64_t) { return false; };
 }
 
+// The oldest slot waits behind h's long run while x, y and z decide late copies behind short
+// runs that leave first. Their slots come free while h's stays taken, and late copies of a and
+// b, pending behind h's run, must still find slots. Once h's event has left, a's second late
+// copy takes h's slot, below a's first, and the two leave in the order they were decided.
+void test_oldest_slot_waits(Bench& b) {
+  const unsigned h = 4100, x = 4110, y = 4120, z = 4130, a = 4140, c = 4150;
+  const std::vector<unsigned> flows{x, y, z, h, a, c};
+  for (unsigned i = 0; i < flows.size(); i++) b.open(flows[i], 20 + i, 1, 0);
+  b.drain();
+  for (unsigned f : flows) park_numbers(b, f, 1, f == h ? 30 : f == a || f == c ? 12 : 3);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  for (unsigned f : flows) b.arrive(f, 0, 1, 0);
+  b.arrive(h, 0, 3, 0x10);
+  b.arrive(x, 0, 3, 0x11);
+  b.arrive(y, 0, 3, 0x12);
+  b.arrive(z, 0, 3, 0x13);
+  b.run(100);
+  b.check(b.top->event_used == kEventSlots, "h, x, y and z buffered");
+
+  hold = false;
+  for (unsigned n = 0; n < 1000 && b.events_of(z).size() < 5; n++) b.step();
+  hold = true;
+  b.run(40);
+  b.check(b.events_of(z).size() == 5 && b.events_of(h).size() < 32, "x, y and z out, h's run still held");
+  b.check(b.top->event_used == 1, "h's slot alone taken");
+
+  unsigned fallbacks = b.model.fallbacks;
+  unsigned entries = b.top->order_count;
+  b.arrive(a, 0, 3, 0x14);
+  b.arrive(c, 0, 3, 0x15);
+  b.run(40);
+  printf("    h waits with %u of its events out, a and c decided: %u buffered, %u in the entry FIFO\n",
+         unsigned(b.events_of(h).size()), unsigned(b.top->event_used), unsigned(b.top->order_count));
+  b.check(b.top->event_used == 3 && b.model.fallbacks == fallbacks && b.top->order_count == entries,
+          "a's and c's late copies buffered beside h's");
+
+  hold = false;
+  for (unsigned n = 0; n < 1000 && b.events_of(h).size() < 32; n++) b.step();
+  hold = true;
+  b.run(40);
+  b.check(b.events_of(h).size() == 32 && b.events_of(a).size() < 14, "h out, a's run still held");
+  b.arrive(a, 2, 3, 0x16);
+  b.run(40);
+  b.check(b.top->event_used == 3 && b.model.fallbacks == fallbacks, "a's second late copy buffered");
+
+  hold = false;
+  b.drain();
+  for (unsigned f : flows) {
+    std::vector<std::pair<unsigned, unsigned>> want{{0, 1}};
+    unsigned last = f == h ? 30 : f == a || f == c ? 12 : 3;
+    for (unsigned s = 1; s <= last; s++) want.push_back({s, 2});
+    want.push_back({0, kLate});
+    if (f == a) want.push_back({2, kLate});
+    b.expect_sequence(f, want);
+    auto buf = b.buffered_of(f);
+    b.check(buf.size() == want.size() && buf[last + 1] && buf.back(), "flow " + std::to_string(f) + "'s late copies buffered");
+  }
+  b.check(b.seen_at(a, 0, kLate) + 1 == b.seen_at(a, 2, kLate), "a's two events together, in order");
+  b.second = [](uint64_t) { return false; };
+}
+
 // S4 cycle of the next engine-down event, whose count pulse the bench sees a cycle later
 uint64_t down_event_sent(Bench& b) {
   unsigned before = b.counted[8];
@@ -2622,6 +2688,7 @@ int main(int argc, char** argv) {
       {"r29_event_order", test_r29_event_order},
       {"events_due_together", test_events_due_together},
       {"buffer_full", test_buffer_full},
+      {"oldest_slot_waits", test_oldest_slot_waits},
       {"buffer_engine_down", test_buffer_engine_down},
       {"skip_with_run", test_skip_with_run},
   };
