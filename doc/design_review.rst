@@ -177,6 +177,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - An event takes any free slot (free mask and priority encoder), and a 4 x 4 age matrix of six flops keeps the order in which the slots were taken. The pick is the due slot with no older due slot, and the age rule takes its oldest engine-down slot from the same matrix. The events stay in the release data FIFO's RAM. The testbench model now sends a router event to the entry FIFO only while four buffered events are not yet out (slice specification, Event buffer).
      - slice unit oldest_slot_waits (fails on the tree before), buffer_full, events_due_together, random_classes
+   * - R34
+     - Every host operation needed more than eight free entries in the slice's entry FIFO, and the dummy cycles count 20 core cycles for S0 and the pipeline. With the traffic of T20 the entry FIFO stays at 24 to 32 entries with the second class held for about 51 cycles. The host writes FLOW_CMD kind 4 and reads FLOW_ERRORS at 50 MHz SCK, which must finish within about 44 cycles of the command. It does not, and the read returns 0 with status timeout.
+     - minor
+     - Only HOST_CLOSE makes an event. HOST_READ, HOST_OPEN, HOST_TOUCH and the counter accesses take no credit of either FIFO and issue without the reserve, and a close stays under it. The host port specification (Dummy cycles) and the slice specification (Arbitration) state the close's wait at S0.
+     - slice unit read_at_reserve (fails on the tree before)
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

@@ -112,6 +112,8 @@ The slowest read is a flow result read that has to wait for a slice operation. T
 
 At 50 MHz SCK and a 90 MHz core, 26 SCK periods are 520 ns or 46.8 core cycles, which leaves 14 core cycles of margin. At a slower SCK the margin grows. A plain register read is acknowledged about 8 core cycles after its request and a write about 7.
 
+The 20 cycles of the slice operation hold for every kind but HOST_CLOSE. Those operations make no event, so they take no FIFO room in the slice and wait at S0 only for a tidy slot (slice specification, Arbitration). A close makes a marker and needs more than eight free entries in the slice's entry FIFO. It waits at S0 while 24 or more entries are held, which lasts as long as the second class is held at that fill. With the traffic of review case T20 that was about 51 cycles, and the wait has no fixed bound. A FLOW_STATUS read right after a HOST_CLOSE can therefore end in timeout with data zero, and the board controller reads FLOW_STATUS again until bit 0 or bit 2 is set. A close that has not issued within 2,048 cycles is abandoned (Flow operations).
+
 The status that reads return from other units (STATUS, PARKED, MARKERS, LINK_TRAIN, the march, ECC and maintenance registers and LINE_RAW) is registered where it enters the register bus, so the read multiplexer starts from flops beside it. A read returns that status one core cycle late, and the refusals of MARCH_CTRL, EVL_TEST and LINE_FORCE use the same copies. The alert logic and the HOST_OPEN refusal take the status directly.
 
 Status word

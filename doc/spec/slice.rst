@@ -211,7 +211,7 @@ S0 picks one operation a cycle in this order:
 
 So an arrival of another flow and a ready release alternate, and such an arrival with room in the entry FIFOs never waits behind two releases. An arrival of the run's own flow lets up to four releases go first, because it would otherwise find numbers of its flow not yet released and park behind them, which costs a park and a release more. The limit keeps an arrival of another flow behind it from waiting for a whole run. When releases yielded to every arrival, the hot flow of the slice loop testbench parked four times as many arrivals beyond the window, needed half again as many releases and filled the entry FIFO. S0 compares the flows in a register a cycle old, which can move one turn. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so it never waits for the room that holds arrivals. Without background work releases and arrivals of other flows take every other cycle. With sweeps, scans or skips at their share as well, the turn is release, background operation, arrival, release, arrival, two slots in five each for releases and arrivals. An arrival of another flow at the head of the input with that room waits at most for a host operation, a tidy slot, one release and one background operation, four cycles, and one cycle more when the flow compare is a cycle old.
 
-Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. The last eight entries of the entry FIFO are kept for arrivals: host operations, sweeps, scans and skips issue only while more than eight entries are free, and an arrival while one is free. Walks and closes fill the entry FIFO while the second class is held, and an in-order arrival, which goes first class, would otherwise wait at S0 for the links to go quiet. A waiting host operation or background offer that has no room does not hold an arrival that has room. A router event that goes to the event buffer gives its entry room back at S5, and the buffer itself needs no room at S0. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without an entry of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
+Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation that can make an event learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. Only HOST_CLOSE of the host operations makes an event (its close marker). HOST_READ, HOST_OPEN and HOST_TOUCH, with or without a counter access, take no room in either FIFO and issue whatever their fill. The last eight entries of the entry FIFO are kept for arrivals: closes, sweeps, scans and skips issue only while more than eight entries are free, and an arrival while one is free. A close therefore waits at S0 while 24 or more entries are held or in flight, until the second class has sent enough of them. That wait has no fixed bound, because the second class can be held while first-class traffic and error events fill the links (host port specification, Dummy cycles). Walks and closes fill the entry FIFO while the second class is held, and an in-order arrival, which goes first class, would otherwise wait at S0 for the links to go quiet. A waiting host operation or background offer that has no room does not hold an arrival that has room. A router event that goes to the event buffer gives its entry room back at S5, and the buffer itself needs no room at S0. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without an entry of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 
 Update pipeline
 ---------------

@@ -412,6 +412,8 @@ The model keeps each class as a stream in the order of the operations, the buffe
      - six pending flows each send a late copy: four buffered, two in the entry FIFO. The first flow's run and late copy leave, the fifth flow's second late copy takes the free slot behind its first, and its next in-order arrival goes second class. Every flow in order
    * - oldest_slot_waits
      - h's late copy takes the first slot behind h's run of 30, and late copies of x, y and z take the other three behind runs of 3 that leave first. With h's slot still taken, late copies of a and c (pending behind h's run) are both buffered and none goes to the entry FIFO. After h's run and late copy have left, a second late copy of a takes h's slot, below a's first, and a's two leave in the order they were decided
+   * - read_at_reserve
+     - with the output refused, in-order arrivals of a pending flow hold 24 entries. A read of another flow is answered within 20 cycles, a close of it waits until the output runs and is then accepted
    * - buffer_engine_down
      - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
    * - skip_with_run

@@ -1144,7 +1144,7 @@ Where the close marker goes first class, host_race and held_count fail as well, 
 Router events in the event buffer (R29)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five cases of the slice unit testbench build the slice end of R29 and the corners of the event buffer (slice implementation, Verification, has the table). The model checks in every case of the testbench that each event is the head of its flow's order, so no test may see a later item of a flow pass a router event of the flow, and that a buffered event leaves only once due, the oldest due first.
+Six cases of the slice unit testbench build the slice end of R29 and R33 and the corners of the event buffer (slice implementation, Verification, has the table). The model checks in every case of the testbench that each event is the head of its flow's order, so no test may see a later item of a flow pass a router event of the flow, and that a buffered event leaves only once due, the oldest due first.
 
 * r29_event_order. f's run of 30 and g's run of 200 wait under second_hold, and a late copy of f's 95 follows them. second_hold falls until f's run has left. The late copy must leave next, with g's run still held, and f's 131 must then go first class and leave behind it within 12 cycles of its acceptance.
 * events_due_together, buffer_full, oldest_slot_waits, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with the buffer full, free slots taken while the oldest one waits, engine-down events in the buffer and in the entry FIFO for down_second, down_busy and down_aged, and a skip's F3 ahead of its own run.
@@ -1165,6 +1165,11 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
      - 36 of 36
 
 On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns). in_order_behind_event now requires the late event ahead of A's 2, and on the RTL of 95b87ff it fails that check (the late event 4,913 ns after A's 2 arrived, A's 2 out at 683 ns).
+
+Host operations at the entry reserve (R34)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+read_at_reserve refuses the slice output while in-order arrivals of a pending flow hold 24 entries of the entry FIFO, the eight of the reserve left. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
 
 Retry accounting
 ----------------

@@ -191,6 +191,7 @@ module reorder_slice
     logic        park_full, closed_drop, gap_timeout, engine_down;
     logic        swept;                       // the engine-down event comes from a sweep
     logic        marker;
+    logic        creditless;                  // host operation other than a close, took no FIFO credit
     logic        router;                      // F1 to F5
     logic [11:0] position;                    // last holding item of the flow, for a second-class router event
     count_kind_t count;
@@ -445,15 +446,15 @@ module reorder_slice
   op_t        s0;
 
   // CREDITS
-  // Every operation other than a release may push one event, whose class is known only
-  // in S4, so it takes a credit of the first-class FIFO and one of the second-class entry
-  // FIFO, and returns the one it does not use in S5. Every release may push one release
+  // Every operation other than a release or a creditless host operation may push one event,
+  // whose class is known only in S4, so it takes a credit of the first-class FIFO and one of
+  // the second-class entry FIFO, and returns the one it does not use in S5. Every release may push one release
   // data word. A credit also comes back when its entry or word leaves its FIFO. The counts
   // are kept in registers so that S0 tests zero flags. Releases never push an entry of
   // their own (see the tail count at S6), so no entry credit can hold up the releases that
   // drain the second class.
   logic [5:0] first_credit, order_credit, order_credit_next;
-  logic       order_spare, arrival_ok;
+  logic       order_spare, arrival_ok, host_creditless, host_ok;
   logic [4:0] data_credit;
   logic       first_return, order_return, take_entry;
 
@@ -464,9 +465,9 @@ module reorder_slice
   assign buffered5 = s5.valid && s5.router && s5.second && event_room;
   assign s5_entry  = s5.valid && s5.event_valid && s5.second && !buffered5;
 
-  assign take_entry   = issue && !pick_release;
-  assign first_return = s5.valid && !s5.from_store && !(s5.event_valid && !s5.second);
-  assign order_return = s5.valid && !s5.from_store && !s5_entry;
+  assign take_entry   = issue && !pick_release && !(pick_host && host_creditless);
+  assign first_return = s5.valid && !s5.from_store && !s5.creditless && !(s5.event_valid && !s5.second);
+  assign order_return = s5.valid && !s5.from_store && !s5.creditless && !s5_entry;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -482,8 +483,8 @@ module reorder_slice
 
   // The last ARRIVAL_RESERVE entries are kept for arrivals, because an arrival's class is
   // known only at S4, and an in-order arrival must not wait behind sweeps and host ops that
-  // filled the entry FIFO while the second class is held. Other operations need more than
-  // the reserve.
+  // filled the entry FIFO while the second class is held. Closes, sweeps, scans and skips
+  // need more than the reserve.
   localparam int ARRIVAL_RESERVE = 8;
 
   assign order_credit_next = order_credit - 6'(take_entry) + 6'(order_pop) + 6'(order_return);
@@ -494,6 +495,12 @@ module reorder_slice
   assign arrival_ok = !rst && !clearing && !tidy_due && first_credit != 0 && order_credit != 0;
   assign entry_ok   = arrival_ok && order_spare;
   assign release_ok = !rst && !clearing && !tidy_due && data_credit != 0;
+
+  // Only a close makes an event, so the other host operations take no credit and need no room
+  // at all. A read must not wait for the reserve, which second-class traffic can hold for
+  // longer than the register bus waits for its answer.
+  assign host_creditless = host_op.kind != HOST_CLOSE;
+  assign host_ok         = host_creditless ? !rst && !clearing && !tidy_due : entry_ok;
 
   // Background work and the second class yield while the outbound FIFOs are busy, because
   // their events would take link slots from in-order traffic. The input is registered to keep
@@ -576,8 +583,8 @@ module reorder_slice
       release_streak <= release_streak + 1'b1;
     end
 
-  assign host_ready      = entry_ok;
-  assign pick_host       = entry_ok && host_valid;
+  assign host_ready      = host_ok;
+  assign pick_host       = host_ok && host_valid;
   assign release_ready   = release_ok && run_valid;
   assign release_next    = release_ready && !release_yield;
   assign pick_release    = release_ready && !pick_host && !(release_yield && ((arrival_ok && arr_valid) || (entry_ok && background)));
@@ -1422,6 +1429,7 @@ module reorder_slice
     r.engine_down = sweep_emit || (park && !waiting && park_report != 0);
     r.swept       = sweep_emit;
     r.marker      = closing;
+    r.creditless  = is_host && s4.host_kind != HOST_CLOSE;
     r.router      = late || duplicate || park_full || skip_gap || r.engine_down;
     r.position    = (young_flow && s5_adds) ? written5 : position4;
     r.count       = s4.count;

@@ -1116,6 +1116,43 @@ void test_probe_restart(Bench& b) {
           b.responses.back().bitmap == 0, "flow drained to 1041");
 }
 
+// With the output refused, in-order arrivals of pending flow p fill the entry FIFO down to
+// the eight entries kept for arrivals. A read of q still issues and answers at once, because
+// it makes no event. A close of q makes a marker, so it waits until the entries come back.
+void test_read_at_reserve(Bench& b) {
+  const unsigned p = 4200, q = 4210;
+  b.open(p, 30, 1, 0);
+  b.open(q, 31, 1, 7);
+  b.drain();
+  for (unsigned s = 1; s <= 3; s++) b.arrive(p, s, 2, s);
+  b.drain();
+
+  bool hold = true;
+  b.ready = [&hold](uint64_t) { return !hold; };
+  b.arrive(p, 0, 1, 0);
+  for (unsigned s = 4; s < 28; s++) b.arrive(p, s, 4, s);
+  b.run(100);
+  printf("    held: entry FIFO %u, arrivals waiting %zu\n", unsigned(b.top->order_count), b.offer_arrivals.size());
+  b.check(b.top->order_count == 24 && b.offer_arrivals.empty(), "24 entries of p's arrivals, the reserve left");
+
+  size_t answered = b.responses.size();
+  b.host(kRead, q);
+  b.run(20);
+  b.check(b.responses.size() == answered + 1 && b.responses.back().status == kOk &&
+          b.responses.back().expected == 7, "the read of q answered with the entry FIFO at the reserve");
+  b.host(kClose, q);
+  b.run(100);
+  b.check(b.responses.size() == answered + 1 && !b.offer_host.empty(), "the close of q waits for entry room");
+
+  hold = false;
+  b.drain();
+  b.check(b.responses.size() == answered + 2 && b.responses.back().status == kOk, "the close accepted once the output runs");
+  std::vector<std::pair<unsigned, unsigned>> want{{0, 1}, {1, 2}, {2, 2}, {3, 2}};
+  for (unsigned s = 4; s < 28; s++) want.push_back({s, 4});
+  b.expect_sequence(p, want);
+  b.ready = [](uint64_t) { return true; };
+}
+
 void test_duplicate_expected(Bench& b) {
   const unsigned f = 700;
   b.open(f, 7, 1, 1000);
@@ -2660,6 +2697,7 @@ int main(int argc, char** argv) {
       {"probe_restart", test_probe_restart},
       {"duplicate_expected", test_duplicate_expected},
       {"release_reserve", test_release_reserve},
+      {"read_at_reserve", test_read_at_reserve},
       {"r1_bypass", test_r1},
       {"r2_run", test_r2},
       {"late_duplicate", test_late_duplicate},
