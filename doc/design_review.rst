@@ -182,6 +182,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - Only HOST_CLOSE makes an event. HOST_READ, HOST_OPEN, HOST_TOUCH and the counter accesses take no credit of either FIFO and issue without the reserve, and a close stays under it. The host port specification (Dummy cycles) and the slice specification (Arbitration) state the close's wait at S0.
      - slice unit read_at_reserve (fails on the tree before)
+   * - R35
+     - The budgets (Latency) gave 590 + 122 + (45 + 5) x 15 + 8 x 15 = 1,582 ns for an in-order completion to an open queue with credit while an entry FIFO is more than half full. The half-full rule admitted the second class up to outbound_limit (24), so 24 + 18 + 3 = 45 second-class events could be ahead, and the due buffered events of both slices (8) leave whatever the holds.
+     - major
+     - A slice whose entry FIFO is more than half full sends its second class only while queued is at most outbound_limit - 2 x EVENT_SLOTS (16), from a new hold level of the top level (half_hold). The bound is then (37 + 5) x 15 + 120 + 712 = 1,462 ns, and error events at 36 stay inside it (budgets, Latency and Open queues).
+     - slice unit half_hold and half_full, top releases_ahead_of_arrivals and walk_arrivals_e2/e4; no test drives four due router events in each slice at the limit
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

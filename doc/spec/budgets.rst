@@ -71,9 +71,9 @@ The slices therefore send events in two classes (slice specification, Outbound c
 
 * S0. An in-order arrival at the head of its slice's input waits for at most a host operation, a tidy slot, two releases and one background operation, five cycles. A release of its own flow cannot be ahead of it, because the arrival would then not be in order. The arrival just ahead of it can be of a releasing run's own flow, which lets up to five releases go first and then takes its own slot, six cycles more, so the term is eleven cycles or 122 ns. Each further arrival of that flow ahead of it adds up to six cycles (slice specification, Arbitration). Closes, sweeps, scans and skips leave the last eight entry credits to arrivals, and other host operations take none (slice specification, Arbitration), so the engine-down events of a walk and close markers cannot hold it at S0. It still waits while the slice's first-class FIFO has no room, while second-class events of arrivals of pending flows have taken those eight credits and the second class is held, and behind earlier arrivals while they come faster than their share of S0 during a drain (one slot in two, or two in five with background work at its share). None of these three is bounded here. Over the CI list the entry FIFO filled only in r4_far_early (slice implementation notes, Sizes and guards).
 * The pipeline and the link. The unloaded path of 590 ns holds the slice pipeline, the scheduler's decision and outbound FIFO, the slot build, the wait for the next slot and the frame itself.
-* Second-class events ahead of it downstream. A slice sends its second class only while its first-class FIFO is empty and queued (the three schedulers' outbound and hold FIFOs and the slot FIFO) is at most second_limit (12), or at most outbound_limit (24) while its second-class entry FIFO is more than half full. A scheduler starts a replay only while queued is at most second_limit. An event shows in queued about nine cycles after it leaves its slice, so each slice can send nine more. The slot FIFO also stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. So 12 + 2 x 9 + 3 = 33 second-class events can be ahead of it, or 24 + 18 + 3 = 45 while an entry FIFO is more than half full.
-* First-class events ahead of it. In-order demand is at most 55.6 M/s on 66.7 M/s of link. The five engines can bring five completions within one 90 ns frame, in which the links send six events, so in-order traffic adds at most a burst of 5 that queued does not hold. Error events are gated at outbound_limit like the second class, and each slice has at most six of them on their way that the level does not show (six background credits, slice specification, Arbitration), so they take queued to at most 24 + 2 x 6 = 36, inside the 45 above.
-* Due router events. A router event in a slice's event buffer leaves as soon as the second class has sent its flow's last item ahead of it, whatever the holds, so that no later item of its flow passes it. Up to EVENT_SLOTS (4) of them can go ahead of an in-order completion at its own slice's output. The other slice can send up to EVENT_SLOTS of its own into the same outbound FIFOs after second_hold has risen, because a pop under the limit can make every buffered event that waits for that position due at once. That is 8 events beyond the counts above, 120 ns at 66.7 M/s. It needs several router events of one flow waiting behind one item in each slice, for example duplicates of a hot flow behind its run.
+* Second-class events ahead of it downstream. A slice sends its second class only while its first-class FIFO is empty and queued (the three schedulers' outbound and hold FIFOs and the slot FIFO) is at most second_limit (12), or at most outbound_limit - 2 x EVENT_SLOTS (16) while its second-class entry FIFO is more than half full. A scheduler starts a replay only while queued is at most second_limit. An event shows in queued about nine cycles after it leaves its slice, so each slice can send nine more. The slot FIFO also stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. So 12 + 2 x 9 + 3 = 33 second-class events can be ahead of it, or 16 + 18 + 3 = 37 while an entry FIFO is more than half full.
+* First-class events ahead of it. In-order demand is at most 55.6 M/s on 66.7 M/s of link. The five engines can bring five completions within one 90 ns frame, in which the links send six events, so in-order traffic adds at most a burst of 5 that queued does not hold. Error events are gated at outbound_limit like the second class, and each slice has at most six of them on their way that the level does not show (six background credits, slice specification, Arbitration), so they take queued to at most 24 + 2 x 6 = 36, inside the 37 above.
+* Due router events. A router event in a slice's event buffer leaves as soon as the second class has sent its flow's last item ahead of it, whatever the holds, so that no later item of its flow passes it. Up to EVENT_SLOTS (4) of them can go ahead of an in-order completion at its own slice's output. The other slice can send up to EVENT_SLOTS of its own into the same outbound FIFOs after second_hold has risen, because a pop under the limit can make every buffered event that waits for that position due at once. That is 8 events beyond the counts above, 120 ns at 66.7 M/s. It needs several router events of one flow waiting behind one item in each slice, for example duplicates of a hot flow behind its run. The half-full rule admits the second class 2 x EVENT_SLOTS below outbound_limit to leave room for them.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,15 @@ The slices therefore send events in two classes (slice specification, Outbound c
      - 590 ns
    * - events ahead at 66.7 M/s
      - (33 + 5) x 15 = 570 ns
-     - (45 + 5) x 15 = 750 ns
+     - (37 + 5) x 15 = 630 ns
    * - due router events of both slices
      - 8 x 15 = 120 ns
      - 120 ns
    * - bound
      - 1,402 ns
-     - 1,582 ns
+     - 1,462 ns
 
-Without the due router events the bounds are 1,282 and 1,462 ns. With them the bound with an entry FIFO more than half full passes 1.5 us, so the design does not bound within 1.5 us the case of four router events made due at once in each slice while an entry FIFO is more than half full and the outbound queue is at its limit, and no test drives it.
+Both bounds are inside 1.5 us. When the half-full rule admitted the second class up to outbound_limit, as many as 45 second-class events could be ahead, and with the due router events the bound was 590 + 122 + (45 + 5) x 15 + 120 = 1,582 ns. Error events at 36 stay inside the 37 of the new rule, so they do not raise the bound. No test drives four router events made due at once in each slice while an entry FIFO is more than half full and the outbound queue is at its limit.
 
 A router event of a pending flow that finds its slice's event buffer full goes second class and holds its flow pending (slice specification, Event buffer). A later completion of that flow that arrives with the expected number then goes second class behind other flows' runs, as in the table of Pending flows in the slice specification, and the 1.5 us limit is not met for it. That takes more than EVENT_SLOTS router events of pending flows waiting in one slice at once.
 
@@ -114,7 +114,7 @@ The 1.5 us limit holds for in-order completions to open queues. A queue is open 
 
 A transmit or core reset stops the slots for its length and for the all-zero and idle frames that follow it (interface, Event links), and the events queued meanwhile then fill the links. After a transmit or core reset the 1.5 us holds again from the first slot with a filler, or the first idle frame, after the links return.
 
-We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 122 ns and at most 50 events ahead of an in-order event, 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above). The rows leave out the due router events of the Latency section, which can add up to 120 ns to each.
+We take the bound of the Latency section above with an entry FIFO more than half full: the 590 ns unloaded path measured in smoke_in_order, which already holds the scheduler's decision and outbound FIFO (89 ns), the S0 wait of 122 ns and at most 50 events ahead of an in-order event (37 + 5 admitted and 8 due router events), 750 ns at 66.7 M/s. The open states differ in what the scheduler adds to that, and every row takes the events ahead at the bonded rate (Latency, above).
 
 .. list-table::
    :header-rows: 1

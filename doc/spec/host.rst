@@ -248,7 +248,7 @@ An access to an unlisted address is refused. Bits outside a register's fields do
      - OUTBOUND_LIMIT
      - RW
      - 24
-     - [7:0] events queued ahead of the links above which background error work yields
+     - [7:0] events queued ahead of the links above which background error work yields. A slice's second class past half full yields 8 events below it
    * - 0x015
      - ENGINE_ENABLE
      - RW

@@ -130,7 +130,7 @@ Replays from the retry store are second class too, in the schedulers. A flow is 
 
 The in-order arrival that fills a gap is first class and its run second class. The run cannot pass it, because the first class goes first and the run's completions are released after the event was queued.
 
-The output takes a due router event from the event buffer whenever it holds one, whatever the holds. Otherwise it takes a first-class event whenever it holds one. It takes a second-class item only while it holds no due router event and no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on background_hold alone while its entry FIFO holds more than 16 entries. Within each class items leave in the order of their operations.
+The output takes a due router event from the event buffer whenever it holds one, whatever the holds. Otherwise it takes a first-class event whenever it holds one. It takes a second-class item only while it holds no due router event and no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on half_hold alone while its entry FIFO holds more than 16 entries. half_hold sits 2 x EVENT_SLOTS below outbound_limit, because the due router events of both slices leave whatever the holds, and the level they can add must fit under outbound_limit. Within each class items leave in the order of their operations.
 
 .. list-table::
    :header-rows: 1
@@ -142,13 +142,17 @@ The output takes a due router event from the event buffer whenever it holds one,
    * - background_hold
      - queued > outbound_limit (register 0x014)
      - 24
-     - sweeps, scans and skips in S0, and the second class while its entry FIFO is more than half full
+     - sweeps, scans and skips in S0
+   * - half_hold
+     - queued > outbound_limit - 2 x EVENT_SLOTS
+     - 16
+     - the second class while its entry FIFO is more than half full
    * - second_hold
      - queued > second_limit (register 0x016)
      - 12
      - the second class at the slice output, and replays in the schedulers
 
-queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 24 + 18 + 3 = 45 while the entry FIFO is more than half full. Up to EVENT_SLOTS due router events of its slice can go ahead of it as well. The budgets (Latency) turn these counts into time.
+queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 16 + 18 + 3 = 37 while the entry FIFO is more than half full. Up to EVENT_SLOTS due router events of its slice can go ahead of it as well. The budgets (Latency) turn these counts into time.
 
 Event buffer
 ------------

@@ -223,7 +223,7 @@ Output stage
 
 An operation's result is an own event, a run count, or both, and S4 gives the event its class. A first-class event goes to the first-class FIFO. A second-class router event goes to the event buffer while it has room (below). Any other second-class event pushes an entry FIFO entry (ahead 12, engine-down flag 1, event 64, count 6). A run whose operation has no entry, started by a probe, by a skip that found its number or behind a first-class or buffered event, adds its count to the tail count instead. The next entry takes the tail count as its ahead field and clears it.
 
-The output stage sends the picked entry of the event buffer whenever it has one, and nothing else while a buffered entry is due. Otherwise it sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or background_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
+The output stage sends the picked entry of the event buffer whenever it has one, and nothing else while a buffered entry is due. Otherwise it sends the head of the first-class FIFO whenever it has one. Otherwise, while second_hold is low, or half_hold is low and the entry FIFO holds more than 16 entries, it sends for each entry in order ahead completions from the release data FIFO, then the event, then count completions, and with the entry FIFO empty it takes the tail count itself. The stream is the same as one entry per run. The release data arrive in the order of the runs, and the runs were queued in the order of the entries, so the release data at the head of their FIFO always belong to the completions that the second class is waiting for. Each second-class item that leaves adds one to ``left``. Both holds pass one register.
 
 A counter of the entries whose flag is set (six bits, at most 32) rises at the push and falls when the output stage sends the event. down_second is its registered zero test, so it follows the push by two cycles and the send by two. A second counter runs while the output is valid and refused and stops at 32, and down_second is low while it stands at 32. A scheduler input refuses the slice while its marker FIFO is full, and the held markers leave only as their queues' backlogs replay, so a hold that ignored the refusal could stop every replay and the slice together. The flag is set from the engine-down outcome of S5 rather than from the event code, so an engine status never sets it. The 83-bit entry still takes 21 columns of TRELLIS_DPR16X4, as 82 bits did.
 
@@ -313,7 +313,7 @@ The release FIFO needs no guard. Every queued run holds at least one store entry
 
 The reserve of entries that the specification gives releases is kept as the tail count, so a release never takes an entry. With one entry per probe-started run, a release that starts a run takes an entry while the head entry waits for that release's data, and the number of such runs behind a waiting head is not small. In the worst case a flow has a run of 33 queued whose every release finds the next number parked at expected and starts a run of one, and every such run's release does the same while numbers remain, so several flows with 66 parked numbers each keep about 33 entries each in flight. No fixed reserve below the store size covers that. The tail count merges them into the ahead field of one entry. The tail count is bounded by the completions queued or in flight, at most 2,048 + 16 + 6, so 12 bits suffice.
 
-The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while background_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic and error events. We left it at 32 entries. Over the top-level CI list it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The alternation with arrivals holds a release only in a cycle in which an arrival or a background operation issues in its place, so it never holds the releases while the entry guards hold every other operation. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
+The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while half_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic, error events and due router events. We left it at 32 entries. Over the top-level CI list it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The alternation with arrivals holds a release only in a cycle in which an arrival or a background operation issues in its place, so it never holds the releases while the entry guards hold every other operation. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
 
 Arbitration
 -----------
@@ -399,7 +399,9 @@ The model keeps each class as a stream in the order of the operations, the buffe
    * - tidy
      - 600 stale ways cleared within 1,100 empty cycles, and one flow a third early offered for 72,000 cycles: S0 leaves exactly one cycle empty, the one with ``tidy_due``, within 65,536 busy cycles
    * - half_full
-     - second_hold high and background_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 20 entries, the flow's events leaving on the half-full rule, and the flow complete and in order when the hold falls
+     - second_hold high and background_hold and half_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 20 entries, the flow's events leaving on the half-full rule, and the flow complete and in order when the hold falls
+   * - half_hold
+     - as half_full with half_hold high as well: only the first-class 0 leaves, the entry FIFO fills and arrivals wait. With half_hold low again at least 182 events leave while second_hold stays high, and the flow completes in order
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
    * - held_count

@@ -1171,6 +1171,11 @@ Host operations at the entry reserve (R34)
 
 read_at_reserve refuses the slice output while in-order arrivals of a pending flow hold 24 entries of the entry FIFO, the eight of the reserve left. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
 
+Second class past half full (R35)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+half_hold holds second_hold and half_hold high with background_hold low while a pending flow's arrivals fill the entry FIFO. Nothing of the second class may leave and the arrivals must wait. Once half_hold falls the events must leave on the half-full rule. The testbench drives half_hold with background_hold in every other case, as the top level's levels imply. The top-level tests releases_ahead_of_arrivals and walk_arrivals_e2/e4 drain on the half-full rule and check in-order latency against 1.5 us.
+
 Retry accounting
 ----------------
 

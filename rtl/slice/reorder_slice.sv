@@ -15,6 +15,7 @@ module reorder_slice
   input  logic [5:0]        now_tick,
   input  logic [5:0]        gap_timeout,
   input  logic              background_hold, // events queued ahead of the links above outbound_limit
+  input  logic              half_hold,       // the same above outbound_limit less twice the event buffer
   input  logic              second_hold,     // the same above second_limit
   input  logic              age_hold,        // an engine-down event of either slice is past down_event_age
   input  logic [15:0]       down_event_age,
@@ -501,15 +502,6 @@ module reorder_slice
   // longer than the register bus waits for its answer.
   assign host_creditless = host_op.kind != HOST_CLOSE;
   assign host_ok         = host_creditless ? !rst && !clearing && !tidy_due : entry_ok;
-
-  // Background work and the second class yield while the outbound FIFOs are busy, because
-  // their events would take link slots from in-order traffic. The input is registered to keep
-  // the schedulers off the arrival and output handshakes, so S0 and the output stage follow it
-  // one cycle late.
-  logic busy;
-
-  always_ff @(posedge clk)
-    busy <= background_hold;
 
   // BACKGROUND CREDITS
   // background_hold shows an event 13 cycles after its operation leaves S5, and S0 could issue
@@ -1839,12 +1831,15 @@ module reorder_slice
   // Due router events go first, whatever the holds. The first class goes whenever it has an
   // event. The second class goes behind an empty first-class FIFO while second_hold is low, so
   // error events, which wait only for background_hold, go ahead of runs. While its entry FIFO
-  // is more than half full the second class goes on background_hold instead, so that it
-  // cannot fill and stop S0.
-  logic second_busy, second_half;
+  // is more than half full the second class goes on half_hold instead, so that it cannot fill
+  // and stop S0. half_hold sits two event buffers below background_hold, because due buffered
+  // events of both slices still leave above it. The holds are registered to keep the
+  // schedulers off the output handshake.
+  logic second_busy, second_half, half_busy;
 
   always_ff @(posedge clk) begin
     second_busy <= second_hold;
+    half_busy   <= half_hold;
     second_half <= !rst && !clearing && order_count > 6'(ORDER_DEPTH / 2);
   end
 
@@ -1853,7 +1848,7 @@ module reorder_slice
   logic [11:0] data_left;
   logic        held, sending_data, event_ready, load_ahead, present, second_open, second_go;
 
-  assign second_open  = !second_busy || (second_half && !busy);
+  assign second_open  = !second_busy || (second_half && !half_busy);
   assign second_go    = !first_valid && second_open && !rst && !event_due;
   assign sending_data = data_left != 0;
   assign event_ready  = order_valid && (held || order_head.ahead_zero);

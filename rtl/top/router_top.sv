@@ -185,14 +185,18 @@ module router_top
   // YIELD LEVELS
   // Events queued ahead of the links, summed over the three outbound FIFOs and the slot FIFO.
   // Background error work yields above outbound_limit and release runs and replays above
-  // second_limit. The levels are registered where they are summed, and each unit takes the
+  // second_limit. A slice whose entry FIFO is more than half full sends its second class up to
+  // HALF_MARGIN below outbound_limit, because the due events of both event buffers (four each)
+  // can still leave on top of it. The levels are registered where they are summed, and each unit takes the
   // holds through its own register; the FIFOs check their own room, so the holds only steer.
   // Replays also yield while an engine-down event waits behind a run in either slice, so that
   // the run and the event never share the link with a replaying backlog.
   logic [2:0][7:0] out_level;
   logic [5:0]      slot_level;
-  logic            background_hold, second_hold, replay_hold;
+  logic            background_hold, second_hold, half_hold, replay_hold;
   logic [1:0]      down_second;
+
+  localparam int HALF_MARGIN = 8;
 
   if (1) begin : yield_end
     logic            rst_local;
@@ -217,11 +221,13 @@ module router_top
         queued          <= '0;
         background_hold <= 1'b0;
         second_hold     <= 1'b0;
+        half_hold       <= 1'b0;
         replay_hold     <= 1'b0;
       end else begin
         queued          <= 10'(out_seen[0]) + 10'(out_seen[1]) + 10'(out_seen[2]) + 10'(slot_seen);
         background_hold <= queued > 10'(outbound_limit);
         second_hold     <= queued > 10'(second_limit);
+        half_hold       <= queued + 10'(HALF_MARGIN) > 10'(outbound_limit);
         replay_hold     <= queued > 10'(second_limit) || down_seen != 0;
       end
     end
@@ -288,7 +294,7 @@ module router_top
       .clk, .rst(rst_local),
       .arr(arr[s]), .arr_valid(arr_valid[s]), .arr_ready(arr_ready[s]),
       .engine_down(engine_down_seen), .now_tick(tick), .gap_timeout,
-      .background_hold, .second_hold, .age_hold, .down_event_age,
+      .background_hold, .second_hold, .half_hold, .age_hold, .down_event_age,
       .host_op(slice_host_op[s]), .host_valid(slice_host_valid[s]), .host_ready(slice_host_ready[s]),
       .host_rsp(host_rsp[s]), .host_rsp_valid(host_rsp_valid[s]),
       .ev(slice_ev[s]), .ev_group(slice_ev_group[s]), .ev_valid(slice_ev_valid[s]), .ev_ready(slice_ev_ready[s]),

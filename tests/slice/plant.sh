@@ -22,9 +22,9 @@ remove_at_release|reorder_slice.sv|s/assign remove = data_pop || order_pop;/assi
 class_young|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || closing;/
 class_older|reorder_slice.sv|s/pending4 <= pending3 || (m3.entry_a \&\& s5_adds);/pending4 <= pending3;/
 events_first|reorder_slice.sv|s/s6_first_push <= s5.valid \&\& s5.event_valid \&\& !s5.second;/s6_first_push <= s5.valid \&\& s5.event_valid;/;s/s6_order_push <= s5_entry;/s6_order_push <= 1'"'"'b0;/
-background_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = !second_busy || second_half;/
-second_hold_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = 1'"'"'b1;/
-half_override|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !busy);/assign second_open  = !second_busy;/
+background_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !half_busy);/assign second_open  = !second_busy || second_half;/
+second_hold_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !half_busy);/assign second_open  = 1'"'"'b1;/
+half_override|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !half_busy);/assign second_open  = !second_busy;/
 left_ahead|slice_pending.sv|s/live_position(read3\[w\].position, left, left_high_next)/live_position(read3[w].position, left + 1'"'"'b1, left_high_next)/
 any_missing|slice_pending.sv|s/any5      <= live4\[way4\] \&\& !own4\[way4\];/any5      <= any4[way4];/
 young_way|slice_pending.sv|s/if (young4 \&\& h1.write\[w\]) begin/if (1'"'"'b0) begin/

@@ -496,9 +496,12 @@ struct Bench {
   std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
   std::function<bool(uint64_t)> busy = [](uint64_t) { return false; };
   std::function<bool(uint64_t)> second = [](uint64_t) { return false; };
+  // half_hold lies below background_hold at the top level, so it is high whenever that is
+  std::function<bool(uint64_t)> half = [this](uint64_t c) { return busy(c); };
   std::vector<bool> busy_log;              // background_hold as driven in each cycle
   std::vector<bool> second_log;            // second_hold as driven in each cycle
   std::vector<bool> half_log;              // entry FIFO more than half full in each cycle
+  std::vector<bool> half_hold_log;         // half_hold as driven in each cycle
   unsigned first_events = 0, second_events = 0, buffer_events = 0, max_first = 0, class_checks = 0;
   unsigned max_buffer = 0, buffer_check = 0, buffer_flow = 0;
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31, down_event_age = 0;
@@ -535,7 +538,7 @@ struct Bench {
   // event must be the head of its class's stream, and must not pass a buffered event that has
   // been due for a cycle, nor, in the second class, a first-class event that has had time to
   // reach its FIFO (three cycles after its S4), nor go while second_hold was high a cycle
-  // earlier, unless the entry FIFO was more than half full and background_hold was low. Every
+  // earlier, unless the entry FIFO was more than half full and half_hold was low. Every
   // event must be the head of its flow's own stream.
   void check_event(const Event& got, Source source) {
     unsigned f = got.flow >> 1;
@@ -583,7 +586,7 @@ struct Bench {
       if (!first) {
         if (!model.first_out.empty() && model.first_out.front().cycle + 3 <= cycle)
           fail("second-class event " + text(got) + " ahead of first-class " + text(model.first_out.front().event));
-        if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !busy_log[cycle - 1]))
+        if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !half_hold_log[cycle - 1]))
           fail("second-class event " + text(got) + " sent while second_hold was high");
         if (model.second_items[f] == 0) {
           fail("second-class event " + text(got) + " of a flow with none counted");
@@ -656,10 +659,12 @@ struct Bench {
     top->gap_timeout = gap_timeout;
     top->background_hold = busy(cycle);
     top->second_hold = second(cycle);
+    top->half_hold = half(cycle);
     top->down_event_age = down_event_age;
     busy_log.push_back(top->background_hold);
     second_log.push_back(top->second_hold);
     half_log.push_back(top->order_count > 16);
+    half_hold_log.push_back(top->half_hold);
     top->eval();
 
     if (!armed || reset_pin) {
@@ -1753,6 +1758,37 @@ void test_half_full(Bench& b) {
   b.check(b.complete(fl, 0, 202), "the flow complete and in order");
 }
 
+// As half_full, with half_hold high as well: nothing of the second class leaves, the entry FIFO
+// fills and arrivals wait. Once half_hold falls the events leave on the half-full rule.
+void test_half_hold(Bench& b) {
+  const unsigned fl = 2650;
+  b.open(fl, 23, 1, 0);
+  b.drain();
+  b.arrive(fl, 1, 2, 1);
+  b.drain();
+  bool hold = true;
+  b.second = [](uint64_t) { return true; };
+  b.half = [&hold](uint64_t) { return hold; };
+  b.arrive(fl, 0, 1, 0);
+  for (unsigned s = 2; s < 202; s++) b.arrive(fl, s, 1, s);
+  b.run(1000);
+  size_t sent = b.events_of(fl).size();
+  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %zu arrivals waiting\n", sent,
+         unsigned(b.top->order_count), b.offer_arrivals.size());
+  b.check(sent == 1 && !b.offer_arrivals.empty(), "only the first-class 0 out, arrivals held by a full entry FIFO");
+
+  hold = false;
+  b.max_order = 0;
+  b.run(1000);
+  sent = b.events_of(fl).size();
+  printf("    half_hold low: %zu of 202 events sent, entry FIFO at most %u\n", sent, b.max_order);
+  b.check(b.offer_arrivals.empty() && sent >= 202 - 20, "the events sent on the half-full rule once half_hold falls");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+  b.drain();
+  b.check(b.complete(fl, 0, 202), "the flow complete and in order");
+}
+
 // Every flow's own order across the two classes, with second_hold toggling in blocks of
 // random length and background_hold on a pattern of its own.
 void test_random_classes(Bench& b) {
@@ -2711,6 +2747,7 @@ int main(int argc, char** argv) {
       {"random", test_random},
       {"second_hold", test_second_hold},
       {"half_full", test_half_full},
+      {"half_hold", test_half_hold},
       {"random_classes", test_random_classes},
       {"many_pending", test_many_pending},
       {"any_set", test_any_set},

@@ -17,6 +17,7 @@ module tb_top
   input  logic [5:0]  now_tick,
   input  logic [5:0]  gap_timeout,
   input  logic        background_hold,
+  input  logic        half_hold,
   input  logic        second_hold,
   input  logic        age_hold,
   input  logic [15:0] down_event_age,
@@ -98,7 +99,7 @@ module tb_top
   reorder_slice #(.SLICE(1)) dut (
     .clk, .rst,
     .arr, .arr_valid, .arr_ready,
-    .engine_down, .now_tick, .gap_timeout, .background_hold, .second_hold, .age_hold, .down_event_age,
+    .engine_down, .now_tick, .gap_timeout, .background_hold, .second_hold, .half_hold, .age_hold, .down_event_age,
     .host_op, .host_valid, .host_ready, .host_rsp, .host_rsp_valid,
     .ev(event_out), .ev_group, .ev_valid, .ev_ready,
     .waiting_count, .parked_count, .held_count, .down_second, .down_busy, .down_aged, .marker_decided,
