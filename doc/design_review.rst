@@ -187,6 +187,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - A slice whose entry FIFO is more than half full sends its second class only while queued is at most outbound_limit - 2 x EVENT_SLOTS (16), from a new hold level of the top level (half_hold). The bound is then (37 + 5) x 15 + 120 + 712 = 1,462 ns, and error events at 36 stay inside it (budgets, Latency and Open queues).
      - slice unit half_hold and half_full, top releases_ahead_of_arrivals and walk_arrivals_e2/e4; no test drives four due router events in each slice at the limit
+   * - R36
+     - All links loaded. Flow F (10 M/s, slice 0) has one number 20 us late and parks 200, under 256 held, so no pause. The late number goes first class and the run of 200 to the tail count. F's next in-order arrivals go second class, one entry each, behind the run. The second class gets 66.7 - 45.6 = 21.1 M/s, so the run needs about 9.5 us, while F fills the 32 entries in about 3.2 us. An arrival needs one free entry and F's arrivals may use the reserve, so for about 6.3 us S0 takes no arrival, and the in-order completions of other flows of slice 0 wait about 7 us pin to pin.
+     - major
+     - open. Proposed fix: at S4 an in-order arrival of a pending flow that finds the entry credits at the reserve is written to the store and queued as a run of one (tail count), holding a store entry that held_count and the pause lines already bound, and it uses the entry credit it holds only when the store or its index set has no room. Another way is a second-class outcome without room that becomes a no-op and returns the completion to the head of its input, so that other flows' arrivals pass. Not built. The budgets (Latency, S0) list the wait as unbounded.
+     - not covered
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
