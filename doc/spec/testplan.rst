@@ -1171,6 +1171,8 @@ Host operations at the entry reserve (R34)
 
 read_at_reserve refuses the slice output while in-order arrivals of a pending flow hold 24 entries of the entry FIFO, the eight of the reserve left. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
 
+On 6a5a0b7 oldest_slot_waits fails (a's and c's late copies go to the entry FIFO with one event buffered) and read_at_reserve fails (the read waits for the output). Both pass on acc2121, where the whole slice testbench passes 39 of 39 and tests/slice/plant.sh catches 43 of 43.
+
 Second class past half full (R35)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -160,6 +160,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). An event takes any free slot of the buffer. While four buffered router events of one slice have not yet left, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback, oldest_slot_waits that a slot waiting behind a long run keeps no other slot taken). Four slots, not eight, because with eight the whole design did not pack (83,888 of 83,640 logic cells). Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold), which keeps that bound at 1,462 ns against 1,582 ns before (doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
 - **A pending flow's own arrivals can fill the entry FIFO and stop the slice's arrivals (review R36, open).** While a flow has a run in the second class, each of its in-order arrivals takes an entry of its slice's entry FIFO, and arrivals may use the eight entries of the reserve. A flow at 10 M/s behind its own run of 200 fills the 32 entries in about 3.2 us, while at full in-order load the run needs about 9.5 us to leave. For about 6.3 us S0 then takes no arrival, and the in-order completions of other flows of that slice wait about 7 us pin to pin. The proposed fix queues such an arrival as a run of one in the store when the entries are at the reserve. It is not built and no test drives the case.
+- **down_event_order and r30_close_behind_event fail on the tree after release 3.1.** On 6a5a0b7 and later, down_event_order has 9 to 12 in-order completions classed second class with nothing of their flow in the router (worst 66,124 ns), and r30_close_behind_event finds that the late event left before the close. The planted fault plant_build_commit_build_identity is not caught either (runs/event-buffer.md). The cause has not been found.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there.

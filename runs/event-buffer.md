@@ -25,3 +25,41 @@ The buffer now costs 490 logic cells in the whole design and leaves 153 free, th
 
 - Place and route of the whole design, on any seed.
 - A second synthesis of 717cad3 with other seeds or options; the CCU2C count of the slice's class sets moves by about 100 between syntheses of trees that differ elsewhere.
+
+## Any free slot, host reserve and the half-full level
+
+A slot that waited behind a long run kept event_room low at the ring tail while the other three slots were free (review R33). 2d399bb lets an event take the lowest free slot and orders the slots with six age flops. f39db44 lets every host operation but HOST_CLOSE issue without entry credits (R34), and acc2121 adds half_hold, 8 events below outbound_limit, for the half-full rule (R35). `make pack` with the synthesis options of this tree (`-cmp2softlogic`) gave:
+
+```
+TRELLIS_COMB 81038 of 83640 (96.9%)
+PASS fill: every resource within the device
+```
+
+| Tree | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | make pack |
+|---|---|---|---|---|
+| 6a5a0b7, before | 80,839 (96.7%) | 42,139 | 1,685 | passes |
+| 2d399bb, any free slot | 81,085 (96.9%) | 42,151 | 1,685 | passes |
+| acc2121, with R34 and R35 | 81,038 (96.9%) | 42,154 | 1,685 | passes |
+
+The slice unit testbench passes 39 of 39 on acc2121, and oldest_slot_waits and read_at_reserve fail on 6a5a0b7. The slice loop testbench gives 5,132 arrivals in order as before, and tests/slice/plant.sh catches 43 of 43. The top-level tests gave these worst in-order latencies:
+
+| Test | f39db44 | acc2121 |
+|---|---|---|
+| releases_ahead_of_arrivals | 1,189 ns | 851 ns |
+| walk_arrivals_e2 | 1,372 ns | 1,296 ns |
+| walk_arrivals_e4 | 1,404 ns | 1,278 ns |
+| in_order_behind_event | 844 ns | 844 ns |
+| r28_own_flow_turn | 718 ns | 718 ns |
+
+r8_close_reopen, close_marker_overflow, close_marker_stall, markers_held_open_queue, reset_host and the three counter tests pass on both trees.
+
+## Failed
+
+- down_event_order fails on 6a5a0b7 as well (9 to 12 in-order completions classed second class with nothing of their flow in the router, worst 66,124 ns there and 65,742 ns on acc2121).
+- r30_close_behind_event fails on all three trees with "the late event left before the close, so the case was not driven".
+- The planted fault plant_build_commit_build_identity of tests/top/run.sh is not caught on any of the three trees.
+
+## Not checked
+
+- Place and route of the whole design.
+- The full CI list and the full-length runs.
