@@ -130,7 +130,7 @@ Replays from the retry store are second class too, in the schedulers. A flow is 
 
 The in-order arrival that fills a gap is first class and its run second class. The run cannot pass it, because the first class goes first and the run's completions are released after the event was queued.
 
-The output takes a due router event from the event buffer whenever it holds one, whatever the holds. Otherwise it takes a first-class event whenever it holds one. It takes a second-class item only while it holds no due router event and no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on background_hold alone while its entry FIFO holds more than 16 entries. Within each class items leave in the order of their operations.
+The output takes a due router event from the event buffer whenever it holds one, whatever the holds. Otherwise it takes a first-class event whenever it holds one. It takes a second-class item only while it holds no due router event and no first-class event and second_hold, seen through one register, is low. Error events wait only for background_hold, at the higher outbound_limit, so while error events keep the level between the two limits they go ahead of runs and replays. So that a held second class cannot fill its entry FIFO and stop S0, the second class also goes on half_hold alone while its entry FIFO holds more than 16 entries. half_hold sits 2 x EVENT_SLOTS below outbound_limit, because the due router events of both slices leave whatever the holds, and the level they can add must fit under outbound_limit. Within each class items leave in the order of their operations.
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +142,26 @@ The output takes a due router event from the event buffer whenever it holds one,
    * - background_hold
      - queued > outbound_limit (register 0x014)
      - 24
-     - sweeps, scans and skips in S0, and the second class while its entry FIFO is more than half full
+     - sweeps, scans and skips in S0
+   * - half_hold
+     - queued > outbound_limit - 2 x EVENT_SLOTS
+     - 16
+     - the second class while its entry FIFO is more than half full
    * - second_hold
      - queued > second_limit (register 0x016)
      - 12
      - the second class at the slice output, and replays in the schedulers
 
-queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 24 + 18 + 3 = 45 while the entry FIFO is more than half full. Up to EVENT_SLOTS due router events of its slice can go ahead of it as well. The budgets (Latency) turn these counts into time.
+queued counts the events in the three schedulers' outbound and hold FIFOs and in the slot FIFO. Behind the slice both classes share those FIFOs, so the second-class events ahead of a first-class event are those admitted up to the limit plus those sent before the hold showed them. A slice event shows in the level nine cycles after it leaves the slice (measured in the top-level testbench on commit 741edbf), and the slice adds its own register, so each slice can send nine second-class events beyond the limit and both slices 18. Every further register on the level path adds one event a slice. The slot FIFO stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. From the slices, at most 12 + 18 + 3 = 33 second-class events are then ahead of a first-class event, or 16 + 18 + 3 = 37 while the entry FIFO is more than half full. Up to EVENT_SLOTS due router events of its slice can go ahead of it as well. The budgets (Latency) turn these counts into time.
 
 Event buffer
 ------------
 
 A second-class router event (F1 to F5) of a pending flow goes to the event buffer of its slice, EVENT_SLOTS = 4 entries beside the entry FIFO. It takes no second-class position. It keeps P instead, the position of its flow's last holding item (Pending flows, below), and it is due once the second class has sent the item at P. P is that of the flow's own way in the pending table, or of a live ANY way of its set, or of the operation one or two ahead on the same flow that added items, the youngest of these. An ANY position is past the flow's last item, so order holds with it too. The buffer returns the event's entry FIFO credit at S5, as for a first-class event.
 
-* Entries are taken in order at the tail, and only while the entry there, the oldest one, has left. They may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
+* An event takes any free entry, and the buffer keeps the order in which its entries were taken. Entries may leave out of order. A due entry leaves ahead of both classes, the oldest due entry first, so two entries of one flow with the same P leave in the order of their operations.
 * An entry is seen due in the cycle after the pop that sent P, which is early enough that no later second-class item of its flow can leave between the two.
-* With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while more than EVENT_SLOTS router events of pending flows wait in one slice.
+* With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while EVENT_SLOTS buffered router events of one slice have not yet left. An entry that waits behind a long run does not keep the others from being taken again.
 * An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
 
 The buffer needs no room at S0, because an event that finds it full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
@@ -211,7 +215,7 @@ S0 picks one operation a cycle in this order:
 
 So an arrival of another flow and a ready release alternate, and such an arrival with room in the entry FIFOs never waits behind two releases. An arrival of the run's own flow lets up to four releases go first, because it would otherwise find numbers of its flow not yet released and park behind them, which costs a park and a release more. The limit keeps an arrival of another flow behind it from waiting for a whole run. When releases yielded to every arrival, the hot flow of the slice loop testbench parked four times as many arrivals beyond the window, needed half again as many releases and filled the entry FIFO. S0 compares the flows in a register a cycle old, which can move one turn. A release that yields still goes in any cycle in which no arrival or background operation issues, for example while the entry FIFOs have no room, so it never waits for the room that holds arrivals. Without background work releases and arrivals of other flows take every other cycle. With sweeps, scans or skips at their share as well, the turn is release, background operation, arrival, release, arrival, two slots in five each for releases and arrivals. An arrival of another flow at the head of the input with that room waits at most for a host operation, a tidy slot, one release and one background operation, four cycles, and one cycle more when the flow compare is a cycle old.
 
-Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation other than a release learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. The last eight entries of the entry FIFO are kept for arrivals: host operations, sweeps, scans and skips issue only while more than eight entries are free, and an arrival while one is free. Walks and closes fill the entry FIFO while the second class is held, and an in-order arrival, which goes first class, would otherwise wait at S0 for the links to go quiet. A waiting host operation or background offer that has no room does not hold an arrival that has room. A router event that goes to the event buffer gives its entry room back at S5, and the buffer itself needs no room at S0. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without an entry of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
+Among background operations a sweep goes first, then a skip, then a scan. A skip therefore waits while a walk offers sweeps, and is late by at most one walk, which no host timeout notices. While a lap runs, the scan offers of words fetched before the failure are passed over, and their flows are scanned on the next pass. Such a scan could otherwise wait for skip FIFO room, which a skip backlog keeps taken, or for the age rule, and hold the lap behind it. The share counter gives sweeps, scans and skips at most one slot in four while an arrival is waiting. A sweep, scan or skip also needs one of the slice's six background credits. It holds the credit from issue until its S5 when it makes no event, and otherwise until 13 cycles after its S5, when its event has reached background_hold. At most six of a slice's error events are then on their way without showing in the level. S0 keeps room for every operation in flight. An operation that can make an event learns its class only in S4, so it needs room in both the first-class FIFO and the second-class entry FIFO. Only HOST_CLOSE of the host operations makes an event (its close marker). HOST_READ, HOST_OPEN and HOST_TOUCH, with or without a counter access, take no room in either FIFO and issue whatever their fill. The last eight entries of the entry FIFO are kept for arrivals: closes, sweeps, scans and skips issue only while more than eight entries are free, and an arrival while one is free. A close therefore waits at S0 while 24 or more entries are held or in flight, until the second class has sent enough of them. That wait has no fixed bound, because the second class can be held while first-class traffic and error events fill the links (host port specification, Dummy cycles). Walks and closes fill the entry FIFO while the second class is held, and an in-order arrival, which goes first class, would otherwise wait at S0 for the links to go quiet. A waiting host operation or background offer that has no room does not hold an arrival that has room. A router event that goes to the event buffer gives its entry room back at S5, and the buffer itself needs no room at S0. A release needs a word in the release data FIFO and nothing else. A release never waits for entry room, because the runs that releases start behind a waiting entry are bounded only by the store, and the releases drain the second class. A run without an entry of its own therefore pushes no entry but adds its count to a tail count, which the next entry carries as completions to send before its own event. S0 never holds an operation because of the flow of the one ahead. After 65,536 cycles in a row with an operation, S0 leaves one cycle empty, which the pending table uses to clear its old positions. The release FIFO is as deep as the store, so it needs no guard, and every queued number holds a store entry.
 
 Update pipeline
 ---------------
@@ -267,7 +271,7 @@ Engines that fail within a few cycles of each other can still reach one flow in 
 
 An engine-down event takes its flow's class like any other event. A flow that still has a run in the second class therefore sends its event to the event buffer, where it waits for that run, or with the buffer full to the entry FIFO, behind that run and behind every second-class item that the slice queued before it. While such an event is in the slice, in the buffer or in the entry FIFO, the slice raises down_second, and the schedulers start no replay (scheduler specification, Replay choice). down_second falls while the slice output has been refused for 32 cycles in a row, because the scheduler input that refuses it may itself wait for replays. The event and the runs ahead of it then share the link only with first-class traffic and with each other. The time this takes is bounded through the pause count below (budgets, Engine down to error event).
 
-A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). The event buffer keeps a stamp for each of its entries. Its entries leave out of order but are taken in order, so its oldest engine-down entry is again the first to reach the limit, and its age is compared as well. down_aged is set once either age is reached and stays set, also if the stamp clock wraps, until that entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
+A flow that starts waiting while an engine is down can have its event behind a long run of its own, and first-class skips would take the link ahead of that run. So the slice keeps the push time of each engine-down entry of its second class in a FIFO of 32 core-cycle stamps of 16 bits beside the entry FIFO. The entry FIFO is in order, so only the oldest engine-down entry can be the first to reach the limit, and the slice compares its age alone with down_event_age (register 0x019, default 1,350 cycles, 15 us at 90 MHz). The event buffer keeps a stamp for each of its entries. Its entries leave out of order, and its oldest engine-down entry, taken from the same order as the pick, is again the first to reach the limit, so its age is compared as well. down_aged is set once either age is reached and stays set, also if the stamp clock wraps, until that entry leaves the slice. The top level then raises every pause line and holds skips and scans at S0 of both slices (age_hold, one register in the top level and one in each slice). A down_event_age of 0 disables the rule.
 
 Pause count
 -----------

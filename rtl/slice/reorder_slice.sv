@@ -15,6 +15,7 @@ module reorder_slice
   input  logic [5:0]        now_tick,
   input  logic [5:0]        gap_timeout,
   input  logic              background_hold, // events queued ahead of the links above outbound_limit
+  input  logic              half_hold,       // the same above outbound_limit less twice the event buffer
   input  logic              second_hold,     // the same above second_limit
   input  logic              age_hold,        // an engine-down event of either slice is past down_event_age
   input  logic [15:0]       down_event_age,
@@ -191,6 +192,7 @@ module reorder_slice
     logic        park_full, closed_drop, gap_timeout, engine_down;
     logic        swept;                       // the engine-down event comes from a sweep
     logic        marker;
+    logic        creditless;                  // host operation other than a close, took no FIFO credit
     logic        router;                      // F1 to F5
     logic [11:0] position;                    // last holding item of the flow, for a second-class router event
     count_kind_t count;
@@ -445,15 +447,15 @@ module reorder_slice
   op_t        s0;
 
   // CREDITS
-  // Every operation other than a release may push one event, whose class is known only
-  // in S4, so it takes a credit of the first-class FIFO and one of the second-class entry
-  // FIFO, and returns the one it does not use in S5. Every release may push one release
+  // Every operation other than a release or a creditless host operation may push one event,
+  // whose class is known only in S4, so it takes a credit of the first-class FIFO and one of
+  // the second-class entry FIFO, and returns the one it does not use in S5. Every release may push one release
   // data word. A credit also comes back when its entry or word leaves its FIFO. The counts
   // are kept in registers so that S0 tests zero flags. Releases never push an entry of
   // their own (see the tail count at S6), so no entry credit can hold up the releases that
   // drain the second class.
   logic [5:0] first_credit, order_credit, order_credit_next;
-  logic       order_spare, arrival_ok;
+  logic       order_spare, arrival_ok, host_creditless, host_ok;
   logic [4:0] data_credit;
   logic       first_return, order_return, take_entry;
 
@@ -464,9 +466,9 @@ module reorder_slice
   assign buffered5 = s5.valid && s5.router && s5.second && event_room;
   assign s5_entry  = s5.valid && s5.event_valid && s5.second && !buffered5;
 
-  assign take_entry   = issue && !pick_release;
-  assign first_return = s5.valid && !s5.from_store && !(s5.event_valid && !s5.second);
-  assign order_return = s5.valid && !s5.from_store && !s5_entry;
+  assign take_entry   = issue && !pick_release && !(pick_host && host_creditless);
+  assign first_return = s5.valid && !s5.from_store && !s5.creditless && !(s5.event_valid && !s5.second);
+  assign order_return = s5.valid && !s5.from_store && !s5.creditless && !s5_entry;
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -482,8 +484,8 @@ module reorder_slice
 
   // The last ARRIVAL_RESERVE entries are kept for arrivals, because an arrival's class is
   // known only at S4, and an in-order arrival must not wait behind sweeps and host ops that
-  // filled the entry FIFO while the second class is held. Other operations need more than
-  // the reserve.
+  // filled the entry FIFO while the second class is held. Closes, sweeps, scans and skips
+  // need more than the reserve.
   localparam int ARRIVAL_RESERVE = 8;
 
   assign order_credit_next = order_credit - 6'(take_entry) + 6'(order_pop) + 6'(order_return);
@@ -495,14 +497,11 @@ module reorder_slice
   assign entry_ok   = arrival_ok && order_spare;
   assign release_ok = !rst && !clearing && !tidy_due && data_credit != 0;
 
-  // Background work and the second class yield while the outbound FIFOs are busy, because
-  // their events would take link slots from in-order traffic. The input is registered to keep
-  // the schedulers off the arrival and output handshakes, so S0 and the output stage follow it
-  // one cycle late.
-  logic busy;
-
-  always_ff @(posedge clk)
-    busy <= background_hold;
+  // Only a close makes an event, so the other host operations take no credit and need no room
+  // at all. A read must not wait for the reserve, which second-class traffic can hold for
+  // longer than the register bus waits for its answer.
+  assign host_creditless = host_op.kind != HOST_CLOSE;
+  assign host_ok         = host_creditless ? !rst && !clearing && !tidy_due : entry_ok;
 
   // BACKGROUND CREDITS
   // background_hold shows an event 13 cycles after its operation leaves S5, and S0 could issue
@@ -576,8 +575,8 @@ module reorder_slice
       release_streak <= release_streak + 1'b1;
     end
 
-  assign host_ready      = entry_ok;
-  assign pick_host       = entry_ok && host_valid;
+  assign host_ready      = host_ok;
+  assign pick_host       = host_ok && host_valid;
   assign release_ready   = release_ok && run_valid;
   assign release_next    = release_ready && !release_yield;
   assign pick_release    = release_ready && !pick_host && !(release_yield && ((arrival_ok && arr_valid) || (entry_ok && background)));
@@ -1422,6 +1421,7 @@ module reorder_slice
     r.engine_down = sweep_emit || (park && !waiting && park_report != 0);
     r.swept       = sweep_emit;
     r.marker      = closing;
+    r.creditless  = is_host && s4.host_kind != HOST_CLOSE;
     r.router      = late || duplicate || park_full || skip_gap || r.engine_down;
     r.position    = (young_flow && s5_adds) ? written5 : position4;
     r.count       = s4.count;
@@ -1677,31 +1677,52 @@ module reorder_slice
   // A second-class router event of a pending flow waits here instead of behind other flows'
   // runs. It carries the position of its flow's last holding item and is due once the second
   // class has sent that item. next_out is the position of the next second-class item to leave.
-  // Slots are taken in order at the tail and leave out of order, the oldest due slot first and
-  // ahead of both classes. A slot must show as due in the cycle after the pop that sent its
-  // position, so that no later item of its flow leaves in between, so each slot compares its
-  // position with next_out in the cycle of the pop.
+  // An event takes the lowest free slot, and slots leave out of order, the oldest due slot
+  // first and ahead of both classes. A slot must show as due in the cycle after the pop that
+  // sent its position, so that no later item of its flow leaves in between, so each slot
+  // compares its position with next_out in the cycle of the pop.
   localparam int EVENT_SLOTS = 4;
+  localparam int EVENT_PAIRS = EVENT_SLOTS * (EVENT_SLOTS - 1) / 2;
 
-  logic [1:0]             event_tail, s6_slot;
+  logic [1:0]             event_slot, event_slot_next, s6_slot;
   logic                   event_room_next, passed, event_due;
   logic [11:0]            next_out, passed_by;
   logic [EVENT_SLOTS-1:0] slot_valid, slot_valid_next, slot_due, slot_due_next, slot_down, slot_swept;
   logic [11:0]            slot_position [EVENT_SLOTS];
   logic [1:0]             pick, pick_next;
   logic                   pick_valid, pick_pop;
-  logic [EVENT_SLOTS-1:0] tail_upper, due_left;
+  logic [EVENT_SLOTS-1:0] due_left;
 
-  // In ring order from the tail the slots run from the oldest to the newest, so the oldest of
-  // a set is its lowest slot at or above the tail, or else its lowest slot. This keeps the
-  // choice free of adders.
-  function automatic logic [1:0] oldest(logic [EVENT_SLOTS-1:0] slots, logic [EVENT_SLOTS-1:0] upper);
-    logic [EVENT_SLOTS-1:0] chosen;
-    logic [1:0]             slot;
-    chosen = (slots & upper) != 0 ? slots & upper : slots;
-    slot   = '0;
-    for (int i = EVENT_SLOTS - 1; i >= 0; i--)
-      if (chosen[i]) slot = 2'(i);
+  // AGE MATRIX
+  // One flop per pair of slots, set while the lower slot of the pair is the older. A slot
+  // taken becomes the youngest of every pair it is in, which also overwrites the stale order
+  // of the slot it replaces.
+  logic [EVENT_PAIRS-1:0]                  slot_before;
+  logic [EVENT_SLOTS-1:0][EVENT_SLOTS-1:0] older;             // older[j][i]: slot j before slot i
+
+  function automatic int pair_of(int low, int high);
+    return low * (2 * EVENT_SLOTS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  always_comb
+    for (int j = 0; j < EVENT_SLOTS; j++)
+      for (int i = 0; i < EVENT_SLOTS; i++)
+        if (j < i)      older[j][i] = slot_before[pair_of(j, i)];
+        else if (j > i) older[j][i] = !slot_before[pair_of(i, j)];
+        else            older[j][i] = 1'b0;
+
+  // The member of a set with no older member, as a slot number.
+  function automatic logic [1:0] oldest(logic [EVENT_SLOTS-1:0] slots,
+                                        logic [EVENT_SLOTS-1:0][EVENT_SLOTS-1:0] order);
+    logic       first;
+    logic [1:0] slot;
+    slot = '0;
+    for (int i = 0; i < EVENT_SLOTS; i++) begin
+      first = slots[i];
+      for (int j = 0; j < EVENT_SLOTS; j++)
+        if (slots[j] && order[j][i]) first = 1'b0;
+      if (first) slot = slot | 2'(i);
+    end
     return slot;
   endfunction
 
@@ -1709,42 +1730,51 @@ module reorder_slice
   // second class holds fewer than 3,072 items, so a position up to 1,023 behind counts as sent.
   assign passed_by  = next_out - s5.position;
   assign passed     = passed_by != 0 && passed_by[11:10] == 2'd0;
-  assign tail_upper = {EVENT_SLOTS{1'b1}} << event_tail;
 
-  // A slot is taken only while the one at the tail is free, which is the oldest when it is not.
   always_comb
     for (int i = 0; i < EVENT_SLOTS; i++) begin
-      slot_valid_next[i] = (slot_valid[i] && !(pick_pop && pick == 2'(i))) || (buffered5 && event_tail == 2'(i));
+      slot_valid_next[i] = (slot_valid[i] && !(pick_pop && pick == 2'(i))) || (buffered5 && event_slot == 2'(i));
       slot_due_next[i]   = slot_valid[i] && !(pick_pop && pick == 2'(i)) &&
                            (slot_due[i] || (remove && slot_position[i] == next_out));
-      if (buffered5 && event_tail == 2'(i))
+      if (buffered5 && event_slot == 2'(i))
         slot_due_next[i] = passed || (remove && s5.position == next_out);
     end
 
-  assign event_room_next = !slot_valid_next[event_tail + 2'(buffered5)];
+  // free slot for the next event
+  assign event_room_next = !(&slot_valid_next);
+
+  always_comb begin
+    event_slot_next = '0;
+    for (int i = EVENT_SLOTS - 1; i >= 0; i--)
+      if (!slot_valid_next[i]) event_slot_next = 2'(i);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
-      event_tail <= '0;
+      event_slot <= '0;
       event_room <= 1'b1;
       next_out   <= 12'd1;
       slot_valid <= '0;
       slot_due   <= '0;
       event_due  <= 1'b0;
     end else begin
-      if (buffered5) event_tail <= event_tail + 1'b1;
-      if (remove)    next_out   <= next_out + 1'b1;
+      if (remove) next_out <= next_out + 1'b1;
+      event_slot <= event_slot_next;
       event_room <= event_room_next;
       slot_valid <= slot_valid_next;
       slot_due   <= slot_due_next;
       event_due  <= slot_due_next != 0;
     end
     if (buffered5) begin
-      slot_position[event_tail] <= s5.position;
-      slot_down[event_tail]     <= s5.engine_down;
-      slot_swept[event_tail]    <= s5.swept;
+      slot_position[event_slot] <= s5.position;
+      slot_down[event_slot]     <= s5.engine_down;
+      slot_swept[event_slot]    <= s5.swept;
+      for (int j = 0; j < EVENT_SLOTS; j++)
+        for (int i = j + 1; i < EVENT_SLOTS; i++)
+          if (event_slot == 2'(i))      slot_before[pair_of(j, i)] <= 1'b1;
+          else if (event_slot == 2'(j)) slot_before[pair_of(j, i)] <= 1'b0;
     end
-    s6_slot <= event_tail;
+    s6_slot <= event_slot;
   end
 
   // The oldest due slot is picked a cycle ahead, leaving out the slot that leaves now, so due
@@ -1752,7 +1782,7 @@ module reorder_slice
   // holds both classes.
   assign pick_pop  = pick_valid && ev_ready && !rst;
   assign due_left  = slot_due & ~(pick_pop ? EVENT_SLOTS'(1) << pick : '0);
-  assign pick_next = oldest(due_left, tail_upper);
+  assign pick_next = oldest(due_left, older);
 
   always_ff @(posedge clk) begin
     pick_valid <= !rst && !clearing && due_left != 0;
@@ -1801,12 +1831,15 @@ module reorder_slice
   // Due router events go first, whatever the holds. The first class goes whenever it has an
   // event. The second class goes behind an empty first-class FIFO while second_hold is low, so
   // error events, which wait only for background_hold, go ahead of runs. While its entry FIFO
-  // is more than half full the second class goes on background_hold instead, so that it
-  // cannot fill and stop S0.
-  logic second_busy, second_half;
+  // is more than half full the second class goes on half_hold instead, so that it cannot fill
+  // and stop S0. half_hold sits two event buffers below background_hold, because due buffered
+  // events of both slices still leave above it. The holds are registered to keep the
+  // schedulers off the output handshake.
+  logic second_busy, second_half, half_busy;
 
   always_ff @(posedge clk) begin
     second_busy <= second_hold;
+    half_busy   <= half_hold;
     second_half <= !rst && !clearing && order_count > 6'(ORDER_DEPTH / 2);
   end
 
@@ -1815,7 +1848,7 @@ module reorder_slice
   logic [11:0] data_left;
   logic        held, sending_data, event_ready, load_ahead, present, second_open, second_go;
 
-  assign second_open  = !second_busy || (second_half && !busy);
+  assign second_open  = !second_busy || (second_half && !half_busy);
   assign second_go    = !first_valid && second_open && !rst && !event_due;
   assign sending_data = data_left != 0;
   assign event_ready  = order_valid && (held || order_head.ahead_zero);
@@ -1895,8 +1928,8 @@ module reorder_slice
     end
   end
 
-  // The event buffer's oldest engine-down slot is found like the pick, and its push time read
-  // from a copy of the stamps. Slots leave out of order, so the flag belongs to the slot it
+  // The event buffer's oldest engine-down slot comes from the same age matrix as the pick, and
+  // its push time is read from a copy of the stamps. Slots leave out of order, so the flag belongs to the slot it
   // follows and falls once that slot has left.
   logic [15:0]            stamp_memory [EVENT_SLOTS];
   logic [15:0]            slot_pushed;
@@ -1909,7 +1942,7 @@ module reorder_slice
   assign slot_pushed = stamp_memory[age_slot];
 
   always_ff @(posedge clk) begin
-    age_slot       <= oldest(slot_valid & slot_down, tail_upper);
+    age_slot       <= oldest(slot_valid & slot_down, older);
     age_slot_valid <= !rst && !clearing && (slot_valid & slot_down) != 0;
     aged_buffer    <= !rst && !clearing && age_limit != 0 && age_slot_valid && slot_valid[age_slot] &&
                       (aged_buffer || 16'(age_clock - slot_pushed) >= age_limit);

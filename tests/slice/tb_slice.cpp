@@ -496,11 +496,14 @@ struct Bench {
   std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
   std::function<bool(uint64_t)> busy = [](uint64_t) { return false; };
   std::function<bool(uint64_t)> second = [](uint64_t) { return false; };
+  // half_hold lies below background_hold at the top level, so it is high whenever that is
+  std::function<bool(uint64_t)> half = [this](uint64_t c) { return busy(c); };
   std::vector<bool> busy_log;              // background_hold as driven in each cycle
   std::vector<bool> second_log;            // second_hold as driven in each cycle
   std::vector<bool> half_log;              // entry FIFO more than half full in each cycle
+  std::vector<bool> half_hold_log;         // half_hold as driven in each cycle
   unsigned first_events = 0, second_events = 0, buffer_events = 0, max_first = 0, class_checks = 0;
-  unsigned max_buffer = 0, span_check = 0, span_flow = 0;
+  unsigned max_buffer = 0, buffer_check = 0, buffer_flow = 0;
   unsigned engine_down = 0, down_model = 0, now_tick = 0, gap_timeout = 31, down_event_age = 0;
   bool reset_pin = false;
   bool armed = false;                      // checks start after the first reset
@@ -535,7 +538,7 @@ struct Bench {
   // event must be the head of its class's stream, and must not pass a buffered event that has
   // been due for a cycle, nor, in the second class, a first-class event that has had time to
   // reach its FIFO (three cycles after its S4), nor go while second_hold was high a cycle
-  // earlier, unless the entry FIFO was more than half full and background_hold was low. Every
+  // earlier, unless the entry FIFO was more than half full and half_hold was low. Every
   // event must be the head of its flow's own stream.
   void check_event(const Event& got, Source source) {
     unsigned f = got.flow >> 1;
@@ -583,7 +586,7 @@ struct Bench {
       if (!first) {
         if (!model.first_out.empty() && model.first_out.front().cycle + 3 <= cycle)
           fail("second-class event " + text(got) + " ahead of first-class " + text(model.first_out.front().event));
-        if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !busy_log[cycle - 1]))
+        if (cycle >= 1 && second_log[cycle - 1] && !(half_log[cycle - 1] && !half_hold_log[cycle - 1]))
           fail("second-class event " + text(got) + " sent while second_hold was high");
         if (model.second_items[f] == 0) {
           fail("second-class event " + text(got) + " of a flow with none counted");
@@ -656,10 +659,12 @@ struct Bench {
     top->gap_timeout = gap_timeout;
     top->background_hold = busy(cycle);
     top->second_hold = second(cycle);
+    top->half_hold = half(cycle);
     top->down_event_age = down_event_age;
     busy_log.push_back(top->background_hold);
     second_log.push_back(top->second_hold);
     half_log.push_back(top->order_count > 16);
+    half_hold_log.push_back(top->half_hold);
     top->eval();
 
     if (!armed || reset_pin) {
@@ -805,15 +810,15 @@ struct Bench {
                            top->s4_sweep_engines, top->s4_swept_later);
       model.table_write(f, cycle, model.second_completions[f] != completions_before);
 
-      // A buffered event carries its flow's last holding position. The buffer takes slots in
-      // order, and only while the oldest slot is free, so it must read full exactly while its
-      // slots run from an event not yet out to the newest. The span is judged once this cycle's
-      // event out has been taken, as the slice judges it.
+      // A buffered event carries its flow's last holding position. The buffer takes any free
+      // slot, so a router event goes to the entry FIFO exactly while four buffered events are
+      // not yet out. The count is judged once this cycle's event out has been taken, as the
+      // slice judges it.
       if (model.buffered != buffered_before && (model.position & 0xfff) != top->s4_position)
         fail("buffered event of flow " + std::to_string(f) + " waits for position " +
              std::to_string(top->s4_position) + ", model " + std::to_string(model.position & 0xfff));
-      span_check = model.buffered != buffered_before ? 1 : model.fallbacks != fallbacks_before ? 2 : 0;
-      span_flow = f;
+      buffer_check = model.buffered != buffered_before ? 1 : model.fallbacks != fallbacks_before ? 2 : 0;
+      buffer_flow = f;
       pending_counters = r.counters;
       pending_rsp = r.has_rsp;
       pending_response = r.rsp;
@@ -864,13 +869,15 @@ struct Bench {
       (source == kBuffer ? buffer_events : source == kFirst ? first_events : second_events)++;
       check_event(got, source);
     }
-    if (span_check == 1 && model.buffer.size() > kEventSlots)
+    unsigned waiting = 0;
+    for (auto& buffered : model.buffer) waiting += !buffered.left;
+    if (buffer_check == 1 && waiting > kEventSlots)
       fail("more events buffered than the buffer has slots");
-    if (span_check == 2 && model.buffer.size() < kEventSlots)
-      fail("router event of flow " + std::to_string(span_flow) + " in the entry FIFO with " +
-           std::to_string(model.buffer.size()) + " buffered");
-    max_buffer = std::max(max_buffer, unsigned(model.buffer.size()));
-    span_check = 0;
+    if (buffer_check == 2 && waiting < kEventSlots)
+      fail("router event of flow " + std::to_string(buffer_flow) + " in the entry FIFO with " +
+           std::to_string(waiting) + " buffered");
+    max_buffer = std::max(max_buffer, waiting);
+    buffer_check = 0;
     if (top->s1_valid) issue_cycles.push_back(cycle - 1);
     // S0 issues nothing in a cycle with tidy_due, so S1 is empty a cycle later
     if (tidy_previous && top->s1_valid) fail("S0 issued in a cycle with tidy_due");
@@ -1112,6 +1119,43 @@ void test_probe_restart(Bench& b) {
   b.drain();
   b.check(!b.responses.empty() && b.responses.back().expected == 1041 && b.responses.back().parked == 0 &&
           b.responses.back().bitmap == 0, "flow drained to 1041");
+}
+
+// With the output refused, in-order arrivals of pending flow p fill the entry FIFO down to
+// the eight entries kept for arrivals. A read of q still issues and answers at once, because
+// it makes no event. A close of q makes a marker, so it waits until the entries come back.
+void test_read_at_reserve(Bench& b) {
+  const unsigned p = 4200, q = 4210;
+  b.open(p, 30, 1, 0);
+  b.open(q, 31, 1, 7);
+  b.drain();
+  for (unsigned s = 1; s <= 3; s++) b.arrive(p, s, 2, s);
+  b.drain();
+
+  bool hold = true;
+  b.ready = [&hold](uint64_t) { return !hold; };
+  b.arrive(p, 0, 1, 0);
+  for (unsigned s = 4; s < 28; s++) b.arrive(p, s, 4, s);
+  b.run(100);
+  printf("    held: entry FIFO %u, arrivals waiting %zu\n", unsigned(b.top->order_count), b.offer_arrivals.size());
+  b.check(b.top->order_count == 24 && b.offer_arrivals.empty(), "24 entries of p's arrivals, the reserve left");
+
+  size_t answered = b.responses.size();
+  b.host(kRead, q);
+  b.run(20);
+  b.check(b.responses.size() == answered + 1 && b.responses.back().status == kOk &&
+          b.responses.back().expected == 7, "the read of q answered with the entry FIFO at the reserve");
+  b.host(kClose, q);
+  b.run(100);
+  b.check(b.responses.size() == answered + 1 && !b.offer_host.empty(), "the close of q waits for entry room");
+
+  hold = false;
+  b.drain();
+  b.check(b.responses.size() == answered + 2 && b.responses.back().status == kOk, "the close accepted once the output runs");
+  std::vector<std::pair<unsigned, unsigned>> want{{0, 1}, {1, 2}, {2, 2}, {3, 2}};
+  for (unsigned s = 4; s < 28; s++) want.push_back({s, 4});
+  b.expect_sequence(p, want);
+  b.ready = [](uint64_t) { return true; };
 }
 
 void test_duplicate_expected(Bench& b) {
@@ -1710,6 +1754,37 @@ void test_half_full(Bench& b) {
   printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u\n", sent, b.max_order);
   b.check(sent >= 202 - 20, "the flow's events sent on the half-full rule");
   b.second = [](uint64_t) { return false; };
+  b.drain();
+  b.check(b.complete(fl, 0, 202), "the flow complete and in order");
+}
+
+// As half_full, with half_hold high as well: nothing of the second class leaves, the entry FIFO
+// fills and arrivals wait. Once half_hold falls the events leave on the half-full rule.
+void test_half_hold(Bench& b) {
+  const unsigned fl = 2650;
+  b.open(fl, 23, 1, 0);
+  b.drain();
+  b.arrive(fl, 1, 2, 1);
+  b.drain();
+  bool hold = true;
+  b.second = [](uint64_t) { return true; };
+  b.half = [&hold](uint64_t) { return hold; };
+  b.arrive(fl, 0, 1, 0);
+  for (unsigned s = 2; s < 202; s++) b.arrive(fl, s, 1, s);
+  b.run(1000);
+  size_t sent = b.events_of(fl).size();
+  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %zu arrivals waiting\n", sent,
+         unsigned(b.top->order_count), b.offer_arrivals.size());
+  b.check(sent == 1 && !b.offer_arrivals.empty(), "only the first-class 0 out, arrivals held by a full entry FIFO");
+
+  hold = false;
+  b.max_order = 0;
+  b.run(1000);
+  sent = b.events_of(fl).size();
+  printf("    half_hold low: %zu of 202 events sent, entry FIFO at most %u\n", sent, b.max_order);
+  b.check(b.offer_arrivals.empty() && sent >= 202 - 20, "the events sent on the half-full rule once half_hold falls");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
   b.drain();
   b.check(b.complete(fl, 0, 202), "the flow complete and in order");
 }
@@ -2458,6 +2533,70 @@ void test_buffer_full(Bench& b) {
   b.second = [](uint64_t) { return false; };
 }
 
+// The oldest slot waits behind h's long run while x, y and z decide late copies behind short
+// runs that leave first. Their slots come free while h's stays taken, and late copies of a and
+// b, pending behind h's run, must still find slots. Once h's event has left, a's second late
+// copy takes h's slot, below a's first, and the two leave in the order they were decided.
+void test_oldest_slot_waits(Bench& b) {
+  const unsigned h = 4100, x = 4110, y = 4120, z = 4130, a = 4140, c = 4150;
+  const std::vector<unsigned> flows{x, y, z, h, a, c};
+  for (unsigned i = 0; i < flows.size(); i++) b.open(flows[i], 20 + i, 1, 0);
+  b.drain();
+  for (unsigned f : flows) park_numbers(b, f, 1, f == h ? 30 : f == a || f == c ? 12 : 3);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  for (unsigned f : flows) b.arrive(f, 0, 1, 0);
+  b.arrive(h, 0, 3, 0x10);
+  b.arrive(x, 0, 3, 0x11);
+  b.arrive(y, 0, 3, 0x12);
+  b.arrive(z, 0, 3, 0x13);
+  b.run(100);
+  b.check(b.top->event_used == kEventSlots, "h, x, y and z buffered");
+
+  hold = false;
+  for (unsigned n = 0; n < 1000 && b.events_of(z).size() < 5; n++) b.step();
+  hold = true;
+  b.run(40);
+  b.check(b.events_of(z).size() == 5 && b.events_of(h).size() < 32, "x, y and z out, h's run still held");
+  b.check(b.top->event_used == 1, "h's slot alone taken");
+
+  unsigned fallbacks = b.model.fallbacks;
+  unsigned entries = b.top->order_count;
+  b.arrive(a, 0, 3, 0x14);
+  b.arrive(c, 0, 3, 0x15);
+  b.run(40);
+  printf("    h waits with %u of its events out, a and c decided: %u buffered, %u in the entry FIFO\n",
+         unsigned(b.events_of(h).size()), unsigned(b.top->event_used), unsigned(b.top->order_count));
+  b.check(b.top->event_used == 3 && b.model.fallbacks == fallbacks && b.top->order_count == entries,
+          "a's and c's late copies buffered beside h's");
+
+  hold = false;
+  for (unsigned n = 0; n < 1000 && b.events_of(h).size() < 32; n++) b.step();
+  hold = true;
+  b.run(40);
+  b.check(b.events_of(h).size() == 32 && b.events_of(a).size() < 14, "h out, a's run still held");
+  b.arrive(a, 2, 3, 0x16);
+  b.run(40);
+  b.check(b.top->event_used == 3 && b.model.fallbacks == fallbacks, "a's second late copy buffered");
+
+  hold = false;
+  b.drain();
+  for (unsigned f : flows) {
+    std::vector<std::pair<unsigned, unsigned>> want{{0, 1}};
+    unsigned last = f == h ? 30 : f == a || f == c ? 12 : 3;
+    for (unsigned s = 1; s <= last; s++) want.push_back({s, 2});
+    want.push_back({0, kLate});
+    if (f == a) want.push_back({2, kLate});
+    b.expect_sequence(f, want);
+    auto buf = b.buffered_of(f);
+    b.check(buf.size() == want.size() && buf[last + 1] && buf.back(), "flow " + std::to_string(f) + "'s late copies buffered");
+  }
+  b.check(b.seen_at(a, 0, kLate) + 1 == b.seen_at(a, 2, kLate), "a's two events together, in order");
+  b.second = [](uint64_t) { return false; };
+}
+
 // S4 cycle of the next engine-down event, whose count pulse the bench sees a cycle later
 uint64_t down_event_sent(Bench& b) {
   unsigned before = b.counted[8];
@@ -2594,6 +2733,7 @@ int main(int argc, char** argv) {
       {"probe_restart", test_probe_restart},
       {"duplicate_expected", test_duplicate_expected},
       {"release_reserve", test_release_reserve},
+      {"read_at_reserve", test_read_at_reserve},
       {"r1_bypass", test_r1},
       {"r2_run", test_r2},
       {"late_duplicate", test_late_duplicate},
@@ -2607,6 +2747,7 @@ int main(int argc, char** argv) {
       {"random", test_random},
       {"second_hold", test_second_hold},
       {"half_full", test_half_full},
+      {"half_hold", test_half_hold},
       {"random_classes", test_random_classes},
       {"many_pending", test_many_pending},
       {"any_set", test_any_set},
@@ -2622,6 +2763,7 @@ int main(int argc, char** argv) {
       {"r29_event_order", test_r29_event_order},
       {"events_due_together", test_events_due_together},
       {"buffer_full", test_buffer_full},
+      {"oldest_slot_waits", test_oldest_slot_waits},
       {"buffer_engine_down", test_buffer_engine_down},
       {"skip_with_run", test_skip_with_run},
   };
