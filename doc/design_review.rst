@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer and of the entry reserve added R33 to R36, and faults found while building the fixes and running the tests are T1 to T20. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer and of the entry reserve added R33 to R36, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +292,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - The last eight entry credits are kept for arrivals (slice specification, Arbitration), and a waiting host operation or background offer without room no longer holds an arrival with room. An arrival still waits while second-class events of arrivals of pending flows take those eight and the second class is held (Budgets, Latency).
      - top walk_arrivals_e2 and walk_arrivals_e4
+   * - T21
+     - down_event_order with the event buffer of four entries. Engine 4 fails while 15 flows wait on it with runs of their own in the second class. The first four engine-down events fill the buffer, the next eleven go to the entry FIFO and hold their flows pending, and when each flow's waited-for number arrives in order it goes second class behind other flows' runs: 12 in-order completions over 1.5 us, the worst at 66,124 ns.
+     - major
+     - Sweeps and skips issue only while the buffer has a free entry for each background operation between S0 and S5 and one more, so a walk waits for a free entry and its events leave from the buffer (slice specification, Event buffer). An arrival's router event can still find the buffer full.
+     - top down_event_order, any_ways, slice unit buffer_engine_down
    * - S1
      - One hot flow. Each release is queued at S4 and passes S0 to S4 before it can queue the next, so a chain runs at 18 M/s. Arrivals park faster than they are released and the store fills in about 55 us.
      - critical

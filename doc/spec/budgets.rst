@@ -154,7 +154,7 @@ The external 50 us bounds the internal figures. Detection takes at most about 1.
 Every waiting flow with the failed engine in its mask gets one engine-down event, and what crosses the link ahead of it depends on its class:
 
 * A flow with nothing in the second class sends a first-class event. Ahead of it are the other first-class error events and the second-class events admitted to the outbound FIFOs before it, at most 45 (Latency, above). Runs and replays yield to it (review R13).
-* A flow with a run in the second class sends its event behind that run and behind every second-class item that its slice queued earlier (review R20). The other slice's second class shares the link with it. Replays are held while such an event waits (scheduler specification, Replay choice), so they add nothing beyond the 45 admitted before.
+* A flow with a run in the second class sends its event from the slice's event buffer once that run has left, so the event waits for at most every second-class item that its slice queued earlier (review R20). The other slice's second class shares the link with it. Replays are held while such an event waits (scheduler specification, Replay choice), so they add nothing beyond the 45 admitted before. While the buffer's four entries hold such events, the walk waits at S0, and it goes on as each of them leaves, which is no later than the second-class items queued ahead of it, so the bound below still holds.
 
 Let W be the waiting flows of both slices, R the run completions that have not yet left their slice, and E the second-class events in the two entry FIFOs, at most 2 x 32 = 64. In the second case the last engine-down event leaves within W + R + E + 45 slots of the walk. Every waiting flow holds at least one parked completion that is not in a run, so W + R is at most the completions held by both slices, the sum of their held_count (slice specification, Pause count). A gap fill moves parked completions into a run without changing that sum, so the bound holds however the runs form. The pause lines rise when either slice holds parked_bound completions, and an engine may still send 64 completions after its pause line rises, 320 for five engines. The two slices then hold fewer than 2 x parked_bound + 320 completions, and the budget needs
 

@@ -164,7 +164,7 @@ A second-class router event (F1 to F5) of a pending flow goes to the event buffe
 * With every entry taken, a router event goes to the entry FIFO as in the second class and holds its flow pending with its own position. Later router events of that flow then wait for that position, and a later in-order completion of the flow goes second class behind it. That is the limit of the buffer: an in-order completion can wait behind other flows' runs only while EVENT_SLOTS buffered router events of one slice have not yet left. An entry that waits behind a long run does not keep the others from being taken again.
 * An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
 
-The buffer needs no room at S0, because an event that finds it full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
+Sweeps and skips, whose engine-down and skip events belong to waiting flows that often have runs queued, issue only while the buffer has a free entry for every sweep, scan and skip between S0 and S5 and one more. A walk therefore waits at S0 while the buffer is full, and its events never take the entry FIFO, unless an arrival's router event takes the last entry in the same cycles. An arrival needs no buffer room at S0, because an event that finds the buffer full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
 
 Pending flows
 -------------

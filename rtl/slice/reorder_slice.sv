@@ -536,14 +536,14 @@ module reorder_slice
   // A scan offer from a word fetched before a failure is passed over while the lap runs,
   // because it can wait for skip room or the age rule for as long as a skip backlog lasts and
   // would hold the lap behind it. Its flow is scanned on the next pass.
-  logic sweep_offer, scan_offer, skip_held, scan_drop;
+  logic sweep_offer, scan_offer, skip_held, scan_drop, slot_spare;
 
   always_ff @(posedge clk)
     skip_held <= age_hold;
 
-  assign sweep_offer      = walk_sweep && background_go;
+  assign sweep_offer      = walk_sweep && background_go && slot_spare;
   assign scan_offer       = walk_valid && !walk_sweep && skip_room && background_go && !skip_held;
-  assign skip_offer       = skip_head_valid && background_go && !skip_held && !walk_sweep;
+  assign skip_offer       = skip_head_valid && background_go && !skip_held && !walk_sweep && slot_spare;
   assign walk_offer       = sweep_offer || scan_offer;
   assign scan_drop        = walk_valid && !walk_sweep && walk_busy;
   assign background       = skip_offer || walk_offer;
@@ -1738,6 +1738,24 @@ module reorder_slice
                            (slot_due[i] || (remove && slot_position[i] == next_out));
       if (buffered5 && event_slot == 2'(i))
         slot_due_next[i] = passed || (remove && s5.position == next_out);
+    end
+
+  // Sweeps and skips issue only while a slot is free for each background operation between
+  // S0 and S5 and one more, because their engine-down and skip events of pending flows would
+  // otherwise find the buffer full and hold their flows pending behind the second class. The
+  // count assumes an issue in this cycle, which keeps S0's pick off the register.
+  logic [2:0] background_inflight, slots_free, slots_needed;
+
+  assign slots_free   = 3'(EVENT_SLOTS) - 3'($countones(slot_valid)) - 3'(buffered5);
+  assign slots_needed = background_inflight + 3'd1 - 3'(s5.valid && s5.background);
+
+  always_ff @(posedge clk)
+    if (rst || clearing) begin
+      background_inflight <= '0;
+      slot_spare          <= 1'b0;
+    end else begin
+      background_inflight <= background_inflight + 3'(pick_background) - 3'(s5.valid && s5.background);
+      slot_spare          <= slots_free > slots_needed;
     end
 
   // free slot for the next event

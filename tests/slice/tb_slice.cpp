@@ -2618,7 +2618,8 @@ uint64_t aged_rise(Bench& b, unsigned limit) {
 
 // An engine-down event that waits in the event buffer counts like one in the entry FIFO. It
 // raises down_second and down_busy, and down_aged once it has waited down_event_age cycles.
-// With the buffer full, the next engine-down event goes to the entry FIFO and ages there.
+// With the buffer full, the next sweep waits at S0 until a slot is free, and its event then
+// leaves from the buffer.
 void test_buffer_engine_down(Bench& b) {
   const unsigned f = 4200, g = 4300, age = 300;
   std::vector<unsigned> pending;
@@ -2660,7 +2661,7 @@ void test_buffer_engine_down(Bench& b) {
   b.expect_sequence(f, want);
   b.check(b.buffered_of(f).back(), "f's engine-down event sent from the buffer");
 
-  // late copies fill the buffer, so g's engine-down event takes the entry FIFO
+  // late copies fill the buffer, so g's sweep waits for a slot
   hold = true;
   b.arrive(g, 0, 1, 0);
   for (unsigned x : pending) b.arrive(x, 0, 1, 0);
@@ -2669,14 +2670,9 @@ void test_buffer_engine_down(Bench& b) {
   b.check(b.top->event_used == kEventSlots, "buffer full");
   b.engine_down = 0x06;
   swept = down_event_sent(b);
-  b.run(100);
-  b.check(swept != 0 && b.top->order_count == 1 && b.top->down_second && !b.top->down_aged,
-          "g's engine-down event in the entry FIFO");
-  b.run(180);
-  rise = aged_rise(b, 100);
-  printf("    engine-down event in the entry FIFO: down_aged %llu cycles after the sweep's S4\n",
-         (unsigned long long)(rise - swept));
-  b.check(rise >= swept + age && rise <= swept + age + 8, "down_aged for the entry FIFO's event");
+  printf("    buffer full: engine-down event %s within 1,000 cycles, entry FIFO %u\n",
+         swept ? "sent" : "not sent", unsigned(b.top->order_count));
+  b.check(swept == 0 && b.top->order_count == 0 && b.top->down_busy, "g's sweep waits while the buffer is full");
   hold = false;
   b.drain();
   b.check(!b.top->down_aged && !b.top->down_second, "down_aged and down_second low once it has left");

@@ -793,11 +793,12 @@ void r28_own_flow_turn(Plan& plan, bool) {
 // so each filler's run takes its positions in one operation. Six flows load engines 1 to 4 in
 // order at 44.4 M/s, so the second class gets about a third of the links. 3 us into the load the
 // 0s of eight fillers, F's 0 and the 0s of the other 24 fillers come on engine 0, and a late copy
-// of F's 0 3 us after F's. F's run of one waits behind 256 run completions and the late event
-// behind 768 more. Once F's 1 has left the pins, F is neither pending nor waiting and the host
-// closes it while the late event still waits. The host then waits until MARKERS shows every
-// marker departed, reopens F on queue 41 at number 2 and sends its 2 and 3. The late event must
-// leave before the marker, and the marker before F's first event on queue 41.
+// of F's 0 3 us after F's. F's run of one waits behind 256 run completions, and the late event
+// waits in the slice's event buffer for F's 1. The host closes F 1.5 us after the late copy, while
+// both still wait, so the close marker goes second class behind the fillers' runs. The host then
+// waits until MARKERS shows every marker departed, reopens F on queue 41 at number 2 and sends its
+// 2 and 3. The late event must leave before the marker, and the marker before F's first event on
+// queue 41.
 struct Reopen {
   int stage = 0;                     // 0 run inside, 1 closing, 2 polling MARKERS, 3 opening, 4 open, 5 sent
   double closed = -1, reopened = -1;  // pin time of the flow commands
@@ -852,6 +853,7 @@ void r30_close_behind_event(Plan& plan, bool) {
   }
   plan.now = start + 3000 + 8 * 90 + 3000;
   plan.arrive(0, flow, 0, 0x01, 0x5A5A);
+  const double late_at = plan.now;
 
   auto reopen = std::make_shared<Reopen>();
   plan.watchers.push_back([reopen, flow, new_queue](const ref::Event& event, double at) {
@@ -864,9 +866,9 @@ void r30_close_behind_event(Plan& plan, bool) {
 
   // The model takes a marker as inside for 6 us after its close and an open as unsettled for
   // 6 us after it, so the reopen and the arrivals behind it keep those distances.
-  plan.monitor = [reopen, flow, new_queue](Bench& b) {
+  plan.monitor = [reopen, flow, new_queue, late_at](Bench& b) {
     double now = now_ns();
-    if (reopen->stage == 0 && reopen->run_left >= 0) {
+    if (reopen->stage == 0 && now - b.t0 > late_at + 1500) {
       reopen->stage = 1;
       reopen->closed = now;
       b.model_to_now();
