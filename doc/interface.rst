@@ -200,10 +200,12 @@ Each router event takes its flow's place in the flow's order. No later completio
 
 The F6 events of one overflow of a queue come in the order of the drops that they count. An F6 names the first dropped event that it counts, with two exceptions. The F6 that follow one of 65,535 at the end of an overflow repeat its number. After the router had no room to write an F6 while the overflow went on, the F6 that follow it name a dropped event inside what they count.
 
+While an overflow goes on, the router stores an F6 of 65,535 in the queue's retry backlog for every 65,535 drops. It holds at most 4,096 of them over all queues (ROLL_LIMIT of the retry store), which count 268,431,360 drops, 4.8 s of a queue held at the full 55.6 M/s. It stores them only in the external SRAM or in free slots of a queue's last pool block, never in a new pool block, so they take at most 1.6% of the SRAM for one held queue.
+
 The rule fails only in three cases (Retry store, Overflow).
 
-* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the retry store has no free record slot, for example a queue held without credit for 18.9 ms at the full 55.6 M/s while the store is full. The drops past that count are in no F6.
-* An F6 of 65,535 has left at the end of an overflow, which happens only after the store had no free slot, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops.
+* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the router cannot store an F6, because the SRAM has no free record slot or 4,096 stored F6 wait in the router. For example, a queue held without credit for 18.9 ms at the full 55.6 M/s while the SRAM is full, or one held for 4.8 s plus 17.7 ms at that rate with the SRAM free. The drops past that count are in no F6.
+* An F6 of 65,535 has left at the end of an overflow, which happens only after the router could not store an F6 (no SRAM slot or the limit of 4,096), and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops.
 * An SRAM reset loses an F6 that the router stored during an overflow, or its record cannot be corrected. Its 65,535 drops are then counted as one event by F8, or replaced by one F7, and until a core reset the later events of that queue that go to the retry store can be dropped without an F6.
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.

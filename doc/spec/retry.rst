@@ -77,6 +77,9 @@ push_ready and pop_ready depend on the valid inputs through the arbiter, never t
    * - SRAM_BLOCKS
      - 4032
      - SRAM blocks in use, smaller in the testbench
+   * - ROLL_LIMIT
+     - 4096
+     - rollover records held at most (Overflow), 16 in the testbench
    * - READ_LATENCY
      - 5
      - sram_clk edges from the sequencer's address register to its capture register, set together with the sram_rd_clk phase
@@ -107,7 +110,7 @@ The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CE
 
 The block RAMs hold the following.
 
-* Pool data, 1,024 events of 64 bits and a bit that marks a rollover record (4).
+* Pool data, 1,024 events of 64 bits and a bit that marks a rollover record in a pool tail (4).
 * Link table, 4,096 links of 12 bits (3).
 * Tail record, push-side copy, 54 bits a queue (3).
 * Tail record, pop-side copy (3).
@@ -329,19 +332,29 @@ Rollover records
 
 Without more, the count would stop at 2^20 - 1 drops, for example in a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs and no block RAM of the device is free, so we keep the count small instead of making it wider.
 
-When a drop of an open overflow finds the count at 65,535 or more and a push would find a record slot (a free slot in the tail block, or a free block in either tier), the store writes a rollover record into that slot, appended to the queue's list like a stored event. It is an F6 event (CODE_RETRY_DROP) with the flow and sequence number of the overflow's first drop and data 65,535. The store takes 65,535 off the count and makes the present drop the first drop of what remains. The present drop is counted, its flow and sequence number replace the drop record, and it gives its backlog entry back like every drop after the first. The flag stays set.
+When a drop of an open overflow finds the count at 65,535 or more and a record slot can be had, the store writes a rollover record into that slot, appended to the queue's list like a stored event. The slot is a free slot of the tail block, in either tier, or the first slot of a new SRAM block. A rollover record never takes a pool block, so a queue held through a long overflow cannot fill the pool that other queues' full periods drain from. It may fill the free slots of a pool tail, because a list moves to its next block only from the last slot of a full one. It is an F6 event (CODE_RETRY_DROP) with the flow and sequence number of the overflow's first drop and data 65,535. The store takes 65,535 off the count and makes the present drop the first drop of what remains. The present drop is counted, its flow and sequence number replace the drop record, and it gives its backlog entry back like every drop after the first. The flag stays set.
 
-The scheduler never pushes an F6, so a stored record with that code is a rollover record. It is answered with pop_weight 0, and it leaves and takes DPU credit like a marker of 65,535. A pool word carries a 65th bit that marks it, so the weight does not wait for a compare after the block RAM, and an SRAM record is known by its code after correction. A queue's answers are therefore the events stored before the overflow, its rollover records in order, and then the markers of the remainder at drain, of which the last has pop_weight 1 and clears the flag. A rollover into a list that has drained starts a new activation, as a push would.
+The scheduler never pushes an F6, so a stored record with that code is a rollover record. It is answered with pop_weight 0, and it leaves and takes DPU credit like a marker of 65,535. A pool word carries a 65th bit that marks it, so the weight does not wait for a compare after the block RAM, and an SRAM record is known by its code after correction. A queue's answers are therefore the events stored before the overflow, its rollover records in order, and then the markers of the remainder at drain, of which the last has pop_weight 1 and clears the flag. A rollover into a list that has drained starts a new activation in an SRAM block.
+
+The store holds at most ROLL_LIMIT = 4,096 rollover records over all queues. One counter (roll_count) goes up with each record written and down with each one answered, a pool record at pop_6 and an SRAM record when its answer leaves the response queue. A sweep sets it to zero, because it frees every SRAM block. The limit is derived as follows.
+
+* A queue's records lie together at the end of its list, 64 to an SRAM block, so one held queue with 4,096 records takes 64 blocks, 1.6% of the 258,048 record slots. In the extreme case of every queue in a long overflow at once, the records take at most 1,024 + (4,096 - 1,024) / 64 = 1,072 blocks.
+* 4,096 records count 268,431,360 drops. A queue held at 27.8 M/s reaches the limit after 9.7 s, and one at the full 55.6 M/s after 4.8 s.
+* When the credit returns, 4,096 records need 4,096 pops, 61 us at the link rate.
+* The count needs 13 bits and its room flag is registered, so the push decision gains one input.
+
+Past the limit the count of each open overflow goes on in its 20 bits as it does with no slot, and stops after about 983,040 more drops (17.7 ms at 55.6 M/s). The records already written stay exact.
 
 A drop whose count is due makes no rollover in these cases, and is counted like any other drop.
 
-* No record slot can be had.
+* No record slot can be had. The tail block is full or the list has drained, and no SRAM block is free, whatever the pool holds.
+* The store holds ROLL_LIMIT rollover records.
 * A marker of 65,535 of the overflow has already left at drain (the head bit split). What remains could then be less than the 65,535 that a record counts.
 * The push lane's read of the drop record gave way to a write of another queue's record in the same cycle, or a decision of the same queue that wrote the drop record is still in the push history. A write comes from a first drop or a rollover, at least 65,535 drops before the next rollover is due, so this only delays a rollover by up to three drops.
 
 The rollover is tried again at the next drop. After a rollover that had to wait, more than 65,535 drops had been counted, so the drop that names the remainder is not its first. The counts stay exact, and only the sequence field of the later F6 of that overflow names a drop inside what it counts.
 
-The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no free record slot for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. The drops past 2^20 - 1 are then in no F6.
+The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. The drops past 2^20 - 1 are then in no F6.
 
 A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
 
@@ -670,13 +683,17 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
    * - overflow with drop marker weight
      - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
    * - overflow split into markers of 65,535
-     - the store full of another queue's events, so no rollover record can be written. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 70,000 drops on a third queue, one marker of 65,535, blocks freed and 2,000 more drops with no rollover record. Then 131,100 drops on a fourth queue behind a full block of events, blocks freed and 100 more drops in 40% of the cycles. The first makes a rollover record named by the overflow's first drop, and since the count is still due, a later drop makes a second one named by the first rollover's drop. The last marker names the second rollover's drop
+     - the store full of another queue's events, so no rollover record can be written. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 70,000 drops on a third queue, one marker of 65,535, an SRAM block freed and 2,000 more drops with no rollover record. Then 131,100 drops on a fourth queue behind a full pool block of events, an SRAM block freed and 100 more drops in 40% of the cycles. The first makes a rollover record named by the overflow's first drop, and since the count is still due, a later drop makes a second one named by the first rollover's drop. The last marker names the second rollover's drop
    * - rollover_1100000
      - 10 stored events and then 1,099,990 pushes with push_drop in one overflow, popped afterwards. The answers must be the stored events in order, 16 rollover records of 65,535 with weight 0 and one last marker of 51,430 with weight 1, each marker naming the drop it counts from, adding up to every push. cnt_drop pulses for every drop and drop_return for every drop but the first, and 20 later pushes are stored and answered
    * - rollover records
      - 40 events in the SRAM and 2 x 65,535 + 500 drops, two rollover records behind the events, each naming the first drop it counts, then the remainder. The drops around the first rollover come some 20 cycles apart, so the drop that finds 65,535 reads its due flag from the RAM. Then 40 events in the pool with pops running while the next rollover is written, at least one rollover decided beside a pop of its queue. Then a first drop of another queue whose drop record write meets the read of the drop that finds 65,535, so the rollover waits for the next drop, which names the remainder
    * - rollover into a drained list
      - 10 events popped while the overflow begins, so the list has drained when the 65,536th drop writes its rollover record into a new activation, once with no pop near and once with a pop of the queue in pop_4 beside it, then the remainder of 101
+   * - rollover_pool_tail
+     - 65,636 drops behind 10 events in a pool block, the record in the block's free slot with no SRAM word written, then behind a full pool block of 16, the record in a new SRAM block (two words written). No pool block is taken in either overflow, and in every test a rollover that takes a pool block fails
+   * - rollover_limit
+     - 10 x 65,535 + 10 drops on one queue and 7 x 65,535 + 10 on another, not popped, give exactly 16 records (the testbench's ROLL_LIMIT) and roll_count 16. The second queue's remainder of 65,545 leaves at drain as a marker of 65,535 and one of 10, every drop is counted, roll_count is 0 after the drain, and a third queue then writes a record again. In every test more than ROLL_LIMIT records held fails
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

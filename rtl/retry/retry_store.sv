@@ -5,7 +5,8 @@ module retry_store
 #(
   parameter int SRAM_BLOCKS  = 4032,  // blocks of 64 events, at most 4032
   parameter int READ_LATENCY = 5,     // sram_clk edges from the address register to the capture register
-  parameter bit IO_CELLS     = 1'b1   // 0 keeps the pin registers in the fabric, for out-of-context runs
+  parameter bit IO_CELLS     = 1'b1,  // 0 keeps the pin registers in the fabric, for out-of-context runs
+  parameter int ROLL_LIMIT   = 4096   // rollover records held in the store at most
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -708,6 +709,7 @@ module retry_store
   logic       push_roll_known;   // the drop record read holds, and no newer write of the queue is in the history
   logic       push_roll_older;   // push_roll_known, and the count of the older view is due
   logic       push_roll_ready;
+  logic       roll_room;         // fewer than ROLL_LIMIT rollover records held, registered
   logic [1:0] push_rr;
   logic [1:0] push_grant;
   logic       push_any, push_accept;
@@ -808,6 +810,7 @@ module retry_store
   assign push_roll_ready = push_t_pick[0] ? push_hist[0].tail.due && push_roll_known : push_roll_older;
 
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
+  logic        push_pool_new;    // a new block would come from the pool
   logic        push_roll_ok, push_roll;
   logic [11:0] push_new_blk, push_target_blk;
   logic [5:0]  push_target_off;
@@ -823,7 +826,12 @@ module retry_store
     push_full    = !push_empty && push_t_flags.full;
     push_need    = push_empty || push_full;
     push_have    = pool_avail || stash_any;
-    push_new_blk = pool_avail ? pool_id : stash_first;
+
+    // A rollover record never takes a pool block, so a held queue cannot
+    // fill the pool that the hot queues drain from. It may still fill the
+    // free slots of a pool tail, because a list crosses only full blocks.
+    push_pool_new = pool_avail && !push_ovf;
+    push_new_blk  = push_pool_new ? pool_id : stash_first;
 
     // A store inside an overflow is a rollover record, which takes 65,535
     // drops off the count and leaves the present drop counted.
@@ -853,8 +861,9 @@ module retry_store
 
     // A drop of an overflow whose count has reached 65,535 writes a rollover
     // record where a push would store, unless markers of 65,535 have already
-    // begun to leave or its drop record read gave way.
-    push_roll_ok    = push_roll_ready && !push_hb.split;
+    // begun to leave, its drop record read gave way or the store holds
+    // ROLL_LIMIT of them.
+    push_roll_ok    = push_roll_ready && !push_hb.split && roll_room && (!push_need || stash_any);
     push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
     push_store      = push_2.valid && (push_ovf ? push_roll_ok : !push_2.drop) && (!push_need || push_have);
     push_roll       = push_store && push_ovf;
@@ -864,8 +873,8 @@ module retry_store
                                : push_2.ev;
     push_target_blk = push_need ? push_new_blk : push_t.blk;
     push_target_off = tail_if_store.last;
-    pool_take       = push_store && push_need && pool_avail;
-    stash_take      = push_store && push_need && !pool_avail;
+    pool_take       = push_store && push_need && push_pool_new;
+    stash_take      = push_store && push_need && !push_pool_new;
 
     push_now = '0;
     link_now = '0;
@@ -892,7 +901,7 @@ module retry_store
   logic [17:0] wf_stage_addr;
   event_t      wf_stage_ev;
   logic [7:0]  wf_stage_ecc;
-  assign push_target_pool = push_need ? pool_avail : is_pool(push_t.blk);
+  assign push_target_pool = push_need ? push_pool_new : is_pool(push_t.blk);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1736,8 +1745,9 @@ module retry_store
   logic       head_ready;
   event_t     head_ev;
   logic [15:0] head_w;
-  logic       head_lost, head_corrected, head_bad;
+  logic       head_lost, head_corrected, head_bad, head_roll;
   always_comb begin
+    head_roll      = 1'b0;
     head_ready     = 1'b0;
     head_ev        = slow_head.ev;
     head_w         = slow_head.weight;
@@ -1758,7 +1768,10 @@ module retry_store
             if (head_bad) head_ev = '{queue: slow_queue[slow_rd], flow: '0, seq: '0, code: CODE_ECC_ERROR,
                                       data: {4'd0, slow_head.blk}};
             // The scheduler never pushes an F6, so one read back is a rollover record.
-            else if (head_ev.code == CODE_RETRY_DROP) head_w = 16'd0;
+            else if (head_ev.code == CODE_RETRY_DROP) begin
+              head_w    = 16'd0;
+              head_roll = 1'b1;
+            end
           end
         end
         K_LOST1: begin
@@ -1775,6 +1788,34 @@ module retry_store
   end
 
   assign slow_pop = head_ready && !(fast_fire && pop_6.port == head_ctrl.port);
+
+  // ROLLOVER RECORDS HELD
+  // A pool record is counted out at pop_6, where every pool pop is answered
+  // or queued. The sweep restarts the count, since it frees every SRAM
+  // block, so records kept in pool blocks across an SRAM reset are not
+  // counted. A record read back uncorrectable stays counted until then.
+  localparam int ROLL_BITS = $clog2(ROLL_LIMIT + 1);
+  logic [ROLL_BITS-1:0] roll_count, roll_less;
+  logic                 roll_gone_pool, roll_gone_sram;
+  always_comb begin
+    roll_less = roll_count;
+    if (roll_gone_pool && roll_less != 0) roll_less = roll_less - 1'b1;
+    if (roll_gone_sram && roll_less != 0) roll_less = roll_less - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == S_SWEEP) begin
+      roll_count     <= '0;
+      roll_room      <= 1'b1;
+      roll_gone_pool <= 1'b0;
+      roll_gone_sram <= 1'b0;
+    end else begin
+      roll_gone_pool <= pop_6.valid && pop_6.kind == K_POOL && pool_roll;
+      roll_gone_sram <= slow_pop && head_roll;
+      roll_count     <= roll_less + ROLL_BITS'(push_roll);
+      roll_room      <= push_roll ? roll_less < ROLL_BITS'(ROLL_LIMIT - 1) : roll_less < ROLL_BITS'(ROLL_LIMIT);
+    end
+  end
 
   logic sram_in, sram_out;         // an SRAM read enters or leaves the response queue
   assign sram_in  = slow_push && ctrl_in.kind == K_SRAM;

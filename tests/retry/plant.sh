@@ -104,5 +104,14 @@ plant rollover_beside_activation retry_store.sv "pop_sel[V_ACTIVATE] = pop_same_
 plant rollover_beside_append retry_store.sv "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_empty;" \
   "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_ovf && !push_empty;"
 
+# a rollover record takes a pool block, so a held queue can fill the pool
+plant rollover_takes_pool retry_store.sv "push_pool_new = pool_avail && !push_ovf;" "push_pool_new = pool_avail;"
+
+# rollover records written past ROLL_LIMIT
+plant rollover_past_limit retry_store.sv "!push_hb.split && roll_room &&" "!push_hb.split &&"
+
+# an SRAM rollover record that leaves is not counted out, so the limit closes for good
+plant rollover_count_kept retry_store.sv "roll_gone_sram <= slow_pop && head_roll;" "roll_gone_sram <= 1'b0;"
+
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -4,6 +4,7 @@ module tb_retry;
   import router_pkg::*;
 
   localparam int SRAM_BLOCKS = 32;
+  localparam int ROLL_LIMIT  = 16;   // rollover_1100000 holds 16 records at once
 
   // CLOCKS
   // sram_rd_clk lags sram_clk by 210 degrees, as the PLL makes it.
@@ -46,7 +47,7 @@ module tb_retry;
   logic [7:0]  ecc_queue_count;
   logic        ecc_queue_clear = 0;
 
-  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
+  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS), .ROLL_LIMIT(ROLL_LIMIT)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
                  .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
@@ -72,6 +73,7 @@ module tb_retry;
   int n_drops, n_drop_returns;
   int n_rollovers, n_late_names;  // rollover records written, markers naming a later drop than their first
   int roll_beside_pop, roll_activations, roll_waited;
+  int roll_held;                 // rollover records written and not yet answered
   int seq_next [1024];
   int trace_q = -1;
   int rollover_queue = -1;       // queue whose answers go to check_rollover_output
@@ -90,7 +92,7 @@ module tb_retry;
       drop_seqs[q].delete();
     end
     n_drops = 0; n_drop_returns = 0; n_rollovers = 0; n_late_names = 0; roll_beside_pop = 0; roll_activations = 0;
-    roll_waited = 0;
+    roll_waited = 0; roll_held = 0;
     n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
     drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
@@ -172,6 +174,7 @@ module tb_retry;
           fail($sformatf("queue %0d rollover record of %0d with weight %0d", q, e.data, w), "marker_weight");
         if (n != 0 && name != drop_seqs[q][0]) n_late_names++;
         if (roll) begin
+          roll_held--;
           void'(roll_names[q].pop_front());
           ov_rolls[q][0]--;
         end else if (w == 1) begin
@@ -378,6 +381,11 @@ module tb_retry;
   always @(posedge clk) begin
     if (!rst && dut.push_roll) begin
       n_rollovers++;
+      roll_held++;
+      if (dut.pool_take)
+        fail($sformatf("queue %0d rollover record took a pool block", dut.push_2.ev.queue), "roll_pool");
+      if (roll_held > ROLL_LIMIT)
+        fail($sformatf("%0d rollover records held, limit %0d", roll_held, ROLL_LIMIT), "roll_limit");
       if (dut.pop_4.valid && dut.pop_4.queue == dut.push_2.ev.queue) roll_beside_pop++;
       if (dut.push_empty) roll_activations++;
     end
@@ -763,14 +771,14 @@ module tb_retry;
       drop_mode = 0;
       drain(20000);
     end
-    // Blocks come free after a marker of 65,535 has left. The count less the markers returned may
+    // An SRAM block comes free after a marker of 65,535 has left. The count less the markers returned may
     // then be below 65,535, so the drops that follow must not roll over.
     begin
       int m0, w0, r0;
       fill_store(STORE_EVENTS);
       p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers;
       drop_pushes(52, 70000);
-      free_blocks(64);
+      free_blocks(1024 + 64);
       pop_once = 52;
       wait_cycles(100);
       if (n_drop_markers - m0 != 1) fail($sformatf("%0d markers after one pop", n_drop_markers - m0));
@@ -787,7 +795,8 @@ module tb_retry;
       drain(20000);
     end
     // Rollovers that waited for a slot take 65,535 each off a count above 2 x 65,535, on the first
-    // two drops after blocks come free, and each drop that made one names what follows it.
+    // two drops after an SRAM block comes free, and each drop that made one names what follows it.
+    // Freed pool blocks would not do, since a rollover record never takes one.
     begin
       int m0, w0, r0, l0;
       push_backlog(53, 16);
@@ -795,7 +804,7 @@ module tb_retry;
       p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers; l0 = n_late_names;
       drop_pushes(53, 131100);
       if (n_rollovers != r0) fail("rollover record written with no slot");
-      free_blocks(64);
+      free_blocks(1024 - 16 + 64);
       drop_pushes(53, 100, 40);
       pop_queues = '{53};
       wait_cycles(400);
@@ -845,6 +854,7 @@ module tb_retry;
       if (rollover_first_seq < 0) rollover_first_seq = int'(e.seq);
       if (w == 0) begin
         rollover_records++;
+        roll_held--;
         if (e.data != 16'hFFFF) fail($sformatf("queue %0d rollover record of %0d with weight 0", q, e.data), "records");
         if (rollover_last != 0) fail($sformatf("queue %0d rollover record after the last marker", q), "records");
       end else if (w == 1) begin
@@ -1047,6 +1057,66 @@ module tb_retry;
     if (n_drop_markers != 4 || n_full_markers != 2 || drop_weight != 2 * (65536 + 100) || n_late_names != 0)
       fail($sformatf("%0d drops in %0d markers, %0d named late", drop_weight, n_drop_markers, n_late_names));
     finish_test("rollover into a drained list");
+  endtask
+
+  // A rollover record fills a free slot of the queue's pool tail, and a full pool tail makes it
+  // take a new SRAM block, never a pool block.
+  task automatic test_rollover_pool_tail();
+    localparam int P = 47;
+    int r0, w0, fresh0;
+    core_reset();
+    for (int round = 0; round < 2; round++) begin
+      push_backlog(P, round == 0 ? 10 : 16);
+      r0 = n_rollovers; w0 = write_words; fresh0 = int'(dut.pool_fresh);
+      drop_pushes(P, 65536 + 100);
+      wait_sram_idle();
+      $display("  tail of %0d pool events: %0d rollover records, %0d SRAM words written, %0d pool blocks taken",
+               round == 0 ? 10 : 16, n_rollovers - r0, write_words - w0, int'(dut.pool_fresh) - fresh0);
+      if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records, expected 1", n_rollovers - r0));
+      if (write_words - w0 != (round == 0 ? 0 : 2))
+        fail($sformatf("%0d SRAM words written for one rollover record", write_words - w0), "roll_pool");
+      if (int'(dut.pool_fresh) != fresh0)
+        fail($sformatf("%0d pool blocks taken during the overflow", int'(dut.pool_fresh) - fresh0), "roll_pool");
+      drop_mode = 0;
+      drain(4000);
+    end
+    finish_test("rollover_pool_tail");
+  endtask
+
+  // The store holds at most ROLL_LIMIT rollover records over all queues. Queue C writes ten,
+  // queue D six and then finds the limit, so its count goes on and splits at drain. Once the
+  // records have left, another queue rolls over again.
+  task automatic test_rollover_limit();
+    localparam int C = 48, D = 49, E = 50;
+    int r0, p0, w0;
+    core_reset();
+    r0 = n_rollovers; p0 = pushes; w0 = drop_weight;
+    drop_pushes(C, 10 * 65535 + 10);
+    drop_pushes(D, 7 * 65535 + 10);
+    wait_cycles(20);
+    $display("  limit %0d: %0d rollover records, %0d held by the store", ROLL_LIMIT, n_rollovers - r0,
+             int'(dut.roll_count));
+    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
+      fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
+                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
+    drop_mode = 0;
+    drain(4000);
+    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight - w0, n_drop_markers,
+             n_full_markers);
+    if (drop_weight - w0 != pushes - p0)
+      fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
+    if (n_drop_markers != ROLL_LIMIT + 3 || n_full_markers != ROLL_LIMIT + 1)
+      fail($sformatf("%0d markers, %0d of 65,535, expected %0d and %0d", n_drop_markers, n_full_markers,
+                     ROLL_LIMIT + 3, ROLL_LIMIT + 1));
+    if (dut.roll_count != 0) fail($sformatf("store counts %0d rollover records after the drain", dut.roll_count),
+                                  "roll_limit");
+    r0 = n_rollovers;
+    drop_pushes(E, 65536 + 10);
+    if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records after the drain, expected 1", n_rollovers - r0),
+                                    "roll_limit");
+    drop_mode = 0;
+    drain(4000);
+    finish_test("rollover_limit");
   endtask
 
   task automatic test_ecc();
@@ -1733,7 +1803,7 @@ module tb_retry;
   endtask
 
   initial begin
-    #40ms;
+    #70ms;
     $display("watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -1758,6 +1828,8 @@ module tb_retry;
     test_rollover_1100000();
     test_rollover();
     test_rollover_drained();
+    test_rollover_pool_tail();
+    test_rollover_limit();
     test_ecc();
     test_sram_reset();
     test_core_reset();
