@@ -177,6 +177,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - A rollover record never takes a pool block. It goes into a free slot of the tail block, or the first slot of a new SRAM block. The store holds at most ROLL_LIMIT = 4,096 records over all queues, 64 SRAM blocks for one queue, with one counter. Past the limit, or with no SRAM slot, the count goes on in its 20 bits (Retry store, Overflow, and Router events in the interface).
      - retry unit rollover_pool_tail and rollover_limit, and the checks of every retry unit test on pool blocks and the held count
+   * - R41
+     - ECC_INJECT is armed for Q during an overflow, and the next SRAM record of Q is a rollover record. It comes back as CODE_ECC_ERROR with weight 1, which retires a backlog entry that the scheduler never had (T19 on demand), and its 65,535 drops are in no F6.
+     - minor
+     - The injection passes over a rollover record and stays armed for the queue's next stored event in the SRAM.
+     - retry unit inject_skips_rollover
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

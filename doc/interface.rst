@@ -250,7 +250,7 @@ Retry store ECC errors
 
 An SRAM record of the retry store with one wrong bit is corrected, and the event leaves as it was pushed. A record with two wrong bits leaves as F7 in the place of its event, with the queue of the list and the number of the SRAM block that held it. Every other event of the queue is delivered in its order. The register bus counts corrected and uncorrectable records in its counters and each queue's uncorrectable records in ECC_QUEUE_ERRORS, 8 bits, saturating at 255 and cleared by a write or a core reset.
 
-A flip armed in ECC_INJECT goes to the first SRAM record written for its queue after the arm, so the F7 or the correction that follows belongs to an event of that queue that spilled to the SRAM. An event that stays in the on-chip pool is never flipped, and the flip stays armed. The consumer sees an injected double flip exactly as a fault of the part.
+A flip armed in ECC_INJECT goes to the first SRAM record of an event written for its queue after the arm, so the F7 or the correction that follows belongs to an event of that queue that spilled to the SRAM. An event that stays in the on-chip pool, or an F6 that the router stores during an overflow, is never flipped, and the flip stays armed. The consumer sees an injected double flip exactly as a fault of the part.
 
 Replay priority
 ---------------

@@ -356,7 +356,7 @@ The rollover is tried again at the next drop. After a rollover that had to wait,
 
 The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. The drops past 2^20 - 1 are then in no F6.
 
-A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
+A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records, so it cannot cause the second. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
 
 SRAM sequencer
 --------------
@@ -434,7 +434,7 @@ A test stops when test_allowed falls, when the router leaves the empty state. Th
 ECC injection
 -------------
 
-inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
+inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. A rollover record (Overflow) is never flipped either, and the injection stays armed for the queue's next stored event in the SRAM. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
 
 The read path treats the flipped record as any other. One flipped bit is corrected and pulses cnt_ecc_corrected. Two give the CODE_ECC_ERROR answer in place of the event and pulse cnt_ecc_uncorrected. A flip in word 0 never touches the block and offset of the write command, so the record lands where it belongs and every other event of the queue is delivered.
 
@@ -702,6 +702,8 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - ports closed, clean restart
    * - sustained SRAM bandwidth
      - table above, at least 18.5 M events/s each way and 74 M words/s
+   * - inject_skips_rollover
+     - a double flip armed for a queue whose 10 events lie in the SRAM, then 65,636 drops. The rollover record goes to the SRAM unflipped, the injection stays armed and the drain gives no error answer. The queue's next event in the SRAM then comes back as CODE_ECC_ERROR and its count is 1
 
 Verification of release 3.0
 ---------------------------

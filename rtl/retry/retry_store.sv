@@ -920,9 +920,11 @@ module retry_store
 
   // ECC INJECTION
   // The flip is applied to word 0 of the staged record, after its check bits.
+  // A rollover record is passed over, because an error answer for it would
+  // retire a backlog entry that the scheduler never had.
   logic        inject_hit, inject_fire, inject_stage;
   logic [35:0] inject_mask;
-  assign inject_fire = inject_armed && inject_hit && push_store && !push_target_pool;
+  assign inject_fire = inject_armed && inject_hit && push_store && !push_target_pool && !push_ovf;
 
   always_ff @(posedge clk) begin
     inject_hit  <= push_1.ev.queue == inject_queue;

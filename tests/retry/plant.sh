@@ -113,5 +113,8 @@ plant rollover_past_limit retry_store.sv "!push_hb.split && roll_room &&" "!push
 # an SRAM rollover record that leaves is not counted out, so the limit closes for good
 plant rollover_count_kept retry_store.sv "roll_gone_sram <= slow_pop && head_roll;" "roll_gone_sram <= 1'b0;"
 
+# the ECC injection flips a rollover record
+plant inject_rollover retry_store.sv "push_store && !push_target_pool && !push_ovf;" "push_store && !push_target_pool;"
+
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -1802,6 +1802,39 @@ module tb_retry;
     finish_test("ecc_count_saturates");
   endtask
 
+  // An injection armed for a queue in an overflow passes over its rollover record in the SRAM
+  // and stays armed for the queue's next stored event there.
+  task automatic test_inject_skips_rollover();
+    localparam int R = 46;
+    int r0, uncorrected, count;
+    core_reset();
+    sram.clear_faults();
+    fill_pool();
+    push_backlog(R, 10);
+    inject(R, 3, 9, 1);
+    r0 = n_rollovers;
+    uncorrected = n_uncorrected;
+    drop_pushes(R, 65536 + 100);
+    wait_sram_idle();
+    if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records, expected 1", n_rollovers - r0));
+    if (bus_words == 0 || dut.pool_avail) fail("the pool was not full");
+    if (!inject_armed) fail("injection spent on a rollover record", "inject_roll");
+    drop_mode = 0;
+    drain(4000);
+    if (n_uncorrected != uncorrected || n_ecc_errors != 0)
+      fail($sformatf("%0d uncorrectable records and %0d ECC error events from the overflow",
+                     n_uncorrected - uncorrected, n_ecc_errors), "inject_roll");
+    fill_pool();
+    spill(R, 70);
+    if (inject_armed) fail("still armed after the queue wrote an event to the SRAM");
+    drain(40000);
+    read_queue_count(R, count);
+    if (n_uncorrected != uncorrected + 1 || n_ecc_errors != 1 || count != 1)
+      fail($sformatf("next stored event: %0d uncorrectable, %0d ECC error events, count %0d",
+                     n_uncorrected - uncorrected, n_ecc_errors, count), "inject_roll");
+    finish_test("inject_skips_rollover");
+  endtask
+
   initial begin
     #70ms;
     $display("watchdog expired");
@@ -1843,6 +1876,7 @@ module tb_retry;
     test_march_refused_and_stopped();
     test_ecc_injection();
     test_ecc_saturation();
+    test_inject_skips_rollover();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
