@@ -182,6 +182,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The injection passes over a rollover record and stays armed for the queue's next stored event in the SRAM.
      - retry unit inject_skips_rollover
+   * - R42
+     - Router events said that an F6 of 65,535 at drain follows only a full store. A first drop or rollover of another queue that writes the drop record in the cycle of Q's due drop delays Q's rollover by up to three drops. If Q's list drains in that window, its count of 65,536 to 65,538 leaves a marker of 65,535 at drain, no rollover follows in that overflow, and the count can stop later with the store never full.
+     - minor
+     - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes. The drain pop is not held back while a rollover is due.
+     - retry unit rollover records (the delayed rollover), no test of a drain inside the delay
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
