@@ -175,7 +175,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R40
      - The DPU holds queue Q while it takes 27.8 M/s at its backlog limit, and the store writes a rollover record every 65,535 drops, about 424 a second. New blocks come from the pool first, so after about 2.4 s the 64 pool blocks hold Q's records. Hot queue H (27.8 M/s) then spills to the SRAM at its next full report, which replays at most 23.3 M/s, so H never drains and keeps at most 84% of its rate. After about 10 minutes the SRAM holds 258,048 of Q's records and every other queue's push is dropped.
      - major
-     - A rollover record never takes a pool block. It goes into a free slot of the tail block, or the first slot of a new SRAM block. The store holds at most ROLL_LIMIT = 4,096 records over all queues, 64 SRAM blocks for one queue, with one counter. Past the limit, or with no SRAM slot, the count goes on in its 20 bits (Retry store, Overflow, and Router events in the interface).
+     - A rollover record never takes a pool block. It goes into a free slot of the tail block, or the first slot of a new SRAM block. One that needs a block waits while a pop of its queue decides beside it and a pool block is free, so the pop lane keeps its block choice free of the overflow test. The store holds at most ROLL_LIMIT = 4,096 records over all queues, 64 SRAM blocks for one queue, with one counter. Past the limit, or with no SRAM slot, the count goes on in its 20 bits (Retry store, Overflow, and Router events in the interface).
      - retry unit rollover_pool_tail and rollover_limit, and the checks of every retry unit test on pool blocks and the held count
    * - R41
      - ECC_INJECT is armed for Q during an overflow, and the next SRAM record of Q is a rollover record. It comes back as CODE_ECC_ERROR with weight 1, which retires a backlog entry that the scheduler never had (T19 on demand), and its 65,535 drops are in no F6.
@@ -185,7 +185,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R42
      - Router events said that an F6 of 65,535 at drain follows only a full store. A first drop or rollover of another queue that writes the drop record in the cycle of Q's due drop delays Q's rollover by up to three drops. If Q's list drains in that window, its count of 65,536 to 65,538 leaves a marker of 65,535 at drain, no rollover follows in that overflow, and the count can stop later with the store never full.
      - minor
-     - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes. The drain pop is not held back while a rollover is due.
+     - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes, and the wait of a rollover beside a pop of its queue that R40 adds. The drain pop is not held back while a rollover is due.
      - retry unit rollover records (the delayed rollover), no test of a drain inside the delay
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.

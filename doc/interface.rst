@@ -205,7 +205,7 @@ While an overflow goes on, the router stores an F6 of 65,535 in the queue's retr
 The rule fails only in three cases (Retry store, Overflow).
 
 * One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the router cannot store an F6, because the SRAM has no free record slot or 4,096 stored F6 wait in the router. For example, a queue held without credit for 18.9 ms at the full 55.6 M/s while the SRAM is full, or one held for 4.8 s plus 17.7 ms at that rate with the SRAM free. The drops past that count are in no F6.
-* An F6 of 65,535 has left at the end of an overflow, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops. Such an F6 leaves when the queue's backlog drains while a stored F6 is due and not yet written. That follows a time without an SRAM slot, the limit of 4,096, or a first drop or stored F6 of another queue in the same cycle as the due drop, which delays the stored F6 by up to three drops even with the store empty.
+* An F6 of 65,535 has left at the end of an overflow, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops. Such an F6 leaves when the queue's backlog drains while a stored F6 is due and not yet written. That follows a time without an SRAM slot, the limit of 4,096, a first drop or stored F6 of another queue in the same cycle as the due drop, which delays the stored F6 by up to three drops, or a replay of the queue taken in the cycle of the due drop, which delays it to the next drop. The last two can happen with the store empty.
 * An SRAM reset loses an F6 that the router stored during an overflow, or its record cannot be corrected. Its 65,535 drops are then counted as one event by F8, or replaced by one F7, and until a core reset the later events of that queue that go to the retry store can be dropped without an F6.
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.

@@ -349,12 +349,13 @@ A drop whose count is due makes no rollover in these cases, and is counted like 
 
 * No record slot can be had. The tail block is full or the list has drained, and no SRAM block is free, whatever the pool holds.
 * The store holds ROLL_LIMIT rollover records.
+* The rollover needs a new block, a pop of its queue decides beside it (in pop_4) and a pool block is free. The pop lane works out its outcomes with the block that an ordinary push would take, the pool block, so that the overflow test stays out of the pop lane's path. The rollover waits for a drop without such a pop.
 * A marker of 65,535 of the overflow has already left at drain (the head bit split). What remains could then be less than the 65,535 that a record counts.
 * The push lane's read of the drop record gave way to a write of another queue's record in the same cycle, or a decision of the same queue that wrote the drop record is still in the push history. A write comes from a first drop or a rollover, at least 65,535 drops before the next rollover is due, so this only delays a rollover by up to three drops.
 
 The rollover is tried again at the next drop. After a rollover that had to wait, more than 65,535 drops had been counted, so the drop that names the remainder is not its first. The counts stay exact, and only the sequence field of the later F6 of that overflow names a drop inside what it counts.
 
-The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. A marker of 65,535 leaves at drain when the queue's list drains while a rollover is due and not yet written. That happens after any of the three cases above. The third needs no full store, because a first drop or rollover of another queue in the same cycle delays the rollover by up to three drops, and a list that drains in that window leaves the count at 65,536 to 65,538 and sends a marker of 65,535 with pop_weight 0. The drops past 2^20 - 1 are then in no F6.
+The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. A marker of 65,535 leaves at drain when the queue's list drains while a rollover is due and not yet written. That happens after any of the cases above. The last two need no full store. A first drop or rollover of another queue in the same cycle delays the rollover by up to three drops, and a pop beside the due drop delays it by one drop, or longer while such pops go on. A list that drains in that window leaves the count at 65,536 or more and sends a marker of 65,535 with pop_weight 0. The drops past 2^20 - 1 are then in no F6.
 
 A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records, so it cannot cause the second. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
 

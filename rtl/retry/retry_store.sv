@@ -811,8 +811,9 @@ module retry_store
 
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
   logic        push_pool_new;    // a new block would come from the pool
+  logic        roll_beside_pop;  // a pop of the queue decides beside the push, registered
   logic        push_roll_ok, push_roll;
-  logic [11:0] push_new_blk, push_target_blk;
+  logic [11:0] push_new_blk, push_store_blk, push_target_blk;
   logic [5:0]  push_target_off;
   tail_t       push_t_new, tail_if_store, tail_if_drop;
   drop_info_t  drop_if_drop;
@@ -830,20 +831,24 @@ module retry_store
     // A rollover record never takes a pool block, so a held queue cannot
     // fill the pool that the hot queues drain from. It may still fill the
     // free slots of a pool tail, because a list crosses only full blocks.
-    push_pool_new = pool_avail && !push_ovf;
-    push_new_blk  = push_pool_new ? pool_id : stash_first;
+    // The pop lane is offered the block of an ordinary push, which keeps the
+    // overflow test out of its path, so a rollover that needs a block waits
+    // while a pop of its queue decides beside it and a pool block is free.
+    push_pool_new  = pool_avail && !push_ovf;
+    push_new_blk   = pool_avail ? pool_id : stash_first;
+    push_store_blk = push_pool_new ? pool_id : stash_first;
 
     // A store inside an overflow is a rollover record, which takes 65,535
     // drops off the count and leaves the present drop counted.
     tail_if_store = push_t;
     if (push_ovf) tail_if_store.dcount = push_t.dcount - 20'd65534;
     if (push_need) begin
-      tail_if_store.blk = push_new_blk;
+      tail_if_store.blk = push_store_blk;
       tail_if_store.last = 6'd0;
       tail_if_store.full = 1'b0;
       if (push_empty) begin
         tail_if_store.act   = !push_t.act;
-        tail_if_store.start = push_new_blk;
+        tail_if_store.start = push_store_blk;
       end
     end else begin
       tail_if_store.last = push_t.last + 1'b1;
@@ -863,7 +868,8 @@ module retry_store
     // record where a push would store, unless markers of 65,535 have already
     // begun to leave, its drop record read gave way or the store holds
     // ROLL_LIMIT of them.
-    push_roll_ok    = push_roll_ready && !push_hb.split && roll_room && (!push_need || stash_any);
+    push_roll_ok    = push_roll_ready && !push_hb.split && roll_room
+                   && (!push_need || (stash_any && !(pool_avail && roll_beside_pop)));
     push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
     push_store      = push_2.valid && (push_ovf ? push_roll_ok : !push_2.drop) && (!push_need || push_have);
     push_roll       = push_store && push_ovf;
@@ -871,9 +877,11 @@ module retry_store
     push_record     = push_ovf ? '{queue: push_2.ev.queue, flow: push_d.flow, seq: push_d.seq, code: CODE_RETRY_DROP,
                                    data: 16'hFFFF}
                                : push_2.ev;
-    push_target_blk = push_need ? push_new_blk : push_t.blk;
+    push_target_blk = push_need ? push_store_blk : push_t.blk;
     push_target_off = tail_if_store.last;
-    pool_take       = push_store && push_need && push_pool_new;
+    // The pool take leaves the rollover terms out, since a rollover never
+    // takes a pool block, and so stays off the longest path.
+    pool_take       = push_2.valid && !push_ovf && !push_2.drop && push_need && pool_avail;
     stash_take      = push_store && push_need && !push_pool_new;
 
     push_now = '0;
@@ -887,7 +895,7 @@ module retry_store
       push_now.drop     = drop_if_drop;
     end
     if (push_store && push_need && !push_empty)
-      link_now = '{valid: 1'b1, blk: push_t.blk, next: push_new_blk};
+      link_now = '{valid: 1'b1, blk: push_t.blk, next: push_store_blk};
   end
   assign push_link_we = link_hist[0].valid;
 
@@ -1209,6 +1217,7 @@ module retry_store
     pop_f_older   <= count_flags(older_t.dcount);
     pop_d_older   <= older_d;
     pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
+    roll_beside_pop <= push_1.valid && pop_3.valid && push_1.ev.queue == pop_3.queue;
   end
 
   always_comb begin
@@ -1797,12 +1806,13 @@ module retry_store
   // block, so records kept in pool blocks across an SRAM reset are not
   // counted. A record read back uncorrectable stays counted until then.
   localparam int ROLL_BITS = $clog2(ROLL_LIMIT + 1);
-  logic [ROLL_BITS-1:0] roll_count, roll_less;
+  logic [ROLL_BITS-1:0] roll_count, roll_less, roll_more;
   logic                 roll_gone_pool, roll_gone_sram;
   always_comb begin
     roll_less = roll_count;
     if (roll_gone_pool && roll_less != 0) roll_less = roll_less - 1'b1;
     if (roll_gone_sram && roll_less != 0) roll_less = roll_less - 1'b1;
+    roll_more = roll_less + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -1814,7 +1824,7 @@ module retry_store
     end else begin
       roll_gone_pool <= pop_6.valid && pop_6.kind == K_POOL && pool_roll;
       roll_gone_sram <= slow_pop && head_roll;
-      roll_count     <= roll_less + ROLL_BITS'(push_roll);
+      roll_count     <= push_roll ? roll_more : roll_less;
       roll_room      <= push_roll ? roll_less < ROLL_BITS'(ROLL_LIMIT - 1) : roll_less < ROLL_BITS'(ROLL_LIMIT);
     end
   end

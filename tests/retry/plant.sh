@@ -105,7 +105,7 @@ plant rollover_beside_append retry_store.sv "pop_sel[V_APPEND]   = pop_same_next
   "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_ovf && !push_empty;"
 
 # a rollover record takes a pool block, so a held queue can fill the pool
-plant rollover_takes_pool retry_store.sv "push_pool_new = pool_avail && !push_ovf;" "push_pool_new = pool_avail;"
+plant rollover_takes_pool retry_store.sv "push_pool_new  = pool_avail && !push_ovf;" "push_pool_new  = pool_avail;"
 
 # rollover records written past ROLL_LIMIT
 plant rollover_past_limit retry_store.sv "!push_hb.split && roll_room &&" "!push_hb.split &&"

@@ -1022,12 +1022,14 @@ module tb_retry;
 
   // The list of a queue drains while its overflow stays open, so its rollover record starts a
   // new activation from a drained head. The first round has no pop near the rollover, and in the
-  // second a pop of the queue decides beside it.
+  // second a pop of the queue decides beside it. The pool is full in the second round, since a
+  // rollover that needs a block waits beside a pop of its queue while a pool block is free.
   task automatic test_rollover_drained();
     localparam int B = 70;
     int p0, beside;
     core_reset();
     for (int round = 0; round < 2; round++) begin
+      if (round == 1) fill_pool();
       push_backlog(B, 10);
       held_queue = B;
       held_pops = 10;
