@@ -107,11 +107,12 @@ plant rollover_beside_append retry_store.sv "pop_sel[V_APPEND]   = pop_same_next
 # a rollover record takes a pool block, so a held queue can fill the pool
 plant rollover_takes_pool retry_store.sv "push_pool_new  = pool_avail && !push_ovf;" "push_pool_new  = pool_avail;"
 
-# rollover records written past ROLL_LIMIT
-plant rollover_past_limit retry_store.sv "!push_hb.split && roll_room &&" "!push_hb.split &&"
+# the room test after a rollover is one short, so ROLL_LIMIT + 1 records can be held
+plant rollover_past_limit retry_store.sv "roll_less < ROLL_BITS'(ROLL_LIMIT - 1)" "roll_less < ROLL_BITS'(ROLL_LIMIT)"
 
 # an SRAM rollover record that leaves is not counted out, so the limit closes for good
-plant rollover_count_kept retry_store.sv "roll_gone_sram <= slow_pop && head_roll;" "roll_gone_sram <= 1'b0;"
+plant rollover_count_kept retry_store.sv "roll_gone_sram <= slow_pop && head_roll;" \
+  "roll_gone_sram <= slow_pop && head_roll && head_lost;"
 
 # the ECC injection flips a rollover record
 plant inject_rollover retry_store.sv "push_store && !push_target_pool && !push_ovf;" "push_store && !push_target_pool;"

@@ -156,6 +156,8 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
 - **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. The whole router was run to 70,000 arrivals (retry_drop_wide), not with the 1,100,000-number input of the fault report.
+- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
+- **The retry plant rollover_past_limit is missed.** It makes the rollover limit's room test one short in the cycle after a rollover, and no retry unit case makes two rollovers in consecutive cycles at the limit, so tests/retry/plant.sh fails on it.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). While more than four router events of pending flows wait in one slice, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback). Four slots, not eight, because with eight the whole design did not pack (83,888 of 83,640 logic cells). Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound, which then passes 1.5 us while an entry FIFO is more than half full (1,582 ns, doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
