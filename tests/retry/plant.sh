@@ -76,8 +76,8 @@ plant tail_new_list retry_store.sv "push_empty   = (push_hb.gen == push_t_flags.
 
 # ROLLOVER RECORDS
 # a rollover after a marker of 65,535 has left at drain, which counts drops twice
-plant rollover_after_split retry_store.sv "push_roll_ok    = push_roll_ready && !push_hb.split;" \
-  "push_roll_ok    = push_roll_ready;"
+plant rollover_after_split retry_store.sv "push_roll_ok    = push_roll_ready && !push_hb.split && roll_room" \
+  "push_roll_ok    = push_roll_ready && roll_room"
 
 # a rollover whose drop record read gave way, which names a scrambled drop
 plant rollover_read_gave_way retry_store.sv "    push_roll_older <= !push_d_missed &&" \
@@ -95,8 +95,8 @@ plant rollover_due_from_ram retry_store.sv "    else                  push_due_o
 plant rollover_pool_weight retry_store.sv \
   "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);" \
   "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_SRAM && pool_roll);"
-plant rollover_sram_weight retry_store.sv "else if (head_ev.code == CODE_RETRY_DROP) head_w = 16'd0;" \
-  "else if (1'b0) head_w = 16'd0;"
+plant rollover_sram_weight retry_store.sv "else if (head_ev.code == CODE_RETRY_DROP) begin" \
+  "else if (1'b0) begin"
 
 # a pop beside a rollover into a drained list, or into a list with events, takes no outcome
 plant rollover_beside_activation retry_store.sv "pop_sel[V_ACTIVATE] = pop_same_next && push_store && push_empty;" \
