@@ -47,7 +47,7 @@ The whole design packed (make pack), with the build commit constant at zero for 
 | tests/sched/run.sh | 64 passed, 0 failed | 64 passed, 0 failed |
 | top retry_drop_wide | 70,000 arrivals, 36 delivered, 69,964 drops in 2 F6, widest 65,535, 0 unaccounted | the same figures |
 | top ecc_inject, ecc_resets | pass | pass |
-| tests/retry/plant.sh | 15 of 15 caught (2ac7f53) | not run in full. The four new plants alone: rollover_takes_pool and inject_rollover caught, rollover_past_limit missed (24 passed, 2 failed), rollover_count_kept not finished when this was written |
+| tests/retry/plant.sh | 15 of 15 caught (2ac7f53) | not run in one pass. 13 of the 19 run in parts and 12 caught: the seven plants from op_ahead to tail_new_list, rollover_after_split, rollover_pool_weight, rollover_sram_weight, rollover_takes_pool, rollover_count_kept and inject_rollover. rollover_past_limit missed (24 passed, 2 failed). rollover_read_gave_way, rollover_count, rollover_due_from_ram and the two beside plants not run |
 
 ```
 limit 16: 16 rollover records, 16 held by the store
@@ -61,6 +61,7 @@ The bad-input run used the testbench of a1440d8, before the drained-list case to
 ## Not run or not met
 
 - The store misses its out-of-context clk target of 120 MHz on all four seeds (102.07 to 112.03 MHz), where it met it on two of four before. The router's core clock is 90 MHz. No place and route of the whole router was run.
+- rollover_after_split and rollover_sram_weight named lines that the limit rewrote and were first reported as not found. They now follow the lines and are caught.
 - The plant rollover_past_limit is missed. It makes the room test one short only in the cycle after a rollover, and no unit case makes two rollovers in consecutive cycles at the limit, so tests/retry/plant.sh fails on it. The first forms of it and of rollover_count_kept did not lint, because they left a signal unused.
 - A drain of a list inside the delay of a rollover (R42) and a rollover that waits beside a pop with a pool block free have no test of their own.
 - ROLL_LIMIT is 16 in the unit testbench. The limit of 4,096 is reached in no simulation, and no top-level test reaches a rollover limit.
