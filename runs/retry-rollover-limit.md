@@ -47,7 +47,7 @@ The whole design packed (make pack), with the build commit constant at zero for 
 | tests/sched/run.sh | 64 passed, 0 failed | 64 passed, 0 failed |
 | top retry_drop_wide | 70,000 arrivals, 36 delivered, 69,964 drops in 2 F6, widest 65,535, 0 unaccounted | the same figures |
 | top ecc_inject, ecc_resets | pass | pass |
-| tests/retry/plant.sh | 15 of 15 caught (2ac7f53) | not run in one pass. 13 of the 19 run in parts and 12 caught: the seven plants from op_ahead to tail_new_list, rollover_after_split, rollover_pool_weight, rollover_sram_weight, rollover_takes_pool, rollover_count_kept and inject_rollover. rollover_past_limit missed (24 passed, 2 failed). rollover_read_gave_way, rollover_count, rollover_due_from_ram and the two beside plants not run |
+| tests/retry/plant.sh | 15 of 15 caught (2ac7f53) | not run in one pass. 14 of the 19 run in parts and 13 caught: the seven plants from op_ahead to tail_new_list, rollover_after_split, rollover_pool_weight, rollover_sram_weight, rollover_takes_pool, rollover_count_kept and inject_rollover. rollover_past_limit missed (24 passed, 2 failed). rollover_read_gave_way, rollover_count, rollover_due_from_ram and the two beside plants not run |
 
 ```
 limit 16: 16 rollover records, 16 held by the store
