@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer and of the entry reserve added R33 to R36, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer, the entry reserve and the retry store's rollover records added R33 to R39, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,21 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - open. Proposed fix: at S4 an in-order arrival of a pending flow that finds the entry credits at the reserve is written to the store and queued as a run of one (tail count), holding a store entry that held_count and the pause lines already bound, and it uses the entry credit it holds only when the store or its index set has no room. Another way is a second-class outcome without room that becomes a no-op and returns the completion to the head of its input, so that other flows' arrivals pass. Not built. The budgets (Latency, S0) list the wait as unbounded.
      - not covered
+   * - R37
+     - The DPU holds queue Q while it takes 27.8 M/s at its backlog limit, and the store writes a rollover record every 65,535 drops, about 424 a second. New blocks come from the pool first, so after about 2.4 s the 64 pool blocks hold Q's records. Hot queue H (27.8 M/s) then spills to the SRAM at its next full report, which replays at most 23.3 M/s, so H never drains and keeps at most 84% of its rate. After about 10 minutes the SRAM holds 258,048 of Q's records and every other queue's push is dropped.
+     - major
+     - A rollover record never takes a pool block. It goes into a free slot of the tail block, or the first slot of a new SRAM block. One that needs a block waits while a pop of its queue decides beside it and a pool block is free, so the pop lane keeps its block choice free of the overflow test. The store holds at most ROLL_LIMIT = 4,096 records over all queues, 64 SRAM blocks for one queue, with one counter. Past the limit, or with no SRAM slot, the count goes on in its 20 bits (Retry store, Overflow, and Router events in the interface).
+     - retry unit rollover_pool_tail and rollover_limit, and the checks of every retry unit test on pool blocks and the held count
+   * - R38
+     - ECC_INJECT is armed for Q during an overflow, and the next SRAM record of Q is a rollover record. It comes back as CODE_ECC_ERROR with weight 1, which retires a backlog entry that the scheduler never had (T19 on demand), and its 65,535 drops are in no F6.
+     - minor
+     - The injection passes over a rollover record and stays armed for the queue's next stored event in the SRAM.
+     - retry unit inject_skips_rollover
+   * - R39
+     - Router events said that an F6 of 65,535 at drain follows only a full store. A first drop or rollover of another queue that writes the drop record in the cycle of Q's due drop delays Q's rollover by up to three drops. If Q's list drains in that window, its count of 65,536 to 65,538 leaves a marker of 65,535 at drain, no rollover follows in that overflow, and the count can stop later with the store never full.
+     - minor
+     - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes, and the wait of a rollover beside a pop of its queue that R37 adds. The drain pop is not held back while a rollover is due.
+     - retry unit rollover records (the delayed rollover), no test of a drain inside the delay
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

@@ -200,10 +200,12 @@ Each router event takes its flow's place in the flow's order. No later completio
 
 The F6 events of one overflow of a queue come in the order of the drops that they count. An F6 names the first dropped event that it counts, with two exceptions. The F6 that follow one of 65,535 at the end of an overflow repeat its number. After the router had no room to write an F6 while the overflow went on, the F6 that follow it name a dropped event inside what they count.
 
+While an overflow goes on, the router stores an F6 of 65,535 in the queue's retry backlog for every 65,535 drops. It holds at most 4,096 of them over all queues (ROLL_LIMIT of the retry store), which count 268,431,360 drops, 4.8 s of a queue held at the full 55.6 M/s. It stores them only in the external SRAM or in free slots of a queue's last pool block, never in a new pool block, so they take at most 1.6% of the SRAM for one held queue.
+
 The rule fails only in three cases (Retry store, Overflow).
 
-* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the retry store has no free record slot, for example a queue held without credit for 18.9 ms at the full 55.6 M/s while the store is full. The drops past that count are in no F6.
-* An F6 of 65,535 has left at the end of an overflow, which happens only after the store had no free slot, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops.
+* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the router cannot store an F6, because the SRAM has no free record slot or 4,096 stored F6 wait in the router. For example, a queue held without credit for 18.9 ms at the full 55.6 M/s while the SRAM is full, or one held for 4.8 s plus 17.7 ms at that rate with the SRAM free. The drops past that count are in no F6.
+* An F6 of 65,535 has left at the end of an overflow, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops. Such an F6 leaves when the queue's backlog drains while a stored F6 is due and not yet written. That follows a time without an SRAM slot, the limit of 4,096, a first drop or stored F6 of another queue in the same cycle as the due drop, which delays the stored F6 by up to three drops, or a replay of the queue taken in the cycle of the due drop, which delays it to the next drop. The last two can happen with the store empty.
 * An SRAM reset loses an F6 that the router stored during an overflow, or its record cannot be corrected. Its 65,535 drops are then counted as one event by F8, or replaced by one F7, and until a core reset the later events of that queue that go to the retry store can be dropped without an F6.
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
@@ -248,7 +250,7 @@ Retry store ECC errors
 
 An SRAM record of the retry store with one wrong bit is corrected, and the event leaves as it was pushed. A record with two wrong bits leaves as F7 in the place of its event, with the queue of the list and the number of the SRAM block that held it. Every other event of the queue is delivered in its order. The register bus counts corrected and uncorrectable records in its counters and each queue's uncorrectable records in ECC_QUEUE_ERRORS, 8 bits, saturating at 255 and cleared by a write or a core reset.
 
-A flip armed in ECC_INJECT goes to the first SRAM record written for its queue after the arm, so the F7 or the correction that follows belongs to an event of that queue that spilled to the SRAM. An event that stays in the on-chip pool is never flipped, and the flip stays armed. The consumer sees an injected double flip exactly as a fault of the part.
+A flip armed in ECC_INJECT goes to the first SRAM record of an event written for its queue after the arm, so the F7 or the correction that follows belongs to an event of that queue that spilled to the SRAM. An event that stays in the on-chip pool, or an F6 that the router stores during an overflow, is never flipped, and the flip stays armed. The consumer sees an injected double flip exactly as a fault of the part.
 
 Replay priority
 ---------------
