@@ -32,7 +32,7 @@ The test command is
 
     make ci
 
-It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 19 min 9 s alone on ff8021a, and 24 min 38 s on d9cd1de and 18 min 43 s on 160e46c, each beside a release run.
+It lints the RTL, runs the reference model's unit tests, the unit testbenches, the top-level testbench and its scenarios, synthesizes the whole design with `synth_ecp5`, checks the pin plan against the Trellis database, packs the netlist for the device and runs the planted-bug checks. It ends with a line `N passed, N failed`, and listed misses are counted apart. Each line of tests/known_misses.txt names a test, the one check of it that is waived and the figure up to which it is waived, so any other failed check of that test, or a worse figure, fails CI. A first step checks that count (flow/tally.py) against step logs in tests/cases. `.ci/run` installs what it needs and calls it. It runs the top-level tests on half the cores, at most eight at a time. On this machine it took 21 min 0 s on 67f1539 beside a release run, 19 min 9 s alone on ff8021a, and 24 min 38 s on d9cd1de beside a release run. The scheduler unit bench runs its tests in four shards side by side.
 
 Other targets, run outside CI:
 
@@ -71,15 +71,15 @@ Each figure below names the commit of the tree it was measured on and the record
 | 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test that checks it (Known issues lists the others). d9cd1de: sram_third 2,015 ns and sram_third_rotate 3,851 ns at full length, in_order_behind_event 683 ns, releases_ahead_of_arrivals 1,386 ns; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | d9cd1de, runs/release-3.2.md; d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
-| error event within 50 us of an engine link failure | met in simulation | walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test that checks it (Known issues lists the others). 67f1539: in_order_behind_event 844 ns with the router event of A's 0 ahead of A's 2, down_event_order 711 ns with every engine-down event ahead of its flow's later completions, releases_ahead_of_arrivals 757 ns, walk_arrivals_e2 and walk_arrivals_e4 1,296 and 1,303 ns, r28_own_flow_turn 718 ns, r30_close_behind_event 1,206 ns, r18_runs_in_bounds 1,167 ns, and sram_third 1,819 ns at CI length (listed). d9cd1de: sram_third 2,015 ns and sram_third_rotate 3,851 ns at full length, in_order_behind_event 683 ns, releases_ahead_of_arrivals 1,386 ns; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | 67f1539, CI in a clean clone; d9cd1de, runs/release-3.2.md; d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
+| error event within 50 us of an engine link failure | met in simulation | 67f1539: walk_restart 24.4, 25.8 and 27.3 us, links_together 24.4, 23.9 and 25.6 us, skip_backlog 18.1 us, the walk of r18_engine_fail_runs 16.3 us, down_event_order 19.6 us, walk_arrivals_e2 and walk_arrivals_e4 15.0 and 15.5 us, with sweeps waiting for a free event-buffer entry. Before: walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | 67f1539, CI in a clean clone; fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
 | timing met on every clock with real I/O | met on release 3.1, missed on the tree after it | d9cd1de at 99.8% of the logic cells: only seed 4 met every clock (core 90.94 MHz); core 86.96 MHz on seed 1 and 88.99 MHz on seed 2 (register bus read multiplexer), engine 4's lane clock 186.57 MHz on seed 3 (core 91.22 MHz); hold 0, 28 of 28 crossings bounded (QSPI reset pair 0.95 to 1.44 ns) and every global sink routed on all four (runs/release-3.2.md). Release 3.1 (160e46c): core 90.11, 90.31, 92.34 and 90.35 MHz on seeds 1 to 4, sample_clk 232.88 to 266.03 MHz, lane clocks 244.98 to 319.39 MHz, SRAM clock 193.20 to 201.45 MHz, transmit 122.00 to 145.56 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded with the QSPI reset pair at 1.15 to 1.64 ns, every global sink routed. The same RTL: b3121d7 met every clock on all four seeds (core 95.00, 95.11, 94.11 and 92.40 MHz, sample_clk 245.28 to 256.67 MHz, lane clocks 213.81 to 330.36 MHz, SRAM clock 166.09 to 194.55 MHz, transmit 120.74 to 147.04 MHz), hold 0, all 28 crossings bounded with the QSPI reset pair at 1.18 to 1.67 ns, every global sink routed. d73bb9e, whose netlist differs only in BUILD_COMMIT, met seeds 2 and 4 (core 95.68 and 91.27 MHz) and missed seed 1 (86.68 MHz, slice 1) and seed 3 (89.99 MHz, register bus read multiplexer), with every other clock, hold, crossing and global sink met. Release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. The tree after the release (29f9691) met every clock on four seeds, core 91.15, 96.14, 90.94 and 93.04 MHz, QSPI reset pair at most 1.64 ns (runs/closure-3.0.md). Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 2ef5c5b and 50aee02, runs/release-3.0.md; 29f9691, runs/closure-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md, 160e46c, b3121d7 and d73bb9e, runs/release-3.1.md; d9cd1de, runs/release-3.2.md |
 
 Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 930 passed, 0 failed, 3 known misses on 67f1539 in 21 min 0 s beside a release run; 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
@@ -155,14 +155,14 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. The whole router was run to 70,000 arrivals (retry_drop_wide), not with the 1,100,000-number input of the fault report.
+- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. The whole router was run to 70,000 arrivals (retry_drop_wide), not with 1,100,000 numbers.
 - **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
 - **The retry plant rollover_past_limit is missed.** It makes the rollover limit's room test one short in the cycle after a rollover, and no retry unit case makes two rollovers in consecutive cycles at the limit, so tests/retry/plant.sh fails on it.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
-- **A full event buffer puts in-order completions behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). An event takes any free slot of the buffer. While four buffered router events of one slice have not yet left, the next one goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (buffer_full shows the fallback, oldest_slot_waits that a slot waiting behind a long run keeps no other slot taken). Four slots, not eight, because with eight the whole design did not pack (83,888 of 83,640 logic cells). Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold), which keeps that bound at 1,462 ns against 1,582 ns before (doc/spec/budgets.rst, Latency). No top-level test drives either case, nor the review cases R28 to R30; the slice unit cases r29_event_order, own_flow_release_bound and close_after_router_event do. The top-level bench's reference checker still accepts a later item of a flow ahead of a router event of the flow, so the top-level tests do not check the restored order.
+- **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). No top-level test fills the buffer with arrivals' events. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.
+- **The entry FIFO's engine-down path is no longer driven by a unit case.** Since sweeps wait for a free event-buffer entry, an engine-down event reaches the entry FIFO only when arrivals' router events take the last entries while a sweep is between S0 and S5. No slice unit case drives that, so the count of engine-down entries and the age stamps of the entry FIFO are untested there, and the slice plant down_kept (the count never falls) is no longer caught: tests/slice/plant.sh catches 42 of 43 on da14d1d.
 - **A pending flow's own arrivals can fill the entry FIFO and stop the slice's arrivals (review R36, open).** While a flow has a run in the second class, each of its in-order arrivals takes an entry of its slice's entry FIFO, and arrivals may use the eight entries of the reserve. A flow at 10 M/s behind its own run of 200 fills the 32 entries in about 3.2 us, while at full in-order load the run needs about 9.5 us to leave. For about 6.3 us S0 then takes no arrival, and the in-order completions of other flows of that slice wait about 7 us pin to pin. The proposed fix queues such an arrival as a run of one in the store when the entries are at the reserve. It is not built and no test drives the case.
-- **down_event_order and r30_close_behind_event fail on the tree after release 3.1.** On 6a5a0b7 and later, down_event_order has 9 to 12 in-order completions classed second class with nothing of their flow in the router (worst 66,124 ns), and r30_close_behind_event finds that the late event left before the close. The planted fault plant_build_commit_build_identity is not caught either (runs/event-buffer.md). The cause has not been found.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there.

@@ -2,7 +2,7 @@
 
 ## Cause
 
-The retry store counted the drops of one overflow in the 20 bits of its tail record (dcount) and stopped at 2^20 - 1. In the fault report, one flow sending 1,100,000 numbers at 55.6 M/s to a queue with credit limit 16 and backlog limit 20, held for 19.8 ms and then released, left 51,389 numbers in no F6. The scheduler unit cases held_past_cap (3,965 unaccounted) and held_slow_markers (1,000) were listed misses for the same cause. The records fill their block RAMs and none of the device's 208 is free, so the count could not be made wider.
+The retry store counted the drops of one overflow in the 20 bits of its tail record (dcount) and stopped at 2^20 - 1. One flow sending 1,100,000 numbers at 55.6 M/s to a queue with credit limit 16 and backlog limit 20, held for 19.8 ms and then released, left 51,389 numbers in no F6. The scheduler unit cases held_past_cap (3,965 unaccounted) and held_slow_markers (1,000) were listed misses for the same cause. The records fill their block RAMs and none of the device's 208 is free, so the count could not be made wider.
 
 ## Fix
 
