@@ -60,7 +60,9 @@ Release 3.0 adds the bring-up and field service features (doc/spec/service.rst):
 
 Release 3.1 mends four faults found after release 3.0, each with a test that fails on the release 3.0 tree and passes now. The transmit clocks restart only when PLL A gains lock, so a transmit, core or board reset no longer cuts the event-link frame in flight (evl_reset_tx, evl_reset_core and evl_reset_board, whose DPU receiver fails the test on any frame that is neither whole nor all zeros). The register bus refuses a close while 14 close markers are inside the router, so the scheduler's marker FIFO always has room and a held marker no longer stops the other queues of its slice (markers_held_open_queue: the open queue's worst latency 709 ns during the hold, against 23.3 us before). The scheduler's backlog counters are 20 bits, so a held queue's drops are counted past 65,535 (retry_drop_wide: 70,000 arrivals, 36 delivered and 69,964 counted by two F6 events, against 4,449 lost before) up to a cap that is listed below. CI and the release waive a listed miss only for its one listed check and up to its listed figure (flow/tally.py, with 19 self-test logs in tests/cases). The whole design packs into 81,978 to 82,200 logic cells (98.0% to 98.3%), the figure moving with the BUILD_COMMIT constant.
 
-The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mends four further faults and three review cases, and its release run failed on timing, so it is not a release. Only a flow's second-class completions make it pending, so an in-order completion behind a second-class router event of its flow goes first class (in_order_behind_event: 683 ns against 4.7 us), and on that tree a later item of a flow could pass its router events. The slice's event buffer has since restored the order (slice specification, Event buffer). A release taken while an arrival of another flow waits yields until an arrival issues, and an arrival of the run's own flow lets at most four releases go first (releases_ahead_of_arrivals: 1,386 ns against 2,066 ns). Close markers always go second class. Every drop after an overflow's first gives its scheduler backlog entry back at once, so the scheduler no longer discards events at a cap, its 17-bit backlog returns to zero with the last drop marker at any credit rate, and the scheduler alone meets 120 MHz out of context on four of five seeds again (runs/sched-ooc.md runs 32 and 33). The release run passed every other item, but at 99.8% of the logic cells only seed 4 met every clock: the core clock missed on the committed seed 1 (86.96 MHz) and on seed 2 (88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3. Release 3.1 (160e46c) stays the signed-off release.
+The tree after release 3.1 (d9cd1de, runs/release-3.2.md) mended four further faults and three review cases, and its release run failed on timing, so it is not a release: only seed 4 met every clock at 99.8% of the logic cells. On that tree a later item of a flow could pass the flow's router events, an in-order arrival could wait at S0 while a walk filled the entry FIFO, and the retry store's count of one overflow stopped at 2^20 - 1 drops. Release 3.1 (160e46c) stays the signed-off release.
+
+The present tree (67f1539, runs/release-3.2b.md) mends those faults and the cases that a review of the mends found. A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind its flow's last item ahead of it, so no later item of the flow passes it, while a later in-order completion of the flow still goes first class (in_order_behind_event 844 ns, down_event_order 711 ns, against a router event passed by 4,913 ns and 4,140 ns on 95b87ff); the reference checker again rejects any pass. Sweeps and skips wait for a free buffer entry, so a walk's engine-down events never hold their flows pending. The last eight entry credits of each slice are kept for arrivals, and operations without an event take none (walk_arrivals_e2 and walk_arrivals_e4 1,296 and 1,303 ns, against 1,777 and 2,069 ns on 07bf8ad). A slice whose entry FIFO is more than half full sends its second class only up to outbound_limit less 8. The retry store writes a rollover record of 65,535 drops into a held queue's list, at most 4,096 in the store and never in a new pool block, so an overflow's count stops only in the cases that Known issues lists (scheduler unit held_1100000 and retry unit rollover_1100000, 51,389 and 51,415 numbers in no F6 before). The register bus read multiplexer ends in group registers a cycle ahead of the retire, the receivers register their capture cells before the bit slip (runs/read-select.md), and constant comparisons are synthesized in LUTs (runs/cmp-softlogic.md), so the design packs into 81,114 logic cells (97.0%). RELEASE_RESULT
 
 Every route before 6b1e045, release 1.0 included, left the core clock's global net unrouted, and their timing reports met 90 MHz only because nextpnr gives a global net zero delay (Known issues, runs/clock-globals.md). The releases' routes are the first whose every clock sink is checked to be reached.
 
@@ -126,7 +128,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The DPU's side of a router core reset rests on the board controller.** At the links a core reset looks like a transmit reset until its first slot, so doc/interface.rst (Router core reset) has the board controller tell the DPU of every core reset before it opens a flow. The bench gives that notice when the core reset ends, the earliest the rule allows, and does not model how it reaches the DPU or a later notice. Only link_test_resets has a slot arriving after a core reset has begun, and only through its timing. The SCRATCH test for a reset that the board controller did not start has no test, and link_test_resets does not check latency (64 in-order completions over 1.5 us, 4,702 ns the worst, around its resets).
 - **Service feature limits.** A full march over the part takes 70.8 ms (18 cycles an address with the bus turns). LINE_RAW gives each pause line at the level the router drives, not read back from its pad. The maintenance state counts the output path as empty when its observed points have been idle for 256 cycles in a row, not from an idle output of every FIFO, and the retry store's held count is formed at its ports. The leaving state's free-list rebuild was only run on an empty store.
 
-- **sram_third and sram_third_rotate miss 1.5 us at full length** (listed misses). Release 3.1 gives 2,042 ns (22 of 799,513 over) and 3,726 ns (642 of 797,816) (runs/release-3.1.md). sram_third at CI length stays listed at 1,554 ns, the figure it gave until release 3.0, although it gives 1,056 ns since the transmit clocks stopped restarting at every transmit reset. In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
+- **sram_third and sram_third_rotate miss 1.5 us at full length** (listed misses). Release 3.1 gives 2,042 ns (22 of 799,513 over) and 3,726 ns (642 of 797,816) (runs/release-3.1.md). sram_third at CI length is listed at 1,819 ns, its figure on 67f1539, where its slowest completions spend most of their time in the scheduler; it gave 1,554 ns until release 3.0, 1,056 ns after the transmit clocks stopped restarting at every transmit reset, and 1,385 ns on 338827b with the receivers' capture registers alone. In release 2.1 36 of 799,473 in-order completions of sram_third were over 1.5 us (worst 2,274 ns) and 668 of 797,669 of sram_third_rotate (worst 4,180 ns) (runs/release-2.1.md), against 1,990 and 4,020 ns on 15127f4 before the credit path gained a sample_clk cycle; at CI length 1 of 9,587 (1,554 ns, runs/sram-latency.md on 5606f79). The slow completions go to a rotating queue just after its hold ends, while its newer events still wait in its own backlog in the SRAM. Three attempts reshaped the scheduler's drain (runs/sram-latency.md): a drain ahead of the picker (1,291 and 1,466 ns, but it broke the replay order of priority_four_levels and the scheduler fell to 113.6 MHz out of context), and a drain that keeps strict priority and round robin (1,346 and 1,978 ns, with sram_third failing its pause growth check). Their limit is the arithmetic of the last row of the open-queue bounds: 280 ns is left for a drain, less than one SRAM replay loop. The fourth attempt, a read-ahead share of the spill pool, takes that loop off the path. Its tail blocks and on-chip rule gave 1,698 and 3,076 ns at full length (bef5d23), and with its read-ahead windows (d65d098) sram_third passed at CI length (1,409 ns) but the full-length runs broke a queue's order and credit limit and the retry store fell to 87.26 MHz out of context. None of it is in the tree, and its unit cases tail_on_chip_long_backlog and held_queue_out_of_share are listed misses. The third and the backlog hold: 33.6% through the SRAM.
 - **The core clock's limiting path moves with the placement.** In release 2.1 it had 1.5% on seed 1 (91.34 MHz, and 94.92, 97.14 and 94.15 MHz on seeds 2 to 4), limited by the register bus read mux on seed 1, a scheduler's send facts on seed 2 and the slice walker's fetch on seeds 3 and 4, each with two thirds or more in routing (runs/release-2.1.md). In release 3.0 the read mux limits seeds 2 to 4 and the slot FIFO's build register seed 1. On 15127f4 the slice output took ten levels into the steering register, which 19c915e removed.
 - **links_together sends two events to some flows.** Three links that fail within 1 us reach the walker up to about 2.5 us apart, because loss-of-clock detection takes a variable time, and a flow swept between two detections gets one event for each. 64 of 575 flows got two events on an intermediate tree, and the test allows 77. No engine is named twice, and every event is within 50 us. A short gathering time before a lap starts would merge them, at the cost of that time on the 50 us budget.
 - **skip_backlog does not fail on 3808ba4.** The hand figure of 54.4 us assumed all 1,200 skips ahead of the sweeps. On the RTL of 3808ba4 skips and sweeps interleave and the last event came at 39.7 us, so the test shows the present 16.3 us but no failure of the old tree. The fault it was written for did occur on an intermediate form of the lap walker (61.0 us, review T17).
@@ -145,7 +147,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **ANY ways in the pending table (R21).** any_ways makes 96 ANY ways at full load with a third early, and 277 in-order completions are reclassified into the second class, the worst at 2,388 ns on 3808ba4. The required traffic makes none: spread_early, hot_flow_early, queue_held_full and both retry runs formed no ANY way and reclassified no in-order completion at full length (5606f79, runs/any-ways.md), with the default bench seed only. Exact positions would need twelve more block RAMs, and since release 3.0 every block RAM of the device is used.
 - **Credit capture margin.** The sampled credit capture leaves 0.198 ns on assumed DPU (1.0 ns), board (0.5 ns) and clock skew (0.2 ns) figures. The unit testbench now drives all three and passes up to 0.5 ns of added clock skew. It fails from 0.6 ns.
 - **Engine link training figures are assumed.** The DELAYF tap of 25 ps, its settling time after a move and the drift bound of 0.25 ns are assumed. A lane passes a tap after 72 clean bits, a statistical test. The CRC limit counts in eight steps of 8,192 cycles, so LINK_CRC_LIMIT errors within 57,344 cycles always retrain, errors 65,536 cycles or more apart never count together, and between the two it depends on where the steps fall (doc/interface.rst).
-- **The device is 99.8% full** on d9cd1de (83,485 of 83,640 logic cells, runs/release-3.2.md), 98.0% on release 3.1. With the rollover records, CI packed 2ac7f53 into 83,541 cells (99.9%). With the build commit constant at zero in both, the tree before packs into 83,444 and 5190854 into 83,415 (runs/retry-rollover.md), so the constant and synthesis move the figure more than the change does. Release 3.0 packs into 81,657 of 83,640 logic cells and uses all 208 block RAMs (runs/release-3.0.md), against 96.8% and 205 for release 2.1. Each engine receiver grew by about 520 logic cells with training in release 1.1, against an estimate of 150, and release 2.1 added the CRC window (335 flip-flops) and the lap walker and age rule (about 1,000 LUT4). A further feature needs logic cells found elsewhere first.
+- **The device is 97.0% full** on 67f1539 (81,114 of 83,640 logic cells, 208 of 208 block RAMs). Constant comparisons synthesized in LUTs (-cmp2softlogic) took 2,726 cells off the tree before the event buffer (runs/cmp-softlogic.md); without that option the event buffer of eight entries did not pack (83,888 cells, runs/event-buffer.md), and d9cd1de filled 99.8% (runs/release-3.2.md). The BUILD_COMMIT constant alone moves the figure by about 200 cells. Each engine receiver grew by about 520 logic cells with training in release 1.1, against an estimate of 150, and release 2.1 added the CRC window (335 flip-flops) and the lap walker and age rule (about 1,000 LUT4). A further feature needs logic cells found elsewhere first.
 - **No block RAM is free** (208 of 208). The pipeline copies of the slices' waiting maps took the two free ones and the two of the counter totals, which moved to LUT RAM (runs/device-fill-3.0.md).
 - **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
