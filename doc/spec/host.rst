@@ -631,7 +631,7 @@ The top level assigns the count_inc bits as follows, with k the engine link, s t
    * - 15 + k, 15 to 19
      - link downs of engine link k
    * - 20 + s to 36 + s, in steps of 2
-     - the nine counts of slice s, in this order: in order, parked, released, late, duplicate, park full, closed drop, gap timeout, engine down
+     - the nine counts of slice s, in this order: in order, parked, released, late, duplicate, park full, closed drop, gap timeout, engine down. An in-order arrival that goes through the store at the entry reserve counts as parked
    * - 38 + g, 38 to 40
      - direct events of scheduler g
    * - 41 + g, 41 to 43

@@ -118,7 +118,7 @@ A completion is in order when it arrives with its flow's expected number on an o
 Every item that leaves a slice is in one of two classes, or is a router event in the event buffer (below):
 
 * first class: in-order completions and router events of flows that are not pending, except close markers
-* second class: release runs (completions released from the parked store), in-order completions of pending flows, every close marker, and router events of pending flows that find the event buffer full
+* second class: release runs (completions released from the parked store), in-order completions of pending flows (some of them through the store, below), every close marker, and router events of pending flows that find the event buffer full
 * event buffer: the router events F1 to F5 of pending flows, up to EVENT_SLOTS (4) in each slice
 
 A close marker goes second class even when its flow is not pending, and never to the event buffer, so that it leaves after every earlier item of its flow (review R30).
@@ -165,6 +165,13 @@ A second-class router event (F1 to F5) of a pending flow goes to the event buffe
 * An engine-down event in the buffer counts like one in the entry FIFO, for down_second, down_busy and the age rule (Engine down).
 
 Sweeps and skips, whose engine-down and skip events belong to waiting flows that often have runs queued, issue only while the buffer has a free entry for every sweep, scan and skip between S0 and S5 and one more. A walk therefore waits at S0 while the buffer is full, and its events never take the entry FIFO, unless an arrival's router event takes the last entry in the same cycles. An arrival needs no buffer room at S0, because an event that finds the buffer full takes the entry FIFO credit that it holds from S0. A run behind a buffered event adds to the tail count, as a run behind a first-class event does, and the event leaves ahead of the run's first completion, because that completion's position lies after P.
+
+Stored in-order completions
+---------------------------
+
+An in-order arrival of a pending flow is second class and normally takes an entry of the entry FIFO. While eight or fewer entry credits are free (order_spare low, one register), S4 writes such an arrival to the store instead, as if it were parked, and queues a run that starts at its own number and holds its k parked successors as well, so k + 1 releases. The arrival emits no event of its own. Its completion leaves through a release in the same second-class position that its entry would have had, and its entry credit returns at S5. expected, parked, the bitmap and the waiting map change exactly as for an in-order arrival that fills a gap. The store entry counts in held_count until the completion leaves the slice, and the slice counters count the arrival as parked and its release as released. When the store or both index sets of its key are full, the arrival takes the entry that it holds from S0.
+
+A pending flow's own in-order arrivals therefore stop taking entries at the reserve, and an arrival of another flow keeps its room at S0 while a flow follows its own long run (review R36). Each stored arrival costs a second operation at S0, its release, but only while the entry FIFO is at the reserve, which takes a second class held or slower than the arrivals of its pending flows.
 
 Pending flows
 -------------
