@@ -1085,6 +1085,21 @@ module tb_retry;
     finish_test("rollover_pool_tail");
   endtask
 
+  // ROLL_LIMIT records, the last marker of the full queue and two markers of the other one
+  task automatic drain_at_limit(input int p0, input int w0);
+    drop_mode = 0;
+    drain(4000);
+    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight - w0, n_drop_markers,
+             n_full_markers);
+    if (drop_weight - w0 != pushes - p0)
+      fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
+    if (n_drop_markers != ROLL_LIMIT + 3 || n_full_markers != ROLL_LIMIT + 1)
+      fail($sformatf("%0d markers, %0d of 65,535, expected %0d and %0d", n_drop_markers, n_full_markers,
+                     ROLL_LIMIT + 3, ROLL_LIMIT + 1));
+    if (dut.roll_count != 0) fail($sformatf("store counts %0d rollover records after the drain", dut.roll_count),
+                                  "roll_limit");
+  endtask
+
   // The store holds at most ROLL_LIMIT rollover records over all queues. Queue C writes ten,
   // queue D six and then finds the limit, so its count goes on and splits at drain. Once the
   // records have left, another queue rolls over again.
@@ -1101,17 +1116,7 @@ module tb_retry;
     if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
       fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
                      int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
-    drop_mode = 0;
-    drain(4000);
-    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight - w0, n_drop_markers,
-             n_full_markers);
-    if (drop_weight - w0 != pushes - p0)
-      fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
-    if (n_drop_markers != ROLL_LIMIT + 3 || n_full_markers != ROLL_LIMIT + 1)
-      fail($sformatf("%0d markers, %0d of 65,535, expected %0d and %0d", n_drop_markers, n_full_markers,
-                     ROLL_LIMIT + 3, ROLL_LIMIT + 1));
-    if (dut.roll_count != 0) fail($sformatf("store counts %0d rollover records after the drain", dut.roll_count),
-                                  "roll_limit");
+    drain_at_limit(p0, w0);
     r0 = n_rollovers;
     drop_pushes(E, 65536 + 10);
     if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records after the drain, expected 1", n_rollovers - r0),
@@ -1119,6 +1124,53 @@ module tb_retry;
     drop_mode = 0;
     drain(4000);
     finish_test("rollover_limit");
+  endtask
+
+  // The room flag is registered, so the cycle after a rollover must see the record just written.
+  // Queue F holds ROLL_LIMIT - 1 records and is due again, queue G is due, and their next drops
+  // decide in consecutive cycles. Only F's may write a record.
+  int due_after_roll;           // drops that could roll over, decided the cycle after a rollover
+  bit roll_last_cycle;
+  always @(posedge clk) begin
+    if (rst) begin
+      roll_last_cycle = 0;
+    end else begin
+      if (roll_last_cycle && dut.push_2.valid && dut.push_ovf && dut.push_roll_ready && !dut.push_hb.split)
+        due_after_roll++;
+      roll_last_cycle = dut.push_roll;
+    end
+  end
+
+  task automatic test_rollover_limit_next_cycle();
+    localparam int F = 54, G = 55;
+    int r0, p0, w0, d0;
+    core_reset();
+    r0 = n_rollovers; p0 = pushes; w0 = drop_weight;
+    drop_pushes(F, ROLL_LIMIT * 65535);
+    drop_pushes(G, 65535);
+    wait_cycles(20);
+    if (n_rollovers - r0 != ROLL_LIMIT - 1 || int'(dut.roll_count) != ROLL_LIMIT - 1)
+      fail($sformatf("%0d rollover records before the pair, store counts %0d, expected %0d", n_rollovers - r0,
+                     int'(dut.roll_count), ROLL_LIMIT - 1));
+
+    // one drop of each queue, in consecutive cycles
+    d0 = due_after_roll;
+    push_percent = 100;
+    push_queues = '{F};
+    @(posedge clk) push_queues = '{G};
+    @(posedge clk) idle_traffic();
+    wait_cycles(20);
+    $display("  limit %0d: %0d rollover records, %0d held by the store, %0d due drops right after a rollover",
+             ROLL_LIMIT, n_rollovers - r0, int'(dut.roll_count), due_after_roll - d0);
+    if (due_after_roll - d0 != 1)
+      fail($sformatf("%0d due drops decided right after a rollover, expected 1", due_after_roll - d0));
+    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
+      fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
+                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
+
+    // G's count of 65,536 leaves at drain as 65,535 and 1
+    drain_at_limit(p0, w0);
+    finish_test("rollover_limit_next_cycle");
   endtask
 
   task automatic test_ecc();
@@ -1865,6 +1917,7 @@ module tb_retry;
     test_rollover_drained();
     test_rollover_pool_tail();
     test_rollover_limit();
+    test_rollover_limit_next_cycle();
     test_ecc();
     test_sram_reset();
     test_core_reset();
