@@ -2717,6 +2717,97 @@ void test_skip_with_run(Bench& b) {
   b.gap_timeout = 31;
   b.second = [](uint64_t) { return false; };
 }
+
+// The engine-down event waits in the entry FIFO with the buffer full of late copies: down_second
+// is high, down_aged rises once it has waited down_event_age, and both fall once it has left.
+void check_down_entry(Bench& b, unsigned f, uint64_t decided, unsigned age, bool& hold) {
+  b.run(40);
+  printf("    flow %u: engine-down event in the entry FIFO, %u buffered, %u entries, down_second %u, down_aged %u\n", f,
+         unsigned(b.top->event_used), unsigned(b.top->order_count), unsigned(b.top->down_second),
+         unsigned(b.top->down_aged));
+  b.check(decided != 0 && b.top->event_used == kEventSlots && b.top->order_count == 1,
+          "flow " + std::to_string(f) + "'s engine-down event in the entry FIFO");
+  b.check(b.top->down_second && !b.top->down_aged, "down_second high for the entry FIFO's event");
+  b.run(age - 60);
+  uint64_t rise = aged_rise(b, 100);
+  if (rise != 0) printf("    down_aged %llu cycles after its S4\n", (unsigned long long)(rise - decided));
+  b.check(rise >= decided + age && rise <= decided + age + 8, "down_aged once the entry has waited down_event_age");
+  hold = false;
+  b.drain();
+  b.check(!b.top->down_second && !b.top->down_aged, "down_second and down_aged low once it has left");
+  b.check(!b.buffered_of(f).back() && !b.classes_of(f).back(), "flow " + std::to_string(f) + "'s event sent second class");
+}
+
+// A sweep of g issues while late copies of four pending flows are between S0 and S5. They take
+// every buffer entry ahead of it, so g's engine-down event goes to the entry FIFO. background_hold
+// keeps the sweep offered until the copies have issued. Then h, pending behind its own run,
+// parks a number while the buffer is full again, and the engine-down event of that park takes
+// the entry FIFO as well.
+void test_down_entry(Bench& b) {
+  const unsigned g = 4600, h = 4650, age = 300;
+  std::vector<unsigned> late;
+  for (unsigned i = 0; i < kEventSlots; i++) late.push_back(4700 + 5 * i);
+  b.open(g, 23, 0x04, 0);
+  b.open(h, 25, 0x04, 0);
+  for (unsigned x : late) b.open(x, 24, 0x01, 0);
+  b.drain();
+  park_numbers(b, g, 1, 3);
+  park_numbers(b, g, 10, 10);
+  for (unsigned x : late) park_numbers(b, x, 1, 1);
+  b.drain();
+  b.down_event_age = age;
+
+  // g waits behind its held run and its sweep waits for background_hold
+  bool hold, busy = true;
+  hold_second(b, hold);
+  b.busy = [&busy](uint64_t) { return busy; };
+  b.arrive(g, 0, 1, 0);
+  for (unsigned x : late) b.arrive(x, 0, 1, 0);
+  b.run(60);
+  b.engine_down = 0x04;
+  b.run(300);
+  b.check(b.counted[8] == 0, "no engine-down event while background_hold is high");
+
+  // the copies issue first, then the sweep
+  unsigned fallbacks = b.model.fallbacks;
+  for (unsigned i = 0; i < late.size(); i++) b.arrive(late[i], 0, 3, 0x70 + i);
+  b.run(3);
+  busy = false;
+  uint64_t swept = down_event_sent(b);
+  b.check(b.model.fallbacks == fallbacks + 1, "one router event in the entry FIFO");
+  check_down_entry(b, g, swept, age, hold);
+  b.expect_sequence(g, {{0, 1}, {1, 2}, {2, 2}, {3, 2}, {4, kEngineDown}});
+
+  // h's first wait is reported first class, and the park that starts its next wait reports the
+  // engine again, with the buffer full
+  park_numbers(b, h, 1, 3);
+  b.drain();
+  hold = true;
+  b.arrive(h, 0, 1, 0);
+  for (unsigned x : late) b.arrive(x, 3, 2, 3);
+  for (unsigned x : late) b.arrive(x, 2, 1, 2);
+  b.run(60);
+  for (unsigned i = 0; i < late.size(); i++) b.arrive(late[i], 0, 3, 0x80 + i);
+  b.run(60);
+  b.check(b.top->event_used == kEventSlots, "buffer full of late copies");
+  fallbacks = b.model.fallbacks;
+  b.arrive(h, 6, 2, 6);
+  uint64_t parked = down_event_sent(b);
+  b.check(b.model.fallbacks == fallbacks + 1, "the park's router event in the entry FIFO");
+  check_down_entry(b, h, parked, age, hold);
+  b.expect_sequence(h, {{0, kEngineDown}, {0, 1}, {1, 2}, {2, 2}, {3, 2}, {4, kEngineDown}});
+
+  for (unsigned s = 4; s < 10; s++) b.arrive(g, s, 3, s);
+  for (unsigned s = 4; s < 6; s++) b.arrive(h, s, 3, s);
+  b.drain();
+  b.check(b.complete(h, 0, 7), "h complete");
+  b.check(b.complete(g, 0, 11), "g complete");
+  b.engine_down = 0;
+  b.down_event_age = 0;
+  b.run(20);
+  b.busy = [](uint64_t) { return false; };
+  b.second = [](uint64_t) { return false; };
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2762,6 +2853,7 @@ int main(int argc, char** argv) {
       {"oldest_slot_waits", test_oldest_slot_waits},
       {"buffer_engine_down", test_buffer_engine_down},
       {"skip_with_run", test_skip_with_run},
+      {"down_entry", test_down_entry},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;
