@@ -1171,6 +1171,7 @@ module reorder_slice
   logic        arrival_open, late, duplicate, early, park, park_full, closed_drop;
   logic        skip_found, skip_gap, probing, probe_set;
   logic        advance, include_self, sweep_emit, scan_skip, closing;
+  logic        second_now, stored;
   logic        now_waiting;
   logic        index_room, insert_table;
   logic [1:0]  insert_way;
@@ -1292,6 +1293,12 @@ module reorder_slice
     park         = early && free_valid && index_room;
     park_full    = early && !(free_valid && index_room);
 
+    // An in-order arrival of a pending flow goes through the store while the entry FIFO is at
+    // its reserve, so that one flow behind its own run cannot take the entries that other
+    // flows' arrivals need at S0.
+    second_now   = pending4 || (young_flow && s5_adds);
+    stored       = in_order && second_now && !order_spare && free_valid && index_room;
+
     skip_act     = is_skip && open && place.equal && waiting;
     skip_found   = skip_act && own_found;
     skip_gap     = skip_act && !own_found;
@@ -1398,9 +1405,9 @@ module reorder_slice
     r.valid       = s4.valid;
     r.host        = is_host;
     r.flow        = s4.flow;
-    r.run_valid   = advance && (include_self || !first_gap[0]);
+    r.run_valid   = advance && (include_self || stored || !first_gap[0]);
     r.run_base    = e.expected;
-    r.run_self    = include_self;
+    r.run_self    = include_self || stored;
     r.run_length  = advance ? run_length : 6'd0;
     r.skip_valid  = (skip_gap && first_gap[0]) || scan_skip;
     r.skip_base   = scan_skip ? e.expected : s4.seq;
@@ -1408,10 +1415,10 @@ module reorder_slice
     r.background  = is_skip || is_sweep || is_scan;
     // A close marker always goes second class, so that it leaves after every router event of
     // its flow still waiting there, which a later item of the flow may otherwise pass.
-    r.second      = pending4 || (young_flow && s5_adds) || closing;
+    r.second      = second_now || closing;
     r.scan        = scan_skip;
-    r.in_order    = in_order;
-    r.parked      = park;
+    r.in_order    = in_order && !stored;
+    r.parked      = park || stored;
     r.released    = is_release && own_found;
     r.late        = late;
     r.duplicate   = duplicate;
@@ -1425,7 +1432,7 @@ module reorder_slice
     r.router      = late || duplicate || park_full || skip_gap || r.engine_down;
     r.position    = (young_flow && s5_adds) ? written5 : position4;
     r.count       = s4.count;
-    r.event_valid = in_order || late || duplicate || park_full || skip_gap || closing || r.engine_down;
+    r.event_valid = (in_order && !stored) || late || duplicate || park_full || skip_gap || closing || r.engine_down;
 
     r.event_out.queue = e.queue;
     r.event_out.flow  = {s4.flow, 1'(SLICE)};
@@ -1458,7 +1465,7 @@ module reorder_slice
     w4.flow          = s4.flow;
     w4.seq           = s4.seq;
     w4.entry         = next;
-    w4.index_write   = park || r.released;
+    w4.index_write   = park || stored || r.released;
     w4.insert        = s4.kind == OP_ARRIVAL;
     w4.table_sel     = w4.insert ? insert_table : own_table;
     w4.set_address   = w4.table_sel ? s4.own1 : s4.own0;
@@ -1503,7 +1510,7 @@ module reorder_slice
   assign store_write_data    = w5.stored;
   assign store_read          = 1'b1;
   assign store_read_address  = own_address;
-  assign free_pop            = park;
+  assign free_pop            = park || stored;
   assign free_push           = w5.index_write && !w5.insert;
   assign free_push_address   = w5.store_address;
 
