@@ -28,8 +28,10 @@ module slice_queue #(
 
   (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
+  // Every push writes the RAM, and only to_ram moves the pointer. A bypassed push leaves a
+  // copy in a free word, which keeps the pop decision off the write enable.
   always_ff @(posedge clk)
-    if (to_ram) memory[write_pointer] <= push_data;
+    if (push) memory[write_pointer] <= push_data;
 
   always_ff @(posedge clk)
     if (fetch) ram_out <= memory[read_pointer];
