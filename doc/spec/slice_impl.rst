@@ -417,9 +417,11 @@ The model keeps each class as a stream in the order of the operations, the buffe
    * - read_at_reserve
      - with the output refused, in-order arrivals of a pending flow hold 24 entries. A read of another flow is answered within 20 cycles, a close of it waits until the output runs and is then accepted
    * - buffer_engine_down
-     - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
+     - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. All three fall once it leaves. With the buffer full of late copies, the next sweep waits at S0 and sends nothing for 1,000 cycles, and its event leaves from the buffer once a slot is free
    * - skip_with_run
      - a gap-timeout skip of a flow whose run is held starts a run of three: its F3 is buffered, its run goes to the tail count, and the F3 leaves after the held run and ahead of its own
+   * - down_entry
+     - g waits behind its held run of three while background_hold keeps its sweep offered. Late copies of four pending flows are offered, background_hold falls four cycles later, and the copies take every buffer slot while the sweep is between S0 and S5, so g's engine-down event goes to the entry FIFO. Then h, pending behind its own run, parks a number with the buffer full again, and the engine-down event of that park takes the entry FIFO too. For each, with the buffer holding no engine-down event: down_second high, down_aged 303 cycles after its S4 with down_event_age 300, the event sent second class behind the run, and both flags low once it has left
 
 ``tests/slice/plant.sh`` plants 43 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, down_second kept high through a refused output, a router event that makes its flow pending, positions that count completions only, a release that never yields, a close marker classed like other router events, an own-flow arrival that lets a whole run go first, a buffered event seen due a cycle after the pop that sent its position, buffered events sent before they are due, a buffered event that ignores the position of the op just ahead, a buffer that never reads full, buffered engine-down events left out of the age rule, and buffered engine-down events left out of down_second. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
 

@@ -2771,7 +2771,7 @@ void test_down_entry(Bench& b) {
   // the copies issue first, then the sweep
   unsigned fallbacks = b.model.fallbacks;
   for (unsigned i = 0; i < late.size(); i++) b.arrive(late[i], 0, 3, 0x70 + i);
-  b.run(3);
+  b.run(4);
   busy = false;
   uint64_t swept = down_event_sent(b);
   b.check(b.model.fallbacks == fallbacks + 1, "one router event in the entry FIFO");
