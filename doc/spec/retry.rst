@@ -662,7 +662,7 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, eight faults of the rollover records, three of their limit and pool rule, and an injection that flips a rollover record) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy. On 2ac7f53 all 15 were caught. Of the four added with the rollover limit, rollover_past_limit is missed, because no test makes two rollovers in consecutive cycles at the limit, so plant.sh fails.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, eight faults of the rollover records, three of their limit and pool rule, and an injection that flips a rollover record) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy. On afc2d30 all 19 were caught in one pass, rollover_past_limit by rollover_limit_next_cycle alone.
 
 The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
 
@@ -695,6 +695,8 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - 65,636 drops behind 10 events in a pool block, the record in the block's free slot with no SRAM word written, then behind a full pool block of 16, the record in a new SRAM block (two words written). No pool block is taken in either overflow, and in every test a rollover that takes a pool block fails
    * - rollover_limit
      - 10 x 65,535 + 10 drops on one queue and 7 x 65,535 + 10 on another, not popped, give exactly 16 records (the testbench's ROLL_LIMIT) and roll_count 16. The second queue's remainder of 65,545 leaves at drain as a marker of 65,535 and one of 10, every drop is counted, roll_count is 0 after the drain, and a third queue then writes a record again. In every test more than ROLL_LIMIT records held fails
+   * - rollover_limit_next_cycle
+     - 16 x 65,535 drops on one queue leave 15 records and a due count, and 65,535 drops on a second queue leave it due too. One drop of each then decides in consecutive cycles, the second with its drop record read intact. The first writes the 16th record and the second must find the registered room flag closed, so exactly 16 records and roll_count 16. At drain the second queue's 65,536 drops leave as 65,535 and 1, every drop is counted and roll_count is 0
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

@@ -1147,7 +1147,8 @@ Router events in the event buffer (R29)
 Six cases of the slice unit testbench build the slice end of R29 and R33 and the corners of the event buffer (slice implementation, Verification, has the table). The model checks in every case of the testbench that each event is the head of its flow's order, so no test may see a later item of a flow pass a router event of the flow, and that a buffered event leaves only once due, the oldest due first.
 
 * r29_event_order. f's run of 30 and g's run of 200 wait under second_hold, and a late copy of f's 95 follows them. second_hold falls until f's run has left. The late copy must leave next, with g's run still held, and f's 131 must then go first class and leave behind it within 12 cycles of its acceptance.
-* events_due_together, buffer_full, oldest_slot_waits, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with the buffer full, free slots taken while the oldest one waits, engine-down events in the buffer and in the entry FIFO for down_second, down_busy and down_aged, and a skip's F3 ahead of its own run.
+* events_due_together, buffer_full, oldest_slot_waits, buffer_engine_down and skip_with_run: two events of one flow due at once and leaving in order, the fallback to the entry FIFO with the buffer full, free slots taken while the oldest one waits, an engine-down event in the buffer for down_second, down_busy and down_aged, a sweep that waits at S0 while the buffer is full, and a skip's F3 ahead of its own run.
+* down_entry: the two ways by which an engine-down event still reaches the entry FIFO now that sweeps wait for a free slot. Late copies of four pending flows take the last slots while a sweep is between S0 and S5, and a park that starts a new wait reports a down engine with the buffer full. Each event must hold down_second high from the entry FIFO alone, raise down_aged once it has waited down_event_age, leave second class behind its flow's run, and leave down_second and down_aged low.
 
 Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
 
@@ -1165,6 +1166,12 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
      - 36 of 36
 
 On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns). in_order_behind_event now requires the late event ahead of A's 2, and on the RTL of 95b87ff it fails that check (the late event 4,913 ns after A's 2 arrived, A's 2 out at 683 ns).
+
+The sweep of down_entry must issue within a few cycles of the late copies. background_hold keeps the sweep offered while the copies are offered and falls four cycles after them. With R36 in the slice, offsets from 2 to 6 cycles send the sweep's event to the entry FIFO and offsets of 0, 1 and 7 to 11 do not. A change of the S0 or buffer timing can move that window, and the case then fails on its fallback check.
+
+On 744eb2e, before R36, the whole slice testbench passed 40 of 40 and ``tests/slice/plant.sh`` caught 43 of 43 in 17 min 37 s. down_kept was caught by down_entry alone, where down_second stayed high after the event had left. Two further faults were seen to fail down_entry on copies outside the tree, the entry FIFO's age flag never set and its stamp FIFO never popped.
+
+On 41a60b5, which merges R36, the testbench passes 34 of 40. release_reserve, read_at_reserve, half_full, half_hold, random_classes and many_pending fail because the model does not yet store a pending flow's in-order arrivals at the reserve. plant.sh then reports 41 of 43, but the count means little, since every copy fails those six cases. Judged on the other 34 cases, down_kept is caught by down_entry and 38 further rows by at least one case. background_ignored and half_override fail only the six cases. The rows class_young and close_first find no line, because R36 rewrote the class decision. Their faults, planted by hand where they now lie, fail cases outside the six as well: second_now without the young term fails nine (hot_flow, engine_down and tidy among them), and r.second without closing fails host_race, held_count and close_after_router_event.
 
 Host operations at the entry reserve (R34)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1212,6 +1219,8 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
      - passes, replays and drop returns take 99.8% of the return lane, and at the link rate the replaying queue keeps 0.247 replays a cycle against 0.246 alone
 
 On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Tests), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
+
+The rollover limit's room flag is registered, so a rollover in the cycle after another must see the record just written. rollover_limit_next_cycle in the retry unit testbench holds 15 records on one queue, brings that queue and a second one to a due count, and decides one drop of each in consecutive cycles. Exactly one may write a record (Retry store, Tests). It passes on afc2d30, where ``tests/retry/plant.sh`` caught all 19 of its plants in one pass of 42 min 53 s beside other runs, rollover_past_limit by this case alone. The case adds about 18 s to the testbench, which now runs in about 57 s, and run.sh gives it 150 s.
 
 Service units
 -------------
