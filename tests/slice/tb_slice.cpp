@@ -117,6 +117,9 @@ struct Model {
   bool room = true;                           // the buffer takes the event of the operation being applied
   uint64_t position = 0;                      // and the position it waits for
   unsigned buffered = 0, fallbacks = 0;
+  bool spare = true;                          // order_spare at the S4 of the operation being applied
+  unsigned stored = 0;                        // in-order arrivals of pending flows written to the store
+  std::vector<std::pair<unsigned, unsigned>> entry_fallbacks;   // and those that found no room there
   std::string last_error;
   bool second = false;                        // class of the operation being applied
   uint64_t now_cycle = 0;
@@ -246,6 +249,22 @@ struct Model {
     return n;
   }
 
+  // Writes (f, s) to the store and to the index set with more free ways, table 0 on a tie. A
+  // freed address reaches the free-list head three cycles after its release.
+  bool store_key(unsigned f, unsigned s, unsigned status, unsigned data, int store_lag) {
+    auto& s0 = set_of(0, f, s);
+    auto& s1 = set_of(1, f, s);
+    unsigned n0 = free_ways(s0), n1 = free_ways(s1);
+    bool store_room = int(kParked) - int(parked_total) - store_lag > 0;
+    if (!store_room || n0 + n1 == 0) return false;
+    auto& set = n1 > n0 ? s1 : s0;
+    for (auto& w : set)
+      if (!w.valid) { w = {true, f, s & 0xffff}; break; }
+    store[key(f, s)] = {status, data};
+    parked_total++;
+    return true;
+  }
+
   struct Result {
     unsigned counters = 0;
     bool has_rsp = false;
@@ -270,20 +289,22 @@ struct Model {
     }
   }
 
-  // expected moves past the run of k parked successors, and past expected itself
-  void advance(unsigned f, bool top, bool include_self, unsigned now) {
+  // expected moves past the run of k parked successors, and past expected itself. A stored
+  // in-order arrival heads its own run but was never counted in the flow's parked.
+  void advance(unsigned f, bool top, bool include_self, unsigned now, bool stored_self = false) {
     Flow& e = flows[f];
     uint64_t successors = (uint64_t(top) << 32) | e.bitmap;
     unsigned k = 0;
     while (k < 33 && (successors >> k & 1)) k++;
-    unsigned count = k + include_self;
-    unsigned start = include_self ? e.expected : e.expected + 1;
+    bool self = include_self || stored_self;
+    unsigned count = k + self;
+    unsigned start = self ? e.expected : e.expected + 1;
     if (count) runs.push_back({f, start & 0xffff, count});
     for (unsigned i = 0; i < count; i++) add_second(f, {true, {}, now_cycle});
     e.expected = (e.expected + 1 + k) & 0xffff;
     e.bitmap = unsigned(successors >> (k + 1));
     bool was_waiting = e.parked != 0;
-    e.parked -= count;
+    e.parked -= count - stored_self;
     if (e.parked != 0) e.gap_start = now;
     else if (was_waiting) waiting--;
   }
@@ -346,22 +367,22 @@ struct Model {
           emit(s, kDuplicate, data);
           r.counters |= cDuplicate;
         } else if (d == 0) {
-          emit(s, status, data, true);
-          r.counters |= cInOrder;
-          advance(f, top, false, now);
+          // At the entry reserve a pending flow's in-order arrival goes through the store as
+          // the head of its own run, and takes its entry only when the store has no room.
+          bool at_reserve = second && !spare;
+          if (at_reserve && store_key(f, s, status, data, store_lag)) {
+            r.counters |= cParked;
+            stored++;
+            advance(f, top, false, now, true);
+          } else {
+            if (at_reserve) entry_fallbacks.push_back({f, s & 0xffff});
+            emit(s, status, data, true);
+            r.counters |= cInOrder;
+            advance(f, top, false, now);
+          }
         } else {
-          auto& s0 = set_of(0, f, s);
-          auto& s1 = set_of(1, f, s);
-          unsigned n0 = free_ways(s0), n1 = free_ways(s1);
-          // a freed address reaches the free-list head three cycles after its release
-          bool store_room = int(kParked) - int(parked_total) - store_lag > 0;
-          if (store_room && n0 + n1 > 0) {
-            auto& set = n1 > n0 ? s1 : s0;
-            for (auto& w : set)
-              if (!w.valid) { w = {true, f, s}; break; }
-            store[key(f, s)] = {status, data};
+          if (store_key(f, s, status, data, store_lag)) {
             e.parked++;
-            parked_total++;
             if (d <= 32) e.bitmap |= 1u << (d - 1);
             r.counters |= cParked;
             if (!was_waiting) {
@@ -804,6 +825,7 @@ struct Bench {
       unsigned completions_before = model.second_completions[f];
       unsigned buffered_before = model.buffered, fallbacks_before = model.fallbacks;
       model.room = top->s4_event_room;
+      model.spare = top->s4_order_spare;
       model.position = model.table_position(f, cycle);
       auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
                            gap_timeout, int(previous_release) + int(earlier_release),
@@ -2717,6 +2739,169 @@ void test_skip_with_run(Bench& b) {
   b.gap_timeout = 31;
   b.second = [](uint64_t) { return false; };
 }
+
+// Review R36 at unit size. f's 0 fills its gap and queues its run of 30 at once, and the second
+// class then leaves only in one cycle of eight while the output takes events in three cycles of
+// four. f keeps sending in order behind its run, one number every four cycles, each ahead of
+// in-order arrivals of two other flows. From the reserve on, f's arrivals go through the store
+// as runs of their own, so the entry FIFO holds no more than the reserve leaves and the arrivals
+// already in flight, and the other flows' arrivals keep issuing.
+void test_own_run_arrivals(Bench& b) {
+  const unsigned f = 5000, run = 30, rounds = 150;
+  const std::array<unsigned, 2> others = {5010, 5020};
+  b.open(f, 40, 1, 0);
+  for (unsigned i = 0; i < others.size(); i++) b.open(others[i], 41 + i, 1, 0);
+  b.drain();
+  park_numbers(b, f, 1, run);
+  b.drain();
+
+  std::mt19937 rng(36);
+  b.ready = [&rng](uint64_t) { return rng() % 4 != 0; };
+  b.second = [](uint64_t c) { return c % 8 != 0; };
+  b.half = b.second;
+  b.max_order = 0;
+  b.max_held = 0;
+  auto counted = b.counted;
+  size_t first = b.arrival_accept_cycles.size();
+  std::vector<unsigned> flow_order{f};
+  b.arrive(f, 0, 1, 0);
+  for (unsigned n = 1; n <= rounds; n++) {
+    b.arrive(f, run + n, 3, n);
+    flow_order.push_back(f);
+    for (unsigned x : others) {
+      b.arrive(x, n - 1, 1, (x + n) & 0xffff);
+      flow_order.push_back(x);
+    }
+    b.run(4);
+  }
+  b.run(40);
+
+  // waits at the head of the input, from the first cycle offered to the accept
+  unsigned own_wait = 0, other_wait = 0;
+  size_t accepted = b.arrival_accept_cycles.size() - first;
+  for (size_t k = 0; k < accepted && k < flow_order.size(); k++) {
+    unsigned wait = unsigned(b.arrival_accept_cycles[first + k] - b.arrival_offer_cycles[first + k]);
+    unsigned& longest = flow_order[k] == f ? own_wait : other_wait;
+    longest = std::max(longest, wait);
+  }
+  unsigned stored = b.model.stored, in_order = b.counted[0] - counted[0], parked = b.counted[1] - counted[1];
+  printf("    %zu of %zu arrivals accepted, %u of f's stored, entry FIFO at most %u, held_count at most %u\n",
+         accepted, flow_order.size(), stored, b.max_order, b.max_held);
+  printf("    head wait at most %u cycles for f and %u for the other flows, %zu of f's %u events out\n", own_wait,
+         other_wait, b.events_of(f).size(), 1 + run + rounds);
+  b.check(accepted == flow_order.size(), "every arrival accepted while f's run drains");
+  b.check(b.max_order <= 24 + 4, "entry FIFO at most 24 entries and four arrivals in flight");
+  b.check(other_wait <= 11, "the other flows' arrivals wait at most 11 cycles at the head");
+  b.check(stored > 0 && b.model.entry_fallbacks.empty(), "f's arrivals at the reserve stored, none took an entry");
+  b.check(parked == stored && in_order == flow_order.size() - stored,
+          "stored arrivals counted as parked, the others in order");
+  b.check(b.max_held >= stored, "held_count holds the stored arrivals");
+  for (unsigned x : others) {
+    auto cls = b.classes_of(x);
+    bool first_class = cls.size() == rounds;
+    for (bool c : cls) first_class = first_class && c;
+    b.check(first_class, "flow " + std::to_string(x) + " all out, first class, while f's run waits");
+  }
+
+  b.ready = [](uint64_t) { return true; };
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+  b.drain();
+  auto cls = b.classes_of(f);
+  bool classes = cls.size() == 1 + run + rounds && cls[0];
+  for (size_t i = 1; classes && i < cls.size(); i++) classes = !cls[i];
+  b.check(classes, "f's 0 first class, its run and every later number second class");
+  b.check(b.complete(f, 0, 1 + run + rounds), "f complete and in order");
+  for (unsigned x : others) b.check(b.complete(x, 0, rounds), "flow " + std::to_string(x) + " complete");
+  auto ev = b.events_of(f);
+  bool data = ev.size() == 1 + run + rounds;
+  for (unsigned n = 1; data && n <= rounds; n++) data = ev[run + n].code == 3 && ev[run + n].data == n;
+  b.check(data, "f's later numbers carry their own status and data");
+}
+
+// The store is full when f's in-order arrivals behind its held run reach the reserve, so they
+// take their entries as before, up to 28 of the 32.
+void test_stored_store_full(Bench& b) {
+  const unsigned f = 5100;
+  std::vector<unsigned> fillers;
+  b.open(f, 45, 1, 0);
+  for (unsigned i = 0; i < 140; i++) {
+    fillers.push_back(5200 + 7 * i);
+    b.open(fillers.back(), 46, 1, 0);
+  }
+  b.drain();
+  park_numbers(b, f, 1, 10);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  b.half = b.second;
+  b.arrive(f, 0, 1, 0);
+  b.run(40);
+  for (unsigned x : fillers) park_numbers(b, x, 1, 15);
+  for (unsigned i = 0; i < 5000 && !b.offer_arrivals.empty(); i++) b.step();
+  b.run(50);
+  unsigned refused = 0;
+  for (auto& e : b.seen) refused += e.code == kParkFull;
+  printf("    store: %u parked, %u refused\n", b.model.parked_total, refused);
+  b.check(b.model.parked_total == kParked && refused > 0, "store full");
+
+  for (unsigned s = 11; s <= 38; s++) b.arrive(f, s, 3, s);
+  b.run(200);
+  printf("    entry FIFO %u, %u stored, %zu took their entries at the reserve\n", unsigned(b.top->order_count),
+         b.model.stored, b.model.entry_fallbacks.size());
+  b.check(b.offer_arrivals.empty() && b.top->order_count == 28, "f's 28 arrivals in the entry FIFO");
+  b.check(b.model.stored == 0 && b.model.entry_fallbacks.size() >= 3, "the arrivals at the reserve took entries");
+
+  hold = false;
+  b.drain();
+  b.check(b.complete(f, 0, 39), "f complete and in order");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+}
+
+// Both index sets of f's number 41 are full of other flows' parks. f's arrivals behind its held
+// run go through the store once the entry FIFO is at the reserve, except 41, which takes its
+// entry. The numbers after it are stored again, and f leaves complete and in order.
+void test_stored_sets_full(Bench& b) {
+  const unsigned f = 5400, target = 41;
+  std::vector<std::pair<unsigned, unsigned>> keys;
+  const unsigned t0 = hash0(f, target), t1 = hash1(f, target);
+  for (unsigned fl = 1; fl < kFlows && keys.size() < 8; fl++)
+    for (unsigned s = 1; fl != f && s < 30000; s++)
+      if (hash0(fl, s) == t0 && hash1(fl, s) == t1) {
+        keys.push_back({fl, s});
+        break;
+      }
+  b.check(keys.size() == 8, "eight keys on the set pair of f's 41");
+  b.open(f, 47, 1, 0);
+  for (auto& [fl, s] : keys) b.open(fl, 48, 1, 0);
+  b.drain();
+  for (auto& [fl, s] : keys) b.arrive(fl, s, 2, s);
+  park_numbers(b, f, 1, 10);
+  b.drain();
+  b.check(Model::free_ways(b.model.set_of(0, f, target)) == 0 && Model::free_ways(b.model.set_of(1, f, target)) == 0,
+          "both sets of f's 41 full");
+
+  bool hold;
+  hold_second(b, hold);
+  b.half = b.second;
+  b.arrive(f, 0, 1, 0);
+  for (unsigned s = 11; s <= target + 3; s++) b.arrive(f, s, 3, s);
+  b.run(200);
+  auto& fell = b.model.entry_fallbacks;
+  printf("    entry FIFO %u, %u stored, fallbacks:", unsigned(b.top->order_count), b.model.stored);
+  for (auto& [fl, s] : fell) printf(" f%u s%u", fl, s);
+  printf("\n");
+  b.check(fell.size() == 1 && fell[0].first == f && fell[0].second == target, "only f's 41 took its entry at the reserve");
+  b.check(b.model.stored >= 4, "the numbers around it stored");
+
+  hold = false;
+  b.drain();
+  b.check(b.complete(f, 0, target + 4), "f complete and in order");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2762,6 +2947,9 @@ int main(int argc, char** argv) {
       {"oldest_slot_waits", test_oldest_slot_waits},
       {"buffer_engine_down", test_buffer_engine_down},
       {"skip_with_run", test_skip_with_run},
+      {"own_run_arrivals", test_own_run_arrivals},
+      {"stored_store_full", test_stored_store_full},
+      {"stored_sets_full", test_stored_sets_full},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";
   int passed = 0, failed = 0;

@@ -68,6 +68,7 @@ module tb_top
   output logic        s4_second,
   output logic [11:0] s4_position,
   output logic        s4_event_room,
+  output logic        s4_order_spare,
   output logic        ev_first,
   output logic        ev_buffered,
   output logic [3:0]  event_used,
@@ -155,6 +156,7 @@ module tb_top
   assign s4_second       = dut.r.second;
   assign s4_position     = dut.r.position;
   assign s4_event_room   = dut.event_room_next;    // room for the S4 op when it reaches S5
+  assign s4_order_spare  = dut.order_spare;        // more than the reserve of entry credits free
   assign ev_buffered     = dut.pick_valid;
   assign ev_first        = dut.first_valid && !dut.pick_valid;
   assign event_used      = 4'($countones(dut.slot_valid));
