@@ -4172,6 +4172,112 @@ static void down_status(Plan& plan, bool) {
   });
 }
 
+// OWN-RUN ARRIVALS AT THE ENTRY RESERVE (R36)
+// Every link loaded, all in slice 0. Flow F (queue 500) takes nine frames in ten of engine 0,
+// 10 M/s, and thirteen other flows send in order on the rest, 45.6 M/s.
+//
+// Part A is the review's case. 10 us in, F's next number is held back 20 us, so F parks about 200
+// behind it, under PARKED_BOUND, and then comes on engine 1 and fills the gap. The fill queues at
+// most 33 of the run, and each later release moves expected by one, so F's next numbers park
+// until the releases catch up with them, and the entry FIFO does not fill.
+//
+// Part B gives F's arrivals the long backlog that part A cannot. Eight flows of slice 0 (queues
+// 507 to 510) park 1 to 25 each on engines 1 to 4, in half of their frames for 9 us. F's next
+// number is then held back 2 us, so F parks about 18, all inside its bitmap. The eight 0s come
+// together and F's number 500 ns later on engine 0, which queues 200 run completions of other
+// flows and then F's whole run in nine operations. F goes on sending in order behind them for
+// 20 us, and those arrivals are second class. No other flow's in-order completion may wait for
+// them at S0.
+static void r36_own_run_arrivals(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.check_latency = true;
+  const unsigned flow = 8800, queue = 500, run_length = 25;
+  plan.queue(queue, 256, 0, 1024);
+  for (unsigned q = 1; q <= 6; ++q) plan.queue(queue + q, 64, q % 3, 1024);
+  for (unsigned q = 7; q <= 10; ++q) plan.queue(queue + q, 256, q % 3, 1024);
+  plan.preset_flow(flow, queue, 0x1F, 0);
+  Lanes own, load, runs;
+  own.flows[0].push_back(flow);
+  for (unsigned i = 0; i < 13; ++i) {
+    unsigned tag = flow + 2 + 2 * i, engine = i == 0 ? 0 : 1 + (i - 1) % 4;
+    plan.preset_flow(tag, queue + 1 + i % 6, 1u << engine, 0);
+    load.flows[engine].push_back(tag);
+  }
+  std::map<unsigned, unsigned> seq;
+  std::vector<unsigned> run_flows;
+  for (unsigned i = 0; i < 8; ++i) {
+    unsigned tag = flow + 40 + 2 * i, engine = 1 + i % 4;
+    plan.preset_flow(tag, queue + 7 + i % 4, 0x1F, 0);
+    runs.flows[engine].push_back(tag);
+    run_flows.push_back(tag);
+    seq[tag] = 1;
+  }
+
+  // part A
+  const std::vector<unsigned> engines = {0, 1, 2, 3, 4};
+  const std::vector<std::pair<Lanes*, double>> mix = {{&own, 0.9}, {&load, 0.1}};
+  send_mix(plan, mix, seq, engines, 10000);
+  plan.wait(10000);
+  unsigned late = seq[flow]++;
+  send_mix(plan, mix, seq, engines, 20000);
+  plan.wait(20000);
+  double fill_a = plan.now;
+  plan.arrive(1, flow, late, 0x01, (late ^ flow) & 0xFFFF);
+  send_mix(plan, mix, seq, engines, 25000);
+  plan.wait(25000);
+  double part_b = plan.now;
+
+  // part B
+  send_mix(plan, {{&own, 0.9}, {&load, 0.1}, {&runs, 0.1}}, seq, engines, 90.0 * 4 * run_length);
+  plan.wait(90.0 * 4 * run_length);
+  late = seq[flow]++;
+  send_mix(plan, mix, seq, engines, 2000);
+  plan.wait(1500);
+  for (unsigned i = 0; i < run_flows.size(); ++i) plan.arrive(1 + i % 4, run_flows[i], 0, 0x01, run_flows[i] & 0xFFFF);
+  plan.wait(500);
+  double fill_b = plan.now;
+  plan.arrive(0, flow, late, 0x01, (late ^ flow) & 0xFFFF);
+  send_mix(plan, mix, seq, engines, 20000);
+  plan.wait(25000);
+
+  // F's parks before each fill, and the held count of slice 0
+  auto parked = std::make_shared<std::array<unsigned, 2>>();
+  auto held = std::make_shared<unsigned>(0);
+  plan.park_watchers.push_back([parked, flow, fill_a, part_b, fill_b](unsigned tag, unsigned, double at) {
+    if (tag == flow && at < fill_a) ++(*parked)[0];
+    if (tag == flow && at >= part_b && at < fill_b) ++(*parked)[1];
+  });
+  plan.count_watchers.push_back([held](unsigned, const std::array<unsigned, 2>& counts, double) {
+    *held = std::max(*held, counts[0]);
+  });
+
+  plan.checks.push_back([parked, held, queue, part_b](Bench& b, std::string& why) {
+    std::array<double, 2> worst{};
+    std::array<unsigned, 2> measured{};
+    for (const Bench::Latency& sample : b.latencies)
+      if (sample.queue != queue) {
+        int part = sample.start >= part_b;
+        ++measured[part];
+        worst[part] = std::max(worst[part], sample.value);
+      }
+    for (int part = 0; part < 2; ++part) {
+      std::string name = part ? "_b" : "_a";
+      b.figures["own_flow_parked_before_fill" + name] = (*parked)[part];
+      b.figures["other_flows_measured" + name] = measured[part];
+      b.figures["other_flows_latency_max_ns" + name] = worst[part];
+    }
+    b.figures["slice0_held_max"] = *held;
+    if ((*parked)[0] < 180) why = "flow F parked only " + std::to_string((*parked)[0]) + " behind its first late number";
+    else if ((*parked)[1] < 15 || (*parked)[1] > 32)
+      why = "flow F parked " + std::to_string((*parked)[1]) + " behind its second late number, not 15 to 32";
+    else if (measured[0] < 2000 || measured[1] < 1000)
+      why = "only " + std::to_string(measured[0]) + " and " + std::to_string(measured[1]) +
+            " in-order completions of the other flows measured";
+    return why.empty();
+  });
+}
+
 // release 3.0 link and line tests, in tests_links.cpp
 void link_eye_scan(Plan& plan, bool full);
 void link_test_refused(Plan& plan, bool full);
@@ -4277,6 +4383,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"walk_arrivals_e4", walk_arrivals_e4},
     {"r28_own_flow_turn", r28_own_flow_turn},
     {"r30_close_behind_event", r30_close_behind_event},
+    {"r36_own_run_arrivals", r36_own_run_arrivals},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);
