@@ -1154,13 +1154,17 @@ void test_read_at_reserve(Bench& b) {
   for (unsigned s = 1; s <= 3; s++) b.arrive(p, s, 2, s);
   b.drain();
 
+  // p's in-order arrivals take entries up to the reserve and go through the store beyond it,
+  // so late copies of its 0 fill the event buffer and then the entry FIFO
   bool hold = true;
   b.ready = [&hold](uint64_t) { return !hold; };
   b.arrive(p, 0, 1, 0);
   for (unsigned s = 4; s < 28; s++) b.arrive(p, s, 4, s);
+  for (unsigned k = 0; k < 8; k++) b.arrive(p, 0, 5, k);
   b.run(100);
-  printf("    held: entry FIFO %u, arrivals waiting %zu\n", unsigned(b.top->order_count), b.offer_arrivals.size());
-  b.check(b.top->order_count == 24 && b.offer_arrivals.empty(), "24 entries of p's arrivals, the reserve left");
+  printf("    held: entry FIFO %u, %u of p's stored, arrivals waiting %zu\n", unsigned(b.top->order_count),
+         b.model.stored, b.offer_arrivals.size());
+  b.check(b.top->order_count >= 24 && b.offer_arrivals.empty(), "p's events hold the entry FIFO past the reserve");
 
   size_t answered = b.responses.size();
   b.host(kRead, q);
@@ -1176,6 +1180,7 @@ void test_read_at_reserve(Bench& b) {
   b.check(b.responses.size() == answered + 2 && b.responses.back().status == kOk, "the close accepted once the output runs");
   std::vector<std::pair<unsigned, unsigned>> want{{0, 1}, {1, 2}, {2, 2}, {3, 2}};
   for (unsigned s = 4; s < 28; s++) want.push_back({s, 4});
+  for (unsigned k = 0; k < 8; k++) want.push_back({0, kLate});
   b.expect_sequence(p, want);
   b.ready = [](uint64_t) { return true; };
 }
@@ -1214,9 +1219,10 @@ void test_release_reserve(Bench& b) {
   b.drain();
 
   // With the output held, each head starts a run of 33 whose releases each start a run of
-  // one at expected. Each filler's 0 starts a run of one, so the filler flows are pending,
-  // and their later events fill the second-class entry FIFO while the release data FIFO is
-  // full.
+  // one at expected. Each filler's 0 starts a run of one, so the filler flows are pending.
+  // Their later in-order events take the second-class entry FIFO up to the reserve and go
+  // through the store beyond it, and late copies of their 1 fill the event buffer and then
+  // the rest of the entry FIFO, while the release data FIFO is full.
   unsigned before = b.model.probe_runs;
   bool hold = true;
   b.ready = [&hold](uint64_t) { return !hold; };
@@ -1224,6 +1230,8 @@ void test_release_reserve(Bench& b) {
   for (unsigned x : fillers) b.arrive(x, 0, 4, 0);
   for (unsigned s = 2; s < 12; s++)
     for (unsigned x : fillers) b.arrive(x, s, 4, s);
+  for (unsigned k = 0; k < 3; k++)
+    for (unsigned x : fillers) b.arrive(x, 1, 5, k);
   b.run(600);
   printf("    held: first-class FIFO %u, entry FIFO %u, release data %u, tail %u, arrivals waiting %zu\n",
          unsigned(b.top->first_count), unsigned(b.top->order_count), unsigned(b.top->data_count),
@@ -1757,7 +1765,10 @@ void test_second_hold(Bench& b) {
 }
 
 // second_hold high and background_hold low: a pending flow's events fill the entry FIFO past
-// half and then leave on the half-full rule, so its arrivals never wait on a full FIFO.
+// half and then leave on the half-full rule, so its arrivals never wait on a full FIFO. With
+// the arrivals in flight the entries reach the reserve, so some arrivals go through the store.
+// Those do not count in the entry FIFO level, and a few of them wait behind the last 16 entries
+// until second_hold falls.
 void test_half_full(Bench& b) {
   const unsigned fl = 2600;
   b.open(fl, 22, 1, 0);
@@ -1771,17 +1782,19 @@ void test_half_full(Bench& b) {
   b.run(1000);
   // the flag passes a register, so the FIFO may pass 16 by a few entries
   b.check(b.offer_arrivals.empty(), "every arrival accepted while second_hold is high");
-  b.check(b.max_order <= 20, "entry FIFO held near half full, at most " + std::to_string(b.max_order));
+  b.check(b.max_order <= 22, "entry FIFO held near half full, at most " + std::to_string(b.max_order));
   size_t sent = b.events_of(fl).size();
-  printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u\n", sent, b.max_order);
-  b.check(sent >= 202 - 20, "the flow's events sent on the half-full rule");
+  printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u and %u at the end, %u stored\n",
+         sent, b.max_order, unsigned(b.top->order_count), b.model.stored);
+  b.check(b.top->order_count <= 16 && sent >= 202 - 32, "the flow's events sent on the half-full rule");
   b.second = [](uint64_t) { return false; };
   b.drain();
   b.check(b.complete(fl, 0, 202), "the flow complete and in order");
 }
 
 // As half_full, with half_hold high as well: nothing of the second class leaves, the entry FIFO
-// fills and arrivals wait. Once half_hold falls the events leave on the half-full rule.
+// fills up to the reserve and the later arrivals go through the store. Once half_hold falls the
+// entries leave on the half-full rule down to 16, and the rest waits for second_hold.
 void test_half_hold(Bench& b) {
   const unsigned fl = 2650;
   b.open(fl, 23, 1, 0);
@@ -1795,16 +1808,17 @@ void test_half_hold(Bench& b) {
   for (unsigned s = 2; s < 202; s++) b.arrive(fl, s, 1, s);
   b.run(1000);
   size_t sent = b.events_of(fl).size();
-  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %zu arrivals waiting\n", sent,
-         unsigned(b.top->order_count), b.offer_arrivals.size());
-  b.check(sent == 1 && !b.offer_arrivals.empty(), "only the first-class 0 out, arrivals held by a full entry FIFO");
+  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %u stored, %zu arrivals waiting\n", sent,
+         unsigned(b.top->order_count), b.model.stored, b.offer_arrivals.size());
+  b.check(sent == 1 && b.offer_arrivals.empty(), "only the first-class 0 out, every arrival accepted");
+  b.check(b.top->order_count <= 24 + 4 && b.model.stored > 0, "the entry FIFO at the reserve, the later arrivals stored");
 
   hold = false;
-  b.max_order = 0;
+  unsigned entries = b.top->order_count;
   b.run(1000);
   sent = b.events_of(fl).size();
-  printf("    half_hold low: %zu of 202 events sent, entry FIFO at most %u\n", sent, b.max_order);
-  b.check(b.offer_arrivals.empty() && sent >= 202 - 20, "the events sent on the half-full rule once half_hold falls");
+  printf("    half_hold low: %zu of 202 events sent, entry FIFO %u\n", sent, unsigned(b.top->order_count));
+  b.check(b.top->order_count <= 16 && sent > 1 + entries - 16, "the entries sent on the half-full rule once half_hold falls");
   b.second = [](uint64_t) { return false; };
   b.half = [&b](uint64_t c) { return b.busy(c); };
   b.drain();
@@ -1902,15 +1916,18 @@ void test_many_pending(Bench& b) {
   b.check(b.model.any_made == any_before, "no ANY while every set holds two flows");
 
   // the flows' next events go second class behind their runs, then more flows than ways
+  unsigned stored_before = b.model.stored;
   for (unsigned i = 0; i < 20; i++) b.arrive(fl[i * 50], 2, 3, 2);
   for (unsigned x : extra) b.arrive(x, 0, 1, 0);
   for (unsigned x : behind) b.arrive(x, 0, 1, 0);
   b.run(400);
-  printf("    %zu more: %u flows pending, %u ANY ways made, entry FIFO %u, %zu arrivals waiting\n", extra.size(),
-         b.model.pending_flows(), b.model.any_made - any_before, unsigned(b.top->order_count),
-         b.offer_arrivals.size());
+  printf("    %zu more: %u flows pending, %u ANY ways made, entry FIFO %u, %u stored, %zu arrivals waiting\n",
+         extra.size(), b.model.pending_flows(), b.model.any_made - any_before, unsigned(b.top->order_count),
+         b.model.stored - stored_before, b.offer_arrivals.size());
   b.check(b.model.any_made == any_before + extra.size(), "every further flow turned a way into ANY");
-  b.check(b.offer_arrivals.empty() && b.top->order_count == 28, "next events and events behind ANY in the entry FIFO");
+  unsigned stored = b.model.stored - stored_before;
+  b.check(b.offer_arrivals.empty() && stored > 0 && b.top->order_count + stored == 28,
+          "next events and events behind ANY in the entry FIFO up to the reserve, the rest stored");
   hold = false;
   b.drain();
   for (unsigned i = 0; i < fl.size(); i++)
