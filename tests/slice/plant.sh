@@ -19,7 +19,7 @@ closed_state|reorder_slice.sv|s/unmarked: closed ? 12'"'"'d0 : word.unmarked,/un
 table1_tag|reorder_slice.sv|s/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq\[15:9\]};/{own_flow1_3, own_tag1_3} <= {s2.flow, s2.seq[6:0]};/
 window_rule|reorder_slice.sv|s/low <= 7'"'"'(j + 33);/low <= 7'"'"'(j + 32);/
 remove_at_release|reorder_slice.sv|s/assign remove = data_pop || order_pop;/assign remove = s6_data_push || order_pop;/
-class_young|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || closing;/
+class_young|reorder_slice.sv|s/second_now   = pending4 || (young_flow \&\& s5_adds);/second_now   = pending4;/
 class_older|reorder_slice.sv|s/pending4 <= pending3 || (m3.entry_a \&\& s5_adds);/pending4 <= pending3;/
 events_first|reorder_slice.sv|s/s6_first_push <= s5.valid \&\& s5.event_valid \&\& !s5.second;/s6_first_push <= s5.valid \&\& s5.event_valid;/;s/s6_order_push <= s5_entry;/s6_order_push <= 1'"'"'b0;/
 background_ignored|reorder_slice.sv|s/assign second_open  = !second_busy || (second_half \&\& !half_busy);/assign second_open  = !second_busy || second_half;/
@@ -43,14 +43,18 @@ stall_kept|reorder_slice.sv|s/^\( *\)refused != 6'"'"'(STALL_LIMIT);/\11'"'"'b1;
 errors_pending|reorder_slice.sv|s/(s5.in_order \&\& s5.second)/(s5.event_valid \&\& s5.second)/
 release_no_yield|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= 1'"'"'b0;/
 position_completions|slice_pending.sv|s/if (count) added <= written_position;/if (add) added <= written_position;/
-close_first|reorder_slice.sv|s/r.second      = pending4 || (young_flow \&\& s5_adds) || closing;/r.second      = pending4 || (young_flow \&\& s5_adds);/
+close_first|reorder_slice.sv|s/r.second      = second_now || closing;/r.second      = second_now;/
 own_run_unbounded|reorder_slice.sv|s/release_yield  <= !run_same || release_streak == 2'"'"'(OWN_RUN - 1);/release_yield  <= !run_same;/
 event_due_late|reorder_slice.sv|s/(slot_due\[i\] || (remove \&\& slot_position\[i\] == next_out));/(slot_due[i] || slot_position[i] == next_out - 12'"'"'d1);/
 event_not_due|reorder_slice.sv|s/assign due_left  = slot_due \& /assign due_left  = slot_valid \& /
 event_position_young|reorder_slice.sv|s/r.position    = (young_flow \&\& s5_adds) ? written5 : position4;/r.position    = position4;/
 event_room_ignored|reorder_slice.sv|s/event_room <= event_room_next;/event_room <= 1'"'"'b1;/
 event_age_ignored|reorder_slice.sv|s/(aged_buffer || 16'"'"'(age_clock - slot_pushed) >= age_limit);/aged_buffer;/
-event_down_ignored|reorder_slice.sv|s/(down_entries != 0 || (slot_valid \& slot_down) != 0) \&\&/down_entries != 0 \&\&/'
+event_down_ignored|reorder_slice.sv|s/(down_entries != 0 || (slot_valid \& slot_down) != 0) \&\&/down_entries != 0 \&\&/
+stored_never|reorder_slice.sv|s/stored       = in_order \&\& second_now \&\& !order_spare \&\& free_valid \&\& index_room;/stored       = 1'"'"'b0;/
+stored_any_spare|reorder_slice.sv|s/stored       = in_order \&\& second_now \&\& !order_spare \&\&/stored       = in_order \&\& second_now \&\&/
+stored_sets_ignored|reorder_slice.sv|s/\&\& !order_spare \&\& free_valid \&\& index_room;/\&\& !order_spare \&\& free_valid;/
+stored_store_ignored|reorder_slice.sv|s/\&\& !order_spare \&\& free_valid \&\& index_room;/\&\& !order_spare \&\& index_room;/'
 
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name
