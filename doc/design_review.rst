@@ -191,7 +191,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - All links loaded. Flow F (10 M/s, slice 0) has one number 20 us late and parks 200, under 256 held, so no pause. The late number goes first class and the run of 200 to the tail count. F's next in-order arrivals go second class, one entry each, behind the run. The second class gets 66.7 - 45.6 = 21.1 M/s, so the run needs about 9.5 us, while F fills the 32 entries in about 3.2 us. An arrival needs one free entry and F's arrivals may use the reserve, so for about 6.3 us S0 takes no arrival, and the in-order completions of other flows of slice 0 wait about 7 us pin to pin.
      - major
      - An in-order arrival of a pending flow that finds eight or fewer entry credits free at S4 is written to the store and queued as a run that starts at its own number, with no event of its own, and returns its entry credit at S5. It takes the entry only when the store or both index sets of its key are full. The store entry is bounded by held_count and the pause lines like a park (slice specification, Stored in-order completions).
-     - slice unit and top-level tests named in the test plan (Stored in-order completions)
+     - slice unit own_run_arrivals and stored_sets_full (fail on the tree before), stored_store_full, top r36_own_run_arrivals (fails on the tree before in its part B). The case as written (part A) passes on the tree before, because a fill queues at most 33 of the run and the next numbers park until the releases catch up (test plan, Stored in-order completions)
    * - R37
      - The DPU holds queue Q while it takes 27.8 M/s at its backlog limit, and the store writes a rollover record every 65,535 drops, about 424 a second. New blocks come from the pool first, so after about 2.4 s the 64 pool blocks hold Q's records. Hot queue H (27.8 M/s) then spills to the SRAM at its next full report, which replays at most 23.3 M/s, so H never drains and keeps at most 84% of its rate. After about 10 minutes the SRAM holds 258,048 of Q's records and every other queue's push is dropped.
      - major

@@ -393,15 +393,15 @@ The model keeps each class as a stream in the order of the operations, the buffe
    * - random_classes
      - 32 flows, shuffled windows of 40, duplicates, output stalls, an engine down and up, second_hold toggling in blocks of 1 to 60 cycles, background_hold high 50 cycles in 211
    * - many_pending
-     - 1,024 flows, two in every set, each start a run while both holds are high: all 1,024 pending at once, one operation every cycle while arrivals wait, no ANY. 176 more turn a way each into ANY, and eight other flows of those sets send in-order events that go second class. Every flow complete and in order once the hold falls, and first class again afterwards
+     - 1,024 flows, two in every set, each start a run while both holds are high: all 1,024 pending at once, one operation every cycle while arrivals wait, no ANY. 176 more turn a way each into ANY, and eight other flows of those sets send in-order events that go second class, with the 28 next events taking entries up to the reserve and the rest stored. Every flow complete and in order once the hold falls, and first class again afterwards
    * - any_set
      - three flows of one set start runs while both holds are high, the third turns a way into ANY, a fourth flow of the set is held behind it, every flow in order, and the set's flows first class once the ANY position has been passed
    * - tidy
      - 600 stale ways cleared within 1,100 empty cycles, and one flow a third early offered for 72,000 cycles: S0 leaves exactly one cycle empty, the one with ``tidy_due``, within 65,536 busy cycles
    * - half_full
-     - second_hold high and background_hold and half_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 20 entries, the flow's events leaving on the half-full rule, and the flow complete and in order when the hold falls
+     - second_hold high and background_hold and half_hold low for 1,000 cycles while a pending flow sends 200 arrivals: every arrival accepted, the entry FIFO at most 22 entries and 16 at the end, at least 170 events leaving on the half-full rule, and the flow complete and in order when the hold falls. The arrivals in flight take the entries to the reserve, so some arrivals are stored, and a few of those wait behind the last 16 entries
    * - half_hold
-     - as half_full with half_hold high as well: only the first-class 0 leaves, the entry FIFO fills and arrivals wait. With half_hold low again at least 182 events leave while second_hold stays high, and the flow completes in order
+     - as half_full with half_hold high as well: only the first-class 0 leaves, every arrival is accepted, the entry FIFO stays at the reserve and the later arrivals are stored. With half_hold low again the entries leave down to 16 while second_hold stays high, and the flow completes in order
    * - background_ahead
      - 150 waiting flows swept with background_hold low: all six credits in use, the sweeps six to every 19 cycles, one engine-down event each
    * - held_count
@@ -415,13 +415,21 @@ The model keeps each class as a stream in the order of the operations, the buffe
    * - oldest_slot_waits
      - h's late copy takes the first slot behind h's run of 30, and late copies of x, y and z take the other three behind runs of 3 that leave first. With h's slot still taken, late copies of a and c (pending behind h's run) are both buffered and none goes to the entry FIFO. After h's run and late copy have left, a second late copy of a takes h's slot, below a's first, and a's two leave in the order they were decided
    * - read_at_reserve
-     - with the output refused, in-order arrivals of a pending flow hold 24 entries. A read of another flow is answered within 20 cycles, a close of it waits until the output runs and is then accepted
+     - with the output refused, in-order arrivals of a pending flow and late copies of its 0 hold at least 24 entries, the in-order arrivals beyond the reserve stored. A read of another flow is answered within 20 cycles, a close of it waits until the output runs and is then accepted
    * - buffer_engine_down
      - an engine-down event buffered behind its flow's run raises down_second and down_busy, and down_aged 303 cycles after its S4 with down_event_age 300. With the buffer full of late copies, the next engine-down event takes the entry FIFO and raises down_aged 303 cycles after its S4. All three fall once the events leave
    * - skip_with_run
      - a gap-timeout skip of a flow whose run is held starts a run of three: its F3 is buffered, its run goes to the tail count, and the F3 leaves after the held run and ahead of its own
+   * - own_run_arrivals
+     - a pending flow sends in order behind its run of 30 while the second class leaves one cycle in eight, each number ahead of in-order arrivals of two other flows: every arrival accepted, the entry FIFO at most 28 entries, the other flows at most 11 cycles at the head of the input and first class, the flow's arrivals at the reserve stored and counted as parked, every flow complete with its own data
+   * - stored_store_full
+     - the store full of other flows' parks while a pending flow's in-order arrivals reach the reserve: all 28 take entries
+   * - stored_sets_full
+     - both index sets of one number of a pending flow full of other flows' parks: that arrival takes its entry at the reserve, the arrivals around it are stored
 
-``tests/slice/plant.sh`` plants 43 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, down_second kept high through a refused output, a router event that makes its flow pending, positions that count completions only, a release that never yields, a close marker classed like other router events, an own-flow arrival that lets a whole run go first, a buffered event seen due a cycle after the pop that sent its position, buffered events sent before they are due, a buffered event that ignores the position of the op just ahead, a buffer that never reads full, buffered engine-down events left out of the age rule, and buffered engine-down events left out of down_second. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
+``tests/slice/plant.sh`` plants 47 bugs in copies of the RTL and checks that the testbench fails on each: the oldest history entry not applied to the flow entry, the probe of expected+33 left out of the run, release probes ignored, the tail count dropped from the next entry, the release data credit three words too large, an arrival held whenever S1 is busy (which the hot-flow rate check catches at 0.396 arrivals a cycle), walker offers that ignore background_hold and the credits, a closed flow read back with its stored unmarked count, the table-1 own ways compared on seq[6:0], the window class behind a move ending one number short, a release data word counted out when the release pushes it instead of when it leaves, the class blind to the op just ahead, the class blind to the op two ahead, every event sent first class, the second class sent on the half-full rule while background_hold is high, second_hold ignored, the half-full rule left out, ``left`` one item ahead in the table lookup, the victim of a full set given the new flow's tag instead of ANY, the youngest write left out of the way choice, the third and the fourth (oldest) table history entries not applied, tidy slots that clear live ways, ``tidy_due`` ignored by S0, a probe that lowers unmarked also when its bit is already set, the window bit behind a probe move left unrotated, eight background credits instead of six, a credit returned 9 cycles after S5 instead of 13, held_count without the release data term, close markers counted when they leave the slice, the engine-down entry count never lowered, down_second kept high through a refused output, a router event that makes its flow pending, positions that count completions only, a release that never yields, a close marker classed like other router events, an own-flow arrival that lets a whole run go first, a buffered event seen due a cycle after the pop that sent its position, buffered events sent before they are due, a buffered event that ignores the position of the op just ahead, a buffer that never reads full, buffered engine-down events left out of the age rule, buffered engine-down events left out of down_second, an in-order arrival of a pending flow never stored, stored whatever the entry credits, stored with both index sets full, and stored with the store full. A copy that does not build counts against the script, not as caught: a one-bug copy of the script whose bug leaves an expression unfinished gave `FAIL broken_build (copy does not build)`.
+
+On the merge of commit 1b8551a the script caught 46 of the 47 rows, with ``BUILD`` in a build folder of its own, in 19 min 39 s. The four rows of the stored arrivals failed own_run_arrivals and seven other cases (never stored), 19 cases (stored at any credit), stored_sets_full alone and stored_store_full alone. class_young and close_first follow the lines that the change rewrote. down_kept was not caught, and the testbench of commit a60d325 on its own RTL does not catch it either (seed 7), so the gap is older than this change and stays open.
 
 The error counts have a unit testbench of their own (``tests/counters/run.sh``), which drives ``slice_counters`` with one operation a cycle as S5 gives them and checks every answer against a model that applies each operation in the order it enters. It covers the counts after the clearing walk, a read in the first cycle after the walk, one flow with an error every cycle for 1,000 cycles with reads and clears inside the burst, saturation at 511 with a clear and an increment right behind it, a clear and an error of one flow at distances 1 to 5, 40,000 random operations on four flows (so that every forwarding distance meets every kind) and a reset in mid-burst. ``tests/counters/plant.sh`` plants seven bugs (each of the three forwards left out, no saturation, an increment lost behind a clear, the answer taken after the operation, no clearing walk) and counts one as caught only when its copy builds and a simulated test fails. The slice unit testbench ties the command to COUNT_NONE and does not check the counts, so the hook from the S5 flags to the error bit is checked only by the top-level tests.
 

@@ -365,6 +365,10 @@ CI tests
      - parked_bound 1,500. Flow F (queue 40) of slice 0 parks its 1 and 32 filler flows (queue 42) park 1 to 32 each, all on engine 0. Six flows load engines 1 to 4 in order at 44.4 M/s for 80 us. 3 us into the load engine 0 sends the 0s of eight fillers, F's 0 and the 0s of the other 24 fillers 90 ns apart, and a late copy of F's 0 3 us after F's, so F's run of one waits behind 256 run completions and the late event behind 768 more. When F's 1 has left the pins the host closes F, then waits at least 6.5 us and until MARKERS shows every marker departed, reopens F on queue 41 at number 2, and sends F's 2 and 3 6.5 us after the reopen
      - the close and the reopen are accepted, the late event is still inside at the close, it leaves before the marker and the marker before F's first event on queue 41, exact compare, latency at most 1.5 us
      - R30
+   * - r36_own_run_arrivals
+     - all in slice 0, every link loaded. Flow F (queue 500) takes nine frames in ten of engine 0 (10 M/s) and thirteen flows send in order on the rest (45.6 M/s), gap ticks of 45.5 us. Part A: 10 us in, F's next number is held back 20 us, so F parks 199, and it then fills the gap from engine 1. Part B, 25 us later: eight flows (queues 507 to 510) park 1 to 25 each on engines 1 to 4 in half of their frames for 9 us, F's next number is held back 2 us (18 parked), the eight 0s come together and F's number 500 ns later, and F goes on in order for 20 us
+     - latency at most 1.5 us for every in-order completion, at least 180 and 15 to 32 of F's completions parked before the two fills, at least 2,000 and 1,000 completions of the other flows measured in the two parts
+     - R36
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
@@ -1169,14 +1173,80 @@ On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of t
 Host operations at the entry reserve (R34)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-read_at_reserve refuses the slice output while in-order arrivals of a pending flow hold 24 entries of the entry FIFO, the eight of the reserve left. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
+read_at_reserve refuses the slice output while in-order arrivals of a pending flow and late copies of its 0 hold 24 entries of the entry FIFO, the eight of the reserve left. The late copies find the event buffer full, since the in-order arrivals beyond the reserve go through the store. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
 
 On 6a5a0b7 oldest_slot_waits fails (a's and c's late copies go to the entry FIFO with one event buffered) and read_at_reserve fails (the read waits for the output). Both pass on acc2121, where the whole slice testbench passes 39 of 39 and tests/slice/plant.sh catches 43 of 43.
 
 Second class past half full (R35)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-half_hold holds second_hold and half_hold high with background_hold low while a pending flow's arrivals fill the entry FIFO. Nothing of the second class may leave and the arrivals must wait. Once half_hold falls the events must leave on the half-full rule. The testbench drives half_hold with background_hold in every other case, as the top level's levels imply. The top-level tests releases_ahead_of_arrivals and walk_arrivals_e2/e4 drain on the half-full rule and check in-order latency against 1.5 us.
+half_hold holds second_hold and half_hold high with background_hold low while a pending flow's arrivals fill the entry FIFO up to the reserve. Nothing of the second class may leave, and the arrivals beyond the reserve go through the store (Stored in-order completions, below). Once half_hold falls the entries must leave on the half-full rule down to 16. The testbench drives half_hold with background_hold in every other case, as the top level's levels imply. The top-level tests releases_ahead_of_arrivals and walk_arrivals_e2/e4 drain on the half-full rule and check in-order latency against 1.5 us.
+
+Stored in-order completions (R36)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice unit testbench's model writes an in-order arrival of a pending flow to the store when order_spare is low at its S4, as the slice specification gives it (Stored in-order completions). The arrival then heads a run of its own, counts as parked and its release as released, and stays in held_count until it leaves. It takes the entry only when the store or both index sets of its key are full. The model reads order_spare from the slice, as it reads the event buffer's room, so the cases check the entry FIFO, the waits at S0 and the fallbacks on their own.
+
+* own_run_arrivals. Flow f parks 1 to 30, and its 0 queues the whole run in one operation. The second class then leaves only in one cycle of eight, and the output takes events in three cycles of four. For 150 rounds of four cycles f sends its next number, followed by one in-order completion of each of two other flows. Every arrival must be accepted, the entry FIFO must hold at most 28 entries (the 24 below the reserve and four arrivals in flight), the other flows' arrivals must wait at most 11 cycles at the head of the input, and some of f's arrivals must be stored with none falling back to an entry. The parked and in-order counts must match the stored arrivals, the other flows must leave first class, and f must leave complete, in order and with its own status and data.
+* stored_store_full. With the second class held, f's 0 queues its run of 10, and 140 filler flows park 15 numbers each, so the store holds 2,048 and refuses the rest. f's next 28 arrivals must all take entries, those at the reserve included.
+* stored_sets_full. Eight parks of other flows fill both index sets of f's number 41. With the second class held, f's arrivals from 11 to 44 take entries up to the reserve and are stored beyond it, except 41, which must take its entry.
+
+Five earlier cases counted on a pending flow's in-order arrivals filling the entry FIFO. release_reserve and read_at_reserve now fill it past the reserve with late copies whose events find the event buffer full, and half_full, half_hold and many_pending check that the arrivals beyond the reserve were stored.
+
+Results of ``tests/slice/run.sh`` (seed 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - own_run_arrivals
+     - stored_store_full
+     - stored_sets_full
+     - Whole testbench
+   * - commit a60d325
+     - fails, entry FIFO at 32, the other flows' arrivals held up to 338 cycles at the head, 124 of 451 arrivals accepted in the phase
+     - passes, 28 entries, 8 of them at the reserve
+     - fails, the arrivals at the reserve take entries
+     - 34 of 42, the six earlier cases above failing on the model's counts
+   * - merge of commit 1b8551a
+     - passes, 129 of f's arrivals stored, entry FIFO at most 21, head waits at most 1 cycle for f and 2 for the other flows
+     - passes, 2,048 parked, 52 refused, 28 entries, 8 of them at the reserve
+     - passes, 11 stored, only f's 41 on an entry
+     - 42 of 42
+
+The top-level test r36_own_run_arrivals has two parts. Part A is the review's case, flow F at 10 M/s with one number 20 us late and 199 parked behind it. It does not fail on the tree before the change, because the fill queues at most 33 of the run and each later release moves expected by one number. The releases wait for room in the release data FIFO, so they follow the second class, and F's next numbers park until the releases catch up with them. The run then has at most about 45 items in the second class ahead of F's first in-order arrival, and the entry FIFO does not fill. The review took the run of 200 as queued in one operation. Part B gives F's arrivals the backlog that the review assumed. Eight other flows of slice 0 queue runs of 25 in one operation each, and F's number, 2 us late with 18 parked inside its bitmap, follows them, so F's next arrivals are in order and second class behind 218 run completions.
+
+Results of ``bash tests/top/run.sh r36_own_run_arrivals`` (JOBS=6). F's parks are the model's, and the slice 0 counts are the router's counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - commit 4036cf1 (RTL of a60d325)
+     - merge of commit 1b8551a
+   * - other flows, latency max, part A
+     - 963 ns
+     - 963 ns
+   * - other flows, latency max, part B
+     - 3,102 ns (426 completions over 1.5 us), fails
+     - 918 ns, passes
+   * - other flows measured, parts A and B
+     - 2,499 and 1,240
+     - 2,499 and 1,240
+   * - F parked before the fills (model)
+     - 199 and 18
+     - 199 and 18
+   * - slice 0 parked and in order (router)
+     - 550 and 4,255
+     - 662 and 4,143
+   * - slice 0 held_count max
+     - 220
+     - 220
+   * - pause rises
+     - 0
+     - 0
+
+On the merged tree the slice stored 112 of F's arrivals, which moved 112 from the in-order count to the parked count. The test takes about 10 s of wall time alone and 21 s beside the planted faults.
 
 Retry accounting
 ----------------
