@@ -4195,6 +4195,7 @@ void walk_arrivals_e2(Plan& plan, bool full);
 void walk_arrivals_e4(Plan& plan, bool full);
 void r28_own_flow_turn(Plan& plan, bool full);
 void r30_close_behind_event(Plan& plan, bool full);
+void event_buffer_full(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4277,6 +4278,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"walk_arrivals_e4", walk_arrivals_e4},
     {"r28_own_flow_turn", r28_own_flow_turn},
     {"r30_close_behind_event", r30_close_behind_event},
+    {"event_buffer_full", event_buffer_full},
 };
 
 bool build_store_plan(const std::string& name, bool full, Plan& plan);

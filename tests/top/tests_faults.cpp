@@ -788,6 +788,19 @@ void r28_own_flow_turn(Plan& plan, bool) {
   });
 }
 
+// In-order load on engines 1 to 4, a frame every 90 ns on each, the flows of an engine in turn
+static void full_rate_load(Plan& plan, const std::array<std::vector<unsigned>, 4>& load, unsigned rows) {
+  double start = plan.now;
+  std::map<unsigned, unsigned> next;
+  for (unsigned row = 0; row < rows; ++row)
+    for (unsigned k = 0; k < 4; ++k) {
+      plan.now = start + 90.0 * row;
+      const std::vector<unsigned>& flows = load[k];
+      unsigned tag = flows[row % flows.size()];
+      plan.arrive(1 + k, tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
+    }
+}
+
 // CLOSE BEHIND A ROUTER EVENT (R30)
 // Flow F (queue 40) of slice 0 parks its 1, and 32 filler flows (queue 42) park 1 to 32 each,
 // so each filler's run takes its positions in one operation. Six flows load engines 1 to 4 in
@@ -835,15 +848,8 @@ void r30_close_behind_event(Plan& plan, bool) {
 
   // 44.4 M/s in order on engines 1 to 4 for 80 us
   double start = plan.now;
-  std::map<unsigned, unsigned> next;
   const unsigned rows = 80000 / 90;
-  for (unsigned row = 0; row < rows; ++row)
-    for (unsigned k = 0; k < 4; ++k) {
-      plan.now = start + 90.0 * row;
-      const std::vector<unsigned>& flows = load[k];
-      unsigned tag = flows[row % flows.size()];
-      plan.arrive(1 + k, tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
-    }
+  full_rate_load(plan, load, rows);
 
   plan.now = start + 3000;
   for (unsigned i = 0; i <= fillers.size(); ++i) {
@@ -918,6 +924,120 @@ void r30_close_behind_event(Plan& plan, bool) {
     else if (reopen->new_queue_left < reopen->late_left)
       why = "F's first event on queue 41 left " + std::to_string(int(reopen->late_left - reopen->new_queue_left)) +
             " ns ahead of its late event on queue 40";
+    return why.empty();
+  });
+}
+
+// ARRIVALS' EVENTS FILL THE EVENT BUFFER (R29)
+// Slice 0 at full in-order load: six flows send 44.4 M/s on engines 1 to 4 (queues 9 to 11).
+// Sixteen G flows park 1 to 32 (queue 6), so the 0 of each queues its whole run in one
+// operation, and F1 to F5 park 1 to 10 (queue 5). The 0s then come on engine 0, those of eight
+// G flows, F1 to F5 and the other eight G flows, so each F flow has a run in the second class
+// behind 256 completions of other flows' runs and ahead of 256 more. Late copies of the F flows'
+// 0s follow. The first four router events fill the slice's event buffer, and the fifth goes to
+// the entry FIFO behind the last G runs and holds F5 pending. Each F flow's 11 is sent as soon as
+// its 10 has left the pins, so it is in order. F1 to F4's 11s go first class behind their
+// buffered events, and F5's 11 goes second class behind the last G runs. Every late event must
+// leave ahead of its flow's 11, and every in-order completion within 1.5 us.
+struct BufferFull {
+  std::vector<unsigned> flows;
+  std::map<unsigned, double> late_left, arrived, left;
+  std::map<unsigned, bool> second;   // class of the 11 at S5, from the pending-table monitor
+  bool is_flow(unsigned tag) const { return std::find(flows.begin(), flows.end(), tag) != flows.end(); }
+};
+
+void event_buffer_full(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.registers.push_back({REG_PARKED_BOUND, 1500});
+  plan.check_latency = true;
+  const unsigned long_run = 32, run = 10, next = run + 1;
+  auto state = std::make_shared<BufferFull>();
+
+  // Tags 64 apart keep the parks of different flows in different index sets, and the pending
+  // table never holds three flows in one set.
+  std::vector<unsigned> others;
+  for (unsigned i = 0; i < 16; ++i) others.push_back(10000 + 64 * i);
+  for (unsigned i = 0; i < 5; ++i) state->flows.push_back(11056 + 64 * i);
+  plan.queue(5, 300, 0, 1024);
+  plan.queue(6, 600, 0, 1024);
+  for (unsigned q = 9; q <= 11; ++q) plan.queue(q, 300, 0, 1024);
+  for (unsigned tag : others) plan.preset_flow(tag, 6, 0x1F, 0);
+  for (unsigned tag : state->flows) plan.preset_flow(tag, 5, 0x1F, 0);
+  std::array<std::vector<unsigned>, 4> load;  // flows of engines 1 to 4
+  for (unsigned i = 0; i < 6; ++i) {
+    load[i % 4].push_back(9800 + 2 * i);
+    plan.preset_flow(9800 + 2 * i, 9 + i % 3, 0x1F, 0);
+  }
+
+  // parks
+  unsigned position = 0;
+  auto park = [&](unsigned tag, unsigned count) {
+    for (unsigned seq = 1; seq <= count; ++seq) plan.arrive(position++ % ENGINES, tag, seq, 0x01, (seq ^ tag) & 0xFFFF);
+  };
+  for (unsigned tag : others) park(tag, long_run);
+  for (unsigned tag : state->flows) park(tag, run);
+  plan.wait(90.0 * (position / ENGINES + 1) + 2000);
+
+  // 44.4 M/s in order on engines 1 to 4 for 50 us
+  double start = plan.now;
+  const unsigned rows = 50000 / 90;
+  full_rate_load(plan, load, rows);
+
+  // the 0s, then the late copies a settle time after the last run
+  plan.now = start + 3000;
+  std::vector<unsigned> fills(others.begin(), others.begin() + 8);
+  fills.insert(fills.end(), state->flows.begin(), state->flows.end());
+  fills.insert(fills.end(), others.begin() + 8, others.end());
+  for (unsigned tag : fills) {
+    plan.arrive(0, tag, 0, 0x01, tag & 0xFFFF);
+    plan.wait(100);
+  }
+  plan.wait(1500);
+  for (unsigned tag : state->flows) {
+    plan.arrive(0, tag, 0, 0x01, 0x5A5A);
+    plan.wait(100);
+  }
+
+  plan.arrival_watchers.push_back([state, next](unsigned tag, unsigned seq, double t) {
+    if (seq == next && state->is_flow(tag)) state->arrived[tag] = t;
+  });
+  plan.watchers.push_back([state, run, next](const ref::Event& event, double at) {
+    if (!state->is_flow(event.flow)) return;
+    if (event.code == ref::CODE_LATE) state->late_left[event.flow] = at;
+    else if (event.code >= ref::CODE_ROUTER_BASE) return;
+    else if (event.seq == run) send_now(*bench, 0, event.flow, next);
+    else if (event.seq == next) state->left[event.flow] = at;
+  });
+  plan.now = 0;
+  plan.call([state, next] {
+    bench->stage_watch = [state, next](int stage, unsigned tag, unsigned seq, unsigned code) {
+      if (stage != 3 || seq != next || code >= ref::CODE_ROUTER_BASE || !state->is_flow(tag)) return;
+      state->second[tag] = bench->second_class.count({tag, seq}) != 0;
+    };
+  });
+  plan.now = start + 90.0 * rows + 5000;
+
+  plan.checks.push_back([state](Bench& b, std::string& why) {
+    unsigned second = 0, passed = 0;
+    for (unsigned i = 0; i < state->flows.size(); ++i) {
+      unsigned tag = state->flows[i];
+      std::string name = "flow_f" + std::to_string(i + 1);
+      bool out = state->arrived.count(tag) && state->left.count(tag);
+      b.figures[name + "_next_latency_ns"] = out ? state->left[tag] - state->arrived[tag] : -1;
+      b.figures[name + "_next_second_class"] = state->second.count(tag) ? state->second[tag] : -1;
+      b.figures[name + "_late_ahead_ns"] =
+          out && state->late_left.count(tag) ? state->left[tag] - state->late_left[tag] : -1;
+      if (state->second.count(tag) && state->second[tag]) ++second;
+      if (!out || !state->late_left.count(tag) || state->late_left[tag] > state->left[tag]) continue;
+      ++passed;
+    }
+    b.figures["next_in_second_class"] = second;
+    if (passed != state->flows.size())
+      why = "a late event left after its flow's 11, or a late event or an 11 never left (" + std::to_string(passed) +
+            " of " + std::to_string(state->flows.size()) + " in order)";
+    else if (b.class_monitor && !state->second[state->flows.back()])
+      why = "the fifth flow's 11 went first class, so its late event did not find the event buffer full";
     return why.empty();
   });
 }
