@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Flow F of slice 0 has a run of 40 (101 to 140) at second-class positions 1,000 to 1,039 and flow G a run of 200 at 1,040 to 1,239. A duplicate of F's number 95 then gives F2(95) at position 1,240. Three cycles after position 1,039 has left, F is no longer pending and its in-order completions from 141 on go first class. At full in-order load the second class drains at 11.1 M/s, so F2(95) leaves about 18 us later, behind about 180 of F's completions. The requirements and the opening of the slice specification have every event leave in its flow's order.
      - major
      - A router event of a pending flow waits in an event buffer of four entries beside the entry FIFO, with the position of its flow's last holding item, and leaves ahead of both classes once the second class has sent that item. It takes no position of its own, so F2(95) leaves right behind F's 140 and F's 141 goes first class behind it without waiting for G's run. With the buffer full the event goes second class and holds its flow pending, which is the listed limit (slice specification, Event buffer)
-     - slice unit r29_event_order, events_due_together, buffer_full, buffer_engine_down and skip_with_run, top in_order_behind_event and down_event_order, reference model tests of the checker's order around router events
+     - slice unit r29_event_order, events_due_together, buffer_full, buffer_engine_down and skip_with_run, top in_order_behind_event, down_event_order and event_buffer_full (the limit, a listed miss at 12,067 ns), reference model tests of the checker's order around router events
    * - R30
      - As in R29, F2(95) waits at position 1,240 behind G's run after F's own run has left. F is not waiting, so the host closes it, and the close marker goes first class because F is not pending. The marker leaves within a microsecond, markers_departed reaches markers_emitted and the host reopens F on queue 41. F2(95) then leaves on queue 40 about 18 us later, after the marker that ended F on that queue and after F's first events on queue 41. The scheduler specification (Close markers) relies on a marker leaving after every earlier event of its flow.
      - major

@@ -365,6 +365,10 @@ CI tests
      - parked_bound 1,500. Flow F (queue 40) of slice 0 parks its 1 and 32 filler flows (queue 42) park 1 to 32 each, all on engine 0. Six flows load engines 1 to 4 in order at 44.4 M/s for 80 us. 3 us into the load engine 0 sends the 0s of eight fillers, F's 0 and the 0s of the other 24 fillers 90 ns apart, and a late copy of F's 0 3 us after F's, so F's run of one waits behind 256 run completions and the late event behind 768 more. When F's 1 has left the pins the host closes F, then waits at least 6.5 us and until MARKERS shows every marker departed, reopens F on queue 41 at number 2, and sends F's 2 and 3 6.5 us after the reopen
      - the close and the reopen are accepted, the late event is still inside at the close, it leaves before the marker and the marker before F's first event on queue 41, exact compare, latency at most 1.5 us
      - R30
+   * - event_buffer_full
+     - parked_bound 1,500, gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 31). In slice 0 sixteen G flows (queue 6) park 1 to 32 each and F1 to F5 (queue 5) park 1 to 10 each. Six flows load engines 1 to 4 in order at 44.4 M/s for 50 us. 3 us into the load engine 0 sends the 0s of eight G flows, F1 to F5 and the other eight G flows 100 ns apart, and 1.5 us after the last a late copy of each F flow's 0, 100 ns apart. Each F flow's 11 is sent when its 10 has left the pins
+     - every late event leaves ahead of its flow's 11, F5's 11 goes second class (pending-table monitor, not on the netlist), exact compare, latency at most 1.5 us (listed miss)
+     - R29
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
@@ -1165,6 +1169,31 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
      - 36 of 36
 
 On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns). in_order_behind_event now requires the late event ahead of A's 2, and on the RTL of 95b87ff it fails that check (the late event 4,913 ns after A's 2 arrived, A's 2 out at 683 ns).
+
+Arrivals' router events with the buffer full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+event_buffer_full drives the limit of the event buffer from the pins. Each of the five F flows has its own run of ten in slice 0's second class, behind 256 completions of eight G flows' runs and ahead of 256 more, when a late copy of its 0 arrives. The first four late events take the four entries and wait for their runs. The fifth finds every entry taken, goes to the entry FIFO behind the last eight G runs and holds F5 pending. F1 to F4's 11s then go first class right behind their buffered events, while F5's 11 goes second class and waits for the G runs, which the second class drains at about 21 M/s beside the in-order load.
+
+* Each G flow parks exactly 32 numbers, so its 0 queues the whole run in one operation. A first form of the test with two runs of 150 and 200 never reached the fallback: a run longer than the bitmap is queued in pieces as its releases probe, the F runs took positions between those pieces, and the first of them was out 0.8 us after the late copies arrived. F5's 11 went first class (worst in-order latency 874 ns).
+* The tags are 64 apart, so that each pending flow has a pending-table set of its own (no ANY way formed) and no set of index table 0 takes more than two parks.
+* The late copies come 1.5 us after the last 0, outside the model's settle time of the runs' releases.
+
+Results, bench seed 1 unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - event_buffer_full
+   * - commit 95b87ff, before the event buffer
+     - fails on order, every F flow's 11 leaves 11.3 to 13.3 us ahead of its late event
+   * - commit a60d325
+     - fails on latency, F5's 11 at 12,067 ns, second class, its late event 90 ns ahead of it. F1 to F4's 11s first class at 683 to 728 ns. Exact compare, 2,813 events
+   * - commit 1b8551a (stored in-order completions) merged
+     - the same, 12,067 ns (seeds 2 to 4: 12,923, 11,845 and 12,068 ns)
+
+The test takes about 9 s of wall time. Its latency is a listed miss up to 12,067 ns. F5's 11 reaches the slice while the entry FIFO holds few entries, so the store path of R36 does not take it, and it would wait behind the same runs if it did.
 
 Host operations at the entry reserve (R34)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

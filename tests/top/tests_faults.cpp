@@ -954,8 +954,8 @@ void event_buffer_full(Plan& plan, bool) {
   const unsigned long_run = 32, run = 10, next = run + 1;
   auto state = std::make_shared<BufferFull>();
 
-  // Tags 64 apart keep the parks of different flows in different index sets, and the pending
-  // table never holds three flows in one set.
+  // Tags 64 apart give each pending flow its own pending-table set, so no ANY way forms, and
+  // spread the parks over the index sets.
   std::vector<unsigned> others;
   for (unsigned i = 0; i < 16; ++i) others.push_back(10000 + 64 * i);
   for (unsigned i = 0; i < 5; ++i) state->flows.push_back(11056 + 64 * i);
