@@ -1192,6 +1192,8 @@ Results, bench seed 1 unless stated:
      - fails on latency, F5's 11 at 12,067 ns, second class, its late event 90 ns ahead of it. F1 to F4's 11s first class at 683 to 728 ns. Exact compare, 2,813 events
    * - commit 1b8551a (stored in-order completions) merged
      - the same, 12,067 ns (seeds 2 to 4: 12,923, 11,845 and 12,068 ns)
+   * - commit ae03a7f (release FIFO write enable) merged
+     - the same, 12,067 ns
 
 The test takes about 9 s of wall time. Its latency is a listed miss up to 12,067 ns. F5's 11 reaches the slice while the entry FIFO holds few entries, so the store path of R36 does not take it, and it would wait behind the same runs if it did.
 
