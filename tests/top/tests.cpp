@@ -4301,6 +4301,7 @@ void walk_arrivals_e2(Plan& plan, bool full);
 void walk_arrivals_e4(Plan& plan, bool full);
 void r28_own_flow_turn(Plan& plan, bool full);
 void r30_close_behind_event(Plan& plan, bool full);
+void event_buffer_full(Plan& plan, bool full);
 
 // REGISTRY
 using Builder = void (*)(Plan&, bool);
@@ -4383,6 +4384,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"walk_arrivals_e4", walk_arrivals_e4},
     {"r28_own_flow_turn", r28_own_flow_turn},
     {"r30_close_behind_event", r30_close_behind_event},
+    {"event_buffer_full", event_buffer_full},
     {"r36_own_run_arrivals", r36_own_run_arrivals},
 };
 
