@@ -1277,7 +1277,7 @@ Results of ``bash tests/top/run.sh r36_own_run_arrivals`` (JOBS=6). F's parks ar
      - 0
      - 0
 
-On the merged tree the slice stored 112 of F's arrivals, which moved 112 from the in-order count to the parked count. The test takes about 10 s of wall time alone and 21 s beside the planted faults.
+On the merged tree the slice stored 112 of F's arrivals, which moved 112 from the in-order count to the parked count. The test takes about 10 s of wall time alone and 18 to 21 s beside the planted faults. Both tables are unchanged on the later merge of commit 5cf344a, which brings the release FIFO change of commit ae03a7f, and there hot_flow_early, spread_early, r4_far_early, walk_arrivals_e2 and releases_ahead_of_arrivals give the figures of the tree before the change (in-order latency max 619, 970, 699, 1,296 and 757 ns, 55.6 and 55.55 M/s accepted in the two rate tests). r4_far_early stores 54 arrivals of its hot flow, so its slice 1 counts move from 256 in order and 193 parked to 202 and 247.
 
 Retry accounting
 ----------------
