@@ -69,7 +69,7 @@ Under load all of the queueing is in the outbound FIFOs and the slot FIFO. Relea
 
 The slices therefore send events in two classes (slice specification, Outbound classes). Runs, replays and the events of a flow that still has completions in the second class wait, and in-order events do not. A router event of such a flow waits in its slice's event buffer and leaves as soon as the flow's completions ahead of it have left. An in-order completion to an open queue waits for the following, on top of its own path:
 
-* S0. An in-order arrival at the head of its slice's input waits for at most a host operation, a tidy slot, two releases and one background operation, five cycles. A release of its own flow cannot be ahead of it, because the arrival would then not be in order. The arrival just ahead of it can be of a releasing run's own flow, which lets up to five releases go first and then takes its own slot, six cycles more, so the term is eleven cycles or 122 ns. Each further arrival of that flow ahead of it adds up to six cycles (slice specification, Arbitration). Closes, sweeps, scans and skips leave the last eight entry credits to arrivals, and other host operations take none (slice specification, Arbitration), so the engine-down events of a walk and close markers cannot hold it at S0. In-order arrivals of pending flows go through the store once those eight are reached (slice specification, Stored in-order completions), so a flow that follows its own run cannot take them (review R36). It still waits while the slice's first-class FIFO has no room, while router events of arrivals that found the event buffer full have taken those eight credits and the second class is held, and behind earlier arrivals while they come faster than their share of S0 during a drain (one slot in two, or two in five with background work at its share). None of these three is bounded here. Over the CI list the entry FIFO filled only in r4_far_early (slice implementation notes, Sizes and guards).
+* S0. An in-order arrival at the head of its slice's input waits for at most a host operation, a tidy slot, two releases and one background operation, five cycles. A release of its own flow cannot be ahead of it, because the arrival would then not be in order. The arrival just ahead of it can be of a releasing run's own flow, which lets up to five releases go first and then takes its own slot, six cycles more, so the term is eleven cycles or 122 ns. Each further arrival of that flow ahead of it adds up to six cycles (slice specification, Arbitration). Closes, sweeps, scans and skips leave the last eight entry credits to arrivals, and other host operations take none (slice specification, Arbitration), so the engine-down events of a walk and close markers cannot hold it at S0. In-order arrivals of pending flows go through the store once those eight are reached (slice specification, Stored in-order completions), so a flow that follows its own run cannot take them (review R36). It still waits while the slice's first-class FIFO has no room, while router events of arrivals that found the event buffer full have taken those eight credits and the second class is held, and behind earlier arrivals while they come faster than their share of S0 during a drain (one slot in two, or two in five with background work at its share). None of these three is bounded here. On 3392885 the entry FIFO filled over the CI list only in r4_far_early (slice implementation notes, Sizes and guards), and that case now goes through the store. The fill was not measured again on the present tree.
 * The pipeline and the link. The unloaded path of 590 ns holds the slice pipeline, the scheduler's decision and outbound FIFO, the slot build, the wait for the next slot and the frame itself.
 * Second-class events ahead of it downstream. A slice sends its second class only while its first-class FIFO is empty and queued (the three schedulers' outbound and hold FIFOs and the slot FIFO) is at most second_limit (12), or at most outbound_limit - 2 x EVENT_SLOTS (16) while its second-class entry FIFO is more than half full. A scheduler starts a replay only while queued is at most second_limit. An event shows in queued about nine cycles after it leaves its slice, so each slice can send nine more. The slot FIFO also stops counting a slot once the transmitter has taken it, while its three frames are still ahead on the links. So 12 + 2 x 9 + 3 = 33 second-class events can be ahead of it, or 16 + 18 + 3 = 37 while an entry FIFO is more than half full.
 * First-class events ahead of it. In-order demand is at most 55.6 M/s on 66.7 M/s of link. The five engines can bring five completions within one 90 ns frame, in which the links send six events, so in-order traffic adds at most a burst of 5 that queued does not hold. Error events are gated at outbound_limit like the second class, and each slice has at most six of them on their way that the level does not show (six background credits, slice specification, Arbitration), so they take queued to at most 24 + 2 x 6 = 36, inside the 37 above.

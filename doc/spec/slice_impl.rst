@@ -313,7 +313,7 @@ The release FIFO needs no guard. Every queued run holds at least one store entry
 
 The reserve of entries that the specification gives releases is kept as the tail count, so a release never takes an entry. With one entry per probe-started run, a release that starts a run takes an entry while the head entry waits for that release's data, and the number of such runs behind a waiting head is not small. In the worst case a flow has a run of 33 queued whose every release finds the next number parked at expected and starts a run of one, and every such run's release does the same while numbers remain, so several flows with 66 parked numbers each keep about 33 entries each in flight. No fixed reserve below the store size covers that. The tail count merges them into the ahead field of one entry. The tail count is bounded by the completions queued or in flight, at most 2,048 + 16 + 6, so 12 bits suffice.
 
-The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while half_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic, error events and due router events. We left it at 32 entries. Over the top-level CI list it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The alternation with arrivals holds a release only in a cycle in which an arrival or a background operation issues in its place, so it never holds the releases while the entry guards hold every other operation. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
+The entry FIFO guards then only hold non-release operations, and they cannot block the releases that drain the head entry. The first-class FIFO drains whenever the output is ready. The second-class entry FIFO drains whenever the first-class FIFO is empty and second_hold is low, and past half full also while half_hold is low, so its guard stops arrivals only while the links are busy with first-class traffic, error events and due router events. We left it at 32 entries. On 3392885, over the top-level CI list, it filled only in r4_far_early (31 entries, arrivals held for 12 cycles in one slice), where one flow's arrivals at 55.5 M/s follow its own run into one 22.2 M/s link. Those arrivals now go through the store at the reserve (slice specification, Stored in-order completions), 54 of them in r4_far_early on 97b6a73. A deeper FIFO would fill there too, as the first-class FIFO does in sram_third. The second class held at most 272 items in one slice (r13_engine_fail_replay). The release data FIFO guard cannot deadlock either, because its head always belongs to the completion that the output stage sends next. The alternation with arrivals holds a release only in a cycle in which an arrival or a background operation issues in its place, so it never holds the releases while the entry guards hold every other operation. The worst case above is the ``release_reserve`` test (four flows of 66 parked numbers each and eight pending flows whose events fill the entry FIFO, the output held until the entry FIFO and the release data FIFO are full, then released, then the same with the output stalling at random).
 
 Arbitration
 -----------
