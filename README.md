@@ -164,7 +164,6 @@ Out of context, each unit against a third above its clock (two seeds):
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.
 - **The entry FIFO's engine-down path is no longer driven by a unit case.** Since sweeps wait for a free event-buffer entry, an engine-down event reaches the entry FIFO only when arrivals' router events take the last entries while a sweep is between S0 and S5. No slice unit case drives that, so the count of engine-down entries and the age stamps of the entry FIFO are untested there, and the slice plant down_kept (the count never falls) is no longer caught: tests/slice/plant.sh catches 42 of 43 on da14d1d.
-- **A pending flow's own arrivals can fill the entry FIFO and stop the slice's arrivals (review R36, open).** While a flow has a run in the second class, each of its in-order arrivals takes an entry of its slice's entry FIFO, and arrivals may use the eight entries of the reserve. A flow at 10 M/s behind its own run of 200 fills the 32 entries in about 3.2 us, while at full in-order load the run needs about 9.5 us to leave. For about 6.3 us S0 then takes no arrival, and the in-order completions of other flows of that slice wait about 7 us pin to pin. The proposed fix queues such an arrival as a run of one in the store when the entries are at the reserve. It is not built and no test drives the case.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
 - **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there.
