@@ -925,6 +925,7 @@ void Bench::deliver(const ref::Event& original, double at) {
     ref::Event shown = event;
     if (plant == "timeout_event" && shown.seq % 17 == 0 && shown.code < ref::CODE_ROUTER_BASE)
       shown.code = ref::CODE_GAP_TIMEOUT;
+    if (plant == "f6_name" && shown.code == ref::CODE_RETRY_DROP) shown.seq = uint16_t(shown.seq + 1);
     for (auto& watch : watchers) watch(shown, at - t0);
   }
 }

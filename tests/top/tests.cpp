@@ -4188,6 +4188,7 @@ void evl_reset_core(Plan& plan, bool full);
 void evl_reset_board(Plan& plan, bool full);
 void markers_held_open_queue(Plan& plan, bool full);
 void retry_drop_wide(Plan& plan, bool full);
+void retry_drop_1100000(Plan& plan, bool full);
 void in_order_behind_event(Plan& plan, bool full);
 void releases_ahead_of_arrivals(Plan& plan, bool full);
 void down_event_order(Plan& plan, bool full);
@@ -4270,6 +4271,7 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"evl_reset_board", evl_reset_board},
     {"markers_held_open_queue", markers_held_open_queue},
     {"retry_drop_wide", retry_drop_wide},
+    {"retry_drop_1100000", retry_drop_1100000},
     {"in_order_behind_event", in_order_behind_event},
     {"releases_ahead_of_arrivals", releases_ahead_of_arrivals},
     {"down_event_order", down_event_order},
@@ -4282,10 +4284,17 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
 bool build_store_plan(const std::string& name, bool full, Plan& plan);
 void list_store_tests();
 
+// tests that have no CI length
+static const std::set<std::string> full_only = {"retry_drop_1100000"};
+
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
   if (build_store_plan(name, full, plan)) return true;
   for (auto& [test, builder] : tests)
     if (name == test) {
+      if (!full && full_only.count(name)) {
+        error = "runs at full length only, with +full";
+        return false;
+      }
       plan.name = name;
       builder(plan, full);
       return true;

@@ -292,40 +292,92 @@ void markers_held_open_queue(Plan& plan, bool) {
 
 // RETRY DROPS PAST 65,535
 // One flow in order at 55.6 M/s on all five engines to queue 160 (limit 16, backlog 20), held
-// while 70,000 completions arrive and then released. Numbers wrap, so the accounting is per
+// while its completions arrive and then released. Numbers wrap, so the accounting is per
 // arrival: completions delivered, events F1 to F5 of the flow and the weights of F6 and F8 of the
 // queue must add up to the arrivals at the engine pins.
 struct Tally {
-  uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, widest = 0;
-  double released = -1;
+  uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, lost_events = 0, widest = 0;
+  double released = -1, last_arrival = -1, last_marker = -1;
+  std::vector<std::pair<unsigned, unsigned>> drop_events;  // sequence field and weight of each F6
+  int first_drop = -1;                                     // first number of the flow not delivered
+  uint64_t seen_of_flow = 0;
 };
 
-void retry_drop_wide(Plan& plan, bool) {
+// One flow's numbers in order, each to the engine whose next frame starts first, about three
+// frames ahead of the pins. The link clocks drift apart by up to 10 ppm, so over 19.8 ms engines
+// taken in turn would put the numbers out of order at the pins.
+struct NumberFeed {
+  unsigned flow = 0, count = 0, next = 0;
+  double start = 0;
+};
+
+static void feed_numbers(Plan& plan, unsigned flow, unsigned count) {
+  auto state = std::make_shared<NumberFeed>();
+  state->flow = flow;
+  state->count = count;
+  state->start = plan.now;
+  plan.bounded = true;
+  plan.feed = [state](Bench& b) {
+    double now = now_ns();
+    if (now < b.t_command + state->start - 1000) return true;
+    while (state->next < state->count) {
+      EngineLink* pick = nullptr;
+      double pick_start = 0;
+      for (EngineLink& link : b.engines) {
+        double start = link.last_start + 90.0 * double(link.pending.size() + 1);
+        if (!pick || start < pick_start) pick = &link, pick_start = start;
+      }
+      if (pick_start > now + 300) break;
+      unsigned n = state->next++;
+      pick->pending.push_back(Job{b.t_command + state->start, uint16_t(state->flow), uint16_t(n & 0xFFFF), 0x01,
+                                  uint16_t((n * 7) & 0xFFFF)});
+    }
+    return state->next < state->count;
+  };
+}
+
+static void retry_drop(Plan& plan, unsigned count, bool fed) {
   plan.tick_cycles = 90;
   plan.gap_timeout = 31;
-  const unsigned flow = 6200, queue = 160, count = 70000;
+  const unsigned flow = 6200, queue = 160;
   plan.queue(queue, 16, 0, 20);
   plan.preset_flow(flow, queue, 0x1F, 0);
   plan.limit_ns = 2000000;
 
   auto tally = std::make_shared<Tally>();
-  plan.arrival_watchers.push_back([tally, flow](unsigned tag, unsigned, double) { tally->arrivals += tag == flow; });
-  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double) {
-    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) ++tally->delivered;
-    else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) ++tally->named;
-    else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
+  plan.arrival_watchers.push_back([tally, flow](unsigned tag, unsigned, double at) {
+    if (tag != flow) return;
+    ++tally->arrivals;
+    tally->last_arrival = at;
+  });
+  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double at) {
+    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) {
+      if (tally->first_drop < 0 && event.seq != (tally->seen_of_flow & 0xFFFF))
+        tally->first_drop = int(tally->seen_of_flow & 0xFFFF);
+      ++tally->seen_of_flow;
+      ++tally->delivered;
+    } else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) {
+      ++tally->named;
+    } else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
       tally->dropped += event.data;
       ++tally->markers;
       tally->widest = std::max<uint64_t>(tally->widest, event.data);
+      tally->drop_events.push_back({unsigned(event.seq), unsigned(event.data)});
+      tally->last_marker = at;
     } else if (event.queue == queue && event.code == ref::CODE_RETRY_LOST) {
       tally->lost += event.data;
+      ++tally->lost_events;
     }
   });
 
-  // Every job is queued at once, so each engine sends back to back at its own rate and the
-  // five links stay in number order. Jobs given one frame time apart drift off their frames.
+  // Jobs given at once, or fed a few frames ahead, keep each engine sending back to back at its
+  // own rate. Jobs given one frame time apart drift off their frames.
   plan.hold(queue);
-  for (unsigned n = 0; n < count; ++n) plan.arrive(n % ENGINES, flow, n & 0xFFFF, 0x01, (n * 7) & 0xFFFF);
+  if (fed) {
+    feed_numbers(plan, flow, count);
+  } else {
+    for (unsigned n = 0; n < count; ++n) plan.arrive(n % ENGINES, flow, n & 0xFFFF, 0x01, (n * 7) & 0xFFFF);
+  }
 
   // Pauses can stretch the arrivals, so the release waits for the last one at the pins.
   plan.now = (count / ENGINES) * 90.0;
@@ -343,9 +395,26 @@ void retry_drop_wide(Plan& plan, bool) {
     b.figures["retry_drop_events"] = double(tally->markers);
     b.figures["retry_drop_weight"] = double(tally->dropped);
     b.figures["retry_drop_widest"] = double(tally->widest);
+    b.figures["retry_lost_events"] = double(tally->lost_events);
     b.figures["retry_lost_weight"] = double(tally->lost);
     b.figures["unaccounted"] = double(tally->arrivals) - double(accounted);
+    b.figures["last_arrival_ns"] = tally->last_arrival;
     b.figures["released_ns"] = tally->released;
+    b.figures["last_drop_event_after_release_ns"] = tally->last_marker < 0 ? -1 : tally->last_marker - tally->released;
+    for (size_t k = 0; k < tally->drop_events.size(); ++k)
+      std::printf("retry_drop_event %zu seq %u weight %u\n", k, tally->drop_events[k].first, tally->drop_events[k].second);
+
+    // Each F6 names the first drop that it counts, and the drops are the flow's numbers from the
+    // first one not delivered.
+    std::string naming;
+    unsigned expected = tally->first_drop < 0 ? unsigned(tally->delivered) & 0xFFFF : unsigned(tally->first_drop);
+    for (size_t k = 0; k < tally->drop_events.size() && naming.empty(); ++k) {
+      if (tally->drop_events[k].first != expected)
+        naming = "F6 " + std::to_string(k) + " of the overflow names number " + std::to_string(tally->drop_events[k].first) +
+                 ", the first drop that it counts is " + std::to_string(expected);
+      expected = (expected + tally->drop_events[k].second) & 0xFFFF;
+    }
+
     if (tally->arrivals != count)
       why = std::to_string(tally->arrivals) + " of the " + std::to_string(count) + " completions reached the engine pins";
     else if (accounted != tally->arrivals)
@@ -353,10 +422,22 @@ void retry_drop_wide(Plan& plan, bool) {
             std::to_string(tally->delivered) + " delivered, " + std::to_string(tally->named) + " named, " +
             std::to_string(tally->dropped) + " in " + std::to_string(tally->markers) + " retry drop events, " +
             std::to_string(tally->lost) + " lost)";
-    else if (tally->dropped > 65535 && tally->markers < 2)
-      why = std::to_string(tally->dropped) + " drops counted by one retry drop event";
+    else if (tally->markers < (tally->dropped + 65534) / 65535)
+      why = std::to_string(tally->dropped) + " drops counted by only " + std::to_string(tally->markers) + " retry drop events";
+    else
+      why = naming;
     return why.empty();
   });
+}
+
+void retry_drop_wide(Plan& plan, bool) { retry_drop(plan, 70000, false); }
+
+// Numbers 0 to 1,099,999 take 19.8 ms, past the 2^20 - 1 drops that one overflow counts without
+// rollover records. +numbers= sets another count for a shorter look.
+void retry_drop_1100000(Plan& plan, bool) {
+  unsigned count = 1100000;
+  if (plan.options.count("numbers")) count = unsigned(std::stoul(plan.options["numbers"]));
+  retry_drop(plan, count, true);
 }
 
 // IN-ORDER COMPLETIONS BEHIND ROUTER EVENTS
