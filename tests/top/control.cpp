@@ -774,7 +774,11 @@ static std::string check_name(const std::string& text) {
 }
 
 void Bench::report() {
-  for (auto& [name, value] : figures) std::printf("figure %s %.6g\n", name.c_str(), value);
+  // whole counts in full, so a million drops is not rounded to six digits
+  for (auto& [name, value] : figures) {
+    if (value == std::floor(value) && std::fabs(value) < 1e15) std::printf("figure %s %.0f\n", name.c_str(), value);
+    else std::printf("figure %s %.6g\n", name.c_str(), value);
+  }
   for (const std::string& text : notes) std::printf("note %s\n", text.c_str());
   for (const std::string& text : failures) std::printf("error %s\n", text.c_str());
   if (failures.empty() && done) {
