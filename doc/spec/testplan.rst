@@ -963,6 +963,10 @@ Each CI run plants the faults below into what the bench sees and runs one test w
      - the DPU model forgets its last slot number whenever a link loses its alignment, so it takes a slot resent after a transmit reset again
      - reset_tx
      - compare
+   * - f6_name
+     - every F6 shown to the test's own checks with its number one higher
+     - retry_drop_wide
+     - each F6 names the first drop that it counts
 
 Outside CI
 ----------
@@ -976,7 +980,7 @@ Outside CI
 Full-length runs
 ----------------
 
-``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate and march_pass with ``+full``, side by side. march_pass runs the march over the whole part there. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
+``make -C tests/top full`` runs spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate, march_pass and retry_drop_1100000 with ``+full``, side by side, and the release runs all of them but march_pass. march_pass runs the march over the whole part there, and retry_drop_1100000 is described below. Each of the other five sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
 
 The completions of a full-length run go to the engines in the order in which the engines' frames start, not to each engine in turn. The link clocks differ by up to 10 ppm, which over 36 ms moves one link by four frames against another. With the engines taken in turn, a link that had fallen one row behind delivered the hot flow with 65% early, and the run failed for want of table updates (runs/tb-full.md).
 
@@ -1032,6 +1036,21 @@ The run is cut into 1 ms windows from the start of its traffic. The log has one 
 The backlog and the pause time must stop growing. For each of the two series (largest backlog and pause time per window) the bench fits a least-squares line to the windows of the second half of the run, 18 of 36. The series grows when that line rises over the half, its slope times 17 windows, by more than a tenth of the half's mean plus a floor of 64 records (one SRAM block) for the backlog and 1 us for the pause time. A growing series fails the test, and so does a half of fewer than five windows. ``+plant=sram_growth`` adds a ramp of 100 records and 5 us a window to the two series, and must fail both.
 
 The bench also reports the rotating queue with the smallest ratio of deliveries to offered completions over the window, the cycles in which a scheduler's push waited for the store, the cycles in which the store reported its write path saturated, and the pause rises. These are not checked.
+
+Retry drops at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+retry_drop_1100000 takes the input of retry_drop_wide from 70,000 to 1,100,000 numbers. Flow 6200 sends its numbers 0 to 1,099,999 in order at 55.6 M/s on all five engine links to queue 160, which has a credit limit of 16 and a backlog limit of 20. The DPU returns no credit for the queue until 500 ns after the last number has reached the pins, about 19.8 ms, and then returns it. The numbers are handed to the engines about three frames ahead, each to the engine whose next frame starts first, so they stay in order at the pins while the link clocks drift. retry_drop_wide queues all of its 70,000 at once instead. The test has no CI length, and without ``+full`` the bench refuses it. ``+numbers=`` sets another count for a shorter look, and a run of fewer numbers is not a full-length result.
+
+Both tests count the flow's arrivals at the engine pins and the events of the flow and of queue 160 at the event pins. They fail unless:
+
+* the completions delivered, the flow's F1 to F5 and the weights of the queue's F6 and F8 add up to the arrivals
+* there are at least as many F6 as the drops need at 65,535 an event
+* each F6 names the first drop that it counts, which is the first number not delivered for the first F6, and the number of the F6 before plus its weight, modulo 2^16, for every later one
+
+The checker compares the flow with the model as well (verification section, Retry drops and losses). With the SRAM free and no other queue in the store, none of the exceptions of the naming rule (Completion router interface, Router events) can arise. The log has one retry_drop_event line for each F6 with its number and weight. The f6_name plant (Planted faults) shows that the naming check fails on a wrong number.
+
+At full length 16 numbers fill the queue's credit and 20 its backlog, and the other 1,099,964 are dropped in one overflow. The retry store writes a rollover record for every 65,535 drops while the queue is held, so the release must bring, after the 20 replays, 16 F6 of 65,535 naming 36, 35 and so on down to 21, and a last F6 of 51,404 naming 20.
 
 Slice hot loop
 --------------

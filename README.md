@@ -41,7 +41,7 @@ Other targets, run outside CI:
 | make model | Murphi models (Debian package rumur), the good ones must pass and every broken variant must fail |
 | make ooc | out-of-context place and route of each unit against a third above its clock, two seeds (`bash flow/ooc.sh OUT host` runs one unit) |
 | make pnr SEED=n | full place and route on one seed, with a placement PNG and the clock, crossing and global sink checks |
-| make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions, coverage, four-state run, netlist smoke test, models |
+| make release | every full-size result from a clean checkout: synthesis, pin lines against release 1.0, four seeds, bitstream, full-length runs of 2 million completions and of 1,100,000 numbers into a held queue, coverage, four-state run, netlist smoke test, models |
 | flow/growth.sh OUT BEFORE AFTER | each unit synthesized alone on two trees, fails on growth above a tenth |
 | make service-plants | the 40 planted faults of the release 3.0 service unit tests (tests/service/plant.sh), each against the unit cases that must fail on it, 8 to 12 min |
 | bash tests/maint/plant.sh | the 24 planted faults of the maintenance state machine; CI runs three of them |
@@ -91,6 +91,7 @@ Other results:
 | top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4), 96.2% (2.1), 97.1% (3.0) and 97.6% (d73bb9e) of RTL lines; 97.7% on d9cd1de; 97.6% on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
 | four-state run after reset | 9 of 9 output groups never unknown after their reset, with the transmit clock restart forced to its reset value at time zero as the configuration loads it (7 of 9 on b3121d7 without the force); 9 of 9 on d9cd1de; 9 of 9 on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
 | gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency; pass on d9cd1de; pass on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, b3121d7, d73bb9e |
+| one queue held through 1,100,000 numbers (retry_drop_1100000, full length) | 1,100,000 arrivals, 36 delivered, 1,099,964 drops in 17 F6 (16 of 65,535 and 51,404), each naming the first drop it counts, no F8, none unaccounted; 20.05 ms simulated in 737 and 786 s of wall time | 6a8ad17 and 89e351c, runs/retry-drop-1100000.md |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; on 15127f4 sram_third's backlog falls by 0.3 records over the second half while its pause time rises 3,135 ns, and sram_third_rotate's backlog rises 1.0 record while its pause time falls 1,143 ns, within the growth checks | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
 | whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features before the fit: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%), and 83,784 (100.2%) in CI of d1c402e. 3.0: 57,773 LUT4, 4,838 CCU2C, 41,056 FF, 208 DP16KD, 81,657 logic cells (97.6%). 3.1: 58,246 LUT4, 4,874 CCU2C, 41,418 FF, 208 DP16KD, 81,978 logic cells (98.0%) on b3121d7, and 58,306 LUT4, 4,921 CCU2C and 82,200 logic cells (98.3%) on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant; d9cd1de: 58,641 LUT4, 5,138 CCU2C, 41,739 FF, 208 DP16KD, 83,485 logic cells packed (99.8%); b4a466d: 58,530 LUT4, 5,072 CCU2C, 41,900 FF, 208 DP16KD, 83,150 logic cells packed (99.4%); 67f1539: 58,818 LUT4, 4,394 CCU2C, 42,317 FF, 208 DP16KD, 81,114 logic cells packed (97.0%), with constant comparisons in LUTs | 67f1539, runs/cmp-softlogic.md, d9cd1de, b4a466d, f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, d1c402e, 2ef5c5b, b3121d7, d73bb9e, runs/device-fill-3.0.md, runs/release-3.0.md, runs/release-3.1.md, runs/read-select.md |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
@@ -157,7 +158,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. The whole router was run to 70,000 arrivals (retry_drop_wide), not with 1,100,000 numbers.
+- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the unit benches.
 - **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
 - **The retry plant rollover_past_limit is missed.** It makes the rollover limit's room test one short in the cycle after a rollover, and no retry unit case makes two rollovers in consecutive cycles at the limit, so tests/retry/plant.sh fails on it.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
