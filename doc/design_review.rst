@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Flow F of slice 0 has a run of 40 (101 to 140) at second-class positions 1,000 to 1,039 and flow G a run of 200 at 1,040 to 1,239. A duplicate of F's number 95 then gives F2(95) at position 1,240. Three cycles after position 1,039 has left, F is no longer pending and its in-order completions from 141 on go first class. At full in-order load the second class drains at 11.1 M/s, so F2(95) leaves about 18 us later, behind about 180 of F's completions. The requirements and the opening of the slice specification have every event leave in its flow's order.
      - major
      - A router event of a pending flow waits in an event buffer of four entries beside the entry FIFO, with the position of its flow's last holding item, and leaves ahead of both classes once the second class has sent that item. It takes no position of its own, so F2(95) leaves right behind F's 140 and F's 141 goes first class behind it without waiting for G's run. With the buffer full the event goes second class and holds its flow pending, which is the listed limit (slice specification, Event buffer)
-     - slice unit r29_event_order, events_due_together, buffer_full, buffer_engine_down and skip_with_run, top in_order_behind_event and down_event_order, reference model tests of the checker's order around router events
+     - slice unit r29_event_order, events_due_together, buffer_full, buffer_engine_down and skip_with_run, top in_order_behind_event, down_event_order and event_buffer_full (the limit, a listed miss at 12,067 ns), reference model tests of the checker's order around router events
    * - R30
      - As in R29, F2(95) waits at position 1,240 behind G's run after F's own run has left. F is not waiting, so the host closes it, and the close marker goes first class because F is not pending. The marker leaves within a microsecond, markers_departed reaches markers_emitted and the host reopens F on queue 41. F2(95) then leaves on queue 40 about 18 us later, after the marker that ended F on that queue and after F's first events on queue 41. The scheduler specification (Close markers) relies on a marker leaving after every earlier event of its flow.
      - major
@@ -191,7 +191,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - All links loaded. Flow F (10 M/s, slice 0) has one number 20 us late and parks 200, under 256 held, so no pause. The late number goes first class and the run of 200 to the tail count. F's next in-order arrivals go second class, one entry each, behind the run. The second class gets 66.7 - 45.6 = 21.1 M/s, so the run needs about 9.5 us, while F fills the 32 entries in about 3.2 us. An arrival needs one free entry and F's arrivals may use the reserve, so for about 6.3 us S0 takes no arrival, and the in-order completions of other flows of slice 0 wait about 7 us pin to pin.
      - major
      - An in-order arrival of a pending flow that finds eight or fewer entry credits free at S4 is written to the store and queued as a run that starts at its own number, with no event of its own, and returns its entry credit at S5. It takes the entry only when the store or both index sets of its key are full. The store entry is bounded by held_count and the pause lines like a park (slice specification, Stored in-order completions).
-     - slice unit and top-level tests named in the test plan (Stored in-order completions)
+     - slice unit own_run_arrivals and stored_sets_full (fail on the tree before), stored_store_full, top r36_own_run_arrivals (fails on the tree before in its part B). The case as written (part A) passes on the tree before, because a fill queues at most 33 of the run and the next numbers park until the releases catch up (test plan, Stored in-order completions)
    * - R37
      - The DPU holds queue Q while it takes 27.8 M/s at its backlog limit, and the store writes a rollover record every 65,535 drops, about 424 a second. New blocks come from the pool first, so after about 2.4 s the 64 pool blocks hold Q's records. Hot queue H (27.8 M/s) then spills to the SRAM at its next full report, which replays at most 23.3 M/s, so H never drains and keeps at most 84% of its rate. After about 10 minutes the SRAM holds 258,048 of Q's records and every other queue's push is dropped.
      - major

@@ -365,6 +365,14 @@ CI tests
      - parked_bound 1,500. Flow F (queue 40) of slice 0 parks its 1 and 32 filler flows (queue 42) park 1 to 32 each, all on engine 0. Six flows load engines 1 to 4 in order at 44.4 M/s for 80 us. 3 us into the load engine 0 sends the 0s of eight fillers, F's 0 and the 0s of the other 24 fillers 90 ns apart, and a late copy of F's 0 3 us after F's, so F's run of one waits behind 256 run completions and the late event behind 768 more. When F's 1 has left the pins the host closes F, then waits at least 6.5 us and until MARKERS shows every marker departed, reopens F on queue 41 at number 2, and sends F's 2 and 3 6.5 us after the reopen
      - the close and the reopen are accepted, the late event is still inside at the close, it leaves before the marker and the marker before F's first event on queue 41, exact compare, latency at most 1.5 us
      - R30
+   * - event_buffer_full
+     - parked_bound 1,500, gap ticks of 45.5 us (tick_cycles 4,096, gap_timeout 31). In slice 0 sixteen G flows (queue 6) park 1 to 32 each and F1 to F5 (queue 5) park 1 to 10 each. Six flows load engines 1 to 4 in order at 44.4 M/s for 50 us. 3 us into the load engine 0 sends the 0s of eight G flows, F1 to F5 and the other eight G flows 100 ns apart, and 1.5 us after the last a late copy of each F flow's 0, 100 ns apart. Each F flow's 11 is sent when its 10 has left the pins
+     - every late event leaves ahead of its flow's 11, F5's 11 goes second class (pending-table monitor, not on the netlist), exact compare, latency at most 1.5 us (listed miss)
+     - R29
+   * - r36_own_run_arrivals
+     - all in slice 0, every link loaded. Flow F (queue 500) takes nine frames in ten of engine 0 (10 M/s) and thirteen flows send in order on the rest (45.6 M/s), gap ticks of 45.5 us. Part A: 10 us in, F's next number is held back 20 us, so F parks 199, and it then fills the gap from engine 1. Part B, 25 us later: eight flows (queues 507 to 510) park 1 to 25 each on engines 1 to 4 in half of their frames for 9 us, F's next number is held back 2 us (18 parked), the eight 0s come together and F's number 500 ns later, and F goes on in order for 20 us
+     - latency at most 1.5 us for every in-order completion, at least 180 and 15 to 32 of F's completions parked before the two fills, at least 2,000 and 1,000 completions of the other flows measured in the two parts
+     - R36
    * - tests/cases/\*.scn
      - every shared scenario, driven through the pins
      - exact compare and the expect lines
@@ -963,6 +971,10 @@ Each CI run plants the faults below into what the bench sees and runs one test w
      - the DPU model forgets its last slot number whenever a link loses its alignment, so it takes a slot resent after a transmit reset again
      - reset_tx
      - compare
+   * - f6_name
+     - every F6 shown to the test's own checks with its number one higher
+     - retry_drop_wide
+     - each F6 names the first drop that it counts
 
 Outside CI
 ----------
@@ -976,7 +988,7 @@ Outside CI
 Full-length runs
 ----------------
 
-``make -C tests/top full``, and the release, run spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate and march_pass with ``+full``, side by side. march_pass runs the march over the whole part there. Each sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
+``make -C tests/top full`` runs spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate, march_pass and retry_drop_1100000 with ``+full``, side by side, and the release runs all of them but march_pass. march_pass runs the march over the whole part there, and retry_drop_1100000 is described below. Each of the other five sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
 
 The completions of a full-length run go to the engines in the order in which the engines' frames start, not to each engine in turn. The link clocks differ by up to 10 ppm, which over 36 ms moves one link by four frames against another. With the engines taken in turn, a link that had fallen one row behind delivered the hot flow with 65% early, and the run failed for want of table updates (runs/tb-full.md).
 
@@ -1032,6 +1044,21 @@ The run is cut into 1 ms windows from the start of its traffic. The log has one 
 The backlog and the pause time must stop growing. For each of the two series (largest backlog and pause time per window) the bench fits a least-squares line to the windows of the second half of the run, 18 of 36. The series grows when that line rises over the half, its slope times 17 windows, by more than a tenth of the half's mean plus a floor of 64 records (one SRAM block) for the backlog and 1 us for the pause time. A growing series fails the test, and so does a half of fewer than five windows. ``+plant=sram_growth`` adds a ramp of 100 records and 5 us a window to the two series, and must fail both.
 
 The bench also reports the rotating queue with the smallest ratio of deliveries to offered completions over the window, the cycles in which a scheduler's push waited for the store, the cycles in which the store reported its write path saturated, and the pause rises. These are not checked.
+
+Retry drops at full length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+retry_drop_1100000 takes the input of retry_drop_wide from 70,000 to 1,100,000 numbers. Flow 6200 sends its numbers 0 to 1,099,999 in order at 55.6 M/s on all five engine links to queue 160, which has a credit limit of 16 and a backlog limit of 20. The DPU returns no credit for the queue until 500 ns after the last number has reached the pins, about 19.8 ms, and then returns it. The numbers are handed to the engines about three frames ahead, each to the engine whose next frame starts first, so they stay in order at the pins while the link clocks drift. retry_drop_wide queues all of its 70,000 at once instead. The test has no CI length, and without ``+full`` the bench refuses it. ``+numbers=`` sets another count for a shorter look, and a run of fewer numbers is not a full-length result.
+
+Both tests count the flow's arrivals at the engine pins and the events of the flow and of queue 160 at the event pins. They fail unless:
+
+* the completions delivered, the flow's F1 to F5 and the weights of the queue's F6 and F8 add up to the arrivals
+* there are at least as many F6 as the drops need at 65,535 an event
+* each F6 names the first drop that it counts, which is the first number not delivered for the first F6, and the number of the F6 before plus its weight, modulo 2^16, for every later one
+
+The checker compares the flow with the model as well (verification section, Retry drops and losses). With the SRAM free and no other queue in the store, none of the exceptions of the naming rule (Completion router interface, Router events) can arise. The log has one retry_drop_event line for each F6 with its number and weight. The f6_name plant (Planted faults) shows that the naming check fails on a wrong number.
+
+At full length 16 numbers fill the queue's credit and 20 its backlog, and the other 1,099,964 are dropped in one overflow. The retry store writes a rollover record for every 65,535 drops while the queue is held, so the release must bring, after the 20 replays, 16 F6 of 65,535 naming 36, 35 and so on down to 21, and a last F6 of 51,404 naming 20.
 
 Slice hot loop
 --------------
@@ -1173,17 +1200,110 @@ On 744eb2e, before R36, the whole slice testbench passed 40 of 40 and ``tests/sl
 
 On 41a60b5, which merges R36, the testbench passes 34 of 40. release_reserve, read_at_reserve, half_full, half_hold, random_classes and many_pending fail because the model does not yet store a pending flow's in-order arrivals at the reserve. plant.sh then reports 41 of 43, but the count means little, since every copy fails those six cases. Judged on the other 34 cases, down_kept is caught by down_entry and 38 further rows by at least one case. background_ignored and half_override fail only the six cases. The rows class_young and close_first find no line, because R36 rewrote the class decision. Their faults, planted by hand where they now lie, fail cases outside the six as well: second_now without the young term fails nine (hot_flow, engine_down and tidy among them), and r.second without closing fails host_race, held_count and close_after_router_event.
 
+Arrivals' router events with the buffer full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+event_buffer_full drives the limit of the event buffer from the pins. Each of the five F flows has its own run of ten in slice 0's second class, behind 256 completions of eight G flows' runs and ahead of 256 more, when a late copy of its 0 arrives. The first four late events take the four entries and wait for their runs. The fifth finds every entry taken, goes to the entry FIFO behind the last eight G runs and holds F5 pending. F1 to F4's 11s then go first class right behind their buffered events, while F5's 11 goes second class and waits for the G runs, which the second class drains at about 21 M/s beside the in-order load.
+
+* Each G flow parks exactly 32 numbers, so its 0 queues the whole run in one operation. A first form of the test with two runs of 150 and 200 never reached the fallback: a run longer than the bitmap is queued in pieces as its releases probe, the F runs took positions between those pieces, and the first of them was out 0.8 us after the late copies arrived. F5's 11 went first class (worst in-order latency 874 ns).
+* The tags are 64 apart, so that each pending flow has a pending-table set of its own (no ANY way formed) and no set of index table 0 takes more than two parks.
+* The late copies come 1.5 us after the last 0, outside the model's settle time of the runs' releases.
+
+Results, bench seed 1 unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - event_buffer_full
+   * - commit 95b87ff, before the event buffer
+     - fails on order, every F flow's 11 leaves 11.3 to 13.3 us ahead of its late event
+   * - commit a60d325
+     - fails on latency, F5's 11 at 12,067 ns, second class, its late event 90 ns ahead of it. F1 to F4's 11s first class at 683 to 728 ns. Exact compare, 2,813 events
+   * - commit 1b8551a (stored in-order completions) merged
+     - the same, 12,067 ns (seeds 2 to 4: 12,923, 11,845 and 12,068 ns)
+   * - commit ae03a7f (release FIFO write enable) merged
+     - the same, 12,067 ns
+
+The test takes about 9 s of wall time. Its latency is a listed miss up to 12,067 ns. F5's 11 reaches the slice while the entry FIFO holds few entries, so the store path of R36 does not take it, and it would wait behind the same runs if it did.
+
 Host operations at the entry reserve (R34)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-read_at_reserve refuses the slice output while in-order arrivals of a pending flow hold 24 entries of the entry FIFO, the eight of the reserve left. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
+read_at_reserve refuses the slice output while in-order arrivals of a pending flow and late copies of its 0 hold 24 entries of the entry FIFO, the eight of the reserve left. The late copies find the event buffer full, since the in-order arrivals beyond the reserve go through the store. A read of another flow must issue and be answered within 20 cycles, and a close of that flow must wait until the output runs and then be accepted.
 
 On 6a5a0b7 oldest_slot_waits fails (a's and c's late copies go to the entry FIFO with one event buffered) and read_at_reserve fails (the read waits for the output). Both pass on acc2121, where the whole slice testbench passes 39 of 39 and tests/slice/plant.sh catches 43 of 43.
 
 Second class past half full (R35)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-half_hold holds second_hold and half_hold high with background_hold low while a pending flow's arrivals fill the entry FIFO. Nothing of the second class may leave and the arrivals must wait. Once half_hold falls the events must leave on the half-full rule. The testbench drives half_hold with background_hold in every other case, as the top level's levels imply. The top-level tests releases_ahead_of_arrivals and walk_arrivals_e2/e4 drain on the half-full rule and check in-order latency against 1.5 us.
+half_hold holds second_hold and half_hold high with background_hold low while a pending flow's arrivals fill the entry FIFO up to the reserve. Nothing of the second class may leave, and the arrivals beyond the reserve go through the store (Stored in-order completions, below). Once half_hold falls the entries must leave on the half-full rule down to 16. The testbench drives half_hold with background_hold in every other case, as the top level's levels imply. The top-level tests releases_ahead_of_arrivals and walk_arrivals_e2/e4 drain on the half-full rule and check in-order latency against 1.5 us.
+
+Stored in-order completions (R36)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice unit testbench's model writes an in-order arrival of a pending flow to the store when order_spare is low at its S4, as the slice specification gives it (Stored in-order completions). The arrival then heads a run of its own, counts as parked and its release as released, and stays in held_count until it leaves. It takes the entry only when the store or both index sets of its key are full. The model reads order_spare from the slice, as it reads the event buffer's room, so the cases check the entry FIFO, the waits at S0 and the fallbacks on their own.
+
+* own_run_arrivals. Flow f parks 1 to 30, and its 0 queues the whole run in one operation. The second class then leaves only in one cycle of eight, and the output takes events in three cycles of four. For 150 rounds of four cycles f sends its next number, followed by one in-order completion of each of two other flows. Every arrival must be accepted, the entry FIFO must hold at most 28 entries (the 24 below the reserve and four arrivals in flight), the other flows' arrivals must wait at most 11 cycles at the head of the input, and some of f's arrivals must be stored with none falling back to an entry. The parked and in-order counts must match the stored arrivals, the other flows must leave first class, and f must leave complete, in order and with its own status and data.
+* stored_store_full. With the second class held, f's 0 queues its run of 10, and 140 filler flows park 15 numbers each, so the store holds 2,048 and refuses the rest. f's next 28 arrivals must all take entries, those at the reserve included.
+* stored_sets_full. Eight parks of other flows fill both index sets of f's number 41. With the second class held, f's arrivals from 11 to 44 take entries up to the reserve and are stored beyond it, except 41, which must take its entry.
+
+Five earlier cases counted on a pending flow's in-order arrivals filling the entry FIFO. release_reserve and read_at_reserve now fill it past the reserve with late copies whose events find the event buffer full, and half_full, half_hold and many_pending check that the arrivals beyond the reserve were stored.
+
+Results of ``tests/slice/run.sh`` (seed 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - own_run_arrivals
+     - stored_store_full
+     - stored_sets_full
+     - Whole testbench
+   * - commit a60d325
+     - fails, entry FIFO at 32, the other flows' arrivals held up to 338 cycles at the head, 124 of 451 arrivals accepted in the phase
+     - passes, 28 entries, 8 of them at the reserve
+     - fails, the arrivals at the reserve take entries
+     - 34 of 42, the six earlier cases above failing on the model's counts
+   * - merge of commit 1b8551a
+     - passes, 129 of f's arrivals stored, entry FIFO at most 21, head waits at most 1 cycle for f and 2 for the other flows
+     - passes, 2,048 parked, 52 refused, 28 entries, 8 of them at the reserve
+     - passes, 11 stored, only f's 41 on an entry
+     - 42 of 42
+
+The top-level test r36_own_run_arrivals has two parts. Part A is the review's case, flow F at 10 M/s with one number 20 us late and 199 parked behind it. It does not fail on the tree before the change, because the fill queues at most 33 of the run and each later release moves expected by one number. The releases wait for room in the release data FIFO, so they follow the second class, and F's next numbers park until the releases catch up with them. The run then has at most about 45 items in the second class ahead of F's first in-order arrival, and the entry FIFO does not fill. The review took the run of 200 as queued in one operation. Part B gives F's arrivals the backlog that the review assumed. Eight other flows of slice 0 queue runs of 25 in one operation each, and F's number, 2 us late with 18 parked inside its bitmap, follows them, so F's next arrivals are in order and second class behind 218 run completions.
+
+Results of ``bash tests/top/run.sh r36_own_run_arrivals`` (JOBS=6). F's parks are the model's, and the slice 0 counts are the router's counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - commit 4036cf1 (RTL of a60d325)
+     - merge of commit 1b8551a
+   * - other flows, latency max, part A
+     - 963 ns
+     - 963 ns
+   * - other flows, latency max, part B
+     - 3,102 ns (426 completions over 1.5 us), fails
+     - 918 ns, passes
+   * - other flows measured, parts A and B
+     - 2,499 and 1,240
+     - 2,499 and 1,240
+   * - F parked before the fills (model)
+     - 199 and 18
+     - 199 and 18
+   * - slice 0 parked and in order (router)
+     - 550 and 4,255
+     - 662 and 4,143
+   * - slice 0 held_count max
+     - 220
+     - 220
+   * - pause rises
+     - 0
+     - 0
+
+On the merged tree the slice stored 112 of F's arrivals, which moved 112 from the in-order count to the parked count. The test takes about 10 s of wall time alone and 18 to 21 s beside the planted faults. Both tables are unchanged on the later merge of commit 5cf344a, which brings the release FIFO change of commit ae03a7f, and there hot_flow_early, spread_early, r4_far_early, walk_arrivals_e2 and releases_ahead_of_arrivals give the figures of the tree before the change (in-order latency max 619, 970, 699, 1,296 and 757 ns, 55.6 and 55.55 M/s accepted in the two rate tests). r4_far_early stores 54 arrivals of its hot flow, so its slice 1 counts move from 256 in order and 193 parked to 202 and 247.
 
 Retry accounting
 ----------------

@@ -117,6 +117,9 @@ struct Model {
   bool room = true;                           // the buffer takes the event of the operation being applied
   uint64_t position = 0;                      // and the position it waits for
   unsigned buffered = 0, fallbacks = 0;
+  bool spare = true;                          // order_spare at the S4 of the operation being applied
+  unsigned stored = 0;                        // in-order arrivals of pending flows written to the store
+  std::vector<std::pair<unsigned, unsigned>> entry_fallbacks;   // and those that found no room there
   std::string last_error;
   bool second = false;                        // class of the operation being applied
   uint64_t now_cycle = 0;
@@ -246,6 +249,22 @@ struct Model {
     return n;
   }
 
+  // Writes (f, s) to the store and to the index set with more free ways, table 0 on a tie. A
+  // freed address reaches the free-list head three cycles after its release.
+  bool store_key(unsigned f, unsigned s, unsigned status, unsigned data, int store_lag) {
+    auto& s0 = set_of(0, f, s);
+    auto& s1 = set_of(1, f, s);
+    unsigned n0 = free_ways(s0), n1 = free_ways(s1);
+    bool store_room = int(kParked) - int(parked_total) - store_lag > 0;
+    if (!store_room || n0 + n1 == 0) return false;
+    auto& set = n1 > n0 ? s1 : s0;
+    for (auto& w : set)
+      if (!w.valid) { w = {true, f, s & 0xffff}; break; }
+    store[key(f, s)] = {status, data};
+    parked_total++;
+    return true;
+  }
+
   struct Result {
     unsigned counters = 0;
     bool has_rsp = false;
@@ -270,20 +289,22 @@ struct Model {
     }
   }
 
-  // expected moves past the run of k parked successors, and past expected itself
-  void advance(unsigned f, bool top, bool include_self, unsigned now) {
+  // expected moves past the run of k parked successors, and past expected itself. A stored
+  // in-order arrival heads its own run but was never counted in the flow's parked.
+  void advance(unsigned f, bool top, bool include_self, unsigned now, bool stored_self = false) {
     Flow& e = flows[f];
     uint64_t successors = (uint64_t(top) << 32) | e.bitmap;
     unsigned k = 0;
     while (k < 33 && (successors >> k & 1)) k++;
-    unsigned count = k + include_self;
-    unsigned start = include_self ? e.expected : e.expected + 1;
+    bool self = include_self || stored_self;
+    unsigned count = k + self;
+    unsigned start = self ? e.expected : e.expected + 1;
     if (count) runs.push_back({f, start & 0xffff, count});
     for (unsigned i = 0; i < count; i++) add_second(f, {true, {}, now_cycle});
     e.expected = (e.expected + 1 + k) & 0xffff;
     e.bitmap = unsigned(successors >> (k + 1));
     bool was_waiting = e.parked != 0;
-    e.parked -= count;
+    e.parked -= count - stored_self;
     if (e.parked != 0) e.gap_start = now;
     else if (was_waiting) waiting--;
   }
@@ -346,22 +367,22 @@ struct Model {
           emit(s, kDuplicate, data);
           r.counters |= cDuplicate;
         } else if (d == 0) {
-          emit(s, status, data, true);
-          r.counters |= cInOrder;
-          advance(f, top, false, now);
+          // At the entry reserve a pending flow's in-order arrival goes through the store as
+          // the head of its own run, and takes its entry only when the store has no room.
+          bool at_reserve = second && !spare;
+          if (at_reserve && store_key(f, s, status, data, store_lag)) {
+            r.counters |= cParked;
+            stored++;
+            advance(f, top, false, now, true);
+          } else {
+            if (at_reserve) entry_fallbacks.push_back({f, s & 0xffff});
+            emit(s, status, data, true);
+            r.counters |= cInOrder;
+            advance(f, top, false, now);
+          }
         } else {
-          auto& s0 = set_of(0, f, s);
-          auto& s1 = set_of(1, f, s);
-          unsigned n0 = free_ways(s0), n1 = free_ways(s1);
-          // a freed address reaches the free-list head three cycles after its release
-          bool store_room = int(kParked) - int(parked_total) - store_lag > 0;
-          if (store_room && n0 + n1 > 0) {
-            auto& set = n1 > n0 ? s1 : s0;
-            for (auto& w : set)
-              if (!w.valid) { w = {true, f, s}; break; }
-            store[key(f, s)] = {status, data};
+          if (store_key(f, s, status, data, store_lag)) {
             e.parked++;
-            parked_total++;
             if (d <= 32) e.bitmap |= 1u << (d - 1);
             r.counters |= cParked;
             if (!was_waiting) {
@@ -804,6 +825,7 @@ struct Bench {
       unsigned completions_before = model.second_completions[f];
       unsigned buffered_before = model.buffered, fallbacks_before = model.fallbacks;
       model.room = top->s4_event_room;
+      model.spare = top->s4_order_spare;
       model.position = model.table_position(f, cycle);
       auto r = model.apply(kind, f, s, top->s4_status, top->s4_data, h, down_model, now_tick & 63,
                            gap_timeout, int(previous_release) + int(earlier_release),
@@ -1132,13 +1154,17 @@ void test_read_at_reserve(Bench& b) {
   for (unsigned s = 1; s <= 3; s++) b.arrive(p, s, 2, s);
   b.drain();
 
+  // p's in-order arrivals take entries up to the reserve and go through the store beyond it,
+  // so late copies of its 0 fill the event buffer and then the entry FIFO
   bool hold = true;
   b.ready = [&hold](uint64_t) { return !hold; };
   b.arrive(p, 0, 1, 0);
   for (unsigned s = 4; s < 28; s++) b.arrive(p, s, 4, s);
+  for (unsigned k = 0; k < 8; k++) b.arrive(p, 0, 5, k);
   b.run(100);
-  printf("    held: entry FIFO %u, arrivals waiting %zu\n", unsigned(b.top->order_count), b.offer_arrivals.size());
-  b.check(b.top->order_count == 24 && b.offer_arrivals.empty(), "24 entries of p's arrivals, the reserve left");
+  printf("    held: entry FIFO %u, %u of p's stored, arrivals waiting %zu\n", unsigned(b.top->order_count),
+         b.model.stored, b.offer_arrivals.size());
+  b.check(b.top->order_count >= 24 && b.offer_arrivals.empty(), "p's events hold the entry FIFO past the reserve");
 
   size_t answered = b.responses.size();
   b.host(kRead, q);
@@ -1154,6 +1180,7 @@ void test_read_at_reserve(Bench& b) {
   b.check(b.responses.size() == answered + 2 && b.responses.back().status == kOk, "the close accepted once the output runs");
   std::vector<std::pair<unsigned, unsigned>> want{{0, 1}, {1, 2}, {2, 2}, {3, 2}};
   for (unsigned s = 4; s < 28; s++) want.push_back({s, 4});
+  for (unsigned k = 0; k < 8; k++) want.push_back({0, kLate});
   b.expect_sequence(p, want);
   b.ready = [](uint64_t) { return true; };
 }
@@ -1192,9 +1219,10 @@ void test_release_reserve(Bench& b) {
   b.drain();
 
   // With the output held, each head starts a run of 33 whose releases each start a run of
-  // one at expected. Each filler's 0 starts a run of one, so the filler flows are pending,
-  // and their later events fill the second-class entry FIFO while the release data FIFO is
-  // full.
+  // one at expected. Each filler's 0 starts a run of one, so the filler flows are pending.
+  // Their later in-order events take the second-class entry FIFO up to the reserve and go
+  // through the store beyond it, and late copies of their 1 fill the event buffer and then
+  // the rest of the entry FIFO, while the release data FIFO is full.
   unsigned before = b.model.probe_runs;
   bool hold = true;
   b.ready = [&hold](uint64_t) { return !hold; };
@@ -1202,6 +1230,8 @@ void test_release_reserve(Bench& b) {
   for (unsigned x : fillers) b.arrive(x, 0, 4, 0);
   for (unsigned s = 2; s < 12; s++)
     for (unsigned x : fillers) b.arrive(x, s, 4, s);
+  for (unsigned k = 0; k < 3; k++)
+    for (unsigned x : fillers) b.arrive(x, 1, 5, k);
   b.run(600);
   printf("    held: first-class FIFO %u, entry FIFO %u, release data %u, tail %u, arrivals waiting %zu\n",
          unsigned(b.top->first_count), unsigned(b.top->order_count), unsigned(b.top->data_count),
@@ -1735,7 +1765,10 @@ void test_second_hold(Bench& b) {
 }
 
 // second_hold high and background_hold low: a pending flow's events fill the entry FIFO past
-// half and then leave on the half-full rule, so its arrivals never wait on a full FIFO.
+// half and then leave on the half-full rule, so its arrivals never wait on a full FIFO. With
+// the arrivals in flight the entries reach the reserve, so some arrivals go through the store.
+// Those do not count in the entry FIFO level, and a few of them wait behind the last 16 entries
+// until second_hold falls.
 void test_half_full(Bench& b) {
   const unsigned fl = 2600;
   b.open(fl, 22, 1, 0);
@@ -1749,17 +1782,19 @@ void test_half_full(Bench& b) {
   b.run(1000);
   // the flag passes a register, so the FIFO may pass 16 by a few entries
   b.check(b.offer_arrivals.empty(), "every arrival accepted while second_hold is high");
-  b.check(b.max_order <= 20, "entry FIFO held near half full, at most " + std::to_string(b.max_order));
+  b.check(b.max_order <= 22, "entry FIFO held near half full, at most " + std::to_string(b.max_order));
   size_t sent = b.events_of(fl).size();
-  printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u\n", sent, b.max_order);
-  b.check(sent >= 202 - 20, "the flow's events sent on the half-full rule");
+  printf("    %zu of 202 events sent while second_hold is high, entry FIFO at most %u and %u at the end, %u stored\n",
+         sent, b.max_order, unsigned(b.top->order_count), b.model.stored);
+  b.check(b.top->order_count <= 16 && sent >= 202 - 32, "the flow's events sent on the half-full rule");
   b.second = [](uint64_t) { return false; };
   b.drain();
   b.check(b.complete(fl, 0, 202), "the flow complete and in order");
 }
 
 // As half_full, with half_hold high as well: nothing of the second class leaves, the entry FIFO
-// fills and arrivals wait. Once half_hold falls the events leave on the half-full rule.
+// fills up to the reserve and the later arrivals go through the store. Once half_hold falls the
+// entries leave on the half-full rule down to 16, and the rest waits for second_hold.
 void test_half_hold(Bench& b) {
   const unsigned fl = 2650;
   b.open(fl, 23, 1, 0);
@@ -1773,16 +1808,17 @@ void test_half_hold(Bench& b) {
   for (unsigned s = 2; s < 202; s++) b.arrive(fl, s, 1, s);
   b.run(1000);
   size_t sent = b.events_of(fl).size();
-  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %zu arrivals waiting\n", sent,
-         unsigned(b.top->order_count), b.offer_arrivals.size());
-  b.check(sent == 1 && !b.offer_arrivals.empty(), "only the first-class 0 out, arrivals held by a full entry FIFO");
+  printf("    half_hold high: %zu of 202 events sent, entry FIFO %u, %u stored, %zu arrivals waiting\n", sent,
+         unsigned(b.top->order_count), b.model.stored, b.offer_arrivals.size());
+  b.check(sent == 1 && b.offer_arrivals.empty(), "only the first-class 0 out, every arrival accepted");
+  b.check(b.top->order_count <= 24 + 4 && b.model.stored > 0, "the entry FIFO at the reserve, the later arrivals stored");
 
   hold = false;
-  b.max_order = 0;
+  unsigned entries = b.top->order_count;
   b.run(1000);
   sent = b.events_of(fl).size();
-  printf("    half_hold low: %zu of 202 events sent, entry FIFO at most %u\n", sent, b.max_order);
-  b.check(b.offer_arrivals.empty() && sent >= 202 - 20, "the events sent on the half-full rule once half_hold falls");
+  printf("    half_hold low: %zu of 202 events sent, entry FIFO %u\n", sent, unsigned(b.top->order_count));
+  b.check(b.top->order_count <= 16 && sent > 1 + entries - 16, "the entries sent on the half-full rule once half_hold falls");
   b.second = [](uint64_t) { return false; };
   b.half = [&b](uint64_t c) { return b.busy(c); };
   b.drain();
@@ -1880,15 +1916,18 @@ void test_many_pending(Bench& b) {
   b.check(b.model.any_made == any_before, "no ANY while every set holds two flows");
 
   // the flows' next events go second class behind their runs, then more flows than ways
+  unsigned stored_before = b.model.stored;
   for (unsigned i = 0; i < 20; i++) b.arrive(fl[i * 50], 2, 3, 2);
   for (unsigned x : extra) b.arrive(x, 0, 1, 0);
   for (unsigned x : behind) b.arrive(x, 0, 1, 0);
   b.run(400);
-  printf("    %zu more: %u flows pending, %u ANY ways made, entry FIFO %u, %zu arrivals waiting\n", extra.size(),
-         b.model.pending_flows(), b.model.any_made - any_before, unsigned(b.top->order_count),
-         b.offer_arrivals.size());
+  printf("    %zu more: %u flows pending, %u ANY ways made, entry FIFO %u, %u stored, %zu arrivals waiting\n",
+         extra.size(), b.model.pending_flows(), b.model.any_made - any_before, unsigned(b.top->order_count),
+         b.model.stored - stored_before, b.offer_arrivals.size());
   b.check(b.model.any_made == any_before + extra.size(), "every further flow turned a way into ANY");
-  b.check(b.offer_arrivals.empty() && b.top->order_count == 28, "next events and events behind ANY in the entry FIFO");
+  unsigned stored = b.model.stored - stored_before;
+  b.check(b.offer_arrivals.empty() && stored > 0 && b.top->order_count + stored == 28,
+          "next events and events behind ANY in the entry FIFO up to the reserve, the rest stored");
   hold = false;
   b.drain();
   for (unsigned i = 0; i < fl.size(); i++)
@@ -2808,6 +2847,169 @@ void test_down_entry(Bench& b) {
   b.busy = [](uint64_t) { return false; };
   b.second = [](uint64_t) { return false; };
 }
+
+// Review R36 at unit size. f's 0 fills its gap and queues its run of 30 at once, and the second
+// class then leaves only in one cycle of eight while the output takes events in three cycles of
+// four. f keeps sending in order behind its run, one number every four cycles, each ahead of
+// in-order arrivals of two other flows. From the reserve on, f's arrivals go through the store
+// as runs of their own, so the entry FIFO holds no more than the reserve leaves and the arrivals
+// already in flight, and the other flows' arrivals keep issuing.
+void test_own_run_arrivals(Bench& b) {
+  const unsigned f = 5000, run = 30, rounds = 150;
+  const std::array<unsigned, 2> others = {5010, 5020};
+  b.open(f, 40, 1, 0);
+  for (unsigned i = 0; i < others.size(); i++) b.open(others[i], 41 + i, 1, 0);
+  b.drain();
+  park_numbers(b, f, 1, run);
+  b.drain();
+
+  std::mt19937 rng(36);
+  b.ready = [&rng](uint64_t) { return rng() % 4 != 0; };
+  b.second = [](uint64_t c) { return c % 8 != 0; };
+  b.half = b.second;
+  b.max_order = 0;
+  b.max_held = 0;
+  auto counted = b.counted;
+  size_t first = b.arrival_accept_cycles.size();
+  std::vector<unsigned> flow_order{f};
+  b.arrive(f, 0, 1, 0);
+  for (unsigned n = 1; n <= rounds; n++) {
+    b.arrive(f, run + n, 3, n);
+    flow_order.push_back(f);
+    for (unsigned x : others) {
+      b.arrive(x, n - 1, 1, (x + n) & 0xffff);
+      flow_order.push_back(x);
+    }
+    b.run(4);
+  }
+  b.run(40);
+
+  // waits at the head of the input, from the first cycle offered to the accept
+  unsigned own_wait = 0, other_wait = 0;
+  size_t accepted = b.arrival_accept_cycles.size() - first;
+  for (size_t k = 0; k < accepted && k < flow_order.size(); k++) {
+    unsigned wait = unsigned(b.arrival_accept_cycles[first + k] - b.arrival_offer_cycles[first + k]);
+    unsigned& longest = flow_order[k] == f ? own_wait : other_wait;
+    longest = std::max(longest, wait);
+  }
+  unsigned stored = b.model.stored, in_order = b.counted[0] - counted[0], parked = b.counted[1] - counted[1];
+  printf("    %zu of %zu arrivals accepted, %u of f's stored, entry FIFO at most %u, held_count at most %u\n",
+         accepted, flow_order.size(), stored, b.max_order, b.max_held);
+  printf("    head wait at most %u cycles for f and %u for the other flows, %zu of f's %u events out\n", own_wait,
+         other_wait, b.events_of(f).size(), 1 + run + rounds);
+  b.check(accepted == flow_order.size(), "every arrival accepted while f's run drains");
+  b.check(b.max_order <= 24 + 4, "entry FIFO at most 24 entries and four arrivals in flight");
+  b.check(other_wait <= 11, "the other flows' arrivals wait at most 11 cycles at the head");
+  b.check(stored > 0 && b.model.entry_fallbacks.empty(), "f's arrivals at the reserve stored, none took an entry");
+  b.check(parked == stored && in_order == flow_order.size() - stored,
+          "stored arrivals counted as parked, the others in order");
+  b.check(b.max_held >= stored, "held_count holds the stored arrivals");
+  for (unsigned x : others) {
+    auto cls = b.classes_of(x);
+    bool first_class = cls.size() == rounds;
+    for (bool c : cls) first_class = first_class && c;
+    b.check(first_class, "flow " + std::to_string(x) + " all out, first class, while f's run waits");
+  }
+
+  b.ready = [](uint64_t) { return true; };
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+  b.drain();
+  auto cls = b.classes_of(f);
+  bool classes = cls.size() == 1 + run + rounds && cls[0];
+  for (size_t i = 1; classes && i < cls.size(); i++) classes = !cls[i];
+  b.check(classes, "f's 0 first class, its run and every later number second class");
+  b.check(b.complete(f, 0, 1 + run + rounds), "f complete and in order");
+  for (unsigned x : others) b.check(b.complete(x, 0, rounds), "flow " + std::to_string(x) + " complete");
+  auto ev = b.events_of(f);
+  bool data = ev.size() == 1 + run + rounds;
+  for (unsigned n = 1; data && n <= rounds; n++) data = ev[run + n].code == 3 && ev[run + n].data == n;
+  b.check(data, "f's later numbers carry their own status and data");
+}
+
+// The store is full when f's in-order arrivals behind its held run reach the reserve, so they
+// take their entries as before, up to 28 of the 32.
+void test_stored_store_full(Bench& b) {
+  const unsigned f = 5100;
+  std::vector<unsigned> fillers;
+  b.open(f, 45, 1, 0);
+  for (unsigned i = 0; i < 140; i++) {
+    fillers.push_back(5200 + 7 * i);
+    b.open(fillers.back(), 46, 1, 0);
+  }
+  b.drain();
+  park_numbers(b, f, 1, 10);
+  b.drain();
+
+  bool hold;
+  hold_second(b, hold);
+  b.half = b.second;
+  b.arrive(f, 0, 1, 0);
+  b.run(40);
+  for (unsigned x : fillers) park_numbers(b, x, 1, 15);
+  for (unsigned i = 0; i < 5000 && !b.offer_arrivals.empty(); i++) b.step();
+  b.run(50);
+  unsigned refused = 0;
+  for (auto& e : b.seen) refused += e.code == kParkFull;
+  printf("    store: %u parked, %u refused\n", b.model.parked_total, refused);
+  b.check(b.model.parked_total == kParked && refused > 0, "store full");
+
+  for (unsigned s = 11; s <= 38; s++) b.arrive(f, s, 3, s);
+  b.run(200);
+  printf("    entry FIFO %u, %u stored, %zu took their entries at the reserve\n", unsigned(b.top->order_count),
+         b.model.stored, b.model.entry_fallbacks.size());
+  b.check(b.offer_arrivals.empty() && b.top->order_count == 28, "f's 28 arrivals in the entry FIFO");
+  b.check(b.model.stored == 0 && b.model.entry_fallbacks.size() >= 3, "the arrivals at the reserve took entries");
+
+  hold = false;
+  b.drain();
+  b.check(b.complete(f, 0, 39), "f complete and in order");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+}
+
+// Both index sets of f's number 41 are full of other flows' parks. f's arrivals behind its held
+// run go through the store once the entry FIFO is at the reserve, except 41, which takes its
+// entry. The numbers after it are stored again, and f leaves complete and in order.
+void test_stored_sets_full(Bench& b) {
+  const unsigned f = 5400, target = 41;
+  std::vector<std::pair<unsigned, unsigned>> keys;
+  const unsigned t0 = hash0(f, target), t1 = hash1(f, target);
+  for (unsigned fl = 1; fl < kFlows && keys.size() < 8; fl++)
+    for (unsigned s = 1; fl != f && s < 30000; s++)
+      if (hash0(fl, s) == t0 && hash1(fl, s) == t1) {
+        keys.push_back({fl, s});
+        break;
+      }
+  b.check(keys.size() == 8, "eight keys on the set pair of f's 41");
+  b.open(f, 47, 1, 0);
+  for (auto& [fl, s] : keys) b.open(fl, 48, 1, 0);
+  b.drain();
+  for (auto& [fl, s] : keys) b.arrive(fl, s, 2, s);
+  park_numbers(b, f, 1, 10);
+  b.drain();
+  b.check(Model::free_ways(b.model.set_of(0, f, target)) == 0 && Model::free_ways(b.model.set_of(1, f, target)) == 0,
+          "both sets of f's 41 full");
+
+  bool hold;
+  hold_second(b, hold);
+  b.half = b.second;
+  b.arrive(f, 0, 1, 0);
+  for (unsigned s = 11; s <= target + 3; s++) b.arrive(f, s, 3, s);
+  b.run(200);
+  auto& fell = b.model.entry_fallbacks;
+  printf("    entry FIFO %u, %u stored, fallbacks:", unsigned(b.top->order_count), b.model.stored);
+  for (auto& [fl, s] : fell) printf(" f%u s%u", fl, s);
+  printf("\n");
+  b.check(fell.size() == 1 && fell[0].first == f && fell[0].second == target, "only f's 41 took its entry at the reserve");
+  b.check(b.model.stored >= 4, "the numbers around it stored");
+
+  hold = false;
+  b.drain();
+  b.check(b.complete(f, 0, target + 4), "f complete and in order");
+  b.second = [](uint64_t) { return false; };
+  b.half = [&b](uint64_t c) { return b.busy(c); };
+}
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2853,6 +3055,9 @@ int main(int argc, char** argv) {
       {"oldest_slot_waits", test_oldest_slot_waits},
       {"buffer_engine_down", test_buffer_engine_down},
       {"skip_with_run", test_skip_with_run},
+      {"own_run_arrivals", test_own_run_arrivals},
+      {"stored_store_full", test_stored_store_full},
+      {"stored_sets_full", test_stored_sets_full},
       {"down_entry", test_down_entry},
   };
   std::string only = argc > 1 && argv[argc - 1][0] != '+' ? argv[argc - 1] : "";

@@ -28,7 +28,7 @@ fi
 if (( $# > 0 )); then
   list=("$@")
 elif [[ $mode == full ]]; then
-  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass)
+  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass retry_drop_1100000)
 else
   mapfile -t list < <(grep -v '^#' "$here/tests.list" | awk 'NF {print $1}')
   for scenario in "$root"/tests/cases/*.scn; do list+=("scn:$scenario"); done
@@ -109,6 +109,7 @@ plants=(
   "maint_late|maint_drain|while MAINT_STATUS showed empty"
   "march_wrong_bit|march_stuck_bit|MARCH_FAIL_HI"
   "ecc_place|ecc_inject|not in the place of a replaced event"
+  "f6_name|retry_drop_wide|the first drop that it counts"
 )
 
 run_plant() {

@@ -292,40 +292,92 @@ void markers_held_open_queue(Plan& plan, bool) {
 
 // RETRY DROPS PAST 65,535
 // One flow in order at 55.6 M/s on all five engines to queue 160 (limit 16, backlog 20), held
-// while 70,000 completions arrive and then released. Numbers wrap, so the accounting is per
+// while its completions arrive and then released. Numbers wrap, so the accounting is per
 // arrival: completions delivered, events F1 to F5 of the flow and the weights of F6 and F8 of the
 // queue must add up to the arrivals at the engine pins.
 struct Tally {
-  uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, widest = 0;
-  double released = -1;
+  uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, lost_events = 0, widest = 0;
+  double released = -1, last_arrival = -1, last_marker = -1;
+  std::vector<std::pair<unsigned, unsigned>> drop_events;  // sequence field and weight of each F6
+  int first_drop = -1;                                     // first number of the flow not delivered
+  uint64_t seen_of_flow = 0;
 };
 
-void retry_drop_wide(Plan& plan, bool) {
+// One flow's numbers in order, each to the engine whose next frame starts first, about three
+// frames ahead of the pins. The link clocks drift apart by up to 10 ppm, so over 19.8 ms engines
+// taken in turn would put the numbers out of order at the pins.
+struct NumberFeed {
+  unsigned flow = 0, count = 0, next = 0;
+  double start = 0;
+};
+
+static void feed_numbers(Plan& plan, unsigned flow, unsigned count) {
+  auto state = std::make_shared<NumberFeed>();
+  state->flow = flow;
+  state->count = count;
+  state->start = plan.now;
+  plan.bounded = true;
+  plan.feed = [state](Bench& b) {
+    double now = now_ns();
+    if (now < b.t_command + state->start - 1000) return true;
+    while (state->next < state->count) {
+      EngineLink* pick = nullptr;
+      double pick_start = 0;
+      for (EngineLink& link : b.engines) {
+        double start = link.last_start + 90.0 * double(link.pending.size() + 1);
+        if (!pick || start < pick_start) pick = &link, pick_start = start;
+      }
+      if (pick_start > now + 300) break;
+      unsigned n = state->next++;
+      pick->pending.push_back(Job{b.t_command + state->start, uint16_t(state->flow), uint16_t(n & 0xFFFF), 0x01,
+                                  uint16_t((n * 7) & 0xFFFF)});
+    }
+    return state->next < state->count;
+  };
+}
+
+static void retry_drop(Plan& plan, unsigned count, bool fed) {
   plan.tick_cycles = 90;
   plan.gap_timeout = 31;
-  const unsigned flow = 6200, queue = 160, count = 70000;
+  const unsigned flow = 6200, queue = 160;
   plan.queue(queue, 16, 0, 20);
   plan.preset_flow(flow, queue, 0x1F, 0);
   plan.limit_ns = 2000000;
 
   auto tally = std::make_shared<Tally>();
-  plan.arrival_watchers.push_back([tally, flow](unsigned tag, unsigned, double) { tally->arrivals += tag == flow; });
-  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double) {
-    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) ++tally->delivered;
-    else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) ++tally->named;
-    else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
+  plan.arrival_watchers.push_back([tally, flow](unsigned tag, unsigned, double at) {
+    if (tag != flow) return;
+    ++tally->arrivals;
+    tally->last_arrival = at;
+  });
+  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double at) {
+    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) {
+      if (tally->first_drop < 0 && event.seq != (tally->seen_of_flow & 0xFFFF))
+        tally->first_drop = int(tally->seen_of_flow & 0xFFFF);
+      ++tally->seen_of_flow;
+      ++tally->delivered;
+    } else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) {
+      ++tally->named;
+    } else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
       tally->dropped += event.data;
       ++tally->markers;
       tally->widest = std::max<uint64_t>(tally->widest, event.data);
+      tally->drop_events.push_back({unsigned(event.seq), unsigned(event.data)});
+      tally->last_marker = at;
     } else if (event.queue == queue && event.code == ref::CODE_RETRY_LOST) {
       tally->lost += event.data;
+      ++tally->lost_events;
     }
   });
 
-  // Every job is queued at once, so each engine sends back to back at its own rate and the
-  // five links stay in number order. Jobs given one frame time apart drift off their frames.
+  // Jobs given at once, or fed a few frames ahead, keep each engine sending back to back at its
+  // own rate. Jobs given one frame time apart drift off their frames.
   plan.hold(queue);
-  for (unsigned n = 0; n < count; ++n) plan.arrive(n % ENGINES, flow, n & 0xFFFF, 0x01, (n * 7) & 0xFFFF);
+  if (fed) {
+    feed_numbers(plan, flow, count);
+  } else {
+    for (unsigned n = 0; n < count; ++n) plan.arrive(n % ENGINES, flow, n & 0xFFFF, 0x01, (n * 7) & 0xFFFF);
+  }
 
   // Pauses can stretch the arrivals, so the release waits for the last one at the pins.
   plan.now = (count / ENGINES) * 90.0;
@@ -343,9 +395,26 @@ void retry_drop_wide(Plan& plan, bool) {
     b.figures["retry_drop_events"] = double(tally->markers);
     b.figures["retry_drop_weight"] = double(tally->dropped);
     b.figures["retry_drop_widest"] = double(tally->widest);
+    b.figures["retry_lost_events"] = double(tally->lost_events);
     b.figures["retry_lost_weight"] = double(tally->lost);
     b.figures["unaccounted"] = double(tally->arrivals) - double(accounted);
+    b.figures["last_arrival_ns"] = tally->last_arrival;
     b.figures["released_ns"] = tally->released;
+    b.figures["last_drop_event_after_release_ns"] = tally->last_marker < 0 ? -1 : tally->last_marker - tally->released;
+    for (size_t k = 0; k < tally->drop_events.size(); ++k)
+      std::printf("retry_drop_event %zu seq %u weight %u\n", k, tally->drop_events[k].first, tally->drop_events[k].second);
+
+    // Each F6 names the first drop that it counts, and the drops are the flow's numbers from the
+    // first one not delivered.
+    std::string naming;
+    unsigned expected = tally->first_drop < 0 ? unsigned(tally->delivered) & 0xFFFF : unsigned(tally->first_drop);
+    for (size_t k = 0; k < tally->drop_events.size() && naming.empty(); ++k) {
+      if (tally->drop_events[k].first != expected)
+        naming = "F6 " + std::to_string(k) + " of the overflow names number " + std::to_string(tally->drop_events[k].first) +
+                 ", the first drop that it counts is " + std::to_string(expected);
+      expected = (expected + tally->drop_events[k].second) & 0xFFFF;
+    }
+
     if (tally->arrivals != count)
       why = std::to_string(tally->arrivals) + " of the " + std::to_string(count) + " completions reached the engine pins";
     else if (accounted != tally->arrivals)
@@ -353,10 +422,22 @@ void retry_drop_wide(Plan& plan, bool) {
             std::to_string(tally->delivered) + " delivered, " + std::to_string(tally->named) + " named, " +
             std::to_string(tally->dropped) + " in " + std::to_string(tally->markers) + " retry drop events, " +
             std::to_string(tally->lost) + " lost)";
-    else if (tally->dropped > 65535 && tally->markers < 2)
-      why = std::to_string(tally->dropped) + " drops counted by one retry drop event";
+    else if (tally->markers < (tally->dropped + 65534) / 65535)
+      why = std::to_string(tally->dropped) + " drops counted by only " + std::to_string(tally->markers) + " retry drop events";
+    else
+      why = naming;
     return why.empty();
   });
+}
+
+void retry_drop_wide(Plan& plan, bool) { retry_drop(plan, 70000, false); }
+
+// Numbers 0 to 1,099,999 take 19.8 ms, past the 2^20 - 1 drops that one overflow counts without
+// rollover records. +numbers= sets another count for a shorter look.
+void retry_drop_1100000(Plan& plan, bool) {
+  unsigned count = 1100000;
+  if (plan.options.count("numbers")) count = unsigned(std::stoul(plan.options["numbers"]));
+  retry_drop(plan, count, true);
 }
 
 // IN-ORDER COMPLETIONS BEHIND ROUTER EVENTS
@@ -788,6 +869,19 @@ void r28_own_flow_turn(Plan& plan, bool) {
   });
 }
 
+// In-order load on engines 1 to 4, a frame every 90 ns on each, the flows of an engine in turn
+static void full_rate_load(Plan& plan, const std::array<std::vector<unsigned>, 4>& load, unsigned rows) {
+  double start = plan.now;
+  std::map<unsigned, unsigned> next;
+  for (unsigned row = 0; row < rows; ++row)
+    for (unsigned k = 0; k < 4; ++k) {
+      plan.now = start + 90.0 * row;
+      const std::vector<unsigned>& flows = load[k];
+      unsigned tag = flows[row % flows.size()];
+      plan.arrive(1 + k, tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
+    }
+}
+
 // CLOSE BEHIND A ROUTER EVENT (R30)
 // Flow F (queue 40) of slice 0 parks its 1, and 32 filler flows (queue 42) park 1 to 32 each,
 // so each filler's run takes its positions in one operation. Six flows load engines 1 to 4 in
@@ -835,15 +929,8 @@ void r30_close_behind_event(Plan& plan, bool) {
 
   // 44.4 M/s in order on engines 1 to 4 for 80 us
   double start = plan.now;
-  std::map<unsigned, unsigned> next;
   const unsigned rows = 80000 / 90;
-  for (unsigned row = 0; row < rows; ++row)
-    for (unsigned k = 0; k < 4; ++k) {
-      plan.now = start + 90.0 * row;
-      const std::vector<unsigned>& flows = load[k];
-      unsigned tag = flows[row % flows.size()];
-      plan.arrive(1 + k, tag, next[tag]++, 0x01, (row * 4 + k) & 0xFFFF);
-    }
+  full_rate_load(plan, load, rows);
 
   plan.now = start + 3000;
   for (unsigned i = 0; i <= fillers.size(); ++i) {
@@ -918,6 +1005,120 @@ void r30_close_behind_event(Plan& plan, bool) {
     else if (reopen->new_queue_left < reopen->late_left)
       why = "F's first event on queue 41 left " + std::to_string(int(reopen->late_left - reopen->new_queue_left)) +
             " ns ahead of its late event on queue 40";
+    return why.empty();
+  });
+}
+
+// ARRIVALS' EVENTS FILL THE EVENT BUFFER (R29)
+// Slice 0 at full in-order load: six flows send 44.4 M/s on engines 1 to 4 (queues 9 to 11).
+// Sixteen G flows park 1 to 32 (queue 6), so the 0 of each queues its whole run in one
+// operation, and F1 to F5 park 1 to 10 (queue 5). The 0s then come on engine 0, those of eight
+// G flows, F1 to F5 and the other eight G flows, so each F flow has a run in the second class
+// behind 256 completions of other flows' runs and ahead of 256 more. Late copies of the F flows'
+// 0s follow. The first four router events fill the slice's event buffer, and the fifth goes to
+// the entry FIFO behind the last G runs and holds F5 pending. Each F flow's 11 is sent as soon as
+// its 10 has left the pins, so it is in order. F1 to F4's 11s go first class behind their
+// buffered events, and F5's 11 goes second class behind the last G runs. Every late event must
+// leave ahead of its flow's 11, and every in-order completion within 1.5 us.
+struct BufferFull {
+  std::vector<unsigned> flows;
+  std::map<unsigned, double> late_left, arrived, left;
+  std::map<unsigned, bool> second;   // class of the 11 at S5, from the pending-table monitor
+  bool is_flow(unsigned tag) const { return std::find(flows.begin(), flows.end(), tag) != flows.end(); }
+};
+
+void event_buffer_full(Plan& plan, bool) {
+  plan.tick_cycles = 4096;
+  plan.gap_timeout = 31;
+  plan.registers.push_back({REG_PARKED_BOUND, 1500});
+  plan.check_latency = true;
+  const unsigned long_run = 32, run = 10, next = run + 1;
+  auto state = std::make_shared<BufferFull>();
+
+  // Tags 64 apart give each pending flow its own pending-table set, so no ANY way forms, and
+  // spread the parks over the index sets.
+  std::vector<unsigned> others;
+  for (unsigned i = 0; i < 16; ++i) others.push_back(10000 + 64 * i);
+  for (unsigned i = 0; i < 5; ++i) state->flows.push_back(11056 + 64 * i);
+  plan.queue(5, 300, 0, 1024);
+  plan.queue(6, 600, 0, 1024);
+  for (unsigned q = 9; q <= 11; ++q) plan.queue(q, 300, 0, 1024);
+  for (unsigned tag : others) plan.preset_flow(tag, 6, 0x1F, 0);
+  for (unsigned tag : state->flows) plan.preset_flow(tag, 5, 0x1F, 0);
+  std::array<std::vector<unsigned>, 4> load;  // flows of engines 1 to 4
+  for (unsigned i = 0; i < 6; ++i) {
+    load[i % 4].push_back(9800 + 2 * i);
+    plan.preset_flow(9800 + 2 * i, 9 + i % 3, 0x1F, 0);
+  }
+
+  // parks
+  unsigned position = 0;
+  auto park = [&](unsigned tag, unsigned count) {
+    for (unsigned seq = 1; seq <= count; ++seq) plan.arrive(position++ % ENGINES, tag, seq, 0x01, (seq ^ tag) & 0xFFFF);
+  };
+  for (unsigned tag : others) park(tag, long_run);
+  for (unsigned tag : state->flows) park(tag, run);
+  plan.wait(90.0 * (position / ENGINES + 1) + 2000);
+
+  // 44.4 M/s in order on engines 1 to 4 for 50 us
+  double start = plan.now;
+  const unsigned rows = 50000 / 90;
+  full_rate_load(plan, load, rows);
+
+  // the 0s, then the late copies a settle time after the last run
+  plan.now = start + 3000;
+  std::vector<unsigned> fills(others.begin(), others.begin() + 8);
+  fills.insert(fills.end(), state->flows.begin(), state->flows.end());
+  fills.insert(fills.end(), others.begin() + 8, others.end());
+  for (unsigned tag : fills) {
+    plan.arrive(0, tag, 0, 0x01, tag & 0xFFFF);
+    plan.wait(100);
+  }
+  plan.wait(1500);
+  for (unsigned tag : state->flows) {
+    plan.arrive(0, tag, 0, 0x01, 0x5A5A);
+    plan.wait(100);
+  }
+
+  plan.arrival_watchers.push_back([state, next](unsigned tag, unsigned seq, double t) {
+    if (seq == next && state->is_flow(tag)) state->arrived[tag] = t;
+  });
+  plan.watchers.push_back([state, run, next](const ref::Event& event, double at) {
+    if (!state->is_flow(event.flow)) return;
+    if (event.code == ref::CODE_LATE) state->late_left[event.flow] = at;
+    else if (event.code >= ref::CODE_ROUTER_BASE) return;
+    else if (event.seq == run) send_now(*bench, 0, event.flow, next);
+    else if (event.seq == next) state->left[event.flow] = at;
+  });
+  plan.now = 0;
+  plan.call([state, next] {
+    bench->stage_watch = [state, next](int stage, unsigned tag, unsigned seq, unsigned code) {
+      if (stage != 3 || seq != next || code >= ref::CODE_ROUTER_BASE || !state->is_flow(tag)) return;
+      state->second[tag] = bench->second_class.count({tag, seq}) != 0;
+    };
+  });
+  plan.now = start + 90.0 * rows + 5000;
+
+  plan.checks.push_back([state](Bench& b, std::string& why) {
+    unsigned second = 0, passed = 0;
+    for (unsigned i = 0; i < state->flows.size(); ++i) {
+      unsigned tag = state->flows[i];
+      std::string name = "flow_f" + std::to_string(i + 1);
+      bool out = state->arrived.count(tag) && state->left.count(tag);
+      b.figures[name + "_next_latency_ns"] = out ? state->left[tag] - state->arrived[tag] : -1;
+      b.figures[name + "_next_second_class"] = state->second.count(tag) ? state->second[tag] : -1;
+      b.figures[name + "_late_ahead_ns"] =
+          out && state->late_left.count(tag) ? state->left[tag] - state->late_left[tag] : -1;
+      if (state->second.count(tag) && state->second[tag]) ++second;
+      if (!out || !state->late_left.count(tag) || state->late_left[tag] > state->left[tag]) continue;
+      ++passed;
+    }
+    b.figures["next_in_second_class"] = second;
+    if (passed != state->flows.size())
+      why = "a late event left after its flow's 11, or a late event or an 11 never left (" + std::to_string(passed) +
+            " of " + std::to_string(state->flows.size()) + " in order)";
+    else if (b.class_monitor && !state->second[state->flows.back()])
+      why = "the fifth flow's 11 went first class, so its late event did not find the event buffer full";
     return why.empty();
   });
 }
