@@ -1194,11 +1194,11 @@ Results of ``tests/slice/run.sh`` (seed 7) with this testbench:
 
 On 717cad3 ``tests/slice/plant.sh`` caught all 43 of its rows, the six rows of the event buffer among them, and the top-level CI list passed 135 of 135 (in_order_behind_event: A's 2 at 683 ns, behind the late event; releases_ahead_of_arrivals: worst 1,189 ns). in_order_behind_event now requires the late event ahead of A's 2, and on the RTL of 95b87ff it fails that check (the late event 4,913 ns after A's 2 arrived, A's 2 out at 683 ns).
 
-The sweep of down_entry must issue within a few cycles of the late copies. background_hold keeps the sweep offered while the copies are offered and falls four cycles after them. With R36 in the slice, offsets from 2 to 6 cycles send the sweep's event to the entry FIFO and offsets of 0, 1 and 7 to 11 do not. A change of the S0 or buffer timing can move that window, and the case then fails on its fallback check.
+The sweep of down_entry must issue within a few cycles of the late copies. background_hold keeps the sweep offered while the copies are offered and falls four cycles after them. On a300c08 offsets from 2 to 6 cycles send the sweep's event to the entry FIFO and offsets of 0, 1 and 7 to 11 do not. A change of the S0 or buffer timing can move that window, and the case then fails on its fallback check.
 
 On 744eb2e, before R36, the whole slice testbench passed 40 of 40 and ``tests/slice/plant.sh`` caught 43 of 43 in 17 min 37 s. down_kept was caught by down_entry alone, where down_second stayed high after the event had left. Two further faults were seen to fail down_entry on copies outside the tree, the entry FIFO's age flag never set and its stamp FIFO never popped.
 
-On 41a60b5, which merges R36, the testbench passes 34 of 40. release_reserve, read_at_reserve, half_full, half_hold, random_classes and many_pending fail because the model does not yet store a pending flow's in-order arrivals at the reserve. plant.sh then reports 41 of 43, but the count means little, since every copy fails those six cases. Judged on the other 34 cases, down_kept is caught by down_entry and 38 further rows by at least one case. background_ignored and half_override fail only the six cases. The rows class_young and close_first find no line, because R36 rewrote the class decision. Their faults, planted by hand where they now lie, fail cases outside the six as well: second_now without the young term fails nine (hot_flow, engine_down and tidy among them), and r.second without closing fails host_race, held_count and close_after_router_event.
+On a300c08, which merges the stored in-order rule of R36 in the RTL and in the model, the testbench passes 43 of 43 and plant.sh catches all 47 rows in 21 min 8 s, down_kept again by down_entry alone. On an earlier merge with the RTL change only (41a60b5) the model failed six cases on the unplanted slice, so every row that built counted as caught and that run told the rows apart only by hand.
 
 Arrivals' router events with the buffer full
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,9 +22,8 @@ limit 16: 16 rollover records, 16 held by the store, 1 due drops right after a r
 |---|---|---|
 | tests/retry/run.sh | 24 passed, 2 failed (the listed misses) | 25 passed, 2 failed (the same), afc2d30 |
 | tests/retry/plant.sh | rollover_past_limit missed, not run in one pass | 19 of 19 caught in one pass, 42 min 53 s beside other runs, afc2d30 |
-| tests/slice/run.sh | 39 of 39 | 40 of 40, 744eb2e |
-| tests/slice/plant.sh | 42 of 43, down_kept missed (da14d1d) | 43 of 43, 17 min 37 s, 744eb2e |
-| flow/run_units.sh | | 658 passed, 8 failed in 7 min 50 s on 41a60b5, the six slice cases above and the two listed retry misses. The retry testbench ran 50.6 s of its 150 s there |
+| tests/slice/run.sh | 39 of 39 | 40 of 40 on 744eb2e, 43 of 43 on a300c08 |
+| tests/slice/plant.sh | 42 of 43, down_kept missed (da14d1d) | 43 of 43 in 17 min 37 s on 744eb2e, 47 of 47 in 21 min 8 s on a300c08 |
 
 On the planted copies the new cases fail as follows:
 
@@ -33,18 +32,12 @@ rollover_past_limit:  FAIL rollover_limit_next_cycle [roll_limit] (2 errors)   1
 down_kept:            FAIL down_entry   down_second high with 0 engine-down events in the model's second class
 ```
 
-The slice change for R36 (1b8551a) and the release FIFO change (ae03a7f) were merged into the branch. On 41a60b5 the slice testbench passes 34 of 40, and the six failures (release_reserve, read_at_reserve, half_full, half_hold, random_classes, many_pending) come from the testbench model, which does not yet store a pending flow's in-order arrivals at the reserve. down_entry passes there. tests/slice/plant.sh reports 41 of 43 in 18 min 38 s, but since every copy fails the six cases, we judged each row on the other 34. down_kept fails down_entry only.
+a300c08 merges the stored in-order rule of review R36 in the slice RTL and in the testbench model, the release FIFO change and the rows that follow the rewritten class lines. An earlier merge (41a60b5) had the RTL change without the model. There the slice testbench passed 34 of 40 and plant.sh reported 41 of 43, which said little, because every copy failed the six cases that the model did not yet handle. Judged by hand on the other 34 cases, down_kept failed down_entry, background_ignored and half_override failed only the six, and class_young and close_first found no line. On a300c08 all of these are caught.
 
-| Rows on 41a60b5 | Count |
-|---|---|
-| a case outside the six fails | 39, down_kept among them |
-| only the six cases fail | 2, background_ignored and half_override |
-| line not found, since R36 rewrote the class decision | 2, class_young and close_first |
+flow/run_units.sh on 41a60b5 gave 658 passed and 8 failed in 7 min 50 s, the six slice cases and the two listed retry misses. The retry testbench ran 50.6 s of its 150 s beside the other units.
 
 ## Not run or not checked
 
-- The two rows whose line R36 rewrote were planted by hand on their new lines only (second_now without the young term, r.second without closing). Both fail cases outside the six. The table itself was not changed.
-- With the six cases failing, plant.sh on the merged slice passes every row that builds. background_ignored and half_override are seen only by half_full and half_hold, so they are unguarded until the model knows the R36 rule.
-- down_entry depends on a window of a few cycles. Offsets from 2 to 6 cycles work on 41a60b5, and outside it the case fails on its fallback check.
+- down_entry depends on a window of a few cycles. Offsets from 2 to 6 cycles work on 41a60b5 and a300c08, and outside it the case fails on its fallback check.
 - The entry FIFO's age flag never set and its stamp FIFO never popped were planted by hand and fail down_entry. They are not rows of the table.
-- CI, the top-level testbench, synthesis and the service plants were not run.
+- flow/run_units.sh was not run again on a300c08. CI, the top-level testbench, synthesis and the service plants were not run.
