@@ -34,10 +34,10 @@ down_kept:            FAIL down_entry   down_second high with 0 engine-down even
 
 a300c08 merges the stored in-order rule of review R36 in the slice RTL and in the testbench model, the release FIFO change and the rows that follow the rewritten class lines. An earlier merge (41a60b5) had the RTL change without the model. There the slice testbench passed 34 of 40 and plant.sh reported 41 of 43, which said little, because every copy failed the six cases that the model did not yet handle. Judged by hand on the other 34 cases, down_kept failed down_entry, background_ignored and half_override failed only the six, and class_young and close_first found no line. On a300c08 all of these are caught.
 
-flow/run_units.sh on 41a60b5 gave 658 passed and 8 failed in 7 min 50 s, the six slice cases and the two listed retry misses. The retry testbench ran 50.6 s of its 150 s beside the other units.
+flow/run_units.sh on a300c08 gave 667 passed and 2 failed in 5 min 21 s, the two failures being the listed retry misses (on 41a60b5, 658 passed and 8 failed in 7 min 50 s with the six slice cases). The retry testbench ran 47 to 51 s of its 150 s beside the other units.
 
 ## Not run or not checked
 
 - down_entry depends on a window of a few cycles. Offsets from 2 to 6 cycles work on 41a60b5 and a300c08, and outside it the case fails on its fallback check.
 - The entry FIFO's age flag never set and its stamp FIFO never popped were planted by hand and fail down_entry. They are not rows of the table.
-- flow/run_units.sh was not run again on a300c08. CI, the top-level testbench, synthesis and the service plants were not run.
+- CI, the top-level testbench, synthesis and the service plants were not run.
