@@ -56,6 +56,14 @@ stored_any_spare|reorder_slice.sv|s/stored       = in_order \&\& second_now \&\&
 stored_sets_ignored|reorder_slice.sv|s/\&\& !order_spare \&\& free_valid \&\& index_room;/\&\& !order_spare \&\& free_valid;/
 stored_store_ignored|reorder_slice.sv|s/\&\& !order_spare \&\& free_valid \&\& index_room;/\&\& !order_spare \&\& index_room;/'
 
+# UNPLANTED RUN
+# A bench that already fails would count every plant as caught.
+if ! BUILD=$out/clean sh tests/slice/run.sh > "$out/clean.log" 2>&1; then
+  echo "FAIL unplanted (the bench fails on the RTL as it is, $(grep -c '^FAIL' "$out/clean.log") tests)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 echo "$bugs" | while IFS='|' read -r name file expression; do
   copy=$out/$name
   rm -rf "$copy"
