@@ -50,6 +50,8 @@ slice_three_any_missing     := slice.m "first class behind" FLOWS=3 COUNT0=3 COU
 slice_tidy_clears_live      := slice.m "first class behind" TIDY_KEEPS_LIVE=false
 slice_live_at_left          := slice.m "live at rest" LIVE_AT_LEFT=true
 slice_position_short        := slice.m "first class behind" POSITION_SHORT=true
+slice_stored_run_past       := slice.m "behind expected without a release" STORED_RUN_PAST=true
+slice_stored_unindexed      := slice.m "release of a number not parked" STORED_UNINDEXED=true
 
 CASES := $(shell sed -n 's/^\([a-z_]*\) *:= .*\.m .*/\1/p' Makefile)
 

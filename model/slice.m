@@ -48,6 +48,9 @@ const
   TIDY_KEEPS_LIVE : true;   -- a tidy slot clears only the ways that are not live
   LIVE_AT_LEFT : false; -- a position equal to left counts as live
   POSITION_SHORT : false;   -- a way takes the position of the flow's last item, not the one after it
+  STORE_IN_ORDER : true;    -- an in-order arrival of a pending flow may go through the store
+  STORED_RUN_PAST : false;  -- a stored arrival's run starts one past its own number
+  STORED_UNINDEXED : false; -- a stored arrival is written to no index way
 
 type
   flow_t  : 0..FLOWS-1;
@@ -153,6 +156,7 @@ type
     second   : boolean;   -- own event in the second class
     stamp    : stamp_t;   -- own event
     run_stamp : stamp_t;
+    reserve  : boolean;   -- S4 saw the entry FIFO at its reserve, the reference takes it as given
   end;
 
   first_entry_t : record
@@ -390,22 +394,36 @@ begin
   e.expected := plus(e.expected, steps);
 end;
 
-procedure decide(op : op_t; var v : view_t; room : boolean; addr : addr_t;
+-- the park's index write, to the set with more free ways
+procedure insert_key(op : op_t; var v : view_t; addr : addr_t; var w : record_t);
+var tb : table_t;
+begin
+  if free_ways(v.set[1]) > free_ways(v.set[0]) then tb := 1; else tb := 0; endif;
+  w.index := true; w.insert := true; w.seq := op.seq;
+  w.table := tb; w.set := set_of(tb, op.flow, op.seq);
+  w.ways := v.set[tb]; w.way := lowest_way(v.set[tb]); w.addr := addr;
+  w.ways[w.way].valid := true; w.ways[w.way].flow := op.flow;
+  w.ways[w.way].seq := op.seq; w.ways[w.way].addr := addr;
+end;
+
+-- reserve is high for an in-order arrival of a pending flow that S4 finds at the entry reserve
+procedure decide(op : op_t; var v : view_t; room : boolean; addr : addr_t; reserve : boolean;
                  var store : array [addr_t] of cell_t; var w : record_t; var r : result_t);
 var
   e : entry_t; d : seq_t; q : seq_t;
-  advance : boolean; self : boolean; top : boolean; probing : boolean;
-  k : 0..WINDOW+1; n : 0..WINDOW+2; tb : table_t;
+  advance : boolean; self : boolean; top : boolean; probing : boolean; stored : boolean;
+  k : 0..WINDOW+1; n : 0..WINDOW+2; fits : boolean;
 begin
   undefine w; undefine r;
   w.valid := true; w.flow := op.flow; w.index := false; w.map := false;
   r.valid := true; r.op := op; r.code := NONE; r.run := false; r.skip := false;
-  r.release := false; r.room := room;
+  r.release := false; r.room := room; r.reserve := reserve;
   if room then r.addr := addr; endif;
 
   e := v.entry;
   d := distance(op.seq, e.expected);
-  advance := false; self := false; top := false; probing := false;
+  advance := false; self := false; top := false; probing := false; stored := false;
+  fits := room & (free_ways(v.set[0]) > 0 | free_ways(v.set[1]) > 0);
 
   switch op.kind
   case ARRIVAL:
@@ -414,19 +432,21 @@ begin
       probing := true;
     elsif v.own.found then
       r.code := DUPLICATE;
+    elsif d = 0 & reserve & fits then
+      -- stored in-order completion, released from the store by a run that starts at its number
+      stored := true;
+      if !STORED_UNINDEXED then insert_key(op, v, addr, w); endif;
+      advance := true;
+      self := !STORED_RUN_PAST;
+      top := v.probe;
     elsif d = 0 then
       r.code := DATA;
       advance := true;
       top := v.probe;
-    elsif room & (free_ways(v.set[0]) > 0 | free_ways(v.set[1]) > 0) then
-      if free_ways(v.set[1]) > free_ways(v.set[0]) then tb := 1; else tb := 0; endif;
+    elsif fits then
       if d <= WINDOW then e.bitmap[d - 1] := true; endif;
       e.parked := e.parked + 1;
-      w.index := true; w.insert := true; w.seq := op.seq;
-      w.table := tb; w.set := set_of(tb, op.flow, op.seq);
-      w.ways := v.set[tb]; w.way := lowest_way(v.set[tb]); w.addr := addr;
-      w.ways[w.way].valid := true; w.ways[w.way].flow := op.flow;
-      w.ways[w.way].seq := op.seq; w.ways[w.way].addr := addr;
+      insert_key(op, v, addr, w);
     else
       r.code := PARK_FULL;
     endif;
@@ -478,6 +498,7 @@ begin
     if RUN_BY_ONE then
       if self then
         r.first := e.expected;
+        if stored then e.parked := e.parked + 1; endif;
       else
         r.first := plus(e.expected, 1);
         shift(e, 1);
@@ -487,7 +508,8 @@ begin
       if self then r.first := e.expected; else r.first := plus(e.expected, 1); endif;
       shift(e, k + 1);
       if PROBE_AFTER_MOVE & top & k < WINDOW then e.bitmap[WINDOW - 1 - k] := true; endif;
-      e.parked := e.parked - n;
+      -- a stored number was never counted as parked
+      if stored then e.parked := e.parked - k; else e.parked := e.parked - n; endif;
     endif;
     if n > 0 then
       r.run := true; r.count := n;
@@ -901,6 +923,21 @@ begin
   endfor;
 end;
 
+-- S4 finds an in-order arrival of a pending flow, and the store and index have room for it
+function store_offer() : boolean;
+var merged : view_t; fits : boolean;
+begin
+  if !STORE_IN_ORDER | !stage[4].valid then return false; endif;
+  if stage[4].kind != ARRIVAL then return false; endif;
+  if !(lookup4.pending | (CLASS_YOUNG & adds(result5) & result5.op.flow = stage[4].flow)) then return false; endif;
+  merged := view[4];
+  apply(record5, stage[4], merged);
+  if distance(stage[4].seq, merged.entry.expected) != 0 | merged.own.found then return false; endif;
+  fits := false;
+  for a : addr_t do if free[a] then fits := true; endif; endfor;
+  return fits & (free_ways(merged.set[0]) > 0 | free_ways(merged.set[1]) > 0);
+end;
+
 -- S0 GUARDS
 function in_flight(releases : boolean) : 0..6;
 var n : 0..6;
@@ -1103,7 +1140,8 @@ end;
 -- choice (f, i) offers completion i of flow f. With i = MAXCOUNT, f = 0 offers none and f = 1
 -- offers one that waits while S0 takes something else. hold 1 raises
 -- second_hold and hold 2 raises background_hold too, each only where it changes the output.
-ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0..2 do
+-- reserve stands for an entry FIFO at its reserve in S4, offered only where it stores an arrival.
+ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0..2; reserve : boolean do
   rule "cycle"
     (!stall | (stalls > 0 & presentable()))
     & (hold = 0 | (!stall & second_ready() & (first_used = 0 | !FIRST_AHEAD)))
@@ -1113,6 +1151,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
        ? (f = 0 & (idle > 0 | all_arrived() | pick(true, scan < FLOWS) != 4))
          | (f = 1 & ALTERNATE & can_offer() & pick(true, scan < FLOWS) != 4 & pick(true, scan < FLOWS) != 0)
        : i < count_of(f) & (!arrived[f][i] | duplicates > 0) & pick(true, scan < FLOWS) = 4)
+    & (!reserve | store_offer())
   ==>
   var
     issue : op_t; chosen : 0..4; progress : boolean; waits : boolean;
@@ -1180,13 +1219,13 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
       for a : addr_t do
         if !room & free[a] then room := true; addr := a; endif;
       endfor;
-      decide(stage[4], merged, room, addr, ram.store, w, r);
-      if w.index & w.insert then free[w.addr] := false; endif;
-
       -- S4 CLASS
       -- the S3 lookup, with the items of the op just ahead on the same flow, which land in S5
       g := stage[4].flow;
       second := lookup4.pending | (CLASS_YOUNG & adds(result5) & result5.op.flow = g);
+
+      decide(stage[4], merged, room, addr, reserve & second, ram.store, w, r);
+      if w.index & w.insert then free[w.addr] := false; endif;
       r.second := false;
       if r.code != NONE then
         r.stamp := given[g];
@@ -1259,9 +1298,9 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     if result5.valid then
       read_view(reference, result5.op, rview);
       if result5.room then
-        decide(result5.op, rview, true, result5.addr, reference.store, rw, rr);
+        decide(result5.op, rview, true, result5.addr, result5.reserve, reference.store, rw, rr);
       else
-        decide(result5.op, rview, false, 0, reference.store, rw, rr);
+        decide(result5.op, rview, false, 0, result5.reserve, reference.store, rw, rr);
       endif;
       assert rr.code = result5.code "decision differs from the reference";
       assert rr.run = result5.run & rr.skip = result5.skip & rr.release = result5.release
@@ -1440,6 +1479,7 @@ ruleset f : flow_t; i : 0..MAXCOUNT; scan : 0..FLOWS; stall : boolean; hold : 0.
     record5 := w;
     result6 := result5;
     if result6.valid & result6.run then undefine result6.run_stamp; endif;
+    if result6.valid then undefine result6.reserve; endif;
     result5 := r;
     stage[4] := stage[3];
     if stage[3].valid then view[4] := view[3]; else undefine view[4]; endif;
