@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 45 cases in all. Each case is a target of its own, so ``make -j`` runs several at once. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
+Two Murphi models check the ordering and replay rules before and beside the RTL. The message model follows completions from the engines to the DPU with every unit reduced to its messages. The slice model follows the reorder slice update pipeline cycle by cycle with all of its tables. Both run under rumur with ``make -C model model``, which also runs a broken variant of each rule that the models depend on, 48 cases in all. Each case is a target of its own, so ``make -j`` runs several at once. A broken variant must fail with its own error, and the target fails if it passes. The run record keeps the state counts, times and counterexamples.
 
 Message model
 -------------
@@ -153,7 +153,17 @@ The pending table has the position form of the implementation (Pending table in 
 
 An own event goes second class when its flow is pending, and any other own event goes first class. An error event of a pending flow therefore waits behind the flow's completions, while a later completion or error event of the flow may pass it once those completions have left. A run adds its count, and a release is one of its flow's items already and adds nothing. Each second-class item that leaves the slice adds one to ``left``. The output sends a first-class event whenever it holds one. It sends a second-class item only while the first-class FIFO is empty and second_hold is low, or background_hold is low and more than half of the second-class entries are in use. An entry without an own event is popped in one cycle, and the entry's count of words then follows from the release data FIFO.
 
-The target runs the model in nine sizes. Each must close within five minutes.
+Stored in-order completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the entry FIFO is at its reserve, S4 writes an in-order arrival of a pending flow to the store instead of sending it second class (slice specification, Stored in-order completions). The model keeps no entry credits. The cycle rule has an input instead, ``reserve``, which it may raise in any cycle in which S4 holds an in-order arrival that its class puts in the second class and the store and an index set of its key have room. That covers every fill of the entry FIFO, and each case checks every mix of stored and sent arrivals. Without room the arrival takes its entry as before, which is the path the model already had, so ``reserve`` is not offered there. STORE_IN_ORDER switches the choice off.
+
+A stored arrival takes the free list's address and an index way as a park does, and emits no event. It queues a run that starts at its own number and holds its k parked successors, k + 1 releases, and moves expected past the run. parked falls by k only, because the stored number was never counted as parked. Its completion leaves through a release like every parked one, which reads the store, frees the address and the way, and probes its number + 3. In the per-entry form of the model the run pushes an entry without an own event, as a run started by a probe does. The model therefore checks the order, data and ownership of stored completions, but not the entry room that the rule gains. The sequential reference takes ``reserve`` with the free list's answer and decides the outcome itself.
+
+Cases and checks
+~~~~~~~~~~~~~~~~
+
+The target runs the model in nine sizes, each with stored arrivals. Each must close within five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +201,13 @@ The target runs the model in nine sizes. Each must close within five minutes.
 
 After every cycle the model compares the RAMs with a sequential reference that executes the same operations in S0 order, when each operation writes at the end of S5. The comparison covers the flow entries, the waiting map and every index way with its key and store address. Each decision of S4 (own event, run, skip and release data) must equal the reference's decision for the same operation. The reference is given the free list's answer for store room and the address it chose, because the free list delay has no sequential form (Findings below). The model also checks:
 
-* store, every valid way points at a store entry that holds its key, and every address is exactly one of free, being freed, taken by the park in S5 or pointed at by one way
+* store, every valid way points at a store entry that holds its key, and every address is exactly one of free, being freed, taken by the park or stored arrival in S5 or pointed at by one way
 * bitmap, a set bit is parked, the parked count equals the parked keys at or ahead of expected, and the waiting bit equals parked nonzero
 * probes in flight, a parked number in the window whose bit is clear has the operation that probes it (release or late arrival of the number 3 below) queued or in the pipeline
-* stranding, a number parked at expected has its probe, its own release or a skip of it queued or in the pipeline, and a number parked behind expected has its release queued or in the pipeline
+* stranding, a number parked at expected has its probe, its own release or a skip of it queued or in the pipeline, and a number parked behind expected, which every stored number is from its S5 on, has its release queued or in the pipeline
 * class, after every cycle no first-class event of a flow waits in the pipeline or the first-class FIFO behind a second-class completion of the same flow, the completions counted from the structures that hold them and not from the table, and in S4 an own event goes second class with no completion of its flow in the slice only where the S3 lookup hit an ANY way or the flow's last completion left fewer than three cycles before
 * positions, the items added and not yet counted out stay below 8 (the model's form of the bound of 4,096 that the live test relies on), and at rest ``added`` equals ``left`` and no way of the pending table is live
-* order, every event and run completion of a flow gets its place in the flow's order in S4 and leaves the output stage once. No item may leave ahead of an earlier completion or first-class event of its flow, and only an error event that waits in the second class may be passed. Data events and release data leave in sequence order, each number once as data or as a gap timeout, and a number may be passed only by a later one while its gap timeout waits in the second class. Release data belong to the flow of the entry that takes them
+* order, every event and run completion of a flow gets its place in the flow's order in S4, a stored completion as the first item of its run, and leaves the output stage once. No item may leave ahead of an earlier completion or first-class event of its flow, and only an error event that waits in the second class may be passed. Data events and release data leave in sequence order, each number once as data or as a gap timeout, and a number may be passed only by a later one while its gap timeout waits in the second class. Release data belong to the flow of the entry that takes them
 * completeness, once every completion has arrived and everything has drained, every number of every flow has left as data or as a gap timeout and nothing is parked
 * deadlock, a cycle with an empty pipeline and a ready consumer in which nothing issues and nothing leaves is an error while work remains and second_hold is low, and also while second_hold alone is high and the first class holds an event or S0 refuses an arrival, and an overflow of any FIFO is an error
 
@@ -238,6 +248,13 @@ Two classes. The slice model checks the pending table in its position form and t
 * **Escape on the entries.** Under a second_hold that stays high, the second class must go once more than half of its entries are in use (variant ``ESCAPE_FIFO=false``), or S0 stops taking arrivals for good.
 * **Escape below the stop.** The half-used case must set in no later than S0 stops with an empty pipeline. With a reserve of r entries kept for releases in d entries, that holds while r is below d/2. With 2 entries and 1 kept (case slice_escape_above_stop) S0 stops at one entry and the escape needs two. The implementation keeps no reserve (the tail count), so with 32 entries the escape starts at 17 and S0 stops only when the entries held and the operations in flight fill all 32.
 * **No wait for the table.** S0 never waits for the pending table, and no case found a deadlock or a lost class without a guard on it. The points that the slot form of the table needed (a slot passed to younger operations, a slot guard over the operations in flight, releases that never wait for a slot, and the escape on slots) went with the slots, and the run record keeps their results.
+
+Stored in-order completions. No case found a fault in the rule of the slice specification. These points are what the rule rests on.
+
+* **Run from the stored number.** The run of a stored arrival must start at its own number. Started one past it, as the run of an arrival that is sent (variant ``STORED_RUN_PAST``), it leaves the stored number behind expected with no release. Flow 0 parks 15 and 2, 14 fills the gap and queues the run of 15, and 0 follows in order while that run is queued and is stored. Its run would start at 1, which is not parked, so no run is queued at all.
+* **Index way of the stored number.** The release finds its number through the index, as for a parked one. A stored arrival that takes no index way (variant ``STORED_UNINDEXED``) leaves a release that finds nothing. Flow 0 sends 14 and 15 in order and parks 1, 0 fills the gap with a run of 1, and 2 follows behind that run and is stored.
+* **Parked count.** parked falls by the run less the stored number. The implementation keeps unmarked (parked less the bits set) in the flow entry and leaves the stored number out of it, because taken_extra counts include_self and not stored. The model has no unmarked, so it checks its own count and not that encoding.
+* **Second probe.** The stored arrival probes its number + 3, and its release probes the same number again, as a late copy of a number does. The reference comparison and the probe checks found no second run and no lost bit from it.
 
 Message model. These points come from the message model, which still follows the earlier slice rules.
 
@@ -286,5 +303,7 @@ The slice model leaves out:
 * runs of more than four numbers (the window, the probe and expected), and more than seven completions in a flow, so one wrap of the numbers is covered
 * the status and data fields of events, and the 10-bit distance that the implementation forms in S4 for an operation behind one of its own flow
 * latency, so the turns of releases and arrivals at S0 are checked for order and the FIFO guards only
+* the entry credits, the reserve of eight, the credit that a stored arrival returns at S5 and the tail count that its run joins. ``reserve`` may rise at any in-order arrival of a pending flow, which covers every fill, but the model does not show that the rule keeps room at S0 for other flows' arrivals (review R36), which is left to the slice unit and top-level tests
+* held_count and the slice counters, which count a stored completion as parked and released
 
-A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table and the class rule on completions the main case takes 2.1 million states and 103 s on four threads at a machine load of about 15, and slice_three_flows 1.9 million states and 111 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three.
+A run with both flows at 5 and 2 completions, two stalls and one duplicate did not finish in five minutes (8.4 million states with 3.5 million queued), so duplicates and scans run in the smaller cases above. With the two classes the main case at three idle cycles took 2.9 million states and 479 s on two threads, so idle cycles went down to two. With the position form of the pending table and the class rule on completions the main case takes 2.1 million states and 103 s on four threads at a machine load of about 15, and slice_three_flows 1.9 million states and 111 s. Three flows with two completions each reach ANY but give the flow that loses its way no completion to send afterwards, so flow 0 has three. With stored arrivals in every case the main case takes 3.1 million states and 169 s, and slice_tidy, the largest, 4.1 million states and 210 s, on four threads at a machine load of about 12 to 19. No size was cut for them, but slice_tidy keeps less than a third of its five minutes as margin on a loaded machine.

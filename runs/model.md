@@ -619,3 +619,40 @@ The counterexample of slice_errors_pending: flow 0 parks 15 and 1, 14 arrives an
 
 - The bound of one release ahead of a waiting arrival, which is a latency and is checked in the slice unit testbench (release_turns).
 - A gap timeout passed by a later completion was allowed by the order check but not looked for in a trace.
+
+## Stored in-order completions
+
+The slice model now takes the rule of review R36. While the entry FIFO is at its reserve, S4 writes an in-order arrival of a pending flow to the store, queues a run that starts at its own number, and the number leaves through a release like a parked one. The model keeps no entry credits, so a cycle input (`reserve`) may store such an arrival in any cycle in which the store and an index set of its key have room. STORE_IN_ORDER is on in every case. Two broken variants were added: slice_stored_run_past starts the stored arrival's run one past its number, and slice_stored_unindexed writes no index way for it.
+
+The first runs of the main case took 183 s and 223 s for 3,106,870 states, with the `reserve` test first in the guard of the cycle rule, where it was evaluated for all 432 rule instances of every state. With the test moved to the end of the guard the same space took 160 s, and that form is committed.
+
+The whole target on commit 6ed8d07, run alone with `make model` on the shared machine at a load of about 12 to 19, took 50 minutes:
+
+```
+PASS slice_stored_run_past: fails as intended (behind expected without a release), 90402 states, 2 s
+PASS slice_stored_unindexed: fails as intended (release of a number not parked), 97235 states, 2 s
+48 passed, 0 failed
+```
+
+| Case | States before | States now | Time now |
+|---|---|---|---|
+| slice | 2,120,547 | 3,106,870 | 169 s |
+| slice_skip | 1,126,941 | 1,602,488 | 94 s |
+| slice_release_first | 2,082,689 | 3,042,439 | 153 s |
+| slice_late | 786,040 | 1,191,289 | 57 s |
+| slice_small_fifo | 492,350 | 908,243 | 45 s |
+| slice_late_small_fifo | 903,309 | 1,298,510 | 63 s |
+| slice_stall | 67,512 | 82,840 | 4 s |
+| slice_one_way | 1,982,177 | 2,851,986 | 142 s |
+| slice_tidy | 2,593,349 | 4,086,183 | 210 s |
+| slice_three_flows | 1,875,620 | 2,158,116 | 158 s |
+
+Every older broken variant still fails with its own error. The message cases are unchanged by this work.
+
+The counterexample of slice_stored_run_past: flow 0 parks 2 and 15, 14 fills the gap and queues the run of 15, and 0 follows in order while that run is queued and is stored. Its run would start at 1, which is not parked, so no run is queued and 0 sits behind expected with no release. The counterexample of slice_stored_unindexed: flow 0 sends 14 and 15 in order and parks 1, 0 fills the gap with a run of 1, and 2 follows while that run is queued and is stored without an index way, so its release finds nothing. Both are faults of a broken model, not of the RTL rule, so no scenario was written for them.
+
+### Not checked
+
+- The entry room that the rule keeps for other flows' arrivals, the reserve of eight and the tail count, which the model does not have.
+- The unmarked encoding of the RTL flow entry, which leaves the stored number out through taken_extra, and held_count and the slice counters.
+- slice_tidy ran in 210 s and 237 s in two runs at these loads, so a more heavily loaded machine can take it past the five-minute limit.
