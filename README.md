@@ -153,7 +153,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Resource estimates exceeded.** A slice takes about 8,600 LUT4 and 67 block RAMs against 7,000 and 34, the retry store 19 block RAMs against 8, the three schedulers about 19,000 LUT4 and 39 block RAMs against 7,500 and 6.
 - **Assumed interface figures.** The SRAM part's timing, the event-link DELAYG tap (25 ps), the QSPI controller's timing, the DPU credit timing, the engine and DPU pin timing, the board skews and the sample_clk skew across the die are assumed, and the data sheet's pin-to-pin table for the x1 DDR modes was not read (doc/spec/io_timing.rst). nextpnr gives global clock nets zero delay, so N is in no report; the budgets were rebuilt not to need it.
 - **The QSPI chip select budget rests on an old route.** The select path to the SCK-side resets (5.990 ns) comes from the release 1.0 route, because later routes did not record it, and the frame-enable path, which matters for the first frame after a host reset, is in no route record (limit 9.414 ns). The end of a frame limits N to 9.201 ns with the controller's assumed 10 ns hold of the select, below the 12.425 ns of the read data (doc/spec/io_timing.rst, Chip select).
-- **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count, the counter pipeline or the event buffer (doc/spec/models.rst).
+- **The Murphi slice model leaves parts of the pending table out** (one set, 4-bit positions, at most three flows) and does not model the held count, the counter pipeline, the event buffer, or the entry credits and tail count behind stored in-order completions, whose order and ownership it does check (doc/spec/models.rst). Its largest case, slice_tidy, took 210 and 237 s of the five minutes on a loaded machine.
 - **Trailing gaps give no error event.** A flow whose last completions are lost, or whose engine fails while it has nothing parked, is not waiting, so it gets no gap-timeout or engine-down event.
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
