@@ -517,13 +517,19 @@ module engine_rx
     .used(cpl_used), .empty(cpl_empty)
   );
 
+  // The drain ends on an empty flag a cycle old, so the FIFO's pointer subtraction stays off the
+  // monitor. A write in the cycle of the flag clears it, and no write comes while draining.
+  logic cpl_drained;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_high <= 1'b0;
-      cnt_frame <= 1'b0;
+      fifo_high   <= 1'b0;
+      cnt_frame   <= 1'b0;
+      cpl_drained <= 1'b0;
     end else begin
-      fifo_high <= (CPL_DEPTH - int'(cpl_used)) < PAUSE_FREE;
-      cnt_frame <= deliver;
+      fifo_high   <= (CPL_DEPTH - int'(cpl_used)) < PAUSE_FREE;
+      cnt_frame   <= deliver;
+      cpl_drained <= cpl_empty && !deliver;
     end
   end
 
@@ -569,7 +575,7 @@ module engine_rx
             cnt_link_down <= 1'b1;
           end
         MON_DRAIN:
-          if (cpl_empty) begin
+          if (cpl_drained) begin
             monitor    <= MON_HELD;
             rejoin_req <= 1'b1;
             held_time  <= '0;

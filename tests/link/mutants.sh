@@ -18,7 +18,7 @@ training="link_train.sv train_check.sv pause_line.sv link_prbs.sv"
 mutants=(
   "no_crc|engine_rx.sv|tb_engine_rx|$training|(crc_calc == checked_crc)|1'b1"
   "slow_silence|engine_rx.sv|tb_engine_rx|$training|SILENCE    = 96|SILENCE    = 250"
-  "no_drain|engine_rx.sv|tb_engine_rx|$training|if (cpl_empty) begin|if (1'b1) begin"
+  "no_drain|engine_rx.sv|tb_engine_rx|$training|if (cpl_drained) begin|if (1'b1) begin"
   "narrow_window|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv pause_line.sv link_prbs.sv|MIN_WIDTH = 32|MIN_WIDTH = 8"
   "slip_reversed|link_train.sv|tb_engine_rx|engine_rx.sv train_check.sv pause_line.sv link_prbs.sv|if (hit[lane]) slip[lane] <= spread[1:0];|if (hit[lane]) slip[lane] <= 2'd3 - spread[1:0];"
   "no_credit_check|credit_rx.sv|tb_credit_rx||assign here_good    = offset[0] ? odd_good : even_good;|assign here_good    = 1'b1;"
