@@ -156,7 +156,7 @@ Link monitor and rejoin
 
 The silence limit of 96 core cycles is 1.07 us at 90 MHz. A word normally arrives every 20 ns, so a stopped clock is seen after at most 1.07 us plus the crossing latency of a few cycles. The testbench measures 1.11 to 1.13 us from the last edge of the clock to ``cnt_link_down``, well under the 2 us of the engine-down budget.
 
-The monitor waits for the completion FIFO to drain before it asks for the rejoin, because the rejoin resets the core side and with it the FIFO. Every good completion received before the failure therefore still reaches its slice. The reset controller then resets both sides of the link together. After the reset the link hunts again and comes up after four good frames.
+The monitor waits for the completion FIFO to drain before it asks for the rejoin, because the rejoin resets the core side and with it the FIFO. It takes the FIFO's empty flag through one register, which keeps the pointer subtraction off the monitor's path, and no completion is written while it drains. Every good completion received before the failure therefore still reaches its slice. The reset controller then resets both sides of the link together. After the reset the link hunts again and comes up after four good frames.
 
 ``enable`` low keeps the link down without counting, draining or asking for a rejoin. While ``rst`` is asserted ``cpl_valid`` is low, gated by ``rst`` itself because the synchronous reset clears the output stage one edge late.
 

@@ -68,7 +68,7 @@ The store keeps only status and data, because the index already holds the sequen
 
 The pipeline copy of the waiting map is in two block RAMs with the output register, like the other tables. The walker's copy is LUT RAM (``slice_ram`` with ``DISTRIBUTED``), read asynchronously and registered, because the walker uses its word in the cycle after the read and a block RAM's clock-to-output leaves too little of that cycle. A write on the edge that reads returns the old word in both forms. Until release 3.0 both copies were LUT RAM, at about 780 LUT4 of read multiplexers and 256 TRELLIS_DPR16X4. The service features then filled the device, and the two block RAMs of the host's counter totals and the two that were free went to the pipeline copies, which gave back about 2,400 logic cells after packing (runs/device-fill-3.0.md).
 
-The release FIFO stays at 2,048 runs in four block RAMs. Each of its 35 bits is needed, and a depth of 1,024 (two block RAMs) cannot be guarded, as set out under Sizes and guards.
+The release FIFO stays at 2,048 runs in four block RAMs. Every push writes the RAM and only the write pointer follows the bypass into an empty queue, so the S0 pick, which decides the pop and with it the bypass, does not reach the block RAM write enable. Each of its 35 bits is needed, and a depth of 1,024 (two block RAMs) cannot be guarded, as set out under Sizes and guards.
 
 The RAMs are inferred with ``no_rw_check``. Without it Yosys adds about 200 LUTs of collision logic per RAM group, which the write history makes unnecessary.
 
