@@ -704,3 +704,22 @@ seed 4: loop region: 0 of 1682 cells placed outside
 
 All four seeds of run 55 end in the walker, from `current_empty` through `map_read`, the `lap_end` compare and `idle_next` into `ahead_fetch` (3.39 ns logic and 6.44 ns routing on seed 1), the path of run 53's seeds 1 and 2. No cell of the event buffer is on a worst path. The worst seed is 4.7 MHz above run 53's and the mean 0.9 MHz below it. flow/growth.sh of 95b87ff against 717cad3 gives the slice 8,540 to 8,671 LUT4 (+1.5%), 5,122 to 5,277 flip-flops (+3.0%), 779 to 930 CCU2C, 239 to 243 TRELLIS_DPR16X4 and 67 DP16KD on both. Of the CCU2C, the class sets of `moved_flags` move with each synthesis as above. Hold was not checked out of context.
 
+
+## Stored in-order completions and the release FIFO write enable
+
+`tests/slice/ooc.sh` with `synth_ecp5 -nowidelut -cmp2softlogic`, seeds 1 to 3 side by side, on release 3.2's slice (faa7d1c, run 56), with the stored in-order completions of review R36 (1b8551a, run 57), and with the release FIFO writing its RAM on every push (ae03a7f, run 58). Runs 56 and 57 shared the machine.
+
+| Run | Tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| 56 | faa7d1c | 105.29 MHz | 107.70 MHz | 100.97 MHz | 8,694 | 606 | 5,288 |
+| 57 | 1b8551a | 100.80 MHz | 98.36 MHz | 103.92 MHz | 8,685 | 606 | 5,289 |
+| 58 | ae03a7f | 103.63 MHz | 102.41 MHz | 101.16 MHz | 8,693 | 606 | 5,289 |
+
+```
+run 57 seed 1: data_credit -> release_fifo.memory.0.2.WEA, 9.92 ns, through release_yield, run_left, run_valid, fetch, direct and to_ram
+run 57 seeds 2 and 3: walker.current_empty -> walker.ahead_fetch
+run 58 seed 1: first_credit -> first_credit
+run 58 seeds 2 and 3: walker.current_empty -> walker.ahead_fetch
+```
+
+The stored decision adds one AND term to the park's write enables and the free list pop, off the same-flow loop, and no worst path of run 57 runs through it. Seed 1 of run 57 ended on the path that limited seed 3 of release 3.2 (slice 0's data_credit into the release FIFO), where the S0 pick decides the pop, the pop decides the bypass into an empty queue, and the bypass gated the block RAM write enable, 1.56 ns of routing away. Run 58 writes the RAM on every push and moves only the write pointer with the bypass, and that path left the reports. Every seed stays above the 90 MHz core clock, and the 120 MHz target is missed as before. Hold was not checked out of context.
