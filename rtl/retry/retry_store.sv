@@ -994,17 +994,15 @@ module retry_store
   logic [3:0] pop_inflight;
   logic [5:0] slow_count;
 
+  // The three turns are written out, because the modulo form synthesized to a carry chain
+  // at the head of the path through pop_accept into the relay receivers.
   always_comb begin
-    pop_any   = 1'b0;
-    pop_grant = 2'd0;
-    for (int k = 2; k >= 0; k--) begin
-      logic [1:0] p;
-      p = 2'((int'(pop_rr) + k) % 3);
-      if (pop_valid[p]) begin
-        pop_any   = 1'b1;
-        pop_grant = p;
-      end
-    end
+    pop_any = |pop_valid;
+    case (pop_rr)
+      2'd1:    pop_grant = pop_valid[1] ? 2'd1 : pop_valid[2] ? 2'd2 : 2'd0;
+      2'd2:    pop_grant = pop_valid[2] ? 2'd2 : pop_valid[0] ? 2'd0 : 2'd1;
+      default: pop_grant = pop_valid[0] ? 2'd0 : pop_valid[1] ? 2'd1 : 2'd2;
+    endcase
   end
 
   // ops in pop_0 to pop_6, counted as they enter and leave
