@@ -26,3 +26,28 @@ next groups at 100 MHz: seed 1 g_slice[1].slice.release_fifo -0.669 ns, seed 3 g
 ```
 
 The monitor left its drain state on the completion FIFO's empty flag, which comes from the pointer subtraction in the same cycle. No completion is written while the monitor drains, so 20b045c takes the flag through one register, cleared by a write in its cycle. The link unit bench (33 of 33), the no_drain mutant on the moved line, and the top-level engine-down, rejoin and training tests pass with it. The run was stopped during its model item, so it has no hold, crossing, global sink or bitstream figures.
+
+## The run of 20b045c
+
+The second run, of 20b045c with all three changes, passed synthesis (58,840 LUT4, 4,394 CCU2C, 42,324 flip-flops, 208 DP16KD, 81,136 logic cells after packing, 97%), pins, identity, pin lines, every full-length run (spread_early 1,081 ns, hot_flow_early 637 ns, queue_held_full 99.9952%, retry_drop_1100000 with 1,099,964 drops in 17 F6 and none unaccounted, and the two listed retry runs at 2,200 and 3,905 ns), coverage (97.6%), four-state (9 of 9) and the netlist smoke tests. Only seed 3 met the core clock, and seed 4 missed engine 3's lane clock as well. The placement estimates of the core clock were 63.53, 72.04, 69.86 and 69.23 MHz, against 74.77, 69.56, 73.02 and 76.88 MHz in the run of ae03a7f.
+
+| Seed | Core (90) | sample_clk (200) | SRAM (133.33) | Transmit (100) | SCK (50) | Lane clocks (200) |
+|---|---|---|---|---|---|---|
+| 1 | 86.18 | 256.74 | 194.97 | 133.56 | 155.26 | 241.78 to 307.69 |
+| 2 | 89.46 | 244.86 | 191.83 | 153.33 | 149.61 | 253.74 to 307.31 |
+| 3 | 94.10 | 233.54 | 193.31 | 137.78 | 149.52 | 234.74 to 290.44 |
+| 4 | 87.67 | 228.99 | 190.29 | 116.23 | 153.75 | 198.93 to 280.58 |
+
+```
+seed 1: 26 failing in 5 groups
+retry_end.g_pop[0].recv   2  -0.493  stored_TRELLIS_FF_Q_1.DI
+g_rx[4].rx.train          6  -0.343  timer_TRELLIS_FF_Q.DI
+g_slice[0].slice.walker  16  -0.152  current_bits_TRELLIS_FF_Q_46.CE
+g_slice[0].slice.release_fifo  1  -0.060  memory.0.2.CEB
+host                      1  -0.001  retire_refuse_TRELLIS_FF_Q.DI
+seed 2: retry_end.g_pop[0].recv  2  -0.067  stored_TRELLIS_FF_Q.DI
+seed 4: slots 15 -0.295, slots_end.g_out[2].recv 3 -0.132, g_group[0].scheduler 1 -0.037
+retry pop path, seed 1: pop_rr -> pop_grant (CCU2C) -> 4 LUTs -> pop_accept (1.60 ns) -> recv.pop (1.68 ns) -> from_store -> stored, 11.604 ns
+```
+
+The monitor path of the first run left every report. The worst path of seeds 1 and 2 starts at the retry store's pop turn, where the round-robin choice among the three ports was written as (pop_rr + k) mod 3 and synthesized to a carry chain ahead of four LUT levels to pop_accept, which the relay receivers of the three scheduler groups take as their ready. 780090d writes the three turns out as a case on pop_rr, which gives the same grant for every value of pop_rr and pop_valid (the retry unit bench gives 25 passed and the two listed misses). The engine 4 training path of seed 1 has two routes of 3.2 and 3.5 ns between the engine's pin side and the core, a placement effect that no logic change here addresses. The run was stopped during its model item.
