@@ -77,6 +77,7 @@ module tb_retry;
   int seq_next [1024];
   int trace_q = -1;
   int rollover_queue = -1;       // queue whose answers go to check_rollover_output
+  int count_queue = -1;          // queue whose answers go to check_count_output
   longint uid;
 
   function automatic void clear_model();
@@ -126,6 +127,10 @@ module tb_retry;
     if (q == trace_q) $display("%0t out port %0d %h w %0d", $time, port, e, w);
     if (q == rollover_queue) begin
       check_rollover_output(port, e, w);
+      return;
+    end
+    if (q == count_queue) begin
+      check_count_output(port, e, w);
       return;
     end
     if (q % 3 != port) fail($sformatf("queue %0d answered on port %0d", q, port));
@@ -1020,6 +1025,21 @@ module tb_retry;
     finish_test("rollover records");
   endtask
 
+  // Drops to a queue while its 10 stored events are popped, until 65,533 drops are taken. A pop
+  // taken next decides beside the push taken two cycles later, the 65,536th drop.
+  task automatic drop_while_popped(input int q, output int p0);
+    held_queue = q;
+    held_pops = 10;
+    pop_queues = '{q};
+    p0 = pushes;
+    drop_mode = 1;
+    dropping_queue = q;
+    push_queues = '{q};
+    push_percent = 100;
+    while (pushes - p0 < 65533) @(posedge clk);
+    if (held_pops != 0 || inflight[q] != 0) fail("stored events not popped before the due drop");
+  endtask
+
   // The list of a queue drains while its overflow stays open, so its rollover record starts a
   // new activation from a drained head. The first round has no pop near the rollover, and in the
   // second a pop of the queue decides beside it. The pool is full in the second round, since a
@@ -1031,17 +1051,7 @@ module tb_retry;
     for (int round = 0; round < 2; round++) begin
       if (round == 1) fill_pool();
       push_backlog(B, 10);
-      held_queue = B;
-      held_pops = 10;
-      pop_queues = '{B};
-      p0 = pushes;
-      drop_mode = 1;
-      dropping_queue = B;
-      push_queues = '{B};
-      push_percent = 100;
-      // a pop taken now decides beside the push taken two cycles later, the 65,536th drop
-      while (pushes - p0 < 65533) @(posedge clk);
-      if (held_pops != 0 || inflight[B] != 0) fail("stored events not popped before the rollover");
+      drop_while_popped(B, p0);
       beside = roll_beside_pop;
       if (round == 1) pop_once = B;
       while (pushes - p0 < 65536 + 100) @(posedge clk);
@@ -1889,8 +1899,258 @@ module tb_retry;
     finish_test("inject_skips_rollover");
   endtask
 
+  // COUNTS THAT STOP
+  // Every drop of the watched queue must be counted by exactly one F6, and the answers must retire
+  // no more backlog entries than the scheduler holds for it. Stored events and drops are taken
+  // from the push decision. The names that the F6 carry are left to the other checkers.
+  localparam int COUNT_DROPS = 1100000;
+  event_t count_stored [$];      // events of count_queue stored, in order
+  int count_first [$];           // first drops of its overflows, for the kept-drop check
+  int count_drops, count_f6, count_f6_full, count_f6_answers, count_events, count_lost, count_skip;
+  int count_ecc, count_empty, count_retired;
+
+  always @(negedge clk)
+    if (!rst && count_queue >= 0 && dut.push_2.valid && int'(dut.push_2.ev.queue) == count_queue) begin
+      if (!dut.push_dropped) begin
+        count_stored.push_back(dut.push_2.ev);
+      end else begin
+        count_drops++;
+        if (!dut.push_ovf) count_first.push_back(int'(dut.push_2.ev.seq));
+      end
+    end
+
+  task automatic check_count_output(input int port, input event_t e, input logic [15:0] w);
+    int q, idx;
+    q = int'(e.queue);
+    if (q % 3 != port) fail($sformatf("queue %0d answered on port %0d", q, port));
+    inflight[q]--;
+
+    // entries retired past those that the scheduler holds
+    if (int'(w) > backlog[q]) begin
+      count_retired += int'(w) - backlog[q];
+      backlog[q] = 0;
+    end else begin
+      backlog[q] -= int'(w);
+    end
+
+    if (e.code == CODE_RETRY_DROP) begin
+      count_f6 += int'(e.data);
+      count_f6_answers++;
+      if (e.data == 16'hFFFF) count_f6_full++;
+      if (w > 1 || (w == 0 && e.data != 16'hFFFF))
+        fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
+      if (w == 1 && count_first.size() != 0) final_drops[q].push_back(count_first.pop_front());
+      return;
+    end
+    if (w == 0) begin
+      count_empty++;
+      if (e.code != CODE_RETRY_LOST || e.data != 0) fail($sformatf("queue %0d answer %h with weight 0", q, e));
+      return;
+    end
+    if (e.code == CODE_RETRY_LOST) begin
+      if (e.data != w) fail($sformatf("marker data %0d weight %0d", e.data, w));
+      count_lost += int'(w);
+      count_skip += int'(w);
+      return;
+    end
+    if (e.code == CODE_ECC_ERROR) begin
+      count_ecc++;
+      if (count_stored.size() != 0) void'(count_stored.pop_front());
+      return;
+    end
+    idx = -1;
+    foreach (count_stored[i]) if (idx < 0 && count_stored[i] == e) idx = i;
+    if (idx < 0 || idx > count_skip) begin
+      fail($sformatf("queue %0d answer %h, expected %h", q, e, count_stored.size() ? count_stored[0] : 64'h0),
+           "order");
+      return;
+    end
+    count_skip -= idx;
+    count_events++;
+    repeat (idx + 1) void'(count_stored.pop_front());
+  endtask
+
+  task automatic start_count(input int q);
+    count_queue = q;
+    count_stored.delete();
+    count_first.delete();
+    count_drops = 0; count_f6 = 0; count_f6_full = 0; count_f6_answers = 0; count_events = 0; count_lost = 0;
+    count_skip = 0; count_ecc = 0; count_empty = 0; count_retired = 0;
+  endtask
+
+  // Pops the queue while the scheduler's count says it has entries, then once at a time until the
+  // store answers that it holds nothing for it. A store that retired entries too early still
+  // holds answers that no scheduler would ask for.
+  task automatic empty_count_queue();
+    int q, n, empty;
+    q = count_queue;
+    held_queue = -1;
+    pop_queues = '{q};
+    for (n = 0; (backlog[q] != 0 || inflight[q] != 0) && n < 20000; n++) @(posedge clk);
+    pop_queues.delete();
+    wait_cycles(40);
+    empty = count_empty;
+    for (int i = 0; i < 40 && count_empty == empty; i++) begin
+      pop_once = q;
+      for (n = 0; (pop_once >= 0 || inflight[q] != 0) && n < 200; n++) @(posedge clk);
+    end
+    pop_once = -1;
+    if (count_empty == empty) fail($sformatf("queue %0d still answered after 40 single pops", q), "backlog");
+    if (backlog[q] != 0 || inflight[q] != 0)
+      fail($sformatf("queue %0d backlog %0d in flight %0d after its drain", q, backlog[q], inflight[q]), "backlog");
+  endtask
+
+  // The rule itself, with the figures that a listed miss is held to
+  task automatic judge_count();
+    int uncounted;
+    uncounted = count_drops - count_f6;
+    $display("  %0d drops, %0d of them in %0d F6 (%0d of 65,535), %0d events answered, lost weight %0d, %0d entries retired past the backlog",
+             count_drops, count_f6, count_f6_answers, count_f6_full, count_events, count_lost, count_retired);
+    if (count_stored.size() > count_skip)
+      fail($sformatf("%0d stored events neither answered nor lost", count_stored.size() - count_skip), "order");
+    if (uncounted > 0)
+      fail($sformatf("%0d of %0d drops in no F6", uncounted, count_drops), $sformatf("uncounted=%0d", uncounted));
+    else if (uncounted < 0)
+      fail($sformatf("%0d drops counted twice", -uncounted), "overcounted");
+    if (count_retired > 0)
+      fail($sformatf("%0d backlog entries retired that the scheduler never had", count_retired),
+           $sformatf("retired=%0d", count_retired));
+  endtask
+
+  task automatic end_count();
+    int q;
+    q = count_queue;
+    count_queue = -1;
+    ref_fifo[q].delete();
+    drop_seqs[q].delete();
+    ov_first[q].delete();
+    ov_name[q].delete();
+    ov_rolls[q].delete();
+    roll_names[q].delete();
+    budget[q] = 0;
+  endtask
+
+  // With the store full no rollover record can be written, so the count of one long overflow
+  // stops at 2^20 - 1.
+  task automatic test_count_stops_no_slot();
+    localparam int Q = 90;
+    int p0, r0;
+    core_reset();
+    fill_store(STORE_EVENTS);
+    start_count(Q);
+    p0 = pushes; r0 = n_rollovers;
+    push_queues = '{Q};
+    push_percent = 100;
+    while (pushes - p0 < COUNT_DROPS) @(posedge clk);
+    idle_traffic();
+    wait_cycles(20);
+    if (n_rollovers != r0 || count_drops != COUNT_DROPS)
+      fail($sformatf("%0d drops with %0d rollover records, expected %0d and none", count_drops, n_rollovers - r0,
+                     COUNT_DROPS), "setup");
+    empty_count_queue();
+    judge_count();
+    end_count();
+    drain(60000);
+    finish_test("count_stops_no_slot");
+  endtask
+
+  // A pop of the queue decides beside its due drop while a pool block is free, so the rollover
+  // waits and the pop takes a marker of 65,535 at drain. No rollover may follow it in that
+  // overflow, which then goes on to COUNT_DROPS with the store nearly empty.
+  task automatic test_count_stops_after_drain_marker();
+    localparam int B = 91;
+    int p0, r0;
+    core_reset();
+    start_count(B);
+    push_backlog(B, 10);
+    r0 = n_rollovers;
+    drop_while_popped(B, p0);
+    pop_once = B;
+    while (pushes - p0 < 65536 + 100) @(posedge clk);
+    if (n_rollovers != r0 || count_f6_full != 1 || count_events != 10)
+      fail($sformatf("beside the due drop: %0d rollover records, %0d markers of 65,535, %0d events, expected 0, 1, 10",
+                     n_rollovers - r0, count_f6_full, count_events), "setup");
+
+    while (pushes - p0 < COUNT_DROPS) @(posedge clk);
+    idle_traffic();
+    drop_mode = 0;
+    wait_cycles(20);
+    if (n_rollovers != r0) fail($sformatf("%0d rollover records after the marker at drain", n_rollovers - r0), "setup");
+    empty_count_queue();
+    judge_count();
+    end_count();
+    drain(4000);
+    finish_test("count_stops_after_drain_marker");
+  endtask
+
+  // T19. The pool is full, so a queue's 10 events and the three rollover records of its overflow
+  // of 200,000 drops lie in one SRAM block when an SRAM reset loses them. The sweep counts each
+  // record as an event.
+  task automatic test_t19_sram_reset_rollover();
+    localparam int T = 92;
+    int r0;
+    core_reset();
+    fill_pool();
+    start_count(T);
+    push_backlog(T, 10);
+    r0 = n_rollovers;
+    drop_pushes(T, 200000);
+    wait_sram_idle();
+    if (n_rollovers - r0 != 3 || dut.pool_avail)
+      fail($sformatf("%0d rollover records with the pool %s, expected 3 in the SRAM", n_rollovers - r0,
+                     dut.pool_avail ? "free" : "full"), "setup");
+    drop_mode = 0;
+
+    sram_arst = 1;
+    wait_cycles(20);
+    sram_arst = 0;
+    wait_ready();
+    empty_count_queue();
+    if (count_lost != 13) fail($sformatf("lost weight %0d, expected 13", count_lost), "setup");
+    judge_count();
+    end_count();
+    drain(40000);
+    finish_test("t19_sram_reset_rollover");
+  endtask
+
+  // T19 through ECC. A double error in the one rollover record of an overflow, with the pool
+  // full, comes back as CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records,
+  // so the bits are flipped in the SRAM model.
+  task automatic test_t19_ecc_rollover();
+    localparam int T = 93;
+    int r0, flipped;
+    core_reset();
+    sram.clear();
+    sram.clear_faults();
+    fill_pool();
+    start_count(T);
+    push_backlog(T, 10);
+    r0 = n_rollovers;
+    drop_pushes(T, 65536 + 100);
+    wait_sram_idle();
+    drop_mode = 0;
+    flipped = 0;
+    foreach (sram.mem[word])
+      if (word[0] && sram.mem[word][27:20] == CODE_RETRY_DROP && sram.mem[word][19:4] == 16'hFFFF
+          && sram.mem.exists(word - 1) && int'(sram.mem[word - 1][35:26]) == T) begin
+        sram.flip(word, 5);
+        sram.flip(word, 30);
+        flipped++;
+      end
+    if (n_rollovers - r0 != 1 || flipped != 1)
+      fail($sformatf("%0d rollover records, %0d of them found in the SRAM, expected 1", n_rollovers - r0, flipped),
+           "setup");
+    empty_count_queue();
+    if (count_ecc != 1 || count_events != 10)
+      fail($sformatf("%0d ECC error answers and %0d events, expected 1 and 10", count_ecc, count_events), "setup");
+    judge_count();
+    end_count();
+    drain(40000);
+    finish_test("t19_ecc_rollover");
+  endtask
+
   initial begin
-    #70ms;
+    #110ms;
     $display("watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -1932,6 +2192,10 @@ module tb_retry;
     test_ecc_injection();
     test_ecc_saturation();
     test_inject_skips_rollover();
+    test_count_stops_no_slot();
+    test_count_stops_after_drain_marker();
+    test_t19_sram_reset_rollover();
+    test_t19_ecc_rollover();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
