@@ -17,12 +17,14 @@ plant() {
   replacement=$4
   copy="$build/$name"
   rm -rf "$copy"
-  mkdir -p "$copy/rtl/retry" "$copy/tests/retry" "$copy/sim/models" "$copy/sim/ecp5"
+  mkdir -p "$copy/rtl/retry" "$copy/tests/retry" "$copy/sim/models" "$copy/sim/ecp5" "$copy/flow"
   cp "$root/rtl/router_pkg.sv" "$copy/rtl/"
   cp "$root"/rtl/retry/*.sv "$copy/rtl/retry/"
   cp "$root"/tests/retry/run.sh "$root"/tests/retry/tb_retry.sv "$root"/tests/retry/lint.vlt "$copy/tests/retry/"
   cp "$root/sim/models/zbt_sram.sv" "$copy/sim/models/"
   cp "$root/sim/ecp5/ecp5_io.sv" "$copy/sim/ecp5/"
+  cp "$root/flow/tally.py" "$copy/flow/"
+  cp "$root/tests/known_misses.txt" "$copy/tests/"
   file="$copy/rtl/retry/$source"
   if ! grep -qF -- "$pattern" "$file"; then
     echo "MISSED $name (line to plant not found)"
@@ -33,7 +35,7 @@ plant() {
     "$file" "$pattern" "$replacement"
   output=$(BUILD="$copy/build" sh "$copy/tests/retry/run.sh" 2>&1 || true)
   summary=$(echo "$output" | tail -1)
-  failed=$(echo "$summary" | sed -n 's/^[0-9]* passed, \([0-9]*\) failed$/\1/p')
+  failed=$(echo "$summary" | sed -n 's/^[0-9]* passed, \([0-9]*\) failed\(, [0-9]* known\)\{0,1\}$/\1/p')
   listed=$(echo "$output" | grep '^FAIL ' | grep -cF "$known" || true)
   found=$(echo "$output" | grep '^FAIL ' | grep -vF "$known" | head -1 || true)
   # A copy that fails lint or does not build proves nothing about the tests. A run that stops on

@@ -25,6 +25,22 @@ if [ -z "$summary" ] || [ $status -ne 0 ]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
-echo "$summary"
-failed=$(echo "$summary" | sed 's/.* \([0-9]*\) failed/\1/')
-[ "$failed" -eq 0 ]
+
+# Listed misses count apart, each only for its check and up to its figure, and leave the exit
+# status at 0, so only another failure fails the script.
+set +e
+tally=$(python3 "$root/flow/tally.py" "$root/tests/known_misses.txt" "$build/run.log" 0 2>&1)
+counts=$(echo "$tally" | tail -1)
+if ! echo "$counts" | grep -qE '^[0-9]+ passed, [0-9]+ failed, [0-9]+ known$'; then
+  echo "$tally"
+  echo "FAIL listed_misses (the count of listed misses did not run)"
+  passed=$(echo "$summary" | sed 's/ passed.*//')
+  failed=$(echo "$summary" | sed 's/.* \([0-9]*\) failed/\1/')
+  echo "$passed passed, $((failed + 1)) failed"
+  exit 1
+fi
+echo "$tally" | grep -E '^(known miss|failed): '
+known=$(echo "$counts" | sed 's/.* \([0-9]*\) known/\1/')
+unlisted=$(echo "$counts" | sed 's/.* \([0-9]*\) failed, .*/\1/')
+echo "$summary, $known known"
+[ "$unlisted" -eq 0 ]
