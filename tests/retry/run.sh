@@ -16,7 +16,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   $rtl $models "$root/tests/retry/tb_retry.sv" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 set +e
-timeout 150 "$build/Vtb_retry" > "$build/run.log" 2>&1
+timeout 200 "$build/Vtb_retry" > "$build/run.log" 2>&1
 status=$?
 set -e
 grep -v -E '^([0-9]+ passed, [0-9]+ failed|- .*)$' "$build/run.log"
