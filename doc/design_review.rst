@@ -206,7 +206,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Router events said that an F6 of 65,535 at drain follows only a full store. A first drop or rollover of another queue that writes the drop record in the cycle of Q's due drop delays Q's rollover by up to three drops. If Q's list drains in that window, its count of 65,536 to 65,538 leaves a marker of 65,535 at drain, no rollover follows in that overflow, and the count can stop later with the store never full.
      - minor
      - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes, and the wait of a rollover beside a pop of its queue that R37 adds. The drain pop is not held back while a rollover is due.
-     - retry unit rollover records (the delayed rollover), no test of a drain inside the delay
+     - retry unit rollover records (the delayed rollover) and count_stops_after_drain_marker (a drain beside the due drop, listed miss), no test of a drain inside the delay of the drop record read
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
@@ -301,7 +301,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A queue is held through an overflow of 200,000 drops while the pool is full, so its three rollover records are SRAM records, and an SRAM reset comes before they replay. The sweep counts each lost record as one lost event, so the lost marker retires three backlog entries that the scheduler never had, and the 196,605 drops that they counted are in no F6. An uncorrectable rollover record does the same through its CODE_ECC_ERROR answer.
      - major
      - open: the sweep cannot tell a lost rollover record from a lost event. The case needs an SRAM reset or a double-bit error during an overflow of more than 65,535 drops whose records lie in the SRAM. Retry store, Overflow and Router events (interface) state it.
-     - not covered
+     - retry unit t19_sram_reset_rollover and t19_ecc_rollover, both listed misses
    * - T20
      - 200 flows of both slices park numbers 3 and 1 and then get their 0, while 64 other flows send in order at 44.4 M/s on the four engines other than engine 2, which then loses its clock. The walk's engine-down events queue behind the 200 flows' runs and fill slice 0's entry FIFO while background_hold is high. Every operation but a release needed an entry credit, so S0 took no arrival for 570 ns, and an in-order completion of one of the 64 flows left 2,030 ns after its frame.
      - major

@@ -355,9 +355,9 @@ A drop whose count is due makes no rollover in these cases, and is counted like 
 
 The rollover is tried again at the next drop. After a rollover that had to wait, more than 65,535 drops had been counted, so the drop that names the remainder is not its first. The counts stay exact, and only the sequence field of the later F6 of that overflow names a drop inside what it counts.
 
-The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. A marker of 65,535 leaves at drain when the queue's list drains while a rollover is due and not yet written. That happens after any of the cases above. The last two need no full store. A first drop or rollover of another queue in the same cycle delays the rollover by up to three drops, and a pop beside the due drop delays it by one drop, or longer while such pops go on. A list that drains in that window leaves the count at 65,536 or more and sends a marker of 65,535 with pop_weight 0. The drops past 2^20 - 1 are then in no F6.
+The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. A marker of 65,535 leaves at drain when the queue's list drains while a rollover is due and not yet written. That happens after any of the cases above. The last two need no full store. A first drop or rollover of another queue in the same cycle delays the rollover by up to three drops, and a pop beside the due drop delays it by one drop, or longer while such pops go on. A list that drains in that window leaves the count at 65,536 or more and sends a marker of 65,535 with pop_weight 0. The drops past 2^20 - 1 are then in no F6. The unit cases count_stops_no_slot and count_stops_after_drain_marker drive a full store and a pop beside the due drop (Tests).
 
-A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records, so it cannot cause the second. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event, and no test covers this.
+A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records, so it cannot cause the second. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event. The unit cases t19_sram_reset_rollover and t19_ecc_rollover drive both faults (Tests).
 
 SRAM sequencer
 --------------
@@ -662,7 +662,45 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, eight faults of the rollover records, three of their limit and pool rule, and an injection that flips a rollover record) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy. On afc2d30 all 19 were caught in one pass, rollover_past_limit by rollover_limit_next_cycle alone.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The listed misses of tests/known_misses.txt are counted apart by flow/tally.py, each only for its named check and up to its figure, and the result line gives their number (``25 passed, 6 failed, 6 known``). Only a failure that is not listed sets the exit status. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, eight faults of the rollover records, three of their limit and pool rule, and an injection that flips a rollover record) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy. On afc2d30 all 19 were caught in one pass, rollover_past_limit by rollover_limit_next_cycle alone.
+
+The last four cases of the test table below watch one queue apart from the reference FIFOs. Its stored events and drops are taken at push_2, and each of its answers retires its weight from the count of entries that the scheduler holds. The count is the pushes taken less the drop returns. The rule is that the F6 of the queue count each drop exactly once and that no answer retires an entry that the count does not hold. After the count is drained the queue is popped once at a time until the store answers that it holds nothing. The four cases fail on the RTL of this tree with the figures below, which tests/known_misses.txt lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Drops
+     - In F6
+     - F6 answers
+     - Drops in no F6
+     - Entries retired that the scheduler never had
+   * - count_stops_no_slot
+     - 1,100,000
+     - 1,048,575
+     - 16 of 65,535 and one of 15
+     - 51,425
+     - 0
+   * - count_stops_after_drain_marker
+     - 1,100,000
+     - 1,048,575
+     - 16 of 65,535 (the first beside the due drop) and one of 15
+     - 51,425
+     - 0
+   * - t19_sram_reset_rollover
+     - 200,000
+     - 3,395
+     - one of 3,395, after a lost marker of weight 13 for 10 events
+     - 196,605
+     - 3
+   * - t19_ecc_rollover
+     - 65,636
+     - 101
+     - one of 101, after the 10 events and one CODE_ECC_ERROR
+     - 65,535
+     - 1
+
+The rule checks were also run outside the test list on inputs that keep the count whole, and passed there. With 1,048,575 drops the first two cases count every drop in 17 F6. Without the reset or the flip the last two count every drop and retire no extra entry, and fail only their own setup checks, which expect the lost marker and the error answer.
 
 The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
 
@@ -707,6 +745,14 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - table above, at least 18.5 M events/s each way and 74 M words/s
    * - inject_skips_rollover
      - a double flip armed for a queue whose 10 events lie in the SRAM, then 65,636 drops. The rollover record goes to the SRAM unflipped, the injection stays armed and the drain gives no error answer. The queue's next event in the SRAM then comes back as CODE_ECC_ERROR and its count is 1
+   * - count_stops_no_slot
+     - the store full of another queue's events, then 1,100,000 pushes to one queue, all dropped in one overflow with no rollover record. Every drop must be in exactly one F6 (listed miss)
+   * - count_stops_after_drain_marker
+     - 10 events in the pool, popped while the queue's overflow begins. A pop of the queue decides beside the 65,536th drop, so the rollover waits and a marker of 65,535 leaves at drain, and no rollover record follows in that overflow of 1,100,000 drops. Every drop must be in exactly one F6 (listed miss)
+   * - t19_sram_reset_rollover
+     - the pool full, 10 events of one queue in the SRAM, then 200,000 drops with three rollover records in the same SRAM block, and an SRAM reset before any of them replays. Every drop must be in exactly one F6, and the answers must retire no more backlog entries than the scheduler holds (listed miss)
+   * - t19_ecc_rollover
+     - as t19_sram_reset_rollover with 65,636 drops and one rollover record, whose SRAM words get a double error in the ZBT model instead of the reset (listed miss)
 
 Verification of release 3.0
 ---------------------------

@@ -1340,7 +1340,11 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
 
 On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Tests), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
 
-The rollover limit's room flag is registered, so a rollover in the cycle after another must see the record just written. rollover_limit_next_cycle in the retry unit testbench holds 15 records on one queue, brings that queue and a second one to a due count, and decides one drop of each in consecutive cycles. Exactly one may write a record (Retry store, Tests). It passes on afc2d30, where ``tests/retry/plant.sh`` caught all 19 of its plants in one pass of 42 min 53 s beside other runs, rollover_past_limit by this case alone. The case adds about 18 s to the testbench, which now runs in about 57 s, and run.sh gives it 150 s.
+The rollover limit's room flag is registered, so a rollover in the cycle after another must see the record just written. rollover_limit_next_cycle in the retry unit testbench holds 15 records on one queue, brings that queue and a second one to a due count, and decides one drop of each in consecutive cycles. Exactly one may write a record (Retry store, Tests). It passes on afc2d30, where ``tests/retry/plant.sh`` caught all 19 of its plants in one pass of 42 min 53 s beside other runs, rollover_past_limit by this case alone. The case adds about 18 s to the testbench.
+
+Four more retry unit cases drive the places where an overflow's drops still leave no F6 (Retry store, Overflow, and Router events in the interface document). count_stops_no_slot keeps the store full through one overflow of 1,100,000 drops. count_stops_after_drain_marker has a pop of the queue decide beside its due drop with a pool block free, so a marker of 65,535 leaves at drain with the store nearly empty, and the overflow then goes on to 1,100,000 drops. t19_sram_reset_rollover is review case T19 as written, and t19_ecc_rollover its uncorrectable form. Each case checks that every drop of its queue is in exactly one F6 and that no answer retires a backlog entry that the scheduler does not hold. All four fail on this tree and stay in as listed misses, each for the checks and figures that its table row gives (Retry store, Tests). The other case of the interface document, a drain within the three drops by which another queue's first drop or rollover delays a rollover, has no test. Nor does the scheduler's side of T19, where the backlog stays one below the store's.
+
+With these cases the testbench simulates 82 ms and runs in about 67 s alone and 65 s in the unit flow beside the other benches, after a build of one to three minutes. run.sh gives the run 200 s.
 
 Service units
 -------------
