@@ -73,7 +73,7 @@ Each figure below names the commit of the tree it was measured on and the record
 | 55.6 M completions/s, all links loaded, a third early | met in simulation | 55.56 M/s, 2,000,000 of 2,000,000 events matched, in-order latency max 1,062 ns (spread_early, full length), none over 1.5 us, no ANY way formed | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | the same with one hot flow | met in simulation | 55.56 M/s, 2,000,000 matched, the hot flow's number wrapped 30 times, latency max 627 ns (hot_flow_early, full length). Every one of the 2,000,000 hot-flow completions left within 627 ns of the later of its arrival and its predecessor's departure (checked against 1.5 us) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
 | 95% of offered rate for every queue while one is held full | met in simulation | worst other queue 99.998% over 1,959,422 events (queue_held_full, full length) | 2ef5c5b, runs/release-3.0.md; 19c915e, runs/release-2.1.md |
-| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test that checks it (Known issues lists the others). 67f1539: in_order_behind_event 844 ns with the router event of A's 0 ahead of A's 2, down_event_order 711 ns with every engine-down event ahead of its flow's later completions, releases_ahead_of_arrivals 757 ns, walk_arrivals_e2 and walk_arrivals_e4 1,296 and 1,303 ns, r28_own_flow_turn 718 ns, r30_close_behind_event 1,206 ns, r18_runs_in_bounds 1,167 ns, and sram_third 1,819 ns at CI length (listed). d9cd1de: sram_third 2,015 ns and sram_third_rotate 3,851 ns at full length, in_order_behind_event 683 ns, releases_ahead_of_arrivals 1,386 ns; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | 67f1539, CI in a clean clone; d9cd1de, runs/release-3.2.md; d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
+| 1.5 us pin to pin, in-order completion to an open queue | met in simulation except the retry runs | every full-length run but the two retry runs, and every CI test that checks it (Known issues lists the others). 97b6a73: r36_own_run_arrivals 918 ns with one flow's in-order arrivals behind 200 run completions of other flows (3,102 ns, 426 over 1.5 us, before the stored in-order completions); event_buffer_full misses at 12,067 ns (listed, Known issues). 67f1539: in_order_behind_event 844 ns with the router event of A's 0 ahead of A's 2, down_event_order 711 ns with every engine-down event ahead of its flow's later completions, releases_ahead_of_arrivals 757 ns, walk_arrivals_e2 and walk_arrivals_e4 1,296 and 1,303 ns, r28_own_flow_turn 718 ns, r30_close_behind_event 1,206 ns, r18_runs_in_bounds 1,167 ns, and sram_third 1,819 ns at CI length (listed). d9cd1de: sram_third 2,015 ns and sram_third_rotate 3,851 ns at full length, in_order_behind_event 683 ns, releases_ahead_of_arrivals 1,386 ns; r22_drain_hold 696 ns on the open queue behind a draining one; markers_held_open_queue 709 ns for the open queue while 14 close markers wait for held queues of its group. Release 3.1 (d73bb9e): sram_third 2,042 ns (22 of 799,513 over 1.5 us) and sram_third_rotate 3,726 ns (642 of 797,816) at full length, and sram_third 1,056 ns at CI length. sram_third has 36 of 799,473 in-order completions over 1.5 us (worst 2,274 ns) and sram_third_rotate 668 of 797,669 (worst 4,180 ns) at full length; sram_third reached 1,554 ns at CI length (1 of 9,587 over) until the transmit clocks stopped restarting at every transmit reset, which moved the slots' timing. Known issue, four attempts. Release 3.0 gives the same full-length figures | 67f1539, CI in a clean clone; d9cd1de, runs/release-3.2.md; d73bb9e, runs/release-3.1.md; 19c915e, runs/release-2.1.md; 2ef5c5b, runs/release-3.0.md; runs/sram-latency.md |
 | error event within 50 us of an engine link failure | met in simulation | 67f1539: walk_restart 24.4, 25.8 and 27.3 us, links_together 24.4, 23.9 and 25.6 us, skip_backlog 18.1 us, the walk of r18_engine_fail_runs 16.3 us, down_event_order 19.6 us, walk_arrivals_e2 and walk_arrivals_e4 15.0 and 15.5 us, with sweeps waiting for a free event-buffer entry. Before: walk_restart 24.4, 25.8 and 27.2 us after each of three failures 20 us apart with 575 waiting flows, no engine named twice; links_together 25.6 us for three failures within 1 us (639 events for 575 flows, known issue); skip_backlog 16.3 us with 1,200 skips queued; late_waiter_worst 35.4 us and late_waiter_skips 39.9 us from the park; r18_engine_fail_runs 19.4 us for 398 flows with 279 runs inside at the failure, the healthy links at 99.98% of their rate after the walk and 93.5% over the 50 us; r18_runs_in_bounds 11.2 us; r18_engine_returns 12.3 us for a second failure that finds 876 held; r20_filled_runs 16.5 us; r13_engine_fail_replay 47.3 us; link_retrain_crc 1.5 us after the eighth CRC error | 67f1539, CI in a clean clone; fe87bc6 and 6b3836e for the engine-down corner tests (doc/spec/testplan.rst), 98d4692 for the r18 tests (runs/pause-down-bounds.md), b7f90e9 for the others, CI list of tests/top |
 | timing met on every clock with real I/O | met on 67f1539 and on release 3.1 | 67f1539 at 97.0% of the logic cells: every clock met on all four seeds, core 94.16, 95.28, 90.20 and 97.88 MHz, sample_clk 240.44 to 272.85 MHz, lane clocks 217.20 to 294.64 MHz, SRAM clock 165.98 to 186.57 MHz, transmit 125.90 to 144.59 MHz, hold 0, 28 of 28 crossings bounded (QSPI reset pair 1.16 to 1.40 ns) and every global sink routed (runs/release-3.2b.md). d9cd1de at 99.8% of the logic cells: only seed 4 met every clock (core 90.94 MHz); core 86.96 MHz on seed 1 and 88.99 MHz on seed 2 (register bus read multiplexer), engine 4's lane clock 186.57 MHz on seed 3 (core 91.22 MHz); hold 0, 28 of 28 crossings bounded (QSPI reset pair 0.95 to 1.44 ns) and every global sink routed on all four (runs/release-3.2.md). Release 3.1 (160e46c): core 90.11, 90.31, 92.34 and 90.35 MHz on seeds 1 to 4, sample_clk 232.88 to 266.03 MHz, lane clocks 244.98 to 319.39 MHz, SRAM clock 193.20 to 201.45 MHz, transmit 122.00 to 145.56 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded with the QSPI reset pair at 1.15 to 1.64 ns, every global sink routed. The same RTL: b3121d7 met every clock on all four seeds (core 95.00, 95.11, 94.11 and 92.40 MHz, sample_clk 245.28 to 256.67 MHz, lane clocks 213.81 to 330.36 MHz, SRAM clock 166.09 to 194.55 MHz, transmit 120.74 to 147.04 MHz), hold 0, all 28 crossings bounded with the QSPI reset pair at 1.18 to 1.67 ns, every global sink routed. d73bb9e, whose netlist differs only in BUILD_COMMIT, met seeds 2 and 4 (core 95.68 and 91.27 MHz) and missed seed 1 (86.68 MHz, slice 1) and seed 3 (89.99 MHz, register bus read multiplexer), with every other clock, hold, crossing and global sink met. Release 3.0 (2ef5c5b): core 94.65, 95.79, 90.15 and 95.06 MHz on seeds 1 to 4, sample_clk 216.73 to 256.21 MHz, lane clocks 234.47 to 325.41 MHz, SRAM clock 179.44 to 192.42 MHz, transmit 119.15 to 147.06 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 1.23 to 2.48 ns against 2.50 ns, every global sink routed; 50aee02 missed on seed 2 (core 89.81 MHz, QSPI reset pair 2.81 ns) and met on the other three. The tree after the release (29f9691) met every clock on four seeds, core 91.15, 96.14, 90.94 and 93.04 MHz, QSPI reset pair at most 1.64 ns (runs/closure-3.0.md). Release 2.1 (19c915e): core 91.34, 94.92, 97.14 and 94.15 MHz on seeds 1 to 4, sample_clk 213.95 to 248.51 MHz (at least 7.0% above 200 MHz), lane clocks 245.64 to 311.72 MHz, SRAM clock 139.76 to 156.40 MHz, transmit 150.92 to 169.87 MHz, every clock met and hold 0 on all four seeds, all 28 crossings bounded on every seed with the QSPI reset pair at 3.15 to 4.72 ns against 5.00 ns, every global sink routed. 15127f4: core 90.88 to 94.22 MHz, sample_clk 208.42 MHz at the least. 3808ba4: core 95.09, 95.08, 93.11 and 94.95 MHz, seed 3 short of the QSPI reset pair's bound. Release 1.1: core 93.26, 94.23, 94.63 and 92.11 MHz, sample_clk 207.17 to 225.89 MHz. Release 2.0: core 93.86, 92.52, 91.57 and 94.83 MHz, sample_clk 202.51 to 227.63 MHz. Interface budgets in doc/spec/io_timing.rst | 67f1539, runs/release-3.2b.md; 2ef5c5b and 50aee02, runs/release-3.0.md; 29f9691, runs/closure-3.0.md; 19c915e, runs/release-2.1.md; 15127f4, runs/release-2.1-candidate.md; 3808ba4, runs/pause-down-bounds.md; f3233bb, runs/release-1.1.md; 34cfc6e, runs/release-2.0.md, 160e46c, b3121d7 and d73bb9e, runs/release-3.1.md; d9cd1de, runs/release-3.2.md |
 
@@ -81,11 +81,11 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 930 passed, 0 failed, 3 known misses on 67f1539 in 21 min 0 s beside a release run; 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 937 passed, 0 failed, 4 known misses on 20b045c in 18 min 5 s and on 3db8ea3 in 19 min 27 s, each beside a release run; 930 passed, 0 failed, 3 known misses on 67f1539 in 21 min 0 s beside a release run; 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
-| Murphi models (make model) | 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant; 46 passed, 0 failed on d9cd1de, with the pending rule by completions, the S0 turns and their broken variants; 46 passed, 0 failed on 67f1539, which has no rule of the event buffer | 67f1539, d9cd1de, 6b1e045, 342ec93 and 3808ba4; 15127f4, 19c915e, 2ef5c5b, b3121d7 and d73bb9e |
+| Murphi models (make model) | 48 passed, 0 failed on 6ed8d07 with stored in-order completions and their two broken variants; 40 passed, 0 failed; 42 passed, 0 failed with the lap rule and its broken variant; 46 passed, 0 failed on d9cd1de, with the pending rule by completions, the S0 turns and their broken variants; 46 passed, 0 failed on 67f1539, which has no rule of the event buffer | 67f1539, d9cd1de, 6b1e045, 342ec93 and 3808ba4; 15127f4, 19c915e, 2ef5c5b, b3121d7 and d73bb9e; 6ed8d07 |
 | planted bugs in CI | 5 of 5 caught, the fifth the retry store's false queue match | tests/mutants.tsv |
 | ANY ways in the required traffic | none formed and no in-order completion reclassified in spread_early, hot_flow_early, queue_held_full and both retry runs at full length; any_ways 96 ANY ways and 277 reclassified | 5606f79, runs/any-ways.md; 15127f4 |
 | top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4), 96.2% (2.1), 97.1% (3.0) and 97.6% (d73bb9e) of RTL lines; 97.7% on d9cd1de; 97.6% on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
@@ -97,6 +97,7 @@ Other results:
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
 | growth of each unit from 3808ba4 to release 2.1 | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
 | growth of each unit from release 2.1 to 3.0 | engine receiver LUT4 +15.4%, retry store LUT4 +10.8% and FF +11.3%, event transmitter LUT4 +33.1% and FF +81.4%, register bus LUT4 +16.0%, slice LUT4 -4.0% and block RAM 65 to 67, register bus block RAM 8 to 6; no tenth limit applies to this release | 19c915e against 50aee02, runs/release-3.0.md |
+| growth of each unit from release 3.2 to ae03a7f | none above 0.0% (slice LUT4 8,694 to 8,693, flip-flops 5,288 to 5,289, block RAM unchanged), every unit within a tenth | ae03a7f against 67f1539, flow/growth.sh |
 | pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
 | bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of releases 2.1, 3.0 and 3.1 (1,890,426, 1,923,570, 1,932,382, 1,969,465, 1,978,859 and 1,998,760 bytes); and of 67f1539 (1,985,937 bytes) | 67f1539, f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b, 160e46c |
 | build identity | BUILD_COMMIT and BUILD_FLAGS read back from the synthesized netlist by flow/check_build_id.py give the checkout's commit, in CI and in make release; the check fails against another commit | 2ef5c5b (release netlist), da5b5ee |
@@ -108,6 +109,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | reorder slice | 120 MHz | 111.5 MHz | 108.0 MHz | 12d5c62, runs/slice-ooc.md |
 | reorder slice with the error counts | 120 MHz | 110.8 MHz | 109.9 MHz | 6210ec7, runs/slice-ooc.md |
 | reorder slice with the lap walker and the age rule | 120 MHz | 106.99 MHz | 110.12 MHz | 6b3836e, runs/slice-ooc.md run 48 |
+| reorder slice with stored in-order completions and the release FIFO write enable, seeds 1 to 3 | 120 MHz | 103.63 MHz | 102.41 MHz (seed 3 101.16 MHz) | ae03a7f, runs/slice-ooc.md run 58 |
 | reorder slice, waiting map's pipeline copy in block RAM | 120 MHz | 108.30 MHz | 108.84 MHz | 50aee02, runs/slice-ooc.md run 49 |
 | reorder slice, router events not pending, S0 turns, close markers second class | 120 MHz | 105.00 MHz | 97.00 MHz (seeds 3 and 4 113.52 and 110.27 MHz) | d9cd1de, runs/slice-ooc.md run 53 |
 | credit scheduler | 120 MHz | 122.8 MHz | 120.9 MHz (seed 3 117.5 MHz) | run 29, runs/sched-ooc.md |
@@ -158,7 +160,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open, no test). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the unit benches.
+- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
 - **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
@@ -166,5 +168,5 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The slice unit case down_entry rests on a timing window.** It drives engine-down events into the entry FIFO, from a sweep whose buffer entry late copies take while it is in flight and from a park that starts a wait with the buffer full, and checks down_second and the age rule on them. Its sweep part needs background_hold to fall 2 to 6 cycles after the late copies and fails on its fallback check outside that window, so a change of S0 or buffer timing can fail it without a fault.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
-- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there.
+- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there. The retry plants rollover_count and rollover_after_split move the figures of the listed T19 and drain-marker cases, which tests/retry/plant.sh does not count, and both are caught by other cases.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
