@@ -275,7 +275,7 @@ In one cycle the push comes first, and a pop of the same queue sees its result. 
 
 Every view of a record is the RAM word with later writes laid over it from a write history. The histories are as deep as the distance from the read to the decision: three push decisions for the push lane, the pop in pop_5 and four completed pops for the pop lane, five push decisions for the pop lane's tail and drop views and three link writes. Matches are found one stage ahead against the entries as they will stand and kept as registered one-hot picks. All sources except the op directly ahead are merged one stage early, so each lane's loop from one decision to the next of the same queue is a six-way pick followed by the decision.
 
-A read that meets a write of its own address in the same cycle is undefined on the block RAM ports, and synthesis is told so (no_rw_check). Every such read is covered by a history entry. The simulation model of the tables returns a scrambled word in that case, and the testbench counts how often it happens (7,034,756 times over the retry unit cases on afd7cc2), so a missing history entry fails the tests.
+A read that meets a write of its own address in the same cycle is undefined on the block RAM ports, and synthesis is told so (no_rw_check). Every such read is covered by a history entry. The simulation model of the tables returns a scrambled word in that case, and the testbench counts how often it happens (7,036,343 times over the retry unit cases in the CI run of afd7cc2), so a missing history entry fails the tests.
 
 The link read is issued from the head as seen in stage 2. It is used only when the pop takes the last slot of a block. At most three pops of the queue (in stages 3 to 5) are undecided in between, and each moves the head by one slot. The read is issued whenever the head is within the last four slots, and a block has at least 16 slots, so the block read early is the block whose link is needed. Links written since are matched against that early address a stage ahead, so the head never enters a compare. The testbench asserts on every block crossing that the early read was issued for the right block.
 
