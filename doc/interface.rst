@@ -198,15 +198,17 @@ Router events
 
 Each router event takes its flow's place in the flow's order. No later completion or router event of the flow leaves ahead of it, and it leaves ahead of no earlier one. Every sequence number of a flow is delivered, or named by F3 or F5, or counted by F6 or F8. F4 names the number a flow waits for, which can still be delivered or skipped later. F1 and F2 name numbers that were already delivered or skipped, and F5 names a number that a later F3 can skip again, so a consumer counts a number named twice once. F6 and F8 count events of their queue, of any flow, so a flow's count is exact only on a queue that carries that flow alone.
 
-The F6 events of one overflow of a queue come in the order of the drops that they count. An F6 names the first dropped event that it counts, with two exceptions. The F6 that follow one of 65,535 at the end of an overflow repeat its number. After the router had no room to write an F6 while the overflow went on, the F6 that follow it name a dropped event inside what they count.
+The F6 events of one overflow of a queue come in the order of the drops that they count, and every one of them names the overflow's first dropped event (its flow and sequence number). An F6 counts at most 65,535 events.
 
-While an overflow goes on, the router stores an F6 of 65,535 in the queue's retry backlog for every 65,535 drops. It holds at most 4,096 of them over all queues (ROLL_LIMIT of the retry store), which count 268,431,360 drops, 4.8 s of a queue held at the full 55.6 M/s. It stores them only in the external SRAM or in free slots of a queue's last pool block, never in a new pool block, so they take at most 1.6% of the SRAM for one held queue.
+While an overflow goes on, the router counts each 65,535 drops of it in an on-chip table of eight entries, one per queue with such drops not yet reported. Nothing is stored in the queue's retry backlog for them, so the count needs no room in the retry store. When the queue's backlog has drained, they leave as F6 of 65,535 ahead of the F6 of the rest. An entry counts up to 2^27 - 1 chunks of 65,535 drops, 1.83 days of a queue held at the full 55.6 M/s.
 
-The rule fails only in three cases (Retry store, Overflow).
+The rule fails only in these cases (Retry store, Drop chunks), and in each the drops past the first 2^20 - 1 (1,048,575) that the queue counts outside the table are in no F6.
 
-* One overflow of a queue goes on for about 1,048,575 (2^20 - 1) drops while the router cannot store an F6, because the SRAM has no free record slot or 4,096 stored F6 wait in the router. For example, a queue held without credit for 18.9 ms at the full 55.6 M/s while the SRAM is full, or one held for 4.8 s plus 17.7 ms at that rate with the SRAM free. The drops past that count are in no F6.
-* An F6 of 65,535 has left at the end of an overflow, and the overflow then reaches about 1,048,575 drops before its last F6, for example with the queue's credit returning slower than one event for every 65,535 drops. Such an F6 leaves when the queue's backlog drains while a stored F6 is due and not yet written. That follows a time without an SRAM slot, the limit of 4,096, a first drop or stored F6 of another queue in the same cycle as the due drop, which delays the stored F6 by up to three drops, or a replay of the queue taken in the cycle of the due drop, which delays it to the next drop. The last two can happen with the store empty.
-* An SRAM reset loses an F6 that the router stored during an overflow, or its record cannot be corrected. Its 65,535 drops are then counted as one event by F8, or replaced by one F7, and until a core reset the later events of that queue that go to the retry store can be dropped without an F6.
+* More than eight queues at once are past 65,535 drops of an overflow whose F6 of 65,535 have not all left, and a ninth queue then goes on dropping for 983,040 more events while no entry comes free, 17.7 ms at the full 55.6 M/s.
+* An F6 of 65,535 has left from a count that the table could not take in, because the queue's backlog drained during such a time without a free entry, and the overflow then goes on until 2^20 - 1 drops are counted outside the table, for example with the queue's credit returning slower than one event for every 65,535 drops.
+* A queue is held in one overflow for 1.83 days at the full rate, and then drops 983,040 more events.
+
+An SRAM reset or an uncorrectable retry record loses only stored events, each counted once by F8 or replaced by one F7, and never leaves a queue unable to take events.
 
 An engine-down event (F4) names the engines of the flow's mask that it reports, one bit per engine. During one wait a flow gets every engine of its mask that is down named exactly once for each failure of that engine. Engines that fail close together may be named in one event or in several, so a consumer must take the union of a flow's F4 events at one expected number. A flow whose wait ends and a new one starts while an engine is still down gets that engine named again in the new wait.
 

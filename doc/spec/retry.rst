@@ -77,9 +77,9 @@ push_ready and pop_ready depend on the valid inputs through the arbiter, never t
    * - SRAM_BLOCKS
      - 4032
      - SRAM blocks in use, smaller in the testbench
-   * - ROLL_LIMIT
-     - 4096
-     - rollover records held at most (Overflow), 16 in the testbench
+   * - CHUNK_SLOTS
+     - 8
+     - entries of the drop chunk table (Drop chunks)
    * - READ_LATENCY
      - 5
      - sram_clk edges from the sequencer's address register to its capture register, set together with the sram_rd_clk phase
@@ -110,11 +110,11 @@ The figures are from synth_ecp5 -nowidelut with the default parameters and IO_CE
 
 The block RAMs hold the following.
 
-* Pool data, 1,024 events of 64 bits and a bit that marks a rollover record in a pool tail (4).
+* Pool data, 1,024 events of 64 bits (4).
 * Link table, 4,096 links of 12 bits (3).
 * Tail record, push-side copy, 54 bits a queue (3).
 * Tail record, pop-side copy (3).
-* Drop record, flow and sequence of the overflow's first drop, 30 bits (2). The push lane writes it and reads it on one port, and the pop lane reads it on the other.
+* Drop record, flow and sequence of the overflow's first drop, 30 bits (2). The push lane writes it and the pop lane reads it.
 * Head record, 54 bits a queue (3).
 * Double-error counts, 8 bits a queue (1).
 
@@ -166,50 +166,6 @@ tests/retry/ooc.sh gave the following on the same day for both trees, seeds 1 an
 
 The missed figure of 9220e9f lies in the pop lane's head pick (pick_pos to pop_head5), which the release did not change, and routing takes 6.8 ns of its 8.6 ns. The missed figure of 21824a8 is the sequencer's start decision into its write valid register. Each tree meets three of its four figures.
 
-Growth of the rollover records
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The rollover records (Overflow) add no block RAM. They use the spare bit of the tail and head records and of the pool words, a fourth bit in the LUT RAM of the push lane's head bits, and the second port of the drop record. flow/growth.sh of 5190854 against 07bf8ad gave the following for the store, and no other unit changed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - 07bf8ad
-     - 5190854
-   * - LUT4
-     - 6,318
-     - 6,370 (+52, +0.8%)
-   * - CCU2C
-     - 300
-     - 310 (+10)
-   * - flip-flops
-     - 4,292
-     - 4,357 (+65, +1.5%)
-   * - DP16KD
-     - 19
-     - 19
-   * - DPR16X4
-     - 239
-     - 239
-
-tests/retry/ooc.sh on both trees, four seeds side by side, gave the following in MHz, with targets of 120 (clk) and 178 (sram_clk).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - clk, seeds 1 to 4
-     - sram_clk, seeds 1 to 4
-   * - 07bf8ad
-     - 118.69, 123.21, 121.32, 123.85
-     - 199.84, 191.17, 189.83, 196.89
-   * - 5190854
-     - 121.02, 119.46, 120.09, 119.03
-     - 206.19, 216.64, 197.71, 190.29
-
-Every clk figure of 5190854 ends in the push decision, from the head bits through the overflow test to the pool take or the pop outcome select, the path that limited the store before, with four fifths of it in routing. The rollover adds one input to that decision. The missed figure of 07bf8ad is the sweep's link write address.
-
 Blocks
 ------
 
@@ -250,10 +206,10 @@ The push side owns the tail record and the pop side owns the head record. Each s
      - Fields
      - Written by
    * - tail (two copies)
-     - tail block, slot of the newest event, block full, act, overflow toggle, drop count (20), whether a rollover is due, start block of the activation
+     - tail block, slot of the newest event, block full, act, overflow toggle, drop count (20), whether the next drop is due for a chunk, start block of the activation
      - push
    * - drop
-     - flow and sequence of the overflow's first drop, replaced at each rollover
+     - flow and sequence of the overflow's first drop
      - push
    * - head
      - head block and offset, last slot, drained, gen, overflow clear toggle, markers of 65,535 returned and whether there are any (split), lost count, marker state and pool block it follows
@@ -269,9 +225,9 @@ The overflow flag is the exclusive or of the push side's set toggle and the pop 
 Pipelines
 ---------
 
-One push and one pop enter each cycle, chosen round robin among the three ports, and one queue may take both every cycle. The push lane reads its records in stage 0 and decides in stage 2 (push_2). It reads the drop record in stage 0 too, on the port that writes it, in any cycle without a write. The pop lane reads in stage 0, reads the link of the head block in stage 2, works out its result in stage 4 (pop_4) and completes it in stage 5 (pop_5). The push writes its tail, drop and link records a cycle after push_2 from its history register, and the pop writes its head at the end of pop_5.
+One push and one pop enter each cycle, chosen round robin among the three ports, and one queue may take both every cycle. The push lane reads its records in stage 0 and decides in stage 2 (push_2). The pop lane reads in stage 0, reads the link of the head block in stage 2, works out its result in stage 4 (pop_4) and completes it in stage 5 (pop_5). The push writes its tail, drop and link records and its chunk table update a cycle after push_2 from its history register, and the pop writes its head at the end of pop_5.
 
-In one cycle the push comes first, and a pop of the same queue sees its result. The pop in pop_4 is therefore worked out for each outcome of the push in push_2 (no push, append, activation, drop, start of an overflow) from pop-side values only. A rollover record takes the append or the activation outcome, like a stored event. The five heads, the block each outcome frees and the slot it reads are registered with the push outcome, and pop_5 picks one. The answer itself (kind, event, weight) is worked out again at pop_5, from the registered inputs of the outcome that applies, since no later pop waits for it. No path runs from the push decision into the pop result. The head of each outcome is formed so that the drain test, its slowest input, only chooses between the head after a drain and the head after an ordinary step. The pool read leaves from pop_5, and its word meets only the last choice before the output register. A hot queue needs both decisions in one cycle, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
+In one cycle the push comes first, and a pop of the same queue sees its result. The pop in pop_4 is therefore worked out for each outcome of the push in push_2 (no push, append, activation, drop, start of an overflow) from pop-side values only. The five heads, the block each outcome frees and the slot it reads are registered with the push outcome, and pop_5 picks one. The answer itself (kind, event, weight) is worked out again at pop_5, from the registered inputs of the outcome that applies, since no later pop waits for it. No path runs from the push decision into the pop result. The head of each outcome is formed so that the drain test, its slowest input, only chooses between the head after a drain and the head after an ordinary step. The pool read leaves from pop_5, and its word meets only the last choice before the output register. A hot queue needs both decisions in one cycle, because its pushes (0.62 a cycle) and replays (0.74 a cycle) together exceed one decision a cycle.
 
 Every view of a record is the RAM word with later writes laid over it from a write history. The histories are as deep as the distance from the read to the decision: three push decisions for the push lane, the pop in pop_5 and four completed pops for the pop lane, five push decisions for the pop lane's tail and drop views and three link writes. Matches are found one stage ahead against the entries as they will stand and kept as registered one-hot picks. All sources except the op directly ahead are merged one stage early, so each lane's loop from one decision to the next of the same queue is a six-way pick followed by the decision.
 
@@ -279,7 +235,7 @@ A read that meets a write of its own address in the same cycle is undefined on t
 
 The link read is issued from the head as seen in stage 2. It is used only when the pop takes the last slot of a block. At most three pops of the queue (in stages 3 to 5) are undecided in between, and each moves the head by one slot. The read is issued whenever the head is within the last four slots, and a block has at least 16 slots, so the block read early is the block whose link is needed. Links written since are matched against that early address a stage ahead, so the head never enters a compare. The testbench asserts on every block crossing that the early read was issued for the right block.
 
-Records are written to the pool and to the write FIFO one cycle after the push decision, from registers. The check bits of an SRAM record are formed in that cycle from the staged record, because a rollover record is only known at the decision. A pool read of the same slot in that cycle takes the registered word. The room test of the write FIFO counts a staged record as written, so the push port closes at the fill given below.
+Records are written to the pool and to the write FIFO one cycle after the push decision, from registers. The check bits of an SRAM record are formed in that cycle from the staged record. A pool read of the same slot in that cycle takes the registered word. The room test of the write FIFO counts a staged record as written, so the push port closes at the fill given below.
 
 Replay answers
 --------------
@@ -298,8 +254,8 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
    * - uncorrectable record
      - CODE_ECC_ERROR, queue of the list, flow and seq 0, data = block number
      - 1
-   * - rollover record
-     - CODE_RETRY_DROP as stored, flow and seq of the first drop it counts, data = 65,535
+   * - chunk marker
+     - CODE_RETRY_DROP, flow and seq of the overflow's first drop, data = 65,535
      - 0
    * - drop marker
      - CODE_RETRY_DROP, flow and seq of the overflow's first drop, data = drops it counts, at most 65,535
@@ -311,7 +267,7 @@ A pool replay is read from the pool RAM and answered seven core cycles after the
      - CODE_RETRY_LOST, data 0
      - 0
 
-A drop count above 65,535 is split into several markers in a row, and rollover records take 65,535 drops each out of the count while the overflow goes on. The pushes taken come back as replays, as lost-marker weights, as the last drop marker of each overflow (its first drop) and as drop returns, so they add up to the pushes the scheduler counted. The last answer kind can only follow a scheduler that pops more often than its backlog has entries, which happens when several pops are in flight as a lost marker retires a large weight, or while drop returns wait to be applied.
+Chunk markers leave first at drain, and a drop count above 65,535 is split into several markers in a row after them. The pushes taken come back as replays, as lost-marker weights, as the last drop marker of each overflow (its first drop) and as drop returns, so they add up to the pushes the scheduler counted. The answer for nothing stored or owed can only follow a scheduler that pops more often than its backlog has entries, which happens when several pops are in flight as a lost marker retires a large weight, or while drop returns wait to be applied.
 
 Records
 -------
@@ -327,37 +283,74 @@ The head keeps the number c of markers of 65,535 already returned in this overfl
 
 The flag is cleared only by the last marker of an overflow, so a queue keeps dropping while its markers of 65,535 return, and those drops are added to the count. The last marker has pop_weight 1, which returns the first drop's entry. The others have pop_weight 0 and leave like replays. The scheduler's backlog thus holds a single entry for all the drops of an overflow, and it returns to zero with the last marker whatever the rate at which credit comes back.
 
-Rollover records
-~~~~~~~~~~~~~~~~
+Drop chunks
+~~~~~~~~~~~
 
-Without more, the count would stop at 2^20 - 1 drops, for example in a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs and no block RAM of the device is free, so we keep the count small instead of making it wider.
+Without more, the count would stop at 2^20 - 1 drops, for example in a queue held without credit for 18.9 ms while its events arrive at the full 55.6 M/s. The queue records fill the bits of their block RAMs and no block RAM of the device is free, so the count stays at 20 bits, and while an overflow goes on each 65,535 of its drops are moved out of it into a small chunk table in flip-flops. Nothing that counts drops is written to a queue list, so an overflow needs no record slot or block to go on counting, and the lists hold only events.
 
-When a drop of an open overflow finds the count at 65,535 or more and a record slot can be had, the store writes a rollover record into that slot, appended to the queue's list like a stored event. The slot is a free slot of the tail block, in either tier, or the first slot of a new SRAM block. A rollover record never takes a pool block, so a queue held through a long overflow cannot fill the pool that other queues' full periods drain from. It may fill the free slots of a pool tail, because a list moves to its next block only from the last slot of a full one. It is an F6 event (CODE_RETRY_DROP) with the flow and sequence number of the overflow's first drop and data 65,535. The store takes 65,535 off the count and makes the present drop the first drop of what remains. The present drop is counted, its flow and sequence number replace the drop record, and it gives its backlog entry back like every drop after the first. The flag stays set.
+The table has CHUNK_SLOTS entries. Each entry holds a queue and a count of chunks of 65,535 drops, 27 bits wide. An entry is free while its count is zero. It belongs to one queue from the rollover that takes it until the pop that takes its last chunk, and since that pop comes before the last marker of the overflow, a queue holds an entry only inside an overflow.
 
-The scheduler never pushes an F6, so a stored record with that code is a rollover record. It is answered with pop_weight 0, and it leaves and takes DPU credit like a marker of 65,535. A pool word carries a 65th bit that marks it, so the weight does not wait for a compare after the block RAM, and an SRAM record is known by its code after correction. A queue's answers are therefore the events stored before the overflow, its rollover records in order, and then the markers of the remainder at drain, of which the last has pop_weight 1 and clears the flag. A rollover into a list that has drained starts a new activation in an SRAM block.
+The two lanes use the table as follows.
 
-The store holds at most ROLL_LIMIT = 4,096 rollover records over all queues. One counter (roll_count) goes up with each record written and down with each one answered, a pool record at pop_6 and an SRAM record when its answer leaves the response queue. A sweep sets it to zero, because it frees every SRAM block. The limit is derived as follows.
+* Rollover. A drop of an open overflow whose count is due (65,535 or more before the drop, as the due flag of the tail record shows) adds one chunk to its queue's entry, or takes a free entry if its queue has none. The count becomes count + 1 - 65,535, so the present drop is counted. Apart from that the push is an ordinary drop: cnt_drop pulses, its backlog entry returns with drop_return, and nothing is written to the list or the drop record. The flag stays set.
+* Drain. A pop of a drained queue in overflow answers a chunk marker while the queue's entry holds chunks and takes one chunk off. The head does not move. When the entry is empty, the markers of the remainder follow (Overflow above), and the last of them has pop_weight 1 and clears the flag.
 
-* A queue's records lie together at the end of its list, 64 to an SRAM block, so one held queue with 4,096 records takes 64 blocks, 1.6% of the 258,048 record slots. In the extreme case of every queue in a long overflow at once, the records take at most 1,024 + (4,096 - 1,024) / 64 = 1,072 blocks.
-* 4,096 records count 268,431,360 drops. A queue held at 27.8 M/s reaches the limit after 9.7 s, and one at the full 55.6 M/s after 4.8 s.
-* When the credit returns, 4,096 records need 4,096 pops, 61 us at the link rate.
-* The count needs 13 bits, and its room flag is registered.
+A queue's F6 answers are therefore the events stored before the overflow, then its chunk markers, then the markers of the remainder. The drop record is written only by the first drop of an overflow, so every F6 of one overflow names that drop.
 
-Past the limit the count of each open overflow goes on in its 20 bits as it does with no slot, and stops after about 983,040 more drops (17.7 ms at 55.6 M/s). The records already written stay exact.
+A due drop makes no rollover, and is counted in dcount like any other drop, in these cases.
 
-A drop whose count is due makes no rollover in these cases, and is counted like any other drop.
+* Every entry is held by another queue, or the queue's own entry holds 2^27 - 1 chunks.
+* A marker of 65,535 of this overflow has already left at drain (the head bit split). What remains in dcount could then be less than the 65,535 that a chunk takes away.
 
-* No record slot can be had. The tail block is full or the list has drained, and no SRAM block is free, whatever the pool holds.
-* The store holds ROLL_LIMIT rollover records.
-* The rollover needs a new block, a pop of its queue decides beside it (in pop_4) and a pool block is free. The pop lane works out its outcomes with the block that an ordinary push would take, the pool block, so that the overflow test stays out of the pop lane's path. The rollover waits for a drop without such a pop.
-* A marker of 65,535 of the overflow has already left at drain (the head bit split). What remains could then be less than the 65,535 that a record counts.
-* The push lane's read of the drop record gave way to a write of another queue's record in the same cycle, or a decision of the same queue that wrote the drop record is still in the push history. A write comes from a first drop or a rollover, at least 65,535 drops before the next rollover is due, so this only delays a rollover by up to three drops.
+The next drop tries again. A count that has passed 65,535 comes back by 65,535 at every second drop once an entry is free. A marker of 65,535 leaves at drain only when the list drains while dcount is above 65,535, which needs a rollover refused for the first reason. The push lane sees the split bit but not how many markers have left, so it cannot tell how much of dcount the markers have already counted, and we found no cheap way to let rollovers resume after a split.
 
-The rollover is tried again at the next drop. After a rollover that had to wait, more than 65,535 drops had been counted, so the drop that names the remainder is not its first. The counts stay exact, and only the sequence field of the later F6 of that overflow names a drop inside what it counts.
+The chunk count is sized for a queue held at the full 55.6 M/s, which gains 55.6 M / 65,535 = 848 chunks a second. 2^27 - 1 = 134,217,727 chunks count 8.80 x 10^12 drops and last 158,200 s (1.83 days) at that rate, where 26 bits would last 22.0 h. The count then stays at its top and rollovers of that queue stop.
 
-The count therefore stops only when an overflow goes on for about 1,048,575 drops with no rollover. That needs the store to have no SRAM record slot, or to hold ROLL_LIMIT records, for that many consecutive drops of the queue (18.9 ms at 55.6 M/s), or markers of 65,535 to have begun to leave at drain while the overflow goes on that long. A marker of 65,535 leaves at drain when the queue's list drains while a rollover is due and not yet written. That happens after any of the cases above. The last two need no full store. A first drop or rollover of another queue in the same cycle delays the rollover by up to three drops, and a pop beside the due drop delays it by one drop, or longer while such pops go on. A list that drains in that window leaves the count at 65,536 or more and sends a marker of 65,535 with pop_weight 0. The drops past 2^20 - 1 are then in no F6. The unit cases count_stops_no_slot and count_stops_after_drain_marker drive a full store and a pop beside the due drop (Tests).
+The count of an overflow thus stops, and later drops are in no F6, only when dcount reaches 2^20 - 1. That needs one of the following.
 
-A rollover record has no entry in the scheduler's backlog, and two faults treat it as one event. An SRAM reset that loses it counts it in a lost marker of weight 1, and a read of it that cannot be corrected gives CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records, so it cannot cause the second. Either retires one backlog entry too many, and the 65,535 drops that the record counted are in no F6. The scheduler's backlog of the queue is then one below the store's until a core reset. By our reading of the scheduler, its next push is then dropped at the backlog limit and opens an overflow whose marker is never popped, so later events of the queue that go to the store can be dropped without an F6. The sweep cannot tell a lost rollover record from a lost event. The unit cases t19_sram_reset_rollover and t19_ecc_rollover drive both faults (Tests).
+* More than CHUNK_SLOTS queues at once past 65,535 drops of an open overflow whose chunks have not all left at drain, and then 983,040 (2^20 - 1 - 65,535) more drops of a queue that finds no free entry at any of them, 17.7 ms at 55.6 M/s.
+* A marker of 65,535 at drain after such a refusal, and then an overflow that goes on until dcount reaches 2^20 - 1, for example with the queue's credit returning slower than one event for every 65,535 drops.
+* An entry at 2^27 - 1 chunks (1.83 days at 55.6 M/s), and then 983,040 more drops.
+
+With an entry free at every due drop the count never stops, dcount is at most 65,535 at drain and no marker of 65,535 leaves from it.
+
+Timing of the table
+~~~~~~~~~~~~~~~~~~~
+
+The push decision is the store's slowest path, so the table is kept off it.
+
+* Lookup. When a push is in push_1, the store finds its queue's entry and whether it has room, or else whether a free entry remains, in the table as it will stand when the push decides, and registers the result as one flag. The rollover of another queue in push_2 in the same cycle, which may take the last free entry, is the only input taken from a decision, and it enters only that flag's last gate.
+* Update. When the push is in push_2, the entry it would update is found against the table as it will stand a cycle later and registered. A rollover is written to the table a cycle after its decision from the push history, like the tail record.
+* Chunk take. The pop lane registers, at pop_3, whether the queue's entry will hold at least one and at least two chunks when the pop decides. At pop_4 it adds a rollover of its queue in the push history and takes away a chunk taken by the op ahead, whose outcome pick is registered like its head. The take is written to the table at the end of pop_5.
+
+The pop at pop_4 needs the push in push_2 of the same queue. That push is the drop outcome, and it rolls over exactly when its due flag is set, the split bit is clear and its registered chunk flag is set. The pop lane sees the same tail and head, so the drop outcome is worked out with the rollover and no sixth outcome is needed. The cases in which the two lanes meet on one queue or one entry are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a rollover in push_2 beside a pop of its queue in pop_4
+     - the pop counts the new chunk and answers a chunk marker, the entry gains one and loses one
+   * - a rollover decided in the cycle before a pop's decision
+     - the pop sees it in the push history, since the table is written a cycle later
+   * - a chunk taken by the op ahead in pop_5
+     - the pop sees one chunk less
+   * - a rollover written and a chunk taken on one entry in one cycle
+     - both count, the chunk count stays
+   * - a chunk taken from a queue whose entry the rollover written in the same cycle takes
+     - both cancel and the entry stays free
+   * - the last chunk taken in the cycle of a rollover lookup of another queue
+     - the entry freed is not seen, the rollover is refused if no other entry is free, and the next drop tries again
+   * - two due drops of different queues in consecutive cycles and one free entry
+     - the first rolls over, the second sees the entry taken and is refused
+
+The store's own assertions (simulation only) keep a reference chunk count for every queue, stepped at each rollover decision and each chunk take. They check the chunk test of every pop, the same-cycle and in-flight cases above among them, against that count, the rollover assumed in the drop outcome against the push decision, and every entry against its queue's reference count less a rollover still in the push history. They also stop the run on an update of an entry of another queue, a count past its top and a take from an empty entry.
+
+Resets and errors
+~~~~~~~~~~~~~~~~~
+
+A core reset empties the table with the queue records. An SRAM reset and a rebuild leave it, together with the overflow state in the queue records, so chunks counted before the reset still leave at drain. Because a list holds only events, every slot that the sweep counts stood for one scheduler backlog entry, a lost marker's weight is the number of events lost, and the weight 1 that answers each read in flight, or each SRAM replay decided while the domain is down, stands for exactly one event. An uncorrectable record is likewise one event, and its CODE_ECC_ERROR answer of weight 1 retires its own entry. An SRAM reset or a double error therefore never leaves the scheduler's backlog of a queue below the store's.
 
 SRAM sequencer
 --------------
@@ -435,7 +428,7 @@ A test stops when test_allowed falls, when the router leaves the empty state. Th
 ECC injection
 -------------
 
-inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. A rollover record (Overflow) is never flipped either, and the injection stays armed for the queue's next stored event in the SRAM. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
+inject_arm sets inject_armed and inject_disarm clears it. While it is set, the next record of queue inject_queue that is staged for the write FIFO has bit inject_first of its word 0 flipped, and bit inject_second too when inject_two is set, and inject_armed clears. Word 0 holds event[63:32] and ecc[7:4], so bit k of it is bit 36 + k of the record, after its check bits have been formed. A bit number from 36 to 63 flips nothing, and equal bit numbers flip one bit. Pool records are never flipped, so a queue that stays on chip keeps the injection armed. An arm in the cycle of the flipped write leaves the injection armed for the next write. The queue and bit numbers are taken from the inputs when the write is staged, so they must be held while armed, as ECC_INJECT holds them.
 
 The read path treats the flipped record as any other. One flipped bit is corrected and pulses cnt_ecc_corrected. Two give the CODE_ECC_ERROR answer in place of the event and pulse cnt_ecc_uncorrected. A flip in word 0 never touches the block and offset of the write command, so the record lands where it belongs and every other event of the queue is delivered.
 
