@@ -6,7 +6,7 @@ module retry_store
   parameter int SRAM_BLOCKS  = 4032,  // blocks of 64 events, at most 4032
   parameter int READ_LATENCY = 5,     // sram_clk edges from the address register to the capture register
   parameter bit IO_CELLS     = 1'b1,  // 0 keeps the pin registers in the fabric, for out-of-context runs
-  parameter int ROLL_LIMIT   = 4096   // rollover records held in the store at most
+  parameter int CHUNK_SLOTS  = 8      // entries of the drop chunk table
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -119,7 +119,7 @@ module retry_store
     return (n[19:16] != 4'd0) ? 16'hFFFF : n[15:0];
   endfunction
 
-  // count >= 65,534, at which a rollover record is due after the next drop
+  // count >= 65,534, at which the next drop is due for a chunk
   function automatic logic due_before_drop(input logic [19:0] count);
     logic unused_low;
     unused_low = count[0];
@@ -134,7 +134,7 @@ module retry_store
     logic        act;       // toggles when an empty queue takes its first block
     logic        ovf;       // overflow flag is ovf != oclr
     logic [19:0] dcount;    // pushes dropped in this overflow
-    logic        due;       // dcount >= 65,535 in an overflow, so the next drop may roll over
+    logic        due;       // dcount >= 65,535 in an overflow, so the next drop may take a chunk
     logic [11:0] start;     // first block of the current activation
   } tail_t;
 
@@ -257,29 +257,15 @@ module retry_store
   logic [9:0]  hb_raddr;                      head_bits_t hb_rdata;
   logic        l_we;   logic [11:0] l_waddr; logic [11:0] l_wdata;
   logic [11:0] l_raddr;                       logic [11:0] l_rdata;
-  logic        pd_we;  logic [9:0] pd_waddr; logic [64:0] pd_wdata;     // bit 64 marks a rollover record
-  logic [9:0]  pd_raddr;                      logic [64:0] pd_rdata;
+  logic        pd_we;  logic [9:0] pd_waddr; logic [63:0] pd_wdata;
+  logic [9:0]  pd_raddr;                      logic [63:0] pd_rdata;
 
   retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_push (
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t1_raddr), .rdata(t1_rdata));
   retry_table #(.WIDTH($bits(tail_t)), .DEPTH(1024)) tail_pop (
     .clk, .we(t_we), .waddr(t_waddr), .wdata(t_wdata), .re(1'b1), .raddr(t2_raddr), .rdata(t2_rdata));
-  // The drop record has a third reader, the push lane, which takes port A
-  // in every cycle without a write. A read that gives way is marked, and
-  // the push then writes no rollover record. Both ports are undefined when
-  // they meet on one address, as in retry_table.
-  logic [9:0]  td_addr_a;
-  drop_info_t  td_push_rdata;
-  (* no_rw_check *) logic [$bits(drop_info_t)-1:0] drop_mem [1024];
-  always_ff @(posedge clk) begin
-    if (td_we) drop_mem[td_addr_a] <= td_wdata;
-    td_push_rdata <= drop_mem[td_addr_a];
-    td_rdata      <= drop_mem[td_raddr];
-`ifndef SYNTHESIS
-    if (td_we) td_push_rdata <= ~drop_mem[td_addr_a];
-    if (td_we && td_raddr == td_addr_a) td_rdata <= ~(drop_mem[td_raddr] ^ td_wdata);
-`endif
-  end
+  retry_table #(.WIDTH($bits(drop_info_t)), .DEPTH(1024)) drop_pop (
+    .clk, .we(td_we), .waddr(td_waddr), .wdata(td_wdata), .re(1'b1), .raddr(td_raddr), .rdata(td_rdata));
   retry_table #(.WIDTH($bits(head_t)), .DEPTH(1024)) head_pop (
     .clk, .we(h_we), .waddr(h_waddr), .wdata(h_wdata), .re(1'b1), .raddr(h_raddr), .rdata(h_rdata));
   // The push lane's copy of four head bits sits in LUT RAM, since a block
@@ -289,7 +275,7 @@ module retry_store
     .raddr(hb_raddr), .rdata(hb_rdata));
   retry_table #(.WIDTH(12), .DEPTH(4096)) links (
     .clk, .we(l_we), .waddr(l_waddr), .wdata(l_wdata), .re(1'b1), .raddr(l_raddr), .rdata(l_rdata));
-  retry_table #(.WIDTH(65), .DEPTH(1024)) pool_data (
+  retry_table #(.WIDTH(64), .DEPTH(1024)) pool_data (
     .clk, .we(pd_we), .waddr(pd_waddr), .wdata(pd_wdata), .re(1'b1), .raddr(pd_raddr), .rdata(pd_rdata));
 
   // WRITE HISTORIES
@@ -299,6 +285,7 @@ module retry_store
     tail_t      tail;
     logic       drop_we;
     drop_info_t drop;
+    logic       roll;       // a chunk taken into the table
   } push_hist_t;
 
   typedef struct packed {
@@ -704,12 +691,7 @@ module retry_store
   push_op_t   push_0, push_1, push_2;
   tail_t      push_t, push_t_raw;
   head_bits_t push_hb;
-  drop_info_t push_d;
-  logic       push_d_missed;     // the drop record read of the op in push_1 gave way to a write
-  logic       push_roll_known;   // the drop record read holds, and no newer write of the queue is in the history
-  logic       push_roll_older;   // push_roll_known, and the count of the older view is due
-  logic       push_roll_ready;
-  logic       roll_room;         // fewer than ROLL_LIMIT rollover records held, registered
+  logic       push_chunk_ok;     // the op in push_2 finds its entry with room or a free one, registered
   logic [1:0] push_rr;
   logic [1:0] push_grant;
   logic       push_any, push_accept;
@@ -749,12 +731,10 @@ module retry_store
       push_1   <= push_0;
       push_2   <= push_1;
     end
-    push_t_raw    <= t1_rdata;
-    push_d_missed <= td_we;
+    push_t_raw <= t1_rdata;
   end
-  assign t1_raddr  = push_0.ev.queue;
-  assign hb_raddr  = push_0.ev.queue;
-  assign td_addr_a = td_we ? td_waddr : push_0.ev.queue;
+  assign t1_raddr = push_0.ev.queue;
+  assign hb_raddr = push_0.ev.queue;
 
   // History matches are found one stage early against the entries that will
   // be in the history when the op decides, and kept as one-hot picks, so each
@@ -786,38 +766,12 @@ module retry_store
     for (int i = 0; i < 5; i++) push_hb = push_hb | ({$bits(head_bits_t){push_hb_pick[i]}} & pop_variant_bits[i]);
   end
 
-  // The drop record is taken from the RAM alone. It is not known while a
-  // decision of the same queue that wrote it is still in the history, which
-  // only delays a rollover by up to three drops, since a write comes from a
-  // first drop or a rollover, at least 65,535 drops before the next one is due.
-  // The due flag of every view but the op ahead is merged with it a stage
-  // early. It is kept in the tail record, so no compare follows the RAM. A
-  // decision that wrote the drop record leaves it clear, and the next
-  // decision without a write sets it again.
-  logic push_due_older;
-  always_comb begin
-    if (push_own[1])      push_due_older = push_hist[0].tail.due;
-    else if (push_own[2]) push_due_older = push_hist[1].tail.due;
-    else                  push_due_older = t1_rdata.due;
-  end
-  always_ff @(posedge clk) begin
-    push_d          <= td_push_rdata;
-    push_roll_known <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
-                                      && !(push_own[2] && push_hist[1].drop_we);
-    push_roll_older <= !push_d_missed && !(push_own[1] && push_hist[0].drop_we)
-                                      && !(push_own[2] && push_hist[1].drop_we) && push_due_older;
-  end
-  assign push_roll_ready = push_t_pick[0] ? push_hist[0].tail.due && push_roll_known : push_roll_older;
-
   logic        push_empty, push_ovf, push_full, push_need, push_have, push_store, push_dropped;
-  logic        push_pool_new;    // a new block would come from the pool
-  logic        roll_beside_pop;  // a pop of the queue decides beside the push, registered
-  logic        push_roll_ok, push_roll;
-  logic [11:0] push_new_blk, push_store_blk, push_target_blk;
+  logic        push_roll;
+  logic [11:0] push_new_blk, push_target_blk;
   logic [5:0]  push_target_off;
   tail_t       push_t_new, tail_if_store, tail_if_drop;
   drop_info_t  drop_if_drop;
-  event_t      push_record;      // what a store writes, the event or a rollover record
 
   // Both outcomes are formed before the choice, so the pop lane can take the
   // one that applies without waiting for the push decision itself.
@@ -828,61 +782,44 @@ module retry_store
     push_need    = push_empty || push_full;
     push_have    = pool_avail || stash_any;
 
-    // A rollover record never takes a pool block, so a held queue cannot
-    // fill the pool that the hot queues drain from. It may still fill the
-    // free slots of a pool tail, because a list crosses only full blocks.
-    // The pop lane is offered the block of an ordinary push, which keeps the
-    // overflow test out of its path, so a rollover that needs a block waits
-    // while a pop of its queue decides beside it and a pool block is free.
-    push_pool_new  = pool_avail && !push_ovf;
-    push_new_blk   = pool_avail ? pool_id : stash_first;
-    push_store_blk = push_pool_new ? pool_id : stash_first;
+    push_new_blk = pool_avail ? pool_id : stash_first;
 
-    // A store inside an overflow is a rollover record, which takes 65,535
-    // drops off the count and leaves the present drop counted.
     tail_if_store = push_t;
-    if (push_ovf) tail_if_store.dcount = push_t.dcount - 20'd65534;
     if (push_need) begin
-      tail_if_store.blk = push_store_blk;
+      tail_if_store.blk = push_new_blk;
       tail_if_store.last = 6'd0;
       tail_if_store.full = 1'b0;
       if (push_empty) begin
         tail_if_store.act   = !push_t.act;
-        tail_if_store.start = push_store_blk;
+        tail_if_store.start = push_new_blk;
       end
     end else begin
       tail_if_store.last = push_t.last + 1'b1;
       tail_if_store.full = push_t.last == (is_pool(push_t.blk) ? 6'd14 : 6'd62);
     end
 
+    // A due drop of an open overflow moves 65,535 drops into the chunk
+    // table and leaves the present drop counted. The split test keeps
+    // chunks from counting drops that a marker at drain has counted.
+    push_roll = push_2.valid && push_ovf && push_t_flags.due && !push_hb.split && push_chunk_ok;
+
     tail_if_drop = push_t;
     drop_if_drop = '{flow: push_2.ev.flow, seq: push_2.ev.seq};
     if (push_ovf) begin
       tail_if_drop.dcount = (push_t.dcount == 20'hFFFFF) ? push_t.dcount : push_t.dcount + 1'b1;
+      if (push_roll) tail_if_drop.dcount = push_t.dcount - 20'd65534;
     end else begin
       tail_if_drop.ovf    = !push_hb.oclr;
       tail_if_drop.dcount = 20'd1;
     end
 
-    // A drop of an overflow whose count has reached 65,535 writes a rollover
-    // record where a push would store, unless markers of 65,535 have already
-    // begun to leave, its drop record read gave way or the store holds
-    // ROLL_LIMIT of them.
-    push_roll_ok    = push_roll_ready && !push_hb.split && roll_room
-                   && (!push_need || (stash_any && !(pool_avail && roll_beside_pop)));
     push_dropped    = push_2.valid && (push_ovf || push_2.drop || (push_need && !push_have));
-    push_store      = push_2.valid && (push_ovf ? push_roll_ok : !push_2.drop) && (!push_need || push_have);
-    push_roll       = push_store && push_ovf;
+    push_store      = push_2.valid && !push_ovf && !push_2.drop && (!push_need || push_have);
     push_t_new      = push_store ? tail_if_store : tail_if_drop;
-    push_record     = push_ovf ? '{queue: push_2.ev.queue, flow: push_d.flow, seq: push_d.seq, code: CODE_RETRY_DROP,
-                                   data: 16'hFFFF}
-                               : push_2.ev;
-    push_target_blk = push_need ? push_store_blk : push_t.blk;
+    push_target_blk = push_need ? push_new_blk : push_t.blk;
     push_target_off = tail_if_store.last;
-    // The pool take leaves the rollover terms out, since a rollover never
-    // takes a pool block, and so stays off the longest path.
     pool_take       = push_2.valid && !push_ovf && !push_2.drop && push_need && pool_avail;
-    stash_take      = push_store && push_need && !push_pool_new;
+    stash_take      = push_store && push_need && !pool_avail;
 
     push_now = '0;
     link_now = '0;
@@ -890,26 +827,25 @@ module retry_store
       push_now.valid    = 1'b1;
       push_now.queue    = push_2.ev.queue;
       push_now.tail     = push_t_new;
-      push_now.tail.due = push_ovf && !push_store && due_before_drop(push_t.dcount);
-      push_now.drop_we  = (push_dropped && !push_ovf) || push_roll;
+      push_now.tail.due = push_ovf && !push_roll && due_before_drop(push_t.dcount);
+      push_now.drop_we  = push_dropped && !push_ovf;
       push_now.drop     = drop_if_drop;
+      push_now.roll     = push_roll;
     end
     if (push_store && push_need && !push_empty)
-      link_now = '{valid: 1'b1, blk: push_t.blk, next: push_store_blk};
+      link_now = '{valid: 1'b1, blk: push_t.blk, next: push_new_blk};
   end
   assign push_link_we = link_hist[0].valid;
 
   // RECORD WRITES
   // Records are written a cycle after the decision from registers. A pool
   // read of the slot in that cycle takes the registered word instead, and
-  // the write FIFO room counts the staged record as already written. The
-  // check bits are formed from the staged record, because a rollover record
-  // is only known at the decision.
+  // the write FIFO room counts the staged record as already written.
   logic        push_target_pool;
   logic [17:0] wf_stage_addr;
   event_t      wf_stage_ev;
   logic [7:0]  wf_stage_ecc;
-  assign push_target_pool = push_need ? push_pool_new : is_pool(push_t.blk);
+  assign push_target_pool = push_need ? pool_avail : is_pool(push_t.blk);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -920,19 +856,17 @@ module retry_store
       wf_stage <= push_store && !push_target_pool;
     end
     pd_waddr      <= {push_target_blk[5:0], push_target_off[3:0]};
-    pd_wdata      <= {push_ovf, push_record};
+    pd_wdata      <= push_2.ev;
     wf_stage_addr <= {push_target_blk, push_target_off};
-    wf_stage_ev   <= push_record;
+    wf_stage_ev   <= push_2.ev;
   end
   assign wf_stage_ecc = ecc_encode(wf_stage_ev);
 
   // ECC INJECTION
   // The flip is applied to word 0 of the staged record, after its check bits.
-  // A rollover record is passed over, because an error answer for it would
-  // retire a backlog entry that the scheduler never had.
   logic        inject_hit, inject_fire, inject_stage;
   logic [35:0] inject_mask;
-  assign inject_fire = inject_armed && inject_hit && push_store && !push_target_pool && !push_ovf;
+  assign inject_fire = inject_armed && inject_hit && push_store && !push_target_pool;
 
   always_ff @(posedge clk) begin
     inject_hit  <= push_1.ev.queue == inject_queue;
@@ -952,9 +886,9 @@ module retry_store
                   ^ {18'd0, inject_stage ? inject_mask : 36'd0, 36'd0};
 
   // Only the first drop of an overflow keeps its backlog entry, which the
-  // last marker returns. Every later drop gives its entry back at once, a
-  // rollover drop too, so the scheduler's backlog never holds more than one
-  // entry for the dropped pushes.
+  // last marker returns. Every later drop gives its entry back at once, one
+  // that takes a chunk too, so the scheduler's backlog never holds more than
+  // one entry for the dropped pushes.
   always_ff @(posedge clk) begin
     if (rst) begin
       cnt_drop    <= 1'b0;
@@ -1103,6 +1037,7 @@ module retry_store
     logic        empty;
     logic        last;
     logic        drains;
+    logic        takes;     // answers a chunk marker
     logic [11:0] blk;
     logic [5:0]  off;
   } pop_out_t;
@@ -1128,6 +1063,10 @@ module retry_store
   logic [4:0]  pop_sel;          // pop_pick one-hot
   logic [4:0]  pop_sel5_take, pop_sel5_head;
   logic [4:0]  give_pool5, give_sram5;   // outcome frees a pool or an SRAM block
+  logic [4:0]  take5;                    // outcome takes a chunk
+  logic [4:0]  pop_chunk;                // queue holds a chunk, for each outcome
+  logic        chunk_one, chunk_two;     // queue of the op in pop_4 holds one, two chunks in the table
+  logic [4:0]  pick_chunk;
 
   // decision inputs after the bypass
   head_t       pop_h;
@@ -1206,6 +1145,7 @@ module retry_store
   (* keep *) always_ff @(posedge clk) pick_pos   <= pop_h_pick_next;
   (* keep *) always_ff @(posedge clk) pick_flags <= pop_h_pick_next;
   (* keep *) always_ff @(posedge clk) pick_count <= pop_h_pick_next;
+  (* keep *) always_ff @(posedge clk) pick_chunk <= pop_h_pick_next[4:0];
 
   always_ff @(posedge clk) begin
     pop_h_older   <= older_h;
@@ -1215,7 +1155,6 @@ module retry_store
     pop_f_older   <= count_flags(older_t.dcount);
     pop_d_older   <= older_d;
     pop_same_next <= push_1.valid && push_1.ev.queue == pop_3.queue;
-    roll_beside_pop <= push_1.valid && pop_3.valid && push_1.ev.queue == pop_3.queue;
   end
 
   always_comb begin
@@ -1237,9 +1176,22 @@ module retry_store
     pop_d = pop_d_new ? push_hist[0].drop : pop_d_older;
   end
 
+  // Chunks of the queue, from the table as it stands, a chunk taken in the
+  // push history but not yet written, and one taken off by the op ahead. A
+  // push of the queue in push_2 is the drop outcome, and it takes a chunk
+  // under the same flags that the pop lane sees.
+  logic chunk_added, chunk_ahead, chunk_any;
+  always_comb begin
+    chunk_added = pop_t_new && push_hist[0].roll;
+    chunk_ahead = |(pick_chunk & take5);
+    chunk_any   = chunk_added ? (!chunk_ahead || chunk_one) : (chunk_ahead ? chunk_two : chunk_one);
+    pop_chunk   = {5{chunk_any}};
+    pop_chunk[V_DROP] = chunk_any || (pop_t.due && !pop_h.split && push_chunk_ok);
+  end
+
   function automatic pop_out_t pop_decide(input head_t h, input tail_t t,
                                           input drop_info_t d, input logic [19:0] count, input logic plus,
-                                          input logic [11:0] link,
+                                          input logic chunk, input logic [11:0] link,
                                           input logic no_drain, input pop_op_t op);
     pop_out_t    o;
     logic        fresh, ovf;
@@ -1264,6 +1216,7 @@ module retry_store
 
     o.head  = h;
     o.frees = 1'b0;
+    o.takes = 1'b0;
     o.res   = '0;
     o.res.valid    = op.valid;
     o.res.port     = op.port;
@@ -1308,6 +1261,12 @@ module retry_store
         o.head.off  = o.off + 1'b1;
         o.head.last = next_last;
       end
+    end else if (ovf && chunk) begin
+      o.takes       = 1'b1;
+      o.res.ev.flow = d.flow;
+      o.res.ev.seq  = d.seq;
+      o.res.ev.code = CODE_RETRY_DROP;
+      o.res.ev.data = 16'hFFFF;
     end else if (ovf) begin
       // What is left to report is count + plus - 65,535 x dchunks. Its low
       // half is count[15:0] + plus + dchunks and it fits one marker unless its
@@ -1341,7 +1300,8 @@ module retry_store
   // The head after a pop, as in pop_decide, but arranged so that the drain
   // test, the slowest input, only chooses between two heads formed without it.
   function automatic head_t pop_head_next(input head_t h, input tail_t t, input logic [3:0] chunks,
-                                          input logic carry, input logic [11:0] link, input logic no_drain);
+                                          input logic carry, input logic chunk, input logic [11:0] link,
+                                          input logic no_drain);
     head_t      keep, stay, move;
     logic       fresh, empty, armed, stored, ovf, drains, hit_after, next_last;
     logic       drop_final;
@@ -1357,7 +1317,7 @@ module retry_store
     next_last = h.off == (is_pool(h.blk) ? 6'd14 : 6'd62);
     hit_after = !fresh && h.last && h.lstate == LOST_AFTER && is_pool(h.blk) && h.blk[5:0] == h.lafter;
 
-    // markers and empty pops
+    // markers and empty pops, a chunk marker leaves the head as it is
     // The marker is final when dchunks is above count[19:16] (chunks), or
     // equal to it and the low half does not carry. At that one value the
     // carry no longer depends on the head, so it comes from the tail alone.
@@ -1366,7 +1326,7 @@ module retry_store
     if (armed) begin
       keep.lcount = (h.lcount[17:16] == 2'd0) ? 18'd0 : h.lcount - 18'd65535;
       if (h.lcount[17:16] == 2'd0) keep.lstate = LOST_NONE;
-    end else if (ovf) begin
+    end else if (ovf && !chunk) begin
       keep.oclr    = drop_final ? t.ovf : h.oclr;
       keep.dchunks = drop_final ? 5'd0 : h.dchunks + 1'b1;
       keep.split   = !drop_final;
@@ -1440,23 +1400,27 @@ module retry_store
     tail_if_start.ovf    = !pop_h.oclr;
     tail_if_start.dcount = 20'd1;
 
-    pop_variant[V_ALONE]    = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_link_base, 1'b0, pop_4);
-    pop_variant[V_APPEND]   = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_link_append, 1'b1, pop_4);
-    pop_variant[V_ACTIVATE] = pop_decide(pop_h, tail_if_activate, pop_d, pop_t.dcount, 1'b0, pop_link_base,
+    pop_variant[V_ALONE]    = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_chunk[V_ALONE], pop_link_base,
                                          1'b0, pop_4);
-    pop_variant[V_DROP]     = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, pop_count_more, pop_link_base, 1'b0, pop_4);
-    pop_variant[V_START]    = pop_decide(pop_h, tail_if_start, drop_if_drop, 20'd1, 1'b0, pop_link_base,
-                                         1'b0, pop_4);
+    pop_variant[V_APPEND]   = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, 1'b0, pop_chunk[V_APPEND], pop_link_append,
+                                         1'b1, pop_4);
+    pop_variant[V_ACTIVATE] = pop_decide(pop_h, tail_if_activate, pop_d, pop_t.dcount, 1'b0, pop_chunk[V_ACTIVATE],
+                                         pop_link_base, 1'b0, pop_4);
+    pop_variant[V_DROP]     = pop_decide(pop_h, pop_t, pop_d, pop_t.dcount, pop_count_more, pop_chunk[V_DROP],
+                                         pop_link_base, 1'b0, pop_4);
+    pop_variant[V_START]    = pop_decide(pop_h, tail_if_start, drop_if_drop, 20'd1, 1'b0, pop_chunk[V_START],
+                                         pop_link_base, 1'b0, pop_4);
 
-    pop_next[V_ALONE]    = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_link_base, 1'b0);
-    pop_next[V_APPEND]   = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_link_append, 1'b1);
-    pop_next[V_ACTIVATE] = pop_head_next(pop_h, tail_if_activate, pop_t.dcount[19:16], pop_f.carry0, pop_link_base,
-                                         1'b0);
-    pop_next[V_DROP]     = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.more ? pop_f.carry1 : pop_f.carry0,
+    pop_next[V_ALONE]    = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_chunk[V_ALONE],
                                          pop_link_base, 1'b0);
-    pop_next[V_START]    = pop_head_next(pop_h, tail_if_start, 4'd0, 1'b0, pop_link_base, 1'b0);
+    pop_next[V_APPEND]   = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.carry0, pop_chunk[V_APPEND],
+                                         pop_link_append, 1'b1);
+    pop_next[V_ACTIVATE] = pop_head_next(pop_h, tail_if_activate, pop_t.dcount[19:16], pop_f.carry0,
+                                         pop_chunk[V_ACTIVATE], pop_link_base, 1'b0);
+    pop_next[V_DROP]     = pop_head_next(pop_h, pop_t, pop_t.dcount[19:16], pop_f.more ? pop_f.carry1 : pop_f.carry0,
+                                         pop_chunk[V_DROP], pop_link_base, 1'b0);
+    pop_next[V_START]    = pop_head_next(pop_h, tail_if_start, 4'd0, 1'b0, pop_chunk[V_START], pop_link_base, 1'b0);
 
-    // A rollover record is appended like a stored event.
     if (!pop_same_next)  pop_pick = V_ALONE;
     else if (push_store) pop_pick = push_empty ? V_ACTIVATE : V_APPEND;
     else                 pop_pick = push_ovf ? V_DROP : V_START;
@@ -1476,12 +1440,14 @@ module retry_store
   drop_info_t  pop_d5, drop_d5;
   logic        pop_more5;
   logic [11:0] new_blk5;
+  logic [4:0]  chunk5;           // chunk test of each outcome
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
       pop_head5[i] <= pop_next[i];
       pop_take5[i] <= '{blk: pop_variant[i].blk, off: pop_variant[i].off};
     end
+    chunk5    <= pop_chunk;
     pop_pick5 <= pop_pick;
     pop_h5    <= pop_h;
     pop_t5    <= pop_t;
@@ -1498,15 +1464,149 @@ module retry_store
     if (rst) begin
       give_pool5 <= '0;
       give_sram5 <= '0;
+      take5      <= '0;
     end else begin
       for (int i = 0; i < 5; i++) begin
         give_pool5[i] <= pop_4.valid && pop_variant[i].frees && is_pool(pop_variant[i].blk);
         give_sram5[i] <= pop_4.valid && pop_variant[i].frees && !is_pool(pop_variant[i].blk);
+        take5[i]      <= pop_4.valid && pop_variant[i].takes;
       end
     end
   end
   (* keep *) always_ff @(posedge clk) pop_sel5_take <= pop_sel;
   (* keep *) always_ff @(posedge clk) pop_sel5_head <= pop_sel;
+
+  // DROP CHUNKS
+  // Entries are free at a count of zero. Every lookup is made against the
+  // table as it will stand after the writes of this cycle, which come from
+  // registers: the rollover in push_hist[0] and the take of the op in pop_5.
+  localparam int CHUNK_BITS = 27;
+
+  logic [9:0]             chunk_queue [CHUNK_SLOTS];
+  logic [CHUNK_BITS-1:0]  chunk_count [CHUNK_SLOTS];
+  logic [CHUNK_SLOTS-1:0] chunk_used;        // count not zero
+  logic [CHUNK_SLOTS-1:0] chunk_slot;        // entry of the op in push_hist[0], one-hot
+  logic [CHUNK_SLOTS-1:0] chunk_pop_hit;     // entry of the op in pop_5
+  logic [CHUNK_SLOTS-1:0] chunk_add, chunk_sub;
+  logic [CHUNK_SLOTS-1:0] used_next, two_next, room_next;
+  logic [9:0]             queue_next [CHUNK_SLOTS];
+  logic                   chunk_take;
+
+  always_comb begin
+    chunk_take = pop_5.valid && |(pop_sel5_take & take5);
+    for (int i = 0; i < CHUNK_SLOTS; i++) begin
+      logic two, three;
+      two   = |chunk_count[i][CHUNK_BITS-1:1];
+      three = |chunk_count[i][CHUNK_BITS-1:2] || &chunk_count[i][1:0];
+      chunk_add[i] = push_hist[0].valid && push_hist[0].roll && chunk_slot[i];
+      // A take with no entry of its own meets the rollover that takes one for
+      // its queue in the same cycle, and the two cancel.
+      chunk_sub[i] = chunk_take && (chunk_pop_hit[i] || (chunk_pop_hit == '0 && chunk_add[i]));
+      case ({chunk_add[i], chunk_sub[i]})
+        2'b10: begin
+          used_next[i] = 1'b1;
+          two_next[i]  = chunk_used[i];
+          room_next[i] = !(&chunk_count[i][CHUNK_BITS-1:1]);
+        end
+        2'b01: begin
+          used_next[i] = two;
+          two_next[i]  = three;
+          room_next[i] = 1'b1;
+        end
+        default: begin
+          used_next[i] = chunk_used[i];
+          two_next[i]  = two;
+          room_next[i] = !(&chunk_count[i]);
+        end
+      endcase
+      queue_next[i] = (chunk_add[i] && !chunk_used[i]) ? push_hist[0].queue : chunk_queue[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CHUNK_SLOTS; i++) begin
+      chunk_queue[i] <= queue_next[i];
+      if (chunk_add[i] != chunk_sub[i])
+        chunk_count[i] <= chunk_add[i] ? chunk_count[i] + 1'b1 : chunk_count[i] - 1'b1;
+    end
+    chunk_used <= used_next;
+    if (rst) begin
+      for (int i = 0; i < CHUNK_SLOTS; i++) chunk_count[i] <= '0;
+      chunk_used <= '0;
+    end
+  end
+
+  // Lookups for the ops in push_1, push_2, pop_3 and pop_4. The rollover in
+  // push_2 may take the last free entry, so it is the last term of the room
+  // flag of the op behind it.
+  logic [CHUNK_SLOTS-1:0] hit_push1, hit_push2, hit_pop3, hit_pop4, chunk_free, first_free;
+  logic                   free_one, free_two;
+  always_comb begin
+    for (int i = 0; i < CHUNK_SLOTS; i++) begin
+      hit_push1[i] = used_next[i] && queue_next[i] == push_1.ev.queue;
+      hit_push2[i] = used_next[i] && queue_next[i] == push_2.ev.queue;
+      hit_pop3[i]  = used_next[i] && queue_next[i] == pop_3.queue;
+      hit_pop4[i]  = used_next[i] && queue_next[i] == pop_4.queue;
+    end
+    chunk_free = ~used_next;
+    first_free = chunk_free & (~chunk_free + 1'b1);
+    free_one   = chunk_free != '0;
+    free_two   = (chunk_free & (chunk_free - 1'b1)) != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    push_chunk_ok <= (hit_push1 != '0) ? (hit_push1 & room_next) != '0
+                                       : free_two || (free_one && !(push_roll && hit_push2 == '0));
+    chunk_slot    <= (hit_push2 != '0) ? hit_push2 : first_free;
+    chunk_one     <= hit_pop3 != '0;
+    chunk_two     <= (hit_pop3 & two_next) != '0;
+    chunk_pop_hit <= hit_pop4;
+  end
+
+`ifndef SYNTHESIS
+  // Reference count of chunks per queue, stepped at the decisions.
+  int chunk_model [1024];
+  int chunk_expect, chunk_waiting;
+  logic chunk_found;
+  always_comb begin
+    chunk_expect  = chunk_model[pop_4.queue] + int'(push_roll && push_2.ev.queue == pop_4.queue)
+                  - int'(chunk_take && pop_5.queue == pop_4.queue);
+    chunk_waiting = int'(push_hist[0].valid && push_hist[0].roll && push_hist[0].queue == pop_4.queue);
+    chunk_found   = 1'b0;
+    for (int i = 0; i < CHUNK_SLOTS; i++)
+      if (chunk_used[i] && chunk_queue[i] == pop_4.queue) chunk_found = 1'b1;
+  end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int q = 0; q < 1024; q++) chunk_model[q] <= 0;
+    end else begin
+      if (pop_4.valid && (chunk_expect > 0) != pop_chunk[pop_pick])
+        $error("retry_store: queue %0d chunk test %0d, %0d chunks", pop_4.queue, pop_chunk[pop_pick], chunk_expect);
+      if (pop_4.valid && pop_pick == V_DROP && pop_chunk[V_DROP] != (chunk_any || push_roll))
+        $error("retry_store: drop outcome assumed a chunk the push did not take");
+
+      for (int i = 0; i < CHUNK_SLOTS; i++) begin
+        if (chunk_used[i] && chunk_count[i] != CHUNK_BITS'(chunk_model[chunk_queue[i]]
+            - int'(push_hist[0].valid && push_hist[0].roll && push_hist[0].queue == chunk_queue[i])))
+          $error("retry_store: chunk entry %0d of queue %0d holds %0d", i, chunk_queue[i], chunk_count[i]);
+        if (chunk_add[i] && chunk_used[i] && chunk_queue[i] != push_hist[0].queue)
+          $error("retry_store: rollover of queue %0d into the entry of queue %0d", push_hist[0].queue, chunk_queue[i]);
+        if (chunk_sub[i] && (chunk_used[i] ? chunk_queue[i] != pop_5.queue
+                                           : !(chunk_add[i] && push_hist[0].queue == pop_5.queue)))
+          $error("retry_store: chunk of queue %0d taken from entry %0d", pop_5.queue, i);
+        if (chunk_add[i] && !chunk_sub[i] && &chunk_count[i])
+          $error("retry_store: chunk entry %0d past its top", i);
+      end
+      if (chunk_model[pop_4.queue] - chunk_waiting > 0 && !chunk_found)
+        $error("retry_store: queue %0d has chunks and no entry", pop_4.queue);
+
+      if (!(push_roll && chunk_take && push_2.ev.queue == pop_5.queue)) begin
+        if (push_roll)  chunk_model[push_2.ev.queue] <= chunk_model[push_2.ev.queue] + 1;
+        if (chunk_take) chunk_model[pop_5.queue]     <= chunk_model[pop_5.queue] - 1;
+      end
+    end
+  end
+`endif
 
   // Head bits for the push lane, with the pop beside push_2 picked the same way
   logic push_pop_ahead, push_pop_new, push_pop_old;
@@ -1549,7 +1649,7 @@ module retry_store
       default: ;
     endcase
     // no link is given, because the head of this result is not used
-    pop_out = pop_decide(pop_h5, pop_t_pick, pop_d_pick, pop_count_pick, pop_plus_pick, 12'd0,
+    pop_out = pop_decide(pop_h5, pop_t_pick, pop_d_pick, pop_count_pick, pop_plus_pick, chunk5[pop_pick5], 12'd0,
                          pop_pick5 == V_APPEND, pop_5);
 
     pop_head_out = '0;
@@ -1598,7 +1698,7 @@ module retry_store
 `endif
 
   logic        pool_forward;
-  logic [64:0] pool_forward_data;
+  logic [63:0] pool_forward_data;
   always_ff @(posedge clk) begin
     if (rst) pop_6.valid <= 1'b0;
     else     pop_6 <= pop_res;
@@ -1635,8 +1735,6 @@ module retry_store
   logic       head_valid;        // slow_valid[slow_rd], registered
   slow_ctrl_t head_ctrl;         // slow_ctrl[slow_rd], registered
   event_t     pop_6_ev;
-  logic [15:0] pop_6_weight;     // zero for a rollover record from the pool
-  logic       pool_roll;
   logic       fast_fire;
 
   // Queue matches are found two stages early. slow_hit holds, for the op in
@@ -1670,18 +1768,13 @@ module retry_store
                         || (wr_match && !slow_push);
   end
 
-  assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data[63:0] : pd_rdata[63:0]) : pop_6.ev;
-  assign pool_roll = pool_forward ? pool_forward_data[64] : pd_rdata[64];
-  always_comb begin
-    pop_6_weight    = pop_6.weight;
-    pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);
-  end
+  assign pop_6_ev  = (pop_6.kind == K_POOL) ? (pool_forward ? pool_forward_data : pd_rdata) : pop_6.ev;
   assign slow_push = pop_6.valid && (pop_6.kind == K_SRAM || slow_match);
   assign fast_fire = pop_6.valid && !slow_push;
   always_comb begin
     ctrl_in.kind   = (pop_6.kind == K_SRAM && (xrst || state != S_RUN)) ? K_LOST1 : pop_6.kind;
     ctrl_in.port   = pop_6.port;
-    slow_in.weight = pop_6_weight;
+    slow_in.weight = pop_6.weight;
     slow_in.ev     = pop_6_ev;
     slow_in.blk    = pop_6.blk;
     slow_in.counted = pop_6.counted;
@@ -1754,9 +1847,8 @@ module retry_store
   logic       head_ready;
   event_t     head_ev;
   logic [15:0] head_w;
-  logic       head_lost, head_corrected, head_bad, head_roll;
+  logic       head_lost, head_corrected, head_bad;
   always_comb begin
-    head_roll      = 1'b0;
     head_ready     = 1'b0;
     head_ev        = slow_head.ev;
     head_w         = slow_head.weight;
@@ -1776,11 +1868,6 @@ module retry_store
             head_bad       = dec_status == 2'd2;
             if (head_bad) head_ev = '{queue: slow_queue[slow_rd], flow: '0, seq: '0, code: CODE_ECC_ERROR,
                                       data: {4'd0, slow_head.blk}};
-            // The scheduler never pushes an F6, so one read back is a rollover record.
-            else if (head_ev.code == CODE_RETRY_DROP) begin
-              head_w    = 16'd0;
-              head_roll = 1'b1;
-            end
           end
         end
         K_LOST1: begin
@@ -1797,35 +1884,6 @@ module retry_store
   end
 
   assign slow_pop = head_ready && !(fast_fire && pop_6.port == head_ctrl.port);
-
-  // ROLLOVER RECORDS HELD
-  // A pool record is counted out at pop_6, where every pool pop is answered
-  // or queued. The sweep restarts the count, since it frees every SRAM
-  // block, so records kept in pool blocks across an SRAM reset are not
-  // counted. A record read back uncorrectable stays counted until then.
-  localparam int ROLL_BITS = $clog2(ROLL_LIMIT + 1);
-  logic [ROLL_BITS-1:0] roll_count, roll_less, roll_more;
-  logic                 roll_gone_pool, roll_gone_sram;
-  always_comb begin
-    roll_less = roll_count;
-    if (roll_gone_pool && roll_less != 0) roll_less = roll_less - 1'b1;
-    if (roll_gone_sram && roll_less != 0) roll_less = roll_less - 1'b1;
-    roll_more = roll_less + 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || state == S_SWEEP) begin
-      roll_count     <= '0;
-      roll_room      <= 1'b1;
-      roll_gone_pool <= 1'b0;
-      roll_gone_sram <= 1'b0;
-    end else begin
-      roll_gone_pool <= pop_6.valid && pop_6.kind == K_POOL && pool_roll;
-      roll_gone_sram <= slow_pop && head_roll;
-      roll_count     <= push_roll ? roll_more : roll_less;
-      roll_room      <= push_roll ? roll_less < ROLL_BITS'(ROLL_LIMIT - 1) : roll_less < ROLL_BITS'(ROLL_LIMIT);
-    end
-  end
 
   logic sram_in, sram_out;         // an SRAM read enters or leaves the response queue
   assign sram_in  = slow_push && ctrl_in.kind == K_SRAM;
@@ -1880,15 +1938,15 @@ module retry_store
       fast_here[p]    = fast_fire && pop_6.port == 2'(p);
       slow_here[p]    = slow_pop && head_ctrl.port == 2'(p);
       take_ram[p]     = fast_here[p] && pop_6.kind == K_POOL && !pool_forward;
-      answer_other[p] = !fast_here[p] ? head_ev : (pop_6.kind == K_POOL) ? pool_forward_data[63:0] : pop_6.ev;
+      answer_other[p] = !fast_here[p] ? head_ev : (pop_6.kind == K_POOL) ? pool_forward_data : pop_6.ev;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
       if (fast_here[p] || slow_here[p]) begin
-        pop_event[p]  <= take_ram[p] ? pd_rdata[63:0] : answer_other[p];
-        pop_weight[p] <= fast_here[p] ? pop_6_weight : head_w;
+        pop_event[p]  <= take_ram[p] ? pd_rdata : answer_other[p];
+        pop_weight[p] <= fast_here[p] ? pop_6.weight : head_w;
       end
     end
     if (rst) begin

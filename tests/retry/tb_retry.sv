@@ -47,7 +47,7 @@ module tb_retry;
   logic [7:0]  ecc_queue_count;
   logic        ecc_queue_clear = 0;
 
-  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS), .ROLL_LIMIT(ROLL_LIMIT)) dut (.*);
+  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
                  .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
@@ -395,7 +395,7 @@ module tb_retry;
       if (dut.push_empty) roll_activations++;
     end
     if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_t.dcount >= 20'd65535 && !dut.push_hb.split
-        && !dut.push_roll_ready) roll_waited++;
+        && !dut.push_roll) roll_waited++;
   end
 
   int bus_words, write_words;
@@ -1106,7 +1106,7 @@ module tb_retry;
     if (n_drop_markers != ROLL_LIMIT + 3 || n_full_markers != ROLL_LIMIT + 1)
       fail($sformatf("%0d markers, %0d of 65,535, expected %0d and %0d", n_drop_markers, n_full_markers,
                      ROLL_LIMIT + 3, ROLL_LIMIT + 1));
-    if (dut.roll_count != 0) fail($sformatf("store counts %0d rollover records after the drain", dut.roll_count),
+    if (roll_held != 0) fail($sformatf("store counts %0d rollover records after the drain", roll_held),
                                   "roll_limit");
   endtask
 
@@ -1122,10 +1122,10 @@ module tb_retry;
     drop_pushes(D, 7 * 65535 + 10);
     wait_cycles(20);
     $display("  limit %0d: %0d rollover records, %0d held by the store", ROLL_LIMIT, n_rollovers - r0,
-             int'(dut.roll_count));
-    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
+             roll_held);
+    if (n_rollovers - r0 != ROLL_LIMIT || roll_held != ROLL_LIMIT)
       fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
+                     roll_held, ROLL_LIMIT), "roll_limit");
     drain_at_limit(p0, w0);
     r0 = n_rollovers;
     drop_pushes(E, 65536 + 10);
@@ -1145,7 +1145,7 @@ module tb_retry;
     if (rst) begin
       roll_last_cycle = 0;
     end else begin
-      if (roll_last_cycle && dut.push_2.valid && dut.push_ovf && dut.push_roll_ready && !dut.push_hb.split)
+      if (roll_last_cycle && dut.push_2.valid && dut.push_ovf && dut.push_t_flags.due && !dut.push_hb.split)
         due_after_roll++;
       roll_last_cycle = dut.push_roll;
     end
@@ -1159,9 +1159,9 @@ module tb_retry;
     drop_pushes(F, ROLL_LIMIT * 65535);
     drop_pushes(G, 65535);
     wait_cycles(20);
-    if (n_rollovers - r0 != ROLL_LIMIT - 1 || int'(dut.roll_count) != ROLL_LIMIT - 1)
+    if (n_rollovers - r0 != ROLL_LIMIT - 1 || roll_held != ROLL_LIMIT - 1)
       fail($sformatf("%0d rollover records before the pair, store counts %0d, expected %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT - 1));
+                     roll_held, ROLL_LIMIT - 1));
 
     // one drop of each queue, in consecutive cycles
     d0 = due_after_roll;
@@ -1171,12 +1171,12 @@ module tb_retry;
     @(posedge clk) idle_traffic();
     wait_cycles(20);
     $display("  limit %0d: %0d rollover records, %0d held by the store, %0d due drops right after a rollover",
-             ROLL_LIMIT, n_rollovers - r0, int'(dut.roll_count), due_after_roll - d0);
+             ROLL_LIMIT, n_rollovers - r0, roll_held, due_after_roll - d0);
     if (due_after_roll - d0 != 1)
       fail($sformatf("%0d due drops decided right after a rollover, expected 1", due_after_roll - d0));
-    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
+    if (n_rollovers - r0 != ROLL_LIMIT || roll_held != ROLL_LIMIT)
       fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
+                     roll_held, ROLL_LIMIT), "roll_limit");
 
     // G's count of 65,536 leaves at drain as 65,535 and 1
     drain_at_limit(p0, w0);
