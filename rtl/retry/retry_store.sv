@@ -1527,7 +1527,7 @@ module retry_store
     for (int i = 0; i < CHUNK_SLOTS; i++) begin
       chunk_queue[i] <= queue_next[i];
       if (chunk_add[i] != chunk_sub[i])
-        chunk_count[i] <= chunk_add[i] ? chunk_count[i] + 1'b1 : chunk_count[i] - 1'b1;
+        chunk_count[i] <= chunk_count[i] + {{(CHUNK_BITS-1){chunk_sub[i]}}, 1'b1};
     end
     chunk_used <= used_next;
     if (rst) begin
