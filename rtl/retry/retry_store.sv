@@ -1489,6 +1489,7 @@ module retry_store
   logic [CHUNK_SLOTS-1:0] chunk_pop_hit;     // entry of the op in pop_5
   logic [CHUNK_SLOTS-1:0] chunk_add, chunk_sub;
   logic [CHUNK_SLOTS-1:0] used_next, two_next, room_next;
+  logic [CHUNK_SLOTS-1:0] two_now;           // at least two chunks
   logic [9:0]             queue_next [CHUNK_SLOTS];
   logic                   chunk_take;
 
@@ -1497,6 +1498,7 @@ module retry_store
     for (int i = 0; i < CHUNK_SLOTS; i++) begin
       logic two, three;
       two   = |chunk_count[i][CHUNK_BITS-1:1];
+      two_now[i] = two;
       three = |chunk_count[i][CHUNK_BITS-1:2] || &chunk_count[i][1:0];
       chunk_add[i] = push_hist[0].valid && push_hist[0].roll && chunk_slot[i];
       // A take with no entry of its own meets the rollover that takes one for
@@ -1538,20 +1540,31 @@ module retry_store
 
   // Lookups for the ops in push_1, push_2, pop_3 and pop_4. The rollover in
   // push_2 may take the last free entry, so it is the last term of the room
-  // flag of the op behind it.
-  logic [CHUNK_SLOTS-1:0] hit_push1, hit_push2, hit_pop3, hit_pop4, chunk_free, first_free;
-  logic                   free_one, free_two;
+  // flag of the op behind it. The free entries are counted without this
+  // cycle's take, which frees at most one entry and joins at the end, so the
+  // late take does not run through the count.
+  logic [CHUNK_SLOTS-1:0] hit_push1, hit_push2, hit_pop3, hit_pop4, chunk_free, first_free, used_add;
+  logic                   free_one, free_two, free_one_kept, free_two_kept, take_frees;
   always_comb begin
     for (int i = 0; i < CHUNK_SLOTS; i++) begin
+      used_add[i]  = chunk_used[i] || chunk_add[i];
       hit_push1[i] = used_next[i] && queue_next[i] == push_1.ev.queue;
-      hit_push2[i] = used_next[i] && queue_next[i] == push_2.ev.queue;
+      hit_push2[i] = used_add[i] && queue_next[i] == push_2.ev.queue;
       hit_pop3[i]  = used_next[i] && queue_next[i] == pop_3.queue;
       hit_pop4[i]  = used_next[i] && queue_next[i] == pop_4.queue;
     end
-    chunk_free = ~used_next;
-    first_free = chunk_free & (~chunk_free + 1'b1);
-    free_one   = chunk_free != '0;
-    free_two   = (chunk_free & (chunk_free - 1'b1)) != '0;
+    chunk_free    = ~used_add;
+    first_free    = '0;
+    free_one_kept = 1'b0;
+    free_two_kept = 1'b0;
+    for (int i = CHUNK_SLOTS - 1; i >= 0; i--) if (chunk_free[i]) first_free = CHUNK_SLOTS'(1) << i;
+    for (int i = 0; i < CHUNK_SLOTS; i++) begin
+      free_two_kept = free_two_kept || (free_one_kept && chunk_free[i]);
+      free_one_kept = free_one_kept || chunk_free[i];
+    end
+    take_frees = (chunk_sub & ~chunk_add & ~two_now) != '0 || (chunk_sub & chunk_add & ~chunk_used) != '0;
+    free_one   = free_one_kept || take_frees;
+    free_two   = free_two_kept || (free_one_kept && take_frees);
   end
 
   always_ff @(posedge clk) begin
