@@ -76,48 +76,30 @@ plant turn_gap retry_sequencer.sv "else if (can_read) start_turn = 1'b1;" "else 
 plant tail_new_list retry_store.sv "push_empty   = (push_hb.gen == push_t_flags.act) && push_hb.none;" \
   "push_empty   = (push_hb.gen == push_t_flags.act) && push_hb.none || (push_t_flags.full && !is_pool(push_t.blk));"
 
-# ROLLOVER RECORDS
+# DROP CHUNKS
 # a rollover after a marker of 65,535 has left at drain, which counts drops twice
-plant rollover_after_split retry_store.sv "push_roll_ok    = push_roll_ready && !push_hb.split && roll_room" \
-  "push_roll_ok    = push_roll_ready && roll_room"
-
-# a rollover whose drop record read gave way, which names a scrambled drop
-plant rollover_read_gave_way retry_store.sv "    push_roll_older <= !push_d_missed &&" \
-  "    push_roll_older <= 1'b1 &&"
+plant rollover_after_split retry_store.sv \
+  "push_roll = push_2.valid && push_ovf && push_t_flags.due && !push_hb.split && push_chunk_ok;" \
+  "push_roll = push_2.valid && push_ovf && push_t_flags.due && push_chunk_ok;"
 
 # the rollover takes 65,535 off the count without counting the present drop
-plant rollover_count retry_store.sv "tail_if_store.dcount = push_t.dcount - 20'd65534;" \
-  "tail_if_store.dcount = push_t.dcount - 20'd65535;"
+plant rollover_count retry_store.sv "if (push_roll) tail_if_drop.dcount = push_t.dcount - 20'd65534;" \
+  "if (push_roll) tail_if_drop.dcount = push_t.dcount - 20'd65535;"
 
-# a count read from the RAM is never due
-plant rollover_due_from_ram retry_store.sv "    else                  push_due_older = t1_rdata.due;" \
-  "    else                  push_due_older = 1'b0;"
+# the pop does not see a chunk taken by the op ahead
+plant chunk_ahead retry_store.sv "chunk_ahead = |(pick_chunk & take5);" "chunk_ahead = 1'b0;"
 
-# rollover records from the pool or from the SRAM answered with weight 1
-plant rollover_pool_weight retry_store.sv \
-  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_POOL && pool_roll);" \
-  "pop_6_weight[0] = pop_6.weight[0] && !(pop_6.kind == K_SRAM && pool_roll);"
-plant rollover_sram_weight retry_store.sv "else if (head_ev.code == CODE_RETRY_DROP) begin" \
-  "else if (1'b0) begin"
+# the pop does not see a rollover that waits in the push history
+plant chunk_added retry_store.sv "chunk_added = pop_t_new && push_hist[0].roll;" "chunk_added = 1'b0;"
 
-# a pop beside a rollover into a drained list, or into a list with events, takes no outcome
-plant rollover_beside_activation retry_store.sv "pop_sel[V_ACTIVATE] = pop_same_next && push_store && push_empty;" \
-  "pop_sel[V_ACTIVATE] = pop_same_next && push_store && !push_ovf && push_empty;"
-plant rollover_beside_append retry_store.sv "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_empty;" \
-  "pop_sel[V_APPEND]   = pop_same_next && push_store && !push_ovf && !push_empty;"
+# the drop outcome leaves out the rollover beside the pop
+plant chunk_beside_drop retry_store.sv \
+  "pop_chunk[V_DROP] = chunk_any || (pop_t.due && !pop_h.split && push_chunk_ok);" \
+  "pop_chunk[V_DROP] = chunk_any;"
 
-# a rollover record takes a pool block, so a held queue can fill the pool
-plant rollover_takes_pool retry_store.sv "push_pool_new  = pool_avail && !push_ovf;" "push_pool_new  = pool_avail;"
-
-# the room test after a rollover is one short, so ROLL_LIMIT + 1 records can be held
-plant rollover_past_limit retry_store.sv "roll_less < ROLL_BITS'(ROLL_LIMIT - 1)" "roll_less < ROLL_BITS'(ROLL_LIMIT)"
-
-# an SRAM rollover record that leaves is not counted out, so the limit closes for good
-plant rollover_count_kept retry_store.sv "roll_gone_sram <= slow_pop && head_roll;" \
-  "roll_gone_sram <= slow_pop && head_roll && head_lost;"
-
-# the ECC injection flips a rollover record
-plant inject_rollover retry_store.sv "push_store && !push_target_pool && !push_ovf;" "push_store && !push_target_pool;"
+# the room flag leaves out the rollover in push_2 that takes the last free entry
+plant chunk_last_free retry_store.sv "free_two || (free_one && !(push_roll && hit_push2 == '0));" \
+  "free_two || free_one;"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
