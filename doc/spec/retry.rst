@@ -118,7 +118,7 @@ The block RAMs hold the following.
 * Head record, 54 bits a queue (3).
 * Double-error counts, 8 bits a queue (1).
 
-The four head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
+The chunk table (Drop chunks) holds 8 x (10 + 27) bits in flip-flops. The four head bits that the push lane reads sit in LUT RAM (64 DPR16X4), because a block RAM would hold nothing else. The other DPR16X4 are the crossing FIFOs, the response queue, the small free-block queues and the march engine's record of its reads in flight. The unit stays above the first estimate of 8 RAMs because every queue record is read by both lanes and written by one, and a block RAM has two ports, so the tail record needs one copy per reading lane. Each record is packed to fit its RAMs: the start block of an activation rides in the tail record, a drop marker remembers how many markers of 65,535 it has returned (5 bits) rather than the count (20 bits), and the lost-marker position is a pool block index (6 bits).
 
 Growth in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -165,6 +165,35 @@ tests/retry/ooc.sh gave the following on the same day for both trees, seeds 1 an
      - 195.39
 
 The missed figure of 9220e9f lies in the pop lane's head pick (pick_pos to pop_head5), which the release did not change, and routing takes 6.8 ns of its 8.6 ns. The missed figure of 21824a8 is the sequencer's start decision into its write valid register. Each tree meets three of its four figures.
+
+Growth of the drop chunks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chunk table replaces the rollover records and adds no block RAM. The pool words lose their 65th bit and the drop record its push-side read, which frees no block RAM either. The same synthesis as tests/retry/ooc.sh gave the following for 604f865 and 0437657.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 604f865
+     - 0437657
+   * - LUT4
+     - 6,410
+     - 7,156 (+746, +11.6%)
+   * - CCU2C
+     - 321
+     - 412 (+91)
+   * - flip-flops
+     - 4,339
+     - 4,598 (+259, +6.0%)
+   * - DP16KD
+     - 19
+     - 19
+   * - DPR16X4
+     - 239
+     - 239
+
+The LUT4 growth is above a tenth. Most of it is the four lookups of eight entries (push_1, push_2, pop_3 and pop_4) and the 27-bit counts with their room and at-least-two tests. tests/retry/ooc.sh gave 115.86 and 117.18 MHz for clk and 194.44 and 204.25 MHz for sram_clk on seeds 1 and 2 of 0437657, against 116.05 and 113.78 MHz for clk on 604f865. Seed 1 ends on the room flag of the chunk lookup, seed 2 in the pop lane's head pick, and neither in the push decision.
 
 Blocks
 ------

@@ -118,6 +118,7 @@ Out of context, each unit against a third above its clock (two seeds):
 | credit scheduler, retry accounting without a cap | 120 MHz | 127.57 MHz | 121.65 MHz (seeds 3 to 5 124.25, 122.28 and 119.15 MHz) | 8f8644f, runs/sched-ooc.md run 33 |
 | retry store, core / SRAM | 120 / 178 MHz | 121.5 / 178.8 MHz | 123.8 / 196.1 MHz | d3d8f87, runs/retry-ooc.md |
 | retry store with rollover records, core / SRAM | 120 / 178 MHz | 121.02 / 206.19 MHz | 119.46 / 216.64 MHz (seeds 3 and 4 120.09 / 197.71 and 119.03 / 190.29 MHz) | 5190854, runs/retry-rollover.md |
+| retry store with the drop chunk table, core / SRAM | 120 / 178 MHz | 115.86 / 194.44 MHz | 117.18 / 204.25 MHz | 0437657, runs/retry-ooc.md |
 | engine receiver with training, core / lane | 120 / 267 MHz | 146.8 / 333.6 MHz | 156.2 / 320.3 MHz | e95fc36, runs/link-ooc.md |
 | credit sampler, sample / core | 267 / 120 MHz | 377.9 / 158.8 MHz | 363.5 / 160.1 MHz | runs/link-ooc.md |
 | event transmitter | 133 MHz | 208.2 MHz | 188.4 MHz | 69959ed, runs/link-ooc.md |
@@ -141,7 +142,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
 - **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The tree of release 3.2 (d9cd1de, run 53) reaches 105.00, 97.00, 113.52 and 110.27 MHz on seeds 1 to 4, with seeds 1 and 2 ending in the walker's fetch path, which the change did not touch, two thirds of it in routing.
 - **The scheduler misses 120 MHz out of context on one of five seeds.** With the uncapped retry accounting and the late decisions taken off its wide logic it reaches 127.57, 121.65, 124.25, 122.28 and 119.15 MHz on seeds 1 to 5 (8f8644f, runs/sched-ooc.md run 33), against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz on 75da278 and 109.64 to 119.88 MHz with the 20-bit counters of release 3.1. Seed 5 ends 0.06 ns short, in the return lane.
-- **Thin margins out of context in the retry store.** It meets 120 MHz by 0.10 ns on seed 1 and the SRAM clock by 0.02 ns (runs/retry-ooc.md). With the rollover records (5190854) the core clock reaches 121.02, 119.46, 120.09 and 119.03 MHz on seeds 1 to 4, against 118.69, 123.21, 121.32 and 123.85 MHz for the tree before (runs/retry-rollover.md), each seed ending in the push decision.
+- **The retry store misses 120 MHz out of context.** With the drop chunk table (0437657) the core clock reaches 115.86 and 117.18 MHz on seeds 1 and 2, against 116.05 and 113.78 MHz for the tree with rollover records before it (runs/retry-ooc.md). Seed 1 ends on the room flag of the chunk lookup and seed 2 in the pop lane's head pick, and neither in the push decision. The store also grew by 746 LUT4 (11.6%) with the table. No place and route of the whole router has been run on the store since the rollover limit.
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
 - **The lane clocks' margins move with the placement.** The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
@@ -163,8 +164,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
-- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
+- **Retry accounting stops only when the chunk table is full for a million drops.** The retry store moves each 65,535 drops of an open overflow into a chunk table of eight entries on chip and answers them at drain as F6 of 65,535 with weight 0, all named by the overflow's first drop (Retry store, Drop chunks). The queue lists hold only events, so an SRAM reset or an uncorrectable record loses only events and retires only their own backlog entries. An overflow's count still stops, and later drops are in no F6, when more than eight queues at once are past 65,535 drops of an open overflow whose chunks have not all left, and a ninth then drops 983,040 more events with no entry free at any of its due drops (2^20 - 1 drops in all, 17.7 ms at 55.6 M/s), or when such a queue's list drains while its count is above 65,535, which sends a marker of 65,535 and stops rollovers for the rest of that overflow, and the overflow then reaches 2^20 - 1 drops outside the table. An entry stays at its top after 2^27 - 1 chunks, 1.83 days at 55.6 M/s. No test drives more than eight queues past 65,535 drops at once. The retry unit cases were written for rollover records and have not been rewritten for the chunks. On 0437657 tests/retry/run.sh gives 17 passed, 14 failed and 2 known: overflow split into markers of 65,535, rollover_1100000, rollover records, rollover into a drained list, rollover_pool_tail, rollover_limit, rollover_limit_next_cycle and inject_skips_rollover fail on the names, limits and record placement that they expect of rollover records, and count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover fail on their setup checks, which expect the stop or the fault. These four now count every drop in an F6 (1,100,000 of 1,100,000, 1,100,000, 200,000 and 65,636) and retire no entry that the scheduler never had, so their lines in tests/known_misses.txt waive figures that no longer occur. The scheduler unit testbench's store model still keeps rollover records in the list, and retry_drop_1100000 at the pins of the whole router (36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404, runs/retry-drop-1100000.md) was run on the store with rollover records and not since.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.

@@ -295,3 +295,35 @@ The release 1.1 route of 11fa492 missed the core clock on seed 1 at the merge, a
 | AM | `push_any` as the OR of the valid bits, the grant as a table (not kept) | 104.33 | 122.88 | 103.71 | 126.01 |
 
 tests/retry/run.sh passed (10 passed, 0 failed). Seed 3 ends on the push decision into the pop select (push_hb_older, stash_any, push_dropped, pop_sel, pick_flags), 7.24 ns of routing in 9.07 ns, the path of AJ placed wider. Like AL, AM loses two of four seeds by some 18 MHz with a path that it does not touch, so it was not kept. The push relay path stays as in the tree, and the release routes judge it.
+
+## Drop chunks
+
+The rollover records left the store for a chunk table of eight entries in flip-flops (Retry store, Drop chunks), which takes the rollover terms out of the push decision. Same flow and seeds, with tests/retry/ooc.sh. The tree before is 604f865, whose figures of 116.05 and 113.78 MHz for clk were taken before this work and not run again.
+
+| Run | Tree | clk seed 1 | clk seed 2 | sram_clk seed 1 | sram_clk seed 2 | LUT4 | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 604f865, rollover records | 116.05 | 113.78 | | | 6410 | 4339 | 19 | 239 |
+| CA | f62c68c, chunk table | 100.02 | 111.31 | 197.94 | 204.08 | 7010 | 4598 | 19 | 239 |
+| CB | 0437657, free entries counted without the take | 115.86 | 117.18 | 194.44 | 204.25 | 7156 | 4598 | 19 | 239 |
+
+CCU2C went from 321 to 416 (CA) and 412 (CB), the eight 27-bit chunk counts. The synthesis figures of 604f865 come from the same yosys command on a copy of its rtl/.
+
+```
+CA  Info: Max frequency for clock      'clk': 100.02 MHz (FAIL at 120.00 MHz)
+    pop_sel5_take -> used_next -> (CCU2C count of free entries) -> push_chunk_ok
+    Info: 2.54 ns logic, 7.46 ns routing
+CB  Info: Max frequency for clock      'clk': 115.86 MHz (FAIL at 120.00 MHz)
+    take5 -> used_next -> push_chunk_ok
+    Info: 2.02 ns logic, 6.62 ns routing
+    Info: Max frequency for clock      'clk': 117.18 MHz (FAIL at 120.00 MHz)
+    pick_pos -> pop_h_pos -> pop_next -> pop_head5[0]
+    Info: 2.02 ns logic, 6.52 ns routing
+```
+
+In CA both seeds ended on the room flag of the chunk lookup. The pop take ran through the next state of every entry into a free-entry count that synthesis built as a carry chain. CB counts the free entries from the entries that are used or being taken by a rollover and joins the take, which frees at most one entry, at the end. Seed 1 of CB still ends on the room flag, now through the queue's own entry, whose hit is formed from the next state with the take in it. Seed 2 ends in the pop lane's head pick, the path that limited seed 2 of 9220e9f. Neither seed of CB ends in the push decision.
+
+## Not met and not checked, drop chunks
+
+- clk misses 120 MHz on both seeds, as the tree before did (115.86 against 116.05 on seed 1, 117.18 against 113.78 on seed 2). The own-entry hit of the room flag can be formed without the take in the same way as the free count, with the take ANDed in last. That was not run.
+- LUT4 grew by 746 (11.6%), above a tenth. Most of it is the four lookups of eight entries and the 27-bit counts with their room and at-least-two tests.
+- Only seeds 1 and 2 were run, and the tree before was not run again on this day.
