@@ -87,7 +87,7 @@ plant rollover_count retry_store.sv "if (push_roll) tail_if_drop.dcount = push_t
   "if (push_roll) tail_if_drop.dcount = push_t.dcount - 20'd65535;"
 
 # the pop does not see a chunk taken by the op ahead
-plant chunk_ahead retry_store.sv "chunk_ahead = |(pick_chunk & take5);" "chunk_ahead = 1'b0;"
+plant chunk_ahead retry_store.sv "chunk_ahead = |(pick_chunk & take5);" "chunk_ahead = |(pick_chunk & take5 & 5'b0);"
 
 # the pop does not see a rollover that waits in the push history
 plant chunk_added retry_store.sv "chunk_added = pop_t_new && push_hist[0].roll;" "chunk_added = 1'b0;"
