@@ -104,13 +104,15 @@ fi
 # FULL-LENGTH RUNS
 # Side by side. The first five carry two million completions each, and sram_third and
 # sram_third_rotate send a third of them through the SRAM tier of the retry store.
-# retry_drop_1100000 sends 1,100,000 numbers of one flow to a held queue.
-full_tests=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate retry_drop_1100000)
+# retry_drop_1100000 sends 1,100,000 numbers of one flow to a held queue, and
+# sram_reset_overflow_200000 resets the SRAM while such a queue holds three rollover records.
+full_tests=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate retry_drop_1100000
+            sram_reset_overflow_200000)
 if wanted full; then
   run_step full env BUILD="$out/tb" JOBS="$jobs" bash tests/top/run.sh --full "${full_tests[@]}"
   key='^(accepted_rate_Mps|matched|events|latency_max_ns|latency_p95_ns|worst_queue_delivered_fraction|'
   key+='sequence_wraps|sram_write_fraction|backlog_second_half_rise|pause_second_half_rise_ns|'
-  key+='arrivals|delivered|retry_drop_events|retry_drop_weight|retry_lost_weight|unaccounted|wall_s)$'
+  key+='(hold[12]_)?(arrivals|delivered|retry_drop_events|retry_drop_weight|retry_lost_weight|unaccounted)|wall_s)$'
   python3 flow/tally.py tests/known_misses.txt "$out/full.log" 1 full_ > "$out/full_tally.log" 2>&1
   for test in "${full_tests[@]}"; do
     line=$(grep -E "^(PASS|FAIL) $test( |$)" "$out/full.log" | tail -1)

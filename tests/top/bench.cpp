@@ -926,7 +926,32 @@ void Bench::deliver(const ref::Event& original, double at) {
     if (plant == "timeout_event" && shown.seq % 17 == 0 && shown.code < ref::CODE_ROUTER_BASE)
       shown.code = ref::CODE_GAP_TIMEOUT;
     if (plant == "f6_name" && shown.code == ref::CODE_RETRY_DROP) shown.seq = uint16_t(shown.seq + 1);
-    for (auto& watch : watchers) watch(shown, at - t0);
+    std::vector<ref::Event> list{shown};
+    bool completion = shown.code < ref::CODE_ROUTER_BASE;
+    if (plant == "f6_twice" && shown.code == ref::CODE_RETRY_DROP) list.push_back(shown);
+    if (plant == "f6_split" && shown.code == ref::CODE_RETRY_DROP && shown.data > 1) {
+      list[0].data = uint16_t(shown.data / 2);
+      list.push_back(shown);
+      list[1].seq = uint16_t(shown.seq + shown.data / 2);
+      list[1].data = uint16_t(shown.data - shown.data / 2);
+    }
+    if (plant == "completion_as_f6" && completion && shown.seq % 16 == 0) {
+      list[0].code = ref::CODE_RETRY_DROP;
+      list[0].data = 1;
+    }
+
+    // each even number is held back and shown after the odd one that follows it
+    if (plant == "completion_swap" && completion) {
+      if (shown.seq % 2 == 0) {
+        planted = shown;
+        list.clear();
+      } else if (planted.word()) {
+        list.push_back(planted);
+        planted = ref::Event();
+      }
+    }
+    for (const ref::Event& item : list)
+      for (auto& watch : watchers) watch(item, at - t0);
   }
 }
 

@@ -763,10 +763,23 @@ void Bench::count_op(int slice, unsigned local, bool error, unsigned command, ui
 
 // A listed miss waives one check of a test by the name given here, up to its listed figure, so
 // only the exact text of the 1.5 us check is named latency, and a text not in this table is other.
+// A check of one hold of a queue carries the hold in its name.
 static std::string check_name(const std::string& text) {
   static const std::regex latency("in-order latency ([0-9]+) ns is above 1500 ns");
+  static const std::regex hold("hold ([0-9]+): (.*)");
+  static const std::regex uncounted("([0-9]+) of [0-9]+ numbers neither delivered nor counted.*");
+  static const std::regex twice("([0-9]+) counts more than the [0-9]+ numbers.*");
+  static const std::regex queue_lost("queue [0-9]+ lost ([0-9]+) events, markers account for ([0-9]+)");
   std::smatch match;
   if (std::regex_match(text, match, latency)) return "latency=" + match[1].str();
+  if (std::regex_match(text, match, hold)) return "hold" + match[1].str() + "_" + check_name(match[2].str());
+  if (std::regex_match(text, match, uncounted)) return "uncounted=" + match[1].str();
+  if (std::regex_match(text, match, twice)) return "counted_twice=" + match[1].str();
+  if (std::regex_match(text, match, queue_lost)) {
+    long long lost = std::stoll(match[1].str()), accounted = std::stoll(match[2].str());
+    if (lost > accounted) return "queue_uncounted=" + std::to_string(lost - accounted);
+    return "queue_overcounted=" + std::to_string(accounted - lost);
+  }
   if (text.find(" mismatch after ") != std::string::npos) return "order";
   if (text.rfind("wall-clock limit reached", 0) == 0) return "wall";
   if (text == "the simulation ran out of events") return "events";

@@ -28,7 +28,8 @@ fi
 if (( $# > 0 )); then
   list=("$@")
 elif [[ $mode == full ]]; then
-  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass retry_drop_1100000)
+  list=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate march_pass retry_drop_1100000
+        sram_reset_overflow_200000)
 else
   mapfile -t list < <(grep -v '^#' "$here/tests.list" | awk 'NF {print $1}')
   for scenario in "$root"/tests/cases/*.scn; do list+=("scn:$scenario"); done

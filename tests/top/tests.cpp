@@ -4295,6 +4295,8 @@ void evl_reset_board(Plan& plan, bool full);
 void markers_held_open_queue(Plan& plan, bool full);
 void retry_drop_wide(Plan& plan, bool full);
 void retry_drop_1100000(Plan& plan, bool full);
+void sram_reset_overflow(Plan& plan, bool full);
+void sram_reset_overflow_200000(Plan& plan, bool full);
 void in_order_behind_event(Plan& plan, bool full);
 void releases_ahead_of_arrivals(Plan& plan, bool full);
 void down_event_order(Plan& plan, bool full);
@@ -4379,6 +4381,8 @@ static const std::vector<std::pair<const char*, Builder>> tests = {
     {"markers_held_open_queue", markers_held_open_queue},
     {"retry_drop_wide", retry_drop_wide},
     {"retry_drop_1100000", retry_drop_1100000},
+    {"sram_reset_overflow", sram_reset_overflow},
+    {"sram_reset_overflow_200000", sram_reset_overflow_200000},
     {"in_order_behind_event", in_order_behind_event},
     {"releases_ahead_of_arrivals", releases_ahead_of_arrivals},
     {"down_event_order", down_event_order},
@@ -4394,7 +4398,7 @@ bool build_store_plan(const std::string& name, bool full, Plan& plan);
 void list_store_tests();
 
 // tests that have no CI length
-static const std::set<std::string> full_only = {"retry_drop_1100000"};
+static const std::set<std::string> full_only = {"retry_drop_1100000", "sram_reset_overflow_200000"};
 
 bool build_plan(const std::string& name, bool full, Plan& plan, std::string& error) {
   if (build_store_plan(name, full, plan)) return true;

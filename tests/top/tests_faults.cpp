@@ -295,45 +295,132 @@ void markers_held_open_queue(Plan& plan, bool) {
 // while its completions arrive and then released. Numbers wrap, so the accounting is per
 // arrival: completions delivered, events F1 to F5 of the flow and the weights of F6 and F8 of the
 // queue must add up to the arrivals at the engine pins.
+struct Counted {
+  bool lost;               // F8, else F6
+  unsigned seq, weight;
+};
+
 struct Tally {
+  unsigned first = 0;      // first number of the flow that the tally counts
   uint64_t arrivals = 0, delivered = 0, named = 0, dropped = 0, lost = 0, markers = 0, lost_events = 0, widest = 0;
   double released = -1, last_arrival = -1, last_marker = -1;
-  std::vector<std::pair<unsigned, unsigned>> drop_events;  // sequence field and weight of each F6
-  int first_drop = -1;                                     // first number of the flow not delivered
-  uint64_t seen_of_flow = 0;
+  std::vector<Counted> counts;     // F6 and F8 of the queue in their order
+  std::vector<unsigned> leading;   // numbers of the first 64 completions delivered
+  int first_drop = -1;             // first number of the flow not delivered
 };
+
+static void tally_event(Tally& tally, unsigned flow, unsigned queue, const ref::Event& event, double at) {
+  if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) {
+    unsigned due = unsigned(tally.first + tally.delivered) & 0xFFFF;
+    if (tally.first_drop < 0 && event.seq != due) tally.first_drop = int(due);
+    if (tally.leading.size() < 64) tally.leading.push_back(event.seq);
+    ++tally.delivered;
+  } else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) {
+    ++tally.named;
+  } else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
+    tally.dropped += event.data;
+    ++tally.markers;
+    tally.widest = std::max<uint64_t>(tally.widest, event.data);
+    tally.counts.push_back(Counted{false, unsigned(event.seq), unsigned(event.data)});
+    tally.last_marker = at;
+  } else if (event.queue == queue && event.code == ref::CODE_RETRY_LOST) {
+    tally.lost += event.data;
+    ++tally.lost_events;
+    tally.counts.push_back(Counted{true, 0, unsigned(event.data)});
+  }
+}
+
+static void tally_figures(Bench& b, const Tally& tally, const std::string& prefix) {
+  uint64_t accounted = tally.delivered + tally.named + tally.dropped + tally.lost;
+  b.figures[prefix + "arrivals"] = double(tally.arrivals);
+  b.figures[prefix + "delivered"] = double(tally.delivered);
+  b.figures[prefix + "named_f1_to_f5"] = double(tally.named);
+  b.figures[prefix + "retry_drop_events"] = double(tally.markers);
+  b.figures[prefix + "retry_drop_weight"] = double(tally.dropped);
+  b.figures[prefix + "retry_drop_widest"] = double(tally.widest);
+  b.figures[prefix + "retry_lost_events"] = double(tally.lost_events);
+  b.figures[prefix + "retry_lost_weight"] = double(tally.lost);
+  b.figures[prefix + "unaccounted"] = double(tally.arrivals) - double(accounted);
+  unsigned k = 0;
+  for (const Counted& item : tally.counts)
+    if (!item.lost) std::printf("%sretry_drop_event %u seq %u weight %u\n", prefix.c_str(), k++, item.seq, item.weight);
+}
+
+// Each F6 names the first drop that it counts, and the drops are the flow's numbers from the
+// first one not delivered. An F8 stands for as many numbers in its place.
+static std::string f6_naming(const Tally& tally) {
+  unsigned expected = tally.first_drop < 0 ? unsigned(tally.first + tally.delivered) & 0xFFFF : unsigned(tally.first_drop);
+  unsigned k = 0;
+  for (const Counted& item : tally.counts) {
+    if (!item.lost && item.seq != expected)
+      return "F6 " + std::to_string(k) + " of the overflow names number " + std::to_string(item.seq) +
+             ", the first drop that it counts is " + std::to_string(expected);
+    k += !item.lost;
+    expected = (expected + item.weight) & 0xFFFF;
+  }
+  return "";
+}
+
+// Every one of count numbers delivered or counted exactly once, with enough F6 at 65,535 an event
+static std::string tally_fault(const Tally& tally, uint64_t count) {
+  uint64_t accounted = tally.delivered + tally.named + tally.dropped + tally.lost;
+  std::string parts = std::to_string(tally.delivered) + " delivered, " + std::to_string(tally.named) + " named, " +
+                      std::to_string(tally.dropped) + " in " + std::to_string(tally.markers) + " F6, " +
+                      std::to_string(tally.lost) + " in " + std::to_string(tally.lost_events) + " F8";
+  if (tally.arrivals != count)
+    return std::to_string(tally.arrivals) + " of the " + std::to_string(count) + " completions reached the engine pins";
+  if (accounted < count)
+    return std::to_string(count - accounted) + " of " + std::to_string(count) + " numbers neither delivered nor counted (" +
+           parts + ")";
+  if (accounted > count)
+    return std::to_string(accounted - count) + " counts more than the " + std::to_string(count) + " numbers, so some " +
+           "were counted twice (" + parts + ")";
+  if (tally.markers < (tally.dropped + 65534) / 65535)
+    return std::to_string(tally.dropped) + " drops counted by only " + std::to_string(tally.markers) + " F6";
+  return "";
+}
 
 // One flow's numbers in order, each to the engine whose next frame starts first, about three
 // frames ahead of the pins. The link clocks drift apart by up to 10 ppm, so over 19.8 ms engines
-// taken in turn would put the numbers out of order at the pins.
+// taken in turn would put the numbers out of order at the pins. Each batch starts at its plan
+// time and goes on from the last number of the batch before.
 struct NumberFeed {
-  unsigned flow = 0, count = 0, next = 0;
-  double start = 0;
+  unsigned flow = 0, next = 0;
+  std::deque<std::pair<double, unsigned>> batches;  // plan time and end number
 };
 
-static void feed_numbers(Plan& plan, unsigned flow, unsigned count) {
+static std::shared_ptr<NumberFeed> feed_numbers(Plan& plan, unsigned flow, unsigned count) {
   auto state = std::make_shared<NumberFeed>();
   state->flow = flow;
-  state->count = count;
-  state->start = plan.now;
+  state->batches.push_back({plan.now, count});
   plan.bounded = true;
   plan.feed = [state](Bench& b) {
     double now = now_ns();
-    if (now < b.t_command + state->start - 1000) return true;
-    while (state->next < state->count) {
-      EngineLink* pick = nullptr;
-      double pick_start = 0;
-      for (EngineLink& link : b.engines) {
-        double start = link.last_start + 90.0 * double(link.pending.size() + 1);
-        if (!pick || start < pick_start) pick = &link, pick_start = start;
+    while (!state->batches.empty()) {
+      auto [start, end] = state->batches.front();
+      if (now < b.t_command + start - 1000) return true;
+      while (state->next < end) {
+        EngineLink* pick = nullptr;
+        double pick_start = 0;
+        for (EngineLink& link : b.engines) {
+          double at = link.last_start + 90.0 * double(link.pending.size() + 1);
+          if (!pick || at < pick_start) pick = &link, pick_start = at;
+        }
+        if (pick_start > now + 300) return true;
+        unsigned n = state->next++;
+        pick->pending.push_back(Job{b.t_command + start, uint16_t(state->flow), uint16_t(n & 0xFFFF), 0x01,
+                                    uint16_t((n * 7) & 0xFFFF)});
       }
-      if (pick_start > now + 300) break;
-      unsigned n = state->next++;
-      pick->pending.push_back(Job{b.t_command + state->start, uint16_t(state->flow), uint16_t(n & 0xFFFF), 0x01,
-                                  uint16_t((n * 7) & 0xFFFF)});
+      state->batches.pop_front();
     }
-    return state->next < state->count;
+    return false;
   };
+  return state;
+}
+
+static void feed_more(Plan& plan, std::shared_ptr<NumberFeed> state, unsigned count) {
+  unsigned end = state->batches.empty() ? count : state->batches.back().second + count;
+  state->batches.push_back({plan.now, end});
 }
 
 static void retry_drop(Plan& plan, unsigned count, bool fed) {
@@ -350,25 +437,8 @@ static void retry_drop(Plan& plan, unsigned count, bool fed) {
     ++tally->arrivals;
     tally->last_arrival = at;
   });
-  plan.watchers.push_back([tally, flow, queue](const ref::Event& event, double at) {
-    if (event.flow == flow && event.code < ref::CODE_ROUTER_BASE) {
-      if (tally->first_drop < 0 && event.seq != (tally->seen_of_flow & 0xFFFF))
-        tally->first_drop = int(tally->seen_of_flow & 0xFFFF);
-      ++tally->seen_of_flow;
-      ++tally->delivered;
-    } else if (event.flow == flow && event.code >= ref::CODE_LATE && event.code <= ref::CODE_PARK_FULL) {
-      ++tally->named;
-    } else if (event.queue == queue && event.code == ref::CODE_RETRY_DROP) {
-      tally->dropped += event.data;
-      ++tally->markers;
-      tally->widest = std::max<uint64_t>(tally->widest, event.data);
-      tally->drop_events.push_back({unsigned(event.seq), unsigned(event.data)});
-      tally->last_marker = at;
-    } else if (event.queue == queue && event.code == ref::CODE_RETRY_LOST) {
-      tally->lost += event.data;
-      ++tally->lost_events;
-    }
-  });
+  plan.watchers.push_back(
+      [tally, flow, queue](const ref::Event& event, double at) { tally_event(*tally, flow, queue, event, at); });
 
   // Jobs given at once, or fed a few frames ahead, keep each engine sending back to back at its
   // own rate. Jobs given one frame time apart drift off their frames.
@@ -388,44 +458,12 @@ static void retry_drop(Plan& plan, unsigned count, bool fed) {
   plan.wait(20000);
 
   plan.checks.push_back([tally, count](Bench& b, std::string& why) {
-    uint64_t accounted = tally->delivered + tally->named + tally->dropped + tally->lost;
-    b.figures["arrivals"] = double(tally->arrivals);
-    b.figures["delivered"] = double(tally->delivered);
-    b.figures["named_f1_to_f5"] = double(tally->named);
-    b.figures["retry_drop_events"] = double(tally->markers);
-    b.figures["retry_drop_weight"] = double(tally->dropped);
-    b.figures["retry_drop_widest"] = double(tally->widest);
-    b.figures["retry_lost_events"] = double(tally->lost_events);
-    b.figures["retry_lost_weight"] = double(tally->lost);
-    b.figures["unaccounted"] = double(tally->arrivals) - double(accounted);
+    tally_figures(b, *tally, "");
     b.figures["last_arrival_ns"] = tally->last_arrival;
     b.figures["released_ns"] = tally->released;
     b.figures["last_drop_event_after_release_ns"] = tally->last_marker < 0 ? -1 : tally->last_marker - tally->released;
-    for (size_t k = 0; k < tally->drop_events.size(); ++k)
-      std::printf("retry_drop_event %zu seq %u weight %u\n", k, tally->drop_events[k].first, tally->drop_events[k].second);
-
-    // Each F6 names the first drop that it counts, and the drops are the flow's numbers from the
-    // first one not delivered.
-    std::string naming;
-    unsigned expected = tally->first_drop < 0 ? unsigned(tally->delivered) & 0xFFFF : unsigned(tally->first_drop);
-    for (size_t k = 0; k < tally->drop_events.size() && naming.empty(); ++k) {
-      if (tally->drop_events[k].first != expected)
-        naming = "F6 " + std::to_string(k) + " of the overflow names number " + std::to_string(tally->drop_events[k].first) +
-                 ", the first drop that it counts is " + std::to_string(expected);
-      expected = (expected + tally->drop_events[k].second) & 0xFFFF;
-    }
-
-    if (tally->arrivals != count)
-      why = std::to_string(tally->arrivals) + " of the " + std::to_string(count) + " completions reached the engine pins";
-    else if (accounted != tally->arrivals)
-      why = std::to_string(tally->arrivals) + " arrivals, but " + std::to_string(accounted) + " accounted for (" +
-            std::to_string(tally->delivered) + " delivered, " + std::to_string(tally->named) + " named, " +
-            std::to_string(tally->dropped) + " in " + std::to_string(tally->markers) + " retry drop events, " +
-            std::to_string(tally->lost) + " lost)";
-    else if (tally->markers < (tally->dropped + 65534) / 65535)
-      why = std::to_string(tally->dropped) + " drops counted by only " + std::to_string(tally->markers) + " retry drop events";
-    else
-      why = naming;
+    why = tally_fault(*tally, count);
+    if (why.empty()) why = f6_naming(*tally);
     return why.empty();
   });
 }
@@ -439,6 +477,97 @@ void retry_drop_1100000(Plan& plan, bool) {
   if (plan.options.count("numbers")) count = unsigned(std::stoul(plan.options["numbers"]));
   retry_drop(plan, count, true);
 }
+
+// SRAM RESET DURING A LONG OVERFLOW
+// Queue 170 (credit and backlog limit 16) is held while flow 6300 sends it numbers 0 to count - 1,
+// so 16 leave on credit, 16 fill one pool block and the rest are dropped in one overflow whose
+// rollover records go to the SRAM. The SRAM alone is reset 20 us after the last arrival, and the
+// queue is released 250 us later. It is then held again for the next 5,000 numbers and released
+// once they have arrived, and that hold must end as if there had been no reset.
+static void reset_during_overflow(Plan& plan, unsigned count) {
+  if (plan.options.count("numbers")) count = unsigned(std::stoul(plan.options["numbers"]));
+  plan.tick_cycles = 90;
+  plan.gap_timeout = 31;
+  const unsigned flow = 6300, queue = 170, again = 5000;
+  plan.queue(queue, 16, 0, 16);
+  plan.preset_flow(flow, queue, 0x1F, 0);
+  plan.limit_ns = 2000000;
+
+  auto holds = std::make_shared<std::array<Tally, 2>>();
+  (*holds)[1].first = count;
+  auto hold = std::make_shared<unsigned>(0);
+  auto written = std::make_shared<uint64_t>(0);
+  plan.arrival_watchers.push_back([holds, hold, flow](unsigned tag, unsigned, double at) {
+    if (tag != flow) return;
+    Tally& tally = (*holds)[*hold];
+    ++tally.arrivals;
+    tally.last_arrival = at;
+  });
+  plan.watchers.push_back([holds, hold, flow, queue](const ref::Event& event, double at) {
+    tally_event((*holds)[*hold], flow, queue, event, at);
+  });
+
+  // first hold and the SRAM reset
+  plan.hold(queue);
+  auto feed = feed_numbers(plan, flow, count);
+  plan.now = (count / ENGINES) * 90.0;
+  wait_bench(plan, [holds, count](Bench&) { return (*holds)[0].arrivals >= count; }, 3000000, "the last arrival");
+  plan.wait(20000);
+  plan.call([written] { *written = bench->sram_writes; });
+  plan.reset(D_SRAM);
+  plan.wait(250000);
+  plan.call([holds] { (*holds)[0].released = bench->plan_time(); });
+  plan.unhold(queue);
+  plan.wait(30000);
+
+  // second hold
+  plan.call([hold] { *hold = 1; });
+  plan.hold(queue);
+  feed_more(plan, feed, again);
+  plan.wait((again / ENGINES) * 90.0);
+  wait_bench(plan, [holds, again](Bench&) { return (*holds)[1].arrivals >= again; }, 1000000,
+             "the last arrival of the second hold");
+  plan.wait(500);
+  plan.call([holds] { (*holds)[1].released = bench->plan_time(); });
+  plan.unhold(queue);
+  plan.wait(20000);
+
+  plan.checks.push_back([holds, count, again, written](Bench& b, std::string& why) {
+    const unsigned numbers[2] = {count, again};
+    for (unsigned h = 0; h < 2; ++h) {
+      const Tally& tally = (*holds)[h];
+      std::string label = "hold " + std::to_string(h + 1) + ": ";
+      tally_figures(b, tally, "hold" + std::to_string(h + 1) + "_");
+      b.figures["hold" + std::to_string(h + 1) + "_released_ns"] = tally.released;
+      std::string fault = tally_fault(tally, numbers[h]);
+
+      // 16 on credit and 16 replayed from the pool block, in order
+      unsigned in_order = 0;
+      while (in_order < tally.leading.size() && tally.leading[in_order] == ((tally.first + in_order) & 0xFFFF)) ++in_order;
+      if (fault.empty() && tally.delivered != 32)
+        fault = std::to_string(tally.delivered) + " numbers delivered, not 32";
+      else if (fault.empty() && in_order < 32)
+        fault = "its first 32 numbers were not delivered in order, number " + std::to_string(in_order) +
+                " of the hold came as " + std::to_string(tally.leading[in_order]);
+      else if (fault.empty() && h == 1 && (tally.markers != 1 || tally.lost_events))
+        fault = std::to_string(tally.dropped) + " drops in " + std::to_string(tally.markers) + " F6 and " +
+                std::to_string(tally.lost) + " in " + std::to_string(tally.lost_events) + " F8, not one F6 of " +
+                std::to_string(numbers[h] - 32) + " as with no reset";
+      if (fault.empty()) fault = f6_naming(tally);
+      if (!fault.empty()) b.fail(label + fault);
+    }
+    if (b.reset_count[D_SRAM] < 2) why = "the SRAM domain was never reset";
+    else if (count >= 32 + 65536 && *written < 2) why = "no rollover record reached the SRAM before its reset";
+    b.figures["sram_words_before_reset"] = double(*written);
+    return why.empty();
+  });
+}
+
+// One rollover record in the SRAM, and 32 drops past the one that writes it
+void sram_reset_overflow(Plan& plan, bool) { reset_during_overflow(plan, 65600); }
+
+// Three rollover records in the SRAM block
+void sram_reset_overflow_200000(Plan& plan, bool) { reset_during_overflow(plan, 200000); }
 
 // IN-ORDER COMPLETIONS BEHIND ROUTER EVENTS
 // Queues a completion on one engine now, behind any job already waiting there.
