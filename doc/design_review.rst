@@ -301,7 +301,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A queue is held through an overflow of 200,000 drops while the pool is full, so its three rollover records are SRAM records, and an SRAM reset comes before they replay. The sweep counts each lost record as one lost event, so the lost marker retires three backlog entries that the scheduler never had, and the 196,605 drops that they counted are in no F6. An uncorrectable rollover record does the same through its CODE_ECC_ERROR answer.
      - major
      - open: the sweep cannot tell a lost rollover record from a lost event. The case needs an SRAM reset or a double-bit error during an overflow of more than 65,535 drops whose records lie in the SRAM. Retry store, Overflow and Router events (interface) state it.
-     - retry unit t19_sram_reset_rollover and t19_ecc_rollover, both listed misses
+     - retry unit t19_sram_reset_rollover and t19_ecc_rollover, top sram_reset_overflow and sram_reset_overflow_200000, all listed misses
    * - T20
      - 200 flows of both slices park numbers 3 and 1 and then get their 0, while 64 other flows send in order at 44.4 M/s on the four engines other than engine 2, which then loses its clock. The walk's engine-down events queue behind the 200 flows' runs and fill slice 0's entry FIFO while background_hold is high. Every operation but a release needed an entry credit, so S0 took no arrival for 570 ns, and an in-order completion of one of the 64 flows left 2,030 ns after its frame.
      - major

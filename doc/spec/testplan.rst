@@ -62,6 +62,12 @@ Each test ends with one line, ``PASS name`` or ``FAIL name [checks] (first failu
      - an event mismatch of the checker
    * - wall, events, finish
      - the wall-clock limit, the simulation ran out of events, the run did not finish
+   * - uncounted=N, counted_twice=N
+     - the accounting of one flow's numbers, N the numbers neither delivered nor counted, or the counts beyond the numbers
+   * - queue_uncounted=N, queue_overcounted=N
+     - the checker's accounting of a queue that may drop, N the events lost less the weight of the queue's F6 and F8, or the other way round
+   * - holdK\_ before a name
+     - the check failed for the K-th hold of a queue in a test that holds it more than once
    * - other
      - every other failure
 
@@ -305,6 +311,10 @@ CI tests
      - mid-traffic reset of one domain through domain_reset_req, with an access to that domain's port in the first cycle after its reset ends (a data frame on the engine link, a fresh credit message, a QSPI frame, the first register access after the core reset)
      - nothing lost or duplicated beyond what the reset table of the verification section allows, the reset seen at the domain
      - R7, S6
+   * - sram_reset_overflow
+     - queue 170 (credit and backlog limit 16) held while flow 6300 sends it 65,600 numbers at full rate, so one rollover record lies in the SRAM. An SRAM reset 20 us after the last number, the release 250 us later, then a second hold of 5,000 numbers (SRAM reset during a long overflow, below)
+     - in each hold every number delivered or counted exactly once, 32 delivered in order, and one F6 of 4,968 in the second hold (listed miss)
+     - T19
    * - link_train_sweep
      - link k at N = 0, 0.6, 1.1, 1.6 and 2.2 ns, lane skews of up to a third of a bit, lane k mod 4 half a bit late. All links train at reset and carry 10 us of in-order traffic, then each loses its clock for 3 us in turn, trains again and rejoins, and all carry 10 us of traffic again
      - every engine asked to retrain at reset and at its rejoin, a link-down counted on every link, LINK_CRC_LIMIT 8 after reset, LINK_TRAIN all trained and none training at the end. At reset and after the rejoins every lane register shows the lane trained, a window of 32 to 100 taps and a tap within 0.45 ns of the bit centre that the applied delays give, and slips that line up the lanes of each link
@@ -988,7 +998,7 @@ Outside CI
 Full-length runs
 ----------------
 
-``make -C tests/top full`` runs spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate, march_pass and retry_drop_1100000 with ``+full``, side by side, and the release runs all of them but march_pass. march_pass runs the march over the whole part there, and retry_drop_1100000 is described below. Each of the other five sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
+``make -C tests/top full`` runs spread_early, hot_flow_early, queue_held_full, sram_third, sram_third_rotate, march_pass, retry_drop_1100000 and sram_reset_overflow_200000 with ``+full``, side by side, and the release runs all of them but march_pass. march_pass runs the march over the whole part there, and retry_drop_1100000 and sram_reset_overflow_200000 are described below. Each of the other five sends 36 ms of traffic, 400,000 frames on every engine link, so each carries 2,000,000 completions at 55.6 M/s. ``+full_ms=`` sets another length for a shorter look, and a run shorter than 36 ms is not a full-length result. Every check of the CI length applies, the early fraction of the model's counters must lie between 0.30 and 0.37, and the log adds latency_p95_ns to the latency figures. The counts of latency_over_1500ns and of ANY ways and reclassified completions are exact at full length as well, because the bench counts them as the run goes. The five runs carry the traffic of the requirements, so their ANY figures decide whether an in-order completion is ever reclassified there (runs/any-ways.md).
 
 The completions of a full-length run go to the engines in the order in which the engines' frames start, not to each engine in turn. The link clocks differ by up to 10 ppm, which over 36 ms moves one link by four frames against another. With the engines taken in turn, a link that had fallen one row behind delivered the hot flow with 65% early, and the run failed for want of table updates (runs/tb-full.md).
 
@@ -1059,6 +1069,66 @@ Both tests count the flow's arrivals at the engine pins and the events of the fl
 The checker compares the flow with the model as well (verification section, Retry drops and losses). With the SRAM free and no other queue in the store, none of the exceptions of the naming rule (Completion router interface, Router events) can arise. The log has one retry_drop_event line for each F6 with its number and weight. The f6_name plant (Planted faults) shows that the naming check fails on a wrong number.
 
 At full length 16 numbers fill the queue's credit and 20 its backlog, and the other 1,099,964 are dropped in one overflow. The retry store writes a rollover record for every 65,535 drops while the queue is held, so the release must bring, after the 20 replays, 16 F6 of 65,535 naming 36, 35 and so on down to 21, and a last F6 of 51,404 naming 20.
+
+SRAM reset during a long overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+sram_reset_overflow (CI) and sram_reset_overflow_200000 (full length only) reset the SRAM domain alone while a held queue's rollover records lie in the SRAM, which is review case T19 at the pins. Flow 6300 is opened on queue 170 at number 0 with mask 1F, and the queue gets a credit limit and a backlog limit of 16 (QCFG_LIMITS 0x00100010). The DPU holds the queue while the flow sends N numbers in order at 55.6 M/s on all five engine links, fed as in retry_drop_1100000. The first 16 leave on credit, the next 16 fill one pool block, and the rest are dropped in one overflow. The pool tail is full, so each rollover record takes an SRAM block. 20 us after the last number has reached the pins, with the queue still held, DOMAIN_RESET is written with bit 6 alone, and 250 us later the DPU returns the queue's credit. 30 us after that the DPU holds the queue again, the flow sends its next 5,000 numbers at the same rate, and the DPU returns the credit 500 ns after the last of them has arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - N
+     - Rollover records in the SRAM
+   * - sram_reset_overflow
+     - 65,600, 32 drops past the one that writes the record
+     - 1
+   * - sram_reset_overflow_200000
+     - 200,000
+     - 3
+
+An event of the flow or of queue 170 belongs to the hold in which it leaves the pins, and the second hold begins with its DPU hold, so every event of the first hold must have left in the 30 us after its release. For each hold the test fails unless:
+
+* every number of the hold reached the engine pins
+* the completions delivered, the flow's F1 to F5 and the weights of the queue's F6 and F8 add up to the hold's numbers, neither less (uncounted) nor more (counted_twice), with at least as many F6 as the drops need at 65,535 an event
+* exactly 32 numbers are delivered, and they are the hold's first 32 in order
+* in the second hold the drops are counted by exactly one F6 and no F8, as with no reset
+* each F6 names the first drop that it counts, which is the first number not delivered for the first F6, and for every later one the number after those counted by the F6 and F8 before it, modulo 2^16
+
+It also fails when the SRAM domain was never reset, or when no SRAM word was written before the reset in a run long enough for a rollover record. With 32 delivered and the count exact, the F6 and F8 of the first hold weigh N - 32 together. The interface document still lists a rollover record lost in an SRAM reset as a case in which the rule fails (Completion router interface, Router events), and the test holds the router to the rule without that case. Each hold's figures are in the log with the prefix hold1\_ or hold2\_ (delivered, retry_drop_weight for F6, retry_lost_weight for F8, unaccounted), with one retry_drop_event line for each F6. The checks are shared with retry_drop_wide and retry_drop_1100000, so a change of the naming rule is made in one place (f6_naming in tests/top/tests_faults.cpp). ``+numbers=`` sets another N for a shorter look.
+
+Both tests fail on commit bc4e77c, whose RTL is that of the tree before the tests, and tests/known_misses.txt lists each for its three failed checks and figures. The sweep counts each lost rollover record as one lost event, so the F8 retires backlog entries that the scheduler never had, the last F6 of the first hold does not leave after the release, and the queue drops the second hold's numbers without a count. In the full-length run the first hold's last F6 (3,369, naming 29) left only during the second hold, counting six of its drops as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sram_reset_overflow
+     - sram_reset_overflow_200000
+   * - SRAM words written before the reset
+     - 2
+     - 6
+   * - first hold: delivered, in F6, in F8
+     - 32, 0, 1 (one F8)
+     - 32, 0, 3 (one F8)
+   * - first hold: neither delivered nor counted
+     - 65,567 of 65,600
+     - 199,965 of 200,000
+   * - second hold: delivered, in F6, in F8
+     - 16, 0, 0
+     - 31, 3,383 (two F6), 0
+   * - second hold: neither delivered nor counted
+     - 4,984 of 5,000
+     - 1,586 of 5,000
+   * - checker: queue 170 events lost less F6 and F8
+     - 70,551
+     - 201,551
+   * - simulated time, wall time beside one to three other runs
+     - 1.82 ms, 56 to 61 s
+     - 4.24 ms, 133 to 135 s
+
+With ``+numbers=2000`` no rollover record is written, and both holds pass on this tree. On that input each check was seen to fail with a fault planted in what the test's own checks see (``+plant=``): f6_twice shows every F6 twice (counted_twice in both holds), completion_as_f6 shows each completion whose number is a multiple of 16 as an F6 of weight 1 (30 delivered), completion_swap shows each even number after the odd one that follows it (not in order), f6_split shows every F6 as two halves that keep the naming rule (two F6 in the second hold), and f6_name gives every F6 a number one higher (the naming rule). The no_sram plant on the CI input fails the check of SRAM words before the reset. These plants are run by hand, and CI does not run them.
 
 Slice hot loop
 --------------
@@ -1342,7 +1412,7 @@ On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the ba
 
 The rollover limit's room flag is registered, so a rollover in the cycle after another must see the record just written. rollover_limit_next_cycle in the retry unit testbench holds 15 records on one queue, brings that queue and a second one to a due count, and decides one drop of each in consecutive cycles. Exactly one may write a record (Retry store, Tests). It passes on afc2d30, where ``tests/retry/plant.sh`` caught all 19 of its plants in one pass of 42 min 53 s beside other runs, rollover_past_limit by this case alone. The case adds about 18 s to the testbench.
 
-Four more retry unit cases drive the places where an overflow's drops still leave no F6 (Retry store, Overflow, and Router events in the interface document). count_stops_no_slot keeps the store full through one overflow of 1,100,000 drops. count_stops_after_drain_marker has a pop of the queue decide beside its due drop with a pool block free, so a marker of 65,535 leaves at drain with the store nearly empty, and the overflow then goes on to 1,100,000 drops. t19_sram_reset_rollover is review case T19 as written, and t19_ecc_rollover its uncorrectable form. Each case checks that every drop of its queue is in exactly one F6 and that no answer retires a backlog entry that the scheduler does not hold. All four fail on this tree and stay in as listed misses, each for the checks and figures that its table row gives (Retry store, Tests). The other case of the interface document, a drain within the three drops by which another queue's first drop or rollover delays a rollover, has no test. Nor does the scheduler's side of T19, where the backlog stays one below the store's.
+Four more retry unit cases drive the places where an overflow's drops still leave no F6 (Retry store, Overflow, and Router events in the interface document). count_stops_no_slot keeps the store full through one overflow of 1,100,000 drops. count_stops_after_drain_marker has a pop of the queue decide beside its due drop with a pool block free, so a marker of 65,535 leaves at drain with the store nearly empty, and the overflow then goes on to 1,100,000 drops. t19_sram_reset_rollover is review case T19 as written, and t19_ecc_rollover its uncorrectable form. Each case checks that every drop of its queue is in exactly one F6 and that no answer retires a backlog entry that the scheduler does not hold. All four fail on this tree and stay in as listed misses, each for the checks and figures that its table row gives (Retry store, Tests). The other case of the interface document, a drain within the three drops by which another queue's first drop or rollover delays a rollover, has no test. The scheduler's side of T19, where the backlog stays one below the store's, is driven only at the pins of the whole router (SRAM reset during a long overflow).
 
 With these cases the testbench simulates 82 ms and runs in about 67 s alone and 65 s in the unit flow beside the other benches, after a build of one to three minutes. run.sh gives the run 200 s.
 

@@ -163,7 +163,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
+- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT. At the pins of the whole router, sram_reset_overflow (CI, 65,600 numbers, one rollover record in the SRAM) and sram_reset_overflow_200000 (full length, 200,000 numbers, three records) reset the SRAM while the queue is held, release it, and then hold it again for 5,000 numbers, which must end as with no reset. Both are listed misses. When the second hold begins, the first has left 65,567 and 199,965 numbers neither delivered nor counted, because its last F6 has not left, and the second hold then leaves 4,984 and 1,586 of its 5,000 numbers uncounted (Top-level test plan, SRAM reset during a long overflow).
 - **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
@@ -171,5 +171,5 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The slice unit case down_entry rests on a timing window.** It drives engine-down events into the entry FIFO, from a sweep whose buffer entry late copies take while it is in flight and from a park that starts a wait with the buffer full, and checks down_second and the age rule on them. Its sweep part needs background_hold to fall 2 to 6 cycles after the late copies and fails on its fallback check outside that window, so a change of S0 or buffer timing can fail it without a fault.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
-- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there. The retry plants rollover_count and rollover_after_split move the figures of the listed T19 and drain-marker cases, which tests/retry/plant.sh does not count, and both are caught by other cases.
+- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, the accounting names uncounted, counted_twice, queue_uncounted and queue_overcounted, with a hold prefix where a test holds a queue twice, and other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there. The retry plants rollover_count and rollover_after_split move the figures of the listed T19 and drain-marker cases, which tests/retry/plant.sh does not count, and both are caught by other cases.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
