@@ -171,5 +171,5 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The slice unit case down_entry rests on a timing window.** It drives engine-down events into the entry FIFO, from a sweep whose buffer entry late copies take while it is in flight and from a park that starts a wait with the buffer full, and checks down_second and the age rule on them. Its sweep part needs background_hold to fall 2 to 6 cycles after the late copies and fails on its fallback check outside that window, so a change of S0 or buffer timing can fail it without a fault.
 - **In-order completions over 1.5 us in CI tests that do not check it.** r18_runs_in_bounds gives one of 1,763 in-order completions at 1,539 ns on d9cd1de (1,449 ns in release 3.1): 156 ns at the slice input during the engine-down walk and 711 ns behind 47 events in the outbound FIFOs. The budgets do not bound an arrival's wait behind earlier arrivals at the slice input (doc/spec/budgets.rst, Latency). After a transmit or core reset the 1.5 us holds again only from the first slot with a filler, or the first idle frame, after the links return (doc/spec/budgets.rst, Open queues). evl_reset_tx, reset_tx and link_test_resets apply transmit resets under load and have 542, 54 and 62 completions over 1.5 us (worst 4,697 ns). The bench does not mark the first filler slot or idle frame after a reset, so it has not been checked that each of these completions leaves before it, and they stay listed here. Tests built around lost credit and scenario corners also have completions over 1.5 us, as in release 3.1: close_marker_stall (127, worst 14.8 us), lost_credit_refresh (4), any_ways (217, worst 2,337 ns) and the scenarios model_message_hold_pass, model_message_credit_count, model_slice_any_set and model_slice_tidy_pass. Only the tests that set check_latency fail on it.
 - **The bench's DPU receiver is looser than the event-link rule.** doc/interface.rst (Event links) has the DPU drop a link's alignment at any frame with kind 0 or odd parity. The bench drops it after four bad frames in a row and locks after four good ones, except in the whole-frame mode of evl_reset_tx, evl_reset_core and evl_reset_board, which fails the test on any frame that is neither whole nor all zeros.
-- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there. The retry plants rollover_count and rollover_after_split move the figures of the listed T19 and drain-marker cases, which tests/retry/plant.sh does not count, and both are caught by other cases.
+- **Listed misses are named by their check.** The top-level bench names a failed check from its message text (latency, order, wall, events, finish, the accounting names uncounted, counted_twice, queue_uncounted and queue_overcounted, with a hold prefix where a test holds a queue twice, and other), and the limits in tests/known_misses.txt are exact figures of deterministic runs, so a reworded latency message or a slower run of a listed test fails CI until the list is updated. tests/sched/run.sh, tests/sched/mutate.sh and tests/retry/plant.sh still pick listed misses by test name alone, so a planted fault that only changes the failed check of a listed test would not count as caught there. The retry plants rollover_count and rollover_after_split move the figures of the listed T19 and drain-marker cases, which tests/retry/plant.sh does not count, and both are caught by other cases.
 - **The hot flow's in-order latency counts one completion** at full length, because its flow almost always has a released completion in the router. hot_flow_early now checks every completion of the hot flow against 1.5 us from the later of its arrival and its predecessor's departure (worst 627 ns over 2,000,000 at full length on 5606f79).
