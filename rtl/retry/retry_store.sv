@@ -1540,7 +1540,9 @@ module retry_store
 
   // Lookups for the ops in push_1, push_2, pop_3 and pop_4. The rollover in
   // push_2 may take the last free entry, so it is the last term of the room
-  // flag of the op behind it. The free entries are counted without this
+  // flag of the op behind it. The op in push_1 finds its own entry without
+  // this cycle's take: an entry that the take empties has room, and stays
+  // free for that op, because the rollover in push_2 chose its entry before. The free entries are counted without this
   // cycle's take, which frees at most one entry and joins at the end, so the
   // late take does not run through the count.
   logic [CHUNK_SLOTS-1:0] hit_push1, hit_push2, hit_pop3, hit_pop4, chunk_free, first_free, used_add;
@@ -1548,7 +1550,7 @@ module retry_store
   always_comb begin
     for (int i = 0; i < CHUNK_SLOTS; i++) begin
       used_add[i]  = chunk_used[i] || chunk_add[i];
-      hit_push1[i] = used_next[i] && queue_next[i] == push_1.ev.queue;
+      hit_push1[i] = used_add[i] && queue_next[i] == push_1.ev.queue;
       hit_push2[i] = used_add[i] && queue_next[i] == push_2.ev.queue;
       hit_pop3[i]  = used_next[i] && queue_next[i] == pop_3.queue;
       hit_pop4[i]  = used_next[i] && queue_next[i] == pop_4.queue;
