@@ -346,17 +346,15 @@ static void tally_figures(Bench& b, const Tally& tally, const std::string& prefi
     if (!item.lost) std::printf("%sretry_drop_event %u seq %u weight %u\n", prefix.c_str(), k++, item.seq, item.weight);
 }
 
-// Each F6 names the first drop that it counts, and the drops are the flow's numbers from the
-// first one not delivered. An F8 stands for as many numbers in its place.
+// Every F6 of the overflow names its first drop, the flow's first number not delivered.
 static std::string f6_naming(const Tally& tally) {
   unsigned expected = tally.first_drop < 0 ? unsigned(tally.first + tally.delivered) & 0xFFFF : unsigned(tally.first_drop);
   unsigned k = 0;
   for (const Counted& item : tally.counts) {
     if (!item.lost && item.seq != expected)
       return "F6 " + std::to_string(k) + " of the overflow names number " + std::to_string(item.seq) +
-             ", the first drop that it counts is " + std::to_string(expected);
+             ", the overflow's first drop is " + std::to_string(expected);
     k += !item.lost;
-    expected = (expected + item.weight) & 0xFFFF;
   }
   return "";
 }
@@ -471,7 +469,7 @@ static void retry_drop(Plan& plan, unsigned count, bool fed) {
 void retry_drop_wide(Plan& plan, bool) { retry_drop(plan, 70000, false); }
 
 // Numbers 0 to 1,099,999 take 19.8 ms, past the 2^20 - 1 drops that one overflow counts without
-// rollover records. +numbers= sets another count for a shorter look.
+// drop chunks. +numbers= sets another count for a shorter look.
 void retry_drop_1100000(Plan& plan, bool) {
   unsigned count = 1100000;
   if (plan.options.count("numbers")) count = unsigned(std::stoul(plan.options["numbers"]));
@@ -480,8 +478,8 @@ void retry_drop_1100000(Plan& plan, bool) {
 
 // SRAM RESET DURING A LONG OVERFLOW
 // Queue 170 (credit and backlog limit 16) is held while flow 6300 sends it numbers 0 to count - 1,
-// so 16 leave on credit, 16 fill one pool block and the rest are dropped in one overflow whose
-// rollover records go to the SRAM. The SRAM alone is reset 20 us after the last arrival, and the
+// so 16 leave on credit, 16 fill one pool block and the rest are dropped in one overflow that
+// passes 65,535 drops. The SRAM alone is reset 20 us after the last arrival, and the
 // queue is released 250 us later. It is then held again for the next 5,000 numbers and released
 // once they have arrived, and that hold must end as if there had been no reset.
 static void reset_during_overflow(Plan& plan, unsigned count) {
@@ -557,16 +555,15 @@ static void reset_during_overflow(Plan& plan, unsigned count) {
       if (!fault.empty()) b.fail(label + fault);
     }
     if (b.reset_count[D_SRAM] < 2) why = "the SRAM domain was never reset";
-    else if (count >= 32 + 65536 && *written < 2) why = "no rollover record reached the SRAM before its reset";
     b.figures["sram_words_before_reset"] = double(*written);
     return why.empty();
   });
 }
 
-// One rollover record in the SRAM, and 32 drops past the one that writes it
+// One chunk of 65,535 drops, and 32 drops past the one that takes it
 void sram_reset_overflow(Plan& plan, bool) { reset_during_overflow(plan, 65600); }
 
-// Three rollover records in the SRAM block
+// Three chunks
 void sram_reset_overflow_200000(Plan& plan, bool) { reset_during_overflow(plan, 200000); }
 
 // IN-ORDER COMPLETIONS BEHIND ROUTER EVENTS
