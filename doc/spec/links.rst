@@ -61,7 +61,7 @@ Training runs after every reset of the link, including the rejoin that follows a
 The whole training takes at most 181 + 6,400 + 1 + 3 + 512 + 50 + 52 + 13 = 7,212 core cycles, 80.2 us at 90 MHz after the end of the request, against the 92.16 us of the training sequence. The unit testbench measures 78.1 to 78.8 us, with centres near tap 92.
 
 Pattern check
-    Each ``train_check`` follows the lane's position in the 36-bit period. The period has exactly one pair of equal zeros, so every such pair sets the position and the check needs no search. A check starts when the core toggles ``check_clear``. Mismatches count from the first pair of zeros after that, and the lane passes if none follows. The core reads the result 36 cycles after the toggle: the toggle takes up to 4 ``lane_clk`` cycles to arrive, the first marker up to 18 more, two periods 36 more, and the result 3 core cycles to return, 333 ns in all against 400 ns. Every passing tap has therefore shown at least two whole periods without an error.
+    Each ``train_check`` follows the lane's position in the 36-bit period. The period has exactly one pair of equal zeros, so every such pair sets the position and the check needs no search. A check starts when the core toggles ``check_clear``. Mismatches count from the first pair of zeros after that, and the lane passes if none follows. The core reads the result 36 cycles after the toggle: the toggle takes up to 5 ``lane_clk`` cycles to reach the flags, the last of them in a start register of each checker's own, the first marker up to 18 more, two periods 36 more, and the result 3 core cycles to return, 338 ns in all against 400 ns. Every passing tap has therefore shown at least two whole periods without an error.
 
 Settling
     A tap change can glitch the lane. The check of a tap starts 10 core cycles (111 ns) after its MOVE pulse has ended, when anything the glitch has spoiled has passed the IDDRX1F, the capture pair, the slip register and the check. The DELAYF settling time is assumed to be below that.

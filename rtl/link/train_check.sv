@@ -4,7 +4,7 @@ module train_check (
   input  logic       rst,
   input  logic       early,           // bit sampled on the rising edge
   input  logic       late,            // bit sampled on the falling edge after it
-  input  logic       clear,           // pulse: start a new check
+  input  logic       clear,           // pulse: start a new check, taken a cycle later
   output logic       passing,
   output logic [5:0] phase            // pattern position of early, valid while passing
 );
@@ -18,6 +18,7 @@ module train_check (
   logic       expect_early, expect_late;
   logic       zeros_here, zeros_across, match;
   logic       marker_seen, match_seen;  // registered, to keep the pair decode off the flag path
+  logic       start;                    // clear, registered beside the flags
   logic       seen, error;
 
   always_comb begin
@@ -40,6 +41,9 @@ module train_check (
     match_seen    <= match;
   end
 
+  // keep stops synthesis from merging the start registers of the four lanes into one
+  (* keep *) always_ff @(posedge clk) start <= clear;
+
   // Mismatches count only from the first marker after the clear, so the check starts
   // with whatever phase the lane has.
   always_ff @(posedge clk or posedge rst)
@@ -60,7 +64,7 @@ module train_check (
         pair <= (pair == 5'd17) ? 5'd0 : pair + 5'd1;
       end
 
-      if (clear) begin
+      if (start) begin
         seen  <= 1'b0;
         error <= 1'b0;
       end else begin
