@@ -449,7 +449,14 @@ module retry_store
   logic [3:0]  stash_count_next;
   logic        pend_to_stash, pend_to_list, fresh_to_stash, list_to_stash;
 
-  assign sram_exhausted = (sram_fresh == 12'(SRAM_BLOCKS)) && (free_count == 0) && (pend_count == 0);
+  // Registered from the next values of the three counts, with the late moves in the last
+  // term, so the push ready does not wait for the compare of the free count.
+  always_ff @(posedge clk)
+    if (rst || sram_reinit) sram_exhausted <= 1'b0;
+    else sram_exhausted <= (fresh_to_stash ? sram_fresh == 12'(SRAM_BLOCKS - 1) : sram_fresh == 12'(SRAM_BLOCKS))
+                        && (list_to_stash ? free_count == 13'd1 : free_count == 13'd0 && !pend_to_list)
+                        && ((pend_to_stash || pend_to_list) ? pend_count == 5'd1 : pend_count == 5'd0)
+                        && !pend_give;
   assign stash_ok       = (stash_count >= 4'd4) || sram_exhausted;
 
   // A freed SRAM block is reused only after the reads of it that were already

@@ -52,6 +52,14 @@ module tb_retry;
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
                  .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
 
+  // SRAM EXHAUSTED FLAG
+  // The store registers the flag from the next values of its counts, and the push ready reads
+  // it, so in every cycle it must equal the test on the counts themselves.
+  always @(negedge clk)
+    if (!rst && dut.sram_exhausted != (dut.sram_fresh == 12'(SRAM_BLOCKS) && dut.free_count == 0
+                                       && dut.pend_count == 0))
+      fail("sram_exhausted differs from its counts", "exhausted");
+
   // REFERENCE
   event_t ref_fifo [1024][$];
   int backlog [1024];
