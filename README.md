@@ -127,7 +127,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **The present RTL misses the sign-off on timing.** Three release runs of the tree after release 3.2 met every clock on seeds 2 and 4 (ae03a7f), seed 3 (20b045c) and seed 3 (780090d), so the committed seed 1 and one other never met together. Each run failed on other paths: the link monitor's drain flag (ae03a7f, mended), the retry store's pop turn (20b045c, mended), and on 780090d engine 0's lane clock on seeds 1 and 4 (184.43 and 195.50 MHz), where the lane checkers' clear, formed as clear_level against clear_last, reaches their clock enables over two routes of about 2 ns, and the retry free count into a push relay receiver's LUT RAM write enable on seed 2 (82.53 MHz). The best figures are those of 780090d: core 93.48, 82.53, 94.30 and 93.86 MHz, every clock met on seed 3. Registering the clear pulse beside the checkers and the free count's write enable in the relay receiver is the next step, with a new release run (runs/release-3.3-candidate.md). Release 3.2 (67f1539) met every clock on all four seeds.
+- **The present RTL misses the sign-off on timing.** Three release runs of the tree after release 3.2 met every clock on seeds 2 and 4 (ae03a7f), seed 3 (20b045c) and seed 3 (780090d), so the committed seed 1 and one other never met together. Each run failed on other paths: the link monitor's drain flag (ae03a7f, mended), the retry store's pop turn (20b045c, mended), and on 780090d engine 0's lane clock on seeds 1 and 4 (184.43 and 195.50 MHz), where the lane checkers' clear, formed as clear_level against clear_last, reaches their clock enables over two routes of about 2 ns, and the retry free count into a push relay receiver's LUT RAM write enable on seed 2 (82.53 MHz). The best figures are those of 780090d: core 93.48, 82.53, 94.30 and 93.86 MHz, every clock met on seed 3. The present tree registers the check clear in each lane checker, so the clock enables of its flags start from its own flip-flops, and forms the retry store's sram_exhausted as a register, so free_count no longer reaches push_ready (runs/link-ooc.md, runs/retry-ooc.md). The push relay receivers still take push_ready combinationally into their LUT RAM write enables. Neither change has had a release run yet (runs/release-3.3-candidate.md). Release 3.2 (67f1539) met every clock on all four seeds.
 - **The core clock's margin depends on the seed.** On 67f1539 seed 3 meets it by 0.2% (90.20 MHz), on slice 0's release data credit into the release FIFO's LUT RAM with 8.76 ns of routing, and seed 1 (94.16 MHz) still ends at host.reg_select -> host.retire_value, through the finish and refusal decisions that are formed from the decode registers in the cycle that loads retire_value; seeds 2 and 4 have 5.9% and 8.8% (runs/release-3.2b.md). On d9cd1de, at 99.8% of the logic cells, the core clock missed on seeds 1 and 2 (86.96 and 88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3 (runs/release-3.2.md). Release 3.1 (160e46c) met the core clock on all four seeds with 0.12% to 2.6% to spare (90.11, 90.31, 92.34 and 90.35 MHz). The same RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limited most seeds from release 3.0 to d9cd1de. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The event-link PRBS checks (evl_test, evl_prbs, evl_prbs_resets) compare every lane bit for bit with its own seed from one start per link in a window after the write; a start moved by less than the window (about 22 bits at the pins) is not seen, and after a transmit reset in test mode the DPU model hunts frames in PRBS data, which could pass its frame checks by chance on another sequence. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
@@ -164,7 +164,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
 - **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
-- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
+- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 105.80 to 116.59 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock) on f535445 and 110.46 to 119.83 MHz on 604f865, where the tree before the limit met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count, or through the pop lane's head view (runs/retry-rollover-limit.md, runs/retry-ooc.md).
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.

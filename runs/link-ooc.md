@@ -134,3 +134,45 @@ On e95fc36 the training logic registers its lane status outputs and its window c
 | merge | clk | 120 | 188.71 | not run |
 
 The receiver's core clock is 4.9 MHz lower on seed 1 and 0.8 MHz higher on seed 2 than before the change, both a fifth above the target. In the full design the change removed the training paths that the host's status read had stretched across the die (runs/release-1.1.md).
+
+## Start registers of the lane checkers
+
+The 780090d release run missed engine 0's lane clock on seeds 1 and 4 (184.43 and 195.50 MHz) at the clock enables of the lane checkers' flags. The clear was formed once, as clear_level against clear_last, and reached the enable LUTs and the data inputs of the flags in all four checkers, so the same two flip-flops pulled the four checkers together and each enable path started at one of them.
+
+```
+seed 1: clear_level -> clear_last (1.81 ns) -> g_check[2].check.match_seen (2.49 ns) -> passing CE, 5.42 ns
+seed 4: g_check[1].check.marker_seen -> passing CE, routes of 1.81 and 2.73 ns
+```
+
+On 262c44d each `train_check` registers the clear in a start flip-flop of its own, with keep so that synthesis does not merge the four. The enables of `seen` and `error` are now one LUT4 of the checker's start, marker_seen, match_seen and seen flip-flops, which is as short as these flags allow, and the compare of clear_level and clear_last ends at the four start flip-flops. A check begins one lane_clk cycle later. The link specification's check arithmetic (Training, Pattern check) now counts up to 5 cycles for the clear, 338 ns of the 400 ns that the core waits, so every passing tap still shows two whole periods.
+
+The commands of `tests/link/ooc.sh` for engine_rx alone, seeds 1 and 2 side by side, on 604f865 and on f535445 (whose link files are those of 262c44d):
+
+| Tree | Seed | lane_clk MHz (267) | clk MHz (120) | LUT4 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| 604f865 | 1 | 306.75 | 159.77 | 1,249 | 123 | 1,257 |
+| 604f865 | 2 | 320.20 | 163.64 | | | |
+| 262c44d | 1 | 328.30 | 157.46 | 1,245 | 123 | 1,261 |
+| 262c44d | 2 | 288.43 | 158.73 | | | |
+
+Out of context the clear was never the worst lane_clk path. Both trees end on the pattern position of one checker, through the pair decode into match_seen or through the position counter's carry:
+
+```
+604f865 seed 1: g_check[1].check.pair -> match_seen.DI, 1.12 ns logic, 2.14 ns routing
+604f865 seed 2: g_check[2].check.pair -> match_seen.DI, 1.12 ns logic, 2.01 ns routing
+262c44d seed 1: g_check[3].check.pair -> pair.DI (carry), 1.26 ns logic, 1.79 ns routing
+262c44d seed 2: g_check[2].check.pair -> match_seen.DI, 1.12 ns logic, 2.35 ns routing
+```
+
+Seed 2 lost 31.77 MHz on that untouched path, 2.35 ns of routing against 2.01 ns, and still has 8% above the target. We reran the same routes with `--detailed-timing-report`, which gives the route delay into every flip-flop input but not into LUT inputs, and read the clear and the flag enables:
+
+| Tree | Seed | The compare's net ends at | Its longest route | Longest route into a flag enable |
+|---|---|---|---|---|
+| 604f865 | 1 | the data inputs of the 8 flags | 1.87 ns | 2.34 ns |
+| 604f865 | 2 | the data inputs of the 8 flags | 2.18 ns | 2.70 ns |
+| 262c44d | 1 | the 4 start flip-flops | 2.04 ns | 1.89 ns |
+| 262c44d | 2 | the 4 start flip-flops | 1.89 ns | 1.90 ns |
+
+The core clock moved by 2.31 and 4.91 MHz down on seeds 1 and 2, on paths of the completion FIFO and the training sequence that the change does not touch.
+
+Not run: the whole router, so the lane clocks with real I/O cells and the release run's placement are not judged here.

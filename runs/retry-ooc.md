@@ -295,3 +295,52 @@ The release 1.1 route of 11fa492 missed the core clock on seed 1 at the merge, a
 | AM | `push_any` as the OR of the valid bits, the grant as a table (not kept) | 104.33 | 122.88 | 103.71 | 126.01 |
 
 tests/retry/run.sh passed (10 passed, 0 failed). Seed 3 ends on the push decision into the pop select (push_hb_older, stash_any, push_dropped, pop_sel, pick_flags), 7.24 ns of routing in 9.07 ns, the path of AJ placed wider. Like AL, AM loses two of four seeds by some 18 MHz with a path that it does not touch, so it was not kept. The push relay path stays as in the tree, and the release routes judge it.
+
+## Registered SRAM exhausted flag
+
+Seed 2 of the 780090d release run missed the core clock (82.53 MHz) on a path from the store into a push relay receiver:
+
+```
+seed 2: retry_end.g_push[2].recv  4  -1.006  store.0.9$DPRAM_COMB3.WRE, from retry.free_count
+```
+
+`free_count` (13 bits) was compared with zero to form `sram_exhausted`, which with `sram_fresh` and `pend_count` gave `stash_ok`, `push_accept` and `push_ready`. The relay receiver takes `push_ready` as `out_ready`, and its LUT RAM write enable (`to_store`) follows from it through `head_free` and `from_input` in the same cycle, so the compare, the push decision and the receiver's enable formed one path across two regions.
+
+On f535445 `sram_exhausted` is a register. Its next value is formed from the present counts and the moves of the cycle: each term compares the present count with the value that the cycle's move (`fresh_to_stash`, `list_to_stash`, `pend_to_list`, `pend_to_stash`, `pend_give`) turns into full or zero, and it is cleared with the counts by `rst` or `sram_reinit`. The register therefore holds in every cycle the value that the old expression gave, and the accept decisions are the same. `stash_ok` is still formed from `stash_count` and this flag. The unit testbench now checks in every cycle that the flag equals the test on the three counts (check `exhausted`).
+
+The input cone of `push_ready` in the out-of-context netlist, read from the synthesized JSON:
+
+| Tree | Start points | From the block counts | From push_rr |
+|---|---|---|---|
+| 604f865 | 13, with free_count, pend_count and sram_fresh | 6 cells | 7 cells |
+| f535445 | 11, with sram_exhausted and without the counts | 5 cells, from sram_exhausted | 7 cells |
+
+`tests/retry/ooc.sh` on 604f865 and f535445, seeds 1 and 2 as the script runs them and seeds 3 to 6 with `SEEDS`, two at a time:
+
+| Tree | clk, seeds 1 to 6 (120) | sram_clk, seeds 1 to 6 (178) | LUT4 | TRELLIS_FF |
+|---|---|---|---|---|
+| 604f865 | 116.05, 119.83, 110.46, 114.55, 108.12, 115.02 | 178.99, 201.09, 183.55, 192.42, 202.27, 202.06 | 6,410 | 4,339 |
+| f535445 | 110.10, 116.59, 105.80, 115.47, 109.61, 114.60 | 198.65, 192.16, 191.50, 200.20, 198.61, 196.00 | 6,455 | 4,340 |
+
+No worst path of either tree passes through the flag or its next-value logic. They end in the push decision into the pop pick (push_hb_pick to pick_flags or pop_d_new), the pop lane's head view (pop_t_new or pop_t_older to pop_head5) and the rollover count (roll_count):
+
+```
+604f865 seed 1: push_hb_pick -> pick_flags.M, 2.02 ns logic, 6.60 ns routing
+604f865 seed 2: pick_push -> pop_f_older.DI, 2.68 ns logic, 5.66 ns routing
+f535445 seed 1: push_hb_pick -> pick_flags.M, 1.84 ns logic, 7.25 ns routing
+f535445 seed 2: pop_t_new -> pop_head5[0].DI, 2.19 ns logic, 6.38 ns routing
+```
+
+The mean over six seeds is 2.0 MHz lower on f535445 (112.03 against 114.01 MHz), lower on seeds 1 to 3 by 3.24 to 5.95 MHz and within 1.5 MHz on seeds 4 to 6. The next-value logic adds 45 LUT4 in synthesis.
+
+## Tests, registered SRAM exhausted flag
+
+- tests/retry/run.sh on f535445: 25 passed, 6 failed, 6 known, the six listed misses with their listed figures. Its run log is the same as that of 604f865 line for line, apart from the source path in the finish line and the wall time.
+- The check was seen to fail. A copy of the store without the `pend_give` term gave 17 passed, 14 failed, with `sram_exhausted differs from its counts` first in many queues interleaved.
+- tests/top/run.sh on the training, rejoin and retry drop tests is in the record of the lane checkers (runs/link-ooc.md).
+
+## Not met and not checked, registered SRAM exhausted flag
+
+- The store still misses its out-of-context clk target of 120 MHz on all six seeds.
+- The push relay receivers still take `push_ready` combinationally into their LUT RAM write enables, through `head_free`, `from_input` and `to_store`, and the route between the two regions stays on that path. The deepest part of `push_ready` is now the turn from `push_rr` (7 cells). Out of context the port has no timed path, so only a release run measures it.
+- No place and route of the whole router was run.
