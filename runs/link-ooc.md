@@ -175,4 +175,10 @@ Seed 2 lost 31.77 MHz on that untouched path, 2.35 ns of routing against 2.01 ns
 
 The core clock moved by 2.31 and 4.91 MHz down on seeds 1 and 2, on paths of the completion FIFO and the training sequence that the change does not touch.
 
+Tests of the change:
+
+- tests/link/run.sh: 33 passed, 0 failed on f535445 and on 604f865. Every run log is the same on both trees apart from the simulator's wall time, so the later start of a check moved no training result, slip or centre in the unit benches (longest training 78.814 us on seed 1 in both).
+- tests/link/mutants.sh narrow_window slip_reversed eye_no_clear: 3 caught, 0 missed. No row plants on a line that the change moved or rewrote.
+- tests/top/run.sh with JOBS=4 on 99dc502: loss_of_clock_rejoin, link_train_sweep, link_retrain_crc, crc_error, link_jobs_after_training, r18_engine_fail_runs, retry_drop_wide, build_identity and the 28 planted faults, 36 passed, 0 failed. The logs of the first seven are the same as on 604f865 apart from the wall time and the build version.
+
 Not run: the whole router, so the lane clocks with real I/O cells and the release run's placement are not judged here.
