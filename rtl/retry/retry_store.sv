@@ -449,8 +449,8 @@ module retry_store
   logic [3:0]  stash_count_next;
   logic        pend_to_stash, pend_to_list, fresh_to_stash, list_to_stash;
 
-  // Registered from the next values of the three counts, with the late moves in the last
-  // term, so the push ready does not wait for the compare of the free count.
+  // Registered from the next values of the counts, so the push ready does not wait for the
+  // compare of the free count. The moves of the cycle only pick a compare of the present count.
   always_ff @(posedge clk)
     if (rst || sram_reinit) sram_exhausted <= 1'b0;
     else sram_exhausted <= (fresh_to_stash ? sram_fresh == 12'(SRAM_BLOCKS - 1) : sram_fresh == 12'(SRAM_BLOCKS))

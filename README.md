@@ -164,7 +164,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
 - **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
-- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 105.80 to 116.59 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock) on f535445 and 110.46 to 119.83 MHz on 604f865, where the tree before the limit met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count, or through the pop lane's head view (runs/retry-rollover-limit.md, runs/retry-ooc.md).
+- **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 105.80 to 116.59 MHz on six seeds against 120 MHz (a third above the 90 MHz core clock) on f535445 and 108.12 to 119.83 MHz on 604f865, where the tree before the limit met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count, or through the pop lane's head view (runs/retry-rollover-limit.md, runs/retry-ooc.md).
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.
