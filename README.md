@@ -128,7 +128,7 @@ Out of context, each unit against a third above its clock (two seeds):
 
 ## Known issues
 
-- **The present RTL misses the sign-off on timing.** Three release runs of the tree after release 3.2 met every clock on seeds 2 and 4 (ae03a7f), seed 3 (20b045c) and seed 3 (780090d), so the committed seed 1 and one other never met together. Each run failed on other paths: the link monitor's drain flag (ae03a7f, mended), the retry store's pop turn (20b045c, mended), and on 780090d engine 0's lane clock on seeds 1 and 4 (184.43 and 195.50 MHz), where the lane checkers' clear, formed as clear_level against clear_last, reaches their clock enables over two routes of about 2 ns, and the retry free count into a push relay receiver's LUT RAM write enable on seed 2 (82.53 MHz). The best figures are those of 780090d: core 93.48, 82.53, 94.30 and 93.86 MHz, every clock met on seed 3. Registering the clear pulse beside the checkers and the free count's write enable in the relay receiver is the next step, with a new release run (runs/release-3.3-candidate.md). Release 3.2 (67f1539) met every clock on all four seeds.
+- **The present RTL misses the sign-off on timing.** Three release runs of the tree after release 3.2 met every clock on seeds 2 and 4 (ae03a7f), seed 3 (20b045c) and seed 3 (780090d), so the committed seed 1 and one other never met together. Each run failed on other paths: the link monitor's drain flag (ae03a7f, mended), the retry store's pop turn (20b045c, mended), and on 780090d engine 0's lane clock on seeds 1 and 4 (184.43 and 195.50 MHz), where the lane checkers' clear, formed as clear_level against clear_last, reaches their clock enables over two routes of about 2 ns, and the retry free count into a push relay receiver's LUT RAM write enable on seed 2 (82.53 MHz). The best figures are those of 780090d: core 93.48, 82.53, 94.30 and 93.86 MHz, every clock met on seed 3. The present tree registers the check clear in each lane checker, so the clock enables of its flags start from its own flip-flops, and forms the retry store's sram_exhausted as a register, so free_count no longer reaches push_ready (runs/link-ooc.md, runs/retry-ooc.md). The push relay receivers still take push_ready combinationally into their LUT RAM write enables. Neither change has had a release run yet (runs/release-3.3-candidate.md). Release 3.2 (67f1539) met every clock on all four seeds.
 - **The core clock's margin depends on the seed.** On 67f1539 seed 3 meets it by 0.2% (90.20 MHz), on slice 0's release data credit into the release FIFO's LUT RAM with 8.76 ns of routing, and seed 1 (94.16 MHz) still ends at host.reg_select -> host.retire_value, through the finish and refusal decisions that are formed from the decode registers in the cycle that loads retire_value; seeds 2 and 4 have 5.9% and 8.8% (runs/release-3.2b.md). On d9cd1de, at 99.8% of the logic cells, the core clock missed on seeds 1 and 2 (86.96 and 88.99 MHz) at the register bus read multiplexer, and engine 4's lane clock on seed 3 (runs/release-3.2.md). Release 3.1 (160e46c) met the core clock on all four seeds with 0.12% to 2.6% to spare (90.11, 90.31, 92.34 and 90.35 MHz). The same RTL met every clock on all four seeds of b3121d7 (core 95.00, 95.11, 94.11 and 92.40 MHz), but on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant, seed 1 missed at 86.68 MHz on a path inside slice 1 (S5 held word into the reset of an S5 register, 80% routing) and seed 3 at 89.99 MHz on the register bus read multiplexer, while seeds 2 and 4 met (95.68 and 91.27 MHz) (runs/release-3.1.md). The read multiplexer limited most seeds from release 3.0 to d9cd1de. The device is 98.0% full and every block RAM is used. The core clock has 0.17% on seed 3 (90.15 MHz, and 94.65, 95.79 and 95.06 MHz on seeds 1, 2 and 4), and the QSPI reset pair 0.02 ns on seed 4 (2.48 ns against 2.50 ns). Since the release, the chip select flop has a reset copy of its own and the read status is registered at the register bus (29f9691, runs/closure-3.0.md): on four seeds the pair is 1.15 to 1.64 ns, but the core clock is 90.94 to 96.14 MHz and still limited by the read multiplexer on three seeds, so its margin stays about 1%. The first release run, of 50aee02, missed both on seed 2 (89.81 MHz and 2.81 ns) and met the other three seeds. The register bus read multiplexer limits three of the four seeds of 2ef5c5b, and on seed 2 of 50aee02 the retry store's pop accept reached a pop relay end placed about 40 rows away. Place and route took 54 to 87 minutes a seed at 97.6% of the logic cells with every block RAM used, against 55 minutes or less for release 2.1, so flow/pnr.sh now stops a seed after two hours instead of 90 minutes (runs/release-3.0.md). The features grew the units by more than their sizing: the engine receiver by 15% of its LUT4, the event transmitter by 33% LUT4 and 81% flip-flops, the register bus by 16% and the retry store by 11% (flow/growth.sh, 19c915e against 50aee02).
 - **LANE_ERRORS holds the counts of one link.** The checkers are shared, so LANE_ERRORS(k, l) reads lane l of the last link put into test mode and zero for the other links.
 - **Most service plants run outside CI.** The 40 planted faults of the service unit tests (make service-plants) and the 24 of the maintenance state machine (tests/maint/plant.sh) were all caught on 202d185 and 91d8743, but they take 8 to 12 and about 4 minutes, so CI runs only three of the maintenance faults. Of the top-level service tests, each feature has one planted fault in tests/top/run.sh and the rest were seen to fail only while the registers were missing. The event-link PRBS checks (evl_test, evl_prbs, evl_prbs_resets) compare every lane bit for bit with its own seed from one start per link in a window after the write; a start moved by less than the window (about 22 bits at the pins) is not seen, and after a transmit reset in test mode the DPU model hunts frames in PRBS data, which could pass its frame checks by chance on another sequence. Where the old table of faults was ambiguous the script chose a reading (doc/spec/testplan.rst), and the maintenance bench reads hold as high in the leaving state, which the specification does not say outright.
