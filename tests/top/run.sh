@@ -110,7 +110,7 @@ plants=(
   "maint_late|maint_drain|while MAINT_STATUS showed empty"
   "march_wrong_bit|march_stuck_bit|MARCH_FAIL_HI"
   "ecc_place|ecc_inject|not in the place of a replaced event"
-  "f6_name|retry_drop_wide|the first drop that it counts"
+  "f6_name|retry_drop_wide|the overflow.s first drop is"
 )
 
 run_plant() {
