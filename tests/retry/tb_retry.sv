@@ -4,7 +4,9 @@ module tb_retry;
   import router_pkg::*;
 
   localparam int SRAM_BLOCKS = 32;
-  localparam int ROLL_LIMIT  = 16;   // rollover_1100000 holds 16 records at once
+  localparam int CHUNK_SLOTS = 8;    // the store's default, which the testbench keeps
+  localparam int CHUNK       = 65535;
+  localparam int COUNT_TOP   = 1048575;
 
   // CLOCKS
   // sram_rd_clk lags sram_clk by 210 degrees, as the PLL makes it.
@@ -47,7 +49,7 @@ module tb_retry;
   logic [7:0]  ecc_queue_count;
   logic        ecc_queue_clear = 0;
 
-  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS), .ROLL_LIMIT(ROLL_LIMIT)) dut (.*);
+  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
                  .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
@@ -66,15 +68,27 @@ module tb_retry;
   int kept_drops [1024][$];      // drops that kept their backlog entry, in order
   int final_drops [1024][$];     // first drops of the overflows whose last marker has left
   int drop_seqs [1024][$];       // seqs of the dropped pushes not yet counted by a marker
-  int ov_first [1024][$];        // per overflow not yet closed by its last marker: its first drop,
-  int ov_name [1024][$];         // the drop that its markers at drain name,
-  int ov_rolls [1024][$];        // and its rollover records not yet answered
-  int roll_names [1024][$];      // drops that the rollover records name, in order
+  int ov_first [1024][$];        // first drop of each overflow not yet closed by its last marker,
+  int ov_flow [1024][$];         // and its flow
   int n_drops, n_drop_returns;
-  int n_rollovers, n_late_names;  // rollover records written, markers naming a later drop than their first
-  int roll_beside_pop, roll_activations, roll_waited;
-  int roll_held;                 // rollover records written and not yet answered
   int seq_next [1024];
+
+  // ROLLOVER OBSERVER
+  // The chunk table is not read. A due drop rolled over when the queue's next drop decision sees
+  // its count fall by 65,534, and was refused when the count went up by one.
+  int edge_count;                // core clock edges
+  bit count_open [1024];         // the queue's count is followed from its first drop on
+  int count_seen [1024];         // count before the last drop decision of the queue
+  int count_at [1024];           // clock edge of that decision
+  bit count_beside [1024];       // a pop of the queue was at pop_4 beside it
+  int rolls_of [1024], refused_of [1024];
+  int first_roll [1024];         // clock edges of the queue's first and last rollover decisions
+  int last_roll [1024];
+  int pop4_at [1024];            // clock edge of the queue's last pop at pop_4
+  int n_rollovers, n_refused, roll_beside_pop;
+  event_t answer_of [1024];      // last answer of each queue and its weight
+  int weight_of [1024];
+
   int trace_q = -1;
   int rollover_queue = -1;       // queue whose answers go to check_rollover_output
   int count_queue = -1;          // queue whose answers go to check_count_output
@@ -86,14 +100,13 @@ module tb_retry;
       backlog[q] = 0; inflight[q] = 0; budget[q] = 0; seq_next[q] = 0;
       kept_drops[q].delete();
       ov_first[q].delete();
-      ov_name[q].delete();
-      ov_rolls[q].delete();
-      roll_names[q].delete();
+      ov_flow[q].delete();
       final_drops[q].delete();
       drop_seqs[q].delete();
+      count_open[q] = 0; rolls_of[q] = 0; refused_of[q] = 0; first_roll[q] = -1; last_roll[q] = -1; pop4_at[q] = -1;
+      answer_of[q] = '0; weight_of[q] = 0;
     end
-    n_drops = 0; n_drop_returns = 0; n_rollovers = 0; n_late_names = 0; roll_beside_pop = 0; roll_activations = 0;
-    roll_waited = 0; roll_held = 0;
+    n_drops = 0; n_drop_returns = 0; n_rollovers = 0; n_refused = 0; roll_beside_pop = 0;
     n_drop_markers = 0; n_lost_markers = 0; n_ecc_errors = 0; n_corrected = 0; n_empty = 0;
     drop_weight = 0; lost_weight = 0; pushes = 0; pops_out = 0; n_full_markers = 0;
   endfunction
@@ -124,6 +137,8 @@ module tb_retry;
     int q, idx;
     q = int'(e.queue);
     pops_out++;
+    answer_of[q] = e;
+    weight_of[q] = int'(w);
     if (q == trace_q) $display("%0t out port %0d %h w %0d", $time, port, e, w);
     if (q == rollover_queue) begin
       check_rollover_output(port, e, w);
@@ -140,11 +155,10 @@ module tb_retry;
 
     // Drop markers carry the count and return only the first drop's entry, with the last marker. A
     // marker counts the oldest drops of its queue not yet counted, which must lead the queue once
-    // the events that lost markers stand for are skipped. A rollover record names the drop info
-    // of its overflow when it was written, and the markers at drain name the last drop info.
+    // the events that lost markers stand for are skipped. Chunk markers and the markers of the
+    // remainder all name the overflow's first drop.
     if (e.code == CODE_RETRY_DROP) begin
-      int n, name;
-      bit roll;
+      int n;
       n = int'(e.data);
       n_drop_markers++; drop_weight += n;
       if (e.data == 16'hFFFF) n_full_markers++;
@@ -170,23 +184,13 @@ module tb_retry;
       if (ov_first[q].size() == 0) begin
         fail($sformatf("queue %0d drop marker with no overflow open", q), "marker_order");
       end else begin
-        roll = ov_rolls[q][0] != 0;
-        name = roll ? roll_names[q][0] : ov_name[q][0];
-        if (int'(e.seq) != name)
-          fail($sformatf("queue %0d %s names seq %0d, expected %0d", q, roll ? "rollover record" : "drop marker",
-                         e.seq, name), "marker_name");
-        if (roll && (w != 0 || e.data != 16'hFFFF))
-          fail($sformatf("queue %0d rollover record of %0d with weight %0d", q, e.data, w), "marker_weight");
-        if (n != 0 && name != drop_seqs[q][0]) n_late_names++;
-        if (roll) begin
-          roll_held--;
-          void'(roll_names[q].pop_front());
-          ov_rolls[q][0]--;
-        end else if (w == 1) begin
+        if (int'(e.seq) != ov_first[q][0] || int'(e.flow) != ov_flow[q][0])
+          fail($sformatf("queue %0d drop marker names flow %0d seq %0d, the first drop was flow %0d seq %0d", q,
+                         e.flow, e.seq, ov_flow[q][0], ov_first[q][0]), "marker_name");
+        if (w == 1) begin
           final_drops[q].push_back(ov_first[q][0]);
           void'(ov_first[q].pop_front());
-          void'(ov_name[q].pop_front());
-          void'(ov_rolls[q].pop_front());
+          void'(ov_flow[q].pop_front());
         end
       end
       for (int i = 0; i < n; i++) begin
@@ -352,16 +356,46 @@ module tb_retry;
         drop_seqs[q].push_back(drop_pending_seq);
         if (!dut.push_ovf) begin
           ov_first[q].push_back(drop_pending_seq);
-          ov_name[q].push_back(drop_pending_seq);
-          ov_rolls[q].push_back(0);
-        end else if (dut.push_roll && ov_name[q].size() != 0) begin
-          roll_names[q].push_back(ov_name[q][$]);
-          ov_name[q][$] = drop_pending_seq;
-          ov_rolls[q][$]++;
+          ov_flow[q].push_back(int'(dut.push_2.ev.flow));
         end
+        observe_count(q, !dut.push_ovf, int'(dut.push_t.dcount),
+                      dut.pop_4.valid && int'(dut.pop_4.queue) == q);
       end
+      if (dut.pop_4.valid) pop4_at[int'(dut.pop_4.queue)] = edge_count;
     end
   end
+
+  always @(posedge clk) edge_count++;
+
+  // A first drop leaves a count of 1. Every later drop of the overflow adds one, saturating at
+  // 2^20 - 1, unless it was due (65,535 or more before it) and rolled over, which leaves the count
+  // 65,534 lower.
+  task automatic observe_count(input int q, input bit first, input int seen, input bit beside);
+    if (first) begin
+      count_open[q] = 1;
+      count_seen[q] = 0;
+    end else if (count_open[q]) begin
+      int plain;
+      plain = count_seen[q] >= COUNT_TOP ? COUNT_TOP : count_seen[q] + 1;
+      if (count_seen[q] >= CHUNK && seen == count_seen[q] + 1 - CHUNK) begin
+        n_rollovers++;
+        rolls_of[q]++;
+        if (first_roll[q] < 0) first_roll[q] = count_at[q];
+        last_roll[q] = count_at[q];
+        if (count_beside[q]) roll_beside_pop++;
+      end else if (seen == plain) begin
+        if (count_seen[q] >= CHUNK) begin
+          n_refused++;
+          refused_of[q]++;
+        end
+      end else begin
+        fail($sformatf("queue %0d drop count went from %0d to %0d", q, count_seen[q], seen), "drop_count");
+      end
+      count_seen[q] = seen;
+    end
+    count_at[q] = edge_count;
+    count_beside[q] = beside;
+  endtask
 
   // Every drop that kept its entry is the first drop of its overflow, which the overflow's first
   // marker names, in order, except the first drop of an overflow that is still open.
@@ -380,23 +414,6 @@ module tb_retry;
                        final_drops[q].size()), "drop_return");
     end
   endtask
-
-  // ROLLOVERS
-  // A rollover decided beside a pop of its queue at pop_4 takes the append or activation outcome.
-  always @(posedge clk) begin
-    if (!rst && dut.push_roll) begin
-      n_rollovers++;
-      roll_held++;
-      if (dut.pool_take)
-        fail($sformatf("queue %0d rollover record took a pool block", dut.push_2.ev.queue), "roll_pool");
-      if (roll_held > ROLL_LIMIT)
-        fail($sformatf("%0d rollover records held, limit %0d", roll_held, ROLL_LIMIT), "roll_limit");
-      if (dut.pop_4.valid && dut.pop_4.queue == dut.push_2.ev.queue) roll_beside_pop++;
-      if (dut.push_empty) roll_activations++;
-    end
-    if (!rst && dut.push_2.valid && dut.push_ovf && dut.push_t.dcount >= 20'd65535 && !dut.push_hb.split
-        && !dut.push_roll_ready) roll_waited++;
-  end
 
   int bus_words, write_words;
   always @(posedge sram_clk) if (!sram_ce_n) bus_words++;
@@ -689,7 +706,7 @@ module tb_retry;
   endtask
 
   // STORE FULL
-  // The filler takes every pool and SRAM block left, so that no other queue finds a record slot.
+  // The filler takes every pool and SRAM block left, so that no other queue finds a slot.
   localparam int STORE_EVENTS = 1024 + SRAM_BLOCKS * 64;
 
   task automatic fill_store(input int events);
@@ -700,16 +717,6 @@ module tb_retry;
     idle_traffic();
     wait_sram_idle();
     if (dut.pool_avail || dut.stash_any) fail("store not full");
-  endtask
-
-  // pops the filler's oldest events, which free pool blocks
-  task automatic free_blocks(input int events);
-    int target;
-    target = backlog[FILLER] - events;
-    pop_queues = '{FILLER};
-    while (backlog[FILLER] > target + inflight[FILLER]) @(posedge clk);
-    pop_queues.delete();
-    wait_cycles(100);
   endtask
 
   // pushes with push_drop set to one queue, n of them
@@ -733,38 +740,106 @@ module tb_retry;
     end
   endtask
 
-  // With the store full no rollover record can be written, so one overflow of more than
-  // 2 x 65,535 drops leaves at drain in markers of 65,535 and a remainder. The first count sits
+  // pops only queue q until the scheduler's count of it is empty
+  task automatic drain_queue(input int q, input int limit = 20000);
+    int n;
+    held_queue = -1;
+    pop_queues = '{q};
+    for (n = 0; (backlog[q] != 0 || inflight[q] != 0) && n < limit; n++) @(posedge clk);
+    pop_queues.delete();
+    wait_cycles(20);
+    if (backlog[q] != 0 || inflight[q] != 0)
+      fail($sformatf("queue %0d backlog %0d in flight %0d after its drain", q, backlog[q], inflight[q]), "backlog");
+  endtask
+
+  // TIMED POPS
+  // Drops to q come one a cycle from now, while events of q are popped.
+  task automatic start_drops(input int q, input int events, output int p0);
+    held_queue = q;
+    held_pops = events;
+    pop_queues = '{q};
+    p0 = pushes;
+    drop_mode = 1;
+    dropping_queue = q;
+    push_queues = '{q};
+    push_percent = 100;
+  endtask
+
+  // A pop taken next decides at pop_4 beside the push taken two cycles later, so the pop is
+  // offered when n - 3 drops are taken and meets drop n.
+  task automatic pop_beside(input int q, input int p0, input int n);
+    while (pushes - p0 < n - 3) @(posedge clk);
+    if (held_pops != 0 || inflight[q] != 0) fail($sformatf("queue %0d still popped before its timed pop", q), "setup");
+    pop_once = q;
+  endtask
+
+  task automatic drops_until(input int p0, input int n);
+    while (pushes - p0 < n) @(posedge clk);
+  endtask
+
+  // drops while the 10 stored events are popped, up to the pop beside the 65,536th drop
+  task automatic drop_while_popped(input int q, output int p0);
+    start_drops(q, 10, p0);
+    pop_beside(q, p0, CHUNK + 1);
+    pop_once = -1;
+  endtask
+
+  function automatic bit chunk_marker(input int q);
+    return answer_of[q].code == CODE_RETRY_DROP && answer_of[q].data == 16'hFFFF && weight_of[q] == 0;
+  endfunction
+
+  // CHUNK TABLE HELD
+  // Each queue from first on drops 65,546 pushes and is not popped, so its list stays empty and
+  // its entry holds one chunk.
+  localparam int HOLDERS = 100;
+
+  task automatic hold_entries(input int first, input int count);
+    for (int q = first; q < first + count; q++) begin
+      drop_pushes(q, CHUNK + 11);
+      if (rolls_of[q] != 1) fail($sformatf("holder queue %0d made %0d rollovers, expected 1", q, rolls_of[q]), "setup");
+    end
+  endtask
+
+  // one pop of a holder takes its chunk and frees its entry
+  task automatic free_entry(input int q);
+    pop_once = q;
+    for (int n = 0; (pop_once >= 0 || inflight[q] != 0) && n < 200; n++) @(posedge clk);
+    if (!chunk_marker(q))
+      fail($sformatf("holder queue %0d answered %h weight %0d, expected its chunk marker", q, answer_of[q],
+                     weight_of[q]), "setup");
+  endtask
+
+  // With every entry held by other queues a due drop cannot roll over, so one overflow of more
+  // than 2 x 65,535 drops leaves at drain in markers of 65,535 and a remainder. The first count sits
   // where the low five bits of the remainder carry (131,102 drops, two markers returned), then
   // drops go on while the queue is popped.
   task automatic test_split_marker();
-    int p0;
+    int p0, d0, r0;
     core_reset();
-    fill_store(STORE_EVENTS);
-    p0 = pushes;
+    hold_entries(HOLDERS, CHUNK_SLOTS);
+    p0 = pushes; d0 = n_drops; r0 = n_drop_returns;
     drop_pushes(50, 131102);
     pop_queues = '{50};
     wait_cycles(200);
     $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight, n_drop_markers, n_full_markers);
-    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0 || n_rollovers != 0)
-      fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollover records", pushes - p0,
-                     n_drop_markers, drop_weight, n_rollovers));
+    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0 || rolls_of[50] != 0)
+      fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollovers", pushes - p0,
+                     n_drop_markers, drop_weight, rolls_of[50]));
     push_queues = '{50};
     push_percent = 100;
     wait_cycles(3000);
     drop_mode = 0;
     idle_traffic();
-    drain(20000);
-    if (drop_weight != pushes - STORE_EVENTS) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes));
-    $display("  %0d drops, %0d of them returned at once", n_drops, n_drop_returns);
-    if (n_drop_returns != n_drops - final_drops[50].size())
-      fail($sformatf("%0d drops in %0d overflows, %0d returned at once", n_drops, final_drops[50].size(),
-                     n_drop_returns), "drop_return");
+    drain_queue(50);
+    if (drop_weight != pushes - p0) fail($sformatf("drop weight %0d, pushes %0d", drop_weight, pushes - p0));
+    $display("  %0d drops, %0d of them returned at once", n_drops - d0, n_drop_returns - r0);
+    if (n_drop_returns - r0 != n_drops - d0 - final_drops[50].size())
+      fail($sformatf("%0d drops in %0d overflows, %0d returned at once", n_drops - d0, final_drops[50].size(),
+                     n_drop_returns - r0), "drop_return");
     // 131,070 drops leave 65,534 + 1 in the low half after the first marker,
     // one short of the carry, which the all-ones test must see exactly
     begin
       int m0, w0;
-      fill_store(STORE_EVENTS);
       p0 = pushes; m0 = n_drop_markers; w0 = drop_weight;
       drop_pushes(51, 131070);
       pop_queues = '{51};
@@ -774,63 +849,59 @@ module tb_retry;
         fail($sformatf("%0d drops left in %0d markers of weight %0d", pushes - p0, n_drop_markers - m0,
                        drop_weight - w0));
       drop_mode = 0;
-      drain(20000);
+      drain_queue(51);
     end
-    // An SRAM block comes free after a marker of 65,535 has left. The count less the markers returned may
-    // then be below 65,535, so the drops that follow must not roll over.
+    // Due drops refused while every entry is held take 65,535 each off a count above 2 x 65,535 once
+    // an entry comes free, one at every second drop.
     begin
-      int m0, w0, r0;
-      fill_store(STORE_EVENTS);
-      p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers;
+      int m0, w0, f0;
+      push_backlog(53, 16);
+      p0 = pushes;
+      drop_pushes(53, 131100);
+      if (rolls_of[53] != 0) fail($sformatf("%0d rollovers with every entry held", rolls_of[53]));
+      free_entry(HOLDERS);
+      m0 = n_drop_markers; w0 = drop_weight; f0 = n_full_markers;
+      drop_pushes(53, 100, 40);
+      drain_queue(53);
+      $display("  rollovers after 131,100 drops: %0d drops in %0d markers, %0d rollovers", drop_weight - w0,
+               n_drop_markers - m0, rolls_of[53]);
+      if (rolls_of[53] != 2 || n_drop_markers - m0 != 3 || n_full_markers - f0 != 2 || drop_weight - w0 != pushes - p0)
+        fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollovers", pushes - p0, n_drop_markers - m0,
+                       drop_weight - w0, rolls_of[53]));
+    end
+    // An entry comes free after a marker of 65,535 has left at drain. The count less the markers
+    // returned may then be below 65,535, so the drops that follow must not roll over.
+    begin
+      int m0, w0;
+      hold_entries(HOLDERS + CHUNK_SLOTS, 1);
+      p0 = pushes; m0 = n_drop_markers; w0 = drop_weight;
       drop_pushes(52, 70000);
-      free_blocks(1024 + 64);
       pop_once = 52;
       wait_cycles(100);
       if (n_drop_markers - m0 != 1) fail($sformatf("%0d markers after one pop", n_drop_markers - m0));
+      free_entry(HOLDERS + 1);
+      m0++; w0 += CHUNK;
       drop_pushes(52, 2000);
-      pop_queues = '{52};
-      wait_cycles(200);
-      $display("  blocks free after the first marker: %0d drops in %0d markers, %0d rollover records",
-               drop_weight - w0, n_drop_markers - m0, n_rollovers - r0);
-      if (n_rollovers != r0) fail($sformatf("%0d rollover records after a marker of 65,535", n_rollovers - r0),
+      drain_queue(52);
+      $display("  entry free after the first marker: %0d drops in %0d markers, %0d rollovers",
+               drop_weight - w0, n_drop_markers - m0, rolls_of[52]);
+      if (rolls_of[52] != 0) fail($sformatf("%0d rollovers after a marker of 65,535", rolls_of[52]),
                                   "rollover_after_split");
-      if (drop_weight - w0 != pushes - p0)
-        fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
-      drop_mode = 0;
-      drain(20000);
+      if (drop_weight - w0 != pushes - p0 || n_drop_markers - m0 != 2)
+        fail($sformatf("%0d drops counted %0d in %0d markers", pushes - p0, drop_weight - w0, n_drop_markers - m0));
     end
-    // Rollovers that waited for a slot take 65,535 each off a count above 2 x 65,535, on the first
-    // two drops after an SRAM block comes free, and each drop that made one names what follows it.
-    // Freed pool blocks would not do, since a rollover record never takes one.
-    begin
-      int m0, w0, r0, l0;
-      push_backlog(53, 16);
-      fill_store(STORE_EVENTS - 16);
-      p0 = pushes; m0 = n_drop_markers; w0 = drop_weight; r0 = n_rollovers; l0 = n_late_names;
-      drop_pushes(53, 131100);
-      if (n_rollovers != r0) fail("rollover record written with no slot");
-      free_blocks(1024 - 16 + 64);
-      drop_pushes(53, 100, 40);
-      pop_queues = '{53};
-      wait_cycles(400);
-      $display("  rollovers after 131,100 drops: %0d drops in %0d markers, %0d rollover records, %0d named late",
-               drop_weight - w0, n_drop_markers - m0, n_rollovers - r0, n_late_names - l0);
-      if (n_rollovers - r0 != 2 || n_drop_markers - m0 != 3 || n_late_names - l0 != 2 || drop_weight - w0 != pushes - p0)
-        fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d rollover records, %0d named late",
-                       pushes - p0, n_drop_markers - m0, drop_weight - w0, n_rollovers - r0, n_late_names - l0));
-      drop_mode = 0;
-      drain(20000);
-    end
+    drain(40000);
     finish_test("overflow split into markers of 65,535");
   endtask
 
-  // ROLLOVER RECORDS PAST 2^20 DROPS
+  // DROPS PAST 2^20
   // One queue stores a few events and then drops the rest of 1,100,000 pushes in one overflow.
-  // Every 65,535 drops become a rollover record in the queue's list, so the answers are the stored
-  // events, the records in order with weight 0 and one last marker of weight 1.
+  // Every 65,535 drops become a chunk, so the answers are the stored events, 16 chunk markers
+  // with weight 0 and one last marker of weight 1, all naming the overflow's first drop.
   localparam int ROLLOVER_QUEUE = 80, ROLLOVER_STORED = 10, ROLLOVER_PUSHES = 1100000;
   int rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_empty;
-  int rollover_first_seq;      // seq of the first marker of the open overflow, -1 before it
+  event_t rollover_first;        // first drop of the open overflow
+  bit rollover_named;            // rollover_first holds it
   int rollover_drops, rollover_returns;
 
   always @(posedge clk)
@@ -839,7 +910,7 @@ module tb_retry;
       if (drop_return[rollover_queue % 3] && int'(drop_queue) == rollover_queue) rollover_returns++;
     end
 
-  // A marker must name the drop it counts from, which follows what the markers before it counted.
+  // A marker counts the drops that follow what the markers before it counted, and names the first.
   task automatic check_rollover_output(input int port, input event_t e, input logic [15:0] w);
     int q;
     q = int'(e.queue);
@@ -851,22 +922,27 @@ module tb_retry;
     if (e.code == CODE_RETRY_DROP) begin
       n_drop_markers++;
       drop_weight += int'(e.data);
-      if (budget[q] >= ref_fifo[q].size())
+      if (budget[q] >= ref_fifo[q].size()) begin
         fail($sformatf("queue %0d drop marker of %0d with no drop left to count", q, e.data), "marker_seq");
-      else if (e.flow != ref_fifo[q][budget[q]].flow || e.seq != ref_fifo[q][budget[q]].seq)
-        fail($sformatf("queue %0d drop marker %0d names seq %0d, its first drop is seq %0d", q,
-                       rollover_records + rollover_last, e.seq, ref_fifo[q][budget[q]].seq), "marker_seq");
-      if (rollover_first_seq < 0) rollover_first_seq = int'(e.seq);
+      end else begin
+        if (!rollover_named) begin
+          rollover_first = ref_fifo[q][budget[q]];
+          rollover_named = 1;
+        end
+        if (e.flow != rollover_first.flow || e.seq != rollover_first.seq)
+          fail($sformatf("queue %0d drop marker %0d names flow %0d seq %0d, the first drop is flow %0d seq %0d", q,
+                         rollover_records + rollover_last, e.flow, e.seq, rollover_first.flow, rollover_first.seq),
+               "marker_name");
+      end
       if (w == 0) begin
         rollover_records++;
-        roll_held--;
-        if (e.data != 16'hFFFF) fail($sformatf("queue %0d rollover record of %0d with weight 0", q, e.data), "records");
-        if (rollover_last != 0) fail($sformatf("queue %0d rollover record after the last marker", q), "records");
+        if (e.data != 16'hFFFF) fail($sformatf("queue %0d chunk marker of %0d with weight 0", q, e.data), "records");
+        if (rollover_last != 0) fail($sformatf("queue %0d chunk marker after the last marker", q), "records");
       end else if (w == 1) begin
         rollover_last++;
         rollover_last_data = int'(e.data);
-        final_drops[q].push_back(rollover_first_seq);
-        rollover_first_seq = -1;
+        final_drops[q].push_back(int'(rollover_first.seq));
+        rollover_named = 0;
       end else begin
         fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
       end
@@ -909,7 +985,7 @@ module tb_retry;
     core_reset();
     rollover_queue = ROLLOVER_QUEUE;
     rollover_events = 0; rollover_records = 0; rollover_last = 0; rollover_last_data = 0; rollover_empty = 0;
-    rollover_first_seq = -1;
+    rollover_named = 0;
     rollover_drops = 0; rollover_returns = 0;
 
     push_queues = '{ROLLOVER_QUEUE};
@@ -926,14 +1002,14 @@ module tb_retry;
     drops = pushes - ROLLOVER_STORED;
     records = (drops - 1) / 65535;
     missing = pushes - rollover_events - budget[ROLLOVER_QUEUE];
-    $display("  %0d pushes: %0d stored, %0d rollover records and %0d last marker of %0d, %0d drop returns, %0d empty answers",
-             pushes, rollover_events, rollover_records, rollover_last, rollover_last_data, rollover_returns,
-             rollover_empty);
+    $display("  %0d pushes: %0d stored, %0d rollovers, %0d chunk markers and %0d last marker of %0d, %0d drop returns, %0d empty answers",
+             pushes, rollover_events, rolls_of[ROLLOVER_QUEUE], rollover_records, rollover_last, rollover_last_data,
+             rollover_returns, rollover_empty);
     if (rollover_events != ROLLOVER_STORED)
       fail($sformatf("%0d stored events answered, expected %0d", rollover_events, ROLLOVER_STORED), "order");
-    if (rollover_records != records || rollover_last != 1)
-      fail($sformatf("%0d rollover records and %0d last markers, expected %0d and 1", rollover_records, rollover_last,
-                     records), "records");
+    if (rollover_records != records || rollover_last != 1 || rolls_of[ROLLOVER_QUEUE] != records)
+      fail($sformatf("%0d rollovers, %0d chunk markers and %0d last markers, expected %0d, %0d and 1",
+                     rolls_of[ROLLOVER_QUEUE], rollover_records, rollover_last, records, records), "records");
     if (missing > 0)
       fail($sformatf("%0d of %0d pushes neither answered nor counted", missing, pushes),
            $sformatf("unaccounted=%0d", missing));
@@ -961,10 +1037,10 @@ module tb_retry;
   endtask
 
   // A queue with 40 stored events overflows for 2 x 65,535 + 500 drops while it is not popped,
-  // so two rollover records follow its events, and the last marker counts the remainder. The
-  // pool is full, so they lie in the SRAM. The drops around the first rollover come some 20
-  // cycles apart, so the drop that finds 65,535 reads its count from the RAM. Then the queue overflows
-  // again behind 40 events in the pool, and pops run while its rollover record is written.
+  // so two rollovers count chunks and the last marker counts the remainder. The pool is full, so
+  // the events lie in the SRAM. The drops around the first due drop come some 20 cycles apart, so
+  // the drop that finds 65,535 reads its due flag from the RAM. Then the queue overflows again
+  // behind 40 events in the pool, and pops run while its due drop rolls over.
   task automatic test_rollover();
     localparam int A = 60;
     int p0, n;
@@ -975,14 +1051,14 @@ module tb_retry;
     drop_pushes(A, 65535 - 3);
     spaced_drops(A, 6, 8);
     drop_pushes(A, 65535 + 500 - 3);
-    if (n_rollovers != 2) fail($sformatf("%0d rollover records, expected 2", n_rollovers));
+    if (rolls_of[A] != 2 || refused_of[A] != 0)
+      fail($sformatf("%0d rollovers and %0d refused, expected 2 and 0", rolls_of[A], refused_of[A]));
     pop_queues = '{A};
     for (n = 0; (backlog[A] != 0 || inflight[A] != 0) && n < 4000; n++) @(posedge clk);
-    $display("  %0d drops in %0d markers, %0d of them of 65,535, %0d rollover records", drop_weight,
-             n_drop_markers, n_full_markers, n_rollovers);
-    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0 || n_late_names != 0)
-      fail($sformatf("%0d drops left in %0d markers of weight %0d, %0d named late", pushes - p0, n_drop_markers,
-                     drop_weight, n_late_names));
+    $display("  %0d drops in %0d markers, %0d of them of 65,535, %0d rollovers", drop_weight,
+             n_drop_markers, n_full_markers, rolls_of[A]);
+    if (n_drop_markers != 3 || n_full_markers != 2 || drop_weight != pushes - p0)
+      fail($sformatf("%0d drops left in %0d markers of weight %0d", pushes - p0, n_drop_markers, drop_weight));
     if (bus_words == 0) fail("nothing went through the SRAM");
     drop_mode = 0;
     drain(20000);
@@ -995,15 +1071,15 @@ module tb_retry;
     drop_mode = 0;
     idle_traffic();
     drain(4000);
-    $display("  %0d rollover records, %0d decided beside a pop of their queue", n_rollovers, roll_beside_pop);
-    if (n_rollovers != 3 || roll_beside_pop == 0)
-      fail($sformatf("%0d rollover records, %0d beside a pop", n_rollovers, roll_beside_pop));
-    // The drop record read of the drop that finds 65,535 gives way to the write of another
-    // queue's first drop, so the rollover waits for the next drop.
+    $display("  %0d rollovers, %0d decided beside a pop of their queue", rolls_of[A], roll_beside_pop);
+    if (rolls_of[A] != 3 || roll_beside_pop == 0)
+      fail($sformatf("%0d rollovers, %0d beside a pop", rolls_of[A], roll_beside_pop));
+    // The due drop meets the drop record write of another queue's first drop. Only first drops
+    // write that record, so the rollover is not delayed.
     begin
       localparam int B = 61, C = 62;
-      int r0, l0;
-      r0 = n_rollovers; l0 = n_late_names;
+      int r0, f0;
+      r0 = rolls_of[A]; f0 = refused_of[A];
       drop_pushes(A, 65535);
       dropping_queue = B;
       push_percent = 100;
@@ -1014,36 +1090,20 @@ module tb_retry;
       @(posedge clk) push_queues = '{A};
       @(posedge clk) idle_traffic();
       wait_cycles(10);
-      $display("  drop record read given way: %0d rollover records, %0d of them waited", n_rollovers - r0,
-               roll_waited);
-      if (n_rollovers - r0 != 1 || roll_waited != 1)
-        fail($sformatf("%0d rollover records, %0d waited for a drop record read", n_rollovers - r0, roll_waited));
+      $display("  beside another queue's first drop: %0d rollovers, %0d refused", rolls_of[A] - r0,
+               refused_of[A] - f0);
+      if (rolls_of[A] - r0 != 1 || refused_of[A] != f0)
+        fail($sformatf("%0d rollovers and %0d refused beside another queue's first drop, expected 1 and 0",
+                       rolls_of[A] - r0, refused_of[A] - f0));
       drop_mode = 0;
       drain(4000);
-      if (n_late_names - l0 != 1) fail($sformatf("%0d markers named late, expected 1", n_late_names - l0));
     end
     finish_test("rollover records");
   endtask
 
-  // Drops to a queue while its 10 stored events are popped, until 65,533 drops are taken. A pop
-  // taken next decides beside the push taken two cycles later, the 65,536th drop.
-  task automatic drop_while_popped(input int q, output int p0);
-    held_queue = q;
-    held_pops = 10;
-    pop_queues = '{q};
-    p0 = pushes;
-    drop_mode = 1;
-    dropping_queue = q;
-    push_queues = '{q};
-    push_percent = 100;
-    while (pushes - p0 < 65533) @(posedge clk);
-    if (held_pops != 0 || inflight[q] != 0) fail("stored events not popped before the due drop");
-  endtask
-
-  // The list of a queue drains while its overflow stays open, so its rollover record starts a
-  // new activation from a drained head. The first round has no pop near the rollover, and in the
-  // second a pop of the queue decides beside it. The pool is full in the second round, since a
-  // rollover that needs a block waits beside a pop of its queue while a pool block is free.
+  // The list of a queue drains while its overflow stays open, so its rollover finds a drained head.
+  // The first round has no pop near the rollover. In the second a pop of the queue decides beside
+  // it and must answer the chunk that the rollover brings. The second round keeps the pool full.
   task automatic test_rollover_drained();
     localparam int B = 70;
     int p0, beside;
@@ -1057,36 +1117,38 @@ module tb_retry;
       while (pushes - p0 < 65536 + 100) @(posedge clk);
       idle_traffic();
       wait_cycles(20);
-      if (n_rollovers != round + 1 || roll_activations != round + 1)
-        fail($sformatf("round %0d: %0d rollover records, %0d into an empty list", round, n_rollovers,
-                       roll_activations));
+      if (rolls_of[B] != round + 1)
+        fail($sformatf("round %0d: %0d rollovers", round, rolls_of[B]));
       if (roll_beside_pop - beside != round)
         fail($sformatf("round %0d: %0d rollovers beside a pop", round, roll_beside_pop - beside));
+      if (round == 1 && !chunk_marker(B))
+        fail($sformatf("the pop beside the rollover answered %h weight %0d", answer_of[B], weight_of[B]),
+             "chunk_beside");
       drop_mode = 0;
       drain(4000);
     end
     $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight, n_drop_markers, n_full_markers);
-    if (n_drop_markers != 4 || n_full_markers != 2 || drop_weight != 2 * (65536 + 100) || n_late_names != 0)
-      fail($sformatf("%0d drops in %0d markers, %0d named late", drop_weight, n_drop_markers, n_late_names));
+    if (n_drop_markers != 4 || n_full_markers != 2 || drop_weight != 2 * (65536 + 100))
+      fail($sformatf("%0d drops in %0d markers", drop_weight, n_drop_markers));
     finish_test("rollover into a drained list");
   endtask
 
-  // A rollover record fills a free slot of the queue's pool tail, and a full pool tail makes it
-  // take a new SRAM block, never a pool block.
+  // A rollover writes nothing to the list, so behind a pool tail with free slots, or a full one,
+  // it writes no SRAM word and takes no pool block.
   task automatic test_rollover_pool_tail();
     localparam int P = 47;
     int r0, w0, fresh0;
     core_reset();
     for (int round = 0; round < 2; round++) begin
       push_backlog(P, round == 0 ? 10 : 16);
-      r0 = n_rollovers; w0 = write_words; fresh0 = int'(dut.pool_fresh);
+      r0 = rolls_of[P]; w0 = write_words; fresh0 = int'(dut.pool_fresh);
       drop_pushes(P, 65536 + 100);
       wait_sram_idle();
-      $display("  tail of %0d pool events: %0d rollover records, %0d SRAM words written, %0d pool blocks taken",
-               round == 0 ? 10 : 16, n_rollovers - r0, write_words - w0, int'(dut.pool_fresh) - fresh0);
-      if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records, expected 1", n_rollovers - r0));
-      if (write_words - w0 != (round == 0 ? 0 : 2))
-        fail($sformatf("%0d SRAM words written for one rollover record", write_words - w0), "roll_pool");
+      $display("  tail of %0d pool events: %0d rollovers, %0d SRAM words written, %0d pool blocks taken",
+               round == 0 ? 10 : 16, rolls_of[P] - r0, write_words - w0, int'(dut.pool_fresh) - fresh0);
+      if (rolls_of[P] - r0 != 1) fail($sformatf("%0d rollovers, expected 1", rolls_of[P] - r0));
+      if (write_words - w0 != 0)
+        fail($sformatf("%0d SRAM words written during the overflow", write_words - w0), "roll_pool");
       if (int'(dut.pool_fresh) != fresh0)
         fail($sformatf("%0d pool blocks taken during the overflow", int'(dut.pool_fresh) - fresh0), "roll_pool");
       drop_mode = 0;
@@ -1095,92 +1157,178 @@ module tb_retry;
     finish_test("rollover_pool_tail");
   endtask
 
-  // ROLL_LIMIT records, the last marker of the full queue and two markers of the other one
-  task automatic drain_at_limit(input int p0, input int w0);
-    drop_mode = 0;
-    drain(4000);
-    $display("  %0d drops in %0d markers, %0d of them of 65,535", drop_weight - w0, n_drop_markers,
-             n_full_markers);
-    if (drop_weight - w0 != pushes - p0)
-      fail($sformatf("%0d drops counted %0d", pushes - p0, drop_weight - w0));
-    if (n_drop_markers != ROLL_LIMIT + 3 || n_full_markers != ROLL_LIMIT + 1)
-      fail($sformatf("%0d markers, %0d of 65,535, expected %0d and %0d", n_drop_markers, n_full_markers,
-                     ROLL_LIMIT + 3, ROLL_LIMIT + 1));
-    if (dut.roll_count != 0) fail($sformatf("store counts %0d rollover records after the drain", dut.roll_count),
-                                  "roll_limit");
-  endtask
+  // CHUNK TABLE FULL
+  // The holders take every entry. A ninth queue then drops 2^20 - 1 + 1,000 pushes in one overflow.
+  // Each of its due drops is refused, its count stops at 2^20 - 1, and at drain it leaves 16
+  // markers of 65,535 and one of 15, so exactly 1,000 drops are in no F6. Once the holders have
+  // drained, the ninth queue rolls over again.
+  localparam int FULL_QUEUE = 110, FULL_PAST = 1000;
 
-  // The store holds at most ROLL_LIMIT rollover records over all queues. Queue C writes ten,
-  // queue D six and then finds the limit, so its count goes on and splits at drain. Once the
-  // records have left, another queue rolls over again.
-  task automatic test_rollover_limit();
-    localparam int C = 48, D = 49, E = 50;
-    int r0, p0, w0;
+  task automatic test_chunk_table_full();
+    int refused;
     core_reset();
-    r0 = n_rollovers; p0 = pushes; w0 = drop_weight;
-    drop_pushes(C, 10 * 65535 + 10);
-    drop_pushes(D, 7 * 65535 + 10);
+    hold_entries(HOLDERS, CHUNK_SLOTS);
+    start_count(FULL_QUEUE);
+    drop_pushes(FULL_QUEUE, COUNT_TOP + FULL_PAST);
     wait_cycles(20);
-    $display("  limit %0d: %0d rollover records, %0d held by the store", ROLL_LIMIT, n_rollovers - r0,
-             int'(dut.roll_count));
-    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
-      fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
-    drain_at_limit(p0, w0);
-    r0 = n_rollovers;
-    drop_pushes(E, 65536 + 10);
-    if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records after the drain, expected 1", n_rollovers - r0),
-                                    "roll_limit");
+    // the last drop has no later decision to show its outcome
+    refused = COUNT_TOP + FULL_PAST - CHUNK - 1;
+    $display("  table full: %0d rollovers and %0d refused of %0d due drops", rolls_of[FULL_QUEUE],
+             refused_of[FULL_QUEUE], refused);
+    if (rolls_of[FULL_QUEUE] != 0 || refused_of[FULL_QUEUE] != refused)
+      fail($sformatf("%0d rollovers and %0d refused, expected 0 and %0d", rolls_of[FULL_QUEUE],
+                     refused_of[FULL_QUEUE], refused), "chunk_full");
+    empty_count_queue();
+    judge_count(FULL_PAST);
+    if (count_f6_answers != 17 || count_f6_full != 16)
+      fail($sformatf("%0d F6 answers, %0d of 65,535, expected 17 and 16", count_f6_answers, count_f6_full),
+           "chunk_full");
+    end_count();
+    drain(40000);
+    drop_pushes(FULL_QUEUE, CHUNK + 101);
+    if (rolls_of[FULL_QUEUE] != 1)
+      fail($sformatf("%0d rollovers once the holders drained, expected 1", rolls_of[FULL_QUEUE]), "chunk_full");
     drop_mode = 0;
     drain(4000);
-    finish_test("rollover_limit");
+    finish_test("chunk_table_full");
   endtask
 
-  // The room flag is registered, so the cycle after a rollover must see the record just written.
-  // Queue F holds ROLL_LIMIT - 1 records and is due again, queue G is due, and their next drops
-  // decide in consecutive cycles. Only F's may write a record.
-  int due_after_roll;           // drops that could roll over, decided the cycle after a rollover
-  bit roll_last_cycle;
-  always @(posedge clk) begin
-    if (rst) begin
-      roll_last_cycle = 0;
-    end else begin
-      if (roll_last_cycle && dut.push_2.valid && dut.push_ovf && dut.push_roll_ready && !dut.push_hb.split)
-        due_after_roll++;
-      roll_last_cycle = dut.push_roll;
-    end
-  end
-
-  task automatic test_rollover_limit_next_cycle();
+  // Seven holders leave one entry free, and F and G each have a count of 65,535. One drop of each
+  // then decides in consecutive cycles. F takes the last entry and G must be refused. Then G drops
+  // every cycle while a holder's last chunk is taken. A lookup in the cycle of the take need not
+  // see it, so G must roll over one to three cycles after the take decides at pop_4.
+  task automatic test_chunk_next_cycle();
     localparam int F = 54, G = 55;
-    int r0, p0, w0, d0;
+    int take;
     core_reset();
-    r0 = n_rollovers; p0 = pushes; w0 = drop_weight;
-    drop_pushes(F, ROLL_LIMIT * 65535);
-    drop_pushes(G, 65535);
-    wait_cycles(20);
-    if (n_rollovers - r0 != ROLL_LIMIT - 1 || int'(dut.roll_count) != ROLL_LIMIT - 1)
-      fail($sformatf("%0d rollover records before the pair, store counts %0d, expected %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT - 1));
+    hold_entries(HOLDERS, CHUNK_SLOTS - 1);
+    drop_pushes(F, CHUNK);
+    drop_pushes(G, CHUNK);
 
     // one drop of each queue, in consecutive cycles
-    d0 = due_after_roll;
     push_percent = 100;
     push_queues = '{F};
     @(posedge clk) push_queues = '{G};
     @(posedge clk) idle_traffic();
     wait_cycles(20);
-    $display("  limit %0d: %0d rollover records, %0d held by the store, %0d due drops right after a rollover",
-             ROLL_LIMIT, n_rollovers - r0, int'(dut.roll_count), due_after_roll - d0);
-    if (due_after_roll - d0 != 1)
-      fail($sformatf("%0d due drops decided right after a rollover, expected 1", due_after_roll - d0));
-    if (n_rollovers - r0 != ROLL_LIMIT || int'(dut.roll_count) != ROLL_LIMIT)
-      fail($sformatf("%0d rollover records written, store counts %0d, limit %0d", n_rollovers - r0,
-                     int'(dut.roll_count), ROLL_LIMIT), "roll_limit");
+    if (count_at[G] - count_at[F] != 1)
+      fail($sformatf("the due drops of F and G decided %0d cycles apart", count_at[G] - count_at[F]), "setup");
+    drop_pushes(F, 1);
+    drop_pushes(G, 1);
+    $display("  one entry for two due drops: F %0d rollovers, G %0d rollovers and %0d refused", rolls_of[F],
+             rolls_of[G], refused_of[G]);
+    if (rolls_of[F] != 1 || rolls_of[G] != 0 || refused_of[G] != 1)
+      fail($sformatf("F made %0d rollovers, G %0d and %0d refused, expected 1, 0 and 1", rolls_of[F], rolls_of[G],
+                     refused_of[G]), "chunk_next_cycle");
+    finish_test("chunk_two_due_drops");
 
-    // G's count of 65,536 leaves at drain as 65,535 and 1
-    drain_at_limit(p0, w0);
-    finish_test("rollover_limit_next_cycle");
+    drop_mode = 1;
+    dropping_queue = G;
+    push_queues = '{G};
+    push_percent = 100;
+    wait_cycles(10);
+    pop_once = HOLDERS;
+    wait_cycles(40);
+    idle_traffic();
+    wait_cycles(10);
+    take = pop4_at[HOLDERS];
+    $display("  entry freed and taken: G rolled over %0d cycles after the take, %0d refused before it",
+             first_roll[G] - take, refused_of[G]);
+    if (!chunk_marker(HOLDERS))
+      fail($sformatf("holder answered %h weight %0d, expected its chunk marker", answer_of[HOLDERS],
+                     weight_of[HOLDERS]), "setup");
+    if (rolls_of[G] != 1 || first_roll[G] - take < 1 || first_roll[G] - take > 3)
+      fail($sformatf("G made %0d rollovers, the first %0d cycles after the take", rolls_of[G], first_roll[G] - take),
+           "entry_turnover");
+    drop_mode = 0;
+    drain(40000);
+    finish_test("chunk_entry_freed_and_taken");
+  endtask
+
+  // CHUNK MARKERS BESIDE ROLLOVERS
+  // A queue with a drained list and an open overflow is popped once beside its first due drop and
+  // once beside its third, k cycles after the rollover decides (0 is the same cycle). At the first
+  // the entry is free, so the pop answers the chunk that the rollover brings. At the third the entry
+  // holds the chunk of the second, so the pop takes one while the rollover adds one, and k also
+  // runs below 0, with the pop ahead of the rollover.
+  task automatic test_chunk_beside_pop();
+    localparam int Q = 73;
+    int first_offset [5] = '{0, 1, 2, 0, 1};
+    int third_offset [5] = '{-2, -1, 0, 1, 2};
+    core_reset();
+    for (int round = 0; round < 5; round++) begin
+      int p0, r0, m0, k;
+      r0 = rolls_of[Q]; m0 = n_full_markers;
+      push_backlog(Q, 10);
+      start_drops(Q, 10, p0);
+      k = first_offset[round];
+      pop_beside(Q, p0, CHUNK + 1 + k);
+      drops_until(p0, CHUNK + 1 + k + 20);
+      if (rolls_of[Q] - r0 != 1 || pop4_at[Q] - last_roll[Q] != k || !chunk_marker(Q))
+        fail($sformatf("round %0d: %0d rollovers, the pop %0d cycles after the first, answered %h weight %0d", round,
+                       rolls_of[Q] - r0, pop4_at[Q] - last_roll[Q], answer_of[Q], weight_of[Q]), "chunk_beside");
+      k = third_offset[round];
+      pop_beside(Q, p0, 3 * CHUNK + 1 + k);
+      drops_until(p0, 3 * CHUNK + 101);
+      idle_traffic();
+      drop_mode = 0;
+      wait_cycles(20);
+      if (rolls_of[Q] - r0 != 3 || pop4_at[Q] - last_roll[Q] != k || !chunk_marker(Q))
+        fail($sformatf("round %0d: %0d rollovers, the pop %0d cycles after the third, answered %h weight %0d", round,
+                       rolls_of[Q] - r0, pop4_at[Q] - last_roll[Q], answer_of[Q], weight_of[Q]), "chunk_beside");
+      drain(8000);
+      if (n_full_markers - m0 != 3)
+        fail($sformatf("round %0d: %0d markers of 65,535, expected 3", round, n_full_markers - m0), "chunk_beside");
+    end
+    $display("  %0d drops in %0d markers, %0d of them of 65,535, %0d rollovers beside a pop", drop_weight,
+             n_drop_markers, n_full_markers, roll_beside_pop);
+    if (drop_weight != 5 * (3 * CHUNK + 101) || n_drop_markers != 20)
+      fail($sformatf("%0d drops in %0d markers", drop_weight, n_drop_markers));
+    finish_test("chunk_beside_pop");
+  endtask
+
+  // DRAIN WHILE A ROLLOVER IS DUE
+  // The last stored event leaves beside the due drop, a cycle before it or a cycle after it, and
+  // the chunk and the remainder follow at drain. Then, with the list drained and no chunk held,
+  // a pop decides one or two cycles before the due drop and answers the whole count as the last
+  // marker, so the due drop opens a new overflow.
+  // 10 events, popped early apart from those left for the pop beside drop n, and 65,636 drops
+  task automatic timed_overflow(input int q, input int popped, input int n);
+    int p0;
+    push_backlog(q, 10);
+    start_drops(q, popped, p0);
+    pop_beside(q, p0, n);
+    drops_until(p0, CHUNK + 101);
+    idle_traffic();
+    drop_mode = 0;
+    wait_cycles(20);
+  endtask
+
+  task automatic test_drain_while_due();
+    localparam int Q = 74;
+    int r0;
+    core_reset();
+    for (int k = -1; k <= 1; k++) begin
+      r0 = rolls_of[Q];
+      timed_overflow(Q, 9, CHUNK + 1 + k);
+      if (rolls_of[Q] - r0 != 1 || pop4_at[Q] - last_roll[Q] != k || answer_of[Q].code == CODE_RETRY_DROP
+          || weight_of[Q] != 1)
+        fail($sformatf("last event %0d cycles after the rollover: %0d rollovers, answered %h weight %0d",
+                       k, rolls_of[Q] - r0, answer_of[Q], weight_of[Q]), "drain_due");
+      drain(4000);
+    end
+    for (int k = -2; k <= -1; k++) begin
+      int kept;
+      r0 = rolls_of[Q];
+      kept = kept_drops[Q].size();
+      timed_overflow(Q, 10, CHUNK + 1 + k);
+      if (rolls_of[Q] != r0 || answer_of[Q].code != CODE_RETRY_DROP || int'(answer_of[Q].data) != CHUNK + 1 + k
+          || weight_of[Q] != 1 || kept_drops[Q].size() - kept != 2)
+        fail($sformatf("pop %0d cycles before the due drop: %0d rollovers, answered %h weight %0d, %0d drops kept",
+                       -k, rolls_of[Q] - r0, answer_of[Q], weight_of[Q], kept_drops[Q].size() - kept), "drain_due");
+      drain(4000);
+    end
+    finish_test("drain_while_rollover_due");
   endtask
 
   task automatic test_ecc();
@@ -1866,23 +2014,25 @@ module tb_retry;
     finish_test("ecc_count_saturates");
   endtask
 
-  // An injection armed for a queue in an overflow passes over its rollover record in the SRAM
-  // and stays armed for the queue's next stored event there.
+  // An injection armed for a queue whose events lie in the SRAM stays armed through its overflow,
+  // since a rollover writes nothing to the SRAM, and flips the queue's next stored event there.
   task automatic test_inject_skips_rollover();
     localparam int R = 46;
-    int r0, uncorrected, count;
+    int r0, w0, uncorrected, count;
     core_reset();
     sram.clear_faults();
     fill_pool();
     push_backlog(R, 10);
     inject(R, 3, 9, 1);
-    r0 = n_rollovers;
+    r0 = rolls_of[R];
+    w0 = write_words;
     uncorrected = n_uncorrected;
     drop_pushes(R, 65536 + 100);
     wait_sram_idle();
-    if (n_rollovers - r0 != 1) fail($sformatf("%0d rollover records, expected 1", n_rollovers - r0));
+    if (rolls_of[R] - r0 != 1) fail($sformatf("%0d rollovers, expected 1", rolls_of[R] - r0));
     if (bus_words == 0 || dut.pool_avail) fail("the pool was not full");
-    if (!inject_armed) fail("injection spent on a rollover record", "inject_roll");
+    if (write_words != w0) fail($sformatf("%0d SRAM words written during the overflow", write_words - w0), "inject_roll");
+    if (!inject_armed) fail("injection spent during the overflow", "inject_roll");
     drop_mode = 0;
     drain(4000);
     if (n_uncorrected != uncorrected || n_ecc_errors != 0)
@@ -1899,13 +2049,13 @@ module tb_retry;
     finish_test("inject_skips_rollover");
   endtask
 
-  // COUNTS THAT STOP
-  // Every drop of the watched queue must be counted by exactly one F6, and the answers must retire
-  // no more backlog entries than the scheduler holds for it. Stored events and drops are taken
-  // from the push decision. The names that the F6 carry are left to the other checkers.
+  // COUNTS OF LONG OVERFLOWS
+  // Every drop of the watched queue must be counted by exactly one F6, every F6 must name the first
+  // drop of its overflow, and the answers must retire no more backlog entries than the scheduler
+  // holds for it. Stored events and drops are taken from the push decision.
   localparam int COUNT_DROPS = 1100000;
   event_t count_stored [$];      // events of count_queue stored, in order
-  int count_first [$];           // first drops of its overflows, for the kept-drop check
+  event_t count_first [$];       // first drops of its overflows, for the names and the kept-drop check
   int count_drops, count_f6, count_f6_full, count_f6_answers, count_events, count_lost, count_skip;
   int count_ecc, count_empty, count_retired;
 
@@ -1915,7 +2065,7 @@ module tb_retry;
         count_stored.push_back(dut.push_2.ev);
       end else begin
         count_drops++;
-        if (!dut.push_ovf) count_first.push_back(int'(dut.push_2.ev.seq));
+        if (!dut.push_ovf) count_first.push_back(dut.push_2.ev);
       end
     end
 
@@ -1939,7 +2089,15 @@ module tb_retry;
       if (e.data == 16'hFFFF) count_f6_full++;
       if (w > 1 || (w == 0 && e.data != 16'hFFFF))
         fail($sformatf("queue %0d drop marker of %0d has weight %0d", q, e.data, w), "marker_weight");
-      if (w == 1 && count_first.size() != 0) final_drops[q].push_back(count_first.pop_front());
+      if (count_first.size() == 0)
+        fail($sformatf("queue %0d drop marker with no overflow open", q), "marker_name");
+      else if (e.flow != count_first[0].flow || e.seq != count_first[0].seq)
+        fail($sformatf("queue %0d drop marker names flow %0d seq %0d, the first drop was flow %0d seq %0d", q,
+                       e.flow, e.seq, count_first[0].flow, count_first[0].seq), "marker_name");
+      if (w == 1 && count_first.size() != 0) begin
+        final_drops[q].push_back(int'(count_first[0].seq));
+        void'(count_first.pop_front());
+      end
       return;
     end
     if (w == 0) begin
@@ -2000,18 +2158,21 @@ module tb_retry;
       fail($sformatf("queue %0d backlog %0d in flight %0d after its drain", q, backlog[q], inflight[q]), "backlog");
   endtask
 
-  // The rule itself, with the figures that a listed miss is held to
-  task automatic judge_count();
+  // The rule itself, with the figures that a listed miss is held to. Only the chunk table full
+  // case expects drops in no F6, as many as its queue dropped past 2^20 - 1.
+  task automatic judge_count(input int expected_uncounted = 0);
     int uncounted;
-    uncounted = count_drops - count_f6;
+    uncounted = count_drops - count_f6 - expected_uncounted;
     $display("  %0d drops, %0d of them in %0d F6 (%0d of 65,535), %0d events answered, lost weight %0d, %0d entries retired past the backlog",
              count_drops, count_f6, count_f6_answers, count_f6_full, count_events, count_lost, count_retired);
     if (count_stored.size() > count_skip)
       fail($sformatf("%0d stored events neither answered nor lost", count_stored.size() - count_skip), "order");
     if (uncounted > 0)
-      fail($sformatf("%0d of %0d drops in no F6", uncounted, count_drops), $sformatf("uncounted=%0d", uncounted));
+      fail($sformatf("%0d of %0d drops in no F6, %0d expected", uncounted + expected_uncounted, count_drops,
+                     expected_uncounted), $sformatf("uncounted=%0d", uncounted));
     else if (uncounted < 0)
-      fail($sformatf("%0d drops counted twice", -uncounted), "overcounted");
+      fail($sformatf("%0d of %0d drops in no F6, %0d expected", uncounted + expected_uncounted, count_drops,
+                     expected_uncounted), "overcounted");
     if (count_retired > 0)
       fail($sformatf("%0d backlog entries retired that the scheduler never had", count_retired),
            $sformatf("retired=%0d", count_retired));
@@ -2024,29 +2185,28 @@ module tb_retry;
     ref_fifo[q].delete();
     drop_seqs[q].delete();
     ov_first[q].delete();
-    ov_name[q].delete();
-    ov_rolls[q].delete();
-    roll_names[q].delete();
+    ov_flow[q].delete();
+    count_open[q] = 0;
     budget[q] = 0;
   endtask
 
-  // With the store full no rollover record can be written, so the count of one long overflow
-  // stops at 2^20 - 1.
+  // The store is full of another queue's events through one overflow of 1,100,000 drops. A full
+  // store no longer stops the count, since chunks take no list slot.
   task automatic test_count_stops_no_slot();
     localparam int Q = 90;
-    int p0, r0;
+    int p0;
     core_reset();
     fill_store(STORE_EVENTS);
     start_count(Q);
-    p0 = pushes; r0 = n_rollovers;
+    p0 = pushes;
     push_queues = '{Q};
     push_percent = 100;
     while (pushes - p0 < COUNT_DROPS) @(posedge clk);
     idle_traffic();
     wait_cycles(20);
-    if (n_rollovers != r0 || count_drops != COUNT_DROPS)
-      fail($sformatf("%0d drops with %0d rollover records, expected %0d and none", count_drops, n_rollovers - r0,
-                     COUNT_DROPS), "setup");
+    if (rolls_of[Q] != 16 || count_drops != COUNT_DROPS)
+      fail($sformatf("%0d drops with %0d rollovers, expected %0d and 16", count_drops, rolls_of[Q], COUNT_DROPS),
+           "setup");
     empty_count_queue();
     judge_count();
     end_count();
@@ -2054,28 +2214,27 @@ module tb_retry;
     finish_test("count_stops_no_slot");
   endtask
 
-  // A pop of the queue decides beside its due drop while a pool block is free, so the rollover
-  // waits and the pop takes a marker of 65,535 at drain. No rollover may follow it in that
-  // overflow, which then goes on to COUNT_DROPS with the store nearly empty.
+  // A pop of the queue decides beside its due drop while the list is drained and answers the chunk
+  // of that drop's rollover. No marker of 65,535 is owed at drain, so the overflow goes on rolling
+  // over to COUNT_DROPS.
   task automatic test_count_stops_after_drain_marker();
     localparam int B = 91;
-    int p0, r0;
+    int p0;
     core_reset();
     start_count(B);
     push_backlog(B, 10);
-    r0 = n_rollovers;
     drop_while_popped(B, p0);
     pop_once = B;
     while (pushes - p0 < 65536 + 100) @(posedge clk);
-    if (n_rollovers != r0 || count_f6_full != 1 || count_events != 10)
-      fail($sformatf("beside the due drop: %0d rollover records, %0d markers of 65,535, %0d events, expected 0, 1, 10",
-                     n_rollovers - r0, count_f6_full, count_events), "setup");
+    if (rolls_of[B] != 1 || count_f6_full != 1 || count_events != 10)
+      fail($sformatf("beside the due drop: %0d rollovers, %0d markers of 65,535, %0d events, expected 1, 1, 10",
+                     rolls_of[B], count_f6_full, count_events), "setup");
 
     while (pushes - p0 < COUNT_DROPS) @(posedge clk);
     idle_traffic();
     drop_mode = 0;
     wait_cycles(20);
-    if (n_rollovers != r0) fail($sformatf("%0d rollover records after the marker at drain", n_rollovers - r0), "setup");
+    if (rolls_of[B] != 16) fail($sformatf("%0d rollovers in the overflow, expected 16", rolls_of[B]), "setup");
     empty_count_queue();
     judge_count();
     end_count();
@@ -2083,21 +2242,19 @@ module tb_retry;
     finish_test("count_stops_after_drain_marker");
   endtask
 
-  // T19. The pool is full, so a queue's 10 events and the three rollover records of its overflow
-  // of 200,000 drops lie in one SRAM block when an SRAM reset loses them. The sweep counts each
-  // record as an event.
+  // T19. The pool is full, so a queue's 10 events lie in the SRAM when an SRAM reset loses them
+  // during an overflow of 200,000 drops with three chunks counted.
+  // The reset can no longer lose a rollover, so the case checks that the accounting stays exact.
   task automatic test_t19_sram_reset_rollover();
     localparam int T = 92;
-    int r0;
     core_reset();
     fill_pool();
     start_count(T);
     push_backlog(T, 10);
-    r0 = n_rollovers;
     drop_pushes(T, 200000);
     wait_sram_idle();
-    if (n_rollovers - r0 != 3 || dut.pool_avail)
-      fail($sformatf("%0d rollover records with the pool %s, expected 3 in the SRAM", n_rollovers - r0,
+    if (rolls_of[T] != 3 || dut.pool_avail)
+      fail($sformatf("%0d rollovers with the pool %s, expected 3 with the pool full", rolls_of[T],
                      dut.pool_avail ? "free" : "full"), "setup");
     drop_mode = 0;
 
@@ -2106,51 +2263,108 @@ module tb_retry;
     sram_arst = 0;
     wait_ready();
     empty_count_queue();
-    if (count_lost != 13) fail($sformatf("lost weight %0d, expected 13", count_lost), "setup");
+    if (count_lost != 10) fail($sformatf("lost weight %0d, expected 10", count_lost), "setup");
     judge_count();
     end_count();
     drain(40000);
     finish_test("t19_sram_reset_rollover");
   endtask
 
-  // T19 through ECC. A double error in the one rollover record of an overflow, with the pool
-  // full, comes back as CODE_ECC_ERROR with weight 1. ECC injection passes over rollover records,
-  // so the bits are flipped in the SRAM model.
+  // T19 through ECC. One of the queue's 10 events in the SRAM gets a double error in the ZBT model
+  // during an overflow of 65,636 drops with one chunk counted.
+  // No rollover record exists to be hit, so the case checks that the accounting stays exact.
   task automatic test_t19_ecc_rollover();
     localparam int T = 93;
-    int r0, flipped;
+    int flipped;
     core_reset();
     sram.clear();
     sram.clear_faults();
     fill_pool();
     start_count(T);
     push_backlog(T, 10);
-    r0 = n_rollovers;
     drop_pushes(T, 65536 + 100);
     wait_sram_idle();
     drop_mode = 0;
     flipped = 0;
     foreach (sram.mem[word])
-      if (word[0] && sram.mem[word][27:20] == CODE_RETRY_DROP && sram.mem[word][19:4] == 16'hFFFF
-          && sram.mem.exists(word - 1) && int'(sram.mem[word - 1][35:26]) == T) begin
+      if (flipped == 0 && !word[0] && int'(sram.mem[word][35:26]) == T) begin
         sram.flip(word, 5);
         sram.flip(word, 30);
         flipped++;
       end
-    if (n_rollovers - r0 != 1 || flipped != 1)
-      fail($sformatf("%0d rollover records, %0d of them found in the SRAM, expected 1", n_rollovers - r0, flipped),
+    if (rolls_of[T] != 1 || flipped != 1)
+      fail($sformatf("%0d rollovers and %0d events flipped in the SRAM, expected 1 and 1", rolls_of[T], flipped),
            "setup");
     empty_count_queue();
-    if (count_ecc != 1 || count_events != 10)
-      fail($sformatf("%0d ECC error answers and %0d events, expected 1 and 10", count_ecc, count_events), "setup");
+    if (count_ecc != 1 || count_events != 9)
+      fail($sformatf("%0d ECC error answers and %0d events, expected 1 and 9", count_ecc, count_events), "setup");
     judge_count();
     end_count();
     drain(40000);
     finish_test("t19_ecc_rollover");
   endtask
 
+  // RESETS WITH CHUNKS OWED
+  // S1 has 40 events in the SRAM and two chunks, S2 an empty list and one chunk. An SRAM reset comes
+  // while both are popped, with S1's reads in flight. The chunks must all leave at drain, and only
+  // S1's events may be lost.
+  task automatic test_sram_reset_chunks();
+    localparam int S1 = 94, S2 = 95;
+    int o0, d0, w0;
+    core_reset();
+    fill_pool();
+    push_backlog(S1, 40);
+    d0 = pushes;
+    drop_pushes(S1, 2 * CHUNK + 100);
+    drop_pushes(S2, CHUNK + 100);
+    d0 = pushes - d0;
+    wait_sram_idle();
+    if (rolls_of[S1] != 2 || rolls_of[S2] != 1)
+      fail($sformatf("S1 made %0d rollovers and S2 %0d, expected 2 and 1", rolls_of[S1], rolls_of[S2]), "setup");
+    drop_mode = 0;
+    w0 = drop_weight;
+    pop_queues = '{S1, S2};
+    o0 = pops_out;
+    while (pops_out - o0 < 12) @(posedge clk);
+    sram_arst = 1;
+    wait_cycles(20);
+    sram_arst = 0;
+    wait_ready();
+    drain(40000);
+    $display("  %0d drops in %0d markers, %0d of them of 65,535, lost weight %0d in %0d markers", drop_weight - w0,
+             n_drop_markers, n_full_markers, lost_weight, n_lost_markers);
+    if (n_lost_markers == 0) fail("no lost marker", "setup");
+    if (drop_weight - w0 != d0 || n_full_markers != 3 || n_drop_markers != 5)
+      fail($sformatf("%0d drops counted %0d in %0d markers, %0d of 65,535, expected 5 and 3", d0, drop_weight - w0,
+                     n_drop_markers, n_full_markers), "chunk_reset");
+    finish_test("sram_reset_chunks_owed");
+  endtask
+
+  // A core reset comes while the holders take every entry, and the first holder has stored events.
+  // The table must be empty after it: that holder's next overflow answers its own chunk and
+  // remainder only, and a new queue rolls over too.
+  task automatic test_core_reset_chunks();
+    localparam int N = HOLDERS + CHUNK_SLOTS;
+    core_reset();
+    push_backlog(HOLDERS, 10);
+    hold_entries(HOLDERS, CHUNK_SLOTS);
+    core_reset();
+    drop_pushes(HOLDERS, CHUNK + 101);
+    drop_pushes(N, CHUNK + 101);
+    $display("  after the core reset: %0d and %0d rollovers, %0d refused", rolls_of[HOLDERS], rolls_of[N], n_refused);
+    if (rolls_of[HOLDERS] != 1 || rolls_of[N] != 1 || n_refused != 0)
+      fail($sformatf("%0d and %0d rollovers and %0d refused after the core reset, expected 1, 1 and 0",
+                     rolls_of[HOLDERS], rolls_of[N], n_refused), "chunk_reset");
+    drop_mode = 0;
+    drain(4000);
+    if (n_drop_markers != 4 || n_full_markers != 2 || drop_weight != 2 * (CHUNK + 101))
+      fail($sformatf("%0d drops in %0d markers, %0d of 65,535, expected 4 and 2", drop_weight, n_drop_markers,
+                     n_full_markers), "chunk_reset");
+    finish_test("core_reset_chunks_owed");
+  endtask
+
   initial begin
-    #110ms;
+    #200ms;
     $display("watchdog expired");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -2176,8 +2390,10 @@ module tb_retry;
     test_rollover();
     test_rollover_drained();
     test_rollover_pool_tail();
-    test_rollover_limit();
-    test_rollover_limit_next_cycle();
+    test_chunk_table_full();
+    test_chunk_next_cycle();
+    test_chunk_beside_pop();
+    test_drain_while_due();
     test_ecc();
     test_sram_reset();
     test_core_reset();
@@ -2196,6 +2412,8 @@ module tb_retry;
     test_count_stops_after_drain_marker();
     test_t19_sram_reset_rollover();
     test_t19_ecc_rollover();
+    test_sram_reset_chunks();
+    test_core_reset_chunks();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);

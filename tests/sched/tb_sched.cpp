@@ -63,14 +63,17 @@ struct Item {
 struct StoreEntry {
   Event ev;
   bool marker;         // the last drop marker of the open overflow
-  bool record;         // a rollover record of 65,535 stored in the list
-  uint32_t count;      // drops, saturating at DROP_COUNT_MAX as in the store
-  uint32_t reported;   // drops in the markers of 65,535 already returned
-  size_t first;        // item of the first drop counted
-  size_t named;        // item whose flow and sequence number the marker carries
+  uint32_t count;      // drops not in chunks, saturating at DROP_COUNT_MAX as in the store
+  uint32_t reported;   // drops of the count in the markers of 65,535 already returned
+  uint64_t counted;    // drops in any marker already returned
+  bool rolled;         // the drop before rolled over, so this one is not due
+  size_t first;        // item of the first drop
+  size_t named;        // item whose flow and sequence number every marker carries, the first drop
 };
 
 static const uint32_t DROP_COUNT_MAX = 0xFFFFF;
+static const uint32_t CHUNK_MAX = (1u << 27) - 1;
+static const int CHUNK_SLOTS = 8;
 
 struct Marker {
   Event ev;
@@ -127,6 +130,8 @@ struct Bench {
   // retry store, which drops every push of a queue from its first drop
   // until the last drop marker is popped, as the RTL store does
   std::deque<StoreEntry> store[1024];
+  uint32_t chunks[1024] = {};           // chunk table, one entry per queue with chunks
+  int entries_elsewhere = 0;            // entries held by queues of the other groups
   bool overflow[1024] = {};
   uint64_t overflow_drops[1024] = {};   // drops of the open overflow, past the count limit too
 
@@ -144,7 +149,7 @@ struct Bench {
   size_t answer = 0;              // response presented this cycle
   int store_latency = 1;
   double push_ready_rate = 1.0;
-  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0, records = 0;
+  uint64_t voids = 0, pops = 0, pushes = 0, drops = 0, rollovers = 0;
 
   // pop order record
   std::vector<int> pop_order;
@@ -202,6 +207,7 @@ struct Bench {
       held[q] = lose_next[q] = false;
       waiting[q] = 0;
       store[q].clear();
+      chunks[q] = 0;
       overflow[q] = false;
       overflow_drops[q] = 0;
       consume_period[q] = consume_next[q] = 0;
@@ -216,7 +222,8 @@ struct Bench {
     consume_line.clear();
     responses.clear();
     pop_order.clear();
-    direct_seen = retry_seen = voids = pops = pushes = drops = records = 0;
+    direct_seen = retry_seen = voids = pops = pushes = drops = rollovers = 0;
+    entries_elsewhere = 0;
     markers_in = markers_out = 0;
     stored = 0;
     store_room = SIZE_MAX;
@@ -287,40 +294,35 @@ struct Bench {
     dut->out_ready = out_tokens >= 1.0;
   }
 
-  // A drop that finds 65,535 or more drops of its overflow stores a rollover record
-  // of 65,535 ahead of the last marker, if the store has room, and the marker
-  // starts again from this drop. Without room the count grows on and the
-  // record is tried again at the next drop. Once markers of 65,535 have begun
-  // to leave from the head, no record is stored, as in the store.
-  void count_drop(const Event &e, size_t index) {
+  // A due drop (65,535 or more drops in the count) adds a chunk of 65,535 to its queue's entry
+  // of the chunk table, or takes a free entry, and the count goes on from 1 above what is left.
+  // With every entry held elsewhere, or once markers of 65,535 have begun to leave from the count
+  // at drain, the drop is counted like any other. The drop after a rollover is never due, so a
+  // count far above 65,535 comes back at every second drop, as in the store.
+  int entries_held() const {
+    int n = entries_elsewhere;
+    for (int q = 0; q < 1024; q++) n += chunks[q] != 0;
+    return n;
+  }
+
+  void count_drop(const Event &e) {
     auto &list = store[e.queue];
     StoreEntry &last = list.back();
-    if (last.count < 0xFFFF || last.reported || stored >= store_room) {
+    bool due = last.count >= 0xFFFF && !last.rolled;
+    bool room = chunks[e.queue] ? chunks[e.queue] < CHUNK_MAX : entries_held() < CHUNK_SLOTS;
+    last.rolled = false;
+    if (!due || last.reported || !room) {
       if (last.count < DROP_COUNT_MAX) last.count++;
       return;
     }
-    StoreEntry record = last;
-    record.marker = false;
-    record.record = true;
-    record.count = 0xFFFF;
-    record.reported = 0;
-    record.ev.data = 0xFFFF;
-    last.first = record.first + 0xFFFF;
+    chunks[e.queue]++;
     last.count = last.count - 0xFFFF + 1;
-    last.named = index;
-    last.ev.flow = e.flow;
-    last.ev.seq = e.seq;
-    list.insert(list.end() - 1, record);
-    stored++;
-    records++;
+    last.rolled = true;
+    rollovers++;
   }
 
-  // entries that hold a backlog entry in the scheduler, which rollover records do not
-  size_t backlog_entries(int q) const {
-    size_t n = 0;
-    for (const StoreEntry &en : store[q]) n += !en.record;
-    return n;
-  }
+  // entries that hold a backlog entry in the scheduler
+  size_t backlog_entries(int q) const { return store[q].size(); }
 
   // sample handshakes before the clock edge
   void sample() {
@@ -372,10 +374,10 @@ struct Bench {
         drops++;
         overflow_drops[e.queue]++;
         if (overflow[e.queue]) {
-          count_drop(e, index);
+          count_drop(e);
           drop_returns.push_back({cycle + drop_return_delay, e.queue});
         } else {
-          StoreEntry m{e, true, false, 1, 0, index, index};
+          StoreEntry m{e, true, 1, 0, 0, false, index, index};
           m.ev.code = CODE_RETRY_DROP;
           m.ev.data = 1;
           store[e.queue].push_back(m);
@@ -383,7 +385,7 @@ struct Bench {
           overflow[e.queue] = true;
         }
       } else {
-        store[e.queue].push_back(StoreEntry{e, false, false, 1, 0, index, index});
+        store[e.queue].push_back(StoreEntry{e, false, 1, 0, 0, false, index, index});
         stored++;
       }
     }
@@ -401,6 +403,15 @@ struct Bench {
         r.ev = Event{uint16_t(q), 0, 0, 0, 0};
         r.weight = 0;
         voids++;
+      } else if (store[q].front().marker && chunks[q]) {
+        // chunk markers leave first, and the queue keeps dropping
+        StoreEntry &en = store[q].front();
+        marker_items[q].push_back({en.first + en.counted, en.named});
+        chunks[q]--;
+        r.ev = en.ev;
+        r.ev.data = 0xFFFF;
+        r.weight = 0;
+        en.counted += 0xFFFF;
       } else if (store[q].front().marker) {
         // A count above 65,535 leaves in markers of 65,535, and the queue
         // keeps dropping until the last of them.
@@ -408,11 +419,12 @@ struct Bench {
         // Only the last marker returns a backlog entry, that of the first drop.
         uint32_t left = en.count - en.reported;
         uint16_t count = left > 0xFFFF ? 0xFFFF : left;
-        marker_items[q].push_back({en.first + en.reported, en.named});
+        marker_items[q].push_back({en.first + en.counted, en.named});
         r.ev = en.ev;
         r.ev.data = count;
         r.weight = left <= 0xFFFF;
         en.reported += count;
+        en.counted += count;
         if (left <= 0xFFFF) {
           overflow[q] = false;
           overflow_drops[q] = 0;
@@ -420,10 +432,8 @@ struct Bench {
           stored--;
         }
       } else {
-        const StoreEntry &en = store[q].front();
-        r.ev = en.ev;
-        r.weight = !en.record;
-        if (en.record) marker_items[q].push_back({en.first, en.named});
+        r.ev = store[q].front().ev;
+        r.weight = 1;
         store[q].pop_front();
         stored--;
       }
@@ -1009,8 +1019,8 @@ static void test_held_to_store_limit(Bench &b) {
   check_direct_again(b, q);
 }
 
-// The overflow has 3,965 drops more than a 20-bit count holds, and the drop
-// records of 65,535 must count them all.
+// The overflow has 3,965 drops more than a 20-bit count holds, and the chunk
+// markers of 65,535 must count them all.
 static void test_held_past_cap(Bench &b) {
   start(b);
   int q = queue_of(151);
@@ -1019,7 +1029,7 @@ static void test_held_past_cap(Bench &b) {
 }
 
 // A held queue overflows, and then the DPU returns one credit a millisecond
-// while the queue's events keep arriving at 55.6 M/s, so its rollover records of
+// while the queue's events keep arriving at 55.6 M/s, so its chunk markers of
 // 65,535 leave while the overflow goes on. The overflow has 1,000 drops more
 // than 2^20 - 1. The backlog must return to zero, so a close marker of the
 // queue leaves and the queue goes direct again.
@@ -1052,53 +1062,45 @@ static void test_held_slow_markers(Bench &b) {
   check_direct_again(b, q);
 }
 
-// The store holds 40 entries and a queue without credit takes 39 of them. A
-// second queue overflows in the full store, so no rollover record can be stored
-// and its count passes 65,535. Once the first queue has replayed, the next
-// drops store the records that are due, one a drop. A third queue then
-// overflows in the full store and is given credit while the store stays
-// full, so its count leaves from the head in markers of 65,535.
-static void test_held_store_full(Bench &b) {
+// Queues of the other groups hold every entry of the chunk table, so a queue
+// held past 65,535 drops cannot roll over and its count passes 65,535. Once an
+// entry comes free, its next due drops roll over, one at every second drop. A
+// third queue then overflows with the table full and is given credit while it
+// stays full, so its count leaves from the head in markers of 65,535.
+static void test_held_table_full(Bench &b) {
   start(b);
-  int filler = queue_of(174), deferred = queue_of(175), split = queue_of(176);
-  b.store_room = 40;
-  b.config(filler, true, 0, 0, 1000);
-  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
-  while (!b.source[1].empty()) b.tick();
+  int deferred = queue_of(175), split = queue_of(176);
+  b.entries_elsewhere = CHUNK_SLOTS;
 
-  // records deferred while the store is full
+  // rollovers refused while the table is full
   b.config(deferred, true, 0, 0, 1000);
   feed(b, deferred, 140000, 1.0);
   b.run(100);
   uint32_t count = b.store[deferred].back().count;
-  if (b.records || count <= 0xFFFF) b.fail("%lu rollover records in a full store, count %u", (unsigned long)b.records, count);
-  b.config(filler, true, 64, 0, 1000);
-  for (int i = 0; i < 4000 && b.stored > 2; i++) b.tick();
+  if (b.rollovers || count <= 0xFFFF) b.fail("%lu rollovers with the table full, count %u", (unsigned long)b.rollovers, count);
+  b.entries_elsewhere = CHUNK_SLOTS - 1;
   feed(b, deferred, 140010, 1.0);
   b.run(100);
-  printf("  store full: count %u without room, %lu rollover records stored once the store had room\n", count,
-         (unsigned long)b.records);
-  if (b.records != 2) b.fail("%lu rollover records stored once the store had room, expected 2", (unsigned long)b.records);
+  printf("  table full: count %u without an entry, %lu rollovers once an entry was free\n", count,
+         (unsigned long)b.rollovers);
+  if (b.rollovers != 2) b.fail("%lu rollovers once an entry was free, expected 2", (unsigned long)b.rollovers);
   b.config(deferred, true, 64, 0, 1000);
-  account(b, deferred, "deferred records");
+  account(b, deferred, "deferred rollovers");
   check_direct_again(b, deferred);
 
   // markers of 65,535 from the head
-  b.config(filler, true, 0, 0, 1000);
-  for (int i = 0; i < 39; i++) { b.offer(1, filler); b.tick(); }
-  while (!b.source[1].empty()) b.tick();
-  b.run(100);
-  uint64_t records = b.records;
+  b.entries_elsewhere = CHUNK_SLOTS;
+  uint64_t rollovers = b.rollovers;
   b.config(split, true, 0, 0, 1000);
   feed(b, split, 70000, 1.0);
   b.run(100);
   b.config(split, true, 64, 0, 1000);
   account(b, split, "split at the head");
-  printf("  store full: %lu drop markers of the split queue\n", (unsigned long)b.drop_markers[split]);
-  if (b.records != records || b.drop_markers[split] != 2)
-    b.fail("%lu rollover records and %lu markers for the split queue, expected 0 and 2",
-           (unsigned long)(b.records - records), (unsigned long)b.drop_markers[split]);
-  b.config(filler, true, 64, 0, 1000);
+  printf("  table full: %lu drop markers of the split queue\n", (unsigned long)b.drop_markers[split]);
+  if (b.rollovers != rollovers || b.drop_markers[split] != 2)
+    b.fail("%lu rollovers and %lu markers for the split queue, expected 0 and 2",
+           (unsigned long)(b.rollovers - rollovers), (unsigned long)b.drop_markers[split]);
+  b.entries_elsewhere = 0;
   check_direct_again(b, split);
 }
 
@@ -1733,7 +1735,7 @@ int main(int argc, char **argv) {
       {"held_1000000", test_held_1000000},
       {"held_1100000", test_held_1100000},
       {"held_slow_markers", test_held_slow_markers},
-      {"held_store_full", test_held_store_full},
+      {"held_table_full", test_held_table_full},
       {"overflow_together", test_overflow_together},
       {"held_to_cap_then_traffic", test_held_to_cap_then_traffic},
       {"hot_queue_recovery", test_hot_recovery},
