@@ -655,9 +655,9 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The listed misses of tests/known_misses.txt are counted apart by flow/tally.py, each only for its named check and up to its figure, and the result line gives their number (``25 passed, 6 failed, 6 known``). Only a failure that is not listed sets the exit status. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or rollover record must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. The testbench also follows the drop record from the drops and rollovers that it sees at push_2, so each rollover record must name the drop record of its overflow when it was written, and the markers at drain the last one. These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, a chunk taken after a marker of 65,535 has left, a chunk that does not count the present drop, and four faults of the chunk test and room flag in the same-cycle and in-flight cases) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The listed misses of tests/known_misses.txt are counted apart by flow/tally.py, each only for its named check and up to its figure, and the result line gives their number (``34 passed, 2 failed, 2 known``). Only a failure that is not listed sets the exit status. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or chunk marker must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. Every F6 must carry the flow and sequence number of its overflow's first drop. The testbench does not read the chunk table. It follows the dcount of each queue at every drop decision in push_2 instead, so a due drop rolled over when the queue's next decision sees the count 65,534 lower, and was refused when the count is one higher. Any other step of the count fails the test (drop_count). These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, a chunk taken after a marker of 65,535 has left, a chunk that does not count the present drop, and four faults of the chunk test and room flag in the same-cycle and in-flight cases) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy.
 
-The last four cases of the test table below watch one queue apart from the reference FIFOs. Its stored events and drops are taken at push_2, and each of its answers retires its weight from the count of entries that the scheduler holds. The count is the pushes taken less the drop returns. The rule is that the F6 of the queue count each drop exactly once and that no answer retires an entry that the count does not hold. After the count is drained the queue is popped once at a time until the store answers that it holds nothing. The four cases fail on the RTL of this tree with the figures below, which tests/known_misses.txt lists.
+Five cases of the test table below watch one queue apart from the reference FIFOs. Its stored events and drops are taken at push_2, and each of its answers retires its weight from the count of entries that the scheduler holds. The count is the pushes taken less the drop returns. The rule is that the F6 of the queue count each drop exactly once, that each names the first drop of its overflow, and that no answer retires an entry that the count does not hold. After the count is drained the queue is popped once at a time until the store answers that it holds nothing. chunk_table_full is held to the limit of Drop chunks instead, so exactly the drops past 2^20 - 1 must be in no F6. On the merge of the chunk table RTL (0437657) into this testbench the five cases gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -666,34 +666,40 @@ The last four cases of the test table below watch one queue apart from the refer
      - Drops
      - In F6
      - F6 answers
-     - Drops in no F6
+     - Other answers
      - Entries retired that the scheduler never had
    * - count_stops_no_slot
      - 1,100,000
-     - 1,048,575
-     - 16 of 65,535 and one of 15
-     - 51,425
+     - 1,100,000
+     - 16 of 65,535 and one of 51,440
+     - none
      - 0
    * - count_stops_after_drain_marker
      - 1,100,000
-     - 1,048,575
-     - 16 of 65,535 (the first beside the due drop) and one of 15
-     - 51,425
+     - 1,100,000
+     - 16 of 65,535 (the first beside the due drop) and one of 51,440
+     - 10 events
      - 0
    * - t19_sram_reset_rollover
      - 200,000
-     - 3,395
-     - one of 3,395, after a lost marker of weight 13 for 10 events
-     - 196,605
-     - 3
+     - 200,000
+     - 3 of 65,535 and one of 3,395
+     - a lost marker of 10
+     - 0
    * - t19_ecc_rollover
      - 65,636
-     - 101
-     - one of 101, after the 10 events and one CODE_ECC_ERROR
-     - 65,535
-     - 1
+     - 65,636
+     - one of 65,535 and one of 101
+     - 9 events and one CODE_ECC_ERROR
+     - 0
+   * - chunk_table_full
+     - 1,049,575
+     - 1,048,575
+     - 16 of 65,535 and one of 15
+     - none
+     - 0
 
-The rule checks were also run outside the test list on inputs that keep the count whole, and passed there. With 1,048,575 drops the first two cases count every drop in 17 F6. Without the reset or the flip the last two count every drop and retire no extra entry, and fail only their own setup checks, which expect the lost marker and the error answer.
+On the store with rollover records (e7e8e97) the same testbench passes 17 of its 36 cases. count_stops_no_slot, count_stops_after_drain_marker and t19_sram_reset_rollover fail there on their counts, and t19_ecc_rollover only on its names. The chunk checks were also seen to fail on three faults put by hand into copies of the chunk table RTL outside the tree. A rollover that takes 65,535 off the count fails 19 cases, on drop_count and drain_due among others. A core reset that leaves the entries marked as held fails core_reset_chunks_owed alone, on chunk_reset. Entries that are never taken again once freed fail chunk_entry_freed_and_taken (entry_turnover), chunk_table_full, chunk_beside_pop and the split case. A fourth copy, whose pop lane also kept the freed entry, was stopped by the store's own assertion on the chunk test.
 
 The testbench ties the march, injection, count and rebuild ports idle, so it does not cover them. They were checked by a simulation of the store with the ZBT model that is not part of the test list (Verification of release 3.0 below).
 
@@ -715,19 +721,25 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
    * - overflow with drop marker weight
      - push_drop episode, store full on three queues with exact marker count and weight, a second fill that takes SRAM blocks back from the linked free list, then drop episodes that start and end while the queue is popped
    * - overflow split into markers of 65,535
-     - the store full of another queue's events, so no rollover record can be written. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 70,000 drops on a third queue, one marker of 65,535, an SRAM block freed and 2,000 more drops with no rollover record. Then 131,100 drops on a fourth queue behind a full pool block of events, an SRAM block freed and 100 more drops in 40% of the cycles. The first makes a rollover record named by the overflow's first drop, and since the count is still due, a later drop makes a second one named by the first rollover's drop. The last marker names the second rollover's drop
+     - eight queues hold every chunk entry, so no due drop rolls over. 131,102 drops in one episode, which makes the low half of the remainder carry, then exactly two markers of 65,535 and the remainder, then drops while the queue is popped, total weight equal to the pushes, then exactly 131,070 drops on a second queue, one short of the carry with the low half all ones, in two markers. Then 131,100 drops on a third queue behind a full pool block of events, an entry freed by a holder's chunk marker and 100 more drops in 40% of the cycles, which must give two rollovers and three markers. Then 70,000 drops on a fourth queue, one marker of 65,535, an entry freed and 2,000 more drops with no rollover
    * - rollover_1100000
-     - 10 stored events and then 1,099,990 pushes with push_drop in one overflow, popped afterwards. The answers must be the stored events in order, 16 rollover records of 65,535 with weight 0 and one last marker of 51,430 with weight 1, each marker naming the drop it counts from, adding up to every push. cnt_drop pulses for every drop and drop_return for every drop but the first, and 20 later pushes are stored and answered
+     - 10 stored events and then 1,099,990 pushes with push_drop in one overflow, popped afterwards. The answers must be the stored events in order, 16 chunk markers of 65,535 with weight 0 and one last marker of 51,430 with weight 1, all naming the first drop and adding up to every push. cnt_drop pulses for every drop and drop_return for every drop but the first, and 20 later pushes are stored and answered
    * - rollover records
-     - 40 events in the SRAM and 2 x 65,535 + 500 drops, two rollover records behind the events, each naming the first drop it counts, then the remainder. The drops around the first rollover come some 20 cycles apart, so the drop that finds 65,535 reads its due flag from the RAM. Then 40 events in the pool with pops running while the next rollover is written, at least one rollover decided beside a pop of its queue. Then a first drop of another queue whose drop record write meets the read of the drop that finds 65,535, so the rollover waits for the next drop, which names the remainder
+     - 40 events in the SRAM and 2 x 65,535 + 500 drops, two rollovers and none refused, then two chunk markers and the remainder. The drops around the first rollover come some 20 cycles apart, so the drop that finds 65,535 reads its due flag from the RAM. Then 40 events in the pool with pops running while the next due drop comes, at least one rollover decided beside a pop of its queue. Then a first drop of another queue whose drop record write meets the due drop, which must roll over at once
    * - rollover into a drained list
-     - 10 events popped while the overflow begins, so the list has drained when the 65,536th drop writes its rollover record into a new activation, once with no pop near and once with a pop of the queue in pop_4 beside it, then the remainder of 101
+     - 10 events popped while the overflow begins, so the list has drained at the 65,536th drop, once with no pop near and once with a pop of the queue in pop_4 beside it, which must answer the new chunk, then the remainder of 101
    * - rollover_pool_tail
-     - 65,636 drops behind 10 events in a pool block, the record in the block's free slot with no SRAM word written, then behind a full pool block of 16, the record in a new SRAM block (two words written). No pool block is taken in either overflow, and in every test a rollover that takes a pool block fails
-   * - rollover_limit
-     - 10 x 65,535 + 10 drops on one queue and 7 x 65,535 + 10 on another, not popped, give exactly 16 records (the testbench's ROLL_LIMIT) and roll_count 16. The second queue's remainder of 65,545 leaves at drain as a marker of 65,535 and one of 10, every drop is counted, roll_count is 0 after the drain, and a third queue then writes a record again. In every test more than ROLL_LIMIT records held fails
-   * - rollover_limit_next_cycle
-     - 16 x 65,535 drops on one queue leave 15 records and a due count, and 65,535 drops on a second queue leave it due too. One drop of each then decides in consecutive cycles, the second with its drop record read intact. The first writes the 16th record and the second must find the registered room flag closed, so exactly 16 records and roll_count 16. At drain the second queue's 65,536 drops leave as 65,535 and 1, every drop is counted and roll_count is 0
+     - 65,636 drops behind 10 events in a pool block and behind a full pool block of 16, one rollover each, no SRAM word written and no pool block taken
+   * - chunk_table_full
+     - eight queues hold every entry, then a ninth drops 2^20 - 1 + 1,000 pushes in one overflow, not popped. All 984,039 of its due drops that a later drop shows must be refused, and its F6 must be 16 of 65,535 and one of 15, so exactly 1,000 drops are in no F6. Once the holders have drained, 65,636 drops of the ninth queue roll over once
+   * - chunk_two_due_drops
+     - seven holders, and two queues at a count of 65,535. One drop of each decides in consecutive cycles, and the first must roll over and the second be refused
+   * - chunk_entry_freed_and_taken
+     - continues chunk_two_due_drops. The refused queue drops every cycle while a holder's pop takes its last chunk. The refused queue must roll over one to three cycles after that pop decides at pop_4, then every drop is counted at drain
+   * - chunk_beside_pop
+     - five overflows of 196,706 drops with a drained list. A pop is taken beside the first due drop, 0, 1 or 2 cycles after the rollover decides, with the entry empty, and one beside the third, -2 to 2 cycles from it, with the entry holding the second chunk. Each pop must answer a chunk marker, and the drain one more and the remainder of 101
+   * - drain_while_rollover_due
+     - the last of 10 stored events is popped beside the due drop, a cycle before it or after it, and the chunk and the remainder follow. Then, with the list drained and no chunk held, a pop one or two cycles before the due drop must answer the whole count as the last marker, and the due drop must open a new overflow
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic
@@ -737,15 +749,19 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
    * - sustained SRAM bandwidth
      - table above, at least 18.5 M events/s each way and 74 M words/s
    * - inject_skips_rollover
-     - a double flip armed for a queue whose 10 events lie in the SRAM, then 65,636 drops. The rollover record goes to the SRAM unflipped, the injection stays armed and the drain gives no error answer. The queue's next event in the SRAM then comes back as CODE_ECC_ERROR and its count is 1
+     - a double flip armed for a queue whose 10 events lie in the SRAM, then 65,636 drops with one rollover. No SRAM word is written during the overflow, the injection stays armed and the drain gives no error answer. The queue's next event in the SRAM then comes back as CODE_ECC_ERROR and its count is 1
    * - count_stops_no_slot
-     - the store full of another queue's events, then 1,100,000 pushes to one queue, all dropped in one overflow with no rollover record. Every drop must be in exactly one F6 (listed miss)
+     - the store full of another queue's events, then 1,100,000 pushes to one queue, all dropped in one overflow with 16 rollovers. Every drop must be in exactly one F6
    * - count_stops_after_drain_marker
-     - 10 events in the pool, popped while the queue's overflow begins. A pop of the queue decides beside the 65,536th drop, so the rollover waits and a marker of 65,535 leaves at drain, and no rollover record follows in that overflow of 1,100,000 drops. Every drop must be in exactly one F6 (listed miss)
+     - 10 events in the pool, popped while the queue's overflow begins. A pop of the queue decides beside the 65,536th drop and must answer its chunk, and the overflow goes on to 1,100,000 drops with 16 rollovers. Every drop must be in exactly one F6
    * - t19_sram_reset_rollover
-     - the pool full, 10 events of one queue in the SRAM, then 200,000 drops with three rollover records in the same SRAM block, and an SRAM reset before any of them replays. Every drop must be in exactly one F6, and the answers must retire no more backlog entries than the scheduler holds (listed miss)
+     - the pool full, 10 events of one queue in the SRAM, then 200,000 drops with three rollovers, and an SRAM reset before any event replays. The lost marker must weigh 10, every drop must be in exactly one F6, and the answers must retire no more backlog entries than the scheduler holds
    * - t19_ecc_rollover
-     - as t19_sram_reset_rollover with 65,636 drops and one rollover record, whose SRAM words get a double error in the ZBT model instead of the reset (listed miss)
+     - as t19_sram_reset_rollover with 65,636 drops and one rollover, and a double error in one of the 10 events in the ZBT model instead of the reset
+   * - sram_reset_chunks_owed
+     - the pool full, one queue with 40 events in the SRAM and two chunks, another with a drained list and one chunk. Both are popped and an SRAM reset comes with reads in flight. Every chunk must leave at drain (five F6, three of 65,535), and only events may be lost
+   * - core_reset_chunks_owed
+     - eight holders, the first behind 10 stored events, and a core reset. The first holder and a new queue then drop 65,636 pushes each, and both must roll over with none refused and leave exactly one chunk and 101 each
 
 Verification of release 3.0
 ---------------------------

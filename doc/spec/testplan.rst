@@ -1308,7 +1308,7 @@ On the merged tree the slice stored 112 of F's arrivals, which moved 112 from th
 Retry accounting
 ----------------
 
-The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The store model of this tree keeps every 65,535 drops of an overflow as a rollover record in the list (Retry store, Overflow), and the last column also gives the cases past 2^20 - 1 drops with the earlier model, whose count stopped there. The figures are those of both builds.
+The scheduler unit testbench holds a queue far beyond its backlog limit and checks that every event offered leaves or is counted in a drop marker (Credit scheduler, Verification). We ran its cases on the scheduler RTL of this tree and on that of commit bd12b44, which discards events at a backlog of 2^20 - 2^16 - 1. For the older RTL the store model was set back to the protocol that RTL expects (drop markers weighted by their count, no drop returns) in a copy of the testbench outside the tree. The store model of this tree counts every 65,535 drops of an overflow as a chunk in a table of eight entries and answers them as chunk markers at drain (Retry store, Drop chunks), and the last column also gives the cases past 2^20 - 1 drops with the earlier model, whose count stopped there. The figures are those of both builds.
 
 .. list-table::
    :header-rows: 1
@@ -1340,11 +1340,13 @@ The scheduler unit testbench holds a queue far beyond its backlog limit and chec
 
 On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the backlog that the new protocol gives (one entry for an overflow), as they must. Every other case passes on both. The drop returns and marker weights of the retry store itself are checked by the retry unit testbench (Retry store, Tests), which does not build against the store of bd12b44, whose ports lack drop_return and drop_queue.
 
-The rollover limit's room flag is registered, so a rollover in the cycle after another must see the record just written. rollover_limit_next_cycle in the retry unit testbench holds 15 records on one queue, brings that queue and a second one to a due count, and decides one drop of each in consecutive cycles. Exactly one may write a record (Retry store, Tests). It passes on afc2d30, where ``tests/retry/plant.sh`` caught all 19 of its plants in one pass of 42 min 53 s beside other runs, rollover_past_limit by this case alone. The case adds about 18 s to the testbench.
+held_table_full holds every entry of the model's table by queues of the other groups, so a held queue's count passes 65,535, and then frees one entry, after which its due drops must roll over twice. A third queue then overflows with the table full and must leave from the head in two markers. Every case of the scheduler bench passes in both builds with the chunk model (64 of 64, scheduler RTL of this tree).
 
-Four more retry unit cases drive the places where an overflow's drops still leave no F6 (Retry store, Overflow, and Router events in the interface document). count_stops_no_slot keeps the store full through one overflow of 1,100,000 drops. count_stops_after_drain_marker has a pop of the queue decide beside its due drop with a pool block free, so a marker of 65,535 leaves at drain with the store nearly empty, and the overflow then goes on to 1,100,000 drops. t19_sram_reset_rollover is review case T19 as written, and t19_ecc_rollover its uncorrectable form. Each case checks that every drop of its queue is in exactly one F6 and that no answer retires a backlog entry that the scheduler does not hold. All four fail on this tree and stay in as listed misses, each for the checks and figures that its table row gives (Retry store, Tests). The other case of the interface document, a drain within the three drops by which another queue's first drop or rollover delays a rollover, has no test. Nor does the scheduler's side of T19, where the backlog stays one below the store's.
+The retry unit testbench judges the chunk table by its effects on the drop count and on the answers, since the table itself is not read (Retry store, Tests). chunk_table_full holds all eight entries and drives a ninth queue past 2^20 - 1 drops, which must leave exactly the 1,000 drops past that in no F6, as Drop chunks states. chunk_two_due_drops decides two due drops in consecutive cycles with one entry free, and chunk_entry_freed_and_taken has a refused queue take an entry in the cycles after a holder's last chunk leaves. On the chunk table RTL (0437657) it rolled over two cycles after the take decided at pop_4. The test allows one to three cycles, although the timing table of Drop chunks leaves a take in the cycle of the lookup unseen, which would give three. chunk_beside_pop and drain_while_rollover_due pop a queue at fixed offsets from its due drop, from two cycles ahead to two behind, with the entry empty and holding a chunk, and with the last event or the whole count answered. sram_reset_chunks_owed and core_reset_chunks_owed check that an SRAM reset keeps the chunks and loses only events, and that a core reset empties the table.
 
-With these cases the testbench simulates 82 ms and runs in about 67 s alone and 65 s in the unit flow beside the other benches, after a build of one to three minutes. run.sh gives the run 200 s.
+The four cases that were listed misses on the store with rollover records keep their input. count_stops_no_slot still keeps the store full, and count_stops_after_drain_marker still has a pop decide beside the due drop, which now answers the new chunk. t19_sram_reset_rollover and t19_ecc_rollover put the SRAM reset and the double error in a long overflow, where no rollover record remains to be hit, and check that the accounting is exact. All four pass on 0437657 and have left the list of misses (Retry store, Tests).
+
+With these cases the testbench simulates 112 ms and ran in 84 s on 0437657 beside two other runs, after a build of about a minute and a half. run.sh gives the run 200 s, and the watchdog stops it at 200 ms of simulated time. The unit flow was not run with the new cases.
 
 Service units
 -------------

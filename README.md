@@ -163,7 +163,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting still stops in an overflow that finds no record slot for a million drops.** The retry store keeps an overflow's drop count below 2^20 - 1 with rollover records. A drop that finds the count at 65,535 or more writes an F6 of 65,535 into the queue's list, in a free slot of its tail block or in a new SRAM block, never a new pool block, answered with weight 0, and names the rest (Retry store, Overflow). The store holds at most 4,096 rollover records over all queues (ROLL_LIMIT), 268 million drops, which one queue held at 55.6 M/s reaches in 4.8 s. The count still stops, and later drops are in no F6, when an overflow goes on for about 1,048,575 drops with no SRAM record slot or with the limit reached (18.9 ms at 55.6 M/s), or that long after a marker of 65,535 has left at drain. Such a marker can leave without a full store, when the list drains in the three drops by which another queue's first drop or rollover can delay a rollover, or in the drop by which a pop of the queue beside it delays one. A rollover record that an SRAM reset loses, or that cannot be corrected, counts as one event, retires a backlog entry that the scheduler never had and loses its 65,535 drops from the F6 accounting (review T19, open). The scheduler unit cases held_past_cap, held_slow_markers and held_1100000 (1,099,964 drops in one overflow) pass in both builds, and with the earlier store model they leave 3,965, 1,000 and 51,389 events unaccounted for. The retry unit case rollover_1100000 pushes 1,100,000 events into one overflow of the store itself and gets 10 stored events, 16 rollover records and a last marker of 51,430. The store before the rollover records left 51,415 of those pushes counted by no marker. At the pins of the whole router, retry_drop_1100000 holds a queue with the SRAM free while one flow sends it 1,100,000 numbers, and every number is accounted for: 36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404 (runs/retry-drop-1100000.md). The cases above in which the count stops are driven only in the retry unit bench, each a listed miss with its exact figure: count_stops_no_slot (the store full, 51,425 of 1,100,000 drops in no F6), count_stops_after_drain_marker (a pop of the queue beside its due drop sends a marker of 65,535 at drain with the store nearly empty, 51,425 of 1,100,000), t19_sram_reset_rollover (an SRAM reset loses three rollover records, retires 3 backlog entries that the scheduler never had and leaves 196,605 of 200,000 drops in no F6) and t19_ecc_rollover (a double error in a rollover record, 1 entry and 65,535 of 65,636 drops) (runs/retry-count-stops.md). No case drains a list inside the delay that another queue's first drop or rollover causes, or reaches ROLL_LIMIT.
+- **Retry accounting stops when more than eight queues are past 65,535 drops at once.** The retry store moves every 65,535 drops of an open overflow into a chunk table of eight entries (CHUNK_SLOTS), so the queue lists hold only events, and a full store, an SRAM reset or a double error no longer loses a count (Retry store, Drop chunks). The count still stops, and later drops are in no F6, when a ninth queue goes on dropping for 983,040 more events while every entry is held (17.7 ms at 55.6 M/s), when such a refused count has sent a marker of 65,535 at drain and the overflow then reaches 2^20 - 1, or after 2^27 - 1 chunks in one entry (1.83 days at 55.6 M/s). The retry unit case chunk_table_full drives the first of these and leaves exactly the 1,000 drops past 2^20 - 1 in no F6. count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover, listed misses with the rollover records, pass on the chunk table RTL (0437657), with every drop in one F6 and no backlog entry retired that the scheduler did not hold. The scheduler unit cases held_past_cap, held_slow_markers, held_1100000 and held_table_full pass in both builds with the chunk model. Every F6 of an overflow now names its first drop, while the top-level check of retry_drop_wide and retry_drop_1100000 still expects each F6 to name the first drop that it counts. Neither has been run on the chunk table, and by that check retry_drop_wide, which needs one chunk, would fail.
 - **The retry store misses its out-of-context target since the rollover limit.** tests/retry/ooc.sh gives clk 102.07 to 112.03 MHz on four seeds against 120 MHz (a third above the 90 MHz core clock), where the tree before met it on two seeds (118.41 to 121.34 MHz). The longest paths run from the push lane's head bits through the rollover decision, which now also tests the limit and the block tier, into the pop lane's drop record view and the pool count (runs/retry-rollover-limit.md). No place and route of the whole router has been run since.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
