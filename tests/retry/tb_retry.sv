@@ -4,7 +4,7 @@ module tb_retry;
   import router_pkg::*;
 
   localparam int SRAM_BLOCKS = 32;
-  localparam int CHUNK_SLOTS = 8;    // the store's default, which the testbench keeps
+  localparam int CHUNK_SLOTS = 8;
   localparam int CHUNK       = 65535;
   localparam int COUNT_TOP   = 1048575;
 
@@ -49,7 +49,7 @@ module tb_retry;
   logic [7:0]  ecc_queue_count;
   logic        ecc_queue_clear = 0;
 
-  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS)) dut (.*);
+  retry_store #(.SRAM_BLOCKS(SRAM_BLOCKS), .CHUNK_SLOTS(CHUNK_SLOTS)) dut (.*);
 
   zbt_sram sram (.clk(sram_clk_out), .addr(sram_addr), .dq(sram_dq), .we_n(sram_we_n),
                  .ce_n(sram_ce_n), .oe_n(sram_oe_n), .adv(sram_adv));
