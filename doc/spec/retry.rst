@@ -684,7 +684,7 @@ The walk takes 5 cycles a queue plus 3 cycles a block, at most 1,024 x 5 + 4,096
 Tests
 -----
 
-tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The listed misses of tests/known_misses.txt are counted apart by flow/tally.py, each only for its named check and up to its figure, and the result line gives their number (``34 passed, 2 failed, 2 known``). Only a failure that is not listed sets the exit status. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or chunk marker must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. Every F6 must carry the flow and sequence number of its overflow's first drop. The testbench does not read the chunk table. It follows the dcount of each queue at every drop decision in push_2 instead, so a due drop rolled over when the queue's next decision sees the count 65,534 lower, and was refused when the count is one higher. Any other step of the count fails the test (drop_count). These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, a chunk taken after a marker of 65,535 has left, a chunk that does not count the present drop, and four faults of the chunk test and room flag in the same-cycle and in-flight cases) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy.
+tests/retry/run.sh lints the RTL with verilator -Wall, builds the testbench with Verilator and the ZBT model, and prints one line per test and a final count. A lint warning or a build failure counts as one failed test. The listed misses of tests/known_misses.txt are counted apart by flow/tally.py, each only for its named check and up to its figure, and the result line gives their number (``34 passed, 2 failed, 2 known``). Only a failure that is not listed sets the exit status. The store is built with SRAM_BLOCKS = 32 so that exhaustion is quick. The checker keeps a reference FIFO per queue. A stored event must be the next expected one, a loss marker of weight w allows w later reference events to be skipped, a drop marker or chunk marker must count the oldest dropped pushes of its queue not yet counted, which must then lead the reference FIFO, an ECC error answer takes the place of exactly one event, and after every drain each queue must have no backlog and no unmatched events. Every dropped push is recorded with whether drop_return followed it in the next cycle, on the bit of its queue's group and with its queue in drop_queue. The drops that kept their entry must be exactly the first drops of their overflows, in order, apart from one overflow per queue still open at the end of a test. A drop marker must have weight 0 and a count of 65,535 when another marker of its overflow follows it, and weight 1 when it is the last. Every F6 must carry the flow and sequence number of its overflow's first drop. The testbench does not read the chunk table. It follows the dcount of each queue at every drop decision in push_2 instead, so a due drop rolled over when the queue's next decision sees the count 65,534 lower, and was refused when the count is one higher. Any other step of the count fails the test (drop_count). These checks were seen to fail on two copies of the store outside the tree. With a drop return for the first drop of an overflow too, the tests of interleaved queues, overflow and split markers fail on drop_return, and the four-state run counts four returns. With weight 0 on every drop marker, the same three tests fail on marker_weight. The store's own assertions stop the run with an error: the early link read must be of the right block, each registered head must equal the head that pop_decide gives, and the answer worked out at pop_5 must equal the one pop_decide gives at pop_4. The testbench also counts every moment at which the ZBT model and an FPGA tristate register drive the data pins together, and any such moment fails the test. tests/retry/plant.sh plants faults in copies of the store (the op ahead taken without the push outcome, the marker carry without its all-ones test, the head's marker carry a step early or with an OR of the all-ones test, a push history entry left out, a bus turn without its idle cycle, a tail that starts a new list, a chunk taken after a marker of 65,535 has left, a chunk that does not count the present drop, and four faults of the chunk test and room flag in the same-cycle and in-flight cases) and passes only if run.sh fails on each. A plant counts as caught only when the run counts more failures than the listed misses that it reports, because those fail on every copy. On ae9ad48 all 13 were caught in one pass of 31 min beside other runs. chunk_ahead, chunk_added and chunk_beside_drop stop the run on the store's own assertions, and chunk_last_free fails chunk_two_due_drops alone.
 
 Five cases of the test table below watch one queue apart from the reference FIFOs. Its stored events and drops are taken at push_2, and each of its answers retires its weight from the count of entries that the scheduler holds. The count is the pushes taken less the drop returns. The rule is that the F6 of the queue count each drop exactly once, that each names the first drop of its overflow, and that no answer retires an entry that the count does not hold. After the count is drained the queue is popped once at a time until the store answers that it holds nothing. chunk_table_full is held to the limit of Drop chunks instead, so exactly the drops past 2^20 - 1 must be in no F6. On the merge of the chunk table RTL (0437657) into this testbench the five cases gave the following.
 
