@@ -348,7 +348,7 @@ Timing of the table
 
 The push decision is the store's slowest path, so the table is kept off it.
 
-* Lookup. When a push is in push_1, the store finds its queue's entry and whether it has room, or else whether a free entry remains, in the table as it will stand when the push decides, and registers the result as one flag. The rollover of another queue in push_2 in the same cycle, which may take the last free entry, is the only input taken from a decision, and it enters only that flag's last gate.
+* Lookup. When a push is in push_1, the store finds its queue's entry and whether it has room, or else whether a free entry remains, in the table as it will stand when the push decides, and registers the result as one flag. The queue's own entry is found without the take of this cycle, because an entry that the take empties has room and stays free for that push: the rollover in push_2 has already chosen its entry. The free entries are counted without the take too, and an entry that the take frees joins the count at its end. The rollover of another queue in push_2 in the same cycle, which may take the last free entry, is the only input taken from a decision, and it enters only that flag's last gate.
 * Update. When the push is in push_2, the entry it would update is found against the table as it will stand a cycle later and registered. A rollover is written to the table a cycle after its decision from the push history, like the tail record.
 * Chunk take. The pop lane registers, at pop_3, whether the queue's entry will hold at least one and at least two chunks when the pop decides. At pop_4 it adds a rollover of its queue in the push history and takes away a chunk taken by the op ahead, whose outcome pick is registered like its head. The take is written to the table at the end of pop_5.
 
@@ -370,7 +370,7 @@ The pop at pop_4 needs the push in push_2 of the same queue. That push is the dr
    * - a chunk taken from a queue whose entry the rollover written in the same cycle takes
      - both cancel and the entry stays free
    * - the last chunk taken in the cycle of a rollover lookup of another queue
-     - the entry freed is not seen, the rollover is refused if no other entry is free, and the next drop tries again
+     - the entry freed counts as free, and the rollover takes it when it decides a cycle later
    * - two due drops of different queues in consecutive cycles and one free entry
      - the first rolls over, the second sees the entry taken and is refused
 
