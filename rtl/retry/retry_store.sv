@@ -704,17 +704,14 @@ module retry_store
   logic       push_any, push_accept;
   logic       wf_ok;
 
+  // The turns are written out for the same reason as the pop turns below.
   always_comb begin
-    push_any   = 1'b0;
-    push_grant = 2'd0;
-    for (int k = 2; k >= 0; k--) begin
-      logic [1:0] p;
-      p = 2'((int'(push_rr) + k) % 3);
-      if (push_valid[p]) begin
-        push_any   = 1'b1;
-        push_grant = p;
-      end
-    end
+    push_any = |push_valid;
+    case (push_rr)
+      2'd1:    push_grant = push_valid[1] ? 2'd1 : push_valid[2] ? 2'd2 : 2'd0;
+      2'd2:    push_grant = push_valid[2] ? 2'd2 : push_valid[0] ? 2'd0 : 2'd1;
+      default: push_grant = push_valid[0] ? 2'd0 : push_valid[1] ? 2'd1 : 2'd2;
+    endcase
   end
   assign wf_ok       = wf_stage ? wf_level <= 5'd11 : wf_level <= 5'd12;
   assign push_accept = run_ok && stash_ok && wf_ok && push_any && push_room;
