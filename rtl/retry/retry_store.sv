@@ -704,15 +704,18 @@ module retry_store
   logic       push_any, push_accept;
   logic       wf_ok;
 
-  // The turns are written out for the same reason as the pop turns below.
-  always_comb begin
-    push_any = |push_valid;
-    case (push_rr)
-      2'd1:    push_grant = push_valid[1] ? 2'd1 : push_valid[2] ? 2'd2 : 2'd0;
-      2'd2:    push_grant = push_valid[2] ? 2'd2 : push_valid[0] ? 2'd0 : 2'd1;
-      default: push_grant = push_valid[0] ? 2'd0 : push_valid[1] ? 2'd1 : 2'd2;
+  // The three turns are written out, because the modulo form synthesized to a carry chain
+  // at the head of the paths through the accepts into the relay receivers.
+  function automatic logic [1:0] turn(input logic [1:0] rr, input logic [2:0] valid);
+    case (rr)
+      2'd1:    return valid[1] ? 2'd1 : valid[2] ? 2'd2 : 2'd0;
+      2'd2:    return valid[2] ? 2'd2 : valid[0] ? 2'd0 : 2'd1;
+      default: return valid[0] ? 2'd0 : valid[1] ? 2'd1 : 2'd2;
     endcase
-  end
+  endfunction
+
+  assign push_any   = |push_valid;
+  assign push_grant = turn(push_rr, push_valid);
   assign wf_ok       = wf_stage ? wf_level <= 5'd11 : wf_level <= 5'd12;
   assign push_accept = run_ok && stash_ok && wf_ok && push_any && push_room;
   always_comb begin
@@ -932,16 +935,8 @@ module retry_store
   logic [3:0] pop_inflight;
   logic [5:0] slow_count;
 
-  // The three turns are written out, because the modulo form synthesized to a carry chain
-  // at the head of the path through pop_accept into the relay receivers.
-  always_comb begin
-    pop_any = |pop_valid;
-    case (pop_rr)
-      2'd1:    pop_grant = pop_valid[1] ? 2'd1 : pop_valid[2] ? 2'd2 : 2'd0;
-      2'd2:    pop_grant = pop_valid[2] ? 2'd2 : pop_valid[0] ? 2'd0 : 2'd1;
-      default: pop_grant = pop_valid[0] ? 2'd0 : pop_valid[1] ? 2'd1 : 2'd2;
-    endcase
-  end
+  assign pop_any   = |pop_valid;
+  assign pop_grant = turn(pop_rr, pop_valid);
 
   // ops in pop_0 to pop_6, counted as they enter and leave
   always_ff @(posedge clk) begin
