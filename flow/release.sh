@@ -105,7 +105,7 @@ fi
 # Side by side. The first five carry two million completions each, and sram_third and
 # sram_third_rotate send a third of them through the SRAM tier of the retry store.
 # retry_drop_1100000 sends 1,100,000 numbers of one flow to a held queue, and
-# sram_reset_overflow_200000 resets the SRAM while such a queue holds three rollover records.
+# sram_reset_overflow_200000 resets the SRAM while such a queue owes three chunks of 65,535 drops.
 full_tests=(spread_early hot_flow_early queue_held_full sram_third sram_third_rotate retry_drop_1100000
             sram_reset_overflow_200000)
 if wanted full; then

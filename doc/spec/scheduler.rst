@@ -107,11 +107,11 @@ For an event of queue q, decided with the state above:
    * - otherwise
      - retry: pushed + 1, event into the push FIFO, push_drop set when backlog >= backlog limit
 
-The backlog is pushed - retired, 17 bits. A replay retires one entry. A push that the retry store drops inside an overflow that is already open retires its entry at once through a drop return, and the first drop of an overflow keeps its entry until the last drop marker of the overflow returns it (Retry store, Overflow). A rollover record that the store writes during an overflow has no entry. The backlog therefore holds the stored events, one entry for each open overflow and the drop returns not yet applied, and the backlog limit (16 bits) bounds it below 2^17 however long a queue is held. No event is discarded at the scheduler.
+The backlog is pushed - retired, 17 bits. A replay retires one entry. A push that the retry store drops inside an overflow that is already open retires its entry at once through a drop return, and the first drop of an overflow keeps its entry until the last drop marker of the overflow returns it (Retry store, Overflow). A chunk marker of the store has no entry either. The backlog therefore holds the stored events, one entry for each open overflow and the drop returns not yet applied, and the backlog limit (16 bits) bounds it below 2^17 however long a queue is held. No event is discarded at the scheduler.
 
 Drop returns come from the store one a cycle at most. Returns of one queue in a row are summed in a register, up to 255, and each finished sum waits in a FIFO of 32. A sum enters the return lane in a cycle in which no replay or marker arrives, and retires its count there without taking a replay slot or making an event. While eight or more sums wait, no replay is issued, so the lane is free again once the replays in flight (at most POP_LIMIT, 16) have come back, and at most 8 + 16 more sums can arrive before then. Until a sum is applied the backlog is larger than the store's, which can only send an event to the retry store instead of direct or make one more drop.
 
-A pop answered with weight 0 found nothing to replay and gives its credit back, except a drop marker that is not the last of its overflow or a rollover record, both F6, which leave like a replay and retire nothing (Returns and outbound order).
+A pop answered with weight 0 found nothing to replay and gives its credit back, except a drop marker that is not the last of its overflow or a chunk marker, both F6, which leave like a replay and retire nothing (Returns and outbound order).
 
 The push FIFO and the hold FIFO have eight entries each. The slice inputs are refused while either FIFO has fewer free entries than the events in the lane, so push_ready low stalls the inputs rather than losing an event. Each input keeps its own order, and the order between the two inputs is free.
 
@@ -176,7 +176,7 @@ One queue keeps its order in both directions:
 
 out_level is the number of entries in the outbound FIFO and the hold FIFO, registered. The router adds the three schedulers' out_level and the slot FIFO level to form second_hold.
 
-The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a lost-backlog event counts for many backlog entries but is one list entry, and because drop returns not yet applied overstate the backlog, so the scheduler can ask for a replay that does not exist. A weight-0 answer other than a drop marker is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). A drop marker of weight 0 (one that is not the last of its overflow, or a rollover record) goes out like a replay and keeps its credit. The issue lane cleared the queue's eligible bit when it issued that pop, because the backlog then held only the overflow's entry, and no push, message or issue would set it again. So the return lane also queues the queue in the refund FIFO, flagged as a recheck, and the issue lane sets the queue's eligible bit for it, as for a refund, without moving sent. The next decision on the queue corrects the bit. The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker or a drop return is seen, the queue's backlog is overstated by its weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
+The retry store must answer every pop with exactly one pop_event, in pop order per queue, with pop_event.queue set to the popped queue. When the queue's list is empty it answers with pop_weight 0. This happens because a lost-backlog event counts for many backlog entries but is one list entry, and because drop returns not yet applied overstate the backlog, so the scheduler can ask for a replay that does not exist. A weight-0 answer other than a drop marker is not sent out. The return lane counts it as returned and queues a refund, and the issue lane then takes the credit back (sent - 1). A drop marker of weight 0 (one that is not the last of its overflow, or a chunk marker) goes out like a replay and keeps its credit. The issue lane cleared the queue's eligible bit when it issued that pop, because the backlog then held only the overflow's entry, and no push, message or issue would set it again. So the return lane also queues the queue in the refund FIFO, flagged as a recheck, and the issue lane sets the queue's eligible bit for it, as for a refund, without moving sent. The next decision on the queue corrects the bit. The refund FIFO has POP_LIMIT entries, which is enough because every refund belongs to an outstanding pop. Until the return of a marker or a drop return is seen, the queue's backlog is overstated by its weight, so a queue can issue a few empty pops in a row after its marker was popped. They cost issue slots and are refunded.
 
 The outbound FIFO holds OUT_DEPTH (64) events in block RAM with a two-entry output stage. out_marker is set when the event code is CODE_CLOSE_MARKER.
 
@@ -355,7 +355,7 @@ Parameters
 Verification
 ------------
 
-The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model keeps each 65,535 drops of an overflow as a rollover record of weight 0 in the queue's list, stored at the drop that finds the count at 65,535 or more, and that drop starts the count again. When the model has no room for the record, or once markers of 65,535 have begun to leave from the head, the count grows on, up to 2^20 - 1. A count above 65,535 at the head leaves in such markers with weight 0. The queue drops on until the last marker, which has weight 1. It can be given a limit on the entries it holds, records included, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers and the drop it names, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
+The unit testbench (tests/sched/run.sh) drives the scheduler from C++ with a DPU model that consumes after a delay, returns running counts on a credit channel (new counts first, a cyclic refresh otherwise) and can hold a queue, and with a retry store model. The store model drops every push of a queue from its first drop until the last drop marker is popped, as the retry store does. Every drop after the first of an overflow gives a drop return four cycles after the push unless a test sets another delay. Like the store, the model moves each 65,535 drops of an overflow into a chunk table of CHUNK_SLOTS entries at the drop that finds the count at 65,535 or more, and answers the chunks at drain as markers of weight 0 ahead of the rest. When every entry of the table is taken, or once markers of 65,535 have begun to leave from the head, the count grows on, up to 2^20 - 1. A count above 65,535 at the head leaves in such markers with weight 0. The queue drops on until the last marker, which has weight 1. It can be given a limit on the entries it holds, records included, answers an empty pop with weight 0, and can answer some queues sooner than others. It can also hold every answer for a time and let the answers of chosen queues pass those of other queues that are already due, as pool answers pass SRAM answers in the router. The testbench checks every event against the order in which the scheduler accepted it, every drop marker against the drops it covers and the drop it names, every close marker against the earlier events of its flow and for exactly one delivery, that no close marker is pushed, that no queue ever has more events at the DPU than its limit, that no queue has more than MAX_INFLIGHT pops in flight, and that every event leaves by the end of each test. The DPU model can also take one event of a queue per chosen period, which stands for a DPU that returns credit slowly. A simulation error of the scheduler (the drop return FIFO overflow) does not stop the run. The testbench counts it and fails the test in which it occurred.
 
 run.sh builds the scheduler twice and runs every test on both: with the default parameters, and with MAX_INFLIGHT 8 and PRIORITIES 4 (the router's MAX_INFLIGHT and the later release's fourth level). It counts a listed miss (tests/known_misses.txt) as a failure, but only other failures set its exit status, so a planted fault is caught only by a test that passes on the tree.
 
@@ -409,7 +409,7 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - both drop markers leave, backlog 0, the sent count equals the events at the DPU
    * - held_past_cap
      - as held_past_16_bits with 2^20 + 4,000 events at one per cycle
-     - as held_past_16_bits, with the drops counted by 16 rollover records and the last marker
+     - as held_past_16_bits, with the drops counted by 16 chunk markers and the last marker
    * - held_990000, held_1000000
      - as held_past_16_bits with 990,000 and 1,000,000 events
      - as held_past_16_bits
@@ -418,10 +418,10 @@ run.sh builds the scheduler twice and runs every test on both: with the default 
      - as held_past_16_bits. A store model whose count stops at 2^20 - 1 fails it by 51,389 events
    * - held_slow_markers
      - a queue without credit (limit 16, backlog limit 1) takes 800,000 events at 55.6 / 90 per cycle. The DPU then takes one event a millisecond (90,000 cycles) while 249,592 more events arrive at the same rate, so the overflow passes 2^20 - 1 drops by 1,000
-     - at least two F6 of 65,535 (rollover records) leave while the events arrive, every event accounted for, backlog 0 after the last marker, a close marker of the queue leaves, back to direct
-   * - held_store_full
-     - a store model with room for 40 entries, 39 of them taken by a queue without credit. A second queue stores one event and drops 139,999, then the first queue gets credit and 10 more drops follow. A third queue later does the same with 69,999 drops and is given credit while the store is still full
-     - no rollover record while the store is full, two records at the first two drops after it has room, the third queue's count leaves from the head in two markers, every event accounted for, both queues back to direct
+     - at least two F6 of 65,535 (chunk markers) leave while the events arrive, every event accounted for, backlog 0 after the last marker, a close marker of the queue leaves, back to direct
+   * - held_table_full
+     - every entry of the store model's chunk table held by queues of the other groups. A queue without credit drops 140,000 events, one entry then comes free and 140,010 more follow. A third queue later drops 70,000 with the table full and is given credit while it stays full
+     - no rollover while the table is full, two rollovers once an entry is free, the third queue's count leaves from the head in two markers, every event accounted for, both queues back to direct
    * - held_to_cap_then_traffic
      - 2^20 - 2^16 - 4,001 events to a queue without credit, then credit while events keep arriving at 55.6 / 90 per cycle for 3,000 cycles
      - backlog 0 at the end and every event accounted for

@@ -312,8 +312,8 @@ CI tests
      - nothing lost or duplicated beyond what the reset table of the verification section allows, the reset seen at the domain
      - R7, S6
    * - sram_reset_overflow
-     - queue 170 (credit and backlog limit 16) held while flow 6300 sends it 65,600 numbers at full rate, so one rollover record lies in the SRAM. An SRAM reset 20 us after the last number, the release 250 us later, then a second hold of 5,000 numbers (SRAM reset during a long overflow, below)
-     - in each hold every number delivered or counted exactly once, 32 delivered in order, and one F6 of 4,968 in the second hold (listed miss)
+     - queue 170 (credit and backlog limit 16) held while flow 6300 sends it 65,600 numbers at full rate, so one chunk of 65,535 drops is owed. An SRAM reset 20 us after the last number, the release 250 us later, then a second hold of 5,000 numbers (SRAM reset during a long overflow, below)
+     - in each hold every number delivered or counted exactly once, 32 delivered in order, and one F6 of 4,968 in the second hold
      - T19
    * - link_train_sweep
      - link k at N = 0, 0.6, 1.1, 1.6 and 2.2 ns, lane skews of up to a third of a bit, lane k mod 4 half a bit late. All links train at reset and carry 10 us of in-order traffic, then each loses its clock for 3 us in turn, trains again and rejoins, and all carry 10 us of traffic again
@@ -1064,25 +1064,25 @@ Both tests count the flow's arrivals at the engine pins and the events of the fl
 
 * the completions delivered, the flow's F1 to F5 and the weights of the queue's F6 and F8 add up to the arrivals
 * there are at least as many F6 as the drops need at 65,535 an event
-* each F6 names the first drop that it counts, which is the first number not delivered for the first F6, and the number of the F6 before plus its weight, modulo 2^16, for every later one
+* every F6 of the overflow names its first drop, the first number not delivered
 
-The checker compares the flow with the model as well (verification section, Retry drops and losses). With the SRAM free and no other queue in the store, none of the exceptions of the naming rule (Completion router interface, Router events) can arise. The log has one retry_drop_event line for each F6 with its number and weight. The f6_name plant (Planted faults) shows that the naming check fails on a wrong number.
+The checker compares the flow with the model as well (verification section, Retry drops and losses). The log has one retry_drop_event line for each F6 with its number and weight. The f6_name plant (Planted faults) shows that the naming check fails on a wrong number.
 
-At full length 16 numbers fill the queue's credit and 20 its backlog, and the other 1,099,964 are dropped in one overflow. The retry store writes a rollover record for every 65,535 drops while the queue is held, so the release must bring, after the 20 replays, 16 F6 of 65,535 naming 36, 35 and so on down to 21, and a last F6 of 51,404 naming 20.
+At full length 16 numbers fill the queue's credit and 20 its backlog, and the other 1,099,964 are dropped in one overflow. The retry store moves every 65,535 drops into its chunk table while the queue is held, so the release must bring, after the 20 replays, 16 F6 of 65,535 and a last F6 of 51,404, all naming 36. On 9c541a0 the run gave exactly that, with nothing unaccounted (831 s).
 
 SRAM reset during a long overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-sram_reset_overflow (CI) and sram_reset_overflow_200000 (full length only) reset the SRAM domain alone while a held queue's rollover records lie in the SRAM, which is review case T19 at the pins. Flow 6300 is opened on queue 170 at number 0 with mask 1F, and the queue gets a credit limit and a backlog limit of 16 (QCFG_LIMITS 0x00100010). The DPU holds the queue while the flow sends N numbers in order at 55.6 M/s on all five engine links, fed as in retry_drop_1100000. The first 16 leave on credit, the next 16 fill one pool block, and the rest are dropped in one overflow. The pool tail is full, so each rollover record takes an SRAM block. 20 us after the last number has reached the pins, with the queue still held, DOMAIN_RESET is written with bit 6 alone, and 250 us later the DPU returns the queue's credit. 30 us after that the DPU holds the queue again, the flow sends its next 5,000 numbers at the same rate, and the DPU returns the credit 500 ns after the last of them has arrived.
+sram_reset_overflow (CI) and sram_reset_overflow_200000 (full length only) reset the SRAM domain alone during a held queue's overflow of more than 65,535 drops, review case T19 at the pins. Flow 6300 is opened on queue 170 at number 0 with mask 1F, and the queue gets a credit limit and a backlog limit of 16 (QCFG_LIMITS 0x00100010). The DPU holds the queue while the flow sends N numbers in order at 55.6 M/s on all five engine links, fed as in retry_drop_1100000. The first 16 leave on credit, the next 16 fill one pool block, and the rest are dropped in one overflow, whose chunks of 65,535 drops go to the chunk table. 20 us after the last number has reached the pins, with the queue still held, DOMAIN_RESET is written with bit 6 alone, and 250 us later the DPU returns the queue's credit. 30 us after that the DPU holds the queue again, the flow sends its next 5,000 numbers at the same rate, and the DPU returns the credit 500 ns after the last of them has arrived.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - N
-     - Rollover records in the SRAM
+     - Chunks
    * - sram_reset_overflow
-     - 65,600, 32 drops past the one that writes the record
+     - 65,600, 32 drops past the one that takes the chunk
      - 1
    * - sram_reset_overflow_200000
      - 200,000
@@ -1094,41 +1094,49 @@ An event of the flow or of queue 170 belongs to the hold in which it leaves the 
 * the completions delivered, the flow's F1 to F5 and the weights of the queue's F6 and F8 add up to the hold's numbers, neither less (uncounted) nor more (counted_twice), with at least as many F6 as the drops need at 65,535 an event
 * exactly 32 numbers are delivered, and they are the hold's first 32 in order
 * in the second hold the drops are counted by exactly one F6 and no F8, as with no reset
-* each F6 names the first drop that it counts, which is the first number not delivered for the first F6, and for every later one the number after those counted by the F6 and F8 before it, modulo 2^16
+* every F6 of the hold names the overflow's first drop, the first number not delivered
 
-It also fails when the SRAM domain was never reset, or when no SRAM word was written before the reset in a run long enough for a rollover record. With 32 delivered and the count exact, the F6 and F8 of the first hold weigh N - 32 together. The interface document still lists a rollover record lost in an SRAM reset as a case in which the rule fails (Completion router interface, Router events), and the test holds the router to the rule without that case. Each hold's figures are in the log with the prefix hold1\_ or hold2\_ (delivered, retry_drop_weight for F6, retry_lost_weight for F8, unaccounted), with one retry_drop_event line for each F6. The checks are shared with retry_drop_wide and retry_drop_1100000, so a change of the naming rule is made in one place (f6_naming in tests/top/tests_faults.cpp). ``+numbers=`` sets another N for a shorter look.
+It also fails when the SRAM domain was never reset. With 32 delivered and the count exact, the F6 and F8 of the first hold weigh N - 32 together. Each hold's figures are in the log with the prefix hold1\_ or hold2\_ (delivered, retry_drop_weight for F6, retry_lost_weight for F8, unaccounted), with one retry_drop_event line for each F6. The checks are shared with retry_drop_wide and retry_drop_1100000, so a change of the naming rule is made in one place (f6_naming in tests/top/tests_faults.cpp). ``+numbers=`` sets another N for a shorter look.
 
-Both tests fail on commit bc4e77c, whose RTL is that of the tree before the tests, and tests/known_misses.txt lists each for its three failed checks and figures. The sweep counts each lost rollover record as one lost event, so the F8 retires backlog entries that the scheduler never had, the last F6 of the first hold does not leave after the release, and the queue drops the second hold's numbers without a count. In the full-length run the first hold's last F6 (3,369, naming 29) left only during the second hold, counting six of its drops as well.
+Both tests fail on commit bc4e77c, whose store wrote rollover records into the queue's list. The sweep counted each lost record as one lost event, so the F8 retired backlog entries that the scheduler never had, the last F6 of the first hold did not leave after the release, and the queue dropped the second hold's numbers without a count. Both pass with the drop chunks, whose chunks stay on chip through the SRAM reset (9c541a0 for the CI test and d40c14a for the full-length one, with the RTL of c0d864f).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - sram_reset_overflow
-     - sram_reset_overflow_200000
-   * - SRAM words written before the reset
-     - 2
-     - 6
+     - sram_reset_overflow, bc4e77c
+     - sram_reset_overflow, 9c541a0
+     - sram_reset_overflow_200000, bc4e77c
+     - sram_reset_overflow_200000, d40c14a
    * - first hold: delivered, in F6, in F8
      - 32, 0, 1 (one F8)
+     - 32, 65,568 (two F6), 0
      - 32, 0, 3 (one F8)
+     - 32, 199,968 (four F6), 0
    * - first hold: neither delivered nor counted
      - 65,567 of 65,600
+     - 0
      - 199,965 of 200,000
+     - 0
    * - second hold: delivered, in F6, in F8
      - 16, 0, 0
+     - 32, 4,968 (one F6), 0
      - 31, 3,383 (two F6), 0
+     - 32, 4,968 (one F6), 0
    * - second hold: neither delivered nor counted
      - 4,984 of 5,000
+     - 0
      - 1,586 of 5,000
-   * - checker: queue 170 events lost less F6 and F8
-     - 70,551
-     - 201,551
-   * - simulated time, wall time beside one to three other runs
-     - 1.82 ms, 56 to 61 s
-     - 4.24 ms, 133 to 135 s
+     - 0
+   * - wall time
+     - 56 to 61 s
+     - 80 s beside three other runs
+     - 133 to 135 s
+     - 185 s beside one other run
 
-With ``+numbers=2000`` no rollover record is written, and both holds pass on this tree. On that input each check was seen to fail with a fault planted in what the test's own checks see (``+plant=``): f6_twice shows every F6 twice (counted_twice in both holds), completion_as_f6 shows each completion whose number is a multiple of 16 as an F6 of weight 1 (30 delivered), completion_swap shows each even number after the odd one that follows it (not in order), f6_split shows every F6 as two halves that keep the naming rule (two F6 in the second hold), and f6_name gives every F6 a number one higher (the naming rule). The no_sram plant on the CI input fails the check of SRAM words before the reset. These plants are run by hand, and CI does not run them.
+The first hold's F6 are chunks of 65,535 and a last F6 of the rest (33 and 3,363), all naming 32, the first number dropped. The second hold's F6 names 96 in the CI test and 3,424 in the full-length one, the second hold's first drop modulo 2^16.
+
+With ``+numbers=2000`` no chunk is taken, and both holds pass on either tree. On that input each check was seen to fail with a fault planted in what the test's own checks see (``+plant=``): f6_twice shows every F6 twice (counted_twice in both holds), completion_as_f6 shows each completion whose number is a multiple of 16 as an F6 of weight 1 (30 delivered), completion_swap shows each even number after the odd one that follows it (not in order), f6_split shows every F6 as two halves (two F6 in the second hold), and f6_name gives every F6 a number one higher (the naming rule). These plants are run by hand, and CI does not run them.
 
 Slice hot loop
 --------------
