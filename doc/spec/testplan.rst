@@ -1098,7 +1098,7 @@ An event of the flow or of queue 170 belongs to the hold in which it leaves the 
 
 It also fails when the SRAM domain was never reset. With 32 delivered and the count exact, the F6 and F8 of the first hold weigh N - 32 together. Each hold's figures are in the log with the prefix hold1\_ or hold2\_ (delivered, retry_drop_weight for F6, retry_lost_weight for F8, unaccounted), with one retry_drop_event line for each F6. The checks are shared with retry_drop_wide and retry_drop_1100000, so a change of the naming rule is made in one place (f6_naming in tests/top/tests_faults.cpp). ``+numbers=`` sets another N for a shorter look.
 
-Both tests fail on commit bc4e77c, whose store wrote rollover records into the queue's list. The sweep counted each lost record as one lost event, so the F8 retired backlog entries that the scheduler never had, the last F6 of the first hold did not leave after the release, and the queue dropped the second hold's numbers without a count. Both pass with the drop chunks, whose chunks stay on chip through the SRAM reset (9c541a0 for the CI test and d40c14a for the full-length one, with the RTL of c0d864f).
+Both tests fail on commit bc4e77c, whose store wrote rollover records into the queue's list. The sweep counted each lost record as one lost event, so the F8 retired backlog entries that the scheduler never had, the last F6 of the first hold did not leave after the release, and the queue dropped the second hold's numbers without a count. Both pass with the drop chunks, whose chunks stay on chip through the SRAM reset (9c541a0).
 
 .. list-table::
    :header-rows: 1
@@ -1107,7 +1107,7 @@ Both tests fail on commit bc4e77c, whose store wrote rollover records into the q
      - sram_reset_overflow, bc4e77c
      - sram_reset_overflow, 9c541a0
      - sram_reset_overflow_200000, bc4e77c
-     - sram_reset_overflow_200000, d40c14a
+     - sram_reset_overflow_200000, 9c541a0
    * - first hold: delivered, in F6, in F8
      - 32, 0, 1 (one F8)
      - 32, 65,568 (two F6), 0
