@@ -195,18 +195,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R37
      - The DPU holds queue Q while it takes 27.8 M/s at its backlog limit, and the store writes a rollover record every 65,535 drops, about 424 a second. New blocks come from the pool first, so after about 2.4 s the 64 pool blocks hold Q's records. Hot queue H (27.8 M/s) then spills to the SRAM at its next full report, which replays at most 23.3 M/s, so H never drains and keeps at most 84% of its rate. After about 10 minutes the SRAM holds 258,048 of Q's records and every other queue's push is dropped.
      - major
-     - A rollover record never takes a pool block. It goes into a free slot of the tail block, or the first slot of a new SRAM block. One that needs a block waits while a pop of its queue decides beside it and a pool block is free, so the pop lane keeps its block choice free of the overflow test. The store holds at most ROLL_LIMIT = 4,096 records over all queues, 64 SRAM blocks for one queue, with one counter. Past the limit, or with no SRAM slot, the count goes on in its 20 bits (Retry store, Overflow, and Router events in the interface).
-     - retry unit rollover_pool_tail and rollover_limit, and the checks of every retry unit test on pool blocks and the held count
+     - An overflow's chunks of 65,535 drops are counted in an on-chip table of eight entries instead of rollover records, so nothing that counts drops takes a pool block or an SRAM slot (Retry store, Drop chunks). The first fix, rollover records kept out of new pool blocks and limited to 4,096, was replaced with the records.
+     - retry unit rollover_pool_tail (no pool slot taken) and chunk_table_full, and the checks of every retry unit test on pool blocks and the held count
    * - R38
      - ECC_INJECT is armed for Q during an overflow, and the next SRAM record of Q is a rollover record. It comes back as CODE_ECC_ERROR with weight 1, which retires a backlog entry that the scheduler never had (T19 on demand), and its 65,535 drops are in no F6.
      - minor
-     - The injection passes over a rollover record and stays armed for the queue's next stored event in the SRAM.
-     - retry unit inject_skips_rollover
+     - No rollover record is stored since the drop chunks, so the injection always meets a stored event of the queue (Retry store, ECC injection).
+     - retry unit inject_skips_rollover (the injection lands on the next stored event during a long overflow)
    * - R39
      - Router events said that an F6 of 65,535 at drain follows only a full store. A first drop or rollover of another queue that writes the drop record in the cycle of Q's due drop delays Q's rollover by up to three drops. If Q's list drains in that window, its count of 65,536 to 65,538 leaves a marker of 65,535 at drain, no rollover follows in that overflow, and the count can stop later with the store never full.
      - minor
-     - documentation. Retry store (Overflow) and Router events name the delayed rollover, the limit and the missing SRAM slot as the causes, and the wait of a rollover beside a pop of its queue that R37 adds. The drain pop is not held back while a rollover is due.
-     - retry unit rollover records (the delayed rollover) and count_stops_after_drain_marker (a drain beside the due drop, listed miss), no test of a drain inside the delay of the drop record read
+     - The drop chunks remove the delay: the drop record is written only by an overflow's first drop, the push lane no longer reads it, and a rollover needs no block, so a due drop rolls over whenever the chunk table has room and no marker of 65,535 leaves at drain (Retry store, Drop chunks).
+     - retry unit chunk_beside_pop, drain_while_rollover_due and count_stops_after_drain_marker
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major
@@ -295,13 +295,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T18
      - Rollover records as first planned, retried at every drop once the count reaches 65,535. The store is full while queue Q, whose list has drained, drops 70,000 events, so no record can be written. Q gets credit and its first pop returns a marker of 65,535 at drain, which leaves 4,465 drops to report. A block then comes free and the next drop, finding 70,000, writes a record of 65,535. The F6 of the overflow then count about 65,535 drops more than were made.
      - major
-     - A head bit, copied to the push lane, shows that a marker of 65,535 has left at drain, and no rollover record is written after it in that overflow. The count then stops only if that overflow reaches about 2^20 - 1 drops before its last marker (Retry store, Overflow).
-     - retry unit overflow split into markers of 65,535 (the 70,000 drop case), retry plant rollover_after_split
+     - A head bit, copied to the push lane, shows that a marker of 65,535 has left at drain, and no rollover follows in that overflow. With the drop chunks such a marker needs a rollover refused for want of a free chunk entry (Retry store, Drop chunks).
+     - retry unit overflow split into markers of 65,535 (the 70,000 drop case with the table full), retry plant rollover_after_split
    * - T19
      - A queue is held through an overflow of 200,000 drops while the pool is full, so its three rollover records are SRAM records, and an SRAM reset comes before they replay. The sweep counts each lost record as one lost event, so the lost marker retires three backlog entries that the scheduler never had, and the 196,605 drops that they counted are in no F6. An uncorrectable rollover record does the same through its CODE_ECC_ERROR answer.
      - major
-     - open: the sweep cannot tell a lost rollover record from a lost event. The case needs an SRAM reset or a double-bit error during an overflow of more than 65,535 drops whose records lie in the SRAM. Retry store, Overflow and Router events (interface) state it.
-     - retry unit t19_sram_reset_rollover and t19_ecc_rollover, top sram_reset_overflow and sram_reset_overflow_200000, all listed misses
+     - The drop chunks take the rollover records out of the queue lists, so a list holds only events and every slot that the sweep or an uncorrectable read counts is one backlog entry. The chunks stay on chip through an SRAM reset (Retry store, Resets and errors).
+     - retry unit t19_sram_reset_rollover, t19_ecc_rollover and sram_reset_chunks_owed, top sram_reset_overflow and sram_reset_overflow_200000 (each failed on the store with rollover records)
    * - T20
      - 200 flows of both slices park numbers 3 and 1 and then get their 0, while 64 other flows send in order at 44.4 M/s on the four engines other than engine 2, which then loses its clock. The walk's engine-down events queue behind the 200 flows' runs and fill slice 0's entry FIFO while background_hold is high. Every operation but a release needed an entry credit, so S0 took no arrival for 570 ns, and an in-order completion of one of the 64 flows left 2,030 ns after its frame.
      - major
