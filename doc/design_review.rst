@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer, the entry reserve and the retry store's rollover records added R33 to R39, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer, the entry reserve and the retry store's rollover records added R33 to R39, a review of the drop chunk table that replaced the rollover records added R40, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The drop chunks remove the delay: the drop record is written only by an overflow's first drop, the push lane no longer reads it, and a rollover needs no block, so a due drop rolls over whenever the chunk table has room and no marker of 65,535 leaves at drain (Retry store, Drop chunks).
      - retry unit chunk_beside_pop, drain_while_rollover_due and count_stops_after_drain_marker
+   * - R40
+     - Seven queues hold one chunk each and queue B holds the eighth entry with one chunk, and B and C (no entry) are each one drop short of their next chunk. B's drain pop takes B's last chunk at pop_5 while B's due drop rolls over at push_2, and C is in push_1 in that cycle. The free count took the entry that the take empties as free for C, but B's rollover fills it again a cycle later. C rolled over with no entry to write, and 65,535 of its drops were in no F6.
+     - major
+     - The entry that a take empties counts as free only when the rollover in push_2 of the same cycle does not belong to its queue (Retry store, Timing of the table). A rollover written to no entry stops the simulation.
+     - retry unit chunk_retaken_by_owner (fails on the tree before at one of its four offsets)
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

@@ -348,7 +348,7 @@ Timing of the table
 
 The push decision is the store's slowest path, so the table is kept off it.
 
-* Lookup. When a push is in push_1, the store finds its queue's entry and whether it has room, or else whether a free entry remains, in the table as it will stand when the push decides, and registers the result as one flag. The queue's own entry is found without the take of this cycle, because an entry that the take empties has room and stays free for that push: the rollover in push_2 has already chosen its entry. The free entries are counted without the take too, and an entry that the take frees joins the count at its end. The rollover of another queue in push_2 in the same cycle, which may take the last free entry, is the only input taken from a decision, and it enters only that flag's last gate.
+* Lookup. When a push is in push_1, the store finds its queue's entry and whether it has room, or else whether a free entry remains, in the table as it will stand when the push decides, and registers the result as one flag. The queue's own entry is found without the take of this cycle, because an entry that the take empties has room and stays free for that push: the rollover in push_2 has already chosen its entry. The free entries are counted without the take too, and an entry that the take frees joins the count at its end, unless the rollover in push_2 belongs to its queue and fills it again. The rollover of another queue in push_2 in the same cycle, which may take the last free entry, is the only input taken from a decision, and it enters only that flag's last gate.
 * Update. When the push is in push_2, the entry it would update is found against the table as it will stand a cycle later and registered. A rollover is written to the table a cycle after its decision from the push history, like the tail record.
 * Chunk take. The pop lane registers, at pop_3, whether the queue's entry will hold at least one and at least two chunks when the pop decides. At pop_4 it adds a rollover of its queue in the push history and takes away a chunk taken by the op ahead, whose outcome pick is registered like its head. The take is written to the table at the end of pop_5.
 
@@ -371,6 +371,8 @@ The pop at pop_4 needs the push in push_2 of the same queue. That push is the dr
      - both cancel and the entry stays free
    * - the last chunk taken in the cycle of a rollover lookup of another queue
      - the entry freed counts as free, and the rollover takes it when it decides a cycle later
+   * - the same, with the rollover in push_2 of that cycle belonging to the entry's own queue
+     - the rollover fills the entry again a cycle later, so it does not count as free, and the lookup refuses unless another entry is free
    * - two due drops of different queues in consecutive cycles and one free entry
      - the first rolls over, the second sees the entry taken and is refused
 
@@ -769,6 +771,8 @@ tests/retry/fourstate.sh elaborates the store with Yosys into generic cells and 
      - five overflows of 196,706 drops with a drained list. A pop is taken beside the first due drop, 0, 1 or 2 cycles after the rollover decides, with the entry empty, and one beside the third, -2 to 2 cycles from it, with the entry holding the second chunk. Each pop must answer a chunk marker, and the drain one more and the remainder of 101
    * - drain_while_rollover_due
      - the last of 10 stored events is popped beside the due drop, a cycle before it or after it, and the chunk and the remainder follow. Then, with the list drained and no chunk held, a pop one or two cycles before the due drop must answer the whole count as the last marker, and the due drop must open a new overflow
+   * - chunk_retaken_by_owner
+     - eight holders, the last of them (B) and a queue without an entry (C) each one drop short of a chunk. B's drain pop takes B's last chunk while B's due drop rolls over beside it, and C's due drop comes a cycle later, the pop placed one to four cycles ahead of B's push. C must be refused at every offset, and every drop of both queues must leave in an F6
    * - single and double bit errors
      - one corrected record, one CODE_ECC_ERROR in place, weight 1
    * - SRAM reset in mid traffic

@@ -1420,7 +1420,7 @@ On the older RTL backlog_limit_marker and held_past_16_bits also fail, on the ba
 
 held_table_full holds every entry of the model's table by queues of the other groups, so a held queue's count passes 65,535, and then frees one entry, after which its due drops must roll over twice. A third queue then overflows with the table full and must leave from the head in two markers. Every case of the scheduler bench passes in both builds with the chunk model (64 of 64, scheduler RTL of this tree).
 
-The retry unit testbench judges the chunk table by its effects on the drop count and on the answers, since the table itself is not read (Retry store, Tests). chunk_table_full holds all eight entries and drives a ninth queue past 2^20 - 1 drops, which must leave exactly the 1,000 drops past that in no F6, as Drop chunks states. chunk_two_due_drops decides two due drops in consecutive cycles with one entry free, and chunk_entry_freed_and_taken has a refused queue take an entry in the cycles after a holder's last chunk leaves. On the chunk table RTL (0437657) it rolled over two cycles after the take decided at pop_4, as the timing table of Drop chunks gives, since the entry that a take frees counts as free in the lookup of the same cycle. The test allows one to three cycles, so it checks the outcome and not the exact cycle. chunk_beside_pop and drain_while_rollover_due pop a queue at fixed offsets from its due drop, from two cycles ahead to two behind, with the entry empty and holding a chunk, and with the last event or the whole count answered. sram_reset_chunks_owed and core_reset_chunks_owed check that an SRAM reset keeps the chunks and loses only events, and that a core reset empties the table.
+The retry unit testbench judges the chunk table by its effects on the drop count and on the answers, since the table itself is not read (Retry store, Tests). chunk_table_full holds all eight entries and drives a ninth queue past 2^20 - 1 drops, which must leave exactly the 1,000 drops past that in no F6, as Drop chunks states. chunk_two_due_drops decides two due drops in consecutive cycles with one entry free, and chunk_entry_freed_and_taken has a refused queue take an entry in the cycles after a holder's last chunk leaves. On the chunk table RTL (0437657) it rolled over two cycles after the take decided at pop_4, as the timing table of Drop chunks gives, since the entry that a take frees counts as free in the lookup of the same cycle. The test allows one to three cycles, so it checks the outcome and not the exact cycle. chunk_beside_pop and drain_while_rollover_due pop a queue at fixed offsets from its due drop, from two cycles ahead to two behind, with the entry empty and holding a chunk, and with the last event or the whole count answered. sram_reset_chunks_owed and core_reset_chunks_owed check that an SRAM reset keeps the chunks and loses only events, and that a core reset empties the table. chunk_retaken_by_owner is review case R40: an owner's rollover fills the entry that its own last chunk marker empties in the same cycle, while another queue's due drop looks for a free entry a cycle behind. On the tree before the mend that queue rolled over with no entry to write at one of the four offsets, and the store's assertion stopped the run.
 
 The four cases that were listed misses on the store with rollover records keep their input. count_stops_no_slot still keeps the store full, and count_stops_after_drain_marker still has a pop decide beside the due drop, which now answers the new chunk. t19_sram_reset_rollover and t19_ecc_rollover put the SRAM reset and the double error in a long overflow, where no rollover record remains to be hit, and check that the accounting is exact. All four pass on 0437657 and have left the list of misses (Retry store, Tests).
 

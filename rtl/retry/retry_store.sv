@@ -1541,10 +1541,12 @@ module retry_store
   // push_2 may take the last free entry, so it is the last term of the room
   // flag of the op behind it. The op in push_1 finds its own entry without
   // this cycle's take: an entry that the take empties has room, and stays
-  // free for that op, because the rollover in push_2 chose its entry before. The free entries are counted without this
-  // cycle's take, which frees at most one entry and joins at the end, so the
-  // late take does not run through the count.
+  // free for that op, because the rollover in push_2 chose its entry before.
+  // The free entries are counted without this cycle's take, which frees at
+  // most one entry and joins at the end, so the late take does not run
+  // through the count.
   logic [CHUNK_SLOTS-1:0] hit_push1, hit_push2, hit_pop3, hit_pop4, chunk_free, first_free, used_add;
+  logic [CHUNK_SLOTS-1:0] take_free_at;      // entry that this cycle's take empties
   logic                   free_one, free_two, free_one_kept, free_two_kept, take_frees;
   always_comb begin
     for (int i = 0; i < CHUNK_SLOTS; i++) begin
@@ -1563,9 +1565,12 @@ module retry_store
       free_two_kept = free_two_kept || (free_one_kept && chunk_free[i]);
       free_one_kept = free_one_kept || chunk_free[i];
     end
-    take_frees = (chunk_sub & ~chunk_add & ~two_now) != '0 || (chunk_sub & chunk_add & ~chunk_used) != '0;
-    free_one   = free_one_kept || take_frees;
-    free_two   = free_two_kept || (free_one_kept && take_frees);
+    // An entry that the take empties is filled again a cycle later when the
+    // rollover in push_2 belongs to the same queue, so it is not free then.
+    take_free_at = (chunk_sub & ~chunk_add & ~two_now) | (chunk_sub & chunk_add & ~chunk_used);
+    take_frees   = take_free_at != '0 && !(push_roll && (take_free_at & hit_push2) != '0);
+    free_one     = free_one_kept || take_frees;
+    free_two     = free_two_kept || (free_one_kept && take_frees);
   end
 
   always_ff @(posedge clk) begin
@@ -1611,6 +1616,8 @@ module retry_store
         if (chunk_add[i] && !chunk_sub[i] && &chunk_count[i])
           $error("retry_store: chunk entry %0d past its top", i);
       end
+      if (push_hist[0].valid && push_hist[0].roll && chunk_slot == '0)
+        $error("retry_store: rollover of queue %0d written to no entry", push_hist[0].queue);
       if (chunk_model[pop_4.queue] - chunk_waiting > 0 && !chunk_found)
         $error("retry_store: queue %0d has chunks and no entry", pop_4.queue);
 

@@ -2351,6 +2351,38 @@ module tb_retry;
   // A core reset comes while the holders take every entry, and the first holder has stored events.
   // The table must be empty after it: that holder's next overflow answers its own chunk and
   // remainder only, and a new queue rolls over too.
+  // The eighth holder B drains its last chunk while its own due drop rolls over beside the take,
+  // so its entry is emptied and filled again in one step, and a due drop of C, which holds no
+  // entry, comes one cycle later. C must be refused, since no entry is free, and no drop of
+  // either queue may go uncounted. The pop is placed one to four cycles ahead of B's push.
+  task automatic test_chunk_retaken_by_owner();
+    localparam int B = HOLDERS + CHUNK_SLOTS - 1, C = 52;
+    for (int offset = 1; offset <= 4; offset++) begin
+      core_reset();
+      hold_entries(HOLDERS, CHUNK_SLOTS);
+      drop_pushes(B, CHUNK - 11);
+      drop_pushes(C, CHUNK);
+      wait_cycles(20);
+      drop_mode = 1;
+      dropping_queue = B;
+      @(posedge clk) pop_once = B;
+      repeat (offset) @(posedge clk);
+      push_percent = 100;
+      push_queues = '{B};
+      @(posedge clk) push_queues = '{C};
+      @(posedge clk) idle_traffic();
+      wait_cycles(30);
+      drop_pushes(B, 1);
+      drop_pushes(C, 1);
+      $display("  offset %0d: B rolls %0d refused %0d, C rolls %0d refused %0d", offset, rolls_of[B], refused_of[B],
+               rolls_of[C], refused_of[C]);
+      if (rolls_of[C] != 0) fail($sformatf("offset %0d: queue %0d rolled over with every entry held", offset, C));
+      drop_mode = 0;
+      drain(40000);
+    end
+    finish_test("chunk_retaken_by_owner");
+  endtask
+
   task automatic test_core_reset_chunks();
     localparam int N = HOLDERS + CHUNK_SLOTS;
     core_reset();
@@ -2422,6 +2454,7 @@ module tb_retry;
     test_t19_ecc_rollover();
     test_sram_reset_chunks();
     test_core_reset_chunks();
+    test_chunk_retaken_by_owner();
     $display("  free list: %0d blocks put, %0d taken", list_puts, list_takes);
     $display("  record reads that met a write of their queue: %0d", collisions);
     $display("  pool answers and markers queued behind their own queue's SRAM reads: %0d", joined);
