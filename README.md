@@ -142,7 +142,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **late_waiter_worst has 1,411 items ahead of its event, not the 1,642 of the arithmetic.** The bench fills the held counts to their bound but leaves the entry and outbound FIFOs to the traffic. It gives 35.4 us against the 43.5 us worked by hand.
 - **The reorder slice misses 120 MHz out of context.** The slice with the lap walker reaches 106.99 and 110.12 MHz (6b3836e, runs/slice-ooc.md run 48), against 110.80 and 109.89 MHz before, and with the waiting map's pipeline copy in block RAM 108.30 and 108.84 MHz (50aee02, run 49). Both seeds of run 49 and seed 2 of run 48 end in the same-flow loop, and seed 1 of run 48 on the path from the S4 decision to the result register, which the tree before had too, with about two thirds of each path in routing. More than three structural attempts on the loop are recorded. The tree of release 3.2 (d9cd1de, run 53) reaches 105.00, 97.00, 113.52 and 110.27 MHz on seeds 1 to 4, with seeds 1 and 2 ending in the walker's fetch path, which the change did not touch, two thirds of it in routing.
 - **The scheduler misses 120 MHz out of context on one of five seeds.** With the uncapped retry accounting and the late decisions taken off its wide logic it reaches 127.57, 121.65, 124.25, 122.28 and 119.15 MHz on seeds 1 to 5 (8f8644f, runs/sched-ooc.md run 33), against 122.82, 120.85, 117.48, 122.00 and 123.44 MHz on 75da278 and 109.64 to 119.88 MHz with the 20-bit counters of release 3.1. Seed 5 ends 0.06 ns short, in the return lane.
-- **The retry store misses 120 MHz out of context.** With the drop chunk table (0437657) the core clock reaches 115.86 and 117.18 MHz on seeds 1 and 2, against 116.05 and 113.78 MHz for the tree with rollover records before it (runs/retry-ooc.md). Seed 1 ends on the room flag of the chunk lookup and seed 2 in the pop lane's head pick, and neither in the push decision. The store also grew by 746 LUT4 (11.6%) with the table. No place and route of the whole router has been run on the store since the rollover limit.
+- **The retry store misses 120 MHz out of context.** With the drop chunk table the core clock reaches 115.86 and 117.18 MHz on seeds 1 and 2 of 0437657, and 111.43 and 116.88 MHz on 3ec63e9, against 116.05 and 113.78 MHz for the tree with rollover records before it (runs/retry-ooc.md). Seed 2 of 3ec63e9 ends on the chunk lookup (chunk_slot through queue_next to push_chunk_ok) and seed 1 from the SRAM-down synchronizer through the core side's reset into the read command FIFO's full flag, and neither in the push decision. The store grew by 647 LUT4 (10.1%, 6,410 to 7,057) and 260 flip-flops with the table.
 - **Every route before 6b1e045 left the core clock unrouted.** nextpnr 0.11 routes a global with a block RAM or PLL load only on globals 0 to 7 and skips it without a message when eight other nets took them. The core clock came last of eleven globals in every route, so its flip-flops and block RAMs had no clock in every bitstream made before, those of release 1.0 included (not re-examined, its route is not kept), while the reports met 90 MHz because a global net counts as zero delay whether routed or not. The five lane clocks now have buffers in the netlist and every seed checks that each sink of each global is reached (runs/clock-globals.md). A board has never run any of these bitstreams.
 - **The lane clocks' margins move with the placement.** The lane clock of engine 0 reached 209.21 MHz on seed 4 of 3808ba4, against at least 245.70 MHz on release 2.0. Three-register carries and the earlier sequencer missed on two seeds of release 1.1's run C (runs/release-1.1.md).
 - **The floorplan leaves every logic cell to the placer.** With the training logic in the receivers the fenced placement of release 1.0 made the static placer's strict legaliser run for over an hour on all four seeds of the first release 1.1 run, which was stopped (runs/release-1.1.md). The cause was not traced further.
@@ -164,7 +164,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting stops only when the chunk table is full for a million drops.** The retry store moves each 65,535 drops of an open overflow into a chunk table of eight entries on chip and answers them at drain as F6 of 65,535 with weight 0, all named by the overflow's first drop (Retry store, Drop chunks). The queue lists hold only events, so an SRAM reset or an uncorrectable record loses only events and retires only their own backlog entries. An overflow's count still stops, and later drops are in no F6, when more than eight queues at once are past 65,535 drops of an open overflow whose chunks have not all left, and a ninth then drops 983,040 more events with no entry free at any of its due drops (2^20 - 1 drops in all, 17.7 ms at 55.6 M/s), or when such a queue's list drains while its count is above 65,535, which sends a marker of 65,535 and stops rollovers for the rest of that overflow, and the overflow then reaches 2^20 - 1 drops outside the table. An entry stays at its top after 2^27 - 1 chunks, 1.83 days at 55.6 M/s. The retry unit case chunk_table_full drives eight holders and a ninth queue past 2^20 - 1 drops and leaves exactly the 1,000 drops past that in no F6. count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover, listed misses with the rollover records, keep their input and now count every drop in an F6 (1,100,000 of 1,100,000, 1,100,000, 200,000 and 65,636) with no entry retired that the scheduler never had, so they have left tests/known_misses.txt. The scheduler unit cases held_past_cap, held_slow_markers, held_1100000 and held_table_full pass in both builds with the chunk model. Every F6 of an overflow now names its first drop, while the top-level check of retry_drop_wide and retry_drop_1100000 still expects each F6 to name the first drop that it counts. Neither has been run on the chunk table, and by that check retry_drop_wide, which needs one chunk, would fail. retry_drop_1100000 (36 delivered and 1,099,964 in 16 rollover records and a last F6 of 51,404, runs/retry-drop-1100000.md) was run on the store with rollover records and not since.
+- **Retry accounting stops only when the chunk table stays full for a million drops.** The retry store moves each 65,535 drops of an open overflow into a chunk table of eight entries on chip and answers them at drain as F6 of 65,535 with weight 0, all named by the overflow's first drop (Retry store, Drop chunks). The queue lists hold only events, so an SRAM reset or an uncorrectable record loses only events and retires only their own backlog entries (review T19, mended). An overflow's count still stops, and later drops are in no F6, when more than eight queues at once are past 65,535 drops of an open overflow whose chunks have not all left, and a ninth then drops 983,040 more events with no entry free at any of its due drops (2^20 - 1 drops in all, 17.7 ms at 55.6 M/s), or when such a queue's list drains while its count is above 65,535, which sends a marker of 65,535 and stops rollovers for the rest of that overflow, and the overflow then reaches 2^20 - 1 drops outside the table. An entry stays at its top after 2^27 - 1 chunks, 1.83 days at 55.6 M/s. The retry unit case chunk_table_full drives eight holders and a ninth queue past 2^20 - 1 drops and leaves exactly the 1,000 drops past that in no F6. count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover, listed misses with the rollover records, keep their input and now count every drop in an F6 (1,100,000 of 1,100,000, 1,100,000, 200,000 and 65,636) with no entry retired that the scheduler never had, and have left tests/known_misses.txt. So have the top-level sram_reset_overflow (65,600 numbers) and sram_reset_overflow_200000 (full length), which reset the SRAM during a held queue's overflow and then hold the queue again: every number of both holds is delivered or counted once (first hold 32 delivered and 199,968 in four F6, second hold 32 delivered and 4,968 in one F6, at full length), where the store with rollover records left 199,965 and then 1,586 numbers uncounted (9c541a0 against bc4e77c, Top-level test plan). retry_drop_1100000 gives 36 delivered and 1,099,964 in 17 F6 (16 of 65,535 and 51,404), all naming 36, none unaccounted (9c541a0). The scheduler unit cases held_past_cap, held_slow_markers, held_1100000 and held_table_full pass in both builds with the chunk model. A design review of the table found a rollover written to no entry, with 65,535 drops lost, when the last chunk of the eighth entry's queue leaves beside that queue's own rollover and another queue's due drop follows a cycle later (review R40), mended in 3ec63e9 with the unit case chunk_retaken_by_owner, which fails on the tree before.
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.

@@ -376,3 +376,18 @@ The mean over six seeds is 2.0 MHz lower on f535445 (112.03 against 114.01 MHz),
 - The store still misses its out-of-context clk target of 120 MHz on all six seeds.
 - The push relay receivers still take `push_ready` combinationally into their LUT RAM write enables, through `head_free`, `from_input` and `to_store`, and the route between the two regions stays on that path. The deepest part of `push_ready` is now the turn from `push_rr` (7 cells). Out of context the port has no timed path, so only a release run measures it.
 - No place and route of the whole router was run.
+
+## Drop chunks after review R40
+
+3ec63e9 adds the mend of review R40 (an entry that the pop take empties is not counted free when the rollover in push_2 belongs to its own queue), the push_1 lookup of the queue's own entry without the cycle's take, and the push turn written out as a case like the pop turn. tests/retry/ooc.sh, seeds 1 and 2 side by side:
+
+| Tree | clk seed 1 | clk seed 2 | sram_clk seed 1 | sram_clk seed 2 | LUT4 | FF | CCU2C | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| 3ec63e9 | 111.43 | 116.88 | 188.86 | 209.73 | 7,057 | 4,599 | 410 | 19 | 239 |
+
+```
+seed 1: sram_down -> xrst -> ctrl_in -> read_fifo.wr_en -> read_fifo.wr_full (carry), 111.43 MHz
+seed 2: chunk_slot -> queue_next -> hit of the push_1 lookup -> push_chunk_ok, 116.88 MHz
+```
+
+Seed 2 still ends on the chunk lookup, now through the queue of an entry that the rollover in the push history takes (queue_next) rather than through the take. Seed 1 ends on a path that no change of this tree touched, the SRAM-down synchronizer through the core side's reset into the read command FIFO's full flag. Both miss 120 MHz, as every tree since the rollover limit has. Not run: seeds 3 and 4, and hold.
