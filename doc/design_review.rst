@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer, the entry reserve and the retry store's rollover records added R33 to R39, a review of the drop chunk table that replaced the rollover records added R40, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second pass over the plan added cases S1 to S6. A review of the changed plan (release runs, the same-flow loop and closure) added R10 to R15, a review of the plan after release 1.0 added R16 to R22, a review of the plan after release 2.0 added R23 and R24 to the engine-down guarantee and R25 to the retry store's read-ahead share, a review of the release 3.0 plan added R26 and R27 to the maintenance state, a review of three later changes (router events of pending flows, the release turn at S0 and the retry accounting without a cap) added R28 to R32, a review of the event buffer, the entry reserve and the retry store's rollover records added R33 to R39, two reviews of the drop chunk table that replaced the rollover records added R40 and R41, and faults found while building the fixes and running the tests are T1 to T21. R19 came with the later release's per-flow error counters. Each row gives the failing case, its severity, the fix and the test or run that covers it. Test names refer to the top-level testbench (tests/top), the unit testbenches (tests/slice, tests/sched, tests/retry, tests/link, tests/clock, tests/host), the reference model tests (ref/tests) and the Murphi models (model).
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +212,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - major
      - The entry that a take empties counts as free only when the rollover in push_2 of the same cycle does not belong to its queue (Retry store, Timing of the table). A rollover written to no entry stops the simulation.
      - retry unit chunk_retaken_by_owner (fails on the tree before at one of its four offsets)
+   * - R41
+     - Queue Q is held for 1 s at 55.6 M/s and owes 848 chunks when its credit returns. Its scheduler backlog is the overflow's one entry, so one pop of it is in flight, and each chunk marker (weight 0) is followed by the next pop about 27 core cycles later. The overflow stays open for about 0.25 ms, and Q drops every event in that time although it has credit. The documents gave no bound for this.
+     - minor
+     - documentation. Retry store (Recovery of a full queue) states the time, K markers at about 27 core cycles each. No requirement is broken: every drop is counted, and the queue is not open until the events of its hold have left (budgets, Open queues). Letting the scheduler keep more pops in flight for a queue that owes chunks was not built.
+     - none, the round trip is a count of stages
    * - T1
      - The first pending table kept 64 flows a slice. r13_engine_fail_replay fills the gaps of 1,000 waiting flows at 44.4 M/s while healthy traffic runs, so about 250 flows a slice have a run in the second class at once. S0 ran out of slots for about 1,500 cycles and in-order latency reached 7.1 us.
      - major

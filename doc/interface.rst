@@ -204,7 +204,7 @@ While an overflow goes on, the router counts each 65,535 drops of it in an on-ch
 
 The rule fails only in these cases (Retry store, Drop chunks), and in each the drops past the first 2^20 - 1 (1,048,575) that the queue counts outside the table are in no F6.
 
-* More than eight queues at once are past 65,535 drops of an overflow whose F6 of 65,535 have not all left, and a ninth queue then goes on dropping for 983,040 more events while no entry comes free, 17.7 ms at the full 55.6 M/s.
+* Eight queues hold every entry, each past 65,535 drops of an overflow whose F6 of 65,535 have not all left, and a ninth queue then goes on dropping for 983,040 more events while no entry comes free, 17.7 ms at the full 55.6 M/s.
 * An F6 of 65,535 has left from a count that the table could not take in, because the queue's backlog drained during such a time without a free entry, and the overflow then goes on until 2^20 - 1 drops are counted outside the table, for example with the queue's credit returning slower than one event for every 65,535 drops.
 * A queue is held in one overflow for 1.83 days at the full rate, and then drops 983,040 more events.
 

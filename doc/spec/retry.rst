@@ -550,6 +550,7 @@ Let r be the arrival rate of a queue, T its full period, P the pool room it find
 * If r < S/4 (23.3 M/s), the queue recovers from any full period whose backlog fits the store, T <= 259,072 / r (14 ms at 18.5 M/s). While it drains with its arrivals also passing through the SRAM, replays can take S/2 - r and the backlog shrinks at S/2 - 2r or faster.
 * If r >= S/4 and r T > P, the part beyond the pool needs 2r words/s of writes, which is more than S/2 = 46.7 M events/s can carry at the hot rate. The write FIFO passes its mark, saturated raises the pause lines, and the engines stop taking jobs (at most 64 more completions each). The arrival rate falls below the replay rate and the backlog drains. Nothing is dropped unless the store fills.
 * A backlog above 259,072 events, or a queue over its backlog limit, overflows as described above.
+* An overflow ends only with its last marker, so a queue that owes K chunks when its credit returns goes on dropping every event until its K chunk markers have left. Its backlog in the scheduler is then the overflow's one entry, and the scheduler keeps one pop of it in flight, so the markers leave one per pop round trip, about 27 core cycles (0.30 us) by a count of the stages, not measured. That is about 4.8 us for the 16 chunks of 2^20 drops, 0.25 ms after a hold of 1 s at 55.6 M/s, and 40 s for an entry at its top of 2^27 - 1 chunks. A hot queue whose drop returns are still in flight keeps more pops in flight and leaves faster.
 
 A queue sustains rate r without running out of credit only if its credit limit is at least r times the credit round trip.
 

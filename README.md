@@ -164,7 +164,7 @@ Out of context, each unit against a third above its clock (two seeds):
 - **Counter tests at the pins reach 0.62 errors a core cycle**, not one a cycle: five links carry no more. The counter unit testbench covers an error every cycle for 1,000 cycles.
 - **The netlist smoke models are partial.** The ODDRX1F model's output latency of one SCK period is assumed (no figure was found in the stored ECP5 documents), and the DELAYF model has one form for Verilator and one for Icarus.
 - **Held close markers** (at most 14 in the router) are lost in a scheduler reset, like the outbound FIFO.
-- **Retry accounting stops only when the chunk table stays full for a million drops.** The retry store moves each 65,535 drops of an open overflow into a chunk table of eight entries on chip and answers them at drain as F6 of 65,535 with weight 0, all named by the overflow's first drop (Retry store, Drop chunks). The queue lists hold only events, so an SRAM reset or an uncorrectable record loses only events and retires only their own backlog entries (review T19, mended). An overflow's count still stops, and later drops are in no F6, when more than eight queues at once are past 65,535 drops of an open overflow whose chunks have not all left, and a ninth then drops 983,040 more events with no entry free at any of its due drops (2^20 - 1 drops in all, 17.7 ms at 55.6 M/s), or when such a queue's list drains while its count is above 65,535, which sends a marker of 65,535 and stops rollovers for the rest of that overflow, and the overflow then reaches 2^20 - 1 drops outside the table. An entry stays at its top after 2^27 - 1 chunks, 1.83 days at 55.6 M/s. The retry unit case chunk_table_full drives eight holders and a ninth queue past 2^20 - 1 drops and leaves exactly the 1,000 drops past that in no F6. count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover, listed misses with the rollover records, keep their input and now count every drop in an F6 (1,100,000 of 1,100,000, 1,100,000, 200,000 and 65,636) with no entry retired that the scheduler never had, and have left tests/known_misses.txt. So have the top-level sram_reset_overflow (65,600 numbers) and sram_reset_overflow_200000 (full length), which reset the SRAM during a held queue's overflow and then hold the queue again: every number of both holds is delivered or counted once (first hold 32 delivered and 199,968 in four F6, second hold 32 delivered and 4,968 in one F6, at full length), where the store with rollover records left 199,965 and then 1,586 numbers uncounted (9c541a0 against bc4e77c, Top-level test plan). retry_drop_1100000 gives 36 delivered and 1,099,964 in 17 F6 (16 of 65,535 and 51,404), all naming 36, none unaccounted (9c541a0). The scheduler unit cases held_past_cap, held_slow_markers, held_1100000 and held_table_full pass in both builds with the chunk model. A design review of the table found a rollover written to no entry, with 65,535 drops lost, when the last chunk of the eighth entry's queue leaves beside that queue's own rollover and another queue's due drop follows a cycle later (review R40), mended in 3ec63e9 with the unit case chunk_retaken_by_owner, which fails on the tree before.
+- **Retry accounting stops only when the chunk table stays full for a million drops.** The retry store moves each 65,535 drops of an open overflow into a chunk table of eight entries on chip and answers them at drain as F6 of 65,535 with weight 0, all named by the overflow's first drop (Retry store, Drop chunks). The queue lists hold only events, so an SRAM reset or an uncorrectable record loses only events and retires only their own backlog entries (review T19, mended). An overflow's count still stops, and later drops are in no F6, when more than eight queues at once are past 65,535 drops of an open overflow whose chunks have not all left, and a ninth then drops 983,040 more events with no entry free at any of its due drops (2^20 - 1 drops in all, 17.7 ms at 55.6 M/s), or when such a queue's list drains while its count is above 65,535, which sends a marker of 65,535 and stops rollovers for the rest of that overflow, and the overflow then reaches 2^20 - 1 drops outside the table. An entry stays at its top after 2^27 - 1 chunks, 1.83 days at 55.6 M/s. The retry unit case chunk_table_full drives eight holders and a ninth queue past 2^20 - 1 drops and leaves exactly the 1,000 drops past that in no F6. count_stops_no_slot, count_stops_after_drain_marker, t19_sram_reset_rollover and t19_ecc_rollover, listed misses with the rollover records, keep their input and now count every drop in an F6 (1,100,000 of 1,100,000, 1,100,000, 200,000 and 65,636) with no entry retired that the scheduler never had, and have left tests/known_misses.txt. So have the top-level sram_reset_overflow (65,600 numbers) and sram_reset_overflow_200000 (full length), which reset the SRAM during a held queue's overflow and then hold the queue again: every number of both holds is delivered or counted once (first hold 32 delivered and 199,968 in four F6, second hold 32 delivered and 4,968 in one F6, at full length), where the store with rollover records left 199,965 and then 1,586 numbers uncounted (9c541a0 against bc4e77c, Top-level test plan). retry_drop_1100000 gives 36 delivered and 1,099,964 in 17 F6 (16 of 65,535 and 51,404), all naming 36, none unaccounted (9c541a0). The scheduler unit cases held_past_cap, held_slow_markers, held_1100000 and held_table_full pass in both builds with the chunk model. A design review of the table found a rollover written to no entry, with 65,535 drops lost, when the last chunk of the eighth entry's queue leaves beside that queue's own rollover and another queue's due drop follows a cycle later (review R40), mended in 3ec63e9 with the unit case chunk_retaken_by_owner, which fails on the tree before. After a long hold a queue goes on dropping, although its credit has returned, until its chunk markers have left, one per pop round trip of about 27 core cycles by a count of the stages (0.25 ms after a hold of 1 s at 55.6 M/s, not measured, review R41).
 - **A close is refused while 14 close markers are inside the router.** The register bus answers refused (FLOW_STATUS bit 1), so the scheduler's marker FIFO of 16 always has room. A board controller that closes flows of queues the DPU holds gets refusals until the DPU returns their credit and the markers leave, and must retry the close (markers_held_open_queue: 6 of 26 attempts refused, all 20 closes accepted after the release).
 - **A loss of PLL A lock can cut the event-link frame in flight.** It takes the transmit clocks away, and a cut frame can pass the DPU's parity check (doc/interface.rst, Router core reset). No test runs a lock loss under traffic.
 - **A full event buffer can put an in-order completion behind runs.** A router event of a pending flow waits in its slice's event buffer of four entries and leaves right behind the flow's last item ahead of it, so a later in-order completion of the flow goes first class and no item of the flow passes the event (slice specification, Event buffer). Sweeps and skips wait at S0 for a free entry, so a walk's engine-down events always leave from the buffer (review T21). An arrival's router event (F1, F2 or F5) that finds all four entries taken goes second class and holds its flow pending, and a later in-order completion of that flow then waits behind other flows' runs and can miss 1.5 us (slice unit buffer_full shows the fallback). In event_buffer_full five late events of flows with runs of their own fill the buffer of one slice under a 44.4 M/s in-order load. The fifth flow's next in-order completion then waits behind 256 completions of other flows' runs and leaves after 12,067 ns (listed). Every router event still leaves ahead of its flow's later items. Due buffered events leave whatever the holds, so in the worst case four of them from each slice add 120 ns to the latency bound. A slice whose entry FIFO is more than half full therefore sends its second class only up to outbound_limit less 8 (half_hold, review R35), which keeps that bound at 1,462 ns (doc/spec/budgets.rst, Latency); no test drives four due events in each slice at once.
