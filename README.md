@@ -93,13 +93,14 @@ Other results:
 | top-level line coverage | 96.1% (1.1), 96.2% (2.0), 96.1% (3808ba4), 96.2% (2.1), 97.1% (3.0) and 97.6% (d73bb9e) of RTL lines; 97.7% on d9cd1de; 97.6% on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
 | four-state run after reset | 9 of 9 output groups never unknown after their reset, with the transmit clock restart forced to its reset value at time zero as the configuration loads it (7 of 9 on b3121d7 without the force); 9 of 9 on d9cd1de; 9 of 9 on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, d73bb9e |
 | gate-level smoke tests | smoke_in_order and smoke_sram pass on the synthesized netlist, the copy with one LUT inverted fails; the DP16KD model passes its own check (tests/netlist/dp16kd_check.sv) and the ODDRX1F model has one SCK period of output latency; pass on d9cd1de; pass on 67f1539 | 67f1539, d9cd1de, 6b1e045, 342ec93, 3808ba4, 19c915e, 2ef5c5b, b3121d7, d73bb9e |
-| one queue held through 1,100,000 numbers (retry_drop_1100000, full length) | 1,100,000 arrivals, 36 delivered, 1,099,964 drops in 17 F6 (16 of 65,535 and 51,404), each naming the first drop it counts, no F8, none unaccounted; 20.05 ms simulated in 737 and 786 s of wall time; the same figures in the release runs of 20b045c and 780090d (656 and 648 s) | 6a8ad17 and 89e351c, runs/retry-drop-1100000.md; 20b045c and 780090d, runs/release-3.3-candidate.md |
+| one queue held through 1,100,000 numbers (retry_drop_1100000, full length) | with the drop chunks: 1,100,000 arrivals, 36 delivered, 1,099,964 drops in 17 F6 (16 chunk markers of 65,535 and 51,404), all naming the overflow's first drop (36), no F8, none unaccounted, 831 s of wall time (9c541a0). With the rollover records the same counts, each F6 naming the first drop it counted, 20.05 ms simulated in 737 and 786 s, and in the release runs of 20b045c and 780090d (656 and 648 s) | 9c541a0; 6a8ad17 and 89e351c, runs/retry-drop-1100000.md; 20b045c and 780090d, runs/release-3.3-candidate.md |
 | SRAM tier at a third of the events | 33.6% of 2,001,150 events through the SRAM in both retry runs; on 15127f4 sram_third's backlog falls by 0.3 records over the second half while its pause time rises 3,135 ns, and sram_third_rotate's backlog rises 1.0 record while its pause time falls 1,143 ns, within the growth checks | 342ec93, runs/release-2.0.md; 15127f4, runs/release-2.1-candidate.md |
 | whole-design synthesis | 1.1: 54,028 LUT4, 4,296 CCU2C, 37,931 FF, 197 DP16KD. 2.0: 54,604 LUT4, 4,319 CCU2C, 38,258 FF, 205 DP16KD. 3808ba4: 54,840 LUT4, 4,460 CCU2C, 38,340 FF, 205 DP16KD. 2.1: 56,252 LUT4, 4,766 CCU2C, 39,262 FF, 205 DP16KD, 81,006 logic cells after packing (96.8%). With the service features before the fit: 58,568 LUT4, 4,814 CCU2C, 41,136 FF, 206 DP16KD, 83,416 logic cells (99.7%), and 83,784 (100.2%) in CI of d1c402e. 3.0: 57,773 LUT4, 4,838 CCU2C, 41,056 FF, 208 DP16KD, 81,657 logic cells (97.6%). 3.1: 58,246 LUT4, 4,874 CCU2C, 41,418 FF, 208 DP16KD, 81,978 logic cells (98.0%) on b3121d7, and 58,306 LUT4, 4,921 CCU2C and 82,200 logic cells (98.3%) on d73bb9e, whose netlist differs only in its BUILD_COMMIT constant; d9cd1de: 58,641 LUT4, 5,138 CCU2C, 41,739 FF, 208 DP16KD, 83,485 logic cells packed (99.8%); b4a466d: 58,530 LUT4, 5,072 CCU2C, 41,900 FF, 208 DP16KD, 83,150 logic cells packed (99.4%); 67f1539: 58,818 LUT4, 4,394 CCU2C, 42,317 FF, 208 DP16KD, 81,114 logic cells packed (97.0%), with constant comparisons in LUTs | 67f1539, runs/cmp-softlogic.md, d9cd1de, b4a466d, f3233bb, 34cfc6e, 3808ba4, 19c915e, 03ba502, d1c402e, 2ef5c5b, b3121d7, d73bb9e, runs/device-fill-3.0.md, runs/release-3.0.md, runs/release-3.1.md, runs/read-select.md |
 | growth of each unit from release 1.1 to 2.0 | at most 6.6% (slice block RAM, 61 to 65); slice LUT4 +1.2%, scheduler LUT4 +2.3%, host +1.4%; flow/growth.sh fails a copy with 200 kept flip-flops in merge | runs/release-2.0.md |
 | growth of each unit from 3808ba4 to release 2.1 | at most 6.4% (slice LUT4, the lap walker and age FIFO); slice FF +5.2%, engine receiver FF +5.9% (the CRC window), block RAM unchanged | runs/release-2.1-candidate.md |
 | growth of each unit from release 2.1 to 3.0 | engine receiver LUT4 +15.4%, retry store LUT4 +10.8% and FF +11.3%, event transmitter LUT4 +33.1% and FF +81.4%, register bus LUT4 +16.0%, slice LUT4 -4.0% and block RAM 65 to 67, register bus block RAM 8 to 6; no tenth limit applies to this release | 19c915e against 50aee02, runs/release-3.0.md |
 | growth of each unit from release 3.2 to ae03a7f | none above 0.0% (slice LUT4 8,694 to 8,693, flip-flops 5,288 to 5,289, block RAM unchanged), every unit within a tenth | ae03a7f against 67f1539, flow/growth.sh |
+| growth of each unit from release 3.2 to 3ec63e9 | retry store LUT4 +8.7% (6,483 to 7,049) and flip-flops +5.9% (4,374 to 4,634) with the drop chunk table, block RAM unchanged; engine receiver LUT4 -0.2% and flip-flops +0.4% with the checkers' start registers; every other unit within 0.0%, all within a tenth | 3ec63e9 against 67f1539, flow/growth.sh |
 | pin lines of the constraints | the 266 LOCATE, IOBUF and BANK lines are those of release 1.0 (flow/check_pin_lines.sh in make release) | f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b |
 | bitstream | ecppack packs seed 1, the committed seed, of releases 1.1, 2.0, of 3808ba4 and of releases 2.1, 3.0 and 3.1 (1,890,426, 1,923,570, 1,932,382, 1,969,465, 1,978,859 and 1,998,760 bytes); and of 67f1539 (1,985,937 bytes); seed 3 of 780090d, the one seed of that run that met every clock, packs into 1,988,876 bytes (by hand, runs/release-3.3-candidate.md) | 67f1539, f3233bb, 34cfc6e, 3808ba4, 19c915e, 2ef5c5b, 160e46c |
 | build identity | BUILD_COMMIT and BUILD_FLAGS read back from the synthesized netlist by flow/check_build_id.py give the checkout's commit, in CI and in make release; the check fails against another commit | 2ef5c5b (release netlist), da5b5ee |
