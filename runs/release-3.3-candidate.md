@@ -87,3 +87,5 @@ The three runs of this tree failed on three different paths, each on one or two 
 CI on afd7cc2, which holds the RTL of 780090d, in a clean clone: 937 passed, 0 failed, 8 listed misses, in 19 min 48 s beside this run.
 
 ecppack --compress packs the route of seed 3 of 780090d into 1,988,876 bytes, run by hand because the release's bitstream item comes after its model item. Not run: hold out of context, and the release's own model and bitstream items of the runs of 20b045c and 780090d.
+
+The tree after these runs, with the drop chunks and the two timing mends, is release 3.3 (runs/release-3.3.md).
