@@ -85,7 +85,7 @@ Other results:
 
 | Check | Result | From |
 |---|---|---|
-| CI (bash .ci/run) in a clean clone with an empty HOME | 948 passed, 0 failed, 4 known misses on 4c05272 (the RTL of 3ec63e9) in 22 min 30 s beside a release run; 947 passed, 0 failed, 4 known misses on fc0ffc2 in 16 min 34 s beside a synthesis; 937 passed, 0 failed, 8 known misses on afd7cc2 (the RTL of 780090d) in 19 min 48 s beside a release run; 937 passed, 0 failed, 4 known misses on 20b045c in 18 min 5 s and on 3db8ea3 in 19 min 27 s, each beside a release run; 930 passed, 0 failed, 3 known misses on 67f1539 in 21 min 0 s beside a release run; 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 4c05272, fc0ffc2, 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
+| CI (bash .ci/run) in a clean clone with an empty HOME | 948 passed, 0 failed, 4 known misses on 0585821 in 16 min 20 s alone; 948 passed, 0 failed, 4 known misses on 4c05272 (the RTL of 3ec63e9) in 22 min 30 s beside a release run; 947 passed, 0 failed, 4 known misses on fc0ffc2 in 16 min 34 s beside a synthesis; 937 passed, 0 failed, 8 known misses on afd7cc2 (the RTL of 780090d) in 19 min 48 s beside a release run; 937 passed, 0 failed, 4 known misses on 20b045c in 18 min 5 s and on 3db8ea3 in 19 min 27 s, each beside a release run; 930 passed, 0 failed, 3 known misses on 67f1539 in 21 min 0 s beside a release run; 908 passed, 0 failed, 2 known misses on 2ac7f53 (make ci in a worktree, not a clean clone) in 23 min 31 s beside a plant run; 902 passed, 0 failed, 6 known misses on ff8021a in 19 min 9 s alone (the two new slice unit cases added); 900 passed, 0 failed, 6 known misses on d9cd1de (the two retry share cases, and held_past_cap and held_slow_markers in both scheduler builds, each for its listed check and figure): the tally self-test (19 logs), lint, reference model (85), 638 unit checks with the service units, the maintenance state machine and three of its plants, the global sink check and the T3 plant, 135 top-level tests with scenarios and plants, the training-off check, synthesis, the build identity read back from the netlist, pins, path ranking, packing with the device fill check and 5 planted bugs; 24 min 38 s on d9cd1de and 21 min 22 s on 35b4392, each beside a release run and other runs. Release 3.1's tree gave 877 passed in 18 min 43 s beside a release run (160e46c) and release 3.0's 845 passed in 12 min 24 s alone (b5b443b) | 0585821, 4c05272, fc0ffc2, 2ac7f53, ff8021a, d9cd1de, 35b4392, 160e46c, b5b443b |
 | external interfaces at any clock network delay N | engine lanes trained by DELAYF tap and bit slip (link_train_sweep at N of 0 to 2.2 ns, lane skews to a third of a bit, one lane half a bit late; the copy without training fails at 1.1 ns), credit lines and their clock line sampled on one 200 MHz clock (margin 0.198 ns on assumed figures, no N term), QSPI read data launched on the rising edge (met for N up to 12.425 ns) | doc/spec/io_timing.rst |
 | PLL references | PLL A takes the oscillator pad by its dedicated path and PLL B takes a PLL A output over the clock network, checked on every seed by flow/pnr.sh | runs/pnr-credit-clocks.md, runs/release-1.1.md |
 | global clock sinks | every sink of all eleven globals reached on the four routes of 3ec63e9 (release 3.3), the sixteen routes of releases 1.1 to 3.0, the four of 3808ba4 and the four of 50aee02; the check fails on a small design whose block RAM clock nextpnr skips (tests/globals) | runs/clock-globals.md |
